@@ -693,9 +693,8 @@ seconds value of the next edge, and the value advances by one at every edge,
 so one write is enough while the 1PPS runs.
 
 The pin time of a frame is the RTC seen in ``eng_clk`` when the frame's index
-arrives, less 14 ticks (1.4 us) of capture-to-index delay. The delay is
-derived on the scheduler's page, where its channelizer share is still an
-estimate.
+arrives, less 28 ticks (2.8 us) of capture-to-index delay, derived on the
+scheduler's page.
 
 ADC clock loss and return
 -------------------------

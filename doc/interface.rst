@@ -331,7 +331,10 @@ Address  Name             Access  Reset       Fields and effect
 0x0118   TIME_ERRORS      R       0           1PPS edges with a time past the year
 0x0119   CARRY_DROPPED    R       0           carried bits dropped at a restart
 0x011A   RECORD_ERRORS    R       0           output records with a bad tag or length
-0x011B   REG_EXECUTED     R       0           register requests executed
+0x011B   REG_EXECUTED     R       0           READ and WRITE requests executed, each
+                                              counted as its access completes, so a
+                                              read of this register leaves itself out
+                                              (SYNC is not counted)
 0x011C   REG_REPEATS      R       0           requests answered from the saved answer
 0x011D   REG_REJECTS      R       0           requests rejected
 0x011E   REG_MALFORMED    R       0           register datagrams dropped as malformed
@@ -373,7 +376,8 @@ Address           Name            Access  Reset   Fields and effect
 0x0201            CAP_COUNT_HIGH  R       0       [15:0] bits 47:32 held by the last read of
                                                   0x0200
 0x0202            CAP_STATUS      R       0       [0] ``cap_valid``, [1] ``hb_valid``
-0x0210            POWER_LENGTH    RW      256     Power period in frames (0 gives 2^32).
+0x0210            POWER_LENGTH    RW      256     Power period in frames (0 publishes
+                                                  nothing).
                                                   A write discards the partial sums and
                                                   starts new periods at the next frame.
 0x0220            FFT_SHIFT       RW      0x1F    [4:0], bit t shifting FFT stage t + 1,
@@ -423,7 +427,8 @@ Address           Name             Access  Reset  Fields and effect
 0x2000 + 32c + 2  LOOP             RW      0      gain codes, [4:0] phase proportional,
                                                   [9:5] phase integral, [14:10] timing
                                                   proportional, [19:15] timing integral,
-                                                  [24:20] frequency (``doc/engines.rst``)
+                                                  [24:20] frequency (``doc/engines.rst``),
+                                                  [31:25] kept as written, not used
 0x2000 + 32c + 3  CHAN_STATUS      R       0      [0] busy, [1] context valid, [2] waveform
                                                   in use, [3] store begun
 0x2000 + 32c + 4  DISPATCHED       R       0      blocks of channel c dispatched

@@ -169,6 +169,7 @@ At every 1PPS edge a time data packet, format 1, ties the RTC to absolute
 time. Its RTC field is ``pps_rtc``, the RTC captured at the edge, and its body
 is the CSDW followed by the time of that edge in the day format of IRIG 106-22
 Chapter 11, section 11.2.3.2. The data length is 10 and the packet length 36.
+The packet is queued at most 9 us after its edge.
 
 =====  =====================  ===============================================
 Bits   Chapter 10 field       Our value
@@ -375,9 +376,9 @@ IPv4 packets with options, fragments or a bad header checksum are dropped,
 and so is a register request of the right length whose UDP checksum is not
 zero and does not add up over the pseudo-header and the 24 UDP bytes. A zero
 checksum means that the host sent none (RFC 768), and the request is taken.
-An echo reply changes only the type and the checksum (adjusted, RFC 1624) and
-swaps the addresses, so any echo payload that fits a 1,518-byte frame is
-returned as sent.
+An echo reply has our own IPv4 header, as in the Frames table, and returns the
+ICMP message with only the type and the checksum changed (adjusted, RFC 1624),
+so any echo payload that fits a 1,518-byte frame is returned as sent.
 
 Register access protocol
 ------------------------
@@ -429,7 +430,7 @@ Offset  Bytes  Field      Value
                           15:0 (status 3)
 ======  =====  =========  ===================================================
 
-Statuses 1 and 2 come from the register bus (``regreq_status``) and mean that
+Answers carry a UDP checksum of 0. Statuses 1 and 2 come from the register bus (``regreq_status``) and mean that
 the access was executed and failed there. They are final, so the host does not
 retry them with the same number.
 
@@ -602,7 +603,10 @@ Address  Name             Type  Reset       Contents
 0x0118   TIME_ERRORS      ro    0           1PPS edges with an invalid time
 0x0119   CARRY_DROPPED    ro    0           carried bits dropped at a restart
 0x011A   RECORD_ERRORS    ro    0           output records with a bad tag or length
-0x011B   REG_EXECUTED     ro    0           register requests executed
+0x011B   REG_EXECUTED     ro    0           READ and WRITE requests executed, each
+                                            counted as its access completes, so a
+                                            read of this register leaves itself out
+                                            (SYNC is not counted)
 0x011C   REG_REPEATS      ro    0           requests answered from the saved answer
 0x011D   REG_REJECTS      ro    0           requests rejected
 0x011E   REG_MALFORMED    ro    0           register datagrams dropped as malformed
