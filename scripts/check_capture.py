@@ -573,6 +573,13 @@ def build_parser():
     parser.add_argument("--power-channel", action="append", type=int, default=[],
                         help="channel whose POWER_LOW and POWER_HIGH reads must each give one period's sum")
     parser.add_argument("--sram-expect-gbps", type=float, default=None, help="context traffic of the budget")
+    parser.add_argument("--reset-gap", action="append", type=int, default=[],
+                        help="channel, the only one enabled, whose partial block at each register-driven dsp_rst "
+                             "must come as a GAP packet of transmitted bits, with LATE, LATE_TOTAL and "
+                             "DROPPED_TOTAL read around each reset")
+    parser.add_argument("--flush", action="append", type=int, default=[],
+                        help="channel whose bursts change waveform: every bit of an earlier burst from 256 bits "
+                             "after acquisition to its end must reach the wire, with the stamps in tolerance")
     parser.add_argument("--self-test", action="store_true", help="check a synthetic capture, then broken copies")
     return parser
 
@@ -824,6 +831,12 @@ def run(options):
         carriers_ns = adc_start_ns + min(t["times"][0] for t in truth.values() if t["times"]) + 200_000.0
         stream_ns = adc_start_ns + max(t["times"][-1] for t in truth.values() if t["times"])
         check_sram_traffic(checks, events, options, (carriers_ns, stream_ns))
+
+    # Partial blocks at dsp_rst and old-waveform bits at a waveform change
+    for channel in options.reset_gap:
+        check_reset_gap(checks, events, packets, truth, reads, adc_start_ns, channel)
+    for channel in options.flush:
+        check_flush(checks, packets, truth, rtc_to_ns, adc_start_ns, options, channel)
     return checks.summary()
 
 
@@ -1063,6 +1076,152 @@ def check_against_truth(checks, channel, packets, truth, rtc_to_ns, adc_start_ns
               f"packets placed in the transmitted bits), {compared_packets} packets compared with the transmitted bits")
     checks.check(aligned > 0 or not packets, f"channel {channel} bits found in the transmitted stream",
                  f"none of {len(packets)} packets matches the transmitted bits")
+
+
+def check_reset_gap(checks, events, packets, truth, reads, adc_start_ns, channel):
+    """At every dsp_rst after the stream has started the channel's partial
+    block comes as a GAP packet that continues its stream with the
+    transmitted bits, the next block keeps the lock flag, and the block
+    counters read around the reset agree with their register rows."""
+    rises = sorted(time / 1000.0 for name, time, level in events["RESET"] if name == "dsp" and level == 1)
+    falls = sorted(time / 1000.0 for name, time, level in events["RESET"] if name == "dsp" and level == 0)
+    # A clock loss, the end of the stimulus included, raises dsp_rst too
+    done = min((event[0] / 1000.0 for event in events["ADC_DONE"]), default=float("inf"))
+    stops = [event[0] / 1000.0 for event in events["STOP"]]
+    every_rise = rises
+    rises = [rise for rise in rises if falls and falls[0] < rise < done
+             and not any(rise - 30_000.0 <= stop <= rise for stop in stops)]
+    if not checks.check(rises and channel in truth, f"channel {channel} has a carrier and dsp_clk resets",
+                        f"{len(rises)} resets after the stream started"):
+        return
+    counts = {time / 1000.0: count for time, count in events["FRAMES_DONE"]}
+    bits, times = truth[channel]["bits"], truth[channel]["times"]
+    got = [p for p in packets if p["chan"] == channel]
+    counters = {"LATE": 0x2000 + 32 * channel + 5, "LATE_TOTAL": 0x0300, "DROPPED_TOTAL": 0x0302}
+
+    for number, rise in enumerate(rises):
+        following = min((time for time in every_rise if time > rise), default=float("inf"))
+        earlier = max((time for time in every_rise if time < rise), default=0.0)
+        stop = counts.get(rise)
+        depth = f"{(stop - 8 * channel) % 256} frames" if stop is not None else "unknown frames"
+        where = f"dsp_rst at {rise / 1000.0:.2f} us, {depth} after the channel's boundary"
+
+        # The GAP packet, the packet it must continue and the first packet
+        # of the restarted stream, which loads the gap block's context
+        gaps = [p for p in got if p["gap"] and rise < p["time_ps"] / 1000.0 < following]
+        checks.check(len(gaps) == 1, f"channel {channel} closes its partial block with a GAP packet at dsp_rst",
+                     f"{where}: {len(gaps)} GAP packets")
+        if gaps:
+            index = got.index(gaps[0])
+            restarted = got[index + 1] if index + 1 < len(got) else None
+        else:
+            restarted = next((p for p in got if p["time_ps"] / 1000.0 > rise and not p["gap"]
+                              and p["first_s"] * 1e9 + adc_start_ns > rise - 40_000.0), None)
+            index = got.index(restarted) if restarted is not None else len(got)
+        previous = next((p for p in reversed(got[:index]) if not p["gap"]), None)
+        checks.check(previous is not None and not previous["nolock"], f"channel {channel} locked before dsp_rst",
+                     f"{where}: the last packet before the reset has NOLOCK set")
+        checks.check(restarted is not None and not restarted["nolock"],
+                     f"channel {channel} keeps its lock flag through dsp_rst",
+                     f"{where}: " + ("no packet after the restart" if restarted is None
+                                     else "the first packet of the restarted stream has NOLOCK set"))
+
+        if gaps and checks.check(previous is not None and previous["offset"] is not None,
+                                 f"channel {channel} packet before the GAP packet found in the transmitted bits",
+                                 where):
+            start = previous["offset"] + len(previous["decoded"])
+            sent = gaps[0]["bits"]
+            # The fill is zeros after the last decoded bit, up to 15 of them
+            zeros = 0
+            while zeros < min(len(sent), 15) and not sent[len(sent) - 1 - zeros]:
+                zeros += 1
+            fits = [k for k in range(zeros + 1) if sent[:len(sent) - k] == bits[start:start + len(sent) - k]]
+            wrong = sum(a != b for a, b in zip(sent[:len(sent) - zeros], bits[start:]))
+            checks.check(bool(fits), f"channel {channel} GAP packet continues the stream with the transmitted bits",
+                         f"{where}: {wrong} of {len(sent) - zeros} bits from bit {start} differ")
+
+            # A frame is counted 2.85 us after its samples reach the pins and
+            # a decision trails its pulse by 2.5 bits, so the flush reaches to
+            # about 3.2 us and three bits before the rise. We allow six bits.
+            if fits:
+                last = start + len(sent) - fits[0] - 1
+                lead_ns = rise - adc_start_ns - times[min(last, len(times) - 1)]
+                limit_ns = 3200.0 + 6e9 / truth[channel]["rate"]
+                checks.check(lead_ns <= limit_ns, f"channel {channel} GAP packet reaches the stop",
+                             f"{where}: its last bit {last} reached the pins {lead_ns:.0f} ns before the rise, "
+                             f"limit {limit_ns:.0f} ns")
+                print(f"info  channel {channel}: {where}, GAP packet holds bits {start} to {last}, the last "
+                      f"{lead_ns:.0f} ns at the pins before the rise")
+
+        # Counters read before the reset and before the next one
+        before, after = {}, {}
+        for name, address in counters.items():
+            values = [r for r in reads if r["address"] == address]
+            older = [r["data"] for r in values if earlier < r["request_ns"] and r["answer_ns"] < rise]
+            newer = [r["data"] for r in values if rise < r["request_ns"] and r["answer_ns"] < following]
+            if older and newer:
+                before[name], after[name] = older[-1], newer[-1]
+        if not checks.check(len(before) == len(counters), "LATE, LATE_TOTAL and DROPPED_TOTAL read around dsp_rst",
+                            f"{where}: read {sorted(before)}"):
+            continue
+        change = {name: (after[name] - before[name]) & 0xFFFFFFFF for name in counters}
+        lost = 0 if gaps else 1
+        print(f"info  channel {channel}: {where}, LATE +{change['LATE']}, LATE_TOTAL +{change['LATE_TOTAL']}, "
+              f"DROPPED_TOTAL +{change['DROPPED_TOTAL']}")
+        checks.check(change["LATE"] == change["LATE_TOTAL"], f"LATE of channel {channel} and LATE_TOTAL agree",
+                     f"{where}: +{change['LATE']} and +{change['LATE_TOTAL']} with one channel enabled")
+        checks.check(change["DROPPED_TOTAL"] <= change["LATE_TOTAL"], "LATE_TOTAL counts every dropped block",
+                     f"{where}: DROPPED_TOTAL +{change['DROPPED_TOTAL']}, LATE_TOTAL +{change['LATE_TOTAL']}")
+        checks.check(change["DROPPED_TOTAL"] == lost, "DROPPED_TOTAL counts every lost block",
+                     f"{where}: +{change['DROPPED_TOTAL']}, {lost} GAP packets missing")
+
+
+def check_flush(checks, packets, truth, rtc_to_ns, adc_start_ns, options, channel):
+    """Every bit of a burst that a waveform change ends, from 256 bits after
+    its acquisition to its last bit, reaches the wire in order and without
+    error, and the stamps of those packets are within tolerance."""
+    bursts = truth[channel]["bursts"] if channel in truth else []
+    if not checks.check(len(bursts) >= 2, f"channel {channel} changes waveform", f"{len(bursts)} bursts"):
+        return
+    bits, times = truth[channel]["bits"], truth[channel]["times"]
+    got = [p for p in packets if p["chan"] == channel]
+    for burst in bursts[:-1]:
+        first, end = burst["first"], burst["first"] + burst["count"]
+        where = f"{burst['waveform']} burst of bits {first} to {end - 1}"
+
+        def inside(number):
+            return first <= got[number]["position"] < end
+
+        acquisition = next((got[n]["position"] for n in range(len(got) - 3)
+                            if all(inside(k) and not got[k]["nolock"] for k in range(n, n + 4))), None)
+        start = next((n for n in range(len(got)) if acquisition is not None and inside(n)
+                      and got[n]["position"] >= acquisition + 256 and got[n]["offset"] is not None
+                      and not got[n]["nolock"]), None)
+        if not checks.check(start is not None, f"channel {channel} acquires before its waveform change",
+                            f"{where}: no locked packet placed 256 bits after four locked records"):
+            continue
+
+        # Up to 15 of the flush block's bits are carried into the first
+        # packet of the new waveform, so the walk may end in that packet
+        position = got[start]["offset"]
+        for number in range(start, len(got)):
+            if position >= end:
+                break
+            packet = got[number]
+            count = min(len(packet["decoded"]), end - position)
+            wrong = sum(a != b for a, b in zip(packet["decoded"][:count], bits[position:position + count]))
+            checks.check(wrong == 0, f"channel {channel} delivers every bit up to its waveform change",
+                         f"{where}: packet {number}, {wrong} of {count} bits from bit {position} differ")
+            if position <= end - 16:
+                stamp_ns = rtc_to_ns(packet["rtc"])
+                pin_ns = adc_start_ns + times[position]
+                checks.check(abs(stamp_ns - pin_ns) <= options.stamp_tolerance_ns,
+                             f"channel {channel} stamps up to its waveform change within tolerance",
+                             f"{where}: packet {number}, stamp {stamp_ns:.0f} ns, bit {position} at the pins "
+                             f"{pin_ns:.0f} ns")
+            position += len(packet["decoded"])
+        checks.check(position >= end, f"channel {channel} delivers every bit up to its waveform change",
+                     f"{where}: the packets end at bit {position}")
 
 
 def check_clock_loss(checks, events, packets, reads, options):
