@@ -1173,7 +1173,7 @@ def check_reset_gap(checks, events, packets, truth, reads, adc_start_ns, channel
         checks.check(change["DROPPED_TOTAL"] <= change["LATE_TOTAL"], "LATE_TOTAL counts every dropped block",
                      f"{where}: DROPPED_TOTAL +{change['DROPPED_TOTAL']}, LATE_TOTAL +{change['LATE_TOTAL']}")
         checks.check(change["DROPPED_TOTAL"] == lost, "DROPPED_TOTAL counts every lost block",
-                     f"{where}: +{change['DROPPED_TOTAL']}, {lost} GAP packets missing")
+                     f"{where}: +{change['DROPPED_TOTAL']}, " + ("no GAP packet" if lost else "GAP packet sent"))
 
 
 def check_flush(checks, packets, truth, rtc_to_ns, adc_start_ns, options, channel):
