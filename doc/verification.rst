@@ -361,6 +361,17 @@ Lock                             NOLOCK clear in every packet of a ``--locked`` 
 Clock loss                       the loss seen in ``STATUS`` within ``--detect-limit-us``
                                  of the stop, a gap packet from every sending channel,
                                  data resuming within 10 ms of the clock's return
+Partial blocks at ``dsp_rst``    with ``--reset-gap c``, at every ``dsp_rst`` that no
+                                 clock loss raised: one GAP packet of channel c that
+                                 continues the previous packet with the transmitted bits
+                                 and ends within 3.2 us and six bits of the rise, the lock
+                                 flag set before the reset and after it, and the block
+                                 counters read around it (see below)
+Waveform change                  with ``--flush c``, every bit of each burst of channel c
+                                 that a later burst follows, from the first locked packet
+                                 256 bits after acquisition to the burst's last bit, in
+                                 order and without error, with the stamps of those
+                                 packets within the stamp tolerance
 Late blocks                      with ``--no-late 1`` no packet has the late flag
 Power reads                      with ``--power-channel c`` each ``POWER_LOW`` read
                                  followed by ``POWER_HIGH`` equals the sum of
@@ -409,6 +420,37 @@ The stamp tolerance is 1 us by default (``--stamp-tolerance-ns``) and
 checker prints each channel's mean stamp error and spread.
 ``--zero-errors`` names the channels whose placed packets must have no bit
 error, and ``--min-channels`` the number of channels that must deliver bits.
+
+A ``dsp_rst`` written through the port must not cost a channel the bits of
+the block it cuts short (``doc/clocks.rst``). With ``--reset-gap c`` the
+checker takes every rise of ``dsp_rst`` after the first start, except those
+within 30 us of a clock stop and the one that the end of the stimulus
+raises. A GAP packet's fill is not marked, so any count of trailing zeros up
+to 15 that leaves the rest equal to the transmitted bits is accepted. A frame
+is counted 2.85 us after its samples reach the pins (``doc/scheduler.rst``)
+and a released decision trails its pulse centre by 2.5 bits, so the last
+decoded bit must have reached the pins no more than 3.2 us and six bit
+periods before the rise. The first block after the restart loads the gap
+block's context, which keeps the lock state (``doc/engines.rst``), so the
+first packet of the restarted stream must still have NOLOCK clear. The case
+must enable channel c alone and read its ``LATE``, ``LATE_TOTAL`` and
+``DROPPED_TOTAL`` before each reset and again before the next one. The
+register rows of ``doc/interface.rst`` and the drop rule of
+``doc/scheduler.rst`` (a dropped block is counted as late) then give three
+checks per reset: ``LATE`` and ``LATE_TOTAL`` change by the same count,
+``DROPPED_TOTAL`` changes by no more than ``LATE_TOTAL``, and
+``DROPPED_TOTAL`` changes by one when the GAP packet is missing and by none
+when it came.
+
+With ``--flush c`` the checker follows channel c's packets through each
+waveform change (``doc/scheduler.rst``). It starts at the first locked packet
+of the old burst that lies 256 bits after acquisition and requires every
+transmitted bit from there to the burst's last bit, in order. Up to 15 bits
+of the flush block are carried into the first packet of the new waveform,
+and decisions after the burst's end are not compared. Every packet on the
+way that starts 16 or more bits before the burst's end must be stamped
+within ``--stamp-tolerance-ns``. A burst without such a packet fails,
+because its flush cannot be judged.
 
 The ADC clock-loss detection is measured from the pins. A case polls
 ``STATUS`` every 2 us across each stop, and the loss is flagged no later
@@ -505,6 +547,10 @@ checker self-test          clean synthetic capture passes, thirteen broken      
                            against 1.12 Gb/s, ten packets per channel compared
 ``soqpsk32_rated``         ``soqpsk32`` with each ramp divided by 300, so        rated load, fade
                            within 20 kHz/s
+``soqpsk_power_of_two``    one noise-free SOQPSK-TG carrier at 1.5 Mb/s, 214     differential code,
+                           LSB peak at the pins, so that its amplitude           normalization
+                           estimate settles across 1,024, every bit from 256
+                           bits after acquisition
 ``sram_load``              16 multi-h and 16 SOQPSK-TG channels at 1.5 Mb/s,     findings 6 and 9
                            SRAM setup, hold and turnaround at the budget load
 ``image_pairs``            equal carriers in channels 0 and 31 (SOQPSK-TG) and   finding 1
@@ -530,9 +576,18 @@ checker self-test          clean synthetic capture passes, thirteen broken      
                            back by a ``CONTROL`` write in the last block of the  boundaries, flush
                            old burst, both sides against the model and the
                            transmitted bits
+``waveform_change_burst``  channel 12 from SOQPSK-TG to ARTM CPM and channel 19  flush, settings in the
+                           back, each by ``CONTROL``, ``RATE`` and ``LOOP``      descriptor
+                           written 3 us apart inside the last old block. Every
+                           bit of the old bursts up to their ends, those
+                           packets stamped within 167 ns
 ``stamps``                 first-bit stamps within 167 ns at 0.5 and 1.5 Mb/s    finding 7, time packets
                            in both waveforms, time packets against a 0.5 ms
                            1PPS
+``multih_clean``           noise-free ARTM CPM carriers at 0.5 Mb/s (+8.9 kHz)   multi-h at 0.5 and
+                           and 1.5 Mb/s (-4.4 kHz) for 48 blocks, every bit      1.5 Mb/s, finding 7
+                           from 256 bits after acquisition, every placed stamp
+                           within 167 ns
 ``packet_words``           rates with fractional words per block, carried bits,  finding 7
                            first-bit stamps within 700 ns, datagram limit 400
 ``register_map``           every writable register read back after a write,      register interface
@@ -561,6 +616,11 @@ checker self-test          clean synthetic capture passes, thirteen broken      
 ``resets_dsp_loss``        an ADC clock loss 3 us after a register-driven        resets, finding 3
                            ``dsp_clk`` reset, before the capture restarts, so
                            the restart after the loss takes the reseeded frame
+``resets_dsp_gap``         ``dsp_rst`` from the register 2, 11, 23, 39, 69 and   resets in the
+                           149 frames after a block boundary of the one          requirements, partial
+                           SOQPSK-TG channel. A GAP packet of the transmitted    blocks
+                           bits at each, the lock flag kept, and ``LATE``,
+                           ``LATE_TOTAL`` and ``DROPPED_TOTAL`` by their rows
 ``resets``                 every RESET bit in one run, cleared registers read    finding 5
                            back 20 us after each pulse, session kept
 Icarus smoke               four-state run of the first 250 us of ``smoke`` on    release four-state run
@@ -799,6 +859,65 @@ waveform_change     3,049   9
 
 The neighbour comparison passed 5 checks and failed 3, the multi-h channels
 named above.
+
+Four cases came after that run: ``resets_dsp_gap``, ``waveform_change_burst``,
+``soqpsk_power_of_two`` and ``multih_clean``. Each was run alone
+(``tb/top/run_case.sh <case> verilator`` on the bench that ``make tb-smoke``
+builds) with the cases and checker of 14e753c, whose RTL is that of
+83f31f4. All four fail and are listed misses. Every packet equals the
+model's, so the failures are found only against the transmitted bits, the
+stamps and the block counters.
+
+======================  ======  ======  =====  ==========================================
+Case                    Passed  Failed  Run    What failed
+======================  ======  ======  =====  ==========================================
+resets_dsp_gap          1,834   16      64 s   no GAP packet at 2, 11, 23 and 39 frames,
+                                               the channel starts again from acquisition,
+                                               and ``DROPPED_TOTAL`` counts the lost block
+                                               while ``LATE_TOTAL`` does not
+waveform_change_burst   2,886   37      105 s  flush packets of 96 and 148 bits with 29
+                                               and 39 wrong, stamped 22.5 us early and
+                                               10.5 us late, and channel 12's multi-h bits
+                                               after its change
+soqpsk_power_of_two     726     1       52 s   14 wrong data bits in one packet, about 630
+                                               bits after acquisition
+multih_clean            2,492   60      84 s   the multi-h bits of both channels
+======================  ======  ======  =====  ==========================================
+
+Run times are wall-clock on a machine shared with other runs. In
+``resets_dsp_gap`` the resets at 69 and 149 frames come after the channel's
+previous block has been stored. Their GAP packets hold the transmitted bits
+up to 5.0 and 4.7 us before the rise, the first packet after each restart
+has NOLOCK clear, and no counter moves. Only the lock check before the reset
+at 69 frames fails, because the channel is still reacquiring after the reset
+at 39 frames.
+
+The checks of ``--reset-gap`` and ``--flush`` that this RTL does not fail
+were each seen to fail once on a copy of a run folder of these cases with
+one input edited:
+
+* a ``LATE`` answer changed from 0 to 1 (capture edited, FCS recomputed), the
+  check that ``LATE`` and ``LATE_TOTAL`` agree,
+* a ``DROPPED_TOTAL`` answer changed from 1 to 0, the check that a missing
+  GAP packet is counted as dropped,
+* the last four register answers removed, the check that the counters were
+  read around the reset,
+* one transmitted bit of the GAP packet at 149 frames inverted in
+  ``truth.txt``, the bits check of the GAP packet,
+* that reset's rise moved 5 us later in ``events.txt``, the reach check
+  (9.7 us against the limit of 7.2 us),
+* the transmitted bits of the packet before that GAP packet replaced by
+  random bits, the check that this packet is placed,
+* the multi-h burst of channel 19 in ``waveform_change_burst`` replaced by
+  random bits, the check that the old burst was acquired,
+* both options given for ``soqpsk_power_of_two``, which has one burst and no
+  reset, the two checks that need a reset or a later burst.
+
+On the ``waveform_change`` run of the same commit, where ``RATE`` and
+``LOOP`` are written after the boundary, ``--flush 9`` passes for the channel
+that leaves SOQPSK-TG. ``--flush 21`` fails there on two multi-h packets with
+3 and 6 errors before the change, which that case's own comparison already
+counts.
 
 These faults of the bench and the chain model were found and fixed on the way:
 
