@@ -863,7 +863,7 @@ named above.
 Four cases came after that run: ``resets_dsp_gap``, ``waveform_change_burst``,
 ``soqpsk_power_of_two`` and ``multih_clean``. Each was run alone
 (``tb/top/run_case.sh <case> verilator`` on the bench that ``make tb-smoke``
-builds) with the cases and checker of 14e753c, whose RTL is that of
+builds) with the cases and checker of f05ca9c, whose RTL is that of
 83f31f4. All four fail and are listed misses. Every packet equals the
 model's, so the failures are found only against the transmitted bits, the
 stamps and the block counters.
@@ -871,7 +871,7 @@ stamps and the block counters.
 ======================  ======  ======  =====  ==========================================
 Case                    Passed  Failed  Run    What failed
 ======================  ======  ======  =====  ==========================================
-resets_dsp_gap          1,834   16      64 s   no GAP packet at 2, 11, 23 and 39 frames,
+resets_dsp_gap          1,673   16      70 s   no GAP packet at 2, 11, 23 and 39 frames,
                                                the channel starts again from acquisition,
                                                and ``DROPPED_TOTAL`` counts the lost block
                                                while ``LATE_TOTAL`` does not
