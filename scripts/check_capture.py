@@ -1099,7 +1099,7 @@ def check_reset_gap(checks, events, packets, truth, reads, adc_start_ns, channel
     got = [p for p in packets if p["chan"] == channel]
     counters = {"LATE": 0x2000 + 32 * channel + 5, "LATE_TOTAL": 0x0300, "DROPPED_TOTAL": 0x0302}
 
-    for number, rise in enumerate(rises):
+    for rise in rises:
         following = min((time for time in every_rise if time > rise), default=float("inf"))
         earlier = max((time for time in every_rise if time < rise), default=0.0)
         stop = counts.get(rise)
