@@ -101,6 +101,7 @@ def read_events(path):
               "PHY_RESET": [], "FRAMES_DONE": [], "RTC": [], "SRAM_TRAFFIC": [],
               "ENG_RESET": [], "SRAM_WAKE": [], "BLOCK_DROP": [], "BLOCK_LOST": [], "BLOCK_LATE": [],
               "BLOCK_FRESH": [], "SPI_FRAME": [], "SPI_CUT": []}
+    events.update({"OSC_STOP": [], "OSC_RESUME": []})
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -205,6 +206,7 @@ def read_host(requests_path, expect_path):
         frame["good"] = words[2] == "good"
         frame["expect"] = frame["status"] = frame["after"] = None
         frame["lost"] = False
+        frame["burst"] = frame["counts_unanswered"] = False
         position = 3
         while position < len(words):
             if words[position] == "expect" and position + 1 < len(words):
@@ -218,6 +220,9 @@ def read_host(requests_path, expect_path):
                 position += 2
             elif words[position] == "lost":
                 frame["lost"] = True
+                position += 1
+            elif words[position] in ("burst", "counts_unanswered"):
+                frame[words[position]] = True
                 position += 1
             else:
                 fatal(f"expectation not understood: {' '.join(words)!r}")
@@ -371,6 +376,11 @@ class Session:
         self.last = None
         self.answer = None
 
+    def close(self):
+        """A PLL lock loss ends the session, and the identifier counter goes on."""
+        self.opened, self.session, self.expected = False, 0, 0
+        self.opening = self.last = self.answer = None
+
     def request(self, body):
         """Returns (executed, status, sequence, expected) for a well-formed request body."""
         magic, version, opcode, session, sequence, address, reserved, data = struct.unpack(">HBBHHHHI", body)
@@ -393,12 +403,16 @@ class Session:
         return False, 3, sequence, self.expected
 
 
-def host_reaction(host):
+def host_reaction(host, lock_losses_ns=()):
     """What the device must send back for each host frame, in order."""
     session = Session()
+    losses = sorted(lock_losses_ns)
     limits, csdw, enabled = [], [], []
     replies = []
     for frame in host:
+        while losses and frame["time_ns"] >= losses[0]:
+            losses.pop(0)
+            session.close()
         data = frame["bytes"]
         if not frame["good"] or frame["lost"]:
             continue
@@ -573,6 +587,10 @@ def build_parser():
     parser.add_argument("--power-channel", action="append", type=int, default=[],
                         help="channel whose POWER_LOW and POWER_HIGH reads must each give one period's sum")
     parser.add_argument("--sram-expect-gbps", type=float, default=None, help="context traffic of the budget")
+    parser.add_argument("--phy-rst-n", action="append", default=[],
+                        help="<level>:<first s>:<last s> phy_rst_n must hold that level (simulation time)")
+    parser.add_argument("--exact-time-sequence", type=int, default=0,
+                        help="1: each time packet numbered by the 1PPS edges since the last clk125_rst")
     parser.add_argument("--self-test", action="store_true", help="check a synthetic capture, then broken copies")
     return parser
 
@@ -627,7 +645,8 @@ def run(options):
     for frame, sent in zip(host, events["RX_FRAME"]):
         frame["time_ns"] = sent[0] // 1000
 
-    replies, limits, csdw_writes = host_reaction(host)
+    lock_losses_ns = [stop[0] / 1000.0 for stop in events["OSC_STOP"]]
+    replies, limits, csdw_writes = host_reaction(host, lock_losses_ns)
     state = {"udp_sequence": 0, "packet_sequence": {}, "unsent": set(),
              "time_csdw": csdw_writes[-1] if csdw_writes else 0x41}
     limit = max([1472] + limits) if limits else 1472
@@ -717,8 +736,15 @@ def run(options):
             packet["end_ps"] = time_ps + (8 + len(frame)) * 8000
             (time_packets if packet["kind"] == "time" else packets).append(packet)
 
+    # Burst requests that got no answer are taken as never received
+    if resolve_bursts(host, answers):
+        replies, limits, csdw_writes = host_reaction(host, lock_losses_ns)
     writes = []
     reads = check_answers(checks, replies, answers, writes)
+    check_unanswered_counts(checks, host, reads)
+    check_lock_losses(checks, events, replies)
+    check_phy_reset(checks, events, options.phy_rst_n)
+    rtc_before_lock_loss(checks, events, packets + time_packets)
 
     # Time packets tie the RTC to simulation time
     # An edge in the last 200 us of the run may not have reached the wire
@@ -731,6 +757,8 @@ def run(options):
                  "of the run")
     tick_ns = RTC_TICK_NS / (1.0 + osc_ppm * 1e-6)
     check_time_packets(checks, events, time_packets, tick_ns, options.pps_tolerance_ns)
+    if options.exact_time_sequence:
+        check_time_sequence(checks, events, time_packets)
     for first, second in zip(time_packets, time_packets[1:]):
         ticks = second["rtc"] - first["rtc"]
         checks.check(abs(ticks * tick_ns - pps_period_ns) <= 2 * tick_ns, "RTC advances one PPS period",
@@ -1330,6 +1358,129 @@ def check_time_packets(checks, events, time_packets, tick_ns, tolerance_ns):
     if differences:
         print(f"info  time packets: {len(differences)} stamps from {min(differences):.0f} to "
               f"{max(differences):.0f} ns after their 1PPS edges")
+
+
+# Lock loss, PHY reset pin and lost requests
+
+def resolve_bursts(host, answers):
+    """Marks every burst request without an answer as lost. An answer is the
+    request's own when it carries the request's sequence number, which a
+    rejection keeps too. Returns whether the run has a burst."""
+    position, found = 0, False
+    for frame in host:
+        if frame["burst"]:
+            found = True
+            answer = answers[position] if position < len(answers) else None
+            answered = answer is not None and answer["kind"] == "register" and \
+                answer["body"][6:8] == frame["bytes"][48:50]
+            frame["lost"] = not answered
+            position += answered
+        elif frame["good"] and not frame["lost"] and frame["kind"] != "malformed":
+            position += 1
+    return found
+
+
+def check_unanswered_counts(checks, host, reads):
+    """A counts_unanswered read must exceed the previous read of its address
+    by the burst requests sent between the two that got no answer."""
+    for frame in (frame for frame in host if frame["counts_unanswered"]):
+        address = struct.unpack(">H", frame["bytes"][50:52])[0]
+        where = f"read of 0x{address:04x} sent at {frame['time_ns']} ns"
+        this = next((read for read in reads if read["request_ns"] == frame["time_ns"]), None)
+        before = [read for read in reads if read["address"] == address and read["request_ns"] < frame["time_ns"]]
+        if not checks.check(this is not None and before, "unanswered requests counted",
+                            f"{where}: it or an earlier read of the address got no status 0 answer"):
+            continue
+        since = before[-1]["request_ns"]
+        burst = [f for f in host if f["burst"] and since < f["time_ns"] < frame["time_ns"]]
+        lost = sum(f["lost"] for f in burst)
+        counted = (this["data"] - before[-1]["data"]) & 0xFFFFFFFF
+        checks.check(counted == lost, "unanswered requests counted",
+                     f"{where}: +{counted}, but {lost} of {len(burst)} burst requests got no answer")
+        print(f"info  {where}: {lost} of {len(burst)} burst requests unanswered, counter +{counted}")
+
+
+def check_lock_losses(checks, events, replies):
+    """An oscillator stop must reset every PLL domain, and nothing may reset
+    one of them again until the host writes its RESET bit."""
+    bits = {"eng": 1, "clk125": 2, "rx": 3, "reg": 4}
+    reset_writes = [(reply["request"]["time_ns"], reply["data"]) for reply in replies
+                    if reply["kind"] == "register" and reply["executed"] and reply["status"] == 0
+                    and reply["opcode"] == 3 and reply["address"] == 0x0002]
+    end_ns = events["END"][0][0] / 1000.0 if events["END"] else 0.0
+    for stop, resume in zip(events["OSC_STOP"], events["OSC_RESUME"] + [None] * len(events["OSC_STOP"])):
+        stop_ns = stop[0] / 1000.0
+        where = f"oscillator stop at {stop_ns / 1000.0:.1f} us"
+        if not checks.check(resume is not None, "oscillator returned", where):
+            continue
+        resume_ns = resume[0] / 1000.0
+        for name, bit in bits.items():
+            rises = sorted(time / 1000.0 for domain, time, level in events["RESET"] if domain == name and level == 1)
+            own = [time for time in rises if stop_ns <= time <= resume_ns + 1000.0]
+            if not checks.check(own, "PLL lock loss resets every PLL domain",
+                                f"{where}: no {name} reset within 1 us of the return"):
+                continue
+            written = min([time for time, data in reset_writes if time > own[0] and data >> bit & 1], default=end_ns)
+            later = [time for time in rises if own[0] < time < written]
+            checks.check(not later, "no reset after the lock loss's own",
+                         f"{where}: {name} reset again at " +
+                         ", ".join(f"{time / 1000.0:.1f} us" for time in later) + " without a RESET write")
+
+
+def check_phy_reset(checks, events, windows):
+    """phy_rst_n holds the given level over each window, from the PHY model's log."""
+    edges = sorted((time / 1000.0, level) for time, level in events["PHY_RESET"])
+    end_ns = events["END"][0][0] / 1000.0 if events["END"] else 0.0
+    for window in windows:
+        try:
+            level, first, last = window.split(":")
+            level, first_ns, last_ns = int(level), float(first) * 1e9, float(last) * 1e9
+        except ValueError:
+            fatal(f"--phy-rst-n needs <level>:<first s>:<last s>, got {window!r}")
+        where = f"phy_rst_n {level} from {first_ns / 1e6:.3f} to {last_ns / 1e6:.3f} ms"
+        before = [edge for edge in edges if edge[0] <= first_ns]
+        if not checks.check(before and end_ns >= last_ns, "phy_rst_n level logged over the window",
+                            f"{where}: the log does not cover it"):
+            continue
+        wrong = [time for time, value in before[-1:] + [e for e in edges if first_ns < e[0] <= last_ns]
+                 if value != level]
+        checks.check(not wrong, "phy_rst_n holds its level",
+                     f"{where}: {1 - level} from " + ", ".join(f"{max(t, first_ns) / 1e6:.3f} ms" for t in wrong))
+
+
+def rtc_before_lock_loss(checks, events, sent):
+    """The RTC restarts at a lock loss, so its log is used only up to the
+    first oscillator stop, and no packet may be stamped after it."""
+    if not events["OSC_STOP"]:
+        return
+    stop_ps = events["OSC_STOP"][0][0]
+    later = [packet for packet in sent if packet["time_ps"] >= stop_ps]
+    checks.check(not later, "no packet stamped after a lock loss",
+                 f"{len(later)} packets after the oscillator stop, whose stamps cannot be placed")
+    events["RTC"] = [sample for sample in events["RTC"] if sample[0] < stop_ps]
+
+
+def check_time_sequence(checks, events, time_packets):
+    """Each time packet's sequence number is the count of 1PPS edges since
+    the last clk125_rst ended, less one, because a packet is built and
+    numbered at every edge whether data is enabled or not."""
+    pps = sorted(edge[0] / 1000.0 for edge in events["PPS"])
+    resets = sorted((time / 1000.0, level) for name, time, level in events["RESET"] if name == "clk125")
+    for packet in time_packets:
+        sent_ns = packet["time_ps"] / 1000.0
+        edge = max([time for time in pps if time < sent_ns], default=None)
+        where = f"time packet sent at {sent_ns / 1000.0:.1f} us"
+        if not checks.check(edge is not None, "time packet numbered from the last clk125_rst", f"{where}: no edge"):
+            continue
+        state = [item for item in resets if item[0] <= edge]
+        near = [time for time, _level in resets if abs(time - edge) < 1000.0]
+        if not checks.check(state and state[-1][1] == 0 and not near, "1PPS edge clear of clk125_rst",
+                            f"{where}: its edge at {edge / 1000.0:.1f} us is within 1 us of a clk125_rst edge "
+                            "or inside one"):
+            continue
+        expected = (len([time for time in pps if state[-1][0] < time <= edge]) - 1) & 0xFF
+        checks.check(packet["sequence"] == expected, "time packet numbered from the last clk125_rst",
+                     f"{where}: sequence {packet['sequence']}, expected {expected}")
 
 
 # Self-test: a synthetic capture written from the packet format, then broken copies

@@ -89,6 +89,8 @@ struct HostAction {
   std::uint32_t expect = 0;
   int status = -1;               // answer status other than 0 that the request must get
   bool lost = false;             // the request must not be answered
+  bool burst = false;            // the request may go unanswered
+  bool counts_unanswered = false;  // the read counts the unanswered burst requests
   std::size_t length = 0;
   int trigger_domain = -1;       // send relative to an edge of this domain's reset
   int trigger_level = 0;         // 1 for the rising edge, 0 for the falling edge
@@ -110,6 +112,8 @@ struct Case {
   double pps_period = 1.0;
   double pps_first = 0.5e-3;
   double drain = 2.0e-3;         // simulation after the last sample
+  double osc_stop = -1.0;        // simulation time of the oscillator stop
+  double osc_stop_length = 0.0;
   std::vector<ChannelCase> channels;
   std::vector<ClockStop> stops;
   std::vector<HostAction> host;
@@ -193,6 +197,17 @@ Case read_case(const std::string& path) {
     } else if (key == "stop") {
       need(3);
       result.stops.push_back({number(words[1], where), number(words[2], where)});
+    } else if (key == "osc_stop") {
+      need(3);
+      if (result.osc_stop >= 0.0) fail(where, "only one osc_stop per case");
+      result.osc_stop = number(words[1], where);
+      result.osc_stop_length = number(words[2], where);
+      if (result.osc_stop < 0.0 || result.osc_stop_length <= 0.0) fail(where, "osc_stop needs a time and a length");
+    } else if (key == "phy_rst_n") {
+      if (words.size() != 4 || (words[1] != "0" && words[1] != "1"))
+        fail(where, "phy_rst_n 0|1 <first time> <last time>");
+      if (number(words[3], where) < number(words[2], where)) fail(where, "phy_rst_n window ends before it starts");
+      result.checker.push_back("--phy-rst-n " + words[1] + ":" + words[2] + ":" + words[3]);
     } else if (key == "channel") {
       if (words.size() < 3) fail(where, "channel needs a number and a waveform");
       ChannelCase channel;
@@ -272,7 +287,8 @@ Case read_case(const std::string& path) {
         time += 9e-6;
       }
     } else if (key == "poll") {
-      if (words.size() != 5) fail(where, "poll <first time> <last time> <step> <address>");
+      if (words.size() != 5 && !(words.size() == 7 && words[5] == "expect"))
+        fail(where, "poll <first time> <last time> <step> <address> [expect <value>]");
       const double last = number(words[2], where);
       const double step = number(words[3], where);
       if (step <= 0.0) fail(where, "poll step must be positive");
@@ -281,10 +297,14 @@ Case read_case(const std::string& path) {
         action.time = time;
         action.op = HostOp::Read;
         action.address = integer(words[4], where);
+        if (words.size() == 7) {
+          action.has_expect = true;
+          action.expect = integer(words[6], where);
+        }
         result.host.push_back(action);
       }
     } else if (key == "sync" || key == "read" || key == "write" || key == "raw" || key == "repeat" ||
-               key == "arp" || key == "ping" || key == "badfcs" || key == "malformed") {
+               key == "arp" || key == "ping" || key == "badfcs" || key == "malformed" || key == "burst") {
       if (words.size() < 2) fail(where, "'" + key + "' needs a time");
       HostAction action;
       // @rise:<domain>:<earliest>[+<offset>] sends the frame that long after
@@ -307,6 +327,7 @@ Case read_case(const std::string& path) {
         action.time = number(words[1], where);
       }
       std::size_t rest = 2;
+      std::size_t copies = 1;
       if (key == "sync") {
         action.op = HostOp::Sync;
         if (words.size() != 4) fail(where, "sync <time> <session> <sequence>");
@@ -318,6 +339,14 @@ Case read_case(const std::string& path) {
         if (words.size() < 3) fail(where, "read <time> <address> [expect <value>]");
         action.address = integer(words[2], where);
         rest = 3;
+      } else if (key == "burst") {
+        action.op = HostOp::Read;
+        action.burst = true;
+        if (words.size() < 4) fail(where, "burst <time> <count> <address>");
+        copies = integer(words[2], where);
+        if (copies == 0) fail(where, "a burst needs at least one request");
+        action.address = integer(words[3], where);
+        rest = 4;
       } else if (key == "write") {
         action.op = HostOp::Write;
         if (words.size() < 4) fail(where, "write <time> <address> <data>");
@@ -358,11 +387,15 @@ Case read_case(const std::string& path) {
         } else if (words[rest] == "lost") {
           action.lost = true;
           rest += 1;
+        } else if (words[rest] == "counts_unanswered" && action.op == HostOp::Read && !action.burst) {
+          action.counts_unanswered = true;
+          rest += 1;
         } else {
           fail(where, "unexpected words after '" + key + "'");
         }
       }
-      result.host.push_back(action);
+      if (action.burst && action.lost) fail(where, "a burst request is judged by its answer, not marked lost");
+      for (std::size_t copy = 0; copy < copies; copy++) result.host.push_back(action);
     } else {
       fail(where, "unknown key '" + key + "'");
     }
@@ -544,10 +577,18 @@ void write_host(const Case& test, const std::string& folder) {
   std::vector<std::uint8_t> last_request;
   bool corrupt_next = false;
   double previous_time = -1.0;
+  bool lock_lost = test.osc_stop < 0.0;
 
   for (const auto& action : test.host) {
     if (action.time < previous_time) fail("host actions", "times must not go back");
     previous_time = action.time;
+
+    // An oscillator stop loses the PLL lock, which closes the session but
+    // leaves the identifier counter running
+    if (!lock_lost && action.time >= test.osc_stop) {
+      opened = false;
+      lock_lost = true;
+    }
 
     std::vector<std::uint8_t> frame;
     std::string kind;
@@ -633,6 +674,8 @@ void write_host(const Case& test, const std::string& folder) {
     }
     if (action.status >= 0) expect << " status " << action.status;
     if (action.lost) expect << " lost";
+    if (action.burst) expect << " burst";
+    if (action.counts_unanswered) expect << " counts_unanswered";
     if (action.trigger_domain >= 0) {
       expect << " after " << (action.trigger_level ? "rise:" : "fall:") << kDomains[action.trigger_domain];
     }
@@ -764,7 +807,12 @@ int main(int argc, char** argv) {
   if (length < 0 || length >= static_cast<int>(sizeof numbers)) fail(folder, "tb.args settings do not fit");
   arguments << "+adc=" << folder << "/adc.txt +requests=" << folder << "/requests.txt +capture=" << folder
             << "/capture.txt +events=" << folder << "/events.txt +channels=" << folder << "/rtl_channels.txt "
-            << numbers << "\n";
+            << numbers;
+  if (test.osc_stop >= 0.0) {
+    arguments << " +osc_stop_ns=" << std::llround(test.osc_stop * 1e9) << " +osc_stop_length_ns="
+              << std::llround(test.osc_stop_length * 1e9);
+  }
+  arguments << "\n";
   arguments.close();
   if (!arguments) fail(folder, "cannot write tb.args");
 

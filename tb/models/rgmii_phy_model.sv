@@ -137,7 +137,19 @@ module rgmii_phy_model (
     $fclose(capture_fd);
   endfunction
 
-  always @(phy_rst_n) event_line($sformatf("PHY_RESET %0d %0d", ps(now()), phy_rst_n));
+  // A pin that starts at its configuration value has no edge at time 0, so
+  // its level is logged once the first nanosecond has passed without one
+  bit phy_reset_logged = 1'b0;
+
+  always @(phy_rst_n) begin
+    event_line($sformatf("PHY_RESET %0d %0d", ps(now()), phy_rst_n));
+    phy_reset_logged = 1'b1;
+  end
+
+  initial begin
+    #1;
+    if (!phy_reset_logged) event_line($sformatf("PHY_RESET 0 %0d", phy_rst_n));
+  end
 
   // Receive side: data change 2 ns before each RXC edge
   real   rx_half;
