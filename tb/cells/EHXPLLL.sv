@@ -6,8 +6,12 @@
 // CLKFB_DIV and the divider of the output named in FEEDBK_PATH, and runs every
 // enabled output at VCO / DIV with the phase CPHASE + FPHASE/8 VCO periods,
 // where CPHASE = DIV - 1 is zero. LOCK rises LOCK_CYCLES input periods after CLKI has become steady
-// and falls when CLKI stops or moves by more than 1%. Dynamic phase shift,
-// standby and the ENCLK inputs are not modelled.
+// and falls when CLKI stops or moves by more than 1%. While LOCK is low the
+// outputs run on at the last VCO period, as the free-running VCO does, and a
+// relock at that frequency keeps their phase, so a stop of CLKI makes no short
+// output pulse. A relock at another frequency restarts them. The drift of a
+// free-running VCO, dynamic phase shift, standby and the ENCLK inputs are not
+// modelled.
 module EHXPLLL #(
   parameter int    CLKI_DIV         = 1,
   parameter int    CLKFB_DIV        = 1,
@@ -142,19 +146,22 @@ module EHXPLLL #(
           steady_edges = steady_edges + 1;
         end else begin
           steady_edges = 0;
-          running      = 1'b0;
           LOCK         = 1'b0;
         end
         input_period = period;
       end
       last_edge = $realtime;
 
-      if (!running && steady_edges >= LOCK_CYCLES) begin
-        vco_period = input_period * CLKI_DIV / (CLKFB_DIV * feedback_divider(FEEDBK_PATH));
-        start_time = $realtime;
-        generation = generation + 1;
-        running    = 1'b1;
-        LOCK       = 1'b1;
+      if (!LOCK && steady_edges >= LOCK_CYCLES) begin
+        realtime locked_period;
+        locked_period = input_period * CLKI_DIV / (CLKFB_DIV * feedback_divider(FEEDBK_PATH));
+        if (!running || locked_period < 0.999 * vco_period || locked_period > 1.001 * vco_period) begin
+          vco_period = locked_period;
+          start_time = $realtime;
+          generation = generation + 1;
+          running    = 1'b1;
+        end
+        LOCK = 1'b1;
       end
     end
   end
@@ -196,15 +203,13 @@ module EHXPLLL #(
 
       // A stopped input drops lock
       if ($realtime - last_edge > 4.0 * input_period) begin
-        running = 1'b0;
-        LOCK    = 1'b0;
+        LOCK         = 1'b0;
         steady_edges = 0;
-      end else begin
-        for (int i = 0; i < 4; i++) begin
-          if (enabled[i] && next_edge[i] <= earliest) begin
-            out_clock[i] = !out_clock[i];
-            next_edge[i] = next_edge[i] + half[i];
-          end
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (enabled[i] && next_edge[i] <= earliest) begin
+          out_clock[i] = !out_clock[i];
+          next_edge[i] = next_edge[i] + half[i];
         end
       end
     end

@@ -3,7 +3,7 @@
 // Frames sent by the receiver go to the capture file, and the host's frames
 // are played on the PHY's own drifting receive clock. phy_rst_n is logged but
 // not obeyed, because the receiver holds it low for 10.5 ms after power-up,
-// far longer than a run.
+// longer than most runs.
 `timescale 1ns / 1ps
 //
 // Transmit: the FPGA sends TXC edge-aligned with the data and the PHY samples
@@ -12,7 +12,7 @@
 // Receive: the PHY's own 125 MHz clock, offset by +phy_ppm, and data changing
 // 2 ns before each RXC edge. Host frames come from the request file.
 // phy_rst_n is logged but not obeyed: the receiver holds it low for 10.5 ms
-// after power-up, far longer than a run, so the model keeps its link up.
+// after power-up, longer than most runs, so the model keeps its link up.
 module rgmii_phy_model (
   input  logic       rgmii_txc,
   input  logic [3:0] rgmii_txd,

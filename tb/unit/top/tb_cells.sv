@@ -18,9 +18,10 @@ module tb_cells;
 
   // PLL: 25 MHz in, the system divider set
   logic osc = 1'b0;
+  logic osc_on = 1'b1;
   logic eng_clk, clk125, reg_clk, locked;
 
-  always #20.0 osc = !osc;
+  always #20.0 osc = osc_on && !osc;
 
   sys_pll u_pll (.osc_clk(osc), .eng_clk(eng_clk), .clk125(clk125), .reg_clk(reg_clk), .locked(locked));
 
@@ -95,7 +96,15 @@ module tb_cells;
   integer sclk_count = 0;
 
   always @(posedge sclk) sclk_count = sclk_count + 1;
-  real t_lock, t_rise, t_fall;
+  real t_lock, t_rise, t_fall, t_stop;
+
+  // Shortest half period of CLKOS, for the oscillator stop
+  real c125_edge = 0.0;
+  real c125_shortest = 1.0e9;
+  always @(clk125) begin
+    if ($realtime - c125_edge < c125_shortest) c125_shortest = $realtime - c125_edge;
+    c125_edge = $realtime;
+  end
   logic [3:0] word_before;
 
   initial begin
@@ -205,6 +214,24 @@ module tb_cells;
     io_t = 1'b1;
     #1.0;
     check(pad === 1'bz || pad === 1'b0 || pad === 1'b1, "BB releases the pad");
+
+    // Oscillator stop: lock low from the stop to 64 clocks after the return,
+    // outputs running on without a short pulse
+    @(negedge osc);
+    osc_on = 1'b0;
+    c125_shortest = 1.0e9;
+    c125_edges = 0;
+    t_stop = $realtime;
+    #500.0;
+    check(locked === 1'b0, "PLL lock falls while the oscillator is stopped");
+    #4500.0;
+    check(c125_edges >= 624 && c125_edges <= 626, "CLKOS runs on while the oscillator is stopped");
+    osc_on = 1'b1;
+    wait (locked === 1'b1);
+    check($realtime - t_stop - 5000.0 > 2000.0 && $realtime - t_stop - 5000.0 < 3500.0,
+          "PLL locks again about 64 input clocks after the return");
+    #100.0;
+    check(c125_shortest > 3.99, "CLKOS has no short half period through the stop");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "tb_cells failed");
