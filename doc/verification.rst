@@ -106,6 +106,8 @@ Line                                Meaning
 ``pps_first``, ``pps_period``       first 1PPS edge and the period used in the run
 ``drain <s>``                       simulation after the last sample
 ``stop <s> <duration>``             ADC clock stops at that time for that long
+``osc_stop <t> <duration>``         25 MHz oscillator stops at that simulation time,
+                                    once per case
 ``channel <c> soqpsk|multih ...``   one carrier, keys below
 ``sync <t> <tag> <number>``         register protocol SYNC, later requests carry the
                                     identifier the receiver issues for it
@@ -118,7 +120,12 @@ Line                                Meaning
 ``badfcs <t>``                      the next host frame gets a wrong FCS
 ``malformed <t>``                   a register request with a wrong magic number
 ``arp <t>``, ``ping <t> <bytes>``   ARP request, ICMP echo request
-``poll <t0> <t1> <step> <a>``       reads of one address from t0 to t1
+``poll <t0> <t1> <step> <a>``       reads of one address from t0 to t1, optionally
+                                    with ``expect <v>`` for every read
+``burst <t> <n> <a>``               n reads of one address sent back to back, each
+                                    of which may go unanswered
+``phy_rst_n 0|1 <t0> <t1>``         ``phy_rst_n`` must hold that level from t0 to t1
+                                    (simulation time)
 ``check <option> <value>``          option passed to the capture checker
 ``check_channels <option> <v>``     option passed to ``compare_channels.py``
 ==================================  ===============================================
@@ -136,6 +143,24 @@ leave in file order, so later frames wait for a triggered one. A request can
 end with ``expect <v>`` (the read data), ``status <n>`` (an answer status
 other than 0, which still advances the sequence number) or ``lost`` (the
 request must not be answered, and the next request reuses its number).
+A read can also end with ``counts_unanswered``, and its data must then exceed
+that of the previous read of the same address by the number of burst
+requests sent between the two reads that got no answer (``rx_overflow``
+reads ``RX_OVERFLOW`` that way).
+
+The requests of a ``burst`` take consecutive sequence numbers, and ``status``
+and ``expect`` apply to each of them. The checker takes an answer as a burst
+request's own when it carries that request's number, which a rejection keeps
+too. Every burst request without such an answer counts as never received, so
+the session rules run on without it, and the later requests of the burst are
+then rejected as ahead of E. A host must open a new session after a burst
+that lost a request.
+
+``osc_stop`` holds the oscillator low, which the PLL model takes as a lost
+reference (see `Models`_). A lock loss closes the register session, so the
+first request after the stop must be a SYNC. The session identifier counter
+goes on, as ``doc/packets.rst`` asks, so that SYNC gets the next identifier
+and not 1.
 
 A channel given a second time is a later burst in that channel, of either
 waveform and any rate. The earlier burst needs ``bits`` and must have ended
@@ -263,13 +288,29 @@ values, and writes each frame to ``capture.txt``. On receive it runs its own
 125 MHz clock offset by ``phy_ppm``, changes the data 2 ns before each edge
 and plays the host frames with 12 bytes of gap and link-up in-band status in
 between. Every host frame is logged as it starts (``RX_FRAME``), so the checker
-times each request from the pins. MDIO and the PHY interrupt are not modelled
-(``phy_mdio`` is pulled up, ``phy_int_n`` is high).
+times each request from the pins. ``phy_rst_n`` is logged at every change and,
+since the pin starts at its configuration value without an edge, with that
+level at time 0 (``PHY_RESET``), but the model does not obey it. MDIO and the
+PHY interrupt are not modelled (``phy_mdio`` is pulled up, ``phy_int_n`` is
+high).
 
 **Oscillator and 1PPS.** The oscillator runs at 25 MHz offset by
-``osc_ppm``. The 1PPS is a 10 us pulse with the case's first edge and
-period, far below one second in simulation so that several edges fall in a
-run. Every edge is logged.
+``osc_ppm``. With ``osc_stop`` it is held low from the first falling edge at
+or after the given time, and the stop and the return are logged
+(``OSC_STOP``, ``OSC_RESUME``). The 1PPS is a 10 us pulse with the case's
+first edge and period, far below one second in simulation so that several
+edges fall in a run. Every edge is logged.
+
+**PLL.** The EHXPLLL model (``tb/cells/EHXPLLL.sv``) drops LOCK four input
+periods after the last CLKI edge and raises it again once CLKI has been
+steady for 64 periods (2.56 us). While LOCK is low the outputs run on at the
+last VCO period, as a free-running VCO does, and a relock at the same
+frequency keeps their phase. ``eng_clk``, ``clk125`` and ``reg_clk``
+therefore keep running through an oscillator stop without a short pulse,
+while ``reset_ctrl``, which runs on the oscillator itself, stands still
+until the oscillator returns and then finds the lock gone. ``tb_cells``
+(``tb/unit/top``) checks the fall of LOCK, the outputs and the relock
+through a 5 us stop.
 
 **Probes.** ``tb/top/probes.svh`` names the receiver's internal capture,
 halfband, channelizer and settings-change signals. The bench logs the first
@@ -376,7 +417,30 @@ ADC setup port                   0x001401 and 0x00FF01 as the first two frames a
                                  23:8 in a read frame), none while busy and no other frame,
                                  and the busy bit, setup bit and read data of ``STATUS``
                                  and ``ADC_SPI`` as the pins give them
+Time packet numbers              with ``--exact-time-sequence 1`` each time packet's
+                                 sequence number is the count of 1PPS edges since the
+                                 last ``clk125_rst`` ended, less one, and no edge lies
+                                 within 1 us of a ``clk125_rst`` edge or inside the reset
+Lock loss                        at every ``osc_stop``, ``eng_rst``, ``clk125_rst``,
+                                 ``rx_rst`` and ``reg_rst`` rise between the stop and 1 us
+                                 after the return, and none of them rises again until
+                                 the host writes its ``RESET`` bit
+PHY reset pin                    ``phy_rst_n`` at the level of each ``phy_rst_n`` line
+                                 (``--phy-rst-n``) over its whole window, which the run
+                                 must cover
+Unanswered requests              each ``counts_unanswered`` read against the burst
+                                 requests that got no answer
 ===============================  ==========================================================
+
+A packet built while ``DATA_ENABLE`` is 0 is numbered and counted like a sent
+one, so the exact time packet rule holds whatever the enable did. For
+example, after a ``clk125_rst`` and then one 1PPS edge with data disabled, the
+next time packet on the wire carries sequence number 1. The rule is an
+option because an edge that meets a ``clk125_rst`` has no documented
+outcome, and the cases that do not set it are judged by the looser header
+rule above. A lock loss restarts the RTC, so the checker places stamps by
+the RTC log from before the first ``osc_stop`` only, and a packet sent after
+the stop fails with ``no packet stamped after a lock loss``.
 
 The stamps follow the rule of ``doc/scheduler.rst``. A stamp of T ticks
 stands for the time at which the RTC read 0 plus T ticks, and the bench's
@@ -563,6 +627,21 @@ checker self-test          clean synthetic capture passes, thirteen broken      
                            the restart after the loss takes the reseeded frame
 ``resets``                 every RESET bit in one run, cleared registers read    finding 5
                            back 20 us after each pulse, session kept
+``resets_lock_loss``       every RESET bit written once, then the oscillator     PLL lock loss in
+                           stopped for 5 us. Every PLL domain resets, a new      ``doc/clocks.rst``
+                           session sets ``DGRAM_LIMIT``, which must read 300
+                           every 100 us for 12 ms, no domain resets again and
+                           ``phy_rst_n`` is high from 11.1 ms on, after the
+                           bit-5 pulse
+``resets_clk125_pps``      ``clk125_rst`` after one 1PPS edge.                   time packets after
+                           ``TIME_PACKETS`` and ``PACKETS_DROPPED`` read 0       ``clk125_rst``
+                           10 us after it, and the next time packet is
+                           numbered 0
+``rx_overflow``            101 back-to-back ``CAP_STATUS`` reads while the       ``RX_OVERFLOW``
+                           ``dsp_clk`` window times out, before the ADC clock
+                           is qualified. The answers follow the session rules,
+                           ``RX_OVERFLOW`` grows by the number never answered
+                           and the other receive error counters read 0
 Icarus smoke               four-state run of the first 250 us of ``smoke`` on    release four-state run
                            the flattened RTL, no unknown control output after
                            reset
@@ -609,6 +688,13 @@ These parts of the bench are simpler than the board, or are not checked:
   moves between 1 and 2, but how many of the 160 pairs straddle such a
   completion is not counted.
 * The PHY model keeps its link up while ``phy_rst_n`` is low.
+* The PLL model locks again 64 input clocks after the oscillator returns and
+  keeps the last VCO frequency while it is unlocked, so no case sees the
+  part's own lock time or the drift of its free-running VCO. A case has at
+  most one ``osc_stop``.
+* Stamps are not checked after a lock loss, because the RTC restarts there
+  and the checker maps only the RTC log from before the stop. A case with
+  ``osc_stop`` must therefore send no packet after it.
 * The ADC setup port is held to the interface page's clock and our own 20 ns
   settling rule, not to the fitted part's data sheet, and the setup values
   themselves still have to be checked against that data sheet. The model
@@ -880,6 +966,54 @@ samples put in front of the model's input all 123,422 words were equal. The
 first cases also sent host traffic before the power-up resets had ended
 (174 us), so no request was answered. That was a fault of the cases, which
 now start at 200 us.
+
+Lock loss, 1PPS crossing and receive overflow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``resets_lock_loss``, ``resets_clk125_pps`` and ``rx_overflow`` were run one
+at a time by ``tb/top/run_case.sh <case> verilator`` at b7cbbb2. Each fails
+on the receiver of that commit in the checks of its own rule, so the three
+are listed in ``tests/known_failures.txt``.
+
+=====================  ======  ======  =======  ==============================================
+Case                   Passed  Failed  Run      What failed
+=====================  ======  ======  =======  ==============================================
+resets_lock_loss       3,064   114     2.6 min  ``clk125_rst``, ``rx_rst`` and ``reg_rst`` rise
+                                                again 1,005 us after the oscillator returns,
+                                                the 110 ``DGRAM_LIMIT`` reads from 2.4 ms on
+                                                return 0x5C0, and ``phy_rst_n`` rises at
+                                                12.79 ms instead of about 11.02 ms
+resets_clk125_pps      300     5       22 s     ``TIME_PACKETS`` and ``PACKETS_DROPPED`` read
+                                                1, and the three later time packets carry 1
+                                                to 3 instead of 0 to 2
+rx_overflow            1,408   1       18 s     50 of the 101 reads get no answer, and
+                                                ``RX_OVERFLOW`` grows by 28
+=====================  ======  ======  =======  ==============================================
+
+The run times are wall-clock times of the whole script on a shared machine.
+In ``rx_overflow`` the first 51 reads are answered, those before the first
+lost one with status 2 and the rest rejected as ahead of E, and the other
+receive error counters read 0.
+
+To see the new checks pass on a receiver that follows the documents, we
+edited a copy of each run into what such a receiver would have sent, with
+checksums and FCS computed again. ``RX_OVERFLOW`` was read 22 higher, the two
+counters of ``resets_clk125_pps`` read 0 and its later time packets were
+numbered one lower, and in ``resets_lock_loss`` the ``DGRAM_LIMIT`` answers
+read 300, the IPv4 identifications ran on through 2.3 ms, and the second
+reset with its setup frames was removed from the log and the ``phy_rst_n``
+rise moved to 11.017 ms. The checker passed the three copies (1,409, 305
+and 3,177 checks). In the last copy a ``phy_rst_n`` fall added at 12 ms
+failed the PHY reset pin check, and with the lock loss's ``clk125_rst`` rise
+taken out of the log the lock loss check failed (and so did the IPv4
+identification, which then had no reset to restart it).
+
+On runs of ``smoke`` and ``resets_clk125`` at the same commit
+``--exact-time-sequence 1`` added 12 and 15 passed checks and no failure, so
+the rule agrees with the receiver after an even number of edges. Without it
+the two cases give 1,851 passed and 10 failed and 2,738 passed and 8 failed,
+the figures of e9da744, so the changes to the oscillator, PLL and PHY models
+leave them alone.
 
 Line coverage
 -------------
