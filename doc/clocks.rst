@@ -868,9 +868,11 @@ cell-model testbench in Icarus as well, and runs the pin checker's test.
 ============  ==========================================================  ========
 Testbench     Covers                                                      Checks
 ============  ==========================================================  ========
-tb_cells      PLL lock and output frequencies, divider period, gearing    21
+tb_cells      PLL lock and output frequencies, divider period, gearing    25
               bit order, ALIGNWD slip, STOP and RST, a stopped DCO, x1
-              input and output DDR, DCCA gating, I/O registers and BB
+              input and output DDR, DCCA gating, I/O registers and BB,
+              a 5 us oscillator stop (lock low, outputs running on
+              without a short half period, lock again after 64 clocks)
 tb_bridge     answers at every unit delay from 1 to 16 clocks, unmapped   63
               and silent units, target clock stopped and restarted, a
               late answer after a stopped clock, target in reset, a
