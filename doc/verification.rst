@@ -1006,7 +1006,11 @@ rise moved to 11.017 ms. The checker passed the three copies (1,409, 305
 and 3,177 checks). In the last copy a ``phy_rst_n`` fall added at 12 ms
 failed the PHY reset pin check, and with the lock loss's ``clk125_rst`` rise
 taken out of the log the lock loss check failed (and so did the IPv4
-identification, which then had no reset to restart it).
+identification, which then had no reset to restart it). The checks that
+refuse to decide failed too, each on one more edit of these copies: the
+stop moved ahead of the time packet, ``OSC_RESUME`` removed, a
+``phy_rst_n`` window past the end of the run, and a 1PPS edge moved into
+the ``clk125_rst`` of ``resets_clk125_pps``.
 
 On runs of ``smoke`` and ``resets_clk125`` at the same commit
 ``--exact-time-sequence 1`` added 12 and 15 passed checks and no failure, so
