@@ -577,7 +577,7 @@ void write_host(const Case& test, const std::string& folder) {
   std::vector<std::uint8_t> last_request;
   bool corrupt_next = false;
   double previous_time = -1.0;
-  bool lock_lost = test.osc_stop < 0.0;
+  bool stop_passed = test.osc_stop < 0.0;
 
   for (const auto& action : test.host) {
     if (action.time < previous_time) fail("host actions", "times must not go back");
@@ -585,9 +585,9 @@ void write_host(const Case& test, const std::string& folder) {
 
     // An oscillator stop loses the PLL lock, which closes the session but
     // leaves the identifier counter running
-    if (!lock_lost && action.time >= test.osc_stop) {
+    if (!stop_passed && action.time >= test.osc_stop) {
       opened = false;
-      lock_lost = true;
+      stop_passed = true;
     }
 
     std::vector<std::uint8_t> frame;
