@@ -630,7 +630,7 @@ checker self-test          clean synthetic capture passes, thirteen broken      
 ``resets_lock_loss``       every RESET bit written once, then the oscillator     PLL lock loss in
                            stopped for 5 us. Every PLL domain resets, a new      ``doc/clocks.rst``
                            session sets ``DGRAM_LIMIT``, which must read 300
-                           every 100 us for 12 ms, no domain resets again and
+                           every 100 us for 12.1 ms, no domain resets again and
                            ``phy_rst_n`` is high from 11.1 ms on, after the
                            bit-5 pulse
 ``resets_clk125_pps``      ``clk125_rst`` after one 1PPS edge.                   time packets after
@@ -971,19 +971,19 @@ Lock loss, 1PPS crossing and receive overflow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``resets_lock_loss``, ``resets_clk125_pps`` and ``rx_overflow`` were run one
-at a time by ``tb/top/run_case.sh <case> verilator`` at b7cbbb2. Each fails
+at a time by ``tb/top/run_case.sh <case> verilator`` at 6f5c10c. Each fails
 on the receiver of that commit in the checks of its own rule, so the three
 are listed in ``tests/known_failures.txt``.
 
 =====================  ======  ======  =======  ==============================================
 Case                   Passed  Failed  Run      What failed
 =====================  ======  ======  =======  ==============================================
-resets_lock_loss       3,064   114     2.6 min  ``clk125_rst``, ``rx_rst`` and ``reg_rst`` rise
+resets_lock_loss       3,087   115     2.2 min  ``clk125_rst``, ``rx_rst`` and ``reg_rst`` rise
                                                 again 1,005 us after the oscillator returns,
-                                                the 110 ``DGRAM_LIMIT`` reads from 2.4 ms on
+                                                the 111 ``DGRAM_LIMIT`` reads from 2.4 ms on
                                                 return 0x5C0, and ``phy_rst_n`` rises at
                                                 12.79 ms instead of about 11.02 ms
-resets_clk125_pps      300     5       22 s     ``TIME_PACKETS`` and ``PACKETS_DROPPED`` read
+resets_clk125_pps      300     5       15 s     ``TIME_PACKETS`` and ``PACKETS_DROPPED`` read
                                                 1, and the three later time packets carry 1
                                                 to 3 instead of 0 to 2
 rx_overflow            1,408   1       18 s     50 of the 101 reads get no answer, and
@@ -1003,7 +1003,7 @@ numbered one lower, and in ``resets_lock_loss`` the ``DGRAM_LIMIT`` answers
 read 300, the IPv4 identifications ran on through 2.3 ms, and the second
 reset with its setup frames was removed from the log and the ``phy_rst_n``
 rise moved to 11.017 ms. The checker passed the three copies (1,409, 305
-and 3,177 checks). In the last copy a ``phy_rst_n`` fall added at 12 ms
+and 3,201 checks). In the last copy a ``phy_rst_n`` fall added at 12 ms
 failed the PHY reset pin check, and with the lock loss's ``clk125_rst`` rise
 taken out of the log the lock loss check failed (and so did the IPv4
 identification, which then had no reset to restart it). The checks that
@@ -1012,9 +1012,10 @@ stop moved ahead of the time packet, ``OSC_RESUME`` removed, a
 ``phy_rst_n`` window past the end of the run, and a 1PPS edge moved into
 the ``clk125_rst`` of ``resets_clk125_pps``.
 
-On runs of ``smoke`` and ``resets_clk125`` at the same commit
-``--exact-time-sequence 1`` added 12 and 15 passed checks and no failure, so
-the rule agrees with the receiver after an even number of edges. Without it
+On runs of ``smoke`` and ``resets_clk125`` at b7cbbb2, whose bench and
+design are those of 6f5c10c, ``--exact-time-sequence 1`` added 12 and 15
+passed checks and no failure, so the rule agrees with the receiver after an
+even number of edges. Without it
 the two cases give 1,851 passed and 10 failed and 2,738 passed and 8 failed,
 the figures of e9da744, so the changes to the oscillator, PLL and PHY models
 leave them alone.
