@@ -1008,12 +1008,28 @@ Eight channels need 8 x 3.125 = 25.0 Msps. The bench fails below a margin of
 1.3. A 32-block count gives less, because the first load and the last
 finalizer weigh twice as much.
 
+Normalization
+~~~~~~~~~~~~~
+
+The correlations are shifted right by a per-slot normalization shift before
+they are projected, and the presence power by the same shift, so the branch
+metrics and the loop errors are on the scale of the level
+L = amplitude >> shift. At each symbol event, after the amplitude update, the
+shift is kept while L lies in [200, 600]. When L leaves that range the shift
+is set again so that L lies in [256, 511]. An estimate that wanders across a
+power of two therefore keeps its shift. For example, an estimate between
+1,000 and 1,040 keeps shift 1 (L of 500 to 520) or 2 (L of 250 to 260),
+whichever it had, where a shift taken from the leading one alone would flip
+between 1 and 2 from symbol to symbol and scale every error and branch by two
+each time. The shift is stored with the
+amplitude in context word 14, so a block boundary does not set it again.
+
 Loop register
 ~~~~~~~~~~~~~
 
 The loop word has the field layout of the SOQPSK engine, applied per symbol
 instead of per bit. The phase error is the quadrature part of the decided
-branch (12 bits, normalized to a level of 256 to 511), the timing error is that
+branch (12 bits, on the normalized scale above), the timing error is that
 value times the decided symbol (14 bits), and the frequency error is the
 discriminator output. The timing terms are held at zero while ``locked`` is
 clear, and the timing integrator is held within ``rate / 4096`` at every
@@ -1047,6 +1063,7 @@ Word    Bits      Content
 13      33:0      sample before the previous, same layout
 14      23:0      amplitude estimate (mean of abs I + abs Q of the decided
                   correlation)
+14      28:24     normalization shift
 15      19:0      power estimate (mean of abs I + abs Q of the samples)
 16      23:0      lock level: mean discriminator output, signed, 8 fraction
                   bits
@@ -1071,9 +1088,9 @@ Word    Bits      Content
 53-127            zero
 ======  ========  =====================================================
 
-The acquisition state has every word zero except the amplitude (4,096), the
-power (1,024), the lock level (65,536), which keeps the engine unlocked until
-the discriminator mean has settled, and ``spacing`` (3).
+The acquisition state has every word zero except the amplitude (4,096) and
+its shift (4), the power (1,024), the lock level (65,536), which keeps the
+engine unlocked until the discriminator mean has settled, and ``spacing`` (3).
 
 Block rules
 ~~~~~~~~~~~

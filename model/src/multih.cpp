@@ -22,6 +22,9 @@ constexpr std::uint32_t kPowerStart = 1u << 10;
 constexpr std::int32_t kLockStart = 1 << 16;   // unlocked until the discriminator mean has settled
 constexpr std::uint32_t kMetricMask = (1u << 18) - 1;
 
+// Correlation normalization: amplitude >> shift in [256, 511]
+unsigned amplitude_shift(std::uint32_t amplitude) { return static_cast<unsigned>(std::max(0, msb(amplitude) - 8)); }
+
 }  // namespace
 
 MultihLoopGains MultihLoopGains::decode(std::uint32_t loop) {
@@ -42,6 +45,7 @@ std::uint32_t MultihLoopGains::encode() const {
 MultihState MultihState::acquisition() {
   MultihState s;
   s.amplitude = kAmplitudeStart;
+  s.shift = amplitude_shift(kAmplitudeStart);
   s.power = kPowerStart;
   s.lock_level = kLockStart;
   return s;
@@ -58,7 +62,7 @@ MultihContext MultihState::pack() const {
   for (int k = 0; k < 8; k++) c[4 + k] = static_cast<std::uint64_t>(accumulator[k]) & m24;
   c[12] = ((static_cast<std::uint64_t>(previous_i) & m17) << 17) | (static_cast<std::uint64_t>(previous_q) & m17);
   c[13] = ((static_cast<std::uint64_t>(previous2_i) & m17) << 17) | (static_cast<std::uint64_t>(previous2_q) & m17);
-  c[14] = amplitude & m24;
+  c[14] = (amplitude & m24) | static_cast<std::uint64_t>(shift & 31u) << 24;
   c[15] = power & ((1u << 20) - 1);
   c[16] = static_cast<std::uint64_t>(lock_level) & m24;
   c[17] = (event ? 1u : 0u) | (parity ? 2u : 0u) | (locked ? 4u : 0u) | ((pending & 31u) << 3) |
@@ -89,6 +93,7 @@ MultihState MultihState::unpack(const MultihContext& c) {
   s.previous2_i = static_cast<std::int32_t>(wrap(static_cast<std::int64_t>(c[13] >> 17), 17));
   s.previous2_q = static_cast<std::int32_t>(wrap(static_cast<std::int64_t>(c[13]), 17));
   s.amplitude = static_cast<std::uint32_t>(c[14] & ((1u << 24) - 1));
+  s.shift = static_cast<unsigned>((c[14] >> 24) & 31);
   s.power = static_cast<std::uint32_t>(c[15] & ((1u << 20) - 1));
   s.lock_level = static_cast<std::int32_t>(wrap(static_cast<std::int64_t>(c[16]), 24));
   s.event = c[17] & 1;
@@ -314,7 +319,7 @@ void MultihDemodulator::event(std::int32_t& phase_step, std::int32_t& timing_ste
   MultihState& s = state_;
   events_++;
 
-  const int shift = std::max(0, msb(s.amplitude) - 8);
+  const int shift = static_cast<int>(s.shift);
   const bool parity = s.parity;
   std::array<std::int32_t, 8> normalized{};
   const Projection main = project(s.accumulator, shift, normalized);
@@ -342,6 +347,12 @@ void MultihDemodulator::event(std::int32_t& phase_step, std::int32_t& timing_ste
   const std::int64_t raw = static_cast<std::int64_t>(magnitude(z[2 * decided])) + magnitude(z[2 * decided + 1]);
   s.amplitude = static_cast<std::uint32_t>(
       (static_cast<std::int64_t>(s.amplitude) + ((raw - static_cast<std::int64_t>(s.amplitude)) >> 5)) & ((1 << 24) - 1));
+
+  // The shift is kept while the level stays in [200, 600], because an
+  // estimate near a power of two would otherwise flip it from symbol to
+  // symbol and scale the loop errors and branch metrics by two each time
+  const std::uint32_t kept_level = s.amplitude >> s.shift;
+  if (kept_level < 200 || kept_level > 600) s.shift = amplitude_shift(s.amplitude);
 
   // Carrier presence. A symbol votes for a carrier when its decided
   // normalized correlation stands above the sample power by more than

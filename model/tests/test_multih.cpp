@@ -1,4 +1,4 @@
-// Multi-h CPM demodulator model tests: context, acquisition, decisions, time stamps, gap and flush, skip closes, lock flag
+// Multi-h CPM demodulator model tests: context, acquisition, decisions, time stamps, gap and flush, skip closes, lock flag, normalization shift
 #include "tlmrx/modulators.hpp"
 #include "tlmrx/multih.hpp"
 
@@ -36,6 +36,7 @@ struct Run {
   std::vector<MultihContext> contexts;
   std::vector<std::vector<std::uint64_t>> records;
   std::vector<std::uint32_t> spread;       // largest modulo metric spread after each block
+  std::vector<unsigned> shift;             // normalization shift after each block
   Modulator* modulator = nullptr;
 };
 
@@ -52,13 +53,13 @@ std::uint32_t metric_spread(const MultihState& s) {
 
 // Noisy burst through the model in blocks of 256 samples
 Run run(double bit_rate, double offset, double ebn0_db, int blocks, unsigned seed, int gap_block = -1,
-        double doppler = 0.0, const std::vector<FadePoint>& fade = {}, double timing = 0.37) {
+        double doppler = 0.0, const std::vector<FadePoint>& fade = {}, double timing = 0.37, double amplitude = 5000.0) {
   Run r;
   std::mt19937_64 generator(seed);
   r.sent.resize(static_cast<std::size_t>(bit_rate / kSampleRate * 256 * blocks) + 64);
   for (auto& b : r.sent) b = generator() & 1;
   Impairments imp;
-  imp.amplitude = 5000.0;
+  imp.amplitude = amplitude;
   imp.carrier_offset = offset;
   imp.carrier_phase = 1.0;
   imp.timing_offset = timing / bit_rate;
@@ -105,6 +106,7 @@ Run run(double bit_rate, double offset, double ebn0_db, int blocks, unsigned see
     r.contexts.push_back(next);
     r.records.push_back(record);
     r.spread.push_back(metric_spread(MultihState::unpack(next)));
+    r.shift.push_back(demodulator.state().shift);
   }
   return r;
 }
@@ -158,6 +160,7 @@ void test_context() {
     s.previous2_i = static_cast<std::int32_t>(generator() % (1 << 17)) - (1 << 16);
     s.previous2_q = static_cast<std::int32_t>(generator() % (1 << 17)) - (1 << 16);
     s.amplitude = static_cast<std::uint32_t>(generator() % (1 << 24));
+    s.shift = static_cast<unsigned>(generator() % 32);
     s.power = static_cast<std::uint32_t>(generator() % (1 << 20));
     s.lock_level = static_cast<std::int32_t>(generator() % (1 << 24)) - (1 << 23);
     s.event = generator() & 1;
@@ -411,6 +414,18 @@ void test_skips() {
 }
 
 
+// An amplitude estimate across a power of two (1,024 at 200 LSB and
+// 1.5 Mb/s) keeps its normalization shift
+void test_shift_kept() {
+  const Run r = run(1.5e6, 0.0, 100.0, 44, 41, -1, 0.0, {}, 0.37, 200.0);
+  long changes = 0;
+  for (std::size_t b = 11; b < r.shift.size(); b++) changes += r.shift[b] != r.shift[b - 1];
+  const MultihState s = MultihState::unpack(r.contexts.back());
+  check(changes == 0 && s.amplitude > 900 && s.amplitude < 1200,
+        "estimate near 1,024: block ends with a changed shift, blocks 10 to 43", static_cast<double>(changes), 0);
+  delete r.modulator;
+}
+
 // Record lock flag: set only with a carrier, lost in a fade and regained
 // after it. A block lasts 81.92 us.
 void test_lock_flag() {
@@ -488,6 +503,7 @@ int main() {
   test_acquisition(1.5e6, 31);
   test_acquisition(0.5e6, 32);
   test_lock_flag();
+  test_shift_kept();
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed == 0 ? 0 : 1;
 }

@@ -25,7 +25,7 @@ package multih_context_pkg;
     logic [16:0]      prev2_i;
     logic [16:0]      prev2_q;
     logic [23:0]      amplitude;
-    logic [4:0]       shift;        // normalization, from amplitude
+    logic [4:0]       shift;        // normalization, kept while amplitude >> shift is in [200, 600]
     logic [19:0]      power;
     logic [23:0]      lock_level;
     logic             event_flag;
@@ -143,7 +143,7 @@ package multih_context_pkg;
         7'd3:  w[31:0] = s.timing_integral;
         7'd12: w[33:0] = {s.prev_i, s.prev_q};
         7'd13: w[33:0] = {s.prev2_i, s.prev2_q};
-        7'd14: w[23:0] = s.amplitude;
+        7'd14: w[28:0] = {s.shift, s.amplitude};
         7'd15: w[19:0] = s.power;
         7'd16: w[23:0] = s.lock_level;
         7'd17: w[28:0] = {s.presence, s.present, s.spacing, s.hunt, r.test_class, r.phase_class, s.pending, s.locked,
@@ -169,7 +169,7 @@ package multih_context_pkg;
         7'd3:  s.timing_integral = w[31:0];
         7'd12: {s.prev_i, s.prev_q}   = w[33:0];
         7'd13: {s.prev2_i, s.prev2_q} = w[33:0];
-        7'd14: s.amplitude = w[23:0];
+        7'd14: {s.shift, s.amplitude} = w[28:0];
         7'd15: s.power      = w[19:0];
         7'd16: s.lock_level = w[23:0];
         7'd17: begin

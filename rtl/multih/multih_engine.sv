@@ -582,6 +582,7 @@ module multih_engine
   logic [31:0]      c6_frequency, c6_phase, c6_timing_integral, c6_step;
   logic [23:0]      c6_amplitude;
   logic [4:0]       c6_amplitude_msb;
+  logic             c6_shift_kept;
   logic [19:0]      c6_power;
   logic signed [16:0] c6_ui, c6_uq;
   logic             c6_locked;
@@ -597,6 +598,7 @@ module multih_engine
     logic signed [34:0] step;
     logic signed [33:0] limit;
     logic [31:0]        integral;
+    logic [23:0]        level;
     logic               symbol;
     logic [8:0]         up, down;
     logic signed [9:0]  rise;
@@ -619,6 +621,8 @@ module multih_engine
     else                       c6_step <= step[31:0];
     c6_amplitude  <= symbol ? c5_amplitude : p4.st.amplitude;
     c6_amplitude_msb <= msb24(c5_amplitude);
+    level = c5_amplitude >> p4.st.shift;
+    c6_shift_kept <= (level >= 24'd200) && (level <= 24'd600);
     c6_power      <= c5_power;
     c6_ui         <= c5_ui;
     c6_uq         <= c5_uq;
@@ -653,8 +657,10 @@ module multih_engine
       s.phase      = c6_phase;
       s.timing_integral = c6_timing_integral;
       s.amplitude  = c6_amplitude;
-      // amplitude_shift from the msb found a clock earlier
-      if (p4.st.event_flag) s.shift = (c6_amplitude_msb > 5'd8) ? c6_amplitude_msb - 5'd8 : 5'd0;
+      // The shift is kept while the level stays in [200, 600], so an
+      // amplitude near a power of two does not flip it from symbol to symbol.
+      // Otherwise amplitude_shift, from the msb found a clock earlier.
+      if (p4.st.event_flag && !c6_shift_kept) s.shift = (c6_amplitude_msb > 5'd8) ? c6_amplitude_msb - 5'd8 : 5'd0;
       s.power      = c6_power;
       s.prev2_i    = p4.st.prev_i;
       s.prev2_q    = p4.st.prev_q;
@@ -781,7 +787,6 @@ module multih_engine
   typedef enum logic [2:0] {U_IDLE, U_CLEAR, U_ZERO, U_READ, U_INJECT} unpack_state_t;
   unpack_state_t ustate;
   logic [1:0]    uslot;
-  logic [4:0]    unpacked_msb;
   logic [6:0]    ucount;
   logic          uread_valid;
   logic [6:0]    uread_word;
@@ -882,10 +887,6 @@ module multih_engine
         unpacked_result <= unpack_result(unpacked_result, load_number, load_word);
         if (load_number == 7'd52) unpacked_traced <= load_word[5:4];
       end
-      // The normalization shift follows the amplitude (word 14) a clock
-      // later, long before the last word and the start
-      unpacked_msb   <= msb24(unpacked.amplitude);
-      unpacked.shift <= (unpacked_msb > 5'd8) ? unpacked_msb - 5'd8 : 5'd0;
     end
   end
 
