@@ -1,4 +1,4 @@
-// Multi-h CPM demodulator model tests: context, acquisition, decisions, time stamps, gap and flush, skip closes, lock flag, normalization shift
+// Multi-h CPM demodulator model tests: context, acquisition, decisions, time stamps, gap and flush, skip closes, lock flag, sent bits
 #include "tlmrx/modulators.hpp"
 #include "tlmrx/multih.hpp"
 
@@ -414,6 +414,39 @@ void test_skips() {
 }
 
 
+// Noise-free carrier: from 256 bits after acquisition (the first of four
+// records in a row with the lock flag) every bit must equal the sent bit
+// while the flag stays set
+void test_transmitted(double bit_rate, double offset, double amplitude, unsigned seed) {
+  char name[96];
+  const Run r = run(bit_rate, offset, 100.0, 44, seed, -1, 0.0, {}, 0.37 + 0.29 * seed, amplitude);
+  long acquisition = -1;
+  for (std::size_t b = 0; b + 3 < r.locked.size() && acquisition < 0; b++) {
+    if (r.locked[b] && r.locked[b + 1] && r.locked[b + 2] && r.locked[b + 3]) acquisition = static_cast<long>(b);
+  }
+  long wrong = -1;
+  long checked = 0;
+  if (acquisition >= 0) {
+    const long from = r.first_index[static_cast<std::size_t>(acquisition)] + 256;
+    long offset_bits = 0;
+    align(r, from, 600, offset_bits);
+    wrong = 0;
+    for (std::size_t b = static_cast<std::size_t>(acquisition); b < r.locked.size() && r.locked[b]; b++) {
+      const long end = b + 1 < r.locked.size() ? r.first_index[b + 1] : static_cast<long>(r.got.size());
+      for (long k = std::max(from, r.first_index[b]); k < end; k++) {
+        const long j = k + offset_bits;
+        wrong += (j < 0 || j >= static_cast<long>(r.sent.size())) ? 1
+                                                                  : r.got[static_cast<std::size_t>(k)] != r.sent[static_cast<std::size_t>(j)];
+        checked++;
+      }
+    }
+  }
+  std::snprintf(name, sizeof name, "%.1f Mb/s %+.1f kHz no noise: wrong bits while flagged (of %ld)", bit_rate / 1e6,
+                offset / 1e3, checked);
+  check(acquisition >= 0 && checked >= 1000 && wrong == 0, name, static_cast<double>(wrong), 0);
+  delete r.modulator;
+}
+
 // An amplitude estimate across a power of two (1,024 at 200 LSB and
 // 1.5 Mb/s) keeps its normalization shift
 void test_shift_kept() {
@@ -504,6 +537,12 @@ int main() {
   test_acquisition(0.5e6, 32);
   test_lock_flag();
   test_shift_kept();
+  test_transmitted(1.5e6, -4.4e3, 482.0, 1);
+  test_transmitted(1.5e6, 10e3, 482.0, 2);
+  test_transmitted(1.0e6, 2.3e3, 482.0, 3);
+  test_transmitted(1.0e6, -8.9e3, 482.0, 4);
+  test_transmitted(0.5e6, 8.9e3, 482.0, 5);
+  test_transmitted(0.5e6, -2.3e3, 482.0, 6);
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed == 0 ? 0 : 1;
 }

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Multi-h engine testbench: directed, throughput, same-turn, lock and reset-step cases, stress seeds
+# Multi-h engine testbench: directed, throughput, same-turn, lock, sent-bits and reset-step cases, stress seeds
 set -e
 cd "$(dirname "$0")/../../.."
 out=${MULTIH_TB_DIR:-build/multih/tb}
@@ -14,6 +14,7 @@ status=0
 cat "$out/throughput.txt"
 "$bench" --case same-turn || status=1
 "$bench" --case lock || status=1
+${PYTHON:-python3} scripts/run_known.py unit-multih-sent-bits -- "$bench" --case sent-bits || status=1
 "$bench" --case reset-step || status=1
 for seed in $seeds; do
   "$bench" --case stress --seed "$seed" --ready "${READY:-70}" || status=1

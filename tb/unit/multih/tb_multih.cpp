@@ -90,6 +90,10 @@ struct Channel {
   bool restart = true;            // next block is the first after a start
   MultihContext context{};
   std::vector<bool> flags;        // record lock flag of each finished block
+  std::vector<std::uint8_t> sent;
+  std::vector<std::uint8_t> decoded;
+  std::vector<long> first_bit;    // index in decoded of each block's first bit
+  long shift_changes = 0;         // normalization shift changes, from block 10 on
 };
 
 struct Flight {
@@ -116,6 +120,7 @@ struct Flight {
   std::uint32_t index_steps = 0;
   std::uint32_t timing_limits = 0;
   std::uint32_t skips = 0;
+  long shift_changes = 0;
 };
 
 struct Load {
@@ -147,9 +152,11 @@ void make_samples(Channel& channel, std::size_t count, std::uint64_t seed) {
   impairments.timing_offset = (-2.0 - channel.symbol_phase) * 2.0 / channel.bit_rate;
   impairments.fade = channel.fade;
   Modulator modulator(Waveform::ArtmCpm, channel.bit_rate, bits, impairments, kSampleRate);
+  channel.sent = bits;
   const double level = std::max(channel.amplitude, 1000.0);
+  const bool quiet = channel.ebn0 > 90.0;
   const double sigma =
-      std::sqrt(level * level * kSampleRate / channel.bit_rate / std::pow(10.0, channel.ebn0 / 10.0) / 2.0);
+      quiet ? 1.0 : std::sqrt(level * level * kSampleRate / channel.bit_rate / std::pow(10.0, channel.ebn0 / 10.0) / 2.0);
   std::normal_distribution<double> noise(0.0, sigma);
   const auto clamp = [](double v) { return std::max(-32768L, std::min(32767L, std::lround(v))); };
   channel.samples.clear();
@@ -159,8 +166,9 @@ void make_samples(Channel& channel, std::size_t count, std::uint64_t seed) {
       channel.samples.push_back(0);
       continue;
     }
-    channel.samples.push_back(pack_sample(clamp(x.real() + noise(generator)), clamp(x.imag() + noise(generator)),
-                                          n % 97 == 5));
+    const double noise_i = quiet ? 0.0 : noise(generator);
+    const double noise_q = quiet ? 0.0 : noise(generator);
+    channel.samples.push_back(pack_sample(clamp(x.real() + noise_i), clamp(x.imag() + noise_q), n % 97 == 5));
   }
 }
 
@@ -529,10 +537,13 @@ class Bench {
     MultihDemodulator model;
     model.begin(f.desc, f.context_in);
     f.step_closes.clear();
+    f.shift_changes = 0;
     for (std::uint32_t n = 0; n < f.desc.length; n++) {
       const MultihState& s = model.state();
       if (s.event && s.spacing == kMultihStepSpacing) f.step_closes.push_back(static_cast<int>(n));
+      const unsigned shift = s.shift;
       model.step(f.words[n]);
+      if (model.state().shift != shift) f.shift_changes++;
     }
     model.end(f.context_out, f.record);
     f.index_steps = model.index_steps();
@@ -639,6 +650,10 @@ class Bench {
     if (f.desc.gap || f.desc.flush) ch.restart = true;
     blocks_done++;
     ch.flags.push_back((f.record[0] >> 14) & 1);
+    ch.first_bit.push_back(static_cast<long>(ch.decoded.size()));
+    const unsigned count = (f.record[0] >> 17) & 1023;
+    for (unsigned b = 0; b < count; b++) ch.decoded.push_back((f.record[3 + b / 32] >> (31 - b % 32)) & 1);
+    if (f.block >= 10) ch.shift_changes += f.shift_changes;
     samples_done += f.desc.length;
     index_steps += f.index_steps;
     timing_limits += f.timing_limits;
@@ -1168,6 +1183,120 @@ int lock() {
   return 0;
 }
 
+// Decoded bits of a noise-free carrier against its sent bits. Acquisition is
+// the first of four records in a row with the lock flag, and from 256 bits
+// after it every bit must be right while the flag stays set. The alignment
+// is the best even offset over 600 bits from that point.
+struct Decoding {
+  long acquisition = -1;
+  long checked = 0;
+  long wrong = 0;
+};
+
+Decoding decoding(const Channel& ch) {
+  Decoding d;
+  const long blocks = static_cast<long>(ch.flags.size());
+  for (long b = 0; b + 3 < blocks && d.acquisition < 0; b++) {
+    if (ch.flags[b] && ch.flags[b + 1] && ch.flags[b + 2] && ch.flags[b + 3]) d.acquisition = b;
+  }
+  if (d.acquisition < 0) return d;
+  const long from = ch.first_bit[static_cast<std::size_t>(d.acquisition)] + 256;
+  const long sent = static_cast<long>(ch.sent.size());
+  long offset = 0;
+  long best = -1;
+  for (long o = -400; o <= 400; o += 2) {
+    long errors = 0;
+    for (long k = from; k < from + 600 && k < static_cast<long>(ch.decoded.size()); k++) {
+      const long j = k + o;
+      errors += (j < 0 || j >= sent) ? 1 : ch.decoded[static_cast<std::size_t>(k)] != ch.sent[static_cast<std::size_t>(j)];
+    }
+    if (best < 0 || errors < best) {
+      best = errors;
+      offset = o;
+    }
+  }
+  for (long b = d.acquisition; b < blocks && ch.flags[static_cast<std::size_t>(b)]; b++) {
+    const long end = b + 1 < blocks ? ch.first_bit[static_cast<std::size_t>(b) + 1] : static_cast<long>(ch.decoded.size());
+    for (long k = std::max(from, ch.first_bit[static_cast<std::size_t>(b)]); k < end; k++) {
+      const long j = k + offset;
+      d.checked++;
+      d.wrong += (j < 0 || j >= sent) ? 1 : ch.decoded[static_cast<std::size_t>(k)] != ch.sent[static_cast<std::size_t>(j)];
+    }
+  }
+  return d;
+}
+
+// Noise-free carriers at the three rates within 10 kHz, the first two those
+// of the failing top-level bursts (482 LSB at the engine), and one whose
+// amplitude estimate sits across 1,024, where the normalization shift must
+// stay put
+int sent_bits() {
+  Bench bench;
+  constexpr int kChannels = 4;
+  constexpr int kBlocks = 44;
+  bench.setup(kChannels);
+  const double rates[kChannels] = {1.5e6, 0.5e6, 1.0e6, 1.5e6};
+  const double offsets[kChannels] = {-4.4e3, 8.9e3, -10e3, 0.0};
+  const double amplitudes[kChannels] = {482.0, 482.0, 482.0, 200.0};
+  for (int c = 0; c < kChannels; c++) {
+    Channel& ch = bench.channels[static_cast<std::size_t>(c)];
+    ch.bit_rate = rates[c];
+    ch.offset = offsets[c];
+    ch.amplitude = amplitudes[c];
+    ch.ebn0 = 100.0;
+    ch.symbol_phase = 0.37 * c;
+    ch.rate = rate_word(ch.bit_rate);
+    ch.loop = multih_default_loop(ch.bit_rate);
+    ch.planned = kBlocks;
+    make_samples(ch, 256 * kBlocks, options.seed * 1000u + 500u + static_cast<std::uint64_t>(c));
+  }
+
+  bench.reset_engine(4);
+  bench.random_ready = true;
+  bench.load_latency_min = 0;
+  bench.load_latency_max = 100;
+  while (bench.blocks_done < kChannels * kBlocks) {
+    cycle++;
+    if (cycle > 2000000) fail("time-out: %d of %d blocks finished", bench.blocks_done, kChannels * kBlocks);
+    const unsigned free = bench.free_slots();
+    if (free && bench.may_dispatch()) {
+      for (int k = 0; k < kChannels; k++) {
+        const int c = static_cast<int>((cycle + static_cast<unsigned>(k)) % kChannels);
+        Channel& ch = bench.channels[static_cast<std::size_t>(c)];
+        if (ch.busy || ch.dispatched >= ch.planned) continue;
+        int slot = 0;
+        while (!((free >> slot) & 1)) slot++;
+        MultihDescriptor d;
+        d.length = 256;
+        d.ctx_valid = ch.context_valid;
+        d.first = ch.dispatched == 0;
+        d.time = 0x2000000ull + 820ull * ch.position;
+        d.rate = ch.rate;
+        d.loop = ch.loop;
+        bench.dispatch(c, slot, d);
+        break;
+      }
+    }
+    bench.step_clock(false);
+  }
+
+  bench.report();
+  const long changes = bench.channels[3].shift_changes;
+  std::printf("channel 3 normalization shift: %ld changes from block 10\n", changes);
+  expect(changes <= 2, "estimate across 1,024: normalization shift changed %ld times from block 10 (limit 2)", changes);
+  for (int c = 0; c < kChannels; c++) {
+    const Channel& ch = bench.channels[static_cast<std::size_t>(c)];
+    const Decoding d = decoding(ch);
+    std::printf("channel %d, %.1f Mb/s, %+.1f kHz, %.0f LSB: flags %s, acquisition at block %ld, %ld of %ld bits wrong\n",
+                c, ch.bit_rate / 1e6, ch.offset / 1e3, ch.amplitude, flag_string(ch.flags).c_str(), d.acquisition,
+                d.wrong, d.checked);
+    expect(d.acquisition >= 0 && d.checked >= 1000 && d.wrong == 0,
+           "channel %d: every bit right from 256 bits after acquisition while flagged (block %ld, %ld of %ld wrong)", c,
+           d.acquisition, d.wrong, d.checked);
+  }
+  return 0;
+}
+
 // Four slots whose step closes fall in the same ring turn, the trellis
 // unit's longest queue. Each pass starts every timing NCO where slot 0's
 // stands at the turn of that slot's first sample in the pass before. The
@@ -1235,7 +1364,7 @@ int same_turn() {
 }
 
 void usage() {
-  std::printf("usage: tb_multih [--case directed|stress|throughput|same-turn|lock|reset-step] [--seed N] [--ready PERCENT] [--min-margin X]\n"
+  std::printf("usage: tb_multih [--case directed|stress|throughput|same-turn|lock|sent-bits|reset-step] [--seed N] [--ready PERCENT] [--min-margin X]\n"
               "                 [--blocks N] [--timeout CLOCKS] [--flip-record-word N] [--late-load CLOCKS]\n"
               "                 [--keep-going]\n");
   std::exit(2);
@@ -1275,6 +1404,7 @@ int main(int argc, char** argv) {
   else if (options.scenario == "throughput") throughput();
   else if (options.scenario == "same-turn") same_turn();
   else if (options.scenario == "lock") lock();
+  else if (options.scenario == "sent-bits") sent_bits();
   else if (options.scenario == "reset-step") reset_step();
   else usage();
   std::printf("%s seed %u: %ld passed, %ld failed\n", options.scenario.c_str(), options.seed, passed, failed);
