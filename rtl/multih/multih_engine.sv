@@ -525,6 +525,7 @@ module multih_engine
   logic [31:0]                   c5_phase_step, c5_phase_integral, c5_timing_step, c5_timing_integral;
   logic signed [34:0]            c5_base_step;   // rate plus timing integrator
   logic [23:0]                   c5_amplitude;
+  logic [39:0]                   c5_level_floor, c5_level_ceiling;   // 200 and 601 times 2^shift
   logic [19:0]                   c5_power;
   logic signed [16:0]            c5_ui, c5_uq;
   logic                          c5_locked;
@@ -558,6 +559,8 @@ module multih_engine
     c5_base_step       <= $signed({3'b0, p3.rate}) + $signed(35'($signed(p3.st.timing_integral)));
     c5_room_up         <= $signed({14'd0, p3.rate[31:12]}) - $signed(34'($signed(p3.st.timing_integral)));
     c5_room_down       <= -$signed({14'd0, p3.rate[31:12]}) - $signed(34'($signed(p3.st.timing_integral)));
+    c5_level_floor     <= 40'd200 << p3.st.shift;
+    c5_level_ceiling   <= 40'd601 << p3.st.shift;
     c5_phase_step      <= gain_place(32'($signed(c4_quadrature) * $signed({1'b0, c4_factor[0]})), c4_high[0]);
     c5_phase_integral  <= gain_place(32'($signed(c4_quadrature) * $signed({1'b0, c4_factor[1]})), c4_high[1]);
     c5_timing_step     <= gain_place(32'(c4_timing_error * $signed({1'b0, c4_factor[2]})), c4_high[2]);
@@ -598,7 +601,6 @@ module multih_engine
     logic signed [34:0] step;
     logic signed [33:0] limit;
     logic [31:0]        integral;
-    logic [23:0]        level;
     logic               symbol;
     logic [8:0]         up, down;
     logic signed [9:0]  rise;
@@ -621,8 +623,7 @@ module multih_engine
     else                       c6_step <= step[31:0];
     c6_amplitude  <= symbol ? c5_amplitude : p4.st.amplitude;
     c6_amplitude_msb <= msb24(c5_amplitude);
-    level = c5_amplitude >> p4.st.shift;
-    c6_shift_kept <= (level >= 24'd200) && (level <= 24'd600);
+    c6_shift_kept <= ({16'd0, c5_amplitude} >= c5_level_floor) && ({16'd0, c5_amplitude} < c5_level_ceiling);
     c6_power      <= c5_power;
     c6_ui         <= c5_ui;
     c6_uq         <= c5_uq;
