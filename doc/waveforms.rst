@@ -396,6 +396,14 @@ with ideal synchronization, and 4.36 dB (1.5 Mb/s) and 4.02 dB (0.5 Mb/s) at
 1e-3 with its loops, where 1e-4 was not reached. Almost no run acquired with a
 100 kHz offset. These runs were not repeated on the later engine model.
 
+Without noise the detector makes no decision error with ideal
+synchronization, and its loops started in lock track 100 kHz with a 20 kHz/s
+ramp without one (``runs/ber/multih_loops.rst``, 83f31f4). The errors of a
+noise-free carrier come from acquisition. The frequency lock hands over with
+up to several kHz left and the timing loop starts up to half a symbol off, so
+4 to 8 of the 8 acquiring runs at each rate and offset up to 10 kHz make
+decision errors while the lock flag is set.
+
 Carrying the correlative detector into the RTL would cost the following,
 counted from the two models per slot and not synthesized. A projection is two
 products by six-bit cosines and a sum.

@@ -91,14 +91,73 @@ of closes at which the best state is not the successor of the previous one
 through the decided symbol is 0 to 0.01 in a right lock without noise, but
 0.1 to 0.3 in a false lock and 0.17 to 0.36 in a right lock at 6 dB. The
 mean decided quadrature over the in-phase value is 0.12 to 0.14 in a right
-lock, 0.22 to 0.29 in a false lock and about as much at 6 dB. Neither
-separates a false lock from a right lock at the 6 dB at which the flag must
-set by block 30, and nothing else in the loops does.
+lock, 0.22 to 0.29 in a false lock and about as much at 6 dB. Neither of them
+alone separates a false lock from a right lock at the 6 dB at which the flag
+must set by block 30.
+
+Attempts at a mend
+------------------
+
+None of the changes below reached the rule, so none was kept. They ran on
+uncommitted copies of the engine model at 3198744, with the same harness.
+
+**Wider phase loop.** Phase codes of 18/10 to 20/13 at 0.5 Mb/s left every
+acquire run at 8.9 kHz with errors. Started in lock with the right timing but
+the NCO 9 kHz off, 20/13 pulled in two runs of three.
+
+**Frequency loop kept on after the lock**, at codes 3 to 6. The timed runs at
+0.5 Mb/s still failed in 4 to 6 of 6 at every offset.
+
+**Data-aided frequency error.** We tried two, both from the decided branch
+at each step close: the quadrature difference plus the jumps of the best
+state away from the successor through the decided symbol, and the
+differential product of consecutive decided correlations. With the loops off
+and the NCO 0.5 to 8 kHz off, neither gave a usable S-curve over 8 blocks,
+because the neighbour tails that the centre-third reference leaves add about
+0.25 rad per symbol to the difference. As loops they ran away (tens of kHz).
+
+**Timing from the line at half the symbol rate.** The two indices leave a
+line in the discriminator's magnitude with the period of two symbols. With
+ideal timing it peaks one sample after the centre of the 5/16 symbol, 11% to
+13% above its mean at every rate. Used as the timing error before the lock
+(its gain halving every 1,024 samples from the start, three times, and the
+term held within ``rate / 8``), together with phase codes raised by 4 and
+then by 2 for 2,048 samples each after the lock, the frequency code raised by
+2 before it, and the record flag held until those 4,096 samples were over,
+the 44-block noise-free runs of the five offsets up to 10 kHz gave:
+
+==========  ===========================  ===========================
+Rate        Runs failed before           Runs failed with the change
+==========  ===========================  ===========================
+1.5 Mb/s    37 of 40                     1 of 40
+1.0 Mb/s    34 of 40                     4 of 40
+0.5 Mb/s    36 of 40                     12 of 40
+==========  ===========================  ===========================
+
+A run fails here when it makes errors while flagged or does not acquire. The
+same change broke the lock flag at 6 dB and 1.5 Mb/s (first set in block 60,
+where the engine page allows 30), because the raised frequency code lets the
+NCO wander by tens of kHz in noise. Without that part the 6 dB flag came in
+block 33 and the noise-free failures rose to 2, 7 and 20 of 40. The runs that
+still fail have the timing a third of a symbol off or a false phase lock, and
+the record flag does not see either. At 0.5 Mb/s a block holds only 20.5
+symbols, so the 40 blocks of the tests are 820 symbols for the whole
+acquisition.
+
+**Decision-quality flag.** With the change above, the share of step closes
+whose best state is not the decided successor, taken together with the
+decided correlation per sample over the sample power, did separate a
+noise-free false lock (0.16 to 0.21 and 0.997 to 1.014) from a right lock
+(below 0.03) and from 6 dB (0.23 to 0.33 at 0.69 to 0.90) and 10 dB (0.06 to
+0.24 at 0.85 to 0.97) in 6 runs each. A gate on both would clear the flag of
+a noise-free false lock, but the channel would then need a restart of
+acquisition, and the margin to 10 dB at 1.5 Mb/s (0.974 against 0.997) is
+small. It was not built.
 
 What was not run
 ----------------
 
-No run had noise, a fade, a bit-rate error or another amplitude, and the RTL
-was not run. The false lock at 0.5 Mb/s was traced on one seed only. The two
-decision-quality measures were taken from uncommitted changes to the model,
-two runs each.
+The table of results had no noise, fade, bit-rate error or other amplitude,
+and the RTL was not run. The false lock at 0.5 Mb/s was traced on one seed
+only. The decision-quality measures and every attempt come from uncommitted
+changes to the model, on 6 to 8 runs per figure.
