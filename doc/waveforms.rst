@@ -390,11 +390,11 @@ The engine's detector
 ~~~~~~~~~~~~~~~~~~~~~
 
 The RTL in ``rtl/multih`` implements the 16-state detector of
-``MultihDemodulator``, not the correlative detector. Its model lost, at
-commit 201bc4a (``runs/ber/multih.rst``), 2.66 dB at 1e-3 and 3.52 dB at 1e-4
-with ideal synchronization, and 4.36 dB (1.5 Mb/s) and 4.02 dB (0.5 Mb/s) at
-1e-3 with its loops, where 1e-4 was not reached. Almost no run acquired with a
-100 kHz offset. These runs were not repeated on the later engine model.
+``MultihDemodulator``, not the correlative detector. Its model loses, at
+commit 09b9258 (``runs/ber/multih.rst``), 2.65 dB at 1e-3 and 3.53 dB at 1e-4
+with ideal synchronization, and 4.46 dB (1.5 Mb/s) and 3.85 dB (0.5 Mb/s) at
+1e-3 with its loops, where 1e-4 is not reached. Almost no run acquires with a
+100 kHz offset.
 
 Without noise the detector makes no decision error with ideal
 synchronization, and its loops started in lock track 100 kHz with a 20 kHz/s
