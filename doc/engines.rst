@@ -894,7 +894,9 @@ Lock flag
 ~~~~~~~~~
 
 The record's lock flag is the frequency lock and carrier presence together,
-taken at the end of the block.
+taken at the end of the block. Neither looks at the decisions, so a carrier
+whose loops have settled at a wrong frequency or timing keeps the flag set
+while its bits are wrong (``runs/ber/multih_loops.rst``).
 
 The frequency lock (``locked``) works on the mean discriminator output, which
 the modulation leaves at zero. ``lock_level`` follows the discriminator with a
@@ -1063,7 +1065,7 @@ Word    Bits      Content
 13      33:0      sample before the previous, same layout
 14      23:0      amplitude estimate (mean of abs I + abs Q of the decided
                   correlation)
-14      28:24     normalization shift
+14      27:24     normalization shift
 15      19:0      power estimate (mean of abs I + abs Q of the samples)
 16      23:0      lock level: mean discriminator output, signed, 8 fraction
                   bits

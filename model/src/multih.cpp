@@ -62,7 +62,7 @@ MultihContext MultihState::pack() const {
   for (int k = 0; k < 8; k++) c[4 + k] = static_cast<std::uint64_t>(accumulator[k]) & m24;
   c[12] = ((static_cast<std::uint64_t>(previous_i) & m17) << 17) | (static_cast<std::uint64_t>(previous_q) & m17);
   c[13] = ((static_cast<std::uint64_t>(previous2_i) & m17) << 17) | (static_cast<std::uint64_t>(previous2_q) & m17);
-  c[14] = (amplitude & m24) | static_cast<std::uint64_t>(shift & 31u) << 24;
+  c[14] = (amplitude & m24) | static_cast<std::uint64_t>(shift & 15u) << 24;
   c[15] = power & ((1u << 20) - 1);
   c[16] = static_cast<std::uint64_t>(lock_level) & m24;
   c[17] = (event ? 1u : 0u) | (parity ? 2u : 0u) | (locked ? 4u : 0u) | ((pending & 31u) << 3) |
@@ -93,7 +93,7 @@ MultihState MultihState::unpack(const MultihContext& c) {
   s.previous2_i = static_cast<std::int32_t>(wrap(static_cast<std::int64_t>(c[13] >> 17), 17));
   s.previous2_q = static_cast<std::int32_t>(wrap(static_cast<std::int64_t>(c[13]), 17));
   s.amplitude = static_cast<std::uint32_t>(c[14] & ((1u << 24) - 1));
-  s.shift = static_cast<unsigned>((c[14] >> 24) & 31);
+  s.shift = static_cast<unsigned>((c[14] >> 24) & 15);
   s.power = static_cast<std::uint32_t>(c[15] & ((1u << 20) - 1));
   s.lock_level = static_cast<std::int32_t>(wrap(static_cast<std::int64_t>(c[16]), 24));
   s.event = c[17] & 1;

@@ -160,7 +160,7 @@ void test_context() {
     s.previous2_i = static_cast<std::int32_t>(generator() % (1 << 17)) - (1 << 16);
     s.previous2_q = static_cast<std::int32_t>(generator() % (1 << 17)) - (1 << 16);
     s.amplitude = static_cast<std::uint32_t>(generator() % (1 << 24));
-    s.shift = static_cast<unsigned>(generator() % 32);
+    s.shift = static_cast<unsigned>(generator() % 16);
     s.power = static_cast<std::uint32_t>(generator() % (1 << 20));
     s.lock_level = static_cast<std::int32_t>(generator() % (1 << 24)) - (1 << 23);
     s.event = generator() & 1;

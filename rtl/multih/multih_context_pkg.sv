@@ -25,7 +25,7 @@ package multih_context_pkg;
     logic [16:0]      prev2_i;
     logic [16:0]      prev2_q;
     logic [23:0]      amplitude;
-    logic [4:0]       shift;        // normalization, kept while amplitude >> shift is in [200, 600]
+    logic [3:0]       shift;        // normalization, kept while amplitude >> shift is in [200, 600]
     logic [19:0]      power;
     logic [23:0]      lock_level;
     logic             event_flag;
@@ -92,11 +92,12 @@ package multih_context_pkg;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Correlation normalization: amplitude >> shift lies in [256, 511]
-  function automatic logic [4:0] amplitude_shift(input logic [23:0] amplitude);
+  // Correlation normalization: amplitude >> shift lies in [256, 511], and a
+  // 24-bit amplitude needs at most 15
+  function automatic logic [3:0] amplitude_shift(input logic [23:0] amplitude);
     logic [4:0] m;
     m = msb24(amplitude);
-    return (m > 5'd8) ? m - 5'd8 : 5'd0;
+    return (m > 5'd8) ? 4'(m - 5'd8) : 4'd0;
   endfunction
 
   function automatic state_t acquisition_state();
@@ -143,7 +144,7 @@ package multih_context_pkg;
         7'd3:  w[31:0] = s.timing_integral;
         7'd12: w[33:0] = {s.prev_i, s.prev_q};
         7'd13: w[33:0] = {s.prev2_i, s.prev2_q};
-        7'd14: w[28:0] = {s.shift, s.amplitude};
+        7'd14: w[27:0] = {s.shift, s.amplitude};
         7'd15: w[19:0] = s.power;
         7'd16: w[23:0] = s.lock_level;
         7'd17: w[28:0] = {s.presence, s.present, s.spacing, s.hunt, r.test_class, r.phase_class, s.pending, s.locked,
@@ -169,7 +170,7 @@ package multih_context_pkg;
         7'd3:  s.timing_integral = w[31:0];
         7'd12: {s.prev_i, s.prev_q}   = w[33:0];
         7'd13: {s.prev2_i, s.prev2_q} = w[33:0];
-        7'd14: {s.shift, s.amplitude} = w[28:0];
+        7'd14: {s.shift, s.amplitude} = w[27:0];
         7'd15: s.power      = w[19:0];
         7'd16: s.lock_level = w[23:0];
         7'd17: begin

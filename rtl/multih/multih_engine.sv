@@ -242,7 +242,7 @@ module multih_engine
   always_ff @(posedge clk) begin
     c0_in_i <= rd_data[35:20];
     c0_in_q <= rd_data[19:4];
-    for (int k = 0; k < 8; k++) c0_shifted[k] <= narrow11($signed(p1.st.acc[k]), p1.st.shift);
+    for (int k = 0; k < 8; k++) c0_shifted[k] <= narrow11($signed(p1.st.acc[k]), {1'b0, p1.st.shift});
     c0_power_msb  <= msb24({4'd0, p1.st.power});
     c0_step_close <= p1.valid && p1.st.event_flag && (p1.st.spacing == 2'(STEP_SPACING));
     c0_result     <= result[slot1];
@@ -525,7 +525,7 @@ module multih_engine
   logic [31:0]                   c5_phase_step, c5_phase_integral, c5_timing_step, c5_timing_integral;
   logic signed [34:0]            c5_base_step;   // rate plus timing integrator
   logic [23:0]                   c5_amplitude;
-  logic [39:0]                   c5_level_floor, c5_level_ceiling;   // 200 and 601 times 2^shift
+  logic [24:0]                   c5_level_floor, c5_level_ceiling;   // 200 and 601 times 2^shift
   logic [19:0]                   c5_power;
   logic signed [16:0]            c5_ui, c5_uq;
   logic                          c5_locked;
@@ -559,8 +559,8 @@ module multih_engine
     c5_base_step       <= $signed({3'b0, p3.rate}) + $signed(35'($signed(p3.st.timing_integral)));
     c5_room_up         <= $signed({14'd0, p3.rate[31:12]}) - $signed(34'($signed(p3.st.timing_integral)));
     c5_room_down       <= -$signed({14'd0, p3.rate[31:12]}) - $signed(34'($signed(p3.st.timing_integral)));
-    c5_level_floor     <= 40'd200 << p3.st.shift;
-    c5_level_ceiling   <= 40'd601 << p3.st.shift;
+    c5_level_floor     <= 25'd200 << p3.st.shift;
+    c5_level_ceiling   <= 25'd601 << p3.st.shift;
     c5_phase_step      <= gain_place(32'($signed(c4_quadrature) * $signed({1'b0, c4_factor[0]})), c4_high[0]);
     c5_phase_integral  <= gain_place(32'($signed(c4_quadrature) * $signed({1'b0, c4_factor[1]})), c4_high[1]);
     c5_timing_step     <= gain_place(32'(c4_timing_error * $signed({1'b0, c4_factor[2]})), c4_high[2]);
@@ -623,7 +623,7 @@ module multih_engine
     else                       c6_step <= step[31:0];
     c6_amplitude  <= symbol ? c5_amplitude : p4.st.amplitude;
     c6_amplitude_msb <= msb24(c5_amplitude);
-    c6_shift_kept <= ({16'd0, c5_amplitude} >= c5_level_floor) && ({16'd0, c5_amplitude} < c5_level_ceiling);
+    c6_shift_kept <= ({1'b0, c5_amplitude} >= c5_level_floor) && ({1'b0, c5_amplitude} < c5_level_ceiling);
     c6_power      <= c5_power;
     c6_ui         <= c5_ui;
     c6_uq         <= c5_uq;
@@ -661,7 +661,7 @@ module multih_engine
       // The shift is kept while the level stays in [200, 600], so an
       // amplitude near a power of two does not flip it from symbol to symbol.
       // Otherwise amplitude_shift, from the msb found a clock earlier.
-      if (p4.st.event_flag && !c6_shift_kept) s.shift = (c6_amplitude_msb > 5'd8) ? c6_amplitude_msb - 5'd8 : 5'd0;
+      if (p4.st.event_flag && !c6_shift_kept) s.shift = (c6_amplitude_msb > 5'd8) ? 4'(c6_amplitude_msb - 5'd8) : 4'd0;
       s.power      = c6_power;
       s.prev2_i    = p4.st.prev_i;
       s.prev2_q    = p4.st.prev_q;

@@ -59,7 +59,7 @@ struct MultihState {
   std::int32_t previous2_i = 0;
   std::int32_t previous2_q = 0;
   std::uint32_t amplitude = 0;                 // 24 bits
-  unsigned shift = 0;                          // normalization, kept while amplitude >> shift is in [200, 600]
+  unsigned shift = 0;                          // normalization (0 to 15), kept while amplitude >> shift is in [200, 600]
   std::uint32_t power = 0;                     // 20 bits
   std::int32_t lock_level = 0;                 // mean frequency error, 24 bits, 8 fraction bits
   bool event = false;
