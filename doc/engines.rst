@@ -1116,20 +1116,20 @@ Resources and timing
 static``). A LUT equivalent counts a CCU2C as two LUTs and a TRELLIS_DPR16X4
 as four.
 
-==================  =================  =================  =================  ==========
-Item                73ca32b            d3915f7            fab1ff6            Estimate
-==================  =================  =================  =================  ==========
-LUT4                11,913             11,794             11,754
-CCU2C               2,702              2,712              2,714
-TRELLIS_DPR16X4     218                218                218
-LUT equivalents     18,189             18,090             18,054             7,500 LUTs
-LUT sites (COMB)    19,953             19,864             19,824
-Flip-flops          9,677              9,458              9,468
-DP16KD (EBR)        38                 38                 38                 10
-MULT18X18D          37                 37                 37                 16
-Fmax, seeds 1 to 4  81.9, 89.6, 93.0,  78.0, 77.8, 82.6,  95.7, 98.7, 87.6,  100 MHz
-                    77.9 MHz           81.0 MHz           90.0 MHz
-==================  =================  =================  =================  ==========
+==================  =================  =================  =================  =================  ==========
+Item                73ca32b            d3915f7            fab1ff6            27e2216            Estimate
+==================  =================  =================  =================  =================  ==========
+LUT4                11,913             11,794             11,754             11,773
+CCU2C               2,702              2,712              2,714              2,722
+TRELLIS_DPR16X4     218                218                218                218
+LUT equivalents     18,189             18,090             18,054             18,089             7,500 LUTs
+LUT sites (COMB)    19,953             19,864             19,824             19,855
+Flip-flops          9,677              9,458              9,468              9,501
+DP16KD (EBR)        38                 38                 38                 38                 10
+MULT18X18D          37                 37                 37                 37                 16
+Fmax, seeds 1 to 4  81.9, 89.6, 93.0,  78.0, 77.8, 82.6,  95.7, 98.7, 87.6,  93.0, 93.0, 97.4,  100 MHz
+                    77.9 MHz           81.0 MHz           90.0 MHz           92.5 MHz
+==================  =================  =================  =================  =================  ==========
 
 The fab1ff6 engine is that of ff61d9c. At 73ca32b the trellis unit's controls
 had four registered copies each, which d3915f7 takes out again because area
@@ -1145,6 +1145,14 @@ symbol decision to the selected values (``c3_in_phase`` to ``c4_raw``,
 all eight clocks of a sample. It is mostly routing, so it needs fewer decided
 bits in clock 4 or a closer placement. At 3e53a32 the engine reached 63.9 to
 71.6 MHz on the same four seeds.
+
+27e2216 keeps the normalization shift in 4 bits (see Normalization). The same
+commands at 83f31f4, the engine before it, gave 18,100 LUT equivalents, 19,866
+LUT sites and 87.1, 94.2, 93.8 and 85.7 MHz, so the spread between runs of
+one engine is larger than the change. At 27e2216 the worst path of seeds 1
+and 3 is the one above, that of seed 2 runs from the ring phase to the reset
+of the record count, and that of seed 4 from the ring state to the normalized
+correlators of clock 0.
 
 The engine is more than twice its estimate of 7,500 LUTs. Nothing is cut or
 padded to meet the estimate. Synthesized alone at 73ca32b, the trellis unit takes 7,385
@@ -1177,6 +1185,7 @@ bc18803, timing steps, stage registers unenabled   11,724  2,702  218      18,00
 73ca32b, trellis control copies                    11,913  2,702  218      18,189  9,677   38   37
 d3915f7, trellis control copies taken out          11,794  2,712  218      18,090  9,458   38   37
 ff61d9c, registered grant, one-hot decision        11,754  2,714  218      18,054  9,468   38   37
+27e2216, normalization shift kept, 4 bits          11,773  2,722  218      18,089  9,501   38   37
 =================================================  ======  =====  =======  ======  ======  ===  ====
 
 The timing steps between 7ceed24 and bc18803 are the lane-write, result,
