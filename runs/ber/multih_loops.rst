@@ -119,32 +119,42 @@ because the neighbour tails that the centre-third reference leaves add about
 **Timing from the line at half the symbol rate.** The two indices leave a
 line in the discriminator's magnitude with the period of two symbols. With
 ideal timing it peaks one sample after the centre of the 5/16 symbol, 11% to
-13% above its mean at every rate. Used as the timing error before the lock
-(its gain halving every 1,024 samples from the start, three times, and the
-term held within ``rate / 8``), together with phase codes raised by 4 and
-then by 2 for 2,048 samples each after the lock, the frequency code raised by
-2 before it, and the record flag held until those 4,096 samples were over,
-the 44-block noise-free runs of the five offsets up to 10 kHz gave:
+13% above its mean at every rate, so it gives both the timing and which
+symbols are 5/16. We used it as the timing error until 1,024 samples after
+the lock (its gain halving every 1,024 samples from the start, three times,
+and the term held within ``rate / 8``), raised the phase codes by 4 and then
+by 2 after the lock, raised the frequency code before it, and held the record
+flag until the wider phase loop was over. The 44-block noise-free runs of the
+five offsets up to 10 kHz, 8 per offset and rate, gave:
 
-==========  ===========================  ===========================
-Rate        Runs failed before           Runs failed with the change
-==========  ===========================  ===========================
-1.5 Mb/s    37 of 40                     1 of 40
-1.0 Mb/s    34 of 40                     4 of 40
-0.5 Mb/s    36 of 40                     12 of 40
-==========  ===========================  ===========================
+======================================  ========  ========  ========
+Runs failed of 40                       1.5 Mb/s  1.0 Mb/s  0.5 Mb/s
+======================================  ========  ========  ========
+Before                                  37        34        36
+Codes +4 and +2 for 2,048 samples       1         4         12
+each, frequency code +2
+Codes +4 to 1,536 and +2 to 3,072       0         5         19
+samples, frequency code +1
+======================================  ========  ========  ========
 
 A run fails here when it makes errors while flagged or does not acquire. The
-same change broke the lock flag at 6 dB and 1.5 Mb/s (first set in block 60,
-where the engine page allows 30), because the raised frequency code lets the
-NCO wander by tens of kHz in noise. Without that part the 6 dB flag came in
-block 33 and the noise-free failures rose to 2, 7 and 20 of 40. The runs that
-still fail have the timing a third of a symbol off or a false phase lock, and
-the record flag does not see either. At 0.5 Mb/s a block holds only 20.5
-symbols, so the 40 blocks of the tests are 820 symbols for the whole
-acquisition.
+first variant broke the lock flag at 6 dB and 1.5 Mb/s (first set in block
+60, where the engine page allows 30), because the raised frequency code lets
+the NCO wander by tens of kHz in noise. The second kept every lock-flag limit
+of the model test (6 dB flag in blocks 28 and 24) and passed the 1.5 Mb/s
+burst at 100 kHz with its ramp. It is still short of the rule, and less so
+than the table says: these runs start with up to two symbols of silence, and
+with the burst already running at the first sample 7 of 40 runs at 1.5 Mb/s
+and -4.4 kHz failed, and over 40 seeds 29 of 40 at 0.5 Mb/s and +8.9 kHz. In
+the failures the timing is a sixth of a symbol or more off when the wider
+phase loop starts, and that loop then settles on a false lock up to 16 kHz
+away, with the record flag set. An RTL version of the second variant matched
+the model on the bench's directed and lock cases, but all four carriers of
+the sent-bits case still failed, so neither model nor RTL was kept. At
+0.5 Mb/s a block holds only 20.5 symbols, so the 40 blocks of the tests are
+820 symbols for the whole acquisition.
 
-**Decision-quality flag.** With the change above, the share of step closes
+**Decision-quality flag.** With the first variant, the share of step closes
 whose best state is not the decided successor, taken together with the
 decided correlation per sample over the sample power, did separate a
 noise-free false lock (0.16 to 0.21 and 0.997 to 1.014) from a right lock
