@@ -1,4 +1,4 @@
-// Multi-h CPM demodulator model tests: context, acquisition, decisions, time stamps, gap and flush, skip closes, lock flag
+// Multi-h CPM demodulator model tests: context, acquisition, decisions, time stamps, gap and flush, skip closes, lock flag, sent bits
 #include "tlmrx/modulators.hpp"
 #include "tlmrx/multih.hpp"
 
@@ -36,6 +36,7 @@ struct Run {
   std::vector<MultihContext> contexts;
   std::vector<std::vector<std::uint64_t>> records;
   std::vector<std::uint32_t> spread;       // largest modulo metric spread after each block
+  std::vector<unsigned> shift;             // normalization shift after each block
   Modulator* modulator = nullptr;
 };
 
@@ -52,13 +53,13 @@ std::uint32_t metric_spread(const MultihState& s) {
 
 // Noisy burst through the model in blocks of 256 samples
 Run run(double bit_rate, double offset, double ebn0_db, int blocks, unsigned seed, int gap_block = -1,
-        double doppler = 0.0, const std::vector<FadePoint>& fade = {}, double timing = 0.37) {
+        double doppler = 0.0, const std::vector<FadePoint>& fade = {}, double timing = 0.37, double amplitude = 5000.0) {
   Run r;
   std::mt19937_64 generator(seed);
   r.sent.resize(static_cast<std::size_t>(bit_rate / kSampleRate * 256 * blocks) + 64);
   for (auto& b : r.sent) b = generator() & 1;
   Impairments imp;
-  imp.amplitude = 5000.0;
+  imp.amplitude = amplitude;
   imp.carrier_offset = offset;
   imp.carrier_phase = 1.0;
   imp.timing_offset = timing / bit_rate;
@@ -105,6 +106,7 @@ Run run(double bit_rate, double offset, double ebn0_db, int blocks, unsigned see
     r.contexts.push_back(next);
     r.records.push_back(record);
     r.spread.push_back(metric_spread(MultihState::unpack(next)));
+    r.shift.push_back(demodulator.state().shift);
   }
   return r;
 }
@@ -158,6 +160,7 @@ void test_context() {
     s.previous2_i = static_cast<std::int32_t>(generator() % (1 << 17)) - (1 << 16);
     s.previous2_q = static_cast<std::int32_t>(generator() % (1 << 17)) - (1 << 16);
     s.amplitude = static_cast<std::uint32_t>(generator() % (1 << 24));
+    s.shift = static_cast<unsigned>(generator() % 16);
     s.power = static_cast<std::uint32_t>(generator() % (1 << 20));
     s.lock_level = static_cast<std::int32_t>(generator() % (1 << 24)) - (1 << 23);
     s.event = generator() & 1;
@@ -411,6 +414,51 @@ void test_skips() {
 }
 
 
+// Noise-free carrier: from 256 bits after acquisition (the first of four
+// records in a row with the lock flag) every bit must equal the sent bit
+// while the flag stays set
+void test_transmitted(double bit_rate, double offset, double amplitude, unsigned seed) {
+  char name[96];
+  const Run r = run(bit_rate, offset, 100.0, 44, seed, -1, 0.0, {}, 0.37 + 0.29 * seed, amplitude);
+  long acquisition = -1;
+  for (std::size_t b = 0; b + 3 < r.locked.size() && acquisition < 0; b++) {
+    if (r.locked[b] && r.locked[b + 1] && r.locked[b + 2] && r.locked[b + 3]) acquisition = static_cast<long>(b);
+  }
+  long wrong = -1;
+  long checked = 0;
+  if (acquisition >= 0) {
+    const long from = r.first_index[static_cast<std::size_t>(acquisition)] + 256;
+    long offset_bits = 0;
+    align(r, from, 600, offset_bits);
+    wrong = 0;
+    for (std::size_t b = static_cast<std::size_t>(acquisition); b < r.locked.size() && r.locked[b]; b++) {
+      const long end = b + 1 < r.locked.size() ? r.first_index[b + 1] : static_cast<long>(r.got.size());
+      for (long k = std::max(from, r.first_index[b]); k < end; k++) {
+        const long j = k + offset_bits;
+        wrong += (j < 0 || j >= static_cast<long>(r.sent.size())) ? 1
+                                                                  : r.got[static_cast<std::size_t>(k)] != r.sent[static_cast<std::size_t>(j)];
+        checked++;
+      }
+    }
+  }
+  std::snprintf(name, sizeof name, "%.1f Mb/s %+.1f kHz no noise: wrong bits while flagged (of %ld)", bit_rate / 1e6,
+                offset / 1e3, checked);
+  check(acquisition >= 0 && checked >= 1000 && wrong == 0, name, static_cast<double>(wrong), 0);
+  delete r.modulator;
+}
+
+// An amplitude estimate across a power of two (1,024 at 200 LSB and
+// 1.5 Mb/s) keeps its normalization shift
+void test_shift_kept() {
+  const Run r = run(1.5e6, 0.0, 100.0, 44, 41, -1, 0.0, {}, 0.37, 200.0);
+  long changes = 0;
+  for (std::size_t b = 11; b < r.shift.size(); b++) changes += r.shift[b] != r.shift[b - 1];
+  const MultihState s = MultihState::unpack(r.contexts.back());
+  check(changes == 0 && s.amplitude > 900 && s.amplitude < 1200,
+        "estimate near 1,024: block ends with a changed shift, blocks 10 to 43", static_cast<double>(changes), 0);
+  delete r.modulator;
+}
+
 // Record lock flag: set only with a carrier, lost in a fade and regained
 // after it. A block lasts 81.92 us.
 void test_lock_flag() {
@@ -488,6 +536,13 @@ int main() {
   test_acquisition(1.5e6, 31);
   test_acquisition(0.5e6, 32);
   test_lock_flag();
+  test_shift_kept();
+  test_transmitted(1.5e6, -4.4e3, 482.0, 1);
+  test_transmitted(1.5e6, 10e3, 482.0, 2);
+  test_transmitted(1.0e6, 2.3e3, 482.0, 3);
+  test_transmitted(1.0e6, -8.9e3, 482.0, 4);
+  test_transmitted(0.5e6, 8.9e3, 482.0, 5);
+  test_transmitted(0.5e6, -2.3e3, 482.0, 6);
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed == 0 ? 0 : 1;
 }
