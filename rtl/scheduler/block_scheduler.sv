@@ -7,7 +7,8 @@
 // first waits for a copy port to move it into the engine's sample cache, and
 // its descriptor and context load go out once the copy is complete. A channel
 // has one block in flight, from dispatch until its store is acknowledged, or
-// until ctx_cancel if that store had begun.
+// until ctx_cancel if that store had begun. After a stop, restart_hold keeps
+// dsp_rst up until every block of the stopped stream has been copied.
 module block_scheduler
   import tlmrx_pkg::*;
 #(
@@ -85,10 +86,15 @@ module block_scheduler
   output logic [2:0]  cfg_change_regs,
   output logic [1:0]  cfg_change_control,
   output logic [31:0] cfg_change_rate,
-  output logic [31:0] cfg_change_loop
+  output logic [31:0] cfg_change_loop,
+
+  // Keeps dsp_rst asserted after a stop
+  output logic        restart_hold
 );
 
   localparam int HOLDOFF = 3;
+  // Longest restart hold for blocks that can't be dispatched, 218 us
+  localparam int RESTART_HOLD_LIMIT = 16383;
 
   typedef struct packed {
     logic [1:0]  epoch;
@@ -244,7 +250,7 @@ module block_scheduler
   logic [31:0]  start_long_b;
   logic [2:0]   dirty_b;
   logic         raced_b;
-  logic         lost_b;
+  logic         lost_b, owed_b;
   logic         busy_b, ctx_valid_b, wave_active_b;
   logic         flush_b, wave_use_b;
   logic         copy_late_b;
@@ -271,6 +277,7 @@ module block_scheduler
     copy_late_b  <= copy_late_a;
     raced_b      <= raced_a || (rb_write_settings && rb_chan == chan_a);
     lost_b       <= lost_a;
+    owed_b       <= stopped_view_a && !empty_a;
     // A flag can change between here and stage B only by an acknowledgment,
     // which finds the channel busy, or by ctx_cancel, which holds dispatch
     busy_b        <= busy[chan_a];
@@ -895,6 +902,48 @@ module block_scheduler
     store_offered = '0;
     for (int e = 0; e < READ_PORTS; e++)
       if (st_valid[e]) store_offered[st_chan[e]] = 1'b1;
+  end
+
+  // Restart hold
+  // The hold rises at the stop, before the scan has seen the blocks it
+  // protects, and falls after a clean scan pass with no copy outstanding. A
+  // block that no engine takes holds it for RESTART_HOLD_LIMIT clocks at most
+  // and is then lost at a restart from frame 0.
+  localparam int CLEAN_PASS = NUM_CHANNELS + 4;
+
+  logic               running_q;
+  logic [5:0]         clean_count;
+  logic [13:0]        hold_clocks;
+  logic [ENTRIES-1:0] copy_pending;
+
+  always_ff @(posedge eng_clk) begin
+    if (eng_rst) begin
+      running_q    <= 1'b0;
+      restart_hold <= 1'b0;
+      copy_pending <= '0;
+    end else begin
+      running_q <= stream_running;
+
+      if (flag_dispatch) copy_pending[flag_entry] <= 1'b1;
+      for (int p = 0; p < COPY_PORTS; p++)
+        if (done_q[p]) copy_pending[done_entry_q[p]] <= 1'b0;
+
+      if (stream_running) begin
+        restart_hold <= 1'b0;
+      end else if (running_q) begin
+        restart_hold <= 1'b1;
+        clean_count  <= '0;
+        hold_clocks  <= '0;
+      end else if (restart_hold) begin
+        if (hold_clocks != 14'(RESTART_HOLD_LIMIT)) hold_clocks <= hold_clocks + 14'd1;
+
+        if (owed_b && !do_skip && !do_drop)    clean_count <= '0;
+        else if (clean_count != 6'(CLEAN_PASS)) clean_count <= clean_count + 6'd1;
+
+        if ((clean_count == 6'(CLEAN_PASS) || hold_clocks == 14'(RESTART_HOLD_LIMIT)) && copy_pending == '0)
+          restart_hold <= 1'b0;
+      end
+    end
   end
 
   // Totals

@@ -30,6 +30,7 @@ module buffer_scheduler
   output logic [31:0] reseed_frame,
   output logic [31:0] frame_seed,
   output logic        stream_running,
+  output logic        restart_hold,
 
   // Engine read ports
   input  logic [READ_PORTS-1:0]      rd_en,
@@ -136,7 +137,8 @@ module buffer_scheduler
     .st_ack_valid, .st_ack_chan, .ctx_cancel,
     .rb_req, .rb_we, .rb_addr, .rb_wdata, .rb_ack, .rb_rdata, .rb_err,
     .cfg_change_valid, .cfg_change_frame, .cfg_change_epoch, .cfg_change_chan, .cfg_change_regs,
-    .cfg_change_control, .cfg_change_rate, .cfg_change_loop
+    .cfg_change_control, .cfg_change_rate, .cfg_change_loop,
+    .restart_hold
   );
 
 endmodule

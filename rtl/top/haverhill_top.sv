@@ -66,11 +66,13 @@ module haverhill_top
   logic pll_locked_reg;
   logic adc_lost;
   logic dsp_replay_hold;
+  logic restart_hold;
   logic reply_sent;
 
   reset_ctrl u_reset (
     .osc_clk(osc_25m), .pll_lock(pll_locked),
     .reg_clk(reg_clk), .reset_request(reset_request), .adc_hold(adc_lost), .dsp_extend(dsp_replay_hold),
+    .restart_hold(restart_hold),
     .clk125(clk125), .regreq_done(regreq_done), .reset_write_done(reset_write_done), .reply_sent(reply_sent),
     .dsp_clk(dsp_clk), .eng_clk(eng_clk), .rx_clk(rx_clk),
     .dsp_rst(dsp_rst), .eng_rst(eng_rst), .clk125_rst(clk125_rst), .rx_rst(rx_rst), .reg_rst(reg_rst),
@@ -317,7 +319,7 @@ module haverhill_top
     .ch_valid(ch_valid), .ch_first(ch_first), .ch_chan(ch_chan), .ch_i(ch_i), .ch_q(ch_q),
     .ch_ovf(ch_ovf), .ch_or(ch_or), .ch_frame(ch_frame), .wr_frames_done(wr_frames_done),
     .adc_lost(adc_lost_eng), .rtc_eng(rtc_eng), .reseed_frame(reseed_frame), .frame_seed(frame_seed),
-    .stream_running(stream_running),
+    .stream_running(stream_running), .restart_hold(restart_hold),
     .rd_en(rd_en), .rd_chan(rd_chan), .rd_addr(rd_addr), .rd_data(rd_data),
     .slot_free(slot_free), .disp_valid(disp_valid), .disp_slot(disp_slot), .disp_desc(disp_desc),
     .st_valid(st_valid), .st_ready(st_ready), .st_chan(st_chan),

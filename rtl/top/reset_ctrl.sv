@@ -23,6 +23,7 @@ module reset_ctrl #(
   input  logic [5:0] reset_request,
   input  logic       adc_hold,
   input  logic       dsp_extend,
+  input  logic       restart_hold,
 
   input  logic       clk125,
   input  logic       regreq_done,
@@ -142,6 +143,10 @@ module reset_ctrl #(
 
   sync_bit u_replay_sync (.clk(osc_clk), .rst(por_osc), .d(dsp_extend), .q(replay_osc));
 
+  logic restart_osc;
+
+  sync_bit u_restart_sync (.clk(osc_clk), .rst(por_osc), .d(restart_hold), .q(restart_osc));
+
   // Deferred requests wait for the answer to leave
   logic [5:0]  armed;
   logic [$clog2(REPLY_TIMEOUT+1)-1:0] reply_wait;
@@ -209,14 +214,16 @@ module reset_ctrl #(
   // Reset levels
   // They come up asserted from configuration, so no PLL clock that runs before
   // the first oscillator edge can shift a reset out.
-  // The settings replay can only keep a dsp_clk reset up, never raise one.
+  // The settings replay and the scheduler's restart hold can only keep a
+  // dsp_clk reset up, never raise one.
   /* verilator lint_off PROCASSINIT */
   logic [4:0] hold_level = '1;
   logic       por_level  = 1'b1;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge osc_clk) begin
-    hold_level[DSP]  <= !system_ok || active[DSP] || hold_osc || (replay_osc && hold_level[DSP]);
+    hold_level[DSP]  <= !system_ok || active[DSP] || hold_osc ||
+                        ((replay_osc || restart_osc) && hold_level[DSP]);
     hold_level[ENG]  <= !system_ok || active[ENG];
     hold_level[C125] <= !system_ok || active[C125];
     hold_level[RX]   <= !system_ok || active[RX];

@@ -76,6 +76,11 @@ plant no_reseed_after_reset_stop tests/cases/sched_reset_then_loss.txt \
 plant count_cleared_at_once tests/cases/sched_dsp_reset_wrap.txt \
   's/assign count_clear = reset_delay\[5\];/assign count_clear = dsp_rst;/' rtl/buffers/chan_buffers.sv \
   || failures=$((failures+1))
+plant restart_not_held tests/cases/sched_dsp_reset.txt \
+  's/        restart_hold <= 1.b1;/        restart_hold <= 1'"'"'b0;/' || failures=$((failures+1))
+plant restart_before_copies tests/cases/sched_dsp_reset.txt \
+  's/ || hold_clocks == 14.(RESTART_HOLD_LIMIT)) \&\& copy_pending == .0)/ || hold_clocks == 14'"'"'(RESTART_HOLD_LIMIT)))/' \
+  || failures=$((failures+1))
 
 echo "planted scheduler faults: $failures not caught"
 [ $failures -eq 0 ]

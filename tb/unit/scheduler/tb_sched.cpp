@@ -97,6 +97,7 @@ class Bench {
   void clock_loss(double off_us, int qualify_cycles);
   void dsp_reset();
   void dsp_reset_then_loss(double off_us);
+  uint64_t wait_restart_hold();
   void eng_reset();
   void stress(int events, unsigned seed);
   void run_frames(uint64_t frames);
@@ -164,6 +165,7 @@ class Bench {
   uint64_t cancels_seen_ = 0;
   uint64_t cancels_at_arm_ = 0;
   uint64_t flushes_ = 0;
+  uint64_t gap_blocks_ = 0;
   uint64_t closed_issues_ = 0;
   double pin_error_min_ = 1e9, pin_error_max_ = -1e9;
   // Write side's count when dsp_rst rose, checked against the reader's stop
@@ -171,6 +173,10 @@ class Bench {
   uint64_t stops_checked_ = 0;
   bool tolerate_late_ = false;
   bool tolerate_overwrite_ = false;
+  // Longest dsp_rst, rise to release, and the longest restart hold after a
+  // loss's own release was due
+  uint64_t reset_ps_max_ = 0;
+  uint64_t loss_hold_ps_max_ = 0;
   uint64_t last_time_[kBlockChannels] = {};
   uint64_t last_start_[kBlockChannels] = {};
   bool have_time_[kBlockChannels] = {};
@@ -489,6 +495,7 @@ void Bench::on_descriptor(const Descriptor& d) {
       fail("channel %d settings %08x %08x, model %08x %08x", c, d.rate, d.loop,
            decision.settings.rate, decision.settings.loop);
     if (d.flush) flushes_++;
+    if (d.gap) gap_blocks_++;
     if (d.flush != decision.flush)
       fail("channel %d block at %" PRIu64 " flush %d, model %d", c, block.start, d.flush, decision.flush);
     if ((d.engine >= 3 ? 1 : 0) != decision.settings.waveform)
@@ -580,6 +587,7 @@ void Bench::clock_loss(double off_us, int qualify_cycles) {
   dsp_running_ = true;
   uint64_t target = now_ + qualify_cycles * kDspPeriod;
   run_until(target);
+  loss_hold_ps_max_ = std::max(loss_hold_ps_max_, wait_restart_hold());
   uint64_t seed = top_->frame_seed;
   uint64_t stop_count = top_->reader_count;
   if (top_->stream_running || seed != restart_frame_after(stop_count) || top_->reseed_frame != seed)
@@ -592,12 +600,27 @@ void Bench::clock_loss(double off_us, int qualify_cycles) {
   top_->dsp_rst = 0;
 }
 
+// The reset controller keeps dsp_rst up while the scheduler's restart hold
+// is high, and sees it fall through its oscillator synchronizer. Returns the
+// time the release was put off.
+uint64_t Bench::wait_restart_hold() {
+  uint64_t due = now_;
+  uint64_t limit = now_ + 1000000000ull;
+  while (top_->restart_hold && now_ < limit) edge();
+  if (top_->restart_hold) fail("restart hold still up 1 ms after dsp_rst could have fallen");
+  if (now_ > due) run_until(now_ + 160000);
+  return now_ - due;
+}
+
 // The register pulse is 64 oscillator clocks (2.56 us)
 void Bench::dsp_reset() {
   streaming_ = false;
   top_->dsp_rst = 1;
   reset_frames_done_ = top_->wr_frames_done;
+  uint64_t risen = now_;
   for (int i = 0; i < 256; i++) { uint64_t t = next_dsp_; run_until(t); }
+  wait_restart_hold();
+  reset_ps_max_ = std::max(reset_ps_max_, now_ - risen);
   if (top_->frame_seed != 0) fail("frame seed %u after a dsp_clk reset, expected 0", top_->frame_seed);
   frame_base_ = top_->frame_seed;
   sample_ = 0;
@@ -622,6 +645,7 @@ void Bench::dsp_reset_then_loss(double off_us) {
   next_dsp_ = now_ + kDspPeriod;
   dsp_running_ = true;
   run_until(now_ + 300 * kDspPeriod);
+  loss_hold_ps_max_ = std::max(loss_hold_ps_max_, wait_restart_hold());
   uint64_t seed = top_->frame_seed;
   if (seed != restart_frame_after(top_->reader_count))
     fail("frame seed %" PRIu64 " after a loss during a reset, expected %" PRIu64, seed,
@@ -726,6 +750,7 @@ uint32_t Bench::counter(const std::string& name) {
   }
   if (name == "busy_waits") return top_->busy_waits;
   if (name == "flushes") return static_cast<uint32_t>(flushes_);
+  if (name == "gap_blocks") return static_cast<uint32_t>(gap_blocks_);
   // Every late block counted in its channel as well as in the total
   if (name == "channel_late_sum" || name == "late_mismatch") {
     uint32_t sum = 0;
@@ -735,6 +760,8 @@ uint32_t Bench::counter(const std::string& name) {
     return sum > total ? sum - total : total - sum;
   }
   if (name == "closed_issues") return static_cast<uint32_t>(closed_issues_);
+  if (name == "reset_us_max") return static_cast<uint32_t>(reset_ps_max_ / 1000000);
+  if (name == "loss_hold_us_max") return static_cast<uint32_t>(loss_hold_ps_max_ / 1000000);
   if (name == "stops_checked") return static_cast<uint32_t>(stops_checked_);
   if (name == "early_reads") return top_->early_reads;
   // Copy-port load since the last mark, words per 1000 clocks
@@ -916,6 +943,9 @@ int Bench::run(const std::string& path) {
               " blocks read back, %" PRIu64 " late, %" PRIu64 " overwritten, %" PRIu64
               " lost at a restart from 0, %" PRIu64 " untimed\n",
               name_.c_str(), descriptors_, compared_, engine_blocks_, late_seen_, overwritten_, lost_old_, untimed_);
+  if (reset_ps_max_ > 0)
+    std::printf("%s: longest dsp_rst %.2f us, longest restart hold past a loss's release %.2f us\n", name_.c_str(),
+                reset_ps_max_ / 1e6, loss_hold_ps_max_ / 1e6);
   if (pin_error_max_ >= pin_error_min_)
     std::printf("%s: descriptor time against the pin time %+.2f to %+.2f ticks, %" PRIu64 " flushes, %" PRIu64
                 " stops checked\n", name_.c_str(), pin_error_min_, pin_error_max_, flushes_, stops_checked_);

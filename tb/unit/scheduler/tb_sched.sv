@@ -21,6 +21,7 @@ module tb_sched
   output logic [31:0] reseed_frame,
   output logic [31:0] frame_seed,
   output logic        stream_running,
+  output logic        restart_hold,
   output logic [11:0] wr_frames_done,
 
   input  logic        rb_req,
@@ -112,7 +113,7 @@ module tb_sched
     .dsp_clk, .dsp_rst, .eng_clk, .eng_rst, .eng_rst_sched(eng_rst), .eng_rst_flags(eng_rst),
     .ch_valid, .ch_first, .ch_chan, .ch_i, .ch_q, .ch_ovf, .ch_or, .ch_frame,
     .wr_frames_done,
-    .adc_lost, .rtc_eng, .reseed_frame, .frame_seed, .stream_running,
+    .adc_lost, .rtc_eng, .reseed_frame, .frame_seed, .stream_running, .restart_hold,
     .rd_en, .rd_chan, .rd_addr, .rd_data,
     .slot_free, .disp_valid, .disp_slot, .disp_desc,
     .st_valid, .st_ready, .st_chan,

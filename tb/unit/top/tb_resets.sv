@@ -169,10 +169,13 @@ module tb_resets;
   logic       por_hold, cfg_reset_reg;
   logic       pll_locked_reg, adc_lost, reply_sent;
   logic       dsp_replay_hold;
+  logic       restart_hold;
+
+  initial restart_hold = 1'b0;
 
   reset_ctrl u_reset (
     .osc_clk(osc_25m), .pll_lock(pll_locked),
-    .reg_clk, .reset_request, .adc_hold(adc_lost), .dsp_extend(dsp_replay_hold),
+    .reg_clk, .reset_request, .adc_hold(adc_lost), .dsp_extend(dsp_replay_hold), .restart_hold,
     .clk125, .regreq_done, .reset_write_done, .reply_sent,
     .dsp_clk, .eng_clk, .rx_clk(rgmii_rxc),
     .dsp_rst, .eng_rst, .clk125_rst, .rx_rst, .reg_rst, .por_rst_125, .por_rst_reg, .phy_rst_n, .cfg_rst,
@@ -588,6 +591,29 @@ module tb_resets;
       expect_read(16'h1000 + 16'd32 * 3, 32'h1234, "EQ_I of channel 3 through the dsp_clk reset");
       $display("dsp_clk reset with one settings write: released %0.2f us after it began",
                ($realtime - written_reset) / 1us);
+    end
+
+    // Restart hold: the scheduler's hold keeps a register-driven dsp_clk
+    // reset up until it falls, and a hold on its own starts no reset
+    begin
+      realtime lowered;
+      @(posedge eng_clk) restart_hold <= 1'b1;
+      #10us;
+      check(!dsp_rst, "a restart hold alone starts no dsp_clk reset");
+      @(posedge eng_clk) restart_hold <= 1'b0;
+      @(posedge clk125);
+      access(1'b1, 16'h0002, 32'd1 << DSP, st, rd);
+      wait (dsp_rst);
+      #300ns;
+      @(posedge eng_clk) restart_hold <= 1'b1;
+      #40us;
+      check(dsp_rst, "dsp_clk reset kept up by the restart hold");
+      @(posedge eng_clk) restart_hold <= 1'b0;
+      lowered = $realtime;
+      wait (!dsp_rst);
+      check($realtime - lowered < 0.5us,
+            $sformatf("dsp_clk released %0.2f us after the restart hold fell", ($realtime - lowered) / 1us));
+      expect_read(16'h0201, 32'hD5D5_0000, "dsp_clk after a held reset");
     end
 
     // ADC clock loss: dsp_rst is up before the clock returns, so the first
