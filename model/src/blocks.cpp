@@ -97,17 +97,20 @@ BlockDecision BlockSchedule::step(const Block& block) {
   }
 
   // A new waveform reaches a live channel one block late: the next block
-  // still runs on the old one and flushes its decisions
-  if (have_context_[c] && current_[c].waveform != context_waveform_[c] && !flush_sent_[c]) {
+  // still runs on the old one with the old rate and loop, and flushes its
+  // decisions
+  if (have_context_[c] && current_[c].waveform != last_[c].waveform && !flush_sent_[c]) {
     decision.flush = true;
-    decision.settings.waveform = context_waveform_[c];
+    decision.settings.waveform = last_[c].waveform;
+    decision.settings.rate = last_[c].rate;
+    decision.settings.loop = last_[c].loop;
   }
 
   // A gap block stores its loop state, so the context stays valid through a
   // stop and the first block after the start continues from it
-  decision.ctx_valid = have_context_[c] && context_waveform_[c] == decision.settings.waveform;
+  decision.ctx_valid = have_context_[c] && last_[c].waveform == decision.settings.waveform;
   have_context_[c] = true;
-  context_waveform_[c] = decision.settings.waveform;
+  last_[c] = decision.settings;
   flush_sent_[c] = decision.flush;
   return decision;
 }
@@ -122,7 +125,7 @@ void BlockSchedule::reset_engines() {
   for (int c = 0; c < kBlockChannels; c++) {
     current_[c] = ChannelSettings();
     have_context_[c] = false;
-    context_waveform_[c] = 0;
+    last_[c] = ChannelSettings();
     flush_sent_[c] = false;
   }
 }

@@ -175,6 +175,46 @@ int main() {
     check(!schedule.step(other).dispatched, "channels start disabled");
   }
 
+  // A waveform change written with a new rate and loop: the flush block keeps
+  // the old ones, and the first block of the new waveform takes the new ones
+  {
+    BlockSchedule schedule;
+    SettingsChange on;
+    on.chan = 21;
+    on.regs = kRegControl | kRegRate | kRegLoop;
+    on.value.enable = true;
+    on.value.rate = 0x7AE147AE;
+    on.value.loop = 0x00A54D72;
+    schedule.add_change(on);
+    SettingsChange change = on;
+    change.frame = 424;
+    change.value.waveform = 1;
+    change.value.rate = 0x3D70A3D7;
+    change.value.loop = 0x0074C950;
+    schedule.add_change(change);
+    SettingsChange back = on;
+    back.frame = 936;
+    schedule.add_change(back);
+
+    BlockDecision d0 = schedule.step(Block{21, 0, 168, true, false});
+    BlockDecision d1 = schedule.step(Block{21, 168, 256, false, false});
+    BlockDecision d2 = schedule.step(Block{21, 424, 256, false, false});
+    BlockDecision d3 = schedule.step(Block{21, 680, 256, false, false});
+    BlockDecision d4 = schedule.step(Block{21, 936, 256, false, false});
+    BlockDecision d5 = schedule.step(Block{21, 1192, 256, false, false});
+    check(d1.ctx_valid && !d1.flush && d1.settings.rate == 0x7AE147AE, "SOQPSK-TG before the change");
+    check(d2.flush && d2.settings.waveform == 0 && d2.settings.rate == 0x7AE147AE &&
+              d2.settings.loop == 0x00A54D72,
+          "flush block keeps the old rate and loop");
+    check(!d3.flush && d3.settings.waveform == 1 && d3.settings.rate == 0x3D70A3D7 &&
+              d3.settings.loop == 0x0074C950 && !d3.ctx_valid,
+          "first multi-h block takes the new rate and loop");
+    check(d4.flush && d4.settings.waveform == 1 && d4.settings.rate == 0x3D70A3D7 &&
+              d4.settings.loop == 0x0074C950,
+          "flush block back to SOQPSK-TG keeps the multi-h rate and loop");
+    check(!d5.flush && d5.settings.waveform == 0 && d5.settings.rate == 0x7AE147AE, "SOQPSK-TG again");
+  }
+
   // Frame numbers repeat after a start from frame 0; the epoch tells them apart
   {
     BlockSegmenter segmenter;

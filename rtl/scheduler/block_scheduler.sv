@@ -128,6 +128,10 @@ module block_scheduler
   (* ram_style = "block" *) logic [31:0] loop_table [NUM_CHANNELS];
   (* ram_style = "block" *) logic [31:0] dispatched_table [NUM_CHANNELS];
   (* ram_style = "block" *) logic [31:0] late_table [NUM_CHANNELS];
+  // Rate and loop of each channel's last dispatched block, which its flush
+  // block runs with. The scanner reads channel k while channel k - 2 is
+  // written, so no read meets its own write.
+  (* ram_style = "block", no_rw_check *) logic [63:0] last_settings_table [NUM_CHANNELS];
 
   // Totals
   logic [31:0] late_total;
@@ -292,9 +296,12 @@ module block_scheduler
 
   // Per-channel counts, read from stage A into stage B. The channel's last
   // write-back was 32 clocks ago, so the tables already hold it.
+  logic [31:0] last_rate_b, last_loop_b;
+
   always_ff @(posedge eng_clk) begin
     dispatched_b <= counters_set[chan_a] ? dispatched_table[chan_a] : 32'd0;
     late_count_b <= counters_set[chan_a] ? late_table[chan_a] : 32'd0;
+    {last_rate_b, last_loop_b} <= last_settings_table[chan_a];
   end
 
   // Slot choice
@@ -465,9 +472,16 @@ module block_scheduler
     flag_need_load   <= need_load_b;
     flag_late_block  <= late_b;
     flag_end         <= end_b;
+    // The flush block finishes the old waveform's work, so it keeps the rate
+    // and loop of the block before it even when both were rewritten
     flag_desc        <= '{flush: flush_b, chan: chan_b, start: state_b.start[8:0], length: length_b,
                           time_stamp: time_b, ctx_valid: need_load_b, gap: gap_b,
-                          late: late_b, first: state_b.first, rate: rate_b, loop: loop_b};
+                          late: late_b, first: state_b.first,
+                          rate: flush_b ? last_rate_b : rate_b, loop: flush_b ? last_loop_b : loop_b};
+  end
+
+  always_ff @(posedge eng_clk) begin
+    if (flag_dispatch) last_settings_table[flag_chan] <= {flag_desc.rate, flag_desc.loop};
   end
 
   // Last channel sent to each slot

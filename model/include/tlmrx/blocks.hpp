@@ -81,8 +81,8 @@ struct SettingsChange {
 };
 
 // What the scheduler does with a block when nothing is late and no context
-// path reset happens. settings.waveform is the waveform the block runs on,
-// which lags the register by one block after a change (see flush).
+// path reset happens. settings are those the block runs with, which lag the
+// registers by one block after a waveform change (see flush).
 struct BlockDecision {
   Block block;
   ChannelSettings settings;
@@ -115,9 +115,9 @@ class BlockSchedule {
   std::deque<SettingsChange> pending_[kBlockChannels];
   ChannelSettings current_[kBlockChannels];
   // The channel's last block was dispatched (not skipped or dropped), so its
-  // context and waveform are live
+  // context and the settings it ran with (last_) are live
   bool have_context_[kBlockChannels] = {};
-  int context_waveform_[kBlockChannels] = {};
+  ChannelSettings last_[kBlockChannels];
   bool flush_sent_[kBlockChannels] = {};
   uint32_t era_ = 0;
 };

@@ -81,6 +81,9 @@ plant restart_not_held tests/cases/sched_dsp_reset.txt \
 plant restart_before_copies tests/cases/sched_dsp_reset.txt \
   's/ || hold_clocks == 14.(RESTART_HOLD_LIMIT)) \&\& copy_pending == .0)/ || hold_clocks == 14'"'"'(RESTART_HOLD_LIMIT)))/' \
   || failures=$((failures+1))
+plant flush_with_new_settings tests/cases/sched_flush_settings.txt \
+  's/rate: flush_b ? last_rate_b : rate_b, loop: flush_b ? last_loop_b : loop_b/rate: rate_b, loop: loop_b/' \
+  || failures=$((failures+1))
 
 echo "planted scheduler faults: $failures not caught"
 [ $failures -eq 0 ]

@@ -177,6 +177,11 @@ class Bench {
   // loss's own release was due
   uint64_t reset_ps_max_ = 0;
   uint64_t loss_hold_ps_max_ = 0;
+  // Rate and loop of each channel's last descriptor, which a flush block keeps
+  uint32_t last_rate_[kBlockChannels] = {};
+  uint32_t last_loop_[kBlockChannels] = {};
+  bool have_last_[kBlockChannels] = {};
+  uint64_t flush_setting_errors_ = 0;
   uint64_t last_time_[kBlockChannels] = {};
   uint64_t last_start_[kBlockChannels] = {};
   bool have_time_[kBlockChannels] = {};
@@ -450,6 +455,17 @@ void Bench::on_descriptor(const Descriptor& d) {
   if (d.late) late_seen_++;
   if (d.late && !tolerate_late_) fail("channel %d block at %u is late", c, d.start);
 
+  // A flush block runs with the settings of the block before it, whatever
+  // was written since
+  if (d.flush && have_last_[c] && (d.rate != last_rate_[c] || d.loop != last_loop_[c])) {
+    flush_setting_errors_++;
+    fail("channel %d flush block at %u has rate %08x loop %08x, the block before it %08x %08x", c, d.start,
+         d.rate, d.loop, last_rate_[c], last_loop_[c]);
+  }
+  last_rate_[c] = d.rate;
+  last_loop_[c] = d.loop;
+  have_last_[c] = true;
+
   // Walk the model up to this block: disabled channels skip theirs, and late
   // drops or a restart from frame 0 can lose some
   auto matches = [&](const ModelBlock& m) {
@@ -668,6 +684,7 @@ void Bench::eng_reset() {
     in_flight_[c].clear();
     written_[c] = ChannelSettings();
     have_time_[c] = false;
+    have_last_[c] = false;
   }
   schedule_ = BlockSchedule();
   // Access in the first cycle after the reset
@@ -762,6 +779,7 @@ uint32_t Bench::counter(const std::string& name) {
   if (name == "closed_issues") return static_cast<uint32_t>(closed_issues_);
   if (name == "reset_us_max") return static_cast<uint32_t>(reset_ps_max_ / 1000000);
   if (name == "loss_hold_us_max") return static_cast<uint32_t>(loss_hold_ps_max_ / 1000000);
+  if (name == "flush_setting_errors") return static_cast<uint32_t>(flush_setting_errors_);
   if (name == "stops_checked") return static_cast<uint32_t>(stops_checked_);
   if (name == "early_reads") return top_->early_reads;
   // Copy-port load since the last mark, words per 1000 clocks
