@@ -85,7 +85,8 @@ stale state.
 Reset             Domain       Asserted by
 ================  ===========  ===================================================
 ``dsp_rst``       dsp_clk      power-up, PLL lock loss, ADC clock lost or not yet
-                               restarted, register pulse, settings replay
+                               restarted, register pulse, settings replay,
+                               scheduler's restart hold
 ``cfg_rst``       dsp_clk      power-up, PLL lock loss
 ``eng_rst``       eng_clk      power-up, PLL lock loss, register pulse
 ``clk125_rst``    clk125       power-up, PLL lock loss, register pulse
@@ -387,8 +388,11 @@ dsp_clk alone (``RESET`` bit 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The root asserts within 0.5 us of the write's answer on the handshake and
-stays up for 64 oscillator clocks (2.56 us). It is held longer only while the
-settings shadow still has writes to apply (see `Settings through a reset`_).
+stays up for 64 oscillator clocks (2.56 us). It is held longer while the
+settings shadow still has writes to apply (see `Settings through a reset`_),
+and while the scheduler's restart hold is high, until every block of the old
+stream has been copied into its engine (``doc/scheduler.rst``, Restart hold).
+The samples that arrive while the reset is held are not captured.
 
 * The capture, mixer, halfband, channelizer delay lines and FFT, the overflow
   counters, the power accumulators and their readouts clear. The settings
@@ -396,11 +400,13 @@ settings shadow still has writes to apply (see `Settings through a reset`_).
 * Sample 0 is the first pair captured after the release, and the write side
   restarts at frame 0, so ``CAP_COUNT_LOW`` restarts from 0.
 * In ``eng_clk`` the reader closes every partial block with ``gap`` at the
-  last frame it saw, the engines flush, and blocks of the old stream not yet
-  dispatched when the new frame 0 completes are dropped. The PCM packets of
-  the closed blocks carry the GAP flag, and each channel's next packet comes
-  from a block with ``first`` set that starts at frame 0. ``STARTS``
-  (0x0305) counts one more start.
+  last frame it saw, and the engines flush. The PCM packets of the closed
+  blocks carry the GAP flag and every bit of the block, and each channel's
+  next packet comes from a block with ``first`` set that starts at frame 0
+  and continues the gap block's loop state. ``STARTS`` (0x0305) counts one
+  more start. A gap block that no engine takes before the hold gives up is
+  lost and counted in ``DROPPED_TOTAL``, and that channel starts from
+  acquisition.
 * Accesses to 0x0200-0x02FF and 0x1000-0x13FF answer status 2 from the
   assertion until the root has been released and seen by the bus (about
   0.1 us later). A write to a settings address in that time is taken by the
@@ -758,6 +764,8 @@ reset requests (6)                reg_clk, osc       ``reset_ctrl.g_request`` sy
 answer left                       clk125, osc        ``reset_ctrl.u_reply`` sync_pulse      8 ns
 ADC hold                          reg_clk, osc       ``reset_ctrl.u_hold_sync`` sync_bit    20 ns
 settings replay hold              reg_clk, osc       ``reset_ctrl.u_replay_sync`` sync_bit  20 ns
+scheduler's restart hold          eng_clk, osc       ``reset_ctrl.u_restart_sync``          13 ns
+                                                     sync_bit
 domain reset release (5)          osc, each domain   ``reset_sync``                         none
 power-up resets (3)               osc, clk125/reg/   ``reset_sync``                         none
                                   dsp

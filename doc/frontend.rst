@@ -540,9 +540,11 @@ A ``--start`` index that the stimulus reaches while the stream runs is a
 port. The running stream is closed there as at a stop, and the new start
 writes from frame 0. The model keeps every sample up to that index in the old
 stream, although the receiver stops capturing when the reset rises, so its
-stream can be shorter by the length of the reset. The receiver also drops the
-blocks of the old stream that are not yet dispatched when frame 0 completes,
-which depends on the engines' load, and the model keeps them all.
+stream can be shorter by the length of the reset. The receiver holds the
+restart until every block of the old stream has been copied, so it loses
+none of them unless that hold gives up (``doc/scheduler.rst``, Restart
+hold). A block lost then is given to the model as a ``LOST`` line of the
+``--changes`` file.
 
 At a stop, and at END, every channel's partial block is closed with the gap
 flag at the last frame the RTL wrote, and the next start writes from the next

@@ -427,11 +427,13 @@ Address           Name             Access  Reset  Fields and effect
 0x2000 + 32c + 3  CHAN_STATUS      R       0      [0] busy, [1] context valid, [2] waveform
                                                   in use, [3] store begun
 0x2000 + 32c + 4  DISPATCHED       R       0      blocks of channel c dispatched
-0x2000 + 32c + 5  LATE             R       0      blocks of channel c dispatched late or
-                                                  dropped
-0x0300            LATE_TOTAL       R       0      late blocks, all channels
+0x2000 + 32c + 5  LATE             R       0      blocks of channel c dispatched late,
+                                                  copied late or dropped for age
+0x0300            LATE_TOTAL       R       0      blocks dispatched late, copied late or
+                                                  dropped for age, all channels
 0x0301            DISPATCH_TOTAL   R       0      blocks dispatched, all channels
-0x0302            DROPPED_TOTAL    R       0      blocks dropped, all channels
+0x0302            DROPPED_TOTAL    R       0      blocks dropped for age or lost at a
+                                                  restart from frame 0, all channels
 0x0303            UNEXPECTED_ACKS  R       0      store acknowledgments for idle channels
 0x0304            FRAME_COUNT      R       0      the reader's 32-bit frame count
 0x0305            STARTS           R       0      starts of the stream seen by the reader
@@ -447,7 +449,24 @@ block's descriptor, so a block already dispatched keeps the values it left
 with. A write that lands while the channel's block is in the scan pipeline
 (stages R to B, three ``eng_clk`` clocks) applies from the block after. A
 disabled channel's blocks are skipped, and each skip marks its context
-invalid. The first block after a waveform change starts from acquisition.
+invalid.
+
+A waveform change reaches a running channel one block late. The next block
+still runs on an engine of the old waveform, with ``flush`` set and with the
+``RATE`` and ``LOOP`` of the block before it, whatever was written since, so
+that engine delivers every pending decision of the old waveform. The block
+after it runs on the new waveform with the current ``RATE`` and ``LOOP`` and
+starts from acquisition. The three writes can come in any order, as long as
+no block of the channel is dispatched between them. Writing ``CONTROL``
+first, and ``RATE`` and ``LOOP`` within one block period (81.92 us) after it,
+is always safe.
+
+A block is dropped for age if it is still not dispatched 512 frames after
+it was ready, and it then counts in ``LATE``, ``LATE_TOTAL`` and
+``DROPPED_TOTAL``. A block lost at a restart from frame 0 (see the
+``dsp_rst`` row below) counts in ``DROPPED_TOTAL`` only. A block whose copy
+into the engine ends 256 or more frames after it was ready counts once in
+``LATE`` and ``LATE_TOTAL``, like one dispatched that late.
 
 Meeting requests
 ----------------
@@ -576,15 +595,13 @@ transfers that are in flight at the pins.
 Reset           Register request              Data packets                  SRAM, context load and store
 ==============  ============================  ============================  ============================
 ``dsp_rst``     The ``dsp_clk`` windows       Partial blocks close with     None directly. A gap block's
-                answer status 2, the others   ``gap``. Blocks not yet       stored context holds only its
-                run. A settings write is      dispatched when the new       loop state.
-                applied before the release.
-                                              frame 0 completes are
-                                              dropped. A gap block
-                                              dispatched but not yet
-                                              copied can be overwritten
-                                              by the new stream, and it
-                                              is not marked late.
+                answer status 2, the others   ``gap``. The reset is held    stored context holds only its
+                run. A settings write is      until every block of the old  loop state.
+                applied before the release.   stream has been copied into
+                                              its engine, for at most
+                                              218 us. A block still not
+                                              dispatched then is lost
+                                              (``DROPPED_TOTAL``).
 ``eng_rst``     The ``eng_clk`` windows       A record cut short is         The port and engines clear.
                 answer status 2, the others   discarded                     The controller stops its
                 run.                          (``RECORD_ERRORS``).          context and drops the load

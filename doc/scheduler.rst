@@ -11,9 +11,7 @@ scheduler send the descriptor and the order to load the channel's context.
 The parts sit in ``rtl/buffers/chan_buffers.sv`` (buffers, copy ports and
 caches), ``rtl/buffers/sample_cache.sv``, ``rtl/buffers/frame_reader.sv`` and
 ``rtl/scheduler/block_scheduler.sv``, and ``rtl/scheduler/buffer_scheduler.sv``
-joins them into the unit that the top level instantiates. Its ports are those
-of the earlier crossbar version plus ``frame_seed``, which the top level
-connects to the capture and the channelizer.
+joins them into the unit that the top level instantiates.
 
 Ports
 -----
@@ -40,6 +38,8 @@ reseed_frame         32     out        restart frame if the stop was a loss,
 stream_running       1      out        the reader follows a running stream
 st_valid, st_ready,  5 x    in         the engines' store handshake and
 st_chan              1/1/5             channel, watched to tell begun stores
+restart_hold         1      out        keeps ``dsp_rst`` asserted after a stop,
+                                       ``eng_clk`` (see `Restart hold`_)
 cfg_change_*                out        settings log, see below
 ===================  =====  =========  =========================================
 
@@ -166,11 +166,10 @@ The two-clock filter matters because a restart is a multi-bit jump of the
 Gray code, and the synchronizer can show a mixed value for one clock.
 
 ``dsp_rst`` reaches the reader through a ``sync_bit`` of six stages. The
-count alone can't show a reset when it sits at 4095 or 0, and the random
-stress run with seed 22 hit exactly that: a register-driven reset at frame
-8192 went unseen, the reader counted on through the restart, and every later
-block had the wrong frame and time. Six stages put the reset between the two
-counts that matter. A count published before ``dsp_rst`` rose reaches
+count alone can't show a reset when it sits at 4095 or 0 (a reset at frame
+8192, for example), because the write side's zero then looks like the next
+count or the same one. Six stages put the reset between the two counts that
+matter. A count published before ``dsp_rst`` rose reaches
 ``frame_count`` within five ``eng_clk`` edges after its publication, one of
 them lost to metastability, and the reset needs at least six edges after it
 rose, so the last count is always taken. The zero comes
@@ -279,10 +278,7 @@ total                                                          2,848 ns
 The table takes the floor of the RTC. With 28 ticks the descriptor's time
 is 48 ns after the pin time, give or take 13 ns of the two sampling phases,
 less the fraction of a tick that the floor drops, so it lies between -65 and
-+62 ns of the pin time. Before, the delay was 14 ticks, which left out the
-filter delays (57.5 pairs and 127.5 halfband samples, 1.85 us together) and
-counted 80 clocks of channelizer pipeline instead of 110. That was the 1.3 to 1.5 us by which
-every stamp was late.
++62 ns of the pin time.
 
 The stamp tolerance of the specification is a quarter of a bit at 1.5 Mb/s,
 167 ns: every packet's RTC stamp T (ticks) must satisfy
@@ -315,8 +311,7 @@ divides by the descriptor's rate, which leaves about 14 ns at 0.5 Mb/s for a
 
 The ``stamps`` case at e42f44a finds every placed stamp of its SOQPSK-TG and
 multi-h channels within 167 ns, the worst at -161 ns before a channel's lock
-flag is set. ``runs/stamps-01`` records how the old rule put 13 packets up to
-309 ns off and what each step of the fix changed.
+flag is set.
 
 Blocks
 ------
@@ -337,8 +332,11 @@ dropped       still not dispatched 512 frames after it was ready (its data
               channel's context is marked invalid
 stop          the block holding frame S - 1 ends at S and carries ``gap``;
               a channel whose block starts at S has no gap block
-restart       blocks of the stopped epoch are still dispatched if the count
-              continued; after a start from frame 0 they are dropped
+restart       waits until every block of the stopped epoch has been
+              dispatched and copied (see `Restart hold`_)
+lost          still not dispatched when the restart hold gives up and the
+              count starts again from frame 0, counted in ``dropped`` but not
+              as late, the channel's context is marked invalid
 ============  ==============================================================
 
 For example, a stop at S = 300 closes channel 5's block at 296 with 4 frames
@@ -414,11 +412,50 @@ their turn clears their load, so they start from acquisition like the slots
 that were waiting for a load. The slot stays reserved for three clocks after
 its descriptor, until ``slot_free`` has fallen.
 
-The late rule is unchanged, but a block is now also checked when its copy
-ends: a copy that ends 256 or more frames after its block was ready (by the
-reader's count) may have read overwritten words. Its descriptor carries
-``late``, and it is counted once in the late total and in the channel's late
-counter (the count is added when the scanner next passes the channel).
+A block is also checked when its copy ends. A copy that ends 256 or more
+frames after its block was ready (by the reader's count) may have read
+overwritten words. Its descriptor carries ``late``, and it is counted once in
+the late total and in the channel's late counter (the count is added when the
+scanner next passes the channel).
+
+Restart hold
+~~~~~~~~~~~~
+
+At a stop every channel is left with a gap block, and the channel's previous
+block may still be running. The gap block can only be dispatched once that
+block's store has been acknowledged, which takes up to a block's processing
+time (about 30 us with the real engines). After a ``dsp_clk`` reset from a
+register the write side would start again at address 0 within a few
+microseconds and overwrite the gap blocks, and any dispatched block not yet
+copied, before they were read. We therefore keep the restart waiting instead.
+The scheduler raises ``restart_hold`` in the clock after the reader stops,
+and the reset controller keeps ``dsp_rst`` asserted while the hold is high
+(``doc/clocks.rst``). The hold can prolong a reset but never start one. The
+same happens at a clock loss, where ``adc_lost`` holds the reset for at least
+1 ms anyway.
+
+The hold falls when both of these are true:
+
+* for 36 clocks in a row (a scan pass and the pipeline) no channel in stage B
+  had frames of the stopped stream left to dispatch (a channel that still
+  waits, or is dispatched, starts the count again), and
+* no dispatched block is waiting for its copy or being copied (a flag per
+  entry, set at dispatch and cleared when the copy is done).
+
+A block that no engine takes, for example a multi-h block while the multi-h
+engines are tied off, would hold the stream for ever. The hold therefore
+stops waiting for such blocks after 16,383 ``eng_clk`` clocks (218 us), but
+never while a copy is outstanding. The latency budget gives a block at most
+82 us of slot wait and 30 us of processing, so a gap block is dispatched
+within about 112 us of the stop even at full load, and the limit is about
+twice that. A block still waiting then is lost if the count starts again from
+frame 0 (see `Blocks`_), and dispatched as usual if it continues.
+
+The price is that a register reset of ``dsp_clk`` loses the samples of the
+whole hold, not only those of its 2.56 us pulse. In the unit testbench, whose
+engines are faster than the real ones, ``dsp_rst`` lasted at most 32.9 us
+with 32 SOQPSK channels running (``sched_dsp_reset``). In the top-level
+``resets_dsp`` case, with four channels, it lasted 6.6 us at a8c7a2a.
 
 Context ownership
 ~~~~~~~~~~~~~~~~~
@@ -484,16 +521,24 @@ engine can release its last decisions. When the control register's waveform
 differs from that of the channel's last dispatched block, the next block is
 still dispatched to an engine of the old waveform, with its context loaded as
 usual and ``flush`` set. That engine releases every pending decision after
-the block's last sample and stores the loop state, as after a gap. The block
-after it goes to the new waveform and starts from acquisition, and
-``ctx_valid`` is cleared as before. The control record on ``cfg_change`` is
-logged with the flush block, the one at which the write was taken, and the
-model applies the same one-block lag.
+the block's last sample and stores the loop state, as after a gap. The flush
+block still belongs to the old waveform, so it also keeps the rate and loop
+of the channel's last dispatched block, which a table in block RAM holds for
+every channel. The block after it goes to the new waveform with the current
+rate and loop, starts from acquisition, and has ``ctx_valid`` cleared. The
+records on ``cfg_change`` are logged with the flush block, the one at which
+the writes were taken, and the model applies the same one-block lag.
 
 For example, channel 3 runs SOQPSK-TG with blocks starting at 280, 536 and
-792, and the host writes multi-h while the block 280 to 536 fills. Block 280
-goes to a SOQPSK engine with ``flush``, the record names frame 280, and block
-536 is the channel's first multi-h block.
+792, and the host writes ``CONTROL``, ``RATE`` and ``LOOP`` for multi-h while
+the block 280 to 536 fills. Block 280 goes to a SOQPSK engine with ``flush``
+and the SOQPSK-TG rate and loop, the records name frame 280, and block 536 is
+the channel's first multi-h block, with the multi-h rate and loop. The order
+of the three writes does not matter as long as no block of the channel is
+dispatched between them. A host that writes ``CONTROL`` first, and the other
+two within a block period, is always safe, because a rate or loop written
+after it can only reach the flush block, which ignores it, or the first block
+of the new waveform.
 
 The rule needs a live channel: its last block was dispatched, not skipped or
 dropped, since ``eng_rst``. A channel that was disabled, or whose context was
@@ -521,10 +566,12 @@ Address          Mode  Contents
 0x2003 + 32c     ro    bit 0 busy, 1 context valid, 2 waveform in use,
                        3 store begun
 0x2004 + 32c     ro    blocks dispatched
-0x2005 + 32c     ro    late blocks (dispatched late or dropped)
-0x0300           ro    late blocks, all channels
+0x2005 + 32c     ro    blocks dispatched late, copied late or dropped for
+                       age
+0x0300           ro    the same as 0x2005, all channels
 0x0301           ro    blocks dispatched, all channels
-0x0302           ro    blocks dropped, all channels
+0x0302           ro    blocks dropped for age or lost at a restart, all
+                       channels
 0x0303           ro    acknowledgments for idle channels
 0x0304           ro    reader frame count (32 bits)
 0x0305           ro    starts of the stream seen by the reader
@@ -538,16 +585,13 @@ Resets
 ~~~~~~
 
 ``dsp_rst`` from a register restarts the write side at frame 0 (its seed).
-The reader closes every partial block with ``gap``, and blocks of the stopped
-stream that are not yet dispatched when frame 0 completes are dropped. Writing starts again at
-address 0 within a microsecond, so a gap block that was dispatched but whose
-copy has not yet run can be overwritten before it is copied. It is not
-marked late, because the restarted count makes its age negative. A block
-that was copied before the restart is safe in its cache.
+The reader closes every partial block with ``gap``, and the restart waits
+until every block of the stopped stream has been dispatched and copied (see
+`Restart hold`_). A gap block's store keeps the context, so each channel's
+first block after the restart loads it.
 
 A loss holds ``dsp_rst`` from the loss until the clock is qualified, and the
-write side restarts from the seed, so the count continues and waiting gap
-blocks are still dispatched.
+write side restarts from the seed, so the count continues.
 
 ``eng_rst`` alone clears the scheduler, the reader, the copy ports, the
 cache tags and every register of the unit, but not ``frame_seed``. The reader
@@ -604,14 +648,11 @@ in order, that no context is used after a waveform change or a cancel, and, with
 block completes. ``formal/ownership/run.sh`` runs it and then five planted
 faults, each of which must be caught.
 
-The gap rule was changed after the first runs: a gap block's store now keeps
-the context valid, and the next block of the channel loads it. The model's
-dispatch no longer forces acquisition after a gap, and the acknowledgment of
-every store sets the context valid. Fault 3, which had set the context valid
-after a gap, no longer breaks anything and was replaced by a gap block whose
-channel is freed as soon as its store is offered, so that the next block could
-load before the gap context is in the SRAM. The table gives the run after that
-change (``formal/ownership/run.sh``, all six runs).
+A gap block's store keeps the context valid, and the next block of the
+channel loads it, so the acknowledgment of every store sets the context
+valid. Fault 3 is a gap block whose channel is freed as soon as its store is
+offered, so that the next block could load before the gap context is in the
+SRAM. The table gives the six runs of ``formal/ownership/run.sh``.
 
 ===========================================  =========  =========  ===============
 Run                                          States     Time       Result
@@ -634,9 +675,9 @@ taken                                                              deadlock
 
 What the model found and what was decided:
 
-#. The first version let a slot with a loading shadow bank take a second
-   descriptor. Load words carry only the slot, so both banks took the same
-   words. A slot now takes one waiting descriptor, which is the meaning of
+#. A slot with a loading shadow bank must not take a second descriptor.
+   Load words carry only the slot, so both banks would take the same words.
+   A slot takes one waiting descriptor, which is the meaning of
    ``slot_free`` on the data formats page.
 #. A store cut off by ``ctx_cancel`` never gets its acknowledgment, so the
    busy bit of its channel has to be cleared at the cancel, or the channel
@@ -669,12 +710,13 @@ copied, and the descriptor and its load command leave together after the
 copy. Nothing of the protocol happens between the decision and the
 descriptor: the previous store of the channel was acknowledged before the
 decision, and a ``ctx_cancel`` in between clears the pending load, which is
-what the model's later dispatch would see. The model was therefore not
-changed for the copy. The descriptor reaches the engine a clock after it
-leaves, and the random testbench once found a descriptor that arrived in the
-clock of ``ctx_cancel`` and stalled its slot. The rule on ``ld_cmd_ready``
-above is what makes the model's single step safe, and
-``sched_cancel_dispatch`` keeps that run.
+what the model's later dispatch would see, so the model has no copy step.
+The descriptor reaches the engine a clock after it leaves, and one that
+arrived in the clock of ``ctx_cancel`` would stall its slot, as the random
+run kept in ``sched_cancel_dispatch`` showed. The rule on ``ld_cmd_ready``
+above is what makes the model's single step safe. The restart hold and the
+flush block's settings change neither the busy bit nor the acknowledgment,
+so the model covers them as it stands.
 
 The model leaves out ``eng_rst`` (the whole eng side restarts, which the
 testbench covers), more than one reset, the controller's word pipeline, the
@@ -686,8 +728,8 @@ Verification
 The block model (``model/src/blocks.cpp``, ``tlmrx::BlockSegmenter`` and
 ``tlmrx::BlockSchedule``) gives each channel's blocks from the frames, stops
 and starts of the stream, and the settings and ``ctx_valid`` of each block
-from the ``cfg_change`` log, including the one-block waveform lag and the
-``flush`` bit. The chain driver feeds it ``start`` with the restart frame,
+from the ``cfg_change`` log, including the one-block waveform lag, the
+``flush`` bit and the flush block's rate and loop. The chain driver feeds it ``start`` with the restart frame,
 every frame as it completes, ``stop`` with the frames done at the stop, and
 every ``cfg_change`` record. The model cannot know which blocks the scheduler
 drops or which contexts a ``clk125`` reset invalidates, so
@@ -725,9 +767,13 @@ engine's waveform, time within -2 to +3 ticks of the reader's count and
 within 0.7 ticks of the pin time of the stimulus) and checks every block that
 an engine read against the frames it should hold. At every stop it checks
 that the reader stopped at the write side's count when ``dsp_rst`` rose,
-and it flags every descriptor with a load that meets ``ctx_cancel``. The
-bench's RTC lags by 67 ns as the top's does. Each case is a file in
-``tests/cases``.
+and it flags every descriptor with a load that meets ``ctx_cancel``. Like
+the reset controller, the bench keeps ``dsp_rst`` up after its pulse while
+``restart_hold`` is high and releases it 0.16 us after the hold falls. It
+also checks that every flush descriptor carries the rate and loop of the
+channel's previous descriptor, which the model comparison alone would not
+catch if the model made the same mistake. The bench's RTC lags by 67 ns as
+the top's does. Each case is a file in ``tests/cases``.
 
 ==============================  ===========================================
 Case                            Exercises
@@ -735,14 +781,21 @@ Case                            Exercises
 sched_steady                    32 SOQPSK channels
 sched_full_load                 16 SOQPSK and 16 multi-h channels, past the
                                 12-bit count wrap
-sched_multih_tied_off           multi-h channels with no multi-h engine
+sched_multih_tied_off           multi-h channels with no multi-h engine,
+                                and a ``dsp_clk`` reset that their gap
+                                blocks hold for the whole limit
 sched_back_to_back              one channel's blocks longer than a block
                                 period: busy waits, late, dropped
 sched_clock_loss_short          30 us loss mid-block
 sched_clock_loss_long           2 ms loss, mixed waveforms
 sched_clock_loss_busy           gap block of a channel whose block still
                                 runs
-sched_dsp_reset                 ``dsp_clk`` reset from a register
+sched_dsp_reset                 ``dsp_clk`` reset from a register with 32
+                                channels: 32 gap blocks, none lost, dropped
+                                or overwritten
+sched_dsp_reset_early           channel 21 alone, register resets 2 to 149
+                                frames after its boundary, the shallow ones
+                                while its previous block still runs
 sched_eng_reset                 ``eng_clk`` reset, access in its first clock
 sched_c125_reset                ``clk125`` reset mid-store and mid-load
 sched_settings                  rate, loop, waveform and enable changes
@@ -769,47 +822,48 @@ sched_dsp_reset_wrap            ``dsp_clk`` resets at frame counts 4095 and
                                 4096
 sched_waveform_change           waveform changes with flush, back and forth,
                                 after a skip and before a clock loss
+sched_flush_settings            ``CONTROL``, ``RATE`` and ``LOOP`` written
+                                in one burst, in both orders and both
+                                directions: flush blocks keep the old rate
+                                and loop
 sched_reset_then_loss           a register reset, and a clock loss before the
                                 pulse ends: the seed turns to the reseed
                                 frame and the stream continues
 ==============================  ===========================================
 
-All 25 cases pass. Every case also requires that no engine read met an
-incomplete copy. In ``sched_copy_load`` the ports were busy 0.667 and 0.667
-of the 57,608 clocks after the mark, 1.333 words per clock in all, which is
-the full load computed above and leaves a margin of 1.5. In
+All 27 cases pass at a8c7a2a. Every case also requires that no engine read
+met an incomplete copy. In ``sched_copy_load`` the ports were busy 0.667 and
+0.667 of the 57,608 clocks after the mark, 1.333 words per clock in all,
+which is the full load computed above and leaves a margin of 1.5. In
 ``sched_copy_late`` 26 descriptors carried ``late`` after the copies were
-held back. Over all cases the descriptor times lay between -0.67 and +0.43
-ticks of the pin time, and the stress case checked 31 stops.
+held back. Over all cases the descriptor times lay between -0.67 and +0.56
+ticks of the pin time, and the stress case checked 31 stops. No case loses a
+gap block at a register reset, and ``dsp_rst`` lasted at most 32.9 us in
+``sched_dsp_reset`` and 9.6 us in ``sched_dsp_reset_early``.
 
-``ownership_shadow_bank`` failed before with two late blocks. Its port took
-150 clocks of latency and then 40 words for every load, one load after the
-other, about 2.5 us each, which is 33 loads per block period. Since the first
-block after a start loads its context, a clock loss asks for 64 loads in one
-block period (32 gap blocks and 32 first blocks), so the case could not pass
-with any scheduler. ``ctx_port`` queues up to 16 commands and the controller
-streams one context after the other, so the latency of a load overlaps the
-words of the loads before it. The bench port now does the same, with the
-same 2 us latency, and the case passes with no late block. In
-``sched_copy_late`` the case read channel 0's late counter, which depended on
-which blocks the hold happened to catch; it now requires the 32 channel
-counters to add up to the total.
+The bench port streams its loads one after the other, as ``ctx_port`` does,
+so the latency of a load overlaps the words of the loads before it. This
+matters in ``ownership_shadow_bank``, whose port takes 150 clocks of latency
+and 40 words a load. A clock loss asks for 64 loads in one block period
+there (32 gap blocks and 32 first blocks), which loads taken one at a time
+(about 2.5 us each, 33 per block period) could not carry. ``sched_copy_late``
+requires the 32 channel late counters to add up to the total, because which
+blocks the held copies catch depends on the timing.
 
-The random stress run with seed 22 failed because a ``dsp_clk`` reset fell
-at frame 8192, where the 12-bit count reads 0 (see `Frame reader`_). It
-passes now. ``tb/unit/scheduler/stress.sh`` runs the stress case on 20 seeds
-(1 to 19 and 22) for ``make full``, in about 3 minutes. All 20 pass, with
-4,111 to 8,661 descriptors each, every one compared with the model, and up to
-93 late and 90 overwritten blocks after the random resets and losses. On the
-RTL before the reader took ``dsp_rst``, the script fails on seed 22. Line
-coverage of the RTL over these cases (``tb/unit/scheduler/coverage.sh``) is
-100% of ``chan_buffers`` and ``sample_cache``, 99.6% of ``block_scheduler``
-(the acknowledgment for an idle channel is never taken) and 89.5% of
+``tb/unit/scheduler/stress.sh`` runs the stress case on 20 seeds (1 to 19
+and 22) for ``make full``, in about 3 minutes. Seed 22 puts a ``dsp_clk``
+reset at frame 8192, where the 12-bit count reads 0 (see `Frame reader`_).
+At a8c7a2a all 20 pass, with 4,148 to 8,717 descriptors each, every one
+compared with the model, no late, overwritten or lost block, and
+``dsp_rst`` held for at most 36.5 us. Line coverage of the RTL over the
+cases (``tb/unit/scheduler/coverage.sh``) is 100% of ``chan_buffers`` and
+``sample_cache``, 99.7% of ``block_scheduler`` (the acknowledgment for an
+idle channel is never taken) and 89.5% of
 ``frame_reader`` (a zero count while joining after ``eng_rst``, a loss that
 arrives before the write side shows zero after a reset stop, and a restart
 at an unexpected frame, which the buffer testbench covers).
 
-``tb/unit/scheduler/planted.sh`` plants fifteen faults in copies of the
+``tb/unit/scheduler/planted.sh`` plants eighteen faults in copies of the
 scheduler, the reader and the buffers and runs the case meant to catch each:
 
 ==========================================  ===============================
@@ -820,7 +874,7 @@ busy cleared at the first store word        ``ownership_busy_until_ack``,
 ``ctx_cancel`` keeping ``ctx_valid``        ``ownership_cancel_mid_store``,
                                             caught
 first block after a start from acquisition  ``ownership_gap_acquire``,
-(the old rule)                              caught
+                                            caught
 ``ctx_cancel`` keeping the busy bits        ``ownership_cancel_mid_store``,
                                             caught
 store counted as begun only when a word is  ``ownership_cancel_offered``,
@@ -841,12 +895,16 @@ no reseed for a loss after a reset stop     ``sched_reset_then_loss``,
                                             caught
 write count cleared at the first reset      ``sched_dsp_reset_wrap``,
 clock                                       caught
+restart hold never raised                   ``sched_dsp_reset``, caught
+restart hold released before the copies     ``sched_dsp_reset``, caught
+flush block with the current rate and loop  ``sched_flush_settings``,
+                                            caught
 ==========================================  ===============================
 
-The fault of a load sent in the clock the port closes was missed by every
-case before, because descriptors leave after their copies and rarely fall
-into that clock. ``sched_cancel_issue`` times a ``clk125`` reset from the end
-of a copy that loads, so the descriptor's turn falls in that clock (4 of 4
+Descriptors leave after their copies and rarely fall into the clock in which
+the port closes, so random traffic hardly ever meets the fault of a load sent
+in that clock. ``sched_cancel_issue`` times a ``clk125`` reset from the end of
+a copy that loads, so the descriptor's turn falls in that clock (4 of 4
 resets did), and the bench flags the descriptor that meets ``ctx_cancel``.
 
 The buffer testbench (``tb/unit/buffers``) drives the two copy ports itself:
@@ -867,166 +925,102 @@ for, and requires the cache check to fire (242 reads were flagged).
 Timing and resources
 --------------------
 
-The unit was placed and routed alone (``tb/unit/scheduler/timing.sh``,
-out of context, static placer) with ``dsp_clk`` constrained to 133 MHz and
-``eng_clk`` to 100 MHz, a third above their clocks, on four seeds side by
-side. The crossbar rows are the last version with the read crossbar, rerun
-on the same machine, the copy rows the first version with copy ports, and the
-seed rows the RTL as committed, with the reader's reset synchronizer and
-seed, the flush rule and the reduced resets.
+``tb/unit/scheduler/timing.sh`` places and routes the unit alone (out of
+context, static placer) with ``dsp_clk`` constrained to 133 MHz and
+``eng_clk`` to 100 MHz, a third above their clocks. At a8c7a2a, one seed per
+process, it gave:
 
-=====================  ====  ========  =========  =========
-Run                    Seed  Routing   dsp_clk    eng_clk
-=====================  ====  ========  =========  =========
-crossbar               1     178 s     185.1 MHz  89.8 MHz
-crossbar               2     161 s     183.2 MHz  91.4 MHz
-crossbar               3     114 s     204.8 MHz  91.5 MHz
-crossbar               4     124 s     195.1 MHz  93.0 MHz
-copy ports and caches  1     55 s      214.3 MHz  102.3 MHz
-copy ports and caches  2     61 s      194.0 MHz  109.5 MHz
-copy ports and caches  3     80 s      191.5 MHz  104.6 MHz
-copy ports and caches  4     70 s      198.8 MHz  106.6 MHz
-seed and flush         1     65 s      159.3 MHz  111.1 MHz
-seed and flush         2     67 s      150.0 MHz  104.2 MHz
-seed and flush         3     53 s      158.3 MHz  103.7 MHz
-seed and flush         4     58 s      167.3 MHz  106.1 MHz
-area                   1     -         167.7 MHz  103.4 MHz
-area                   2     -         162.3 MHz  102.3 MHz
-area                   3     -         176.5 MHz  100.1 MHz
-area                   4     -         139.5 MHz  107.9 MHz
-=====================  ====  ========  =========  =========
+====  =========  =========
+Seed  dsp_clk    eng_clk
+====  =========  =========
+1     141.3 MHz  109.1 MHz
+2     165.6 MHz  106.4 MHz
+3     168.0 MHz  102.6 MHz
+4     164.2 MHz  106.4 MHz
+====  =========  =========
 
-The area rows are the unit after the area changes described below, run one
-seed per process. Their routing times were not recorded. The same unit
-before the store-offer change at the end of the list reached 107.9, 106.8,
-104.7 and 105.3 MHz on ``eng_clk`` (commit bc13c2e).
+Both clocks meet their aim on every seed. The slowest ``eng_clk`` paths start
+at the scheduler's tables, whose EBR take about 5 ns from clock to output,
+and end in the register-bus read selection. On seed 3, for example::
 
-Both clocks meet their aim on every seed. In the area rows the slowest
-``eng_clk`` paths start at the scheduler's new tables, whose EBR take 4.85
-to 5.05 ns from clock to output, and end in the register-bus read selection
-(9.7 to 10.0 ns on seeds 1 to 3) or a count's +1 sum. Seed 3 keeps only
-0.1% over the aim. A register after the tables' outputs would buy this back
-for about 130 flip-flops and a clock of read latency.
-A version that read the descriptor table straight from the round-robin pick
-reached 95.3 MHz on seed 1, which is why the pick is now registered first.
-In the earlier rows no critical path starts at an EBR, and the slowest paths
-are the scheduler's own (the slot choice and
-the stage B decision, the copy grant and the descriptor issue), for example
-on seed 1::
-
-  clk-to-q  0.46  0.46 Source u_scheduler.weight_q_TRELLIS_FF_Q.Q
+  clk-to-q  5.05  5.05 Source u_scheduler.loop_table.1.0.DOB3
   ...
-  3.04 ns logic, 6.74 ns routing
+  logic     0.21  8.81 Source u_scheduler.late_table.1.0_DOA2_LUT4_B_Z_LUT4_D_Z_LUT4_Z_28_D_LUT4_Z.F
 
-The seed rows took two more changes. A first run of the new RTL (seeds 1 to
-4) reached 105.8, 103.9, 92.1 and 108.5 MHz on ``eng_clk``. Seed 3 failed on
-the copy grant, nine LUT levels from ``grant_valid`` through the other
-port's engine check and the round-robin pick, so the engine check now goes
-into the registered waiting mask and the grant alone checks the live value.
-An earlier run had shown the reader's stop decision (the +1 compare and the
-enables of its 90 stop registers) at 100.3 MHz, so the reader keeps
-``frame_count + 1`` in a register. The ``dsp_clk`` side is slower than in the
-copy rows (150 to 167 MHz against 191 to 214 MHz) because the count now
-enters the Gray register in the clock of the write, and it still has 13% or
-more over its aim.
+A register after the tables' outputs would buy margin back for about 130
+flip-flops and a clock of read latency. Several parts of the unit are built
+the way they are for timing:
 
-Three changes were needed after the first copy version, which reached 91 to
-98 MHz on ``eng_clk``: the late count of a late copy is summed a stage
-early, the copy grant is taken from registered masks, and stage B dispatches
-on the registered slot choice alone (the reservation makes the live
-``slot_free`` check unnecessary). The write side also decodes one write
-enable register per buffer, because with 54 EBR the buffers spread along
-the rows and the decode after ``wr_chan`` cost up to 3.5 ns of routing.
-
-Yosys counts for the unit, before and after:
-
-===================  ========  =====================  ==============  =====
-Cell                 Crossbar  Copy ports and caches  Seed and flush  Area
-===================  ========  =====================  ==============  =====
-LUT4                 8,728     6,433                  6,582           5,713
-CCU2C                291       359                    382             367
-TRELLIS_DPR16X4      140       258                    258             60
-TRELLIS_FF           3,208     5,960                  6,062           3,885
-DP16KD               34        54                     54              66
-LUT equivalents      9,870     8,183                  8,378           6,687
-===================  ========  =====================  ==============  =====
-
-LUT equivalents count a carry cell as two LUTs and a distributed RAM slice
-as four. The area column saves 1,691 of them and 2,177 flip-flops against
-the seed and flush column, for 12 more EBR, with the same function. The
-changes are these.
-
-* The buffers' read registers are cleared by the EBR's own synchronous
-  reset instead of a fabric register per bit behind the EBR (1,088
-  flip-flops), which also takes one clock out of the copy path.
-* The caches write the port's word straight into their EBR, whose input
-  registers replace the fabric fill register (210 flip-flops).
-* The scheduler's rate, loop, dispatched and late tables and the
-  descriptor table moved from LUT RAM to block RAM. Each 32-bit table has
-  two read ports (the scanner and the register bus), so it takes two EBR,
-  and the descriptor table four.
-* The dispatched and late counters are read a stage later, so they no
-  longer ride through stages R and A, and the +1 sums moved into the
-  write-back register (256 flip-flops).
-* The caches, the pin-time table and the descriptor table carry
-  ``no_rw_check``. Yosys had added about 790 registers to these memories to
-  give a read and a write of one address in the same clock the old value,
-  which never happens there (see `Copy ports and sample caches`_).
+* Stage B dispatches on the registered slot choice alone, since the slot
+  reservation makes a live ``slot_free`` check unnecessary.
+* The copy grant takes the other port's engine check from the registered
+  waiting mask, and only the grant itself looks at the live value.
+* The late count of a late copy is summed a stage early.
 * The descriptor issue reads its pick a clock later from a register, so the
   descriptor table's address does not come at the end of the round-robin
   pick. The hold-off after an issue is three clocks, which covers the pick's
   extra clock of age.
-* A channel's ``store_seen`` is set from the per-channel store offers that
-  the cancel logic already decodes, instead of through five selections of
-  ``busy`` by the engines' channel numbers (290 LUT4).
+* The reader keeps ``frame_count + 1`` in a register, because the compare
+  and the enables of its 90 stop registers are its longest path.
+* The write side decodes one write-enable register per buffer, because the
+  32 buffer EBR spread along the rows and a decode after ``wr_chan`` would
+  cost up to 3.5 ns of routing.
+* The count enters the Gray register in the clock of the write (see
+  `Channel buffers`_). This is the slowest ``dsp_clk`` logic, and it still
+  leaves 6% or more over the aim.
 
-Synthesized alone before the area changes, ``chan_buffers`` with its copy
-ports and five caches took 1,524 LUT4 (one cache 193), against about 4,900
-for the buffers with the crossbar, and the scheduler 4,724 LUT4, up from
-about 3,600 for the copy entries, grants and descriptor issue. The unit is
-still more than twice the 3,000 LUT estimate of the requirements. Of the 66
-EBR, 32 are the channel buffers, 20 the five caches (4 each), 2 the
-pin-time table and 12 the scheduler's tables.
+Yosys counts for the unit at a8c7a2a:
+
+===================  =====
+Cell                 Count
+===================  =====
+LUT4                 5,821
+CCU2C                377
+TRELLIS_DPR16X4      60
+TRELLIS_FF           3,992
+DP16KD               68
+LUT equivalents      6,815
+===================  =====
+
+LUT equivalents count a carry cell as two LUTs and a distributed RAM slice
+as four. The unit is more than twice the 3,000 LUT estimate of the
+requirements. Of the 68 EBR, 32 are the channel buffers, 20 the five caches
+(4 each), 2 the pin-time table and 14 the scheduler's tables. The restart
+hold and the flush block's settings table take 128 LUT equivalents, 107
+flip-flops and 2 EBR of these (against 83f31f4, synthesized the same way).
+The unit is kept small in these ways:
+
+* The buffers' read registers are the EBR's own output registers, cleared
+  by its synchronous reset, with no fabric register behind the EBR.
+* The caches write the port's word straight into their EBR, whose input
+  registers serve as the fill register.
+* The scheduler's rate, loop, dispatched, late and last-settings tables and
+  the descriptor table are block RAM. A 32-bit table that both the scanner
+  and the register bus read takes two EBR, and the descriptor table four.
+* The dispatched and late counters are read a stage later, so they do not
+  ride through stages R and A, and their +1 sums sit in the write-back
+  register.
+* The caches, the pin-time table, the descriptor table and the last-settings
+  table carry ``no_rw_check``, because a read and a write of one address
+  never meet there (see `Copy ports and sample caches`_). Without it yosys
+  adds registers to give such a read the old value, about 790 for the first
+  three.
+* A channel's ``store_seen`` is set from the per-channel store offers that
+  the cancel logic already decodes.
 
 Whole chip
 ~~~~~~~~~~
 
-The whole design was synthesized with the multi-h engines tied off
-(``MULTIH_BUILT = 0``, 31,424 LUT4, 7,393 CCU2C, 79 DP16KD) and placed and
-routed once with the committed LPF, the static placer and router2
-(exploratory, with ``--timing-allow-fail``). With the read crossbar, router2
-had stalled at about 5,700 overused wires, and 7,466 of about 11,000
-congestion points in its last heat map were on nets of ``u_buffers``. With
-the copy ports the overuse fell to 88 wires by iteration 41 and then
-stayed between 32 and about 60 up to iteration 192, when the run was
-stopped, so the design does not yet route. Summed by the first hierarchy
-name, ``u_buffers`` had 2,189 of 12,338 points at iteration 6 (17.7%, level
-with each SOQPSK engine), 2 of 94 at iteration 112 and none of 98 at
-iteration 192. The points that remain are on ``g_soqpsk[0]`` (49) and the
-context port's store-data path in ``u_ctx_sram`` (46).
-
-The later congestion run of ``runs/wholechip-03`` put 6.0% of router2's
-overuse on ``u_buffers.u_buffers`` but does not name its nets, and its heat
-maps were not kept. We looked for the two usual causes in the synthesized
-netlist of that run's era (main 68864d3) instead. Apart from the clocks and
-the ``eng_rst`` copy (99 of its 992 loads in the buffers), no net of the
-buffers has more than 52 loads, and every select is registered. The largest
-net groups there were the 1,088 cleared read registers behind the 32 EBR,
-each group of 34 on its own clear net. They are now the EBR's own output
-reset (see `Timing and resources`_), which takes those registers and their
-nets out of the fabric next to the EBR rows. In the routed run of
-``runs/wholechip-05`` (multi-h engines tied off) router2 converged, and the
-buffers and the scheduler then held 21.3% and 13.8% of the much smaller
-congestion map of iteration 15.
+In the routed whole-chip run of ``runs/wholechip-05`` (multi-h engines tied
+off) router2 converged, and the buffers and the scheduler held 21.3% and
+13.8% of the congestion map of iteration 15. In the synthesized netlist of
+68864d3 no net of the buffers had more than 52 loads, apart from the clocks
+and the ``eng_rst`` copy (99 of its 992 loads in the buffers), and every
+select is registered.
 
 Known issues
 ------------
 
-* Gap blocks still queued when a ``dsp_clk`` reset from a register restarts
-  the count from 0 can be overwritten (5 in ``sched_dsp_reset``), and gap
-  blocks not yet dispatched are dropped (21 of 32 in that case). A dropped
-  gap block breaks its channel's context. After a clock loss the count
-  continues and this does not happen.
 * After a clock loss the load path has to carry the gap blocks' and the
   first blocks' loads in about one block period, twice the steady load. At
   16 multi-h and 16 SOQPSK channels that is about 4.7 Gb/s of context

@@ -1,0 +1,81 @@
+Gap blocks lost at a register reset of dsp_clk
+==============================================
+
+A ``dsp_clk`` reset from the ``RESET`` register should close every channel's
+partial block with ``gap`` and deliver its bits. At 83f31f4 a channel whose
+reset came within about 20 us of its block boundary lost its gap block
+instead. ``DROPPED_TOTAL`` counted it, the packet never came, and the channel
+started again from acquisition.
+
+Cause
+-----
+
+The channel's previous full block was still running at the stop, and the
+channel stays busy until the SRAM controller acknowledges its store, so the
+gap block had to wait. A register reset restarts the write side at frame 0
+and address 0 about 2.5 us after the stop. Once the new count arrived,
+``block_scheduler`` turned every gap block still waiting into a ``REINIT``,
+counted it as dropped and broke the context. A gap block that had been
+dispatched but not yet copied was overwritten by the new stream instead.
+
+Fix
+---
+
+The scheduler raises ``restart_hold`` at every stop, and the reset controller
+keeps ``dsp_rst`` asserted while it is high, as it does for the settings
+replay. The hold falls after 36 clocks in which no channel owed frames of the
+stopped stream and no dispatched block waited for its copy. Blocks that no
+engine takes end the hold after 16,383 ``eng_clk`` clocks (218 us) and are
+then lost as before (commit 14ff5c4).
+
+Runs
+----
+
+The unit cases were run with the bench of 14ff5c4 on the RTL of 83f31f4 (the
+new ``restart_hold`` output tied to 0) and on 14ff5c4 itself::
+
+  before  sched_dsp_reset.txt: FAIL line 12: lost_old = 21, expected == 0
+  before  sched_dsp_reset.txt: FAIL at 219.328 us: channel 22 block was partly overwritten before it was read
+  after   sched_dsp_reset.txt: 198 descriptors, 198 compared with the model, 197 blocks read back, 0 late,
+          0 overwritten, 0 lost at a restart from 0, 0 untimed
+  after   sched_dsp_reset.txt: longest dsp_rst 32.92 us
+
+=========================  ====================  ====================
+Case                       83f31f4               14ff5c4
+=========================  ====================  ====================
+``sched_dsp_reset``        11 of 32 gap blocks,  32 of 32, none lost
+                           21 lost, 6            or overwritten,
+                           overwritten           ``dsp_rst`` 32.9 us
+``sched_dsp_reset_early``  4 of 6 gap blocks     6 of 6, ``dsp_rst``
+                           (lost at 2 and 11     at most 9.6 us
+                           frames)
+``sched_dsp_reset_wrap``   40 lost               none lost
+``sched_stress``           60 lost, 8            none lost or
+                           overwritten           overwritten
+top-level ``resets_dsp``   3,029 passed, 16      3,105 passed, 1
+                           failed, channel 20's  failed, channel 20's
+                           gap block lost,       gap packet with 40
+                           ``dsp_rst`` 2.57 us   bits, ``dsp_rst``
+                                                 6.57 us
+=========================  ====================  ====================
+
+In ``resets_dsp`` the lost gap block also cost SOQPSK-TG channel 20 its lock,
+so only 3 of its packets could be compared with the transmitted bits, against
+10 after the fix. Multi-h channel 29 no longer fails there either. The one
+failure left is multi-h channel 12's packet 12, before the reset, which is the
+listed multi-h detector miss. ``resets_dsp_loss``, ``waveform_change``,
+``clock_loss`` and ``smoke`` gave the same checks and failures on both
+commits.
+
+With the multi-h engines tied off (``sched_multih_tied_off``) the multi-h gap
+blocks are never taken, and ``dsp_rst`` lasted 218.7 us, the limit.
+
+Not checked
+-----------
+
+The hold was measured only with the unit bench's behavioural engines and in
+``resets_dsp``, whose four channels leave most slots free. No run has put a
+register reset of ``dsp_clk`` under full load with the real engines, so the
+longest hold there is estimated from the latency budget (about 112 us), not
+measured. The Murphi ownership model was not rerun, because the busy bit and
+the acknowledgment did not change.
