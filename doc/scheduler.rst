@@ -454,8 +454,10 @@ frame 0 (see `Blocks`_), and dispatched as usual if it continues.
 The price is that a register reset of ``dsp_clk`` loses the samples of the
 whole hold, not only those of its 2.56 us pulse. In the unit testbench, whose
 engines are faster than the real ones, ``dsp_rst`` lasted at most 32.9 us
-with 32 SOQPSK channels running (``sched_dsp_reset``). In the top-level
-``resets_dsp`` case, with four channels, it lasted 6.6 us at a8c7a2a.
+with 32 SOQPSK channels running (``sched_dsp_reset``). With the real
+engines at 987af00 it lasted 21.1 us for a reset 2 frames after the boundary
+of the only channel (``resets_dsp_gap``) and 6.6 us in ``resets_dsp``, which
+has four channels. No run has measured it at full load.
 
 Context ownership
 ~~~~~~~~~~~~~~~~~

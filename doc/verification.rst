@@ -978,9 +978,16 @@ has NOLOCK clear, and no counter moves. Only the lock check before the reset
 at 69 frames fails, because the channel is still reacquiring after the reset
 at 39 frames.
 
-The checks of ``--reset-gap`` and ``--flush`` that this RTL does not fail
-were each seen to fail once on a copy of a run folder of these cases with
-one input edited:
+At 987af00, with the restart hold and the flush block's settings in the
+RTL, ``resets_dsp_gap`` passes all of its 1,781 checks. The resets at 2, 11,
+23 and 39 frames held ``dsp_rst`` for 21.1, 18.0, 14.1 and 9.2 us while the
+channel's previous block finished, and those at 69 and 149 frames for 2.6
+and 2.8 us. ``waveform_change_burst`` passes its flush checks and fails 31
+(2,834 passed), all on channel 12's multi-h bits after its change.
+
+The checks of ``--reset-gap`` and ``--flush`` that the RTL of 83f31f4 does
+not fail were each seen to fail once on a copy of a run folder of these
+cases with one input edited:
 
 * a ``LATE`` answer changed from 0 to 1 (capture edited, FCS recomputed), the
   check that ``LATE`` and ``LATE_TOTAL`` agree,

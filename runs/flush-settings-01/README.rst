@@ -41,14 +41,17 @@ model ``test_blocks``                       40 passed,  42 passed,
 ==========================================  ==========  ==========
 
 The top-level ``waveform_change`` case changes only ``CONTROL``, and it gave
-3,049 passed and 9 failed on both commits.
+3,049 passed and 9 failed on both commits. ``waveform_change_burst`` writes
+the three registers 3 us apart on channels 12 and 19. On the RTL of 83f31f4
+the verification page gives 2,886 passed and 37 failed, with flush packets of
+96 and 148 bits, 29 and 39 of them wrong. At 987af00 (a8c7a2a with that case
+merged) its flush checks pass, and the 31 failures (2,834 passed) are all
+channel 12's multi-h bits after the change, the listed multi-h detector miss.
 
 Not checked
 -----------
 
-No top-level case at a8c7a2a writes ``RATE`` and ``LOOP`` with the waveform,
-so the flush packet's bits were not compared with the transmitted bits here.
 A ``RATE`` or ``LOOP`` written before ``CONTROL`` with a block boundary of the
 channel between the writes still reaches that block on the old waveform, as
-the register rule says. The interface page tells the host to write
-``CONTROL`` first.
+the register rule says. No case writes them in that order across a boundary.
+The interface page tells the host to write ``CONTROL`` first.

@@ -59,6 +59,17 @@ top-level ``resets_dsp``   3,029 passed, 16      3,105 passed, 1
                                                  6.57 us
 =========================  ====================  ====================
 
+The top-level case ``resets_dsp_gap`` repeats the defect's resets on channel
+21 with the real engines. On the RTL of 83f31f4 the verification page gives
+1,673 passed and 16 failed, with no GAP packet at 2, 11, 23 and 39 frames. At
+987af00 (14ff5c4 and a8c7a2a with that case merged) all 1,781 checks pass::
+
+  info  channel 21: dsp_rst at 1906.33 us, 2 frames after the channel's boundary, GAP packet holds bits
+        948 to 993, the last 4327 ns at the pins before the rise
+  1781 passed, 0 failed
+
+``dsp_rst`` lasted 21.1, 18.0, 14.1, 9.2, 2.6 and 2.8 us at the six depths.
+
 In ``resets_dsp`` the lost gap block also cost SOQPSK-TG channel 20 its lock,
 so only 3 of its packets could be compared with the transmitted bits, against
 10 after the fix. Multi-h channel 29 no longer fails there either. The one
@@ -74,7 +85,8 @@ Not checked
 -----------
 
 The hold was measured only with the unit bench's behavioural engines and in
-``resets_dsp``, whose four channels leave most slots free. No run has put a
+``resets_dsp`` and ``resets_dsp_gap``, whose one to four channels leave most
+slots free. No run has put a
 register reset of ``dsp_clk`` under full load with the real engines, so the
 longest hold there is estimated from the latency budget (about 112 us), not
 measured. The Murphi ownership model was not rerun, because the busy bit and
