@@ -518,6 +518,8 @@ Option                     Meaning
 ``--resume-skip N``        samples dropped after a stop without ``--start``
                            (200,000)
 ``--frames-done N``        frames the RTL wrote before a stop or END, once per stop
+``--reset-rise N``         stimulus sample index at which ``dsp_rst`` rose, once
+                           per rise
 ``--changes FILE``         settings changes as the testbench logs them
 ``--channel C:W:R[:L]``    enable channel C from frame 0, W ``soqpsk`` or
                            ``multih``, R the bit rate in b/s, L the loop word
@@ -540,7 +542,11 @@ A ``--start`` index that the stimulus reaches while the stream runs is a
 port. The running stream is closed there as at a stop, and the new start
 writes from frame 0. The model keeps every sample up to that index in the old
 stream, although the receiver stops capturing when the reset rises, so its
-stream can be shorter by the length of the reset. The receiver holds the
+stream can be shorter by the length of the reset. From the ``--reset-rise``
+index on, the model stores no frame past the stop's ``--frames-done`` count
+and cuts no block beyond it. Without that, a reset that the scheduler holds
+for longer than the block stage's lag of a few frames would let a channel's
+boundary pass in the model but not in the receiver. The receiver holds the
 restart until every block of the old stream has been copied, so it loses
 none of them unless that hold gives up (``doc/scheduler.rst``, Restart
 hold). A block lost then is given to the model as a ``LOST`` line of the

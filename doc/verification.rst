@@ -40,8 +40,10 @@ and runs these steps:
    ``dsp_clk`` start among the samples that reached the pins in the 2 us
    before they were logged, and gives the chain model its ``--start``
    indices (a pattern that fits twice is an error, because near-silent input
-   can repeat), the frames written before each stop (``--frames-done``) and
-   the settings changes of the scheduler and the channelizer (``--changes``).
+   can repeat), the sample at each later rise of ``dsp_rst``
+   (``--reset-rise``), the frames written before each stop
+   (``--frames-done``) and the settings changes of the scheduler and the
+   channelizer (``--changes``).
 #. ``tlmrx_model`` writes ``hb.txt``, ``channels.txt`` and ``expected.txt``.
    It runs with ``--allow-unmodelled``, so a channel it cannot model yet has
    no records and its packets fail the comparison in the checker.

@@ -1,6 +1,7 @@
 // Whole-chain model driven by an ADC stimulus file
 #include "tlmrx/chain.hpp"
 
+#include <algorithm>
 #include <cstdio>
 #include <stdexcept>
 
@@ -60,6 +61,7 @@ Chain::Chain(const ChainOptions& options)
 void Chain::start() {
   ++start_number_;
   running_ = true;
+  stop_frame_ = kNoStop;
   have_early_ = false;
   pairs_this_start_ = 0;
   frames_made_ = 0;
@@ -85,6 +87,14 @@ void Chain::start() {
 }
 
 void Chain::sample(uint32_t word) {
+  // The write side stops when dsp_rst rises, but the model runs the stream on
+  // to the next start, which a held reset puts many frames later. From the
+  // rise on, frames past the count at the stop are neither stored nor cut.
+  if (reset_rise_number_ < options_.reset_rises.size() && index_ == options_.reset_rises[reset_rise_number_]) {
+    ++reset_rise_number_;
+    if (running_ && options_.write_channels) stop_frame_ = frames_done_at_stop(frames_estimate());
+  }
+
   // A listed start while the stream runs is a dsp_clk reset without a clock
   // stop. The write side restarts at frame 0.
   if (running_ && start_number_ < options_.starts.size() && index_ == options_.starts[start_number_]) {
@@ -128,7 +138,7 @@ void Chain::pair(const AdcSample& early, const AdcSample& late) {
     for (const ChannelSample& out : frame_out_) {
       const unsigned flags = (out.overrange ? 4u : 0u) | (out.overflow ? 2u : 0u);
       channel_file_ << frame << " " << out.chan << " " << out.i << " " << out.q << " " << flags << "\n";
-      buffers_[out.chan][frame % kBufferFrames] = buffer_word(out);
+      if (frame < stop_frame_) buffers_[out.chan][frame % kBufferFrames] = buffer_word(out);
     }
   }
 
@@ -137,7 +147,9 @@ void Chain::pair(const AdcSample& early, const AdcSample& late) {
   // channelizer makes frames would run a full block that the RTL closes a
   // frame or more short, because its capture pipeline stops with the clock.
   const uint64_t written = pairs_this_start_ > kFrameDonePair ? (pairs_this_start_ - kFrameDonePair - 1) / 32 + 1 : 0;
-  write_frames(written > kFrameLag ? written - kFrameLag : 0);
+  uint64_t count = written > kFrameLag ? written - kFrameLag : 0;
+  if (stop_frame_ != kNoStop) count = std::min(count, stop_frame_ - frame_offset_);
+  write_frames(count);
 }
 
 void Chain::write_frames(uint64_t count) {
@@ -153,24 +165,28 @@ void Chain::write_frames(uint64_t count) {
   }
 }
 
+uint64_t Chain::frames_estimate() const {
+  const uint64_t local = pairs_this_start_ > kFrameDonePair ? (pairs_this_start_ - kFrameDonePair - 1) / 32 + 1 : 0;
+  return frame_offset_ + local;
+}
+
+// A given count is known modulo 4096, the frame count the RTL publishes, so
+// it is placed next to the estimate
+uint64_t Chain::frames_done_at_stop(uint64_t estimate) const {
+  if (stop_number_ >= options_.frames_done.size()) return estimate;
+  const uint64_t given = options_.frames_done[stop_number_] % kFrameModulus;
+  const uint64_t base = estimate >= kFrameModulus / 2 ? estimate - kFrameModulus / 2 : 0;
+  const uint64_t frames_done = base + (given + kFrameModulus - base % kFrameModulus) % kFrameModulus;
+  if (frames_done < frame_offset_) throw std::runtime_error("--frames-done lies before the start");
+  return frames_done;
+}
+
 // The dsp_clk domain stops with the ADC clock or a reset, so every channel's
 // partial block is closed with the gap flag at the last frame the RTL wrote.
 // That frame is given per stop, or estimated from the pipeline depth.
 void Chain::close_blocks(Close why) {
-  const uint64_t local = pairs_this_start_ > kFrameDonePair ? (pairs_this_start_ - kFrameDonePair - 1) / 32 + 1 : 0;
-  const uint64_t estimate = frame_offset_ + local;
-
-  // A given count is known modulo 4096, the frame count the RTL publishes,
-  // so it is placed next to the estimate
-  uint64_t frames_done = estimate;
-  if (stop_number_ < options_.frames_done.size()) {
-    const uint64_t given = options_.frames_done[stop_number_] % kFrameModulus;
-    const uint64_t base = estimate >= kFrameModulus / 2 ? estimate - kFrameModulus / 2 : 0;
-    frames_done = base + (given + kFrameModulus - base % kFrameModulus) % kFrameModulus;
-    if (frames_done < frame_offset_) throw std::runtime_error("--frames-done lies before the start");
-  } else {
-    ++counts_.estimated_stops;
-  }
+  const uint64_t frames_done = frames_done_at_stop(frames_estimate());
+  if (stop_number_ >= options_.frames_done.size()) ++counts_.estimated_stops;
   ++stop_number_;
 
   if (options_.write_channels) {

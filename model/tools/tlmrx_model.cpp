@@ -35,6 +35,7 @@ uint64_t parse_count(const char* text, const char* what) {
             << "  --resume-skip N      samples dropped after a STOP without --start (200000)\n"
             << "  --frames-done N      frames written before a STOP or END, once per stop (the write\n"
             << "                       side's count when dsp_rst rose, modulo 4096)\n"
+            << "  --reset-rise N       stimulus sample index at which dsp_rst rose, once per rise\n"
             << "  --eng-reset F:J      eng_rst: the reader joined at write-side frame F, which it\n"
             << "                       numbers J (register 0x0307); once per pulse, in order\n"
             << "  --changes FILE       CFG, CFG_SHIFT, CFG_EQ, DROP, LOST, LATE and FRESH lines, START between\n"
@@ -210,6 +211,8 @@ int main(int argc, char** argv) {
       options.resume_skip = parse_count(argv[++a], "--resume-skip needs a sample count");
     } else if (std::strcmp(argv[a], "--frames-done") == 0 && a + 1 < argc) {
       options.frames_done.push_back(parse_count(argv[++a], "--frames-done needs a frame count"));
+    } else if (std::strcmp(argv[a], "--reset-rise") == 0 && a + 1 < argc) {
+      options.reset_rises.push_back(parse_count(argv[++a], "--reset-rise needs a sample index"));
     } else if (std::strcmp(argv[a], "--eng-reset") == 0 && a + 1 < argc) {
       const std::string text = argv[++a];
       const size_t colon = text.find(':');

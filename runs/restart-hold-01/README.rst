@@ -81,13 +81,52 @@ commits.
 With the multi-h engines tied off (``sched_multih_tied_off``) the multi-h gap
 blocks are never taken, and ``dsp_rst`` lasted 218.7 us, the limit.
 
+Full load
+---------
+
+No kept case resets ``dsp_clk`` at full load, so we ran one by hand:
+``full_load_short`` with ``write 1.7e-3 0x0002 1`` added after its
+``configure`` line (16 multi-h and 16 SOQPSK-TG carriers at 1.5 Mb/s), on the
+RTL of 83f31f4 and of 987af00. The case file was not kept.
+
+On 987af00 the reset was held for 36.8 us and no block was lost, but the
+chain model ran a full block for channels 6 to 19, whose boundaries fell
+inside the hold, where the receiver sent a gap block::
+
+  FAIL  channel 6 packet flags match the model: packet 8: gap/late/nolock 101, expected 001
+  11261 passed, 157 failed
+
+The chain model ran the old stream on to the new start and cut blocks a few
+frames behind it, which was enough only while a reset lasted 2.56 us. It now
+takes the sample index of every rise of ``dsp_rst`` (``--reset-rise``, from
+``tb/top/model_options.py``) and stores and cuts nothing past the stop's
+count from there. With that model the same run gives 11,370 passed and 48
+failed, all of them multi-h bits.
+
+=====================================  ===================  ===================
+Full load, one register reset          83f31f4              987af00 and the
+                                                            model fix
+=====================================  ===================  ===================
+``dsp_rst``                            2.58 us              36.8 us
+gap blocks lost (``BLOCK_LOST``)       13                   0
+checks                                 11,200 passed, 126   11,370 passed, 48
+                                       failed               failed
+failures other than multi-h bits       late blocks in 11    none
+                                       channels, packets
+                                       unlike the model,
+                                       ``LATE_TOTAL`` read
+                                       11 and 13
+=====================================  ===================  ===================
+
+The smoke, ``resets_dsp``, ``resets_dsp_gap``, ``resets_dsp_loss``,
+``waveform_change``, ``waveform_change_burst`` and ``clock_loss`` runs of
+987af00 were checked again with the new model and gave the same counts.
+
 Not checked
 -----------
 
-The hold was measured only with the unit bench's behavioural engines and in
-``resets_dsp`` and ``resets_dsp_gap``, whose one to four channels leave most
-slots free. No run has put a
-register reset of ``dsp_clk`` under full load with the real engines, so the
-longest hold there is estimated from the latency budget (about 112 us), not
-measured. The Murphi ownership model was not rerun, because the busy bit and
-the acknowledgment did not change.
+The hold at full load was measured once, in the run above (36.8 us), and no
+kept case covers it. The limit of 218 us rests on the latency budget (about
+112 us for a gap block at full load), not on a measured worst case. The
+Murphi ownership model was not rerun, because the busy bit and the
+acknowledgment did not change.

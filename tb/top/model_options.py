@@ -4,13 +4,15 @@
 Sample 0 of each start is placed by the first 32 capture pairs logged after
 dsp_rst falls (SAMPLE0): we rebuild every sample's pin time from the stimulus
 clock and look for those 64 samples among the samples that reached the pins in
-the 2 us before. A pattern found twice in that window is an error. The frames
-written before each stop (FRAMES_DONE) and the settings changes of the
+the 2 us before. A pattern found twice in that window is an error. Every
+later rise of dsp_rst, the frames written before each stop (FRAMES_DONE) and
+the settings changes of the
 scheduler and the channelizer (written to changes.txt) follow, with the
 blocks that the scheduler dropped, lost, marked late or sent without a context, and each eng_rst
 pulse gives the frame at which the reader joined again (ENG_RESET).
 """
 
+import bisect
 import sys
 
 WINDOW_NS = 2000.0
@@ -67,6 +69,15 @@ def main():
                   file=sys.stderr)
             return 1
         options.append(f"--start {found[0]}")
+
+    # Every later rise of dsp_rst, placed at the last sample that reached the
+    # pins before it, so the model stops storing and cutting frames there
+    rises = [int(line.split()[2]) / 1000.0 for line in open(f"{folder}/events.txt").read().splitlines()
+             if line.startswith("RESET dsp ") and line.split()[3] == "1"]
+    for rise_ns in rises:
+        last = bisect.bisect_right(times, rise_ns) - 1
+        if last >= 0:
+            options.append(f"--reset-rise {last}")
 
     # The scheduler's logged decisions are passed on only from a register or
     # power-up reset of dsp_clk, eng_clk or clk125, or a clock loss, to 200 us

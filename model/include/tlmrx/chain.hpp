@@ -52,6 +52,7 @@ struct ChainOptions {
   std::vector<uint64_t> starts;       // stimulus sample index of sample 0, one per start, in order
   uint64_t resume_skip = 200000;      // samples dropped after a STOP when no start is given
   std::vector<uint64_t> frames_done;  // frames written before each stop and at END, modulo 4096
+  std::vector<uint64_t> reset_rises;  // stimulus sample index at each rise of dsp_rst, in order
   std::vector<SettingsChange> changes;
   std::vector<ChannelizerChange> channelizer_changes;
   std::vector<EngReset> eng_resets;   // in order
@@ -69,6 +70,8 @@ constexpr uint64_t kFrameLag = 4;
 
 // Frame counts cross from dsp_clk as 12-bit Gray codes
 constexpr uint64_t kFrameModulus = 4096;
+
+constexpr uint64_t kNoStop = ~uint64_t{0};
 
 struct ChainCounts {
   uint64_t samples = 0;
@@ -108,6 +111,8 @@ class Chain {
   void reset_engines_at(uint64_t frame);
   void pair(const AdcSample& early, const AdcSample& late);
   void close_blocks(Close why);
+  uint64_t frames_estimate() const;
+  uint64_t frames_done_at_stop(uint64_t estimate) const;
   void write_frames(uint64_t count);
   void run_block(const Block& block);
   unsigned marks_of(const Block& block) const;
@@ -124,12 +129,14 @@ class Chain {
   size_t start_number_ = 0;           // starts made so far
   size_t stop_number_ = 0;
   size_t eng_reset_number_ = 0;
+  size_t reset_rise_number_ = 0;
   bool running_ = false;
   bool have_early_ = false;
   AdcSample early_;
   uint64_t pairs_this_start_ = 0;
   uint64_t frames_made_ = 0;          // channelizer frames of this start
   uint64_t frames_written_ = 0;       // of those, written on the write side's schedule
+  uint64_t stop_frame_ = kNoStop;     // frames done at a reset that has risen
 
   // Blocks and engines
   uint64_t frame_offset_ = 0;         // ch_frame of channelizer frame 0 in this start
