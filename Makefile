@@ -17,7 +17,7 @@ SEEDS   ?= 1 2 3 4
 TOP_PARAMS ?=
 
 .PHONY: test lint model-test unit tb synth pack mutants full pnr timing model ooc explore clean \
-        unit-long constraints-check flow-check docs-check unit-frontend unit-channelizer unit-buffers unit-scheduler \
+        unit-long constraints-check flow-check docs-check unit-frontend unit-channelizer unit-buffers unit-scheduler sched-review \
         unit-soqpsk unit-multih unit-sram unit-net unit-top unit-common
 
 test: lint model-test unit tb synth pack constraints-check flow-check docs-check mutants
@@ -57,6 +57,25 @@ unit-buffers:
 
 unit-scheduler:
 	$(PYTHON) scripts/run_known.py unit-scheduler -- sh tb/unit/scheduler/run.sh
+	$(MAKE) --no-print-directory sched-review
+
+# Review cases of the restart hold, one run each on the scheduler bench. Those
+# that show a fault are known misses, so each goes through scripts/run_known.py.
+SCHED_REVIEW := hold_full_load hold_flush_table hold_join_stop hold_give_up_copy hold_lost_count
+
+sched-review-%:
+	@log=$(BUILD)/scheduler/tb/review-$*.log; \
+	$(BUILD)/scheduler/tb/obj/tb_sched tests/cases/$*.txt > $$log 2>&1; status=$$?; \
+	grep -m5 FAIL $$log; tail -1 $$log; \
+	[ $$status -eq 0 ] && grep -q '^[0-9]* passed, 0 failed$$' $$log
+
+sched-review:
+	sh tb/unit/scheduler/run_build.sh $(BUILD)/scheduler/tb
+	@status=0; \
+	for case in $(SCHED_REVIEW); do \
+	  $(PYTHON) scripts/run_known.py sched-review-$$case -- $(MAKE) --no-print-directory sched-review-$$case || status=1; \
+	done; \
+	exit $$status
 
 unit-soqpsk: soqpsk-lint soqpsk-test
 
