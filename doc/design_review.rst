@@ -521,3 +521,103 @@ after ``reg_rst`` needs the register-bus master, which sits outside
        judges that rule: the retry to the moved address gets no answer, the
        retry to 192.168.10.2 gets the saved answer and the write runs once.
      - ``net-review-reset-address``
+
+Restart hold and flush-block settings
+-------------------------------------
+
+The change holds ``dsp_rst`` after a stop until every block of the stopped
+stream has been dispatched and copied, for at most 16,383 ``eng_clk`` clocks
+(218 us), and gives a flush block the rate and loop of the channel's last
+dispatched block. We reviewed it from ``doc/scheduler.rst`` (Restart hold,
+Waveform change), ``doc/clocks.rst`` (Domain resets, ADC clock loss,
+crossings), the reset and counter rows of ``doc/interface.rst``, the records
+``runs/restart-hold-01`` and ``runs/flush-settings-01``, and the RTL of
+``block_scheduler``, ``frame_reader``, ``chan_buffers`` and ``reset_ctrl`` at
+dfa69ca. Each case below runs on the scheduler bench as
+``make sched-review-NAME``, and ``make sched-review`` runs them all from
+``unit-scheduler``. The figures come from b9e5999, whose RTL is that of
+dfa69ca. No top-level case was run for this review.
+
+We found these cases sound on the bench. At full load (16 multi-h and 16
+SOQPSK-TG channels) with every bench block held 20 to 36 us, about as long as
+the real engines take, no block was lost or late at a register reset. In 18
+runs by hand with the stop at different frames ``dsp_rst`` lasted 30.2 to
+49.6 us, far inside the limit. ``hold_full_load`` keeps two such resets, the
+first with a ``clk125`` reset that falls inside the hold (longest ``dsp_rst``
+48.8 us). In ``hold_flush_table`` all three flush blocks carry the rate and
+loop of the block before them, after ``eng_rst`` and after the channel was
+disabled and enabled again, because a channel counts as live only after a
+dispatch since ``eng_rst``, and that dispatch writes the table. A loss during
+a register reset is ``sched_reset_then_loss``, which passes. The bench stands
+in for the reset controller (``dsp_rst`` falls 0.16 us after the hold), so
+the controller's own part of the hold is covered only by ``tb_resets``.
+
+We worked four more cases by reading only and found them sound. A second
+``RESET`` write during a hold reloads the 64-clock pulse while the reader is
+already stopped, so the later of the two ends the reset. ``eng_rst`` during a
+hold clears the hold and lets the write side restart, which loses nothing,
+since it also disables every channel. At a PLL lock loss every domain is held
+by the lock check and then by the ADC monitor for at least 1 ms, and
+``eng_rst`` clears the hold while the PLL locks again, so the hold's
+``sync_bit`` plays no part in the release. Register accesses to the
+``dsp_clk`` windows during a long hold answer status 2 after 64 ``reg_clk``
+clocks, and settings writes go to the shadow and are replayed before the
+release. The 218 us limit is well below the 1 ms qualification of a
+returning ADC clock, so a hold never delays the resume.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 34
+     - A stop just after the reader joins the stream behind ``eng_rst``. The
+       reader joins at frame 204 and starts every channel's first block at
+       208, the next multiple of 8. A register ``dsp_clk`` reset before 208
+       leaves a negative span from each block's start to the stop, which the
+       scheduler takes for owed frames, so the hold runs to its limit
+       (``dsp_rst`` 218.7 us) and ``DROPPED_TOTAL`` counts 32 lost blocks that
+       never held a frame. After an ADC clock loss at the same point the
+       restart continues from 208, but each channel's first block keeps the
+       joined stream's start number in its settings record, so the block
+       model never applies the settings written after the loss.
+     - low
+     - Open. A block whose start lies beyond the stop count should count as
+       empty at the stop, so the channel starts afresh in the next stream.
+       The window is at most 2.2 us after a join, and every channel is
+       disabled after ``eng_rst`` until the host sets it up again.
+     - ``hold_join_stop``, fails at b9e5999 (``dsp_rst`` 218.7 us,
+       ``DROPPED_TOTAL`` 32, 170 mismatches with the block model), known
+       miss
+   * - 35
+     - A gap block dispatched after the hold has given up. Channel 0's block
+       from 768 to 1024 is slowed so that its store is acknowledged just as
+       the hold gives up, and a register reset at frame 1044 leaves its gap
+       block at buffer addresses 0 to 19. The scheduler dispatches blocks of
+       the stopped stream until the reader restarts, so the gap block is
+       copied while the new stream writes frames 0 onward to those addresses,
+       and part of it is replaced.
+     - low
+     - Open. After the hold has given up with a zero seed, blocks of the
+       stopped stream should no longer be dispatched, so that they are lost
+       at the restart as ``doc/scheduler.rst`` says. It needs a block that
+       is held up for the whole 218 us, which the full-load runs above never
+       came near.
+     - ``hold_give_up_copy``, fails at b9e5999 (5 of 13 tries overwritten),
+       known miss
+   * - 36
+     - ``DROPPED_TOTAL`` counts one block per channel at a restart from frame
+       0. With the multi-h engines tied off, each of 8 multi-h channels
+       still owes two full blocks and its gap block at a register reset, and
+       all 24 are lost when the hold gives up, but the counter rises by 8.
+     - low
+     - Open. The restart should add every block from the channel's start to
+       the stop (one more than the channel's boundaries in between), or
+       ``doc/interface.rst`` should say that the counter counts channels
+       there.
+     - ``hold_lost_count``, fails at b9e5999 (24 to 32, expected 48), known
+       miss

@@ -836,7 +836,8 @@ sched_reset_then_loss           a register reset, and a clock loss before the
 ==============================  ===========================================
 
 All 27 cases pass at a8c7a2a. Every case also requires that no engine read
-met an incomplete copy. In ``sched_copy_load`` the ports were busy 0.667 and
+met an incomplete copy. The review cases of the restart hold (``hold_*``) run
+separately in ``make sched-review`` (``doc/design_review.rst``). In ``sched_copy_load`` the ports were busy 0.667 and
 0.667 of the 57,608 clocks after the mark, 1.333 words per clock in all,
 which is the full load computed above and leaves a margin of 1.5. In
 ``sched_copy_late`` 26 descriptors carried ``late`` after the copies were
@@ -1036,3 +1037,14 @@ Known issues
   a few nanoseconds from the 20 ns assumed.
 * ``--eng-reset`` has only been run on a short stimulus by hand, not in a
   top-level case.
+* A stop that falls within the first few frames after the reader joins
+  behind ``eng_rst``, before the channels' first blocks begin, counts as
+  owed frames. A register reset there is held for the whole 218 us and adds
+  32 lost blocks to ``DROPPED_TOTAL``, and a clock loss there leaves the
+  first blocks with the joined stream's start number
+  (``doc/design_review.rst``, row 34).
+* Once the restart hold has given up, blocks of the stopped stream are still
+  dispatched until the reader restarts, so a gap block that becomes free in
+  that time can be copied while the new stream overwrites it (row 35).
+* A restart from frame 0 adds one block per channel to ``DROPPED_TOTAL``,
+  however many blocks the channel still owed (row 36).
