@@ -61,7 +61,8 @@ unit-scheduler:
 
 # Review cases of the restart hold, one run each on the scheduler bench. Those
 # that show a fault are known misses, so each goes through scripts/run_known.py.
-SCHED_REVIEW := hold_full_load hold_flush_table hold_join_stop hold_give_up_copy hold_lost_count
+SCHED_REVIEW := hold_full_load hold_flush_table hold_join_stop hold_give_up_copy hold_lost_count \
+                hold_second_reset
 
 sched-review-%:
 	@log=$(BUILD)/scheduler/tb/review-$*.log; \
