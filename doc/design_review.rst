@@ -535,8 +535,8 @@ crossings), the reset and counter rows of ``doc/interface.rst``, the records
 ``block_scheduler``, ``frame_reader``, ``chan_buffers`` and ``reset_ctrl`` at
 dfa69ca. Each case below runs on the scheduler bench as
 ``make sched-review-NAME``, and ``make sched-review`` runs them all from
-``unit-scheduler``. The figures come from b9e5999, whose RTL is that of
-dfa69ca. No top-level case was run for this review.
+``unit-scheduler``. The figures come from b9e5999 and 6340746, whose RTL is
+that of dfa69ca. No top-level case was run for this review.
 
 We found these cases sound on the bench. At full load (16 multi-h and 16
 SOQPSK-TG channels) with every bench block held 20 to 36 us, about as long as
@@ -621,3 +621,19 @@ returning ADC clock, so a hold never delays the resume.
        there.
      - ``hold_lost_count``, fails at b9e5999 (24 to 32, expected 48), known
        miss
+   * - 37
+     - A second register ``dsp_clk`` reset 0.4 to 0.6 us after the first one
+       ends. The stream has restarted from frame 0, but the scanner's first
+       pass has started only some channels in it (12 of 32 in one try). The
+       others keep their block state from the older stream, so at the stop
+       they get no gap block for their frames of the new stream, nothing
+       counts those frames as lost, and the hold does not wait for them.
+       Their next first block loads the older gap block's context, where the
+       block model starts from acquisition.
+     - low
+     - Open. At a stop, a channel whose block state is older than the stopped
+       stream should be started at that stream's restart frame, so it gets
+       its gap block like the others. A host cannot aim a write at a window
+       this short, and a clock loss flagged in it would be a coincidence.
+     - ``hold_second_reset``, fails at 6340746 (59 gap blocks missing over
+       three tries, ``DROPPED_TOTAL`` 0), known miss

@@ -1048,3 +1048,6 @@ Known issues
   that time can be copied while the new stream overwrites it (row 35).
 * A restart from frame 0 adds one block per channel to ``DROPPED_TOTAL``,
   however many blocks the channel still owed (row 36).
+* A stop during the scanner's first pass after a restart gives no gap block
+  to the channels that the pass has not yet started in the new stream, and
+  their frames of that stream are lost without a count (row 37).
