@@ -591,6 +591,10 @@ def build_parser():
                         help="channel, the only one enabled, whose partial block at each register-driven dsp_rst "
                              "must come as a GAP packet of transmitted bits, with LATE, LATE_TOTAL and "
                              "DROPPED_TOTAL read around each reset")
+    parser.add_argument("--reset-gaps", default=None,
+                        help="channels (comma list) whose GAP packets at each register-driven dsp_rst must carry "
+                             "the transmitted bits; every channel with a carrier must send one, and LATE_TOTAL "
+                             "and DROPPED_TOTAL are read around each reset")
     parser.add_argument("--flush", action="append", type=int, default=[],
                         help="channel whose bursts change waveform: every bit of an earlier burst from 256 bits "
                              "after acquisition to its end must reach the wire, with the stamps in tolerance")
@@ -863,6 +867,9 @@ def run(options):
     # Partial blocks at dsp_rst and old-waveform bits at a waveform change
     for channel in options.reset_gap:
         check_reset_gap(checks, events, packets, truth, reads, adc_start_ns, channel)
+    if options.reset_gaps is not None:
+        judged = [int(channel) for channel in options.reset_gaps.split(",") if channel]
+        check_reset_gaps(checks, events, packets, truth, reads, adc_start_ns, judged)
     for channel in options.flush:
         check_flush(checks, packets, truth, rtc_to_ns, adc_start_ns, options, channel)
     return checks.summary()
@@ -1106,24 +1113,29 @@ def check_against_truth(checks, channel, packets, truth, rtc_to_ns, adc_start_ns
                  f"none of {len(packets)} packets matches the transmitted bits")
 
 
+def register_dsp_resets(events):
+    """Rises of dsp_rst from a register after the stream has started (ns),
+    and every rise."""
+    every_rise = sorted(time / 1000.0 for name, time, level in events["RESET"] if name == "dsp" and level == 1)
+    falls = sorted(time / 1000.0 for name, time, level in events["RESET"] if name == "dsp" and level == 0)
+    # A clock loss, the end of the stimulus included, raises dsp_rst too
+    done = min((event[0] / 1000.0 for event in events["ADC_DONE"]), default=float("inf"))
+    stops = [event[0] / 1000.0 for event in events["STOP"]]
+    rises = [rise for rise in every_rise if falls and falls[0] < rise < done
+             and not any(rise - 30_000.0 <= stop <= rise for stop in stops)]
+    return rises, every_rise
+
+
 def check_reset_gap(checks, events, packets, truth, reads, adc_start_ns, channel):
     """At every dsp_rst after the stream has started the channel's partial
     block comes as a GAP packet that continues its stream with the
     transmitted bits, the next block keeps the lock flag, and the block
     counters read around the reset agree with their register rows."""
-    rises = sorted(time / 1000.0 for name, time, level in events["RESET"] if name == "dsp" and level == 1)
-    falls = sorted(time / 1000.0 for name, time, level in events["RESET"] if name == "dsp" and level == 0)
-    # A clock loss, the end of the stimulus included, raises dsp_rst too
-    done = min((event[0] / 1000.0 for event in events["ADC_DONE"]), default=float("inf"))
-    stops = [event[0] / 1000.0 for event in events["STOP"]]
-    every_rise = rises
-    rises = [rise for rise in rises if falls and falls[0] < rise < done
-             and not any(rise - 30_000.0 <= stop <= rise for stop in stops)]
+    rises, every_rise = register_dsp_resets(events)
     if not checks.check(rises and channel in truth, f"channel {channel} has a carrier and dsp_clk resets",
                         f"{len(rises)} resets after the stream started"):
         return
     counts = {time / 1000.0: count for time, count in events["FRAMES_DONE"]}
-    bits, times = truth[channel]["bits"], truth[channel]["times"]
     got = [p for p in packets if p["chan"] == channel]
     counters = {"LATE": 0x2000 + 32 * channel + 5, "LATE_TOTAL": 0x0300, "DROPPED_TOTAL": 0x0302}
 
@@ -1154,32 +1166,8 @@ def check_reset_gap(checks, events, packets, truth, reads, adc_start_ns, channel
                      f"{where}: " + ("no packet after the restart" if restarted is None
                                      else "the first packet of the restarted stream has NOLOCK set"))
 
-        if gaps and checks.check(previous is not None and previous["offset"] is not None,
-                                 f"channel {channel} packet before the GAP packet found in the transmitted bits",
-                                 where):
-            start = previous["offset"] + len(previous["decoded"])
-            sent = gaps[0]["bits"]
-            # The fill is zeros after the last decoded bit, up to 15 of them
-            zeros = 0
-            while zeros < min(len(sent), 15) and not sent[len(sent) - 1 - zeros]:
-                zeros += 1
-            fits = [k for k in range(zeros + 1) if sent[:len(sent) - k] == bits[start:start + len(sent) - k]]
-            wrong = sum(a != b for a, b in zip(sent[:len(sent) - zeros], bits[start:]))
-            checks.check(bool(fits), f"channel {channel} GAP packet continues the stream with the transmitted bits",
-                         f"{where}: {wrong} of {len(sent) - zeros} bits from bit {start} differ")
-
-            # A frame is counted 2.85 us after its samples reach the pins and
-            # a decision trails its pulse by 2.5 bits, so the flush reaches to
-            # about 3.2 us and three bits before the rise. We allow six bits.
-            if fits:
-                last = start + len(sent) - fits[0] - 1
-                lead_ns = rise - adc_start_ns - times[min(last, len(times) - 1)]
-                limit_ns = 3200.0 + 6e9 / truth[channel]["rate"]
-                checks.check(lead_ns <= limit_ns, f"channel {channel} GAP packet reaches the stop",
-                             f"{where}: its last bit {last} reached the pins {lead_ns:.0f} ns before the rise, "
-                             f"limit {limit_ns:.0f} ns")
-                print(f"info  channel {channel}: {where}, GAP packet holds bits {start} to {last}, the last "
-                      f"{lead_ns:.0f} ns at the pins before the rise")
+        if gaps:
+            check_gap_bits(checks, channel, previous, gaps[0], truth[channel], rise, adc_start_ns, where)
 
         # Counters read before the reset and before the next one
         before, after = {}, {}
@@ -1202,6 +1190,120 @@ def check_reset_gap(checks, events, packets, truth, reads, adc_start_ns, channel
                      f"{where}: DROPPED_TOTAL +{change['DROPPED_TOTAL']}, LATE_TOTAL +{change['LATE_TOTAL']}")
         checks.check(change["DROPPED_TOTAL"] == lost, "DROPPED_TOTAL counts every lost block",
                      f"{where}: +{change['DROPPED_TOTAL']}, " + ("no GAP packet" if lost else "GAP packet sent"))
+
+
+def check_reset_gaps(checks, events, packets, truth, reads, adc_start_ns, judged):
+    """At every dsp_rst from a register each channel with a carrier closes its
+    partial block with one GAP packet and no block is lost while the restart
+    hold waits for them. The GAP packets of the judged channels carry the
+    transmitted bits, and those channels keep their lock flags."""
+    rises, every_rise = register_dsp_resets(events)
+    falls = sorted(time / 1000.0 for name, time, level in events["RESET"] if name == "dsp" and level == 0)
+    unknown = [channel for channel in judged if channel not in truth]
+    if not checks.check(rises and not unknown, "dsp_clk resets and a carrier in every judged channel",
+                        f"{len(rises)} resets after the stream started, no carrier in {unknown}"):
+        return
+    counts = {time / 1000.0: count for time, count in events["FRAMES_DONE"]}
+    counters = {"LATE_TOTAL": 0x0300, "DROPPED_TOTAL": 0x0302}
+
+    for rise in rises:
+        following = min((time for time in every_rise if time > rise), default=float("inf"))
+        earlier = max((time for time in every_rise if time < rise), default=0.0)
+        fall = min((time for time in falls if time > rise), default=float("inf"))
+        stop = counts.get(rise)
+        where = f"dsp_rst at {rise / 1000.0:.2f} us"
+        if not checks.check(stop is not None, "frame count logged at dsp_rst", where):
+            continue
+
+        # The hold gives up after 16,383 eng_clk clocks (218 us). We allow
+        # 225 us from the rise for the pulse and the synchronizers.
+        held_us = (fall - rise) / 1000.0
+        checks.check(fall < following and held_us <= 225.0, "dsp_rst released within the restart hold limit",
+                     f"{where}: held {held_us:.1f} us")
+        print(f"info  {where}: stop at frame {stop}, dsp_rst held {held_us:.1f} us")
+
+        # One GAP packet per channel, none where a block starts at the stop
+        absent = []
+        for channel in sorted(truth):
+            depth = (stop - 8 * channel) % 256
+            place = f"{where}, {depth} frames after channel {channel}'s boundary"
+            got = [p for p in packets if p["chan"] == channel]
+            gaps = [p for p in got if p["gap"] and rise < p["time_ps"] / 1000.0 < following]
+            checks.check(len(gaps) == (1 if depth else 0), "every partial block closed by a GAP packet at dsp_rst",
+                         f"{place}: {len(gaps)} GAP packets")
+            if depth and not gaps:
+                absent.append(channel)
+            if channel not in judged or not gaps:
+                continue
+            index = got.index(gaps[0])
+            previous = next((p for p in reversed(got[:index]) if not p["gap"]), None)
+            restarted = got[index + 1] if index + 1 < len(got) else None
+            checks.check(previous is not None and not previous["nolock"], f"channel {channel} locked before dsp_rst",
+                         f"{place}: the last packet before the reset has NOLOCK set")
+            checks.check(restarted is not None and not restarted["nolock"],
+                         f"channel {channel} keeps its lock flag through dsp_rst",
+                         f"{place}: " + ("no packet after the restart" if restarted is None
+                                         else "the first packet of the restarted stream has NOLOCK set"))
+            check_gap_bits(checks, channel, previous, gaps[0], truth[channel], rise, adc_start_ns, place)
+
+        lost = [event for event in events["BLOCK_LOST"] if rise < event[0] / 1000.0 < following]
+        checks.check(len(lost) == len(absent), "every block missing at dsp_rst logged as lost",
+                     f"{where}: {len(lost)} lost, no GAP packet from channels {absent}")
+
+        # Counters read before the reset and after its hold
+        before, after = {}, {}
+        for name, address in counters.items():
+            values = [r for r in reads if r["address"] == address]
+            older = [r for r in values if earlier < r["request_ns"] and r["answer_ns"] < rise]
+            newer = [r for r in values if fall < r["request_ns"] and r["answer_ns"] < following]
+            if older and newer:
+                before[name], after[name] = older[-1], newer[-1]
+        if not checks.check(len(before) == len(counters), "LATE_TOTAL and DROPPED_TOTAL read around dsp_rst",
+                            f"{where}: read {sorted(before)}"):
+            continue
+        change = {name: (after[name]["data"] - before[name]["data"]) & 0xFFFFFFFF for name in counters}
+        first_ns = before["LATE_TOTAL"]["request_ns"]
+        last_ns = after["LATE_TOTAL"]["request_ns"]
+        late = [event for name in ("BLOCK_LATE", "BLOCK_DROP") for event in events[name]
+                if first_ns < event[0] / 1000.0 < last_ns]
+        print(f"info  {where}: LATE_TOTAL +{change['LATE_TOTAL']}, DROPPED_TOTAL +{change['DROPPED_TOTAL']}")
+        checks.check(change["DROPPED_TOTAL"] == len(absent), "DROPPED_TOTAL counts every block lost at dsp_rst",
+                     f"{where}: +{change['DROPPED_TOTAL']}, {len(absent)} GAP packets missing")
+        checks.check(change["LATE_TOTAL"] == len(late), "LATE_TOTAL counts the late and dropped blocks alone",
+                     f"{where}: +{change['LATE_TOTAL']}, {len(late)} late or dropped blocks logged")
+
+
+def check_gap_bits(checks, channel, previous, gap, carrier, rise, adc_start_ns, where):
+    """The GAP packet carries the transmitted bits that follow its channel's
+    previous packet, up to the stop."""
+    if not checks.check(previous is not None and previous["offset"] is not None,
+                        f"channel {channel} packet before the GAP packet found in the transmitted bits", where):
+        return
+    bits, times = carrier["bits"], carrier["times"]
+    start = previous["offset"] + len(previous["decoded"])
+    sent = gap["bits"]
+    # The fill is zeros after the last decoded bit, up to 15 of them
+    zeros = 0
+    while zeros < min(len(sent), 15) and not sent[len(sent) - 1 - zeros]:
+        zeros += 1
+    fits = [k for k in range(zeros + 1) if sent[:len(sent) - k] == bits[start:start + len(sent) - k]]
+    wrong = sum(a != b for a, b in zip(sent[:len(sent) - zeros], bits[start:]))
+    checks.check(bool(fits), f"channel {channel} GAP packet continues the stream with the transmitted bits",
+                 f"{where}: {wrong} of {len(sent) - zeros} bits from bit {start} differ")
+    if not fits:
+        return
+
+    # A frame is counted 2.85 us after its samples reach the pins and a
+    # decision trails its pulse by 2.5 bits, so the flush reaches to about
+    # 3.2 us and three bits before the rise. We allow six bits.
+    last = start + len(sent) - fits[0] - 1
+    lead_ns = rise - adc_start_ns - times[min(last, len(times) - 1)]
+    limit_ns = 3200.0 + 6e9 / carrier["rate"]
+    checks.check(lead_ns <= limit_ns, f"channel {channel} GAP packet reaches the stop",
+                 f"{where}: its last bit {last} reached the pins {lead_ns:.0f} ns before the rise, "
+                 f"limit {limit_ns:.0f} ns")
+    print(f"info  channel {channel}: {where}, GAP packet holds bits {start} to {last}, the last "
+          f"{lead_ns:.0f} ns at the pins before the rise")
 
 
 def check_flush(checks, packets, truth, rtc_to_ns, adc_start_ns, options, channel):
