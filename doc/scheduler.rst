@@ -457,9 +457,8 @@ engines are faster than the real ones, ``dsp_rst`` lasted at most 32.9 us
 with 32 SOQPSK channels running (``sched_dsp_reset``). With the real
 engines at 987af00 it lasted 21.1 us for a reset 2 frames after the boundary
 of the only channel (``resets_dsp_gap``) and 6.6 us in ``resets_dsp``, which
-has four channels. A reset at full load (16 multi-h and 16 SOQPSK-TG
-channels) was held 36.8 us in a run by hand (``runs/restart-hold-01``), and
-no kept case covers that load.
+has four channels. At full load (16 multi-h and 16 SOQPSK-TG channels) the
+two resets of ``full_load_reset`` held it for 36.1 and 37.9 us at 4c2b1c9.
 
 Context ownership
 ~~~~~~~~~~~~~~~~~

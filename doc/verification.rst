@@ -410,6 +410,11 @@ Partial blocks at ``dsp_rst``    with ``--reset-gap c``, at every ``dsp_rst`` th
                                  and ends within 3.2 us and six bits of the rise, the lock
                                  flag set before the reset and after it, and the block
                                  counters read around it (see below)
+Partial blocks under load        with ``--reset-gaps c,...``, at the same resets: one
+                                 GAP packet from every channel with a carrier whose block
+                                 does not start at the stop, none lost, ``dsp_rst``
+                                 released within 225 us, and for the listed channels the
+                                 bits, reach and lock flag of ``--reset-gap`` (see below)
 Waveform change                  with ``--flush c``, every bit of each burst of channel c
                                  that a later burst follows, from the first locked packet
                                  256 bits after acquisition to the burst's last bit, in
@@ -507,6 +512,20 @@ checks per reset: ``LATE`` and ``LATE_TOTAL`` change by the same count,
 ``DROPPED_TOTAL`` changes by no more than ``LATE_TOTAL``, and
 ``DROPPED_TOTAL`` changes by one when the GAP packet is missing and by none
 when it came.
+
+With many channels enabled the per-channel counters can't be matched to one
+channel, so ``--reset-gaps`` judges the resets as a whole. The stop's frame
+count S comes from the bench's log, and channel c's block is cut
+(S - 8c) mod 256 frames after its boundary. Every channel with a carrier
+and a cut block must send exactly one GAP packet before the next reset, and
+a channel whose block starts at S must send none. Each missing GAP packet
+must appear once as a lost block in the bench's log and once in
+``DROPPED_TOTAL``, and ``LATE_TOTAL`` must grow by exactly the late and dropped
+blocks that the log gives between its two reads. The hold gives up after
+16,383 ``eng_clk`` clocks (218 us), so ``dsp_rst`` must fall within 225 us
+of its rise. The listed channels are judged on their bits and lock flag as
+with ``--reset-gap``. The case reads ``LATE_TOTAL`` and ``DROPPED_TOTAL``
+before each reset and again after its hold.
 
 With ``--flush c`` the checker follows channel c's packets through each
 waveform change (``doc/scheduler.rst``). It starts at the first locked packet
@@ -687,6 +706,13 @@ checker self-test          clean synthetic capture passes, thirteen broken      
                            SOQPSK-TG channel. A GAP packet of the transmitted    blocks
                            bits at each, the lock flag kept, and ``LATE``,
                            ``LATE_TOTAL`` and ``DROPPED_TOTAL`` by their rows
+``full_load_reset``        ``full_load_short``'s 32 carriers with ``dsp_rst``    resets in the
+                           written twice in mid-traffic. The ``dsp_clk``         requirements, restart
+                           windows answer status 2 at 5 and 15 us after the      hold
+                           rise and the first access after the hold works, a
+                           GAP packet from every cut block (bits judged on the
+                           SOQPSK-TG channels), no late or lost block, pin to
+                           wire within 1 ms
 ``resets``                 every RESET bit in one run, cleared registers read    finding 5
                            back 20 us after each pulse, session kept
 ``resets_lock_loss``       every RESET bit written once, then the oscillator     PLL lock loss in
@@ -1094,6 +1120,68 @@ samples put in front of the model's input all 123,422 words were equal. The
 first cases also sent host traffic before the power-up resets had ended
 (174 us), so no request was answered. That was a fault of the cases, which
 now start at 200 us.
+
+Resets at full load
+~~~~~~~~~~~~~~~~~~~
+
+``full_load_reset`` was run alone (``tb/top/run_case.sh full_load_reset
+verilator`` with ``TB_NO_BUILD=1`` on the bench that ``make tb-smoke`` builds)
+at 4c2b1c9, whose RTL is that of dfa69ca. It took 53 s of wall-clock time and
+ends as a listed miss, because the multi-h channels do not deliver the
+transmitted bits:
+
+=====================================  =================================
+Item                                   Result
+=====================================  =================================
+checks                                 20,073 passed, 154 failed, every
+                                       failure a multi-h channel's bits
+                                       against the transmitted bits
+packets against the model              every packet equal, bits and flags
+channelizer words                      equal in all three starts
+resets (stop frame, ``dsp_rst`` held)  frame 24, 36.1 us and frame
+                                       1290, 37.9 us
+GAP packets                            31 and 32, one from every cut
+                                       block, none from channel 3,
+                                       whose block started at frame 24
+SOQPSK-TG GAP packets                  all 31 carry the transmitted bits
+                                       up to 1.0 to 5.0 us before the
+                                       rise, lock flag kept
+``LATE_TOTAL``, ``DROPPED_TOTAL``      0 before, after each hold and at
+                                       the end, no block lost
+``dsp_clk`` windows                    status 2 at 5 and 15 us after each
+                                       rise, the first access after each
+                                       hold executed
+worst pin to wire                      255.6 us (channel 30)
+=====================================  =================================
+
+The multi-h GAP packets are judged only by their presence and against the
+model, because the multi-h channels' decoded bits still differ from the
+transmitted bits. The resets come after SOQPSK-TG channel 9 (-30 kHz) has
+set its lock flag, about 1,400 bits after its carrier starts, because a GAP
+packet can be placed in the transmitted bits only once its channel is
+locked.
+
+Every check of ``--reset-gaps`` was seen to fail once on a copy of the run
+folder with one input edited (capture frames with their FCS computed again):
+
+* the stop's frame count in ``events.txt`` changed from 24 to 25, so
+  channel 3's block was cut by one frame and had no GAP packet, which also
+  failed the lost-block and ``DROPPED_TOTAL`` checks,
+* the GAP flag of channel 12's packet cleared in the capture,
+* a ``BLOCK_LOST`` line added inside the first hold,
+* a ``BLOCK_LATE`` line added between the counter reads,
+* the first hold's fall moved 200 us later (236.1 us), which also left no
+  counter read after the hold,
+* a ``DROPPED_TOTAL`` answer after the first hold changed from 0 to 1,
+* one transmitted bit of channel 21's GAP packet at the second reset
+  inverted in ``truth.txt``,
+* on the same copy, a listed channel without a carrier (33), and the
+  stop's frame count removed from the log.
+
+The lock checks and the check that the packet before the GAP packet is
+placed failed on channel 9 in a run of the case with its resets at 1.95 and
+2.40 ms, before that channel had set its lock flag. ``resets_dsp_gap`` still
+passes all of its 1,781 checks with the code that the two options share.
 
 Lock loss, 1PPS crossing and receive overflow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
