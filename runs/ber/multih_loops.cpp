@@ -28,6 +28,9 @@ struct Options {
   bool trace = false;
   std::uint32_t loop = 0xFFFFFFFFu;
   double ebn0 = 200.0;             // dB, above 90 without noise
+  double frequency_start = 0.0;    // Hz, carrier NCO error at a tracking start
+  double timing_start = 0.0;       // symbols, timing NCO error at a tracking start
+  bool settle = false;
 };
 
 struct Result {
@@ -37,6 +40,7 @@ struct Result {
   long flagged_wrong = 0;      // flagged blocks with any wrong bit
   double frequency_error = 0;  // largest carrier NCO error over the checked blocks, Hz
   double timing_error = 0;     // largest timing NCO error, symbols
+  long settled = 0;            // first block from which every block decodes without an error
 };
 
 std::uint32_t rate_word(double bit_rate) {
@@ -80,6 +84,8 @@ Result run(const Options& o, bool print) {
       start.frequency = static_cast<std::uint32_t>(std::llround(o.offset / kSampleRate * 4294967296.0));
       start.locked = true;
       start.lock_level = 0;
+      start.frequency += static_cast<std::uint32_t>(std::llround(o.frequency_start / kSampleRate * 4294967296.0));
+      start.timing += static_cast<std::uint32_t>(std::llround(o.timing_start * 4294967296.0));
     }
     context = start.pack();
     valid = true;
@@ -165,6 +171,38 @@ Result run(const Options& o, bool print) {
       }
     }
   }
+  // Settling block, every block counted whether flagged or not
+  {
+    const long end = static_cast<long>(got.size());
+    long best = -1;
+    long shift = 0;
+    for (long d = -400; d <= 400; d += 2) {
+      long e = 0;
+      for (long k = std::max(0L, end - 640); k < end - 40; k++) {
+        const long j = k + d;
+        e += (j < 0 || j >= bit_count) ? 1 : got[static_cast<std::size_t>(k)] != sent[static_cast<std::size_t>(j)];
+      }
+      if (best < 0 || e < best) {
+        best = e;
+        shift = d;
+      }
+    }
+    r.settled = o.blocks;
+    if (best == 0) {
+      r.settled = 0;
+      for (int b = 0; b < o.blocks; b++) {
+        const long stop = b + 1 < o.blocks ? first_bit[static_cast<std::size_t>(b) + 1] : end - 40;
+        for (long k = first_bit[static_cast<std::size_t>(b)]; k < stop; k++) {
+          const long j = k + shift;
+          if (j >= 0 && j < bit_count && got[static_cast<std::size_t>(k)] != sent[static_cast<std::size_t>(j)]) {
+            r.settled = b + 1;
+            break;
+          }
+        }
+      }
+    }
+  }
+
   if (print) {
     std::printf("# block flag errors frequency_error_hz timing_error_symbols phase_error_deg (alignment %ld)\n", offset);
     for (int b = 0; b < o.blocks; b++) {
@@ -201,6 +239,9 @@ int main(int argc, char** argv) {
     else if (a == "--trace") o.trace = true;
     else if (a == "--ebn0") o.ebn0 = std::atof(next());
     else if (a == "--loop") o.loop = static_cast<std::uint32_t>(std::strtoul(next(), nullptr, 0));
+    else if (a == "--frequency-start") o.frequency_start = std::atof(next());
+    else if (a == "--timing-start") o.timing_start = std::atof(next());
+    else if (a == "--settle") o.settle = true;
     else {
       std::fprintf(stderr, "unknown option %s\n", a.c_str());
       return 2;
@@ -209,6 +250,18 @@ int main(int argc, char** argv) {
   if (o.mode != "ideal" && o.mode != "tracking" && o.mode != "timed" && o.mode != "acquire") {
     std::fprintf(stderr, "mode must be ideal, tracking, timed or acquire\n");
     return 2;
+  }
+
+  if (o.settle) {
+    std::printf("%s %.1f %.0f %.0f %.2f 0x%06X", o.mode.c_str(), o.bit_rate / 1e6, o.offset, o.frequency_start,
+                o.timing_start, o.loop != 0xFFFFFFFFu ? o.loop : multih_default_loop(o.bit_rate));
+    for (int n = 0; n < seeds; n++) {
+      Options one = o;
+      one.seed = o.seed + static_cast<unsigned>(n);
+      std::printf(" %ld", run(one, false).settled);
+    }
+    std::printf("\n");
+    return 0;
   }
 
   long runs = 0, acquired = 0, wrong = 0, checked = 0, errors = 0, flagged_wrong = 0;
