@@ -402,7 +402,13 @@ ramp without one (``runs/ber/multih_loops.rst``, 83f31f4). The errors of a
 noise-free carrier come from acquisition. The frequency lock hands over with
 up to several kHz left and the timing loop starts up to half a symbol off, so
 4 to 8 of the 8 acquiring runs at each rate and offset up to 10 kHz make
-decision errors while the lock flag is set.
+decision errors while the lock flag is set. Started in lock with the timing
+0.3 symbol off, the loops settle within 40 blocks in at most 6 of 8 runs even
+at the carrier frequency, and at 0.5 Mb/s they pull in less than 1.5 kHz
+(8 kHz with the phase codes raised by 3 and 4). Without the symbols, the
+line at half the symbol rate in the discriminator magnitude still leaves the
+timing 0.17 to 0.24 symbol rms off after 16 blocks at 0.5 Mb/s
+(``runs/ber/multih_acquisition.rst``, f3dd8ba and uncommitted code).
 
 Carrying the correlative detector into the RTL would cost the following,
 counted from the two models per slot and not synthesized. A projection is two
