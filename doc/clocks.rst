@@ -152,7 +152,7 @@ Reset               Copies                                        Release after
                     two leaves), network, bridge target side
 ``rx_rst``          network receive side                          16 ns
 ``reg_rst``         register block with the master's              40 ns
-                    ``reg_clk`` window, network 1PPS crossing
+                    ``reg_clk`` window
 ``por_rst_125``     SRAM pin hold (`SRAM pins at power-up`_)      16 ns
 ``por_rst_reg``     register-bus master, register block, RTC      40 ns
                     crossing source
@@ -363,10 +363,17 @@ the network send it again afterwards.
 If no frame leaves for 1 ms the debt is written off, and the 1 ms timeout
 starts the reset anyway, so a link that is down cannot hold a reset back.
 
-The request bits cross from ``reg_clk`` to the oscillator through
-``sync_pulse`` cells whose source side is reset only by ``por_rst_reg``. A
-source toggle cleared by ``reg_rst`` would look like a new request, and a
-``reg_clk`` reset would then restart itself for ever.
+The request bits cross from ``reg_clk`` to the oscillator, and the news that
+the answer has left crosses from ``clk125``, through ``sync_pulse`` cells.
+These take no reset (see `Clock crossings`_), so neither a register-driven
+reset nor a lock loss can make a request or lose one.
+
+A lock loss drops every request that is still waiting for its answer, the
+PHY's included. The loss resets ``clk125``, ``rx_clk`` and ``reg_clk`` itself
+and loses the answer with the session, and a request left waiting would
+otherwise start its reset up to 1 ms later, after the host may have set the
+receiver up again. The host writes the request again in its new session if
+it still wants it.
 
 In the reset testbench the immediate resets start 112 ns after the write is
 answered on the handshake and the deferred ones 152 ns after the answer frame
@@ -444,6 +451,9 @@ after the write if no frame leaves) and lasts 2.56 us.
   sequence numbers restart at 0. A frame on the wire is cut (a short frame
   with a bad FCS at the PHY), and records and packets not yet sent are lost,
   together with carried bits.
+* The reset makes no time packet. The time packet of a 1PPS edge whose pulse
+  reaches ``clk125`` before the release is lost, and the next edge's packet
+  carries sequence number 0.
 * Register requests waiting in the receive path are lost and the host
   retries them under their numbers. A request in execution completes, and its
   answer is sent again once the reset is over, because the session and saved
@@ -495,8 +505,8 @@ The root asserts after the write's answer frame has left and lasts 2.56 us.
   windows answer normally, because the master, the bridges and the shadow are
   on ``por_rst_reg``.
 * The RTC, the 1PPS capture and seconds, ``ADC_MONITOR`` and the clock
-  monitor run on, so time stamps and time packets are unaffected. A 1PPS
-  pulse that the reset causes is ignored by the packetizer.
+  monitor run on, so time stamps and time packets are unaffected. The reset
+  makes no 1PPS pulse.
 
 ADC clock loss
 ~~~~~~~~~~~~~~
@@ -532,6 +542,9 @@ PLL lock loss
 
 Every domain resets, the power-up resets, ``cfg_rst`` and the shadow
 included. The host must open a new session and set the receiver up again.
+Nothing resets a second time after the loss, and ``phy_rst_n`` does not
+fall. A ``RESET`` write still waiting for its answer is dropped (see
+`Resets from the register port`_).
 The SRAM pins are held deselected and ``sram_clk`` is held low until
 ``clk125`` has been qualified again (see `SRAM pins at power-up`_).
 
@@ -794,6 +807,15 @@ context port resets (2)           both ways          ``ctx_port.u_c125_held``,  
                                                      ``u_eng_held`` sync_bit
 ================================  =================  =====================================  ========
 
+The three ``sync_pulse`` crossings (reset requests, answer left and the 1PPS
+pulse) take no reset on either side. The toggle and its copies in the
+destination start equal from configuration and agree again after every
+pulse, so a reset of one side alone, a lock loss included, can neither make
+a pulse nor lose one that has been sent. A pulse that reaches its destination while that side is in
+reset is dropped there, as the 1PPS pulse is during ``clk125_rst``. With a
+reset on each side, a reset of one of them after an odd number of pulses
+would read as a pulse of its own.
+
 An ``async_fifo`` holds two reset crossings (``sync_bit``) and two Gray
 pointer crossings (``gray_sync``), all bounded as listed for the FIFO. Its
 storage is read only after the write pointer has crossed, so the storage
@@ -884,7 +906,7 @@ tb_reg_core   every register of the block, RTC rate and the latched high  65
 tb_monitor    power-up release and restart order, loss detection at 16    40
               phases, return timing, 1.5% and 0.5% fast clocks, 1.5%
               slow drift, dropout during qualification
-tb_resets     power-up order, each domain reset alone with traffic to     154
+tb_resets     power-up order, each domain reset alone with traffic to     166
               every window, reset start and length, other domains
               untouched, each reset copy released two clocks after its
               root, the two leaves of a copy equal in every clock, an
@@ -893,7 +915,9 @@ tb_resets     power-up order, each domain reset alone with traffic to     154
               combined write, ADC clock loss through the reset path,
               settings kept through a ``dsp_clk`` reset and a loss, a
               settings write during each applied before the release, no
-              replay at power-up, PHY reset
+              replay at power-up, PHY reset, a PLL lock loss after an
+              odd number of writes of every bit, and one with a write
+              still waiting for its answer
 ============  ==========================================================  ========
 
 Each testbench was also run on a broken copy of the logic it guards and
@@ -908,7 +932,12 @@ master that lets go of SDIO one bit late are both caught. A reset copy of
 depth one fails the four copy-release checks, and a reset controller whose
 replay hold does not keep ``dsp_rst`` up releases the domain after one replay
 write instead of 66, so ``POWER_LENGTH`` written during the loss reads back
-256.
+256. A reset controller whose pulse crossings take a reset on each side and
+which keeps a waiting request through a lock loss fails eight of the
+lock-loss checks. Six requests and one answer that nobody sent reach the
+oscillator side, ``clk125``, ``rx_clk`` and ``reg_clk`` reset a second time
+and ``phy_rst_n`` falls after the loss, and the waiting write resets
+``clk125`` and the PHY after the loss's own reset.
 
 In ``tb_resets`` the register-driven ``dsp_clk`` reset with one settings
 write during it lasts 3.35 us instead of 2.56 us, and after an ADC clock loss

@@ -555,8 +555,7 @@ A 1PPS edge during a time-packet send
     first 13 ``clk125`` clocks of a time packet can put the new time words
     into the old packet. With a 1 Hz input only a packetizer held up for a
     whole second could meet these cases, and no unit document covers a
-    faster input. A ``reg_rst`` can toggle the pulse crossing without an
-    edge, and the packetizer ignores a pulse whose RTC is zero or unchanged.
+    faster input.
 
 A ``TIME_NEXT`` write in the clock of a 1PPS edge
     The write wins. The edge publishes the old ``TIME_NEXT`` in
@@ -600,8 +599,8 @@ Reset           Register request              Data packets                  SRAM
                 are lost. A request in        numbers restart at 0 and the  part. ``ctx_cancel`` marks
                 execution completes, and its  settings return to their      every context invalid, and
                 answer is sent again after    defaults (``DATA_ENABLE`` is  pending loads start from
-                the reset. The device then    0).                           acquisition.
-                answers at its default
+                the reset. The device then    0). The reset makes no time   acquisition.
+                answers at its default        packet.
                 addresses only.
 ``rx_rst``      Frames in the receive FIFO    None.                         None.
                 are lost, and one cut short
@@ -610,8 +609,8 @@ Reset           Register request              Data packets                  SRAM
                 request was not executed, so
                 the host retries it under
                 its number.
-``reg_rst``     The ``reg_clk`` window        None. A 1PPS pulse it causes  None.
-                answers status 2, bridged     is ignored.
+``reg_rst``     The ``reg_clk`` window        None.                         None.
+                answers status 2, bridged
                 windows run. SPI and MDIO
                 frames are cut, and the two
                 setup frames go out again.
@@ -621,6 +620,10 @@ PLL lock loss   Every domain resets, the      Every domain resets.          Ever
                 session included, so the
                 host opens a new one. The
                 identifier counter goes on.
+                A ``RESET`` write still
+                waiting for its answer is
+                dropped, so no reset
+                follows the loss's own.
 ==============  ============================  ============================  ============================
 
 A register-driven reset never touches the register-protocol session, the

@@ -205,9 +205,7 @@ Unused bits are zero. The absolute time comes from the ``reg_clk`` domain as
 ``time_seconds``, the count of seconds from 00:00:00 UTC on 1 January of the
 current year to the edge (0 to 31,622,399). Day of year is
 ``time_seconds / 86400 + 1``. A larger value is not sent and is counted in
-``TIME_ERRORS``. A pulse whose ``pps_rtc`` is zero or equal to the previous
-edge's is ignored, because a ``reg_rst`` can toggle the pulse crossing and
-clears both words. The edge's ``pps_pulse``, ``pps_rtc`` and ``time_seconds``
+``TIME_ERRORS``. The edge's ``pps_pulse``, ``pps_rtc`` and ``time_seconds``
 must change together in one ``reg_clk`` cycle and stay still until the next
 edge, because ``clk125`` captures the two words a few clocks after the
 synchronized pulse.
@@ -314,15 +312,17 @@ Reset           Effect on the network unit
                 session identifier counter goes on
 ``clk125_rst``  clears packetizer, datagram buffers, MAC, settings and counters.
                 Records in the queue and packets not yet sent are lost, channel
-                sequence numbers restart at 0 and carried bits are dropped. A
-                frame on the wire is cut and a pending register answer is sent
-                again afterwards. The host then reaches the device at the
-                default MAC, IP address and ``REG_PORT`` only
+                sequence numbers restart at 0 and carried bits are dropped. The
+                reset makes no time packet, and the packet of a 1PPS edge whose
+                pulse arrives before the release is lost. A frame on the wire
+                is cut and a pending register answer is sent again afterwards.
+                The host then reaches the device at the default MAC, IP address
+                and ``REG_PORT`` only
 ``eng_rst``     empties the record queue. A record cut short is discarded and
                 counted in ``RECORD_ERRORS``, and later records are unaffected
 ``rx_rst``      empties the receive FIFO. A frame cut short is dropped and
                 counted in ``RX_OVERFLOW``
-``reg_rst``     no effect on traffic. A 1PPS pulse it causes is ignored
+``reg_rst``     none, because the network unit takes no ``reg_rst``
 ==============  ================================================================
 
 No port takes a transfer while its logic is in reset. The record queue and
@@ -343,7 +343,7 @@ Crossing               From, to         Cell
 =====================  ===============  ========================================
 output records         eng_clk, clk125  ``async_fifo``, 512 x 37
 received bytes         rx_clk, clk125   ``async_fifo``, 2,048 x 12
-1PPS pulse             reg_clk, clk125  ``sync_pulse``
+1PPS pulse             reg_clk, clk125  ``sync_pulse``, no reset on either side
 ``pps_rtc``,           reg_clk, clk125  held words, sampled three clocks after
 ``time_seconds``                        the synchronized pulse
 =====================  ===============  ========================================
@@ -633,7 +633,7 @@ three time packets and the echo checksum adjustment.
 The unit testbench (``tb/unit/net``, Verilator) drives ``net_top`` through its
 pins. It has five engines with random stalls, a link partner on the RGMII pins
 with its own 125 MHz clock 250 ppm slow, the register-bus master, the local bus
-and the 1PPS. Per seed it simulates about 3.1 ms and checks the following.
+and the 1PPS. Per seed it simulates about 3.9 ms and checks the following.
 
 * Every PCM packet equals the model's, byte for byte, per channel. Over 600
   records per seed are compared, most paced like the channel buffers (a block
@@ -648,8 +648,10 @@ and the 1PPS. Per seed it simulates about 3.1 ms and checks the following.
   ``DGRAM_LIMIT`` (600 in the test) payload bytes. The worst time from a
   record's last word to its datagram on the wire is about 102 us, against the
   120 us the check allows (100 us of gathering plus frame time).
-* Time packets equal the model's, an out-of-range time is counted and not
-  sent, and a ``reg_rst`` gives no extra packet.
+* Time packets equal the model's, and an out-of-range time is counted and
+  not sent. A ``clk125_rst`` after a 1PPS edge builds no time packet, after
+  an odd and after an even number of edges, and the next edge's packet is
+  numbered 0.
 * ARP, echo, a bad FCS, a bad preamble, an unknown EtherType, a receive
   FIFO overflow behind a slow register access, frames back to back with the
   12-byte gap, and every frame's preamble and FCS.

@@ -1,29 +1,30 @@
-// Pulse crossing by toggle
+// Pulse crossing by toggle, outside every reset
 module sync_pulse (
   input  logic src_clk,
-  input  logic src_rst,
   input  logic src_pulse,
   input  logic dst_clk,
-  input  logic dst_rst,
   output logic dst_pulse
 );
 
-  logic src_toggle;
-  logic dst_toggle;
-  logic dst_toggle_q;
+  // The toggle and its copies take no reset and start equal from
+  // configuration, because a reset of one side alone would make them differ,
+  // which reads as a pulse. A pulse that arrives while the destination is in
+  // reset is lost there like any other input.
+  /* verilator lint_off PROCASSINIT */
+  logic src_toggle = 1'b0;
+  (* async_reg = "true" *) logic [1:0] dst_chain = 2'b00;
+  logic dst_toggle_q = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge src_clk) begin
-    if (src_rst)        src_toggle <= 1'b0;
-    else if (src_pulse) src_toggle <= ~src_toggle;
+    if (src_pulse) src_toggle <= !src_toggle;
   end
-
-  sync_bit u_sync (.clk(dst_clk), .rst(dst_rst), .d(src_toggle), .q(dst_toggle));
 
   always_ff @(posedge dst_clk) begin
-    if (dst_rst) dst_toggle_q <= 1'b0;
-    else         dst_toggle_q <= dst_toggle;
+    dst_chain    <= {dst_chain[0], src_toggle};
+    dst_toggle_q <= dst_chain[1];
   end
 
-  assign dst_pulse = dst_toggle ^ dst_toggle_q;
+  assign dst_pulse = dst_chain[1] ^ dst_toggle_q;
 
 endmodule

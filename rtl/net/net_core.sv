@@ -20,7 +20,6 @@ module net_core #(
   input  logic               rx_rst,
 
   input  logic               reg_clk,
-  input  logic               reg_rst,
   input  logic               pps_pulse,
   input  logic [47:0]        pps_rtc,
   input  logic [31:0]        time_seconds,
@@ -86,7 +85,7 @@ module net_core #(
 
   packetizer u_packetizer (
     .clk125, .clk125_rst, .rec_valid, .rec_ready, .rec_data, .rec_last,
-    .reg_clk, .reg_rst, .pps_pulse, .pps_rtc, .time_seconds, .time_csdw,
+    .reg_clk, .pps_pulse, .pps_rtc, .time_seconds, .time_csdw,
     .pk_valid, .pk_ready, .pk_data, .pk_first, .pk_last, .pk_length,
     .count_pcm_packet, .count_time_packet, .count_time_error, .count_record_error,
     .count_carry_dropped

@@ -20,7 +20,6 @@ module net_top #(
 
   // 1PPS from reg_clk
   input  logic               reg_clk,
-  input  logic               reg_rst,
   input  logic               pps_pulse,
   input  logic [47:0]        pps_rtc,
   input  logic [31:0]        time_seconds,

@@ -19,7 +19,6 @@ module packetizer
   input  logic        rec_last,
 
   input  logic        reg_clk,
-  input  logic        reg_rst,
   input  logic        pps_pulse,
   input  logic [47:0] pps_rtc,
   input  logic [31:0] time_seconds,
@@ -150,13 +149,10 @@ module packetizer
   logic        time_taken;
   logic [47:0] time_words;
   logic [47:0] time_rtc;
-  logic [47:0] last_pps_rtc;
-  logic        any_pps;
-  logic        pps_is_new;
 
   sync_pulse u_pps_sync (
-    .src_clk(reg_clk), .src_rst(reg_rst), .src_pulse(pps_pulse),
-    .dst_clk(clk125), .dst_rst(clk125_rst), .dst_pulse(pps_sync)
+    .src_clk(reg_clk), .src_pulse(pps_pulse),
+    .dst_clk(clk125),  .dst_pulse(pps_sync)
   );
 
   // The two words were set with the pulse in reg_clk and stay still for a
@@ -186,23 +182,13 @@ module packetizer
     .done(convert_done), .valid(convert_valid), .words(convert_words)
   );
 
-  // A reg_rst can toggle the pulse crossing without an edge. That pulse carries
-  // either the last edge's RTC again or the cleared RTC of zero, so both are
-  // ignored.
-  always_ff @(posedge clk125) begin
-    pps_is_new <= pps_rtc_held != 48'd0 && !(any_pps && pps_rtc_held == last_pps_rtc);
-  end
-
   always_ff @(posedge clk125) begin
     count_time_error <= 1'b0;
     if (clk125_rst) begin
       time_pending <= 1'b0;
-      any_pps      <= 1'b0;
     end else begin
       if (time_taken) time_pending <= 1'b0;
-      if (convert_done && pps_is_new) begin
-        any_pps      <= 1'b1;
-        last_pps_rtc <= pps_rtc_held;
+      if (convert_done) begin
         if (convert_valid) begin
           time_pending <= 1'b1;
           time_words   <= convert_words;

@@ -87,7 +87,7 @@ module haverhill_top
   logic eng_rst_top, eng_rst_buffers, eng_rst_sched, eng_rst_flags, eng_rst_ctx, eng_rst_net, eng_rst_bridge;
   logic c125_rst_ctx, c125_rst_ctrl, c125_rst_net, c125_rst_regs, c125_rst_bridge;
   logic rx_rst_net;
-  logic reg_rst_core, reg_rst_net;
+  logic reg_rst_core;
   logic sram_pin_hold;
   logic por_rst_regbus, por_rst_core, por_rst_rtc;
 
@@ -117,7 +117,6 @@ module haverhill_top
   reset_copy u_rx_rst_net       (.clk(rx_clk),  .hold(domain_hold[3]), .rst_in(rx_rst),  .rst(rx_rst_net));
 
   reset_copy u_reg_rst_core     (.clk(reg_clk), .hold(domain_hold[4]), .rst_in(reg_rst), .rst(reg_rst_core));
-  reset_copy u_reg_rst_net      (.clk(reg_clk), .hold(domain_hold[4]), .rst_in(reg_rst), .rst(reg_rst_net));
 
   // The SRAM pins follow the power-up reset only, so they are held through
   // the PLL's first clk125 pulses and never cut by a register-driven reset
@@ -411,7 +410,7 @@ module haverhill_top
     .eng_clk(eng_clk), .eng_rst(eng_rst_net),
     .out_valid(out_valid), .out_ready(out_ready), .out_data(out_data), .out_last(out_last),
     .clk125(clk125), .clk125_rst(c125_rst_net), .clk125_rst_regs(c125_rst_regs), .por_rst(por_rst_125), .rx_clk(rx_clk), .rx_rst(rx_rst_net),
-    .reg_clk(reg_clk), .reg_rst(reg_rst_net), .pps_pulse(pps_pulse), .pps_rtc(pps_rtc), .time_seconds(time_seconds),
+    .reg_clk(reg_clk), .pps_pulse(pps_pulse), .pps_rtc(pps_rtc), .time_seconds(time_seconds),
     .rgmii_txc(rgmii_txc), .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl),
     .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl),
     .rb_req(c125_rb_req), .rb_we(c125_rb_we), .rb_addr(c125_rb_addr), .rb_wdata(c125_rb_wdata),

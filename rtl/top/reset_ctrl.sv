@@ -83,16 +83,14 @@ module reset_ctrl #(
   assign system_ok = !por_osc && lock_ok;
 
   // Requests into the oscillator domain
-  // The sources sit in the power-up resets only. A source toggle cleared by a
-  // register-driven reset would read as a fresh request on this side.
   logic [5:0] request_osc;
   logic       reply_osc;
   logic       hold_osc;
 
   for (genvar b = 0; b < 6; b++) begin : g_request
     sync_pulse u_request (
-      .src_clk(reg_clk), .src_rst(por_rst_reg), .src_pulse(reset_request[b]),
-      .dst_clk(osc_clk), .dst_rst(por_osc),     .dst_pulse(request_osc[b])
+      .src_clk(reg_clk), .src_pulse(reset_request[b]),
+      .dst_clk(osc_clk), .dst_pulse(request_osc[b])
     );
   end
 
@@ -132,8 +130,8 @@ module reset_ctrl #(
   end
 
   sync_pulse u_reply (
-    .src_clk(clk125),  .src_rst(por_rst_125), .src_pulse(answer_left),
-    .dst_clk(osc_clk), .dst_rst(por_osc),     .dst_pulse(reply_osc)
+    .src_clk(clk125),  .src_pulse(answer_left),
+    .dst_clk(osc_clk), .dst_pulse(reply_osc)
   );
 
   sync_bit #(.RESET_VALUE(1'b1)) u_hold_sync (.clk(osc_clk), .rst(por_osc), .d(adc_hold), .q(hold_osc));
@@ -143,6 +141,10 @@ module reset_ctrl #(
   sync_bit u_replay_sync (.clk(osc_clk), .rst(por_osc), .d(dsp_extend), .q(replay_osc));
 
   // Deferred requests wait for the answer to leave
+  // A lock loss drops them, the PHY request included. The loss resets the
+  // clk125, rx_clk and reg_clk domains itself and loses the answer, and a
+  // request left waiting would start its reset up to 1 ms later, after the
+  // host may have set the receiver up again.
   logic [5:0]  armed;
   logic [$clog2(REPLY_TIMEOUT+1)-1:0] reply_wait;
   logic        release_deferred;
@@ -151,7 +153,7 @@ module reset_ctrl #(
                             (reply_osc || reply_wait == REPLY_TIMEOUT[$bits(reply_wait)-1:0]);
 
   always_ff @(posedge osc_clk) begin
-    if (por_osc) begin
+    if (!system_ok) begin
       armed      <= '0;
       reply_wait <= '0;
     end else begin

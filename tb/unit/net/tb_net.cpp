@@ -282,7 +282,6 @@ class Bench {
     top_->clk125_rst = value;
     top_->rx_rst = value;
     top_->eng_rst = value;
-    top_->reg_rst = value;
   }
 
   // State seen by the checks --------------------------------------------------
@@ -1228,14 +1227,6 @@ int main(int argc, char** argv) {
   bench.pulse_pps(0x0000123456ABCDull, 31622400);   // out of range, counted
   bench.pulse_pps(0x0000123500000Aull, 31622399);
   bench.run_for(60'000'000);
-
-  // reg_rst clears the 1PPS words and, after an odd number of edges, toggles the crossing
-  top.reg_rst = 1;
-  top.pps_rtc = 0;
-  top.time_seconds = 0;
-  bench.run_for(60'000);
-  top.reg_rst = 0;
-  bench.run_for(60'000'000);
   bench.pulse_pps(0x0000123600000Bull, kMinuteEdge);
   bench.run_until([&] {
     for (auto& record : bench.records_) if (!record.finished) return false;
@@ -1334,7 +1325,7 @@ int main(int argc, char** argv) {
   time_model.time_packet(0x0000123456ABCDull, 31622400, 0x0041);
   expected_time.push_back(time_model.time_packet(0x0000123500000Aull, 31622399, 0x0041));
   expected_time.push_back(time_model.time_packet(0x0000123600000Bull, kMinuteEdge, 0x0041));
-  check(stream.time_packets == expected_time, "time: packets equal the model, none from reg_rst",
+  check(stream.time_packets == expected_time, "time: packets equal the model",
         stream.time_packets.size(), expected_time.size());
   check(bench.read_register(0x011A) == 0, "counters: RECORD_ERRORS", bench.read_register(0x011A), 0);
   {
@@ -1611,6 +1602,38 @@ int main(int argc, char** argv) {
     g_session = answer.session;
     check_answer(got, answer, "por_rst: SYNC opens a session", 0x81, g_session, 40, 0, 0x1D2E);
     check(got && g_session == before + 1, "por_rst: identifier counts on", g_session, before + 1);
+  }
+
+  // clk125_rst after a 1PPS edge builds no time packet, whichever the parity
+  // of the edges so far, and the next edge's packet is numbered 0
+  {
+    for (int round = 0; round < 2; round++) {
+      uint32_t before = bench.read_register(0x0117);
+      bench.pulse_pps(0x0000123700000Cull + round, kMinuteEdge + 1 + round);
+      bench.run_for(20'000'000);
+      check(bench.read_register(0x0117) == before + 1, "1PPS: edge built its time packet",
+            bench.read_register(0x0117) - before, 1);
+      top.clk125_rst = 1;
+      bench.run_for(200'000);
+      top.clk125_rst = 0;
+      bench.run_for(20'000'000);
+      uint32_t built = bench.read_register(0x0117);
+      uint32_t dropped = bench.read_register(0x011F);
+      check(built == 0 && dropped == 0, "1PPS: no time packet from the clk125_rst after it", built + dropped, 0);
+    }
+
+    bench.write_register(0x0104, static_cast<uint32_t>(kHostMac >> 32));
+    bench.write_register(0x0105, static_cast<uint32_t>(kHostMac));
+    bench.write_register(0x0109, 1);
+    std::size_t frames = bench.frames_.size();
+    bench.pulse_pps(0x0000123800000Dull, kMinuteEdge + 3);
+    bench.run_for(150'000'000);
+    StreamCheck after;
+    collect_data(bench.frames_, frames, bench.frames_.size(), 1472, after);
+    Packetizer fresh_time;
+    Bytes want = fresh_time.time_packet(0x0000123800000Dull, kMinuteEdge + 3, 0x0041);
+    check(after.time_packets.size() == 1 && after.time_packets[0] == want,
+          "1PPS: first time packet after clk125_rst numbered 0, equal to a fresh model", after.time_packets.size(), 1);
   }
 
   check(bench.reply_sent_pulses_ == static_cast<int>(bench.answers_.size()), "reply_sent: one pulse per answer",

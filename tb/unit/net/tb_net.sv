@@ -12,7 +12,6 @@ module tb_net (
   input  logic         rx_clk,
   input  logic         rx_rst,
   input  logic         reg_clk,
-  input  logic         reg_rst,
   input  logic         pps_pulse,
   input  logic [47:0]  pps_rtc,
   input  logic [31:0]  time_seconds,

@@ -3,7 +3,7 @@
 module tb_net_xcheck;
 
   logic        eng_clk = 0, clk125 = 0, rx_clk = 0, reg_clk = 0;
-  logic        eng_rst = 1, clk125_rst = 1, por_rst = 1, rx_rst = 1, reg_rst = 1;
+  logic        eng_rst = 1, clk125_rst = 1, por_rst = 1, rx_rst = 1;
   logic [4:0]  out_valid = '0, out_last = '0;
   logic [4:0]  out_ready;
   logic [35:0] out_data [5];
@@ -51,7 +51,7 @@ module tb_net_xcheck;
   initial begin
     repeat (20) @(posedge clk125);
     @(negedge clk125);
-    {eng_rst, clk125_rst, por_rst, rx_rst, reg_rst} = '0;
+    {eng_rst, clk125_rst, por_rst, rx_rst} = '0;
     fork
       repeat (2400) begin
         #1 sample();

@@ -25,7 +25,7 @@ module tb_rx_after_reset;
   always #4.003 rx_clk  = !rx_clk;
   always #10.0  reg_clk = !reg_clk;
 
-  logic eng_rst = 1'b1, clk125_rst, por_rst = 1'b1, rx_rst, reg_rst = 1'b1;
+  logic eng_rst = 1'b1, clk125_rst, por_rst = 1'b1, rx_rst;
 
   // Root resets from a flop, as the reset controller's synchronizer gives
   // them, and the unit's copies two clocks later. The trials only set the
@@ -242,7 +242,7 @@ module tb_rx_after_reset;
 
   initial begin
     repeat (10) @(posedge clk125);
-    {eng_rst, clk125_request, por_rst, rx_request, reg_rst} <= '0;
+    {eng_rst, clk125_request, por_rst, rx_request} <= '0;
     repeat (200) @(posedge clk125);
 
     sweep(1'b0, -160, 400);

@@ -148,8 +148,10 @@ module tb_resets;
   // Board clocks
   logic osc_25m = 1'b0, adc_dco = 1'b0, rgmii_rxc = 1'b0;
 
-  always #20.0   osc_25m   = !osc_25m;
+  bit osc_on = 1'b1;
   bit dco_on = 1'b1;
+
+  always #20.0   osc_25m   = osc_on && !osc_25m;
 
   always #2.5    adc_dco   = dco_on && !adc_dco;
   always #4.0004 rgmii_rxc = !rgmii_rxc;
@@ -343,6 +345,27 @@ module tb_resets;
     end
     always @(negedge reset_level[d]) fall_time[d] = $realtime;
   end
+
+  // Requests and answers as the oscillator side sees them
+  int requests_seen = 0, replies_seen = 0;
+
+  always @(posedge osc_25m) begin
+    requests_seen += $countones(u_reset.request_osc);
+    if (u_reset.reply_osc) replies_seen++;
+  end
+
+  // Oscillator stopped for 5 us, so the PLL loses lock and locks again
+  task automatic lock_loss(output int rises_before [6]);
+    realtime restarted;
+    for (int d = 0; d < 6; d++) rises_before[d] = rises[d];
+    osc_on = 1'b0;
+    #5us;
+    osc_on = 1'b1;
+    restarted = $realtime;
+    wait (!pll_locked_reg);
+    wait (pll_locked_reg && !reg_rst && !clk125_rst && !eng_rst && !rx_rst);
+    $display("lock loss: register port back %0.1f us after the oscillator restarted", ($realtime - restarted) / 1us);
+  endtask
 
   // One register access through the clk125 handshake
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] value,
@@ -652,6 +675,51 @@ module tb_resets;
     check(fall_time[PHY] - rise_time[PHY] > 10.4ms && fall_time[PHY] - rise_time[PHY] < 10.6ms,
           $sformatf("PHY reset lasted %0.2f ms", (fall_time[PHY] - rise_time[PHY]) / 1ms));
 
+    // Lock loss with every RESET bit written an odd number of times so far
+    // (bits 1 to 3 once more here). It resets every domain but the PHY once,
+    // no request or answer reaches the oscillator side, and nothing resets
+    // again in the next 2.5 ms.
+    begin
+      int rises_before [6];
+      int requests_before, replies_before;
+      @(posedge clk125);
+      access(1'b1, 16'h0002, 32'b001110, st, rd);
+      #20us;
+      requests_before = requests_seen;
+      replies_before  = replies_seen;
+      lock_loss(rises_before);
+      #2.5ms;
+      for (int d = 0; d < 5; d++)
+        check(rises[d] == rises_before[d] + 1,
+              $sformatf("lock loss reset %s %0d times", NAME[d], rises[d] - rises_before[d]));
+      check(rises[PHY] == rises_before[PHY],
+            $sformatf("lock loss reset the PHY %0d times", rises[PHY] - rises_before[PHY]));
+      check(requests_seen == requests_before,
+            $sformatf("lock loss: %0d reset requests on the oscillator side", requests_seen - requests_before));
+      check(replies_seen == replies_before,
+            $sformatf("lock loss: %0d answers on the oscillator side", replies_seen - replies_before));
+      expect_read(16'h0000, 32'h544C_5258, "identity after the lock loss");
+    end
+
+    // clk125 and PHY resets written just before a lock loss and still
+    // waiting for their answer are dropped
+    begin
+      int rises_before [6];
+      wait (phy_rst_n);
+      reply_enable = 1'b0;
+      @(posedge clk125);
+      access(1'b1, 16'h0002, 32'b100100, st, rd);
+      #50us;
+      lock_loss(rises_before);
+      #2.5ms;
+      check(rises[C125] == rises_before[C125] + 1,
+            $sformatf("waiting request and lock loss reset clk125 %0d times", rises[C125] - rises_before[C125]));
+      check(rises[PHY] == rises_before[PHY],
+            $sformatf("waiting request and lock loss reset the PHY %0d times", rises[PHY] - rises_before[PHY]));
+      reply_enable = 1'b1;
+      expect_read(16'h0000, 32'h544C_5258, "identity after the second lock loss");
+    end
+
     check(leaves_apart == 0, $sformatf("clk125 copy leaves differ in %0d clocks", leaves_apart));
 
     $display("%0d passed, %0d failed", passed, failed);
@@ -660,7 +728,7 @@ module tb_resets;
   end
 
   initial begin
-    #30ms;
+    #40ms;
     $display("FAIL watchdog");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "tb_resets hung");
