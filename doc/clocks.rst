@@ -483,8 +483,9 @@ rx_clk alone (``RESET`` bit 3)
 The root asserts after the write's answer frame has left and lasts 2.56 us.
 
 * The receive MAC and the ``rx_clk`` half of the receive FIFO clear, and the
-  FIFO empties. Frames in it are lost, and one cut short is counted in
-  ``RX_OVERFLOW``. A lost request was not executed, so the host retries it
+  FIFO empties. Frames in it are lost, and so are the overflow entries that
+  a full FIFO refused and the MAC has not yet written. One frame cut short is
+  counted in ``RX_OVERFLOW``. A lost request was not executed, so the host retries it
   under its number.
 * After the release the MAC waits for the line to go idle, so the first frame
   received is the first one whose preamble starts after the release (in the

@@ -608,7 +608,9 @@ Reset           Register request              Data packets                  SRAM
                 ``RX_OVERFLOW``. A lost
                 request was not executed, so
                 the host retries it under
-                its number.
+                its number. Frames refused
+                by a full FIFO and not yet
+                counted stay uncounted.
 ``reg_rst``     The ``reg_clk`` window        None.                         None.
                 answers status 2, bridged
                 windows run. SPI and MDIO

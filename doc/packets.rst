@@ -338,6 +338,16 @@ its frame logic. A frame whose preamble starts as either reset ends then
 reaches the FIFO after it has reopened and is received. The clocks page
 counts the clocks under "Receiving as a reset ends".
 
+The receive MAC stops writing a frame's bytes five entries short of a full
+FIFO and closes the frame with an overflow entry, which ``net_rx`` counts in
+``RX_OVERFLOW``. A frame that meets a full FIFO from its first byte has only
+that entry, and when the FIFO refuses it too, the MAC counts the frame and
+writes the entry later, between two frames, once there is room. So every
+frame lost to a full FIFO is counted once, though its count can arrive after
+that of later frames. ``rx_rst`` drops the entries not yet written together
+with the rest of the FIFO, and ``clk125_rst`` drops them because it clears
+the counters.
+
 =====================  ===============  ========================================
 Crossing               From, to         Cell
 =====================  ===============  ========================================
@@ -633,7 +643,7 @@ three time packets and the echo checksum adjustment.
 The unit testbench (``tb/unit/net``, Verilator) drives ``net_top`` through its
 pins. It has five engines with random stalls, a link partner on the RGMII pins
 with its own 125 MHz clock 250 ppm slow, the register-bus master, the local bus
-and the 1PPS. Per seed it simulates about 3.9 ms and checks the following.
+and the 1PPS. Per seed it simulates about 4.7 ms and checks the following.
 
 * Every PCM packet equals the model's, byte for byte, per channel. Over 600
   records per seed are compared, most paced like the channel buffers (a block
@@ -655,6 +665,10 @@ and the 1PPS. Per seed it simulates about 3.9 ms and checks the following.
 * ARP, echo, a bad FCS, a bad preamble, an unknown EtherType, a receive
   FIFO overflow behind a slow register access, frames back to back with the
   12-byte gap, and every frame's preamble and FCS.
+* Two bursts of 100 short requests behind a slow register access, one held
+  for the whole burst and one released while requests still arrive. Every
+  request lost to the full receive FIFO is counted in ``RX_OVERFLOW``, and
+  ``RX_FRAMES`` counts the answered ones.
 * Every setting reads back what was written, counter writes answer
   ``rb_err``, the counters agree with what the testbench saw, and with
   ``DATA_ENABLE`` at 0 packets are built and dropped, none sent.

@@ -2,8 +2,11 @@
 //
 // Bytes enter the FIFO from the SFD on, the first byte of each frame marked
 // and the last (the final FCS byte) carrying the frame's status. Data bytes stop short
-// of a full FIFO, so the closing byte always finds room and a frame cut by an
-// overflow still ends, marked as such.
+// of a full FIFO, so the closing byte of a frame that has started always finds
+// room and a frame cut by an overflow still ends, marked as such. A frame that
+// meets a full FIFO from its first byte has only its closing entry, and when
+// the FIFO refuses that too, the frame is counted and written out later as a
+// one-entry overflow frame.
 module mac_rx
   import net_pkg::*;
 #(
@@ -36,6 +39,7 @@ module mac_rx
   logic        frame_error;
   logic        overflow;
   logic        started;
+  logic        send_refused;
 
   logic        fifo_valid;
   logic        fifo_ready;
@@ -118,7 +122,33 @@ module mac_rx
       default: state <= WAIT_IDLE;
     endcase
 
+    if (send_refused) begin
+      fifo_valid <= 1'b1;
+      fifo_data  <= {1'b1, 1'b1, RX_OVERFLOW, 8'h00};
+    end
+
     if (rx_rst) state <= WAIT_IDLE;
+  end
+
+  // Refused overflow entries
+  // The refusal and the closed FIFO are registered first, which keeps the
+  // FIFO's level arithmetic off the counter's path. A FIFO that refuses while
+  // not full is closed by a reset, and the frames counted so far are lost
+  // with it. Twelve bits count about 2.8 ms of back-to-back short frames
+  // against a full FIFO.
+  logic [11:0] refused;
+  logic        refused_last, fifo_closed;
+
+  always_ff @(posedge rx_clk) begin
+    refused_last <= fifo_valid && !fifo_ready && fifo_data[10];
+    fifo_closed  <= !fifo_ready && !fifo_level[DEPTH_LOG2];
+  end
+
+  assign send_refused = state != FRAME && refused != '0 && room;
+
+  always_ff @(posedge rx_clk) begin
+    if (rx_rst || fifo_closed) refused <= '0;
+    else                       refused <= refused + 12'(refused_last) - 12'(send_refused);
   end
 
   async_fifo #(.WIDTH(12), .DEPTH_LOG2(DEPTH_LOG2)) u_fifo (

@@ -1636,6 +1636,40 @@ int main(int argc, char** argv) {
           "1PPS: first time packet after clk125_rst numbered 0, equal to a fresh model", after.time_packets.size(), 1);
   }
 
+  // A burst of short requests behind a slow access keeps the receive FIFO
+  // full, and every request lost to it counts in RX_OVERFLOW. The first
+  // access outlasts the whole burst, the second ends while requests still
+  // arrive, so the refused entries go out between them.
+  {
+    uint16_t number = 300;
+    for (int hold : {12000, 7000}) {
+      const int burst = 100;
+      Answer answer{};
+      bool got = bench.request(register_request(1, 0x2B4C, number, 0, 0), &answer);
+      g_session = answer.session;
+      check_answer(got, answer, "rx: SYNC before a burst", 0x81, g_session, number, 0, 0x2B4C);
+      number++;
+      uint32_t received = bench.read_register(0x0110);
+      uint32_t bad_fcs = bench.read_register(0x0111);
+      uint32_t overflows = bench.read_register(0x0113);
+      std::size_t answers = bench.answers_.size();
+      bench.regreq_hold_ = hold;
+      for (int i = 0; i < burst; i++) bench.send_request(register_request(2, g_session, number++, 0x0301, 0));
+      bench.run_for(400'000'000);
+      int answered = static_cast<int>(bench.answers_.size() - answers);
+      int lost = burst - answered;
+      uint32_t counted = bench.read_register(0x0113) - overflows;
+      std::printf("      burst of %d, first access %d clocks: %d answered, %d lost, %u in RX_OVERFLOW\n",
+                  burst, hold, answered, lost, counted);
+      check(lost > 20 && counted == static_cast<uint32_t>(lost), "rx: every request lost to a full FIFO counted",
+            counted, lost);
+      check(bench.read_register(0x0110) - received == static_cast<uint32_t>(answered) &&
+                bench.read_register(0x0111) == bad_fcs,
+            "rx: RX_FRAMES counts the answered requests, RX_FCS_ERRORS unchanged",
+            bench.read_register(0x0110) - received, answered);
+    }
+  }
+
   check(bench.reply_sent_pulses_ == static_cast<int>(bench.answers_.size()), "reply_sent: one pulse per answer",
         bench.reply_sent_pulses_, bench.answers_.size());
 
