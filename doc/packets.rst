@@ -711,24 +711,24 @@ write of bit 2 with ``IP_ADDR`` moved. ``doc/design_review.rst`` (rows 30 to
 33) gives what each one judges.
 
 Each of these checks was seen to fail once. ``tb/unit/net/plant_faults.sh``
-plants 37 faults one at a time in copies of the RTL, and the main bench, or
-for three of them a review case, fails on every one: a repeat matched
-without its contents, the session on ``clk125_rst``, a late SYNC copy that
-opens a new session, a late SYNC copy that rewinds, an identifier counter
-that never advances, an identifier counter in ``por_rst``, the two SRAM
-counters swapped, interpolation one step short, no gap fill, the datagram
-limit ignored, a wrong echo checksum, a wrong FCS residue, a short
-inter-frame gap, a wrong minute step, no restart of a cut receive frame, no
-1PPS copy check, stamps that ignore carried bits, GAP and NOLOCK swapped, a
-write into a full datagram half, writes to the receive buffer during an echo
-reply, no record resynchronization, a transmit header byte fetched one
-position off, the packetizer's header one byte behind, no time range check,
-a dropped carry left in the accumulator after a restart, a channel table
-cleared to ones, a counter read before it was written since ``clk125_rst``,
-events lost in their counter's service clock, a destination MAC, IPv4
-destination or ARP target compared on its first byte only, the source MAC
-taken one byte late, a rejection naming E, a rejection without E in its
-data, a session not bound to its source, the UDP checksum ignored, and the
+plants 38 faults one at a time in copies of the RTL, and the main bench, or
+for three of them a review case, fails on every one: a repeat matched without
+its contents, the session on ``clk125_rst``, a late SYNC copy that opens a new
+session, a late SYNC copy that rewinds, an identifier counter that never
+advances, an identifier counter in ``por_rst``, the two SRAM counters swapped,
+interpolation one step short, no gap fill, the datagram limit ignored, a wrong
+echo checksum, a wrong FCS residue, a short inter-frame gap, a wrong minute
+step, no restart of a cut receive frame, a 1PPS pulse made by ``clk125_rst``,
+stamps that ignore carried bits, GAP and NOLOCK swapped, a write into a full
+datagram half, refused overflow entries left uncounted, writes to the receive
+buffer during an echo reply, no record resynchronization, a transmit header
+byte fetched one position off, the packetizer's header one byte behind, no
+time range check, a dropped carry left in the accumulator after a restart, a
+channel table cleared to ones, a counter read before it was written since
+``clk125_rst``, events lost in their counter's service clock, a destination
+MAC, IPv4 destination or ARP target compared on its first byte only, the
+source MAC taken one byte late, a rejection naming E, a rejection without E in
+its data, a session not bound to its source, the UDP checksum ignored, and the
 UDP length counted once in the checksum. It is not part of CI.
 
 The protocol model (``tb/unit/net/reg_protocol.m``, Murphi, ``make
