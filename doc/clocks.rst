@@ -707,9 +707,8 @@ seconds value of the next edge, and the value advances by one at every edge,
 so one write is enough while the 1PPS runs.
 
 The pin time of a frame is the RTC seen in ``eng_clk`` when the frame's index
-arrives, less 14 ticks (1.4 us) of capture-to-index delay. The delay is
-derived on the scheduler's page, where its channelizer share is still an
-estimate.
+arrives, less 28 ticks (2.8 us) of capture-to-index delay, derived on the
+scheduler's page.
 
 ADC clock loss and return
 -------------------------
@@ -891,9 +890,11 @@ cell-model testbench in Icarus as well, and runs the pin checker's test.
 ============  ==========================================================  ========
 Testbench     Covers                                                      Checks
 ============  ==========================================================  ========
-tb_cells      PLL lock and output frequencies, divider period, gearing    21
+tb_cells      PLL lock and output frequencies, divider period, gearing    25
               bit order, ALIGNWD slip, STOP and RST, a stopped DCO, x1
-              input and output DDR, DCCA gating, I/O registers and BB
+              input and output DDR, DCCA gating, I/O registers and BB,
+              a 5 us oscillator stop (lock low, outputs running on
+              without a short half period, lock again after 64 clocks)
 tb_bridge     answers at every unit delay from 1 to 16 clocks, unmapped   63
               and silent units, target clock stopped and restarted, a
               late answer after a stopped clock, target in reset, a

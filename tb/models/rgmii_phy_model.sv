@@ -3,7 +3,7 @@
 // Frames sent by the receiver go to the capture file, and the host's frames
 // are played on the PHY's own drifting receive clock. phy_rst_n is logged but
 // not obeyed, because the receiver holds it low for 10.5 ms after power-up,
-// far longer than a run.
+// longer than most runs.
 `timescale 1ns / 1ps
 //
 // Transmit: the FPGA sends TXC edge-aligned with the data and the PHY samples
@@ -12,7 +12,7 @@
 // Receive: the PHY's own 125 MHz clock, offset by +phy_ppm, and data changing
 // 2 ns before each RXC edge. Host frames come from the request file.
 // phy_rst_n is logged but not obeyed: the receiver holds it low for 10.5 ms
-// after power-up, far longer than a run, so the model keeps its link up.
+// after power-up, longer than most runs, so the model keeps its link up.
 module rgmii_phy_model (
   input  logic       rgmii_txc,
   input  logic [3:0] rgmii_txd,
@@ -137,7 +137,19 @@ module rgmii_phy_model (
     $fclose(capture_fd);
   endfunction
 
-  always @(phy_rst_n) event_line($sformatf("PHY_RESET %0d %0d", ps(now()), phy_rst_n));
+  // A pin that starts at its configuration value has no edge at time 0, so
+  // its level is logged once the first nanosecond has passed without one
+  bit phy_reset_logged = 1'b0;
+
+  always @(phy_rst_n) begin
+    event_line($sformatf("PHY_RESET %0d %0d", ps(now()), phy_rst_n));
+    phy_reset_logged = 1'b1;
+  end
+
+  initial begin
+    #1;
+    if (!phy_reset_logged) event_line($sformatf("PHY_RESET 0 %0d", phy_rst_n));
+  end
 
   // Receive side: data change 2 ns before each RXC edge
   real   rx_half;
