@@ -1090,9 +1090,13 @@ Lock loss, 1PPS crossing and receive overflow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``resets_lock_loss``, ``resets_clk125_pps`` and ``rx_overflow`` were run one
-at a time by ``tb/top/run_case.sh <case> verilator`` at 6f5c10c. Each fails
-on the receiver of that commit in the checks of its own rule, so the three
-are listed in ``tests/known_failures.txt``.
+at a time by ``tb/top/run_case.sh <case> verilator`` at 6f5c10c, where each
+fails in the checks of its own rule, as the table gives. At 0e29a43, whose
+pulse crossings take no reset and whose receive MAC counts every frame
+refused by a full FIFO, the three pass with 3,201, 305 and 1,385 checks. In
+``rx_overflow`` there 51 of the 101 reads get no answer and ``RX_OVERFLOW``
+grows by 51. The one extra loss comes from the overflow entries written
+between frames, which take FIFO room ahead of the next request.
 
 =====================  ======  ======  =======  ==============================================
 Case                   Passed  Failed  Run      What failed
