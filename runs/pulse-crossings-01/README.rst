@@ -90,10 +90,31 @@ packing, 105.5% of the device as in the listed ``pack-fit`` miss. ``make
 net-faults`` at 3e7e95f catches 38 of 38 planted faults, the two new ones
 included.
 
+The top-level cases of the three faults, from main and merged in 0e29a43,
+were run one at a time by ``tb/top/run_case.sh <case> verilator`` on the
+build of ``make tb-smoke`` at 0e29a43:
+
+=====================  ==================  ==================
+Case                   6f5c10c             0e29a43
+=====================  ==================  ==================
+``resets_lock_loss``   3,087 passed, 115   3,201 passed, 0
+                       failed              failed
+``resets_clk125_pps``  300 passed, 5       305 passed, 0
+                       failed              failed
+``rx_overflow``        1,408 passed, 1     1,385 passed, 0
+                       failed              failed
+=====================  ==================  ==================
+
+The 6f5c10c figures are those of the verification page. ``rx_overflow``
+reports ``51 of 101 burst requests unanswered, counter +51``, one loss more
+than before, because the entries written between frames take room ahead of
+the next request. ``tb_resets`` on main's PLL model, which keeps its outputs
+running through a lost reference, gives the same 166 passed here and 158
+passed, 8 failed on the reset controller of 83f31f4.
+
 Not checked
 -----------
 
-The top-level cases for these faults are not part of this record. The whole
-design was not placed or routed with these changes, and the netlist smoke
-case, the four-state top-level run and the routed crossing check were not
-run.
+The whole design was not placed or routed with these changes, and the
+netlist smoke case, the four-state top-level run, ``make tb-cases`` and the
+routed crossing check were not run.
