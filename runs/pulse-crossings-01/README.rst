@@ -112,9 +112,14 @@ the next request. ``tb_resets`` on main's PLL model, which keeps its outputs
 running through a lost reference, gives the same 166 passed here and 158
 passed, 8 failed on the reset controller of 83f31f4.
 
+On the same build ``resets``, ``resets_clk125``, ``resets_reg`` and
+``resets_rx`` give 4,558, 2,738, 3,057 and 2,958 passed checks with 15, 8,
+18 and 11 failed, the counts of e9da744, and every failure is a multi-h
+channel's transmitted bits, their listed misses.
+
 Not checked
 -----------
 
 The whole design was not placed or routed with these changes, and the
-netlist smoke case, the four-state top-level run, ``make tb-cases`` and the
-routed crossing check were not run.
+netlist smoke case, the four-state top-level run, the top-level cases not
+named here and the routed crossing check were not run.
