@@ -282,6 +282,36 @@ int main() {
     check(worst == 0, "decoded bits equal the sent bits at four carrier phases", static_cast<double>(worst), 0);
   }
 
+  // Noise-free carriers at 420 to 444 LSB, where the amplitude estimate sits
+  // across 1,024: exact bits from 256 bits after acquisition, 100 blocks at
+  // each of eight seeds
+  {
+    long errors = 0, bits = 0;
+    std::uint32_t lowest = 0xFFFFFF, highest = 0;
+    for (double amplitude : {420.0, 428.0, 436.0, 444.0}) {
+      for (unsigned seed = 20; seed < 28; seed++) {
+        Shape shape;
+        shape.amplitude = amplitude;
+        const Run r = run(1.5e6, 0.0, 99.0, 100, seed, -1, 0.0, {}, shape);
+        const int lock = settled_lock(r, 0, 100);
+        if (lock < 0) {
+          errors += 1000000;
+          continue;
+        }
+        const Alignment a = align(r, r.first_index[static_cast<std::size_t>(lock)] + 256);
+        errors += a.errors;
+        bits += a.bits;
+        for (std::size_t b = static_cast<std::size_t>(lock); b < r.contexts.size(); b++) {
+          const std::uint32_t estimate = SoqpskState::unpack(r.contexts[b]).amplitude;
+          lowest = std::min(lowest, estimate);
+          highest = std::max(highest, estimate);
+        }
+      }
+    }
+    check(lowest < 1024 && highest >= 1024, "amplitude estimate after lock spans 1,024", lowest, highest);
+    check(errors == 0 && bits > 300000, "exact bits with the estimate at 1,024, noise free", static_cast<double>(errors), 0);
+  }
+
   // Burst out of noise at 15 dB: no lock on noise, lock within the stated
   // 100 blocks, exact bits from 256 bits after acquisition, and loss of lock
   // within 1,000 bits when the carrier disappears

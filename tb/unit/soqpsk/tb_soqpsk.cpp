@@ -19,9 +19,11 @@ using namespace tlmrx;
 
 namespace {
 
-constexpr int kChannels = 6;
-constexpr int kBlocks = 16;
+constexpr int kChannels = 7;
 constexpr double kSampleRate = 3.125e6;
+
+// Noise-free channel whose bits are checked against the transmitted data
+constexpr int kExactChannel = 6;
 
 int passed = 0;
 int failed = 0;
@@ -38,8 +40,12 @@ void check(bool condition, const char* what, long a = 0, long b = 0) {
 struct ChannelPlan {
   double bit_rate;
   double offset;
-  double ebn0;
+  double ebn0;          // above 90 dB for no noise
   std::uint32_t loop;
+  double amplitude;
+  double doppler;
+  double phase;
+  int blocks;
 };
 
 std::uint32_t loop_word(unsigned pp, unsigned pi, unsigned tp, unsigned ti, unsigned f) {
@@ -97,37 +103,43 @@ int main(int argc, char** argv) {
   auto* top = new Vsoqpsk_engine;
   std::mt19937 random(12345);
 
-  // Stimulus: one burst per channel, cut into blocks
+  // Stimulus: one burst per channel, cut into blocks. Channel 6 sits at
+  // 424 LSB, where the amplitude estimate lies between about 965 and 1,050.
   const ChannelPlan plans[kChannels] = {
-      {1.5e6, 20e3, 12.0, loop_word(18, 10, 19, 10, 9)},
-      {0.5e6, -30e3, 12.0, loop_word(18, 8, 19, 8, 8)},
-      {1.0e6, 5e3, 10.0, loop_word(18, 9, 19, 9, 9)},
-      {1.5e6, -10e3, 15.0, loop_word(18, 10, 19, 10, 9)},
-      {0.75e6, 0.0, 9.0, loop_word(17, 8, 19, 9, 8)},
-      {1.2e6, 40e3, 12.0, loop_word(18, 10, 19, 10, 9)}};
+      {1.5e6, 20e3, 12.0, loop_word(18, 10, 19, 10, 9), 3000.0, 20e3, 0.0, 16},
+      {0.5e6, -30e3, 12.0, loop_word(18, 8, 19, 8, 8), 4000.0, 20e3, 0.3, 16},
+      {1.0e6, 5e3, 10.0, loop_word(18, 9, 19, 9, 9), 5000.0, 20e3, 0.6, 16},
+      {1.5e6, -10e3, 15.0, loop_word(18, 10, 19, 10, 9), 6000.0, 20e3, 0.9, 16},
+      {0.75e6, 0.0, 9.0, loop_word(17, 8, 19, 9, 8), 7000.0, 20e3, 1.2, 16},
+      {1.2e6, 40e3, 12.0, loop_word(18, 10, 19, 10, 9), 8000.0, 20e3, 1.5, 16},
+      {1.5e6, 0.0, 99.0, 0x00A54D72, 424.0, 0.0, 0.0, 48}};
+  int total_blocks = 0;
+  for (const auto& p : plans) total_blocks += p.blocks;
 
   std::vector<std::vector<std::uint64_t>> samples(kChannels);
+  std::vector<std::vector<uint8_t>> sent(kChannels);
   for (int c = 0; c < kChannels; c++) {
     const auto& p = plans[c];
     std::mt19937_64 generator(100 + c);
-    std::vector<uint8_t> bits(static_cast<std::size_t>(p.bit_rate * 256 * kBlocks / kSampleRate) + 64);
+    std::vector<uint8_t>& bits = sent[c];
+    bits.resize(static_cast<std::size_t>(p.bit_rate * 256 * p.blocks / kSampleRate) + 64);
     for (auto& b : bits) b = generator() & 1;
     Impairments imp;
-    imp.amplitude = 3000.0 + 1000.0 * c;
+    imp.amplitude = p.amplitude;
     imp.carrier_offset = p.offset;
-    imp.doppler_rate = 20e3;
-    imp.carrier_phase = 0.3 * c;
+    imp.doppler_rate = p.doppler;
+    imp.carrier_phase = p.phase;
     imp.timing_offset = -2.0 / p.bit_rate;
     Modulator modulator(Waveform::SoqpskTg, p.bit_rate, bits, imp, kSampleRate);
     const double sigma = std::sqrt(imp.amplitude * imp.amplitude * kSampleRate / p.bit_rate /
                                    std::pow(10.0, p.ebn0 / 10.0) / 2.0);
     std::normal_distribution<double> noise(0.0, sigma);
-    for (int n = 0; n < 256 * kBlocks; n++) {
+    for (int n = 0; n < 256 * p.blocks; n++) {
       const auto x = modulator.step();
       const auto clamp = [](double v) { return std::max(-32768L, std::min(32767L, std::lround(v))); };
       // Channel 5 starts with three blocks of zero input and three of noise alone
       const double keep = (c == 5 && n < 1536) ? 0.0 : 1.0;
-      const double spread = (c == 5 && n < 768) ? 0.0 : 1.0;
+      const double spread = ((c == 5 && n < 768) || p.ebn0 > 90.0) ? 0.0 : 1.0;
       const long i = clamp(keep * x.real() + spread * noise(generator));
       const long q = clamp(keep * x.imag() + spread * noise(generator));
       samples[c].push_back((static_cast<std::uint64_t>(i) & 0xFFFF) << 20 |
@@ -158,6 +170,9 @@ int main(int argc, char** argv) {
   int locked_records = 0, unlocked_records = 0;
   int restarts = 0, gaps = 0, flushes = 0, cancels = 0, dropped_stores = 0, dropped_loads = 0;
   std::vector<std::uint64_t> out_words;
+  std::vector<uint8_t> exact_bits;
+  std::vector<long> exact_first;
+  std::vector<bool> exact_locked;
   int store_channel = -1;
   int store_words = 0;
 
@@ -174,7 +189,6 @@ int main(int argc, char** argv) {
 
   long cycle = 0;
   long reads = 0;
-  const int total_blocks = kChannels * kBlocks;
   bool reset_done = false;
   int lost_blocks = 0;
   bool dispatch_after_reset = false;
@@ -229,7 +243,10 @@ int main(int argc, char** argv) {
     // Dispatch
     for (int c0 = 0; c0 < kChannels && !top->disp_valid; c0++) {
       const int c = static_cast<int>((cycle / 7 + c0) % kChannels);
-      if (flight[c].active || next_block[c] >= kBlocks) continue;
+      if (flight[c].active || next_block[c] >= plans[c].blocks) continue;
+      // The exact channel starts after the reset and both cancels, so it runs
+      // from acquisition to its end without a restart
+      if (c == kExactChannel && !(reset_done && cancels == 2)) continue;
       int slot = -1;
       for (int s = 0; s < 4; s++) {
         if ((top->slot_free >> s) & 1) { slot = s; break; }
@@ -388,6 +405,14 @@ int main(int argc, char** argv) {
             }
           }
           f.record_done = true;
+          if (c == kExactChannel) {
+            const unsigned count = (out_words[0] >> 17) & 1023;
+            exact_first.push_back(static_cast<long>(exact_bits.size()));
+            exact_locked.push_back((out_words[0] >> 14) & 1);
+            for (unsigned b = 0; b < count && 3 + b / 32 < out_words.size(); b++) {
+              exact_bits.push_back((out_words[3 + b / 32] >> (31 - b % 32)) & 1);
+            }
+          }
           if (f.desc.flush) flush_records++;
           if ((out_words[0] >> 14) & 1) locked_records++;
           else                          unlocked_records++;
@@ -434,9 +459,46 @@ int main(int argc, char** argv) {
   check(dropped_loads >= 1, "a waiting load was cancelled", dropped_loads, 1);
   check(dropped_stores == 1, "a store in progress was dropped", dropped_stores, 1);
   check(reset_done && lost_blocks >= 3 && !dispatch_after_reset, "reset in mid-traffic", lost_blocks, 3);
+
+  // Exact channel: acquisition is the first of four locked records in a row,
+  // and from 256 bits after it every decoded bit must equal the transmitted
+  // bit at one offset
+  int acquisition = -1;
+  for (std::size_t b = 0; b + 3 < exact_locked.size() && acquisition < 0; b++) {
+    if (exact_locked[b] && exact_locked[b + 1] && exact_locked[b + 2] && exact_locked[b + 3]) {
+      acquisition = static_cast<int>(b);
+    }
+  }
+  check(acquisition >= 0, "exact channel acquires", acquisition, 0);
+  long exact_errors = -1, exact_checked = 0, first_error = -1;
+  if (acquisition >= 0) {
+    const auto& data = sent[kExactChannel];
+    const long from = exact_first[static_cast<std::size_t>(acquisition)] + 256;
+    for (long offset = -80; offset <= 80; offset++) {
+      long errors = 0, bits = 0, first = -1;
+      for (long k = from; k < static_cast<long>(exact_bits.size()); k++) {
+        const long j = k + offset;
+        if (j < 0 || j >= static_cast<long>(data.size())) continue;
+        if (exact_bits[static_cast<std::size_t>(k)] != data[static_cast<std::size_t>(j)]) {
+          if (first < 0) first = k - from + 256;
+          errors++;
+        }
+        bits++;
+      }
+      if (exact_errors < 0 || errors < exact_errors) {
+        exact_errors = errors;
+        exact_checked = bits;
+        first_error = first;
+      }
+    }
+  }
+  check(exact_errors == 0 && exact_checked > 4000, "exact channel: decoded bits equal the transmitted bits",
+        exact_errors, exact_checked);
   std::printf("cycles %ld samples %ld blocks %d dispatches %d dropped loads %d dropped stores %d lost to reset %d\n",
               cycle, reads, blocks_done, dispatches, dropped_loads, dropped_stores, lost_blocks);
   std::printf("records with the lock flag set %d, clear %d\n", locked_records, unlocked_records);
+  std::printf("exact channel: acquisition at record %d, %ld bits checked, %ld errors, first %ld bits after acquisition\n",
+              acquisition, exact_checked, exact_errors, first_error);
   std::printf("%d passed, %d failed\n", passed, failed);
   top->final();
   delete top;
