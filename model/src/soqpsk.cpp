@@ -36,11 +36,26 @@ constexpr std::int32_t kNeighbour = 20;
 constexpr std::uint32_t kAmplitudeStart = 1u << 12;
 constexpr std::uint32_t kPowerStart = 1u << 10;
 
+// Normalized level band within which the shift is kept
+constexpr std::uint32_t kLevelLow = 200;
+constexpr std::uint32_t kLevelHigh = 600;
+
 // Arithmetic shift right (floor)
 std::int64_t shr(std::int64_t value, int amount) { return value >> amount; }
 
 bool metric_greater(std::uint16_t a, std::uint16_t b) {
   return static_cast<std::int16_t>(static_cast<std::uint16_t>(a - b)) > 0;
+}
+
+// Shift that puts amplitude >> shift in [256, 511]
+unsigned amplitude_shift(std::uint32_t amplitude) { return static_cast<unsigned>(std::max(0, msb(amplitude) - 8)); }
+
+// Hysteresis on the shift: it is recomputed only when the level leaves
+// [200, 600]. An estimate near a power of two would otherwise flip the shift
+// from bit to bit and rescale the loop errors and branch metrics by 2.
+unsigned next_shift(unsigned shift, std::uint32_t amplitude) {
+  const std::uint32_t level = amplitude >> shift;
+  return (level >= kLevelLow && level <= kLevelHigh) ? shift : amplitude_shift(amplitude);
 }
 
 }  // namespace
@@ -63,6 +78,7 @@ std::uint32_t SoqpskLoopGains::encode() const {
 SoqpskState SoqpskState::acquisition() {
   SoqpskState s;
   s.amplitude = kAmplitudeStart;
+  s.shift = amplitude_shift(kAmplitudeStart);
   s.power = kPowerStart;
   return s;
 }
@@ -77,7 +93,7 @@ SoqpskContext SoqpskState::pack() const {
   c[3] = timing_integral;
   for (int k = 0; k < 6; k++) c[4 + k] = static_cast<std::uint64_t>(accumulator[k]) & m24;
   c[10] = ((static_cast<std::uint64_t>(previous_i) & m17) << 17) | (static_cast<std::uint64_t>(previous_q) & m17);
-  c[11] = amplitude & m24;
+  c[11] = (amplitude & m24) | static_cast<std::uint64_t>(shift & 15) << 24;
   c[12] = power & ((1u << 20) - 1);
   c[13] = static_cast<std::uint64_t>(lock_level) & 0xFFFFFF;
   c[14] = (event ? 1u : 0u) | (parity ? 2u : 0u) | (sign1 ? 4u : 0u) | (sign2 ? 8u : 0u) |
@@ -104,6 +120,7 @@ SoqpskState SoqpskState::unpack(const SoqpskContext& c) {
   s.previous_i = static_cast<std::int32_t>(wrap(static_cast<std::int64_t>(c[10] >> 17), 17));
   s.previous_q = static_cast<std::int32_t>(wrap(static_cast<std::int64_t>(c[10]), 17));
   s.amplitude = static_cast<std::uint32_t>(c[11] & ((1u << 24) - 1));
+  s.shift = static_cast<unsigned>((c[11] >> 24) & 15);
   s.power = static_cast<std::uint32_t>(c[12] & ((1u << 20) - 1));
   s.lock_level = static_cast<std::int32_t>(wrap(static_cast<std::int64_t>(c[13]), 24));
   s.middle = static_cast<std::int32_t>(wrap(static_cast<std::int64_t>(c[14] >> 11), 13));
@@ -173,17 +190,19 @@ void SoqpskDemodulator::event(std::int32_t z_i, std::int32_t z_q, std::int32_t& 
   // bits the off-rail value is negated after saturation, so x has 13 bits.
   const std::int64_t w_i = s.parity ? z_q : z_i;
   const std::int64_t w_off = s.parity ? z_i : z_q;
-  const int shift = std::max(0, msb(s.amplitude) - 8);
+  const unsigned shift = s.shift;
   const std::int32_t y = saturate(shr(w_i, shift), 12);
   const std::int32_t x_rail = saturate(shr(w_off, shift), 12);
   const std::int32_t x = s.parity ? -x_rail : x_rail;
   const std::int32_t level = static_cast<std::int32_t>(s.amplitude >> shift);
+  const bool present = s.amplitude >= 256;
   last_y_ = y;
 
   const std::int64_t magnitude = w_i < 0 ? -w_i : w_i;
   s.amplitude = static_cast<std::uint32_t>(
       (static_cast<std::int64_t>(s.amplitude) + shr(magnitude - static_cast<std::int64_t>(s.amplitude), 5)) &
       ((1 << 24) - 1));
+  s.shift = next_shift(s.shift, s.amplitude);
 
   // Phase and timing errors of the previous bit. Its off-rail value is
   // cleared of the expected contribution of the neighbouring bits first.
@@ -195,13 +214,12 @@ void SoqpskDemodulator::event(std::int32_t z_i, std::int32_t z_q, std::int32_t& 
 
   // Lock detectors, decided on their means before this event's update. The
   // fast one hands the frequency loop over, the slow one with the higher
-  // threshold gives the record flag, which noise alone must not set. A level
-  // below 256 means an amplitude estimate below 256, which we take as no
-  // carrier.
+  // threshold gives the record flag, which noise alone must not set. An
+  // amplitude estimate below 256 is taken as no carrier.
   const std::int32_t handover = s.locked ? level << 4 : level << 5;
-  s.locked = level >= 256 && s.lock_level > handover;
+  s.locked = present && s.lock_level > handover;
   const std::int32_t flag_threshold = s.lock_flag ? level << 4 : (level << 5) + (level << 3);
-  s.lock_flag = level >= 256 && s.lock_mean > flag_threshold;
+  s.lock_flag = present && s.lock_mean > flag_threshold;
   const std::int32_t lock_error = (y < 0 ? -y : y) - (x < 0 ? -x : x);
   s.lock_level = static_cast<std::int32_t>(
       wrap(s.lock_level + shr((static_cast<std::int64_t>(lock_error) << 8) - s.lock_level, 8), 24));

@@ -16,7 +16,7 @@ package soqpsk_context_pkg;
     logic [16:0]       prev2_q;
     logic [34:0]       discriminator;    // prev_q prev2_i - prev_i prev2_q
     logic [23:0]       amplitude;
-    logic [3:0]        shift;            // normalization, from amplitude
+    logic [3:0]        shift;            // normalization, with hysteresis
     logic [19:0]       power;
     logic [23:0]       lock_level;       // 256-bit mean, frequency loop hand-over
     logic [23:0]       lock_mean;        // 512-bit mean, record flag
@@ -96,7 +96,7 @@ package soqpsk_context_pkg;
       6'd8:  w[23:0] = s.acc[4];
       6'd9:  w[23:0] = s.acc[5];
       6'd10: w[33:0] = {s.prev_i, s.prev_q};
-      6'd11: w[23:0] = s.amplitude;
+      6'd11: w[27:0] = {s.shift, s.amplitude};
       6'd12: w[19:0] = s.power;
       6'd13: w[23:0] = s.lock_level;
       6'd14: w[26:0] = {s.lock_flag, s.decision2, s.decision1, s.middle, s.pending, s.locked, s.sign2, s.sign1, s.parity,
@@ -133,10 +133,7 @@ package soqpsk_context_pkg;
       6'd8:  s.acc[4]          = w[23:0];
       6'd9:  s.acc[5]          = w[23:0];
       6'd10: {s.prev_i, s.prev_q} = w[33:0];
-      6'd11: begin
-        s.amplitude = w[23:0];
-        s.shift     = amplitude_shift(w[23:0]);
-      end
+      6'd11: {s.shift, s.amplitude} = w[27:0];
       6'd12: s.power           = w[19:0];
       6'd13: s.lock_level      = w[23:0];
       6'd14: {s.lock_flag, s.decision2, s.decision1, s.middle, s.pending, s.locked, s.sign2, s.sign1, s.parity,

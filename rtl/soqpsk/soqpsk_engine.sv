@@ -74,7 +74,6 @@ module soqpsk_engine
   // through a slot's ring position one group of four words per turn
   typedef struct packed {
     logic [CTX_USED-1:0][35:0] words;
-    logic [3:0]  shift;
     logic [31:0] rate;
     gains_t      gains;
     logic        valid;
@@ -144,7 +143,6 @@ module soqpsk_engine
     bundle_t v;
     v.st = '0;
     for (int n = 0; n < CTX_USED; n++) v.st = unpack_word(v.st, 6'(n), r.words[n]);
-    v.st.shift = r.shift;
     v.rate     = r.rate;
     v.gains    = r.gains;
     v.valid    = r.valid;
@@ -286,6 +284,7 @@ module soqpsk_engine
   logic [1:0]         s2_low, s2_high;
   logic signed [11:0] s2_y, s2_x;
   logic [9:0]         s2_level;
+  logic               s2_present;
   logic [14:0]        s2_lock_on;
   logic signed [12:0] s2_middle_up, s2_middle_down;
   logic [23:0]        s2_abs_wi;
@@ -327,6 +326,7 @@ module soqpsk_engine
     s2_x <= saturate12(35'(wq >>> p1.st.shift));
     level = 10'(p1.st.amplitude >> p1.st.shift);
     s2_level <= level;
+    s2_present <= |p1.st.amplitude[23:8];
     s2_lock_on <= {level, 5'd0} + {2'd0, level, 3'd0};
     s2_abs_wi <= wi[23] ? 24'(-wi) : 24'(wi);
 
@@ -387,11 +387,11 @@ module soqpsk_engine
     s3_y <= s2_y;
     s3_x <= s2_x;
     s3_isi <= 6'(({2'd0, s2_level} + {1'b0, s2_level, 1'b0}) >> 5);
-    // Strict compares and a level of at least 256 keep a silent channel unlocked
+    // Strict compares and an amplitude of at least 256 keep a silent channel unlocked
     lock_bar = p2.st.locked    ? {10'd0, s2_level, 4'd0} : {9'd0, s2_level, 5'd0};
     flag_bar = p2.st.lock_flag ? {10'd0, s2_level, 4'd0} : {9'd0, s2_lock_on};
-    s3_locked <= (|s2_level[9:8]) && $signed(p2.st.lock_level) > $signed(lock_bar);
-    s3_flag   <= (|s2_level[9:8]) && $signed(p2.st.lock_mean) > $signed(flag_bar);
+    s3_locked <= s2_present && $signed(p2.st.lock_level) > $signed(lock_bar);
+    s3_flag   <= s2_present && $signed(p2.st.lock_mean) > $signed(flag_bar);
     s3_abs_wi <= s2_abs_wi;
     s3_frequency_error <= saturate12(($signed(p2.st.discriminator) >>> 2) >>> {s2_power_shift, 1'b0});
     s3_sign0 <= s2_sign0;
@@ -450,6 +450,7 @@ module soqpsk_engine
   logic signed [12:0] s4_lock_error;
   logic               s4_locked, s4_flag;
   logic [23:0]        s4_amplitude;
+  logic [24:0]        s4_keep_low, s4_keep_high;
   logic [31:0]        s4_phase, s4_ti_sum, s4_frequency_step;
   logic [12:0]        s4_middle;
   logic               s4_sign0, s4_release;
@@ -489,6 +490,11 @@ module soqpsk_engine
     s4_lock_error <= abs_y - abs_x;
     amp_delta = $signed({2'b0, s3_abs_wi}) - $signed({2'b0, p3.st.amplitude});
     s4_amplitude <= 24'($signed({2'b0, p3.st.amplitude}) + (amp_delta >>> 5));
+
+    // The shift is kept while amplitude >> shift lies in [200, 600]. The band
+    // is formed here as amplitude limits, so stage 4 only compares.
+    s4_keep_low  <= 25'd200 << p3.st.shift;
+    s4_keep_high <= 25'd601 << p3.st.shift;
 
     // Phase and frequency loops
     s4_phase <= phase_next;
@@ -585,6 +591,8 @@ module soqpsk_engine
     s.lock_flag = s4_flag;
     if (s4_event_copy[2]) begin
       s.amplitude  = s4_amplitude;
+      s.shift      = ({1'b0, s4_amplitude} >= s4_keep_low && {1'b0, s4_amplitude} < s4_keep_high) ?
+                     p4.st.shift : amplitude_shift(s4_amplitude);
       lock_delta   = ($signed(26'(s4_lock_error)) <<< 8) - $signed(26'($signed(p4.st.lock_level)));
       s.lock_level = 24'($signed(26'($signed(p4.st.lock_level))) + (lock_delta >>> 8));
       mean_delta   = ($signed(26'(s4_lock_error)) <<< 8) - $signed(26'($signed(p4.st.lock_mean)));
@@ -614,9 +622,6 @@ module soqpsk_engine
       s.timing_integral = s4_ti_clamped;
     end
 
-    // The shift follows the amplitude on every pass. A loaded context gets
-    // its shift here, on the empty pass before its first sample.
-    s.shift      = amplitude_shift(s.amplitude);
     s.frequency  = p4.st.frequency + s4_frequency_step;
     s.phase      = s4_phase;
     timing_sum   = {1'b0, p4.st.timing} + {1'b0, s4_step};
@@ -652,7 +657,7 @@ module soqpsk_engine
   // The acquisition state and the history clear of a gap or flush are
   // constants and drive the flip-flops' set and reset inputs.
   localparam logic [2:0] K_NONE = 3'd0, K_PASS = 3'd1, K_HOLD = 3'd2, K_STATE = 3'd3, K_HISTORY = 3'd4,
-                         K_DECISION = 3'd5, K_SHIFT = 3'd6, K_BLOCK = 3'd7;
+                         K_DECISION = 3'd5, K_BLOCK = 3'd6;
 
   typedef logic [2:0] ring_kinds_t [RING_BITS];
 
@@ -664,7 +669,6 @@ module soqpsk_engine
     history         = history_mask();
     history.pending = '1;
     for (int b = 0; b < WORDS_LOW; b++) kind[b] = K_BLOCK;
-    for (int b = WORDS_LOW - 4; b < WORDS_LOW; b++) kind[b] = K_SHIFT;
     for (int b = WORDS_LOW; b < RING_BITS; b++) begin
       n      = (b - WORDS_LOW) / 36;
       j      = (b - WORDS_LOW) % 36;
@@ -697,7 +701,6 @@ module soqpsk_engine
   always_comb begin
     update_ring        = p4r;
     update_ring.words  = to_words(updated);
-    update_ring.shift  = updated.shift;
     update_ring.valid  = p4_next_valid && !rst;
     update_ring.index  = p4_next_index;
     update_ring.last   = p4_next_last;
@@ -715,7 +718,6 @@ module soqpsk_engine
     load_ring.chan     = load_chan;
     fresh_ring         = load_ring;
     fresh_ring.words   = to_words(ACQUISITION);
-    fresh_ring.shift   = ACQUISITION.shift;
     shifted_ring       = p4r;
     shifted_ring.words = {buffer, p4r.words[CTX_USED-1:4]};
     wipe_ring          = '0;
@@ -727,7 +729,7 @@ module soqpsk_engine
     localparam int SIZE = (RING_BITS - LOW < GROUP) ? RING_BITS - LOW : GROUP;
     localparam bit HAS_LOAD    = kind_present(LOW, SIZE, K_BLOCK);
     localparam bit HAS_STATE   = kind_present(LOW, SIZE, K_STATE) || kind_present(LOW, SIZE, K_HISTORY) ||
-                                 kind_present(LOW, SIZE, K_DECISION) || kind_present(LOW, SIZE, K_SHIFT);
+                                 kind_present(LOW, SIZE, K_DECISION);
     localparam bit HAS_SHIFT   = HAS_STATE || kind_present(LOW, SIZE, K_HOLD);
     localparam bit HAS_WIPE    = kind_present(LOW, SIZE, K_DECISION);
     localparam bit HAS_CLEAR   = kind_present(LOW, SIZE, K_HISTORY);
@@ -783,10 +785,6 @@ module soqpsk_engine
             if (take_fresh) bits[b] <= 1'b0;
             else if (wipe)  bits[b] <= wipe_ring[LOW + b];
             else if (shift) bits[b] <= shifted_ring[LOW + b];
-            else            bits[b] <= update_ring[LOW + b];
-          end
-          K_SHIFT: begin
-            if (take_fresh) bits[b] <= fresh_ring[LOW + b];
             else            bits[b] <= update_ring[LOW + b];
           end
           K_BLOCK: begin

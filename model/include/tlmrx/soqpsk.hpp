@@ -56,6 +56,7 @@ struct SoqpskState {
   std::int32_t previous2_i = 0;
   std::int32_t previous2_q = 0;
   std::uint32_t amplitude = 0;                 // 24 bits
+  unsigned shift = 0;                          // normalization, 4 bits
   std::uint32_t power = 0;                     // 20 bits
   std::int32_t lock_level = 0;                 // 24 bits, 8 fraction bits, 256-bit mean
   std::int32_t lock_mean = 0;                  // the same over 512 bits, for the flag
