@@ -49,11 +49,9 @@ Stage         Work
 The carrier table (1,024 x 18 bits) is addressed at the end of stage 3 with the next carrier phase and
 registered again into stage 1, because the EBR clock-to-output time does not
 fit in front of a multiplier. The proportional phase term is therefore formed
-in stage 3 from a shift prepared in stage 2. The normalization shift
-(``amplitude_shift``) and the discriminator product are kept in the working
-state for the same reason. Stage 4 derives the shift from the amplitude on every pass, so a
-loaded context has it after the empty pass before its first sample, and the
-product is part of the context (word 22).
+in stage 3 from a shift prepared in stage 2. The normalization shift and the
+discriminator product are kept in the working state for the same reason, and
+both are part of the context (words 11 and 22).
 
 Path metrics are 16-bit and wrap, and every comparison is
 ``metric_greater`` (the sign of the 16-bit difference), so no normalization sits
@@ -181,7 +179,31 @@ phase error sign                        93          31
 ======================================  ==========  ==========
 
 After the change no flip-flop of the engine drives more than 87 loads. At
-0f0434e the largest is 83 loads.
+0f0434e the largest is 83 loads, and at e849ca6 it is 89, bit 2 of the
+normalization shift in p1, which feeds the stage-1 shifters.
+
+Normalization
+~~~~~~~~~~~~~
+
+Before the detectors see a filter output it is shifted right by the
+normalization shift, so the rail values, the loop and lock errors, the ISI
+term and the branch metrics are all measured against the level
+L = amplitude >> shift rather than the raw amplitude estimate. The shift has
+hysteresis. It is kept while L lies in [200, 600], and once L leaves that
+band it is recomputed from the leading one of the estimate, which puts L back
+in [256, 511]. Stage 4 applies the rule at every symbol event, right after the
+amplitude update. Stage 3 prepares the band as two amplitude limits
+(200 << shift and 601 << shift), so stage 4 has only two compares and the
+leading-one search in front of the ring.
+
+The band is there because an estimate near a power of two would otherwise
+flip the shift from one bit to the next and scale the errors and branch
+metrics of consecutive bits by 2. For example, carriers of 420 to 445 LSB at
+the engine have estimates of about 960 to 1,110 after lock, across 1,024.
+Coming down from the acquisition estimate of 4,096 (shift 4, L = 256), the
+shift drops to 3 below 3,200 and to 2 below 1,600, and then stays at 2 with L
+between 240 and 276. The shift is stored with the amplitude in context word
+11, so it carries over from block to block.
 
 Loop register
 ~~~~~~~~~~~~~
@@ -189,8 +211,8 @@ Loop register
 The descriptor's ``loop`` word holds five gain codes. A code c multiplies the
 error by 2^(c-1) before it is added (modulo 2^32) to the NCO or integrator;
 code 0 switches the term off. Errors are 12 or 13-bit signed values normalized
-to a rail amplitude of 256 to 511, so the codes do not depend on the signal
-level.
+to the level L of 200 to 600, so the effective gains of one code differ by at
+most a factor of 3 between signal levels.
 
 =======  ====================  ================================================
 Bits     Field                 Term
@@ -235,40 +257,47 @@ that start out of 12 blocks of noise, because the top-level cases enable
 their channels about 1 ms before the carriers start. The carrier has a random
 phase and a random start within a block, and an amplitude drawn from 370 to
 740 LSB. The cases' carriers reach the engine at about 518 LSB and 45 dB
-Eb/N0. We take a whole octave because every error is normalized by the
-leading one of an amplitude estimate, so within an octave the phase and
-timing gains step by up to 2 and the discriminator gain by up to 4. A word
-that looks good at one amplitude can slip or stall at another.
+Eb/N0. We take a whole octave because the errors are normalized by a power
+of two near the amplitude estimate (see Normalization), so within an octave
+the phase and timing gains range over a factor of up to 3 and the
+discriminator gain steps by up to 4. A word that looks good at one amplitude
+can slip or stall at another.
 
 ``runs/ber/soqpsk_acquisition.sh`` runs 20 bursts at each offset (0, 10, 20,
 30, 50, 75 and 100 kHz, both signs) and each ramp (+20 and -20 kHz/s), which
 is 280 bursts up to 30 kHz and 520 up to 100 kHz per rate and word. At commit
-f7206f8 it gave the following, where a burst that never acquired counts as
+e849ca6 it gave the following, where a burst that never acquired counts as
 the burst length (6,000 bits, 7,000 below 0.75 Mb/s).
 
 ==========  ============  ====================  ====================  ========
 Rate        Loop word     Over 1,500 bits,      Over 1,500 bits,      Longest
                           up to 30 kHz          up to 100 kHz
 ==========  ============  ====================  ====================  ========
-1.5 Mb/s    0x00A5_4D72   15 of 280             110 of 520            3,891
-1.5 Mb/s    0x0095_4D52   31 of 280             236 of 520            5,080
-1.25 Mb/s   0x00A5_4D72   19 of 280             97 of 520             4,347
-1.25 Mb/s   0x0095_4D52   41 of 280             230 of 520            4,939
-1.0 Mb/s    0x0095_4D52   47 of 280             231 of 520            6,000
-0.75 Mb/s   0x0095_4D52   38 of 280             185 of 520            4,852
-0.74 Mb/s   0x0084_4D32   106 of 280            333 of 520            5,271
-0.74 Mb/s   0x0084_4D12   139 of 280            369 of 520            7,000
-0.5 Mb/s    0x0084_4D32   101 of 280            315 of 520            7,000
-0.5 Mb/s    0x0084_4D12   134 of 280            353 of 520            7,000
+1.5 Mb/s    0x00A5_4D72   13 of 280             89 of 520             2,921
+1.5 Mb/s    0x0095_4D52   28 of 280             227 of 520            6,000
+1.25 Mb/s   0x00A5_4D72   8 of 280              77 of 520             2,656
+1.25 Mb/s   0x0095_4D52   35 of 280             215 of 520            5,165
+1.0 Mb/s    0x0095_4D52   41 of 280             221 of 520            4,359
+0.75 Mb/s   0x0095_4D52   38 of 280             172 of 520            4,913
+0.74 Mb/s   0x0084_4D32   100 of 280            328 of 520            5,707
+0.74 Mb/s   0x0084_4D12   135 of 280            366 of 520            6,769
+0.5 Mb/s    0x0084_4D32   105 of 280            310 of 520            7,000
+0.5 Mb/s    0x0084_4D12   126 of 280            341 of 520            7,000
 ==========  ============  ====================  ====================  ========
 
-One burst at 1.0 Mb/s (0x0095_4D52) and one at 0.5 Mb/s (0x0084_4D32) did
-not acquire within the burst, both at 50 kHz with a falling ramp, and the
-earlier 0.5 Mb/s word missed three at 0.5 and 0.74 Mb/s. Apart from
-them the longest acquisitions were 4,983 bits at 1.0 Mb/s and 6,270 bits at
-0.5 Mb/s. The median of the slowest point was 1,715 bits at 1.5 Mb/s with the
-new word (3,073 with the earlier one), 2,423 at 1.0 Mb/s and 3,215 at
-0.5 Mb/s (3,647).
+Two bursts at 0.5 Mb/s with 0x0084_4D32 did not acquire within the burst,
+one at 50 kHz and one at 10 kHz, both with a falling ramp. The earlier words
+missed one burst each, at 0.5 Mb/s (50 kHz) and at 1.5 Mb/s (-75 kHz).
+Apart from them the longest acquisitions were 4,359 bits at 1.0 Mb/s and
+6,350 bits at 0.5 Mb/s. The median of the slowest point was 1,734 bits at
+1.5 Mb/s with the band word (3,046 with the earlier one), 2,406 at 1.0 Mb/s
+and 3,167 at 0.5 Mb/s (3,709).
+
+The 10 kHz burst has a carrier of 730 LSB, at the top of the octave. From
+about bit 700 to its end its amplitude estimate stayed between about 3,500
+and 5,400 with a shift of 4 (L of about 220 to 340), and ``locked`` was set
+at the end of only 9 of those 150 blocks. Why it does not pull in has not
+been found.
 
 No loop word acquires every offset within the 1,500 bits that the top-level
 cases allow, and most of the time goes into the frequency pull-in. The
@@ -304,18 +333,16 @@ Rate        Earlier word  Band word     Difference
 ==========  ============  ============  ===========
 
 The 1.0 Mb/s word with the phase integral one code wider (0x0095_4D72)
-reached 1e-5 at 11.34 dB, 0.12 dB later, so it was not taken.
+reached 1e-5 at 11.34 dB, 0.12 dB later, so it was not taken. This run has
+not been repeated since the normalization band (e849ca6), which moved the
+figures of ``runs/ber/run.sh`` by at most 0.03 dB (``runs/normalization-01``).
 
 A burst can set the flag in its first records. By our reading of the model,
 the amplitude estimate lags the rising carrier, so the on-rail value
 saturates and the 512-bit mean passes its threshold within a few bits. The
-loops usually lock before the mean has decayed, but not always. Between about 420 and 445 LSB this early
-acquisition was followed by decision errors up to about bit 350 (for example
-a noise-free burst at 0 Hz with 0x0095_4D52 acquired at bit 63 and made 8
-decoded errors up to bit 349), which breaks the rule of exact bits from
-256 bits after acquisition. It happens with every word we tried (0 to 4 of
-520 bursts per rate in the table's runs) and needs a change to the lock
-detector, not to the loop word.
+loops usually lock before the mean has decayed. In the runs of the table
+above every burst that acquired decoded the transmitted bits without error
+from 256 bits after acquisition to its end.
 
 Context
 ~~~~~~~
@@ -333,6 +360,7 @@ Word   Bits      Content
 4-9    23:0      filter accumulators I0, Q0, I1, Q1, I2, Q2, signed
 10     33:0      previous derotated sample, I in 33:17, Q in 16:0
 11     23:0      amplitude estimate (mean on-rail magnitude)
+11     27:24     normalization shift
 12     19:0      power estimate (mean of abs I + abs Q)
 13     23:0      ``lock_level``, 256-bit mean, signed, 8 fraction bits
 14     0         symbol event due at the next sample
@@ -353,8 +381,8 @@ Word   Bits      Content
 24-39            zero
 =====  ========  =====================================================
 
-The acquisition state has every word zero except the amplitude (4,096) and the
-power (1,024).
+The acquisition state has every word zero except the amplitude (4,096), its
+shift (4) and the power (1,024).
 
 Lock detector
 ~~~~~~~~~~~~~
@@ -369,8 +397,8 @@ off-rail value of the same event:
 
 Both divisions round down. Each mean has its own detector with hysteresis,
 decided at each event on the mean before that event's update. L is the
-normalized amplitude (256 to 511 for any amplitude estimate of 256 or more),
-and every detector is clear while L is below 256.
+normalized amplitude (200 to 600, see Normalization), and every detector is
+clear while the amplitude estimate is below 256.
 
 ============  =========  ====================================  ====================================
 Detector      Mean       Sets when                             Stays set while
@@ -407,8 +435,8 @@ limits that verification uses.
 =========================================  ==========================================
 Event                                      Flag
 =========================================  ==========================================
-Burst at 15 dB and 20 kHz, from noise      set within 100 blocks (4 at 1.5 Mb/s,
-                                           52 at 0.5 Mb/s)
+Burst at 15 dB and 20 kHz, from noise      set within 100 blocks (2 at 1.5 Mb/s,
+                                           51 at 0.5 Mb/s)
 Carrier gone, noise stays                  clear within 1,000 bits plus one block
 30 dB fade of 2 ms at 15 dB                clear during the fade, set within
                                            100 blocks after it (3 at 1.5 Mb/s,
@@ -422,7 +450,11 @@ off and clear again a few blocks later, so verification places acquisition at
 the first record that begins a run of four records with the flag set. Decoded
 bits must equal the transmitted bits from 256 bits after that point
 (``doc/waveforms.rst``). The model tests find them exact from there at both
-rates, after the burst start and after the fade.
+rates, after the burst start and after the fade, and on noise-free carriers
+at 420 to 444 LSB, whose amplitude estimate lies across 1,024 (eight seeds
+of 100 blocks at each of four levels). The unit testbench checks the RTL's
+own records of such a carrier (424 LSB, 48 blocks) against the transmitted
+bits in the same way.
 
 Block rules
 ~~~~~~~~~~~
@@ -493,28 +525,30 @@ Resources and timing
 -nowidelut``, checks the fan-out of the ring controls and places and routes it
 out of context on each seed (``nextpnr-ecp5 --85k --package CABGA554 --speed 7
 --freq 100 --placer static``). The table gives ``make soqpsk-timing`` (seeds 1
-to 4 side by side) on a clean export of commit 0f0434e and, for comparison,
-at fa1f12a and at 59ebada, before the select copies and the first area
-changes. A LUT equivalent counts a CCU2C as two LUTs and a TRELLIS_DPR16X4 as
-four.
+to 4 side by side) at commit e849ca6, on a clean export of 0f0434e, before the
+normalization band, and at fa1f12a and 59ebada, before the select copies and
+the first area changes. A LUT equivalent counts a CCU2C as two LUTs and a
+TRELLIS_DPR16X4 as four.
 
-==================  =============  =============  =============  ===================
-Item                59ebada        fa1f12a        0f0434e        Estimate per engine
-==================  =============  =============  =============  ===================
-LUT4                5,649          4,917          4,055
-CCU2C               877            878            812
-TRELLIS_DPR16X4     74             108            56
-LUT equivalents     7,699          7,105          5,903          5,000 LUTs
-LUT sites (COMB)    8,219          7,695          6,363
-Flip-flops          6,877          5,618          5,729
-DP16KD (EBR)        5              5              5              6
-MULT18X18D          12             12             12             12
-Fmax, seeds 1 to 4  107.9, 107.6,  106.2, 113.8,  108.6, 110.4,  100 MHz target
-                    101.8, 106.7   104.1, 110.2   110.0, 104.9
-==================  =============  =============  =============  ===================
+==================  =============  =============  =============  =============  ===================
+Item                59ebada        fa1f12a        0f0434e        e849ca6        Estimate per engine
+==================  =============  =============  =============  =============  ===================
+LUT4                5,649          4,917          4,055          4,103
+CCU2C               877            878            812            836
+TRELLIS_DPR16X4     74             108            56             56
+LUT equivalents     7,699          7,105          5,903          5,999          5,000 LUTs
+LUT sites (COMB)    8,219          7,695          6,363          6,465
+Flip-flops          6,877          5,618          5,729          5,765
+DP16KD (EBR)        5              5              5              5              6
+MULT18X18D          12             12             12             12             12
+Fmax, seeds 1 to 4  107.9, 107.6,  106.2, 113.8,  108.6, 110.4,  107.5, 113.1,  100 MHz target
+                    101.8, 106.7   104.1, 110.2   110.0, 104.9   112.2, 111.7
+==================  =============  =============  =============  =============  ===================
 
-The engine takes 5,903 LUT equivalents, 18% over the estimate. Counting each
-LUT toward the first flip-flop it feeds in the netlist of 0f0434e, the ring
+The engine takes 5,999 LUT equivalents, 20% over the estimate. The band of
+the normalization shift added 96 of them and 36 flip-flops to 0f0434e.
+Counting each LUT toward the first flip-flop it feeds in the netlist of
+0f0434e, the ring
 write-back with the stage-4 update takes about 2,300 LUT equivalents, the
 five loop-gain shifters about 600, the normalization of the filter outputs
 and of the frequency error about 470, the shared finalizer about 450, and

@@ -113,10 +113,10 @@ Acquisition is counted in bits from the burst's first bit to the start of
 the record that begins a run of four records with the lock flag set (see
 Differential code above). In 520 bursts per rate at 45 dB, out of noise, with
 offsets up to 100 kHz and ramps of 20 kHz/s, the longest acquisitions took
-3,891 bits at 1.5 Mb/s, 4,983 at 1.0 Mb/s and 6,270 at 0.5 Mb/s, and one
-burst at 1.0 Mb/s and one at 0.5 Mb/s did not acquire within 6,000 and
-7,000 bits. About a fifth of the bursts at 1.5 Mb/s and three fifths at
-0.5 Mb/s took more than 1,500 bits (``doc/engines.rst``, Acquisition).
+2,921 bits at 1.5 Mb/s, 4,359 at 1.0 Mb/s and 6,350 at 0.5 Mb/s, and two
+bursts at 0.5 Mb/s did not acquire within 7,000 bits. About a sixth of the
+bursts at 1.5 Mb/s and three fifths at 0.5 Mb/s took more than 1,500 bits
+(``doc/engines.rst``, Acquisition).
 
 Proposed acquisition allowance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -127,11 +127,11 @@ amplitude. We propose that the specification state an acquisition allowance
 of 5,500 bits from 0.75 Mb/s and 7,000 bits below (3.7 ms at 1.5 Mb/s,
 5.5 ms at 1.0 Mb/s, 14 ms at 0.5 Mb/s) for carriers at 45 dB with offsets up
 to 100 kHz and ramps up to 20 kHz/s, counted as above. It covers every burst
-of our runs that acquired with about 10% to spare, but about one burst in
-500 at 1.0 and 0.5 Mb/s did not acquire at all, so the allowance should be
+that acquired with the band words with at least 10% to spare, but two bursts
+in 520 at 0.5 Mb/s did not acquire at all, so the allowance should be
 stated together with the share of bursts that must meet it. For offsets up
-to 30 kHz the cases' 1,500 bits held in 95% of the bursts at 1.5 Mb/s, 83%
-at 1.0 Mb/s and 64% at 0.5 Mb/s. ``model/tests/test_soqpsk.cpp`` checks the
+to 30 kHz the cases' 1,500 bits held in 95% of the bursts at 1.5 Mb/s, 85%
+at 1.0 Mb/s and 62% at 0.5 Mb/s. ``model/tests/test_soqpsk.cpp`` checks the
 proposed allowance on 12 bursts per rate (30 kHz and both signs of 100 kHz,
 four seeds each). A lock-driven gear shift would allow a tighter figure.
 
@@ -178,7 +178,9 @@ and a 48-bit decision delay. It decides the coded bits, so its figures are
 set against the engine's decisions before the differential decoder. The
 figures below come from ``runs/ber/ber.txt`` (white noise over the whole
 channel, 4 to 8 million bits per point, commit 1b7a416), and a figure marked
-e is extrapolated past 11 dB.
+e is extrapolated past 11 dB. A second draw at e849ca6, with the band on the
+normalization shift of ``doc/engines.rst``, came within 0.03 dB of every
+figure (``runs/normalization-01``).
 
 ==========================================  =======  =======  ==========
 Detector                                    1e-3     1e-4     1e-5

@@ -235,9 +235,9 @@ Acquisition run_acquisition(const Options& o, double ebn0_db, unsigned seed) {
   for (auto& b : sent) b = generator() & 1;
 
   // Random carrier phase, and a burst start anywhere in a block. The loops
-  // normalize by the leading one of the amplitude, so their gains step by up
-  // to 2 (phase, timing) and 4 (frequency) within an octave, which --octave
-  // covers with a random amplitude from o.amplitude to twice that.
+  // normalize by a power of two near the amplitude, so within an octave their
+  // gains range over a factor of up to 3 (phase, timing) and 4 (frequency),
+  // which --octave covers with a random amplitude from o.amplitude to twice that.
   Impairments impairments;
   const double amplitude = o.amplitude * (o.octave ? std::pow(2.0, std::uniform_real_distribution<double>(0, 1)(generator)) : 1.0);
   impairments.amplitude = amplitude;

@@ -83,6 +83,10 @@ smoke the zero-errors check counts packets before acquisition, which the
 waveform page does not require to be right. The other 17 cases show no
 SOQPSK-TG miss with the band words.
 
+``soqpsk_acquisition.txt`` now holds the run of e849ca6, after the
+normalization shift got its band (``doc/engines.rst``, Normalization), and
+``runs/normalization-01`` sets it against the run of f7206f8 above.
+
 Not checked: acquisition below 45 dB (the BER runs start from bit 8,000),
 amplitudes outside 370 to 740 LSB beyond the octave argument, and bit rate
 errors together with offsets. The 1,500-bit allowance is still missed at
