@@ -55,10 +55,11 @@ both are part of the context (words 11 and 22).
 
 Path metrics are 16-bit and wrap, and every comparison is
 ``metric_greater`` (the sign of the 16-bit difference), so no normalization sits
-in the recursion. The spread of four metrics stays below 2 x 2 x (2,047 + 47),
-about 8,400, well inside the 32,767 that modulo comparison allows. The
-compare-select is in stage 4 and the branch sums in stage 3, and the best-state
-search for the release takes two compares in stage 1 and one in stage 2.
+in the recursion. The spread of four metrics stays below 2 x 2 x (2,047 + 56),
+about 8,400 (56 is the ISI term at a level of 600), well inside the 32,767
+that modulo comparison allows. The compare-select is in stage 4 and the
+branch sums in stage 3, and the best-state search for the release takes two
+compares in stage 1 and one in stage 2.
 
 Slot interleave and cycle budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
