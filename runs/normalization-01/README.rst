@@ -133,13 +133,54 @@ Every figure is within 0.03 dB of the committed one, the same as the
 reference's own spread between the two draws, so ``runs/ber/ber.txt`` and
 the pages keep the run of 1b7a416.
 
+Top-level cases
+---------------
+
+Every case of ``tests/cases`` ran at e849ca6 (RTL and model, the later commits
+change documents only) with ``tb/top/run_case.sh <case> verilator``, two at
+a time. Eight of them also ran on a clean export of main (83f31f4), which
+gave exactly the counts of ``doc/verification.rst`` at e9da744. All cases
+still end as their listed misses, except ``adc_setup``, which passes, and
+every packet still equals the model. The cases whose SOQPSK-TG results
+changed:
+
+=================  ============  ============  =================================================
+Case               83f31f4       e849ca6       SOQPSK-TG change
+=================  ============  ============  =================================================
+smoke              1,851 / 10    1,864 / 9     channel 0 has no decoded error before acquisition
+                                               any more, so only multi-h channels fail
+soqpsk32           19,842 / 3    20,006 / 4    channel 2 acquires at bit 1,623 (was 1,860) with
+                                               8 packets after it, but its packet 11 (bits 886
+                                               to 997, before acquisition) has 2 decoded errors
+                                               that the zero-errors check counts
+lock               3,509 / 19    3,508 / 19    channel 10 counted at 2,019 bits (was 2,387)
+clock_loss         11,280 / 92   11,297 / 92   channel 26 now acquires with packets after it,
+                                               but its packet 10, before the flag, is stamped
+                                               1,047 ns late (case tolerance 1,000 ns)
+neighbours_fade    4,331 / 41    4,345 / 42    channel 12 drops its flag in the 250 us fade and
+                                               reacquires at once, and the checker counts that
+                                               from the burst start (1,652 bits)
+stamps             3,230 / 19    3,230 / 20    channel 11's packet 8, before the flag, is
+                                               stamped 177 ns early (tolerance 167 ns). After
+                                               lock every stamp lies within 110 ns
+image_pairs        2,025 / 12    2,032 / 11    channel 31 is found in the transmitted bits in
+                                               its last three packets, still without the flag
+full_load          15,584 / 146  15,640 / 145  channel 9 no longer misses packets after
+                                               acquisition, no SOQPSK-TG check fails
+=================  ============  ============  =================================================
+
+In ``neighbours_fade`` the model of main drops the flag in the fade too, but
+then sets it for only two records, drops it for three more and never has
+four in a row again, so the checker there had no reacquisition to count.
+
 What failed or was not checked
 ------------------------------
 
-No top-level case was run for this fix. The top-level cases' carriers at
-518 LSB and their lock times can move with the band, so the SOQPSK-TG figures
-in ``tests/known_failures.txt`` (acquisition bits, packets after
-acquisition) may no longer be exact. The loss run of
+The four new SOQPSK-TG check failures above are a stamp before lock
+outside the case tolerance (two cases), decoded errors before acquisition
+and a reacquisition counted from the burst start. None of them is an error
+from 256 bits after acquisition. They are not listed in
+``tests/known_failures.txt`` yet. The loss run of
 ``runs/ber/soqpsk_loop_words.sh`` was not repeated. The multi-h engine
 derives its shift the same way and is not changed here. The frequency
 discriminator's own shift, from the power estimate, has no band either, and
