@@ -17,8 +17,21 @@ tb-selftest: model-tools
 tb-smoke: model-tools
 	$(TB_TOOLS) sh tb/top/run_case.sh smoke verilator
 
+# Four-state run of stamps, the case whose first time packet after the last
+# domain reset comes earliest, cut after that packet. The same build then runs
+# with adc_pdwn forced unknown 5 us after dsp_rst falls, which must be caught.
+ICARUS_RUN := $(BUILD)/tb/icarus-haverhill_top/stamps
+
 tb-icarus: model-tools
-	TB_RUN_NS=250000 $(TB_TOOLS) sh tb/top/run_case.sh smoke icarus
+	TB_RUN_NS=1280000 $(TB_TOOLS) sh tb/top/run_case.sh stamps icarus
+	$(PYTHON) tb/top/check_four_state.py $(ICARUS_RUN)
+	rm -rf $(ICARUS_RUN)-forced && mkdir -p $(ICARUS_RUN)-forced
+	cp $(ICARUS_RUN)/adc.txt $(ICARUS_RUN)/requests.txt $(ICARUS_RUN)-forced/
+	sed -e 's|$(ICARUS_RUN)/|$(ICARUS_RUN)-forced/|g' -e 's/+run_ns=[0-9]*/+run_ns=1040000/' \
+	  $(ICARUS_RUN)/tb.args > $(ICARUS_RUN)-forced/tb.args
+	vvp -n $(BUILD)/tb/icarus-haverhill_top.vvp $$(cat $(ICARUS_RUN)-forced/tb.args) +four_state_force_ns=5000 \
+	  > $(ICARUS_RUN)-forced/sim.log 2>&1
+	$(PYTHON) tb/top/check_four_state.py $(ICARUS_RUN)-forced --expect-error adc_pdwn
 
 # The CI form of the full-load case, on the build of tb-smoke when there is one
 tb-full-load-short: model-tools

@@ -237,19 +237,96 @@ module tb_top;
   always @(`TB_RTC) if (`TB_RTC[9:0] == 10'd0) event_line($sformatf("RTC %0d %0d", ps(now()), `TB_RTC));
 `endif
 
-  // Four-state runs: no unknown on a control output once the resets are over
-  longint settle_ns;
-  initial begin
-    if (!$value$plusargs("settle_ns=%d", settle_ns)) settle_ns = 200_000;
-    #(real'(settle_ns));
-    forever begin
-      @(adc_spi_sclk or adc_spi_csn or adc_pdwn or rgmii_txc or rgmii_tx_ctl or phy_mdc or phy_rst_n or
-        sram_clk or sram_ce_n or sram_we_n or sram_oe_n or sram_adsc_n);
-      if ((^{adc_spi_sclk, adc_spi_csn, adc_pdwn, rgmii_txc, rgmii_tx_ctl, phy_mdc, phy_rst_n,
-          sram_clk, sram_ce_n, sram_we_n, sram_oe_n, sram_adsc_n}) === 1'bx)
-        model_error("TB", now(), "unknown value on a control output after reset");
+`ifdef __ICARUS__
+  // Four-state check
+  // Each control output is checked from the moment the reset copies of the
+  // unit that drives it are released, and again after every later reset.
+  // phy_rst_n starts from its configuration value, so it is checked from
+  // time 0. Verilator has no unknown values, so the check runs in Icarus only.
+`define TB_STRING(text) `"text`"
+  localparam string FOUR_STATE_DUT = `TB_STRING(`TB_DUT);
+
+  wire [11:0] control_outputs = {phy_rst_n, adc_spi_sclk, adc_spi_csn, adc_pdwn, phy_mdc, rgmii_txc,
+                                 rgmii_tx_ctl, sram_clk, sram_ce_n, sram_we_n, sram_oe_n, sram_adsc_n};
+  wire [3:0]  unit_in_reset;
+
+  function automatic string control_name(int index);
+    case (index)
+      11:      return "phy_rst_n";
+      10:      return "adc_spi_sclk";
+      9:       return "adc_spi_csn";
+      8:       return "adc_pdwn";
+      7:       return "phy_mdc";
+      6:       return "rgmii_txc";
+      5:       return "rgmii_tx_ctl";
+      4:       return "sram_clk";
+      3:       return "sram_ce_n";
+      2:       return "sram_we_n";
+      1:       return "sram_oe_n";
+      default: return "sram_adsc_n";
+    endcase
+  endfunction
+
+  function automatic string group_name(int group);
+    case (group)
+      0:       return "config";
+      1:       return "reg";
+      2:       return "net";
+      default: return "sram";
+    endcase
+  endfunction
+
+  if (FOUR_STATE_DUT == "haverhill_top") begin : g_unit_resets
+    assign unit_in_reset = {dut.c125_rst_ctrl !== 1'b0 || dut.sram_pin_hold !== 1'b0,
+                            dut.c125_rst_net !== 1'b0 || dut.por_rst_125 !== 1'b0,
+                            dut.reg_rst_core !== 1'b0 || dut.por_rst_core !== 1'b0,
+                            1'b0};
+
+    // Domain resets, to place the traffic after the last of them
+    always @(dut.dsp_rst)     event_line($sformatf("FOUR_STATE_RESET dsp %0d %0d", ps(now()), dut.dsp_rst));
+    always @(dut.eng_rst)     event_line($sformatf("FOUR_STATE_RESET eng %0d %0d", ps(now()), dut.eng_rst));
+    always @(dut.clk125_rst)  event_line($sformatf("FOUR_STATE_RESET clk125 %0d %0d", ps(now()), dut.clk125_rst));
+    always @(dut.rx_rst)      event_line($sformatf("FOUR_STATE_RESET rx %0d %0d", ps(now()), dut.rx_rst));
+    always @(dut.reg_rst)     event_line($sformatf("FOUR_STATE_RESET reg %0d %0d", ps(now()), dut.reg_rst));
+    always @(dut.por_rst_125) event_line($sformatf("FOUR_STATE_RESET por_125 %0d %0d", ps(now()), dut.por_rst_125));
+    always @(dut.por_rst_reg) event_line($sformatf("FOUR_STATE_RESET por_reg %0d %0d", ps(now()), dut.por_rst_reg));
+
+    // Self-test: +four_state_force_ns=<n> forces adc_pdwn unknown for 1 us,
+    // n ns after dsp_rst falls
+    longint force_ns;
+    initial if ($value$plusargs("four_state_force_ns=%d", force_ns)) begin
+      @(negedge dut.dsp_rst);
+      #(real'(force_ns));
+      force adc_pdwn = 1'bx;
+      #1000;
+      release adc_pdwn;
+    end
+  end else begin : g_no_unit_resets
+    // The stand-in top has no resets
+    assign unit_in_reset = '0;
+  end
+
+  for (genvar group = 0; group < 4; group++) begin : g_group
+    always @(unit_in_reset[group])
+      event_line($sformatf("FOUR_STATE %s %0d %0d", group_name(group), ps(now()), !unit_in_reset[group]));
+  end
+
+  // Groups: 0 configuration, 1 register block, 2 network, 3 SRAM controller
+  for (genvar index = 0; index < 12; index++) begin : g_control
+    localparam int GROUP = index == 11 ? 0 : index >= 7 ? 1 : index >= 5 ? 2 : 3;
+    bit reported = 1'b0;
+    always @(control_outputs[index] or unit_in_reset[GROUP]) begin
+      if (control_outputs[index] !== 1'b0 && control_outputs[index] !== 1'b1) begin
+        if (!unit_in_reset[GROUP] && !reported)
+          model_error("TB", now(), $sformatf("unknown value on a control output (%s) after its reset",
+                                             control_name(index)));
+        reported = !unit_in_reset[GROUP];
+      end else begin
+        reported = 1'b0;
+      end
     end
   end
+`endif
 
   // Run length from the case
   longint run_ns;
