@@ -12,6 +12,7 @@ PYTHON  ?= python3
 STAGE   := $(PYTHON) flow/stage.py
 RTL     := $(shell sh flow/rtl_files.sh | grep -v '^-I')
 LPF     := constraints/haverhill.lpf
+# The first seed is the committed one
 SEEDS   ?= 1 2 3 4
 # Top-level parameter overrides for synthesis (-GNAME=VALUE), none in CI or a release
 TOP_PARAMS ?=
@@ -104,20 +105,31 @@ constraints-check:
 
 flow-check:
 	$(PYTHON) scripts/check_flow.py
+	$(PYTHON) scripts/test_pnr_checks.py $(BUILD)/pnr-checks
 
 # Every reStructuredText page parses without a warning
 docs-check:
 	$(PYTHON) scripts/check_docs.py
 
-# Full-size place and route, one process per seed
+# Full-size place and route, one process per seed. Every seed is reported
+# before the status of its job decides the target.
 pnr: synth
-	@for seed in $(SEEDS); do \
-	  $(STAGE) --name pnr --dir $(BUILD)/pnr/seed$$seed --tools nextpnr-ecp5 \
+	@mkdir -p $(BUILD)/pnr; jobs=""; \
+	for seed in $(SEEDS); do \
+	  out=$(BUILD)/pnr/seed$$seed; \
+	  $(STAGE) --name pnr --dir $$out --tools nextpnr-ecp5 ecppack \
 	    --inputs $(BUILD)/synth/haverhill.json $(LPF) flow/pnr.sh flow/floorplan.py \
-	    --outputs $(BUILD)/pnr/seed$$seed/report.json $(BUILD)/pnr/seed$$seed/haverhill.config \
-	    -- sh flow/pnr.sh $$seed $(BUILD)/pnr/seed$$seed & \
-	done; wait
-	$(PYTHON) scripts/timing_check.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
+	    --outputs $$out/report.json $$out/haverhill.config $$out/haverhill.bit \
+	    -- sh flow/pnr.sh $$seed $$out > $(BUILD)/pnr/seed$$seed.out 2>&1 & \
+	  jobs="$$jobs $$seed:$$!"; \
+	done; \
+	status=0; \
+	for job in $$jobs; do \
+	  wait $${job#*:} || { status=1; echo "pnr: seed $${job%%:*} failed"; }; \
+	  cat $(BUILD)/pnr/seed$${job%%:*}.out; \
+	done; \
+	$(PYTHON) scripts/timing_check.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)) || status=1; \
+	exit $$status
 
 # Protocol models (Murphi), outside CI
 model:

@@ -7,6 +7,13 @@ out=$2
 netlist=${3:-build/synth/haverhill.json}
 mkdir -p "$out"
 
+# Clear the last run
+rm -f "$out/nextpnr.log" "$out/report.json" "$out/routed.json" "$out/haverhill.config" \
+  "$out/haverhill.bit" "$out/ecppack.log"
+
+# nextpnr exits 1 after a run that misses timing but still writes every
+# output. Such a run is packed too and judged by scripts/timing_check.py, and
+# any other failure stops here.
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$netlist" \
   --lpf constraints/haverhill.lpf \
@@ -14,6 +21,8 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" \
   --textcfg "$out/haverhill.config" \
-  -l "$out/nextpnr.log"
+  -l "$out/nextpnr.log" ||
+  tail -n 1 "$out/nextpnr.log" | grep -q 'Program finished normally'
 
-ecppack --compress "$out/haverhill.config" "$out/haverhill.bit"
+# Bitstream
+ecppack --compress "$out/haverhill.config" "$out/haverhill.bit" 2> "$out/ecppack.log"

@@ -48,8 +48,10 @@ def main():
         print(f"{args.name}: inputs unchanged, kept {', '.join(args.outputs) or 'result'}")
         return 0
 
-    if os.path.exists(stamp):
-        os.remove(stamp)
+    # A failed run must not leave the outputs of an earlier one behind
+    for path in [stamp] + args.outputs:
+        if os.path.exists(path):
+            os.remove(path)
     log = os.path.join(args.dir, f"{args.name}.log")
     start = time.time()
     print(f"{args.name}: running (log {log})", flush=True)

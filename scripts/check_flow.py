@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Check the release flow settings: device, package, speed, and no relaxing option."""
+"""Check the release flow settings: device, package, speed, bitstream, and no relaxing option."""
 import sys
 
 REQUIRED = {
     "flow/synth.ys": ["synth_ecp5 -nowidelut -top haverhill_top", "check -assert", "hierarchy -check -top haverhill_top"],
     "flow/pnr.sh": ["--85k", "--package CABGA554", "--speed 7", "--lpf constraints/haverhill.lpf", "--report",
-                    "--pre-place flow/floorplan.py"],
+                    "--pre-place flow/floorplan.py", "--textcfg", "ecppack --compress"],
+    "Makefile": ["$$out/haverhill.bit", "wait $${job#*:}", "scripts/timing_check.py"],
 }
 FORBIDDEN = {
     "flow/pnr.sh": ["--timing-allow-fail", "--lpf-allow-unconstrained", "--ignore-rel-clk", "--no-tmdriv", "--freq"],
