@@ -23,8 +23,8 @@ tb-smoke: model-tools
 ICARUS_RUN := $(BUILD)/tb/icarus-haverhill_top/stamps
 
 tb-icarus: model-tools
-	TB_RUN_NS=1280000 $(TB_TOOLS) sh tb/top/run_case.sh stamps icarus
-	$(PYTHON) tb/top/check_four_state.py $(ICARUS_RUN)
+	$(PYTHON) scripts/run_known.py tb-icarus -- 'TB_RUN_NS=1280000 $(TB_TOOLS) sh tb/top/run_case.sh stamps icarus && \
+	  $(PYTHON) tb/top/check_four_state.py $(ICARUS_RUN)'
 	rm -rf $(ICARUS_RUN)-forced && mkdir -p $(ICARUS_RUN)-forced
 	cp $(ICARUS_RUN)/adc.txt $(ICARUS_RUN)/requests.txt $(ICARUS_RUN)-forced/
 	sed -e 's|$(ICARUS_RUN)/|$(ICARUS_RUN)-forced/|g' -e 's/+run_ns=[0-9]*/+run_ns=1040000/' \
