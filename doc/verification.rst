@@ -64,7 +64,8 @@ Target (``tb/top/tb.mk``)  Runs                                                 
 ``tb-smoke``               ``smoke`` in Verilator, building the bench             ``make test``
 ``tb-full-load-short``     ``full_load_short`` on the build of ``tb-smoke``, the  ``make test``
                            CI form of full load
-``tb-icarus``              the four-state run of ``smoke`` (first 250 us)         ``make full``
+``tb-icarus``              the four-state run of ``stamps`` to 1.28 ms and its    ``make full``
+                           self-test with an output forced unknown
 ``tb-neighbours``          ``neighbours`` and ``neighbours_fade``, then           by hand
                            ``scripts/compare_capture.py`` on the two
 ``tb-cases``               every case, ``TB_JOBS`` at a time (6 unless set),      ``make full``
@@ -304,9 +305,28 @@ descriptor of ``resets_dsp`` (run at d42e511) moved 500 us past its reset in
 scheduler must be renamed in ``tb/top/probes.svh`` and ``tb/top/tb_top.sv``
 too.
 
-**Four-state check.** After ``settle_ns`` (200 us) any unknown value on a
-control output of the receiver is an error. This is meaningful only in the
-Icarus run.
+**Four-state check.** In Icarus each control output is checked from the
+moment the reset copies of the unit that drives it are released, and an
+unknown or floating value after that is an error. While the unit is in reset
+again the check waits. Verilator has two states only, so the check is built
+for Icarus alone.
+
+=====================================  ============================================
+Checked once these are low             Outputs
+=====================================  ============================================
+none, from time 0                      ``phy_rst_n`` (starts from its configuration
+                                       value)
+``reg_rst_core``, ``por_rst_core``     ``adc_spi_sclk``, ``adc_spi_csn``,
+                                       ``adc_pdwn``, ``phy_mdc``
+``c125_rst_net``, ``por_rst_125``      ``rgmii_txc``, ``rgmii_tx_ctl``
+``c125_rst_ctrl``, ``sram_pin_hold``   ``sram_clk``, ``sram_ce_n``, ``sram_we_n``,
+                                       ``sram_oe_n``, ``sram_adsc_n``
+=====================================  ============================================
+
+The bench writes the start of each group's check (``FOUR_STATE``) and every
+change of the domain resets (``FOUR_STATE_RESET``) into ``events.txt``.
+``+four_state_force_ns=<n>`` forces ``adc_pdwn`` unknown for 1 us, n ns after
+``dsp_rst`` falls, which the check must report.
 
 Every model error is written to ``events.txt`` as ``<model>_ERROR`` and fails
 the run.
@@ -563,9 +583,10 @@ checker self-test          clean synthetic capture passes, thirteen broken      
                            the restart after the loss takes the reseeded frame
 ``resets``                 every RESET bit in one run, cleared registers read    finding 5
                            back 20 us after each pulse, session kept
-Icarus smoke               four-state run of the first 250 us of ``smoke`` on    release four-state run
-                           the flattened RTL, no unknown control output after
-                           reset
+Icarus ``stamps``          four-state run of ``stamps`` to 1.28 ms on the        release four-state run
+                           flattened RTL: no unknown control output after its
+                           own reset, context loads and stores, PCM and time
+                           packets after the last domain reset
 =========================  ====================================================  ===========================
 
 The packet format says that an echo reply changes only the type and the
@@ -960,25 +981,105 @@ line 242.
 Four-state run
 --------------
 
-``make tb-icarus`` runs the first 250 us of ``smoke`` in Icarus on the
-flattened RTL, with the cell models of ``tb/cells``. It was run twice, and
-both runs were clean: each reached its end, no model reported an error, and
-no control output was unknown after the 200 us settling time.
+``make tb-icarus`` runs ``stamps`` in Icarus on the flattened RTL, with the
+cell models of ``tb/cells``, and stops it at 1.28 ms. The run has to reach
+traffic after every reset, and ``dsp_rst`` is the last one to fall, at
+1,031.5 us, once the ADC clock has been qualified for 1 ms. Blocks,
+context stores and loads and PCM packets follow within about 120 us, but a
+time packet also needs a 1PPS edge. ``stamps`` has its edges every 0.5 ms
+from 0.25 ms, so its first edge after ``dsp_rst`` comes at 1.25 ms, the
+earliest of all cases (``smoke`` has 1.3 ms). In the Verilator run of
+``stamps`` on the RTL of 83f31f4 the first PCM packets leave at 1,152.7 us,
+the SRAM has taken 143 words of stores by 1.1 ms and 336 words of loads by
+1.2 ms, and the datagram with the time packet starts at 1,262.5 us, so
+1.28 ms takes in all four.
 
-===================================  =====  ==========  ============  ==========
-RTL                                  Total  Flattening  Icarus build  Simulation
-===================================  =====  ==========  ============  ==========
-``874feaa``                          8.3    0.2         2.8           5.3
-``8b398d3`` (cells of ``be15e60``)   9.6    0.4         4.6           4.6
-===================================  =====  ==========  ============  ==========
+``tb/top/check_four_state.py`` then requires
 
-Times are in minutes, on a machine shared with other runs. At ``8b398d3``
-the channelizer instantiates 32 MULT18X18D cells, which Icarus runs on
-``tb/cells/MULT18X18D.sv``. In both runs the host sent 16 register requests
-in that time (the SYNC, a write, two reads and the twelve writes of
-``configure``) and the receiver sent 16 IPv4 frames back. A four-state run
-does not check the capture, and the ARP and echo requests of the case come
-after 250 us.
+* the end of the run and no model error, so no control output was unknown
+  after its own reset,
+* every domain reset released and every output group under check,
+* SRAM words read (context loads) and written (context stores) after the
+  last domain reset, from the SRAM model's traffic counts, and
+* at least one PCM packet and one time packet among the frames that the PHY
+  model captured after the last domain reset.
+
+The same build then runs to 1.04 ms with ``+four_state_force_ns=5000``, and
+the script must find the unknown ``adc_pdwn`` reported and no other error.
+
+Icarus is slow on the whole receiver. We sampled the simulated time of a
+``smoke`` run on the RTL of 83f31f4 every five minutes, with up to two other
+Icarus runs on the machine:
+
+=================================  ==========  ==============  =====================
+Stretch                            Wall (min)  Simulated (us)  Speed (us per minute)
+=================================  ==========  ==============  =====================
+start to 6 us after ``dsp_rst``    37.0        1,037.6         28.1
+the next 246.9 us                  10.2        246.9           24.3
+=================================  ==========  ==============  =====================
+
+These figures come from a run whose engines had stopped (below). With the
+engines running, a diagnostic run did about 8 us per minute after
+``dsp_rst`` (``runs/four-state-01``). At 1f4131f the target took flattening 0.4 minutes, the Icarus build 9.8,
+the 1.28 ms run 52.2 and the forced run 39.1 (started by hand on the same
+build).
+
+The run fails today. No control output is unknown after its reset, and the
+forced ``adc_pdwn`` is caught, but after ``dsp_rst`` no SRAM word is read or
+written and no PCM packet leaves. ``region_toggle`` in
+``rtl/scheduler/block_scheduler.sv`` has no reset, and its enable
+``flag_dispatch`` is unknown until the first ``eng_clk`` edge, so in Icarus
+that edge leaves the toggle of entry 0 unknown. The first copy into engine 0
+then has an unknown cache region, the sample cache's tags go unknown and the
+engines read unknown samples. On the device the register starts from its
+configuration value. With the toggle cleared from the bench, the run reaches
+loads, stores and PCM packets, but its time packet leaves after 1.28 ms, so
+the run would also need to be about 1.36 ms long.
+
+Release place and route
+-----------------------
+
+``make pnr`` places and routes the synthesized netlist once per seed in
+``SEEDS`` (1 to 4, and the first is the committed seed) with
+``flow/pnr.sh``, then packs each routed design with ``ecppack``. A seed's
+outputs are cleared before its run, so a run that fails leaves no report or
+bitstream of an earlier one behind. nextpnr exits 1 after a run that misses
+timing, although it writes every output, so ``pnr.sh`` packs such a run too
+and leaves the verdict to ``scripts/timing_check.py``. Any other failure of
+nextpnr or ``ecppack`` fails the seed's job, and a failed job fails the
+target once every seed has been reported.
+
+``scripts/timing_check.py`` reports each seed as pass, fail or missing:
+
+=======  ==================================================================
+Verdict  When
+=======  ==================================================================
+missing  the seed's folder has no ``nextpnr.log``
+fail     the run did not finish: an error in the log other than a timing
+         one, a log that does not end with ``Program finished normally``,
+         no ``report.json`` or one whose clock figures differ from the
+         log's last ones, a non-empty ``ecppack.log``, or a bitstream that
+         is missing, cut short, made for another device or older than
+         ``haverhill.config`` (``scripts/check_bitstream.py``)
+fail     the run finished, but a clock lies below its target or its LPF
+         constraint, a target clock is missing from the report, or the log
+         counts a hold violation
+pass     none of the above
+=======  ==================================================================
+
+The release rule then needs exactly four seeds, every one of them run to a
+fresh report and bitstream, a pass on the committed seed and a pass on at
+least one of the other three. With the present netlist nextpnr cannot place
+the design (``runs/wholechip-04``), so no seed can pass.
+
+``scripts/test_pnr_checks.py``, run by ``make flow-check``, gives these rules
+fake seed folders (a stale ``report.json`` beside a log that ends in
+``ERROR: Failed to route design``, a bitstream cut short, a crashed
+``ecppack`` and so on), reruns ``flow/stage.py`` over an earlier output, runs
+``make pnr`` with stand-ins for nextpnr and ``ecppack`` on a fake netlist, and
+takes the bitstream and the job status out of copies of the flow files for
+``scripts/check_flow.py``. Each of its 26 cases expects a verdict, and 23 of
+them are bad inputs that must fail.
 
 Netlist smoke test
 ------------------
