@@ -108,16 +108,16 @@ line timing at g = 15 and 13.
 Runs that acquired of 8, in 44 noise-free blocks of the harness's acquiring
 starts (random phase, first pulse centre 4 to 6 bits after the first sample):
 
-==========================  =====  ========  ======  =======  =======
+==========================  =====  ========  =======  =======  =======
 Variant                     0 Hz   -4.4 kHz  -10 kHz  2.3 kHz  8.9 kHz
-==========================  =====  ========  ======  =======  =======
+==========================  =====  ========  =======  =======  =======
 Committed engine, 1.5 Mb/s  8      8         8       8        8
 Committed engine, 1.0 Mb/s  8      8         8       8        8
 Committed engine, 0.5 Mb/s  8      8         8       8        8
 Prototype, 1.5 Mb/s         5      5         1       4        5
 Prototype, 1.0 Mb/s         3      3         3       2        5
 Prototype, 0.5 Mb/s         2      3         1       2        2
-==========================  =====  ========  ======  =======  =======
+==========================  =====  ========  =======  =======  =======
 
 The rows of the committed engine come from the harness of f3dd8ba
 (``--mode acquire --blocks 44 --seeds 8``), and those of the prototype from
