@@ -28,6 +28,7 @@ module block_scheduler
   input  logic [11:0] restart_frame,
   input  logic        restart_continues,
   input  logic [31:0] reseed_frame,
+  input  logic [31:0] frame_seed,
   input  logic [31:0] restarts,
   input  logic [31:0] index_errors,
   input  logic [31:0] last_restart_frame,
@@ -179,6 +180,7 @@ module block_scheduler
   logic [4:0]   chan_a;
   block_state_t state_a;
   logic         live_a, previous_a, stopped_view_a, lost_a, raced_a;
+  logic [11:0]  previous_stop;
   logic [8:0]   length_full_a;
   logic [11:0]  end_full_a, span_to_stop_a;
   logic [1:0]   control_a;
@@ -187,11 +189,18 @@ module block_scheduler
   logic         copy_late_a;
 
   always_ff @(posedge eng_clk) begin
-    logic [7:0] to_boundary;
-    logic [8:0] length_full;
+    logic [7:0]  to_boundary;
+    logic [8:0]  length_full;
+    logic        older;
+    logic [11:0] stop_reference;
 
     to_boundary = {chan_r, 3'b000} - state_r.start[7:0];
     length_full = (to_boundary == 8'd0) ? 9'd256 : {1'b0, to_boundary};
+
+    // A channel still in the stream before the stopped one owes frames up to
+    // that stream's own stop
+    older          = set_r && state_r.epoch == stream_epoch - 2'd1;
+    stop_reference = older && !stream_running ? previous_stop : stop_count;
 
     chan_a         <= chan_r;
     state_a        <= state_r;
@@ -201,11 +210,10 @@ module block_scheduler
     stopped_view_a <= set_r && (state_r.epoch == stream_epoch ? !stream_running :
                                 state_r.epoch == stream_epoch - 2'd1 && stream_running &&
                                 restart_continues);
-    lost_a         <= set_r && state_r.epoch == stream_epoch - 2'd1 &&
-                      stream_running && !restart_continues && state_r.start != stop_count;
+    lost_a         <= older && !(stream_running && restart_continues);
     length_full_a  <= length_full;
     end_full_a     <= state_r.start + {3'd0, length_full};
-    span_to_stop_a <= stop_count - state_r.start;
+    span_to_stop_a <= stop_reference - state_r.start;
     control_a      <= control_r;
     rate_a         <= rate_r;
     loop_a         <= loop_r;
@@ -226,8 +234,12 @@ module block_scheduler
   logic         truncated_a, empty_a;
   action_t      action_a;
 
+  // A block that starts after the stop holds no frame. That happens when the
+  // reader joined behind eng_rst and rounded the start up to a multiple of 8,
+  // so the span is at most 7 frames negative, and bit 11 tells it apart from
+  // a block that waited, which is never 2048 frames behind.
   always_comb begin
-    empty_a     = stopped_view_a && span_to_stop_a == 12'd0;
+    empty_a     = stopped_view_a && (span_to_stop_a == 12'd0 || span_to_stop_a[11]);
     truncated_a = stopped_view_a && !empty_a && span_to_stop_a < {3'd0, length_full_a};
     end_a       = truncated_a ? stop_count : end_full_a;
     age_a       = frame_count - end_a;
@@ -237,7 +249,9 @@ module block_scheduler
       else if (age_a[11]) action_a = WAIT;
       else                action_a = READY;
     end else begin
-      action_a = stream_running ? REINIT : WAIT;
+      // Also at a stop, so that a channel the first scan pass had not yet
+      // started gets its gap block of the stopped stream
+      action_a = REINIT;
     end
   end
 
@@ -255,11 +269,14 @@ module block_scheduler
   logic [2:0]   dirty_b;
   logic         raced_b;
   logic         lost_b, owed_b;
+  logic [4:0]   lost_blocks_b;
   logic         busy_b, ctx_valid_b, wave_active_b;
   logic         flush_b, wave_use_b;
   logic         copy_late_b;
 
   always_ff @(posedge eng_clk) begin
+    logic [12:0] past_first;
+
     if (eng_rst) begin
       action_b <= WAIT;
     end else begin
@@ -280,7 +297,10 @@ module block_scheduler
     dirty_b      <= dirty_a;
     copy_late_b  <= copy_late_a;
     raced_b      <= raced_a || (rb_write_settings && rb_chan == chan_a);
-    lost_b       <= lost_a;
+    lost_b       <= lost_a && span_to_stop_a != 12'd0 && !span_to_stop_a[11];
+    // Blocks from the channel's start to the stop, for DROPPED_TOTAL
+    past_first    = {1'b0, span_to_stop_a} - {4'd0, length_full_a} + 13'd255;
+    lost_blocks_b <= span_to_stop_a > {3'd0, length_full_a} ? 5'd1 + 5'(past_first[12:8]) : 5'd1;
     owed_b       <= stopped_view_a && !empty_a;
     // A flag can change between here and stage B only by an acknowledgment,
     // which finds the channel busy, or by ctx_cancel, which holds dispatch
@@ -410,6 +430,7 @@ module block_scheduler
   // Stage B: decision
   logic [1:0] holdoff;
   logic       cancel_q;
+  logic       hold_expired, seed_zero;
   logic       need_load_b;
   logic       do_advance, do_dispatch, do_reinit, do_skip, do_drop;
 
@@ -423,8 +444,12 @@ module block_scheduler
     do_skip     = action_b == READY && !drop_b && !enable_b;
     // No dispatch in a ctx_cancel clock or the next, so no block is decided
     // with a flag from before the cancel
+    // After the hold has given up on a reset stop, the write side restarts at
+    // address 0 while a block of the stopped stream could still be copying,
+    // so those blocks wait and are lost at the restart
     do_dispatch = action_b == READY && !drop_b && enable_b && !busy_b &&
-                  !ctx_cancel && !cancel_q && holdoff == 2'd0 && slot_found_b;
+                  !ctx_cancel && !cancel_q && holdoff == 2'd0 && slot_found_b &&
+                  !(hold_expired && seed_zero);
     do_advance  = do_drop || do_skip || do_dispatch;
   end
 
@@ -438,6 +463,7 @@ module block_scheduler
   logic [2:0] flag_engine;
   logic [1:0] flag_slot;
   logic       flag_late, flag_drop, flag_lost_reinit, flag_flush;
+  logic [4:0] flag_lost_blocks;
   logic [2:0] flag_dirty;
   logic       flag_need_load, flag_late_block;
   logic [11:0] flag_end;
@@ -472,6 +498,7 @@ module block_scheduler
     flag_need_load   <= need_load_b;
     flag_late_block  <= late_b;
     flag_end         <= end_b;
+    flag_lost_blocks <= lost_blocks_b;
     // The flush block finishes the old waveform's work, so it keeps the rate
     // and loop of the block before it even when both were rewritten
     flag_desc        <= '{flush: flush_b, chan: chan_b, start: state_b.start[8:0], length: length_b,
@@ -931,9 +958,13 @@ module block_scheduler
   logic [ENTRIES-1:0] copy_pending;
 
   always_ff @(posedge eng_clk) begin
+    seed_zero <= frame_seed == 32'd0;
+    if (stream_running && !running_q) previous_stop <= stop_count;
+
     if (eng_rst) begin
       running_q    <= 1'b0;
       restart_hold <= 1'b0;
+      hold_expired <= 1'b0;
       copy_pending <= '0;
     end else begin
       running_q <= stream_running;
@@ -944,17 +975,22 @@ module block_scheduler
 
       if (stream_running) begin
         restart_hold <= 1'b0;
+        hold_expired <= 1'b0;
       end else if (running_q) begin
         restart_hold <= 1'b1;
+        hold_expired <= 1'b0;
         clean_count  <= '0;
         hold_clocks  <= '0;
       end else if (restart_hold) begin
         if (hold_clocks != 14'(RESTART_HOLD_LIMIT)) hold_clocks <= hold_clocks + 14'd1;
+        if (hold_clocks == 14'(RESTART_HOLD_LIMIT - 1)) hold_expired <= 1'b1;
 
-        if (owed_b && !do_skip && !do_drop)    clean_count <= '0;
-        else if (clean_count != 6'(CLEAN_PASS)) clean_count <= clean_count + 6'd1;
+        // A channel started at the stop owes its gap block on the next pass
+        if ((owed_b && !do_skip && !do_drop) || do_reinit) clean_count <= '0;
+        else if (clean_count != 6'(CLEAN_PASS))              clean_count <= clean_count + 6'd1;
 
-        if ((clean_count == 6'(CLEAN_PASS) || hold_clocks == 14'(RESTART_HOLD_LIMIT)) && copy_pending == '0)
+        // A dispatch decided in the last clock has not yet set its copy_pending
+        if (!flag_dispatch && (clean_count == 6'(CLEAN_PASS) || hold_clocks == 14'(RESTART_HOLD_LIMIT)) && copy_pending == '0)
           restart_hold <= 1'b0;
       end
     end
@@ -969,8 +1005,10 @@ module block_scheduler
     end else begin
       if (flag_dispatch) dispatch_total <= dispatch_total + 32'd1;
       late_total <= late_total + 32'(flag_late) + 32'(copy_late_new);
-      // A gap block still waiting when the count restarts from zero is lost
-      if (flag_drop || flag_lost_reinit) dropped_total <= dropped_total + 32'd1;
+      // Blocks still waiting when the count restarts from zero are lost, and
+      // so are those of an older stream when the next one stops
+      if (flag_drop || flag_lost_reinit)
+        dropped_total <= dropped_total + (flag_lost_reinit ? 32'(flag_lost_blocks) : 32'd1);
     end
   end
 

@@ -126,7 +126,7 @@ module buffer_scheduler
   block_scheduler #(.COPY_PORTS(COPY_PORTS)) u_scheduler (
     .eng_clk, .eng_rst(eng_rst_sched), .eng_rst_flags,
     .frame_count, .frame_count_long, .stream_running, .stream_epoch,
-    .stop_count, .restart_frame, .restart_continues, .reseed_frame,
+    .stop_count, .restart_frame, .restart_continues, .reseed_frame, .frame_seed,
     .restarts, .index_errors, .last_restart_frame,
     .time_index, .time_value,
     .copy_valid, .copy_chan, .copy_start, .copy_length, .copy_engine, .copy_region, .copy_tag,
