@@ -586,13 +586,11 @@ returning ADC clock, so a hold never delays the resume.
        joined stream's start number in its settings record, so the block
        model never applies the settings written after the loss.
      - low
-     - Open. A block whose start lies beyond the stop count should count as
-       empty at the stop, so the channel starts afresh in the next stream.
-       The window is at most 2.2 us after a join, and every channel is
-       disabled after ``eng_rst`` until the host sets it up again.
-     - ``hold_join_stop``, fails at b9e5999 (``dsp_rst`` 218.7 us,
-       ``DROPPED_TOTAL`` 32, 170 mismatches with the block model), known
-       miss
+     - Fixed in 792d71e. A block whose start lies beyond the stop count
+       counts as empty at the stop, so the channel starts afresh in the next
+       stream.
+     - ``hold_join_stop``, passes at 792d71e (``dsp_rst`` 2.56 us, no
+       mismatch with the block model)
    * - 35
      - A gap block dispatched after the hold has given up. Channel 0's block
        from 768 to 1024 is slowed so that its store is acknowledged just as
@@ -602,25 +600,21 @@ returning ADC clock, so a hold never delays the resume.
        copied while the new stream writes frames 0 onward to those addresses,
        and part of it is replaced.
      - low
-     - Open. After the hold has given up with a zero seed, blocks of the
-       stopped stream should no longer be dispatched, so that they are lost
-       at the restart as ``doc/scheduler.rst`` says. It needs a block that
-       is held up for the whole 218 us, which the full-load runs above never
-       came near.
-     - ``hold_give_up_copy``, fails at b9e5999 (5 of 13 tries overwritten),
-       known miss
+     - Fixed in 792d71e. After the hold has given up with a zero seed, no
+       block of the stopped stream is dispatched, so such blocks are lost at
+       the restart as ``doc/scheduler.rst`` says.
+     - ``hold_give_up_copy``, passes at 792d71e (none overwritten, 10 gap
+       blocks lost at the restart)
    * - 36
      - ``DROPPED_TOTAL`` counts one block per channel at a restart from frame
        0. With the multi-h engines tied off, each of 8 multi-h channels
        still owes two full blocks and its gap block at a register reset, and
        all 24 are lost when the hold gives up, but the counter rises by 8.
      - low
-     - Open. The restart should add every block from the channel's start to
-       the stop (one more than the channel's boundaries in between), or
-       ``doc/interface.rst`` should say that the counter counts channels
-       there.
-     - ``hold_lost_count``, fails at b9e5999 (24 to 32, expected 48), known
-       miss
+     - Fixed in 792d71e. The restart adds every block from the channel's
+       start to the stop, as the ``DROPPED_TOTAL`` row of
+       ``doc/interface.rst`` says.
+     - ``hold_lost_count``, passes at 792d71e (24 to 48)
    * - 37
      - A second register ``dsp_clk`` reset 0.4 to 0.6 us after the first one
        ends. The stream has restarted from frame 0, but the scanner's first
@@ -631,9 +625,8 @@ returning ADC clock, so a hold never delays the resume.
        Their next first block loads the older gap block's context, where the
        block model starts from acquisition.
      - low
-     - Open. At a stop, a channel whose block state is older than the stopped
-       stream should be started at that stream's restart frame, so it gets
-       its gap block like the others. A host cannot aim a write at a window
-       this short, and a clock loss flagged in it would be a coincidence.
-     - ``hold_second_reset``, fails at 6340746 (59 gap blocks missing over
-       three tries, ``DROPPED_TOTAL`` 0), known miss
+     - Fixed in 792d71e. At a stop, a channel whose block state is older
+       than the stopped stream is started at that stream's restart frame, so
+       it gets its gap block like the others.
+     - ``hold_second_reset``, passes at 792d71e (every gap block compared
+       with the block model, none lost)

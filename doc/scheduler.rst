@@ -331,12 +331,15 @@ dropped       still not dispatched 512 frames after it was ready (its data
               is overwritten); counted as late and in ``dropped``, the
               channel's context is marked invalid
 stop          the block holding frame S - 1 ends at S and carries ``gap``;
-              a channel whose block starts at S has no gap block
+              a channel whose block starts at S or later (after the join
+              behind ``eng_rst``) has no gap block
 restart       waits until every block of the stopped epoch has been
               dispatched and copied (see `Restart hold`_)
 lost          still not dispatched when the restart hold gives up and the
-              count starts again from frame 0, counted in ``dropped`` but not
-              as late, the channel's context is marked invalid
+              count starts again from frame 0, or when the next stream
+              stops, counted in ``dropped`` (every block from the channel's
+              start to the stop) but not as late, the channel's context is
+              marked invalid
 ============  ==============================================================
 
 For example, a stop at S = 300 closes channel 5's block at 296 with 4 frames
@@ -361,7 +364,9 @@ again:
   last three clocks;
 * skip: the block is ready but the channel is disabled;
 * drop: the block is 512 frames past ready;
-* start the channel in a new epoch at the restart frame;
+* start the channel in the current epoch at its restart frame, also at a
+  stop, so that a channel the first scan pass had not reached gets its gap
+  block of the stopped stream;
 * wait.
 
 Among the engines of the waveform the scheduler prefers slots with nothing
@@ -449,7 +454,9 @@ never while a copy is outstanding. The latency budget gives a block at most
 82 us of slot wait and 30 us of processing, so a gap block is dispatched
 within about 112 us of the stop even at full load, and the limit is about
 twice that. A block still waiting then is lost if the count starts again from
-frame 0 (see `Blocks`_), and dispatched as usual if it continues.
+frame 0 (see `Blocks`_), and dispatched as usual if it continues. With a zero seed nothing of the
+stopped stream is dispatched once the limit is reached, because the write
+side may restart at address 0 before the reader notices.
 
 The price is that a register reset of ``dsp_clk`` loses the samples of the
 whole hold, not only those of its 2.56 us pulse. In the unit testbench, whose
@@ -1037,17 +1044,8 @@ Known issues
   a few nanoseconds from the 20 ns assumed.
 * ``--eng-reset`` has only been run on a short stimulus by hand, not in a
   top-level case.
-* A stop that falls within the first few frames after the reader joins
-  behind ``eng_rst``, before the channels' first blocks begin, counts as
-  owed frames. A register reset there is held for the whole 218 us and adds
-  32 lost blocks to ``DROPPED_TOTAL``, and a clock loss there leaves the
-  first blocks with the joined stream's start number
-  (``doc/design_review.rst``, row 34).
-* Once the restart hold has given up, blocks of the stopped stream are still
-  dispatched until the reader restarts, so a gap block that becomes free in
-  that time can be copied while the new stream overwrites it (row 35).
-* A restart from frame 0 adds one block per channel to ``DROPPED_TOTAL``,
-  however many blocks the channel still owed (row 36).
-* A stop during the scanner's first pass after a restart gives no gap block
-  to the channels that the pass has not yet started in the new stream, and
-  their frames of that stream are lost without a count (row 37).
+* The block model runs a block lost at a restart from frame 0 unless it is
+  the channel's gap block, because the testbench logs a lost block without
+  its frame. Only a block that waited through the whole restart hold can be
+  lost that way, for example a multi-h block while the multi-h engines are
+  tied off.
