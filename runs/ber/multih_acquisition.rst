@@ -79,8 +79,8 @@ A trial search with a gated flag
 The prototype (uncommitted) counted, at every step close, whether the best
 state was the successor of the previous best state through the decided code.
 Noise-free and in lock this never misses. The table gives the leaky mean of
-the misses over 32 closes (256 = every close) and of |decided magnitude -
-amplitude| / amplitude (1,024 = 1), over blocks 10 to 39 of tracking runs at
+the misses over 32 closes (256 = every close) and of the absolute difference of the decided magnitude
+and the amplitude / amplitude (1,024 = 1), over blocks 10 to 39 of tracking runs at
 3 kHz, 3 seeds each:
 
 ==========  =========================  ==========================
@@ -111,12 +111,12 @@ starts (random phase, first pulse centre 4 to 6 bits after the first sample):
 ==========================  =====  ========  =======  =======  =======
 Variant                     0 Hz   -4.4 kHz  -10 kHz  2.3 kHz  8.9 kHz
 ==========================  =====  ========  =======  =======  =======
-Committed engine, 1.5 Mb/s  8      8         8       8        8
-Committed engine, 1.0 Mb/s  8      8         8       8        8
-Committed engine, 0.5 Mb/s  8      8         8       8        8
-Prototype, 1.5 Mb/s         5      5         1       4        5
-Prototype, 1.0 Mb/s         3      3         3       2        5
-Prototype, 0.5 Mb/s         2      3         1       2        2
+Committed engine, 1.5 Mb/s  8      8         8        8        8
+Committed engine, 1.0 Mb/s  8      8         8        8        8
+Committed engine, 0.5 Mb/s  8      8         8        8        8
+Prototype, 1.5 Mb/s         5      5         1        4        5
+Prototype, 1.0 Mb/s         3      3         3        2        5
+Prototype, 0.5 Mb/s         2      3         1        2        2
 ==========================  =====  ========  =======  =======  =======
 
 The rows of the committed engine come from the harness of f3dd8ba
