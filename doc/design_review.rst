@@ -637,3 +637,56 @@ returning ADC clock, so a hold never delays the resume.
        this short, and a clock loss flagged in it would be a coincidence.
      - ``hold_second_reset``, fails at 6340746 (59 gap blocks missing over
        three tries, ``DROPPED_TOTAL`` 0), known miss
+
+Reset-safe pulse crossings and the receive-overflow count
+---------------------------------------------------------
+
+This change takes the resets off ``sync_pulse``, drops deferred ``RESET``
+requests while the PLL lock is not qualified, removes the packetizer's filter
+of zero or repeated ``pps_rtc`` and counts the closing entries that a full
+receive FIFO refuses. We worked the cases below from the RTL and the
+documents. There was no time to run them on a bench, so each row is traced
+cycle by cycle and has no covering test yet.
+
+We found these cases sound by reading. Each of the three ``sync_pulse``
+users (the six request bits, the answer crossing and the 1PPS pulse) meets
+at most one pulse per frame time, so no two toggles fall inside one
+destination sample. A request or answer in flight at a lock loss reaches
+the oscillator while ``system_ok`` is low, so it is dropped, or it starts a
+64-clock pulse that ends inside the lock check. ``reg_rst`` leaves
+``rtc_pps`` alone and makes no 1PPS pulse. At ``rx_rst`` and ``clk125_rst``
+the refused count clears as the interface page says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 38
+     - The 1PPS input is high when ``por_rst_reg`` is released, at power-up
+       or after a lock loss. ``u_pps_sync`` in ``rtc_pps`` clears to 0 and
+       ``pps_last`` follows it in the first clock, so the synchronizer's
+       rise two clocks later reads as an edge. ``pps_pulse`` fires with
+       ``pps_rtc`` 0 (the RTC moves first on the fifth clock), ``PPS_COUNT``
+       reads 1 and ``TIME_NEXT`` advances. The removed zero filter dropped
+       this pulse, and now the packetizer builds a time packet for an edge
+       that never came.
+     - low
+     - Open. The synchronizer of the 1PPS input should clear to 1 like
+       ``pps_last``, so a level already high at the release is not an edge.
+     - none yet, traced from ``rtl/top/rtc_pps.sv``
+   * - 39
+     - Back-to-back short frames keep the receive FIFO full for more than
+       4,095 refused frames (about 2.8 ms at line rate, or longer for a
+       flood that the receiver drains only slightly slower than it
+       arrives). ``refused`` in ``mac_rx`` wraps to 0 and 4,096 lost frames
+       never reach ``RX_OVERFLOW``, where ``doc/packets.rst`` says every
+       lost frame is counted once.
+     - low
+     - Open. The count should stop at its maximum, and the packets page
+       should give the limit.
+     - none yet, traced from ``rtl/net/mac_rx.sv``
