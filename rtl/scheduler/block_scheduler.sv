@@ -300,7 +300,7 @@ module block_scheduler
     lost_b       <= lost_a && span_to_stop_a != 12'd0 && !span_to_stop_a[11];
     // Blocks from the channel's start to the stop, for DROPPED_TOTAL
     past_first    = {1'b0, span_to_stop_a} - {4'd0, length_full_a} + 13'd255;
-    lost_blocks_b <= span_to_stop_a > {3'd0, length_full_a} ? 5'd1 + 5'(past_first[12:8]) : 5'd1;
+    lost_blocks_b <= span_to_stop_a > {3'd0, length_full_a} ? 5'd1 + 5'(past_first >> 8) : 5'd1;
     owed_b       <= stopped_view_a && !empty_a;
     // A flag can change between here and stage B only by an acknowledgment,
     // which finds the channel busy, or by ctx_cancel, which holds dispatch

@@ -60,7 +60,8 @@ passes, so the list stays true.
 
 Figures come from the commit and run named with each. The runs themselves are
 not kept; `runs/` holds their records. The state below is that of commit
-5324cbf, unless a row names another.
+baef4e5 (`make test` and `make tb-cases` at that commit's RTL), unless a row
+names another.
 
 ### Met
 
@@ -75,7 +76,12 @@ not kept; `runs/` holds their records. The state below is that of commit
 | SOQPSK-TG detector loss against the full-state reference | 0.55 dB at 1e-5 with ideal sync, 0.76 dB with loops at 1.5 Mb/s, before the differential decoder, which adds about 0.4 dB; the per-band loop words add at most 0.07 dB | `runs/ber/README.rst` at 1b7a416, `doc/engines.rst` |
 | Full load, 16 multi-h and 16 SOQPSK-TG carriers at 1.5 Mb/s | no late or dropped block, worst pin to wire 253.9 us (limit 1 ms), SRAM traffic 2.362 Gb/s at 99.7% bus efficiency (limit 3.15 Gb/s) | cases `full_load`, `soqpsk32` at d42e511, `doc/budgets.rst` |
 | Multi-h engine throughput | margin 1.304 to 1.313 from a cycle count over 64 blocks with context swaps, eight seeds (limit 1.3) | `tb/unit/multih`, `doc/engines.rst` |
-| First-bit stamps | every placed stamp of the `stamps` case within 167 ns (worst -161 ns, before lock) | `runs/stamps-01` |
+| First-bit stamps | every stamp of the `stamps` case after lock within 110 ns (limit 167 ns); one stamp before lock is at -177 ns (known issue 7) | case `stamps` at e849ca6, `runs/normalization-01` |
+| SOQPSK-TG amplitude at a power of two | normalization shift kept in a band (200 to 600), no decision error after acquisition in 5,200 acquisition bursts or in the noise-free case at 428 LSB | case `soqpsk_power_of_two`, `tb/unit/soqpsk`, `runs/normalization-01` at e849ca6 |
+| Resets of one side and PLL lock loss | no reset, request or 1PPS pulse that nobody sent; `RX_OVERFLOW` counts every frame a full receive FIFO refuses | cases `resets_lock_loss` (3,201 checks), `resets_clk125_pps` (305), `rx_overflow` (1,385), `tb_resets`, `tb_net`, `runs/pulse-crossings-01` |
+| Register `dsp_clk` reset | every partial block closes as a GAP packet with the transmitted bits; at full load `dsp_rst` held 36.1 and 37.9 us, no block late or lost | cases `resets_dsp_gap` (1,781 checks), `full_load_reset`, scheduler review cases, `runs/restart-hold-01` |
+| Waveform change | the flush block runs with the rate and loop of the channel's last block, whatever the order of the writes | case `waveform_change_burst` (its misses are multi-h bits after the change), `sched_flush_settings`, `runs/flush-settings-01` |
+| Release place-and-route check | every seed reported as pass, fail or missing, a seed fails when nextpnr or ecppack fails or leaves no fresh report or bitstream, release rule applied | `scripts/test_pnr_checks.py` (26 cases, in `flow-check`) |
 | Protocol models | ownership 2.19 M states, SRAM pipeline 5.08 M, register protocol with receiver-issued sessions 3.61 M, no error, every planted protocol fault caught | `make model`, `doc/packets.rst` |
 | SRAM interface budget at 125 MHz | write setup/hold 1.11/2.59 ns, read 3.37/0.36 ns (part figures assumed) | `doc/sram.rst` |
 | ADC capture budget | setup 1.08 ns, hold 1.32 ns at the IDDRX2F with DELAYG 0.70 ns (ADC and board figures assumed) | `doc/frontend.rst` |
@@ -83,11 +89,10 @@ not kept; `runs/` holds their records. The state below is that of commit
 | Receive after `clk125_rst` and `rx_rst` | every frame from 8 ns before the release on is received | `make net-rx-reset`, `doc/clocks.rst` |
 | Pin plan | 99 port bits on 115 balls, every bank's VCCIO consistent, accepted and routed by nextpnr | `scripts/check_pins.py`, `runs/wholechip-06` |
 | Routing without the multi-h engines | router2 converges in 60 iterations (it grew again before the congestion fixes), all 20 clock-pair crossings within their bounds | `runs/wholechip-05`, `runs/wholechip-06` |
-| Units alone, a third above their clock | front end 156.8 MHz (133), channelizer 146.7 MHz (133), SOQPSK engine 104.9 MHz (100), scheduler 100.1 MHz (100), context port eng_clk 136.0 MHz (100), worst of four seeds | unit pages |
+| Units alone, a third above their clock | front end 156.8 MHz (133), channelizer 146.7 MHz (133), SOQPSK engine 107.5 MHz (100) at e849ca6, scheduler 101.7 MHz (100) at 792d71e, context port eng_clk 136.0 MHz (100), worst of four seeds | unit pages |
 | Planted faults | 5 of 5 caught | `tests/planted_faults.tsv`, `make mutants` |
 | Smoke case on the synthesized netlist | capture equal to the RTL run's byte for byte, the same 1,824 checks passed and 11 missed | `make netlist-smoke` at 8b398d3, `doc/verification.rst` |
 | RTL line coverage over the top-level cases | 97.6% (bar 90%), every unit above 90% | `make tb-coverage` at f9c70ce, `doc/verification.rst` |
-| Four-state run, 250 us of `smoke` | no unknown control output after reset | `make tb-icarus` at 8b398d3, `doc/verification.rst` |
 | ADC setup over SPI at the pins | setup frames after power-up and every `reg_rst`, host frames, busy and read data, 1,632 checks | case `adc_setup` at e9da744 |
 | CI time | 13.3 min (13 min 17 s) from a clean checkout with four jobs and an empty HOME, synthesis about 8 min of it | `.ci/run` at 5324cbf |
 
@@ -96,7 +101,7 @@ not kept; `runs/` holds their records. The state below is that of commit
 The whole design with both multi-h engines needs 105.5% of the device's logic
 cells after packing, so it can't be placed, and no clock has been met on the
 whole chip. The multi-h engine's detector does not deliver the transmitted
-bits in the top-level bursts. The known-issues list gives every open item
+bits in the top-level bursts (its acquisition fails). The known-issues list gives every open item
 with its cause.
 
 ## Known issues
@@ -129,12 +134,23 @@ with its cause.
 3. **Multi-h engine timing.** Alone the engine reaches 87.6 to 98.7 MHz on
    four seeds against its 100 MHz target (`make multih-timing` fails); the
    worst path is the symbol decision in ring clock 4.
-4. **Multi-h detector.** The engine's 16-state detector loses 2.7 dB against
-   the 512-state reference at 1e-3 and about 4 dB with loops
-   (`runs/ber/multih.rst`), needs thousands of bits to settle and misses its
-   acquisition tests (`model-test_multih`). In the top-level bursts of 1,000
-   to 2,500 bits its channels do not deliver the transmitted bits, which is
-   the cause of most listed top-level misses. A 64-state correlative detector
+4. **Multi-h acquisition.** The engine's 16-state detector is exact without
+   noise with ideal synchronization, and its loops started in lock track
+   100 kHz and 20 kHz/s (`runs/ber/multih_loops.rst`). It loses 2.65 dB
+   against the 512-state reference at 1e-3 and 3.9 to 4.5 dB with its loops
+   (`runs/ber/multih.rst` at 09b9258). Its acquisition fails: the frequency
+   lock hands over with several kHz left and the timing starts up to half a
+   symbol off, and the loops settle only with the timing within about
+   0.15 symbol and, at 0.5 Mb/s, the carrier within 1.5 kHz
+   (`runs/ber/multih_acquisition.rst`). Noise-free carriers within 10 kHz
+   therefore make decision errors while the lock flag, which does not look at
+   the decisions, stays set (`model-test_multih`, `unit-multih-sent-bits`,
+   `tb-multih_clean`), and this is the cause of most listed top-level misses.
+   Two attempts at an acquisition mend (timing from the discriminator's line
+   at half the symbol rate with a wider phase loop, and a flag gated by
+   decision quality with a search) fell short in the model and were not
+   built. The mend needs a detector that decides symbols without the carrier
+   phase, on pair correlations, as the correlative model does. A 64-state correlative detector
    in the model comes within 0.29 dB of the reference at 1e-5 with ideal sync
    and 0.48 and 0.59 dB with loops, and acquires 60 of 60 noise-free random
    starts (`runs/ber/multih_detector.rst`), but it has no RTL and would need
@@ -147,11 +163,11 @@ with its cause.
    about 6,000 bits at 0.5 Mb/s, `doc/engines.rst`); the cases use the
    per-band words chosen there. A lock-driven gear shift, which the
    requirements ask for after the first release, would remove the trade
-   between pull-in and loss. Some bursts set the lock flag before the loops
-   have settled and then make decision errors up to about bit 350. Channel 31
-   of `image_pairs` (-30 kHz) never decodes the transmitted bits in its
-   burst, although the model acquires such a carrier in 30 of 30 runs; the
-   cause has not been found.
+   between pull-in and loss. At e849ca6, 2 of 520 bursts at 0.5 Mb/s do not
+   acquire within 7,000 bits; one of them (730 LSB, 10 kHz) acquired before
+   the normalization shift got its band, and the cause has not been found.
+   Channel 31 of `image_pairs` (-30 kHz) is found in the transmitted bits only
+   in its last three packets and never sets its lock flag in the burst.
 6. **Lock windows.** `tb-lock` misses: SOQPSK-TG channel 10's flag and the
    multi-h presence rules in the lock case (`tests/known_failures.txt`).
 7. **Stamps.** The rounded parts of the stamp error add up to at most 123 ns,
@@ -160,7 +176,9 @@ with its cause.
    (up to 95 ns at 20 dB) or while a loop pulls in. In `packet_words`, read
    against 167 ns, SOQPSK-TG channel 7 (0.5 Mb/s) is 138 to 263 ns late before
    lock and multi-h channel 23 (0.5 Mb/s) 36 to 196 ns late after lock, cause
-   not found. The multi-h engine still divides by the descriptor's rate.
+   not found. The multi-h engine still divides by the descriptor's rate. At e849ca6 two stamps before lock fall outside
+   their case tolerance (`stamps` channel 11 at -177 ns, `clock_loss` channel
+   26 at 1,047 ns).
 8. **Neighbours of a fade.** The fade changes the ADC's rounding of the summed
    signal, so the words of other channels differ in the last bit in about 7%
    of the frames and marginal multi-h decisions follow (`tb-neighbours_compare`).
@@ -215,7 +233,27 @@ with its cause.
 17. **`phy_rst_n` at configuration.** The fix that keeps the pin low from
     configuration has no kept test, because no testbench looks at the pin
     before the first oscillator edge.
-18. **Not built yet:** the lock-driven loop-bandwidth gear shift and the
+18. **Four-state run.** `make tb-icarus` (`stamps` to 1.28 ms, each control
+    output checked from its own unit's reset) shows no unknown control output
+    after reset and catches a forced one, but reaches no traffic after
+    `dsp_rst`: `region_toggle` in the block scheduler has no reset and an
+    unknown enable at the first `eng_clk` edge (`runs/four-state-01`,
+    1f4131f). It needs a reset in the RTL and a run of about 1.36 ms, about
+    90 minutes at Icarus' 8 us per minute with the engines running.
+19. **Register `dsp_clk` reset length.** The restart waits until every block
+    of the stopped stream has been copied, so the reset loses the samples of
+    the whole hold (21.1 us in `resets_dsp_gap`, 36 to 38 us at full load,
+    at most 218 us). The block model still runs a full block lost at a
+    restart (`doc/scheduler.rst`).
+20. **Pulse crossings, open review rows.** Rows 38 and 39 of
+    `doc/design_review.rst` were traced from the RTL and have no test. A 1PPS
+    input already high at the power-up or lock-loss release makes a pulse
+    with RTC 0 and a time packet for it, and `RX_OVERFLOW` loses 4,096 counts
+    when more than 4,095 frames are refused in one overload. Frames refused
+    whose overflow entries are still pending at `rx_rst` are not counted.
+21. **Release place and route** has no time limit, and the present design
+    does not fit, so `make pnr` fails at placement.
+22. **Not built yet:** the lock-driven loop-bandwidth gear shift and the
     per-channel frequency-offset readback, which the requirements place after
     the first closure, and the routed-delay check of every clock crossing on a
     routed whole chip.
