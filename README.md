@@ -60,7 +60,8 @@ passes, so the list stays true.
 
 Figures come from the commit and run named with each. The runs themselves are
 not kept; `runs/` holds their records. The state below is that of commit
-baef4e5 (`make test` and `make tb-cases` at that commit's RTL), unless a row
+2dd0507 (`make test`; `make tb-cases` at baef4e5, the same RTL but one lint-only
+line), unless a row
 names another.
 
 ### Met
