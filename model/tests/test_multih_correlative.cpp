@@ -1,7 +1,10 @@
-// Correlative-state multi-h CPM demodulator: context, trellis reach, acquisition, decisions, time stamps, gap flush
+// Correlative-state multi-h CPM demodulator: context, trellis reach, acquisition, decisions, time stamps, gap flush, lock flag
 #include "tlmrx/modulators.hpp"
 #include "tlmrx/multih.hpp"
 #include "tlmrx/multih_correlative.hpp"
+
+#include <sys/wait.h>
+#include <unistd.h>
 
 #include <algorithm>
 #include <cmath>
@@ -17,6 +20,7 @@ constexpr double kSampleRate = 3.125e6;
 
 int passed = 0;
 int failed = 0;
+int result_pipe = -1;   // set in a child of isolated()
 
 void check(bool condition, const char* name, double value = 0.0, double limit = 0.0) {
   if (condition) {
@@ -25,6 +29,44 @@ void check(bool condition, const char* name, double value = 0.0, double limit = 
   } else {
     failed++;
     std::printf("FAIL  %-56s %12.6g %12.6g\n", name, value, limit);
+  }
+  std::fflush(stdout);
+  if (result_pipe >= 0) {
+    const char result = condition ? 'p' : 'f';
+    if (write(result_pipe, &result, 1) != 1) _exit(2);
+  }
+}
+
+// Checks run in a child process, so a crash of the detector fails its own
+// group and the later groups still run. Each result comes back as one byte.
+template <typename Body>
+void isolated(const char* label, Body body) {
+  std::fflush(stdout);
+  int ends[2];
+  if (pipe(ends) != 0) {
+    check(false, label, -1, 0);
+    return;
+  }
+  const pid_t child = fork();
+  if (child == 0) {
+    close(ends[0]);
+    result_pipe = ends[1];
+    body();
+    std::fflush(stdout);
+    _exit(0);
+  }
+  close(ends[1]);
+  char result = 0;
+  while (child > 0 && read(ends[0], &result, 1) == 1) {
+    if (result == 'p') passed++;
+    else failed++;
+  }
+  close(ends[0]);
+  int status = 0;
+  if (child < 0 || waitpid(child, &status, 0) != child || !WIFEXITED(status) || WEXITSTATUS(status) != 0) {
+    char name[96];
+    std::snprintf(name, sizeof name, "%s: detector ended early (signal)", label);
+    check(false, name, WIFSIGNALED(status) ? WTERMSIG(status) : -1, 0);
   }
 }
 
@@ -64,15 +106,18 @@ bool from_lock = false;
 
 // Noisy burst through the model in blocks of 256 samples
 Run run(double bit_rate, double offset, double ebn0_db, int blocks, unsigned seed, int gap_block = -1,
-        double doppler = 0.0, const std::vector<FadePoint>& fade = {}, double timing = 0.37) {
+        double doppler = 0.0, const std::vector<FadePoint>& fade = {}, double timing = 0.37,
+        double amplitude = 5000.0, double carrier_phase = 1.0) {
   Run r;
   std::mt19937_64 generator(seed);
-  r.sent.resize(static_cast<std::size_t>(bit_rate / kSampleRate * 256 * blocks) + 64);
+  // A burst already running at sample 0 needs the bits sent before it too
+  const double lead = std::max(0.0, -timing);
+  r.sent.resize(static_cast<std::size_t>(bit_rate / kSampleRate * 256 * blocks + lead) + 64);
   for (auto& b : r.sent) b = generator() & 1;
   Impairments imp;
-  imp.amplitude = 5000.0;
+  imp.amplitude = amplitude;
   imp.carrier_offset = offset;
-  imp.carrier_phase = from_lock ? 0.0 : 1.0;
+  imp.carrier_phase = from_lock ? 0.0 : carrier_phase;
   imp.timing_offset = (from_lock ? 14.0 : timing) / bit_rate;
   imp.doppler_rate = doppler;
   imp.fade = fade;
@@ -130,9 +175,9 @@ Run run(double bit_rate, double offset, double ebn0_db, int blocks, unsigned see
 }
 
 // Best even offset between decided and sent bits over a window
-long align(const Run& r, long from, long length, long& offset) {
+long align(const Run& r, long from, long length, long& offset, long range = 300) {
   long best = -1;
-  for (long o = -300; o <= 300; o += 2) {
+  for (long o = -range; o <= range; o += 2) {
     long errors = 0;
     for (long k = from; k < from + length; k++) {
       const long j = k + o;
@@ -440,6 +485,65 @@ void test_acquisition_statistics(double bit_rate, int starts) {
   check(passes == starts, name, passes, starts);
 }
 
+// Lock flag limits of the engine page, each from an acquisition start. A
+// block lasts 81.92 us.
+void test_noise_alone(double rate, unsigned seed) {
+  char name[96];
+  const std::vector<FadePoint> silent = {{0.0, -300.0}};
+  const Run r = run(rate, 10e3, 10.0, 1000, seed, -1, 0.0, silent);
+  const long set = std::count(r.locked.begin(), r.locked.end(), true);
+  std::snprintf(name, sizeof name, "%.2f Mb/s noise alone: blocks with the lock flag (of 1,000)", rate / 1e6);
+  check(set == 0, name, static_cast<double>(set), 0);
+  delete r.modulator;
+}
+
+void test_low_snr_lock(double rate) {
+  char name[96];
+  const Run r = run(rate, 10e3, 6.0, 100, 70);
+  long first = -1;
+  long clear_after = 0;
+  for (std::size_t b = 0; b < r.locked.size(); b++) {
+    if (r.locked[b] && first < 0) first = static_cast<long>(b);
+    if (b >= 40 && !r.locked[b]) clear_after++;
+  }
+  std::snprintf(name, sizeof name, "%.1f Mb/s 6 dB: first block with the lock flag", rate / 1e6);
+  check(first >= 0 && first <= 30, name, static_cast<double>(first), 30);
+  std::snprintf(name, sizeof name, "%.1f Mb/s 6 dB: blocks without the flag after block 40", rate / 1e6);
+  check(clear_after == 0, name, static_cast<double>(clear_after), 0);
+  delete r.modulator;
+}
+
+// 70 dB fade of 300 us from 5 ms at 12 dB. Blocks 61 to 63 end inside it,
+// block 64 holds its end, and block 65 is the first one after it.
+void test_fade(double rate) {
+  char name[96];
+  const std::vector<FadePoint> fade = {{5.0e-3, 0.0}, {5.001e-3, -70.0}, {5.3e-3, -70.0}, {5.301e-3, 0.0}};
+  const Run r = run(rate, 10e3, 12.0, 90, 71, -1, 0.0, fade);
+  const double symbol = 2.0 / rate;
+  long misses = std::count(r.locked.begin() + 40, r.locked.begin() + 61, false);
+  for (int b = 61; b <= 63; b++) {
+    if ((b + 1) * 81.92e-6 - 5.0e-3 >= 24 * symbol) misses += r.locked[static_cast<std::size_t>(b)];
+  }
+  long back = -1;
+  for (std::size_t b = 65; b < r.locked.size() && back < 0; b++) {
+    if (r.locked[b]) back = static_cast<long>(b) - 64;
+  }
+  const bool stays = back >= 0 && std::all_of(r.locked.begin() + 64 + back, r.locked.end(), [](bool v) { return v; });
+  std::snprintf(name, sizeof name, "%.1f Mb/s fade: flag set before, clear 24 symbols into it (misses)", rate / 1e6);
+  check(misses == 0, name, static_cast<double>(misses), 0);
+  std::snprintf(name, sizeof name, "%.1f Mb/s fade: blocks after the fade until the flag is back", rate / 1e6);
+  check(back >= 1 && back <= 3 && stays, name, static_cast<double>(back), 3);
+  delete r.modulator;
+}
+
+// Every sample zero from 5 ms on
+void test_input_stop() {
+  const std::vector<FadePoint> stop = {{5.0e-3, 0.0}, {5.001e-3, -300.0}};
+  const Run r = run(1.5e6, 10e3, 100.0, 70, 72, -1, 0.0, stop);
+  check(r.locked[60] && !r.locked[61], "1.5 Mb/s input stops in block 61: flag clear in that block", r.locked[61], 0);
+  delete r.modulator;
+}
+
 }  // namespace
 
 int main() {
@@ -465,6 +569,20 @@ int main() {
   test_acquisition_statistics(0.5e6, 20);
   test_acquisition_statistics(1.0e6, 20);
   test_acquisition_statistics(1.5e6, 20);
+
+  // Lock flag
+  const double rates[4] = {1.5e6, 1.0e6, 0.78e6, 0.5e6};
+  for (int k = 0; k < 4; k++) {
+    char label[64];
+    std::snprintf(label, sizeof label, "%.2f Mb/s noise alone", rates[k] / 1e6);
+    isolated(label, [&] { test_noise_alone(rates[k], 60 + static_cast<unsigned>(k)); });
+  }
+  isolated("1.5 Mb/s 6 dB", [] { test_low_snr_lock(1.5e6); });
+  isolated("0.5 Mb/s 6 dB", [] { test_low_snr_lock(0.5e6); });
+  isolated("1.5 Mb/s fade", [] { test_fade(1.5e6); });
+  isolated("0.5 Mb/s fade", [] { test_fade(0.5e6); });
+  isolated("1.5 Mb/s input stops in block 61", [] { test_input_stop(); });
+
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed == 0 ? 0 : 1;
 }
