@@ -1,4 +1,4 @@
-// Correlative-state multi-h CPM demodulator: context, trellis reach, acquisition, decisions, time stamps, gap flush, lock flag
+// Correlative-state multi-h CPM demodulator: context, trellis reach, acquisition, decisions, time stamps, gap flush, lock flag, sent bits
 #include "tlmrx/modulators.hpp"
 #include "tlmrx/multih.hpp"
 #include "tlmrx/multih_correlative.hpp"
@@ -64,7 +64,7 @@ void isolated(const char* label, Body body) {
   close(ends[0]);
   int status = 0;
   if (child < 0 || waitpid(child, &status, 0) != child || !WIFEXITED(status) || WEXITSTATUS(status) != 0) {
-    char name[96];
+    char name[160];
     std::snprintf(name, sizeof name, "%s: detector ended early (signal)", label);
     check(false, name, WIFSIGNALED(status) ? WTERMSIG(status) : -1, 0);
   }
@@ -544,6 +544,149 @@ void test_input_stop() {
   delete r.modulator;
 }
 
+// Noise-free burst of 44 blocks with a random carrier phase and a random
+// start of its first symbol. A running burst has its first pulse up to 200
+// bits before sample 0, the other kind starts inside block 0.
+Run random_burst(double rate, double offset, double amplitude, bool running, unsigned seed) {
+  std::mt19937_64 generator(seed);
+  std::uniform_real_distribution<double> unit(0.0, 1.0);
+  const double phase = 2.0 * M_PI * unit(generator);
+  const double start = running ? -200.0 * unit(generator) : 256.0 * rate / kSampleRate * unit(generator);
+  return run(rate, offset, 100.0, 44, seed, -1, 0.0, {}, start + 3.0, amplitude, phase);
+}
+
+// Acquisition is the first record that begins four flagged records in a
+// row. The bits are aligned on up to 600 bits from 256 bits after it, and
+// on no fewer than 200.
+struct Placement {
+  long acquisition = -1;
+  long from = 0;
+  long offset = 0;
+  bool aligned = false;
+};
+
+Placement place(const Run& r) {
+  Placement p;
+  for (std::size_t b = 0; b + 3 < r.locked.size() && p.acquisition < 0; b++) {
+    if (r.locked[b] && r.locked[b + 1] && r.locked[b + 2] && r.locked[b + 3]) p.acquisition = static_cast<long>(b);
+  }
+  if (p.acquisition < 0) return p;
+  p.from = r.first_index[static_cast<std::size_t>(p.acquisition)] + 256;
+  const long window = std::min(600L, static_cast<long>(r.got.size()) - p.from);
+  p.aligned = window >= 200 && align(r, p.from, window, p.offset, 600) < 1 << 29;
+  return p;
+}
+
+long record_end(const Run& r, std::size_t b) {
+  return b + 1 < r.first_index.size() ? r.first_index[b + 1] : static_cast<long>(r.got.size());
+}
+
+bool wrong_bit(const Run& r, long k, long offset) {
+  const long j = k + offset;
+  if (j < 0 || j >= static_cast<long>(r.sent.size())) return true;
+  return r.got[static_cast<std::size_t>(k)] != r.sent[static_cast<std::size_t>(j)];
+}
+
+struct Carrier {
+  double rate;
+  double offset;
+  double amplitude;
+};
+
+std::vector<Carrier> clean_carriers() {
+  std::vector<Carrier> carriers;
+  for (const double rate : {0.5e6, 1.0e6, 1.5e6}) {
+    for (const double offset : {-10e3, -4.4e3, 2.3e3, 8.9e3, 10e3}) carriers.push_back({rate, offset, 482.0});
+  }
+  carriers.push_back({1.5e6, 0.0, 200.0});
+  return carriers;
+}
+
+constexpr int kSeeds = 4;
+
+unsigned burst_seed(std::size_t carrier, bool running, int k) {
+  return 9000 + 16 * static_cast<unsigned>(carrier) + (running ? 8 : 0) + static_cast<unsigned>(k);
+}
+
+// From 256 bits after acquisition every bit must equal the sent bit while
+// the flag stays set, and no flagged record after acquisition may have more
+// than a third of its bits wrong
+void test_sent_bits(std::size_t index, bool running) {
+  const Carrier c = clean_carriers()[index];
+  long wrong = 0;
+  long fewest = -1;
+  long bad_records = 0;
+  int placed = 0;
+  for (int k = 0; k < kSeeds; k++) {
+    const Run r = random_burst(c.rate, c.offset, c.amplitude, running, burst_seed(index, running, k));
+    const Placement p = place(r);
+    placed += p.aligned;
+    long checked = 0;
+    if (p.aligned) {
+      for (std::size_t b = static_cast<std::size_t>(p.acquisition); b < r.locked.size() && r.locked[b]; b++) {
+        for (long i = std::max(p.from, r.first_index[b]); i < record_end(r, b); i++) {
+          wrong += wrong_bit(r, i, p.offset);
+          checked++;
+        }
+      }
+      for (std::size_t b = static_cast<std::size_t>(p.acquisition); b < r.locked.size(); b++) {
+        if (!r.locked[b]) continue;
+        long record_wrong = 0;
+        for (long i = r.first_index[b]; i < record_end(r, b); i++) record_wrong += wrong_bit(r, i, p.offset);
+        bad_records += 3 * record_wrong > record_end(r, b) - r.first_index[b];
+      }
+    }
+    fewest = fewest < 0 ? checked : std::min(fewest, checked);
+    delete r.modulator;
+  }
+
+  char name[160];
+  std::snprintf(name, sizeof name, "%.1f Mb/s %+.1f kHz %.0f LSB no noise, %s: wrong bits while flagged (fewest checked %ld)",
+                c.rate / 1e6, c.offset / 1e3, c.amplitude, running ? "running" : "mid-block", fewest);
+  check(placed == kSeeds && fewest >= 1000 && wrong == 0, name, static_cast<double>(wrong), 0);
+  std::snprintf(name, sizeof name,
+                "%.1f Mb/s %+.1f kHz %.0f LSB no noise, %s: flagged records over a third wrong (%d of %d aligned)",
+                c.rate / 1e6, c.offset / 1e3, c.amplitude, running ? "running" : "mid-block", placed, kSeeds);
+  check(placed == kSeeds && bad_records == 0, name, static_cast<double>(bad_records), 0);
+}
+
+// First-bit stamp of every record from acquisition on against the pin time
+// of its first bit, within the specification's 167 ns
+void test_sent_stamps(double rate, bool running) {
+  const std::vector<Carrier> carriers = clean_carriers();
+  double worst = 0.0;
+  long measured = 0;
+  long misses = 0;
+  int bursts = 0;
+  for (std::size_t index = 0; index < carriers.size(); index++) {
+    const Carrier c = carriers[index];
+    if (c.rate != rate) continue;
+    for (int k = 0; k < kSeeds; k++) {
+      const Run r = random_burst(c.rate, c.offset, c.amplitude, running, burst_seed(index, running, k));
+      const Placement p = place(r);
+      misses += !p.aligned;
+      bursts++;
+      for (std::size_t b = static_cast<std::size_t>(std::max(0L, p.acquisition)); p.aligned && b < r.locked.size(); b++) {
+        const long j = r.first_index[b] + p.offset;
+        if (record_end(r, b) == r.first_index[b] || j < 0 || j >= static_cast<long>(r.sent.size())) {
+          misses++;
+          continue;
+        }
+        const double pin = r.modulator->bit_time(static_cast<std::size_t>(j));
+        const double stamp = (static_cast<double>(r.first_time[b]) - 1000000.0) * 1e-7;
+        worst = std::max(worst, std::fabs(stamp - pin) * 1e9);
+        measured++;
+      }
+      delete r.modulator;
+    }
+  }
+  char name[200];
+  std::snprintf(name, sizeof name,
+                "%.1f Mb/s within 10 kHz no noise, %s: worst first-bit stamp from acquisition, ns (%ld records, %ld misses in %d bursts)",
+                rate / 1e6, running ? "running" : "mid-block", measured, misses, bursts);
+  check(misses == 0 && measured > 0 && worst <= 167.0, name, worst, 167.0);
+}
+
 }  // namespace
 
 int main() {
@@ -582,6 +725,25 @@ int main() {
   isolated("1.5 Mb/s fade", [] { test_fade(1.5e6); });
   isolated("0.5 Mb/s fade", [] { test_fade(0.5e6); });
   isolated("1.5 Mb/s input stops in block 61", [] { test_input_stop(); });
+
+  // Sent bits and stamps after acquisition
+  const std::vector<Carrier> carriers = clean_carriers();
+  for (std::size_t index = 0; index < carriers.size(); index++) {
+    for (const bool running : {true, false}) {
+      char label[96];
+      std::snprintf(label, sizeof label, "%.1f Mb/s %+.1f kHz %.0f LSB no noise, %s", carriers[index].rate / 1e6,
+                    carriers[index].offset / 1e3, carriers[index].amplitude, running ? "running" : "mid-block");
+      isolated(label, [&] { test_sent_bits(index, running); });
+    }
+  }
+  for (const double rate : {0.5e6, 1.5e6}) {
+    for (const bool running : {true, false}) {
+      char label[96];
+      std::snprintf(label, sizeof label, "%.1f Mb/s within 10 kHz no noise, %s, stamps", rate / 1e6,
+                    running ? "running" : "mid-block");
+      isolated(label, [&] { test_sent_stamps(rate, running); });
+    }
+  }
 
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed == 0 ? 0 : 1;
