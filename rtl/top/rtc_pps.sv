@@ -39,9 +39,12 @@ module rtc_pps (
   end
 
   // 1PPS edge
+  // The synchronizer and pps_last clear to 1, so an input already high when
+  // the power-up reset ends is not taken for an edge. Its first rise comes at
+  // the next second.
   logic pps_sync, pps_last;
 
-  sync_bit u_pps_sync (.clk(reg_clk), .rst(por_rst), .d(pps_in), .q(pps_sync));
+  sync_bit #(.RESET_VALUE(1'b1)) u_pps_sync (.clk(reg_clk), .rst(por_rst), .d(pps_in), .q(pps_sync));
 
   always_ff @(posedge reg_clk) begin
     if (por_rst) begin
