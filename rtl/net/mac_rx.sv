@@ -134,10 +134,12 @@ module mac_rx
   // The refusal and the closed FIFO are registered first, which keeps the
   // FIFO's level arithmetic off the counter's path. A FIFO that refuses while
   // not full is closed by a reset, and the frames counted so far are lost
-  // with it. Twelve bits count about 2.8 ms of back-to-back short frames
-  // against a full FIFO.
+  // with it. The count stops at 4,095 (about 2.8 ms of back-to-back short
+  // frames against a full FIFO) instead of wrapping, so a longer overload
+  // loses only the frames beyond it from RX_OVERFLOW.
   logic [11:0] refused;
   logic        refused_last, fifo_closed;
+  logic        refused_full;
 
   always_ff @(posedge rx_clk) begin
     refused_last <= fifo_valid && !fifo_ready && fifo_data[10];
@@ -145,10 +147,12 @@ module mac_rx
   end
 
   assign send_refused = state != FRAME && refused != '0 && room;
+  assign refused_full = refused == '1;
 
   always_ff @(posedge rx_clk) begin
-    if (rx_rst || fifo_closed) refused <= '0;
-    else                       refused <= refused + 12'(refused_last) - 12'(send_refused);
+    if (rx_rst || fifo_closed)                               refused <= '0;
+    else if (refused_last && !send_refused && !refused_full) refused <= refused + 1'b1;
+    else if (send_refused && !refused_last)                  refused <= refused - 1'b1;
   end
 
   async_fifo #(.WIDTH(12), .DEPTH_LOG2(DEPTH_LOG2)) u_fifo (
