@@ -46,9 +46,10 @@ net-test: $(NET_DIR)/tb/Vtb_net $(NET_DIR)/tb_dg/Vdatagram_builder
 	done; \
 	echo "net testbench: $$pass passed, $$fail failed"; [ $$fail -eq 0 ]
 
-# Register-protocol review cases, one bench each. Those that show a fault
-# are known misses, so each goes through scripts/run_known.py.
-NET_REVIEW := sound reject-number udp-checksum identifiers reset-address
+# Review cases of the register protocol and the receive overflow count, one
+# bench each. Those that show a fault are known misses, so each goes through
+# scripts/run_known.py.
+NET_REVIEW := sound reject-number udp-checksum identifiers reset-address overflow-limit overflow-rx-reset
 
 net-review-%: $(NET_DIR)/tb/Vtb_net
 	@log=$(NET_DIR)/tb/review-$*.log; \

@@ -8,6 +8,7 @@
 
 #include "tlmrx/packetizer.hpp"
 
+#include <algorithm>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -258,6 +259,8 @@ class Bench {
 
   void pulse_pps(uint64_t rtc, uint32_t seconds) { pps_queue_.push_back({rtc, seconds}); }
 
+  bool rx_idle() const { return rx_stream_.empty(); }
+
   void queue_garbage(unsigned engine, const std::vector<uint64_t>& words) {
     PendingRecord pending;
     pending.words = words;
@@ -301,6 +304,7 @@ class Bench {
   std::size_t cut_after_ = 0;
   bool release_clk125_with_access_ = false;
   uint64_t held_back_ = 0;   // engine clocks with a word refused by the queue
+  uint64_t rx_refused_ = 0;  // closing entries refused by a full receive FIFO
   int regreq_hold_ = 0;   // clocks the next bus access takes, when set
 
  private:
@@ -327,6 +331,7 @@ class Bench {
       if (clock.signal == &top_->eng_clk && rising) before_eng_edge();
       if (clock.signal == &top_->clk125 && rising) before_clk125_edge();
       if (clock.signal == &top_->reg_clk && rising) before_reg_edge();
+      if (clock.signal == &top_->rx_clk && rising && top_->rx_refused) rx_refused_++;
       *clock.signal = rising;
       top_->eval();
       if (clock.signal == &top_->clk125) after_clk125_edge(rising);
@@ -1041,6 +1046,102 @@ void review_sound(Bench& bench) {
   check(wrong == 0 && taken > 0 && lost > 0, "sound: request at the end of clk125_rst runs exactly once", wrong, 0);
 }
 
+// ---------------------------------------------------------------------------
+// Receive FIFO overloads, review cases
+// ---------------------------------------------------------------------------
+
+// Refused frames that one overload counts at most
+const long kRefusedLimit = 4095;
+
+struct Overload {
+  int sent = 0;          // ARP requests behind the two register requests
+  long refused = 0;      // their closing entries refused by the full FIFO
+  int lost = 0;          // frames neither received nor dropped for their FCS
+  uint32_t counted = 0;  // RX_OVERFLOW increase
+  bool held = false;     // the FIFO stayed full until the last refusal
+};
+
+// A slow register access holds the next request in the receive path, and
+// ARP requests follow back to back until the full receive FIFO has refused
+// the closing entries of `refusals` frames. With `reset` set, rx_rst pulses
+// for 2.56 us while the FIFO is still full.
+Overload overload(Bench& bench, uint16_t session, uint16_t& number, long refusals, bool reset) {
+  Overload result;
+  uint32_t received = bench.read_register(0x0110);
+  uint32_t bad_fcs = bench.read_register(0x0111);
+  uint32_t overflows = bench.read_register(0x0113);
+  std::size_t answers = bench.answers_.size();
+
+  // About 673 ns a frame, with room for the frames that fill the FIFO
+  bench.regreq_hold_ = static_cast<int>((refusals + 100) * 700 / 8);
+  bench.send_request(register_request(2, session, number++, 0x0301, 0));
+  bench.send_request(register_request(2, session, number++, 0x0301, 0));
+  long start = static_cast<long>(bench.rx_refused_);
+  while (static_cast<long>(bench.rx_refused_) - start < refusals && result.sent < refusals + 1000) {
+    bench.send_frame(arp_request(kDeviceIp));
+    result.sent++;
+    bench.run_until([&] { return bench.rx_idle(); }, 10'000'000);
+  }
+  result.refused = static_cast<long>(bench.rx_refused_) - start;
+  result.held = bench.answers_.size() == answers;
+
+  if (reset) {
+    bench.top().rx_rst = 1;
+    bench.run_for(2'560'000);
+    bench.top().rx_rst = 0;
+  }
+
+  // Both requests answered, then the FIFO and the refused entries drain
+  bench.run_until([&] { return bench.answers_.size() >= answers + 2; },
+                  static_cast<uint64_t>(bench.regreq_hold_) * 8'000 + 50'000'000);
+  bench.run_for(2'000'000'000);
+
+  uint32_t frames = bench.read_register(0x0110) - received;
+  uint32_t fcs = bench.read_register(0x0111) - bad_fcs;
+  result.counted = bench.read_register(0x0113) - overflows;
+  result.lost = result.sent + 2 - static_cast<int>(frames) - static_cast<int>(fcs);
+  std::printf("      %d frames sent, %ld refused by the full FIFO, %d lost, %u in RX_OVERFLOW%s\n", result.sent + 2,
+              result.refused, result.lost, result.counted, reset ? ", rx_rst while full" : "");
+  return result;
+}
+
+// Every frame lost to a full FIFO is counted once, and the refused frames of
+// one overload count up to the limit and are held there, never wrapping
+void review_overflow_limit(Bench& bench) {
+  uint16_t number = 100;
+  uint16_t session = open_session(bench, 0x5A17, number++, "overflow limit: SYNC opens a session");
+  for (long refusals : {kRefusedLimit, kRefusedLimit + 105}) {
+    std::string name = "overflow limit: " + std::to_string(refusals) + " refused";
+    Overload result = overload(bench, session, number, refusals, false);
+    check(result.held && result.refused == refusals, name + ", FIFO full throughout", result.refused, refusals);
+    long expected = result.lost - std::max(0L, result.refused - kRefusedLimit);
+    check(result.counted == expected, name + ", RX_OVERFLOW", result.counted, expected);
+  }
+}
+
+// rx_rst while refused frames wait to be counted: they stay uncounted, as do
+// the frames in the FIFO, and only a frame cut short counts. The next
+// overload is counted exactly, so nothing of the first one is left over.
+void review_overflow_rx_reset(Bench& bench) {
+  uint16_t number = 100;
+  uint16_t session = open_session(bench, 0x5A17, number++, "overflow rx_rst: SYNC opens a session");
+  Overload result = overload(bench, session, number, 300, true);
+  check(result.held && result.refused == 300, "overflow rx_rst: FIFO full until the reset", result.refused, 300);
+  check(result.counted <= 1, "overflow rx_rst: refused frames not counted, at most one cut frame", result.counted, 1);
+
+  Answer answer{};
+  bool got = bench.request(register_request(2, session, number, 0x0301, 0), &answer);
+  check_answer(got, answer, "overflow rx_rst: request after the reset answered", 0x82, session, number, 0,
+               bench.register_map_[0x0301]);
+  number++;
+
+  result = overload(bench, session, number, 200, false);
+  check(result.held && result.refused == 200, "overflow rx_rst: next overload, FIFO full throughout", result.refused,
+        200);
+  check(result.counted == static_cast<uint32_t>(result.lost), "overflow rx_rst: next overload counted exactly",
+        result.counted, result.lost);
+}
+
 int run_review(const std::string& name, unsigned seed) {
   if (name == "identifiers") {
     review_reconfigure(seed);
@@ -1055,6 +1156,8 @@ int run_review(const std::string& name, unsigned seed) {
     else if (name == "wrap") review_wrap(bench);
     else if (name == "reset-address") review_reset_address(bench);
     else if (name == "sound") review_sound(bench);
+    else if (name == "overflow-limit") review_overflow_limit(bench);
+    else if (name == "overflow-rx-reset") review_overflow_rx_reset(bench);
     else {
       std::printf("FAIL  unknown review case %s\n", name.c_str());
       return 1;

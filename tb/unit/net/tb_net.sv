@@ -36,7 +36,8 @@ module tb_net (
   input  logic [1:0]   regreq_status,
   output logic         reply_sent,
   input  logic [31:0]  sram_busy_cycles,
-  input  logic [31:0]  sram_word_cycles
+  input  logic [31:0]  sram_word_cycles,
+  output logic         rx_refused
 );
 
   logic [35:0] out_data [5];
@@ -49,5 +50,10 @@ module tb_net (
   end
 
   net_top #(.ENGINES(5)) u_net (.*);
+
+  // A frame's closing entry refused by a full receive FIFO, seen at the FIFO's write port
+  assign rx_refused = u_net.u_core.u_mac_rx.u_fifo.wr_valid && !u_net.u_core.u_mac_rx.u_fifo.wr_ready &&
+                      u_net.u_core.u_mac_rx.u_fifo.wr_data[10] && u_net.u_core.u_mac_rx.u_fifo.wr_level[11] &&
+                      !rx_rst;
 
 endmodule
