@@ -91,7 +91,6 @@ unit-net: net-lint net-test net-xcheck
 
 unit-top:
 	sh tb/unit/top/run.sh
-	$(PYTHON) scripts/run_known.py unit-top-pps-release -- sh tb/unit/top/run_pps_release.sh
 
 unit-common: unit-sram unit-buffers
 

@@ -37,6 +37,7 @@ faults=(
   "flag_swap|packetizer.sv|net|s/{8'd0, record_gap, !record_locked, 2'b01, 20'd0}/{8'd0, !record_locked, record_gap, 2'b01, 20'd0}/"
   "full_half_write|datagram_builder.sv|datagram|s/                           (!enable || !half_full\[write_half\]);/                           1'b1;/"
   "refused_uncounted|mac_rx.sv|net|s/refused <= refused + 1'b1;/refused <= '0;/"
+  "refused_wrap|mac_rx.sv|review=overflow-limit|s/ \&\& !refused_full) refused <= refused + 1'b1;/) refused <= refused + 1'b1;/"
   "rx_write_while_echo|net_rx.sv|net|s/  assign rx_ready  = state == RECEIVE \&\& !cut_frame \&\& !clk125_rst;/  assign rx_ready  = !cut_frame \&\& !clk125_rst;/"
   "record_resync|packetizer.sv|net|s/        if (word_tag == REC_HEAD) begin/        if (word_tag == REC_HEAD \&\& expecting == EXPECT_HEAD) begin/"
   "sync_rewind|reg_protocol.sv|net|s/            if (!sync_copy) begin/            expected <= request_number + 16'd1;\n&/"

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Top-level unit tests: pin checker, cell models, register bridge and block, ADC clock monitor, resets
+# Top-level unit tests: pin checker, cell models, register bridge and block, ADC clock monitor, resets, 1PPS release
 set -e
 cd "$(dirname "$0")/../../.."
 OUT=${BUILD:-build}/top/unit
@@ -38,13 +38,17 @@ build tb_resets rtl/top/reset_sync.sv rtl/top/reset_copy.sv rtl/channelizer/ch_t
   rtl/top/sys_pll.sv rtl/top/reset_ctrl.sv rtl/top/reg_bridge.sv rtl/top/regbus_master.sv \
   rtl/top/adc_clock_monitor.sv rtl/top/rtc_pps.sv rtl/top/adc_spi.sv rtl/top/mdio_master.sv rtl/top/reg_core.sv \
   tb/cells/EHXPLLL.sv tb/cells/ECLKSYNCB.sv tb/cells/CLKDIVF.sv tb/unit/top/tb_resets.sv
+build tb_pps_release rtl/common/sync_bit.sv rtl/common/sync_pulse.sv rtl/common/gray_sync.sv \
+  rtl/top/reset_sync.sv rtl/top/reset_copy.sv rtl/top/sys_pll.sv rtl/top/reset_ctrl.sv \
+  rtl/top/adc_clock_monitor.sv rtl/top/rtc_pps.sv rtl/top/adc_spi.sv rtl/top/mdio_master.sv rtl/top/reg_core.sv \
+  tb/cells/EHXPLLL.sv tb/unit/top/tb_pps_release.sv
 
 status=0
 vvp -n $OUT/tb_cells.vvp > $OUT/tb_cells_icarus.log 2>&1 || status=1
 grep -E '^FAIL|passed, [0-9]+ failed' $OUT/tb_cells_icarus.log | sed "s/^/tb_cells (Icarus): /"
 grep -q ' passed, 0 failed' $OUT/tb_cells_icarus.log || status=1
 
-for name in tb_cells tb_bridge tb_reg_core tb_monitor tb_resets; do
+for name in tb_cells tb_bridge tb_reg_core tb_monitor tb_resets tb_pps_release; do
   $OUT/$name/$name > $OUT/$name.log 2>&1 || status=1
   grep -E '^FAIL|passed, [0-9]+ failed' $OUT/$name.log | sed "s/^/$name: /"
   grep -q ' passed, 0 failed' $OUT/$name.log || status=1
