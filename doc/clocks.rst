@@ -712,6 +712,12 @@ and its rising edge makes ``pps_pulse`` and in the same clock loads
 seconds value of the next edge, and the value advances by one at every edge,
 so one write is enough while the 1PPS runs.
 
+The synchronizer and the previous level both clear to 1 in the power-up
+reset. An input that is already high when the reset ends, at power-up or
+after a PLL lock loss, is therefore not an edge, and the first edge counted
+is the next rising one. A rise in the first ``reg_clk`` clock after the
+release is missed in the same way.
+
 The pin time of a frame is the RTC seen in ``eng_clk`` when the frame's index
 arrives, less 28 ticks (2.8 us) of capture-to-index delay, derived on the
 scheduler's page.
@@ -892,43 +898,46 @@ against the data sheet of the fitted part. The SPI clock is 6.25 MHz and MDC
 Verification
 ------------
 
-``tb/unit/top/run.sh`` builds and runs five Verilator testbenches, runs the
+``tb/unit/top/run.sh`` builds and runs six Verilator testbenches, runs the
 cell-model testbench in Icarus as well, and runs the pin checker's test.
 
-============  ==========================================================  ========
-Testbench     Covers                                                      Checks
-============  ==========================================================  ========
-tb_cells      PLL lock and output frequencies, divider period, gearing    25
-              bit order, ALIGNWD slip, STOP and RST, a stopped DCO, x1
-              input and output DDR, DCCA gating, I/O registers and BB,
-              a 5 us oscillator stop (lock low, outputs running on
-              without a short half period, lock again after 64 clocks)
-tb_bridge     answers at every unit delay from 1 to 16 clocks, unmapped   63
-              and silent units, target clock stopped and restarted, a
-              late answer after a stopped clock, target in reset, a
-              request across the reset's end, a 40 MHz target
-tb_reg_core   every register of the block, RTC rate and the latched high  65
-              word, 1PPS capture and ``TIME_NEXT`` increment, the ADC
-              setup frames, an SPI write and read against a three-wire
-              ADC model with a bus-contention check, MDIO write and read
-              against a PHY model, what ``reg_rst`` clears and keeps,
-              no 1PPS pulse from ``reg_rst``
-tb_monitor    power-up release and restart order, loss detection at 16    40
-              phases, return timing, 1.5% and 0.5% fast clocks, 1.5%
-              slow drift, dropout during qualification
-tb_resets     power-up order, each domain reset alone with traffic to     166
-              every window, reset start and length, other domains
-              untouched, each reset copy released two clocks after its
-              root, the two leaves of a copy equal in every clock, an
-              access in the first cycle after each unit leaves
-              reset, RTC through ``reg_rst``, the 1 ms timeout, a
-              combined write, ADC clock loss through the reset path,
-              settings kept through a ``dsp_clk`` reset and a loss, a
-              settings write during each applied before the release, no
-              replay at power-up, PHY reset, a PLL lock loss after an
-              odd number of writes of every bit, and one with a write
-              still waiting for its answer
-============  ==========================================================  ========
+==============  ==========================================================  ========
+Testbench       Covers                                                      Checks
+==============  ==========================================================  ========
+tb_cells        PLL lock and output frequencies, divider period, gearing    25
+                bit order, ALIGNWD slip, STOP and RST, a stopped DCO, x1
+                input and output DDR, DCCA gating, I/O registers and BB,
+                a 5 us oscillator stop (lock low, outputs running on
+                without a short half period, lock again after 64 clocks)
+tb_bridge       answers at every unit delay from 1 to 16 clocks, unmapped   63
+                and silent units, target clock stopped and restarted, a
+                late answer after a stopped clock, target in reset, a
+                request across the reset's end, a 40 MHz target
+tb_reg_core     every register of the block, RTC rate and the latched high  65
+                word, 1PPS capture and ``TIME_NEXT`` increment, the ADC
+                setup frames, an SPI write and read against a three-wire
+                ADC model with a bus-contention check, MDIO write and read
+                against a PHY model, what ``reg_rst`` clears and keeps,
+                no 1PPS pulse from ``reg_rst``
+tb_monitor      power-up release and restart order, loss detection at 16    40
+                phases, return timing, 1.5% and 0.5% fast clocks, 1.5%
+                slow drift, dropout during qualification
+tb_resets       power-up order, each domain reset alone with traffic to     166
+                every window, reset start and length, other domains
+                untouched, each reset copy released two clocks after its
+                root, the two leaves of a copy equal in every clock, an
+                access in the first cycle after each unit leaves
+                reset, RTC through ``reg_rst``, the 1 ms timeout, a
+                combined write, ADC clock loss through the reset path,
+                settings kept through a ``dsp_clk`` reset and a loss, a
+                settings write during each applied before the release, no
+                replay at power-up, PHY reset, a PLL lock loss after an
+                odd number of writes of every bit, and one with a write
+                still waiting for its answer
+tb_pps_release  the 1PPS input high when ``por_rst_reg`` ends, at power-up  46
+                and after a 5 us oscillator stop: no pulse and every 1PPS
+                register at 0, then one real edge taken after each release
+==============  ==========================================================  ========
 
 Each testbench was also run on a broken copy of the logic it guards and
 failed: the bridge without its tag takes a late answer, the monitor with a 3%
@@ -947,7 +956,9 @@ which keeps a waiting request through a lock loss fails eight of the
 lock-loss checks. Six requests and one answer that nobody sent reach the
 oscillator side, ``clk125``, ``rx_clk`` and ``reg_clk`` reset a second time
 and ``phy_rst_n`` falls after the loss, and the waiting write resets
-``clk125`` and the PHY after the loss's own reset.
+``clk125`` and the PHY after the loss's own reset. With the 1PPS
+synchronizer cleared to 0, ``tb_pps_release`` fails six checks, because a
+pulse follows each release and ``PPS_COUNT`` and ``TIME_NEXT`` read 1.
 
 In ``tb_resets`` the register-driven ``dsp_clk`` reset with one settings
 write during it lasts 3.35 us instead of 2.56 us, and after an ADC clock loss

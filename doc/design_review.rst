@@ -638,8 +638,7 @@ This change takes the resets off ``sync_pulse``, drops deferred ``RESET``
 requests while the PLL lock is not qualified, removes the packetizer's filter
 of zero or repeated ``pps_rtc`` and counts the closing entries that a full
 receive FIFO refuses. We worked the cases below from the RTL and the
-documents. There was no time to run them on a bench, so each row is traced
-cycle by cycle and has no covering test yet.
+documents, cycle by cycle, and each row now has a test of its own.
 
 We found these cases sound by reading. Each of the three ``sync_pulse``
 users (the six request bits, the answer crossing and the 1PPS pulse) meets
@@ -669,9 +668,13 @@ the refused count clears as the interface page says.
        this pulse, and now the packetizer builds a time packet for an edge
        that never came.
      - low
-     - Open. The synchronizer of the 1PPS input should clear to 1 like
-       ``pps_last``, so a level already high at the release is not an edge.
-     - none yet, traced from ``rtl/top/rtc_pps.sv``
+     - Fixed in 0dcff7a. The synchronizer of the 1PPS input clears to 1 like
+       ``pps_last``, so a level already high at the release is not an edge
+       and the first edge counted is the next rise. No other register on
+       ``por_rst_reg`` changed, and the ``sync_pulse`` crossings take no
+       reset, so they see one pulse fewer and nothing else.
+     - ``tb_pps_release`` in ``tb/unit/top``, power-up and lock loss with
+       the input high (46 passed at d719900, six failed before the fix)
    * - 39
      - Back-to-back short frames keep the receive FIFO full for more than
        4,095 refused frames (about 2.8 ms at line rate, or longer for a
@@ -680,6 +683,11 @@ the refused count clears as the interface page says.
        never reach ``RX_OVERFLOW``, where ``doc/packets.rst`` says every
        lost frame is counted once.
      - low
-     - Open. The count should stop at its maximum, and the packets page
-       should give the limit.
-     - none yet, traced from ``rtl/net/mac_rx.sv``
+     - Fixed in 04d2e56. The count stops at 4,095, so only frames refused
+       while 4,095 wait go uncounted, and ``doc/interface.rst`` and
+       ``doc/packets.rst`` give that limit. Refused frames still waiting at
+       ``rx_rst`` are lost uncounted with the frames in the FIFO, which is
+       the ``rx_rst`` outcome that the interface page gives.
+     - ``net-review-overflow-limit`` (4,097 counted for 4,202 lost frames at
+       d719900, 106 before the fix), ``net-review-overflow-rx-reset``, planted fault
+       ``refused_wrap``

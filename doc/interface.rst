@@ -586,6 +586,24 @@ A ``TIME_NEXT`` write in the clock of a 1PPS edge
     ``TIME_SECONDS``, and ``TIME_NEXT`` keeps the written value without the
     increment. The host writes ``TIME_NEXT`` well away from the edge.
 
+A 1PPS input high as the power-up reset ends
+    At power-up and after a PLL lock loss the level is not an edge.
+    ``PPS_COUNT``, ``PPS_RTC_LOW``, ``PPS_RTC_HIGH``, ``TIME_NEXT`` and
+    ``TIME_SECONDS`` keep their reset values, and no time packet is built,
+    until the next rising edge, which is captured as usual.
+
+Frames that meet a full receive FIFO
+    Every frame lost to a full receive FIFO counts once in ``RX_OVERFLOW``,
+    and its count can arrive after those of later frames. When the FIFO
+    refuses even a frame's closing entry, the MAC counts the frame and writes
+    the entry between two frames once there is room. At most 4,095 frames can
+    wait that way, and a frame refused while 4,095 wait is not counted.
+    Outside the resets the count therefore falls short only in an overload
+    that refuses more than 4,095 closing entries before the FIFO has room
+    again, which takes about 2.75 ms of back-to-back 64-byte frames at
+    1 Gb/s. ``rx_rst`` loses the waiting frames uncounted together with the
+    rest of the FIFO, and ``clk125_rst`` loses them with the counters.
+
 Resets and transfers in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -345,9 +345,12 @@ FIFO and closes the frame with an overflow entry, which ``net_rx`` counts in
 that entry, and when the FIFO refuses it too, the MAC counts the frame and
 writes the entry later, between two frames, once there is room. So every
 frame lost to a full FIFO is counted once, though its count can arrive after
-that of later frames. ``rx_rst`` drops the entries not yet written together
-with the rest of the FIFO, and ``clk125_rst`` drops them because it clears
-the counters.
+that of later frames. The MAC's count of entries not yet written is 12 bits
+wide and stops at 4,095, so an overload that refuses more closing entries
+than that before the FIFO has room (about 2.75 ms of back-to-back 64-byte
+frames) leaves the frames beyond 4,095 uncounted. ``rx_rst`` drops the
+entries not yet written together with the rest of the FIFO, and
+``clk125_rst`` drops them because it clears the counters.
 
 =====================  ===============  ========================================
 Crossing               From, to         Cell
@@ -712,11 +715,16 @@ an older WRITE rejected just ahead of the next one, a request with a good and
 one with a bad UDP checksum, a second host holding identifier 1 after a
 reconfiguration and after 65,535 sessions, and a retry after a ``RESET``
 write of bit 2 with ``IP_ADDR`` moved. ``doc/design_review.rst`` (rows 30 to
-33) gives what each one judges.
+33) gives what each one judges. Two more hold the receive FIFO full behind a
+slow register access. ``overflow-limit`` has 4,095 and then 4,200 closing
+entries refused in one overload and expects ``RX_OVERFLOW`` to count every
+lost frame but those refused beyond 4,095. ``overflow-rx-reset`` pulses
+``rx_rst`` with 300 refused frames waiting, expects at most one count for
+them, and then counts the next overload exactly.
 
 Each of these checks was seen to fail once. ``tb/unit/net/plant_faults.sh``
-plants 38 faults one at a time in copies of the RTL, and the main bench, or
-for three of them a review case, fails on every one: a repeat matched without
+plants 39 faults one at a time in copies of the RTL, and the main bench, or
+for four of them a review case, fails on every one: a repeat matched without
 its contents, the session on ``clk125_rst``, a late SYNC copy that opens a new
 session, a late SYNC copy that rewinds, an identifier counter that never
 advances, an identifier counter in ``por_rst``, the two SRAM counters swapped,
@@ -724,16 +732,17 @@ interpolation one step short, no gap fill, the datagram limit ignored, a wrong
 echo checksum, a wrong FCS residue, a short inter-frame gap, a wrong minute
 step, no restart of a cut receive frame, a 1PPS pulse made by ``clk125_rst``,
 stamps that ignore carried bits, GAP and NOLOCK swapped, a write into a full
-datagram half, refused overflow entries left uncounted, writes to the receive
-buffer during an echo reply, no record resynchronization, a transmit header
-byte fetched one position off, the packetizer's header one byte behind, no
-time range check, a dropped carry left in the accumulator after a restart, a
-channel table cleared to ones, a counter read before it was written since
-``clk125_rst``, events lost in their counter's service clock, a destination
-MAC, IPv4 destination or ARP target compared on its first byte only, the
-source MAC taken one byte late, a rejection naming E, a rejection without E in
-its data, a session not bound to its source, the UDP checksum ignored, and the
-UDP length counted once in the checksum. It is not part of CI.
+datagram half, refused overflow entries left uncounted, a refused count that
+wraps, writes to the receive buffer during an echo reply, no record
+resynchronization, a transmit header byte fetched one position off, the
+packetizer's header one byte behind, no time range check, a dropped carry
+left in the accumulator after a restart, a channel table cleared to ones, a
+counter read before it was written since ``clk125_rst``, events lost in their
+counter's service clock, a destination MAC, IPv4 destination or ARP target
+compared on its first byte only, the source MAC taken one byte late, a
+rejection naming E, a rejection without E in its data, a session not bound to
+its source, the UDP checksum ignored, and the UDP length counted once in the
+checksum. It is not part of CI.
 
 The protocol model (``tb/unit/net/reg_protocol.m``, Murphi, ``make
 net-murphi``) has one host, the network and the device. The host opens two

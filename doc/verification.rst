@@ -1261,6 +1261,14 @@ the two cases give 1,851 passed and 10 failed and 2,738 passed and 8 failed,
 the figures of e9da744, so the changes to the oscillator, PLL and PHY models
 leave them alone.
 
+At d719900, where the 1PPS synchronizer clears to 1 and the refused count
+stops at 4,095, the three pass again with the same 3,201, 305 and 1,385
+checks, and ``RX_OVERFLOW`` again grows by the 51 unanswered reads. No
+top-level case has the 1PPS input high at a release or more than 4,095
+refused frames in one overload. ``tb_pps_release`` in ``tb/unit/top`` and the
+network review cases ``overflow-limit`` and ``overflow-rx-reset`` test those
+(``doc/design_review.rst``, rows 38 and 39).
+
 Line coverage
 -------------
 

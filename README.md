@@ -79,7 +79,7 @@ names another.
 | Multi-h engine throughput | margin 1.304 to 1.313 from a cycle count over 64 blocks with context swaps, eight seeds (limit 1.3) | `tb/unit/multih`, `doc/engines.rst` |
 | First-bit stamps | every stamp of the `stamps` case after lock within 110 ns (limit 167 ns); one stamp before lock is at -177 ns (known issue 7) | case `stamps` at e849ca6, `runs/normalization-01` |
 | SOQPSK-TG amplitude at a power of two | normalization shift kept in a band (200 to 600), no decision error after acquisition in 5,200 acquisition bursts or in the noise-free case at 428 LSB | case `soqpsk_power_of_two`, `tb/unit/soqpsk`, `runs/normalization-01` at e849ca6 |
-| Resets of one side and PLL lock loss | no reset, request or 1PPS pulse that nobody sent; `RX_OVERFLOW` counts every frame a full receive FIFO refuses | cases `resets_lock_loss` (3,201 checks), `resets_clk125_pps` (305), `rx_overflow` (1,385), `tb_resets`, `tb_net`, `runs/pulse-crossings-01` |
+| Resets of one side and PLL lock loss | no reset, request or 1PPS pulse that nobody sent, none from a 1PPS input already high at a power-up or lock-loss release; `RX_OVERFLOW` counts every frame a full receive FIFO refuses, up to 4,095 waiting in one overload | cases `resets_lock_loss` (3,201 checks), `resets_clk125_pps` (305), `rx_overflow` (1,385), `tb_resets`, `tb_pps_release`, `tb_net`, review cases `overflow-limit` and `overflow-rx-reset` at d719900, `runs/pulse-crossings-01`, `runs/release-and-overflow-01` |
 | Register `dsp_clk` reset | every partial block closes as a GAP packet with the transmitted bits; at full load `dsp_rst` held 36.1 and 37.9 us, no block late or lost | cases `resets_dsp_gap` (1,781 checks), `full_load_reset`, scheduler review cases, `runs/restart-hold-01` |
 | Waveform change | the flush block runs with the rate and loop of the channel's last block, whatever the order of the writes | case `waveform_change_burst` (its misses are multi-h bits after the change), `sched_flush_settings`, `runs/flush-settings-01` |
 | Release place-and-route check | every seed reported as pass, fail or missing, a seed fails when nextpnr or ecppack fails or leaves no fresh report or bitstream, release rule applied | `scripts/test_pnr_checks.py` (26 cases, in `flow-check`) |
@@ -246,15 +246,9 @@ with its cause.
     the whole hold (21.1 us in `resets_dsp_gap`, 36 to 38 us at full load,
     at most 218 us). The block model still runs a full block lost at a
     restart (`doc/scheduler.rst`).
-20. **Pulse crossings, open review rows.** Rows 38 and 39 of
-    `doc/design_review.rst` were traced from the RTL and have no test. A 1PPS
-    input already high at the power-up or lock-loss release makes a pulse
-    with RTC 0 and a time packet for it, and `RX_OVERFLOW` loses 4,096 counts
-    when more than 4,095 frames are refused in one overload. Frames refused
-    whose overflow entries are still pending at `rx_rst` are not counted.
-21. **Release place and route** has no time limit, and the present design
+20. **Release place and route** has no time limit, and the present design
     does not fit, so `make pnr` fails at placement.
-22. **Not built yet:** the lock-driven loop-bandwidth gear shift and the
+21. **Not built yet:** the lock-driven loop-bandwidth gear shift and the
     per-channel frequency-offset readback, which the requirements place after
     the first closure, and the routed-delay check of every clock crossing on a
     routed whole chip.
