@@ -949,6 +949,18 @@ oscillator side, ``clk125``, ``rx_clk`` and ``reg_clk`` reset a second time
 and ``phy_rst_n`` falls after the loss, and the waiting write resets
 ``clk125`` and the PHY after the loss's own reset.
 
+``tb/unit/top/run_pps_release.sh`` runs a sixth testbench, ``tb_pps_release``,
+on its own, because it is a known miss (``unit-top-pps-release``). It holds
+the 1PPS input high from configuration through the power-up reset and
+through a PLL lock loss (a 5 us oscillator stop), with the PLL model,
+``reset_ctrl`` and ``reg_core`` wired as in the top. After each release no
+``pps_pulse`` may come and every 1PPS register must read 0, and a real edge
+afterwards must be taken once. At 06b3539 it fails six of its 46 checks,
+one pulse with ``PPS_COUNT`` and ``TIME_NEXT`` reading 1 after each release
+(``doc/design_review.rst``, row 38). A copy of ``rtc_pps`` whose input
+synchronizer clears to 1 passes all 46. The bench sees the pulse that the
+packetizer would turn into a time packet, not the packet itself.
+
 In ``tb_resets`` the register-driven ``dsp_clk`` reset with one settings
 write during it lasts 3.35 us instead of 2.56 us, and after an ADC clock loss
 ``dsp_rst`` falls 16.0 us after the monitor clears the loss (66 replay

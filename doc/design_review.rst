@@ -638,8 +638,9 @@ This change takes the resets off ``sync_pulse``, drops deferred ``RESET``
 requests while the PLL lock is not qualified, removes the packetizer's filter
 of zero or repeated ``pps_rtc`` and counts the closing entries that a full
 receive FIFO refuses. We worked the cases below from the RTL and the
-documents. There was no time to run them on a bench, so each row is traced
-cycle by cycle and has no covering test yet.
+documents and traced each row cycle by cycle. The tests named in the rows
+were written afterwards from the documents, and both fail on the RTL of
+06b3539, so they are known misses.
 
 We found these cases sound by reading. Each of the three ``sync_pulse``
 users (the six request bits, the answer crossing and the 1PPS pulse) meets
@@ -648,7 +649,9 @@ destination sample. A request or answer in flight at a lock loss reaches
 the oscillator while ``system_ok`` is low, so it is dropped, or it starts a
 64-clock pulse that ends inside the lock check. ``reg_rst`` leaves
 ``rtc_pps`` alone and makes no 1PPS pulse. At ``rx_rst`` and ``clk125_rst``
-the refused count clears as the interface page says.
+the refused count clears as the interface page says, and the network review
+case ``overflow-rx-reset`` passes for ``rx_rst`` with 300 refused frames
+pending.
 
 .. list-table::
    :header-rows: 1
@@ -671,7 +674,8 @@ the refused count clears as the interface page says.
      - low
      - Open. The synchronizer of the 1PPS input should clear to 1 like
        ``pps_last``, so a level already high at the release is not an edge.
-     - none yet, traced from ``rtl/top/rtc_pps.sv``
+     - ``tb_pps_release`` (``unit-top-pps-release``), power-up and lock
+       loss, fails six checks at 06b3539
    * - 39
      - Back-to-back short frames keep the receive FIFO full for more than
        4,095 refused frames (about 2.8 ms at line rate, or longer for a
@@ -682,4 +686,5 @@ the refused count clears as the interface page says.
      - low
      - Open. The count should stop at its maximum, and the packets page
        should give the limit.
-     - none yet, traced from ``rtl/net/mac_rx.sv``
+     - ``net-review-overflow-limit``, 4,095 and 4,200 refused frames,
+       fails at 06b3539 (106 counted for 4,202 lost, 4,097 expected)

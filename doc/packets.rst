@@ -714,9 +714,22 @@ reconfiguration and after 65,535 sessions, and a retry after a ``RESET``
 write of bit 2 with ``IP_ADDR`` moved. ``doc/design_review.rst`` (rows 30 to
 33) gives what each one judges.
 
+Two more review cases load the receive FIFO. A slow register access holds
+the next request in the receive path, and ARP requests follow back to back
+until the full FIFO has refused the closing entries of a set number of
+frames, which the bench counts at the FIFO's write port. In
+``overflow-limit`` (row 39) every lost frame must be counted, except that
+the refused frames of one overload count at most 4,095. It counts an
+overload of 4,095 refused frames exactly (4,097 lost, 4,097 counted), but at
+06b3539 an overload of 4,200 adds 106 for 4,202 lost frames where 4,097 are
+expected, so the case is a known miss. ``overflow-rx-reset`` pulses
+``rx_rst`` for 2.56 us with 300 refused frames pending. ``RX_OVERFLOW`` may
+then rise by the one frame cut short at most, and the next overload must be
+counted exactly. It passes (0 counted for 334 lost, then 202 for 202).
+
 Each of these checks was seen to fail once. ``tb/unit/net/plant_faults.sh``
-plants 38 faults one at a time in copies of the RTL, and the main bench, or
-for three of them a review case, fails on every one: a repeat matched without
+plants 39 faults one at a time in copies of the RTL, and the main bench, or
+for four of them a review case, fails on every one: a repeat matched without
 its contents, the session on ``clk125_rst``, a late SYNC copy that opens a new
 session, a late SYNC copy that rewinds, an identifier counter that never
 advances, an identifier counter in ``por_rst``, the two SRAM counters swapped,
@@ -732,8 +745,10 @@ channel table cleared to ones, a counter read before it was written since
 ``clk125_rst``, events lost in their counter's service clock, a destination
 MAC, IPv4 destination or ARP target compared on its first byte only, the
 source MAC taken one byte late, a rejection naming E, a rejection without E in
-its data, a session not bound to its source, the UDP checksum ignored, and the
-UDP length counted once in the checksum. It is not part of CI.
+its data, a session not bound to its source, the UDP checksum ignored, the
+UDP length counted once in the checksum, and a refused count that no reset
+clears (``overflow-rx-reset`` counts 301 after ``rx_rst``). It is not part
+of CI.
 
 The protocol model (``tb/unit/net/reg_protocol.m``, Murphi, ``make
 net-murphi``) has one host, the network and the device. The host opens two

@@ -59,6 +59,7 @@ faults=(
   "session_peer|reg_protocol.sv|review=identifiers|s/  assign same_peer = answer_ip == session_ip \&\& answer_port == session_port;/  assign same_peer = 1'b1;/"
   "udp_unchecked|net_rx.sv|review=udp-checksum|s/register_port \&\& (udp_unchecked || udp_sum_good || !request_length);/register_port;/"
   "udp_pseudo_length|net_rx.sv|review=udp-checksum|s/{4'd0, even_byte, data_q, 1'b0}/{5'd0, even_byte, data_q}/"
+  "refused_kept|mac_rx.sv|review=overflow-rx-reset|s/    if (rx_rst || fifo_closed) refused <= '0;/    if (1'b0) refused <= '0;/"
 )
 
 caught=0

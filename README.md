@@ -247,11 +247,13 @@ with its cause.
     at most 218 us). The block model still runs a full block lost at a
     restart (`doc/scheduler.rst`).
 20. **Pulse crossings, open review rows.** Rows 38 and 39 of
-    `doc/design_review.rst` were traced from the RTL and have no test. A 1PPS
+    `doc/design_review.rst` were traced from the RTL, and their tests fail
+    (`unit-top-pps-release`, `net-review-overflow-limit`). A 1PPS
     input already high at the power-up or lock-loss release makes a pulse
     with RTC 0 and a time packet for it, and `RX_OVERFLOW` loses 4,096 counts
     when more than 4,095 frames are refused in one overload. Frames refused
-    whose overflow entries are still pending at `rx_rst` are not counted.
+    whose overflow entries are still pending at `rx_rst` are not counted, as
+    `doc/interface.rst` says (review case `overflow-rx-reset`).
 21. **Release place and route** has no time limit, and the present design
     does not fit, so `make pnr` fails at placement.
 22. **Not built yet:** the lock-driven loop-bandwidth gear shift and the
