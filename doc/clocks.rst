@@ -958,7 +958,10 @@ oscillator side, ``clk125``, ``rx_clk`` and ``reg_clk`` reset a second time
 and ``phy_rst_n`` falls after the loss, and the waiting write resets
 ``clk125`` and the PHY after the loss's own reset. With the 1PPS
 synchronizer cleared to 0, ``tb_pps_release`` fails six checks, because a
-pulse follows each release and ``PPS_COUNT`` and ``TIME_NEXT`` read 1.
+pulse follows each release and ``PPS_COUNT`` and ``TIME_NEXT`` read 1. That
+bench wires the PLL model, ``reset_ctrl`` and ``reg_core`` as in the top and
+sees the pulse that the packetizer would turn into a time packet, not the
+packet itself.
 
 In ``tb_resets`` the register-driven ``dsp_clk`` reset with one settings
 write during it lasts 3.35 us instead of 2.56 us, and after an ADC clock loss

@@ -647,7 +647,9 @@ destination sample. A request or answer in flight at a lock loss reaches
 the oscillator while ``system_ok`` is low, so it is dropped, or it starts a
 64-clock pulse that ends inside the lock check. ``reg_rst`` leaves
 ``rtc_pps`` alone and makes no 1PPS pulse. At ``rx_rst`` and ``clk125_rst``
-the refused count clears as the interface page says.
+the refused count clears as the interface page says, and the network review
+case ``overflow-rx-reset`` passes for ``rx_rst`` with 300 refused frames
+pending.
 
 .. list-table::
    :header-rows: 1
@@ -689,5 +691,5 @@ the refused count clears as the interface page says.
        ``rx_rst`` are lost uncounted with the frames in the FIFO, which is
        the ``rx_rst`` outcome that the interface page gives.
      - ``net-review-overflow-limit`` (4,097 counted for 4,202 lost frames at
-       d719900, 106 before the fix), ``net-review-overflow-rx-reset``, planted fault
-       ``refused_wrap``
+       d719900, 106 before the fix), ``net-review-overflow-rx-reset``,
+       planted faults ``refused_wrap`` and ``refused_kept``

@@ -715,16 +715,24 @@ an older WRITE rejected just ahead of the next one, a request with a good and
 one with a bad UDP checksum, a second host holding identifier 1 after a
 reconfiguration and after 65,535 sessions, and a retry after a ``RESET``
 write of bit 2 with ``IP_ADDR`` moved. ``doc/design_review.rst`` (rows 30 to
-33) gives what each one judges. Two more hold the receive FIFO full behind a
-slow register access. ``overflow-limit`` has 4,095 and then 4,200 closing
-entries refused in one overload and expects ``RX_OVERFLOW`` to count every
-lost frame but those refused beyond 4,095. ``overflow-rx-reset`` pulses
-``rx_rst`` with 300 refused frames waiting, expects at most one count for
-them, and then counts the next overload exactly.
+33) gives what each one judges.
+
+Two more review cases load the receive FIFO. A slow register access holds
+the next request in the receive path, and ARP requests follow back to back
+until the full FIFO has refused the closing entries of a set number of
+frames, which the bench counts at the FIFO's write port. In
+``overflow-limit`` (row 39) every lost frame must be counted, except that
+the refused frames of one overload count at most 4,095. It counts an
+overload of 4,095 refused frames (4,097 lost, 4,097 counted), and an
+overload of 4,200 adds 4,097 for 4,202 lost frames (at d719900).
+``overflow-rx-reset`` pulses ``rx_rst`` for 2.56 us with 300 refused frames
+pending. ``RX_OVERFLOW`` may then rise by the one frame cut short at most,
+and the next overload must be counted exactly. It passes (0 counted for 334
+lost, then 202 for 202).
 
 Each of these checks was seen to fail once. ``tb/unit/net/plant_faults.sh``
-plants 39 faults one at a time in copies of the RTL, and the main bench, or
-for four of them a review case, fails on every one: a repeat matched without
+plants 40 faults one at a time in copies of the RTL, and the main bench, or
+for five of them a review case, fails on every one: a repeat matched without
 its contents, the session on ``clk125_rst``, a late SYNC copy that opens a new
 session, a late SYNC copy that rewinds, an identifier counter that never
 advances, an identifier counter in ``por_rst``, the two SRAM counters swapped,
@@ -741,8 +749,9 @@ counter read before it was written since ``clk125_rst``, events lost in their
 counter's service clock, a destination MAC, IPv4 destination or ARP target
 compared on its first byte only, the source MAC taken one byte late, a
 rejection naming E, a rejection without E in its data, a session not bound to
-its source, the UDP checksum ignored, and the UDP length counted once in the
-checksum. It is not part of CI.
+its source, the UDP checksum ignored, the UDP length counted once in the
+checksum, and a refused count that no reset clears (``overflow-rx-reset``
+counts 301 after ``rx_rst``). It is not part of CI.
 
 The protocol model (``tb/unit/net/reg_protocol.m``, Murphi, ``make
 net-murphi``) has one host, the network and the device. The host opens two
