@@ -67,12 +67,14 @@ alone, as ``make net-timing`` runs it, and match the figures of
 ``runs/pulse-crossings-01`` for the older RTL. The saturation adds six
 carry cells and five LUTs (41 CCU2C and 179 LUT4 against 35 and 174).
 
-At d719900 ``make lint``, ``make unit-top``, ``make unit-net`` (lint, four
-seeds of the main bench, the seven review cases and the four-state
-cross-check) and ``make net-faults`` (39 of 39 planted faults caught, among
-them the new ``refused_wrap``) pass. The top-level cases
+The RTL is that of 04d2e56 in every later commit of this change. At d719900
+``make unit-top`` and ``make unit-net`` (lint, four seeds of the main bench
+with its time packets against the model, the seven review cases and the
+four-state check) pass, and ``make lint`` passes at 1f02f47. The top-level cases
 ``resets_lock_loss``, ``resets_clk125_pps`` and ``rx_overflow`` pass with
-3,201, 305 and 1,385 checks.
+3,201, 305 and 1,385 checks. At 914ba1e ``make net-faults`` catches 40 of
+40 planted faults, among them ``refused_wrap`` (the old wrap, 106 counted
+for 4,202 lost) and ``refused_kept`` (no clear at ``rx_rst``, 301 counted).
 
 Not run
 -------
