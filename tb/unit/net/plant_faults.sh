@@ -36,7 +36,8 @@ faults=(
   "stamp_no_carry|packetizer.sv|net|s/          if (record_first || table_read.carry_count == 4'd0) begin/          if (1'b1) begin/"
   "flag_swap|packetizer.sv|net|s/{8'd0, record_gap, !record_locked, 2'b01, 20'd0}/{8'd0, !record_locked, record_gap, 2'b01, 20'd0}/"
   "full_half_write|datagram_builder.sv|datagram|s/                           (!enable || !half_full\[write_half\]);/                           1'b1;/"
-  "refused_uncounted|mac_rx.sv|net|s/refused <= refused + 12'(refused_last) - 12'(send_refused);/refused <= '0;/"
+  "refused_uncounted|mac_rx.sv|net|s/refused <= refused + 1'b1;/refused <= '0;/"
+  "refused_wrap|mac_rx.sv|review=overflow-limit|s/ \&\& !refused_full) refused <= refused + 1'b1;/) refused <= refused + 1'b1;/"
   "rx_write_while_echo|net_rx.sv|net|s/  assign rx_ready  = state == RECEIVE \&\& !cut_frame \&\& !clk125_rst;/  assign rx_ready  = !cut_frame \&\& !clk125_rst;/"
   "record_resync|packetizer.sv|net|s/        if (word_tag == REC_HEAD) begin/        if (word_tag == REC_HEAD \&\& expecting == EXPECT_HEAD) begin/"
   "sync_rewind|reg_protocol.sv|net|s/            if (!sync_copy) begin/            expected <= request_number + 16'd1;\n&/"
@@ -59,6 +60,7 @@ faults=(
   "session_peer|reg_protocol.sv|review=identifiers|s/  assign same_peer = answer_ip == session_ip \&\& answer_port == session_port;/  assign same_peer = 1'b1;/"
   "udp_unchecked|net_rx.sv|review=udp-checksum|s/register_port \&\& (udp_unchecked || udp_sum_good || !request_length);/register_port;/"
   "udp_pseudo_length|net_rx.sv|review=udp-checksum|s/{4'd0, even_byte, data_q, 1'b0}/{5'd0, even_byte, data_q}/"
+  "refused_kept|mac_rx.sv|review=overflow-rx-reset|s/    if (rx_rst || fifo_closed) \+refused <= '0;/    if (1'b0) refused <= '0;/"
 )
 
 caught=0
