@@ -611,12 +611,18 @@ up again.
 
 Only the registers whose start matters take ``eng_rst``: the per-channel
 flags, the valid bits of every pipeline, the counters and the register
-answers. Round-robin positions, the grant turn, the cache region toggles and
-the data fields of the copy pipeline run on through the reset, and
-configuration clears them for the four-state run. Counted by yosys after
-``proc`` and ``opt_dff`` on the flattened unit, the flop bits with a
-synchronous ``eng_rst`` went from 1,363 to 1,134, although the new reset
-synchronizer, the flush flags and the snapshot delay added 73.
+answers. Round-robin positions, the grant turn and the data fields of the
+copy pipeline run on through the reset, and configuration clears them for
+the four-state run. Counted by yosys after ``proc`` and ``opt_dff`` on the
+flattened unit, the flop bits with a synchronous ``eng_rst`` went from 1,363
+to 1,134, although the new reset synchronizer, the flush flags and the
+snapshot delay added 73.
+
+The cache region toggles (20 bits) take ``eng_rst`` as well, although any
+start would do on the device. Their enable, ``flag_dispatch``, is unknown
+until the first ``eng_clk`` edge resets it, so in a four-state run that edge
+would leave a toggle unknown for good, and the first copy into its slot would
+go to an unknown region.
 
 The unit takes ``eng_rst`` as three equal copies from the top, so that no
 copy drives more than about 400 loads: ``eng_rst`` for the buffers and the

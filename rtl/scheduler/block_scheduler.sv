@@ -586,11 +586,12 @@ module block_scheduler
 
   assign flag_entry = {flag_engine, flag_slot};
 
-  // Each slot's two cache regions are used in turn from any start
-  initial region_toggle = '0;
-
+  // Each slot's two cache regions are used in turn. Any start would do, but
+  // the toggles take eng_rst because flag_dispatch is unknown before the first
+  // edge of a four-state run, which would leave a toggle unknown for good.
   always_ff @(posedge eng_clk) begin
-    if (flag_dispatch) region_toggle[flag_entry] <= !region_toggle[flag_entry];
+    if (eng_rst)            region_toggle <= '0;
+    else if (flag_dispatch) region_toggle[flag_entry] <= !region_toggle[flag_entry];
   end
 
   always_ff @(posedge eng_clk) begin
