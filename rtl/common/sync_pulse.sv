@@ -9,7 +9,9 @@ module sync_pulse (
   // The toggle and its copies take no reset and start equal from
   // configuration, because a reset of one side alone would make them differ,
   // which reads as a pulse. A pulse that arrives while the destination is in
-  // reset is lost there like any other input.
+  // reset is lost there like any other input. src_pulse must start known
+  // from configuration as well, or in a four-state run the first src_clk
+  // edge leaves the toggle unknown for good.
   /* verilator lint_off PROCASSINIT */
   logic src_toggle = 1'b0;
   (* async_reg = "true" *) logic [1:0] dst_chain = 2'b00;

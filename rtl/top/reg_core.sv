@@ -142,6 +142,11 @@ module reg_core #(
 
   sync_bit u_int_sync (.clk(reg_clk), .rst(reg_rst), .d(!phy_int_n), .q(phy_int_sync));
 
+  // The requests start cleared from configuration, as on the device, because
+  // the pulse crossings in reset_ctrl take no reset and would otherwise hold
+  // an unknown from the first reg_clk edge of a four-state run
+  initial reset_request = '0;
+
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       reset_request  <= '0;

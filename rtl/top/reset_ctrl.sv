@@ -103,6 +103,9 @@ module reset_ctrl #(
   logic        answer_waiting, answer_left;
   logic [16:0] quiet_count;
 
+  // Cleared from configuration for u_reply, which takes no reset
+  initial answer_left = 1'b0;
+
   always_ff @(posedge clk125) begin
     if (por_rst_125) begin
       handed_count   <= '0;

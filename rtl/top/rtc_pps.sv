@@ -41,6 +41,10 @@ module rtc_pps (
   // 1PPS edge
   logic pps_sync, pps_last;
 
+  // Cleared from configuration for the packetizer's pulse crossing, which
+  // takes no reset (see reset_request in reg_core)
+  initial pps_pulse = 1'b0;
+
   sync_bit u_pps_sync (.clk(reg_clk), .rst(por_rst), .d(pps_in), .q(pps_sync));
 
   always_ff @(posedge reg_clk) begin
