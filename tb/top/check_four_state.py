@@ -35,6 +35,9 @@ def main():
     parser.add_argument("run")
     parser.add_argument("--expect-error", metavar="OUTPUT",
                         help="self-test: the run must report an unknown value on this output and nothing else")
+    parser.add_argument("--without-traffic", action="store_true",
+                        help="self-test: judged without its frames and SRAM words after the last domain reset, "
+                             "the run must fail the four traffic checks and nothing else")
     options = parser.parse_args()
 
     try:
@@ -96,6 +99,8 @@ def main():
     # Context loads and stores on the SRAM pins
     before = [row for row in traffic if row[0] <= released_ps]
     base = before[-1] if before else [0, 0, 0, 0, 0]
+    if options.without_traffic:
+        traffic = before + [[row[0]] + base[1:] for row in traffic if row[0] > released_ps]
     if not traffic:
         problems.append("no SRAM traffic report")
     else:
@@ -111,6 +116,8 @@ def main():
     if not closed:
         problems.append("capture not closed")
     problems += [f"PHY model: {line}" for line in phy_errors[:5]]
+    if options.without_traffic:
+        frames = [(time_ps, frame) for time_ps, frame in frames if time_ps <= released_ps]
     first = {}
     counts = {"pcm": 0, "time": 0}
     for time_ps, frame in frames:
@@ -127,6 +134,21 @@ def main():
                   f"{first[kind] / 1e6:.3f} us")
         else:
             problems.append(f"no {label} packet on the RGMII pins after the last reset")
+
+    # Self-test: exactly the traffic checks fail
+    if options.without_traffic:
+        wanted = ["no context load on the SRAM pins after the last reset",
+                  "no context store on the SRAM pins after the last reset",
+                  "no PCM packet on the RGMII pins after the last reset",
+                  "no time packet on the RGMII pins after the last reset"]
+        for problem in problems:
+            print(f"{'caught' if problem in wanted else 'FAIL'}  {problem}")
+        missed = [problem for problem in wanted if problem not in problems]
+        for problem in missed:
+            print(f"FAIL  not reported without traffic: {problem}")
+        passed = not missed and len(problems) == len(wanted)
+        print(f"four-state check without traffic: {'every traffic check failed' if passed else 'self-test failed'}")
+        return 0 if passed else 1
 
     for problem in problems:
         print(f"FAIL  {problem}")

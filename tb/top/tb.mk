@@ -18,13 +18,16 @@ tb-smoke: model-tools
 	$(TB_TOOLS) sh tb/top/run_case.sh smoke verilator
 
 # Four-state run of stamps, the case whose first time packet after the last
-# domain reset comes earliest, cut after that packet. The same build then runs
-# with adc_pdwn forced unknown 5 us after dsp_rst falls, which must be caught.
+# domain reset comes earliest, cut after that packet. The checker must fail the
+# same run once its traffic after that reset is taken away, and the same build
+# then runs with adc_pdwn forced unknown 5 us after dsp_rst falls, which must be
+# caught.
 ICARUS_RUN := $(BUILD)/tb/icarus-haverhill_top/stamps
 
 tb-icarus: model-tools
-	$(PYTHON) scripts/run_known.py tb-icarus -- 'TB_RUN_NS=1280000 $(TB_TOOLS) sh tb/top/run_case.sh stamps icarus && \
+	$(PYTHON) scripts/run_known.py tb-icarus -- 'TB_RUN_NS=1370000 $(TB_TOOLS) sh tb/top/run_case.sh stamps icarus && \
 	  $(PYTHON) tb/top/check_four_state.py $(ICARUS_RUN)'
+	$(PYTHON) tb/top/check_four_state.py $(ICARUS_RUN) --without-traffic
 	rm -rf $(ICARUS_RUN)-forced && mkdir -p $(ICARUS_RUN)-forced
 	cp $(ICARUS_RUN)/adc.txt $(ICARUS_RUN)/requests.txt $(ICARUS_RUN)-forced/
 	sed -e 's|$(ICARUS_RUN)/|$(ICARUS_RUN)-forced/|g' -e 's/+run_ns=[0-9]*/+run_ns=1040000/' \
