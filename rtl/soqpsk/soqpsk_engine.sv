@@ -1037,6 +1037,12 @@ module soqpsk_engine
   // First released bit of each slot, for the record time
   first_bit_t first_bit [4];
 
+  // A block that releases no bit still runs the finalizer's divisions on its
+  // slot's entry and drops the result. The entries start cleared from
+  // configuration, as on the device, because an unknown one sends the
+  // finalizer back to idle in a four-state run and the slot never finishes.
+  initial for (int s = 0; s < 4; s++) first_bit[s] = '0;
+
   always_ff @(posedge clk) begin
     if (emit && emit_first) first_bit[emit_slot_first] <= '{emit_age, emit_index, emit_timing};
   end
