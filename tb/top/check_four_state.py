@@ -30,6 +30,17 @@ def chapter10_packets(frame):
     return channels
 
 
+def case_channels(run):
+    """Channel count that the case's own capture check asks for, or None."""
+    try:
+        words = open(os.path.join(run, "check.args")).read().split()
+    except OSError:
+        return None
+    if "--min-channels" in words[:-1]:
+        return int(words[words.index("--min-channels") + 1])
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run")
@@ -120,6 +131,7 @@ def main():
         frames = [(time_ps, frame) for time_ps, frame in frames if time_ps <= released_ps]
     first = {}
     counts = {"pcm": 0, "time": 0}
+    pcm_channels = set()
     for time_ps, frame in frames:
         if time_ps <= released_ps:
             continue
@@ -128,12 +140,24 @@ def main():
             if kind:
                 counts[kind] += 1
                 first.setdefault(kind, time_ps)
+            if kind == "pcm":
+                pcm_channels.add(channel)
     for kind, label in (("pcm", "PCM"), ("time", "time")):
         if counts[kind]:
             print(f"info  {counts[kind]} {label} packets after the last reset, first in the frame at "
                   f"{first[kind] / 1e6:.3f} us")
         else:
             problems.append(f"no {label} packet on the RGMII pins after the last reset")
+
+    # Every channel of the case, so an engine that stalls on an unknown is seen
+    wanted_channels = case_channels(options.run)
+    if wanted_channels is None:
+        problems.append("no --min-channels in check.args, so the channels to expect are not known")
+    elif counts["pcm"] and len(pcm_channels) < wanted_channels:
+        problems.append(f"PCM packets of only {len(pcm_channels)} of {wanted_channels} channels after the last reset "
+                        f"(channel IDs {sorted(pcm_channels)})")
+    elif counts["pcm"]:
+        print(f"info  PCM packets of {len(pcm_channels)} channels after the last reset")
 
     # Self-test: exactly the traffic checks fail
     if options.without_traffic:
