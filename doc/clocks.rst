@@ -822,7 +822,10 @@ pulse, so a reset of one side alone, a lock loss included, can neither make
 a pulse nor lose one that has been sent. A pulse that reaches its destination while that side is in
 reset is dropped there, as the 1PPS pulse is during ``clk125_rst``. With a
 reset on each side, a reset of one of them after an odd number of pulses
-would read as a pulse of its own.
+would read as a pulse of its own. The source pulses (``reset_request``,
+``answer_left`` and ``pps_pulse``) start cleared from configuration as well,
+because a four-state run would otherwise carry an unknown into the toggle at
+its first edge and keep it.
 
 An ``async_fifo`` holds two reset crossings (``sync_bit``) and two Gray
 pointer crossings (``gray_sync``), all bounded as listed for the FIFO. Its

@@ -66,8 +66,9 @@ Target (``tb/top/tb.mk``)  Runs                                                 
 ``tb-smoke``               ``smoke`` in Verilator, building the bench             ``make test``
 ``tb-full-load-short``     ``full_load_short`` on the build of ``tb-smoke``, the  ``make test``
                            CI form of full load
-``tb-icarus``              the four-state run of ``stamps`` to 1.28 ms and its    ``make full``
-                           self-test with an output forced unknown
+``tb-icarus``              the four-state run of ``stamps`` to 1.37 ms and its    ``make full``
+                           self-tests without traffic and with an output forced
+                           unknown
 ``tb-neighbours``          ``neighbours`` and ``neighbours_fade``, then           by hand
                            ``scripts/compare_capture.py`` on the two
 ``tb-cases``               every case, ``TB_JOBS`` at a time (6 unless set),      ``make full``
@@ -750,10 +751,11 @@ checker self-test          clean synthetic capture passes, thirteen broken      
                            is qualified. The answers follow the session rules,
                            ``RX_OVERFLOW`` grows by the number never answered
                            and the other receive error counters read 0
-Icarus ``stamps``          four-state run of ``stamps`` to 1.28 ms on the        release four-state run
+Icarus ``stamps``          four-state run of ``stamps`` to 1.37 ms on the        release four-state run
                            flattened RTL: no unknown control output after its
-                           own reset, context loads and stores, PCM and time
-                           packets after the last domain reset
+                           own reset and no model error, context loads and
+                           stores, PCM packets of every channel and a time
+                           packet after the last domain reset
 =========================  ====================================================  ===========================
 
 The packet format says that an echo reply changes only the type and the
@@ -1341,59 +1343,52 @@ Four-state run
 --------------
 
 ``make tb-icarus`` runs ``stamps`` in Icarus on the flattened RTL, with the
-cell models of ``tb/cells``, and stops it at 1.28 ms. The run has to reach
+cell models of ``tb/cells``, and stops it at 1.37 ms. The run has to reach
 traffic after every reset, and ``dsp_rst`` is the last one to fall, at
 1,031.5 us, once the ADC clock has been qualified for 1 ms. Blocks,
 context stores and loads and PCM packets follow within about 120 us, but a
 time packet also needs a 1PPS edge. ``stamps`` has its edges every 0.5 ms
 from 0.25 ms, so its first edge after ``dsp_rst`` comes at 1.25 ms, the
-earliest of all cases (``smoke`` has 1.3 ms). In the Verilator run of
-``stamps`` on the RTL of 83f31f4 the first PCM packets leave at 1,152.7 us,
-the SRAM has taken 143 words of stores by 1.1 ms and 336 words of loads by
-1.2 ms, and the datagram with the time packet starts at 1,262.5 us, so
-1.28 ms takes in all four.
+earliest of all cases (``smoke`` has 1.3 ms). The datagram that carries its
+time packet may wait for the 100 us datagram timeout, so the run ends at
+1.37 ms. In Icarus at a861ef4 the first PCM datagram after ``dsp_rst`` left at
+1,152.7 us and the one with the time packet at 1,296.3 us.
 
 ``tb/top/check_four_state.py`` then requires
 
 * the end of the run and no model error, so no control output was unknown
-  after its own reset,
+  after its own reset and no unknown word was written to the SRAM or sent
+  inside a frame,
 * every domain reset released and every output group under check,
 * SRAM words read (context loads) and written (context stores) after the
   last domain reset, from the SRAM model's traffic counts, and
-* at least one PCM packet and one time packet among the frames that the PHY
-  model captured after the last domain reset.
+* PCM packets of as many channels as the case's ``--min-channels`` and one
+  time packet among the frames that the PHY model captured after the last
+  domain reset.
 
-The same build then runs to 1.04 ms with ``+four_state_force_ns=5000``, and
-the script must find the unknown ``adc_pdwn`` reported and no other error.
+With ``--without-traffic`` the script judges the same run without its frames
+and SRAM words after the last domain reset, and it must report exactly the
+four traffic checks as failed. The same build then runs to 1.04 ms with
+``+four_state_force_ns=5000``, and the script must find the unknown
+``adc_pdwn`` reported and no other error.
 
-Icarus is slow on the whole receiver. We sampled the simulated time of a
-``smoke`` run on the RTL of 83f31f4 every five minutes, with up to two other
-Icarus runs on the machine:
+The flattening runs ``proc`` without ``opt_dff``, so yosys writes a register
+with an enable as ``en ? next : q``. A register whose enable is still unknown
+at the first clock edge stays unknown until it is written again, although the
+device starts it from configuration. Such a register needs the reset of its
+own domain or an enable that is known from configuration.
 
-=================================  ==========  ==============  =====================
-Stretch                            Wall (min)  Simulated (us)  Speed (us per minute)
-=================================  ==========  ==============  =====================
-start to 6 us after ``dsp_rst``    37.0        1,037.6         28.1
-the next 246.9 us                  10.2        246.9           24.3
-=================================  ==========  ==============  =====================
+Icarus is slow on the whole receiver. At 54d75a3 the whole target took 65.3
+minutes, the forced run included, and at a861ef4 the build and the 1.37 ms
+run took 40.9 minutes.
 
-These figures come from a run whose engines had stopped (below). With the
-engines running, a diagnostic run did about 8 us per minute after
-``dsp_rst`` (``runs/four-state-01``). At 1f4131f the target took flattening 0.4 minutes, the Icarus build 9.8,
-the 1.28 ms run 52.2 and the forced run 39.1 (started by hand on the same
-build).
-
-The run fails today. No control output is unknown after its reset, and the
-forced ``adc_pdwn`` is caught, but after ``dsp_rst`` no SRAM word is read or
-written and no PCM packet leaves. ``region_toggle`` in
-``rtl/scheduler/block_scheduler.sv`` has no reset, and its enable
-``flag_dispatch`` is unknown until the first ``eng_clk`` edge, so in Icarus
-that edge leaves the toggle of entry 0 unknown. The first copy into engine 0
-then has an unknown cache region, the sample cache's tags go unknown and the
-engines read unknown samples. On the device the register starts from its
-configuration value. With the toggle cleared from the bench, the run reaches
-loads, stores and PCM packets, but its time packet leaves after 1.28 ms, so
-the run would also need to be about 1.36 ms long.
+The run fails today (``runs/four-state-02``). No control output is unknown
+after its reset, and loads, stores, PCM packets of all four channels and the
+time packet follow ``dsp_rst``, but the first context store of SOQPSK-TG
+channels 6 and 11 after ``dsp_rst`` writes 12 words with unknown bits. They
+come from the engine's context ring after a block that started from
+acquisition and have not been traced to their register. The forced
+``adc_pdwn`` run was last caught at 54d75a3.
 
 Release place and route
 -----------------------

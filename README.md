@@ -234,13 +234,15 @@ with its cause.
 17. **`phy_rst_n` at configuration.** The fix that keeps the pin low from
     configuration has no kept test, because no testbench looks at the pin
     before the first oscillator edge.
-18. **Four-state run.** `make tb-icarus` (`stamps` to 1.28 ms, each control
-    output checked from its own unit's reset) shows no unknown control output
-    after reset and catches a forced one, but reaches no traffic after
-    `dsp_rst`: `region_toggle` in the block scheduler has no reset and an
-    unknown enable at the first `eng_clk` edge (`runs/four-state-01`,
-    1f4131f). It needs a reset in the RTL and a run of about 1.36 ms, about
-    90 minutes at Icarus' 8 us per minute with the engines running.
+18. **Four-state run.** `make tb-icarus` (`stamps` to 1.37 ms, each control
+    output checked from its own unit's reset) reaches context loads and
+    stores, PCM packets of all four channels and a time packet after
+    `dsp_rst`, with no unknown control output, but fails on 12 context words
+    written with unknown bits, words 5, 6, 9, 12, 13 and 14 of the first store
+    of SOQPSK-TG channels 6 and 11 (`runs/four-state-02`, a861ef4). The bits
+    come from the engine's context ring after a block started from
+    acquisition and have not been traced to their register. The forced
+    `adc_pdwn` run was last caught at 54d75a3.
 19. **Register `dsp_clk` reset length.** The restart waits until every block
     of the stopped stream has been copied, so the reset loses the samples of
     the whole hold (21.1 us in `resets_dsp_gap`, 36 to 38 us at full load,
