@@ -1367,8 +1367,8 @@ time packet may wait for the 100 us datagram timeout, so the run ends at
   domain reset.
 
 With ``--without-traffic`` the script judges the same run without its frames
-and SRAM words after the last domain reset, and it must report exactly the
-four traffic checks as failed. The same build then runs to 1.04 ms with
+and SRAM words after the last domain reset, and it must report all four
+traffic checks as failed. The same build then runs to 1.04 ms with
 ``+four_state_force_ns=5000``, and the script must find the unknown
 ``adc_pdwn`` reported and no other error.
 
