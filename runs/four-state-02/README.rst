@@ -92,13 +92,14 @@ The shortened runs used a copy of the RTL with
 ``MONITOR_QUALIFY`` of ``reg_core`` at 23 instead of 100, so ``dsp_rst`` falls
 at 261.6 us. Neither the copy nor its value dumps are committed.
 
-Before and after each change the scheduler's 27 cases and 6 review cases gave
-identical logs, and the Verilator captures of ``smoke``, ``stamps``,
-``resets_eng``, ``resets_eng_loss``, ``resets_lock_loss``,
-``resets_clk125_pps``, ``resets_reg`` and ``resets_clk125`` were byte for
-byte those of f61e097. ``make lint``, ``unit-buffers``, ``unit-scheduler``,
-``unit-top``, ``soqpsk-lint``, ``soqpsk-test``, ``net-test`` and
-``net-xcheck`` pass.
+At fd7eaf8 the scheduler's 27 cases and 6 review cases gave logs identical
+to those of f61e097, and so did the Verilator captures of ``resets_eng`` and
+``resets_eng_loss``. At a861ef4 the captures of ``smoke``, ``stamps``,
+``resets_lock_loss``, ``resets_clk125_pps``, ``resets_reg`` and
+``resets_clk125`` were byte for byte those of f61e097. ``make lint`` passes at
+a861ef4, ``unit-buffers`` and ``unit-scheduler`` at fd7eaf8, ``unit-top``,
+``net-test`` and ``net-xcheck`` at 54d75a3, and ``soqpsk-lint`` and
+``soqpsk-test`` at a861ef4.
 
 Not checked
 -----------
