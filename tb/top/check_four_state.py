@@ -30,11 +30,25 @@ def chapter10_packets(frame):
     return channels
 
 
+def case_channels(run):
+    """Channel count that the case's own capture check asks for, or None."""
+    try:
+        words = open(os.path.join(run, "check.args")).read().split()
+    except OSError:
+        return None
+    if "--min-channels" in words[:-1]:
+        return int(words[words.index("--min-channels") + 1])
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run")
     parser.add_argument("--expect-error", metavar="OUTPUT",
                         help="self-test: the run must report an unknown value on this output and nothing else")
+    parser.add_argument("--without-traffic", action="store_true",
+                        help="self-test: judged without its frames and SRAM words after the last domain reset, "
+                             "the run must fail all four traffic checks")
     options = parser.parse_args()
 
     try:
@@ -96,6 +110,8 @@ def main():
     # Context loads and stores on the SRAM pins
     before = [row for row in traffic if row[0] <= released_ps]
     base = before[-1] if before else [0, 0, 0, 0, 0]
+    if options.without_traffic:
+        traffic = before + [[row[0]] + base[1:] for row in traffic if row[0] > released_ps]
     if not traffic:
         problems.append("no SRAM traffic report")
     else:
@@ -111,8 +127,11 @@ def main():
     if not closed:
         problems.append("capture not closed")
     problems += [f"PHY model: {line}" for line in phy_errors[:5]]
+    if options.without_traffic:
+        frames = [(time_ps, frame) for time_ps, frame in frames if time_ps <= released_ps]
     first = {}
     counts = {"pcm": 0, "time": 0}
+    pcm_channels = set()
     for time_ps, frame in frames:
         if time_ps <= released_ps:
             continue
@@ -121,12 +140,40 @@ def main():
             if kind:
                 counts[kind] += 1
                 first.setdefault(kind, time_ps)
+            if kind == "pcm":
+                pcm_channels.add(channel)
     for kind, label in (("pcm", "PCM"), ("time", "time")):
         if counts[kind]:
             print(f"info  {counts[kind]} {label} packets after the last reset, first in the frame at "
                   f"{first[kind] / 1e6:.3f} us")
         else:
             problems.append(f"no {label} packet on the RGMII pins after the last reset")
+
+    # Every channel of the case, so an engine that stalls on an unknown is seen
+    wanted_channels = case_channels(options.run)
+    if wanted_channels is None:
+        problems.append("no --min-channels in check.args, so the channels to expect are not known")
+    elif counts["pcm"] and len(pcm_channels) < wanted_channels:
+        problems.append(f"PCM packets of only {len(pcm_channels)} of {wanted_channels} channels after the last reset "
+                        f"(channel IDs {sorted(pcm_channels)})")
+    elif counts["pcm"]:
+        print(f"info  PCM packets of {len(pcm_channels)} channels after the last reset")
+
+    # Self-test: every traffic check fails. Other problems are the clean
+    # check's to report, so a listed miss of the run does not fail this step.
+    if options.without_traffic:
+        wanted = ["no context load on the SRAM pins after the last reset",
+                  "no context store on the SRAM pins after the last reset",
+                  "no PCM packet on the RGMII pins after the last reset",
+                  "no time packet on the RGMII pins after the last reset"]
+        for problem in problems:
+            print(f"{'caught' if problem in wanted else 'other'}  {problem}")
+        missed = [problem for problem in wanted if problem not in problems]
+        for problem in missed:
+            print(f"FAIL  not reported without traffic: {problem}")
+        passed = not missed
+        print(f"four-state check without traffic: {'every traffic check failed' if passed else 'self-test failed'}")
+        return 0 if passed else 1
 
     for problem in problems:
         print(f"FAIL  {problem}")
