@@ -32,27 +32,30 @@ constexpr std::uint32_t kSurvivorMask = 0xFFFFF;
 // takes about the same time at every bit rate. The frequency loop runs at
 // four times its gain until fast and at its own gain until search_end. From
 // search_start the differential trellis tries twelve timings a sixth of a
-// symbol apart, which spans two symbols and so both index sequences. From
-// search_end it steers frequency and timing alone, and at lock_end the main
-// trellis takes over with the phase loop four times wider until wide_end and
-// twice until medium_end, and its timing loop from wide_end.
+// symbol apart, which spans two symbols and so both index sequences, in
+// windows three times longer when the envelope shows noise. From search_end
+// it steers frequency and timing alone, and at lock_end the main trellis
+// takes over with the phase loop four times wider until wide_end and twice
+// until medium_end, and its timing loop from timing_start.
 constexpr unsigned kHypotheses = 12;
 
 struct Schedule {
-  unsigned fast, search_start, window, settle, search_end, gear_down, lock_end, wide_end, medium_end;
+  unsigned fast, search_start, window, settle, search_end, lock_end, timing_start, wide_end, medium_end, restart;
   std::int64_t mean_share;   // 2^20 / (16 (window - settle))
 
-  explicit Schedule(unsigned scale)
-      : fast(256 * scale),
-        search_start(512 * scale),
-        window(64 * scale),
-        settle(16 * scale),
+  // stretch is 1 for a clean carrier and 3 with noise
+  Schedule(unsigned scale, unsigned stretch)
+      : fast(32 * scale),
+        search_start(48 * scale),
+        window(12 * scale * stretch),
+        settle(4 * scale * stretch),
         search_end(search_start + kHypotheses * window),
-        gear_down(search_end + 128 * scale),
-        lock_end(search_end + 256 * scale),
+        lock_end(search_end + 48 * scale),
+        timing_start(lock_end + 64),
         wide_end(lock_end + 768),
         medium_end(lock_end + 1536),
-        mean_share(1365 / scale) {}
+        restart(64 * scale),
+        mean_share((1 << 20) / (16 * (window - settle))) {}
 };
 
 constexpr unsigned kLockCountMax = kCorrelativeLockCountMax;
@@ -109,6 +112,10 @@ MultihContext MultihCorrelativeState::pack() const {
            static_cast<std::uint64_t>(held_valid ? 1 : 0) << 31;
   c[109] = (static_cast<std::uint64_t>(held_quadrature[2]) & m12) | (static_cast<std::uint64_t>(held_quadrature[3]) & m12) << 12;
   const std::uint64_t m9 = (1u << 9) - 1;
+  c[126] = (presence & m9) | (present ? 1ull : 0) << 9 | static_cast<std::uint64_t>(miss & m9) << 10 |
+           (good ? 1ull : 0) << 19 | static_cast<std::uint64_t>(poor & 1023u) << 20 |
+           static_cast<std::uint64_t>(stretch & 3u) << 30;
+  c[127] = (envelope & 0x3FFFF) | static_cast<std::uint64_t>(spread & 0x3FFFF) << 18;
   for (int k = 0; k < kCorrelativePatterns; k++) {
     c[110 + k] = (static_cast<std::uint64_t>(previous_correlation[2 * k]) & m9) |
                  (static_cast<std::uint64_t>(previous_correlation[2 * k + 1]) & m9) << 9;
@@ -140,6 +147,14 @@ MultihCorrelativeState MultihCorrelativeState::unpack(const MultihContext& c) {
   s.walk = (c[41] >> 8) & 15;
   s.search_best = (c[41] >> 12) & 15;
   s.lock_count = (c[41] >> 17) & 16383;
+  s.presence = c[126] & 511;
+  s.present = (c[126] >> 9) & 1;
+  s.miss = (c[126] >> 10) & 511;
+  s.good = (c[126] >> 19) & 1;
+  s.poor = (c[126] >> 20) & 1023;
+  s.stretch = (c[126] >> 30) & 3;
+  s.envelope = c[127] & 0x3FFFF;
+  s.spread = (c[127] >> 18) & 0x3FFFF;
   s.residual = static_cast<std::int32_t>(c[42] & 0xFFFFFF);
   s.residual_least = static_cast<std::int32_t>(c[43] & 0xFFFFFF);
   s.residual_sum = static_cast<std::int32_t>(wrap(static_cast<std::int64_t>((c[42] >> 24 << 6) | ((c[43] >> 24) & 0x3F)), 18));
@@ -286,7 +301,11 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
 
   const int shift = std::max(0, msb(s.amplitude) - 8);
   const bool parity = s.parity;
-  const Schedule plan(scale_);
+  // The search windows stretch threefold when the envelope spread shows
+  // noise (above 1/16 of its mean), because short windows pick wrong
+  // timings at 14 dB
+  if (!s.locked && s.lock_count == Schedule(scale_, 1).search_start) s.stretch = 16 * s.spread > s.envelope ? 3 : 1;
+  const Schedule plan(scale_, std::max(1u, s.stretch));
   const bool tracking = s.locked;
   const bool differential = !tracking && s.lock_count >= plan.search_start;
   const bool searching = differential && s.lock_count < plan.search_end;
@@ -306,8 +325,10 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   const bool confirmed = s.held_valid && s.pending > 1 && static_cast<unsigned>(entry_phase) == s.held_phase &&
                          static_cast<unsigned>(older) == s.held_symbol;
   const std::int32_t quadrature = confirmed ? s.held_quadrature[previous] : 0;
-  std::int32_t phase_error = tracking ? quadrature : 0;
-  std::int32_t timing_error = tracking && s.lock_count >= plan.wide_end ? (older + previous - 3) * quadrature : 0;
+  // Without a carrier the loops coast, so a fade leaves the lock in place
+  const bool steer = tracking && s.present;
+  std::int32_t phase_error = steer ? quadrature : 0;
+  std::int32_t timing_error = steer && s.lock_count >= plan.timing_start ? (older + previous - 3) * quadrature : 0;
   std::int32_t frequency_error = 0;
 
   // Branches leaving the best state
@@ -330,7 +351,7 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   // reciprocal of the amplitude, because a power-of-two scale would step the
   // loop gain by four.
   const int top = std::max(4, msb(s.amplitude));
-  const std::int32_t reciprocal = (1024 / static_cast<std::int32_t>(s.amplitude >> (top - 4)) + 1) >> 1;
+  const std::int32_t reciprocal = (1024 / std::max<std::int32_t>(16, static_cast<std::int32_t>(s.amplitude >> (top - 4))) + 1) >> 1;
   std::array<std::int32_t, 2 * kCorrelativePatterns> scaled{};
   for (int k = 0; k < 2 * kCorrelativePatterns; k++) {
     scaled[k] = saturate((static_cast<std::int64_t>(z[k]) * reciprocal) >> (top - 3), 10);
@@ -421,8 +442,42 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   for (int k = 0; k < 2 * kCorrelativePatterns; k++) s.previous_correlation[k] = saturate(scaled[k] >> 1, 9);
 
   const std::int64_t raw = static_cast<std::int64_t>(magnitude(z[2 * pattern])) + magnitude(z[2 * pattern + 1]);
+  const int amplitude_shift = s.lock_count < plan.fast ? 2 : 5;
   s.amplitude = static_cast<std::uint32_t>(
-      (static_cast<std::int64_t>(s.amplitude) + ((raw - static_cast<std::int64_t>(s.amplitude)) >> 5)) & ((1 << 24) - 1));
+      (static_cast<std::int64_t>(s.amplitude) + ((raw - static_cast<std::int64_t>(s.amplitude)) >> amplitude_shift)) &
+      ((1 << 24) - 1));
+
+  // Carrier presence. A symbol votes for a carrier when its decided
+  // correlation per sample stands above the sample power by more than
+  // 3/8 + 3/2 rate / 2^32 (1/2 at 0.5 Mb/s, 3/4 at 1.5 Mb/s), because noise
+  // alone gives a ratio that falls with the square root of the samples per
+  // symbol.
+  const std::int64_t carrier = 16 * raw * static_cast<std::int64_t>(descriptor_.rate >> 15);
+  const std::int64_t level = static_cast<std::int64_t>(s.power);
+  const bool vote = carrier > level * (6 * (1ll << 17) + 24 * static_cast<std::int64_t>(descriptor_.rate >> 15));
+  s.presence = static_cast<unsigned>(static_cast<int>(s.presence) + (((vote ? 256 : 0) - static_cast<int>(s.presence)) >> 4)) & 511;
+  s.present = s.present ? s.presence >= 96 : s.presence >= 160;
+
+  // Decision quality. The share of closes that the best path does not
+  // confirm (miss, 0 to 256) must stay below 12/256 plus three times the
+  // spread of the envelope above 1/32 of its mean. A clean carrier keeps
+  // the spread near 1/100 whether its lock is right or wrong, so there a
+  // wrong timing, index or phase path (a fifth or more unconfirmed) never
+  // shows the flag, while noise raises both the misses and the spread.
+  if (tracking) {
+    s.miss = static_cast<unsigned>(static_cast<int>(s.miss) + (((confirmed ? 0 : 256) - static_cast<int>(s.miss)) >> 5)) & 511;
+    const std::int64_t mean = s.envelope;
+    const std::int64_t allowed = 768 * std::max<std::int64_t>(0, static_cast<std::int64_t>(s.spread) - (mean >> 5));
+    const std::int64_t missed = static_cast<std::int64_t>(s.miss) * mean;
+    const bool pass = missed <= 12 * mean + allowed;
+    const bool hold = missed <= 32 * mean + allowed;
+    s.good = s.good ? hold : pass;
+    s.poor = s.present && !hold ? std::min(s.poor + 1, 1023u) : 0;
+  } else {
+    s.miss = 32;
+    s.good = false;
+    s.poor = 0;
+  }
 
   // Release. Before the differential trellis runs, zeros hold the bit count.
   if (s.pending == kCorrelativeDelay) {
@@ -459,6 +514,9 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   s.phase_class = next_class;
   s.parity = !parity;
 
+  // A lock that keeps failing the quality test starts the acquisition again
+  if (tracking && s.poor >= plan.restart) drop_lock();
+
   // Hand-over to the main trellis, which starts from equal metrics
   if (s.lock_count < kLockCountMax) s.lock_count++;
   if (!s.locked && s.lock_count == plan.lock_end) {
@@ -471,12 +529,12 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   // Loop filters. Right after the hand-over the phase loop runs wider to
   // pull in what the frequency loops left.
   const unsigned wide = !tracking ? 0 : s.lock_count < plan.wide_end ? 2 : s.lock_count < plan.medium_end ? 1 : 0;
-  // The differential frequency loop runs at a quarter of its gain during the
-  // search, since eleven of the twelve timings feed it noise, and again for
-  // the last 128 symbols before the hand-over to leave less jitter.
-  const unsigned quarter = acquisition_frequency_ > 2 ? acquisition_frequency_ - 2 : 0;
-  const bool geared = searching || s.lock_count >= plan.gear_down;
-  s.frequency += static_cast<std::uint32_t>(gain_term(frequency_error, geared ? quarter : acquisition_frequency_));
+  // The differential frequency loop runs at its own gain during the search
+  // and at twice that from the walk to the hand-over. The hand-over residual
+  // matters more than the jitter of the higher gain, because the main
+  // trellis locks falsely a few hundred hertz off.
+  const unsigned differential_code = acquisition_frequency_ == 0 ? 0 : searching ? acquisition_frequency_ : acquisition_frequency_ + 1;
+  s.frequency += static_cast<std::uint32_t>(gain_term(frequency_error, differential_code));
   s.frequency += static_cast<std::uint32_t>(gain_term(phase_error, gains_.phase_integral ? gains_.phase_integral + 2 * wide : 0));
   phase_step = gain_term(phase_error, gains_.phase_proportional ? gains_.phase_proportional + 2 * wide : 0);
   const std::int64_t limit = static_cast<std::int64_t>(descriptor_.rate >> 12);
@@ -490,6 +548,20 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
     timing_step += kSixth;
     s.walk--;
   }
+}
+
+void MultihCorrelativeDemodulator::drop_lock() {
+  MultihCorrelativeState& s = state_;
+  s.locked = false;
+  s.lock_count = 0;
+  s.metric = {};
+  s.survivor = {};
+  s.held_valid = false;
+  s.residual = 0;
+  s.residual_sum = 0;
+  s.walk = 0;
+  s.good = false;
+  s.poor = 0;
 }
 
 void MultihCorrelativeDemodulator::step(std::uint64_t word) {
@@ -514,7 +586,18 @@ void MultihCorrelativeDemodulator::step(std::uint64_t word) {
   // The sample that opens a symbol takes the next index as it stood before
   // the event, also when the index test steps it
   const bool sample_index = symbol ? !s.parity : s.parity;
-  if (symbol) event(phase_step, timing_step);
+  // Envelope and its spread, one sample per symbol. The octagon magnitude
+  // is within 4% of the true one, so a clean carrier shows almost no spread.
+  if (symbol) {
+    const std::int32_t larger = std::max(magnitude(u_i), magnitude(u_q));
+    const std::int32_t smaller = std::min(magnitude(u_i), magnitude(u_q));
+    const std::int32_t envelope = std::max(larger, ((larger + smaller) * 181) >> 8);
+    const std::int32_t deviation = magnitude(envelope - static_cast<std::int32_t>(s.envelope));
+    const int settle = !s.locked && s.lock_count < 32 * scale_ ? 2 : 4;
+    s.envelope = static_cast<std::uint32_t>(static_cast<std::int32_t>(s.envelope) + ((envelope - static_cast<std::int32_t>(s.envelope)) >> settle)) & 0x3FFFF;
+    s.spread = static_cast<std::uint32_t>(static_cast<std::int32_t>(s.spread) + ((deviation - static_cast<std::int32_t>(s.spread)) >> settle)) & 0x3FFFF;
+    event(phase_step, timing_step);
+  }
 
   // Correlators: each reference and its conjugate share four products
   const auto& reference = reference_table();
@@ -557,25 +640,16 @@ void MultihCorrelativeDemodulator::step(std::uint64_t word) {
   // moves this mean by about 48 (15 kHz) rms at 1.5 Mb/s, so lock is dropped
   // only above 240, and a loss starts the acquisition again.
   const std::int32_t drift = magnitude(s.lock_level);
-  if (s.locked && drift >= (240 << 8)) {
-    s.locked = false;
-    s.lock_count = 0;
-    s.metric = {};
-    s.survivor = {};
-    s.held_valid = false;
-    s.residual = 0;
-    s.residual_sum = 0;
-    s.walk = 0;
-  }
+  if (s.locked && drift >= (240 << 8)) drop_lock();
   s.lock_level = static_cast<std::int32_t>(
       wrap(s.lock_level + (((static_cast<std::int64_t>(frequency_error) << 8) - s.lock_level) >> 10), 24));
 
   // The loop takes the discriminator scaled by a reciprocal of the power, so
   // its time constant does not step with the amplitude
-  const Schedule plan(scale_);
+  const Schedule plan(scale_, std::max(1u, s.stretch));
   if (!s.locked && s.lock_count < plan.search_end) {
     const int top = std::max(4, msb(s.power));
-    const std::int64_t reciprocal = (1024 / static_cast<std::int64_t>(s.power >> (top - 4)) + 1) >> 1;
+    const std::int64_t reciprocal = (1024 / std::max<std::int64_t>(16, static_cast<std::int64_t>(s.power >> (top - 4))) + 1) >> 1;
     const std::int32_t scaled_error = saturate((cross * reciprocal * reciprocal) >> (2 * top - 1), 12);
     const unsigned code = gains_.frequency == 0 ? 0 : s.lock_count < plan.fast ? gains_.frequency + 2 : gains_.frequency;
     s.frequency += static_cast<std::uint32_t>(gain_term(scaled_error, code));
@@ -632,6 +706,14 @@ void MultihCorrelativeDemodulator::end(MultihContext& context, std::vector<std::
     s.residual_least = kept.residual_least;
     s.search_best = kept.search_best;
     s.walk = kept.walk;
+    s.presence = kept.presence;
+    s.present = kept.present;
+    s.miss = kept.miss;
+    s.good = kept.good;
+    s.poor = kept.poor;
+    s.stretch = kept.stretch;
+    s.envelope = kept.envelope;
+    s.spread = kept.spread;
   }
   context = s.pack();
 
@@ -642,7 +724,7 @@ void MultihCorrelativeDemodulator::end(MultihContext& context, std::vector<std::
   record.clear();
   record.push_back(0xAull << 32 | static_cast<std::uint64_t>(descriptor_.chan & 31) << 27 | (count & 1023) << 17 |
                    (descriptor_.gap ? 1ull : 0) << 16 | (descriptor_.late ? 1ull : 0) << 15 |
-                   (s.locked ? 1ull : 0) << 14 | (descriptor_.first ? 1ull : 0) << 13);
+                   (s.locked && s.present && s.good ? 1ull : 0) << 14 | (descriptor_.first ? 1ull : 0) << 13);
   record.push_back(0xBull << 32 | (first_time & 0xFFFFFFFFull));
   record.push_back(0xCull << 32 | ((first_time >> 32) & 0xFFFF) << 16);
   for (std::size_t k = 0; k < bits_.size(); k += 32) {
@@ -672,7 +754,7 @@ std::uint32_t multih_correlative_loop(double bit_rate) {
   g.timing_proportional = 12;
   g.timing_integral = fast ? 3 : 2;
   g.frequency = 8 + step;
-  return g.encode() | (13 + step) << 25 | step << 30;
+  return g.encode() | (14 + step) << 25 | step << 30;
 }
 
 }  // namespace tlmrx

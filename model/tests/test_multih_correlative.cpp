@@ -173,7 +173,9 @@ bool same(const MultihCorrelativeState& a, const MultihCorrelativeState& b) {
          a.search_best == b.search_best && a.walk == b.walk && a.held_quadrature == b.held_quadrature &&
          a.held_phase == b.held_phase && a.held_symbol == b.held_symbol && a.held_valid == b.held_valid &&
          a.difference_metric == b.difference_metric && a.difference_survivor == b.difference_survivor &&
-         a.previous_correlation == b.previous_correlation;
+         a.previous_correlation == b.previous_correlation && a.presence == b.presence && a.present == b.present &&
+         a.miss == b.miss && a.good == b.good && a.poor == b.poor && a.stretch == b.stretch &&
+         a.envelope == b.envelope && a.spread == b.spread;
 }
 
 void test_context() {
@@ -211,6 +213,14 @@ void test_context() {
     s.held_symbol = any(2);
     s.held_valid = any(1);
     for (auto& y : s.previous_correlation) y = signed_any(9);
+    s.presence = any(9);
+    s.present = any(1);
+    s.miss = any(9);
+    s.good = any(1);
+    s.poor = any(10);
+    s.stretch = any(2);
+    s.envelope = any(18);
+    s.spread = any(18);
 
     // The differential trellis takes the words of the main one while it runs
     if (s.acquiring()) {

@@ -12,7 +12,7 @@ namespace tlmrx {
 constexpr int kCorrelativeStates = 64;        // 16 phases times the previous symbol
 constexpr int kCorrelativePatterns = 16;      // (previous, current) symbol pairs
 constexpr int kCorrelativeDelay = 11;         // symbols, the newest held in the state index
-constexpr int kCorrelativeContextUsed = 126;
+constexpr int kCorrelativeContextUsed = 128;
 constexpr int kDifferentialStates = 16;      // previous and current symbol
 constexpr unsigned kCorrelativeLockCountMax = 16383;
 
@@ -31,6 +31,17 @@ struct MultihCorrelativeState {
   std::uint32_t power = 0;       // 20 bits
   std::int32_t lock_level = 0;   // 24 bits, 8 fraction bits
   std::uint32_t lock_count = 0;  // symbols since acquisition started, 14 bits, saturating
+  // Record flag: carrier presence (0 to 256, set at 160, cleared below 96),
+  // the share of unconfirmed closes (0 to 256), decision quality and the
+  // symbols in a row that failed it while the carrier was present
+  unsigned presence = 0;
+  bool present = false;
+  unsigned miss = 0;
+  bool good = false;
+  unsigned poor = 0;             // 10 bits, saturating
+  unsigned stretch = 1;          // 1 or 3, search windows in units of 12 symbols times the scale
+  std::uint32_t envelope = 0;    // 18 bits, mean magnitude of one sample a symbol
+  std::uint32_t spread = 0;      // 18 bits, its mean deviation
   bool event = false;
   bool parity = false;           // index of the open symbol: 0 is 4/16, 1 is 5/16
   bool locked = false;
@@ -94,6 +105,7 @@ class MultihCorrelativeDemodulator {
  private:
   void event(std::int32_t& phase_step, std::int32_t& timing_step);
   void emit_symbol(unsigned code, unsigned age);
+  void drop_lock();
 
   MultihDescriptor descriptor_;
   MultihLoopGains gains_{};

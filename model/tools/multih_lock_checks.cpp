@@ -1,0 +1,512 @@
+// Lock-flag and acquisition limits of the correlative multi-h detector over many seeds
+#include "tlmrx/modulators.hpp"
+#include "tlmrx/multih.hpp"
+#include "tlmrx/multih_correlative.hpp"
+
+#include <algorithm>
+#include <atomic>
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+#include <functional>
+#include <mutex>
+#include <random>
+#include <string>
+#include <thread>
+#include <vector>
+
+using namespace tlmrx;
+
+namespace {
+
+constexpr double kSampleRate = 3.125e6;
+constexpr double kPi = 3.14159265358979323846;
+constexpr double kBlock = 256 / kSampleRate;
+
+struct Burst {
+  double bit_rate = 1.5e6;
+  double offset = 0.0;
+  double doppler = 0.0;
+  double ebn0 = 100.0;
+  double amplitude = 482.0;
+  double phase = 1.0;
+  double timing = 0.37;   // bits
+  int blocks = 44;
+  unsigned seed = 1;
+  std::vector<FadePoint> fade;
+  int start_count = -1;   // start unlocked this many symbols into acquisition
+};
+
+struct Run {
+  std::vector<std::uint8_t> sent;
+  std::vector<std::uint8_t> got;
+  std::vector<std::uint64_t> first_time;
+  std::vector<long> first_index;
+  std::vector<bool> locked;
+  std::vector<MultihCorrelativeState> states;
+  std::vector<double> pin;   // pin time of every sent bit
+};
+
+Run run(const Burst& b) {
+  Run r;
+  std::mt19937_64 generator(b.seed);
+  r.sent.resize(static_cast<std::size_t>(b.bit_rate / kSampleRate * 256 * b.blocks) + 64);
+  for (auto& bit : r.sent) bit = generator() & 1;
+  Impairments imp;
+  imp.amplitude = b.amplitude;
+  imp.carrier_offset = b.offset;
+  imp.carrier_phase = b.phase;
+  imp.timing_offset = b.timing / b.bit_rate;
+  imp.doppler_rate = b.doppler;
+  imp.fade = b.fade;
+  Modulator modulator(Waveform::ArtmCpm, b.bit_rate, r.sent, imp, kSampleRate);
+  const double sigma = b.ebn0 > 90 ? 0.0
+                                   : std::sqrt(b.amplitude * b.amplitude * kSampleRate / b.bit_rate /
+                                               std::pow(10.0, b.ebn0 / 10.0) / 2.0);
+  std::normal_distribution<double> noise(0.0, sigma > 0 ? sigma : 1.0);
+
+  MultihCorrelativeDemodulator demodulator;
+  MultihContext context{};
+  MultihDescriptor d;
+  d.rate = static_cast<std::uint32_t>(std::llround(b.bit_rate / 2.0 / kSampleRate * 4294967296.0));
+  d.loop = multih_correlative_loop(b.bit_rate);
+  d.time = 1000000;
+  bool valid = false;
+  if (b.start_count >= 0) {
+    MultihCorrelativeState start = MultihCorrelativeState::acquisition();
+    start.lock_count = static_cast<std::uint32_t>(b.start_count);
+    start.amplitude = static_cast<std::uint32_t>(b.amplitude * 2.0 * kSampleRate / b.bit_rate * 1.2);
+    context = start.pack();
+    valid = true;
+  }
+  for (int block = 0; block < b.blocks; block++) {
+    std::vector<std::uint64_t> words;
+    for (int k = 0; k < 256; k++) {
+      const auto x = modulator.step();
+      const double ni = sigma > 0 ? noise(generator) : 0.0;
+      const double nq = sigma > 0 ? noise(generator) : 0.0;
+      const long i = std::max(-32768L, std::min(32767L, std::lround(x.real() + ni)));
+      const long q = std::max(-32768L, std::min(32767L, std::lround(x.imag() + nq)));
+      words.push_back((static_cast<std::uint64_t>(i) & 0xFFFF) << 20 | (static_cast<std::uint64_t>(q) & 0xFFFF) << 4);
+    }
+    d.ctx_valid = valid;
+    d.first = block == 0;
+    MultihContext next;
+    std::vector<std::uint64_t> record;
+    demodulator.run_block(d, words, context, next, record);
+    context = next;
+    valid = true;
+    d.time = 1000000 + static_cast<std::uint64_t>(std::llround((block + 1) * 819.2));
+
+    const unsigned count = (record[0] >> 17) & 1023;
+    r.first_index.push_back(static_cast<long>(r.got.size()));
+    r.first_time.push_back((record[1] & 0xFFFFFFFFull) | (record[2] >> 16 & 0xFFFF) << 32);
+    for (unsigned k = 0; k < count; k++) r.got.push_back((record[3 + k / 32] >> (31 - k % 32)) & 1);
+    r.locked.push_back((record[0] >> 14) & 1);
+    r.states.push_back(demodulator.state());
+  }
+  for (std::size_t k = 0; k < r.sent.size(); k++) r.pin.push_back(modulator.bit_time(k));
+  return r;
+}
+
+// Even offset between decided and sent bits with the fewest errors over a window
+long align(const Run& r, long from, long length, long& offset) {
+  long best = -1;
+  for (long o = -300; o <= 300; o += 2) {
+    long errors = 0;
+    for (long k = from; k < from + length; k++) {
+      const long j = k + o;
+      if (k >= static_cast<long>(r.got.size()) || j < 0 || j >= static_cast<long>(r.sent.size())) {
+        errors = 1 << 30;
+        break;
+      }
+      errors += r.got[static_cast<std::size_t>(k)] != r.sent[static_cast<std::size_t>(j)];
+    }
+    if (best < 0 || errors < best) {
+      best = errors;
+      offset = o;
+    }
+  }
+  return best;
+}
+
+long first_of_four(const Run& r) {
+  for (std::size_t b = 0; b + 3 < r.locked.size(); b++) {
+    if (r.locked[b] && r.locked[b + 1] && r.locked[b + 2] && r.locked[b + 3]) return static_cast<long>(b);
+  }
+  return -1;
+}
+
+struct Outcome {
+  bool pass = false;
+  std::string line;
+};
+
+// Noise-free carrier: acquisition at the first of four flagged records, and
+// from 256 bits after it every bit equal to the sent one while the flag stays set
+Outcome transmitted(double rate, double offset, double amplitude, unsigned seed, int blocks) {
+  char text[512];
+  std::mt19937_64 generator(900 + seed);
+  std::uniform_real_distribution<double> unit(0.0, 1.0);
+  Burst b;
+  b.bit_rate = rate;
+  b.offset = offset;
+  b.amplitude = amplitude;
+  b.phase = 2 * kPi * unit(generator);
+  b.timing = 4.0 * unit(generator);
+  b.blocks = blocks;
+  b.seed = seed;
+  const Run r = run(b);
+  const long acquisition = first_of_four(r);
+  long wrong = -1;
+  long checked = 0;
+  long first_wrong = -1;
+  if (acquisition >= 0) {
+    const long from = r.first_index[static_cast<std::size_t>(acquisition)] + 256;
+    long offset_bits = 0;
+    align(r, std::min(from, static_cast<long>(r.got.size()) - 200), 200, offset_bits);
+    wrong = 0;
+    for (std::size_t k = static_cast<std::size_t>(acquisition); k < r.locked.size() && r.locked[k]; k++) {
+      const long end = k + 1 < r.locked.size() ? r.first_index[k + 1] : static_cast<long>(r.got.size());
+      for (long j = std::max(from, r.first_index[k]); j < end; j++) {
+        const long s = j + offset_bits;
+        const bool bad = s < 0 || s >= static_cast<long>(r.sent.size()) ||
+                         r.got[static_cast<std::size_t>(j)] != r.sent[static_cast<std::size_t>(s)];
+        if (bad && first_wrong < 0) first_wrong = static_cast<long>(k);
+        wrong += bad;
+        checked++;
+      }
+    }
+  }
+  Outcome o;
+  o.pass = acquisition >= 0 && wrong == 0 && checked >= 1000;
+  std::snprintf(text, sizeof text, "transmitted %.1f %+5.1f kHz %3.0f LSB seed %2u: acquisition block %3ld checked %5ld wrong %5ld (block %ld)",
+                rate / 1e6, offset / 1e3, amplitude, seed, acquisition, checked, wrong, first_wrong);
+  o.line = text;
+  return o;
+}
+
+Outcome six_db(double rate, unsigned seed) {
+  char text[512];
+  Burst b;
+  b.bit_rate = rate;
+  b.offset = 10e3;
+  b.ebn0 = 6.0;
+  b.amplitude = 5000.0;
+  b.blocks = 100;
+  b.seed = seed;
+  const Run r = run(b);
+  long first = -1;
+  long clear_after = 0;
+  for (std::size_t k = 0; k < r.locked.size(); k++) {
+    if (r.locked[k] && first < 0) first = static_cast<long>(k);
+    if (k >= 40 && !r.locked[k]) clear_after++;
+  }
+  Outcome o;
+  o.pass = first >= 0 && first <= 30 && clear_after == 0;
+  std::snprintf(text, sizeof text, "6 dB %.1f seed %2u: first flag block %3ld, clear blocks after 40: %ld", rate / 1e6,
+                seed, first, clear_after);
+  o.line = text;
+  return o;
+}
+
+Outcome noise_alone(double rate, unsigned seed) {
+  char text[512];
+  Burst b;
+  b.bit_rate = rate;
+  b.offset = 10e3;
+  b.ebn0 = 10.0;
+  b.amplitude = 5000.0;
+  b.blocks = 1000;
+  b.seed = seed;
+  b.fade = {{0.0, -300.0}};
+  const Run r = run(b);
+  const long set = std::count(r.locked.begin(), r.locked.end(), true);
+  Outcome o;
+  o.pass = set == 0;
+  std::snprintf(text, sizeof text, "noise %.2f seed %2u: flagged blocks %ld of 1000", rate / 1e6, seed, set);
+  o.line = text;
+  return o;
+}
+
+Outcome fade(double rate, unsigned seed) {
+  char text[512];
+  Burst b;
+  b.bit_rate = rate;
+  b.offset = 10e3;
+  b.ebn0 = 12.0;
+  b.amplitude = 5000.0;
+  b.blocks = 90;
+  b.seed = seed;
+  b.fade = {{5.0e-3, 0.0}, {5.001e-3, -70.0}, {5.3e-3, -70.0}, {5.301e-3, 0.0}};
+  const Run r = run(b);
+  const double symbol = 2.0 / rate;
+  const bool before = std::all_of(r.locked.begin() + 40, r.locked.begin() + 61, [](bool v) { return v; });
+  bool cleared = true;
+  for (int k = 61; k <= 63; k++) {
+    if ((k + 1) * kBlock - 5.0e-3 >= 24 * symbol) cleared = cleared && !r.locked[static_cast<std::size_t>(k)];
+  }
+  long back = -1;
+  for (std::size_t k = 65; k < r.locked.size() && back < 0; k++) {
+    if (r.locked[k]) back = static_cast<long>(k) - 64;
+  }
+  const bool stays = back >= 0 && std::all_of(r.locked.begin() + 64 + back, r.locked.end(), [](bool v) { return v; });
+  Outcome o;
+  o.pass = before && cleared && back >= 1 && back <= 3 && stays;
+  std::snprintf(text, sizeof text, "fade %.1f seed %2u: set 40-60 %d, cleared %d, back after %ld blocks, stays %d",
+                rate / 1e6, seed, before, cleared, back, stays);
+  o.line = text;
+  return o;
+}
+
+Outcome stop(double rate, unsigned seed) {
+  char text[512];
+  Burst b;
+  b.bit_rate = rate;
+  b.offset = 10e3;
+  b.amplitude = 5000.0;
+  b.blocks = 70;
+  b.seed = seed;
+  b.fade = {{5.0e-3, 0.0}, {5.001e-3, -300.0}};
+  const Run r = run(b);
+  Outcome o;
+  o.pass = r.locked[60] && !r.locked[61];
+  std::snprintf(text, sizeof text, "stop %.1f seed %2u: flag block 60 %d, block 61 %d", rate / 1e6, seed,
+                static_cast<int>(r.locked[60]), static_cast<int>(r.locked[61]));
+  o.line = text;
+  return o;
+}
+
+Outcome ramp(double rate, unsigned seed) {
+  char text[512];
+  Burst b;
+  b.bit_rate = rate;
+  b.offset = 100e3;
+  b.doppler = 20e3;
+  b.amplitude = 5000.0;
+  b.blocks = 150;
+  b.seed = seed;
+  const Run r = run(b);
+  long lock_block = -1;
+  for (std::size_t k = 0; k < r.locked.size() && lock_block < 0; k++) {
+    if (std::all_of(r.locked.begin() + static_cast<long>(k), r.locked.end(), [](bool v) { return v; }))
+      lock_block = static_cast<long>(k);
+  }
+  long errors = -1;
+  long counted = 0;
+  if (lock_block >= 0) {
+    const long from = r.first_index[static_cast<std::size_t>(lock_block)] + 600;
+    long offset_bits = 0;
+    if (align(r, from, 400, offset_bits) < (1 << 29)) {
+      errors = 0;
+      for (long k = from; k < static_cast<long>(r.got.size()); k++) {
+        const long j = k + offset_bits;
+        if (j < 0 || j >= static_cast<long>(r.sent.size()) - 40) continue;
+        errors += r.got[static_cast<std::size_t>(k)] != r.sent[static_cast<std::size_t>(j)];
+        counted++;
+      }
+    }
+  }
+  Outcome o;
+  o.pass = lock_block >= 0 && lock_block <= 100 && errors == 0 && counted > 2000;
+  std::snprintf(text, sizeof text, "ramp %.1f seed %2u: locked for good at block %ld, errors %ld of %ld", rate / 1e6,
+                seed, lock_block, errors, counted);
+  o.line = text;
+  return o;
+}
+
+Outcome ber(double rate, unsigned seed) {
+  char text[512];
+  Burst b;
+  b.bit_rate = rate;
+  b.offset = 10e3;
+  b.ebn0 = 14.0;
+  b.amplitude = 5000.0;
+  b.blocks = 200;
+  b.seed = seed;
+  const Run r = run(b);
+  long offset_bits = 0;
+  const long from = r.first_index[40];
+  const long window = align(r, from, 400, offset_bits);
+  long errors = 0;
+  long counted = 0;
+  for (long k = from; k < static_cast<long>(r.got.size()); k++) {
+    const long j = k + offset_bits;
+    if (j < 0 || j >= static_cast<long>(r.sent.size()) - 40) continue;
+    errors += r.got[static_cast<std::size_t>(k)] != r.sent[static_cast<std::size_t>(j)];
+    counted++;
+  }
+  const double rate_of_errors = window < (1 << 29) && counted ? static_cast<double>(errors) / counted : 1.0;
+  Outcome o;
+  o.pass = counted > 5000 && rate_of_errors < 1e-3;
+  std::snprintf(text, sizeof text, "ber14 %.1f seed %2u: %.3g (%ld of %ld)", rate / 1e6, seed, rate_of_errors, errors,
+                counted);
+  o.line = text;
+  return o;
+}
+
+// Stamps of every flagged record from four records after acquisition
+Outcome stamps(double rate, unsigned seed) {
+  char text[512];
+  std::mt19937_64 generator(700 + seed);
+  std::uniform_real_distribution<double> unit(0.0, 1.0);
+  Burst b;
+  b.bit_rate = rate;
+  b.offset = 20e3 * unit(generator) - 10e3;
+  b.phase = 2 * kPi * unit(generator);
+  b.timing = 4.0 * unit(generator);
+  b.blocks = 60;
+  b.seed = seed;
+  const Run r = run(b);
+  const long acquisition = first_of_four(r);
+  double worst = 0.0;
+  int measured = 0;
+  if (acquisition >= 0) {
+    long offset_bits = 0;
+    const long from = r.first_index[static_cast<std::size_t>(acquisition)] + 256;
+    align(r, std::min(from, static_cast<long>(r.got.size()) - 200), 200, offset_bits);
+    for (std::size_t k = static_cast<std::size_t>(acquisition); k < r.locked.size(); k++) {
+      const long j = r.first_index[k] + offset_bits;
+      if (!r.locked[k] || r.first_index[k] < from || j < 0 || j >= static_cast<long>(r.sent.size())) continue;
+      const double stamp = (static_cast<double>(r.first_time[k]) - 1000000.0) * 1e-7;
+      worst = std::max(worst, std::fabs(stamp - r.pin[static_cast<std::size_t>(j)]));
+      measured++;
+    }
+  }
+  Outcome o;
+  o.pass = measured > 10 && worst <= 167e-9;
+  std::snprintf(text, sizeof text, "stamps %.1f seed %2u: acquisition %ld, worst %.0f ns over %d records", rate / 1e6,
+                seed, acquisition, worst * 1e9, measured);
+  o.line = text;
+  return o;
+}
+
+void trace(const Burst& b) {
+  const Run r = run(b);
+  long offset_bits = 0;
+  align(r, static_cast<long>(r.got.size()) - 300, 200, offset_bits);
+  std::printf("block flag locked count frequency residual slip amplitude power level best walk presence miss errors\n");
+  for (std::size_t k = 0; k < r.locked.size(); k++) {
+    const auto& s = r.states[k];
+    long errors = 0;
+    const long end = k + 1 < r.locked.size() ? r.first_index[k + 1] : static_cast<long>(r.got.size());
+    for (long j = r.first_index[k]; j < end; j++) {
+      const long t = j + offset_bits;
+      errors += t < 0 || t >= static_cast<long>(r.sent.size()) || r.got[static_cast<std::size_t>(j)] != r.sent[static_cast<std::size_t>(t)];
+    }
+    const double hertz = static_cast<std::int32_t>(s.frequency) / 4294967296.0 * kSampleRate;
+    const double now = (k + 1) * kBlock;
+    const double symbols = (now - b.timing / b.bit_rate) * b.bit_rate / 2.0;
+    double slip = symbols - s.timing / 4294967296.0 + (s.parity ? 1.0 : 0.0);
+    slip -= 2.0 * std::floor(slip / 2.0);
+    const double residual = hertz - (b.offset + b.doppler * now);
+    std::printf("%3zu %d %d %5u %7.0f %7.0f %5.2f %7u %6u %5d %2u %2u %3u %3u %3ld/%3ld\n", k, static_cast<int>(r.locked[k]),
+                s.locked, s.lock_count, hertz, residual, slip, s.amplitude, s.power, s.lock_level >> 8, s.search_best, s.walk,
+                s.presence, s.miss, errors, end - r.first_index[k]);
+  }
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  std::string only = "all";
+  int seeds = 4;
+  int threads = 3;
+  int blocks = 44;
+  Burst traced;
+  bool tracing = false;
+  for (int k = 1; k < argc; k++) {
+    const std::string a = argv[k];
+    auto value = [&]() { return k + 1 < argc ? std::string(argv[++k]) : std::string(); };
+    if (a == "--check") only = value();
+    else if (a == "--seeds") seeds = std::atoi(value().c_str());
+    else if (a == "--threads") threads = std::atoi(value().c_str());
+    else if (a == "--blocks") blocks = std::atoi(value().c_str());
+    else if (a == "--trace") tracing = true;
+    else if (a == "--rate") traced.bit_rate = std::atof(value().c_str()) * 1e6;
+    else if (a == "--offset") traced.offset = std::atof(value().c_str()) * 1e3;
+    else if (a == "--doppler") traced.doppler = std::atof(value().c_str()) * 1e3;
+    else if (a == "--ebn0") traced.ebn0 = std::atof(value().c_str());
+    else if (a == "--amplitude") traced.amplitude = std::atof(value().c_str());
+    else if (a == "--phase") traced.phase = std::atof(value().c_str());
+    else if (a == "--timing") traced.timing = std::atof(value().c_str());
+    else if (a == "--seed") traced.seed = static_cast<unsigned>(std::atoi(value().c_str()));
+    else if (a == "--start") {
+      // phase and timing of the transmitted check with this seed
+      traced.seed = static_cast<unsigned>(std::atoi(value().c_str()));
+      std::mt19937_64 generator(900 + traced.seed);
+      std::uniform_real_distribution<double> unit(0.0, 1.0);
+      traced.phase = 2 * kPi * unit(generator);
+      traced.timing = 4.0 * unit(generator);
+    }
+    else if (a == "--fade") traced.fade = {{5.0e-3, 0.0}, {5.001e-3, -70.0}, {5.3e-3, -70.0}, {5.301e-3, 0.0}};
+    else if (a == "--count") traced.start_count = std::atoi(value().c_str());
+    else if (a == "--stop") traced.fade = {{5.0e-3, 0.0}, {5.001e-3, -300.0}};
+    else if (a == "--silent") traced.fade = {{0.0, -300.0}};
+    else {
+      std::fprintf(stderr, "multih_lock_checks: unknown option %s\n", a.c_str());
+      return 2;
+    }
+  }
+  if (tracing) {
+    traced.blocks = blocks;
+    trace(traced);
+    return 0;
+  }
+
+  std::vector<std::function<Outcome()>> jobs;
+  auto wanted = [&](const char* name) { return only == "all" || only == name; };
+  for (int s = 1; s <= seeds; s++) {
+    const unsigned seed = static_cast<unsigned>(s);
+    if (wanted("transmitted")) {
+      for (double rate : {0.5e6, 1.0e6, 1.5e6}) {
+        for (double offset : {-10e3, -4.4e3, 2.3e3, 8.9e3, 10e3}) {
+          for (double amplitude : {200.0, 482.0}) jobs.push_back([=] { return transmitted(rate, offset, amplitude, seed, blocks); });
+        }
+      }
+    }
+    if (wanted("six")) {
+      for (double rate : {1.5e6, 0.5e6}) jobs.push_back([=] { return six_db(rate, 70 + seed); });
+    }
+    if (wanted("noise")) {
+      for (double rate : {1.5e6, 1.0e6, 0.78e6, 0.5e6}) jobs.push_back([=] { return noise_alone(rate, 60 + seed); });
+    }
+    if (wanted("fade")) {
+      for (double rate : {1.5e6, 0.5e6}) jobs.push_back([=] { return fade(rate, 70 + seed); });
+    }
+    if (wanted("stop")) {
+      for (double rate : {1.5e6, 0.5e6}) jobs.push_back([=] { return stop(rate, 71 + seed); });
+    }
+    if (wanted("ramp")) {
+      for (double rate : {1.5e6, 1.0e6, 0.5e6}) jobs.push_back([=] { return ramp(rate, 30 + seed); });
+    }
+    if (wanted("ber")) {
+      for (double rate : {1.5e6, 0.5e6}) jobs.push_back([=] { return ber(rate, 20 + seed); });
+    }
+    if (wanted("stamps")) {
+      for (double rate : {1.5e6, 1.0e6, 0.5e6}) jobs.push_back([=] { return stamps(rate, 10 + seed); });
+    }
+  }
+  if (jobs.empty()) {
+    std::fprintf(stderr, "multih_lock_checks: no check named %s\n", only.c_str());
+    return 2;
+  }
+
+  std::vector<Outcome> outcomes(jobs.size());
+  std::atomic<std::size_t> next{0};
+  std::vector<std::thread> workers;
+  for (int t = 0; t < std::max(1, threads); t++) {
+    workers.emplace_back([&] {
+      for (std::size_t k = next++; k < jobs.size(); k = next++) outcomes[k] = jobs[k]();
+    });
+  }
+  for (auto& w : workers) w.join();
+
+  int failures = 0;
+  for (const auto& o : outcomes) {
+    std::printf("%s  %s\n", o.pass ? "pass" : "FAIL", o.line.c_str());
+    failures += !o.pass;
+  }
+  std::printf("%zu runs, %d failed\n", outcomes.size(), failures);
+  return failures == 0 ? 0 : 1;
+}
