@@ -32,25 +32,26 @@ constexpr std::uint32_t kSurvivorMask = 0xFFFFF;
 // takes about the same time at every bit rate. The frequency loop runs at
 // four times its gain until fast and at its own gain until search_end. From
 // search_start the differential trellis tries twelve timings a sixth of a
-// symbol apart, which spans two symbols and so both index sequences, in
-// windows three times longer when the envelope shows noise. From search_end
-// it steers frequency and timing alone, and at lock_end the main trellis
-// takes over with the phase loop four times wider until wide_end and twice
-// until medium_end, and its timing loop from timing_start.
+// symbol apart, which spans two symbols and so both index sequences. From
+// search_end it steers frequency and timing alone, and at lock_end the main
+// trellis takes over with the phase loop four times wider until wide_end and
+// twice until medium_end, and its timing loop from timing_start. A noisy
+// carrier gets windows three times longer and a last stretch at a lower
+// differential gain (gear_down to lock_end).
 constexpr unsigned kHypotheses = 12;
 
 struct Schedule {
-  unsigned fast, search_start, window, settle, search_end, lock_end, timing_start, wide_end, medium_end, restart;
+  unsigned fast, search_start, window, settle, search_end, gear_down, lock_end, timing_start, wide_end, medium_end, restart;
   std::int64_t mean_share;   // 2^20 / (16 (window - settle))
 
-  // stretch is 1 for a clean carrier and 3 with noise
-  Schedule(unsigned scale, unsigned stretch)
+  Schedule(unsigned scale, bool noisy)
       : fast(32 * scale),
         search_start(48 * scale),
-        window(12 * scale * stretch),
-        settle(4 * scale * stretch),
+        window((noisy ? 36 : 12) * scale),
+        settle((noisy ? 12 : 4) * scale),
         search_end(search_start + kHypotheses * window),
-        lock_end(search_end + 48 * scale),
+        gear_down(search_end + 48 * scale),
+        lock_end(gear_down + (noisy ? 48 : 0) * scale),
         timing_start(lock_end + 64),
         wide_end(lock_end + 768),
         medium_end(lock_end + 1536),
@@ -61,6 +62,7 @@ struct Schedule {
 constexpr unsigned kLockCountMax = kCorrelativeLockCountMax;
 constexpr std::int32_t kSixth = 715827883;   // 2^32 / 6
 constexpr std::int32_t kUnheldResidual = 128;
+constexpr std::int32_t kOffsetWait = 64 << 8;
 
 int increment(bool parity, int code) { return MultihDemodulator::increment(parity, code); }
 
@@ -114,12 +116,14 @@ MultihContext MultihCorrelativeState::pack() const {
   const std::uint64_t m9 = (1u << 9) - 1;
   c[126] = (presence & m9) | (present ? 1ull : 0) << 9 | static_cast<std::uint64_t>(miss & m9) << 10 |
            (good ? 1ull : 0) << 19 | static_cast<std::uint64_t>(poor & 1023u) << 20 |
-           static_cast<std::uint64_t>(stretch & 3u) << 30;
+           (noisy ? 1ull : 0) << 30;
   c[127] = (envelope & 0x3FFFF) | static_cast<std::uint64_t>(spread & 0x3FFFF) << 18;
   for (int k = 0; k < kCorrelativePatterns; k++) {
     c[110 + k] = (static_cast<std::uint64_t>(previous_correlation[2 * k]) & m9) |
                  (static_cast<std::uint64_t>(previous_correlation[2 * k + 1]) & m9) << 9;
   }
+  c[110] |= (static_cast<std::uint64_t>(offset_level) & 0xFFFFFF) >> 12 << 18;
+  c[111] |= (static_cast<std::uint64_t>(offset_level) & 0xFFF) << 18;
   return c;
 }
 
@@ -152,7 +156,7 @@ MultihCorrelativeState MultihCorrelativeState::unpack(const MultihContext& c) {
   s.miss = (c[126] >> 10) & 511;
   s.good = (c[126] >> 19) & 1;
   s.poor = (c[126] >> 20) & 1023;
-  s.stretch = (c[126] >> 30) & 3;
+  s.noisy = (c[126] >> 30) & 1;
   s.envelope = c[127] & 0x3FFFF;
   s.spread = (c[127] >> 18) & 0x3FFFF;
   s.residual = static_cast<std::int32_t>(c[42] & 0xFFFFFF);
@@ -180,6 +184,7 @@ MultihCorrelativeState MultihCorrelativeState::unpack(const MultihContext& c) {
     s.previous_correlation[2 * k] = static_cast<std::int32_t>(wrap(static_cast<std::int64_t>(c[110 + k]), 9));
     s.previous_correlation[2 * k + 1] = static_cast<std::int32_t>(wrap(static_cast<std::int64_t>(c[110 + k] >> 9), 9));
   }
+  s.offset_level = static_cast<std::int32_t>(wrap(static_cast<std::int64_t>(((c[110] >> 18) & 0xFFF) << 12 | ((c[111] >> 18) & 0xFFF)), 24));
   return s;
 }
 
@@ -301,11 +306,11 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
 
   const int shift = std::max(0, msb(s.amplitude) - 8);
   const bool parity = s.parity;
-  // The search windows stretch threefold when the envelope spread shows
-  // noise (above 1/16 of its mean), because short windows pick wrong
-  // timings at 14 dB
-  if (!s.locked && s.lock_count == Schedule(scale_, 1).search_start) s.stretch = 16 * s.spread > s.envelope ? 3 : 1;
-  const Schedule plan(scale_, std::max(1u, s.stretch));
+  // Noise is judged once, at the search start, from the envelope spread
+  // (above 1/16 of its mean), because short windows pick wrong timings at
+  // 14 dB and a clean carrier must lock within 13 blocks at 0.5 Mb/s
+  if (!s.locked && s.lock_count == Schedule(scale_, false).search_start) s.noisy = 16 * s.spread > s.envelope;
+  const Schedule plan(scale_, s.noisy);
   const bool tracking = s.locked;
   const bool differential = !tracking && s.lock_count >= plan.search_start;
   const bool searching = differential && s.lock_count < plan.search_end;
@@ -518,7 +523,11 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   if (tracking && s.poor >= plan.restart) drop_lock();
 
   // Hand-over to the main trellis, which starts from equal metrics
-  if (s.lock_count < kLockCountMax) s.lock_count++;
+  // The search waits while the mean normalized discriminator output is
+  // above 64 (about 60 kHz at 0.5 Mb/s), so a large offset is pulled in by
+  // the fast frequency loop instead of costing a failed lock and a restart
+  const bool waiting = !s.locked && s.lock_count + 1 == plan.search_start && magnitude(s.offset_level) >= kOffsetWait;
+  if (s.lock_count < kLockCountMax && !waiting) s.lock_count++;
   if (!s.locked && s.lock_count == plan.lock_end) {
     s.locked = true;
     s.difference_metric = {};
@@ -530,10 +539,13 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   // pull in what the frequency loops left.
   const unsigned wide = !tracking ? 0 : s.lock_count < plan.wide_end ? 2 : s.lock_count < plan.medium_end ? 1 : 0;
   // The differential frequency loop runs at its own gain during the search
-  // and at twice that from the walk to the hand-over. The hand-over residual
-  // matters more than the jitter of the higher gain, because the main
-  // trellis locks falsely a few hundred hertz off.
-  const unsigned differential_code = acquisition_frequency_ == 0 ? 0 : searching ? acquisition_frequency_ : acquisition_frequency_ + 1;
+  // and at twice that after it. The hand-over residual matters more than the
+  // jitter of the higher gain, because the main trellis locks falsely a few
+  // hundred hertz off. With noise the last stretch runs at half the gain.
+  const unsigned differential_code = acquisition_frequency_ == 0 ? 0
+                                   : searching                     ? acquisition_frequency_
+                                   : s.lock_count < plan.gear_down ? acquisition_frequency_ + 1
+                                                                   : acquisition_frequency_ - 1;
   s.frequency += static_cast<std::uint32_t>(gain_term(frequency_error, differential_code));
   s.frequency += static_cast<std::uint32_t>(gain_term(phase_error, gains_.phase_integral ? gains_.phase_integral + 2 * wide : 0));
   phase_step = gain_term(phase_error, gains_.phase_proportional ? gains_.phase_proportional + 2 * wide : 0);
@@ -646,14 +658,17 @@ void MultihCorrelativeDemodulator::step(std::uint64_t word) {
 
   // The loop takes the discriminator scaled by a reciprocal of the power, so
   // its time constant does not step with the amplitude
-  const Schedule plan(scale_, std::max(1u, s.stretch));
+  const Schedule plan(scale_, s.noisy);
+  const int top = std::max(4, msb(s.power));
+  const std::int64_t reciprocal = (1024 / std::max<std::int64_t>(16, static_cast<std::int64_t>(s.power >> (top - 4))) + 1) >> 1;
+  const std::int32_t scaled_error = saturate((cross * reciprocal * reciprocal) >> (2 * top - 1), 12);
   if (!s.locked && s.lock_count < plan.search_end) {
-    const int top = std::max(4, msb(s.power));
-    const std::int64_t reciprocal = (1024 / std::max<std::int64_t>(16, static_cast<std::int64_t>(s.power >> (top - 4))) + 1) >> 1;
-    const std::int32_t scaled_error = saturate((cross * reciprocal * reciprocal) >> (2 * top - 1), 12);
-    const unsigned code = gains_.frequency == 0 ? 0 : s.lock_count < plan.fast ? gains_.frequency + 2 : gains_.frequency;
+    const bool waiting = s.lock_count + 1 == plan.search_start && magnitude(s.offset_level) >= kOffsetWait;
+    const unsigned code = gains_.frequency == 0 ? 0 : s.lock_count < plan.fast || waiting ? gains_.frequency + 2 : gains_.frequency;
     s.frequency += static_cast<std::uint32_t>(gain_term(scaled_error, code));
   }
+  s.offset_level = static_cast<std::int32_t>(
+      wrap(s.offset_level + (((static_cast<std::int64_t>(scaled_error) << 8) - s.offset_level) >> 10), 24));
 
   // NCO updates
   s.phase += frequency + static_cast<std::uint32_t>(phase_step);
@@ -706,12 +721,13 @@ void MultihCorrelativeDemodulator::end(MultihContext& context, std::vector<std::
     s.residual_least = kept.residual_least;
     s.search_best = kept.search_best;
     s.walk = kept.walk;
+    s.offset_level = kept.offset_level;
     s.presence = kept.presence;
     s.present = kept.present;
     s.miss = kept.miss;
     s.good = kept.good;
     s.poor = kept.poor;
-    s.stretch = kept.stretch;
+    s.noisy = kept.noisy;
     s.envelope = kept.envelope;
     s.spread = kept.spread;
   }

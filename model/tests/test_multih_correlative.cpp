@@ -174,8 +174,8 @@ bool same(const MultihCorrelativeState& a, const MultihCorrelativeState& b) {
          a.held_phase == b.held_phase && a.held_symbol == b.held_symbol && a.held_valid == b.held_valid &&
          a.difference_metric == b.difference_metric && a.difference_survivor == b.difference_survivor &&
          a.previous_correlation == b.previous_correlation && a.presence == b.presence && a.present == b.present &&
-         a.miss == b.miss && a.good == b.good && a.poor == b.poor && a.stretch == b.stretch &&
-         a.envelope == b.envelope && a.spread == b.spread;
+         a.miss == b.miss && a.good == b.good && a.poor == b.poor && a.noisy == b.noisy &&
+         a.envelope == b.envelope && a.spread == b.spread && a.offset_level == b.offset_level;
 }
 
 void test_context() {
@@ -218,9 +218,10 @@ void test_context() {
     s.miss = any(9);
     s.good = any(1);
     s.poor = any(10);
-    s.stretch = any(2);
+    s.noisy = any(1);
     s.envelope = any(18);
     s.spread = any(18);
+    s.offset_level = signed_any(24);
 
     // The differential trellis takes the words of the main one while it runs
     if (s.acquiring()) {
@@ -467,7 +468,8 @@ int main() {
   test_time_stamps(0.5e6, true);
   test_noise(1.5e6, 14.0, 1e-3, 21);
   test_noise(1.5e6, 14.0, 1e-3, 21, 100, 250);
-  test_noise(0.5e6, 14.0, 1e-3, 22);
+  // 150 blocks leave 4,506 bits after block 40 at 0.5 Mb/s, short of the 5,000 counted
+  test_noise(0.5e6, 14.0, 1e-3, 22, 40, 170);
   test_noise(0.5e6, 14.0, 1e-3, 22, 100, 250);
   test_acquisition(1.5e6, 31);
   test_acquisition(0.5e6, 32);

@@ -401,7 +401,7 @@ void trace(const Burst& b) {
     slip -= 2.0 * std::floor(slip / 2.0);
     const double residual = hertz - (b.offset + b.doppler * now);
     std::printf("%3zu %d %d %5u %7.0f %7.0f %5.2f %7u %6u %5d %2u %2u %3u %3u %3ld/%3ld\n", k, static_cast<int>(r.locked[k]),
-                s.locked, s.lock_count, hertz, residual, slip, s.amplitude, s.power, s.lock_level >> 8, s.search_best, s.walk,
+                s.locked, s.lock_count, hertz, residual, slip, s.amplitude, s.power, s.offset_level >> 8, s.search_best, s.walk,
                 s.presence, s.miss, errors, end - r.first_index[k]);
   }
 }

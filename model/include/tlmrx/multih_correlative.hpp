@@ -39,7 +39,7 @@ struct MultihCorrelativeState {
   unsigned miss = 0;
   bool good = false;
   unsigned poor = 0;             // 10 bits, saturating
-  unsigned stretch = 1;          // 1 or 3, search windows in units of 12 symbols times the scale
+  bool noisy = false;            // the envelope showed noise at the search start
   std::uint32_t envelope = 0;    // 18 bits, mean magnitude of one sample a symbol
   std::uint32_t spread = 0;      // 18 bits, its mean deviation
   bool event = false;
@@ -58,6 +58,7 @@ struct MultihCorrelativeState {
   std::int32_t residual_least = 0; // 24 bits
   unsigned search_best = 0;        // 0 to 11
   unsigned walk = 0;               // 0 to 12
+  std::int32_t offset_level = 0;   // 24 bits, 8 fraction bits, mean normalized discriminator output
   // Quadrature of the branches leaving the best state at the last close,
   // with that state's phase (0 to 31) and symbol; in the differential
   // trellis held_phase is the state the branches leave
