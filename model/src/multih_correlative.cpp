@@ -36,22 +36,23 @@ constexpr std::uint32_t kSurvivorMask = 0xFFFFF;
 // search_end it steers frequency and timing alone, and at lock_end the main
 // trellis takes over with the phase loop four times wider until wide_end and
 // twice until medium_end, and its timing loop from timing_start. A noisy
-// carrier gets windows three times longer and a last stretch at a lower
-// differential gain (gear_down to lock_end).
+// carrier gets longer windows and a last stretch at a lower differential
+// gain (gear_down to lock_end).
 constexpr unsigned kHypotheses = 12;
 
 struct Schedule {
   unsigned fast, search_start, window, settle, search_end, gear_down, lock_end, timing_start, wide_end, medium_end, restart;
   std::int64_t mean_share;   // 2^20 / (16 (window - settle))
 
-  Schedule(unsigned scale, bool noisy)
+  // noise 0 is a clean carrier, 1 a noisy and 2 a very noisy one
+  Schedule(unsigned scale, unsigned noise)
       : fast(32 * scale),
         search_start(48 * scale),
-        window((noisy ? 36 : 12) * scale),
-        settle((noisy ? 12 : 4) * scale),
+        window((noise == 0 ? 12 : noise == 1 ? 48 : 36) * scale),
+        settle((noise == 0 ? 4 : noise == 1 ? 16 : 12) * scale),
         search_end(search_start + kHypotheses * window),
         gear_down(search_end + 48 * scale),
-        lock_end(gear_down + (noisy ? 48 : 0) * scale),
+        lock_end(gear_down + (noise == 0 ? 0 : 48) * scale),
         timing_start(lock_end + 64),
         wide_end(lock_end + 768),
         medium_end(lock_end + 1536),
@@ -63,6 +64,14 @@ constexpr unsigned kLockCountMax = kCorrelativeLockCountMax;
 constexpr std::int32_t kSixth = 715827883;   // 2^32 / 6
 constexpr std::int32_t kUnheldResidual = 128;
 constexpr std::int32_t kOffsetWait = 64 << 8;
+constexpr std::int32_t kOffsetWaitNoisy = 16 << 8;
+constexpr std::int64_t kRootScale[4] = {64, 91, 111, 128};   // 64 sqrt(scale)
+// The search waits while the mean normalized discriminator output is above
+// 64, about 60 kHz at 0.5 Mb/s, or above 16 with noise
+bool waits(const MultihCorrelativeState& s) {
+  const bool noisy = 16 * s.spread > s.envelope;
+  return magnitude(s.offset_level) >= (noisy ? kOffsetWaitNoisy : kOffsetWait);
+}
 
 int increment(bool parity, int code) { return MultihDemodulator::increment(parity, code); }
 
@@ -116,7 +125,7 @@ MultihContext MultihCorrelativeState::pack() const {
   const std::uint64_t m9 = (1u << 9) - 1;
   c[126] = (presence & m9) | (present ? 1ull : 0) << 9 | static_cast<std::uint64_t>(miss & m9) << 10 |
            (good ? 1ull : 0) << 19 | static_cast<std::uint64_t>(poor & 1023u) << 20 |
-           (noisy ? 1ull : 0) << 30;
+           static_cast<std::uint64_t>(noise & 3u) << 30;
   c[127] = (envelope & 0x3FFFF) | static_cast<std::uint64_t>(spread & 0x3FFFF) << 18;
   for (int k = 0; k < kCorrelativePatterns; k++) {
     c[110 + k] = (static_cast<std::uint64_t>(previous_correlation[2 * k]) & m9) |
@@ -156,7 +165,7 @@ MultihCorrelativeState MultihCorrelativeState::unpack(const MultihContext& c) {
   s.miss = (c[126] >> 10) & 511;
   s.good = (c[126] >> 19) & 1;
   s.poor = (c[126] >> 20) & 1023;
-  s.noisy = (c[126] >> 30) & 1;
+  s.noise = (c[126] >> 30) & 3;
   s.envelope = c[127] & 0x3FFFF;
   s.spread = (c[127] >> 18) & 0x3FFFF;
   s.residual = static_cast<std::int32_t>(c[42] & 0xFFFFFF);
@@ -306,11 +315,16 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
 
   const int shift = std::max(0, msb(s.amplitude) - 8);
   const bool parity = s.parity;
-  // Noise is judged once, at the search start, from the envelope spread
-  // (above 1/16 of its mean), because short windows pick wrong timings at
-  // 14 dB and a clean carrier must lock within 13 blocks at 0.5 Mb/s
-  if (!s.locked && s.lock_count == Schedule(scale_, false).search_start) s.noisy = 16 * s.spread > s.envelope;
-  const Schedule plan(scale_, s.noisy);
+  // Noise is judged once, at the search start, from the envelope spread:
+  // above 1/16 of its mean is noisy, and above 0.31 of it once scaled by the
+  // square root of the rate is very noisy (below about 11 dB). Short windows pick
+  // wrong timings at 14 dB, a clean carrier must lock within 13 blocks at
+  // 0.5 Mb/s, and one at 6 dB within 30.
+  if (!s.locked && s.lock_count == Schedule(scale_, 0).search_start) {
+    const std::int64_t scaled = (static_cast<std::int64_t>(s.spread) * kRootScale[(scale_ - 1) & 3]) >> 6;
+    s.noise = 16 * s.spread <= s.envelope ? 0 : 256 * scaled > 80 * static_cast<std::int64_t>(s.envelope) ? 2 : 1;
+  }
+  const Schedule plan(scale_, s.noise);
   const bool tracking = s.locked;
   const bool differential = !tracking && s.lock_count >= plan.search_start;
   const bool searching = differential && s.lock_count < plan.search_end;
@@ -522,12 +536,12 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   // A lock that keeps failing the quality test starts the acquisition again
   if (tracking && s.poor >= plan.restart) drop_lock();
 
-  // Hand-over to the main trellis, which starts from equal metrics
-  // The search waits while the mean normalized discriminator output is
-  // above 64 (about 60 kHz at 0.5 Mb/s), so a large offset is pulled in by
-  // the fast frequency loop instead of costing a failed lock and a restart
-  const bool waiting = !s.locked && s.lock_count + 1 == plan.search_start && magnitude(s.offset_level) >= kOffsetWait;
+  // The search waits while a large offset is left, so the fast frequency
+  // loop pulls it in instead of a failed lock and a restart
+  const bool waiting = !s.locked && s.lock_count + 1 == plan.search_start && waits(s);
   if (s.lock_count < kLockCountMax && !waiting) s.lock_count++;
+
+  // Hand-over to the main trellis, which starts from equal metrics
   if (!s.locked && s.lock_count == plan.lock_end) {
     s.locked = true;
     s.difference_metric = {};
@@ -658,12 +672,12 @@ void MultihCorrelativeDemodulator::step(std::uint64_t word) {
 
   // The loop takes the discriminator scaled by a reciprocal of the power, so
   // its time constant does not step with the amplitude
-  const Schedule plan(scale_, s.noisy);
+  const Schedule plan(scale_, s.noise);
   const int top = std::max(4, msb(s.power));
   const std::int64_t reciprocal = (1024 / std::max<std::int64_t>(16, static_cast<std::int64_t>(s.power >> (top - 4))) + 1) >> 1;
   const std::int32_t scaled_error = saturate((cross * reciprocal * reciprocal) >> (2 * top - 1), 12);
   if (!s.locked && s.lock_count < plan.search_end) {
-    const bool waiting = s.lock_count + 1 == plan.search_start && magnitude(s.offset_level) >= kOffsetWait;
+    const bool waiting = s.lock_count + 1 == plan.search_start && waits(s);
     const unsigned code = gains_.frequency == 0 ? 0 : s.lock_count < plan.fast || waiting ? gains_.frequency + 2 : gains_.frequency;
     s.frequency += static_cast<std::uint32_t>(gain_term(scaled_error, code));
   }
@@ -727,7 +741,7 @@ void MultihCorrelativeDemodulator::end(MultihContext& context, std::vector<std::
     s.miss = kept.miss;
     s.good = kept.good;
     s.poor = kept.poor;
-    s.noisy = kept.noisy;
+    s.noise = kept.noise;
     s.envelope = kept.envelope;
     s.spread = kept.spread;
   }

@@ -174,7 +174,7 @@ bool same(const MultihCorrelativeState& a, const MultihCorrelativeState& b) {
          a.held_phase == b.held_phase && a.held_symbol == b.held_symbol && a.held_valid == b.held_valid &&
          a.difference_metric == b.difference_metric && a.difference_survivor == b.difference_survivor &&
          a.previous_correlation == b.previous_correlation && a.presence == b.presence && a.present == b.present &&
-         a.miss == b.miss && a.good == b.good && a.poor == b.poor && a.noisy == b.noisy &&
+         a.miss == b.miss && a.good == b.good && a.poor == b.poor && a.noise == b.noise &&
          a.envelope == b.envelope && a.spread == b.spread && a.offset_level == b.offset_level;
 }
 
@@ -218,7 +218,7 @@ void test_context() {
     s.miss = any(9);
     s.good = any(1);
     s.poor = any(10);
-    s.noisy = any(1);
+    s.noise = any(2);
     s.envelope = any(18);
     s.spread = any(18);
     s.offset_level = signed_any(24);

@@ -39,7 +39,7 @@ struct MultihCorrelativeState {
   unsigned miss = 0;
   bool good = false;
   unsigned poor = 0;             // 10 bits, saturating
-  bool noisy = false;            // the envelope showed noise at the search start
+  unsigned noise = 0;            // at the search start: 0 clean, 1 noisy, 2 very noisy
   std::uint32_t envelope = 0;    // 18 bits, mean magnitude of one sample a symbol
   std::uint32_t spread = 0;      // 18 bits, its mean deviation
   bool event = false;
