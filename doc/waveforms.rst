@@ -303,43 +303,122 @@ example, if window 7 wins, the timing walks 8 sixths and ends 7/6 symbol
 after its start, which is one symbol (the other index sequence) and a sixth.
 
 The schedule counts symbols from the start of the acquisition, every
-acquisition length times the scale s of loop word bits 31:30, so acquisition
-takes about 75 blocks (6.1 ms) at every rate. The periods of the wider phase
-loop after it are not scaled.
+acquisition length times the scale s of loop word bits 31:30, so a clean
+carrier is handed to the main trellis after 240 s symbols, 11.7 blocks
+(0.96 ms) at every rate. Noise is judged once, at the search start, from the
+envelope spread (see Lock flag below). Above 1/16 of the mean the carrier is
+noisy, and above 0.31 of the mean, once the spread is multiplied by the
+square root of s, it is very noisy (below about 11 dB). A noisy carrier gets
+longer search windows and a last stretch at a lower differential gain, and is
+handed over after 720 s symbols (35.2 blocks), a very noisy one after 576 s
+(28.1 blocks), so that a carrier at 6 dB still shows its flag by block 30.
+The periods of the wider phase loop after the hand-over are not scaled.
 
-==================================  ==================================  ==============================
-Symbols                             Frequency                           Timing and decisions
-==================================  ==================================  ==============================
-0 to 256 s                          discriminator loop, code + 2        free running, zeros released
-256 s to 512 s                      discriminator loop                  free running, zeros released
-512 s to 1,280 s                    discriminator loop, differential    search (windows of 64 s,
-                                    loop at code - 2                    16 s left out), differential
-1,280 s to 1,408 s                  differential loop                   walk to the winner, then
-                                                                        differential (proportional)
-1,408 s to 1,536 s                  differential loop at code - 2       differential (proportional)
-1,536 s to 1,536 s + 768            phase loop, codes + 4               main trellis
-1,536 s + 768 to 1,536 s + 1,536    phase loop, codes + 2               main trellis and its timing
-                                                                        loop
-from 1,536 s + 1,536                phase loop                          main trellis and its timing
-                                                                        loop
-==================================  ==================================  ==============================
+=======================  ===================  ===================  ==========================  ===============================
+Clean                    Noisy                Very noisy           Frequency                   Timing and decisions
+=======================  ===================  ===================  ==========================  ===============================
+0 to 32 s                0 to 32 s            0 to 32 s            discriminator loop,         free running, zeros released
+                                                                   code + 2
+32 s to 48 s             32 s to 48 s         32 s to 48 s         discriminator loop          free running, zeros released
+48 s to 192 s            48 s to 624 s        48 s to 480 s        discriminator loop,         search (windows of 12 s, 48 s
+                                                                   differential loop           and 36 s, the first third left
+                                                                                               out)
+192 s to 240 s           624 s to 672 s       480 s to 528 s       differential loop,          walk to the winner, then
+                                                                   code + 1                    differential (proportional)
+                         672 s to 720 s       528 s to 576 s       differential loop,          differential (proportional)
+                                                                   code - 1
+hand-over H = 240 s      H = 720 s            H = 576 s            phase loop, codes + 4       main trellis, its timing loop
+to H + 768                                                                                     from H + 64
+H + 768 to H + 1,536                                                phase loop, codes + 2       main trellis and timing loop
+after H + 1,536                                                    phase loop                  main trellis and timing loop
+=======================  ===================  ===================  ==========================  ===============================
 
 The discriminator loop is that of the engine, with its output scaled by the
 square of a reciprocal of the power, so its gain does not step with the
-amplitude either. At 1,536 s symbols the main trellis starts from equal
-metrics, the lock flag is set, and the bit count goes on without a break.
-Lock is dropped, and acquisition starts again, only when the mean
-discriminator output exceeds 240. The loop words of the simulations are
-below. Bits 24:20 set the discriminator loop and bits 29:25 the differential
-frequency loop.
+amplitude either. The same scaled output is averaged with a factor of 1/1,024
+per sample (``offset_level``, 8 fraction bits), and the search does not start
+while its magnitude is 64 or more, about 60 kHz at 0.5 Mb/s, or 16 or more
+when the envelope spread shows noise. The discriminator loop then stays at
+code + 2. A burst at 100 kHz and 0.5 Mb/s therefore waits
+for the discriminator loop instead of failing a first lock and restarting,
+and it locks at block 19 instead of 42. At the hand-over the main trellis
+starts from equal metrics and the bit count goes on without a break.
+
+The discriminator loop cannot hand over a frequency close enough for the
+main trellis by itself. Over N symbols the data's phase walk leaves it
+1.97 / sqrt(N) rad per symbol off, which is 6 kHz rms at 0.5 Mb/s after the
+100 symbols that a clean acquisition can spend. The differential loop does
+the rest. It runs at twice its gain after the search, because a residual of
+a few hundred hertz at the hand-over lets the main trellis lock falsely, with
+its decisions absorbing one phase state every few symbols.
+
+The loop words of the simulations are below. Bits 24:20 set the
+discriminator loop and bits 29:25 the differential frequency loop.
 
 =========  =====  =====  =====  =====  =====  =====  =====  ============
 Bit rate   4:0    9:5    14:10  19:15  24:20  29:25  31:30  loop word
 =========  =====  =====  =====  =====  =====  =====  =====  ============
-1.5 Mb/s   16     6      12     3      10     15     2      0x9EA1_B0D0
-1.0 Mb/s   16     6      12     3      9      14     1      0x5C91_B0D0
-0.5 Mb/s   16     4      12     2      8      13     0      0x1A81_3090
+1.5 Mb/s   16     6      12     3      10     16     2      0xA0A1_B0D0
+1.0 Mb/s   16     6      12     3      9      15     1      0x5E91_B0D0
+0.5 Mb/s   16     4      12     2      8      14     0      0x1C81_3090
 =========  =====  =====  =====  =====  =====  =====  =====  ============
+
+Lock flag
+~~~~~~~~~
+
+The record's lock flag is set when the main trellis runs (``locked``), a
+carrier is present and the decisions pass a quality test, all taken at the end
+of the block. It never shows a wrong lock on a clean carrier, and it stays set
+through noise down to 6 dB.
+
+Presence is the engine's rule on other units. At every symbol event the
+decided correlation (``|z_I| + |z_Q|`` of the decided pair) votes for a carrier
+when
+
+``16 (|z_I| + |z_Q|) x (rate >> 15) > P x (6 x 2^17 + 24 x (rate >> 15))``,
+
+with P the sample power, which is a ratio of correlation per sample to sample
+power above 3/8 + 3/2 x rate / 2^32 (1/2 at 0.5 Mb/s, 3/4 at 1.5 Mb/s). Noise
+alone gives a median ratio of 0.27 at 0.5 Mb/s and 0.47 at 1.5 Mb/s, and a
+carrier at 6 dB 0.70 and 0.87. ``presence`` (0 to 256) moves 1/16 of the way
+to 256 on a vote and to 0 otherwise, and ``present`` sets at 160 and clears
+below 96. Without a carrier the phase and timing loops coast, so a fade leaves
+the lock and the loops where they were.
+
+Quality looks at the closes that the best path does not confirm (the held
+branch of the last close is not the one that the new best state came
+through). ``miss`` (0 to 256) moves 1/32 of the way to 256 on such a close and
+to 0 otherwise, and starts at 32 at the hand-over. A clean carrier locked
+right confirms all but 0.1% of its closes, and one locked at a wrong timing,
+index or frequency misses 20 to 30%. Noise raises the misses of a right lock
+too (4% at 14 dB, 50% at 6 dB), so the bar rises with the noise, measured by
+the spread of the envelope. Once a symbol, at the event sample, the octagon
+magnitude max(a, 181 (a + b) / 256) of the derotated sample (a and b the
+larger and smaller magnitude of I and Q, within 4% of the true one) is
+averaged into ``envelope`` and its absolute deviation from that mean into
+``spread``, each with a factor of 1/16 (1/4 for the first 32 s symbols). The
+spread is 0.008 of the mean on a clean carrier whether it is locked right or
+wrong, 0.15 to 0.25 at 14 dB and 0.33 to 0.41 at 6 dB (1.5 and 0.5 Mb/s). The
+test passes when
+
+``miss x envelope <= 12 x envelope + 768 x max(spread - envelope / 32, 0)``,
+
+and holds with 32 in place of 12, so the flag sets on the first and clears
+when the second fails. While a carrier is present and the second fails,
+``poor`` counts symbols, and 64 s of them in a row drop the lock and start
+the acquisition again. The flag bits are kept through a gap block. Lock is also dropped, as before, when the mean
+discriminator output exceeds 240.
+
+For example, a clean carrier handed over at a residual of 900 Hz at 0.5 Mb/s
+keeps ``miss`` between 50 and 80, fails the test, has no flag and restarts
+after 64 symbols. The same lock at 12 dB has a spread of about 0.3 and a bar
+near 0.7, so a right lock there keeps its flag, and a wrong one can keep it
+too (``runs/ber/multih_correlative_acquisition.rst``).
+
+The flag is carried in context word 126 (``presence`` 8:0, ``present`` 9,
+``miss`` 18:10, ``good`` 19, ``poor`` 29:20, ``noise`` 31:30) and word 127
+(``envelope`` 17:0, ``spread`` 35:18), and ``offset_level`` in bits 29:18 of
+words 110 (high half) and 111 (low half). All 128 words are now used.
 
 Loss
 ~~~~
@@ -367,26 +446,28 @@ Loops from lock, 0.5 Mb/s                   +0.84     +0.77     +0.59
 ==========================================  ========  ========  ========
 
 Acquisition was measured with ``runs/ber/multih_detector_acquisition.sh``
-(60,000-bit bursts, random phase and timing, random offsets within 100 kHz
-and ramps within 20 kHz/s). A run fails when its bits never align with the
-sent bits or when they have more than 1e-3 after bit 16,000. Without noise
+at 119514d (60,000-bit bursts, random phase and timing, random offsets within
+100 kHz and ramps within 20 kHz/s). A run fails when its bits never align with
+the sent bits or when they have more than 1e-3 after bit 16,000. Without noise
 no run fails at any rate, and the model test passes 20 of 20 random starts
 per rate.
 
 ===========  ==========  ==========  ==========
 Eb/N0        1.5 Mb/s    1.0 Mb/s    0.5 Mb/s
 ===========  ==========  ==========  ==========
-14 dB        0 of 48     0 of 48     3 of 51
-12 dB        0 of 48     0 of 48     3 of 48
-10 dB        3 of 48     3 of 48     54 of 75
+14 dB        0 of 48     1 of 48     6 of 51
+12 dB        0 of 48     1 of 48     31 of 75
+10 dB        19 of 60    35 of 78    129 of 138
 ===========  ==========  ==========  ==========
 
-After acquisition the 1.0 and 1.5 Mb/s runs at 12 dB make 2 errors in
-4.2 million bits, about what the tracking rows give from lock. At 0.5 Mb/s
-3 runs of about 50 still fail at 12 and 14 dB and most at 10 dB, because its
-75 blocks hold only 1,536 symbols. A wrong timing or a false phase lock after
-the hand-over is not detected, and the channel stays wrong until its context
-is invalidated. ``runs/ber/multih_detector.rst`` lists what was tried.
+The schedule before 2ce9948, which took about 75 blocks at every rate, failed
+0, 0 and 3 runs at 14 dB, 0, 0 and 10 at 12 dB and 3, 3 and 80 at 10 dB in
+the same bursts. The short schedule meets the lock-flag limits of
+``doc/engines.rst`` without noise and with noise at 10 kHz, but with large
+offsets and noise it locks falsely a few kHz off far more often, and at 12 dB
+and below the quality bar is wide enough to keep such a lock and its flag.
+``runs/ber/multih_correlative_acquisition.rst`` gives the figures and what
+was tried, and ``runs/ber/multih_detector.rst`` the earlier attempts.
 
 The engine's detector
 ~~~~~~~~~~~~~~~~~~~~~
@@ -430,12 +511,16 @@ Sums and four-way choices per symbol        64 and 16 per trellis  256 and 64, a
 Other products per symbol in acquisition    none                   32 scaling, 64 turning by
                                                                    six-bit cosines, 136
                                                                    branch and quadrature
-Context words                               53                     126
+Products per symbol for the lock flag       2 (presence vote)      4 (presence vote 2,
+                                                                   quality test 2)
+Context words                               53                     128
 ==========================================  =====================  ==========================
 
-The context fits the SRAM budget of 128 words per multi-h context, with two
-words to spare, because the differential trellis uses the words of the main
-trellis while it runs. The SRAM traffic already counts 128 words, so it does
+The context fills the SRAM budget of 128 words per multi-h context exactly,
+because the differential trellis uses the words of the main trellis while it
+runs and the flag and noise fields fill the last two words and the spare
+upper bits of words 110 and 111. Words 112 to 125 still have 18 spare bits
+each. The SRAM traffic already counts 128 words, so it does
 not change. The engine's sample ring now uses 24 multipliers, 8 of them for
 the correlators, against an estimate of 16, and the correlative correlators
 alone need 32, or 16 if each multiplier serves both clocks of its ring stage.

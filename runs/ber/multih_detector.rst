@@ -8,9 +8,10 @@ there), with 8 threads in about ten minutes. The picture has the axes of
 ``multih_ber.png`` (BER 1e-6 to 1e-1 against Eb/N0 5 to 15 dB): 512-state
 reference in black, the correlative detector with ideal synchronization in
 green, and with its loops tracking from lock at 1.5 Mb/s in red and 0.5 Mb/s
-in blue. The acquisition figures are in ``multih_detector_acquisition.txt``,
-made by ``runs/ber/multih_detector_acquisition.sh`` at commit 81a5f69 with
-3 threads in 2.7 minutes.
+in blue. The acquisition figures below were made by
+``runs/ber/multih_detector_acquisition.sh`` at commit 81a5f69 with 3 threads
+in 2.7 minutes. ``multih_detector_acquisition.txt`` now holds those of the
+short schedule at 119514d (``multih_correlative_acquisition.rst``).
 
 The present engine detector (16 phase states, centre third of the pulse)
 loses 2.7 dB at 1e-3 with ideal synchronization, about 4 dB with its loops,
@@ -92,7 +93,7 @@ errors, BER, unaligned, failed and all runs)::
     offset-0.5 12.00 2066030 23885 1.156e-02 1 3 48
     offset-0.5 100.00 2109984 0 0.000e+00 0 0 48
 
-Acquisition now takes 1,536 symbols at 0.5 Mb/s, 3,072 at 1.0 Mb/s and
+At 81a5f69 acquisition took 1,536 symbols at 0.5 Mb/s, 3,072 at 1.0 Mb/s and
 4,608 at 1.5 Mb/s, about 75 blocks (6.1 ms) at every rate, after which the
 phase loop runs wider for another 1,536 symbols. Noise-free, all 204 runs and
 test starts with offsets acquire. From 12 dB 1.0 and 1.5 Mb/s acquire in
@@ -100,10 +101,9 @@ every run, and at 10 dB 3 of 48 fail. At 0.5 Mb/s 3 runs of about 50 fail at
 12 and 14 dB and most at 10 dB, so acquisition at 0.5 Mb/s is still short of
 the loss figures above, which start from lock.
 
-The test as a whole still fails, and is listed in ``tests/known_failures.txt``:
-six of its checks judge blocks 40 to 100 of a burst, before the 75 blocks of
-the acquisition are over. The same checks on blocks after 100, added beside
-them, pass. The test runs in about 3.5 s.
+At 81a5f69 the test as a whole failed: six of its checks judge blocks 40 to
+100 of a burst, before the 75 blocks of the acquisition were over. From
+8e04749, with the short schedule, it passes.
 
 Attempts
 --------
@@ -231,15 +231,16 @@ What was not run
 
 The RTL does not follow this detector, so nothing here is checked against
 hardware or timing, and the costs in ``doc/waveforms.rst`` are counted from
-the model, not synthesized. No run had a fade, a bit-rate error or a carrier
-that disappears during the search. The search compares windows taken at
+the model, not synthesized. At 81a5f69 no run had a fade, a bit-rate error
+or a carrier that disappears during the search. The search compares windows taken at
 different times, so a fade or a step in frequency during the search can make
-it choose a wrong timing. Nothing detects a wrong hand-over afterwards: lock
-is dropped only when the mean discriminator output exceeds 240, which a wrong
-timing or a false phase lock does not cause, so such a channel stays wrong
-until its context is invalidated. We looked for a lock check in the main
+it choose a wrong timing. At 81a5f69 nothing detected a wrong hand-over
+afterwards: lock was dropped only when the mean discriminator output exceeded
+240, which a wrong timing or a false phase lock does not cause. From 2ce9948
+a quality test on unconfirmed closes drops such a lock on a clean carrier
+(``multih_correlative_acquisition.rst``). We looked for a lock check in the main
 trellis, but its best-metric growth per symbol over the normalized amplitude
 was 0.769 to 0.777 after wrong locks and 0.779 to 0.788 after right ones at
 10 to 14 dB (180 runs, uncommitted code), too close for a threshold.
-Reacquisition after a fade was not measured. Many of the measurements in the
+Reacquisition after a fade was not measured at 81a5f69. Many of the measurements in the
 attempts come from uncommitted code, as marked.

@@ -1,0 +1,156 @@
+Correlative multi-h acquisition and lock flag
+=============================================
+
+The correlative detector (``MultihCorrelativeDemodulator``) had a fixed
+acquisition of about 75 blocks at every rate, and its record flag was just the
+end of that schedule. It could not meet the lock-flag limits that
+``doc/engines.rst`` sets for the multi-h engine: the flag came at block 74,
+it was set on noise alone, it stayed set on a wrong lock and through a fade,
+and nothing was decoded within the 44 blocks of a burst. An all-zero input
+also divided by zero in the amplitude and power reciprocals.
+
+We replaced the schedule and the flag in commits 2ce9948, 8e04749 and
+119514d. The main trellis, its projections and the differential branch are
+unchanged. A clean carrier is searched in windows of 12 symbols times the
+rate scale and handed over after 240 symbols times the scale (11.7 blocks at
+every rate). The differential frequency loop runs at twice its gain after the
+search, because a residual of a few hundred hertz at the hand-over lets the
+main trellis lock falsely with its decisions absorbing the phase. A noisy
+carrier, judged once from the envelope spread at the search start, gets
+windows of 48 (or 36 when very noisy) and a last stretch at half the gain.
+The search waits while the mean normalized discriminator output shows a large
+offset. The flag is lock, carrier presence (the engine's vote) and a quality
+test that holds the share of unconfirmed closes against a bar that grows with
+the envelope spread. A clean carrier has almost no spread whether its lock is
+right or wrong, so a wrong lock there never shows the flag and is restarted
+after 64 symbols times the scale. The loops coast without a carrier, so a
+fade keeps the lock. ``doc/waveforms.rst`` (Acquisition, Lock flag) describes
+the design and the context words it uses.
+
+Checks
+------
+
+``model/tools/multih_lock_checks.cpp`` runs each limit over many seeds, and
+``runs/ber/multih_correlative_checks.sh`` writes its misses and counts to
+``multih_correlative_checks.txt`` (119514d, 15 s on 3 cores). The noise-free
+check follows ``test_transmitted`` of ``model/tests/test_multih.cpp``: random
+carrier phase and timing over two symbols, offsets of -10, -4.4, +2.3, +8.9
+and +10 kHz, 200 and 482 LSB, 44 blocks, and at least 1,000 bits checked.
+The figures before come from the same tool built against the model of main
+(f61e097) with its trace columns removed, on 8 seeds (not committed), where
+every check but the 150-block ramp fails, so each is seen to fail once. Some
+lines of the report::
+
+    ## transmitted, 32 seeds
+    960 runs, 24 failed
+    ## six, 16 seeds
+    FAIL  6 dB 1.5 seed 74: first flag block  28, clear blocks after 40: 19
+    32 runs, 1 failed
+    ## noise, 16 seeds
+    64 runs, 0 failed
+
+=====================================  =============================  =============================
+Check (limit)                          f61e097                        119514d
+=====================================  =============================  =============================
+Noise-free 0.5 to 1.5 Mb/s, within     240 of 240 fail, no four       0 wrong bits while flagged in
+10 kHz: no wrong bit while flagged     flagged records within 44      960 bursts; 24 of 320 at
+from 256 bits after acquisition,       blocks                         0.5 Mb/s check fewer than
+1,000 bits checked                                                    1,000 bits (22 acquire after
+                                                                      a restart, at block 25 to 28)
+6 dB, 10 kHz: flag by block 30, kept   16 of 16 fail (first flag 74)  31 of 32 (first flag by 28;
+from block 40                                                         one clears 19 blocks)
+Noise alone, 1,000 blocks, four rates  32 of 32 fail (904 to 926      64 of 64, no block flagged
+                                       blocks flagged)
+70 dB fade of 300 us at 12 dB          16 of 16 fail                  32 of 32, back after 1 block
+Input stops: clear in that block       division by zero               32 of 32
+100 kHz and 20 kHz/s, 150 blocks:      24 of 24 (lock at block 74)    48 of 48, lock by block 12
+locked for good by block 100, no                                      (1.5), 42 (1.0) and 35
+error after                                                           (0.5 Mb/s)
+14 dB, 10 kHz: BER after block 40      16 of 16 fail (0.46 to 0.49)  32 of 32 below 1e-3
+below 1e-3 (200 blocks)
+First-bit stamps after acquisition     24 of 24 fail (no acquisition  48 of 48, worst 159 ns
+within 167 ns                          within 60 blocks)
+``test_multih_correlative``            33 pass, 6 fail                39 pass
+=====================================  =============================  =============================
+
+Tracking loss, from lock with ideal start (``ber_multih --correlative --ideal
+--from-lock``, 2.06 million bits a point, 3 threads): 312 errors at 10 dB and
+1.5 Mb/s before and 303 after, 517 and 516 at 0.5 Mb/s, none at 12 dB either
+way. The tracking rows of ``multih_detector.rst`` therefore stand.
+
+Acquisition with noise and random offsets got worse. In the bursts of
+``runs/ber/multih_detector_acquisition.sh`` (60,000 bits, offsets within
+100 kHz, ramps within 20 kHz/s; failed runs of all runs):
+
+===========  ======================  ======================  ======================
+Eb/N0        1.5 Mb/s                1.0 Mb/s                0.5 Mb/s
+===========  ======================  ======================  ======================
+             81a5f69    119514d      81a5f69    119514d      81a5f69    119514d
+14 dB        0 of 48    0 of 48      0 of 48    1 of 48      3 of 48    6 of 51
+12 dB        0 of 48    0 of 48      0 of 48    1 of 48      10 of 51   31 of 75
+10 dB        3 of 48    19 of 60     3 of 48    35 of 78     80 of 93   129 of 138
+===========  ======================  ======================  ======================
+
+The failed runs we traced at 12 dB and 0.5 Mb/s are false locks of the main
+trellis 3 to 12 kHz off, most of them 4 to 6 kHz. At 12 dB the quality bar
+allows half or more of the closes unconfirmed, so such a lock keeps its flag
+and is not restarted.
+
+Attempts
+--------
+
+All on uncommitted variants of the model, with the tool above.
+
+- Schedule lengths: variants of the frequency-loop, search-start, window and
+  tail lengths left between 24 and 156 of 320 noise-free 0.5 Mb/s bursts
+  late. The
+  discriminator loop alone cannot help below about 10 kHz, because over
+  N symbols the data leaves it 1.97 / sqrt(N) rad per symbol off, 6 kHz rms
+  at 0.5 Mb/s after 100 symbols. Its fast gain lowered by 1 or 2 gave 33 and
+  28 late against 24.
+- The differential loop at a quarter of its gain during the search, as
+  before, left 51 of 160 bursts late (16 seeds), at its own gain 17 to 20.
+  Twice its gain after the search brought the 32-seed count to 24 of 320.
+- Each search window restarted from the search-start frequency with the
+  differential loop at up to four times its gain, the winner's frequency
+  kept: 35 to 46 late.
+- Timing loop wider after the hand-over, or started 32 to 768 symbols after
+  it: no fewer late bursts, and two of these variants had one burst each with
+  wrong bits under the flag.
+- A quality bar held with 40 or 48 unconfirmed in 256 instead of 32: the same
+  24 late, and at 48 one burst with wrong bits under the flag.
+- A quality bar on the ratio of decided correlation to sample power instead of
+  the envelope spread: that ratio moves by 3% on a clean carrier, and a wrong
+  lock showed the flag in 3 blocks of one burst.
+- Stricter bars against noisy false locks (spread scaled by the square root
+  of the rate, offsets of 1/32 to 1/4 and gains of 1.5 to 6): at best 0 of 24
+  failed at 14 dB and 12 of 30 at 12 dB at 0.5 Mb/s, but 11 to 32 of 32 runs
+  at 6 dB lost the flag and up to 14 of 32 fades did not regain it.
+- The phase loop not widened with noise: 4 of 64 runs at 6 dB failed instead
+  of 2.
+
+What failed or was not checked
+------------------------------
+
+- 24 of 320 noise-free bursts at 0.5 Mb/s fail the 1,000-bit count, because
+  their first search picks a wrong timing (mostly at 8.9 and 10 kHz, where the
+  fast discriminator loop overshoots) and the restart costs 14 blocks. At
+  0.5 Mb/s a block holds 41 bits, so four flagged records must begin by
+  block 13 to leave 1,000 bits after 256 in a 44-block burst. None of them
+  had a wrong bit under the flag.
+- One 6 dB burst of 32 at 1.5 Mb/s locks 68 kHz off, because its
+  discriminator loop wanders before the search, and its flag drops in 19
+  blocks after block 40.
+- Acquisition with noise and large offsets is worse than before (table
+  above), and a false lock at 12 dB or below keeps its flag.
+- The checks that are being ported into ``model/tests/test_multih_correlative.cpp``
+  on another branch had no commits when this record was written, so they were
+  not run. Our reading of the limits is in the tool.
+- The 0.5 Mb/s 14 dB check of ``test_multih_correlative`` from block 40 now
+  runs 170 blocks. With 150 it counted 4,506 bits against the 5,000 it
+  requires, so it could not pass for any detector. With the new noise
+  realization it passes.
+- Not run: a bit-rate error, ramps above 20 kHz/s, fades other than 70 dB for
+  300 us, amplitudes other than 200, 482 and 5,000 LSB, the chain model and
+  the RTL. The presence, quality and envelope arithmetic is counted from the
+  model and not synthesized. The stamps stay within 167 ns with 8 ns to spare.
