@@ -511,8 +511,10 @@ Sums and four-way choices per symbol        64 and 16 per trellis  256 and 64, a
 Other products per symbol in acquisition    none                   32 scaling, 64 turning by
                                                                    six-bit cosines, 136
                                                                    branch and quadrature
-Products per symbol for the lock flag       2 (presence vote)      4 (presence vote 2,
-                                                                   quality test 2)
+Products per symbol for the lock flag       2 (presence vote)      3 (presence vote 2,
+                                                                   quality test 1), and 1
+                                                                   for the noise class once
+                                                                   an acquisition
 Context words                               53                     128
 ==========================================  =====================  ==========================
 

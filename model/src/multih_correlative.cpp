@@ -315,11 +315,11 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
 
   const int shift = std::max(0, msb(s.amplitude) - 8);
   const bool parity = s.parity;
-  // Noise is judged once, at the search start, from the envelope spread:
-  // above 1/16 of its mean is noisy, and above 0.31 of it once scaled by the
-  // square root of the rate is very noisy (below about 11 dB). Short windows pick
-  // wrong timings at 14 dB, a clean carrier must lock within 13 blocks at
-  // 0.5 Mb/s, and one at 6 dB within 30.
+  // Noise is judged once, at the search start, from the envelope spread.
+  // Above 1/16 of its mean is noisy, and above 0.31 of it once multiplied by
+  // the square root of the scale is very noisy (below about 11 dB). Short
+  // windows pick wrong timings at 14 dB, but a clean carrier must lock within
+  // 13 blocks at 0.5 Mb/s and one at 6 dB within 30.
   if (!s.locked && s.lock_count == Schedule(scale_, 0).search_start) {
     const std::int64_t scaled = (static_cast<std::int64_t>(s.spread) * kRootScale[(scale_ - 1) & 3]) >> 6;
     s.noise = 16 * s.spread <= s.envelope ? 0 : 256 * scaled > 80 * static_cast<std::int64_t>(s.envelope) ? 2 : 1;
