@@ -64,6 +64,7 @@ constexpr unsigned kLockCountMax = kCorrelativeLockCountMax;
 constexpr std::int32_t kSixth = 715827883;   // 2^32 / 6
 constexpr std::int32_t kUnheldResidual = 128;
 constexpr std::int32_t kOffsetWait = 64 << 8;
+constexpr unsigned kSettled = kCorrelativeDelay + 8;   // symbols after the hand-over
 constexpr std::int32_t kOffsetWaitNoisy = 16 << 8;
 constexpr std::int64_t kRootScale[4] = {64, 91, 111, 128};   // 64 sqrt(scale)
 // The search waits while the mean normalized discriminator output is above
@@ -244,6 +245,12 @@ void MultihCorrelativeDemodulator::begin(const MultihDescriptor& descriptor, con
   sample_ = 0;
   bits_.clear();
   have_first_ = false;
+
+  // The record flag waits until the main trellis released its first
+  // decisions before the block began, so a flagged record never holds the
+  // hand-over's zeros and unsettled decisions
+  const Schedule plan(scale_, state_.noise);
+  settled_ = state_.locked && state_.lock_count >= plan.lock_end + kSettled;
 }
 
 // The first bit of a symbol lies a quarter symbol before its pulse centre,
@@ -754,7 +761,7 @@ void MultihCorrelativeDemodulator::end(MultihContext& context, std::vector<std::
   record.clear();
   record.push_back(0xAull << 32 | static_cast<std::uint64_t>(descriptor_.chan & 31) << 27 | (count & 1023) << 17 |
                    (descriptor_.gap ? 1ull : 0) << 16 | (descriptor_.late ? 1ull : 0) << 15 |
-                   (s.locked && s.present && s.good ? 1ull : 0) << 14 | (descriptor_.first ? 1ull : 0) << 13);
+                   (s.locked && s.present && s.good && settled_ ? 1ull : 0) << 14 | (descriptor_.first ? 1ull : 0) << 13);
   record.push_back(0xBull << 32 | (first_time & 0xFFFFFFFFull));
   record.push_back(0xCull << 32 | ((first_time >> 32) & 0xFFFF) << 16);
   for (std::size_t k = 0; k < bits_.size(); k += 32) {

@@ -178,10 +178,27 @@ Outcome transmitted(double rate, double offset, double amplitude, unsigned seed,
       }
     }
   }
+  // Flagged records anywhere in the burst that hold a wrong bit, aligned
+  // on the end of the burst
+  long flagged_wrong = 0;
+  long end_offset = 0;
+  if (align(r, static_cast<long>(r.got.size()) - 300, 200, end_offset) == 0) {
+    for (std::size_t k = 0; k < r.locked.size(); k++) {
+      if (!r.locked[k]) continue;
+      const long end = k + 1 < r.locked.size() ? r.first_index[k + 1] : static_cast<long>(r.got.size());
+      bool bad = false;
+      for (long j = r.first_index[k]; j < end; j++) {
+        const long t = j + end_offset;
+        bad = bad || t < 0 || t >= static_cast<long>(r.sent.size()) ||
+              r.got[static_cast<std::size_t>(j)] != r.sent[static_cast<std::size_t>(t)];
+      }
+      flagged_wrong += bad;
+    }
+  }
   Outcome o;
-  o.pass = acquisition >= 0 && wrong == 0 && checked >= 1000;
-  std::snprintf(text, sizeof text, "transmitted %.1f %+5.1f kHz %3.0f LSB seed %2u: acquisition block %3ld checked %5ld wrong %5ld (block %ld)",
-                rate / 1e6, offset / 1e3, amplitude, seed, acquisition, checked, wrong, first_wrong);
+  o.pass = acquisition >= 0 && wrong == 0 && checked >= 1000 && flagged_wrong == 0;
+  std::snprintf(text, sizeof text, "transmitted %.1f %+5.1f kHz %3.0f LSB seed %2u: acquisition block %3ld checked %5ld wrong %5ld (block %ld), flagged records with a wrong bit %ld",
+                rate / 1e6, offset / 1e3, amplitude, seed, acquisition, checked, wrong, first_wrong, flagged_wrong);
   o.line = text;
   return o;
 }

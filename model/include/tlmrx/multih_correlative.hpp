@@ -116,6 +116,7 @@ class MultihCorrelativeDemodulator {
   unsigned sample_ = 0;
   std::vector<bool> bits_;
   bool have_first_ = false;
+  bool settled_ = false;
   std::uint64_t first_position_ = 0;
   unsigned first_sample_ = 0;
   std::uint32_t events_ = 0;
