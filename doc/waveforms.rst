@@ -368,7 +368,10 @@ Lock flag
 
 The record's lock flag is set when the main trellis runs (``locked``), a
 carrier is present and the decisions pass a quality test, all taken at the end
-of the block. It never shows a wrong lock on a clean carrier, and it stays set
+of the block, and when the hand-over was at least 19 symbols before the
+block began. The last condition keeps the zeros and first decisions that the
+main trellis releases in the 11 symbols after the hand-over out of every
+flagged record. It never shows a wrong lock on a clean carrier, and it stays set
 through noise down to 6 dB.
 
 Presence is the engine's rule on other units. At every symbol event the

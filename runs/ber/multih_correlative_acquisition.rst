@@ -9,8 +9,8 @@ it was set on noise alone, it stayed set on a wrong lock and through a fade,
 and nothing was decoded within the 44 blocks of a burst. An all-zero input
 also divided by zero in the amplitude and power reciprocals.
 
-We replaced the schedule and the flag in commits 2ce9948, 8e04749 and
-119514d. The main trellis, its projections and the differential branch are
+We replaced the schedule and the flag in commits 2ce9948, 8e04749, 119514d
+and f3dd0d9. The main trellis, its projections and the differential branch are
 unchanged. A clean carrier is searched in windows of 12 symbols times the
 rate scale and handed over after 240 symbols times the scale (11.7 blocks at
 every rate). The differential frequency loop runs at twice its gain after the
@@ -23,8 +23,10 @@ offset. The flag is lock, carrier presence (the engine's vote) and a quality
 test that holds the share of unconfirmed closes against a bar that grows with
 the envelope spread. A clean carrier has almost no spread whether its lock is
 right or wrong, so a wrong lock there never shows the flag and is restarted
-after 64 symbols times the scale. The loops coast without a carrier, so a
-fade keeps the lock. ``doc/waveforms.rst`` (Acquisition, Lock flag) describes
+after 64 symbols times the scale. The flag also waits until the hand-over is
+19 symbols old at the start of the block, so a flagged record never holds the
+zeros and first decisions released just after it. The loops coast without a
+carrier, so a fade keeps the lock. ``doc/waveforms.rst`` (Acquisition, Lock flag) describes
 the design and the context words it uses.
 
 Checks
@@ -32,10 +34,15 @@ Checks
 
 ``model/tools/multih_lock_checks.cpp`` runs each limit over many seeds, and
 ``runs/ber/multih_correlative_checks.sh`` writes its misses and counts to
-``multih_correlative_checks.txt`` (119514d, 15 s on 3 cores). The noise-free
+``multih_correlative_checks.txt`` (f3dd0d9, 15 s on 3 cores). The noise-free
 check follows ``test_transmitted`` of ``model/tests/test_multih.cpp``: random
 carrier phase and timing over two symbols, offsets of -10, -4.4, +2.3, +8.9
-and +10 kHz, 200 and 482 LSB, 44 blocks, and at least 1,000 bits checked.
+and +10 kHz, 200 and 482 LSB, 44 blocks, and at least 1,000 bits checked. It
+also counts flagged records that hold a wrong bit anywhere in the burst,
+aligned on its end, which is the stricter reading of the rule that a flag is
+never set while bits are wrong. At 119514d 163 of the 320 bursts at 0.5 Mb/s
+had such a record, always the first one, within the 256 bits that acquisition
+allows, and f3dd0d9 removed them.
 The figures before come from the same tool built against the model of main
 (f61e097) with its trace columns removed, on 8 seeds (not committed), where
 every check but the 150-block ramp fails, so each is seen to fail once. Some
@@ -50,23 +57,23 @@ lines of the report::
     64 runs, 0 failed
 
 =====================================  =============================  =============================
-Check (limit)                          f61e097                        119514d
+Check (limit)                          f61e097                        f3dd0d9
 =====================================  =============================  =============================
-Noise-free 0.5 to 1.5 Mb/s, within     240 of 240 fail, no four       0 wrong bits while flagged in
-10 kHz: no wrong bit while flagged     flagged records within 44      960 bursts; 24 of 320 at
+Noise-free 0.5 to 1.5 Mb/s, within     240 of 240 fail, no four       no flagged record with a wrong
+10 kHz: no wrong bit while flagged     flagged records within 44      bit in 960 bursts; 24 of 320 at
 from 256 bits after acquisition,       blocks                         0.5 Mb/s check fewer than
 1,000 bits checked                                                    1,000 bits (22 acquire after
                                                                       a restart, at block 25 to 28)
-6 dB, 10 kHz: flag by block 30, kept   16 of 16 fail (first flag 74)  31 of 32 (first flag by 28;
+6 dB, 10 kHz: flag by block 30, kept   16 of 16 fail (first flag 74)  31 of 32 (first flag by 30;
 from block 40                                                         one clears 19 blocks)
 Noise alone, 1,000 blocks, four rates  32 of 32 fail (904 to 926      64 of 64, no block flagged
                                        blocks flagged)
 70 dB fade of 300 us at 12 dB          16 of 16 fail                  32 of 32, back after 1 block
 Input stops: clear in that block       division by zero               32 of 32
 100 kHz and 20 kHz/s, 150 blocks:      24 of 24 (lock at block 74)    48 of 48, lock by block 12
-locked for good by block 100, no                                      (1.5), 42 (1.0) and 35
+locked for good by block 100, no                                      (1.5), 42 (1.0) and 36
 error after                                                           (0.5 Mb/s)
-14 dB, 10 kHz: BER after block 40      16 of 16 fail (0.46 to 0.49)  32 of 32 below 1e-3
+14 dB, 10 kHz: BER after block 40      16 of 16 fail (0.46 to 0.49)   32 of 32 below 1e-3
 below 1e-3 (200 blocks)
 First-bit stamps after acquisition     24 of 24 fail (no acquisition  48 of 48, worst 159 ns
 within 167 ns                          within 60 blocks)
@@ -74,7 +81,8 @@ within 167 ns                          within 60 blocks)
 =====================================  =============================  =============================
 
 Tracking loss, from lock with ideal start (``ber_multih --correlative --ideal
---from-lock``, 2.06 million bits a point, 3 threads): 312 errors at 10 dB and
+--from-lock``, 2.06 million bits a point, 3 threads, at 119514d, whose
+decisions f3dd0d9 leaves unchanged): 312 errors at 10 dB and
 1.5 Mb/s before and 303 after, 517 and 516 at 0.5 Mb/s, none at 12 dB either
 way. The tracking rows of ``multih_detector.rst`` therefore stand.
 
@@ -153,4 +161,5 @@ What failed or was not checked
 - Not run: a bit-rate error, ramps above 20 kHz/s, fades other than 70 dB for
   300 us, amplitudes other than 200, 482 and 5,000 LSB, the chain model and
   the RTL. The presence, quality and envelope arithmetic is counted from the
-  model and not synthesized. The stamps stay within 167 ns with 8 ns to spare.
+  model and not synthesized. The stamps stay within 167 ns with 8 ns to
+  spare, and the 6 dB flag comes by block 30 with no block to spare.
