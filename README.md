@@ -154,9 +154,9 @@ with its cause.
    phase, on pair correlations, as the correlative model does. A 64-state correlative detector
    in the model comes within 0.29 dB of the reference at 1e-5 with ideal sync
    and 0.48 and 0.59 dB with loops, and acquires 60 of 60 noise-free random
-   starts (`runs/ber/multih_detector.rst`). At 119514d its record flag
+   starts (`runs/ber/multih_detector.rst`). At f3dd0d9 its record flag
    (lock, carrier presence and a decision-quality test) meets the engine's
-   lock-flag limits in the model, with no wrong bit under the flag in 960
+   lock-flag limits in the model, with no flagged record holding a wrong bit in 960
    noise-free bursts, but 24 of 320 bursts at 0.5 Mb/s acquire only after a
    restart, and with noise and large offsets it locks falsely more often than
    its former 75-block schedule (`runs/ber/multih_correlative_acquisition.rst`).
