@@ -310,8 +310,8 @@ envelope spread (see Lock flag below). Above 1/16 of the mean the carrier is
 noisy, and above 0.31 of the mean, once the spread is multiplied by the
 square root of s, it is very noisy (below about 11 dB). A noisy carrier gets
 longer search windows and a last stretch at a lower differential gain, and is
-handed over after 720 s symbols (35.2 blocks), a very noisy one after 576 s
-(28.1 blocks), so that a carrier at 6 dB still shows its flag by block 30.
+handed over after 720 s symbols (35.2 blocks), a very noisy one after 528 s
+(25.8 blocks), so that a carrier at 6 dB can still show its flag by block 30.
 The periods of the wider phase loop after the hand-over are not scaled.
 
 =======================  ===================  ===================  ==========================  ===============================
@@ -320,14 +320,14 @@ Clean                    Noisy                Very noisy           Frequency    
 0 to 32 s                0 to 32 s            0 to 32 s            discriminator loop,         free running, zeros released
                                                                    code + 2
 32 s to 48 s             32 s to 48 s         32 s to 48 s         discriminator loop          free running, zeros released
-48 s to 192 s            48 s to 624 s        48 s to 480 s        discriminator loop,         search (windows of 12 s, 48 s
-                                                                   differential loop           and 36 s, the first third left
-                                                                                               out)
-192 s to 240 s           624 s to 672 s       480 s to 528 s       differential loop,          walk to the winner, then
+48 s to 192 s            48 s to 624 s        48 s to 432 s        discriminator loop,         search (windows of 12 s, 48 s
+                                                                   differential loop           and 32 s, about the first
+                                                                                               third left out)
+192 s to 240 s           624 s to 672 s       432 s to 480 s       differential loop,          walk to the winner, then
                                                                    code + 1                    differential (proportional)
-                         672 s to 720 s       528 s to 576 s       differential loop,          differential (proportional)
+                         672 s to 720 s       480 s to 528 s       differential loop,          differential (proportional)
                                                                    code - 1
-hand-over H = 240 s      H = 720 s            H = 576 s            phase loop, codes + 4       main trellis, its timing loop
+hand-over H = 240 s      H = 720 s            H = 528 s            phase loop, codes + 4       main trellis, its timing loop
 to H + 768                                                                                     from H + 64
 H + 768 to H + 1,536                                                phase loop, codes + 2       main trellis and timing loop
 after H + 1,536                                                    phase loop                  main trellis and timing loop

@@ -48,8 +48,8 @@ struct Schedule {
   Schedule(unsigned scale, unsigned noise)
       : fast(32 * scale),
         search_start(48 * scale),
-        window((noise == 0 ? 12 : noise == 1 ? 48 : 36) * scale),
-        settle((noise == 0 ? 4 : noise == 1 ? 16 : 12) * scale),
+        window((noise == 0 ? 12 : noise == 1 ? 48 : 32) * scale),
+        settle((noise == 0 ? 4 : noise == 1 ? 16 : 11) * scale),
         search_end(search_start + kHypotheses * window),
         gear_down(search_end + 48 * scale),
         lock_end(gear_down + (noise == 0 ? 0 : 48) * scale),

@@ -64,15 +64,16 @@ bool from_lock = false;
 
 // Noisy burst through the model in blocks of 256 samples
 Run run(double bit_rate, double offset, double ebn0_db, int blocks, unsigned seed, int gap_block = -1,
-        double doppler = 0.0, const std::vector<FadePoint>& fade = {}, double timing = 0.37) {
+        double doppler = 0.0, const std::vector<FadePoint>& fade = {}, double timing = 0.37, double amplitude = 5000.0,
+        double phase = 1.0) {
   Run r;
   std::mt19937_64 generator(seed);
   r.sent.resize(static_cast<std::size_t>(bit_rate / kSampleRate * 256 * blocks) + 64);
   for (auto& b : r.sent) b = generator() & 1;
   Impairments imp;
-  imp.amplitude = 5000.0;
+  imp.amplitude = amplitude;
   imp.carrier_offset = offset;
-  imp.carrier_phase = from_lock ? 0.0 : 1.0;
+  imp.carrier_phase = from_lock ? 0.0 : phase;
   imp.timing_offset = (from_lock ? 14.0 : timing) / bit_rate;
   imp.doppler_rate = doppler;
   imp.fade = fade;
@@ -451,6 +452,89 @@ void test_acquisition_statistics(double bit_rate, int starts) {
   check(passes == starts, name, passes, starts);
 }
 
+// Noise-free carriers within 10 kHz from random starts (phase, timing over
+// two symbols, 200 and 482 LSB), 44 blocks: acquisition at the first of four
+// flagged records, no wrong bit from 256 bits after it while the flag stays
+// set, at least 1,000 bits checked, and no flagged record with a wrong bit
+void test_transmitted_statistics(double bit_rate, int seeds) {
+  int passes = 0;
+  int runs = 0;
+  long worst_wrong = 0;
+  for (int k = 0; k < seeds; k++) {
+    for (const double offset : {-10e3, -4.4e3, 2.3e3, 8.9e3, 10e3}) {
+      for (const double amplitude : {200.0, 482.0}) {
+        std::mt19937_64 generator(9000 + static_cast<unsigned>(k));
+        std::uniform_real_distribution<double> unit(0.0, 1.0);
+        const double phase = 6.283185307179586 * unit(generator);
+        const double timing = 4.0 * unit(generator);
+        const unsigned seed = 9100 + static_cast<unsigned>(k);
+        const Run r = run(bit_rate, offset, 100.0, 44, seed, -1, 0.0, {}, timing, amplitude, phase);
+        long acquisition = -1;
+        for (std::size_t b = 0; b + 3 < r.locked.size() && acquisition < 0; b++) {
+          if (r.locked[b] && r.locked[b + 1] && r.locked[b + 2] && r.locked[b + 3]) acquisition = static_cast<long>(b);
+        }
+        long wrong = 0;
+        long checked = 0;
+        long offset_bits = 0;
+        const bool aligned = align(r, static_cast<long>(r.got.size()) - 300, 200, offset_bits) == 0;
+        if (acquisition >= 0 && aligned) {
+          const long from = r.first_index[static_cast<std::size_t>(acquisition)] + 256;
+          for (std::size_t b = static_cast<std::size_t>(acquisition); b < r.locked.size() && r.locked[b]; b++) {
+            const long end = b + 1 < r.locked.size() ? r.first_index[b + 1] : static_cast<long>(r.got.size());
+            for (long j = std::max(from, r.first_index[b]); j < end; j++) {
+              const long t = j + offset_bits;
+              wrong += t < 0 || t >= static_cast<long>(r.sent.size()) ||
+                       r.got[static_cast<std::size_t>(j)] != r.sent[static_cast<std::size_t>(t)];
+              checked++;
+            }
+          }
+        }
+        long flagged_wrong = 0;
+        for (std::size_t b = 0; aligned && b < r.locked.size(); b++) {
+          if (!r.locked[b]) continue;
+          const long end = b + 1 < r.locked.size() ? r.first_index[b + 1] : static_cast<long>(r.got.size());
+          for (long j = r.first_index[b]; j < end; j++) {
+            const long t = j + offset_bits;
+            if (t < 0 || t >= static_cast<long>(r.sent.size()) ||
+                r.got[static_cast<std::size_t>(j)] != r.sent[static_cast<std::size_t>(t)]) {
+              flagged_wrong++;
+              break;
+            }
+          }
+        }
+        worst_wrong = std::max(worst_wrong, wrong + flagged_wrong);
+        passes += acquisition >= 0 && aligned && wrong == 0 && flagged_wrong == 0 && checked >= 1000;
+        runs++;
+        delete r.modulator;
+      }
+    }
+  }
+  char name[96];
+  std::snprintf(name, sizeof name, "%.1f Mb/s no noise, random starts within 10 kHz passing", bit_rate / 1e6);
+  check(passes == runs, name, passes, runs);
+  std::snprintf(name, sizeof name, "%.1f Mb/s no noise: wrong bits and records under the flag", bit_rate / 1e6);
+  check(worst_wrong == 0, name, static_cast<double>(worst_wrong), 0);
+}
+
+// Carrier at 6 dB and 10 kHz: flag by block 30 and kept from block 40, over seeds
+void test_six_db_statistics(double bit_rate, int seeds) {
+  int passes = 0;
+  for (int k = 0; k < seeds; k++) {
+    const Run r = run(bit_rate, 10e3, 6.0, 100, 9300 + static_cast<unsigned>(k));
+    long first = -1;
+    long clear_after = 0;
+    for (std::size_t b = 0; b < r.locked.size(); b++) {
+      if (r.locked[b] && first < 0) first = static_cast<long>(b);
+      if (b >= 40 && !r.locked[b]) clear_after++;
+    }
+    passes += first >= 0 && first <= 30 && clear_after == 0;
+    delete r.modulator;
+  }
+  char name[96];
+  std::snprintf(name, sizeof name, "%.1f Mb/s 6 dB: flag by block 30 and kept from 40", bit_rate / 1e6);
+  check(passes == seeds, name, passes, seeds);
+}
+
 }  // namespace
 
 int main() {
@@ -477,6 +561,11 @@ int main() {
   test_acquisition_statistics(0.5e6, 20);
   test_acquisition_statistics(1.0e6, 20);
   test_acquisition_statistics(1.5e6, 20);
+  test_transmitted_statistics(0.5e6, 8);
+  test_transmitted_statistics(1.0e6, 8);
+  test_transmitted_statistics(1.5e6, 8);
+  test_six_db_statistics(1.5e6, 16);
+  test_six_db_statistics(0.5e6, 16);
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed == 0 ? 0 : 1;
 }

@@ -17,7 +17,7 @@ every rate). The differential frequency loop runs at twice its gain after the
 search, because a residual of a few hundred hertz at the hand-over lets the
 main trellis lock falsely with its decisions absorbing the phase. A noisy
 carrier, judged once from the envelope spread at the search start, gets
-windows of 48 (or 36 when very noisy) and a last stretch at half the gain.
+windows of 48 (or 32 when very noisy) and a last stretch at half the gain.
 The search waits while the mean normalized discriminator output shows a large
 offset. The flag is lock, carrier presence (the engine's vote) and a quality
 test that holds the share of unconfirmed closes against a bar that grows with
