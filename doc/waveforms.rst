@@ -449,7 +449,7 @@ Loops from lock, 0.5 Mb/s                   +0.84     +0.77     +0.59
 ==========================================  ========  ========  ========
 
 Acquisition was measured with ``runs/ber/multih_detector_acquisition.sh``
-at 119514d (60,000-bit bursts, random phase and timing, random offsets within
+at 95657a5 (60,000-bit bursts, random phase and timing, random offsets within
 100 kHz and ramps within 20 kHz/s). A run fails when its bits never align with
 the sent bits or when they have more than 1e-3 after bit 16,000. Without noise
 no run fails at any rate, and the model test passes 20 of 20 random starts
@@ -458,9 +458,9 @@ per rate.
 ===========  ==========  ==========  ==========
 Eb/N0        1.5 Mb/s    1.0 Mb/s    0.5 Mb/s
 ===========  ==========  ==========  ==========
-14 dB        0 of 48     1 of 48     6 of 51
-12 dB        0 of 48     1 of 48     31 of 75
-10 dB        19 of 60    35 of 78    129 of 138
+14 dB        0 of 48     1 of 48     5 of 51
+12 dB        3 of 48     3 of 48     28 of 72
+10 dB        37 of 78    43 of 84    139 of 150
 ===========  ==========  ==========  ==========
 
 The schedule before 2ce9948, which took about 75 blocks at every rate, failed

@@ -9,8 +9,8 @@ it was set on noise alone, it stayed set on a wrong lock and through a fade,
 and nothing was decoded within the 44 blocks of a burst. An all-zero input
 also divided by zero in the amplitude and power reciprocals.
 
-We replaced the schedule and the flag in commits 2ce9948, 8e04749, 119514d
-and f3dd0d9. The main trellis, its projections and the differential branch are
+We replaced the schedule and the flag in commits 2ce9948, 8e04749, 119514d,
+f3dd0d9 and 95657a5. The main trellis, its projections and the differential branch are
 unchanged. A clean carrier is searched in windows of 12 symbols times the
 rate scale and handed over after 240 symbols times the scale (11.7 blocks at
 every rate). The differential frequency loop runs at twice its gain after the
@@ -34,7 +34,7 @@ Checks
 
 ``model/tools/multih_lock_checks.cpp`` runs each limit over many seeds, and
 ``runs/ber/multih_correlative_checks.sh`` writes its misses and counts to
-``multih_correlative_checks.txt`` (f3dd0d9, 15 s on 3 cores). The noise-free
+``multih_correlative_checks.txt`` (95657a5, 15 s on 3 cores). The noise-free
 check follows ``test_transmitted`` of ``model/tests/test_multih.cpp``: random
 carrier phase and timing over two symbols, offsets of -10, -4.4, +2.3, +8.9
 and +10 kHz, 200 and 482 LSB, 44 blocks, and at least 1,000 bits checked. It
@@ -51,21 +51,21 @@ lines of the report::
     ## transmitted, 32 seeds
     960 runs, 24 failed
     ## six, 16 seeds
-    FAIL  6 dB 1.5 seed 74: first flag block  28, clear blocks after 40: 19
+    FAIL  6 dB 1.5 seed 82: first flag block  27, clear blocks after 40: 34
     32 runs, 1 failed
     ## noise, 16 seeds
     64 runs, 0 failed
 
 =====================================  =============================  =============================
-Check (limit)                          f61e097                        f3dd0d9
+Check (limit)                          f61e097                        95657a5
 =====================================  =============================  =============================
 Noise-free 0.5 to 1.5 Mb/s, within     240 of 240 fail, no four       no flagged record with a wrong
 10 kHz: no wrong bit while flagged     flagged records within 44      bit in 960 bursts; 24 of 320 at
 from 256 bits after acquisition,       blocks                         0.5 Mb/s check fewer than
 1,000 bits checked                                                    1,000 bits (22 acquire after
                                                                       a restart, at block 25 to 28)
-6 dB, 10 kHz: flag by block 30, kept   16 of 16 fail (first flag 74)  31 of 32 (first flag by 30;
-from block 40                                                         one clears 19 blocks)
+6 dB, 10 kHz: flag by block 30, kept   16 of 16 fail (first flag 74)  31 of 32 (first flag by 28;
+from block 40                                                         one clears 34 blocks)
 Noise alone, 1,000 blocks, four rates  32 of 32 fail (904 to 926      64 of 64, no block flagged
                                        blocks flagged)
 70 dB fade of 300 us at 12 dB          16 of 16 fail                  32 of 32, back after 1 block
@@ -77,12 +77,12 @@ error after                                                           (0.5 Mb/s)
 below 1e-3 (200 blocks)
 First-bit stamps after acquisition     24 of 24 fail (no acquisition  48 of 48, worst 159 ns
 within 167 ns                          within 60 blocks)
-``test_multih_correlative``            33 pass, 6 fail                39 pass
+``test_multih_correlative``            33 pass, 6 fail                45 pass, 2 fail (below)
 =====================================  =============================  =============================
 
 Tracking loss, from lock with ideal start (``ber_multih --correlative --ideal
---from-lock``, 2.06 million bits a point, 3 threads, at 119514d, whose
-decisions f3dd0d9 leaves unchanged): 312 errors at 10 dB and
+--from-lock``, 2.06 million bits a point, 3 threads, at 119514d; the later
+commits change nothing in tracking from lock): 312 errors at 10 dB and
 1.5 Mb/s before and 303 after, 517 and 516 at 0.5 Mb/s, none at 12 dB either
 way. The tracking rows of ``multih_detector.rst`` therefore stand.
 
@@ -93,10 +93,10 @@ Acquisition with noise and random offsets got worse. In the bursts of
 ===========  ======================  ======================  ======================
 Eb/N0        1.5 Mb/s                1.0 Mb/s                0.5 Mb/s
 ===========  ======================  ======================  ======================
-             81a5f69    119514d      81a5f69    119514d      81a5f69    119514d
-14 dB        0 of 48    0 of 48      0 of 48    1 of 48      3 of 48    6 of 51
-12 dB        0 of 48    0 of 48      0 of 48    1 of 48      10 of 51   31 of 75
-10 dB        3 of 48    19 of 60     3 of 48    35 of 78     80 of 93   129 of 138
+             81a5f69    95657a5      81a5f69    95657a5      81a5f69    95657a5
+14 dB        0 of 48    0 of 48      0 of 48    1 of 48      3 of 48    5 of 51
+12 dB        0 of 48    3 of 48      0 of 48    3 of 48      10 of 51   28 of 72
+10 dB        3 of 48    37 of 78     3 of 48    43 of 84     80 of 93   139 of 150
 ===========  ======================  ======================  ======================
 
 The failed runs we traced at 12 dB and 0.5 Mb/s are false locks of the main
@@ -140,20 +140,25 @@ All on uncommitted variants of the model, with the tool above.
 What failed or was not checked
 ------------------------------
 
-- 24 of 320 noise-free bursts at 0.5 Mb/s fail the 1,000-bit count, because
-  their first search picks a wrong timing (mostly at 8.9 and 10 kHz, where the
-  fast discriminator loop overshoots) and the restart costs 14 blocks. At
+- 24 of 320 noise-free bursts at 0.5 Mb/s in the tool, and 16 of 80 in the
+  model test's seeds, fail the 1,000-bit count, because their first search
+  picks a wrong timing (mostly at 8.9 and 10 kHz, where the fast
+  discriminator loop overshoots) and the restart costs 14 blocks. At
   0.5 Mb/s a block holds 41 bits, so four flagged records must begin by
   block 13 to leave 1,000 bits after 256 in a 44-block burst. None of them
   had a wrong bit under the flag.
-- One 6 dB burst of 32 at 1.5 Mb/s locks 68 kHz off, because its
-  discriminator loop wanders before the search, and its flag drops in 19
-  blocks after block 40.
+- One 6 dB burst of 32 at 1.5 Mb/s locks 67 kHz off, because its
+  discriminator loop wanders before the search, restarts at block 68 and has
+  no flag in 34 blocks after block 40. In the model test's own seeds 1 of 16
+  at 0.5 Mb/s sets its flag at block 31, after the 25.8 blocks of the very
+  noisy schedule, the 19 symbols of settling and the quality test. Windows of
+  32 symbols instead of 36 (95657a5) brought that from 2 of 16 to 1, and left
+  more failed acquisition runs at 10 dB (37 of 78 at 1.5 Mb/s against 19 of
+  60).
 - Acquisition with noise and large offsets is worse than before (table
   above), and a false lock at 12 dB or below keeps its flag.
-- The checks that are being ported into ``model/tests/test_multih_correlative.cpp``
-  on another branch had no commits when this record was written, so they were
-  not run. Our reading of the limits is in the tool.
+- The model test lists both misses in ``tests/known_failures.txt``. Our
+  reading of the limits is that of the tool and of those statistics checks.
 - The 0.5 Mb/s 14 dB check of ``test_multih_correlative`` from block 40 now
   runs 170 blocks. With 150 it counted 4,506 bits against the 5,000 it
   requires, so it could not pass for any detector. With the new noise
@@ -162,4 +167,4 @@ What failed or was not checked
   300 us, amplitudes other than 200, 482 and 5,000 LSB, the chain model and
   the RTL. The presence, quality and envelope arithmetic is counted from the
   model and not synthesized. The stamps stay within 167 ns with 8 ns to
-  spare, and the 6 dB flag comes by block 30 with no block to spare.
+  spare, and the 6 dB flag comes by block 28 in the 32 runs of the tool.

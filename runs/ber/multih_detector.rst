@@ -11,7 +11,7 @@ green, and with its loops tracking from lock at 1.5 Mb/s in red and 0.5 Mb/s
 in blue. The acquisition figures below were made by
 ``runs/ber/multih_detector_acquisition.sh`` at commit 81a5f69 with 3 threads
 in 2.7 minutes. ``multih_detector_acquisition.txt`` now holds those of the
-short schedule at 119514d (``multih_correlative_acquisition.rst``).
+short schedule at 95657a5 (``multih_correlative_acquisition.rst``).
 
 The present engine detector (16 phase states, centre third of the pulse)
 loses 2.7 dB at 1e-3 with ideal synchronization, about 4 dB with its loops,
@@ -103,7 +103,8 @@ the loss figures above, which start from lock.
 
 At 81a5f69 the test as a whole failed: six of its checks judge blocks 40 to
 100 of a burst, before the 75 blocks of the acquisition were over. From
-8e04749, with the short schedule, it passes.
+8e04749, with the short schedule, those checks pass, and the statistics
+checks added at 95657a5 are listed in ``tests/known_failures.txt``.
 
 Attempts
 --------
