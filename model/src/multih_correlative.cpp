@@ -35,29 +35,44 @@ constexpr std::uint32_t kSurvivorMask = 0xFFFFF;
 // symbol apart, which spans two symbols and so both index sequences. From
 // search_end it steers frequency and timing alone, and at lock_end the main
 // trellis takes over with the phase loop four times wider until wide_end and
-// twice until medium_end, and its timing loop from wide_end.
+// twice until medium_end, and its timing loop from timing_start. A noisy
+// carrier gets longer windows and a last stretch at a lower differential
+// gain (gear_down to lock_end).
 constexpr unsigned kHypotheses = 12;
 
 struct Schedule {
-  unsigned fast, search_start, window, settle, search_end, gear_down, lock_end, wide_end, medium_end;
+  unsigned fast, search_start, window, settle, search_end, gear_down, lock_end, timing_start, wide_end, medium_end, restart;
   std::int64_t mean_share;   // 2^20 / (16 (window - settle))
 
-  explicit Schedule(unsigned scale)
-      : fast(256 * scale),
-        search_start(512 * scale),
-        window(64 * scale),
-        settle(16 * scale),
+  // noise 0 is a clean carrier, 1 a noisy and 2 a very noisy one
+  Schedule(unsigned scale, unsigned noise)
+      : fast(32 * scale),
+        search_start(48 * scale),
+        window((noise == 0 ? 12 : noise == 1 ? 48 : 32) * scale),
+        settle((noise == 0 ? 4 : noise == 1 ? 16 : 11) * scale),
         search_end(search_start + kHypotheses * window),
-        gear_down(search_end + 128 * scale),
-        lock_end(search_end + 256 * scale),
+        gear_down(search_end + 48 * scale),
+        lock_end(gear_down + (noise == 0 ? 0 : 48) * scale),
+        timing_start(lock_end + 64),
         wide_end(lock_end + 768),
         medium_end(lock_end + 1536),
-        mean_share(1365 / scale) {}
+        restart(64 * scale),
+        mean_share((1 << 20) / (16 * (window - settle))) {}
 };
 
 constexpr unsigned kLockCountMax = kCorrelativeLockCountMax;
 constexpr std::int32_t kSixth = 715827883;   // 2^32 / 6
 constexpr std::int32_t kUnheldResidual = 128;
+constexpr std::int32_t kOffsetWait = 64 << 8;
+constexpr unsigned kSettled = kCorrelativeDelay + 8;   // symbols after the hand-over
+constexpr std::int32_t kOffsetWaitNoisy = 16 << 8;
+constexpr std::int64_t kRootScale[4] = {64, 91, 111, 128};   // 64 sqrt(scale)
+// The search waits while the mean normalized discriminator output is above
+// 64, about 60 kHz at 0.5 Mb/s, or above 16 with noise
+bool waits(const MultihCorrelativeState& s) {
+  const bool noisy = 16 * s.spread > s.envelope;
+  return magnitude(s.offset_level) >= (noisy ? kOffsetWaitNoisy : kOffsetWait);
+}
 
 int increment(bool parity, int code) { return MultihDemodulator::increment(parity, code); }
 
@@ -109,10 +124,16 @@ MultihContext MultihCorrelativeState::pack() const {
            static_cast<std::uint64_t>(held_valid ? 1 : 0) << 31;
   c[109] = (static_cast<std::uint64_t>(held_quadrature[2]) & m12) | (static_cast<std::uint64_t>(held_quadrature[3]) & m12) << 12;
   const std::uint64_t m9 = (1u << 9) - 1;
+  c[126] = (presence & m9) | (present ? 1ull : 0) << 9 | static_cast<std::uint64_t>(miss & m9) << 10 |
+           (good ? 1ull : 0) << 19 | static_cast<std::uint64_t>(poor & 1023u) << 20 |
+           static_cast<std::uint64_t>(noise & 3u) << 30;
+  c[127] = (envelope & 0x3FFFF) | static_cast<std::uint64_t>(spread & 0x3FFFF) << 18;
   for (int k = 0; k < kCorrelativePatterns; k++) {
     c[110 + k] = (static_cast<std::uint64_t>(previous_correlation[2 * k]) & m9) |
                  (static_cast<std::uint64_t>(previous_correlation[2 * k + 1]) & m9) << 9;
   }
+  c[110] |= (static_cast<std::uint64_t>(offset_level) & 0xFFFFFF) >> 12 << 18;
+  c[111] |= (static_cast<std::uint64_t>(offset_level) & 0xFFF) << 18;
   return c;
 }
 
@@ -140,6 +161,14 @@ MultihCorrelativeState MultihCorrelativeState::unpack(const MultihContext& c) {
   s.walk = (c[41] >> 8) & 15;
   s.search_best = (c[41] >> 12) & 15;
   s.lock_count = (c[41] >> 17) & 16383;
+  s.presence = c[126] & 511;
+  s.present = (c[126] >> 9) & 1;
+  s.miss = (c[126] >> 10) & 511;
+  s.good = (c[126] >> 19) & 1;
+  s.poor = (c[126] >> 20) & 1023;
+  s.noise = (c[126] >> 30) & 3;
+  s.envelope = c[127] & 0x3FFFF;
+  s.spread = (c[127] >> 18) & 0x3FFFF;
   s.residual = static_cast<std::int32_t>(c[42] & 0xFFFFFF);
   s.residual_least = static_cast<std::int32_t>(c[43] & 0xFFFFFF);
   s.residual_sum = static_cast<std::int32_t>(wrap(static_cast<std::int64_t>((c[42] >> 24 << 6) | ((c[43] >> 24) & 0x3F)), 18));
@@ -165,6 +194,7 @@ MultihCorrelativeState MultihCorrelativeState::unpack(const MultihContext& c) {
     s.previous_correlation[2 * k] = static_cast<std::int32_t>(wrap(static_cast<std::int64_t>(c[110 + k]), 9));
     s.previous_correlation[2 * k + 1] = static_cast<std::int32_t>(wrap(static_cast<std::int64_t>(c[110 + k] >> 9), 9));
   }
+  s.offset_level = static_cast<std::int32_t>(wrap(static_cast<std::int64_t>(((c[110] >> 18) & 0xFFF) << 12 | ((c[111] >> 18) & 0xFFF)), 24));
   return s;
 }
 
@@ -215,6 +245,12 @@ void MultihCorrelativeDemodulator::begin(const MultihDescriptor& descriptor, con
   sample_ = 0;
   bits_.clear();
   have_first_ = false;
+
+  // The record flag waits until the main trellis released its first
+  // decisions before the block began, so a flagged record never holds the
+  // hand-over's zeros and unsettled decisions
+  const Schedule plan(scale_, state_.noise);
+  settled_ = state_.locked && state_.lock_count >= plan.lock_end + kSettled;
 }
 
 // The first bit of a symbol lies a quarter symbol before its pulse centre,
@@ -286,7 +322,16 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
 
   const int shift = std::max(0, msb(s.amplitude) - 8);
   const bool parity = s.parity;
-  const Schedule plan(scale_);
+  // Noise is judged once, at the search start, from the envelope spread.
+  // Above 1/16 of its mean is noisy, and above 0.31 of it once multiplied by
+  // the square root of the scale is very noisy (below about 11 dB). Short
+  // windows pick wrong timings at 14 dB, but a clean carrier must lock within
+  // 13 blocks at 0.5 Mb/s and one at 6 dB within 30.
+  if (!s.locked && s.lock_count == Schedule(scale_, 0).search_start) {
+    const std::int64_t scaled = (static_cast<std::int64_t>(s.spread) * kRootScale[(scale_ - 1) & 3]) >> 6;
+    s.noise = 16 * s.spread <= s.envelope ? 0 : 256 * scaled > 80 * static_cast<std::int64_t>(s.envelope) ? 2 : 1;
+  }
+  const Schedule plan(scale_, s.noise);
   const bool tracking = s.locked;
   const bool differential = !tracking && s.lock_count >= plan.search_start;
   const bool searching = differential && s.lock_count < plan.search_end;
@@ -306,8 +351,10 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   const bool confirmed = s.held_valid && s.pending > 1 && static_cast<unsigned>(entry_phase) == s.held_phase &&
                          static_cast<unsigned>(older) == s.held_symbol;
   const std::int32_t quadrature = confirmed ? s.held_quadrature[previous] : 0;
-  std::int32_t phase_error = tracking ? quadrature : 0;
-  std::int32_t timing_error = tracking && s.lock_count >= plan.wide_end ? (older + previous - 3) * quadrature : 0;
+  // Without a carrier the loops coast, so a fade leaves the lock in place
+  const bool steer = tracking && s.present;
+  std::int32_t phase_error = steer ? quadrature : 0;
+  std::int32_t timing_error = steer && s.lock_count >= plan.timing_start ? (older + previous - 3) * quadrature : 0;
   std::int32_t frequency_error = 0;
 
   // Branches leaving the best state
@@ -330,7 +377,7 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   // reciprocal of the amplitude, because a power-of-two scale would step the
   // loop gain by four.
   const int top = std::max(4, msb(s.amplitude));
-  const std::int32_t reciprocal = (1024 / static_cast<std::int32_t>(s.amplitude >> (top - 4)) + 1) >> 1;
+  const std::int32_t reciprocal = (1024 / std::max<std::int32_t>(16, static_cast<std::int32_t>(s.amplitude >> (top - 4))) + 1) >> 1;
   std::array<std::int32_t, 2 * kCorrelativePatterns> scaled{};
   for (int k = 0; k < 2 * kCorrelativePatterns; k++) {
     scaled[k] = saturate((static_cast<std::int64_t>(z[k]) * reciprocal) >> (top - 3), 10);
@@ -421,8 +468,42 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   for (int k = 0; k < 2 * kCorrelativePatterns; k++) s.previous_correlation[k] = saturate(scaled[k] >> 1, 9);
 
   const std::int64_t raw = static_cast<std::int64_t>(magnitude(z[2 * pattern])) + magnitude(z[2 * pattern + 1]);
+  const int amplitude_shift = s.lock_count < plan.fast ? 2 : 5;
   s.amplitude = static_cast<std::uint32_t>(
-      (static_cast<std::int64_t>(s.amplitude) + ((raw - static_cast<std::int64_t>(s.amplitude)) >> 5)) & ((1 << 24) - 1));
+      (static_cast<std::int64_t>(s.amplitude) + ((raw - static_cast<std::int64_t>(s.amplitude)) >> amplitude_shift)) &
+      ((1 << 24) - 1));
+
+  // Carrier presence. A symbol votes for a carrier when its decided
+  // correlation per sample stands above the sample power by more than
+  // 3/8 + 3/2 rate / 2^32 (1/2 at 0.5 Mb/s, 3/4 at 1.5 Mb/s), because noise
+  // alone gives a ratio that falls with the square root of the samples per
+  // symbol.
+  const std::int64_t carrier = 16 * raw * static_cast<std::int64_t>(descriptor_.rate >> 15);
+  const std::int64_t level = static_cast<std::int64_t>(s.power);
+  const bool vote = carrier > level * (6 * (1ll << 17) + 24 * static_cast<std::int64_t>(descriptor_.rate >> 15));
+  s.presence = static_cast<unsigned>(static_cast<int>(s.presence) + (((vote ? 256 : 0) - static_cast<int>(s.presence)) >> 4)) & 511;
+  s.present = s.present ? s.presence >= 96 : s.presence >= 160;
+
+  // Decision quality. The share of closes that the best path does not
+  // confirm (miss, 0 to 256) must stay below 12/256 plus three times the
+  // spread of the envelope above 1/32 of its mean. A clean carrier keeps
+  // the spread near 1/100 whether its lock is right or wrong, so there a
+  // wrong timing, index or phase path (a fifth or more unconfirmed) never
+  // shows the flag, while noise raises both the misses and the spread.
+  if (tracking) {
+    s.miss = static_cast<unsigned>(static_cast<int>(s.miss) + (((confirmed ? 0 : 256) - static_cast<int>(s.miss)) >> 5)) & 511;
+    const std::int64_t mean = s.envelope;
+    const std::int64_t allowed = 768 * std::max<std::int64_t>(0, static_cast<std::int64_t>(s.spread) - (mean >> 5));
+    const std::int64_t missed = static_cast<std::int64_t>(s.miss) * mean;
+    const bool pass = missed <= 12 * mean + allowed;
+    const bool hold = missed <= 32 * mean + allowed;
+    s.good = s.good ? hold : pass;
+    s.poor = s.present && !hold ? std::min(s.poor + 1, 1023u) : 0;
+  } else {
+    s.miss = 32;
+    s.good = false;
+    s.poor = 0;
+  }
 
   // Release. Before the differential trellis runs, zeros hold the bit count.
   if (s.pending == kCorrelativeDelay) {
@@ -459,8 +540,15 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   s.phase_class = next_class;
   s.parity = !parity;
 
+  // A lock that keeps failing the quality test starts the acquisition again
+  if (tracking && s.poor >= plan.restart) drop_lock();
+
+  // The search waits while a large offset is left, so the fast frequency
+  // loop pulls it in instead of a failed lock and a restart
+  const bool waiting = !s.locked && s.lock_count + 1 == plan.search_start && waits(s);
+  if (s.lock_count < kLockCountMax && !waiting) s.lock_count++;
+
   // Hand-over to the main trellis, which starts from equal metrics
-  if (s.lock_count < kLockCountMax) s.lock_count++;
   if (!s.locked && s.lock_count == plan.lock_end) {
     s.locked = true;
     s.difference_metric = {};
@@ -471,12 +559,15 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   // Loop filters. Right after the hand-over the phase loop runs wider to
   // pull in what the frequency loops left.
   const unsigned wide = !tracking ? 0 : s.lock_count < plan.wide_end ? 2 : s.lock_count < plan.medium_end ? 1 : 0;
-  // The differential frequency loop runs at a quarter of its gain during the
-  // search, since eleven of the twelve timings feed it noise, and again for
-  // the last 128 symbols before the hand-over to leave less jitter.
-  const unsigned quarter = acquisition_frequency_ > 2 ? acquisition_frequency_ - 2 : 0;
-  const bool geared = searching || s.lock_count >= plan.gear_down;
-  s.frequency += static_cast<std::uint32_t>(gain_term(frequency_error, geared ? quarter : acquisition_frequency_));
+  // The differential frequency loop runs at its own gain during the search
+  // and at twice that after it. The hand-over residual matters more than the
+  // jitter of the higher gain, because the main trellis locks falsely a few
+  // hundred hertz off. With noise the last stretch runs at half the gain.
+  const unsigned differential_code = acquisition_frequency_ == 0 ? 0
+                                   : searching                     ? acquisition_frequency_
+                                   : s.lock_count < plan.gear_down ? acquisition_frequency_ + 1
+                                                                   : acquisition_frequency_ - 1;
+  s.frequency += static_cast<std::uint32_t>(gain_term(frequency_error, differential_code));
   s.frequency += static_cast<std::uint32_t>(gain_term(phase_error, gains_.phase_integral ? gains_.phase_integral + 2 * wide : 0));
   phase_step = gain_term(phase_error, gains_.phase_proportional ? gains_.phase_proportional + 2 * wide : 0);
   const std::int64_t limit = static_cast<std::int64_t>(descriptor_.rate >> 12);
@@ -490,6 +581,20 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
     timing_step += kSixth;
     s.walk--;
   }
+}
+
+void MultihCorrelativeDemodulator::drop_lock() {
+  MultihCorrelativeState& s = state_;
+  s.locked = false;
+  s.lock_count = 0;
+  s.metric = {};
+  s.survivor = {};
+  s.held_valid = false;
+  s.residual = 0;
+  s.residual_sum = 0;
+  s.walk = 0;
+  s.good = false;
+  s.poor = 0;
 }
 
 void MultihCorrelativeDemodulator::step(std::uint64_t word) {
@@ -514,7 +619,18 @@ void MultihCorrelativeDemodulator::step(std::uint64_t word) {
   // The sample that opens a symbol takes the next index as it stood before
   // the event, also when the index test steps it
   const bool sample_index = symbol ? !s.parity : s.parity;
-  if (symbol) event(phase_step, timing_step);
+  // Envelope and its spread, one sample per symbol. The octagon magnitude
+  // is within 4% of the true one, so a clean carrier shows almost no spread.
+  if (symbol) {
+    const std::int32_t larger = std::max(magnitude(u_i), magnitude(u_q));
+    const std::int32_t smaller = std::min(magnitude(u_i), magnitude(u_q));
+    const std::int32_t envelope = std::max(larger, ((larger + smaller) * 181) >> 8);
+    const std::int32_t deviation = magnitude(envelope - static_cast<std::int32_t>(s.envelope));
+    const int settle = !s.locked && s.lock_count < 32 * scale_ ? 2 : 4;
+    s.envelope = static_cast<std::uint32_t>(static_cast<std::int32_t>(s.envelope) + ((envelope - static_cast<std::int32_t>(s.envelope)) >> settle)) & 0x3FFFF;
+    s.spread = static_cast<std::uint32_t>(static_cast<std::int32_t>(s.spread) + ((deviation - static_cast<std::int32_t>(s.spread)) >> settle)) & 0x3FFFF;
+    event(phase_step, timing_step);
+  }
 
   // Correlators: each reference and its conjugate share four products
   const auto& reference = reference_table();
@@ -557,29 +673,23 @@ void MultihCorrelativeDemodulator::step(std::uint64_t word) {
   // moves this mean by about 48 (15 kHz) rms at 1.5 Mb/s, so lock is dropped
   // only above 240, and a loss starts the acquisition again.
   const std::int32_t drift = magnitude(s.lock_level);
-  if (s.locked && drift >= (240 << 8)) {
-    s.locked = false;
-    s.lock_count = 0;
-    s.metric = {};
-    s.survivor = {};
-    s.held_valid = false;
-    s.residual = 0;
-    s.residual_sum = 0;
-    s.walk = 0;
-  }
+  if (s.locked && drift >= (240 << 8)) drop_lock();
   s.lock_level = static_cast<std::int32_t>(
       wrap(s.lock_level + (((static_cast<std::int64_t>(frequency_error) << 8) - s.lock_level) >> 10), 24));
 
   // The loop takes the discriminator scaled by a reciprocal of the power, so
   // its time constant does not step with the amplitude
-  const Schedule plan(scale_);
+  const Schedule plan(scale_, s.noise);
+  const int top = std::max(4, msb(s.power));
+  const std::int64_t reciprocal = (1024 / std::max<std::int64_t>(16, static_cast<std::int64_t>(s.power >> (top - 4))) + 1) >> 1;
+  const std::int32_t scaled_error = saturate((cross * reciprocal * reciprocal) >> (2 * top - 1), 12);
   if (!s.locked && s.lock_count < plan.search_end) {
-    const int top = std::max(4, msb(s.power));
-    const std::int64_t reciprocal = (1024 / static_cast<std::int64_t>(s.power >> (top - 4)) + 1) >> 1;
-    const std::int32_t scaled_error = saturate((cross * reciprocal * reciprocal) >> (2 * top - 1), 12);
-    const unsigned code = gains_.frequency == 0 ? 0 : s.lock_count < plan.fast ? gains_.frequency + 2 : gains_.frequency;
+    const bool waiting = s.lock_count + 1 == plan.search_start && waits(s);
+    const unsigned code = gains_.frequency == 0 ? 0 : s.lock_count < plan.fast || waiting ? gains_.frequency + 2 : gains_.frequency;
     s.frequency += static_cast<std::uint32_t>(gain_term(scaled_error, code));
   }
+  s.offset_level = static_cast<std::int32_t>(
+      wrap(s.offset_level + (((static_cast<std::int64_t>(scaled_error) << 8) - s.offset_level) >> 10), 24));
 
   // NCO updates
   s.phase += frequency + static_cast<std::uint32_t>(phase_step);
@@ -632,6 +742,15 @@ void MultihCorrelativeDemodulator::end(MultihContext& context, std::vector<std::
     s.residual_least = kept.residual_least;
     s.search_best = kept.search_best;
     s.walk = kept.walk;
+    s.offset_level = kept.offset_level;
+    s.presence = kept.presence;
+    s.present = kept.present;
+    s.miss = kept.miss;
+    s.good = kept.good;
+    s.poor = kept.poor;
+    s.noise = kept.noise;
+    s.envelope = kept.envelope;
+    s.spread = kept.spread;
   }
   context = s.pack();
 
@@ -642,7 +761,7 @@ void MultihCorrelativeDemodulator::end(MultihContext& context, std::vector<std::
   record.clear();
   record.push_back(0xAull << 32 | static_cast<std::uint64_t>(descriptor_.chan & 31) << 27 | (count & 1023) << 17 |
                    (descriptor_.gap ? 1ull : 0) << 16 | (descriptor_.late ? 1ull : 0) << 15 |
-                   (s.locked ? 1ull : 0) << 14 | (descriptor_.first ? 1ull : 0) << 13);
+                   (s.locked && s.present && s.good && settled_ ? 1ull : 0) << 14 | (descriptor_.first ? 1ull : 0) << 13);
   record.push_back(0xBull << 32 | (first_time & 0xFFFFFFFFull));
   record.push_back(0xCull << 32 | ((first_time >> 32) & 0xFFFF) << 16);
   for (std::size_t k = 0; k < bits_.size(); k += 32) {
@@ -672,7 +791,7 @@ std::uint32_t multih_correlative_loop(double bit_rate) {
   g.timing_proportional = 12;
   g.timing_integral = fast ? 3 : 2;
   g.frequency = 8 + step;
-  return g.encode() | (13 + step) << 25 | step << 30;
+  return g.encode() | (14 + step) << 25 | step << 30;
 }
 
 }  // namespace tlmrx

@@ -218,7 +218,9 @@ bool same(const MultihCorrelativeState& a, const MultihCorrelativeState& b) {
          a.search_best == b.search_best && a.walk == b.walk && a.held_quadrature == b.held_quadrature &&
          a.held_phase == b.held_phase && a.held_symbol == b.held_symbol && a.held_valid == b.held_valid &&
          a.difference_metric == b.difference_metric && a.difference_survivor == b.difference_survivor &&
-         a.previous_correlation == b.previous_correlation;
+         a.previous_correlation == b.previous_correlation && a.presence == b.presence && a.present == b.present &&
+         a.miss == b.miss && a.good == b.good && a.poor == b.poor && a.noise == b.noise &&
+         a.envelope == b.envelope && a.spread == b.spread && a.offset_level == b.offset_level;
 }
 
 void test_context() {
@@ -256,6 +258,15 @@ void test_context() {
     s.held_symbol = any(2);
     s.held_valid = any(1);
     for (auto& y : s.previous_correlation) y = signed_any(9);
+    s.presence = any(9);
+    s.present = any(1);
+    s.miss = any(9);
+    s.good = any(1);
+    s.poor = any(10);
+    s.noise = any(2);
+    s.envelope = any(18);
+    s.spread = any(18);
+    s.offset_level = signed_any(24);
 
     // The differential trellis takes the words of the main one while it runs
     if (s.acquiring()) {
@@ -687,6 +698,89 @@ void test_sent_stamps(double rate, bool running) {
   check(misses == 0 && measured > 0 && worst <= 167.0, name, worst, 167.0);
 }
 
+// Noise-free carriers within 10 kHz from random starts (phase, timing over
+// two symbols, 200 and 482 LSB), 44 blocks: acquisition at the first of four
+// flagged records, no wrong bit from 256 bits after it while the flag stays
+// set, at least 1,000 bits checked, and no flagged record with a wrong bit
+void test_transmitted_statistics(double bit_rate, int seeds) {
+  int passes = 0;
+  int runs = 0;
+  long worst_wrong = 0;
+  for (int k = 0; k < seeds; k++) {
+    for (const double offset : {-10e3, -4.4e3, 2.3e3, 8.9e3, 10e3}) {
+      for (const double amplitude : {200.0, 482.0}) {
+        std::mt19937_64 generator(9000 + static_cast<unsigned>(k));
+        std::uniform_real_distribution<double> unit(0.0, 1.0);
+        const double phase = 6.283185307179586 * unit(generator);
+        const double timing = 4.0 * unit(generator);
+        const unsigned seed = 9100 + static_cast<unsigned>(k);
+        const Run r = run(bit_rate, offset, 100.0, 44, seed, -1, 0.0, {}, timing, amplitude, phase);
+        long acquisition = -1;
+        for (std::size_t b = 0; b + 3 < r.locked.size() && acquisition < 0; b++) {
+          if (r.locked[b] && r.locked[b + 1] && r.locked[b + 2] && r.locked[b + 3]) acquisition = static_cast<long>(b);
+        }
+        long wrong = 0;
+        long checked = 0;
+        long offset_bits = 0;
+        const bool aligned = align(r, static_cast<long>(r.got.size()) - 300, 200, offset_bits) == 0;
+        if (acquisition >= 0 && aligned) {
+          const long from = r.first_index[static_cast<std::size_t>(acquisition)] + 256;
+          for (std::size_t b = static_cast<std::size_t>(acquisition); b < r.locked.size() && r.locked[b]; b++) {
+            const long end = b + 1 < r.locked.size() ? r.first_index[b + 1] : static_cast<long>(r.got.size());
+            for (long j = std::max(from, r.first_index[b]); j < end; j++) {
+              const long t = j + offset_bits;
+              wrong += t < 0 || t >= static_cast<long>(r.sent.size()) ||
+                       r.got[static_cast<std::size_t>(j)] != r.sent[static_cast<std::size_t>(t)];
+              checked++;
+            }
+          }
+        }
+        long flagged_wrong = 0;
+        for (std::size_t b = 0; aligned && b < r.locked.size(); b++) {
+          if (!r.locked[b]) continue;
+          const long end = b + 1 < r.locked.size() ? r.first_index[b + 1] : static_cast<long>(r.got.size());
+          for (long j = r.first_index[b]; j < end; j++) {
+            const long t = j + offset_bits;
+            if (t < 0 || t >= static_cast<long>(r.sent.size()) ||
+                r.got[static_cast<std::size_t>(j)] != r.sent[static_cast<std::size_t>(t)]) {
+              flagged_wrong++;
+              break;
+            }
+          }
+        }
+        worst_wrong = std::max(worst_wrong, wrong + flagged_wrong);
+        passes += acquisition >= 0 && aligned && wrong == 0 && flagged_wrong == 0 && checked >= 1000;
+        runs++;
+        delete r.modulator;
+      }
+    }
+  }
+  char name[96];
+  std::snprintf(name, sizeof name, "%.1f Mb/s no noise, random starts within 10 kHz passing", bit_rate / 1e6);
+  check(passes == runs, name, passes, runs);
+  std::snprintf(name, sizeof name, "%.1f Mb/s no noise: wrong bits and records under the flag", bit_rate / 1e6);
+  check(worst_wrong == 0, name, static_cast<double>(worst_wrong), 0);
+}
+
+// Carrier at 6 dB and 10 kHz: flag by block 30 and kept from block 40, over seeds
+void test_six_db_statistics(double bit_rate, int seeds) {
+  int passes = 0;
+  for (int k = 0; k < seeds; k++) {
+    const Run r = run(bit_rate, 10e3, 6.0, 100, 9300 + static_cast<unsigned>(k));
+    long first = -1;
+    long clear_after = 0;
+    for (std::size_t b = 0; b < r.locked.size(); b++) {
+      if (r.locked[b] && first < 0) first = static_cast<long>(b);
+      if (b >= 40 && !r.locked[b]) clear_after++;
+    }
+    passes += first >= 0 && first <= 30 && clear_after == 0;
+    delete r.modulator;
+  }
+  char name[96];
+  std::snprintf(name, sizeof name, "%.1f Mb/s 6 dB: flag by block 30 and kept from 40", bit_rate / 1e6);
+  check(passes == seeds, name, passes, seeds);
+}
+
 }  // namespace
 
 int main() {
@@ -704,7 +798,8 @@ int main() {
   test_time_stamps(0.5e6, true);
   test_noise(1.5e6, 14.0, 1e-3, 21);
   test_noise(1.5e6, 14.0, 1e-3, 21, 100, 250);
-  test_noise(0.5e6, 14.0, 1e-3, 22);
+  // 150 blocks leave 4,506 bits after block 40 at 0.5 Mb/s, short of the 5,000 counted
+  test_noise(0.5e6, 14.0, 1e-3, 22, 40, 170);
   test_noise(0.5e6, 14.0, 1e-3, 22, 100, 250);
   test_acquisition(1.5e6, 31);
   test_acquisition(0.5e6, 32);
@@ -712,6 +807,11 @@ int main() {
   test_acquisition_statistics(0.5e6, 20);
   test_acquisition_statistics(1.0e6, 20);
   test_acquisition_statistics(1.5e6, 20);
+  test_transmitted_statistics(0.5e6, 8);
+  test_transmitted_statistics(1.0e6, 8);
+  test_transmitted_statistics(1.5e6, 8);
+  test_six_db_statistics(1.5e6, 16);
+  test_six_db_statistics(0.5e6, 16);
 
   // Lock flag
   const double rates[4] = {1.5e6, 1.0e6, 0.78e6, 0.5e6};
