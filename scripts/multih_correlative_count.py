@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+"""Cycle count of the planned correlative multi-h engine's schedule (doc/multih_correlative.rst)."""
+import argparse
+import random
+import sys
+
+TURN = 8
+BLOCK = 256
+NEVER = 1 << 60
+
+
+def run(interval, latency, start, finish, seed, rate, jump, need, blocks=64, channels=8):
+    """Samples per clock over the needed 1/3, and the held turns.
+
+    Eight channels share the four slots, blocks run back to back, and a channel
+    never has two blocks in flight. A slot's sample enters at clock 2 s of
+    every turn. A symbol close posts a step; the trellis unit grants one every
+    `interval` clocks in request order and has its results `latency` clocks
+    after the grant. A slot whose next close comes before the results of its
+    last step (plus `need` clocks) is held for a turn. A block takes `start`
+    clocks before its first sample and `finish` clocks after its last step.
+    """
+    rnd = random.Random(seed)
+    timing = [rnd.random() for _ in range(channels)]
+    left = [blocks // channels] * channels
+    busy = set()
+    slots = [dict(state="idle", until=0, chan=0, count=0, close=False, posted=False, ready=0) for _ in range(4)]
+    queue = []
+    free_at = 0
+    samples = 0
+    held = 0
+    turn_order = 0
+    clock = 0
+
+    while True:
+        # Dispatch in channel order
+        for slot in slots:
+            if slot["state"] != "idle":
+                continue
+            for k in range(channels):
+                chan = (turn_order + k) % channels
+                if left[chan] and chan not in busy:
+                    turn_order = chan + 1
+                    left[chan] -= 1
+                    busy.add(chan)
+                    slot.update(state="start", until=clock + start, chan=chan, count=0, close=False, posted=False)
+                    break
+
+        # Trellis grants
+        if queue and clock >= free_at:
+            index = queue.pop(0)
+            slots[index]["ready"] = clock + latency
+            free_at = clock + interval
+
+        # Ring entry
+        if clock % 2 == 0:
+            index = (clock % TURN) // 2
+            slot = slots[index]
+            if slot["state"] == "start" and clock >= slot["until"]:
+                slot["state"] = "run"
+            if slot["state"] == "run":
+                if slot["close"] and slot["posted"] and clock + need < slot["ready"]:
+                    held += 1
+                else:
+                    step = rate
+                    if slot["close"]:
+                        queue.append(index)
+                        slot["posted"] = True
+                        slot["ready"] = NEVER
+                        step += rnd.uniform(-jump, jump)
+                    chan = slot["chan"]
+                    timing[chan] += step
+                    slot["close"] = timing[chan] >= 1.0
+                    timing[chan] -= int(timing[chan])
+                    slot["count"] += 1
+                    samples += 1
+                    if slot["count"] == BLOCK:
+                        slot["state"] = "finish"
+                        slot["until"] = None
+            if slot["state"] == "finish":
+                if slot["until"] is None and (not slot["posted"] or slot["ready"] != NEVER):
+                    last = slot["ready"] if slot["posted"] else clock
+                    slot["until"] = max(clock, last) + finish
+                if slot["until"] is not None and clock >= slot["until"]:
+                    busy.discard(slot["chan"])
+                    slot["state"] = "idle"
+
+        clock += 1
+        if not any(left) and all(slot["state"] == "idle" for slot in slots):
+            return 3.0 * samples / clock, held
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--seeds", type=int, default=8)
+    parser.add_argument("--limit", type=float, default=1.3, help="fail below this margin")
+    args = parser.parse_args()
+
+    # 1.5 Mb/s: 0.24 symbol per channel sample. Acquisition steps the timing by
+    # up to 0.19 symbol at a close (differential timing error at code 12).
+    rows = [
+        ("planned, tracking", 8, 22, 65, 20, 0.0),
+        ("planned, acquisition", 8, 18, 65, 20, 0.19),
+        ("planned, acquisition at latency 22", 8, 22, 65, 20, 0.19),
+        ("store inside the slot's idle time", 8, 22, 65, 181, 0.19),
+        ("a slower unit, latency 30", 8, 30, 65, 20, 0.19),
+    ]
+    print("%-46s %9s %8s %6s %7s %15s %10s" % ("Schedule", "interval", "latency", "start", "finish", "margin", "held"))
+    status = 0
+    for name, interval, latency, start, finish, jump in rows:
+        results = [run(interval, latency, start, finish, seed, 0.24, jump, 2) for seed in range(1, args.seeds + 1)]
+        low = min(margin for margin, _ in results)
+        high = max(margin for margin, _ in results)
+        print("%-46s %9d %8d %6d %7d %7.3f..%.3f %4d..%d" % (
+            name, interval, latency, start, finish, low, high,
+            min(h for _, h in results), max(h for _, h in results)))
+        if name.startswith("planned") and low < args.limit:
+            status = 1
+    if status:
+        print("FAIL a planned schedule is below the margin of %.2f" % args.limit)
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
