@@ -1,0 +1,3 @@
+`verilator_config
+// The ECP5 cell models are checked by their own bench
+lint_off -file "*tb/cells/*"

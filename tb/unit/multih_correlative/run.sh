@@ -1,0 +1,27 @@
+#!/bin/sh
+# Unit benches of the correlative multi-h engine against the model
+set -e
+cd "$(dirname "$0")/../../.."
+out=${MULTIH_CORRELATIVE_DIR:-build/multih_correlative}
+seeds=${SEEDS:-1 2 3 4}
+
+sh tb/unit/multih_correlative/build.sh tb_trellis multih_correlative_trellis "$out/trellis"
+bench=$out/trellis/obj/tb_trellis
+
+# Every run goes ahead after a failure, so one report lists them all
+status=0
+for seed in $seeds; do
+  "$bench" --seed "$seed" --blocks 30 > "$out/trellis/seed$seed.log" || status=1
+  tail -2 "$out/trellis/seed$seed.log"
+done
+"$bench" --seed 9 --acquire --blocks 110 > "$out/trellis/acquire.log" || status=1
+tail -2 "$out/trellis/acquire.log"
+
+# The bench must see a changed correlation
+if "$bench" --seed 1 --flip-step 5 > "$out/trellis/fault.log"; then
+  echo "FAIL the trellis bench passed a flipped correlation"
+  status=1
+else
+  echo "pass the trellis bench fails on a flipped correlation: $(grep FAIL "$out/trellis/fault.log")"
+fi
+exit $status

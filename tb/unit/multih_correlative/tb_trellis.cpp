@@ -1,0 +1,333 @@
+// Correlative multi-h trellis unit against MultihCorrelativeDemodulator, step by step
+#include "Vmultih_correlative_trellis.h"
+#include "verilated.h"
+
+#include "tlmrx/fixed_point.hpp"
+#include "tlmrx/modulators.hpp"
+#include "tlmrx/multih_correlative.hpp"
+
+#include <algorithm>
+#include <array>
+#include <cmath>
+#include <cstdarg>
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <deque>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+using namespace tlmrx;
+
+namespace {
+
+constexpr double kSampleRate = 3.125e6;
+constexpr int kSlots = 4;
+constexpr std::uint32_t kWordMask = (1u << 20) - 1;
+
+struct Options {
+  unsigned seed = 1;
+  int blocks = 12;
+  int check_every = 40;    // steps of one slot between full region reads
+  int flip_step = -1;      // planted fault: flip one bit of this step's first snapshot chunk
+  bool acquire = false;    // start from acquisition instead of from lock
+};
+
+Options options;
+long passed = 0;
+long cycle = 0;
+
+[[noreturn]] void fail(const char* format, ...) {
+  std::va_list args;
+  va_start(args, format);
+  std::printf("FAIL clock %ld: ", cycle);
+  std::vprintf(format, args);
+  std::printf("\n");
+  va_end(args);
+  std::printf("trellis seed %u: %ld passed, 1 failed\n", options.seed, passed);
+  std::exit(1);
+}
+
+// One main-trellis close as the model ran it
+struct Step {
+  std::array<std::int32_t, 2 * kCorrelativePatterns> correlation{};
+  unsigned shift = 0;
+  bool parity = false;
+  bool phase_class = false;
+  bool clear = false;
+  std::array<std::uint32_t, kCorrelativeStates> metric{};     // after the step
+  std::array<std::uint32_t, kCorrelativeStates> survivor{};
+};
+
+int best_of(const std::array<std::uint32_t, kCorrelativeStates>& metric) {
+  std::array<int, kCorrelativeStates> index{};
+  for (int k = 0; k < kCorrelativeStates; k++) index[k] = k;
+  for (int width = kCorrelativeStates; width > 1; width /= 2) {
+    for (int k = 0; k < width / 2; k++) {
+      const int left = index[2 * k];
+      const int right = index[2 * k + 1];
+      index[k] = MultihCorrelativeDemodulator::metric_greater(metric[right], metric[left]) ? right : left;
+    }
+  }
+  return index[0];
+}
+
+// Closes of one channel: bursts at random offset, phase, timing and noise
+std::vector<Step> channel_steps(unsigned seed, double bit_rate) {
+  std::mt19937_64 generator(seed);
+  std::uniform_real_distribution<double> uniform(0.0, 1.0);
+  std::vector<uint8_t> bits(static_cast<std::size_t>(bit_rate / kSampleRate * 256 * options.blocks) + 64);
+  for (auto& b : bits) b = generator() & 1;
+  Impairments impairments;
+  impairments.amplitude = 2000.0 + 6000.0 * uniform(generator);
+  impairments.carrier_offset = options.acquire ? 20000.0 * (uniform(generator) - 0.5) : 200.0 * (uniform(generator) - 0.5);
+  impairments.carrier_phase = options.acquire ? 6.283 * uniform(generator) : 0.0;
+  impairments.timing_offset = (options.acquire ? 3.0 * uniform(generator) : 14.0) / bit_rate;
+  Modulator modulator(Waveform::ArtmCpm, bit_rate, bits, impairments, kSampleRate);
+  const double ebn0 = 8.0 + 8.0 * uniform(generator);
+  const double sigma = std::sqrt(impairments.amplitude * impairments.amplitude * kSampleRate / bit_rate /
+                                 std::pow(10.0, ebn0 / 10.0) / 2.0);
+  std::normal_distribution<double> noise(0.0, sigma);
+
+  MultihCorrelativeDemodulator model;
+  MultihDescriptor descriptor;
+  descriptor.rate = static_cast<std::uint32_t>(std::llround(bit_rate / 2.0 / kSampleRate * 4294967296.0));
+  descriptor.loop = multih_correlative_loop(bit_rate);
+  MultihContext context{};
+  bool valid = false;
+  if (!options.acquire) {
+    MultihCorrelativeState start = MultihCorrelativeState::acquisition();
+    start.locked = true;
+    start.lock_level = 0;
+    start.lock_count = kCorrelativeLockCountMax;
+    context = start.pack();
+    valid = true;
+  }
+
+  std::vector<Step> steps;
+  for (int block = 0; block < options.blocks; block++) {
+    descriptor.ctx_valid = valid;
+    model.begin(descriptor, context);
+    for (int k = 0; k < 256; k++) {
+      const auto x = modulator.step();
+      const long i = std::max(-32768L, std::min(32767L, std::lround(x.real() + noise(generator))));
+      const long q = std::max(-32768L, std::min(32767L, std::lround(x.imag() + noise(generator))));
+      const std::uint64_t word = (static_cast<std::uint64_t>(i) & 0xFFFF) << 20 | (static_cast<std::uint64_t>(q) & 0xFFFF) << 4;
+      const MultihCorrelativeState before = model.state();
+      model.step(word);
+      const MultihCorrelativeState& after = model.state();
+      // A loss of lock in the same sample clears the step's result, so that close is not a main step to compare
+      if (!before.event || !before.locked || !after.locked) continue;
+      Step step;
+      step.correlation = before.accumulator;
+      step.shift = static_cast<unsigned>(std::max(0, msb(before.amplitude) - 8));
+      step.parity = before.parity;
+      step.phase_class = before.phase_class;
+      step.clear = std::all_of(before.metric.begin(), before.metric.end(), [](std::uint32_t m) { return m == 0; }) &&
+                   std::all_of(before.survivor.begin(), before.survivor.end(), [](std::uint32_t m) { return m == 0; });
+      step.metric = after.metric;
+      step.survivor = after.survivor;
+      steps.push_back(step);
+    }
+    std::vector<std::uint64_t> record;
+    model.end(context, record);
+    valid = true;
+  }
+  return steps;
+}
+
+struct Bench {
+  std::unique_ptr<Vmultih_correlative_trellis> dut = std::make_unique<Vmultih_correlative_trellis>();
+  std::mt19937 random{1};
+
+  void tick() {
+    dut->clk = 0;
+    dut->eval();
+    dut->clk = 1;
+    dut->eval();
+    cycle++;
+  }
+
+  void set_chunk(const Step& step, unsigned index, bool flip) {
+    for (int v = 0; v < 4; v++) {
+      const std::uint32_t value = static_cast<std::uint32_t>(step.correlation[4 * index + v]) & 0xFFFFFF;
+      const int bit = 24 * v;
+      for (int b = 0; b < 24; b++) {
+        const int at = bit + b;
+        const std::uint32_t mask = 1u << (at % 32);
+        const bool one = (value >> b) & 1;
+        if (one) dut->chunk_data[at / 32] |= mask;
+        else     dut->chunk_data[at / 32] &= ~mask;
+      }
+    }
+    if (flip) dut->chunk_data[0] ^= 1u << 21;
+  }
+};
+
+std::uint64_t word_of(const Step& step, int state) {
+  return (static_cast<std::uint64_t>(step.metric[state] & 0xFFFF) << 20) | (step.survivor[state] & kWordMask);
+}
+
+int run() {
+  Bench bench;
+  bench.random.seed(options.seed);
+  const double rates[kSlots] = {1.5e6, 0.5e6, 1.0e6, 1.5e6};
+  std::array<std::vector<Step>, kSlots> steps;
+  for (int s = 0; s < kSlots; s++) steps[s] = channel_steps(options.seed * 16 + s, rates[s]);
+
+  auto* dut = bench.dut.get();
+  dut->rst = 1;
+  for (int k = 0; k < 4; k++) bench.tick();
+  dut->rst = 0;
+  dut->request_write = 0;
+  dut->word_write = 0;
+  dut->word_read = 0;
+
+  std::array<std::size_t, kSlots> next{};          // next step to post
+  std::array<long, kSlots> posted_at{};
+  std::array<bool, kSlots> waiting{};
+  std::array<long, kSlots> hold{};                 // clocks before the slot's next post
+  std::array<int, kSlots> since_check{};
+  int chunk_slot = -1;
+  unsigned chunk_index = 0;
+  long results = 0;
+  long longest = 0;
+  long step_count = 0;
+  std::array<long, kSlots> flipped_step{};
+  flipped_step.fill(-1);
+
+  // Full region reads while the unit is idle: every state word of every slot
+  auto check_regions = [&](const char* when) {
+    for (int s = 0; s < kSlots; s++) {
+      if (next[s] == 0) continue;
+      const Step& last = steps[s][next[s] - 1];
+      for (int state = 0; state < kCorrelativeStates; state++) {
+        dut->word_read = 1;
+        dut->word_slot = s;
+        dut->word_state = state;
+        bench.tick();
+        dut->word_read = 0;
+        bench.tick();
+        bench.tick();
+        const std::uint64_t got = dut->word_q;
+        const std::uint64_t want = word_of(last, state);
+        if (got != want) {
+          fail("%s: slot %d step %zu state %d word 0x%09llx, model 0x%09llx", when, s, next[s] - 1, state,
+               static_cast<unsigned long long>(got), static_cast<unsigned long long>(want));
+        }
+        passed++;
+      }
+    }
+  };
+
+  while (true) {
+    bool all_done = true;
+    for (int s = 0; s < kSlots; s++) all_done = all_done && next[s] >= steps[s].size() && !waiting[s];
+    if (all_done) break;
+
+    // Periodic full check: stop posting until every slot is idle
+    bool draining = false;
+    for (int s = 0; s < kSlots; s++) draining = draining || since_check[s] >= options.check_every;
+    if (draining && !waiting[0] && !waiting[1] && !waiting[2] && !waiting[3] && dut->busy == 0) {
+      check_regions("region read");
+      since_check.fill(0);
+      continue;
+    }
+
+    // Posts: a slot posts its next close some clocks after the last result
+    dut->request_write = 0;
+    if (!draining) {
+      std::vector<int> ready;
+      for (int s = 0; s < kSlots; s++) {
+        if (!waiting[s] && next[s] < steps[s].size() && hold[s] == 0) ready.push_back(s);
+      }
+      if (!ready.empty()) {
+        const int s = ready[bench.random() % ready.size()];
+        const Step& step = steps[s][next[s]];
+        dut->request_write = 1;
+        dut->request_slot = s;
+        dut->request_parity = step.parity;
+        dut->request_class = step.phase_class;
+        dut->request_shift = step.shift;
+        dut->request_clear = step.clear;
+        waiting[s] = true;
+        posted_at[s] = cycle;
+        if (step_count == options.flip_step) flipped_step[s] = static_cast<long>(next[s]);
+        step_count++;
+      }
+    }
+    for (int s = 0; s < kSlots; s++) if (hold[s] > 0) hold[s]--;
+
+    // Snapshot chunks a clock after each read
+    if (chunk_slot >= 0) {
+      const Step& step = steps[chunk_slot][next[chunk_slot]];
+      bench.set_chunk(step, chunk_index, flipped_step[chunk_slot] == static_cast<long>(next[chunk_slot]) && chunk_index == 0);
+    }
+    dut->eval();
+    const bool read = dut->chunk_read;
+    const int read_slot = dut->chunk_slot;
+    const unsigned read_index = dut->chunk_index;
+    const bool result = dut->result_write;
+    const int result_slot = dut->result_slot;
+    const unsigned best = dut->result_best;
+    const unsigned metric = dut->result_metric;
+    const unsigned survivor = dut->result_survivor;
+    bench.tick();
+    chunk_slot = read ? read_slot : -1;
+    chunk_index = read_index;
+
+    if (result) {
+      const int s = result_slot;
+      if (!waiting[s]) fail("result for slot %d without a step", s);
+      const Step& step = steps[s][next[s]];
+      const int want = best_of(step.metric);
+      const unsigned want_survivor = ((step.survivor[want] >> 18) & 3) << 2 | (step.survivor[want] & 3);
+      if (static_cast<int>(best) != want || metric != (step.metric[want] & 0xFFFF) || survivor != want_survivor) {
+        fail("slot %d step %zu: best %u metric 0x%04x survivor %x, model %d 0x%04x %x", s, next[s], best, metric,
+             survivor, want, step.metric[want] & 0xFFFF, want_survivor);
+      }
+      passed++;
+      longest = std::max(longest, cycle - posted_at[s]);
+      waiting[s] = false;
+      next[s]++;
+      since_check[s]++;
+      hold[s] = bench.random() % 24;
+      results++;
+    }
+    if (cycle > 200000000) fail("no progress");
+  }
+  check_regions("final region read");
+
+  long total = 0;
+  long cleared = 0;
+  for (int s = 0; s < kSlots; s++) {
+    total += static_cast<long>(steps[s].size());
+    for (const Step& step : steps[s]) cleared += step.clear ? 1 : 0;
+  }
+  std::printf("trellis seed %u: %ld steps (%ld from cleared metrics), longest post to result %ld clocks, %ld clocks\n",
+              options.seed, total, cleared, longest, cycle);
+  std::printf("trellis seed %u: %ld passed, 0 failed\n", options.seed, passed);
+  return 0;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  Verilated::commandArgs(argc, argv);
+  for (int k = 1; k < argc; k++) {
+    const std::string arg = argv[k];
+    const long number = k + 1 < argc ? std::strtol(argv[k + 1], nullptr, 0) : 0;
+    if (arg == "--seed") options.seed = static_cast<unsigned>(number), k++;
+    else if (arg == "--blocks") options.blocks = static_cast<int>(number), k++;
+    else if (arg == "--check-every") options.check_every = static_cast<int>(number), k++;
+    else if (arg == "--flip-step") options.flip_step = static_cast<int>(number), k++;
+    else if (arg == "--acquire") options.acquire = true;
+    else {
+      std::printf("usage: tb_trellis [--seed N] [--blocks N] [--check-every N] [--flip-step N] [--acquire]\n");
+      return 2;
+    }
+  }
+  return run();
+}
