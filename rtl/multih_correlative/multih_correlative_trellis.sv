@@ -290,8 +290,8 @@ module multih_correlative_trellis (
   logic [7:0]  write_address [8];
   logic        bank_write [8];
   logic [35:0] bank_data [8];
-  logic [35:0] bank_q [8];
-  logic [35:0] bank_held [8];
+  logic [7:0][35:0] bank_q;
+  logic [7:0][35:0] bank_held;
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
     (* ram_style = "block", no_rw_check *) logic [35:0] memory [256];

@@ -1,11 +1,11 @@
 #!/bin/sh
-# Unit benches of the correlative multi-h engine against the model
+# Trellis unit of the correlative multi-h engine against the model
 set -e
 cd "$(dirname "$0")/../../.."
 out=${MULTIH_CORRELATIVE_DIR:-build/multih_correlative}
 seeds=${SEEDS:-1 2 3 4}
 
-sh tb/unit/multih_correlative/build.sh tb_trellis multih_correlative_trellis "$out/trellis"
+sh tb/unit/multih_correlative/trellis_build.sh tb_trellis multih_correlative_trellis "$out/trellis"
 bench=$out/trellis/obj/tb_trellis
 
 # Every run goes ahead after a failure, so one report lists them all

@@ -1,0 +1,16 @@
+# Trellis unit of the correlative multi-h engine: lint, Verilator bench against the model and
+# out-of-context timing, outside make test
+
+MULTIH_TRELLIS_RTL := $(wildcard rtl/multih_correlative/multih_correlative_trellis*.sv)
+
+multih-trellis-lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM $(MULTIH_TRELLIS_RTL) --top-module multih_correlative_trellis
+
+unit-multih-correlative-trellis: multih-trellis-lint
+	sh tb/unit/multih_correlative/trellis_run.sh
+
+# Seeds 1 to 3 side by side
+multih-trellis-timing:
+	sh tb/unit/multih_correlative/trellis_timing.sh multih_correlative_trellis
+
+.PHONY: multih-trellis-lint unit-multih-correlative-trellis multih-trellis-timing
