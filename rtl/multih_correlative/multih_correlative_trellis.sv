@@ -1,21 +1,26 @@
-// Correlative multi-h trellis unit: one 64-state step per symbol close
+// Correlative multi-h trellis unit: one trellis step per symbol close
 //
-// A granted step reads the slot's pair correlations two patterns a clock,
-// normalizes them and forms the eight projections of each pattern for the
-// step's phase class. The add-compare-select then takes next phases t and
-// t + 8 in clock t, eight next states a clock, from eight metric sub-banks
-// (from-state symbol and address half), and writes the other region of the
-// slot. A best-state tree with the model's tie rule follows the states as
-// they are written. One step is granted every eight clocks.
+// A granted step reads the slot's pair correlations two patterns a clock.
+// Every step scales them by the amplitude's reciprocal for the next close's
+// differential branches. A main step normalizes them, forms the eight
+// projections of each pattern and runs the 64-state add-compare-select, next
+// phases t and t + 8 in clock t, from eight metric sub-banks. A differential
+// step turns the last close's correlations and runs the 16-state trellis, two
+// next states a clock. Both write the slot's other region and end in a
+// best-state tree with the model's tie rule. One step is granted every eight
+// clocks, and a main step ten clocks after a differential one, because the
+// two kinds use the shared multipliers two clocks apart.
 module multih_correlative_trellis (
   input  logic        clk,
   input  logic        rst,
 
   input  logic        request_write,
   input  logic [1:0]  request_slot,
+  input  logic        request_differential,
   input  logic        request_parity,
   input  logic        request_class,
   input  logic [3:0]  request_shift,
+  input  logic [23:0] request_amplitude,
   input  logic        request_clear,
   output logic [3:0]  busy,
 
@@ -26,23 +31,31 @@ module multih_correlative_trellis (
 
   output logic        result_write,
   output logic [1:0]  result_slot,
+  output logic        result_differential,
   output logic [5:0]  result_best,
   output logic [15:0] result_metric,
   output logic [3:0]  result_survivor,
 
   input  logic        word_write,
-  input  logic        word_read,
+  input  logic        word_space,
   input  logic [1:0]  word_slot,
   input  logic [5:0]  word_state,
   input  logic [35:0] word_data,
-  output logic [35:0] word_q
+  output logic [35:0] word_q,
+
+  input  logic [1:0]  previous_slot,
+  input  logic [3:0]  previous_pattern,
+  output logic [17:0] previous_q
 );
 
   typedef struct packed {
     logic [1:0] slot;
+    logic       differential;
     logic       parity;
     logic       phase_class;
     logic [3:0] shift;
+    logic [4:0] scale_shift;
+    logic [9:0] reciprocal;
     logic       clear;
     logic       buffer;
     logic [1:0] region;
@@ -96,6 +109,22 @@ module multih_correlative_trellis (
     return greater(right.metric, left.metric) ? right : left;
   endfunction
 
+  // increment(parity, c) = (parity ? 5 : 4) (2 c - 3) in pi / 16
+  function automatic logic [4:0] increment(input logic parity, input int c);
+    return 5'((parity ? 5 : 4) * (2 * c - 3));
+  endfunction
+
+  // Scale of the amplitude: top = max(4, msb), reciprocal (1024 / (a >> (top - 4)) + 1) / 2.
+  // The model divides by zero for a zero amplitude; the unit takes 0 there.
+  function automatic logic [14:0] scale_of(input logic [23:0] amplitude);
+    int top;
+    logic [4:0] index;
+    top = 4;
+    for (int b = 4; b < 24; b++) if (amplitude[b]) top = b;
+    index = 5'(amplitude >> (top - 4));
+    return {5'(top - 3), index == 5'd0 ? 10'd0 : 10'((1024 / int'(index) + 1) >> 1)};
+  endfunction
+
   // Requests and grant: one step every eight clocks, in slot order after the last
   logic       pending [4];
   step_t      waiting [4];
@@ -106,21 +135,22 @@ module multih_correlative_trellis (
   logic [2:0] read_count;
   step_t      read_step;
   logic       buffer_next;
+  logic [3:0] differential_age;
   logic       grant;
   logic [1:0] grant_slot;
 
   always_comb for (int s = 0; s < 4; s++) busy[s] = pending[s] || inflight[s];
 
   always_comb begin
+    logic [1:0] next;
     grant      = 1'b0;
     grant_slot = '0;
-    if (!reading || read_count == 3'd7) begin
-      for (int k = 4; k >= 1; k--) begin
-        if (pending[last_granted + 2'(k)]) begin
-          grant      = 1'b1;
-          grant_slot = last_granted + 2'(k);
-        end
-      end
+    next       = last_granted;
+    for (int k = 4; k >= 1; k--) if (pending[last_granted + 2'(k)]) next = last_granted + 2'(k);
+    if ((!reading || read_count == 3'd7) && pending[next] &&
+        (waiting[next].differential || differential_age >= 4'd10)) begin
+      grant      = 1'b1;
+      grant_slot = next;
     end
   end
 
@@ -131,26 +161,34 @@ module multih_correlative_trellis (
         inflight[s] <= 1'b0;
         region[s]   <= 2'd0;
       end
-      last_granted <= 2'd3;
-      reading      <= 1'b0;
-      read_count   <= '0;
-      buffer_next  <= 1'b0;
+      last_granted     <= 2'd3;
+      reading          <= 1'b0;
+      read_count       <= '0;
+      buffer_next      <= 1'b0;
+      differential_age <= 4'd15;
     end else begin
       if (request_write) begin
-        pending[request_slot]             <= 1'b1;
-        waiting[request_slot].slot        <= request_slot;
-        waiting[request_slot].parity      <= request_parity;
-        waiting[request_slot].phase_class <= request_class;
-        waiting[request_slot].shift       <= request_shift;
-        waiting[request_slot].clear       <= request_clear;
-        waiting[request_slot].buffer      <= 1'b0;
-        waiting[request_slot].region      <= 2'd0;
+        logic [14:0] scale;
+        scale = scale_of(request_amplitude);
+        pending[request_slot]              <= 1'b1;
+        waiting[request_slot].slot         <= request_slot;
+        waiting[request_slot].differential <= request_differential;
+        waiting[request_slot].parity       <= request_parity;
+        waiting[request_slot].phase_class  <= request_class;
+        waiting[request_slot].shift        <= request_shift;
+        waiting[request_slot].scale_shift  <= scale[14:10];
+        waiting[request_slot].reciprocal   <= scale[9:0];
+        waiting[request_slot].clear        <= request_clear;
+        waiting[request_slot].buffer       <= 1'b0;
+        waiting[request_slot].region       <= 2'd0;
       end
 
       if (reading) begin
         read_count <= read_count + 3'd1;
         if (read_count == 3'd7) reading <= 1'b0;
       end
+
+      if (differential_age != 4'd15) differential_age <= differential_age + 4'd1;
 
       if (grant) begin
         reading              <= 1'b1;
@@ -162,6 +200,7 @@ module multih_correlative_trellis (
         buffer_next          <= !buffer_next;
         pending[grant_slot]  <= 1'b0;
         inflight[grant_slot] <= 1'b1;
+        if (waiting[grant_slot].differential) differential_age <= 4'd1;
       end
 
       if (result_write) begin
@@ -175,11 +214,18 @@ module multih_correlative_trellis (
   assign chunk_slot  = read_step.slot;
   assign chunk_index = read_count;
 
-  // Normalization: saturate(z >> shift, 11)
+  // Arrival: normalization saturate(z >> shift, 11) and the raw values
+  logic        arrive_valid;
+  logic [2:0]  arrive_index;
+  // Pipeline copies of the step carry every field; synthesis drops the unread ones
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_t       arrive_step;
   logic        normal_valid;
   logic [2:0]  normal_index;
   step_t       normal_step;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [10:0] normal [4];
+  logic signed [23:0] raw [4];
 
   function automatic logic signed [10:0] saturate11(input logic signed [23:0] value, input logic [3:0] shift);
     logic signed [23:0] shifted;
@@ -189,10 +235,6 @@ module multih_correlative_trellis (
     else                           return shifted[10:0];
   endfunction
 
-  logic        arrive_valid;
-  logic [2:0]  arrive_index;
-  step_t       arrive_step;
-
   always_ff @(posedge clk) begin
     arrive_valid <= reading && !rst;
     arrive_index <= read_count;
@@ -200,30 +242,222 @@ module multih_correlative_trellis (
     normal_valid <= arrive_valid && !rst;
     normal_index <= arrive_index;
     normal_step  <= arrive_step;
-    for (int v = 0; v < 4; v++) normal[v] <= saturate11(chunk_data[24 * v +: 24], arrive_step.shift);
+    for (int v = 0; v < 4; v++) begin
+      normal[v] <= saturate11(chunk_data[24 * v +: 24], arrive_step.shift);
+      raw[v]    <= chunk_data[24 * v +: 24];
+    end
   end
 
-  // Constant products: value v times the four magnitudes of the class
-  logic        product_valid;
-  logic [2:0]  product_index;
-  step_t       product_step;
-  logic signed [17:0] product [4][4];
+  // Scaling: saturate(z x reciprocal >> (top - 3), 10), z split at bit 6 so
+  // the high part fits a multiplier
+  logic        scale_valid;
+  logic [2:0]  scale_index;
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_t       scale_step;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [27:0] scale_high [4];
+  logic [15:0] scale_low [4];
+  logic        scaled_valid;
+  logic [2:0]  scaled_index;
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_t       scaled_step;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [9:0] scaled [4];
+
+  function automatic logic signed [9:0] saturate10(input logic signed [34:0] value);
+    if (value > 35'sd511)       return 10'sd511;
+    else if (value < -35'sd512) return -10'sd512;
+    else                        return value[9:0];
+  endfunction
 
   always_ff @(posedge clk) begin
-    product_valid <= normal_valid && !rst;
-    product_index <= normal_index;
-    product_step  <= normal_step;
+    scale_valid <= normal_valid && !rst;
+    scale_index <= normal_index;
+    scale_step  <= normal_step;
     for (int v = 0; v < 4; v++) begin
-      for (int n = 0; n < 4; n++) begin
-        product[v][n] <= 18'(normal[v] * $signed({1'b0, magnitude(normal_step.phase_class, n)}));
+      scale_high[v] <= 28'($signed(raw[v][23:6]) * $signed({1'b0, normal_step.reciprocal}));
+      scale_low[v]  <= raw[v][5:0] * normal_step.reciprocal;
+    end
+    scaled_valid <= scale_valid && !rst;
+    scaled_index <= scale_index;
+    scaled_step  <= scale_step;
+    for (int v = 0; v < 4; v++) begin
+      scaled[v] <= saturate10(35'(((35'(scale_high[v]) <<< 6) + 35'($signed({1'b0, scale_low[v]}))) >>> scale_step.scale_shift));
+    end
+  end
+
+  // Last-close correlations saturate(scaled >> 1, 9), by pattern parity, two
+  // copies each for the two turned lanes. Address: slot, region, pattern / 2.
+  logic [17:0] previous_data [2];
+  logic [6:0]  previous_write_address;
+  logic        previous_write;
+  logic [6:0]  previous_read_address [2][2];
+  logic [17:0] previous_data_q [2][2];
+
+  function automatic logic [8:0] saturate9(input logic signed [9:0] value);
+    logic signed [9:0] half;
+    half = value >>> 1;
+    if (half > 10'sd255)       return 9'h0FF;
+    else if (half < -10'sd256) return 9'h100;
+    else                       return half[8:0];
+  endfunction
+
+  always_comb begin
+    previous_write         = scaled_valid;
+    previous_write_address = {scaled_step.slot, scaled_step.region ^ 2'd1, scaled_index};
+    for (int u = 0; u < 2; u++) previous_data[u] = {saturate9(scaled[2 * u]), saturate9(scaled[2 * u + 1])};
+  end
+
+  for (genvar parity = 0; parity < 2; parity++) begin : g_previous
+    for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+      (* no_rw_check *) logic [17:0] memory [128];
+      always_ff @(posedge clk) begin
+        if (previous_write) memory[previous_write_address] <= previous_data[parity];
+        previous_data_q[parity][copy] <= memory[previous_read_address[parity][copy]];
       end
     end
   end
 
-  // Projections into the step's buffer: pattern 2k + u, direction class + 2 i
-  logic signed [12:0] projection [2][16][8];
+  // Turned correlations of the last close: lane 0 takes from-state symbols 0
+  // and 3, lane 1 symbols 1 and 2, so each lane's constants differ only in sign.
+  // Group g is read in clocks 2 g (symbols 0 and 1) and 2 g + 1 (3 and 2).
+  logic        turn_valid;
+  logic [2:0]  turn_count;
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_t       turn_step;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [9:0] turned [4][4][2];    // [group][from-state symbol][in phase, quadrature]
 
-  function automatic logic signed [18:0] pick(input logic signed [17:0] candidates [4], input logic [3:0] code);
+  always_comb begin
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int copy = 0; copy < 2; copy++) begin
+        previous_read_address[parity][copy] = {previous_slot, region[previous_slot], previous_pattern[3:1]};
+      end
+    end
+    if (reading) begin
+      previous_read_address[read_count[1]][0] = {read_step.slot, read_step.region, read_count[0] ? 2'd3 : 2'd0,
+                                                  read_count[2]};
+      previous_read_address[read_count[1]][1] = {read_step.slot, read_step.region, read_count[0] ? 2'd2 : 2'd1,
+                                                  read_count[2]};
+    end
+  end
+  assign previous_q = previous_data_q[previous_pattern[0]][0];
+
+  function automatic logic signed [15:0] times(input logic signed [8:0] y, input int constant);
+    logic signed [15:0] x;
+    x = 16'(y);
+    case (constant)
+      12:      return (x <<< 3) + (x <<< 2);
+      36:      return (x <<< 5) + (x <<< 2);
+      45:      return (x <<< 5) + (x <<< 3) + (x <<< 2) + x;
+      53:      return (x <<< 5) + (x <<< 4) + (x <<< 2) + x;
+      63:      return (x <<< 6) - x;
+      default: return '0;
+    endcase
+  endfunction
+
+  // (y_i D(m) - y_q D(m - 8), y_i D(m - 8) + y_q D(m)) >> 6, m = increment(parity, symbol)
+  function automatic logic [19:0] turn(input logic [17:0] previous, input logic parity, input logic [1:0] symbol);
+    logic signed [8:0]  yi, yq;
+    logic signed [15:0] real_part, imaginary_part;
+    int a, b, size_a, size_b;
+    logic signed [15:0] yi_a, yq_a, yi_b, yq_b;
+    yi = previous[17:9];
+    yq = previous[8:0];
+    a = int'(direction(int'(increment(parity, int'(symbol)))));
+    b = int'(direction(int'(increment(parity, int'(symbol))) - 8));
+    size_a = a < 0 ? -a : a;
+    size_b = b < 0 ? -b : b;
+    yi_a = a < 0 ? -times(yi, size_a) : times(yi, size_a);
+    yq_a = a < 0 ? -times(yq, size_a) : times(yq, size_a);
+    yi_b = b < 0 ? -times(yi, size_b) : times(yi, size_b);
+    yq_b = b < 0 ? -times(yq, size_b) : times(yq, size_b);
+    real_part      = yi_a - yq_b;
+    imaginary_part = yi_b + yq_a;
+    return {10'(real_part >>> 6), 10'(imaginary_part >>> 6)};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    turn_valid <= reading && !rst;
+    turn_count <= read_count;
+    turn_step  <= read_step;
+    if (turn_valid && turn_step.differential) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        logic [1:0]  symbol;
+        logic [19:0] value;
+        logic [17:0] previous;
+        symbol   = lane == 0 ? (turn_count[0] ? 2'd3 : 2'd0) : (turn_count[0] ? 2'd2 : 2'd1);
+        previous = previous_data_q[turn_count[1]][lane];
+        case ({turn_step.parity, symbol})
+          3'b000:  value = turn(previous, 1'b0, 2'd0);
+          3'b001:  value = turn(previous, 1'b0, 2'd1);
+          3'b010:  value = turn(previous, 1'b0, 2'd2);
+          3'b011:  value = turn(previous, 1'b0, 2'd3);
+          3'b100:  value = turn(previous, 1'b1, 2'd0);
+          3'b101:  value = turn(previous, 1'b1, 2'd1);
+          3'b110:  value = turn(previous, 1'b1, 2'd2);
+          default: value = turn(previous, 1'b1, 2'd3);
+        endcase
+        turned[turn_count[2:1]][symbol][0] <= value[19:10];
+        turned[turn_count[2:1]][symbol][1] <= value[9:0];
+      end
+    end
+  end
+
+  // Shared multipliers: main products (value v times magnitude n) in the
+  // clock after normalization, differential branch products (scaled pattern
+  // 2 k + u against turned pattern 4 c + k / 2) in the clock after scaling
+  logic        main_use, differential_use;
+  logic signed [11:0] operand_a [16], operand_b [16];
+  logic signed [23:0] shared [16];
+  logic        product_valid;
+  logic [2:0]  product_index;
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_t       product_step;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        branch_product_valid;
+  logic [2:0]  branch_product_index;
+
+  assign main_use         = normal_valid && !normal_step.differential;
+  assign differential_use = scaled_valid && scaled_step.differential;
+
+  always_comb begin
+    for (int m = 0; m < 16; m++) begin
+      operand_a[m] = '0;
+      operand_b[m] = '0;
+    end
+    if (differential_use) begin
+      for (int u = 0; u < 2; u++) begin
+        for (int c = 0; c < 4; c++) begin
+          for (int part = 0; part < 2; part++) begin
+            operand_a[8 * u + 2 * c + part] = 12'(scaled[2 * u + part]);
+            operand_b[8 * u + 2 * c + part] = 12'(turned[scaled_index[2:1]][c][part]);
+          end
+        end
+      end
+    end else begin
+      for (int v = 0; v < 4; v++) begin
+        for (int n = 0; n < 4; n++) begin
+          operand_a[4 * v + n] = 12'(normal[v]);
+          operand_b[4 * v + n] = $signed({5'd0, magnitude(normal_step.phase_class, n)});
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 16; m++) shared[m] <= operand_a[m] * operand_b[m];
+    product_valid        <= main_use && !rst;
+    product_index        <= normal_index;
+    product_step         <= normal_step;
+    branch_product_valid <= differential_use && !rst;
+    branch_product_index <= scaled_index;
+  end
+
+  // Main projections into the step's buffer: pattern 2k + u, direction class + 2 i
+  logic signed [11:0] projection [2][16][8];
+
+  function automatic logic signed [18:0] pick(input logic signed [23:0] candidates [4], input logic [3:0] code);
     logic signed [18:0] value;
     value = 19'(candidates[code[1:0]]);
     if (code[3])      return '0;
@@ -237,22 +471,38 @@ module multih_correlative_trellis (
         for (int i = 0; i < 8; i++) begin
           logic [3:0] on_x, on_y;
           logic signed [18:0] sum;
-          logic signed [17:0] x_terms [4];
-          logic signed [17:0] y_terms [4];
+          logic signed [23:0] x_terms [4];
+          logic signed [23:0] y_terms [4];
           on_x = product_step.phase_class ? term(1'b1, i, 1'b0) : term(1'b0, i, 1'b0);
           on_y = product_step.phase_class ? term(1'b1, i, 1'b1) : term(1'b0, i, 1'b1);
           for (int n = 0; n < 4; n++) begin
-            x_terms[n] = product[2 * u][n];
-            y_terms[n] = product[2 * u + 1][n];
+            x_terms[n] = shared[8 * u + n];
+            y_terms[n] = shared[8 * u + 4 + n];
           end
           sum = pick(x_terms, on_x) + pick(y_terms, on_y);
-          projection[product_step.buffer][2 * product_index + 3'(u)][i] <= 13'(sum >>> 6);
+          projection[product_step.buffer][2 * product_index + 3'(u)][i] <= 12'(sum >>> 6);
         end
       end
     end
   end
 
-  // Add-compare-select sequence: clock t of a step takes next phases t and t + 8
+  // Differential branch values Re(scaled p x conj turned q) >> 6, delayed to
+  // meet their from-state reads in the select sequence
+  logic signed [14:0] branch_real [2][4];
+  logic signed [14:0] real_delay [6][2][4];
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 2; u++) begin
+      for (int c = 0; c < 4; c++) begin
+        branch_real[u][c] <= 15'((25'(shared[8 * u + 2 * c]) + 25'(shared[8 * u + 2 * c + 1])) >>> 6);
+      end
+    end
+    real_delay[0] <= branch_real;
+    for (int d = 1; d < 6; d++) real_delay[d] <= real_delay[d - 1];
+  end
+
+  // Select sequence: clock t takes main next phases t and t + 8, or
+  // differential next states 2 t and 2 t + 1
   logic        select_active;
   logic [2:0]  select_count;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -260,23 +510,18 @@ module multih_correlative_trellis (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]  offset [4];       // from-state address of next phase 0, per from-state symbol
 
-  // increment(parity, c) = (parity ? 5 : 4) (2 c - 3) in pi / 16
-  function automatic logic [4:0] increment(input logic parity, input int c);
-    return 5'((parity ? 5 : 4) * (2 * c - 3));
-  endfunction
-
+  // Reads start a clock before the last projections, which the branches
+  // take a clock after the reads
   always_ff @(posedge clk) begin
     if (rst) begin
       select_active <= 1'b0;
       select_count  <= '0;
-    // Reads start a clock before the last projections, which the branches
-    // take a clock after the reads
-    end else if (product_valid && product_index == 3'd6) begin
+    end else if (normal_valid && normal_index == 3'd7) begin
       select_active <= 1'b1;
       select_count  <= '0;
-      select_step   <= product_step;
+      select_step   <= normal_step;
       for (int c = 0; c < 4; c++) begin
-        offset[c] <= 4'((5'(product_step.phase_class != !product_step.parity) - increment(!product_step.parity, c)) >> 1);
+        offset[c] <= 4'((5'(normal_step.phase_class != !normal_step.parity) - increment(!normal_step.parity, c)) >> 1);
       end
     end else if (select_active) begin
       select_count <= select_count + 3'd1;
@@ -285,7 +530,8 @@ module multih_correlative_trellis (
   end
 
   // Metric sub-banks (from-state symbol, address half). Word: metric 35:20,
-  // survivor 19:0. Address: slot, region, low three address bits.
+  // survivor 19:0. Address: differential space, slot, region, local address.
+  // A differential word q sits in sub-bank (q / 4, q mod 2) at local (q / 2) mod 2.
   logic [7:0]  read_address [8];
   logic [7:0]  write_address [8];
   logic        bank_write [8];
@@ -297,39 +543,52 @@ module multih_correlative_trellis (
     (* ram_style = "block", no_rw_check *) logic [35:0] memory [256];
     always_ff @(posedge clk) begin
       if (bank_write[b]) memory[write_address[b]] <= bank_data[b];
-      bank_q[b] <= memory[read_address[b]];
+      bank_q[b]    <= memory[read_address[b]];
       bank_held[b] <= bank_q[b];
     end
   end
 
-  // Reads of next phases t and t + 8; the branches follow a clock later, so
-  // both reach stage A with the held RAM data
-  logic        address_valid;
-  logic [1:0]  address_slot;
-  logic        address_clear;
-  logic [1:0]  address_region;
-  logic        address_buffer;
-  logic [3:0]  address_held [4];
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [7:0] word_address(input logic space, input logic [1:0] slot, input logic [1:0] place,
+                                              input logic [5:0] state);
+    return space ? {1'b1, slot, place, 2'b00, state[1]} : {1'b0, slot, place, state[2:0]};
+  endfunction
+
+  function automatic logic [2:0] word_bank(input logic space, input logic [5:0] state);
+    return space ? {state[3:2], state[0]} : {state[5:4], state[3]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       logic [2:0] low;
       low = select_count + offset[c][2:0];
-      read_address[2 * c]     = select_active ? {1'b0, select_step.slot, select_step.region, low}
-                                              : {1'b0, word_slot, region[word_slot], word_state[2:0]};
-      read_address[2 * c + 1] = read_address[2 * c];
+      for (int h = 0; h < 2; h++) begin
+        if (!select_active)                 read_address[2 * c + h] = word_address(word_space, word_slot, region[word_slot], word_state);
+        else if (select_step.differential)  read_address[2 * c + h] = {1'b1, select_step.slot, select_step.region, 2'b00, select_count[2]};
+        else                                read_address[2 * c + h] = {1'b0, select_step.slot, select_step.region, low};
+      end
     end
   end
 
+  // Main: addresses held a clock, then the signed branches of next phase t
+  logic        address_valid;
   logic [2:0]  address_count;
+  logic [1:0]  address_slot;
+  logic        address_clear;
+  logic        address_differential;
+  logic [1:0]  address_region;
+  logic        address_buffer;
+  logic [3:0]  address_held [4];
 
   always_ff @(posedge clk) begin
-    address_valid <= select_active && !rst;
-    address_count <= select_count;
-    address_slot   <= select_step.slot;
-    address_clear  <= select_step.clear;
-    address_region <= select_step.region;
-    address_buffer <= select_step.buffer;
+    address_valid        <= select_active && !rst;
+    address_count        <= select_count;
+    address_slot         <= select_step.slot;
+    address_clear        <= select_step.clear;
+    address_differential <= select_step.differential;
+    address_region       <= select_step.region;
+    address_buffer       <= select_step.buffer;
     for (int c = 0; c < 4; c++) address_held[c] <= select_count + offset[c];
   end
 
@@ -337,49 +596,58 @@ module multih_correlative_trellis (
   logic [2:0]  branch_count;
   logic [1:0]  branch_slot;
   logic        branch_clear;
+  logic        branch_differential;
   logic [1:0]  branch_region;
   logic        branch_half [4];
-  logic signed [12:0] branch [4][4];
+  logic signed [11:0] branch [4][4];
 
   always_ff @(posedge clk) begin
-    branch_valid <= address_valid && !rst;
-    branch_count <= address_count;
-    branch_slot   <= address_slot;
-    branch_clear  <= address_clear;
-    branch_region <= address_region;
+    branch_valid        <= address_valid && !rst;
+    branch_count        <= address_count;
+    branch_slot         <= address_slot;
+    branch_clear        <= address_clear;
+    branch_differential <= address_differential;
+    branch_region       <= address_region;
     for (int c = 0; c < 4; c++) begin
       branch_half[c] <= address_held[c][3];
       for (int code = 0; code < 4; code++) begin
-        logic signed [12:0] value;
+        logic signed [11:0] value;
         value = projection[address_buffer][4 * c + code][address_held[c][2:0]];
         branch[c][code] <= address_held[c][3] ? -value : value;
       end
     end
   end
 
-  // Stage A: candidate sums. Next phase t adds the branch, t + 8 subtracts it.
+  // Stage A: candidate sums. Main next phase t adds the branch, t + 8
+  // subtracts it; differential next state 2 t + u adds its real part.
   logic        sum_valid;
+  logic        sum_differential;
   logic [2:0]  sum_count;
   logic [1:0]  sum_slot;
   logic [1:0]  sum_region;
-  logic [15:0] candidate [2][4][4];    // [next half][code][from-state symbol]
+  logic [15:0] candidate [2][4][4];    // main [next half][code][from-state symbol], differential [u][0][c]
   logic [17:0] from_survivor [2][4];   // [next half][from-state symbol]
 
   always_ff @(posedge clk) begin
-    sum_valid <= branch_valid && !rst;
-    sum_count <= branch_count;
-    sum_slot   <= branch_slot;
-    sum_region <= branch_region;
+    sum_valid        <= branch_valid && !rst;
+    sum_differential <= branch_differential;
+    sum_count        <= branch_count;
+    sum_slot         <= branch_slot;
+    sum_region       <= branch_region;
     for (int c = 0; c < 4; c++) begin
       for (int h = 0; h < 2; h++) begin
         // survivor bits 19:18 leave the path here
         /* verilator lint_off UNUSEDSIGNAL */
         logic [35:0] word;
         /* verilator lint_on UNUSEDSIGNAL */
-        word = branch_clear ? 36'd0 : bank_held[2 * c + (h ^ (branch_half[c] ? 1 : 0))];
+        if (branch_differential) word = branch_clear ? 36'd0 : bank_held[2 * c + (branch_count[1] ? 1 : 0)];
+        else                     word = branch_clear ? 36'd0 : bank_held[2 * c + (h ^ (branch_half[c] ? 1 : 0))];
         from_survivor[h][c] <= word[17:0];
         for (int code = 0; code < 4; code++) begin
-          candidate[h][code][c] <= h == 0 ? word[35:20] + 16'(branch[c][code]) : word[35:20] - 16'(branch[c][code]);
+          if (branch_differential)
+            candidate[h][code][c] <= word[35:20] + 16'(real_delay[5][h][c]);
+          else
+            candidate[h][code][c] <= h == 0 ? word[35:20] + 16'(branch[c][code]) : word[35:20] - 16'(branch[c][code]);
         end
       end
     end
@@ -387,6 +655,7 @@ module multih_correlative_trellis (
 
   // Stage B: left and right pairs
   logic        pair_valid;
+  logic        pair_differential;
   logic [2:0]  pair_count;
   logic [1:0]  pair_slot;
   logic [1:0]  pair_region;
@@ -395,11 +664,12 @@ module multih_correlative_trellis (
   logic [17:0] pair_survivor [2][4];
 
   always_ff @(posedge clk) begin
-    pair_valid    <= sum_valid && !rst;
-    pair_count    <= sum_count;
-    pair_slot     <= sum_slot;
-    pair_region   <= sum_region;
-    pair_survivor <= from_survivor;
+    pair_valid        <= sum_valid && !rst;
+    pair_differential <= sum_differential;
+    pair_count        <= sum_count;
+    pair_slot         <= sum_slot;
+    pair_region       <= sum_region;
+    pair_survivor     <= from_survivor;
     for (int h = 0; h < 2; h++) begin
       for (int code = 0; code < 4; code++) begin
         left_take[h][code]    <= greater(candidate[h][code][1], candidate[h][code][0]);
@@ -414,50 +684,65 @@ module multih_correlative_trellis (
 
   // Stage C: final choice, write, tree input
   logic        new_valid;
+  logic        new_differential;
   logic [2:0]  new_count;
   logic [1:0]  new_slot;
-  logic [35:0] chosen [8];
-  best_t       new_state [8];     // group 2 code + half, element new_count
+  logic [35:0] chosen [2][4];
+  best_t       new_state [8];     // main: group 2 code + half, element new_count; differential: [u]
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       bank_write[b]    = 1'b0;
-      write_address[b] = {1'b0, word_slot, region[word_slot], word_state[2:0]};
+      write_address[b] = word_address(word_space, word_slot, region[word_slot], word_state);
       bank_data[b]     = word_data;
     end
-    if (word_write) bank_write[{word_state[5:4], word_state[3]}] = 1'b1;
+    if (word_write) bank_write[word_bank(word_space, word_state)] = 1'b1;
     for (int code = 0; code < 4; code++) begin
       for (int h = 0; h < 2; h++) begin
         logic       right;
         logic [1:0] take;
         right = greater(right_metric[h][code], left_metric[h][code]);
         take  = right ? {1'b1, right_take[h][code]} : {1'b0, left_take[h][code]};
-        chosen[2 * code + h] = {right ? right_metric[h][code] : left_metric[h][code], pair_survivor[h][take], take};
-        if (pair_valid) begin
+        chosen[h][code] = {right ? right_metric[h][code] : left_metric[h][code], pair_survivor[h][take], take};
+      end
+    end
+    if (pair_valid && !pair_differential) begin
+      for (int code = 0; code < 4; code++) begin
+        for (int h = 0; h < 2; h++) begin
           bank_write[2 * code + h]    = 1'b1;
           write_address[2 * code + h] = {1'b0, pair_slot, pair_region ^ 2'd1, pair_count};
-          bank_data[2 * code + h]     = chosen[2 * code + h];
+          bank_data[2 * code + h]     = chosen[h][code];
         end
+      end
+    end
+    if (pair_valid && pair_differential) begin
+      for (int u = 0; u < 2; u++) begin
+        bank_write[2 * pair_count[2:1] + u]    = 1'b1;
+        write_address[2 * pair_count[2:1] + u] = {1'b1, pair_slot, pair_region ^ 2'd1, 2'b00, pair_count[0]};
+        bank_data[2 * pair_count[2:1] + u]     = chosen[u][0];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    new_valid <= pair_valid && !rst;
-    new_count <= pair_count;
-    new_slot  <= pair_slot;
+    new_valid        <= pair_valid && !rst;
+    new_differential <= pair_differential;
+    new_count        <= pair_count;
+    new_slot         <= pair_slot;
     for (int code = 0; code < 4; code++) begin
       for (int h = 0; h < 2; h++) begin
-        new_state[2 * code + h].metric   <= chosen[2 * code + h][35:20];
-        new_state[2 * code + h].state    <= {2'(code), h[0], pair_count};
-        new_state[2 * code + h].survivor <= {chosen[2 * code + h][19:18], chosen[2 * code + h][1:0]};
+        new_state[2 * code + h].metric   <= chosen[h][code][35:20];
+        new_state[2 * code + h].state    <= pair_differential ? {2'b00, pair_count, h[0]} : {2'(code), h[0], pair_count};
+        new_state[2 * code + h].survivor <= pair_differential ? {chosen[h][code][17:16], chosen[h][code][1:0]}
+                                                              : {chosen[h][code][19:18], chosen[h][code][1:0]};
       end
     end
   end
 
-  // Best-state tree: each group of eight takes element t in clock t, then
-  // three levels across the groups. The right input wins only when strictly
-  // ahead, as in the model.
+  // Best-state trees. Main: each group of eight takes element t in clock t,
+  // then three levels across the groups. Differential: the pair of clock t
+  // is level 1, and the levels above follow as their inputs are complete.
+  // The right input wins only when strictly ahead, as in the model.
   best_t even_held [8];
   best_t level1 [8][4];
   best_t level2 [8][2];
@@ -465,60 +750,87 @@ module multih_correlative_trellis (
   best_t level4 [4];
   best_t level5 [2];
   logic [5:0] tree_valid;
+  logic       tree_differential [1:5];
   logic [1:0] tree_slot [1:5];
 
+  best_t small1 [8];
+  best_t small2 [4];
+  best_t small3 [2];
+  best_t small_best [3:4];
+
   always_ff @(posedge clk) begin
-    if (new_valid) begin
+    if (new_valid && !new_differential) begin
       for (int g = 0; g < 8; g++) begin
         if (!new_count[0]) even_held[g] <= new_state[g];
         else               level1[g][new_count[2:1]] <= better(even_held[g], new_state[g]);
       end
     end
+    if (new_valid && new_differential) small1[new_count] <= better(new_state[0], new_state[1]);
 
     // level 2 a clock after pairs 1 and 3, level 3 a clock after that
     tree_valid[0] <= new_valid && new_count == 3'd3 && !rst;
     tree_valid[1] <= new_valid && new_count == 3'd7 && !rst;
+    tree_differential[1] <= new_differential;
     tree_slot[1]  <= new_slot;
-    if (tree_valid[0]) for (int g = 0; g < 8; g++) level2[g][0] <= better(level1[g][0], level1[g][1]);
-    if (tree_valid[1]) for (int g = 0; g < 8; g++) level2[g][1] <= better(level1[g][2], level1[g][3]);
+    if (tree_valid[0]) begin
+      for (int g = 0; g < 8; g++) level2[g][0] <= better(level1[g][0], level1[g][1]);
+      for (int k = 0; k < 2; k++) small2[k] <= better(small1[2 * k], small1[2 * k + 1]);
+    end
+    if (tree_valid[1]) begin
+      for (int g = 0; g < 8; g++) level2[g][1] <= better(level1[g][2], level1[g][3]);
+      for (int k = 2; k < 4; k++) small2[k] <= better(small1[2 * k], small1[2 * k + 1]);
+    end
 
     tree_valid[2] <= tree_valid[1] && !rst;
+    tree_differential[2] <= tree_differential[1];
     tree_slot[2]  <= tree_slot[1];
-    if (tree_valid[2]) for (int g = 0; g < 8; g++) level3[g] <= better(level2[g][0], level2[g][1]);
+    if (tree_valid[2]) begin
+      for (int g = 0; g < 8; g++) level3[g] <= better(level2[g][0], level2[g][1]);
+      for (int k = 0; k < 2; k++) small3[k] <= better(small2[2 * k], small2[2 * k + 1]);
+    end
 
     tree_valid[3] <= tree_valid[2] && !rst;
+    tree_differential[3] <= tree_differential[2];
     tree_slot[3]  <= tree_slot[2];
-    if (tree_valid[3]) for (int g = 0; g < 4; g++) level4[g] <= better(level3[2 * g], level3[2 * g + 1]);
+    if (tree_valid[3]) begin
+      for (int g = 0; g < 4; g++) level4[g] <= better(level3[2 * g], level3[2 * g + 1]);
+      small_best[3] <= better(small3[0], small3[1]);
+    end
 
     tree_valid[4] <= tree_valid[3] && !rst;
+    tree_differential[4] <= tree_differential[3];
     tree_slot[4]  <= tree_slot[3];
+    small_best[4] <= small_best[3];
     if (tree_valid[4]) for (int g = 0; g < 2; g++) level5[g] <= better(level4[2 * g], level4[2 * g + 1]);
 
     tree_valid[5] <= tree_valid[4] && !rst;
+    tree_differential[5] <= tree_differential[4];
     tree_slot[5]  <= tree_slot[4];
     if (tree_valid[5]) begin
       best_t winner;
-      winner = better(level5[0], level5[1]);
-      result_best     <= winner.state;
-      result_metric   <= winner.metric;
-      result_survivor <= winner.survivor;
-      result_slot     <= tree_slot[5];
+      winner = tree_differential[5] ? small_best[4] : better(level5[0], level5[1]);
+      result_best         <= winner.state;
+      result_metric       <= winner.metric;
+      result_survivor     <= winner.survivor;
+      result_slot         <= tree_slot[5];
+      result_differential <= tree_differential[5];
     end
     result_write <= tree_valid[5] && !rst;
   end
 
-  // Word port read data, two clocks after word_read
-  logic [2:0] word_bank [2];
+  // Word port read data, two clocks after the address
+  logic [2:0] word_bank_delay [2];
   always_ff @(posedge clk) begin
-    word_bank[0] <= {word_state[5:4], word_state[3]};
-    word_bank[1] <= word_bank[0];
+    word_bank_delay[0] <= word_bank(word_space, word_state);
+    word_bank_delay[1] <= word_bank_delay[0];
   end
-  assign word_q = bank_held[word_bank[1]];
+  assign word_q = bank_held[word_bank_delay[1]];
 
-  // The word port is used only while the unit is idle
-  // verilator lint_off UNUSEDSIGNAL
-  logic word_read_unused;
-  assign word_read_unused = word_read;
-  // verilator lint_on UNUSEDSIGNAL
+  // Scaling and projections of a differential step and the word port share
+  // nothing else, so the unused high bits of the shared products stay unread
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused;
+  assign unused = ^{shared[0][23:19], branch_product_valid, branch_product_index, scaled_step.differential};
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

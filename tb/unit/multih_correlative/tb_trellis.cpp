@@ -33,6 +33,7 @@ struct Options {
   int check_every = 40;    // steps of one slot between full region reads
   int flip_step = -1;      // planted fault: flip one bit of this step's first snapshot chunk
   bool acquire = false;    // start from acquisition instead of from lock
+  bool flip_differential = false;   // planted fault: flip a bit of the first differential step's chunk
 };
 
 Options options;
@@ -50,22 +51,38 @@ long cycle = 0;
   std::exit(1);
 }
 
-// One main-trellis close as the model ran it
+// One symbol close as the model ran it. Before the differential trellis
+// starts, the model runs no trellis but still keeps the scaled correlations;
+// the unit then runs a main step from cleared metrics, whose words nobody reads.
+enum class Kind { kMain, kDifferential, kScaleOnly };
+
 struct Step {
+  Kind kind = Kind::kMain;
   std::array<std::int32_t, 2 * kCorrelativePatterns> correlation{};
   unsigned shift = 0;
+  std::uint32_t amplitude = 0;
   bool parity = false;
   bool phase_class = false;
   bool clear = false;
+  bool compare_words = true;   // false when the model clears the metrics after the step
   std::array<std::uint32_t, kCorrelativeStates> metric{};     // after the step
   std::array<std::uint32_t, kCorrelativeStates> survivor{};
+  std::array<std::uint32_t, kDifferentialStates> difference_metric{};
+  std::array<std::uint32_t, kDifferentialStates> difference_survivor{};
+  std::array<std::int32_t, 2 * kCorrelativePatterns> previous{};
 };
 
-int best_of(const std::array<std::uint32_t, kCorrelativeStates>& metric) {
-  std::array<int, kCorrelativeStates> index{};
-  for (int k = 0; k < kCorrelativeStates; k++) index[k] = k;
-  for (int width = kCorrelativeStates; width > 1; width /= 2) {
-    for (int k = 0; k < width / 2; k++) {
+template <std::size_t N>
+bool all_zero(const std::array<std::uint32_t, N>& values) {
+  return std::all_of(values.begin(), values.end(), [](std::uint32_t v) { return v == 0; });
+}
+
+template <std::size_t N>
+int best_of(const std::array<std::uint32_t, N>& metric) {
+  std::array<int, N> index{};
+  for (std::size_t k = 0; k < N; k++) index[k] = static_cast<int>(k);
+  for (std::size_t width = N; width > 1; width /= 2) {
+    for (std::size_t k = 0; k < width / 2; k++) {
       const int left = index[2 * k];
       const int right = index[2 * k + 1];
       index[k] = MultihCorrelativeDemodulator::metric_greater(metric[right], metric[left]) ? right : left;
@@ -118,17 +135,31 @@ std::vector<Step> channel_steps(unsigned seed, double bit_rate) {
       const MultihCorrelativeState before = model.state();
       model.step(word);
       const MultihCorrelativeState& after = model.state();
-      // A loss of lock in the same sample clears the step's result, so that close is not a main step to compare
-      if (!before.event || !before.locked || !after.locked) continue;
+      if (!before.event) continue;
+      const unsigned scale = 1 + ((descriptor.loop >> 30) & 3);
       Step step;
+      step.kind = before.locked ? Kind::kMain
+                  : before.lock_count >= 512 * scale ? Kind::kDifferential
+                                                     : Kind::kScaleOnly;
       step.correlation = before.accumulator;
       step.shift = static_cast<unsigned>(std::max(0, msb(before.amplitude) - 8));
+      step.amplitude = before.amplitude;
       step.parity = before.parity;
       step.phase_class = before.phase_class;
-      step.clear = std::all_of(before.metric.begin(), before.metric.end(), [](std::uint32_t m) { return m == 0; }) &&
-                   std::all_of(before.survivor.begin(), before.survivor.end(), [](std::uint32_t m) { return m == 0; });
+      if (step.kind == Kind::kDifferential) {
+        step.clear = all_zero(before.difference_metric) && all_zero(before.difference_survivor);
+        // The hand-over clears the differential words after the close's step
+        step.compare_words = !after.locked;
+      } else {
+        step.clear = step.kind == Kind::kScaleOnly || (all_zero(before.metric) && all_zero(before.survivor));
+        // A loss of lock in the close sample clears the step's result
+        step.compare_words = step.kind == Kind::kMain && after.locked;
+      }
       step.metric = after.metric;
       step.survivor = after.survivor;
+      step.difference_metric = after.difference_metric;
+      step.difference_survivor = after.difference_survivor;
+      step.previous = after.previous_correlation;
       steps.push_back(step);
     }
     std::vector<std::uint64_t> record;
@@ -166,8 +197,8 @@ struct Bench {
   }
 };
 
-std::uint64_t word_of(const Step& step, int state) {
-  return (static_cast<std::uint64_t>(step.metric[state] & 0xFFFF) << 20) | (step.survivor[state] & kWordMask);
+std::uint64_t word_of(std::uint32_t metric, std::uint32_t survivor) {
+  return (static_cast<std::uint64_t>(metric & 0xFFFF) << 20) | (survivor & kWordMask);
 }
 
 int run() {
@@ -183,7 +214,7 @@ int run() {
   dut->rst = 0;
   dut->request_write = 0;
   dut->word_write = 0;
-  dut->word_read = 0;
+  dut->word_space = 0;
 
   std::array<std::size_t, kSlots> next{};          // next step to post
   std::array<long, kSlots> posted_at{};
@@ -195,27 +226,48 @@ int run() {
   long results = 0;
   long longest = 0;
   long step_count = 0;
+  long main_steps = 0;
+  bool flip_done = false;
+  long differential_steps = 0;
   std::array<long, kSlots> flipped_step{};
   flipped_step.fill(-1);
 
-  // Full region reads while the unit is idle: every state word of every slot
+  // Full region reads while the unit is idle: the words of the last step's
+  // trellis and the kept scaled correlations of every slot
   auto check_regions = [&](const char* when) {
     for (int s = 0; s < kSlots; s++) {
       if (next[s] == 0) continue;
       const Step& last = steps[s][next[s] - 1];
-      for (int state = 0; state < kCorrelativeStates; state++) {
-        dut->word_read = 1;
+      const bool differential = last.kind == Kind::kDifferential;
+      const int states = differential ? kDifferentialStates : kCorrelativeStates;
+      for (int state = 0; last.compare_words && state < states; state++) {
+        dut->word_space = differential;
         dut->word_slot = s;
         dut->word_state = state;
         bench.tick();
-        dut->word_read = 0;
         bench.tick();
         bench.tick();
         const std::uint64_t got = dut->word_q;
-        const std::uint64_t want = word_of(last, state);
+        const std::uint64_t want = differential ? word_of(last.difference_metric[state], last.difference_survivor[state])
+                                                : word_of(last.metric[state], last.survivor[state]);
         if (got != want) {
-          fail("%s: slot %d step %zu state %d word 0x%09llx, model 0x%09llx", when, s, next[s] - 1, state,
-               static_cast<unsigned long long>(got), static_cast<unsigned long long>(want));
+          fail("%s: slot %d step %zu %s state %d word 0x%09llx, model 0x%09llx", when, s, next[s] - 1,
+               differential ? "differential" : "main", state, static_cast<unsigned long long>(got),
+               static_cast<unsigned long long>(want));
+        }
+        passed++;
+      }
+      for (int pattern = 0; pattern < kCorrelativePatterns; pattern++) {
+        dut->previous_slot = s;
+        dut->previous_pattern = pattern;
+        bench.tick();
+        bench.tick();
+        const std::uint32_t got = dut->previous_q;
+        const std::uint32_t want = (static_cast<std::uint32_t>(last.previous[2 * pattern]) & 511) << 9 |
+                                   (static_cast<std::uint32_t>(last.previous[2 * pattern + 1]) & 511);
+        if (got != want) {
+          fail("%s: slot %d step %zu pattern %d last-close correlation 0x%05x, model 0x%05x", when, s, next[s] - 1,
+               pattern, got, want);
         }
         passed++;
       }
@@ -248,6 +300,8 @@ int run() {
         const Step& step = steps[s][next[s]];
         dut->request_write = 1;
         dut->request_slot = s;
+        dut->request_differential = step.kind == Kind::kDifferential;
+        dut->request_amplitude = step.amplitude;
         dut->request_parity = step.parity;
         dut->request_class = step.phase_class;
         dut->request_shift = step.shift;
@@ -255,6 +309,10 @@ int run() {
         waiting[s] = true;
         posted_at[s] = cycle;
         if (step_count == options.flip_step) flipped_step[s] = static_cast<long>(next[s]);
+        if (options.flip_differential && !flip_done && step.kind == Kind::kDifferential && !step.clear) {
+          flipped_step[s] = static_cast<long>(next[s]);
+          flip_done = true;
+        }
         step_count++;
       }
     }
@@ -274,6 +332,7 @@ int run() {
     const unsigned best = dut->result_best;
     const unsigned metric = dut->result_metric;
     const unsigned survivor = dut->result_survivor;
+    const bool result_differential = dut->result_differential;
     bench.tick();
     chunk_slot = read ? read_slot : -1;
     chunk_index = read_index;
@@ -282,11 +341,37 @@ int run() {
       const int s = result_slot;
       if (!waiting[s]) fail("result for slot %d without a step", s);
       const Step& step = steps[s][next[s]];
-      const int want = best_of(step.metric);
-      const unsigned want_survivor = ((step.survivor[want] >> 18) & 3) << 2 | (step.survivor[want] & 3);
-      if (static_cast<int>(best) != want || metric != (step.metric[want] & 0xFFFF) || survivor != want_survivor) {
-        fail("slot %d step %zu: best %u metric 0x%04x survivor %x, model %d 0x%04x %x", s, next[s], best, metric,
-             survivor, want, step.metric[want] & 0xFFFF, want_survivor);
+      const bool differential = step.kind == Kind::kDifferential;
+      if (result_differential != differential) fail("slot %d step %zu: result of the wrong kind", s, next[s]);
+      if (step.compare_words && differential) {
+        const int want = best_of(step.difference_metric);
+        const std::uint32_t word = step.difference_survivor[want];
+        const unsigned want_survivor = ((word >> 16) & 3) << 2 | (word & 3);
+        if (static_cast<int>(best) != want || metric != (step.difference_metric[want] & 0xFFFF) ||
+            survivor != want_survivor) {
+          // The words show which next states went wrong
+          for (int state = 0; state < kDifferentialStates; state++) {
+            dut->word_space = 1;
+            dut->word_slot = s;
+            dut->word_state = state;
+            for (int k = 0; k < 30; k++) bench.tick();
+            std::printf("  state %2d unit 0x%09llx model 0x%09llx\n", state, static_cast<unsigned long long>(dut->word_q),
+                        static_cast<unsigned long long>(word_of(step.difference_metric[state], step.difference_survivor[state])));
+          }
+          fail("slot %d step %zu differential: best %u metric 0x%04x survivor %x, model %d 0x%04x %x", s, next[s], best,
+               metric, survivor, want, step.difference_metric[want] & 0xFFFF, want_survivor);
+        }
+        passed++;
+        differential_steps++;
+      } else if (step.compare_words) {
+        const int want = best_of(step.metric);
+        const unsigned want_survivor = ((step.survivor[want] >> 18) & 3) << 2 | (step.survivor[want] & 3);
+        if (static_cast<int>(best) != want || metric != (step.metric[want] & 0xFFFF) || survivor != want_survivor) {
+          fail("slot %d step %zu: best %u metric 0x%04x survivor %x, model %d 0x%04x %x", s, next[s], best, metric,
+               survivor, want, step.metric[want] & 0xFFFF, want_survivor);
+        }
+        passed++;
+        main_steps++;
       }
       passed++;
       longest = std::max(longest, cycle - posted_at[s]);
@@ -304,10 +389,11 @@ int run() {
   long cleared = 0;
   for (int s = 0; s < kSlots; s++) {
     total += static_cast<long>(steps[s].size());
-    for (const Step& step : steps[s]) cleared += step.clear ? 1 : 0;
+    for (const Step& step : steps[s]) cleared += step.clear && step.kind != Kind::kScaleOnly ? 1 : 0;
   }
-  std::printf("trellis seed %u: %ld steps (%ld from cleared metrics), longest post to result %ld clocks, %ld clocks\n",
-              options.seed, total, cleared, longest, cycle);
+  std::printf("trellis seed %u: %ld closes, %ld main and %ld differential steps compared (%ld from cleared metrics), "
+              "the rest scaling only, longest post to result %ld clocks, %ld clocks\n",
+              options.seed, total, main_steps, differential_steps, cleared, longest, cycle);
   std::printf("trellis seed %u: %ld passed, 0 failed\n", options.seed, passed);
   return 0;
 }
@@ -324,8 +410,9 @@ int main(int argc, char** argv) {
     else if (arg == "--check-every") options.check_every = static_cast<int>(number), k++;
     else if (arg == "--flip-step") options.flip_step = static_cast<int>(number), k++;
     else if (arg == "--acquire") options.acquire = true;
+    else if (arg == "--flip-differential") options.flip_differential = true;
     else {
-      std::printf("usage: tb_trellis [--seed N] [--blocks N] [--check-every N] [--flip-step N] [--acquire]\n");
+      std::printf("usage: tb_trellis [--seed N] [--blocks N] [--check-every N] [--flip-step N] [--flip-differential] [--acquire]\n");
       return 2;
     }
   }

@@ -14,7 +14,9 @@ for seed in $seeds; do
   "$bench" --seed "$seed" --blocks 30 > "$out/trellis/seed$seed.log" || status=1
   tail -2 "$out/trellis/seed$seed.log"
 done
-"$bench" --seed 9 --acquire --blocks 110 > "$out/trellis/acquire.log" || status=1
+# From acquisition: closes before the search (scaling only), the differential
+# trellis, the hand-over and the main trellis
+"$bench" --seed 9 --acquire --blocks 100 > "$out/trellis/acquire.log" || status=1
 tail -2 "$out/trellis/acquire.log"
 
 # The bench must see a changed correlation
@@ -23,5 +25,11 @@ if "$bench" --seed 1 --flip-step 5 > "$out/trellis/fault.log"; then
   status=1
 else
   echo "pass the trellis bench fails on a flipped correlation: $(grep FAIL "$out/trellis/fault.log")"
+fi
+if "$bench" --seed 9 --acquire --blocks 40 --flip-differential > "$out/trellis/fault_differential.log"; then
+  echo "FAIL the trellis bench passed a flipped correlation in a differential step"
+  status=1
+else
+  echo "pass the trellis bench fails on a flipped differential correlation: $(grep FAIL "$out/trellis/fault_differential.log")"
 fi
 exit $status
