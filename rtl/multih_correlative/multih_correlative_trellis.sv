@@ -16,11 +16,9 @@ module multih_correlative_trellis (
 
   input  logic        request_write,
   input  logic [1:0]  request_slot,
-  input  logic        request_differential,
+  input  logic [1:0]  request_kind,      // 0 main, 1 differential, 2 scaling only
   input  logic        request_parity,
   input  logic        request_class,
-  input  logic [3:0]  request_shift,
-  input  logic [23:0] request_amplitude,
   input  logic        request_clear,
   output logic [3:0]  busy,
 
@@ -43,6 +41,19 @@ module multih_correlative_trellis (
   input  logic [35:0] word_data,
   output logic [35:0] word_q,
 
+  input  logic        amplitude_write,
+  input  logic [1:0]  amplitude_slot,
+  input  logic [23:0] amplitude_data,
+
+  input  logic [1:0]  state_slot,
+  output logic [5:0]  state_best,
+  output logic [3:0]  state_survivor,
+  output logic [23:0] state_amplitude,
+  output logic [47:0] state_held,
+  output logic [4:0]  state_held_phase,
+  output logic [1:0]  state_held_symbol,
+  output logic        state_held_valid,
+
   input  logic [1:0]  previous_slot,
   input  logic [3:0]  previous_pattern,
   output logic [17:0] previous_q
@@ -51,6 +62,9 @@ module multih_correlative_trellis (
   typedef struct packed {
     logic [1:0] slot;
     logic       differential;
+    logic       scale_only;
+    logic [5:0] best_from;
+    logic [1:0] tag;
     logic       parity;
     logic       phase_class;
     logic [3:0] shift;
@@ -114,6 +128,14 @@ module multih_correlative_trellis (
     return 5'((parity ? 5 : 4) * (2 * c - 3));
   endfunction
 
+  // (1024 / n + 1) / 2 as a table, so no divider is built
+  function automatic logic [9:0] reciprocal_table(input logic [4:0] index);
+    logic [9:0] table_value;
+    table_value = '0;
+    for (int n = 1; n < 32; n++) if (int'(index) == n) table_value = 10'((1024 / n + 1) >> 1);
+    return table_value;
+  endfunction
+
   // Scale of the amplitude: top = max(4, msb), reciprocal (1024 / (a >> (top - 4)) + 1) / 2.
   // The model divides by zero for a zero amplitude; the unit takes 0 there.
   function automatic logic [14:0] scale_of(input logic [23:0] amplitude);
@@ -122,7 +144,32 @@ module multih_correlative_trellis (
     top = 4;
     for (int b = 4; b < 24; b++) if (amplitude[b]) top = b;
     index = 5'(amplitude >> (top - 4));
-    return {5'(top - 3), index == 5'd0 ? 10'd0 : 10'((1024 / int'(index) + 1) >> 1)};
+    return {5'(top - 3), reciprocal_table(index)};
+  endfunction
+
+  // Per-slot state that a close reads: results of the last step, amplitude,
+  // and the main trellis's held quadratures
+  logic [23:0] amplitude [4];
+  logic [5:0]  last_best [4];
+  logic [3:0]  last_survivor [4];
+  logic [47:0] held [4];
+  logic [4:0]  held_phase [4];
+  logic [1:0]  held_symbol [4];
+  logic        held_valid [4];
+
+  assign state_best        = last_best[state_slot];
+  assign state_survivor    = last_survivor[state_slot];
+  assign state_amplitude   = amplitude[state_slot];
+  assign state_held        = held[state_slot];
+  assign state_held_phase  = held_phase[state_slot];
+  assign state_held_symbol = held_symbol[state_slot];
+  assign state_held_valid  = held_valid[state_slot];
+
+  function automatic logic [3:0] normal_shift(input logic [23:0] value);
+    logic [3:0] shift;
+    shift = '0;
+    for (int b = 9; b < 24; b++) if (value[b]) shift = 4'(b - 8);
+    return shift;
   endfunction
 
   // Requests and grant: one step every eight clocks, in slot order after the last
@@ -135,9 +182,13 @@ module multih_correlative_trellis (
   logic [2:0] read_count;
   step_t      read_step;
   logic       buffer_next;
+  logic [1:0] tag_next;
   logic [3:0] differential_age;
   logic       grant;
   logic [1:0] grant_slot;
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_t      step_of_tag [4];
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb for (int s = 0; s < 4; s++) busy[s] = pending[s] || inflight[s];
 
@@ -165,20 +216,26 @@ module multih_correlative_trellis (
       reading          <= 1'b0;
       read_count       <= '0;
       buffer_next      <= 1'b0;
+      tag_next         <= 2'd0;
       differential_age <= 4'd15;
     end else begin
       if (request_write) begin
         logic [14:0] scale;
-        scale = scale_of(request_amplitude);
+        logic        clear;
+        scale = scale_of(amplitude[request_slot]);
+        clear = request_clear || request_kind == 2'd2;
         pending[request_slot]              <= 1'b1;
         waiting[request_slot].slot         <= request_slot;
-        waiting[request_slot].differential <= request_differential;
+        waiting[request_slot].differential <= request_kind == 2'd1;
+        waiting[request_slot].scale_only   <= request_kind == 2'd2;
+        waiting[request_slot].best_from    <= clear ? 6'd0 : last_best[request_slot];
+        waiting[request_slot].tag          <= 2'd0;
         waiting[request_slot].parity       <= request_parity;
         waiting[request_slot].phase_class  <= request_class;
-        waiting[request_slot].shift        <= request_shift;
+        waiting[request_slot].shift        <= normal_shift(amplitude[request_slot]);
         waiting[request_slot].scale_shift  <= scale[14:10];
         waiting[request_slot].reciprocal   <= scale[9:0];
-        waiting[request_slot].clear        <= request_clear;
+        waiting[request_slot].clear        <= clear;
         waiting[request_slot].buffer       <= 1'b0;
         waiting[request_slot].region       <= 2'd0;
       end
@@ -195,6 +252,9 @@ module multih_correlative_trellis (
         read_count           <= '0;
         read_step            <= waiting[grant_slot];
         read_step.buffer     <= buffer_next;
+        read_step.tag        <= tag_next;
+        step_of_tag[tag_next] <= waiting[grant_slot];
+        tag_next             <= tag_next + 2'd1;
         read_step.region     <= region[grant_slot];
         last_granted         <= grant_slot;
         buffer_next          <= !buffer_next;
@@ -248,6 +308,44 @@ module multih_correlative_trellis (
     end
   end
 
+  // Pattern sizes |z_i| + |z_q| for the amplitude, by step tag, and the first
+  // largest of them for a close that runs no trellis
+  logic [24:0] largest_value [4];
+  logic [24:0] running_value;
+  logic [24:0] size_q;
+  logic [5:0]  size_read_address;
+
+  function automatic logic [24:0] size(input logic signed [23:0] i, input logic signed [23:0] q);
+    return 25'(i < 0 ? -25'(i) : 25'(i)) + 25'(q < 0 ? -25'(q) : 25'(q));
+  endfunction
+
+  for (genvar u = 0; u < 2; u++) begin : g_size
+    logic [24:0] memory [32];
+    always_ff @(posedge clk) begin
+      if (normal_valid) memory[{normal_step.tag, normal_index}] <= size(raw[2 * u], raw[2 * u + 1]);
+    end
+    logic [24:0] read_q;
+    always_ff @(posedge clk) read_q <= memory[size_read_address[5:1]];
+  end
+  logic size_half;
+  always_ff @(posedge clk) size_half <= size_read_address[0];
+  assign size_q = size_half ? g_size[1].read_q : g_size[0].read_q;
+
+  always_ff @(posedge clk) begin
+    if (normal_valid) begin
+      logic [24:0] first, second, pair_value;
+      first  = size(raw[0], raw[1]);
+      second = size(raw[2], raw[3]);
+      pair_value   = second > first ? second : first;
+      if (normal_index == 3'd0 || pair_value > running_value) begin
+        running_value <= pair_value;
+      end
+      if (normal_index == 3'd7) begin
+        largest_value[normal_step.tag] <= pair_value > running_value ? pair_value : running_value;
+      end
+    end
+  end
+
   // Scaling: saturate(z x reciprocal >> (top - 3), 10), z split at bit 6 so
   // the high part fits a multiplier
   logic        scale_valid;
@@ -270,13 +368,21 @@ module multih_correlative_trellis (
     else                        return value[9:0];
   endfunction
 
+  // Six gated adds in LUTs, to keep the multipliers for the branches
+  function automatic logic [15:0] low_product(input logic [5:0] low, input logic [9:0] reciprocal);
+    logic [15:0] sum;
+    sum = '0;
+    for (int b = 0; b < 6; b++) if (low[b]) sum = sum + (16'(reciprocal) << b);
+    return sum;
+  endfunction
+
   always_ff @(posedge clk) begin
     scale_valid <= normal_valid && !rst;
     scale_index <= normal_index;
     scale_step  <= normal_step;
     for (int v = 0; v < 4; v++) begin
       scale_high[v] <= 28'($signed(raw[v][23:6]) * $signed({1'b0, normal_step.reciprocal}));
-      scale_low[v]  <= raw[v][5:0] * normal_step.reciprocal;
+      scale_low[v]  <= low_product(raw[v][5:0], normal_step.reciprocal);
     end
     scaled_valid <= scale_valid && !rst;
     scaled_index <= scale_index;
@@ -292,7 +398,7 @@ module multih_correlative_trellis (
   logic [6:0]  previous_write_address;
   logic        previous_write;
   logic [6:0]  previous_read_address [2][2];
-  logic [17:0] previous_data_q [2][2];
+  logic [1:0][1:0][17:0] previous_data_q;
 
   function automatic logic [8:0] saturate9(input logic signed [9:0] value);
     logic signed [9:0] half;
@@ -310,7 +416,7 @@ module multih_correlative_trellis (
 
   for (genvar parity = 0; parity < 2; parity++) begin : g_previous
     for (genvar copy = 0; copy < 2; copy++) begin : g_copy
-      (* no_rw_check *) logic [17:0] memory [128];
+      (* ram_style = "block", no_rw_check *) logic [17:0] memory [128];
       always_ff @(posedge clk) begin
         if (previous_write) memory[previous_write_address] <= previous_data[parity];
         previous_data_q[parity][copy] <= memory[previous_read_address[parity][copy]];
@@ -356,22 +462,33 @@ module multih_correlative_trellis (
     endcase
   endfunction
 
-  // (y_i D(m) - y_q D(m - 8), y_i D(m - 8) + y_q D(m)) >> 6, m = increment(parity, symbol)
-  function automatic logic [19:0] turn(input logic [17:0] previous, input logic parity, input logic [1:0] symbol);
+  // (y_i D(m) - y_q D(m - 8), y_i D(m - 8) + y_q D(m)) >> 6, m = increment(parity, symbol).
+  // Lane 0 (symbols 0 and 3) has D(m) = -45 or -63 and D(m - 8) = -+45 or -+12;
+  // lane 1 (symbols 1 and 2) has D(m) = 45 or 36 and D(m - 8) = -+45 or -+53,
+  // the sign of D(m - 8) set by the symbol and the sizes by the parity.
+  function automatic logic [19:0] turn(input logic [17:0] previous, input bit lane, input logic parity,
+                                       input logic second);
     logic signed [8:0]  yi, yq;
-    logic signed [15:0] real_part, imaginary_part;
-    int a, b, size_a, size_b;
     logic signed [15:0] yi_a, yq_a, yi_b, yq_b;
+    logic signed [15:0] real_part, imaginary_part;
     yi = previous[17:9];
     yq = previous[8:0];
-    a = int'(direction(int'(increment(parity, int'(symbol)))));
-    b = int'(direction(int'(increment(parity, int'(symbol))) - 8));
-    size_a = a < 0 ? -a : a;
-    size_b = b < 0 ? -b : b;
-    yi_a = a < 0 ? -times(yi, size_a) : times(yi, size_a);
-    yq_a = a < 0 ? -times(yq, size_a) : times(yq, size_a);
-    yi_b = b < 0 ? -times(yi, size_b) : times(yi, size_b);
-    yq_b = b < 0 ? -times(yq, size_b) : times(yq, size_b);
+    if (lane == 0) begin
+      yi_a = parity ? -times(yi, 63) : -times(yi, 45);
+      yq_a = parity ? -times(yq, 63) : -times(yq, 45);
+      yi_b = parity ? times(yi, 12) : times(yi, 45);
+      yq_b = parity ? times(yq, 12) : times(yq, 45);
+    end else begin
+      yi_a = parity ? times(yi, 36) : times(yi, 45);
+      yq_a = parity ? times(yq, 36) : times(yq, 45);
+      yi_b = parity ? times(yi, 53) : times(yi, 45);
+      yq_b = parity ? times(yq, 53) : times(yq, 45);
+    end
+    // symbols 0 and 1 (first clock of a group) have the negative D(m - 8)
+    if (!second) begin
+      yi_b = -yi_b;
+      yq_b = -yq_b;
+    end
     real_part      = yi_a - yq_b;
     imaginary_part = yi_b + yq_a;
     return {10'(real_part >>> 6), 10'(imaginary_part >>> 6)};
@@ -388,16 +505,8 @@ module multih_correlative_trellis (
         logic [17:0] previous;
         symbol   = lane == 0 ? (turn_count[0] ? 2'd3 : 2'd0) : (turn_count[0] ? 2'd2 : 2'd1);
         previous = previous_data_q[turn_count[1]][lane];
-        case ({turn_step.parity, symbol})
-          3'b000:  value = turn(previous, 1'b0, 2'd0);
-          3'b001:  value = turn(previous, 1'b0, 2'd1);
-          3'b010:  value = turn(previous, 1'b0, 2'd2);
-          3'b011:  value = turn(previous, 1'b0, 2'd3);
-          3'b100:  value = turn(previous, 1'b1, 2'd0);
-          3'b101:  value = turn(previous, 1'b1, 2'd1);
-          3'b110:  value = turn(previous, 1'b1, 2'd2);
-          default: value = turn(previous, 1'b1, 2'd3);
-        endcase
+        value    = lane == 0 ? turn(previous, 1'b0, turn_step.parity, turn_count[0])
+                             : turn(previous, 1'b1, turn_step.parity, turn_count[0]);
         turned[turn_count[2:1]][symbol][0] <= value[19:10];
         turned[turn_count[2:1]][symbol][1] <= value[9:0];
       end
@@ -579,6 +688,8 @@ module multih_correlative_trellis (
   logic        address_differential;
   logic [1:0]  address_region;
   logic        address_buffer;
+  logic [5:0]  address_best;
+  logic [1:0]  address_tag;
   logic [3:0]  address_held [4];
 
   always_ff @(posedge clk) begin
@@ -589,6 +700,8 @@ module multih_correlative_trellis (
     address_differential <= select_step.differential;
     address_region       <= select_step.region;
     address_buffer       <= select_step.buffer;
+    address_best         <= select_step.best_from;
+    address_tag          <= select_step.tag;
     for (int c = 0; c < 4; c++) address_held[c] <= select_count + offset[c];
   end
 
@@ -599,6 +712,9 @@ module multih_correlative_trellis (
   logic        branch_differential;
   logic [1:0]  branch_region;
   logic        branch_half [4];
+  logic [2:0]  branch_index [4];
+  logic [5:0]  branch_best;
+  logic [1:0]  branch_tag;
   logic signed [11:0] branch [4][4];
 
   always_ff @(posedge clk) begin
@@ -608,8 +724,11 @@ module multih_correlative_trellis (
     branch_clear        <= address_clear;
     branch_differential <= address_differential;
     branch_region       <= address_region;
+    branch_best         <= address_best;
+    branch_tag          <= address_tag;
     for (int c = 0; c < 4; c++) begin
-      branch_half[c] <= address_held[c][3];
+      branch_half[c]  <= address_held[c][3];
+      branch_index[c] <= address_held[c][2:0];
       for (int code = 0; code < 4; code++) begin
         logic signed [11:0] value;
         value = projection[address_buffer][4 * c + code][address_held[c][2:0]];
@@ -625,6 +744,7 @@ module multih_correlative_trellis (
   logic [2:0]  sum_count;
   logic [1:0]  sum_slot;
   logic [1:0]  sum_region;
+  logic [1:0]  sum_tag;
   logic [15:0] candidate [2][4][4];    // main [next half][code][from-state symbol], differential [u][0][c]
   logic [17:0] from_survivor [2][4];   // [next half][from-state symbol]
 
@@ -634,6 +754,7 @@ module multih_correlative_trellis (
     sum_count        <= branch_count;
     sum_slot         <= branch_slot;
     sum_region       <= branch_region;
+    sum_tag          <= branch_tag;
     for (int c = 0; c < 4; c++) begin
       for (int h = 0; h < 2; h++) begin
         // survivor bits 19:18 leave the path here
@@ -643,12 +764,37 @@ module multih_correlative_trellis (
         if (branch_differential) word = branch_clear ? 36'd0 : bank_held[2 * c + (branch_count[1] ? 1 : 0)];
         else                     word = branch_clear ? 36'd0 : bank_held[2 * c + (h ^ (branch_half[c] ? 1 : 0))];
         from_survivor[h][c] <= word[17:0];
+        // a differential next state 2 t + h uses code 0's adders only
         for (int code = 0; code < 4; code++) begin
-          if (branch_differential)
+          if (code == 0 && branch_differential)
             candidate[h][code][c] <= word[35:20] + 16'(real_delay[5][h][c]);
           else
             candidate[h][code][c] <= h == 0 ? word[35:20] + 16'(branch[c][code]) : word[35:20] - 16'(branch[c][code]);
         end
+      end
+    end
+  end
+
+  // Branches that leave the last best state b, from-state symbol p = b / 16
+  // and address a = b mod 16: at phase 2 a + class for the decision, and at
+  // that phase plus pi / 2 (address a + 4) for the held quadratures
+  logic signed [11:0] decision [4][4];    // [tag][code]
+  logic signed [11:0] quadrature [4][4];
+
+  always_ff @(posedge clk) begin
+    if (branch_valid && !branch_differential) begin
+      logic [1:0] from;
+      logic [3:0] address, turned_address;
+      from           = branch_best[5:4];
+      address        = branch_best[3:0];
+      turned_address = branch_best[3:0] + 4'd4;
+      for (int code = 0; code < 4; code++) begin
+        logic signed [11:0] value;
+        value = branch[from][code];
+        if (branch_index[from] == address[2:0])
+          decision[branch_tag][code] <= branch_half[from] == address[3] ? value : -value;
+        if (branch_index[from] == turned_address[2:0])
+          quadrature[branch_tag][code] <= branch_half[from] == turned_address[3] ? value : -value;
       end
     end
   end
@@ -659,6 +805,7 @@ module multih_correlative_trellis (
   logic [2:0]  pair_count;
   logic [1:0]  pair_slot;
   logic [1:0]  pair_region;
+  logic [1:0]  pair_tag;
   logic [15:0] left_metric [2][4], right_metric [2][4];
   logic        left_take [2][4], right_take [2][4];
   logic [17:0] pair_survivor [2][4];
@@ -669,6 +816,7 @@ module multih_correlative_trellis (
     pair_count        <= sum_count;
     pair_slot         <= sum_slot;
     pair_region       <= sum_region;
+    pair_tag          <= sum_tag;
     pair_survivor     <= from_survivor;
     for (int h = 0; h < 2; h++) begin
       for (int code = 0; code < 4; code++) begin
@@ -687,6 +835,7 @@ module multih_correlative_trellis (
   logic        new_differential;
   logic [2:0]  new_count;
   logic [1:0]  new_slot;
+  logic [1:0]  new_tag;
   logic [35:0] chosen [2][4];
   best_t       new_state [8];     // main: group 2 code + half, element new_count; differential: [u]
 
@@ -729,6 +878,7 @@ module multih_correlative_trellis (
     new_differential <= pair_differential;
     new_count        <= pair_count;
     new_slot         <= pair_slot;
+    new_tag          <= pair_tag;
     for (int code = 0; code < 4; code++) begin
       for (int h = 0; h < 2; h++) begin
         new_state[2 * code + h].metric   <= chosen[h][code][35:20];
@@ -752,6 +902,7 @@ module multih_correlative_trellis (
   logic [5:0] tree_valid;
   logic       tree_differential [1:5];
   logic [1:0] tree_slot [1:5];
+  logic [1:0] tree_tag [1:5];
 
   best_t small1 [8];
   best_t small2 [4];
@@ -772,6 +923,7 @@ module multih_correlative_trellis (
     tree_valid[1] <= new_valid && new_count == 3'd7 && !rst;
     tree_differential[1] <= new_differential;
     tree_slot[1]  <= new_slot;
+    tree_tag[1]   <= new_tag;
     if (tree_valid[0]) begin
       for (int g = 0; g < 8; g++) level2[g][0] <= better(level1[g][0], level1[g][1]);
       for (int k = 0; k < 2; k++) small2[k] <= better(small1[2 * k], small1[2 * k + 1]);
@@ -784,6 +936,7 @@ module multih_correlative_trellis (
     tree_valid[2] <= tree_valid[1] && !rst;
     tree_differential[2] <= tree_differential[1];
     tree_slot[2]  <= tree_slot[1];
+    tree_tag[2]   <= tree_tag[1];
     if (tree_valid[2]) begin
       for (int g = 0; g < 8; g++) level3[g] <= better(level2[g][0], level2[g][1]);
       for (int k = 0; k < 2; k++) small3[k] <= better(small2[2 * k], small2[2 * k + 1]);
@@ -792,6 +945,7 @@ module multih_correlative_trellis (
     tree_valid[3] <= tree_valid[2] && !rst;
     tree_differential[3] <= tree_differential[2];
     tree_slot[3]  <= tree_slot[2];
+    tree_tag[3]   <= tree_tag[2];
     if (tree_valid[3]) begin
       for (int g = 0; g < 4; g++) level4[g] <= better(level3[2 * g], level3[2 * g + 1]);
       small_best[3] <= better(small3[0], small3[1]);
@@ -800,12 +954,14 @@ module multih_correlative_trellis (
     tree_valid[4] <= tree_valid[3] && !rst;
     tree_differential[4] <= tree_differential[3];
     tree_slot[4]  <= tree_slot[3];
+    tree_tag[4]   <= tree_tag[3];
     small_best[4] <= small_best[3];
     if (tree_valid[4]) for (int g = 0; g < 2; g++) level5[g] <= better(level4[2 * g], level4[2 * g + 1]);
 
     tree_valid[5] <= tree_valid[4] && !rst;
     tree_differential[5] <= tree_differential[4];
     tree_slot[5]  <= tree_slot[4];
+    tree_tag[5]   <= tree_tag[4];
     if (tree_valid[5]) begin
       best_t winner;
       winner = tree_differential[5] ? small_best[4] : better(level5[0], level5[1]);
@@ -816,6 +972,58 @@ module multih_correlative_trellis (
       result_differential <= tree_differential[5];
     end
     result_write <= tree_valid[5] && !rst;
+  end
+
+  // Amplitude: the pattern of the close (main: the decision at the last best
+  // state; differential: the decided state; otherwise the first largest)
+  // moves it a 32nd of the way to that pattern's size
+  function automatic logic [1:0] four_way(input logic signed [11:0] value [4]);
+    logic [1:0] left, right;
+    left  = value[1] > value[0] ? 2'd1 : 2'd0;
+    right = value[3] > value[2] ? 2'd3 : 2'd2;
+    return value[right] > value[left] ? right : left;
+  endfunction
+
+  logic [3:0] close_pattern;
+  logic [1:0] main_decided;
+
+  always_comb begin
+    /* verilator lint_off UNUSEDSIGNAL */
+    step_t step;
+    /* verilator lint_on UNUSEDSIGNAL */
+    step          = step_of_tag[tree_tag[4]];
+    main_decided  = four_way(decision[tree_tag[4]]);
+    close_pattern = tree_differential[4] ? small_best[3].state[3:0] : {step.best_from[5:4], main_decided};
+    size_read_address = {tree_tag[4], close_pattern};
+  end
+
+  always_ff @(posedge clk) begin
+    /* verilator lint_off UNUSEDSIGNAL */
+    step_t step;
+    /* verilator lint_on UNUSEDSIGNAL */
+    step = step_of_tag[tree_tag[5]];
+    if (rst) begin
+      for (int s = 0; s < 4; s++) held_valid[s] <= 1'b0;
+    end else if (tree_valid[5]) begin
+      logic [24:0] raw_size;
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic signed [25:0] change;
+      best_t winner;
+      /* verilator lint_on UNUSEDSIGNAL */
+      winner   = tree_differential[5] ? small_best[4] : better(level5[0], level5[1]);
+      raw_size = step.scale_only ? largest_value[tree_tag[5]] : size_q;
+      change   = (26'($signed({1'b0, raw_size})) - 26'($signed({2'b00, amplitude[tree_slot[5]]}))) >>> 5;
+      amplitude[tree_slot[5]]     <= amplitude[tree_slot[5]] + 24'(change);
+      last_best[tree_slot[5]]     <= winner.state;
+      last_survivor[tree_slot[5]] <= winner.survivor;
+      held_valid[tree_slot[5]]    <= !tree_differential[5] && !step.scale_only;
+      if (!tree_differential[5] && !step.scale_only) begin
+        for (int code = 0; code < 4; code++) held[tree_slot[5]][12 * code +: 12] <= quadrature[tree_tag[5]][code];
+        held_phase[tree_slot[5]]  <= {step.best_from[3:0], step.phase_class};
+        held_symbol[tree_slot[5]] <= step.best_from[5:4];
+      end
+    end
+    if (amplitude_write) amplitude[amplitude_slot] <= amplitude_data;
   end
 
   // Word port read data, two clocks after the address

@@ -70,6 +70,11 @@ struct Step {
   std::array<std::uint32_t, kDifferentialStates> difference_metric{};
   std::array<std::uint32_t, kDifferentialStates> difference_survivor{};
   std::array<std::int32_t, 2 * kCorrelativePatterns> previous{};
+  std::uint32_t amplitude_after = 0;
+  bool held_valid = false;                        // main closes: the held quadratures for the next close
+  std::array<std::int32_t, 4> held_quadrature{};
+  unsigned held_phase = 0;
+  unsigned held_symbol = 0;
 };
 
 template <std::size_t N>
@@ -160,6 +165,11 @@ std::vector<Step> channel_steps(unsigned seed, double bit_rate) {
       step.difference_metric = after.difference_metric;
       step.difference_survivor = after.difference_survivor;
       step.previous = after.previous_correlation;
+      step.amplitude_after = after.amplitude;
+      step.held_valid = step.kind == Kind::kMain && after.held_valid;
+      step.held_quadrature = after.held_quadrature;
+      step.held_phase = after.held_phase;
+      step.held_symbol = after.held_symbol;
       steps.push_back(step);
     }
     std::vector<std::uint64_t> record;
@@ -215,6 +225,15 @@ int run() {
   dut->request_write = 0;
   dut->word_write = 0;
   dut->word_space = 0;
+  dut->amplitude_write = 0;
+  for (int s = 0; s < kSlots; s++) {
+    if (steps[s].empty()) continue;
+    dut->amplitude_write = 1;
+    dut->amplitude_slot = s;
+    dut->amplitude_data = steps[s][0].amplitude;
+    bench.tick();
+  }
+  dut->amplitude_write = 0;
 
   std::array<std::size_t, kSlots> next{};          // next step to post
   std::array<long, kSlots> posted_at{};
@@ -300,11 +319,9 @@ int run() {
         const Step& step = steps[s][next[s]];
         dut->request_write = 1;
         dut->request_slot = s;
-        dut->request_differential = step.kind == Kind::kDifferential;
-        dut->request_amplitude = step.amplitude;
+        dut->request_kind = step.kind == Kind::kMain ? 0 : step.kind == Kind::kDifferential ? 1 : 2;
         dut->request_parity = step.parity;
         dut->request_class = step.phase_class;
-        dut->request_shift = step.shift;
         dut->request_clear = step.clear;
         waiting[s] = true;
         posted_at[s] = cycle;
@@ -374,6 +391,27 @@ int run() {
         main_steps++;
       }
       passed++;
+
+      // Per-slot state for the next close
+      dut->state_slot = s;
+      dut->eval();
+      if (dut->state_amplitude != (step.amplitude_after & 0xFFFFFF)) {
+        fail("slot %d step %zu: amplitude %u, model %u", s, next[s], dut->state_amplitude, step.amplitude_after);
+      }
+      passed++;
+      if (step.held_valid) {
+        for (int code = 0; code < 4; code++) {
+          const std::int32_t got = static_cast<std::int32_t>(dut->state_held >> (12 * code) & 0xFFF) << 20 >> 20;
+          if (got != step.held_quadrature[code]) {
+            fail("slot %d step %zu: held quadrature %d is %d, model %d", s, next[s], code, got, step.held_quadrature[code]);
+          }
+        }
+        if (!dut->state_held_valid || dut->state_held_phase != step.held_phase || dut->state_held_symbol != step.held_symbol) {
+          fail("slot %d step %zu: held phase %u symbol %u valid %u, model %u %u", s, next[s], dut->state_held_phase,
+               dut->state_held_symbol, dut->state_held_valid, step.held_phase, step.held_symbol);
+        }
+        passed++;
+      }
       longest = std::max(longest, cycle - posted_at[s]);
       waiting[s] = false;
       next[s]++;
