@@ -125,7 +125,7 @@ module multih_correlative_trellis (
 
   // increment(parity, c) = (parity ? 5 : 4) (2 c - 3) in pi / 16
   function automatic logic [4:0] increment(input logic parity, input int c);
-    return 5'((parity ? 5 : 4) * (2 * c - 3));
+    return parity ? 5'(5 * (2 * c - 3)) : 5'(4 * (2 * c - 3));
   endfunction
 
   // (1024 / n + 1) / 2 as a table, so no divider is built
@@ -426,25 +426,37 @@ module multih_correlative_trellis (
 
   // Turned correlations of the last close: lane 0 takes from-state symbols 0
   // and 3, lane 1 symbols 1 and 2, so each lane's constants differ only in sign.
-  // Group g is read in clocks 2 g (symbols 0 and 1) and 2 g + 1 (3 and 2).
-  logic        turn_valid;
-  logic [2:0]  turn_count;
-  /* verilator lint_off UNUSEDSIGNAL */
-  step_t       turn_step;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [9:0] turned [4][4][2];    // [group][from-state symbol][in phase, quadrature]
+  // Read r (0 to 7) of a step goes in its grant clock plus r and reads group
+  // r / 2, symbols 0 and 1 first; the turning then takes two clocks behind a
+  // register, so group g is ready a clock before its first branch products.
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] read;
+    logic       parity;
+  } turn_tag_t;
+
+  turn_tag_t   turn_tag [4];
+  logic [17:0] turn_input [2];
+  logic signed [15:0] turn_product [2][4];    // [lane][y_i a, y_q a, y_i b, y_q b]
+  logic signed [9:0] turned [4][4][2];        // [group][from-state symbol][in phase, quadrature]
 
   always_comb begin
+    logic [2:0] read;
+    read = read_count + 3'd1;
     for (int parity = 0; parity < 2; parity++) begin
       for (int copy = 0; copy < 2; copy++) begin
         previous_read_address[parity][copy] = {previous_slot, region[previous_slot], previous_pattern[3:1]};
       end
     end
-    if (reading) begin
-      previous_read_address[read_count[1]][0] = {read_step.slot, read_step.region, read_count[0] ? 2'd3 : 2'd0,
-                                                  read_count[2]};
-      previous_read_address[read_count[1]][1] = {read_step.slot, read_step.region, read_count[0] ? 2'd2 : 2'd1,
-                                                  read_count[2]};
+    turn_tag[0] = '0;
+    if (grant && waiting[grant_slot].differential) begin
+      turn_tag[0] = '{valid: 1'b1, read: 3'd0, parity: waiting[grant_slot].parity};
+      previous_read_address[0][0] = {grant_slot, region[grant_slot], 2'd0, 1'b0};
+      previous_read_address[0][1] = {grant_slot, region[grant_slot], 2'd1, 1'b0};
+    end else if (reading && read_count != 3'd7 && read_step.differential) begin
+      turn_tag[0] = '{valid: 1'b1, read: read, parity: read_step.parity};
+      previous_read_address[read[1]][0] = {read_step.slot, read_step.region, read[0] ? 2'd3 : 2'd0, read[2]};
+      previous_read_address[read[1]][1] = {read_step.slot, read_step.region, read[0] ? 2'd2 : 2'd1, read[2]};
     end
   end
   assign previous_q = previous_data_q[previous_pattern[0]][0];
@@ -463,52 +475,45 @@ module multih_correlative_trellis (
   endfunction
 
   // (y_i D(m) - y_q D(m - 8), y_i D(m - 8) + y_q D(m)) >> 6, m = increment(parity, symbol).
-  // Lane 0 (symbols 0 and 3) has D(m) = -45 or -63 and D(m - 8) = -+45 or -+12;
-  // lane 1 (symbols 1 and 2) has D(m) = 45 or 36 and D(m - 8) = -+45 or -+53,
-  // the sign of D(m - 8) set by the symbol and the sizes by the parity.
-  function automatic logic [19:0] turn(input logic [17:0] previous, input bit lane, input logic parity,
-                                       input logic second);
-    logic signed [8:0]  yi, yq;
-    logic signed [15:0] yi_a, yq_a, yi_b, yq_b;
-    logic signed [15:0] real_part, imaginary_part;
-    yi = previous[17:9];
-    yq = previous[8:0];
-    if (lane == 0) begin
-      yi_a = parity ? -times(yi, 63) : -times(yi, 45);
-      yq_a = parity ? -times(yq, 63) : -times(yq, 45);
-      yi_b = parity ? times(yi, 12) : times(yi, 45);
-      yq_b = parity ? times(yq, 12) : times(yq, 45);
-    end else begin
-      yi_a = parity ? times(yi, 36) : times(yi, 45);
-      yq_a = parity ? times(yq, 36) : times(yq, 45);
-      yi_b = parity ? times(yi, 53) : times(yi, 45);
-      yq_b = parity ? times(yq, 53) : times(yq, 45);
-    end
-    // symbols 0 and 1 (first clock of a group) have the negative D(m - 8)
-    if (!second) begin
-      yi_b = -yi_b;
-      yq_b = -yq_b;
-    end
-    real_part      = yi_a - yq_b;
-    imaginary_part = yi_b + yq_a;
-    return {10'(real_part >>> 6), 10'(imaginary_part >>> 6)};
-  endfunction
-
+  // Lane 0 has |D(m)| = 45 or 63 with D(m) negative and |D(m - 8)| = 45 or 12;
+  // lane 1 has D(m) = 45 or 36 and |D(m - 8)| = 45 or 53. The parity sets the
+  // sizes, and D(m - 8) is negative for symbols 0 and 1 (the first read of a group).
   always_ff @(posedge clk) begin
-    turn_valid <= reading && !rst;
-    turn_count <= read_count;
-    turn_step  <= read_step;
-    if (turn_valid && turn_step.differential) begin
+    turn_tag[1] <= rst ? '0 : turn_tag[0];
+    turn_tag[2] <= rst ? '0 : turn_tag[1];
+    turn_tag[3] <= rst ? '0 : turn_tag[2];
+    for (int lane = 0; lane < 2; lane++) turn_input[lane] <= previous_data_q[turn_tag[1].read[1]][lane];
+
+    for (int lane = 0; lane < 2; lane++) begin
+      logic signed [8:0] yi, yq;
+      yi = turn_input[lane][17:9];
+      yq = turn_input[lane][8:0];
+      if (lane == 0) begin
+        turn_product[lane][0] <= turn_tag[2].parity ? times(yi, 63) : times(yi, 45);
+        turn_product[lane][1] <= turn_tag[2].parity ? times(yq, 63) : times(yq, 45);
+        turn_product[lane][2] <= turn_tag[2].parity ? times(yi, 12) : times(yi, 45);
+        turn_product[lane][3] <= turn_tag[2].parity ? times(yq, 12) : times(yq, 45);
+      end else begin
+        turn_product[lane][0] <= turn_tag[2].parity ? times(yi, 36) : times(yi, 45);
+        turn_product[lane][1] <= turn_tag[2].parity ? times(yq, 36) : times(yq, 45);
+        turn_product[lane][2] <= turn_tag[2].parity ? times(yi, 53) : times(yi, 45);
+        turn_product[lane][3] <= turn_tag[2].parity ? times(yq, 53) : times(yq, 45);
+      end
+    end
+
+    if (turn_tag[3].valid) begin
       for (int lane = 0; lane < 2; lane++) begin
-        logic [1:0]  symbol;
-        logic [19:0] value;
-        logic [17:0] previous;
-        symbol   = lane == 0 ? (turn_count[0] ? 2'd3 : 2'd0) : (turn_count[0] ? 2'd2 : 2'd1);
-        previous = previous_data_q[turn_count[1]][lane];
-        value    = lane == 0 ? turn(previous, 1'b0, turn_step.parity, turn_count[0])
-                             : turn(previous, 1'b1, turn_step.parity, turn_count[0]);
-        turned[turn_count[2:1]][symbol][0] <= value[19:10];
-        turned[turn_count[2:1]][symbol][1] <= value[9:0];
+        logic [1:0] symbol;
+        logic signed [15:0] yi_a, yq_a, yi_b, yq_b, real_part, imaginary_part;
+        symbol = lane == 0 ? (turn_tag[3].read[0] ? 2'd3 : 2'd0) : (turn_tag[3].read[0] ? 2'd2 : 2'd1);
+        yi_a = lane == 0 ? -turn_product[lane][0] : turn_product[lane][0];
+        yq_a = lane == 0 ? -turn_product[lane][1] : turn_product[lane][1];
+        yi_b = turn_tag[3].read[0] ? turn_product[lane][2] : -turn_product[lane][2];
+        yq_b = turn_tag[3].read[0] ? turn_product[lane][3] : -turn_product[lane][3];
+        real_part      = yi_a - yq_b;
+        imaginary_part = yi_b + yq_a;
+        turned[turn_tag[3].read[2:1]][symbol][0] <= 10'(real_part >>> 6);
+        turned[turn_tag[3].read[2:1]][symbol][1] <= 10'(imaginary_part >>> 6);
       end
     end
   end
