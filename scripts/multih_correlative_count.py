@@ -98,26 +98,29 @@ def main():
 
     # 1.5 Mb/s: 0.24 symbol per channel sample. Acquisition steps the timing by
     # up to 0.19 symbol at a close (differential timing error at code 12).
+    # The trellis unit as built decides a grant the clock after a request and
+    # has its results 28 clocks after that (29 in this count's terms, whose
+    # grant falls in the clock after the request).
     rows = [
-        ("planned, tracking", 8, 22, 65, 20, 0.0),
-        ("planned, acquisition", 8, 18, 65, 20, 0.19),
-        ("planned, acquisition at latency 22", 8, 22, 65, 20, 0.19),
-        ("store inside the slot's idle time", 8, 22, 65, 181, 0.19),
-        ("a slower unit, latency 30", 8, 30, 65, 20, 0.19),
+        ("unit as built, tracking", 8, 29, 65, 20, 0.0),
+        ("unit as built, acquisition", 8, 29, 65, 20, 0.19),
+        ("results 7 clocks sooner, acquisition", 8, 22, 65, 20, 0.19),
+        ("store inside the slot's idle time", 8, 29, 65, 181, 0.19),
+        ("results 2 clocks later, acquisition", 8, 31, 65, 20, 0.19),
     ]
-    print("%-46s %9s %8s %6s %7s %15s %10s" % ("Schedule", "interval", "latency", "start", "finish", "margin", "held"))
+    print("%-40s %9s %8s %6s %7s %15s %10s" % ("Schedule", "interval", "latency", "start", "finish", "margin", "held"))
     status = 0
     for name, interval, latency, start, finish, jump in rows:
         results = [run(interval, latency, start, finish, seed, 0.24, jump, 2) for seed in range(1, args.seeds + 1)]
         low = min(margin for margin, _ in results)
         high = max(margin for margin, _ in results)
-        print("%-46s %9d %8d %6d %7d %7.3f..%.3f %4d..%d" % (
+        print("%-40s %9d %8d %6d %7d %7.3f..%.3f %4d..%d" % (
             name, interval, latency, start, finish, low, high,
             min(h for _, h in results), max(h for _, h in results)))
-        if name.startswith("planned") and low < args.limit:
+        if name.startswith("unit as built") and low < args.limit:
             status = 1
     if status:
-        print("FAIL a planned schedule is below the margin of %.2f" % args.limit)
+        print("FAIL the unit as built is below the margin of %.2f" % args.limit)
     return status
 
 

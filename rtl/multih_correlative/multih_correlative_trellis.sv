@@ -8,8 +8,8 @@
 // step turns the last close's correlations and runs the 16-state trellis, two
 // next states a clock. Both write the slot's other region and end in a
 // best-state tree with the model's tie rule. One step is granted every eight
-// clocks, and a main step ten clocks after a differential one, because the
-// two kinds use the shared multipliers two clocks apart.
+// clocks, and a main step eleven clocks after a differential one, because the
+// two kinds use the shared multipliers three clocks apart.
 module multih_correlative_trellis (
   input  logic        clk,
   input  logic        rst,
@@ -199,7 +199,7 @@ module multih_correlative_trellis (
     next       = last_granted;
     for (int k = 4; k >= 1; k--) if (pending[last_granted + 2'(k)]) next = last_granted + 2'(k);
     if ((!reading || read_count == 3'd7) && pending[next] &&
-        (waiting[next].differential || differential_age >= 4'd10)) begin
+        (waiting[next].differential || differential_age >= 4'd11)) begin
       grant      = 1'b1;
       grant_slot = next;
     end
@@ -346,15 +346,20 @@ module multih_correlative_trellis (
     end
   end
 
-  // Scaling: saturate(z x reciprocal >> (top - 3), 10), z split at bit 6 so
-  // the high part fits a multiplier
+  // Scaling: saturate(z x reciprocal >> (top - 3), 10) in three stages. z is
+  // split at bit 6, so the high part fits a multiplier and the low part takes
+  // two three-term sums in LUTs.
   logic        scale_valid;
   logic [2:0]  scale_index;
   /* verilator lint_off UNUSEDSIGNAL */
   step_t       scale_step;
+  step_t       sum_scale_step;
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [27:0] scale_high [4];
-  logic [15:0] scale_low [4];
+  logic [15:0] scale_low [4][2];
+  logic        sum_scale_valid;
+  logic [2:0]  sum_scale_index;
+  logic signed [34:0] scale_sum [4];
   logic        scaled_valid;
   logic [2:0]  scaled_index;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -368,11 +373,10 @@ module multih_correlative_trellis (
     else                        return value[9:0];
   endfunction
 
-  // Six gated adds in LUTs, to keep the multipliers for the branches
-  function automatic logic [15:0] low_product(input logic [5:0] low, input logic [9:0] reciprocal);
+  function automatic logic [15:0] low_product(input logic [2:0] low, input int first, input logic [9:0] reciprocal);
     logic [15:0] sum;
     sum = '0;
-    for (int b = 0; b < 6; b++) if (low[b]) sum = sum + (16'(reciprocal) << b);
+    for (int b = 0; b < 3; b++) if (low[b]) sum = sum + (16'(reciprocal) << (first + b));
     return sum;
   endfunction
 
@@ -381,15 +385,20 @@ module multih_correlative_trellis (
     scale_index <= normal_index;
     scale_step  <= normal_step;
     for (int v = 0; v < 4; v++) begin
-      scale_high[v] <= 28'($signed(raw[v][23:6]) * $signed({1'b0, normal_step.reciprocal}));
-      scale_low[v]  <= low_product(raw[v][5:0], normal_step.reciprocal);
+      scale_high[v]   <= 28'($signed(raw[v][23:6]) * $signed({1'b0, normal_step.reciprocal}));
+      scale_low[v][0] <= low_product(raw[v][2:0], 0, normal_step.reciprocal);
+      scale_low[v][1] <= low_product(raw[v][5:3], 3, normal_step.reciprocal);
     end
-    scaled_valid <= scale_valid && !rst;
-    scaled_index <= scale_index;
-    scaled_step  <= scale_step;
+    sum_scale_valid <= scale_valid && !rst;
+    sum_scale_index <= scale_index;
+    sum_scale_step  <= scale_step;
     for (int v = 0; v < 4; v++) begin
-      scaled[v] <= saturate10(35'(((35'(scale_high[v]) <<< 6) + 35'($signed({1'b0, scale_low[v]}))) >>> scale_step.scale_shift));
+      scale_sum[v] <= (35'(scale_high[v]) <<< 6) + 35'($signed({1'b0, scale_low[v][0] + scale_low[v][1]}));
     end
+    scaled_valid <= sum_scale_valid && !rst;
+    scaled_index <= sum_scale_index;
+    scaled_step  <= sum_scale_step;
+    for (int v = 0; v < 4; v++) scaled[v] <= saturate10(scale_sum[v] >>> sum_scale_step.scale_shift);
   end
 
   // Last-close correlations saturate(scaled >> 1, 9), by pattern parity, two
@@ -603,7 +612,7 @@ module multih_correlative_trellis (
   // Differential branch values Re(scaled p x conj turned q) >> 6, delayed to
   // meet their from-state reads in the select sequence
   logic signed [14:0] branch_real [2][4];
-  logic signed [14:0] real_delay [6][2][4];
+  logic signed [14:0] real_delay [5][2][4];
 
   always_ff @(posedge clk) begin
     for (int u = 0; u < 2; u++) begin
@@ -612,7 +621,7 @@ module multih_correlative_trellis (
       end
     end
     real_delay[0] <= branch_real;
-    for (int d = 1; d < 6; d++) real_delay[d] <= real_delay[d - 1];
+    for (int d = 1; d < 5; d++) real_delay[d] <= real_delay[d - 1];
   end
 
   // Select sequence: clock t takes main next phases t and t + 8, or
@@ -772,7 +781,7 @@ module multih_correlative_trellis (
         // a differential next state 2 t + h uses code 0's adders only
         for (int code = 0; code < 4; code++) begin
           if (code == 0 && branch_differential)
-            candidate[h][code][c] <= word[35:20] + 16'(real_delay[5][h][c]);
+            candidate[h][code][c] <= word[35:20] + 16'(real_delay[4][h][c]);
           else
             candidate[h][code][c] <= h == 0 ? word[35:20] + 16'(branch[c][code]) : word[35:20] - 16'(branch[c][code]);
         end
@@ -990,15 +999,22 @@ module multih_correlative_trellis (
   endfunction
 
   logic [3:0] close_pattern;
-  logic [1:0] main_decided;
+  logic [1:0] main_decided [4];    // by step tag
+  logic       decide_valid;
+  logic [1:0] decide_tag;
+
+  always_ff @(posedge clk) begin
+    decide_valid <= branch_valid && !branch_differential && branch_count == 3'd7 && !rst;
+    decide_tag   <= branch_tag;
+    if (decide_valid) main_decided[decide_tag] <= four_way(decision[decide_tag]);
+  end
 
   always_comb begin
     /* verilator lint_off UNUSEDSIGNAL */
     step_t step;
     /* verilator lint_on UNUSEDSIGNAL */
     step          = step_of_tag[tree_tag[4]];
-    main_decided  = four_way(decision[tree_tag[4]]);
-    close_pattern = tree_differential[4] ? small_best[3].state[3:0] : {step.best_from[5:4], main_decided};
+    close_pattern = tree_differential[4] ? small_best[3].state[3:0] : {step.best_from[5:4], main_decided[tree_tag[4]]};
     size_read_address = {tree_tag[4], close_pattern};
   end
 
