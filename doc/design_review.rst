@@ -683,3 +683,209 @@ the refused count clears as the interface page says.
      - Open. The count should stop at its maximum, and the packets page
        should give the limit.
      - none yet, traced from ``rtl/net/mac_rx.sv``
+
+Correlative multi-h engine plan
+-------------------------------
+
+The plan replaces the multi-h engine's detector with the 64-state
+correlative trellis of ``MultihCorrelativeDemodulator``. We reviewed
+``doc/multih_correlative.rst`` and the model class at c9b625b, with the
+ports, block rules and budgets of ``doc/formats.rst``, ``doc/engines.rst``
+and ``doc/budgets.rst``, and worked each case below clock by clock from the
+plan's own tables. We also ran the plan's count
+(``scripts/multih_correlative_count.py`` at c9b625b, seeds 1 to 8) and a
+local copy of it that tallies grant delays and the trellis unit's grant
+slots, which is not committed. No RTL exists yet, so every row is open and
+has no test.
+
+We found these sound: the correlator width (at most about 46,300 per sample,
+so under 700,000 over the longest 0.5 Mb/s symbol against 2^23), the metric
+spreads (3 x 2,879 = 8,637 in the main trellis, whose states all connect in
+three steps, and 2 x 8,192 = 16,384 in the differential one, both under
+2^15), the context of 128 words with its unchanged SRAM traffic of
+2.36 Gb/s, 24 EBR and 44 multipliers per engine (163 of 208 EBR and exactly
+156 of 156 multipliers on the device), the size table's 11,500 LUT
+equivalents against the 12,101 the plan derives, the first-bit rule with
+K = 1, the step deadline at the model's loop codes, and the margin, which
+falls only to 1.408 to 1.414 in acquisition when the count requires the
+step results by clock 0 of the close sample, as the ring table does, instead
+of clock 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 40
+     - Four slots close a symbol in one ring turn, slot s at R0 + 2s. With
+       one grant every eight clocks in request order, slot 3 is granted at
+       R0 + 25, which is its own R + 19. Its step reads chunks 0 and 1 of
+       both snapshot halves at R + 19 and R + 20, but the slot's next
+       sample has already written chunks 0 and 1 of its new open half,
+       which is this step's base, at R + 14 and R + 15. The differences of
+       patterns 0 to 3 are then one sample's products. In the count, 68 of
+       31,340 tracking closes and 708 of 31,337 acquisition closes at
+       1.5 Mb/s were granted after R + 13, and 40 of 10,441 at 0.5 Mb/s.
+     - high
+     - Open. Hold the slot's next sample until its step has read chunk 1
+       (a grant by R + 13) and count these holds, or keep a third copy of
+       chunks 0 and 1 until the step has read them.
+     - none yet
+   * - 41
+     - Slots 0 and 1 close in one ring turn. In ring clock 2 slot 0 writes
+       snapshot chunk 4 (its clock 2), slot 1 writes chunk 2 (its clock 0)
+       and slot 2 writes its every-sample chunk 0 (its clock 6). That is
+       three 96-bit writes into two sets, and a set of 512 x 36 EBR has one
+       write port, because the ECP5 offers 36-bit words only in
+       pseudo-dual-port mode. A single close already meets another slot's
+       chunk 0 or 1 in each of its clocks 0 to 5, which collides whenever
+       both open halves lie in one set, and a start's base snapshot needs
+       the same port.
+     - high
+     - Open. Give every slot and half its own set of three EBR (24 for the
+       store), so each write port has one writer and the unit still reads
+       both halves of a slot in one clock. The engine then takes 42 of its
+       46 EBR, and the device 199 of 208.
+     - none yet
+   * - 42
+     - A slot's last step ends at T. The slot is free at T + 20, and by
+       T + 85 its next start has written the new channel's words 38, 42, 43
+       and 108 to 125 into the slot's state RAM and its base snapshot into
+       the slot's correlator halves. The shared finalizer sends the old
+       block's header 36 clocks after its start and then the store words in
+       order, so the old store reaches word 108 at about T + 150 even with
+       no other slot waiting. The old channel's context then carries the
+       new channel's amplitude, held quadratures, timing search and scaled
+       correlations, and accumulators taken against the new base. The plan
+       keeps one copy of these words per slot.
+     - high
+     - Open. Keep two copies per slot of the state RAM words, the
+       correlator halves and the final metric region, used by alternate
+       blocks (every one of these RAMs has the depth), and start a slot only
+       when the store of its block before last has read its copy. The count
+       should then model the shared finalizer's queue.
+     - none yet
+   * - 43
+     - Chunks 0 and 1 are written in clocks 6 and 7 of the sample before a
+       close, but the ring updates the accumulators of references k = 0 to 3
+       in clock 6 and those of k = 4 to 7 in clock 7. Chunk 0 holds patterns
+       0 and 1, which the model fills from references 7 and 3, and chunk 1
+       holds patterns 2 and 3, from references 0 and 4. Each chunk has one
+       pattern that is final only after clock 7, so the chunk written in
+       clock 6 lacks one sample's product at every close.
+     - medium
+     - Open. Write patterns 1 and 2 (both from k = 0 to 3) in clock 6 and
+       patterns 0 and 3 (both from k = 4 to 7) in clock 7, and let the unit
+       read the chunks in that order. Both pairs still share their
+       from-states in the differential step.
+     - none yet
+   * - 44
+     - One slot acquires while another tracks. A differential step granted
+       at G uses the 16 projection multipliers for its branches in G + 4 to
+       G + 11, and a main step granted at G + 8 needs them for its constant
+       products from G + 10. In the other order, a main step granted at G
+       reads every metric sub-bank in G + 10 to G + 17 and writes every
+       sub-bank in G + 13 to G + 20, while a differential step granted at
+       G + 8 runs its add-compare-select in the same sub-banks in G + 13 to
+       G + 20. Either way one of the steps takes wrong branches or metrics.
+     - high
+     - Open. Keep the kinds apart in the grant rule (a main step at least
+       10 clocks after a differential one, a differential step at least 16
+       after a main one), or give the differential words their own RAM and
+       end its branch products before G + 10. The count should then include
+       the lost grant slots with slots of both kinds.
+     - none yet
+   * - 45
+     - The metric RAM and the state RAM are 512 x 36 EBR, so each has one
+       read and one write port. A main step uses the read port of every
+       metric sub-bank in G + 10 to G + 17 and the write port in G + 13 to
+       G + 20, so steps granted eight clocks apart keep both ports busy in
+       every clock. In the count at 1.5 Mb/s the unit is granted in 91% of
+       its eight-clock slots, in runs of up to 24 grants back to back when
+       tracking and 58 when acquiring. A start writing 64 metric words at
+       two a clock, a store reading them and a flush reading the best
+       survivor then find no port for up to 464 clocks. The state RAM is
+       short in the same way between the unit's reads (G to G + 7), its
+       result writes (G + 14 to G + 22), the loader, the store and the
+       ring's capture at the block end.
+     - medium
+     - Open. Let the loader, the store and the flush take whole empty grant
+       slots (one carries eight words per sub-bank, a whole region), with
+       the unit holding back a grant while one waits, and count that wait
+       in the start and finish times.
+     - none yet
+   * - 46
+     - A main step lasts from G to G + 22, so steps granted at G, G + 8 and
+       G + 16 are in flight together from G + 16 to G + 22, and the count
+       reaches three in flight at both rates. The plan keeps two. Step A's
+       sums read the projection registers in every clock from G + 11 to
+       G + 18, while step B writes its own projections there from G + 11.
+       The four best-state patterns that A captures in G + 3 to G + 10 are
+       read for its decision, amplitude and held quadratures up to G + 22,
+       while step C captures its own from G + 19.
+     - medium
+     - Open. Give the projection registers two sets and the captures three,
+       or finish the decision, amplitude and held quadratures by G + 18, and
+       add the registers and the wider select to the size table.
+     - none yet
+   * - 47
+     - The previous block's timing NCO wrapped on its last sample, which
+       happens in about one block in four at 1.5 Mb/s, so the loaded
+       context has its event bit set and the block's first sample closes a
+       symbol on the loaded accumulators. The plan writes chunks 0 and 1 of
+       a close in clocks 6 and 7 of the sample before it, which this block
+       never ran, and the start writes only the base snapshot. The step then
+       reads chunks 0 and 1 that an earlier block of the slot left in the
+       open half.
+     - medium
+     - Open. Let the start also write chunks 0 and 1 of the open half from
+       the ring's present accumulators.
+     - none yet
+   * - 48
+     - A tracking channel loses lock in a sample after its block's last
+       close. The model clears ``held_valid``, the main metrics and
+       survivors, the timing search and the walk in that sample and stores
+       the acquisition layout (bit 31 of word 108 clear, words 44 to 107
+       zero). The plan posts the lock-loss clear with the next step, which
+       falls in the next block, so the block's store sends ``held_valid``
+       set and whatever the RAM holds in words 44 to 107.
+     - low
+     - Open. Let the block end apply a pending lock-loss clear to the stored
+       words.
+     - none yet
+   * - 49
+     - An acquiring channel past ``search_start`` has 11 symbols pending.
+       The model releases bits 17:16 of the best differential survivor
+       (shift 2 x 11 - 6), where a tracking channel releases bits 19:18 of
+       the best main survivor. The plan's step results carry the two newest
+       and the two oldest survivor bits, so the differential trellis releases
+       the wrong symbol at every close.
+     - low
+     - Open. Carry bits 17:16 in the results of a differential step.
+     - none yet
+   * - 50
+     - The ring table forms both halves of the cross times r^2 in clock 5,
+       but the multiplier table gives them one multiplier, and the two
+       engines' 88 multipliers with the 68 of the rest already fill the
+       device's 156.
+     - low
+     - Open. Form the first half in clock 4, where the cross of clock 3 is
+       ready and the multiplier is free.
+     - none yet
+   * - 51
+     - The carrier table is read in clock 0 and its output goes straight
+       into the derotation multipliers in clock 1. That puts the EBR's
+       clock-to-output (about 5 ns) and the multiplier's input setup
+       (3.06 ns) in one 10 ns clock at the 100 MHz target, and the same path
+       from the SOQPSK engine's tap EBR reached only 97.0 MHz on one seed
+       (``doc/engines.rst``). Both present engines register the table output
+       first.
+     - low
+     - Open. Read the table in clock 7 with the next phase, which the
+       carrier NCO forms in clock 6, and register it into clock 0 as the
+       SOQPSK engine does.
+     - none yet
