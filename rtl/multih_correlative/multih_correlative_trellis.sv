@@ -331,18 +331,23 @@ module multih_correlative_trellis (
   always_ff @(posedge clk) size_half <= size_read_address[0];
   assign size_q = size_half ? g_size[1].read_q : g_size[0].read_q;
 
+  // The first largest is taken a clock after the sizes, one pair a clock
+  logic        sized_valid;
+  logic [2:0]  sized_index;
+  logic [1:0]  sized_tag;
+  logic [24:0] sized [2];
+
   always_ff @(posedge clk) begin
-    if (normal_valid) begin
-      logic [24:0] first, second, pair_value;
-      first  = size(raw[0], raw[1]);
-      second = size(raw[2], raw[3]);
-      pair_value   = second > first ? second : first;
-      if (normal_index == 3'd0 || pair_value > running_value) begin
-        running_value <= pair_value;
-      end
-      if (normal_index == 3'd7) begin
-        largest_value[normal_step.tag] <= pair_value > running_value ? pair_value : running_value;
-      end
+    sized_valid <= normal_valid && !rst;
+    sized_index <= normal_index;
+    sized_tag   <= normal_step.tag;
+    sized[0]    <= size(raw[0], raw[1]);
+    sized[1]    <= size(raw[2], raw[3]);
+    if (sized_valid) begin
+      logic [24:0] pair_value;
+      pair_value = sized[1] > sized[0] ? sized[1] : sized[0];
+      if (sized_index == 3'd0 || pair_value > running_value) running_value <= pair_value;
+      if (sized_index == 3'd7) largest_value[sized_tag] <= pair_value > running_value ? pair_value : running_value;
     end
   end
 
