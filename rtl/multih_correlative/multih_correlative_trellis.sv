@@ -128,23 +128,14 @@ module multih_correlative_trellis (
     return parity ? 5'(5 * (2 * c - 3)) : 5'(4 * (2 * c - 3));
   endfunction
 
-  // (1024 / n + 1) / 2 as a table, so no divider is built
+  // Reciprocal of the amplitude (1024 / (a >> (top - 4)) + 1) / 2, top =
+  // max(4, msb), as a table of n = a >> (top - 4), so no divider is built. The
+  // model divides by zero for a zero amplitude; the unit takes 0 there.
   function automatic logic [9:0] reciprocal_table(input logic [4:0] index);
     logic [9:0] table_value;
     table_value = '0;
     for (int n = 1; n < 32; n++) if (int'(index) == n) table_value = 10'((1024 / n + 1) >> 1);
     return table_value;
-  endfunction
-
-  // Scale of the amplitude: top = max(4, msb), reciprocal (1024 / (a >> (top - 4)) + 1) / 2.
-  // The model divides by zero for a zero amplitude; the unit takes 0 there.
-  function automatic logic [14:0] scale_of(input logic [23:0] amplitude);
-    int top;
-    logic [4:0] index;
-    top = 4;
-    for (int b = 4; b < 24; b++) if (amplitude[b]) top = b;
-    index = 5'(amplitude >> (top - 4));
-    return {5'(top - 3), reciprocal_table(index)};
   endfunction
 
   // Per-slot state that a close reads: results of the last step, amplitude,
@@ -164,13 +155,6 @@ module multih_correlative_trellis (
   assign state_held_phase  = held_phase[state_slot];
   assign state_held_symbol = held_symbol[state_slot];
   assign state_held_valid  = held_valid[state_slot];
-
-  function automatic logic [3:0] normal_shift(input logic [23:0] value);
-    logic [3:0] shift;
-    shift = '0;
-    for (int b = 9; b < 24; b++) if (value[b]) shift = 4'(b - 8);
-    return shift;
-  endfunction
 
   // Requests and grant: one step every eight clocks, in slot order after the last
   logic       pending [4];
@@ -220,9 +204,7 @@ module multih_correlative_trellis (
       differential_age <= 4'd15;
     end else begin
       if (request_write) begin
-        logic [14:0] scale;
         logic        clear;
-        scale = scale_of(amplitude[request_slot]);
         clear = request_clear || request_kind == 2'd2;
         pending[request_slot]              <= 1'b1;
         waiting[request_slot].slot         <= request_slot;
@@ -232,9 +214,9 @@ module multih_correlative_trellis (
         waiting[request_slot].tag          <= 2'd0;
         waiting[request_slot].parity       <= request_parity;
         waiting[request_slot].phase_class  <= request_class;
-        waiting[request_slot].shift        <= normal_shift(amplitude[request_slot]);
-        waiting[request_slot].scale_shift  <= scale[14:10];
-        waiting[request_slot].reciprocal   <= scale[9:0];
+        waiting[request_slot].shift        <= '0;
+        waiting[request_slot].scale_shift  <= '0;
+        waiting[request_slot].reciprocal   <= '0;
         waiting[request_slot].clear        <= clear;
         waiting[request_slot].buffer       <= 1'b0;
         waiting[request_slot].region       <= 2'd0;
@@ -295,15 +277,39 @@ module multih_correlative_trellis (
     else                           return shifted[10:0];
   endfunction
 
+  // The step's amplitude and its leading one (at least 4) are taken in the
+  // first read clock and hold for the step's eight arrivals; the shift and
+  // reciprocal follow from them at arrival
+  logic [23:0] step_amplitude;
+  logic [4:0]  step_top;
+
+  always_ff @(posedge clk) begin
+    if (reading && read_count == 3'd0) begin
+      logic [4:0] top;
+      top = 5'd4;
+      for (int b = 4; b < 24; b++) if (amplitude[read_step.slot][b]) top = 5'(b);
+      step_amplitude <= amplitude[read_step.slot];
+      step_top       <= top;
+    end
+  end
+
+  step_t arrive_scaled;
+  always_comb begin
+    arrive_scaled             = arrive_step;
+    arrive_scaled.shift       = step_top > 5'd8 ? 4'(step_top - 5'd8) : 4'd0;
+    arrive_scaled.scale_shift = step_top - 5'd3;
+    arrive_scaled.reciprocal  = reciprocal_table(5'(step_amplitude >> (step_top - 5'd4)));
+  end
+
   always_ff @(posedge clk) begin
     arrive_valid <= reading && !rst;
     arrive_index <= read_count;
     arrive_step  <= read_step;
     normal_valid <= arrive_valid && !rst;
     normal_index <= arrive_index;
-    normal_step  <= arrive_step;
+    normal_step  <= arrive_scaled;
     for (int v = 0; v < 4; v++) begin
-      normal[v] <= saturate11(chunk_data[24 * v +: 24], arrive_step.shift);
+      normal[v] <= saturate11(chunk_data[24 * v +: 24], arrive_scaled.shift);
       raw[v]    <= chunk_data[24 * v +: 24];
     end
   end
