@@ -6,8 +6,16 @@ This engine will replace the detector of the multi-h engine with the
 (``model/src/multih_correlative.cpp``), which acquires and comes within 0.3
 to 0.6 dB of the 512-state reference (``runs/ber/multih_detector.rst``). It
 keeps the ports, descriptor, context port, record format and block rules of
-``doc/formats.rst`` and ``doc/engines.rst``. It is not built yet, and the
-top still instantiates the engine of ``rtl/multih/``.
+``doc/formats.rst`` and ``doc/engines.rst``. Of it, only the trellis unit
+(``rtl/multih_correlative/multih_correlative_trellis.sv``) is built, with a
+unit bench against the model. The top still instantiates the engine of
+``rtl/multih/``.
+
+The trellis unit as built needs about 16,100 LUT equivalents, more than the
+12,000 that the whole engine may take, and it does not yet reach 100 MHz
+alone (Size below). So the engine as planned does not fit the device, and the
+plan needs a smaller detector or another trellis organization before the
+rest is built on it.
 
 Budget
 ------
@@ -44,8 +52,9 @@ add-compare-select with its survivors, eight next states per clock, from a
 metric RAM. A differential step scales the correlations, turns the ones of
 the last close and runs the 16-state trellis. Both end in a best-state tree,
 whose winner and its survivor bits the ring reads at the next close. The
-unit also keeps the state that only a close needs (amplitude, held
-quadratures, timing search, last scaled correlations) in a RAM of its own.
+unit also keeps the state that only a close needs: each slot's amplitude,
+last best state and held quadratures in registers, and the last close's
+scaled correlations in a RAM of its own.
 
 Block control, shadow banks, loader, store, record memory and the shared
 finalizer follow the present engine, with one change: a slot's store and
@@ -139,29 +148,40 @@ closes in one sample, and the held turns count against the throughput below.
 Trellis unit
 ------------
 
-The unit grants one step every eight clocks, in request order, and keeps the
-steps of two slots in flight. Its clocks, counted from the grant G:
+The unit takes a request per close with its kind (main, differential, or
+scaling only for a close before the differential search, which runs no
+trellis in the model but still keeps its scaled correlations), the index, the
+phase class and a clear flag for metrics that the model has just zeroed. It
+grants one step every eight clocks in slot order and keeps up to three in
+flight. Its clocks, counted from the first chunk read G (the grant is decided
+in G - 1, at the earliest the clock after the request):
 
-===========  =================================================================
-Clock        Main step (tracking)
-===========  =================================================================
-G..G+7       snapshot chunk k (patterns 2k, 2k+1) read from both halves
-G+1..G+8     differences (24 bits, modulo), normalization shift and
-             saturation to 11 bits
-G+2..G+9     constant products on 16 multipliers: x times the four
-             direction cosines of the step's phase class, for both
-             components of both patterns
-G+3..G+10    projections: eight per pattern (four directions, in phase and
-             quadrature), held in the projection registers; the four
-             patterns that leave the best state captured for the decision
-             and the held quadratures
-G+10         metric RAM read of the first pair
-G+11..G+18   candidate sums, eight next states per clock
-G+12..G+19   left and right compares and selects
-G+13..G+20   final compare and select, metric RAM write
-G+14..G+22   best-state tree, decided pattern, amplitude, held quadratures,
-             results and state words written
-===========  =================================================================
+================  ============================================================
+Clock             Work
+================  ============================================================
+G-1..G+6          differential step: last-close correlations read, two patterns
+                  a clock, group g of from-states in reads 2 g and 2 g + 1
+G+k (k 0..7)      correlation chunk k (patterns 2 k and 2 k + 1) read
+G+k+1             normalization to 11 bits (main), raw values held
+G+k+2             main: 16 products (value times the class's four cosine
+                  sizes); all: scaling product of the high 18 bits, two sums
+                  for the low 6 bits, pattern sizes
+G+k+3             main: eight projections per pattern into the step's register
+                  set; all: scaling sum
+G+k+4             scaled correlations, saturated to 10 bits, and written to the
+                  last-close RAM a clock later
+G+k+5             differential: 16 branch products on the same 16 multipliers
+G+k+6             differential: branch sums, delayed five clocks to meet the
+                  reads below
+G+10+t (t 0..7)   metric RAM reads: main next phases t and t + 8, or
+                  differential next states 2 t and 2 t + 1
+G+11+t            main branches, signed, from the projection registers
+G+12+t            candidate sums; decision and held quadrature capture
+G+13+t            left and right compares
+G+14+t            final compare, metric RAM write, tree input
+G+15..G+27        best-state trees, decided pattern, pattern size, amplitude
+G+28              results and the slot's state visible
+================  ============================================================
 
 The branch of next state (j, code) from from-state bank c (the from-state's
 own symbol) is the projection of pattern 4 c + code at the from-state's
@@ -172,41 +192,85 @@ halves of every bank, their next states in opposite halves of every code
 bank, and their branches differ only in sign. The metric RAM is therefore
 eight sub-banks (bank and half), each read and written once per clock, and
 each pattern needs one projection per clock, picked by the direction index of
-its bank from its eight registers.
+its bank from its eight registers. A differential next-state pair (p, p + 1)
+shares its four from-states q = 4 c + p / 4, which lie in one half of the four
+banks, so the differential step keeps the main step's RAM schedule and the
+two kinds never meet on a port.
 
-The best-state tree must break ties as the model's ``best_of`` does (the
-right of each pair wins only when strictly ahead). Next phase t lands states
-t, t + 8, t + 16 and so on, one in each group of eight consecutive states per
-clock, so eight small trees finish their groups as the states come, and
-three more levels follow after the last clock.
+Both kinds use the 16 multipliers three clocks apart (G+k+2 and G+k+5), so
+a main step is granted no sooner than 11 clocks after a differential one. The
+reverse order needs no gap.
 
-===========  =================================================================
-Clock        Differential step (acquisition)
-===========  =================================================================
-G..G+7       snapshot chunks as above; last scaled correlations of the four
-             patterns per clock read from the state RAM
-G+2..G+9     scaled correlations: z x r on four multipliers (the 6 low bits
-             of z in LUTs), shift by top - 3, saturation to 10 bits
-G+2..G+9     turned correlations of the last close (constant products of the
-             index's four angles)
-G+4..G+11    branch products on the 16 multipliers of the projections, two
-             next states (p, p + 1) per clock, which share their four
-             from-states q = 4 c + p / 4
-G+5..G+12    differential add, compare and select
-G+6..G+16    best-of-16, held quadratures of the pairs that continue the
-             last best state (two multipliers), timing search, amplitude,
-             results
-===========  =================================================================
+The best-state trees break ties as the model's ``best_of`` does (the right of
+each pair wins only when strictly ahead). Main next phase t lands states t,
+t + 8, t + 16 and so on, one in each group of eight consecutive states per
+clock, so eight small trees finish their groups as the states come, and three
+more levels follow after the last clock. The differential tree takes its
+pairs in index order.
 
-Deadline. A close's step is requested in clock 0 of the close sample (R) and,
-when the unit is free, granted in R + 1. Its results are ready by R + 23 (main)
-or R + 17 (differential). The slot's next close comes at least three samples
-later (R + 24) at 1.5 Mb/s with the loop codes of the model: a symbol spans
-4.17 samples, the largest differential timing step at code 12 is 0.19 symbol,
-and a step below 0.28 symbol never brings the next close within two samples.
-With one step granted every eight clocks, a close that finds up to two other
-steps ahead of it can be late, and its slot's sample is then held a turn, as
-above.
+The amplitude moves a 32nd of the way to the size ``|z_i| + |z_q|`` of the
+close's pattern: the main decision at the last best state (a four-way compare
+of the branches that leave it, signed, ties to the lower code), the decided
+differential state, or before the search the first largest pattern. The
+unit derives the normalization shift and the reciprocal (a 32-entry table)
+from it. For a zero amplitude the model divides by zero, and the unit takes a
+reciprocal of 0.
+
+Results per slot, which the ring reads at the next close:
+
+=================  ======  ====================================================
+Result             Bits    Content
+=================  ======  ====================================================
+best               6       best state of the last step (differential: 3:0)
+survivor           4       survivor bits 19:18 and 1:0 of that state
+                           (differential: 17:16 and 1:0)
+amplitude          24      after the last close
+held quadratures   4 x 12  main step: the branches at the best state's phase
+                           plus pi / 2, for the next close's errors
+held phase         5       main step: 2 (best mod 16) + class
+held symbol        2       main step: best / 16
+held valid         1       set by a main step, clear after any other
+=================  ======  ====================================================
+
+The differential step's held quadratures, timing search and walk are not
+built. They depend on model rule 1 and on the acquisition schedule that is
+still changing in the model.
+
+Deadline. A close's step is requested in clock 0 of the close sample (R). When
+the unit is free the grant is decided in R + 1, the first read is in R + 2,
+and the results are visible from R + 30. The slot's next close comes four
+samples later (R + 32) in most closes at 1.5 Mb/s and three (R + 24) at the
+soonest with the loop codes of the model: a symbol spans 4.17 samples, the
+largest differential timing step at code 12 is 0.19 symbol, and a step below
+0.28 symbol never brings the next close within two samples. A close that finds
+its slot's step unfinished holds that slot's sample for a turn.
+
+Bench
+-----
+
+``make unit-multih-correlative-trellis`` (about 5 s, not in ``make test``)
+runs ``tb/unit/multih_correlative/tb_trellis.cpp``. It drives four channels
+of ARTM CPM with random amplitude, offset and noise through
+``MultihCorrelativeDemodulator`` block by block, takes every close from the
+model's state before and after its sample (the class itself is unchanged), and
+posts each close to the unit a random 0 to 23 clocks after the slot's last
+result, so steps of all kinds queue and overlap. It compares every result with
+the model, every main and differential metric word and every kept correlation
+in full region reads, and the amplitude and held values after every close.
+A close whose sample also zeroes the metrics (loss of lock, hand-over) is
+compared only in what survives. At commit b3ef4b6:
+
+========================  ==========================================  ===============
+Run                       Closes compared                             Checks
+========================  ==========================================  ===============
+from lock, seeds 1 to 4   5,526 main each                             37,144 each
+from acquisition, seed 9  4,619 main, 9,212 differential, the rest    86,856
+                          scaling only, of 18,443
+========================  ==========================================  ===============
+
+A flipped bit in one correlation chunk of a main and of a differential step
+fails the bench, and so did a changed amplitude shift, a held quadrature's
+sign and the decision's tie rule, each planted in the RTL by hand.
 
 Memories
 --------
@@ -214,32 +278,34 @@ Memories
 ==================  ========================  =================================================
 Memory              Size                      Use
 ==================  ========================  =================================================
-metric RAM          8 EBR, 512 x 36 each      sub-bank (bank, half): per slot four regions of
+metric RAM          8 EBR, 256 x 36 used      sub-bank (bank, half): per slot four regions of
                                               eight main words (context layout, survivor in
-                                              19:0, metric in 35:20), the step reads one
-                                              region and writes the next; the differential
-                                              words sit in the same sub-banks
-correlator store    6 EBR, two sets of 108    per slot and half, eight chunks of two patterns;
-                    bits                      the two halves in separate sets, so both
-                                              snapshots are read in one clock
-state RAM           2 EBR, 72 bits wide       per slot: amplitude, held quadratures and
-                                              state, timing search, last scaled correlations
-                                              (context words 38, 42, 43, 108 to 125) and the
-                                              ring words captured at the block end
-shadow banks        2 EBR, even and odd words 4 slots x 2 banks x 128 words; a start reads two
-                                              words a clock
-carrier table       1 EBR, 1,024 x 18         cos and sin, one port each
+                                              19:0, metric in 35:20) and of four differential
+                                              words, the step reads one region and writes the
+                                              next; built
+last-close          4 EBR, 128 x 18           saturate(scaled / 2, 9) by pattern parity, two
+correlations                                  copies for the two turning lanes; built
+pattern sizes       distributed, 2 x 32 x 25  by step tag, for the amplitude; built
+projection          registers, 2 x 16 x 8 x   one set per step in flight; built
+registers           12
+correlator store    24 EBR, a set of three    one set per slot and half, so that every write
+                    per slot and half         port has one writer (review row 41); not built
+shadow banks        2 EBR (even, odd words)   4 slots x 2 banks x 128 words; a start reads two
+                                              words a clock; not built
+carrier table       1 EBR, 1,024 x 18         cos and sin, one port each; not built
 reference table     4 EBR, 256 x 36           EBR i holds k = i and i + 4, cos and sin, at
-                                              (index, bin, k / 4)
-record memory       1 EBR                     released words of the four slots
-pending             distributed               descriptors waiting for their start
+                                              (index, bin, k / 4); not built
+record memory       1 EBR                     released words of the four slots; not built
+pending             distributed               descriptors waiting for their start; not built
 descriptors
 ==================  ========================  =================================================
 
-That is 24 EBR against 46. No RAM word is read and written in one clock: the
+That is 44 EBR against 46. No RAM word is read and written in one clock: the
 step reads one region and writes another, the ring writes one snapshot half
 while the unit reads the other, and a start writes only a region that no step
-and no store reads.
+and no store reads. The unit's word port for loads and stores works only
+while no step runs; the loader, store and flush still need grant slots of
+their own (review row 45).
 
 Multipliers
 -----------
@@ -254,83 +320,91 @@ discriminator cross products                         1            2 per sample
 scaled discriminator (high and low half of the       1            2 per sample
 cross times r^2)
 loop gain terms (error times 2^((c - 1) mod 16))     2            at most 4 per close
-main projections or differential branches            16           128 per step
-differential scaling                                 4            32 per step
-differential held quadratures                        2            8 per step
+main products or differential branches (built)       16           128 per step
+scaling of the high 18 bits (built)                  4            32 per step
+differential held quadratures (not built)            2            8 per step
 Total                                                44           budget 44
 ===================================================  ===========  ====================
 
-The 16 multipliers of the projections are shared, because a step is either
-main or differential. Two 10 x 11 products of the held quadratures can go to
-LUTs (about 140 LUT equivalents) if a multiplier is needed elsewhere.
+The trellis unit as built has 20 multipliers. Two 10 x 11 products of the
+differential held quadratures can go to LUTs (about 140 LUT equivalents) if a
+multiplier is needed elsewhere.
 
 Cycle count
 -----------
 
-``scripts/multih_correlative_count.py`` counts the schedule above clock by
-clock: eight channels at 1.5 Mb/s (0.24 symbol per sample) with random
-symbol phases on the four slots, 64 blocks back to back, a slot entering at
-clock 2 s of every turn, one step granted every eight clocks in request
-order, a held turn whenever a close finds the slot's last step unfinished, 65
-clocks for a start (126 words at two a clock) and 20 after the last step
-(ring words captured, flush release). The acquisition rows add a random
-timing step of up to 0.19 symbol at every close. It is a count of the plan,
-not of the RTL, and the engine bench will replace it. Seeds 1 to 8:
+``scripts/multih_correlative_count.py`` counts the schedule clock by clock:
+eight channels at 1.5 Mb/s (0.24 symbol per sample) with random symbol phases
+on the four slots, 64 blocks back to back, a slot entering at clock 2 s of
+every turn, one step granted every eight clocks in request order, a held turn
+whenever a close finds the slot's last step unfinished, 65 clocks for a start
+(126 words at two a clock) and 20 after the last step (ring words captured,
+flush release). The acquisition rows add a random timing step of up to 0.19
+symbol at every close. Its latency is counted from the grant, which it places
+in the clock after the request, so the unit as built counts as 29. It is a
+count of the schedule, not of the RTL, and it leaves out the 11-clock gap
+after a differential step, the finalizer's queue and ``st_ready`` and
+``out_ready`` back-pressure, which an engine bench must add. Seeds 1 to 8 at
+commit f8c4042:
 
-============================================  ========  ============  ==========  =============  ===========
-Schedule                                      Interval  Latency       Block       Margin         Held turns
-============================================  ========  ============  ==========  =============  ===========
-planned, tracking                             8         22            65 + 20     1.426-1.428    7-27
-planned, acquisition                          8         18            65 + 20     1.419-1.422    110-127
-planned, acquisition at latency 22            8         22            65 + 20     1.391-1.399    314-391
-store inside the slot's idle time             8         22            65 + 181    1.299-1.305    336-379
-a slower unit, latency 30                     8         30            65 + 20     1.305-1.309    1,432-1,516
-============================================  ========  ============  ==========  =============  ===========
+=====================================  ========  =======  ==========  =============  ============
+Schedule                               Interval  Latency  Block       Margin         Held turns
+=====================================  ========  =======  ==========  =============  ============
+unit as built, tracking                8         29       65 + 20     1.369-1.376    583-672
+unit as built, acquisition             8         29       65 + 20     1.326-1.333    1,148-1,253
+results 7 clocks sooner, acquisition   8         22       65 + 20     1.391-1.399    314-391
+store inside the slot's idle time      8         29       65 + 181    1.239-1.246    1,142-1,201
+results 2 clocks later, acquisition    8         31       65 + 20     1.305-1.309    1,432-1,516
+=====================================  ========  =======  ==========  =============  ============
 
-The limit is 1.3 (8 x 3.125 Msps = 25.0 Msps at 75 MHz). The ring alone
-gives 1.5. Storing in the slot's idle time, as the present engine does,
-would leave the margin at 1.30 once acquisition moves the closes, and a
-step latency of 30 would too, so the background store and a latency near 22
-are part of the plan. The count leaves out ``st_ready`` and ``out_ready``
-back-pressure and the order of the loads, which the bench's ``throughput``
-case has.
+The limit is 1.3 (8 x 3.125 Msps = 25.0 Msps at 75 MHz), and the ring alone
+gives 1.5. The margin steps down at 29 and at 31 clocks because a step's
+results then miss a four-sample close in more of the cases where the unit was
+busy. The background store is part of the plan, since storing in the slot's
+idle time, as the present engine does, leaves 1.24.
 
 Size
 ----
 
-The figures are LUT equivalents (a CCU2C counts as two LUTs, a 16 x 4 RAM as
-four), estimated from the adders, multiplexers and compares of each part at
-its width. They are not synthesized yet.
+A LUT equivalent counts a LUT4 as one, a CCU2C as two and a TRELLIS_DPR16X4
+as four. ``make multih-trellis-timing`` synthesizes the unit alone
+(``synth_ecp5 -nowidelut``) and places and routes it out of context on seeds 1
+to 3 (``--freq 100 --placer static``):
 
-========================================================  ========
-Part                                                      LUT eq.
-========================================================  ========
-sample input, table addresses, derotation sums            150
-correlator sums (16 per clock, 35 bits)                   580
-free-running accumulators (32 x 24 bits)                  770
-snapshot chunk select (96 bits of eight)                  400
-discriminator, power, lock level, scaled error            600
-loop errors, gain terms, integrators, NCOs, schedule      800
-ring load and capture paths                               500
-snapshot differences, normalization and scaling shifts    450
-projection sums, multiplier input select, projection      1,500
-register reads and signs
-main add-compare-select (8 next states a clock) and       2,100
-best-state tree
-decision and held quadratures of the main trellis         450
-turned correlations, differential branches, its trellis,  1,300
-tree, held quadratures and timing search
-block control, loader, store, record, finalizer           1,900
-Total                                                     11,500
-========================================================  ========
+==================  ===========================  ===========================
+Item                03f4fd9 (main step only)     b3ef4b6 (both kinds, state)
+==================  ===========================  ===========================
+LUT4                8,139                        12,038
+CCU2C               1,142                        1,856
+TRELLIS_DPR16X4     3                            95
+LUT equivalents     10,435                       16,130
+Flip-flops          7,195                        9,574
+DP16KD (EBR)        8                            12
+MULT18X18D          18                           20
+Fmax, seeds 1 to 3  93.9, 91.8, 99.4 MHz         see below
+==================  ===========================  ===========================
 
-This leaves 4% to the budget of 12,000, so every part is synthesized alone as
-it is built and the table is replaced by those figures. The present engine
-spent far more than its datapath on moving the slot state in and out of the
-ring (``doc/engines.rst``), which is why its store and start go through RAM
-here and the accumulators are never loaded into the ring. A slot start
-instead writes, as the base snapshot, the ring's present accumulators less
-the loaded ones.
+At 03f4fd9, synthesis without the best-state tree gave 8,741 LUT
+equivalents, so the tree takes about 1,700, and with the branch registers read
+at a fixed place about 5,600, so the projection registers, their 16-way
+choice of 16 branches a clock and the projection sums take about 4,800.
+Between 0df4f64 and 98d236b the differential kind tied off saved about 3,100
+and the scaling and last-close correlations another 1,600. Mapping with wide
+LUTs gave more LUT4 (8,859 against 8,139 at 03f4fd9), not fewer.
+
+The plan estimated about 5,800 for these parts of the engine, so the unit
+alone exceeds the 12,000 of the whole engine. With the ring and block control
+of the estimate, an engine would take about 20,000, and two engines with the
+rest of the design about 84,000 LUT equivalents, about 111% of the device's
+logic cells after packing. The estimate missed the cost of reading sixteen
+12-bit branches a clock out of 128 stored projections in two sets (about 15
+LUT4 per bit without wide LUTs), the 39 compares of the 64-state tree with
+their 26-bit selects, and the three-stage add-compare-select with its stage
+selects. We know of no change to this organization that saves more than about
+2,000 of it (a shift-register projection store, shared tree levels). The
+detector needs a smaller trellis (fewer states, or fewer branches read a
+clock with more clocks per step, which the count above does not allow at one
+step per eight clocks) before the engine can be built to the budget.
 
 Context
 -------
@@ -338,10 +412,13 @@ Context
 The context is the 128-word layout of ``MultihCorrelativeState::pack()``.
 Words 0 to 3, 36, 37, 39, 40 and the ring fields of word 41 (close, index,
 lock, pending, phase class, lock count) are ring state. Words 4 to 35 are the
-accumulators, stored as the last snapshot less the base. Words 38, 42, 43
-and 108 to 125, and the walk and best search window of word 41, are in the
-state RAM, and words 44 to 107 are the main region of the metric RAM, or the
-differential words 44 to 59 while the context is acquiring.
+accumulators, stored as the last snapshot less the base. Word 38 (the
+amplitude) and the held quadratures of word 108 to 109 are in the trellis
+unit's slot registers, words 110 to 125 in its last-close RAM, words 42 and 43
+and the walk and best search window of word 41 belong to the differential
+timing search (not built), and words 44 to 107 are the main region of the
+metric RAM, or the differential words 44 to 59 while the context is
+acquiring.
 
 Known gaps of the plan
 ----------------------
@@ -350,4 +427,10 @@ Known gaps of the plan
 - The step deadline rests on the model's loop codes. A timing gain code above
   12, or a rate word whose closes come two samples apart, holds turns more
   often, and the bench must count them.
-- The size table is an estimate with a small margin.
+- The trellis unit alone exceeds the engine's budget (Size), and it does not
+  meet 100 MHz alone yet.
+- The unit takes the pair correlations of a close directly on its chunk port.
+  The difference of two snapshots, which the plan puts in the unit, is not
+  built.
+- The differential held quadratures, timing search and walk are not built.
+- Review rows 40 to 42, 45, 47 and 48 are open (``doc/design_review.rst``).

@@ -45,6 +45,15 @@ module multih_correlative_trellis (
   input  logic [1:0]  amplitude_slot,
   input  logic [23:0] amplitude_data,
 
+  input  logic        state_write,
+  input  logic [1:0]  state_write_slot,
+  input  logic [5:0]  state_write_best,
+  input  logic [3:0]  state_write_survivor,
+  input  logic [47:0] state_write_held,
+  input  logic [4:0]  state_write_held_phase,
+  input  logic [1:0]  state_write_held_symbol,
+  input  logic        state_write_held_valid,
+
   input  logic [1:0]  state_slot,
   output logic [5:0]  state_best,
   output logic [3:0]  state_survivor,
@@ -53,6 +62,11 @@ module multih_correlative_trellis (
   output logic [4:0]  state_held_phase,
   output logic [1:0]  state_held_symbol,
   output logic        state_held_valid,
+
+  input  logic        previous_write,
+  input  logic [1:0]  previous_write_slot,
+  input  logic [2:0]  previous_write_pair,     // patterns 2 w and 2 w + 1
+  input  logic [35:0] previous_write_data,     // pattern 2 w + 1 in 35:18
 
   input  logic [1:0]  previous_slot,
   input  logic [3:0]  previous_pattern,
@@ -416,7 +430,7 @@ module multih_correlative_trellis (
   // copies each for the two turned lanes. Address: slot, region, pattern / 2.
   logic [17:0] previous_data [2];
   logic [6:0]  previous_write_address;
-  logic        previous_write;
+  logic        previous_enable;
   logic [6:0]  previous_read_address [2][2];
   logic [1:0][1:0][17:0] previous_data_q;
 
@@ -429,16 +443,22 @@ module multih_correlative_trellis (
   endfunction
 
   always_comb begin
-    previous_write         = scaled_valid;
+    // The load port writes the present region and only while no step runs
+    previous_enable        = scaled_valid || (previous_write && !rst);
     previous_write_address = {scaled_step.slot, scaled_step.region ^ 2'd1, scaled_index};
     for (int u = 0; u < 2; u++) previous_data[u] = {saturate9(scaled[2 * u]), saturate9(scaled[2 * u + 1])};
+    if (previous_write && !rst) begin
+      previous_write_address = {previous_write_slot, region[previous_write_slot], previous_write_pair};
+      previous_data[0]       = previous_write_data[17:0];
+      previous_data[1]       = previous_write_data[35:18];
+    end
   end
 
   for (genvar parity = 0; parity < 2; parity++) begin : g_previous
     for (genvar copy = 0; copy < 2; copy++) begin : g_copy
       (* ram_style = "block", no_rw_check *) logic [17:0] memory [128];
       always_ff @(posedge clk) begin
-        if (previous_write) memory[previous_write_address] <= previous_data[parity];
+        if (previous_enable) memory[previous_write_address] <= previous_data[parity];
         previous_data_q[parity][copy] <= memory[previous_read_address[parity][copy]];
       end
     end
@@ -1055,7 +1075,16 @@ module multih_correlative_trellis (
         held_symbol[tree_slot[5]] <= step.best_from[5:4];
       end
     end
-    if (amplitude_write) amplitude[amplitude_slot] <= amplitude_data;
+    // No load is taken in reset
+    if (amplitude_write && !rst) amplitude[amplitude_slot] <= amplitude_data;
+    if (state_write && !rst) begin
+      last_best[state_write_slot]     <= state_write_best;
+      last_survivor[state_write_slot] <= state_write_survivor;
+      held[state_write_slot]          <= state_write_held;
+      held_phase[state_write_slot]    <= state_write_held_phase;
+      held_symbol[state_write_slot]   <= state_write_held_symbol;
+      held_valid[state_write_slot]    <= state_write_held_valid;
+    end
   end
 
   // Word port read data, two clocks after the address

@@ -226,6 +226,8 @@ int run() {
   dut->word_write = 0;
   dut->word_space = 0;
   dut->amplitude_write = 0;
+  dut->state_write = 0;
+  dut->previous_write = 0;
   for (int s = 0; s < kSlots; s++) {
     if (steps[s].empty()) continue;
     dut->amplitude_write = 1;
@@ -273,6 +275,57 @@ int run() {
           fail("%s: slot %d step %zu %s state %d word 0x%09llx, model 0x%09llx", when, s, next[s] - 1,
                differential ? "differential" : "main", state, static_cast<unsigned long long>(got),
                static_cast<unsigned long long>(want));
+        }
+        passed++;
+      }
+      // Load ports: scramble the slot's close state and last-close
+      // correlations, see the change, then load the model's values back
+      for (int pass = 0; pass < 2; pass++) {
+        const bool scramble = pass == 0;
+        const std::uint32_t flip = scramble ? 0x2A5u : 0;
+        const int best = last.kind == Kind::kDifferential ? best_of(last.difference_metric) : best_of(last.metric);
+        const std::uint32_t word = last.kind == Kind::kDifferential ? last.difference_survivor[best] : last.survivor[best];
+        const unsigned survivor = last.kind == Kind::kDifferential ? ((word >> 16) & 3) << 2 | (word & 3)
+                                                                   : ((word >> 18) & 3) << 2 | (word & 3);
+        const bool compare_state = last.compare_words && last.kind != Kind::kScaleOnly;
+        std::uint64_t held = 0;
+        for (int code = 0; code < 4; code++) held |= (static_cast<std::uint64_t>(last.held_quadrature[code]) & 0xFFF) << (12 * code);
+        dut->state_write = compare_state;
+        dut->state_write_slot = s;
+        dut->state_write_best = (best ^ flip) & 63;
+        dut->state_write_survivor = (survivor ^ flip) & 15;
+        dut->state_write_held = (held ^ (scramble ? 0xABCDEF123456ull : 0)) & 0xFFFFFFFFFFFFull;
+        dut->state_write_held_phase = (last.held_phase ^ flip) & 31;
+        dut->state_write_held_symbol = (last.held_symbol ^ flip) & 3;
+        dut->state_write_held_valid = last.held_valid;
+        for (int pair = 0; pair < kCorrelativePatterns / 2; pair++) {
+          std::uint64_t data = 0;
+          for (int u = 0; u < 2; u++) {
+            const int pattern = 2 * pair + u;
+            const std::uint64_t value = (static_cast<std::uint64_t>(last.previous[2 * pattern]) & 511) << 9 |
+                                        (static_cast<std::uint64_t>(last.previous[2 * pattern + 1]) & 511);
+            data |= (value ^ flip) << (18 * u);
+          }
+          dut->previous_write = 1;
+          dut->previous_write_slot = s;
+          dut->previous_write_pair = pair;
+          dut->previous_write_data = data;
+          bench.tick();
+          dut->state_write = 0;
+        }
+        dut->previous_write = 0;
+        dut->state_slot = s;
+        dut->previous_slot = s;
+        dut->previous_pattern = 0;
+        bench.tick();
+        bench.tick();
+        const bool best_right = !compare_state || (dut->state_best == static_cast<unsigned>(best) && dut->state_survivor == survivor);
+        const bool previous_right = dut->previous_q == ((static_cast<std::uint32_t>(last.previous[0]) & 511) << 9 |
+                                                        (static_cast<std::uint32_t>(last.previous[1]) & 511));
+        const bool as_expected = scramble ? (!compare_state || !best_right) && !previous_right : best_right && previous_right;
+        if (!as_expected) {
+          fail("%s: slot %d load ports, %s: best %s, last-close correlation %s", when, s, scramble ? "scrambled" : "loaded",
+               best_right ? "as the model" : "differs", previous_right ? "as the model" : "differs");
         }
         passed++;
       }
