@@ -296,6 +296,7 @@ module multih_correlative_trellis (
   // reciprocal follow from them at arrival
   logic [23:0] step_amplitude;
   logic [4:0]  step_top;
+  logic [3:0]  step_shift;
 
   always_ff @(posedge clk) begin
     if (reading && read_count == 3'd0) begin
@@ -304,13 +305,14 @@ module multih_correlative_trellis (
       for (int b = 4; b < 24; b++) if (amplitude[read_step.slot][b]) top = 5'(b);
       step_amplitude <= amplitude[read_step.slot];
       step_top       <= top;
+      step_shift     <= top > 5'd8 ? 4'(top - 5'd8) : 4'd0;
     end
   end
 
   step_t arrive_scaled;
   always_comb begin
     arrive_scaled             = arrive_step;
-    arrive_scaled.shift       = step_top > 5'd8 ? 4'(step_top - 5'd8) : 4'd0;
+    arrive_scaled.shift       = step_shift;
     arrive_scaled.scale_shift = step_top - 5'd3;
     arrive_scaled.reciprocal  = reciprocal_table(5'(step_amplitude >> (step_top - 5'd4)));
   end
@@ -1031,13 +1033,18 @@ module multih_correlative_trellis (
 
   logic [3:0] close_pattern;
   logic [1:0] main_decided [4];    // by step tag
-  logic       decide_valid;
-  logic [1:0] decide_tag;
+  logic       decide_valid [2];
+  logic [1:0] decide_tag [2];
+  logic signed [11:0] decide_values [4];
 
+  // The values are read out a clock before the compare
   always_ff @(posedge clk) begin
-    decide_valid <= branch_valid && !branch_differential && branch_count == 3'd7 && !rst;
-    decide_tag   <= branch_tag;
-    if (decide_valid) main_decided[decide_tag] <= four_way(decision[decide_tag]);
+    decide_valid[0] <= branch_valid && !branch_differential && branch_count == 3'd7 && !rst;
+    decide_tag[0]   <= branch_tag;
+    decide_valid[1] <= decide_valid[0] && !rst;
+    decide_tag[1]   <= decide_tag[0];
+    decide_values   <= decision[decide_tag[0]];
+    if (decide_valid[1]) main_decided[decide_tag[1]] <= four_way(decide_values);
   end
 
   always_comb begin
