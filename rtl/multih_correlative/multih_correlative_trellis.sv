@@ -610,6 +610,63 @@ module multih_correlative_trellis (
     branch_product_index <= scaled_index;
   end
 
+  // Differential held quadratures (model rule 1: from the best state b of the
+  // last completed differential step): for c = 0 to 3, next pattern
+  // n = 4 (b mod 4) + c, saturate((s_q(n) t_i(b) - s_i(n) t_q(b)) >> 6, 12).
+  // The values are captured as group b mod 4 is scaled, in the step's register
+  // set, and two multipliers take four clocks after the step's last pair, so
+  // consecutive steps use them eight clocks apart.
+  logic signed [9:0]  held_scaled [2][4][2];    // [set][c][in phase, quadrature]
+  logic signed [9:0]  held_turned [2][2];
+  logic               held_run;
+  logic [1:0]         held_count;
+  logic [1:0]         held_run_tag;
+  logic               held_run_set;
+  logic               held_product_valid;
+  logic [1:0]         held_product_count;
+  logic [1:0]         held_product_tag;
+  logic signed [19:0] held_product [2];
+  logic signed [11:0] differential_held [4][4];    // [tag][c]
+
+  function automatic logic signed [11:0] saturate12(input logic signed [20:0] value);
+    if (value > 21'sd2047)       return 12'sd2047;
+    else if (value < -21'sd2048) return -12'sd2048;
+    else                         return value[11:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (scaled_valid && scaled_step.differential && scaled_index[2:1] == scaled_step.best_from[1:0]) begin
+      for (int u = 0; u < 2; u++) begin
+        held_scaled[scaled_step.buffer][2 * scaled_index[0] + u][0] <= scaled[2 * u];
+        held_scaled[scaled_step.buffer][2 * scaled_index[0] + u][1] <= scaled[2 * u + 1];
+      end
+      if (!scaled_index[0]) begin
+        held_turned[scaled_step.buffer][0] <= turned[scaled_step.best_from[1:0]][scaled_step.best_from[3:2]][0];
+        held_turned[scaled_step.buffer][1] <= turned[scaled_step.best_from[1:0]][scaled_step.best_from[3:2]][1];
+      end
+    end
+    if (rst) begin
+      held_run <= 1'b0;
+    end else if (scaled_valid && scaled_step.differential && scaled_index == 3'd7) begin
+      held_run     <= 1'b1;
+      held_count   <= '0;
+      held_run_tag <= scaled_step.tag;
+      held_run_set <= scaled_step.buffer;
+    end else if (held_run) begin
+      held_count <= held_count + 2'd1;
+      if (held_count == 2'd3) held_run <= 1'b0;
+    end
+    held_product_valid <= held_run && !rst;
+    held_product_count <= held_count;
+    held_product_tag   <= held_run_tag;
+    held_product[0]    <= held_scaled[held_run_set][held_count][1] * held_turned[held_run_set][0];
+    held_product[1]    <= held_scaled[held_run_set][held_count][0] * held_turned[held_run_set][1];
+    if (held_product_valid) begin
+      differential_held[held_product_tag][held_product_count] <=
+        saturate12((21'(held_product[0]) - 21'(held_product[1])) >>> 6);
+    end
+  end
+
   // Main projections into the step's buffer: pattern 2k + u, direction class + 2 i
   logic signed [11:0] projection [2][16][8];
 
@@ -1075,8 +1132,11 @@ module multih_correlative_trellis (
       amplitude[tree_slot[5]]     <= amplitude[tree_slot[5]] + 24'(change);
       last_best[tree_slot[5]]     <= winner.state;
       last_survivor[tree_slot[5]] <= winner.survivor;
-      held_valid[tree_slot[5]]    <= !tree_differential[5] && !step.scale_only;
-      if (!tree_differential[5] && !step.scale_only) begin
+      held_valid[tree_slot[5]]    <= !step.scale_only;
+      if (tree_differential[5]) begin
+        for (int code = 0; code < 4; code++) held[tree_slot[5]][12 * code +: 12] <= differential_held[tree_tag[5]][code];
+        held_phase[tree_slot[5]] <= {1'b0, step.best_from[3:0]};
+      end else if (!step.scale_only) begin
         for (int code = 0; code < 4; code++) held[tree_slot[5]][12 * code +: 12] <= quadrature[tree_tag[5]][code];
         held_phase[tree_slot[5]]  <= {step.best_from[3:0], step.phase_class};
         held_symbol[tree_slot[5]] <= step.best_from[5:4];
