@@ -468,9 +468,9 @@ module multih_correlative_trellis (
 
   // Turned correlations of the last close: lane 0 takes from-state symbols 0
   // and 3, lane 1 symbols 1 and 2, so each lane's constants differ only in sign.
-  // Read r (0 to 7) of a step goes in its grant clock plus r and reads group
-  // r / 2, symbols 0 and 1 first; the turning then takes two clocks behind a
-  // register, so group g is ready a clock before its first branch products.
+  // Read r (0 to 7) of a step goes with chunk read r and reads group r / 2,
+  // symbols 0 and 1 first; the turning then takes two clocks behind a
+  // register, so group g is ready in the clock of its first branch products.
   typedef struct packed {
     logic       valid;
     logic [2:0] read;
@@ -483,22 +483,18 @@ module multih_correlative_trellis (
   logic signed [9:0] turned [4][4][2];        // [group][from-state symbol][in phase, quadrature]
 
   always_comb begin
-    logic [2:0] read;
-    read = read_count + 3'd1;
     for (int parity = 0; parity < 2; parity++) begin
       for (int copy = 0; copy < 2; copy++) begin
         previous_read_address[parity][copy] = {previous_slot, region[previous_slot], previous_pattern[3:1]};
       end
     end
     turn_tag[0] = '0;
-    if (grant && waiting[grant_slot].differential) begin
-      turn_tag[0] = '{valid: 1'b1, read: 3'd0, parity: waiting[grant_slot].parity};
-      previous_read_address[0][0] = {grant_slot, region[grant_slot], 2'd0, 1'b0};
-      previous_read_address[0][1] = {grant_slot, region[grant_slot], 2'd1, 1'b0};
-    end else if (reading && read_count != 3'd7 && read_step.differential) begin
-      turn_tag[0] = '{valid: 1'b1, read: read, parity: read_step.parity};
-      previous_read_address[read[1]][0] = {read_step.slot, read_step.region, read[0] ? 2'd3 : 2'd0, read[2]};
-      previous_read_address[read[1]][1] = {read_step.slot, read_step.region, read[0] ? 2'd2 : 2'd1, read[2]};
+    if (reading && read_step.differential) begin
+      turn_tag[0] = '{valid: 1'b1, read: read_count, parity: read_step.parity};
+      previous_read_address[read_count[1]][0] = {read_step.slot, read_step.region, read_count[0] ? 2'd3 : 2'd0,
+                                                  read_count[2]};
+      previous_read_address[read_count[1]][1] = {read_step.slot, read_step.region, read_count[0] ? 2'd2 : 2'd1,
+                                                  read_count[2]};
     end
   end
   assign previous_q = previous_data_q[previous_pattern[0]][0];
@@ -943,13 +939,25 @@ module multih_correlative_trellis (
   logic [35:0] chosen [2][4];
   best_t       new_state [8];     // main: group 2 code + half, element new_count; differential: [u]
 
+  // The chosen words are written a clock after the final compare
+  logic        step_write [8];
+  logic [7:0]  step_write_address [8];
+  logic [35:0] step_write_data [8];
+
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      bank_write[b]    = 1'b0;
-      write_address[b] = word_address(word_space, word_slot, region[word_slot], word_state);
-      bank_data[b]     = word_data;
+      bank_write[b]    = step_write[b];
+      write_address[b] = step_write_address[b];
+      bank_data[b]     = step_write_data[b];
     end
-    if (word_write) bank_write[word_bank(word_space, word_state)] = 1'b1;
+    if (word_write) begin
+      bank_write[word_bank(word_space, word_state)]    = 1'b1;
+      write_address[word_bank(word_space, word_state)] = word_address(word_space, word_slot, region[word_slot], word_state);
+      bank_data[word_bank(word_space, word_state)]     = word_data;
+    end
+  end
+
+  always_comb begin
     for (int code = 0; code < 4; code++) begin
       for (int h = 0; h < 2; h++) begin
         logic       right;
@@ -959,20 +967,24 @@ module multih_correlative_trellis (
         chosen[h][code] = {right ? right_metric[h][code] : left_metric[h][code], pair_survivor[h][take], take};
       end
     end
-    if (pair_valid && !pair_differential) begin
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) step_write[b] <= 1'b0;
+    if (pair_valid && !pair_differential && !rst) begin
       for (int code = 0; code < 4; code++) begin
         for (int h = 0; h < 2; h++) begin
-          bank_write[2 * code + h]    = 1'b1;
-          write_address[2 * code + h] = {1'b0, pair_slot, pair_region ^ 2'd1, pair_count};
-          bank_data[2 * code + h]     = chosen[h][code];
+          step_write[2 * code + h]         <= 1'b1;
+          step_write_address[2 * code + h] <= {1'b0, pair_slot, pair_region ^ 2'd1, pair_count};
+          step_write_data[2 * code + h]    <= chosen[h][code];
         end
       end
     end
-    if (pair_valid && pair_differential) begin
+    if (pair_valid && pair_differential && !rst) begin
       for (int u = 0; u < 2; u++) begin
-        bank_write[2 * pair_count[2:1] + u]    = 1'b1;
-        write_address[2 * pair_count[2:1] + u] = {1'b1, pair_slot, pair_region ^ 2'd1, 2'b00, pair_count[0]};
-        bank_data[2 * pair_count[2:1] + u]     = chosen[u][0];
+        step_write[2 * pair_count[2:1] + u]         <= 1'b1;
+        step_write_address[2 * pair_count[2:1] + u] <= {1'b1, pair_slot, pair_region ^ 2'd1, 2'b00, pair_count[0]};
+        step_write_data[2 * pair_count[2:1] + u]    <= chosen[u][0];
       end
     end
   end
