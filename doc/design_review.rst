@@ -731,10 +731,10 @@ of clock 2.
        31,340 tracking closes and 708 of 31,337 acquisition closes at
        1.5 Mb/s were granted after R + 13, and 40 of 10,441 at 0.5 Mb/s.
      - high
-     - Open. Hold the slot's next sample until its step has read chunk 1
-       (a grant by R + 13) and count these holds, or keep a third copy of
-       chunks 0 and 1 until the step has read them.
-     - none yet
+     - Plan changed, not built: the slot's next sample is held until its step
+       has read chunk 1 (the ring and the engine hold it; the unit as built
+       reads chunk 1 two clocks after the grant).
+     - none yet (engine bench)
    * - 41
      - Slots 0 and 1 close in one ring turn. In ring clock 2 slot 0 writes
        snapshot chunk 4 (its clock 2), slot 1 writes chunk 2 (its clock 0)
@@ -746,11 +746,10 @@ of clock 2.
        both open halves lie in one set, and a start's base snapshot needs
        the same port.
      - high
-     - Open. Give every slot and half its own set of three EBR (24 for the
-       store), so each write port has one writer and the unit still reads
-       both halves of a slot in one clock. The engine then takes 42 of its
-       46 EBR, and the device 199 of 208.
-     - none yet
+     - Plan changed, not built: the correlator store has a set of three EBR per
+       slot and half (24 EBR), so each write port has one writer. The engine
+       takes 44 of its 46 EBR (doc/multih_correlative.rst, Memories).
+     - none yet (ring bench)
    * - 42
      - A slot's last step ends at T. The slot is free at T + 20, and by
        T + 85 its next start has written the new channel's words 38, 42, 43
@@ -763,12 +762,12 @@ of clock 2.
        correlations, and accumulators taken against the new base. The plan
        keeps one copy of these words per slot.
      - high
-     - Open. Keep two copies per slot of the state RAM words, the
-       correlator halves and the final metric region, used by alternate
-       blocks (every one of these RAMs has the depth), and start a slot only
-       when the store of its block before last has read its copy. The count
-       should then model the shared finalizer's queue.
-     - none yet
+     - Plan changed, not built: two copies per slot of the close state, last-
+       close correlations, correlator halves and final metric region, by
+       alternate blocks. The metric RAM and the last-close RAM of the unit as
+       built have four regions per slot, so the copies fit; the region choice
+       by block and the finalizer queue in the count are not built.
+     - none yet (engine bench)
    * - 43
      - Chunks 0 and 1 are written in clocks 6 and 7 of the sample before a
        close, but the ring updates the accumulators of references k = 0 to 3
@@ -793,12 +792,15 @@ of clock 2.
        G + 8 runs its add-compare-select in the same sub-banks in G + 13 to
        G + 20. Either way one of the steps takes wrong branches or metrics.
      - high
-     - Open. Keep the kinds apart in the grant rule (a main step at least
-       10 clocks after a differential one, a differential step at least 16
-       after a main one), or give the differential words their own RAM and
-       end its branch products before G + 10. The count should then include
-       the lost grant slots with slots of both kinds.
-     - none yet
+     - Fixed in the trellis unit: a main step is granted no sooner than 11
+       clocks after a differential one (the two kinds use the 16 multipliers
+       three clocks apart), and the differential step keeps the main step's
+       metric RAM schedule (reads G+10 to G+17, writes G+15 to G+22), so the
+       kinds never meet on a port. The count does not yet include the lost
+       grant slots.
+     - tb_trellis --acquire (make unit-multih-correlative-trellis): one slot's
+       differential steps interleave with other slots' main and scaling-only
+       steps, every result and word compared with the model
    * - 45
      - The metric RAM and the state RAM are 512 x 36 EBR, so each has one
        read and one write port. A main step uses the read port of every
@@ -813,10 +815,8 @@ of clock 2.
        result writes (G + 14 to G + 22), the loader, the store and the
        ring's capture at the block end.
      - medium
-     - Open. Let the loader, the store and the flush take whole empty grant
-       slots (one carries eight words per sub-bank, a whole region), with
-       the unit holding back a grant while one waits, and count that wait
-       in the start and finish times.
+     - Still open: the unit's word port and load ports work only while no step
+       runs; grant slots for the loader, store and flush are not built.
      - none yet
    * - 46
      - A main step lasts from G to G + 22, so steps granted at G, G + 8 and
@@ -828,10 +828,13 @@ of clock 2.
        read for its decision, amplitude and held quadratures up to G + 22,
        while step C captures its own from G + 19.
      - medium
-     - Open. Give the projection registers two sets and the captures three,
-       or finish the decision, amplitude and held quadratures by G + 18, and
-       add the registers and the wider select to the size table.
-     - none yet
+     - Fixed in the trellis unit: two sets of projection registers, and the
+       captured decision values, held quadratures, pattern sizes and step
+       fields kept by a 2-bit step tag (four steps); the size figures are
+       measured (doc/multih_correlative.rst, Size).
+     - tb_trellis: closes posted 0 to 23 clocks after the slot's last result,
+       so three steps are in flight, with every result, amplitude and held
+       value compared
    * - 47
      - The previous block's timing NCO wrapped on its last sample, which
        happens in about one block in four at 1.5 Mb/s, so the loaded
@@ -842,9 +845,9 @@ of clock 2.
        reads chunks 0 and 1 that an earlier block of the slot left in the
        open half.
      - medium
-     - Open. Let the start also write chunks 0 and 1 of the open half from
-       the ring's present accumulators.
-     - none yet
+     - Plan changed, not built: the start also writes chunks 0 and 1 of the
+       open half from the ring's present accumulators.
+     - none yet (ring and engine benches)
    * - 48
      - A tracking channel loses lock in a sample after its block's last
        close. The model clears ``held_valid``, the main metrics and
@@ -854,9 +857,9 @@ of clock 2.
        falls in the next block, so the block's store sends ``held_valid``
        set and whatever the RAM holds in words 44 to 107.
      - low
-     - Open. Let the block end apply a pending lock-loss clear to the stored
-       words.
-     - none yet
+     - Plan changed, not built: the block end applies a pending lock-loss clear
+       to the stored words (held valid, words 44 to 107).
+     - none yet (engine bench)
    * - 49
      - An acquiring channel past ``search_start`` has 11 symbols pending.
        The model releases bits 17:16 of the best differential survivor
@@ -865,8 +868,10 @@ of clock 2.
        and the two oldest survivor bits, so the differential trellis releases
        the wrong symbol at every close.
      - low
-     - Open. Carry bits 17:16 in the results of a differential step.
-     - none yet
+     - Fixed in the trellis unit: a differential step's results carry survivor
+       bits 17:16 and 1:0.
+     - tb_trellis --acquire: survivor bits of every differential result against
+       the model
    * - 50
      - The ring table forms both halves of the cross times r^2 in clock 5,
        but the multiplier table gives them one multiplier, and the two
@@ -889,3 +894,19 @@ of clock 2.
        carrier NCO forms in clock 6, and register it into clock 0 as the
        SOQPSK engine does.
      - none yet
+   * - 52
+     - The trellis unit, built to the plan with both step kinds and the close
+       state (commit 610f3bd), synthesizes to about 16,000 LUT equivalents
+       alone, against the 12,101 that the whole engine may take and about 5,800
+       that the plan's size table gave its parts. The 16 branches read each
+       clock out of 128 stored projections in two sets (about 15 LUT4 per bit
+       without wide LUTs), the 64-state best-state tree (about 1,700) and the
+       differential and scaling paths make up most of it. Two engines of about
+       20,000 with the rest of the design need about 111% of the device's logic
+       cells. Found by synthesis of the built unit, not by the review.
+     - high
+     - Open. The detector needs a smaller trellis, or the unit another
+       organization, before the engine is built to the budget; no change to
+       this organization that we know of saves more than about 2,000
+       (doc/multih_correlative.rst, Size).
+     - make multih-trellis-timing (figures in doc/multih_correlative.rst)

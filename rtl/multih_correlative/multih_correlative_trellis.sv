@@ -394,10 +394,17 @@ module multih_correlative_trellis (
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [9:0] scaled [4];
 
-  function automatic logic signed [9:0] saturate10(input logic signed [34:0] value);
-    if (value > 35'sd511)       return 10'sd511;
-    else if (value < -35'sd512) return -10'sd512;
-    else                        return value[9:0];
+  // The fit test looks at the unshifted value with a mask of the bits that the
+  // shift leaves above bit 9, beside the shifter instead of after it
+  function automatic logic signed [9:0] shift_saturate10(input logic signed [34:0] value, input logic [4:0] shift);
+    logic signed [9:0] shifted;
+    logic              fits;
+    shifted = 10'(value >>> shift);
+    fits = 1'b1;
+    for (int j = 9; j < 34; j++) if (j >= 9 + int'(shift) && value[j] != value[34]) fits = 1'b0;
+    if (fits)           return shifted;
+    else if (value[34]) return -10'sd512;
+    else                return 10'sd511;
   endfunction
 
   function automatic logic [15:0] low_product(input logic [2:0] low, input int first, input logic [9:0] reciprocal);
@@ -425,7 +432,7 @@ module multih_correlative_trellis (
     scaled_valid <= sum_scale_valid && !rst;
     scaled_index <= sum_scale_index;
     scaled_step  <= sum_scale_step;
-    for (int v = 0; v < 4; v++) scaled[v] <= saturate10(scale_sum[v] >>> sum_scale_step.scale_shift);
+    for (int v = 0; v < 4; v++) scaled[v] <= shift_saturate10(scale_sum[v], sum_scale_step.scale_shift);
   end
 
   // Last-close correlations saturate(scaled >> 1, 9), by pattern parity, two
@@ -1093,27 +1100,29 @@ module multih_correlative_trellis (
   // Amplitude: the pattern of the close (main: the decision at the last best
   // state; differential: the decided state; otherwise the first largest)
   // moves it a 32nd of the way to that pattern's size
-  function automatic logic [1:0] four_way(input logic signed [11:0] value [4]);
-    logic [1:0] left, right;
-    left  = value[1] > value[0] ? 2'd1 : 2'd0;
-    right = value[3] > value[2] ? 2'd3 : 2'd2;
-    return value[right] > value[left] ? right : left;
-  endfunction
-
   logic [3:0] close_pattern;
   logic [1:0] main_decided [4];    // by step tag
-  logic       decide_valid [2];
-  logic [1:0] decide_tag [2];
+  logic       decide_valid [3];
+  logic [1:0] decide_tag [3];
   logic signed [11:0] decide_values [4];
+  logic [1:0] decide_left, decide_right;
+  logic signed [11:0] decide_left_value, decide_right_value;
 
-  // The values are read out a clock before the compare
+  // The decision is the model's four-way choice, signed, lower code on ties:
+  // read out, then the pairs, then the final compare, a clock each
   always_ff @(posedge clk) begin
     decide_valid[0] <= branch_valid && !branch_differential && branch_count == 3'd7 && !rst;
     decide_tag[0]   <= branch_tag;
-    decide_valid[1] <= decide_valid[0] && !rst;
-    decide_tag[1]   <= decide_tag[0];
-    decide_values   <= decision[decide_tag[0]];
-    if (decide_valid[1]) main_decided[decide_tag[1]] <= four_way(decide_values);
+    for (int k = 1; k < 3; k++) begin
+      decide_valid[k] <= decide_valid[k - 1] && !rst;
+      decide_tag[k]   <= decide_tag[k - 1];
+    end
+    decide_values      <= decision[decide_tag[0]];
+    decide_left        <= decide_values[1] > decide_values[0] ? 2'd1 : 2'd0;
+    decide_right       <= decide_values[3] > decide_values[2] ? 2'd3 : 2'd2;
+    decide_left_value  <= decide_values[1] > decide_values[0] ? decide_values[1] : decide_values[0];
+    decide_right_value <= decide_values[3] > decide_values[2] ? decide_values[3] : decide_values[2];
+    if (decide_valid[2]) main_decided[decide_tag[2]] <= decide_right_value > decide_left_value ? decide_right : decide_left;
   end
 
   always_comb begin
