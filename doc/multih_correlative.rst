@@ -11,7 +11,7 @@ keeps the ports, descriptor, context port, record format and block rules of
 unit bench against the model. The top still instantiates the engine of
 ``rtl/multih/``.
 
-The trellis unit as built needs about 16,100 LUT equivalents, more than the
+The trellis unit as built needs about 17,400 LUT equivalents, more than the
 12,000 that the whole engine may take, and it does not yet reach 100 MHz
 alone (Size below). So the engine as planned does not fit the device, and the
 plan needs a smaller detector or another trellis organization before the
@@ -159,7 +159,7 @@ in G - 1, at the earliest the clock after the request):
 ================  ============================================================
 Clock             Work
 ================  ============================================================
-G-1..G+6          differential step: last-close correlations read, two patterns
+G..G+7            differential step: last-close correlations read, two patterns
                   a clock, group g of from-states in reads 2 g and 2 g + 1
 G+k (k 0..7)      correlation chunk k (patterns 2 k and 2 k + 1) read
 G+k+1             normalization to 11 bits (main), raw values held
@@ -178,7 +178,8 @@ G+10+t (t 0..7)   metric RAM reads: main next phases t and t + 8, or
 G+11+t            main branches, signed, from the projection registers
 G+12+t            candidate sums; decision and held quadrature capture
 G+13+t            left and right compares
-G+14+t            final compare, metric RAM write, tree input
+G+14+t            final compare, tree input; the RAM write follows a clock
+                  later
 G+15..G+27        best-state trees, decided pattern, pattern size, amplitude
 G+28              results and the slot's state visible
 ================  ============================================================
@@ -226,15 +227,25 @@ survivor           4       survivor bits 19:18 and 1:0 of that state
                            (differential: 17:16 and 1:0)
 amplitude          24      after the last close
 held quadratures   4 x 12  main step: the branches at the best state's phase
-                           plus pi / 2, for the next close's errors
-held phase         5       main step: 2 (best mod 16) + class
+                           plus pi / 2, for the next close's errors;
+                           differential step: the quadratures of the four
+                           pairs that continue the last best state b (rule 1)
+held phase         5       main step: 2 (best mod 16) + class; differential: b
 held symbol        2       main step: best / 16
-held valid         1       set by a main step, clear after any other
+held valid         1       set by a main or differential step, clear after a
+                           scaling-only close
 =================  ======  ====================================================
 
-The differential step's held quadratures, timing search and walk are not
-built. They depend on model rule 1 and on the acquisition schedule that is
-still changing in the model.
+The differential held quadratures take two multipliers over four clocks
+after the step's last scaled pair. The timing search and walk are not built,
+because the acquisition schedule is still changing in the model. A hand-over
+close leaves held valid set, where the model clears it, so the first main close
+after it (posted with a clear) must not use the held values.
+
+For a context load the unit has ports for the amplitude, the close state
+(best state, survivor bits and held values) and the last-close correlations
+of a slot, and a word port for the metric words. They are taken only outside
+reset and are meant for a slot with no step in flight.
 
 Deadline. A close's step is requested in clock 0 of the close sample (R). When
 the unit is free the grant is decided in R + 1, the first read is in R + 2,
@@ -256,21 +267,30 @@ model's state before and after its sample (the class itself is unchanged), and
 posts each close to the unit a random 0 to 23 clocks after the slot's last
 result, so steps of all kinds queue and overlap. It compares every result with
 the model, every main and differential metric word and every kept correlation
-in full region reads, and the amplitude and held values after every close.
-A close whose sample also zeroes the metrics (loss of lock, hand-over) is
-compared only in what survives. At commit b3ef4b6:
+in full region reads, and the amplitude and held values after every close. At
+each region read it scrambles every slot's close state and last-close
+correlations through the load ports, checks that they changed, and loads the
+model's values back. A close whose sample also zeroes the metrics (loss of
+lock, hand-over) is compared only in what survives.
+
+The model does not follow rule 1 yet, so for the differential held values the
+bench forms the expected quadratures itself from the model's state before the
+close (its best differential state, amplitude, scaled and last-close
+correlations) with the model's own scaling and turning arithmetic. That is the
+one comparison that rule 1 changes. At commit 610f3bd:
 
 ========================  ==========================================  ===============
 Run                       Closes compared                             Checks
 ========================  ==========================================  ===============
-from lock, seeds 1 to 4   5,526 main each                             37,144 each
-from acquisition, seed 9  4,619 main, 9,212 differential, the rest    86,856
+from lock, seeds 1 to 4   5,526 main each                             37,520 each
+from acquisition, seed 9  4,619 main, 9,212 differential, the rest    97,324
                           scaling only, of 18,443
 ========================  ==========================================  ===============
 
 A flipped bit in one correlation chunk of a main and of a differential step
 fails the bench, and so did a changed amplitude shift, a held quadrature's
-sign and the decision's tie rule, each planted in the RTL by hand.
+sign, the decision's tie rule and a swapped product order in the differential
+held quadratures, each planted in the RTL by hand.
 
 Memories
 --------
@@ -322,11 +342,11 @@ cross times r^2)
 loop gain terms (error times 2^((c - 1) mod 16))     2            at most 4 per close
 main products or differential branches (built)       16           128 per step
 scaling of the high 18 bits (built)                  4            32 per step
-differential held quadratures (not built)            2            8 per step
+differential held quadratures (built)                2            8 per step
 Total                                                44           budget 44
 ===================================================  ===========  ====================
 
-The trellis unit as built has 20 multipliers. Two 10 x 11 products of the
+The trellis unit as built has 22 multipliers. Its two 10 x 10 products of the
 differential held quadratures can go to LUTs (about 140 LUT equivalents) if a
 multiplier is needed elsewhere.
 

@@ -179,6 +179,19 @@ module multih_correlative_trellis (
   logic       reading;
   logic [2:0] read_count;
   step_t      read_step;
+  logic [1:0] read_slot;
+  logic       read_buffer;
+  logic [1:0] read_tag;
+  logic [1:0] read_region;
+
+  // The granted slot's request stays in place until its result, so the step
+  // is read from it after the grant register, off the grant's own path
+  always_comb begin
+    read_step        = waiting[read_slot];
+    read_step.buffer = read_buffer;
+    read_step.tag    = read_tag;
+    read_step.region = read_region;
+  end
   logic       buffer_next;
   logic [1:0] tag_next;
   logic [3:0] differential_age;
@@ -246,18 +259,19 @@ module multih_correlative_trellis (
       if (grant) begin
         reading              <= 1'b1;
         read_count           <= '0;
-        read_step            <= waiting[grant_slot];
-        read_step.buffer     <= buffer_next;
-        read_step.tag        <= tag_next;
-        step_of_tag[tag_next] <= waiting[grant_slot];
+        read_slot            <= grant_slot;
+        read_buffer          <= buffer_next;
+        read_tag             <= tag_next;
         tag_next             <= tag_next + 2'd1;
-        read_step.region     <= region[grant_slot];
+        read_region          <= region[grant_slot];
         last_granted         <= grant_slot;
         buffer_next          <= !buffer_next;
         pending[grant_slot]  <= 1'b0;
         inflight[grant_slot] <= 1'b1;
         if (waiting[grant_slot].differential) differential_age <= 4'd1;
       end
+
+      if (reading && read_count == 3'd0) step_of_tag[read_tag] <= read_step;
 
       if (result_write) begin
         inflight[result_slot] <= 1'b0;
@@ -358,6 +372,10 @@ module multih_correlative_trellis (
   logic [2:0]  sized_index;
   logic [1:0]  sized_tag;
   logic [24:0] sized [2];
+  logic        paired_valid;
+  logic [2:0]  paired_index;
+  logic [1:0]  paired_tag;
+  logic [24:0] paired_value;
 
   always_ff @(posedge clk) begin
     sized_valid <= normal_valid && !rst;
@@ -365,11 +383,13 @@ module multih_correlative_trellis (
     sized_tag   <= normal_step.tag;
     sized[0]    <= size(raw[0], raw[1]);
     sized[1]    <= size(raw[2], raw[3]);
-    if (sized_valid) begin
-      logic [24:0] pair_value;
-      pair_value = sized[1] > sized[0] ? sized[1] : sized[0];
-      if (sized_index == 3'd0 || pair_value > running_value) running_value <= pair_value;
-      if (sized_index == 3'd7) largest_value[sized_tag] <= pair_value > running_value ? pair_value : running_value;
+    paired_valid <= sized_valid && !rst;
+    paired_index <= sized_index;
+    paired_tag   <= sized_tag;
+    paired_value <= sized[1] > sized[0] ? sized[1] : sized[0];
+    if (paired_valid) begin
+      if (paired_index == 3'd0 || paired_value > running_value) running_value <= paired_value;
+      if (paired_index == 3'd7) largest_value[paired_tag] <= paired_value > running_value ? paired_value : running_value;
     end
   end
 
@@ -625,6 +645,10 @@ module multih_correlative_trellis (
   logic [1:0]         held_count;
   logic [1:0]         held_run_tag;
   logic               held_run_set;
+  logic               held_operand_valid;
+  logic [1:0]         held_operand_count;
+  logic [1:0]         held_operand_tag;
+  logic signed [9:0]  held_operand [4];
   logic               held_product_valid;
   logic [1:0]         held_product_count;
   logic [1:0]         held_product_tag;
@@ -659,11 +683,18 @@ module multih_correlative_trellis (
       held_count <= held_count + 2'd1;
       if (held_count == 2'd3) held_run <= 1'b0;
     end
-    held_product_valid <= held_run && !rst;
-    held_product_count <= held_count;
-    held_product_tag   <= held_run_tag;
-    held_product[0]    <= held_scaled[held_run_set][held_count][1] * held_turned[held_run_set][0];
-    held_product[1]    <= held_scaled[held_run_set][held_count][0] * held_turned[held_run_set][1];
+    held_operand_valid <= held_run && !rst;
+    held_operand_count <= held_count;
+    held_operand_tag   <= held_run_tag;
+    held_operand[0]    <= held_scaled[held_run_set][held_count][1];
+    held_operand[1]    <= held_scaled[held_run_set][held_count][0];
+    held_operand[2]    <= held_turned[held_run_set][0];
+    held_operand[3]    <= held_turned[held_run_set][1];
+    held_product_valid <= held_operand_valid && !rst;
+    held_product_count <= held_operand_count;
+    held_product_tag   <= held_operand_tag;
+    held_product[0]    <= held_operand[0] * held_operand[2];
+    held_product[1]    <= held_operand[1] * held_operand[3];
     if (held_product_valid) begin
       differential_held[held_product_tag][held_product_count] <=
         saturate12((21'(held_product[0]) - 21'(held_product[1])) >>> 6);
