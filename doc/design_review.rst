@@ -896,7 +896,7 @@ of clock 2.
      - none yet
    * - 52
      - The trellis unit, built to the plan with both step kinds and the close
-       state (commit 610f3bd), synthesizes to about 16,000 LUT equivalents
+       state (commit 05a937a), synthesizes to about 17,300 LUT equivalents
        alone, against the 12,101 that the whole engine may take and about 5,800
        that the plan's size table gave its parts. The 16 branches read each
        clock out of 128 stored projections in two sets (about 15 LUT4 per bit

@@ -11,11 +11,11 @@ keeps the ports, descriptor, context port, record format and block rules of
 unit bench against the model. The top still instantiates the engine of
 ``rtl/multih/``.
 
-The trellis unit as built needs about 17,400 LUT equivalents, more than the
-12,000 that the whole engine may take, and it does not yet reach 100 MHz
-alone (Size below). So the engine as planned does not fit the device, and the
-plan needs a smaller detector or another trellis organization before the
-rest is built on it.
+The trellis unit as built needs about 17,300 LUT equivalents, more than the
+12,000 that the whole engine may take, and alone it reaches 88.1 to 94.1 MHz
+against 100 MHz (Size below). So the engine as planned does not fit the
+device, and the plan needs a smaller detector or another trellis organization
+before the rest is built on it.
 
 Budget
 ------
@@ -277,7 +277,7 @@ The model does not follow rule 1 yet, so for the differential held values the
 bench forms the expected quadratures itself from the model's state before the
 close (its best differential state, amplitude, scaled and last-close
 correlations) with the model's own scaling and turning arithmetic. That is the
-one comparison that rule 1 changes. At commit 610f3bd:
+one comparison that rule 1 changes. At commit 05a937a:
 
 ========================  ==========================================  ===============
 Run                       Closes compared                             Checks
@@ -389,28 +389,37 @@ Size
 A LUT equivalent counts a LUT4 as one, a CCU2C as two and a TRELLIS_DPR16X4
 as four. ``make multih-trellis-timing`` synthesizes the unit alone
 (``synth_ecp5 -nowidelut``) and places and routes it out of context on seeds 1
-to 3 (``--freq 100 --placer static``):
+to 3 (``--freq 100 --placer static``), and it fails, because no seed reaches
+100 MHz. Each run below was made on the worktree of its commit:
 
-==================  ===========================  ===========================
-Item                03f4fd9 (main step only)     b3ef4b6 (both kinds, state)
-==================  ===========================  ===========================
-LUT4                8,139                        12,038
-CCU2C               1,142                        1,856
-TRELLIS_DPR16X4     3                            95
-LUT equivalents     10,435                       16,130
-Flip-flops          7,195                        9,574
-DP16KD (EBR)        8                            12
-MULT18X18D          18                           20
-Fmax, seeds 1 to 3  93.9, 91.8, 99.4 MHz         see below
-==================  ===========================  ===========================
+=======  ======================================  ========  =========  ====  =====  ===================
+Commit   Unit                                    LUT eq.   Logic      EBR   MULT   Fmax, seeds 1 to 3
+                                                           cells                   (MHz)
+=======  ======================================  ========  =========  ====  =====  ===================
+03f4fd9  main step only                          10,435    11,007     8     18     93.9, 91.8, 99.4
+0df4f64  both kinds, reciprocal as a divider     15,754    16,964     8     26     64.2, 62.1, 61.4
+98d236b  close state, reciprocal table           16,160    17,298     12    22     50.6, 51.5, 50.8
+a913277  turning pipelined                       16,144    17,266     12    20     59.8, 60.7, 59.1
+f8c4042  scaling pipelined                       16,153    17,271     12    20     59.6, 61.2, 61.7
+b3ef4b6  sizes registered                        16,130    17,250     12    20     73.6, 70.5, 67.3
+5f5781f  scale from the first read clock         16,275    17,389     12    20     75.0, 76.2, 76.2
+cec4a44  shift and decision registered           16,735    17,809     12    20     66.6, 78.4, 83.1
+610f3bd  load ports, rule-1 held quadratures,    17,432    18,524     12    22     85.5, 77.3, 85.8
+         reads and RAM writes moved
+7197458  decision and saturation split           17,291    18,453     12    22     87.3, 88.5, 91.7
+05a937a  grant, held operands, sizes split       17,297    18,451     12    22     90.2, 88.1, 94.1
+=======  ======================================  ========  =========  ====  =====  ===================
+
+Logic cells are the TRELLIS_COMB count that nextpnr reports after packing.
 
 At 03f4fd9, synthesis without the best-state tree gave 8,741 LUT
 equivalents, so the tree takes about 1,700, and with the branch registers read
 at a fixed place about 5,600, so the projection registers, their 16-way
 choice of 16 branches a clock and the projection sums take about 4,800.
-Between 0df4f64 and 98d236b the differential kind tied off saved about 3,100
-and the scaling and last-close correlations another 1,600. Mapping with wide
-LUTs gave more LUT4 (8,859 against 8,139 at 03f4fd9), not fewer.
+Measured on uncommitted code between 0df4f64 and 98d236b, tying the
+differential kind off saved about 3,100 and the scaling and last-close
+correlations another 1,600. Mapping with wide LUTs gave more LUT4 (8,859
+against 8,139 at 03f4fd9), not fewer.
 
 The plan estimated about 5,800 for these parts of the engine, so the unit
 alone exceeds the 12,000 of the whole engine. With the ring and block control
@@ -425,6 +434,15 @@ selects. We know of no change to this organization that saves more than about
 detector needs a smaller trellis (fewer states, or fewer branches read a
 clock with more clocks per step, which the count above does not allow at one
 step per eight clocks) before the engine can be built to the budget.
+
+Every Fmax step in the table came from pipelining the worst path of the run
+before, as the commit messages say. At 05a937a the worst paths are the slot's
+amplitude through the leading-one search into the step's shift (seed 1) and
+the final compare of the add-compare-select into the registered write word
+and tree input (seeds 2 and 3), 10.6 to 11.4 ns of which about 8 ns is
+routing. The first can take the leading one from a per-slot register kept
+beside the amplitude. The second cannot take another clock without moving
+the results to G+29, which the count puts at a lower margin.
 
 Context
 -------
@@ -447,10 +465,12 @@ Known gaps of the plan
 - The step deadline rests on the model's loop codes. A timing gain code above
   12, or a rate word whose closes come two samples apart, holds turns more
   often, and the bench must count them.
-- The trellis unit alone exceeds the engine's budget (Size), and it does not
-  meet 100 MHz alone yet.
+- The trellis unit alone exceeds the engine's budget (Size), and it reaches
+  88.1 to 94.1 MHz alone against 100 MHz.
 - The unit takes the pair correlations of a close directly on its chunk port.
   The difference of two snapshots, which the plan puts in the unit, is not
   built.
-- The differential held quadratures, timing search and walk are not built.
-- Review rows 40 to 42, 45, 47 and 48 are open (``doc/design_review.rst``).
+- The differential timing search and walk are not built, and the bench checks
+  the differential held quadratures against rule 1 as formed in the bench,
+  since the model does not follow it yet.
+- Review rows 40 to 42, 45, 47, 48 and 52 are open (``doc/design_review.rst``).
