@@ -1,0 +1,476 @@
+Correlative multi-h engine
+==========================
+
+This engine will replace the detector of the multi-h engine with the
+64-state correlative trellis of ``MultihCorrelativeDemodulator``
+(``model/src/multih_correlative.cpp``), which acquires and comes within 0.3
+to 0.6 dB of the 512-state reference (``runs/ber/multih_detector.rst``). It
+keeps the ports, descriptor, context port, record format and block rules of
+``doc/formats.rst`` and ``doc/engines.rst``. Of it, only the trellis unit
+(``rtl/multih_correlative/multih_correlative_trellis.sv``) is built, with a
+unit bench against the model. The top still instantiates the engine of
+``rtl/multih/``.
+
+The trellis unit as built needs about 17,300 LUT equivalents, more than the
+12,000 that the whole engine may take, and alone it reaches 88.1 to 94.1 MHz
+against 100 MHz (Size below). So the engine as planned does not fit the
+device, and the plan needs a smaller detector or another trellis organization
+before the rest is built on it.
+
+Budget
+------
+
+Without the multi-h engines the design takes 44,354 LUT equivalents, 115 EBR
+and 68 multipliers (``doc/budgets.rst``, commit ad07a14). Packing adds about
+9.8%, and routing needs the logic cells at about 90% or less, so the whole
+design may take 0.90 x 83,640 / 1.098 = 68,557 LUT equivalents. That leaves
+(68,557 - 44,354) / 2 = 12,101 per engine. The EBR leave (208 - 115) / 2 = 46
+per engine and the multipliers (156 - 68) / 2 = 44. We plan each engine for
+12,000 LUT equivalents, 46 EBR and 44 multipliers at most, timed alone at
+100 MHz.
+
+Structure
+---------
+
+The engine has the two parts of the present one, split along a new line.
+
+The *sample ring* carries the loop state of the four slots round four stage
+registers, one sample every two clocks, so a slot owns eight clocks per
+sample and its next sample enters only after its loop update. Per sample it
+derotates, reads the eight references, forms the 32 correlator products, the
+discriminator and the power. At a symbol close it takes the loop errors from
+the results of the slot's last completed trellis step, which are ready
+before the close, and posts the new step. The correlators run free (modulo
+2^24) and are never cleared at a close. A *correlator store* keeps their
+value at each close, so the pair correlations of a symbol are the difference
+of two snapshots. That takes the clear of 768 accumulator bits out of the
+ring.
+
+The *trellis unit* runs one step per close, for one slot at a time, from the
+two snapshots. A main step forms the projections and runs the 64-state
+add-compare-select with its survivors, eight next states per clock, from a
+metric RAM. A differential step scales the correlations, turns the ones of
+the last close and runs the 16-state trellis. Both end in a best-state tree,
+whose winner and its survivor bits the ring reads at the next close. The
+unit also keeps the state that only a close needs: each slot's amplitude,
+last best state and held quadratures in registers, and the last close's
+scaled correlations in a RAM of its own.
+
+Block control, shadow banks, loader, store, record memory and the shared
+finalizer follow the present engine, with one change: a slot's store and
+record leave from RAM copies in the background, so the slot can start its
+next block while its last one is being stored.
+
+Model rules the engine needs
+----------------------------
+
+Three rules of the present model class do not suit the hardware, and the
+engine is planned on the changed rules below. They must go into the model
+before the engine is compared with it block by block.
+
+1. **Differential loop errors from the last completed step.** The class takes
+   the frequency and timing errors of a differential close from the state
+   that the close's own step decides (``before`` from ``next_metric``), and
+   the timing step acts on the timing NCO in the same sample. The whole
+   differential step (32 scalings, 128 branch products, 64 compare-selects
+   and a best-of-16) would then have to finish within about eight clocks
+   of the snapshot, for up to four slots closing in one ring turn, which
+   takes more than 60 multipliers. The engine takes ``before`` as the best
+   state of the last completed differential step and ``oldest`` from its
+   survivor, the same rule as the main trellis, so every loop error of a
+   close is known when the close begins.
+2. **Record time fraction.** The class writes record word 2 without the
+   fraction of ``doc/formats.rst``. The engine uses the shared finalizer with
+   K = 1, which is the first-bit position of ``emit_symbol``
+   ((4 a + 1) x 2^30 + B), and writes the fraction.
+3. **Flush.** The class releases the pending decisions only for ``gap``. The
+   block rules release them for ``flush`` too, without the gap flag, and the
+   engine follows the block rules.
+
+Sample ring
+-----------
+
+Slot s enters stage p1 at clock 0 of its turn, and the stages move every
+second clock. The schedule of one sample:
+
+=====  =====  ================================================================
+Clock  Stage  Work
+=====  =====  ================================================================
+0      p1     sample in, carrier table read at the phase (cos and sin on the
+              two ports), reference read of k = 0 to 3 at (index, bin),
+              results of the slot's last step taken
+1      p1     reference read of k = 4 to 7, derotation products
+              in_i cos and in_q sin, discriminator product q1 i2
+2      p2     derotation products in_q cos and in_i sin, u_i, discriminator
+              product i1 q2, loop errors of a close (phase, timing,
+              frequency)
+3      p2     u_q, cross difference, first two gain terms of a close
+4      p3     correlator products of k = 0 to 3 (16 multipliers), magnitudes
+              for the power, frequency error (shift and saturation), last
+              two gain terms
+5      p3     correlator products of k = 4 to 7, sums of k = 0 to 3, power
+              update, scaled discriminator products (cross x r^2, two
+              halves)
+6      p4     sums of k = 4 to 7, accumulators of k = 0 to 3, lock level and
+              loss of lock, frequency and timing integrators and the
+              integrator limit, carrier NCO
+7      p4     accumulators of k = 4 to 7, timing NCO and next close, state
+              back into p1
+=====  =====  ================================================================
+
+The correlator snapshot of a close is written in eight chunks of two patterns
+(96 bits) while the accumulators stand still: in clocks 6 and 7 of the sample
+before the close (p4) and in clocks 0 to 5 of the close sample (p1 to p3).
+Chunks 0 and 1 are written at every sample into the slot's open half, so the
+snapshot never waits for the close flag of clock 7.
+
+A simulation-only assertion marks a slot's sample at p1 and fails if another
+sample of the slot enters before the write-back, or if a close's loop errors
+were taken from results older than the slot's last step.
+
+Symbol close
+------------
+
+At a close the ring needs only the results of the slot's last step: the best
+state, the two newest and two oldest survivor bits of that state, whether the
+held quadratures are valid, and the walk count of the timing search. From
+them and the held quadratures it forms the phase, timing and frequency errors
+in clocks 1 and 2, releases the oldest decision once 11 are pending, and
+posts the step with the index, the phase class, the hand-over and
+lock-loss clears and the close count of the acquisition schedule. The
+acquisition schedule, lock count, lock flag, index and phase class stay in
+the ring, because the per-sample frequency loop reads them.
+
+If the slot's last step has not ended by clock 1 of the close sample, the
+sample is held back and the slot's turn passes empty. The loop then still
+closes in one sample, and the held turns count against the throughput below.
+
+Trellis unit
+------------
+
+The unit takes a request per close with its kind (main, differential, or
+scaling only for a close before the differential search, which runs no
+trellis in the model but still keeps its scaled correlations), the index, the
+phase class and a clear flag for metrics that the model has just zeroed. It
+grants one step every eight clocks in slot order and keeps up to three in
+flight. Its clocks, counted from the first chunk read G (the grant is decided
+in G - 1, at the earliest the clock after the request):
+
+================  ============================================================
+Clock             Work
+================  ============================================================
+G..G+7            differential step: last-close correlations read, two patterns
+                  a clock, group g of from-states in reads 2 g and 2 g + 1
+G+k (k 0..7)      correlation chunk k (patterns 2 k and 2 k + 1) read
+G+k+1             normalization to 11 bits (main), raw values held
+G+k+2             main: 16 products (value times the class's four cosine
+                  sizes); all: scaling product of the high 18 bits, two sums
+                  for the low 6 bits, pattern sizes
+G+k+3             main: eight projections per pattern into the step's register
+                  set; all: scaling sum
+G+k+4             scaled correlations, saturated to 10 bits, and written to the
+                  last-close RAM a clock later
+G+k+5             differential: 16 branch products on the same 16 multipliers
+G+k+6             differential: branch sums, delayed five clocks to meet the
+                  reads below
+G+10+t (t 0..7)   metric RAM reads: main next phases t and t + 8, or
+                  differential next states 2 t and 2 t + 1
+G+11+t            main branches, signed, from the projection registers
+G+12+t            candidate sums; decision and held quadrature capture
+G+13+t            left and right compares
+G+14+t            final compare, tree input; the RAM write follows a clock
+                  later
+G+15..G+27        best-state trees, decided pattern, pattern size, amplitude
+G+28              results and the slot's state visible
+================  ============================================================
+
+The branch of next state (j, code) from from-state bank c (the from-state's
+own symbol) is the projection of pattern 4 c + code at the from-state's
+phase, and the four from-states of next phase j sit at address j + o_c in
+bank c, where o_c depends only on c, the index and the class. So the unit
+takes next phases t and t + 8 in clock t. Their from-states lie in opposite
+halves of every bank, their next states in opposite halves of every code
+bank, and their branches differ only in sign. The metric RAM is therefore
+eight sub-banks (bank and half), each read and written once per clock, and
+each pattern needs one projection per clock, picked by the direction index of
+its bank from its eight registers. A differential next-state pair (p, p + 1)
+shares its four from-states q = 4 c + p / 4, which lie in one half of the four
+banks, so the differential step keeps the main step's RAM schedule and the
+two kinds never meet on a port.
+
+Both kinds use the 16 multipliers three clocks apart (G+k+2 and G+k+5), so
+a main step is granted no sooner than 11 clocks after a differential one. The
+reverse order needs no gap.
+
+The best-state trees break ties as the model's ``best_of`` does (the right of
+each pair wins only when strictly ahead). Main next phase t lands states t,
+t + 8, t + 16 and so on, one in each group of eight consecutive states per
+clock, so eight small trees finish their groups as the states come, and three
+more levels follow after the last clock. The differential tree takes its
+pairs in index order.
+
+The amplitude moves a 32nd of the way to the size ``|z_i| + |z_q|`` of the
+close's pattern: the main decision at the last best state (a four-way compare
+of the branches that leave it, signed, ties to the lower code), the decided
+differential state, or before the search the first largest pattern. The
+unit derives the normalization shift and the reciprocal (a 32-entry table)
+from it. For a zero amplitude the model divides by zero, and the unit takes a
+reciprocal of 0.
+
+Results per slot, which the ring reads at the next close:
+
+=================  ======  ====================================================
+Result             Bits    Content
+=================  ======  ====================================================
+best               6       best state of the last step (differential: 3:0)
+survivor           4       survivor bits 19:18 and 1:0 of that state
+                           (differential: 17:16 and 1:0)
+amplitude          24      after the last close
+held quadratures   4 x 12  main step: the branches at the best state's phase
+                           plus pi / 2, for the next close's errors;
+                           differential step: the quadratures of the four
+                           pairs that continue the last best state b (rule 1)
+held phase         5       main step: 2 (best mod 16) + class; differential: b
+held symbol        2       main step: best / 16
+held valid         1       set by a main or differential step, clear after a
+                           scaling-only close
+=================  ======  ====================================================
+
+The differential held quadratures take two multipliers over four clocks
+after the step's last scaled pair. The timing search and walk are not built,
+because the acquisition schedule is still changing in the model. A hand-over
+close leaves held valid set, where the model clears it, so the first main close
+after it (posted with a clear) must not use the held values.
+
+For a context load the unit has ports for the amplitude, the close state
+(best state, survivor bits and held values) and the last-close correlations
+of a slot, and a word port for the metric words. They are taken only outside
+reset and are meant for a slot with no step in flight.
+
+Deadline. A close's step is requested in clock 0 of the close sample (R). When
+the unit is free the grant is decided in R + 1, the first read is in R + 2,
+and the results are visible from R + 30. The slot's next close comes four
+samples later (R + 32) in most closes at 1.5 Mb/s and three (R + 24) at the
+soonest with the loop codes of the model: a symbol spans 4.17 samples, the
+largest differential timing step at code 12 is 0.19 symbol, and a step below
+0.28 symbol never brings the next close within two samples. A close that finds
+its slot's step unfinished holds that slot's sample for a turn.
+
+Bench
+-----
+
+``make unit-multih-correlative-trellis`` (about 5 s, not in ``make test``)
+runs ``tb/unit/multih_correlative/tb_trellis.cpp``. It drives four channels
+of ARTM CPM with random amplitude, offset and noise through
+``MultihCorrelativeDemodulator`` block by block, takes every close from the
+model's state before and after its sample (the class itself is unchanged), and
+posts each close to the unit a random 0 to 23 clocks after the slot's last
+result, so steps of all kinds queue and overlap. It compares every result with
+the model, every main and differential metric word and every kept correlation
+in full region reads, and the amplitude and held values after every close. At
+each region read it scrambles every slot's close state and last-close
+correlations through the load ports, checks that they changed, and loads the
+model's values back. A close whose sample also zeroes the metrics (loss of
+lock, hand-over) is compared only in what survives.
+
+The model does not follow rule 1 yet, so for the differential held values the
+bench forms the expected quadratures itself from the model's state before the
+close (its best differential state, amplitude, scaled and last-close
+correlations) with the model's own scaling and turning arithmetic. That is the
+one comparison that rule 1 changes. At commit 05a937a:
+
+========================  ==========================================  ===============
+Run                       Closes compared                             Checks
+========================  ==========================================  ===============
+from lock, seeds 1 to 4   5,526 main each                             37,520 each
+from acquisition, seed 9  4,619 main, 9,212 differential, the rest    97,324
+                          scaling only, of 18,443
+========================  ==========================================  ===============
+
+A flipped bit in one correlation chunk of a main and of a differential step
+fails the bench, and so did a changed amplitude shift, a held quadrature's
+sign, the decision's tie rule and a swapped product order in the differential
+held quadratures, each planted in the RTL by hand.
+
+Memories
+--------
+
+==================  ========================  =================================================
+Memory              Size                      Use
+==================  ========================  =================================================
+metric RAM          8 EBR, 256 x 36 used      sub-bank (bank, half): per slot four regions of
+                                              eight main words (context layout, survivor in
+                                              19:0, metric in 35:20) and of four differential
+                                              words, the step reads one region and writes the
+                                              next; built
+last-close          4 EBR, 128 x 18           saturate(scaled / 2, 9) by pattern parity, two
+correlations                                  copies for the two turning lanes; built
+pattern sizes       distributed, 2 x 32 x 25  by step tag, for the amplitude; built
+projection          registers, 2 x 16 x 8 x   one set per step in flight; built
+registers           12
+correlator store    24 EBR, a set of three    one set per slot and half, so that every write
+                    per slot and half         port has one writer (review row 41); not built
+shadow banks        2 EBR (even, odd words)   4 slots x 2 banks x 128 words; a start reads two
+                                              words a clock; not built
+carrier table       1 EBR, 1,024 x 18         cos and sin, one port each; not built
+reference table     4 EBR, 256 x 36           EBR i holds k = i and i + 4, cos and sin, at
+                                              (index, bin, k / 4); not built
+record memory       1 EBR                     released words of the four slots; not built
+pending             distributed               descriptors waiting for their start; not built
+descriptors
+==================  ========================  =================================================
+
+That is 44 EBR against 46. No RAM word is read and written in one clock: the
+step reads one region and writes another, the ring writes one snapshot half
+while the unit reads the other, and a start writes only a region that no step
+and no store reads. The unit's word port for loads and stores works only
+while no step runs; the loader, store and flush still need grant slots of
+their own (review row 45).
+
+Multipliers
+-----------
+
+===================================================  ===========  ====================
+Use                                                  Multipliers  Products
+===================================================  ===========  ====================
+correlators, four per reference, k = 0 to 3 then     16           32 per sample
+4 to 7
+derotation, two products per clock                   2            4 per sample
+discriminator cross products                         1            2 per sample
+scaled discriminator (high and low half of the       1            2 per sample
+cross times r^2)
+loop gain terms (error times 2^((c - 1) mod 16))     2            at most 4 per close
+main products or differential branches (built)       16           128 per step
+scaling of the high 18 bits (built)                  4            32 per step
+differential held quadratures (built)                2            8 per step
+Total                                                44           budget 44
+===================================================  ===========  ====================
+
+The trellis unit as built has 22 multipliers. Its two 10 x 10 products of the
+differential held quadratures can go to LUTs (about 140 LUT equivalents) if a
+multiplier is needed elsewhere.
+
+Cycle count
+-----------
+
+``scripts/multih_correlative_count.py`` counts the schedule clock by clock:
+eight channels at 1.5 Mb/s (0.24 symbol per sample) with random symbol phases
+on the four slots, 64 blocks back to back, a slot entering at clock 2 s of
+every turn, one step granted every eight clocks in request order, a held turn
+whenever a close finds the slot's last step unfinished, 65 clocks for a start
+(126 words at two a clock) and 20 after the last step (ring words captured,
+flush release). The acquisition rows add a random timing step of up to 0.19
+symbol at every close. Its latency is counted from the grant, which it places
+in the clock after the request, so the unit as built counts as 29. It is a
+count of the schedule, not of the RTL, and it leaves out the 11-clock gap
+after a differential step, the finalizer's queue and ``st_ready`` and
+``out_ready`` back-pressure, which an engine bench must add. Seeds 1 to 8 at
+commit f8c4042:
+
+=====================================  ========  =======  ==========  =============  ============
+Schedule                               Interval  Latency  Block       Margin         Held turns
+=====================================  ========  =======  ==========  =============  ============
+unit as built, tracking                8         29       65 + 20     1.369-1.376    583-672
+unit as built, acquisition             8         29       65 + 20     1.326-1.333    1,148-1,253
+results 7 clocks sooner, acquisition   8         22       65 + 20     1.391-1.399    314-391
+store inside the slot's idle time      8         29       65 + 181    1.239-1.246    1,142-1,201
+results 2 clocks later, acquisition    8         31       65 + 20     1.305-1.309    1,432-1,516
+=====================================  ========  =======  ==========  =============  ============
+
+The limit is 1.3 (8 x 3.125 Msps = 25.0 Msps at 75 MHz), and the ring alone
+gives 1.5. The margin steps down at 29 and at 31 clocks because a step's
+results then miss a four-sample close in more of the cases where the unit was
+busy. The background store is part of the plan, since storing in the slot's
+idle time, as the present engine does, leaves 1.24.
+
+Size
+----
+
+A LUT equivalent counts a LUT4 as one, a CCU2C as two and a TRELLIS_DPR16X4
+as four. ``make multih-trellis-timing`` synthesizes the unit alone
+(``synth_ecp5 -nowidelut``) and places and routes it out of context on seeds 1
+to 3 (``--freq 100 --placer static``), and it fails, because no seed reaches
+100 MHz. Each run below was made on the worktree of its commit:
+
+=======  ======================================  ========  =========  ====  =====  ===================
+Commit   Unit                                    LUT eq.   Logic      EBR   MULT   Fmax, seeds 1 to 3
+                                                           cells                   (MHz)
+=======  ======================================  ========  =========  ====  =====  ===================
+03f4fd9  main step only                          10,435    11,007     8     18     93.9, 91.8, 99.4
+0df4f64  both kinds, reciprocal as a divider     15,754    16,964     8     26     64.2, 62.1, 61.4
+98d236b  close state, reciprocal table           16,160    17,298     12    22     50.6, 51.5, 50.8
+a913277  turning pipelined                       16,144    17,266     12    20     59.8, 60.7, 59.1
+f8c4042  scaling pipelined                       16,153    17,271     12    20     59.6, 61.2, 61.7
+b3ef4b6  sizes registered                        16,130    17,250     12    20     73.6, 70.5, 67.3
+5f5781f  scale from the first read clock         16,275    17,389     12    20     75.0, 76.2, 76.2
+cec4a44  shift and decision registered           16,735    17,809     12    20     66.6, 78.4, 83.1
+610f3bd  load ports, rule-1 held quadratures,    17,432    18,524     12    22     85.5, 77.3, 85.8
+         reads and RAM writes moved
+7197458  decision and saturation split           17,291    18,453     12    22     87.3, 88.5, 91.7
+05a937a  grant, held operands, sizes split       17,297    18,451     12    22     90.2, 88.1, 94.1
+=======  ======================================  ========  =========  ====  =====  ===================
+
+Logic cells are the TRELLIS_COMB count that nextpnr reports after packing.
+
+At 03f4fd9, synthesis without the best-state tree gave 8,741 LUT
+equivalents, so the tree takes about 1,700, and with the branch registers read
+at a fixed place about 5,600, so the projection registers, their 16-way
+choice of 16 branches a clock and the projection sums take about 4,800.
+Measured on uncommitted code between 0df4f64 and 98d236b, tying the
+differential kind off saved about 3,100 and the scaling and last-close
+correlations another 1,600. Mapping with wide LUTs gave more LUT4 (8,859
+against 8,139 at 03f4fd9), not fewer.
+
+The plan estimated about 5,800 for these parts of the engine, so the unit
+alone exceeds the 12,000 of the whole engine. With the ring and block control
+of the estimate, an engine would take about 20,000, and two engines with the
+rest of the design about 84,000 LUT equivalents, about 111% of the device's
+logic cells after packing. The estimate missed the cost of reading sixteen
+12-bit branches a clock out of 128 stored projections in two sets (about 15
+LUT4 per bit without wide LUTs), the 39 compares of the 64-state tree with
+their 26-bit selects, and the three-stage add-compare-select with its stage
+selects. We know of no change to this organization that saves more than about
+2,000 of it (a shift-register projection store, shared tree levels). The
+detector needs a smaller trellis (fewer states, or fewer branches read a
+clock with more clocks per step, which the count above does not allow at one
+step per eight clocks) before the engine can be built to the budget.
+
+Every Fmax step in the table came from pipelining the worst path of the run
+before, as the commit messages say. At 05a937a the worst paths are the slot's
+amplitude through the leading-one search into the step's shift (seed 1) and
+the final compare of the add-compare-select into the registered write word
+and tree input (seeds 2 and 3), 10.6 to 11.4 ns of which about 8 ns is
+routing. The first can take the leading one from a per-slot register kept
+beside the amplitude. The second cannot take another clock without moving
+the results to G+29, which the count puts at a lower margin.
+
+Context
+-------
+
+The context is the 128-word layout of ``MultihCorrelativeState::pack()``.
+Words 0 to 3, 36, 37, 39, 40 and the ring fields of word 41 (close, index,
+lock, pending, phase class, lock count) are ring state. Words 4 to 35 are the
+accumulators, stored as the last snapshot less the base. Word 38 (the
+amplitude) and the held quadratures of word 108 to 109 are in the trellis
+unit's slot registers, words 110 to 125 in its last-close RAM, words 42 and 43
+and the walk and best search window of word 41 belong to the differential
+timing search (not built), and words 44 to 107 are the main region of the
+metric RAM, or the differential words 44 to 59 while the context is
+acquiring.
+
+Known gaps of the plan
+----------------------
+
+- The three model rules above are not in the model yet.
+- The step deadline rests on the model's loop codes. A timing gain code above
+  12, or a rate word whose closes come two samples apart, holds turns more
+  often, and the bench must count them.
+- The trellis unit alone exceeds the engine's budget (Size), and it reaches
+  88.1 to 94.1 MHz alone against 100 MHz.
+- The unit takes the pair correlations of a close directly on its chunk port.
+  The difference of two snapshots, which the plan puts in the unit, is not
+  built.
+- The differential timing search and walk are not built, and the bench checks
+  the differential held quadratures against rule 1 as formed in the bench,
+  since the model does not follow it yet.
+- Review rows 40 to 42, 45, 47, 48 and 52 are open (``doc/design_review.rst``).

@@ -1,0 +1,1224 @@
+// Correlative multi-h trellis unit: one trellis step per symbol close
+//
+// A granted step reads the slot's pair correlations two patterns a clock.
+// Every step scales them by the amplitude's reciprocal for the next close's
+// differential branches. A main step normalizes them, forms the eight
+// projections of each pattern and runs the 64-state add-compare-select, next
+// phases t and t + 8 in clock t, from eight metric sub-banks. A differential
+// step turns the last close's correlations and runs the 16-state trellis, two
+// next states a clock. Both write the slot's other region and end in a
+// best-state tree with the model's tie rule. One step is granted every eight
+// clocks, and a main step eleven clocks after a differential one, because the
+// two kinds use the shared multipliers three clocks apart.
+module multih_correlative_trellis (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        request_write,
+  input  logic [1:0]  request_slot,
+  input  logic [1:0]  request_kind,      // 0 main, 1 differential, 2 scaling only
+  input  logic        request_parity,
+  input  logic        request_class,
+  input  logic        request_clear,
+  output logic [3:0]  busy,
+
+  output logic        chunk_read,
+  output logic [1:0]  chunk_slot,
+  output logic [2:0]  chunk_index,
+  input  logic [95:0] chunk_data,
+
+  output logic        result_write,
+  output logic [1:0]  result_slot,
+  output logic        result_differential,
+  output logic [5:0]  result_best,
+  output logic [15:0] result_metric,
+  output logic [3:0]  result_survivor,
+
+  input  logic        word_write,
+  input  logic        word_space,
+  input  logic [1:0]  word_slot,
+  input  logic [5:0]  word_state,
+  input  logic [35:0] word_data,
+  output logic [35:0] word_q,
+
+  input  logic        amplitude_write,
+  input  logic [1:0]  amplitude_slot,
+  input  logic [23:0] amplitude_data,
+
+  input  logic        state_write,
+  input  logic [1:0]  state_write_slot,
+  input  logic [5:0]  state_write_best,
+  input  logic [3:0]  state_write_survivor,
+  input  logic [47:0] state_write_held,
+  input  logic [4:0]  state_write_held_phase,
+  input  logic [1:0]  state_write_held_symbol,
+  input  logic        state_write_held_valid,
+
+  input  logic [1:0]  state_slot,
+  output logic [5:0]  state_best,
+  output logic [3:0]  state_survivor,
+  output logic [23:0] state_amplitude,
+  output logic [47:0] state_held,
+  output logic [4:0]  state_held_phase,
+  output logic [1:0]  state_held_symbol,
+  output logic        state_held_valid,
+
+  input  logic        previous_write,
+  input  logic [1:0]  previous_write_slot,
+  input  logic [2:0]  previous_write_pair,     // patterns 2 w and 2 w + 1
+  input  logic [35:0] previous_write_data,     // pattern 2 w + 1 in 35:18
+
+  input  logic [1:0]  previous_slot,
+  input  logic [3:0]  previous_pattern,
+  output logic [17:0] previous_q
+);
+
+  typedef struct packed {
+    logic [1:0] slot;
+    logic       differential;
+    logic       scale_only;
+    logic [5:0] best_from;
+    logic [1:0] tag;
+    logic       parity;
+    logic       phase_class;
+    logic [3:0] shift;
+    logic [4:0] scale_shift;
+    logic [9:0] reciprocal;
+    logic       clear;
+    logic       buffer;
+    logic [1:0] region;
+  } step_t;
+
+  typedef struct packed {
+    logic [15:0] metric;
+    logic [5:0]  state;
+    logic [3:0]  survivor;
+  } best_t;
+
+  // Direction cosines round(64 cos(j pi / 16))
+  function automatic logic signed [7:0] direction(input int j);
+    int quarter [9] = '{64, 63, 59, 53, 45, 36, 24, 12, 0};
+    int k;
+    k = j & 31;
+    if (k <= 8)       return 8'(quarter[k]);
+    else if (k <= 16) return 8'(-quarter[16 - k]);
+    else if (k <= 24) return 8'(-quarter[k - 16]);
+    else              return 8'(quarter[32 - k]);
+  endfunction
+
+  // Magnitude n of phase class c: |direction(c + 2 n)|
+  function automatic logic [6:0] magnitude(input logic phase_class, input int n);
+    int quarter [9] = '{64, 63, 59, 53, 45, 36, 24, 12, 0};
+    return 7'(quarter[2 * n + (phase_class ? 1 : 0)]);
+  endfunction
+
+  // Projection i of class c uses direction(c + 2 i) on x and direction(c + 2 i - 8)
+  // on y, each zero or a signed one of the class's four magnitudes: {zero, sign, n}
+  function automatic logic [3:0] term(input logic phase_class, input int i, input bit on_y);
+    int d, size;
+    logic [3:0] code;
+    d = int'(direction((phase_class ? 1 : 0) + 2 * i - (on_y ? 8 : 0)));
+    size = d < 0 ? -d : d;
+    code = 4'b1000;
+    for (int n = 0; n < 4; n++) begin
+      if (size != 0 && size == int'(magnitude(phase_class, n))) code = {1'b0, d < 0, 2'(n)};
+    end
+    return code;
+  endfunction
+
+  // a ahead of b, 16-bit modulo
+  function automatic logic greater(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] d;
+    d = a - b;
+    return d != 16'd0 && !d[15];
+  endfunction
+
+  function automatic best_t better(input best_t left, input best_t right);
+    return greater(right.metric, left.metric) ? right : left;
+  endfunction
+
+  // increment(parity, c) = (parity ? 5 : 4) (2 c - 3) in pi / 16
+  function automatic logic [4:0] increment(input logic parity, input int c);
+    return parity ? 5'(5 * (2 * c - 3)) : 5'(4 * (2 * c - 3));
+  endfunction
+
+  // Reciprocal of the amplitude (1024 / (a >> (top - 4)) + 1) / 2, top =
+  // max(4, msb), as a table of n = a >> (top - 4), so no divider is built. The
+  // model divides by zero for a zero amplitude; the unit takes 0 there.
+  function automatic logic [9:0] reciprocal_table(input logic [4:0] index);
+    logic [9:0] table_value;
+    table_value = '0;
+    for (int n = 1; n < 32; n++) if (int'(index) == n) table_value = 10'((1024 / n + 1) >> 1);
+    return table_value;
+  endfunction
+
+  // Per-slot state that a close reads: results of the last step, amplitude,
+  // and the main trellis's held quadratures
+  logic [23:0] amplitude [4];
+  logic [5:0]  last_best [4];
+  logic [3:0]  last_survivor [4];
+  logic [47:0] held [4];
+  logic [4:0]  held_phase [4];
+  logic [1:0]  held_symbol [4];
+  logic        held_valid [4];
+
+  assign state_best        = last_best[state_slot];
+  assign state_survivor    = last_survivor[state_slot];
+  assign state_amplitude   = amplitude[state_slot];
+  assign state_held        = held[state_slot];
+  assign state_held_phase  = held_phase[state_slot];
+  assign state_held_symbol = held_symbol[state_slot];
+  assign state_held_valid  = held_valid[state_slot];
+
+  // Requests and grant: one step every eight clocks, in slot order after the last
+  logic       pending [4];
+  step_t      waiting [4];
+  logic       inflight [4];
+  logic [1:0] region [4];
+  logic [1:0] last_granted;
+  logic       reading;
+  logic [2:0] read_count;
+  step_t      read_step;
+  logic [1:0] read_slot;
+  logic       read_buffer;
+  logic [1:0] read_tag;
+  logic [1:0] read_region;
+
+  // The granted slot's request stays in place until its result, so the step
+  // is read from it after the grant register, off the grant's own path
+  always_comb begin
+    read_step        = waiting[read_slot];
+    read_step.buffer = read_buffer;
+    read_step.tag    = read_tag;
+    read_step.region = read_region;
+  end
+  logic       buffer_next;
+  logic [1:0] tag_next;
+  logic [3:0] differential_age;
+  logic       grant;
+  logic [1:0] grant_slot;
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_t      step_of_tag [4];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb for (int s = 0; s < 4; s++) busy[s] = pending[s] || inflight[s];
+
+  always_comb begin
+    logic [1:0] next;
+    grant      = 1'b0;
+    grant_slot = '0;
+    next       = last_granted;
+    for (int k = 4; k >= 1; k--) if (pending[last_granted + 2'(k)]) next = last_granted + 2'(k);
+    if ((!reading || read_count == 3'd7) && pending[next] &&
+        (waiting[next].differential || differential_age >= 4'd11)) begin
+      grant      = 1'b1;
+      grant_slot = next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < 4; s++) begin
+        pending[s]  <= 1'b0;
+        inflight[s] <= 1'b0;
+        region[s]   <= 2'd0;
+      end
+      last_granted     <= 2'd3;
+      reading          <= 1'b0;
+      read_count       <= '0;
+      buffer_next      <= 1'b0;
+      tag_next         <= 2'd0;
+      differential_age <= 4'd15;
+    end else begin
+      if (request_write) begin
+        logic        clear;
+        clear = request_clear || request_kind == 2'd2;
+        pending[request_slot]              <= 1'b1;
+        waiting[request_slot].slot         <= request_slot;
+        waiting[request_slot].differential <= request_kind == 2'd1;
+        waiting[request_slot].scale_only   <= request_kind == 2'd2;
+        waiting[request_slot].best_from    <= clear ? 6'd0 : last_best[request_slot];
+        waiting[request_slot].tag          <= 2'd0;
+        waiting[request_slot].parity       <= request_parity;
+        waiting[request_slot].phase_class  <= request_class;
+        waiting[request_slot].shift        <= '0;
+        waiting[request_slot].scale_shift  <= '0;
+        waiting[request_slot].reciprocal   <= '0;
+        waiting[request_slot].clear        <= clear;
+        waiting[request_slot].buffer       <= 1'b0;
+        waiting[request_slot].region       <= 2'd0;
+      end
+
+      if (reading) begin
+        read_count <= read_count + 3'd1;
+        if (read_count == 3'd7) reading <= 1'b0;
+      end
+
+      if (differential_age != 4'd15) differential_age <= differential_age + 4'd1;
+
+      if (grant) begin
+        reading              <= 1'b1;
+        read_count           <= '0;
+        read_slot            <= grant_slot;
+        read_buffer          <= buffer_next;
+        read_tag             <= tag_next;
+        tag_next             <= tag_next + 2'd1;
+        read_region          <= region[grant_slot];
+        last_granted         <= grant_slot;
+        buffer_next          <= !buffer_next;
+        pending[grant_slot]  <= 1'b0;
+        inflight[grant_slot] <= 1'b1;
+        if (waiting[grant_slot].differential) differential_age <= 4'd1;
+      end
+
+      if (reading && read_count == 3'd0) step_of_tag[read_tag] <= read_step;
+
+      if (result_write) begin
+        inflight[result_slot] <= 1'b0;
+        region[result_slot]   <= region[result_slot] ^ 2'd1;
+      end
+    end
+  end
+
+  assign chunk_read  = reading;
+  assign chunk_slot  = read_step.slot;
+  assign chunk_index = read_count;
+
+  // Arrival: normalization saturate(z >> shift, 11) and the raw values
+  logic        arrive_valid;
+  logic [2:0]  arrive_index;
+  // Pipeline copies of the step carry every field; synthesis drops the unread ones
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_t       arrive_step;
+  logic        normal_valid;
+  logic [2:0]  normal_index;
+  step_t       normal_step;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [10:0] normal [4];
+  logic signed [23:0] raw [4];
+
+  function automatic logic signed [10:0] saturate11(input logic signed [23:0] value, input logic [3:0] shift);
+    logic signed [23:0] shifted;
+    shifted = value >>> shift;
+    if (shifted > 24'sd1023)       return 11'sd1023;
+    else if (shifted < -24'sd1024) return -11'sd1024;
+    else                           return shifted[10:0];
+  endfunction
+
+  // The step's amplitude and its leading one (at least 4) are taken in the
+  // first read clock and hold for the step's eight arrivals; the shift and
+  // reciprocal follow from them at arrival
+  logic [23:0] step_amplitude;
+  logic [4:0]  step_top;
+  logic [3:0]  step_shift;
+
+  always_ff @(posedge clk) begin
+    if (reading && read_count == 3'd0) begin
+      logic [4:0] top;
+      top = 5'd4;
+      for (int b = 4; b < 24; b++) if (amplitude[read_step.slot][b]) top = 5'(b);
+      step_amplitude <= amplitude[read_step.slot];
+      step_top       <= top;
+      step_shift     <= top > 5'd8 ? 4'(top - 5'd8) : 4'd0;
+    end
+  end
+
+  step_t arrive_scaled;
+  always_comb begin
+    arrive_scaled             = arrive_step;
+    arrive_scaled.shift       = step_shift;
+    arrive_scaled.scale_shift = step_top - 5'd3;
+    arrive_scaled.reciprocal  = reciprocal_table(5'(step_amplitude >> (step_top - 5'd4)));
+  end
+
+  always_ff @(posedge clk) begin
+    arrive_valid <= reading && !rst;
+    arrive_index <= read_count;
+    arrive_step  <= read_step;
+    normal_valid <= arrive_valid && !rst;
+    normal_index <= arrive_index;
+    normal_step  <= arrive_scaled;
+    for (int v = 0; v < 4; v++) begin
+      normal[v] <= saturate11(chunk_data[24 * v +: 24], arrive_scaled.shift);
+      raw[v]    <= chunk_data[24 * v +: 24];
+    end
+  end
+
+  // Pattern sizes |z_i| + |z_q| for the amplitude, by step tag, and the first
+  // largest of them for a close that runs no trellis
+  logic [24:0] largest_value [4];
+  logic [24:0] running_value;
+  logic [24:0] size_q;
+  logic [5:0]  size_read_address;
+
+  function automatic logic [24:0] size(input logic signed [23:0] i, input logic signed [23:0] q);
+    return 25'(i < 0 ? -25'(i) : 25'(i)) + 25'(q < 0 ? -25'(q) : 25'(q));
+  endfunction
+
+  for (genvar u = 0; u < 2; u++) begin : g_size
+    logic [24:0] memory [32];
+    always_ff @(posedge clk) begin
+      if (normal_valid) memory[{normal_step.tag, normal_index}] <= size(raw[2 * u], raw[2 * u + 1]);
+    end
+    logic [24:0] read_q;
+    always_ff @(posedge clk) read_q <= memory[size_read_address[5:1]];
+  end
+  logic size_half;
+  always_ff @(posedge clk) size_half <= size_read_address[0];
+  assign size_q = size_half ? g_size[1].read_q : g_size[0].read_q;
+
+  // The first largest is taken a clock after the sizes, one pair a clock
+  logic        sized_valid;
+  logic [2:0]  sized_index;
+  logic [1:0]  sized_tag;
+  logic [24:0] sized [2];
+  logic        paired_valid;
+  logic [2:0]  paired_index;
+  logic [1:0]  paired_tag;
+  logic [24:0] paired_value;
+
+  always_ff @(posedge clk) begin
+    sized_valid <= normal_valid && !rst;
+    sized_index <= normal_index;
+    sized_tag   <= normal_step.tag;
+    sized[0]    <= size(raw[0], raw[1]);
+    sized[1]    <= size(raw[2], raw[3]);
+    paired_valid <= sized_valid && !rst;
+    paired_index <= sized_index;
+    paired_tag   <= sized_tag;
+    paired_value <= sized[1] > sized[0] ? sized[1] : sized[0];
+    if (paired_valid) begin
+      if (paired_index == 3'd0 || paired_value > running_value) running_value <= paired_value;
+      if (paired_index == 3'd7) largest_value[paired_tag] <= paired_value > running_value ? paired_value : running_value;
+    end
+  end
+
+  // Scaling: saturate(z x reciprocal >> (top - 3), 10) in three stages. z is
+  // split at bit 6, so the high part fits a multiplier and the low part takes
+  // two three-term sums in LUTs.
+  logic        scale_valid;
+  logic [2:0]  scale_index;
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_t       scale_step;
+  step_t       sum_scale_step;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [27:0] scale_high [4];
+  logic [15:0] scale_low [4][2];
+  logic        sum_scale_valid;
+  logic [2:0]  sum_scale_index;
+  logic signed [34:0] scale_sum [4];
+  logic        scaled_valid;
+  logic [2:0]  scaled_index;
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_t       scaled_step;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [9:0] scaled [4];
+
+  // The fit test looks at the unshifted value with a mask of the bits that the
+  // shift leaves above bit 9, beside the shifter instead of after it
+  function automatic logic signed [9:0] shift_saturate10(input logic signed [34:0] value, input logic [4:0] shift);
+    logic signed [9:0] shifted;
+    logic              fits;
+    shifted = 10'(value >>> shift);
+    fits = 1'b1;
+    for (int j = 9; j < 34; j++) if (j >= 9 + int'(shift) && value[j] != value[34]) fits = 1'b0;
+    if (fits)           return shifted;
+    else if (value[34]) return -10'sd512;
+    else                return 10'sd511;
+  endfunction
+
+  function automatic logic [15:0] low_product(input logic [2:0] low, input int first, input logic [9:0] reciprocal);
+    logic [15:0] sum;
+    sum = '0;
+    for (int b = 0; b < 3; b++) if (low[b]) sum = sum + (16'(reciprocal) << (first + b));
+    return sum;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    scale_valid <= normal_valid && !rst;
+    scale_index <= normal_index;
+    scale_step  <= normal_step;
+    for (int v = 0; v < 4; v++) begin
+      scale_high[v]   <= 28'($signed(raw[v][23:6]) * $signed({1'b0, normal_step.reciprocal}));
+      scale_low[v][0] <= low_product(raw[v][2:0], 0, normal_step.reciprocal);
+      scale_low[v][1] <= low_product(raw[v][5:3], 3, normal_step.reciprocal);
+    end
+    sum_scale_valid <= scale_valid && !rst;
+    sum_scale_index <= scale_index;
+    sum_scale_step  <= scale_step;
+    for (int v = 0; v < 4; v++) begin
+      scale_sum[v] <= (35'(scale_high[v]) <<< 6) + 35'($signed({1'b0, scale_low[v][0] + scale_low[v][1]}));
+    end
+    scaled_valid <= sum_scale_valid && !rst;
+    scaled_index <= sum_scale_index;
+    scaled_step  <= sum_scale_step;
+    for (int v = 0; v < 4; v++) scaled[v] <= shift_saturate10(scale_sum[v], sum_scale_step.scale_shift);
+  end
+
+  // Last-close correlations saturate(scaled >> 1, 9), by pattern parity, two
+  // copies each for the two turned lanes. Address: slot, region, pattern / 2.
+  logic [17:0] previous_data [2];
+  logic [6:0]  previous_write_address;
+  logic        previous_enable;
+  logic [6:0]  previous_read_address [2][2];
+  logic [1:0][1:0][17:0] previous_data_q;
+
+  function automatic logic [8:0] saturate9(input logic signed [9:0] value);
+    logic signed [9:0] half;
+    half = value >>> 1;
+    if (half > 10'sd255)       return 9'h0FF;
+    else if (half < -10'sd256) return 9'h100;
+    else                       return half[8:0];
+  endfunction
+
+  always_comb begin
+    // The load port writes the present region and only while no step runs
+    previous_enable        = scaled_valid || (previous_write && !rst);
+    previous_write_address = {scaled_step.slot, scaled_step.region ^ 2'd1, scaled_index};
+    for (int u = 0; u < 2; u++) previous_data[u] = {saturate9(scaled[2 * u]), saturate9(scaled[2 * u + 1])};
+    if (previous_write && !rst) begin
+      previous_write_address = {previous_write_slot, region[previous_write_slot], previous_write_pair};
+      previous_data[0]       = previous_write_data[17:0];
+      previous_data[1]       = previous_write_data[35:18];
+    end
+  end
+
+  for (genvar parity = 0; parity < 2; parity++) begin : g_previous
+    for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+      (* ram_style = "block", no_rw_check *) logic [17:0] memory [128];
+      always_ff @(posedge clk) begin
+        if (previous_enable) memory[previous_write_address] <= previous_data[parity];
+        previous_data_q[parity][copy] <= memory[previous_read_address[parity][copy]];
+      end
+    end
+  end
+
+  // Turned correlations of the last close: lane 0 takes from-state symbols 0
+  // and 3, lane 1 symbols 1 and 2, so each lane's constants differ only in sign.
+  // Read r (0 to 7) of a step goes with chunk read r and reads group r / 2,
+  // symbols 0 and 1 first; the turning then takes two clocks behind a
+  // register, so group g is ready in the clock of its first branch products.
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] read;
+    logic       parity;
+  } turn_tag_t;
+
+  turn_tag_t   turn_tag [4];
+  logic [17:0] turn_input [2];
+  logic signed [15:0] turn_product [2][4];    // [lane][y_i a, y_q a, y_i b, y_q b]
+  logic signed [9:0] turned [4][4][2];        // [group][from-state symbol][in phase, quadrature]
+
+  always_comb begin
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int copy = 0; copy < 2; copy++) begin
+        previous_read_address[parity][copy] = {previous_slot, region[previous_slot], previous_pattern[3:1]};
+      end
+    end
+    turn_tag[0] = '0;
+    if (reading && read_step.differential) begin
+      turn_tag[0] = '{valid: 1'b1, read: read_count, parity: read_step.parity};
+      previous_read_address[read_count[1]][0] = {read_step.slot, read_step.region, read_count[0] ? 2'd3 : 2'd0,
+                                                  read_count[2]};
+      previous_read_address[read_count[1]][1] = {read_step.slot, read_step.region, read_count[0] ? 2'd2 : 2'd1,
+                                                  read_count[2]};
+    end
+  end
+  assign previous_q = previous_data_q[previous_pattern[0]][0];
+
+  function automatic logic signed [15:0] times(input logic signed [8:0] y, input int constant);
+    logic signed [15:0] x;
+    x = 16'(y);
+    case (constant)
+      12:      return (x <<< 3) + (x <<< 2);
+      36:      return (x <<< 5) + (x <<< 2);
+      45:      return (x <<< 5) + (x <<< 3) + (x <<< 2) + x;
+      53:      return (x <<< 5) + (x <<< 4) + (x <<< 2) + x;
+      63:      return (x <<< 6) - x;
+      default: return '0;
+    endcase
+  endfunction
+
+  // (y_i D(m) - y_q D(m - 8), y_i D(m - 8) + y_q D(m)) >> 6, m = increment(parity, symbol).
+  // Lane 0 has |D(m)| = 45 or 63 with D(m) negative and |D(m - 8)| = 45 or 12;
+  // lane 1 has D(m) = 45 or 36 and |D(m - 8)| = 45 or 53. The parity sets the
+  // sizes, and D(m - 8) is negative for symbols 0 and 1 (the first read of a group).
+  always_ff @(posedge clk) begin
+    turn_tag[1] <= rst ? '0 : turn_tag[0];
+    turn_tag[2] <= rst ? '0 : turn_tag[1];
+    turn_tag[3] <= rst ? '0 : turn_tag[2];
+    for (int lane = 0; lane < 2; lane++) turn_input[lane] <= previous_data_q[turn_tag[1].read[1]][lane];
+
+    for (int lane = 0; lane < 2; lane++) begin
+      logic signed [8:0] yi, yq;
+      yi = turn_input[lane][17:9];
+      yq = turn_input[lane][8:0];
+      if (lane == 0) begin
+        turn_product[lane][0] <= turn_tag[2].parity ? times(yi, 63) : times(yi, 45);
+        turn_product[lane][1] <= turn_tag[2].parity ? times(yq, 63) : times(yq, 45);
+        turn_product[lane][2] <= turn_tag[2].parity ? times(yi, 12) : times(yi, 45);
+        turn_product[lane][3] <= turn_tag[2].parity ? times(yq, 12) : times(yq, 45);
+      end else begin
+        turn_product[lane][0] <= turn_tag[2].parity ? times(yi, 36) : times(yi, 45);
+        turn_product[lane][1] <= turn_tag[2].parity ? times(yq, 36) : times(yq, 45);
+        turn_product[lane][2] <= turn_tag[2].parity ? times(yi, 53) : times(yi, 45);
+        turn_product[lane][3] <= turn_tag[2].parity ? times(yq, 53) : times(yq, 45);
+      end
+    end
+
+    if (turn_tag[3].valid) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        logic [1:0] symbol;
+        logic signed [15:0] yi_a, yq_a, yi_b, yq_b, real_part, imaginary_part;
+        symbol = lane == 0 ? (turn_tag[3].read[0] ? 2'd3 : 2'd0) : (turn_tag[3].read[0] ? 2'd2 : 2'd1);
+        yi_a = lane == 0 ? -turn_product[lane][0] : turn_product[lane][0];
+        yq_a = lane == 0 ? -turn_product[lane][1] : turn_product[lane][1];
+        yi_b = turn_tag[3].read[0] ? turn_product[lane][2] : -turn_product[lane][2];
+        yq_b = turn_tag[3].read[0] ? turn_product[lane][3] : -turn_product[lane][3];
+        real_part      = yi_a - yq_b;
+        imaginary_part = yi_b + yq_a;
+        turned[turn_tag[3].read[2:1]][symbol][0] <= 10'(real_part >>> 6);
+        turned[turn_tag[3].read[2:1]][symbol][1] <= 10'(imaginary_part >>> 6);
+      end
+    end
+  end
+
+  // Shared multipliers: main products (value v times magnitude n) in the
+  // clock after normalization, differential branch products (scaled pattern
+  // 2 k + u against turned pattern 4 c + k / 2) in the clock after scaling
+  logic        main_use, differential_use;
+  logic signed [11:0] operand_a [16], operand_b [16];
+  logic signed [23:0] shared [16];
+  logic        product_valid;
+  logic [2:0]  product_index;
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_t       product_step;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        branch_product_valid;
+  logic [2:0]  branch_product_index;
+
+  assign main_use         = normal_valid && !normal_step.differential;
+  assign differential_use = scaled_valid && scaled_step.differential;
+
+  always_comb begin
+    for (int m = 0; m < 16; m++) begin
+      operand_a[m] = '0;
+      operand_b[m] = '0;
+    end
+    if (differential_use) begin
+      for (int u = 0; u < 2; u++) begin
+        for (int c = 0; c < 4; c++) begin
+          for (int part = 0; part < 2; part++) begin
+            operand_a[8 * u + 2 * c + part] = 12'(scaled[2 * u + part]);
+            operand_b[8 * u + 2 * c + part] = 12'(turned[scaled_index[2:1]][c][part]);
+          end
+        end
+      end
+    end else begin
+      for (int v = 0; v < 4; v++) begin
+        for (int n = 0; n < 4; n++) begin
+          operand_a[4 * v + n] = 12'(normal[v]);
+          operand_b[4 * v + n] = $signed({5'd0, magnitude(normal_step.phase_class, n)});
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 16; m++) shared[m] <= operand_a[m] * operand_b[m];
+    product_valid        <= main_use && !rst;
+    product_index        <= normal_index;
+    product_step         <= normal_step;
+    branch_product_valid <= differential_use && !rst;
+    branch_product_index <= scaled_index;
+  end
+
+  // Differential held quadratures (model rule 1: from the best state b of the
+  // last completed differential step): for c = 0 to 3, next pattern
+  // n = 4 (b mod 4) + c, saturate((s_q(n) t_i(b) - s_i(n) t_q(b)) >> 6, 12).
+  // The values are captured as group b mod 4 is scaled, in the step's register
+  // set, and two multipliers take four clocks after the step's last pair, so
+  // consecutive steps use them eight clocks apart.
+  logic signed [9:0]  held_scaled [2][4][2];    // [set][c][in phase, quadrature]
+  logic signed [9:0]  held_turned [2][2];
+  logic               held_run;
+  logic [1:0]         held_count;
+  logic [1:0]         held_run_tag;
+  logic               held_run_set;
+  logic               held_operand_valid;
+  logic [1:0]         held_operand_count;
+  logic [1:0]         held_operand_tag;
+  logic signed [9:0]  held_operand [4];
+  logic               held_product_valid;
+  logic [1:0]         held_product_count;
+  logic [1:0]         held_product_tag;
+  logic signed [19:0] held_product [2];
+  logic signed [11:0] differential_held [4][4];    // [tag][c]
+
+  function automatic logic signed [11:0] saturate12(input logic signed [20:0] value);
+    if (value > 21'sd2047)       return 12'sd2047;
+    else if (value < -21'sd2048) return -12'sd2048;
+    else                         return value[11:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (scaled_valid && scaled_step.differential && scaled_index[2:1] == scaled_step.best_from[1:0]) begin
+      for (int u = 0; u < 2; u++) begin
+        held_scaled[scaled_step.buffer][2 * scaled_index[0] + u][0] <= scaled[2 * u];
+        held_scaled[scaled_step.buffer][2 * scaled_index[0] + u][1] <= scaled[2 * u + 1];
+      end
+      if (!scaled_index[0]) begin
+        held_turned[scaled_step.buffer][0] <= turned[scaled_step.best_from[1:0]][scaled_step.best_from[3:2]][0];
+        held_turned[scaled_step.buffer][1] <= turned[scaled_step.best_from[1:0]][scaled_step.best_from[3:2]][1];
+      end
+    end
+    if (rst) begin
+      held_run <= 1'b0;
+    end else if (scaled_valid && scaled_step.differential && scaled_index == 3'd7) begin
+      held_run     <= 1'b1;
+      held_count   <= '0;
+      held_run_tag <= scaled_step.tag;
+      held_run_set <= scaled_step.buffer;
+    end else if (held_run) begin
+      held_count <= held_count + 2'd1;
+      if (held_count == 2'd3) held_run <= 1'b0;
+    end
+    held_operand_valid <= held_run && !rst;
+    held_operand_count <= held_count;
+    held_operand_tag   <= held_run_tag;
+    held_operand[0]    <= held_scaled[held_run_set][held_count][1];
+    held_operand[1]    <= held_scaled[held_run_set][held_count][0];
+    held_operand[2]    <= held_turned[held_run_set][0];
+    held_operand[3]    <= held_turned[held_run_set][1];
+    held_product_valid <= held_operand_valid && !rst;
+    held_product_count <= held_operand_count;
+    held_product_tag   <= held_operand_tag;
+    held_product[0]    <= held_operand[0] * held_operand[2];
+    held_product[1]    <= held_operand[1] * held_operand[3];
+    if (held_product_valid) begin
+      differential_held[held_product_tag][held_product_count] <=
+        saturate12((21'(held_product[0]) - 21'(held_product[1])) >>> 6);
+    end
+  end
+
+  // Main projections into the step's buffer: pattern 2k + u, direction class + 2 i
+  logic signed [11:0] projection [2][16][8];
+
+  function automatic logic signed [18:0] pick(input logic signed [23:0] candidates [4], input logic [3:0] code);
+    logic signed [18:0] value;
+    value = 19'(candidates[code[1:0]]);
+    if (code[3])      return '0;
+    else if (code[2]) return -value;
+    else              return value;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      for (int u = 0; u < 2; u++) begin
+        for (int i = 0; i < 8; i++) begin
+          logic [3:0] on_x, on_y;
+          logic signed [18:0] sum;
+          logic signed [23:0] x_terms [4];
+          logic signed [23:0] y_terms [4];
+          on_x = product_step.phase_class ? term(1'b1, i, 1'b0) : term(1'b0, i, 1'b0);
+          on_y = product_step.phase_class ? term(1'b1, i, 1'b1) : term(1'b0, i, 1'b1);
+          for (int n = 0; n < 4; n++) begin
+            x_terms[n] = shared[8 * u + n];
+            y_terms[n] = shared[8 * u + 4 + n];
+          end
+          sum = pick(x_terms, on_x) + pick(y_terms, on_y);
+          projection[product_step.buffer][2 * product_index + 3'(u)][i] <= 12'(sum >>> 6);
+        end
+      end
+    end
+  end
+
+  // Differential branch values Re(scaled p x conj turned q) >> 6, delayed to
+  // meet their from-state reads in the select sequence
+  logic signed [14:0] branch_real [2][4];
+  logic signed [14:0] real_delay [5][2][4];
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 2; u++) begin
+      for (int c = 0; c < 4; c++) begin
+        branch_real[u][c] <= 15'((25'(shared[8 * u + 2 * c]) + 25'(shared[8 * u + 2 * c + 1])) >>> 6);
+      end
+    end
+    real_delay[0] <= branch_real;
+    for (int d = 1; d < 5; d++) real_delay[d] <= real_delay[d - 1];
+  end
+
+  // Select sequence: clock t takes main next phases t and t + 8, or
+  // differential next states 2 t and 2 t + 1
+  logic        select_active;
+  logic [2:0]  select_count;
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_t       select_step;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]  offset [4];       // from-state address of next phase 0, per from-state symbol
+
+  // Reads start a clock before the last projections, which the branches
+  // take a clock after the reads
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_active <= 1'b0;
+      select_count  <= '0;
+    end else if (normal_valid && normal_index == 3'd7) begin
+      select_active <= 1'b1;
+      select_count  <= '0;
+      select_step   <= normal_step;
+      for (int c = 0; c < 4; c++) begin
+        offset[c] <= 4'((5'(normal_step.phase_class != !normal_step.parity) - increment(!normal_step.parity, c)) >> 1);
+      end
+    end else if (select_active) begin
+      select_count <= select_count + 3'd1;
+      if (select_count == 3'd7) select_active <= 1'b0;
+    end
+  end
+
+  // Metric sub-banks (from-state symbol, address half). Word: metric 35:20,
+  // survivor 19:0. Address: differential space, slot, region, local address.
+  // A differential word q sits in sub-bank (q / 4, q mod 2) at local (q / 2) mod 2.
+  logic [7:0]  read_address [8];
+  logic [7:0]  write_address [8];
+  logic        bank_write [8];
+  logic [35:0] bank_data [8];
+  logic [7:0][35:0] bank_q;
+  logic [7:0][35:0] bank_held;
+
+  for (genvar b = 0; b < 8; b++) begin : g_bank
+    (* ram_style = "block", no_rw_check *) logic [35:0] memory [256];
+    always_ff @(posedge clk) begin
+      if (bank_write[b]) memory[write_address[b]] <= bank_data[b];
+      bank_q[b]    <= memory[read_address[b]];
+      bank_held[b] <= bank_q[b];
+    end
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [7:0] word_address(input logic space, input logic [1:0] slot, input logic [1:0] place,
+                                              input logic [5:0] state);
+    return space ? {1'b1, slot, place, 2'b00, state[1]} : {1'b0, slot, place, state[2:0]};
+  endfunction
+
+  function automatic logic [2:0] word_bank(input logic space, input logic [5:0] state);
+    return space ? {state[3:2], state[0]} : {state[5:4], state[3]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      logic [2:0] low;
+      low = select_count + offset[c][2:0];
+      for (int h = 0; h < 2; h++) begin
+        if (!select_active)                 read_address[2 * c + h] = word_address(word_space, word_slot, region[word_slot], word_state);
+        else if (select_step.differential)  read_address[2 * c + h] = {1'b1, select_step.slot, select_step.region, 2'b00, select_count[2]};
+        else                                read_address[2 * c + h] = {1'b0, select_step.slot, select_step.region, low};
+      end
+    end
+  end
+
+  // Main: addresses held a clock, then the signed branches of next phase t
+  logic        address_valid;
+  logic [2:0]  address_count;
+  logic [1:0]  address_slot;
+  logic        address_clear;
+  logic        address_differential;
+  logic [1:0]  address_region;
+  logic        address_buffer;
+  logic [5:0]  address_best;
+  logic [1:0]  address_tag;
+  logic [3:0]  address_held [4];
+
+  always_ff @(posedge clk) begin
+    address_valid        <= select_active && !rst;
+    address_count        <= select_count;
+    address_slot         <= select_step.slot;
+    address_clear        <= select_step.clear;
+    address_differential <= select_step.differential;
+    address_region       <= select_step.region;
+    address_buffer       <= select_step.buffer;
+    address_best         <= select_step.best_from;
+    address_tag          <= select_step.tag;
+    for (int c = 0; c < 4; c++) address_held[c] <= select_count + offset[c];
+  end
+
+  logic        branch_valid;
+  logic [2:0]  branch_count;
+  logic [1:0]  branch_slot;
+  logic        branch_clear;
+  logic        branch_differential;
+  logic [1:0]  branch_region;
+  logic        branch_half [4];
+  logic [2:0]  branch_index [4];
+  logic [5:0]  branch_best;
+  logic [1:0]  branch_tag;
+  logic signed [11:0] branch [4][4];
+
+  always_ff @(posedge clk) begin
+    branch_valid        <= address_valid && !rst;
+    branch_count        <= address_count;
+    branch_slot         <= address_slot;
+    branch_clear        <= address_clear;
+    branch_differential <= address_differential;
+    branch_region       <= address_region;
+    branch_best         <= address_best;
+    branch_tag          <= address_tag;
+    for (int c = 0; c < 4; c++) begin
+      branch_half[c]  <= address_held[c][3];
+      branch_index[c] <= address_held[c][2:0];
+      for (int code = 0; code < 4; code++) begin
+        logic signed [11:0] value;
+        value = projection[address_buffer][4 * c + code][address_held[c][2:0]];
+        branch[c][code] <= address_held[c][3] ? -value : value;
+      end
+    end
+  end
+
+  // Stage A: candidate sums. Main next phase t adds the branch, t + 8
+  // subtracts it; differential next state 2 t + u adds its real part.
+  logic        sum_valid;
+  logic        sum_differential;
+  logic [2:0]  sum_count;
+  logic [1:0]  sum_slot;
+  logic [1:0]  sum_region;
+  logic [1:0]  sum_tag;
+  logic [15:0] candidate [2][4][4];    // main [next half][code][from-state symbol], differential [u][0][c]
+  logic [17:0] from_survivor [2][4];   // [next half][from-state symbol]
+
+  always_ff @(posedge clk) begin
+    sum_valid        <= branch_valid && !rst;
+    sum_differential <= branch_differential;
+    sum_count        <= branch_count;
+    sum_slot         <= branch_slot;
+    sum_region       <= branch_region;
+    sum_tag          <= branch_tag;
+    for (int c = 0; c < 4; c++) begin
+      for (int h = 0; h < 2; h++) begin
+        // survivor bits 19:18 leave the path here
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [35:0] word;
+        /* verilator lint_on UNUSEDSIGNAL */
+        if (branch_differential) word = branch_clear ? 36'd0 : bank_held[2 * c + (branch_count[1] ? 1 : 0)];
+        else                     word = branch_clear ? 36'd0 : bank_held[2 * c + (h ^ (branch_half[c] ? 1 : 0))];
+        from_survivor[h][c] <= word[17:0];
+        // a differential next state 2 t + h uses code 0's adders only
+        for (int code = 0; code < 4; code++) begin
+          if (code == 0 && branch_differential)
+            candidate[h][code][c] <= word[35:20] + 16'(real_delay[4][h][c]);
+          else
+            candidate[h][code][c] <= h == 0 ? word[35:20] + 16'(branch[c][code]) : word[35:20] - 16'(branch[c][code]);
+        end
+      end
+    end
+  end
+
+  // Branches that leave the last best state b, from-state symbol p = b / 16
+  // and address a = b mod 16: at phase 2 a + class for the decision, and at
+  // that phase plus pi / 2 (address a + 4) for the held quadratures
+  logic signed [11:0] decision [4][4];    // [tag][code]
+  logic signed [11:0] quadrature [4][4];
+
+  always_ff @(posedge clk) begin
+    if (branch_valid && !branch_differential) begin
+      logic [1:0] from;
+      logic [3:0] address, turned_address;
+      from           = branch_best[5:4];
+      address        = branch_best[3:0];
+      turned_address = branch_best[3:0] + 4'd4;
+      for (int code = 0; code < 4; code++) begin
+        logic signed [11:0] value;
+        value = branch[from][code];
+        if (branch_index[from] == address[2:0])
+          decision[branch_tag][code] <= branch_half[from] == address[3] ? value : -value;
+        if (branch_index[from] == turned_address[2:0])
+          quadrature[branch_tag][code] <= branch_half[from] == turned_address[3] ? value : -value;
+      end
+    end
+  end
+
+  // Stage B: left and right pairs
+  logic        pair_valid;
+  logic        pair_differential;
+  logic [2:0]  pair_count;
+  logic [1:0]  pair_slot;
+  logic [1:0]  pair_region;
+  logic [1:0]  pair_tag;
+  logic [15:0] left_metric [2][4], right_metric [2][4];
+  logic        left_take [2][4], right_take [2][4];
+  logic [17:0] pair_survivor [2][4];
+
+  always_ff @(posedge clk) begin
+    pair_valid        <= sum_valid && !rst;
+    pair_differential <= sum_differential;
+    pair_count        <= sum_count;
+    pair_slot         <= sum_slot;
+    pair_region       <= sum_region;
+    pair_tag          <= sum_tag;
+    pair_survivor     <= from_survivor;
+    for (int h = 0; h < 2; h++) begin
+      for (int code = 0; code < 4; code++) begin
+        left_take[h][code]    <= greater(candidate[h][code][1], candidate[h][code][0]);
+        right_take[h][code]   <= greater(candidate[h][code][3], candidate[h][code][2]);
+        left_metric[h][code]  <= greater(candidate[h][code][1], candidate[h][code][0]) ? candidate[h][code][1]
+                                                                                       : candidate[h][code][0];
+        right_metric[h][code] <= greater(candidate[h][code][3], candidate[h][code][2]) ? candidate[h][code][3]
+                                                                                       : candidate[h][code][2];
+      end
+    end
+  end
+
+  // Stage C: final choice, write, tree input
+  logic        new_valid;
+  logic        new_differential;
+  logic [2:0]  new_count;
+  logic [1:0]  new_slot;
+  logic [1:0]  new_tag;
+  logic [35:0] chosen [2][4];
+  best_t       new_state [8];     // main: group 2 code + half, element new_count; differential: [u]
+
+  // The chosen words are written a clock after the final compare
+  logic        step_write [8];
+  logic [7:0]  step_write_address [8];
+  logic [35:0] step_write_data [8];
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      bank_write[b]    = step_write[b];
+      write_address[b] = step_write_address[b];
+      bank_data[b]     = step_write_data[b];
+    end
+    if (word_write) begin
+      bank_write[word_bank(word_space, word_state)]    = 1'b1;
+      write_address[word_bank(word_space, word_state)] = word_address(word_space, word_slot, region[word_slot], word_state);
+      bank_data[word_bank(word_space, word_state)]     = word_data;
+    end
+  end
+
+  always_comb begin
+    for (int code = 0; code < 4; code++) begin
+      for (int h = 0; h < 2; h++) begin
+        logic       right;
+        logic [1:0] take;
+        right = greater(right_metric[h][code], left_metric[h][code]);
+        take  = right ? {1'b1, right_take[h][code]} : {1'b0, left_take[h][code]};
+        chosen[h][code] = {right ? right_metric[h][code] : left_metric[h][code], pair_survivor[h][take], take};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) step_write[b] <= 1'b0;
+    if (pair_valid && !pair_differential && !rst) begin
+      for (int code = 0; code < 4; code++) begin
+        for (int h = 0; h < 2; h++) begin
+          step_write[2 * code + h]         <= 1'b1;
+          step_write_address[2 * code + h] <= {1'b0, pair_slot, pair_region ^ 2'd1, pair_count};
+          step_write_data[2 * code + h]    <= chosen[h][code];
+        end
+      end
+    end
+    if (pair_valid && pair_differential && !rst) begin
+      for (int u = 0; u < 2; u++) begin
+        step_write[2 * pair_count[2:1] + u]         <= 1'b1;
+        step_write_address[2 * pair_count[2:1] + u] <= {1'b1, pair_slot, pair_region ^ 2'd1, 2'b00, pair_count[0]};
+        step_write_data[2 * pair_count[2:1] + u]    <= chosen[u][0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    new_valid        <= pair_valid && !rst;
+    new_differential <= pair_differential;
+    new_count        <= pair_count;
+    new_slot         <= pair_slot;
+    new_tag          <= pair_tag;
+    for (int code = 0; code < 4; code++) begin
+      for (int h = 0; h < 2; h++) begin
+        new_state[2 * code + h].metric   <= chosen[h][code][35:20];
+        new_state[2 * code + h].state    <= pair_differential ? {2'b00, pair_count, h[0]} : {2'(code), h[0], pair_count};
+        new_state[2 * code + h].survivor <= pair_differential ? {chosen[h][code][17:16], chosen[h][code][1:0]}
+                                                              : {chosen[h][code][19:18], chosen[h][code][1:0]};
+      end
+    end
+  end
+
+  // Best-state trees. Main: each group of eight takes element t in clock t,
+  // then three levels across the groups. Differential: the pair of clock t
+  // is level 1, and the levels above follow as their inputs are complete.
+  // The right input wins only when strictly ahead, as in the model.
+  best_t even_held [8];
+  best_t level1 [8][4];
+  best_t level2 [8][2];
+  best_t level3 [8];
+  best_t level4 [4];
+  best_t level5 [2];
+  logic [5:0] tree_valid;
+  logic       tree_differential [1:5];
+  logic [1:0] tree_slot [1:5];
+  logic [1:0] tree_tag [1:5];
+
+  best_t small1 [8];
+  best_t small2 [4];
+  best_t small3 [2];
+  best_t small_best [3:4];
+
+  always_ff @(posedge clk) begin
+    if (new_valid && !new_differential) begin
+      for (int g = 0; g < 8; g++) begin
+        if (!new_count[0]) even_held[g] <= new_state[g];
+        else               level1[g][new_count[2:1]] <= better(even_held[g], new_state[g]);
+      end
+    end
+    if (new_valid && new_differential) small1[new_count] <= better(new_state[0], new_state[1]);
+
+    // level 2 a clock after pairs 1 and 3, level 3 a clock after that
+    tree_valid[0] <= new_valid && new_count == 3'd3 && !rst;
+    tree_valid[1] <= new_valid && new_count == 3'd7 && !rst;
+    tree_differential[1] <= new_differential;
+    tree_slot[1]  <= new_slot;
+    tree_tag[1]   <= new_tag;
+    if (tree_valid[0]) begin
+      for (int g = 0; g < 8; g++) level2[g][0] <= better(level1[g][0], level1[g][1]);
+      for (int k = 0; k < 2; k++) small2[k] <= better(small1[2 * k], small1[2 * k + 1]);
+    end
+    if (tree_valid[1]) begin
+      for (int g = 0; g < 8; g++) level2[g][1] <= better(level1[g][2], level1[g][3]);
+      for (int k = 2; k < 4; k++) small2[k] <= better(small1[2 * k], small1[2 * k + 1]);
+    end
+
+    tree_valid[2] <= tree_valid[1] && !rst;
+    tree_differential[2] <= tree_differential[1];
+    tree_slot[2]  <= tree_slot[1];
+    tree_tag[2]   <= tree_tag[1];
+    if (tree_valid[2]) begin
+      for (int g = 0; g < 8; g++) level3[g] <= better(level2[g][0], level2[g][1]);
+      for (int k = 0; k < 2; k++) small3[k] <= better(small2[2 * k], small2[2 * k + 1]);
+    end
+
+    tree_valid[3] <= tree_valid[2] && !rst;
+    tree_differential[3] <= tree_differential[2];
+    tree_slot[3]  <= tree_slot[2];
+    tree_tag[3]   <= tree_tag[2];
+    if (tree_valid[3]) begin
+      for (int g = 0; g < 4; g++) level4[g] <= better(level3[2 * g], level3[2 * g + 1]);
+      small_best[3] <= better(small3[0], small3[1]);
+    end
+
+    tree_valid[4] <= tree_valid[3] && !rst;
+    tree_differential[4] <= tree_differential[3];
+    tree_slot[4]  <= tree_slot[3];
+    tree_tag[4]   <= tree_tag[3];
+    small_best[4] <= small_best[3];
+    if (tree_valid[4]) for (int g = 0; g < 2; g++) level5[g] <= better(level4[2 * g], level4[2 * g + 1]);
+
+    tree_valid[5] <= tree_valid[4] && !rst;
+    tree_differential[5] <= tree_differential[4];
+    tree_slot[5]  <= tree_slot[4];
+    tree_tag[5]   <= tree_tag[4];
+    if (tree_valid[5]) begin
+      best_t winner;
+      winner = tree_differential[5] ? small_best[4] : better(level5[0], level5[1]);
+      result_best         <= winner.state;
+      result_metric       <= winner.metric;
+      result_survivor     <= winner.survivor;
+      result_slot         <= tree_slot[5];
+      result_differential <= tree_differential[5];
+    end
+    result_write <= tree_valid[5] && !rst;
+  end
+
+  // Amplitude: the pattern of the close (main: the decision at the last best
+  // state; differential: the decided state; otherwise the first largest)
+  // moves it a 32nd of the way to that pattern's size
+  logic [3:0] close_pattern;
+  logic [1:0] main_decided [4];    // by step tag
+  logic       decide_valid [3];
+  logic [1:0] decide_tag [3];
+  logic signed [11:0] decide_values [4];
+  logic [1:0] decide_left, decide_right;
+  logic signed [11:0] decide_left_value, decide_right_value;
+
+  // The decision is the model's four-way choice, signed, lower code on ties:
+  // read out, then the pairs, then the final compare, a clock each
+  always_ff @(posedge clk) begin
+    decide_valid[0] <= branch_valid && !branch_differential && branch_count == 3'd7 && !rst;
+    decide_tag[0]   <= branch_tag;
+    for (int k = 1; k < 3; k++) begin
+      decide_valid[k] <= decide_valid[k - 1] && !rst;
+      decide_tag[k]   <= decide_tag[k - 1];
+    end
+    decide_values      <= decision[decide_tag[0]];
+    decide_left        <= decide_values[1] > decide_values[0] ? 2'd1 : 2'd0;
+    decide_right       <= decide_values[3] > decide_values[2] ? 2'd3 : 2'd2;
+    decide_left_value  <= decide_values[1] > decide_values[0] ? decide_values[1] : decide_values[0];
+    decide_right_value <= decide_values[3] > decide_values[2] ? decide_values[3] : decide_values[2];
+    if (decide_valid[2]) main_decided[decide_tag[2]] <= decide_right_value > decide_left_value ? decide_right : decide_left;
+  end
+
+  always_comb begin
+    /* verilator lint_off UNUSEDSIGNAL */
+    step_t step;
+    /* verilator lint_on UNUSEDSIGNAL */
+    step          = step_of_tag[tree_tag[4]];
+    close_pattern = tree_differential[4] ? small_best[3].state[3:0] : {step.best_from[5:4], main_decided[tree_tag[4]]};
+    size_read_address = {tree_tag[4], close_pattern};
+  end
+
+  always_ff @(posedge clk) begin
+    /* verilator lint_off UNUSEDSIGNAL */
+    step_t step;
+    /* verilator lint_on UNUSEDSIGNAL */
+    step = step_of_tag[tree_tag[5]];
+    if (rst) begin
+      for (int s = 0; s < 4; s++) held_valid[s] <= 1'b0;
+    end else if (tree_valid[5]) begin
+      logic [24:0] raw_size;
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic signed [25:0] change;
+      best_t winner;
+      /* verilator lint_on UNUSEDSIGNAL */
+      winner   = tree_differential[5] ? small_best[4] : better(level5[0], level5[1]);
+      raw_size = step.scale_only ? largest_value[tree_tag[5]] : size_q;
+      change   = (26'($signed({1'b0, raw_size})) - 26'($signed({2'b00, amplitude[tree_slot[5]]}))) >>> 5;
+      amplitude[tree_slot[5]]     <= amplitude[tree_slot[5]] + 24'(change);
+      last_best[tree_slot[5]]     <= winner.state;
+      last_survivor[tree_slot[5]] <= winner.survivor;
+      held_valid[tree_slot[5]]    <= !step.scale_only;
+      if (tree_differential[5]) begin
+        for (int code = 0; code < 4; code++) held[tree_slot[5]][12 * code +: 12] <= differential_held[tree_tag[5]][code];
+        held_phase[tree_slot[5]] <= {1'b0, step.best_from[3:0]};
+      end else if (!step.scale_only) begin
+        for (int code = 0; code < 4; code++) held[tree_slot[5]][12 * code +: 12] <= quadrature[tree_tag[5]][code];
+        held_phase[tree_slot[5]]  <= {step.best_from[3:0], step.phase_class};
+        held_symbol[tree_slot[5]] <= step.best_from[5:4];
+      end
+    end
+    // No load is taken in reset
+    if (amplitude_write && !rst) amplitude[amplitude_slot] <= amplitude_data;
+    if (state_write && !rst) begin
+      last_best[state_write_slot]     <= state_write_best;
+      last_survivor[state_write_slot] <= state_write_survivor;
+      held[state_write_slot]          <= state_write_held;
+      held_phase[state_write_slot]    <= state_write_held_phase;
+      held_symbol[state_write_slot]   <= state_write_held_symbol;
+      held_valid[state_write_slot]    <= state_write_held_valid;
+    end
+  end
+
+  // Word port read data, two clocks after the address
+  logic [2:0] word_bank_delay [2];
+  always_ff @(posedge clk) begin
+    word_bank_delay[0] <= word_bank(word_space, word_state);
+    word_bank_delay[1] <= word_bank_delay[0];
+  end
+  assign word_q = bank_held[word_bank_delay[1]];
+
+  // Scaling and projections of a differential step and the word port share
+  // nothing else, so the unused high bits of the shared products stay unread
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused;
+  assign unused = ^{shared[0][23:19], branch_product_valid, branch_product_index, scaled_step.differential};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule
