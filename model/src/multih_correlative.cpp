@@ -515,6 +515,14 @@ void MultihCorrelativeDemodulator::step(std::uint64_t word) {
   // the event, also when the index test steps it
   const bool sample_index = symbol ? !s.parity : s.parity;
   if (symbol) event(phase_step, timing_step);
+  trace_ = MultihCorrelativeTrace{};
+  trace_.derotated_i = u_i;
+  trace_.derotated_q = u_q;
+  trace_.phase_step = phase_step;
+  trace_.timing_step = timing_step;
+  trace_.frequency_step = s.frequency - frequency;
+  trace_.close_locked = s.locked;
+  trace_.close_lock_count = s.lock_count;
 
   // Correlators: each reference and its conjugate share four products
   const auto& reference = reference_table();
@@ -545,6 +553,7 @@ void MultihCorrelativeDemodulator::step(std::uint64_t word) {
                              static_cast<std::int64_t>(s.previous_i) * s.previous2_q;
   const int power_shift = std::max(0, msb(s.power) - 6);
   const std::int32_t frequency_error = saturate(cross >> (2 * power_shift + 2), 12);
+  trace_.frequency_error = frequency_error;
   const std::int64_t sum = static_cast<std::int64_t>(magnitude(u_i)) + magnitude(u_q);
   s.power = static_cast<std::uint32_t>(
       (static_cast<std::int64_t>(s.power) + ((sum - static_cast<std::int64_t>(s.power)) >> 5)) & ((1 << 20) - 1));
@@ -558,6 +567,7 @@ void MultihCorrelativeDemodulator::step(std::uint64_t word) {
   // only above 240, and a loss starts the acquisition again.
   const std::int32_t drift = magnitude(s.lock_level);
   if (s.locked && drift >= (240 << 8)) {
+    trace_.lost = true;
     s.locked = false;
     s.lock_count = 0;
     s.metric = {};
@@ -579,6 +589,8 @@ void MultihCorrelativeDemodulator::step(std::uint64_t word) {
     const std::int32_t scaled_error = saturate((cross * reciprocal * reciprocal) >> (2 * top - 1), 12);
     const unsigned code = gains_.frequency == 0 ? 0 : s.lock_count < plan.fast ? gains_.frequency + 2 : gains_.frequency;
     s.frequency += static_cast<std::uint32_t>(gain_term(scaled_error, code));
+    trace_.frequency_loop = true;
+    trace_.scaled_error = scaled_error;
   }
 
   // NCO updates

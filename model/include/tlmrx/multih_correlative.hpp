@@ -69,6 +69,25 @@ struct MultihCorrelativeState {
   static MultihCorrelativeState unpack(const MultihContext& context);
 };
 
+// Values of the last step() that the sample ring's bench compares and feeds.
+// They are read only, so the demodulator's results do not depend on them.
+struct MultihCorrelativeTrace {
+  std::int32_t derotated_i = 0;
+  std::int32_t derotated_q = 0;
+  // What the close of this sample handed to the per-sample path: its NCO
+  // steps, its change of the frequency word, and the lock flag and count
+  // before a loss of lock in the same sample
+  std::int32_t phase_step = 0;
+  std::int32_t timing_step = 0;
+  std::uint32_t frequency_step = 0;
+  bool close_locked = false;
+  std::uint32_t close_lock_count = 0;
+  std::int32_t frequency_error = 0;   // discriminator, 12 bits
+  bool lost = false;                  // loss of lock in this sample
+  bool frequency_loop = false;        // the power-scaled error was applied
+  std::int32_t scaled_error = 0;      // 12 bits, when applied
+};
+
 class MultihCorrelativeDemodulator {
  public:
   MultihCorrelativeDemodulator();
@@ -81,6 +100,7 @@ class MultihCorrelativeDemodulator {
                  const MultihContext& context_in, MultihContext& context_out, std::vector<std::uint64_t>& record);
 
   const MultihCorrelativeState& state() const { return state_; }
+  const MultihCorrelativeTrace& trace() const { return trace_; }
   std::uint32_t event_count() const { return events_; }
   std::uint32_t index_steps() const { return index_steps_; }
   std::uint32_t timing_limits() const { return timing_limits_; }
@@ -100,6 +120,7 @@ class MultihCorrelativeDemodulator {
   unsigned acquisition_frequency_ = 0;   // loop word 29:25
   unsigned scale_ = 1;                   // loop word 31:30, plus one
   MultihCorrelativeState state_;
+  MultihCorrelativeTrace trace_;
   unsigned sample_ = 0;
   std::vector<bool> bits_;
   bool have_first_ = false;
