@@ -1,0 +1,600 @@
+// Sample ring of the correlative multi-h engine: the per-sample path of four slots
+//
+// The loop state of four slots travels round four stage registers, one stage
+// every second clock, so a slot owns eight clocks per sample and its next sample
+// enters only after this one has updated its loops. Per sample we derotate,
+// correlate against eight references (32 products into 32 accumulators in LUT
+// RAM), run the frequency discriminator, the power and the lock level, and step
+// the carrier and timing NCOs. The sample before a close copies its accumulators
+// into a store that the trellis unit reads, and the close sample clears them.
+module multih_correlative_ring (
+  input  logic        clk,
+  input  logic        rst,
+
+  // Sample of the slot whose turn starts
+  output logic [1:0]  turn_slot,
+  output logic        turn_start,
+  input  logic        sample_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [35:0] sample_word,             // flags 3:0 unused here
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Close of the slot whose turn starts, and the close logic's answer
+  output logic        close,
+  output logic [1:0]  close_slot,
+  output logic        close_parity,
+  output logic        close_class,
+  output logic        close_half,
+  output logic        close_locked,
+  output logic [13:0] close_lock_count,
+  input  logic [31:0] close_timing_step,       // clock 4 of the close sample
+  input  logic [31:0] close_integral_step,     // clock 4
+  input  logic [31:0] close_phase_step,        // clock 5
+  input  logic [31:0] close_frequency_step,    // clock 5
+  input  logic        close_locked_next,       // clock 5
+  input  logic [13:0] close_lock_count_next,   // clock 5
+
+  output logic        loss,
+  output logic [1:0]  loss_slot,
+
+  // Correlator store, read by the trellis unit
+  input  logic        chunk_read,
+  input  logic [1:0]  chunk_slot,
+  input  logic        chunk_half,
+  input  logic [2:0]  chunk_index,
+  output logic [95:0] chunk_data,
+
+  // Slot load, taken as the slot enters stage 1
+  input  logic        load,
+  input  logic [1:0]  load_slot,
+  output logic        load_done,
+  input  logic [31:0] load_phase,
+  input  logic [31:0] load_frequency,
+  input  logic [31:0] load_timing,
+  input  logic [31:0] load_integral,
+  input  logic [67:0] load_previous,           // {i, q, i before, q before}, 17 bits each
+  input  logic [19:0] load_power,
+  input  logic [23:0] load_lock_level,
+  input  logic [13:0] load_lock_count,
+  input  logic        load_locked,
+  input  logic        load_parity,
+  input  logic        load_class,
+  input  logic        load_close,
+  input  logic [31:0] load_rate,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] load_loop,               // frequency gain 24:20, scale 31:30
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Ring words of the slot whose turn starts; the frequency word of a slot
+  // settles one turn after its sample, and settled_frequency is that of the
+  // slot in stage 3
+  output logic [31:0] state_phase,
+  output logic [31:0] state_timing,
+  output logic [31:0] state_integral,
+  output logic [67:0] state_previous,
+  output logic [19:0] state_power,
+  output logic [23:0] state_lock_level,
+  output logic [13:0] state_lock_count,
+  output logic        state_locked,
+  output logic        state_parity,
+  output logic        state_class,
+  output logic        state_close,
+  output logic [31:0] settled_frequency
+);
+
+  typedef struct packed {
+    logic [31:0]        phase;
+    logic [31:0]        frequency;
+    logic [31:0]        timing;
+    logic signed [31:0] integral;
+    logic signed [16:0] previous_i;
+    logic signed [16:0] previous_q;
+    logic signed [16:0] previous2_i;
+    logic signed [16:0] previous2_q;
+    logic [19:0]        power;
+    logic signed [23:0] lock_level;
+    logic [13:0]        lock_count;
+    logic               locked;
+    logic               parity;
+    logic               phase_class;
+    logic               close;           // this sample closes a symbol
+    logic               half;            // store half of the last copy
+    logic [31:0]        rate;
+    logic [4:0]         gain;            // frequency loop gain code
+    logic [1:0]         scale;           // acquisition scale less one
+    // sample in flight
+    logic               valid;
+    logic               restart;         // clear the accumulators at the next pass
+    logic signed [33:0] rate_integral;
+    logic signed [16:0] u_i;
+    logic signed [16:0] u_q;
+    logic signed [34:0] cross_difference;
+    logic               close_next;
+    logic [31:0]        phase_plus;      // phase + frequency
+    logic               spill;           // scaled frequency term due next turn
+    logic [5:0]         scaled_shift;
+    logic [5:0]         code;
+  } slot_t;
+
+  // Ring clock: the slot in stage k is at clock 2 k + odd of its turn
+  logic [2:0] clock;
+  logic       odd;
+  logic [1:0] slot_at [4];
+
+  assign odd = clock[0];
+  always_comb for (int k = 0; k < 4; k++) slot_at[k] = clock[2:1] - 2'(k);
+
+  always_ff @(posedge clk) begin
+    if (rst) clock <= '0;
+    else     clock <= clock + 3'd1;
+  end
+
+  assign turn_slot  = slot_at[0];
+  assign turn_start = !odd;
+
+  slot_t stage [4];
+
+  // Helpers
+  function automatic logic [4:0] msb20(input logic [19:0] value);
+    logic [4:0] position;
+    position = '0;
+    for (int b = 0; b < 20; b++) if (value[b]) position = 5'(b);
+    return position;
+  endfunction
+
+  function automatic logic signed [11:0] saturate12(input logic signed [52:0] value);
+    if (value > 53'sd2047)       return 12'sd2047;
+    else if (value < -53'sd2048) return -12'sd2048;
+    else                         return value[11:0];
+  endfunction
+
+  // ((1024 / v + 1) >> 1)^2 for the five leading bits v of the power. The
+  // model divides by zero at v = 0, so we take v = 1 there. The largest
+  // value, 2^18 at v = 1, is held as 2^18 - 1 to fit the multiplier's
+  // unsigned operand; every result after the shift of 7 and the 12-bit
+  // saturation stays the same.
+  function automatic logic [17:0] reciprocal_square(input int v);
+    int r;
+    r = (1024 / (v == 0 ? 1 : v) + 1) >> 1;
+    return r * r > 262143 ? 18'd262143 : 18'(r * r);
+  endfunction
+
+  logic [17:0] reciprocal_table [32];
+  always_comb for (int v = 0; v < 32; v++) reciprocal_table[v] = reciprocal_square(v);
+
+  // Tables
+  logic [9:0]         carrier_index;
+  logic signed [17:0] carrier_cos, carrier_sin;
+  logic [7:0]         reference_address;
+  logic [35:0]        reference_data [4];
+
+  multih_correlative_ring_carrier u_carrier (
+    .clk(clk), .index(carrier_index), .cosine(carrier_cos), .sine(carrier_sin)
+  );
+
+  multih_correlative_ring_reference u_reference (
+    .clk(clk), .address(reference_address), .data(reference_data)
+  );
+
+  // Clock 0: sample in, carrier table out
+  logic signed [15:0] in_i, in_q;
+  logic signed [17:0] cos_held, sin_held;
+  logic               valid_held;
+
+  always_ff @(posedge clk) begin
+    if (!odd) begin
+      in_i       <= sample_word[35:20];
+      in_q       <= sample_word[19:4];
+      valid_held <= sample_valid && !rst;
+      cos_held   <= carrier_cos;
+      sin_held   <= carrier_sin;
+    end
+  end
+
+  // Close posted as the close sample enters
+  assign close            = !odd && sample_valid && stage[0].close;
+  assign close_slot       = slot_at[0];
+  assign close_parity     = stage[0].parity;
+  assign close_class      = stage[0].phase_class;
+  assign close_half       = stage[0].half;
+  assign close_locked     = stage[0].locked;
+  assign close_lock_count = stage[0].lock_count;
+
+  // Derotation and discriminator products, clocks 1 and 2
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] derotate_product [2];
+  logic [35:0] cross_product;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  multih_correlative_ring_mult u_derotate0 (
+    .clk(clk), .a_signed(1'b1), .b_signed(1'b1),
+    .a(odd ? 18'(in_i) : 18'(in_q)), .b(cos_held), .product(derotate_product[0])
+  );
+
+  multih_correlative_ring_mult u_derotate1 (
+    .clk(clk), .a_signed(1'b1), .b_signed(1'b1),
+    .a(odd ? 18'(in_q) : 18'(in_i)), .b(sin_held), .product(derotate_product[1])
+  );
+
+  multih_correlative_ring_mult u_cross (
+    .clk(clk), .a_signed(1'b1), .b_signed(1'b1),
+    .a(odd ? 18'(stage[0].previous_q) : 18'(stage[1].previous_i)),
+    .b(odd ? 18'(stage[0].previous2_i) : 18'(stage[1].previous2_q)),
+    .product(cross_product)
+  );
+
+  // Clock 2: u_i and the first cross product held; reference reads in clocks 2 and 3
+  logic signed [34:0] derotate_sum;
+  logic signed [16:0] u_i_held;
+  logic signed [33:0] cross_held;
+
+  assign derotate_sum = odd ? 35'($signed(derotate_product[0][33:0])) - 35'($signed(derotate_product[1][33:0]))
+                            : 35'($signed(derotate_product[0][33:0])) + 35'($signed(derotate_product[1][33:0]));
+
+  always_ff @(posedge clk) begin
+    if (!odd) begin
+      u_i_held   <= 17'(derotate_sum >>> 16);
+      cross_held <= $signed(cross_product[33:0]);
+    end
+  end
+
+  assign reference_address = {stage[1].close ? !stage[1].parity : stage[1].parity, stage[1].timing[31:26], odd};
+
+  // Correlator products, clocks 4 and 5: four per reference
+  logic [35:0] reference_held [4];
+  logic [35:0] product [4][4];
+
+  always_ff @(posedge clk) reference_held <= reference_data;
+
+  for (genvar q = 0; q < 4; q++) begin : g_quad
+    // u_i cos, u_q sin, u_q cos, u_i sin
+    multih_correlative_ring_mult u_ic (
+      .clk(clk), .a_signed(1'b1), .b_signed(1'b1),
+      .a(18'(stage[2].u_i)), .b(reference_held[q][17:0]), .product(product[q][0])
+    );
+    multih_correlative_ring_mult u_qs (
+      .clk(clk), .a_signed(1'b1), .b_signed(1'b1),
+      .a(18'(stage[2].u_q)), .b(reference_held[q][35:18]), .product(product[q][1])
+    );
+    multih_correlative_ring_mult u_qc (
+      .clk(clk), .a_signed(1'b1), .b_signed(1'b1),
+      .a(18'(stage[2].u_q)), .b(reference_held[q][17:0]), .product(product[q][2])
+    );
+    multih_correlative_ring_mult u_is (
+      .clk(clk), .a_signed(1'b1), .b_signed(1'b1),
+      .a(18'(stage[2].u_i)), .b(reference_held[q][35:18]), .product(product[q][3])
+    );
+  end
+
+  // Sums, clocks 5 and 6. Lane 4 p + v of a pass holds value v of chunk
+  // position p, and a chunk is {pattern 2k I, Q, pattern 2k + 1 I, Q}. Quads 0
+  // and 1 carry references whose plus pattern is even, quads 2 and 3 odd ones,
+  // so one lane order serves both passes.
+  function automatic logic signed [18:0] combine(input logic [33:0] left, input logic [33:0] right, input bit minus);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [34:0] sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+    sum = minus ? 35'($signed(left)) - 35'($signed(right)) : 35'($signed(left)) + 35'($signed(right));
+    return sum[34:16];
+  endfunction
+
+  logic signed [18:0] lane_sum [16];
+
+  // plus I = ic + qs, plus Q = qc - is, minus I = ic - qs, minus Q = qc + is
+  always_comb begin
+    for (int pair = 0; pair < 2; pair++) begin
+      lane_sum[8 * pair + 0] = combine(product[pair][0][33:0], product[pair][1][33:0], 1'b0);
+      lane_sum[8 * pair + 1] = combine(product[pair][2][33:0], product[pair][3][33:0], 1'b1);
+      lane_sum[8 * pair + 2] = combine(product[pair + 2][0][33:0], product[pair + 2][1][33:0], 1'b0);
+      lane_sum[8 * pair + 3] = combine(product[pair + 2][2][33:0], product[pair + 2][3][33:0], 1'b1);
+      lane_sum[8 * pair + 4] = combine(product[pair + 2][0][33:0], product[pair + 2][1][33:0], 1'b1);
+      lane_sum[8 * pair + 5] = combine(product[pair + 2][2][33:0], product[pair + 2][3][33:0], 1'b0);
+      lane_sum[8 * pair + 6] = combine(product[pair][0][33:0], product[pair][1][33:0], 1'b1);
+      lane_sum[8 * pair + 7] = combine(product[pair][2][33:0], product[pair][3][33:0], 1'b0);
+    end
+  end
+
+  logic               sums_valid;
+  logic signed [18:0] sums [16];
+
+  assign sums_valid = odd ? stage[2].valid : stage[3].valid;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 16; lane++) sums[lane] <= sums_valid ? lane_sum[lane] : '0;
+  end
+
+  // Accumulators, clocks 6 and 7: one pass a clock, and a copy into the
+  // store in the sample before a close
+  logic [2:0]  accumulator_address;
+  logic        accumulator_write;
+  logic        accumulator_clear;
+  logic [23:0] accumulator_new [16];
+  logic [3:0]  store_address;
+  logic        store_write;
+
+  assign accumulator_address = {slot_at[3], odd};
+  assign accumulator_write   = stage[3].valid || stage[3].restart;
+  assign accumulator_clear   = stage[3].close || stage[3].restart;
+  assign store_address       = {slot_at[3], !stage[3].half, odd};
+  assign store_write         = stage[3].valid && stage[3].close_next;
+
+  logic [3:0]  read_address;
+  logic [23:0] store_q [16];
+
+  for (genvar lane = 0; lane < 16; lane++) begin : g_lane
+    logic [23:0] accumulator [8];
+    logic [23:0] store [16];
+
+    assign accumulator_new[lane] = (accumulator_clear ? 24'd0 : accumulator[accumulator_address]) + 24'(sums[lane]);
+
+    always_ff @(posedge clk) begin
+      if (accumulator_write) accumulator[accumulator_address] <= accumulator_new[lane];
+      if (store_write) store[store_address] <= accumulator_new[lane];
+    end
+
+    assign store_q[lane] = store[read_address];
+  end
+
+  // Store reads: chunk k sits at pass and position below
+  localparam logic [2:0] CHUNK_PLACE [8] = '{3'b1_11, 3'b0_00, 3'b1_01, 3'b0_10, 3'b0_11, 3'b1_00, 3'b0_01, 3'b1_10};
+
+  logic [2:0] place;
+  assign place        = CHUNK_PLACE[chunk_index];
+  assign read_address = {chunk_slot, chunk_half, place[2]};
+
+  always_ff @(posedge clk) begin
+    if (chunk_read) begin
+      for (int v = 0; v < 4; v++) chunk_data[24 * v +: 24] <= store_q[4 * place[1:0] + v];
+    end
+  end
+
+  // Clock 4: magnitude, discriminator error, timing NCO step
+  logic [17:0]        magnitude;
+  logic signed [11:0] frequency_error /* verilator public_flat_rd */;
+  logic [31:0]        timing_increment;
+  logic signed [31:0] integral_step;
+  logic               close_p3;
+
+  assign close_p3 = stage[2].valid && stage[2].close;
+
+  always_ff @(posedge clk) begin
+    if (!odd) begin
+      logic [4:0]         power_shift;
+      logic signed [34:0] shifted;
+      logic signed [34:0] step;
+
+      magnitude <= 18'(stage[2].u_i < 0 ? -stage[2].u_i : stage[2].u_i)
+                 + 18'(stage[2].u_q < 0 ? -stage[2].u_q : stage[2].u_q);
+
+      power_shift     = msb20(stage[2].power) > 5'd6 ? msb20(stage[2].power) - 5'd6 : 5'd0;
+      shifted         = stage[2].cross_difference >>> (2 * power_shift + 2);
+      frequency_error <= saturate12(53'(shifted));
+
+      step = 35'(stage[2].rate_integral) + (close_p3 ? 35'($signed(close_timing_step)) : 35'sd0);
+      if (step < 0)                      timing_increment <= '0;
+      else if (step > 35'sd4294967295)   timing_increment <= '1;
+      else                               timing_increment <= step[31:0];
+
+      integral_step <= close_p3 ? $signed(close_integral_step) : 32'sd0;
+    end
+  end
+
+  // Clock 5 answers of the close logic, and the drift test on the old lock level
+  logic [31:0] phase_step, frequency_step;
+  logic        locked_after_close;
+  logic [13:0] lock_count_after_close;
+  logic        drift;
+
+  always_ff @(posedge clk) begin
+    if (odd) begin
+      phase_step             <= close_p3 ? close_phase_step : '0;
+      frequency_step         <= close_p3 ? close_frequency_step : '0;
+      locked_after_close     <= close_p3 ? close_locked_next : stage[2].locked;
+      lock_count_after_close <= close_p3 ? close_lock_count_next : stage[2].lock_count;
+      drift                  <= stage[2].lock_level >= 24'sd61440 || stage[2].lock_level <= -24'sd61440;
+    end
+  end
+
+  // Clock 6: loss of lock, frequency loop gear, carrier NCO, reciprocal
+  logic               locked_final;
+  logic [13:0]        lock_count_final;
+  logic               loop_active;
+  logic [5:0]         loop_code;
+  logic [31:0]        phase_next;
+  logic [17:0]        reciprocal;
+  logic [5:0]         reciprocal_shift;
+  logic               loss_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      loss_held <= 1'b0;
+    end else if (!odd) begin
+      logic        lost;
+      logic [13:0] count;
+      logic [4:0]  top;
+      logic [4:0]  leading;
+      logic [13:0] fast_end, search_end;
+
+      lost  = stage[3].valid && locked_after_close && drift;
+      count = lost ? 14'd0 : lock_count_after_close;
+      loss_held        <= lost;
+      locked_final     <= locked_after_close && !lost;
+      lock_count_final <= count;
+
+      fast_end    = 14'(256 * (int'(stage[3].scale) + 1));
+      search_end  = 14'(1280 * (int'(stage[3].scale) + 1));
+      loop_active <= !(locked_after_close && !lost) && count < search_end;
+      loop_code   <= stage[3].gain == 5'd0 ? 6'd0 : count < fast_end ? 6'(stage[3].gain) + 6'd2 : 6'(stage[3].gain);
+
+      phase_next <= stage[3].valid ? stage[3].phase_plus + (stage[3].close ? phase_step : 32'd0) : stage[3].phase;
+
+      top              = msb20(stage[3].power) > 5'd4 ? msb20(stage[3].power) : 5'd4;
+      leading          = 5'(stage[3].power >> (top - 5'd4));
+      reciprocal       <= reciprocal_table[leading];
+      reciprocal_shift <= 6'(2 * top - 1);
+    end
+  end
+
+  assign loss      = odd && loss_held;
+  assign loss_slot = slot_at[3];
+
+  // Clock 7: carrier table for the slot's next sample
+  assign carrier_index = phase_next[31:22];
+
+  // Power-scaled discriminator: cross x r^2 in two halves on one multiplier
+  // (high half in clock 7, low half in clock 0 of the next turn), the sum and
+  // shift in clocks 1 and 2, and the frequency word in clock 3
+  logic [35:0]        scaled_product;
+  logic signed [35:0] scaled_high;
+  logic signed [52:0] scaled_total;
+  logic signed [11:0] scaled_error /* verilator public_flat_rd */;
+
+  multih_correlative_ring_mult u_scaled (
+    .clk(clk), .b_signed(1'b0), .b(reciprocal),
+    .a_signed(odd), .a(odd ? stage[3].cross_difference[34:17] : {1'b0, stage[0].cross_difference[16:0]}),
+    .product(scaled_product)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!odd) scaled_high <= $signed(scaled_product);
+    if (odd)  scaled_total <= (53'(scaled_high) <<< 17) + 53'(scaled_product[34:0]);
+    if (!odd) scaled_error <= saturate12(scaled_total >>> stage[1].scaled_shift);
+  end
+
+  function automatic logic [31:0] gain_term(input logic signed [11:0] error, input logic [5:0] code);
+    logic [31:0] wide;
+    wide = 32'(error);
+    return code == 6'd0 ? 32'd0 : wide << (code - 6'd1);
+  endfunction
+
+  // Stage moves, every odd clock
+  slot_t loaded;
+
+  always_comb begin
+    loaded               = '0;
+    loaded.phase         = load_phase;
+    loaded.frequency     = load_frequency;
+    loaded.timing        = load_timing;
+    loaded.integral      = $signed(load_integral);
+    loaded.previous_i    = $signed(load_previous[67:51]);
+    loaded.previous_q    = $signed(load_previous[50:34]);
+    loaded.previous2_i   = $signed(load_previous[33:17]);
+    loaded.previous2_q   = $signed(load_previous[16:0]);
+    loaded.power         = load_power;
+    loaded.lock_level    = $signed(load_lock_level);
+    loaded.lock_count    = load_lock_count;
+    loaded.locked        = load_locked;
+    loaded.parity        = load_parity;
+    loaded.phase_class   = load_class;
+    loaded.close         = load_close;
+    loaded.rate          = load_rate;
+    loaded.gain          = load_loop[24:20];
+    loaded.scale         = load_loop[31:30];
+    loaded.restart       = 1'b1;
+  end
+
+  assign load_done = odd && load && load_slot == slot_at[3] && !rst;
+
+  slot_t acquisition;
+
+  always_comb begin
+    acquisition            = '0;
+    acquisition.power      = 20'd1024;
+    acquisition.lock_level = 24'sd65536;
+    acquisition.restart    = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int k = 0; k < 4; k++) stage[k] <= acquisition;
+    end else if (odd) begin
+      slot_t moved;
+
+      // Stage 1 to 2: sample flag, NCO sum
+      moved               = stage[0];
+      moved.valid         = valid_held;
+      moved.rate_integral = $signed({2'b00, moved.rate}) + 34'(moved.integral);
+      stage[1] <= moved;
+
+      // Stage 2 to 3: derotated sample, cross product, previous samples,
+      // frequency term of the slot's last sample
+      moved       = stage[1];
+      moved.u_i   = u_i_held;
+      moved.u_q   = 17'(derotate_sum >>> 16);
+      moved.cross_difference = 35'(cross_held) - 35'($signed(cross_product[33:0]));
+      if (moved.valid) begin
+        moved.previous2_i = moved.previous_i;
+        moved.previous2_q = moved.previous_q;
+        moved.previous_i  = moved.u_i;
+        moved.previous_q  = moved.u_q;
+      end
+      if (moved.spill) moved.frequency = moved.frequency + gain_term(scaled_error, moved.code);
+      moved.spill = 1'b0;
+      stage[2] <= moved;
+
+      // Stage 3 to 4: timing NCO, power, lock level, timing integrator, index
+      moved            = stage[2];
+      moved.phase_plus = moved.phase + moved.frequency;
+      moved.close_next = 1'b0;
+      if (moved.valid) begin
+        logic [32:0]        timing_sum;
+        logic signed [21:0] power_difference;
+        logic signed [24:0] level_difference;
+
+        timing_sum       = 33'(moved.timing) + 33'(timing_increment);
+        moved.timing     = timing_sum[31:0];
+        moved.close_next = timing_sum[32];
+
+        power_difference = 22'(magnitude) - 22'(moved.power);
+        moved.power      = moved.power + 20'(power_difference >>> 5);
+
+        level_difference = 25'($signed({frequency_error, 8'd0})) - 25'(moved.lock_level);
+        moved.lock_level = moved.lock_level + 24'(level_difference >>> 10);
+
+        if (moved.close) begin
+          logic signed [32:0] integral, limit;
+          integral = 33'(moved.integral) + 33'(integral_step);
+          limit    = 33'(moved.rate >> 12);
+          if (integral > limit)       integral = limit;
+          else if (integral < -limit) integral = -limit;
+          moved.integral    = integral[31:0];
+          moved.phase_class = moved.phase_class ^ !moved.parity;
+          moved.parity      = !moved.parity;
+        end
+      end
+      stage[3] <= moved;
+
+      // Stage 4 to 1: carrier phase, frequency word, lock, store half,
+      // scaled-error settings for the next turn
+      moved              = stage[3];
+      moved.phase        = phase_next;
+      moved.locked       = locked_final;
+      moved.lock_count   = lock_count_final;
+      moved.spill        = moved.valid && loop_active;
+      moved.code         = loop_code;
+      moved.scaled_shift = reciprocal_shift;
+      moved.restart      = 1'b0;
+      if (moved.valid) begin
+        if (moved.close) moved.frequency = moved.frequency + frequency_step;
+        moved.close = moved.close_next;
+        if (moved.close_next) moved.half = !moved.half;
+      end
+      stage[0] <= load && load_slot == slot_at[3] ? loaded : moved;
+    end
+  end
+
+  // Ring words
+  assign state_phase       = stage[0].phase;
+  assign state_timing      = stage[0].timing;
+  assign state_integral    = stage[0].integral;
+  assign state_previous    = {stage[0].previous_i, stage[0].previous_q, stage[0].previous2_i, stage[0].previous2_q};
+  assign state_power       = stage[0].power;
+  assign state_lock_level  = stage[0].lock_level;
+  assign state_lock_count  = stage[0].lock_count;
+  assign state_locked      = stage[0].locked;
+  assign state_parity      = stage[0].parity;
+  assign state_class       = stage[0].phase_class;
+  assign state_close       = stage[0].close;
+  assign settled_frequency = stage[2].frequency;
+
+endmodule
