@@ -40,6 +40,7 @@ include tb/unit/net/net.mk
 include tb/unit/soqpsk/soqpsk.mk
 include tb/unit/multih/multih.mk
 include tb/unit/multih_correlative/multih_correlative.mk
+include tb/unit/multih_correlative/ring.mk
 include tb/top/tb.mk
 include tb/netlist/netlist.mk
 
