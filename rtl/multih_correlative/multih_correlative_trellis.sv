@@ -8,8 +8,8 @@
 // step turns the last close's correlations and runs the 16-state trellis, two
 // next states a clock. Both write the slot's other region and end in a
 // best-state tree with the model's tie rule. One step is granted every eight
-// clocks, and a main step ten clocks after a differential one, because the
-// two kinds use the shared multipliers two clocks apart.
+// clocks, and a main step eleven clocks after a differential one, because the
+// two kinds use the shared multipliers three clocks apart.
 module multih_correlative_trellis (
   input  logic        clk,
   input  logic        rst,
@@ -125,7 +125,7 @@ module multih_correlative_trellis (
 
   // increment(parity, c) = (parity ? 5 : 4) (2 c - 3) in pi / 16
   function automatic logic [4:0] increment(input logic parity, input int c);
-    return 5'((parity ? 5 : 4) * (2 * c - 3));
+    return parity ? 5'(5 * (2 * c - 3)) : 5'(4 * (2 * c - 3));
   endfunction
 
   // (1024 / n + 1) / 2 as a table, so no divider is built
@@ -199,7 +199,7 @@ module multih_correlative_trellis (
     next       = last_granted;
     for (int k = 4; k >= 1; k--) if (pending[last_granted + 2'(k)]) next = last_granted + 2'(k);
     if ((!reading || read_count == 3'd7) && pending[next] &&
-        (waiting[next].differential || differential_age >= 4'd10)) begin
+        (waiting[next].differential || differential_age >= 4'd11)) begin
       grant      = 1'b1;
       grant_slot = next;
     end
@@ -331,30 +331,40 @@ module multih_correlative_trellis (
   always_ff @(posedge clk) size_half <= size_read_address[0];
   assign size_q = size_half ? g_size[1].read_q : g_size[0].read_q;
 
+  // The first largest is taken a clock after the sizes, one pair a clock
+  logic        sized_valid;
+  logic [2:0]  sized_index;
+  logic [1:0]  sized_tag;
+  logic [24:0] sized [2];
+
   always_ff @(posedge clk) begin
-    if (normal_valid) begin
-      logic [24:0] first, second, pair_value;
-      first  = size(raw[0], raw[1]);
-      second = size(raw[2], raw[3]);
-      pair_value   = second > first ? second : first;
-      if (normal_index == 3'd0 || pair_value > running_value) begin
-        running_value <= pair_value;
-      end
-      if (normal_index == 3'd7) begin
-        largest_value[normal_step.tag] <= pair_value > running_value ? pair_value : running_value;
-      end
+    sized_valid <= normal_valid && !rst;
+    sized_index <= normal_index;
+    sized_tag   <= normal_step.tag;
+    sized[0]    <= size(raw[0], raw[1]);
+    sized[1]    <= size(raw[2], raw[3]);
+    if (sized_valid) begin
+      logic [24:0] pair_value;
+      pair_value = sized[1] > sized[0] ? sized[1] : sized[0];
+      if (sized_index == 3'd0 || pair_value > running_value) running_value <= pair_value;
+      if (sized_index == 3'd7) largest_value[sized_tag] <= pair_value > running_value ? pair_value : running_value;
     end
   end
 
-  // Scaling: saturate(z x reciprocal >> (top - 3), 10), z split at bit 6 so
-  // the high part fits a multiplier
+  // Scaling: saturate(z x reciprocal >> (top - 3), 10) in three stages. z is
+  // split at bit 6, so the high part fits a multiplier and the low part takes
+  // two three-term sums in LUTs.
   logic        scale_valid;
   logic [2:0]  scale_index;
   /* verilator lint_off UNUSEDSIGNAL */
   step_t       scale_step;
+  step_t       sum_scale_step;
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [27:0] scale_high [4];
-  logic [15:0] scale_low [4];
+  logic [15:0] scale_low [4][2];
+  logic        sum_scale_valid;
+  logic [2:0]  sum_scale_index;
+  logic signed [34:0] scale_sum [4];
   logic        scaled_valid;
   logic [2:0]  scaled_index;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -368,11 +378,10 @@ module multih_correlative_trellis (
     else                        return value[9:0];
   endfunction
 
-  // Six gated adds in LUTs, to keep the multipliers for the branches
-  function automatic logic [15:0] low_product(input logic [5:0] low, input logic [9:0] reciprocal);
+  function automatic logic [15:0] low_product(input logic [2:0] low, input int first, input logic [9:0] reciprocal);
     logic [15:0] sum;
     sum = '0;
-    for (int b = 0; b < 6; b++) if (low[b]) sum = sum + (16'(reciprocal) << b);
+    for (int b = 0; b < 3; b++) if (low[b]) sum = sum + (16'(reciprocal) << (first + b));
     return sum;
   endfunction
 
@@ -381,15 +390,20 @@ module multih_correlative_trellis (
     scale_index <= normal_index;
     scale_step  <= normal_step;
     for (int v = 0; v < 4; v++) begin
-      scale_high[v] <= 28'($signed(raw[v][23:6]) * $signed({1'b0, normal_step.reciprocal}));
-      scale_low[v]  <= low_product(raw[v][5:0], normal_step.reciprocal);
+      scale_high[v]   <= 28'($signed(raw[v][23:6]) * $signed({1'b0, normal_step.reciprocal}));
+      scale_low[v][0] <= low_product(raw[v][2:0], 0, normal_step.reciprocal);
+      scale_low[v][1] <= low_product(raw[v][5:3], 3, normal_step.reciprocal);
     end
-    scaled_valid <= scale_valid && !rst;
-    scaled_index <= scale_index;
-    scaled_step  <= scale_step;
+    sum_scale_valid <= scale_valid && !rst;
+    sum_scale_index <= scale_index;
+    sum_scale_step  <= scale_step;
     for (int v = 0; v < 4; v++) begin
-      scaled[v] <= saturate10(35'(((35'(scale_high[v]) <<< 6) + 35'($signed({1'b0, scale_low[v]}))) >>> scale_step.scale_shift));
+      scale_sum[v] <= (35'(scale_high[v]) <<< 6) + 35'($signed({1'b0, scale_low[v][0] + scale_low[v][1]}));
     end
+    scaled_valid <= sum_scale_valid && !rst;
+    scaled_index <= sum_scale_index;
+    scaled_step  <= sum_scale_step;
+    for (int v = 0; v < 4; v++) scaled[v] <= saturate10(scale_sum[v] >>> sum_scale_step.scale_shift);
   end
 
   // Last-close correlations saturate(scaled >> 1, 9), by pattern parity, two
@@ -426,25 +440,37 @@ module multih_correlative_trellis (
 
   // Turned correlations of the last close: lane 0 takes from-state symbols 0
   // and 3, lane 1 symbols 1 and 2, so each lane's constants differ only in sign.
-  // Group g is read in clocks 2 g (symbols 0 and 1) and 2 g + 1 (3 and 2).
-  logic        turn_valid;
-  logic [2:0]  turn_count;
-  /* verilator lint_off UNUSEDSIGNAL */
-  step_t       turn_step;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [9:0] turned [4][4][2];    // [group][from-state symbol][in phase, quadrature]
+  // Read r (0 to 7) of a step goes in its grant clock plus r and reads group
+  // r / 2, symbols 0 and 1 first; the turning then takes two clocks behind a
+  // register, so group g is ready a clock before its first branch products.
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] read;
+    logic       parity;
+  } turn_tag_t;
+
+  turn_tag_t   turn_tag [4];
+  logic [17:0] turn_input [2];
+  logic signed [15:0] turn_product [2][4];    // [lane][y_i a, y_q a, y_i b, y_q b]
+  logic signed [9:0] turned [4][4][2];        // [group][from-state symbol][in phase, quadrature]
 
   always_comb begin
+    logic [2:0] read;
+    read = read_count + 3'd1;
     for (int parity = 0; parity < 2; parity++) begin
       for (int copy = 0; copy < 2; copy++) begin
         previous_read_address[parity][copy] = {previous_slot, region[previous_slot], previous_pattern[3:1]};
       end
     end
-    if (reading) begin
-      previous_read_address[read_count[1]][0] = {read_step.slot, read_step.region, read_count[0] ? 2'd3 : 2'd0,
-                                                  read_count[2]};
-      previous_read_address[read_count[1]][1] = {read_step.slot, read_step.region, read_count[0] ? 2'd2 : 2'd1,
-                                                  read_count[2]};
+    turn_tag[0] = '0;
+    if (grant && waiting[grant_slot].differential) begin
+      turn_tag[0] = '{valid: 1'b1, read: 3'd0, parity: waiting[grant_slot].parity};
+      previous_read_address[0][0] = {grant_slot, region[grant_slot], 2'd0, 1'b0};
+      previous_read_address[0][1] = {grant_slot, region[grant_slot], 2'd1, 1'b0};
+    end else if (reading && read_count != 3'd7 && read_step.differential) begin
+      turn_tag[0] = '{valid: 1'b1, read: read, parity: read_step.parity};
+      previous_read_address[read[1]][0] = {read_step.slot, read_step.region, read[0] ? 2'd3 : 2'd0, read[2]};
+      previous_read_address[read[1]][1] = {read_step.slot, read_step.region, read[0] ? 2'd2 : 2'd1, read[2]};
     end
   end
   assign previous_q = previous_data_q[previous_pattern[0]][0];
@@ -463,52 +489,45 @@ module multih_correlative_trellis (
   endfunction
 
   // (y_i D(m) - y_q D(m - 8), y_i D(m - 8) + y_q D(m)) >> 6, m = increment(parity, symbol).
-  // Lane 0 (symbols 0 and 3) has D(m) = -45 or -63 and D(m - 8) = -+45 or -+12;
-  // lane 1 (symbols 1 and 2) has D(m) = 45 or 36 and D(m - 8) = -+45 or -+53,
-  // the sign of D(m - 8) set by the symbol and the sizes by the parity.
-  function automatic logic [19:0] turn(input logic [17:0] previous, input bit lane, input logic parity,
-                                       input logic second);
-    logic signed [8:0]  yi, yq;
-    logic signed [15:0] yi_a, yq_a, yi_b, yq_b;
-    logic signed [15:0] real_part, imaginary_part;
-    yi = previous[17:9];
-    yq = previous[8:0];
-    if (lane == 0) begin
-      yi_a = parity ? -times(yi, 63) : -times(yi, 45);
-      yq_a = parity ? -times(yq, 63) : -times(yq, 45);
-      yi_b = parity ? times(yi, 12) : times(yi, 45);
-      yq_b = parity ? times(yq, 12) : times(yq, 45);
-    end else begin
-      yi_a = parity ? times(yi, 36) : times(yi, 45);
-      yq_a = parity ? times(yq, 36) : times(yq, 45);
-      yi_b = parity ? times(yi, 53) : times(yi, 45);
-      yq_b = parity ? times(yq, 53) : times(yq, 45);
-    end
-    // symbols 0 and 1 (first clock of a group) have the negative D(m - 8)
-    if (!second) begin
-      yi_b = -yi_b;
-      yq_b = -yq_b;
-    end
-    real_part      = yi_a - yq_b;
-    imaginary_part = yi_b + yq_a;
-    return {10'(real_part >>> 6), 10'(imaginary_part >>> 6)};
-  endfunction
-
+  // Lane 0 has |D(m)| = 45 or 63 with D(m) negative and |D(m - 8)| = 45 or 12;
+  // lane 1 has D(m) = 45 or 36 and |D(m - 8)| = 45 or 53. The parity sets the
+  // sizes, and D(m - 8) is negative for symbols 0 and 1 (the first read of a group).
   always_ff @(posedge clk) begin
-    turn_valid <= reading && !rst;
-    turn_count <= read_count;
-    turn_step  <= read_step;
-    if (turn_valid && turn_step.differential) begin
+    turn_tag[1] <= rst ? '0 : turn_tag[0];
+    turn_tag[2] <= rst ? '0 : turn_tag[1];
+    turn_tag[3] <= rst ? '0 : turn_tag[2];
+    for (int lane = 0; lane < 2; lane++) turn_input[lane] <= previous_data_q[turn_tag[1].read[1]][lane];
+
+    for (int lane = 0; lane < 2; lane++) begin
+      logic signed [8:0] yi, yq;
+      yi = turn_input[lane][17:9];
+      yq = turn_input[lane][8:0];
+      if (lane == 0) begin
+        turn_product[lane][0] <= turn_tag[2].parity ? times(yi, 63) : times(yi, 45);
+        turn_product[lane][1] <= turn_tag[2].parity ? times(yq, 63) : times(yq, 45);
+        turn_product[lane][2] <= turn_tag[2].parity ? times(yi, 12) : times(yi, 45);
+        turn_product[lane][3] <= turn_tag[2].parity ? times(yq, 12) : times(yq, 45);
+      end else begin
+        turn_product[lane][0] <= turn_tag[2].parity ? times(yi, 36) : times(yi, 45);
+        turn_product[lane][1] <= turn_tag[2].parity ? times(yq, 36) : times(yq, 45);
+        turn_product[lane][2] <= turn_tag[2].parity ? times(yi, 53) : times(yi, 45);
+        turn_product[lane][3] <= turn_tag[2].parity ? times(yq, 53) : times(yq, 45);
+      end
+    end
+
+    if (turn_tag[3].valid) begin
       for (int lane = 0; lane < 2; lane++) begin
-        logic [1:0]  symbol;
-        logic [19:0] value;
-        logic [17:0] previous;
-        symbol   = lane == 0 ? (turn_count[0] ? 2'd3 : 2'd0) : (turn_count[0] ? 2'd2 : 2'd1);
-        previous = previous_data_q[turn_count[1]][lane];
-        value    = lane == 0 ? turn(previous, 1'b0, turn_step.parity, turn_count[0])
-                             : turn(previous, 1'b1, turn_step.parity, turn_count[0]);
-        turned[turn_count[2:1]][symbol][0] <= value[19:10];
-        turned[turn_count[2:1]][symbol][1] <= value[9:0];
+        logic [1:0] symbol;
+        logic signed [15:0] yi_a, yq_a, yi_b, yq_b, real_part, imaginary_part;
+        symbol = lane == 0 ? (turn_tag[3].read[0] ? 2'd3 : 2'd0) : (turn_tag[3].read[0] ? 2'd2 : 2'd1);
+        yi_a = lane == 0 ? -turn_product[lane][0] : turn_product[lane][0];
+        yq_a = lane == 0 ? -turn_product[lane][1] : turn_product[lane][1];
+        yi_b = turn_tag[3].read[0] ? turn_product[lane][2] : -turn_product[lane][2];
+        yq_b = turn_tag[3].read[0] ? turn_product[lane][3] : -turn_product[lane][3];
+        real_part      = yi_a - yq_b;
+        imaginary_part = yi_b + yq_a;
+        turned[turn_tag[3].read[2:1]][symbol][0] <= 10'(real_part >>> 6);
+        turned[turn_tag[3].read[2:1]][symbol][1] <= 10'(imaginary_part >>> 6);
       end
     end
   end
@@ -598,7 +617,7 @@ module multih_correlative_trellis (
   // Differential branch values Re(scaled p x conj turned q) >> 6, delayed to
   // meet their from-state reads in the select sequence
   logic signed [14:0] branch_real [2][4];
-  logic signed [14:0] real_delay [6][2][4];
+  logic signed [14:0] real_delay [5][2][4];
 
   always_ff @(posedge clk) begin
     for (int u = 0; u < 2; u++) begin
@@ -607,7 +626,7 @@ module multih_correlative_trellis (
       end
     end
     real_delay[0] <= branch_real;
-    for (int d = 1; d < 6; d++) real_delay[d] <= real_delay[d - 1];
+    for (int d = 1; d < 5; d++) real_delay[d] <= real_delay[d - 1];
   end
 
   // Select sequence: clock t takes main next phases t and t + 8, or
@@ -767,7 +786,7 @@ module multih_correlative_trellis (
         // a differential next state 2 t + h uses code 0's adders only
         for (int code = 0; code < 4; code++) begin
           if (code == 0 && branch_differential)
-            candidate[h][code][c] <= word[35:20] + 16'(real_delay[5][h][c]);
+            candidate[h][code][c] <= word[35:20] + 16'(real_delay[4][h][c]);
           else
             candidate[h][code][c] <= h == 0 ? word[35:20] + 16'(branch[c][code]) : word[35:20] - 16'(branch[c][code]);
         end
@@ -985,15 +1004,22 @@ module multih_correlative_trellis (
   endfunction
 
   logic [3:0] close_pattern;
-  logic [1:0] main_decided;
+  logic [1:0] main_decided [4];    // by step tag
+  logic       decide_valid;
+  logic [1:0] decide_tag;
+
+  always_ff @(posedge clk) begin
+    decide_valid <= branch_valid && !branch_differential && branch_count == 3'd7 && !rst;
+    decide_tag   <= branch_tag;
+    if (decide_valid) main_decided[decide_tag] <= four_way(decision[decide_tag]);
+  end
 
   always_comb begin
     /* verilator lint_off UNUSEDSIGNAL */
     step_t step;
     /* verilator lint_on UNUSEDSIGNAL */
     step          = step_of_tag[tree_tag[4]];
-    main_decided  = four_way(decision[tree_tag[4]]);
-    close_pattern = tree_differential[4] ? small_best[3].state[3:0] : {step.best_from[5:4], main_decided};
+    close_pattern = tree_differential[4] ? small_best[3].state[3:0] : {step.best_from[5:4], main_decided[tree_tag[4]]};
     size_read_address = {tree_tag[4], close_pattern};
   end
 
