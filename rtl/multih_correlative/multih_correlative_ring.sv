@@ -67,7 +67,7 @@ module multih_correlative_ring (
 
   // Ring words of the slot whose turn starts; the frequency word of a slot
   // settles one turn after its sample, and settled_frequency is that of the
-  // slot in stage 3
+  // slot in stage 4
   output logic [31:0] state_phase,
   output logic [31:0] state_timing,
   output logic [31:0] state_integral,
@@ -110,9 +110,10 @@ module multih_correlative_ring (
     logic signed [16:0] u_q;
     logic signed [34:0] cross_difference;
     logic               close_next;
+    logic [3:0]         error_steps;     // discriminator shift from the power
+    logic [3:0]         scaled_steps;
     logic [31:0]        phase_plus;      // phase + frequency
     logic               spill;           // scaled frequency term due next turn
-    logic [5:0]         scaled_shift;
     logic [5:0]         code;
   } slot_t;
 
@@ -142,10 +143,16 @@ module multih_correlative_ring (
     return position;
   endfunction
 
+  // Both shifts below take every second amount only, so we keep half the
+  // amount and shift in steps of two: the discriminator by 2 + 2 n
+  // (n = max(0, msb - 6)) and the scaled error by 7 + 2 n (n = top - 4)
+  function automatic logic [3:0] discriminator_steps(input logic [4:0] msb);
+    return msb > 5'd6 ? 4'(msb - 5'd6) : 4'd0;
+  endfunction
+
   function automatic logic signed [11:0] saturate12(input logic signed [52:0] value);
-    if (value > 53'sd2047)       return 12'sd2047;
-    else if (value < -53'sd2048) return -12'sd2048;
-    else                         return value[11:0];
+    if (&value[52:11] || ~|value[52:11]) return value[11:0];
+    else                                 return value[52] ? -12'sd2048 : 12'sd2047;
   endfunction
 
   // ((1024 / v + 1) >> 1)^2 for the five leading bits v of the power. The
@@ -164,19 +171,19 @@ module multih_correlative_ring (
 
   // Tables
   logic [9:0]         carrier_index;
-  logic signed [17:0] carrier_cos, carrier_sin;
+  logic signed [17:0] carrier_value;
   logic [7:0]         reference_address;
   logic [35:0]        reference_data [4];
 
   multih_correlative_ring_carrier u_carrier (
-    .clk(clk), .index(carrier_index), .cosine(carrier_cos), .sine(carrier_sin)
+    .clk(clk), .index(carrier_index), .value(carrier_value)
   );
 
   multih_correlative_ring_reference u_reference (
     .clk(clk), .address(reference_address), .data(reference_data)
   );
 
-  // Clock 0: sample in, carrier table out
+  // Clocks 0 and 1: sample in, cosine and then sine out of the carrier table
   logic signed [15:0] in_i, in_q;
   logic signed [17:0] cos_held, sin_held;
   logic               valid_held;
@@ -186,8 +193,9 @@ module multih_correlative_ring (
       in_i       <= sample_word[35:20];
       in_q       <= sample_word[19:4];
       valid_held <= sample_valid && !rst;
-      cos_held   <= carrier_cos;
-      sin_held   <= carrier_sin;
+      cos_held   <= carrier_value;
+    end else begin
+      sin_held   <= carrier_value;
     end
   end
 
@@ -200,7 +208,8 @@ module multih_correlative_ring (
   assign close_locked     = stage[0].locked;
   assign close_lock_count = stage[0].lock_count;
 
-  // Derotation and discriminator products, clocks 1 and 2
+  // Derotation and discriminator products, clocks 1 and 2: in_i cos and
+  // in_q cos, then in_q sin and in_i sin
   /* verilator lint_off UNUSEDSIGNAL */
   logic [35:0] derotate_product [2];
   logic [35:0] cross_product;
@@ -208,12 +217,12 @@ module multih_correlative_ring (
 
   multih_correlative_ring_mult u_derotate0 (
     .clk(clk), .a_signed(1'b1), .b_signed(1'b1),
-    .a(odd ? 18'(in_i) : 18'(in_q)), .b(cos_held), .product(derotate_product[0])
+    .a(odd ? 18'(in_i) : 18'(in_q)), .b(odd ? cos_held : sin_held), .product(derotate_product[0])
   );
 
   multih_correlative_ring_mult u_derotate1 (
     .clk(clk), .a_signed(1'b1), .b_signed(1'b1),
-    .a(odd ? 18'(in_q) : 18'(in_i)), .b(sin_held), .product(derotate_product[1])
+    .a(odd ? 18'(in_q) : 18'(in_i)), .b(odd ? cos_held : sin_held), .product(derotate_product[1])
   );
 
   multih_correlative_ring_mult u_cross (
@@ -223,21 +232,24 @@ module multih_correlative_ring (
     .product(cross_product)
   );
 
-  // Clock 2: u_i and the first cross product held; reference reads in clocks 2 and 3
-  logic signed [34:0] derotate_sum;
-  logic signed [16:0] u_i_held;
+  // Clock 2: first products held; clock 3: u_i = (in_i cos + in_q sin) >> 16,
+  // u_q = (in_q cos - in_i sin) >> 16 and the cross difference
+  logic signed [33:0] cosine_held [2];
   logic signed [33:0] cross_held;
-
-  assign derotate_sum = odd ? 35'($signed(derotate_product[0][33:0])) - 35'($signed(derotate_product[1][33:0]))
-                            : 35'($signed(derotate_product[0][33:0])) + 35'($signed(derotate_product[1][33:0]));
+  logic signed [34:0] derotate_i, derotate_q;
 
   always_ff @(posedge clk) begin
     if (!odd) begin
-      u_i_held   <= 17'(derotate_sum >>> 16);
-      cross_held <= $signed(cross_product[33:0]);
+      cosine_held[0] <= $signed(derotate_product[0][33:0]);
+      cosine_held[1] <= $signed(derotate_product[1][33:0]);
+      cross_held     <= $signed(cross_product[33:0]);
     end
   end
 
+  assign derotate_i = 35'(cosine_held[0]) + 35'($signed(derotate_product[0][33:0]));
+  assign derotate_q = 35'(cosine_held[1]) - 35'($signed(derotate_product[1][33:0]));
+
+  // Reference reads in clocks 2 and 3
   assign reference_address = {stage[1].close ? !stage[1].parity : stage[1].parity, stage[1].timing[31:26], odd};
 
   // Correlator products, clocks 4 and 5: four per reference
@@ -305,16 +317,18 @@ module multih_correlative_ring (
 
   // Accumulators, clocks 6 and 7: one pass a clock, and a copy into the
   // store in the sample before a close
-  logic [2:0]  accumulator_address;
+  logic [3:0]  accumulator_address;
+  logic [3:0]  accumulator_read;
   logic        accumulator_write;
-  logic        accumulator_clear;
   logic [23:0] accumulator_new [16];
   logic [3:0]  store_address;
   logic        store_write;
 
-  assign accumulator_address = {slot_at[3], odd};
+  // A cleared pass reads entry 8, which is never written and holds zero, so
+  // no gate sits between the RAM and the adders
+  assign accumulator_address = {1'b0, slot_at[3], odd};
+  assign accumulator_read    = stage[3].close || stage[3].restart ? 4'd8 : accumulator_address;
   assign accumulator_write   = stage[3].valid || stage[3].restart;
-  assign accumulator_clear   = stage[3].close || stage[3].restart;
   assign store_address       = {slot_at[3], !stage[3].half, odd};
   assign store_write         = stage[3].valid && stage[3].close_next;
 
@@ -322,10 +336,12 @@ module multih_correlative_ring (
   logic [23:0] store_q [16];
 
   for (genvar lane = 0; lane < 16; lane++) begin : g_lane
-    logic [23:0] accumulator [8];
+    logic [23:0] accumulator [16];
     logic [23:0] store [16];
 
-    assign accumulator_new[lane] = (accumulator_clear ? 24'd0 : accumulator[accumulator_address]) + 24'(sums[lane]);
+    initial for (int entry = 0; entry < 16; entry++) accumulator[entry] = '0;
+
+    assign accumulator_new[lane] = accumulator[accumulator_read] + 24'(sums[lane]);
 
     always_ff @(posedge clk) begin
       if (accumulator_write) accumulator[accumulator_address] <= accumulator_new[lane];
@@ -359,15 +375,13 @@ module multih_correlative_ring (
 
   always_ff @(posedge clk) begin
     if (!odd) begin
-      logic [4:0]         power_shift;
       logic signed [34:0] shifted;
       logic signed [34:0] step;
 
       magnitude <= 18'(stage[2].u_i < 0 ? -stage[2].u_i : stage[2].u_i)
                  + 18'(stage[2].u_q < 0 ? -stage[2].u_q : stage[2].u_q);
 
-      power_shift     = msb20(stage[2].power) > 5'd6 ? msb20(stage[2].power) - 5'd6 : 5'd0;
-      shifted         = stage[2].cross_difference >>> (2 * power_shift + 2);
+      shifted         = (stage[2].cross_difference >>> 2) >>> {stage[2].error_steps, 1'b0};
       frequency_error <= saturate12(53'(shifted));
 
       step = 35'(stage[2].rate_integral) + (close_p3 ? 35'($signed(close_timing_step)) : 35'sd0);
@@ -380,6 +394,7 @@ module multih_correlative_ring (
   end
 
   // Clock 5 answers of the close logic, and the drift test on the old lock level
+  logic [31:0] scaled_term;
   logic [31:0] phase_step, frequency_step;
   logic        locked_after_close;
   logic [13:0] lock_count_after_close;
@@ -387,7 +402,7 @@ module multih_correlative_ring (
 
   always_ff @(posedge clk) begin
     if (odd) begin
-      phase_step             <= close_p3 ? close_phase_step : '0;
+      phase_step             <= (close_p3 ? close_phase_step : '0) + scaled_term;
       frequency_step         <= close_p3 ? close_frequency_step : '0;
       locked_after_close     <= close_p3 ? close_locked_next : stage[2].locked;
       lock_count_after_close <= close_p3 ? close_lock_count_next : stage[2].lock_count;
@@ -401,8 +416,9 @@ module multih_correlative_ring (
   logic               loop_active;
   logic [5:0]         loop_code;
   logic [31:0]        phase_next;
-  logic [17:0]        reciprocal;
-  logic [5:0]         reciprocal_shift;
+  logic [4:0]         leading;
+  logic [3:0]         reciprocal_steps;
+  logic [3:0]         error_steps;
   logic               loss_held;
 
   always_ff @(posedge clk) begin
@@ -412,7 +428,6 @@ module multih_correlative_ring (
       logic        lost;
       logic [13:0] count;
       logic [4:0]  top;
-      logic [4:0]  leading;
       logic [13:0] fast_end, search_end;
 
       lost  = stage[3].valid && locked_after_close && drift;
@@ -421,44 +436,55 @@ module multih_correlative_ring (
       locked_final     <= locked_after_close && !lost;
       lock_count_final <= count;
 
-      fast_end    = 14'(256 * (int'(stage[3].scale) + 1));
-      search_end  = 14'(1280 * (int'(stage[3].scale) + 1));
+      case (stage[3].scale)
+        2'd0:    begin fast_end = 14'd256;  search_end = 14'd1280; end
+        2'd1:    begin fast_end = 14'd512;  search_end = 14'd2560; end
+        2'd2:    begin fast_end = 14'd768;  search_end = 14'd3840; end
+        default: begin fast_end = 14'd1024; search_end = 14'd5120; end
+      endcase
       loop_active <= !(locked_after_close && !lost) && count < search_end;
       loop_code   <= stage[3].gain == 5'd0 ? 6'd0 : count < fast_end ? 6'(stage[3].gain) + 6'd2 : 6'(stage[3].gain);
 
-      phase_next <= stage[3].valid ? stage[3].phase_plus + (stage[3].close ? phase_step : 32'd0) : stage[3].phase;
+      phase_next <= stage[3].valid ? stage[3].phase_plus + phase_step : stage[3].phase;
 
       top              = msb20(stage[3].power) > 5'd4 ? msb20(stage[3].power) : 5'd4;
-      leading          = 5'(stage[3].power >> (top - 5'd4));
-      reciprocal       <= reciprocal_table[leading];
-      reciprocal_shift <= 6'(2 * top - 1);
+      leading          <= 5'(stage[3].power >> (top - 5'd4));
+      reciprocal_steps <= 4'(top - 5'd4);
+      error_steps      <= discriminator_steps(top);
     end
   end
 
   assign loss      = odd && loss_held;
   assign loss_slot = slot_at[3];
 
-  // Clock 7: carrier table for the slot's next sample
-  assign carrier_index = phase_next[31:22];
+  // Clocks 7 and 0: carrier table for the slot's next sample
+  assign carrier_index = odd ? phase_next[31:22] : phase_next[31:22] + 10'd768;
 
-  // Power-scaled discriminator: cross x r^2 in two halves on one multiplier
-  // (high half in clock 7, low half in clock 0 of the next turn), the sum and
-  // shift in clocks 1 and 2, and the frequency word in clock 3
+  // Power-scaled discriminator: r^2 from the table in clock 7, cross x r^2
+  // in two halves on one multiplier (high half in clock 0 of the next turn,
+  // low half in clock 1), the sum in clock 2, shift and saturation in clock 3,
+  // the gain in clock 4. The term enters the frequency word in clock 5 and,
+  // because the carrier NCO of that sample has already summed the old
+  // frequency word, also the phase step.
+  logic [17:0]        reciprocal;
   logic [35:0]        scaled_product;
   logic signed [35:0] scaled_high;
   logic signed [52:0] scaled_total;
   logic signed [11:0] scaled_error /* verilator public_flat_rd */;
 
+  always_ff @(posedge clk) if (odd) reciprocal <= reciprocal_table[leading];
+
   multih_correlative_ring_mult u_scaled (
     .clk(clk), .b_signed(1'b0), .b(reciprocal),
-    .a_signed(odd), .a(odd ? stage[3].cross_difference[34:17] : {1'b0, stage[0].cross_difference[16:0]}),
+    .a_signed(!odd), .a(odd ? {1'b0, stage[0].cross_difference[16:0]} : stage[0].cross_difference[34:17]),
     .product(scaled_product)
   );
 
   always_ff @(posedge clk) begin
-    if (!odd) scaled_high <= $signed(scaled_product);
-    if (odd)  scaled_total <= (53'(scaled_high) <<< 17) + 53'(scaled_product[34:0]);
-    if (!odd) scaled_error <= saturate12(scaled_total >>> stage[1].scaled_shift);
+    if (odd)  scaled_high  <= $signed(scaled_product);
+    if (!odd) scaled_total <= (53'(scaled_high) <<< 17) + 53'(scaled_product[34:0]);
+    if (odd)  scaled_error <= saturate12((scaled_total >>> 7) >>> {stage[1].scaled_steps, 1'b0});
+    if (!odd) scaled_term  <= stage[2].spill ? gain_term(scaled_error, stage[2].code) : 32'd0;
   end
 
   function automatic logic [31:0] gain_term(input logic signed [11:0] error, input logic [5:0] code);
@@ -491,6 +517,7 @@ module multih_correlative_ring (
     loaded.gain          = load_loop[24:20];
     loaded.scale         = load_loop[31:30];
     loaded.restart       = 1'b1;
+    loaded.error_steps   = discriminator_steps(msb20(load_power));
   end
 
   assign load_done = odd && load && load_slot == slot_at[3] && !rst;
@@ -499,9 +526,10 @@ module multih_correlative_ring (
 
   always_comb begin
     acquisition            = '0;
-    acquisition.power      = 20'd1024;
-    acquisition.lock_level = 24'sd65536;
-    acquisition.restart    = 1'b1;
+    acquisition.power       = 20'd1024;
+    acquisition.lock_level  = 24'sd65536;
+    acquisition.error_steps = 4'd4;
+    acquisition.restart     = 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -516,11 +544,10 @@ module multih_correlative_ring (
       moved.rate_integral = $signed({2'b00, moved.rate}) + 34'(moved.integral);
       stage[1] <= moved;
 
-      // Stage 2 to 3: derotated sample, cross product, previous samples,
-      // frequency term of the slot's last sample
+      // Stage 2 to 3: derotated sample, cross product, previous samples
       moved       = stage[1];
-      moved.u_i   = u_i_held;
-      moved.u_q   = 17'(derotate_sum >>> 16);
+      moved.u_i   = 17'(derotate_i >>> 16);
+      moved.u_q   = 17'(derotate_q >>> 16);
       moved.cross_difference = 35'(cross_held) - 35'($signed(cross_product[33:0]));
       if (moved.valid) begin
         moved.previous2_i = moved.previous_i;
@@ -528,13 +555,14 @@ module multih_correlative_ring (
         moved.previous_i  = moved.u_i;
         moved.previous_q  = moved.u_q;
       end
-      if (moved.spill) moved.frequency = moved.frequency + gain_term(scaled_error, moved.code);
-      moved.spill = 1'b0;
       stage[2] <= moved;
 
-      // Stage 3 to 4: timing NCO, power, lock level, timing integrator, index
+      // Stage 3 to 4: timing NCO, power, lock level, timing integrator,
+      // index, frequency term of the slot's last sample
       moved            = stage[2];
       moved.phase_plus = moved.phase + moved.frequency;
+      moved.frequency  = moved.frequency + scaled_term;
+      moved.spill      = 1'b0;
       moved.close_next = 1'b0;
       if (moved.valid) begin
         logic [32:0]        timing_sum;
@@ -572,7 +600,8 @@ module multih_correlative_ring (
       moved.lock_count   = lock_count_final;
       moved.spill        = moved.valid && loop_active;
       moved.code         = loop_code;
-      moved.scaled_shift = reciprocal_shift;
+      moved.scaled_steps = reciprocal_steps;
+      moved.error_steps  = error_steps;
       moved.restart      = 1'b0;
       if (moved.valid) begin
         if (moved.close) moved.frequency = moved.frequency + frequency_step;
@@ -595,6 +624,6 @@ module multih_correlative_ring (
   assign state_parity      = stage[0].parity;
   assign state_class       = stage[0].phase_class;
   assign state_close       = stage[0].close;
-  assign settled_frequency = stage[2].frequency;
+  assign settled_frequency = stage[3].frequency;
 
 endmodule

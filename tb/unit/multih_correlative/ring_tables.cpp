@@ -30,12 +30,11 @@ int main(int argc, char** argv) {
   if (!std::freopen((directory + "/multih_correlative_ring_carrier.sv").c_str(), "w", stdout)) return 1;
   std::printf("%s", kBanner);
 
-  std::printf("\n// Carrier table, cosine on one port and sine (a quarter turn on) on the other\n");
+  std::printf("\n// Carrier table, cosine of index x 2 pi / 1024\n");
   std::printf("module multih_correlative_ring_carrier (\n");
-  std::printf("  input  logic              clk,\n");
-  std::printf("  input  logic [9:0]        index,\n");
-  std::printf("  output logic signed [17:0] cosine,\n");
-  std::printf("  output logic signed [17:0] sine\n");
+  std::printf("  input  logic               clk,\n");
+  std::printf("  input  logic [9:0]         index,\n");
+  std::printf("  output logic signed [17:0] value\n");
   std::printf(");\n\n");
   std::printf("  localparam logic signed [17:0] TABLE [%d] = '{\n", tlmrx::kMultihCosEntries);
   const auto& cos = MultihDemodulator::cos_table();
@@ -46,10 +45,7 @@ int main(int argc, char** argv) {
     if (n % 8 == 7) std::printf("\n");
   }
   std::printf("  };\n\n");
-  std::printf("  always_ff @(posedge clk) begin\n");
-  std::printf("    cosine <= TABLE[index];\n");
-  std::printf("    sine   <= TABLE[index + 10'd768];\n");
-  std::printf("  end\n\n");
+  std::printf("  always_ff @(posedge clk) value <= TABLE[index];\n\n");
   std::printf("endmodule\n");
 
   // Word {sin, cos} at address {index, bin, pass}

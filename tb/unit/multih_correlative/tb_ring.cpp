@@ -420,19 +420,17 @@ int run() {
       }
     }
 
-    // Frequency word, settled in stage 3
+    // Frequency word, settled in stage 4
     if (!odd) {
-      const int s = slot_at[2];
-      const long before = last_done[s];
-      const MultihCorrelativeState& want =
-          before < 0 ? channels[s].start : channels[s].samples[static_cast<std::size_t>(before)].after_scalars;
-      check(dut->settled_frequency == want.frequency, "slot %d after sample %ld: frequency %08x, model %08x", s, before,
-            dut->settled_frequency, want.frequency);
+      const int s = slot_at[3];
+      const MultihCorrelativeState& want = state_of(s);
+      check(dut->settled_frequency == want.frequency, "slot %d after sample %ld: frequency %08x, model %08x", s,
+            last_done[s], dut->settled_frequency, want.frequency);
     }
 
-    // Power-scaled error of the slot's last sample, registered in clock 2 of the next turn
-    if (odd && scaled_pending[slot_at[1]] >= 0) {
-      const int s = slot_at[1];
+    // Power-scaled error of the slot's last sample, registered in clock 3 of the next turn
+    if (!odd && scaled_pending[slot_at[2]] >= 0) {
+      const int s = slot_at[2];
       const Expect& e = channels[s].samples[static_cast<std::size_t>(scaled_pending[s])];
       const std::int32_t got = static_cast<std::int16_t>(root->multih_correlative_ring__DOT__scaled_error << 4) >> 4;
       check(got == e.scaled_error, "slot %d sample %ld: scaled error %d, model %d", s, scaled_pending[s], got,
