@@ -56,7 +56,17 @@ module multih_correlative_trellis (
 
   input  logic [1:0]  previous_slot,
   input  logic [3:0]  previous_pattern,
-  output logic [17:0] previous_q
+  output logic [17:0] previous_q,
+
+  // Close state of a loaded context
+  input  logic        state_write,
+  input  logic [1:0]  state_write_slot,
+  input  logic [5:0]  state_write_best,
+  input  logic [3:0]  state_write_survivor,
+  input  logic [47:0] state_write_held,
+  input  logic [4:0]  state_write_held_phase,
+  input  logic [1:0]  state_write_held_symbol,
+  input  logic        state_write_held_valid
 );
 
   typedef struct packed {
@@ -1050,6 +1060,14 @@ module multih_correlative_trellis (
       end
     end
     if (amplitude_write) amplitude[amplitude_slot] <= amplitude_data;
+    if (state_write) begin
+      last_best[state_write_slot]     <= state_write_best;
+      last_survivor[state_write_slot] <= state_write_survivor;
+      held[state_write_slot]          <= state_write_held;
+      held_phase[state_write_slot]    <= state_write_held_phase;
+      held_symbol[state_write_slot]   <= state_write_held_symbol;
+      if (!rst) held_valid[state_write_slot] <= state_write_held_valid;
+    end
   end
 
   // Word port read data, two clocks after the address
