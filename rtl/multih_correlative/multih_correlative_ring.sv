@@ -18,6 +18,7 @@ module multih_correlative_ring (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [35:0] sample_word,             // flags 3:0 unused here
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        sample_last,             // copy this sample's accumulators into the store
 
   // Close of the slot whose turn starts, and the close logic's answer
   output logic        close,
@@ -79,6 +80,7 @@ module multih_correlative_ring (
   output logic        state_parity,
   output logic        state_class,
   output logic        state_close,
+  output logic        state_half,
   output logic [31:0] settled_frequency
 );
 
@@ -105,6 +107,7 @@ module multih_correlative_ring (
     // sample in flight
     logic               valid;
     logic               restart;         // clear the accumulators at the next pass
+    logic               last;            // last sample of a block
     logic signed [33:0] rate_integral;
     logic signed [16:0] u_i;
     logic signed [16:0] u_q;
@@ -187,12 +190,14 @@ module multih_correlative_ring (
   logic signed [15:0] in_i, in_q;
   logic signed [17:0] cos_held, sin_held;
   logic               valid_held;
+  logic               last_held;
 
   always_ff @(posedge clk) begin
     if (!odd) begin
       in_i       <= sample_word[35:20];
       in_q       <= sample_word[19:4];
       valid_held <= sample_valid && !rst;
+      last_held  <= sample_last;
       cos_held   <= carrier_value;
     end else begin
       sin_held   <= carrier_value;
@@ -330,7 +335,7 @@ module multih_correlative_ring (
   assign accumulator_read    = stage[3].close || stage[3].restart ? 4'd8 : accumulator_address;
   assign accumulator_write   = stage[3].valid || stage[3].restart;
   assign store_address       = {slot_at[3], !stage[3].half, odd};
-  assign store_write         = stage[3].valid && stage[3].close_next;
+  assign store_write         = stage[3].valid && (stage[3].close_next || stage[3].last);
 
   logic [3:0]  read_address;
   logic [23:0] store_q [16];
@@ -541,6 +546,7 @@ module multih_correlative_ring (
       // Stage 1 to 2: sample flag, NCO sum
       moved               = stage[0];
       moved.valid         = valid_held;
+      moved.last          = valid_held && last_held;
       moved.rate_integral = $signed({2'b00, moved.rate}) + 34'(moved.integral);
       stage[1] <= moved;
 
@@ -606,7 +612,7 @@ module multih_correlative_ring (
       if (moved.valid) begin
         if (moved.close) moved.frequency = moved.frequency + frequency_step;
         moved.close = moved.close_next;
-        if (moved.close_next) moved.half = !moved.half;
+        if (moved.close_next || moved.last) moved.half = !moved.half;
       end
       stage[0] <= load && load_slot == slot_at[3] ? loaded : moved;
     end
@@ -624,6 +630,7 @@ module multih_correlative_ring (
   assign state_parity      = stage[0].parity;
   assign state_class       = stage[0].phase_class;
   assign state_close       = stage[0].close;
+  assign state_half        = stage[0].half;
   assign settled_frequency = stage[3].frequency;
 
 endmodule
