@@ -1,0 +1,1280 @@
+// Correlative multi-h engine: block control around the sample ring and the trellis unit
+//
+// Four slots share the sample ring, which runs one sample per slot every
+// eight clocks, and the trellis unit, which runs one step per symbol close.
+// A block starts from its context bank (loader), runs its samples through the
+// ring, and at its end is copied into a store buffer and a record area, so
+// the slot can start its next block while the shared finalizer sends the
+// record and the store in the background. The ports and block rules are
+// those of multih_engine.
+module multih_correlative_engine
+  import tlmrx_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  output logic [3:0]  slot_free,
+  input  logic        disp_valid,
+  input  logic [1:0]  disp_slot,
+  input  block_desc_t disp_desc,
+
+  input  logic        ld_valid,
+  input  logic [1:0]  ld_slot,
+  input  logic [6:0]  ld_addr,
+  input  logic [35:0] ld_data,
+  input  logic        ld_last,
+
+  output logic        st_valid,
+  input  logic        st_ready,
+  output logic [1:0]  st_slot,
+  output logic [4:0]  st_chan,
+  output logic [6:0]  st_addr,
+  output logic [35:0] st_data,
+  output logic        st_last,
+
+  output logic        out_valid,
+  input  logic        out_ready,
+  output logic [35:0] out_data,
+  output logic        out_last,
+
+  input  logic        ctx_cancel,
+
+  output logic        rd_en,
+  output logic [4:0]  rd_chan,
+  output logic [8:0]  rd_addr,
+  input  logic [35:0] rd_data
+);
+
+  localparam int CONTEXT_WORDS = 128;
+
+  typedef enum logic [2:0] {S_IDLE, S_START, S_RUN, S_DRAIN, S_CAPTURE} status_t;
+
+  // Ring clock, the same count as the ring's own
+  logic [2:0] ring_clock;
+  logic       odd;
+  logic [1:0] turn_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) ring_clock <= '0;
+    else     ring_clock <= ring_clock + 3'd1;
+  end
+
+  assign odd       = ring_clock[0];
+  assign turn_slot = ring_clock[2:1];
+
+  // Pending descriptors and context banks
+  logic        pend_valid [4];
+  block_desc_t pend_desc [4];
+  logic        pend_ctx_valid [4];
+  logic        pend_bank [4];
+  logic        next_bank [4];
+  logic        load_done_port [4];
+
+  always_comb for (int s = 0; s < 4; s++) slot_free[s] = !pend_valid[s] && !rst;
+
+  // A bank is read only after its load has ended, and the next load of the
+  // slot goes to the other bank, so no word is read and written in one clock
+  (* no_rw_check *) logic [35:0] bank_memory [1024];
+  logic [9:0]  bank_read_address;
+  logic [35:0] bank_q;
+  logic        load_bank;
+
+  assign load_bank = pend_valid[ld_slot] ? pend_bank[ld_slot] : next_bank[ld_slot];
+
+  always_ff @(posedge clk) begin
+    if (ld_valid && !rst) bank_memory[{ld_slot, load_bank, ld_addr}] <= ld_data;
+    bank_q <= bank_memory[bank_read_address];
+  end
+
+  always_ff @(posedge clk) begin
+    if (disp_valid && !pend_valid[disp_slot] && !rst) pend_desc[disp_slot] <= disp_desc;
+  end
+
+  // Per-slot block
+  status_t     status [4];
+  logic        area [4];           // record and store area of the running block
+  logic        area_busy [4][2];   // area holds a block that the finalizer has not finished
+  logic [4:0]  block_chan [4];
+  logic [8:0]  block_start [4];
+  logic [8:0]  block_length [4];
+  logic [47:0] block_time [4];
+  logic [31:0] block_rate [4];
+  logic        block_gap [4], block_flush [4], block_late [4], block_first [4];
+  logic [8:0]  consumed [4];
+  logic        no_close [4];       // no close yet in this block, so the loaded accumulators still count
+  logic        close_half [4];     // store half of the slot's last close
+
+  // Units
+  logic        ring_sample_valid, ring_sample_last;
+  logic [35:0] ring_sample_word;
+  logic        ring_close, ring_close_parity, ring_close_class, ring_close_half, ring_close_locked;
+  logic [1:0]  ring_close_slot;
+  logic [13:0] ring_close_lock_count;
+  logic        ring_loss;
+  logic [1:0]  ring_loss_slot;
+  logic        ring_chunk_read;
+  logic [1:0]  ring_chunk_slot;
+  logic        ring_chunk_half;
+  logic [2:0]  ring_chunk_index;
+  logic [95:0] ring_chunk_data;
+  logic        ring_load, ring_load_done;
+  logic [1:0]  ring_load_slot;
+  logic [1:0]  ring_turn_slot;
+  logic        ring_turn_start;
+  logic [31:0] ring_phase, ring_timing, ring_integral, ring_frequency;
+  logic [67:0] ring_previous;
+  logic [19:0] ring_power;
+  logic [23:0] ring_lock_level;
+  logic [13:0] ring_lock_count;
+  logic        ring_locked, ring_parity, ring_class, ring_event, ring_half;
+
+  logic [31:0] close_timing_step, close_integral_step, close_phase_step, close_frequency_step;
+  logic        close_locked_next;
+  logic [13:0] close_lock_count_next;
+
+  // Loader outputs to the ring
+  logic [31:0] start_phase, start_frequency, start_timing, start_integral;
+  logic [67:0] start_previous;
+  logic [19:0] start_power;
+  logic [23:0] start_lock_level;
+  logic [13:0] start_lock_count;
+  logic        start_locked, start_parity, start_class, start_event;
+
+  logic [1:0]  start_slot;
+
+  multih_correlative_ring u_ring (
+    .clk                   (clk),
+    .rst                   (rst),
+    .turn_slot             (ring_turn_slot),
+    .turn_start            (ring_turn_start),
+    .sample_valid          (ring_sample_valid),
+    .sample_word           (ring_sample_word),
+    .sample_last           (ring_sample_last),
+    .close                 (ring_close),
+    .close_slot            (ring_close_slot),
+    .close_parity          (ring_close_parity),
+    .close_class           (ring_close_class),
+    .close_half            (ring_close_half),
+    .close_locked          (ring_close_locked),
+    .close_lock_count      (ring_close_lock_count),
+    .close_timing_step     (close_timing_step),
+    .close_integral_step   (close_integral_step),
+    .close_phase_step      (close_phase_step),
+    .close_frequency_step  (close_frequency_step),
+    .close_locked_next     (close_locked_next),
+    .close_lock_count_next (close_lock_count_next),
+    .loss                  (ring_loss),
+    .loss_slot             (ring_loss_slot),
+    .chunk_read            (ring_chunk_read),
+    .chunk_slot            (ring_chunk_slot),
+    .chunk_half            (ring_chunk_half),
+    .chunk_index           (ring_chunk_index),
+    .chunk_data            (ring_chunk_data),
+    .load                  (ring_load),
+    .load_slot             (ring_load_slot),
+    .load_done             (ring_load_done),
+    .load_phase            (start_phase),
+    .load_frequency        (start_frequency),
+    .load_timing           (start_timing),
+    .load_integral         (start_integral),
+    .load_previous         (start_previous),
+    .load_power            (start_power),
+    .load_lock_level       (start_lock_level),
+    .load_lock_count       (start_lock_count),
+    .load_locked           (start_locked),
+    .load_parity           (start_parity),
+    .load_class            (start_class),
+    .load_close            (start_event),
+    .load_rate             (pend_desc[start_slot].rate),
+    .load_loop             (pend_desc[start_slot].loop),
+    .state_phase           (ring_phase),
+    .state_timing          (ring_timing),
+    .state_integral        (ring_integral),
+    .state_previous        (ring_previous),
+    .state_power           (ring_power),
+    .state_lock_level      (ring_lock_level),
+    .state_lock_count      (ring_lock_count),
+    .state_locked          (ring_locked),
+    .state_parity          (ring_parity),
+    .state_class           (ring_class),
+    .state_close           (ring_event),
+    .state_half            (ring_half),
+    .settled_frequency     (ring_frequency)
+  );
+
+  // Trellis unit
+  logic        unit_request;
+  logic [1:0]  unit_request_slot, unit_request_kind;
+  logic        unit_request_parity, unit_request_class, unit_request_clear;
+  logic [3:0]  unit_busy;
+  logic        unit_chunk_read;
+  logic [1:0]  unit_chunk_slot;
+  logic [2:0]  unit_chunk_index;
+  logic [95:0] unit_chunk_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        unit_result_write, unit_result_differential;
+  logic [1:0]  unit_result_slot;
+  logic [5:0]  unit_result_best;
+  logic [15:0] unit_result_metric;
+  logic [3:0]  unit_result_survivor;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        word_write, word_space;
+  logic [1:0]  word_slot;
+  logic [5:0]  word_state;
+  logic [35:0] word_data, word_q;
+  logic        amplitude_write;
+  logic [23:0] amplitude_data;
+  logic [1:0]  unit_state_slot;
+  logic [5:0]  unit_best;
+  logic [3:0]  unit_survivor;
+  logic [23:0] unit_amplitude;
+  logic [47:0] unit_held;
+  logic [4:0]  unit_held_phase;
+  logic [1:0]  unit_held_symbol;
+  logic        unit_held_valid;
+  logic [1:0]  previous_slot;
+  logic [3:0]  previous_pattern;
+  logic [17:0] previous_q;
+  logic        state_write;
+  logic [5:0]  state_write_best;
+  logic [3:0]  state_write_survivor;
+  logic [47:0] state_write_held;
+  logic [4:0]  state_write_held_phase;
+  logic [1:0]  state_write_held_symbol;
+  logic        state_write_held_valid;
+
+  multih_correlative_trellis u_trellis (
+    .clk                     (clk),
+    .rst                     (rst),
+    .request_write           (unit_request),
+    .request_slot            (unit_request_slot),
+    .request_kind            (unit_request_kind),
+    .request_parity          (unit_request_parity),
+    .request_class           (unit_request_class),
+    .request_clear           (unit_request_clear),
+    .busy                    (unit_busy),
+    .chunk_read              (unit_chunk_read),
+    .chunk_slot              (unit_chunk_slot),
+    .chunk_index             (unit_chunk_index),
+    .chunk_data              (unit_chunk_data),
+    .result_write            (unit_result_write),
+    .result_slot             (unit_result_slot),
+    .result_differential     (unit_result_differential),
+    .result_best             (unit_result_best),
+    .result_metric           (unit_result_metric),
+    .result_survivor         (unit_result_survivor),
+    .word_write              (word_write),
+    .word_space              (word_space),
+    .word_slot               (word_slot),
+    .word_state              (word_state),
+    .word_data               (word_data),
+    .word_q                  (word_q),
+    .amplitude_write         (amplitude_write),
+    .amplitude_slot          (start_slot),
+    .amplitude_data          (amplitude_data),
+    .state_slot              (unit_state_slot),
+    .state_best              (unit_best),
+    .state_survivor          (unit_survivor),
+    .state_amplitude         (unit_amplitude),
+    .state_held              (unit_held),
+    .state_held_phase        (unit_held_phase),
+    .state_held_symbol       (unit_held_symbol),
+    .state_held_valid        (unit_held_valid),
+    .previous_slot           (previous_slot),
+    .previous_pattern        (previous_pattern),
+    .previous_q              (previous_q),
+    .state_write             (state_write),
+    .state_write_slot        (start_slot),
+    .state_write_best        (state_write_best),
+    .state_write_survivor    (state_write_survivor),
+    .state_write_held        (state_write_held),
+    .state_write_held_phase  (state_write_held_phase),
+    .state_write_held_symbol (state_write_held_symbol),
+    .state_write_held_valid  (state_write_held_valid)
+  );
+
+  // Close logic
+  logic        step_request;
+  logic [1:0]  step_slot, step_kind;
+  logic        step_parity, step_class, step_clear;
+  logic        release_valid;
+  logic [1:0]  release_slot, release_code;
+  logic [31:0] release_timing;
+  logic [8:0]  release_index;
+  logic        close_load;
+  logic [31:0] close_load_loop;
+  logic [3:0]  close_load_pending, close_load_walk, close_load_search_best;
+  logic [23:0] close_load_residual, close_load_residual_least;
+  logic [17:0] close_load_residual_sum;
+  logic [1:0]  close_state_slot;
+  logic [3:0]  close_pending, close_walk, close_search_best;
+  logic [23:0] close_residual, close_residual_least;
+  logic [17:0] close_residual_sum;
+  logic        close_main_live, close_difference_live, close_lost;
+
+  multih_correlative_close u_close (
+    .clk                   (clk),
+    .rst                   (rst),
+    .close                 (ring_close),
+    .close_slot            (ring_close_slot),
+    .close_parity          (ring_close_parity),
+    .close_class           (ring_close_class),
+    .close_locked          (ring_close_locked),
+    .close_lock_count      (ring_close_lock_count),
+    .close_index           (consumed[ring_close_slot]),
+    .close_timing          (ring_timing),
+    .unit_best             (unit_best),
+    .unit_survivor         (unit_survivor),
+    .unit_held             (unit_held),
+    .unit_held_phase       (unit_held_phase),
+    .unit_held_symbol      (unit_held_symbol),
+    .unit_held_valid       (unit_held_valid),
+    .timing_step           (close_timing_step),
+    .integral_step         (close_integral_step),
+    .phase_step            (close_phase_step),
+    .frequency_step        (close_frequency_step),
+    .locked_next           (close_locked_next),
+    .lock_count_next       (close_lock_count_next),
+    .request               (step_request),
+    .request_slot          (step_slot),
+    .request_kind          (step_kind),
+    .request_parity        (step_parity),
+    .request_class         (step_class),
+    .request_clear         (step_clear),
+    .release_valid         (release_valid),
+    .release_slot          (release_slot),
+    .release_code          (release_code),
+    .release_timing        (release_timing),
+    .release_index         (release_index),
+    .loss                  (ring_loss),
+    .loss_slot             (ring_loss_slot),
+    .load                  (close_load),
+    .load_slot             (start_slot),
+    .load_loop             (close_load_loop),
+    .load_locked           (start_locked),
+    .load_pending          (close_load_pending),
+    .load_walk             (close_load_walk),
+    .load_search_best      (close_load_search_best),
+    .load_residual         (close_load_residual),
+    .load_residual_sum     (close_load_residual_sum),
+    .load_residual_least   (close_load_residual_least),
+    .state_slot            (close_state_slot),
+    .state_pending         (close_pending),
+    .state_walk            (close_walk),
+    .state_search_best     (close_search_best),
+    .state_residual        (close_residual),
+    .state_residual_sum    (close_residual_sum),
+    .state_residual_least  (close_residual_least),
+    .state_main_live       (close_main_live),
+    .state_difference_live (close_difference_live),
+    .state_lost            (close_lost)
+  );
+
+  // The close reads the unit's state of its own slot in clock 0; the block
+  // end reads it in the other clocks
+  logic [1:0] capture_slot;
+  assign unit_state_slot = ring_close ? ring_close_slot : capture_slot;
+
+  // Steps wait in deferred until the unit's word ports are free
+  typedef struct packed {
+    logic [1:0] kind;
+    logic       parity;
+    logic       phase_class;
+    logic       clear;
+  } step_info_t;
+
+  logic       deferred [4];
+  logic       window_want_capture, window_want_start;
+  logic       window_hold;
+  logic       window_open;
+  logic       window_capture, window_start;
+  step_info_t deferred_step [4];
+  logic       owner_capture, owner_start;
+
+  assign window_hold = window_want_capture || window_want_start;
+
+  always_comb begin
+    logic [1:0] pick;
+    logic       any;
+    any  = 1'b0;
+    pick = '0;
+    for (int s = 3; s >= 0; s--) begin
+      if (deferred[s]) begin
+        any  = 1'b1;
+        pick = 2'(s);
+      end
+    end
+    unit_request        = any && !window_hold && !rst;
+    unit_request_slot   = pick;
+    unit_request_kind   = deferred_step[pick].kind;
+    unit_request_parity = deferred_step[pick].parity;
+    unit_request_class  = deferred_step[pick].phase_class;
+    unit_request_clear  = deferred_step[pick].clear;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < 4; s++) deferred[s] <= 1'b0;
+      window_open   <= 1'b0;
+      owner_capture <= 1'b0;
+      owner_start   <= 1'b0;
+    end else begin
+      if (unit_request) deferred[unit_request_slot] <= 1'b0;
+      if (step_request) begin
+        deferred[step_slot]      <= 1'b1;
+        deferred_step[step_slot] <= '{kind: step_kind, parity: step_parity, phase_class: step_class, clear: step_clear};
+      end
+      // Open once every step has left the unit; nothing is posted while held.
+      // The window then belongs to one user until it lets go.
+      window_open <= window_hold && unit_busy == 4'd0 && !unit_request;
+      if (!window_want_capture) owner_capture <= 1'b0;
+      if (!window_want_start)   owner_start   <= 1'b0;
+      if (window_open && !owner_capture && !owner_start) begin
+        if (window_want_capture)    owner_capture <= 1'b1;
+        else if (window_want_start) owner_start   <= 1'b1;
+      end
+    end
+  end
+
+  assign window_capture = window_open && owner_capture;
+  assign window_start   = window_open && owner_start;
+
+  // Sample reads: the slot whose turn starts two clocks later, data at its turn start
+  logic [1:0] read_slot;
+  logic       read_sent [2];
+  assign read_slot = turn_slot + 2'd1;
+
+  always_comb begin
+    rd_en   = !odd && !rst && status[read_slot] == S_RUN && consumed[read_slot] < block_length[read_slot];
+    rd_chan = block_chan[read_slot];
+    rd_addr = block_start[read_slot] + consumed[read_slot];
+  end
+
+  always_ff @(posedge clk) begin
+    read_sent[0] <= rd_en;
+    read_sent[1] <= read_sent[0];
+  end
+
+  // A close sample waits while the slot's last step is unfinished, and its
+  // data is read again in the next turn
+  logic turn_hold;
+  assign turn_hold          = ring_event && (unit_busy[turn_slot] || deferred[turn_slot] || step_request && step_slot == turn_slot);
+  assign ring_sample_valid  = !odd && read_sent[1] && !turn_hold && status[turn_slot] == S_RUN;
+  assign ring_sample_word   = rd_data;
+  assign ring_sample_last   = consumed[turn_slot] + 9'd1 == block_length[turn_slot];
+
+  // Chunks for the unit, with the loaded accumulators added to the block's first close
+  logic [95:0] base_memory [64];
+  logic [5:0]  base_read_address;
+  logic [95:0] base_q;
+  logic        base_write;
+  logic [5:0]  base_write_address;
+  logic [95:0] base_data;
+  logic        capture_chunk_read;
+  logic [2:0]  capture_chunk_index;
+  logic        capture_half;
+  logic [1:0]  unit_chunk_taken_slot;
+
+  always_ff @(posedge clk) begin
+    if (base_write) base_memory[base_write_address] <= base_data;
+    base_q <= base_memory[base_read_address];
+  end
+
+  assign ring_chunk_read   = unit_chunk_read || capture_chunk_read;
+  assign ring_chunk_slot   = unit_chunk_read ? unit_chunk_slot : capture_slot;
+  assign ring_chunk_index  = unit_chunk_read ? unit_chunk_index : capture_chunk_index;
+  assign ring_chunk_half   = unit_chunk_read ? close_half[unit_chunk_slot] : capture_half;
+  assign base_read_address = unit_chunk_read ? {unit_chunk_slot, area[unit_chunk_slot], unit_chunk_index}
+                                             : {capture_slot, capture_area, capture_chunk_index};
+
+  logic use_base [4];
+  logic use_copy [4];
+
+  always_ff @(posedge clk) begin
+    unit_chunk_taken_slot <= unit_chunk_slot;
+  end
+
+  always_comb begin
+    for (int v = 0; v < 4; v++) begin
+      unit_chunk_data[24 * v +: 24] = (use_copy[unit_chunk_taken_slot] ? ring_chunk_data[24 * v +: 24] : 24'd0) +
+                                      (use_base[unit_chunk_taken_slot] ? base_q[24 * v +: 24] : 24'd0);
+    end
+  end
+
+  // Record bits: the ring's releases come in even clocks, the block end's in odd ones
+  logic        emit;
+  logic [1:0]  emit_slot;
+  logic [1:0]  emit_code;
+  logic [4:0]  emit_age;
+  logic [31:0] emit_timing;
+  logic [8:0]  emit_index;
+  logic        flush_emit;
+  logic [1:0]  flush_code;
+  logic [4:0]  flush_age;
+  logic [31:0] flush_timing;
+
+  assign emit        = release_valid || flush_emit;
+  assign emit_slot   = release_valid ? release_slot : capture_slot;
+  assign emit_code   = release_valid ? release_code : flush_code;
+  assign emit_age    = release_valid ? 5'd11 : flush_age;
+  assign emit_timing = release_valid ? release_timing : flush_timing;
+  assign emit_index  = release_valid ? release_index : block_length[capture_slot];
+
+  logic [31:0] record_memory [128];
+  logic [31:0] record_word [4];
+  logic [8:0]  record_count [4];
+  logic        have_first [4];
+  logic [4:0]  first_age [4];
+  logic [31:0] first_timing [4];
+  logic [8:0]  first_index [4];
+  logic        tail_write;
+  logic        record_write;
+  logic [6:0]  record_address;
+  logic [31:0] record_data;
+
+  always_comb begin
+    record_write   = 1'b0;
+    record_address = {emit_slot, area[emit_slot], record_count[emit_slot][8:5]};
+    record_data    = {record_word[emit_slot][29:0], emit_code};
+    if (emit) begin
+      record_write = record_count[emit_slot][4:0] == 5'd30;
+    end else if (tail_write) begin
+      record_write   = record_count[capture_slot][4:0] != 5'd0;
+      record_address = {capture_slot, area[capture_slot], record_count[capture_slot][8:5]};
+      record_data    = record_word[capture_slot] << (6'd32 - {1'b0, record_count[capture_slot][4:0]});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_write) record_memory[record_address] <= record_data;
+  end
+
+  // Store buffer: slot, area, word
+  logic [35:0] store_memory [1024];
+  logic        store_write;
+  logic [9:0]  store_write_address;
+  logic [35:0] store_write_data;
+  logic [9:0]  store_read_address;
+  logic [35:0] store_q;
+
+  always_ff @(posedge clk) begin
+    if (store_write) store_memory[store_write_address] <= store_write_data;
+    store_q <= store_memory[store_read_address];
+  end
+
+  // Loader: one start at a time, words from the bank (or the acquisition
+  // state), two clocks from read to use
+  typedef enum logic [2:0] {L_IDLE, L_READ, L_TREE, L_RING, L_END} loader_t;
+  loader_t     loader;
+  logic [6:0]  read_number;
+  logic [6:0]  taken_number;
+  logic        taken_valid;
+  logic [6:0]  word_number;
+  logic        word_valid;
+  logic [35:0] word_value;
+  logic        start_context;
+  logic [71:0] base_gather;
+  logic [47:0] start_held;
+  logic [4:0]  start_held_phase;
+  logic [1:0]  start_held_symbol;
+  logic        start_held_valid;
+  logic [3:0]  tree_wait;
+
+  logic       start_ok [4];
+  logic       start_any;
+  logic [1:0] start_pick;
+
+  always_comb begin
+    start_any  = 1'b0;
+    start_pick = '0;
+    for (int s = 3; s >= 0; s--) begin
+      start_ok[s] = pend_valid[s] && status[s] == S_IDLE && (load_done_port[s] || !pend_ctx_valid[s]) &&
+                    !area_busy[s][!area[s]] && !(capture_busy && capture_slot == 2'(s)) &&
+                    !(final_ready[s] && final_area[s] == !area[s]);
+      if (start_ok[s]) begin
+        start_any  = 1'b1;
+        start_pick = 2'(s);
+      end
+    end
+  end
+
+  // Trellis words 44 to 107 go through the unit's word port, which is free
+  // only while no step is in flight
+  function automatic logic needs_port(input logic [6:0] number, input logic locked);
+    return number >= 7'd44 && (locked ? number <= 7'd107 : number <= 7'd59);
+  endfunction
+
+  logic read_go;
+  assign read_go = loader == L_READ && read_number <= 7'd125 &&
+                   (!needs_port(read_number, start_locked) || window_start);
+  assign window_want_start = loader == L_READ && (needs_port(read_number, start_locked) ||
+                             (word_valid && needs_port(word_number, start_locked)) ||
+                             (taken_valid && needs_port(taken_number, start_locked)));
+  assign bank_read_address = {start_slot, pend_bank[start_slot], read_number};
+
+  function automatic logic [35:0] acquisition_word(input logic [6:0] number);
+    case (number)
+      7'd38:   return 36'd4096;
+      7'd39:   return 36'd1024;
+      7'd40:   return 36'd65536;
+      default: return 36'd0;
+    endcase
+  endfunction
+
+  // Best state of the loaded metrics, the model's tree one level a clock
+  typedef struct packed {
+    logic        valid;
+    logic [15:0] metric;
+    logic [5:0]  state;
+    logic [3:0]  survivor;
+  } candidate_t;
+
+  function automatic logic ahead(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] d;
+    d = a - b;
+    return d != 16'd0 && !d[15];
+  endfunction
+
+  candidate_t tree_in [7];
+  candidate_t tree_left [6];
+
+  always_ff @(posedge clk) begin
+    if (rst || loader == L_IDLE) begin
+      for (int l = 0; l < 7; l++) tree_in[l].valid <= 1'b0;
+      for (int l = 0; l < 6; l++) tree_left[l].valid <= 1'b0;
+    end else begin
+      tree_in[0].valid    <= word_valid && needs_port(word_number, start_locked);
+      tree_in[0].metric   <= word_value[35:20];
+      tree_in[0].state    <= 6'(word_number - 7'd44);
+      tree_in[0].survivor <= start_locked ? {word_value[19:18], word_value[1:0]} : {word_value[17:16], word_value[1:0]};
+      for (int l = 0; l < 6; l++) begin
+        tree_in[l + 1].valid <= 1'b0;
+        if (tree_in[l].valid) begin
+          if (!tree_left[l].valid) begin
+            tree_left[l] <= tree_in[l];
+          end else begin
+            tree_in[l + 1]       <= ahead(tree_in[l].metric, tree_left[l].metric) ? tree_in[l] : tree_left[l];
+            tree_in[l + 1].valid <= 1'b1;
+            tree_left[l].valid   <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  candidate_t tree_result;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign tree_result = start_locked ? tree_in[6] : tree_in[4];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      loader      <= L_IDLE;
+      taken_valid <= 1'b0;
+      word_valid  <= 1'b0;
+      start_slot  <= '0;
+    end else begin
+      taken_valid  <= read_go;
+      taken_number <= read_number;
+      word_valid   <= taken_valid;
+      word_number  <= taken_number;
+      word_value   <= start_context ? bank_q : acquisition_word(taken_number);
+      case (loader)
+        L_IDLE: if (start_any) begin
+          start_slot    <= start_pick;
+          start_context <= pend_ctx_valid[start_pick];
+          read_number   <= '0;
+          loader        <= L_READ;
+        end
+        L_READ: begin
+          if (read_go) read_number <= read_number + 7'd1;
+          if (read_number == 7'd126 && !taken_valid && !word_valid) begin
+            loader    <= L_TREE;
+            tree_wait <= '0;
+          end
+        end
+        L_TREE: begin
+          // the tree's last level is seven clocks behind the last word
+          tree_wait <= tree_wait + 4'd1;
+          if (tree_wait == 4'd9) loader <= L_RING;
+        end
+        L_RING: if (ring_load_done) loader <= L_END;
+        L_END: loader <= L_IDLE;
+        default: loader <= L_IDLE;
+      endcase
+      if (loader == L_IDLE) begin
+        state_write_best     <= '0;
+        state_write_survivor <= '0;
+      end else if (tree_result.valid) begin
+        state_write_best     <= tree_result.state;
+        state_write_survivor <= tree_result.survivor;
+      end
+    end
+  end
+
+  // Word decode
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      case (word_number)
+        7'd0:  start_phase     <= word_value[31:0];
+        7'd1:  start_frequency <= word_value[31:0];
+        7'd2:  start_timing    <= word_value[31:0];
+        7'd3:  start_integral  <= word_value[31:0];
+        7'd36: start_previous[67:34] <= word_value[33:0];
+        7'd37: start_previous[33:0]  <= word_value[33:0];
+        7'd39: start_power      <= word_value[19:0];
+        7'd40: start_lock_level <= word_value[23:0];
+        7'd41: begin
+          start_event               <= word_value[0];
+          start_parity              <= word_value[1];
+          start_locked              <= word_value[2];
+          close_load_pending        <= word_value[6:3];
+          start_class               <= word_value[7];
+          close_load_walk           <= word_value[11:8];
+          close_load_search_best    <= word_value[15:12];
+          start_lock_count          <= word_value[30:17];
+        end
+        7'd42: begin
+          close_load_residual          <= word_value[23:0];
+          close_load_residual_sum[17:6] <= word_value[35:24];
+        end
+        7'd43: begin
+          close_load_residual_least    <= word_value[23:0];
+          close_load_residual_sum[5:0] <= word_value[29:24];
+        end
+        7'd108: begin
+          start_held[23:0]  <= word_value[23:0];
+          start_held_phase  <= word_value[28:24];
+          start_held_symbol <= word_value[30:29];
+          start_held_valid  <= word_value[31];
+        end
+        7'd109: start_held[47:24] <= word_value[23:0];
+        default: ;
+      endcase
+      if (word_number >= 7'd4 && word_number <= 7'd35) base_gather[24 * word_number[1:0] +: 24] <= word_value[23:0];
+    end
+  end
+
+  // Base chunk written as its last word arrives
+  always_comb begin
+    base_write         = word_valid && word_number >= 7'd4 && word_number <= 7'd35 && word_number[1:0] == 2'd3;
+    base_write_address = {start_slot, !area[start_slot], 3'(word_number[6:2] - 5'd1)};
+    base_data          = {word_value[23:0], base_gather[71:0]};
+  end
+
+  assign amplitude_write = word_valid && word_number == 7'd38;
+  assign amplitude_data  = word_value[23:0];
+
+  assign state_write             = loader == L_RING && ring_load_done;
+  assign state_write_held        = start_held;
+  assign state_write_held_phase  = start_held_phase;
+  assign state_write_held_symbol = start_held_symbol;
+  assign state_write_held_valid  = start_held_valid;
+
+  assign ring_load       = loader == L_RING;
+  assign ring_load_slot  = start_slot;
+  assign close_load      = loader == L_RING && ring_load_done;
+  assign close_load_loop = pend_desc[start_slot].loop;
+
+  // Word port: the loader writes, the block end reads
+  logic       capture_word_read;
+  logic       capture_word_space;
+  logic [5:0] capture_word_state;
+
+  always_comb begin
+    word_write = word_valid && needs_port(word_number, start_locked);
+    word_data  = word_value;
+    if (word_write) begin
+      word_space = !start_locked;
+      word_slot  = start_slot;
+      word_state = 6'(word_number - 7'd44);
+    end else begin
+      word_space = capture_word_space;
+      word_slot  = capture_slot;
+      word_state = capture_word_state;
+    end
+  end
+
+  // Block end: ring words, last step, trellis words and correlations through
+  // the word ports, flush, record tail; then the slot is free, and the
+  // accumulators and scalar words follow into the store buffer
+  typedef enum logic [3:0] {
+    C_IDLE, C_TURN, C_FREQUENCY, C_STEP, C_WINDOW, C_WORDS, C_PREVIOUS, C_FLUSH, C_TAIL, C_CHUNKS, C_SCALARS, C_DONE
+  } capture_t;
+
+  capture_t    capture;
+  logic        capture_busy;
+  logic [7:0]  capture_count;
+  logic        capture_gap;       // gap or flush: the context keeps only its loop state
+  logic [31:0] cap_phase, cap_frequency, cap_timing, cap_integral;
+  logic [67:0] cap_previous;
+  logic [19:0] cap_power;
+  logic [23:0] cap_lock_level;
+  logic [13:0] cap_lock_count;
+  logic        cap_locked, cap_parity, cap_class, cap_event;
+  logic [5:0]  cap_best;
+  logic [23:0] cap_amplitude;
+  logic [47:0] cap_held;
+  logic [4:0]  cap_held_phase;
+  logic [1:0]  cap_held_symbol;
+  logic        cap_held_valid;
+  logic [3:0]  cap_pending, cap_walk, cap_search_best;
+  logic [23:0] cap_residual, cap_residual_least;
+  logic [17:0] cap_residual_sum;
+  logic        cap_live;
+  logic        cap_lost;
+  logic        cap_no_close;
+  logic [19:0] cap_path;
+  logic [3:0]  flush_left;
+  logic [95:0] chunk_held;
+  logic [1:0]  chunk_lane;
+  logic [1:0]  chunk_phase;
+  logic        capture_area;
+
+  // Finalizer entries, one per slot
+  logic        final_ready [4];
+  logic        final_area [4];
+  logic [4:0]  final_chan [4];
+  logic        final_gap [4], final_late [4], final_first [4];
+  logic [47:0] final_time [4];
+  logic [31:0] final_rate [4];
+  logic [8:0]  final_count [4];
+  logic        final_locked [4];
+  logic        final_have_first [4];
+  logic [8:0]  final_first_index [4];
+  logic [4:0]  final_first_age [4];
+  logic [31:0] final_first_timing [4];
+
+  logic cap_event_half;
+
+  assign capture_busy = capture != C_IDLE;
+  assign capture_half = cap_event_half;
+  logic drain_ready [4];
+  logic drain_any;
+  logic [1:0] drain_pick;
+
+  always_comb begin
+    drain_any  = 1'b0;
+    drain_pick = '0;
+    for (int s = 3; s >= 0; s--) begin
+      drain_ready[s] = status[s] == S_DRAIN && !final_ready[s];
+      if (drain_ready[s]) begin
+        drain_any  = 1'b1;
+        drain_pick = 2'(s);
+      end
+    end
+  end
+
+  assign window_want_capture = capture == C_WINDOW || capture == C_WORDS || capture == C_PREVIOUS || capture == C_CHUNKS;
+  assign close_state_slot    = capture_slot;
+  assign capture_word_space  = !cap_locked;
+  assign previous_slot       = capture_slot;
+  assign flush_emit          = capture == C_FLUSH && odd && flush_left != 4'd0;
+  assign tail_write          = capture == C_TAIL && !emit;
+
+  // Flush codes from the best state, newest in its own index
+  always_comb begin
+    logic [3:0] k;
+    k = flush_left - 4'd1;
+    if (cap_locked) flush_code = k == 4'd0 ? cap_best[5:4] : cap_path[2 * (int'(k) - 1) +: 2];
+    else            flush_code = k == 4'd0 ? cap_best[1:0] : k == 4'd1 ? cap_best[3:2] : cap_path[2 * (int'(k) - 2) +: 2];
+    flush_age    = 5'(k) + {4'd0, cap_event};
+    flush_timing = cap_timing;
+  end
+
+  // Store buffer writes of the block end
+  function automatic logic [35:0] scalar_word(input logic [6:0] number);
+    case (number)
+      7'd0:   return {4'd0, cap_phase};
+      7'd1:   return {4'd0, cap_frequency};
+      7'd2:   return {4'd0, cap_timing};
+      7'd3:   return {4'd0, cap_integral};
+      7'd36:  return capture_gap ? 36'd0 : {2'd0, cap_previous[67:34]};
+      7'd37:  return capture_gap ? 36'd0 : {2'd0, cap_previous[33:0]};
+      7'd38:  return {12'd0, cap_amplitude};
+      7'd39:  return {16'd0, cap_power};
+      7'd40:  return {12'd0, cap_lock_level};
+      7'd41:  return {5'd0, cap_lock_count, 1'b0, cap_search_best, cap_walk, capture_gap ? 1'b0 : cap_class,
+                      capture_gap ? 4'd0 : cap_pending, cap_locked, cap_parity, cap_event};
+      7'd42:  return {cap_residual_sum[17:6], cap_residual};
+      7'd43:  return {6'd0, cap_residual_sum[5:0], cap_residual_least};
+      7'd108: return capture_gap ? 36'd0 : {4'd0, cap_held_valid && !cap_lost, cap_held_symbol, cap_held_phase, cap_held[23:0]};
+      7'd109: return capture_gap ? 36'd0 : {12'd0, cap_held[47:24]};
+      default: return 36'd0;
+    endcase
+  endfunction
+
+  logic [6:0] scalar_number;
+  always_comb begin
+    case (capture_count[3:0])
+      4'd0:  scalar_number = 7'd0;
+      4'd1:  scalar_number = 7'd1;
+      4'd2:  scalar_number = 7'd2;
+      4'd3:  scalar_number = 7'd3;
+      4'd4:  scalar_number = 7'd36;
+      4'd5:  scalar_number = 7'd37;
+      4'd6:  scalar_number = 7'd38;
+      4'd7:  scalar_number = 7'd39;
+      4'd8:  scalar_number = 7'd40;
+      4'd9:  scalar_number = 7'd41;
+      4'd10: scalar_number = 7'd42;
+      4'd11: scalar_number = 7'd43;
+      4'd12: scalar_number = 7'd108;
+      4'd13: scalar_number = 7'd109;
+      4'd14: scalar_number = 7'd126;
+      default: scalar_number = 7'd127;
+    endcase
+  end
+
+  // Word port reads return two clocks after their address, previous-correlation reads one
+  logic       word_read_pipe [2];
+  logic [5:0] word_state_pipe [2];
+
+  assign capture_word_read  = capture == C_WORDS && window_capture && capture_count < 8'd64;
+  assign capture_word_state = capture_count[5:0];
+  assign previous_pattern   = capture == C_PREVIOUS ? capture_count[4:1] : '0;
+
+  always_ff @(posedge clk) begin
+    word_read_pipe[0]     <= capture_word_read;
+    word_state_pipe[0]    <= capture_word_state;
+    word_read_pipe[1]     <= word_read_pipe[0];
+    word_state_pipe[1]    <= word_state_pipe[0];
+  end
+
+  always_comb begin
+    logic words_live;
+    words_live          = cap_live && !cap_lost && !capture_gap;
+    store_write         = 1'b0;
+    store_write_address = {capture_slot, capture_area, 7'd0};
+    store_write_data    = '0;
+    if (word_read_pipe[1]) begin
+      store_write         = 1'b1;
+      store_write_address = {capture_slot, capture_area, 7'(7'd44 + 7'(word_state_pipe[1]))};
+      store_write_data    = words_live && (cap_locked || word_state_pipe[1] < 6'd16) ? word_q : 36'd0;
+    end else if (capture == C_PREVIOUS && capture_count[0]) begin
+      store_write         = 1'b1;
+      store_write_address = {capture_slot, capture_area, 7'(7'd110 + 7'(capture_count[4:1]))};
+      store_write_data    = capture_gap ? 36'd0 : {18'd0, previous_q};
+    end else if (capture == C_CHUNKS && chunk_phase == 2'd3) begin
+      store_write         = 1'b1;
+      store_write_address = {capture_slot, capture_area, 7'(7'd4 + {capture_chunk_index, chunk_lane})};
+      store_write_data    = capture_gap ? 36'd0 : {12'd0, chunk_held[24 * chunk_lane +: 24]};
+    end else if (capture == C_SCALARS) begin
+      store_write         = 1'b1;
+      store_write_address = {capture_slot, capture_area, scalar_number};
+      store_write_data    = scalar_word(scalar_number);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture            <= C_IDLE;
+      capture_slot       <= '0;
+      capture_chunk_read <= 1'b0;
+    end else begin
+      capture_chunk_read <= 1'b0;
+      case (capture)
+        C_IDLE: if (drain_any) begin
+          capture_slot <= drain_pick;
+          capture_area <= area[drain_pick];
+          capture_gap  <= block_gap[drain_pick] || block_flush[drain_pick];
+          cap_no_close <= no_close[drain_pick];
+          capture      <= C_TURN;
+        end
+
+        // The first turn after the last sample's write-back
+        C_TURN: if (ring_turn_start && ring_turn_slot == capture_slot) begin
+          cap_phase      <= ring_phase;
+          cap_timing     <= ring_timing;
+          cap_integral   <= ring_integral;
+          cap_previous   <= ring_previous;
+          cap_power      <= ring_power;
+          cap_lock_level <= ring_lock_level;
+          cap_lock_count <= ring_lock_count;
+          cap_locked     <= ring_locked;
+          cap_parity     <= ring_parity;
+          cap_class      <= ring_class;
+          cap_event      <= ring_event;
+          cap_event_half <= ring_half;
+          capture        <= C_FREQUENCY;
+        end
+
+        // The frequency word settles in stage 4 of that turn
+        C_FREQUENCY: if (ring_clock == {capture_slot + 2'd3, 1'b0}) begin
+          cap_frequency <= ring_frequency;
+          capture       <= C_STEP;
+        end
+
+        C_STEP: if (!unit_busy[capture_slot] && !deferred[capture_slot] && !ring_close) begin
+          cap_best           <= unit_best;
+          cap_amplitude      <= unit_amplitude;
+          cap_held           <= unit_held;
+          cap_held_phase     <= unit_held_phase;
+          cap_held_symbol    <= unit_held_symbol;
+          cap_held_valid     <= unit_held_valid;
+          cap_pending        <= close_pending;
+          cap_walk           <= close_walk;
+          cap_search_best    <= close_search_best;
+          cap_residual       <= close_residual;
+          cap_residual_sum   <= close_residual_sum;
+          cap_residual_least <= close_residual_least;
+          cap_live           <= cap_locked ? close_main_live : close_difference_live;
+          cap_lost           <= close_lost;
+          cap_path           <= '0;
+          capture_count      <= '0;
+          capture            <= C_WINDOW;
+        end
+
+        C_WINDOW: if (window_capture) capture <= C_WORDS;
+
+        C_WORDS: begin
+          if (capture_count < 8'd64) capture_count <= capture_count + 8'd1;
+          if (word_read_pipe[1] && word_state_pipe[1] == cap_best) cap_path <= word_q[19:0];
+          if (capture_count == 8'd64 && !word_read_pipe[0] && !word_read_pipe[1]) begin
+            capture_count <= '0;
+            capture       <= C_PREVIOUS;
+          end
+        end
+
+        C_PREVIOUS: begin
+          capture_count <= capture_count + 8'd1;
+          if (capture_count == 8'd31) begin
+            if (!cap_live || cap_lost) begin
+              cap_best <= '0;
+              cap_path <= '0;
+            end
+            capture_chunk_index <= '0;
+            chunk_phase         <= '0;
+            capture             <= C_CHUNKS;
+          end
+        end
+
+        // Read a chunk, take it with its base a clock later, then write its four words
+        C_CHUNKS: begin
+          case (chunk_phase)
+            2'd0: begin
+              capture_chunk_read <= 1'b1;
+              chunk_phase        <= 2'd1;
+            end
+            2'd1: chunk_phase <= 2'd2;
+            2'd2: begin
+              for (int v = 0; v < 4; v++) begin
+                chunk_held[24 * v +: 24] <= ring_chunk_data[24 * v +: 24] + (cap_no_close ? base_q[24 * v +: 24] : 24'd0);
+              end
+              chunk_lane  <= '0;
+              chunk_phase <= 2'd3;
+            end
+            default: begin
+              chunk_lane <= chunk_lane + 2'd1;
+              if (chunk_lane == 2'd3) begin
+                chunk_phase         <= 2'd0;
+                capture_chunk_index <= capture_chunk_index + 3'd1;
+                if (capture_chunk_index == 3'd7) begin
+                  flush_left <= capture_gap ? cap_pending : 4'd0;
+                  capture    <= C_FLUSH;
+                end
+              end
+            end
+          endcase
+        end
+
+        C_FLUSH: begin
+          if (flush_emit) flush_left <= flush_left - 4'd1;
+          if (flush_left == 4'd0 || (flush_emit && flush_left == 4'd1)) capture <= C_TAIL;
+        end
+
+        C_TAIL: if (tail_write) begin
+          capture_count <= '0;
+          capture       <= C_SCALARS;
+        end
+
+        C_SCALARS: begin
+          capture_count <= capture_count + 8'd1;
+          if (capture_count == 8'd15) capture <= C_DONE;
+        end
+
+        C_DONE: capture <= C_IDLE;
+
+        default: capture <= C_IDLE;
+      endcase
+    end
+  end
+
+  // Slot control
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < 4; s++) begin
+        status[s]         <= S_IDLE;
+        pend_valid[s]     <= 1'b0;
+        next_bank[s]      <= 1'b0;
+        pend_bank[s]      <= 1'b0;
+        load_done_port[s] <= 1'b0;
+        area[s]           <= 1'b0;
+        area_busy[s][0]   <= 1'b0;
+        area_busy[s][1]   <= 1'b0;
+        final_ready[s]    <= 1'b0;
+        consumed[s]       <= '0;
+      end
+    end else begin
+      if (disp_valid && !pend_valid[disp_slot]) begin
+        pend_valid[disp_slot]     <= 1'b1;
+        pend_ctx_valid[disp_slot] <= disp_desc.ctx_valid;
+        pend_bank[disp_slot]      <= next_bank[disp_slot];
+        next_bank[disp_slot]      <= !next_bank[disp_slot];
+      end
+
+      if (ld_valid && ld_last) load_done_port[ld_slot] <= 1'b1;
+
+      // A reset context path will deliver no more loads
+      if (ctx_cancel) begin
+        for (int s = 0; s < 4; s++) begin
+          if (pend_valid[s] && !load_done_port[s] && !(ld_valid && ld_last && ld_slot == 2'(s)))
+            pend_ctx_valid[s] <= 1'b0;
+        end
+      end
+
+      if (loader == L_IDLE && start_any) status[start_pick] <= S_START;
+
+      // Block start
+      if (loader == L_END) begin
+        status[start_slot]               <= S_RUN;
+        area[start_slot]                 <= !area[start_slot];
+        area_busy[start_slot][!area[start_slot]] <= 1'b1;
+        block_chan[start_slot]           <= pend_desc[start_slot].chan;
+        block_start[start_slot]          <= pend_desc[start_slot].start;
+        block_length[start_slot]         <= pend_desc[start_slot].length;
+        block_time[start_slot]           <= pend_desc[start_slot].time_stamp;
+        block_rate[start_slot]           <= pend_desc[start_slot].rate;
+        block_gap[start_slot]            <= pend_desc[start_slot].gap;
+        block_flush[start_slot]          <= pend_desc[start_slot].flush;
+        block_late[start_slot]           <= pend_desc[start_slot].late;
+        block_first[start_slot]          <= pend_desc[start_slot].first;
+        consumed[start_slot]             <= '0;
+        no_close[start_slot]             <= 1'b1;
+        pend_valid[start_slot]           <= 1'b0;
+        load_done_port[start_slot]       <= 1'b0;
+      end
+
+      // Samples and closes
+      if (ring_sample_valid) begin
+        consumed[turn_slot] <= consumed[turn_slot] + 9'd1;
+        if (ring_sample_last) status[turn_slot] <= S_DRAIN;
+      end
+      if (ring_close) begin
+        no_close[ring_close_slot]     <= 1'b0;
+        close_half[ring_close_slot]   <= ring_close_half;
+        use_base[ring_close_slot]     <= no_close[ring_close_slot];
+        // A close in the block's first sample comes from a loaded event, and
+        // the ring has no copy of it
+        use_copy[ring_close_slot]     <= consumed[ring_close_slot] != 9'd0;
+      end
+
+      if (capture == C_IDLE && drain_any) status[drain_pick] <= S_CAPTURE;
+      if (capture == C_TAIL && tail_write) status[capture_slot] <= S_IDLE;
+
+      // Finalizer entry, complete once the store buffer is
+      if (capture == C_TAIL && tail_write) begin
+        final_area[capture_slot]         <= capture_area;
+        final_chan[capture_slot]         <= block_chan[capture_slot];
+        final_gap[capture_slot]          <= block_gap[capture_slot];
+        final_late[capture_slot]         <= block_late[capture_slot];
+        final_first[capture_slot]        <= block_first[capture_slot];
+        final_time[capture_slot]         <= block_time[capture_slot];
+        final_rate[capture_slot]         <= block_rate[capture_slot];
+        final_count[capture_slot]        <= record_count[capture_slot];
+        final_locked[capture_slot]       <= cap_locked;
+        final_have_first[capture_slot]   <= have_first[capture_slot];
+        final_first_index[capture_slot]  <= first_index[capture_slot];
+        final_first_age[capture_slot]    <= first_age[capture_slot];
+        final_first_timing[capture_slot] <= first_timing[capture_slot];
+      end
+      if (capture == C_DONE) final_ready[capture_slot] <= 1'b1;
+      if (final_start) final_ready[final_slot] <= 1'b0;
+      if (final_done) area_busy[final_slot][final_area[final_slot]] <= 1'b0;
+    end
+  end
+
+  // Record bits
+  always_ff @(posedge clk) begin
+    if (loader == L_END) begin
+      record_count[start_slot] <= '0;
+      have_first[start_slot]   <= 1'b0;
+    end
+    if (emit) begin
+      record_word[emit_slot]  <= {record_word[emit_slot][29:0], emit_code};
+      record_count[emit_slot] <= record_count[emit_slot] + 9'd2;
+      if (!have_first[emit_slot]) begin
+        have_first[emit_slot]   <= 1'b1;
+        first_age[emit_slot]    <= emit_age;
+        first_timing[emit_slot] <= emit_timing;
+        first_index[emit_slot]  <= emit_index;
+      end
+    end
+  end
+
+  // Shared finalizer, one slot's block at a time
+  logic       final_start;
+  logic       final_done;
+  logic       final_busy;
+  logic [1:0] final_slot;
+  logic [3:0] record_read_address;
+  logic [6:0] store_address;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      final_busy <= 1'b0;
+      final_slot <= '0;
+    end else begin
+      if (final_start) final_busy <= 1'b1;
+      if (final_done)  final_busy <= 1'b0;
+      if (!final_busy && !final_start) begin
+        for (int s = 3; s >= 0; s--) if (final_ready[s]) final_slot <= 2'(s);
+      end
+    end
+  end
+
+  assign final_start = !final_busy && final_ready[final_slot] && !rst;
+
+  block_finalizer #(
+    .CTX_WORDS     (CONTEXT_WORDS),
+    .ADDR_BITS     (7),
+    .AGE_BITS      (5),
+    .TIME_CONSTANT (1)
+  ) u_finalizer (
+    .clk          (clk),
+    .rst          (rst),
+    .start        (final_start),
+    .chan         (final_chan[final_slot]),
+    .count        (final_count[final_slot]),
+    .gap          (final_gap[final_slot]),
+    .late         (final_late[final_slot]),
+    .locked       (final_locked[final_slot]),
+    .first        (final_first[final_slot]),
+    .time_stamp   (final_time[final_slot]),
+    .rate         (final_rate[final_slot]),
+    .have_first   (final_have_first[final_slot]),
+    .first_index  (final_first_index[final_slot]),
+    .first_age    (final_first_age[final_slot]),
+    .first_timing (final_first_timing[final_slot]),
+    .done         (final_done),
+    .out_valid    (out_valid),
+    .out_ready    (out_ready),
+    .out_data     (out_data),
+    .out_last     (out_last),
+    .data_addr    (record_read_address),
+    .data_word    (record_memory[{final_slot, final_area[final_slot], record_read_address}]),
+    .cancel       (ctx_cancel),
+    .st_valid     (st_valid),
+    .st_ready     (st_ready),
+    .st_chan      (st_chan),
+    .st_addr      (store_address),
+    .st_last      (st_last)
+  );
+
+  // The store buffer read is registered, so it is addressed with the word of the next clock
+  assign st_slot            = final_slot;
+  assign st_addr            = store_address;
+  assign st_data            = store_q;
+  assign store_read_address = {final_slot, final_area[final_slot], 7'(store_address + {6'd0, st_valid && st_ready})};
+
+endmodule
