@@ -463,6 +463,12 @@ module multih_correlative_engine
   assign ring_sample_word   = rd_data;
   assign ring_sample_last   = consumed[turn_slot] + 9'd1 == block_length[turn_slot];
 
+`ifndef SYNTHESIS
+  // Held close samples, counted by the bench
+  logic held_turn /* verilator public_flat_rd */;
+  assign held_turn = !odd && read_sent[1] && turn_hold && status[turn_slot] == S_RUN;
+`endif
+
   // Chunks for the unit, with the loaded accumulators added to the block's first close
   logic [95:0] base_memory [64];
   logic [5:0]  base_read_address;
@@ -954,7 +960,8 @@ module multih_correlative_engine
     end else if (capture == C_PREVIOUS && capture_count[0]) begin
       store_write         = 1'b1;
       store_write_address = {capture_slot, capture_area, 7'(7'd110 + 7'(capture_count[4:1]))};
-      store_write_data    = capture_gap ? 36'd0 : {18'd0, previous_q};
+      // The unit keeps I above Q, the context Q above I
+      store_write_data    = capture_gap ? 36'd0 : {18'd0, previous_q[8:0], previous_q[17:9]};
     end else if (capture == C_CHUNKS && chunk_phase == 2'd3) begin
       store_write         = 1'b1;
       store_write_address = {capture_slot, capture_area, 7'(7'd4 + {capture_chunk_index, chunk_lane})};
