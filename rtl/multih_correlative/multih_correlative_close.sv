@@ -328,6 +328,12 @@ module multih_correlative_close (
       residual_sum[taken.slot] <= sum_now;
       if (tracking) main_live[taken.slot] <= 1'b1;
       if (differential) difference_live[taken.slot] <= 1'b1;
+      // A scaling-only step runs the main trellis from cleared metrics in
+      // the slot's other region, so neither region's words stand any more
+      if (!tracking && !differential) begin
+        main_live[taken.slot]       <= 1'b0;
+        difference_live[taken.slot] <= 1'b0;
+      end
       // The hand-over starts the main trellis from equal metrics and clears the differential one
       if (!taken.locked && count_next == plan.lock_end) difference_live[taken.slot] <= 1'b0;
       lost[taken.slot] <= 1'b0;

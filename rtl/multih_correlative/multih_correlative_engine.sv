@@ -768,6 +768,15 @@ module multih_correlative_engine
     base_data          = {word_value[23:0], base_gather[71:0]};
   end
 
+  // Last-close correlations of the loaded context, stored again by a block
+  // without a close, because the unit has no write port for them
+  logic [17:0] previous_keep [64];
+
+  always_ff @(posedge clk) begin
+    if (word_valid && word_number >= 7'd110 && word_number <= 7'd125)
+      previous_keep[{start_slot, 4'(word_number - 7'd110)}] <= word_value[17:0];
+  end
+
   assign amplitude_write = word_valid && word_number == 7'd38;
   assign amplitude_data  = word_value[23:0];
 
@@ -961,7 +970,9 @@ module multih_correlative_engine
       store_write         = 1'b1;
       store_write_address = {capture_slot, capture_area, 7'(7'd110 + 7'(capture_count[4:1]))};
       // The unit keeps I above Q, the context Q above I
-      store_write_data    = capture_gap ? 36'd0 : {18'd0, previous_q[8:0], previous_q[17:9]};
+      store_write_data    = capture_gap  ? 36'd0 :
+                            cap_no_close ? {18'd0, previous_keep[{capture_slot, capture_count[4:1]}]}
+                                         : {18'd0, previous_q[8:0], previous_q[17:9]};
     end else if (capture == C_CHUNKS && chunk_phase == 2'd3) begin
       store_write         = 1'b1;
       store_write_address = {capture_slot, capture_area, 7'(7'd4 + {capture_chunk_index, chunk_lane})};

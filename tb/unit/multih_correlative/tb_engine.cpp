@@ -683,8 +683,9 @@ class Bench {
     expect(addr == f.store_words, "channel %d store word %d where %d was due", c, addr, f.store_words);
     if (f.compare) {
       expect(data == f.context_out[static_cast<std::size_t>(addr)],
-             "channel %d block %d (slot %d) context word %d: engine %09llx, model %09llx", c, f.block, f.slot, addr,
-             static_cast<unsigned long long>(data),
+             "channel %d block %d (slot %d, length %u, %zu closes, context %s) context word %d: engine %09llx, "
+             "model %09llx", c, f.block, f.slot, f.desc.length, f.closes.size(), f.desc.ctx_valid ? "loaded" : "new",
+             addr, static_cast<unsigned long long>(data),
              static_cast<unsigned long long>(f.context_out[static_cast<std::size_t>(addr)]));
     }
     expect(last == (addr == kMultihContextWords - 1), "channel %d st_last %d on context word %d", c, last, addr);
@@ -734,7 +735,7 @@ int directed() {
     bool locked;
   };
   const Plan plans[kChannels] = {{1.5e6, 200.0, 14.0, true}, {0.5e6, -300.0, 12.0, true}, {1.0e6, 100.0, 10.0, true},
-                                 {1.5e6, 8e3, 12.0, false},  {1.5e6, 100e3, 14.0, true},  {1.2e6, -150.0, 16.0, true}};
+                                 {1.5e6, 8e3, 12.0, false},  {1.5e6, 300e3, 14.0, true},  {1.2e6, -150.0, 16.0, true}};
   for (int c = 0; c < kChannels; c++) {
     Channel& ch = bench.channels[static_cast<std::size_t>(c)];
     ch.bit_rate = plans[c].bit_rate;
