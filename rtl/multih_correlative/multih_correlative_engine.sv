@@ -1208,7 +1208,7 @@ module multih_correlative_engine
       end
       if (capture == C_DONE) final_ready[capture_slot] <= 1'b1;
       if (final_start) final_ready[final_slot] <= 1'b0;
-      if (final_done) area_busy[final_slot][final_area[final_slot]] <= 1'b0;
+      if (final_done) area_busy[final_slot][final_run_area] <= 1'b0;
     end
   end
 
@@ -1234,6 +1234,7 @@ module multih_correlative_engine
   logic       final_start;
   logic       final_done;
   logic       final_busy;
+  logic       final_run_area;
   logic [1:0] final_slot;
   logic [3:0] record_read_address;
   logic [6:0] store_address;
@@ -1243,7 +1244,12 @@ module multih_correlative_engine
       final_busy <= 1'b0;
       final_slot <= '0;
     end else begin
-      if (final_start) final_busy <= 1'b1;
+      // The slot's entry can take its next block's fields while this one is
+      // sent, so the area is kept from the start
+      if (final_start) begin
+        final_busy     <= 1'b1;
+        final_run_area <= final_area[final_slot];
+      end
       if (final_done)  final_busy <= 1'b0;
       if (!final_busy && !final_start) begin
         for (int s = 3; s >= 0; s--) if (final_ready[s]) final_slot <= 2'(s);
@@ -1280,7 +1286,7 @@ module multih_correlative_engine
     .out_data     (out_data),
     .out_last     (out_last),
     .data_addr    (record_read_address),
-    .data_word    (record_memory[{final_slot, final_area[final_slot], record_read_address}]),
+    .data_word    (record_memory[{final_slot, final_run_area, record_read_address}]),
     .cancel       (ctx_cancel),
     .st_valid     (st_valid),
     .st_ready     (st_ready),
@@ -1293,6 +1299,6 @@ module multih_correlative_engine
   assign st_slot            = final_slot;
   assign st_addr            = store_address;
   assign st_data            = store_q;
-  assign store_read_address = {final_slot, final_area[final_slot], 7'(store_address + {6'd0, st_valid && st_ready})};
+  assign store_read_address = {final_slot, final_run_area, 7'(store_address + {6'd0, st_valid && st_ready})};
 
 endmodule
