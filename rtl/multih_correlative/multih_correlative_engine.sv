@@ -104,6 +104,15 @@ module multih_correlative_engine
   logic        no_close [4];       // no close yet in this block, so the loaded accumulators still count
   logic        close_half [4];     // store half of the slot's last close
 
+  // Block end and finalizer state that the start also reads
+  logic        capture_area;
+  logic        capture_busy;
+  logic        final_area [4];
+  logic        final_ready [4];
+  logic       final_done;
+  logic       final_start;
+  logic [1:0] final_slot;
+
   // Units
   logic        ring_sample_valid, ring_sample_last;
   logic [35:0] ring_sample_word;
@@ -818,7 +827,6 @@ module multih_correlative_engine
   } capture_t;
 
   capture_t    capture;
-  logic        capture_busy;
   logic [7:0]  capture_count;
   logic        capture_gap;       // gap or flush: the context keeps only its loop state
   logic [31:0] cap_phase, cap_frequency, cap_timing, cap_integral;
@@ -844,11 +852,8 @@ module multih_correlative_engine
   logic [95:0] chunk_held;
   logic [1:0]  chunk_lane;
   logic [1:0]  chunk_phase;
-  logic        capture_area;
 
   // Finalizer entries, one per slot
-  logic        final_ready [4];
-  logic        final_area [4];
   logic [4:0]  final_chan [4];
   logic        final_gap [4], final_late [4], final_first [4];
   logic [47:0] final_time [4];
@@ -1231,11 +1236,8 @@ module multih_correlative_engine
   end
 
   // Shared finalizer, one slot's block at a time
-  logic       final_start;
-  logic       final_done;
   logic       final_busy;
   logic       final_run_area;
-  logic [1:0] final_slot;
   logic [3:0] record_read_address;
   logic [6:0] store_address;
 
