@@ -41,6 +41,7 @@ include tb/unit/soqpsk/soqpsk.mk
 include tb/unit/multih/multih.mk
 include tb/unit/multih_correlative/trellis.mk
 include tb/unit/multih_correlative/ring.mk
+include tb/unit/multih_correlative/engine.mk
 include tb/top/tb.mk
 include tb/netlist/netlist.mk
 

@@ -112,6 +112,7 @@ module multih_correlative_engine
   logic       final_done;
   logic       final_start;
   logic [1:0] final_slot;
+  logic       final_run_area;
 
   // Units
   logic        ring_sample_valid, ring_sample_last;
@@ -1237,7 +1238,6 @@ module multih_correlative_engine
 
   // Shared finalizer, one slot's block at a time
   logic       final_busy;
-  logic       final_run_area;
   logic [3:0] record_read_address;
   logic [6:0] store_address;
 

@@ -1042,8 +1042,68 @@ int throughput() {
   return 0;
 }
 
+// Four channels whose contexts stand 20 symbols before the timing search, so
+// their blocks run differential closes. The engine takes a differential
+// close's loop errors from the last completed step and the trellis unit does
+// not yet give a differential step's held quadratures, so these blocks differ
+// from the class; the case compares them with --compare-differential.
+int search() {
+  Bench bench;
+  constexpr int kChannels = 4;
+  constexpr int kBlocks = 3;
+  bench.setup(kChannels);
+  const double rates[kChannels] = {1.5e6, 0.5e6, 1.0e6, 1.5e6};
+  for (int c = 0; c < kChannels; c++) {
+    Channel& ch = bench.channels[static_cast<std::size_t>(c)];
+    ch.bit_rate = rates[c];
+    ch.offset = 500.0 * c;
+    ch.ebn0 = 14.0;
+    ch.amplitude = 5000.0;
+    ch.symbol_phase = 0.3 * c;
+    ch.rate = rate_word(ch.bit_rate);
+    ch.loop = multih_correlative_loop(ch.bit_rate);
+    ch.planned = kBlocks;
+    MultihCorrelativeState st = MultihCorrelativeState::acquisition();
+    st.lock_count = 512 * (1 + ((ch.loop >> 30) & 3)) - 20;
+    st.amplitude = 5000;
+    ch.context = st.pack();
+    ch.context_valid = true;
+    make_samples(ch, 256 * kBlocks, 300 + static_cast<std::uint64_t>(c));
+  }
+  bench.reset_engine(4);
+  bench.random_ready = true;
+  int next = 0;
+  while (bench.blocks_done < kChannels * kBlocks) {
+    cycle++;
+    if (cycle > 1000000) fail("time-out: %d blocks finished", bench.blocks_done);
+    const unsigned free = bench.free_slots();
+    if (free && bench.may_dispatch()) {
+      for (int k = 0; k < kChannels; k++) {
+        const int c = (next + k) % kChannels;
+        Channel& ch = bench.channels[static_cast<std::size_t>(c)];
+        if (ch.busy || ch.dispatched >= ch.planned) continue;
+        int slot = 0;
+        while (!((free >> slot) & 1)) slot++;
+        MultihDescriptor d;
+        d.ctx_valid = true;
+        d.first = ch.dispatched == 0;
+        d.time = 0x2000000ull + 800ull * ch.position;
+        d.rate = ch.rate;
+        d.loop = ch.loop;
+        bench.dispatch(c, slot, d);
+        next = c + 1;
+        break;
+      }
+    }
+    bench.step_clock(false);
+  }
+  bench.report();
+  expect(bench.differential_blocks >= kChannels, "blocks with differential closes %ld", bench.differential_blocks);
+  return 0;
+}
+
 void usage() {
-  std::printf("usage: tb_engine [--case directed|stress|throughput] [--seed N] [--ready PERCENT] [--min-margin X]\n"
+  std::printf("usage: tb_engine [--case directed|stress|throughput|search] [--seed N] [--ready PERCENT] [--min-margin X]\n"
               "                 [--blocks N] [--timeout CLOCKS] [--flip-record-word N] [--late-load CLOCKS]\n"
               "                 [--keep-going] [--compare-differential]\n");
   std::exit(2);
@@ -1085,6 +1145,7 @@ int main(int argc, char** argv) {
   if (options.scenario == "directed") directed();
   else if (options.scenario == "stress") stress();
   else if (options.scenario == "throughput") throughput();
+  else if (options.scenario == "search") search();
   else usage();
   std::printf("%s seed %u: %ld passed, %ld failed\n", options.scenario.c_str(), options.seed, passed, failed);
   return failed == 0 ? 0 : 1;

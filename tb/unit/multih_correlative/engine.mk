@@ -1,0 +1,17 @@
+# Correlative multi-h engine: lint, bench against the model, timing alone; outside make test
+
+MULTIH_CORRELATIVE_ENGINE_RTL := rtl/common/tlmrx_pkg.sv rtl/trellis/block_finalizer.sv \
+  $(wildcard rtl/multih_correlative/multih_correlative_*.sv)
+
+multih-correlative-engine-lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Irtl/common $(MULTIH_CORRELATIVE_ENGINE_RTL) flow/ecp5_blackboxes.sv \
+	  --top-module multih_correlative_engine
+
+unit-multih-correlative-engine: multih-correlative-engine-lint
+	sh tb/unit/multih_correlative/engine_run.sh
+
+# Out of context at 100 MHz, two seeds side by side
+multih-correlative-engine-timing:
+	sh tb/unit/multih_correlative/engine_timing.sh
+
+.PHONY: multih-correlative-engine-lint unit-multih-correlative-engine multih-correlative-engine-timing
