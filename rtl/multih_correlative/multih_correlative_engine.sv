@@ -1303,4 +1303,14 @@ module multih_correlative_engine
   assign st_data            = store_q;
   assign store_read_address = {final_slot, final_run_area, 7'(store_address + {6'd0, st_valid && st_ready})};
 
+`ifndef SYNTHESIS
+  // Counts for the bench: the unit stopped for the word ports, a start, a block end
+  logic window_clock /* verilator public_flat_rd */;
+  logic start_clock /* verilator public_flat_rd */;
+  logic capture_clock /* verilator public_flat_rd */;
+  assign window_clock  = window_hold;
+  assign start_clock   = loader != L_IDLE;
+  assign capture_clock = capture != C_IDLE;
+`endif
+
 endmodule
