@@ -6,8 +6,10 @@ This engine will replace the detector of the multi-h engine with the
 (``model/src/multih_correlative.cpp``), which acquires and comes within 0.3
 to 0.6 dB of the 512-state reference (``runs/ber/multih_detector.rst``). It
 keeps the ports, descriptor, context port, record format and block rules of
-``doc/formats.rst`` and ``doc/engines.rst``. It is not built yet, and the
-top still instantiates the engine of ``rtl/multih/``.
+``doc/formats.rst`` and ``doc/engines.rst``. The engine
+(``rtl/multih_correlative/multih_correlative_engine.sv``) runs against the
+model in its own bench, and the top still instantiates the engine of
+``rtl/multih/``.
 
 Budget
 ------
@@ -295,6 +297,40 @@ are part of the plan. The count leaves out ``st_ready`` and ``out_ready``
 back-pressure and the order of the loads, which the bench's ``throughput``
 case has.
 
+The engine as built misses the limit by far. Its bench
+(``tb_engine --case throughput --seed 1`` at the commit of this section)
+gives a margin of 0.847 with every record and context word equal to the
+model:
+
+=========================================  ==========  ==========
+Count, 64 blocks, seed 1                   Engine      Plan
+=========================================  ==========  ==========
+clocks from first descriptor to last       58,014      about 38,500
+record word
+clocks per block and slot, steady state    3,554       about 2,300
+held close samples                         8,523       7 to 27
+start, clocks a block                      184.9       65
+block end, clocks a block                  234.4       20
+posts held for the word ports, clocks a    268.3       0
+block
+=========================================  ==========  ==========
+
+The held samples dominate. A slot's period is 2,048 clocks of samples,
+1,065 clocks of held turns (8,523 x 8 / 64) and 419 of start and block end,
+which gives the 3,554. The cause is the trellis unit's word ports. The
+metric and correlation RAMs are reached only one word a clock, and only while
+no step is in flight, because the unit's RAM address and write multiplexers
+follow its own select and write phases. So the engine holds back every step
+post, waits until the unit is empty, and then moves 16 or 64 words for a
+start, or 64 words, 16 correlations and 8 chunks for a block end. That stops
+the unit for 268 clocks a block, while at 1.5 Mb/s it is granted in about
+90% of its slots (review row 45), so every slot's next close is held until
+the queue drains. The same one-word ports make the start and the block end
+three and twelve times longer than planned. The fix is the one of row 45,
+in the unit: the RAM ports in whole grant slots, eight words a clock. A start
+and a block end then take one slot each, and the engine's counts fall to
+about 65 and 30 clocks.
+
 Size
 ----
 
@@ -342,6 +378,48 @@ accumulators, stored as the last snapshot less the base. Words 38, 42, 43
 and 108 to 125, and the walk and best search window of word 41, are in the
 state RAM, and words 44 to 107 are the main region of the metric RAM, or the
 differential words 44 to 59 while the context is acquiring.
+
+Block control
+-------------
+
+A descriptor waits in its slot's pending register, and its context load goes
+to the slot's other bank. A start reads the 126 words (or the acquisition
+state) two clocks behind their bank reads. The ring words are loaded as the
+slot passes stage 4, and the trellis words go through the unit's word port,
+with the best state of the loaded metrics found by the model's tree, one level
+a clock. The loaded accumulators are not put into the ring, which clears them
+at a load. They are kept as a base and added to the block's first close and
+to the stored words of a block without a close. A close in the block's first
+sample comes from a loaded event bit (review row 47) and takes the base
+alone.
+
+The close logic (``multih_correlative_close.sv``) follows the class's event
+logic and is kept apart so that the acquisition rules can be redone. It takes
+the results of the slot's last step in clock 0, forms the timing step and
+integrator term for clock 4 and the phase and frequency steps, lock flag and
+count for clock 5, and posts the step in clock 2. A close sample whose slot
+still has a step queued or running is not entered, and its sample is read
+again in the next turn.
+
+The block end waits one empty turn for the ring words and the settled
+frequency word, then for the slot's last step, and copies the context into a
+store buffer (1,024 x 36, slot and block parity). It releases a gap or flush
+block's pending decisions from the best state, writes the record tail, and
+frees the slot, while the shared finalizer (K = 1) sends the record and the
+store from the buffer. A loss of lock after the block's last close stores
+the acquisition layout (review row 48).
+
+The bench (``make unit-multih-correlative-engine``, about 40 s, not in
+``make test``) runs the directed case (six channels, short, gap, flush and
+late blocks, an acquisition restart, a loss of lock, two cancels and an
+engine reset), five stress seeds with random stalls on the load, store and
+record ports, the search case and the throughput count. It compares every
+record and context word with ``run_block``, with two bench rules for the
+class: record word 2 gets the first-bit fraction, and a flush block releases
+its decisions as a gap block does, without the gap flag. A block with a
+differential close is compared only with ``--compare-differential``, which
+is a listed miss, because the engine follows the first model rule and the
+unit gives no differential held quadratures yet.
 
 Known gaps of the plan
 ----------------------
