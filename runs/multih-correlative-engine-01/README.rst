@@ -1,0 +1,78 @@
+Correlative multi-h engine, first bench and throughput count
+============================================================
+
+The engine (``rtl/multih_correlative/multih_correlative_engine.sv`` with
+``multih_correlative_close.sv``) was built around the sample ring and the
+trellis unit and run with ``make unit-multih-correlative-engine``, which
+compares every record and context word with ``MultihCorrelativeDemodulator``.
+The runs below are of branch corr-engine, commits named in each line.
+
+Bring-up
+--------
+
+Three faults showed up in the first runs and were mended before the count.
+The last-close correlations (words 110 to 125) were stored with I above Q,
+where the context has Q above I (throughput seed 1 at 54b7b97, every block).
+A scaling-only step runs the main trellis from cleared metrics and toggles
+the slot's region, so the differential words left live by a load no longer
+stood, and acquisition blocks released and flushed nonzero codes (stress
+seeds 1 and 3 at 3189c61's parent). A slot's finalizer entry took its next
+block's area while the finalizer still sent the store of the block before,
+so a short block after a long one sent its correlations in the long block's
+store (stress seeds 1 and 3 at 3189c61). After these, the directed case and
+stress seeds 1 to 5 pass with every block compared.
+
+::
+
+   directed seed 1: 102087 passed, 0 failed
+   stress seed 1: 58576 passed, 0 failed
+   ...
+   stress seed 5: 69721 passed, 0 failed
+   search seed 1: 20438 passed, 0 failed
+
+Throughput
+----------
+
+The throughput case (eight channels at 1.5 Mb/s in lock, 64 blocks with
+every load and store) misses the limit of 1.3 by far:
+
+::
+
+   word-port windows 17172 clocks (268.3 a block), starts 184.9 and block ends 234.4 clocks a block
+   held close samples 8523; steady state: 3554.0 clocks per block and slot, margin 0.864
+   THROUGHPUT blocks=64 samples=16384 clocks=58014 per_clock=0.2824 msps=21.18 required=25.0 margin=0.847
+
+=========================================  ==========  ==========
+Count, seed 1                              Engine      Plan
+=========================================  ==========  ==========
+margin                                     0.847       1.426
+held close samples                         8,523       7 to 27
+start, clocks a block                      184.9       65
+block end, clocks a block                  234.4       20
+posts held for the word ports, a block     268.3       0
+=========================================  ==========  ==========
+
+A slot's period of 3,554 clocks is 2,048 of samples, 1,065 of held turns
+and 419 of start and block end. The held turns come from the trellis unit's
+word ports. Its metric and correlation RAMs take one word a clock, and only
+while no step is in flight, because the RAM address and write multiplexers
+follow the unit's own step phases. So the engine holds back every step post
+for 268 clocks a block and waits for the unit to empty, and at 1.5 Mb/s the
+unit is granted in about 90% of its slots, so every slot's next close waits
+for the queue to drain. The one-word ports also make the start and the block
+end three and twelve times longer than planned. The fix belongs in the unit
+(review row 45): its RAM ports in whole grant slots, eight words a clock.
+It was asked of the unit's owner and is not made, so the count stays a listed
+miss (``unit-multih-correlative-engine-throughput``).
+
+What failed or was not checked
+------------------------------
+
+- Blocks with differential closes are not compared by default. With
+  ``--compare-differential`` the search case fails in its first block (a
+  listed miss), because the class takes a differential close's errors from
+  its own step and the unit gives no differential held quadratures.
+- The trellis unit's close-state port and the ring's last-sample copy are
+  minimal versions made in this branch, and the unit has no port for loading
+  the last-close correlations.
+- Only seed 1 of the throughput case was run.

@@ -25,7 +25,7 @@ packet with it.
 | `doc/channelizer.rst` | polyphase bank, FFT shift schedule, overflow counters, equalizer, power accumulators |
 | `doc/scheduler.rst` | channel buffers, copy ports, block timing, scheduler, ownership model |
 | `doc/engines.rst` | SOQPSK and multi-h engines, context layouts, cycle budgets |
-| `doc/multih_correlative.rst` | plan of the correlative multi-h engine (not built yet): structure, schedule, memories, cycle count, size |
+| `doc/multih_correlative.rst` | the correlative multi-h engine: plan, structure, schedule, memories, block control, cycle count against its bench, size (built as a unit, not yet in the top) |
 | `doc/sram.rst` | context SRAM controller, SRAM pipeline model, SRAM interface budget |
 | `doc/packets.rst` | Chapter 10 packets, datagrams, register-access protocol, RGMII budget |
 | `doc/clocks.rst` | clock and reset plan, every clock crossing, ADC clock loss |
