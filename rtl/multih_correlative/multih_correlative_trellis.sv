@@ -45,6 +45,15 @@ module multih_correlative_trellis (
   input  logic [1:0]  amplitude_slot,
   input  logic [23:0] amplitude_data,
 
+  input  logic        state_write,
+  input  logic [1:0]  state_write_slot,
+  input  logic [5:0]  state_write_best,
+  input  logic [3:0]  state_write_survivor,
+  input  logic [47:0] state_write_held,
+  input  logic [4:0]  state_write_held_phase,
+  input  logic [1:0]  state_write_held_symbol,
+  input  logic        state_write_held_valid,
+
   input  logic [1:0]  state_slot,
   output logic [5:0]  state_best,
   output logic [3:0]  state_survivor,
@@ -54,19 +63,14 @@ module multih_correlative_trellis (
   output logic [1:0]  state_held_symbol,
   output logic        state_held_valid,
 
+  input  logic        previous_write,
+  input  logic [1:0]  previous_write_slot,
+  input  logic [2:0]  previous_write_pair,     // patterns 2 w and 2 w + 1
+  input  logic [35:0] previous_write_data,     // pattern 2 w + 1 in 35:18
+
   input  logic [1:0]  previous_slot,
   input  logic [3:0]  previous_pattern,
-  output logic [17:0] previous_q,
-
-  // Close state of a loaded context
-  input  logic        state_write,
-  input  logic [1:0]  state_write_slot,
-  input  logic [5:0]  state_write_best,
-  input  logic [3:0]  state_write_survivor,
-  input  logic [47:0] state_write_held,
-  input  logic [4:0]  state_write_held_phase,
-  input  logic [1:0]  state_write_held_symbol,
-  input  logic        state_write_held_valid
+  output logic [17:0] previous_q
 );
 
   typedef struct packed {
@@ -138,23 +142,14 @@ module multih_correlative_trellis (
     return parity ? 5'(5 * (2 * c - 3)) : 5'(4 * (2 * c - 3));
   endfunction
 
-  // (1024 / n + 1) / 2 as a table, so no divider is built
+  // Reciprocal of the amplitude (1024 / (a >> (top - 4)) + 1) / 2, top =
+  // max(4, msb), as a table of n = a >> (top - 4), so no divider is built. The
+  // model divides by zero for a zero amplitude; the unit takes 0 there.
   function automatic logic [9:0] reciprocal_table(input logic [4:0] index);
     logic [9:0] table_value;
     table_value = '0;
     for (int n = 1; n < 32; n++) if (int'(index) == n) table_value = 10'((1024 / n + 1) >> 1);
     return table_value;
-  endfunction
-
-  // Scale of the amplitude: top = max(4, msb), reciprocal (1024 / (a >> (top - 4)) + 1) / 2.
-  // The model divides by zero for a zero amplitude; the unit takes 0 there.
-  function automatic logic [14:0] scale_of(input logic [23:0] amplitude);
-    int top;
-    logic [4:0] index;
-    top = 4;
-    for (int b = 4; b < 24; b++) if (amplitude[b]) top = b;
-    index = 5'(amplitude >> (top - 4));
-    return {5'(top - 3), reciprocal_table(index)};
   endfunction
 
   // Per-slot state that a close reads: results of the last step, amplitude,
@@ -175,13 +170,6 @@ module multih_correlative_trellis (
   assign state_held_symbol = held_symbol[state_slot];
   assign state_held_valid  = held_valid[state_slot];
 
-  function automatic logic [3:0] normal_shift(input logic [23:0] value);
-    logic [3:0] shift;
-    shift = '0;
-    for (int b = 9; b < 24; b++) if (value[b]) shift = 4'(b - 8);
-    return shift;
-  endfunction
-
   // Requests and grant: one step every eight clocks, in slot order after the last
   logic       pending [4];
   step_t      waiting [4];
@@ -191,6 +179,19 @@ module multih_correlative_trellis (
   logic       reading;
   logic [2:0] read_count;
   step_t      read_step;
+  logic [1:0] read_slot;
+  logic       read_buffer;
+  logic [1:0] read_tag;
+  logic [1:0] read_region;
+
+  // The granted slot's request stays in place until its result, so the step
+  // is read from it after the grant register, off the grant's own path
+  always_comb begin
+    read_step        = waiting[read_slot];
+    read_step.buffer = read_buffer;
+    read_step.tag    = read_tag;
+    read_step.region = read_region;
+  end
   logic       buffer_next;
   logic [1:0] tag_next;
   logic [3:0] differential_age;
@@ -230,9 +231,7 @@ module multih_correlative_trellis (
       differential_age <= 4'd15;
     end else begin
       if (request_write) begin
-        logic [14:0] scale;
         logic        clear;
-        scale = scale_of(amplitude[request_slot]);
         clear = request_clear || request_kind == 2'd2;
         pending[request_slot]              <= 1'b1;
         waiting[request_slot].slot         <= request_slot;
@@ -242,9 +241,9 @@ module multih_correlative_trellis (
         waiting[request_slot].tag          <= 2'd0;
         waiting[request_slot].parity       <= request_parity;
         waiting[request_slot].phase_class  <= request_class;
-        waiting[request_slot].shift        <= normal_shift(amplitude[request_slot]);
-        waiting[request_slot].scale_shift  <= scale[14:10];
-        waiting[request_slot].reciprocal   <= scale[9:0];
+        waiting[request_slot].shift        <= '0;
+        waiting[request_slot].scale_shift  <= '0;
+        waiting[request_slot].reciprocal   <= '0;
         waiting[request_slot].clear        <= clear;
         waiting[request_slot].buffer       <= 1'b0;
         waiting[request_slot].region       <= 2'd0;
@@ -260,18 +259,19 @@ module multih_correlative_trellis (
       if (grant) begin
         reading              <= 1'b1;
         read_count           <= '0;
-        read_step            <= waiting[grant_slot];
-        read_step.buffer     <= buffer_next;
-        read_step.tag        <= tag_next;
-        step_of_tag[tag_next] <= waiting[grant_slot];
+        read_slot            <= grant_slot;
+        read_buffer          <= buffer_next;
+        read_tag             <= tag_next;
         tag_next             <= tag_next + 2'd1;
-        read_step.region     <= region[grant_slot];
+        read_region          <= region[grant_slot];
         last_granted         <= grant_slot;
         buffer_next          <= !buffer_next;
         pending[grant_slot]  <= 1'b0;
         inflight[grant_slot] <= 1'b1;
         if (waiting[grant_slot].differential) differential_age <= 4'd1;
       end
+
+      if (reading && read_count == 3'd0) step_of_tag[read_tag] <= read_step;
 
       if (result_write) begin
         inflight[result_slot] <= 1'b0;
@@ -305,15 +305,41 @@ module multih_correlative_trellis (
     else                           return shifted[10:0];
   endfunction
 
+  // The step's amplitude and its leading one (at least 4) are taken in the
+  // first read clock and hold for the step's eight arrivals; the shift and
+  // reciprocal follow from them at arrival
+  logic [23:0] step_amplitude;
+  logic [4:0]  step_top;
+  logic [3:0]  step_shift;
+
+  always_ff @(posedge clk) begin
+    if (reading && read_count == 3'd0) begin
+      logic [4:0] top;
+      top = 5'd4;
+      for (int b = 4; b < 24; b++) if (amplitude[read_step.slot][b]) top = 5'(b);
+      step_amplitude <= amplitude[read_step.slot];
+      step_top       <= top;
+      step_shift     <= top > 5'd8 ? 4'(top - 5'd8) : 4'd0;
+    end
+  end
+
+  step_t arrive_scaled;
+  always_comb begin
+    arrive_scaled             = arrive_step;
+    arrive_scaled.shift       = step_shift;
+    arrive_scaled.scale_shift = step_top - 5'd3;
+    arrive_scaled.reciprocal  = reciprocal_table(5'(step_amplitude >> (step_top - 5'd4)));
+  end
+
   always_ff @(posedge clk) begin
     arrive_valid <= reading && !rst;
     arrive_index <= read_count;
     arrive_step  <= read_step;
     normal_valid <= arrive_valid && !rst;
     normal_index <= arrive_index;
-    normal_step  <= arrive_step;
+    normal_step  <= arrive_scaled;
     for (int v = 0; v < 4; v++) begin
-      normal[v] <= saturate11(chunk_data[24 * v +: 24], arrive_step.shift);
+      normal[v] <= saturate11(chunk_data[24 * v +: 24], arrive_scaled.shift);
       raw[v]    <= chunk_data[24 * v +: 24];
     end
   end
@@ -346,6 +372,10 @@ module multih_correlative_trellis (
   logic [2:0]  sized_index;
   logic [1:0]  sized_tag;
   logic [24:0] sized [2];
+  logic        paired_valid;
+  logic [2:0]  paired_index;
+  logic [1:0]  paired_tag;
+  logic [24:0] paired_value;
 
   always_ff @(posedge clk) begin
     sized_valid <= normal_valid && !rst;
@@ -353,11 +383,13 @@ module multih_correlative_trellis (
     sized_tag   <= normal_step.tag;
     sized[0]    <= size(raw[0], raw[1]);
     sized[1]    <= size(raw[2], raw[3]);
-    if (sized_valid) begin
-      logic [24:0] pair_value;
-      pair_value = sized[1] > sized[0] ? sized[1] : sized[0];
-      if (sized_index == 3'd0 || pair_value > running_value) running_value <= pair_value;
-      if (sized_index == 3'd7) largest_value[sized_tag] <= pair_value > running_value ? pair_value : running_value;
+    paired_valid <= sized_valid && !rst;
+    paired_index <= sized_index;
+    paired_tag   <= sized_tag;
+    paired_value <= sized[1] > sized[0] ? sized[1] : sized[0];
+    if (paired_valid) begin
+      if (paired_index == 3'd0 || paired_value > running_value) running_value <= paired_value;
+      if (paired_index == 3'd7) largest_value[paired_tag] <= paired_value > running_value ? paired_value : running_value;
     end
   end
 
@@ -382,10 +414,17 @@ module multih_correlative_trellis (
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [9:0] scaled [4];
 
-  function automatic logic signed [9:0] saturate10(input logic signed [34:0] value);
-    if (value > 35'sd511)       return 10'sd511;
-    else if (value < -35'sd512) return -10'sd512;
-    else                        return value[9:0];
+  // The fit test looks at the unshifted value with a mask of the bits that the
+  // shift leaves above bit 9, beside the shifter instead of after it
+  function automatic logic signed [9:0] shift_saturate10(input logic signed [34:0] value, input logic [4:0] shift);
+    logic signed [9:0] shifted;
+    logic              fits;
+    shifted = 10'(value >>> shift);
+    fits = 1'b1;
+    for (int j = 9; j < 34; j++) if (j >= 9 + int'(shift) && value[j] != value[34]) fits = 1'b0;
+    if (fits)           return shifted;
+    else if (value[34]) return -10'sd512;
+    else                return 10'sd511;
   endfunction
 
   function automatic logic [15:0] low_product(input logic [2:0] low, input int first, input logic [9:0] reciprocal);
@@ -413,14 +452,14 @@ module multih_correlative_trellis (
     scaled_valid <= sum_scale_valid && !rst;
     scaled_index <= sum_scale_index;
     scaled_step  <= sum_scale_step;
-    for (int v = 0; v < 4; v++) scaled[v] <= saturate10(scale_sum[v] >>> sum_scale_step.scale_shift);
+    for (int v = 0; v < 4; v++) scaled[v] <= shift_saturate10(scale_sum[v], sum_scale_step.scale_shift);
   end
 
   // Last-close correlations saturate(scaled >> 1, 9), by pattern parity, two
   // copies each for the two turned lanes. Address: slot, region, pattern / 2.
   logic [17:0] previous_data [2];
   logic [6:0]  previous_write_address;
-  logic        previous_write;
+  logic        previous_enable;
   logic [6:0]  previous_read_address [2][2];
   logic [1:0][1:0][17:0] previous_data_q;
 
@@ -433,16 +472,22 @@ module multih_correlative_trellis (
   endfunction
 
   always_comb begin
-    previous_write         = scaled_valid;
+    // The load port writes the present region and only while no step runs
+    previous_enable        = scaled_valid || (previous_write && !rst);
     previous_write_address = {scaled_step.slot, scaled_step.region ^ 2'd1, scaled_index};
     for (int u = 0; u < 2; u++) previous_data[u] = {saturate9(scaled[2 * u]), saturate9(scaled[2 * u + 1])};
+    if (previous_write && !rst) begin
+      previous_write_address = {previous_write_slot, region[previous_write_slot], previous_write_pair};
+      previous_data[0]       = previous_write_data[17:0];
+      previous_data[1]       = previous_write_data[35:18];
+    end
   end
 
   for (genvar parity = 0; parity < 2; parity++) begin : g_previous
     for (genvar copy = 0; copy < 2; copy++) begin : g_copy
       (* ram_style = "block", no_rw_check *) logic [17:0] memory [128];
       always_ff @(posedge clk) begin
-        if (previous_write) memory[previous_write_address] <= previous_data[parity];
+        if (previous_enable) memory[previous_write_address] <= previous_data[parity];
         previous_data_q[parity][copy] <= memory[previous_read_address[parity][copy]];
       end
     end
@@ -450,9 +495,9 @@ module multih_correlative_trellis (
 
   // Turned correlations of the last close: lane 0 takes from-state symbols 0
   // and 3, lane 1 symbols 1 and 2, so each lane's constants differ only in sign.
-  // Read r (0 to 7) of a step goes in its grant clock plus r and reads group
-  // r / 2, symbols 0 and 1 first; the turning then takes two clocks behind a
-  // register, so group g is ready a clock before its first branch products.
+  // Read r (0 to 7) of a step goes with chunk read r and reads group r / 2,
+  // symbols 0 and 1 first; the turning then takes two clocks behind a
+  // register, so group g is ready in the clock of its first branch products.
   typedef struct packed {
     logic       valid;
     logic [2:0] read;
@@ -465,22 +510,18 @@ module multih_correlative_trellis (
   logic signed [9:0] turned [4][4][2];        // [group][from-state symbol][in phase, quadrature]
 
   always_comb begin
-    logic [2:0] read;
-    read = read_count + 3'd1;
     for (int parity = 0; parity < 2; parity++) begin
       for (int copy = 0; copy < 2; copy++) begin
         previous_read_address[parity][copy] = {previous_slot, region[previous_slot], previous_pattern[3:1]};
       end
     end
     turn_tag[0] = '0;
-    if (grant && waiting[grant_slot].differential) begin
-      turn_tag[0] = '{valid: 1'b1, read: 3'd0, parity: waiting[grant_slot].parity};
-      previous_read_address[0][0] = {grant_slot, region[grant_slot], 2'd0, 1'b0};
-      previous_read_address[0][1] = {grant_slot, region[grant_slot], 2'd1, 1'b0};
-    end else if (reading && read_count != 3'd7 && read_step.differential) begin
-      turn_tag[0] = '{valid: 1'b1, read: read, parity: read_step.parity};
-      previous_read_address[read[1]][0] = {read_step.slot, read_step.region, read[0] ? 2'd3 : 2'd0, read[2]};
-      previous_read_address[read[1]][1] = {read_step.slot, read_step.region, read[0] ? 2'd2 : 2'd1, read[2]};
+    if (reading && read_step.differential) begin
+      turn_tag[0] = '{valid: 1'b1, read: read_count, parity: read_step.parity};
+      previous_read_address[read_count[1]][0] = {read_step.slot, read_step.region, read_count[0] ? 2'd3 : 2'd0,
+                                                  read_count[2]};
+      previous_read_address[read_count[1]][1] = {read_step.slot, read_step.region, read_count[0] ? 2'd2 : 2'd1,
+                                                  read_count[2]};
     end
   end
   assign previous_q = previous_data_q[previous_pattern[0]][0];
@@ -590,6 +631,74 @@ module multih_correlative_trellis (
     product_step         <= normal_step;
     branch_product_valid <= differential_use && !rst;
     branch_product_index <= scaled_index;
+  end
+
+  // Differential held quadratures (model rule 1: from the best state b of the
+  // last completed differential step): for c = 0 to 3, next pattern
+  // n = 4 (b mod 4) + c, saturate((s_q(n) t_i(b) - s_i(n) t_q(b)) >> 6, 12).
+  // The values are captured as group b mod 4 is scaled, in the step's register
+  // set, and two multipliers take four clocks after the step's last pair, so
+  // consecutive steps use them eight clocks apart.
+  logic signed [9:0]  held_scaled [2][4][2];    // [set][c][in phase, quadrature]
+  logic signed [9:0]  held_turned [2][2];
+  logic               held_run;
+  logic [1:0]         held_count;
+  logic [1:0]         held_run_tag;
+  logic               held_run_set;
+  logic               held_operand_valid;
+  logic [1:0]         held_operand_count;
+  logic [1:0]         held_operand_tag;
+  logic signed [9:0]  held_operand [4];
+  logic               held_product_valid;
+  logic [1:0]         held_product_count;
+  logic [1:0]         held_product_tag;
+  logic signed [19:0] held_product [2];
+  logic signed [11:0] differential_held [4][4];    // [tag][c]
+
+  function automatic logic signed [11:0] saturate12(input logic signed [20:0] value);
+    if (value > 21'sd2047)       return 12'sd2047;
+    else if (value < -21'sd2048) return -12'sd2048;
+    else                         return value[11:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (scaled_valid && scaled_step.differential && scaled_index[2:1] == scaled_step.best_from[1:0]) begin
+      for (int u = 0; u < 2; u++) begin
+        held_scaled[scaled_step.buffer][2 * scaled_index[0] + u][0] <= scaled[2 * u];
+        held_scaled[scaled_step.buffer][2 * scaled_index[0] + u][1] <= scaled[2 * u + 1];
+      end
+      if (!scaled_index[0]) begin
+        held_turned[scaled_step.buffer][0] <= turned[scaled_step.best_from[1:0]][scaled_step.best_from[3:2]][0];
+        held_turned[scaled_step.buffer][1] <= turned[scaled_step.best_from[1:0]][scaled_step.best_from[3:2]][1];
+      end
+    end
+    if (rst) begin
+      held_run <= 1'b0;
+    end else if (scaled_valid && scaled_step.differential && scaled_index == 3'd7) begin
+      held_run     <= 1'b1;
+      held_count   <= '0;
+      held_run_tag <= scaled_step.tag;
+      held_run_set <= scaled_step.buffer;
+    end else if (held_run) begin
+      held_count <= held_count + 2'd1;
+      if (held_count == 2'd3) held_run <= 1'b0;
+    end
+    held_operand_valid <= held_run && !rst;
+    held_operand_count <= held_count;
+    held_operand_tag   <= held_run_tag;
+    held_operand[0]    <= held_scaled[held_run_set][held_count][1];
+    held_operand[1]    <= held_scaled[held_run_set][held_count][0];
+    held_operand[2]    <= held_turned[held_run_set][0];
+    held_operand[3]    <= held_turned[held_run_set][1];
+    held_product_valid <= held_operand_valid && !rst;
+    held_product_count <= held_operand_count;
+    held_product_tag   <= held_operand_tag;
+    held_product[0]    <= held_operand[0] * held_operand[2];
+    held_product[1]    <= held_operand[1] * held_operand[3];
+    if (held_product_valid) begin
+      differential_held[held_product_tag][held_product_count] <=
+        saturate12((21'(held_product[0]) - 21'(held_product[1])) >>> 6);
+    end
   end
 
   // Main projections into the step's buffer: pattern 2k + u, direction class + 2 i
@@ -868,13 +977,25 @@ module multih_correlative_trellis (
   logic [35:0] chosen [2][4];
   best_t       new_state [8];     // main: group 2 code + half, element new_count; differential: [u]
 
+  // The chosen words are written a clock after the final compare
+  logic        step_write [8];
+  logic [7:0]  step_write_address [8];
+  logic [35:0] step_write_data [8];
+
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      bank_write[b]    = 1'b0;
-      write_address[b] = word_address(word_space, word_slot, region[word_slot], word_state);
-      bank_data[b]     = word_data;
+      bank_write[b]    = step_write[b];
+      write_address[b] = step_write_address[b];
+      bank_data[b]     = step_write_data[b];
     end
-    if (word_write) bank_write[word_bank(word_space, word_state)] = 1'b1;
+    if (word_write) begin
+      bank_write[word_bank(word_space, word_state)]    = 1'b1;
+      write_address[word_bank(word_space, word_state)] = word_address(word_space, word_slot, region[word_slot], word_state);
+      bank_data[word_bank(word_space, word_state)]     = word_data;
+    end
+  end
+
+  always_comb begin
     for (int code = 0; code < 4; code++) begin
       for (int h = 0; h < 2; h++) begin
         logic       right;
@@ -884,20 +1005,24 @@ module multih_correlative_trellis (
         chosen[h][code] = {right ? right_metric[h][code] : left_metric[h][code], pair_survivor[h][take], take};
       end
     end
-    if (pair_valid && !pair_differential) begin
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) step_write[b] <= 1'b0;
+    if (pair_valid && !pair_differential && !rst) begin
       for (int code = 0; code < 4; code++) begin
         for (int h = 0; h < 2; h++) begin
-          bank_write[2 * code + h]    = 1'b1;
-          write_address[2 * code + h] = {1'b0, pair_slot, pair_region ^ 2'd1, pair_count};
-          bank_data[2 * code + h]     = chosen[h][code];
+          step_write[2 * code + h]         <= 1'b1;
+          step_write_address[2 * code + h] <= {1'b0, pair_slot, pair_region ^ 2'd1, pair_count};
+          step_write_data[2 * code + h]    <= chosen[h][code];
         end
       end
     end
-    if (pair_valid && pair_differential) begin
+    if (pair_valid && pair_differential && !rst) begin
       for (int u = 0; u < 2; u++) begin
-        bank_write[2 * pair_count[2:1] + u]    = 1'b1;
-        write_address[2 * pair_count[2:1] + u] = {1'b1, pair_slot, pair_region ^ 2'd1, 2'b00, pair_count[0]};
-        bank_data[2 * pair_count[2:1] + u]     = chosen[u][0];
+        step_write[2 * pair_count[2:1] + u]         <= 1'b1;
+        step_write_address[2 * pair_count[2:1] + u] <= {1'b1, pair_slot, pair_region ^ 2'd1, 2'b00, pair_count[0]};
+        step_write_data[2 * pair_count[2:1] + u]    <= chosen[u][0];
       end
     end
   end
@@ -1006,22 +1131,29 @@ module multih_correlative_trellis (
   // Amplitude: the pattern of the close (main: the decision at the last best
   // state; differential: the decided state; otherwise the first largest)
   // moves it a 32nd of the way to that pattern's size
-  function automatic logic [1:0] four_way(input logic signed [11:0] value [4]);
-    logic [1:0] left, right;
-    left  = value[1] > value[0] ? 2'd1 : 2'd0;
-    right = value[3] > value[2] ? 2'd3 : 2'd2;
-    return value[right] > value[left] ? right : left;
-  endfunction
-
   logic [3:0] close_pattern;
   logic [1:0] main_decided [4];    // by step tag
-  logic       decide_valid;
-  logic [1:0] decide_tag;
+  logic       decide_valid [3];
+  logic [1:0] decide_tag [3];
+  logic signed [11:0] decide_values [4];
+  logic [1:0] decide_left, decide_right;
+  logic signed [11:0] decide_left_value, decide_right_value;
 
+  // The decision is the model's four-way choice, signed, lower code on ties:
+  // read out, then the pairs, then the final compare, a clock each
   always_ff @(posedge clk) begin
-    decide_valid <= branch_valid && !branch_differential && branch_count == 3'd7 && !rst;
-    decide_tag   <= branch_tag;
-    if (decide_valid) main_decided[decide_tag] <= four_way(decision[decide_tag]);
+    decide_valid[0] <= branch_valid && !branch_differential && branch_count == 3'd7 && !rst;
+    decide_tag[0]   <= branch_tag;
+    for (int k = 1; k < 3; k++) begin
+      decide_valid[k] <= decide_valid[k - 1] && !rst;
+      decide_tag[k]   <= decide_tag[k - 1];
+    end
+    decide_values      <= decision[decide_tag[0]];
+    decide_left        <= decide_values[1] > decide_values[0] ? 2'd1 : 2'd0;
+    decide_right       <= decide_values[3] > decide_values[2] ? 2'd3 : 2'd2;
+    decide_left_value  <= decide_values[1] > decide_values[0] ? decide_values[1] : decide_values[0];
+    decide_right_value <= decide_values[3] > decide_values[2] ? decide_values[3] : decide_values[2];
+    if (decide_valid[2]) main_decided[decide_tag[2]] <= decide_right_value > decide_left_value ? decide_right : decide_left;
   end
 
   always_comb begin
@@ -1052,21 +1184,25 @@ module multih_correlative_trellis (
       amplitude[tree_slot[5]]     <= amplitude[tree_slot[5]] + 24'(change);
       last_best[tree_slot[5]]     <= winner.state;
       last_survivor[tree_slot[5]] <= winner.survivor;
-      held_valid[tree_slot[5]]    <= !tree_differential[5] && !step.scale_only;
-      if (!tree_differential[5] && !step.scale_only) begin
+      held_valid[tree_slot[5]]    <= !step.scale_only;
+      if (tree_differential[5]) begin
+        for (int code = 0; code < 4; code++) held[tree_slot[5]][12 * code +: 12] <= differential_held[tree_tag[5]][code];
+        held_phase[tree_slot[5]] <= {1'b0, step.best_from[3:0]};
+      end else if (!step.scale_only) begin
         for (int code = 0; code < 4; code++) held[tree_slot[5]][12 * code +: 12] <= quadrature[tree_tag[5]][code];
         held_phase[tree_slot[5]]  <= {step.best_from[3:0], step.phase_class};
         held_symbol[tree_slot[5]] <= step.best_from[5:4];
       end
     end
-    if (amplitude_write) amplitude[amplitude_slot] <= amplitude_data;
-    if (state_write) begin
+    // No load is taken in reset
+    if (amplitude_write && !rst) amplitude[amplitude_slot] <= amplitude_data;
+    if (state_write && !rst) begin
       last_best[state_write_slot]     <= state_write_best;
       last_survivor[state_write_slot] <= state_write_survivor;
       held[state_write_slot]          <= state_write_held;
       held_phase[state_write_slot]    <= state_write_held_phase;
       held_symbol[state_write_slot]   <= state_write_held_symbol;
-      if (!rst) held_valid[state_write_slot] <= state_write_held_valid;
+      held_valid[state_write_slot]    <= state_write_held_valid;
     end
   end
 

@@ -75,7 +75,32 @@ struct Step {
   std::array<std::int32_t, 4> held_quadrature{};
   unsigned held_phase = 0;
   unsigned held_symbol = 0;
+  // Differential closes under model rule 1, which the model does not follow
+  // yet: the held quadratures of the pairs that continue the best state of the
+  // last completed step, formed here from the model's state and arithmetic
+  std::array<std::int32_t, 4> rule1_held{};
+  unsigned rule1_phase = 0;
 };
+
+// The model's differential scaling and turning (multih_correlative.cpp),
+// used for the rule-1 values only
+std::array<std::int32_t, 4> rule1_held(const MultihCorrelativeState& s, unsigned before) {
+  const int top = std::max(4, msb(s.amplitude));
+  const std::int32_t reciprocal = (1024 / static_cast<std::int32_t>(s.amplitude >> (top - 4)) + 1) >> 1;
+  const int m = MultihDemodulator::increment(s.parity, static_cast<int>(before >> 2));
+  const std::int32_t yi = s.previous_correlation[2 * before];
+  const std::int32_t yq = s.previous_correlation[2 * before + 1];
+  const std::int32_t turned_i = (yi * MultihDemodulator::direction(m) - yq * MultihDemodulator::direction(m - 8)) >> 6;
+  const std::int32_t turned_q = (yi * MultihDemodulator::direction(m - 8) + yq * MultihDemodulator::direction(m)) >> 6;
+  std::array<std::int32_t, 4> held{};
+  for (int c = 0; c < 4; c++) {
+    const int next = 4 * static_cast<int>(before & 3) + c;
+    const std::int32_t si = saturate((static_cast<std::int64_t>(s.accumulator[2 * next]) * reciprocal) >> (top - 3), 10);
+    const std::int32_t sq = saturate((static_cast<std::int64_t>(s.accumulator[2 * next + 1]) * reciprocal) >> (top - 3), 10);
+    held[c] = saturate((sq * turned_i - si * turned_q) >> 6, 12);
+  }
+  return held;
+}
 
 template <std::size_t N>
 bool all_zero(const std::array<std::uint32_t, N>& values) {
@@ -170,6 +195,10 @@ std::vector<Step> channel_steps(unsigned seed, double bit_rate) {
       step.held_quadrature = after.held_quadrature;
       step.held_phase = after.held_phase;
       step.held_symbol = after.held_symbol;
+      if (step.kind == Kind::kDifferential) {
+        step.rule1_phase = static_cast<unsigned>(best_of(before.difference_metric));
+        step.rule1_held = rule1_held(before, step.rule1_phase);
+      }
       steps.push_back(step);
     }
     std::vector<std::uint64_t> record;
@@ -226,6 +255,8 @@ int run() {
   dut->word_write = 0;
   dut->word_space = 0;
   dut->amplitude_write = 0;
+  dut->state_write = 0;
+  dut->previous_write = 0;
   for (int s = 0; s < kSlots; s++) {
     if (steps[s].empty()) continue;
     dut->amplitude_write = 1;
@@ -273,6 +304,57 @@ int run() {
           fail("%s: slot %d step %zu %s state %d word 0x%09llx, model 0x%09llx", when, s, next[s] - 1,
                differential ? "differential" : "main", state, static_cast<unsigned long long>(got),
                static_cast<unsigned long long>(want));
+        }
+        passed++;
+      }
+      // Load ports: scramble the slot's close state and last-close
+      // correlations, see the change, then load the model's values back
+      for (int pass = 0; pass < 2; pass++) {
+        const bool scramble = pass == 0;
+        const std::uint32_t flip = scramble ? 0x2A5u : 0;
+        const int best = last.kind == Kind::kDifferential ? best_of(last.difference_metric) : best_of(last.metric);
+        const std::uint32_t word = last.kind == Kind::kDifferential ? last.difference_survivor[best] : last.survivor[best];
+        const unsigned survivor = last.kind == Kind::kDifferential ? ((word >> 16) & 3) << 2 | (word & 3)
+                                                                   : ((word >> 18) & 3) << 2 | (word & 3);
+        const bool compare_state = last.compare_words && last.kind != Kind::kScaleOnly;
+        std::uint64_t held = 0;
+        for (int code = 0; code < 4; code++) held |= (static_cast<std::uint64_t>(last.held_quadrature[code]) & 0xFFF) << (12 * code);
+        dut->state_write = compare_state;
+        dut->state_write_slot = s;
+        dut->state_write_best = (best ^ flip) & 63;
+        dut->state_write_survivor = (survivor ^ flip) & 15;
+        dut->state_write_held = (held ^ (scramble ? 0xABCDEF123456ull : 0)) & 0xFFFFFFFFFFFFull;
+        dut->state_write_held_phase = (last.held_phase ^ flip) & 31;
+        dut->state_write_held_symbol = (last.held_symbol ^ flip) & 3;
+        dut->state_write_held_valid = last.held_valid;
+        for (int pair = 0; pair < kCorrelativePatterns / 2; pair++) {
+          std::uint64_t data = 0;
+          for (int u = 0; u < 2; u++) {
+            const int pattern = 2 * pair + u;
+            const std::uint64_t value = (static_cast<std::uint64_t>(last.previous[2 * pattern]) & 511) << 9 |
+                                        (static_cast<std::uint64_t>(last.previous[2 * pattern + 1]) & 511);
+            data |= (value ^ flip) << (18 * u);
+          }
+          dut->previous_write = 1;
+          dut->previous_write_slot = s;
+          dut->previous_write_pair = pair;
+          dut->previous_write_data = data;
+          bench.tick();
+          dut->state_write = 0;
+        }
+        dut->previous_write = 0;
+        dut->state_slot = s;
+        dut->previous_slot = s;
+        dut->previous_pattern = 0;
+        bench.tick();
+        bench.tick();
+        const bool best_right = !compare_state || (dut->state_best == static_cast<unsigned>(best) && dut->state_survivor == survivor);
+        const bool previous_right = dut->previous_q == ((static_cast<std::uint32_t>(last.previous[0]) & 511) << 9 |
+                                                        (static_cast<std::uint32_t>(last.previous[1]) & 511));
+        const bool as_expected = scramble ? (!compare_state || !best_right) && !previous_right : best_right && previous_right;
+        if (!as_expected) {
+          fail("%s: slot %d load ports, %s: best %s, last-close correlation %s", when, s, scramble ? "scrambled" : "loaded",
+               best_right ? "as the model" : "differs", previous_right ? "as the model" : "differs");
         }
         passed++;
       }
@@ -399,6 +481,20 @@ int run() {
         fail("slot %d step %zu: amplitude %u, model %u", s, next[s], dut->state_amplitude, step.amplitude_after);
       }
       passed++;
+      if (step.kind == Kind::kDifferential && step.compare_words) {
+        for (int code = 0; code < 4; code++) {
+          const std::int32_t got = static_cast<std::int32_t>(dut->state_held >> (12 * code) & 0xFFF) << 20 >> 20;
+          if (got != step.rule1_held[code]) {
+            fail("slot %d step %zu: differential held quadrature %d is %d, rule 1 gives %d", s, next[s], code, got,
+                 step.rule1_held[code]);
+          }
+        }
+        if (!dut->state_held_valid || dut->state_held_phase != step.rule1_phase) {
+          fail("slot %d step %zu: differential held state %u valid %u, rule 1 gives %u", s, next[s],
+               dut->state_held_phase, dut->state_held_valid, step.rule1_phase);
+        }
+        passed++;
+      }
       if (step.held_valid) {
         for (int code = 0; code < 4; code++) {
           const std::int32_t got = static_cast<std::int32_t>(dut->state_held >> (12 * code) & 0xFFF) << 20 >> 20;
