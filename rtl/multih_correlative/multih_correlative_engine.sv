@@ -245,6 +245,9 @@ module multih_correlative_engine
   logic [1:0]  previous_slot;
   logic [3:0]  previous_pattern;
   logic [17:0] previous_q;
+  logic        previous_write;
+  logic [2:0]  previous_write_pair;
+  logic [35:0] previous_write_data;
   logic        state_write;
   logic [5:0]  state_write_best;
   logic [3:0]  state_write_survivor;
@@ -290,6 +293,10 @@ module multih_correlative_engine
     .state_held_phase        (unit_held_phase),
     .state_held_symbol       (unit_held_symbol),
     .state_held_valid        (unit_held_valid),
+    .previous_write          (previous_write),
+    .previous_write_slot     (start_slot),
+    .previous_write_pair     (previous_write_pair),
+    .previous_write_data     (previous_write_data),
     .previous_slot           (previous_slot),
     .previous_pattern        (previous_pattern),
     .previous_q              (previous_q),
@@ -614,10 +621,14 @@ module multih_correlative_engine
     end
   end
 
-  // Trellis words 44 to 107 go through the unit's word port, which is free
-  // only while no step is in flight
-  function automatic logic needs_port(input logic [6:0] number, input logic locked);
+  // Trellis words 44 to 107 and the last-close correlations go through the
+  // unit's load ports, which are free only while no step is in flight
+  function automatic logic trellis_word(input logic [6:0] number, input logic locked);
     return number >= 7'd44 && (locked ? number <= 7'd107 : number <= 7'd59);
+  endfunction
+
+  function automatic logic needs_port(input logic [6:0] number, input logic locked);
+    return number >= 7'd44 && (locked ? number <= 7'd107 : number <= 7'd59) || number >= 7'd110 && number <= 7'd125;
   endfunction
 
   logic read_go;
@@ -659,7 +670,7 @@ module multih_correlative_engine
       for (int l = 0; l < 7; l++) tree_in[l].valid <= 1'b0;
       for (int l = 0; l < 6; l++) tree_left[l].valid <= 1'b0;
     end else begin
-      tree_in[0].valid    <= word_valid && needs_port(word_number, start_locked);
+      tree_in[0].valid    <= word_valid && trellis_word(word_number, start_locked);
       tree_in[0].metric   <= word_value[35:20];
       tree_in[0].state    <= 6'(word_number - 7'd44);
       tree_in[0].survivor <= start_locked ? {word_value[19:18], word_value[1:0]} : {word_value[17:16], word_value[1:0]};
@@ -778,14 +789,17 @@ module multih_correlative_engine
     base_data          = {word_value[23:0], base_gather[71:0]};
   end
 
-  // Last-close correlations of the loaded context, stored again by a block
-  // without a close, because the unit has no write port for them
-  logic [17:0] previous_keep [64];
+  // Last-close correlations, a pair of patterns at the odd word. The
+  // context keeps Q above I, the unit I above Q.
+  logic [17:0] previous_even;
 
   always_ff @(posedge clk) begin
-    if (word_valid && word_number >= 7'd110 && word_number <= 7'd125)
-      previous_keep[{start_slot, 4'(word_number - 7'd110)}] <= word_value[17:0];
+    if (word_valid && !word_number[0]) previous_even <= {word_value[8:0], word_value[17:9]};
   end
+
+  assign previous_write      = word_valid && word_number >= 7'd110 && word_number <= 7'd125 && word_number[0];
+  assign previous_write_pair = 3'((word_number - 7'd110) >> 1);
+  assign previous_write_data = {word_value[8:0], word_value[17:9], previous_even};
 
   assign amplitude_write = word_valid && word_number == 7'd38;
   assign amplitude_data  = word_value[23:0];
@@ -807,7 +821,7 @@ module multih_correlative_engine
   logic [5:0] capture_word_state;
 
   always_comb begin
-    word_write = word_valid && needs_port(word_number, start_locked);
+    word_write = word_valid && trellis_word(word_number, start_locked);
     word_data  = word_value;
     if (word_write) begin
       word_space = !start_locked;
@@ -976,9 +990,7 @@ module multih_correlative_engine
       store_write         = 1'b1;
       store_write_address = {capture_slot, capture_area, 7'(7'd110 + 7'(capture_count[4:1]))};
       // The unit keeps I above Q, the context Q above I
-      store_write_data    = capture_gap  ? 36'd0 :
-                            cap_no_close ? {18'd0, previous_keep[{capture_slot, capture_count[4:1]}]}
-                                         : {18'd0, previous_q[8:0], previous_q[17:9]};
+      store_write_data    = capture_gap ? 36'd0 : {18'd0, previous_q[8:0], previous_q[17:9]};
     end else if (capture == C_CHUNKS && chunk_phase == 2'd3) begin
       store_write         = 1'b1;
       store_write_address = {capture_slot, capture_area, 7'(7'd4 + {capture_chunk_index, chunk_lane})};
