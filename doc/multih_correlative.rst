@@ -383,32 +383,31 @@ busy. The background store is part of the plan, since storing in the slot's
 idle time, as the present engine does, leaves 1.24.
 
 The engine as built misses the limit by far. Its bench
-(``tb_engine --case throughput --seed 1`` at the commit of this section)
-gives a margin of 0.847 with every record and context word equal to the
-model:
+(``tb_engine --case throughput --seed 1`` at 39adf28) gives a margin of
+0.832 with every record and context word equal to the model:
 
 =========================================  ==========  ==========
 Count, 64 blocks, seed 1                   Engine      Plan
 =========================================  ==========  ==========
-clocks from first descriptor to last       58,014      about 38,500
+clocks from first descriptor to last       59,078      about 38,500
 record word
-clocks per block and slot, steady state    3,554       about 2,300
-held close samples                         8,523       7 to 27
-start, clocks a block                      184.9       65
-block end, clocks a block                  234.4       20
-posts held for the word ports, clocks a    268.3       0
+clocks per block and slot, steady state    3,614       about 2,300
+held close samples                         9,156       7 to 27
+start, clocks a block                      173.9       65
+block end, clocks a block                  229.6       20
+posts held for the word ports, clocks a    290.0       0
 block
 =========================================  ==========  ==========
 
 The held samples dominate. A slot's period is 2,048 clocks of samples,
-1,065 clocks of held turns (8,523 x 8 / 64) and 419 of start and block end,
-which gives the 3,554. The cause is the trellis unit's word ports. The
+1,145 clocks of held turns (9,156 x 8 / 64) and 403 of start and block end,
+which gives the 3,614 within the spread of the steady-state estimate. The cause is the trellis unit's word ports. The
 metric and correlation RAMs are reached only one word a clock, and only while
 no step is in flight, because the unit's RAM address and write multiplexers
 follow its own select and write phases. So the engine holds back every step
 post, waits until the unit is empty, and then moves 16 or 64 words for a
-start, or 64 words, 16 correlations and 8 chunks for a block end. That stops
-the unit for 268 clocks a block, while at 1.5 Mb/s it is granted in about
+start (and the 16 last-close correlations), or 64 words, 16 correlations
+and 8 chunks for a block end. That stops the unit for 290 clocks a block, while at 1.5 Mb/s it is granted in about
 90% of its slots (review row 45), so every slot's next close is held until
 the queue drains. The same one-word ports make the start and the block end
 three and twelve times longer than planned. The fix is the one of row 45,
@@ -530,8 +529,9 @@ record and context word with ``run_block``, with two bench rules for the
 class: record word 2 gets the first-bit fraction, and a flush block releases
 its decisions as a gap block does, without the gap flag. A block with a
 differential close is compared only with ``--compare-differential``, which
-is a listed miss, because the engine follows the first model rule and the
-unit gives no differential held quadratures yet.
+is a listed miss, because the class does not follow the first model rule
+and the close module does not yet take the unit's differential held
+quadratures.
 
 Known gaps of the plan
 ----------------------

@@ -34,30 +34,33 @@ Throughput
 ----------
 
 The throughput case (eight channels at 1.5 Mb/s in lock, 64 blocks with
-every load and store) misses the limit of 1.3 by far:
+every load and store) misses the limit of 1.3 by far. At f29ab78 it gave
+0.847 (8,523 held samples, starts 184.9 and block ends 234.4 clocks); at
+39adf28, with the last-close correlations loaded through the unit's new port
+inside the window, it gives:
 
 ::
 
-   word-port windows 17172 clocks (268.3 a block), starts 184.9 and block ends 234.4 clocks a block
-   held close samples 8523; steady state: 3554.0 clocks per block and slot, margin 0.864
-   THROUGHPUT blocks=64 samples=16384 clocks=58014 per_clock=0.2824 msps=21.18 required=25.0 margin=0.847
+   word-port windows 18558 clocks (290.0 a block), starts 173.9 and block ends 229.6 clocks a block
+   held close samples 9156; steady state: 3613.5 clocks per block and slot, margin 0.850
+   THROUGHPUT blocks=64 samples=16384 clocks=59078 per_clock=0.2773 msps=20.80 required=25.0 margin=0.832
 
 =========================================  ==========  ==========
 Count, seed 1                              Engine      Plan
 =========================================  ==========  ==========
-margin                                     0.847       1.426
-held close samples                         8,523       7 to 27
-start, clocks a block                      184.9       65
-block end, clocks a block                  234.4       20
-posts held for the word ports, a block     268.3       0
+margin                                     0.832       1.426
+held close samples                         9,156       7 to 27
+start, clocks a block                      173.9       65
+block end, clocks a block                  229.6       20
+posts held for the word ports, a block     290.0       0
 =========================================  ==========  ==========
 
-A slot's period of 3,554 clocks is 2,048 of samples, 1,065 of held turns
-and 419 of start and block end. The held turns come from the trellis unit's
+A slot's period of about 3,600 clocks is 2,048 of samples, 1,145 of held
+turns and 403 of start and block end. The held turns come from the trellis unit's
 word ports. Its metric and correlation RAMs take one word a clock, and only
 while no step is in flight, because the RAM address and write multiplexers
 follow the unit's own step phases. So the engine holds back every step post
-for 268 clocks a block and waits for the unit to empty, and at 1.5 Mb/s the
+for 290 clocks a block and waits for the unit to empty, and at 1.5 Mb/s the
 unit is granted in about 90% of its slots, so every slot's next close waits
 for the queue to drain. The one-word ports also make the start and the block
 end three and twelve times longer than planned. The fix belongs in the unit
@@ -72,7 +75,7 @@ What failed or was not checked
   ``--compare-differential`` the search case fails in its first block (a
   listed miss), because the class takes a differential close's errors from
   its own step and the unit gives no differential held quadratures.
-- The trellis unit's close-state port and the ring's last-sample copy are
-  minimal versions made in this branch, and the unit has no port for loading
-  the last-close correlations.
+- The ring's last-sample copy (``sample_last``, ``state_half``) was added in
+  this branch. The close module gives zero loop errors at a differential
+  close and does not yet use the unit's differential held quadratures.
 - Only seed 1 of the throughput case was run.
