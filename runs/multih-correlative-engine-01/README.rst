@@ -68,6 +68,43 @@ end three and twelve times longer than planned. The fix belongs in the unit
 It was asked of the unit's owner and is not made, so the count stays a listed
 miss (``unit-multih-correlative-engine-throughput``).
 
+Size and speed
+--------------
+
+``make multih-correlative-engine-timing`` at 3a7d3c8 (before the trellis
+unit's own load ports were merged), yosys ``synth_ecp5 -nowidelut`` and
+nextpnr-ecp5 ``--out-of-context --freq 100 --placer static``, seeds 1 and 2
+side by side:
+
+::
+
+      3167   CCU2C
+        24   DP16KD
+     18576   LUT4
+        48   MULT18X18D
+       483   TRELLIS_DPR16X4
+   FAIL engine seed 1: 21.87 MHz (target 100 MHz), TRELLIS_COMB:   29294/  83640    35%
+   FAIL engine seed 2: 21.77 MHz (target 100 MHz), TRELLIS_COMB:   29294/  83640    35%
+
+=====================  ========  ========
+Resource               Engine    Budget
+=====================  ========  ========
+LUT equivalents        26,842    12,000
+EBR                    24        46
+multipliers            48        44
+Fmax, seeds 1 and 2    21.9      100
+=====================  ========  ========
+
+The LUT count is the ring (about 4,300 alone) and the trellis unit (about
+17,300 alone, runs/multih-trellis-01) with about 5,200 of block control,
+close logic, store and record. The multipliers are the ring's 20, the
+unit's 24 and 4 that yosys made in the close module's search arithmetic.
+The worst path on both seeds runs from the close module's registered close
+through the timing-search arithmetic (window place and hypothesis, the mean
+share product and the residual compare) into the walk count in one clock.
+That arithmetic needs a pipeline of its own or a count kept per slot instead
+of a division, which was not done.
+
 What failed or was not checked
 ------------------------------
 

@@ -12,7 +12,8 @@ bench=$out/obj/tb_engine
 status=0
 "$bench" --case directed || status=1
 for seed in $seeds; do
-  "$bench" --case stress --seed "$seed" --ready "${READY:-70}" || status=1
+  ${PYTHON:-python3} scripts/run_known.py unit-multih-correlative-engine-stress-$seed -- \
+    "$bench" --case stress --seed "$seed" --ready "${READY:-70}" || status=1
 done
 "$bench" --case search || status=1
 ${PYTHON:-python3} scripts/run_known.py unit-multih-correlative-engine-differential -- \
