@@ -476,6 +476,13 @@ routing. The first can take the leading one from a per-slot register kept
 beside the amplitude. The second cannot take another clock without moving
 the results to G+29, which the count puts at a lower margin.
 
+The whole engine alone (``make multih-correlative-engine-timing`` at
+3a7d3c8, seeds 1 and 2) takes 18,576 LUT4, 3,167 CCU2C and 483
+TRELLIS_DPR16X4, so 26,842 LUT equivalents against 12,000, with 24 EBR
+against 46 and 48 multipliers against 44, and reaches 21.9 MHz. Its worst
+path runs through the close module's timing-search arithmetic in one clock
+(``runs/multih-correlative-engine-01``).
+
 Context
 -------
 
