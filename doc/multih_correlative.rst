@@ -479,7 +479,9 @@ the results to G+29, which the count puts at a lower margin.
 The whole engine alone (``make multih-correlative-engine-timing`` at
 3a7d3c8, seeds 1 and 2) takes 18,576 LUT4, 3,167 CCU2C and 483
 TRELLIS_DPR16X4, so 26,842 LUT equivalents against 12,000, with 24 EBR
-against 46 and 48 multipliers against 44, and reaches 21.9 MHz. Its worst
+against 46 and 48 multipliers against 44, and reaches 21.9 MHz (at c9940d1,
+with the unit's load ports, 27,487 LUT equivalents, 50 multipliers and
+22.5 to 22.8 MHz). Its worst
 path runs through the close module's timing-search arithmetic in one clock
 (``runs/multih-correlative-engine-01``).
 

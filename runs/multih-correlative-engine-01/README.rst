@@ -95,6 +95,11 @@ multipliers            48        44
 Fmax, seeds 1 and 2    21.9      100
 =====================  ========  ========
 
+The same run at c9940d1, with the unit's load ports merged, gave 19,211
+LUT4, 3,220 CCU2C, 459 TRELLIS_DPR16X4, 24 EBR and 50 multipliers (27,487
+LUT equivalents) and 22.80 and 22.53 MHz on seeds 1 and 2, on the same kind
+of path.
+
 The LUT count is the ring (about 4,300 alone) and the trellis unit (about
 17,300 alone, runs/multih-trellis-01) with about 5,200 of block control,
 close logic, store and record. The multipliers are the ring's 20, the
