@@ -631,6 +631,14 @@ void MultihCorrelativeDemodulator::step(std::uint64_t word) {
     s.spread = static_cast<std::uint32_t>(static_cast<std::int32_t>(s.spread) + ((deviation - static_cast<std::int32_t>(s.spread)) >> settle)) & 0x3FFFF;
     event(phase_step, timing_step);
   }
+  trace_ = MultihCorrelativeTrace{};
+  trace_.derotated_i = u_i;
+  trace_.derotated_q = u_q;
+  trace_.phase_step = phase_step;
+  trace_.timing_step = timing_step;
+  trace_.frequency_step = s.frequency - frequency;
+  trace_.close_locked = s.locked;
+  trace_.close_lock_count = s.lock_count;
 
   // Correlators: each reference and its conjugate share four products
   const auto& reference = reference_table();
@@ -661,6 +669,7 @@ void MultihCorrelativeDemodulator::step(std::uint64_t word) {
                              static_cast<std::int64_t>(s.previous_i) * s.previous2_q;
   const int power_shift = std::max(0, msb(s.power) - 6);
   const std::int32_t frequency_error = saturate(cross >> (2 * power_shift + 2), 12);
+  trace_.frequency_error = frequency_error;
   const std::int64_t sum = static_cast<std::int64_t>(magnitude(u_i)) + magnitude(u_q);
   s.power = static_cast<std::uint32_t>(
       (static_cast<std::int64_t>(s.power) + ((sum - static_cast<std::int64_t>(s.power)) >> 5)) & ((1 << 20) - 1));
@@ -673,7 +682,10 @@ void MultihCorrelativeDemodulator::step(std::uint64_t word) {
   // moves this mean by about 48 (15 kHz) rms at 1.5 Mb/s, so lock is dropped
   // only above 240, and a loss starts the acquisition again.
   const std::int32_t drift = magnitude(s.lock_level);
-  if (s.locked && drift >= (240 << 8)) drop_lock();
+  if (s.locked && drift >= (240 << 8)) {
+    trace_.lost = true;
+    drop_lock();
+  }
   s.lock_level = static_cast<std::int32_t>(
       wrap(s.lock_level + (((static_cast<std::int64_t>(frequency_error) << 8) - s.lock_level) >> 10), 24));
 
@@ -687,6 +699,8 @@ void MultihCorrelativeDemodulator::step(std::uint64_t word) {
     const bool waiting = s.lock_count + 1 == plan.search_start && waits(s);
     const unsigned code = gains_.frequency == 0 ? 0 : s.lock_count < plan.fast || waiting ? gains_.frequency + 2 : gains_.frequency;
     s.frequency += static_cast<std::uint32_t>(gain_term(scaled_error, code));
+    trace_.frequency_loop = true;
+    trace_.scaled_error = scaled_error;
   }
   s.offset_level = static_cast<std::int32_t>(
       wrap(s.offset_level + (((static_cast<std::int64_t>(scaled_error) << 8) - s.offset_level) >> 10), 24));
