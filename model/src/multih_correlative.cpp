@@ -576,7 +576,11 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   if (integral > limit || integral < -limit) timing_limits_++;
   integral = std::max(-limit, std::min(limit, integral));
   s.timing_integral = static_cast<std::uint32_t>(integral);
-  timing_step = gain_term(timing_error, gains_.timing_proportional);
+  // A clean carrier steers its timing at four times the gain after the
+  // search. The main trellis holds the hand-over timing for 64 symbols and
+  // pulls in over tens of blocks, so the first flagged stamps carry it.
+  const bool clean_tail = !tracking && s.noise == 0 && gains_.timing_proportional != 0;
+  timing_step = gain_term(timing_error, gains_.timing_proportional + (clean_tail ? 2 : 0));
   if (s.walk > 0) {
     timing_step += kSixth;
     s.walk--;
