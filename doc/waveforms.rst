@@ -324,7 +324,8 @@ Clean                    Noisy                Very noisy           Frequency    
                                                                    differential loop           and 32 s, about the first
                                                                                                third left out)
 192 s to 240 s           624 s to 672 s       432 s to 480 s       differential loop,          walk to the winner, then
-                                                                   code + 1                    differential (proportional)
+                                                                   code + 1                    differential (proportional,
+                                                                                               code + 2 when clean)
                          672 s to 720 s       480 s to 528 s       differential loop,          differential (proportional)
                                                                    code - 1
 hand-over H = 240 s      H = 720 s            H = 528 s            phase loop, codes + 4       main trellis, its timing loop
@@ -351,6 +352,13 @@ main trellis by itself. Over N symbols the data's phase walk leaves it
 the rest. It runs at twice its gain after the search, because a residual of
 a few hundred hertz at the hand-over lets the main trellis lock falsely, with
 its decisions absorbing one phase state every few symbols.
+
+The differential timing error steers a clean carrier at four times the
+proportional gain after the search. The main trellis holds the timing for 64
+symbols after the hand-over and then pulls in over tens of blocks, so the
+first flagged records carry the hand-over timing error into their first-bit
+stamps. A noisy carrier keeps the loop word's gain, because the higher gain
+let a 14 dB burst lock falsely.
 
 The loop words of the simulations are below. Bits 24:20 set the
 discriminator loop and bits 29:25 the differential frequency loop.

@@ -168,3 +168,80 @@ What failed or was not checked
   the RTL. The presence, quality and envelope arithmetic is counted from the
   model and not synthesized. The stamps stay within 167 ns with 8 ns to
   spare, and the 6 dB flag comes by block 28 in the 32 runs of the tool.
+
+First-bit stamps after the hand-over
+------------------------------------
+
+At ba52365 the model test found 0.5 Mb/s noise-free first-bit stamps of up
+to 255 ns (bursts running at sample 0) and 242 ns (bursts starting
+mid-block) after acquisition, against 167 ns. We traced every record of its
+40 bursts with a copy of the test (not committed) that steps the detector
+sample by sample and measures the timing NCO's wrap against the transmitted
+symbol centre at each event. The stamp formula is exact. Over the 1,179
+flagged records the stamp error less that timing error and the test's own
+rounding of the block time (up to 40 ns) lies within -50 and +50 ns, the
+rounding to a tick, with a mean of -0.5 ns. So the first position of
+``emit_symbol``, the quarter-symbol rule and the record time are right.
+
+The loop is off. The differential stage hands over with a timing error of up
+to 185 ns (0.046 symbol) after its 48 symbols of proportional steering. The
+main trellis then holds the timing for 64 symbols and pulls in by about 5 ns
+a block, still 44 ns off at block 43. Every miss lay in records 0 to 15
+blocks after acquisition (blocks 13 to 28), where the timing was still 90 to
+185 ns off and the roundings added the rest, for example seed 9009 (running,
+-10 kHz) at 185 ns in block 13, stamped 255 ns late. The detector's harness
+missed these because it measures only flagged records from 256 bits (about
+six blocks) after acquisition on, and it draws other starts.
+
+In 29209cd the differential timing error steers a clean carrier at four
+times the proportional gain after the search. The worst hand-over error of
+the 40 bursts fell to 62 ns. Noisy carriers are unchanged, because with the
+higher gain everywhere one 14 dB burst of the harness (0.5 Mb/s, seed 28)
+locked falsely with a BER of 0.37. Twice the gain left 226 ns mid-block.
+Widening the main timing loop after the hand-over, or starting it at the
+hand-over, did not help, because the first flagged record is released
+before that loop can act. In those variants the mid-block burst that the
+test could not align before was aligned and stamped 326 ns off, handed over
+at 346 ns.
+
+Some lines of the test and harness at 29209cd::
+
+    pass  0.5 Mb/s within 10 kHz no noise, running: worst first-bit stamp from acquisition, ns (605 records, 0 misses in 20 bursts)  97.9649  167
+    pass  0.5 Mb/s within 10 kHz no noise, mid-block: worst first-bit stamp from acquisition, ns (605 records, 0 misses in 20 bursts)  126.398  167
+    124 passed, 4 failed
+    ## transmitted, 32 seeds
+    960 runs, 23 failed
+
+=============================================  ===================  ===================
+Check                                          ba52365              29209cd
+=============================================  ===================  ===================
+Worst hand-over timing error, 40 bursts        185 ns               62 ns
+at 0.5 Mb/s
+Model test stamps at 0.5 Mb/s, running         255 ns               98 ns
+Model test stamps at 0.5 Mb/s, mid-block       242 ns (one burst    126 ns
+                                               not aligned)
+Model test stamps at 1.5 Mb/s                  90 and 94 ns         90 and 94 ns
+Model test random starts at 0.5 Mb/s           64 of 80             68 of 80
+Model test sent-bits carriers short of         4                    2
+1,000 bits
+``test_multih_correlative``                    119 pass, 9 fail     124 pass, 4 fail
+Harness noise-free bursts failing              24 of 960            23 of 960
+Harness stamps, worst at 0.5, 1.0, 1.5 Mb/s    159, 93, 91 ns       103, 93, 91 ns
+Harness 6 dB, noise, fade, stop, ramp, BER     1 of 32 at 6 dB,     the same
+                                               none in the others
+Acquisition bursts at 10 to 14 dB              table above          every row the same
+=============================================  ===================  ===================
+
+The four late bursts of the model test that had no restart (start 4 at -10
+and -4.4 kHz, acquisition at block 17 to 21) now acquire in time. Those left
+acquire after one restart (9, at block 28 to 30) or not within 44 blocks
+(3). In the harness two 0.5 Mb/s bursts no longer fail and one at 1.0 Mb/s
+(+8.9 kHz, 200 LSB, seed 9) does. It restarted once before as well and
+acquired at block 27. Now its second search ends in a discriminator run-off
+to about -33 kHz and a second restart, so it has no four flagged records in
+44 blocks. We did not trace that run further. The noise-free rows of
+``multih_detector_acquisition.txt`` changed only in their bit counts, with no
+failed run.
+
+Not run: stamps with noise, with a bit-rate offset or at 1.0 Mb/s in the
+model test, the chain model and the RTL (which does not run this detector).

@@ -154,11 +154,12 @@ with its cause.
    phase, on pair correlations, as the correlative model does. A 64-state correlative detector
    in the model comes within 0.29 dB of the reference at 1e-5 with ideal sync
    and 0.48 and 0.59 dB with loops, and acquires 60 of 60 noise-free random
-   starts (`runs/ber/multih_detector.rst`). At f3dd0d9 its record flag
+   starts (`runs/ber/multih_detector.rst`). At 29209cd its record flag
    (lock, carrier presence and a decision-quality test) meets the engine's
    lock-flag limits in most runs of the model. No flagged record holds a
-   wrong bit in 960 noise-free bursts, but 24 of 320 bursts at 0.5 Mb/s
-   acquire only after a restart, one 6 dB burst of 32 loses its flag, and
+   wrong bit in 960 noise-free bursts, but 22 of 320 bursts at 0.5 Mb/s and
+   one at 1.0 Mb/s acquire late or not at all after a restart, one 6 dB
+   burst of 32 loses its flag, and
    with noise and large offsets it locks falsely more often than its former
    75-block schedule (`runs/ber/multih_correlative_acquisition.rst`). It has
    no RTL and would need about 32 correlator products per sample against 8, so it can't be built
