@@ -8,7 +8,7 @@ multih-correlative-engine-lint:
 	  --top-module multih_correlative_engine
 
 unit-multih-correlative-engine: multih-correlative-engine-lint
-	sh tb/unit/multih_correlative/engine_run.sh
+	$(PYTHON) scripts/run_known.py unit-multih-correlative-engine-bench -- sh tb/unit/multih_correlative/engine_run.sh
 
 # Out of context at 100 MHz, two seeds side by side
 multih-correlative-engine-timing:

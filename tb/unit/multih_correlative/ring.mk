@@ -7,7 +7,7 @@ multih-correlative-ring-lint:
 	  --top-module multih_correlative_ring
 
 unit-multih-correlative-ring: multih-correlative-ring-lint
-	sh tb/unit/multih_correlative/ring_run.sh
+	$(PYTHON) scripts/run_known.py unit-multih-correlative-ring-bench -- sh tb/unit/multih_correlative/ring_run.sh
 
 # Out of context at 100 MHz, three seeds side by side
 multih-correlative-ring-timing:

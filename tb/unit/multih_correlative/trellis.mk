@@ -7,7 +7,7 @@ multih-trellis-lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM $(MULTIH_TRELLIS_RTL) --top-module multih_correlative_trellis
 
 unit-multih-correlative-trellis: multih-trellis-lint
-	sh tb/unit/multih_correlative/trellis_run.sh
+	$(PYTHON) scripts/run_known.py unit-multih-correlative-trellis-bench -- sh tb/unit/multih_correlative/trellis_run.sh
 
 # Seeds 1 to 3 side by side
 multih-trellis-timing:
