@@ -103,7 +103,10 @@ names another.
 The whole design with both multi-h engines needs 105.5% of the device's logic
 cells after packing, so it can't be placed, and no clock has been met on the
 whole chip. The multi-h engine's detector does not deliver the transmitted
-bits in the top-level bursts (its acquisition fails). The known-issues list gives every open item
+bits in the top-level bursts (its acquisition fails). Its replacement, the
+correlative detector, meets most of the engine's limits in the model, but its
+RTL is built only as a unit that is too large and too slow and lags the
+model. The known-issues list gives every open item
 with its cause.
 
 ## Known issues
@@ -138,35 +141,49 @@ with its cause.
    worst path is the symbol decision in ring clock 4.
 4. **Multi-h acquisition.** The engine's 16-state detector is exact without
    noise with ideal synchronization, and its loops started in lock track
-   100 kHz and 20 kHz/s (`runs/ber/multih_loops.rst`). It loses 2.65 dB
-   against the 512-state reference at 1e-3 and 3.9 to 4.5 dB with its loops
-   (`runs/ber/multih.rst` at 09b9258). Its acquisition fails: the frequency
-   lock hands over with several kHz left and the timing starts up to half a
-   symbol off, and the loops settle only with the timing within about
-   0.15 symbol and, at 0.5 Mb/s, the carrier within 1.5 kHz
-   (`runs/ber/multih_acquisition.rst`). Noise-free carriers within 10 kHz
-   therefore make decision errors while the lock flag, which does not look at
-   the decisions, stays set (`model-test_multih`, `unit-multih-sent-bits`,
-   `tb-multih_clean`), and this is the cause of most listed top-level misses.
-   Two attempts at an acquisition mend (timing from the discriminator's line
-   at half the symbol rate with a wider phase loop, and a flag gated by
-   decision quality with a search) fell short in the model and were not
-   built. The mend needs a detector that decides symbols without the carrier
-   phase, on pair correlations, as the correlative model does. A 64-state correlative detector
-   in the model comes within 0.29 dB of the reference at 1e-5 with ideal sync
-   and 0.48 and 0.59 dB with loops, and acquires 60 of 60 noise-free random
-   starts (`runs/ber/multih_detector.rst`). At 29209cd its record flag
-   (lock, carrier presence and a decision-quality test) meets the engine's
-   lock-flag limits in most runs of the model. No flagged record holds a
-   wrong bit in 960 noise-free bursts, but 22 of 320 bursts at 0.5 Mb/s and
-   one at 1.0 Mb/s acquire late or not at all after a restart, one 6 dB
-   burst of 32 loses its flag, and
-   with noise and large offsets it locks falsely more often than its former
-   75-block schedule (`runs/ber/multih_correlative_acquisition.rst`). It has
-   no RTL and would need about 32 correlator products per sample against 8, so it can't be built
-   until the device fit is solved. The multi-h waveform has no differential
-   code, and no test shows whether the engine can settle at a wrong carrier
-   phase.
+   100 kHz and 20 kHz/s (`runs/ber/multih_loops.rst`), but its acquisition
+   fails: the frequency lock hands over with several kHz left and the timing
+   up to half a symbol off (`runs/ber/multih_acquisition.rst`). Noise-free
+   carriers within 10 kHz therefore make decision errors while its lock flag,
+   which does not look at the decisions, stays set (`model-test_multih`,
+   `unit-multih-sent-bits`, `tb-multih_clean`), and this is the cause of most
+   listed top-level misses. It loses 2.65 dB against the 512-state reference
+   at 1e-3 and 3.9 to 4.5 dB with its loops (`runs/ber/multih.rst`).
+   Two attempts at mending its acquisition (timing from the discriminator's
+   line with a wider phase loop, and a decision-gated flag with a search)
+   fell short. The third replaces the detector by the model's 64-state
+   correlative detector, which decides on pair correlations without the
+   carrier phase and comes within 0.29 dB of the reference at 1e-5 with ideal
+   sync and 0.48 and 0.59 dB with its loops (`runs/ber/multih_detector.rst`).
+   In the model, at 29209cd, it acquires a clean carrier in 11.7 blocks, its
+   flag (lock, presence and decision quality) holds no wrong bit in 960
+   noise-free bursts within 10 kHz, noise alone never sets it, and it passes
+   the fade, input-stop, 100 kHz ramp, 14 dB and stamp limits. Four checks of
+   `model-test_multih_correlative` still miss: 12 of 80 noise-free starts at
+   0.5 Mb/s acquire only after a restart (two of the ported carriers check
+   400 bits, none wrong), and one 6 dB burst at 0.5 Mb/s sets its flag in
+   block 31 (limit 30). With noise and offsets up to 100 kHz it locks falsely
+   more often than its former 75-block schedule
+   (`runs/ber/multih_correlative_acquisition.rst`). Its RTL was planned
+   (`doc/multih_correlative.rst`, review rows 40 to 52 of
+   `doc/design_review.rst`) and built as a trellis unit, a sample ring and an
+   engine around them (`rtl/multih_correlative/`, not in the top). Each
+   matched the class it was built against, but the class's acquisition
+   changed afterwards and the RTL has not followed it, so all three benches
+   now differ from acquisition on (`unit-multih-correlative-*-bench`). The
+   engine alone is 27,487 LUT equivalents against a per-engine budget of
+   12,000 (the trellis unit alone about 17,300, row 52), 50 multipliers
+   against 44, 22.5 to 22.8 MHz against 100 MHz, and gives a throughput
+   margin of 0.832 against 1.3, because the trellis unit's memories are
+   reached one word a clock and only between steps (row 45,
+   `runs/multih-trellis-01`, `runs/multih-correlative-engine-01`). The
+   detector therefore needs a smaller trellis organization before it can
+   replace the engine. Rows 40 to 43, 45, 47, 48 and 50 to 52 are open or
+   answered only by plan changes, and the plan's three model rules (loop
+   errors of a differential close from the last completed step, the record's
+   first-bit fraction, the flush release) are not in the model. The multi-h
+   waveform has no differential code, and no test shows whether a detector
+   can settle at a wrong carrier phase.
 5. **SOQPSK-TG acquisition.** No loop word acquires every offset up to
    100 kHz within the 1,500 bits that the top-level cases allow (longest
    about 6,000 bits at 0.5 Mb/s, `doc/engines.rst`); the cases use the
