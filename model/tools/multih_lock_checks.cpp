@@ -6,6 +6,7 @@
 #include <algorithm>
 #include <atomic>
 #include <cmath>
+#include <cstdarg>
 #include <cstdio>
 #include <cstdlib>
 #include <functional>
@@ -142,10 +143,61 @@ struct Outcome {
   std::string line;
 };
 
+Outcome outcome(bool pass, const char* format, ...) __attribute__((format(printf, 2, 3)));
+
+Outcome outcome(bool pass, const char* format, ...) {
+  char text[512];
+  va_list args;
+  va_start(args, format);
+  std::vsnprintf(text, sizeof text, format, args);
+  va_end(args);
+  Outcome o;
+  o.pass = pass;
+  o.line = text;
+  return o;
+}
+
+// Loud burst 10 kHz off the carrier
+Burst loud(double rate, unsigned seed, int blocks) {
+  Burst b;
+  b.bit_rate = rate;
+  b.offset = 10e3;
+  b.amplitude = 5000.0;
+  b.blocks = blocks;
+  b.seed = seed;
+  return b;
+}
+
+// First bit of the record after record k
+long record_end(const Run& r, std::size_t k) {
+  return k + 1 < r.locked.size() ? r.first_index[k + 1] : static_cast<long>(r.got.size());
+}
+
+// Decided bit j against sent bit j + offset, wrong where that bit was not sent
+bool wrong_bit(const Run& r, long j, long offset) {
+  const long s = j + offset;
+  return s < 0 || s >= static_cast<long>(r.sent.size()) ||
+         r.got[static_cast<std::size_t>(j)] != r.sent[static_cast<std::size_t>(s)];
+}
+
+bool all_set(std::vector<bool>::const_iterator from, std::vector<bool>::const_iterator to) {
+  return std::all_of(from, to, [](bool v) { return v; });
+}
+
+// Decided bits from `from` to the end against the sent ones, short of the
+// last 40 sent bits
+void count_errors(const Run& r, long from, long offset, long& errors, long& counted) {
+  for (long k = from; k < static_cast<long>(r.got.size()); k++) {
+    const long j = k + offset;
+    if (j < 0 || j >= static_cast<long>(r.sent.size()) - 40) continue;
+    errors += r.got[static_cast<std::size_t>(k)] != r.sent[static_cast<std::size_t>(j)];
+    counted++;
+  }
+}
+
 // Noise-free carrier: acquisition at the first of four flagged records, and
 // from 256 bits after it every bit equal to the sent one while the flag stays set
 Outcome transmitted(double rate, double offset, double amplitude, unsigned seed, int blocks) {
-  char text[512];
   std::mt19937_64 generator(900 + seed);
   std::uniform_real_distribution<double> unit(0.0, 1.0);
   Burst b;
@@ -167,11 +219,9 @@ Outcome transmitted(double rate, double offset, double amplitude, unsigned seed,
     align(r, std::min(from, static_cast<long>(r.got.size()) - 200), 200, offset_bits);
     wrong = 0;
     for (std::size_t k = static_cast<std::size_t>(acquisition); k < r.locked.size() && r.locked[k]; k++) {
-      const long end = k + 1 < r.locked.size() ? r.first_index[k + 1] : static_cast<long>(r.got.size());
+      const long end = record_end(r, k);
       for (long j = std::max(from, r.first_index[k]); j < end; j++) {
-        const long s = j + offset_bits;
-        const bool bad = s < 0 || s >= static_cast<long>(r.sent.size()) ||
-                         r.got[static_cast<std::size_t>(j)] != r.sent[static_cast<std::size_t>(s)];
+        const bool bad = wrong_bit(r, j, offset_bits);
         if (bad && first_wrong < 0) first_wrong = static_cast<long>(k);
         wrong += bad;
         checked++;
@@ -185,33 +235,20 @@ Outcome transmitted(double rate, double offset, double amplitude, unsigned seed,
   if (align(r, static_cast<long>(r.got.size()) - 300, 200, end_offset) == 0) {
     for (std::size_t k = 0; k < r.locked.size(); k++) {
       if (!r.locked[k]) continue;
-      const long end = k + 1 < r.locked.size() ? r.first_index[k + 1] : static_cast<long>(r.got.size());
+      const long end = record_end(r, k);
       bool bad = false;
-      for (long j = r.first_index[k]; j < end; j++) {
-        const long t = j + end_offset;
-        bad = bad || t < 0 || t >= static_cast<long>(r.sent.size()) ||
-              r.got[static_cast<std::size_t>(j)] != r.sent[static_cast<std::size_t>(t)];
-      }
+      for (long j = r.first_index[k]; j < end; j++) bad = bad || wrong_bit(r, j, end_offset);
       flagged_wrong += bad;
     }
   }
-  Outcome o;
-  o.pass = acquisition >= 0 && wrong == 0 && checked >= 1000 && flagged_wrong == 0;
-  std::snprintf(text, sizeof text, "transmitted %.1f %+5.1f kHz %3.0f LSB seed %2u: acquisition block %3ld checked %5ld wrong %5ld (block %ld), flagged records with a wrong bit %ld",
-                rate / 1e6, offset / 1e3, amplitude, seed, acquisition, checked, wrong, first_wrong, flagged_wrong);
-  o.line = text;
-  return o;
+  return outcome(acquisition >= 0 && wrong == 0 && checked >= 1000 && flagged_wrong == 0,
+                 "transmitted %.1f %+5.1f kHz %3.0f LSB seed %2u: acquisition block %3ld checked %5ld wrong %5ld (block %ld), flagged records with a wrong bit %ld",
+                 rate / 1e6, offset / 1e3, amplitude, seed, acquisition, checked, wrong, first_wrong, flagged_wrong);
 }
 
 Outcome six_db(double rate, unsigned seed) {
-  char text[512];
-  Burst b;
-  b.bit_rate = rate;
-  b.offset = 10e3;
+  Burst b = loud(rate, seed, 100);
   b.ebn0 = 6.0;
-  b.amplitude = 5000.0;
-  b.blocks = 100;
-  b.seed = seed;
   const Run r = run(b);
   long first = -1;
   long clear_after = 0;
@@ -219,46 +256,27 @@ Outcome six_db(double rate, unsigned seed) {
     if (r.locked[k] && first < 0) first = static_cast<long>(k);
     if (k >= 40 && !r.locked[k]) clear_after++;
   }
-  Outcome o;
-  o.pass = first >= 0 && first <= 30 && clear_after == 0;
-  std::snprintf(text, sizeof text, "6 dB %.1f seed %2u: first flag block %3ld, clear blocks after 40: %ld", rate / 1e6,
-                seed, first, clear_after);
-  o.line = text;
-  return o;
+  return outcome(first >= 0 && first <= 30 && clear_after == 0,
+                 "6 dB %.1f seed %2u: first flag block %3ld, clear blocks after 40: %ld", rate / 1e6, seed, first,
+                 clear_after);
 }
 
 Outcome noise_alone(double rate, unsigned seed) {
-  char text[512];
-  Burst b;
-  b.bit_rate = rate;
-  b.offset = 10e3;
+  Burst b = loud(rate, seed, 1000);
   b.ebn0 = 10.0;
-  b.amplitude = 5000.0;
-  b.blocks = 1000;
-  b.seed = seed;
   b.fade = {{0.0, -300.0}};
   const Run r = run(b);
   const long set = std::count(r.locked.begin(), r.locked.end(), true);
-  Outcome o;
-  o.pass = set == 0;
-  std::snprintf(text, sizeof text, "noise %.2f seed %2u: flagged blocks %ld of 1000", rate / 1e6, seed, set);
-  o.line = text;
-  return o;
+  return outcome(set == 0, "noise %.2f seed %2u: flagged blocks %ld of 1000", rate / 1e6, seed, set);
 }
 
 Outcome fade(double rate, unsigned seed) {
-  char text[512];
-  Burst b;
-  b.bit_rate = rate;
-  b.offset = 10e3;
+  Burst b = loud(rate, seed, 90);
   b.ebn0 = 12.0;
-  b.amplitude = 5000.0;
-  b.blocks = 90;
-  b.seed = seed;
   b.fade = {{5.0e-3, 0.0}, {5.001e-3, -70.0}, {5.3e-3, -70.0}, {5.301e-3, 0.0}};
   const Run r = run(b);
   const double symbol = 2.0 / rate;
-  const bool before = std::all_of(r.locked.begin() + 40, r.locked.begin() + 61, [](bool v) { return v; });
+  const bool before = all_set(r.locked.begin() + 40, r.locked.begin() + 61);
   bool cleared = true;
   for (int k = 61; k <= 63; k++) {
     if ((k + 1) * kBlock - 5.0e-3 >= 24 * symbol) cleared = cleared && !r.locked[static_cast<std::size_t>(k)];
@@ -267,47 +285,28 @@ Outcome fade(double rate, unsigned seed) {
   for (std::size_t k = 65; k < r.locked.size() && back < 0; k++) {
     if (r.locked[k]) back = static_cast<long>(k) - 64;
   }
-  const bool stays = back >= 0 && std::all_of(r.locked.begin() + 64 + back, r.locked.end(), [](bool v) { return v; });
-  Outcome o;
-  o.pass = before && cleared && back >= 1 && back <= 3 && stays;
-  std::snprintf(text, sizeof text, "fade %.1f seed %2u: set 40-60 %d, cleared %d, back after %ld blocks, stays %d",
-                rate / 1e6, seed, before, cleared, back, stays);
-  o.line = text;
-  return o;
+  const bool stays = back >= 0 && all_set(r.locked.begin() + 64 + back, r.locked.end());
+  return outcome(before && cleared && back >= 1 && back <= 3 && stays,
+                 "fade %.1f seed %2u: set 40-60 %d, cleared %d, back after %ld blocks, stays %d", rate / 1e6, seed,
+                 before, cleared, back, stays);
 }
 
 Outcome stop(double rate, unsigned seed) {
-  char text[512];
-  Burst b;
-  b.bit_rate = rate;
-  b.offset = 10e3;
-  b.amplitude = 5000.0;
-  b.blocks = 70;
-  b.seed = seed;
+  Burst b = loud(rate, seed, 70);
   b.fade = {{5.0e-3, 0.0}, {5.001e-3, -300.0}};
   const Run r = run(b);
-  Outcome o;
-  o.pass = r.locked[60] && !r.locked[61];
-  std::snprintf(text, sizeof text, "stop %.1f seed %2u: flag block 60 %d, block 61 %d", rate / 1e6, seed,
-                static_cast<int>(r.locked[60]), static_cast<int>(r.locked[61]));
-  o.line = text;
-  return o;
+  return outcome(r.locked[60] && !r.locked[61], "stop %.1f seed %2u: flag block 60 %d, block 61 %d", rate / 1e6, seed,
+                 static_cast<int>(r.locked[60]), static_cast<int>(r.locked[61]));
 }
 
 Outcome ramp(double rate, unsigned seed) {
-  char text[512];
-  Burst b;
-  b.bit_rate = rate;
+  Burst b = loud(rate, seed, 150);
   b.offset = 100e3;
   b.doppler = 20e3;
-  b.amplitude = 5000.0;
-  b.blocks = 150;
-  b.seed = seed;
   const Run r = run(b);
   long lock_block = -1;
   for (std::size_t k = 0; k < r.locked.size() && lock_block < 0; k++) {
-    if (std::all_of(r.locked.begin() + static_cast<long>(k), r.locked.end(), [](bool v) { return v; }))
-      lock_block = static_cast<long>(k);
+    if (all_set(r.locked.begin() + static_cast<long>(k), r.locked.end())) lock_block = static_cast<long>(k);
   }
   long errors = -1;
   long counted = 0;
@@ -316,55 +315,31 @@ Outcome ramp(double rate, unsigned seed) {
     long offset_bits = 0;
     if (align(r, from, 400, offset_bits) < (1 << 29)) {
       errors = 0;
-      for (long k = from; k < static_cast<long>(r.got.size()); k++) {
-        const long j = k + offset_bits;
-        if (j < 0 || j >= static_cast<long>(r.sent.size()) - 40) continue;
-        errors += r.got[static_cast<std::size_t>(k)] != r.sent[static_cast<std::size_t>(j)];
-        counted++;
-      }
+      count_errors(r, from, offset_bits, errors, counted);
     }
   }
-  Outcome o;
-  o.pass = lock_block >= 0 && lock_block <= 100 && errors == 0 && counted > 2000;
-  std::snprintf(text, sizeof text, "ramp %.1f seed %2u: locked for good at block %ld, errors %ld of %ld", rate / 1e6,
-                seed, lock_block, errors, counted);
-  o.line = text;
-  return o;
+  return outcome(lock_block >= 0 && lock_block <= 100 && errors == 0 && counted > 2000,
+                 "ramp %.1f seed %2u: locked for good at block %ld, errors %ld of %ld", rate / 1e6, seed, lock_block,
+                 errors, counted);
 }
 
 Outcome ber(double rate, unsigned seed) {
-  char text[512];
-  Burst b;
-  b.bit_rate = rate;
-  b.offset = 10e3;
+  Burst b = loud(rate, seed, 200);
   b.ebn0 = 14.0;
-  b.amplitude = 5000.0;
-  b.blocks = 200;
-  b.seed = seed;
   const Run r = run(b);
   long offset_bits = 0;
   const long from = r.first_index[40];
   const long window = align(r, from, 400, offset_bits);
   long errors = 0;
   long counted = 0;
-  for (long k = from; k < static_cast<long>(r.got.size()); k++) {
-    const long j = k + offset_bits;
-    if (j < 0 || j >= static_cast<long>(r.sent.size()) - 40) continue;
-    errors += r.got[static_cast<std::size_t>(k)] != r.sent[static_cast<std::size_t>(j)];
-    counted++;
-  }
+  count_errors(r, from, offset_bits, errors, counted);
   const double rate_of_errors = window < (1 << 29) && counted ? static_cast<double>(errors) / counted : 1.0;
-  Outcome o;
-  o.pass = counted > 5000 && rate_of_errors < 1e-3;
-  std::snprintf(text, sizeof text, "ber14 %.1f seed %2u: %.3g (%ld of %ld)", rate / 1e6, seed, rate_of_errors, errors,
-                counted);
-  o.line = text;
-  return o;
+  return outcome(counted > 5000 && rate_of_errors < 1e-3, "ber14 %.1f seed %2u: %.3g (%ld of %ld)", rate / 1e6, seed,
+                 rate_of_errors, errors, counted);
 }
 
 // Stamps of every flagged record from four records after acquisition
 Outcome stamps(double rate, unsigned seed) {
-  char text[512];
   std::mt19937_64 generator(700 + seed);
   std::uniform_real_distribution<double> unit(0.0, 1.0);
   Burst b;
@@ -390,12 +365,8 @@ Outcome stamps(double rate, unsigned seed) {
       measured++;
     }
   }
-  Outcome o;
-  o.pass = measured > 10 && worst <= 167e-9;
-  std::snprintf(text, sizeof text, "stamps %.1f seed %2u: acquisition %ld, worst %.0f ns over %d records", rate / 1e6,
-                seed, acquisition, worst * 1e9, measured);
-  o.line = text;
-  return o;
+  return outcome(measured > 10 && worst <= 167e-9, "stamps %.1f seed %2u: acquisition %ld, worst %.0f ns over %d records",
+                 rate / 1e6, seed, acquisition, worst * 1e9, measured);
 }
 
 void trace(const Burst& b) {
@@ -406,11 +377,8 @@ void trace(const Burst& b) {
   for (std::size_t k = 0; k < r.locked.size(); k++) {
     const auto& s = r.states[k];
     long errors = 0;
-    const long end = k + 1 < r.locked.size() ? r.first_index[k + 1] : static_cast<long>(r.got.size());
-    for (long j = r.first_index[k]; j < end; j++) {
-      const long t = j + offset_bits;
-      errors += t < 0 || t >= static_cast<long>(r.sent.size()) || r.got[static_cast<std::size_t>(j)] != r.sent[static_cast<std::size_t>(t)];
-    }
+    const long end = record_end(r, k);
+    for (long j = r.first_index[k]; j < end; j++) errors += wrong_bit(r, j, offset_bits);
     const double hertz = static_cast<std::int32_t>(s.frequency) / 4294967296.0 * kSampleRate;
     const double now = (k + 1) * kBlock;
     const double symbols = (now - b.timing / b.bit_rate) * b.bit_rate / 2.0;
