@@ -960,6 +960,29 @@ int stress() {
   return 0;
 }
 
+// Full block with its load for the next channel in turn that has one left,
+// into the lowest free slot
+void dispatch_in_turn(Bench& bench, int channels, int& next, std::uint64_t time_base, std::uint64_t time_step) {
+  const unsigned free = bench.free_slots();
+  if (!free || !bench.may_dispatch()) return;
+  for (int k = 0; k < channels; k++) {
+    const int c = (next + k) % channels;
+    Channel& ch = bench.channels[static_cast<std::size_t>(c)];
+    if (ch.busy || ch.dispatched >= ch.planned) continue;
+    int slot = 0;
+    while (!((free >> slot) & 1)) slot++;
+    MultihDescriptor d;
+    d.ctx_valid = true;
+    d.first = ch.dispatched == 0;
+    d.time = time_base + time_step * ch.position;
+    d.rate = ch.rate;
+    d.loop = ch.loop;
+    bench.dispatch(c, slot, d);
+    next = c + 1;
+    return;
+  }
+}
+
 // Eight channels at 1.5 Mb/s in lock with random symbol phases on the four
 // slots, every block with its load and store, loads at one word per clock
 // after a random latency, stores and records never held
@@ -1004,26 +1027,7 @@ int throughput() {
     if (!pending && bench.active() == 0) break;
     if (cycle - last_progress > 200000) fail("time-out: no block finished for 200,000 clocks");
 
-    const unsigned free = bench.free_slots();
-    if (free && bench.may_dispatch()) {
-      for (int k = 0; k < kChannels; k++) {
-        const int c = (next_channel + k) % kChannels;
-        Channel& ch = bench.channels[static_cast<std::size_t>(c)];
-        if (ch.busy || ch.dispatched >= ch.planned) continue;
-        int slot = 0;
-        while (!((free >> slot) & 1)) slot++;
-        MultihDescriptor d;
-        d.length = 256;
-        d.ctx_valid = true;
-        d.first = ch.dispatched == 0;
-        d.time = 0x5000000ull + 820ull * ch.position;
-        d.rate = ch.rate;
-        d.loop = ch.loop;
-        bench.dispatch(c, slot, d);
-        next_channel = c + 1;
-        break;
-      }
-    }
+    dispatch_in_turn(bench, kChannels, next_channel, 0x5000000ull, 820ull);
     bench.step_clock(false);
   }
 
@@ -1086,25 +1090,7 @@ int search() {
   while (bench.blocks_done < kChannels * kBlocks) {
     cycle++;
     if (cycle > 1000000) fail("time-out: %d blocks finished", bench.blocks_done);
-    const unsigned free = bench.free_slots();
-    if (free && bench.may_dispatch()) {
-      for (int k = 0; k < kChannels; k++) {
-        const int c = (next + k) % kChannels;
-        Channel& ch = bench.channels[static_cast<std::size_t>(c)];
-        if (ch.busy || ch.dispatched >= ch.planned) continue;
-        int slot = 0;
-        while (!((free >> slot) & 1)) slot++;
-        MultihDescriptor d;
-        d.ctx_valid = true;
-        d.first = ch.dispatched == 0;
-        d.time = 0x2000000ull + 800ull * ch.position;
-        d.rate = ch.rate;
-        d.loop = ch.loop;
-        bench.dispatch(c, slot, d);
-        next = c + 1;
-        break;
-      }
-    }
+    dispatch_in_turn(bench, kChannels, next, 0x2000000ull, 800ull);
     bench.step_clock(false);
   }
   bench.report();
