@@ -17,26 +17,4 @@ count() { grep -E "^ +[0-9]+ +$1$" "$out/stat.txt" | tail -1 | awk '{ print $1 }
 lut=$(count LUT4); carry=$(count CCU2C); ram=$(count TRELLIS_DPR16X4)
 echo "LUT equivalents: $(( ${lut:-0} + 2 * ${carry:-0} + 4 * ${ram:-0} )) (LUT4 ${lut:-0}, CCU2C ${carry:-0}, DPR16X4 ${ram:-0})"
 
-# Seeds run side by side, one core each
-for seed in $seeds; do
-  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$out/ring.json" --out-of-context \
-    --freq "$target" --placer static --timing-allow-fail --seed "$seed" \
-    --report "$out/report$seed.json" -l "$out/pnr$seed.log" > /dev/null 2>&1 &
-done
-wait
-
-status=0
-for seed in $seeds; do
-  fmax=$(grep "Max frequency for clock" "$out/pnr$seed.log" | tail -1 | sed 's/.*: \([0-9.]*\) MHz.*/\1/')
-  sites=$(grep -E "TRELLIS_COMB:" "$out/pnr$seed.log" | tail -1 | sed 's/^Info: *//')
-  if [ -z "$fmax" ]; then
-    echo "FAIL seed $seed: no frequency in $out/pnr$seed.log"
-    status=1
-  elif awk "BEGIN { exit !($fmax >= $target) }"; then
-    echo "pass seed $seed: $fmax MHz (target $target MHz), $sites"
-  else
-    echo "FAIL seed $seed: $fmax MHz (target $target MHz), $sites"
-    status=1
-  fi
-done
-exit $status
+exec sh flow/ooc_pnr.sh "$out/ring.json" "$target" "$seeds"
