@@ -61,9 +61,11 @@ passes, so the list stays true.
 
 Figures come from the commit and run named with each. The runs themselves are
 not kept; `runs/` holds their records. The state below is that of commit
-2dd0507 (`make test`; `make tb-cases` at baef4e5, the same RTL but one lint-only
-line), unless a row
-names another.
+fa07961 (`make test` and `.ci/run` from a clean clone), unless a row names
+another. The top-level cases (`make tb-cases`) last ran in full at baef4e5;
+the RTL in the top has changed since only by reset and configuration start
+values (`runs/four-state-02`) and the two review mends
+(`runs/release-and-overflow-01`), whose cases were run again.
 
 ### Met
 
