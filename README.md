@@ -45,7 +45,7 @@ kept build folder is reused only where nothing changed.
 
 | Command | What it runs | Time |
 |---|---|---|
-| `make test` | the CI test command: lint, model tests, unit testbenches, top-level `smoke` and `full_load_short` cases, whole-design synthesis with both multi-h engines, pack and device fit, pin, constraint, flow and document checks, planted faults | 13.3 min from a clean checkout (`.ci/run` at 5324cbf), about 8 min of it synthesis |
+| `make test` | the CI test command: lint, model tests, unit testbenches, top-level `smoke` and `full_load_short` cases, whole-design synthesis with both multi-h engines, pack and device fit, pin, constraint, flow and document checks, planted faults | 7.2 min from a clean checkout (`.ci/run` at d315c76 on this machine), most of it synthesis |
 | `make model` | the Murphi protocol models (needs the `rumur` package) | about 10 min |
 | `make full` | whole chip on four seeds with the timing check, every unit out of context, the scheduler's 20-seed stress run and planted faults, the network's receive-after-reset case, every top-level case, line coverage, four-state run, cell model benches and the smoke case on the synthesized netlist | hours |
 | `make pnr SEEDS="1 2 3 4"` | release place and route (static placer, router2, floorplan, no allow-fail option) and `scripts/timing_check.py` | the present design does not fit, see known issue 1 |
@@ -98,11 +98,11 @@ values (`runs/four-state-02`) and the two review mends
 | Smoke case on the synthesized netlist | capture equal to the RTL run's byte for byte, the same 1,824 checks passed and 11 missed | `make netlist-smoke` at 8b398d3, `doc/verification.rst` |
 | RTL line coverage over the top-level cases | 97.6% (bar 90%), every unit above 90% | `make tb-coverage` at f9c70ce, `doc/verification.rst` |
 | ADC setup over SPI at the pins | setup frames after power-up and every `reg_rst`, host frames, busy and read data, 1,632 checks | case `adc_setup` at e9da744 |
-| CI time | 13.3 min (13 min 17 s) from a clean checkout with four jobs and an empty HOME, synthesis about 8 min of it | `.ci/run` at 5324cbf |
+| CI time | 7.2 min (7 min 14 s) from a clean checkout with four jobs and an empty HOME | `.ci/run` at d315c76 |
 
 ### Open
 
-The whole design with both multi-h engines needs 105.5% of the device's logic
+The whole design with both multi-h engines needs 106.0% of the device's logic
 cells after packing, so it can't be placed, and no clock has been met on the
 whole chip. The multi-h engine's detector does not deliver the transmitted
 bits in the top-level bursts (its acquisition fails). Its replacement, the
@@ -113,10 +113,10 @@ with its cause.
 
 ## Known issues
 
-1. **Device fit.** After packing, the whole design needs 88,233 logic
-   cells, 105.5% of the 83,640 on the LFE5U-85F (5324cbf,
-   `pack-fit` in `tests/known_failures.txt`). Synthesis counts 80,359 LUT
-   equivalents, and packing adds about 9%. Each multi-h engine is about
+1. **Device fit.** After packing, the whole design needs 88,652 logic
+   cells, 106.0% of the 83,640 on the LFE5U-85F (`.ci/run` at d315c76,
+   `pack-fit` in `tests/known_failures.txt`). Synthesis counts 80,802 LUT
+   equivalents, and packing adds about 10%. Each multi-h engine is about
    18,000 LUT equivalents against an estimate of 7,500 LUTs; its trellis unit
    alone is 7,385, because it computes all 16 lanes of a step in parallel.
    Three attempts at the fit: the rebuilt engine with metrics and survivors in
