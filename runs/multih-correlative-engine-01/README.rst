@@ -5,7 +5,7 @@ The engine (``rtl/multih_correlative/multih_correlative_engine.sv`` with
 ``multih_correlative_close.sv``) was built around the sample ring and the
 trellis unit and run with ``make unit-multih-correlative-engine``, which
 compares every record and context word with ``MultihCorrelativeDemodulator``.
-The runs below are of branch corr-engine, commits named in each line.
+The runs below name their commits in each line.
 
 Bring-up
 --------
