@@ -11,11 +11,14 @@ keeps the ports, descriptor, context port, record format and block rules of
 the sample ring and the trellis unit and runs against the model in its own
 bench. The top still instantiates the engine of ``rtl/multih/``.
 
-The sample ring, the trellis unit and the engine were built against the
-class as it stood before its acquisition and lock-flag change (merged at
-ba52365). The RTL has not followed that change, so their benches agree with
-the class from lock but differ from it from acquisition on. The benches run
-through the known-miss list with those figures.
+The sample ring and the engine were built against the class as it stood
+before its acquisition and lock-flag change (merged at ba52365). They have
+not followed that change, so their benches agree with the class from lock
+but differ from it from acquisition on, and they run through the known-miss
+list with those figures. The trellis unit follows the class as it stands,
+with the guarded reciprocal and the quicker amplitude start, which it takes
+as a flag with each step request. The engine ties that flag off, because its
+close logic does not have the new schedule.
 
 The trellis unit as built needs about 17,300 LUT equivalents, more than the
 12,000 that the whole engine may take, and alone it reaches 88.1 to 94.1 MHz

@@ -265,6 +265,8 @@ module multih_correlative_engine
     .request_parity          (unit_request_parity),
     .request_class           (unit_request_class),
     .request_clear           (unit_request_clear),
+    // The close logic has no fast amplitude start yet
+    .request_fast            (1'b0),
     .busy                    (unit_busy),
     .chunk_read              (unit_chunk_read),
     .chunk_slot              (unit_chunk_slot),

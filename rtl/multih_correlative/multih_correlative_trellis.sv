@@ -20,6 +20,7 @@ module multih_correlative_trellis (
   input  logic        request_parity,
   input  logic        request_class,
   input  logic        request_clear,
+  input  logic        request_fast,      // amplitude moves a quarter of the way
   output logic [3:0]  busy,
 
   output logic        chunk_read,
@@ -85,6 +86,7 @@ module multih_correlative_trellis (
     logic [4:0] scale_shift;
     logic [9:0] reciprocal;
     logic       clear;
+    logic       fast;
     logic       buffer;
     logic [1:0] region;
   } step_t;
@@ -142,14 +144,11 @@ module multih_correlative_trellis (
     return parity ? 5'(5 * (2 * c - 3)) : 5'(4 * (2 * c - 3));
   endfunction
 
-  // Reciprocal of the amplitude (1024 / (a >> (top - 4)) + 1) / 2, top =
-  // max(4, msb), as a table of n = a >> (top - 4), so no divider is built. The
-  // model divides by zero for a zero amplitude; the unit takes 0 there.
+  // Reciprocal of the amplitude (1024 / max(16, a >> (top - 4)) + 1) / 2, top =
+  // max(4, msb), as a table of n = a >> (top - 4), so no divider is built.
+  // Below 16 the amplitude is under 16 itself and takes the value of 16.
   function automatic logic [9:0] reciprocal_table(input logic [4:0] index);
-    logic [9:0] table_value;
-    table_value = '0;
-    for (int n = 1; n < 32; n++) if (int'(index) == n) table_value = 10'((1024 / n + 1) >> 1);
-    return table_value;
+    return 10'((1024 / (index < 5'd16 ? 16 : int'(index)) + 1) >> 1);
   endfunction
 
   // Per-slot state that a close reads: results of the last step, amplitude,
@@ -245,6 +244,7 @@ module multih_correlative_trellis (
         waiting[request_slot].scale_shift  <= '0;
         waiting[request_slot].reciprocal   <= '0;
         waiting[request_slot].clear        <= clear;
+        waiting[request_slot].fast         <= request_fast;
         waiting[request_slot].buffer       <= 1'b0;
         waiting[request_slot].region       <= 2'd0;
       end
@@ -1130,7 +1130,8 @@ module multih_correlative_trellis (
 
   // Amplitude: the pattern of the close (main: the decision at the last best
   // state; differential: the decided state; otherwise the first largest)
-  // moves it a 32nd of the way to that pattern's size
+  // moves it a 32nd of the way to that pattern's size, or a quarter early in
+  // the acquisition
   logic [3:0] close_pattern;
   logic [1:0] main_decided [4];    // by step tag
   logic       decide_valid [3];
@@ -1180,7 +1181,7 @@ module multih_correlative_trellis (
       /* verilator lint_on UNUSEDSIGNAL */
       winner   = tree_differential[5] ? small_best[4] : better(level5[0], level5[1]);
       raw_size = step.scale_only ? largest_value[tree_tag[5]] : size_q;
-      change   = (26'($signed({1'b0, raw_size})) - 26'($signed({2'b00, amplitude[tree_slot[5]]}))) >>> 5;
+      change   = (26'($signed({1'b0, raw_size})) - 26'($signed({2'b00, amplitude[tree_slot[5]]}))) >>> (step.fast ? 2 : 5);
       amplitude[tree_slot[5]]     <= amplitude[tree_slot[5]] + 24'(change);
       last_best[tree_slot[5]]     <= winner.state;
       last_survivor[tree_slot[5]] <= winner.survivor;

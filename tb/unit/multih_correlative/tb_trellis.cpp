@@ -26,6 +26,9 @@ namespace {
 constexpr double kSampleRate = 3.125e6;
 constexpr int kSlots = 4;
 constexpr std::uint32_t kWordMask = (1u << 20) - 1;
+// Acquisition schedule of the class in symbols per unit of the loop word's scale
+constexpr unsigned kFast = 32;
+constexpr unsigned kSearchStart = 48;
 
 struct Options {
   unsigned seed = 1;
@@ -64,6 +67,7 @@ struct Step {
   bool parity = false;
   bool phase_class = false;
   bool clear = false;
+  bool fast = false;           // the amplitude moves a quarter of the way
   bool compare_words = true;   // false when the model clears the metrics after the step
   std::array<std::uint32_t, kCorrelativeStates> metric{};     // after the step
   std::array<std::uint32_t, kCorrelativeStates> survivor{};
@@ -86,7 +90,7 @@ struct Step {
 // used for the rule-1 values only
 std::array<std::int32_t, 4> rule1_held(const MultihCorrelativeState& s, unsigned before) {
   const int top = std::max(4, msb(s.amplitude));
-  const std::int32_t reciprocal = (1024 / static_cast<std::int32_t>(s.amplitude >> (top - 4)) + 1) >> 1;
+  const std::int32_t reciprocal = (1024 / std::max<std::int32_t>(16, static_cast<std::int32_t>(s.amplitude >> (top - 4))) + 1) >> 1;
   const int m = MultihDemodulator::increment(s.parity, static_cast<int>(before >> 2));
   const std::int32_t yi = s.previous_correlation[2 * before];
   const std::int32_t yq = s.previous_correlation[2 * before + 1];
@@ -169,8 +173,9 @@ std::vector<Step> channel_steps(unsigned seed, double bit_rate) {
       const unsigned scale = 1 + ((descriptor.loop >> 30) & 3);
       Step step;
       step.kind = before.locked ? Kind::kMain
-                  : before.lock_count >= 512 * scale ? Kind::kDifferential
-                                                     : Kind::kScaleOnly;
+                  : before.lock_count >= kSearchStart * scale ? Kind::kDifferential
+                                                              : Kind::kScaleOnly;
+      step.fast = before.lock_count < kFast * scale;
       step.correlation = before.accumulator;
       step.shift = static_cast<unsigned>(std::max(0, msb(before.amplitude) - 8));
       step.amplitude = before.amplitude;
@@ -405,6 +410,7 @@ int run() {
         dut->request_parity = step.parity;
         dut->request_class = step.phase_class;
         dut->request_clear = step.clear;
+        dut->request_fast = step.fast;
         waiting[s] = true;
         posted_at[s] = cycle;
         if (step_count == options.flip_step) flipped_step[s] = static_cast<long>(next[s]);

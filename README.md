@@ -171,8 +171,9 @@ with its cause.
    `doc/design_review.rst`) and built as a trellis unit, a sample ring and an
    engine around them (`rtl/multih_correlative/`, not in the top). Each
    matched the class it was built against, but the class's acquisition
-   changed afterwards and the RTL has not followed it, so all three benches
-   now differ from acquisition on (`unit-multih-correlative-*-bench`). The
+   changed afterwards. The trellis unit follows the class again, while the
+   ring and the engine have not followed it, so their benches differ from
+   acquisition on (`unit-multih-correlative-*-bench`). The
    engine alone is 27,487 LUT equivalents against a per-engine budget of
    12,000 (the trellis unit alone about 17,300, row 52), 50 multipliers
    against 44, 22.5 to 22.8 MHz against 100 MHz, and gives a throughput
