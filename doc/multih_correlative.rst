@@ -159,10 +159,13 @@ Trellis unit
 The unit takes a request per close with its kind (main, differential, or
 scaling only for a close before the differential search, which runs no
 trellis in the model but still keeps its scaled correlations), the index, the
-phase class and a clear flag for metrics that the model has just zeroed. It
-grants one step every eight clocks in slot order and keeps up to three in
-flight. Its clocks, counted from the first chunk read G (the grant is decided
-in G - 1, at the earliest the clock after the request):
+phase class, a clear flag for metrics that the model has just zeroed, and a
+fast flag for the closes in which the model moves the amplitude a quarter of
+the way. A fourth kind moves a slot's context words in or out (Context
+transfer below). The unit grants one request every eight clocks in slot order
+and keeps up to three in flight. Its clocks, counted from the first chunk read
+G (the grant is decided in G - 1, at the earliest the clock after the
+request):
 
 ================  ============================================================
 Clock             Work
@@ -174,8 +177,9 @@ G+k+1             normalization to 11 bits (main), raw values held
 G+k+2             main: 16 products (value times the class's four cosine
                   sizes); all: scaling product of the high 18 bits, two sums
                   for the low 6 bits, pattern sizes
-G+k+3             main: eight projections per pattern into the step's register
-                  set; all: scaling sum
+G+k+3             main: eight projections per pattern into the chunk delay;
+                  all: scaling sum
+G+10              main: all 128 projections into the projection set at once
 G+k+4             scaled correlations, saturated to 10 bits, and written to the
                   last-close RAM a clock later
 G+k+5             differential: 16 branch products on the same 16 multipliers
@@ -183,12 +187,13 @@ G+k+6             differential: branch sums, delayed five clocks to meet the
                   reads below
 G+10+t (t 0..7)   metric RAM reads: main next phases t and t + 8, or
                   differential next states 2 t and 2 t + 1
-G+11+t            main branches, signed, from the projection registers
+G+11+t            main branches, signed, from the projection set
 G+12+t            candidate sums; decision and held quadrature capture
 G+13+t            left and right compares
-G+14+t            final compare, tree input; the RAM write follows a clock
-                  later
-G+15..G+27        best-state trees, decided pattern, pattern size, amplitude
+G+14+t            final compare; the RAM write follows a clock later
+G+15+t            running best of each group of eight states
+G+23..G+25        three levels over the eight group winners
+G+26, G+27        decided pattern, pattern size, amplitude
 G+28              results and the slot's state visible
 ================  ============================================================
 
@@ -201,29 +206,81 @@ halves of every bank, their next states in opposite halves of every code
 bank, and their branches differ only in sign. The metric RAM is therefore
 eight sub-banks (bank and half), each read and written once per clock, and
 each pattern needs one projection per clock, picked by the direction index of
-its bank from its eight registers. A differential next-state pair (p, p + 1)
-shares its four from-states q = 4 c + p / 4, which lie in one half of the four
-banks, so the differential step keeps the main step's RAM schedule and the
-two kinds never meet on a port.
+its bank. A differential next-state pair (p, p + 1) shares its four
+from-states q = 4 c + p / 4, which lie in one half of the four banks, so the
+differential step keeps the main step's RAM schedule and the two kinds never
+meet on a port.
 
 Both kinds use the 16 multipliers three clocks apart (G+k+2 and G+k+5), so
 a main step is granted no sooner than 11 clocks after a differential one. The
 reverse order needs no gap.
 
-The best-state trees break ties as the model's ``best_of`` does (the right of
-each pair wins only when strictly ahead). Main next phase t lands states t,
-t + 8, t + 16 and so on, one in each group of eight consecutive states per
-clock, so eight small trees finish their groups as the states come, and three
-more levels follow after the last clock. The differential tree takes its
-pairs in index order.
+Projection set
+~~~~~~~~~~~~~~
 
-The amplitude moves a 32nd of the way to the size ``|z_i| + |z_q|`` of the
-close's pattern: the main decision at the last best state (a four-way compare
-of the branches that leave it, signed, ties to the lower code), the decided
-differential state, or before the search the first largest pattern. The
-unit derives the normalization shift and the reciprocal (a 32-entry table)
-from it. For a zero amplitude the model divides by zero, and the unit takes a
-reciprocal of 0.
+A step reads its 128 projections (16 patterns, eight directions, 12 bits)
+from G+11 to G+18, and the next main step forms its own from G+11 on, so the
+unit as first built kept two register sets and picked each branch from 16
+(set and direction). We keep one set instead. The eight projections of a
+chunk go into a delay of seven stages that shifts every clock and has no
+enable, and in G+10, when chunk 7 is formed, all 16 patterns are loaded into
+the set at once (chunk k from stage 7 - k). A step granted eight clocks later
+loads in G+18, after the last read of this one, so one set is enough, and
+each branch is an 8-way choice by its bank's direction index (t + o_c) mod 8.
+The delay and the set are flip-flops with a clock enable at most, which cost
+no LUTs, and the choice takes 7 LUT4 a bit instead of 15.
+
+Best state
+~~~~~~~~~~
+
+Main next phase t lands states t, t + 8, t + 16 and so on, one in each group
+of eight consecutive states, and each group arrives in index order. So each
+group keeps a running best that the new state replaces only when strictly
+ahead, which is the model's ``best_of`` restricted to the group, because the
+metrics of one step lie within 2^15 of each other (design review) and the
+modulo compare is then an order in which the first of equal metrics wins.
+Three levels over the eight group winners follow in G+23 to G+25. The
+differential next states 2 t and 2 t + 1 use the running bests of groups 0 and
+1, and the first level compares them with ties to the lower state index,
+because group 1 holds the odd states. That level gives the same answer for a
+main step, whose right input always has the higher index. The model's tree
+needs 63 compares a step and the differential one 15 more; here 15
+comparators serve both kinds.
+
+Context transfer
+~~~~~~~~~~~~~~~~
+
+A transfer request (kind 3) takes a grant like a step and moves the slot's
+words of the present region, in or out by its store flag. It uses the clocks
+of a step, so other slots' steps go on around it:
+
+=============  ===============================================================
+Clock          Transfer
+=============  ===============================================================
+G+t (t 0..7)   last-close correlations, patterns 2 t and 2 t + 1, one word a
+               clock (the differential step's read clocks)
+G+10+t         store: metric words of local address t from all eight
+               sub-banks, eight words a clock
+G+15+t         load: the same words written
+=============  ===============================================================
+
+Sub-bank b and local address t hold main state 8 b + t. The differential
+words take local addresses 0 and 1 only, so a differential transfer moves
+16 words in two clocks. A start therefore loads a slot in one grant slot, and
+a block end stores it in one, instead of stopping the unit while the word
+port moves one word a clock. The one-word port stays for the engine as built
+until its loader and store use transfers.
+
+Amplitude and results
+~~~~~~~~~~~~~~~~~~~~~
+
+The amplitude moves a 32nd of the way (a quarter for a fast close) to the size
+``|z_i| + |z_q|`` of the close's pattern: the main decision at the last best
+state (a four-way compare of the branches that leave it, signed, ties to the
+lower code), the decided differential state, or before the search the first
+largest pattern. The unit derives the normalization shift and the reciprocal
+(a 32-entry table, which takes the value of 16 for an amplitude below 16, as
+the model does) from it.
 
 Results per slot, which the ring reads at the next close:
 
@@ -250,10 +307,10 @@ because the acquisition schedule is still changing in the model. A hand-over
 close leaves held valid set, where the model clears it, so the first main close
 after it (posted with a clear) must not use the held values.
 
-For a context load the unit has ports for the amplitude, the close state
-(best state, survivor bits and held values) and the last-close correlations
-of a slot, and a word port for the metric words. They are taken only outside
-reset and are meant for a slot with no step in flight.
+The amplitude, the close state (best state, survivor bits and held values)
+and the last-close correlations of a slot also have load ports of their own.
+They are taken only outside reset and are meant for a slot with no step in
+flight.
 
 Deadline. A close's step is requested in clock 0 of the close sample (R). When
 the unit is free the grant is decided in R + 1, the first read is in R + 2,
@@ -263,6 +320,79 @@ soonest with the loop codes of the model: a symbol spans 4.17 samples, the
 largest differential timing step at code 12 is 0.19 symbol, and a step below
 0.28 symbol never brings the next close within two samples. A close that finds
 its slot's step unfinished holds that slot's sample for a turn.
+
+Sizes
+~~~~~
+
+We measured where the area of the unit as first built goes by synthesizing it
+at 13150cd (17,386 LUT equivalents) with one part removed at a time:
+
+=============================================  ============  =================
+Removed                                        LUT eq. left  Part
+=============================================  ============  =================
+nothing                                        17,386
+projection choice (branches read at a fixed    12,854        4,532
+place, which also drops the sums of seven of
+the eight directions)
+best-state trees, main and differential        15,152        2,234
+differential kind, with its tree               14,069        3,317
+all three above                                7,800
+all three and the scaling                      6,107         1,693 (scaling)
+all three and the normalization shift          7,288         512
+=============================================  ============  =================
+
+The core that is left with all three removed (main add-compare-select,
+normalization, scaling, pattern sizes, amplitude, decision and held values,
+word port and control) is 7,800 on its own, 1,800 above the budget of 6,000
+for the whole unit. Its add-compare-select is fixed by the trellis and the
+step rate. 64 next states in eight clocks take 32 candidate sums, 24 modulo
+compares, 24 metric choices and eight four-way survivor choices every clock,
+and removing only the final compare and its survivor choice saved 1,510.
+
+From these figures the new organization comes to about:
+
+=============================  ========  ========  ===========================
+Part                           As built  New       Derivation
+=============================  ========  ========  ===========================
+branch choice                  2,880     1,344     16 branches x 12 bits x 15
+                                                   LUT4 (two sets) or 7 (one)
+best state, both kinds         2,234     about     15 comparators of about 45
+                                         700       (8 CCU2C, 26-bit choice)
+context transfer               none      about     8 x 36 write-data choices,
+                                         450       addresses, control
+rest                           12,272    12,272    measured
+unit                           17,386    about
+                                         14,770
+=============================  ========  ========  ===========================
+
+So the organization misses the budget by more than twice. No organization that
+computes the class's arithmetic at one step in eight clocks can meet it,
+because the core alone is 7,800, the branches need at least the 1,344 of an
+8-way choice (a DPR store would read them without a choice, but it takes one
+write a clock and the eight projections of a pattern are formed together),
+and the differential kind without its tree is about 2,700. That is about
+12,500 before any port.
+
+The detector's arithmetic would have to change. The candidates below are
+rough estimates of what they save, and their loss can only be measured in the
+model:
+
+- A reduced-state main trellis of 16 phase states, with the previous symbol
+  taken from each state's survivor (reduced-state sequence estimation). It
+  cuts the add-compare-select, the branch choice and the tree to about a
+  quarter (about 3,500 saved) and can share its datapath with the 16-state
+  differential trellis (about 1,500 more).
+- The differential correlations scaled by the normalization's power of two
+  instead of the reciprocal. It removes the scaling products, the shift and
+  saturation of a 30-bit product and four multipliers (about 1,400), but the
+  loop gain then steps by up to four with the amplitude, which the model
+  avoided.
+- Normalized correlations of 8 bits instead of 11, with 9-bit projections
+  (about 800 in the branches, products and sums).
+
+Together the first two bring the unit near 8,000, so the budget needs the
+first with a change of the second kind or a smaller core, and the engine's
+12,000 needs the ring and block control shrunk as well.
 
 Bench
 -----
@@ -314,8 +444,9 @@ metric RAM          8 EBR, 256 x 36 used      sub-bank (bank, half): per slot fo
 last-close          4 EBR, 128 x 18           saturate(scaled / 2, 9) by pattern parity, two
 correlations                                  copies for the two turning lanes; built
 pattern sizes       distributed, 2 x 32 x 25  by step tag, for the amplitude; built
-projection          registers, 2 x 16 x 8 x   one set per step in flight; built
-registers           12
+projection set      registers, 16 x 8 x 12,   loaded at once in G+10 from the arrival stage
+                    and a 7-stage chunk       and the chunk delay; built
+                    delay of 16 x 12
 correlator store    24 EBR, a set of three    one set per slot and half, so that every write
                     per slot and half         port has one writer (review row 41); not built
 shadow banks        2 EBR (even, odd words)   4 slots x 2 banks x 128 words; a start reads two
@@ -331,9 +462,10 @@ descriptors
 That is 44 EBR against 46. No RAM word is read and written in one clock: the
 step reads one region and writes another, the ring writes one snapshot half
 while the unit reads the other, and a start writes only a region that no step
-and no store reads. The unit's word port for loads and stores works only
-while no step runs; the loader, store and flush still need grant slots of
-their own (review row 45).
+and no store reads. The unit's transfers load and store a slot's metric
+words and last-close correlations in one grant slot each (review row 45).
+The engine as built still uses the one-word port, which works only while no
+step runs.
 
 Multipliers
 -----------
@@ -453,28 +585,9 @@ cec4a44  shift and decision registered           16,735    17,809     12    20  
 
 Logic cells are the TRELLIS_COMB count that nextpnr reports after packing.
 
-At 03f4fd9, synthesis without the best-state tree gave 8,741 LUT
-equivalents, so the tree takes about 1,700, and with the branch registers read
-at a fixed place about 5,600, so the projection registers, their 16-way
-choice of 16 branches a clock and the projection sums take about 4,800.
-Measured on uncommitted code between 0df4f64 and 98d236b, tying the
-differential kind off saved about 3,100 and the scaling and last-close
-correlations another 1,600. Mapping with wide LUTs gave more LUT4 (8,859
-against 8,139 at 03f4fd9), not fewer.
-
-The plan estimated about 5,800 for these parts of the engine, so the unit
-alone exceeds the 12,000 of the whole engine. With the ring and block control
-of the estimate, an engine would take about 20,000, and two engines with the
-rest of the design about 84,000 LUT equivalents, about 111% of the device's
-logic cells after packing. The estimate missed the cost of reading sixteen
-12-bit branches a clock out of 128 stored projections in two sets (about 15
-LUT4 per bit without wide LUTs), the 39 compares of the 64-state tree with
-their 26-bit selects, and the three-stage add-compare-select with its stage
-selects. We know of no change to this organization that saves more than about
-2,000 of it (a shift-register projection store, shared tree levels). The
-detector needs a smaller trellis (fewer states, or fewer branches read a
-clock with more clocks per step, which the count above does not allow at one
-step per eight clocks) before the engine can be built to the budget.
+The unit as first built (to 05a937a) kept two projection sets and the
+model's trees. Where its area went, and why the budget of 6,000 can't be met
+at the class's arithmetic, is derived in the unit's Sizes above.
 
 Every Fmax step in the table came from pipelining the worst path of the run
 before, as the commit messages say. At 05a937a the worst paths are the slot's
