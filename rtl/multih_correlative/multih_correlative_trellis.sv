@@ -3,7 +3,7 @@
 // A granted step reads the slot's pair correlations two patterns a clock.
 // Every step scales them by the amplitude's reciprocal for the next close's
 // differential branches. A main step normalizes them, forms the eight
-// projections of each pattern and runs the 64-state add-compare-select, next
+// projections of each pattern into one set and runs the 64-state add-compare-select, next
 // phases t and t + 8 in clock t, from eight metric sub-banks. A differential
 // step turns the last close's correlations and runs the 16-state trellis, two
 // next states a clock. Both write the slot's other region and end in a
@@ -701,8 +701,13 @@ module multih_correlative_trellis (
     end
   end
 
-  // Main projections into the step's buffer: pattern 2k + u, direction class + 2 i
-  logic signed [11:0] projection [2][16][8];
+  // Main projections. A chunk's sixteen go into a delay that shifts every
+  // clock, and the last chunk loads all 128 into the one projection set. The
+  // next main step is granted at least eight clocks later, so its load comes
+  // after this step's last branch read.
+  logic signed [11:0] formed [2][8];
+  logic signed [11:0] chunk_delay [1:7][2][8];
+  logic signed [11:0] projection [16][8];
 
   function automatic logic signed [18:0] pick(input logic signed [23:0] candidates [4], input logic [3:0] code);
     logic signed [18:0] value;
@@ -712,23 +717,30 @@ module multih_correlative_trellis (
     else              return value;
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      for (int u = 0; u < 2; u++) begin
-        for (int i = 0; i < 8; i++) begin
-          logic [3:0] on_x, on_y;
-          logic signed [18:0] sum;
-          logic signed [23:0] x_terms [4];
-          logic signed [23:0] y_terms [4];
-          on_x = product_step.phase_class ? term(1'b1, i, 1'b0) : term(1'b0, i, 1'b0);
-          on_y = product_step.phase_class ? term(1'b1, i, 1'b1) : term(1'b0, i, 1'b1);
-          for (int n = 0; n < 4; n++) begin
-            x_terms[n] = shared[8 * u + n];
-            y_terms[n] = shared[8 * u + 4 + n];
-          end
-          sum = pick(x_terms, on_x) + pick(y_terms, on_y);
-          projection[product_step.buffer][2 * product_index + 3'(u)][i] <= 12'(sum >>> 6);
+  always_comb begin
+    for (int u = 0; u < 2; u++) begin
+      for (int i = 0; i < 8; i++) begin
+        logic [3:0] on_x, on_y;
+        logic signed [23:0] x_terms [4];
+        logic signed [23:0] y_terms [4];
+        on_x = product_step.phase_class ? term(1'b1, i, 1'b0) : term(1'b0, i, 1'b0);
+        on_y = product_step.phase_class ? term(1'b1, i, 1'b1) : term(1'b0, i, 1'b1);
+        for (int n = 0; n < 4; n++) begin
+          x_terms[n] = shared[8 * u + n];
+          y_terms[n] = shared[8 * u + 4 + n];
         end
+        formed[u][i] = 12'((pick(x_terms, on_x) + pick(y_terms, on_y)) >>> 6);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chunk_delay[1] <= formed;
+    for (int d = 2; d <= 7; d++) chunk_delay[d] <= chunk_delay[d - 1];
+    if (product_valid && product_index == 3'd7) begin
+      for (int u = 0; u < 2; u++) begin
+        projection[14 + u] <= formed[u];
+        for (int k = 0; k < 7; k++) projection[2 * k + u] <= chunk_delay[7 - k][u];
       end
     end
   end
@@ -825,7 +837,6 @@ module multih_correlative_trellis (
   logic        address_clear;
   logic        address_differential;
   logic [1:0]  address_region;
-  logic        address_buffer;
   logic [5:0]  address_best;
   logic [1:0]  address_tag;
   logic [3:0]  address_held [4];
@@ -837,7 +848,6 @@ module multih_correlative_trellis (
     address_clear        <= select_step.clear;
     address_differential <= select_step.differential;
     address_region       <= select_step.region;
-    address_buffer       <= select_step.buffer;
     address_best         <= select_step.best_from;
     address_tag          <= select_step.tag;
     for (int c = 0; c < 4; c++) address_held[c] <= select_count + offset[c];
@@ -869,7 +879,7 @@ module multih_correlative_trellis (
       branch_index[c] <= address_held[c][2:0];
       for (int code = 0; code < 4; code++) begin
         logic signed [11:0] value;
-        value = projection[address_buffer][4 * c + code][address_held[c][2:0]];
+        value = projection[4 * c + code][address_held[c][2:0]];
         branch[c][code] <= address_held[c][3] ? -value : value;
       end
     end
