@@ -1053,82 +1053,52 @@ module multih_correlative_trellis (
     end
   end
 
-  // Best-state trees. Main: each group of eight takes element t in clock t,
-  // then three levels across the groups. Differential: the pair of clock t
-  // is level 1, and the levels above follow as their inputs are complete.
-  // The right input wins only when strictly ahead, as in the model.
-  best_t even_held [8];
-  best_t level1 [8][4];
-  best_t level2 [8][2];
-  best_t level3 [8];
-  best_t level4 [4];
-  best_t level5 [2];
-  logic [5:0] tree_valid;
+  // Best state. Main next phase t lands state 8 g + t in group g, so every
+  // group arrives in index order and keeps a running best that a new state
+  // replaces only when strictly ahead. The metrics of a step lie within 2^15
+  // of each other, where this gives the model's tree. Three levels over the
+  // eight groups follow. The differential states 2 t and 2 t + 1 run in
+  // groups 0 and 1, whose level-1 compare therefore sends ties to the lower
+  // state index.
+  best_t      group_best [8];
+  best_t      level1 [4];
+  best_t      level2 [2];
+  best_t      winner;
+  logic [5:1] tree_valid;
   logic       tree_differential [1:5];
   logic [1:0] tree_slot [1:5];
   logic [1:0] tree_tag [1:5];
 
-  best_t small1 [8];
-  best_t small2 [4];
-  best_t small3 [2];
-  best_t small_best [3:4];
+  function automatic best_t lower_first(input best_t left, input best_t right);
+    return greater(right.metric, left.metric) || (right.metric == left.metric && right.state < left.state) ? right : left;
+  endfunction
 
   always_ff @(posedge clk) begin
-    if (new_valid && !new_differential) begin
+    if (new_valid) begin
       for (int g = 0; g < 8; g++) begin
-        if (!new_count[0]) even_held[g] <= new_state[g];
-        else               level1[g][new_count[2:1]] <= better(even_held[g], new_state[g]);
+        if (new_count == 3'd0 || greater(new_state[g].metric, group_best[g].metric)) group_best[g] <= new_state[g];
       end
     end
-    if (new_valid && new_differential) small1[new_count] <= better(new_state[0], new_state[1]);
 
-    // level 2 a clock after pairs 1 and 3, level 3 a clock after that
-    tree_valid[0] <= new_valid && new_count == 3'd3 && !rst;
-    tree_valid[1] <= new_valid && new_count == 3'd7 && !rst;
+    tree_valid[1]        <= new_valid && new_count == 3'd7 && !rst;
     tree_differential[1] <= new_differential;
-    tree_slot[1]  <= new_slot;
-    tree_tag[1]   <= new_tag;
-    if (tree_valid[0]) begin
-      for (int g = 0; g < 8; g++) level2[g][0] <= better(level1[g][0], level1[g][1]);
-      for (int k = 0; k < 2; k++) small2[k] <= better(small1[2 * k], small1[2 * k + 1]);
+    tree_slot[1]         <= new_slot;
+    tree_tag[1]          <= new_tag;
+    for (int k = 2; k <= 5; k++) begin
+      tree_valid[k]        <= tree_valid[k - 1] && !rst;
+      tree_differential[k] <= tree_differential[k - 1];
+      tree_slot[k]         <= tree_slot[k - 1];
+      tree_tag[k]          <= tree_tag[k - 1];
     end
+
     if (tree_valid[1]) begin
-      for (int g = 0; g < 8; g++) level2[g][1] <= better(level1[g][2], level1[g][3]);
-      for (int k = 2; k < 4; k++) small2[k] <= better(small1[2 * k], small1[2 * k + 1]);
+      level1[0] <= lower_first(group_best[0], group_best[1]);
+      for (int k = 1; k < 4; k++) level1[k] <= better(group_best[2 * k], group_best[2 * k + 1]);
     end
+    if (tree_valid[2]) for (int k = 0; k < 2; k++) level2[k] <= better(level1[2 * k], level1[2 * k + 1]);
+    if (tree_valid[3]) winner <= tree_differential[3] ? level1[0] : better(level2[0], level2[1]);
 
-    tree_valid[2] <= tree_valid[1] && !rst;
-    tree_differential[2] <= tree_differential[1];
-    tree_slot[2]  <= tree_slot[1];
-    tree_tag[2]   <= tree_tag[1];
-    if (tree_valid[2]) begin
-      for (int g = 0; g < 8; g++) level3[g] <= better(level2[g][0], level2[g][1]);
-      for (int k = 0; k < 2; k++) small3[k] <= better(small2[2 * k], small2[2 * k + 1]);
-    end
-
-    tree_valid[3] <= tree_valid[2] && !rst;
-    tree_differential[3] <= tree_differential[2];
-    tree_slot[3]  <= tree_slot[2];
-    tree_tag[3]   <= tree_tag[2];
-    if (tree_valid[3]) begin
-      for (int g = 0; g < 4; g++) level4[g] <= better(level3[2 * g], level3[2 * g + 1]);
-      small_best[3] <= better(small3[0], small3[1]);
-    end
-
-    tree_valid[4] <= tree_valid[3] && !rst;
-    tree_differential[4] <= tree_differential[3];
-    tree_slot[4]  <= tree_slot[3];
-    tree_tag[4]   <= tree_tag[3];
-    small_best[4] <= small_best[3];
-    if (tree_valid[4]) for (int g = 0; g < 2; g++) level5[g] <= better(level4[2 * g], level4[2 * g + 1]);
-
-    tree_valid[5] <= tree_valid[4] && !rst;
-    tree_differential[5] <= tree_differential[4];
-    tree_slot[5]  <= tree_slot[4];
-    tree_tag[5]   <= tree_tag[4];
     if (tree_valid[5]) begin
-      best_t winner;
-      winner = tree_differential[5] ? small_best[4] : better(level5[0], level5[1]);
       result_best         <= winner.state;
       result_metric       <= winner.metric;
       result_survivor     <= winner.survivor;
@@ -1172,7 +1142,7 @@ module multih_correlative_trellis (
     step_t step;
     /* verilator lint_on UNUSEDSIGNAL */
     step          = step_of_tag[tree_tag[4]];
-    close_pattern = tree_differential[4] ? small_best[3].state[3:0] : {step.best_from[5:4], main_decided[tree_tag[4]]};
+    close_pattern = tree_differential[4] ? winner.state[3:0] : {step.best_from[5:4], main_decided[tree_tag[4]]};
     size_read_address = {tree_tag[4], close_pattern};
   end
 
@@ -1187,9 +1157,7 @@ module multih_correlative_trellis (
       logic [24:0] raw_size;
       /* verilator lint_off UNUSEDSIGNAL */
       logic signed [25:0] change;
-      best_t winner;
       /* verilator lint_on UNUSEDSIGNAL */
-      winner   = tree_differential[5] ? small_best[4] : better(level5[0], level5[1]);
       raw_size = step.scale_only ? largest_value[tree_tag[5]] : size_q;
       change   = (26'($signed({1'b0, raw_size})) - 26'($signed({2'b00, amplitude[tree_slot[5]]}))) >>> (step.fast ? 2 : 5);
       amplitude[tree_slot[5]]     <= amplitude[tree_slot[5]] + 24'(change);
