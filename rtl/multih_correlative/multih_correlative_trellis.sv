@@ -148,7 +148,10 @@ module multih_correlative_trellis (
   // max(4, msb), as a table of n = a >> (top - 4), so no divider is built.
   // Below 16 the amplitude is under 16 itself and takes the value of 16.
   function automatic logic [9:0] reciprocal_table(input logic [4:0] index);
-    return 10'((1024 / (index < 5'd16 ? 16 : int'(index)) + 1) >> 1);
+    logic [9:0] table_value;
+    table_value = 10'((1024 / 16 + 1) >> 1);
+    for (int n = 17; n < 32; n++) if (int'(index) == n) table_value = 10'((1024 / n + 1) >> 1);
+    return table_value;
   endfunction
 
   // Per-slot state that a close reads: results of the last step, amplitude,
