@@ -256,6 +256,10 @@ module multih_correlative_engine
   logic [1:0]  state_write_held_symbol;
   logic        state_write_held_valid;
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [347:0] transfer_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   multih_correlative_trellis u_trellis (
     .clk                     (clk),
     .rst                     (rst),
@@ -265,8 +269,11 @@ module multih_correlative_engine
     .request_parity          (unit_request_parity),
     .request_class           (unit_request_class),
     .request_clear           (unit_request_clear),
-    // The close logic has no fast amplitude start yet
+    // The close logic has no fast amplitude start yet, and the loader and
+    // store move words through the one-word port instead of transfers
     .request_fast            (1'b0),
+    .request_store           (1'b0),
+    .request_space           (1'b0),
     .busy                    (unit_busy),
     .chunk_read              (unit_chunk_read),
     .chunk_slot              (unit_chunk_slot),
@@ -309,7 +316,23 @@ module multih_correlative_engine
     .state_write_held        (state_write_held),
     .state_write_held_phase  (state_write_held_phase),
     .state_write_held_symbol (state_write_held_symbol),
-    .state_write_held_valid  (state_write_held_valid)
+    .state_write_held_valid  (state_write_held_valid),
+    .transfer_read           (transfer_unused[0]),
+    .transfer_read_slot      (transfer_unused[2:1]),
+    .transfer_read_index     (transfer_unused[5:3]),
+    .transfer_data           ('0),
+    .transfer_pair_read      (transfer_unused[6]),
+    .transfer_pair_read_slot (transfer_unused[8:7]),
+    .transfer_pair_read_index(transfer_unused[11:9]),
+    .transfer_pair_data      ('0),
+    .transfer_valid          (transfer_unused[12]),
+    .transfer_slot           (transfer_unused[14:13]),
+    .transfer_index          (transfer_unused[17:15]),
+    .transfer_q              (transfer_unused[305:18]),
+    .transfer_pair_valid     (transfer_unused[306]),
+    .transfer_pair_slot      (transfer_unused[308:307]),
+    .transfer_pair_index     (transfer_unused[311:309]),
+    .transfer_pair_q         (transfer_unused[347:312])
   );
 
   // Close logic

@@ -21,6 +21,8 @@ module multih_correlative_trellis (
   input  logic        request_class,
   input  logic        request_clear,
   input  logic        request_fast,      // amplitude moves a quarter of the way
+  input  logic        request_store,     // transfer: words out of the unit
+  input  logic        request_space,     // transfer: differential words
   output logic [3:0]  busy,
 
   output logic        chunk_read,
@@ -71,13 +73,36 @@ module multih_correlative_trellis (
 
   input  logic [1:0]  previous_slot,
   input  logic [3:0]  previous_pattern,
-  output logic [17:0] previous_q
+  output logic [17:0] previous_q,
+
+  output logic        transfer_read,         // words wanted in the next clock
+  output logic [1:0]  transfer_read_slot,
+  output logic [2:0]  transfer_read_index,
+  input  logic [287:0] transfer_data,        // sub-bank b in 36 b + 35:36 b
+
+  output logic        transfer_pair_read,    // a pair wanted in the next clock
+  output logic [1:0]  transfer_pair_read_slot,
+  output logic [2:0]  transfer_pair_read_index,
+  input  logic [35:0] transfer_pair_data,    // pattern 2 w + 1 in 35:18
+
+  output logic        transfer_valid,
+  output logic [1:0]  transfer_slot,
+  output logic [2:0]  transfer_index,
+  output logic [287:0] transfer_q,
+
+  output logic        transfer_pair_valid,
+  output logic [1:0]  transfer_pair_slot,
+  output logic [2:0]  transfer_pair_index,
+  output logic [35:0] transfer_pair_q
 );
 
   typedef struct packed {
     logic [1:0] slot;
     logic       differential;
     logic       scale_only;
+    logic       transfer;
+    logic       store;
+    logic       space;
     logic [5:0] best_from;
     logic [1:0] tag;
     logic       parity;
@@ -198,6 +223,8 @@ module multih_correlative_trellis (
   logic [1:0] tag_next;
   logic [3:0] differential_age;
   logic       grant;
+  logic       transfer_end;
+  logic [1:0] transfer_end_slot;
   logic [1:0] grant_slot;
   /* verilator lint_off UNUSEDSIGNAL */
   step_t      step_of_tag [4];
@@ -212,7 +239,7 @@ module multih_correlative_trellis (
     next       = last_granted;
     for (int k = 4; k >= 1; k--) if (pending[last_granted + 2'(k)]) next = last_granted + 2'(k);
     if ((!reading || read_count == 3'd7) && pending[next] &&
-        (waiting[next].differential || differential_age >= 4'd11)) begin
+        (waiting[next].differential || waiting[next].transfer || differential_age >= 4'd11)) begin
       grant      = 1'b1;
       grant_slot = next;
     end
@@ -239,6 +266,9 @@ module multih_correlative_trellis (
         waiting[request_slot].slot         <= request_slot;
         waiting[request_slot].differential <= request_kind == 2'd1;
         waiting[request_slot].scale_only   <= request_kind == 2'd2;
+        waiting[request_slot].transfer     <= request_kind == 2'd3;
+        waiting[request_slot].store        <= request_store;
+        waiting[request_slot].space        <= request_space;
         waiting[request_slot].best_from    <= clear ? 6'd0 : last_best[request_slot];
         waiting[request_slot].tag          <= 2'd0;
         waiting[request_slot].parity       <= request_parity;
@@ -276,6 +306,8 @@ module multih_correlative_trellis (
 
       if (reading && read_count == 3'd0) step_of_tag[read_tag] <= read_step;
 
+      if (transfer_end) inflight[transfer_end_slot] <= 1'b0;
+
       if (result_write) begin
         inflight[result_slot] <= 1'b0;
         region[result_slot]   <= region[result_slot] ^ 2'd1;
@@ -283,7 +315,7 @@ module multih_correlative_trellis (
     end
   end
 
-  assign chunk_read  = reading;
+  assign chunk_read  = reading && !read_step.transfer;
   assign chunk_slot  = read_step.slot;
   assign chunk_index = read_count;
 
@@ -474,11 +506,24 @@ module multih_correlative_trellis (
     else                       return half[8:0];
   endfunction
 
+  // A transfer load writes the pair that the engine gives in its scaling
+  // clock, into the present region
+  logic transfer_pair_load;
+  assign transfer_pair_read       = sum_scale_valid && sum_scale_step.transfer && !sum_scale_step.store;
+  assign transfer_pair_read_slot  = sum_scale_step.slot;
+  assign transfer_pair_read_index = sum_scale_index;
+  assign transfer_pair_load = scaled_valid && scaled_step.transfer && !scaled_step.store;
+
   always_comb begin
     // The load port writes the present region and only while no step runs
-    previous_enable        = scaled_valid || (previous_write && !rst);
+    previous_enable        = scaled_valid && !scaled_step.transfer || transfer_pair_load || (previous_write && !rst);
     previous_write_address = {scaled_step.slot, scaled_step.region ^ 2'd1, scaled_index};
     for (int u = 0; u < 2; u++) previous_data[u] = {saturate9(scaled[2 * u]), saturate9(scaled[2 * u + 1])};
+    if (transfer_pair_load) begin
+      previous_write_address = {scaled_step.slot, scaled_step.region, scaled_index};
+      previous_data[0]       = transfer_pair_data[17:0];
+      previous_data[1]       = transfer_pair_data[35:18];
+    end
     if (previous_write && !rst) begin
       previous_write_address = {previous_write_slot, region[previous_write_slot], previous_write_pair};
       previous_data[0]       = previous_write_data[17:0];
@@ -519,6 +564,9 @@ module multih_correlative_trellis (
       end
     end
     turn_tag[0] = '0;
+    if (reading && read_step.transfer) begin
+      for (int parity = 0; parity < 2; parity++) previous_read_address[parity][0] = {read_step.slot, read_step.region, read_count};
+    end
     if (reading && read_step.differential) begin
       turn_tag[0] = '{valid: 1'b1, read: read_count, parity: read_step.parity};
       previous_read_address[read_count[1]][0] = {read_step.slot, read_step.region, read_count[0] ? 2'd3 : 2'd0,
@@ -528,6 +576,11 @@ module multih_correlative_trellis (
     end
   end
   assign previous_q = previous_data_q[previous_pattern[0]][0];
+
+  assign transfer_pair_valid = arrive_valid && arrive_step.transfer && arrive_step.store;
+  assign transfer_pair_slot  = arrive_step.slot;
+  assign transfer_pair_index = arrive_index;
+  assign transfer_pair_q     = {previous_data_q[1][0], previous_data_q[0][0]};
 
   function automatic logic signed [15:0] times(input logic signed [8:0] y, input int constant);
     logic signed [15:0] x;
@@ -600,7 +653,7 @@ module multih_correlative_trellis (
   logic        branch_product_valid;
   logic [2:0]  branch_product_index;
 
-  assign main_use         = normal_valid && !normal_step.differential;
+  assign main_use         = normal_valid && !normal_step.differential && !normal_step.transfer;
   assign differential_use = scaled_valid && scaled_step.differential;
 
   always_comb begin
@@ -783,7 +836,8 @@ module multih_correlative_trellis (
       select_count  <= '0;
       select_step   <= normal_step;
       for (int c = 0; c < 4; c++) begin
-        offset[c] <= 4'((5'(normal_step.phase_class != !normal_step.parity) - increment(!normal_step.parity, c)) >> 1);
+        offset[c] <= normal_step.transfer ? 4'd0
+                   : 4'((5'(normal_step.phase_class != !normal_step.parity) - increment(!normal_step.parity, c)) >> 1);
       end
     end else if (select_active) begin
       select_count <= select_count + 3'd1;
@@ -827,7 +881,8 @@ module multih_correlative_trellis (
       low = select_count + offset[c][2:0];
       for (int h = 0; h < 2; h++) begin
         if (!select_active)                 read_address[2 * c + h] = word_address(word_space, word_slot, region[word_slot], word_state);
-        else if (select_step.differential)  read_address[2 * c + h] = {1'b1, select_step.slot, select_step.region, 2'b00, select_count[2]};
+        else if (select_step.differential || select_step.transfer && select_step.space)
+          read_address[2 * c + h] = {1'b1, select_step.slot, select_step.region, 2'b00, select_count[2]};
         else                                read_address[2 * c + h] = {1'b0, select_step.slot, select_step.region, low};
       end
     end
@@ -839,6 +894,7 @@ module multih_correlative_trellis (
   logic [1:0]  address_slot;
   logic        address_clear;
   logic        address_differential;
+  logic [2:0]  address_transfer;    // transfer, store, differential words
   logic [1:0]  address_region;
   logic [5:0]  address_best;
   logic [1:0]  address_tag;
@@ -850,6 +906,7 @@ module multih_correlative_trellis (
     address_slot         <= select_step.slot;
     address_clear        <= select_step.clear;
     address_differential <= select_step.differential;
+    address_transfer <= {select_step.transfer, select_step.store, select_step.space};
     address_region       <= select_step.region;
     address_best         <= select_step.best_from;
     address_tag          <= select_step.tag;
@@ -861,6 +918,7 @@ module multih_correlative_trellis (
   logic [1:0]  branch_slot;
   logic        branch_clear;
   logic        branch_differential;
+  logic [2:0]  branch_transfer;    // transfer, store, differential words
   logic [1:0]  branch_region;
   logic        branch_half [4];
   logic [2:0]  branch_index [4];
@@ -874,6 +932,7 @@ module multih_correlative_trellis (
     branch_slot         <= address_slot;
     branch_clear        <= address_clear;
     branch_differential <= address_differential;
+    branch_transfer <= address_transfer;
     branch_region       <= address_region;
     branch_best         <= address_best;
     branch_tag          <= address_tag;
@@ -892,6 +951,7 @@ module multih_correlative_trellis (
   // subtracts it; differential next state 2 t + u adds its real part.
   logic        sum_valid;
   logic        sum_differential;
+  logic [2:0]  sum_transfer;    // transfer, store, differential words
   logic [2:0]  sum_count;
   logic [1:0]  sum_slot;
   logic [1:0]  sum_region;
@@ -902,6 +962,7 @@ module multih_correlative_trellis (
   always_ff @(posedge clk) begin
     sum_valid        <= branch_valid && !rst;
     sum_differential <= branch_differential;
+    sum_transfer <= branch_transfer;
     sum_count        <= branch_count;
     sum_slot         <= branch_slot;
     sum_region       <= branch_region;
@@ -953,6 +1014,7 @@ module multih_correlative_trellis (
   // Stage B: left and right pairs
   logic        pair_valid;
   logic        pair_differential;
+  logic [2:0]  pair_transfer;    // transfer, store, differential words
   logic [2:0]  pair_count;
   logic [1:0]  pair_slot;
   logic [1:0]  pair_region;
@@ -964,6 +1026,7 @@ module multih_correlative_trellis (
   always_ff @(posedge clk) begin
     pair_valid        <= sum_valid && !rst;
     pair_differential <= sum_differential;
+    pair_transfer <= sum_transfer;
     pair_count        <= sum_count;
     pair_slot         <= sum_slot;
     pair_region       <= sum_region;
@@ -984,6 +1047,7 @@ module multih_correlative_trellis (
   // Stage C: final choice, write, tree input
   logic        new_valid;
   logic        new_differential;
+  logic        new_transfer;
   logic [2:0]  new_count;
   logic [1:0]  new_slot;
   logic [1:0]  new_tag;
@@ -1020,9 +1084,33 @@ module multih_correlative_trellis (
     end
   end
 
+  // Transfers: a store shows the eight words of each read, a load asks for
+  // them two clocks before the step's write clock. Differential words take
+  // the reads and writes of clocks 0 and 4.
+  logic sum_transfer_clock, branch_transfer_clock, pair_transfer_clock;
+  assign branch_transfer_clock = !branch_transfer[0] || branch_count[1:0] == 2'd0;
+  assign sum_transfer_clock    = !sum_transfer[0] || sum_count[1:0] == 2'd0;
+  assign pair_transfer_clock   = !pair_transfer[0] || pair_count[1:0] == 2'd0;
+
+  assign transfer_valid     = branch_valid && branch_transfer[2] && branch_transfer[1] && branch_transfer_clock;
+  assign transfer_slot      = branch_slot;
+  assign transfer_index     = branch_transfer[0] ? {2'b00, branch_count[2]} : branch_count;
+  assign transfer_q         = bank_held;
+  assign transfer_read       = sum_valid && sum_transfer[2] && !sum_transfer[1] && sum_transfer_clock;
+  assign transfer_read_slot  = sum_slot;
+  assign transfer_read_index = sum_transfer[0] ? {2'b00, sum_count[2]} : sum_count;
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) step_write[b] <= 1'b0;
-    if (pair_valid && !pair_differential && !rst) begin
+    if (pair_valid && pair_transfer[2] && !pair_transfer[1] && pair_transfer_clock && !rst) begin
+      for (int b = 0; b < 8; b++) begin
+        step_write[b]         <= 1'b1;
+        step_write_address[b] <= {pair_transfer[0], pair_slot, pair_region,
+                                  pair_transfer[0] ? {2'b00, pair_count[2]} : pair_count};
+        step_write_data[b]    <= transfer_data[36 * b +: 36];
+      end
+    end
+    if (pair_valid && !pair_differential && !pair_transfer[2] && !rst) begin
       for (int code = 0; code < 4; code++) begin
         for (int h = 0; h < 2; h++) begin
           step_write[2 * code + h]         <= 1'b1;
@@ -1043,6 +1131,7 @@ module multih_correlative_trellis (
   always_ff @(posedge clk) begin
     new_valid        <= pair_valid && !rst;
     new_differential <= pair_differential;
+    new_transfer     <= pair_transfer[2];
     new_count        <= pair_count;
     new_slot         <= pair_slot;
     new_tag          <= pair_tag;
@@ -1069,6 +1158,7 @@ module multih_correlative_trellis (
   best_t      winner;
   logic [5:1] tree_valid;
   logic       tree_differential [1:5];
+  logic       tree_transfer [1:5];
   logic [1:0] tree_slot [1:5];
   logic [1:0] tree_tag [1:5];
 
@@ -1085,11 +1175,13 @@ module multih_correlative_trellis (
 
     tree_valid[1]        <= new_valid && new_count == 3'd7 && !rst;
     tree_differential[1] <= new_differential;
+    tree_transfer[1]     <= new_transfer;
     tree_slot[1]         <= new_slot;
     tree_tag[1]          <= new_tag;
     for (int k = 2; k <= 5; k++) begin
       tree_valid[k]        <= tree_valid[k - 1] && !rst;
       tree_differential[k] <= tree_differential[k - 1];
+      tree_transfer[k]     <= tree_transfer[k - 1];
       tree_slot[k]         <= tree_slot[k - 1];
       tree_tag[k]          <= tree_tag[k - 1];
     end
@@ -1108,7 +1200,9 @@ module multih_correlative_trellis (
       result_slot         <= tree_slot[5];
       result_differential <= tree_differential[5];
     end
-    result_write <= tree_valid[5] && !rst;
+    result_write      <= tree_valid[5] && !tree_transfer[5] && !rst;
+    transfer_end      <= tree_valid[5] && tree_transfer[5] && !rst;
+    transfer_end_slot <= tree_slot[5];
   end
 
   // Amplitude: the pattern of the close (main: the decision at the last best
@@ -1156,7 +1250,7 @@ module multih_correlative_trellis (
     step = step_of_tag[tree_tag[5]];
     if (rst) begin
       for (int s = 0; s < 4; s++) held_valid[s] <= 1'b0;
-    end else if (tree_valid[5]) begin
+    end else if (tree_valid[5] && !tree_transfer[5]) begin
       logic [24:0] raw_size;
       /* verilator lint_off UNUSEDSIGNAL */
       logic signed [25:0] change;

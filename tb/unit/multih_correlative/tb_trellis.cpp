@@ -37,6 +37,8 @@ struct Options {
   int flip_step = -1;      // planted fault: flip one bit of this step's first snapshot chunk
   bool acquire = false;    // start from acquisition instead of from lock
   bool flip_differential = false;   // planted fault: flip a bit of the first differential step's chunk
+  int transfer_every = 13;  // steps of one slot between context transfers
+  bool skip_load = false;   // planted fault: the bench drops the words of the reloading transfer
 };
 
 Options options;
@@ -245,6 +247,49 @@ std::uint64_t word_of(std::uint32_t metric, std::uint32_t survivor) {
   return (static_cast<std::uint64_t>(metric & 0xFFFF) << 20) | (survivor & kWordMask);
 }
 
+// A transfer's words: sub-bank b at local address t holds main state 8 b + t,
+// or differential state 4 (b / 2) + 2 t + b mod 2 at t = 0 and 1
+struct Context {
+  bool differential = false;
+  std::array<std::array<std::uint64_t, 8>, 8> words{};   // [t][b]
+  std::array<std::uint64_t, 8> pairs{};                  // patterns 2 t + 1, 2 t
+};
+
+Context context_of(const Step& step) {
+  Context c;
+  c.differential = step.kind == Kind::kDifferential;
+  for (int t = 0; t < (c.differential ? 2 : 8); t++) {
+    for (int b = 0; b < 8; b++) {
+      if (c.differential) {
+        const int q = 4 * (b / 2) + 2 * t + b % 2;
+        c.words[t][b] = word_of(step.difference_metric[q], step.difference_survivor[q]);
+      } else {
+        c.words[t][b] = word_of(step.metric[8 * b + t], step.survivor[8 * b + t]);
+      }
+    }
+  }
+  for (int t = 0; t < 8; t++) {
+    std::uint64_t pair = 0;
+    for (int u = 0; u < 2; u++) {
+      const int pattern = 2 * t + u;
+      const std::uint64_t value = (static_cast<std::uint64_t>(step.previous[2 * pattern]) & 511) << 9 |
+                                  (static_cast<std::uint64_t>(step.previous[2 * pattern + 1]) & 511);
+      pair |= value << (18 * u);
+    }
+    c.pairs[t] = pair;
+  }
+  return c;
+}
+
+Context scrambled(const Context& c) {
+  Context s = c;
+  for (int t = 0; t < 8; t++) {
+    for (int b = 0; b < 8; b++) s.words[t][b] ^= 0x5A5A5A5A5ull ^ (static_cast<std::uint64_t>(t * 8 + b) << 7);
+    s.pairs[t] ^= 0x2A5A5A5A5ull >> t;
+  }
+  return s;
+}
+
 int run() {
   Bench bench;
   bench.random.seed(options.seed);
@@ -286,6 +331,30 @@ int run() {
   long differential_steps = 0;
   std::array<long, kSlots> flipped_step{};
   flipped_step.fill(-1);
+
+  // Context transfers of a slot between two of its steps: store and compare
+  // with the model, load scrambled words, store them back, load the model's
+  // words, and the slot's next steps must agree with the model again
+  enum Phase { kNone, kStoreModel, kLoadScrambled, kStoreScrambled, kLoadModel };
+  std::array<int, kSlots> phase{};
+  std::array<int, kSlots> since_transfer{};
+  std::array<Context, kSlots> transfer_context{};
+  std::array<long, kSlots> transfer_posted{};
+  std::array<int, kSlots> words_seen{};
+  std::array<int, kSlots> pairs_seen{};
+  long transfers = 0;
+  int read_slot_words = -1, read_slot_pairs = -1;
+  unsigned read_index_words = 0, read_index_pairs = 0;
+  auto expected = [&](int s) { return phase[s] == kStoreScrambled ? scrambled(transfer_context[s]) : transfer_context[s]; };
+  auto next_phase = [&](int s) {
+    const int limit = transfer_context[s].differential ? 2 : 8;
+    if ((phase[s] == kStoreModel || phase[s] == kStoreScrambled) && (words_seen[s] != limit || pairs_seen[s] != 8)) {
+      fail("slot %d transfer store: %d word reads and %d pairs, want %d and 8", s, words_seen[s], pairs_seen[s], limit);
+    }
+    passed++;
+    transfers++;
+    phase[s] = phase[s] == kLoadModel ? kNone : phase[s] + 1;
+  };
 
   // Full region reads while the unit is idle: the words of the last step's
   // trellis and the kept scaled correlations of every slot
@@ -388,7 +457,9 @@ int run() {
     // Periodic full check: stop posting until every slot is idle
     bool draining = false;
     for (int s = 0; s < kSlots; s++) draining = draining || since_check[s] >= options.check_every;
-    if (draining && !waiting[0] && !waiting[1] && !waiting[2] && !waiting[3] && dut->busy == 0) {
+    bool moving = false;
+    for (int s = 0; s < kSlots; s++) moving = moving || phase[s] != kNone;
+    if (draining && !moving && !waiting[0] && !waiting[1] && !waiting[2] && !waiting[3] && dut->busy == 0) {
       check_regions("region read");
       since_check.fill(0);
       continue;
@@ -396,12 +467,26 @@ int run() {
 
     // Posts: a slot posts its next close some clocks after the last result
     dut->request_write = 0;
-    if (!draining) {
+    {
       std::vector<int> ready;
       for (int s = 0; s < kSlots; s++) {
         if (!waiting[s] && next[s] < steps[s].size() && hold[s] == 0) ready.push_back(s);
       }
-      if (!ready.empty()) {
+      int transfer_slot = -1;
+      for (int s = 0; s < kSlots; s++) if (!waiting[s] && hold[s] == 0 && phase[s] != kNone) transfer_slot = s;
+      if (transfer_slot >= 0) {
+        const int s = transfer_slot;
+        const bool store = phase[s] == kStoreModel || phase[s] == kStoreScrambled;
+        dut->request_write = 1;
+        dut->request_slot = s;
+        dut->request_kind = 3;
+        dut->request_store = store;
+        dut->request_space = transfer_context[s].differential;
+        waiting[s] = true;
+        transfer_posted[s] = cycle;
+        words_seen[s] = 0;
+        pairs_seen[s] = 0;
+      } else if (!ready.empty() && !draining) {
         const int s = ready[bench.random() % ready.size()];
         const Step& step = steps[s][next[s]];
         dut->request_write = 1;
@@ -428,7 +513,58 @@ int run() {
       const Step& step = steps[chunk_slot][next[chunk_slot]];
       bench.set_chunk(step, chunk_index, flipped_step[chunk_slot] == static_cast<long>(next[chunk_slot]) && chunk_index == 0);
     }
+    if (read_slot_words >= 0) {
+      const Context c = phase[read_slot_words] == kLoadScrambled ? scrambled(transfer_context[read_slot_words])
+                                                                  : transfer_context[read_slot_words];
+      for (int b = 0; b < 8; b++) {
+        const std::uint64_t word = options.skip_load && phase[read_slot_words] == kLoadModel ? 0 : c.words[read_index_words][b];
+        for (int k = 0; k < 36; k++) {
+          const int at = 36 * b + k;
+          const std::uint32_t mask = 1u << (at % 32);
+          if ((word >> k) & 1) dut->transfer_data[at / 32] |= mask;
+          else                 dut->transfer_data[at / 32] &= ~mask;
+        }
+      }
+    }
+    if (read_slot_pairs >= 0) {
+      const Context c = phase[read_slot_pairs] == kLoadScrambled ? scrambled(transfer_context[read_slot_pairs])
+                                                                  : transfer_context[read_slot_pairs];
+      dut->transfer_pair_data = options.skip_load && phase[read_slot_pairs] == kLoadModel ? 0 : c.pairs[read_index_pairs];
+    }
     dut->eval();
+    read_slot_words = dut->transfer_read ? dut->transfer_read_slot : -1;
+    read_index_words = dut->transfer_read_index;
+    read_slot_pairs = dut->transfer_pair_read ? dut->transfer_pair_read_slot : -1;
+    read_index_pairs = dut->transfer_pair_read_index;
+    if (dut->transfer_valid) {
+      const int s = dut->transfer_slot;
+      const unsigned t = dut->transfer_index;
+      const Context want = expected(s);
+      if (phase[s] != kStoreModel && phase[s] != kStoreScrambled) fail("slot %d: transfer words without a store", s);
+      for (int b = 0; b < 8; b++) {
+        std::uint64_t got = 0;
+        for (int k = 0; k < 36; k++) got |= static_cast<std::uint64_t>((dut->transfer_q[(36 * b + k) / 32] >> ((36 * b + k) % 32)) & 1) << k;
+        if (got != want.words[t][b]) {
+          fail("slot %d transfer store %s, address %u sub-bank %d: word 0x%09llx, want 0x%09llx", s,
+               phase[s] == kStoreModel ? "of the model's words" : "of scrambled words", t, b,
+               static_cast<unsigned long long>(got), static_cast<unsigned long long>(want.words[t][b]));
+        }
+      }
+      words_seen[s]++;
+      passed++;
+    }
+    if (dut->transfer_pair_valid) {
+      const int s = dut->transfer_pair_slot;
+      const unsigned t = dut->transfer_pair_index;
+      const Context want = expected(s);
+      if (phase[s] != kStoreModel && phase[s] != kStoreScrambled) fail("slot %d: transfer pair without a store", s);
+      if (dut->transfer_pair_q != want.pairs[t]) {
+        fail("slot %d transfer store, pair %u: 0x%09llx, want 0x%09llx", s, t,
+             static_cast<unsigned long long>(dut->transfer_pair_q), static_cast<unsigned long long>(want.pairs[t]));
+      }
+      pairs_seen[s]++;
+      passed++;
+    }
     const bool read = dut->chunk_read;
     const int read_slot = dut->chunk_slot;
     const unsigned read_index = dut->chunk_index;
@@ -442,9 +578,17 @@ int run() {
     chunk_slot = read ? read_slot : -1;
     chunk_index = read_index;
 
+    for (int s = 0; s < kSlots; s++) {
+      if (phase[s] != kNone && waiting[s] && cycle - transfer_posted[s] > 2 && !((dut->busy >> s) & 1)) {
+        waiting[s] = false;
+        hold[s] = bench.random() % 24;
+        next_phase(s);
+      }
+    }
+
     if (result) {
       const int s = result_slot;
-      if (!waiting[s]) fail("result for slot %d without a step", s);
+      if (!waiting[s] || phase[s] != kNone) fail("result for slot %d without a step", s);
       const Step& step = steps[s][next[s]];
       const bool differential = step.kind == Kind::kDifferential;
       if (result_differential != differential) fail("slot %d step %zu: result of the wrong kind", s, next[s]);
@@ -519,6 +663,11 @@ int run() {
       next[s]++;
       since_check[s]++;
       hold[s] = bench.random() % 24;
+      if (++since_transfer[s] >= options.transfer_every && step.compare_words && step.kind != Kind::kScaleOnly) {
+        since_transfer[s] = 0;
+        phase[s] = kStoreModel;
+        transfer_context[s] = context_of(step);
+      }
       results++;
     }
     if (cycle > 200000000) fail("no progress");
@@ -534,6 +683,7 @@ int run() {
   std::printf("trellis seed %u: %ld closes, %ld main and %ld differential steps compared (%ld from cleared metrics), "
               "the rest scaling only, longest post to result %ld clocks, %ld clocks\n",
               options.seed, total, main_steps, differential_steps, cleared, longest, cycle);
+  std::printf("trellis seed %u: %ld context transfers among the steps\n", options.seed, transfers);
   std::printf("trellis seed %u: %ld passed, 0 failed\n", options.seed, passed);
   return 0;
 }
@@ -551,8 +701,11 @@ int main(int argc, char** argv) {
     else if (arg == "--flip-step") options.flip_step = static_cast<int>(number), k++;
     else if (arg == "--acquire") options.acquire = true;
     else if (arg == "--flip-differential") options.flip_differential = true;
+    else if (arg == "--transfer-every") options.transfer_every = static_cast<int>(number), k++;
+    else if (arg == "--skip-load") options.skip_load = true;
     else {
-      std::printf("usage: tb_trellis [--seed N] [--blocks N] [--check-every N] [--flip-step N] [--flip-differential] [--acquire]\n");
+      std::printf("usage: tb_trellis [--seed N] [--blocks N] [--check-every N] [--flip-step N] [--flip-differential] [--acquire]\n"
+                  "                  [--transfer-every N] [--skip-load]\n");
       return 2;
     }
   }

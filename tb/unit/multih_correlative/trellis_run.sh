@@ -32,4 +32,10 @@ if "$bench" --seed 9 --acquire --blocks 40 --flip-differential > "$out/trellis/f
 else
   echo "pass the trellis bench fails on a flipped differential correlation: $(grep FAIL "$out/trellis/fault_differential.log")"
 fi
+if "$bench" --seed 1 --skip-load > "$out/trellis/fault_transfer.log"; then
+  echo "FAIL the trellis bench passed a transfer load whose words were dropped"
+  status=1
+else
+  echo "pass the trellis bench fails on a dropped transfer load: $(grep FAIL "$out/trellis/fault_transfer.log")"
+fi
 exit $status
