@@ -215,6 +215,7 @@ module multih_correlative_trellis (
   // is read from it after the grant register, off the grant's own path
   always_comb begin
     read_step        = waiting[read_slot];
+    read_step.slot   = read_slot;
     read_step.buffer = read_buffer;
     read_step.tag    = read_tag;
     read_step.region = read_region;
@@ -347,16 +348,34 @@ module multih_correlative_trellis (
   logic [4:0]  step_top;
   logic [3:0]  step_shift;
 
+  // The leading one of each slot's amplitude trails it by a clock, which no
+  // step sees, because a slot's next step is read at least two clocks after
+  // its amplitude changes (result or load)
+  logic [4:0] amplitude_top [4];
+
+  function automatic logic [4:0] top_of(input logic [23:0] value);
+    logic [4:0] top;
+    top = 5'd4;
+    for (int b = 4; b < 24; b++) if (value[b]) top = 5'(b);
+    return top;
+  endfunction
+
   always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) amplitude_top[s] <= top_of(amplitude[s]);
     if (reading && read_count == 3'd0) begin
-      logic [4:0] top;
-      top = 5'd4;
-      for (int b = 4; b < 24; b++) if (amplitude[read_step.slot][b]) top = 5'(b);
-      step_amplitude <= amplitude[read_step.slot];
-      step_top       <= top;
-      step_shift     <= top > 5'd8 ? 4'(top - 5'd8) : 4'd0;
+      step_amplitude <= amplitude[read_slot];
+      step_top       <= amplitude_top[read_slot];
+      step_shift     <= amplitude_top[read_slot] > 5'd8 ? 4'(amplitude_top[read_slot] - 5'd8) : 4'd0;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && reading && read_count == 3'd0)
+      assert (amplitude_top[read_slot] == top_of(amplitude[read_slot]))
+        else $error("slot %0d read with a stale amplitude leading one", read_slot);
+  end
+`endif
 
   step_t arrive_scaled;
   always_comb begin
@@ -1021,7 +1040,17 @@ module multih_correlative_trellis (
   logic [1:0]  pair_tag;
   logic [15:0] left_metric [2][4], right_metric [2][4];
   logic        left_take [2][4], right_take [2][4];
-  logic [17:0] pair_survivor [2][4];
+  logic [17:0] left_survivor [2][4], right_survivor [2][4];
+  logic [1:0]  left_high [2][4], right_high [2][4];    // survivor bits the result carries
+
+  // The final compare leaves one choice level before its registers, so the
+  // survivors are chosen within each pair here
+  logic [1:0] from_high [2][4];
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      for (int c = 0; c < 4; c++) from_high[h][c] = sum_differential ? from_survivor[h][c][15:14] : from_survivor[h][c][17:16];
+    end
+  end
 
   always_ff @(posedge clk) begin
     pair_valid        <= sum_valid && !rst;
@@ -1031,11 +1060,17 @@ module multih_correlative_trellis (
     pair_slot         <= sum_slot;
     pair_region       <= sum_region;
     pair_tag          <= sum_tag;
-    pair_survivor     <= from_survivor;
     for (int h = 0; h < 2; h++) begin
       for (int code = 0; code < 4; code++) begin
-        left_take[h][code]    <= greater(candidate[h][code][1], candidate[h][code][0]);
-        right_take[h][code]   <= greater(candidate[h][code][3], candidate[h][code][2]);
+        logic left, right;
+        left  = greater(candidate[h][code][1], candidate[h][code][0]);
+        right = greater(candidate[h][code][3], candidate[h][code][2]);
+        left_take[h][code]      <= left;
+        right_take[h][code]     <= right;
+        left_survivor[h][code]  <= left ? from_survivor[h][1] : from_survivor[h][0];
+        right_survivor[h][code] <= right ? from_survivor[h][3] : from_survivor[h][2];
+        left_high[h][code]      <= left ? from_high[h][1] : from_high[h][0];
+        right_high[h][code]     <= right ? from_high[h][3] : from_high[h][2];
         left_metric[h][code]  <= greater(candidate[h][code][1], candidate[h][code][0]) ? candidate[h][code][1]
                                                                                        : candidate[h][code][0];
         right_metric[h][code] <= greater(candidate[h][code][3], candidate[h][code][2]) ? candidate[h][code][3]
@@ -1072,14 +1107,15 @@ module multih_correlative_trellis (
     end
   end
 
+  logic [1:0] final_high [2][4];
   always_comb begin
     for (int code = 0; code < 4; code++) begin
       for (int h = 0; h < 2; h++) begin
-        logic       right;
-        logic [1:0] take;
+        logic right;
         right = greater(right_metric[h][code], left_metric[h][code]);
-        take  = right ? {1'b1, right_take[h][code]} : {1'b0, left_take[h][code]};
-        chosen[h][code] = {right ? right_metric[h][code] : left_metric[h][code], pair_survivor[h][take], take};
+        final_high[h][code]  = right ? right_high[h][code] : left_high[h][code];
+        chosen[h][code] = right ? {right_metric[h][code], right_survivor[h][code], 1'b1, right_take[h][code]}
+                                : {left_metric[h][code], left_survivor[h][code], 1'b0, left_take[h][code]};
       end
     end
   end
@@ -1139,8 +1175,7 @@ module multih_correlative_trellis (
       for (int h = 0; h < 2; h++) begin
         new_state[2 * code + h].metric   <= chosen[h][code][35:20];
         new_state[2 * code + h].state    <= pair_differential ? {2'b00, pair_count, h[0]} : {2'(code), h[0], pair_count};
-        new_state[2 * code + h].survivor <= pair_differential ? {chosen[h][code][17:16], chosen[h][code][1:0]}
-                                                              : {chosen[h][code][19:18], chosen[h][code][1:0]};
+        new_state[2 * code + h].survivor <= {final_high[h][code], chosen[h][code][1:0]};
       end
     end
   end
