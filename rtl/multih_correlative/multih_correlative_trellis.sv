@@ -109,7 +109,7 @@ module multih_correlative_trellis (
     logic       phase_class;
     logic [3:0] shift;
     logic [4:0] scale_shift;
-    logic [9:0] reciprocal;
+    logic [5:0] reciprocal;
     logic       clear;
     logic       fast;
     logic       buffer;
@@ -172,10 +172,10 @@ module multih_correlative_trellis (
   // Reciprocal of the amplitude (1024 / max(16, a >> (top - 4)) + 1) / 2, top =
   // max(4, msb), as a table of n = a >> (top - 4), so no divider is built.
   // Below 16 the amplitude is under 16 itself and takes the value of 16.
-  function automatic logic [9:0] reciprocal_table(input logic [4:0] index);
-    logic [9:0] table_value;
-    table_value = 10'((1024 / 16 + 1) >> 1);
-    for (int n = 17; n < 32; n++) if (int'(index) == n) table_value = 10'((1024 / n + 1) >> 1);
+  function automatic logic [5:0] reciprocal_table(input logic [4:0] index);
+    logic [5:0] table_value;
+    table_value = 6'((1024 / 16 + 1) >> 1);
+    for (int n = 17; n < 32; n++) if (int'(index) == n) table_value = 6'((1024 / n + 1) >> 1);
     return table_value;
   endfunction
 
@@ -449,18 +449,19 @@ module multih_correlative_trellis (
 
   // Scaling: saturate(z x reciprocal >> (top - 3), 10) in three stages. z is
   // split at bit 6, so the high part fits a multiplier and the low part takes
-  // two three-term sums in LUTs.
+  // two three-term sums in LUTs. The reciprocal is 17 to 32, so the product
+  // fits 30 bits.
   logic        scale_valid;
   logic [2:0]  scale_index;
   /* verilator lint_off UNUSEDSIGNAL */
   step_t       scale_step;
   step_t       sum_scale_step;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [27:0] scale_high [4];
-  logic [15:0] scale_low [4][2];
+  logic signed [24:0] scale_high [4];
+  logic [10:0] scale_low [4][2];
   logic        sum_scale_valid;
   logic [2:0]  sum_scale_index;
-  logic signed [34:0] scale_sum [4];
+  logic signed [29:0] scale_sum [4];
   logic        scaled_valid;
   logic [2:0]  scaled_index;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -470,21 +471,21 @@ module multih_correlative_trellis (
 
   // The fit test looks at the unshifted value with a mask of the bits that the
   // shift leaves above bit 9, beside the shifter instead of after it
-  function automatic logic signed [9:0] shift_saturate10(input logic signed [34:0] value, input logic [4:0] shift);
+  function automatic logic signed [9:0] shift_saturate10(input logic signed [29:0] value, input logic [4:0] shift);
     logic signed [9:0] shifted;
     logic              fits;
     shifted = 10'(value >>> shift);
     fits = 1'b1;
-    for (int j = 9; j < 34; j++) if (j >= 9 + int'(shift) && value[j] != value[34]) fits = 1'b0;
+    for (int j = 9; j < 29; j++) if (j >= 9 + int'(shift) && value[j] != value[29]) fits = 1'b0;
     if (fits)           return shifted;
-    else if (value[34]) return -10'sd512;
+    else if (value[29]) return -10'sd512;
     else                return 10'sd511;
   endfunction
 
-  function automatic logic [15:0] low_product(input logic [2:0] low, input int first, input logic [9:0] reciprocal);
-    logic [15:0] sum;
+  function automatic logic [10:0] low_product(input logic [2:0] low, input int first, input logic [5:0] reciprocal);
+    logic [10:0] sum;
     sum = '0;
-    for (int b = 0; b < 3; b++) if (low[b]) sum = sum + (16'(reciprocal) << (first + b));
+    for (int b = 0; b < 3; b++) if (low[b]) sum = sum + (11'(reciprocal) << (first + b));
     return sum;
   endfunction
 
@@ -493,7 +494,7 @@ module multih_correlative_trellis (
     scale_index <= normal_index;
     scale_step  <= normal_step;
     for (int v = 0; v < 4; v++) begin
-      scale_high[v]   <= 28'($signed(raw[v][23:6]) * $signed({1'b0, normal_step.reciprocal}));
+      scale_high[v]   <= 25'($signed(raw[v][23:6]) * $signed({1'b0, normal_step.reciprocal}));
       scale_low[v][0] <= low_product(raw[v][2:0], 0, normal_step.reciprocal);
       scale_low[v][1] <= low_product(raw[v][5:3], 3, normal_step.reciprocal);
     end
@@ -501,7 +502,7 @@ module multih_correlative_trellis (
     sum_scale_index <= scale_index;
     sum_scale_step  <= scale_step;
     for (int v = 0; v < 4; v++) begin
-      scale_sum[v] <= (35'(scale_high[v]) <<< 6) + 35'($signed({1'b0, scale_low[v][0] + scale_low[v][1]}));
+      scale_sum[v] <= (30'(scale_high[v]) <<< 6) + 30'($signed({1'b0, scale_low[v][0] + scale_low[v][1]}));
     end
     scaled_valid <= sum_scale_valid && !rst;
     scaled_index <= sum_scale_index;
