@@ -2,14 +2,16 @@
 //
 // A granted step reads the slot's pair correlations two patterns a clock.
 // Every step scales them by the amplitude's reciprocal for the next close's
-// differential branches. A main step normalizes them, forms the eight
-// projections of each pattern into one set and runs the 64-state add-compare-select, next
-// phases t and t + 8 in clock t, from eight metric sub-banks. A differential
-// step turns the last close's correlations and runs the 16-state trellis, two
-// next states a clock. Both write the slot's other region and end in a
-// best-state tree with the model's tie rule. One step is granted every eight
-// clocks, and a main step eleven clocks after a differential one, because the
-// two kinds use the shared multipliers three clocks apart.
+// differential branches. A main step normalizes them, loads the eight
+// projections of each pattern into one set and runs the 64-state
+// add-compare-select, next phases t and t + 8 in clock t, from eight metric
+// sub-banks. A differential step turns the last close's correlations and runs
+// the 16-state trellis, two next states a clock. Both write the slot's other
+// region and keep a running best per group of eight states. One request is
+// granted every eight clocks, and a main step twelve clocks after a
+// differential one, because the two kinds use the shared multipliers four
+// clocks apart. A transfer request moves a slot's words in or out in the
+// clocks of a step.
 module multih_correlative_trellis (
   input  logic        clk,
   input  logic        rst,
@@ -240,7 +242,7 @@ module multih_correlative_trellis (
     next       = last_granted;
     for (int k = 4; k >= 1; k--) if (pending[last_granted + 2'(k)]) next = last_granted + 2'(k);
     if ((!reading || read_count == 3'd7) && pending[next] &&
-        (waiting[next].differential || waiting[next].transfer || differential_age >= 4'd11)) begin
+        (waiting[next].differential || waiting[next].transfer || differential_age >= 4'd12)) begin
       grant      = 1'b1;
       grant_slot = next;
     end
@@ -661,8 +663,12 @@ module multih_correlative_trellis (
 
   // Shared multipliers: main products (value v times magnitude n) in the
   // clock after normalization, differential branch products (scaled pattern
-  // 2 k + u against turned pattern 4 c + k / 2) in the clock after scaling
+  // 2 k + u against turned pattern 4 c + k / 2) from operands registered in
+  // the clock after scaling
   logic        main_use, differential_use;
+  logic signed [9:0] differential_scaled [2][2];    // [u][in phase, quadrature]
+  logic signed [9:0] differential_turned [4][2];    // [from-state symbol][in phase, quadrature]
+  logic [2:0]  differential_index;
   logic signed [11:0] operand_a [16], operand_b [16];
   logic signed [23:0] shared [16];
   logic        product_valid;
@@ -674,7 +680,12 @@ module multih_correlative_trellis (
   logic [2:0]  branch_product_index;
 
   assign main_use         = normal_valid && !normal_step.differential && !normal_step.transfer;
-  assign differential_use = scaled_valid && scaled_step.differential;
+  always_ff @(posedge clk) begin
+    differential_use   <= scaled_valid && scaled_step.differential && !rst;
+    differential_index <= scaled_index;
+    for (int u = 0; u < 2; u++) for (int part = 0; part < 2; part++) differential_scaled[u][part] <= scaled[2 * u + part];
+    for (int c = 0; c < 4; c++) for (int part = 0; part < 2; part++) differential_turned[c][part] <= turned[scaled_index[2:1]][c][part];
+  end
 
   always_comb begin
     for (int m = 0; m < 16; m++) begin
@@ -685,8 +696,8 @@ module multih_correlative_trellis (
       for (int u = 0; u < 2; u++) begin
         for (int c = 0; c < 4; c++) begin
           for (int part = 0; part < 2; part++) begin
-            operand_a[8 * u + 2 * c + part] = 12'(scaled[2 * u + part]);
-            operand_b[8 * u + 2 * c + part] = 12'(turned[scaled_index[2:1]][c][part]);
+            operand_a[8 * u + 2 * c + part] = 12'(differential_scaled[u][part]);
+            operand_b[8 * u + 2 * c + part] = 12'(differential_turned[c][part]);
           end
         end
       end
@@ -706,7 +717,7 @@ module multih_correlative_trellis (
     product_index        <= normal_index;
     product_step         <= normal_step;
     branch_product_valid <= differential_use && !rst;
-    branch_product_index <= scaled_index;
+    branch_product_index <= differential_index;
   end
 
   // Differential held quadratures (model rule 1: from the best state b of the
@@ -824,7 +835,7 @@ module multih_correlative_trellis (
   // Differential branch values Re(scaled p x conj turned q) >> 6, delayed to
   // meet their from-state reads in the select sequence
   logic signed [14:0] branch_real [2][4];
-  logic signed [14:0] real_delay [5][2][4];
+  logic signed [14:0] real_delay [4][2][4];
 
   always_ff @(posedge clk) begin
     for (int u = 0; u < 2; u++) begin
@@ -833,7 +844,7 @@ module multih_correlative_trellis (
       end
     end
     real_delay[0] <= branch_real;
-    for (int d = 1; d < 5; d++) real_delay[d] <= real_delay[d - 1];
+    for (int d = 1; d < 4; d++) real_delay[d] <= real_delay[d - 1];
   end
 
   // Select sequence: clock t takes main next phases t and t + 8, or
@@ -999,7 +1010,7 @@ module multih_correlative_trellis (
         // a differential next state 2 t + h uses code 0's adders only
         for (int code = 0; code < 4; code++) begin
           if (code == 0 && branch_differential)
-            candidate[h][code][c] <= word[35:20] + 16'(real_delay[4][h][c]);
+            candidate[h][code][c] <= word[35:20] + 16'(real_delay[3][h][c]);
           else
             candidate[h][code][c] <= h == 0 ? word[35:20] + 16'(branch[c][code]) : word[35:20] - 16'(branch[c][code]);
         end
@@ -1090,16 +1101,32 @@ module multih_correlative_trellis (
   logic [35:0] chosen [2][4];
   best_t       new_state [8];     // main: group 2 code + half, element new_count; differential: [u]
 
-  // The chosen words are written a clock after the final compare
-  logic        step_write [8];
-  logic [7:0]  step_write_address [8];
-  logic [35:0] step_write_data [8];
+  // The chosen words are registered in their lanes and written a clock after
+  // the final compare. The choice of lane, kind and port comes after those
+  // registers, so the compare drives nothing but them and the tree.
+  logic        write_valid;
+  logic [2:0]  write_kind;       // main, differential, transfer load
+  logic [2:0]  write_count;
+  logic [1:0]  write_slot;
+  logic [1:0]  write_region;
+  logic        write_space;
+  logic [35:0] written [8];
+  logic [35:0] loaded [8];
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      bank_write[b]    = step_write[b];
-      write_address[b] = step_write_address[b];
-      bank_data[b]     = step_write_data[b];
+      bank_write[b]    = write_valid && (write_kind[0] || write_kind[2]
+                                         || write_kind[1] && write_count[2:1] == 2'(b >> 1));
+      write_address[b] = {1'b0, write_slot, write_region ^ 2'd1, write_count};
+      bank_data[b]     = written[b];
+      if (write_kind[1]) begin
+        write_address[b] = {1'b1, write_slot, write_region ^ 2'd1, 2'b00, write_count[0]};
+        bank_data[b]     = written[b & 1];
+      end
+      if (write_kind[2]) begin
+        write_address[b] = {write_space, write_slot, write_region, write_space ? {2'b00, write_count[2]} : write_count};
+        bank_data[b]     = loaded[b];
+      end
     end
     if (word_write) begin
       bank_write[word_bank(word_space, word_state)]    = 1'b1;
@@ -1138,30 +1165,15 @@ module multih_correlative_trellis (
   assign transfer_read_index = sum_transfer[0] ? {2'b00, sum_count[2]} : sum_count;
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 8; b++) step_write[b] <= 1'b0;
-    if (pair_valid && pair_transfer[2] && !pair_transfer[1] && pair_transfer_clock && !rst) begin
-      for (int b = 0; b < 8; b++) begin
-        step_write[b]         <= 1'b1;
-        step_write_address[b] <= {pair_transfer[0], pair_slot, pair_region,
-                                  pair_transfer[0] ? {2'b00, pair_count[2]} : pair_count};
-        step_write_data[b]    <= transfer_data[36 * b +: 36];
-      end
-    end
-    if (pair_valid && !pair_differential && !pair_transfer[2] && !rst) begin
-      for (int code = 0; code < 4; code++) begin
-        for (int h = 0; h < 2; h++) begin
-          step_write[2 * code + h]         <= 1'b1;
-          step_write_address[2 * code + h] <= {1'b0, pair_slot, pair_region ^ 2'd1, pair_count};
-          step_write_data[2 * code + h]    <= chosen[h][code];
-        end
-      end
-    end
-    if (pair_valid && pair_differential && !rst) begin
-      for (int u = 0; u < 2; u++) begin
-        step_write[2 * pair_count[2:1] + u]         <= 1'b1;
-        step_write_address[2 * pair_count[2:1] + u] <= {1'b1, pair_slot, pair_region ^ 2'd1, 2'b00, pair_count[0]};
-        step_write_data[2 * pair_count[2:1] + u]    <= chosen[u][0];
-      end
+    write_valid  <= pair_valid && (!pair_transfer[2] || !pair_transfer[1] && pair_transfer_clock) && !rst;
+    write_kind   <= pair_transfer[2] ? 3'b100 : pair_differential ? 3'b010 : 3'b001;
+    write_count  <= pair_count;
+    write_slot   <= pair_slot;
+    write_region <= pair_region;
+    write_space  <= pair_transfer[0];
+    for (int b = 0; b < 8; b++) begin
+      written[b] <= chosen[b & 1][b >> 1];
+      loaded[b]  <= transfer_data[36 * b +: 36];
     end
   end
 
