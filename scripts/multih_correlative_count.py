@@ -9,7 +9,7 @@ BLOCK = 256
 NEVER = 1 << 60
 
 
-def run(interval, latency, start, finish, seed, rate, jump, need, blocks=64, channels=8):
+def run(interval, latency, start, finish, seed, rate, jump, need, blocks=64, channels=8, transfers=False):
     """Samples per clock over the needed 1/3, and the held turns.
 
     Eight channels share the four slots, blocks run back to back, and a channel
@@ -19,12 +19,18 @@ def run(interval, latency, start, finish, seed, rate, jump, need, blocks=64, cha
     after the grant. A slot whose next close comes before the results of its
     last step (plus `need` clocks) is held for a turn. A block takes `start`
     clocks before its first sample and `finish` clocks after its last step.
+    With `transfers` the start's context load and the block end's store each
+    take a grant of the unit like a step. The load is requested at dispatch
+    from the prefetched words and the first sample also waits for its results.
+    The store is requested with the last step's results and the slot is free
+    when both it and the `finish` clocks are over.
     """
     rnd = random.Random(seed)
     timing = [rnd.random() for _ in range(channels)]
     left = [blocks // channels] * channels
     busy = set()
-    slots = [dict(state="idle", until=0, chan=0, count=0, close=False, posted=False, ready=0) for _ in range(4)]
+    slots = [dict(state="idle", until=0, chan=0, count=0, close=False, posted=False, ready=0, moved=NEVER)
+             for _ in range(4)]
     queue = []
     free_at = 0
     samples = 0
@@ -34,7 +40,7 @@ def run(interval, latency, start, finish, seed, rate, jump, need, blocks=64, cha
 
     while True:
         # Dispatch in channel order
-        for slot in slots:
+        for number, slot in enumerate(slots):
             if slot["state"] != "idle":
                 continue
             for k in range(channels):
@@ -43,20 +49,23 @@ def run(interval, latency, start, finish, seed, rate, jump, need, blocks=64, cha
                     turn_order = chan + 1
                     left[chan] -= 1
                     busy.add(chan)
-                    slot.update(state="start", until=clock + start, chan=chan, count=0, close=False, posted=False)
+                    slot.update(state="start", until=clock + start, chan=chan, count=0, close=False, posted=False,
+                                moved=NEVER if transfers else 0)
+                    if transfers:
+                        queue.append((number, "transfer"))
                     break
 
         # Trellis grants
         if queue and clock >= free_at:
-            index = queue.pop(0)
-            slots[index]["ready"] = clock + latency
+            index, kind = queue.pop(0)
+            slots[index]["moved" if kind == "transfer" else "ready"] = clock + latency
             free_at = clock + interval
 
         # Ring entry
         if clock % 2 == 0:
             index = (clock % TURN) // 2
             slot = slots[index]
-            if slot["state"] == "start" and clock >= slot["until"]:
+            if slot["state"] == "start" and clock >= slot["until"] and clock >= slot["moved"]:
                 slot["state"] = "run"
             if slot["state"] == "run":
                 if slot["close"] and slot["posted"] and clock + need < slot["ready"]:
@@ -64,7 +73,7 @@ def run(interval, latency, start, finish, seed, rate, jump, need, blocks=64, cha
                 else:
                     step = rate
                     if slot["close"]:
-                        queue.append(index)
+                        queue.append((index, "step"))
                         slot["posted"] = True
                         slot["ready"] = NEVER
                         step += rnd.uniform(-jump, jump)
@@ -81,7 +90,10 @@ def run(interval, latency, start, finish, seed, rate, jump, need, blocks=64, cha
                 if slot["until"] is None and (not slot["posted"] or slot["ready"] != NEVER):
                     last = slot["ready"] if slot["posted"] else clock
                     slot["until"] = max(clock, last) + finish
-                if slot["until"] is not None and clock >= slot["until"]:
+                    if transfers:
+                        queue.append((index, "transfer"))
+                        slot["moved"] = NEVER
+                if slot["until"] is not None and clock >= slot["until"] and clock >= slot["moved"]:
                     busy.discard(slot["chan"])
                     slot["state"] = "idle"
 
@@ -98,29 +110,33 @@ def main():
 
     # 1.5 Mb/s: 0.24 symbol per channel sample. Acquisition steps the timing by
     # up to 0.19 symbol at a close (differential timing error at code 12).
-    # The trellis unit as built decides a grant the clock after a request and
-    # has its results 28 clocks after that (29 in this count's terms, whose
-    # grant falls in the clock after the request).
+    # The trellis unit decides a grant the clock after a request and has its
+    # results 28 clocks after that (29 in this count's terms, whose grant falls
+    # in the clock after the request). The rows marked checked must reach the
+    # limit.
     rows = [
-        ("unit as built, tracking", 8, 29, 65, 20, 0.0),
-        ("unit as built, acquisition", 8, 29, 65, 20, 0.19),
-        ("results 7 clocks sooner, acquisition", 8, 22, 65, 20, 0.19),
-        ("store inside the slot's idle time", 8, 29, 65, 181, 0.19),
-        ("results 2 clocks later, acquisition", 8, 31, 65, 20, 0.19),
+        ("unit, tracking", 8, 29, 65, 20, 0.0, True, True),
+        ("unit, acquisition", 8, 29, 65, 20, 0.19, True, True),
+        ("unit, acquisition, transfers ungranted", 8, 29, 65, 20, 0.19, False, False),
+        ("results 7 clocks sooner, acquisition", 8, 22, 65, 20, 0.19, True, False),
+        ("store inside the slot's idle time", 8, 29, 65, 181, 0.19, True, False),
+        ("results 2 clocks later, acquisition", 8, 31, 65, 20, 0.19, True, False),
     ]
-    print("%-40s %9s %8s %6s %7s %15s %10s" % ("Schedule", "interval", "latency", "start", "finish", "margin", "held"))
+    print("%-40s %9s %8s %6s %7s %9s %15s %10s" % (
+        "Schedule", "interval", "latency", "start", "finish", "transfers", "margin", "held"))
     status = 0
-    for name, interval, latency, start, finish, jump in rows:
-        results = [run(interval, latency, start, finish, seed, 0.24, jump, 2) for seed in range(1, args.seeds + 1)]
+    for name, interval, latency, start, finish, jump, transfers, checked in rows:
+        results = [run(interval, latency, start, finish, seed, 0.24, jump, 2, transfers=transfers)
+                   for seed in range(1, args.seeds + 1)]
         low = min(margin for margin, _ in results)
         high = max(margin for margin, _ in results)
-        print("%-40s %9d %8d %6d %7d %7.3f..%.3f %4d..%d" % (
-            name, interval, latency, start, finish, low, high,
+        print("%-40s %9d %8d %6d %7d %9s %7.3f..%.3f %4d..%d" % (
+            name, interval, latency, start, finish, "granted" if transfers else "none", low, high,
             min(h for _, h in results), max(h for _, h in results)))
-        if name.startswith("unit as built") and low < args.limit:
+        if checked and low < args.limit:
             status = 1
     if status:
-        print("FAIL the unit as built is below the margin of %.2f" % args.limit)
+        print("FAIL a checked schedule is below the margin of %.2f" % args.limit)
     return status
 
 
