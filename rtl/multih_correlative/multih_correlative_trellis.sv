@@ -111,6 +111,7 @@ module multih_correlative_trellis (
     logic       phase_class;
     logic [3:0] shift;
     logic [4:0] scale_shift;
+    logic [28:9] scale_above;   // bits that the scaling shift leaves above bit 9
     logic [5:0] reciprocal;
     logic       clear;
     logic       fast;
@@ -278,6 +279,7 @@ module multih_correlative_trellis (
         waiting[request_slot].phase_class  <= request_class;
         waiting[request_slot].shift        <= '0;
         waiting[request_slot].scale_shift  <= '0;
+        waiting[request_slot].scale_above  <= '0;
         waiting[request_slot].reciprocal   <= '0;
         waiting[request_slot].clear        <= clear;
         waiting[request_slot].fast         <= request_fast;
@@ -384,6 +386,7 @@ module multih_correlative_trellis (
     arrive_scaled             = arrive_step;
     arrive_scaled.shift       = step_shift;
     arrive_scaled.scale_shift = step_top - 5'd3;
+    for (int j = 9; j < 29; j++) arrive_scaled.scale_above[j] = j >= 6 + int'(step_top);
     arrive_scaled.reciprocal  = reciprocal_table(5'(step_amplitude >> (step_top - 5'd4)));
   end
 
@@ -472,13 +475,15 @@ module multih_correlative_trellis (
   logic signed [9:0] scaled [4];
 
   // The fit test looks at the unshifted value with a mask of the bits that the
-  // shift leaves above bit 9, beside the shifter instead of after it
-  function automatic logic signed [9:0] shift_saturate10(input logic signed [29:0] value, input logic [4:0] shift);
+  // shift leaves above bit 9, beside the shifter instead of after it. The mask
+  // comes with the step from its arrival.
+  function automatic logic signed [9:0] shift_saturate10(input logic signed [29:0] value, input logic [4:0] shift,
+                                                         input logic [28:9] above);
     logic signed [9:0] shifted;
     logic              fits;
     shifted = 10'(value >>> shift);
     fits = 1'b1;
-    for (int j = 9; j < 29; j++) if (j >= 9 + int'(shift) && value[j] != value[29]) fits = 1'b0;
+    for (int j = 9; j < 29; j++) if (above[j] && value[j] != value[29]) fits = 1'b0;
     if (fits)           return shifted;
     else if (value[29]) return -10'sd512;
     else                return 10'sd511;
@@ -509,7 +514,7 @@ module multih_correlative_trellis (
     scaled_valid <= sum_scale_valid && !rst;
     scaled_index <= sum_scale_index;
     scaled_step  <= sum_scale_step;
-    for (int v = 0; v < 4; v++) scaled[v] <= shift_saturate10(scale_sum[v], sum_scale_step.scale_shift);
+    for (int v = 0; v < 4; v++) scaled[v] <= shift_saturate10(scale_sum[v], sum_scale_step.scale_shift, sum_scale_step.scale_above);
   end
 
   // Last-close correlations saturate(scaled >> 1, 9), by pattern parity, two
@@ -1291,6 +1296,23 @@ module multih_correlative_trellis (
     size_read_address = {tree_tag[4], close_pattern};
   end
 
+  // The amplitude update takes the slot's amplitude and the step's fields a
+  // clock ahead. Nothing else writes the amplitude of a slot with a step in
+  // flight.
+  logic [23:0] update_amplitude;
+  logic [24:0] update_largest;
+  logic        update_scale_only, update_fast;
+  always_ff @(posedge clk) begin
+    /* verilator lint_off UNUSEDSIGNAL */
+    step_t step;
+    /* verilator lint_on UNUSEDSIGNAL */
+    step = step_of_tag[tree_tag[4]];
+    update_amplitude  <= amplitude[tree_slot[4]];
+    update_largest    <= largest_value[tree_tag[4]];
+    update_scale_only <= step.scale_only;
+    update_fast       <= step.fast;
+  end
+
   always_ff @(posedge clk) begin
     /* verilator lint_off UNUSEDSIGNAL */
     step_t step;
@@ -1303,9 +1325,9 @@ module multih_correlative_trellis (
       /* verilator lint_off UNUSEDSIGNAL */
       logic signed [25:0] change;
       /* verilator lint_on UNUSEDSIGNAL */
-      raw_size = step.scale_only ? largest_value[tree_tag[5]] : size_q;
-      change   = (26'($signed({1'b0, raw_size})) - 26'($signed({2'b00, amplitude[tree_slot[5]]}))) >>> (step.fast ? 2 : 5);
-      amplitude[tree_slot[5]]     <= amplitude[tree_slot[5]] + 24'(change);
+      raw_size = update_scale_only ? update_largest : size_q;
+      change   = (26'($signed({1'b0, raw_size})) - 26'($signed({2'b00, update_amplitude}))) >>> (update_fast ? 2 : 5);
+      amplitude[tree_slot[5]]     <= update_amplitude + 24'(change);
       last_best[tree_slot[5]]     <= winner.state;
       last_survivor[tree_slot[5]] <= winner.survivor;
       held_valid[tree_slot[5]]    <= !step.scale_only;
