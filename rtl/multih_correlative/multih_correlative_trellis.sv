@@ -337,12 +337,17 @@ module multih_correlative_trellis (
   logic signed [10:0] normal [4];
   logic signed [23:0] raw [4];
 
-  function automatic logic signed [10:0] saturate11(input logic signed [23:0] value, input logic [3:0] shift);
-    logic signed [23:0] shifted;
-    shifted = value >>> shift;
-    if (shifted > 24'sd1023)       return 11'sd1023;
-    else if (shifted < -24'sd1024) return -11'sd1024;
-    else                           return shifted[10:0];
+  // As in the scaling, the fit test takes a mask of the bits above the result
+  function automatic logic signed [10:0] saturate11(input logic signed [23:0] value, input logic [3:0] shift,
+                                                    input logic [22:10] above);
+    logic signed [10:0] shifted;
+    logic               fits;
+    shifted = 11'(value >>> shift);
+    fits = 1'b1;
+    for (int j = 10; j < 23; j++) if (above[j] && value[j] != value[23]) fits = 1'b0;
+    if (fits)           return shifted;
+    else if (value[23]) return -11'sd1024;
+    else                return 11'sd1023;
   endfunction
 
   // The step's amplitude and its leading one (at least 4) are taken in the
@@ -351,6 +356,7 @@ module multih_correlative_trellis (
   logic [23:0] step_amplitude;
   logic [4:0]  step_top;
   logic [3:0]  step_shift;
+  logic [22:10] step_above;
 
   // The leading one of each slot's amplitude trails it by a clock, which no
   // step sees, because a slot's next step is read at least two clocks after
@@ -367,9 +373,12 @@ module multih_correlative_trellis (
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) amplitude_top[s] <= top_of(amplitude[s]);
     if (reading && read_count == 3'd0) begin
+      logic [3:0] shift;
+      shift = amplitude_top[read_slot] > 5'd8 ? 4'(amplitude_top[read_slot] - 5'd8) : 4'd0;
       step_amplitude <= amplitude[read_slot];
       step_top       <= amplitude_top[read_slot];
-      step_shift     <= amplitude_top[read_slot] > 5'd8 ? 4'(amplitude_top[read_slot] - 5'd8) : 4'd0;
+      step_shift     <= shift;
+      for (int j = 10; j < 23; j++) step_above[j] <= j >= 10 + int'(shift);
     end
   end
 
@@ -398,7 +407,7 @@ module multih_correlative_trellis (
     normal_index <= arrive_index;
     normal_step  <= arrive_scaled;
     for (int v = 0; v < 4; v++) begin
-      normal[v] <= saturate11(chunk_data[24 * v +: 24], arrive_scaled.shift);
+      normal[v] <= saturate11(chunk_data[24 * v +: 24], arrive_scaled.shift, step_above);
       raw[v]    <= chunk_data[24 * v +: 24];
     end
   end
