@@ -416,7 +416,7 @@ module multih_correlative_trellis (
   // largest of them for a close that runs no trellis
   logic [24:0] largest_value [4];
   logic [24:0] running_value;
-  logic [24:0] size_q;
+  logic [24:0] size_read [2];
   logic [5:0]  size_read_address;
 
   function automatic logic [24:0] size(input logic signed [23:0] i, input logic signed [23:0] q);
@@ -428,12 +428,8 @@ module multih_correlative_trellis (
     always_ff @(posedge clk) begin
       if (normal_valid) memory[{normal_step.tag, normal_index}] <= size(raw[2 * u], raw[2 * u + 1]);
     end
-    logic [24:0] read_q;
-    always_ff @(posedge clk) read_q <= memory[size_read_address[5:1]];
+    assign size_read[u] = memory[size_read_address[5:1]];
   end
-  logic size_half;
-  always_ff @(posedge clk) size_half <= size_read_address[0];
-  assign size_q = size_half ? g_size[1].read_q : g_size[0].read_q;
 
   // The first largest is taken a clock after the sizes, one pair a clock
   logic        sized_valid;
@@ -1309,17 +1305,16 @@ module multih_correlative_trellis (
   // clock ahead. Nothing else writes the amplitude of a slot with a step in
   // flight.
   logic [23:0] update_amplitude;
-  logic [24:0] update_largest;
-  logic        update_scale_only, update_fast;
+  logic [24:0] update_size;
+  logic        update_fast;
   always_ff @(posedge clk) begin
     /* verilator lint_off UNUSEDSIGNAL */
     step_t step;
     /* verilator lint_on UNUSEDSIGNAL */
     step = step_of_tag[tree_tag[4]];
-    update_amplitude  <= amplitude[tree_slot[4]];
-    update_largest    <= largest_value[tree_tag[4]];
-    update_scale_only <= step.scale_only;
-    update_fast       <= step.fast;
+    update_amplitude <= amplitude[tree_slot[4]];
+    update_size      <= step.scale_only ? largest_value[tree_tag[4]] : size_read[size_read_address[0]];
+    update_fast      <= step.fast;
   end
 
   always_ff @(posedge clk) begin
@@ -1330,12 +1325,10 @@ module multih_correlative_trellis (
     if (rst) begin
       for (int s = 0; s < 4; s++) held_valid[s] <= 1'b0;
     end else if (tree_valid[5] && !tree_transfer[5]) begin
-      logic [24:0] raw_size;
       /* verilator lint_off UNUSEDSIGNAL */
       logic signed [25:0] change;
       /* verilator lint_on UNUSEDSIGNAL */
-      raw_size = update_scale_only ? update_largest : size_q;
-      change   = (26'($signed({1'b0, raw_size})) - 26'($signed({2'b00, update_amplitude}))) >>> (update_fast ? 2 : 5);
+      change = (26'($signed({1'b0, update_size})) - 26'($signed({2'b00, update_amplitude}))) >>> (update_fast ? 2 : 5);
       amplitude[tree_slot[5]]     <= update_amplitude + 24'(change);
       last_best[tree_slot[5]]     <= winner.state;
       last_survivor[tree_slot[5]] <= winner.survivor;
