@@ -802,15 +802,17 @@ of clock 2.
        G + 8 runs its add-compare-select in the same sub-banks in G + 13 to
        G + 20. Either way one of the steps takes wrong branches or metrics.
      - high
-     - Fixed in the trellis unit: a main step is granted no sooner than 11
+     - Fixed in the trellis unit: a main step is granted no sooner than 12
        clocks after a differential one (the two kinds use the 16 multipliers
-       three clocks apart), and the differential step keeps the main step's
-       metric RAM schedule (reads G+10 to G+17, writes G+15 to G+22), so the
-       kinds never meet on a port. The count does not yet include the lost
-       grant slots.
+       four clocks apart since ce0e70c registered the
+       differential operands), and the differential step keeps the main
+       step's metric RAM schedule (reads G+10 to G+17, writes G+15 to G+22),
+       so the kinds never meet on a port. The count does not yet include the
+       lost grant slots.
      - tb_trellis --acquire (make unit-multih-correlative-trellis): one slot's
        differential steps interleave with other slots' main and scaling-only
-       steps, every result and word compared with the model
+       steps, every result and word compared with the model; a gap of 11
+       planted at ce0e70c fails it
    * - 45
      - The metric RAM and the state RAM are 512 x 36 EBR, so each has one
        read and one write port. A main step uses the read port of every
@@ -825,9 +827,19 @@ of clock 2.
        result writes (G + 14 to G + 22), the loader, the store and the
        ring's capture at the block end.
      - medium
-     - Still open: the unit's word port and load ports work only while no step
-       runs; grant slots for the loader, store and flush are not built.
-     - none yet
+     - Answered in the trellis unit, open in the engine. A transfer request
+       takes a grant like a step and moves a slot's metric words eight a clock
+       in the step's RAM clocks (stores read from G+10, loads write from
+       G+15) and its last-close correlations a pair a clock in the step's
+       last-close clocks, so a start and a block end each take one grant
+       while other slots' steps go on (doc/multih_correlative.rst, Context
+       transfer). In the count the two transfers of a block leave a margin
+       of 1.321 to 1.327 in acquisition (441bdc5). The engine's loader, store
+       and flush still use the one-word port and are not changed.
+     - tb_trellis (make unit-multih-correlative-trellis at 9b5ea80): every 13
+       steps of a slot a store, a scrambled load, a store and a load back,
+       among other slots' steps, all compared (1,692 transfers a lock seed,
+       5,520 from acquisition); a dropped reload fails it. Engine: none yet
    * - 46
      - A main step lasts from G to G + 22, so steps granted at G, G + 8 and
        G + 16 are in flight together from G + 16 to G + 22, and the count
@@ -838,10 +850,12 @@ of clock 2.
        read for its decision, amplitude and held quadratures up to G + 22,
        while step C captures its own from G + 19.
      - medium
-     - Fixed in the trellis unit: two sets of projection registers, and the
-       captured decision values, held quadratures, pattern sizes and step
-       fields kept by a 2-bit step tag (four steps); the size figures are
-       measured (doc/multih_correlative.rst, Size).
+     - Fixed in the trellis unit: one projection set, loaded at once in
+       G + 10 from a chunk delay, so step B loads in G + 18 after A's last
+       read (since ef7784d, two sets before), and the captured decision
+       values, held quadratures, pattern sizes and step fields kept by a
+       2-bit step tag (four steps); the size figures are measured
+       (doc/multih_correlative.rst, Size).
      - tb_trellis: closes posted 0 to 23 clocks after the slot's last result,
        so three steps are in flight, with every result, amplitude and held
        value compared
@@ -915,8 +929,15 @@ of clock 2.
        20,000 with the rest of the design need about 111% of the device's logic
        cells. Found by synthesis of the built unit, not by the review.
      - high
-     - Open. The detector needs a smaller trellis, or the unit another
-       organization, before the engine is built to the budget; no change to
-       this organization that we know of saves more than about 2,000
-       (doc/multih_correlative.rst, Size).
-     - make multih-trellis-timing (figures in doc/multih_correlative.rst)
+     - Open. The unit was rebuilt in a smaller organization (one projection
+       set with an 8-way branch choice, a running best per group of eight
+       states shared by both kinds) and is 12,991 LUT equivalents at
+       9b5ea80, 101.0 to 109.4 MHz on seeds 1 to 3, against a budget of
+       6,000 for the unit. Part-by-part synthesis puts the core of the
+       class's arithmetic at one step per eight clocks at about 12,200, so
+       the budget needs a change of the detector's arithmetic (a
+       reduced-state main trellis, power-of-two differential scaling or
+       narrower normalized correlations), whose loss only the model can
+       measure (doc/multih_correlative.rst, Trellis unit, Sizes).
+     - make multih-trellis-timing (figures in doc/multih_correlative.rst,
+       runs/multih-trellis-02)

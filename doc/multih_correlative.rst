@@ -20,10 +20,13 @@ with the guarded reciprocal and the quicker amplitude start, which it takes
 as a flag with each step request. The engine ties that flag off, because its
 close logic does not have the new schedule.
 
-The trellis unit as built needs about 17,300 LUT equivalents, more than the
-12,000 that the whole engine may take, and alone it reaches 88.1 to 94.1 MHz
-against 100 MHz (Size below). So the engine as planned does not fit the
-device, and the plan needs a smaller detector or another trellis organization.
+The trellis unit needs 12,991 LUT equivalents, more than twice its budget of
+6,000 and more than the 12,000 that the whole engine may take, and alone it
+reaches 101.0 to 109.4 MHz against 100 MHz (Size below). It computes exactly
+what the class computes, and its organization is about as small as that
+arithmetic allows at one step every eight clocks, so the engine needs a
+change of the detector's arithmetic before it fits the device (Trellis unit,
+Sizes).
 
 Budget
 ------
@@ -182,18 +185,21 @@ G+k+3             main: eight projections per pattern into the chunk delay;
 G+10              main: all 128 projections into the projection set at once
 G+k+4             scaled correlations, saturated to 10 bits, and written to the
                   last-close RAM a clock later
-G+k+5             differential: 16 branch products on the same 16 multipliers
-G+k+6             differential: branch sums, delayed five clocks to meet the
+G+k+5             differential: branch operands registered
+G+k+6             differential: 16 branch products on the same 16 multipliers
+G+k+7             differential: branch sums, delayed four clocks to meet the
                   reads below
 G+10+t (t 0..7)   metric RAM reads: main next phases t and t + 8, or
                   differential next states 2 t and 2 t + 1
 G+11+t            main branches, signed, from the projection set
 G+12+t            candidate sums; decision and held quadrature capture
-G+13+t            left and right compares
-G+14+t            final compare; the RAM write follows a clock later
+G+13+t            left and right compares, survivors chosen within each pair
+G+14+t            final compare into lane registers; the RAM write follows a
+                  clock later
 G+15+t            running best of each group of eight states
 G+23..G+25        three levels over the eight group winners
-G+26, G+27        decided pattern, pattern size, amplitude
+G+26, G+27        decided pattern, pattern size and the slot's amplitude, then
+                  the amplitude update
 G+28              results and the slot's state visible
 ================  ============================================================
 
@@ -211,8 +217,8 @@ from-states q = 4 c + p / 4, which lie in one half of the four banks, so the
 differential step keeps the main step's RAM schedule and the two kinds never
 meet on a port.
 
-Both kinds use the 16 multipliers three clocks apart (G+k+2 and G+k+5), so
-a main step is granted no sooner than 11 clocks after a differential one. The
+Both kinds use the 16 multipliers four clocks apart (G+k+2 and G+k+6), so
+a main step is granted no sooner than 12 clocks after a differential one. The
 reverse order needs no gap.
 
 Projection set
@@ -257,19 +263,42 @@ of a step, so other slots' steps go on around it:
 =============  ===============================================================
 Clock          Transfer
 =============  ===============================================================
-G+t (t 0..7)   last-close correlations, patterns 2 t and 2 t + 1, one word a
-               clock (the differential step's read clocks)
-G+10+t         store: metric words of local address t from all eight
-               sub-banks, eight words a clock
-G+15+t         load: the same words written
+G+t (t 0..7)   store: last-close correlations of patterns 2 t and 2 t + 1
+               read (the differential step's read clocks), shown a clock later
+G+t+4          load: that pair asked for, and written in the next clock (the
+               step's last-close write clocks)
+G+10+t         store: metric words of local address t read from all eight
+               sub-banks, shown two clocks later
+G+13+t         load: those eight words asked for, registered in the next
+               clock and written in G+15+t
 =============  ===============================================================
 
 Sub-bank b and local address t hold main state 8 b + t. The differential
-words take local addresses 0 and 1 only, so a differential transfer moves
-16 words in two clocks. A start therefore loads a slot in one grant slot, and
-a block end stores it in one, instead of stopping the unit while the word
-port moves one word a clock. The one-word port stays for the engine as built
-until its loader and store use transfers.
+words take local addresses 0 and 1 only (state 4 (b / 2) + 2 t + b mod 2),
+which move in the clocks of t = 0 and 4, so a differential transfer moves 16
+words. A start therefore loads a slot in one grant slot, and a block end
+stores it in one, instead of stopping the unit while the word port moves one
+word a clock. A transfer gives no result, and the slot's busy flag falls when
+its clocks are over. The one-word port stays for the engine as built until
+its loader and store use transfers.
+
+===========================  ======  ==========================================
+Port                         Bits    Use
+===========================  ======  ==========================================
+request_kind                 2       3 for a transfer
+request_store                1       words out of the unit (store) or in (load)
+request_space                1       differential words instead of main ones
+transfer_read, _slot,        1,2,3   load: eight words of local address
+_index                               index wanted in the next clock
+transfer_data                288     sub-bank b in bits 36 b + 35 to 36 b
+transfer_pair_read, _slot,   1,2,3   load: pair index wanted in the next clock
+_index
+transfer_pair_data           36      pattern 2 w + 1 in 35:18, 2 w in 17:0
+transfer_valid, _slot,       1,2,3   store: eight words of local address index
+_index, transfer_q           288     on transfer_q
+transfer_pair_valid, _slot,  1,2,3   store: pair index on transfer_pair_q
+_index, transfer_pair_q      36
+===========================  ======  ==========================================
 
 Amplitude and results
 ~~~~~~~~~~~~~~~~~~~~~
@@ -349,29 +378,38 @@ step rate. 64 next states in eight clocks take 32 candidate sums, 24 modulo
 compares, 24 metric choices and eight four-way survivor choices every clock,
 and removing only the final compare and its survivor choice saved 1,510.
 
-From these figures the new organization comes to about:
+From these figures we derived the new organization at about 14,770 before
+building it (one projection set saves 16 x 12 x 8 = 1,536 LUT4 of branch
+choice, 15 comparators of about 45 replace the trees, and the transfer ports
+add about 450). As built at 9b5ea80 it is 12,991, because the single set also
+dropped the per-set write enables. Each part below was removed alone from
+the synthesis of its commit:
 
-=============================  ========  ========  ===========================
-Part                           As built  New       Derivation
-=============================  ========  ========  ===========================
-branch choice                  2,880     1,344     16 branches x 12 bits x 15
-                                                   LUT4 (two sets) or 7 (one)
-best state, both kinds         2,234     about     15 comparators of about 45
-                                         700       (8 CCU2C, 26-bit choice)
-context transfer               none      about     8 x 36 write-data choices,
-                                         450       addresses, control
-rest                           12,272    12,272    measured
-unit                           17,386    about
-                                         14,770
-=============================  ========  ========  ===========================
+===========================================  =========  =======  ==========
+Part                                         13150cd    Derived  9b5ea80
+===========================================  =========  =======  ==========
+branch choice, with the sums of seven of     4,532      about    1,710
+the eight directions                                    3,000
+best state, both kinds                       2,234      about    547
+                                                        700
+differential kind                            3,317      about    3,115
+                                                        2,700
+scaling and last-close correlations          1,693      same     1,558
+context transfer                             none       about    392
+                                                        450
+one-word port                                not        same     382
+                                             measured
+unit                                         17,386     about    12,991
+                                                        14,770
+===========================================  =========  =======  ==========
 
-So the organization misses the budget by more than twice. No organization that
-computes the class's arithmetic at one step in eight clocks can meet it,
-because the core alone is 7,800, the branches need at least the 1,344 of an
-8-way choice (a DPR store would read them without a choice, but it takes one
-write a clock and the eight projections of a pattern are formed together),
-and the differential kind without its tree is about 2,700. That is about
-12,500 before any port.
+So the unit misses its budget of 6,000 by more than twice. No organization
+that computes the class's arithmetic at one step in eight clocks can meet
+it, because the core alone is 7,800, the branches need at least the 1,344 of
+an 8-way choice (a DPR store would read them without a choice, but it takes
+one write a clock and the eight projections of a pattern are formed
+together), and the differential kind is about 3,100. That is about 12,200
+before any port, which the built unit is close to.
 
 The detector's arithmetic would have to change. The candidates below are
 rough estimates of what they save, and their loss can only be measured in the
@@ -390,9 +428,9 @@ model:
 - Normalized correlations of 8 bits instead of 11, with 9-bit projections
   (about 800 in the branches, products and sums).
 
-Together the first two bring the unit near 8,000, so the budget needs the
-first with a change of the second kind or a smaller core, and the engine's
-12,000 needs the ring and block control shrunk as well.
+From the built 12,991, the first would leave about 8,000, and all three
+together come near 6,000. The engine's 12,000 needs the ring and block
+control shrunk as well.
 
 Bench
 -----
@@ -408,27 +446,37 @@ the model, every main and differential metric word and every kept correlation
 in full region reads, and the amplitude and held values after every close. At
 each region read it scrambles every slot's close state and last-close
 correlations through the load ports, checks that they changed, and loads the
-model's values back. A close whose sample also zeroes the metrics (loss of
-lock, hand-over) is compared only in what survives.
+model's values back. Every 13 steps of a slot it runs four transfers for that
+slot among the other slots' steps: a store compared with the model's words
+and last-close correlations, a load of scrambled words, a store that must
+show them, and a load of the model's words, after which the slot's next steps
+must agree with the model again. A close whose sample also zeroes the metrics
+(loss of lock, hand-over) is compared only in what survives.
 
 The model does not follow rule 1 yet, so for the differential held values the
 bench forms the expected quadratures itself from the model's state before the
 close (its best differential state, amplitude, scaled and last-close
 correlations) with the model's own scaling and turning arithmetic. That is the
-one comparison that rule 1 changes. At commit 05a937a:
+one comparison that rule 1 changes. At commit 9b5ea80:
 
-========================  ==========================================  ===============
-Run                       Closes compared                             Checks
-========================  ==========================================  ===============
-from lock, seeds 1 to 4   5,526 main each                             37,520 each
-from acquisition, seed 9  4,619 main, 9,212 differential, the rest    97,324
-                          scaling only, of 18,443
-========================  ==========================================  ===============
+========================  ==================================  ==========  ===============
+Run                       Closes compared                     Transfers   Checks
+========================  ==================================  ==========  ===============
+from lock, seeds 1 to 4   5,526 main each                     1,692 each  52,748 to 53,076
+from acquisition, seed 9  12,827 main, 5,084 differential,    5,520       162,188
+                          the rest scaling only, of 18,443
+========================  ==================================  ==========  ===============
 
-A flipped bit in one correlation chunk of a main and of a differential step
-fails the bench, and so did a changed amplitude shift, a held quadrature's
-sign, the decision's tie rule and a swapped product order in the differential
-held quadratures, each planted in the RTL by hand.
+The run script also checks that the bench fails on a flipped bit in one
+correlation chunk of a main and of a differential step and on a transfer load
+whose words it drops. Planted in the RTL by hand, the bench also failed on a
+changed amplitude shift, a held quadrature's sign, the decision's tie rule, a
+swapped product order in the differential held quadratures, a running best
+or first tree level with its tie the wrong way, a main step granted eleven
+clocks after a differential one, and either fit mask moved by one bit. A
+simulation assertion checks that no step reads its slot's amplitude leading
+one before it has followed the amplitude, and it fired when that register was
+planted four clocks late.
 
 Memories
 --------
@@ -499,29 +547,34 @@ on the four slots, 64 blocks back to back, a slot entering at clock 2 s of
 every turn, one step granted every eight clocks in request order, a held turn
 whenever a close finds the slot's last step unfinished, 65 clocks for a start
 (126 words at two a clock) and 20 after the last step (ring words captured,
-flush release). The acquisition rows add a random timing step of up to 0.19
-symbol at every close. Its latency is counted from the grant, which it places
-in the clock after the request, so the unit as built counts as 29. It is a
-count of the schedule, not of the RTL, and it leaves out the 11-clock gap
-after a differential step, the finalizer's queue and ``st_ready`` and
-``out_ready`` back-pressure, which an engine bench must add. Seeds 1 to 8 at
-commit f8c4042:
+flush release). A block's context load and store are transfers that take a
+grant of the unit each, the load requested at dispatch from the prefetched
+words and the store with the last step's results, and the slot waits for
+both. The acquisition rows add a random timing step of up to 0.19 symbol at
+every close. Its latency is counted from the grant, which it places in the
+clock after the request, so the unit counts as 29. It is a count of the
+schedule, not of the RTL, and it leaves out the 12-clock gap after a
+differential step, the finalizer's queue and ``st_ready`` and ``out_ready``
+back-pressure, which an engine bench must add. Seeds 1 to 8 at commit
+441bdc5:
 
-=====================================  ========  =======  ==========  =============  ============
-Schedule                               Interval  Latency  Block       Margin         Held turns
-=====================================  ========  =======  ==========  =============  ============
-unit as built, tracking                8         29       65 + 20     1.369-1.376    583-672
-unit as built, acquisition             8         29       65 + 20     1.326-1.333    1,148-1,253
-results 7 clocks sooner, acquisition   8         22       65 + 20     1.391-1.399    314-391
-store inside the slot's idle time      8         29       65 + 181    1.239-1.246    1,142-1,201
-results 2 clocks later, acquisition    8         31       65 + 20     1.305-1.309    1,432-1,516
-=====================================  ========  =======  ==========  =============  ============
+=======================================  ========  =======  ==========  =============  ============
+Schedule                                 Interval  Latency  Block       Margin         Held turns
+=======================================  ========  =======  ==========  =============  ============
+unit, tracking                           8         29       65 + 20     1.364-1.374    567-699
+unit, acquisition                        8         29       65 + 20     1.321-1.327    1,184-1,257
+unit, acquisition, no transfer grants    8         29       65 + 20     1.326-1.333    1,148-1,253
+results 7 clocks sooner, acquisition     8         22       65 + 20     1.390-1.394    372-403
+store inside the slot's idle time        8         29       65 + 181    1.238-1.244    1,164-1,248
+results 2 clocks later, acquisition      8         31       65 + 20     1.293-1.306    1,489-1,577
+=======================================  ========  =======  ==========  =============  ============
 
 The limit is 1.3 (8 x 3.125 Msps = 25.0 Msps at 75 MHz), and the ring alone
-gives 1.5. The margin steps down at 29 and at 31 clocks because a step's
-results then miss a four-sample close in more of the cases where the unit was
-busy. The background store is part of the plan, since storing in the slot's
-idle time, as the present engine does, leaves 1.24.
+gives 1.5. The two transfers of a block cost about 0.005 of margin. The
+margin steps down at 29 and at 31 clocks because a step's results then miss a
+four-sample close in more of the cases where the unit was busy, so the unit's
+results must stay at G+28. The background store is part of the plan, since
+storing in the slot's idle time, as the present engine does, leaves 1.24.
 
 The engine as built misses the limit by far. Its bench
 (``tb_engine --case throughput --seed 1`` at 39adf28) gives a margin of
@@ -551,10 +604,10 @@ start (and the 16 last-close correlations), or 64 words, 16 correlations
 and 8 chunks for a block end. That stops the unit for 290 clocks a block, while at 1.5 Mb/s it is granted in about
 90% of its slots (review row 45), so every slot's next close is held until
 the queue drains. The same one-word ports make the start and the block end
-three and twelve times longer than planned. The fix is the one of row 45,
-in the unit: the RAM ports in whole grant slots, eight words a clock. A start
-and a block end then take one slot each, and the engine's counts fall to
-about 65 and 30 clocks.
+three and twelve times longer than planned. The unit now has the fix of row
+45, transfers in whole grant slots (Context transfer), but the engine's
+loader and store still use the one-word port, so the engine's count is
+unchanged until they move to transfers.
 
 Size
 ----
@@ -562,41 +615,37 @@ Size
 A LUT equivalent counts a LUT4 as one, a CCU2C as two and a TRELLIS_DPR16X4
 as four. ``make multih-trellis-timing`` synthesizes the unit alone
 (``synth_ecp5 -nowidelut``) and places and routes it out of context on seeds 1
-to 3 (``--freq 100 --placer static``), and it fails, because no seed reaches
-100 MHz. Each run below was made on the worktree of its commit:
+to 3 (``--freq 100 --placer static``). Each run below was made on the worktree
+of its commit, and logic cells are the TRELLIS_COMB count that nextpnr reports
+after packing:
 
-=======  ======================================  ========  =========  ====  =====  ===================
+=======  ======================================  ========  =========  ====  =====  =====================
 Commit   Unit                                    LUT eq.   Logic      EBR   MULT   Fmax, seeds 1 to 3
                                                            cells                   (MHz)
-=======  ======================================  ========  =========  ====  =====  ===================
-03f4fd9  main step only                          10,435    11,007     8     18     93.9, 91.8, 99.4
-0df4f64  both kinds, reciprocal as a divider     15,754    16,964     8     26     64.2, 62.1, 61.4
-98d236b  close state, reciprocal table           16,160    17,298     12    22     50.6, 51.5, 50.8
-a913277  turning pipelined                       16,144    17,266     12    20     59.8, 60.7, 59.1
-f8c4042  scaling pipelined                       16,153    17,271     12    20     59.6, 61.2, 61.7
-b3ef4b6  sizes registered                        16,130    17,250     12    20     73.6, 70.5, 67.3
-5f5781f  scale from the first read clock         16,275    17,389     12    20     75.0, 76.2, 76.2
-cec4a44  shift and decision registered           16,735    17,809     12    20     66.6, 78.4, 83.1
-610f3bd  load ports, rule-1 held quadratures,    17,432    18,524     12    22     85.5, 77.3, 85.8
-         reads and RAM writes moved
-7197458  decision and saturation split           17,291    18,453     12    22     87.3, 88.5, 91.7
-05a937a  grant, held operands, sizes split       17,297    18,451     12    22     90.2, 88.1, 94.1
-=======  ======================================  ========  =========  ====  =====  ===================
+=======  ======================================  ========  =========  ====  =====  =====================
+05a937a  as first built, two projection sets     17,297    18,451     12    22     90.2, 88.1, 94.1
+         and the model's trees
+13150cd  following the class from acquisition    17,386    not run    12    22     not run
+ef7784d  one projection set                      14,464    not run    12    22     not run
+92b29bc  running best per group                  12,522    13,530     12    22     88.5, 88.2, 88.1
+1c59d67  context transfers                       13,003    not run    12    22     not run
+bd96f37  leading one per slot, survivors         13,047    14,053     12    22     96.1, 92.6, 93.7
+         chosen in pairs
+ce0e70c  lane registers before the RAM choice,   12,969    13,961     12    22     101.0, 98.5, 95.2
+         differential operands registered
+092f107  scaling fit mask with the step,         13,016    14,010     12    22     101.3, 106.7, 99.2
+         amplitude fields a clock ahead
+6477c16  normalization fit mask with the step    13,005    14,029     12    22     94.7, 107.5, 100.9
+9b5ea80  amplitude size chosen a clock ahead     12,991    14,011     12    22     109.4, 101.0, 107.9
+=======  ======================================  ========  =========  ====  =====  =====================
 
-Logic cells are the TRELLIS_COMB count that nextpnr reports after packing.
-
-The unit as first built (to 05a937a) kept two projection sets and the
-model's trees. Where its area went, and why the budget of 6,000 can't be met
-at the class's arithmetic, is derived in the unit's Sizes above.
-
-Every Fmax step in the table came from pipelining the worst path of the run
-before, as the commit messages say. At 05a937a the worst paths are the slot's
-amplitude through the leading-one search into the step's shift (seed 1) and
-the final compare of the add-compare-select into the registered write word
-and tree input (seeds 2 and 3), 10.6 to 11.4 ns of which about 8 ns is
-routing. The first can take the leading one from a per-slot register kept
-beside the amplitude. The second cannot take another clock without moving
-the results to G+29, which the count puts at a lower margin.
+At 9b5ea80 every seed reaches 100 MHz, with 9,643 LUT4, 1,530 CCU2C, 72
+TRELLIS_DPR16X4 and 9,210 flip-flops. The unit is 12,991 LUT equivalents
+against its budget of 6,000, 12 EBR against 12 and 22 multipliers against 22.
+Where the area goes, and why the budget can't be met at the class's
+arithmetic, is in the unit's Sizes above. The runs from 92b29bc on are
+recorded in ``runs/multih-trellis-02``, the first build's in
+``runs/multih-trellis-01``.
 
 The whole engine alone (``make multih-correlative-engine-timing`` at
 3a7d3c8, seeds 1 and 2) takes 18,576 LUT4, 3,167 CCU2C and 483
@@ -671,12 +720,21 @@ Known gaps of the plan
 - The step deadline rests on the model's loop codes. A timing gain code above
   12, or a rate word whose closes come two samples apart, holds turns more
   often, and the bench must count them.
-- The trellis unit alone exceeds the engine's budget (Size), and it reaches
-  88.1 to 94.1 MHz alone against 100 MHz.
+- The trellis unit alone is 12,991 LUT equivalents against its budget of
+  6,000 (Size), and no organization of the class's arithmetic that we found
+  meets it. The detector changes that could are estimates that the model
+  must measure first.
+- The engine's loader and store still use the unit's one-word port, and the
+  close logic ties the fast amplitude flag off, so the engine's throughput
+  stays at 0.832 and its benches from acquisition still differ.
+- Ties in the running best and the first tree level equal the model's tree
+  only while a step's metrics lie within 2^15 of each other, which the design
+  review showed for both trellises but no bench forces to the edge.
 - The unit takes the pair correlations of a close directly on its chunk port.
   The difference of two snapshots, which the plan puts in the unit, is not
   built.
 - The differential timing search and walk are not built, and the bench checks
   the differential held quadratures against rule 1 as formed in the bench,
   since the model does not follow it yet.
-- Review rows 40 to 42, 45, 47, 48 and 52 are open (``doc/design_review.rst``).
+- Review rows 40 to 42, 47, 48 and 52 are open, and row 45 is answered in the
+  unit but not yet in the engine (``doc/design_review.rst``).

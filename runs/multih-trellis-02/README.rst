@@ -1,0 +1,104 @@
+Correlative trellis unit in a smaller organization
+==================================================
+
+The trellis unit of the correlative multi-h engine was 17,386 LUT
+equivalents at 13150cd against a budget of 6,000 for the unit, and its
+memories took one word a clock between steps, which held the engine's
+throughput margin at 0.832 (review rows 45 and 52). We measured where the
+area goes, rebuilt the unit in a smaller organization with context transfers
+in grant slots, and timed it after each step with
+
+``make multih-trellis-timing`` (``synth_ecp5 -nowidelut``, then
+``nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100
+--placer static`` on seeds 1 to 3)
+
+on the worktree of each commit. ``make unit-multih-correlative-trellis``
+compared every step with the model after each change.
+
+Cause
+-----
+
+Synthesis of the unit at 13150cd with one part removed at a time gave the
+branch choice with its sums 4,532, the trees 2,234 and the differential kind
+3,317. With all three removed the rest came to 7,800, more than the whole
+budget. That core is the main add-compare-select at 64 next states in eight
+clocks (32 candidate sums, 24 modulo compares and their choices every clock),
+the normalization and the scaling, and it is fixed by the class's arithmetic
+and the step rate. So no organization of that arithmetic meets 6,000, and the
+page gives the detector changes that could, with rough savings.
+
+What we changed
+---------------
+
+The unit keeps one projection set, loaded at once from a free-running chunk
+delay, so each branch is an 8-way choice instead of a 16-way one over two
+sets. Each group of eight next states keeps a running best, and three levels
+over the group winners serve both kinds. A new request kind moves a slot's
+metric words eight a clock and its last-close correlations a pair a clock in
+the clocks of a step. Then each run's worst path was taken off:
+
+=======  ======================================  ========  ===========  =====================
+Commit   Change                                  LUT eq.   Logic cells  Fmax, seeds 1 to 3
+=======  ======================================  ========  ===========  =====================
+13150cd  before (synthesis only)                 17,386    not run      not run
+ef7784d  one projection set                      14,464    not run      not run
+2d9afd9  running best per group                  12,816    13,848       47.8, 45.2, 45.9
+92b29bc  reciprocal as a table again             12,522    13,530       88.5, 88.2, 88.1
+1c59d67  context transfers                       13,003    not run      not run
+bd96f37  leading one per slot, survivors         13,047    14,053       96.1, 92.6, 93.7
+         chosen in pairs
+ce0e70c  lane registers, differential operands   12,969    13,961       101.0, 98.5, 95.2
+092f107  fit mask with the step, amplitude       13,016    14,010       101.3, 106.7, 99.2
+         fields ahead
+6477c16  normalization fit mask                  13,005    14,029       94.7, 107.5, 100.9
+9b5ea80  amplitude size ahead                    12,991    14,011       109.4, 101.0, 107.9
+=======  ======================================  ========  ===========  =====================
+
+The guarded reciprocal of 13150cd had been written as a division by the
+guarded index, which synthesis built as a divider on the step's scale path
+(45 to 48 MHz at 2d9afd9). 92b29bc made it a constant table again.
+
+Lines of the last run's reports::
+
+    pass multih_correlative_trellis seed 1: 109.42 MHz (target 100 MHz),  TRELLIS_COMB: 14011/ 83640 16%
+    pass multih_correlative_trellis seed 2: 100.95 MHz (target 100 MHz),  TRELLIS_COMB: 14011/ 83640 16%
+    pass multih_correlative_trellis seed 3: 107.89 MHz (target 100 MHz),  TRELLIS_COMB: 14011/ 83640 16%
+
+Bench and count at the end:
+
+========================  ==========  ===============
+Run                       Transfers   Checks
+========================  ==========  ===============
+from lock, seeds 1 to 4   1,692 each  52,748 to 53,076
+from acquisition, seed 9  5,520       162,188
+========================  ==========  ===============
+
+``scripts/multih_correlative_count.py`` at 441bdc5 (interval 8, latency 29,
+one grant each for a block's load and store) gives 1.364 to 1.374 tracking
+and 1.321 to 1.327 in acquisition against the limit of 1.3.
+
+Outcome
+-------
+
+=====================  ============  ================
+Figure                 Before        After
+=====================  ============  ================
+LUT equivalents        17,386        12,991
+logic cells            18,451        14,011
+                       (05a937a)
+Fmax, seeds 1 to 3     90.2, 88.1,   109.4, 101.0,
+(MHz)                  94.1          107.9
+                       (05a937a)
+EBR, multipliers       12, 22        12, 22
+context load or store  unit stopped  one grant
+=====================  ============  ================
+
+The unit meets its speed, memory, multiplier, interval and margin targets,
+and it computes what the class computes, but it misses its size budget by
+more than twice. The design review keeps row 52 open with these figures.
+
+Not checked: the engine still uses the one-word port and was not changed to
+transfers, so its own count stays at 0.832. Seeds beyond 3 were not run. The
+derived detector changes were not tried in the model. The tie rule of the
+running best rests on the metric spread bound of the design review, which no
+bench drives to its edge.

@@ -175,14 +175,20 @@ with its cause.
    ring and the engine have not followed it, so their benches differ from
    acquisition on (`unit-multih-correlative-*-bench`). The
    engine alone is 27,487 LUT equivalents against a per-engine budget of
-   12,000 (the trellis unit alone about 17,300, row 52), 50 multipliers
-   against 44, 22.5 to 22.8 MHz against 100 MHz, and gives a throughput
-   margin of 0.832 against 1.3, because the trellis unit's memories are
-   reached one word a clock and only between steps (row 45,
-   `runs/multih-trellis-01`, `runs/multih-correlative-engine-01`). The
-   detector therefore needs a smaller trellis organization before it can
-   replace the engine. Rows 40 to 43, 45, 47, 48 and 50 to 52 are open or
-   answered only by plan changes, and the plan's three model rules (loop
+   12,000, 50 multipliers against 44, 22.5 to 22.8 MHz against 100 MHz, and
+   gives a throughput margin of 0.832 against 1.3, because its loader and
+   store reach the trellis unit's memories one word a clock and only between
+   steps (row 45, `runs/multih-correlative-engine-01`). The trellis unit
+   was rebuilt smaller and now moves a slot's words in one grant (a count
+   margin of 1.321 in acquisition), but it is still 12,991 LUT equivalents
+   against its budget of 6,000 (101.0 to 109.4 MHz alone, at 9b5ea80,
+   `runs/multih-trellis-02`). Part-by-part synthesis shows that no
+   organization of the class's arithmetic at one step per eight clocks
+   meets that budget, so the detector needs a change of arithmetic (for
+   example a reduced-state main trellis), whose loss the model must measure
+   first, before it can replace the engine (row 52). Rows 40 to 43, 47, 48
+   and 50 to 52 are open or answered only by plan changes, row 45 is
+   answered in the unit only, and the plan's three model rules (loop
    errors of a differential close from the last completed step, the record's
    first-bit fraction, the flush release) are not in the model. The multi-h
    waveform has no differential code, and no test shows whether a detector
