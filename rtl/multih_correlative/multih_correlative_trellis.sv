@@ -38,6 +38,7 @@ module multih_correlative_trellis (
   output logic [5:0]  result_best,
   output logic [15:0] result_metric,
   output logic [3:0]  result_survivor,
+  output logic [24:0] result_size,       // |z_i| + |z_q| of the close's decided pattern
 
   input  logic        word_write,
   input  logic        word_space,
@@ -1330,6 +1331,7 @@ module multih_correlative_trellis (
       /* verilator lint_on UNUSEDSIGNAL */
       change = (26'($signed({1'b0, update_size})) - 26'($signed({2'b00, update_amplitude}))) >>> (update_fast ? 2 : 5);
       amplitude[tree_slot[5]]     <= update_amplitude + 24'(change);
+      result_size                 <= update_size;
       last_best[tree_slot[5]]     <= winner.state;
       last_survivor[tree_slot[5]] <= winner.survivor;
       held_valid[tree_slot[5]]    <= !step.scale_only;

@@ -77,6 +77,8 @@ struct Step {
   std::array<std::uint32_t, kDifferentialStates> difference_survivor{};
   std::array<std::int32_t, 2 * kCorrelativePatterns> previous{};
   std::uint32_t amplitude_after = 0;
+  std::uint32_t size = 0;              // |z_i| + |z_q| of the decided pattern
+  bool compare_size = true;
   bool held_valid = false;                        // main closes: the held quadratures for the next close
   std::array<std::int32_t, 4> held_quadrature{};
   unsigned held_phase = 0;
@@ -125,6 +127,44 @@ int best_of(const std::array<std::uint32_t, N>& metric) {
     }
   }
   return index[0];
+}
+
+// The pattern whose size moves the amplitude, as the model's close decides it:
+// the four-way choice of the branches leaving the best state, the decided
+// differential state, or the first largest pattern
+std::uint32_t decided_size(const MultihCorrelativeState& before, Kind kind, int difference_decided) {
+  const auto& z = before.accumulator;
+  int pattern = 0;
+  if (kind == Kind::kMain) {
+    const int shift = std::max(0, msb(before.amplitude) - 8);
+    const int best = best_of(before.metric);
+    const int previous = best >> 4;
+    const int phase = 2 * (best & 15) + (before.phase_class ? 1 : 0);
+    std::array<std::int32_t, 4> value{};
+    for (int c = 0; c < 4; c++) {
+      const int p = 4 * previous + c;
+      const std::int32_t zi = saturate(z[2 * p] >> shift, 11);
+      const std::int32_t zq = saturate(z[2 * p + 1] >> shift, 11);
+      const std::int32_t projection =
+          (zi * MultihDemodulator::direction(phase & 15) + zq * MultihDemodulator::direction((phase & 15) - 8)) >> 6;
+      value[c] = (phase & 16) ? -projection : projection;
+    }
+    const int left = value[1] > value[0] ? 1 : 0;
+    const int right = value[3] > value[2] ? 3 : 2;
+    pattern = 4 * previous + (value[right] > value[left] ? right : left);
+  } else if (kind == Kind::kDifferential) {
+    pattern = difference_decided;
+  } else {
+    std::int32_t largest = -1;
+    for (int p = 0; p < kCorrelativePatterns; p++) {
+      const std::int32_t size = magnitude(z[2 * p]) + magnitude(z[2 * p + 1]);
+      if (size > largest) {
+        largest = size;
+        pattern = p;
+      }
+    }
+  }
+  return static_cast<std::uint32_t>(magnitude(z[2 * pattern]) + magnitude(z[2 * pattern + 1]));
 }
 
 // Closes of one channel: bursts at random offset, phase, timing and noise
@@ -198,6 +238,9 @@ std::vector<Step> channel_steps(unsigned seed, double bit_rate) {
       step.difference_survivor = after.difference_survivor;
       step.previous = after.previous_correlation;
       step.amplitude_after = after.amplitude;
+      // The hand-over clears the differential metrics that decided the pattern
+      step.compare_size = step.kind != Kind::kDifferential || step.compare_words;
+      step.size = decided_size(before, step.kind, best_of(after.difference_metric));
       step.held_valid = step.kind == Kind::kMain && after.held_valid;
       step.held_quadrature = after.held_quadrature;
       step.held_phase = after.held_phase;
@@ -627,6 +670,9 @@ int run() {
       // Per-slot state for the next close
       dut->state_slot = s;
       dut->eval();
+      if (step.compare_size && dut->result_size != step.size) {
+        fail("slot %d step %zu: pattern size %u, model %u", s, next[s], dut->result_size, step.size);
+      }
       if (dut->state_amplitude != (step.amplitude_after & 0xFFFFFF)) {
         fail("slot %d step %zu: amplitude %u, model %u", s, next[s], dut->state_amplitude, step.amplitude_after);
       }
