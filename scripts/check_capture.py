@@ -465,7 +465,7 @@ def expected_packets(records):
             carried = stream[16 * words:]
             fill = 0
         packets.append({"bits": bits, "gap": record["gap"], "late": record["late"],
-                        "nolock": 1 - record["locked"], "fill": fill})
+                        "nolock": 1 - record["locked"], "fill": fill, "first": record["first"]})
     return packets
 
 
@@ -595,6 +595,9 @@ def build_parser():
                         help="channels (comma list) whose GAP packets at each register-driven dsp_rst must carry "
                              "the transmitted bits; every channel with a carrier must send one, and LATE_TOTAL "
                              "and DROPPED_TOTAL are read around each reset")
+    parser.add_argument("--loss-gap", default=None,
+                        help="channels (comma list) whose GAP packet at each ADC clock loss must carry the "
+                             "transmitted bits up to the stop, and whose next packet must start after the stop")
     parser.add_argument("--flush", action="append", type=int, default=[],
                         help="channel whose bursts change waveform: every bit of an earlier burst from 256 bits "
                              "after acquisition to its end must reach the wire, with the stamps in tolerance")
@@ -843,6 +846,7 @@ def run(options):
                          f"packet {number}: gap/late/nolock {packet['gap']}{packet['late']}{packet['nolock']}, "
                          f"expected {expected['gap']}{expected['late']}{expected['nolock']}")
             packet["fill"] = expected["fill"]
+            packet["first"] = expected["first"]
         if got:
             delivered += 1
         if channel in truth:
@@ -870,6 +874,9 @@ def run(options):
     if options.reset_gaps is not None:
         judged = [int(channel) for channel in options.reset_gaps.split(",") if channel]
         check_reset_gaps(checks, events, packets, truth, reads, adc_start_ns, judged)
+    if options.loss_gap is not None:
+        judged = [int(channel) for channel in options.loss_gap.split(",") if channel]
+        check_loss_gaps(checks, events, packets, truth, adc_start_ns, judged)
     for channel in options.flush:
         check_flush(checks, packets, truth, rtc_to_ns, adc_start_ns, options, channel)
     return checks.summary()
@@ -1166,8 +1173,10 @@ def check_reset_gap(checks, events, packets, truth, reads, adc_start_ns, channel
                      f"{where}: " + ("no packet after the restart" if restarted is None
                                      else "the first packet of the restarted stream has NOLOCK set"))
 
+        gap_last = None
         if gaps:
-            check_gap_bits(checks, channel, previous, gaps[0], truth[channel], rise, adc_start_ns, where)
+            gap_last = check_gap_bits(checks, channel, previous, gaps[0], truth[channel], rise, adc_start_ns, where)
+        check_restart_head(checks, channel, got, truth[channel], rise, adc_start_ns, where, gap_last)
 
         # Counters read before the reset and before the next one
         before, after = {}, {}
@@ -1222,29 +1231,36 @@ def check_reset_gaps(checks, events, packets, truth, reads, adc_start_ns, judged
                      f"{where}: held {held_us:.1f} us")
         print(f"info  {where}: stop at frame {stop}, dsp_rst held {held_us:.1f} us")
 
-        # One GAP packet per channel, none where a block starts at the stop
+        # One GAP packet per channel, also where the stop falls on the
+        # channel's boundary, since the block holding the last frame then
+        # ends at the stop
         absent = []
         for channel in sorted(truth):
             depth = (stop - 8 * channel) % 256
             place = f"{where}, {depth} frames after channel {channel}'s boundary"
             got = [p for p in packets if p["chan"] == channel]
             gaps = [p for p in got if p["gap"] and rise < p["time_ps"] / 1000.0 < following]
-            checks.check(len(gaps) == (1 if depth else 0), "every partial block closed by a GAP packet at dsp_rst",
+            checks.check(len(gaps) == 1, "every channel closes its last block with a GAP packet at dsp_rst",
                          f"{place}: {len(gaps)} GAP packets")
-            if depth and not gaps:
+            if not gaps:
                 absent.append(channel)
-            if channel not in judged or not gaps:
+            if channel not in judged:
                 continue
-            index = got.index(gaps[0])
-            previous = next((p for p in reversed(got[:index]) if not p["gap"]), None)
-            restarted = got[index + 1] if index + 1 < len(got) else None
-            checks.check(previous is not None and not previous["nolock"], f"channel {channel} locked before dsp_rst",
-                         f"{place}: the last packet before the reset has NOLOCK set")
-            checks.check(restarted is not None and not restarted["nolock"],
-                         f"channel {channel} keeps its lock flag through dsp_rst",
-                         f"{place}: " + ("no packet after the restart" if restarted is None
-                                         else "the first packet of the restarted stream has NOLOCK set"))
-            check_gap_bits(checks, channel, previous, gaps[0], truth[channel], rise, adc_start_ns, place)
+            gap_last = None
+            if gaps:
+                index = got.index(gaps[0])
+                previous = next((p for p in reversed(got[:index]) if not p["gap"]), None)
+                restarted = got[index + 1] if index + 1 < len(got) else None
+                checks.check(previous is not None and not previous["nolock"],
+                             f"channel {channel} locked before dsp_rst",
+                             f"{place}: the last packet before the reset has NOLOCK set")
+                checks.check(restarted is not None and not restarted["nolock"],
+                             f"channel {channel} keeps its lock flag through dsp_rst",
+                             f"{place}: " + ("no packet after the restart" if restarted is None
+                                             else "the first packet of the restarted stream has NOLOCK set"))
+                gap_last = check_gap_bits(checks, channel, previous, gaps[0], truth[channel], rise, adc_start_ns,
+                                          place)
+            check_restart_head(checks, channel, got, truth[channel], rise, adc_start_ns, place, gap_last)
 
         lost = [event for event in events["BLOCK_LOST"] if rise < event[0] / 1000.0 < following]
         checks.check(len(lost) == len(absent), "every block missing at dsp_rst logged as lost",
@@ -1273,12 +1289,108 @@ def check_reset_gaps(checks, events, packets, truth, reads, adc_start_ns, judged
                      f"{where}: +{change['LATE_TOTAL']}, {len(late)} late or dropped blocks logged")
 
 
-def check_gap_bits(checks, channel, previous, gap, carrier, rise, adc_start_ns, where):
+def check_loss_gaps(checks, events, packets, truth, adc_start_ns, judged):
+    """At every ADC clock loss each judged channel closes the block holding
+    the last frame with one GAP packet of the transmitted bits up to the
+    stop, on its block boundary too, and its next packet starts after the
+    stop."""
+    stops = [event[0] / 1000.0 for event in events["STOP"]]
+    unknown = [channel for channel in judged if channel not in truth]
+    if not checks.check(stops and not unknown, "ADC clock stops and a carrier in every judged channel",
+                        f"{len(stops)} stops, no carrier in {unknown}"):
+        return
+    counts = {time / 1000.0: count for time, count in events["FRAMES_DONE"]}
+    _, every_rise = register_dsp_resets(events)
+
+    for stop_ns in stops:
+        # The loss raises dsp_rst about 10 us into the stop, and the count is
+        # logged then. The next rise ends the loss's packets.
+        rise = min((time for time in every_rise if time >= stop_ns), default=None)
+        following = min((time for time in every_rise if rise is not None and time > rise), default=float("inf"))
+        where = f"stop at {stop_ns / 1000.0:.2f} us"
+        if not checks.check(rise in counts, "frame count logged at the ADC clock loss", where):
+            continue
+        frames = counts[rise]
+        print(f"info  {where}: {frames} frames done")
+
+        for channel in judged:
+            place = f"{where}, {(frames - 8 * channel) % 256} frames after channel {channel}'s boundary"
+            got = [p for p in packets if p["chan"] == channel]
+            gaps = [p for p in got if p["gap"] and stop_ns < p["time_ps"] / 1000.0 < following]
+            checks.check(len(gaps) == 1, f"channel {channel} closes its last block with a GAP packet at the loss",
+                         f"{place}: {len(gaps)} GAP packets")
+            gap_last = None
+            if gaps:
+                index = got.index(gaps[0])
+                previous = next((p for p in reversed(got[:index]) if not p["gap"]), None)
+                gap_last = check_gap_bits(checks, channel, previous, gaps[0], truth[channel], stop_ns, adc_start_ns,
+                                          place)
+            check_restart_head(checks, channel, got, truth[channel], stop_ns, adc_start_ns, place, gap_last)
+
+
+PHASE_FORMS = ((0, 0), (1, 1), (1, 0), (0, 1))
+
+
+def check_restart_head(checks, channel, got, carrier, stop_ns, adc_start_ns, where, gap_last=None):
+    """The packet of the channel's first block after a stop starts with a
+    bit sent after the stop, not with decisions held over from before it.
+    The block is the model's first one sent after the stop, because held
+    decisions can pull the packet's stamp back before the stop."""
+    first = next((number for number, p in enumerate(got) if p.get("first")
+                  and p["time_ps"] / 1000.0 > stop_ns), None)
+    if not checks.check(first is not None, f"channel {channel} sends a packet after the restart",
+                        f"{where}: no packet of a first block after the stop"):
+        return
+
+    # A first block of a few frames may hold less than a word, so the head
+    # is taken across the packets up to the next GAP packet
+    head = []
+    for packet in got[first:]:
+        if packet["gap"] or len(head) >= 32:
+            break
+        head += packet["decoded"]
+    if not checks.check(len(head) >= 32, f"channel {channel} sends 32 bits after the restart",
+                        f"{where}: {len(head)} bits before the next GAP packet"):
+        return
+    head = head[:32]
+
+    # Held decisions match the transmitted bits that the GAP packet holds or
+    # should have held, in the first 24 bits or up to two errors in 32. A run
+    # of 24 held bits is caught whatever follows it. After a short reset the
+    # first decisions may be of the few bits just before the stop, whose
+    # pulses reach into the samples after the restart, so those are allowed.
+    bits, times = carrier["bits"], carrier["times"]
+    last = bisect.bisect_right(times, stop_ns - adc_start_ns) - 1
+    reach = stop_ns - adc_start_ns - flush_reach_ns(carrier)
+
+    def matches(position):
+        for form in PHASE_FORMS:
+            wrong = [b ^ form[k & 1] != bits[position + k] for k, b in enumerate(head)]
+            if sum(wrong) <= 2 or not any(wrong[:24]):
+                return True
+        return False
+
+    held = next((position for position in range(max(0, last - 400), min(last, len(bits) - 32) + 1)
+                 if (times[position] < reach or (gap_last is not None and position <= gap_last))
+                 and matches(position)), None)
+    detail = ""
+    if held is not None:
+        detail = (f"{where}: the first packet after the restart starts with transmitted bit {held}, which "
+                  f"reached the pins {stop_ns - adc_start_ns - times[held]:.0f} ns before the stop")
+    checks.check(held is None, f"channel {channel} restarts with bits sent after the stop", detail)
+    after = next((position for position in range(max(0, last - 16), min(len(bits) - 31, last + 4000))
+                  if matches(position)), None)
+    if after is not None:
+        print(f"info  channel {channel}: {where}, first bit after the restart is transmitted bit {after}, "
+              f"at the pins {(times[after] + adc_start_ns - stop_ns) / 1000.0:.1f} us from the stop")
+
+
+def check_gap_bits(checks, channel, previous, gap, carrier, stop_ns, adc_start_ns, where):
     """The GAP packet carries the transmitted bits that follow its channel's
     previous packet, up to the stop."""
     if not checks.check(previous is not None and previous["offset"] is not None,
                         f"channel {channel} packet before the GAP packet found in the transmitted bits", where):
-        return
+        return None
     bits, times = carrier["bits"], carrier["times"]
     start = previous["offset"] + len(previous["decoded"])
     sent = gap["bits"]
@@ -1291,19 +1403,26 @@ def check_gap_bits(checks, channel, previous, gap, carrier, rise, adc_start_ns, 
     checks.check(bool(fits), f"channel {channel} GAP packet continues the stream with the transmitted bits",
                  f"{where}: {wrong} of {len(sent) - zeros} bits from bit {start} differ")
     if not fits:
-        return
+        return None
 
-    # A frame is counted 2.85 us after its samples reach the pins and a
-    # decision trails its pulse by 2.5 bits, so the flush reaches to about
-    # 3.2 us and three bits before the rise. We allow six bits.
     last = start + len(sent) - fits[0] - 1
-    lead_ns = rise - adc_start_ns - times[min(last, len(times) - 1)]
-    limit_ns = 3200.0 + 6e9 / carrier["rate"]
+    lead_ns = stop_ns - adc_start_ns - times[min(last, len(times) - 1)]
+    limit_ns = flush_reach_ns(carrier)
     checks.check(lead_ns <= limit_ns, f"channel {channel} GAP packet reaches the stop",
-                 f"{where}: its last bit {last} reached the pins {lead_ns:.0f} ns before the rise, "
+                 f"{where}: its last bit {last} reached the pins {lead_ns:.0f} ns before the stop, "
                  f"limit {limit_ns:.0f} ns")
     print(f"info  channel {channel}: {where}, GAP packet holds bits {start} to {last}, the last "
-          f"{lead_ns:.0f} ns at the pins before the rise")
+          f"{lead_ns:.0f} ns at the pins before the stop")
+    return last
+
+
+def flush_reach_ns(carrier):
+    """How far before the stop a GAP packet's last bit may lie at the pins.
+    A frame is counted 2.85 us after its samples reach the pins and a
+    decision trails its pulse by 2.5 bits, so the flush reaches to about
+    3.2 us and three bits before the stop (the rise of dsp_rst for a
+    register reset). We allow six bits."""
+    return 3200.0 + 6e9 / carrier["rate"]
 
 
 def check_flush(checks, packets, truth, rtc_to_ns, adc_start_ns, options, channel):
@@ -1380,14 +1499,21 @@ def check_clock_loss(checks, events, packets, reads, options):
             print(f"info  {where}: loss flagged between {lower / 1000.0:.2f} and {upper / 1000.0:.2f} us "
                   "after the stop (STATUS polls at the pins)")
 
-        # Every channel that was sending closes its partial block with a gap
+        # Every channel that was sending closes the block holding the last
+        # frame with one GAP packet, on its block boundary too
         sending = {p["chan"] for p in packets if p["end_ps"] / 1000.0 < stop_ns}
         marked = {p["chan"] for p in packets if p["gap"] and stop_ns <= p["end_ps"] / 1000.0
                   and p["first_s"] * 1e9 + options.adc_start_ns <= stop_ns}
         checks.check(len(marked) > 0, "clock loss marked with a gap packet", where)
-        # A channel whose block boundary falls on the last frame has no gap block
-        checks.check(len(sending - marked) <= 1, "every sending channel marks the loss",
+        checks.check(not sending - marked, "every sending channel marks the loss",
                      f"{where}: no gap packet from channels {sorted(sending - marked)}")
+        rises = sorted(time / 1000.0 for name, time, level in events["RESET"] if name == "dsp" and level == 1)
+        following = min((time for time in rises if time > stop_ns + 30_000.0), default=float("inf"))
+        for channel in sorted(marked):
+            count = sum(p["chan"] == channel and p["gap"] and stop_ns <= p["time_ps"] / 1000.0 < following
+                        for p in packets)
+            checks.check(count == 1, "one GAP packet per channel at each loss",
+                         f"{where}: {count} GAP packets from channel {channel}")
 
         later = [p for p in packets if not p["gap"] and p["first_s"] * 1e9 + options.adc_start_ns >= resume_ns]
         if checks.check(len(later) > 0, "data resumes after the clock returns", f"return at {resume_ns:.0f} ns"):
@@ -1755,8 +1881,9 @@ def ipv4_frame(destination_mac, source_mac, source_ip, destination_ip, protocol,
     return frame + b"\0" * max(0, 60 - len(frame))
 
 
-def synthetic_host(corruption):
-    """Host frames and the device's answers, after the example in the packet format."""
+def synthetic_host(corruption, status_ns=None):
+    """Host frames and the device's answers, after the example in the packet
+    format, with a STATUS read at status_ns that finds the ADC clock lost."""
     def request(opcode, session, sequence, address, data, ident):
         body = struct.pack(">HBBHHHHI", 0x544C, 1, opcode, session, sequence, address, 0, data)
         udp = struct.pack(">HHHH", 50100, REG_PORT, 8 + len(body), 0) + body
@@ -1810,11 +1937,24 @@ def synthetic_host(corruption):
     echo[2:4] = struct.pack(">H", 0xFFFF - ones_complement(bytes(echo)))
     device.append((time_ns + 2_000, ipv4_frame(HOST_MAC, DEVICE_MAC, DEVICE_IP, HOST_IP, 1, bytes(echo), ident)))
     ident += 1
+
+    if status_ns is not None:
+        # Bit 0 is the loss and bit 5 the ADC setup frames sent at power-up
+        host.append((status_ns, "raw", request(2, session, 103, 0x0003, 0, 0x300), 0x21))
+        device.append((status_ns + 2_000, answer(2, session, 103, 0x0003, 0, 0x21, ident)))
+        ident += 1
     return host, device, ident
 
 
-def synthetic_run(folder, corruption=None):
-    """Write events, truth, records and a capture for a perfect receiver."""
+# ADC clock loss of the synthetic run: the pins stop after bit 613 of both
+# channels, and the stream restarts at bit 740
+SYNTHETIC_STOP_NS = 685_000
+SYNTHETIC_RESTART_BIT = 740
+
+
+def synthetic_run(folder, corruption=None, stop=False):
+    """Write events, truth, records and a capture for a perfect receiver,
+    with an ADC clock loss if stop is set."""
     rng = random.Random(7)
     os.makedirs(folder, exist_ok=True)
     adc_start_ps = 20_000_000
@@ -1830,28 +1970,59 @@ def synthetic_run(folder, corruption=None):
         # A receiver that agrees with a model of the same fault: every other bit inverted
         if corruption == "alternate bits":
             bits = [bit ^ (k & 1) for k, bit in enumerate(bits)]
-        # Blocks of 81.92 us hold about 82 bits; the first 40 bits are lost to acquisition
+
+        # Blocks of 81.92 us hold about 82 bits; the first 40 bits are lost
+        # to acquisition. At the stop the seventh block is closed with gap.
+        # The broken copies of channel 31 either send it as an ordinary block
+        # and hold its last 32 decisions over into the first block after the
+        # restart, or repeat those 32 bits there after a whole GAP packet.
+        blocks = []
         start = 40
+        while start + 82 <= len(bits):
+            if stop and start == 40 + 7 * 82:
+                held = bits[start - 32:start]
+                start = SYNTHETIC_RESTART_BIT
+                blocks[-1]["gap"] = 1
+                if channel == 31 and corruption == "boundary gap":
+                    blocks[-1].update(gap=0, bits=blocks[-1]["bits"][:-32])
+                if channel == 31 and corruption in ("boundary gap", "held bits"):
+                    blocks.append({"start": start - 32, "bits": held + bits[start:start + 82], "gap": 0, "first": 1,
+                                   "pin": start})
+                    start += 82
+                    continue
+                blocks.append({"start": start, "bits": bits[start:start + 82], "gap": 0, "first": 1, "pin": start})
+            else:
+                blocks.append({"start": start, "bits": bits[start:start + 82], "gap": 0, "first": int(not blocks),
+                               "pin": start})
+            start += 82
+
+        # Packets by the carry rules of the packet format
         carried, carried_start = [], None
         packets = []
-        first = True
-        while start + 82 <= len(bits):
-            block = bits[start:start + 82]
+        for block in blocks:
             locked = 0 if corruption == "lock" and channel == 0 and len(packets) == 10 else 1
-            records.append(f"RECORD {channel} 82 0 0 {locked} {int(first)} {''.join(map(str, block))}")
-            stream = carried + block
-            stream_start = carried_start if carried else start
+            records.append(f"RECORD {channel} {len(block['bits'])} {block['gap']} 0 {locked} {block['first']} "
+                           f"{''.join(map(str, block['bits']))}")
+            if block["first"]:
+                carried = []
+            stream = carried + block["bits"]
+            stream_start = carried_start if carried else block["start"]
+            # A held-over packet is stamped in the new stream's time
+            pin = block["pin"] - 32 if block["start"] != block["pin"] else stream_start
+            if block["gap"]:
+                words = (len(stream) + 15) // 16
+                packets.append((pin, stream + [0] * (16 * words - len(stream)), locked, 1))
+                carried = []
+                continue
             words = len(stream) // 16
-            packets.append((stream_start, stream[:16 * words], locked))
+            packets.append((pin, stream[:16 * words], locked, 0))
             carried = stream[16 * words:]
-            carried_start = start + 82 - len(carried)
-            start += 82
-            first = False
+            carried_start = block["start"] + len(block["bits"]) - len(carried)
         channel_packets[channel] = packets
     open(os.path.join(folder, "truth.txt"), "w").write("\n".join(truth_lines) + "\n")
     open(os.path.join(folder, "expected.txt"), "w").write("\n".join(records) + "\n")
     open(os.path.join(folder, "tb.args"), "w").write("+osc_ppm=0 +pps_period_ns=1000000\n")
-    host, device, first_ident = synthetic_host(corruption)
+    host, device, first_ident = synthetic_host(corruption, SYNTHETIC_STOP_NS + 5_000 if stop else None)
     request_lines, expect_lines = [], []
     for time_ns, kind, frame, expect in host:
         wire = frame + struct.pack("<I", zlib.crc32(frame) & 0xFFFFFFFF)
@@ -1881,11 +2052,11 @@ def synthetic_run(folder, corruption=None):
                  (hours % 10) << 8 | (hours // 10) << 12, (day % 10) | ((day // 10) % 10) << 4 | (day // 100) << 8)
         entries.append((edge + 5000.0, TIME_CHANNEL, 0x11, struct.pack("<I3H", 0x41, *words), rtc_at(edge)))
     for channel, packets in channel_packets.items():
-        for start, stream, locked in packets:
+        for start, stream, locked, gap in packets:
             pin_ns = adc_start_ps / 1000.0 + 50000 + start * 1000.0
             send_ns = pin_ns + 300_000.0
             words = [int("".join(map(str, stream[16 * w:16 * w + 16])), 2) for w in range(len(stream) // 16)]
-            body = struct.pack(f"<I{len(words)}H", 1 << 20 | (1 - locked) << 22, *words)
+            body = struct.pack(f"<I{len(words)}H", 1 << 20 | (1 - locked) << 22 | gap << 23, *words)
             entries.append((send_ns, channel + 1, 0x09, body, rtc_at(pin_ns + 150.0)))
     entries.sort()
 
@@ -1922,8 +2093,21 @@ def synthetic_run(folder, corruption=None):
     if corruption == "late datagram":
         frames[-1][0] += 1_200_000_000
     frames = [[time_ns * 1000, bytearray(frame)] for time_ns, frame in device] + frames
-
     data_frames = frames[len(device):]
+
+    # The answer to the STATUS read falls among the data frames, so the
+    # frames go out in time order with the IPv4 identification renumbered
+    if stop:
+        frames.sort(key=lambda entry: entry[0])
+        ident = 0
+        for _time_ps, frame in frames:
+            if frame[12:14] != b"\x08\x00":
+                continue
+            frame[18:20] = struct.pack(">H", ident)
+            frame[24:26] = b"\0\0"
+            frame[24:26] = struct.pack(">H", 0xFFFF - ones_complement(bytes(frame[14:34])))
+            ident += 1
+
     if corruption == "header checksum":
         data_frames[2][1][46 + 22] ^= 0x10
 
@@ -1943,27 +2127,40 @@ def synthetic_run(folder, corruption=None):
     transfer = SETUP_FRAMES[1] ^ (1 if corruption == "setup bit" else 0)
     spi_lines = f"RESET reg 0 1\nRESET reg 20000000 0\nSPI_FRAME 20110000 24010000 {SETUP_FRAMES[0]}\n" \
                 f"SPI_FRAME 24050000 27950000 {transfer}\n"
+    # The loss raises dsp_rst 10 us into the stop with 1,016 frames done,
+    # on channel 31's boundary, and the clock returns after 100 us
+    stop_ps = int(SYNTHETIC_STOP_NS * 1000)
+    loss_lines = (f"STOP {stop_ps} 100000\nFRAMES_DONE {stop_ps + 10_000_000} 1016\n"
+                  f"RESET dsp {stop_ps + 10_000_000} 1\nRESUME {stop_ps + 100_000_000}\n"
+                  f"RESET dsp {stop_ps + 115_000_000} 0\n") if stop else ""
     open(os.path.join(folder, "events.txt"), "w").write(
         f"ADC_START {adc_start_ps}\n{spi_lines}{sent_lines}PPS 300000000\nPPS 1300000000\n{rtc_lines}"
-        "SRAM_TRAFFIC 300000000 37500 1000 1000 2100\nSRAM_TRAFFIC 1200000000 150000 5000 5000 10500\n"
+        f"{loss_lines}SRAM_TRAFFIC 300000000 37500 1000 1000 2100\nSRAM_TRAFFIC 1200000000 150000 5000 5000 10500\n"
         "END 2500000000\n")
 
 
 def self_test(options):
     results = []
-    for corruption in (None, "data bit", "header checksum", "stamp", "sequence", "fcs", "answer status",
-                       "rejection number", "echo data", "alternate bits", "lock", "late datagram", "rtc log", "setup bit"):
-        folder = os.path.join(options.folder, (corruption or "clean").replace(" ", "_"))
-        synthetic_run(folder, corruption)
-        sub = build_parser().parse_args([folder, "--zero-errors", "0,31", "--min-channels", "2",
-                                         "--stamp-tolerance-ns", str(options.stamp_tolerance_ns),
-                                         "--locked", "0:0:1"])
-        print(f"--- synthetic capture, {corruption or 'clean'}")
+    # The copies with a clock loss are checked with --loss-gap, and the
+    # first of them must pass
+    for corruption, stop in ((None, False), (None, True), ("data bit", False), ("header checksum", False),
+                             ("stamp", False), ("sequence", False), ("fcs", False), ("answer status", False),
+                             ("rejection number", False), ("echo data", False), ("alternate bits", False),
+                             ("lock", False), ("late datagram", False), ("rtc log", False), ("setup bit", False),
+                             ("boundary gap", True), ("held bits", True)):
+        name = (corruption or "clean") + (" with a clock loss" if stop and not corruption else "")
+        folder = os.path.join(options.folder, name.replace(" ", "_"))
+        synthetic_run(folder, corruption, stop)
+        arguments = [folder, "--zero-errors", "0,31", "--min-channels", "2",
+                     "--stamp-tolerance-ns", str(options.stamp_tolerance_ns), "--locked", "0:0:1"]
+        sub = build_parser().parse_args(arguments + (["--loss-gap", "0,31"] if stop else []))
+        print(f"--- synthetic capture, {name}")
         outcome = run(sub)
-        results.append((corruption, outcome))
-    good = results[0][1] == 0 and all(outcome != 0 for corruption, outcome in results[1:])
-    print("--- self-test: clean capture " + ("passes" if results[0][1] == 0 else "FAILS") + ", broken copies " +
-          ", ".join(f"{c}: {'caught' if o else 'MISSED'}" for c, o in results[1:]))
+        results.append((name, outcome))
+    clean = results[0][1] == 0 and results[1][1] == 0
+    good = clean and all(outcome != 0 for _name, outcome in results[2:])
+    print("--- self-test: clean captures " + ("pass" if clean else "FAIL") + ", broken copies " +
+          ", ".join(f"{c}: {'caught' if o else 'MISSED'}" for c, o in results[2:]))
     print(f"{1 if good else 0} passed, {0 if good else 1} failed")
     return 0 if good else 1
 
