@@ -788,7 +788,9 @@ the reset controller, the bench keeps ``dsp_rst`` up after its pulse while
 ``restart_hold`` is high and releases it 0.16 us after the hold falls. It
 also checks that every flush descriptor carries the rate and loop of the
 channel's previous descriptor, which the model comparison alone would not
-catch if the model made the same mistake. The bench's RTC lags by 67 ns as
+catch if the model made the same mistake. For the same reason the gap
+blocks and full-length gap blocks that a case counts are taken from the
+descriptors before the model comparison. The bench's RTC lags by 67 ns as
 the top's does. Each case is a file in ``tests/cases``.
 
 ==============================  ===========================================
@@ -845,9 +847,16 @@ sched_flush_settings            ``CONTROL``, ``RATE`` and ``LOOP`` written
 sched_reset_then_loss           a register reset, and a clock loss before the
                                 pulse ends: the seed turns to the reseed
                                 frame and the stream continues
+sched_clock_loss_boundary       loss with 2720 frames done, on channel 20's
+                                boundary: 32 gap blocks, channel 20's the
+                                only full one
+sched_dsp_reset_boundary        register reset with 3736 frames done, on
+                                channel 19's boundary: 32 gap blocks,
+                                channel 19's the only full one
 ==============================  ===========================================
 
-All 27 cases pass at a8c7a2a. Every case also requires that no engine read
+The first 27 cases pass at a8c7a2a. The two boundary cases are listed
+misses in ``tests/known_failures.txt``. Every case also requires that no engine read
 met an incomplete copy. The review cases of the restart hold (``hold_*``) run
 separately in ``make sched-review`` (``doc/design_review.rst``). In ``sched_copy_load`` the ports were busy 0.667 and
 0.667 of the 57,608 clocks after the mark, 1.333 words per clock in all,

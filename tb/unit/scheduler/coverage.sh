@@ -21,10 +21,12 @@ verilator --cc --exe --build -j 3 -O2 --coverage-line -Wno-fatal -Wno-UNUSEDPARA
   tb/unit/scheduler/tb_sched.cpp "$(pwd)/model/src/blocks.cpp" > "$out/build.log" 2>&1 || {
   tail -20 "$out/build.log"; echo "FAIL: coverage build"; exit 1; }
 
+# Known misses of run.sh still count their lines
 failed=0
 for case in tests/cases/sched_*.txt tests/cases/ownership_*.txt; do
   name=$(basename "$case" .txt)
-  "$out/obj/tb_sched" "$case" "$out/$name.dat" > "$out/$name.log" 2>&1 || { echo "  FAIL $name"; failed=1; }
+  python3 scripts/run_known.py "unit-scheduler-$name" -- "$out/obj/tb_sched $case $out/$name.dat > $out/$name.log 2>&1" ||
+    { echo "  FAIL $name"; failed=1; }
 done
 verilator_coverage --write "$out/merged.dat" "$out"/*.dat || exit 1
 

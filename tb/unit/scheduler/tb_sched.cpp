@@ -166,11 +166,13 @@ class Bench {
   uint64_t cancels_at_arm_ = 0;
   uint64_t flushes_ = 0;
   uint64_t gap_blocks_ = 0;
+  uint64_t full_gap_blocks_ = 0;
   uint64_t closed_issues_ = 0;
   double pin_error_min_ = 1e9, pin_error_max_ = -1e9;
   // Write side's count when dsp_rst rose, checked against the reader's stop
   int64_t reset_frames_done_ = -1;
   uint64_t stops_checked_ = 0;
+  uint64_t last_stop_ = 0;
   bool tolerate_late_ = false;
   bool tolerate_overwrite_ = false;
   // Longest dsp_rst, rise to release, and the longest restart hold after a
@@ -327,6 +329,7 @@ void Bench::observe() {
              " frames done when dsp_rst rose", count, count & 4095, reset_frames_done_);
       reset_frames_done_ = -1;
     }
+    last_stop_ = count;
     std::vector<Block> closed;
     segmenter_.stop(count, closed);
     for (const Block& b : closed) add_model_block(b);
@@ -452,6 +455,10 @@ void Bench::on_descriptor(const Descriptor& d) {
   descriptors_++;
   int c = d.chan;
   since_mark_[c] = true;
+  // Counted before the model walk, so that scenarios can judge gap blocks
+  // without the block model
+  if (d.gap) gap_blocks_++;
+  if (d.gap && d.length == kBlockFrames) full_gap_blocks_++;
   if (d.late) late_seen_++;
   if (d.late && !tolerate_late_) fail("channel %d block at %u is late", c, d.start);
 
@@ -511,7 +518,6 @@ void Bench::on_descriptor(const Descriptor& d) {
       fail("channel %d settings %08x %08x, model %08x %08x", c, d.rate, d.loop,
            decision.settings.rate, decision.settings.loop);
     if (d.flush) flushes_++;
-    if (d.gap) gap_blocks_++;
     if (d.flush != decision.flush)
       fail("channel %d block at %" PRIu64 " flush %d, model %d", c, block.start, d.flush, decision.flush);
     if ((d.engine >= 3 ? 1 : 0) != decision.settings.waveform)
@@ -768,6 +774,7 @@ uint32_t Bench::counter(const std::string& name) {
   if (name == "busy_waits") return top_->busy_waits;
   if (name == "flushes") return static_cast<uint32_t>(flushes_);
   if (name == "gap_blocks") return static_cast<uint32_t>(gap_blocks_);
+  if (name == "full_gap_blocks") return static_cast<uint32_t>(full_gap_blocks_);
   // Every late block counted in its channel as well as in the total
   if (name == "channel_late_sum" || name == "late_mismatch") {
     uint32_t sum = 0;
@@ -781,6 +788,7 @@ uint32_t Bench::counter(const std::string& name) {
   if (name == "loss_hold_us_max") return static_cast<uint32_t>(loss_hold_ps_max_ / 1000000);
   if (name == "flush_setting_errors") return static_cast<uint32_t>(flush_setting_errors_);
   if (name == "stops_checked") return static_cast<uint32_t>(stops_checked_);
+  if (name == "last_stop") return static_cast<uint32_t>(last_stop_);
   if (name == "early_reads") return top_->early_reads;
   // Copy-port load since the last mark, words per 1000 clocks
   uint32_t cycles = top_->eng_cycles - mark_cycles_;
@@ -877,6 +885,14 @@ int Bench::run(const std::string& path) {
       uint64_t limit = now_ + 5000000000ull;
       while (!(was_running_ && model_count_ >= frame) && now_ < limit) edge();
       if (model_count_ < frame) fail("line %d: stream did not reach frame %" PRIu64, line_number, frame);
+    } else if (command == "run_to_done") {
+      // Until the write side has this many frames done (modulo 4096), so
+      // that a stop straight after it lands there
+      uint64_t frames; ss >> frames;
+      uint64_t limit = now_ + 5000000000ull;
+      while (top_->wr_frames_done != (frames & 4095) && now_ < limit) edge();
+      if (top_->wr_frames_done != (frames & 4095))
+        fail("line %d: write side did not reach %" PRIu64 " frames done", line_number, frames);
     } else if (command == "run_us") {
       double us; ss >> us;
       run_until(now_ + static_cast<uint64_t>(us * 1e6));
