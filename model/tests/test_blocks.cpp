@@ -1,4 +1,5 @@
 // Block segmentation and settings-change tests
+#include <algorithm>
 #include <cstdio>
 #include <vector>
 
@@ -22,6 +23,76 @@ static std::vector<Block> run_frames(BlockSegmenter& segmenter, uint64_t from, u
   std::vector<Block> ready;
   for (uint64_t f = from; f < to; f++) segmenter.step(f, ready);
   return ready;
+}
+
+// Every channel's blocks from a start to a stop: they tile the frames once,
+// every block but the last ends on the channel's boundary, and the last ends
+// at the stop with gap, starting at the boundary before it or at the start
+static void check_stop(const std::vector<Block>& blocks, uint64_t start, uint64_t stop) {
+  int shown = 0;
+  auto report = [&](const char* what, int chan, const Block* b) {
+    if (shown++ >= 4) return;
+    if (b)
+      std::printf("  start %llu, stop %llu, channel %d: %s (block %llu + %u, gap %d)\n",
+                  static_cast<unsigned long long>(start), static_cast<unsigned long long>(stop), chan, what,
+                  static_cast<unsigned long long>(b->start), b->length, b->gap);
+    else
+      std::printf("  start %llu, stop %llu, channel %d: %s\n", static_cast<unsigned long long>(start),
+                  static_cast<unsigned long long>(stop), chan, what);
+  };
+
+  bool tiled = true, gaps = true, gap_start = true;
+  for (int c = 0; c < kBlockChannels; c++) {
+    std::vector<const Block*> own;
+    for (const Block& b : blocks)
+      if (b.chan == c) own.push_back(&b);
+    std::sort(own.begin(), own.end(), [](const Block* x, const Block* y) { return x->start < y->start; });
+
+    uint64_t covered = start;
+    for (const Block* b : own) {
+      if (b->start != covered) {
+        tiled = false;
+        report(b->start < covered ? "block given twice or overlapping" : "frames missing before block", c, b);
+      }
+      covered = b->start + b->length;
+    }
+    if (covered != stop) {
+      tiled = false;
+      report("blocks do not reach the stop", c, nullptr);
+    }
+
+    uint64_t depth = (stop + kBlockFrames - kBlockStagger * c % kBlockFrames) % kBlockFrames;
+    if (depth == 0) depth = kBlockFrames;
+    uint64_t expected_start = stop > start + depth ? stop - depth : start;
+    int gap_count = 0;
+    for (const Block* b : own) {
+      bool last = b->start + b->length == stop;
+      if (b->gap != last) {
+        gaps = false;
+        report(b->gap ? "gap on a block before the stop" : "block ending at the stop without gap", c, b);
+      }
+      if (b->gap) gap_count++;
+      if (last && (b->start != expected_start || b->first != (b->start == start))) {
+        gap_start = false;
+        report("block ending at the stop starts elsewhere", c, b);
+      }
+    }
+    if (gap_count != 1) {
+      gaps = false;
+      report("not exactly one gap block", c, nullptr);
+    }
+  }
+  char text[160];
+  std::snprintf(text, sizeof text, "stop at %llu after a start at %llu: every channel's blocks tile the frames once",
+                static_cast<unsigned long long>(stop), static_cast<unsigned long long>(start));
+  check(tiled, text);
+  std::snprintf(text, sizeof text, "stop at %llu after a start at %llu: one gap block per channel, ending at the stop",
+                static_cast<unsigned long long>(stop), static_cast<unsigned long long>(start));
+  check(gaps, text);
+  std::snprintf(text, sizeof text,
+                "stop at %llu after a start at %llu: the gap block starts at the boundary before it or the start",
+                static_cast<unsigned long long>(stop), static_cast<unsigned long long>(start));
+  check(gap_start, text);
 }
 
 int main() {
@@ -90,17 +161,33 @@ int main() {
     check(ok, "first blocks after the restart start at the restart frame");
   }
 
-  // Stop exactly on a boundary: that channel has no partial block
+  // Stop on a channel's boundary: the block holding the last frame ends at
+  // the stop with gap, from the previous boundary or the stream's start.
+  // Blocks are judged over step and stop together, since a block may be
+  // released at its last frame or at the stop.
   {
-    BlockSegmenter segmenter;
-    segmenter.start(0);
-    run_frames(segmenter, 0, 264);
-    std::vector<Block> closed;
-    segmenter.stop(264, closed);
-    bool channel1 = false;
-    for (const Block& b : closed)
-      if (b.chan == 1) channel1 = true;
-    check(!channel1 && closed.size() == 31, "channel 1 closed on its boundary has no gap block");
+    struct Run {
+      uint64_t start, stop;
+    };
+    const Run runs[] = {{0, 264}, {0, 2720}, {0, 3736}, {2720, 3752}, {304, 560}, {304, 328}, {0, 256}, {0, 300},
+                        {0, 3}};
+    for (const Run& run : runs) {
+      BlockSegmenter segmenter;
+      segmenter.start(run.start);
+      std::vector<Block> blocks = run_frames(segmenter, run.start, run.stop);
+      segmenter.stop(run.stop, blocks);
+      check_stop(blocks, run.start, run.stop);
+    }
+
+    // Every channel's boundary in turn
+    for (int c = 0; c < kBlockChannels; c++) {
+      uint64_t stop = 1024 + kBlockStagger * c;
+      BlockSegmenter segmenter;
+      segmenter.start(0);
+      std::vector<Block> blocks = run_frames(segmenter, 0, stop);
+      segmenter.stop(stop, blocks);
+      check_stop(blocks, 0, stop);
+    }
   }
 
   // Stop before any boundary: the gap block is also the first
