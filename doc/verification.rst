@@ -423,19 +423,25 @@ After acquisition                with ``--min-compared N`` at least N packets of
 Lock                             NOLOCK clear in every packet of a ``--locked`` window,
                                  set in every packet of an ``--unlocked`` window
 Clock loss                       the loss seen in ``STATUS`` within ``--detect-limit-us``
-                                 of the stop, a gap packet from every sending channel,
-                                 data resuming within 10 ms of the clock's return
+                                 of the stop, exactly one GAP packet from every sending
+                                 channel, data resuming within 10 ms of the clock's return
+Blocks at a clock loss           with ``--loss-gap c,...``, at every stop: one GAP packet
+                                 of each listed channel that continues the previous packet
+                                 with the transmitted bits and ends within 3.2 us and six
+                                 bits of the stop, and a first packet after the restart
+                                 without decisions from before the stop (see below)
 Partial blocks at ``dsp_rst``    with ``--reset-gap c``, at every ``dsp_rst`` that no
                                  clock loss raised: one GAP packet of channel c that
                                  continues the previous packet with the transmitted bits
                                  and ends within 3.2 us and six bits of the rise, the lock
-                                 flag set before the reset and after it, and the block
+                                 flag set before the reset and after it, the first packet
+                                 after the restart as with ``--loss-gap``, and the block
                                  counters read around it (see below)
 Partial blocks under load        with ``--reset-gaps c,...``, at the same resets: one
-                                 GAP packet from every channel with a carrier whose block
-                                 does not start at the stop, none lost, ``dsp_rst``
-                                 released within 225 us, and for the listed channels the
-                                 bits, reach and lock flag of ``--reset-gap`` (see below)
+                                 GAP packet from every channel with a carrier, none lost,
+                                 ``dsp_rst`` released within 225 us, and for the listed
+                                 channels the bits, reach, lock flag and first packet
+                                 after the restart of ``--reset-gap`` (see below)
 Waveform change                  with ``--flush c``, every bit of each burst of channel c
                                  that a later burst follows, from the first locked packet
                                  256 bits after acquisition to the burst's last bit, in
@@ -538,8 +544,10 @@ With many channels enabled the per-channel counters can't be matched to one
 channel, so ``--reset-gaps`` judges the resets as a whole. The stop's frame
 count S comes from the bench's log, and channel c's block is cut
 (S - 8c) mod 256 frames after its boundary. Every channel with a carrier
-and a cut block must send exactly one GAP packet before the next reset, and
-a channel whose block starts at S must send none. Each missing GAP packet
+must send exactly one GAP packet before the next reset. This holds where S
+falls on the channel's boundary too, because the block holding frame S - 1
+then ends at S and carries ``gap`` (Blocks in ``doc/scheduler.rst``). Each
+missing GAP packet
 must appear once as a lost block in the bench's log and once in
 ``DROPPED_TOTAL``, and ``LATE_TOTAL`` must grow by exactly the late and dropped
 blocks that the log gives between its two reads. The hold gives up after
@@ -547,6 +555,29 @@ blocks that the log gives between its two reads. The hold gives up after
 of its rise. The listed channels are judged on their bits and lock flag as
 with ``--reset-gap``. The case reads ``LATE_TOTAL`` and ``DROPPED_TOTAL``
 before each reset and again after its hold.
+
+``--loss-gap c,...`` applies the same rule at every ADC clock stop. The frame
+count S is logged when the loss raises ``dsp_rst``, about 10 us into the
+stop, and each listed channel must send exactly one GAP packet before the
+next rise of ``dsp_rst``. Its bits must continue the previous packet with the
+transmitted bits and reach to within 3.2 us and six bits of the stop, as at
+a reset.
+
+With all three options a listed channel's first packet after the stop must
+not start with decisions held over from before it. We take the packet of the
+model's first block after the stop (``first`` set), and its first 32 bits,
+running into the next packets when the block holds fewer. These must not
+match the transmitted bits that the GAP packet holds or should have held,
+that is, a bit up to the GAP packet's last one or more than 3.2 us and six
+bits before the stop. A match is the first 24 bits exactly or at most two
+errors in 32, in any of the four carrier phase forms, within the 400 bits
+before the stop. After a short reset the first decisions may be of the few
+bits just before the stop, whose pulses reach into the samples after the
+restart, and these are allowed. In ``resets_dsp_gap`` the reset at 69 frames
+holds ``dsp_rst`` for 2.6 us, and the next packet starts with a bit that
+reached the pins 0.5 us before the rise. The block is picked by the model's
+flag rather than by its stamp, because held decisions pull the stamp back
+before the stop.
 
 With ``--flush c`` the checker follows channel c's packets through each
 waveform change (``doc/scheduler.rst``). It starts at the first locked packet
@@ -601,19 +632,26 @@ the middle of the first stretch of ``resets_eng``'s ``expected.txt`` (run at
 e9cfeeb) made that channel's packets fail against the model.
 
 ``check_capture.py --self-test <folder>`` writes a synthetic capture of a
-perfect receiver from the packet format, checks it, and then checks thirteen
+perfect receiver from the packet format, checks it, and then checks fifteen
 broken copies: a flipped data bit, a bad header checksum, a stamp 2.5 us
 late, a skipped sequence number, a bad FCS, a wrong answer status, a
 rejection under the expected number instead of the request's own, a changed
 echo byte, every other bit inverted in both the packets and the model's
 records (so only the transmitted bits can see it), one packet sent with
 NOLOCK inside a locked window, a datagram sent 1.2 ms late, an RTC log
-300 ns off the 1PPS edges, and one bit flipped in an ADC setup frame. The synthetic host traffic is the register
+300 ns off the 1PPS edges, one bit flipped in an ADC setup frame, and two
+copies with an ADC clock loss. In the first, channel 31 sends its last block
+before the stop without GAP and its last 32 decisions come first in its
+next packet, and the model's records share the fault. In the second,
+channel 31's GAP packet is whole and the same 32 bits are repeated after it.
+The clock loss comes with a ``STATUS`` read that flags it, and the copies
+with a loss are checked with ``--loss-gap 0,31``. The synthetic host traffic is the register
 example of ``doc/packets.rst`` (a SYNC, a write, its repeat, a changed
 repeat, an out-of-order read and a good read) with an ARP and an echo
 request, and the answers are typed in from that example, not computed by
-the checker. The clean capture must pass (947 checks at d4da54b) and every
-broken copy must fail.
+the checker. The clean capture must pass (947 checks at d4da54b), the clean
+capture with a clock loss too (886 checks at 3fc6f17), and every broken copy
+must fail.
 
 Tests
 -----
@@ -629,8 +667,8 @@ Test                       What it checks                                       
                            0.78 R) and ARTM CPM (0.563 R against 0.56 R), phase
                            continuity, precoder pattern, symbol mapping,
                            offset, Doppler, fade, timing drift
-checker self-test          clean synthetic capture passes, thirteen broken       checker
-                           copies fail
+checker self-test          clean synthetic captures, one with an ADC clock       checker
+                           loss, pass, fifteen broken copies fail
 ``bench_selftest.sh``      loopback frames equal the host frames, SRAM write     board models
                            and read-back, ADC words and DCO edge times. An
                            early capture, a setup and a hold violation and an
@@ -727,6 +765,13 @@ checker self-test          clean synthetic capture passes, thirteen broken      
                            SOQPSK-TG channel. A GAP packet of the transmitted    blocks
                            bits at each, the lock flag kept, and ``LATE``,
                            ``LATE_TOTAL`` and ``DROPPED_TOTAL`` by their rows
+``stop_boundary``          SOQPSK-TG carriers in channels 20 and 21, an ADC      finding 3, stops on a
+                           clock loss with 2,720 frames done (channel 20's       block boundary
+                           boundary) and after the return a ``dsp_rst`` from
+                           the register with 3,752 (channel 21's). At each stop
+                           both channels close their block with one GAP packet
+                           of the transmitted bits and restart without held
+                           decisions
 ``full_load_reset``        ``full_load_short``'s 32 carriers with ``dsp_rst``    resets in the
                            written twice in mid-traffic. The ``dsp_clk``         requirements, restart
                            windows answer status 2 at 5 and 15 us after the      hold
@@ -1163,9 +1208,9 @@ packets against the model              every packet equal, bits and flags
 channelizer words                      equal in all three starts
 resets (stop frame, ``dsp_rst`` held)  frame 24, 36.1 us and frame
                                        1290, 37.9 us
-GAP packets                            31 and 32, one from every cut
-                                       block, none from channel 3,
-                                       whose block started at frame 24
+GAP packets                            31 and 32, none from channel 3,
+                                       whose boundary the first stop
+                                       (frame 24) fell on
 SOQPSK-TG GAP packets                  all 31 carry the transmitted bits
                                        up to 1.0 to 5.0 us before the
                                        rise, lock flag kept
@@ -1205,6 +1250,43 @@ The lock checks and the check that the packet before the GAP packet is
 placed failed on channel 9 in a run of the case with its resets at 1.95 and
 2.40 ms, before that channel had set its lock flag. ``resets_dsp_gap`` still
 passes all of its 1,781 checks with the code that the two options share.
+
+Stops on a block boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checker has required a GAP packet from a channel whose boundary the stop
+falls on since 3fc6f17. On the RTL of that commit such a channel sends its
+block up to the stop as an ordinary packet, and the decisions still held for
+it come out first in its next packet, stamped in the new stream. The model
+does the same, so every packet still equals it. ``stop_boundary`` was run
+alone at c1ce108 (41 s) and ends as a listed miss:
+
+=================================  ============================================
+Item                               Result
+=================================  ============================================
+checks                             1,914 passed, 7 failed
+stops                              loss with 2,720 frames done, ``dsp_rst``
+                                   with 3,752 (held 19.0 us)
+GAP packets                        channel 21 at the loss, channel 20 at the
+                                   reset, each with the transmitted bits up to
+                                   1.8 and 5.0 us before the stop, none from
+                                   the channel on its boundary
+first packet after the restart     channel 20 after the loss and channel 21
+                                   after the reset start with bits that
+                                   reached the pins 25.8 and 25.6 us before
+                                   the stop
+``DROPPED_TOTAL``, lost blocks     unchanged at the reset, with one GAP packet
+                                   missing
+=================================  ============================================
+
+The runs of the other cases with stops, made at fceefe9 with the same RTL,
+were checked again by the checker of 3fc6f17. The first stop of
+``clock_loss`` leaves 1,280 frames done, on multi-h channel 0's boundary,
+and fails one more check (11,327 passed, 94 failed). The first reset of
+``full_load_reset`` leaves 4,120 (24 in the 12-bit count), on channel 3's
+boundary, and fails four more (20,220 and 158). ``resets_dsp_gap`` (1,799
+and 0), ``resets_dsp``, ``resets_dsp_loss``, ``resets_eng_loss`` and
+``clock_loss_long`` have no stop on a boundary and fail nothing new.
 
 Lock loss, 1PPS crossing and receive overflow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
