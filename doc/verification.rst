@@ -1279,14 +1279,10 @@ first packet after the restart     channel 20 after the loss and channel 21
                                    missing
 =================================  ============================================
 
-The runs of the other cases with stops, made at fceefe9 with the same RTL,
-were checked again by the checker of 3fc6f17. The first stop of
-``clock_loss`` leaves 1,280 frames done, on multi-h channel 0's boundary,
-and fails one more check (11,327 passed, 94 failed). The first reset of
-``full_load_reset`` leaves 4,120 (24 in the 12-bit count), on channel 3's
-boundary, and fails four more (20,220 and 158). ``resets_dsp_gap`` (1,799
-and 0), ``resets_dsp``, ``resets_dsp_loss``, ``resets_eng_loss`` and
-``clock_loss_long`` have no stop on a boundary and fail nothing new.
+Of the other cases with stops, ``clock_loss`` (1,280 frames done, on
+multi-h channel 0's boundary) and ``full_load_reset`` (4,120, on channel 3's)
+each miss at that stop, and the rest fail nothing new
+(``runs/stop-boundary-01``).
 
 Lock loss, 1PPS crossing and receive overflow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
