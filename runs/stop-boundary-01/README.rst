@@ -6,8 +6,8 @@ S - 1 must end at S and carry ``gap`` (Blocks in ``doc/scheduler.rst``). At
 fceefe9 a channel whose block boundary is S (S mod 256 = 8c) gets an
 ordinary block from S - 256 to S instead. No GAP packet comes, the engine
 does not flush, and the decisions it still holds come out as the first bits
-of the channel's next packet, stamped in the new stream. About one stop in
-eight lands on some enabled channel's boundary.
+of the channel's next packet, stamped in the new stream. With every channel
+enabled one stop in eight lands on some channel's boundary.
 
 The tests did not see it because they encoded the same rule. The capture
 checker allowed one sending channel without a GAP packet at a loss and
