@@ -319,15 +319,22 @@ Blocks
 Channel c's blocks end at the frames with f mod 256 = 8c. After each start at
 frame r every channel's first block runs from r to its own next boundary, so
 it is 8 to 256 frames long, and a channel whose boundary falls on r gets a
-full block. A block is ready when its last frame is complete.
+full block. A block is ready one frame after its last frame is complete,
+or at once when a stop comes first. The extra frame matters at an ADC clock
+loss, which the scheduler learns of only when the monitor flags it, up to
+20 us after the frames have stopped. A block that ends exactly at the stop is
+then still waiting and leaves as the stream's gap block, as the stop rule
+below requires, instead of as an ordinary block without a flush.
 
 ============  ==============================================================
 Rule          Figure
 ============  ==============================================================
-ready         frame count >= block start + length
-late          dispatched 256 or more frames after it was ready; counted and
+ready         frame count >= block start + length + 1, or a stop seen at
+              S with block start < S <= block start + length (the block
+              then ends at S)
+late          dispatched 256 or more frames after its end; counted and
               carried in ``late``
-dropped       still not dispatched 512 frames after it was ready (its data
+dropped       still not dispatched 512 frames after its end (its data
               is overwritten); counted as late and in ``dropped``, the
               channel's context is marked invalid
 stop          the block holding frame S - 1 ends at S and carries ``gap``;
@@ -345,7 +352,10 @@ lost          still not dispatched when the restart hold gives up and the
 For example, a stop at S = 300 closes channel 5's block at 296 with 4 frames
 and channel 1's block at 264 with 36 frames. The restart is at 304, so
 channel 5's first block is 304 to 552 (248 frames), and channel 6, whose
-boundary falls on 304, gets a full block to 560.
+boundary falls on 304, gets a full block to 560. A stop at S = 2720
+(2720 mod 256 = 160 = 8 x 20) lands on channel 20's boundary, so channel 20's
+gap block is the full block from 2464 to 2720. About one stop in eight lands
+on some channel's boundary in this way.
 
 Scheduler
 ---------

@@ -21,11 +21,15 @@ void BlockSegmenter::start(uint64_t frame) {
     block_start_[c] = frame;
     first_[c] = true;
   }
+  complete_.clear();
 }
 
 void BlockSegmenter::step(uint64_t frame, std::vector<Block>& ready) {
   if (!running_ || frame != next_frame_) return;
   next_frame_ = frame + 1;
+
+  // Blocks that ended at this frame are ready now that it has begun
+  release(ready);
 
   for (int c = 0; c < kBlockChannels; c++) {
     uint32_t length = block_length_from(c, block_start_[c]);
@@ -37,7 +41,7 @@ void BlockSegmenter::step(uint64_t frame, std::vector<Block>& ready) {
     block.length = length;
     block.first = first_[c];
     block.epoch = epoch_;
-    ready.push_back(block);
+    complete_.push_back(block);
 
     block_start_[c] = frame + 1;
     first_[c] = false;
@@ -47,6 +51,14 @@ void BlockSegmenter::step(uint64_t frame, std::vector<Block>& ready) {
 void BlockSegmenter::stop(uint64_t frames_done, std::vector<Block>& closed) {
   if (!running_) return;
   running_ = false;
+
+  // A block that ends exactly at the stop holds frame S - 1, so it closes
+  // the stream and carries gap like a cut one
+  for (Block block : complete_) {
+    block.gap = block.end() == frames_done;
+    closed.push_back(block);
+  }
+  complete_.clear();
 
   for (int c = 0; c < kBlockChannels; c++) {
     if (block_start_[c] >= frames_done) continue;
@@ -60,6 +72,11 @@ void BlockSegmenter::stop(uint64_t frames_done, std::vector<Block>& closed) {
     block.epoch = epoch_;
     closed.push_back(block);
   }
+}
+
+void BlockSegmenter::release(std::vector<Block>& ready) {
+  ready.insert(ready.end(), complete_.begin(), complete_.end());
+  complete_.clear();
 }
 
 void BlockSchedule::add_change(const SettingsChange& change) {

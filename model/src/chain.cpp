@@ -224,6 +224,10 @@ void Chain::stop(uint64_t nanoseconds) {
 // the join were run already, although the RTL may have lost those still in
 // flight at the reset. The ENG_RESET line lets the checker allow for them.
 void Chain::reset_engines_at(uint64_t frame) {
+  ready_.clear();
+  segmenter_.release(ready_);
+  for (const Block& block : ready_) run_block(block);
+
   ++eng_reset_number_;
   ++counts_.eng_resets;
   if (options_.run_blocks) expected_file_ << "ENG_RESET\n";

@@ -35,11 +35,13 @@ int main() {
   check(restart_frame_after(1000) == 1000, "restart on a multiple of 8");
   check(restart_frame_after(1001) == 1008, "restart rounded up");
 
-  // Steady stream: every channel's blocks tile the frames, one ready block every 8 frames
+  // Steady stream: every channel's blocks tile the frames, one ready block every 8 frames.
+  // A block is ready once the frame after its end has begun, so frame 2048 releases those
+  // that end there.
   {
     BlockSegmenter segmenter;
     segmenter.start(0);
-    std::vector<Block> ready = run_frames(segmenter, 0, 2048);
+    std::vector<Block> ready = run_frames(segmenter, 0, 2049);
     uint64_t covered[kBlockChannels] = {};
     bool tiled = true, staggered = true, firsts = true;
     for (const Block& b : ready) {
@@ -81,7 +83,7 @@ int main() {
     uint64_t restart = restart_frame_after(300);
     check(restart == 304, "reseed at 304");
     segmenter.start(restart);
-    std::vector<Block> after = run_frames(segmenter, restart, restart + 256);
+    std::vector<Block> after = run_frames(segmenter, restart, restart + 257);
     check(after.size() == 32, "one short first block per channel after the restart");
     bool ok = true;
     for (const Block& b : after) {
@@ -90,17 +92,24 @@ int main() {
     check(ok, "first blocks after the restart start at the restart frame");
   }
 
-  // Stop exactly on a boundary: that channel has no partial block
+  // Stop exactly on a boundary: that channel's full block holds frame S - 1 and is its gap block
   {
     BlockSegmenter segmenter;
     segmenter.start(0);
-    run_frames(segmenter, 0, 264);
+    std::vector<Block> ready = run_frames(segmenter, 0, 264);
     std::vector<Block> closed;
     segmenter.stop(264, closed);
-    bool channel1 = false;
-    for (const Block& b : closed)
-      if (b.chan == 1) channel1 = true;
-    check(!channel1 && closed.size() == 31, "channel 1 closed on its boundary has no gap block");
+    int channel1 = 0;
+    bool gaps = true;
+    for (const Block& b : closed) {
+      if (b.chan == 1) channel1 += b.start == 8 && b.length == 256 ? 1 : 100;
+      if (!b.gap || b.end() != 264) gaps = false;
+    }
+    bool early = false;
+    for (const Block& b : ready)
+      if (b.chan == 1 && b.end() == 264) early = true;
+    check(channel1 == 1 && closed.size() == 32 && gaps && !early,
+          "channel 1 stopped on its boundary closes its full block 8 to 264 with gap");
   }
 
   // Stop before any boundary: the gap block is also the first

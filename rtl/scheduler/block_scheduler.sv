@@ -228,9 +228,7 @@ module block_scheduler
 
   // Stage A to B: cut by a stop, age and action
   logic [11:0]  end_a;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [11:0]  age_a;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic         truncated_a, empty_a;
   action_t      action_a;
 
@@ -238,16 +236,21 @@ module block_scheduler
   // reader joined behind eng_rst and rounded the start up to a multiple of 8,
   // so the span is at most 7 frames negative, and bit 11 tells it apart from
   // a block that waited, which is never 2048 frames behind.
+  //
+  // A running block waits one frame past its end. A clock loss stops the
+  // frames without notice, so a block that ends exactly at the stop is still
+  // waiting when the loss is seen and leaves as the gap block.
   always_comb begin
     empty_a     = stopped_view_a && (span_to_stop_a == 12'd0 || span_to_stop_a[11]);
-    truncated_a = stopped_view_a && !empty_a && span_to_stop_a < {3'd0, length_full_a};
+    truncated_a = stopped_view_a && !empty_a && span_to_stop_a <= {3'd0, length_full_a};
     end_a       = truncated_a ? stop_count : end_full_a;
     age_a       = frame_count - end_a;
 
     if (live_a || previous_a) begin
-      if (empty_a)        action_a = previous_a ? REINIT : WAIT;
-      else if (age_a[11]) action_a = WAIT;
-      else                action_a = READY;
+      if (empty_a)                              action_a = previous_a ? REINIT : WAIT;
+      else if (age_a[11])                       action_a = WAIT;
+      else if (!truncated_a && age_a == 12'd0)  action_a = WAIT;
+      else                                      action_a = READY;
     end else begin
       // Also at a stop, so that a channel the first scan pass had not yet
       // started gets its gap block of the stopped stream

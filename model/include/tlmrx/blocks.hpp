@@ -17,7 +17,7 @@ struct Block {
   uint64_t start = 0;      // first frame
   uint32_t length = 0;     // frames, 1 to 256
   bool first = false;      // first block of the channel after a start
-  bool gap = false;        // closed early by a stop (ADC clock loss or dsp_clk reset)
+  bool gap = false;        // holds the last frame before a stop (ADC clock loss or dsp_clk reset)
   uint32_t epoch = 0;      // number of the start it follows, from 1
 
   uint32_t end() const { return static_cast<uint32_t>(start) + length; }
@@ -39,13 +39,20 @@ class BlockSegmenter {
   // A start of the dsp_clk domain at frame r (0 after a reset)
   void start(uint64_t frame);
 
-  // Frame f is complete in every channel; appends the blocks it completes,
-  // in channel order
+  // Frame f is complete in every channel. A block is ready once the frame
+  // after its end has begun, so this appends, in channel order, the blocks
+  // that frame f - 1 completed; those that f completes wait for f + 1 or
+  // for the stop.
   void step(uint64_t frame, std::vector<Block>& ready);
 
   // The stream stopped with frames_done complete frames; appends every
-  // channel's partial block, marked gap
+  // channel's block that holds frame frames_done - 1, marked gap, whether
+  // the stop cut it or it ends exactly there
   void stop(uint64_t frames_done, std::vector<Block>& closed);
+
+  // Appends the blocks that wait for the next frame, unmarked, as an
+  // eng_rst that replaces the segmenter finds them
+  void release(std::vector<Block>& ready);
 
   bool running() const { return running_; }
 
@@ -55,6 +62,7 @@ class BlockSegmenter {
   uint64_t next_frame_ = 0;
   uint64_t block_start_[kBlockChannels] = {};
   bool first_[kBlockChannels] = {};
+  std::vector<Block> complete_;
 };
 
 // Per-channel register values (0x2000 + 32c + r, r = 0, 1, 2)
