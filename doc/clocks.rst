@@ -406,8 +406,9 @@ The samples that arrive while the reset is held are not captured.
   registers keep their values, since ``cfg_rst`` is not asserted.
 * Sample 0 is the first pair captured after the release, and the write side
   restarts at frame 0, so ``CAP_COUNT_LOW`` restarts from 0.
-* In ``eng_clk`` the reader closes every partial block with ``gap`` at the
-  last frame it saw, and the engines flush. The PCM packets of the closed
+* In ``eng_clk`` the reader closes every channel's block that holds the
+  last frame it saw with ``gap`` at that frame, a full block that ends
+  exactly there included, and the engines flush. The PCM packets of the closed
   blocks carry the GAP flag and every bit of the block, and each channel's
   next packet comes from a block with ``first`` set that starts at frame 0
   and continues the gap block's loop state. ``STARTS`` (0x0305) counts one
@@ -523,8 +524,9 @@ within 10.14 us (``ADC_MONITOR`` bit 0, ``STATUS`` bit 0, ``ADC_LOSSES``
 +1), and ``dsp_rst`` asserts at once, with the clock stopped.
 
 * Samples captured before the flag are processed as usual. In ``eng_clk``
-  every partial block is closed with ``gap`` at the last complete frame S,
-  its packet carries the GAP flag and every bit of the block, and the engine
+  every channel's block that holds frame S - 1 is closed with ``gap`` at the
+  last complete frame S (a block that ends exactly at S included, because a
+  block waits one frame past its end), its packet carries the GAP flag and every bit of the block, and the engine
   stores only its loop state.
 * Accesses to the ``dsp_clk`` windows answer status 2 until the release.
   Writes to settings addresses are taken by the shadow. The loss also marks

@@ -555,8 +555,9 @@ ADC clock loss during a block
     of the next one, and then asserts ``dsp_rst``. Samples captured before
     that are processed as normal. A clock that drifts out of tolerance rather
     than stopping is not marked in the samples taken before the flag.
-    Every channel's partial block ends at the last complete frame S and
-    carries ``gap``. Its packet takes every bit of the block with the GAP
+    Every channel's block that holds frame S - 1, the last complete frame,
+    ends at S and carries ``gap``, a full block that ends exactly at S
+    included. Its packet takes every bit of the block with the GAP
     flag and zero fill to the next 16-bit word, so nothing is carried, and
     the engine stores only its loop state. The ``dsp_clk`` settings keep
     their values, and the counters and power readouts return to 0.
