@@ -106,11 +106,13 @@ int main() {
   check(restart_frame_after(1000) == 1000, "restart on a multiple of 8");
   check(restart_frame_after(1001) == 1008, "restart rounded up");
 
-  // Steady stream: every channel's blocks tile the frames, one ready block every 8 frames
+  // Steady stream: every channel's blocks tile the frames, one ready block every 8 frames.
+  // A block is ready once the frame after its end has begun, so frame 2048 releases those
+  // that end there.
   {
     BlockSegmenter segmenter;
     segmenter.start(0);
-    std::vector<Block> ready = run_frames(segmenter, 0, 2048);
+    std::vector<Block> ready = run_frames(segmenter, 0, 2049);
     uint64_t covered[kBlockChannels] = {};
     bool tiled = true, staggered = true, firsts = true;
     for (const Block& b : ready) {
@@ -152,7 +154,7 @@ int main() {
     uint64_t restart = restart_frame_after(300);
     check(restart == 304, "reseed at 304");
     segmenter.start(restart);
-    std::vector<Block> after = run_frames(segmenter, restart, restart + 256);
+    std::vector<Block> after = run_frames(segmenter, restart, restart + 257);
     check(after.size() == 32, "one short first block per channel after the restart");
     bool ok = true;
     for (const Block& b : after) {
