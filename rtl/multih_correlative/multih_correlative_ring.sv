@@ -28,6 +28,8 @@ module multih_correlative_ring (
   output logic        close_half,
   output logic        close_locked,
   output logic [13:0] close_lock_count,
+  output logic [19:0] close_power,
+  output logic [1:0]  close_noise,
   input  logic [31:0] close_timing_step,       // clock 4 of the close sample
   input  logic [31:0] close_integral_step,     // clock 4
   input  logic [31:0] close_phase_step,        // clock 5
@@ -62,13 +64,18 @@ module multih_correlative_ring (
   input  logic        load_class,
   input  logic        load_close,
   input  logic [31:0] load_rate,
+  input  logic [17:0] load_envelope,
+  input  logic [17:0] load_spread,
+  input  logic [23:0] load_offset_level,
+  input  logic [1:0]  load_noise,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] load_loop,               // frequency gain 24:20, scale 31:30
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Ring words of the slot whose turn starts; the frequency word of a slot
-  // settles one turn after its sample, and settled_frequency is that of the
-  // slot in stage 4
+  // Ring words of the slot whose turn starts. The frequency word, lock
+  // count, envelope, spread, offset level and noise class of a slot settle
+  // in the turn after its sample, and the settled words are those of the
+  // slot in stage 4.
   output logic [31:0] state_phase,
   output logic [31:0] state_timing,
   output logic [31:0] state_integral,
@@ -81,7 +88,18 @@ module multih_correlative_ring (
   output logic        state_class,
   output logic        state_close,
   output logic        state_half,
-  output logic [31:0] settled_frequency
+  output logic [31:0] settled_frequency,
+  output logic [13:0] settled_lock_count,
+  output logic [17:0] settled_envelope,
+  output logic [17:0] settled_spread,
+  output logic [23:0] settled_offset_level,
+  output logic [1:0]  settled_noise,
+
+  // Envelope and spread of a close, once settled: slot in stage 3, clock 4
+  output logic        quality_valid,
+  output logic [1:0]  quality_slot,
+  output logic [17:0] quality_envelope,
+  output logic [17:0] quality_spread
 );
 
   typedef struct packed {
@@ -104,6 +122,10 @@ module multih_correlative_ring (
     logic [31:0]        rate;
     logic [4:0]         gain;            // frequency loop gain code
     logic [1:0]         scale;           // acquisition scale less one
+    logic [17:0]        envelope;
+    logic [17:0]        spread;
+    logic signed [23:0] offset_level;
+    logic [1:0]         noise;
     // sample in flight
     logic               valid;
     logic               restart;         // clear the accumulators at the next pass
@@ -116,8 +138,18 @@ module multih_correlative_ring (
     logic [3:0]         error_steps;     // discriminator shift from the power
     logic [3:0]         scaled_steps;
     logic [31:0]        phase_plus;      // phase + frequency
-    logic               spill;           // scaled frequency term due next turn
-    logic [5:0]         code;
+    logic               spill;           // scaled error of the last sample due this turn
+    logic               settle_fast;     // close sample: envelope settles by a quarter
+    logic               search_point;    // close sample at the search start: noise is judged
+    // envelope of the last close, finished in the next turn
+    logic               envelope_due;
+    logic               spread_due;
+    logic               spread_fast;
+    logic signed [18:0] envelope_change;
+    logic [18:0]        deviation;
+    logic               noise_due;
+    logic               hold_due;        // lock count at the search start, held back if the search waits
+    logic               quality_ready;   // envelope and spread of the last close settled
   } slot_t;
 
   // Ring clock: the slot in stage k is at clock 2 k + odd of its turn
@@ -158,15 +190,12 @@ module multih_correlative_ring (
     else                                 return value[52] ? -12'sd2048 : 12'sd2047;
   endfunction
 
-  // ((1024 / v + 1) >> 1)^2 for the five leading bits v of the power. The
-  // model divides by zero at v = 0, so we take v = 1 there. The largest
-  // value, 2^18 at v = 1, is held as 2^18 - 1 to fit the multiplier's
-  // unsigned operand; every result after the shift of 7 and the 12-bit
-  // saturation stays the same.
+  // ((1024 / max(16, v) + 1) >> 1)^2 for the five leading bits v of the
+  // power; a power below 16 gives v below 16
   function automatic logic [17:0] reciprocal_square(input int v);
     int r;
-    r = (1024 / (v == 0 ? 1 : v) + 1) >> 1;
-    return r * r > 262143 ? 18'd262143 : 18'(r * r);
+    r = (1024 / (v < 16 ? 16 : v) + 1) >> 1;
+    return 18'(r * r);
   endfunction
 
   logic [17:0] reciprocal_table [32];
@@ -212,6 +241,8 @@ module multih_correlative_ring (
   assign close_half       = stage[0].half;
   assign close_locked     = stage[0].locked;
   assign close_lock_count = stage[0].lock_count;
+  assign close_power      = stage[0].power;
+  assign close_noise      = stage[0].noise;
 
   // Derotation and discriminator products, clocks 1 and 2: in_i cos and
   // in_q cos, then in_q sin and in_i sin
@@ -398,8 +429,40 @@ module multih_correlative_ring (
     end
   end
 
+  // Envelope of a close sample, the octagon max(larger, 181 (larger +
+  // smaller) / 256) of u, over clocks 4 to 6; the change is taken in clock 7
+  // and the envelope and spread settle in the next turn
+  logic [16:0] envelope_larger, envelope_larger_held;
+  logic [25:0] envelope_high, envelope_low;
+  logic [17:0] octagon;
+
+  always_ff @(posedge clk) begin
+    if (!odd) begin
+      logic [16:0] magnitude_i, magnitude_q;
+      magnitude_i = 17'(stage[2].u_i < 0 ? -stage[2].u_i : stage[2].u_i);
+      magnitude_q = 17'(stage[2].u_q < 0 ? -stage[2].u_q : stage[2].u_q);
+      envelope_larger <= magnitude_i > magnitude_q ? magnitude_i : magnitude_q;
+    end else begin
+      envelope_high        <= (26'(magnitude) << 7) + (26'(magnitude) << 5);
+      envelope_low         <= (26'(magnitude) << 4) + (26'(magnitude) << 2) + 26'(magnitude);
+      envelope_larger_held <= envelope_larger;
+    end
+    if (!odd) begin
+      logic [25:0] scaled;
+      scaled  = envelope_high + envelope_low;
+      octagon <= 18'(scaled >> 8) > 18'(envelope_larger_held) ? 18'(scaled >> 8) : 18'(envelope_larger_held);
+    end
+  end
+
+  // Settled envelope and spread of a close for the quality test
+  assign quality_valid    = !odd && stage[2].quality_ready;
+  assign quality_slot     = slot_at[2];
+  assign quality_envelope = stage[2].envelope;
+  assign quality_spread   = stage[2].spread;
+
   // Clock 5 answers of the close logic, and the drift test on the old lock level
   logic [31:0] scaled_term;
+  logic        waits;
   logic [31:0] phase_step, frequency_step;
   logic        locked_after_close;
   logic [13:0] lock_count_after_close;
@@ -410,16 +473,15 @@ module multih_correlative_ring (
       phase_step             <= (close_p3 ? close_phase_step : '0) + scaled_term;
       frequency_step         <= close_p3 ? close_frequency_step : '0;
       locked_after_close     <= close_p3 ? close_locked_next : stage[2].locked;
-      lock_count_after_close <= close_p3 ? close_lock_count_next : stage[2].lock_count;
+      lock_count_after_close <= close_p3 ? close_lock_count_next :
+                                stage[2].hold_due && waits ? stage[2].lock_count - 14'd1 : stage[2].lock_count;
       drift                  <= stage[2].lock_level >= 24'sd61440 || stage[2].lock_level <= -24'sd61440;
     end
   end
 
-  // Clock 6: loss of lock, frequency loop gear, carrier NCO, reciprocal
+  // Clock 6: loss of lock, carrier NCO, reciprocal
   logic               locked_final;
   logic [13:0]        lock_count_final;
-  logic               loop_active;
-  logic [5:0]         loop_code;
   logic [31:0]        phase_next;
   logic [4:0]         leading;
   logic [3:0]         reciprocal_steps;
@@ -431,24 +493,12 @@ module multih_correlative_ring (
       loss_held <= 1'b0;
     end else if (!odd) begin
       logic        lost;
-      logic [13:0] count;
       logic [4:0]  top;
-      logic [13:0] fast_end, search_end;
 
-      lost  = stage[3].valid && locked_after_close && drift;
-      count = lost ? 14'd0 : lock_count_after_close;
+      lost = stage[3].valid && locked_after_close && drift;
       loss_held        <= lost;
       locked_final     <= locked_after_close && !lost;
-      lock_count_final <= count;
-
-      case (stage[3].scale)
-        2'd0:    begin fast_end = 14'd256;  search_end = 14'd1280; end
-        2'd1:    begin fast_end = 14'd512;  search_end = 14'd2560; end
-        2'd2:    begin fast_end = 14'd768;  search_end = 14'd3840; end
-        default: begin fast_end = 14'd1024; search_end = 14'd5120; end
-      endcase
-      loop_active <= !(locked_after_close && !lost) && count < search_end;
-      loop_code   <= stage[3].gain == 5'd0 ? 6'd0 : count < fast_end ? 6'(stage[3].gain) + 6'd2 : 6'(stage[3].gain);
+      lock_count_final <= lost ? 14'd0 : lock_count_after_close;
 
       phase_next <= stage[3].valid ? stage[3].phase_plus + phase_step : stage[3].phase;
 
@@ -489,7 +539,55 @@ module multih_correlative_ring (
     if (odd)  scaled_high  <= $signed(scaled_product);
     if (!odd) scaled_total <= (53'(scaled_high) <<< 17) + 53'(scaled_product[34:0]);
     if (odd)  scaled_error <= saturate12((scaled_total >>> 7) >>> {stage[1].scaled_steps, 1'b0});
-    if (!odd) scaled_term  <= stage[2].spill ? gain_term(scaled_error, stage[2].code) : 32'd0;
+  end
+
+  // Frequency loop gear of the slot's last sample, clock 4 of the next turn.
+  // The loop runs at the fast code before the fast point and while the
+  // search waits on a large offset, so both terms are formed here and the
+  // wait test picks one in clock 5.
+  logic [31:0] term_fast, term_slow;
+  logic        loop_active, loop_below_fast, loop_wait_point, noisy;
+  logic [31:0] noise_product;
+
+  always_ff @(posedge clk) begin
+    if (!odd) begin
+      logic [13:0] fast_end, search_start, search_end, count;
+      logic [5:0]  window;
+      count        = stage[2].lock_count;
+      fast_end     = 14'(32 * (int'(stage[2].scale) + 1));
+      search_start = 14'(48 * (int'(stage[2].scale) + 1));
+      window       = stage[2].noise == 2'd0 ? 6'd12 : stage[2].noise == 2'd1 ? 6'd48 : 6'd32;
+      search_end   = 14'((48 + 12 * int'(window)) * (int'(stage[2].scale) + 1));
+      term_fast       <= stage[2].gain == 5'd0 ? 32'd0 : gain_term(scaled_error, 6'(stage[2].gain) + 6'd2);
+      term_slow       <= stage[2].gain == 5'd0 ? 32'd0 : gain_term(scaled_error, 6'(stage[2].gain));
+      loop_active     <= stage[2].spill && !stage[2].locked && count < search_end;
+      loop_below_fast <= count < fast_end;
+      loop_wait_point <= stage[2].hold_due || count + 14'd1 == search_start;
+      noisy           <= {stage[2].spread, 4'd0} > 22'(stage[2].envelope);
+      noise_product   <= 32'(stage[2].spread) * root_scale(stage[2].scale);
+    end
+  end
+
+  // 64 sqrt(scale)
+  function automatic logic [31:0] root_scale(input logic [1:0] scale_less_one);
+    case (scale_less_one)
+      2'd0:    return 32'd64;
+      2'd1:    return 32'd91;
+      2'd2:    return 32'd111;
+      default: return 32'd128;
+    endcase
+  endfunction
+
+  // Clock 5: the search waits while the mean normalized discriminator output
+  // is at least 64 (16 when noisy), taken before this turn's update
+  always_comb begin
+    logic signed [23:0] level;
+    logic               above_clean, above_noisy;
+    level       = stage[2].offset_level;
+    above_clean = level >= 24'sd16384 || level <= -24'sd16384;
+    above_noisy = level >= 24'sd4096 || level <= -24'sd4096;
+    waits       = noisy ? above_noisy : above_clean;
+    scaled_term = !loop_active ? 32'd0 : loop_below_fast || (loop_wait_point && waits) ? term_fast : term_slow;
   end
 
   function automatic logic [31:0] gain_term(input logic signed [11:0] error, input logic [5:0] code);
@@ -521,6 +619,10 @@ module multih_correlative_ring (
     loaded.rate          = load_rate;
     loaded.gain          = load_loop[24:20];
     loaded.scale         = load_loop[31:30];
+    loaded.envelope      = load_envelope;
+    loaded.spread        = load_spread;
+    loaded.offset_level  = $signed(load_offset_level);
+    loaded.noise         = load_noise;
     loaded.restart       = 1'b1;
     loaded.error_steps   = discriminator_steps(msb20(load_power));
   end
@@ -543,15 +645,33 @@ module multih_correlative_ring (
     end else if (odd) begin
       slot_t moved;
 
-      // Stage 1 to 2: sample flag, NCO sum
+      // Stage 1 to 2: sample flag, NCO sum, envelope of the last close, lock
+      // state of this sample's close
       moved               = stage[0];
       moved.valid         = valid_held;
       moved.last          = valid_held && last_held;
       moved.rate_integral = $signed({2'b00, moved.rate}) + 34'(moved.integral);
+      if (moved.envelope_due) begin
+        moved.envelope     = moved.envelope + 18'(moved.envelope_change >>> (moved.settle_fast ? 2 : 4));
+        moved.deviation    = 19'(moved.envelope_change < 0 ? -moved.envelope_change : moved.envelope_change);
+        moved.spread_fast  = moved.settle_fast;
+        moved.spread_due   = 1'b1;
+        moved.envelope_due = 1'b0;
+      end
+      moved.settle_fast  = !moved.locked && moved.lock_count < 14'(32 * (int'(moved.scale) + 1));
+      moved.search_point = !moved.locked && moved.lock_count == 14'(48 * (int'(moved.scale) + 1));
       stage[1] <= moved;
 
-      // Stage 2 to 3: derotated sample, cross product, previous samples
+      // Stage 2 to 3: derotated sample, cross product, previous samples,
+      // spread of the last close
       moved       = stage[1];
+      moved.quality_ready = moved.spread_due;
+      if (moved.spread_due) begin
+        logic signed [19:0] spread_difference;
+        spread_difference = 20'(moved.deviation) - 20'(moved.spread);
+        moved.spread      = moved.spread + 18'(spread_difference >>> (moved.spread_fast ? 2 : 4));
+        moved.spread_due  = 1'b0;
+      end
       moved.u_i   = 17'(derotate_i >>> 16);
       moved.u_q   = 17'(derotate_q >>> 16);
       moved.cross_difference = 35'(cross_held) - 35'($signed(cross_product[33:0]));
@@ -564,12 +684,27 @@ module multih_correlative_ring (
       stage[2] <= moved;
 
       // Stage 3 to 4: timing NCO, power, lock level, timing integrator,
-      // index, frequency term of the slot's last sample
+      // index, frequency term and offset level of the slot's last sample,
+      // search wait and noise class of its last close
       moved            = stage[2];
       moved.phase_plus = moved.phase + moved.frequency;
       moved.frequency  = moved.frequency + scaled_term;
-      moved.spill      = 1'b0;
       moved.close_next = 1'b0;
+      moved.quality_ready = 1'b0;
+      if (moved.spill) begin
+        logic signed [24:0] offset_difference;
+        offset_difference  = 25'($signed({scaled_error, 8'd0})) - 25'(moved.offset_level);
+        moved.offset_level = moved.offset_level + 24'(offset_difference >>> 10);
+      end
+      moved.spill = 1'b0;
+      if (moved.hold_due && waits) moved.lock_count = moved.lock_count - 14'd1;
+      moved.hold_due = 1'b0;
+      if (moved.noise_due) begin
+        logic [27:0] very;
+        very        = 28'(noise_product >> 6) << 8;
+        moved.noise = !noisy ? 2'd0 : very > 28'(moved.envelope) * 28'd80 ? 2'd2 : 2'd1;
+      end
+      moved.noise_due = 1'b0;
       if (moved.valid) begin
         logic [32:0]        timing_sum;
         logic signed [21:0] power_difference;
@@ -599,18 +734,23 @@ module multih_correlative_ring (
       stage[3] <= moved;
 
       // Stage 4 to 1: carrier phase, frequency word, lock, store half,
-      // scaled-error settings for the next turn
+      // scaled-error settings and the envelope change for the next turn
       moved              = stage[3];
       moved.phase        = phase_next;
       moved.locked       = locked_final;
       moved.lock_count   = lock_count_final;
-      moved.spill        = moved.valid && loop_active;
-      moved.code         = loop_code;
+      moved.spill        = moved.valid;
       moved.scaled_steps = reciprocal_steps;
       moved.error_steps  = error_steps;
       moved.restart      = 1'b0;
       if (moved.valid) begin
-        if (moved.close) moved.frequency = moved.frequency + frequency_step;
+        if (moved.close) begin
+          moved.frequency       = moved.frequency + frequency_step;
+          moved.envelope_change = 19'(octagon) - 19'(moved.envelope);
+          moved.envelope_due    = 1'b1;
+          moved.noise_due       = moved.search_point;
+          moved.hold_due        = !locked_final && lock_count_final == 14'(48 * (int'(moved.scale) + 1));
+        end
         moved.close = moved.close_next;
         if (moved.close_next || moved.last) moved.half = !moved.half;
       end
@@ -631,6 +771,19 @@ module multih_correlative_ring (
   assign state_class       = stage[0].phase_class;
   assign state_close       = stage[0].close;
   assign state_half        = stage[0].half;
-  assign settled_frequency = stage[3].frequency;
+  assign settled_frequency    = stage[3].frequency;
+  assign settled_lock_count   = stage[3].lock_count;
+  assign settled_envelope     = stage[3].envelope;
+  assign settled_spread       = stage[3].spread;
+  assign settled_offset_level = stage[3].offset_level;
+  assign settled_noise        = stage[3].noise;
+
+`ifndef SYNTHESIS
+  // The envelope of a close settles in the slot's next turn, so two closes
+  // of a slot never come in consecutive samples
+  always_ff @(posedge clk) begin
+    if (!rst && close) assert (!stage[0].envelope_due) else $error("slot %0d closes in consecutive samples", slot_at[0]);
+  end
+`endif
 
 endmodule

@@ -100,6 +100,8 @@ struct Channel {
   long losses = 0;
   long loop_samples = 0;
   long limited = 0;
+  long waits = 0;
+  unsigned end_noise = 0;
   bool ended_locked = false;
 };
 
@@ -121,6 +123,10 @@ MultihCorrelativeState scalars(const MultihCorrelativeState& s) {
   c.parity = s.parity;
   c.phase_class = s.phase_class;
   c.event = s.event;
+  c.envelope = s.envelope;
+  c.spread = s.spread;
+  c.offset_level = s.offset_level;
+  c.noise = s.noise;
   return c;
 }
 
@@ -189,6 +195,14 @@ Channel make_channel(unsigned seed, double bit_rate, int slot) {
     e.frequency_step = trace.frequency_step;
     e.close_locked = trace.close_locked;
     e.close_lock_count = trace.close_lock_count;
+    // The close hands the ring its lock count before the search wait, which
+    // the ring applies itself in the next turn
+    const unsigned search_start = 48 * (1 + ((descriptor.loop >> 30) & 3));
+    if (e.close && !e.locked && !trace.close_locked && e.lock_count + 1 == search_start &&
+        trace.close_lock_count == e.lock_count) {
+      e.close_lock_count = search_start;
+      channel.waits++;
+    }
     e.integral_step = static_cast<std::int32_t>(after.timing_integral - integral_before);
     // At the integrator limit the term that was cut is unknown, so we hand the
     // ring a larger one and it must cut it to the same limit
@@ -208,6 +222,7 @@ Channel make_channel(unsigned seed, double bit_rate, int slot) {
     channel.samples.push_back(e);
   }
   channel.ended_locked = model.state().locked;
+  channel.end_noise = model.state().noise;
   return channel;
 }
 
@@ -287,6 +302,10 @@ int run() {
     dut->load_close = st.event;
     dut->load_rate = c.rate;
     dut->load_loop = c.loop;
+    dut->load_envelope = st.envelope;
+    dut->load_spread = st.spread;
+    dut->load_offset_level = static_cast<std::uint32_t>(st.offset_level) & 0xFFFFFF;
+    dut->load_noise = st.noise;
     int waited = 0;
     while (true) {
       dut->eval();
@@ -339,17 +358,17 @@ int run() {
                 dut->state_integral == want.timing_integral && same_previous(dut->state_previous, want) &&
                 dut->state_power == want.power &&
                 dut->state_lock_level == (static_cast<std::uint32_t>(want.lock_level) & 0xFFFFFF) &&
-                dut->state_lock_count == want.lock_count && dut->state_locked == want.locked &&
+                dut->state_locked == want.locked &&
                 dut->state_parity == want.parity && dut->state_class == want.phase_class &&
                 dut->state_close == want.event,
-            "slot %d after sample %ld: phase %08x timing %08x integral %08x power %u level %06x count %u locked %d "
-            "parity %d class %d close %d previous %x_%08x_%08x, model %08x %08x %08x %u %06x %u %d %d %d %d "
+            "slot %d after sample %ld: phase %08x timing %08x integral %08x power %u level %06x locked %d "
+            "parity %d class %d close %d previous %x_%08x_%08x, model %08x %08x %08x %u %06x %d %d %d %d "
             "%x_%08x_%08x",
             s, last_done[s], dut->state_phase, dut->state_timing, dut->state_integral, dut->state_power,
-            dut->state_lock_level, dut->state_lock_count, dut->state_locked, dut->state_parity, dut->state_class,
+            dut->state_lock_level, dut->state_locked, dut->state_parity, dut->state_class,
             dut->state_close, dut->state_previous[2], dut->state_previous[1], dut->state_previous[0], want.phase,
             want.timing, want.timing_integral, want.power, static_cast<std::uint32_t>(want.lock_level) & 0xFFFFFF,
-            want.lock_count, want.locked, want.parity, want.phase_class, want.event, previous_words(want)[2],
+            want.locked, want.parity, want.phase_class, want.event, previous_words(want)[2],
             previous_words(want)[1], previous_words(want)[0]);
       if (dut->turn_slot != s || !dut->turn_start) fail("turn of slot %d not at clock 0", s);
 
@@ -426,6 +445,14 @@ int run() {
       const MultihCorrelativeState& want = state_of(s);
       check(dut->settled_frequency == want.frequency, "slot %d after sample %ld: frequency %08x, model %08x", s,
             last_done[s], dut->settled_frequency, want.frequency);
+      check(dut->settled_lock_count == want.lock_count && dut->settled_envelope == want.envelope &&
+                dut->settled_spread == want.spread &&
+                dut->settled_offset_level == (static_cast<std::uint32_t>(want.offset_level) & 0xFFFFFF) &&
+                dut->settled_noise == want.noise,
+            "slot %d after sample %ld: count %u envelope %u spread %u offset level %06x noise %u, model %u %u %u %06x %u",
+            s, last_done[s], dut->settled_lock_count, dut->settled_envelope, dut->settled_spread,
+            dut->settled_offset_level, dut->settled_noise, want.lock_count, want.envelope, want.spread,
+            static_cast<std::uint32_t>(want.offset_level) & 0xFFFFFF, want.noise);
     }
 
     // Power-scaled error of the slot's last sample, registered in clock 3 of the next turn
@@ -504,9 +531,9 @@ int run() {
   for (int s = 0; s < kSlots; s++) {
     const Channel& c = channels[s];
     std::printf("ring seed %u slot %d: %zu samples, %ld closes, %ld with the frequency loop, %ld losses of lock, "
-                "%ld at the integrator limit, %s at the end\n",
-                options.seed, s, c.samples.size(), c.closes, c.loop_samples, c.losses, c.limited,
-                c.ended_locked ? "locked" : "acquiring");
+                "%ld at the integrator limit, %ld search waits, noise class %u, %s at the end\n",
+                options.seed, s, c.samples.size(), c.closes, c.loop_samples, c.losses, c.limited, c.waits,
+                c.end_noise, c.ended_locked ? "locked" : "acquiring");
   }
   std::printf("ring seed %u: %ld turns, %ld empty, %ld correlator snapshots read, %ld clocks\n", options.seed, turns,
               empty_turns, snapshots, cycle);
