@@ -1,12 +1,13 @@
 // Symbol close of the correlative multi-h engine: loop errors, gains and acquisition schedule
 //
 // A close posted by the ring in clock 0 of its sample takes the results of
-// the slot's last trellis step and forms the phase, timing and frequency
-// steps that the ring needs in clocks 4 and 5, releases the oldest decision,
-// and posts the slot's next step. It also keeps the per-slot close state of
-// the acquisition (pending count, timing search and walk) and which trellis
-// words are live. This module follows MultihCorrelativeDemodulator::event()
-// and is kept apart so that the acquisition rules can be redone on their own.
+// the slot's last trellis step and forms the timing steps for clock 4 and
+// the phase, frequency and lock answers for clock 5, releases the oldest
+// decision and posts the slot's next step in clock 2. The timing search,
+// the carrier presence and the decision quality only change slot state, so
+// their products run over the following clocks and finish long before the
+// slot's next close, which comes at least two samples later. Differential
+// closes take their loop errors from the slot's last completed step.
 module multih_correlative_close (
   input  logic        clk,
   input  logic        rst,
@@ -18,6 +19,8 @@ module multih_correlative_close (
   input  logic        close_class,
   input  logic        close_locked,
   input  logic [13:0] close_lock_count,
+  input  logic [19:0] close_power,
+  input  logic [1:0]  close_noise,
   input  logic [8:0]  close_index,
   input  logic [31:0] close_timing,
 
@@ -28,6 +31,17 @@ module multih_correlative_close (
   input  logic [4:0]  unit_held_phase,
   input  logic [1:0]  unit_held_symbol,
   input  logic        unit_held_valid,
+
+  // Size of the decided pattern of a finished step
+  input  logic        result_valid,
+  input  logic [1:0]  result_slot,
+  input  logic [24:0] result_size,
+
+  // Envelope and spread of a close once the ring has settled them
+  input  logic        quality_valid,
+  input  logic [1:0]  quality_slot,
+  input  logic [17:0] quality_envelope,
+  input  logic [17:0] quality_spread,
 
   // Answers to the ring
   output logic [31:0] timing_step,          // clock 4
@@ -44,6 +58,7 @@ module multih_correlative_close (
   output logic        request_parity,
   output logic        request_class,
   output logic        request_clear,
+  output logic        request_fast,         // amplitude moves a quarter of the way
 
   // Released decision, clock 2
   output logic        release_valid,
@@ -59,6 +74,7 @@ module multih_correlative_close (
   // Slot start
   input  logic        load,
   input  logic [1:0]  load_slot,
+  input  logic [16:0] load_rate_high,       // rate >> 15
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] load_loop,            // frequency gain 24:20 is the ring's
   /* verilator lint_on UNUSEDSIGNAL */
@@ -69,6 +85,9 @@ module multih_correlative_close (
   input  logic [23:0] load_residual,
   input  logic [17:0] load_residual_sum,
   input  logic [23:0] load_residual_least,
+  input  logic [13:0] load_lock_count,
+  input  logic [1:0]  load_noise,
+  input  logic [29:0] load_flag_word,       // context word 126 without the noise class
 
   // Slot state for the block end
   input  logic [1:0]  state_slot,
@@ -80,11 +99,14 @@ module multih_correlative_close (
   output logic [23:0] state_residual_least,
   output logic        state_main_live,
   output logic        state_difference_live,
-  output logic        state_lost
+  output logic        state_lost,
+  output logic [29:0] state_flag_word,      // context word 126 without the noise class
+  output logic        state_flag
 );
 
   localparam int DELAY = 11;
   localparam logic [31:0] SIXTH = 32'd715827883;
+  localparam logic [23:0] UNHELD_SQUARE = 24'd1024;   // 128^2 / 16
 
   // Per-slot close state
   logic [3:0]  pending [4];
@@ -96,9 +118,16 @@ module multih_correlative_close (
   logic [19:0] gains [4];
   logic [4:0]  acquisition_gain [4];
   logic [1:0]  scale [4];
+  logic [16:0] rate_high [4];     // rate >> 15
   logic        main_live [4];
   logic        difference_live [4];
   logic        lost [4];
+  logic [8:0]  presence [4];
+  logic        present [4];
+  logic [8:0]  miss [4];
+  logic        good [4];
+  logic [9:0]  poor [4];
+  logic        settled [4];       // the block began 19 symbols or more after the hand-over
 
   assign state_pending         = pending[state_slot];
   assign state_walk            = walk[state_slot];
@@ -109,6 +138,9 @@ module multih_correlative_close (
   assign state_main_live       = main_live[state_slot];
   assign state_difference_live = difference_live[state_slot];
   assign state_lost            = lost[state_slot];
+  assign state_flag_word       = {poor[state_slot], good[state_slot], miss[state_slot], present[state_slot],
+                                  presence[state_slot]};
+  assign state_flag            = present[state_slot] && good[state_slot] && settled[state_slot];
 
   function automatic logic [4:0] increment(input logic parity, input logic [1:0] code);
     return 5'((parity ? 5 : 4) * (2 * int'(code) - 3));
@@ -118,24 +150,31 @@ module multih_correlative_close (
     return code == 6'd0 ? 32'd0 : 32'(error) << (code - 6'd1);
   endfunction
 
-  // Schedule points in symbols, each a multiple of the scale
+  // Schedule points in symbols for a scale and noise class
   typedef struct packed {
-    logic [13:0] search_start, search_end, gear_down, lock_end, wide_end, medium_end;
-    logic [13:0] window, settle;
+    logic [13:0] fast, search_start, search_end, gear_down, lock_end, timing_start, wide_end, medium_end;
+    logic [7:0]  window, settle;
+    logic [13:0] mean_share;     // 2^20 / (16 (window - settle))
   } plan_t;
 
-  function automatic plan_t plan_of(input logic [1:0] scale_less_one);
+  function automatic plan_t plan_of(input logic [1:0] scale_less_one, input logic [1:0] noise);
     plan_t p;
-    int s;
-    s = int'(scale_less_one) + 1;
-    p.search_start = 14'(512 * s);
-    p.window       = 14'(64 * s);
-    p.settle       = 14'(16 * s);
-    p.search_end   = 14'(512 * s + 12 * 64 * s);
-    p.gear_down    = 14'(512 * s + 12 * 64 * s + 128 * s);
-    p.lock_end     = 14'(512 * s + 12 * 64 * s + 256 * s);
-    p.wide_end     = 14'(512 * s + 12 * 64 * s + 256 * s + 768);
-    p.medium_end   = 14'(512 * s + 12 * 64 * s + 256 * s + 1536);
+    int s, w, t, tail;
+    s    = int'(scale_less_one) + 1;
+    w    = noise == 2'd0 ? 12 : noise == 2'd1 ? 48 : 32;
+    t    = noise == 2'd0 ? 4 : noise == 2'd1 ? 16 : 11;
+    tail = noise == 2'd0 ? 0 : 48;
+    p.fast         = 14'(32 * s);
+    p.search_start = 14'(48 * s);
+    p.window       = 8'(w * s);
+    p.settle       = 8'(t * s);
+    p.search_end   = 14'(48 * s + 12 * w * s);
+    p.gear_down    = 14'(48 * s + 12 * w * s + 48 * s);
+    p.lock_end     = 14'(48 * s + 12 * w * s + 48 * s + tail * s);
+    p.timing_start = 14'(48 * s + 12 * w * s + 48 * s + tail * s + 64);
+    p.wide_end     = 14'(48 * s + 12 * w * s + 48 * s + tail * s + 768);
+    p.medium_end   = 14'(48 * s + 12 * w * s + 48 * s + tail * s + 1536);
+    p.mean_share   = 14'((1 << 20) / (16 * (w - t) * s));
     return p;
   endfunction
 
@@ -147,6 +186,8 @@ module multih_correlative_close (
     logic        phase_class;
     logic        locked;
     logic [13:0] lock_count;
+    logic [19:0] power;
+    logic [1:0]  noise;
     logic [8:0]  index;
     logic [31:0] timing;
     logic [5:0]  best;
@@ -159,6 +200,7 @@ module multih_correlative_close (
     logic [3:0]  walk;
     logic        main_live;
     logic        difference_live;
+    logic        present;
   } taken_t;
 
   taken_t taken;
@@ -172,6 +214,8 @@ module multih_correlative_close (
     taken.phase_class     <= close_class;
     taken.locked          <= close_locked;
     taken.lock_count      <= close_lock_count;
+    taken.power           <= close_power;
+    taken.noise           <= close_noise;
     taken.index           <= close_index;
     taken.timing          <= close_timing;
     // Words that no step has written since the trellis was cleared stand for zero
@@ -185,173 +229,341 @@ module multih_correlative_close (
     taken.walk            <= walk[close_slot];
     taken.main_live       <= main_live[close_slot];
     taken.difference_live <= difference_live[close_slot];
+    taken.present         <= present[close_slot];
   end
 
-  // Clock 1: errors, schedule and release
+  // Clock 1: plan, confirmation, search position, step request and release
   typedef struct packed {
-    logic signed [11:0] phase_error;
+    logic               valid;
+    logic [1:0]         slot;
+    logic               tracking;
+    logic               differential;
+    logic [13:0]        count_next;
+    logic [13:0]        offset;
     logic signed [11:0] quadrature;
     logic signed [2:0]  timing_factor;
-    logic signed [11:0] frequency_error;
-    logic [5:0]         phase_code;
-    logic [5:0]         integral_code;
-    logic [5:0]         frequency_code;
-    logic [4:0]         timing_code;
-    logic [4:0]         timing_integral_code;
-    logic               tracking;
-    logic               sixth;
-    logic               locked_next;
-    logic [13:0]        lock_count_next;
-  } errors_t;
+    logic               steer;
+    logic               confirmed;
+    logic               held;
+    logic signed [11:0] imaginary;
+    logic signed [2:0]  difference_factor;
+    logic [3:0]         walk;
+    logic               hand_over;
+    logic [5:0]         phase_code, integral_code;
+    logic [4:0]         acquisition;
+    logic [4:0]         timing_code, timing_integral_code;
+    logic [13:0]        lock_count;
+    logic               locked;
+    logic [1:0]         noise;
+    logic [19:0]        power;
+  } first_t;
 
-  errors_t errors;
-
-  // Window place and hypothesis of the timing search
-  function automatic logic [3:0] hypothesis_of(input logic [13:0] offset, input logic [1:0] scale_less_one);
-    logic [7:0] units;
-    units = 8'(offset >> 6);
-    case (scale_less_one)
-      2'd0:    return 4'(units);
-      2'd1:    return 4'(units >> 1);
-      2'd2:    return 4'(units / 8'd3);
-      default: return 4'(units >> 2);
-    endcase
-  endfunction
+  first_t first;
+  /* verilator lint_off UNUSEDSIGNAL */
+  plan_t  plan;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
-    plan_t       plan;
-    logic        tracking, differential, searching;
+    plan_t       p;
+    logic        tracking, differential;
     logic [1:0]  previous, older;
     logic [4:0]  best_phase, entry_phase;
     logic        confirmed;
-    logic signed [11:0] quadrature;
-    logic [13:0] count_next;
-    logic [1:0]  wide;
-    logic        geared;
-    logic [4:0]  quarter;
-    logic [19:0] gain;
-    logic [4:0]  acquisition;
-    logic [13:0] offset;
-    logic [3:0]  hypothesis;
-    logic [13:0] place;
-    logic [3:0]  walk_now;
-    logic [3:0]  best_now;
-    logic [23:0] residual_now;
-    logic signed [17:0] sum_now;
+    logic [3:0]  origin;
+    logic [1:0]  oldest;
     logic        held;
-    logic signed [11:0] imaginary;
+    logic [13:0] count_next;
 
-    plan         = plan_of(scale[taken.slot]);
-    gain         = gains[taken.slot];
-    acquisition  = acquisition_gain[taken.slot];
+    p            = plan_of(scale[taken.slot], taken.noise);
     tracking     = taken.locked;
-    differential = !taken.locked && taken.lock_count >= plan.search_start;
-    searching    = differential && taken.lock_count < plan.search_end;
+    differential = !taken.locked && taken.lock_count >= p.search_start;
+    count_next   = taken.lock_count == 14'd16383 ? taken.lock_count : taken.lock_count + 14'd1;
 
+    // Main trellis: the branches held at the last close, once confirmed
     previous    = taken.best[5:4];
     older       = taken.survivor[1:0];
     best_phase  = {taken.best[3:0], taken.phase_class};
     entry_phase = best_phase - increment(taken.parity, older);
     confirmed   = taken.held_valid && taken.pending > 4'd1 && entry_phase == taken.held_phase &&
                   older == taken.held_symbol;
-    quadrature  = confirmed ? $signed(taken.held[12 * previous +: 12]) : 12'sd0;
 
-    // The differential trellis's own loop errors need the held quadratures
-    // of a differential step, which the trellis unit does not give yet, so
-    // they are zero and every close counts as unconfirmed in the search
-    held      = 1'b0;
-    imaginary = 12'sd0;
+    // Differential trellis: the pair of the last completed step's best state
+    // and the quadratures the unit held for the pairs continuing its own
+    // best state one step before
+    origin = taken.best[3:0];
+    oldest = taken.survivor[1:0];
+    held   = taken.held_valid && origin[3:2] == taken.held_phase[1:0] && oldest == taken.held_phase[3:2];
 
-    count_next = taken.lock_count == 14'd16383 ? taken.lock_count : taken.lock_count + 14'd1;
-    wide       = !tracking ? 2'd0 : count_next < plan.wide_end ? 2'd2 : count_next < plan.medium_end ? 2'd1 : 2'd0;
-    geared     = searching || count_next >= plan.gear_down;
-    quarter    = acquisition > 5'd2 ? acquisition - 5'd2 : 5'd0;
+    plan                        <= p;
+    first.valid                 <= taken.valid && !rst;
+    first.slot                  <= taken.slot;
+    first.tracking              <= tracking;
+    first.differential          <= differential;
+    first.count_next            <= count_next;
+    first.offset                <= taken.lock_count - p.search_start;
+    first.confirmed             <= confirmed;
+    first.quadrature            <= confirmed ? $signed(taken.held[12 * previous +: 12]) : 12'sd0;
+    first.timing_factor         <= 3'(signed'({1'b0, older}) + signed'({1'b0, previous}) - 3'sd3);
+    first.steer                 <= tracking && taken.present;
+    first.held                  <= held;
+    first.imaginary             <= held ? $signed(taken.held[12 * origin[1:0] +: 12]) : 12'sd0;
+    first.difference_factor     <= 3'(signed'({1'b0, origin[1:0]}) - signed'({1'b0, oldest}));
+    first.walk                  <= taken.walk;
+    first.hand_over             <= !taken.locked && count_next == p.lock_end;
+    first.phase_code            <= gains[taken.slot][4:0] == 5'd0 ? 6'd0 : 6'(gains[taken.slot][4:0]);
+    first.integral_code         <= gains[taken.slot][9:5] == 5'd0 ? 6'd0 : 6'(gains[taken.slot][9:5]);
+    first.acquisition           <= acquisition_gain[taken.slot];
+    first.timing_code           <= gains[taken.slot][14:10];
+    first.timing_integral_code  <= gains[taken.slot][19:15];
+    first.lock_count            <= taken.lock_count;
+    first.locked                <= taken.locked;
+    first.noise                 <= taken.noise;
+    first.power                 <= taken.power;
 
-    errors.tracking             <= tracking;
-    errors.phase_error          <= tracking ? quadrature : 12'sd0;
-    errors.quadrature           <= quadrature;
-    errors.timing_factor        <= tracking && taken.lock_count >= plan.wide_end ? 3'(signed'({1'b0, older}) + signed'({1'b0, previous}) - 3'sd3)
-                                                                                 : 3'sd0;
-    errors.frequency_error      <= differential && (searching || taken.walk == 4'd0) ? imaginary : 12'sd0;
-    errors.phase_code           <= gain[4:0] == 5'd0 ? 6'd0 : 6'(gain[4:0]) + 6'(2 * wide);
-    errors.integral_code        <= gain[9:5] == 5'd0 ? 6'd0 : 6'(gain[9:5]) + 6'(2 * wide);
-    errors.frequency_code       <= 6'(geared ? quarter : acquisition);
-    errors.timing_code          <= gain[14:10];
-    errors.timing_integral_code <= gain[19:15];
-    errors.locked_next          <= taken.locked || count_next == plan.lock_end;
-    errors.lock_count_next      <= count_next;
-
-    // Search residual, window end and walk
-    offset       = taken.lock_count - plan.search_start;
-    hypothesis   = hypothesis_of(offset, scale[taken.slot]);
-    place        = offset - 14'(int'(hypothesis) * int'(plan.window));
-    walk_now     = taken.walk;
-    best_now     = search_best[taken.slot];
-    residual_now = residual[taken.slot];
-    sum_now      = residual_sum[taken.slot];
-    if (taken.valid && searching && place >= plan.settle) begin
-      logic [24:0] grown;
-      logic signed [18:0] summed;
-      grown  = 25'(residual_now) + (held ? 25'((imaginary * imaginary) >>> 4) : 25'd1024);
-      residual_now = grown > 25'hFFFFFF ? 24'hFFFFFF : grown[23:0];
-      summed = 19'(sum_now) + 19'(imaginary);
-      sum_now = summed > 19'sd131071 ? 18'sd131071 : summed < -19'sd131072 ? -18'sd131072 : summed[17:0];
-    end
-    if (taken.valid && searching && place == plan.window - 14'd1) begin
-      logic [35:0] square;
-      logic [46:0] share;
-      logic [10:0] mean_share;
-      case (scale[taken.slot])
-        2'd0:    mean_share = 11'd1365;
-        2'd1:    mean_share = 11'd682;
-        2'd2:    mean_share = 11'd455;
-        default: mean_share = 11'd341;
-      endcase
-      square = 36'(sum_now * sum_now);
-      share  = 47'(square) * 47'(mean_share);
-      residual_now = 25'(residual_now) > 25'(share >> 20) ? residual_now - 24'(share >> 20) : 24'd0;
-      if (hypothesis == 4'd0 || residual_now < residual_least[taken.slot]) begin
-        residual_least[taken.slot] <= residual_now;
-        best_now = hypothesis;
-      end
-      residual_now = 24'd0;
-      sum_now      = 18'sd0;
-      walk_now     = hypothesis == 4'(11) ? best_now + 4'd1 : 4'd1;
-    end
-    errors.sixth <= walk_now != 4'd0;
-
-    if (taken.valid) begin
-      pending[taken.slot]      <= taken.pending == 4'(DELAY) ? taken.pending : taken.pending + 4'd1;
-      walk[taken.slot]         <= walk_now == 4'd0 ? 4'd0 : walk_now - 4'd1;
-      search_best[taken.slot]  <= best_now;
-      residual[taken.slot]     <= residual_now;
-      residual_sum[taken.slot] <= sum_now;
-      if (tracking) main_live[taken.slot] <= 1'b1;
-      if (differential) difference_live[taken.slot] <= 1'b1;
-      // A scaling-only step runs the main trellis from cleared metrics in
-      // the slot's other region, so neither region's words stand any more
-      if (!tracking && !differential) begin
-        main_live[taken.slot]       <= 1'b0;
-        difference_live[taken.slot] <= 1'b0;
-      end
-      // The hand-over starts the main trellis from equal metrics and clears the differential one
-      if (!taken.locked && count_next == plan.lock_end) difference_live[taken.slot] <= 1'b0;
-      lost[taken.slot] <= 1'b0;
-    end
-
-    // Step request and release
     request        <= taken.valid && !rst;
     request_slot   <= taken.slot;
     request_kind   <= tracking ? 2'd0 : differential ? 2'd1 : 2'd2;
     request_parity <= taken.parity;
     request_class  <= taken.phase_class;
     request_clear  <= tracking ? !taken.main_live : differential ? !taken.difference_live : 1'b1;
+    request_fast   <= taken.lock_count < p.fast;
 
     release_valid  <= taken.valid && taken.pending == 4'(DELAY) && !rst;
     release_slot   <= taken.slot;
     release_code   <= tracking || differential ? taken.survivor[3:2] : 2'd0;
     release_timing <= taken.timing;
     release_index  <= taken.index;
+  end
+
+  // Search window: hypothesis and the window end from the multiples of the
+  // window, so no divider is built
+  logic [13:0] bound [13];
+  always_comb for (int k = 0; k < 13; k++) bound[k] = 14'(k * int'(plan.window));
+
+  // Clock 2: errors, codes and the search position
+  typedef struct packed {
+    logic               valid;
+    logic [1:0]         slot;
+    logic               tracking;
+    logic               searching;
+    logic [13:0]        place;
+    logic [7:0]         settle;
+    logic [13:0]        mean_share;
+    logic               window_end;
+    logic               last_window;
+    logic [3:0]         hypothesis;
+    logic signed [11:0] imaginary;
+    logic               held;
+    logic signed [11:0] phase_error;
+    logic signed [20:0] timing_error;
+    logic signed [11:0] frequency_error;
+    logic [5:0]         phase_code;
+    logic [5:0]         integral_code;
+    logic [5:0]         frequency_code;
+    logic [5:0]         timing_code;
+    logic [4:0]         timing_integral_code;
+    logic               sixth;
+    logic [3:0]         walk_next;
+    logic               locked_next;
+    logic [13:0]        lock_count_next;
+  } errors_t;
+
+  errors_t errors;
+
+  always_ff @(posedge clk) begin
+    logic               searching;
+    logic [3:0]         hypothesis;
+    logic [13:0]        place_start;
+    logic               window_end;
+    logic [1:0]         wide;
+    logic [4:0]         differential_code;
+    logic signed [20:0] timing_error;
+    logic               clean_tail;
+
+    searching  = first.differential && first.lock_count < plan.search_end;
+    hypothesis = '0;
+    for (int k = 1; k < 12; k++) if (first.offset >= bound[k]) hypothesis = 4'(k);
+    place_start = '0;
+    for (int k = 1; k < 12; k++) if (hypothesis == 4'(k)) place_start = bound[k];
+    window_end = 1'b0;
+    for (int k = 1; k < 13; k++) if (first.offset + 14'd1 == bound[k]) window_end = 1'b1;
+    window_end = window_end && searching;
+
+    wide = !first.tracking ? 2'd0 : first.count_next < plan.wide_end ? 2'd2 : first.count_next < plan.medium_end ? 2'd1 : 2'd0;
+    differential_code = first.acquisition == 5'd0 ? 5'd0 : searching ? first.acquisition :
+                        first.count_next < plan.gear_down ? first.acquisition + 5'd1 : first.acquisition - 5'd1;
+    clean_tail = !first.tracking && first.noise == 2'd0 && first.timing_code != 5'd0;
+
+    timing_error = '0;
+    if (first.steer && first.lock_count >= plan.timing_start) timing_error = 21'(first.timing_factor) * 21'(first.quadrature);
+    if (first.differential && !searching && first.walk == 4'd0)
+      timing_error = 21'(first.imaginary) * 21'(first.difference_factor) * 21'sd64;
+
+    errors.valid                <= first.valid && !rst;
+    errors.slot                 <= first.slot;
+    errors.tracking             <= first.tracking;
+    errors.searching            <= searching;
+    errors.place                <= first.offset - place_start;
+    errors.settle               <= plan.settle;
+    errors.mean_share           <= plan.mean_share;
+    errors.window_end           <= window_end;
+    errors.last_window          <= hypothesis == 4'd11;
+    errors.hypothesis           <= hypothesis;
+    errors.imaginary            <= first.imaginary;
+    errors.held                 <= first.held;
+    errors.phase_error          <= first.steer ? first.quadrature : 12'sd0;
+    errors.timing_error         <= timing_error;
+    errors.frequency_error      <= first.differential && (searching || first.walk == 4'd0) ? first.imaginary : 12'sd0;
+    errors.phase_code           <= first.phase_code == 6'd0 ? 6'd0 : first.phase_code + 6'(2 * wide);
+    errors.integral_code        <= first.integral_code == 6'd0 ? 6'd0 : first.integral_code + 6'(2 * wide);
+    errors.frequency_code       <= 6'(differential_code);
+    errors.timing_code          <= 6'(first.timing_code) + (clean_tail ? 6'd2 : 6'd0);
+    errors.timing_integral_code <= first.timing_integral_code;
+    // A window end always leaves a walk of at least one, which steps the timing now
+    errors.sixth                <= window_end || first.walk != 4'd0;
+    errors.walk_next            <= window_end ? 4'd0 : first.walk == 4'd0 ? 4'd0 : first.walk - 4'd1;
+    errors.locked_next          <= first.locked || first.hand_over;
+    errors.lock_count_next      <= first.count_next;
+  end
+
+  // Clock 3: gain terms; the timing answers are read from here in clock 4
+  typedef struct packed {
+    logic [31:0] timing;
+    logic [31:0] integral;
+    logic [31:0] phase;
+    logic [31:0] frequency;
+    logic        locked_next;
+    logic [13:0] lock_count_next;
+  } steps_t;
+
+  steps_t steps;
+
+  always_ff @(posedge clk) begin
+    logic signed [31:0] timing_error;
+    timing_error = 32'(errors.timing_error);
+    steps.timing          <= gain_term(timing_error, errors.timing_code) + (errors.sixth ? SIXTH : 32'd0);
+    steps.integral        <= errors.tracking ? gain_term(timing_error, 6'(errors.timing_integral_code)) : 32'd0;
+    steps.phase           <= gain_term(32'(errors.phase_error), errors.phase_code);
+    steps.frequency       <= gain_term(32'(errors.frequency_error), errors.frequency_code) +
+                             gain_term(32'(errors.phase_error), errors.integral_code);
+    steps.locked_next     <= errors.locked_next;
+    steps.lock_count_next <= errors.lock_count_next;
+  end
+
+  always_ff @(posedge clk) begin
+    phase_step      <= steps.phase;
+    frequency_step  <= steps.frequency;
+    locked_next     <= steps.locked_next;
+    lock_count_next <= steps.lock_count_next;
+  end
+
+  assign timing_step   = steps.timing;
+  assign integral_step = steps.integral;
+
+  // Timing search. The residual and its sum grow in clock 4; at a window end
+  // the sum's square times the mean share comes off over clocks 5 to 8 and
+  // the least residual is kept in clock 9.
+  typedef struct packed {
+    logic               valid;
+    logic [1:0]         slot;
+    logic               accumulate;
+    logic               window_end;
+    logic               last_window;
+    logic [3:0]         hypothesis;
+    logic [13:0]        mean_share;
+  } search_t;
+
+  search_t            search [6];
+  logic [23:0]        square;
+  logic signed [11:0] search_imaginary;
+  logic [23:0]        grown [4];
+  logic signed [17:0] summed;
+  logic [35:0]        sum_square;
+  logic [31:0]        share_high, share_low;
+  logic [23:0]        share;
+  logic [23:0]        reduced;
+
+  always_ff @(posedge clk) begin
+    logic [49:0] total;
+
+    // Clock 3: position in the window and the squared quadrature
+    search[0].valid       <= errors.valid && errors.searching && !rst;
+    search[0].slot        <= errors.slot;
+    search[0].accumulate  <= errors.place >= 14'(errors.settle);
+    search[0].window_end  <= errors.window_end;
+    search[0].last_window <= errors.last_window;
+    search[0].hypothesis  <= errors.hypothesis;
+    search[0].mean_share  <= errors.mean_share;
+    search_imaginary      <= errors.imaginary;
+    square                <= errors.held ? 24'((errors.imaginary * errors.imaginary) >>> 4) : UNHELD_SQUARE;
+    for (int k = 1; k < 6; k++) search[k] <= search[k - 1];
+    if (rst) for (int k = 1; k < 6; k++) search[k].valid <= 1'b0;
+
+    // Clock 4: accumulate
+    if (search[0].accumulate) begin
+      logic [24:0]        total_residual;
+      logic signed [18:0] total_sum;
+      total_residual = 25'(residual[search[0].slot]) + 25'(square);
+      grown[0]       <= total_residual > 25'hFFFFFF ? 24'hFFFFFF : total_residual[23:0];
+      total_sum      = 19'(residual_sum[search[0].slot]) + 19'(search_imaginary);
+      summed         <= total_sum > 19'sd131071 ? 18'sd131071 : total_sum < -19'sd131072 ? -18'sd131072 : total_sum[17:0];
+    end else begin
+      grown[0] <= residual[search[0].slot];
+      summed   <= residual_sum[search[0].slot];
+    end
+    for (int k = 1; k < 4; k++) grown[k] <= grown[k - 1];
+
+    // Clocks 5 to 8: square of the sum, mean share in two halves, their
+    // sum, the residual less it
+    sum_square <= 36'(summed * summed);
+    share_high <= 32'(sum_square[35:18]) * 32'(search[2].mean_share);
+    share_low  <= 32'(sum_square[17:0]) * 32'(search[2].mean_share);
+    total      = (50'(share_high) << 18) + 50'(share_low);
+    share      <= 24'(total >> 20);
+    reduced    <= grown[3] > share ? grown[3] - share : 24'd0;
+  end
+
+  // Per-slot state writes
+  always_ff @(posedge clk) begin
+    // Clock 2: live regions of the trellis words
+    if (first.valid) begin
+      if (first.tracking) main_live[first.slot] <= 1'b1;
+      if (first.differential) difference_live[first.slot] <= 1'b1;
+      // A scaling-only step runs the main trellis from cleared metrics in
+      // the slot's other region, so neither region's words stand any more
+      if (!first.tracking && !first.differential) begin
+        main_live[first.slot]       <= 1'b0;
+        difference_live[first.slot] <= 1'b0;
+      end
+      // The hand-over starts the main trellis from equal metrics and clears the differential one
+      if (first.hand_over) difference_live[first.slot] <= 1'b0;
+    end
+
+    // Clock 3: pending count and walk
+    if (errors.valid) begin
+      pending[errors.slot] <= pending[errors.slot] == 4'(DELAY) ? pending[errors.slot] : pending[errors.slot] + 4'd1;
+      walk[errors.slot]    <= errors.walk_next;
+      lost[errors.slot]    <= 1'b0;
+    end
+
+    // Clock 5: the residual and its sum, cleared at a window end
+    if (search[1].valid) begin
+      residual[search[1].slot]     <= search[1].window_end ? 24'd0 : grown[0];
+      residual_sum[search[1].slot] <= search[1].window_end ? 18'sd0 : summed;
+    end
+
+    // Clock 9: least residual, its window and the walk to it
+    if (search[5].valid && search[5].window_end) begin
+      logic [3:0] best_now;
+      best_now = search_best[search[5].slot];
+      if (search[5].hypothesis == 4'd0 || reduced < residual_least[search[5].slot]) begin
+        residual_least[search[5].slot] <= reduced;
+        best_now = search[5].hypothesis;
+      end
+      search_best[search[5].slot] <= best_now;
+      // The last window walks on to the best timing; this close took its first sixth
+      if (search[5].last_window) walk[search[5].slot] <= best_now;
+    end
 
     // A loss of lock clears the main trellis and the search; it comes in
     // clock 7, after the close of the same sample has written its state
@@ -373,47 +585,131 @@ module multih_correlative_close (
       gains[load_slot]            <= load_loop[19:0];
       acquisition_gain[load_slot] <= load_loop[29:25];
       scale[load_slot]            <= load_loop[31:30];
+      rate_high[load_slot]        <= load_rate_high;
       main_live[load_slot]        <= load_locked;
       difference_live[load_slot]  <= !load_locked;
       lost[load_slot]             <= 1'b0;
     end
   end
 
-  // Clock 2: timing error and gain terms
+  // Carrier presence and decision quality of the slot's last close. Its
+  // quality test waits for the envelope and spread that the ring settles in
+  // the next turn, and its presence vote for the step's pattern size, which
+  // comes later; both come before the slot's next close.
   typedef struct packed {
-    logic [31:0] timing;
-    logic [31:0] integral;
-    logic [31:0] phase;
-    logic [31:0] frequency;
-    logic        locked_next;
-    logic [13:0] lock_count_next;
-  } steps_t;
+    logic        tracking;
+    logic        confirmed;
+    logic        hold;
+    logic [19:0] power;
+  } verdict_t;
 
-  steps_t steps, answer;
+  verdict_t verdict [4];
 
+  // Share of unconfirmed closes, a 32nd of the way to 0 or 256
+  function automatic logic [8:0] missed_share(input logic [8:0] last, input logic confirmed);
+    logic signed [10:0] change;
+    change = (11'(confirmed ? 0 : 256) - 11'(last)) >>> 5;
+    return 9'(11'(last) + change);
+  endfunction
+
+  // Quality: miss envelope <= (12 or 32) envelope + 768 max(0, spread - envelope / 32)
+  logic        quality_step [3];
+  logic [1:0]  quality_held_slot [3];
+  logic [17:0] quality_mean;
+  logic [8:0]  quality_miss;
+  logic [26:0] quality_missed;
+  logic [28:0] quality_allowed;
+  logic [28:0] quality_pass_limit, quality_hold_limit;
 
   always_ff @(posedge clk) begin
-    logic signed [31:0] timing_error;
-    timing_error = 32'(errors.timing_factor) * 32'(errors.quadrature);
-    steps.timing          <= gain_term(timing_error, 6'(errors.timing_code)) + (errors.sixth ? SIXTH : 32'd0);
-    steps.integral        <= errors.tracking ? gain_term(timing_error, 6'(errors.timing_integral_code)) : 32'd0;
-    steps.phase           <= gain_term(32'(errors.phase_error), errors.phase_code);
-    steps.frequency       <= gain_term(32'(errors.frequency_error), errors.frequency_code) +
-                             gain_term(32'(errors.phase_error), errors.integral_code);
-    steps.locked_next     <= errors.locked_next;
-    steps.lock_count_next <= errors.lock_count_next;
-    answer                <= steps;
+    logic signed [18:0] excess;
+    excess               = 19'(quality_spread) - 19'(quality_envelope >> 5);
+    quality_step[0]      <= quality_valid && verdict[quality_slot].tracking && !rst;
+    quality_held_slot[0] <= quality_slot;
+    quality_mean         <= quality_envelope;
+    quality_miss         <= missed_share(miss[quality_slot], verdict[quality_slot].confirmed);
+    quality_allowed      <= excess > 0 ? (29'(excess) << 9) + (29'(excess) << 8) : 29'd0;
+    quality_step[1]      <= quality_step[0] && !rst;
+    quality_held_slot[1] <= quality_held_slot[0];
+    quality_missed       <= 27'(quality_miss) * 27'(quality_mean);
+    quality_pass_limit   <= 29'(quality_mean) * 29'd12 + quality_allowed;
+    quality_hold_limit   <= (29'(quality_mean) << 5) + quality_allowed;
+    quality_step[2]      <= quality_step[1] && !rst;
+    quality_held_slot[2] <= quality_held_slot[1];
   end
 
-  // Clock 3 holds the steps for clock 4, and clock 4 copies the rest for clock 5
+  // Vote: 16 size (rate >> 15) > power (6 2^17 + 24 (rate >> 15)), taken as
+  // (rate >> 15) (16 size - 24 power) > 786432 power, in three clocks
+  logic               vote_valid [3];
+  logic [1:0]         vote_slot [3];
+  logic signed [30:0] vote_difference;
+  logic [16:0]        vote_rate;
+  logic [39:0]        vote_level [2];
+  logic signed [48:0] vote_product;
+  logic               vote;
+
   always_ff @(posedge clk) begin
-    phase_step      <= answer.phase;
-    frequency_step  <= answer.frequency;
-    locked_next     <= answer.locked_next;
-    lock_count_next <= answer.lock_count_next;
+    vote_valid[0]   <= result_valid && !rst;
+    vote_slot[0]    <= result_slot;
+    vote_difference <= $signed(31'({result_size, 4'd0}) - 31'(verdict[result_slot].power) * 31'd24);
+    vote_rate       <= rate_high[result_slot];
+    vote_level[0]   <= (40'(verdict[result_slot].power) << 19) + (40'(verdict[result_slot].power) << 18);
+    vote_valid[1]   <= vote_valid[0] && !rst;
+    vote_slot[1]    <= vote_slot[0];
+    vote_product    <= 49'($signed({1'b0, vote_rate})) * 49'(vote_difference);
+    vote_level[1]   <= vote_level[0];
+    vote_valid[2]   <= vote_valid[1] && !rst;
+    vote_slot[2]    <= vote_slot[1];
+    vote            <= vote_product > $signed({9'd0, vote_level[1]});
   end
 
-  assign timing_step   = answer.timing;
-  assign integral_step = answer.integral;
+  always_ff @(posedge clk) begin
+    if (first.valid) begin
+      verdict[first.slot].tracking  <= first.tracking;
+      verdict[first.slot].confirmed <= first.confirmed;
+      verdict[first.slot].power     <= first.power;
+    end
+
+    // Outside the main trellis the quality is reset at every close
+    if (quality_valid && !verdict[quality_slot].tracking) begin
+      miss[quality_slot] <= 9'd32;
+      good[quality_slot] <= 1'b0;
+    end
+    if (quality_step[0]) miss[quality_held_slot[0]] <= quality_miss;
+    if (quality_step[2]) begin
+      logic pass, hold;
+      pass = 29'(quality_missed) <= quality_pass_limit;
+      hold = 29'(quality_missed) <= quality_hold_limit;
+      good[quality_held_slot[2]]         <= good[quality_held_slot[2]] ? hold : pass;
+      verdict[quality_held_slot[2]].hold <= hold;
+    end
+
+    // The vote, then the run of failed quality tests while the carrier is present
+    if (vote_valid[2]) begin
+      logic [8:0]         level;
+      logic signed [10:0] change;
+      logic               now_present;
+      change      = (11'(vote ? 256 : 0) - 11'(presence[vote_slot[2]])) >>> 4;
+      level       = 9'(11'(presence[vote_slot[2]]) + change);
+      now_present = present[vote_slot[2]] ? level >= 9'd96 : level >= 9'd160;
+      presence[vote_slot[2]] <= level;
+      present[vote_slot[2]]  <= now_present;
+      poor[vote_slot[2]]     <= !verdict[vote_slot[2]].tracking || !now_present || verdict[vote_slot[2]].hold ? 10'd0 :
+                                poor[vote_slot[2]] == 10'd1023 ? 10'd1023 : poor[vote_slot[2]] + 10'd1;
+    end
+
+    if (loss) begin
+      good[loss_slot] <= 1'b0;
+      poor[loss_slot] <= '0;
+    end
+    if (load) begin
+      presence[load_slot] <= load_flag_word[8:0];
+      present[load_slot]  <= load_flag_word[9];
+      miss[load_slot]     <= load_flag_word[18:10];
+      good[load_slot]     <= load_flag_word[19];
+      poor[load_slot]     <= load_flag_word[29:20];
+      settled[load_slot]  <= load_locked && load_lock_count >= plan_of(load_loop[31:30], load_noise).lock_end + 14'(DELAY + 8);
+    end
+  end
 
 endmodule

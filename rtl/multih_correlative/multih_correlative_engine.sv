@@ -132,10 +132,18 @@ module multih_correlative_engine
   logic [1:0]  ring_turn_slot;
   logic        ring_turn_start;
   logic [31:0] ring_phase, ring_timing, ring_integral, ring_frequency;
+  logic [19:0] ring_close_power;
+  logic [1:0]  ring_close_noise;
+  logic [13:0] ring_settled_lock_count;
+  logic [17:0] ring_envelope, ring_spread;
+  logic [23:0] ring_offset_level;
+  logic [1:0]  ring_noise;
+  logic        ring_quality_valid;
+  logic [1:0]  ring_quality_slot;
+  logic [17:0] ring_quality_envelope, ring_quality_spread;
   logic [67:0] ring_previous;
   logic [19:0] ring_power;
   logic [23:0] ring_lock_level;
-  logic [13:0] ring_lock_count;
   logic        ring_locked, ring_parity, ring_class, ring_event, ring_half;
 
   logic [31:0] close_timing_step, close_integral_step, close_phase_step, close_frequency_step;
@@ -149,6 +157,10 @@ module multih_correlative_engine
   logic [23:0] start_lock_level;
   logic [13:0] start_lock_count;
   logic        start_locked, start_parity, start_class, start_event;
+  logic [17:0] start_envelope, start_spread;
+  logic [23:0] start_offset_level;
+  logic [1:0]  start_noise;
+  logic [29:0] start_flag_word;
 
   logic [1:0]  start_slot;
 
@@ -167,6 +179,8 @@ module multih_correlative_engine
     .close_half            (ring_close_half),
     .close_locked          (ring_close_locked),
     .close_lock_count      (ring_close_lock_count),
+    .close_power           (ring_close_power),
+    .close_noise           (ring_close_noise),
     .close_timing_step     (close_timing_step),
     .close_integral_step   (close_integral_step),
     .close_phase_step      (close_phase_step),
@@ -196,6 +210,10 @@ module multih_correlative_engine
     .load_class            (start_class),
     .load_close            (start_event),
     .load_rate             (pend_desc[start_slot].rate),
+    .load_envelope         (start_envelope),
+    .load_spread           (start_spread),
+    .load_offset_level     (start_offset_level),
+    .load_noise            (start_noise),
     .load_loop             (pend_desc[start_slot].loop),
     .state_phase           (ring_phase),
     .state_timing          (ring_timing),
@@ -203,13 +221,21 @@ module multih_correlative_engine
     .state_previous        (ring_previous),
     .state_power           (ring_power),
     .state_lock_level      (ring_lock_level),
-    .state_lock_count      (ring_lock_count),
     .state_locked          (ring_locked),
     .state_parity          (ring_parity),
     .state_class           (ring_class),
     .state_close           (ring_event),
     .state_half            (ring_half),
-    .settled_frequency     (ring_frequency)
+    .settled_frequency     (ring_frequency),
+    .settled_lock_count    (ring_settled_lock_count),
+    .settled_envelope      (ring_envelope),
+    .settled_spread        (ring_spread),
+    .settled_offset_level  (ring_offset_level),
+    .settled_noise         (ring_noise),
+    .quality_valid         (ring_quality_valid),
+    .quality_slot          (ring_quality_slot),
+    .quality_envelope      (ring_quality_envelope),
+    .quality_spread        (ring_quality_spread)
   );
 
   // Trellis unit
@@ -328,6 +354,17 @@ module multih_correlative_engine
   logic [23:0] close_residual, close_residual_least;
   logic [17:0] close_residual_sum;
   logic        close_main_live, close_difference_live, close_lost;
+  logic [29:0] close_flag_word;
+  logic        close_flag;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        step_fast;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [24:0] unit_result_size;
+
+  // The trellis unit does not yet give the size of a close's decided pattern
+  // or take the amplitude gain of the fast stretch; until it does, no close
+  // votes for a carrier and the amplitude always moves a 32nd of the way
+  assign unit_result_size = '0;
 
   multih_correlative_close u_close (
     .clk                   (clk),
@@ -338,6 +375,8 @@ module multih_correlative_engine
     .close_class           (ring_close_class),
     .close_locked          (ring_close_locked),
     .close_lock_count      (ring_close_lock_count),
+    .close_power           (ring_close_power),
+    .close_noise           (ring_close_noise),
     .close_index           (consumed[ring_close_slot]),
     .close_timing          (ring_timing),
     .unit_best             (unit_best),
@@ -346,6 +385,13 @@ module multih_correlative_engine
     .unit_held_phase       (unit_held_phase),
     .unit_held_symbol      (unit_held_symbol),
     .unit_held_valid       (unit_held_valid),
+    .result_valid          (unit_result_write),
+    .result_slot           (unit_result_slot),
+    .result_size           (unit_result_size),
+    .quality_valid         (ring_quality_valid),
+    .quality_slot          (ring_quality_slot),
+    .quality_envelope      (ring_quality_envelope),
+    .quality_spread        (ring_quality_spread),
     .timing_step           (close_timing_step),
     .integral_step         (close_integral_step),
     .phase_step            (close_phase_step),
@@ -358,6 +404,7 @@ module multih_correlative_engine
     .request_parity        (step_parity),
     .request_class         (step_class),
     .request_clear         (step_clear),
+    .request_fast          (step_fast),
     .release_valid         (release_valid),
     .release_slot          (release_slot),
     .release_code          (release_code),
@@ -367,8 +414,12 @@ module multih_correlative_engine
     .loss_slot             (ring_loss_slot),
     .load                  (close_load),
     .load_slot             (start_slot),
+    .load_rate_high        (pend_desc[start_slot].rate[31:15]),
     .load_loop             (close_load_loop),
     .load_locked           (start_locked),
+    .load_lock_count       (start_lock_count),
+    .load_noise            (start_noise),
+    .load_flag_word        (start_flag_word),
     .load_pending          (close_load_pending),
     .load_walk             (close_load_walk),
     .load_search_best      (close_load_search_best),
@@ -384,7 +435,9 @@ module multih_correlative_engine
     .state_residual_least  (close_residual_least),
     .state_main_live       (close_main_live),
     .state_difference_live (close_difference_live),
-    .state_lost            (close_lost)
+    .state_lost            (close_lost),
+    .state_flag_word       (close_flag_word),
+    .state_flag            (close_flag)
   );
 
   // The close reads the unit's state of its own slot in clock 0; the block
@@ -589,7 +642,7 @@ module multih_correlative_engine
   // state), two clocks from read to use
   typedef enum logic [2:0] {L_IDLE, L_READ, L_TREE, L_RING, L_END} loader_t;
   loader_t     loader;
-  logic [6:0]  read_number;
+  logic [7:0]  read_number;
   logic [6:0]  taken_number;
   logic        taken_valid;
   logic [6:0]  word_number;
@@ -632,12 +685,12 @@ module multih_correlative_engine
   endfunction
 
   logic read_go;
-  assign read_go = loader == L_READ && read_number <= 7'd125 &&
-                   (!needs_port(read_number, start_locked) || window_start);
-  assign window_want_start = loader == L_READ && (needs_port(read_number, start_locked) ||
+  assign read_go = loader == L_READ && !read_number[7] &&
+                   (!needs_port(read_number[6:0], start_locked) || window_start);
+  assign window_want_start = loader == L_READ && (!read_number[7] && needs_port(read_number[6:0], start_locked) ||
                              (word_valid && needs_port(word_number, start_locked)) ||
                              (taken_valid && needs_port(taken_number, start_locked)));
-  assign bank_read_address = {start_slot, pend_bank[start_slot], read_number};
+  assign bank_read_address = {start_slot, pend_bank[start_slot], read_number[6:0]};
 
   function automatic logic [35:0] acquisition_word(input logic [6:0] number);
     case (number)
@@ -702,7 +755,7 @@ module multih_correlative_engine
       start_slot  <= '0;
     end else begin
       taken_valid  <= read_go;
-      taken_number <= read_number;
+      taken_number <= read_number[6:0];
       word_valid   <= taken_valid;
       word_number  <= taken_number;
       word_value   <= start_context ? bank_q : acquisition_word(taken_number);
@@ -714,8 +767,8 @@ module multih_correlative_engine
           loader        <= L_READ;
         end
         L_READ: begin
-          if (read_go) read_number <= read_number + 7'd1;
-          if (read_number == 7'd126 && !taken_valid && !word_valid) begin
+          if (read_go) read_number <= read_number + 8'd1;
+          if (read_number[7] && !taken_valid && !word_valid) begin
             loader    <= L_TREE;
             tree_wait <= '0;
           end
@@ -776,6 +829,16 @@ module multih_correlative_engine
           start_held_valid  <= word_value[31];
         end
         7'd109: start_held[47:24] <= word_value[23:0];
+        7'd110: start_offset_level[23:12] <= word_value[29:18];
+        7'd111: start_offset_level[11:0]  <= word_value[29:18];
+        7'd126: begin
+          start_flag_word <= word_value[29:0];
+          start_noise     <= word_value[31:30];
+        end
+        7'd127: begin
+          start_envelope <= word_value[17:0];
+          start_spread   <= word_value[35:18];
+        end
         default: ;
       endcase
       if (word_number >= 7'd4 && word_number <= 7'd35) base_gather[24 * word_number[1:0] +: 24] <= word_value[23:0];
@@ -849,6 +912,11 @@ module multih_correlative_engine
   logic [19:0] cap_power;
   logic [23:0] cap_lock_level;
   logic [13:0] cap_lock_count;
+  logic [17:0] cap_envelope, cap_spread;
+  logic [23:0] cap_offset_level;
+  logic [1:0]  cap_noise;
+  logic [29:0] cap_flag_word;
+  logic        cap_flag;
   logic        cap_locked, cap_parity, cap_class, cap_event;
   logic [5:0]  cap_best;
   logic [23:0] cap_amplitude;
@@ -935,6 +1003,8 @@ module multih_correlative_engine
       7'd43:  return {6'd0, cap_residual_sum[5:0], cap_residual_least};
       7'd108: return capture_gap ? 36'd0 : {4'd0, cap_held_valid && !cap_lost, cap_held_symbol, cap_held_phase, cap_held[23:0]};
       7'd109: return capture_gap ? 36'd0 : {12'd0, cap_held[47:24]};
+      7'd126: return {4'd0, cap_noise, cap_flag_word};
+      7'd127: return {cap_spread, cap_envelope};
       default: return 36'd0;
     endcase
   endfunction
@@ -989,8 +1059,11 @@ module multih_correlative_engine
     end else if (capture == C_PREVIOUS && capture_count[0]) begin
       store_write         = 1'b1;
       store_write_address = {capture_slot, capture_area, 7'(7'd110 + 7'(capture_count[4:1]))};
-      // The unit keeps I above Q, the context Q above I
-      store_write_data    = capture_gap ? 36'd0 : {18'd0, previous_q[8:0], previous_q[17:9]};
+      // The unit keeps I above Q, the context Q above I. Words 110 and 111
+      // also carry the offset level, which a gap keeps.
+      store_write_data    = {6'd0, capture_count[4:1] == 4'd0 ? cap_offset_level[23:12] :
+                                   capture_count[4:1] == 4'd1 ? cap_offset_level[11:0] : 12'd0,
+                             capture_gap ? 18'd0 : {previous_q[8:0], previous_q[17:9]}};
     end else if (capture == C_CHUNKS && chunk_phase == 2'd3) begin
       store_write         = 1'b1;
       store_write_address = {capture_slot, capture_area, 7'(7'd4 + {capture_chunk_index, chunk_lane})};
@@ -1026,7 +1099,6 @@ module multih_correlative_engine
           cap_previous   <= ring_previous;
           cap_power      <= ring_power;
           cap_lock_level <= ring_lock_level;
-          cap_lock_count <= ring_lock_count;
           cap_locked     <= ring_locked;
           cap_parity     <= ring_parity;
           cap_class      <= ring_class;
@@ -1035,9 +1107,15 @@ module multih_correlative_engine
           capture        <= C_FREQUENCY;
         end
 
-        // The frequency word settles in stage 4 of that turn
+        // The frequency word, lock count, envelope and offset level settle
+        // in stage 4 of that turn
         C_FREQUENCY: if (ring_clock == {capture_slot + 2'd3, 1'b0}) begin
-          cap_frequency <= ring_frequency;
+          cap_frequency    <= ring_frequency;
+          cap_lock_count   <= ring_settled_lock_count;
+          cap_envelope     <= ring_envelope;
+          cap_spread       <= ring_spread;
+          cap_offset_level <= ring_offset_level;
+          cap_noise        <= ring_noise;
           capture       <= C_STEP;
         end
 
@@ -1075,6 +1153,9 @@ module multih_correlative_engine
         C_PREVIOUS: begin
           capture_count <= capture_count + 8'd1;
           if (capture_count == 8'd31) begin
+            // The last close's vote and quality test have long settled here
+            cap_flag_word <= close_flag_word;
+            cap_flag      <= close_flag;
             if (!cap_live || cap_lost) begin
               cap_best <= '0;
               cap_path <= '0;
@@ -1218,7 +1299,7 @@ module multih_correlative_engine
         final_time[capture_slot]         <= block_time[capture_slot];
         final_rate[capture_slot]         <= block_rate[capture_slot];
         final_count[capture_slot]        <= record_count[capture_slot];
-        final_locked[capture_slot]       <= cap_locked;
+        final_locked[capture_slot]       <= cap_locked && cap_flag;
         final_have_first[capture_slot]   <= have_first[capture_slot];
         final_first_index[capture_slot]  <= first_index[capture_slot];
         final_first_age[capture_slot]    <= first_age[capture_slot];

@@ -82,7 +82,6 @@ module multih_correlative_ring (
   output logic [67:0] state_previous,
   output logic [19:0] state_power,
   output logic [23:0] state_lock_level,
-  output logic [13:0] state_lock_count,
   output logic        state_locked,
   output logic        state_parity,
   output logic        state_class,
@@ -765,7 +764,6 @@ module multih_correlative_ring (
   assign state_previous    = {stage[0].previous_i, stage[0].previous_q, stage[0].previous2_i, stage[0].previous2_q};
   assign state_power       = stage[0].power;
   assign state_lock_level  = stage[0].lock_level;
-  assign state_lock_count  = stage[0].lock_count;
   assign state_locked      = stage[0].locked;
   assign state_parity      = stage[0].parity;
   assign state_class       = stage[0].phase_class;

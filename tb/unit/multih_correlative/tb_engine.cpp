@@ -574,7 +574,7 @@ class Bench {
       const MultihCorrelativeState& s = model.state();
       if (s.event) {
         f.closes.push_back(static_cast<int>(n));
-        if (!s.locked && s.lock_count >= 512 * scale) f.differential_closes++;
+        if (!s.locked && s.lock_count >= 48 * scale) f.differential_closes++;
         if (s.pending == kCorrelativeDelay && !have_first) {
           have_first = true;
           first_sample = n;
