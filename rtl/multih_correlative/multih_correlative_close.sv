@@ -608,7 +608,7 @@ module multih_correlative_close (
   // Share of unconfirmed closes, a 32nd of the way to 0 or 256
   function automatic logic [8:0] missed_share(input logic [8:0] last, input logic confirmed);
     logic signed [10:0] change;
-    change = (11'(confirmed ? 0 : 256) - 11'(last)) >>> 5;
+    change = $signed(11'(confirmed ? 0 : 256) - 11'(last)) >>> 5;
     return 9'(11'(last) + change);
   endfunction
 
@@ -689,7 +689,7 @@ module multih_correlative_close (
       logic [8:0]         level;
       logic signed [10:0] change;
       logic               now_present;
-      change      = (11'(vote ? 256 : 0) - 11'(presence[vote_slot[2]])) >>> 4;
+      change      = $signed(11'(vote ? 256 : 0) - 11'(presence[vote_slot[2]])) >>> 4;
       level       = 9'(11'(presence[vote_slot[2]]) + change);
       now_present = present[vote_slot[2]] ? level >= 9'd96 : level >= 9'd160;
       presence[vote_slot[2]] <= level;
