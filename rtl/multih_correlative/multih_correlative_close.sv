@@ -146,6 +146,21 @@ module multih_correlative_close (
     return 5'((parity ? 5 : 4) * (2 * int'(code) - 3));
   endfunction
 
+  // Error times a factor of -3 to 3, as shifts
+  function automatic logic signed [20:0] times_small(input logic signed [17:0] value, input logic signed [2:0] factor);
+    logic signed [20:0] wide;
+    wide = 21'(value);
+    case (factor)
+      3'sd1:   return wide;
+      3'sd2:   return wide <<< 1;
+      3'sd3:   return (wide <<< 1) + wide;
+      -3'sd1:  return -wide;
+      -3'sd2:  return -(wide <<< 1);
+      -3'sd3:  return -((wide <<< 1) + wide);
+      default: return '0;
+    endcase
+  endfunction
+
   function automatic logic [31:0] gain_term(input logic signed [31:0] error, input logic [5:0] code);
     return code == 6'd0 ? 32'd0 : 32'(error) << (code - 6'd1);
   endfunction
@@ -155,6 +170,7 @@ module multih_correlative_close (
     logic [13:0] fast, search_start, search_end, gear_down, lock_end, timing_start, wide_end, medium_end;
     logic [7:0]  window, settle;
     logic [13:0] mean_share;     // 2^20 / (16 (window - settle))
+    logic [12:0][13:0] bound;    // multiples of the window
   } plan_t;
 
   function automatic plan_t plan_of(input logic [1:0] scale_less_one, input logic [1:0] noise);
@@ -175,6 +191,7 @@ module multih_correlative_close (
     p.wide_end     = 14'(48 * s + 12 * w * s + 48 * s + tail * s + 768);
     p.medium_end   = 14'(48 * s + 12 * w * s + 48 * s + tail * s + 1536);
     p.mean_share   = 14'((1 << 20) / (16 * (w - t) * s));
+    for (int k = 0; k < 13; k++) p.bound[k] = 14'(k * w * s);
     return p;
   endfunction
 
@@ -335,11 +352,6 @@ module multih_correlative_close (
     release_index  <= taken.index;
   end
 
-  // Search window: hypothesis and the window end from the multiples of the
-  // window, so no divider is built
-  logic [13:0] bound [13];
-  always_comb for (int k = 0; k < 13; k++) bound[k] = 14'(k * int'(plan.window));
-
   // Clock 2: errors, codes and the search position
   typedef struct packed {
     logic               valid;
@@ -380,13 +392,15 @@ module multih_correlative_close (
     logic signed [20:0] timing_error;
     logic               clean_tail;
 
+    // The hypothesis and window end come from the window's multiples, so no
+    // divider is built
     searching  = first.differential && first.lock_count < plan.search_end;
     hypothesis = '0;
-    for (int k = 1; k < 12; k++) if (first.offset >= bound[k]) hypothesis = 4'(k);
+    for (int k = 1; k < 12; k++) if (first.offset >= plan.bound[k]) hypothesis = 4'(k);
     place_start = '0;
-    for (int k = 1; k < 12; k++) if (hypothesis == 4'(k)) place_start = bound[k];
+    for (int k = 1; k < 12; k++) if (hypothesis == 4'(k)) place_start = plan.bound[k];
     window_end = 1'b0;
-    for (int k = 1; k < 13; k++) if (first.offset + 14'd1 == bound[k]) window_end = 1'b1;
+    for (int k = 1; k < 13; k++) if (first.offset + 14'd1 == plan.bound[k]) window_end = 1'b1;
     window_end = window_end && searching;
 
     wide = !first.tracking ? 2'd0 : first.count_next < plan.wide_end ? 2'd2 : first.count_next < plan.medium_end ? 2'd1 : 2'd0;
@@ -395,9 +409,9 @@ module multih_correlative_close (
     clean_tail = !first.tracking && first.noise == 2'd0 && first.timing_code != 5'd0;
 
     timing_error = '0;
-    if (first.steer && first.lock_count >= plan.timing_start) timing_error = 21'(first.timing_factor) * 21'(first.quadrature);
+    if (first.steer && first.lock_count >= plan.timing_start) timing_error = times_small(18'(first.quadrature), first.timing_factor);
     if (first.differential && !searching && first.walk == 4'd0)
-      timing_error = 21'(first.imaginary) * 21'(first.difference_factor) * 21'sd64;
+      timing_error = times_small({first.imaginary, 6'd0}, first.difference_factor);
 
     errors.valid                <= first.valid && !rst;
     errors.slot                 <= first.slot;
@@ -632,7 +646,7 @@ module multih_correlative_close (
     quality_step[1]      <= quality_step[0] && !rst;
     quality_held_slot[1] <= quality_held_slot[0];
     quality_missed       <= 27'(quality_miss) * 27'(quality_mean);
-    quality_pass_limit   <= 29'(quality_mean) * 29'd12 + quality_allowed;
+    quality_pass_limit   <= (29'(quality_mean) << 3) + (29'(quality_mean) << 2) + quality_allowed;
     quality_hold_limit   <= (29'(quality_mean) << 5) + quality_allowed;
     quality_step[2]      <= quality_step[1] && !rst;
     quality_held_slot[2] <= quality_held_slot[1];
@@ -651,7 +665,8 @@ module multih_correlative_close (
   always_ff @(posedge clk) begin
     vote_valid[0]   <= result_valid && !rst;
     vote_slot[0]    <= result_slot;
-    vote_difference <= $signed(31'({result_size, 4'd0}) - 31'(verdict[result_slot].power) * 31'd24);
+    vote_difference <= $signed(31'({result_size, 4'd0}) - (31'(verdict[result_slot].power) << 4) -
+                               (31'(verdict[result_slot].power) << 3));
     vote_rate       <= rate_high[result_slot];
     vote_level[0]   <= (40'(verdict[result_slot].power) << 19) + (40'(verdict[result_slot].power) << 18);
     vote_valid[1]   <= vote_valid[0] && !rst;

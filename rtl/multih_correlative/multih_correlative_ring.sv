@@ -563,17 +563,19 @@ module multih_correlative_ring (
       loop_below_fast <= count < fast_end;
       loop_wait_point <= stage[2].hold_due || count + 14'd1 == search_start;
       noisy           <= {stage[2].spread, 4'd0} > 22'(stage[2].envelope);
-      noise_product   <= 32'(stage[2].spread) * root_scale(stage[2].scale);
+      noise_product   <= root_scale(stage[2].spread, stage[2].scale);
     end
   end
 
-  // 64 sqrt(scale)
-  function automatic logic [31:0] root_scale(input logic [1:0] scale_less_one);
+  // Spread times 64 sqrt(scale) (64, 91, 111, 128), as shifts
+  function automatic logic [31:0] root_scale(input logic [17:0] spread, input logic [1:0] scale_less_one);
+    logic [31:0] value;
+    value = 32'(spread);
     case (scale_less_one)
-      2'd0:    return 32'd64;
-      2'd1:    return 32'd91;
-      2'd2:    return 32'd111;
-      default: return 32'd128;
+      2'd0:    return value << 6;
+      2'd1:    return (value << 6) + (value << 4) + (value << 3) + (value << 1) + value;
+      2'd2:    return (value << 7) - (value << 4) - value;
+      default: return value << 7;
     endcase
   endfunction
 
