@@ -173,13 +173,12 @@ module multih_correlative_close (
     logic [12:0][13:0] bound;    // multiples of the window
   } plan_t;
 
-  function automatic plan_t plan_of(input logic [1:0] scale_less_one, input logic [1:0] noise);
+  function automatic plan_t plan_entry(input int s, input int noise);
     plan_t p;
-    int s, w, t, tail;
-    s    = int'(scale_less_one) + 1;
-    w    = noise == 2'd0 ? 12 : noise == 2'd1 ? 48 : 32;
-    t    = noise == 2'd0 ? 4 : noise == 2'd1 ? 16 : 11;
-    tail = noise == 2'd0 ? 0 : 48;
+    int w, t, tail;
+    w    = noise == 0 ? 12 : noise == 1 ? 48 : 32;
+    t    = noise == 0 ? 4 : noise == 1 ? 16 : 11;
+    tail = noise == 0 ? 0 : 48;
     p.fast         = 14'(32 * s);
     p.search_start = 14'(48 * s);
     p.window       = 8'(w * s);
@@ -192,6 +191,16 @@ module multih_correlative_close (
     p.medium_end   = 14'(48 * s + 12 * w * s + 48 * s + tail * s + 1536);
     p.mean_share   = 14'((1 << 20) / (16 * (w - t) * s));
     for (int k = 0; k < 13; k++) p.bound[k] = 14'(k * w * s);
+    return p;
+  endfunction
+
+  // A table of constants, so no product of the scale is built
+  function automatic plan_t plan_of(input logic [1:0] scale_less_one, input logic [1:0] noise);
+    plan_t p;
+    p = '0;
+    for (int s = 0; s < 4; s++)
+      for (int n = 0; n < 3; n++)
+        if (scale_less_one == 2'(s) && noise == 2'(n)) p = plan_entry(s + 1, n);
     return p;
   endfunction
 

@@ -551,12 +551,10 @@ module multih_correlative_ring (
   always_ff @(posedge clk) begin
     if (!odd) begin
       logic [13:0] fast_end, search_start, search_end, count;
-      logic [5:0]  window;
       count        = stage[2].lock_count;
-      fast_end     = 14'(32 * (int'(stage[2].scale) + 1));
-      search_start = 14'(48 * (int'(stage[2].scale) + 1));
-      window       = stage[2].noise == 2'd0 ? 6'd12 : stage[2].noise == 2'd1 ? 6'd48 : 6'd32;
-      search_end   = 14'((48 + 12 * int'(window)) * (int'(stage[2].scale) + 1));
+      fast_end     = 14'({3'(stage[2].scale) + 3'd1, 5'd0});
+      search_start = search_start_of(stage[2].scale);
+      search_end   = search_end_of(stage[2].scale, stage[2].noise);
       term_fast       <= stage[2].gain == 5'd0 ? 32'd0 : gain_term(scaled_error, 6'(stage[2].gain) + 6'd2);
       term_slow       <= stage[2].gain == 5'd0 ? 32'd0 : gain_term(scaled_error, 6'(stage[2].gain));
       loop_active     <= stage[2].spill && !stage[2].locked && count < search_end;
@@ -566,6 +564,24 @@ module multih_correlative_ring (
       noise_product   <= root_scale(stage[2].spread, stage[2].scale);
     end
   end
+
+  // Schedule points as constant tables: search start 48 s, search end
+  // (48 + 12 window) s with a window of 12, 48 or 32 by noise class
+  function automatic logic [13:0] search_start_of(input logic [1:0] scale_less_one);
+    logic [13:0] value;
+    value = '0;
+    for (int s = 0; s < 4; s++) if (scale_less_one == 2'(s)) value = 14'(48 * (s + 1));
+    return value;
+  endfunction
+
+  function automatic logic [13:0] search_end_of(input logic [1:0] scale_less_one, input logic [1:0] noise);
+    logic [13:0] value;
+    value = '0;
+    for (int s = 0; s < 4; s++)
+      for (int n = 0; n < 4; n++)
+        if (scale_less_one == 2'(s) && noise == 2'(n)) value = 14'((48 + 12 * (n == 0 ? 12 : n == 1 ? 48 : 32)) * (s + 1));
+    return value;
+  endfunction
 
   // Spread times 64 sqrt(scale) (64, 91, 111, 128), as shifts
   function automatic logic [31:0] root_scale(input logic [17:0] spread, input logic [1:0] scale_less_one);
@@ -659,8 +675,8 @@ module multih_correlative_ring (
         moved.spread_due   = 1'b1;
         moved.envelope_due = 1'b0;
       end
-      moved.settle_fast  = !moved.locked && moved.lock_count < 14'(32 * (int'(moved.scale) + 1));
-      moved.search_point = !moved.locked && moved.lock_count == 14'(48 * (int'(moved.scale) + 1));
+      moved.settle_fast  = !moved.locked && moved.lock_count < 14'({3'(moved.scale) + 3'd1, 5'd0});
+      moved.search_point = !moved.locked && moved.lock_count == search_start_of(moved.scale);
       stage[1] <= moved;
 
       // Stage 2 to 3: derotated sample, cross product, previous samples,
@@ -703,7 +719,7 @@ module multih_correlative_ring (
       if (moved.noise_due) begin
         logic [27:0] very;
         very        = 28'(noise_product >> 6) << 8;
-        moved.noise = !noisy ? 2'd0 : very > 28'(moved.envelope) * 28'd80 ? 2'd2 : 2'd1;
+        moved.noise = !noisy ? 2'd0 : very > (28'(moved.envelope) << 6) + (28'(moved.envelope) << 4) ? 2'd2 : 2'd1;
       end
       moved.noise_due = 1'b0;
       if (moved.valid) begin
@@ -750,7 +766,7 @@ module multih_correlative_ring (
           moved.envelope_change = 19'(octagon) - 19'(moved.envelope);
           moved.envelope_due    = 1'b1;
           moved.noise_due       = moved.search_point;
-          moved.hold_due        = !locked_final && lock_count_final == 14'(48 * (int'(moved.scale) + 1));
+          moved.hold_due        = !locked_final && lock_count_final == search_start_of(moved.scale);
         end
         moved.close = moved.close_next;
         if (moved.close_next || moved.last) moved.half = !moved.half;
