@@ -920,3 +920,21 @@ of clock 2.
        this organization that we know of saves more than about 2,000
        (doc/multih_correlative.rst, Size).
      - make multih-trellis-timing (figures in doc/multih_correlative.rst)
+   * - 53
+     - A locked slot's close n fails the quality test for the 64 times the
+       scale-th time in a row while its carrier is present. The class then
+       drops the lock in that close, so its phase and frequency steps take
+       the wide loop (lock count 1) and the sample's frequency loop runs at
+       the fast code. Whether the carrier is present after close n needs the
+       size of close n's decided pattern, which the trellis unit gives about
+       30 clocks after the close, and the quality test needs the envelope of
+       close n's own derotated sample, which settles in the slot's next
+       turn. The ring takes the phase step in clock 5 and the lock state in
+       clock 6. Found while building the close module, not by the review.
+     - medium
+     - Open. The close module keeps presence, quality and the run of failed
+       tests, but does not restart. A close that may restart (locked, run at
+       its limit less one) can hold the slot's next sample until both inputs
+       are in, and the ring then applies the restart's lock state, phase and
+       frequency differences and the fast frequency term in that held turn.
+     - none yet (engine bench)

@@ -11,11 +11,12 @@ keeps the ports, descriptor, context port, record format and block rules of
 the sample ring and the trellis unit and runs against the model in its own
 bench. The top still instantiates the engine of ``rtl/multih/``.
 
-The sample ring, the trellis unit and the engine were built against the
-class as it stood before its acquisition and lock-flag change (merged at
-ba52365). The RTL has not followed that change, so their benches agree with
-the class from lock but differ from it from acquisition on. The benches run
-through the known-miss list with those figures.
+The sample ring and the close module follow the class's acquisition as it
+stands since ba52365 and 9aea84b (schedule by noise class, search wait,
+presence, decision quality, timing gain after the search). The trellis unit
+was built against the class before that change and has not followed it, so
+the engine's bench still differs from the class, and it runs through the
+known-miss list (Bench, below).
 
 The trellis unit as built needs about 17,300 LUT equivalents, more than the
 12,000 that the whole engine may take, and alone it reaches 88.1 to 94.1 MHz
@@ -242,8 +243,8 @@ held valid         1       set by a main or differential step, clear after a
 =================  ======  ====================================================
 
 The differential held quadratures take two multipliers over four clocks
-after the step's last scaled pair. The timing search and walk are not built,
-because the acquisition schedule is still changing in the model. A hand-over
+after the step's last scaled pair, and the close module runs the timing
+search and walk on them (Block control). A hand-over
 close leaves held valid set, where the model clears it, so the first main close
 after it (posted with a clear) must not use the held values.
 
@@ -488,8 +489,12 @@ TRELLIS_DPR16X4, so 26,842 LUT equivalents against 12,000, with 24 EBR
 against 46 and 48 multipliers against 44, and reaches 21.9 MHz (at c9940d1,
 with the unit's load ports, 27,487 LUT equivalents, 50 multipliers and
 22.5 to 22.8 MHz). Its worst
-path runs through the close module's timing-search arithmetic in one clock
-(``runs/multih-correlative-engine-01``).
+path ran through the close module's timing-search arithmetic in one clock
+(``runs/multih-correlative-engine-01``). At 589c28c, with the ring and close
+module after the class's acquisition and the search pipelined, the engine
+takes 30,662 LUT equivalents, 24 EBR and 51 multipliers; by part the ring is
+5,382, the close module 3,690 (8 multipliers), the trellis unit 17,297 and
+block control about 4,300 (``runs/multih-correlative-engine-02``).
 
 Context
 -------
@@ -521,11 +526,41 @@ alone.
 
 The close logic (``multih_correlative_close.sv``) follows the class's event
 logic and is kept apart so that the acquisition rules can be redone. It takes
-the results of the slot's last step in clock 0, forms the timing step and
-integrator term for clock 4 and the phase and frequency steps, lock flag and
-count for clock 5, and posts the step in clock 2. A close sample whose slot
-still has a step queued or running is not entered, and its sample is read
-again in the next turn.
+the results of the slot's last step in clock 0, looks up the schedule by
+scale and noise class in clock 1, forms the errors and gain codes in clock 2,
+the timing step and integrator term for clock 4 and the phase and frequency
+steps, lock flag and count for clock 5, and posts the step in clock 2. A
+close sample whose slot still has a step queued or running is not entered,
+and its sample is read again in the next turn.
+
+Everything a close only keeps for later runs behind the answers. The timing
+search adds the squared quadrature in clock 4, and at a window end it takes
+the sum's square times the mean share off over clocks 5 to 8 and keeps the
+least residual and the walk in clock 9. The window and hypothesis come from
+a table of the window's multiples, so no divider is built. The presence vote
+waits for the step's pattern size, and the quality test for the envelope and
+spread, which the ring settles in the turn after the close (below). Both are
+done long before the slot's next close, which comes at least two samples
+later.
+
+Differential closes follow model rule 1. The close takes ``before`` as the
+last completed step's best state and ``oldest`` from its survivor, and the
+quadrature from the unit's held values, which the unit formed for the pairs
+continuing the best state one step earlier. The errors therefore trail the
+class's by one close.
+
+The ring keeps the per-sample side of the acquisition: the offset level
+every sample, the envelope and spread of every close, the noise class judged
+at the search start, and the frequency loop's gear. A close's envelope
+needs the derotated close sample, so its octagon is formed in clocks 4 to 6
+and the envelope and spread settle in clocks 1 and 3 of the slot's next turn.
+The same turn picks the fast or normal code for the last sample's frequency
+term, and it holds the lock count back by one when the search waits, so the
+close module hands the ring its count before the wait. A simulation
+assertion in the ring fails if a slot closes in two consecutive samples,
+which this schedule does not allow. The block end takes the lock count, the
+envelope, spread, offset level and noise class in stage 4 of that turn, with
+the frequency word.
 
 The block end waits one empty turn for the ring words and the settled
 frequency word, then for the slot's last step, and copies the context into a
@@ -544,9 +579,18 @@ record and context word with ``run_block``, with two bench rules for the
 class: record word 2 gets the first-bit fraction, and a flush block releases
 its decisions as a gap block does, without the gap flag. A block with a
 differential close is compared only with ``--compare-differential``, which
-is a listed miss, because the class does not follow the first model rule
-and the close module does not yet take the unit's differential held
-quadratures.
+is a listed miss, because the class does not follow the first model rule.
+
+The engine's bench differs from the class in every case at 589c28c, in its
+first block (runs/multih-correlative-engine-02). The trellis unit gives no
+size of a close's decided pattern, so no close votes for a carrier, and it
+moves the amplitude a 32nd of the way where the class moves it a quarter
+before the fast point. The unit needs three changes for the class as it
+stands: a result port with the pattern size ``|z_i| + |z_q|`` of the close's
+decided pattern (the value it already uses for the amplitude), a request bit
+for the amplitude's quarter gain (``request_fast`` of the close module), and
+a reciprocal of 32 for an amplitude below 16. The close module takes the size
+on ``result_size``, which the engine ties to zero until then.
 
 Known gaps of the plan
 ----------------------
@@ -554,13 +598,17 @@ Known gaps of the plan
 - The three model rules above are not in the model yet.
 - The step deadline rests on the model's loop codes. A timing gain code above
   12, or a rate word whose closes come two samples apart, holds turns more
-  often, and the bench must count them.
+  often, and the bench must count them. The clean carrier's timing code of 14
+  after the search can step the timing by up to 0.75 symbol at a close, which
+  the ring's assertion against closes in consecutive samples would catch.
+- The close module does not restart the acquisition after ``restart`` closes
+  of poor quality (review row 53).
 - The trellis unit alone exceeds the engine's budget (Size), and it reaches
   88.1 to 94.1 MHz alone against 100 MHz.
 - The unit takes the pair correlations of a close directly on its chunk port.
   The difference of two snapshots, which the plan puts in the unit, is not
   built.
-- The differential timing search and walk are not built, and the bench checks
-  the differential held quadratures against rule 1 as formed in the bench,
-  since the model does not follow it yet.
-- Review rows 40 to 42, 45, 47, 48 and 52 are open (``doc/design_review.rst``).
+- The trellis bench checks the differential held quadratures against rule 1
+  as formed in the bench, since the model does not follow it yet, and the
+  close module's search on them is compared with no reference.
+- Review rows 40 to 42, 45, 47, 48, 52 and 53 are open (``doc/design_review.rst``).

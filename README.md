@@ -167,20 +167,22 @@ with its cause.
    block 31 (limit 30). With noise and offsets up to 100 kHz it locks falsely
    more often than its former 75-block schedule
    (`runs/ber/multih_correlative_acquisition.rst`). Its RTL was planned
-   (`doc/multih_correlative.rst`, review rows 40 to 52 of
+   (`doc/multih_correlative.rst`, review rows 40 to 53 of
    `doc/design_review.rst`) and built as a trellis unit, a sample ring and an
    engine around them (`rtl/multih_correlative/`, not in the top). Each
    matched the class it was built against, but the class's acquisition
-   changed afterwards and the RTL has not followed it, so all three benches
-   now differ from acquisition on (`unit-multih-correlative-*-bench`). The
-   engine alone is 27,487 LUT equivalents against a per-engine budget of
-   12,000 (the trellis unit alone about 17,300, row 52), 50 multipliers
-   against 44, 22.5 to 22.8 MHz against 100 MHz, and gives a throughput
+   changed afterwards. The ring and the close module follow it now (the ring
+   bench passes), the trellis unit does not, so the unit's and the engine's
+   benches still differ (`unit-multih-correlative-*-bench`,
+   `runs/multih-correlative-engine-02`). The engine alone is 30,662 LUT
+   equivalents at 589c28c against a per-engine budget of 12,000 (the trellis
+   unit alone about 17,300, row 52), 51 multipliers against 44, reached
+   22.5 to 22.8 MHz at c9940d1 against 100 MHz, and gave a throughput
    margin of 0.832 against 1.3, because the trellis unit's memories are
    reached one word a clock and only between steps (row 45,
    `runs/multih-trellis-01`, `runs/multih-correlative-engine-01`). The
    detector therefore needs a smaller trellis organization before it can
-   replace the engine. Rows 40 to 43, 45, 47, 48 and 50 to 52 are open or
+   replace the engine. Rows 40 to 43, 45, 47, 48 and 50 to 53 are open or
    answered only by plan changes, and the plan's three model rules (loop
    errors of a differential close from the last completed step, the record's
    first-bit fraction, the flush release) are not in the model. The multi-h
