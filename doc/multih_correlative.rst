@@ -494,7 +494,9 @@ path ran through the close module's timing-search arithmetic in one clock
 module after the class's acquisition and the search pipelined, the engine
 takes 30,662 LUT equivalents, 24 EBR and 51 multipliers; by part the ring is
 5,382, the close module 3,690 (8 multipliers), the trellis unit 17,297 and
-block control about 4,300 (``runs/multih-correlative-engine-02``).
+block control about 4,300, and on seed 2 it reaches 58.88 MHz, limited
+by the base memory's output, the add of the loaded base to the chunk and the
+unit's normalization in one clock (``runs/multih-correlative-engine-02``).
 
 Context
 -------

@@ -107,6 +107,34 @@ LUT RAM, and one multiplier could take the search, vote and quality products
 in turn, since a slot closes at most once in 16 clocks. None of these
 reductions was built.
 
+Timing of the engine alone (``make multih-correlative-engine-timing`` at
+589c28c, nextpnr-ecp5 ``--out-of-context --freq 100 --placer static``)::
+
+   seed 2: Max frequency for clock 'clk': 58.88 MHz (FAIL at 100.00 MHz)
+   seed 2 worst path: base_memory DOA12 clk-to-q 4.85 ns, the base added to
+   the ring's chunk (24-bit carry chain), the unit's normalization of the
+   chunk into its register; 9.29 ns logic, 7.69 ns routing
+
+==============================  ==============  ==============
+Engine alone                    c9940d1         589c28c
+==============================  ==============  ==============
+LUT equivalents                 27,487          30,662
+multipliers                     50              51
+Fmax, seed 2 (MHz)              22.53           58.88
+worst path                      close module's  base memory
+                                search in one   into the chunk
+                                clock           sum and the
+                                                unit's
+                                                normalization
+==============================  ==============  ==============
+
+The close module no longer limits the engine. The new limit is block
+control's chunk path: the base memory's EBR output, the 24-bit add of the
+loaded base and the unit's normalization in one clock. Registering the sum
+moves the unit's chunk data a clock later, which the unit's read schedule
+would have to take. Seed 1 had not finished routing when this record was
+written (placement estimate 54.22 MHz).
+
 What failed or went unchecked
 -----------------------------
 
