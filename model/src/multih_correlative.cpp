@@ -13,7 +13,6 @@
 
 #include "tlmrx/fixed_point.hpp"
 #include "tlmrx/modulators.hpp"
-#include "tlmrx/soqpsk.hpp"
 
 namespace tlmrx {
 
@@ -243,8 +242,7 @@ void MultihCorrelativeDemodulator::begin(const MultihDescriptor& descriptor, con
   scale_ = 1 + ((descriptor.loop >> 30) & 3);
   state_ = descriptor.ctx_valid ? MultihCorrelativeState::unpack(context) : MultihCorrelativeState::acquisition();
   sample_ = 0;
-  bits_.clear();
-  have_first_ = false;
+  finalizer_.begin();
 
   // The record flag waits until the main trellis released its first
   // decisions before the block began, so a flagged record never holds the
@@ -254,15 +252,11 @@ void MultihCorrelativeDemodulator::begin(const MultihDescriptor& descriptor, con
 }
 
 // The first bit of a symbol lies a quarter symbol before its pulse centre,
-// which is the boundary that closed it, age boundaries before the last one
+// which is the boundary that closed it, age boundaries before the last one,
+// so the finalizer's constant is 1
 void MultihCorrelativeDemodulator::emit_symbol(unsigned code, unsigned age) {
-  if (!have_first_) {
-    have_first_ = true;
-    first_position_ = (static_cast<std::uint64_t>(4 * age + 1) << 30) + state_.timing;
-    first_sample_ = sample_;
-  }
-  bits_.push_back((code >> 1) & 1);
-  bits_.push_back(code & 1);
+  finalizer_.emit((code >> 1) & 1, age, sample_, state_.timing);
+  finalizer_.emit(code & 1, age, sample_, state_.timing);
 }
 
 namespace {
@@ -772,23 +766,15 @@ void MultihCorrelativeDemodulator::end(MultihContext& context, std::vector<std::
   }
   context = s.pack();
 
-  const std::uint64_t count = bits_.size();
-  const std::uint64_t first_time =
-      have_first_ ? soqpsk_first_bit_time(descriptor_.time, first_sample_, first_position_, descriptor_.rate)
-                  : descriptor_.time;
-  record.clear();
-  record.push_back(0xAull << 32 | static_cast<std::uint64_t>(descriptor_.chan & 31) << 27 | (count & 1023) << 17 |
-                   (descriptor_.gap ? 1ull : 0) << 16 | (descriptor_.late ? 1ull : 0) << 15 |
-                   (s.locked && s.present && s.good && settled_ ? 1ull : 0) << 14 | (descriptor_.first ? 1ull : 0) << 13);
-  record.push_back(0xBull << 32 | (first_time & 0xFFFFFFFFull));
-  record.push_back(0xCull << 32 | ((first_time >> 32) & 0xFFFF) << 16);
-  for (std::size_t k = 0; k < bits_.size(); k += 32) {
-    std::uint64_t word = 0;
-    for (std::size_t b = 0; b < 32; b++) {
-      if (k + b < bits_.size() && bits_[k + b]) word |= 1ull << (31 - b);
-    }
-    record.push_back(0xDull << 32 | word);
-  }
+  RecordFields fields;
+  fields.chan = descriptor_.chan;
+  fields.time = descriptor_.time;
+  fields.rate = descriptor_.rate;
+  fields.gap = descriptor_.gap;
+  fields.late = descriptor_.late;
+  fields.locked = s.locked && s.present && s.good && settled_;
+  fields.first = descriptor_.first;
+  finalizer_.finish(fields, record);
 }
 
 void MultihCorrelativeDemodulator::run_block(const MultihDescriptor& descriptor,

@@ -1,4 +1,4 @@
-// Correlative-state multi-h CPM demodulator: context, trellis reach, acquisition, decisions, time stamps, gap flush, lock flag, sent bits
+// Correlative-state multi-h CPM demodulator: context, trellis reach, acquisition, decisions, time stamps, gap and flush, lock flag, sent bits
 #include "tlmrx/modulators.hpp"
 #include "tlmrx/multih.hpp"
 #include "tlmrx/multih_correlative.hpp"
@@ -104,6 +104,9 @@ std::uint32_t metric_spread(const MultihCorrelativeState& s) {
 // detector and records without the acquisition
 bool from_lock = false;
 
+// The block that run() marks with gap_block is a flush block instead
+bool flush_instead = false;
+
 // Noisy burst through the model in blocks of 256 samples
 Run run(double bit_rate, double offset, double ebn0_db, int blocks, unsigned seed, int gap_block = -1,
         double doppler = 0.0, const std::vector<FadePoint>& fade = {}, double timing = 0.37,
@@ -153,7 +156,8 @@ Run run(double bit_rate, double offset, double ebn0_db, int blocks, unsigned see
       words.push_back((static_cast<std::uint64_t>(i) & 0xFFFF) << 20 | (static_cast<std::uint64_t>(q) & 0xFFFF) << 4);
     }
     d.ctx_valid = valid;
-    d.gap = block == gap_block;
+    d.gap = block == gap_block && !flush_instead;
+    d.flush = block == gap_block && flush_instead;
     d.first = block == 0;
     MultihContext next;
     std::vector<std::uint64_t> record;
@@ -410,12 +414,14 @@ void test_time_stamps(double bit_rate, bool locked_start, int blocks = 100) {
   delete r.modulator;
 }
 
-void test_gap(bool locked_start, int gap = 40) {
+void test_gap(bool locked_start, int gap = 40, bool flush = false) {
   from_lock = locked_start;
+  flush_instead = flush;
   const Run r = run(1.5e6, 0.0, 100.0, gap + 20, 5, gap);
   from_lock = false;
+  flush_instead = false;
   const std::size_t g = static_cast<std::size_t>(gap);
-  const char* suffix = locked_start ? ", from lock" : gap > 40 ? ", gap at block 100" : "";
+  const char* suffix = flush ? ", flush block" : locked_start ? ", from lock" : gap > 40 ? ", gap at block 100" : "";
   char name[96];
   const MultihCorrelativeState s = MultihCorrelativeState::unpack(r.contexts[g]);
   bool cleared = s.pending == 0;
@@ -423,6 +429,9 @@ void test_gap(bool locked_start, int gap = 40) {
   for (auto a : s.accumulator) cleared = cleared && a == 0;
   std::snprintf(name, sizeof name, "gap block leaves no pending decision, metric or survivor%s", suffix);
   check(cleared, name, s.pending, 0);
+  const bool gap_flag = (r.records[g][0] >> 16) & 1;
+  std::snprintf(name, sizeof name, "record gap flag%s", suffix);
+  check(gap_flag != flush, name, gap_flag, !flush);
 
   // The flushed bits continue the stream without a repeat or a hole
   long offset_before = 0;
@@ -444,6 +453,64 @@ void test_gap(bool locked_start, int gap = 40) {
   std::snprintf(name, sizeof name, "after the gap the stream goes on in step%s", suffix);
   check(errors_after == 0 && offset_after == offset_before, name, offset_after - offset_before, 0);
   delete r.modulator;
+}
+
+// Record words 1 and 2 against the shared finalizer with K = 1. The first
+// released bit's pulse lies (4 x 11 + 1) x 2^30 + B timing units before the
+// release sample, where B is the timing NCO phase there, or for a flush at
+// the block end (4 a + 1) x 2^30 + B with a its place from the newest.
+void test_record_time() {
+  std::mt19937_64 generator(41);
+  std::vector<uint8_t> sent(static_cast<std::size_t>(1.5e6 / kSampleRate * 256 * 40) + 64);
+  for (auto& b : sent) b = generator() & 1;
+  Impairments imp;
+  imp.amplitude = 5000.0;
+  imp.carrier_offset = 3e3;
+  imp.timing_offset = 0.37 / 1.5e6;
+  Modulator modulator(Waveform::ArtmCpm, 1.5e6, sent, imp, kSampleRate);
+  MultihCorrelativeDemodulator demodulator;
+  MultihContext context{};
+  MultihDescriptor d;
+  d.rate = static_cast<std::uint32_t>(std::llround(1.5e6 / 2.0 / kSampleRate * 4294967296.0));
+  d.loop = multih_correlative_loop(1.5e6);
+  int mismatches = 0;
+  int fractions = 0;
+  for (int block = 0; block < 40; block++) {
+    d.ctx_valid = block > 0;
+    d.flush = block % 8 == 7;
+    d.length = block % 5 == 3 ? 100 : 256;
+    d.time = 2000000 + 1000 * static_cast<std::uint64_t>(block);
+    demodulator.begin(d, context);
+    bool have = false;
+    unsigned sample = 0;
+    std::uint64_t position = 0;
+    for (unsigned n = 0; n < d.length; n++) {
+      const MultihCorrelativeState& s = demodulator.state();
+      if (!have && s.event && s.pending == kCorrelativeDelay) {
+        have = true;
+        sample = n;
+        position = (static_cast<std::uint64_t>(4 * kCorrelativeDelay + 1) << 30) + s.timing;
+      }
+      const auto x = modulator.step();
+      demodulator.step((static_cast<std::uint64_t>(std::lround(x.real())) & 0xFFFF) << 20 |
+                       (static_cast<std::uint64_t>(std::lround(x.imag())) & 0xFFFF) << 4);
+    }
+    const MultihCorrelativeState& last = demodulator.state();
+    if (!have && d.flush && last.pending > 0) {
+      have = true;
+      sample = d.length;
+      position = (static_cast<std::uint64_t>(4 * (last.pending - 1 + (last.event ? 1 : 0)) + 1) << 30) + last.timing;
+    }
+    std::vector<std::uint64_t> record;
+    demodulator.end(context, record);
+    FirstBitTime stamp{d.time, 8};
+    if (have) stamp = first_bit_stamp(d.time, sample, position, d.rate);
+    mismatches += record[1] != (0xBull << 32 | (stamp.time & 0xFFFFFFFFull));
+    mismatches += record[2] != (0xCull << 32 | ((stamp.time >> 32) & 0xFFFF) << 16 | static_cast<std::uint64_t>(stamp.fraction) << 12);
+    fractions += stamp.fraction != 8;
+  }
+  check(mismatches == 0 && fractions >= 20, "record time and fraction of the shared finalizer, K = 1 (40 blocks)", mismatches,
+        fractions);
 }
 
 void test_restart() {
@@ -790,6 +857,7 @@ int main() {
   test_gap(false);
   test_gap(true);
   test_gap(false, 100);
+  test_record_time();
   test_time_stamps(1.5e6, false);
   test_time_stamps(1.5e6, false, 150);
   test_time_stamps(0.5e6, false);

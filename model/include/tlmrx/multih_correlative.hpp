@@ -135,11 +135,8 @@ class MultihCorrelativeDemodulator {
   MultihCorrelativeState state_;
   MultihCorrelativeTrace trace_;
   unsigned sample_ = 0;
-  std::vector<bool> bits_;
-  bool have_first_ = false;
+  BlockFinalizer finalizer_{1};
   bool settled_ = false;
-  std::uint64_t first_position_ = 0;
-  unsigned first_sample_ = 0;
   std::uint32_t events_ = 0;
   std::uint32_t index_steps_ = 0;
   std::uint32_t timing_limits_ = 0;
