@@ -718,9 +718,9 @@ void MultihCorrelativeDemodulator::step(std::uint64_t word) {
 void MultihCorrelativeDemodulator::end(MultihContext& context, std::vector<std::uint64_t>& record) {
   MultihCorrelativeState& s = state_;
 
-  // Gap flush from the best state, whose own index holds the newest symbol
-  // (the newest two in the differential trellis)
-  if (descriptor_.gap) {
+  // Gap or flush from the best state, whose own index holds the newest
+  // symbol (the newest two in the differential trellis)
+  if (descriptor_.gap || descriptor_.flush) {
     const bool differential = s.acquiring();
     const int best = best_of(s.metric);
     const int difference_best = best_of(s.difference_metric);

@@ -857,6 +857,7 @@ int main() {
   test_gap(false);
   test_gap(true);
   test_gap(false, 100);
+  test_gap(false, 40, true);
   test_record_time();
   test_time_stamps(1.5e6, false);
   test_time_stamps(1.5e6, false, 150);
