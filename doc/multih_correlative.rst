@@ -70,28 +70,38 @@ next block while its last one is being stored.
 Model rules the engine needs
 ----------------------------
 
-Three rules of the present model class do not suit the hardware, and the
-engine is planned on the changed rules below. They must go into the model
-before the engine is compared with it block by block.
+The engine was planned on three rules of the model class. The class follows
+the second and third. The first was built in the class and measured, and it
+costs too much acquisition to keep, so the class still takes a differential
+close's loop errors from that close's own step, and the engine must meet that
+rule or find another that keeps the class's acquisition.
 
-1. **Differential loop errors from the last completed step.** The class takes
-   the frequency and timing errors of a differential close from the state
-   that the close's own step decides (``before`` from ``next_metric``), and
-   the timing step acts on the timing NCO in the same sample. The whole
-   differential step (32 scalings, 128 branch products, 64 compare-selects
-   and a best-of-16) would then have to finish within about eight clocks
-   of the snapshot, for up to four slots closing in one ring turn, which
-   takes more than 60 multipliers. The engine takes ``before`` as the best
-   state of the last completed differential step and ``oldest`` from its
-   survivor, the same rule as the main trellis, so every loop error of a
-   close is known when the close begins.
-2. **Record time fraction.** The class writes record word 2 without the
-   fraction of ``doc/formats.rst``. The engine uses the shared finalizer with
-   K = 1, which is the first-bit position of ``emit_symbol``
-   ((4 a + 1) x 2^30 + B), and writes the fraction.
-3. **Flush.** The class releases the pending decisions only for ``gap``. The
-   block rules release them for ``flush`` too, without the gap flag, and the
-   engine follows the block rules.
+1. **Differential loop errors from the last completed step (not in the
+   class).** The class takes the frequency and timing errors of a
+   differential close from the state that the close's own step decides
+   (``before`` from ``next_metric``), and the timing step acts on the timing
+   NCO in the same sample. The whole differential step (32 scalings, 128
+   branch products, 64 compare-selects and a best-of-16) would then have to
+   finish within about eight clocks of the snapshot, for up to four slots
+   closing in one ring turn, which takes more than 60 multipliers. The plan
+   took ``before`` as the best state of the last completed differential step
+   and ``oldest`` from its survivor. In the class that rule picks the held
+   quadrature by a symbol that has seen only half its pulse, so from about
+   0.17 rad a symbol of frequency error it picks a wrong pair of the opposite
+   sign, and the differential frequency loop runs away. Even with each error
+   deferred one close and applied only when the next best state confirms it,
+   the model test missed 15 of its checks instead of 4, all by late
+   acquisition at 0.5 and 1.0 Mb/s, and 39 of 960 noise-free lock-check bursts
+   failed instead of 23 (``runs/multih-model-rules-01``). The close module and
+   the trellis unit as built follow the plan's rule, so their differential
+   closes differ from the class.
+2. **Record time fraction (in the class).** Records leave through the shared
+   finalizer with K = 1, the first-bit position of ``emit_symbol``
+   ((4 a + 1) x 2^30 + B), so record word 2 carries the fraction of
+   ``doc/formats.rst``.
+3. **Flush (in the class).** A ``flush`` block releases its pending
+   decisions and stores the loop state as a ``gap`` block does, with the gap
+   flag clear, as the block rules say.
 
 Sample ring
 -----------
@@ -577,9 +587,10 @@ The bench (``make unit-multih-correlative-engine``, about 40 s, not in
 late blocks, an acquisition restart, a loss of lock, two cancels and an
 engine reset), five stress seeds with random stalls on the load, store and
 record ports, the search case and the throughput count. It compares every
-record and context word with ``run_block``, with two bench rules for the
-class: record word 2 gets the first-bit fraction, and a flush block releases
-its decisions as a gap block does, without the gap flag. A block with a
+record and context word with ``run_block``. Its two older bench rules (record
+word 2 gets the first-bit fraction, a flush block releases its decisions as a
+gap block does) now repeat what the class does, and leave its records
+unchanged. A block with a
 differential close is compared only with ``--compare-differential``, which
 is a listed miss, because the class does not follow the first model rule.
 
@@ -597,7 +608,8 @@ on ``result_size``, which the engine ties to zero until then.
 Known gaps of the plan
 ----------------------
 
-- The three model rules above are not in the model yet.
+- The first model rule is not in the class, so the engine's differential
+  closes differ from it and a hardware form of the class's own rule is needed.
 - The step deadline rests on the model's loop codes. A timing gain code above
   12, or a rate word whose closes come two samples apart, holds turns more
   often, and the bench must count them. The clean carrier's timing code of 14

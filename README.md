@@ -183,9 +183,13 @@ with its cause.
    `runs/multih-trellis-01`, `runs/multih-correlative-engine-01`). The
    detector therefore needs a smaller trellis organization before it can
    replace the engine. Rows 40 to 43, 45, 47, 48 and 50 to 53 are open or
-   answered only by plan changes, and the plan's three model rules (loop
-   errors of a differential close from the last completed step, the record's
-   first-bit fraction, the flush release) are not in the model. The multi-h
+   answered only by plan changes. The model follows two of the plan's three
+   model rules (the record's first-bit fraction and the flush release). The
+   third, loop errors of a differential close from the last completed step,
+   was measured in the model and left out, because it made 15 checks of the
+   model test miss instead of 4, all by late acquisition
+   (`runs/multih-model-rules-01`), so the engine's differential close still
+   differs from the class. The multi-h
    waveform has no differential code, and no test shows whether a detector
    can settle at a wrong carrier phase.
 5. **SOQPSK-TG acquisition.** No loop word acquires every offset up to
