@@ -124,8 +124,8 @@ Eb/N0        1.5 Mb/s                1.0 Mb/s                0.5 Mb/s
 Without noise no run fails in any column. The tracking rows of
 ``runs/ber/multih_detector.txt`` give the same error count at every point at
 fceefe9 and with all three rules (10.2 million bits a point), because a run
-that starts
-from lock does not reach the differential trellis while it holds lock. They
+that starts from lock does not reach the differential trellis while it holds
+lock. They
 differ from the run of 3e59881 that ``runs/ber/multih_detector.rst`` uses,
 at 0.5 Mb/s and 1e-3 by 0.17 dB, for a cause that lies between those commits
 and was not looked for. At 1e-5 the loss with loops is 0.48 and 0.62 dB in the
