@@ -11,14 +11,13 @@ keeps the ports, descriptor, context port, record format and block rules of
 the sample ring and the trellis unit and runs against the model in its own
 bench. The top still instantiates the engine of ``rtl/multih/``.
 
-The sample ring and the engine were built against the class as it stood
-before its acquisition and lock-flag change (merged at ba52365). They have
-not followed that change, so their benches agree with the class from lock
-but differ from it from acquisition on, and they run through the known-miss
-list with those figures. The trellis unit follows the class as it stands,
-with the guarded reciprocal and the quicker amplitude start, which it takes
-as a flag with each step request. The engine ties that flag off, because its
-close logic does not have the new schedule.
+The sample ring, the close module and the trellis unit follow the class's
+acquisition as it stands since ba52365 and 9aea84b (schedule by noise class,
+search wait, presence, decision quality, timing gain after the search, the
+guarded reciprocal and the quicker amplitude start). The engine around them
+does not yet move its context through the unit's transfers, so its bench still
+differs from the class, and it runs through the known-miss list (Bench,
+below).
 
 The trellis unit needs 12,991 LUT equivalents, more than twice its budget of
 6,000 and more than the 12,000 that the whole engine may take, and alone it
@@ -75,28 +74,38 @@ next block while its last one is being stored.
 Model rules the engine needs
 ----------------------------
 
-Three rules of the present model class do not suit the hardware, and the
-engine is planned on the changed rules below. They must go into the model
-before the engine is compared with it block by block.
+The engine was planned on three rules of the model class. The class follows
+the second and third. The first was built in the class and measured, and it
+costs too much acquisition to keep, so the class still takes a differential
+close's loop errors from that close's own step, and the engine must meet that
+rule or find another that keeps the class's acquisition.
 
-1. **Differential loop errors from the last completed step.** The class takes
-   the frequency and timing errors of a differential close from the state
-   that the close's own step decides (``before`` from ``next_metric``), and
-   the timing step acts on the timing NCO in the same sample. The whole
-   differential step (32 scalings, 128 branch products, 64 compare-selects
-   and a best-of-16) would then have to finish within about eight clocks
-   of the snapshot, for up to four slots closing in one ring turn, which
-   takes more than 60 multipliers. The engine takes ``before`` as the best
-   state of the last completed differential step and ``oldest`` from its
-   survivor, the same rule as the main trellis, so every loop error of a
-   close is known when the close begins.
-2. **Record time fraction.** The class writes record word 2 without the
-   fraction of ``doc/formats.rst``. The engine uses the shared finalizer with
-   K = 1, which is the first-bit position of ``emit_symbol``
-   ((4 a + 1) x 2^30 + B), and writes the fraction.
-3. **Flush.** The class releases the pending decisions only for ``gap``. The
-   block rules release them for ``flush`` too, without the gap flag, and the
-   engine follows the block rules.
+1. **Differential loop errors from the last completed step (not in the
+   class).** The class takes the frequency and timing errors of a
+   differential close from the state that the close's own step decides
+   (``before`` from ``next_metric``), and the timing step acts on the timing
+   NCO in the same sample. The whole differential step (32 scalings, 128
+   branch products, 64 compare-selects and a best-of-16) would then have to
+   finish within about eight clocks of the snapshot, for up to four slots
+   closing in one ring turn, which takes more than 60 multipliers. The plan
+   took ``before`` as the best state of the last completed differential step
+   and ``oldest`` from its survivor. In the class that rule picks the held
+   quadrature by a symbol that has seen only half its pulse, so from about
+   0.17 rad a symbol of frequency error it picks a wrong pair of the opposite
+   sign, and the differential frequency loop runs away. Even with each error
+   deferred one close and applied only when the next best state confirms it,
+   the model test missed 15 of its checks instead of 4, all by late
+   acquisition at 0.5 and 1.0 Mb/s, and 39 of 960 noise-free lock-check bursts
+   failed instead of 23 (``runs/multih-model-rules-01``). The close module and
+   the trellis unit as built follow the plan's rule, so their differential
+   closes differ from the class.
+2. **Record time fraction (in the class).** Records leave through the shared
+   finalizer with K = 1, the first-bit position of ``emit_symbol``
+   ((4 a + 1) x 2^30 + B), so record word 2 carries the fraction of
+   ``doc/formats.rst``.
+3. **Flush (in the class).** A ``flush`` block releases its pending
+   decisions and stores the loop state as a ``gap`` block does, with the gap
+   flag clear, as the block rules say.
 
 Sample ring
 -----------
@@ -331,8 +340,8 @@ held valid         1       set by a main or differential step, clear after a
 =================  ======  ====================================================
 
 The differential held quadratures take two multipliers over four clocks
-after the step's last scaled pair. The timing search and walk are not built,
-because the acquisition schedule is still changing in the model. A hand-over
+after the step's last scaled pair, and the close module runs the timing
+search and walk on them (Block control). A hand-over
 close leaves held valid set, where the model clears it, so the first main close
 after it (posted with a clear) must not use the held values.
 
@@ -653,8 +662,14 @@ TRELLIS_DPR16X4, so 26,842 LUT equivalents against 12,000, with 24 EBR
 against 46 and 48 multipliers against 44, and reaches 21.9 MHz (at c9940d1,
 with the unit's load ports, 27,487 LUT equivalents, 50 multipliers and
 22.5 to 22.8 MHz). Its worst
-path runs through the close module's timing-search arithmetic in one clock
-(``runs/multih-correlative-engine-01``).
+path ran through the close module's timing-search arithmetic in one clock
+(``runs/multih-correlative-engine-01``). At 589c28c, with the ring and close
+module after the class's acquisition and the search pipelined, the engine
+takes 30,662 LUT equivalents, 24 EBR and 51 multipliers; by part the ring is
+5,382, the close module 3,690 (8 multipliers), the trellis unit 17,297 and
+block control about 4,300, and on seed 2 it reaches 58.88 MHz, limited
+by the base memory's output, the add of the loaded base to the chunk and the
+unit's normalization in one clock (``runs/multih-correlative-engine-02``).
 
 Context
 -------
@@ -686,11 +701,41 @@ alone.
 
 The close logic (``multih_correlative_close.sv``) follows the class's event
 logic and is kept apart so that the acquisition rules can be redone. It takes
-the results of the slot's last step in clock 0, forms the timing step and
-integrator term for clock 4 and the phase and frequency steps, lock flag and
-count for clock 5, and posts the step in clock 2. A close sample whose slot
-still has a step queued or running is not entered, and its sample is read
-again in the next turn.
+the results of the slot's last step in clock 0, looks up the schedule by
+scale and noise class in clock 1, forms the errors and gain codes in clock 2,
+the timing step and integrator term for clock 4 and the phase and frequency
+steps, lock flag and count for clock 5, and posts the step in clock 2. A
+close sample whose slot still has a step queued or running is not entered,
+and its sample is read again in the next turn.
+
+Everything a close only keeps for later runs behind the answers. The timing
+search adds the squared quadrature in clock 4, and at a window end it takes
+the sum's square times the mean share off over clocks 5 to 8 and keeps the
+least residual and the walk in clock 9. The window and hypothesis come from
+a table of the window's multiples, so no divider is built. The presence vote
+waits for the step's pattern size, and the quality test for the envelope and
+spread, which the ring settles in the turn after the close (below). Both are
+done long before the slot's next close, which comes at least two samples
+later.
+
+Differential closes follow model rule 1. The close takes ``before`` as the
+last completed step's best state and ``oldest`` from its survivor, and the
+quadrature from the unit's held values, which the unit formed for the pairs
+continuing the best state one step earlier. The errors therefore trail the
+class's by one close.
+
+The ring keeps the per-sample side of the acquisition: the offset level
+every sample, the envelope and spread of every close, the noise class judged
+at the search start, and the frequency loop's gear. A close's envelope
+needs the derotated close sample, so its octagon is formed in clocks 4 to 6
+and the envelope and spread settle in clocks 1 and 3 of the slot's next turn.
+The same turn picks the fast or normal code for the last sample's frequency
+term, and it holds the lock count back by one when the search waits, so the
+close module hands the ring its count before the wait. A simulation
+assertion in the ring fails if a slot closes in two consecutive samples,
+which this schedule does not allow. The block end takes the lock count, the
+envelope, spread, offset level and noise class in stage 4 of that turn, with
+the frequency word.
 
 The block end waits one empty turn for the ring words and the settled
 frequency word, then for the slot's last step, and copies the context into a
@@ -705,36 +750,50 @@ The bench (``make unit-multih-correlative-engine``, about 40 s, not in
 late blocks, an acquisition restart, a loss of lock, two cancels and an
 engine reset), five stress seeds with random stalls on the load, store and
 record ports, the search case and the throughput count. It compares every
-record and context word with ``run_block``, with two bench rules for the
-class: record word 2 gets the first-bit fraction, and a flush block releases
-its decisions as a gap block does, without the gap flag. A block with a
+record and context word with ``run_block``. Its two older bench rules (record
+word 2 gets the first-bit fraction, a flush block releases its decisions as a
+gap block does) now repeat what the class does, and leave its records
+unchanged. A block with a
 differential close is compared only with ``--compare-differential``, which
-is a listed miss, because the class does not follow the first model rule
-and the close module does not yet take the unit's differential held
-quadratures.
+is a listed miss, because the class does not follow the first model rule.
+
+The engine's bench differs from the class in every case at 589c28c, in its
+first block (runs/multih-correlative-engine-02). The trellis unit gives no
+size of a close's decided pattern, so no close votes for a carrier, and it
+moves the amplitude a 32nd of the way where the class moves it a quarter
+before the fast point. The unit needs three changes for the class as it
+stands: a result port with the pattern size ``|z_i| + |z_q|`` of the close's
+decided pattern (the value it already uses for the amplitude), a request bit
+for the amplitude's quarter gain (``request_fast`` of the close module), and
+a reciprocal of 32 for an amplitude below 16. The close module takes the size
+on ``result_size``, which the engine ties to zero until then.
 
 Known gaps of the plan
 ----------------------
 
-- The three model rules above are not in the model yet.
+- The first model rule is not in the class, so the engine's differential
+  closes differ from it and a hardware form of the class's own rule is needed.
 - The step deadline rests on the model's loop codes. A timing gain code above
   12, or a rate word whose closes come two samples apart, holds turns more
-  often, and the bench must count them.
+  often, and the bench must count them. The clean carrier's timing code of 14
+  after the search can step the timing by up to 0.75 symbol at a close, which
+  the ring's assertion against closes in consecutive samples would catch.
+- The close module does not restart the acquisition after ``restart`` closes
+  of poor quality (review row 53).
 - The trellis unit alone is 12,991 LUT equivalents against its budget of
   6,000 (Size), and no organization of the class's arithmetic that we found
   meets it. The detector changes that could are estimates that the model
   must measure first.
-- The engine's loader and store still use the unit's one-word port, and the
-  close logic ties the fast amplitude flag off, so the engine's throughput
-  stays at 0.832 and its benches from acquisition still differ.
+- The engine's loader and store still use the unit's one-word port, so the
+  engine's throughput stays at 0.832 until they move to transfers.
 - Ties in the running best and the first tree level equal the model's tree
   only while a step's metrics lie within 2^15 of each other, which the design
   review showed for both trellises but no bench forces to the edge.
 - The unit takes the pair correlations of a close directly on its chunk port.
   The difference of two snapshots, which the plan puts in the unit, is not
   built.
-- The differential timing search and walk are not built, and the bench checks
-  the differential held quadratures against rule 1 as formed in the bench,
-  since the model does not follow it yet.
-- Review rows 40 to 42, 47, 48 and 52 are open, and row 45 is answered in the
-  unit but not yet in the engine (``doc/design_review.rst``).
+- The trellis bench checks the differential held quadratures against rule 1
+  as formed in the bench, since the model does not follow it, and the close
+  module's search on them is compared with no reference.
+- Review rows 40 to 42, 47, 48, 52 and 53 are open, and row 45 is answered in
+  the unit but not yet in the engine (``doc/design_review.rst``).

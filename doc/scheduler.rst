@@ -319,15 +319,22 @@ Blocks
 Channel c's blocks end at the frames with f mod 256 = 8c. After each start at
 frame r every channel's first block runs from r to its own next boundary, so
 it is 8 to 256 frames long, and a channel whose boundary falls on r gets a
-full block. A block is ready when its last frame is complete.
+full block. A block is ready one frame after its last frame is complete,
+or at once when a stop comes first. The extra frame matters at an ADC clock
+loss, which the scheduler learns of only when the monitor flags it, up to
+20 us after the frames have stopped. A block that ends exactly at the stop is
+then still waiting and leaves as the stream's gap block, as the stop rule
+below requires, instead of as an ordinary block without a flush.
 
 ============  ==============================================================
 Rule          Figure
 ============  ==============================================================
-ready         frame count >= block start + length
-late          dispatched 256 or more frames after it was ready; counted and
+ready         frame count >= block start + length + 1, or a stop seen at
+              S with block start < S <= block start + length (the block
+              then ends at S)
+late          dispatched 256 or more frames after its end; counted and
               carried in ``late``
-dropped       still not dispatched 512 frames after it was ready (its data
+dropped       still not dispatched 512 frames after its end (its data
               is overwritten); counted as late and in ``dropped``, the
               channel's context is marked invalid
 stop          the block holding frame S - 1 ends at S and carries ``gap``;
@@ -345,7 +352,10 @@ lost          still not dispatched when the restart hold gives up and the
 For example, a stop at S = 300 closes channel 5's block at 296 with 4 frames
 and channel 1's block at 264 with 36 frames. The restart is at 304, so
 channel 5's first block is 304 to 552 (248 frames), and channel 6, whose
-boundary falls on 304, gets a full block to 560.
+boundary falls on 304, gets a full block to 560. A stop at S = 2720
+(2720 mod 256 = 160 = 8 x 20) lands on channel 20's boundary, so channel 20's
+gap block is the full block from 2464 to 2720. About one stop in eight lands
+on some channel's boundary in this way.
 
 Scheduler
 ---------
@@ -788,7 +798,9 @@ the reset controller, the bench keeps ``dsp_rst`` up after its pulse while
 ``restart_hold`` is high and releases it 0.16 us after the hold falls. It
 also checks that every flush descriptor carries the rate and loop of the
 channel's previous descriptor, which the model comparison alone would not
-catch if the model made the same mistake. The bench's RTC lags by 67 ns as
+catch if the model made the same mistake. For the same reason the gap
+blocks and full-length gap blocks that a case counts are taken from the
+descriptors before the model comparison. The bench's RTC lags by 67 ns as
 the top's does. Each case is a file in ``tests/cases``.
 
 ==============================  ===========================================
@@ -845,9 +857,16 @@ sched_flush_settings            ``CONTROL``, ``RATE`` and ``LOOP`` written
 sched_reset_then_loss           a register reset, and a clock loss before the
                                 pulse ends: the seed turns to the reseed
                                 frame and the stream continues
+sched_clock_loss_boundary       loss with 2720 frames done, on channel 20's
+                                boundary: 32 gap blocks, channel 20's the
+                                only full one
+sched_dsp_reset_boundary        register reset with 3736 frames done, on
+                                channel 19's boundary: 32 gap blocks,
+                                channel 19's the only full one
 ==============================  ===========================================
 
-All 27 cases pass at a8c7a2a. Every case also requires that no engine read
+The first 27 cases pass at a8c7a2a. The two boundary cases are listed
+misses in ``tests/known_failures.txt``. Every case also requires that no engine read
 met an incomplete copy. The review cases of the restart hold (``hold_*``) run
 separately in ``make sched-review`` (``doc/design_review.rst``). In ``sched_copy_load`` the ports were busy 0.667 and
 0.667 of the 57,608 clocks after the mark, 1.333 words per clock in all,

@@ -132,10 +132,18 @@ module multih_correlative_engine
   logic [1:0]  ring_turn_slot;
   logic        ring_turn_start;
   logic [31:0] ring_phase, ring_timing, ring_integral, ring_frequency;
+  logic [19:0] ring_close_power;
+  logic [1:0]  ring_close_noise;
+  logic [13:0] ring_settled_lock_count;
+  logic [17:0] ring_envelope, ring_spread;
+  logic [23:0] ring_offset_level;
+  logic [1:0]  ring_noise;
+  logic        ring_quality_valid;
+  logic [1:0]  ring_quality_slot;
+  logic [17:0] ring_quality_envelope, ring_quality_spread;
   logic [67:0] ring_previous;
   logic [19:0] ring_power;
   logic [23:0] ring_lock_level;
-  logic [13:0] ring_lock_count;
   logic        ring_locked, ring_parity, ring_class, ring_event, ring_half;
 
   logic [31:0] close_timing_step, close_integral_step, close_phase_step, close_frequency_step;
@@ -149,6 +157,10 @@ module multih_correlative_engine
   logic [23:0] start_lock_level;
   logic [13:0] start_lock_count;
   logic        start_locked, start_parity, start_class, start_event;
+  logic [17:0] start_envelope, start_spread;
+  logic [23:0] start_offset_level;
+  logic [1:0]  start_noise;
+  logic [29:0] start_flag_word;
 
   logic [1:0]  start_slot;
 
@@ -167,6 +179,8 @@ module multih_correlative_engine
     .close_half            (ring_close_half),
     .close_locked          (ring_close_locked),
     .close_lock_count      (ring_close_lock_count),
+    .close_power           (ring_close_power),
+    .close_noise           (ring_close_noise),
     .close_timing_step     (close_timing_step),
     .close_integral_step   (close_integral_step),
     .close_phase_step      (close_phase_step),
@@ -196,6 +210,10 @@ module multih_correlative_engine
     .load_class            (start_class),
     .load_close            (start_event),
     .load_rate             (pend_desc[start_slot].rate),
+    .load_envelope         (start_envelope),
+    .load_spread           (start_spread),
+    .load_offset_level     (start_offset_level),
+    .load_noise            (start_noise),
     .load_loop             (pend_desc[start_slot].loop),
     .state_phase           (ring_phase),
     .state_timing          (ring_timing),
@@ -203,19 +221,28 @@ module multih_correlative_engine
     .state_previous        (ring_previous),
     .state_power           (ring_power),
     .state_lock_level      (ring_lock_level),
-    .state_lock_count      (ring_lock_count),
     .state_locked          (ring_locked),
     .state_parity          (ring_parity),
     .state_class           (ring_class),
     .state_close           (ring_event),
     .state_half            (ring_half),
-    .settled_frequency     (ring_frequency)
+    .settled_frequency     (ring_frequency),
+    .settled_lock_count    (ring_settled_lock_count),
+    .settled_envelope      (ring_envelope),
+    .settled_spread        (ring_spread),
+    .settled_offset_level  (ring_offset_level),
+    .settled_noise         (ring_noise),
+    .quality_valid         (ring_quality_valid),
+    .quality_slot          (ring_quality_slot),
+    .quality_envelope      (ring_quality_envelope),
+    .quality_spread        (ring_quality_spread)
   );
 
   // Trellis unit
   logic        unit_request;
   logic [1:0]  unit_request_slot, unit_request_kind;
-  logic        unit_request_parity, unit_request_class, unit_request_clear;
+  logic        unit_request_parity, unit_request_class, unit_request_clear, unit_request_fast;
+  logic [24:0] unit_result_size;
   logic [3:0]  unit_busy;
   logic        unit_chunk_read;
   logic [1:0]  unit_chunk_slot;
@@ -269,9 +296,9 @@ module multih_correlative_engine
     .request_parity          (unit_request_parity),
     .request_class           (unit_request_class),
     .request_clear           (unit_request_clear),
-    // The close logic has no fast amplitude start yet, and the loader and
-    // store move words through the one-word port instead of transfers
-    .request_fast            (1'b0),
+    // The loader and store move words through the one-word port instead of
+    // transfers
+    .request_fast            (unit_request_fast),
     .request_store           (1'b0),
     .request_space           (1'b0),
     .busy                    (unit_busy),
@@ -285,6 +312,7 @@ module multih_correlative_engine
     .result_best             (unit_result_best),
     .result_metric           (unit_result_metric),
     .result_survivor         (unit_result_survivor),
+    .result_size             (unit_result_size),
     .word_write              (word_write),
     .word_space              (word_space),
     .word_slot               (word_slot),
@@ -353,6 +381,9 @@ module multih_correlative_engine
   logic [23:0] close_residual, close_residual_least;
   logic [17:0] close_residual_sum;
   logic        close_main_live, close_difference_live, close_lost;
+  logic [29:0] close_flag_word;
+  logic        close_flag;
+  logic        step_fast;
 
   multih_correlative_close u_close (
     .clk                   (clk),
@@ -363,6 +394,8 @@ module multih_correlative_engine
     .close_class           (ring_close_class),
     .close_locked          (ring_close_locked),
     .close_lock_count      (ring_close_lock_count),
+    .close_power           (ring_close_power),
+    .close_noise           (ring_close_noise),
     .close_index           (consumed[ring_close_slot]),
     .close_timing          (ring_timing),
     .unit_best             (unit_best),
@@ -371,6 +404,13 @@ module multih_correlative_engine
     .unit_held_phase       (unit_held_phase),
     .unit_held_symbol      (unit_held_symbol),
     .unit_held_valid       (unit_held_valid),
+    .result_valid          (unit_result_write),
+    .result_slot           (unit_result_slot),
+    .result_size           (unit_result_size),
+    .quality_valid         (ring_quality_valid),
+    .quality_slot          (ring_quality_slot),
+    .quality_envelope      (ring_quality_envelope),
+    .quality_spread        (ring_quality_spread),
     .timing_step           (close_timing_step),
     .integral_step         (close_integral_step),
     .phase_step            (close_phase_step),
@@ -383,6 +423,7 @@ module multih_correlative_engine
     .request_parity        (step_parity),
     .request_class         (step_class),
     .request_clear         (step_clear),
+    .request_fast          (step_fast),
     .release_valid         (release_valid),
     .release_slot          (release_slot),
     .release_code          (release_code),
@@ -392,8 +433,12 @@ module multih_correlative_engine
     .loss_slot             (ring_loss_slot),
     .load                  (close_load),
     .load_slot             (start_slot),
+    .load_rate_high        (pend_desc[start_slot].rate[31:15]),
     .load_loop             (close_load_loop),
     .load_locked           (start_locked),
+    .load_lock_count       (start_lock_count),
+    .load_noise            (start_noise),
+    .load_flag_word        (start_flag_word),
     .load_pending          (close_load_pending),
     .load_walk             (close_load_walk),
     .load_search_best      (close_load_search_best),
@@ -409,7 +454,9 @@ module multih_correlative_engine
     .state_residual_least  (close_residual_least),
     .state_main_live       (close_main_live),
     .state_difference_live (close_difference_live),
-    .state_lost            (close_lost)
+    .state_lost            (close_lost),
+    .state_flag_word       (close_flag_word),
+    .state_flag            (close_flag)
   );
 
   // The close reads the unit's state of its own slot in clock 0; the block
@@ -423,6 +470,7 @@ module multih_correlative_engine
     logic       parity;
     logic       phase_class;
     logic       clear;
+    logic       fast;
   } step_info_t;
 
   logic       deferred [4];
@@ -452,6 +500,7 @@ module multih_correlative_engine
     unit_request_parity = deferred_step[pick].parity;
     unit_request_class  = deferred_step[pick].phase_class;
     unit_request_clear  = deferred_step[pick].clear;
+    unit_request_fast   = deferred_step[pick].fast;
   end
 
   always_ff @(posedge clk) begin
@@ -464,7 +513,8 @@ module multih_correlative_engine
       if (unit_request) deferred[unit_request_slot] <= 1'b0;
       if (step_request) begin
         deferred[step_slot]      <= 1'b1;
-        deferred_step[step_slot] <= '{kind: step_kind, parity: step_parity, phase_class: step_class, clear: step_clear};
+        deferred_step[step_slot] <= '{kind: step_kind, parity: step_parity, phase_class: step_class, clear: step_clear,
+                                      fast: step_fast};
       end
       // Open once every step has left the unit; nothing is posted while held.
       // The window then belongs to one user until it lets go.
@@ -614,7 +664,7 @@ module multih_correlative_engine
   // state), two clocks from read to use
   typedef enum logic [2:0] {L_IDLE, L_READ, L_TREE, L_RING, L_END} loader_t;
   loader_t     loader;
-  logic [6:0]  read_number;
+  logic [7:0]  read_number;
   logic [6:0]  taken_number;
   logic        taken_valid;
   logic [6:0]  word_number;
@@ -657,12 +707,12 @@ module multih_correlative_engine
   endfunction
 
   logic read_go;
-  assign read_go = loader == L_READ && read_number <= 7'd125 &&
-                   (!needs_port(read_number, start_locked) || window_start);
-  assign window_want_start = loader == L_READ && (needs_port(read_number, start_locked) ||
+  assign read_go = loader == L_READ && !read_number[7] &&
+                   (!needs_port(read_number[6:0], start_locked) || window_start);
+  assign window_want_start = loader == L_READ && (!read_number[7] && needs_port(read_number[6:0], start_locked) ||
                              (word_valid && needs_port(word_number, start_locked)) ||
                              (taken_valid && needs_port(taken_number, start_locked)));
-  assign bank_read_address = {start_slot, pend_bank[start_slot], read_number};
+  assign bank_read_address = {start_slot, pend_bank[start_slot], read_number[6:0]};
 
   function automatic logic [35:0] acquisition_word(input logic [6:0] number);
     case (number)
@@ -727,7 +777,7 @@ module multih_correlative_engine
       start_slot  <= '0;
     end else begin
       taken_valid  <= read_go;
-      taken_number <= read_number;
+      taken_number <= read_number[6:0];
       word_valid   <= taken_valid;
       word_number  <= taken_number;
       word_value   <= start_context ? bank_q : acquisition_word(taken_number);
@@ -739,8 +789,8 @@ module multih_correlative_engine
           loader        <= L_READ;
         end
         L_READ: begin
-          if (read_go) read_number <= read_number + 7'd1;
-          if (read_number == 7'd126 && !taken_valid && !word_valid) begin
+          if (read_go) read_number <= read_number + 8'd1;
+          if (read_number[7] && !taken_valid && !word_valid) begin
             loader    <= L_TREE;
             tree_wait <= '0;
           end
@@ -801,6 +851,16 @@ module multih_correlative_engine
           start_held_valid  <= word_value[31];
         end
         7'd109: start_held[47:24] <= word_value[23:0];
+        7'd110: start_offset_level[23:12] <= word_value[29:18];
+        7'd111: start_offset_level[11:0]  <= word_value[29:18];
+        7'd126: begin
+          start_flag_word <= word_value[29:0];
+          start_noise     <= word_value[31:30];
+        end
+        7'd127: begin
+          start_envelope <= word_value[17:0];
+          start_spread   <= word_value[35:18];
+        end
         default: ;
       endcase
       if (word_number >= 7'd4 && word_number <= 7'd35) base_gather[24 * word_number[1:0] +: 24] <= word_value[23:0];
@@ -874,6 +934,11 @@ module multih_correlative_engine
   logic [19:0] cap_power;
   logic [23:0] cap_lock_level;
   logic [13:0] cap_lock_count;
+  logic [17:0] cap_envelope, cap_spread;
+  logic [23:0] cap_offset_level;
+  logic [1:0]  cap_noise;
+  logic [29:0] cap_flag_word;
+  logic        cap_flag;
   logic        cap_locked, cap_parity, cap_class, cap_event;
   logic [5:0]  cap_best;
   logic [23:0] cap_amplitude;
@@ -960,6 +1025,8 @@ module multih_correlative_engine
       7'd43:  return {6'd0, cap_residual_sum[5:0], cap_residual_least};
       7'd108: return capture_gap ? 36'd0 : {4'd0, cap_held_valid && !cap_lost, cap_held_symbol, cap_held_phase, cap_held[23:0]};
       7'd109: return capture_gap ? 36'd0 : {12'd0, cap_held[47:24]};
+      7'd126: return {4'd0, cap_noise, cap_flag_word};
+      7'd127: return {cap_spread, cap_envelope};
       default: return 36'd0;
     endcase
   endfunction
@@ -1014,8 +1081,11 @@ module multih_correlative_engine
     end else if (capture == C_PREVIOUS && capture_count[0]) begin
       store_write         = 1'b1;
       store_write_address = {capture_slot, capture_area, 7'(7'd110 + 7'(capture_count[4:1]))};
-      // The unit keeps I above Q, the context Q above I
-      store_write_data    = capture_gap ? 36'd0 : {18'd0, previous_q[8:0], previous_q[17:9]};
+      // The unit keeps I above Q, the context Q above I. Words 110 and 111
+      // also carry the offset level, which a gap keeps.
+      store_write_data    = {6'd0, capture_count[4:1] == 4'd0 ? cap_offset_level[23:12] :
+                                   capture_count[4:1] == 4'd1 ? cap_offset_level[11:0] : 12'd0,
+                             capture_gap ? 18'd0 : {previous_q[8:0], previous_q[17:9]}};
     end else if (capture == C_CHUNKS && chunk_phase == 2'd3) begin
       store_write         = 1'b1;
       store_write_address = {capture_slot, capture_area, 7'(7'd4 + {capture_chunk_index, chunk_lane})};
@@ -1051,7 +1121,6 @@ module multih_correlative_engine
           cap_previous   <= ring_previous;
           cap_power      <= ring_power;
           cap_lock_level <= ring_lock_level;
-          cap_lock_count <= ring_lock_count;
           cap_locked     <= ring_locked;
           cap_parity     <= ring_parity;
           cap_class      <= ring_class;
@@ -1060,9 +1129,15 @@ module multih_correlative_engine
           capture        <= C_FREQUENCY;
         end
 
-        // The frequency word settles in stage 4 of that turn
+        // The frequency word, lock count, envelope and offset level settle
+        // in stage 4 of that turn
         C_FREQUENCY: if (ring_clock == {capture_slot + 2'd3, 1'b0}) begin
-          cap_frequency <= ring_frequency;
+          cap_frequency    <= ring_frequency;
+          cap_lock_count   <= ring_settled_lock_count;
+          cap_envelope     <= ring_envelope;
+          cap_spread       <= ring_spread;
+          cap_offset_level <= ring_offset_level;
+          cap_noise        <= ring_noise;
           capture       <= C_STEP;
         end
 
@@ -1100,6 +1175,9 @@ module multih_correlative_engine
         C_PREVIOUS: begin
           capture_count <= capture_count + 8'd1;
           if (capture_count == 8'd31) begin
+            // The last close's vote and quality test have long settled here
+            cap_flag_word <= close_flag_word;
+            cap_flag      <= close_flag;
             if (!cap_live || cap_lost) begin
               cap_best <= '0;
               cap_path <= '0;
@@ -1243,7 +1321,7 @@ module multih_correlative_engine
         final_time[capture_slot]         <= block_time[capture_slot];
         final_rate[capture_slot]         <= block_rate[capture_slot];
         final_count[capture_slot]        <= record_count[capture_slot];
-        final_locked[capture_slot]       <= cap_locked;
+        final_locked[capture_slot]       <= cap_locked && cap_flag;
         final_have_first[capture_slot]   <= have_first[capture_slot];
         final_first_index[capture_slot]  <= first_index[capture_slot];
         final_first_age[capture_slot]    <= first_age[capture_slot];

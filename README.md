@@ -167,32 +167,37 @@ with its cause.
    block 31 (limit 30). With noise and offsets up to 100 kHz it locks falsely
    more often than its former 75-block schedule
    (`runs/ber/multih_correlative_acquisition.rst`). Its RTL was planned
-   (`doc/multih_correlative.rst`, review rows 40 to 52 of
+   (`doc/multih_correlative.rst`, review rows 40 to 53 of
    `doc/design_review.rst`) and built as a trellis unit, a sample ring and an
    engine around them (`rtl/multih_correlative/`, not in the top). Each
    matched the class it was built against, but the class's acquisition
-   changed afterwards. The trellis unit follows the class again, while the
-   ring and the engine have not followed it, so their benches differ from
-   acquisition on (`unit-multih-correlative-*-bench`). The
-   engine alone is 27,487 LUT equivalents against a per-engine budget of
-   12,000, 50 multipliers against 44, 22.5 to 22.8 MHz against 100 MHz, and
-   gives a throughput margin of 0.832 against 1.3, because its loader and
-   store reach the trellis unit's memories one word a clock and only between
-   steps (row 45, `runs/multih-correlative-engine-01`). The trellis unit
-   was rebuilt smaller and now moves a slot's words in one grant (a count
-   margin of 1.321 in acquisition), but it is still 12,991 LUT equivalents
-   against its budget of 6,000 (101.0 to 109.4 MHz alone, at 9b5ea80,
+   changed afterwards. The ring, the close module and the trellis unit follow
+   it now (their unit benches pass), but the engine around them does not yet
+   use all of the unit's outputs, so its bench still differs
+   (`unit-multih-correlative-engine-*`, `runs/multih-correlative-engine-02`).
+   The engine alone is 30,662 LUT equivalents at 589c28c against a
+   per-engine budget of 12,000, 51 multipliers against 44, reached 22.5 to
+   22.8 MHz at c9940d1 against 100 MHz, and gave a throughput margin of 0.832
+   against 1.3, because its loader and store reach the trellis unit's
+   memories one word a clock and only between steps (row 45,
+   `runs/multih-correlative-engine-01`). The trellis unit was rebuilt
+   smaller and now moves a slot's words in one grant (a count margin of 1.321
+   in acquisition), but it is still 12,991 LUT equivalents against its
+   budget of 6,000 (101.0 to 109.4 MHz alone, at 9b5ea80,
    `runs/multih-trellis-02`). Part-by-part synthesis shows that no
-   organization of the class's arithmetic at one step per eight clocks
-   meets that budget, so the detector needs a change of arithmetic (for
-   example a reduced-state main trellis), whose loss the model must measure
-   first, before it can replace the engine (row 52). Rows 40 to 43, 47, 48
-   and 50 to 52 are open or answered only by plan changes, row 45 is
-   answered in the unit only, and the plan's three model rules (loop
-   errors of a differential close from the last completed step, the record's
-   first-bit fraction, the flush release) are not in the model. The multi-h
-   waveform has no differential code, and no test shows whether a detector
-   can settle at a wrong carrier phase.
+   organization of the class's arithmetic at one step per eight clocks meets
+   that budget, so the detector needs a change of arithmetic (for example a
+   reduced-state main trellis), whose loss the model must measure first,
+   before it can replace the engine (row 52). Rows 40 to 43, 47, 48 and 50
+   to 53 are open or answered only by plan changes, and row 45 is answered
+   in the unit only. The model follows two of the plan's three model rules
+   (the record's first-bit fraction and the flush release). The third, loop
+   errors of a differential close from the last completed step, was measured
+   in the model and left out, because it made 15 checks of the model test
+   miss instead of 4, all by late acquisition (`runs/multih-model-rules-01`),
+   so the engine's differential close still differs from the class. The
+   multi-h waveform has no differential code, and no test shows whether a
+   detector can settle at a wrong carrier phase.
 5. **SOQPSK-TG acquisition.** No loop word acquires every offset up to
    100 kHz within the 1,500 bits that the top-level cases allow (longest
    about 6,000 bits at 0.5 Mb/s, `doc/engines.rst`); the cases use the
