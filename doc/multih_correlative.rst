@@ -14,10 +14,10 @@ bench. The top still instantiates the engine of ``rtl/multih/``.
 The sample ring, the close module and the trellis unit follow the class's
 acquisition as it stands since ba52365 and 9aea84b (schedule by noise class,
 search wait, presence, decision quality, timing gain after the search, the
-guarded reciprocal and the quicker amplitude start). The engine around them
-does not yet move its context through the unit's transfers, so its bench still
-differs from the class, and it runs through the known-miss list (Bench,
-below).
+guarded reciprocal and the quicker amplitude start), and the engine's
+directed and stress cases agree with the class (Block control, below). The
+engine does not yet move its context through the unit's transfers, and its
+differential closes follow the plan's first rule, which the class does not.
 
 The trellis unit needs 12,991 LUT equivalents, more than twice its budget of
 6,000 and more than the 12,000 that the whole engine may take, and alone it
@@ -757,16 +757,14 @@ unchanged. A block with a
 differential close is compared only with ``--compare-differential``, which
 is a listed miss, because the class does not follow the first model rule.
 
-The engine's bench differs from the class in every case at 589c28c, in its
-first block (runs/multih-correlative-engine-02). The trellis unit gives no
-size of a close's decided pattern, so no close votes for a carrier, and it
-moves the amplitude a 32nd of the way where the class moves it a quarter
-before the fast point. The unit needs three changes for the class as it
-stands: a result port with the pattern size ``|z_i| + |z_q|`` of the close's
-decided pattern (the value it already uses for the amplitude), a request bit
-for the amplitude's quarter gain (``request_fast`` of the close module), and
-a reciprocal of 32 for an amplitude below 16. The close module takes the size
-on ``result_size``, which the engine ties to zero until then.
+The trellis unit gives the pattern size of each close's decided pattern on
+``result_size``, takes the amplitude's quarter gain on ``request_fast`` and
+guards the reciprocal below 16, and the engine connects all three. At 9dd218e
+the directed case (102,227 checks) and stress seeds 1 to 5 (59,377 to 92,278
+checks each) agree with the class, and so does the search case without the
+differential comparison. The differential comparison and the throughput
+count still miss (listed), the latter at context word 0 after channel 3's
+first block, which has not been traced.
 
 Known gaps of the plan
 ----------------------

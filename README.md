@@ -172,8 +172,8 @@ with its cause.
    engine around them (`rtl/multih_correlative/`, not in the top). Each
    matched the class it was built against, but the class's acquisition
    changed afterwards. The ring, the close module and the trellis unit follow
-   it now (their unit benches pass), but the engine around them does not yet
-   use all of the unit's outputs, so its bench still differs
+   it now, and the engine's directed and stress cases agree with the class
+   at 9dd218e; its differential comparison and throughput count still miss
    (`unit-multih-correlative-engine-*`, `runs/multih-correlative-engine-02`).
    The engine alone is 30,662 LUT equivalents at 589c28c against a
    per-engine budget of 12,000, 51 multipliers against 44, reached 22.5 to
