@@ -19,9 +19,9 @@ directed and stress cases agree with the class (Block control, below). The
 engine does not yet move its context through the unit's transfers, and its
 differential closes follow the plan's first rule, which the class does not.
 
-The trellis unit needs 12,991 LUT equivalents, more than twice its budget of
+The trellis unit needs 12,986 LUT equivalents, more than twice its budget of
 6,000 and more than the 12,000 that the whole engine may take, and alone it
-reaches 101.0 to 109.4 MHz against 100 MHz (Size below). It computes exactly
+reaches 102.9 to 108.3 MHz against 100 MHz (Size below). It computes exactly
 what the class computes, and its organization is about as small as that
 arithmetic allows at one step every eight clocks, so the engine needs a
 change of the detector's arithmetic before it fits the device (Trellis unit,
@@ -329,6 +329,9 @@ best               6       best state of the last step (differential: 3:0)
 survivor           4       survivor bits 19:18 and 1:0 of that state
                            (differential: 17:16 and 1:0)
 amplitude          24      after the last close
+pattern size       25      ``|z_i| + |z_q|`` of the close's decided pattern,
+                           the amplitude's target (``result_size``, with the
+                           result)
 held quadratures   4 x 12  main step: the branches at the best state's phase
                            plus pi / 2, for the next close's errors;
                            differential step: the quadratures of the four
@@ -646,11 +649,13 @@ ce0e70c  lane registers before the RAM choice,   12,969    13,961     12    22  
          amplitude fields a clock ahead
 6477c16  normalization fit mask with the step    13,005    14,029     12    22     94.7, 107.5, 100.9
 9b5ea80  amplitude size chosen a clock ahead     12,991    14,011     12    22     109.4, 101.0, 107.9
+ef909f9  pattern size port (unit as at 48a2181)  12,986    14,010     12    22     102.9, 108.3, 107.3
 =======  ======================================  ========  =========  ====  =====  =====================
 
-At 9b5ea80 every seed reaches 100 MHz, with 9,643 LUT4, 1,530 CCU2C, 72
-TRELLIS_DPR16X4 and 9,210 flip-flops. The unit is 12,991 LUT equivalents
-against its budget of 6,000, 12 EBR against 12 and 22 multipliers against 22.
+From 9b5ea80 on every seed reaches 100 MHz. At ef909f9 the unit takes 9,638
+LUT4, 1,530 CCU2C, 72 TRELLIS_DPR16X4 and 9,235 flip-flops, so 12,986 LUT
+equivalents against its budget of 6,000, with 12 EBR against 12 and 22
+multipliers against 22.
 Where the area goes, and why the budget can't be met at the class's
 arithmetic, is in the unit's Sizes above. The runs from 92b29bc on are
 recorded in ``runs/multih-trellis-02``, the first build's in
@@ -778,7 +783,7 @@ Known gaps of the plan
   the ring's assertion against closes in consecutive samples would catch.
 - The close module does not restart the acquisition after ``restart`` closes
   of poor quality (review row 53).
-- The trellis unit alone is 12,991 LUT equivalents against its budget of
+- The trellis unit alone is 12,986 LUT equivalents against its budget of
   6,000 (Size), and no organization of the class's arithmetic that we found
   meets it. The detector changes that could are estimates that the model
   must measure first.

@@ -52,6 +52,7 @@ ce0e70c  lane registers, differential operands   12,969    13,961       101.0, 9
          fields ahead
 6477c16  normalization fit mask                  13,005    14,029       94.7, 107.5, 100.9
 9b5ea80  amplitude size ahead                    12,991    14,011       109.4, 101.0, 107.9
+ef909f9  pattern size port (unit as at 48a2181)  12,986    14,010       102.9, 108.3, 107.3
 =======  ======================================  ========  ===========  =====================
 
 The guarded reciprocal of 13150cd had been written as a division by the
@@ -60,11 +61,11 @@ guarded index, which synthesis built as a divider on the step's scale path
 
 Lines of the last run's reports::
 
-    pass multih_correlative_trellis seed 1: 109.42 MHz (target 100 MHz),  TRELLIS_COMB: 14011/ 83640 16%
-    pass multih_correlative_trellis seed 2: 100.95 MHz (target 100 MHz),  TRELLIS_COMB: 14011/ 83640 16%
-    pass multih_correlative_trellis seed 3: 107.89 MHz (target 100 MHz),  TRELLIS_COMB: 14011/ 83640 16%
+    pass multih_correlative_trellis seed 1: 102.85 MHz (target 100 MHz),  TRELLIS_COMB: 14010/ 83640 16%
+    pass multih_correlative_trellis seed 2: 108.28 MHz (target 100 MHz),  TRELLIS_COMB: 14010/ 83640 16%
+    pass multih_correlative_trellis seed 3: 107.26 MHz (target 100 MHz),  TRELLIS_COMB: 14010/ 83640 16%
 
-Bench and count at the end:
+Bench at ef909f9, with the pattern size of every close compared too:
 
 ========================  ==========  ===============
 Run                       Transfers   Checks
@@ -72,6 +73,12 @@ Run                       Transfers   Checks
 from lock, seeds 1 to 4   1,692 each  52,748 to 53,076
 from acquisition, seed 9  5,520       162,188
 ========================  ==========  ===============
+
+Run by hand besides: acquisition seeds 10 to 12 (161,914 to 163,164 checks,
+about 5,540 transfers each) and lock seeds 5 and 6 with a transfer every three
+steps (103,777 and 104,088 checks), all passing. After main was merged
+(9dd218e) the engine passes the unit's pattern size and fast flag on, and its
+directed case and stress seeds 1 to 5 agree with the class.
 
 ``scripts/multih_correlative_count.py`` at 441bdc5 (interval 8, latency 29,
 one grant each for a block's load and store) gives 1.364 to 1.374 tracking
@@ -83,11 +90,11 @@ Outcome
 =====================  ============  ================
 Figure                 Before        After
 =====================  ============  ================
-LUT equivalents        17,386        12,991
-logic cells            18,451        14,011
+LUT equivalents        17,386        12,986
+logic cells            18,451        14,010
                        (05a937a)
-Fmax, seeds 1 to 3     90.2, 88.1,   109.4, 101.0,
-(MHz)                  94.1          107.9
+Fmax, seeds 1 to 3     90.2, 88.1,   102.9, 108.3,
+(MHz)                  94.1          107.3
                        (05a937a)
 EBR, multipliers       12, 22        12, 22
 context load or store  unit stopped  one grant
@@ -98,7 +105,9 @@ and it computes what the class computes, but it misses its size budget by
 more than twice. The design review keeps row 52 open with these figures.
 
 Not checked: the engine still uses the one-word port and was not changed to
-transfers, so its own count stays at 0.832. Seeds beyond 3 were not run. The
+transfers, and its throughput count stops at its first mismatch with the
+class, so the engine's own margin was not measured. Seeds beyond 3 were not
+run. The
 derived detector changes were not tried in the model. The tie rule of the
 running best rests on the metric spread bound of the design review, which no
 bench drives to its edge.

@@ -182,8 +182,8 @@ with its cause.
    memories one word a clock and only between steps (row 45,
    `runs/multih-correlative-engine-01`). The trellis unit was rebuilt
    smaller and now moves a slot's words in one grant (a count margin of 1.321
-   in acquisition), but it is still 12,991 LUT equivalents against its
-   budget of 6,000 (101.0 to 109.4 MHz alone, at 9b5ea80,
+   in acquisition), but it is still 12,986 LUT equivalents against its
+   budget of 6,000 (102.9 to 108.3 MHz alone, at ef909f9,
    `runs/multih-trellis-02`). Part-by-part synthesis shows that no
    organization of the class's arithmetic at one step per eight clocks meets
    that budget, so the detector needs a change of arithmetic (for example a
