@@ -68,11 +68,50 @@ that rejected any bit before the stop failed there, so now only the bits
 that the GAP packet holds or should have held (up to 3.2 us and six bits
 before the stop) count as held over.
 
+Fix
+---
+
+The scheduler made a block ready as soon as its last frame was counted
+(e0908da). At a clock loss the frames simply stop, and the loss is flagged
+only up to 20 us later, so a block ending at S had left as an ordinary block
+long before; the stage A compare (span to the stop < length) could not have
+marked it anyway. A running block now waits one frame past its end (0.32 us
+more latency), so at a loss it is still waiting when the stop is seen, and a
+stop at S with start < S <= end marks it ``gap``. The block model releases a
+block once the frame after its end begins and closes a block that ends at
+the stop with ``gap``. An ``eng_rst`` releases the waiting blocks unmarked,
+as before.
+
+After the mend (main at 3880787, ``make tb-cases``, every case; the
+scheduler bench and its 20 stress seeds also at e0908da):
+
+=====================  ===========================  ==========================
+Case                   Before the mend              After the mend
+                       (checker of 3fc6f17)
+=====================  ===========================  ==========================
+``stop_boundary``      1,914 passed, 7 failed       1,931 passed, 0 failed
+``clock_loss``         11,327 and 94                11,349 and 93
+``full_load_reset``    20,220 and 158               20,229 and 146
+``resets_dsp_gap``     1,799 and 0                  1,799 and 0
+``resets_dsp``         3,061 and 15                 3,064 and 15
+``resets_dsp_loss``    2,653 and 10                 2,653 and 10
+``resets_eng_loss``    2,799 and 2                  2,799 and 2
+``clock_loss_long``    3,952 and 26                 3,952 and 26
+scheduler cases        27 of 29 pass                29 of 29 pass
+=====================  ===========================  ==========================
+
+The misses left in these cases are the multi-h channels' bits and one stamp
+of a 0.5 Mb/s SOQPSK-TG channel in ``clock_loss``, each listed with its
+cause, and every packet equals the model. One other case moved: ``resets``
+went from 4,563 passed and 21 failed to 4,533 and 31. Its stops are not on a
+boundary, but the restart hold now waits a frame longer, so the stream after
+its ``dsp_clk`` reset starts at another ADC sample and the multi-h channels,
+whose bits are a listed miss, decode other wrong bits. Its two SOQPSK-TG
+channels pass as before.
+
 Not checked
 -----------
 
-The top-level runs took 38 to 46 s each. No run was made with a mended RTL,
-so the new checks have not yet been seen to pass on a boundary stop other
-than in the checker's synthetic capture. The first-packet check catches a
+The top-level runs took 38 to 46 s each. The first-packet check catches a
 run of at least 24 held bits, or 32 with up to two errors. A shorter run of
 held decisions followed by new ones would pass it.

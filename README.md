@@ -83,13 +83,13 @@ values (`runs/four-state-02`) and the two review mends
 | First-bit stamps | every stamp of the `stamps` case after lock within 110 ns (limit 167 ns); one stamp before lock is at -177 ns (known issue 7) | case `stamps` at e849ca6, `runs/normalization-01` |
 | SOQPSK-TG amplitude at a power of two | normalization shift kept in a band (200 to 600), no decision error after acquisition in 5,200 acquisition bursts or in the noise-free case at 428 LSB | case `soqpsk_power_of_two`, `tb/unit/soqpsk`, `runs/normalization-01` at e849ca6 |
 | Resets of one side and PLL lock loss | no reset, request or 1PPS pulse that nobody sent, none from a 1PPS input already high at a power-up or lock-loss release; `RX_OVERFLOW` counts every frame a full receive FIFO refuses, up to 4,095 waiting in one overload | cases `resets_lock_loss` (3,201 checks), `resets_clk125_pps` (305), `rx_overflow` (1,385), `tb_resets`, `tb_pps_release`, `tb_net`, review cases `overflow-limit` and `overflow-rx-reset` at d719900, `runs/pulse-crossings-01`, `runs/release-and-overflow-01` |
-| Register `dsp_clk` reset | every partial block closes as a GAP packet with the transmitted bits; at full load `dsp_rst` held 36.1 and 37.9 us, no block late or lost | cases `resets_dsp_gap` (1,781 checks), `full_load_reset`, scheduler review cases, `runs/restart-hold-01` |
+| Register `dsp_clk` reset | every channel's block that holds the last frame closes as a GAP packet with the transmitted bits, a full block ending exactly at the stop included; at full load `dsp_rst` held 36.1 and 37.9 us, no block late or lost | cases `resets_dsp_gap` (1,799 checks), `stop_boundary` (1,931), `full_load_reset` at 3880787, scheduler review and boundary cases, `runs/restart-hold-01`, `runs/stop-boundary-01` |
 | Waveform change | the flush block runs with the rate and loop of the channel's last block, whatever the order of the writes | case `waveform_change_burst` (its misses are multi-h bits after the change), `sched_flush_settings`, `runs/flush-settings-01` |
 | Release place-and-route check | every seed reported as pass, fail or missing, a seed fails when nextpnr or ecppack fails or leaves no fresh report or bitstream, release rule applied | `scripts/test_pnr_checks.py` (26 cases, in `flow-check`) |
 | Protocol models | ownership 2.19 M states, SRAM pipeline 5.08 M, register protocol with receiver-issued sessions 3.61 M, no error, every planted protocol fault caught | `make model`, `doc/packets.rst` |
 | SRAM interface budget at 125 MHz | write setup/hold 1.11/2.59 ns, read 3.37/0.36 ns (part figures assumed) | `doc/sram.rst` |
 | ADC capture budget | setup 1.08 ns, hold 1.32 ns at the IDDRX2F with DELAYG 0.70 ns (ADC and board figures assumed) | `doc/frontend.rst` |
-| ADC clock loss | detected within 10.14 us (limit 20 us), released 1.0 to 1.1 ms after return (limit 10 ms), settings kept and replayed, frame count reseeded | clock-monitor testbench, cases `clock_loss`, `clock_loss_long`, `doc/clocks.rst` |
+| ADC clock loss | detected within 10.14 us (limit 20 us), released 1.0 to 1.1 ms after return (limit 10 ms), settings kept and replayed, frame count reseeded, a GAP packet from every sending channel (a stop on a channel's block boundary included) | clock-monitor testbench, cases `clock_loss`, `clock_loss_long`, `stop_boundary` at 3880787, `doc/clocks.rst` |
 | Receive after `clk125_rst` and `rx_rst` | every frame from 8 ns before the release on is received | `make net-rx-reset`, `doc/clocks.rst` |
 | Pin plan | 99 port bits on 115 balls, every bank's VCCIO consistent, accepted and routed by nextpnr | `scripts/check_pins.py`, `runs/wholechip-06` |
 | Routing without the multi-h engines | router2 converges in 60 iterations (it grew again before the congestion fixes), all 20 clock-pair crossings within their bounds | `runs/wholechip-05`, `runs/wholechip-06` |
