@@ -410,6 +410,8 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
     const bool held = s.held_valid && (before >> 2) == static_cast<int>(s.held_phase & 3) &&
                       oldest == static_cast<int>(s.held_phase >> 2);
     const std::int32_t imaginary = held ? s.held_quadrature[before & 3] : 0;
+    close_trace_.close_held = held;
+    close_trace_.close_quadrature = imaginary;
     if (searching || s.walk == 0) frequency_error = imaginary;
     if (!searching && s.walk == 0) timing_error = imaginary * 64 * ((before & 3) - oldest);
 
@@ -441,6 +443,9 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
       const unsigned hypothesis = (s.lock_count - plan.search_start) / plan.window;
       const std::int64_t sum = s.residual_sum;
       s.residual = std::max<std::int32_t>(0, s.residual - static_cast<std::int32_t>((sum * sum * plan.mean_share) >> 20));
+      close_trace_.window = static_cast<int>(hypothesis);
+      close_trace_.window_residual = s.residual;
+      close_trace_.window_sum = s.residual_sum;
       if (hypothesis == 0 || s.residual < s.residual_least) {
         s.residual_least = s.residual;
         s.search_best = hypothesis;
@@ -619,7 +624,9 @@ void MultihCorrelativeDemodulator::step(std::uint64_t word) {
   const bool sample_index = symbol ? !s.parity : s.parity;
   // Envelope and its spread, one sample per symbol. The octagon magnitude
   // is within 4% of the true one, so a clean carrier shows almost no spread.
+  close_trace_ = MultihCorrelativeTrace{};
   if (symbol) {
+    close_trace_.close = true;
     const std::int32_t larger = std::max(magnitude(u_i), magnitude(u_q));
     const std::int32_t smaller = std::min(magnitude(u_i), magnitude(u_q));
     const std::int32_t envelope = std::max(larger, ((larger + smaller) * 181) >> 8);
@@ -629,7 +636,7 @@ void MultihCorrelativeDemodulator::step(std::uint64_t word) {
     s.spread = static_cast<std::uint32_t>(static_cast<std::int32_t>(s.spread) + ((deviation - static_cast<std::int32_t>(s.spread)) >> settle)) & 0x3FFFF;
     event(phase_step, timing_step);
   }
-  trace_ = MultihCorrelativeTrace{};
+  trace_ = close_trace_;
   trace_.derotated_i = u_i;
   trace_.derotated_q = u_q;
   trace_.phase_step = phase_step;

@@ -98,6 +98,15 @@ struct MultihCorrelativeTrace {
   bool lost = false;                  // loss of lock in this sample
   bool frequency_loop = false;        // the power-scaled error was applied
   std::int32_t scaled_error = 0;      // 12 bits, when applied
+  // Timing search of a differential close: whether the best path confirmed
+  // the held branch and the quadrature it gave, and at a window end the
+  // window's hypothesis and its residual after the mean was taken off
+  bool close = false;
+  bool close_held = false;
+  std::int32_t close_quadrature = 0;
+  int window = -1;
+  std::int32_t window_residual = 0;
+  std::int32_t window_sum = 0;
 };
 
 class MultihCorrelativeDemodulator {
@@ -134,6 +143,7 @@ class MultihCorrelativeDemodulator {
   unsigned scale_ = 1;                   // loop word 31:30, plus one
   MultihCorrelativeState state_;
   MultihCorrelativeTrace trace_;
+  MultihCorrelativeTrace close_trace_;
   unsigned sample_ = 0;
   BlockFinalizer finalizer_{1};
   bool settled_ = false;
