@@ -610,6 +610,12 @@ Known gaps of the plan
 
 - The first model rule is not in the class, so the engine's differential
   closes differ from it and a hardware form of the class's own rule is needed.
+- The class itself acquires late on 22 of the lock checks' 320 clean starts
+  at 0.5 Mb/s, because its search needs the frequency within about 8 kHz there
+  (``runs/multih-correlative-acquisition-02``). Searching three frequencies
+  at once mends a third to a half of those starts in the model, but it would
+  add two differential steps per close to the trellis unit, with their
+  metric words and held quadratures, and it is not in the class.
 - The step deadline rests on the model's loop codes. A timing gain code above
   12, or a rate word whose closes come two samples apart, holds turns more
   often, and the bench must count them. The clean carrier's timing code of 14

@@ -347,11 +347,23 @@ starts from equal metrics and the bit count goes on without a break.
 
 The discriminator loop cannot hand over a frequency close enough for the
 main trellis by itself. Over N symbols the data's phase walk leaves it
-1.97 / sqrt(N) rad per symbol off, which is 6 kHz rms at 0.5 Mb/s after the
-100 symbols that a clean acquisition can spend. The differential loop does
-the rest. It runs at twice its gain after the search, because a residual of
-a few hundred hertz at the hand-over lets the main trellis lock falsely, with
-its decisions absorbing one phase state every few symbols.
+1.97 / sqrt(N) rad per symbol off, which is 7.8 kHz rms at 0.5 Mb/s after
+100 symbols. The differential loop does the rest. It runs at twice its gain
+after the search, because a residual of a few hundred hertz at the hand-over
+lets the main trellis lock falsely, with its decisions absorbing one phase
+state every few symbols.
+
+The search in turn needs the frequency within about 0.2 rad per symbol
+(8 kHz at 0.5 Mb/s) while the right timing is tried. Beyond that the right
+timing confirms fewer closes than the wrong ones and scores worst, and its
+mean held quadrature no longer points back to the carrier. At 0.5 Mb/s the
+discriminator loop starts the search 6.1 kHz rms off for offsets within
+10 kHz. In its 48 symbols it pulls in only about a third of the offset, which
+is the better guess against the phase walk. A faster pull-in leaves more, and
+a longer one would need more than the 13 blocks of a clean acquisition
+(5.4 kHz rms after 96 symbols). So 22 of the lock checks' 320 clean starts at
+0.5 Mb/s, and 12 of the model test's 80, pick a wrong timing and acquire only
+after a restart (``runs/multih-correlative-acquisition-02``).
 
 The differential timing error steers a clean carrier at four times the
 proportional gain after the search. The main trellis holds the timing for 64

@@ -164,7 +164,13 @@ with its cause.
    `model-test_multih_correlative` still miss: 12 of 80 noise-free starts at
    0.5 Mb/s acquire only after a restart (two of the ported carriers check
    400 bits, none wrong), and one 6 dB burst at 0.5 Mb/s sets its flag in
-   block 31 (limit 30). With noise and offsets up to 100 kHz it locks falsely
+   block 31 (limit 30). At 510a5f6 the late starts were traced: the timing
+   search needs the frequency within about 8 kHz at 0.5 Mb/s, and the
+   discriminator loop starts it 6.1 kHz rms off, because the data's phase
+   walk allows no closer estimate in the time a clean acquisition has. No
+   schedule or loop-code change mended it, and three frequencies searched at
+   once mend only a third to a half of the late starts at the cost of two
+   more differential steps per close (`runs/multih-correlative-acquisition-02`). With noise and offsets up to 100 kHz it locks falsely
    more often than its former 75-block schedule
    (`runs/ber/multih_correlative_acquisition.rst`). Its RTL was planned
    (`doc/multih_correlative.rst`, review rows 40 to 53 of
