@@ -1,5 +1,5 @@
 Late clean acquisitions of the correlative multi-h detector at 0.5 Mb/s
-=====================================================================
+=======================================================================
 
 Some noise-free starts within 10 kHz at 0.5 Mb/s acquire only after a
 restart (12 of the model test's 80, 22 of the lock checks' 320). We traced the
@@ -21,14 +21,15 @@ about 8 kHz (0.2 rad a symbol) of the carrier while the right timing is
 tried. We opened every loop, set the frequency error and let the timing fall
 at random (``multih_search_trace --open --seeds 60``, 60 bursts a frequency,
 windows of 12 closes with the first 4 left out as in the search). At the
-right timing a window's residual is about 300 up to 6 kHz, rises to 1,100 and
-1,400 at 8 kHz and is 2,800 to 3,100 at 10 kHz, where the wrong timings lie
-between 2,300 and 3,900. From 12 kHz on the right timing is the worst column
-(3,900 to 4,700), because its closes go unconfirmed (2.1 to 2.6 of 8 against
-0.9 to 1.8 at wrong timings) and each costs 1,024. Its mean held quadrature is
-the frequency error, linear to 8 kHz at about 6 a kilohertz, but it falls
-back to 4 at 15 kHz and changes sign at 18 kHz, so the differential loop
-cannot pull the frequency in from there either. Some lines of the table::
+right timing a window's residual is about 300 up to 4 kHz and 390 to 520 at
+6 kHz, rises to 1,100 and 1,400 at 8 kHz and is 2,800 to 3,100 at 10 kHz,
+where the wrong timings lie between 2,800 and 3,900. From 12 kHz on the right
+timing is the worst column (3,900 to 4,700), because its closes go
+unconfirmed (2.1 to 2.6 of 8 against 1.0 to 1.8 at wrong timings) and each
+costs 1,024. Its mean held quadrature, the frequency error, rises by about 8
+a kilohertz to 6 kHz and peaks near 50 at 6 to 8 kHz, but it falls back to 4
+at 15 kHz and changes sign at 18 kHz, so the differential loop cannot pull
+the frequency in from there either. Some lines of the table::
 
     # search residual of a window; rows frequency error in kHz, columns timing error in sixths of a symbol
       kHz     -6     -5     -4     -3     -2     -1      0      1      2      3      4      5
