@@ -159,7 +159,9 @@ What the RTL must change
 ------------------------
 
 Nothing. The acquisition of the class is unchanged, so the sample ring and
-the close module still follow it, and the trace fields are read by no bench.
+the close module still follow it. The ring bench reads the class's trace but
+none of the new fields, and ``make unit-multih-correlative-ring`` passes at
+84d5c85 (18.5 s).
 
 Not checked
 -----------
