@@ -938,3 +938,68 @@ of clock 2.
        are in, and the ring then applies the restart's lock state, phase and
        frequency differences and the fast frequency term in that held turn.
      - none yet (engine bench)
+   * - 54
+     - The schedule count with transfer grants
+       (``scripts/multih_correlative_count.py`` at 441bdc5) posts a close's
+       step in clock 0 of the close sample and lets the slot's next close
+       enter when the step's results arrive as late as its clock 2. The close
+       of the plan's block control takes the results in clock 0 and posts the
+       step in clock 2. A close entering at c then has its first read at
+       c + 4 at the soonest and its results at c + 32, which is clock 0 of a
+       close four samples later, so any wait for a grant holds that close,
+       where the count allows four clocks of wait. With the close's own
+       timing the count gives 1.290 to 1.300 tracking and 1.276 to 1.285 in
+       acquisition on seeds 1 to 8 (``runs/multih-trellis-count-01``),
+       against the limit of 1.3.
+     - medium
+     - Open. Either the close posts in clock 0 and uses the results from
+       clock 2, as the count assumes, or the results come four clocks sooner
+       (a latency of 25 gives 1.322 to 1.330 in acquisition with the close's
+       timing). The count must take the close's timing in its checked rows.
+     - The count with the close's timing as a checked row (unchecked rows in
+       ``runs/multih-trellis-count-01``), and ``tb_engine --case throughput``
+       once the engine uses transfers
+   * - 55
+     - The unit grants no main or scaling-only step for 12 clocks after a
+       differential grant (11 in the plan), and its grant in slot order does
+       not pass a step that must wait. The count leaves this gap out, and in
+       its acquisition row every channel acquires, so no main step ever
+       follows a differential one. With six of eight channels acquiring
+       beside two tracking ones and the gap counted, the count with transfer
+       grants gives 1.279 to 1.308 on seeds 1 to 8 (seven seeds below 1.3),
+       and with two acquiring 1.295 to 1.321. With row 54's timing as well,
+       the first case gives 1.253 to 1.267.
+     - medium
+     - Open. Let the grant pass a main step that must wait to the next
+       pending differential step or transfer, and count mixed loads with the
+       gap. Separate multipliers for the differential branches are not free,
+       because the engine's 44 are all taken.
+     - The count with acquiring and tracking channels mixed and the gap, as
+       checked rows; ``tb_engine --case throughput`` with channels acquiring
+       beside tracking ones
+   * - 56
+     - A start's load transfer granted at G asks in G + 13 + t for local
+       address t of all eight sub-banks, which are context words 44 + t,
+       52 + t and so on up to 100 + t, and a block end's store gives eight
+       words a clock in G + 12 + t. Nothing on the engine's side can give or
+       take eight words a clock. The shadow banks are two EBR of even and odd
+       words, and the eight words of one clock all have the parity of t, so
+       they lie in one EBR that reads one word a clock. The store buffer
+       (1,024 x 36) takes one word a clock in each of its two EBR. The
+       memory table's 44 EBR also leaves out that store buffer, so the
+       engine is at 46 of 46 before anything is widened, and eight lanes on
+       both sides take 58. The unit's bench drives and takes the transfer
+       words itself, so it cannot show this.
+     - high
+     - Open. Hold one context a side in distributed RAM (eight lanes of
+       16 x 36, with the choice of shadow port that fills them, about 1,150
+       LUT equivalents for both sides), which the derivation's 450 for the
+       transfer does not include. A transfer spread over four grants at two
+       words a clock is no way out, because the count then gives 1.273 to
+       1.288 tracking. The loaded words could also pass through the group
+       bests (sub-bank b at local t is state 8 b + t, in index order), so
+       that the slot's best state after a start needs no tree of its own.
+     - ``tb_engine`` with starts and block ends through transfers, including
+       a start whose context differs from the slot's last one (the unit's
+       bench loads a slot's own words back); engine synthesis for the EBR
+       count

@@ -183,7 +183,8 @@ with its cause.
    `runs/multih-trellis-01`, `runs/multih-correlative-engine-01`). The
    detector therefore needs a smaller trellis organization before it can
    replace the engine. Rows 40 to 43, 45, 47, 48 and 50 to 53 are open or
-   answered only by plan changes. The model follows two of the plan's three
+   answered only by plan changes, and rows 54 to 56, on the trellis unit's
+   reorganization, are open. The model follows two of the plan's three
    model rules (the record's first-bit fraction and the flush release). The
    third, loop errors of a differential close from the last completed step,
    was measured in the model and left out, because it made 15 checks of the
