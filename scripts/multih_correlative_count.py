@@ -9,7 +9,8 @@ BLOCK = 256
 NEVER = 1 << 60
 
 
-def run(interval, latency, start, finish, seed, rate, jump, need, blocks=64, channels=8, transfers=False):
+def run(interval, latency, start, finish, seed, rate, jump, need=2, blocks=64, channels=8, transfers=False,
+        post=0, acquiring=None, gap=0, passing=False):
     """Samples per clock over the needed 1/3, and the held turns.
 
     Eight channels share the four slots, blocks run back to back, and a channel
@@ -24,7 +25,15 @@ def run(interval, latency, start, finish, seed, rate, jump, need, blocks=64, cha
     from the prefetched words and the first sample also waits for its results.
     The store is requested with the last step's results and the slot is free
     when both it and the `finish` clocks are over.
+
+    A close posts its step `post` clocks after it enters. Channels below
+    `acquiring` (all of them by default) take the timing steps of `jump` and
+    post differential steps; after a differential grant the unit grants no
+    main step for `gap` clocks. The queue does not pass the waiting one, or
+    with `passing` it grants the first request that may go instead.
     """
+    if acquiring is None:
+        acquiring = channels
     rnd = random.Random(seed)
     timing = [rnd.random() for _ in range(channels)]
     left = [blocks // channels] * channels
@@ -33,6 +42,7 @@ def run(interval, latency, start, finish, seed, rate, jump, need, blocks=64, cha
              for _ in range(4)]
     queue = []
     free_at = 0
+    differential_at = -NEVER
     samples = 0
     held = 0
     turn_order = 0
@@ -52,14 +62,25 @@ def run(interval, latency, start, finish, seed, rate, jump, need, blocks=64, cha
                     slot.update(state="start", until=clock + start, chan=chan, count=0, close=False, posted=False,
                                 moved=NEVER if transfers else 0)
                     if transfers:
-                        queue.append((number, "transfer"))
+                        queue.append((number, "transfer", clock))
                     break
 
         # Trellis grants
         if queue and clock >= free_at:
-            index, kind = queue.pop(0)
-            slots[index]["moved" if kind == "transfer" else "ready"] = clock + latency
-            free_at = clock + interval
+            for place, (index, kind, posted) in enumerate(queue):
+                if clock < posted:
+                    if passing:
+                        continue
+                    break
+                if kind != "main" or clock >= differential_at + gap:
+                    queue.pop(place)
+                    slots[index]["moved" if kind == "transfer" else "ready"] = clock + latency
+                    free_at = clock + interval
+                    if kind == "differential":
+                        differential_at = clock
+                    break
+                if not passing:
+                    break
 
         # Ring entry
         if clock % 2 == 0:
@@ -72,12 +93,14 @@ def run(interval, latency, start, finish, seed, rate, jump, need, blocks=64, cha
                     held += 1
                 else:
                     step = rate
+                    chan = slot["chan"]
                     if slot["close"]:
-                        queue.append((index, "step"))
+                        kind = "differential" if chan < acquiring else "main"
+                        queue.append((index, kind, clock + 1 + post))
                         slot["posted"] = True
                         slot["ready"] = NEVER
-                        step += rnd.uniform(-jump, jump)
-                    chan = slot["chan"]
+                        if chan < acquiring:
+                            step += rnd.uniform(-jump, jump)
                     timing[chan] += step
                     slot["close"] = timing[chan] >= 1.0
                     timing[chan] -= int(timing[chan])
@@ -91,7 +114,7 @@ def run(interval, latency, start, finish, seed, rate, jump, need, blocks=64, cha
                     last = slot["ready"] if slot["posted"] else clock
                     slot["until"] = max(clock, last) + finish
                     if transfers:
-                        queue.append((index, "transfer"))
+                        queue.append((index, "transfer", clock))
                         slot["moved"] = NEVER
                 if slot["until"] is not None and clock >= slot["until"] and clock >= slot["moved"]:
                     busy.discard(slot["chan"])
@@ -114,19 +137,32 @@ def main():
     # results 28 clocks after that (29 in this count's terms, whose grant falls
     # in the clock after the request). The rows marked checked must reach the
     # limit.
+    #
+    # The last rows take the close of the plan's block control, which takes
+    # the results in clock 0 and posts in clock 2, or six acquiring channels
+    # beside two tracking ones with the unit's 12 clocks from a differential
+    # grant to a main one.
     rows = [
-        ("unit, tracking", 8, 29, 65, 20, 0.0, True, True),
-        ("unit, acquisition", 8, 29, 65, 20, 0.19, True, True),
-        ("unit, acquisition, transfers ungranted", 8, 29, 65, 20, 0.19, False, False),
-        ("results 7 clocks sooner, acquisition", 8, 22, 65, 20, 0.19, True, False),
-        ("store inside the slot's idle time", 8, 29, 65, 181, 0.19, True, False),
-        ("results 2 clocks later, acquisition", 8, 31, 65, 20, 0.19, True, False),
+        ("unit, tracking", 8, 29, 65, 20, 0.0, True, True, {}),
+        ("unit, acquisition", 8, 29, 65, 20, 0.19, True, True, {}),
+        ("unit, acquisition, transfers ungranted", 8, 29, 65, 20, 0.19, False, False, {}),
+        ("results 7 clocks sooner, acquisition", 8, 22, 65, 20, 0.19, True, False, {}),
+        ("store inside the slot's idle time", 8, 29, 65, 181, 0.19, True, False, {}),
+        ("results 2 clocks later, acquisition", 8, 31, 65, 20, 0.19, True, False, {}),
+        ("close timing, tracking", 8, 29, 65, 20, 0.0, True, False, dict(need=0, post=2, acquiring=0)),
+        ("close timing, acquisition", 8, 29, 65, 20, 0.19, True, False, dict(need=0, post=2)),
+        ("6 acquiring, 2 tracking, gap 12", 8, 29, 65, 20, 0.19, True, False, dict(acquiring=6, gap=12)),
+        ("2 acquiring, 6 tracking, gap 12", 8, 29, 65, 20, 0.19, True, False, dict(acquiring=2, gap=12)),
+        ("6 acquiring, gap 12, close timing", 8, 29, 65, 20, 0.19, True, False,
+         dict(acquiring=6, gap=12, need=0, post=2)),
     ]
     print("%-40s %9s %8s %6s %7s %9s %15s %10s" % (
         "Schedule", "interval", "latency", "start", "finish", "transfers", "margin", "held"))
     status = 0
-    for name, interval, latency, start, finish, jump, transfers, checked in rows:
-        results = [run(interval, latency, start, finish, seed, 0.24, jump, 2, transfers=transfers)
+    for name, interval, latency, start, finish, jump, transfers, checked, options in rows:
+        settings = dict(need=2)
+        settings.update(options)
+        results = [run(interval, latency, start, finish, seed, 0.24, jump, transfers=transfers, **settings)
                    for seed in range(1, args.seeds + 1)]
         low = min(margin for margin, _ in results)
         high = max(margin for margin, _ in results)

@@ -237,17 +237,33 @@ module multih_correlative_trellis (
 
   always_comb for (int s = 0; s < 4; s++) busy[s] = pending[s] || inflight[s];
 
+  // A request can be granted in its own clock. The grant takes the first slot
+  // after the last granted one that may go, so a main or scaling-only step in
+  // its twelve clocks after a differential grant lets a differential step or
+  // a transfer of another slot pass.
+  logic [3:0] may_go;
+  logic       grant_differential;
+
   always_comb begin
-    logic [1:0] next;
-    grant      = 1'b0;
-    grant_slot = '0;
-    next       = last_granted;
-    for (int k = 4; k >= 1; k--) if (pending[last_granted + 2'(k)]) next = last_granted + 2'(k);
-    if ((!reading || read_count == 3'd7) && pending[next] &&
-        (waiting[next].differential || waiting[next].transfer || differential_age >= 4'd12)) begin
-      grant      = 1'b1;
-      grant_slot = next;
+    for (int s = 0; s < 4; s++) begin
+      logic now, shares;
+      now       = request_write && request_slot == 2'(s);
+      shares    = now ? request_kind == 2'd0 || request_kind == 2'd2 : !waiting[s].differential && !waiting[s].transfer;
+      may_go[s] = (pending[s] || now) && (!shares || differential_age >= 4'd12);
     end
+    grant              = 1'b0;
+    grant_slot         = '0;
+    grant_differential = 1'b0;
+    if (!reading || read_count == 3'd7) begin
+      for (int k = 4; k >= 1; k--) begin
+        if (may_go[last_granted + 2'(k)]) begin
+          grant      = 1'b1;
+          grant_slot = last_granted + 2'(k);
+        end
+      end
+    end
+    if (request_write && request_slot == grant_slot) grant_differential = request_kind == 2'd1;
+    else                                             grant_differential = waiting[grant_slot].differential;
   end
 
   always_ff @(posedge clk) begin
@@ -307,7 +323,7 @@ module multih_correlative_trellis (
         buffer_next          <= !buffer_next;
         pending[grant_slot]  <= 1'b0;
         inflight[grant_slot] <= 1'b1;
-        if (waiting[grant_slot].differential) differential_age <= 4'd1;
+        if (grant_differential) differential_age <= 4'd1;
       end
 
       if (reading && read_count == 3'd0) step_of_tag[read_tag] <= read_step;
@@ -430,6 +446,19 @@ module multih_correlative_trellis (
       if (normal_valid) memory[{normal_step.tag, normal_index}] <= size(raw[2 * u], raw[2 * u + 1]);
     end
     assign size_read[u] = memory[size_read_address[5:1]];
+  end
+
+  // A copy gives the differential states their patterns' sizes as they are
+  // chosen, so the decided one is known with the best state
+  logic [24:0] state_size [2];
+  logic [4:0]  state_size_address;
+
+  for (genvar u = 0; u < 2; u++) begin : g_state_size
+    logic [24:0] memory [32];
+    always_ff @(posedge clk) begin
+      if (normal_valid) memory[{normal_step.tag, normal_index}] <= size(raw[2 * u], raw[2 * u + 1]);
+    end
+    assign state_size[u] = memory[state_size_address];
   end
 
   // The first largest is taken a clock after the sizes, one pair a clock
@@ -1110,6 +1139,7 @@ module multih_correlative_trellis (
   logic [1:0]  new_slot;
   logic [1:0]  new_tag;
   logic [35:0] chosen [2][4];
+  logic [24:0] new_size [2];       // differential: sizes of patterns 2 t and 2 t + 1
   best_t       new_state [8];     // main: group 2 code + half, element new_count; differential: [u]
 
   // The chosen words are registered in their lanes and written a clock after
@@ -1202,7 +1232,9 @@ module multih_correlative_trellis (
         new_state[2 * code + h].survivor <= {final_high[h][code], chosen[h][code][1:0]};
       end
     end
+    for (int u = 0; u < 2; u++) new_size[u] <= state_size[u];
   end
+  assign state_size_address = {pair_tag, pair_count};
 
   // Best state. Main next phase t lands state 8 g + t in group g, so every
   // group arrives in index order and keeps a running best that a new state
@@ -1211,24 +1243,25 @@ module multih_correlative_trellis (
   // eight groups follow. The differential states 2 t and 2 t + 1 run in
   // groups 0 and 1, whose level-1 compare therefore sends ties to the lower
   // state index.
-  best_t      group_best [8];
-  best_t      level1 [4];
-  best_t      level2 [2];
-  best_t      winner;
-  logic [5:1] tree_valid;
-  logic       tree_differential [1:5];
-  logic       tree_transfer [1:5];
-  logic [1:0] tree_slot [1:5];
-  logic [1:0] tree_tag [1:5];
-
-  function automatic best_t lower_first(input best_t left, input best_t right);
-    return greater(right.metric, left.metric) || (right.metric == left.metric && right.state < left.state) ? right : left;
-  endfunction
+  best_t       group_best [8];
+  logic [24:0] group_size [2];     // differential: size of each running best's pattern
+  best_t       level1 [4];
+  logic [24:0] level1_size;
+  best_t       level2 [2];
+  best_t       winner;
+  logic [4:1]  tree_valid;
+  logic        tree_differential [1:4];
+  logic        tree_transfer [1:4];
+  logic [1:0]  tree_slot [1:4];
+  logic [1:0]  tree_tag [1:4];
 
   always_ff @(posedge clk) begin
     if (new_valid) begin
       for (int g = 0; g < 8; g++) begin
-        if (new_count == 3'd0 || greater(new_state[g].metric, group_best[g].metric)) group_best[g] <= new_state[g];
+        if (new_count == 3'd0 || greater(new_state[g].metric, group_best[g].metric)) begin
+          group_best[g] <= new_state[g];
+          if (g < 2) group_size[g] <= new_size[g];
+        end
       end
     end
 
@@ -1237,7 +1270,7 @@ module multih_correlative_trellis (
     tree_transfer[1]     <= new_transfer;
     tree_slot[1]         <= new_slot;
     tree_tag[1]          <= new_tag;
-    for (int k = 2; k <= 5; k++) begin
+    for (int k = 2; k <= 4; k++) begin
       tree_valid[k]        <= tree_valid[k - 1] && !rst;
       tree_differential[k] <= tree_differential[k - 1];
       tree_transfer[k]     <= tree_transfer[k - 1];
@@ -1246,22 +1279,26 @@ module multih_correlative_trellis (
     end
 
     if (tree_valid[1]) begin
-      level1[0] <= lower_first(group_best[0], group_best[1]);
+      logic right;
+      right = greater(group_best[1].metric, group_best[0].metric)
+              || group_best[1].metric == group_best[0].metric && group_best[1].state < group_best[0].state;
+      level1[0]   <= right ? group_best[1] : group_best[0];
+      level1_size <= right ? group_size[1] : group_size[0];
       for (int k = 1; k < 4; k++) level1[k] <= better(group_best[2 * k], group_best[2 * k + 1]);
     end
     if (tree_valid[2]) for (int k = 0; k < 2; k++) level2[k] <= better(level1[2 * k], level1[2 * k + 1]);
     if (tree_valid[3]) winner <= tree_differential[3] ? level1[0] : better(level2[0], level2[1]);
 
-    if (tree_valid[5]) begin
+    if (tree_valid[4]) begin
       result_best         <= winner.state;
       result_metric       <= winner.metric;
       result_survivor     <= winner.survivor;
-      result_slot         <= tree_slot[5];
-      result_differential <= tree_differential[5];
+      result_slot         <= tree_slot[4];
+      result_differential <= tree_differential[4];
     end
-    result_write      <= tree_valid[5] && !tree_transfer[5] && !rst;
-    transfer_end      <= tree_valid[5] && tree_transfer[5] && !rst;
-    transfer_end_slot <= tree_slot[5];
+    result_write      <= tree_valid[4] && !tree_transfer[4] && !rst;
+    transfer_end      <= tree_valid[4] && tree_transfer[4] && !rst;
+    transfer_end_slot <= tree_slot[4];
   end
 
   // Amplitude: the pattern of the close (main: the decision at the last best
@@ -1297,9 +1334,9 @@ module multih_correlative_trellis (
     /* verilator lint_off UNUSEDSIGNAL */
     step_t step;
     /* verilator lint_on UNUSEDSIGNAL */
-    step          = step_of_tag[tree_tag[4]];
-    close_pattern = tree_differential[4] ? winner.state[3:0] : {step.best_from[5:4], main_decided[tree_tag[4]]};
-    size_read_address = {tree_tag[4], close_pattern};
+    step          = step_of_tag[tree_tag[3]];
+    close_pattern = {step.best_from[5:4], main_decided[tree_tag[3]]};
+    size_read_address = {tree_tag[3], close_pattern};
   end
 
   // The amplitude update takes the slot's amplitude and the step's fields a
@@ -1312,9 +1349,10 @@ module multih_correlative_trellis (
     /* verilator lint_off UNUSEDSIGNAL */
     step_t step;
     /* verilator lint_on UNUSEDSIGNAL */
-    step = step_of_tag[tree_tag[4]];
-    update_amplitude <= amplitude[tree_slot[4]];
-    update_size      <= step.scale_only ? largest_value[tree_tag[4]] : size_read[size_read_address[0]];
+    step = step_of_tag[tree_tag[3]];
+    update_amplitude <= amplitude[tree_slot[3]];
+    update_size      <= tree_differential[3] ? level1_size
+                      : step.scale_only     ? largest_value[tree_tag[3]] : size_read[size_read_address[0]];
     update_fast      <= step.fast;
   end
 
@@ -1322,26 +1360,26 @@ module multih_correlative_trellis (
     /* verilator lint_off UNUSEDSIGNAL */
     step_t step;
     /* verilator lint_on UNUSEDSIGNAL */
-    step = step_of_tag[tree_tag[5]];
+    step = step_of_tag[tree_tag[4]];
     if (rst) begin
       for (int s = 0; s < 4; s++) held_valid[s] <= 1'b0;
-    end else if (tree_valid[5] && !tree_transfer[5]) begin
+    end else if (tree_valid[4] && !tree_transfer[4]) begin
       /* verilator lint_off UNUSEDSIGNAL */
       logic signed [25:0] change;
       /* verilator lint_on UNUSEDSIGNAL */
       change = (26'($signed({1'b0, update_size})) - 26'($signed({2'b00, update_amplitude}))) >>> (update_fast ? 2 : 5);
-      amplitude[tree_slot[5]]     <= update_amplitude + 24'(change);
+      amplitude[tree_slot[4]]     <= update_amplitude + 24'(change);
       result_size                 <= update_size;
-      last_best[tree_slot[5]]     <= winner.state;
-      last_survivor[tree_slot[5]] <= winner.survivor;
-      held_valid[tree_slot[5]]    <= !step.scale_only;
-      if (tree_differential[5]) begin
-        for (int code = 0; code < 4; code++) held[tree_slot[5]][12 * code +: 12] <= differential_held[tree_tag[5]][code];
-        held_phase[tree_slot[5]] <= {1'b0, step.best_from[3:0]};
+      last_best[tree_slot[4]]     <= winner.state;
+      last_survivor[tree_slot[4]] <= winner.survivor;
+      held_valid[tree_slot[4]]    <= !step.scale_only;
+      if (tree_differential[4]) begin
+        for (int code = 0; code < 4; code++) held[tree_slot[4]][12 * code +: 12] <= differential_held[tree_tag[4]][code];
+        held_phase[tree_slot[4]] <= {1'b0, step.best_from[3:0]};
       end else if (!step.scale_only) begin
-        for (int code = 0; code < 4; code++) held[tree_slot[5]][12 * code +: 12] <= quadrature[tree_tag[5]][code];
-        held_phase[tree_slot[5]]  <= {step.best_from[3:0], step.phase_class};
-        held_symbol[tree_slot[5]] <= step.best_from[5:4];
+        for (int code = 0; code < 4; code++) held[tree_slot[4]][12 * code +: 12] <= quadrature[tree_tag[4]][code];
+        held_phase[tree_slot[4]]  <= {step.best_from[3:0], step.phase_class};
+        held_symbol[tree_slot[4]] <= step.best_from[5:4];
       end
     end
     // No load is taken in reset
