@@ -375,10 +375,13 @@ module multih_correlative_trellis (
   logic [3:0]  step_shift;
   logic [22:10] step_above;
 
-  // The leading one of each slot's amplitude trails it by a clock, which no
+  // The leading one of each slot's amplitude, and the normalization's shift
+  // and fit mask from it, trail the amplitude by a clock, which no
   // step sees, because a slot's next step is read at least two clocks after
   // its amplitude changes (result or load)
-  logic [4:0] amplitude_top [4];
+  logic [4:0]   amplitude_top [4];
+  logic [3:0]   amplitude_shift [4];
+  logic [22:10] amplitude_above [4];
 
   function automatic logic [4:0] top_of(input logic [23:0] value);
     logic [4:0] top;
@@ -388,14 +391,20 @@ module multih_correlative_trellis (
   endfunction
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) amplitude_top[s] <= top_of(amplitude[s]);
-    if (reading && read_count == 3'd0) begin
+    for (int s = 0; s < 4; s++) begin
+      logic [4:0] top;
       logic [3:0] shift;
-      shift = amplitude_top[read_slot] > 5'd8 ? 4'(amplitude_top[read_slot] - 5'd8) : 4'd0;
+      top   = top_of(amplitude[s]);
+      shift = top > 5'd8 ? 4'(top - 5'd8) : 4'd0;
+      amplitude_top[s]   <= top;
+      amplitude_shift[s] <= shift;
+      for (int j = 10; j < 23; j++) amplitude_above[s][j] <= j >= 10 + int'(shift);
+    end
+    if (reading && read_count == 3'd0) begin
       step_amplitude <= amplitude[read_slot];
       step_top       <= amplitude_top[read_slot];
-      step_shift     <= shift;
-      for (int j = 10; j < 23; j++) step_above[j] <= j >= 10 + int'(shift);
+      step_shift     <= amplitude_shift[read_slot];
+      step_above     <= amplitude_above[read_slot];
     end
   end
 
@@ -1245,7 +1254,10 @@ module multih_correlative_trellis (
   // state index.
   best_t       group_best [8];
   logic [24:0] group_size [2];     // differential: size of each running best's pattern
+  logic        size_take [2];
+  logic [24:0] size_later [2];
   best_t       level1 [4];
+  logic        level1_right;
   logic [24:0] level1_size;
   best_t       level2 [2];
   best_t       winner;
@@ -1258,11 +1270,16 @@ module multih_correlative_trellis (
   always_ff @(posedge clk) begin
     if (new_valid) begin
       for (int g = 0; g < 8; g++) begin
-        if (new_count == 3'd0 || greater(new_state[g].metric, group_best[g].metric)) begin
-          group_best[g] <= new_state[g];
-          if (g < 2) group_size[g] <= new_size[g];
-        end
+        if (new_count == 3'd0 || greater(new_state[g].metric, group_best[g].metric)) group_best[g] <= new_state[g];
       end
+    end
+
+    // The sizes follow the differential running bests a clock later, off the
+    // compare's path
+    for (int g = 0; g < 2; g++) begin
+      size_take[g]  <= new_valid && (new_count == 3'd0 || greater(new_state[g].metric, group_best[g].metric));
+      size_later[g] <= new_size[g];
+      if (size_take[g]) group_size[g] <= size_later[g];
     end
 
     tree_valid[1]        <= new_valid && new_count == 3'd7 && !rst;
@@ -1282,11 +1299,14 @@ module multih_correlative_trellis (
       logic right;
       right = greater(group_best[1].metric, group_best[0].metric)
               || group_best[1].metric == group_best[0].metric && group_best[1].state < group_best[0].state;
-      level1[0]   <= right ? group_best[1] : group_best[0];
-      level1_size <= right ? group_size[1] : group_size[0];
+      level1[0]    <= right ? group_best[1] : group_best[0];
+      level1_right <= right;
       for (int k = 1; k < 4; k++) level1[k] <= better(group_best[2 * k], group_best[2 * k + 1]);
     end
-    if (tree_valid[2]) for (int k = 0; k < 2; k++) level2[k] <= better(level1[2 * k], level1[2 * k + 1]);
+    if (tree_valid[2]) begin
+      for (int k = 0; k < 2; k++) level2[k] <= better(level1[2 * k], level1[2 * k + 1]);
+      level1_size <= level1_right ? group_size[1] : group_size[0];
+    end
     if (tree_valid[3]) winner <= tree_differential[3] ? level1[0] : better(level2[0], level2[1]);
 
     if (tree_valid[4]) begin
