@@ -175,9 +175,9 @@ phase class, a clear flag for metrics that the model has just zeroed, and a
 fast flag for the closes in which the model moves the amplitude a quarter of
 the way. A fourth kind moves a slot's context words in or out (Context
 transfer below). The unit grants one request every eight clocks in slot order
-and keeps up to three in flight. Its clocks, counted from the first chunk read
-G (the grant is decided in G - 1, at the earliest the clock after the
-request):
+and keeps up to four in flight, told apart by a 2-bit tag. Its clocks,
+counted from the first chunk read G (the grant is decided in G - 1, at the
+earliest in the request's own clock):
 
 ================  ============================================================
 Clock             Work
@@ -206,10 +206,10 @@ G+13+t            left and right compares, survivors chosen within each pair
 G+14+t            final compare into lane registers; the RAM write follows a
                   clock later
 G+15+t            running best of each group of eight states
-G+23..G+25        three levels over the eight group winners
-G+26, G+27        decided pattern, pattern size and the slot's amplitude, then
-                  the amplitude update
-G+28              results and the slot's state visible
+G+23..G+25        three levels over the eight group winners, and in G+25 the
+                  decided pattern's size and the slot's amplitude
+G+26              amplitude update
+G+27              results and the slot's state visible
 ================  ============================================================
 
 The branch of next state (j, code) from from-state bank c (the from-state's
@@ -227,8 +227,12 @@ differential step keeps the main step's RAM schedule and the two kinds never
 meet on a port.
 
 Both kinds use the 16 multipliers four clocks apart (G+k+2 and G+k+6), so
-a main step is granted no sooner than 12 clocks after a differential one. The
-reverse order needs no gap.
+a main or scaling-only step is granted no sooner than 12 clocks after a
+differential one. The reverse order needs no gap. The grant takes the first
+slot after the last granted one whose request may go, so a step that must
+wait lets a differential step or a transfer of another slot pass (review row
+55). In the bench from acquisition that makes the longest wait from a request
+to its results 78 clocks.
 
 Projection set
 ~~~~~~~~~~~~~~
@@ -260,7 +264,10 @@ differential next states 2 t and 2 t + 1 use the running bests of groups 0 and
 because group 1 holds the odd states. That level gives the same answer for a
 main step, whose right input always has the higher index. The model's tree
 needs 63 compares a step and the differential one 15 more; here 15
-comparators serve both kinds.
+comparators serve both kinds. The differential states also carry the sizes
+of their patterns (from a copy of the pattern-size memory), which follow the
+running bests of groups 0 and 1 a clock later, so the decided pattern's size
+is known with the winner and the amplitude update needs no read of its own.
 
 Context transfer
 ~~~~~~~~~~~~~~~~
@@ -354,8 +361,8 @@ They are taken only outside reset and are meant for a slot with no step in
 flight.
 
 Deadline. A close's step is requested in clock 0 of the close sample (R). When
-the unit is free the grant is decided in R + 1, the first read is in R + 2,
-and the results are visible from R + 30. The slot's next close comes four
+the unit is free the grant is decided in R, the first read is in R + 1, and
+the results are visible from R + 28. The slot's next close comes four
 samples later (R + 32) in most closes at 1.5 Mb/s and three (R + 24) at the
 soonest with the loop codes of the model: a symbol spans 4.17 samples, the
 largest differential timing step at code 12 is 0.19 symbol, and a step below
@@ -564,29 +571,45 @@ grant of the unit each, the load requested at dispatch from the prefetched
 words and the store with the last step's results, and the slot waits for
 both. The acquisition rows add a random timing step of up to 0.19 symbol at
 every close. Its latency is counted from the grant, which it places in the
-clock after the request, so the unit counts as 29. It is a count of the
-schedule, not of the RTL, and it leaves out the 12-clock gap after a
-differential step, the finalizer's queue and ``st_ready`` and ``out_ready``
-back-pressure, which an engine bench must add. Seeds 1 to 8 at commit
-441bdc5:
+clock after the request, so the unit, which grants in the request's clock and
+shows its results 27 clocks later, counts as 27. The rows with the close's
+timing take the close of the engine's block control, which takes the results
+in clock 0 of the close sample and posts the step in clock 2 (review row 54).
+The other rows post in clock 0 and take the results up to clock 2. The mixed
+rows let six of the eight channels acquire beside two tracking ones, with the
+12-clock gap after a differential grant and the grant's passing (row 55). It
+is a count of the schedule, not of the RTL, and it leaves out the finalizer's
+queue and ``st_ready`` and ``out_ready`` back-pressure, which an engine bench
+must add. Seeds 1 to 8 at commit 9afc16f:
 
-=======================================  ========  =======  ==========  =============  ============
-Schedule                                 Interval  Latency  Block       Margin         Held turns
-=======================================  ========  =======  ==========  =============  ============
-unit, tracking                           8         29       65 + 20     1.364-1.374    567-699
-unit, acquisition                        8         29       65 + 20     1.321-1.327    1,184-1,257
-unit, acquisition, no transfer grants    8         29       65 + 20     1.326-1.333    1,148-1,253
-results 7 clocks sooner, acquisition     8         22       65 + 20     1.390-1.394    372-403
-store inside the slot's idle time        8         29       65 + 181    1.238-1.244    1,164-1,248
-results 2 clocks later, acquisition      8         31       65 + 20     1.293-1.306    1,489-1,577
-=======================================  ========  =======  ==========  =============  ============
+=======================================  =======  ===========  ============  =========
+Schedule                                 Latency  Margin       Held turns    Checked
+=======================================  =======  ===========  ============  =========
+unit, tracking                           27       1.415-1.419  24-73         yes
+unit, acquisition                        27       1.358-1.367  685-716       yes
+unit, close timing, tracking             27       1.322-1.334  1,101-1,244   yes
+unit, close timing, acquisition          27       1.295-1.307  1,480-1,570   yes, fails
+unit, six acquiring                      27       1.331-1.345  1,001-1,143   yes
+unit, six acquiring, close timing        27       1.276-1.294  1,634-1,918   yes, fails
+six acquiring, no passing                27       1.317-1.334  1,107-1,349   no
+transfers ungranted, acquisition         27       1.363-1.374  664-703       no
+store inside the slot's idle time        27       1.272-1.277  665-708       no
+close timing, acquisition                29       1.276-1.285  1,818-1,892   no
+close timing, acquisition                25       1.322-1.330  1,188-1,253   no
+six acquiring, close timing              25       1.285-1.315  1,359-1,809   no
+=======================================  =======  ===========  ============  =========
 
 The limit is 1.3 (8 x 3.125 Msps = 25.0 Msps at 75 MHz), and the ring alone
-gives 1.5. The two transfers of a block cost about 0.005 of margin. The
-margin steps down at 29 and at 31 clocks because a step's results then miss a
-four-sample close in more of the cases where the unit was busy, so the unit's
-results must stay at G+28. The background store is part of the plan, since
-storing in the slot's idle time, as the present engine does, leaves 1.24.
+gives 1.5. Every row has a start of 65 clocks and a block end of 20, and
+every row but the ungranted one gives the transfers a grant each, which costs
+about 0.005 of margin. The margin steps with the latency in steps of two
+clocks, because a step's results then miss a four-sample close in more of the
+cases where the unit was busy. With the close's own timing the unit misses
+the limit in acquisition, and a latency of 25 would still miss it with six
+channels acquiring. The close taking the results in clock 2 and posting in
+clock 0, as the count's own rows do, gives the first two rows. The
+background store is part of the plan, since storing in the slot's idle time,
+as the present engine does, leaves 1.27.
 
 The engine as built misses the limit by far. Its bench
 (``tb_engine --case throughput --seed 1`` at 39adf28) gives a margin of

@@ -375,13 +375,23 @@ module multih_correlative_trellis (
   logic [3:0]  step_shift;
   logic [22:10] step_above;
 
-  // The leading one of each slot's amplitude, and the normalization's shift
-  // and fit mask from it, trail the amplitude by a clock, which no
-  // step sees, because a slot's next step is read at least two clocks after
-  // its amplitude changes (result or load)
+  // The leading one of each slot's amplitude trails it by a clock, and the
+  // normalization's shift and fit mask by two. No step sees that, because a
+  // slot's next request comes after its busy flag falls, two clocks after
+  // the amplitude's update, or two clocks after a load.
   logic [4:0]   amplitude_top [4];
   logic [3:0]   amplitude_shift [4];
   logic [22:10] amplitude_above [4];
+
+  function automatic logic [3:0] shift_of(input logic [4:0] top);
+    return top > 5'd8 ? 4'(top - 5'd8) : 4'd0;
+  endfunction
+
+  function automatic logic [22:10] above_of(input logic [3:0] shift);
+    logic [22:10] above;
+    for (int j = 10; j < 23; j++) above[j] = j >= 10 + int'(shift);
+    return above;
+  endfunction
 
   function automatic logic [4:0] top_of(input logic [23:0] value);
     logic [4:0] top;
@@ -392,13 +402,9 @@ module multih_correlative_trellis (
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      logic [4:0] top;
-      logic [3:0] shift;
-      top   = top_of(amplitude[s]);
-      shift = top > 5'd8 ? 4'(top - 5'd8) : 4'd0;
-      amplitude_top[s]   <= top;
-      amplitude_shift[s] <= shift;
-      for (int j = 10; j < 23; j++) amplitude_above[s][j] <= j >= 10 + int'(shift);
+      amplitude_top[s]   <= top_of(amplitude[s]);
+      amplitude_shift[s] <= shift_of(amplitude_top[s]);
+      amplitude_above[s] <= above_of(shift_of(amplitude_top[s]));
     end
     if (reading && read_count == 3'd0) begin
       step_amplitude <= amplitude[read_slot];
@@ -411,8 +417,10 @@ module multih_correlative_trellis (
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (!rst && reading && read_count == 3'd0)
-      assert (amplitude_top[read_slot] == top_of(amplitude[read_slot]))
-        else $error("slot %0d read with a stale amplitude leading one", read_slot);
+      assert (amplitude_top[read_slot] == top_of(amplitude[read_slot])
+              && amplitude_shift[read_slot] == shift_of(top_of(amplitude[read_slot]))
+              && amplitude_above[read_slot] == above_of(shift_of(top_of(amplitude[read_slot]))))
+        else $error("slot %0d read with a stale amplitude leading one, shift or fit mask", read_slot);
   end
 `endif
 
@@ -1214,7 +1222,9 @@ module multih_correlative_trellis (
   assign transfer_read_slot  = sum_slot;
   assign transfer_read_index = sum_transfer[0] ? {2'b00, sum_count[2]} : sum_count;
 
-  always_ff @(posedge clk) begin
+  // Kept apart from the tree's copy of the chosen metrics, so each copy is
+  // placed with its own loads
+  (* keep *) always_ff @(posedge clk) begin
     write_valid  <= pair_valid && (!pair_transfer[2] || !pair_transfer[1] && pair_transfer_clock) && !rst;
     write_kind   <= pair_transfer[2] ? 3'b100 : pair_differential ? 3'b010 : 3'b001;
     write_count  <= pair_count;
