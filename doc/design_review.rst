@@ -931,8 +931,8 @@ of clock 2.
      - high
      - Open. The unit was rebuilt in a smaller organization (one projection
        set with an 8-way branch choice, a running best per group of eight
-       states shared by both kinds) and is 12,986 LUT equivalents at
-       ef909f9, 102.9 to 108.3 MHz on seeds 1 to 3, against a budget of
+       states shared by both kinds) and is 13,509 LUT equivalents at
+       eae535e, 103.9 to 104.8 MHz on seeds 1 to 3, against a budget of
        6,000 for the unit. Part-by-part synthesis puts the core of the
        class's arithmetic at one step per eight clocks at about 12,200, so
        the budget needs a change of the detector's arithmetic (a
@@ -973,13 +973,20 @@ of clock 2.
        acquisition on seeds 1 to 8 (``runs/multih-trellis-count-01``),
        against the limit of 1.3.
      - medium
-     - Open. Either the close posts in clock 0 and uses the results from
-       clock 2, as the count assumes, or the results come four clocks sooner
-       (a latency of 25 gives 1.322 to 1.330 in acquisition with the close's
-       timing). The count must take the close's timing in its checked rows.
-     - The count with the close's timing as a checked row (unchecked rows in
-       ``runs/multih-trellis-count-01``), and ``tb_engine --case throughput``
-       once the engine uses transfers
+     - Partly answered in the trellis unit, open for the close. The unit
+       grants a request in its own clock and gives its results a clock
+       sooner, at R + 28 instead of R + 30, a latency of 27 in the count's
+       terms (b2610d7). With the close's timing the count then gives 1.322
+       to 1.334 tracking but 1.295 to 1.307 in acquisition and 1.276 to 1.294
+       with six channels acquiring (9afc16f), so it still misses. Two more
+       clocks (latency 25) would leave the mixed case at 1.285 to 1.315, and
+       the unit's pipeline has no clock left that 100 MHz allows to take out
+       (branch choice, sum, two compare stages and three tree levels). With
+       the close taking the results in clock 2 and posting in clock 0 the
+       count gives 1.358 to 1.367 in acquisition and 1.331 to 1.345 mixed.
+     - ``scripts/multih_correlative_count.py``: the close-timing rows are
+       checked and fail; ``tb_engine --case throughput`` once the engine uses
+       transfers
    * - 55
      - The unit grants no main or scaling-only step for 12 clocks after a
        differential grant (11 in the plan), and its grant in slot order does
@@ -991,13 +998,18 @@ of clock 2.
        and with two acquiring 1.295 to 1.321. With row 54's timing as well,
        the first case gives 1.253 to 1.267.
      - medium
-     - Open. Let the grant pass a main step that must wait to the next
-       pending differential step or transfer, and count mixed loads with the
-       gap. Separate multipliers for the differential branches are not free,
-       because the engine's 44 are all taken.
-     - The count with acquiring and tracking channels mixed and the gap, as
-       checked rows; ``tb_engine --case throughput`` with channels acquiring
-       beside tracking ones
+     - Fixed in the trellis unit: the grant takes the first slot after the
+       last granted one whose request may go, so a main or scaling-only step
+       in its twelve clocks lets a differential step or a transfer of
+       another slot pass (b2610d7). With six of eight channels acquiring and
+       the gap counted the count gives 1.331 to 1.345 (1.317 to 1.334
+       without the passing), and with row 54's close timing 1.276 to 1.294.
+       In the unit's bench from acquisition the longest wait from a request
+       to its results grew from 59 to 78 clocks.
+     - The count's mixed rows (checked, 9afc16f); tb_trellis --acquire, in
+       which a grant twelve clocks after a differential one is exercised and
+       eleven fails; ``tb_engine --case throughput`` with channels acquiring
+       beside tracking ones, not yet
    * - 56
      - A start's load transfer granted at G asks in G + 13 + t for local
        address t of all eight sub-banks, which are context words 44 + t,
@@ -1012,7 +1024,10 @@ of clock 2.
        both sides take 58. The unit's bench drives and takes the transfer
        words itself, so it cannot show this.
      - high
-     - Open. Hold one context a side in distributed RAM (eight lanes of
+     - Open, in the engine. The unit's transfer ports stay at eight words a
+       clock, which the count needs, and the engine's side (one context a
+       side in distributed RAM or another form) is not built. Hold one
+       context a side in distributed RAM (eight lanes of
        16 x 36, with the choice of shadow port that fills them, about 1,150
        LUT equivalents for both sides), which the derivation's 450 for the
        transfer does not include. A transfer spread over four grants at two

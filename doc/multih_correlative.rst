@@ -19,9 +19,9 @@ directed and stress cases agree with the class (Block control, below). The
 engine does not yet move its context through the unit's transfers, and its
 differential closes follow the plan's first rule, which the class does not.
 
-The trellis unit needs 12,986 LUT equivalents, more than twice its budget of
+The trellis unit needs 13,509 LUT equivalents, more than twice its budget of
 6,000 and more than the 12,000 that the whole engine may take, and alone it
-reaches 102.9 to 108.3 MHz against 100 MHz (Size below). It computes exactly
+reaches 103.9 to 104.8 MHz against 100 MHz (Size below). It computes exactly
 what the class computes, and its organization is about as small as that
 arithmetic allows at one step every eight clocks, so the engine needs a
 change of the detector's arithmetic before it fits the device (Trellis unit,
@@ -673,12 +673,20 @@ ce0e70c  lane registers before the RAM choice,   12,969    13,961     12    22  
 6477c16  normalization fit mask with the step    13,005    14,029     12    22     94.7, 107.5, 100.9
 9b5ea80  amplitude size chosen a clock ahead     12,991    14,011     12    22     109.4, 101.0, 107.9
 ef909f9  pattern size port (unit as at 48a2181)  12,986    14,010     12    22     102.9, 108.3, 107.3
+b2610d7  results a clock sooner, grant in the    13,212    14,288     12    22     87.9, 92.9, 98.1
+         request's clock, grant passing
+9afc16f  sizes a clock behind the group bests,   13,492    14,688     12    22     92.3, 95.5, 98.2
+         shift and mask per slot
+eae535e  shift and mask a clock behind the       13,509    14,717     12    22     104.7, 104.8, 103.9
+         leading one, lane registers kept
 =======  ======================================  ========  =========  ====  =====  =====================
 
-From 9b5ea80 on every seed reaches 100 MHz. At ef909f9 the unit takes 9,638
-LUT4, 1,530 CCU2C, 72 TRELLIS_DPR16X4 and 9,235 flip-flops, so 12,986 LUT
-equivalents against its budget of 6,000, with 12 EBR against 12 and 22
-multipliers against 22.
+At eae535e every seed reaches 100 MHz. The unit takes 9,869 LUT4, 1,620
+CCU2C, 100 TRELLIS_DPR16X4 and 9,474 flip-flops, so 13,509 LUT equivalents
+against its budget of 6,000, with 12 EBR against 12 and 22 multipliers
+against 22. The two clocks of latency and the grant's passing from b2610d7
+on cost about 520 of them, most in the copy of the pattern sizes and the
+per-slot shift and mask.
 Where the area goes, and why the budget can't be met at the class's
 arithmetic, is in the unit's Sizes above. The runs from 92b29bc on are
 recorded in ``runs/multih-trellis-02``, the first build's in
@@ -812,7 +820,7 @@ Known gaps of the plan
   the ring's assertion against closes in consecutive samples would catch.
 - The close module does not restart the acquisition after ``restart`` closes
   of poor quality (review row 53).
-- The trellis unit alone is 12,986 LUT equivalents against its budget of
+- The trellis unit alone is 13,509 LUT equivalents against its budget of
   6,000 (Size), and no organization of the class's arithmetic that we found
   meets it. The detector changes that could are estimates that the model
   must measure first.

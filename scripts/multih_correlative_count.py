@@ -133,9 +133,9 @@ def main():
 
     # 1.5 Mb/s: 0.24 symbol per channel sample. Acquisition steps the timing by
     # up to 0.19 symbol at a close (differential timing error at code 12).
-    # The trellis unit grants a request in its own clock and has its results
-    # 27 clocks after the grant in this count's terms, whose grant falls in the
-    # clock after the request. "close timing" takes the close of the engine's
+    # The trellis unit decides a grant the clock after a request and has its
+    # results 27 clocks after that (28 in this count's terms, whose grant falls
+    # in the clock after the request). "close timing" takes the close of the engine's
     # block control, which takes the results in clock 0 and posts in clock 2;
     # the other rows post in clock 0 and take the results up to clock 2. Mixed
     # rows let six of the eight channels acquire, with the unit's 12 clocks
@@ -144,16 +144,18 @@ def main():
     close = dict(need=0, post=2)
     mixed = dict(acquiring=6, gap=12, passing=True)
     rows = [
-        ("unit, tracking", 8, 27, 65, 20, 0.0, True, True, {}),
-        ("unit, acquisition", 8, 27, 65, 20, 0.19, True, True, {}),
-        ("unit, close timing, tracking", 8, 27, 65, 20, 0.0, True, True, dict(close, acquiring=0)),
-        ("unit, close timing, acquisition", 8, 27, 65, 20, 0.19, True, True, close),
-        ("unit, 6 acquiring", 8, 27, 65, 20, 0.19, True, True, mixed),
-        ("unit, 6 acquiring, close timing", 8, 27, 65, 20, 0.19, True, True, dict(mixed, **close)),
-        ("6 acquiring, no passing", 8, 27, 65, 20, 0.19, True, False, dict(mixed, passing=False)),
-        ("transfers ungranted, acquisition", 8, 27, 65, 20, 0.19, False, False, {}),
-        ("store inside the slot's idle time", 8, 27, 65, 181, 0.19, True, False, {}),
+        ("unit, tracking", 8, 28, 65, 20, 0.0, True, True, {}),
+        ("unit, acquisition", 8, 28, 65, 20, 0.19, True, True, {}),
+        ("unit, close timing, tracking", 8, 28, 65, 20, 0.0, True, True, dict(close, acquiring=0)),
+        ("unit, close timing, acquisition", 8, 28, 65, 20, 0.19, True, True, close),
+        ("unit, 6 acquiring", 8, 28, 65, 20, 0.19, True, True, mixed),
+        ("unit, 6 acquiring, close timing", 8, 28, 65, 20, 0.19, True, True, dict(mixed, **close)),
+        ("6 acquiring, no passing", 8, 28, 65, 20, 0.19, True, False, dict(mixed, passing=False)),
+        ("transfers ungranted, acquisition", 8, 28, 65, 20, 0.19, False, False, {}),
+        ("store inside the slot's idle time", 8, 28, 65, 181, 0.19, True, False, {}),
         ("latency 29, close timing, acquisition", 8, 29, 65, 20, 0.19, True, False, close),
+        ("latency 27, close timing, tracking", 8, 27, 65, 20, 0.0, True, False, dict(close, acquiring=0)),
+        ("latency 27, close timing, acquisition", 8, 27, 65, 20, 0.19, True, False, close),
         ("latency 25, close timing, acquisition", 8, 25, 65, 20, 0.19, True, False, close),
         ("latency 25, 6 acquiring, close timing", 8, 25, 65, 20, 0.19, True, False, dict(mixed, **close)),
     ]

@@ -237,19 +237,15 @@ module multih_correlative_trellis (
 
   always_comb for (int s = 0; s < 4; s++) busy[s] = pending[s] || inflight[s];
 
-  // A request can be granted in its own clock. The grant takes the first slot
-  // after the last granted one that may go, so a main or scaling-only step in
-  // its twelve clocks after a differential grant lets a differential step or
-  // a transfer of another slot pass.
+  // The grant takes the first slot after the last granted one that may go,
+  // so a main or scaling-only step in its twelve clocks after a differential
+  // grant lets a differential step or a transfer of another slot pass.
   logic [3:0] may_go;
   logic       grant_differential;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      logic now, shares;
-      now       = request_write && request_slot == 2'(s);
-      shares    = now ? request_kind == 2'd0 || request_kind == 2'd2 : !waiting[s].differential && !waiting[s].transfer;
-      may_go[s] = (pending[s] || now) && (!shares || differential_age >= 4'd12);
+      may_go[s] = pending[s] && (waiting[s].differential || waiting[s].transfer || differential_age >= 4'd12);
     end
     grant              = 1'b0;
     grant_slot         = '0;
@@ -262,8 +258,7 @@ module multih_correlative_trellis (
         end
       end
     end
-    if (request_write && request_slot == grant_slot) grant_differential = request_kind == 2'd1;
-    else                                             grant_differential = waiting[grant_slot].differential;
+    grant_differential = waiting[grant_slot].differential;
   end
 
   always_ff @(posedge clk) begin
@@ -334,6 +329,7 @@ module multih_correlative_trellis (
         inflight[result_slot] <= 1'b0;
         region[result_slot]   <= region[result_slot] ^ 2'd1;
       end
+
     end
   end
 
@@ -375,12 +371,10 @@ module multih_correlative_trellis (
   logic [3:0]  step_shift;
   logic [22:10] step_above;
 
-  // The leading one of each slot's amplitude trails it by a clock, and the
-  // normalization's shift and fit mask by two. No step sees that, because a
-  // slot's next request comes after its busy flag falls, two clocks after
-  // the amplitude's update, or two clocks after a load.
+  // The leading one of each slot's amplitude and the normalization's fit mask
+  // trail it by a clock, which no step sees, because a slot's next step is
+  // read at least two clocks after its amplitude changes (result or load)
   logic [4:0]   amplitude_top [4];
-  logic [3:0]   amplitude_shift [4];
   logic [22:10] amplitude_above [4];
 
   function automatic logic [3:0] shift_of(input logic [4:0] top);
@@ -401,15 +395,16 @@ module multih_correlative_trellis (
   endfunction
 
   always_ff @(posedge clk) begin
+    // Bit j of the fit mask is set when the amplitude has no one at or above
+    // bit j - 1, which needs no leading-one search
     for (int s = 0; s < 4; s++) begin
-      amplitude_top[s]   <= top_of(amplitude[s]);
-      amplitude_shift[s] <= shift_of(amplitude_top[s]);
-      amplitude_above[s] <= above_of(shift_of(amplitude_top[s]));
+      amplitude_top[s] <= top_of(amplitude[s]);
+      for (int j = 10; j < 23; j++) amplitude_above[s][j] <= (amplitude[s] >> (j - 1)) == 24'd0;
     end
     if (reading && read_count == 3'd0) begin
       step_amplitude <= amplitude[read_slot];
       step_top       <= amplitude_top[read_slot];
-      step_shift     <= amplitude_shift[read_slot];
+      step_shift     <= shift_of(amplitude_top[read_slot]);
       step_above     <= amplitude_above[read_slot];
     end
   end
@@ -418,9 +413,8 @@ module multih_correlative_trellis (
   always_ff @(posedge clk) begin
     if (!rst && reading && read_count == 3'd0)
       assert (amplitude_top[read_slot] == top_of(amplitude[read_slot])
-              && amplitude_shift[read_slot] == shift_of(top_of(amplitude[read_slot]))
               && amplitude_above[read_slot] == above_of(shift_of(top_of(amplitude[read_slot]))))
-        else $error("slot %0d read with a stale amplitude leading one, shift or fit mask", read_slot);
+        else $error("slot %0d read with a stale amplitude leading one or fit mask", read_slot);
   end
 `endif
 

@@ -53,6 +53,9 @@ ce0e70c  lane registers, differential operands   12,969    13,961       101.0, 9
 6477c16  normalization fit mask                  13,005    14,029       94.7, 107.5, 100.9
 9b5ea80  amplitude size ahead                    12,991    14,011       109.4, 101.0, 107.9
 ef909f9  pattern size port (unit as at 48a2181)  12,986    14,010       102.9, 108.3, 107.3
+b2610d7  results sooner, grant passing           13,212    14,288       87.9, 92.9, 98.1
+9afc16f  sizes behind the group bests            13,492    14,688       92.3, 95.5, 98.2
+eae535e  shift and mask behind the leading one   13,509    14,717       104.7, 104.8, 103.9
 =======  ======================================  ========  ===========  =====================
 
 The guarded reciprocal of 13150cd had been written as a division by the
