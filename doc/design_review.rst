@@ -973,17 +973,18 @@ of clock 2.
        acquisition on seeds 1 to 8 (``runs/multih-trellis-count-01``),
        against the limit of 1.3.
      - medium
-     - Partly answered in the trellis unit, open for the close. The unit
-       grants a request in its own clock and gives its results a clock
-       sooner, at R + 28 instead of R + 30, a latency of 27 in the count's
-       terms (b2610d7). With the close's timing the count then gives 1.322
-       to 1.334 tracking but 1.295 to 1.307 in acquisition and 1.276 to 1.294
-       with six channels acquiring (9afc16f), so it still misses. Two more
-       clocks (latency 25) would leave the mixed case at 1.285 to 1.315, and
-       the unit's pipeline has no clock left that 100 MHz allows to take out
-       (branch choice, sum, two compare stages and three tree levels). With
-       the close taking the results in clock 2 and posting in clock 0 the
-       count gives 1.358 to 1.367 in acquisition and 1.331 to 1.345 mixed.
+     - Open. The unit gives its results a clock sooner (G + 27, 77ec340),
+       which the count shows only with a second clock. A grant in the
+       request's own clock was that clock (latency 27: 1.322 to 1.334
+       tracking, 1.295 to 1.307 in acquisition with the close's timing), but
+       with it the engine bench differs in blocks started from a loaded
+       context, so it was taken out. At latency 28 the count with the close's
+       timing gives 1.290 to 1.300 tracking and 1.276 to 1.285 in
+       acquisition. Even latency 25 leaves 1.285 to 1.315 with six channels
+       acquiring, and the unit's pipeline has no further clock that 100 MHz
+       allows to take out (branch choice, sum, two compare stages and three
+       tree levels). The close taking the results in clock 2 and posting in
+       clock 0 gives 1.364 to 1.374 and 1.321 to 1.327.
      - ``scripts/multih_correlative_count.py``: the close-timing rows are
        checked and fail; ``tb_engine --case throughput`` once the engine uses
        transfers
@@ -1002,11 +1003,12 @@ of clock 2.
        last granted one whose request may go, so a main or scaling-only step
        in its twelve clocks lets a differential step or a transfer of
        another slot pass (b2610d7). With six of eight channels acquiring and
-       the gap counted the count gives 1.331 to 1.345 (1.317 to 1.334
-       without the passing), and with row 54's close timing 1.276 to 1.294.
-       In the unit's bench from acquisition the longest wait from a request
-       to its results grew from 59 to 78 clocks.
-     - The count's mixed rows (checked, 9afc16f); tb_trellis --acquire, in
+       the gap counted the count gives 1.298 to 1.314 (1.279 to 1.308
+       without the passing), so one seed of eight stays below 1.3, and with
+       row 54's close timing 1.256 to 1.270. In the unit's bench from
+       acquisition the longest wait from a request to its results grew from
+       59 to 68 clocks.
+     - The count's mixed rows (checked, failing, 77ec340); tb_trellis --acquire, in
        which a grant twelve clocks after a differential one is exercised and
        eleven fails; ``tb_engine --case throughput`` with channels acquiring
        beside tracking ones, not yet

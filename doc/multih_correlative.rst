@@ -177,7 +177,7 @@ the way. A fourth kind moves a slot's context words in or out (Context
 transfer below). The unit grants one request every eight clocks in slot order
 and keeps up to four in flight, told apart by a 2-bit tag. Its clocks,
 counted from the first chunk read G (the grant is decided in G - 1, at the
-earliest in the request's own clock):
+earliest the clock after the request):
 
 ================  ============================================================
 Clock             Work
@@ -232,7 +232,7 @@ differential one. The reverse order needs no gap. The grant takes the first
 slot after the last granted one whose request may go, so a step that must
 wait lets a differential step or a transfer of another slot pass (review row
 55). In the bench from acquisition that makes the longest wait from a request
-to its results 78 clocks.
+to its results 68 clocks (59 without passing).
 
 Projection set
 ~~~~~~~~~~~~~~
@@ -361,8 +361,10 @@ They are taken only outside reset and are meant for a slot with no step in
 flight.
 
 Deadline. A close's step is requested in clock 0 of the close sample (R). When
-the unit is free the grant is decided in R, the first read is in R + 1, and
-the results are visible from R + 28. The slot's next close comes four
+the unit is free the grant is decided in R + 1, the first read is in R + 2,
+and the results are visible from R + 29. A grant in the request's own clock
+would take another clock off, but the engine as built then differs from the
+class in blocks started from a loaded context, so the unit does not do it. The slot's next close comes four
 samples later (R + 32) in most closes at 1.5 Mb/s and three (R + 24) at the
 soonest with the loop codes of the model: a symbol spans 4.17 samples, the
 largest differential timing step at code 12 is 0.19 symbol, and a step below
@@ -571,30 +573,32 @@ grant of the unit each, the load requested at dispatch from the prefetched
 words and the store with the last step's results, and the slot waits for
 both. The acquisition rows add a random timing step of up to 0.19 symbol at
 every close. Its latency is counted from the grant, which it places in the
-clock after the request, so the unit, which grants in the request's clock and
-shows its results 27 clocks later, counts as 27. The rows with the close's
-timing take the close of the engine's block control, which takes the results
-in clock 0 of the close sample and posts the step in clock 2 (review row 54).
-The other rows post in clock 0 and take the results up to clock 2. The mixed
-rows let six of the eight channels acquire beside two tracking ones, with the
-12-clock gap after a differential grant and the grant's passing (row 55). It
-is a count of the schedule, not of the RTL, and it leaves out the finalizer's
-queue and ``st_ready`` and ``out_ready`` back-pressure, which an engine bench
-must add. Seeds 1 to 8 at commit 9afc16f:
+clock after the request, so the unit, whose results come 27 clocks after its
+grant decision, counts as 28. The rows with the close's timing take the close
+of the engine's block control, which takes the results in clock 0 of the
+close sample and posts the step in clock 2 (review row 54). The other rows
+post in clock 0 and take the results up to clock 2. The mixed rows let six of
+the eight channels acquire beside two tracking ones, with the 12-clock gap
+after a differential grant and the grant's passing (row 55). It is a count of
+the schedule, not of the RTL, and it leaves out the finalizer's queue and
+``st_ready`` and ``out_ready`` back-pressure, which an engine bench must add.
+Seeds 1 to 8 at commit 77ec340:
 
 =======================================  =======  ===========  ============  =========
 Schedule                                 Latency  Margin       Held turns    Checked
 =======================================  =======  ===========  ============  =========
-unit, tracking                           27       1.415-1.419  24-73         yes
-unit, acquisition                        27       1.358-1.367  685-716       yes
-unit, close timing, tracking             27       1.322-1.334  1,101-1,244   yes
-unit, close timing, acquisition          27       1.295-1.307  1,480-1,570   yes, fails
-unit, six acquiring                      27       1.331-1.345  1,001-1,143   yes
-unit, six acquiring, close timing        27       1.276-1.294  1,634-1,918   yes, fails
-six acquiring, no passing                27       1.317-1.334  1,107-1,349   no
-transfers ungranted, acquisition         27       1.363-1.374  664-703       no
-store inside the slot's idle time        27       1.272-1.277  665-708       no
+unit, tracking                           28       1.364-1.374  567-699       yes
+unit, acquisition                        28       1.321-1.327  1,184-1,257   yes
+unit, close timing, tracking             28       1.290-1.300  1,579-1,721   yes, fails
+unit, close timing, acquisition          28       1.276-1.285  1,818-1,892   yes, fails
+unit, six acquiring                      28       1.298-1.314  1,369-1,592   yes, fails
+unit, six acquiring, close timing        28       1.256-1.270  2,012-2,205   yes, fails
+six acquiring, no passing                28       1.279-1.308  1,462-1,875   no
+transfers ungranted, acquisition         28       1.326-1.333  1,148-1,253   no
+store inside the slot's idle time        28       1.235-1.242  1,188-1,245   no
 close timing, acquisition                29       1.276-1.285  1,818-1,892   no
+close timing, tracking                   27       1.322-1.334  1,101-1,244   no
+close timing, acquisition                27       1.295-1.307  1,480-1,570   no
 close timing, acquisition                25       1.322-1.330  1,188-1,253   no
 six acquiring, close timing              25       1.285-1.315  1,359-1,809   no
 =======================================  =======  ===========  ============  =========
@@ -602,14 +606,17 @@ six acquiring, close timing              25       1.285-1.315  1,359-1,809   no
 The limit is 1.3 (8 x 3.125 Msps = 25.0 Msps at 75 MHz), and the ring alone
 gives 1.5. Every row has a start of 65 clocks and a block end of 20, and
 every row but the ungranted one gives the transfers a grant each, which costs
-about 0.005 of margin. The margin steps with the latency in steps of two
+about 0.005 of margin. The margin moves with the latency in steps of two
 clocks, because a step's results then miss a four-sample close in more of the
-cases where the unit was busy. With the close's own timing the unit misses
-the limit in acquisition, and a latency of 25 would still miss it with six
-channels acquiring. The close taking the results in clock 2 and posting in
-clock 0, as the count's own rows do, gives the first two rows. The
-background store is part of the plan, since storing in the slot's idle time,
-as the present engine does, leaves 1.27.
+cases where the unit was busy, so the unit's clock saved at G+27 shows only
+together with another one (27, a grant in the request's clock). With its own
+timing the count meets the limit when all channels track or all acquire, and
+misses it narrowly with six of eight acquiring. With the close's timing it
+misses in every row, and even a latency of 25 misses with six acquiring. The
+close taking the results in clock 2 and posting in clock 0, as the count's
+own rows do, is worth more than any clock left in the unit. The background
+store is part of the plan, since storing in the slot's idle time, as the
+present engine does, leaves 1.24.
 
 The engine as built misses the limit by far. Its bench
 (``tb_engine --case throughput --seed 1`` at 39adf28) gives a margin of

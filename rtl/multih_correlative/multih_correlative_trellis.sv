@@ -1369,22 +1369,28 @@ module multih_correlative_trellis (
   logic [23:0] update_amplitude;
   logic [24:0] update_size;
   logic        update_fast;
+  logic        update_scale_only;
+  logic [47:0] update_held;
+  logic [4:0]  update_phase;
+  logic [1:0]  update_symbol;
   always_ff @(posedge clk) begin
     /* verilator lint_off UNUSEDSIGNAL */
     step_t step;
     /* verilator lint_on UNUSEDSIGNAL */
     step = step_of_tag[tree_tag[3]];
-    update_amplitude <= amplitude[tree_slot[3]];
-    update_size      <= tree_differential[3] ? level1_size
-                      : step.scale_only     ? largest_value[tree_tag[3]] : size_read[size_read_address[0]];
-    update_fast      <= step.fast;
+    update_amplitude  <= amplitude[tree_slot[3]];
+    update_size       <= tree_differential[3] ? level1_size
+                       : step.scale_only     ? largest_value[tree_tag[3]] : size_read[size_read_address[0]];
+    update_fast       <= step.fast;
+    update_scale_only <= step.scale_only;
+    for (int code = 0; code < 4; code++) begin
+      update_held[12 * code +: 12] <= tree_differential[3] ? differential_held[tree_tag[3]][code] : quadrature[tree_tag[3]][code];
+    end
+    update_phase  <= tree_differential[3] ? {1'b0, step.best_from[3:0]} : {step.best_from[3:0], step.phase_class};
+    update_symbol <= step.best_from[5:4];
   end
 
   always_ff @(posedge clk) begin
-    /* verilator lint_off UNUSEDSIGNAL */
-    step_t step;
-    /* verilator lint_on UNUSEDSIGNAL */
-    step = step_of_tag[tree_tag[4]];
     if (rst) begin
       for (int s = 0; s < 4; s++) held_valid[s] <= 1'b0;
     end else if (tree_valid[4] && !tree_transfer[4]) begin
@@ -1396,15 +1402,12 @@ module multih_correlative_trellis (
       result_size                 <= update_size;
       last_best[tree_slot[4]]     <= winner.state;
       last_survivor[tree_slot[4]] <= winner.survivor;
-      held_valid[tree_slot[4]]    <= !step.scale_only;
-      if (tree_differential[4]) begin
-        for (int code = 0; code < 4; code++) held[tree_slot[4]][12 * code +: 12] <= differential_held[tree_tag[4]][code];
-        held_phase[tree_slot[4]] <= {1'b0, step.best_from[3:0]};
-      end else if (!step.scale_only) begin
-        for (int code = 0; code < 4; code++) held[tree_slot[4]][12 * code +: 12] <= quadrature[tree_tag[4]][code];
-        held_phase[tree_slot[4]]  <= {step.best_from[3:0], step.phase_class};
-        held_symbol[tree_slot[4]] <= step.best_from[5:4];
+      held_valid[tree_slot[4]]    <= !update_scale_only;
+      if (!update_scale_only) begin
+        held[tree_slot[4]]       <= update_held;
+        held_phase[tree_slot[4]] <= update_phase;
       end
+      if (!tree_differential[4] && !update_scale_only) held_symbol[tree_slot[4]] <= update_symbol;
     end
     // No load is taken in reset
     if (amplitude_write && !rst) amplitude[amplitude_slot] <= amplitude_data;

@@ -187,18 +187,19 @@ with its cause.
    against 1.3, because its loader and store reach the trellis unit's
    memories one word a clock and only between steps (row 45,
    `runs/multih-correlative-engine-01`). The trellis unit was rebuilt
-   smaller, moves a slot's words in one grant and has its results two clocks
-   sooner (a count margin of 1.358 in acquisition, but 1.295 with the close
-   module's own timing, row 54), but it is still 13,509 LUT equivalents
+   smaller and moves a slot's words in one grant (a count margin of 1.321 in
+   acquisition, but 1.276 with the close module's own timing and 1.298 with
+   six of eight channels acquiring, rows 54 and 55), but it is still 13,509 LUT equivalents
    against its budget of 6,000 (103.9 to 104.8 MHz alone, at eae535e,
    `runs/multih-trellis-02`). Part-by-part synthesis shows that no
    organization of the class's arithmetic at one step per eight clocks meets
    that budget, so the detector needs a change of arithmetic (for example a
    reduced-state main trellis), whose loss the model must measure first,
    before it can replace the engine (row 52). Rows 40 to 43, 47, 48 and 50
-   to 53 are open or answered only by plan changes, rows 45 and 54 are
-   answered in the unit only (54 in part), row 55 is fixed in the unit, and
-   row 56 (the engine's side of the transfers) is open. The model follows two of the plan's three model rules
+   to 53 are open or answered only by plan changes, row 45 is answered in
+   the unit only, row 55 is fixed in the unit but its count still misses by
+   a little, and rows 54 and 56 (the close's timing against the unit's
+   latency, and the engine's side of the transfers) are open. The model follows two of the plan's three model rules
    (the record's first-bit fraction and the flush release). The third, loop
    errors of a differential close from the last completed step, was measured
    in the model and left out, because it made 15 checks of the model test
