@@ -931,8 +931,8 @@ of clock 2.
      - high
      - Open. The unit was rebuilt in a smaller organization (one projection
        set with an 8-way branch choice, a running best per group of eight
-       states shared by both kinds) and is 13,509 LUT equivalents at
-       eae535e, 103.9 to 104.8 MHz on seeds 1 to 3, against a budget of
+       states shared by both kinds) and is 13,215 LUT equivalents at
+       21551e0, 104.8 to 110.0 MHz on seeds 1 to 3, against a budget of
        6,000 for the unit. Part-by-part synthesis puts the core of the
        class's arithmetic at one step per eight clocks at about 12,200, so
        the budget needs a change of the detector's arithmetic (a

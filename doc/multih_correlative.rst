@@ -19,9 +19,9 @@ directed and stress cases agree with the class (Block control, below). The
 engine does not yet move its context through the unit's transfers, and its
 differential closes follow the plan's first rule, which the class does not.
 
-The trellis unit needs 13,509 LUT equivalents, more than twice its budget of
+The trellis unit needs 13,215 LUT equivalents, more than twice its budget of
 6,000 and more than the 12,000 that the whole engine may take, and alone it
-reaches 103.9 to 104.8 MHz against 100 MHz (Size below). It computes exactly
+reaches 104.8 to 110.0 MHz against 100 MHz (Size below). It computes exactly
 what the class computes, and its organization is about as small as that
 arithmetic allows at one step every eight clocks, so the engine needs a
 change of the detector's arithmetic before it fits the device (Trellis unit,
@@ -478,13 +478,13 @@ The model does not follow rule 1 yet, so for the differential held values the
 bench forms the expected quadratures itself from the model's state before the
 close (its best differential state, amplitude, scaled and last-close
 correlations) with the model's own scaling and turning arithmetic. That is the
-one comparison that rule 1 changes. At commit 9b5ea80:
+one comparison that rule 1 changes. At commit 21551e0:
 
 ========================  ==================================  ==========  ===============
 Run                       Closes compared                     Transfers   Checks
 ========================  ==================================  ==========  ===============
 from lock, seeds 1 to 4   5,526 main each                     1,692 each  52,748 to 53,076
-from acquisition, seed 9  12,827 main, 5,084 differential,    5,520       162,188
+from acquisition, seed 9  12,827 main, 5,084 differential,    5,520       162,124
                           the rest scaling only, of 18,443
 ========================  ==================================  ==========  ===============
 
@@ -686,14 +686,16 @@ b2610d7  results a clock sooner, grant in the    13,212    14,288     12    22  
          shift and mask per slot
 eae535e  shift and mask a clock behind the       13,509    14,717     12    22     104.7, 104.8, 103.9
          leading one, lane registers kept
+77ec340  no grant in the request's clock, fit    13,205    14,239     12    22     108.5, 94.3, 109.7
+         mask from zero tests
+21551e0  held values chosen a clock ahead        13,215    14,245     12    22     104.8, 105.0, 110.0
 =======  ======================================  ========  =========  ====  =====  =====================
 
-At eae535e every seed reaches 100 MHz. The unit takes 9,869 LUT4, 1,620
-CCU2C, 100 TRELLIS_DPR16X4 and 9,474 flip-flops, so 13,509 LUT equivalents
+At 21551e0 every seed reaches 100 MHz. The unit takes 9,823 LUT4, 1,500
+CCU2C, 98 TRELLIS_DPR16X4 and 9,512 flip-flops, so 13,215 LUT equivalents
 against its budget of 6,000, with 12 EBR against 12 and 22 multipliers
-against 22. The two clocks of latency and the grant's passing from b2610d7
-on cost about 520 of them, most in the copy of the pattern sizes and the
-per-slot shift and mask.
+against 22. The clock of latency and the grant's passing from b2610d7 on
+cost about 230 of them, most in the copy of the pattern sizes.
 Where the area goes, and why the budget can't be met at the class's
 arithmetic, is in the unit's Sizes above. The runs from 92b29bc on are
 recorded in ``runs/multih-trellis-02``, the first build's in
@@ -802,11 +804,11 @@ is a listed miss, because the class does not follow the first model rule.
 
 The trellis unit gives the pattern size of each close's decided pattern on
 ``result_size``, takes the amplitude's quarter gain on ``request_fast`` and
-guards the reciprocal below 16, and the engine connects all three. At 9dd218e
-the directed case (102,227 checks) and stress seeds 1 to 5 (59,377 to 92,278
+guards the reciprocal below 16, and the engine connects all three. At 21551e0
+the directed case (102,066 checks) and stress seeds 1 to 5 (60,175 to 91,583
 checks each) agree with the class, and so does the search case without the
 differential comparison. The differential comparison and the throughput
-count still miss (listed), the latter at context word 0 after channel 3's
+count still miss (listed), the latter at context word 0 after channel 5's
 first block, which has not been traced.
 
 Known gaps of the plan
@@ -827,7 +829,7 @@ Known gaps of the plan
   the ring's assertion against closes in consecutive samples would catch.
 - The close module does not restart the acquisition after ``restart`` closes
   of poor quality (review row 53).
-- The trellis unit alone is 13,509 LUT equivalents against its budget of
+- The trellis unit alone is 13,215 LUT equivalents against its budget of
   6,000 (Size), and no organization of the class's arithmetic that we found
   meets it. The detector changes that could are estimates that the model
   must measure first.

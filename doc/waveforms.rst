@@ -558,7 +558,7 @@ multipliers of their own, about 17 if they are spread over the eight clocks
 that a slot's symbol leaves the unit at 1.5 Mb/s.
 
 The first RTL of the correlative detector (``doc/multih_correlative.rst``)
-confirms the cost. Its trellis unit alone synthesizes to 13,509 LUT
+confirms the cost. Its trellis unit alone synthesizes to 13,215 LUT
 equivalents in its smaller organization, and the engine to 27,487 with 50
 multipliers, against the 12,000 LUT equivalents and 44 multipliers that each
 multi-h engine may take.

@@ -56,36 +56,55 @@ ef909f9  pattern size port (unit as at 48a2181)  12,986    14,010       102.9, 1
 b2610d7  results sooner, grant passing           13,212    14,288       87.9, 92.9, 98.1
 9afc16f  sizes behind the group bests            13,492    14,688       92.3, 95.5, 98.2
 eae535e  shift and mask behind the leading one   13,509    14,717       104.7, 104.8, 103.9
+77ec340  no early grant, mask from zero tests    13,205    14,239       108.5, 94.3, 109.7
+21551e0  held values chosen ahead                13,215    14,245       104.8, 105.0, 110.0
 =======  ======================================  ========  ===========  =====================
 
 The guarded reciprocal of 13150cd had been written as a division by the
 guarded index, which synthesis built as a divider on the step's scale path
 (45 to 48 MHz at 2d9afd9). 92b29bc made it a constant table again.
 
+Review rows 54 and 55 came after these figures. The differential states now
+carry their patterns' sizes into the group bests, so the amplitude update
+follows the last tree level and the results come a clock sooner, and the
+grant passes a step that must wait for the multipliers. We also granted a
+request in its own clock (b2610d7), which made the count's latency 27, but
+then the engine bench's directed case and stress seed 1 differed from the
+class in context word 0 of blocks started from a loaded context. We did not
+trace that in the engine and took the early grant out again (77ec340), so
+the latency is 28, which the count treats like 29. The per-slot assertion
+caught a fit mask two clocks behind the amplitude after the bench's first
+amplitude loads (eae535e), and the mask now comes a clock behind from zero
+tests of the amplitude.
+
 Lines of the last run's reports::
 
-    pass multih_correlative_trellis seed 1: 102.85 MHz (target 100 MHz),  TRELLIS_COMB: 14010/ 83640 16%
-    pass multih_correlative_trellis seed 2: 108.28 MHz (target 100 MHz),  TRELLIS_COMB: 14010/ 83640 16%
-    pass multih_correlative_trellis seed 3: 107.26 MHz (target 100 MHz),  TRELLIS_COMB: 14010/ 83640 16%
+    pass multih_correlative_trellis seed 1: 104.79 MHz (target 100 MHz),  TRELLIS_COMB: 14245/ 83640 17%
+    pass multih_correlative_trellis seed 2: 105.03 MHz (target 100 MHz),  TRELLIS_COMB: 14245/ 83640 17%
+    pass multih_correlative_trellis seed 3: 109.97 MHz (target 100 MHz),  TRELLIS_COMB: 14245/ 83640 17%
 
-Bench at ef909f9, with the pattern size of every close compared too:
+Bench at 21551e0, with the pattern size of every close compared too:
 
 ========================  ==========  ===============
 Run                       Transfers   Checks
 ========================  ==========  ===============
 from lock, seeds 1 to 4   1,692 each  52,748 to 53,076
-from acquisition, seed 9  5,520       162,188
+from acquisition, seed 9  5,520       162,124
 ========================  ==========  ===============
 
-Run by hand besides: acquisition seeds 10 to 12 (161,914 to 163,164 checks,
-about 5,540 transfers each) and lock seeds 5 and 6 with a transfer every three
-steps (103,777 and 104,088 checks), all passing. After main was merged
+Run by hand besides, at ef909f9: acquisition seeds 10 to 12 (161,914 to
+163,164 checks, about 5,540 transfers each) and lock seeds 5 and 6 with a
+transfer every three steps (103,777 and 104,088 checks), all passing. At
+77ec340 lock seed 5 with a transfer every three steps passed again (103,760
+checks) after it had caught the stale fit mask. After main was merged
 (9dd218e) the engine passes the unit's pattern size and fast flag on, and its
 directed case and stress seeds 1 to 5 agree with the class.
 
-``scripts/multih_correlative_count.py`` at 441bdc5 (interval 8, latency 29,
+``scripts/multih_correlative_count.py`` at 77ec340 (interval 8, latency 28,
 one grant each for a block's load and store) gives 1.364 to 1.374 tracking
-and 1.321 to 1.327 in acquisition against the limit of 1.3.
+and 1.321 to 1.327 in acquisition against the limit of 1.3, 1.298 to 1.314
+with six of eight channels acquiring, and with the close module's own timing
+1.290 to 1.300, 1.276 to 1.285 and 1.256 to 1.270, which miss.
 
 Outcome
 -------
@@ -93,11 +112,11 @@ Outcome
 =====================  ============  ================
 Figure                 Before        After
 =====================  ============  ================
-LUT equivalents        17,386        12,986
-logic cells            18,451        14,010
+LUT equivalents        17,386        13,215
+logic cells            18,451        14,245
                        (05a937a)
-Fmax, seeds 1 to 3     90.2, 88.1,   102.9, 108.3,
-(MHz)                  94.1          107.3
+Fmax, seeds 1 to 3     90.2, 88.1,   104.8, 105.0,
+(MHz)                  94.1          110.0
                        (05a937a)
 EBR, multipliers       12, 22        12, 22
 context load or store  unit stopped  one grant
@@ -109,7 +128,8 @@ more than twice. The design review keeps row 52 open with these figures.
 
 Not checked: the engine still uses the one-word port and was not changed to
 transfers, and its throughput count stops at its first mismatch with the
-class, so the engine's own margin was not measured. Seeds beyond 3 were not
+class, so the engine's own margin was not measured. Why the engine fails
+with a grant in the request's clock was not traced. Seeds beyond 3 were not
 run. The
 derived detector changes were not tried in the model. The tie rule of the
 running best rests on the metric spread bound of the design review, which no

@@ -179,7 +179,7 @@ with its cause.
    matched the class it was built against, but the class's acquisition
    changed afterwards. The ring, the close module and the trellis unit follow
    it now, and the engine's directed and stress cases agree with the class
-   at 9dd218e; its differential comparison and throughput count still miss
+   at 21551e0; its differential comparison and throughput count still miss
    (`unit-multih-correlative-engine-*`, `runs/multih-correlative-engine-02`).
    The engine alone is 30,662 LUT equivalents at 589c28c against a
    per-engine budget of 12,000, 51 multipliers against 44, reached 22.5 to
@@ -189,8 +189,9 @@ with its cause.
    `runs/multih-correlative-engine-01`). The trellis unit was rebuilt
    smaller and moves a slot's words in one grant (a count margin of 1.321 in
    acquisition, but 1.276 with the close module's own timing and 1.298 with
-   six of eight channels acquiring, rows 54 and 55), but it is still 13,509 LUT equivalents
-   against its budget of 6,000 (103.9 to 104.8 MHz alone, at eae535e,
+   six of eight channels acquiring, rows 54 and 55), but it is still 13,215
+   LUT equivalents against its budget of 6,000 (104.8 to 110.0 MHz alone, at
+   21551e0,
    `runs/multih-trellis-02`). Part-by-part synthesis shows that no
    organization of the class's arithmetic at one step per eight clocks meets
    that budget, so the detector needs a change of arithmetic (for example a
