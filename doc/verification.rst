@@ -888,202 +888,175 @@ These parts of the bench are simpler than the board, or are not checked:
 Results
 -------
 
-Every case was run by ``make tb-cases BUILD=<folder> TB_JOBS=3`` at commit
-d42e511, in Verilator on the receiver top with both multi-h engines built.
-In every case every packet the receiver sent equals the chain model's record,
-bits and flags, and the channelizer words equal the model's in every start.
-Every case still fails a check against the transmitted bits or a rule, so
-each is listed in ``tests/known_failures.txt`` with its reason, and the run
-ends with 26 known misses (the 25 cases and the neighbour comparison).
-``soqpsk32_rated`` was added after that run and run alone at cafc3a4, with one
-more known miss.
-``stamps`` was run alone again at 044fe0f, after the first-bit and
-carried-bit roundings. It passes 3,234 checks and fails 19, all on the
-multi-h channel 27 at 0.5 Mb/s, whose packets are not found in the
-transmitted bits. Every stamp of channels 6, 11 and 18 now lies within
-167 ns (worst -161 ns), and ``runs/stamps-01`` gives the figures.
+Every case was run by ``make tb-cases TB_JOBS=5`` at commit 3880787, in
+Verilator on the receiver top with both multi-h engines built. The run took
+about 10 minutes on 15 cores shared with other runs. In every case every
+packet the receiver sent equals the chain model's record (count, bits and
+flags), the channelizer words equal the model's in every start of the
+``dsp_clk`` stream, no board model reported an error, and no block was late
+or dropped. Seven cases pass. The other 29 and the neighbour comparison fail
+and are listed in ``tests/known_failures.txt``, so the run ends with 30 known
+misses and no unexpected pass.
 
-=================  ======  ======  ==============================================
-Case               Passed  Failed  What failed
-=================  ======  ======  ==============================================
-smoke              1,849   9       multi-h bits
-full_load          15,426  151     multi-h bits, five SOQPSK-TG channels with
-                                   fewer than ten packets after acquisition and
-                                   one that never acquires
-full_load_short    11,056  60      multi-h bits, one SOQPSK-TG channel never
-                                   acquires
-soqpsk32           19,579  10      one SOQPSK-TG channel never acquires, four
-                                   acquire after 1,523 to 1,872 bits
-soqpsk32_rated     19,616  9       four SOQPSK-TG channels acquire after 1,761
-                                   to 2,000 bits, five have fewer than ten
-                                   packets after acquisition
-sram_load          16,754  27      multi-h bits
-image_pairs        2,006   12      multi-h bits, SOQPSK-TG channel 31 at
-                                   -30 kHz never found
-image_single       1,072   1       2 bit errors in one multi-h packet
-clock_loss         11,178  92      multi-h bits, SOQPSK-TG channel 26 (0.5 Mb/s)
-                                   never sets its lock flag four records in a
-                                   row between the stops
-clock_loss_long    3,897   27      multi-h bits
-lock               3,503   19      lock windows (both waveforms)
-neighbours         4,370   42      multi-h bits
-neighbours_fade    4,346   42      multi-h bits, SOQPSK-TG channel 12
-                                   reacquires after 1,527 bits
-packet_words       3,336   12      multi-h bits
-register_map       23,135  7       multi-h bits
-register_traffic   4,837   20      multi-h bits
-resets             4,557   16      multi-h bits
-resets_clk125      2,736   8       multi-h bits
-resets_dsp         3,027   16      multi-h bits
-resets_dsp_loss    2,617   8       multi-h bits
-resets_eng         3,075   6       multi-h bits
-resets_eng_loss    2,758   1       multi-h bits
-resets_reg         3,052   18      multi-h bits
-resets_rx          2,953   11      multi-h bits
-stamps             3,220   33      stamps up to about 310 ns off (limit
-                                   167 ns), multi-h bits
-waveform_change    3,048   9       multi-h bits
-=================  ======  ======  ==============================================
+The table gives the checks of each case and what failed. A channel that is
+"never found" has no packet that matches the transmitted bits anywhere, so
+its packets after acquisition are compared where their stamps place them.
 
-The neighbour comparison fails on the multi-h channels 9, 11 and 13, whose
-packets differ between ``neighbours`` and ``neighbours_fade``. The fade
-changes the ADC's rounding of the summed signal, so the words of every other
-channel differ in the last bit in about 7% of the frames, and the marginal
-multi-h decisions follow them. The SOQPSK-TG neighbours stay identical.
+=========================  ======  ======  ===================================================
+Case                       Passed  Failed  What failed
+=========================  ======  ======  ===================================================
+``adc_setup``              1,632   0
+``clock_loss``             11,349  93      bits of all eight multi-h channels (4, 8, 20 and
+                                           24 never found), and one stamp of SOQPSK-TG
+                                           channel 26 (0.5 Mb/s) 1,047 ns from its first bit
+                                           against the case's 1,000 ns
+``clock_loss_long``        3,952   26      bits of multi-h channels 0, 13 (never found) and 31
+``full_load``              15,641  139     bits of the twelve multi-h channels at 13 to 29 kHz
+                                           (all never found), fewer than ten packets compared
+                                           after acquisition on multi-h channels 0, 6 and 14
+                                           (7), 26 (5), 12 (2) and 16 (0), and multi-h
+                                           channel 12 acquiring only 1,782 bits from the start
+``full_load_reset``        20,229  146     bits of 14 of the 16 multi-h channels (all but 10
+                                           and 30), eleven of them never found
+``full_load_short``        11,240  58      bits of the twelve multi-h channels at 13 to 29 kHz,
+                                           all never found
+``image_pairs``            2,035   10      bits of multi-h channel 1 (never found), and 2 bit
+                                           errors in one packet of multi-h channel 30 sent
+                                           with NOLOCK set
+``image_single``           1,079   1       2 bit errors in one packet of multi-h channel 1
+                                           sent with NOLOCK set
+``lock``                   3,490   22      SOQPSK-TG channel 10 reacquires after its fade only
+                                           2,019 bits from the start and has NOLOCK set in its
+                                           packet at 2.150 ms. Multi-h channel 20 has NOLOCK
+                                           set in three packets of its locked window,
+                                           reacquires only 2,399 bits from the start and keeps
+                                           its lock flag in ten packets after its carrier
+                                           ends. Multi-h channel 26 has wrong bits in three
+                                           packets, NOLOCK once before its fade and the flag
+                                           kept in two packets of the fade
+``multih_clean``           2,525   49      bits of both channels after acquisition: all 26
+                                           compared packets of channel 2 (never found) and 22
+                                           of the 39 of channel 26
+``neighbours``             4,376   38      bits of multi-h channels 9 (never found), 11 and 13
+``neighbours_fade``        4,349   39      bits of multi-h channels 9, 11 and 13, and SOQPSK-TG
+                                           channel 12 reacquiring after its fade only 1,652
+                                           bits from the start
+``packet_words``           3,337   13      bits of multi-h channels 19 and 23
+``register_map``           23,143  6       bits of multi-h channel 22
+``register_traffic``       4,807   28      bits of multi-h channels 5 and 13 (both never
+                                           found) and 29
+``resets``                 4,533   31      bits of multi-h channels 12 and 29
+``resets_clk125``          2,734   9       bits of multi-h channels 12 (never found) and 29
+``resets_clk125_pps``      305     0
+``resets_dsp``             3,064   15      bits of multi-h channel 12, never found
+``resets_dsp_gap``         1,799   0
+``resets_dsp_loss``        2,653   10      bits of multi-h channel 29, never found
+``resets_eng``             3,080   7       bits of multi-h channel 12, never found
+``resets_eng_loss``        2,799   2       multi-h channel 12 never found and never acquired
+``resets_lock_loss``       3,201   0
+``resets_reg``             3,060   18      bits of multi-h channel 12, never found
+``resets_rx``              2,869   42      bits of multi-h channels 12 and 29, both never
+                                           found
+``rx_overflow``            1,385   0
+``smoke``                  1,864   9       bits of multi-h channels 5 and 31, both never found
+``soqpsk32``               20,006  4       SOQPSK-TG channel 2 acquires after 1,623 bits,
+                                           has 2 bit errors in one packet sent with NOLOCK
+                                           set and 8 packets compared after acquisition, and
+                                           channel 13 has 8 packets compared after its fade
+``soqpsk32_rated``         20,019  1       SOQPSK-TG channel 13 has 8 packets compared after
+                                           its fade
+``soqpsk_power_of_two``    728     0
+``sram_load``              16,859  5       bits of multi-h channels 12 and 16
+``stamps``                 3,230   22      bits of multi-h channel 27 (never found), and one
+                                           stamp of SOQPSK-TG channel 11 (0.5 Mb/s) 176 ns
+                                           early against 167 ns
+``stop_boundary``          1,931   0
+``waveform_change``        3,063   3       bits of three packets of channel 9 after its change
+                                           to ARTM CPM
+``waveform_change_burst``  2,866   12      bits of channel 12 after its change to ARTM CPM
+                                           (packets 21 on)
+neighbour comparison       5       3       packets of multi-h channels 9, 11 and 13 differ
+=========================  ======  ======  ===================================================
 
-The multi-h engine, which the RTL and the model run alike, still makes errors
-after its lock flag sets, from a few in a thousand bits to a third of them.
-Its 16-state detector needs thousands of bits to settle (``runs/ber/multih.rst``
-counts its errors from bit 8,000), and the bursts of the cases are 1,000 to
-2,500 bits long. In ``full_load`` the multi-h channels with offsets of 7 kHz
-or less (0, 6, 10 and 30) made 4 or 5 errors each in the 1,600 to 2,100 bits
-that were found in the transmitted bits, and no packet of the others, at 13
-to 29 kHz, was found at all. Every SOQPSK-TG packet found in the transmitted bits is
-error-free. The misses of SOQPSK-TG are acquisitions and lock flags that take
-longer than the cases allow (1,500 bits), mostly at offsets of 20 to 30 kHz,
-at 0.5 Mb/s between clock stops, and in ``soqpsk32``, whose Doppler ramps are
-far beyond the waveform page's. ``soqpsk32_rated`` keeps its ramps within the
-waveform page and still misses at offsets of 14 to 30 kHz, so the ramps are
-not the only cause (channel 2 acquires there, unlike in ``soqpsk32``).
+The neighbour comparison (``scripts/compare_capture.py`` on ``neighbours``
+and ``neighbours_fade``, channel 12 ignored) finds the packets of multi-h
+channels 9, 11 and 13 different in the two runs. The fade of channel 12
+changes the ADC's rounding of the summed signal, and the marginal multi-h
+decisions follow the changed words. SOQPSK-TG channels 8, 10 and 14, multi-h
+channel 15 and the time packets stay identical.
 
-At full load no block was late or dropped. The pin-to-wire times and the SRAM
-traffic of these runs are in ``doc/budgets.rst``.
+Every multi-h miss comes from the multi-h engine's acquisition and lock flag,
+which the RTL and the chain model run alike. The engine hands over from
+acquisition to its phase loop with several kHz of frequency error left and
+its timing up to half a symbol off, and its lock flag does not look at the
+decisions, so the flag can be set while the decisions are wrong
+(``runs/ber/multih_loops.rst``). The packets compared after acquisition have
+from about 1% of their bits wrong, in packets that are still found in the
+transmitted bits, to nearly half, in packets that are not. In ``full_load``
+the four multi-h carriers that start within 7 kHz (channels 0, 6, 10 and 30)
+decode every compared packet without error, and no packet of the twelve that
+start at 13 to 29 kHz is found. The 2 bit errors of ``image_pairs`` and
+``image_single`` come in packets sent before the lock flag set, which the
+cases' zero-error rule counts too.
 
-The cases then took one SOQPSK-TG loop word per rate band (8df13d8), and
-every case was run again with those words at 8c510b7. ``soqpsk32_rated``
-then acquires every channel within 1,500 bits (19,932 checks passed, 1
-failed, on channel 13 after its fade), ``full_load_short`` and
-``neighbours_fade`` have no SOQPSK-TG miss left, and ``smoke`` gains one
-(two decoded errors of channel 0 before its acquisition).
-``runs/ber/soqpsk_acquisition.rst`` lists every SOQPSK-TG change, and
-``tests/known_failures.txt`` gives each case's reason as it now stands.
+Every SOQPSK-TG packet compared after acquisition equals the transmitted bits,
+in every case. Its misses are slow acquisitions, fades and two stamps.
+Channel 2 of ``soqpsk32`` ramps at 6 MHz/s, 300 times the 20 kHz/s of the
+waveform page, and acquires after 1,623 bits. Its 2 bit errors also come in a
+packet sent before its lock flag set.
+In ``soqpsk32_rated``, whose ramps stay within 20 kHz/s, every channel
+acquires within 1,500 bits. A 40 dB fade leaves channel 13 of both cases two
+packets short of the ten compared packets they require. The acquisition check
+measures a reacquisition after a fade from the burst start as well, so the
+reacquisitions after the 70 dB fades of ``lock`` and ``neighbours_fade`` fail
+it. The two stamps belong to 0.5 Mb/s channels and miss their tolerance by
+47 ns in ``clock_loss`` and by 9 ns in ``stamps``.
 
-At ad07a14 that list names all 26 cases and the neighbour comparison, so
-``make tb-cases`` ends with 27 known misses while nothing changes. The case
-``adc_setup`` came later (ade7a58) and is not listed, because it passes
-(1,632 checks, none failed, ``tb/top/run_case.sh adc_setup`` at d4da54b).
-The register-protocol change of 9de86bd (a rejection keeps the request's own
-number and carries E in its data) came after the 8c510b7 run. The checker and
-its self-test follow it. Since then ``stamps`` and ``packet_words`` ran at
-b3a2ecd (``runs/stamps-01``), ``resets``, ``resets_reg`` and ``clock_loss``
-at ade7a58 (see the ADC setup port below), and the two cases of
-``make test`` ran at ad07a14 (``make tb`` on a clean clone):
+The worst pin-to-wire time over every packet of every case is 317.7 us
+(``multih_clean``, channel 2 at 0.5 Mb/s, timed from its stamps), against the
+limit of 1 ms. The SRAM traffic stays below 3.15 Gb/s in every case. The
+cases at full load give these figures:
 
-=================  ======  ======  =============================================
-Case               Passed  Failed  What failed
-=================  ======  ======  =============================================
-smoke              1,850   10      multi-h channels 5 and 31, and the
-                                   zero-errors check of SOQPSK-TG channel 0
-full_load_short    11,183  59      multi-h bits only (13 channels)
-=================  ======  ======  =============================================
+===================  =========================  ============  ==============
+Case                 Worst pin to wire          SRAM traffic  Bus efficiency
+===================  =========================  ============  ==============
+``full_load``        255.9 us (channel 2)       2.362 Gb/s    99.7%
+``full_load_short``  249.4 us (channel 0)       2.364 Gb/s    99.7%
+``full_load_reset``  265.0 us (channel 8)       2.467 Gb/s    99.5%
+``sram_load``        261.1 us (channel 10)      2.363 Gb/s    99.7%
+``soqpsk32``         242.7 us (channel 23)      1.125 Gb/s    99.3%
+===================  =========================  ============  ==============
 
-Both are the listed misses. Every packet equals the model's, and every
-register answer of ``smoke``'s session passes. In ``full_load_short`` every
-SOQPSK-TG channel passes, the worst pin-to-wire time is 248.9 us and the SRAM
-carries 2.362 Gb/s at 99.7% bus efficiency.
+``doc/budgets.rst`` derives both budgets and gives the figures of d42e511 per
+channel.
 
-Every case ran again at e9da744 (``make tb-cases TB_JOBS=8`` on a clean clone,
-7.8 minutes on 15 cores), after the protocol fixes, the reset tree and the
-stamp and area changes. ``adc_setup`` passes and the other 27 end as their
-listed known misses, with these counts:
+In ``full_load_reset`` the GAP packets of the multi-h channels are judged
+only by their presence and against the model, because the multi-h bits still
+differ from the transmitted bits. Its resets come after SOQPSK-TG channel 9
+(-30 kHz) has set its lock flag, because a GAP packet can be placed in the
+transmitted bits only once its channel is locked. In ``rx_overflow`` 51 of
+the 101 reads get no answer and ``RX_OVERFLOW`` grows by 51.
 
-==================  ======  ======
-Case                Passed  Failed
-==================  ======  ======
-adc_setup           1,632   0
-clock_loss          11,280  92
-clock_loss_long     3,930   27
-full_load           15,584  146
-full_load_short     11,184  59
-image_pairs         2,025   12
-image_single        1,075   1
-lock                3,509   19
-neighbours          4,361   42
-neighbours_fade     4,331   41
-packet_words        3,327   12
-register_map        23,143  7
-register_traffic    4,843   20
-resets              4,558   15
-resets_clk125       2,738   8
-resets_dsp          3,029   16
-resets_dsp_loss     2,654   8
-resets_eng          3,075   6
-resets_eng_loss     2,795   1
-resets_reg          3,057   18
-resets_rx           2,958   11
-smoke               1,851   10
-soqpsk32            19,842  3
-soqpsk32_rated      19,933  1
-sram_load           16,744  27
-stamps              3,230   19
-waveform_change     3,049   9
-==================  ======  ======
+No top-level case has the 1PPS input high at a release or more than 4,095
+refused frames in one overload. ``tb_pps_release`` in ``tb/unit/top`` and the
+network review cases ``overflow-limit`` and ``overflow-rx-reset`` test those
+(``doc/design_review.rst``, rows 38 and 39). The chain model's era filter
+(settings changes logged before an ``eng_rst`` and not applied by then are
+dropped) is a guard that no case exercised when it was last checked, at
+d42e511. ``runs/tb-cases-history`` keeps the earlier runs of the cases and
+the bench faults they found.
 
-The neighbour comparison passed 5 checks and failed 3, the multi-h channels
-named above.
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
 
-Four cases came after that run: ``resets_dsp_gap``, ``waveform_change_burst``,
-``soqpsk_power_of_two`` and ``multih_clean``. Each was run alone
-(``tb/top/run_case.sh <case> verilator`` on the bench that ``make tb-smoke``
-builds) with the cases and checker of f05ca9c, whose RTL is that of
-83f31f4. All four fail and are listed misses. Every packet equals the
-model's, so the failures are found only against the transmitted bits, the
-stamps and the block counters.
-
-======================  ======  ======  =====  ==========================================
-Case                    Passed  Failed  Run    What failed
-======================  ======  ======  =====  ==========================================
-resets_dsp_gap          1,673   16      70 s   no GAP packet at 2, 11, 23 and 39 frames,
-                                               the channel starts again from acquisition,
-                                               and ``DROPPED_TOTAL`` counts the lost block
-                                               while ``LATE_TOTAL`` does not
-waveform_change_burst   2,886   37      105 s  flush packets of 96 and 148 bits with 29
-                                               and 39 wrong, stamped 22.5 us early and
-                                               10.5 us late, and channel 12's multi-h bits
-                                               after its change
-soqpsk_power_of_two     726     1       52 s   14 wrong data bits in one packet, about 630
-                                               bits after acquisition
-multih_clean            2,492   60      84 s   the multi-h bits of both channels
-======================  ======  ======  =====  ==========================================
-
-Run times are wall-clock on a machine shared with other runs. In
-``resets_dsp_gap`` the resets at 69 and 149 frames come after the channel's
-previous block has been stored. Their GAP packets hold the transmitted bits
-up to 5.0 and 4.7 us before the rise, the first packet after each restart
-has NOLOCK clear, and no counter moves. Only the lock check before the reset
-at 69 frames fails, because the channel is still reacquiring after the reset
-at 39 frames.
-
-At 987af00, with the restart hold and the flush block's settings in the
-RTL, ``resets_dsp_gap`` passes all of its 1,781 checks. The resets at 2, 11,
-23 and 39 frames held ``dsp_rst`` for 21.1, 18.0, 14.1 and 9.2 us while the
-channel's previous block finished, and those at 69 and 149 frames for 2.6
-and 2.8 us. ``waveform_change_burst`` passes its flush checks and fails 31
-(2,834 passed), all on channel 12's multi-h bits after its change.
+The checks below pass or are not reached at 3880787. Each was seen to fail
+once, on the RTL of its time or on a copy of a run folder with one input
+edited, and each group names the commit of its run.
 
 The checks of ``--reset-gap`` and ``--flush`` that the RTL of 83f31f4 does
-not fail were each seen to fail once on a copy of a run folder of these
-cases with one input edited:
+not fail were seen to fail on copies of run folders of ``resets_dsp_gap``,
+``waveform_change_burst`` and ``soqpsk_power_of_two``, run with the cases and
+checker of f05ca9c on that RTL:
 
 * a ``LATE`` answer changed from 0 to 1 (capture edited, FCS recomputed), the
   check that ``LATE`` and ``LATE_TOTAL`` agree,
@@ -1102,135 +1075,13 @@ cases with one input edited:
 * both options given for ``soqpsk_power_of_two``, which has one burst and no
   reset, the two checks that need a reset or a later burst.
 
-On the ``waveform_change`` run of the same commit, where ``RATE`` and
-``LOOP`` are written after the boundary, ``--flush 9`` passes for the channel
-that leaves SOQPSK-TG. ``--flush 21`` fails there on two multi-h packets with
-3 and 6 errors before the change, which that case's own comparison already
-counts.
+The others failed on the RTL itself, in ``resets_dsp_gap`` and
+``waveform_change_burst`` (``runs/restart-hold-01`` and
+``runs/flush-settings-01``).
 
-These faults of the bench and the chain model were found and fixed on the way:
-
-* Every case wrote SOQPSK-TG loop words older than those of the engines page,
-  and no multi-h loop word at all, so every multi-h channel ran with its loops
-  off. With the engines page's words both SOQPSK-TG channels of ``smoke``
-  decode, and in ``soqpsk32`` the channels without packets after acquisition
-  went from 17 to 1.
-* The chain model cut blocks as its channelizer made frames, so a block whose
-  end fell in the last frames before a stop ran in full, while the receiver
-  closed it with the gap flag. It now cuts them four frames behind the write
-  side's count and takes the count at the stop from the log.
-* An ``eng_rst`` pulse during a clock loss was not logged, so the model did
-  not restart its engines (``resets_eng_loss``). Dropped, lost and late blocks
-  and descriptors sent without their context after ``ctx_cancel`` were not
-  logged either, and the checker had no allowance for the records that
-  ``eng_rst`` and ``clk125_rst`` discard.
-* The channelizer comparison added the restart frame to a count that the
-  receiver already starts at the seed, so every restarted segment of the
-  clock-loss cases failed.
-* ``resets_dsp`` expected ``POWER_LENGTH`` to return to 256 at ``dsp_rst``,
-  against the settings rule, and the two loss cases did not poll ``STATUS``
-  across their stops.
-
-==========================================  ===========  ===========
-Run                                         874feaa      d42e511
-==========================================  ===========  ===========
-Cases with packets unequal to the model     6            0
-Cases with channelizer words unequal        4            0
-``soqpsk32`` channels never found           13           0
-``soqpsk32`` channels with no packet        17           1
-after acquisition
-==========================================  ===========  ===========
-
-The era filter of the chain model (settings changes logged before an
-``eng_rst`` that were not applied by then are dropped) was run with every
-reset case. No case leaves such a change pending. On the captures of d42e511
-a build without the filter gave the same records as the committed model in
-every reset case with an engine or stream restart (``resets``,
-``resets_eng``, ``resets_eng_loss``, ``resets_dsp``, ``resets_dsp_loss``,
-``resets_clk125``) and in ``clock_loss``, so the filter is kept as a guard
-that no case exercises.
-
-The ADC setup port was first checked at ade7a58, where ``adc_setup`` passes
-every check. At that commit ``resets_reg``, ``resets`` and ``clock_loss``,
-which judge the setup frames after their resets and the ``STATUS`` polls,
-fail only on the channels their known-failure entries name (3,057, 4,558 and
-11,280 checks passed). We then ran ``adc_setup``
-(``tb/top/run_case.sh adc_setup verilator``) on three copies of the tree,
-each with one fault planted in ``rtl/top/adc_spi.sv``, and every copy failed:
-
-=============================================  ======  ==========================================
-Fault                                          Failed  Checks that failed
-=============================================  ======  ==========================================
-first setup frame 0x001403 instead of          4       both setup-frame checks, and both reads of
-0x001401                                               register 0x14 (0x03, expected 0x01)
-setup bit set when the second frame is         3       the setup bit of ``STATUS`` and of
-loaded, not when it has left                           ``ADC_SPI`` during the second frame, and the
-                                                       read that expects 0x80000000
-SDIO released one bit late in a read frame     4       the model error for SDIO not pulled high
-                                                       when the ADC drives, in each read frame
-=============================================  ======  ==========================================
-
-With SDIO released late the read data still came back right, so only the
-pull-up check saw that fault.
-
-The checker's other rules for the port were each seen to fail once on a copy
-of the ade7a58 ``adc_setup`` run whose ``events.txt`` we edited: the write
-frame 0x000D4C logged as 0x000D4D, an extra frame while the port was busy, a
-read frame removed, a cut frame without a ``reg_rst``, a read answer changed
-from 0xA4 to 0xA5, and the first host frame ended 2.8 us early, which made
-the next write undecidable and the busy bit of the read at 232.5 us
-disagree with the pins.
-
-An earlier run found one design fault, which has since been fixed. Before the
-halfband's ``hb_valid`` reached the channelizer, the channelizer at the top
-took 14 samples from before the first valid halfband output. With 14 zero
-samples put in front of the model's input all 123,422 words were equal. The
-first cases also sent host traffic before the power-up resets had ended
-(174 us), so no request was answered. That was a fault of the cases, which
-now start at 200 us.
-
-Resets at full load
-~~~~~~~~~~~~~~~~~~~
-
-``full_load_reset`` was run alone (``tb/top/run_case.sh full_load_reset
-verilator`` with ``TB_NO_BUILD=1`` on the bench that ``make tb-smoke`` builds)
-at 4c2b1c9, whose RTL is that of dfa69ca. It took 53 s of wall-clock time and
-ends as a listed miss, because the multi-h channels do not deliver the
-transmitted bits:
-
-=====================================  =================================
-Item                                   Result
-=====================================  =================================
-checks                                 20,073 passed, 154 failed, every
-                                       failure a multi-h channel's bits
-                                       against the transmitted bits
-packets against the model              every packet equal, bits and flags
-channelizer words                      equal in all three starts
-resets (stop frame, ``dsp_rst`` held)  frame 24, 36.1 us and frame
-                                       1290, 37.9 us
-GAP packets                            31 and 32, none from channel 3,
-                                       whose boundary the first stop
-                                       (frame 24) fell on
-SOQPSK-TG GAP packets                  all 31 carry the transmitted bits
-                                       up to 1.0 to 5.0 us before the
-                                       rise, lock flag kept
-``LATE_TOTAL``, ``DROPPED_TOTAL``      0 before, after each hold and at
-                                       the end, no block lost
-``dsp_clk`` windows                    status 2 at 5 and 15 us after each
-                                       rise, the first access after each
-                                       hold executed
-worst pin to wire                      255.6 us (channel 30)
-=====================================  =================================
-
-The multi-h GAP packets are judged only by their presence and against the
-model, because the multi-h channels' decoded bits still differ from the
-transmitted bits. The resets come after SOQPSK-TG channel 9 (-30 kHz) has
-set its lock flag, about 1,400 bits after its carrier starts, because a GAP
-packet can be placed in the transmitted bits only once its channel is
-locked.
-
-Every check of ``--reset-gaps`` was seen to fail once on a copy of the run
-folder with one input edited (capture frames with their FCS computed again):
+The checks of ``--reset-gaps`` were seen to fail on copies of the
+``full_load_reset`` run folder of 4c2b1c9 (RTL of dfa69ca), with capture
+frames given their FCS again:
 
 * the stop's frame count in ``events.txt`` changed from 24 to 25, so
   channel 3's block was cut by one frame and had no GAP packet, which also
@@ -1246,108 +1097,61 @@ folder with one input edited (capture frames with their FCS computed again):
 * on the same copy, a listed channel without a carrier (33), and the
   stop's frame count removed from the log.
 
-The lock checks and the check that the packet before the GAP packet is
-placed failed on channel 9 in a run of the case with its resets at 1.95 and
-2.40 ms, before that channel had set its lock flag. ``resets_dsp_gap`` still
-passes all of its 1,781 checks with the code that the two options share.
+The lock checks of ``--reset-gaps`` and its check that the packet before the
+GAP packet is placed failed on channel 9 in a run of the case with its resets at 1.95 and
+2.40 ms, before that channel had set its lock flag.
 
-Stops on a block boundary
-~~~~~~~~~~~~~~~~~~~~~~~~~
+The checks of ``--loss-gap`` and ``--reset-gaps`` for a stop on a block
+boundary, and the first-packet check, failed on the RTL of fceefe9, which
+had no gap block for such a channel (``runs/stop-boundary-01``).
 
-The checker has required a GAP packet from a channel whose boundary the stop
-falls on since 3fc6f17. On the RTL of that commit such a channel sends its
-block up to the stop as an ordinary packet, and the decisions still held for
-it come out first in its next packet, stamped in the new stream. The model
-does the same, so every packet still equals it. ``stop_boundary`` was run
-alone at c1ce108 (41 s) and ends as a listed miss:
+The ADC setup port was checked by running ``adc_setup``
+(``tb/top/run_case.sh adc_setup verilator``) at ade7a58 on three copies of
+the tree, each with one fault planted in ``rtl/top/adc_spi.sv``. Every copy
+failed:
 
-=================================  ============================================
-Item                               Result
-=================================  ============================================
-checks                             1,914 passed, 7 failed
-stops                              loss with 2,720 frames done, ``dsp_rst``
-                                   with 3,752 (held 19.0 us)
-GAP packets                        channel 21 at the loss, channel 20 at the
-                                   reset, each with the transmitted bits up to
-                                   1.8 and 5.0 us before the stop, none from
-                                   the channel on its boundary
-first packet after the restart     channel 20 after the loss and channel 21
-                                   after the reset start with bits that
-                                   reached the pins 25.8 and 25.6 us before
-                                   the stop
-``DROPPED_TOTAL``, lost blocks     unchanged at the reset, with one GAP packet
-                                   missing
-=================================  ============================================
+=============================================  ======  ==========================================
+Fault                                          Failed  Checks that failed
+=============================================  ======  ==========================================
+first setup frame 0x001403 instead of          4       both setup-frame checks, and both reads of
+0x001401                                               register 0x14 (0x03, expected 0x01)
+setup bit set when the second frame is         3       the setup bit of ``STATUS`` and of
+loaded, not when it has left                           ``ADC_SPI`` during the second frame, and the
+                                                       read that expects 0x80000000
+SDIO released one bit late in a read frame     4       the model error for SDIO not pulled high
+                                                       when the ADC drives, in each read frame
+=============================================  ======  ==========================================
 
-Of the other cases with stops, ``clock_loss`` (1,280 frames done, on
-multi-h channel 0's boundary) and ``full_load_reset`` (4,120, on channel 3's)
-each miss at that stop, and the rest fail nothing new
-(``runs/stop-boundary-01``).
+With SDIO released late the read data still came back right, so only the
+pull-up check saw that fault. The checker's other rules for the port were
+each seen to fail once on a copy of the ade7a58 ``adc_setup`` run whose
+``events.txt`` we edited: the write frame 0x000D4C logged as 0x000D4D, an
+extra frame while the port was busy, a read frame removed, a cut frame
+without a ``reg_rst``, a read answer changed from 0xA4 to 0xA5, and the first
+host frame ended 2.8 us early, which made the next write undecidable and the
+busy bit of the read at 232.5 us disagree with the pins.
 
-Lock loss, 1PPS crossing and receive overflow
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``resets_lock_loss``, ``resets_clk125_pps`` and ``rx_overflow`` were run one
-at a time by ``tb/top/run_case.sh <case> verilator`` at 6f5c10c, where each
-fails in the checks of its own rule, as the table gives. At 0e29a43, whose
-pulse crossings take no reset and whose receive MAC counts every frame
-refused by a full FIFO, the three pass with 3,201, 305 and 1,385 checks. In
-``rx_overflow`` there 51 of the 101 reads get no answer and ``RX_OVERFLOW``
-grows by 51. The one extra loss comes from the overflow entries written
-between frames, which take FIFO room ahead of the next request.
-
-=====================  ======  ======  =======  ==============================================
-Case                   Passed  Failed  Run      What failed
-=====================  ======  ======  =======  ==============================================
-resets_lock_loss       3,087   115     2.2 min  ``clk125_rst``, ``rx_rst`` and ``reg_rst`` rise
-                                                again 1,005 us after the oscillator returns,
-                                                the 111 ``DGRAM_LIMIT`` reads from 2.4 ms on
-                                                return 0x5C0, and ``phy_rst_n`` rises at
-                                                12.79 ms instead of about 11.02 ms
-resets_clk125_pps      300     5       15 s     ``TIME_PACKETS`` and ``PACKETS_DROPPED`` read
-                                                1, and the three later time packets carry 1
-                                                to 3 instead of 0 to 2
-rx_overflow            1,408   1       18 s     50 of the 101 reads get no answer, and
-                                                ``RX_OVERFLOW`` grows by 28
-=====================  ======  ======  =======  ==============================================
-
-The run times are wall-clock times of the whole script on a shared machine.
-In ``rx_overflow`` the first 51 reads are answered, those before the first
-lost one with status 2 and the rest rejected as ahead of E, and the other
-receive error counters read 0.
-
-To see the new checks pass on a receiver that follows the documents, we
-edited a copy of each run into what such a receiver would have sent, with
-checksums and FCS computed again. ``RX_OVERFLOW`` was read 22 higher, the two
-counters of ``resets_clk125_pps`` read 0 and its later time packets were
-numbered one lower, and in ``resets_lock_loss`` the ``DGRAM_LIMIT`` answers
-read 300, the IPv4 identifications ran on through 2.3 ms, and the second
-reset with its setup frames was removed from the log and the ``phy_rst_n``
-rise moved to 11.017 ms. The checker passed the three copies (1,409, 305
-and 3,201 checks). In the last copy a ``phy_rst_n`` fall added at 12 ms
-failed the PHY reset pin check, and with the lock loss's ``clk125_rst`` rise
-taken out of the log the lock loss check failed (and so did the IPv4
-identification, which then had no reset to restart it). The checks that
-refuse to decide failed too, each on one more edit of these copies: the
-stop moved ahead of the time packet, ``OSC_RESUME`` removed, a
-``phy_rst_n`` window past the end of the run, and a 1PPS edge moved into
-the ``clk125_rst`` of ``resets_clk125_pps``.
-
-On runs of ``smoke`` and ``resets_clk125`` at b7cbbb2, whose bench and
-design are those of 6f5c10c, ``--exact-time-sequence 1`` added 12 and 15
-passed checks and no failure, so the rule agrees with the receiver after an
-even number of edges. Without it
-the two cases give 1,851 passed and 10 failed and 2,738 passed and 8 failed,
-the figures of e9da744, so the changes to the oscillator, PLL and PHY models
-leave them alone.
-
-At d719900, where the 1PPS synchronizer clears to 1 and the refused count
-stops at 4,095, the three pass again with the same 3,201, 305 and 1,385
-checks, and ``RX_OVERFLOW`` again grows by the 51 unanswered reads. No
-top-level case has the 1PPS input high at a release or more than 4,095
-refused frames in one overload. ``tb_pps_release`` in ``tb/unit/top`` and the
-network review cases ``overflow-limit`` and ``overflow-rx-reset`` test those
-(``doc/design_review.rst``, rows 38 and 39).
+The lock loss, PHY reset pin, time packet number and unanswered request
+checks failed on the RTL of 6f5c10c in ``resets_lock_loss``,
+``resets_clk125_pps`` and ``rx_overflow`` (``runs/pulse-crossings-01``). To
+see them pass on a receiver that follows the documents, we edited a copy of
+each of those runs into what such a receiver would have sent, with checksums
+and FCS computed again. ``RX_OVERFLOW`` was read 22 higher, the two counters
+of ``resets_clk125_pps`` read 0 and its later time packets were numbered one
+lower, and in ``resets_lock_loss`` the ``DGRAM_LIMIT`` answers read 300, the
+IPv4 identifications ran on through 2.3 ms, and the second reset with its
+setup frames was removed from the log and the ``phy_rst_n`` rise moved to
+11.017 ms. The checker passed the three copies (1,409, 305 and 3,201
+checks). In the last copy a ``phy_rst_n`` fall added at 12 ms failed the PHY
+reset pin check, and with the lock loss's ``clk125_rst`` rise taken out of
+the log the lock loss check failed (and so did the IPv4 identification,
+which then had no reset to restart it). The checks that refuse to decide
+failed too, each on one more edit of these copies: the stop moved ahead of
+the time packet, ``OSC_RESUME`` removed, a ``phy_rst_n`` window past the end
+of the run, and a 1PPS edge moved into the ``clk125_rst`` of
+``resets_clk125_pps``. On runs of ``smoke`` and ``resets_clk125`` at
+b7cbbb2, ``--exact-time-sequence 1`` added 12 and 15 passed checks and no
+failure, so the rule agrees with the receiver after an even number of edges.
 
 Line coverage
 -------------
