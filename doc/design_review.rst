@@ -11,16 +11,14 @@ the README until it runs.
 Findings on the plan
 --------------------
 
-Results of the top-level cases come from ``make tb-cases`` at d42e511 unless
-a row names another run. Every case there sent packets equal to the chain
-model's, and every case is a known miss in ``tests/known_failures.txt``
-(``tb-<case>``) for a check against the transmitted bits or a rule. That run
-came before the register-protocol change of 9de86bd, and of the cases only
-``smoke`` and ``full_load_short`` (both at ad07a14), ``stamps`` and
-``packet_words`` (b3a2ecd), and ``resets``, ``resets_reg`` and
-``clock_loss`` (ade7a58) have run since. The unit
-benches named here run in ``make test``, the top-level cases other than
-``smoke`` and ``full_load_short`` in ``make full``, and the protocol models in
+A row names the run behind its figures. A top-level case result that names
+no run comes from ``make tb-cases`` at d42e511. The latest full run of
+the cases is at 3880787, and ``doc/verification.rst`` gives its results. In
+both runs every case sent packets equal to the chain model's, and every case
+that fails a check against the transmitted bits or a rule is a known miss in
+``tests/known_failures.txt`` (``tb-<case>``). The unit benches named here run
+in ``make test``, the top-level cases other than ``smoke`` and
+``full_load_short`` in ``make full``, and the protocol models in
 ``make model``.
 
 .. list-table::

@@ -43,8 +43,8 @@ model ``test_blocks``                       40 passed,  42 passed,
 The top-level ``waveform_change`` case changes only ``CONTROL``, and it gave
 3,049 passed and 9 failed on both commits. ``waveform_change_burst`` writes
 the three registers 3 us apart on channels 12 and 19. On the RTL of 83f31f4
-the verification page gives 2,886 passed and 37 failed, with flush packets of
-96 and 148 bits, 29 and 39 of them wrong. At 987af00 (a8c7a2a with that case
+``runs/tb-cases-history`` gives 2,886 passed and 37 failed, with flush packets
+of 96 and 148 bits, 29 and 39 of them wrong. At 987af00 (a8c7a2a with that case
 merged) its flush checks pass, and the 31 failures (2,834 passed) are all
 channel 12's multi-h bits after the change, the listed multi-h detector miss.
 

@@ -105,7 +105,7 @@ Case                   6f5c10c             0e29a43
                        failed              failed
 =====================  ==================  ==================
 
-The 6f5c10c figures are those of the verification page. ``rx_overflow``
+The 6f5c10c figures are those of ``runs/tb-cases-history``. ``rx_overflow``
 reports ``51 of 101 burst requests unanswered, counter +51``, one loss more
 than before, because the entries written between frames take room ahead of
 the next request. ``tb_resets`` on main's PLL model, which keeps its outputs

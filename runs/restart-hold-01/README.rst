@@ -60,9 +60,10 @@ top-level ``resets_dsp``   3,029 passed, 16      3,105 passed, 1
 =========================  ====================  ====================
 
 The top-level case ``resets_dsp_gap`` repeats the defect's resets on channel
-21 with the real engines. On the RTL of 83f31f4 the verification page gives
-1,673 passed and 16 failed, with no GAP packet at 2, 11, 23 and 39 frames. At
-987af00 (14ff5c4 and a8c7a2a with that case merged) all 1,781 checks pass::
+21 with the real engines. On the RTL of 83f31f4 ``runs/tb-cases-history``
+gives 1,673 passed and 16 failed, with no GAP packet at 2, 11, 23 and 39
+frames. At 987af00 (14ff5c4 and a8c7a2a with that case merged) all 1,781
+checks pass::
 
   info  channel 21: dsp_rst at 1906.33 us, 2 frames after the channel's boundary, GAP packet holds bits
         948 to 993, the last 4327 ns at the pins before the rise

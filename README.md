@@ -62,10 +62,9 @@ passes, so the list stays true.
 Figures come from the commit and run named with each. The runs themselves are
 not kept; `runs/` holds their records. The state below is that of commit
 fa07961 (`make test` and `.ci/run` from a clean clone), unless a row names
-another. The top-level cases (`make tb-cases`) last ran in full at baef4e5;
-the RTL in the top has changed since only by reset and configuration start
-values (`runs/four-state-02`) and the two review mends
-(`runs/release-and-overflow-01`), whose cases were run again.
+another. The top-level cases (`make tb-cases`) last ran in full at 3880787.
+The later commits change only the correlative multi-h engine and its model
+class, which the cases do not use.
 
 ### Met
 
@@ -75,7 +74,7 @@ values (`runs/four-state-02`) and the two review mends
 | Image rejection measured at the receiver's channelizer output | 50.4 and 51.4 dB | top-level cases `image_pairs`, `image_single`, `doc/verification.rst` |
 | Channelizer prototype alias rejection | 78.9 dB, ripple 0.007 dB | `scripts/design_prototype.py` |
 | RTL against the model at unit boundaries | front end, channelizer, buffers and scheduler, SOQPSK engine, multi-h engine, context port, packetizer: word for word, with stalls, gaps, cancels and resets | unit testbenches in `tb/unit` |
-| Whole receiver against the chain model | every packet of every top-level case equal to the model, clock stops and domain resets included | `make tb-cases` at d42e511, every case again at e9da744, `doc/verification.rst` |
+| Whole receiver against the chain model | every packet of every top-level case equal to the model, clock stops and domain resets included | `make tb-cases` at 3880787, `doc/verification.rst` |
 | SOQPSK-TG decoded bits | equal to the transmitted bits after acquisition (differential code, `doc/waveforms.rst`); at full load every SOQPSK-TG packet found in the transmitted bits is error-free, and the remaining SOQPSK-TG misses are slow acquisitions (known issue 5) | `doc/verification.rst` |
 | SOQPSK-TG detector loss against the full-state reference | 0.55 dB at 1e-5 with ideal sync, 0.76 dB with loops at 1.5 Mb/s, before the differential decoder, which adds about 0.4 dB; the per-band loop words add at most 0.07 dB | `runs/ber/README.rst` at 1b7a416, `doc/engines.rst` |
 | Full load, 16 multi-h and 16 SOQPSK-TG carriers at 1.5 Mb/s | no late or dropped block, worst pin to wire 253.9 us (limit 1 ms), SRAM traffic 2.362 Gb/s at 99.7% bus efficiency (limit 3.15 Gb/s) | cases `full_load`, `soqpsk32` at d42e511, `doc/budgets.rst` |
