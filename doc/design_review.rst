@@ -800,15 +800,17 @@ of clock 2.
        G + 8 runs its add-compare-select in the same sub-banks in G + 13 to
        G + 20. Either way one of the steps takes wrong branches or metrics.
      - high
-     - Fixed in the trellis unit: a main step is granted no sooner than 11
+     - Fixed in the trellis unit: a main step is granted no sooner than 12
        clocks after a differential one (the two kinds use the 16 multipliers
-       three clocks apart), and the differential step keeps the main step's
-       metric RAM schedule (reads G+10 to G+17, writes G+15 to G+22), so the
-       kinds never meet on a port. The count does not yet include the lost
-       grant slots.
+       four clocks apart since ce0e70c registered the
+       differential operands), and the differential step keeps the main
+       step's metric RAM schedule (reads G+10 to G+17, writes G+15 to G+22),
+       so the kinds never meet on a port. The count does not yet include the
+       lost grant slots.
      - tb_trellis --acquire (make unit-multih-correlative-trellis): one slot's
        differential steps interleave with other slots' main and scaling-only
-       steps, every result and word compared with the model
+       steps, every result and word compared with the model; a gap of 11
+       planted at ce0e70c fails it
    * - 45
      - The metric RAM and the state RAM are 512 x 36 EBR, so each has one
        read and one write port. A main step uses the read port of every
@@ -823,9 +825,19 @@ of clock 2.
        result writes (G + 14 to G + 22), the loader, the store and the
        ring's capture at the block end.
      - medium
-     - Still open: the unit's word port and load ports work only while no step
-       runs; grant slots for the loader, store and flush are not built.
-     - none yet
+     - Answered in the trellis unit, open in the engine. A transfer request
+       takes a grant like a step and moves a slot's metric words eight a clock
+       in the step's RAM clocks (stores read from G+10, loads write from
+       G+15) and its last-close correlations a pair a clock in the step's
+       last-close clocks, so a start and a block end each take one grant
+       while other slots' steps go on (doc/multih_correlative.rst, Context
+       transfer). In the count the two transfers of a block leave a margin
+       of 1.321 to 1.327 in acquisition (441bdc5). The engine's loader, store
+       and flush still use the one-word port and are not changed.
+     - tb_trellis (make unit-multih-correlative-trellis at 9b5ea80): every 13
+       steps of a slot a store, a scrambled load, a store and a load back,
+       among other slots' steps, all compared (1,692 transfers a lock seed,
+       5,520 from acquisition); a dropped reload fails it. Engine: none yet
    * - 46
      - A main step lasts from G to G + 22, so steps granted at G, G + 8 and
        G + 16 are in flight together from G + 16 to G + 22, and the count
@@ -836,10 +848,12 @@ of clock 2.
        read for its decision, amplitude and held quadratures up to G + 22,
        while step C captures its own from G + 19.
      - medium
-     - Fixed in the trellis unit: two sets of projection registers, and the
-       captured decision values, held quadratures, pattern sizes and step
-       fields kept by a 2-bit step tag (four steps); the size figures are
-       measured (doc/multih_correlative.rst, Size).
+     - Fixed in the trellis unit: one projection set, loaded at once in
+       G + 10 from a chunk delay, so step B loads in G + 18 after A's last
+       read (since ef7784d, two sets before), and the captured decision
+       values, held quadratures, pattern sizes and step fields kept by a
+       2-bit step tag (four steps); the size figures are measured
+       (doc/multih_correlative.rst, Size).
      - tb_trellis: closes posted 0 to 23 clocks after the slot's last result,
        so three steps are in flight, with every result, amplitude and held
        value compared
@@ -913,11 +927,18 @@ of clock 2.
        20,000 with the rest of the design need about 111% of the device's logic
        cells. Found by synthesis of the built unit, not by the review.
      - high
-     - Open. The detector needs a smaller trellis, or the unit another
-       organization, before the engine is built to the budget; no change to
-       this organization that we know of saves more than about 2,000
-       (doc/multih_correlative.rst, Size).
-     - make multih-trellis-timing (figures in doc/multih_correlative.rst)
+     - Open. The unit was rebuilt in a smaller organization (one projection
+       set with an 8-way branch choice, a running best per group of eight
+       states shared by both kinds) and is 13,215 LUT equivalents at
+       21551e0, 104.8 to 110.0 MHz on seeds 1 to 3, against a budget of
+       6,000 for the unit. Part-by-part synthesis puts the core of the
+       class's arithmetic at one step per eight clocks at about 12,200, so
+       the budget needs a change of the detector's arithmetic (a
+       reduced-state main trellis, power-of-two differential scaling or
+       narrower normalized correlations), whose loss only the model can
+       measure (doc/multih_correlative.rst, Trellis unit, Sizes).
+     - make multih-trellis-timing (figures in doc/multih_correlative.rst,
+       runs/multih-trellis-02)
    * - 53
      - A locked slot's close n fails the quality test for the 64 times the
        scale-th time in a row while its carrier is present. The class then
@@ -950,13 +971,21 @@ of clock 2.
        acquisition on seeds 1 to 8 (``runs/multih-trellis-count-01``),
        against the limit of 1.3.
      - medium
-     - Open. Either the close posts in clock 0 and uses the results from
-       clock 2, as the count assumes, or the results come four clocks sooner
-       (a latency of 25 gives 1.322 to 1.330 in acquisition with the close's
-       timing). The count must take the close's timing in its checked rows.
-     - The count with the close's timing as a checked row (unchecked rows in
-       ``runs/multih-trellis-count-01``), and ``tb_engine --case throughput``
-       once the engine uses transfers
+     - Open. The unit gives its results a clock sooner (G + 27, 77ec340),
+       which the count shows only with a second clock. A grant in the
+       request's own clock was that clock (latency 27: 1.322 to 1.334
+       tracking, 1.295 to 1.307 in acquisition with the close's timing), but
+       with it the engine bench differs in blocks started from a loaded
+       context, so it was taken out. At latency 28 the count with the close's
+       timing gives 1.290 to 1.300 tracking and 1.276 to 1.285 in
+       acquisition. Even latency 25 leaves 1.285 to 1.315 with six channels
+       acquiring, and the unit's pipeline has no further clock that 100 MHz
+       allows to take out (branch choice, sum, two compare stages and three
+       tree levels). The close taking the results in clock 2 and posting in
+       clock 0 gives 1.364 to 1.374 and 1.321 to 1.327.
+     - ``scripts/multih_correlative_count.py``: the close-timing rows are
+       checked and fail; ``tb_engine --case throughput`` once the engine uses
+       transfers
    * - 55
      - The unit grants no main or scaling-only step for 12 clocks after a
        differential grant (11 in the plan), and its grant in slot order does
@@ -968,13 +997,19 @@ of clock 2.
        and with two acquiring 1.295 to 1.321. With row 54's timing as well,
        the first case gives 1.253 to 1.267.
      - medium
-     - Open. Let the grant pass a main step that must wait to the next
-       pending differential step or transfer, and count mixed loads with the
-       gap. Separate multipliers for the differential branches are not free,
-       because the engine's 44 are all taken.
-     - The count with acquiring and tracking channels mixed and the gap, as
-       checked rows; ``tb_engine --case throughput`` with channels acquiring
-       beside tracking ones
+     - Fixed in the trellis unit: the grant takes the first slot after the
+       last granted one whose request may go, so a main or scaling-only step
+       in its twelve clocks lets a differential step or a transfer of
+       another slot pass (b2610d7). With six of eight channels acquiring and
+       the gap counted the count gives 1.298 to 1.314 (1.279 to 1.308
+       without the passing), so one seed of eight stays below 1.3, and with
+       row 54's close timing 1.256 to 1.270. In the unit's bench from
+       acquisition the longest wait from a request to its results grew from
+       59 to 68 clocks.
+     - The count's mixed rows (checked, failing, 77ec340); tb_trellis --acquire, in
+       which a grant twelve clocks after a differential one is exercised and
+       eleven fails; ``tb_engine --case throughput`` with channels acquiring
+       beside tracking ones, not yet
    * - 56
      - A start's load transfer granted at G asks in G + 13 + t for local
        address t of all eight sub-banks, which are context words 44 + t,
@@ -989,7 +1024,10 @@ of clock 2.
        both sides take 58. The unit's bench drives and takes the transfer
        words itself, so it cannot show this.
      - high
-     - Open. Hold one context a side in distributed RAM (eight lanes of
+     - Open, in the engine. The unit's transfer ports stay at eight words a
+       clock, which the count needs, and the engine's side (one context a
+       side in distributed RAM or another form) is not built. Hold one
+       context a side in distributed RAM (eight lanes of
        16 x 36, with the choice of shadow port that fills them, about 1,150
        LUT equivalents for both sides), which the derivation's 450 for the
        transfer does not include. A transfer spread over four grants at two

@@ -11,17 +11,21 @@ keeps the ports, descriptor, context port, record format and block rules of
 the sample ring and the trellis unit and runs against the model in its own
 bench. The top still instantiates the engine of ``rtl/multih/``.
 
-The sample ring and the close module follow the class's acquisition as it
-stands since ba52365 and 9aea84b (schedule by noise class, search wait,
-presence, decision quality, timing gain after the search). The trellis unit
-was built against the class before that change and has not followed it, so
-the engine's bench still differs from the class, and it runs through the
-known-miss list (Bench, below).
+The sample ring, the close module and the trellis unit follow the class's
+acquisition as it stands since ba52365 and 9aea84b (schedule by noise class,
+search wait, presence, decision quality, timing gain after the search, the
+guarded reciprocal and the quicker amplitude start), and the engine's
+directed and stress cases agree with the class (Block control, below). The
+engine does not yet move its context through the unit's transfers, and its
+differential closes follow the plan's first rule, which the class does not.
 
-The trellis unit as built needs about 17,300 LUT equivalents, more than the
-12,000 that the whole engine may take, and alone it reaches 88.1 to 94.1 MHz
-against 100 MHz (Size below). So the engine as planned does not fit the
-device, and the plan needs a smaller detector or another trellis organization.
+The trellis unit needs 13,215 LUT equivalents, more than twice its budget of
+6,000 and more than the 12,000 that the whole engine may take, and alone it
+reaches 104.8 to 110.0 MHz against 100 MHz (Size below). It computes exactly
+what the class computes, and its organization is about as small as that
+arithmetic allows at one step every eight clocks, so the engine needs a
+change of the detector's arithmetic before it fits the device (Trellis unit,
+Sizes).
 
 Budget
 ------
@@ -167,10 +171,13 @@ Trellis unit
 The unit takes a request per close with its kind (main, differential, or
 scaling only for a close before the differential search, which runs no
 trellis in the model but still keeps its scaled correlations), the index, the
-phase class and a clear flag for metrics that the model has just zeroed. It
-grants one step every eight clocks in slot order and keeps up to three in
-flight. Its clocks, counted from the first chunk read G (the grant is decided
-in G - 1, at the earliest the clock after the request):
+phase class, a clear flag for metrics that the model has just zeroed, and a
+fast flag for the closes in which the model moves the amplitude a quarter of
+the way. A fourth kind moves a slot's context words in or out (Context
+transfer below). The unit grants one request every eight clocks in slot order
+and keeps up to four in flight, told apart by a 2-bit tag. Its clocks,
+counted from the first chunk read G (the grant is decided in G - 1, at the
+earliest the clock after the request):
 
 ================  ============================================================
 Clock             Work
@@ -182,22 +189,27 @@ G+k+1             normalization to 11 bits (main), raw values held
 G+k+2             main: 16 products (value times the class's four cosine
                   sizes); all: scaling product of the high 18 bits, two sums
                   for the low 6 bits, pattern sizes
-G+k+3             main: eight projections per pattern into the step's register
-                  set; all: scaling sum
+G+k+3             main: eight projections per pattern into the chunk delay;
+                  all: scaling sum
+G+10              main: all 128 projections into the projection set at once
 G+k+4             scaled correlations, saturated to 10 bits, and written to the
                   last-close RAM a clock later
-G+k+5             differential: 16 branch products on the same 16 multipliers
-G+k+6             differential: branch sums, delayed five clocks to meet the
+G+k+5             differential: branch operands registered
+G+k+6             differential: 16 branch products on the same 16 multipliers
+G+k+7             differential: branch sums, delayed four clocks to meet the
                   reads below
 G+10+t (t 0..7)   metric RAM reads: main next phases t and t + 8, or
                   differential next states 2 t and 2 t + 1
-G+11+t            main branches, signed, from the projection registers
+G+11+t            main branches, signed, from the projection set
 G+12+t            candidate sums; decision and held quadrature capture
-G+13+t            left and right compares
-G+14+t            final compare, tree input; the RAM write follows a clock
-                  later
-G+15..G+27        best-state trees, decided pattern, pattern size, amplitude
-G+28              results and the slot's state visible
+G+13+t            left and right compares, survivors chosen within each pair
+G+14+t            final compare into lane registers; the RAM write follows a
+                  clock later
+G+15+t            running best of each group of eight states
+G+23..G+25        three levels over the eight group winners, and in G+25 the
+                  decided pattern's size and the slot's amplitude
+G+26              amplitude update
+G+27              results and the slot's state visible
 ================  ============================================================
 
 The branch of next state (j, code) from from-state bank c (the from-state's
@@ -209,29 +221,111 @@ halves of every bank, their next states in opposite halves of every code
 bank, and their branches differ only in sign. The metric RAM is therefore
 eight sub-banks (bank and half), each read and written once per clock, and
 each pattern needs one projection per clock, picked by the direction index of
-its bank from its eight registers. A differential next-state pair (p, p + 1)
-shares its four from-states q = 4 c + p / 4, which lie in one half of the four
-banks, so the differential step keeps the main step's RAM schedule and the
-two kinds never meet on a port.
+its bank. A differential next-state pair (p, p + 1) shares its four
+from-states q = 4 c + p / 4, which lie in one half of the four banks, so the
+differential step keeps the main step's RAM schedule and the two kinds never
+meet on a port.
 
-Both kinds use the 16 multipliers three clocks apart (G+k+2 and G+k+5), so
-a main step is granted no sooner than 11 clocks after a differential one. The
-reverse order needs no gap.
+Both kinds use the 16 multipliers four clocks apart (G+k+2 and G+k+6), so
+a main or scaling-only step is granted no sooner than 12 clocks after a
+differential one. The reverse order needs no gap. The grant takes the first
+slot after the last granted one whose request may go, so a step that must
+wait lets a differential step or a transfer of another slot pass (review row
+55). In the bench from acquisition that makes the longest wait from a request
+to its results 68 clocks (59 without passing).
 
-The best-state trees break ties as the model's ``best_of`` does (the right of
-each pair wins only when strictly ahead). Main next phase t lands states t,
-t + 8, t + 16 and so on, one in each group of eight consecutive states per
-clock, so eight small trees finish their groups as the states come, and three
-more levels follow after the last clock. The differential tree takes its
-pairs in index order.
+Projection set
+~~~~~~~~~~~~~~
 
-The amplitude moves a 32nd of the way to the size ``|z_i| + |z_q|`` of the
-close's pattern: the main decision at the last best state (a four-way compare
-of the branches that leave it, signed, ties to the lower code), the decided
-differential state, or before the search the first largest pattern. The
-unit derives the normalization shift and the reciprocal (a 32-entry table)
-from it. For a zero amplitude the model divides by zero, and the unit takes a
-reciprocal of 0.
+A step reads its 128 projections (16 patterns, eight directions, 12 bits)
+from G+11 to G+18, and the next main step forms its own from G+11 on, so the
+unit as first built kept two register sets and picked each branch from 16
+(set and direction). We keep one set instead. The eight projections of a
+chunk go into a delay of seven stages that shifts every clock and has no
+enable, and in G+10, when chunk 7 is formed, all 16 patterns are loaded into
+the set at once (chunk k from stage 7 - k). A step granted eight clocks later
+loads in G+18, after the last read of this one, so one set is enough, and
+each branch is an 8-way choice by its bank's direction index (t + o_c) mod 8.
+The delay and the set are flip-flops with a clock enable at most, which cost
+no LUTs, and the choice takes 7 LUT4 a bit instead of 15.
+
+Best state
+~~~~~~~~~~
+
+Main next phase t lands states t, t + 8, t + 16 and so on, one in each group
+of eight consecutive states, and each group arrives in index order. So each
+group keeps a running best that the new state replaces only when strictly
+ahead, which is the model's ``best_of`` restricted to the group, because the
+metrics of one step lie within 2^15 of each other (design review) and the
+modulo compare is then an order in which the first of equal metrics wins.
+Three levels over the eight group winners follow in G+23 to G+25. The
+differential next states 2 t and 2 t + 1 use the running bests of groups 0 and
+1, and the first level compares them with ties to the lower state index,
+because group 1 holds the odd states. That level gives the same answer for a
+main step, whose right input always has the higher index. The model's tree
+needs 63 compares a step and the differential one 15 more; here 15
+comparators serve both kinds. The differential states also carry the sizes
+of their patterns (from a copy of the pattern-size memory), which follow the
+running bests of groups 0 and 1 a clock later, so the decided pattern's size
+is known with the winner and the amplitude update needs no read of its own.
+
+Context transfer
+~~~~~~~~~~~~~~~~
+
+A transfer request (kind 3) takes a grant like a step and moves the slot's
+words of the present region, in or out by its store flag. It uses the clocks
+of a step, so other slots' steps go on around it:
+
+=============  ===============================================================
+Clock          Transfer
+=============  ===============================================================
+G+t (t 0..7)   store: last-close correlations of patterns 2 t and 2 t + 1
+               read (the differential step's read clocks), shown a clock later
+G+t+4          load: that pair asked for, and written in the next clock (the
+               step's last-close write clocks)
+G+10+t         store: metric words of local address t read from all eight
+               sub-banks, shown two clocks later
+G+13+t         load: those eight words asked for, registered in the next
+               clock and written in G+15+t
+=============  ===============================================================
+
+Sub-bank b and local address t hold main state 8 b + t. The differential
+words take local addresses 0 and 1 only (state 4 (b / 2) + 2 t + b mod 2),
+which move in the clocks of t = 0 and 4, so a differential transfer moves 16
+words. A start therefore loads a slot in one grant slot, and a block end
+stores it in one, instead of stopping the unit while the word port moves one
+word a clock. A transfer gives no result, and the slot's busy flag falls when
+its clocks are over. The one-word port stays for the engine as built until
+its loader and store use transfers.
+
+===========================  ======  ==========================================
+Port                         Bits    Use
+===========================  ======  ==========================================
+request_kind                 2       3 for a transfer
+request_store                1       words out of the unit (store) or in (load)
+request_space                1       differential words instead of main ones
+transfer_read, _slot,        1,2,3   load: eight words of local address
+_index                               index wanted in the next clock
+transfer_data                288     sub-bank b in bits 36 b + 35 to 36 b
+transfer_pair_read, _slot,   1,2,3   load: pair index wanted in the next clock
+_index
+transfer_pair_data           36      pattern 2 w + 1 in 35:18, 2 w in 17:0
+transfer_valid, _slot,       1,2,3   store: eight words of local address index
+_index, transfer_q           288     on transfer_q
+transfer_pair_valid, _slot,  1,2,3   store: pair index on transfer_pair_q
+_index, transfer_pair_q      36
+===========================  ======  ==========================================
+
+Amplitude and results
+~~~~~~~~~~~~~~~~~~~~~
+
+The amplitude moves a 32nd of the way (a quarter for a fast close) to the size
+``|z_i| + |z_q|`` of the close's pattern: the main decision at the last best
+state (a four-way compare of the branches that leave it, signed, ties to the
+lower code), the decided differential state, or before the search the first
+largest pattern. The unit derives the normalization shift and the reciprocal
+(a 32-entry table, which takes the value of 16 for an amplitude below 16, as
+the model does) from it.
 
 Results per slot, which the ring reads at the next close:
 
@@ -242,6 +336,9 @@ best               6       best state of the last step (differential: 3:0)
 survivor           4       survivor bits 19:18 and 1:0 of that state
                            (differential: 17:16 and 1:0)
 amplitude          24      after the last close
+pattern size       25      ``|z_i| + |z_q|`` of the close's decided pattern,
+                           the amplitude's target (``result_size``, with the
+                           result)
 held quadratures   4 x 12  main step: the branches at the best state's phase
                            plus pi / 2, for the next close's errors;
                            differential step: the quadratures of the four
@@ -258,19 +355,103 @@ search and walk on them (Block control). A hand-over
 close leaves held valid set, where the model clears it, so the first main close
 after it (posted with a clear) must not use the held values.
 
-For a context load the unit has ports for the amplitude, the close state
-(best state, survivor bits and held values) and the last-close correlations
-of a slot, and a word port for the metric words. They are taken only outside
-reset and are meant for a slot with no step in flight.
+The amplitude, the close state (best state, survivor bits and held values)
+and the last-close correlations of a slot also have load ports of their own.
+They are taken only outside reset and are meant for a slot with no step in
+flight.
 
 Deadline. A close's step is requested in clock 0 of the close sample (R). When
 the unit is free the grant is decided in R + 1, the first read is in R + 2,
-and the results are visible from R + 30. The slot's next close comes four
+and the results are visible from R + 29. A grant in the request's own clock
+would take another clock off, but the engine as built then differs from the
+class in blocks started from a loaded context, so the unit does not do it. The slot's next close comes four
 samples later (R + 32) in most closes at 1.5 Mb/s and three (R + 24) at the
 soonest with the loop codes of the model: a symbol spans 4.17 samples, the
 largest differential timing step at code 12 is 0.19 symbol, and a step below
 0.28 symbol never brings the next close within two samples. A close that finds
 its slot's step unfinished holds that slot's sample for a turn.
+
+Sizes
+~~~~~
+
+We measured where the area of the unit as first built goes by synthesizing it
+at 13150cd (17,386 LUT equivalents) with one part removed at a time:
+
+=============================================  ============  =================
+Removed                                        LUT eq. left  Part
+=============================================  ============  =================
+nothing                                        17,386
+projection choice (branches read at a fixed    12,854        4,532
+place, which also drops the sums of seven of
+the eight directions)
+best-state trees, main and differential        15,152        2,234
+differential kind, with its tree               14,069        3,317
+all three above                                7,800
+all three and the scaling                      6,107         1,693 (scaling)
+all three and the normalization shift          7,288         512
+=============================================  ============  =================
+
+The core that is left with all three removed (main add-compare-select,
+normalization, scaling, pattern sizes, amplitude, decision and held values,
+word port and control) is 7,800 on its own, 1,800 above the budget of 6,000
+for the whole unit. Its add-compare-select is fixed by the trellis and the
+step rate. 64 next states in eight clocks take 32 candidate sums, 24 modulo
+compares, 24 metric choices and eight four-way survivor choices every clock,
+and removing only the final compare and its survivor choice saved 1,510.
+
+From these figures we derived the new organization at about 14,770 before
+building it (one projection set saves 16 x 12 x 8 = 1,536 LUT4 of branch
+choice, 15 comparators of about 45 replace the trees, and the transfer ports
+add about 450). As built at 9b5ea80 it is 12,991, because the single set also
+dropped the per-set write enables. Each part below was removed alone from
+the synthesis of its commit:
+
+===========================================  =========  =======  ==========
+Part                                         13150cd    Derived  9b5ea80
+===========================================  =========  =======  ==========
+branch choice, with the sums of seven of     4,532      about    1,710
+the eight directions                                    3,000
+best state, both kinds                       2,234      about    547
+                                                        700
+differential kind                            3,317      about    3,115
+                                                        2,700
+scaling and last-close correlations          1,693      same     1,558
+context transfer                             none       about    392
+                                                        450
+one-word port                                not        same     382
+                                             measured
+unit                                         17,386     about    12,991
+                                                        14,770
+===========================================  =========  =======  ==========
+
+So the unit misses its budget of 6,000 by more than twice. No organization
+that computes the class's arithmetic at one step in eight clocks can meet
+it, because the core alone is 7,800, the branches need at least the 1,344 of
+an 8-way choice (a DPR store would read them without a choice, but it takes
+one write a clock and the eight projections of a pattern are formed
+together), and the differential kind is about 3,100. That is about 12,200
+before any port, which the built unit is close to.
+
+The detector's arithmetic would have to change. The candidates below are
+rough estimates of what they save, and their loss can only be measured in the
+model:
+
+- A reduced-state main trellis of 16 phase states, with the previous symbol
+  taken from each state's survivor (reduced-state sequence estimation). It
+  cuts the add-compare-select, the branch choice and the tree to about a
+  quarter (about 3,500 saved) and can share its datapath with the 16-state
+  differential trellis (about 1,500 more).
+- The differential correlations scaled by the normalization's power of two
+  instead of the reciprocal. It removes the scaling products, the shift and
+  saturation of a 30-bit product and four multipliers (about 1,400), but the
+  loop gain then steps by up to four with the amplitude, which the model
+  avoided.
+- Normalized correlations of 8 bits instead of 11, with 9-bit projections
+  (about 800 in the branches, products and sums).
+
+From the built 12,991, the first would leave about 8,000, and all three
+together come near 6,000. The engine's 12,000 needs the ring and block
+control shrunk as well.
 
 Bench
 -----
@@ -286,27 +467,37 @@ the model, every main and differential metric word and every kept correlation
 in full region reads, and the amplitude and held values after every close. At
 each region read it scrambles every slot's close state and last-close
 correlations through the load ports, checks that they changed, and loads the
-model's values back. A close whose sample also zeroes the metrics (loss of
-lock, hand-over) is compared only in what survives.
+model's values back. Every 13 steps of a slot it runs four transfers for that
+slot among the other slots' steps: a store compared with the model's words
+and last-close correlations, a load of scrambled words, a store that must
+show them, and a load of the model's words, after which the slot's next steps
+must agree with the model again. A close whose sample also zeroes the metrics
+(loss of lock, hand-over) is compared only in what survives.
 
 The model does not follow rule 1 yet, so for the differential held values the
 bench forms the expected quadratures itself from the model's state before the
 close (its best differential state, amplitude, scaled and last-close
 correlations) with the model's own scaling and turning arithmetic. That is the
-one comparison that rule 1 changes. At commit 05a937a:
+one comparison that rule 1 changes. At commit 21551e0:
 
-========================  ==========================================  ===============
-Run                       Closes compared                             Checks
-========================  ==========================================  ===============
-from lock, seeds 1 to 4   5,526 main each                             37,520 each
-from acquisition, seed 9  4,619 main, 9,212 differential, the rest    97,324
-                          scaling only, of 18,443
-========================  ==========================================  ===============
+========================  ==================================  ==========  ===============
+Run                       Closes compared                     Transfers   Checks
+========================  ==================================  ==========  ===============
+from lock, seeds 1 to 4   5,526 main each                     1,692 each  52,748 to 53,076
+from acquisition, seed 9  12,827 main, 5,084 differential,    5,520       162,124
+                          the rest scaling only, of 18,443
+========================  ==================================  ==========  ===============
 
-A flipped bit in one correlation chunk of a main and of a differential step
-fails the bench, and so did a changed amplitude shift, a held quadrature's
-sign, the decision's tie rule and a swapped product order in the differential
-held quadratures, each planted in the RTL by hand.
+The run script also checks that the bench fails on a flipped bit in one
+correlation chunk of a main and of a differential step and on a transfer load
+whose words it drops. Planted in the RTL by hand, the bench also failed on a
+changed amplitude shift, a held quadrature's sign, the decision's tie rule, a
+swapped product order in the differential held quadratures, a running best
+or first tree level with its tie the wrong way, a main step granted eleven
+clocks after a differential one, and either fit mask moved by one bit. A
+simulation assertion checks that no step reads its slot's amplitude leading
+one before it has followed the amplitude, and it fired when that register was
+planted four clocks late.
 
 Memories
 --------
@@ -322,8 +513,9 @@ metric RAM          8 EBR, 256 x 36 used      sub-bank (bank, half): per slot fo
 last-close          4 EBR, 128 x 18           saturate(scaled / 2, 9) by pattern parity, two
 correlations                                  copies for the two turning lanes; built
 pattern sizes       distributed, 2 x 32 x 25  by step tag, for the amplitude; built
-projection          registers, 2 x 16 x 8 x   one set per step in flight; built
-registers           12
+projection set      registers, 16 x 8 x 12,   loaded at once in G+10 from the arrival stage
+                    and a 7-stage chunk       and the chunk delay; built
+                    delay of 16 x 12
 correlator store    24 EBR, a set of three    one set per slot and half, so that every write
                     per slot and half         port has one writer (review row 41); not built
 shadow banks        2 EBR (even, odd words)   4 slots x 2 banks x 128 words; a start reads two
@@ -339,9 +531,10 @@ descriptors
 That is 44 EBR against 46. No RAM word is read and written in one clock: the
 step reads one region and writes another, the ring writes one snapshot half
 while the unit reads the other, and a start writes only a region that no step
-and no store reads. The unit's word port for loads and stores works only
-while no step runs; the loader, store and flush still need grant slots of
-their own (review row 45).
+and no store reads. The unit's transfers load and store a slot's metric
+words and last-close correlations in one grant slot each (review row 45).
+The engine as built still uses the one-word port, which works only while no
+step runs.
 
 Multipliers
 -----------
@@ -375,29 +568,55 @@ on the four slots, 64 blocks back to back, a slot entering at clock 2 s of
 every turn, one step granted every eight clocks in request order, a held turn
 whenever a close finds the slot's last step unfinished, 65 clocks for a start
 (126 words at two a clock) and 20 after the last step (ring words captured,
-flush release). The acquisition rows add a random timing step of up to 0.19
-symbol at every close. Its latency is counted from the grant, which it places
-in the clock after the request, so the unit as built counts as 29. It is a
-count of the schedule, not of the RTL, and it leaves out the 11-clock gap
-after a differential step, the finalizer's queue and ``st_ready`` and
-``out_ready`` back-pressure, which an engine bench must add. Seeds 1 to 8 at
-commit f8c4042:
+flush release). A block's context load and store are transfers that take a
+grant of the unit each, the load requested at dispatch from the prefetched
+words and the store with the last step's results, and the slot waits for
+both. The acquisition rows add a random timing step of up to 0.19 symbol at
+every close. Its latency is counted from the grant, which it places in the
+clock after the request, so the unit, whose results come 27 clocks after its
+grant decision, counts as 28. The rows with the close's timing take the close
+of the engine's block control, which takes the results in clock 0 of the
+close sample and posts the step in clock 2 (review row 54). The other rows
+post in clock 0 and take the results up to clock 2. The mixed rows let six of
+the eight channels acquire beside two tracking ones, with the 12-clock gap
+after a differential grant and the grant's passing (row 55). It is a count of
+the schedule, not of the RTL, and it leaves out the finalizer's queue and
+``st_ready`` and ``out_ready`` back-pressure, which an engine bench must add.
+Seeds 1 to 8 at commit 77ec340:
 
-=====================================  ========  =======  ==========  =============  ============
-Schedule                               Interval  Latency  Block       Margin         Held turns
-=====================================  ========  =======  ==========  =============  ============
-unit as built, tracking                8         29       65 + 20     1.369-1.376    583-672
-unit as built, acquisition             8         29       65 + 20     1.326-1.333    1,148-1,253
-results 7 clocks sooner, acquisition   8         22       65 + 20     1.391-1.399    314-391
-store inside the slot's idle time      8         29       65 + 181    1.239-1.246    1,142-1,201
-results 2 clocks later, acquisition    8         31       65 + 20     1.305-1.309    1,432-1,516
-=====================================  ========  =======  ==========  =============  ============
+=======================================  =======  ===========  ============  =========
+Schedule                                 Latency  Margin       Held turns    Checked
+=======================================  =======  ===========  ============  =========
+unit, tracking                           28       1.364-1.374  567-699       yes
+unit, acquisition                        28       1.321-1.327  1,184-1,257   yes
+unit, close timing, tracking             28       1.290-1.300  1,579-1,721   yes, fails
+unit, close timing, acquisition          28       1.276-1.285  1,818-1,892   yes, fails
+unit, six acquiring                      28       1.298-1.314  1,369-1,592   yes, fails
+unit, six acquiring, close timing        28       1.256-1.270  2,012-2,205   yes, fails
+six acquiring, no passing                28       1.279-1.308  1,462-1,875   no
+transfers ungranted, acquisition         28       1.326-1.333  1,148-1,253   no
+store inside the slot's idle time        28       1.235-1.242  1,188-1,245   no
+close timing, acquisition                29       1.276-1.285  1,818-1,892   no
+close timing, tracking                   27       1.322-1.334  1,101-1,244   no
+close timing, acquisition                27       1.295-1.307  1,480-1,570   no
+close timing, acquisition                25       1.322-1.330  1,188-1,253   no
+six acquiring, close timing              25       1.285-1.315  1,359-1,809   no
+=======================================  =======  ===========  ============  =========
 
 The limit is 1.3 (8 x 3.125 Msps = 25.0 Msps at 75 MHz), and the ring alone
-gives 1.5. The margin steps down at 29 and at 31 clocks because a step's
-results then miss a four-sample close in more of the cases where the unit was
-busy. The background store is part of the plan, since storing in the slot's
-idle time, as the present engine does, leaves 1.24.
+gives 1.5. Every row has a start of 65 clocks and a block end of 20, and
+every row but the ungranted one gives the transfers a grant each, which costs
+about 0.005 of margin. The margin moves with the latency in steps of two
+clocks, because a step's results then miss a four-sample close in more of the
+cases where the unit was busy, so the unit's clock saved at G+27 shows only
+together with another one (27, a grant in the request's clock). With its own
+timing the count meets the limit when all channels track or all acquire, and
+misses it narrowly with six of eight acquiring. With the close's timing it
+misses in every row, and even a latency of 25 misses with six acquiring. The
+close taking the results in clock 2 and posting in clock 0, as the count's
+own rows do, is worth more than any clock left in the unit. The background
+store is part of the plan, since storing in the slot's idle time, as the
+present engine does, leaves 1.24.
 
 The engine as built misses the limit by far. Its bench
 (``tb_engine --case throughput --seed 1`` at 39adf28) gives a margin of
@@ -427,10 +646,10 @@ start (and the 16 last-close correlations), or 64 words, 16 correlations
 and 8 chunks for a block end. That stops the unit for 290 clocks a block, while at 1.5 Mb/s it is granted in about
 90% of its slots (review row 45), so every slot's next close is held until
 the queue drains. The same one-word ports make the start and the block end
-three and twelve times longer than planned. The fix is the one of row 45,
-in the unit: the RAM ports in whole grant slots, eight words a clock. A start
-and a block end then take one slot each, and the engine's counts fall to
-about 65 and 30 clocks.
+three and twelve times longer than planned. The unit now has the fix of row
+45, transfers in whole grant slots (Context transfer), but the engine's
+loader and store still use the one-word port, so the engine's count is
+unchanged until they move to transfers.
 
 Size
 ----
@@ -438,60 +657,49 @@ Size
 A LUT equivalent counts a LUT4 as one, a CCU2C as two and a TRELLIS_DPR16X4
 as four. ``make multih-trellis-timing`` synthesizes the unit alone
 (``synth_ecp5 -nowidelut``) and places and routes it out of context on seeds 1
-to 3 (``--freq 100 --placer static``), and it fails, because no seed reaches
-100 MHz. Each run below was made on the worktree of its commit:
+to 3 (``--freq 100 --placer static``). Each run below was made on the worktree
+of its commit, and logic cells are the TRELLIS_COMB count that nextpnr reports
+after packing:
 
-=======  ======================================  ========  =========  ====  =====  ===================
+=======  ======================================  ========  =========  ====  =====  =====================
 Commit   Unit                                    LUT eq.   Logic      EBR   MULT   Fmax, seeds 1 to 3
                                                            cells                   (MHz)
-=======  ======================================  ========  =========  ====  =====  ===================
-03f4fd9  main step only                          10,435    11,007     8     18     93.9, 91.8, 99.4
-0df4f64  both kinds, reciprocal as a divider     15,754    16,964     8     26     64.2, 62.1, 61.4
-98d236b  close state, reciprocal table           16,160    17,298     12    22     50.6, 51.5, 50.8
-a913277  turning pipelined                       16,144    17,266     12    20     59.8, 60.7, 59.1
-f8c4042  scaling pipelined                       16,153    17,271     12    20     59.6, 61.2, 61.7
-b3ef4b6  sizes registered                        16,130    17,250     12    20     73.6, 70.5, 67.3
-5f5781f  scale from the first read clock         16,275    17,389     12    20     75.0, 76.2, 76.2
-cec4a44  shift and decision registered           16,735    17,809     12    20     66.6, 78.4, 83.1
-610f3bd  load ports, rule-1 held quadratures,    17,432    18,524     12    22     85.5, 77.3, 85.8
-         reads and RAM writes moved
-7197458  decision and saturation split           17,291    18,453     12    22     87.3, 88.5, 91.7
-05a937a  grant, held operands, sizes split       17,297    18,451     12    22     90.2, 88.1, 94.1
-=======  ======================================  ========  =========  ====  =====  ===================
+=======  ======================================  ========  =========  ====  =====  =====================
+05a937a  as first built, two projection sets     17,297    18,451     12    22     90.2, 88.1, 94.1
+         and the model's trees
+13150cd  following the class from acquisition    17,386    not run    12    22     not run
+ef7784d  one projection set                      14,464    not run    12    22     not run
+92b29bc  running best per group                  12,522    13,530     12    22     88.5, 88.2, 88.1
+1c59d67  context transfers                       13,003    not run    12    22     not run
+bd96f37  leading one per slot, survivors         13,047    14,053     12    22     96.1, 92.6, 93.7
+         chosen in pairs
+ce0e70c  lane registers before the RAM choice,   12,969    13,961     12    22     101.0, 98.5, 95.2
+         differential operands registered
+092f107  scaling fit mask with the step,         13,016    14,010     12    22     101.3, 106.7, 99.2
+         amplitude fields a clock ahead
+6477c16  normalization fit mask with the step    13,005    14,029     12    22     94.7, 107.5, 100.9
+9b5ea80  amplitude size chosen a clock ahead     12,991    14,011     12    22     109.4, 101.0, 107.9
+ef909f9  pattern size port (unit as at 48a2181)  12,986    14,010     12    22     102.9, 108.3, 107.3
+b2610d7  results a clock sooner, grant in the    13,212    14,288     12    22     87.9, 92.9, 98.1
+         request's clock, grant passing
+9afc16f  sizes a clock behind the group bests,   13,492    14,688     12    22     92.3, 95.5, 98.2
+         shift and mask per slot
+eae535e  shift and mask a clock behind the       13,509    14,717     12    22     104.7, 104.8, 103.9
+         leading one, lane registers kept
+77ec340  no grant in the request's clock, fit    13,205    14,239     12    22     108.5, 94.3, 109.7
+         mask from zero tests
+21551e0  held values chosen a clock ahead        13,215    14,245     12    22     104.8, 105.0, 110.0
+=======  ======================================  ========  =========  ====  =====  =====================
 
-Logic cells are the TRELLIS_COMB count that nextpnr reports after packing.
-
-At 03f4fd9, synthesis without the best-state tree gave 8,741 LUT
-equivalents, so the tree takes about 1,700, and with the branch registers read
-at a fixed place about 5,600, so the projection registers, their 16-way
-choice of 16 branches a clock and the projection sums take about 4,800.
-Measured on uncommitted code between 0df4f64 and 98d236b, tying the
-differential kind off saved about 3,100 and the scaling and last-close
-correlations another 1,600. Mapping with wide LUTs gave more LUT4 (8,859
-against 8,139 at 03f4fd9), not fewer.
-
-The plan estimated about 5,800 for these parts of the engine, so the unit
-alone exceeds the 12,000 of the whole engine. With the ring and block control
-of the estimate, an engine would take about 20,000, and two engines with the
-rest of the design about 84,000 LUT equivalents, about 111% of the device's
-logic cells after packing. The estimate missed the cost of reading sixteen
-12-bit branches a clock out of 128 stored projections in two sets (about 15
-LUT4 per bit without wide LUTs), the 39 compares of the 64-state tree with
-their 26-bit selects, and the three-stage add-compare-select with its stage
-selects. We know of no change to this organization that saves more than about
-2,000 of it (a shift-register projection store, shared tree levels). The
-detector needs a smaller trellis (fewer states, or fewer branches read a
-clock with more clocks per step, which the count above does not allow at one
-step per eight clocks) before the engine can be built to the budget.
-
-Every Fmax step in the table came from pipelining the worst path of the run
-before, as the commit messages say. At 05a937a the worst paths are the slot's
-amplitude through the leading-one search into the step's shift (seed 1) and
-the final compare of the add-compare-select into the registered write word
-and tree input (seeds 2 and 3), 10.6 to 11.4 ns of which about 8 ns is
-routing. The first can take the leading one from a per-slot register kept
-beside the amplitude. The second cannot take another clock without moving
-the results to G+29, which the count puts at a lower margin.
+At 21551e0 every seed reaches 100 MHz. The unit takes 9,823 LUT4, 1,500
+CCU2C, 98 TRELLIS_DPR16X4 and 9,512 flip-flops, so 13,215 LUT equivalents
+against its budget of 6,000, with 12 EBR against 12 and 22 multipliers
+against 22. The clock of latency and the grant's passing from b2610d7 on
+cost about 230 of them, most in the copy of the pattern sizes.
+Where the area goes, and why the budget can't be met at the class's
+arithmetic, is in the unit's Sizes above. The runs from 92b29bc on are
+recorded in ``runs/multih-trellis-02``, the first build's in
+``runs/multih-trellis-01``.
 
 The whole engine alone (``make multih-correlative-engine-timing`` at
 3a7d3c8, seeds 1 and 2) takes 18,576 LUT4, 3,167 CCU2C and 483
@@ -594,16 +802,14 @@ unchanged. A block with a
 differential close is compared only with ``--compare-differential``, which
 is a listed miss, because the class does not follow the first model rule.
 
-The engine's bench differs from the class in every case at 589c28c, in its
-first block (runs/multih-correlative-engine-02). The trellis unit gives no
-size of a close's decided pattern, so no close votes for a carrier, and it
-moves the amplitude a 32nd of the way where the class moves it a quarter
-before the fast point. The unit needs three changes for the class as it
-stands: a result port with the pattern size ``|z_i| + |z_q|`` of the close's
-decided pattern (the value it already uses for the amplitude), a request bit
-for the amplitude's quarter gain (``request_fast`` of the close module), and
-a reciprocal of 32 for an amplitude below 16. The close module takes the size
-on ``result_size``, which the engine ties to zero until then.
+The trellis unit gives the pattern size of each close's decided pattern on
+``result_size``, takes the amplitude's quarter gain on ``request_fast`` and
+guards the reciprocal below 16, and the engine connects all three. At 21551e0
+the directed case (102,066 checks) and stress seeds 1 to 5 (60,175 to 91,583
+checks each) agree with the class, and so does the search case without the
+differential comparison. The differential comparison and the throughput
+count still miss (listed), the latter at context word 0 after channel 5's
+first block, which has not been traced.
 
 Known gaps of the plan
 ----------------------
@@ -623,12 +829,20 @@ Known gaps of the plan
   the ring's assertion against closes in consecutive samples would catch.
 - The close module does not restart the acquisition after ``restart`` closes
   of poor quality (review row 53).
-- The trellis unit alone exceeds the engine's budget (Size), and it reaches
-  88.1 to 94.1 MHz alone against 100 MHz.
+- The trellis unit alone is 13,215 LUT equivalents against its budget of
+  6,000 (Size), and no organization of the class's arithmetic that we found
+  meets it. The detector changes that could are estimates that the model
+  must measure first.
+- The engine's loader and store still use the unit's one-word port, so the
+  engine's throughput stays at 0.832 until they move to transfers.
+- Ties in the running best and the first tree level equal the model's tree
+  only while a step's metrics lie within 2^15 of each other, which the design
+  review showed for both trellises but no bench forces to the edge.
 - The unit takes the pair correlations of a close directly on its chunk port.
   The difference of two snapshots, which the plan puts in the unit, is not
   built.
 - The trellis bench checks the differential held quadratures against rule 1
-  as formed in the bench, since the model does not follow it yet, and the
-  close module's search on them is compared with no reference.
-- Review rows 40 to 42, 45, 47, 48, 52 and 53 are open (``doc/design_review.rst``).
+  as formed in the bench, since the model does not follow it, and the close
+  module's search on them is compared with no reference.
+- Review rows 40 to 42, 47, 48, 52 and 53 are open, and row 45 is answered in
+  the unit but not yet in the engine (``doc/design_review.rst``).

@@ -26,6 +26,9 @@ namespace {
 constexpr double kSampleRate = 3.125e6;
 constexpr int kSlots = 4;
 constexpr std::uint32_t kWordMask = (1u << 20) - 1;
+// Acquisition schedule of the class in symbols per unit of the loop word's scale
+constexpr unsigned kFast = 32;
+constexpr unsigned kSearchStart = 48;
 
 struct Options {
   unsigned seed = 1;
@@ -34,6 +37,8 @@ struct Options {
   int flip_step = -1;      // planted fault: flip one bit of this step's first snapshot chunk
   bool acquire = false;    // start from acquisition instead of from lock
   bool flip_differential = false;   // planted fault: flip a bit of the first differential step's chunk
+  int transfer_every = 13;  // steps of one slot between context transfers
+  bool skip_load = false;   // planted fault: the bench drops the words of the reloading transfer
 };
 
 Options options;
@@ -64,6 +69,7 @@ struct Step {
   bool parity = false;
   bool phase_class = false;
   bool clear = false;
+  bool fast = false;           // the amplitude moves a quarter of the way
   bool compare_words = true;   // false when the model clears the metrics after the step
   std::array<std::uint32_t, kCorrelativeStates> metric{};     // after the step
   std::array<std::uint32_t, kCorrelativeStates> survivor{};
@@ -71,6 +77,8 @@ struct Step {
   std::array<std::uint32_t, kDifferentialStates> difference_survivor{};
   std::array<std::int32_t, 2 * kCorrelativePatterns> previous{};
   std::uint32_t amplitude_after = 0;
+  std::uint32_t size = 0;              // |z_i| + |z_q| of the decided pattern
+  bool compare_size = true;
   bool held_valid = false;                        // main closes: the held quadratures for the next close
   std::array<std::int32_t, 4> held_quadrature{};
   unsigned held_phase = 0;
@@ -86,7 +94,7 @@ struct Step {
 // used for the rule-1 values only
 std::array<std::int32_t, 4> rule1_held(const MultihCorrelativeState& s, unsigned before) {
   const int top = std::max(4, msb(s.amplitude));
-  const std::int32_t reciprocal = (1024 / static_cast<std::int32_t>(s.amplitude >> (top - 4)) + 1) >> 1;
+  const std::int32_t reciprocal = (1024 / std::max<std::int32_t>(16, static_cast<std::int32_t>(s.amplitude >> (top - 4))) + 1) >> 1;
   const int m = MultihDemodulator::increment(s.parity, static_cast<int>(before >> 2));
   const std::int32_t yi = s.previous_correlation[2 * before];
   const std::int32_t yq = s.previous_correlation[2 * before + 1];
@@ -119,6 +127,44 @@ int best_of(const std::array<std::uint32_t, N>& metric) {
     }
   }
   return index[0];
+}
+
+// The pattern whose size moves the amplitude, as the model's close decides it:
+// the four-way choice of the branches leaving the best state, the decided
+// differential state, or the first largest pattern
+std::uint32_t decided_size(const MultihCorrelativeState& before, Kind kind, int difference_decided) {
+  const auto& z = before.accumulator;
+  int pattern = 0;
+  if (kind == Kind::kMain) {
+    const int shift = std::max(0, msb(before.amplitude) - 8);
+    const int best = best_of(before.metric);
+    const int previous = best >> 4;
+    const int phase = 2 * (best & 15) + (before.phase_class ? 1 : 0);
+    std::array<std::int32_t, 4> value{};
+    for (int c = 0; c < 4; c++) {
+      const int p = 4 * previous + c;
+      const std::int32_t zi = saturate(z[2 * p] >> shift, 11);
+      const std::int32_t zq = saturate(z[2 * p + 1] >> shift, 11);
+      const std::int32_t projection =
+          (zi * MultihDemodulator::direction(phase & 15) + zq * MultihDemodulator::direction((phase & 15) - 8)) >> 6;
+      value[c] = (phase & 16) ? -projection : projection;
+    }
+    const int left = value[1] > value[0] ? 1 : 0;
+    const int right = value[3] > value[2] ? 3 : 2;
+    pattern = 4 * previous + (value[right] > value[left] ? right : left);
+  } else if (kind == Kind::kDifferential) {
+    pattern = difference_decided;
+  } else {
+    std::int32_t largest = -1;
+    for (int p = 0; p < kCorrelativePatterns; p++) {
+      const std::int32_t size = magnitude(z[2 * p]) + magnitude(z[2 * p + 1]);
+      if (size > largest) {
+        largest = size;
+        pattern = p;
+      }
+    }
+  }
+  return static_cast<std::uint32_t>(magnitude(z[2 * pattern]) + magnitude(z[2 * pattern + 1]));
 }
 
 // Closes of one channel: bursts at random offset, phase, timing and noise
@@ -169,8 +215,9 @@ std::vector<Step> channel_steps(unsigned seed, double bit_rate) {
       const unsigned scale = 1 + ((descriptor.loop >> 30) & 3);
       Step step;
       step.kind = before.locked ? Kind::kMain
-                  : before.lock_count >= 512 * scale ? Kind::kDifferential
-                                                     : Kind::kScaleOnly;
+                  : before.lock_count >= kSearchStart * scale ? Kind::kDifferential
+                                                              : Kind::kScaleOnly;
+      step.fast = before.lock_count < kFast * scale;
       step.correlation = before.accumulator;
       step.shift = static_cast<unsigned>(std::max(0, msb(before.amplitude) - 8));
       step.amplitude = before.amplitude;
@@ -191,6 +238,9 @@ std::vector<Step> channel_steps(unsigned seed, double bit_rate) {
       step.difference_survivor = after.difference_survivor;
       step.previous = after.previous_correlation;
       step.amplitude_after = after.amplitude;
+      // The hand-over clears the differential metrics that decided the pattern
+      step.compare_size = step.kind != Kind::kDifferential || step.compare_words;
+      step.size = decided_size(before, step.kind, best_of(after.difference_metric));
       step.held_valid = step.kind == Kind::kMain && after.held_valid;
       step.held_quadrature = after.held_quadrature;
       step.held_phase = after.held_phase;
@@ -240,6 +290,49 @@ std::uint64_t word_of(std::uint32_t metric, std::uint32_t survivor) {
   return (static_cast<std::uint64_t>(metric & 0xFFFF) << 20) | (survivor & kWordMask);
 }
 
+// A transfer's words: sub-bank b at local address t holds main state 8 b + t,
+// or differential state 4 (b / 2) + 2 t + b mod 2 at t = 0 and 1
+struct Context {
+  bool differential = false;
+  std::array<std::array<std::uint64_t, 8>, 8> words{};   // [t][b]
+  std::array<std::uint64_t, 8> pairs{};                  // patterns 2 t + 1, 2 t
+};
+
+Context context_of(const Step& step) {
+  Context c;
+  c.differential = step.kind == Kind::kDifferential;
+  for (int t = 0; t < (c.differential ? 2 : 8); t++) {
+    for (int b = 0; b < 8; b++) {
+      if (c.differential) {
+        const int q = 4 * (b / 2) + 2 * t + b % 2;
+        c.words[t][b] = word_of(step.difference_metric[q], step.difference_survivor[q]);
+      } else {
+        c.words[t][b] = word_of(step.metric[8 * b + t], step.survivor[8 * b + t]);
+      }
+    }
+  }
+  for (int t = 0; t < 8; t++) {
+    std::uint64_t pair = 0;
+    for (int u = 0; u < 2; u++) {
+      const int pattern = 2 * t + u;
+      const std::uint64_t value = (static_cast<std::uint64_t>(step.previous[2 * pattern]) & 511) << 9 |
+                                  (static_cast<std::uint64_t>(step.previous[2 * pattern + 1]) & 511);
+      pair |= value << (18 * u);
+    }
+    c.pairs[t] = pair;
+  }
+  return c;
+}
+
+Context scrambled(const Context& c) {
+  Context s = c;
+  for (int t = 0; t < 8; t++) {
+    for (int b = 0; b < 8; b++) s.words[t][b] ^= 0x5A5A5A5A5ull ^ (static_cast<std::uint64_t>(t * 8 + b) << 7);
+    s.pairs[t] ^= 0x2A5A5A5A5ull >> t;
+  }
+  return s;
+}
+
 int run() {
   Bench bench;
   bench.random.seed(options.seed);
@@ -281,6 +374,30 @@ int run() {
   long differential_steps = 0;
   std::array<long, kSlots> flipped_step{};
   flipped_step.fill(-1);
+
+  // Context transfers of a slot between two of its steps: store and compare
+  // with the model, load scrambled words, store them back, load the model's
+  // words, and the slot's next steps must agree with the model again
+  enum Phase { kNone, kStoreModel, kLoadScrambled, kStoreScrambled, kLoadModel };
+  std::array<int, kSlots> phase{};
+  std::array<int, kSlots> since_transfer{};
+  std::array<Context, kSlots> transfer_context{};
+  std::array<long, kSlots> transfer_posted{};
+  std::array<int, kSlots> words_seen{};
+  std::array<int, kSlots> pairs_seen{};
+  long transfers = 0;
+  int read_slot_words = -1, read_slot_pairs = -1;
+  unsigned read_index_words = 0, read_index_pairs = 0;
+  auto expected = [&](int s) { return phase[s] == kStoreScrambled ? scrambled(transfer_context[s]) : transfer_context[s]; };
+  auto next_phase = [&](int s) {
+    const int limit = transfer_context[s].differential ? 2 : 8;
+    if ((phase[s] == kStoreModel || phase[s] == kStoreScrambled) && (words_seen[s] != limit || pairs_seen[s] != 8)) {
+      fail("slot %d transfer store: %d word reads and %d pairs, want %d and 8", s, words_seen[s], pairs_seen[s], limit);
+    }
+    passed++;
+    transfers++;
+    phase[s] = phase[s] == kLoadModel ? kNone : phase[s] + 1;
+  };
 
   // Full region reads while the unit is idle: the words of the last step's
   // trellis and the kept scaled correlations of every slot
@@ -383,7 +500,9 @@ int run() {
     // Periodic full check: stop posting until every slot is idle
     bool draining = false;
     for (int s = 0; s < kSlots; s++) draining = draining || since_check[s] >= options.check_every;
-    if (draining && !waiting[0] && !waiting[1] && !waiting[2] && !waiting[3] && dut->busy == 0) {
+    bool moving = false;
+    for (int s = 0; s < kSlots; s++) moving = moving || phase[s] != kNone;
+    if (draining && !moving && !waiting[0] && !waiting[1] && !waiting[2] && !waiting[3] && dut->busy == 0) {
       check_regions("region read");
       since_check.fill(0);
       continue;
@@ -391,12 +510,26 @@ int run() {
 
     // Posts: a slot posts its next close some clocks after the last result
     dut->request_write = 0;
-    if (!draining) {
+    {
       std::vector<int> ready;
       for (int s = 0; s < kSlots; s++) {
         if (!waiting[s] && next[s] < steps[s].size() && hold[s] == 0) ready.push_back(s);
       }
-      if (!ready.empty()) {
+      int transfer_slot = -1;
+      for (int s = 0; s < kSlots; s++) if (!waiting[s] && hold[s] == 0 && phase[s] != kNone) transfer_slot = s;
+      if (transfer_slot >= 0) {
+        const int s = transfer_slot;
+        const bool store = phase[s] == kStoreModel || phase[s] == kStoreScrambled;
+        dut->request_write = 1;
+        dut->request_slot = s;
+        dut->request_kind = 3;
+        dut->request_store = store;
+        dut->request_space = transfer_context[s].differential;
+        waiting[s] = true;
+        transfer_posted[s] = cycle;
+        words_seen[s] = 0;
+        pairs_seen[s] = 0;
+      } else if (!ready.empty() && !draining) {
         const int s = ready[bench.random() % ready.size()];
         const Step& step = steps[s][next[s]];
         dut->request_write = 1;
@@ -405,6 +538,7 @@ int run() {
         dut->request_parity = step.parity;
         dut->request_class = step.phase_class;
         dut->request_clear = step.clear;
+        dut->request_fast = step.fast;
         waiting[s] = true;
         posted_at[s] = cycle;
         if (step_count == options.flip_step) flipped_step[s] = static_cast<long>(next[s]);
@@ -422,7 +556,58 @@ int run() {
       const Step& step = steps[chunk_slot][next[chunk_slot]];
       bench.set_chunk(step, chunk_index, flipped_step[chunk_slot] == static_cast<long>(next[chunk_slot]) && chunk_index == 0);
     }
+    if (read_slot_words >= 0) {
+      const Context c = phase[read_slot_words] == kLoadScrambled ? scrambled(transfer_context[read_slot_words])
+                                                                  : transfer_context[read_slot_words];
+      for (int b = 0; b < 8; b++) {
+        const std::uint64_t word = options.skip_load && phase[read_slot_words] == kLoadModel ? 0 : c.words[read_index_words][b];
+        for (int k = 0; k < 36; k++) {
+          const int at = 36 * b + k;
+          const std::uint32_t mask = 1u << (at % 32);
+          if ((word >> k) & 1) dut->transfer_data[at / 32] |= mask;
+          else                 dut->transfer_data[at / 32] &= ~mask;
+        }
+      }
+    }
+    if (read_slot_pairs >= 0) {
+      const Context c = phase[read_slot_pairs] == kLoadScrambled ? scrambled(transfer_context[read_slot_pairs])
+                                                                  : transfer_context[read_slot_pairs];
+      dut->transfer_pair_data = options.skip_load && phase[read_slot_pairs] == kLoadModel ? 0 : c.pairs[read_index_pairs];
+    }
     dut->eval();
+    read_slot_words = dut->transfer_read ? dut->transfer_read_slot : -1;
+    read_index_words = dut->transfer_read_index;
+    read_slot_pairs = dut->transfer_pair_read ? dut->transfer_pair_read_slot : -1;
+    read_index_pairs = dut->transfer_pair_read_index;
+    if (dut->transfer_valid) {
+      const int s = dut->transfer_slot;
+      const unsigned t = dut->transfer_index;
+      const Context want = expected(s);
+      if (phase[s] != kStoreModel && phase[s] != kStoreScrambled) fail("slot %d: transfer words without a store", s);
+      for (int b = 0; b < 8; b++) {
+        std::uint64_t got = 0;
+        for (int k = 0; k < 36; k++) got |= static_cast<std::uint64_t>((dut->transfer_q[(36 * b + k) / 32] >> ((36 * b + k) % 32)) & 1) << k;
+        if (got != want.words[t][b]) {
+          fail("slot %d transfer store %s, address %u sub-bank %d: word 0x%09llx, want 0x%09llx", s,
+               phase[s] == kStoreModel ? "of the model's words" : "of scrambled words", t, b,
+               static_cast<unsigned long long>(got), static_cast<unsigned long long>(want.words[t][b]));
+        }
+      }
+      words_seen[s]++;
+      passed++;
+    }
+    if (dut->transfer_pair_valid) {
+      const int s = dut->transfer_pair_slot;
+      const unsigned t = dut->transfer_pair_index;
+      const Context want = expected(s);
+      if (phase[s] != kStoreModel && phase[s] != kStoreScrambled) fail("slot %d: transfer pair without a store", s);
+      if (dut->transfer_pair_q != want.pairs[t]) {
+        fail("slot %d transfer store, pair %u: 0x%09llx, want 0x%09llx", s, t,
+             static_cast<unsigned long long>(dut->transfer_pair_q), static_cast<unsigned long long>(want.pairs[t]));
+      }
+      pairs_seen[s]++;
+      passed++;
+    }
     const bool read = dut->chunk_read;
     const int read_slot = dut->chunk_slot;
     const unsigned read_index = dut->chunk_index;
@@ -436,9 +621,17 @@ int run() {
     chunk_slot = read ? read_slot : -1;
     chunk_index = read_index;
 
+    for (int s = 0; s < kSlots; s++) {
+      if (phase[s] != kNone && waiting[s] && cycle - transfer_posted[s] > 2 && !((dut->busy >> s) & 1)) {
+        waiting[s] = false;
+        hold[s] = bench.random() % 24;
+        next_phase(s);
+      }
+    }
+
     if (result) {
       const int s = result_slot;
-      if (!waiting[s]) fail("result for slot %d without a step", s);
+      if (!waiting[s] || phase[s] != kNone) fail("result for slot %d without a step", s);
       const Step& step = steps[s][next[s]];
       const bool differential = step.kind == Kind::kDifferential;
       if (result_differential != differential) fail("slot %d step %zu: result of the wrong kind", s, next[s]);
@@ -477,6 +670,9 @@ int run() {
       // Per-slot state for the next close
       dut->state_slot = s;
       dut->eval();
+      if (step.compare_size && dut->result_size != step.size) {
+        fail("slot %d step %zu: pattern size %u, model %u", s, next[s], dut->result_size, step.size);
+      }
       if (dut->state_amplitude != (step.amplitude_after & 0xFFFFFF)) {
         fail("slot %d step %zu: amplitude %u, model %u", s, next[s], dut->state_amplitude, step.amplitude_after);
       }
@@ -513,6 +709,11 @@ int run() {
       next[s]++;
       since_check[s]++;
       hold[s] = bench.random() % 24;
+      if (++since_transfer[s] >= options.transfer_every && step.compare_words && step.kind != Kind::kScaleOnly) {
+        since_transfer[s] = 0;
+        phase[s] = kStoreModel;
+        transfer_context[s] = context_of(step);
+      }
       results++;
     }
     if (cycle > 200000000) fail("no progress");
@@ -528,6 +729,7 @@ int run() {
   std::printf("trellis seed %u: %ld closes, %ld main and %ld differential steps compared (%ld from cleared metrics), "
               "the rest scaling only, longest post to result %ld clocks, %ld clocks\n",
               options.seed, total, main_steps, differential_steps, cleared, longest, cycle);
+  std::printf("trellis seed %u: %ld context transfers among the steps\n", options.seed, transfers);
   std::printf("trellis seed %u: %ld passed, 0 failed\n", options.seed, passed);
   return 0;
 }
@@ -545,8 +747,11 @@ int main(int argc, char** argv) {
     else if (arg == "--flip-step") options.flip_step = static_cast<int>(number), k++;
     else if (arg == "--acquire") options.acquire = true;
     else if (arg == "--flip-differential") options.flip_differential = true;
+    else if (arg == "--transfer-every") options.transfer_every = static_cast<int>(number), k++;
+    else if (arg == "--skip-load") options.skip_load = true;
     else {
-      std::printf("usage: tb_trellis [--seed N] [--blocks N] [--check-every N] [--flip-step N] [--flip-differential] [--acquire]\n");
+      std::printf("usage: tb_trellis [--seed N] [--blocks N] [--check-every N] [--flip-step N] [--flip-differential] [--acquire]\n"
+                  "                  [--transfer-every N] [--skip-load]\n");
       return 2;
     }
   }

@@ -176,28 +176,37 @@ with its cause.
    `doc/design_review.rst`) and built as a trellis unit, a sample ring and an
    engine around them (`rtl/multih_correlative/`, not in the top). Each
    matched the class it was built against, but the class's acquisition
-   changed afterwards. The ring and the close module follow it now (the ring
-   bench passes), the trellis unit does not, so the unit's and the engine's
-   benches still differ (`unit-multih-correlative-*-bench`,
-   `runs/multih-correlative-engine-02`). The engine alone is 30,662 LUT
-   equivalents at 589c28c against a per-engine budget of 12,000 (the trellis
-   unit alone about 17,300, row 52), 51 multipliers against 44, reached
-   22.5 to 22.8 MHz at c9940d1 against 100 MHz, and gave a throughput
-   margin of 0.832 against 1.3, because the trellis unit's memories are
-   reached one word a clock and only between steps (row 45,
-   `runs/multih-trellis-01`, `runs/multih-correlative-engine-01`). The
-   detector therefore needs a smaller trellis organization before it can
-   replace the engine. Rows 40 to 43, 45, 47, 48 and 50 to 53 are open or
-   answered only by plan changes, and rows 54 to 56, on the trellis unit's
-   reorganization, are open. The model follows two of the plan's three
-   model rules (the record's first-bit fraction and the flush release). The
-   third, loop errors of a differential close from the last completed step,
-   was measured in the model and left out, because it made 15 checks of the
-   model test miss instead of 4, all by late acquisition
-   (`runs/multih-model-rules-01`), so the engine's differential close still
-   differs from the class. The multi-h
-   waveform has no differential code, and no test shows whether a detector
-   can settle at a wrong carrier phase.
+   changed afterwards. The ring, the close module and the trellis unit follow
+   it now, and the engine's directed and stress cases agree with the class
+   at 21551e0; its differential comparison and throughput count still miss
+   (`unit-multih-correlative-engine-*`, `runs/multih-correlative-engine-02`).
+   The engine alone is 30,662 LUT equivalents at 589c28c against a
+   per-engine budget of 12,000, 51 multipliers against 44, reached 22.5 to
+   22.8 MHz at c9940d1 against 100 MHz, and gave a throughput margin of 0.832
+   against 1.3, because its loader and store reach the trellis unit's
+   memories one word a clock and only between steps (row 45,
+   `runs/multih-correlative-engine-01`). The trellis unit was rebuilt
+   smaller and moves a slot's words in one grant (a count margin of 1.321 in
+   acquisition, but 1.276 with the close module's own timing and 1.298 with
+   six of eight channels acquiring, rows 54 and 55), but it is still 13,215
+   LUT equivalents against its budget of 6,000 (104.8 to 110.0 MHz alone, at
+   21551e0,
+   `runs/multih-trellis-02`). Part-by-part synthesis shows that no
+   organization of the class's arithmetic at one step per eight clocks meets
+   that budget, so the detector needs a change of arithmetic (for example a
+   reduced-state main trellis), whose loss the model must measure first,
+   before it can replace the engine (row 52). Rows 40 to 43, 47, 48 and 50
+   to 53 are open or answered only by plan changes, row 45 is answered in
+   the unit only, row 55 is fixed in the unit but its count still misses by
+   a little, and rows 54 and 56 (the close's timing against the unit's
+   latency, and the engine's side of the transfers) are open. The model follows two of the plan's three model rules
+   (the record's first-bit fraction and the flush release). The third, loop
+   errors of a differential close from the last completed step, was measured
+   in the model and left out, because it made 15 checks of the model test
+   miss instead of 4, all by late acquisition (`runs/multih-model-rules-01`),
+   so the engine's differential close still differs from the class. The
+   multi-h waveform has no differential code, and no test shows whether a
+   detector can settle at a wrong carrier phase.
 5. **SOQPSK-TG acquisition.** No loop word acquires every offset up to
    100 kHz within the 1,500 bits that the top-level cases allow (longest
    about 6,000 bits at 0.5 Mb/s, `doc/engines.rst`); the cases use the
