@@ -10,6 +10,7 @@
 
 #include <algorithm>
 #include <cmath>
+#include <stdexcept>
 
 #include "tlmrx/fixed_point.hpp"
 #include "tlmrx/modulators.hpp"
@@ -25,6 +26,7 @@ constexpr std::uint32_t kPowerStart = 1u << 10;
 constexpr std::int32_t kLockStart = 1 << 16;
 constexpr std::uint32_t kMetricMask = 0xFFFF;
 constexpr std::uint32_t kSurvivorMask = 0xFFFFF;
+constexpr std::uint32_t kReducedSurvivorMask = 0x3FFFFF;
 
 // Acquisition schedule in symbols since the start or the last loss of lock,
 // every acquisition length times the loop word's scale so that acquisition
@@ -88,7 +90,14 @@ MultihCorrelativeState MultihCorrelativeState::acquisition() {
   return s;
 }
 
-MultihContext MultihCorrelativeState::pack() const {
+bool MultihCorrelativeOptions::valid() const {
+  return (main_states == kCorrelativeStates || main_states == kReducedStates) &&
+         correlation_bits >= 8 && correlation_bits <= 11;
+}
+
+// With 16 states, words 44 to 59 hold survivor bits 19:0 and the metrics,
+// and words 60 to 75 survivor bits 21:20
+MultihContext MultihCorrelativeState::pack(int main_states) const {
   MultihContext c{};
   const std::uint64_t m24 = (1ull << 24) - 1;
   const std::uint64_t m17 = (1ull << 17) - 1;
@@ -113,8 +122,11 @@ MultihContext MultihCorrelativeState::pack() const {
                   static_cast<std::uint64_t>(difference_metric[k] & kMetricMask) << 20;
     }
   } else {
-    for (int k = 0; k < kCorrelativeStates; k++) {
+    for (int k = 0; k < main_states; k++) {
       c[44 + k] = (survivor[k] & kSurvivorMask) | static_cast<std::uint64_t>(metric[k] & kMetricMask) << 20;
+    }
+    if (main_states == kReducedStates) {
+      for (int k = 0; k < kReducedStates; k++) c[60 + k] = (survivor[k] & kReducedSurvivorMask) >> 20;
     }
   }
   const std::uint64_t m12 = (1u << 12) - 1;
@@ -136,7 +148,7 @@ MultihContext MultihCorrelativeState::pack() const {
   return c;
 }
 
-MultihCorrelativeState MultihCorrelativeState::unpack(const MultihContext& c) {
+MultihCorrelativeState MultihCorrelativeState::unpack(const MultihContext& c, int main_states) {
   MultihCorrelativeState s;
   s.phase = static_cast<std::uint32_t>(c[0]);
   s.frequency = static_cast<std::uint32_t>(c[1]);
@@ -177,9 +189,12 @@ MultihCorrelativeState MultihCorrelativeState::unpack(const MultihContext& c) {
       s.difference_metric[k] = static_cast<std::uint32_t>((c[44 + k] >> 20) & kMetricMask);
     }
   } else {
-    for (int k = 0; k < kCorrelativeStates; k++) {
+    for (int k = 0; k < main_states; k++) {
       s.survivor[k] = static_cast<std::uint32_t>(c[44 + k] & kSurvivorMask);
       s.metric[k] = static_cast<std::uint32_t>((c[44 + k] >> 20) & kMetricMask);
+    }
+    if (main_states == kReducedStates) {
+      for (int k = 0; k < kReducedStates; k++) s.survivor[k] |= static_cast<std::uint32_t>(c[60 + k] & 3) << 20;
     }
   }
   s.held_quadrature[0] = static_cast<std::int32_t>(wrap(static_cast<std::int64_t>(c[108]), 12));
@@ -233,14 +248,18 @@ bool MultihCorrelativeDemodulator::metric_greater(std::uint32_t a, std::uint32_t
   return d != 0 && !((d >> 15) & 1);
 }
 
-MultihCorrelativeDemodulator::MultihCorrelativeDemodulator() : state_(MultihCorrelativeState::acquisition()) {}
+MultihCorrelativeDemodulator::MultihCorrelativeDemodulator(const MultihCorrelativeOptions& options)
+    : options_(options), state_(MultihCorrelativeState::acquisition()) {
+  if (!options_.valid()) throw std::invalid_argument("MultihCorrelativeOptions: 64 or 16 states, 8 to 11 bits");
+}
 
 void MultihCorrelativeDemodulator::begin(const MultihDescriptor& descriptor, const MultihContext& context) {
   descriptor_ = descriptor;
   gains_ = MultihLoopGains::decode(descriptor.loop);
   acquisition_frequency_ = (descriptor.loop >> 25) & 31;
   scale_ = 1 + ((descriptor.loop >> 30) & 3);
-  state_ = descriptor.ctx_valid ? MultihCorrelativeState::unpack(context) : MultihCorrelativeState::acquisition();
+  state_ = descriptor.ctx_valid ? MultihCorrelativeState::unpack(context, options_.main_states)
+                                : MultihCorrelativeState::acquisition();
   sample_ = 0;
   finalizer_.begin();
 
@@ -286,11 +305,13 @@ int best_of(const std::array<std::uint32_t, N>& metric) {
 
 using Projection = std::array<std::array<std::int32_t, 16>, kCorrelativePatterns>;
 
-Projection project(const std::array<std::int32_t, 2 * kCorrelativePatterns>& z, int shift) {
+// Normalized to 11 bits the projections have 12, to 8 bits they have 9
+Projection project(const std::array<std::int32_t, 2 * kCorrelativePatterns>& z, int shift, int bits) {
   Projection projection{};
+  const int drop = shift + 11 - bits;
   for (int p = 0; p < kCorrelativePatterns; p++) {
-    const std::int32_t zi = saturate(z[2 * p] >> shift, 11);
-    const std::int32_t zq = saturate(z[2 * p + 1] >> shift, 11);
+    const std::int32_t zi = saturate(z[2 * p] >> drop, bits);
+    const std::int32_t zq = saturate(z[2 * p + 1] >> drop, bits);
     for (int j = 0; j < 16; j++) {
       projection[p][j] = (zi * MultihDemodulator::direction(j) + zq * MultihDemodulator::direction(j - 8)) >> 6;
     }
@@ -309,6 +330,13 @@ bool signed_greater(std::uint32_t a, std::uint32_t b) {
 }
 
 }  // namespace
+
+int MultihCorrelativeDemodulator::best_main() const {
+  if (!options_.reduced()) return best_of(state_.metric);
+  std::array<std::uint32_t, kReducedStates> metric{};
+  std::copy_n(state_.metric.begin(), kReducedStates, metric.begin());
+  return best_of(metric);
+}
 
 void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t& timing_step) {
   MultihCorrelativeState& s = state_;
@@ -329,7 +357,8 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   const bool tracking = s.locked;
   const bool differential = !tracking && s.lock_count >= plan.search_start;
   const bool searching = differential && s.lock_count < plan.search_end;
-  const Projection projection = project(s.accumulator, shift);
+  const Projection projection = project(s.accumulator, shift, options_.correlation_bits);
+  const bool reduced = options_.reduced();
   const auto& z = s.accumulator;
 
   // Loop errors. The newest symbol of the best state has seen only the start
@@ -337,14 +366,21 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   // reporting it. So the error is that of the last interval, read from the
   // branches held at the last close, once the best state confirms which of
   // them it came through.
-  const int best = best_of(s.metric);
-  const int previous = best >> 4;
-  const int best_phase = 2 * (best & 15) + (s.phase_class ? 1 : 0);
-  const int older = static_cast<int>(s.survivor[best] & 3);
+  // With 16 states the state is the phase that a(n-1) reached, and a(n-1)
+  // comes from the survivor.
+  const int best = best_main();
+  const bool state_class = s.phase_class != !parity;
+  const int previous = reduced ? static_cast<int>(s.survivor[best] & 3) : best >> 4;
+  const int best_phase = reduced ? (2 * best + (state_class ? 1 : 0) - increment(!parity, previous)) & 31
+                                 : 2 * (best & 15) + (s.phase_class ? 1 : 0);
+  const int older = static_cast<int>((reduced ? s.survivor[best] >> 2 : s.survivor[best]) & 3);
   const int entry_phase = (best_phase - increment(parity, older)) & 31;
   const bool confirmed = s.held_valid && s.pending > 1 && static_cast<unsigned>(entry_phase) == s.held_phase &&
                          static_cast<unsigned>(older) == s.held_symbol;
-  const std::int32_t quadrature = confirmed ? s.held_quadrature[previous] : 0;
+  // Quadratures of 8-bit correlations are shifted back to the 11-bit scale,
+  // so the loop codes stay those of the 64-state detector
+  const int error_shift = 11 - options_.correlation_bits;
+  const std::int32_t quadrature = confirmed ? s.held_quadrature[previous] * (1 << error_shift) : 0;
   // Without a carrier the loops coast, so a fade leaves the lock in place
   const bool steer = tracking && s.present;
   std::int32_t phase_error = steer ? quadrature : 0;
@@ -372,9 +408,13 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   // loop gain by four.
   const int top = std::max(4, msb(s.amplitude));
   const std::int32_t reciprocal = (1024 / std::max<std::int32_t>(16, static_cast<std::int32_t>(s.amplitude >> (top - 4))) + 1) >> 1;
+  // The power-of-two option takes the main normalization's shift instead,
+  // for a level of 128 to 256, so the differential loop gain steps by up to
+  // four with the amplitude.
   std::array<std::int32_t, 2 * kCorrelativePatterns> scaled{};
   for (int k = 0; k < 2 * kCorrelativePatterns; k++) {
-    scaled[k] = saturate((static_cast<std::int64_t>(z[k]) * reciprocal) >> (top - 3), 10);
+    scaled[k] = options_.power_of_two_scaling ? saturate(z[k] >> (shift + 1), 10)
+                                              : saturate((static_cast<std::int64_t>(z[k]) * reciprocal) >> (top - 3), 10);
   }
   const int difference_best = best_of(s.difference_metric);
   if (differential) {
@@ -501,7 +541,7 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
 
   // Release. Before the differential trellis runs, zeros hold the bit count.
   if (s.pending == kCorrelativeDelay) {
-    const unsigned code = tracking       ? (s.survivor[best] >> (2 * kCorrelativeDelay - 4)) & 3
+    const unsigned code = tracking       ? (s.survivor[best] >> (2 * kCorrelativeDelay - (reduced ? 2 : 4))) & 3
                           : differential ? (s.difference_survivor[difference_best] >> (2 * kCorrelativeDelay - 6)) & 3
                                          : 0;
     emit_symbol(code, kCorrelativeDelay);
@@ -511,7 +551,30 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
 
   // Main add-compare-select: symbol n - 1 adds its phase, symbol n enters the state
   const bool next_class = s.phase_class != !parity;
-  if (tracking) {
+  if (tracking && reduced) {
+    // Reduced-state step: next phase j takes symbol a(n) = c from phase
+    // j - step(c), whose survivor gives a(n-1) and so the pair's branch
+    const bool class_after = next_class != parity;
+    std::array<std::uint32_t, kCorrelativeStates> next_metric{};
+    std::array<std::uint32_t, kCorrelativeStates> next_survivor{};
+    for (int next = 0; next < kReducedStates; next++) {
+      std::array<std::uint32_t, 4> candidate{};
+      std::array<int, 4> from{};
+      for (int c = 0; c < 4; c++) {
+        const int phase = (2 * next + (class_after ? 1 : 0) - increment(parity, c)) & 31;
+        from[c] = phase >> 1;
+        const int before = static_cast<int>(s.survivor[from[c]] & 3);
+        const int from_phase = (phase - increment(!parity, before)) & 31;
+        candidate[c] = (s.metric[from[c]] + static_cast<std::uint32_t>(branch(projection, 4 * before + c, from_phase))) &
+                       kMetricMask;
+      }
+      const int take = four_way(candidate, metric_greater);
+      next_metric[next] = candidate[take];
+      next_survivor[next] = ((s.survivor[from[take]] << 2) | static_cast<std::uint32_t>(take)) & kReducedSurvivorMask;
+    }
+    s.metric = next_metric;
+    s.survivor = next_survivor;
+  } else if (tracking) {
     std::array<std::uint32_t, kCorrelativeStates> next_metric{};
     std::array<std::uint32_t, kCorrelativeStates> next_survivor{};
     for (int next = 0; next < kCorrelativeStates; next++) {
@@ -722,11 +785,14 @@ void MultihCorrelativeDemodulator::end(MultihContext& context, std::vector<std::
   // symbol (the newest two in the differential trellis)
   if (descriptor_.gap || descriptor_.flush) {
     const bool differential = s.acquiring();
-    const int best = best_of(s.metric);
+    const bool reduced = options_.reduced();
+    const int best = best_main();
     const int difference_best = best_of(s.difference_metric);
     const unsigned extra = s.event ? 1 : 0;
     for (int k = static_cast<int>(s.pending) - 1; k >= 0; k--) {
-      unsigned code = k == 0 ? static_cast<unsigned>(best >> 4) : (s.survivor[best] >> (2 * (k - 1))) & 3;
+      unsigned code = reduced  ? (s.survivor[best] >> (2 * k)) & 3
+                      : k == 0 ? static_cast<unsigned>(best >> 4)
+                               : (s.survivor[best] >> (2 * (k - 1))) & 3;
       if (differential) {
         code = k == 0   ? static_cast<unsigned>(difference_best & 3)
                : k == 1 ? static_cast<unsigned>(difference_best >> 2)
@@ -764,7 +830,7 @@ void MultihCorrelativeDemodulator::end(MultihContext& context, std::vector<std::
     s.envelope = kept.envelope;
     s.spread = kept.spread;
   }
-  context = s.pack();
+  context = s.pack(options_.main_states);
 
   RecordFields fields;
   fields.chan = descriptor_.chan;

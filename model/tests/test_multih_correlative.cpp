@@ -9,7 +9,9 @@
 #include <algorithm>
 #include <cmath>
 #include <cstdio>
+#include <cstdlib>
 #include <random>
+#include <string>
 #include <vector>
 
 using namespace tlmrx;
@@ -17,6 +19,9 @@ using namespace tlmrx;
 namespace {
 
 constexpr double kSampleRate = 3.125e6;
+
+// Detector under test, from the command line only
+MultihCorrelativeOptions variant;
 
 int passed = 0;
 int failed = 0;
@@ -84,8 +89,8 @@ struct Run {
 
 std::uint32_t metric_spread(const MultihCorrelativeState& s) {
   std::uint32_t largest = 0;
-  for (int a = 0; a < kCorrelativeStates; a++) {
-    for (int b = 0; b < kCorrelativeStates; b++) {
+  for (int a = 0; a < variant.main_states; a++) {
+    for (int b = 0; b < variant.main_states; b++) {
       const std::uint32_t d = (s.metric[a] - s.metric[b]) & 0xFFFF;
       if (d < (1u << 15)) largest = std::max(largest, d);
     }
@@ -130,7 +135,7 @@ Run run(double bit_rate, double offset, double ebn0_db, int blocks, unsigned see
                                                 std::pow(10.0, ebn0_db / 10.0) / 2.0);
   std::normal_distribution<double> noise(0.0, sigma > 0 ? sigma : 1.0);
 
-  MultihCorrelativeDemodulator demodulator;
+  MultihCorrelativeDemodulator demodulator(variant);
   MultihContext context{};
   MultihDescriptor d;
   d.rate = static_cast<std::uint32_t>(std::llround(bit_rate / 2.0 / kSampleRate * 4294967296.0));
@@ -142,7 +147,7 @@ Run run(double bit_rate, double offset, double ebn0_db, int blocks, unsigned see
     start.locked = true;
     start.lock_level = 0;
     start.lock_count = kCorrelativeLockCountMax;
-    context = start.pack();
+    context = start.pack(variant.main_states);
     valid = true;
   }
   for (int block = 0; block < blocks; block++) {
@@ -173,7 +178,7 @@ Run run(double bit_rate, double offset, double ebn0_db, int blocks, unsigned see
     r.locked.push_back((record[0] >> 14) & 1);
     r.contexts.push_back(next);
     r.records.push_back(record);
-    r.spread.push_back(metric_spread(MultihCorrelativeState::unpack(next)));
+    r.spread.push_back(metric_spread(MultihCorrelativeState::unpack(next, variant.main_states)));
   }
   return r;
 }
@@ -277,11 +282,13 @@ void test_context() {
       for (auto& m : s.difference_metric) m = any(16);
       for (auto& v : s.difference_survivor) v = any(20);
     } else {
-      for (auto& m : s.metric) m = any(16);
-      for (auto& v : s.survivor) v = any(20);
+      for (int k = 0; k < variant.main_states; k++) {
+        s.metric[static_cast<std::size_t>(k)] = any(16);
+        s.survivor[static_cast<std::size_t>(k)] = any(variant.reduced() ? 22 : 20);
+      }
     }
-    const MultihContext c = s.pack();
-    if (!same(MultihCorrelativeState::unpack(c), s)) mismatches++;
+    const MultihContext c = s.pack(variant.main_states);
+    if (!same(MultihCorrelativeState::unpack(c, variant.main_states), s)) mismatches++;
     for (int k = kCorrelativeContextUsed; k < kMultihContextWords; k++) {
       if (c[static_cast<std::size_t>(k)] != 0) mismatches++;
     }
@@ -294,19 +301,25 @@ void test_context() {
 
 // From any state (phase, previous symbol) every state of the next class is
 // reached in exactly k symbols, which bounds the metric spread by k times the
-// branch range (2 x 1,448) within the 32,767 of 16-bit modulo metrics
+// branch range (2 x 1,448) within the 32,767 of 16-bit modulo metrics. The
+// 16-state trellis has the phase alone as its state.
 void test_reach() {
   int worst = 0;
+  const int symbols = variant.reduced() ? 1 : 4;
   for (int parity = 0; parity < 2; parity++) {
-    for (int start = 0; start < 4; start++) {
+    for (int start = 0; start < symbols; start++) {
       std::vector<bool> reach(128, false);
       reach[static_cast<std::size_t>(start)] = true;
       int steps = 0;
-      while (std::count(reach.begin(), reach.end(), true) < kCorrelativeStates && steps < 64) {
+      while (std::count(reach.begin(), reach.end(), true) < variant.main_states && steps < 64) {
         std::vector<bool> next(128, false);
         const bool before = ((parity + steps) & 1) == 0;   // index of the previous symbol
         for (int s = 0; s < 128; s++) {
           if (!reach[static_cast<std::size_t>(s)]) continue;
+          if (variant.reduced()) {
+            for (int c = 0; c < 4; c++) next[static_cast<std::size_t>((s + MultihDemodulator::increment(before, c)) & 31)] = true;
+            continue;
+          }
           const int phase = (s >> 2) + MultihDemodulator::increment(before, s & 3);
           for (int c = 0; c < 4; c++) next[static_cast<std::size_t>(((phase & 31) << 2) | c)] = true;
         }
@@ -423,7 +436,7 @@ void test_gap(bool locked_start, int gap = 40, bool flush = false) {
   const std::size_t g = static_cast<std::size_t>(gap);
   const char* suffix = flush ? ", flush block" : locked_start ? ", from lock" : gap > 40 ? ", gap at block 100" : "";
   char name[96];
-  const MultihCorrelativeState s = MultihCorrelativeState::unpack(r.contexts[g]);
+  const MultihCorrelativeState s = MultihCorrelativeState::unpack(r.contexts[g], variant.main_states);
   bool cleared = s.pending == 0;
   for (int k = 0; k < kCorrelativeStates; k++) cleared = cleared && s.metric[k] == 0 && s.survivor[k] == 0;
   for (auto a : s.accumulator) cleared = cleared && a == 0;
@@ -468,7 +481,7 @@ void test_record_time() {
   imp.carrier_offset = 3e3;
   imp.timing_offset = 0.37 / 1.5e6;
   Modulator modulator(Waveform::ArtmCpm, 1.5e6, sent, imp, kSampleRate);
-  MultihCorrelativeDemodulator demodulator;
+  MultihCorrelativeDemodulator demodulator(variant);
   MultihContext context{};
   MultihDescriptor d;
   d.rate = static_cast<std::uint32_t>(std::llround(1.5e6 / 2.0 / kSampleRate * 4294967296.0));
@@ -514,7 +527,7 @@ void test_record_time() {
 }
 
 void test_restart() {
-  MultihCorrelativeDemodulator demodulator;
+  MultihCorrelativeDemodulator demodulator(variant);
   MultihDescriptor d;
   d.rate = 1u << 30;
   d.loop = multih_correlative_loop(1.5e6);
@@ -527,7 +540,8 @@ void test_restart() {
   d.ctx_valid = false;
   demodulator.run_block(d, words, garbage, out, record);
   d.ctx_valid = true;
-  demodulator.run_block(d, words, MultihCorrelativeState::acquisition().pack(), expected, expected_record);
+  demodulator.run_block(d, words, MultihCorrelativeState::acquisition().pack(variant.main_states), expected,
+                        expected_record);
   check(out == expected && record == expected_record, "ctx_valid clear starts from acquisition", 0, 0);
 }
 
@@ -850,7 +864,24 @@ void test_six_db_statistics(double bit_rate, int seeds) {
 
 }  // namespace
 
-int main() {
+int main(int argc, char** argv) {
+  for (int k = 1; k < argc; k++) {
+    const std::string a = argv[k];
+    if (a == "--main-states" && k + 1 < argc) variant.main_states = std::atoi(argv[++k]);
+    else if (a == "--power-of-two") variant.power_of_two_scaling = true;
+    else if (a == "--correlation-bits" && k + 1 < argc) variant.correlation_bits = std::atoi(argv[++k]);
+    else {
+      std::fprintf(stderr, "usage: %s [--main-states 64|16] [--power-of-two] [--correlation-bits 8..11]\n", argv[0]);
+      return 2;
+    }
+  }
+  if (!variant.valid()) {
+    std::fprintf(stderr, "%s: 64 or 16 states, 8 to 11 correlation bits\n", argv[0]);
+    return 2;
+  }
+  std::printf("detector: %d states, %s scaling, %d-bit correlations\n", variant.main_states,
+              variant.power_of_two_scaling ? "power-of-two" : "reciprocal", variant.correlation_bits);
+
   test_context();
   test_reach();
   test_restart();

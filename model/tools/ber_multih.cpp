@@ -39,6 +39,7 @@ struct Options {
   bool from_lock = false;
   bool random_offset = false;
   int symbol_shift = 0;
+  MultihCorrelativeOptions variant;
 };
 
 }  // namespace
@@ -116,7 +117,14 @@ Count run_engine(const Options& o, double ebn0_db, unsigned seed, long bit_count
   std::normal_distribution<double> noise(0.0, sigma);
 
   const long samples = static_cast<long>(std::ceil(modulator.burst_end() * kSampleRate)) + 256;
-  Demodulator demodulator;
+  auto make = [&] {
+    if constexpr (std::is_same<Demodulator, MultihCorrelativeDemodulator>::value) {
+      return Demodulator(o.variant);
+    } else {
+      return Demodulator();
+    }
+  };
+  Demodulator demodulator = make();
   MultihContext context{};
   MultihDescriptor descriptor;
   descriptor.rate = rate_word(o.bit_rate);
@@ -134,7 +142,7 @@ Count run_engine(const Options& o, double ebn0_db, unsigned seed, long bit_count
       start.locked = true;
       start.lock_level = 0;
       start.lock_count = kCorrelativeLockCountMax;
-      context = start.pack();
+      context = start.pack(o.variant.main_states);
       valid = true;
     }
   }
@@ -240,6 +248,9 @@ int main(int argc, char** argv) {
     else if (a == "--from-lock") o.from_lock = true;
     else if (a == "--random-offset") o.random_offset = true;
     else if (a == "--symbol-shift") o.symbol_shift = std::atoi(next());
+    else if (a == "--main-states") o.variant.main_states = std::atoi(next());
+    else if (a == "--power-of-two") o.variant.power_of_two_scaling = true;
+    else if (a == "--correlation-bits") o.variant.correlation_bits = std::atoi(next());
     else if (a == "--ebn0") {
       o.ebn0.clear();
       std::string list = next();
@@ -256,6 +267,14 @@ int main(int argc, char** argv) {
     }
   }
 
+  if (!o.variant.valid()) {
+    std::fprintf(stderr, "--main-states takes 64 or 16, --correlation-bits 8 to 11\n");
+    return 2;
+  }
+  if (o.correlative) {
+    std::printf("# correlative detector: %d states, %s scaling, %d-bit correlations\n", o.variant.main_states,
+                o.variant.power_of_two_scaling ? "power-of-two" : "reciprocal", o.variant.correlation_bits);
+  }
   std::printf("# detector ebn0_db bits errors ber unaligned_runs failed_runs runs\n");
   for (double ebn0 : o.ebn0) {
     long bits = 0, errors = 0, unaligned = 0, failed = 0, runs = 0;

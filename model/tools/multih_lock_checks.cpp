@@ -24,6 +24,8 @@ constexpr double kSampleRate = 3.125e6;
 constexpr double kPi = 3.14159265358979323846;
 constexpr double kBlock = 256 / kSampleRate;
 
+MultihCorrelativeOptions variant;
+
 struct Burst {
   double bit_rate = 1.5e6;
   double offset = 0.0;
@@ -66,7 +68,7 @@ Run run(const Burst& b) {
                                                std::pow(10.0, b.ebn0 / 10.0) / 2.0);
   std::normal_distribution<double> noise(0.0, sigma > 0 ? sigma : 1.0);
 
-  MultihCorrelativeDemodulator demodulator;
+  MultihCorrelativeDemodulator demodulator(variant);
   MultihContext context{};
   MultihDescriptor d;
   d.rate = static_cast<std::uint32_t>(std::llround(b.bit_rate / 2.0 / kSampleRate * 4294967296.0));
@@ -77,7 +79,7 @@ Run run(const Burst& b) {
     MultihCorrelativeState start = MultihCorrelativeState::acquisition();
     start.lock_count = static_cast<std::uint32_t>(b.start_count);
     start.amplitude = static_cast<std::uint32_t>(b.amplitude * 2.0 * kSampleRate / b.bit_rate * 1.2);
-    context = start.pack();
+    context = start.pack(variant.main_states);
     valid = true;
   }
   for (int block = 0; block < b.blocks; block++) {
@@ -428,10 +430,23 @@ int main(int argc, char** argv) {
     else if (a == "--count") traced.start_count = std::atoi(value().c_str());
     else if (a == "--stop") traced.fade = {{5.0e-3, 0.0}, {5.001e-3, -300.0}};
     else if (a == "--silent") traced.fade = {{0.0, -300.0}};
+    else if (a == "--main-states") variant.main_states = std::atoi(value().c_str());
+    else if (a == "--power-of-two") variant.power_of_two_scaling = true;
+    else if (a == "--correlation-bits") variant.correlation_bits = std::atoi(value().c_str());
     else {
       std::fprintf(stderr, "multih_lock_checks: unknown option %s\n", a.c_str());
       return 2;
     }
+  }
+  if (!variant.valid()) {
+    std::fprintf(stderr, "multih_lock_checks: 64 or 16 states, 8 to 11 correlation bits\n");
+    return 2;
+  }
+  const MultihCorrelativeOptions standard;
+  if (variant.main_states != standard.main_states || variant.power_of_two_scaling ||
+      variant.correlation_bits != standard.correlation_bits) {
+    std::printf("# correlative detector: %d states, %s scaling, %d-bit correlations\n", variant.main_states,
+                variant.power_of_two_scaling ? "power-of-two" : "reciprocal", variant.correlation_bits);
   }
   if (tracing) {
     traced.blocks = blocks;

@@ -15,6 +15,18 @@ constexpr int kCorrelativeDelay = 11;         // symbols, the newest held in the
 constexpr int kCorrelativeContextUsed = 128;
 constexpr int kDifferentialStates = 16;      // previous and current symbol
 constexpr unsigned kCorrelativeLockCountMax = 16383;
+constexpr int kReducedStates = 16;           // phase states, previous symbol per survivor
+
+// Detector variants, chosen at construction. The default is the 64-state
+// detector that the engine's plan and benches follow.
+struct MultihCorrelativeOptions {
+  int main_states = kCorrelativeStates;   // 64, or 16 phase states
+  bool power_of_two_scaling = false;      // differential correlations shifted, not scaled by the reciprocal
+  int correlation_bits = 11;              // normalized main-trellis correlations, 8 to 11
+
+  bool reduced() const { return main_states == kReducedStates; }
+  bool valid() const;
+};
 
 struct MultihCorrelativeState {
   std::uint32_t phase = 0;
@@ -47,7 +59,9 @@ struct MultihCorrelativeState {
   bool locked = false;
   unsigned pending = 0;          // 0 to 11 symbols
   bool phase_class = false;      // state j + 16 c: phase (2 (j mod 16) + class) pi / 16, previous symbol c
-  // Main trellis: 16-bit modulo metrics, survivors of 10 symbols (newest in 1:0)
+  // Main trellis: 16-bit modulo metrics, survivors of 10 symbols (newest in
+  // 1:0). With 16 states only the first 16 entries are used, and each
+  // survivor holds 11 symbols, the newest being the state's own previous symbol.
   std::array<std::uint32_t, kCorrelativeStates> metric{};
   std::array<std::uint32_t, kCorrelativeStates> survivor{};
   // Timing search during acquisition: the squared quadrature and the
@@ -77,8 +91,8 @@ struct MultihCorrelativeState {
   bool acquiring() const;   // the main trellis words hold the differential trellis
 
   static MultihCorrelativeState acquisition();
-  MultihContext pack() const;
-  static MultihCorrelativeState unpack(const MultihContext& context);
+  MultihContext pack(int main_states = kCorrelativeStates) const;
+  static MultihCorrelativeState unpack(const MultihContext& context, int main_states = kCorrelativeStates);
 };
 
 // Values of the last step() that the sample ring's bench compares and feeds.
@@ -102,7 +116,7 @@ struct MultihCorrelativeTrace {
 
 class MultihCorrelativeDemodulator {
  public:
-  MultihCorrelativeDemodulator();
+  explicit MultihCorrelativeDemodulator(const MultihCorrelativeOptions& options = {});
 
   void begin(const MultihDescriptor& descriptor, const MultihContext& context);
   void step(std::uint64_t word);
@@ -111,6 +125,7 @@ class MultihCorrelativeDemodulator {
   void run_block(const MultihDescriptor& descriptor, const std::vector<std::uint64_t>& words,
                  const MultihContext& context_in, MultihContext& context_out, std::vector<std::uint64_t>& record);
 
+  const MultihCorrelativeOptions& options() const { return options_; }
   const MultihCorrelativeState& state() const { return state_; }
   const MultihCorrelativeTrace& trace() const { return trace_; }
   std::uint32_t event_count() const { return events_; }
@@ -127,7 +142,9 @@ class MultihCorrelativeDemodulator {
   void event(std::int32_t& phase_step, std::int32_t& timing_step);
   void emit_symbol(unsigned code, unsigned age);
   void drop_lock();
+  int best_main() const;
 
+  MultihCorrelativeOptions options_;
   MultihDescriptor descriptor_;
   MultihLoopGains gains_{};
   unsigned acquisition_frequency_ = 0;   // loop word 29:25
