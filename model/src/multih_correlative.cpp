@@ -92,7 +92,7 @@ MultihCorrelativeState MultihCorrelativeState::acquisition() {
 
 bool MultihCorrelativeOptions::valid() const {
   return (main_states == kCorrelativeStates || main_states == kReducedStates) &&
-         correlation_bits >= 8 && correlation_bits <= 11;
+         (correlation_bits == 11 || correlation_bits == 8);
 }
 
 // With 16 states, words 44 to 59 hold survivor bits 19:0 and the metrics,
@@ -250,7 +250,7 @@ bool MultihCorrelativeDemodulator::metric_greater(std::uint32_t a, std::uint32_t
 
 MultihCorrelativeDemodulator::MultihCorrelativeDemodulator(const MultihCorrelativeOptions& options)
     : options_(options), state_(MultihCorrelativeState::acquisition()) {
-  if (!options_.valid()) throw std::invalid_argument("MultihCorrelativeOptions: 64 or 16 states, 8 to 11 bits");
+  if (!options_.valid()) throw std::invalid_argument("MultihCorrelativeOptions: 64 or 16 states, 11 or 8 bits");
 }
 
 void MultihCorrelativeDemodulator::begin(const MultihDescriptor& descriptor, const MultihContext& context) {
@@ -305,15 +305,22 @@ int best_of(const std::array<std::uint32_t, N>& metric) {
 
 using Projection = std::array<std::array<std::int32_t, 16>, kCorrelativePatterns>;
 
-// Normalized to 11 bits the projections have 12, to 8 bits they have 9
+// Normalized to 11 bits the projections have 12, to 8 bits they have 9.
+// The 8-bit correlations sit at a quarter of the 11-bit level (64 to 128 for
+// the decided pattern) and saturate sooner, and both roundings go to nearest,
+// because a truncated projection and its negation differ by a whole step
+// there, which left an error floor near 1e-5.
 Projection project(const std::array<std::int32_t, 2 * kCorrelativePatterns>& z, int shift, int bits) {
   Projection projection{};
-  const int drop = shift + 11 - bits;
+  const bool narrow = bits == 8;
+  const int drop = narrow ? shift + 2 : shift;
+  const std::int64_t half = narrow ? 1ll << (drop - 1) : 0;
+  const std::int32_t round = narrow ? 32 : 0;
   for (int p = 0; p < kCorrelativePatterns; p++) {
-    const std::int32_t zi = saturate(z[2 * p] >> drop, bits);
-    const std::int32_t zq = saturate(z[2 * p + 1] >> drop, bits);
+    const std::int32_t zi = saturate((z[2 * p] + half) >> drop, bits);
+    const std::int32_t zq = saturate((z[2 * p + 1] + half) >> drop, bits);
     for (int j = 0; j < 16; j++) {
-      projection[p][j] = (zi * MultihDemodulator::direction(j) + zq * MultihDemodulator::direction(j - 8)) >> 6;
+      projection[p][j] = (zi * MultihDemodulator::direction(j) + zq * MultihDemodulator::direction(j - 8) + round) >> 6;
     }
   }
   return projection;
@@ -377,9 +384,9 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   const int entry_phase = (best_phase - increment(parity, older)) & 31;
   const bool confirmed = s.held_valid && s.pending > 1 && static_cast<unsigned>(entry_phase) == s.held_phase &&
                          static_cast<unsigned>(older) == s.held_symbol;
-  // Quadratures of 8-bit correlations are shifted back to the 11-bit scale,
+  // Quadratures of 8-bit correlations are shifted back to the 11-bit level,
   // so the loop codes stay those of the 64-state detector
-  const int error_shift = 11 - options_.correlation_bits;
+  const int error_shift = options_.correlation_bits == 8 ? 2 : 0;
   const std::int32_t quadrature = confirmed ? s.held_quadrature[previous] * (1 << error_shift) : 0;
   // Without a carrier the loops coast, so a fade leaves the lock in place
   const bool steer = tracking && s.present;

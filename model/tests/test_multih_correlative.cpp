@@ -871,12 +871,12 @@ int main(int argc, char** argv) {
     else if (a == "--power-of-two") variant.power_of_two_scaling = true;
     else if (a == "--correlation-bits" && k + 1 < argc) variant.correlation_bits = std::atoi(argv[++k]);
     else {
-      std::fprintf(stderr, "usage: %s [--main-states 64|16] [--power-of-two] [--correlation-bits 8..11]\n", argv[0]);
+      std::fprintf(stderr, "usage: %s [--main-states 64|16] [--power-of-two] [--correlation-bits 11|8]\n", argv[0]);
       return 2;
     }
   }
   if (!variant.valid()) {
-    std::fprintf(stderr, "%s: 64 or 16 states, 8 to 11 correlation bits\n", argv[0]);
+    std::fprintf(stderr, "%s: 64 or 16 states, 11 or 8 correlation bits\n", argv[0]);
     return 2;
   }
   std::printf("detector: %d states, %s scaling, %d-bit correlations\n", variant.main_states,

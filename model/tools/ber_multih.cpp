@@ -268,7 +268,7 @@ int main(int argc, char** argv) {
   }
 
   if (!o.variant.valid()) {
-    std::fprintf(stderr, "--main-states takes 64 or 16, --correlation-bits 8 to 11\n");
+    std::fprintf(stderr, "--main-states takes 64 or 16, --correlation-bits 11 or 8\n");
     return 2;
   }
   if (o.correlative) {

@@ -439,7 +439,7 @@ int main(int argc, char** argv) {
     }
   }
   if (!variant.valid()) {
-    std::fprintf(stderr, "multih_lock_checks: 64 or 16 states, 8 to 11 correlation bits\n");
+    std::fprintf(stderr, "multih_lock_checks: 64 or 16 states, 11 or 8 correlation bits\n");
     return 2;
   }
   const MultihCorrelativeOptions standard;

@@ -22,7 +22,7 @@ constexpr int kReducedStates = 16;           // phase states, previous symbol pe
 struct MultihCorrelativeOptions {
   int main_states = kCorrelativeStates;   // 64, or 16 phase states
   bool power_of_two_scaling = false;      // differential correlations shifted, not scaled by the reciprocal
-  int correlation_bits = 11;              // normalized main-trellis correlations, 8 to 11
+  int correlation_bits = 11;              // normalized main-trellis correlations, 11 or 8
 
   bool reduced() const { return main_states == kReducedStates; }
   bool valid() const;
