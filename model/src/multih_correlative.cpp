@@ -364,6 +364,8 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   const bool tracking = s.locked;
   const bool differential = !tracking && s.lock_count >= plan.search_start;
   const bool searching = differential && s.lock_count < plan.search_end;
+  // First main step after the hand-over or a gap, before any held value
+  const bool fresh = tracking && !s.held_valid;
   const Projection projection = project(s.accumulator, shift, options_.correlation_bits);
   const bool reduced = options_.reduced();
   const auto& z = s.accumulator;
@@ -560,24 +562,35 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   const bool next_class = s.phase_class != !parity;
   if (tracking && reduced) {
     // Reduced-state step: next phase j takes symbol a(n) = c from phase
-    // j - step(c), whose survivor gives a(n-1) and so the pair's branch
+    // j - step(c), whose survivor gives a(n-1) and so the pair's branch. The
+    // first step after a restart has no a(n-1) in its survivors, so each
+    // candidate takes the best of the four, as the 64-state trellis would.
     const bool class_after = next_class != parity;
     std::array<std::uint32_t, kCorrelativeStates> next_metric{};
     std::array<std::uint32_t, kCorrelativeStates> next_survivor{};
     for (int next = 0; next < kReducedStates; next++) {
       std::array<std::uint32_t, 4> candidate{};
       std::array<int, 4> from{};
+      std::array<std::uint32_t, 4> history{};
       for (int c = 0; c < 4; c++) {
         const int phase = (2 * next + (class_after ? 1 : 0) - increment(parity, c)) & 31;
         from[c] = phase >> 1;
-        const int before = static_cast<int>(s.survivor[from[c]] & 3);
-        const int from_phase = (phase - increment(!parity, before)) & 31;
-        candidate[c] = (s.metric[from[c]] + static_cast<std::uint32_t>(branch(projection, 4 * before + c, from_phase))) &
-                       kMetricMask;
+        history[c] = s.survivor[from[c]];
+        int before = static_cast<int>(history[c] & 3);
+        std::int32_t value = branch(projection, 4 * before + c, (phase - increment(!parity, before)) & 31);
+        for (int b = 1; fresh && b < 4; b++) {
+          const std::int32_t other = branch(projection, 4 * b + c, (phase - increment(!parity, b)) & 31);
+          if (other > value) {
+            value = other;
+            before = b;
+          }
+        }
+        if (fresh) history[c] = static_cast<std::uint32_t>(before);
+        candidate[c] = (s.metric[from[c]] + static_cast<std::uint32_t>(value)) & kMetricMask;
       }
       const int take = four_way(candidate, metric_greater);
       next_metric[next] = candidate[take];
-      next_survivor[next] = ((s.survivor[from[take]] << 2) | static_cast<std::uint32_t>(take)) & kReducedSurvivorMask;
+      next_survivor[next] = ((history[take] << 2) | static_cast<std::uint32_t>(take)) & kReducedSurvivorMask;
     }
     s.metric = next_metric;
     s.survivor = next_survivor;
