@@ -480,6 +480,54 @@ and below the quality bar is wide enough to keep such a lock and its flag.
 ``runs/ber/multih_correlative_acquisition.rst`` gives the figures and what
 was tried, and ``runs/ber/multih_detector.rst`` the earlier attempts.
 
+Reduced-state variant
+~~~~~~~~~~~~~~~~~~~~~
+
+The 64-state step is too large for the engine's trellis unit, so the class
+also runs a 16-state main trellis, selected with ``main_states = 16`` in
+``MultihCorrelativeOptions``. It is not the default. Its state is only the
+phase that the symbols up to a(n-1) reached, and each survivor supplies its
+own a(n-1) (reduced-state sequence estimation with per-survivor
+processing). The branch of a(n) = c into phase j comes from phase
+j - pi h(n) a(n), and it is the projection of the pair (a(n-1), c) at that
+phase less the step of a(n-1), where a(n-1) is the from-state's newest
+survivor symbol. A step then takes 64 sums and 16 four-way choices per
+symbol, a quarter of the 64-state step, and the same width as the
+differential trellis.
+
+A survivor holds 11 symbols in 22 bits, so decisions still leave 11 symbols
+late. The context keeps survivor bits 19:0 and the metric of state k in word
+44 + k and survivor bits 21:20 in word 60 + k. After the hand-over or a gap
+the cleared survivors hold no a(n-1), so in that first step each candidate
+takes the largest of the four branches over a(n-1) and stores its symbol.
+Without this, a gap left wrong bits in the stream behind it. The loop errors,
+the decided pair and the release read a(n-1) and a(n-2) from the best
+state's survivor where the 64-state detector reads the state index.
+
+Loss against the 512-state reference in dB, from
+``runs/multih-reduced-state-01`` (about 10 million bits a point, loops from
+lock):
+
+===========================  ========  ========  ========  ========
+Detector                     64 states           16 states
+---------------------------  ------------------  ------------------
+BER                          1e-3      1e-5      1e-3      1e-5
+===========================  ========  ========  ========  ========
+Ideal synchronization        0.44      0.29      0.62      0.52
+Loops from lock, 1.5 Mb/s    0.67      0.48      0.81      0.70
+Loops from lock, 1.0 Mb/s    1.21      0.57      1.28      0.89
+Loops from lock, 0.5 Mb/s    1.01      0.62      1.10      0.80
+===========================  ========  ========  ========  ========
+
+The 16 states therefore cost about 0.2 dB at 1e-5 (0.3 dB with the loops at
+1.0 Mb/s) and keep acquisition and the lock flag as they were. In the model
+test one more noise-free carrier acquires too late for its 1,000 bits, and no
+flagged record holds a wrong bit. The same record measures the
+power-of-two scaling of the differential correlations, which makes acquisition
+with noise at 1.0 and 0.5 Mb/s fail three to ten times as often, and 8-bit
+correlations, which add 0.1 dB with ideal synchronization and up to 0.44 dB
+with the loops at 1.0 Mb/s.
+
 The engine's detector
 ~~~~~~~~~~~~~~~~~~~~~
 
