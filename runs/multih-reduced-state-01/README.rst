@@ -48,7 +48,10 @@ each rate, a row for 1.0 Mb/s added), on 4 threads, which gives the same runs
 as that script's 8. ``acquisition.sh`` repeats
 ``runs/ber/multih_detector_acquisition.sh`` per variant on its 3 threads, and
 ``checks.sh`` the lock checks of ``runs/ber/multih_correlative_checks.sh``.
-``loss_table.py`` and ``acquisition_table.py`` read the files. The model
+``loss_table.py`` and ``acquisition_table.py`` read the files. Every script
+and table stops with an error on a tool that fails, a missing row or an
+unparsed line, which we saw once each with a bad variant, a removed row and
+an added line. The model
 test and both tools take ``--main-states 16``, ``--power-of-two`` and
 ``--correlation-bits 8``, print the variant they run, and run the default
 without them.
@@ -227,7 +230,8 @@ Not run or not checked
 - The loss of the power-of-two and 8-bit variants was not measured with
   acquisition in the loop beyond the acquisition rows above, and no variant
   was run through the chain model or the top-level cases.
-- The 64-state acquisition files were made before 99e6e62, whose restart
-  step does not touch the 64-state trellis, and were not run again.
+- ``acquisition-64-p2.txt`` was made at 12f14d1, before the restart step of
+  99e6e62, which does not touch the 64-state trellis. ``acquisition-64.txt``
+  made again at 976abca has the same rows.
 - The causes of the 1.0 Mb/s slips at 9 dB and of the 8-bit loss with loops
   at 1.0 Mb/s were not looked for.

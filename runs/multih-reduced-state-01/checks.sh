@@ -27,4 +27,5 @@ case $variant in *-c*) bits=${variant##*-c}; flags="$flags --correlation-bits ${
     [ "$status" -le 1 ] || { echo "lock checks ended with status $status" >&2; exit 1; }
     grep -v '^pass\|^# correlative' "$out/lock_checks_part.txt" || true
   done
-} > "$record/checks-$variant.txt"
+} > "$out/checks.txt"
+mv "$out/checks.txt" "$record/checks-$variant.txt"
