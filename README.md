@@ -182,7 +182,14 @@ with its cause.
    reached one word a clock and only between steps (row 45,
    `runs/multih-trellis-01`, `runs/multih-correlative-engine-01`). The
    detector therefore needs a smaller trellis organization before it can
-   replace the engine. Rows 40 to 43, 45, 47, 48 and 50 to 53 are open or
+   replace the engine. A 16-state option of the class (phase states, the
+   previous symbol from each survivor, not the default) loses about 0.2 dB
+   more at 1e-5 (0.3 dB with its loops at 1.0 Mb/s) and keeps acquisition
+   and the flag, with no wrong bit under it. The power-of-two differential
+   scaling option makes noisy acquisition at 1.0 and 0.5 Mb/s fail three to
+   ten times as often (`runs/multih-reduced-state-01`). With its loops from
+   lock at 1.0 Mb/s the 64-state detector slips at 9 dB (1.4e-2 against
+   1.3e-3 at 1.5 Mb/s), cause not looked for. Rows 40 to 43, 45, 47, 48 and 50 to 53 are open or
    answered only by plan changes. The model follows two of the plan's three
    model rules (the record's first-bit fraction and the flush release). The
    third, loop errors of a differential close from the last completed step,
