@@ -222,9 +222,11 @@ level of 128 to 256 is the one kept.
 Not run or not checked
 ----------------------
 
-- No variant was synthesized, so the savings are estimates, and the RTL and
-  its benches (``rtl/multih_correlative``, ``tb/unit/multih_correlative``)
-  were neither changed nor run. They build against the class's default.
+- No variant was synthesized, so the savings are estimates, and the RTL
+  (``rtl/multih_correlative``) was not changed. Its trellis, ring and engine
+  benches build against the class's default and were run with 99e6e62's model
+  code: the ring passes and the others miss exactly as listed in
+  ``tests/known_failures.txt``. No bench runs a variant.
 - The 16-state restart step (a four-way maximum per candidate) was not
   costed in hardware.
 - The loss of the power-of-two and 8-bit variants was not measured with
