@@ -162,6 +162,11 @@ Noise-free bursts failed (of 960)      23     24     31       33       23       
 Fade, stop, ramp, noise, stamps        pass   pass   pass     pass     pass     stop 1   fade 1
 =====================================  =====  =====  =======  =======  =======  =======  ==========
 
+The 64-state detector with both options (``checks-64-p2-c8.txt``,
+``acquisition-64-p2-c8.txt``) misses 8 model checks, fails 34 of the 960
+noise-free bursts and 6 of 32 at 14 dB, and its acquisition rows follow the
+power-of-two ones (85 of 123 runs with offsets at 12 dB and 0.5 Mb/s).
+
 No variant lets a wrong bit through under the flag, in the model test or in
 the 960 noise-free bursts. Every failed noise-free burst acquired late or not
 within its 44 blocks, and none had a wrong bit. The 16-state detector misses
