@@ -9,8 +9,9 @@ instead of 11-bit ones. We built each as an option of
 ``MultihCorrelativeDemodulator`` (``MultihCorrelativeOptions``, chosen at
 construction) and measured its loss, acquisition and lock checks in the
 model. The default is the 64-state detector, and with it every test, tool
-and file gives what it gave before (model test output line for line, lock
-checks, BER and acquisition rows).
+and file gives what it gave before (every model-test line, lock check, BER
+and acquisition row). The model test and the BER tool now print one first
+line naming the detector they run.
 
 The variants
 ------------
