@@ -195,7 +195,16 @@ with its cause.
    organization of the class's arithmetic at one step per eight clocks meets
    that budget, so the detector needs a change of arithmetic (for example a
    reduced-state main trellis), whose loss the model must measure first,
-   before it can replace the engine (row 52). Rows 40 to 43, 47, 48 and 50
+   before it can replace the engine (row 52).
+   A 16-state option of the class (phase states, the previous symbol from
+   each survivor, not the default) loses about 0.2 dB more at 1e-5 (0.3 dB
+   with its loops at 1.0 Mb/s) and keeps acquisition and the flag, with no
+   wrong bit under it; the power-of-two differential scaling option makes
+   noisy acquisition at 1.0 and 0.5 Mb/s fail three to ten times as often
+   (`runs/multih-reduced-state-01`). With its loops from lock at 1.0 Mb/s the
+   64-state detector slips at 9 dB (1.4e-2 against 1.3e-3 at 1.5 Mb/s), cause
+   not looked for.
+  Rows 40 to 43, 47, 48 and 50
    to 53 are open or answered only by plan changes, row 45 is answered in
    the unit only, row 55 is fixed in the unit but its count still misses by
    a little, and rows 54 and 56 (the close's timing against the unit's
