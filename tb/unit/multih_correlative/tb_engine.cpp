@@ -41,12 +41,14 @@ struct Options {
   long late_load = 0;             // planted fault: hold the third load back this many clocks
   bool keep_going = false;        // report up to 40 differences instead of stopping at the first
   bool compare_differential = false;   // compare blocks with differential closes as well
+  std::string trace;              // every record and store word to this file, and no limit on differences
 };
 
 Options options;
 long passed = 0;
 long failed = 0;
 long cycle = 0;
+std::FILE* trace_file = nullptr;
 
 [[noreturn]] void fail(const char* format, ...) {
   std::va_list args;
@@ -69,7 +71,11 @@ void expect(bool condition, const char* format, ...) {
   va_start(args, format);
   std::vsnprintf(text, sizeof text, format, args);
   va_end(args);
-  if (!options.keep_going || ++failed >= 40) fail("%s", text);
+  if (trace_file) {
+    failed++;
+  } else if (!options.keep_going || ++failed >= 40) {
+    fail("%s", text);
+  }
   std::printf("FAIL clock %ld: %s\n", cycle, text);
 }
 
@@ -655,6 +661,9 @@ class Bench {
     }
     Flight& f = flights[static_cast<std::size_t>(record_channel_)];
     const std::size_t k = f.record_words++;
+    if (trace_file)
+      std::fprintf(trace_file, "channel %d block %d record %zu %09llx\n", f.channel, f.block, k,
+                   static_cast<unsigned long long>(word));
 
     if (k == 0) f.record_length = 3 + ((((word >> 17) & 1023) + 31) / 32);
     if (f.compare) {
@@ -687,6 +696,9 @@ class Bench {
            store_channel_);
     expect(slot == f.slot, "channel %d store from slot %d, dispatched to slot %d", c, slot, f.slot);
     expect(addr == f.store_words, "channel %d store word %d where %d was due", c, addr, f.store_words);
+    if (trace_file)
+      std::fprintf(trace_file, "channel %d block %d store %d %09llx\n", c, f.block, addr,
+                   static_cast<unsigned long long>(data));
     if (f.compare) {
       expect(data == f.context_out[static_cast<std::size_t>(addr)],
              "channel %d block %d (slot %d, length %u, %zu closes, context %s) context word %d: engine %09llx, "
@@ -1101,7 +1113,7 @@ int search() {
 void usage() {
   std::printf("usage: tb_engine [--case directed|stress|throughput|search] [--seed N] [--ready PERCENT] [--min-margin X]\n"
               "                 [--blocks N] [--timeout CLOCKS] [--flip-record-word N] [--late-load CLOCKS]\n"
-              "                 [--keep-going] [--compare-differential]\n");
+              "                 [--keep-going] [--compare-differential] [--trace FILE]\n");
   std::exit(2);
 }
 
@@ -1125,6 +1137,10 @@ int main(int argc, char** argv) {
       options.scenario = value;
       continue;
     }
+    if (arg == "--trace") {
+      options.trace = value;
+      continue;
+    }
     const double number = std::strtod(value, &end);
     if (*end != '\0') usage();
     if (arg == "--seed") options.seed = static_cast<unsigned>(number);
@@ -1137,6 +1153,13 @@ int main(int argc, char** argv) {
     else usage();
   }
   if (options.ready < 1 || options.ready > 100) usage();
+  if (!options.trace.empty()) {
+    trace_file = std::fopen(options.trace.c_str(), "w");
+    if (!trace_file) {
+      std::printf("FAIL cannot write %s\n", options.trace.c_str());
+      return 1;
+    }
+  }
 
   if (options.scenario == "directed") directed();
   else if (options.scenario == "stress") stress();
