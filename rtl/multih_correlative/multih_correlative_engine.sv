@@ -1330,9 +1330,16 @@ module multih_correlative_engine
   end
 
   // Shared finalizer, one slot's block at a time
-  logic       final_busy;
-  logic [3:0] record_read_address;
-  logic [6:0] store_address;
+  logic        final_busy;
+  logic [3:0]  record_read_address;
+  logic [3:0]  record_next_address;
+  logic [31:0] record_q;
+  logic [6:0]  store_address;
+
+  // The record memory read is registered, so it is addressed with the word of the next clock
+  assign record_next_address = record_read_address + 4'(out_valid && out_ready && out_data[35:32] == REC_BITS);
+
+  always_ff @(posedge clk) record_q <= record_memory[{final_slot, final_run_area, record_next_address}];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1381,7 +1388,7 @@ module multih_correlative_engine
     .out_data     (out_data),
     .out_last     (out_last),
     .data_addr    (record_read_address),
-    .data_word    (record_memory[{final_slot, final_run_area, record_read_address}]),
+    .data_word    (record_q),
     .cancel       (ctx_cancel),
     .st_valid     (st_valid),
     .st_ready     (st_ready),
