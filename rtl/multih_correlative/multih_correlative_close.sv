@@ -7,10 +7,13 @@
 // the carrier presence and the decision quality only change slot state, so
 // their products run over the following clocks and finish long before the
 // slot's next close, which comes at least two samples later. Differential
-// closes take their loop errors from the slot's last completed step.
+// closes take their loop errors from the slot's last completed step. Two
+// multipliers serve the search, the quality test and the vote, each slot in
+// its own two clocks of the ring turn (2 s + 5 and 2 s + 6), so they never meet.
 module multih_correlative_close (
   input  logic        clk,
   input  logic        rst,
+  input  logic [2:0]  ring_clock,
 
   // Close from the ring, clock 0
   input  logic        close,
@@ -101,7 +104,10 @@ module multih_correlative_close (
   output logic        state_difference_live,
   output logic        state_lost,
   output logic [29:0] state_flag_word,      // context word 126 without the noise class
-  output logic        state_flag
+  output logic        state_flag,
+
+  // A step's result has come and its vote is not yet in the slot's presence
+  output logic [3:0]  voting
 );
 
   localparam int DELAY = 11;
@@ -142,8 +148,24 @@ module multih_correlative_close (
                                   presence[state_slot]};
   assign state_flag            = present[state_slot] && good[state_slot] && settled[state_slot];
 
+  // (4 or 5) (2 code - 3) and the held quadrature of a symbol, as tables, so
+  // no product is built
   function automatic logic [4:0] increment(input logic parity, input logic [1:0] code);
-    return 5'((parity ? 5 : 4) * (2 * int'(code) - 3));
+    case (code)
+      2'd0:    return parity ? 5'd17 : 5'd20;
+      2'd1:    return parity ? 5'd27 : 5'd28;
+      2'd2:    return parity ? 5'd5 : 5'd4;
+      default: return parity ? 5'd15 : 5'd12;
+    endcase
+  endfunction
+
+  function automatic logic signed [11:0] held_part(input logic [47:0] held, input logic [1:0] symbol);
+    case (symbol)
+      2'd0:    return held[11:0];
+      2'd1:    return held[23:12];
+      2'd2:    return held[35:24];
+      default: return held[47:36];
+    endcase
   endfunction
 
   // Error times a factor of -3 to 3, as shifts
@@ -328,11 +350,11 @@ module multih_correlative_close (
     first.count_next            <= count_next;
     first.offset                <= taken.lock_count - p.search_start;
     first.confirmed             <= confirmed;
-    first.quadrature            <= confirmed ? $signed(taken.held[12 * previous +: 12]) : 12'sd0;
+    first.quadrature            <= confirmed ? held_part(taken.held, previous) : 12'sd0;
     first.timing_factor         <= 3'(signed'({1'b0, older}) + signed'({1'b0, previous}) - 3'sd3);
     first.steer                 <= tracking && taken.present;
     first.held                  <= held;
-    first.imaginary             <= held ? $signed(taken.held[12 * origin[1:0] +: 12]) : 12'sd0;
+    first.imaginary             <= held ? held_part(taken.held, origin[1:0]) : 12'sd0;
     first.difference_factor     <= 3'(signed'({1'b0, origin[1:0]}) - signed'({1'b0, oldest}));
     first.walk                  <= taken.walk;
     first.hand_over             <= !taken.locked && count_next == p.lock_end;
@@ -497,14 +519,33 @@ module multih_correlative_close (
   } search_t;
 
   search_t            search [6];
+  logic [10:0]        square_index;
+  logic [18:0]        square_entry;
+  logic               square_held, square_edge;
   logic [23:0]        square;
   logic signed [11:0] search_imaginary;
   logic [23:0]        grown [4];
   logic signed [17:0] summed;
-  logic [35:0]        sum_square;
-  logic [31:0]        share_high, share_low;
   logic [23:0]        share;
   logic [23:0]        reduced;
+  logic [35:0]        product_x, product_y;
+
+  // Squares of the quadrature's magnitude, a 2,048-word table in EBR; -2048 alone
+  // has no entry
+  typedef logic [18:0] square_table_t [2048];
+
+  function automatic square_table_t square_table();
+    square_table_t entries;
+    for (int v = 0; v < 2048; v++) entries[v] = 19'((v * v) >> 4);
+    return entries;
+  endfunction
+
+  localparam square_table_t SQUARES = square_table();
+
+  assign square_index = 11'(errors.imaginary < 0 ? -errors.imaginary : errors.imaginary);
+  assign square       = !square_held ? UNHELD_SQUARE : square_edge ? 24'd262144 : 24'(square_entry);
+
+  always_ff @(posedge clk) square_entry <= SQUARES[square_index];
 
   always_ff @(posedge clk) begin
     logic [49:0] total;
@@ -518,7 +559,8 @@ module multih_correlative_close (
     search[0].hypothesis  <= errors.hypothesis;
     search[0].mean_share  <= errors.mean_share;
     search_imaginary      <= errors.imaginary;
-    square                <= errors.held ? 24'((errors.imaginary * errors.imaginary) >>> 4) : UNHELD_SQUARE;
+    square_held           <= errors.held;
+    square_edge           <= errors.imaginary == -12'sd2048;
     for (int k = 1; k < 6; k++) search[k] <= search[k - 1];
     if (rst) for (int k = 1; k < 6; k++) search[k].valid <= 1'b0;
 
@@ -536,14 +578,11 @@ module multih_correlative_close (
     end
     for (int k = 1; k < 4; k++) grown[k] <= grown[k - 1];
 
-    // Clocks 5 to 8: square of the sum, mean share in two halves, their
-    // sum, the residual less it
-    sum_square <= 36'(summed * summed);
-    share_high <= 32'(sum_square[35:18]) * 32'(search[2].mean_share);
-    share_low  <= 32'(sum_square[17:0]) * 32'(search[2].mean_share);
-    total      = (50'(share_high) << 18) + 50'(share_low);
-    share      <= 24'(total >> 20);
-    reduced    <= grown[3] > share ? grown[3] - share : 24'd0;
+    // Clocks 5 to 8: square of the sum and the mean share in two halves on
+    // the shared multipliers, their sum, the residual less it
+    total   = (50'(product_x[31:0]) << 18) + 50'(product_y[31:0]);
+    share   <= 24'(total >> 20);
+    reduced <= grown[3] > share ? grown[3] - share : 24'd0;
   end
 
   // Per-slot state writes
@@ -654,7 +693,7 @@ module multih_correlative_close (
     quality_allowed      <= excess > 0 ? (29'(excess) << 9) + (29'(excess) << 8) : 29'd0;
     quality_step[1]      <= quality_step[0] && !rst;
     quality_held_slot[1] <= quality_held_slot[0];
-    quality_missed       <= 27'(quality_miss) * 27'(quality_mean);
+    if (quality_step[1]) quality_missed <= product_x[26:0];
     quality_pass_limit   <= (29'(quality_mean) << 3) + (29'(quality_mean) << 2) + quality_allowed;
     quality_hold_limit   <= (29'(quality_mean) << 5) + quality_allowed;
     quality_step[2]      <= quality_step[1] && !rst;
@@ -662,30 +701,111 @@ module multih_correlative_close (
   end
 
   // Vote: 16 size (rate >> 15) > power (6 2^17 + 24 (rate >> 15)), taken as
-  // (rate >> 15) (16 size - 24 power) > 786432 power, in three clocks
+  // (rate >> 15) (16 size - 24 power) > 786432 power. The products wait for
+  // the slot's clock 2 s + 6, the difference split at bit 17 over both
+  // multipliers; the sum and the compare follow in two clocks.
+  logic               vote_wait;
+  logic               vote_go;
   logic               vote_valid [3];
-  logic [1:0]         vote_slot [3];
+  logic [1:0]         vote_slot;
   logic signed [30:0] vote_difference;
   logic [16:0]        vote_rate;
-  logic [39:0]        vote_level [2];
+  logic [39:0]        vote_level;
+  logic [1:0]         vote_held_slot [3];
+  logic [39:0]        vote_held_level [2];
   logic signed [48:0] vote_product;
   logic               vote;
 
+  assign vote_go = vote_wait && ring_clock == {vote_slot + 2'd3, 1'b0};
+
   always_ff @(posedge clk) begin
-    vote_valid[0]   <= result_valid && !rst;
-    vote_slot[0]    <= result_slot;
-    vote_difference <= $signed(31'({result_size, 4'd0}) - (31'(verdict[result_slot].power) << 4) -
-                               (31'(verdict[result_slot].power) << 3));
-    vote_rate       <= rate_high[result_slot];
-    vote_level[0]   <= (40'(verdict[result_slot].power) << 19) + (40'(verdict[result_slot].power) << 18);
-    vote_valid[1]   <= vote_valid[0] && !rst;
-    vote_slot[1]    <= vote_slot[0];
-    vote_product    <= 49'($signed({1'b0, vote_rate})) * 49'(vote_difference);
-    vote_level[1]   <= vote_level[0];
-    vote_valid[2]   <= vote_valid[1] && !rst;
-    vote_slot[2]    <= vote_slot[1];
-    vote            <= vote_product > $signed({9'd0, vote_level[1]});
+    if (rst) begin
+      vote_wait <= 1'b0;
+      for (int k = 0; k < 3; k++) vote_valid[k] <= 1'b0;
+      for (int k = 0; k < 4; k++) voting[k] <= 1'b0;
+    end else begin
+      if (vote_go) vote_wait <= 1'b0;
+      if (result_valid) begin
+        vote_wait            <= 1'b1;
+        voting[result_slot]  <= 1'b1;
+      end
+      vote_valid[0] <= vote_go;
+      vote_valid[1] <= vote_valid[0];
+      vote_valid[2] <= vote_valid[1];
+      if (vote_valid[2]) voting[vote_held_slot[2]] <= 1'b0;
+    end
+    vote_held_slot[0]  <= vote_slot;
+    vote_held_level[0] <= vote_level;
+    vote_held_slot[1]  <= vote_held_slot[0];
+    vote_held_level[1] <= vote_held_level[0];
+    vote_held_slot[2]  <= vote_held_slot[1];
+    if (result_valid) begin
+      vote_slot       <= result_slot;
+      vote_difference <= $signed(31'({result_size, 4'd0}) - (31'(verdict[result_slot].power) << 4) -
+                                 (31'(verdict[result_slot].power) << 3));
+      vote_rate       <= rate_high[result_slot];
+      vote_level      <= (40'(verdict[result_slot].power) << 19) + (40'(verdict[result_slot].power) << 18);
+    end
+    vote_product <= (49'($signed(product_y)) <<< 17) + 49'(product_x[33:0]);
+    vote         <= vote_product > $signed({9'd0, vote_held_level[1]});
   end
+
+`ifndef SYNTHESIS
+  // Steps end at least eight clocks apart, so a vote has taken its operands
+  // before the next result replaces them
+  always_ff @(posedge clk) begin
+    if (!rst && result_valid) assert (!vote_wait || vote_go) else $error("a step result came while a vote waited");
+  end
+`endif
+
+  // Shared multipliers: the square of the sum (2 s + 5), the mean share
+  // (2 s + 6), the missed envelope (2 s + 5 of the next turn) and the vote
+  // (2 s + 6 of a later turn)
+  logic        use_sum, use_share, use_quality;
+  logic [17:0] x_a, x_b, y_a, y_b;
+  logic        x_signed, y_signed;
+
+  assign use_sum     = search[1].valid && search[1].window_end;
+  assign use_share   = search[2].valid && search[2].window_end;
+  assign use_quality = quality_step[0];
+
+  always_comb begin
+    x_signed = use_sum;
+    y_signed = vote_go;
+    x_a = {1'b0, vote_rate};
+    x_b = {1'b0, vote_difference[16:0]};
+    y_a = {1'b0, vote_rate};
+    y_b = 18'($signed(vote_difference[30:17]));
+    if (use_sum) begin
+      x_a = summed;
+      x_b = summed;
+    end else if (use_share) begin
+      x_a = product_x[35:18];
+      x_b = {4'd0, search[2].mean_share};
+    end else if (use_quality) begin
+      x_a = {9'd0, quality_miss};
+      x_b = quality_mean;
+    end
+    if (use_share) begin
+      y_a = product_x[17:0];
+      y_b = {4'd0, search[2].mean_share};
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst) assert ($countones({use_sum, use_share, use_quality, vote_go}) <= 1)
+      else $error("two users of the close module's multipliers in one clock");
+  end
+`endif
+
+  multih_correlative_ring_mult u_product_x (
+    .clk(clk), .a(x_a), .b(x_b), .a_signed(x_signed), .b_signed(x_signed), .product(product_x)
+  );
+
+  multih_correlative_ring_mult u_product_y (
+    .clk(clk), .a(y_a), .b(y_b), .a_signed(1'b0), .b_signed(y_signed), .product(product_y)
+  );
 
   always_ff @(posedge clk) begin
     if (first.valid) begin
@@ -713,13 +833,13 @@ module multih_correlative_close (
       logic [8:0]         level;
       logic signed [10:0] change;
       logic               now_present;
-      change      = $signed(11'(vote ? 256 : 0) - 11'(presence[vote_slot[2]])) >>> 4;
-      level       = 9'(11'(presence[vote_slot[2]]) + change);
-      now_present = present[vote_slot[2]] ? level >= 9'd96 : level >= 9'd160;
-      presence[vote_slot[2]] <= level;
-      present[vote_slot[2]]  <= now_present;
-      poor[vote_slot[2]]     <= !verdict[vote_slot[2]].tracking || !now_present || verdict[vote_slot[2]].hold ? 10'd0 :
-                                poor[vote_slot[2]] == 10'd1023 ? 10'd1023 : poor[vote_slot[2]] + 10'd1;
+      change      = $signed(11'(vote ? 256 : 0) - 11'(presence[vote_held_slot[2]])) >>> 4;
+      level       = 9'(11'(presence[vote_held_slot[2]]) + change);
+      now_present = present[vote_held_slot[2]] ? level >= 9'd96 : level >= 9'd160;
+      presence[vote_held_slot[2]] <= level;
+      present[vote_held_slot[2]]  <= now_present;
+      poor[vote_held_slot[2]]     <= !verdict[vote_held_slot[2]].tracking || !now_present || verdict[vote_held_slot[2]].hold ? 10'd0 :
+                                poor[vote_held_slot[2]] == 10'd1023 ? 10'd1023 : poor[vote_held_slot[2]] + 10'd1;
     end
 
     if (loss) begin

@@ -356,6 +356,7 @@ module multih_correlative_engine
   logic        close_main_live, close_difference_live, close_lost;
   logic [29:0] close_flag_word;
   logic        close_flag;
+  logic [3:0]  close_voting;
   /* verilator lint_off UNUSEDSIGNAL */
   logic        step_fast;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -369,6 +370,7 @@ module multih_correlative_engine
   multih_correlative_close u_close (
     .clk                   (clk),
     .rst                   (rst),
+    .ring_clock            (ring_clock),
     .close                 (ring_close),
     .close_slot            (ring_close_slot),
     .close_parity          (ring_close_parity),
@@ -437,7 +439,8 @@ module multih_correlative_engine
     .state_difference_live (close_difference_live),
     .state_lost            (close_lost),
     .state_flag_word       (close_flag_word),
-    .state_flag            (close_flag)
+    .state_flag            (close_flag),
+    .voting                (close_voting)
   );
 
   // The close reads the unit's state of its own slot in clock 0; the block
@@ -525,10 +528,11 @@ module multih_correlative_engine
     read_sent[1] <= read_sent[0];
   end
 
-  // A close sample waits while the slot's last step is unfinished, and its
-  // data is read again in the next turn
+  // A close sample waits while the slot's last step or its vote is
+  // unfinished, and its data is read again in the next turn
   logic turn_hold;
-  assign turn_hold          = ring_event && (unit_busy[turn_slot] || deferred[turn_slot] || step_request && step_slot == turn_slot);
+  assign turn_hold          = ring_event && (unit_busy[turn_slot] || deferred[turn_slot] || close_voting[turn_slot] ||
+                                             step_request && step_slot == turn_slot);
   assign ring_sample_valid  = !odd && read_sent[1] && !turn_hold && status[turn_slot] == S_RUN;
   assign ring_sample_word   = rd_data;
   assign ring_sample_last   = consumed[turn_slot] + 9'd1 == block_length[turn_slot];
