@@ -471,39 +471,63 @@ module multih_correlative_close (
     errors.lock_count_next      <= first.count_next;
   end
 
-  // Clock 3: gain terms; the timing answers are read from here in clock 4
+  // Clocks 3 and 4: gain terms on two shifters, the timing steps in clock 3
+  // (read from here in clock 4) and the phase and frequency steps in clock 4.
+  // A close without the carrier flag or outside the main trellis leaves one
+  // of the two frequency terms at zero, so one shifter takes the other.
   typedef struct packed {
-    logic [31:0] timing;
-    logic [31:0] integral;
-    logic [31:0] phase;
-    logic [31:0] frequency;
-    logic        locked_next;
-    logic [13:0] lock_count_next;
-  } steps_t;
+    logic               valid;
+    logic               tracking;
+    logic signed [11:0] phase_error;
+    logic signed [11:0] frequency_error;
+    logic [5:0]         phase_code;
+    logic [5:0]         integral_code;
+    logic [5:0]         frequency_code;
+    logic               locked_next;
+    logic [13:0]        lock_count_next;
+  } later_t;
 
-  steps_t steps;
+  later_t      later;
+  logic [31:0] timing_term, integral_term;
+  logic [31:0] first_error, second_error;
+  logic [5:0]  first_code, second_code;
 
-  always_ff @(posedge clk) begin
-    logic signed [31:0] timing_error;
-    timing_error = 32'(errors.timing_error);
-    steps.timing          <= gain_term(timing_error, errors.timing_code) + (errors.sixth ? SIXTH : 32'd0);
-    steps.integral        <= errors.tracking ? gain_term(timing_error, 6'(errors.timing_integral_code)) : 32'd0;
-    steps.phase           <= gain_term(32'(errors.phase_error), errors.phase_code);
-    steps.frequency       <= gain_term(32'(errors.frequency_error), errors.frequency_code) +
-                             gain_term(32'(errors.phase_error), errors.integral_code);
-    steps.locked_next     <= errors.locked_next;
-    steps.lock_count_next <= errors.lock_count_next;
+  always_comb begin
+    if (later.valid) begin
+      first_error  = 32'(later.phase_error);
+      first_code   = later.phase_code;
+      second_error = later.tracking ? 32'(later.phase_error) : 32'(later.frequency_error);
+      second_code  = later.tracking ? later.integral_code : later.frequency_code;
+    end else begin
+      first_error  = 32'(errors.timing_error);
+      first_code   = errors.timing_code;
+      second_error = errors.tracking ? 32'(errors.timing_error) : 32'd0;
+      second_code  = 6'(errors.timing_integral_code);
+    end
+    timing_term   = gain_term(first_error, first_code);
+    integral_term = gain_term(second_error, second_code);
   end
 
   always_ff @(posedge clk) begin
-    phase_step      <= steps.phase;
-    frequency_step  <= steps.frequency;
-    locked_next     <= steps.locked_next;
-    lock_count_next <= steps.lock_count_next;
-  end
+    later.valid           <= errors.valid;
+    later.tracking        <= errors.tracking;
+    later.phase_error     <= errors.phase_error;
+    later.frequency_error <= errors.frequency_error;
+    later.phase_code      <= errors.phase_code;
+    later.integral_code   <= errors.integral_code;
+    later.frequency_code  <= errors.frequency_code;
+    later.locked_next     <= errors.locked_next;
+    later.lock_count_next <= errors.lock_count_next;
 
-  assign timing_step   = steps.timing;
-  assign integral_step = steps.integral;
+    if (!later.valid) begin
+      timing_step   <= timing_term + (errors.sixth ? SIXTH : 32'd0);
+      integral_step <= integral_term;
+    end
+    phase_step      <= timing_term;
+    frequency_step  <= integral_term;
+    locked_next     <= later.locked_next;
+    lock_count_next <= later.lock_count_next;
+  end
 
   // Timing search. The residual and its sum grow in clock 4; at a window end
   // the sum's square times the mean share comes off over clocks 5 to 8 and
