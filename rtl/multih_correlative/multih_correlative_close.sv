@@ -117,14 +117,6 @@ module multih_correlative_close (
   // Per-slot close state
   logic [3:0]  pending [4];
   logic [3:0]  walk [4];
-  logic [3:0]  search_best [4];
-  logic [23:0] residual [4];
-  logic signed [17:0] residual_sum [4];
-  logic [23:0] residual_least [4];
-  logic [19:0] gains [4];
-  logic [4:0]  acquisition_gain [4];
-  logic [1:0]  scale [4];
-  logic [16:0] rate_high [4];     // rate >> 15
   logic        main_live [4];
   logic        difference_live [4];
   logic        lost [4];
@@ -137,16 +129,78 @@ module multih_correlative_close (
 
   assign state_pending         = pending[state_slot];
   assign state_walk            = walk[state_slot];
-  assign state_search_best     = search_best[state_slot];
-  assign state_residual        = residual[state_slot];
-  assign state_residual_sum    = residual_sum[state_slot];
-  assign state_residual_least  = residual_least[state_slot];
   assign state_main_live       = main_live[state_slot];
   assign state_difference_live = difference_live[state_slot];
   assign state_lost            = lost[state_slot];
   assign state_flag_word       = {poor[state_slot], good[state_slot], miss[state_slot], present[state_slot],
                                   presence[state_slot]};
   assign state_flag            = present[state_slot] && good[state_slot] && settled[state_slot];
+
+  // Per-slot words in LUT RAM, one copy per read port. The residual and its
+  // sum are written in odd clocks (clock 5 of a close), the least residual
+  // and its window in odd clocks too (clock 9), so a slot's loaded words go
+  // in a clock after its load, which is always even. A loss of lock marks
+  // the residual and its sum as zero until the slot's next write.
+  typedef struct packed {
+    logic [19:0] gains;
+    logic [4:0]  acquisition_gain;
+    logic [1:0]  scale;
+  } settings_t;
+
+  typedef struct packed {
+    logic [23:0]        residual;
+    logic signed [17:0] sum;
+  } residual_t;
+
+  typedef struct packed {
+    logic [3:0]  best;
+    logic [23:0] least;
+  } least_t;
+
+  settings_t   settings_memory [4];
+  logic [16:0] rate_memory [4];          // rate >> 15
+  logic [19:0] power_memory [4];         // power of the slot's last close
+  residual_t   residual_memory [4];
+  least_t      least_memory [4];
+  logic        residual_zero [4];
+
+  logic        loaded;
+  logic [1:0]  loaded_slot;
+  residual_t   loaded_residual;
+  least_t      loaded_least;
+
+  residual_t   residual_write_data;
+  logic        residual_write;
+  logic [1:0]  residual_write_slot;
+  least_t      least_write_data;
+  logic        least_write;
+  logic [1:0]  least_write_slot;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      settings_memory[load_slot] <= '{gains: load_loop[19:0], acquisition_gain: load_loop[29:25], scale: load_loop[31:30]};
+      rate_memory[load_slot]     <= load_rate_high;
+    end
+    if (residual_write) residual_memory[residual_write_slot] <= residual_write_data;
+    if (least_write)    least_memory[least_write_slot]       <= least_write_data;
+  end
+
+  always_ff @(posedge clk) begin
+    loaded          <= load && !rst;
+    loaded_slot     <= load_slot;
+    loaded_residual <= '{residual: load_residual, sum: load_residual_sum};
+    loaded_least    <= '{best: load_search_best, least: load_residual_least};
+  end
+
+  residual_t state_residual_word;
+  least_t    state_least_word;
+
+  assign state_residual_word  = residual_zero[state_slot] ? '0 : residual_memory[state_slot];
+  assign state_least_word     = least_memory[state_slot];
+  assign state_residual       = state_residual_word.residual;
+  assign state_residual_sum   = state_residual_word.sum;
+  assign state_search_best    = state_least_word.best;
+  assign state_residual_least = state_least_word.least;
 
   // (4 or 5) (2 code - 3) and the held quadrature of a symbol, as tables, so
   // no product is built
@@ -313,6 +367,7 @@ module multih_correlative_close (
 
   always_ff @(posedge clk) begin
     plan_t       p;
+    settings_t   setting;
     logic        tracking, differential;
     logic [1:0]  previous, older;
     logic [4:0]  best_phase, entry_phase;
@@ -322,7 +377,8 @@ module multih_correlative_close (
     logic        held;
     logic [13:0] count_next;
 
-    p            = plan_of(scale[taken.slot], taken.noise);
+    setting      = settings_memory[taken.slot];
+    p            = plan_of(setting.scale, taken.noise);
     tracking     = taken.locked;
     differential = !taken.locked && taken.lock_count >= p.search_start;
     count_next   = taken.lock_count == 14'd16383 ? taken.lock_count : taken.lock_count + 14'd1;
@@ -358,11 +414,11 @@ module multih_correlative_close (
     first.difference_factor     <= 3'(signed'({1'b0, origin[1:0]}) - signed'({1'b0, oldest}));
     first.walk                  <= taken.walk;
     first.hand_over             <= !taken.locked && count_next == p.lock_end;
-    first.phase_code            <= gains[taken.slot][4:0] == 5'd0 ? 6'd0 : 6'(gains[taken.slot][4:0]);
-    first.integral_code         <= gains[taken.slot][9:5] == 5'd0 ? 6'd0 : 6'(gains[taken.slot][9:5]);
-    first.acquisition           <= acquisition_gain[taken.slot];
-    first.timing_code           <= gains[taken.slot][14:10];
-    first.timing_integral_code  <= gains[taken.slot][19:15];
+    first.phase_code            <= setting.gains[4:0] == 5'd0 ? 6'd0 : 6'(setting.gains[4:0]);
+    first.integral_code         <= setting.gains[9:5] == 5'd0 ? 6'd0 : 6'(setting.gains[9:5]);
+    first.acquisition           <= setting.acquisition_gain;
+    first.timing_code           <= setting.gains[14:10];
+    first.timing_integral_code  <= setting.gains[19:15];
     first.lock_count            <= taken.lock_count;
     first.locked                <= taken.locked;
     first.noise                 <= taken.noise;
@@ -573,6 +629,7 @@ module multih_correlative_close (
 
   always_ff @(posedge clk) begin
     logic [49:0] total;
+    residual_t   searched;
 
     // Clock 3: position in the window and the squared quadrature
     search[0].valid       <= errors.valid && errors.searching && !rst;
@@ -589,16 +646,17 @@ module multih_correlative_close (
     if (rst) for (int k = 1; k < 6; k++) search[k].valid <= 1'b0;
 
     // Clock 4: accumulate
+    searched = residual_zero[search[0].slot] ? '0 : residual_memory[search[0].slot];
     if (search[0].accumulate) begin
       logic [24:0]        total_residual;
       logic signed [18:0] total_sum;
-      total_residual = 25'(residual[search[0].slot]) + 25'(square);
+      total_residual = 25'(searched.residual) + 25'(square);
       grown[0]       <= total_residual > 25'hFFFFFF ? 24'hFFFFFF : total_residual[23:0];
-      total_sum      = 19'(residual_sum[search[0].slot]) + 19'(search_imaginary);
+      total_sum      = 19'(searched.sum) + 19'(search_imaginary);
       summed         <= total_sum > 19'sd131071 ? 18'sd131071 : total_sum < -19'sd131072 ? -18'sd131072 : total_sum[17:0];
     end else begin
-      grown[0] <= residual[search[0].slot];
-      summed   <= residual_sum[search[0].slot];
+      grown[0] <= searched.residual;
+      summed   <= searched.sum;
     end
     for (int k = 1; k < 4; k++) grown[k] <= grown[k - 1];
 
@@ -608,6 +666,37 @@ module multih_correlative_close (
     share   <= 24'(total >> 20);
     reduced <= grown[3] > share ? grown[3] - share : 24'd0;
   end
+
+  // Search words: clock 5 (residual and sum, cleared at a window end) and
+  // clock 9 (least residual and its window), or a load a clock late
+  always_comb begin
+    least_t stored;
+    residual_write      = search[1].valid || loaded;
+    residual_write_slot = search[1].valid ? search[1].slot : loaded_slot;
+    residual_write_data = !search[1].valid ? loaded_residual : search[1].window_end ? '0 : '{residual: grown[0], sum: summed};
+
+    stored           = least_memory[search[5].slot];
+    least_write      = search[5].valid && search[5].window_end || loaded;
+    least_write_slot = loaded ? loaded_slot : search[5].slot;
+    least_write_data = stored;
+    if (search[5].hypothesis == 4'd0 || reduced < stored.least) least_write_data = '{best: search[5].hypothesis, least: reduced};
+    if (loaded) least_write_data = loaded_least;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (loss && loss_slot == 2'(k)) residual_zero[k] <= 1'b1;
+      if (residual_write && residual_write_slot == 2'(k)) residual_zero[k] <= 1'b0;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The search writes in odd clocks and a load in the even clock after it
+  always_ff @(posedge clk) begin
+    if (!rst && loaded) assert (!search[1].valid && !(search[5].valid && search[5].window_end))
+      else $error("a load met a search write");
+  end
+`endif
 
   // Per-slot state writes
   always_ff @(posedge clk) begin
@@ -632,31 +721,13 @@ module multih_correlative_close (
       lost[errors.slot]    <= 1'b0;
     end
 
-    // Clock 5: the residual and its sum, cleared at a window end
-    if (search[1].valid) begin
-      residual[search[1].slot]     <= search[1].window_end ? 24'd0 : grown[0];
-      residual_sum[search[1].slot] <= search[1].window_end ? 18'sd0 : summed;
-    end
-
-    // Clock 9: least residual, its window and the walk to it
-    if (search[5].valid && search[5].window_end) begin
-      logic [3:0] best_now;
-      best_now = search_best[search[5].slot];
-      if (search[5].hypothesis == 4'd0 || reduced < residual_least[search[5].slot]) begin
-        residual_least[search[5].slot] <= reduced;
-        best_now = search[5].hypothesis;
-      end
-      search_best[search[5].slot] <= best_now;
-      // The last window walks on to the best timing; this close took its first sixth
-      if (search[5].last_window) walk[search[5].slot] <= best_now;
-    end
+    // Clock 9: the walk to the least residual's window at the last window end
+    if (search[5].valid && search[5].window_end && search[5].last_window) walk[search[5].slot] <= least_write_data.best;
 
     // A loss of lock clears the main trellis and the search; it comes in
     // clock 7, after the close of the same sample has written its state
     if (loss) begin
       main_live[loss_slot]    <= 1'b0;
-      residual[loss_slot]     <= 24'd0;
-      residual_sum[loss_slot] <= 18'sd0;
       walk[loss_slot]         <= 4'd0;
       lost[loss_slot]         <= 1'b1;
     end
@@ -664,14 +735,6 @@ module multih_correlative_close (
     if (load) begin
       pending[load_slot]          <= load_pending;
       walk[load_slot]             <= load_walk;
-      search_best[load_slot]      <= load_search_best;
-      residual[load_slot]         <= load_residual;
-      residual_sum[load_slot]     <= load_residual_sum;
-      residual_least[load_slot]   <= load_residual_least;
-      gains[load_slot]            <= load_loop[19:0];
-      acquisition_gain[load_slot] <= load_loop[29:25];
-      scale[load_slot]            <= load_loop[31:30];
-      rate_high[load_slot]        <= load_rate_high;
       main_live[load_slot]        <= load_locked;
       difference_live[load_slot]  <= !load_locked;
       lost[load_slot]             <= 1'b0;
@@ -686,7 +749,6 @@ module multih_correlative_close (
     logic        tracking;
     logic        confirmed;
     logic        hold;
-    logic [19:0] power;
   } verdict_t;
 
   verdict_t verdict [4];
@@ -765,10 +827,10 @@ module multih_correlative_close (
     vote_held_slot[2]  <= vote_held_slot[1];
     if (result_valid) begin
       vote_slot       <= result_slot;
-      vote_difference <= $signed(31'({result_size, 4'd0}) - (31'(verdict[result_slot].power) << 4) -
-                                 (31'(verdict[result_slot].power) << 3));
-      vote_rate       <= rate_high[result_slot];
-      vote_level      <= (40'(verdict[result_slot].power) << 19) + (40'(verdict[result_slot].power) << 18);
+      vote_difference <= $signed(31'({result_size, 4'd0}) - (31'(power_memory[result_slot]) << 4) -
+                                 (31'(power_memory[result_slot]) << 3));
+      vote_rate       <= rate_memory[result_slot];
+      vote_level      <= (40'(power_memory[result_slot]) << 19) + (40'(power_memory[result_slot]) << 18);
     end
     vote_product <= (49'($signed(product_y)) <<< 17) + 49'(product_x[33:0]);
     vote         <= vote_product > $signed({9'd0, vote_held_level[1]});
@@ -835,7 +897,7 @@ module multih_correlative_close (
     if (first.valid) begin
       verdict[first.slot].tracking  <= first.tracking;
       verdict[first.slot].confirmed <= first.confirmed;
-      verdict[first.slot].power     <= first.power;
+      power_memory[first.slot]      <= first.power;
     end
 
     // Outside the main trellis the quality is reset at every close
