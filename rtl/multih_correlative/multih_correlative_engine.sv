@@ -845,7 +845,15 @@ module multih_correlative_engine
         end
         default: ;
       endcase
-      if (word_number >= 7'd4 && word_number <= 7'd35) base_gather[24 * word_number[1:0] +: 24] <= word_value[23:0];
+      // A case, not a product of the word number, so no multiplier is built
+      if (word_number >= 7'd4 && word_number <= 7'd35) begin
+        case (word_number[1:0])
+          2'd0:    base_gather[23:0]  <= word_value[23:0];
+          2'd1:    base_gather[47:24] <= word_value[23:0];
+          2'd2:    base_gather[71:48] <= word_value[23:0];
+          default: ;
+        endcase
+      end
     end
   end
 
@@ -1071,7 +1079,8 @@ module multih_correlative_engine
     end else if (capture == C_CHUNKS && chunk_phase == 2'd3) begin
       store_write         = 1'b1;
       store_write_address = {capture_slot, capture_area, 7'(7'd4 + {capture_chunk_index, chunk_lane})};
-      store_write_data    = capture_gap ? 36'd0 : {12'd0, chunk_held[24 * chunk_lane +: 24]};
+      store_write_data    = capture_gap ? 36'd0 : {12'd0, chunk_lane == 2'd0 ? chunk_held[23:0] : chunk_lane == 2'd1 ? chunk_held[47:24] :
+                                                           chunk_lane == 2'd2 ? chunk_held[71:48] : chunk_held[95:72]};
     end else if (capture == C_SCALARS) begin
       store_write         = 1'b1;
       store_write_address = {capture_slot, capture_area, scalar_number};
