@@ -570,16 +570,29 @@ module multih_correlative_engine
   logic use_base [4];
   logic use_copy [4];
 
+  // One adder serves the unit's chunks and the block end's, which reads only
+  // while no step is in flight
+  logic        chunk_by_capture;
+  logic        cap_no_close;
+  logic        chunk_copy, chunk_base;
+  logic [95:0] chunk_sum;
+
   always_ff @(posedge clk) begin
     unit_chunk_taken_slot <= unit_chunk_slot;
+    chunk_by_capture      <= capture_chunk_read;
   end
+
+  assign chunk_copy = chunk_by_capture || use_copy[unit_chunk_taken_slot];
+  assign chunk_base = chunk_by_capture ? cap_no_close : use_base[unit_chunk_taken_slot];
 
   always_comb begin
     for (int v = 0; v < 4; v++) begin
-      unit_chunk_data[24 * v +: 24] = (use_copy[unit_chunk_taken_slot] ? ring_chunk_data[24 * v +: 24] : 24'd0) +
-                                      (use_base[unit_chunk_taken_slot] ? base_q[24 * v +: 24] : 24'd0);
+      chunk_sum[24 * v +: 24] = (chunk_copy ? ring_chunk_data[24 * v +: 24] : 24'd0) +
+                                (chunk_base ? base_q[24 * v +: 24] : 24'd0);
     end
   end
+
+  assign unit_chunk_data = chunk_sum;
 
   // Record bits: the ring's releases come in even clocks, the block end's in odd ones
   logic        emit;
@@ -941,7 +954,6 @@ module multih_correlative_engine
   logic [17:0] cap_residual_sum;
   logic        cap_live;
   logic        cap_lost;
-  logic        cap_no_close;
   logic [19:0] cap_path;
   logic [3:0]  flush_left;
   logic [95:0] chunk_held;
@@ -1188,9 +1200,7 @@ module multih_correlative_engine
             end
             2'd1: chunk_phase <= 2'd2;
             2'd2: begin
-              for (int v = 0; v < 4; v++) begin
-                chunk_held[24 * v +: 24] <= ring_chunk_data[24 * v +: 24] + (cap_no_close ? base_q[24 * v +: 24] : 24'd0);
-              end
+              chunk_held <= chunk_sum;
               chunk_lane  <= '0;
               chunk_phase <= 2'd3;
             end
