@@ -634,7 +634,7 @@ module multih_correlative_engine
     end else if (tail_write) begin
       record_write   = record_count[capture_slot][4:0] != 5'd0;
       record_address = {capture_slot, area[capture_slot], record_count[capture_slot][8:5]};
-      record_data    = record_word[capture_slot] << (6'd32 - {1'b0, record_count[capture_slot][4:0]});
+      record_data    = record_word[capture_slot];
     end
   end
 
@@ -926,7 +926,8 @@ module multih_correlative_engine
   // the word ports, flush, record tail; then the slot is free, and the
   // accumulators and scalar words follow into the store buffer
   typedef enum logic [3:0] {
-    C_IDLE, C_TURN, C_FREQUENCY, C_STEP, C_WINDOW, C_WORDS, C_PREVIOUS, C_FLUSH, C_TAIL, C_CHUNKS, C_SCALARS, C_DONE
+    C_IDLE, C_TURN, C_FREQUENCY, C_STEP, C_WINDOW, C_WORDS, C_PREVIOUS, C_FLUSH, C_PAD, C_TAIL, C_CHUNKS, C_SCALARS,
+    C_DONE
   } capture_t;
 
   capture_t    capture;
@@ -998,6 +999,13 @@ module multih_correlative_engine
   assign previous_slot       = capture_slot;
   assign flush_emit          = capture == C_FLUSH && odd && flush_left != 4'd0;
   assign tail_write          = capture == C_TAIL && !emit;
+
+  // The record word's last bits move to its top two at a time, in clocks
+  // without a release, in place of a barrel shift at the tail
+  logic [4:0] pad_count;
+  logic       pad_shift;
+
+  assign pad_shift = capture == C_PAD && !emit && record_count[capture_slot][4:0] + pad_count != 5'd0;
 
   // Flush codes from the best state, newest in its own index
   always_comb begin
@@ -1220,7 +1228,15 @@ module multih_correlative_engine
 
         C_FLUSH: begin
           if (flush_emit) flush_left <= flush_left - 4'd1;
-          if (flush_left == 4'd0 || (flush_emit && flush_left == 4'd1)) capture <= C_TAIL;
+          if (flush_left == 4'd0 || (flush_emit && flush_left == 4'd1)) begin
+            pad_count <= '0;
+            capture   <= C_PAD;
+          end
+        end
+
+        C_PAD: begin
+          if (pad_shift) pad_count <= pad_count + 5'd2;
+          if (!emit && record_count[capture_slot][4:0] + pad_count == 5'd0) capture <= C_TAIL;
         end
 
         C_TAIL: if (tail_write) begin
@@ -1340,8 +1356,9 @@ module multih_correlative_engine
       record_count[start_slot] <= '0;
       have_first[start_slot]   <= 1'b0;
     end
+    if (emit || pad_shift) record_word[emit ? emit_slot : capture_slot] <= {record_word[emit ? emit_slot : capture_slot][29:0],
+                                                                           emit ? emit_code : 2'd0};
     if (emit) begin
-      record_word[emit_slot]  <= {record_word[emit_slot][29:0], emit_code};
       record_count[emit_slot] <= record_count[emit_slot] + 9'd2;
       if (!have_first[emit_slot]) begin
         have_first[emit_slot]   <= 1'b1;
