@@ -543,8 +543,9 @@ module multih_correlative_ring (
   // Frequency loop gear of the slot's last sample, clock 4 of the next turn.
   // The loop runs at the fast code before the fast point and while the
   // search waits on a large offset, so both terms are formed here and the
-  // wait test picks one in clock 5.
-  logic [31:0] term_fast, term_slow;
+  // wait test picks one in clock 5. The fast code is two above the normal
+  // one, so its term is the normal term shifted by two.
+  logic [31:0] term_slow;
   logic        loop_active, loop_below_fast, loop_wait_point, noisy;
   logic [31:0] noise_product;
 
@@ -555,7 +556,6 @@ module multih_correlative_ring (
       fast_end     = 14'({3'(stage[2].scale) + 3'd1, 5'd0});
       search_start = search_start_of(stage[2].scale);
       search_end   = search_end_of(stage[2].scale, stage[2].noise);
-      term_fast       <= stage[2].gain == 5'd0 ? 32'd0 : gain_term(scaled_error, 6'(stage[2].gain) + 6'd2);
       term_slow       <= stage[2].gain == 5'd0 ? 32'd0 : gain_term(scaled_error, 6'(stage[2].gain));
       loop_active     <= stage[2].spill && !stage[2].locked && count < search_end;
       loop_below_fast <= count < fast_end;
@@ -604,7 +604,7 @@ module multih_correlative_ring (
     above_clean = level >= 24'sd16384 || level <= -24'sd16384;
     above_noisy = level >= 24'sd4096 || level <= -24'sd4096;
     waits       = noisy ? above_noisy : above_clean;
-    scaled_term = !loop_active ? 32'd0 : loop_below_fast || (loop_wait_point && waits) ? term_fast : term_slow;
+    scaled_term = !loop_active ? 32'd0 : loop_below_fast || (loop_wait_point && waits) ? term_slow << 2 : term_slow;
   end
 
   function automatic logic [31:0] gain_term(input logic signed [11:0] error, input logic [5:0] code);
