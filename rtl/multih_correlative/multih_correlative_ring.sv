@@ -368,11 +368,9 @@ module multih_correlative_ring (
   assign store_write         = stage[3].valid && (stage[3].close_next || stage[3].last);
 
   logic [3:0]  read_address;
-  logic [23:0] store_q [16];
 
   for (genvar lane = 0; lane < 16; lane++) begin : g_lane
     logic [23:0] accumulator [16];
-    logic [23:0] store [16];
 
     initial for (int entry = 0; entry < 16; entry++) accumulator[entry] = '0;
 
@@ -380,24 +378,46 @@ module multih_correlative_ring (
 
     always_ff @(posedge clk) begin
       if (accumulator_write) accumulator[accumulator_address] <= accumulator_new[lane];
-      if (store_write) store[store_address] <= accumulator_new[lane];
     end
-
-    assign store_q[lane] = store[read_address];
   end
 
   // Store reads: chunk k sits at pass and position below
   localparam logic [2:0] CHUNK_PLACE [8] = '{3'b1_11, 3'b0_00, 3'b1_01, 3'b0_10, 3'b0_11, 3'b1_00, 3'b0_01, 3'b1_10};
 
   logic [2:0] place;
+  logic [1:0] place_held;
   assign place        = CHUNK_PLACE[chunk_index];
   assign read_address = {chunk_slot, chunk_half, place[2]};
 
-  always_ff @(posedge clk) begin
-    if (chunk_read) begin
-      for (int v = 0; v < 4; v++) chunk_data[24 * v +: 24] <= store_q[4 * place[1:0] + v];
+  // The store is in EBR, one bank of 96-bit words per chunk position, read
+  // through the EBR's own register. A snapshot goes to the half that no step
+  // reads, so no word is read in the clock it is written; no_rw_check keeps
+  // yosys from adding collision logic, and the assertion below checks it.
+  logic [3:0][95:0] bank_q;
+
+  for (genvar position = 0; position < 4; position++) begin : g_bank
+    (* ram_style = "block", no_rw_check *) logic [95:0] bank [16];
+    logic [95:0] q;
+
+    always_ff @(posedge clk) begin
+      if (store_write) bank[store_address] <= {accumulator_new[4 * position + 3], accumulator_new[4 * position + 2],
+                                               accumulator_new[4 * position + 1], accumulator_new[4 * position]};
+      if (chunk_read) q <= bank[read_address];
     end
+
+    assign bank_q[position] = q;
   end
+
+  always_ff @(posedge clk) if (chunk_read) place_held <= place[1:0];
+
+  assign chunk_data = bank_q[place_held];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && chunk_read && store_write) assert (read_address != store_address)
+      else $error("correlator store word %0d read in the clock it is written", read_address);
+  end
+`endif
 
   // Clock 4: magnitude, discriminator error, timing NCO step
   logic [17:0]        magnitude;
