@@ -97,9 +97,7 @@ module multih_correlative_engine
   logic [4:0]  block_chan [4];
   logic [8:0]  block_start [4];
   logic [8:0]  block_length [4];
-  logic [47:0] block_time [4];
-  logic [31:0] block_rate [4];
-  logic        block_gap [4], block_flush [4], block_late [4], block_first [4];
+  logic        block_gap [4], block_flush [4];
   logic [8:0]  consumed [4];
   logic        no_close [4];       // no close yet in this block, so the loaded accumulators still count
   logic        close_half [4];     // store half of the slot's last close
@@ -962,16 +960,28 @@ module multih_correlative_engine
   logic [1:0]  chunk_phase;
 
   // Finalizer entries, one per slot
-  logic [4:0]  final_chan [4];
-  logic        final_gap [4], final_late [4], final_first [4];
-  logic [47:0] final_time [4];
-  logic [31:0] final_rate [4];
-  logic [8:0]  final_count [4];
-  logic        final_locked [4];
-  logic        final_have_first [4];
-  logic [8:0]  final_first_index [4];
-  logic [4:0]  final_first_age [4];
-  logic [31:0] final_first_timing [4];
+  // The descriptor's fields by slot and area, written at the start, and the
+  // record's by slot, written at the tail, both in LUT RAM
+  typedef struct packed {
+    logic [4:0]  chan;
+    logic        gap, late, first;
+    logic [47:0] time_stamp;
+    logic [31:0] rate;
+  } block_fields_t;
+
+  typedef struct packed {
+    logic [8:0]  count;
+    logic        locked;
+    logic        have_first;
+    logic [8:0]  first_index;
+    logic [4:0]  first_age;
+    logic [31:0] first_timing;
+  } record_fields_t;
+
+  block_fields_t  block_fields [8];
+  record_fields_t record_fields [4];
+  block_fields_t  final_block;
+  record_fields_t final_record;
 
   logic cap_event_half;
 
@@ -1299,12 +1309,8 @@ module multih_correlative_engine
         block_chan[start_slot]           <= pend_desc[start_slot].chan;
         block_start[start_slot]          <= pend_desc[start_slot].start;
         block_length[start_slot]         <= pend_desc[start_slot].length;
-        block_time[start_slot]           <= pend_desc[start_slot].time_stamp;
-        block_rate[start_slot]           <= pend_desc[start_slot].rate;
         block_gap[start_slot]            <= pend_desc[start_slot].gap;
         block_flush[start_slot]          <= pend_desc[start_slot].flush;
-        block_late[start_slot]           <= pend_desc[start_slot].late;
-        block_first[start_slot]          <= pend_desc[start_slot].first;
         consumed[start_slot]             <= '0;
         no_close[start_slot]             <= 1'b1;
         pend_valid[start_slot]           <= 1'b0;
@@ -1331,24 +1337,30 @@ module multih_correlative_engine
       // Finalizer entry, complete once the store buffer is
       if (capture == C_TAIL && tail_write) begin
         final_area[capture_slot]         <= capture_area;
-        final_chan[capture_slot]         <= block_chan[capture_slot];
-        final_gap[capture_slot]          <= block_gap[capture_slot];
-        final_late[capture_slot]         <= block_late[capture_slot];
-        final_first[capture_slot]        <= block_first[capture_slot];
-        final_time[capture_slot]         <= block_time[capture_slot];
-        final_rate[capture_slot]         <= block_rate[capture_slot];
-        final_count[capture_slot]        <= record_count[capture_slot];
-        final_locked[capture_slot]       <= cap_locked && cap_flag;
-        final_have_first[capture_slot]   <= have_first[capture_slot];
-        final_first_index[capture_slot]  <= first_index[capture_slot];
-        final_first_age[capture_slot]    <= first_age[capture_slot];
-        final_first_timing[capture_slot] <= first_timing[capture_slot];
       end
       if (capture == C_DONE) final_ready[capture_slot] <= 1'b1;
       if (final_start) final_ready[final_slot] <= 1'b0;
       if (final_done) area_busy[final_slot][final_run_area] <= 1'b0;
     end
   end
+
+  // Finalizer fields
+  always_ff @(posedge clk) begin
+    if (loader == L_END) begin
+      block_fields[{start_slot, !area[start_slot]}] <= '{chan: pend_desc[start_slot].chan, gap: pend_desc[start_slot].gap,
+                                                          late: pend_desc[start_slot].late, first: pend_desc[start_slot].first,
+                                                          time_stamp: pend_desc[start_slot].time_stamp,
+                                                          rate: pend_desc[start_slot].rate};
+    end
+    if (capture == C_TAIL && tail_write) begin
+      record_fields[capture_slot] <= '{count: record_count[capture_slot], locked: cap_locked && cap_flag,
+                                       have_first: have_first[capture_slot], first_index: first_index[capture_slot],
+                                       first_age: first_age[capture_slot], first_timing: first_timing[capture_slot]};
+    end
+  end
+
+  assign final_block  = block_fields[{final_slot, final_area[final_slot]}];
+  assign final_record = record_fields[final_slot];
 
   // Record bits
   always_ff @(posedge clk) begin
@@ -1410,18 +1422,18 @@ module multih_correlative_engine
     .clk          (clk),
     .rst          (rst),
     .start        (final_start),
-    .chan         (final_chan[final_slot]),
-    .count        (final_count[final_slot]),
-    .gap          (final_gap[final_slot]),
-    .late         (final_late[final_slot]),
-    .locked       (final_locked[final_slot]),
-    .first        (final_first[final_slot]),
-    .time_stamp   (final_time[final_slot]),
-    .rate         (final_rate[final_slot]),
-    .have_first   (final_have_first[final_slot]),
-    .first_index  (final_first_index[final_slot]),
-    .first_age    (final_first_age[final_slot]),
-    .first_timing (final_first_timing[final_slot]),
+    .chan         (final_block.chan),
+    .count        (final_record.count),
+    .gap          (final_block.gap),
+    .late         (final_block.late),
+    .locked       (final_record.locked),
+    .first        (final_block.first),
+    .time_stamp   (final_block.time_stamp),
+    .rate         (final_block.rate),
+    .have_first   (final_record.have_first),
+    .first_index  (final_record.first_index),
+    .first_age    (final_record.first_age),
+    .first_timing (final_record.first_timing),
     .done         (final_done),
     .out_valid    (out_valid),
     .out_ready    (out_ready),
