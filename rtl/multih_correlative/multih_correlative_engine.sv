@@ -9,6 +9,11 @@
 // those of multih_engine.
 module multih_correlative_engine
   import tlmrx_pkg::*;
+#(
+  // Set, the chunk sum is registered and the trellis unit must take chunk k
+  // two clocks after its read; the unit as built takes it one clock after
+  parameter bit CHUNK_REGISTERED = 1'b0
+)
 (
   input  logic        clk,
   input  logic        rst,
@@ -590,7 +595,11 @@ module multih_correlative_engine
     end
   end
 
-  assign unit_chunk_data = chunk_sum;
+  if (CHUNK_REGISTERED) begin : g_chunk_registered
+    always_ff @(posedge clk) unit_chunk_data <= chunk_sum;
+  end else begin : g_chunk_direct
+    assign unit_chunk_data = chunk_sum;
+  end
 
   // Record bits: the ring's releases come in even clocks, the block end's in odd ones
   logic        emit;
