@@ -10,9 +10,10 @@
 module multih_correlative_engine
   import tlmrx_pkg::*;
 #(
-  // Set, the chunk sum is registered and the trellis unit must take chunk k
-  // two clocks after its read; the unit as built takes it one clock after
-  parameter bit CHUNK_REGISTERED = 1'b0
+  // Set, the ring's and the base memory's outputs are registered and then
+  // their sum, so the trellis unit must take chunk k three clocks after its
+  // read; the unit as built takes it one clock after
+  parameter bit CHUNK_PIPELINED = 1'b0
 )
 (
   input  logic        clk,
@@ -578,7 +579,8 @@ module multih_correlative_engine
   logic        chunk_by_capture;
   logic        cap_no_close;
   logic        chunk_copy, chunk_base;
-  logic [95:0] chunk_sum;
+  logic [95:0] chunk_value;
+  logic        chunk_arrived;      // the block end's chunk is in chunk_value
 
   always_ff @(posedge clk) begin
     unit_chunk_taken_slot <= unit_chunk_slot;
@@ -588,18 +590,36 @@ module multih_correlative_engine
   assign chunk_copy = chunk_by_capture || use_copy[unit_chunk_taken_slot];
   assign chunk_base = chunk_by_capture ? cap_no_close : use_base[unit_chunk_taken_slot];
 
-  always_comb begin
-    for (int v = 0; v < 4; v++) begin
-      chunk_sum[24 * v +: 24] = (chunk_copy ? ring_chunk_data[24 * v +: 24] : 24'd0) +
-                                (chunk_base ? base_q[24 * v +: 24] : 24'd0);
+  if (CHUNK_PIPELINED) begin : g_chunk_pipelined
+    logic [95:0] store_part, base_part;
+    logic        copy_held, base_held, capture_held, arrived;
+
+    always_ff @(posedge clk) begin
+      store_part   <= ring_chunk_data;
+      base_part    <= base_q;
+      copy_held    <= chunk_copy;
+      base_held    <= chunk_base;
+      capture_held <= chunk_by_capture;
+      arrived      <= capture_held;
+      for (int v = 0; v < 4; v++) begin
+        chunk_value[24 * v +: 24] <= (copy_held ? store_part[24 * v +: 24] : 24'd0) +
+                                     (base_held ? base_part[24 * v +: 24] : 24'd0);
+      end
     end
+
+    assign chunk_arrived = arrived;
+  end else begin : g_chunk_direct
+    always_comb begin
+      for (int v = 0; v < 4; v++) begin
+        chunk_value[24 * v +: 24] = (chunk_copy ? ring_chunk_data[24 * v +: 24] : 24'd0) +
+                                    (chunk_base ? base_q[24 * v +: 24] : 24'd0);
+      end
+    end
+
+    assign chunk_arrived = chunk_by_capture;
   end
 
-  if (CHUNK_REGISTERED) begin : g_chunk_registered
-    always_ff @(posedge clk) unit_chunk_data <= chunk_sum;
-  end else begin : g_chunk_direct
-    assign unit_chunk_data = chunk_sum;
-  end
+  assign unit_chunk_data = chunk_value;
 
   // Record bits: the ring's releases come in even clocks, the block end's in odd ones
   logic        emit;
@@ -1218,7 +1238,7 @@ module multih_correlative_engine
           end
         end
 
-        // Read a chunk, take it with its base a clock later, then write its four words
+        // Read a chunk, take it with its base once it has come, then write its four words
         C_CHUNKS: begin
           case (chunk_phase)
             2'd0: begin
@@ -1226,8 +1246,8 @@ module multih_correlative_engine
               chunk_phase        <= 2'd1;
             end
             2'd1: chunk_phase <= 2'd2;
-            2'd2: begin
-              chunk_held <= chunk_sum;
+            2'd2: if (chunk_arrived) begin
+              chunk_held  <= chunk_value;
               chunk_lane  <= '0;
               chunk_phase <= 2'd3;
             end

@@ -1,7 +1,7 @@
 #!/bin/sh
 # Out-of-context synthesis and place-and-route of the correlative multi-h engine;
 # fails below the target (default 100 MHz) on any seed given. PARAMS passes
-# parameters to read_slang, for example PARAMS="-G CHUNK_REGISTERED=1".
+# parameters to read_slang, for example PARAMS="-G CHUNK_PIPELINED=1".
 set -e
 cd "$(dirname "$0")/../../.."
 out=${TIMING_DIR:-build/multih_correlative/timing}/engine
