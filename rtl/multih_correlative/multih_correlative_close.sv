@@ -157,11 +157,17 @@ module multih_correlative_close (
     logic [23:0] least;
   } least_t;
 
+  typedef struct packed {
+    logic [3:0]  hypothesis;
+    logic [7:0]  place;
+  } position_t;
+
   settings_t   settings_memory [4];
   logic [16:0] rate_memory [4];          // rate >> 15
   logic [19:0] power_memory [4];         // power of the slot's last close
   residual_t   residual_memory [4];
   least_t      least_memory [4];
+  position_t   position_memory [4];      // search position of the slot's next close
   logic        residual_zero [4];
 
   logic        loaded;
@@ -246,7 +252,6 @@ module multih_correlative_close (
     logic [13:0] fast, search_start, search_end, gear_down, lock_end, timing_start, wide_end, medium_end;
     logic [7:0]  window, settle;
     logic [13:0] mean_share;     // 2^20 / (16 (window - settle))
-    logic [12:0][13:0] bound;    // multiples of the window
   } plan_t;
 
   function automatic plan_t plan_entry(input int s, input int noise);
@@ -266,7 +271,6 @@ module multih_correlative_close (
     p.wide_end     = 14'(48 * s + 12 * w * s + 48 * s + tail * s + 768);
     p.medium_end   = 14'(48 * s + 12 * w * s + 48 * s + tail * s + 1536);
     p.mean_share   = 14'((1 << 20) / (16 * (w - t) * s));
-    for (int k = 0; k < 13; k++) p.bound[k] = 14'(k * w * s);
     return p;
   endfunction
 
@@ -342,6 +346,8 @@ module multih_correlative_close (
     logic               differential;
     logic [13:0]        count_next;
     logic [13:0]        offset;
+    logic [3:0]         hypothesis;
+    logic [7:0]         place;
     logic signed [11:0] quadrature;
     logic signed [2:0]  timing_factor;
     logic               steer;
@@ -405,6 +411,9 @@ module multih_correlative_close (
     first.differential          <= differential;
     first.count_next            <= count_next;
     first.offset                <= taken.lock_count - p.search_start;
+    // The search starts over at its first close, which may repeat while the search waits
+    first.hypothesis            <= taken.lock_count == p.search_start ? 4'd0 : position_memory[taken.slot].hypothesis;
+    first.place                 <= taken.lock_count == p.search_start ? 8'd0 : position_memory[taken.slot].place;
     first.confirmed             <= confirmed;
     first.quadrature            <= confirmed ? held_part(taken.held, previous) : 12'sd0;
     first.timing_factor         <= 3'(signed'({1'b0, older}) + signed'({1'b0, previous}) - 3'sd3);
@@ -472,23 +481,17 @@ module multih_correlative_close (
   always_ff @(posedge clk) begin
     logic               searching;
     logic [3:0]         hypothesis;
-    logic [13:0]        place_start;
     logic               window_end;
     logic [1:0]         wide;
     logic [4:0]         differential_code;
     logic signed [20:0] timing_error;
     logic               clean_tail;
 
-    // The hypothesis and window end come from the window's multiples, so no
-    // divider is built
+    // The hypothesis and the place in its window come from the slot's
+    // position, which every differential close moves on by one
     searching  = first.differential && first.lock_count < plan.search_end;
-    hypothesis = '0;
-    for (int k = 1; k < 12; k++) if (first.offset >= plan.bound[k]) hypothesis = 4'(k);
-    place_start = '0;
-    for (int k = 1; k < 12; k++) if (hypothesis == 4'(k)) place_start = plan.bound[k];
-    window_end = 1'b0;
-    for (int k = 1; k < 13; k++) if (first.offset + 14'd1 == plan.bound[k]) window_end = 1'b1;
-    window_end = window_end && searching;
+    hypothesis = first.hypothesis;
+    window_end = searching && first.place == plan.window - 8'd1;
 
     wide = !first.tracking ? 2'd0 : first.count_next < plan.wide_end ? 2'd2 : first.count_next < plan.medium_end ? 2'd1 : 2'd0;
     differential_code = first.acquisition == 5'd0 ? 5'd0 : searching ? first.acquisition :
@@ -504,7 +507,7 @@ module multih_correlative_close (
     errors.slot                 <= first.slot;
     errors.tracking             <= first.tracking;
     errors.searching            <= searching;
-    errors.place                <= first.offset - place_start;
+    errors.place                <= 14'(first.place);
     errors.settle               <= plan.settle;
     errors.mean_share           <= plan.mean_share;
     errors.window_end           <= window_end;
@@ -695,6 +698,80 @@ module multih_correlative_close (
   always_ff @(posedge clk) begin
     if (!rst && loaded) assert (!search[1].valid && !(search[5].valid && search[5].window_end))
       else $error("a load met a search write");
+  end
+`endif
+
+  // Search position: a differential close writes its slot's next position
+  // in clock 2, which is even. A load divides the loaded offset by the
+  // window, a quotient bit a clock, and writes in the fourth clock after
+  // the load, which is odd. The slot's first sample enters a turn later.
+  logic        dividing;
+  logic [1:0]  divide_step;
+  logic [1:0]  divide_slot;
+  logic [13:0] divide_rest;
+  logic [7:0]  divide_window;
+  logic [3:0]  divide_quotient;
+  logic [13:0] divide_rest_next;
+  logic [3:0]  divide_quotient_next;
+  logic        position_write;
+  logic [1:0]  position_write_slot;
+  position_t   position_write_data;
+
+  always_comb begin
+    logic [13:0] part;
+    part                 = 14'(divide_window) << (2'd3 - divide_step);
+    divide_rest_next     = divide_rest >= part ? divide_rest - part : divide_rest;
+    divide_quotient_next = divide_quotient | (divide_rest >= part ? 4'b1000 >> divide_step : 4'd0);
+
+    position_write      = first.valid && first.differential || dividing && divide_step == 2'd3;
+    position_write_slot = first.valid && first.differential ? first.slot : divide_slot;
+    if (first.valid && first.differential)
+      position_write_data = first.place == plan.window - 8'd1 ? '{hypothesis: first.hypothesis + 4'd1, place: 8'd0} :
+                                                                '{hypothesis: first.hypothesis, place: first.place + 8'd1};
+    else
+      position_write_data = '{hypothesis: divide_quotient_next, place: divide_rest_next[7:0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (position_write) position_memory[position_write_slot] <= position_write_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dividing <= 1'b0;
+    end else if (load) begin
+      dividing        <= 1'b1;
+      divide_step     <= '0;
+      divide_slot     <= load_slot;
+      divide_rest     <= load_lock_count - plan_of(load_loop[31:30], load_noise).search_start;
+      divide_window   <= plan_of(load_loop[31:30], load_noise).window;
+      divide_quotient <= '0;
+    end else if (dividing) begin
+      divide_step     <= divide_step + 2'd1;
+      divide_rest     <= divide_rest_next;
+      divide_quotient <= divide_quotient_next;
+      if (divide_step == 2'd3) dividing <= 1'b0;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The position against the window's multiples at every searching close,
+  // and no close of a slot while its load is divided
+  always_ff @(posedge clk) begin
+    if (!rst && first.valid && first.differential && first.lock_count < plan.search_end) begin
+      logic [3:0]  expected;
+      logic [13:0] start;
+      expected = '0;
+      for (int k = 1; k < 12; k++) if (first.offset >= 14'(k) * 14'(plan.window)) expected = 4'(k);
+      start = 14'(expected) * 14'(plan.window);
+      assert (first.hypothesis == expected && 14'(first.place) == first.offset - start)
+        else $error("slot %0d search position %0d:%0d, offset %0d in windows of %0d", first.slot, first.hypothesis,
+                    first.place, first.offset, plan.window);
+    end
+    if (!rst && dividing && first.valid) assert (!(position_write && first.differential && first.slot == divide_slot))
+      else $error("slot %0d closes while its search position is divided", divide_slot);
+    if (!rst && position_write && first.valid && first.differential && dividing && divide_step == 2'd3)
+      assert (0) else $error("a close and a load write the search position in one clock");
   end
 `endif
 
