@@ -865,26 +865,26 @@ module multih_correlative_close (
 
   // Vote: 16 size (rate >> 15) > power (6 2^17 + 24 (rate >> 15)), taken as
   // (rate >> 15) (16 size - 24 power) > 786432 power. The products wait for
-  // the slot's clock 2 s + 6, the difference split at bit 17 over both
-  // multipliers; the sum and the compare follow in two clocks.
+  // the slot's clock 2 s + 5, the difference split at bit 17 over both
+  // multipliers, and the compare follows in clock 2 s + 6, so the presence
+  // is written in clock 2 s + 7, the last before the slot's next turn.
   logic               vote_wait;
   logic               vote_go;
-  logic               vote_valid [3];
+  logic               vote_valid [2];
   logic [1:0]         vote_slot;
   logic signed [30:0] vote_difference;
   logic [16:0]        vote_rate;
   logic [39:0]        vote_level;
-  logic [1:0]         vote_held_slot [3];
-  logic [39:0]        vote_held_level [2];
-  logic signed [48:0] vote_product;
+  logic [1:0]         vote_held_slot [2];
+  logic [39:0]        vote_held_level;
   logic               vote;
 
-  assign vote_go = vote_wait && ring_clock == {vote_slot + 2'd3, 1'b0};
+  assign vote_go = vote_wait && ring_clock == {vote_slot + 2'd2, 1'b1};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       vote_wait <= 1'b0;
-      for (int k = 0; k < 3; k++) vote_valid[k] <= 1'b0;
+      for (int k = 0; k < 2; k++) vote_valid[k] <= 1'b0;
       for (int k = 0; k < 4; k++) voting[k] <= 1'b0;
     end else begin
       if (vote_go) vote_wait <= 1'b0;
@@ -894,14 +894,11 @@ module multih_correlative_close (
       end
       vote_valid[0] <= vote_go;
       vote_valid[1] <= vote_valid[0];
-      vote_valid[2] <= vote_valid[1];
-      if (vote_valid[2]) voting[vote_held_slot[2]] <= 1'b0;
+      if (vote_valid[1]) voting[vote_held_slot[1]] <= 1'b0;
     end
-    vote_held_slot[0]  <= vote_slot;
-    vote_held_level[0] <= vote_level;
-    vote_held_slot[1]  <= vote_held_slot[0];
-    vote_held_level[1] <= vote_held_level[0];
-    vote_held_slot[2]  <= vote_held_slot[1];
+    vote_held_slot[0] <= vote_slot;
+    vote_held_level   <= vote_level;
+    vote_held_slot[1] <= vote_held_slot[0];
     if (result_valid) begin
       vote_slot       <= result_slot;
       vote_difference <= $signed(31'({result_size, 4'd0}) - (31'(power_memory[result_slot]) << 4) -
@@ -909,8 +906,7 @@ module multih_correlative_close (
       vote_rate       <= rate_memory[result_slot];
       vote_level      <= (40'(power_memory[result_slot]) << 19) + (40'(power_memory[result_slot]) << 18);
     end
-    vote_product <= (49'($signed(product_y)) <<< 17) + 49'(product_x[33:0]);
-    vote         <= vote_product > $signed({9'd0, vote_held_level[1]});
+    vote <= $signed((49'($signed(product_y)) <<< 17) + 49'(product_x[33:0])) > $signed({9'd0, vote_held_level});
   end
 
 `ifndef SYNTHESIS
@@ -923,7 +919,7 @@ module multih_correlative_close (
 
   // Shared multipliers: the square of the sum (2 s + 5), the mean share
   // (2 s + 6), the missed envelope (2 s + 5 of the next turn) and the vote
-  // (2 s + 6 of a later turn)
+  // (2 s + 5 of a later turn)
   logic        use_sum, use_share, use_quality;
   logic [17:0] x_a, x_b, y_a, y_b;
   logic        x_signed, y_signed;
@@ -992,17 +988,17 @@ module multih_correlative_close (
     end
 
     // The vote, then the run of failed quality tests while the carrier is present
-    if (vote_valid[2]) begin
+    if (vote_valid[1]) begin
       logic [8:0]         level;
       logic signed [10:0] change;
       logic               now_present;
-      change      = $signed(11'(vote ? 256 : 0) - 11'(presence[vote_held_slot[2]])) >>> 4;
-      level       = 9'(11'(presence[vote_held_slot[2]]) + change);
-      now_present = present[vote_held_slot[2]] ? level >= 9'd96 : level >= 9'd160;
-      presence[vote_held_slot[2]] <= level;
-      present[vote_held_slot[2]]  <= now_present;
-      poor[vote_held_slot[2]]     <= !verdict[vote_held_slot[2]].tracking || !now_present || verdict[vote_held_slot[2]].hold ? 10'd0 :
-                                poor[vote_held_slot[2]] == 10'd1023 ? 10'd1023 : poor[vote_held_slot[2]] + 10'd1;
+      change      = $signed(11'(vote ? 256 : 0) - 11'(presence[vote_held_slot[1]])) >>> 4;
+      level       = 9'(11'(presence[vote_held_slot[1]]) + change);
+      now_present = present[vote_held_slot[1]] ? level >= 9'd96 : level >= 9'd160;
+      presence[vote_held_slot[1]] <= level;
+      present[vote_held_slot[1]]  <= now_present;
+      poor[vote_held_slot[1]]     <= !verdict[vote_held_slot[1]].tracking || !now_present || verdict[vote_held_slot[1]].hold ? 10'd0 :
+                                poor[vote_held_slot[1]] == 10'd1023 ? 10'd1023 : poor[vote_held_slot[1]] + 10'd1;
     end
 
     if (loss) begin
