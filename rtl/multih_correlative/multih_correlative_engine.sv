@@ -1191,7 +1191,7 @@ module multih_correlative_engine
           capture       <= C_STEP;
         end
 
-        C_STEP: if (!unit_busy[capture_slot] && !deferred[capture_slot] && !ring_close) begin
+        C_STEP: if (step_go) begin
           cap_best           <= unit_best;
           cap_amplitude      <= unit_amplitude;
           cap_held           <= unit_held;
@@ -1293,6 +1293,16 @@ module multih_correlative_engine
         default: capture <= C_IDLE;
       endcase
     end
+  end
+
+  // The block end takes the unit's and the close module's state of its slot
+  // in an odd clock, in which no close reads the unit's state port, once the
+  // slot's last step has left the unit. The test is registered in the even
+  // clock before, which keeps the close's hold off the wide enable.
+  logic step_go;
+
+  always_ff @(posedge clk) begin
+    step_go <= capture == C_STEP && !odd && !unit_busy[capture_slot] && !deferred[capture_slot] && !rst;
   end
 
   // Slot control
