@@ -958,6 +958,7 @@ module multih_correlative_engine
   } capture_t;
 
   capture_t    capture;
+  logic        step_go;
   logic [7:0]  capture_count;
   logic        capture_gap;       // gap or flush: the context keeps only its loop state
   logic [31:0] cap_phase, cap_frequency, cap_timing, cap_integral;
@@ -1299,8 +1300,6 @@ module multih_correlative_engine
   // in an odd clock, in which no close reads the unit's state port, once the
   // slot's last step has left the unit. The test is registered in the even
   // clock before, which keeps the close's hold off the wide enable.
-  logic step_go;
-
   always_ff @(posedge clk) begin
     step_go <= capture == C_STEP && !odd && !unit_busy[capture_slot] && !deferred[capture_slot] && !rst;
   end
