@@ -14,4 +14,9 @@ unit-multih-correlative-engine: multih-correlative-engine-lint
 multih-correlative-engine-timing:
 	sh tb/unit/multih_correlative/engine_timing.sh
 
-.PHONY: multih-correlative-engine-lint unit-multih-correlative-engine multih-correlative-engine-timing
+# LUT equivalents by part: ring, close module and trellis unit alone, block control around black boxes
+multih-correlative-engine-size:
+	sh tb/unit/multih_correlative/engine_size.sh
+
+.PHONY: multih-correlative-engine-lint unit-multih-correlative-engine multih-correlative-engine-timing \
+  multih-correlative-engine-size
