@@ -756,10 +756,16 @@ of clock 2.
        both open halves lie in one set, and a start's base snapshot needs
        the same port.
      - high
-     - Plan changed, not built: the correlator store has a set of three EBR per
-       slot and half (24 EBR), so each write port has one writer. The engine
-       takes 44 of its 46 EBR (doc/multih_correlative.rst, Memories).
-     - none yet (ring bench)
+     - Built otherwise (0c5ff06). The ring writes a close's whole snapshot
+       from one stage, in clocks 6 and 7 of the sample before the close, into
+       four EBR banks by chunk position (12 EBR), so each bank has one writer
+       and no chunk is written at every sample. A start's base stays in block
+       control's base memory and is added to the block's first close. The
+       engine takes 40 of its 46 EBR (doc/multih_correlative.rst, Memories).
+     - make unit-multih-correlative-ring, the engine bench word for word
+       against the LUT-RAM store (runs/multih-correlative-engine-03), and
+       the ring's simulation assertion that no store word is read in the
+       clock it is written
    * - 42
      - A slot's last step ends at T. The slot is free at T + 20, and by
        T + 85 its next start has written the new channel's words 38, 42, 43
@@ -1003,3 +1009,20 @@ of clock 2.
        a start whose context differs from the slot's last one (the unit's
        bench loads a slot's own words back); engine synthesis for the EBR
        count
+   * - 57
+     - A slot's step result comes in clock R and the unit's busy bit clears
+       in R + 1. If the slot's next turn starts in R + 1 with a close sample,
+       that close reads the carrier flag in its clock 0, before the vote of
+       the slot's last close is written (R + 3 in the close module at
+       f6c52ce). The class votes inside each close, so close n + 1 always
+       steers with close n's vote. Found while moving the vote onto shared
+       multipliers, not by the review.
+     - medium
+     - Fixed in block control and the close module (fcaf64e, 6335bb9). The
+       close module flags a slot from its step's result until the vote is
+       written, and the engine holds the slot's close sample until then. The
+       vote takes its products in the slot's clock 2 s + 5 and writes in
+       2 s + 7, so the hold rarely costs a turn (throughput margin 0.827
+       against 0.832 at f6c52ce).
+     - none that shows the race yet: the unit gives no pattern size, so
+       every vote is against the carrier (runs/multih-correlative-engine-03)

@@ -311,6 +311,9 @@ held quadratures, each planted in the RTL by hand.
 Memories
 --------
 
+The plan's memories and the ones built, with their EBR at 781516b
+(``make multih-correlative-engine-timing``):
+
 ==================  ========================  =================================================
 Memory              Size                      Use
 ==================  ========================  =================================================
@@ -324,24 +327,40 @@ correlations                                  copies for the two turning lanes; 
 pattern sizes       distributed, 2 x 32 x 25  by step tag, for the amplitude; built
 projection          registers, 2 x 16 x 8 x   one set per step in flight; built
 registers           12
-correlator store    24 EBR, a set of three    one set per slot and half, so that every write
-                    per slot and half         port has one writer (review row 41); not built
-shadow banks        2 EBR (even, odd words)   4 slots x 2 banks x 128 words; a start reads two
-                                              words a clock; not built
-carrier table       1 EBR, 1,024 x 18         cos and sin, one port each; not built
+accumulators        distributed, 16 lanes of  the ring's 32 correlators by slot and pass, entry
+                    16 x 24                   8 read as zero at a clear; built
+correlator store    12 EBR, four banks of     by chunk position, words by slot, half and pass;
+                    16 x 96                   the ring writes a snapshot from stage 4 in the
+                                              sample before a close and at a block's last
+                                              sample; built. The plan's 24 EBR, a set per slot
+                                              and half written at every sample, are not built
+carrier table       1 EBR, 1,024 x 18         cos and sin, one port each; built
 reference table     4 EBR, 256 x 36           EBR i holds k = i and i + 4, cos and sin, at
-                                              (index, bin, k / 4); not built
-record memory       1 EBR                     released words of the four slots; not built
-pending             distributed               descriptors waiting for their start; not built
-descriptors
+                                              (index, bin, k / 4); built
+square table        3 EBR, 2,048 x 19         the timing search's squared quadrature, in the
+                                              close module; built
+shadow banks        2 EBR, 1,024 x 36         slot, bank and word; a start reads one word a
+                                              clock; built
+base memory         3 EBR, 64 x 96            a start's loaded accumulators by slot, area and
+                                              chunk; built
+store buffer        2 EBR, 1,024 x 36         slot, area and word, read by the finalizer;
+                                              built
+record memory       1 EBR, 128 x 32           released words of the four slots by area; built
+pending             distributed               descriptors waiting for their start, the
+descriptors,                                  finalizer's fields by slot and area, the close
+per-slot fields                               module's search words, settings and position;
+                                              built
 ==================  ========================  =================================================
 
-That is 44 EBR against 46. No RAM word is read and written in one clock: the
+That is 40 EBR against 46. No RAM word is read and written in one clock: the
 step reads one region and writes another, the ring writes one snapshot half
-while the unit reads the other, and a start writes only a region that no step
-and no store reads. The unit's word port for loads and stores works only
-while no step runs; the loader, store and flush still need grant slots of
-their own (review row 45).
+while the unit reads the other (an assertion in the ring checks the store's
+addresses), and a start writes only a region that no step and no store reads.
+The unit's word port for loads and stores works only while no step runs; the
+loader, store and flush still need grant slots of their own (review row 45).
+The rebuilt unit's context transfers move eight metric words a clock (review
+row 56), and the shadow banks and the store buffer give and take one. Eight
+EBR lanes on each side would take 12 more EBR, 52 of 46.
 
 Multipliers
 -----------
@@ -365,6 +384,28 @@ Total                                                44           budget 44
 The trellis unit as built has 22 multipliers. Its two 10 x 10 products of the
 differential held quadratures can go to LUTs (about 140 LUT equivalents) if a
 multiplier is needed elsewhere.
+
+The engine as built at 781516b has 44:
+
+=====================================================  ===========  ===========================
+Part                                                   Multipliers  Products
+=====================================================  ===========  ===========================
+ring: correlators, derotation, discriminator cross     20           as the plan
+products, scaled discriminator
+close module: shared by the timing search, the         2            sum squared and the mean
+quality test and the vote                                           share at a window end, the
+                                                                    missed envelope and the
+                                                                    vote at every close
+trellis unit                                           22           as the plan
+Total                                                  44           budget 44
+=====================================================  ===========  ===========================
+
+The loop gain terms are shifts in the close module, not products. The two
+shared multipliers serve slot s only in ring clocks 2 s + 5 and 2 s + 6: the
+sum squared in clock 5 of a close and the mean share in clock 6 (a window end
+only), the missed envelope in clock 5 of the next turn, and the vote in the
+first clock 2 s + 5 after the step's result. The quadrature's square comes
+from a table in EBR.
 
 Cycle count
 -----------
@@ -517,8 +558,8 @@ lock, pending, phase class, lock count) are ring state. Words 4 to 35 are the
 accumulators, stored as the last snapshot less the base. Word 38 (the
 amplitude) and the held quadratures of word 108 to 109 are in the trellis
 unit's slot registers, words 110 to 125 in its last-close RAM, words 42 and 43
-and the walk and best search window of word 41 belong to the differential
-timing search (not built), and words 44 to 107 are the main region of the
+and the walk and best search window of word 41 belong to the close module's
+timing search, and words 44 to 107 are the main region of the
 metric RAM, or the differential words 44 to 59 while the context is
 acquiring.
 
@@ -534,26 +575,44 @@ a clock. The loaded accumulators are not put into the ring, which clears them
 at a load. They are kept as a base and added to the block's first close and
 to the stored words of a block without a close. A close in the block's first
 sample comes from a loaded event bit (review row 47) and takes the base
-alone.
+alone. One adder forms the sum for the unit and for the block end, which
+reads chunks only while no step is in flight.
+
+The unit as built takes chunk k in clock G + k + 1, so the store's EBR
+output, its position multiplexer, the add and the unit's normalization fall
+in one clock, the engine's worst path (Size). Built with ``CHUNK_PIPELINED``
+set, the engine registers the store's and the base memory's outputs and then
+their sum, and a chunk reaches the unit in G + k + 3 from a register. The
+rebuilt unit must take it there. The block end waits for its chunk in either
+case.
 
 The close logic (``multih_correlative_close.sv``) follows the class's event
 logic and is kept apart so that the acquisition rules can be redone. It takes
 the results of the slot's last step in clock 0, looks up the schedule by
 scale and noise class in clock 1, forms the errors and gain codes in clock 2,
 the timing step and integrator term for clock 4 and the phase and frequency
-steps, lock flag and count for clock 5, and posts the step in clock 2. A
-close sample whose slot still has a step queued or running is not entered,
+steps, lock flag and count for clock 5, and posts the step in clock 2. Two
+shifters form the five gain terms, the timing terms in clock 3 and the phase
+and frequency terms in clock 4. A close sample whose slot still has a step
+queued or running, or whose last close has not yet voted, is not entered,
 and its sample is read again in the next turn.
 
 Everything a close only keeps for later runs behind the answers. The timing
 search adds the squared quadrature in clock 4, and at a window end it takes
 the sum's square times the mean share off over clocks 5 to 8 and keeps the
-least residual and the walk in clock 9. The window and hypothesis come from
-a table of the window's multiples, so no divider is built. The presence vote
-waits for the step's pattern size, and the quality test for the envelope and
-spread, which the ring settles in the turn after the close (below). Both are
-done long before the slot's next close, which comes at least two samples
-later.
+least residual and the walk in clock 9. Each slot keeps its position in the
+search (hypothesis and place in the window) for its next close. A
+differential close moves it on by one, the search's first close starts it at
+zero, and a load divides the loaded offset by the window, one quotient bit a
+clock in the four clocks after the load, so no divider is built. The quality
+test waits for the envelope and spread, which the ring settles in the turn
+after the close (below), and the presence vote for the step's pattern size.
+The vote's products wait for the slot's clock 2 s + 5, and the presence is
+written in 2 s + 7, before the slot's next turn. The engine holds a slot's
+close sample until then (review row 57), so close n + 1 steers with close n's
+vote, as the class does. The search's words, the loop settings, the rate, the
+last close's power and the search position sit in LUT RAM, one copy per read
+port.
 
 Differential closes follow model rule 1. The close takes ``before`` as the
 last completed step's best state and ``oldest`` from its survivor, and the
@@ -576,18 +635,25 @@ the frequency word.
 
 The block end waits one empty turn for the ring words and the settled
 frequency word, then for the slot's last step, and copies the context into a
-store buffer (1,024 x 36, slot and block parity). It releases a gap or flush
-block's pending decisions from the best state, writes the record tail, and
-frees the slot, while the shared finalizer (K = 1) sends the record and the
-store from the buffer. A loss of lock after the block's last close stores
-the acquisition layout (review row 48).
+store buffer (1,024 x 36, slot and block parity). It takes the unit's and the
+close module's state of its slot in an odd clock, in which no close reads the
+unit's state port, on a test registered in the clock before. It releases a
+gap or flush block's pending decisions from the best state, moves the last
+record word's bits to its top two a clock in clocks without a release, writes
+the record tail, and frees the slot, while the shared finalizer (K = 1) sends
+the record and the store from the buffer. The finalizer reads the
+descriptor's fields from a LUT RAM by slot and area, written at the start,
+and the record's fields from one by slot, written at the tail. A loss of lock
+after the block's last close stores the acquisition layout (review row 48).
 
 The bench (``make unit-multih-correlative-engine``, about 40 s, not in
 ``make test``) runs the directed case (six channels, short, gap, flush and
 late blocks, an acquisition restart, a loss of lock, two cancels and an
 engine reset), five stress seeds with random stalls on the load, store and
 record ports, the search case and the throughput count. It compares every
-record and context word with ``run_block``. Its two older bench rules (record
+record and context word with ``run_block``. With ``--trace`` it writes every
+record and store word to a file and runs past every difference, so two builds
+of the engine can be compared word for word. Its two older bench rules (record
 word 2 gets the first-bit fraction, a flush block releases its decisions as a
 gap block does) now repeat what the class does, and leave its records
 unchanged. A block with a
@@ -631,4 +697,7 @@ Known gaps of the plan
 - The trellis bench checks the differential held quadratures against rule 1
   as formed in the bench, since the model does not follow it yet, and the
   close module's search on them is compared with no reference.
-- Review rows 40 to 42, 45, 47, 48, 52 and 53 are open (``doc/design_review.rst``).
+- The unit as built takes its chunks one clock after their read, which
+  leaves the engine's worst path in one clock. The rebuilt unit must take
+  chunk k in G + k + 3, with the engine built with ``CHUNK_PIPELINED``.
+- Review rows 40, 42, 45, 47, 48 and 52 to 56 are open (``doc/design_review.rst``).

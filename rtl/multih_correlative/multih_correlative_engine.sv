@@ -447,10 +447,10 @@ module multih_correlative_engine
     .voting                (close_voting)
   );
 
-  // The close reads the unit's state of its own slot in clock 0; the block
-  // end reads it in the other clocks
+  // A close reads the unit's state of its own slot in clock 0 of its turn,
+  // which is even, and the block end reads it in odd clocks
   logic [1:0] capture_slot;
-  assign unit_state_slot = ring_close ? ring_close_slot : capture_slot;
+  assign unit_state_slot = odd ? capture_slot : ring_close_slot;
 
   // Steps wait in deferred until the unit's word ports are free
   typedef struct packed {
@@ -691,6 +691,8 @@ module multih_correlative_engine
   logic        taken_valid;
   logic [6:0]  word_number;
   logic        word_valid;
+  logic        word_trellis;      // the word goes to the unit's word port, decided a clock ahead
+  logic [5:0]  word_trellis_state;
   logic [35:0] word_value;
   logic        start_context;
   logic [71:0] base_gather;
@@ -767,9 +769,9 @@ module multih_correlative_engine
       for (int l = 0; l < 7; l++) tree_in[l].valid <= 1'b0;
       for (int l = 0; l < 6; l++) tree_left[l].valid <= 1'b0;
     end else begin
-      tree_in[0].valid    <= word_valid && trellis_word(word_number, start_locked);
+      tree_in[0].valid    <= word_trellis;
       tree_in[0].metric   <= word_value[35:20];
-      tree_in[0].state    <= 6'(word_number - 7'd44);
+      tree_in[0].state    <= word_trellis_state;
       tree_in[0].survivor <= start_locked ? {word_value[19:18], word_value[1:0]} : {word_value[17:16], word_value[1:0]};
       for (int l = 0; l < 6; l++) begin
         tree_in[l + 1].valid <= 1'b0;
@@ -794,14 +796,17 @@ module multih_correlative_engine
   always_ff @(posedge clk) begin
     if (rst) begin
       loader      <= L_IDLE;
-      taken_valid <= 1'b0;
-      word_valid  <= 1'b0;
+      taken_valid  <= 1'b0;
+      word_valid   <= 1'b0;
+      word_trellis <= 1'b0;
       start_slot  <= '0;
     end else begin
       taken_valid  <= read_go;
       taken_number <= read_number[6:0];
       word_valid   <= taken_valid;
       word_number  <= taken_number;
+      word_trellis       <= taken_valid && trellis_word(taken_number, start_locked);
+      word_trellis_state <= 6'(taken_number - 7'd44);
       word_value   <= start_context ? bank_q : acquisition_word(taken_number);
       case (loader)
         L_IDLE: if (start_any) begin
@@ -936,12 +941,12 @@ module multih_correlative_engine
   logic [5:0] capture_word_state;
 
   always_comb begin
-    word_write = word_valid && trellis_word(word_number, start_locked);
+    word_write = word_trellis;
     word_data  = word_value;
     if (word_write) begin
       word_space = !start_locked;
       word_slot  = start_slot;
-      word_state = 6'(word_number - 7'd44);
+      word_state = word_trellis_state;
     end else begin
       word_space = capture_word_space;
       word_slot  = capture_slot;

@@ -1,0 +1,193 @@
+Correlative engine: ring, close module and block control made smaller
+=====================================================================
+
+At 589c28c the engine alone took 30,662 LUT equivalents, 24 EBR and 51
+multipliers against a budget of 12,000, 46 and 44
+(``runs/multih-correlative-engine-02``). The trellis unit is being rebuilt
+apart from this work, to about 6,000, which leaves about 6,000 for the sample
+ring, the close module and block control. These three took 13,354 at
+f6c52ce and 29 of the multipliers. We made them smaller without changing what
+they compute, and took up the engine's worst path, the base memory's output
+and the add of the loaded base into the unit's normalization.
+
+Method
+------
+
+``make multih-correlative-engine-size`` (committed here) synthesizes the ring,
+the close module and the trellis unit each alone (``synth_ecp5 -nowidelut``)
+and block control with the three as black boxes, and counts a LUT4 as one, a
+CCU2C as two and a TRELLIS_DPR16X4 as four. Before this work the previous
+record took block control as the engine less the three parts alone, which
+gives 4,293 at 589c28c against 4,282 with black boxes.
+
+Most changes leave every record and store word of the engine the same. The
+bench's new ``--trace`` option writes them all and runs past the differences
+from the class, which every case still has in its first block, so two builds
+were compared word for word over the directed case, the five stress seeds,
+the search case (with and without ``--compare-differential``) and the
+throughput case. Three changes move the engine's timing (the vote's hold, the
+record pad and the block end's registered test). The directed and stress
+cases then draw other blocks, because their stalls, cancels and reset fall
+elsewhere, so for those we compared the bench's first difference in every
+case and, under ``--trace``, every record bit against the class. The
+products that moved onto shared multipliers were checked against full-width
+products in a simulation-only block (not committed) on every case, and it
+caught a vote compared without its sign on the way.
+
+The new simulation assertions were each seen to fail once on a copy with a
+planted fault:
+
+=======================================  ==========================================  ===============
+Assertion                                Planted fault                               Fails in
+=======================================  ==========================================  ===============
+search position against the window's     place moved on by two                       directed,
+multiples                                                                            stress 1
+same                                     loaded place one too high                   stress 3
+a close while its slot's load is         the division never ends                     stress 1 and 3
+divided
+two users of the shared multipliers      mean share in the clock of the sum's        stress 1 and 3
+in one clock                             square
+a load's search words meet a search      load write forced into a search write's     stress 1
+write                                    clock
+a step result while a vote waits         slot 1's vote never goes                    directed,
+                                                                                     stress 1
+store word read in the clock it is       snapshot written into the half being read   stress 1 and 3
+written (ring)
+=======================================  ==========================================  ===============
+
+A load written two clocks late, which is the realistic form of the fifth
+fault, met no search write in any case, so that assertion failed only on the
+forced copy. The assertion that a close and a load never write the search
+position in one clock was not planted.
+
+Cause and fix
+-------------
+
+*Close module.* It had a multiplier for every product of the timing search,
+the vote and the quality test (8), five gain shifters, the search's window
+found by eleven compares against a table of its multiples, and about 150 bits
+a slot in registers with a four-way read of every field. Two multipliers now
+serve all the products, each slot in its own clocks of the ring turn
+(2 s + 5 and 2 s + 6), so they never meet. The quadrature's square comes from
+a 2,048-word table in three EBR. The five shifts run on two shifters over
+clocks 3 and 4, since one of the two frequency terms is always zero. The
+search words, loop settings, rate, last power and the search position sit in
+LUT RAM. The position moves on by one at every differential close and
+starts over at the search's first close, and a load divides the loaded
+offset by the window, one quotient bit a clock.
+
+The vote now waits for its slot's clock, and this showed a race that the
+module had before. A step's result clears the unit's busy bit in the next
+clock, so a slot's next close could enter before the vote of its last one
+was in the presence register, where the class always sees the last close's
+vote. The engine now holds that close until the vote is written (review row
+57). With the vote in clock 2 s + 6 the hold cost a turn in most closes
+(throughput margin 0.739), so the vote moved to 2 s + 5 with its compare one
+clock later, and the presence is written in 2 s + 7, just before the slot's
+next turn (0.827, against 0.832 before).
+
+*Ring.* Its correlator store held 16 lanes of 16 x 24 bits in 96 LUT RAMs.
+It is now four EBR banks of 16 x 96 bits, one per chunk position, read
+through the EBR's register, so a chunk still arrives one clock after its
+read. The fast frequency term is the normal one shifted by two, which saves a
+shifter.
+
+*Block control.* The record memory went from LUT RAM to one EBR, read one word
+ahead as in the SOQPSK engine. One adder serves the unit's chunks and the
+block end's. The block's last record word moves to its top two bits a clock
+(state ``C_PAD``) in place of a barrel shift. The finalizer reads the
+descriptor's fields from a LUT RAM by slot and area and the record's by slot,
+in place of two sets of copies in registers. Two small products of an index,
+which yosys had built as a multiplier, became cases.
+
+*Worst path.* With the store in EBR the chunk path got longer: at 0c5ff06 the
+engine reached 51.76 and 53.54 MHz, limited by the store's EBR output, its
+position multiplexer, the add and the unit's normalization in one clock.
+Registering the sum alone (fd6ae56, unit one clock later) reached 76.38 MHz
+on seed 1, but the EBR output, multiplexer and add still take about 11 ns,
+and the worst path there was the close's new hold through the block end's
+capture enable (13.1 ns, 11.0 ns of it routing). So the parameter
+``CHUNK_PIPELINED`` now registers the store's and base memory's outputs and
+then their sum, and the block end takes its slot's state on a test registered
+in the clock before. The unit as built takes chunk k in G + k + 1, so the
+default leaves the chunk path as it was. The rebuilt unit must take chunk k
+in G + k + 3, two clocks later, when the engine is built with
+``CHUNK_PIPELINED`` set.
+
+Results
+-------
+
+``make multih-correlative-engine-size``, by part:
+
+==============  ====================  ====================  =====================
+Part            f6c52ce               35437ab               change
+                (LUT eq., EBR, MULT)  (LUT eq., EBR, MULT)
+==============  ====================  ====================  =====================
+ring            5,382, 5, 20          4,918, 17, 20         -464
+close module    3,690, 0, 8           3,029, 3, 2           -661
+block control   4,282, 7, 1           3,274, 8, 0           -1,008
+three parts     13,354, 12, 29        11,221, 28, 22        -2,133 (-16.0%)
+trellis unit    17,297, 12, 22        17,297, 12, 22        unchanged
+==============  ====================  ====================  =====================
+
+::
+
+   ring         2394   1070    96   17    20     4918
+   close        2001    402    56    3     2     3029
+   control      2306    268   108    8     0     3274
+
+The engine alone (``make multih-correlative-engine-timing``) at 781516b,
+the same RTL as 35437ab:
+
+::
+
+   3637   CCU2C
+     40   DP16KD
+  19760   LUT4
+     44   MULT18X18D
+    331   TRELLIS_DPR16X4
+
+=====================  ==========  ==========  ==========  ========
+Engine alone           589c28c     781516b     781516b,    Budget
+                                               pipelined
+=====================  ==========  ==========  ==========  ========
+LUT equivalents        30,662      28,358      28,411      12,000
+EBR                    24          40          40          46
+multipliers            51          44          44          44
+Fmax, seed 1 (MHz)     not routed  FMAX41      FMAX51      100
+Fmax, seed 2 (MHz)     58.88       FMAX42      FMAX52      100
+=====================  ==========  ==========  ==========  ========
+
+WORSTPATH
+
+Benches at 35437ab (``make unit-multih-correlative-ring`` and
+``make unit-multih-correlative-engine``): the ring bench passes on all six
+seeds with the same counts as at 589c28c. The engine bench differs from the
+class in the first block of every case, as before, in the same words with
+the same values (word 126 in the directed case, word 38 in the stress seeds,
+record word 1 of the search case with ``--compare-differential`` and record
+word 0 of the throughput case). Stress seed 4 now meets channel 5's first
+block before channel 3's, with the same fault in word 38. Under ``--trace``
+the throughput case gives a margin of 0.827 with 9,243 held close samples
+(0.832 and 9,146 at f6c52ce, 0.739 with the vote in 2 s + 6).
+
+What failed or went unchecked
+-----------------------------
+
+- The three parts are 11,221 LUT equivalents, not the 6,000 aimed at. Of
+  the rest, the ring's sums and accumulators (480 CCU2C) and its per-sample
+  loop arithmetic are what it computes; the largest items still open are the
+  close module's quality test (about 450), block control's scalar words into
+  the store buffer (about 400) and its best-state tree for a load (about
+  300).
+- ``CHUNK_PIPELINED`` was run through the directed case only, with the unit
+  as built taking late chunks: every block ends and its store is complete,
+  but nothing is compared with the class, since the unit cannot take that
+  timing.
+- Fd6ae56's seed 2 was stopped before routing ended, so it has no result.
+- The vote's hold changes results only where a loaded carrier flag meets a
+  vote. The unit gives no pattern size yet, so every vote is against the
+  carrier, and the hold's effect on the class comparison is not seen.
+- Row 56's eight-word context transfers were not built. The store buffer and
+  shadow banks still move one word a clock, and eight lanes on both sides
+  would take 16 EBR where they now take 4, 52 of 46.
