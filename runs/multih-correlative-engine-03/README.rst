@@ -20,6 +20,11 @@ CCU2C as two and a TRELLIS_DPR16X4 as four. Before this work the previous
 record took block control as the engine less the three parts alone, which
 gives 4,293 at 589c28c against 4,282 with black boxes.
 
+The branch took in main at 16cfed8 (ec61900), whose class gives the record
+fraction and the flush release itself. The engine bench with f6c52ce's RTL
+against that class gives the same first differences, words and values as at
+f6c52ce, so the comparisons below hold across the merge.
+
 Most changes leave every record and store word of the engine the same. The
 bench's new ``--trace`` option writes them all and runs past the differences
 from the class, which every case still has in its first block, so two builds
@@ -117,50 +122,64 @@ in G + k + 3, two clocks later, when the engine is built with
 Results
 -------
 
-``make multih-correlative-engine-size``, by part:
+``make multih-correlative-engine-size`` by part, the RTL at c1f8e2e:
 
-==============  ====================  ====================  =====================
-Part            f6c52ce               35437ab               change
+==============  ====================  ====================  =================
+Part            f6c52ce               c1f8e2e               change
                 (LUT eq., EBR, MULT)  (LUT eq., EBR, MULT)
-==============  ====================  ====================  =====================
+==============  ====================  ====================  =================
 ring            5,382, 5, 20          4,918, 17, 20         -464
 close module    3,690, 0, 8           3,029, 3, 2           -661
-block control   4,282, 7, 1           3,274, 8, 0           -1,008
-three parts     13,354, 12, 29        11,221, 28, 22        -2,133 (-16.0%)
+block control   4,282, 7, 1           3,295, 8, 0           -987
+three parts     13,354, 12, 29        11,242, 28, 22        -2,112 (-15.8%)
 trellis unit    17,297, 12, 22        17,297, 12, 22        unchanged
-==============  ====================  ====================  =====================
+==============  ====================  ====================  =================
 
 ::
 
+   part         LUT4  CCU2C   DPR  EBR  MULT  LUT eq.
    ring         2394   1070    96   17    20     4918
    close        2001    402    56    3     2     3029
-   control      2306    268   108    8     0     3274
+   trellis     13205   1904    71   12    22    17297
+   control      2327    268   108    8     0     3295
 
-The engine alone (``make multih-correlative-engine-timing``) at 781516b,
-the same RTL as 35437ab:
+The engine alone (``make multih-correlative-engine-timing``, seeds 1 and 2
+side by side; ``PARAMS="-G CHUNK_PIPELINED=1"`` for the pipelined runs):
 
 ::
 
-   3637   CCU2C
-     40   DP16KD
-  19760   LUT4
-     44   MULT18X18D
-    331   TRELLIS_DPR16X4
+   c1f8e2e:    3627 CCU2C, 40 DP16KD, 19770 LUT4, 44 MULT18X18D, 331 TRELLIS_DPR16X4
+   FAIL engine seed 1: 54.34 MHz (target 100 MHz), TRELLIS_COMB:   30750/  83640    36%
+   FAIL engine seed 2: 53.25 MHz (target 100 MHz), TRELLIS_COMB:   30750/  83640    36%
+   c1f8e2e, pipelined:
+   FAIL engine seed 1: 85.15 MHz (target 100 MHz), TRELLIS_COMB:   30823/  83640    36%
+   FAIL engine seed 2: 82.41 MHz (target 100 MHz), TRELLIS_COMB:   30823/  83640    36%
 
-=====================  ==========  ==========  ==========  ========
-Engine alone           589c28c     781516b     781516b,    Budget
-                                               pipelined
-=====================  ==========  ==========  ==========  ========
-LUT equivalents        30,662      28,358      28,411      12,000
-EBR                    24          40          40          46
-multipliers            51          44          44          44
-Fmax, seed 1 (MHz)     not routed  FMAX41      FMAX51      100
-Fmax, seed 2 (MHz)     58.88       FMAX42      FMAX52      100
-=====================  ==========  ==========  ==========  ========
+=======================  =========  ===========  ==============  ========
+Engine alone             589c28c    c1f8e2e      c1f8e2e,        Budget
+                                                 pipelined
+=======================  =========  ===========  ==============  ========
+LUT equivalents          30,662     28,348       28,421          12,000
+EBR                      24         40           40              46
+multipliers              51         44           44              44
+Fmax, seeds 1 and 2      -, 58.88   54.34,       85.15,          100
+(MHz)                               53.25        82.41
+=======================  =========  ===========  ==============  ========
 
-WORSTPATH
+The runs between them: 0c5ff06 (store in EBR) 51.76 and 53.54 MHz;
+fd6ae56 (sum registered, unit one clock later) 76.38 MHz on seed 1;
+781516b 53.17 and 55.26 MHz, and pipelined 74.16 and 81.57 MHz. At c1f8e2e
+the default's worst path is the chunk's (seed 1: ``u_ring.g_bank[2]`` DOA
+4.85 ns clock to output, the position multiplexer, the add and the unit's
+normalization into ``u_trellis.normal[2]``, 18.40 ns of which 8.89 ns
+routing). Pipelined, it is block control's: the ring clock through the
+unit's busy bit and the close's hold into a slot's status (11.74 ns, 9.26 ns
+routing, seed 1) and the flush count through the emit choice into the record
+word's LUT RAM (12.13 ns, 9.80 ns routing, seed 2). In context the trellis
+unit takes 16,841, the ring 4,136, the close module 3,019 and block control
+4,352 of the engine's 28,348 (``scripts/unit_area.py``).
 
-Benches at 35437ab (``make unit-multih-correlative-ring`` and
+Benches at c1f8e2e (``make unit-multih-correlative-ring`` and
 ``make unit-multih-correlative-engine``): the ring bench passes on all six
 seeds with the same counts as at 589c28c. The engine bench differs from the
 class in the first block of every case, as before, in the same words with
@@ -171,23 +190,37 @@ block before channel 3's, with the same fault in word 38. Under ``--trace``
 the throughput case gives a margin of 0.827 with 9,243 held close samples
 (0.832 and 9,146 at f6c52ce, 0.739 with the vote in 2 s + 6).
 
+::
+
+   FAIL clock 1725: channel 1 block 0 (slot 0, length 100, 8 closes, context loaded) context word 126:
+        engine 00008b800, model 00008b865
+   FAIL clock 3628: channel 5 block 0 (slot 0, length 256, 46 closes, context new) context word 38:
+        engine 000001d3c, model 000001f9c
+   THROUGHPUT blocks=64 samples=16384 clocks=59450 per_clock=0.2756 msps=20.67 required=25.0 margin=0.827
+
 What failed or went unchecked
 -----------------------------
 
-- The three parts are 11,221 LUT equivalents, not the 6,000 aimed at. Of
+- The three parts are 11,242 LUT equivalents, not the 6,000 aimed at. Of
   the rest, the ring's sums and accumulators (480 CCU2C) and its per-sample
-  loop arithmetic are what it computes; the largest items still open are the
-  close module's quality test (about 450), block control's scalar words into
-  the store buffer (about 400) and its best-state tree for a load (about
-  300).
+  loop arithmetic are what it computes. The largest items still open,
+  measured on uncommitted copies with each item tied off, are the close
+  module's quality test (about 450, at 6be16b5), block control's scalar
+  words into the store buffer (about 400) and its best-state tree for a load
+  (about 300, both at d5df026).
 - ``CHUNK_PIPELINED`` was run through the directed case only, with the unit
   as built taking late chunks: every block ends and its store is complete,
   but nothing is compared with the class, since the unit cannot take that
   timing.
-- Fd6ae56's seed 2 was stopped before routing ended, so it has no result.
+- The run at fd6ae56 was stopped on seed 2 before routing ended, so that
+  seed has no result.
+- Neither build reaches 100 MHz. The pipelined one needs the two block
+  control paths above taken apart, and the trellis unit alone reached only
+  88.1 to 94.1 MHz.
 - The vote's hold changes results only where a loaded carrier flag meets a
   vote. The unit gives no pattern size yet, so every vote is against the
   carrier, and the hold's effect on the class comparison is not seen.
 - Row 56's eight-word context transfers were not built. The store buffer and
-  shadow banks still move one word a clock, and eight lanes on both sides
-  would take 16 EBR where they now take 4, 52 of 46.
+  shadow banks still move one word a clock. Eight EBR lanes on both sides
+  would take 16 EBR where they now take 4, 52 of 46, so the lanes would have
+  to be LUT RAM (about 1,150 LUT equivalents, row 56).

@@ -180,20 +180,24 @@ with its cause.
    changed afterwards. The ring and the close module follow it now (the ring
    bench passes), the trellis unit does not, so the unit's and the engine's
    benches still differ (`unit-multih-correlative-*-bench`,
-   `runs/multih-correlative-engine-02`). The engine alone is 30,662 LUT
-   equivalents at 589c28c against a per-engine budget of 12,000 (the trellis
-   unit alone about 17,300, row 52), 51 multipliers against 44, reached
-   22.5 to 22.8 MHz at c9940d1 against 100 MHz, and gave a throughput
-   margin of 0.832 against 1.3, because the trellis unit's memories are
-   reached one word a clock and only between steps (row 45,
+   `runs/multih-correlative-engine-02`). The engine alone is 28,348 LUT
+   equivalents at c1f8e2e against a per-engine budget of 12,000 (the trellis
+   unit alone about 17,300, row 52, and the ring, close module and block
+   control 11,242, `runs/multih-correlative-engine-03`), with 44 multipliers
+   and 40 EBR within their budgets of 44 and 46. It reaches 53.25 and
+   54.34 MHz against 100 MHz (82.41 and 85.15 MHz with its chunk path
+   pipelined, which the trellis unit as built cannot take), and gives a
+   throughput margin of 0.827 against 1.3, because the trellis unit's
+   memories are reached one word a clock and only between steps (row 45,
    `runs/multih-trellis-01`, `runs/multih-correlative-engine-01`). The
    detector therefore needs a smaller trellis organization before it can
-   replace the engine. Rows 40 to 43, 45, 47, 48 and 50 to 53 are open or
-   answered only by plan changes, and rows 54 to 56, on the trellis unit's
-   reorganization, are open. The model follows two of the plan's three
-   model rules (the record's first-bit fraction and the flush release). The
-   third, loop errors of a differential close from the last completed step,
-   was measured in the model and left out, because it made 15 checks of the
+   replace the engine. Rows 40, 42, 43, 45, 47, 48 and 50 to 53 are open or
+   answered only by plan changes, row 41 is built otherwise and row 57 is
+   fixed, and rows 54 to 56, on the trellis unit's reorganization, are
+   open. The model follows two of the plan's three model rules (the
+   record's first-bit fraction and the flush release). The third, loop
+   errors of a differential close from the last completed step, was
+   measured in the model and left out, because it made 15 checks of the
    model test miss instead of 4, all by late acquisition
    (`runs/multih-model-rules-01`), so the engine's differential close still
    differs from the class. The multi-h
