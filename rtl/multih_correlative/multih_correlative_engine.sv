@@ -629,6 +629,7 @@ module multih_correlative_engine
   logic [31:0] emit_timing;
   logic [8:0]  emit_index;
   logic        flush_emit;
+  logic        flush_ready;
   logic [1:0]  flush_code;
   logic [4:0]  flush_age;
   logic [31:0] flush_timing;
@@ -1042,7 +1043,7 @@ module multih_correlative_engine
   assign close_state_slot    = capture_slot;
   assign capture_word_space  = !cap_locked;
   assign previous_slot       = capture_slot;
-  assign flush_emit          = capture == C_FLUSH && odd && flush_left != 4'd0;
+  assign flush_emit          = capture == C_FLUSH && odd && flush_ready && flush_left != 4'd0;
   assign tail_write          = capture == C_TAIL && !emit;
 
   // The record word's last bits move to its top two at a time, in clocks
@@ -1052,15 +1053,21 @@ module multih_correlative_engine
 
   assign pad_shift = capture == C_PAD && !emit && record_count[capture_slot][4:0] + pad_count != 5'd0;
 
-  // Flush codes from the best state, newest in its own index
-  always_comb begin
+  // Flush codes from the best state, newest in its own index. A flush code
+  // and its age are formed in the even clock before their odd emit clock,
+  // so the count's decode stays off the path into the record word.
+  always_ff @(posedge clk) begin
     logic [3:0] k;
     k = flush_left - 4'd1;
-    if (cap_locked) flush_code = k == 4'd0 ? cap_best[5:4] : cap_path[2 * (int'(k) - 1) +: 2];
-    else            flush_code = k == 4'd0 ? cap_best[1:0] : k == 4'd1 ? cap_best[3:2] : cap_path[2 * (int'(k) - 2) +: 2];
-    flush_age    = 5'(k) + {4'd0, cap_event};
-    flush_timing = cap_timing;
+    if (!odd) begin
+      if (cap_locked) flush_code <= k == 4'd0 ? cap_best[5:4] : cap_path[2 * (int'(k) - 1) +: 2];
+      else            flush_code <= k == 4'd0 ? cap_best[1:0] : k == 4'd1 ? cap_best[3:2] : cap_path[2 * (int'(k) - 2) +: 2];
+      flush_age <= 5'(k) + {4'd0, cap_event};
+    end
+    flush_ready <= capture == C_FLUSH && !odd;
   end
+
+  assign flush_timing = cap_timing;
 
   // Store buffer writes of the block end
   function automatic logic [35:0] scalar_word(input logic [6:0] number);
@@ -1309,6 +1316,22 @@ module multih_correlative_engine
     step_go <= capture == C_STEP && !odd && !unit_busy[capture_slot] && !deferred[capture_slot] && !rst;
   end
 
+  // The block's count of samples and its close fields follow a clock behind
+  // the ring, which keeps the wide sample-valid net off their registers. The
+  // slot's next read comes six clocks later and its step's first chunk read
+  // two, so both see the new values.
+  logic       sample_taken, sample_taken_last;
+  logic       close_taken, close_taken_half;
+  logic [1:0] sample_taken_slot;
+
+  always_ff @(posedge clk) begin
+    sample_taken      <= ring_sample_valid && !rst;
+    sample_taken_last <= ring_sample_last;
+    sample_taken_slot <= turn_slot;
+    close_taken       <= ring_close && !rst;
+    close_taken_half  <= ring_close_half;
+  end
+
   // Slot control
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1360,18 +1383,18 @@ module multih_correlative_engine
         load_done_port[start_slot]       <= 1'b0;
       end
 
-      // Samples and closes
-      if (ring_sample_valid) begin
-        consumed[turn_slot] <= consumed[turn_slot] + 9'd1;
-        if (ring_sample_last) status[turn_slot] <= S_DRAIN;
+      // Samples and closes, a clock behind the ring
+      if (sample_taken) begin
+        consumed[sample_taken_slot] <= consumed[sample_taken_slot] + 9'd1;
+        if (sample_taken_last) status[sample_taken_slot] <= S_DRAIN;
       end
-      if (ring_close) begin
-        no_close[ring_close_slot]     <= 1'b0;
-        close_half[ring_close_slot]   <= ring_close_half;
-        use_base[ring_close_slot]     <= no_close[ring_close_slot];
+      if (close_taken) begin
+        no_close[sample_taken_slot]   <= 1'b0;
+        close_half[sample_taken_slot] <= close_taken_half;
+        use_base[sample_taken_slot]   <= no_close[sample_taken_slot];
         // A close in the block's first sample comes from a loaded event, and
         // the ring has no copy of it
-        use_copy[ring_close_slot]     <= consumed[ring_close_slot] != 9'd0;
+        use_copy[sample_taken_slot]   <= consumed[sample_taken_slot] != 9'd0;
       end
 
       if (capture == C_IDLE && drain_any) status[drain_pick] <= S_CAPTURE;
