@@ -555,31 +555,30 @@ black boxes. The ring, close module and block control were then made smaller
 without changing what they compute (``runs/multih-correlative-engine-03``):
 
 ==============  ============================  ============================
-Part            f6c52ce                       c1f8e2e
+Part            f6c52ce                       b909dc6
                 (LUT eq., EBR, multipliers)   (LUT eq., EBR, multipliers)
 ==============  ============================  ============================
 ring            5,382, 5, 20                  4,918, 17, 20
 close module    3,690, 0, 8                   3,029, 3, 2
-block control   4,282, 7, 1                   3,295, 8, 0
+block control   4,282, 7, 1                   3,340, 8, 0
 trellis unit    17,297, 12, 22                17,297, 12, 22
 ==============  ============================  ============================
 
-The three parts outside the unit take 11,242 LUT equivalents, where a
+The three parts outside the unit take 11,287 LUT equivalents, where a
 trellis unit rebuilt to 6,000 would leave them about 6,000 of the engine's
 12,000. The largest single items left are the ring's 16 lane sums and 16
 accumulators (480 CCU2C), which the correlators need, the close module's
 quality test (about 450), block control's scalar words into the store buffer
 (about 400) and its best-state tree for a load (about 300), each measured on
 a copy with the item tied off (``runs/multih-correlative-engine-03``). The
-engine alone at c1f8e2e takes
-28,348 LUT equivalents, 40 EBR and 44 multipliers, and reaches
-54.34 and 53.25 MHz on seeds 1 and 2. Its worst path is still the chunk's: the
+engine alone at b909dc6 takes
+28,408 LUT equivalents, 40 EBR and 44 multipliers, and reaches
+54.14 and 54.85 MHz on seeds 1 and 2. Its worst path is still the chunk's: the
 store's EBR output, its position multiplexer, the add of the base and the
 unit's normalization in one clock. Built with ``CHUNK_PIPELINED``, which the
-unit as built cannot take, it reaches 85.15 and 82.41 MHz, limited by two
-paths of block control, each mostly routing: the ring clock through the
-unit's busy bit and the close's hold into a slot's status, and the flush
-count through the choice of emitted code into the record word's LUT RAM.
+unit as built cannot take, it reaches 85.02 and 86.44 MHz, limited by paths
+of nine ns of routing or more (block control's flush state into a slot's
+status, the ring clock into the store's EBR write data).
 
 Context
 -------

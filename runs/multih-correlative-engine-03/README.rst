@@ -117,21 +117,25 @@ then their sum, and the block end takes its slot's state on a test registered
 in the clock before. The unit as built takes chunk k in G + k + 1, so the
 default leaves the chunk path as it was. The rebuilt unit must take chunk k
 in G + k + 3, two clocks later, when the engine is built with
-``CHUNK_PIPELINED`` set.
+``CHUNK_PIPELINED`` set. Four smaller changes then took block control's next
+worst paths apart (c1f8e2e, b909dc6): the unit's state port is steered by
+the clock's parity, the loader decides a clock ahead whether a word goes to
+the unit, the sample count and close fields follow a clock behind the ring,
+and a flush code is formed in the clock before its emit.
 
 Results
 -------
 
-``make multih-correlative-engine-size`` by part, the RTL at c1f8e2e:
+``make multih-correlative-engine-size`` by part, the RTL at b909dc6:
 
 ==============  ====================  ====================  =================
-Part            f6c52ce               c1f8e2e               change
+Part            f6c52ce               b909dc6               change
                 (LUT eq., EBR, MULT)  (LUT eq., EBR, MULT)
 ==============  ====================  ====================  =================
 ring            5,382, 5, 20          4,918, 17, 20         -464
 close module    3,690, 0, 8           3,029, 3, 2           -661
-block control   4,282, 7, 1           3,295, 8, 0           -987
-three parts     13,354, 12, 29        11,242, 28, 22        -2,112 (-15.8%)
+block control   4,282, 7, 1           3,340, 8, 0           -942
+three parts     13,354, 12, 29        11,287, 28, 22        -2,067 (-15.5%)
 trellis unit    17,297, 12, 22        17,297, 12, 22        unchanged
 ==============  ====================  ====================  =================
 
@@ -141,45 +145,48 @@ trellis unit    17,297, 12, 22        17,297, 12, 22        unchanged
    ring         2394   1070    96   17    20     4918
    close        2001    402    56    3     2     3029
    trellis     13205   1904    71   12    22    17297
-   control      2327    268   108    8     0     3295
+   control      2362    273   108    8     0     3340
 
 The engine alone (``make multih-correlative-engine-timing``, seeds 1 and 2
 side by side; ``PARAMS="-G CHUNK_PIPELINED=1"`` for the pipelined runs):
 
 ::
 
-   c1f8e2e:    3627 CCU2C, 40 DP16KD, 19770 LUT4, 44 MULT18X18D, 331 TRELLIS_DPR16X4
-   FAIL engine seed 1: 54.34 MHz (target 100 MHz), TRELLIS_COMB:   30750/  83640    36%
-   FAIL engine seed 2: 53.25 MHz (target 100 MHz), TRELLIS_COMB:   30750/  83640    36%
-   c1f8e2e, pipelined:
-   FAIL engine seed 1: 85.15 MHz (target 100 MHz), TRELLIS_COMB:   30823/  83640    36%
-   FAIL engine seed 2: 82.41 MHz (target 100 MHz), TRELLIS_COMB:   30823/  83640    36%
+   b909dc6:    3625 CCU2C, 40 DP16KD, 19834 LUT4, 44 MULT18X18D, 331 TRELLIS_DPR16X4
+   FAIL engine seed 1: 54.14 MHz (target 100 MHz), TRELLIS_COMB:   30800/  83640    36%
+   FAIL engine seed 2: 54.85 MHz (target 100 MHz), TRELLIS_COMB:   30800/  83640    36%
+   b909dc6, pipelined:
+   FAIL engine seed 1: 85.02 MHz (target 100 MHz), TRELLIS_COMB:   30834/  83640    36%
+   FAIL engine seed 2: 86.44 MHz (target 100 MHz), TRELLIS_COMB:   30834/  83640    36%
 
 =======================  =========  ===========  ==============  ========
-Engine alone             589c28c    c1f8e2e      c1f8e2e,        Budget
+Engine alone             589c28c    b909dc6      b909dc6,        Budget
                                                  pipelined
 =======================  =========  ===========  ==============  ========
-LUT equivalents          30,662     28,348       28,421          12,000
+LUT equivalents          30,662     28,408       28,440          12,000
 EBR                      24         40           40              46
 multipliers              51         44           44              44
-Fmax, seeds 1 and 2      -, 58.88   54.34,       85.15,          100
-(MHz)                               53.25        82.41
+Fmax, seeds 1 and 2      -, 58.88   54.14,       85.02,          100
+(MHz)                               54.85        86.44
 =======================  =========  ===========  ==============  ========
 
 The runs between them: 0c5ff06 (store in EBR) 51.76 and 53.54 MHz;
 fd6ae56 (sum registered, unit one clock later) 76.38 MHz on seed 1;
-781516b 53.17 and 55.26 MHz, and pipelined 74.16 and 81.57 MHz. At c1f8e2e
-the default's worst path is the chunk's (seed 1: ``u_ring.g_bank[2]`` DOA
-4.85 ns clock to output, the position multiplexer, the add and the unit's
-normalization into ``u_trellis.normal[2]``, 18.40 ns of which 8.89 ns
-routing). Pipelined, it is block control's: the ring clock through the
-unit's busy bit and the close's hold into a slot's status (11.74 ns, 9.26 ns
-routing, seed 1) and the flush count through the emit choice into the record
-word's LUT RAM (12.13 ns, 9.80 ns routing, seed 2). In context the trellis
-unit takes 16,841, the ring 4,136, the close module 3,019 and block control
-4,352 of the engine's 28,348 (``scripts/unit_area.py``).
+781516b 53.17 and 55.26 MHz, pipelined 74.16 and 81.57 MHz; c1f8e2e 54.34
+and 53.25 MHz, pipelined 85.15 and 82.41 MHz, where block control's two
+worst paths (the ring clock through the close's hold into a slot's status,
+11.74 ns, and the flush count into the record word's LUT RAM, 12.13 ns) led
+to b909dc6. At b909dc6 the default's worst path is the chunk's (seed 1:
+``u_ring.g_bank[1]`` DOA 4.85 ns clock to output, the position multiplexer,
+the add and the unit's normalization into ``u_trellis.normal[3]``, 18.47 ns
+of which 9.46 ns routing). Pipelined, the worst paths are mostly routing:
+the flush state into a slot's status (11.76 ns, 9.07 ns routing, seed 1) and
+the ring clock through the loss slot into the store's EBR write data
+(11.57 ns, 9.16 ns routing, seed 2). In context the trellis unit takes
+16,831, the ring 4,116, the close module 3,044 and block control 4,417 of
+the engine's 28,408 (``scripts/unit_area.py``).
 
-Benches at c1f8e2e (``make unit-multih-correlative-ring`` and
+Benches at b909dc6 (``make unit-multih-correlative-ring`` and
 ``make unit-multih-correlative-engine``): the ring bench passes on all six
 seeds with the same counts as at 589c28c. The engine bench differs from the
 class in the first block of every case, as before, in the same words with
@@ -201,7 +208,7 @@ the throughput case gives a margin of 0.827 with 9,243 held close samples
 What failed or went unchecked
 -----------------------------
 
-- The three parts are 11,242 LUT equivalents, not the 6,000 aimed at. Of
+- The three parts are 11,287 LUT equivalents, not the 6,000 aimed at. Of
   the rest, the ring's sums and accumulators (480 CCU2C) and its per-sample
   loop arithmetic are what it computes. The largest items still open,
   measured on uncommitted copies with each item tied off, are the close
@@ -214,9 +221,9 @@ What failed or went unchecked
   timing.
 - The run at fd6ae56 was stopped on seed 2 before routing ended, so that
   seed has no result.
-- Neither build reaches 100 MHz. The pipelined one needs the two block
-  control paths above taken apart, and the trellis unit alone reached only
-  88.1 to 94.1 MHz.
+- Neither build reaches 100 MHz. The pipelined one is limited by paths of
+  nine ns of routing or more, and the trellis unit alone reached only 88.1
+  to 94.1 MHz.
 - The vote's hold changes results only where a loaded carrier flag meets a
   vote. The unit gives no pattern size yet, so every vote is against the
   carrier, and the hold's effect on the class comparison is not seen.

@@ -180,12 +180,12 @@ with its cause.
    changed afterwards. The ring and the close module follow it now (the ring
    bench passes), the trellis unit does not, so the unit's and the engine's
    benches still differ (`unit-multih-correlative-*-bench`,
-   `runs/multih-correlative-engine-02`). The engine alone is 28,348 LUT
-   equivalents at c1f8e2e against a per-engine budget of 12,000 (the trellis
+   `runs/multih-correlative-engine-02`). The engine alone is 28,408 LUT
+   equivalents at b909dc6 against a per-engine budget of 12,000 (the trellis
    unit alone about 17,300, row 52, and the ring, close module and block
-   control 11,242, `runs/multih-correlative-engine-03`), with 44 multipliers
-   and 40 EBR within their budgets of 44 and 46. It reaches 53.25 and
-   54.34 MHz against 100 MHz (82.41 and 85.15 MHz with its chunk path
+   control 11,287, `runs/multih-correlative-engine-03`), with 44 multipliers
+   and 40 EBR within their budgets of 44 and 46. It reaches 54.14 and
+   54.85 MHz against 100 MHz (85.02 and 86.44 MHz with its chunk path
    pipelined, which the trellis unit as built cannot take), and gives a
    throughput margin of 0.827 against 1.3, because the trellis unit's
    memories are reached one word a clock and only between steps (row 45,
