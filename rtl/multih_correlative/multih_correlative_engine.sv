@@ -245,7 +245,8 @@ module multih_correlative_engine
   // Trellis unit
   logic        unit_request;
   logic [1:0]  unit_request_slot, unit_request_kind;
-  logic        unit_request_parity, unit_request_class, unit_request_clear;
+  logic        unit_request_parity, unit_request_class, unit_request_clear, unit_request_fast;
+  logic [24:0] unit_result_size;
   logic [3:0]  unit_busy;
   logic        unit_chunk_read;
   logic [1:0]  unit_chunk_slot;
@@ -286,6 +287,10 @@ module multih_correlative_engine
   logic [1:0]  state_write_held_symbol;
   logic        state_write_held_valid;
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [347:0] transfer_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   multih_correlative_trellis u_trellis (
     .clk                     (clk),
     .rst                     (rst),
@@ -295,6 +300,11 @@ module multih_correlative_engine
     .request_parity          (unit_request_parity),
     .request_class           (unit_request_class),
     .request_clear           (unit_request_clear),
+    // The loader and store move words through the one-word port instead of
+    // transfers
+    .request_fast            (unit_request_fast),
+    .request_store           (1'b0),
+    .request_space           (1'b0),
     .busy                    (unit_busy),
     .chunk_read              (unit_chunk_read),
     .chunk_slot              (unit_chunk_slot),
@@ -306,6 +316,7 @@ module multih_correlative_engine
     .result_best             (unit_result_best),
     .result_metric           (unit_result_metric),
     .result_survivor         (unit_result_survivor),
+    .result_size             (unit_result_size),
     .word_write              (word_write),
     .word_space              (word_space),
     .word_slot               (word_slot),
@@ -337,7 +348,23 @@ module multih_correlative_engine
     .state_write_held        (state_write_held),
     .state_write_held_phase  (state_write_held_phase),
     .state_write_held_symbol (state_write_held_symbol),
-    .state_write_held_valid  (state_write_held_valid)
+    .state_write_held_valid  (state_write_held_valid),
+    .transfer_read           (transfer_unused[0]),
+    .transfer_read_slot      (transfer_unused[2:1]),
+    .transfer_read_index     (transfer_unused[5:3]),
+    .transfer_data           ('0),
+    .transfer_pair_read      (transfer_unused[6]),
+    .transfer_pair_read_slot (transfer_unused[8:7]),
+    .transfer_pair_read_index(transfer_unused[11:9]),
+    .transfer_pair_data      ('0),
+    .transfer_valid          (transfer_unused[12]),
+    .transfer_slot           (transfer_unused[14:13]),
+    .transfer_index          (transfer_unused[17:15]),
+    .transfer_q              (transfer_unused[305:18]),
+    .transfer_pair_valid     (transfer_unused[306]),
+    .transfer_pair_slot      (transfer_unused[308:307]),
+    .transfer_pair_index     (transfer_unused[311:309]),
+    .transfer_pair_q         (transfer_unused[347:312])
   );
 
   // Close logic
@@ -361,15 +388,7 @@ module multih_correlative_engine
   logic [29:0] close_flag_word;
   logic        close_flag;
   logic [3:0]  close_voting;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic        step_fast;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [24:0] unit_result_size;
-
-  // The trellis unit does not yet give the size of a close's decided pattern
-  // or take the amplitude gain of the fast stretch; until it does, no close
-  // votes for a carrier and the amplitude always moves a 32nd of the way
-  assign unit_result_size = '0;
 
   multih_correlative_close u_close (
     .clk                   (clk),
@@ -458,6 +477,7 @@ module multih_correlative_engine
     logic       parity;
     logic       phase_class;
     logic       clear;
+    logic       fast;
   } step_info_t;
 
   logic       deferred [4];
@@ -487,6 +507,7 @@ module multih_correlative_engine
     unit_request_parity = deferred_step[pick].parity;
     unit_request_class  = deferred_step[pick].phase_class;
     unit_request_clear  = deferred_step[pick].clear;
+    unit_request_fast   = deferred_step[pick].fast;
   end
 
   always_ff @(posedge clk) begin
@@ -499,7 +520,8 @@ module multih_correlative_engine
       if (unit_request) deferred[unit_request_slot] <= 1'b0;
       if (step_request) begin
         deferred[step_slot]      <= 1'b1;
-        deferred_step[step_slot] <= '{kind: step_kind, parity: step_parity, phase_class: step_class, clear: step_clear};
+        deferred_step[step_slot] <= '{kind: step_kind, parity: step_parity, phase_class: step_class, clear: step_clear,
+                                      fast: step_fast};
       end
       // Open once every step has left the unit; nothing is posted while held.
       // The window then belongs to one user until it lets go.

@@ -2,14 +2,16 @@
 //
 // A granted step reads the slot's pair correlations two patterns a clock.
 // Every step scales them by the amplitude's reciprocal for the next close's
-// differential branches. A main step normalizes them, forms the eight
-// projections of each pattern and runs the 64-state add-compare-select, next
-// phases t and t + 8 in clock t, from eight metric sub-banks. A differential
-// step turns the last close's correlations and runs the 16-state trellis, two
-// next states a clock. Both write the slot's other region and end in a
-// best-state tree with the model's tie rule. One step is granted every eight
-// clocks, and a main step eleven clocks after a differential one, because the
-// two kinds use the shared multipliers three clocks apart.
+// differential branches. A main step normalizes them, loads the eight
+// projections of each pattern into one set and runs the 64-state
+// add-compare-select, next phases t and t + 8 in clock t, from eight metric
+// sub-banks. A differential step turns the last close's correlations and runs
+// the 16-state trellis, two next states a clock. Both write the slot's other
+// region and keep a running best per group of eight states. One request is
+// granted every eight clocks, and a main step twelve clocks after a
+// differential one, because the two kinds use the shared multipliers four
+// clocks apart. A transfer request moves a slot's words in or out in the
+// clocks of a step.
 module multih_correlative_trellis (
   input  logic        clk,
   input  logic        rst,
@@ -20,6 +22,9 @@ module multih_correlative_trellis (
   input  logic        request_parity,
   input  logic        request_class,
   input  logic        request_clear,
+  input  logic        request_fast,      // amplitude moves a quarter of the way
+  input  logic        request_store,     // transfer: words out of the unit
+  input  logic        request_space,     // transfer: differential words
   output logic [3:0]  busy,
 
   output logic        chunk_read,
@@ -33,6 +38,7 @@ module multih_correlative_trellis (
   output logic [5:0]  result_best,
   output logic [15:0] result_metric,
   output logic [3:0]  result_survivor,
+  output logic [24:0] result_size,       // |z_i| + |z_q| of the close's decided pattern
 
   input  logic        word_write,
   input  logic        word_space,
@@ -70,21 +76,46 @@ module multih_correlative_trellis (
 
   input  logic [1:0]  previous_slot,
   input  logic [3:0]  previous_pattern,
-  output logic [17:0] previous_q
+  output logic [17:0] previous_q,
+
+  output logic        transfer_read,         // words wanted in the next clock
+  output logic [1:0]  transfer_read_slot,
+  output logic [2:0]  transfer_read_index,
+  input  logic [287:0] transfer_data,        // sub-bank b in 36 b + 35:36 b
+
+  output logic        transfer_pair_read,    // a pair wanted in the next clock
+  output logic [1:0]  transfer_pair_read_slot,
+  output logic [2:0]  transfer_pair_read_index,
+  input  logic [35:0] transfer_pair_data,    // pattern 2 w + 1 in 35:18
+
+  output logic        transfer_valid,
+  output logic [1:0]  transfer_slot,
+  output logic [2:0]  transfer_index,
+  output logic [287:0] transfer_q,
+
+  output logic        transfer_pair_valid,
+  output logic [1:0]  transfer_pair_slot,
+  output logic [2:0]  transfer_pair_index,
+  output logic [35:0] transfer_pair_q
 );
 
   typedef struct packed {
     logic [1:0] slot;
     logic       differential;
     logic       scale_only;
+    logic       transfer;
+    logic       store;
+    logic       space;
     logic [5:0] best_from;
     logic [1:0] tag;
     logic       parity;
     logic       phase_class;
     logic [3:0] shift;
     logic [4:0] scale_shift;
-    logic [9:0] reciprocal;
+    logic [28:9] scale_above;   // bits that the scaling shift leaves above bit 9
+    logic [5:0] reciprocal;
     logic       clear;
+    logic       fast;
     logic       buffer;
     logic [1:0] region;
   } step_t;
@@ -142,13 +173,13 @@ module multih_correlative_trellis (
     return parity ? 5'(5 * (2 * c - 3)) : 5'(4 * (2 * c - 3));
   endfunction
 
-  // Reciprocal of the amplitude (1024 / (a >> (top - 4)) + 1) / 2, top =
-  // max(4, msb), as a table of n = a >> (top - 4), so no divider is built. The
-  // model divides by zero for a zero amplitude; the unit takes 0 there.
-  function automatic logic [9:0] reciprocal_table(input logic [4:0] index);
-    logic [9:0] table_value;
-    table_value = '0;
-    for (int n = 1; n < 32; n++) if (int'(index) == n) table_value = 10'((1024 / n + 1) >> 1);
+  // Reciprocal of the amplitude (1024 / max(16, a >> (top - 4)) + 1) / 2, top =
+  // max(4, msb), as a table of n = a >> (top - 4), so no divider is built.
+  // Below 16 the amplitude is under 16 itself and takes the value of 16.
+  function automatic logic [5:0] reciprocal_table(input logic [4:0] index);
+    logic [5:0] table_value;
+    table_value = 6'((1024 / 16 + 1) >> 1);
+    for (int n = 17; n < 32; n++) if (int'(index) == n) table_value = 6'((1024 / n + 1) >> 1);
     return table_value;
   endfunction
 
@@ -188,6 +219,7 @@ module multih_correlative_trellis (
   // is read from it after the grant register, off the grant's own path
   always_comb begin
     read_step        = waiting[read_slot];
+    read_step.slot   = read_slot;
     read_step.buffer = read_buffer;
     read_step.tag    = read_tag;
     read_step.region = read_region;
@@ -196,6 +228,8 @@ module multih_correlative_trellis (
   logic [1:0] tag_next;
   logic [3:0] differential_age;
   logic       grant;
+  logic       transfer_end;
+  logic [1:0] transfer_end_slot;
   logic [1:0] grant_slot;
   /* verilator lint_off UNUSEDSIGNAL */
   step_t      step_of_tag [4];
@@ -203,17 +237,28 @@ module multih_correlative_trellis (
 
   always_comb for (int s = 0; s < 4; s++) busy[s] = pending[s] || inflight[s];
 
+  // The grant takes the first slot after the last granted one that may go,
+  // so a main or scaling-only step in its twelve clocks after a differential
+  // grant lets a differential step or a transfer of another slot pass.
+  logic [3:0] may_go;
+  logic       grant_differential;
+
   always_comb begin
-    logic [1:0] next;
-    grant      = 1'b0;
-    grant_slot = '0;
-    next       = last_granted;
-    for (int k = 4; k >= 1; k--) if (pending[last_granted + 2'(k)]) next = last_granted + 2'(k);
-    if ((!reading || read_count == 3'd7) && pending[next] &&
-        (waiting[next].differential || differential_age >= 4'd11)) begin
-      grant      = 1'b1;
-      grant_slot = next;
+    for (int s = 0; s < 4; s++) begin
+      may_go[s] = pending[s] && (waiting[s].differential || waiting[s].transfer || differential_age >= 4'd12);
     end
+    grant              = 1'b0;
+    grant_slot         = '0;
+    grant_differential = 1'b0;
+    if (!reading || read_count == 3'd7) begin
+      for (int k = 4; k >= 1; k--) begin
+        if (may_go[last_granted + 2'(k)]) begin
+          grant      = 1'b1;
+          grant_slot = last_granted + 2'(k);
+        end
+      end
+    end
+    grant_differential = waiting[grant_slot].differential;
   end
 
   always_ff @(posedge clk) begin
@@ -237,14 +282,19 @@ module multih_correlative_trellis (
         waiting[request_slot].slot         <= request_slot;
         waiting[request_slot].differential <= request_kind == 2'd1;
         waiting[request_slot].scale_only   <= request_kind == 2'd2;
+        waiting[request_slot].transfer     <= request_kind == 2'd3;
+        waiting[request_slot].store        <= request_store;
+        waiting[request_slot].space        <= request_space;
         waiting[request_slot].best_from    <= clear ? 6'd0 : last_best[request_slot];
         waiting[request_slot].tag          <= 2'd0;
         waiting[request_slot].parity       <= request_parity;
         waiting[request_slot].phase_class  <= request_class;
         waiting[request_slot].shift        <= '0;
         waiting[request_slot].scale_shift  <= '0;
+        waiting[request_slot].scale_above  <= '0;
         waiting[request_slot].reciprocal   <= '0;
         waiting[request_slot].clear        <= clear;
+        waiting[request_slot].fast         <= request_fast;
         waiting[request_slot].buffer       <= 1'b0;
         waiting[request_slot].region       <= 2'd0;
       end
@@ -268,19 +318,22 @@ module multih_correlative_trellis (
         buffer_next          <= !buffer_next;
         pending[grant_slot]  <= 1'b0;
         inflight[grant_slot] <= 1'b1;
-        if (waiting[grant_slot].differential) differential_age <= 4'd1;
+        if (grant_differential) differential_age <= 4'd1;
       end
 
       if (reading && read_count == 3'd0) step_of_tag[read_tag] <= read_step;
+
+      if (transfer_end) inflight[transfer_end_slot] <= 1'b0;
 
       if (result_write) begin
         inflight[result_slot] <= 1'b0;
         region[result_slot]   <= region[result_slot] ^ 2'd1;
       end
+
     end
   end
 
-  assign chunk_read  = reading;
+  assign chunk_read  = reading && !read_step.transfer;
   assign chunk_slot  = read_step.slot;
   assign chunk_index = read_count;
 
@@ -297,12 +350,17 @@ module multih_correlative_trellis (
   logic signed [10:0] normal [4];
   logic signed [23:0] raw [4];
 
-  function automatic logic signed [10:0] saturate11(input logic signed [23:0] value, input logic [3:0] shift);
-    logic signed [23:0] shifted;
-    shifted = value >>> shift;
-    if (shifted > 24'sd1023)       return 11'sd1023;
-    else if (shifted < -24'sd1024) return -11'sd1024;
-    else                           return shifted[10:0];
+  // As in the scaling, the fit test takes a mask of the bits above the result
+  function automatic logic signed [10:0] saturate11(input logic signed [23:0] value, input logic [3:0] shift,
+                                                    input logic [22:10] above);
+    logic signed [10:0] shifted;
+    logic               fits;
+    shifted = 11'(value >>> shift);
+    fits = 1'b1;
+    for (int j = 10; j < 23; j++) if (above[j] && value[j] != value[23]) fits = 1'b0;
+    if (fits)           return shifted;
+    else if (value[23]) return -11'sd1024;
+    else                return 11'sd1023;
   endfunction
 
   // The step's amplitude and its leading one (at least 4) are taken in the
@@ -311,23 +369,61 @@ module multih_correlative_trellis (
   logic [23:0] step_amplitude;
   logic [4:0]  step_top;
   logic [3:0]  step_shift;
+  logic [22:10] step_above;
+
+  // The leading one of each slot's amplitude and the normalization's fit mask
+  // trail it by a clock, which no step sees, because a slot's next step is
+  // read at least two clocks after its amplitude changes (result or load)
+  logic [4:0]   amplitude_top [4];
+  logic [22:10] amplitude_above [4];
+
+  function automatic logic [3:0] shift_of(input logic [4:0] top);
+    return top > 5'd8 ? 4'(top - 5'd8) : 4'd0;
+  endfunction
+
+  function automatic logic [22:10] above_of(input logic [3:0] shift);
+    logic [22:10] above;
+    for (int j = 10; j < 23; j++) above[j] = j >= 10 + int'(shift);
+    return above;
+  endfunction
+
+  function automatic logic [4:0] top_of(input logic [23:0] value);
+    logic [4:0] top;
+    top = 5'd4;
+    for (int b = 4; b < 24; b++) if (value[b]) top = 5'(b);
+    return top;
+  endfunction
 
   always_ff @(posedge clk) begin
+    // Bit j of the fit mask is set when the amplitude has no one at or above
+    // bit j - 1, which needs no leading-one search
+    for (int s = 0; s < 4; s++) begin
+      amplitude_top[s] <= top_of(amplitude[s]);
+      for (int j = 10; j < 23; j++) amplitude_above[s][j] <= (amplitude[s] >> (j - 1)) == 24'd0;
+    end
     if (reading && read_count == 3'd0) begin
-      logic [4:0] top;
-      top = 5'd4;
-      for (int b = 4; b < 24; b++) if (amplitude[read_step.slot][b]) top = 5'(b);
-      step_amplitude <= amplitude[read_step.slot];
-      step_top       <= top;
-      step_shift     <= top > 5'd8 ? 4'(top - 5'd8) : 4'd0;
+      step_amplitude <= amplitude[read_slot];
+      step_top       <= amplitude_top[read_slot];
+      step_shift     <= shift_of(amplitude_top[read_slot]);
+      step_above     <= amplitude_above[read_slot];
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && reading && read_count == 3'd0)
+      assert (amplitude_top[read_slot] == top_of(amplitude[read_slot])
+              && amplitude_above[read_slot] == above_of(shift_of(top_of(amplitude[read_slot]))))
+        else $error("slot %0d read with a stale amplitude leading one or fit mask", read_slot);
+  end
+`endif
 
   step_t arrive_scaled;
   always_comb begin
     arrive_scaled             = arrive_step;
     arrive_scaled.shift       = step_shift;
     arrive_scaled.scale_shift = step_top - 5'd3;
+    for (int j = 9; j < 29; j++) arrive_scaled.scale_above[j] = j >= 6 + int'(step_top);
     arrive_scaled.reciprocal  = reciprocal_table(5'(step_amplitude >> (step_top - 5'd4)));
   end
 
@@ -339,7 +435,7 @@ module multih_correlative_trellis (
     normal_index <= arrive_index;
     normal_step  <= arrive_scaled;
     for (int v = 0; v < 4; v++) begin
-      normal[v] <= saturate11(chunk_data[24 * v +: 24], arrive_scaled.shift);
+      normal[v] <= saturate11(chunk_data[24 * v +: 24], arrive_scaled.shift, step_above);
       raw[v]    <= chunk_data[24 * v +: 24];
     end
   end
@@ -348,7 +444,7 @@ module multih_correlative_trellis (
   // largest of them for a close that runs no trellis
   logic [24:0] largest_value [4];
   logic [24:0] running_value;
-  logic [24:0] size_q;
+  logic [24:0] size_read [2];
   logic [5:0]  size_read_address;
 
   function automatic logic [24:0] size(input logic signed [23:0] i, input logic signed [23:0] q);
@@ -360,12 +456,21 @@ module multih_correlative_trellis (
     always_ff @(posedge clk) begin
       if (normal_valid) memory[{normal_step.tag, normal_index}] <= size(raw[2 * u], raw[2 * u + 1]);
     end
-    logic [24:0] read_q;
-    always_ff @(posedge clk) read_q <= memory[size_read_address[5:1]];
+    assign size_read[u] = memory[size_read_address[5:1]];
   end
-  logic size_half;
-  always_ff @(posedge clk) size_half <= size_read_address[0];
-  assign size_q = size_half ? g_size[1].read_q : g_size[0].read_q;
+
+  // A copy gives the differential states their patterns' sizes as they are
+  // chosen, so the decided one is known with the best state
+  logic [24:0] state_size [2];
+  logic [4:0]  state_size_address;
+
+  for (genvar u = 0; u < 2; u++) begin : g_state_size
+    logic [24:0] memory [32];
+    always_ff @(posedge clk) begin
+      if (normal_valid) memory[{normal_step.tag, normal_index}] <= size(raw[2 * u], raw[2 * u + 1]);
+    end
+    assign state_size[u] = memory[state_size_address];
+  end
 
   // The first largest is taken a clock after the sizes, one pair a clock
   logic        sized_valid;
@@ -395,18 +500,19 @@ module multih_correlative_trellis (
 
   // Scaling: saturate(z x reciprocal >> (top - 3), 10) in three stages. z is
   // split at bit 6, so the high part fits a multiplier and the low part takes
-  // two three-term sums in LUTs.
+  // two three-term sums in LUTs. The reciprocal is 17 to 32, so the product
+  // fits 30 bits.
   logic        scale_valid;
   logic [2:0]  scale_index;
   /* verilator lint_off UNUSEDSIGNAL */
   step_t       scale_step;
   step_t       sum_scale_step;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [27:0] scale_high [4];
-  logic [15:0] scale_low [4][2];
+  logic signed [24:0] scale_high [4];
+  logic [10:0] scale_low [4][2];
   logic        sum_scale_valid;
   logic [2:0]  sum_scale_index;
-  logic signed [34:0] scale_sum [4];
+  logic signed [29:0] scale_sum [4];
   logic        scaled_valid;
   logic [2:0]  scaled_index;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -415,22 +521,24 @@ module multih_correlative_trellis (
   logic signed [9:0] scaled [4];
 
   // The fit test looks at the unshifted value with a mask of the bits that the
-  // shift leaves above bit 9, beside the shifter instead of after it
-  function automatic logic signed [9:0] shift_saturate10(input logic signed [34:0] value, input logic [4:0] shift);
+  // shift leaves above bit 9, beside the shifter instead of after it. The mask
+  // comes with the step from its arrival.
+  function automatic logic signed [9:0] shift_saturate10(input logic signed [29:0] value, input logic [4:0] shift,
+                                                         input logic [28:9] above);
     logic signed [9:0] shifted;
     logic              fits;
     shifted = 10'(value >>> shift);
     fits = 1'b1;
-    for (int j = 9; j < 34; j++) if (j >= 9 + int'(shift) && value[j] != value[34]) fits = 1'b0;
+    for (int j = 9; j < 29; j++) if (above[j] && value[j] != value[29]) fits = 1'b0;
     if (fits)           return shifted;
-    else if (value[34]) return -10'sd512;
+    else if (value[29]) return -10'sd512;
     else                return 10'sd511;
   endfunction
 
-  function automatic logic [15:0] low_product(input logic [2:0] low, input int first, input logic [9:0] reciprocal);
-    logic [15:0] sum;
+  function automatic logic [10:0] low_product(input logic [2:0] low, input int first, input logic [5:0] reciprocal);
+    logic [10:0] sum;
     sum = '0;
-    for (int b = 0; b < 3; b++) if (low[b]) sum = sum + (16'(reciprocal) << (first + b));
+    for (int b = 0; b < 3; b++) if (low[b]) sum = sum + (11'(reciprocal) << (first + b));
     return sum;
   endfunction
 
@@ -439,7 +547,7 @@ module multih_correlative_trellis (
     scale_index <= normal_index;
     scale_step  <= normal_step;
     for (int v = 0; v < 4; v++) begin
-      scale_high[v]   <= 28'($signed(raw[v][23:6]) * $signed({1'b0, normal_step.reciprocal}));
+      scale_high[v]   <= 25'($signed(raw[v][23:6]) * $signed({1'b0, normal_step.reciprocal}));
       scale_low[v][0] <= low_product(raw[v][2:0], 0, normal_step.reciprocal);
       scale_low[v][1] <= low_product(raw[v][5:3], 3, normal_step.reciprocal);
     end
@@ -447,12 +555,12 @@ module multih_correlative_trellis (
     sum_scale_index <= scale_index;
     sum_scale_step  <= scale_step;
     for (int v = 0; v < 4; v++) begin
-      scale_sum[v] <= (35'(scale_high[v]) <<< 6) + 35'($signed({1'b0, scale_low[v][0] + scale_low[v][1]}));
+      scale_sum[v] <= (30'(scale_high[v]) <<< 6) + 30'($signed({1'b0, scale_low[v][0] + scale_low[v][1]}));
     end
     scaled_valid <= sum_scale_valid && !rst;
     scaled_index <= sum_scale_index;
     scaled_step  <= sum_scale_step;
-    for (int v = 0; v < 4; v++) scaled[v] <= shift_saturate10(scale_sum[v], sum_scale_step.scale_shift);
+    for (int v = 0; v < 4; v++) scaled[v] <= shift_saturate10(scale_sum[v], sum_scale_step.scale_shift, sum_scale_step.scale_above);
   end
 
   // Last-close correlations saturate(scaled >> 1, 9), by pattern parity, two
@@ -471,11 +579,24 @@ module multih_correlative_trellis (
     else                       return half[8:0];
   endfunction
 
+  // A transfer load writes the pair that the engine gives in its scaling
+  // clock, into the present region
+  logic transfer_pair_load;
+  assign transfer_pair_read       = sum_scale_valid && sum_scale_step.transfer && !sum_scale_step.store;
+  assign transfer_pair_read_slot  = sum_scale_step.slot;
+  assign transfer_pair_read_index = sum_scale_index;
+  assign transfer_pair_load = scaled_valid && scaled_step.transfer && !scaled_step.store;
+
   always_comb begin
     // The load port writes the present region and only while no step runs
-    previous_enable        = scaled_valid || (previous_write && !rst);
+    previous_enable        = scaled_valid && !scaled_step.transfer || transfer_pair_load || (previous_write && !rst);
     previous_write_address = {scaled_step.slot, scaled_step.region ^ 2'd1, scaled_index};
     for (int u = 0; u < 2; u++) previous_data[u] = {saturate9(scaled[2 * u]), saturate9(scaled[2 * u + 1])};
+    if (transfer_pair_load) begin
+      previous_write_address = {scaled_step.slot, scaled_step.region, scaled_index};
+      previous_data[0]       = transfer_pair_data[17:0];
+      previous_data[1]       = transfer_pair_data[35:18];
+    end
     if (previous_write && !rst) begin
       previous_write_address = {previous_write_slot, region[previous_write_slot], previous_write_pair};
       previous_data[0]       = previous_write_data[17:0];
@@ -516,6 +637,9 @@ module multih_correlative_trellis (
       end
     end
     turn_tag[0] = '0;
+    if (reading && read_step.transfer) begin
+      for (int parity = 0; parity < 2; parity++) previous_read_address[parity][0] = {read_step.slot, read_step.region, read_count};
+    end
     if (reading && read_step.differential) begin
       turn_tag[0] = '{valid: 1'b1, read: read_count, parity: read_step.parity};
       previous_read_address[read_count[1]][0] = {read_step.slot, read_step.region, read_count[0] ? 2'd3 : 2'd0,
@@ -525,6 +649,11 @@ module multih_correlative_trellis (
     end
   end
   assign previous_q = previous_data_q[previous_pattern[0]][0];
+
+  assign transfer_pair_valid = arrive_valid && arrive_step.transfer && arrive_step.store;
+  assign transfer_pair_slot  = arrive_step.slot;
+  assign transfer_pair_index = arrive_index;
+  assign transfer_pair_q     = {previous_data_q[1][0], previous_data_q[0][0]};
 
   function automatic logic signed [15:0] times(input logic signed [8:0] y, input int constant);
     logic signed [15:0] x;
@@ -585,8 +714,12 @@ module multih_correlative_trellis (
 
   // Shared multipliers: main products (value v times magnitude n) in the
   // clock after normalization, differential branch products (scaled pattern
-  // 2 k + u against turned pattern 4 c + k / 2) in the clock after scaling
+  // 2 k + u against turned pattern 4 c + k / 2) from operands registered in
+  // the clock after scaling
   logic        main_use, differential_use;
+  logic signed [9:0] differential_scaled [2][2];    // [u][in phase, quadrature]
+  logic signed [9:0] differential_turned [4][2];    // [from-state symbol][in phase, quadrature]
+  logic [2:0]  differential_index;
   logic signed [11:0] operand_a [16], operand_b [16];
   logic signed [23:0] shared [16];
   logic        product_valid;
@@ -597,8 +730,13 @@ module multih_correlative_trellis (
   logic        branch_product_valid;
   logic [2:0]  branch_product_index;
 
-  assign main_use         = normal_valid && !normal_step.differential;
-  assign differential_use = scaled_valid && scaled_step.differential;
+  assign main_use         = normal_valid && !normal_step.differential && !normal_step.transfer;
+  always_ff @(posedge clk) begin
+    differential_use   <= scaled_valid && scaled_step.differential && !rst;
+    differential_index <= scaled_index;
+    for (int u = 0; u < 2; u++) for (int part = 0; part < 2; part++) differential_scaled[u][part] <= scaled[2 * u + part];
+    for (int c = 0; c < 4; c++) for (int part = 0; part < 2; part++) differential_turned[c][part] <= turned[scaled_index[2:1]][c][part];
+  end
 
   always_comb begin
     for (int m = 0; m < 16; m++) begin
@@ -609,8 +747,8 @@ module multih_correlative_trellis (
       for (int u = 0; u < 2; u++) begin
         for (int c = 0; c < 4; c++) begin
           for (int part = 0; part < 2; part++) begin
-            operand_a[8 * u + 2 * c + part] = 12'(scaled[2 * u + part]);
-            operand_b[8 * u + 2 * c + part] = 12'(turned[scaled_index[2:1]][c][part]);
+            operand_a[8 * u + 2 * c + part] = 12'(differential_scaled[u][part]);
+            operand_b[8 * u + 2 * c + part] = 12'(differential_turned[c][part]);
           end
         end
       end
@@ -630,7 +768,7 @@ module multih_correlative_trellis (
     product_index        <= normal_index;
     product_step         <= normal_step;
     branch_product_valid <= differential_use && !rst;
-    branch_product_index <= scaled_index;
+    branch_product_index <= differential_index;
   end
 
   // Differential held quadratures (model rule 1: from the best state b of the
@@ -701,8 +839,13 @@ module multih_correlative_trellis (
     end
   end
 
-  // Main projections into the step's buffer: pattern 2k + u, direction class + 2 i
-  logic signed [11:0] projection [2][16][8];
+  // Main projections. A chunk's sixteen go into a delay that shifts every
+  // clock, and the last chunk loads all 128 into the one projection set. The
+  // next main step is granted at least eight clocks later, so its load comes
+  // after this step's last branch read.
+  logic signed [11:0] formed [2][8];
+  logic signed [11:0] chunk_delay [1:7][2][8];
+  logic signed [11:0] projection [16][8];
 
   function automatic logic signed [18:0] pick(input logic signed [23:0] candidates [4], input logic [3:0] code);
     logic signed [18:0] value;
@@ -712,23 +855,30 @@ module multih_correlative_trellis (
     else              return value;
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      for (int u = 0; u < 2; u++) begin
-        for (int i = 0; i < 8; i++) begin
-          logic [3:0] on_x, on_y;
-          logic signed [18:0] sum;
-          logic signed [23:0] x_terms [4];
-          logic signed [23:0] y_terms [4];
-          on_x = product_step.phase_class ? term(1'b1, i, 1'b0) : term(1'b0, i, 1'b0);
-          on_y = product_step.phase_class ? term(1'b1, i, 1'b1) : term(1'b0, i, 1'b1);
-          for (int n = 0; n < 4; n++) begin
-            x_terms[n] = shared[8 * u + n];
-            y_terms[n] = shared[8 * u + 4 + n];
-          end
-          sum = pick(x_terms, on_x) + pick(y_terms, on_y);
-          projection[product_step.buffer][2 * product_index + 3'(u)][i] <= 12'(sum >>> 6);
+  always_comb begin
+    for (int u = 0; u < 2; u++) begin
+      for (int i = 0; i < 8; i++) begin
+        logic [3:0] on_x, on_y;
+        logic signed [23:0] x_terms [4];
+        logic signed [23:0] y_terms [4];
+        on_x = product_step.phase_class ? term(1'b1, i, 1'b0) : term(1'b0, i, 1'b0);
+        on_y = product_step.phase_class ? term(1'b1, i, 1'b1) : term(1'b0, i, 1'b1);
+        for (int n = 0; n < 4; n++) begin
+          x_terms[n] = shared[8 * u + n];
+          y_terms[n] = shared[8 * u + 4 + n];
         end
+        formed[u][i] = 12'((pick(x_terms, on_x) + pick(y_terms, on_y)) >>> 6);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chunk_delay[1] <= formed;
+    for (int d = 2; d <= 7; d++) chunk_delay[d] <= chunk_delay[d - 1];
+    if (product_valid && product_index == 3'd7) begin
+      for (int u = 0; u < 2; u++) begin
+        projection[14 + u] <= formed[u];
+        for (int k = 0; k < 7; k++) projection[2 * k + u] <= chunk_delay[7 - k][u];
       end
     end
   end
@@ -736,7 +886,7 @@ module multih_correlative_trellis (
   // Differential branch values Re(scaled p x conj turned q) >> 6, delayed to
   // meet their from-state reads in the select sequence
   logic signed [14:0] branch_real [2][4];
-  logic signed [14:0] real_delay [5][2][4];
+  logic signed [14:0] real_delay [4][2][4];
 
   always_ff @(posedge clk) begin
     for (int u = 0; u < 2; u++) begin
@@ -745,7 +895,7 @@ module multih_correlative_trellis (
       end
     end
     real_delay[0] <= branch_real;
-    for (int d = 1; d < 5; d++) real_delay[d] <= real_delay[d - 1];
+    for (int d = 1; d < 4; d++) real_delay[d] <= real_delay[d - 1];
   end
 
   // Select sequence: clock t takes main next phases t and t + 8, or
@@ -768,7 +918,8 @@ module multih_correlative_trellis (
       select_count  <= '0;
       select_step   <= normal_step;
       for (int c = 0; c < 4; c++) begin
-        offset[c] <= 4'((5'(normal_step.phase_class != !normal_step.parity) - increment(!normal_step.parity, c)) >> 1);
+        offset[c] <= normal_step.transfer ? 4'd0
+                   : 4'((5'(normal_step.phase_class != !normal_step.parity) - increment(!normal_step.parity, c)) >> 1);
       end
     end else if (select_active) begin
       select_count <= select_count + 3'd1;
@@ -812,7 +963,8 @@ module multih_correlative_trellis (
       low = select_count + offset[c][2:0];
       for (int h = 0; h < 2; h++) begin
         if (!select_active)                 read_address[2 * c + h] = word_address(word_space, word_slot, region[word_slot], word_state);
-        else if (select_step.differential)  read_address[2 * c + h] = {1'b1, select_step.slot, select_step.region, 2'b00, select_count[2]};
+        else if (select_step.differential || select_step.transfer && select_step.space)
+          read_address[2 * c + h] = {1'b1, select_step.slot, select_step.region, 2'b00, select_count[2]};
         else                                read_address[2 * c + h] = {1'b0, select_step.slot, select_step.region, low};
       end
     end
@@ -824,8 +976,8 @@ module multih_correlative_trellis (
   logic [1:0]  address_slot;
   logic        address_clear;
   logic        address_differential;
+  logic [2:0]  address_transfer;    // transfer, store, differential words
   logic [1:0]  address_region;
-  logic        address_buffer;
   logic [5:0]  address_best;
   logic [1:0]  address_tag;
   logic [3:0]  address_held [4];
@@ -836,8 +988,8 @@ module multih_correlative_trellis (
     address_slot         <= select_step.slot;
     address_clear        <= select_step.clear;
     address_differential <= select_step.differential;
+    address_transfer <= {select_step.transfer, select_step.store, select_step.space};
     address_region       <= select_step.region;
-    address_buffer       <= select_step.buffer;
     address_best         <= select_step.best_from;
     address_tag          <= select_step.tag;
     for (int c = 0; c < 4; c++) address_held[c] <= select_count + offset[c];
@@ -848,6 +1000,7 @@ module multih_correlative_trellis (
   logic [1:0]  branch_slot;
   logic        branch_clear;
   logic        branch_differential;
+  logic [2:0]  branch_transfer;    // transfer, store, differential words
   logic [1:0]  branch_region;
   logic        branch_half [4];
   logic [2:0]  branch_index [4];
@@ -861,6 +1014,7 @@ module multih_correlative_trellis (
     branch_slot         <= address_slot;
     branch_clear        <= address_clear;
     branch_differential <= address_differential;
+    branch_transfer <= address_transfer;
     branch_region       <= address_region;
     branch_best         <= address_best;
     branch_tag          <= address_tag;
@@ -869,7 +1023,7 @@ module multih_correlative_trellis (
       branch_index[c] <= address_held[c][2:0];
       for (int code = 0; code < 4; code++) begin
         logic signed [11:0] value;
-        value = projection[address_buffer][4 * c + code][address_held[c][2:0]];
+        value = projection[4 * c + code][address_held[c][2:0]];
         branch[c][code] <= address_held[c][3] ? -value : value;
       end
     end
@@ -879,6 +1033,7 @@ module multih_correlative_trellis (
   // subtracts it; differential next state 2 t + u adds its real part.
   logic        sum_valid;
   logic        sum_differential;
+  logic [2:0]  sum_transfer;    // transfer, store, differential words
   logic [2:0]  sum_count;
   logic [1:0]  sum_slot;
   logic [1:0]  sum_region;
@@ -889,6 +1044,7 @@ module multih_correlative_trellis (
   always_ff @(posedge clk) begin
     sum_valid        <= branch_valid && !rst;
     sum_differential <= branch_differential;
+    sum_transfer <= branch_transfer;
     sum_count        <= branch_count;
     sum_slot         <= branch_slot;
     sum_region       <= branch_region;
@@ -905,7 +1061,7 @@ module multih_correlative_trellis (
         // a differential next state 2 t + h uses code 0's adders only
         for (int code = 0; code < 4; code++) begin
           if (code == 0 && branch_differential)
-            candidate[h][code][c] <= word[35:20] + 16'(real_delay[4][h][c]);
+            candidate[h][code][c] <= word[35:20] + 16'(real_delay[3][h][c]);
           else
             candidate[h][code][c] <= h == 0 ? word[35:20] + 16'(branch[c][code]) : word[35:20] - 16'(branch[c][code]);
         end
@@ -940,26 +1096,44 @@ module multih_correlative_trellis (
   // Stage B: left and right pairs
   logic        pair_valid;
   logic        pair_differential;
+  logic [2:0]  pair_transfer;    // transfer, store, differential words
   logic [2:0]  pair_count;
   logic [1:0]  pair_slot;
   logic [1:0]  pair_region;
   logic [1:0]  pair_tag;
   logic [15:0] left_metric [2][4], right_metric [2][4];
   logic        left_take [2][4], right_take [2][4];
-  logic [17:0] pair_survivor [2][4];
+  logic [17:0] left_survivor [2][4], right_survivor [2][4];
+  logic [1:0]  left_high [2][4], right_high [2][4];    // survivor bits the result carries
+
+  // The final compare leaves one choice level before its registers, so the
+  // survivors are chosen within each pair here
+  logic [1:0] from_high [2][4];
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      for (int c = 0; c < 4; c++) from_high[h][c] = sum_differential ? from_survivor[h][c][15:14] : from_survivor[h][c][17:16];
+    end
+  end
 
   always_ff @(posedge clk) begin
     pair_valid        <= sum_valid && !rst;
     pair_differential <= sum_differential;
+    pair_transfer <= sum_transfer;
     pair_count        <= sum_count;
     pair_slot         <= sum_slot;
     pair_region       <= sum_region;
     pair_tag          <= sum_tag;
-    pair_survivor     <= from_survivor;
     for (int h = 0; h < 2; h++) begin
       for (int code = 0; code < 4; code++) begin
-        left_take[h][code]    <= greater(candidate[h][code][1], candidate[h][code][0]);
-        right_take[h][code]   <= greater(candidate[h][code][3], candidate[h][code][2]);
+        logic left, right;
+        left  = greater(candidate[h][code][1], candidate[h][code][0]);
+        right = greater(candidate[h][code][3], candidate[h][code][2]);
+        left_take[h][code]      <= left;
+        right_take[h][code]     <= right;
+        left_survivor[h][code]  <= left ? from_survivor[h][1] : from_survivor[h][0];
+        right_survivor[h][code] <= right ? from_survivor[h][3] : from_survivor[h][2];
+        left_high[h][code]      <= left ? from_high[h][1] : from_high[h][0];
+        right_high[h][code]     <= right ? from_high[h][3] : from_high[h][2];
         left_metric[h][code]  <= greater(candidate[h][code][1], candidate[h][code][0]) ? candidate[h][code][1]
                                                                                        : candidate[h][code][0];
         right_metric[h][code] <= greater(candidate[h][code][3], candidate[h][code][2]) ? candidate[h][code][3]
@@ -971,22 +1145,40 @@ module multih_correlative_trellis (
   // Stage C: final choice, write, tree input
   logic        new_valid;
   logic        new_differential;
+  logic        new_transfer;
   logic [2:0]  new_count;
   logic [1:0]  new_slot;
   logic [1:0]  new_tag;
   logic [35:0] chosen [2][4];
+  logic [24:0] new_size [2];       // differential: sizes of patterns 2 t and 2 t + 1
   best_t       new_state [8];     // main: group 2 code + half, element new_count; differential: [u]
 
-  // The chosen words are written a clock after the final compare
-  logic        step_write [8];
-  logic [7:0]  step_write_address [8];
-  logic [35:0] step_write_data [8];
+  // The chosen words are registered in their lanes and written a clock after
+  // the final compare. The choice of lane, kind and port comes after those
+  // registers, so the compare drives nothing but them and the tree.
+  logic        write_valid;
+  logic [2:0]  write_kind;       // main, differential, transfer load
+  logic [2:0]  write_count;
+  logic [1:0]  write_slot;
+  logic [1:0]  write_region;
+  logic        write_space;
+  logic [35:0] written [8];
+  logic [35:0] loaded [8];
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      bank_write[b]    = step_write[b];
-      write_address[b] = step_write_address[b];
-      bank_data[b]     = step_write_data[b];
+      bank_write[b]    = write_valid && (write_kind[0] || write_kind[2]
+                                         || write_kind[1] && write_count[2:1] == 2'(b >> 1));
+      write_address[b] = {1'b0, write_slot, write_region ^ 2'd1, write_count};
+      bank_data[b]     = written[b];
+      if (write_kind[1]) begin
+        write_address[b] = {1'b1, write_slot, write_region ^ 2'd1, 2'b00, write_count[0]};
+        bank_data[b]     = written[b & 1];
+      end
+      if (write_kind[2]) begin
+        write_address[b] = {write_space, write_slot, write_region, write_space ? {2'b00, write_count[2]} : write_count};
+        bank_data[b]     = loaded[b];
+      end
     end
     if (word_write) begin
       bank_write[word_bank(word_space, word_state)]    = 1'b1;
@@ -995,41 +1187,54 @@ module multih_correlative_trellis (
     end
   end
 
+  logic [1:0] final_high [2][4];
   always_comb begin
     for (int code = 0; code < 4; code++) begin
       for (int h = 0; h < 2; h++) begin
-        logic       right;
-        logic [1:0] take;
+        logic right;
         right = greater(right_metric[h][code], left_metric[h][code]);
-        take  = right ? {1'b1, right_take[h][code]} : {1'b0, left_take[h][code]};
-        chosen[h][code] = {right ? right_metric[h][code] : left_metric[h][code], pair_survivor[h][take], take};
+        final_high[h][code]  = right ? right_high[h][code] : left_high[h][code];
+        chosen[h][code] = right ? {right_metric[h][code], right_survivor[h][code], 1'b1, right_take[h][code]}
+                                : {left_metric[h][code], left_survivor[h][code], 1'b0, left_take[h][code]};
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 8; b++) step_write[b] <= 1'b0;
-    if (pair_valid && !pair_differential && !rst) begin
-      for (int code = 0; code < 4; code++) begin
-        for (int h = 0; h < 2; h++) begin
-          step_write[2 * code + h]         <= 1'b1;
-          step_write_address[2 * code + h] <= {1'b0, pair_slot, pair_region ^ 2'd1, pair_count};
-          step_write_data[2 * code + h]    <= chosen[h][code];
-        end
-      end
-    end
-    if (pair_valid && pair_differential && !rst) begin
-      for (int u = 0; u < 2; u++) begin
-        step_write[2 * pair_count[2:1] + u]         <= 1'b1;
-        step_write_address[2 * pair_count[2:1] + u] <= {1'b1, pair_slot, pair_region ^ 2'd1, 2'b00, pair_count[0]};
-        step_write_data[2 * pair_count[2:1] + u]    <= chosen[u][0];
-      end
+  // Transfers: a store shows the eight words of each read, a load asks for
+  // them two clocks before the step's write clock. Differential words take
+  // the reads and writes of clocks 0 and 4.
+  logic sum_transfer_clock, branch_transfer_clock, pair_transfer_clock;
+  assign branch_transfer_clock = !branch_transfer[0] || branch_count[1:0] == 2'd0;
+  assign sum_transfer_clock    = !sum_transfer[0] || sum_count[1:0] == 2'd0;
+  assign pair_transfer_clock   = !pair_transfer[0] || pair_count[1:0] == 2'd0;
+
+  assign transfer_valid     = branch_valid && branch_transfer[2] && branch_transfer[1] && branch_transfer_clock;
+  assign transfer_slot      = branch_slot;
+  assign transfer_index     = branch_transfer[0] ? {2'b00, branch_count[2]} : branch_count;
+  assign transfer_q         = bank_held;
+  assign transfer_read       = sum_valid && sum_transfer[2] && !sum_transfer[1] && sum_transfer_clock;
+  assign transfer_read_slot  = sum_slot;
+  assign transfer_read_index = sum_transfer[0] ? {2'b00, sum_count[2]} : sum_count;
+
+  // Kept apart from the tree's copy of the chosen metrics, so each copy is
+  // placed with its own loads
+  (* keep *) always_ff @(posedge clk) begin
+    write_valid  <= pair_valid && (!pair_transfer[2] || !pair_transfer[1] && pair_transfer_clock) && !rst;
+    write_kind   <= pair_transfer[2] ? 3'b100 : pair_differential ? 3'b010 : 3'b001;
+    write_count  <= pair_count;
+    write_slot   <= pair_slot;
+    write_region <= pair_region;
+    write_space  <= pair_transfer[0];
+    for (int b = 0; b < 8; b++) begin
+      written[b] <= chosen[b & 1][b >> 1];
+      loaded[b]  <= transfer_data[36 * b +: 36];
     end
   end
 
   always_ff @(posedge clk) begin
     new_valid        <= pair_valid && !rst;
     new_differential <= pair_differential;
+    new_transfer     <= pair_transfer[2];
     new_count        <= pair_count;
     new_slot         <= pair_slot;
     new_tag          <= pair_tag;
@@ -1037,100 +1242,93 @@ module multih_correlative_trellis (
       for (int h = 0; h < 2; h++) begin
         new_state[2 * code + h].metric   <= chosen[h][code][35:20];
         new_state[2 * code + h].state    <= pair_differential ? {2'b00, pair_count, h[0]} : {2'(code), h[0], pair_count};
-        new_state[2 * code + h].survivor <= pair_differential ? {chosen[h][code][17:16], chosen[h][code][1:0]}
-                                                              : {chosen[h][code][19:18], chosen[h][code][1:0]};
+        new_state[2 * code + h].survivor <= {final_high[h][code], chosen[h][code][1:0]};
       end
     end
+    for (int u = 0; u < 2; u++) new_size[u] <= state_size[u];
   end
+  assign state_size_address = {pair_tag, pair_count};
 
-  // Best-state trees. Main: each group of eight takes element t in clock t,
-  // then three levels across the groups. Differential: the pair of clock t
-  // is level 1, and the levels above follow as their inputs are complete.
-  // The right input wins only when strictly ahead, as in the model.
-  best_t even_held [8];
-  best_t level1 [8][4];
-  best_t level2 [8][2];
-  best_t level3 [8];
-  best_t level4 [4];
-  best_t level5 [2];
-  logic [5:0] tree_valid;
-  logic       tree_differential [1:5];
-  logic [1:0] tree_slot [1:5];
-  logic [1:0] tree_tag [1:5];
-
-  best_t small1 [8];
-  best_t small2 [4];
-  best_t small3 [2];
-  best_t small_best [3:4];
+  // Best state. Main next phase t lands state 8 g + t in group g, so every
+  // group arrives in index order and keeps a running best that a new state
+  // replaces only when strictly ahead. The metrics of a step lie within 2^15
+  // of each other, where this gives the model's tree. Three levels over the
+  // eight groups follow. The differential states 2 t and 2 t + 1 run in
+  // groups 0 and 1, whose level-1 compare therefore sends ties to the lower
+  // state index.
+  best_t       group_best [8];
+  logic [24:0] group_size [2];     // differential: size of each running best's pattern
+  logic        size_take [2];
+  logic [24:0] size_later [2];
+  best_t       level1 [4];
+  logic        level1_right;
+  logic [24:0] level1_size;
+  best_t       level2 [2];
+  best_t       winner;
+  logic [4:1]  tree_valid;
+  logic        tree_differential [1:4];
+  logic        tree_transfer [1:4];
+  logic [1:0]  tree_slot [1:4];
+  logic [1:0]  tree_tag [1:4];
 
   always_ff @(posedge clk) begin
-    if (new_valid && !new_differential) begin
+    if (new_valid) begin
       for (int g = 0; g < 8; g++) begin
-        if (!new_count[0]) even_held[g] <= new_state[g];
-        else               level1[g][new_count[2:1]] <= better(even_held[g], new_state[g]);
+        if (new_count == 3'd0 || greater(new_state[g].metric, group_best[g].metric)) group_best[g] <= new_state[g];
       end
     end
-    if (new_valid && new_differential) small1[new_count] <= better(new_state[0], new_state[1]);
 
-    // level 2 a clock after pairs 1 and 3, level 3 a clock after that
-    tree_valid[0] <= new_valid && new_count == 3'd3 && !rst;
-    tree_valid[1] <= new_valid && new_count == 3'd7 && !rst;
+    // The sizes follow the differential running bests a clock later, off the
+    // compare's path
+    for (int g = 0; g < 2; g++) begin
+      size_take[g]  <= new_valid && (new_count == 3'd0 || greater(new_state[g].metric, group_best[g].metric));
+      size_later[g] <= new_size[g];
+      if (size_take[g]) group_size[g] <= size_later[g];
+    end
+
+    tree_valid[1]        <= new_valid && new_count == 3'd7 && !rst;
     tree_differential[1] <= new_differential;
-    tree_slot[1]  <= new_slot;
-    tree_tag[1]   <= new_tag;
-    if (tree_valid[0]) begin
-      for (int g = 0; g < 8; g++) level2[g][0] <= better(level1[g][0], level1[g][1]);
-      for (int k = 0; k < 2; k++) small2[k] <= better(small1[2 * k], small1[2 * k + 1]);
+    tree_transfer[1]     <= new_transfer;
+    tree_slot[1]         <= new_slot;
+    tree_tag[1]          <= new_tag;
+    for (int k = 2; k <= 4; k++) begin
+      tree_valid[k]        <= tree_valid[k - 1] && !rst;
+      tree_differential[k] <= tree_differential[k - 1];
+      tree_transfer[k]     <= tree_transfer[k - 1];
+      tree_slot[k]         <= tree_slot[k - 1];
+      tree_tag[k]          <= tree_tag[k - 1];
     end
+
     if (tree_valid[1]) begin
-      for (int g = 0; g < 8; g++) level2[g][1] <= better(level1[g][2], level1[g][3]);
-      for (int k = 2; k < 4; k++) small2[k] <= better(small1[2 * k], small1[2 * k + 1]);
+      logic right;
+      right = greater(group_best[1].metric, group_best[0].metric)
+              || group_best[1].metric == group_best[0].metric && group_best[1].state < group_best[0].state;
+      level1[0]    <= right ? group_best[1] : group_best[0];
+      level1_right <= right;
+      for (int k = 1; k < 4; k++) level1[k] <= better(group_best[2 * k], group_best[2 * k + 1]);
     end
-
-    tree_valid[2] <= tree_valid[1] && !rst;
-    tree_differential[2] <= tree_differential[1];
-    tree_slot[2]  <= tree_slot[1];
-    tree_tag[2]   <= tree_tag[1];
     if (tree_valid[2]) begin
-      for (int g = 0; g < 8; g++) level3[g] <= better(level2[g][0], level2[g][1]);
-      for (int k = 0; k < 2; k++) small3[k] <= better(small2[2 * k], small2[2 * k + 1]);
+      for (int k = 0; k < 2; k++) level2[k] <= better(level1[2 * k], level1[2 * k + 1]);
+      level1_size <= level1_right ? group_size[1] : group_size[0];
     end
+    if (tree_valid[3]) winner <= tree_differential[3] ? level1[0] : better(level2[0], level2[1]);
 
-    tree_valid[3] <= tree_valid[2] && !rst;
-    tree_differential[3] <= tree_differential[2];
-    tree_slot[3]  <= tree_slot[2];
-    tree_tag[3]   <= tree_tag[2];
-    if (tree_valid[3]) begin
-      for (int g = 0; g < 4; g++) level4[g] <= better(level3[2 * g], level3[2 * g + 1]);
-      small_best[3] <= better(small3[0], small3[1]);
-    end
-
-    tree_valid[4] <= tree_valid[3] && !rst;
-    tree_differential[4] <= tree_differential[3];
-    tree_slot[4]  <= tree_slot[3];
-    tree_tag[4]   <= tree_tag[3];
-    small_best[4] <= small_best[3];
-    if (tree_valid[4]) for (int g = 0; g < 2; g++) level5[g] <= better(level4[2 * g], level4[2 * g + 1]);
-
-    tree_valid[5] <= tree_valid[4] && !rst;
-    tree_differential[5] <= tree_differential[4];
-    tree_slot[5]  <= tree_slot[4];
-    tree_tag[5]   <= tree_tag[4];
-    if (tree_valid[5]) begin
-      best_t winner;
-      winner = tree_differential[5] ? small_best[4] : better(level5[0], level5[1]);
+    if (tree_valid[4]) begin
       result_best         <= winner.state;
       result_metric       <= winner.metric;
       result_survivor     <= winner.survivor;
-      result_slot         <= tree_slot[5];
-      result_differential <= tree_differential[5];
+      result_slot         <= tree_slot[4];
+      result_differential <= tree_differential[4];
     end
-    result_write <= tree_valid[5] && !rst;
+    result_write      <= tree_valid[4] && !tree_transfer[4] && !rst;
+    transfer_end      <= tree_valid[4] && tree_transfer[4] && !rst;
+    transfer_end_slot <= tree_slot[4];
   end
 
   // Amplitude: the pattern of the close (main: the decision at the last best
   // state; differential: the decided state; otherwise the first largest)
-  // moves it a 32nd of the way to that pattern's size
+  // moves it a 32nd of the way to that pattern's size, or a quarter early in
+  // the acquisition
   logic [3:0] close_pattern;
   logic [1:0] main_decided [4];    // by step tag
   logic       decide_valid [3];
@@ -1160,39 +1358,56 @@ module multih_correlative_trellis (
     /* verilator lint_off UNUSEDSIGNAL */
     step_t step;
     /* verilator lint_on UNUSEDSIGNAL */
-    step          = step_of_tag[tree_tag[4]];
-    close_pattern = tree_differential[4] ? small_best[3].state[3:0] : {step.best_from[5:4], main_decided[tree_tag[4]]};
-    size_read_address = {tree_tag[4], close_pattern};
+    step          = step_of_tag[tree_tag[3]];
+    close_pattern = {step.best_from[5:4], main_decided[tree_tag[3]]};
+    size_read_address = {tree_tag[3], close_pattern};
   end
 
+  // The amplitude update takes the slot's amplitude and the step's fields a
+  // clock ahead. Nothing else writes the amplitude of a slot with a step in
+  // flight.
+  logic [23:0] update_amplitude;
+  logic [24:0] update_size;
+  logic        update_fast;
+  logic        update_scale_only;
+  logic [47:0] update_held;
+  logic [4:0]  update_phase;
+  logic [1:0]  update_symbol;
   always_ff @(posedge clk) begin
     /* verilator lint_off UNUSEDSIGNAL */
     step_t step;
     /* verilator lint_on UNUSEDSIGNAL */
-    step = step_of_tag[tree_tag[5]];
+    step = step_of_tag[tree_tag[3]];
+    update_amplitude  <= amplitude[tree_slot[3]];
+    update_size       <= tree_differential[3] ? level1_size
+                       : step.scale_only     ? largest_value[tree_tag[3]] : size_read[size_read_address[0]];
+    update_fast       <= step.fast;
+    update_scale_only <= step.scale_only;
+    for (int code = 0; code < 4; code++) begin
+      update_held[12 * code +: 12] <= tree_differential[3] ? differential_held[tree_tag[3]][code] : quadrature[tree_tag[3]][code];
+    end
+    update_phase  <= tree_differential[3] ? {1'b0, step.best_from[3:0]} : {step.best_from[3:0], step.phase_class};
+    update_symbol <= step.best_from[5:4];
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       for (int s = 0; s < 4; s++) held_valid[s] <= 1'b0;
-    end else if (tree_valid[5]) begin
-      logic [24:0] raw_size;
+    end else if (tree_valid[4] && !tree_transfer[4]) begin
       /* verilator lint_off UNUSEDSIGNAL */
       logic signed [25:0] change;
-      best_t winner;
       /* verilator lint_on UNUSEDSIGNAL */
-      winner   = tree_differential[5] ? small_best[4] : better(level5[0], level5[1]);
-      raw_size = step.scale_only ? largest_value[tree_tag[5]] : size_q;
-      change   = (26'($signed({1'b0, raw_size})) - 26'($signed({2'b00, amplitude[tree_slot[5]]}))) >>> 5;
-      amplitude[tree_slot[5]]     <= amplitude[tree_slot[5]] + 24'(change);
-      last_best[tree_slot[5]]     <= winner.state;
-      last_survivor[tree_slot[5]] <= winner.survivor;
-      held_valid[tree_slot[5]]    <= !step.scale_only;
-      if (tree_differential[5]) begin
-        for (int code = 0; code < 4; code++) held[tree_slot[5]][12 * code +: 12] <= differential_held[tree_tag[5]][code];
-        held_phase[tree_slot[5]] <= {1'b0, step.best_from[3:0]};
-      end else if (!step.scale_only) begin
-        for (int code = 0; code < 4; code++) held[tree_slot[5]][12 * code +: 12] <= quadrature[tree_tag[5]][code];
-        held_phase[tree_slot[5]]  <= {step.best_from[3:0], step.phase_class};
-        held_symbol[tree_slot[5]] <= step.best_from[5:4];
+      change = (26'($signed({1'b0, update_size})) - 26'($signed({2'b00, update_amplitude}))) >>> (update_fast ? 2 : 5);
+      amplitude[tree_slot[4]]     <= update_amplitude + 24'(change);
+      result_size                 <= update_size;
+      last_best[tree_slot[4]]     <= winner.state;
+      last_survivor[tree_slot[4]] <= winner.survivor;
+      held_valid[tree_slot[4]]    <= !update_scale_only;
+      if (!update_scale_only) begin
+        held[tree_slot[4]]       <= update_held;
+        held_phase[tree_slot[4]] <= update_phase;
       end
+      if (!tree_differential[4] && !update_scale_only) held_symbol[tree_slot[4]] <= update_symbol;
     end
     // No load is taken in reset
     if (amplitude_write && !rst) amplitude[amplitude_slot] <= amplitude_data;

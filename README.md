@@ -62,10 +62,9 @@ passes, so the list stays true.
 Figures come from the commit and run named with each. The runs themselves are
 not kept; `runs/` holds their records. The state below is that of commit
 fa07961 (`make test` and `.ci/run` from a clean clone), unless a row names
-another. The top-level cases (`make tb-cases`) last ran in full at baef4e5;
-the RTL in the top has changed since only by reset and configuration start
-values (`runs/four-state-02`) and the two review mends
-(`runs/release-and-overflow-01`), whose cases were run again.
+another. The top-level cases (`make tb-cases`) last ran in full at 3880787.
+The later commits change only the correlative multi-h engine and its model
+class, which the cases do not use.
 
 ### Met
 
@@ -75,10 +74,10 @@ values (`runs/four-state-02`) and the two review mends
 | Image rejection measured at the receiver's channelizer output | 50.4 and 51.4 dB | top-level cases `image_pairs`, `image_single`, `doc/verification.rst` |
 | Channelizer prototype alias rejection | 78.9 dB, ripple 0.007 dB | `scripts/design_prototype.py` |
 | RTL against the model at unit boundaries | front end, channelizer, buffers and scheduler, SOQPSK engine, multi-h engine, context port, packetizer: word for word, with stalls, gaps, cancels and resets | unit testbenches in `tb/unit` |
-| Whole receiver against the chain model | every packet of every top-level case equal to the model, clock stops and domain resets included | `make tb-cases` at d42e511, every case again at e9da744, `doc/verification.rst` |
+| Whole receiver against the chain model | every packet of every top-level case equal to the model, clock stops and domain resets included | `make tb-cases` at 3880787, `doc/verification.rst` |
 | SOQPSK-TG decoded bits | equal to the transmitted bits after acquisition (differential code, `doc/waveforms.rst`); at full load every SOQPSK-TG packet found in the transmitted bits is error-free, and the remaining SOQPSK-TG misses are slow acquisitions (known issue 5) | `doc/verification.rst` |
 | SOQPSK-TG detector loss against the full-state reference | 0.55 dB at 1e-5 with ideal sync, 0.76 dB with loops at 1.5 Mb/s, before the differential decoder, which adds about 0.4 dB; the per-band loop words add at most 0.07 dB | `runs/ber/README.rst` at 1b7a416, `doc/engines.rst` |
-| Full load, 16 multi-h and 16 SOQPSK-TG carriers at 1.5 Mb/s | no late or dropped block, worst pin to wire 253.9 us (limit 1 ms), SRAM traffic 2.362 Gb/s at 99.7% bus efficiency (limit 3.15 Gb/s) | cases `full_load`, `soqpsk32` at d42e511, `doc/budgets.rst` |
+| Full load, 16 multi-h and 16 SOQPSK-TG carriers at 1.5 Mb/s | no late or dropped block, worst pin to wire 255.9 us (limit 1 ms; 317.7 us over every case), SRAM traffic 2.362 Gb/s at 99.7% bus efficiency (limit 3.15 Gb/s) | cases `full_load`, `soqpsk32` at 3880787, `doc/verification.rst`, `doc/budgets.rst` |
 | Multi-h engine throughput | margin 1.304 to 1.313 from a cycle count over 64 blocks with context swaps, eight seeds (limit 1.3) | `tb/unit/multih`, `doc/engines.rst` |
 | First-bit stamps | every stamp of the `stamps` case after lock within 110 ns (limit 167 ns); one stamp before lock is at -177 ns (known issue 7) | case `stamps` at e849ca6, `runs/normalization-01` |
 | SOQPSK-TG amplitude at a power of two | normalization shift kept in a band (200 to 600), no decision error after acquisition in 5,200 acquisition bursts or in the noise-free case at 428 LSB | case `soqpsk_power_of_two`, `tb/unit/soqpsk`, `runs/normalization-01` at e849ca6 |
@@ -177,32 +176,41 @@ with its cause.
    `doc/design_review.rst`) and built as a trellis unit, a sample ring and an
    engine around them (`rtl/multih_correlative/`, not in the top). Each
    matched the class it was built against, but the class's acquisition
-   changed afterwards. The ring and the close module follow it now (the ring
-   bench passes), the trellis unit does not, so the unit's and the engine's
-   benches still differ (`unit-multih-correlative-*-bench`,
-   `runs/multih-correlative-engine-02`). The engine alone is 28,408 LUT
-   equivalents at b909dc6 against a per-engine budget of 12,000 (the trellis
-   unit alone about 17,300, row 52, and the ring, close module and block
-   control 11,287, `runs/multih-correlative-engine-03`), with 44 multipliers
-   and 40 EBR within their budgets of 44 and 46. It reaches 54.14 and
-   54.85 MHz against 100 MHz (85.02 and 86.44 MHz with its chunk path
-   pipelined, which the trellis unit as built cannot take), and gives a
-   throughput margin of 0.827 against 1.3, because the trellis unit's
-   memories are reached one word a clock and only between steps (row 45,
-   `runs/multih-trellis-01`, `runs/multih-correlative-engine-01`). The
-   detector therefore needs a smaller trellis organization before it can
-   replace the engine. Rows 40, 42, 43, 45, 47, 48 and 50 to 53 are open or
-   answered only by plan changes, row 41 is built otherwise and row 57 is
-   fixed, and rows 54 to 56, on the trellis unit's reorganization, are
-   open. The model follows two of the plan's three model rules (the
-   record's first-bit fraction and the flush release). The third, loop
-   errors of a differential close from the last completed step, was
-   measured in the model and left out, because it made 15 checks of the
-   model test miss instead of 4, all by late acquisition
-   (`runs/multih-model-rules-01`), so the engine's differential close still
-   differs from the class. The multi-h
-   waveform has no differential code, and no test shows whether a detector
-   can settle at a wrong carrier phase.
+   changed afterwards. The ring, the close module and the trellis unit follow
+   it now, and the engine's directed and stress cases agree with the class;
+   its differential comparison and throughput count still miss
+   (`unit-multih-correlative-engine-*`, `runs/multih-correlative-engine-03`).
+   With the unit before its rebuild the engine alone was 28,408 LUT
+   equivalents at b909dc6 against a per-engine budget of 12,000 (the ring,
+   close module and block control 11,287 of them), with 44 multipliers and
+   40 EBR within their budgets of 44 and 46. It reached 54.14 and 54.85 MHz
+   against 100 MHz (85.02 and 86.44 MHz with its chunk path pipelined, which
+   the trellis unit cannot take), and gave a throughput margin of 0.827
+   against 1.3, because its loader and
+   store reach the trellis unit's memories one word a clock and only between
+   steps (row 45, `runs/multih-correlative-engine-01`). The trellis unit was
+   rebuilt smaller and moves a slot's words in one grant (a count margin of
+   1.321 in acquisition, but 1.276 with the close module's own timing and
+   1.298 with six of eight channels acquiring, rows 54 and 55), but it is
+   still 13,215 LUT equivalents against its budget of 6,000 (104.8 to
+   110.0 MHz alone, at 21551e0, `runs/multih-trellis-02`). Part-by-part
+   synthesis shows that no organization of the class's arithmetic at one
+   step per eight clocks meets that budget, so the detector needs a change
+   of arithmetic (for example a reduced-state main trellis), whose loss the
+   model must measure first, before it can replace the engine (row 52). Rows
+   40, 42, 43, 47, 48 and 50 to 53 are open or answered only by plan
+   changes, row 41 is built otherwise, row 45 is answered in the unit only,
+   row 55 is fixed in the unit but its count still misses by a little, row
+   57 is fixed, and rows 54 and 56 (the close's timing against the unit's
+   latency, and the engine's side of the transfers) are open. The model
+   follows two of the plan's three model rules (the record's first-bit
+   fraction and the flush release). The third, loop errors of a differential
+   close from the last completed step, was measured in the model and left
+   out, because it made 15 checks of the model test miss instead of 4, all
+   by late acquisition (`runs/multih-model-rules-01`), so the engine's
+   differential close still differs from the class. The multi-h waveform has
+   no differential code, and no test shows whether a detector can settle at
+   a wrong carrier phase.
 5. **SOQPSK-TG acquisition.** No loop word acquires every offset up to
    100 kHz within the 1,500 bits that the top-level cases allow (longest
    about 6,000 bits at 0.5 Mb/s, `doc/engines.rst`); the cases use the
