@@ -1060,5 +1060,8 @@ of clock 2.
        vote takes its products in the slot's clock 2 s + 5 and writes in
        2 s + 7, so the hold rarely costs a turn (throughput margin 0.827
        against 0.832 at f6c52ce).
-     - none that shows the race yet: the unit gives no pattern size, so
-       every vote is against the carrier (runs/multih-correlative-engine-03)
+     - tb_engine --case throughput --seed 1 (make
+       unit-multih-correlative-engine): at ab47e4b every record and context
+       word equals the class; with the hold taken out, channel 5's first
+       block differs in context word 0, as on main at 80c204d
+       (runs/multih-correlative-engine-03)

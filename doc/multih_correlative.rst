@@ -759,34 +759,34 @@ unit's normalization in one clock (``runs/multih-correlative-engine-02``).
 
 ``make multih-correlative-engine-size`` synthesizes the ring, the close
 module and the trellis unit each alone and block control around the three as
-black boxes. The ring, close module and block control were then made smaller
-without changing what they compute (``runs/multih-correlative-engine-03``):
+black boxes. The ring, close module and block control were made smaller
+without changing what they compute (``runs/multih-correlative-engine-03``).
+With the rebuilt unit, main at 80c204d and this engine at ab47e4b give:
 
 ==============  ============================  ============================
-Part            f6c52ce                       b909dc6
+Part            80c204d                       ab47e4b
                 (LUT eq., EBR, multipliers)   (LUT eq., EBR, multipliers)
 ==============  ============================  ============================
 ring            5,382, 5, 20                  4,918, 17, 20
 close module    3,690, 0, 8                   3,029, 3, 2
-block control   4,282, 7, 1                   3,340, 8, 0
-trellis unit    17,297, 12, 22                17,297, 12, 22
+block control   4,310, 7, 1                   3,466, 8, 0
+trellis unit    13,215, 12, 22                13,215, 12, 22
 ==============  ============================  ============================
 
-The three parts outside the unit take 11,287 LUT equivalents, where a
-trellis unit rebuilt to 6,000 would leave them about 6,000 of the engine's
-12,000. The largest single items left are the ring's 16 lane sums and 16
-accumulators (480 CCU2C), which the correlators need, the close module's
-quality test (about 450), block control's scalar words into the store buffer
-(about 400) and its best-state tree for a load (about 300), each measured on
-a copy with the item tied off (``runs/multih-correlative-engine-03``). The
-engine alone at b909dc6 takes
-28,408 LUT equivalents, 40 EBR and 44 multipliers, and reaches
-54.14 and 54.85 MHz on seeds 1 and 2. Its worst path is still the chunk's: the
+The three parts outside the unit take 11,413 LUT equivalents, about twice
+the 6,000 that a unit of 6,000 would leave them of the engine's 12,000. The
+largest single items left are the ring's 16 lane sums and 16 accumulators
+(480 CCU2C), which the correlators need, the close module's quality test
+(about 450), block control's scalar words into the store buffer (about 400)
+and its best-state tree for a load (about 300), each measured on a copy with
+the item tied off. The engine alone at ab47e4b takes 24,005 LUT
+equivalents, 40 EBR and 44 multipliers, and reaches 67.83 and 67.62 MHz on seeds 1
+and 2. Its worst path is still the chunk's: the
 store's EBR output, its position multiplexer, the add of the base and the
-unit's normalization in one clock. Built with ``CHUNK_PIPELINED``, which the
-unit as built cannot take, it reaches 85.02 and 86.44 MHz, limited by paths
-of nine ns of routing or more (block control's flush state into a slot's
-status, the ring clock into the store's EBR write data).
+unit's normalization in one clock (14.74 ns). Built with ``CHUNK_PIPELINED``, which the
+unit cannot take, it reaches 91.83 and 76.27 MHz, limited by the close module's shared gain shifter
+(10.89 ns, seed 1) and, mostly by routing, the ring clock through the loss
+slot into an accumulator's write data (13.11 ns, seed 2).
 
 Context
 -------
@@ -904,9 +904,12 @@ The trellis unit gives the pattern size of each close's decided pattern on
 guards the reciprocal below 16, and the engine connects all three. At 21551e0
 the directed case (102,066 checks) and stress seeds 1 to 5 (60,175 to 91,583
 checks each) agree with the class, and so does the search case without the
-differential comparison. The differential comparison and the throughput
-count still miss (listed), the latter at context word 0 after channel 5's
-first block, which has not been traced.
+differential comparison. At ab47e4b the throughput case agrees with the
+class in every word too (134,411 checks), because a slot's close waits for
+its last close's vote (review row 57); without that hold its channel 5
+differs in context word 0 after the first block, as at 21551e0. The
+differential comparison and the throughput margin (0.835) still miss
+(listed).
 
 Known gaps of the plan
 ----------------------
@@ -931,7 +934,7 @@ Known gaps of the plan
   meets it. The detector changes that could are estimates that the model
   must measure first.
 - The engine's loader and store still use the unit's one-word port, so the
-  engine's throughput stays at 0.832 until they move to transfers.
+  engine's throughput stays at 0.835 until they move to transfers.
 - Ties in the running best and the first tree level equal the model's tree
   only while a step's metrics lie within 2^15 of each other, which the design
   review showed for both trellises but no bench forces to the edge.

@@ -205,10 +205,88 @@ the throughput case gives a margin of 0.827 with 9,243 held close samples
         engine 000001d3c, model 000001f9c
    THROUGHPUT blocks=64 samples=16384 clocks=59450 per_clock=0.2756 msps=20.67 required=25.0 margin=0.827
 
+With the rebuilt unit
+---------------------
+
+Main's rebuilt trellis unit (80c204d) was merged at ab47e4b. It gives the
+pattern size and takes the fast flag, and like the unit before it takes
+chunk k in G + k + 1. ``make multih-correlative-engine-size`` on main and on
+the merged tree:
+
+==============  ====================  ====================  =================
+Part            80c204d               ab47e4b               change
+                (LUT eq., EBR, MULT)  (LUT eq., EBR, MULT)
+==============  ====================  ====================  =================
+ring            5,382, 5, 20          4,918, 17, 20         -464
+close module    3,690, 0, 8           3,029, 3, 2           -661
+block control   4,310, 7, 1           3,466, 8, 0           -844
+three parts     13,382, 12, 29        11,413, 28, 22        -1,969 (-14.7%)
+trellis unit    13,215, 12, 22        13,215, 12, 22        unchanged
+==============  ====================  ====================  =================
+
+Block control grew by 126 in the merge with main's fast flag, pattern size
+and the tied-off transfer ports.
+
+``make unit-multih-correlative-engine`` at ab47e4b passes the directed case
+(103,075 checks), stress seeds 1 to 5 and the search case, as main does. The
+throughput case now agrees with the class in every record and context word
+(134,411 checks) and misses only its margin, 0.835 with 8,746 held close
+samples, where main stops at channel 5's first block in context word 0 (the
+carrier phase). With the vote's hold taken out of the merged engine, it
+stops there too, so that difference was review row 57's race. The planted
+record-word flip and late load now fail on their own checks (record word 4,
+and the block time-out) instead of on an earlier difference from the class.
+
+::
+
+   directed seed 1: 103075 passed, 0 failed
+   stress seed 3: 91580 passed, 0 failed
+   THROUGHPUT blocks=64 samples=16384 clocks=58898 per_clock=0.2782 msps=20.86 required=25.0 margin=0.835
+   without the hold: FAIL clock 7250: channel 5 block 0 (slot 1, length 256, 61 closes, context loaded)
+        context word 0: engine 0024c35e0, model 0025b2920
+
+The engine alone on both trees (``make multih-correlative-engine-timing``,
+seeds 1 and 2; main's in a copy of its tree):
+
+::
+
+   80c204d:   3373 CCU2C, 24 DP16KD, 17519 LUT4, 51 MULT18X18D, 493 TRELLIS_DPR16X4
+   FAIL engine seed 1: 67.86 MHz (target 100 MHz), TRELLIS_COMB:   28859/  83640    34%
+   FAIL engine seed 2: 69.67 MHz (target 100 MHz), TRELLIS_COMB:   28859/  83640    34%
+   ab47e4b:   3246 CCU2C, 40 DP16KD, 16081 LUT4, 44 MULT18X18D, 358 TRELLIS_DPR16X4
+   FAIL engine seed 1: 67.83 MHz (target 100 MHz), TRELLIS_COMB:   26293/  83640    31%
+   FAIL engine seed 2: 67.62 MHz (target 100 MHz), TRELLIS_COMB:   26293/  83640    31%
+   ab47e4b, pipelined:
+   FAIL engine seed 1: 91.83 MHz (target 100 MHz), TRELLIS_COMB:   26328/  83640    31%
+   FAIL engine seed 2: 76.27 MHz (target 100 MHz), TRELLIS_COMB:   26328/  83640    31%
+
+=======================  ============  ============  ==============  ========
+Engine alone             80c204d       ab47e4b       ab47e4b,        Budget
+                                                     pipelined
+=======================  ============  ============  ==============  ========
+LUT equivalents          26,237        24,005        24,046          12,000
+EBR                      24            40            40              46
+multipliers              51            44            44              44
+logic cells              28,859        26,293        26,328
+Fmax, seeds 1 and 2      67.86, 69.67  67.83, 67.62  91.83, 76.27    100
+(MHz)
+=======================  ============  ============  ==============  ========
+
+On main the worst path is the base memory's output, the add and the unit's
+normalization (14.74 ns, seed 1); at ab47e4b it is the same path from the
+store's EBR output through its position multiplexer (14.74 ns, seed 1).
+Pipelined, seed 1 is limited by the close module's shared gain shifter
+(10.89 ns) and seed 2 by the ring clock through the loss slot into an
+accumulator's write data (13.11 ns, 10.58 ns of it routing). In context the
+trellis unit takes 12,226, the ring 4,126, the close module 3,066 and block
+control 4,587 of the 24,005.
+
+
 What failed or went unchecked
 -----------------------------
 
-- The three parts are 11,287 LUT equivalents, not the 6,000 aimed at. Of
+- The three parts are 11,413 LUT equivalents with the rebuilt unit, not the
+  6,000 aimed at. Of
   the rest, the ring's sums and accumulators (480 CCU2C) and its per-sample
   loop arithmetic are what it computes. The largest items still open,
   measured on uncommitted copies with each item tied off, are the close
@@ -224,9 +302,6 @@ What failed or went unchecked
 - Neither build reaches 100 MHz. The pipelined one is limited by paths of
   nine ns of routing or more, and the trellis unit alone reached only 88.1
   to 94.1 MHz.
-- The vote's hold changes results only where a loaded carrier flag meets a
-  vote. The unit gives no pattern size yet, so every vote is against the
-  carrier, and the hold's effect on the class comparison is not seen.
 - Row 56's eight-word context transfers were not built. The store buffer and
   shadow banks still move one word a clock. Eight EBR lanes on both sides
   would take 16 EBR where they now take 4, 52 of 46, so the lanes would have

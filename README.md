@@ -177,15 +177,15 @@ with its cause.
    engine around them (`rtl/multih_correlative/`, not in the top). Each
    matched the class it was built against, but the class's acquisition
    changed afterwards. The ring, the close module and the trellis unit follow
-   it now, and the engine's directed and stress cases agree with the class;
-   its differential comparison and throughput count still miss
-   (`unit-multih-correlative-engine-*`, `runs/multih-correlative-engine-03`).
-   With the unit before its rebuild the engine alone was 28,408 LUT
-   equivalents at b909dc6 against a per-engine budget of 12,000 (the ring,
-   close module and block control 11,287 of them), with 44 multipliers and
-   40 EBR within their budgets of 44 and 46. It reached 54.14 and 54.85 MHz
-   against 100 MHz (85.02 and 86.44 MHz with its chunk path pipelined, which
-   the trellis unit cannot take), and gave a throughput margin of 0.827
+   it now, and the engine's directed, stress and throughput cases agree with
+   the class in every word at ab47e4b; its differential comparison and
+   throughput margin still miss (`unit-multih-correlative-engine-*`,
+   `runs/multih-correlative-engine-03`). The engine alone is 24,005 LUT
+   equivalents at ab47e4b against a per-engine budget of 12,000 (the ring,
+   close module and block control 11,413 of them), with 44 multipliers and
+   40 EBR within their budgets of 44 and 46. It reaches 67.83 and 67.62 MHz
+   against 100 MHz (91.83 and 76.27 MHz with its chunk path pipelined, which
+   the trellis unit cannot take), and gives a throughput margin of 0.835
    against 1.3, because its loader and
    store reach the trellis unit's memories one word a clock and only between
    steps (row 45, `runs/multih-correlative-engine-01`). The trellis unit was
