@@ -7,10 +7,13 @@
 // the carrier presence and the decision quality only change slot state, so
 // their products run over the following clocks and finish long before the
 // slot's next close, which comes at least two samples later. Differential
-// closes take their loop errors from the slot's last completed step.
+// closes take their loop errors from the slot's last completed step. Two
+// multipliers serve the search, the quality test and the vote, each slot in
+// its own two clocks of the ring turn (2 s + 5 and 2 s + 6), so they never meet.
 module multih_correlative_close (
   input  logic        clk,
   input  logic        rst,
+  input  logic [2:0]  ring_clock,
 
   // Close from the ring, clock 0
   input  logic        close,
@@ -101,7 +104,10 @@ module multih_correlative_close (
   output logic        state_difference_live,
   output logic        state_lost,
   output logic [29:0] state_flag_word,      // context word 126 without the noise class
-  output logic        state_flag
+  output logic        state_flag,
+
+  // A step's result has come and its vote is not yet in the slot's presence
+  output logic [3:0]  voting
 );
 
   localparam int DELAY = 11;
@@ -111,14 +117,6 @@ module multih_correlative_close (
   // Per-slot close state
   logic [3:0]  pending [4];
   logic [3:0]  walk [4];
-  logic [3:0]  search_best [4];
-  logic [23:0] residual [4];
-  logic signed [17:0] residual_sum [4];
-  logic [23:0] residual_least [4];
-  logic [19:0] gains [4];
-  logic [4:0]  acquisition_gain [4];
-  logic [1:0]  scale [4];
-  logic [16:0] rate_high [4];     // rate >> 15
   logic        main_live [4];
   logic        difference_live [4];
   logic        lost [4];
@@ -131,10 +129,6 @@ module multih_correlative_close (
 
   assign state_pending         = pending[state_slot];
   assign state_walk            = walk[state_slot];
-  assign state_search_best     = search_best[state_slot];
-  assign state_residual        = residual[state_slot];
-  assign state_residual_sum    = residual_sum[state_slot];
-  assign state_residual_least  = residual_least[state_slot];
   assign state_main_live       = main_live[state_slot];
   assign state_difference_live = difference_live[state_slot];
   assign state_lost            = lost[state_slot];
@@ -142,8 +136,96 @@ module multih_correlative_close (
                                   presence[state_slot]};
   assign state_flag            = present[state_slot] && good[state_slot] && settled[state_slot];
 
+  // Per-slot words in LUT RAM, one copy per read port. The residual and its
+  // sum are written in odd clocks (clock 5 of a close), the least residual
+  // and its window in odd clocks too (clock 9), so a slot's loaded words go
+  // in a clock after its load, which is always even. A loss of lock marks
+  // the residual and its sum as zero until the slot's next write.
+  typedef struct packed {
+    logic [19:0] gains;
+    logic [4:0]  acquisition_gain;
+    logic [1:0]  scale;
+  } settings_t;
+
+  typedef struct packed {
+    logic [23:0]        residual;
+    logic signed [17:0] sum;
+  } residual_t;
+
+  typedef struct packed {
+    logic [3:0]  best;
+    logic [23:0] least;
+  } least_t;
+
+  typedef struct packed {
+    logic [3:0]  hypothesis;
+    logic [7:0]  place;
+  } position_t;
+
+  settings_t   settings_memory [4];
+  logic [16:0] rate_memory [4];          // rate >> 15
+  logic [19:0] power_memory [4];         // power of the slot's last close
+  residual_t   residual_memory [4];
+  least_t      least_memory [4];
+  position_t   position_memory [4];      // search position of the slot's next close
+  logic        residual_zero [4];
+
+  logic        loaded;
+  logic [1:0]  loaded_slot;
+  residual_t   loaded_residual;
+  least_t      loaded_least;
+
+  residual_t   residual_write_data;
+  logic        residual_write;
+  logic [1:0]  residual_write_slot;
+  least_t      least_write_data;
+  logic        least_write;
+  logic [1:0]  least_write_slot;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      settings_memory[load_slot] <= '{gains: load_loop[19:0], acquisition_gain: load_loop[29:25], scale: load_loop[31:30]};
+      rate_memory[load_slot]     <= load_rate_high;
+    end
+    if (residual_write) residual_memory[residual_write_slot] <= residual_write_data;
+    if (least_write)    least_memory[least_write_slot]       <= least_write_data;
+  end
+
+  always_ff @(posedge clk) begin
+    loaded          <= load && !rst;
+    loaded_slot     <= load_slot;
+    loaded_residual <= '{residual: load_residual, sum: load_residual_sum};
+    loaded_least    <= '{best: load_search_best, least: load_residual_least};
+  end
+
+  residual_t state_residual_word;
+  least_t    state_least_word;
+
+  assign state_residual_word  = residual_zero[state_slot] ? '0 : residual_memory[state_slot];
+  assign state_least_word     = least_memory[state_slot];
+  assign state_residual       = state_residual_word.residual;
+  assign state_residual_sum   = state_residual_word.sum;
+  assign state_search_best    = state_least_word.best;
+  assign state_residual_least = state_least_word.least;
+
+  // (4 or 5) (2 code - 3) and the held quadrature of a symbol, as tables, so
+  // no product is built
   function automatic logic [4:0] increment(input logic parity, input logic [1:0] code);
-    return 5'((parity ? 5 : 4) * (2 * int'(code) - 3));
+    case (code)
+      2'd0:    return parity ? 5'd17 : 5'd20;
+      2'd1:    return parity ? 5'd27 : 5'd28;
+      2'd2:    return parity ? 5'd5 : 5'd4;
+      default: return parity ? 5'd15 : 5'd12;
+    endcase
+  endfunction
+
+  function automatic logic signed [11:0] held_part(input logic [47:0] held, input logic [1:0] symbol);
+    case (symbol)
+      2'd0:    return held[11:0];
+      2'd1:    return held[23:12];
+      2'd2:    return held[35:24];
+      default: return held[47:36];
+    endcase
   endfunction
 
   // Error times a factor of -3 to 3, as shifts
@@ -170,7 +252,6 @@ module multih_correlative_close (
     logic [13:0] fast, search_start, search_end, gear_down, lock_end, timing_start, wide_end, medium_end;
     logic [7:0]  window, settle;
     logic [13:0] mean_share;     // 2^20 / (16 (window - settle))
-    logic [12:0][13:0] bound;    // multiples of the window
   } plan_t;
 
   function automatic plan_t plan_entry(input int s, input int noise);
@@ -190,7 +271,6 @@ module multih_correlative_close (
     p.wide_end     = 14'(48 * s + 12 * w * s + 48 * s + tail * s + 768);
     p.medium_end   = 14'(48 * s + 12 * w * s + 48 * s + tail * s + 1536);
     p.mean_share   = 14'((1 << 20) / (16 * (w - t) * s));
-    for (int k = 0; k < 13; k++) p.bound[k] = 14'(k * w * s);
     return p;
   endfunction
 
@@ -266,6 +346,8 @@ module multih_correlative_close (
     logic               differential;
     logic [13:0]        count_next;
     logic [13:0]        offset;
+    logic [3:0]         hypothesis;
+    logic [7:0]         place;
     logic signed [11:0] quadrature;
     logic signed [2:0]  timing_factor;
     logic               steer;
@@ -291,6 +373,7 @@ module multih_correlative_close (
 
   always_ff @(posedge clk) begin
     plan_t       p;
+    settings_t   setting;
     logic        tracking, differential;
     logic [1:0]  previous, older;
     logic [4:0]  best_phase, entry_phase;
@@ -300,7 +383,8 @@ module multih_correlative_close (
     logic        held;
     logic [13:0] count_next;
 
-    p            = plan_of(scale[taken.slot], taken.noise);
+    setting      = settings_memory[taken.slot];
+    p            = plan_of(setting.scale, taken.noise);
     tracking     = taken.locked;
     differential = !taken.locked && taken.lock_count >= p.search_start;
     count_next   = taken.lock_count == 14'd16383 ? taken.lock_count : taken.lock_count + 14'd1;
@@ -327,20 +411,23 @@ module multih_correlative_close (
     first.differential          <= differential;
     first.count_next            <= count_next;
     first.offset                <= taken.lock_count - p.search_start;
+    // The search starts over at its first close, which may repeat while the search waits
+    first.hypothesis            <= taken.lock_count == p.search_start ? 4'd0 : position_memory[taken.slot].hypothesis;
+    first.place                 <= taken.lock_count == p.search_start ? 8'd0 : position_memory[taken.slot].place;
     first.confirmed             <= confirmed;
-    first.quadrature            <= confirmed ? $signed(taken.held[12 * previous +: 12]) : 12'sd0;
+    first.quadrature            <= confirmed ? held_part(taken.held, previous) : 12'sd0;
     first.timing_factor         <= 3'(signed'({1'b0, older}) + signed'({1'b0, previous}) - 3'sd3);
     first.steer                 <= tracking && taken.present;
     first.held                  <= held;
-    first.imaginary             <= held ? $signed(taken.held[12 * origin[1:0] +: 12]) : 12'sd0;
+    first.imaginary             <= held ? held_part(taken.held, origin[1:0]) : 12'sd0;
     first.difference_factor     <= 3'(signed'({1'b0, origin[1:0]}) - signed'({1'b0, oldest}));
     first.walk                  <= taken.walk;
     first.hand_over             <= !taken.locked && count_next == p.lock_end;
-    first.phase_code            <= gains[taken.slot][4:0] == 5'd0 ? 6'd0 : 6'(gains[taken.slot][4:0]);
-    first.integral_code         <= gains[taken.slot][9:5] == 5'd0 ? 6'd0 : 6'(gains[taken.slot][9:5]);
-    first.acquisition           <= acquisition_gain[taken.slot];
-    first.timing_code           <= gains[taken.slot][14:10];
-    first.timing_integral_code  <= gains[taken.slot][19:15];
+    first.phase_code            <= setting.gains[4:0] == 5'd0 ? 6'd0 : 6'(setting.gains[4:0]);
+    first.integral_code         <= setting.gains[9:5] == 5'd0 ? 6'd0 : 6'(setting.gains[9:5]);
+    first.acquisition           <= setting.acquisition_gain;
+    first.timing_code           <= setting.gains[14:10];
+    first.timing_integral_code  <= setting.gains[19:15];
     first.lock_count            <= taken.lock_count;
     first.locked                <= taken.locked;
     first.noise                 <= taken.noise;
@@ -394,23 +481,17 @@ module multih_correlative_close (
   always_ff @(posedge clk) begin
     logic               searching;
     logic [3:0]         hypothesis;
-    logic [13:0]        place_start;
     logic               window_end;
     logic [1:0]         wide;
     logic [4:0]         differential_code;
     logic signed [20:0] timing_error;
     logic               clean_tail;
 
-    // The hypothesis and window end come from the window's multiples, so no
-    // divider is built
+    // The hypothesis and the place in its window come from the slot's
+    // position, which every differential close moves on by one
     searching  = first.differential && first.lock_count < plan.search_end;
-    hypothesis = '0;
-    for (int k = 1; k < 12; k++) if (first.offset >= plan.bound[k]) hypothesis = 4'(k);
-    place_start = '0;
-    for (int k = 1; k < 12; k++) if (hypothesis == 4'(k)) place_start = plan.bound[k];
-    window_end = 1'b0;
-    for (int k = 1; k < 13; k++) if (first.offset + 14'd1 == plan.bound[k]) window_end = 1'b1;
-    window_end = window_end && searching;
+    hypothesis = first.hypothesis;
+    window_end = searching && first.place == plan.window - 8'd1;
 
     wide = !first.tracking ? 2'd0 : first.count_next < plan.wide_end ? 2'd2 : first.count_next < plan.medium_end ? 2'd1 : 2'd0;
     differential_code = first.acquisition == 5'd0 ? 5'd0 : searching ? first.acquisition :
@@ -426,7 +507,7 @@ module multih_correlative_close (
     errors.slot                 <= first.slot;
     errors.tracking             <= first.tracking;
     errors.searching            <= searching;
-    errors.place                <= first.offset - place_start;
+    errors.place                <= 14'(first.place);
     errors.settle               <= plan.settle;
     errors.mean_share           <= plan.mean_share;
     errors.window_end           <= window_end;
@@ -449,39 +530,63 @@ module multih_correlative_close (
     errors.lock_count_next      <= first.count_next;
   end
 
-  // Clock 3: gain terms; the timing answers are read from here in clock 4
+  // Clocks 3 and 4: gain terms on two shifters, the timing steps in clock 3
+  // (read from here in clock 4) and the phase and frequency steps in clock 4.
+  // A close without the carrier flag or outside the main trellis leaves one
+  // of the two frequency terms at zero, so one shifter takes the other.
   typedef struct packed {
-    logic [31:0] timing;
-    logic [31:0] integral;
-    logic [31:0] phase;
-    logic [31:0] frequency;
-    logic        locked_next;
-    logic [13:0] lock_count_next;
-  } steps_t;
+    logic               valid;
+    logic               tracking;
+    logic signed [11:0] phase_error;
+    logic signed [11:0] frequency_error;
+    logic [5:0]         phase_code;
+    logic [5:0]         integral_code;
+    logic [5:0]         frequency_code;
+    logic               locked_next;
+    logic [13:0]        lock_count_next;
+  } later_t;
 
-  steps_t steps;
+  later_t      later;
+  logic [31:0] timing_term, integral_term;
+  logic [31:0] first_error, second_error;
+  logic [5:0]  first_code, second_code;
 
-  always_ff @(posedge clk) begin
-    logic signed [31:0] timing_error;
-    timing_error = 32'(errors.timing_error);
-    steps.timing          <= gain_term(timing_error, errors.timing_code) + (errors.sixth ? SIXTH : 32'd0);
-    steps.integral        <= errors.tracking ? gain_term(timing_error, 6'(errors.timing_integral_code)) : 32'd0;
-    steps.phase           <= gain_term(32'(errors.phase_error), errors.phase_code);
-    steps.frequency       <= gain_term(32'(errors.frequency_error), errors.frequency_code) +
-                             gain_term(32'(errors.phase_error), errors.integral_code);
-    steps.locked_next     <= errors.locked_next;
-    steps.lock_count_next <= errors.lock_count_next;
+  always_comb begin
+    if (later.valid) begin
+      first_error  = 32'(later.phase_error);
+      first_code   = later.phase_code;
+      second_error = later.tracking ? 32'(later.phase_error) : 32'(later.frequency_error);
+      second_code  = later.tracking ? later.integral_code : later.frequency_code;
+    end else begin
+      first_error  = 32'(errors.timing_error);
+      first_code   = errors.timing_code;
+      second_error = errors.tracking ? 32'(errors.timing_error) : 32'd0;
+      second_code  = 6'(errors.timing_integral_code);
+    end
+    timing_term   = gain_term(first_error, first_code);
+    integral_term = gain_term(second_error, second_code);
   end
 
   always_ff @(posedge clk) begin
-    phase_step      <= steps.phase;
-    frequency_step  <= steps.frequency;
-    locked_next     <= steps.locked_next;
-    lock_count_next <= steps.lock_count_next;
-  end
+    later.valid           <= errors.valid;
+    later.tracking        <= errors.tracking;
+    later.phase_error     <= errors.phase_error;
+    later.frequency_error <= errors.frequency_error;
+    later.phase_code      <= errors.phase_code;
+    later.integral_code   <= errors.integral_code;
+    later.frequency_code  <= errors.frequency_code;
+    later.locked_next     <= errors.locked_next;
+    later.lock_count_next <= errors.lock_count_next;
 
-  assign timing_step   = steps.timing;
-  assign integral_step = steps.integral;
+    if (!later.valid) begin
+      timing_step   <= timing_term + (errors.sixth ? SIXTH : 32'd0);
+      integral_step <= integral_term;
+    end
+    phase_step      <= timing_term;
+    frequency_step  <= integral_term;
+    locked_next     <= later.locked_next;
+    lock_count_next <= later.lock_count_next;
+  end
 
   // Timing search. The residual and its sum grow in clock 4; at a window end
   // the sum's square times the mean share comes off over clocks 5 to 8 and
@@ -497,17 +602,37 @@ module multih_correlative_close (
   } search_t;
 
   search_t            search [6];
+  logic [10:0]        square_index;
+  logic [18:0]        square_entry;
+  logic               square_held, square_edge;
   logic [23:0]        square;
   logic signed [11:0] search_imaginary;
   logic [23:0]        grown [4];
   logic signed [17:0] summed;
-  logic [35:0]        sum_square;
-  logic [31:0]        share_high, share_low;
   logic [23:0]        share;
   logic [23:0]        reduced;
+  logic [35:0]        product_x, product_y;
+
+  // Squares of the quadrature's magnitude, a 2,048-word table in EBR; -2048 alone
+  // has no entry
+  typedef logic [18:0] square_table_t [2048];
+
+  function automatic square_table_t square_table();
+    square_table_t entries;
+    for (int v = 0; v < 2048; v++) entries[v] = 19'((v * v) >> 4);
+    return entries;
+  endfunction
+
+  localparam square_table_t SQUARES = square_table();
+
+  assign square_index = 11'(errors.imaginary < 0 ? -errors.imaginary : errors.imaginary);
+  assign square       = !square_held ? UNHELD_SQUARE : square_edge ? 24'd262144 : 24'(square_entry);
+
+  always_ff @(posedge clk) square_entry <= SQUARES[square_index];
 
   always_ff @(posedge clk) begin
     logic [49:0] total;
+    residual_t   searched;
 
     // Clock 3: position in the window and the squared quadrature
     search[0].valid       <= errors.valid && errors.searching && !rst;
@@ -518,33 +643,137 @@ module multih_correlative_close (
     search[0].hypothesis  <= errors.hypothesis;
     search[0].mean_share  <= errors.mean_share;
     search_imaginary      <= errors.imaginary;
-    square                <= errors.held ? 24'((errors.imaginary * errors.imaginary) >>> 4) : UNHELD_SQUARE;
+    square_held           <= errors.held;
+    square_edge           <= errors.imaginary == -12'sd2048;
     for (int k = 1; k < 6; k++) search[k] <= search[k - 1];
     if (rst) for (int k = 1; k < 6; k++) search[k].valid <= 1'b0;
 
     // Clock 4: accumulate
+    searched = residual_zero[search[0].slot] ? '0 : residual_memory[search[0].slot];
     if (search[0].accumulate) begin
       logic [24:0]        total_residual;
       logic signed [18:0] total_sum;
-      total_residual = 25'(residual[search[0].slot]) + 25'(square);
+      total_residual = 25'(searched.residual) + 25'(square);
       grown[0]       <= total_residual > 25'hFFFFFF ? 24'hFFFFFF : total_residual[23:0];
-      total_sum      = 19'(residual_sum[search[0].slot]) + 19'(search_imaginary);
+      total_sum      = 19'(searched.sum) + 19'(search_imaginary);
       summed         <= total_sum > 19'sd131071 ? 18'sd131071 : total_sum < -19'sd131072 ? -18'sd131072 : total_sum[17:0];
     end else begin
-      grown[0] <= residual[search[0].slot];
-      summed   <= residual_sum[search[0].slot];
+      grown[0] <= searched.residual;
+      summed   <= searched.sum;
     end
     for (int k = 1; k < 4; k++) grown[k] <= grown[k - 1];
 
-    // Clocks 5 to 8: square of the sum, mean share in two halves, their
-    // sum, the residual less it
-    sum_square <= 36'(summed * summed);
-    share_high <= 32'(sum_square[35:18]) * 32'(search[2].mean_share);
-    share_low  <= 32'(sum_square[17:0]) * 32'(search[2].mean_share);
-    total      = (50'(share_high) << 18) + 50'(share_low);
-    share      <= 24'(total >> 20);
-    reduced    <= grown[3] > share ? grown[3] - share : 24'd0;
+    // Clocks 5 to 8: square of the sum and the mean share in two halves on
+    // the shared multipliers, their sum, the residual less it
+    total   = (50'(product_x[31:0]) << 18) + 50'(product_y[31:0]);
+    share   <= 24'(total >> 20);
+    reduced <= grown[3] > share ? grown[3] - share : 24'd0;
   end
+
+  // Search words: clock 5 (residual and sum, cleared at a window end) and
+  // clock 9 (least residual and its window), or a load a clock late
+  always_comb begin
+    least_t stored;
+    residual_write      = search[1].valid || loaded;
+    residual_write_slot = search[1].valid ? search[1].slot : loaded_slot;
+    residual_write_data = !search[1].valid ? loaded_residual : search[1].window_end ? '0 : '{residual: grown[0], sum: summed};
+
+    stored           = least_memory[search[5].slot];
+    least_write      = search[5].valid && search[5].window_end || loaded;
+    least_write_slot = loaded ? loaded_slot : search[5].slot;
+    least_write_data = stored;
+    if (search[5].hypothesis == 4'd0 || reduced < stored.least) least_write_data = '{best: search[5].hypothesis, least: reduced};
+    if (loaded) least_write_data = loaded_least;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (loss && loss_slot == 2'(k)) residual_zero[k] <= 1'b1;
+      if (residual_write && residual_write_slot == 2'(k)) residual_zero[k] <= 1'b0;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The search writes in odd clocks and a load in the even clock after it
+  always_ff @(posedge clk) begin
+    if (!rst && loaded) assert (!search[1].valid && !(search[5].valid && search[5].window_end))
+      else $error("a load met a search write");
+  end
+`endif
+
+  // Search position: a differential close writes its slot's next position
+  // in clock 2, which is even. A load divides the loaded offset by the
+  // window, a quotient bit a clock, and writes in the fourth clock after
+  // the load, which is odd. The slot's first sample enters a turn later.
+  logic        dividing;
+  logic [1:0]  divide_step;
+  logic [1:0]  divide_slot;
+  logic [13:0] divide_rest;
+  logic [7:0]  divide_window;
+  logic [3:0]  divide_quotient;
+  logic [13:0] divide_rest_next;
+  logic [3:0]  divide_quotient_next;
+  logic        position_write;
+  logic [1:0]  position_write_slot;
+  position_t   position_write_data;
+
+  always_comb begin
+    logic [13:0] part;
+    part                 = 14'(divide_window) << (2'd3 - divide_step);
+    divide_rest_next     = divide_rest >= part ? divide_rest - part : divide_rest;
+    divide_quotient_next = divide_quotient | (divide_rest >= part ? 4'b1000 >> divide_step : 4'd0);
+
+    position_write      = first.valid && first.differential || dividing && divide_step == 2'd3;
+    position_write_slot = first.valid && first.differential ? first.slot : divide_slot;
+    if (first.valid && first.differential)
+      position_write_data = first.place == plan.window - 8'd1 ? '{hypothesis: first.hypothesis + 4'd1, place: 8'd0} :
+                                                                '{hypothesis: first.hypothesis, place: first.place + 8'd1};
+    else
+      position_write_data = '{hypothesis: divide_quotient_next, place: divide_rest_next[7:0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (position_write) position_memory[position_write_slot] <= position_write_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dividing <= 1'b0;
+    end else if (load) begin
+      dividing        <= 1'b1;
+      divide_step     <= '0;
+      divide_slot     <= load_slot;
+      divide_rest     <= load_lock_count - plan_of(load_loop[31:30], load_noise).search_start;
+      divide_window   <= plan_of(load_loop[31:30], load_noise).window;
+      divide_quotient <= '0;
+    end else if (dividing) begin
+      divide_step     <= divide_step + 2'd1;
+      divide_rest     <= divide_rest_next;
+      divide_quotient <= divide_quotient_next;
+      if (divide_step == 2'd3) dividing <= 1'b0;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The position against the window's multiples at every searching close,
+  // and no close of a slot while its load is divided
+  always_ff @(posedge clk) begin
+    if (!rst && first.valid && first.differential && first.lock_count < plan.search_end) begin
+      logic [3:0]  expected;
+      logic [13:0] start;
+      expected = '0;
+      for (int k = 1; k < 12; k++) if (first.offset >= 14'(k) * 14'(plan.window)) expected = 4'(k);
+      start = 14'(expected) * 14'(plan.window);
+      assert (first.hypothesis == expected && 14'(first.place) == first.offset - start)
+        else $error("slot %0d search position %0d:%0d, offset %0d in windows of %0d", first.slot, first.hypothesis,
+                    first.place, first.offset, plan.window);
+    end
+    if (!rst && dividing && first.valid) assert (!(position_write && first.differential && first.slot == divide_slot))
+      else $error("slot %0d closes while its search position is divided", divide_slot);
+    if (!rst && position_write && first.valid && first.differential && dividing && divide_step == 2'd3)
+      assert (0) else $error("a close and a load write the search position in one clock");
+  end
+`endif
 
   // Per-slot state writes
   always_ff @(posedge clk) begin
@@ -569,31 +798,13 @@ module multih_correlative_close (
       lost[errors.slot]    <= 1'b0;
     end
 
-    // Clock 5: the residual and its sum, cleared at a window end
-    if (search[1].valid) begin
-      residual[search[1].slot]     <= search[1].window_end ? 24'd0 : grown[0];
-      residual_sum[search[1].slot] <= search[1].window_end ? 18'sd0 : summed;
-    end
-
-    // Clock 9: least residual, its window and the walk to it
-    if (search[5].valid && search[5].window_end) begin
-      logic [3:0] best_now;
-      best_now = search_best[search[5].slot];
-      if (search[5].hypothesis == 4'd0 || reduced < residual_least[search[5].slot]) begin
-        residual_least[search[5].slot] <= reduced;
-        best_now = search[5].hypothesis;
-      end
-      search_best[search[5].slot] <= best_now;
-      // The last window walks on to the best timing; this close took its first sixth
-      if (search[5].last_window) walk[search[5].slot] <= best_now;
-    end
+    // Clock 9: the walk to the least residual's window at the last window end
+    if (search[5].valid && search[5].window_end && search[5].last_window) walk[search[5].slot] <= least_write_data.best;
 
     // A loss of lock clears the main trellis and the search; it comes in
     // clock 7, after the close of the same sample has written its state
     if (loss) begin
       main_live[loss_slot]    <= 1'b0;
-      residual[loss_slot]     <= 24'd0;
-      residual_sum[loss_slot] <= 18'sd0;
       walk[loss_slot]         <= 4'd0;
       lost[loss_slot]         <= 1'b1;
     end
@@ -601,14 +812,6 @@ module multih_correlative_close (
     if (load) begin
       pending[load_slot]          <= load_pending;
       walk[load_slot]             <= load_walk;
-      search_best[load_slot]      <= load_search_best;
-      residual[load_slot]         <= load_residual;
-      residual_sum[load_slot]     <= load_residual_sum;
-      residual_least[load_slot]   <= load_residual_least;
-      gains[load_slot]            <= load_loop[19:0];
-      acquisition_gain[load_slot] <= load_loop[29:25];
-      scale[load_slot]            <= load_loop[31:30];
-      rate_high[load_slot]        <= load_rate_high;
       main_live[load_slot]        <= load_locked;
       difference_live[load_slot]  <= !load_locked;
       lost[load_slot]             <= 1'b0;
@@ -623,7 +826,6 @@ module multih_correlative_close (
     logic        tracking;
     logic        confirmed;
     logic        hold;
-    logic [19:0] power;
   } verdict_t;
 
   verdict_t verdict [4];
@@ -654,7 +856,7 @@ module multih_correlative_close (
     quality_allowed      <= excess > 0 ? (29'(excess) << 9) + (29'(excess) << 8) : 29'd0;
     quality_step[1]      <= quality_step[0] && !rst;
     quality_held_slot[1] <= quality_held_slot[0];
-    quality_missed       <= 27'(quality_miss) * 27'(quality_mean);
+    if (quality_step[1]) quality_missed <= product_x[26:0];
     quality_pass_limit   <= (29'(quality_mean) << 3) + (29'(quality_mean) << 2) + quality_allowed;
     quality_hold_limit   <= (29'(quality_mean) << 5) + quality_allowed;
     quality_step[2]      <= quality_step[1] && !rst;
@@ -662,36 +864,113 @@ module multih_correlative_close (
   end
 
   // Vote: 16 size (rate >> 15) > power (6 2^17 + 24 (rate >> 15)), taken as
-  // (rate >> 15) (16 size - 24 power) > 786432 power, in three clocks
-  logic               vote_valid [3];
-  logic [1:0]         vote_slot [3];
+  // (rate >> 15) (16 size - 24 power) > 786432 power. The products wait for
+  // the slot's clock 2 s + 5, the difference split at bit 17 over both
+  // multipliers, and the compare follows in clock 2 s + 6, so the presence
+  // is written in clock 2 s + 7, the last before the slot's next turn.
+  logic               vote_wait;
+  logic               vote_go;
+  logic               vote_valid [2];
+  logic [1:0]         vote_slot;
   logic signed [30:0] vote_difference;
   logic [16:0]        vote_rate;
-  logic [39:0]        vote_level [2];
-  logic signed [48:0] vote_product;
+  logic [39:0]        vote_level;
+  logic [1:0]         vote_held_slot [2];
+  logic [39:0]        vote_held_level;
   logic               vote;
 
+  assign vote_go = vote_wait && ring_clock == {vote_slot + 2'd2, 1'b1};
+
   always_ff @(posedge clk) begin
-    vote_valid[0]   <= result_valid && !rst;
-    vote_slot[0]    <= result_slot;
-    vote_difference <= $signed(31'({result_size, 4'd0}) - (31'(verdict[result_slot].power) << 4) -
-                               (31'(verdict[result_slot].power) << 3));
-    vote_rate       <= rate_high[result_slot];
-    vote_level[0]   <= (40'(verdict[result_slot].power) << 19) + (40'(verdict[result_slot].power) << 18);
-    vote_valid[1]   <= vote_valid[0] && !rst;
-    vote_slot[1]    <= vote_slot[0];
-    vote_product    <= 49'($signed({1'b0, vote_rate})) * 49'(vote_difference);
-    vote_level[1]   <= vote_level[0];
-    vote_valid[2]   <= vote_valid[1] && !rst;
-    vote_slot[2]    <= vote_slot[1];
-    vote            <= vote_product > $signed({9'd0, vote_level[1]});
+    if (rst) begin
+      vote_wait <= 1'b0;
+      for (int k = 0; k < 2; k++) vote_valid[k] <= 1'b0;
+      for (int k = 0; k < 4; k++) voting[k] <= 1'b0;
+    end else begin
+      if (vote_go) vote_wait <= 1'b0;
+      if (result_valid) begin
+        vote_wait            <= 1'b1;
+        voting[result_slot]  <= 1'b1;
+      end
+      vote_valid[0] <= vote_go;
+      vote_valid[1] <= vote_valid[0];
+      if (vote_valid[1]) voting[vote_held_slot[1]] <= 1'b0;
+    end
+    vote_held_slot[0] <= vote_slot;
+    vote_held_level   <= vote_level;
+    vote_held_slot[1] <= vote_held_slot[0];
+    if (result_valid) begin
+      vote_slot       <= result_slot;
+      vote_difference <= $signed(31'({result_size, 4'd0}) - (31'(power_memory[result_slot]) << 4) -
+                                 (31'(power_memory[result_slot]) << 3));
+      vote_rate       <= rate_memory[result_slot];
+      vote_level      <= (40'(power_memory[result_slot]) << 19) + (40'(power_memory[result_slot]) << 18);
+    end
+    vote <= $signed((49'($signed(product_y)) <<< 17) + 49'(product_x[33:0])) > $signed({9'd0, vote_held_level});
   end
+
+`ifndef SYNTHESIS
+  // Steps end at least eight clocks apart, so a vote has taken its operands
+  // before the next result replaces them
+  always_ff @(posedge clk) begin
+    if (!rst && result_valid) assert (!vote_wait || vote_go) else $error("a step result came while a vote waited");
+  end
+`endif
+
+  // Shared multipliers: the square of the sum (2 s + 5), the mean share
+  // (2 s + 6), the missed envelope (2 s + 5 of the next turn) and the vote
+  // (2 s + 5 of a later turn)
+  logic        use_sum, use_share, use_quality;
+  logic [17:0] x_a, x_b, y_a, y_b;
+  logic        x_signed, y_signed;
+
+  assign use_sum     = search[1].valid && search[1].window_end;
+  assign use_share   = search[2].valid && search[2].window_end;
+  assign use_quality = quality_step[0];
+
+  always_comb begin
+    x_signed = use_sum;
+    y_signed = vote_go;
+    x_a = {1'b0, vote_rate};
+    x_b = {1'b0, vote_difference[16:0]};
+    y_a = {1'b0, vote_rate};
+    y_b = 18'($signed(vote_difference[30:17]));
+    if (use_sum) begin
+      x_a = summed;
+      x_b = summed;
+    end else if (use_share) begin
+      x_a = product_x[35:18];
+      x_b = {4'd0, search[2].mean_share};
+    end else if (use_quality) begin
+      x_a = {9'd0, quality_miss};
+      x_b = quality_mean;
+    end
+    if (use_share) begin
+      y_a = product_x[17:0];
+      y_b = {4'd0, search[2].mean_share};
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst) assert ($countones({use_sum, use_share, use_quality, vote_go}) <= 1)
+      else $error("two users of the close module's multipliers in one clock");
+  end
+`endif
+
+  multih_correlative_ring_mult u_product_x (
+    .clk(clk), .a(x_a), .b(x_b), .a_signed(x_signed), .b_signed(x_signed), .product(product_x)
+  );
+
+  multih_correlative_ring_mult u_product_y (
+    .clk(clk), .a(y_a), .b(y_b), .a_signed(1'b0), .b_signed(y_signed), .product(product_y)
+  );
 
   always_ff @(posedge clk) begin
     if (first.valid) begin
       verdict[first.slot].tracking  <= first.tracking;
       verdict[first.slot].confirmed <= first.confirmed;
-      verdict[first.slot].power     <= first.power;
+      power_memory[first.slot]      <= first.power;
     end
 
     // Outside the main trellis the quality is reset at every close
@@ -709,17 +988,17 @@ module multih_correlative_close (
     end
 
     // The vote, then the run of failed quality tests while the carrier is present
-    if (vote_valid[2]) begin
+    if (vote_valid[1]) begin
       logic [8:0]         level;
       logic signed [10:0] change;
       logic               now_present;
-      change      = $signed(11'(vote ? 256 : 0) - 11'(presence[vote_slot[2]])) >>> 4;
-      level       = 9'(11'(presence[vote_slot[2]]) + change);
-      now_present = present[vote_slot[2]] ? level >= 9'd96 : level >= 9'd160;
-      presence[vote_slot[2]] <= level;
-      present[vote_slot[2]]  <= now_present;
-      poor[vote_slot[2]]     <= !verdict[vote_slot[2]].tracking || !now_present || verdict[vote_slot[2]].hold ? 10'd0 :
-                                poor[vote_slot[2]] == 10'd1023 ? 10'd1023 : poor[vote_slot[2]] + 10'd1;
+      change      = $signed(11'(vote ? 256 : 0) - 11'(presence[vote_held_slot[1]])) >>> 4;
+      level       = 9'(11'(presence[vote_held_slot[1]]) + change);
+      now_present = present[vote_held_slot[1]] ? level >= 9'd96 : level >= 9'd160;
+      presence[vote_held_slot[1]] <= level;
+      present[vote_held_slot[1]]  <= now_present;
+      poor[vote_held_slot[1]]     <= !verdict[vote_held_slot[1]].tracking || !now_present || verdict[vote_held_slot[1]].hold ? 10'd0 :
+                                poor[vote_held_slot[1]] == 10'd1023 ? 10'd1023 : poor[vote_held_slot[1]] + 10'd1;
     end
 
     if (loss) begin

@@ -9,6 +9,12 @@
 // those of multih_engine.
 module multih_correlative_engine
   import tlmrx_pkg::*;
+#(
+  // Set, the ring's and the base memory's outputs are registered and then
+  // their sum, so the trellis unit must take chunk k three clocks after its
+  // read; the unit as built takes it one clock after
+  parameter bit CHUNK_PIPELINED = 1'b0
+)
 (
   input  logic        clk,
   input  logic        rst,
@@ -97,9 +103,7 @@ module multih_correlative_engine
   logic [4:0]  block_chan [4];
   logic [8:0]  block_start [4];
   logic [8:0]  block_length [4];
-  logic [47:0] block_time [4];
-  logic [31:0] block_rate [4];
-  logic        block_gap [4], block_flush [4], block_late [4], block_first [4];
+  logic        block_gap [4], block_flush [4];
   logic [8:0]  consumed [4];
   logic        no_close [4];       // no close yet in this block, so the loaded accumulators still count
   logic        close_half [4];     // store half of the slot's last close
@@ -383,11 +387,13 @@ module multih_correlative_engine
   logic        close_main_live, close_difference_live, close_lost;
   logic [29:0] close_flag_word;
   logic        close_flag;
+  logic [3:0]  close_voting;
   logic        step_fast;
 
   multih_correlative_close u_close (
     .clk                   (clk),
     .rst                   (rst),
+    .ring_clock            (ring_clock),
     .close                 (ring_close),
     .close_slot            (ring_close_slot),
     .close_parity          (ring_close_parity),
@@ -456,13 +462,14 @@ module multih_correlative_engine
     .state_difference_live (close_difference_live),
     .state_lost            (close_lost),
     .state_flag_word       (close_flag_word),
-    .state_flag            (close_flag)
+    .state_flag            (close_flag),
+    .voting                (close_voting)
   );
 
-  // The close reads the unit's state of its own slot in clock 0; the block
-  // end reads it in the other clocks
+  // A close reads the unit's state of its own slot in clock 0 of its turn,
+  // which is even, and the block end reads it in odd clocks
   logic [1:0] capture_slot;
-  assign unit_state_slot = ring_close ? ring_close_slot : capture_slot;
+  assign unit_state_slot = odd ? capture_slot : ring_close_slot;
 
   // Steps wait in deferred until the unit's word ports are free
   typedef struct packed {
@@ -547,10 +554,11 @@ module multih_correlative_engine
     read_sent[1] <= read_sent[0];
   end
 
-  // A close sample waits while the slot's last step is unfinished, and its
-  // data is read again in the next turn
+  // A close sample waits while the slot's last step or its vote is
+  // unfinished, and its data is read again in the next turn
   logic turn_hold;
-  assign turn_hold          = ring_event && (unit_busy[turn_slot] || deferred[turn_slot] || step_request && step_slot == turn_slot);
+  assign turn_hold          = ring_event && (unit_busy[turn_slot] || deferred[turn_slot] || close_voting[turn_slot] ||
+                                             step_request && step_slot == turn_slot);
   assign ring_sample_valid  = !odd && read_sent[1] && !turn_hold && status[turn_slot] == S_RUN;
   assign ring_sample_word   = rd_data;
   assign ring_sample_last   = consumed[turn_slot] + 9'd1 == block_length[turn_slot];
@@ -588,16 +596,52 @@ module multih_correlative_engine
   logic use_base [4];
   logic use_copy [4];
 
+  // One adder serves the unit's chunks and the block end's, which reads only
+  // while no step is in flight
+  logic        chunk_by_capture;
+  logic        cap_no_close;
+  logic        chunk_copy, chunk_base;
+  logic [95:0] chunk_value;
+  logic        chunk_arrived;      // the block end's chunk is in chunk_value
+
   always_ff @(posedge clk) begin
     unit_chunk_taken_slot <= unit_chunk_slot;
+    chunk_by_capture      <= capture_chunk_read;
   end
 
-  always_comb begin
-    for (int v = 0; v < 4; v++) begin
-      unit_chunk_data[24 * v +: 24] = (use_copy[unit_chunk_taken_slot] ? ring_chunk_data[24 * v +: 24] : 24'd0) +
-                                      (use_base[unit_chunk_taken_slot] ? base_q[24 * v +: 24] : 24'd0);
+  assign chunk_copy = chunk_by_capture || use_copy[unit_chunk_taken_slot];
+  assign chunk_base = chunk_by_capture ? cap_no_close : use_base[unit_chunk_taken_slot];
+
+  if (CHUNK_PIPELINED) begin : g_chunk_pipelined
+    logic [95:0] store_part, base_part;
+    logic        copy_held, base_held, capture_held, arrived;
+
+    always_ff @(posedge clk) begin
+      store_part   <= ring_chunk_data;
+      base_part    <= base_q;
+      copy_held    <= chunk_copy;
+      base_held    <= chunk_base;
+      capture_held <= chunk_by_capture;
+      arrived      <= capture_held;
+      for (int v = 0; v < 4; v++) begin
+        chunk_value[24 * v +: 24] <= (copy_held ? store_part[24 * v +: 24] : 24'd0) +
+                                     (base_held ? base_part[24 * v +: 24] : 24'd0);
+      end
     end
+
+    assign chunk_arrived = arrived;
+  end else begin : g_chunk_direct
+    always_comb begin
+      for (int v = 0; v < 4; v++) begin
+        chunk_value[24 * v +: 24] = (chunk_copy ? ring_chunk_data[24 * v +: 24] : 24'd0) +
+                                    (chunk_base ? base_q[24 * v +: 24] : 24'd0);
+      end
+    end
+
+    assign chunk_arrived = chunk_by_capture;
   end
+
+  assign unit_chunk_data = chunk_value;
 
   // Record bits: the ring's releases come in even clocks, the block end's in odd ones
   logic        emit;
@@ -607,6 +651,7 @@ module multih_correlative_engine
   logic [31:0] emit_timing;
   logic [8:0]  emit_index;
   logic        flush_emit;
+  logic        flush_ready;
   logic [1:0]  flush_code;
   logic [4:0]  flush_age;
   logic [31:0] flush_timing;
@@ -639,7 +684,7 @@ module multih_correlative_engine
     end else if (tail_write) begin
       record_write   = record_count[capture_slot][4:0] != 5'd0;
       record_address = {capture_slot, area[capture_slot], record_count[capture_slot][8:5]};
-      record_data    = record_word[capture_slot] << (6'd32 - {1'b0, record_count[capture_slot][4:0]});
+      record_data    = record_word[capture_slot];
     end
   end
 
@@ -669,6 +714,8 @@ module multih_correlative_engine
   logic        taken_valid;
   logic [6:0]  word_number;
   logic        word_valid;
+  logic        word_trellis;      // the word goes to the unit's word port, decided a clock ahead
+  logic [5:0]  word_trellis_state;
   logic [35:0] word_value;
   logic        start_context;
   logic [71:0] base_gather;
@@ -745,9 +792,9 @@ module multih_correlative_engine
       for (int l = 0; l < 7; l++) tree_in[l].valid <= 1'b0;
       for (int l = 0; l < 6; l++) tree_left[l].valid <= 1'b0;
     end else begin
-      tree_in[0].valid    <= word_valid && trellis_word(word_number, start_locked);
+      tree_in[0].valid    <= word_trellis;
       tree_in[0].metric   <= word_value[35:20];
-      tree_in[0].state    <= 6'(word_number - 7'd44);
+      tree_in[0].state    <= word_trellis_state;
       tree_in[0].survivor <= start_locked ? {word_value[19:18], word_value[1:0]} : {word_value[17:16], word_value[1:0]};
       for (int l = 0; l < 6; l++) begin
         tree_in[l + 1].valid <= 1'b0;
@@ -772,14 +819,17 @@ module multih_correlative_engine
   always_ff @(posedge clk) begin
     if (rst) begin
       loader      <= L_IDLE;
-      taken_valid <= 1'b0;
-      word_valid  <= 1'b0;
+      taken_valid  <= 1'b0;
+      word_valid   <= 1'b0;
+      word_trellis <= 1'b0;
       start_slot  <= '0;
     end else begin
       taken_valid  <= read_go;
       taken_number <= read_number[6:0];
       word_valid   <= taken_valid;
       word_number  <= taken_number;
+      word_trellis       <= taken_valid && trellis_word(taken_number, start_locked);
+      word_trellis_state <= 6'(taken_number - 7'd44);
       word_value   <= start_context ? bank_q : acquisition_word(taken_number);
       case (loader)
         L_IDLE: if (start_any) begin
@@ -863,7 +913,15 @@ module multih_correlative_engine
         end
         default: ;
       endcase
-      if (word_number >= 7'd4 && word_number <= 7'd35) base_gather[24 * word_number[1:0] +: 24] <= word_value[23:0];
+      // A case, not a product of the word number, so no multiplier is built
+      if (word_number >= 7'd4 && word_number <= 7'd35) begin
+        case (word_number[1:0])
+          2'd0:    base_gather[23:0]  <= word_value[23:0];
+          2'd1:    base_gather[47:24] <= word_value[23:0];
+          2'd2:    base_gather[71:48] <= word_value[23:0];
+          default: ;
+        endcase
+      end
     end
   end
 
@@ -906,12 +964,12 @@ module multih_correlative_engine
   logic [5:0] capture_word_state;
 
   always_comb begin
-    word_write = word_valid && trellis_word(word_number, start_locked);
+    word_write = word_trellis;
     word_data  = word_value;
     if (word_write) begin
       word_space = !start_locked;
       word_slot  = start_slot;
-      word_state = 6'(word_number - 7'd44);
+      word_state = word_trellis_state;
     end else begin
       word_space = capture_word_space;
       word_slot  = capture_slot;
@@ -923,10 +981,12 @@ module multih_correlative_engine
   // the word ports, flush, record tail; then the slot is free, and the
   // accumulators and scalar words follow into the store buffer
   typedef enum logic [3:0] {
-    C_IDLE, C_TURN, C_FREQUENCY, C_STEP, C_WINDOW, C_WORDS, C_PREVIOUS, C_FLUSH, C_TAIL, C_CHUNKS, C_SCALARS, C_DONE
+    C_IDLE, C_TURN, C_FREQUENCY, C_STEP, C_WINDOW, C_WORDS, C_PREVIOUS, C_FLUSH, C_PAD, C_TAIL, C_CHUNKS, C_SCALARS,
+    C_DONE
   } capture_t;
 
   capture_t    capture;
+  logic        step_go;
   logic [7:0]  capture_count;
   logic        capture_gap;       // gap or flush: the context keeps only its loop state
   logic [31:0] cap_phase, cap_frequency, cap_timing, cap_integral;
@@ -951,7 +1011,6 @@ module multih_correlative_engine
   logic [17:0] cap_residual_sum;
   logic        cap_live;
   logic        cap_lost;
-  logic        cap_no_close;
   logic [19:0] cap_path;
   logic [3:0]  flush_left;
   logic [95:0] chunk_held;
@@ -959,16 +1018,28 @@ module multih_correlative_engine
   logic [1:0]  chunk_phase;
 
   // Finalizer entries, one per slot
-  logic [4:0]  final_chan [4];
-  logic        final_gap [4], final_late [4], final_first [4];
-  logic [47:0] final_time [4];
-  logic [31:0] final_rate [4];
-  logic [8:0]  final_count [4];
-  logic        final_locked [4];
-  logic        final_have_first [4];
-  logic [8:0]  final_first_index [4];
-  logic [4:0]  final_first_age [4];
-  logic [31:0] final_first_timing [4];
+  // The descriptor's fields by slot and area, written at the start, and the
+  // record's by slot, written at the tail, both in LUT RAM
+  typedef struct packed {
+    logic [4:0]  chan;
+    logic        gap, late, first;
+    logic [47:0] time_stamp;
+    logic [31:0] rate;
+  } block_fields_t;
+
+  typedef struct packed {
+    logic [8:0]  count;
+    logic        locked;
+    logic        have_first;
+    logic [8:0]  first_index;
+    logic [4:0]  first_age;
+    logic [31:0] first_timing;
+  } record_fields_t;
+
+  block_fields_t  block_fields [8];
+  record_fields_t record_fields [4];
+  block_fields_t  final_block;
+  record_fields_t final_record;
 
   logic cap_event_half;
 
@@ -994,18 +1065,31 @@ module multih_correlative_engine
   assign close_state_slot    = capture_slot;
   assign capture_word_space  = !cap_locked;
   assign previous_slot       = capture_slot;
-  assign flush_emit          = capture == C_FLUSH && odd && flush_left != 4'd0;
+  assign flush_emit          = capture == C_FLUSH && odd && flush_ready && flush_left != 4'd0;
   assign tail_write          = capture == C_TAIL && !emit;
 
-  // Flush codes from the best state, newest in its own index
-  always_comb begin
+  // The record word's last bits move to its top two at a time, in clocks
+  // without a release, in place of a barrel shift at the tail
+  logic [4:0] pad_count;
+  logic       pad_shift;
+
+  assign pad_shift = capture == C_PAD && !emit && record_count[capture_slot][4:0] + pad_count != 5'd0;
+
+  // Flush codes from the best state, newest in its own index. A flush code
+  // and its age are formed in the even clock before their odd emit clock,
+  // so the count's decode stays off the path into the record word.
+  always_ff @(posedge clk) begin
     logic [3:0] k;
     k = flush_left - 4'd1;
-    if (cap_locked) flush_code = k == 4'd0 ? cap_best[5:4] : cap_path[2 * (int'(k) - 1) +: 2];
-    else            flush_code = k == 4'd0 ? cap_best[1:0] : k == 4'd1 ? cap_best[3:2] : cap_path[2 * (int'(k) - 2) +: 2];
-    flush_age    = 5'(k) + {4'd0, cap_event};
-    flush_timing = cap_timing;
+    if (!odd) begin
+      if (cap_locked) flush_code <= k == 4'd0 ? cap_best[5:4] : cap_path[2 * (int'(k) - 1) +: 2];
+      else            flush_code <= k == 4'd0 ? cap_best[1:0] : k == 4'd1 ? cap_best[3:2] : cap_path[2 * (int'(k) - 2) +: 2];
+      flush_age <= 5'(k) + {4'd0, cap_event};
+    end
+    flush_ready <= capture == C_FLUSH && !odd;
   end
+
+  assign flush_timing = cap_timing;
 
   // Store buffer writes of the block end
   function automatic logic [35:0] scalar_word(input logic [6:0] number);
@@ -1089,7 +1173,8 @@ module multih_correlative_engine
     end else if (capture == C_CHUNKS && chunk_phase == 2'd3) begin
       store_write         = 1'b1;
       store_write_address = {capture_slot, capture_area, 7'(7'd4 + {capture_chunk_index, chunk_lane})};
-      store_write_data    = capture_gap ? 36'd0 : {12'd0, chunk_held[24 * chunk_lane +: 24]};
+      store_write_data    = capture_gap ? 36'd0 : {12'd0, chunk_lane == 2'd0 ? chunk_held[23:0] : chunk_lane == 2'd1 ? chunk_held[47:24] :
+                                                           chunk_lane == 2'd2 ? chunk_held[71:48] : chunk_held[95:72]};
     end else if (capture == C_SCALARS) begin
       store_write         = 1'b1;
       store_write_address = {capture_slot, capture_area, scalar_number};
@@ -1141,7 +1226,7 @@ module multih_correlative_engine
           capture       <= C_STEP;
         end
 
-        C_STEP: if (!unit_busy[capture_slot] && !deferred[capture_slot] && !ring_close) begin
+        C_STEP: if (step_go) begin
           cap_best           <= unit_best;
           cap_amplitude      <= unit_amplitude;
           cap_held           <= unit_held;
@@ -1188,7 +1273,7 @@ module multih_correlative_engine
           end
         end
 
-        // Read a chunk, take it with its base a clock later, then write its four words
+        // Read a chunk, take it with its base once it has come, then write its four words
         C_CHUNKS: begin
           case (chunk_phase)
             2'd0: begin
@@ -1196,10 +1281,8 @@ module multih_correlative_engine
               chunk_phase        <= 2'd1;
             end
             2'd1: chunk_phase <= 2'd2;
-            2'd2: begin
-              for (int v = 0; v < 4; v++) begin
-                chunk_held[24 * v +: 24] <= ring_chunk_data[24 * v +: 24] + (cap_no_close ? base_q[24 * v +: 24] : 24'd0);
-              end
+            2'd2: if (chunk_arrived) begin
+              chunk_held  <= chunk_value;
               chunk_lane  <= '0;
               chunk_phase <= 2'd3;
             end
@@ -1219,7 +1302,15 @@ module multih_correlative_engine
 
         C_FLUSH: begin
           if (flush_emit) flush_left <= flush_left - 4'd1;
-          if (flush_left == 4'd0 || (flush_emit && flush_left == 4'd1)) capture <= C_TAIL;
+          if (flush_left == 4'd0 || (flush_emit && flush_left == 4'd1)) begin
+            pad_count <= '0;
+            capture   <= C_PAD;
+          end
+        end
+
+        C_PAD: begin
+          if (pad_shift) pad_count <= pad_count + 5'd2;
+          if (!emit && record_count[capture_slot][4:0] + pad_count == 5'd0) capture <= C_TAIL;
         end
 
         C_TAIL: if (tail_write) begin
@@ -1237,6 +1328,30 @@ module multih_correlative_engine
         default: capture <= C_IDLE;
       endcase
     end
+  end
+
+  // The block end takes the unit's and the close module's state of its slot
+  // in an odd clock, in which no close reads the unit's state port, once the
+  // slot's last step has left the unit. The test is registered in the even
+  // clock before, which keeps the close's hold off the wide enable.
+  always_ff @(posedge clk) begin
+    step_go <= capture == C_STEP && !odd && !unit_busy[capture_slot] && !deferred[capture_slot] && !rst;
+  end
+
+  // The block's count of samples and its close fields follow a clock behind
+  // the ring, which keeps the wide sample-valid net off their registers. The
+  // slot's next read comes six clocks later and its step's first chunk read
+  // two, so both see the new values.
+  logic       sample_taken, sample_taken_last;
+  logic       close_taken, close_taken_half;
+  logic [1:0] sample_taken_slot;
+
+  always_ff @(posedge clk) begin
+    sample_taken      <= ring_sample_valid && !rst;
+    sample_taken_last <= ring_sample_last;
+    sample_taken_slot <= turn_slot;
+    close_taken       <= ring_close && !rst;
+    close_taken_half  <= ring_close_half;
   end
 
   // Slot control
@@ -1282,30 +1397,26 @@ module multih_correlative_engine
         block_chan[start_slot]           <= pend_desc[start_slot].chan;
         block_start[start_slot]          <= pend_desc[start_slot].start;
         block_length[start_slot]         <= pend_desc[start_slot].length;
-        block_time[start_slot]           <= pend_desc[start_slot].time_stamp;
-        block_rate[start_slot]           <= pend_desc[start_slot].rate;
         block_gap[start_slot]            <= pend_desc[start_slot].gap;
         block_flush[start_slot]          <= pend_desc[start_slot].flush;
-        block_late[start_slot]           <= pend_desc[start_slot].late;
-        block_first[start_slot]          <= pend_desc[start_slot].first;
         consumed[start_slot]             <= '0;
         no_close[start_slot]             <= 1'b1;
         pend_valid[start_slot]           <= 1'b0;
         load_done_port[start_slot]       <= 1'b0;
       end
 
-      // Samples and closes
-      if (ring_sample_valid) begin
-        consumed[turn_slot] <= consumed[turn_slot] + 9'd1;
-        if (ring_sample_last) status[turn_slot] <= S_DRAIN;
+      // Samples and closes, a clock behind the ring
+      if (sample_taken) begin
+        consumed[sample_taken_slot] <= consumed[sample_taken_slot] + 9'd1;
+        if (sample_taken_last) status[sample_taken_slot] <= S_DRAIN;
       end
-      if (ring_close) begin
-        no_close[ring_close_slot]     <= 1'b0;
-        close_half[ring_close_slot]   <= ring_close_half;
-        use_base[ring_close_slot]     <= no_close[ring_close_slot];
+      if (close_taken) begin
+        no_close[sample_taken_slot]   <= 1'b0;
+        close_half[sample_taken_slot] <= close_taken_half;
+        use_base[sample_taken_slot]   <= no_close[sample_taken_slot];
         // A close in the block's first sample comes from a loaded event, and
         // the ring has no copy of it
-        use_copy[ring_close_slot]     <= consumed[ring_close_slot] != 9'd0;
+        use_copy[sample_taken_slot]   <= consumed[sample_taken_slot] != 9'd0;
       end
 
       if (capture == C_IDLE && drain_any) status[drain_pick] <= S_CAPTURE;
@@ -1314,18 +1425,6 @@ module multih_correlative_engine
       // Finalizer entry, complete once the store buffer is
       if (capture == C_TAIL && tail_write) begin
         final_area[capture_slot]         <= capture_area;
-        final_chan[capture_slot]         <= block_chan[capture_slot];
-        final_gap[capture_slot]          <= block_gap[capture_slot];
-        final_late[capture_slot]         <= block_late[capture_slot];
-        final_first[capture_slot]        <= block_first[capture_slot];
-        final_time[capture_slot]         <= block_time[capture_slot];
-        final_rate[capture_slot]         <= block_rate[capture_slot];
-        final_count[capture_slot]        <= record_count[capture_slot];
-        final_locked[capture_slot]       <= cap_locked && cap_flag;
-        final_have_first[capture_slot]   <= have_first[capture_slot];
-        final_first_index[capture_slot]  <= first_index[capture_slot];
-        final_first_age[capture_slot]    <= first_age[capture_slot];
-        final_first_timing[capture_slot] <= first_timing[capture_slot];
       end
       if (capture == C_DONE) final_ready[capture_slot] <= 1'b1;
       if (final_start) final_ready[final_slot] <= 1'b0;
@@ -1333,14 +1432,33 @@ module multih_correlative_engine
     end
   end
 
+  // Finalizer fields
+  always_ff @(posedge clk) begin
+    if (loader == L_END) begin
+      block_fields[{start_slot, !area[start_slot]}] <= '{chan: pend_desc[start_slot].chan, gap: pend_desc[start_slot].gap,
+                                                          late: pend_desc[start_slot].late, first: pend_desc[start_slot].first,
+                                                          time_stamp: pend_desc[start_slot].time_stamp,
+                                                          rate: pend_desc[start_slot].rate};
+    end
+    if (capture == C_TAIL && tail_write) begin
+      record_fields[capture_slot] <= '{count: record_count[capture_slot], locked: cap_locked && cap_flag,
+                                       have_first: have_first[capture_slot], first_index: first_index[capture_slot],
+                                       first_age: first_age[capture_slot], first_timing: first_timing[capture_slot]};
+    end
+  end
+
+  assign final_block  = block_fields[{final_slot, final_area[final_slot]}];
+  assign final_record = record_fields[final_slot];
+
   // Record bits
   always_ff @(posedge clk) begin
     if (loader == L_END) begin
       record_count[start_slot] <= '0;
       have_first[start_slot]   <= 1'b0;
     end
+    if (emit || pad_shift) record_word[emit ? emit_slot : capture_slot] <= {record_word[emit ? emit_slot : capture_slot][29:0],
+                                                                           emit ? emit_code : 2'd0};
     if (emit) begin
-      record_word[emit_slot]  <= {record_word[emit_slot][29:0], emit_code};
       record_count[emit_slot] <= record_count[emit_slot] + 9'd2;
       if (!have_first[emit_slot]) begin
         have_first[emit_slot]   <= 1'b1;
@@ -1352,9 +1470,16 @@ module multih_correlative_engine
   end
 
   // Shared finalizer, one slot's block at a time
-  logic       final_busy;
-  logic [3:0] record_read_address;
-  logic [6:0] store_address;
+  logic        final_busy;
+  logic [3:0]  record_read_address;
+  logic [3:0]  record_next_address;
+  logic [31:0] record_q;
+  logic [6:0]  store_address;
+
+  // The record memory read is registered, so it is addressed with the word of the next clock
+  assign record_next_address = record_read_address + 4'(out_valid && out_ready && out_data[35:32] == REC_BITS);
+
+  always_ff @(posedge clk) record_q <= record_memory[{final_slot, final_run_area, record_next_address}];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1385,25 +1510,25 @@ module multih_correlative_engine
     .clk          (clk),
     .rst          (rst),
     .start        (final_start),
-    .chan         (final_chan[final_slot]),
-    .count        (final_count[final_slot]),
-    .gap          (final_gap[final_slot]),
-    .late         (final_late[final_slot]),
-    .locked       (final_locked[final_slot]),
-    .first        (final_first[final_slot]),
-    .time_stamp   (final_time[final_slot]),
-    .rate         (final_rate[final_slot]),
-    .have_first   (final_have_first[final_slot]),
-    .first_index  (final_first_index[final_slot]),
-    .first_age    (final_first_age[final_slot]),
-    .first_timing (final_first_timing[final_slot]),
+    .chan         (final_block.chan),
+    .count        (final_record.count),
+    .gap          (final_block.gap),
+    .late         (final_block.late),
+    .locked       (final_record.locked),
+    .first        (final_block.first),
+    .time_stamp   (final_block.time_stamp),
+    .rate         (final_block.rate),
+    .have_first   (final_record.have_first),
+    .first_index  (final_record.first_index),
+    .first_age    (final_record.first_age),
+    .first_timing (final_record.first_timing),
     .done         (final_done),
     .out_valid    (out_valid),
     .out_ready    (out_ready),
     .out_data     (out_data),
     .out_last     (out_last),
     .data_addr    (record_read_address),
-    .data_word    (record_memory[{final_slot, final_run_area, record_read_address}]),
+    .data_word    (record_q),
     .cancel       (ctx_cancel),
     .st_valid     (st_valid),
     .st_ready     (st_ready),

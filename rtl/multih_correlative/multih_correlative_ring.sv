@@ -368,11 +368,9 @@ module multih_correlative_ring (
   assign store_write         = stage[3].valid && (stage[3].close_next || stage[3].last);
 
   logic [3:0]  read_address;
-  logic [23:0] store_q [16];
 
   for (genvar lane = 0; lane < 16; lane++) begin : g_lane
     logic [23:0] accumulator [16];
-    logic [23:0] store [16];
 
     initial for (int entry = 0; entry < 16; entry++) accumulator[entry] = '0;
 
@@ -380,24 +378,46 @@ module multih_correlative_ring (
 
     always_ff @(posedge clk) begin
       if (accumulator_write) accumulator[accumulator_address] <= accumulator_new[lane];
-      if (store_write) store[store_address] <= accumulator_new[lane];
     end
-
-    assign store_q[lane] = store[read_address];
   end
 
   // Store reads: chunk k sits at pass and position below
   localparam logic [2:0] CHUNK_PLACE [8] = '{3'b1_11, 3'b0_00, 3'b1_01, 3'b0_10, 3'b0_11, 3'b1_00, 3'b0_01, 3'b1_10};
 
   logic [2:0] place;
+  logic [1:0] place_held;
   assign place        = CHUNK_PLACE[chunk_index];
   assign read_address = {chunk_slot, chunk_half, place[2]};
 
-  always_ff @(posedge clk) begin
-    if (chunk_read) begin
-      for (int v = 0; v < 4; v++) chunk_data[24 * v +: 24] <= store_q[4 * place[1:0] + v];
+  // The store is in EBR, one bank of 96-bit words per chunk position, read
+  // through the EBR's own register. A snapshot goes to the half that no step
+  // reads, so no word is read in the clock it is written; no_rw_check keeps
+  // yosys from adding collision logic, and the assertion below checks it.
+  logic [3:0][95:0] bank_q;
+
+  for (genvar position = 0; position < 4; position++) begin : g_bank
+    (* ram_style = "block", no_rw_check *) logic [95:0] bank [16];
+    logic [95:0] q;
+
+    always_ff @(posedge clk) begin
+      if (store_write) bank[store_address] <= {accumulator_new[4 * position + 3], accumulator_new[4 * position + 2],
+                                               accumulator_new[4 * position + 1], accumulator_new[4 * position]};
+      if (chunk_read) q <= bank[read_address];
     end
+
+    assign bank_q[position] = q;
   end
+
+  always_ff @(posedge clk) if (chunk_read) place_held <= place[1:0];
+
+  assign chunk_data = bank_q[place_held];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && chunk_read && store_write) assert (read_address != store_address)
+      else $error("correlator store word %0d read in the clock it is written", read_address);
+  end
+`endif
 
   // Clock 4: magnitude, discriminator error, timing NCO step
   logic [17:0]        magnitude;
@@ -543,8 +563,9 @@ module multih_correlative_ring (
   // Frequency loop gear of the slot's last sample, clock 4 of the next turn.
   // The loop runs at the fast code before the fast point and while the
   // search waits on a large offset, so both terms are formed here and the
-  // wait test picks one in clock 5.
-  logic [31:0] term_fast, term_slow;
+  // wait test picks one in clock 5. The fast code is two above the normal
+  // one, so its term is the normal term shifted by two.
+  logic [31:0] term_slow;
   logic        loop_active, loop_below_fast, loop_wait_point, noisy;
   logic [31:0] noise_product;
 
@@ -555,7 +576,6 @@ module multih_correlative_ring (
       fast_end     = 14'({3'(stage[2].scale) + 3'd1, 5'd0});
       search_start = search_start_of(stage[2].scale);
       search_end   = search_end_of(stage[2].scale, stage[2].noise);
-      term_fast       <= stage[2].gain == 5'd0 ? 32'd0 : gain_term(scaled_error, 6'(stage[2].gain) + 6'd2);
       term_slow       <= stage[2].gain == 5'd0 ? 32'd0 : gain_term(scaled_error, 6'(stage[2].gain));
       loop_active     <= stage[2].spill && !stage[2].locked && count < search_end;
       loop_below_fast <= count < fast_end;
@@ -604,7 +624,7 @@ module multih_correlative_ring (
     above_clean = level >= 24'sd16384 || level <= -24'sd16384;
     above_noisy = level >= 24'sd4096 || level <= -24'sd4096;
     waits       = noisy ? above_noisy : above_clean;
-    scaled_term = !loop_active ? 32'd0 : loop_below_fast || (loop_wait_point && waits) ? term_fast : term_slow;
+    scaled_term = !loop_active ? 32'd0 : loop_below_fast || (loop_wait_point && waits) ? term_slow << 2 : term_slow;
   end
 
   function automatic logic [31:0] gain_term(input logic signed [11:0] error, input logic [5:0] code);

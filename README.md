@@ -177,45 +177,47 @@ with its cause.
    engine around them (`rtl/multih_correlative/`, not in the top). Each
    matched the class it was built against, but the class's acquisition
    changed afterwards. The ring, the close module and the trellis unit follow
-   it now, and the engine's directed and stress cases agree with the class
-   at 21551e0; its differential comparison and throughput count still miss
-   (`unit-multih-correlative-engine-*`, `runs/multih-correlative-engine-02`).
-   The engine alone is 30,662 LUT equivalents at 589c28c against a
-   per-engine budget of 12,000, 51 multipliers against 44, reached 22.5 to
-   22.8 MHz at c9940d1 against 100 MHz, and gave a throughput margin of 0.832
-   against 1.3, because its loader and store reach the trellis unit's
-   memories one word a clock and only between steps (row 45,
-   `runs/multih-correlative-engine-01`). The trellis unit was rebuilt
-   smaller and moves a slot's words in one grant (a count margin of 1.321 in
-   acquisition, but 1.276 with the close module's own timing and 1.298 with
-   six of eight channels acquiring, rows 54 and 55), but it is still 13,215
-   LUT equivalents against its budget of 6,000 (104.8 to 110.0 MHz alone, at
-   21551e0,
-   `runs/multih-trellis-02`). Part-by-part synthesis shows that no
-   organization of the class's arithmetic at one step per eight clocks meets
-   that budget, so the detector needs a change of arithmetic (for example a
-   reduced-state main trellis), whose loss the model must measure first,
-   before it can replace the engine (row 52).
-   A 16-state option of the class (phase states, the previous symbol from
-   each survivor, not the default) loses about 0.2 dB more at 1e-5 (0.3 dB
-   with its loops at 1.0 Mb/s) and keeps acquisition and the flag, with no
-   wrong bit under it; the power-of-two differential scaling option makes
-   noisy acquisition at 1.0 and 0.5 Mb/s fail three to ten times as often
-   (`runs/multih-reduced-state-01`). With its loops from lock at 1.0 Mb/s the
-   64-state detector slips at 9 dB (1.4e-2 against 1.3e-3 at 1.5 Mb/s), cause
-   not looked for.
-  Rows 40 to 43, 47, 48 and 50
-   to 53 are open or answered only by plan changes, row 45 is answered in
-   the unit only, row 55 is fixed in the unit but its count still misses by
-   a little, and rows 54 and 56 (the close's timing against the unit's
-   latency, and the engine's side of the transfers) are open. The model follows two of the plan's three model rules
-   (the record's first-bit fraction and the flush release). The third, loop
-   errors of a differential close from the last completed step, was measured
-   in the model and left out, because it made 15 checks of the model test
-   miss instead of 4, all by late acquisition (`runs/multih-model-rules-01`),
-   so the engine's differential close still differs from the class. The
-   multi-h waveform has no differential code, and no test shows whether a
-   detector can settle at a wrong carrier phase.
+   it now, and the engine's directed, stress and throughput cases agree with
+   the class in every word at ab47e4b; its differential comparison and
+   throughput margin still miss (`unit-multih-correlative-engine-*`,
+   `runs/multih-correlative-engine-03`). The engine alone is 24,005 LUT
+   equivalents at ab47e4b against a per-engine budget of 12,000 (the ring,
+   close module and block control 11,413 of them), with 44 multipliers and
+   40 EBR within their budgets of 44 and 46. It reaches 67.83 and 67.62 MHz
+   against 100 MHz (91.83 and 76.27 MHz with its chunk path pipelined, which
+   the trellis unit cannot take), and gives a throughput margin of 0.835
+   against 1.3, because its loader and
+   store reach the trellis unit's memories one word a clock and only between
+   steps (row 45, `runs/multih-correlative-engine-01`). The trellis unit was
+   rebuilt smaller and moves a slot's words in one grant (a count margin of
+   1.321 in acquisition, but 1.276 with the close module's own timing and
+   1.298 with six of eight channels acquiring, rows 54 and 55), but it is
+   still 13,215 LUT equivalents against its budget of 6,000 (104.8 to
+   110.0 MHz alone, at 21551e0, `runs/multih-trellis-02`). Part-by-part
+   synthesis shows that no organization of the class's arithmetic at one
+   step per eight clocks meets that budget, so the detector needs a change
+   of arithmetic (for example a reduced-state main trellis), whose loss the
+   model must measure first, before it can replace the engine (row 52). A 16-state option of the class (phase states, the previous symbol
+   from each survivor, not the default) loses about 0.2 dB more at 1e-5
+   (0.3 dB with its loops at 1.0 Mb/s) and keeps acquisition and the flag,
+   with no wrong bit under it; the power-of-two differential scaling option
+   makes noisy acquisition at 1.0 and 0.5 Mb/s fail three to ten times as
+   often (`runs/multih-reduced-state-01`). With its loops from lock at
+   1.0 Mb/s the 64-state detector slips at 9 dB (1.4e-2 against 1.3e-3 at
+   1.5 Mb/s), cause not looked for. Rows
+   40, 42, 43, 47, 48 and 50 to 53 are open or answered only by plan
+   changes, row 41 is built otherwise, row 45 is answered in the unit only,
+   row 55 is fixed in the unit but its count still misses by a little, row
+   57 is fixed, and rows 54 and 56 (the close's timing against the unit's
+   latency, and the engine's side of the transfers) are open. The model
+   follows two of the plan's three model rules (the record's first-bit
+   fraction and the flush release). The third, loop errors of a differential
+   close from the last completed step, was measured in the model and left
+   out, because it made 15 checks of the model test miss instead of 4, all
+   by late acquisition (`runs/multih-model-rules-01`), so the engine's
+   differential close still differs from the class. The multi-h waveform has
+   no differential code, and no test shows whether a detector can settle at
+   a wrong carrier phase.
 5. **SOQPSK-TG acquisition.** No loop word acquires every offset up to
    100 kHz within the 1,500 bits that the top-level cases allow (longest
    about 6,000 bits at 0.5 Mb/s, `doc/engines.rst`); the cases use the
