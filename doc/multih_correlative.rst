@@ -716,6 +716,136 @@ block control about 4,300, and on seed 2 it reaches 58.88 MHz, limited
 by the base memory's output, the add of the loaded base to the chunk and the
 unit's normalization in one clock (``runs/multih-correlative-engine-02``).
 
+Reduced-state trellis unit
+--------------------------
+
+``multih_correlative_trellis_reduced.sv`` runs the class's 16-state main
+trellis (``main_states = 16``) beside the unchanged differential trellis. It
+keeps the ports, grant, normalization, projections, scaling, last-close RAM,
+transfers and amplitude of the present unit, and it changes the main step
+only. The main state is the phase that the symbols up to a(n-1) reached, and
+a(n-1) comes from the from-state's survivor, so a step has 16 next states of
+four candidates each. That is the width of the differential step, and both
+kinds now run on one add-compare-select datapath of two next states a clock.
+
+Organization
+~~~~~~~~~~~~
+
+A main step reads next phases t and t + 8 in clock t (t 0 to 7), a
+differential step next states 2 t and 2 t + 1 as before. For symbol c the
+from-state of next phase j is j + o_c (mod 16), where o_c =
+((1 - class) - increment(parity, c)) / 2 rounded down depends only on c, the
+index and the class. The from-states of t and t + 8 therefore lie in opposite
+halves of the 16 states at one local address, (t + o_c) mod 8. We keep one
+copy of the 16 main words per symbol c in the sub-banks (c, half), so each of
+the eight sub-banks is read once a clock exactly as in the 64-state schedule,
+and the two new states of a clock are written to all four copies of their
+half. The words are copied because no placement of the 16 states in eight
+banks serves both indices and classes: every two states are read in one
+clock of some step.
+
+The branch of candidate c into next phase j, with a(n-1) = b from the
+from-state's survivor, is the projection of pattern 4 b + c at direction
+2 j + (1 - class) - increment(parity, c) - increment(1 - parity, b). For a
+fixed (c, b) its direction index moves by one a clock and t + 8 only flips its
+sign, so the unit reads 16 branches a clock, one per (c, b), each an 8-way
+choice as in the present unit. The candidate then takes the branch of its
+survivor's b (a 4-way choice after the RAM read) with the sign of its half.
+
+The first main step after a hand-over or a gap (a main request with the clear
+flag, or a slot whose held values are not valid) takes for each candidate the
+largest of its four branches over b, signed, ties to the lower b, and stores
+that b as the survivor. The class starts that choice from the survivor's own
+b, which is 0 in every state that the class clears, so the unit takes b = 0
+as the start. A simulation assertion fails if such a step reads a nonzero
+survivor. The choice needs two signed compares before the sum, so a
+register stage is added after the branch read for both kinds.
+
+The survivor is 22 bits. The sub-bank word holds the metric in 35:20 and
+survivor bits 19:0, and bits 21:20 (context words 60 to 75) sit in a small
+distributed memory per half, written with the word. They are the chosen
+from-state's bits 19:18, which the datapath carries already.
+
+The best state is the running best of groups 0 (states 0 to 7) and 1 (8 to
+15) and one compare with ties to the lower index, the differential tree's
+path. The results keep their widths: ``result_best`` holds a(n-1) (survivor
+bits 1:0) in 5:4 and the state in 3:0, and ``result_survivor`` holds bits
+21:20 (the symbol released) and 3:2 (a(n-2)), so a close reads a(n-1) and
+a(n-2) where it reads them in the 64-state unit. The decision and the held
+quadratures are captured from the branches of b = a(n-1) of the last best
+state at its phase 2 B + (1 - class) - increment(1 - parity, a(n-1)) and at
+that phase plus pi / 2.
+
+A transfer moves in clock t the words of states t and t + 8 (context words
+44 + t and 52 + t) on sub-banks 0 and 1 of the transfer bus and their bits
+21:20 (words 60 + t and 68 + t) on sub-banks 2 and 3. The one-word port
+takes states 0 to 15 for words 44 to 59 and 16 to 31 for words 60 to 75.
+
+Derived size
+~~~~~~~~~~~~
+
+From the parts measured at 9b5ea80 (12,991 in all, Sizes above), in LUT
+equivalents:
+
+==========================================  ==========  ==========
+Part                                        64 states   16 states
+==========================================  ==========  ==========
+add-compare-select (32 or 8 sums a clock,   about       about 800
+compares and survivor choices)              3,000
+branch choice (16 lanes, 8-way)             1,710       1,350
+survivor's branch (8 lanes, 4-way, signed)  none        300
+first-step maxima (8 lanes, 3 compares)     none        300
+best state                                  547         150
+differential kind                           3,115       3,115
+scaling and last-close correlations         1,558       1,558
+context transfer and one-word port          774         700
+normalization, projections, sizes,          about       about
+amplitude, decision, control                2,290       2,300
+unit                                        12,991      about 10,300
+==========================================  ==========  ==========
+
+So the 16-state main step saves about 2,700 of the present unit and leaves
+it near 10,300, well above the budget of 6,000. The shared datapath saves
+little more, because the differential step already runs on the main step's
+symbol-0 lanes. The acquisition side (differential kind and scaling, about
+4,700) is what remains above the budget, and the class keeps its reciprocal
+scaling.
+
+Memories and multipliers are those of the present unit: 8 EBR of metric
+sub-banks (the main region now uses 8 of the 64 words a slot and region), 4
+EBR of last-close correlations and 22 multipliers, plus eight
+TRELLIS_DPR16X4 for survivor bits 21:20.
+
+Grant and latency
+~~~~~~~~~~~~~~~~~
+
+The grant is one request every eight clocks, since a step reads its eight
+correlation chunks one a clock, and a main step still waits 12 clocks after a
+differential grant for the shared multipliers. The added stage and the
+tree's saved level leave the results at G + 27 (count latency 28).
+``scripts/multih_correlative_count.py`` with the close module's timing
+(results taken in clock 0, step posted in clock 2, review row 54) and seeds 1
+to 8 gives:
+
+===========================  ===========  ===========  ===========
+Count latency                Tracking     Acquiring    Six of eight
+                                                       acquiring
+===========================  ===========  ===========  ===========
+28 (this unit)               1.290-1.300  1.276-1.285  1.256-1.270
+26                           1.322-1.334  1.295-1.307  1.276-1.294
+24                           1.363-1.372  1.322-1.330  1.285-1.315
+22                           1.418-1.420  1.358-1.368  1.318-1.344
+===========================  ===========  ===========  ===========
+
+The limit is 1.3 in every row, so the close's timing needs the results by
+G + 21. The 16-state step cannot give that at two next states a clock,
+because its first branch needs all 16 patterns (G + 10) and its last next
+state then leaves the compare at G + 23. Four next states a clock would end
+the add-compare-select four clocks sooner, at about twice the datapath above
+(about 1,000 more), and the first-step stage would have to go as well. This
+unit is built at two a clock and misses the count with the close's timing as
+the present unit does.
+
 Context
 -------
 
