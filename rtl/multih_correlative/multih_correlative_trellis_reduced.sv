@@ -1,0 +1,1532 @@
+// Correlative multi-h trellis unit with the 16-state main trellis
+//
+// The unit is the 64-state unit with its main step replaced: the main state
+// is the phase reached up to a(n-1), and each from-state's survivor supplies
+// a(n-1) for its branches. A main step takes next phases t and t + 8 in clock
+// t on the same two-state datapath as the differential step, reading one copy
+// of the 16 words per symbol from the eight sub-banks. The first step after a
+// hand-over or gap takes the largest branch over a(n-1) instead.
+module multih_correlative_trellis_reduced (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        request_write,
+  input  logic [1:0]  request_slot,
+  input  logic [1:0]  request_kind,      // 0 main, 1 differential, 2 scaling only
+  input  logic        request_parity,
+  input  logic        request_class,
+  input  logic        request_clear,
+  input  logic        request_fast,      // amplitude moves a quarter of the way
+  input  logic        request_store,     // transfer: words out of the unit
+  input  logic        request_space,     // transfer: differential words
+  output logic [3:0]  busy,
+
+  output logic        chunk_read,
+  output logic [1:0]  chunk_slot,
+  output logic [2:0]  chunk_index,
+  input  logic [95:0] chunk_data,
+
+  output logic        result_write,
+  output logic [1:0]  result_slot,
+  output logic        result_differential,
+  output logic [5:0]  result_best,
+  output logic [15:0] result_metric,
+  output logic [3:0]  result_survivor,
+  output logic [24:0] result_size,       // |z_i| + |z_q| of the close's decided pattern
+
+  input  logic        word_write,
+  input  logic        word_space,
+  input  logic [1:0]  word_slot,
+  input  logic [5:0]  word_state,
+  input  logic [35:0] word_data,
+  output logic [35:0] word_q,
+
+  input  logic        amplitude_write,
+  input  logic [1:0]  amplitude_slot,
+  input  logic [23:0] amplitude_data,
+
+  input  logic        state_write,
+  input  logic [1:0]  state_write_slot,
+  input  logic [5:0]  state_write_best,
+  input  logic [3:0]  state_write_survivor,
+  input  logic [47:0] state_write_held,
+  input  logic [4:0]  state_write_held_phase,
+  input  logic [1:0]  state_write_held_symbol,
+  input  logic        state_write_held_valid,
+
+  input  logic [1:0]  state_slot,
+  output logic [5:0]  state_best,
+  output logic [3:0]  state_survivor,
+  output logic [23:0] state_amplitude,
+  output logic [47:0] state_held,
+  output logic [4:0]  state_held_phase,
+  output logic [1:0]  state_held_symbol,
+  output logic        state_held_valid,
+
+  input  logic        previous_write,
+  input  logic [1:0]  previous_write_slot,
+  input  logic [2:0]  previous_write_pair,     // patterns 2 w and 2 w + 1
+  input  logic [35:0] previous_write_data,     // pattern 2 w + 1 in 35:18
+
+  input  logic [1:0]  previous_slot,
+  input  logic [3:0]  previous_pattern,
+  output logic [17:0] previous_q,
+
+  output logic        transfer_read,         // words wanted in the next clock
+  output logic [1:0]  transfer_read_slot,
+  output logic [2:0]  transfer_read_index,
+  input  logic [287:0] transfer_data,        // sub-bank b in 36 b + 35:36 b
+
+  output logic        transfer_pair_read,    // a pair wanted in the next clock
+  output logic [1:0]  transfer_pair_read_slot,
+  output logic [2:0]  transfer_pair_read_index,
+  input  logic [35:0] transfer_pair_data,    // pattern 2 w + 1 in 35:18
+
+  output logic        transfer_valid,
+  output logic [1:0]  transfer_slot,
+  output logic [2:0]  transfer_index,
+  output logic [287:0] transfer_q,
+
+  output logic        transfer_pair_valid,
+  output logic [1:0]  transfer_pair_slot,
+  output logic [2:0]  transfer_pair_index,
+  output logic [35:0] transfer_pair_q
+);
+
+  typedef struct packed {
+    logic [1:0] slot;
+    logic       differential;
+    logic       scale_only;
+    logic       transfer;
+    logic       store;
+    logic       space;
+    logic [5:0] best_from;      // main: a(n-1) of the best state in 5:4, the state in 3:0
+    logic [4:0] best_phase;     // main: phase of the last best state before a(n-1)
+    logic       fresh;          // main: first step after a hand-over or gap
+    logic [1:0] tag;
+    logic       parity;
+    logic       phase_class;
+    logic [3:0] shift;
+    logic [4:0] scale_shift;
+    logic [28:9] scale_above;   // bits that the scaling shift leaves above bit 9
+    logic [5:0] reciprocal;
+    logic       clear;
+    logic       fast;
+    logic       buffer;
+    logic [1:0] region;
+  } step_t;
+
+  typedef struct packed {
+    logic [15:0] metric;
+    logic [5:0]  state;
+    logic [3:0]  survivor;
+  } best_t;
+
+  // Direction cosines round(64 cos(j pi / 16))
+  function automatic logic signed [7:0] direction(input int j);
+    int quarter [9] = '{64, 63, 59, 53, 45, 36, 24, 12, 0};
+    int k;
+    k = j & 31;
+    if (k <= 8)       return 8'(quarter[k]);
+    else if (k <= 16) return 8'(-quarter[16 - k]);
+    else if (k <= 24) return 8'(-quarter[k - 16]);
+    else              return 8'(quarter[32 - k]);
+  endfunction
+
+  // Magnitude n of phase class c: |direction(c + 2 n)|
+  function automatic logic [6:0] magnitude(input logic phase_class, input int n);
+    int quarter [9] = '{64, 63, 59, 53, 45, 36, 24, 12, 0};
+    return 7'(quarter[2 * n + (phase_class ? 1 : 0)]);
+  endfunction
+
+  // Projection i of class c uses direction(c + 2 i) on x and direction(c + 2 i - 8)
+  // on y, each zero or a signed one of the class's four magnitudes: {zero, sign, n}
+  function automatic logic [3:0] term(input logic phase_class, input int i, input bit on_y);
+    int d, size;
+    logic [3:0] code;
+    d = int'(direction((phase_class ? 1 : 0) + 2 * i - (on_y ? 8 : 0)));
+    size = d < 0 ? -d : d;
+    code = 4'b1000;
+    for (int n = 0; n < 4; n++) begin
+      if (size != 0 && size == int'(magnitude(phase_class, n))) code = {1'b0, d < 0, 2'(n)};
+    end
+    return code;
+  endfunction
+
+  // a ahead of b, 16-bit modulo
+  function automatic logic greater(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] d;
+    d = a - b;
+    return d != 16'd0 && !d[15];
+  endfunction
+
+  function automatic best_t better(input best_t left, input best_t right);
+    return greater(right.metric, left.metric) ? right : left;
+  endfunction
+
+  // increment(parity, c) = (parity ? 5 : 4) (2 c - 3) in pi / 16
+  function automatic logic [4:0] increment(input logic parity, input int c);
+    return parity ? 5'(5 * (2 * c - 3)) : 5'(4 * (2 * c - 3));
+  endfunction
+
+  // Reciprocal of the amplitude (1024 / max(16, a >> (top - 4)) + 1) / 2, top =
+  // max(4, msb), as a table of n = a >> (top - 4), so no divider is built.
+  // Below 16 the amplitude is under 16 itself and takes the value of 16.
+  function automatic logic [5:0] reciprocal_table(input logic [4:0] index);
+    logic [5:0] table_value;
+    table_value = 6'((1024 / 16 + 1) >> 1);
+    for (int n = 17; n < 32; n++) if (int'(index) == n) table_value = 6'((1024 / n + 1) >> 1);
+    return table_value;
+  endfunction
+
+  // Per-slot state that a close reads: results of the last step, amplitude,
+  // and the main trellis's held quadratures
+  logic [23:0] amplitude [4];
+  logic [5:0]  last_best [4];
+  logic [3:0]  last_survivor [4];
+  logic [47:0] held [4];
+  logic [4:0]  held_phase [4];
+  logic [1:0]  held_symbol [4];
+  logic        held_valid [4];
+
+  assign state_best        = last_best[state_slot];
+  assign state_survivor    = last_survivor[state_slot];
+  assign state_amplitude   = amplitude[state_slot];
+  assign state_held        = held[state_slot];
+  assign state_held_phase  = held_phase[state_slot];
+  assign state_held_symbol = held_symbol[state_slot];
+  assign state_held_valid  = held_valid[state_slot];
+
+  // Requests and grant: one step every eight clocks, in slot order after the last
+  logic       pending [4];
+  step_t      waiting [4];
+  logic       inflight [4];
+  logic [1:0] region [4];
+  logic [1:0] last_granted;
+  logic       reading;
+  logic [2:0] read_count;
+  step_t      read_step;
+  logic [1:0] read_slot;
+  logic       read_buffer;
+  logic [1:0] read_tag;
+  logic [1:0] read_region;
+
+  // The granted slot's request stays in place until its result, so the step
+  // is read from it after the grant register, off the grant's own path
+  always_comb begin
+    read_step        = waiting[read_slot];
+    read_step.slot   = read_slot;
+    read_step.buffer = read_buffer;
+    read_step.tag    = read_tag;
+    read_step.region = read_region;
+  end
+  logic       buffer_next;
+  logic [1:0] tag_next;
+  logic [3:0] differential_age;
+  logic       grant;
+  logic       transfer_end;
+  logic [1:0] transfer_end_slot;
+  logic [1:0] grant_slot;
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_t      step_of_tag [4];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb for (int s = 0; s < 4; s++) busy[s] = pending[s] || inflight[s];
+
+  // The grant takes the first slot after the last granted one that may go,
+  // so a main or scaling-only step in its twelve clocks after a differential
+  // grant lets a differential step or a transfer of another slot pass.
+  logic [3:0] may_go;
+  logic       grant_differential;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      may_go[s] = pending[s] && (waiting[s].differential || waiting[s].transfer || differential_age >= 4'd12);
+    end
+    grant              = 1'b0;
+    grant_slot         = '0;
+    grant_differential = 1'b0;
+    if (!reading || read_count == 3'd7) begin
+      for (int k = 4; k >= 1; k--) begin
+        if (may_go[last_granted + 2'(k)]) begin
+          grant      = 1'b1;
+          grant_slot = last_granted + 2'(k);
+        end
+      end
+    end
+    grant_differential = waiting[grant_slot].differential;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < 4; s++) begin
+        pending[s]  <= 1'b0;
+        inflight[s] <= 1'b0;
+        region[s]   <= 2'd0;
+      end
+      last_granted     <= 2'd3;
+      reading          <= 1'b0;
+      read_count       <= '0;
+      buffer_next      <= 1'b0;
+      tag_next         <= 2'd0;
+      differential_age <= 4'd15;
+    end else begin
+      if (request_write) begin
+        logic       clear;
+        logic [5:0] best;
+        clear = request_clear || request_kind == 2'd2;
+        best  = clear ? 6'd0 : last_best[request_slot];
+        pending[request_slot]              <= 1'b1;
+        waiting[request_slot].slot         <= request_slot;
+        waiting[request_slot].differential <= request_kind == 2'd1;
+        waiting[request_slot].scale_only   <= request_kind == 2'd2;
+        waiting[request_slot].transfer     <= request_kind == 2'd3;
+        waiting[request_slot].store        <= request_store;
+        waiting[request_slot].space        <= request_space;
+        waiting[request_slot].best_from    <= best;
+        waiting[request_slot].best_phase   <= {best[3:0], request_class ^ !request_parity}
+                                              - increment(!request_parity, int'(best[5:4]));
+        waiting[request_slot].fresh        <= request_kind == 2'd0 && (clear || !held_valid[request_slot]);
+        waiting[request_slot].tag          <= 2'd0;
+        waiting[request_slot].parity       <= request_parity;
+        waiting[request_slot].phase_class  <= request_class;
+        waiting[request_slot].shift        <= '0;
+        waiting[request_slot].scale_shift  <= '0;
+        waiting[request_slot].scale_above  <= '0;
+        waiting[request_slot].reciprocal   <= '0;
+        waiting[request_slot].clear        <= clear;
+        waiting[request_slot].fast         <= request_fast;
+        waiting[request_slot].buffer       <= 1'b0;
+        waiting[request_slot].region       <= 2'd0;
+      end
+
+      if (reading) begin
+        read_count <= read_count + 3'd1;
+        if (read_count == 3'd7) reading <= 1'b0;
+      end
+
+      if (differential_age != 4'd15) differential_age <= differential_age + 4'd1;
+
+      if (grant) begin
+        reading              <= 1'b1;
+        read_count           <= '0;
+        read_slot            <= grant_slot;
+        read_buffer          <= buffer_next;
+        read_tag             <= tag_next;
+        tag_next             <= tag_next + 2'd1;
+        read_region          <= region[grant_slot];
+        last_granted         <= grant_slot;
+        buffer_next          <= !buffer_next;
+        pending[grant_slot]  <= 1'b0;
+        inflight[grant_slot] <= 1'b1;
+        if (grant_differential) differential_age <= 4'd1;
+      end
+
+      if (reading && read_count == 3'd0) step_of_tag[read_tag] <= read_step;
+
+      if (transfer_end) inflight[transfer_end_slot] <= 1'b0;
+
+      if (result_write) begin
+        inflight[result_slot] <= 1'b0;
+        region[result_slot]   <= region[result_slot] ^ 2'd1;
+      end
+
+    end
+  end
+
+  assign chunk_read  = reading && !read_step.transfer;
+  assign chunk_slot  = read_step.slot;
+  assign chunk_index = read_count;
+
+  // Arrival: normalization saturate(z >> shift, 11) and the raw values
+  logic        arrive_valid;
+  logic [2:0]  arrive_index;
+  // Pipeline copies of the step carry every field; synthesis drops the unread ones
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_t       arrive_step;
+  logic        normal_valid;
+  logic [2:0]  normal_index;
+  step_t       normal_step;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [10:0] normal [4];
+  logic signed [23:0] raw [4];
+
+  // As in the scaling, the fit test takes a mask of the bits above the result
+  function automatic logic signed [10:0] saturate11(input logic signed [23:0] value, input logic [3:0] shift,
+                                                    input logic [22:10] above);
+    logic signed [10:0] shifted;
+    logic               fits;
+    shifted = 11'(value >>> shift);
+    fits = 1'b1;
+    for (int j = 10; j < 23; j++) if (above[j] && value[j] != value[23]) fits = 1'b0;
+    if (fits)           return shifted;
+    else if (value[23]) return -11'sd1024;
+    else                return 11'sd1023;
+  endfunction
+
+  // The step's amplitude and its leading one (at least 4) are taken in the
+  // first read clock and hold for the step's eight arrivals; the shift and
+  // reciprocal follow from them at arrival
+  logic [23:0] step_amplitude;
+  logic [4:0]  step_top;
+  logic [3:0]  step_shift;
+  logic [22:10] step_above;
+
+  // The leading one of each slot's amplitude and the normalization's fit mask
+  // trail it by a clock, which no step sees, because a slot's next step is
+  // read at least two clocks after its amplitude changes (result or load)
+  logic [4:0]   amplitude_top [4];
+  logic [22:10] amplitude_above [4];
+
+  function automatic logic [3:0] shift_of(input logic [4:0] top);
+    return top > 5'd8 ? 4'(top - 5'd8) : 4'd0;
+  endfunction
+
+  function automatic logic [22:10] above_of(input logic [3:0] shift);
+    logic [22:10] above;
+    for (int j = 10; j < 23; j++) above[j] = j >= 10 + int'(shift);
+    return above;
+  endfunction
+
+  function automatic logic [4:0] top_of(input logic [23:0] value);
+    logic [4:0] top;
+    top = 5'd4;
+    for (int b = 4; b < 24; b++) if (value[b]) top = 5'(b);
+    return top;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    // Bit j of the fit mask is set when the amplitude has no one at or above
+    // bit j - 1, which needs no leading-one search
+    for (int s = 0; s < 4; s++) begin
+      amplitude_top[s] <= top_of(amplitude[s]);
+      for (int j = 10; j < 23; j++) amplitude_above[s][j] <= (amplitude[s] >> (j - 1)) == 24'd0;
+    end
+    if (reading && read_count == 3'd0) begin
+      step_amplitude <= amplitude[read_slot];
+      step_top       <= amplitude_top[read_slot];
+      step_shift     <= shift_of(amplitude_top[read_slot]);
+      step_above     <= amplitude_above[read_slot];
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && reading && read_count == 3'd0)
+      assert (amplitude_top[read_slot] == top_of(amplitude[read_slot])
+              && amplitude_above[read_slot] == above_of(shift_of(top_of(amplitude[read_slot]))))
+        else $error("slot %0d read with a stale amplitude leading one or fit mask", read_slot);
+  end
+`endif
+
+  step_t arrive_scaled;
+  always_comb begin
+    arrive_scaled             = arrive_step;
+    arrive_scaled.shift       = step_shift;
+    arrive_scaled.scale_shift = step_top - 5'd3;
+    for (int j = 9; j < 29; j++) arrive_scaled.scale_above[j] = j >= 6 + int'(step_top);
+    arrive_scaled.reciprocal  = reciprocal_table(5'(step_amplitude >> (step_top - 5'd4)));
+  end
+
+  always_ff @(posedge clk) begin
+    arrive_valid <= reading && !rst;
+    arrive_index <= read_count;
+    arrive_step  <= read_step;
+    normal_valid <= arrive_valid && !rst;
+    normal_index <= arrive_index;
+    normal_step  <= arrive_scaled;
+    for (int v = 0; v < 4; v++) begin
+      normal[v] <= saturate11(chunk_data[24 * v +: 24], arrive_scaled.shift, step_above);
+      raw[v]    <= chunk_data[24 * v +: 24];
+    end
+  end
+
+  // Pattern sizes |z_i| + |z_q| for the amplitude, by step tag, and the first
+  // largest of them for a close that runs no trellis
+  logic [24:0] largest_value [4];
+  logic [24:0] running_value;
+  logic [24:0] size_read [2];
+  logic [5:0]  size_read_address;
+
+  function automatic logic [24:0] size(input logic signed [23:0] i, input logic signed [23:0] q);
+    return 25'(i < 0 ? -25'(i) : 25'(i)) + 25'(q < 0 ? -25'(q) : 25'(q));
+  endfunction
+
+  for (genvar u = 0; u < 2; u++) begin : g_size
+    logic [24:0] memory [32];
+    always_ff @(posedge clk) begin
+      if (normal_valid) memory[{normal_step.tag, normal_index}] <= size(raw[2 * u], raw[2 * u + 1]);
+    end
+    assign size_read[u] = memory[size_read_address[5:1]];
+  end
+
+  // A copy gives the differential states their patterns' sizes as they are
+  // chosen, so the decided one is known with the best state
+  logic [24:0] state_size [2];
+  logic [4:0]  state_size_address;
+
+  for (genvar u = 0; u < 2; u++) begin : g_state_size
+    logic [24:0] memory [32];
+    always_ff @(posedge clk) begin
+      if (normal_valid) memory[{normal_step.tag, normal_index}] <= size(raw[2 * u], raw[2 * u + 1]);
+    end
+    assign state_size[u] = memory[state_size_address];
+  end
+
+  // The first largest is taken a clock after the sizes, one pair a clock
+  logic        sized_valid;
+  logic [2:0]  sized_index;
+  logic [1:0]  sized_tag;
+  logic [24:0] sized [2];
+  logic        paired_valid;
+  logic [2:0]  paired_index;
+  logic [1:0]  paired_tag;
+  logic [24:0] paired_value;
+
+  always_ff @(posedge clk) begin
+    sized_valid <= normal_valid && !rst;
+    sized_index <= normal_index;
+    sized_tag   <= normal_step.tag;
+    sized[0]    <= size(raw[0], raw[1]);
+    sized[1]    <= size(raw[2], raw[3]);
+    paired_valid <= sized_valid && !rst;
+    paired_index <= sized_index;
+    paired_tag   <= sized_tag;
+    paired_value <= sized[1] > sized[0] ? sized[1] : sized[0];
+    if (paired_valid) begin
+      if (paired_index == 3'd0 || paired_value > running_value) running_value <= paired_value;
+      if (paired_index == 3'd7) largest_value[paired_tag] <= paired_value > running_value ? paired_value : running_value;
+    end
+  end
+
+  // Scaling: saturate(z x reciprocal >> (top - 3), 10) in three stages. z is
+  // split at bit 6, so the high part fits a multiplier and the low part takes
+  // two three-term sums in LUTs. The reciprocal is 17 to 32, so the product
+  // fits 30 bits.
+  logic        scale_valid;
+  logic [2:0]  scale_index;
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_t       scale_step;
+  step_t       sum_scale_step;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [24:0] scale_high [4];
+  logic [10:0] scale_low [4][2];
+  logic        sum_scale_valid;
+  logic [2:0]  sum_scale_index;
+  logic signed [29:0] scale_sum [4];
+  logic        scaled_valid;
+  logic [2:0]  scaled_index;
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_t       scaled_step;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [9:0] scaled [4];
+
+  // The fit test looks at the unshifted value with a mask of the bits that the
+  // shift leaves above bit 9, beside the shifter instead of after it. The mask
+  // comes with the step from its arrival.
+  function automatic logic signed [9:0] shift_saturate10(input logic signed [29:0] value, input logic [4:0] shift,
+                                                         input logic [28:9] above);
+    logic signed [9:0] shifted;
+    logic              fits;
+    shifted = 10'(value >>> shift);
+    fits = 1'b1;
+    for (int j = 9; j < 29; j++) if (above[j] && value[j] != value[29]) fits = 1'b0;
+    if (fits)           return shifted;
+    else if (value[29]) return -10'sd512;
+    else                return 10'sd511;
+  endfunction
+
+  function automatic logic [10:0] low_product(input logic [2:0] low, input int first, input logic [5:0] reciprocal);
+    logic [10:0] sum;
+    sum = '0;
+    for (int b = 0; b < 3; b++) if (low[b]) sum = sum + (11'(reciprocal) << (first + b));
+    return sum;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    scale_valid <= normal_valid && !rst;
+    scale_index <= normal_index;
+    scale_step  <= normal_step;
+    for (int v = 0; v < 4; v++) begin
+      scale_high[v]   <= 25'($signed(raw[v][23:6]) * $signed({1'b0, normal_step.reciprocal}));
+      scale_low[v][0] <= low_product(raw[v][2:0], 0, normal_step.reciprocal);
+      scale_low[v][1] <= low_product(raw[v][5:3], 3, normal_step.reciprocal);
+    end
+    sum_scale_valid <= scale_valid && !rst;
+    sum_scale_index <= scale_index;
+    sum_scale_step  <= scale_step;
+    for (int v = 0; v < 4; v++) begin
+      scale_sum[v] <= (30'(scale_high[v]) <<< 6) + 30'($signed({1'b0, scale_low[v][0] + scale_low[v][1]}));
+    end
+    scaled_valid <= sum_scale_valid && !rst;
+    scaled_index <= sum_scale_index;
+    scaled_step  <= sum_scale_step;
+    for (int v = 0; v < 4; v++) scaled[v] <= shift_saturate10(scale_sum[v], sum_scale_step.scale_shift, sum_scale_step.scale_above);
+  end
+
+  // Last-close correlations saturate(scaled >> 1, 9), by pattern parity, two
+  // copies each for the two turned lanes. Address: slot, region, pattern / 2.
+  logic [17:0] previous_data [2];
+  logic [6:0]  previous_write_address;
+  logic        previous_enable;
+  logic [6:0]  previous_read_address [2][2];
+  logic [1:0][1:0][17:0] previous_data_q;
+
+  function automatic logic [8:0] saturate9(input logic signed [9:0] value);
+    logic signed [9:0] half;
+    half = value >>> 1;
+    if (half > 10'sd255)       return 9'h0FF;
+    else if (half < -10'sd256) return 9'h100;
+    else                       return half[8:0];
+  endfunction
+
+  // A transfer load writes the pair that the engine gives in its scaling
+  // clock, into the present region
+  logic transfer_pair_load;
+  assign transfer_pair_read       = sum_scale_valid && sum_scale_step.transfer && !sum_scale_step.store;
+  assign transfer_pair_read_slot  = sum_scale_step.slot;
+  assign transfer_pair_read_index = sum_scale_index;
+  assign transfer_pair_load = scaled_valid && scaled_step.transfer && !scaled_step.store;
+
+  always_comb begin
+    // The load port writes the present region and only while no step runs
+    previous_enable        = scaled_valid && !scaled_step.transfer || transfer_pair_load || (previous_write && !rst);
+    previous_write_address = {scaled_step.slot, scaled_step.region ^ 2'd1, scaled_index};
+    for (int u = 0; u < 2; u++) previous_data[u] = {saturate9(scaled[2 * u]), saturate9(scaled[2 * u + 1])};
+    if (transfer_pair_load) begin
+      previous_write_address = {scaled_step.slot, scaled_step.region, scaled_index};
+      previous_data[0]       = transfer_pair_data[17:0];
+      previous_data[1]       = transfer_pair_data[35:18];
+    end
+    if (previous_write && !rst) begin
+      previous_write_address = {previous_write_slot, region[previous_write_slot], previous_write_pair};
+      previous_data[0]       = previous_write_data[17:0];
+      previous_data[1]       = previous_write_data[35:18];
+    end
+  end
+
+  for (genvar parity = 0; parity < 2; parity++) begin : g_previous
+    for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+      (* ram_style = "block", no_rw_check *) logic [17:0] memory [128];
+      always_ff @(posedge clk) begin
+        if (previous_enable) memory[previous_write_address] <= previous_data[parity];
+        previous_data_q[parity][copy] <= memory[previous_read_address[parity][copy]];
+      end
+    end
+  end
+
+  // Turned correlations of the last close: lane 0 takes from-state symbols 0
+  // and 3, lane 1 symbols 1 and 2, so each lane's constants differ only in sign.
+  // Read r (0 to 7) of a step goes with chunk read r and reads group r / 2,
+  // symbols 0 and 1 first; the turning then takes two clocks behind a
+  // register, so group g is ready in the clock of its first branch products.
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] read;
+    logic       parity;
+  } turn_tag_t;
+
+  turn_tag_t   turn_tag [4];
+  logic [17:0] turn_input [2];
+  logic signed [15:0] turn_product [2][4];    // [lane][y_i a, y_q a, y_i b, y_q b]
+  logic signed [9:0] turned [4][4][2];        // [group][from-state symbol][in phase, quadrature]
+
+  always_comb begin
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int copy = 0; copy < 2; copy++) begin
+        previous_read_address[parity][copy] = {previous_slot, region[previous_slot], previous_pattern[3:1]};
+      end
+    end
+    turn_tag[0] = '0;
+    if (reading && read_step.transfer) begin
+      for (int parity = 0; parity < 2; parity++) previous_read_address[parity][0] = {read_step.slot, read_step.region, read_count};
+    end
+    if (reading && read_step.differential) begin
+      turn_tag[0] = '{valid: 1'b1, read: read_count, parity: read_step.parity};
+      previous_read_address[read_count[1]][0] = {read_step.slot, read_step.region, read_count[0] ? 2'd3 : 2'd0,
+                                                  read_count[2]};
+      previous_read_address[read_count[1]][1] = {read_step.slot, read_step.region, read_count[0] ? 2'd2 : 2'd1,
+                                                  read_count[2]};
+    end
+  end
+  assign previous_q = previous_data_q[previous_pattern[0]][0];
+
+  assign transfer_pair_valid = arrive_valid && arrive_step.transfer && arrive_step.store;
+  assign transfer_pair_slot  = arrive_step.slot;
+  assign transfer_pair_index = arrive_index;
+  assign transfer_pair_q     = {previous_data_q[1][0], previous_data_q[0][0]};
+
+  function automatic logic signed [15:0] times(input logic signed [8:0] y, input int constant);
+    logic signed [15:0] x;
+    x = 16'(y);
+    case (constant)
+      12:      return (x <<< 3) + (x <<< 2);
+      36:      return (x <<< 5) + (x <<< 2);
+      45:      return (x <<< 5) + (x <<< 3) + (x <<< 2) + x;
+      53:      return (x <<< 5) + (x <<< 4) + (x <<< 2) + x;
+      63:      return (x <<< 6) - x;
+      default: return '0;
+    endcase
+  endfunction
+
+  // (y_i D(m) - y_q D(m - 8), y_i D(m - 8) + y_q D(m)) >> 6, m = increment(parity, symbol).
+  // Lane 0 has |D(m)| = 45 or 63 with D(m) negative and |D(m - 8)| = 45 or 12;
+  // lane 1 has D(m) = 45 or 36 and |D(m - 8)| = 45 or 53. The parity sets the
+  // sizes, and D(m - 8) is negative for symbols 0 and 1 (the first read of a group).
+  always_ff @(posedge clk) begin
+    turn_tag[1] <= rst ? '0 : turn_tag[0];
+    turn_tag[2] <= rst ? '0 : turn_tag[1];
+    turn_tag[3] <= rst ? '0 : turn_tag[2];
+    for (int lane = 0; lane < 2; lane++) turn_input[lane] <= previous_data_q[turn_tag[1].read[1]][lane];
+
+    for (int lane = 0; lane < 2; lane++) begin
+      logic signed [8:0] yi, yq;
+      yi = turn_input[lane][17:9];
+      yq = turn_input[lane][8:0];
+      if (lane == 0) begin
+        turn_product[lane][0] <= turn_tag[2].parity ? times(yi, 63) : times(yi, 45);
+        turn_product[lane][1] <= turn_tag[2].parity ? times(yq, 63) : times(yq, 45);
+        turn_product[lane][2] <= turn_tag[2].parity ? times(yi, 12) : times(yi, 45);
+        turn_product[lane][3] <= turn_tag[2].parity ? times(yq, 12) : times(yq, 45);
+      end else begin
+        turn_product[lane][0] <= turn_tag[2].parity ? times(yi, 36) : times(yi, 45);
+        turn_product[lane][1] <= turn_tag[2].parity ? times(yq, 36) : times(yq, 45);
+        turn_product[lane][2] <= turn_tag[2].parity ? times(yi, 53) : times(yi, 45);
+        turn_product[lane][3] <= turn_tag[2].parity ? times(yq, 53) : times(yq, 45);
+      end
+    end
+
+    if (turn_tag[3].valid) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        logic [1:0] symbol;
+        logic signed [15:0] yi_a, yq_a, yi_b, yq_b, real_part, imaginary_part;
+        symbol = lane == 0 ? (turn_tag[3].read[0] ? 2'd3 : 2'd0) : (turn_tag[3].read[0] ? 2'd2 : 2'd1);
+        yi_a = lane == 0 ? -turn_product[lane][0] : turn_product[lane][0];
+        yq_a = lane == 0 ? -turn_product[lane][1] : turn_product[lane][1];
+        yi_b = turn_tag[3].read[0] ? turn_product[lane][2] : -turn_product[lane][2];
+        yq_b = turn_tag[3].read[0] ? turn_product[lane][3] : -turn_product[lane][3];
+        real_part      = yi_a - yq_b;
+        imaginary_part = yi_b + yq_a;
+        turned[turn_tag[3].read[2:1]][symbol][0] <= 10'(real_part >>> 6);
+        turned[turn_tag[3].read[2:1]][symbol][1] <= 10'(imaginary_part >>> 6);
+      end
+    end
+  end
+
+  // Shared multipliers: main products (value v times magnitude n) in the
+  // clock after normalization, differential branch products (scaled pattern
+  // 2 k + u against turned pattern 4 c + k / 2) from operands registered in
+  // the clock after scaling
+  logic        main_use, differential_use;
+  logic signed [9:0] differential_scaled [2][2];    // [u][in phase, quadrature]
+  logic signed [9:0] differential_turned [4][2];    // [from-state symbol][in phase, quadrature]
+  logic [2:0]  differential_index;
+  logic signed [11:0] operand_a [16], operand_b [16];
+  logic signed [23:0] shared [16];
+  logic        product_valid;
+  logic [2:0]  product_index;
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_t       product_step;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        branch_product_valid;
+  logic [2:0]  branch_product_index;
+
+  assign main_use         = normal_valid && !normal_step.differential && !normal_step.transfer;
+  always_ff @(posedge clk) begin
+    differential_use   <= scaled_valid && scaled_step.differential && !rst;
+    differential_index <= scaled_index;
+    for (int u = 0; u < 2; u++) for (int part = 0; part < 2; part++) differential_scaled[u][part] <= scaled[2 * u + part];
+    for (int c = 0; c < 4; c++) for (int part = 0; part < 2; part++) differential_turned[c][part] <= turned[scaled_index[2:1]][c][part];
+  end
+
+  always_comb begin
+    for (int m = 0; m < 16; m++) begin
+      operand_a[m] = '0;
+      operand_b[m] = '0;
+    end
+    if (differential_use) begin
+      for (int u = 0; u < 2; u++) begin
+        for (int c = 0; c < 4; c++) begin
+          for (int part = 0; part < 2; part++) begin
+            operand_a[8 * u + 2 * c + part] = 12'(differential_scaled[u][part]);
+            operand_b[8 * u + 2 * c + part] = 12'(differential_turned[c][part]);
+          end
+        end
+      end
+    end else begin
+      for (int v = 0; v < 4; v++) begin
+        for (int n = 0; n < 4; n++) begin
+          operand_a[4 * v + n] = 12'(normal[v]);
+          operand_b[4 * v + n] = $signed({5'd0, magnitude(normal_step.phase_class, n)});
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 16; m++) shared[m] <= operand_a[m] * operand_b[m];
+    product_valid        <= main_use && !rst;
+    product_index        <= normal_index;
+    product_step         <= normal_step;
+    branch_product_valid <= differential_use && !rst;
+    branch_product_index <= differential_index;
+  end
+
+  // Differential held quadratures (model rule 1: from the best state b of the
+  // last completed differential step): for c = 0 to 3, next pattern
+  // n = 4 (b mod 4) + c, saturate((s_q(n) t_i(b) - s_i(n) t_q(b)) >> 6, 12).
+  // The values are captured as group b mod 4 is scaled, in the step's register
+  // set, and two multipliers take four clocks after the step's last pair, so
+  // consecutive steps use them eight clocks apart.
+  logic signed [9:0]  held_scaled [2][4][2];    // [set][c][in phase, quadrature]
+  logic signed [9:0]  held_turned [2][2];
+  logic               held_run;
+  logic [1:0]         held_count;
+  logic [1:0]         held_run_tag;
+  logic               held_run_set;
+  logic               held_operand_valid;
+  logic [1:0]         held_operand_count;
+  logic [1:0]         held_operand_tag;
+  logic signed [9:0]  held_operand [4];
+  logic               held_product_valid;
+  logic [1:0]         held_product_count;
+  logic [1:0]         held_product_tag;
+  logic signed [19:0] held_product [2];
+  logic signed [11:0] differential_held [4][4];    // [tag][c]
+
+  function automatic logic signed [11:0] saturate12(input logic signed [20:0] value);
+    if (value > 21'sd2047)       return 12'sd2047;
+    else if (value < -21'sd2048) return -12'sd2048;
+    else                         return value[11:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (scaled_valid && scaled_step.differential && scaled_index[2:1] == scaled_step.best_from[1:0]) begin
+      for (int u = 0; u < 2; u++) begin
+        held_scaled[scaled_step.buffer][2 * scaled_index[0] + u][0] <= scaled[2 * u];
+        held_scaled[scaled_step.buffer][2 * scaled_index[0] + u][1] <= scaled[2 * u + 1];
+      end
+      if (!scaled_index[0]) begin
+        held_turned[scaled_step.buffer][0] <= turned[scaled_step.best_from[1:0]][scaled_step.best_from[3:2]][0];
+        held_turned[scaled_step.buffer][1] <= turned[scaled_step.best_from[1:0]][scaled_step.best_from[3:2]][1];
+      end
+    end
+    if (rst) begin
+      held_run <= 1'b0;
+    end else if (scaled_valid && scaled_step.differential && scaled_index == 3'd7) begin
+      held_run     <= 1'b1;
+      held_count   <= '0;
+      held_run_tag <= scaled_step.tag;
+      held_run_set <= scaled_step.buffer;
+    end else if (held_run) begin
+      held_count <= held_count + 2'd1;
+      if (held_count == 2'd3) held_run <= 1'b0;
+    end
+    held_operand_valid <= held_run && !rst;
+    held_operand_count <= held_count;
+    held_operand_tag   <= held_run_tag;
+    held_operand[0]    <= held_scaled[held_run_set][held_count][1];
+    held_operand[1]    <= held_scaled[held_run_set][held_count][0];
+    held_operand[2]    <= held_turned[held_run_set][0];
+    held_operand[3]    <= held_turned[held_run_set][1];
+    held_product_valid <= held_operand_valid && !rst;
+    held_product_count <= held_operand_count;
+    held_product_tag   <= held_operand_tag;
+    held_product[0]    <= held_operand[0] * held_operand[2];
+    held_product[1]    <= held_operand[1] * held_operand[3];
+    if (held_product_valid) begin
+      differential_held[held_product_tag][held_product_count] <=
+        saturate12((21'(held_product[0]) - 21'(held_product[1])) >>> 6);
+    end
+  end
+
+  // Main projections. A chunk's sixteen go into a delay that shifts every
+  // clock, and the last chunk loads all 128 into the one projection set. The
+  // next main step is granted at least eight clocks later, so its load comes
+  // after this step's last branch read.
+  logic signed [11:0] formed [2][8];
+  logic signed [11:0] chunk_delay [1:7][2][8];
+  logic signed [11:0] projection [16][8];
+
+  function automatic logic signed [18:0] pick(input logic signed [23:0] candidates [4], input logic [3:0] code);
+    logic signed [18:0] value;
+    value = 19'(candidates[code[1:0]]);
+    if (code[3])      return '0;
+    else if (code[2]) return -value;
+    else              return value;
+  endfunction
+
+  always_comb begin
+    for (int u = 0; u < 2; u++) begin
+      for (int i = 0; i < 8; i++) begin
+        logic [3:0] on_x, on_y;
+        logic signed [23:0] x_terms [4];
+        logic signed [23:0] y_terms [4];
+        on_x = product_step.phase_class ? term(1'b1, i, 1'b0) : term(1'b0, i, 1'b0);
+        on_y = product_step.phase_class ? term(1'b1, i, 1'b1) : term(1'b0, i, 1'b1);
+        for (int n = 0; n < 4; n++) begin
+          x_terms[n] = shared[8 * u + n];
+          y_terms[n] = shared[8 * u + 4 + n];
+        end
+        formed[u][i] = 12'((pick(x_terms, on_x) + pick(y_terms, on_y)) >>> 6);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chunk_delay[1] <= formed;
+    for (int d = 2; d <= 7; d++) chunk_delay[d] <= chunk_delay[d - 1];
+    if (product_valid && product_index == 3'd7) begin
+      for (int u = 0; u < 2; u++) begin
+        projection[14 + u] <= formed[u];
+        for (int k = 0; k < 7; k++) projection[2 * k + u] <= chunk_delay[7 - k][u];
+      end
+    end
+  end
+
+  // Differential branch values Re(scaled p x conj turned q) >> 6, delayed to
+  // meet their from-state reads in the select sequence
+  logic signed [14:0] branch_real [2][4];
+  logic signed [14:0] real_delay [5][2][4];
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 2; u++) begin
+      for (int c = 0; c < 4; c++) begin
+        branch_real[u][c] <= 15'((25'(shared[8 * u + 2 * c]) + 25'(shared[8 * u + 2 * c + 1])) >>> 6);
+      end
+    end
+    real_delay[0] <= branch_real;
+    for (int d = 1; d < 5; d++) real_delay[d] <= real_delay[d - 1];
+  end
+
+  // Select sequence: clock t takes main next phases t and t + 8, or
+  // differential next states 2 t and 2 t + 1
+  logic        select_active;
+  logic [2:0]  select_count;
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_t       select_step;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]  offset [4];       // from-state of next phase 0, per symbol a(n)
+  logic [3:0]  lane_offset [4][4];    // branch direction of next phase 0, per a(n) and a(n-1)
+
+  // Reads start a clock before the last projections, which the branches
+  // take a clock after the reads
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_active <= 1'b0;
+      select_count  <= '0;
+    end else if (normal_valid && normal_index == 3'd7) begin
+      select_active <= 1'b1;
+      select_count  <= '0;
+      select_step   <= normal_step;
+      for (int c = 0; c < 4; c++) begin
+        offset[c] <= normal_step.transfer ? 4'd0
+                   : 4'((5'(!normal_step.phase_class) - increment(normal_step.parity, c)) >> 1);
+        for (int b = 0; b < 4; b++) begin
+          lane_offset[c][b] <= 4'((5'(!normal_step.phase_class) - increment(normal_step.parity, c)
+                                  - increment(!normal_step.parity, b)) >> 1);
+        end
+      end
+    end else if (select_active) begin
+      select_count <= select_count + 3'd1;
+      if (select_count == 3'd7) select_active <= 1'b0;
+    end
+  end
+
+  // Metric sub-banks (from-state symbol, address half). Word: metric 35:20,
+  // survivor 19:0. Address: differential space, slot, region, local address.
+  // A differential word q sits in sub-bank (q / 4, q mod 2) at local (q / 2) mod 2.
+  logic [7:0]  read_address [8];
+  logic [7:0]  write_address [8];
+  logic        bank_write [8];
+  logic [35:0] bank_data [8];
+  logic [7:0][35:0] bank_q;
+  logic [7:0][35:0] bank_held;
+
+  for (genvar b = 0; b < 8; b++) begin : g_bank
+    (* ram_style = "block", no_rw_check *) logic [35:0] memory [256];
+    always_ff @(posedge clk) begin
+      if (bank_write[b]) memory[write_address[b]] <= bank_data[b];
+      bank_q[b]    <= memory[read_address[b]];
+      bank_held[b] <= bank_q[b];
+    end
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [7:0] word_address(input logic space, input logic [1:0] slot, input logic [1:0] place,
+                                              input logic [5:0] state);
+    return space ? {1'b1, slot, place, 2'b00, state[1]} : {1'b0, slot, place, state[2:0]};
+  endfunction
+
+  function automatic logic [2:0] word_bank(input logic space, input logic [5:0] state);
+    return space ? {state[3:2], state[0]} : {state[5:4], state[3]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      logic [2:0] low;
+      low = select_count + offset[c][2:0];
+      for (int h = 0; h < 2; h++) begin
+        if (!select_active)                 read_address[2 * c + h] = word_address(word_space, word_slot, region[word_slot], word_state);
+        else if (select_step.differential || select_step.transfer && select_step.space)
+          read_address[2 * c + h] = {1'b1, select_step.slot, select_step.region, 2'b00, select_count[2]};
+        else                                read_address[2 * c + h] = {1'b0, select_step.slot, select_step.region, low};
+      end
+    end
+  end
+
+  // Main: addresses held a clock, then the branches of next phase t for every
+  // pair of a(n) and a(n-1)
+  logic        address_valid;
+  logic [2:0]  address_count;
+  logic [1:0]  address_slot;
+  logic        address_clear;
+  logic        address_fresh;
+  logic        address_differential;
+  logic [2:0]  address_transfer;    // transfer, store, differential words
+  logic [1:0]  address_region;
+  logic [1:0]  address_previous;
+  logic [3:0]  address_direction;    // last best state's phase / 2
+  logic [1:0]  address_tag;
+  logic [3:0]  address_held [4];
+  logic [3:0]  address_lane [4][4];
+
+  always_ff @(posedge clk) begin
+    address_valid        <= select_active && !rst;
+    address_count        <= select_count;
+    address_slot         <= select_step.slot;
+    address_clear        <= select_step.clear;
+    address_fresh        <= select_step.fresh;
+    address_differential <= select_step.differential;
+    address_transfer     <= {select_step.transfer, select_step.store, select_step.space};
+    address_region       <= select_step.region;
+    address_previous     <= select_step.best_from[5:4];
+    address_direction    <= select_step.best_phase[4:1];
+    address_tag          <= select_step.tag;
+    for (int c = 0; c < 4; c++) begin
+      address_held[c] <= select_count + offset[c];
+      for (int b = 0; b < 4; b++) address_lane[c][b] <= select_count + lane_offset[c][b];
+    end
+  end
+
+  logic        branch_valid;
+  logic [2:0]  branch_count;
+  logic [1:0]  branch_slot;
+  logic        branch_clear;
+  logic        branch_fresh;
+  logic        branch_differential;
+  logic [2:0]  branch_transfer;    // transfer, store, differential words
+  logic [1:0]  branch_region;
+  logic        branch_half [4];
+  logic [3:0]  branch_lane [4][4];
+  logic [1:0]  branch_previous;
+  logic [3:0]  branch_direction;
+  logic [1:0]  branch_tag;
+  logic signed [11:0] branch [4][4];    // [a(n)][a(n-1)], into next phase t
+
+  always_ff @(posedge clk) begin
+    branch_valid        <= address_valid && !rst;
+    branch_count        <= address_count;
+    branch_slot         <= address_slot;
+    branch_clear        <= address_clear;
+    branch_fresh        <= address_fresh;
+    branch_differential <= address_differential;
+    branch_transfer     <= address_transfer;
+    branch_region       <= address_region;
+    branch_previous     <= address_previous;
+    branch_direction    <= address_direction;
+    branch_tag          <= address_tag;
+    for (int c = 0; c < 4; c++) begin
+      branch_half[c] <= address_held[c][3];
+      for (int b = 0; b < 4; b++) begin
+        logic signed [11:0] value;
+        value = projection[4 * b + c][address_lane[c][b][2:0]];
+        branch_lane[c][b] <= address_lane[c][b];
+        branch[c][b]      <= address_lane[c][b][3] ? -value : value;
+      end
+    end
+  end
+
+  // Pick: each candidate takes the branch of its from-state's a(n-1). Next
+  // phase t + 8 subtracts it in the sum, so its first step takes the least.
+  logic        pick_valid;
+  logic        pick_differential;
+  logic [2:0]  pick_transfer;    // transfer, store, differential words
+  logic [2:0]  pick_count;
+  logic [1:0]  pick_slot;
+  logic [1:0]  pick_region;
+  logic [1:0]  pick_tag;
+  logic [35:0] pick_word [2][4];            // [half][a(n)]
+  logic signed [11:0] pick_branch [2][4];
+
+  // First largest (or least) of four, as the model's running choice
+  function automatic logic [1:0] first_extreme(input logic signed [11:0] value [4], input logic least);
+    logic [1:0] left, right;
+    left  = (least ? value[1] < value[0] : value[1] > value[0]) ? 2'd1 : 2'd0;
+    right = (least ? value[3] < value[2] : value[3] > value[2]) ? 2'd3 : 2'd2;
+    return (least ? value[right] < value[left] : value[right] > value[left]) ? right : left;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    pick_valid        <= branch_valid && !rst;
+    pick_differential <= branch_differential;
+    pick_transfer     <= branch_transfer;
+    pick_count        <= branch_count;
+    pick_slot         <= branch_slot;
+    pick_region       <= branch_region;
+    pick_tag          <= branch_tag;
+    for (int c = 0; c < 4; c++) begin
+      for (int h = 0; h < 2; h++) begin
+        logic [35:0] word;
+        logic [1:0]  earlier;
+        if (branch_differential) word = branch_clear ? 36'd0 : bank_held[2 * c + (branch_count[1] ? 1 : 0)];
+        else                     word = branch_clear ? 36'd0 : bank_held[2 * c + (h ^ (branch_half[c] ? 1 : 0))];
+        earlier = word[1:0];
+        if (branch_fresh) begin
+          earlier = first_extreme(branch[c], h == 1);
+          word   = {word[35:20], 18'd0, earlier};
+        end
+        pick_word[h][c]   <= word;
+        pick_branch[h][c] <= branch[c][earlier];
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The class starts a first step's choice from the survivor's own a(n-1),
+  // which every state that it clears holds as 0
+  always_ff @(posedge clk) begin
+    if (!rst && branch_valid && branch_fresh && !branch_clear && !branch_differential && !branch_transfer[2]) begin
+      for (int c = 0; c < 4; c++) begin
+        assert (bank_held[2 * c][1:0] == 2'd0 && bank_held[2 * c + 1][1:0] == 2'd0)
+          else $error("slot %0d first main step reads a survivor with a(n-1) %0d", branch_slot, bank_held[2 * c][1:0]);
+      end
+    end
+  end
+`endif
+
+  // Stage A: candidate sums. Main next phase t adds the branch, t + 8
+  // subtracts it; differential next state 2 t + u adds its real part.
+  logic        sum_valid;
+  logic        sum_differential;
+  logic [2:0]  sum_transfer;    // transfer, store, differential words
+  logic [2:0]  sum_count;
+  logic [1:0]  sum_slot;
+  logic [1:0]  sum_region;
+  logic [1:0]  sum_tag;
+  logic [15:0] candidate [2][4];       // [half or u][a(n), or from-state symbol]
+  logic [19:0] from_survivor [2][4];
+
+  always_ff @(posedge clk) begin
+    sum_valid        <= pick_valid && !rst;
+    sum_differential <= pick_differential;
+    sum_transfer     <= pick_transfer;
+    sum_count        <= pick_count;
+    sum_slot         <= pick_slot;
+    sum_region       <= pick_region;
+    sum_tag          <= pick_tag;
+    for (int c = 0; c < 4; c++) begin
+      for (int h = 0; h < 2; h++) begin
+        from_survivor[h][c] <= pick_word[h][c][19:0];
+        if (pick_differential)  candidate[h][c] <= pick_word[h][c][35:20] + 16'(real_delay[4][h][c]);
+        else if (h == 0)        candidate[h][c] <= pick_word[h][c][35:20] + 16'(pick_branch[h][c]);
+        else                    candidate[h][c] <= pick_word[h][c][35:20] - 16'(pick_branch[h][c]);
+      end
+    end
+  end
+
+  // Branches of the last best state B with its a(n-1) = P: at its phase for
+  // the decision and at that phase plus pi / 2 for the held quadratures
+  logic signed [11:0] decision [4][4];    // [tag][a(n)]
+  logic signed [11:0] quadrature [4][4];
+
+  always_ff @(posedge clk) begin
+    if (branch_valid && !branch_differential) begin
+      logic [3:0] quarter_turn;
+      quarter_turn = branch_direction + 4'd4;
+      for (int c = 0; c < 4; c++) begin
+        logic signed [11:0] value;
+        logic [3:0]         lane;
+        value = branch[c][branch_previous];
+        lane  = branch_lane[c][branch_previous];
+        if (lane[2:0] == branch_direction[2:0])
+          decision[branch_tag][c] <= lane[3] == branch_direction[3] ? value : -value;
+        if (lane[2:0] == quarter_turn[2:0])
+          quadrature[branch_tag][c] <= lane[3] == quarter_turn[3] ? value : -value;
+      end
+    end
+  end
+
+  // Stage B: left and right pairs
+  logic        pair_valid;
+  logic        pair_differential;
+  logic [2:0]  pair_transfer;    // transfer, store, differential words
+  logic [2:0]  pair_count;
+  logic [1:0]  pair_slot;
+  logic [1:0]  pair_region;
+  logic [1:0]  pair_tag;
+  logic [15:0] left_metric [2], right_metric [2];
+  logic        left_take [2], right_take [2];
+  logic [17:0] left_survivor [2], right_survivor [2];
+  logic [1:0]  left_high [2], right_high [2];    // survivor bits the result carries
+
+  // The final compare leaves one choice level before its registers, so the
+  // survivors are chosen within each pair here
+  logic [1:0] from_high [2][4];
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      for (int c = 0; c < 4; c++) from_high[h][c] = sum_differential ? from_survivor[h][c][15:14] : from_survivor[h][c][19:18];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pair_valid        <= sum_valid && !rst;
+    pair_differential <= sum_differential;
+    pair_transfer     <= sum_transfer;
+    pair_count        <= sum_count;
+    pair_slot         <= sum_slot;
+    pair_region       <= sum_region;
+    pair_tag          <= sum_tag;
+    for (int h = 0; h < 2; h++) begin
+      logic left, right;
+      left  = greater(candidate[h][1], candidate[h][0]);
+      right = greater(candidate[h][3], candidate[h][2]);
+      left_take[h]      <= left;
+      right_take[h]     <= right;
+      left_survivor[h]  <= left ? from_survivor[h][1][17:0] : from_survivor[h][0][17:0];
+      right_survivor[h] <= right ? from_survivor[h][3][17:0] : from_survivor[h][2][17:0];
+      left_high[h]      <= left ? from_high[h][1] : from_high[h][0];
+      right_high[h]     <= right ? from_high[h][3] : from_high[h][2];
+      left_metric[h]    <= left ? candidate[h][1] : candidate[h][0];
+      right_metric[h]   <= right ? candidate[h][3] : candidate[h][2];
+    end
+  end
+
+  // Stage C: final choice, write, tree input
+  logic        new_valid;
+  logic        new_differential;
+  logic        new_transfer;
+  logic [2:0]  new_count;
+  logic [1:0]  new_slot;
+  logic [1:0]  new_tag;
+  logic [35:0] chosen [2];
+  logic [24:0] new_size [2];       // differential: sizes of patterns 2 t and 2 t + 1
+  best_t       new_state [2];      // main: next phases t and t + 8; differential: 2 t and 2 t + 1
+
+  // The chosen words are registered in their lanes and written a clock after
+  // the final compare. The choice of lane, kind and port comes after those
+  // registers, so the compare drives nothing but them and the tree.
+  logic        write_valid;
+  logic [2:0]  write_kind;       // main, differential, transfer load
+  logic [2:0]  write_count;
+  logic [1:0]  write_slot;
+  logic [1:0]  write_region;
+  logic        write_space;
+  logic [35:0] written [8];
+  logic [35:0] loaded [8];
+  logic [1:0]  written_high [2];
+  logic [1:0]  loaded_high [2];
+
+  // Survivor bits 21:20 of the main words, by half, at slot, region and
+  // local address
+  logic [1:0]  high_memory [2][64];
+  logic [5:0]  high_read_address;
+  logic [1:0]  high_q [2];
+  logic [1:0]  high_held [2];
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      bank_write[b]    = write_valid && (write_kind[0] || write_kind[2]
+                                         || write_kind[1] && write_count[2:1] == 2'(b >> 1));
+      write_address[b] = {1'b0, write_slot, write_region ^ 2'd1, write_count};
+      bank_data[b]     = written[b];
+      if (write_kind[1]) begin
+        write_address[b] = {1'b1, write_slot, write_region ^ 2'd1, 2'b00, write_count[0]};
+        bank_data[b]     = written[b & 1];
+      end
+      if (write_kind[2]) begin
+        write_address[b] = {write_space, write_slot, write_region, write_space ? {2'b00, write_count[2]} : write_count};
+        bank_data[b]     = loaded[b];
+      end
+    end
+    // A main word goes to its half in every symbol's copy
+    for (int b = 0; b < 8; b++) begin
+      if (word_write && !word_state[4] && (word_space ? word_bank(1'b1, word_state) == 3'(b) : word_state[3] == b[0])) begin
+        bank_write[b]    = 1'b1;
+        write_address[b] = word_address(word_space, word_slot, region[word_slot], word_state);
+        bank_data[b]     = word_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (write_valid && write_kind[0]) high_memory[h][{write_slot, write_region[0] ^ 1'b1, write_count}] <= written_high[h];
+      if (write_valid && write_kind[2] && !write_space) high_memory[h][{write_slot, write_region[0], write_count}] <= loaded_high[h];
+      if (word_write && !word_space && word_state[4] && word_state[3] == h[0])
+        high_memory[h][{word_slot, region[word_slot][0], word_state[2:0]}] <= word_data[1:0];
+      high_q[h]    <= high_memory[h][high_read_address];
+      high_held[h] <= high_q[h];
+    end
+  end
+
+  always_comb begin
+    high_read_address = {word_slot, region[word_slot][0], word_state[2:0]};
+    if (select_active) high_read_address = {select_step.slot, select_step.region[0], select_count + offset[0][2:0]};
+  end
+
+  logic [1:0] final_high [2];
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      logic right;
+      right = greater(right_metric[h], left_metric[h]);
+      final_high[h] = right ? right_high[h] : left_high[h];
+      chosen[h] = right ? {right_metric[h], right_survivor[h], 1'b1, right_take[h]}
+                        : {left_metric[h], left_survivor[h], 1'b0, left_take[h]};
+    end
+  end
+
+  // Transfers: a store shows the eight words of each read, a load asks for
+  // them two clocks before the step's write clock. Differential words take
+  // the reads and writes of clocks 0 and 4. Main words of states t and t + 8
+  // move on sub-banks 0 and 1 and their bits 21:20 on 2 and 3, and a store
+  // shows the copies of 0 and 1 on 4 to 7.
+  logic sum_transfer_clock, branch_transfer_clock, pair_transfer_clock;
+  assign branch_transfer_clock = !branch_transfer[0] || branch_count[1:0] == 2'd0;
+  assign sum_transfer_clock    = !sum_transfer[0] || sum_count[1:0] == 2'd0;
+  assign pair_transfer_clock   = !pair_transfer[0] || pair_count[1:0] == 2'd0;
+
+  assign transfer_valid     = branch_valid && branch_transfer[2] && branch_transfer[1] && branch_transfer_clock;
+  assign transfer_slot      = branch_slot;
+  assign transfer_index     = branch_transfer[0] ? {2'b00, branch_count[2]} : branch_count;
+  always_comb begin
+    transfer_q = bank_held;
+    if (!branch_transfer[0]) begin
+      transfer_q[71:36]  = {34'd0, high_held[0]};
+      transfer_q[107:72] = {34'd0, high_held[1]};
+    end
+  end
+  assign transfer_read       = sum_valid && sum_transfer[2] && !sum_transfer[1] && sum_transfer_clock;
+  assign transfer_read_slot  = sum_slot;
+  assign transfer_read_index = sum_transfer[0] ? {2'b00, sum_count[2]} : sum_count;
+
+  // Kept apart from the tree's copy of the chosen metrics, so each copy is
+  // placed with its own loads
+  (* keep *) always_ff @(posedge clk) begin
+    write_valid  <= pair_valid && (!pair_transfer[2] || !pair_transfer[1] && pair_transfer_clock) && !rst;
+    write_kind   <= pair_transfer[2] ? 3'b100 : pair_differential ? 3'b010 : 3'b001;
+    write_count  <= pair_count;
+    write_slot   <= pair_slot;
+    write_region <= pair_region;
+    write_space  <= pair_transfer[0];
+    for (int b = 0; b < 8; b++) begin
+      written[b] <= chosen[b & 1];
+      loaded[b]  <= pair_transfer[0] ? transfer_data[36 * b +: 36] : transfer_data[36 * (b & 1) +: 36];
+    end
+    for (int h = 0; h < 2; h++) begin
+      written_high[h] <= final_high[h];
+      loaded_high[h]  <= transfer_data[36 * (2 + h) +: 2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    new_valid        <= pair_valid && !rst;
+    new_differential <= pair_differential;
+    new_transfer     <= pair_transfer[2];
+    new_count        <= pair_count;
+    new_slot         <= pair_slot;
+    new_tag          <= pair_tag;
+    for (int h = 0; h < 2; h++) begin
+      new_state[h].metric   <= chosen[h][35:20];
+      new_state[h].state    <= pair_differential ? {2'b00, pair_count, h[0]} : {chosen[h][1:0], h[0], pair_count};
+      new_state[h].survivor <= pair_differential ? {final_high[h], chosen[h][1:0]} : {final_high[h], chosen[h][3:2]};
+    end
+    for (int u = 0; u < 2; u++) new_size[u] <= state_size[u];
+  end
+  assign state_size_address = {pair_tag, pair_count};
+
+  // Best state. Main next phases t and t + 8 land in groups 0 (states 0 to 7)
+  // and 1 (8 to 15), the differential states 2 t and 2 t + 1 in groups 0 and
+  // 1, and each group arrives in index order. A group keeps a running best
+  // that a new state replaces only when strictly ahead. The metrics of a step
+  // lie within 2^15 of each other, where this gives the model's tree. The
+  // last compare sends ties to the lower state index, which for a main step
+  // is always group 0.
+  best_t       group_best [2];
+  logic [24:0] group_size [2];     // differential: size of each running best's pattern
+  logic        size_take [2];
+  logic [24:0] size_later [2];
+  best_t       winner;
+  logic        winner_right;
+  logic [3:1]  tree_valid;
+  logic        tree_differential [1:3];
+  logic        tree_transfer [1:3];
+  logic [1:0]  tree_slot [1:3];
+  logic [1:0]  tree_tag [1:3];
+
+  always_ff @(posedge clk) begin
+    if (new_valid) begin
+      for (int g = 0; g < 2; g++) begin
+        if (new_count == 3'd0 || greater(new_state[g].metric, group_best[g].metric)) group_best[g] <= new_state[g];
+      end
+    end
+
+    // The sizes follow the differential running bests a clock later, off the
+    // compare's path
+    for (int g = 0; g < 2; g++) begin
+      size_take[g]  <= new_valid && (new_count == 3'd0 || greater(new_state[g].metric, group_best[g].metric));
+      size_later[g] <= new_size[g];
+      if (size_take[g]) group_size[g] <= size_later[g];
+    end
+
+    tree_valid[1]        <= new_valid && new_count == 3'd7 && !rst;
+    tree_differential[1] <= new_differential;
+    tree_transfer[1]     <= new_transfer;
+    tree_slot[1]         <= new_slot;
+    tree_tag[1]          <= new_tag;
+    for (int k = 2; k <= 3; k++) begin
+      tree_valid[k]        <= tree_valid[k - 1] && !rst;
+      tree_differential[k] <= tree_differential[k - 1];
+      tree_transfer[k]     <= tree_transfer[k - 1];
+      tree_slot[k]         <= tree_slot[k - 1];
+      tree_tag[k]          <= tree_tag[k - 1];
+    end
+
+    if (tree_valid[1]) begin
+      logic right;
+      right = greater(group_best[1].metric, group_best[0].metric)
+              || tree_differential[1] && group_best[1].metric == group_best[0].metric
+                 && group_best[1].state < group_best[0].state;
+      winner       <= right ? group_best[1] : group_best[0];
+      winner_right <= right;
+    end
+
+    if (tree_valid[3]) begin
+      result_best         <= winner.state;
+      result_metric       <= winner.metric;
+      result_survivor     <= winner.survivor;
+      result_slot         <= tree_slot[3];
+      result_differential <= tree_differential[3];
+    end
+    result_write      <= tree_valid[3] && !tree_transfer[3] && !rst;
+    transfer_end      <= tree_valid[3] && tree_transfer[3] && !rst;
+    transfer_end_slot <= tree_slot[3];
+  end
+
+  // Amplitude: the pattern of the close (main: the decision at the last best
+  // state; differential: the decided state; otherwise the first largest)
+  // moves it a 32nd of the way to that pattern's size, or a quarter early in
+  // the acquisition
+  logic [3:0] close_pattern;
+  logic [1:0] main_decided [4];    // by step tag
+  logic       decide_valid [3];
+  logic [1:0] decide_tag [3];
+  logic signed [11:0] decide_values [4];
+  logic [1:0] decide_left, decide_right;
+  logic signed [11:0] decide_left_value, decide_right_value;
+
+  // The decision is the model's four-way choice, signed, lower code on ties:
+  // read out, then the pairs, then the final compare, a clock each
+  always_ff @(posedge clk) begin
+    decide_valid[0] <= branch_valid && !branch_differential && branch_count == 3'd7 && !rst;
+    decide_tag[0]   <= branch_tag;
+    for (int k = 1; k < 3; k++) begin
+      decide_valid[k] <= decide_valid[k - 1] && !rst;
+      decide_tag[k]   <= decide_tag[k - 1];
+    end
+    decide_values      <= decision[decide_tag[0]];
+    decide_left        <= decide_values[1] > decide_values[0] ? 2'd1 : 2'd0;
+    decide_right       <= decide_values[3] > decide_values[2] ? 2'd3 : 2'd2;
+    decide_left_value  <= decide_values[1] > decide_values[0] ? decide_values[1] : decide_values[0];
+    decide_right_value <= decide_values[3] > decide_values[2] ? decide_values[3] : decide_values[2];
+    if (decide_valid[2]) main_decided[decide_tag[2]] <= decide_right_value > decide_left_value ? decide_right : decide_left;
+  end
+
+  always_comb begin
+    /* verilator lint_off UNUSEDSIGNAL */
+    step_t step;
+    /* verilator lint_on UNUSEDSIGNAL */
+    step          = step_of_tag[tree_tag[2]];
+    close_pattern = {step.best_from[5:4], main_decided[tree_tag[2]]};
+    size_read_address = {tree_tag[2], close_pattern};
+  end
+
+  // The amplitude update takes the slot's amplitude and the step's fields a
+  // clock ahead. Nothing else writes the amplitude of a slot with a step in
+  // flight.
+  logic [23:0] update_amplitude;
+  logic [24:0] update_size;
+  logic        update_fast;
+  logic        update_scale_only;
+  logic [47:0] update_held;
+  logic [4:0]  update_phase;
+  logic [1:0]  update_symbol;
+  always_ff @(posedge clk) begin
+    /* verilator lint_off UNUSEDSIGNAL */
+    step_t step;
+    /* verilator lint_on UNUSEDSIGNAL */
+    step = step_of_tag[tree_tag[2]];
+    update_amplitude  <= amplitude[tree_slot[2]];
+    update_size       <= tree_differential[2] ? (winner_right ? group_size[1] : group_size[0])
+                       : step.scale_only     ? largest_value[tree_tag[2]] : size_read[size_read_address[0]];
+    update_fast       <= step.fast;
+    update_scale_only <= step.scale_only;
+    for (int code = 0; code < 4; code++) begin
+      update_held[12 * code +: 12] <= tree_differential[2] ? differential_held[tree_tag[2]][code] : quadrature[tree_tag[2]][code];
+    end
+    update_phase  <= tree_differential[2] ? {1'b0, step.best_from[3:0]} : step.best_phase;
+    update_symbol <= step.best_from[5:4];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < 4; s++) held_valid[s] <= 1'b0;
+    end else if (tree_valid[3] && !tree_transfer[3]) begin
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic signed [25:0] change;
+      /* verilator lint_on UNUSEDSIGNAL */
+      change = (26'($signed({1'b0, update_size})) - 26'($signed({2'b00, update_amplitude}))) >>> (update_fast ? 2 : 5);
+      amplitude[tree_slot[3]]     <= update_amplitude + 24'(change);
+      result_size                 <= update_size;
+      last_best[tree_slot[3]]     <= winner.state;
+      last_survivor[tree_slot[3]] <= winner.survivor;
+      held_valid[tree_slot[3]]    <= !update_scale_only;
+      if (!update_scale_only) begin
+        held[tree_slot[3]]       <= update_held;
+        held_phase[tree_slot[3]] <= update_phase;
+      end
+      if (!tree_differential[3] && !update_scale_only) held_symbol[tree_slot[3]] <= update_symbol;
+    end
+    // No load is taken in reset
+    if (amplitude_write && !rst) amplitude[amplitude_slot] <= amplitude_data;
+    if (state_write && !rst) begin
+      last_best[state_write_slot]     <= state_write_best;
+      last_survivor[state_write_slot] <= state_write_survivor;
+      held[state_write_slot]          <= state_write_held;
+      held_phase[state_write_slot]    <= state_write_held_phase;
+      held_symbol[state_write_slot]   <= state_write_held_symbol;
+      held_valid[state_write_slot]    <= state_write_held_valid;
+    end
+  end
+
+  // Word port read data, two clocks after the address. Main states 16 to 31
+  // read survivor bits 21:20 of states 0 to 15.
+  logic [2:0] word_bank_delay [2];
+  logic [1:0] word_high_delay [2];    // bits 21:20, half
+  always_ff @(posedge clk) begin
+    word_bank_delay[0] <= word_space ? word_bank(1'b1, word_state) : {2'b00, word_state[3]};
+    word_bank_delay[1] <= word_bank_delay[0];
+    word_high_delay[0] <= {!word_space && word_state[4], word_state[3]};
+    word_high_delay[1] <= word_high_delay[0];
+  end
+  assign word_q = word_high_delay[1][1] ? {34'd0, high_held[word_high_delay[1][0]]} : bank_held[word_bank_delay[1]];
+
+  // Scaling and projections of a differential step and the word port share
+  // nothing else, so the unused high bits of the shared products stay unread
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused;
+  assign unused = ^{shared[0][23:19], branch_product_valid, branch_product_index, scaled_step.differential};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule
