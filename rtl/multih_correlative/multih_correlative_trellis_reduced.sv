@@ -169,6 +169,16 @@ module multih_correlative_trellis_reduced (
     return parity ? 5'(5 * (2 * c - 3)) : 5'(4 * (2 * c - 3));
   endfunction
 
+  // The same as a table, for a symbol that is not a constant
+  function automatic logic [4:0] step_of(input logic parity, input logic [1:0] c);
+    case (c)
+      2'd0:    return parity ? 5'd17 : 5'd20;
+      2'd1:    return parity ? 5'd27 : 5'd28;
+      2'd2:    return parity ? 5'd5 : 5'd4;
+      default: return parity ? 5'd15 : 5'd12;
+    endcase
+  endfunction
+
   // Reciprocal of the amplitude (1024 / max(16, a >> (top - 4)) + 1) / 2, top =
   // max(4, msb), as a table of n = a >> (top - 4), so no divider is built.
   // Below 16 the amplitude is under 16 itself and takes the value of 16.
@@ -285,7 +295,7 @@ module multih_correlative_trellis_reduced (
         waiting[request_slot].space        <= request_space;
         waiting[request_slot].best_from    <= best;
         waiting[request_slot].best_phase   <= {best[3:0], request_class ^ !request_parity}
-                                              - increment(!request_parity, int'(best[5:4]));
+                                              - step_of(!request_parity, best[5:4]);
         waiting[request_slot].fresh        <= request_kind == 2'd0 && (clear || !held_valid[request_slot]);
         waiting[request_slot].tag          <= 2'd0;
         waiting[request_slot].parity       <= request_parity;
@@ -1234,6 +1244,23 @@ module multih_correlative_trellis_reduced (
   logic [5:0]  high_read_address;
   logic [1:0]  high_q [2];
   logic [1:0]  high_held [2];
+  logic        high_write [2];
+  logic [5:0]  high_write_address [2];
+  logic [1:0]  high_data [2];
+
+  // One write port, so the memory maps to distributed RAM
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      high_write[h]         = write_valid && (write_kind[0] || write_kind[2] && !write_space);
+      high_write_address[h] = {write_slot, write_region[0] ^ write_kind[0], write_count};
+      high_data[h]          = write_kind[0] ? written_high[h] : loaded_high[h];
+      if (word_write && !word_space && word_state[4] && word_state[3] == h[0]) begin
+        high_write[h]         = 1'b1;
+        high_write_address[h] = {word_slot, region[word_slot][0], word_state[2:0]};
+        high_data[h]          = word_data[1:0];
+      end
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
@@ -1262,10 +1289,7 @@ module multih_correlative_trellis_reduced (
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
-      if (write_valid && write_kind[0]) high_memory[h][{write_slot, write_region[0] ^ 1'b1, write_count}] <= written_high[h];
-      if (write_valid && write_kind[2] && !write_space) high_memory[h][{write_slot, write_region[0], write_count}] <= loaded_high[h];
-      if (word_write && !word_space && word_state[4] && word_state[3] == h[0])
-        high_memory[h][{word_slot, region[word_slot][0], word_state[2:0]}] <= word_data[1:0];
+      if (high_write[h]) high_memory[h][high_write_address[h]] <= high_data[h];
       high_q[h]    <= high_memory[h][high_read_address];
       high_held[h] <= high_q[h];
     end
@@ -1303,8 +1327,8 @@ module multih_correlative_trellis_reduced (
   always_comb begin
     transfer_q = bank_held;
     if (!branch_transfer[0]) begin
-      transfer_q[71:36]  = {34'd0, high_held[0]};
-      transfer_q[107:72] = {34'd0, high_held[1]};
+      transfer_q[107:72]  = {34'd0, high_held[0]};
+      transfer_q[143:108] = {34'd0, high_held[1]};
     end
   end
   assign transfer_read       = sum_valid && sum_transfer[2] && !sum_transfer[1] && sum_transfer_clock;

@@ -1,5 +1,13 @@
 // Correlative multi-h trellis unit against MultihCorrelativeDemodulator, step by step
+#ifdef TRELLIS_REDUCED
+#include "Vmultih_correlative_trellis_reduced.h"
+using Unit = Vmultih_correlative_trellis_reduced;
+constexpr bool kReducedUnit = true;
+#else
 #include "Vmultih_correlative_trellis.h"
+using Unit = Vmultih_correlative_trellis;
+constexpr bool kReducedUnit = false;
+#endif
 #include "verilated.h"
 
 #include "tlmrx/fixed_point.hpp"
@@ -39,6 +47,7 @@ struct Options {
   bool flip_differential = false;   // planted fault: flip a bit of the first differential step's chunk
   int transfer_every = 13;  // steps of one slot between context transfers
   bool skip_load = false;   // planted fault: the bench drops the words of the reloading transfer
+  bool reduced = false;     // the class's 16-state main trellis and the reduced-state unit
 };
 
 Options options;
@@ -129,6 +138,35 @@ int best_of(const std::array<std::uint32_t, N>& metric) {
   return index[0];
 }
 
+int main_states() { return options.reduced ? kReducedStates : kCorrelativeStates; }
+
+MultihCorrelativeOptions model_options() {
+  MultihCorrelativeOptions o;
+  o.main_states = main_states();
+  return o;
+}
+
+int best_main(const std::array<std::uint32_t, kCorrelativeStates>& metric) {
+  if (!options.reduced) return best_of(metric);
+  std::array<std::uint32_t, kReducedStates> part{};
+  std::copy_n(metric.begin(), kReducedStates, part.begin());
+  return best_of(part);
+}
+
+// Result fields of a main step's best state. With 16 states the best port
+// carries a(n-1) in 5:4 and the survivor port bits 21:20 and 3:2.
+unsigned main_best_port(const std::array<std::uint32_t, kCorrelativeStates>& metric,
+                        const std::array<std::uint32_t, kCorrelativeStates>& survivor) {
+  const int best = best_main(metric);
+  return options.reduced ? (survivor[best] & 3) << 4 | static_cast<unsigned>(best) : static_cast<unsigned>(best);
+}
+
+unsigned main_survivor_port(const std::array<std::uint32_t, kCorrelativeStates>& metric,
+                            const std::array<std::uint32_t, kCorrelativeStates>& survivor) {
+  const std::uint32_t word = survivor[best_main(metric)];
+  return options.reduced ? ((word >> 20) & 3) << 2 | ((word >> 2) & 3) : ((word >> 18) & 3) << 2 | (word & 3);
+}
+
 // The pattern whose size moves the amplitude, as the model's close decides it:
 // the four-way choice of the branches leaving the best state, the decided
 // differential state, or the first largest pattern
@@ -137,9 +175,12 @@ std::uint32_t decided_size(const MultihCorrelativeState& before, Kind kind, int 
   int pattern = 0;
   if (kind == Kind::kMain) {
     const int shift = std::max(0, msb(before.amplitude) - 8);
-    const int best = best_of(before.metric);
-    const int previous = best >> 4;
-    const int phase = 2 * (best & 15) + (before.phase_class ? 1 : 0);
+    const int best = best_main(before.metric);
+    const int previous = options.reduced ? static_cast<int>(before.survivor[best] & 3) : best >> 4;
+    const bool state_class = before.phase_class != !before.parity;
+    const int phase = options.reduced
+                          ? (2 * best + (state_class ? 1 : 0) - MultihDemodulator::increment(!before.parity, previous)) & 31
+                          : 2 * (best & 15) + (before.phase_class ? 1 : 0);
     std::array<std::int32_t, 4> value{};
     for (int c = 0; c < 4; c++) {
       const int p = 4 * previous + c;
@@ -184,7 +225,7 @@ std::vector<Step> channel_steps(unsigned seed, double bit_rate) {
                                  std::pow(10.0, ebn0 / 10.0) / 2.0);
   std::normal_distribution<double> noise(0.0, sigma);
 
-  MultihCorrelativeDemodulator model;
+  MultihCorrelativeDemodulator model(model_options());
   MultihDescriptor descriptor;
   descriptor.rate = static_cast<std::uint32_t>(std::llround(bit_rate / 2.0 / kSampleRate * 4294967296.0));
   descriptor.loop = multih_correlative_loop(bit_rate);
@@ -195,7 +236,7 @@ std::vector<Step> channel_steps(unsigned seed, double bit_rate) {
     start.locked = true;
     start.lock_level = 0;
     start.lock_count = kCorrelativeLockCountMax;
-    context = start.pack();
+    context = start.pack(main_states());
     valid = true;
   }
 
@@ -259,7 +300,7 @@ std::vector<Step> channel_steps(unsigned seed, double bit_rate) {
 }
 
 struct Bench {
-  std::unique_ptr<Vmultih_correlative_trellis> dut = std::make_unique<Vmultih_correlative_trellis>();
+  std::unique_ptr<Unit> dut = std::make_unique<Unit>();
   std::mt19937 random{1};
 
   void tick() {
@@ -291,19 +332,34 @@ std::uint64_t word_of(std::uint32_t metric, std::uint32_t survivor) {
 }
 
 // A transfer's words: sub-bank b at local address t holds main state 8 b + t,
-// or differential state 4 (b / 2) + 2 t + b mod 2 at t = 0 and 1
+// or differential state 4 (b / 2) + 2 t + b mod 2 at t = 0 and 1. With 16
+// main states sub-banks 0 and 1 hold states t and t + 8, 2 and 3 their
+// survivor bits 21:20, and 4 to 7 copies of 0 and 1 (a store shows them).
 struct Context {
   bool differential = false;
+  bool reduced = false;
   std::array<std::array<std::uint64_t, 8>, 8> words{};   // [t][b]
   std::array<std::uint64_t, 8> pairs{};                  // patterns 2 t + 1, 2 t
 };
 
+void copy_reduced(Context& c) {
+  for (int t = 0; t < 8; t++) {
+    c.words[t][2] &= 3;
+    c.words[t][3] &= 3;
+    for (int b = 4; b < 8; b++) c.words[t][b] = c.words[t][b & 1];
+  }
+}
+
 Context context_of(const Step& step) {
   Context c;
   c.differential = step.kind == Kind::kDifferential;
+  c.reduced = options.reduced && !c.differential;
   for (int t = 0; t < (c.differential ? 2 : 8); t++) {
     for (int b = 0; b < 8; b++) {
-      if (c.differential) {
+      if (c.reduced) {
+        const int state = t + 8 * (b & 1);
+        c.words[t][b] = b == 2 || b == 3 ? (step.survivor[state] >> 20) & 3 : word_of(step.metric[state], step.survivor[state]);
+      } else if (c.differential) {
         const int q = 4 * (b / 2) + 2 * t + b % 2;
         c.words[t][b] = word_of(step.difference_metric[q], step.difference_survivor[q]);
       } else {
@@ -330,6 +386,7 @@ Context scrambled(const Context& c) {
     for (int b = 0; b < 8; b++) s.words[t][b] ^= 0x5A5A5A5A5ull ^ (static_cast<std::uint64_t>(t * 8 + b) << 7);
     s.pairs[t] ^= 0x2A5A5A5A5ull >> t;
   }
+  if (s.reduced) copy_reduced(s);
   return s;
 }
 
@@ -406,7 +463,7 @@ int run() {
       if (next[s] == 0) continue;
       const Step& last = steps[s][next[s] - 1];
       const bool differential = last.kind == Kind::kDifferential;
-      const int states = differential ? kDifferentialStates : kCorrelativeStates;
+      const int states = differential ? kDifferentialStates : options.reduced ? 2 * kReducedStates : kCorrelativeStates;
       for (int state = 0; last.compare_words && state < states; state++) {
         dut->word_space = differential;
         dut->word_slot = s;
@@ -416,7 +473,8 @@ int run() {
         bench.tick();
         const std::uint64_t got = dut->word_q;
         const std::uint64_t want = differential ? word_of(last.difference_metric[state], last.difference_survivor[state])
-                                                : word_of(last.metric[state], last.survivor[state]);
+                                   : options.reduced && state >= kReducedStates ? (last.survivor[state - kReducedStates] >> 20) & 3
+                                                                                : word_of(last.metric[state], last.survivor[state]);
         if (got != want) {
           fail("%s: slot %d step %zu %s state %d word 0x%09llx, model 0x%09llx", when, s, next[s] - 1,
                differential ? "differential" : "main", state, static_cast<unsigned long long>(got),
@@ -429,10 +487,12 @@ int run() {
       for (int pass = 0; pass < 2; pass++) {
         const bool scramble = pass == 0;
         const std::uint32_t flip = scramble ? 0x2A5u : 0;
-        const int best = last.kind == Kind::kDifferential ? best_of(last.difference_metric) : best_of(last.metric);
-        const std::uint32_t word = last.kind == Kind::kDifferential ? last.difference_survivor[best] : last.survivor[best];
-        const unsigned survivor = last.kind == Kind::kDifferential ? ((word >> 16) & 3) << 2 | (word & 3)
-                                                                   : ((word >> 18) & 3) << 2 | (word & 3);
+        const bool differential_last = last.kind == Kind::kDifferential;
+        const int best = differential_last ? best_of(last.difference_metric)
+                                           : static_cast<int>(main_best_port(last.metric, last.survivor));
+        const std::uint32_t word = differential_last ? last.difference_survivor[best] : 0;
+        const unsigned survivor = differential_last ? ((word >> 16) & 3) << 2 | (word & 3)
+                                                    : main_survivor_port(last.metric, last.survivor);
         const bool compare_state = last.compare_words && last.kind != Kind::kScaleOnly;
         std::uint64_t held = 0;
         for (int code = 0; code < 4; code++) held |= (static_cast<std::uint64_t>(last.held_quadrature[code]) & 0xFFF) << (12 * code);
@@ -656,11 +716,20 @@ int run() {
         passed++;
         differential_steps++;
       } else if (step.compare_words) {
-        const int want = best_of(step.metric);
-        const unsigned want_survivor = ((step.survivor[want] >> 18) & 3) << 2 | (step.survivor[want] & 3);
-        if (static_cast<int>(best) != want || metric != (step.metric[want] & 0xFFFF) || survivor != want_survivor) {
+        const int want_state = best_main(step.metric);
+        const int want = static_cast<int>(main_best_port(step.metric, step.survivor));
+        const unsigned want_survivor = main_survivor_port(step.metric, step.survivor);
+        if (static_cast<int>(best) != want || metric != (step.metric[want_state] & 0xFFFF) || survivor != want_survivor) {
+          for (int state = 0; options.reduced && state < kReducedStates; state++) {
+            dut->word_space = 0;
+            dut->word_slot = s;
+            dut->word_state = state;
+            for (int k = 0; k < 30; k++) bench.tick();
+            std::printf("  state %2d unit 0x%09llx model 0x%09llx\n", state, static_cast<unsigned long long>(dut->word_q),
+                        static_cast<unsigned long long>(word_of(step.metric[state], step.survivor[state])));
+          }
           fail("slot %d step %zu: best %u metric 0x%04x survivor %x, model %d 0x%04x %x", s, next[s], best, metric,
-               survivor, want, step.metric[want] & 0xFFFF, want_survivor);
+               survivor, want, step.metric[want_state] & 0xFFFF, want_survivor);
         }
         passed++;
         main_steps++;
@@ -749,11 +818,17 @@ int main(int argc, char** argv) {
     else if (arg == "--flip-differential") options.flip_differential = true;
     else if (arg == "--transfer-every") options.transfer_every = static_cast<int>(number), k++;
     else if (arg == "--skip-load") options.skip_load = true;
+    else if (arg == "--reduced") options.reduced = true;
     else {
       std::printf("usage: tb_trellis [--seed N] [--blocks N] [--check-every N] [--flip-step N] [--flip-differential] [--acquire]\n"
-                  "                  [--transfer-every N] [--skip-load]\n");
+                  "                  [--transfer-every N] [--skip-load] [--reduced]\n");
       return 2;
     }
+  }
+  if (options.reduced != kReducedUnit) {
+    std::printf("tb_trellis: --reduced runs the class's 16-state option against the reduced-state unit, and this "
+                "build has the %s unit\n", kReducedUnit ? "reduced-state" : "64-state");
+    return 2;
   }
   return run();
 }
