@@ -1034,6 +1034,8 @@ module multih_correlative_trellis_reduced (
   logic [3:0]  branch_direction;
   logic [1:0]  branch_tag;
   logic signed [11:0] branch [4][4];    // [a(n)][a(n-1)], into next phase t
+  logic        pair_greater [4][2];     // [a(n)][pair]: branch 2 k + 1 above branch 2 k
+  logic        pair_less [4][2];
 
   always_ff @(posedge clk) begin
     branch_valid        <= address_valid && !rst;
@@ -1048,12 +1050,27 @@ module multih_correlative_trellis_reduced (
     branch_direction    <= address_direction;
     branch_tag          <= address_tag;
     for (int c = 0; c < 4; c++) begin
+      logic signed [11:0] value [4];
       branch_half[c] <= address_held[c][3];
       for (int b = 0; b < 4; b++) begin
-        logic signed [11:0] value;
-        value = projection[4 * b + c][address_lane[c][b][2:0]];
+        value[b]          = projection[4 * b + c][address_lane[c][b][2:0]];
         branch_lane[c][b] <= address_lane[c][b];
-        branch[c][b]      <= address_lane[c][b][3] ? -value : value;
+        branch[c][b]      <= address_lane[c][b][3] ? -value[b] : value[b];
+      end
+
+      // A pair's order from the difference of the unsigned values, so the
+      // compare does not wait for the negations: with e = p1 - p0 for equal
+      // signs and p1 + p0 otherwise, branch 1 less branch 0 is e or -e
+      for (int pair = 0; pair < 2; pair++) begin
+        logic signed [12:0] difference;
+        logic               negative, positive, flip;
+        difference = address_lane[c][2 * pair + 1][3] == address_lane[c][2 * pair][3]
+                   ? 13'(value[2 * pair + 1]) - 13'(value[2 * pair]) : 13'(value[2 * pair + 1]) + 13'(value[2 * pair]);
+        negative = difference[12];
+        positive = !difference[12] && difference != 13'sd0;
+        flip     = address_lane[c][2 * pair + 1][3];
+        pair_greater[c][pair] <= flip ? negative : positive;
+        pair_less[c][pair]    <= flip ? positive : negative;
       end
     end
   end
@@ -1070,14 +1087,6 @@ module multih_correlative_trellis_reduced (
   logic [35:0] pick_word [2][4];            // [half][a(n)]
   logic signed [11:0] pick_branch [2][4];
 
-  // First largest (or least) of four, as the model's running choice
-  function automatic logic [1:0] first_extreme(input logic signed [11:0] value [4], input logic least);
-    logic [1:0] left, right;
-    left  = (least ? value[1] < value[0] : value[1] > value[0]) ? 2'd1 : 2'd0;
-    right = (least ? value[3] < value[2] : value[3] > value[2]) ? 2'd3 : 2'd2;
-    return (least ? value[right] < value[left] : value[right] > value[left]) ? right : left;
-  endfunction
-
   always_ff @(posedge clk) begin
     pick_valid        <= branch_valid && !rst;
     pick_differential <= branch_differential;
@@ -1089,16 +1098,19 @@ module multih_correlative_trellis_reduced (
     for (int c = 0; c < 4; c++) begin
       for (int h = 0; h < 2; h++) begin
         logic [35:0] word;
-        logic [1:0]  earlier;
+        logic [1:0]  left, right;
+        logic        right_first;
         if (branch_differential) word = branch_clear ? 36'd0 : bank_held[2 * c + (branch_count[1] ? 1 : 0)];
         else                     word = branch_clear ? 36'd0 : bank_held[2 * c + (h ^ (branch_half[c] ? 1 : 0))];
-        earlier = word[1:0];
-        if (branch_fresh) begin
-          earlier = first_extreme(branch[c], h == 1);
-          word   = {word[35:20], 18'd0, earlier};
-        end
-        pick_word[h][c]   <= word;
-        pick_branch[h][c] <= branch[c][earlier];
+
+        // First largest (least for t + 8) of the four, as the model's running choice
+        left        = {1'b0, h == 0 ? pair_greater[c][0] : pair_less[c][0]};
+        right       = {1'b1, h == 0 ? pair_greater[c][1] : pair_less[c][1]};
+        right_first = h == 0 ? branch[c][right] > branch[c][left] : branch[c][right] < branch[c][left];
+
+        pick_word[h][c]   <= branch_fresh ? {word[35:20], 18'd0, right_first ? right : left} : word;
+        pick_branch[h][c] <= !branch_fresh  ? branch[c][word[1:0]]
+                           : right_first    ? branch[c][right] : branch[c][left];
       end
     end
   end
