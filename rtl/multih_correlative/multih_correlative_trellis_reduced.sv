@@ -1060,15 +1060,19 @@ module multih_correlative_trellis_reduced (
 
       // A pair's order from the difference of the unsigned values, so the
       // compare does not wait for the negations: with e = p1 - p0 for equal
-      // signs and p1 + p0 otherwise, branch 1 less branch 0 is e or -e
+      // signs and p1 + p0 otherwise, branch 1 less branch 0 is e or -e. The
+      // zero test runs beside the carry chain (a + b = 0 exactly when
+      // a ^ b = (a | b) << 1), so it adds no levels after it.
       for (int pair = 0; pair < 2; pair++) begin
-        logic signed [12:0] difference;
-        logic               negative, positive, flip;
-        difference = address_lane[c][2 * pair + 1][3] == address_lane[c][2 * pair][3]
-                   ? 13'(value[2 * pair + 1]) - 13'(value[2 * pair]) : 13'(value[2 * pair + 1]) + 13'(value[2 * pair]);
-        negative = difference[12];
-        positive = !difference[12] && difference != 13'sd0;
-        flip     = address_lane[c][2 * pair + 1][3];
+        logic signed [12:0] high, low;
+        logic               same, zero, negative, positive, flip;
+        high     = 13'(value[2 * pair + 1]);
+        low      = 13'(value[2 * pair]);
+        same     = address_lane[c][2 * pair + 1][3] == address_lane[c][2 * pair][3];
+        negative = same ? high < low : high + low < 13'sd0;
+        zero     = same ? high == low : (high ^ low) == ((high | low) << 1);
+        positive = !negative && !zero;
+        flip       = address_lane[c][2 * pair + 1][3];
         pair_greater[c][pair] <= flip ? negative : positive;
         pair_less[c][pair]    <= flip ? positive : negative;
       end
@@ -1254,7 +1258,7 @@ module multih_correlative_trellis_reduced (
   // local address
   logic [1:0]  high_memory [2][64];
   logic [5:0]  high_read_address;
-  logic [1:0]  high_q [2];
+  logic [5:0]  high_address_q;
   logic [1:0]  high_held [2];
   logic        high_write [2];
   logic [5:0]  high_write_address [2];
@@ -1302,10 +1306,13 @@ module multih_correlative_trellis_reduced (
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
       if (high_write[h]) high_memory[h][high_write_address[h]] <= high_data[h];
-      high_q[h]    <= high_memory[h][high_read_address];
-      high_held[h] <= high_q[h];
+      high_held[h] <= high_memory[h][high_address_q];
     end
   end
+
+  // The address is registered ahead of the read, so the two clocks of the
+  // sub-banks hold no adder before the memory's read choice
+  always_ff @(posedge clk) high_address_q <= high_read_address;
 
   always_comb begin
     high_read_address = {word_slot, region[word_slot][0], word_state[2:0]};
