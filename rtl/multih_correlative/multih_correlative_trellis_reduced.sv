@@ -1256,7 +1256,6 @@ module multih_correlative_trellis_reduced (
 
   // Survivor bits 21:20 of the main words, by half, at slot, region and
   // local address
-  logic [1:0]  high_memory [2][64];
   logic [5:0]  high_read_address;
   logic [5:0]  high_address_q;
   logic [1:0]  high_held [2];
@@ -1303,10 +1302,11 @@ module multih_correlative_trellis_reduced (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++) begin
-      if (high_write[h]) high_memory[h][high_write_address[h]] <= high_data[h];
-      high_held[h] <= high_memory[h][high_address_q];
+  for (genvar h = 0; h < 2; h++) begin : g_high
+    logic [1:0] memory [64];
+    always_ff @(posedge clk) begin
+      if (high_write[h]) memory[high_write_address[h]] <= high_data[h];
+      high_held[h] <= memory[high_address_q];
     end
   end
 
