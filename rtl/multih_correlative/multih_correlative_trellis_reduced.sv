@@ -1001,6 +1001,7 @@ module multih_correlative_trellis_reduced (
   logic [1:0]  address_tag;
   logic [3:0]  address_held [4];
   logic [3:0]  address_lane [4][4];
+  logic [7:0]  address_choice [4][4];    // direction index of each lane, one-hot
 
   always_ff @(posedge clk) begin
     address_valid        <= select_active && !rst;
@@ -1016,7 +1017,12 @@ module multih_correlative_trellis_reduced (
     address_tag          <= select_step.tag;
     for (int c = 0; c < 4; c++) begin
       address_held[c] <= select_count + offset[c];
-      for (int b = 0; b < 4; b++) address_lane[c][b] <= select_count + lane_offset[c][b];
+      for (int b = 0; b < 4; b++) begin
+        logic [3:0] lane;
+        lane = select_count + lane_offset[c][b];
+        address_lane[c][b]   <= lane;
+        address_choice[c][b] <= 8'd1 << lane[2:0];
+      end
     end
   end
 
@@ -1052,8 +1058,11 @@ module multih_correlative_trellis_reduced (
     for (int c = 0; c < 4; c++) begin
       logic signed [11:0] value [4];
       branch_half[c] <= address_held[c][3];
+
+      // The one-hot choice is an AND-OR of two levels instead of a tree of three
       for (int b = 0; b < 4; b++) begin
-        value[b]          = projection[4 * b + c][address_lane[c][b][2:0]];
+        value[b] = '0;
+        for (int i = 0; i < 8; i++) value[b] = value[b] | (address_choice[c][b][i] ? projection[4 * b + c][i] : 12'sd0);
         branch_lane[c][b] <= address_lane[c][b];
         branch[c][b]      <= address_lane[c][b][3] ? -value[b] : value[b];
       end
