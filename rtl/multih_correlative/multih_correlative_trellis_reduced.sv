@@ -1040,8 +1040,6 @@ module multih_correlative_trellis_reduced (
   logic [3:0]  branch_direction;
   logic [1:0]  branch_tag;
   logic signed [11:0] branch [4][4];    // [a(n)][a(n-1)], into next phase t
-  logic        pair_greater [4][2];     // [a(n)][pair]: branch 2 k + 1 above branch 2 k
-  logic        pair_less [4][2];
 
   always_ff @(posedge clk) begin
     branch_valid        <= address_valid && !rst;
@@ -1059,50 +1057,38 @@ module multih_correlative_trellis_reduced (
       logic signed [11:0] value [4];
       branch_half[c] <= address_held[c][3];
 
-      // The one-hot choice is an AND-OR of two levels instead of a tree of three
+      // One-hot direction choice
       for (int b = 0; b < 4; b++) begin
         value[b] = '0;
         for (int i = 0; i < 8; i++) value[b] = value[b] | (address_choice[c][b][i] ? projection[4 * b + c][i] : 12'sd0);
         branch_lane[c][b] <= address_lane[c][b];
         branch[c][b]      <= address_lane[c][b][3] ? -value[b] : value[b];
       end
-
-      // A pair's order from the difference of the unsigned values, so the
-      // compare does not wait for the negations: with e = p1 - p0 for equal
-      // signs and p1 + p0 otherwise, branch 1 less branch 0 is e or -e. The
-      // zero test runs beside the carry chain (a + b = 0 exactly when
-      // a ^ b = (a | b) << 1), so it adds no levels after it.
-      for (int pair = 0; pair < 2; pair++) begin
-        logic signed [12:0] high, low;
-        logic               same, zero, negative, positive, flip;
-        high     = 13'(value[2 * pair + 1]);
-        low      = 13'(value[2 * pair]);
-        same     = address_lane[c][2 * pair + 1][3] == address_lane[c][2 * pair][3];
-        negative = same ? high < low : high + low < 13'sd0;
-        zero     = same ? high == low : (high ^ low) == ((high | low) << 1);
-        positive = !negative && !zero;
-        flip       = address_lane[c][2 * pair + 1][3];
-        pair_greater[c][pair] <= flip ? negative : positive;
-        pair_less[c][pair]    <= flip ? positive : negative;
-      end
     end
   end
 
   // Pick: each candidate takes the branch of its from-state's a(n-1). Next
   // phase t + 8 subtracts it in the sum, so its first step takes the least.
+  // A first step takes the first largest (least) of each pair here, and the
+  // sums of both winners go ahead beside their compare.
   logic        pick_valid;
   logic        pick_differential;
+  logic        pick_fresh;
   logic [2:0]  pick_transfer;    // transfer, store, differential words
   logic [2:0]  pick_count;
   logic [1:0]  pick_slot;
   logic [1:0]  pick_region;
   logic [1:0]  pick_tag;
   logic [35:0] pick_word [2][4];            // [half][a(n)]
-  logic signed [11:0] pick_branch [2][4];
+  logic signed [11:0] pick_left [2][4];     // the branch, or a first step's left winner
+  logic signed [11:0] pick_right [2][4];
+  logic        pick_left_odd [2][4];        // a first step's winners, a(n-1) 1 or 3
+  logic        pick_right_odd [2][4];
 
   always_ff @(posedge clk) begin
     pick_valid        <= branch_valid && !rst;
     pick_differential <= branch_differential;
+    pick_fresh        <= branch_fresh;
     pick_transfer     <= branch_transfer;
     pick_count        <= branch_count;
     pick_slot         <= branch_slot;
@@ -1111,19 +1097,17 @@ module multih_correlative_trellis_reduced (
     for (int c = 0; c < 4; c++) begin
       for (int h = 0; h < 2; h++) begin
         logic [35:0] word;
-        logic [1:0]  left, right;
-        logic        right_first;
+        logic        left_odd, right_odd;
         if (branch_differential) word = branch_clear ? 36'd0 : bank_held[2 * c + (branch_count[1] ? 1 : 0)];
         else                     word = branch_clear ? 36'd0 : bank_held[2 * c + (h ^ (branch_half[c] ? 1 : 0))];
+        left_odd  = h == 0 ? branch[c][1] > branch[c][0] : branch[c][1] < branch[c][0];
+        right_odd = h == 0 ? branch[c][3] > branch[c][2] : branch[c][3] < branch[c][2];
 
-        // First largest (least for t + 8) of the four, as the model's running choice
-        left        = {1'b0, h == 0 ? pair_greater[c][0] : pair_less[c][0]};
-        right       = {1'b1, h == 0 ? pair_greater[c][1] : pair_less[c][1]};
-        right_first = h == 0 ? branch[c][right] > branch[c][left] : branch[c][right] < branch[c][left];
-
-        pick_word[h][c]   <= branch_fresh ? {word[35:20], 18'd0, right_first ? right : left} : word;
-        pick_branch[h][c] <= !branch_fresh  ? branch[c][word[1:0]]
-                           : right_first    ? branch[c][right] : branch[c][left];
+        pick_word[h][c]      <= word;
+        pick_left[h][c]      <= branch_fresh ? branch[c][{1'b0, left_odd}] : branch[c][word[1:0]];
+        pick_right[h][c]     <= branch[c][{1'b1, right_odd}];
+        pick_left_odd[h][c]  <= left_odd;
+        pick_right_odd[h][c] <= right_odd;
       end
     end
   end
@@ -1163,10 +1147,18 @@ module multih_correlative_trellis_reduced (
     sum_tag          <= pick_tag;
     for (int c = 0; c < 4; c++) begin
       for (int h = 0; h < 2; h++) begin
-        from_survivor[h][c] <= pick_word[h][c][19:0];
-        if (pick_differential)  candidate[h][c] <= pick_word[h][c][35:20] + 16'(real_delay[4][h][c]);
-        else if (h == 0)        candidate[h][c] <= pick_word[h][c][35:20] + 16'(pick_branch[h][c]);
-        else                    candidate[h][c] <= pick_word[h][c][35:20] - 16'(pick_branch[h][c]);
+        logic [15:0] metric, left_sum, right_sum;
+        logic        right_first;
+        metric      = pick_word[h][c][35:20];
+        left_sum    = h == 0 ? metric + 16'(pick_left[h][c]) : metric - 16'(pick_left[h][c]);
+        right_sum   = h == 0 ? metric + 16'(pick_right[h][c]) : metric - 16'(pick_right[h][c]);
+        right_first = pick_fresh && (h == 0 ? pick_right[h][c] > pick_left[h][c] : pick_right[h][c] < pick_left[h][c]);
+
+        if (pick_differential) candidate[h][c] <= metric + 16'(real_delay[4][h][c]);
+        else                   candidate[h][c] <= right_first ? right_sum : left_sum;
+        if (!pick_fresh)       from_survivor[h][c] <= pick_word[h][c][19:0];
+        else if (right_first)  from_survivor[h][c] <= {18'd0, 1'b1, pick_right_odd[h][c]};
+        else                   from_survivor[h][c] <= {18'd0, 1'b0, pick_left_odd[h][c]};
       end
     end
   end
