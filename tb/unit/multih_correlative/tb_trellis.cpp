@@ -48,6 +48,7 @@ struct Options {
   int transfer_every = 13;  // steps of one slot between context transfers
   bool skip_load = false;   // planted fault: the bench drops the words of the reloading transfer
   bool reduced = false;     // the class's 16-state main trellis and the reduced-state unit
+  bool tie_start = false;   // from lock, the first close has zero correlations, so every branch ties
 };
 
 Options options;
@@ -236,6 +237,7 @@ std::vector<Step> channel_steps(unsigned seed, double bit_rate) {
     start.locked = true;
     start.lock_level = 0;
     start.lock_count = kCorrelativeLockCountMax;
+    start.event = options.tie_start;
     context = start.pack(main_states());
     valid = true;
   }
@@ -269,7 +271,10 @@ std::vector<Step> channel_steps(unsigned seed, double bit_rate) {
         // The hand-over clears the differential words after the close's step
         step.compare_words = !after.locked;
       } else {
-        step.clear = step.kind == Kind::kScaleOnly || (all_zero(before.metric) && all_zero(before.survivor));
+        // The class zeroes the main words only where it also clears the held
+        // values, and words that a step leaves at zero are not cleared
+        step.clear = step.kind == Kind::kScaleOnly ||
+                     (all_zero(before.metric) && all_zero(before.survivor) && !before.held_valid);
         // A loss of lock in the close sample clears the step's result
         step.compare_words = step.kind == Kind::kMain && after.locked;
       }
@@ -819,9 +824,10 @@ int main(int argc, char** argv) {
     else if (arg == "--transfer-every") options.transfer_every = static_cast<int>(number), k++;
     else if (arg == "--skip-load") options.skip_load = true;
     else if (arg == "--reduced") options.reduced = true;
+    else if (arg == "--tie-start") options.tie_start = true;
     else {
       std::printf("usage: tb_trellis [--seed N] [--blocks N] [--check-every N] [--flip-step N] [--flip-differential] [--acquire]\n"
-                  "                  [--transfer-every N] [--skip-load] [--reduced]\n");
+                  "                  [--transfer-every N] [--skip-load] [--reduced] [--tie-start]\n");
       return 2;
     }
   }

@@ -16,6 +16,9 @@ for seed in $seeds; do
 done
 "$bench" --reduced --seed 9 --acquire --blocks 100 > "$out/acquire.log" || status=1
 tail -2 "$out/acquire.log"
+# A first step whose branches all tie, for the tie rules of its choice
+"$bench" --reduced --seed 5 --blocks 10 --tie-start > "$out/tie.log" || status=1
+tail -1 "$out/tie.log"
 
 # The bench must see a changed correlation and a dropped transfer load
 if "$bench" --reduced --seed 1 --flip-step 5 > "$out/fault.log"; then
