@@ -432,15 +432,17 @@ one write a clock and the eight projections of a pattern are formed
 together), and the differential kind is about 3,100. That is about 12,200
 before any port, which the built unit is close to.
 
-The detector's arithmetic would have to change. The candidates below are
+The detector's arithmetic would have to change. The candidates below were
 rough estimates of what they save, and their loss can only be measured in the
 model:
 
 - A reduced-state main trellis of 16 phase states, with the previous symbol
-  taken from each state's survivor (reduced-state sequence estimation). It
-  cuts the add-compare-select, the branch choice and the tree to about a
-  quarter (about 3,500 saved) and can share its datapath with the 16-state
-  differential trellis (about 1,500 more).
+  taken from each state's survivor (reduced-state sequence estimation). We
+  estimated it to cut the add-compare-select, the branch choice and the tree
+  to about a quarter (about 3,500 saved). Built (Reduced-state trellis unit
+  below), it saves about 500, because the branch choice keeps its 16 lanes
+  and the survivor's branch and the first step's rule take what the smaller
+  add-compare-select saves.
 - The differential correlations scaled by the normalization's power of two
   instead of the reciprocal. It removes the scaling products, the shift and
   saturation of a 30-bit product and four multipliers (about 1,400), but the
@@ -449,8 +451,7 @@ model:
 - Normalized correlations of 8 bits instead of 11, with 9-bit projections
   (about 800 in the branches, products and sums).
 
-From the built 12,991, the first would leave about 8,000, and all three
-together come near 6,000. The engine's 12,000 needs the ring and block
+The other two remain estimates. The engine's 12,000 needs the ring and block
 control shrunk as well.
 
 Bench
@@ -722,129 +723,187 @@ Reduced-state trellis unit
 ``multih_correlative_trellis_reduced.sv`` runs the class's 16-state main
 trellis (``main_states = 16``) beside the unchanged differential trellis. It
 keeps the ports, grant, normalization, projections, scaling, last-close RAM,
-transfers and amplitude of the present unit, and it changes the main step
-only. The main state is the phase that the symbols up to a(n-1) reached, and
+transfers and amplitude of the present unit and changes the main step only.
+The main state is the phase that the symbols up to a(n-1) reached, and
 a(n-1) comes from the from-state's survivor, so a step has 16 next states of
 four candidates each. That is the width of the differential step, and both
-kinds now run on one add-compare-select datapath of two next states a clock.
+kinds run on one add-compare-select datapath of two next states a clock.
 
 Organization
 ~~~~~~~~~~~~
 
-A main step reads next phases t and t + 8 in clock t (t 0 to 7), a
+A main step takes next phases t and t + 8 in clock t (t 0 to 7), a
 differential step next states 2 t and 2 t + 1 as before. For symbol c the
 from-state of next phase j is j + o_c (mod 16), where o_c =
 ((1 - class) - increment(parity, c)) / 2 rounded down depends only on c, the
 index and the class. The from-states of t and t + 8 therefore lie in opposite
 halves of the 16 states at one local address, (t + o_c) mod 8. We keep one
 copy of the 16 main words per symbol c in the sub-banks (c, half), so each of
-the eight sub-banks is read once a clock exactly as in the 64-state schedule,
-and the two new states of a clock are written to all four copies of their
-half. The words are copied because no placement of the 16 states in eight
-banks serves both indices and classes: every two states are read in one
-clock of some step.
+the eight sub-banks is read once a clock as in the 64-state schedule, and the
+two new states of a clock are written to all four copies of their half. The
+words must be copied because no placement of the 16 states in eight banks
+serves both indices and classes: every two states are read in one clock of
+some step.
 
 The branch of candidate c into next phase j, with a(n-1) = b from the
 from-state's survivor, is the projection of pattern 4 b + c at direction
 2 j + (1 - class) - increment(parity, c) - increment(1 - parity, b). For a
-fixed (c, b) its direction index moves by one a clock and t + 8 only flips its
+fixed (c, b) the direction index moves by one a clock and t + 8 only flips the
 sign, so the unit reads 16 branches a clock, one per (c, b), each an 8-way
-choice as in the present unit. The candidate then takes the branch of its
-survivor's b (a 4-way choice after the RAM read) with the sign of its half.
+choice by a one-hot index. A pick stage after the RAM read gives each
+candidate the branch of its survivor's b, and the sum stage adds it (t) or
+subtracts it (t + 8).
 
 The first main step after a hand-over or a gap (a main request with the clear
 flag, or a slot whose held values are not valid) takes for each candidate the
 largest of its four branches over b, signed, ties to the lower b, and stores
-that b as the survivor. The class starts that choice from the survivor's own
-b, which is 0 in every state that the class clears, so the unit takes b = 0
-as the start. A simulation assertion fails if such a step reads a nonzero
-survivor. The choice needs two signed compares before the sum, so a
-register stage is added after the branch read for both kinds.
+that b as its whole survivor. Since t + 8 subtracts the branch, its candidates
+take the least branch. The pick stage chooses the winner of each pair of b,
+and the sum stage forms both winners' sums beside their compare and keeps
+one, so neither stage holds two compares in series. The class starts the
+choice from the survivor's own b, which is 0 in every state that the class
+clears, so the unit starts from b = 0, and a simulation assertion fails if
+such a step reads a nonzero a(n-1) from a word it has not cleared.
 
-The survivor is 22 bits. The sub-bank word holds the metric in 35:20 and
-survivor bits 19:0, and bits 21:20 (context words 60 to 75) sit in a small
-distributed memory per half, written with the word. They are the chosen
-from-state's bits 19:18, which the datapath carries already.
+The survivor is 22 bits. A sub-bank word holds the metric in 35:20 and
+survivor bits 19:0, and bits 21:20 (context words 60 to 75) sit in one
+distributed memory per half (TRELLIS_DPR16X4), written with the words. They
+are the chosen from-state's bits 19:18, which the datapath carries already.
 
 The best state is the running best of groups 0 (states 0 to 7) and 1 (8 to
-15) and one compare with ties to the lower index, the differential tree's
-path. The results keep their widths: ``result_best`` holds a(n-1) (survivor
-bits 1:0) in 5:4 and the state in 3:0, and ``result_survivor`` holds bits
-21:20 (the symbol released) and 3:2 (a(n-2)), so a close reads a(n-1) and
-a(n-2) where it reads them in the 64-state unit. The decision and the held
-quadratures are captured from the branches of b = a(n-1) of the last best
-state at its phase 2 B + (1 - class) - increment(1 - parity, a(n-1)) and at
-that phase plus pi / 2.
+15) and one compare, with ties to group 0 for a main step and to the lower
+index for a differential one, so the tree takes one clock less than the
+present unit's. The results keep their widths:
+
+=====================  =====================================================
+Result                 Main step
+=====================  =====================================================
+``result_best``        a(n-1) of the best state (survivor bits 1:0) in 5:4,
+                       the state in 3:0
+``result_survivor``    survivor bits 21:20 (the symbol released) in 3:2 and
+                       bits 3:2 (a(n-2)) in 1:0
+held phase             2 B + (1 - class) - increment(1 - parity, a(n-1)) of
+                       the last best state B
+held symbol            a(n-1) of the last best state
+=====================  =====================================================
+
+So a close reads a(n-1) and a(n-2) where it reads them from the 64-state
+unit, but it must form the best state's phase by the held phase's rule
+instead of 2 (best mod 16) + class. The
+decision and the held quadratures are captured from the branches of
+b = a(n-1) at the held phase and at that phase plus pi / 2.
 
 A transfer moves in clock t the words of states t and t + 8 (context words
 44 + t and 52 + t) on sub-banks 0 and 1 of the transfer bus and their bits
-21:20 (words 60 + t and 68 + t) on sub-banks 2 and 3. The one-word port
-takes states 0 to 15 for words 44 to 59 and 16 to 31 for words 60 to 75.
+21:20 (words 60 + t and 68 + t) on sub-banks 2 and 3, and a store shows the
+copies of 0 and 1 on 4 to 7. The one-word port takes states 0 to 15 for
+words 44 to 59 and 16 to 31 for words 60 to 75. The differential words move
+as before.
 
-Derived size
-~~~~~~~~~~~~
+Size
+~~~~
 
-From the parts measured at 9b5ea80 (12,991 in all, Sizes above), in LUT
-equivalents:
+We derived the unit at about 10,300 LUT equivalents from the parts measured
+at 9b5ea80, assuming the add-compare-select of 64 states took about 3,000 and
+that the survivor's branch and the first-step maxima would take about 300
+each. As built it is close to the present unit. Each part below was removed
+alone from the synthesis of 4f2df79:
 
 ==========================================  ==========  ==========
-Part                                        64 states   16 states
+Part                                        Derived     4f2df79
 ==========================================  ==========  ==========
-add-compare-select (32 or 8 sums a clock,   about       about 800
-compares and survivor choices)              3,000
-branch choice (16 lanes, 8-way)             1,710       1,350
-survivor's branch (8 lanes, 4-way, signed)  none        300
-first-step maxima (8 lanes, 3 compares)     none        300
-best state                                  547         150
-differential kind                           3,115       3,115
-scaling and last-close correlations         1,558       1,558
-context transfer and one-word port          774         700
-normalization, projections, sizes,          about       about
-amplitude, decision, control                2,290       2,300
-unit                                        12,991      about 10,300
+branch choice (16 lanes, 8-way)             1,350       1,622
+first-step maxima                           300         758
+differential kind                           3,115       3,045
+unit                                        10,300      12,714
 ==========================================  ==========  ==========
 
-So the 16-state main step saves about 2,700 of the present unit and leaves
-it near 10,300, well above the budget of 6,000. The shared datapath saves
-little more, because the differential step already runs on the main step's
-symbol-0 lanes. The acquisition side (differential kind and scaling, about
-4,700) is what remains above the budget, and the class keeps its reciprocal
-scaling.
+The survivor's branch, the pick stage's word choice, the decision lanes and
+the copies' write ports take about what the 48 fewer candidate sums and
+their compares save, so the 16-state step buys almost no area in this
+organization. What fills the unit is the part that the option does not
+change: the projections and their branch choice, the differential kind, the
+scaling and the normalization. The first step's rule costs about 760 for a
+choice that runs once after each hand-over or gap.
 
-Memories and multipliers are those of the present unit: 8 EBR of metric
-sub-banks (the main region now uses 8 of the 64 words a slot and region), 4
-EBR of last-close correlations and 22 multipliers, plus eight
-TRELLIS_DPR16X4 for survivor bits 21:20.
+Memories are those of the present unit (8 EBR of metric sub-banks, of which
+the main region now uses 8 of the 64 words a slot and region, and 4 EBR of
+last-close correlations) with eight TRELLIS_DPR16X4 more, and the 22
+multipliers are unchanged.
 
 Grant and latency
 ~~~~~~~~~~~~~~~~~
 
 The grant is one request every eight clocks, since a step reads its eight
 correlation chunks one a clock, and a main step still waits 12 clocks after a
-differential grant for the shared multipliers. The added stage and the
-tree's saved level leave the results at G + 27 (count latency 28).
-``scripts/multih_correlative_count.py`` with the close module's timing
-(results taken in clock 0, step posted in clock 2, review row 54) and seeds 1
-to 8 gives:
+differential grant for the shared multipliers. The pick stage adds a clock
+and the tree saves one, so the results come at G + 27 as in the present unit
+(count latency 28). ``scripts/multih_correlative_count.py`` with the close
+module's timing (results taken in clock 0, step posted in clock 2, review
+row 54), seeds 1 to 8, gives:
 
 ===========================  ===========  ===========  ===========
 Count latency                Tracking     Acquiring    Six of eight
                                                        acquiring
 ===========================  ===========  ===========  ===========
-28 (this unit)               1.290-1.300  1.276-1.285  1.256-1.270
-26                           1.322-1.334  1.295-1.307  1.276-1.294
-24                           1.363-1.372  1.322-1.330  1.285-1.315
-22                           1.418-1.420  1.358-1.368  1.318-1.344
+28 or 29 (this unit)         1.290-1.300  1.276-1.285  1.256-1.270
+26 or 27                     1.322-1.334  1.295-1.307  1.276-1.294
+24 or 25                     1.363-1.372  1.322-1.330  1.285-1.315
+22 or 23                     1.418-1.420  1.358-1.368  1.318-1.344
 ===========================  ===========  ===========  ===========
 
 The limit is 1.3 in every row, so the close's timing needs the results by
-G + 21. The 16-state step cannot give that at two next states a clock,
-because its first branch needs all 16 patterns (G + 10) and its last next
-state then leaves the compare at G + 23. Four next states a clock would end
-the add-compare-select four clocks sooner, at about twice the datapath above
-(about 1,000 more), and the first-step stage would have to go as well. This
-unit is built at two a clock and misses the count with the close's timing as
-the present unit does.
+G + 22, five clocks sooner. The step cannot give that at two next states a
+clock, because its first branch needs all 16 patterns (G + 10) and its last
+next state leaves the compare at G + 23. Four next states a clock would end
+the add-compare-select four clocks sooner but needs twice the from-state
+reads of eight sub-banks, and the pick stage would have to go as well.
+
+Bench and figures
+~~~~~~~~~~~~~~~~~
+
+``make unit-multih-correlative-trellis-reduced`` builds the trellis bench
+against this unit and runs it with ``--reduced``, which gives the class
+``main_states = 16`` and checks the main words, results, held values and
+transfers in the layout above. Besides the runs from lock and from
+acquisition it runs ``--tie-start``, whose first close has zero correlations,
+so every branch of the first step ties. The run script also checks that the
+bench fails on a flipped correlation of a main and of a differential step and
+on a dropped transfer load. ``make multih-trellis-reduced-timing`` times the unit
+alone as the present unit is timed.
+
+The figures of the unit alone, each from the worktree of its commit:
+
+=========================  ====================  ====================
+Figure                     64-state unit         Reduced-state unit
+                           (21551e0)             (4f2df79)
+=========================  ====================  ====================
+LUT equivalents            13,215                12,714
+LUT4, CCU2C,               9,823, 1,500, 98      9,828, 1,231, 106
+TRELLIS_DPR16X4
+logic cells after packing  14,245                13,662
+EBR, multipliers           12, 22                12, 22
+Fmax, seeds 1 to 3 (MHz)   104.8, 105.0, 110.0   106.2, 108.6, 103.5
+results                    G + 27                G + 27
+bench from lock, seeds     52,748 to 53,076      46,732 to 46,932
+1 to 4 (checks)
+bench from acquisition,    162,124               146,604
+seed 9 (checks)
+=========================  ====================  ====================
+
+From lock each seed compares 5,526 main steps and 1,692 transfers, and from
+acquisition 12,827 main and 5,084 differential steps of 18,443 closes and
+5,520 transfers, every one equal to the class. The unit meets 100 MHz, its
+memories and multipliers, and misses its budget of 6,000 by more than
+twice, and the count with the close's timing, as the present unit does.
+The run record is ``runs/multih-trellis-reduced-01``.
+
+In the tie start the left pair's and the final compare's tie rules decide
+the first step, and either one planted the wrong way fails the bench. The
+right pair's tie rule is not reached, because its winner never leads there,
+and a tie among unequal pairs occurs in no run. The running bests rely on the metrics of a step lying within 2^15 of each
+other, which the design review showed for the 64-state and differential
+trellises but not for this one.
 
 Context
 -------
@@ -961,8 +1020,8 @@ Known gaps of the plan
   of poor quality (review row 53).
 - The trellis unit alone is 13,215 LUT equivalents against its budget of
   6,000 (Size), and no organization of the class's arithmetic that we found
-  meets it. The detector changes that could are estimates that the model
-  must measure first.
+  meets it. The reduced-state unit for the class's 16-state option is 12,714,
+  so that option does not meet it either.
 - The engine's loader and store still use the unit's one-word port, so the
   engine's throughput stays at 0.832 until they move to transfers.
 - Ties in the running best and the first tree level equal the model's tree
