@@ -33,6 +33,7 @@ module multih_correlative_trellis_reduced (
   output logic [15:0] result_metric,
   output logic [3:0]  result_survivor,
   output logic [24:0] result_size,       // |z_i| + |z_q| of the close's decided pattern
+  output logic [4:0]  result_phase,      // main: phase of the new best state at the next close
 
   input  logic        word_write,
   input  logic        word_space,
@@ -1506,6 +1507,7 @@ module multih_correlative_trellis_reduced (
   logic [47:0] update_held;
   logic [4:0]  update_phase;
   logic [1:0]  update_symbol;
+  logic [4:0]  update_best_phase;
   always_ff @(posedge clk) begin
     /* verilator lint_off UNUSEDSIGNAL */
     step_t step;
@@ -1521,6 +1523,10 @@ module multih_correlative_trellis_reduced (
     end
     update_phase  <= tree_differential[2] ? {1'b0, step.best_from[3:0]} : step.best_phase;
     update_symbol <= step.best_from[5:4];
+
+    // The next close has the other index and the class of the phase reached,
+    // which gives its state class as the inverse of this one
+    update_best_phase <= {winner.state[3:0], !step.phase_class} - step_of(step.parity, winner.state[5:4]);
   end
 
   always_ff @(posedge clk) begin
@@ -1533,6 +1539,7 @@ module multih_correlative_trellis_reduced (
       change = (26'($signed({1'b0, update_size})) - 26'($signed({2'b00, update_amplitude}))) >>> (update_fast ? 2 : 5);
       amplitude[tree_slot[3]]     <= update_amplitude + 24'(change);
       result_size                 <= update_size;
+      result_phase                <= update_best_phase;
       last_best[tree_slot[3]]     <= winner.state;
       last_survivor[tree_slot[3]] <= winner.survivor;
       held_valid[tree_slot[3]]    <= !update_scale_only;

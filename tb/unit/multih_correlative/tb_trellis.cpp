@@ -93,6 +93,7 @@ struct Step {
   std::array<std::int32_t, 4> held_quadrature{};
   unsigned held_phase = 0;
   unsigned held_symbol = 0;
+  unsigned next_phase = 0;     // 16 states: the best state's phase at the next close
   // Differential closes under model rule 1, which the model does not follow
   // yet: the held quadratures of the pairs that continue the best state of the
   // last completed step, formed here from the model's state and arithmetic
@@ -290,6 +291,13 @@ std::vector<Step> channel_steps(unsigned seed, double bit_rate) {
       step.held_valid = step.kind == Kind::kMain && after.held_valid;
       step.held_quadrature = after.held_quadrature;
       step.held_phase = after.held_phase;
+      if (options.reduced) {
+        const int best = best_main(after.metric);
+        const int previous = static_cast<int>(after.survivor[best] & 3);
+        const bool state_class = after.phase_class != !after.parity;
+        step.next_phase = static_cast<unsigned>(
+            (2 * best + (state_class ? 1 : 0) - MultihDemodulator::increment(!after.parity, previous)) & 31);
+      }
       step.held_symbol = after.held_symbol;
       if (step.kind == Kind::kDifferential) {
         step.rule1_phase = static_cast<unsigned>(best_of(before.difference_metric));
@@ -736,6 +744,11 @@ int run() {
           fail("slot %d step %zu: best %u metric 0x%04x survivor %x, model %d 0x%04x %x", s, next[s], best, metric,
                survivor, want, step.metric[want_state] & 0xFFFF, want_survivor);
         }
+#ifdef TRELLIS_REDUCED
+        if (dut->result_phase != step.next_phase) {
+          fail("slot %d step %zu: best state's phase %u, model %u", s, next[s], dut->result_phase, step.next_phase);
+        }
+#endif
         passed++;
         main_steps++;
       }
