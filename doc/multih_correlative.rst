@@ -773,7 +773,7 @@ are the chosen from-state's bits 19:18, which the datapath carries already.
 The best state is the running best of groups 0 (states 0 to 7) and 1 (8 to
 15) and one compare, with ties to group 0 for a main step and to the lower
 index for a differential one, so the tree takes one clock less than the
-present unit's. The results keep their widths:
+present unit's. The results keep their widths, and one is added:
 
 =====================  =====================================================
 Result                 Main step
@@ -782,16 +782,20 @@ Result                 Main step
                        the state in 3:0
 ``result_survivor``    survivor bits 21:20 (the symbol released) in 3:2 and
                        bits 3:2 (a(n-2)) in 1:0
-held phase             2 B + (1 - class) - increment(1 - parity, a(n-1)) of
-                       the last best state B
+``result_phase``       the new best state's phase at the next close
+held phase             2 B + (class xor (1 - parity)) -
+                       increment(1 - parity, a(n-1)) of the last best state B
 held symbol            a(n-1) of the last best state
 =====================  =====================================================
 
-So a close reads a(n-1) and a(n-2) where it reads them from the 64-state
-unit, but it must form the best state's phase by the held phase's rule
-instead of 2 (best mod 16) + class. The
-decision and the held quadratures are captured from the branches of
-b = a(n-1) at the held phase and at that phase plus pi / 2.
+A 16-state phase has the class exclusive-or the other index, so it differs
+from the 64-state unit's 2 (best mod 16) + class by the step of a(n-1) and
+never matches it. The close must therefore take the phase for its
+confirmation from ``result_phase``, which the unit forms from the new best
+state with the next close's index and class (the other index, and the class
+of the phase reached). The decision and the held quadratures are captured
+from the branches of b = a(n-1) at the held phase and at that phase plus
+pi / 2.
 
 A transfer moves in clock t the words of states t and t + 8 (context words
 44 + t and 52 + t) on sub-banks 0 and 1 of the transfer bus and their bits
@@ -800,31 +804,61 @@ copies of 0 and 1 on 4 to 7. The one-word port takes states 0 to 15 for
 words 44 to 59 and 16 to 31 for words 60 to 75. The differential words move
 as before.
 
+The engine keeps the 64-state layout around the unit, so it needs these
+changes before it can take this unit:
+
+- Its loader and store move words 44 to 75 only, in the transfer lanes
+  above, and give the class's zeros for words 76 to 107.
+- A start finds the best of the 16 loaded states, with a(n-1) from survivor
+  bits 1:0, and loads ``{a(n-1), state}`` as the best.
+- A gap or flush releases from the best state's survivor at its 4-bit index,
+  bits 2 k + 1 to 2 k for pending symbol k, with bits 21:20 from words 60 to
+  75, as the class does.
+- The close confirms with ``result_phase`` and releases
+  ``result_survivor[3:2]``.
+
 Size
 ~~~~
 
-We derived the unit at about 10,300 LUT equivalents from the parts measured
-at 9b5ea80, assuming the add-compare-select of 64 states took about 3,000 and
-that the survivor's branch and the first-step maxima would take about 300
-each. As built it is close to the present unit. Each part below was removed
-alone from the synthesis of 4f2df79:
+We derived the unit at about 10,300 LUT equivalents (the table's parts add
+up to 10,573) from the parts measured at 9b5ea80, taking the 64-state
+add-compare-select at about 3,000 and its 16-state replacement at about 800.
+As built it is close to the present unit. Each part below was removed from
+the synthesis of both units with the same tools (``synth_ecp5 -nowidelut``),
+the 64-state unit at 21551e0 and the reduced-state unit at 4f2df79:
 
-==========================================  ==========  ==========
-Part                                        Derived     4f2df79
-==========================================  ==========  ==========
-branch choice (16 lanes, 8-way)             1,350       1,622
-first-step maxima                           300         758
-differential kind                           3,115       3,045
-unit                                        10,300      12,714
-==========================================  ==========  ==========
+==============================================  ==========  ==========  ==========
+Part                                            Derived     64 states   16 states
+==============================================  ==========  ==========  ==========
+add-compare-select: the compares with the       3,000 and   2,778       2,135
+sums and choices that only they use (16         800
+states: with the pick stage of all but one
+candidate)
+branch choice (16 lanes, 8-way)                 1,710 and   1,746       1,622
+                                                1,350
+survivor's branch (8 lanes, 4-way)              300         none        271
+first-step maxima                               300         none        758
+differential kind                               3,115       not run     3,045
+rest, with the add-compare-select, the branch   about       6,216       6,364
+choice and the differential kind removed (16    4,700                   (faae65b)
+states: and the first step)
+unit                                            12,991 and  13,215      12,714
+                                                10,573
+==============================================  ==========  ==========  ==========
 
-The survivor's branch, the pick stage's word choice, the decision lanes and
-the copies' write ports take about what the 48 fewer candidate sums and
-their compares save, so the 16-state step buys almost no area in this
-organization. What fills the unit is the part that the option does not
-change: the projections and their branch choice, the differential kind, the
-scaling and the normalization. The first step's rule costs about 760 for a
-choice that runs once after each hand-over or gap.
+The parts overlap (the first-step and survivor's branch lanes of all but one
+candidate are inside the add-compare-select figure), so they do not add up to
+the unit. The 64-state add-compare-select did go, but its replacement costs
+2,135, not 800. Each of the eight candidates carries besides its sum the
+choice of its from-state's word by half (36 bits), its survivor's branch,
+the first step's pair compares, a second sum and its compare, and a
+three-way choice of candidate and survivor, about 250 LUT equivalents a
+candidate against about 85 for each of the 32 in the 64-state unit. The rest
+is about 6,300 in both units (normalization, projection formation, scaling,
+pattern sizes, amplitude, decision and held values, transfers, word port,
+tree and control), and the derivation had put it about 1,600 lower. So the
+16-state option saves about 500 in this organization, and what fills the
+unit is the part that the option does not change.
 
 Memories are those of the present unit (8 EBR of metric sub-banks, of which
 the main region now uses 8 of the 64 words a slot and region, and 4 EBR of
@@ -876,19 +910,21 @@ The figures of the unit alone, each from the worktree of its commit:
 
 =========================  ====================  ====================
 Figure                     64-state unit         Reduced-state unit
-                           (21551e0)             (4f2df79)
+                           (21551e0)             (faae65b)
 =========================  ====================  ====================
-LUT equivalents            13,215                12,714
-LUT4, CCU2C,               9,823, 1,500, 98      9,828, 1,231, 106
+LUT equivalents            13,215                12,746
+LUT4, CCU2C,               9,823, 1,500, 98      9,850, 1,234, 107
 TRELLIS_DPR16X4
-logic cells after packing  14,245                13,662
+logic cells after packing  14,245                13,706
 EBR, multipliers           12, 22                12, 22
-Fmax, seeds 1 to 3 (MHz)   104.8, 105.0, 110.0   106.2, 108.6, 103.5
+Fmax, seeds 1 to 3 (MHz)   104.8, 105.0, 110.0   111.5, 112.3, 116.6
 results                    G + 27                G + 27
 bench from lock, seeds     52,748 to 53,076      46,732 to 46,932
 1 to 4 (checks)
 bench from acquisition,    162,124               146,604
 seed 9 (checks)
+bench tie start, seed 5    not run               15,620
+(checks)
 =========================  ====================  ====================
 
 From lock each seed compares 5,526 main steps and 1,692 transfers, and from
@@ -901,9 +937,10 @@ The run record is ``runs/multih-trellis-reduced-01``.
 In the tie start the left pair's and the final compare's tie rules decide
 the first step, and either one planted the wrong way fails the bench. The
 right pair's tie rule is not reached, because its winner never leads there,
-and a tie among unequal pairs occurs in no run. The running bests rely on the metrics of a step lying within 2^15 of each
-other, which the design review showed for the 64-state and differential
-trellises but not for this one.
+and a tie among unequal pairs occurs in no run. The running bests rely on
+the metrics of a step lying within 2^15 of each other. For this trellis the
+bound follows because every state reaches every other in two steps, and no
+bench drives it to its edge.
 
 Context
 -------

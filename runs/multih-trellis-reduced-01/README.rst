@@ -49,26 +49,52 @@ f6f7c0e  first cut (synthesis only)                  13,637    not run      not 
 2611b49  one-hot direction index                     12,909    13,869       100.4, 94.4, 93.7
 4f2df79  pair winners in the pick stage, both        12,714    13,662       106.2, 108.6, 103.5
          sums beside the compare
+faae65b  result_phase port                           12,746    13,706       111.5, 112.3, 116.6
 =======  ==========================================  ========  ===========  =====================
 
-Lines of the last run's reports::
+Lines of the last run's reports (faae65b)::
 
-        1231   CCU2C
+        1234   CCU2C
           12   DP16KD
-        9828   LUT4
+        9850   LUT4
           22   MULT18X18D
-         106   TRELLIS_DPR16X4
-    pass multih_correlative_trellis_reduced seed 1: 106.17 MHz (target 100 MHz),  TRELLIS_COMB: 13662/ 83640 16%
-    pass multih_correlative_trellis_reduced seed 2: 108.62 MHz (target 100 MHz),  TRELLIS_COMB: 13662/ 83640 16%
-    pass multih_correlative_trellis_reduced seed 3: 103.49 MHz (target 100 MHz),  TRELLIS_COMB: 13662/ 83640 16%
+         107   TRELLIS_DPR16X4
+    pass multih_correlative_trellis_reduced seed 1: 111.50 MHz (target 100 MHz),  TRELLIS_COMB: 13706/ 83640 16%
+    pass multih_correlative_trellis_reduced seed 2: 112.30 MHz (target 100 MHz),  TRELLIS_COMB: 13706/ 83640 16%
+    pass multih_correlative_trellis_reduced seed 3: 116.58 MHz (target 100 MHz),  TRELLIS_COMB: 13706/ 83640 16%
 
-Where the area goes, each part removed alone from the synthesis of 4f2df79:
-the branch choice 1,622, the first step's maxima 758 and the differential
-kind 3,045 of 12,714. The survivor's branch, the pick stage's word choice,
-the decision lanes and the copies' write ports take about what the 48 fewer
-candidate sums and their compares save.
+The faae65b run adds only the result port, so its gain over 4f2df79 is
+placement.
 
-Bench at 4f2df79:
+Where the area goes, parts removed from the synthesis of both units with the
+same tools (64 states at 21551e0, 16 states at 4f2df79, the last row at
+faae65b):
+
+==============================================  ==========  ==========
+Part                                            64 states   16 states
+==============================================  ==========  ==========
+add-compare-select (compares, with the sums     2,778       2,135
+and choices that only they use)
+branch choice                                   1,746       1,622
+survivor's branch                               none        271
+first-step maxima                               none        758
+differential kind                               not run     3,045
+rest, with the add-compare-select, branch       6,216       6,364
+choice and differential kind removed (16
+states: and the first step)
+unit                                            13,215      12,714
+==============================================  ==========  ==========
+
+The 64-state add-compare-select went, but the 16-state one with its
+per-survivor pick costs 2,135, because each of its eight candidates carries
+the word choice by half, its survivor's branch, the first step's compares
+and second sum and a three-way choice of candidate and survivor. The rest is
+about the same in both units, and it is about 1,600 above what the
+derivation assumed. A synthesis of the unit at 1b4d9c0 gave 12,889 here
+(10,163 LUT4, 1,167 CCU2C, 98 TRELLIS_DPR16X4); 13,141 is what 75a6d3f
+gives.
+
+Bench at faae65b (the same counts at 4f2df79):
 
 =========================  =================================  ==========  ================
 Run                        Closes compared                    Transfers   Checks
@@ -76,6 +102,7 @@ Run                        Closes compared                    Transfers   Checks
 from lock, seeds 1 to 4    5,526 main each                    1,692 each  46,732 to 46,932
 from acquisition, seed 9   12,827 main, 5,084 differential,   5,520       146,604
                            the rest scaling only, of 18,443
+tie start, seed 5          1,845 main                         560         15,620
 =========================  =================================  ==========  ================
 
 The run script's planted faults (a flipped correlation in a main and in a
@@ -100,10 +127,10 @@ Outcome
 
 =========================  ====================  ====================
 Figure                     64-state unit         Reduced-state unit
-                           (21551e0)             (4f2df79)
+                           (21551e0)             (faae65b)
 =========================  ====================  ====================
-LUT equivalents            13,215                12,714
-Fmax, seeds 1 to 3 (MHz)   104.8, 105.0, 110.0   106.2, 108.6, 103.5
+LUT equivalents            13,215                12,746
+Fmax, seeds 1 to 3 (MHz)   104.8, 105.0, 110.0   111.5, 112.3, 116.6
 EBR, multipliers           12, 22                12, 22
 results                    G + 27                G + 27
 count, close's timing      1.256 to 1.300        1.256 to 1.300
@@ -114,9 +141,18 @@ The 16-state option saves about 500 LUT equivalents in this unit, not the
 than twice. The count with the close module's timing misses 1.3 as before,
 because the results still come at G + 27 and would need G + 22.
 
+The plan's formula for the held phase (2 B + (1 - class) - ...) was wrong
+at index parity 1; the unit always formed the class's
+2 B + (class xor (1 - parity)) - increment(1 - parity, a(n-1)), and the page
+now gives it. Since the close module confirms with the 64-state phase, which
+never matches a 16-state one, the unit now gives the new best state's phase
+on ``result_phase`` (faae65b), and the bench compares it with the class
+after every main step (it failed with the class bit planted wrong).
+
 Not run or not checked: the first step's right-pair tie rule, the metric
-spread bound for the 16-state main trellis, seeds beyond 3 in timing and
-beyond 4 (lock) or 9 (acquisition) in the bench, and the engine and close
-module with this unit (the close must form the best state's phase by the
-16-state rule). The bench and timing targets are outside ``make test``, so
+spread bound for the 16-state main trellis at its edge, seeds beyond 3 in
+timing and beyond 4 (lock), 9 (acquisition) or 5 (tie start) in the bench,
+and the engine and close module with this unit, which need the changes
+listed on the page (loader and store of words 44 to 75, the start's best
+state, the gap and flush release, the close's confirmation and release). The bench and timing targets are outside ``make test``, so
 nothing was added to the known-failures list.
