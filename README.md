@@ -201,7 +201,12 @@ with its cause.
    with its loops at 1.0 Mb/s) and keeps acquisition and the flag, with no
    wrong bit under it; the power-of-two differential scaling option makes
    noisy acquisition at 1.0 and 0.5 Mb/s fail three to ten times as often
-   (`runs/multih-reduced-state-01`). With its loops from lock at 1.0 Mb/s the
+   (`runs/multih-reduced-state-01`). A trellis unit for the 16-state option
+   (`multih_correlative_trellis_reduced.sv`, not used by the engine) agrees
+   with the class and reaches 111.5 to 116.6 MHz alone, but it takes 12,746
+   LUT equivalents, so the option saves about 500 of them, and its results
+   come at the same latency (`runs/multih-trellis-reduced-01`). With its
+   loops from lock at 1.0 Mb/s the
    64-state detector slips at 9 dB (1.4e-2 against 1.3e-3 at 1.5 Mb/s), cause
    not looked for.
   Rows 40 to 43, 47, 48 and 50
