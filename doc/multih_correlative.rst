@@ -764,7 +764,7 @@ black boxes. The ring, close module and block control were made smaller
 without changing what they compute (``runs/multih-correlative-engine-03``).
 With the rebuilt unit, main at 80c204d and this engine at ab47e4b give:
 
-==============  ============================  =====================
+==============  ============================  ============================
 Part            80c204d                       ab47e4b
                 (LUT eq., EBR, multipliers)   (LUT eq., EBR, multipliers)
 ==============  ============================  ============================
@@ -788,7 +788,7 @@ unit's normalization in one clock (14.74 ns). Built with ``CHUNK_PIPELINED``, wh
 unit cannot take, it reaches 91.83 and 76.27 MHz, limited by the close module's shared gain shifter
 (10.89 ns, seed 1) and, mostly by routing, the ring clock through the loss
 slot into an accumulator's write data (13.11 ns, seed 2).
-=======
+
 Reduced-state trellis unit
 --------------------------
 
