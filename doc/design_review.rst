@@ -1039,3 +1039,91 @@ of clock 2.
        a start whose context differs from the slot's last one (the unit's
        bench loads a slot's own words back); engine synthesis for the EBR
        count
+   * - 57
+     - A locked slot on the reduced-state unit closes with index parity 0,
+       phase class 0 and last best state 3, whose a(n-1) is code 2 and
+       a(n-2) code 1. The class puts that state at phase
+       2 x 3 + 1 - increment(1, 2) = 2, because a 16-state phase has the
+       class exclusive-or the other index, and its entry phase is 6, which
+       confirms the branch that the unit held at phase 6 at the last close.
+       The close module is unchanged and takes {best[3:0], class} = 6 and
+       entry phase 10. The two phases differ by increment(1 - parity, a(n-1)) plus at most
+       one, which is never zero modulo 32, so the close confirms no held
+       branch where the class confirms one. The phase loop then gets no
+       error and the miss share climbs to 256, so the quality flag falls.
+       The plan says a close reads the results as from the 64-state unit,
+       and its own formula
+       2 B + (1 - class) - increment(1 - parity, a(n-1)) is wrong at parity
+       1 (for B = 0 and a(n-1) = 0 it gives 13 where the class gives 12, a
+       direction of the other class that the projection set does not
+       hold). The unit as built forms the class's phase.
+     - high
+     - Open. The unit gives the last best state's phase with its results (it
+       already forms it for the decision), and the close forms the entry
+       phase from it. The plan's formula reads
+       2 B + (class xor (1 - parity)) - increment(1 - parity, a(n-1)).
+     - Close module against the class's 16-state option, comparing every
+       close's confirmation; ``tb_engine`` with the reduced-state unit. Not
+       built
+   * - 58
+     - The engine keeps the 64-state context layout around the unit. A start
+       from a locked 16-state context writes words 44 to 107 through the
+       one-word port as states 0 to 63, and the reduced unit decodes five
+       bits of the state, so words 76 to 91 (zero in the class's context)
+       overwrite states 0 to 15 and words 92 to 107 their bits 21:20. The
+       start's tree also runs over 64 words. With every metric near 0x9000
+       and state 5 at 0x9100, the 48 words of metric 0 are ahead in the
+       modulo compare, and the tree gives state 16 where the class gives 5.
+       At a gap or flush the block end reads the survivor at the 6-bit best
+       (16 a(n-1) + B, which the unit maps to the bits 21:20 of B when
+       a(n-1) is odd) and sends a(n-1) for k = 0 and bits 2 k - 1 to
+       2 k - 2 after it, where the class sends bits 2 k + 1 to 2 k of the
+       best survivor. So a(n-1) goes out twice, every older symbol one place
+       late, and the oldest is lost. A store through the transfer in the 64-state mapping (sub-bank b, local t as
+       word 44 + 8 b + t) fills words 76 to 107 with the copies of lanes 4
+       to 7, where the class's context has zeros.
+     - high
+     - Open, in the engine. With the 16-state unit the loader and store move
+       words 44 to 75 only and write zeros to 76 to 107, the start finds
+       the best of 16 states with a(n-1) from its survivor bits 1:0, and
+       the flush reads the best survivor at its 4-bit index with bits 21:20
+       and sends bits 2 k + 1 to 2 k.
+     - ``tb_engine`` with the reduced-state unit against the class's 16-state
+       option, with starts from locked contexts, gap and flush blocks and
+       every context word compared. Not built
+   * - 59
+     - The derived size's parts add up to 10,573, not about 10,300, so the
+       16-state step saves 2,418 of 12,991 by the plan's own figures. The
+       unit as built (``multih_correlative_trellis_reduced.sv`` at 1b4d9c0,
+       ``synth_ecp5 -nowidelut`` as in the unit's timing script) takes
+       10,287 LUT4, 1,231 CCU2C and 98 TRELLIS_DPR16X4, so 13,141 LUT
+       equivalents, against 13,215 for the 64-state unit with the same
+       tools. Taken out of the built unit, the first-step maxima take 774
+       (derived 300), the survivor's branch 281 (300) and the decision's
+       choice by a(n-1) 190 (not derived). The rest is 11,896, where the
+       derivation has about 9,970. The 16-state option then costs 0.2 dB
+       for 74 LUT equivalents.
+     - high
+     - Open. Measure the built unit part by part, as was done for the
+       64-state unit, to find where the derived savings in the
+       add-compare-select, the branch choice and the best state went, before
+       the engine takes the option. The table's total reads 10,573.
+     - ``make multih-trellis-reduced-timing`` with its figures in
+       ``doc/multih_correlative.rst``; synthesis figures in
+       ``runs/multih-trellis-reduced-review-01``
+
+Rows 57 to 59 come from a review of the reduced-state trellis unit's plan
+(``doc/multih_correlative.rst``, Reduced-state trellis unit, at 4152714)
+against the class's 16-state option. We read the unit, the close module and
+the engine as built at 1b4d9c0 and worked each case by hand. The sub-bank
+copies (one read and one write per sub-bank a clock at every index and
+class), the branch choice by the survivor's a(n-1), the first step with its
+ties, the running best (metrics within 5,760 of each other, since every
+state connects in two steps), the survivor bits, the transfers and the
+12-clock gap after a differential grant agree with the class and the unit.
+The count's close-timing rows at latencies 28, 26, 24 and 22 ran again on
+seeds 1 to 8 and give the plan's figures. At latency 23 (results by G + 22)
+they give 1.318 to 1.344 with six of eight acquiring, so results by G + 22
+already meet the limit, a clock later than the plan's G + 21. The reduced unit's bench
+passed from lock on seeds 1 to 4 and from acquisition on seed 9
+(``runs/multih-trellis-reduced-review-01``).
