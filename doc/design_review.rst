@@ -1084,10 +1084,11 @@ of clock 2.
        direction of the other class that the projection set does not
        hold). The unit as built forms the class's phase.
      - high
-     - Open. The unit gives the last best state's phase with its results (it
-       already forms it for the decision), and the close forms the entry
-       phase from it. The plan's formula reads
-       2 B + (class xor (1 - parity)) - increment(1 - parity, a(n-1)).
+     - Open in the close module. The unit now gives the best state's phase
+       with its results (``result_phase``, checked by its bench), and the
+       plan's formula reads
+       2 B + (class xor (1 - parity)) - increment(1 - parity, a(n-1)). The
+       close module does not take ``result_phase`` yet.
      - Close module against the class's 16-state option, comparing every
        close's confirmation; ``tb_engine`` with the reduced-state unit. Not
        built
@@ -1130,15 +1131,18 @@ of clock 2.
        derivation has about 9,970. The 16-state option then costs 0.2 dB
        for 74 LUT equivalents.
      - high
-     - Open. Measure the built unit part by part, as was done for the
-       64-state unit, to find where the derived savings in the
-       add-compare-select, the branch choice and the best state went, before
-       the engine takes the option. The table's total reads 10,573.
+     - Answered by measurement, the budget stays missed. At ff7be8c the unit
+       takes 12,746 LUT equivalents against 13,215. Part by part its
+       add-compare-select is 2,135 against 2,778, because each candidate
+       also carries a word choice, its survivor's branch, the first-step
+       compares, a second sum and a three-way choice, the first-step rule
+       adds 758 and the rest (normalization, projections, scaling) is about
+       the same in both units (``runs/multih-trellis-reduced-01``).
      - ``make multih-trellis-reduced-timing`` with its figures in
        ``doc/multih_correlative.rst``; synthesis figures in
        ``runs/multih-trellis-reduced-review-01``
 
-Rows 57 to 59 come from a review of the reduced-state trellis unit's plan
+Rows 58 to 60 come from a review of the reduced-state trellis unit's plan
 (``doc/multih_correlative.rst``, Reduced-state trellis unit, at 4152714)
 against the class's 16-state option. We read the unit, the close module and
 the engine as built at 1b4d9c0 and worked each case by hand. The sub-bank
