@@ -103,27 +103,27 @@ class, which the cases do not use.
 
 The whole design with both multi-h engines needs 106.0% of the device's logic
 cells after packing, so it can't be placed, and no clock has been met on the
-whole chip. The multi-h engine's detector does not deliver the transmitted
-bits in the top-level bursts (its acquisition fails). Its replacement, the
-correlative detector, meets most of the engine's limits in the model, but its
-RTL is built only as a unit that is too large and too slow and lags the
-model. The known-issues list gives every open item
-with its cause.
+whole chip. The multi-h engine in the top does not deliver the transmitted
+bits (its acquisition fails). Its replacement, the correlative detector, meets
+most of the engine's limits in the model, and its RTL follows the model in
+the unit and engine benches, but the engine is twice its area budget, below
+its clock and short of its throughput margin, so it is not in the top. The
+known-issues list gives every open item with its cause.
 
 ## Known issues
 
-1. **Device fit.** After packing, the whole design needs 88,652 logic
-   cells, 106.0% of the 83,640 on the LFE5U-85F (`.ci/run` at d315c76,
-   `pack-fit` in `tests/known_failures.txt`). Synthesis counts 80,802 LUT
+1. **Device fit.** After packing, the whole design needs 88,752 logic
+   cells, 106.1% of the 83,640 on the LFE5U-85F (`make test` at a6c2f54,
+   `pack-fit` in `tests/known_failures.txt`). Synthesis counts 80,888 LUT
    equivalents, and packing adds about 10%. Each multi-h engine is about
    18,000 LUT equivalents against an estimate of 7,500 LUTs; its trellis unit
    alone is 7,385, because it computes all 16 lanes of a step in parallel.
    Three attempts at the fit: the rebuilt engine with metrics and survivors in
    RAM (155% of the device to 118.8% of logic cells, `runs/wholechip-04`),
    an area pass over every unit (to 105.5%), and yosys' `-abc9` and wide-LUT
-   mapping, which gave no fewer cells. The next step is a trellis unit that
-   takes four lanes a clock over four clocks, which the symbol period allows
-   but which has not been built. EBR (191 of 208) and multipliers (142 of 156)
+   mapping, which gave no fewer cells. The correlative engine that is to
+   replace it is larger still (24,005, known issue 4), so the fit now waits
+   on a cheaper detector arithmetic. EBR (191 of 208) and multipliers (142 of 156)
    are nearly full too.
 2. **Whole-chip timing.** No clock but reg_clk has been met on a routed whole
    chip, and the release flow with all five engines has run on no seed
@@ -140,84 +140,67 @@ with its cause.
 3. **Multi-h engine timing.** Alone the engine reaches 87.6 to 98.7 MHz on
    four seeds against its 100 MHz target (`make multih-timing` fails); the
    worst path is the symbol decision in ring clock 4.
-4. **Multi-h acquisition.** The engine's 16-state detector is exact without
-   noise with ideal synchronization, and its loops started in lock track
-   100 kHz and 20 kHz/s (`runs/ber/multih_loops.rst`), but its acquisition
-   fails: the frequency lock hands over with several kHz left and the timing
-   up to half a symbol off (`runs/ber/multih_acquisition.rst`). Noise-free
-   carriers within 10 kHz therefore make decision errors while its lock flag,
-   which does not look at the decisions, stays set (`model-test_multih`,
-   `unit-multih-sent-bits`, `tb-multih_clean`), and this is the cause of most
-   listed top-level misses. It loses 2.65 dB against the 512-state reference
-   at 1e-3 and 3.9 to 4.5 dB with its loops (`runs/ber/multih.rst`).
-   Two attempts at mending its acquisition (timing from the discriminator's
-   line with a wider phase loop, and a decision-gated flag with a search)
-   fell short. The third replaces the detector by the model's 64-state
-   correlative detector, which decides on pair correlations without the
-   carrier phase and comes within 0.29 dB of the reference at 1e-5 with ideal
-   sync and 0.48 and 0.59 dB with its loops (`runs/ber/multih_detector.rst`).
-   In the model, at 29209cd, it acquires a clean carrier in 11.7 blocks, its
-   flag (lock, presence and decision quality) holds no wrong bit in 960
-   noise-free bursts within 10 kHz, noise alone never sets it, and it passes
-   the fade, input-stop, 100 kHz ramp, 14 dB and stamp limits. Four checks of
-   `model-test_multih_correlative` still miss: 12 of 80 noise-free starts at
-   0.5 Mb/s acquire only after a restart (two of the ported carriers check
-   400 bits, none wrong), and one 6 dB burst at 0.5 Mb/s sets its flag in
-   block 31 (limit 30). At 510a5f6 the late starts were traced: the timing
-   search needs the frequency within about 8 kHz at 0.5 Mb/s, and the
-   discriminator loop starts it 6.1 kHz rms off, because the data's phase
-   walk allows no closer estimate in the time a clean acquisition has. No
-   schedule or loop-code change mended it, and three frequencies searched at
-   once mend only a third to a half of the late starts at the cost of two
-   more differential steps per close (`runs/multih-correlative-acquisition-02`). With noise and offsets up to 100 kHz it locks falsely
-   more often than its former 75-block schedule
-   (`runs/ber/multih_correlative_acquisition.rst`). Its RTL was planned
-   (`doc/multih_correlative.rst`, review rows 40 to 53 of
-   `doc/design_review.rst`) and built as a trellis unit, a sample ring and an
-   engine around them (`rtl/multih_correlative/`, not in the top). Each
-   matched the class it was built against, but the class's acquisition
-   changed afterwards. The ring, the close module and the trellis unit follow
-   it now, and the engine's directed, stress and throughput cases agree with
-   the class in every word at ab47e4b; its differential comparison and
-   throughput margin still miss (`unit-multih-correlative-engine-*`,
-   `runs/multih-correlative-engine-03`). The engine alone is 24,005 LUT
-   equivalents at ab47e4b against a per-engine budget of 12,000 (the ring,
-   close module and block control 11,413 of them), with 44 multipliers and
-   40 EBR within their budgets of 44 and 46. It reaches 67.83 and 67.62 MHz
-   against 100 MHz (91.83 and 76.27 MHz with its chunk path pipelined, which
-   the trellis unit cannot take), and gives a throughput margin of 0.835
-   against 1.3, because its loader and
-   store reach the trellis unit's memories one word a clock and only between
-   steps (row 45, `runs/multih-correlative-engine-01`). The trellis unit was
-   rebuilt smaller and moves a slot's words in one grant (a count margin of
-   1.321 in acquisition, but 1.276 with the close module's own timing and
-   1.298 with six of eight channels acquiring, rows 54 and 55), but it is
-   still 13,215 LUT equivalents against its budget of 6,000 (104.8 to
-   110.0 MHz alone, at 21551e0, `runs/multih-trellis-02`). Part-by-part
-   synthesis shows that no organization of the class's arithmetic at one
-   step per eight clocks meets that budget, so the detector needs a change
-   of arithmetic (for example a reduced-state main trellis), whose loss the
-   model must measure first, before it can replace the engine (row 52). A 16-state option of the class (phase states, the previous symbol
-   from each survivor, not the default) loses about 0.2 dB more at 1e-5
-   (0.3 dB with its loops at 1.0 Mb/s) and keeps acquisition and the flag,
-   with no wrong bit under it; the power-of-two differential scaling option
-   makes noisy acquisition at 1.0 and 0.5 Mb/s fail three to ten times as
-   often (`runs/multih-reduced-state-01`). With its loops from lock at
-   1.0 Mb/s the 64-state detector slips at 9 dB (1.4e-2 against 1.3e-3 at
-   1.5 Mb/s), cause not looked for. Rows
-   40, 42, 43, 47, 48 and 50 to 53 are open or answered only by plan
-   changes, row 41 is built otherwise, row 45 is answered in the unit only,
-   row 55 is fixed in the unit but its count still misses by a little, row
-   57 is fixed, and rows 54 and 56 (the close's timing against the unit's
-   latency, and the engine's side of the transfers) are open. The model
-   follows two of the plan's three model rules (the record's first-bit
-   fraction and the flush release). The third, loop errors of a differential
-   close from the last completed step, was measured in the model and left
-   out, because it made 15 checks of the model test miss instead of 4, all
-   by late acquisition (`runs/multih-model-rules-01`), so the engine's
-   differential close still differs from the class. The multi-h waveform has
-   no differential code, and no test shows whether a detector can settle at
-   a wrong carrier phase.
+4. **Multi-h detector.** The engine in the top has a 16-state detector
+   that is exact without noise with ideal synchronization and tracks from
+   lock (`runs/ber/multih_loops.rst`), but its acquisition hands over with
+   several kHz left and the timing up to half a symbol off
+   (`runs/ber/multih_acquisition.rst`), so noise-free carriers within
+   10 kHz make decision errors while its lock flag stays set
+   (`model-test_multih`, `unit-multih-sent-bits`, `tb-multih_clean`). This
+   is the cause of most listed top-level misses. It loses 2.65 dB against the
+   512-state reference at 1e-3 and 3.9 to 4.5 dB with its loops
+   (`runs/ber/multih.rst`). Two attempts at mending its acquisition fell
+   short, and the third replaces it by the model's correlative detector,
+   which is not in the top yet.
+
+   *Model.* The 64-state correlative detector decides on pair correlations
+   without the carrier phase. It loses 0.29 dB at 1e-5 with ideal sync and
+   0.48, 0.57 and 0.62 dB with its loops at 1.5, 1.0 and 0.5 Mb/s
+   (`runs/multih-reduced-state-01`), acquires a clean carrier in 11.7 blocks
+   on average (at 29209cd), and its flag (lock, presence and decision quality) holds no wrong
+   bit in 960 noise-free bursts within 10 kHz. Its test passes 133 of 137
+   checks; the misses are 12 of 80 noise-free starts at 0.5 Mb/s that
+   acquire only after a restart (two ported carriers check 400 bits, none
+   wrong) and one 6 dB burst flagged in block 31 (limit 30). The late starts
+   were traced: the timing search needs the frequency within about 8 kHz at
+   0.5 Mb/s, and the loop before it leaves 6.1 kHz rms because of the data's
+   phase walk. No schedule or loop change mended it, and three frequencies
+   searched at once would mend a third to a half of them for two more
+   differential steps per close (`runs/multih-correlative-acquisition-02`).
+   With noise and offsets up to 100 kHz it locks falsely more often than an
+   older schedule (`runs/ber/multih_correlative_acquisition.rst`), and with
+   its loops at 1.0 Mb/s it slips at 9 dB (cause not looked for). The class
+   follows two of the three model rules of the RTL plan; the third
+   (differential loop errors from the last completed step) made 15 checks
+   miss instead of 4 and was left out (`runs/multih-model-rules-01`), so the
+   engine's differential closes differ from the class.
+
+   *RTL.* The sample ring, close module, trellis unit and engine under
+   `rtl/multih_correlative/` follow the class. Their benches pass from lock
+   and from acquisition, and the engine's directed, stress and throughput
+   cases equal the class in every record and context word, except blocks
+   with differential closes (the model rule above). The engine misses its
+   budgets: 24,005 LUT equivalents at ab47e4b against 12,000 per engine
+   (trellis unit 13,215, ring, close module and block control 11,413), 67.8
+   MHz alone against 100 MHz, and a throughput margin of 0.835 against 1.3,
+   because its loader and store still reach the unit's memories one word a
+   clock while the unit could move a slot's words in one grant (rows 45 and
+   56, `runs/multih-correlative-engine-03`). Multipliers (44) and EBR (40)
+   are within budget. The trellis unit alone reaches 104.8 to 110.0 MHz,
+   and its count margin meets 1.3 only with the count's own close timing
+   (rows 54 and 55, `runs/multih-trellis-02`). Part-by-part synthesis shows
+   that no organization of the class's 64-state arithmetic meets the unit's
+   6,000 (row 52). A 16-state reduced-state option of the class loses only
+   0.2 dB more and keeps acquisition and the flag, but its unit,
+   `multih_correlative_trellis_reduced.sv`, equal to that option in its
+   bench, takes 12,746 LUT equivalents (111.5 to 116.6 MHz), because the
+   normalization, projections, scaling and the differential kind, about
+   9,400 of it, stay (`runs/multih-trellis-reduced-01`, rows 58 to 60). So
+   the detector's arithmetic outside the add-compare-select has to become
+   cheaper before the engine can fit. Review rows 40, 42, 43, 47, 48, 50 to
+   54, 56, 58 and 59 are open or answered only by plan changes. The multi-h
+   waveform has no differential code, and no test shows whether a detector
+   can settle at a wrong carrier phase.
 5. **SOQPSK-TG acquisition.** No loop word acquires every offset up to
    100 kHz within the 1,500 bits that the top-level cases allow (longest
    about 6,000 bits at 0.5 Mb/s, `doc/engines.rst`); the cases use the
