@@ -656,6 +656,13 @@ module soqpsk_engine
   // that carry a wider word through a narrower one hold between its shifts.
   // The acquisition state and the history clear of a gap or flush are
   // constants and drive the flip-flops' set and reset inputs.
+  //
+  // An acquisition start clears the hold bits too. Between the shifts of a
+  // store the position passes the update, which adds zero to the frequency,
+  // timing and accumulator fields, so on the device a hold bit never reaches
+  // the narrower word below it. In a four-state run an unknown hold bit
+  // makes that whole sum unknown, and a store leaves the hold bits with the
+  // load buffer's value, which is unknown until the engine's first load.
   localparam logic [2:0] K_NONE = 3'd0, K_PASS = 3'd1, K_HOLD = 3'd2, K_STATE = 3'd3, K_HISTORY = 3'd4,
                          K_DECISION = 3'd5, K_BLOCK = 3'd6;
 
@@ -742,7 +749,7 @@ module soqpsk_engine
       assign take_last = 1'b0;
     end
 
-    if (HAS_STATE) begin : g_fresh
+    if (HAS_SHIFT) begin : g_fresh
       (* keep *) always_ff @(posedge clk) take_fresh <= fresh_next && !rst;
     end else begin : g_no_fresh
       assign take_fresh = 1'b0;
@@ -770,7 +777,11 @@ module soqpsk_engine
       for (int b = 0; b < SIZE; b++) begin
         case (KIND[LOW + b])
           K_PASS:  bits[b] <= shifted_ring[LOW + b];
-          K_HOLD:  bits[b] <= shift ? shifted_ring[LOW + b] : p4r[LOW + b];
+          K_HOLD: begin
+            if (take_fresh) bits[b] <= 1'b0;
+            else if (shift) bits[b] <= shifted_ring[LOW + b];
+            else            bits[b] <= p4r[LOW + b];
+          end
           K_STATE: begin
             if (take_fresh) bits[b] <= fresh_ring[LOW + b];
             else if (shift) bits[b] <= shifted_ring[LOW + b];
