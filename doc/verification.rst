@@ -54,7 +54,12 @@ and runs these steps:
 
 The script exits non-zero if any step fails or cannot run. ``TB_RUN_NS``
 shortens an Icarus run and ``TB_COVERAGE=1`` builds Verilator with line
-coverage and writes ``coverage.dat`` into the run folder. ``TB_NO_BUILD=1``
+coverage and writes ``coverage.dat`` into the run folder.
+``TB_DUMP_SCOPES`` takes name prefixes of the flattened netlist (for example
+``g_soqpsk[0].u_engine``) and builds a separate Icarus simulation that writes
+``dump.vcd`` into the run folder, with every signal and cell under them, from
+``TB_DUMP_AFTER_NS`` nanoseconds after ``dsp_rst`` falls
+(``tb/top/dump_list.py`` writes the list). ``TB_NO_BUILD=1``
 reuses the Verilator build, so several cases can run side by side.
 ``tb/top/bench_selftest.sh`` runs the board models against a loopback
 stand-in (``bench_stub_top``) and shows that each model check can fail.

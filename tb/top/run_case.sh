@@ -68,13 +68,26 @@ case $simulator in
       defines=""
     fi
     obj=$build/icarus-$dut.vvp
+    # TB_DUMP_SCOPES (name prefixes in the flattened netlist, such as
+    # g_soqpsk[0].u_engine) builds a separate simulation that writes dump.vcd
+    # from TB_DUMP_AFTER_NS after dsp_rst falls
+    dump_args=""
+    if [ -n "${TB_DUMP_SCOPES:-}" ] && [ "$dut" = haverhill_top ]; then
+      set -f
+      python3 tb/top/dump_list.py "$flat/haverhill_top.v" $TB_DUMP_SCOPES > "$flat/tb_dump.svh" ||
+        { echo "run_case: no dump list"; exit 1; }
+      set +f
+      obj=$build/icarus-$dut-dump.vvp
+      defines="-DTB_DUMP -I$flat"
+      dump_args="+dump=$run/dump.vcd +dump_after_ns=${TB_DUMP_AFTER_NS:-0}"
+    fi
     iverilog -g2012 -o "$obj" -s tb_top -DTB_DUT=$dut $defines $tb_files $dut_files > "$obj.log" 2>&1 ||
       { head -30 "$obj.log"; echo "run_case: Icarus build failed"; exit 1; }
     # TB_RUN_NS shortens the run, because Icarus is slow
     run_ns=${TB_RUN_NS:-}
     args=$(cat "$run/tb.args")
     [ -n "$run_ns" ] && args=$(echo "$args" | sed "s/+run_ns=[0-9]*/+run_ns=$run_ns/")
-    vvp -n "$obj" $args > "$run/sim.log" 2>&1 ||
+    vvp -n "$obj" $args $dump_args > "$run/sim.log" 2>&1 ||
       { tail -20 "$run/sim.log"; echo "run_case: simulation failed"; exit 1; }
     ;;
   *)

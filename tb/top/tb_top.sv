@@ -328,6 +328,20 @@ module tb_top;
   end
 `endif
 
+`ifdef TB_DUMP
+  // Value dump of a four-state run, from +dump_after_ns=<n> after dsp_rst
+  // falls. run_case.sh writes tb_dump.svh for the scopes in TB_DUMP_SCOPES.
+  string  dump_path;
+  longint dump_after_ns;
+  initial if ($value$plusargs("dump=%s", dump_path)) begin
+    if (!$value$plusargs("dump_after_ns=%d", dump_after_ns)) dump_after_ns = 0;
+    @(negedge dut.dsp_rst);
+    #(real'(dump_after_ns));
+    $dumpfile(dump_path);
+`include "tb_dump.svh"
+  end
+`endif
+
   // Run length from the case
   longint run_ns;
   initial begin
