@@ -147,7 +147,13 @@ A narrower word carries the bits of a wider word from the rows above through
 its unused places. A load never stops between its six turns, but a store
 waits on ``st_ready``, so the 104 places that carry a wider word during a
 store hold their value in a turn without a shift. Those places cost a LUT
-each, and the store output masks every word to its own bits.
+each, and the store output masks every word to its own bits. In a turn
+without a shift the position passes the update like any empty position, so
+a narrower word in the frequency, timing or an accumulator field has zero
+added to it together with the places above it. On the device the sum leaves
+the word as it was. In a four-state run an unknown place would make the whole
+sum unknown, so an acquisition start clears the 104 places along with the
+state (``runs/four-state-03``).
 
 Every control register that selects a wide part of the ring has copies, one
 for each group of 48 bits, and each copy carries ``(* keep *)`` because yosys

@@ -1246,8 +1246,8 @@ time packet also needs a 1PPS edge. ``stamps`` has its edges every 0.5 ms
 from 0.25 ms, so its first edge after ``dsp_rst`` comes at 1.25 ms, the
 earliest of all cases (``smoke`` has 1.3 ms). The datagram that carries its
 time packet may wait for the 100 us datagram timeout, so the run ends at
-1.37 ms. In Icarus at a861ef4 the first PCM datagram after ``dsp_rst`` left at
-1,152.7 us and the one with the time packet at 1,296.3 us.
+1.37 ms. In Icarus at 1f6ab68 the first PCM datagram after ``dsp_rst`` left at
+1,153.1 us and the one with the time packet at 1,263.0 us.
 
 ``tb/top/check_four_state.py`` then requires
 
@@ -1273,17 +1273,21 @@ at the first clock edge stays unknown until it is written again, although the
 device starts it from configuration. Such a register needs the reset of its
 own domain or an enable that is known from configuration.
 
-Icarus is slow on the whole receiver. At 54d75a3 the whole target took 65.3
-minutes, the forced run included, and at a861ef4 the build and the 1.37 ms
-run took 40.9 minutes.
+An add with one unknown operand bit gives an unknown sum in Icarus, although
+on the device the bits below it do not depend on it. A bit that the design
+leaves undefined because no result needs it (such as the SOQPSK engine's hold
+bits above a narrower context word) therefore still needs a defined value
+wherever it enters an add.
 
-The run fails today (``runs/four-state-02``). No control output is unknown
-after its reset, and loads, stores, PCM packets of all four channels and the
-time packet follow ``dsp_rst``, but the first context store of SOQPSK-TG
-channels 6 and 11 after ``dsp_rst`` writes 12 words with unknown bits. They
-come from the engine's context ring after a block that started from
-acquisition and have not been traced to their register. The forced
-``adc_pdwn`` run was last caught at 54d75a3.
+Icarus is slow on the whole receiver. At 1f6ab68 the whole target took 64.4
+minutes, of which the build and the 1.37 ms run took 45.3.
+
+The run passes at 1f6ab68 (``runs/four-state-03``). No control output is
+unknown after its reset and no SRAM word is written with an unknown bit.
+After ``dsp_rst`` the SRAM model counts 1,008 words loaded and 1,216 stored,
+and the PHY model captures 10 PCM packets of all four channels and one time
+packet. The run without traffic fails all four traffic checks, and the forced
+``adc_pdwn`` is caught.
 
 Release place and route
 -----------------------

@@ -93,6 +93,7 @@ class, which the cases do not use.
 | Pin plan | 99 port bits on 115 balls, every bank's VCCIO consistent, accepted and routed by nextpnr | `scripts/check_pins.py`, `runs/wholechip-06` |
 | Routing without the multi-h engines | router2 converges in 60 iterations (it grew again before the congestion fixes), all 20 clock-pair crossings within their bounds | `runs/wholechip-05`, `runs/wholechip-06` |
 | Units alone, a third above their clock | front end 156.8 MHz (133), channelizer 146.7 MHz (133), SOQPSK engine 107.5 MHz (100) at e849ca6, scheduler 101.7 MHz (100) at 792d71e, context port eng_clk 136.0 MHz (100), worst of four seeds | unit pages |
+| Four-state run | `stamps` to 1.37 ms in Icarus on the flattened RTL: no unknown control output after its own reset and no unknown SRAM word, 1,216 context words stored, 10 PCM packets of all four channels and a time packet after `dsp_rst`, the run without traffic and the forced `adc_pdwn` caught | `make tb-icarus` at 1f6ab68, `runs/four-state-03` |
 | Planted faults | 5 of 5 caught | `tests/planted_faults.tsv`, `make mutants` |
 | Smoke case on the synthesized netlist | capture equal to the RTL run's byte for byte, the same 1,824 checks passed and 11 missed | `make netlist-smoke` at 8b398d3, `doc/verification.rst` |
 | RTL line coverage over the top-level cases | 97.6% (bar 90%), every unit above 90% | `make tb-coverage` at f9c70ce, `doc/verification.rst` |
@@ -282,23 +283,14 @@ with its cause.
 17. **`phy_rst_n` at configuration.** The fix that keeps the pin low from
     configuration has no kept test, because no testbench looks at the pin
     before the first oscillator edge.
-18. **Four-state run.** `make tb-icarus` (`stamps` to 1.37 ms, each control
-    output checked from its own unit's reset) reaches context loads and
-    stores, PCM packets of all four channels and a time packet after
-    `dsp_rst`, with no unknown control output, but fails on 12 context words
-    written with unknown bits, words 5, 6, 9, 12, 13 and 14 of the first store
-    of SOQPSK-TG channels 6 and 11 (`runs/four-state-02`, a861ef4). The bits
-    come from the engine's context ring after a block started from
-    acquisition and have not been traced to their register. The forced
-    `adc_pdwn` run was last caught at 54d75a3.
-19. **Register `dsp_clk` reset length.** The restart waits until every block
+18. **Register `dsp_clk` reset length.** The restart waits until every block
     of the stopped stream has been copied, so the reset loses the samples of
     the whole hold (21.1 us in `resets_dsp_gap`, 36 to 38 us at full load,
     at most 218 us). The block model still runs a full block lost at a
     restart (`doc/scheduler.rst`).
-20. **Release place and route** has no time limit, and the present design
+19. **Release place and route** has no time limit, and the present design
     does not fit, so `make pnr` fails at placement.
-21. **Not built yet:** the lock-driven loop-bandwidth gear shift and the
+20. **Not built yet:** the lock-driven loop-bandwidth gear shift and the
     per-channel frequency-offset readback, which the requirements place after
     the first closure, and the routed-delay check of every clock crossing on a
     routed whole chip.
