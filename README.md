@@ -45,7 +45,7 @@ kept build folder is reused only where nothing changed.
 
 | Command | What it runs | Time |
 |---|---|---|
-| `make test` | the CI test command: lint, model tests, unit testbenches, top-level `smoke` and `full_load_short` cases, whole-design synthesis with both multi-h engines, pack and device fit, pin, constraint, flow and document checks, planted faults | 7.2 min from a clean checkout (`.ci/run` at d315c76 on this machine), most of it synthesis |
+| `make test` | the CI test command: lint, model tests, unit testbenches, top-level `smoke` and `full_load_short` cases, whole-design synthesis with both multi-h engines, pack and device fit, pin, constraint, flow and document checks, planted faults | 7.1 min from a clean checkout (`.ci/run` at cc13ec9 on this machine), most of it synthesis |
 | `make model` | the Murphi protocol models (needs the `rumur` package) | about 10 min |
 | `make full` | whole chip on four seeds with the timing check, every unit out of context, the scheduler's 20-seed stress run and planted faults, the network's receive-after-reset case, every top-level case, line coverage, four-state run, cell model benches and the smoke case on the synthesized netlist | hours |
 | `make pnr SEEDS="1 2 3 4"` | release place and route (static placer, router2, floorplan, no allow-fail option) and `scripts/timing_check.py` | the present design does not fit, see known issue 1 |
@@ -61,10 +61,10 @@ passes, so the list stays true.
 
 Figures come from the commit and run named with each. The runs themselves are
 not kept; `runs/` holds their records. The state below is that of commit
-fa07961 (`make test` and `.ci/run` from a clean clone), unless a row names
-another. The top-level cases (`make tb-cases`) last ran in full at 3880787.
-The later commits change only the correlative multi-h engine and its model
-class, which the cases do not use.
+847ca4d (`make test`; `.ci/run` from a clean clone at cc13ec9, whose RTL
+differs only by the SOQPSK engine's hold-bit clear), unless a row names
+another. The top-level cases (`make tb-cases`) ran in full at 3880787 and
+again at 847ca4d, with the same passed and failed counts in every case.
 
 ### Met
 
@@ -74,7 +74,7 @@ class, which the cases do not use.
 | Image rejection measured at the receiver's channelizer output | 50.4 and 51.4 dB | top-level cases `image_pairs`, `image_single`, `doc/verification.rst` |
 | Channelizer prototype alias rejection | 78.9 dB, ripple 0.007 dB | `scripts/design_prototype.py` |
 | RTL against the model at unit boundaries | front end, channelizer, buffers and scheduler, SOQPSK engine, multi-h engine, context port, packetizer: word for word, with stalls, gaps, cancels and resets | unit testbenches in `tb/unit` |
-| Whole receiver against the chain model | every packet of every top-level case equal to the model, clock stops and domain resets included | `make tb-cases` at 3880787, `doc/verification.rst` |
+| Whole receiver against the chain model | every packet of every top-level case equal to the model, clock stops and domain resets included | `make tb-cases` at 3880787 and 847ca4d, `doc/verification.rst` |
 | SOQPSK-TG decoded bits | equal to the transmitted bits after acquisition (differential code, `doc/waveforms.rst`); at full load every SOQPSK-TG packet found in the transmitted bits is error-free, and the remaining SOQPSK-TG misses are slow acquisitions (known issue 5) | `doc/verification.rst` |
 | SOQPSK-TG detector loss against the full-state reference | 0.55 dB at 1e-5 with ideal sync, 0.76 dB with loops at 1.5 Mb/s, before the differential decoder, which adds about 0.4 dB; the per-band loop words add at most 0.07 dB | `runs/ber/README.rst` at 1b7a416, `doc/engines.rst` |
 | Full load, 16 multi-h and 16 SOQPSK-TG carriers at 1.5 Mb/s | no late or dropped block, worst pin to wire 255.9 us (limit 1 ms; 317.7 us over every case), SRAM traffic 2.362 Gb/s at 99.7% bus efficiency (limit 3.15 Gb/s) | cases `full_load`, `soqpsk32` at 3880787, `doc/verification.rst`, `doc/budgets.rst` |
@@ -98,7 +98,7 @@ class, which the cases do not use.
 | Smoke case on the synthesized netlist | capture equal to the RTL run's byte for byte, the same 1,824 checks passed and 11 missed | `make netlist-smoke` at 8b398d3, `doc/verification.rst` |
 | RTL line coverage over the top-level cases | 97.6% (bar 90%), every unit above 90% | `make tb-coverage` at f9c70ce, `doc/verification.rst` |
 | ADC setup over SPI at the pins | setup frames after power-up and every `reg_rst`, host frames, busy and read data, 1,632 checks | case `adc_setup` at e9da744 |
-| CI time | 7.2 min (7 min 14 s) from a clean checkout with four jobs and an empty HOME | `.ci/run` at d315c76 |
+| CI time | 7.1 min (7 min 4 s) from a clean checkout with four jobs and an empty HOME | `.ci/run` at cc13ec9 |
 
 ### Open
 
@@ -113,9 +113,9 @@ known-issues list gives every open item with its cause.
 
 ## Known issues
 
-1. **Device fit.** After packing, the whole design needs 88,752 logic
-   cells, 106.1% of the 83,640 on the LFE5U-85F (`make test` at a6c2f54,
-   `pack-fit` in `tests/known_failures.txt`). Synthesis counts 80,888 LUT
+1. **Device fit.** After packing, the whole design needs 88,707 logic
+   cells, 106.1% of the 83,640 on the LFE5U-85F (`make test` at 847ca4d,
+   `pack-fit` in `tests/known_failures.txt`). Synthesis counts 80,849 LUT
    equivalents, and packing adds about 10%. Each multi-h engine is about
    18,000 LUT equivalents against an estimate of 7,500 LUTs; its trellis unit
    alone is 7,385, because it computes all 16 lanes of a step in parallel.
