@@ -522,15 +522,7 @@ void MultihDemodulator::end(MultihContext& context, std::vector<std::uint64_t>& 
   }
   context = s.pack();
 
-  RecordFields fields;
-  fields.chan = descriptor_.chan;
-  fields.time = descriptor_.time;
-  fields.rate = descriptor_.rate;
-  fields.gap = descriptor_.gap;
-  fields.late = descriptor_.late;
-  fields.locked = s.locked && s.present;
-  fields.first = descriptor_.first;
-  finalizer_.finish(fields, record);
+  finalizer_.finish(record_fields(descriptor_, s.locked && s.present), record);
 }
 
 void MultihDemodulator::run_block(const MultihDescriptor& descriptor, const std::vector<std::uint64_t>& words,

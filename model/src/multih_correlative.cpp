@@ -859,15 +859,7 @@ void MultihCorrelativeDemodulator::end(MultihContext& context, std::vector<std::
   }
   context = s.pack(options_.main_states);
 
-  RecordFields fields;
-  fields.chan = descriptor_.chan;
-  fields.time = descriptor_.time;
-  fields.rate = descriptor_.rate;
-  fields.gap = descriptor_.gap;
-  fields.late = descriptor_.late;
-  fields.locked = s.locked && s.present && s.good && settled_;
-  fields.first = descriptor_.first;
-  finalizer_.finish(fields, record);
+  finalizer_.finish(record_fields(descriptor_, s.locked && s.present && s.good && settled_), record);
 }
 
 void MultihCorrelativeDemodulator::run_block(const MultihDescriptor& descriptor,

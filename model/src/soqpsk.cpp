@@ -365,18 +365,12 @@ void SoqpskDemodulator::end(SoqpskContext& context, std::vector<std::uint64_t>& 
   }
   context = s.pack();
 
-  RecordFields fields;
-  fields.chan = descriptor_.chan;
-  fields.time = descriptor_.time;
+  RecordFields fields = record_fields(descriptor_, s.lock_flag);
   // Once locked, the first bit's distance back is measured in the loop's own
   // bit period (rate plus the timing integrator), so a bit-rate offset does
   // not bias it. Before that the integrator overshoots by hundreds of ppm, so
   // the descriptor's rate is the better guess.
-  fields.rate = descriptor_.rate + (s.lock_flag ? s.timing_integral : 0u);
-  fields.gap = descriptor_.gap;
-  fields.late = descriptor_.late;
-  fields.locked = s.lock_flag;
-  fields.first = descriptor_.first;
+  fields.rate += s.lock_flag ? s.timing_integral : 0u;
   record_.finish(fields, record);
 }
 

@@ -17,6 +17,20 @@ struct RecordFields {
   bool first = false;
 };
 
+// Record fields of a block from its descriptor and the engine's lock flag
+template <typename Descriptor>
+RecordFields record_fields(const Descriptor& descriptor, bool locked) {
+  RecordFields fields;
+  fields.chan = descriptor.chan;
+  fields.time = descriptor.time;
+  fields.rate = descriptor.rate;
+  fields.gap = descriptor.gap;
+  fields.late = descriptor.late;
+  fields.locked = locked;
+  fields.first = descriptor.first;
+  return fields;
+}
+
 class BlockFinalizer {
  public:
   // The first bit's pulse lies (4 age + time_constant) x 2^30 timing-NCO
