@@ -234,6 +234,27 @@ wait lets a differential step or a transfer of another slot pass (review row
 55). In the bench from acquisition that makes the longest wait from a request
 to its results 68 clocks (59 without passing).
 
+The unit is written as three modules in ``rtl/multih_correlative/``. The
+grant and the front end take the unit's step type as a parameter, so the
+reduced-state unit (below) instantiates the same two and keeps only its own
+add-compare-select, branch choice, best-state search and survivor handling.
+
+========================================  ======================================
+Module                                    Contents
+========================================  ======================================
+``multih_correlative_trellis.sv``         request entry, metric RAM, select
+                                          sequence, add-compare-select, best
+                                          state, decision, amplitude update,
+                                          slot state, word port
+``multih_correlative_trellis_grant.sv``   waiting requests, grant, regions,
+                                          steps in flight by tag
+``multih_correlative_trellis_front.sv``   normalization, scaling, pattern
+                                          sizes, last-close RAM, turning, shared
+                                          multipliers, held quadratures,
+                                          projection set, differential branch
+                                          values
+========================================  ======================================
+
 Projection set
 ~~~~~~~~~~~~~~
 
@@ -794,8 +815,9 @@ Reduced-state trellis unit
 
 ``multih_correlative_trellis_reduced.sv`` runs the class's 16-state main
 trellis (``main_states = 16``) beside the unchanged differential trellis. It
-keeps the ports, grant, normalization, projections, scaling, last-close RAM,
+keeps the ports, normalization, projections, scaling, last-close RAM,
 transfers and amplitude of the present unit and changes the main step only.
+The grant and the front end are the same two modules as in the present unit.
 The main state is the phase that the symbols up to a(n-1) reached, and
 a(n-1) comes from the from-state's survivor, so a step has 16 next states of
 four candidates each. That is the width of the differential step, and both

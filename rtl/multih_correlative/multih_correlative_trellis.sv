@@ -11,8 +11,8 @@
 // granted every eight clocks, and a main step twelve clocks after a
 // differential one, because the two kinds use the shared multipliers four
 // clocks apart. A transfer request moves a slot's words in or out in the
-// clocks of a step. The front end up to the branch inputs is
-// multih_correlative_trellis_front, shared with the reduced-state unit.
+// clocks of a step. The grant and the front end up to the branch inputs are
+// the modules that the reduced-state unit shares.
 module multih_correlative_trellis (
   input  logic        clk,
   input  logic        rst,
@@ -161,137 +161,40 @@ module multih_correlative_trellis (
   assign state_held_symbol = held_symbol[state_slot];
   assign state_held_valid  = held_valid[state_slot];
 
-  // Requests and grant: one step every eight clocks, in slot order after the last
-  logic       pending [4];
-  step_t      waiting [4];
-  logic       inflight [4];
-  logic [1:0] region [4];
-  logic [1:0] last_granted;
+  // Request entry
+  step_t request_step;
+
+  always_comb begin
+    logic        clear;
+    request_step = '0;
+    clear = request_clear || request_kind == 2'd2;
+    request_step.slot         = request_slot;
+    request_step.differential = request_kind == 2'd1;
+    request_step.scale_only   = request_kind == 2'd2;
+    request_step.transfer     = request_kind == 2'd3;
+    request_step.store        = request_store;
+    request_step.space        = request_space;
+    request_step.best_from    = clear ? 6'd0 : last_best[request_slot];
+    request_step.parity       = request_parity;
+    request_step.phase_class  = request_class;
+    request_step.clear        = clear;
+    request_step.fast         = request_fast;
+  end
+
+  // Requests and grant
   logic       reading;
   logic [2:0] read_count;
-  step_t      read_step;
   logic [1:0] read_slot;
-  logic       read_buffer;
-  logic [1:0] read_tag;
-  logic [1:0] read_region;
-
-  // The granted slot's request stays in place until its result, so the step
-  // is read from it after the grant register, off the grant's own path
-  always_comb begin
-    read_step        = waiting[read_slot];
-    read_step.slot   = read_slot;
-    read_step.buffer = read_buffer;
-    read_step.tag    = read_tag;
-    read_step.region = read_region;
-  end
-  logic       buffer_next;
-  logic [1:0] tag_next;
-  logic [3:0] differential_age;
-  logic       grant;
+  step_t      read_step;
+  logic [1:0] region [4];
   logic       transfer_end;
   logic [1:0] transfer_end_slot;
-  logic [1:0] grant_slot;
+  logic [1:0] close_tag;
   /* verilator lint_off UNUSEDSIGNAL */
-  step_t      step_of_tag [4];
+  step_t      close_step;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always_comb for (int s = 0; s < 4; s++) busy[s] = pending[s] || inflight[s];
-
-  // The grant takes the first slot after the last granted one that may go,
-  // so a main or scaling-only step in its twelve clocks after a differential
-  // grant lets a differential step or a transfer of another slot pass.
-  logic [3:0] may_go;
-  logic       grant_differential;
-
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      may_go[s] = pending[s] && (waiting[s].differential || waiting[s].transfer || differential_age >= 4'd12);
-    end
-    grant              = 1'b0;
-    grant_slot         = '0;
-    grant_differential = 1'b0;
-    if (!reading || read_count == 3'd7) begin
-      for (int k = 4; k >= 1; k--) begin
-        if (may_go[last_granted + 2'(k)]) begin
-          grant      = 1'b1;
-          grant_slot = last_granted + 2'(k);
-        end
-      end
-    end
-    grant_differential = waiting[grant_slot].differential;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int s = 0; s < 4; s++) begin
-        pending[s]  <= 1'b0;
-        inflight[s] <= 1'b0;
-        region[s]   <= 2'd0;
-      end
-      last_granted     <= 2'd3;
-      reading          <= 1'b0;
-      read_count       <= '0;
-      buffer_next      <= 1'b0;
-      tag_next         <= 2'd0;
-      differential_age <= 4'd15;
-    end else begin
-      if (request_write) begin
-        logic        clear;
-        clear = request_clear || request_kind == 2'd2;
-        pending[request_slot]              <= 1'b1;
-        waiting[request_slot].slot         <= request_slot;
-        waiting[request_slot].differential <= request_kind == 2'd1;
-        waiting[request_slot].scale_only   <= request_kind == 2'd2;
-        waiting[request_slot].transfer     <= request_kind == 2'd3;
-        waiting[request_slot].store        <= request_store;
-        waiting[request_slot].space        <= request_space;
-        waiting[request_slot].best_from    <= clear ? 6'd0 : last_best[request_slot];
-        waiting[request_slot].tag          <= 2'd0;
-        waiting[request_slot].parity       <= request_parity;
-        waiting[request_slot].phase_class  <= request_class;
-        waiting[request_slot].shift        <= '0;
-        waiting[request_slot].scale_shift  <= '0;
-        waiting[request_slot].scale_above  <= '0;
-        waiting[request_slot].reciprocal   <= '0;
-        waiting[request_slot].clear        <= clear;
-        waiting[request_slot].fast         <= request_fast;
-        waiting[request_slot].buffer       <= 1'b0;
-        waiting[request_slot].region       <= 2'd0;
-      end
-
-      if (reading) begin
-        read_count <= read_count + 3'd1;
-        if (read_count == 3'd7) reading <= 1'b0;
-      end
-
-      if (differential_age != 4'd15) differential_age <= differential_age + 4'd1;
-
-      if (grant) begin
-        reading              <= 1'b1;
-        read_count           <= '0;
-        read_slot            <= grant_slot;
-        read_buffer          <= buffer_next;
-        read_tag             <= tag_next;
-        tag_next             <= tag_next + 2'd1;
-        read_region          <= region[grant_slot];
-        last_granted         <= grant_slot;
-        buffer_next          <= !buffer_next;
-        pending[grant_slot]  <= 1'b0;
-        inflight[grant_slot] <= 1'b1;
-        if (grant_differential) differential_age <= 4'd1;
-      end
-
-      if (reading && read_count == 3'd0) step_of_tag[read_tag] <= read_step;
-
-      if (transfer_end) inflight[transfer_end_slot] <= 1'b0;
-
-      if (result_write) begin
-        inflight[result_slot] <= 1'b0;
-        region[result_slot]   <= region[result_slot] ^ 2'd1;
-      end
-
-    end
-  end
+  multih_correlative_trellis_grant #(.step_t(step_t)) requests (.*);
 
   assign chunk_read  = reading && !read_step.transfer;
   assign chunk_slot  = read_step.slot;
@@ -314,42 +217,7 @@ module multih_correlative_trellis (
   logic [4:0]  state_size_address;
 
   multih_correlative_trellis_front #(.step_t(step_t)) front (
-    .clk,
-    .rst,
-    .reading,
-    .read_count,
-    .read_slot,
-    .read_step,
-    .amplitude,
-    .region,
-    .chunk_data,
-    .normal_valid,
-    .normal_index,
-    .normal_step,
-    .projection,
-    .branch_real,
-    .differential_held,
-    .size_read_address(size_read_address[5:1]),
-    .size_read,
-    .largest_tag,
-    .largest(largest_value),
-    .state_size_address,
-    .state_size,
-    .previous_write,
-    .previous_write_slot,
-    .previous_write_pair,
-    .previous_write_data,
-    .previous_slot,
-    .previous_pattern,
-    .previous_q,
-    .transfer_pair_read,
-    .transfer_pair_read_slot,
-    .transfer_pair_read_index,
-    .transfer_pair_data,
-    .transfer_pair_valid,
-    .transfer_pair_slot,
-    .transfer_pair_index,
-    .transfer_pair_q
+    .*, .size_read_address(size_read_address[5:1]), .largest(largest_value)
   );
 
   // Differential branch values, delayed to meet their from-state reads in
@@ -821,11 +689,12 @@ module multih_correlative_trellis (
     /* verilator lint_off UNUSEDSIGNAL */
     step_t step;
     /* verilator lint_on UNUSEDSIGNAL */
-    step          = step_of_tag[tree_tag[3]];
+    step          = close_step;
     close_pattern = {step.best_from[5:4], main_decided[tree_tag[3]]};
     size_read_address = {tree_tag[3], close_pattern};
     largest_tag       = tree_tag[3];
   end
+  assign close_tag = tree_tag[3];
 
   // The amplitude update takes the slot's amplitude and the step's fields a
   // clock ahead. Nothing else writes the amplitude of a slot with a step in
@@ -841,7 +710,7 @@ module multih_correlative_trellis (
     /* verilator lint_off UNUSEDSIGNAL */
     step_t step;
     /* verilator lint_on UNUSEDSIGNAL */
-    step = step_of_tag[tree_tag[3]];
+    step = close_step;
     update_amplitude  <= amplitude[tree_slot[3]];
     update_size       <= tree_differential[3] ? level1_size
                        : step.scale_only     ? largest_value : size_read[size_read_address[0]];

@@ -1,0 +1,144 @@
+// Correlative multi-h trellis: request slots and step grant
+//
+// Each of the four slots holds one waiting request until it is granted, and a
+// granted step is read from the slot's entry for eight clocks. Grants go in
+// slot order after the last one, at most one every eight clocks, and a main or
+// scaling-only step waits twelve clocks after a differential grant. A slot is
+// busy from its request until its result or the end of its transfer, and its
+// region flips with every result.
+module multih_correlative_trellis_grant #(
+  parameter type step_t = logic
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        request_write,
+  input  logic [1:0]  request_slot,
+  input  step_t       request_step,
+  output logic [3:0]  busy,
+
+  output logic        reading,
+  output logic [2:0]  read_count,
+  output logic [1:0]  read_slot,
+  output step_t       read_step,
+  input  logic [1:0]  close_tag,
+  output step_t       close_step,
+  output logic [1:0]  region [4],
+
+  input  logic        result_write,
+  input  logic [1:0]  result_slot,
+  input  logic        transfer_end,
+  input  logic [1:0]  transfer_end_slot
+);
+
+  // Waiting requests
+  logic       pending [4];
+  step_t      waiting [4];
+  logic       inflight [4];
+  logic [1:0] last_granted;
+  logic       read_buffer;
+  logic [1:0] read_tag;
+  logic [1:0] read_region;
+
+  // Steps in flight by tag
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_t      step_of_tag [4];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // The granted slot's request stays in place until its result, so the step
+  // is read from it after the grant register, off the grant's own path
+  always_comb begin
+    read_step        = waiting[read_slot];
+    read_step.slot   = read_slot;
+    read_step.buffer = read_buffer;
+    read_step.tag    = read_tag;
+    read_step.region = read_region;
+  end
+  logic       buffer_next;
+  logic [1:0] tag_next;
+  logic [3:0] differential_age;
+  logic       grant;
+  logic [1:0] grant_slot;
+
+  always_comb for (int s = 0; s < 4; s++) busy[s] = pending[s] || inflight[s];
+
+  // The grant takes the first slot after the last granted one that may go,
+  // so a main or scaling-only step in its twelve clocks after a differential
+  // grant lets a differential step or a transfer of another slot pass.
+  logic [3:0] may_go;
+  logic       grant_differential;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      may_go[s] = pending[s] && (waiting[s].differential || waiting[s].transfer || differential_age >= 4'd12);
+    end
+    grant              = 1'b0;
+    grant_slot         = '0;
+    grant_differential = 1'b0;
+    if (!reading || read_count == 3'd7) begin
+      for (int k = 4; k >= 1; k--) begin
+        if (may_go[last_granted + 2'(k)]) begin
+          grant      = 1'b1;
+          grant_slot = last_granted + 2'(k);
+        end
+      end
+    end
+    grant_differential = waiting[grant_slot].differential;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < 4; s++) begin
+        pending[s]  <= 1'b0;
+        inflight[s] <= 1'b0;
+        region[s]   <= 2'd0;
+      end
+      last_granted     <= 2'd3;
+      reading          <= 1'b0;
+      read_count       <= '0;
+      buffer_next      <= 1'b0;
+      tag_next         <= 2'd0;
+      differential_age <= 4'd15;
+    end else begin
+      if (request_write) begin
+        pending[request_slot] <= 1'b1;
+        waiting[request_slot] <= request_step;
+      end
+
+      if (reading) begin
+        read_count <= read_count + 3'd1;
+        if (read_count == 3'd7) reading <= 1'b0;
+      end
+
+      if (differential_age != 4'd15) differential_age <= differential_age + 4'd1;
+
+      if (grant) begin
+        reading              <= 1'b1;
+        read_count           <= '0;
+        read_slot            <= grant_slot;
+        read_buffer          <= buffer_next;
+        read_tag             <= tag_next;
+        tag_next             <= tag_next + 2'd1;
+        read_region          <= region[grant_slot];
+        last_granted         <= grant_slot;
+        buffer_next          <= !buffer_next;
+        pending[grant_slot]  <= 1'b0;
+        inflight[grant_slot] <= 1'b1;
+        if (grant_differential) differential_age <= 4'd1;
+      end
+
+      if (reading && read_count == 3'd0) step_of_tag[read_tag] <= read_step;
+
+      if (transfer_end) inflight[transfer_end_slot] <= 1'b0;
+
+      if (result_write) begin
+        inflight[result_slot] <= 1'b0;
+        region[result_slot]   <= region[result_slot] ^ 2'd1;
+      end
+
+    end
+  end
+
+  assign close_step = step_of_tag[close_tag];
+
+endmodule
