@@ -208,8 +208,7 @@ module multih_correlative_trellis (
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [11:0] projection [16][8];
   logic signed [14:0] branch_real [2][4];
-  logic signed [11:0] differential_held [4][4];    // [tag][c]
-  logic [1:0]  largest_tag;
+  logic signed [11:0] close_held [4];
   logic [24:0] largest_value;
   logic [24:0] size_read [2];
   logic [5:0]  size_read_address;
@@ -692,7 +691,6 @@ module multih_correlative_trellis (
     step          = close_step;
     close_pattern = {step.best_from[5:4], main_decided[tree_tag[3]]};
     size_read_address = {tree_tag[3], close_pattern};
-    largest_tag       = tree_tag[3];
   end
   assign close_tag = tree_tag[3];
 
@@ -717,7 +715,7 @@ module multih_correlative_trellis (
     update_fast       <= step.fast;
     update_scale_only <= step.scale_only;
     for (int code = 0; code < 4; code++) begin
-      update_held[12 * code +: 12] <= tree_differential[3] ? differential_held[tree_tag[3]][code] : quadrature[tree_tag[3]][code];
+      update_held[12 * code +: 12] <= tree_differential[3] ? close_held[code] : quadrature[tree_tag[3]][code];
     end
     update_phase  <= tree_differential[3] ? {1'b0, step.best_from[3:0]} : {step.best_from[3:0], step.phase_class};
     update_symbol <= step.best_from[5:4];

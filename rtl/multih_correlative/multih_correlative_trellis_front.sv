@@ -25,12 +25,12 @@ module multih_correlative_trellis_front #(
   output step_t       normal_step,
   output logic signed [11:0] projection [16][8],
   output logic signed [14:0] branch_real [2][4],
-  output logic signed [11:0] differential_held [4][4],    // [tag][c]
 
   input  logic [4:0]  size_read_address,    // tag, pattern / 2
   output logic [24:0] size_read [2],
-  input  logic [1:0]  largest_tag,
+  input  logic [1:0]  close_tag,
   output logic [24:0] largest,
+  output logic signed [11:0] close_held [4],
   input  logic [4:0]  state_size_address,
   output logic [24:0] state_size [2],
 
@@ -247,7 +247,7 @@ module multih_correlative_trellis_front #(
       if (paired_index == 3'd7) largest_value[paired_tag] <= paired_value > running_value ? paired_value : running_value;
     end
   end
-  assign largest = largest_value[largest_tag];
+  assign largest = largest_value[close_tag];
 
   // Scaling: saturate(z x reciprocal >> (top - 3), 10) in three stages. z is
   // split at bit 6, so the high part fits a multiplier and the low part takes
@@ -542,6 +542,7 @@ module multih_correlative_trellis_front #(
   logic [1:0]         held_product_count;
   logic [1:0]         held_product_tag;
   logic signed [19:0] held_product [2];
+  logic signed [11:0] differential_held [4][4];    // [tag][c]
 
   function automatic logic signed [11:0] saturate12(input logic signed [20:0] value);
     if (value > 21'sd2047)       return 12'sd2047;
@@ -588,6 +589,7 @@ module multih_correlative_trellis_front #(
         saturate12((21'(held_product[0]) - 21'(held_product[1])) >>> 6);
     end
   end
+  assign close_held = differential_held[close_tag];
 
   // Main projections. A chunk's sixteen go into a delay that shifts every
   // clock, and the last chunk loads all 128 into the one projection set. The

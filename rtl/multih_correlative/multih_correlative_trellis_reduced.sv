@@ -219,8 +219,7 @@ module multih_correlative_trellis_reduced (
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [11:0] projection [16][8];
   logic signed [14:0] branch_real [2][4];
-  logic signed [11:0] differential_held [4][4];    // [tag][c]
-  logic [1:0]  largest_tag;
+  logic signed [11:0] close_held [4];
   logic [24:0] largest_value;
   logic [24:0] size_read [2];
   logic [5:0]  size_read_address;
@@ -825,7 +824,6 @@ module multih_correlative_trellis_reduced (
     step          = close_step;
     close_pattern = {step.best_from[5:4], main_decided[tree_tag[2]]};
     size_read_address = {tree_tag[2], close_pattern};
-    largest_tag       = tree_tag[2];
   end
   assign close_tag = tree_tag[2];
 
@@ -851,7 +849,7 @@ module multih_correlative_trellis_reduced (
     update_fast       <= step.fast;
     update_scale_only <= step.scale_only;
     for (int code = 0; code < 4; code++) begin
-      update_held[12 * code +: 12] <= tree_differential[2] ? differential_held[tree_tag[2]][code] : quadrature[tree_tag[2]][code];
+      update_held[12 * code +: 12] <= tree_differential[2] ? close_held[code] : quadrature[tree_tag[2]][code];
     end
     update_phase  <= tree_differential[2] ? {1'b0, step.best_from[3:0]} : step.best_phase;
     update_symbol <= step.best_from[5:4];
