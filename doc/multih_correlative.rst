@@ -19,9 +19,9 @@ directed and stress cases agree with the class (Block control, below). The
 engine does not yet move its context through the unit's transfers, and its
 differential closes follow the plan's first rule, which the class does not.
 
-The trellis unit needs 13,215 LUT equivalents, more than twice its budget of
-6,000 and more than the 12,000 that the whole engine may take, and alone it
-reaches 104.8 to 110.0 MHz against 100 MHz (Size below). It computes exactly
+The trellis unit needs about 13,300 LUT equivalents, more than twice its
+budget of 6,000 and more than the 12,000 that the whole engine may take, and
+alone it reached 104.8 to 110.0 MHz against 100 MHz at 21551e0 (Size below). It computes exactly
 what the class computes, and its organization is about as small as that
 arithmetic allows at one step every eight clocks, so the engine needs a
 change of the detector's arithmetic before it fits the device (Trellis unit,
@@ -752,6 +752,8 @@ eae535e  shift and mask a clock behind the       13,509    14,717     12    22  
 77ec340  no grant in the request's clock, fit    13,205    14,239     12    22     108.5, 94.3, 109.7
          mask from zero tests
 21551e0  held values chosen a clock ahead        13,215    14,245     12    22     104.8, 105.0, 110.0
+a0b0c21  grant and front end shared with the     13,290    not run    12    22     not run
+         reduced-state unit
 =======  ======================================  ========  =========  ====  =====  =====================
 
 At 21551e0 every seed reaches 100 MHz. The unit takes 9,823 LUT4, 1,500
@@ -763,6 +765,12 @@ Where the area goes, and why the budget can't be met at the class's
 arithmetic, is in the unit's Sizes above. The runs from 92b29bc on are
 recorded in ``runs/multih-trellis-02``, the first build's in
 ``runs/multih-trellis-01``.
+
+At a0b0c21 the unit takes 9,898 LUT4, 1,500 CCU2C, 98 TRELLIS_DPR16X4 and
+9,510 flip-flops, and the benches give the counts of 21551e0. The arrays that
+now cross a module port (amplitude, regions, projection set) are no longer
+mapped as memories, which is the likely cause of the 75 LUT4 more, but no
+part was measured alone (``runs/multih-trellis-shared-01``).
 
 The whole engine alone (``make multih-correlative-engine-timing`` at
 3a7d3c8, seeds 1 and 2) takes 18,576 LUT4, 3,167 CCU2C and 483
@@ -1027,6 +1035,12 @@ acquisition 12,827 main and 5,084 differential steps of 18,443 closes and
 memories and multipliers, and misses its budget of 6,000 by more than
 twice, and the count with the close's timing, as the present unit does.
 The run record is ``runs/multih-trellis-reduced-01``.
+
+At a0b0c21 the reduced-state unit instantiates the same grant and front end
+as the present unit. Its bench gives the counts of the table, and synthesis
+alone gives 9,937 LUT4, 1,235 CCU2C and 107 TRELLIS_DPR16X4, so 12,835 LUT
+equivalents, with the EBR and multipliers unchanged. Place and route was not
+run at that commit.
 
 In the tie start the left pair's and the final compare's tie rules decide
 the first step, and either one planted the wrong way fails the bench. The
