@@ -165,9 +165,10 @@ module multih_correlative_trellis (
   step_t request_step;
 
   always_comb begin
-    logic        clear;
-    request_step = '0;
+    logic clear;
     clear = request_clear || request_kind == 2'd2;
+
+    request_step              = '0;
     request_step.slot         = request_slot;
     request_step.differential = request_kind == 2'd1;
     request_step.scale_only   = request_kind == 2'd2;
@@ -685,11 +686,7 @@ module multih_correlative_trellis (
   end
 
   always_comb begin
-    /* verilator lint_off UNUSEDSIGNAL */
-    step_t step;
-    /* verilator lint_on UNUSEDSIGNAL */
-    step          = close_step;
-    close_pattern = {step.best_from[5:4], main_decided[tree_tag[3]]};
+    close_pattern     = {close_step.best_from[5:4], main_decided[tree_tag[3]]};
     size_read_address = {tree_tag[3], close_pattern};
   end
   assign close_tag = tree_tag[3];
@@ -705,20 +702,16 @@ module multih_correlative_trellis (
   logic [4:0]  update_phase;
   logic [1:0]  update_symbol;
   always_ff @(posedge clk) begin
-    /* verilator lint_off UNUSEDSIGNAL */
-    step_t step;
-    /* verilator lint_on UNUSEDSIGNAL */
-    step = close_step;
     update_amplitude  <= amplitude[tree_slot[3]];
     update_size       <= tree_differential[3] ? level1_size
-                       : step.scale_only     ? largest_value : size_read[size_read_address[0]];
-    update_fast       <= step.fast;
-    update_scale_only <= step.scale_only;
+                       : close_step.scale_only ? largest_value : size_read[size_read_address[0]];
+    update_fast       <= close_step.fast;
+    update_scale_only <= close_step.scale_only;
     for (int code = 0; code < 4; code++) begin
       update_held[12 * code +: 12] <= tree_differential[3] ? close_held[code] : quadrature[tree_tag[3]][code];
     end
-    update_phase  <= tree_differential[3] ? {1'b0, step.best_from[3:0]} : {step.best_from[3:0], step.phase_class};
-    update_symbol <= step.best_from[5:4];
+    update_phase  <= tree_differential[3] ? {1'b0, close_step.best_from[3:0]} : {close_step.best_from[3:0], close_step.phase_class};
+    update_symbol <= close_step.best_from[5:4];
   end
 
   always_ff @(posedge clk) begin

@@ -173,9 +173,10 @@ module multih_correlative_trellis_reduced (
   always_comb begin
     logic       clear;
     logic [5:0] best;
-    request_step = '0;
     clear = request_clear || request_kind == 2'd2;
     best  = clear ? 6'd0 : last_best[request_slot];
+
+    request_step              = '0;
     request_step.slot         = request_slot;
     request_step.differential = request_kind == 2'd1;
     request_step.scale_only   = request_kind == 2'd2;
@@ -818,11 +819,7 @@ module multih_correlative_trellis_reduced (
   end
 
   always_comb begin
-    /* verilator lint_off UNUSEDSIGNAL */
-    step_t step;
-    /* verilator lint_on UNUSEDSIGNAL */
-    step          = close_step;
-    close_pattern = {step.best_from[5:4], main_decided[tree_tag[2]]};
+    close_pattern     = {close_step.best_from[5:4], main_decided[tree_tag[2]]};
     size_read_address = {tree_tag[2], close_pattern};
   end
   assign close_tag = tree_tag[2];
@@ -839,24 +836,20 @@ module multih_correlative_trellis_reduced (
   logic [1:0]  update_symbol;
   logic [4:0]  update_best_phase;
   always_ff @(posedge clk) begin
-    /* verilator lint_off UNUSEDSIGNAL */
-    step_t step;
-    /* verilator lint_on UNUSEDSIGNAL */
-    step = close_step;
     update_amplitude  <= amplitude[tree_slot[2]];
     update_size       <= tree_differential[2] ? (winner_right ? group_size[1] : group_size[0])
-                       : step.scale_only     ? largest_value : size_read[size_read_address[0]];
-    update_fast       <= step.fast;
-    update_scale_only <= step.scale_only;
+                       : close_step.scale_only ? largest_value : size_read[size_read_address[0]];
+    update_fast       <= close_step.fast;
+    update_scale_only <= close_step.scale_only;
     for (int code = 0; code < 4; code++) begin
       update_held[12 * code +: 12] <= tree_differential[2] ? close_held[code] : quadrature[tree_tag[2]][code];
     end
-    update_phase  <= tree_differential[2] ? {1'b0, step.best_from[3:0]} : step.best_phase;
-    update_symbol <= step.best_from[5:4];
+    update_phase  <= tree_differential[2] ? {1'b0, close_step.best_from[3:0]} : close_step.best_phase;
+    update_symbol <= close_step.best_from[5:4];
 
     // The next close has the other index and the class of the phase reached,
     // which gives its state class as the inverse of this one
-    update_best_phase <= {winner.state[3:0], !step.phase_class} - step_of(step.parity, winner.state[5:4]);
+    update_best_phase <= {winner.state[3:0], !close_step.phase_class} - step_of(close_step.parity, winner.state[5:4]);
   end
 
   always_ff @(posedge clk) begin
