@@ -752,7 +752,7 @@ eae535e  shift and mask a clock behind the       13,509    14,717     12    22  
 77ec340  no grant in the request's clock, fit    13,205    14,239     12    22     108.5, 94.3, 109.7
          mask from zero tests
 21551e0  held values chosen a clock ahead        13,215    14,245     12    22     104.8, 105.0, 110.0
-a0b0c21  grant and front end shared with the     13,290    not run    12    22     not run
+729f606  grant and front end shared with the     13,297    not run    12    22     not run
          reduced-state unit
 =======  ======================================  ========  =========  ====  =====  =====================
 
@@ -766,10 +766,10 @@ arithmetic, is in the unit's Sizes above. The runs from 92b29bc on are
 recorded in ``runs/multih-trellis-02``, the first build's in
 ``runs/multih-trellis-01``.
 
-At a0b0c21 the unit takes 9,898 LUT4, 1,500 CCU2C, 98 TRELLIS_DPR16X4 and
+At 729f606 the unit takes 9,905 LUT4, 1,500 CCU2C, 98 TRELLIS_DPR16X4 and
 9,510 flip-flops, and the benches give the counts of 21551e0. The arrays that
 now cross a module port (amplitude, regions, projection set) are no longer
-mapped as memories, which is the likely cause of the 75 LUT4 more, but no
+mapped as memories, which is the likely cause of the 82 LUT4 more, but no
 part was measured alone (``runs/multih-trellis-shared-01``).
 
 The whole engine alone (``make multih-correlative-engine-timing`` at
@@ -1036,9 +1036,9 @@ memories and multipliers, and misses its budget of 6,000 by more than
 twice, and the count with the close's timing, as the present unit does.
 The run record is ``runs/multih-trellis-reduced-01``.
 
-At a0b0c21 the reduced-state unit instantiates the same grant and front end
+At 729f606 the reduced-state unit instantiates the same grant and front end
 as the present unit. Its bench gives the counts of the table, and synthesis
-alone gives 9,937 LUT4, 1,235 CCU2C and 107 TRELLIS_DPR16X4, so 12,835 LUT
+alone gives 9,928 LUT4, 1,234 CCU2C and 107 TRELLIS_DPR16X4, so 12,824 LUT
 equivalents, with the EBR and multipliers unchanged. Place and route was not
 run at that commit.
 
