@@ -56,5 +56,8 @@ acquisition, reduced-state 46,732, 46,932, 46,732 and 46,732, 146,604 and
 15,620 in the tie start, and every planted fault was caught in both. The
 engine bench gave the same counts, with the differential and throughput
 cases missing as listed. The three unit lints, ``make lint`` and
-``make docs-check`` passed. Place and route and the engine's size script were
-not run, and ``make test`` was not run.
+``make docs-check`` passed, and ``make synth`` of the whole design (which
+reads the new files but does not instantiate the units) finished. With
+``make multih-correlative-engine-size`` the ring, close module and block
+control come to 4,918, 3,029 and 3,466 LUT equivalents as at ab47e4b, and the
+unit to 13,297. Place and route of the units and ``make test`` were not run.
