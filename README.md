@@ -45,7 +45,7 @@ kept build folder is reused only where nothing changed.
 
 | Command | What it runs | Time |
 |---|---|---|
-| `make test` | the CI test command: lint, model tests, unit testbenches, top-level `smoke` and `full_load_short` cases, whole-design synthesis with both multi-h engines, pack and device fit, pin, constraint, flow and document checks, planted faults | 7.1 min from a clean checkout (`.ci/run` at cc13ec9 on this machine), most of it synthesis |
+| `make test` | the CI test command: lint, model tests, unit testbenches, top-level `smoke` and `full_load_short` cases, whole-design synthesis with both multi-h engines, pack and device fit, pin, constraint, flow and document checks, planted faults | 7.4 min from a clean checkout (`.ci/run` at 5f0bd68 on this machine), most of it synthesis |
 | `make model` | the Murphi protocol models (needs the `rumur` package) | about 10 min |
 | `make full` | whole chip on four seeds with the timing check, every unit out of context, the scheduler's 20-seed stress run and planted faults, the network's receive-after-reset case, every top-level case, line coverage, four-state run, cell model benches and the smoke case on the synthesized netlist | hours |
 | `make pnr SEEDS="1 2 3 4"` | release place and route (static placer, router2, floorplan, no allow-fail option) and `scripts/timing_check.py` | the present design does not fit, see known issue 1 |
@@ -61,8 +61,7 @@ passes, so the list stays true.
 
 Figures come from the commit and run named with each. The runs themselves are
 not kept; `runs/` holds their records. The state below is that of commit
-847ca4d (`make test`; `.ci/run` from a clean clone at cc13ec9, whose RTL
-differs only by the SOQPSK engine's hold-bit clear), unless a row names
+5f0bd68 (`make test` and `.ci/run` from a clean clone), unless a row names
 another. The top-level cases (`make tb-cases`) ran in full at 3880787 and
 again at 847ca4d, with the same passed and failed counts in every case.
 
@@ -98,7 +97,7 @@ again at 847ca4d, with the same passed and failed counts in every case.
 | Smoke case on the synthesized netlist | capture equal to the RTL run's byte for byte, the same 1,824 checks passed and 11 missed | `make netlist-smoke` at 8b398d3, `doc/verification.rst` |
 | RTL line coverage over the top-level cases | 97.6% (bar 90%), every unit above 90% | `make tb-coverage` at f9c70ce, `doc/verification.rst` |
 | ADC setup over SPI at the pins | setup frames after power-up and every `reg_rst`, host frames, busy and read data, 1,632 checks | case `adc_setup` at e9da744 |
-| CI time | 7.1 min (7 min 4 s) from a clean checkout with four jobs and an empty HOME | `.ci/run` at cc13ec9 |
+| CI time | 7.4 min (7 min 21 s) from a clean checkout with four jobs and an empty HOME | `.ci/run` at 5f0bd68 |
 
 ### Open
 
@@ -114,7 +113,7 @@ known-issues list gives every open item with its cause.
 ## Known issues
 
 1. **Device fit.** After packing, the whole design needs 88,707 logic
-   cells, 106.1% of the 83,640 on the LFE5U-85F (`make test` at 847ca4d,
+   cells, 106.1% of the 83,640 on the LFE5U-85F (`.ci/run` at 5f0bd68,
    `pack-fit` in `tests/known_failures.txt`). Synthesis counts 80,849 LUT
    equivalents, and packing adds about 10%. Each multi-h engine is about
    18,000 LUT equivalents against an estimate of 7,500 LUTs; its trellis unit
