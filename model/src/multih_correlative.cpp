@@ -450,11 +450,13 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
     }
 
     // Loop errors, one close late as in the main trellis: the quadratures of
-    // the four pairs that continue the best path are held, and the one that
-    // the next best path confirms is the phase turned in one symbol. Its
-    // product with a(n) - a(n-2) is the timing error.
+    // the four pairs that continue the best state are held, and the one that
+    // the next best state confirms is the phase turned in one symbol. Its
+    // product with a(n) - a(n-2) is the timing error. The best state and its
+    // survivor are those of the last completed step, not of this close's
+    // own, so that the engine knows every loop error when the close begins.
     const int decided = best_of(next_metric);
-    const int before = 4 * static_cast<int>(next_survivor[decided] & 3) + (decided >> 2);
+    const int before = difference_best;
     const int oldest = static_cast<int>(s.difference_survivor[before] & 3);
     const bool held = s.held_valid && (before >> 2) == static_cast<int>(s.held_phase & 3) &&
                       oldest == static_cast<int>(s.held_phase >> 2);
