@@ -144,6 +144,8 @@ MultihContext MultihCorrelativeState::pack(int main_states) const {
                  (static_cast<std::uint64_t>(previous_correlation[2 * k + 1]) & m9) << 9;
   }
   c[110] |= (static_cast<std::uint64_t>(offset_level) & 0xFFFFFF) >> 12 << 18;
+  c[112] |= (static_cast<std::uint64_t>(deferred_quadrature) & m12) << 18 |
+            (static_cast<std::uint64_t>(deferred_slope) & 7) << 30 | (deferred_valid ? 1ull : 0) << 33;
   c[111] |= (static_cast<std::uint64_t>(offset_level) & 0xFFF) << 18;
   return c;
 }
@@ -209,6 +211,9 @@ MultihCorrelativeState MultihCorrelativeState::unpack(const MultihContext& c, in
     s.previous_correlation[2 * k + 1] = static_cast<std::int32_t>(wrap(static_cast<std::int64_t>(c[110 + k] >> 9), 9));
   }
   s.offset_level = static_cast<std::int32_t>(wrap(static_cast<std::int64_t>(((c[110] >> 18) & 0xFFF) << 12 | ((c[111] >> 18) & 0xFFF)), 24));
+  s.deferred_quadrature = static_cast<std::int32_t>(wrap(static_cast<std::int64_t>(c[112] >> 18), 12));
+  s.deferred_slope = static_cast<int>(wrap(static_cast<std::int64_t>(c[112] >> 30), 3));
+  s.deferred_valid = (c[112] >> 33) & 1;
   return s;
 }
 
@@ -449,12 +454,12 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
       next_survivor[p] = ((s.difference_survivor[4 * take + (p >> 2)] << 2) | static_cast<std::uint32_t>(take)) & kSurvivorMask;
     }
 
-    // Loop errors, one close late as in the main trellis: the quadratures of
-    // the four pairs that continue the best state are held, and the one that
-    // the next best state confirms is the phase turned in one symbol. Its
-    // product with a(n) - a(n-2) is the timing error. The best state and its
-    // survivor are those of the last completed step, not of this close's
-    // own, so that the engine knows every loop error when the close begins.
+    // Loop errors, as in the main trellis: the quadratures of the four pairs
+    // that continue the best state are held, and the one that the next best
+    // state confirms is the phase turned in one symbol. Its product with
+    // a(n) - a(n-2) is the timing error. The best state and its survivor are
+    // those of the last completed step, not of this close's own, so that the
+    // engine knows every loop error when the close begins.
     const int decided = best_of(next_metric);
     const int before = difference_best;
     const int oldest = static_cast<int>(s.difference_survivor[before] & 3);
@@ -463,17 +468,27 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
     const std::int32_t imaginary = held ? s.held_quadrature[before & 3] : 0;
     close_trace_.close_held = held;
     close_trace_.close_quadrature = imaginary;
-    if (searching || s.walk == 0) frequency_error = imaginary;
-    if (!searching && s.walk == 0) timing_error = imaginary * 64 * ((before & 3) - oldest);
 
-    // Search residual: the spread of the held quadrature over the window, so
+    // The newest symbol of that best state has seen only half of its pulse,
+    // and from about 0.17 rad a symbol it picks a quadrature of the wrong
+    // sign. So we defer each error by one close and apply it only when the
+    // next best state confirms both symbols that picked it.
+    const bool verified = held && s.deferred_valid;
+    const std::int32_t error = verified ? s.deferred_quadrature : 0;
+    if (searching || s.walk == 0) frequency_error = error;
+    if (!searching && s.walk == 0) timing_error = error * 64 * s.deferred_slope;
+    s.deferred_quadrature = imaginary;
+    s.deferred_slope = (before & 3) - oldest;
+    s.deferred_valid = held;
+
+    // Search residual: the spread of the confirmed error over the window, so
     // a steady frequency offset does not count, and a fixed charge for a
-    // close that the best path does not confirm
+    // close without one
     const unsigned place = (s.lock_count - plan.search_start) % plan.window;
     if (searching && place >= plan.settle) {
-      const std::int32_t square = held ? (imaginary * imaginary) >> 4 : (kUnheldResidual * kUnheldResidual) >> 4;
+      const std::int32_t square = verified ? (error * error) >> 4 : (kUnheldResidual * kUnheldResidual) >> 4;
       s.residual = std::min<std::int32_t>(s.residual + square, (1 << 24) - 1);
-      s.residual_sum = saturate(static_cast<std::int64_t>(s.residual_sum) + imaginary, 18);
+      s.residual_sum = saturate(static_cast<std::int64_t>(s.residual_sum) + error, 18);
     }
 
     for (int c = 0; c < 4; c++) {

@@ -229,7 +229,9 @@ bool same(const MultihCorrelativeState& a, const MultihCorrelativeState& b) {
          a.difference_metric == b.difference_metric && a.difference_survivor == b.difference_survivor &&
          a.previous_correlation == b.previous_correlation && a.presence == b.presence && a.present == b.present &&
          a.miss == b.miss && a.good == b.good && a.poor == b.poor && a.noise == b.noise &&
-         a.envelope == b.envelope && a.spread == b.spread && a.offset_level == b.offset_level;
+         a.envelope == b.envelope && a.spread == b.spread && a.offset_level == b.offset_level &&
+         a.deferred_quadrature == b.deferred_quadrature && a.deferred_slope == b.deferred_slope &&
+         a.deferred_valid == b.deferred_valid;
 }
 
 void test_context() {
@@ -276,6 +278,9 @@ void test_context() {
     s.envelope = any(18);
     s.spread = any(18);
     s.offset_level = signed_any(24);
+    s.deferred_quadrature = signed_any(12);
+    s.deferred_slope = static_cast<int>(any(32) % 7) - 3;
+    s.deferred_valid = any(1);
 
     // The differential trellis takes the words of the main one while it runs
     if (s.acquiring()) {

@@ -87,6 +87,13 @@ struct MultihCorrelativeState {
   std::array<std::uint32_t, kDifferentialStates> difference_metric{};
   std::array<std::uint32_t, kDifferentialStates> difference_survivor{};
   std::array<std::int32_t, 2 * kCorrelativePatterns> previous_correlation{};
+  // Differential loop error that the last close selected, applied at this
+  // close only if the new best state confirms the symbols that selected it:
+  // the held quadrature (12 bits), a(n-1) - a(n-3) in codes for the timing
+  // error, and whether the last close confirmed its own held state
+  std::int32_t deferred_quadrature = 0;
+  int deferred_slope = 0;
+  bool deferred_valid = false;
 
   bool acquiring() const;   // the main trellis words hold the differential trellis
 
