@@ -282,9 +282,15 @@ most 4,072, so the spread stays below 2 x 2 x 4,072 = 16,288. Survivors hold
 10 symbols, and decisions leave 11 symbols late as in the main trellis.
 
 The quadrature of the same product is the phase turned in one symbol, which
-is the frequency error without the data's phase walk. It is held for one
-close and confirmed by the next best path, for the reason given above, and
-its product with 32 (a(n) - a(n-2)) is the timing error. Noise-free, the
+is the frequency error without the data's phase walk, and its product with
+32 (a(n) - a(n-2)) is the timing error. The engine must know every loop error
+when its close begins, so a close picks the held quadrature by the best state
+of the last completed step and its survivor, not by its own step. That state's
+newest symbol has seen only half of its pulse, and beyond about 0.17 rad a
+symbol it picks a quadrature of the wrong sign. The error is therefore kept
+for one more close and applied there only if that close confirms its own held
+state too. The kept error (12 bits), its code difference (3 bits) and the
+confirmation sit in bits 33:18 of context word 112. Noise-free, the
 trellis decides without error up to about 0.15 rad per symbol (6 kHz at
 0.5 Mb/s, 20 kHz at 1.5 Mb/s), the frequency error is linear to about
 0.2 rad and the timing error to about 0.1 symbol. At a wrong timing or index
@@ -441,7 +447,7 @@ too (``runs/ber/multih_correlative_acquisition.rst``).
 The flag is carried in context word 126 (``presence`` 8:0, ``present`` 9,
 ``miss`` 18:10, ``good`` 19, ``poor`` 29:20, ``noise`` 31:30) and word 127
 (``envelope`` 17:0, ``spread`` 35:18), and ``offset_level`` in bits 29:18 of
-words 110 (high half) and 111 (low half). All 128 words are now used.
+words 110 (high half) and 111 (low half).
 
 Loss
 ~~~~
@@ -469,18 +475,19 @@ Loops from lock, 0.5 Mb/s                   +0.84     +0.77     +0.59
 ==========================================  ========  ========  ========
 
 Acquisition was measured with ``runs/ber/multih_detector_acquisition.sh``
-at 95657a5 (60,000-bit bursts, random phase and timing, random offsets within
+at b4cf4c7 (60,000-bit bursts, random phase and timing, random offsets within
 100 kHz and ramps within 20 kHz/s). A run fails when its bits never align with
 the sent bits or when they have more than 1e-3 after bit 16,000. Without noise
-no run fails at any rate, and the model test passes 20 of 20 random starts
-per rate.
+no run fails at any rate. The model test's noise-free random starts within
+10 kHz acquire in time in 62, 77 and 80 of 80 at 0.5, 1.0 and 1.5 Mb/s, and
+the late ones have no flagged wrong bit.
 
 ===========  ==========  ==========  ==========
 Eb/N0        1.5 Mb/s    1.0 Mb/s    0.5 Mb/s
 ===========  ==========  ==========  ==========
-14 dB        0 of 48     1 of 48     5 of 51
-12 dB        3 of 48     3 of 48     28 of 72
-10 dB        37 of 78    43 of 84    139 of 150
+14 dB        1 of 48     2 of 48     16 of 60
+12 dB        5 of 51     8 of 54     55 of 96
+10 dB        41 of 78    59 of 96    131 of 138
 ===========  ==========  ==========  ==========
 
 The schedule before 2ce9948, which took about 75 blocks at every rate, failed

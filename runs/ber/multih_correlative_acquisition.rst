@@ -34,7 +34,11 @@ Checks
 
 ``model/tools/multih_lock_checks.cpp`` runs each limit over many seeds, and
 ``runs/ber/multih_correlative_checks.sh`` writes its misses and counts to
-``multih_correlative_checks.txt`` (95657a5, 15 s on 3 cores). The noise-free
+``multih_correlative_checks.txt`` (95657a5, 15 s on 3 cores). That file now
+holds the run of b4cf4c7, whose class takes the differential loop errors by
+the hardware rule of ``runs/multih-model-rules-01`` (39 of 960 noise-free
+bursts fail, all at 0.5 Mb/s and all late, none with a flagged wrong bit),
+and the figures on this page are those of the commits they name. The noise-free
 check follows ``test_transmitted`` of ``model/tests/test_multih.cpp``: random
 carrier phase and timing over two symbols, offsets of -10, -4.4, +2.3, +8.9
 and +10 kHz, 200 and 482 LSB, 44 blocks, and at least 1,000 bits checked. It

@@ -11,7 +11,8 @@ green, and with its loops tracking from lock at 1.5 Mb/s in red and 0.5 Mb/s
 in blue. The acquisition figures below were made by
 ``runs/ber/multih_detector_acquisition.sh`` at commit 81a5f69 with 3 threads
 in 2.7 minutes. ``multih_detector_acquisition.txt`` now holds those of the
-short schedule at 95657a5 (``multih_correlative_acquisition.rst``).
+short schedule with the hardware rule for differential loop errors at b4cf4c7
+(``runs/multih-model-rules-01``).
 
 The present engine detector (16 phase states, centre third of the pulse)
 loses 2.7 dB at 1e-3 with ideal synchronization, about 4 dB with its loops,

@@ -182,3 +182,15 @@ Not checked
   at the top changed or was run.
 - The probes of the tables above (loops open, search start, variants) were
   throw-away programs, not committed.
+
+Taken into main
+---------------
+
+The first rule with the deferred error went into the class on main later
+(d3ea757, b4cf4c7), because the alternative, a close held until its own
+differential step is done, costs engine time at every acquiring close and so
+disturbs the neighbours of a reacquiring channel. The model test on main then
+gives the branch's figures (122 passed, 15 failed), and the lock checks and
+acquisition run at b4cf4c7 give 39 of 960 noise-free bursts failing and the
+rule's column of the acquisition table above, so the figure files under
+``runs/ber/`` now hold that run.

@@ -156,24 +156,21 @@ known-issues list gives every open item with its cause.
    *Model.* The 64-state correlative detector decides on pair correlations
    without the carrier phase. It loses 0.29 dB at 1e-5 with ideal sync and
    0.48, 0.57 and 0.62 dB with its loops at 1.5, 1.0 and 0.5 Mb/s
-   (`runs/multih-reduced-state-01`), acquires a clean carrier in 11.7 blocks
-   on average (at 29209cd), and its flag (lock, presence and decision quality) holds no wrong
-   bit in 960 noise-free bursts within 10 kHz. Its test passes 133 of 137
-   checks; the misses are 12 of 80 noise-free starts at 0.5 Mb/s that
-   acquire only after a restart (two ported carriers check 400 bits, none
-   wrong) and one 6 dB burst flagged in block 31 (limit 30). The late starts
-   were traced: the timing search needs the frequency within about 8 kHz at
-   0.5 Mb/s, and the loop before it leaves 6.1 kHz rms because of the data's
-   phase walk. No schedule or loop change mended it, and three frequencies
-   searched at once would mend a third to a half of them for two more
-   differential steps per close (`runs/multih-correlative-acquisition-02`).
-   With noise and offsets up to 100 kHz it locks falsely more often than an
-   older schedule (`runs/ber/multih_correlative_acquisition.rst`), and with
-   its loops at 1.0 Mb/s it slips at 9 dB (cause not looked for). The class
-   follows two of the three model rules of the RTL plan; the third
-   (differential loop errors from the last completed step) made 15 checks
-   miss instead of 4 and was left out (`runs/multih-model-rules-01`), so the
-   engine's differential closes differ from the class.
+   (`runs/multih-reduced-state-01`), and its flag (lock, presence and
+   decision quality) holds no wrong bit in 960 noise-free bursts within
+   10 kHz. Because the engine must know every loop error when a close begins,
+   a differential close takes its error from the last completed step and
+   applies it one close later when confirmed (`runs/multih-model-rules-01`,
+   in the class since b4cf4c7). That costs acquisition: the model test passes
+   122 of 137 checks, and every miss is a late noise-free start (18 of 80
+   random starts within 10 kHz at 0.5 Mb/s, 3 of 80 at 1.0 Mb/s, and one 6 dB
+   burst at 0.5 Mb/s flagged after block 30). The discriminator loop leaves 7
+   to 10 kHz at the search start there, where the timing search needs about
+   8 kHz (`runs/multih-correlative-acquisition-02`). With noise and offsets
+   up to 100 kHz it fails more runs than the class with its own step's error
+   did (`runs/ber/multih_correlative_acquisition.rst`,
+   `runs/multih-model-rules-01`), and with its loops at 1.0 Mb/s it slips at
+   9 dB (cause not looked for).
 
    *RTL.* The sample ring, close module, trellis unit and engine under
    `rtl/multih_correlative/` follow the class. Their benches pass from lock
