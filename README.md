@@ -169,8 +169,10 @@ known-issues list gives every open item with its cause.
    8 kHz (`runs/multih-correlative-acquisition-02`). With noise and offsets
    up to 100 kHz it fails more runs than the class with its own step's error
    did (`runs/ber/multih_correlative_acquisition.rst`,
-   `runs/multih-model-rules-01`), and with its loops at 1.0 Mb/s it slips at
-   9 dB (cause not looked for).
+   `runs/multih-model-rules-01`), two of 32 bursts at 14 dB and 0.5 Mb/s
+   lock falsely (bit error ratio 0.32 and 0.37, `ber` rows of
+   `runs/ber/multih_correlative_checks.txt`, not traced), and with its loops
+   at 1.0 Mb/s it slips at 9 dB (cause not looked for).
 
    *RTL.* The sample ring, close module, trellis unit and engine under
    `rtl/multih_correlative/` follow the class. Their benches pass from lock
