@@ -6,10 +6,12 @@
 // decision and posts the slot's next step in clock 2. The timing search,
 // the carrier presence and the decision quality only change slot state, so
 // their products run over the following clocks and finish long before the
-// slot's next close, which comes at least two samples later. Differential
-// closes take their loop errors from the slot's last completed step. Two
-// multipliers serve the search, the quality test and the vote, each slot in
-// its own two clocks of the ring turn (2 s + 5 and 2 s + 6), so they never meet.
+// slot's next close, which comes at least two samples later. A differential
+// close picks its loop error from the slot's last completed step, keeps it,
+// and applies the error kept by the close before only if the new pick
+// confirms it. Two multipliers serve the search, the quality test and the
+// vote, each slot in its own two clocks of the ring turn (2 s + 5 and
+// 2 s + 6), so they never meet.
 module multih_correlative_close (
   input  logic        clk,
   input  logic        rst,
@@ -91,6 +93,7 @@ module multih_correlative_close (
   input  logic [13:0] load_lock_count,
   input  logic [1:0]  load_noise,
   input  logic [29:0] load_flag_word,       // context word 126 without the noise class
+  input  logic [15:0] load_deferred,        // context word 112, bits 33:18
 
   // Slot state for the block end
   input  logic [1:0]  state_slot,
@@ -104,6 +107,7 @@ module multih_correlative_close (
   output logic        state_difference_live,
   output logic        state_lost,
   output logic [29:0] state_flag_word,      // context word 126 without the noise class
+  output logic [15:0] state_deferred,       // context word 112, bits 33:18
   output logic        state_flag,
 
   // A step's result has come and its vote is not yet in the slot's presence
@@ -127,6 +131,17 @@ module multih_correlative_close (
   logic [9:0]  poor [4];
   logic        settled [4];       // the block began 19 symbols or more after the hand-over
 
+  // Differential loop error of the slot's last differential close, read in
+  // clock 0 of the next one and written in clock 1, laid out as in context
+  // word 112
+  typedef struct packed {
+    logic               valid;
+    logic signed [2:0]  slope;
+    logic signed [11:0] quadrature;
+  } deferred_t;
+
+  deferred_t   deferred [4];
+
   assign state_pending         = pending[state_slot];
   assign state_walk            = walk[state_slot];
   assign state_main_live       = main_live[state_slot];
@@ -135,6 +150,7 @@ module multih_correlative_close (
   assign state_flag_word       = {poor[state_slot], good[state_slot], miss[state_slot], present[state_slot],
                                   presence[state_slot]};
   assign state_flag            = present[state_slot] && good[state_slot] && settled[state_slot];
+  assign state_deferred        = deferred[state_slot];
 
   // Per-slot words in LUT RAM, one copy per read port. The residual and its
   // sum are written in odd clocks (clock 5 of a close), the least residual
@@ -307,6 +323,7 @@ module multih_correlative_close (
     logic        main_live;
     logic        difference_live;
     logic        present;
+    deferred_t   deferred;
   } taken_t;
 
   taken_t taken;
@@ -336,6 +353,7 @@ module multih_correlative_close (
     taken.main_live       <= main_live[close_slot];
     taken.difference_live <= difference_live[close_slot];
     taken.present         <= present[close_slot];
+    taken.deferred        <= deferred[close_slot];
   end
 
   // Clock 1: plan, confirmation, search position, step request and release
@@ -352,7 +370,7 @@ module multih_correlative_close (
     logic signed [2:0]  timing_factor;
     logic               steer;
     logic               confirmed;
-    logic               held;
+    logic               verified;
     logic signed [11:0] imaginary;
     logic signed [2:0]  difference_factor;
     logic [3:0]         walk;
@@ -381,6 +399,7 @@ module multih_correlative_close (
     logic [3:0]  origin;
     logic [1:0]  oldest;
     logic        held;
+    logic        verified;
     logic [13:0] count_next;
 
     setting      = settings_memory[taken.slot];
@@ -404,6 +423,17 @@ module multih_correlative_close (
     oldest = taken.survivor[1:0];
     held   = taken.held_valid && origin[3:2] == taken.held_phase[1:0] && oldest == taken.held_phase[3:2];
 
+    // The newest symbol of that best state has seen half its pulse and picks
+    // a quadrature of the wrong sign beyond about 0.17 rad a symbol. So we
+    // apply the error kept by the slot's last differential close only when
+    // this pick confirms both symbols behind it, and keep this pick for the
+    // next close.
+    verified = held && taken.deferred.valid;
+    if (taken.valid && differential && !rst)
+      deferred[taken.slot] <= '{valid: held, slope: 3'(signed'({1'b0, origin[1:0]}) - signed'({1'b0, oldest})),
+                                quadrature: held ? held_part(taken.held, origin[1:0]) : 12'sd0};
+    if (load) deferred[load_slot] <= load_deferred;
+
     plan                        <= p;
     first.valid                 <= taken.valid && !rst;
     first.slot                  <= taken.slot;
@@ -418,9 +448,9 @@ module multih_correlative_close (
     first.quadrature            <= confirmed ? held_part(taken.held, previous) : 12'sd0;
     first.timing_factor         <= 3'(signed'({1'b0, older}) + signed'({1'b0, previous}) - 3'sd3);
     first.steer                 <= tracking && taken.present;
-    first.held                  <= held;
-    first.imaginary             <= held ? held_part(taken.held, origin[1:0]) : 12'sd0;
-    first.difference_factor     <= 3'(signed'({1'b0, origin[1:0]}) - signed'({1'b0, oldest}));
+    first.verified              <= verified;
+    first.imaginary             <= verified ? taken.deferred.quadrature : 12'sd0;
+    first.difference_factor     <= taken.deferred.slope;
     first.walk                  <= taken.walk;
     first.hand_over             <= !taken.locked && count_next == p.lock_end;
     first.phase_code            <= setting.gains[4:0] == 5'd0 ? 6'd0 : 6'(setting.gains[4:0]);
@@ -461,7 +491,7 @@ module multih_correlative_close (
     logic               last_window;
     logic [3:0]         hypothesis;
     logic signed [11:0] imaginary;
-    logic               held;
+    logic               verified;
     logic signed [11:0] phase_error;
     logic signed [20:0] timing_error;
     logic signed [11:0] frequency_error;
@@ -514,7 +544,7 @@ module multih_correlative_close (
     errors.last_window          <= hypothesis == 4'd11;
     errors.hypothesis           <= hypothesis;
     errors.imaginary            <= first.imaginary;
-    errors.held                 <= first.held;
+    errors.verified             <= first.verified;
     errors.phase_error          <= first.steer ? first.quadrature : 12'sd0;
     errors.timing_error         <= timing_error;
     errors.frequency_error      <= first.differential && (searching || first.walk == 4'd0) ? first.imaginary : 12'sd0;
@@ -643,7 +673,7 @@ module multih_correlative_close (
     search[0].hypothesis  <= errors.hypothesis;
     search[0].mean_share  <= errors.mean_share;
     search_imaginary      <= errors.imaginary;
-    square_held           <= errors.held;
+    square_held           <= errors.verified;
     square_edge           <= errors.imaginary == -12'sd2048;
     for (int k = 1; k < 6; k++) search[k] <= search[k - 1];
     if (rst) for (int k = 1; k < 6; k++) search[k].valid <= 1'b0;

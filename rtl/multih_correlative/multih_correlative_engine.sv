@@ -165,6 +165,7 @@ module multih_correlative_engine
   logic [23:0] start_offset_level;
   logic [1:0]  start_noise;
   logic [29:0] start_flag_word;
+  logic [15:0] start_deferred;
 
   logic [1:0]  start_slot;
 
@@ -386,6 +387,7 @@ module multih_correlative_engine
   logic [17:0] close_residual_sum;
   logic        close_main_live, close_difference_live, close_lost;
   logic [29:0] close_flag_word;
+  logic [15:0] close_deferred;
   logic        close_flag;
   logic [3:0]  close_voting;
   logic        step_fast;
@@ -445,6 +447,7 @@ module multih_correlative_engine
     .load_lock_count       (start_lock_count),
     .load_noise            (start_noise),
     .load_flag_word        (start_flag_word),
+    .load_deferred         (start_deferred),
     .load_pending          (close_load_pending),
     .load_walk             (close_load_walk),
     .load_search_best      (close_load_search_best),
@@ -462,6 +465,7 @@ module multih_correlative_engine
     .state_difference_live (close_difference_live),
     .state_lost            (close_lost),
     .state_flag_word       (close_flag_word),
+    .state_deferred        (close_deferred),
     .state_flag            (close_flag),
     .voting                (close_voting)
   );
@@ -903,6 +907,7 @@ module multih_correlative_engine
         7'd109: start_held[47:24] <= word_value[23:0];
         7'd110: start_offset_level[23:12] <= word_value[29:18];
         7'd111: start_offset_level[11:0]  <= word_value[29:18];
+        7'd112: start_deferred            <= word_value[33:18];
         7'd126: begin
           start_flag_word <= word_value[29:0];
           start_noise     <= word_value[31:30];
@@ -998,6 +1003,7 @@ module multih_correlative_engine
   logic [23:0] cap_offset_level;
   logic [1:0]  cap_noise;
   logic [29:0] cap_flag_word;
+  logic [15:0] cap_deferred;
   logic        cap_flag;
   logic        cap_locked, cap_parity, cap_class, cap_event;
   logic [5:0]  cap_best;
@@ -1166,9 +1172,11 @@ module multih_correlative_engine
       store_write         = 1'b1;
       store_write_address = {capture_slot, capture_area, 7'(7'd110 + 7'(capture_count[4:1]))};
       // The unit keeps I above Q, the context Q above I. Words 110 and 111
-      // also carry the offset level, which a gap keeps.
-      store_write_data    = {6'd0, capture_count[4:1] == 4'd0 ? cap_offset_level[23:12] :
-                                   capture_count[4:1] == 4'd1 ? cap_offset_level[11:0] : 12'd0,
+      // also carry the offset level, which a gap keeps, and word 112 the
+      // deferred differential error, which a gap clears.
+      store_write_data    = {capture_count[4:1] == 4'd0 ? {6'd0, cap_offset_level[23:12]} :
+                             capture_count[4:1] == 4'd1 ? {6'd0, cap_offset_level[11:0]} :
+                             capture_count[4:1] == 4'd2 && !capture_gap ? {2'd0, cap_deferred} : 18'd0,
                              capture_gap ? 18'd0 : {previous_q[8:0], previous_q[17:9]}};
     end else if (capture == C_CHUNKS && chunk_phase == 2'd3) begin
       store_write         = 1'b1;
@@ -1239,6 +1247,7 @@ module multih_correlative_engine
           cap_residual       <= close_residual;
           cap_residual_sum   <= close_residual_sum;
           cap_residual_least <= close_residual_least;
+          cap_deferred       <= close_deferred;
           cap_live           <= cap_locked ? close_main_live : close_difference_live;
           cap_lost           <= close_lost;
           cap_path           <= '0;

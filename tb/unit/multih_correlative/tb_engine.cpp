@@ -40,7 +40,7 @@ struct Options {
   long flip_word = -1;            // planted fault: flip bit 7 of this record word
   long late_load = 0;             // planted fault: hold the third load back this many clocks
   bool keep_going = false;        // report up to 40 differences instead of stopping at the first
-  bool compare_differential = false;   // compare blocks with differential closes as well
+  bool compare_differential = false;   // compare the decided bits of blocks with differential closes as well
   std::string trace;              // every record and store word to this file, and no limit on differences
 };
 
@@ -124,7 +124,7 @@ struct Flight {
   std::vector<long> read_clock;
   std::vector<int> closes;
   int differential_closes = 0;
-  bool compare = true;            // false: the engine's differential loop errors differ from the model's
+  bool compare_bits = true;       // false: the block releases differential decisions, which differ from the model's
   bool tracking = false;          // the block started locked
   bool lost = false;              // the model lost lock in the block
 };
@@ -268,9 +268,10 @@ class Bench {
   int short_blocks = 0;
   long record_words_total = 0;
   long losses = 0;
-  long differential_blocks = 0;   // blocks with differential closes, compared only with --compare-differential
+  long differential_blocks = 0;   // blocks with differential closes, decided bits compared only with --compare-differential
   long tracking_blocks = 0;
   long compared_blocks = 0;
+  long unchecked_bits_blocks = 0;
   long samples_done = 0;
   long first_dispatch = -1;
   long last_record_word = -1;
@@ -509,9 +510,10 @@ class Bench {
                 "dropped %d), resets %d\n",
                 acquisitions, gaps, flushes, lates, short_blocks, cancels, dropped_loads, dropped_stores, resets);
     std::printf("dropped loads with words sent %d, behind a running block %d\n", dropped_partial, dropped_behind);
-    std::printf("model: %ld blocks compared (%ld started in lock), %ld with differential closes not compared, "
-                "%ld losses of lock; ring turns with four closes %ld\n",
-                compared_blocks, tracking_blocks, differential_blocks, losses, four_close_turns());
+    std::printf("model: %ld blocks compared (%ld started in lock), %ld with differential closes, %ld of them without "
+                "their decided bits, %ld losses of lock; ring turns with four closes %ld\n",
+                compared_blocks, tracking_blocks, differential_blocks, unchecked_bits_blocks, losses,
+                four_close_turns());
   }
 
   // Four slots closing symbols within one ring turn (8 clocks), from the read
@@ -606,7 +608,7 @@ class Bench {
            static_cast<unsigned long long>(f.record[1]));
     f.record[2] = 0xCull << 32 | ((stamp.time >> 32) & 0xFFFF) << 16 | static_cast<std::uint64_t>(stamp.fraction) << 12;
     if (f.desc.flush && !f.desc.gap) f.record[0] &= ~(1ull << 16);
-    f.compare = f.differential_closes == 0 || options.compare_differential;
+    f.compare_bits = f.differential_closes == 0 || options.compare_differential;
   }
 
   void apply_cancel() {
@@ -666,7 +668,7 @@ class Bench {
                    static_cast<unsigned long long>(word));
 
     if (k == 0) f.record_length = 3 + ((((word >> 17) & 1023) + 31) / 32);
-    if (f.compare) {
+    if (f.compare_bits || k < 3) {
       expect(k < f.record.size(), "channel %d block %d record longer than the model's %zu words", f.channel, f.block,
              f.record.size());
       expect(k < f.record.size() && word == f.record[k],
@@ -699,13 +701,11 @@ class Bench {
     if (trace_file)
       std::fprintf(trace_file, "channel %d block %d store %d %09llx\n", c, f.block, addr,
                    static_cast<unsigned long long>(data));
-    if (f.compare) {
-      expect(data == f.context_out[static_cast<std::size_t>(addr)],
-             "channel %d block %d (slot %d, length %u, %zu closes, context %s) context word %d: engine %09llx, "
-             "model %09llx", c, f.block, f.slot, f.desc.length, f.closes.size(), f.desc.ctx_valid ? "loaded" : "new",
-             addr, static_cast<unsigned long long>(data),
-             static_cast<unsigned long long>(f.context_out[static_cast<std::size_t>(addr)]));
-    }
+    expect(data == f.context_out[static_cast<std::size_t>(addr)],
+           "channel %d block %d (slot %d, length %u, %zu closes, context %s) context word %d: engine %09llx, "
+           "model %09llx", c, f.block, f.slot, f.desc.length, f.closes.size(), f.desc.ctx_valid ? "loaded" : "new",
+           addr, static_cast<unsigned long long>(data),
+           static_cast<unsigned long long>(f.context_out[static_cast<std::size_t>(addr)]));
     expect(last == (addr == kMultihContextWords - 1), "channel %d st_last %d on context word %d", c, last, addr);
     store_channel_ = c;
     f.store_words++;
@@ -727,8 +727,9 @@ class Bench {
     blocks_done++;
     samples_done += f.desc.length;
     losses += f.lost;
-    tracking_blocks += f.compare && f.tracking;
-    compared_blocks += f.compare;
+    tracking_blocks += f.tracking;
+    compared_blocks++;
+    unchecked_bits_blocks += !f.compare_bits;
     differential_blocks += f.differential_closes > 0;
     block_starts[static_cast<std::size_t>(f.slot)].push_back(f.read_clock[0]);
     for (int n : f.closes) {
@@ -1069,10 +1070,11 @@ int throughput() {
 }
 
 // Four channels whose contexts stand 20 symbols before the timing search, so
-// their blocks run differential closes. The engine takes a differential
-// close's loop errors from the last completed step and the trellis unit does
-// not yet give a differential step's held quadratures, so these blocks differ
-// from the class; the case compares them with --compare-differential.
+// their blocks run differential closes, and their deferred loop errors cross
+// two block boundaries. The class releases a differential decision from the
+// survivor after the close's own step, which the engine cannot know when the
+// close begins, so the case compares the decided bits only with
+// --compare-differential.
 int search() {
   Bench bench;
   constexpr int kChannels = 4;
