@@ -89,37 +89,12 @@ struct Step {
   std::uint32_t amplitude_after = 0;
   std::uint32_t size = 0;              // |z_i| + |z_q| of the decided pattern
   bool compare_size = true;
-  bool held_valid = false;                        // main closes: the held quadratures for the next close
+  bool held_valid = false;                        // the held quadratures for the next close
   std::array<std::int32_t, 4> held_quadrature{};
   unsigned held_phase = 0;
   unsigned held_symbol = 0;
   unsigned next_phase = 0;     // 16 states: the best state's phase at the next close
-  // Differential closes under model rule 1, which the model does not follow
-  // yet: the held quadratures of the pairs that continue the best state of the
-  // last completed step, formed here from the model's state and arithmetic
-  std::array<std::int32_t, 4> rule1_held{};
-  unsigned rule1_phase = 0;
 };
-
-// The model's differential scaling and turning (multih_correlative.cpp),
-// used for the rule-1 values only
-std::array<std::int32_t, 4> rule1_held(const MultihCorrelativeState& s, unsigned before) {
-  const int top = std::max(4, msb(s.amplitude));
-  const std::int32_t reciprocal = (1024 / std::max<std::int32_t>(16, static_cast<std::int32_t>(s.amplitude >> (top - 4))) + 1) >> 1;
-  const int m = MultihDemodulator::increment(s.parity, static_cast<int>(before >> 2));
-  const std::int32_t yi = s.previous_correlation[2 * before];
-  const std::int32_t yq = s.previous_correlation[2 * before + 1];
-  const std::int32_t turned_i = (yi * MultihDemodulator::direction(m) - yq * MultihDemodulator::direction(m - 8)) >> 6;
-  const std::int32_t turned_q = (yi * MultihDemodulator::direction(m - 8) + yq * MultihDemodulator::direction(m)) >> 6;
-  std::array<std::int32_t, 4> held{};
-  for (int c = 0; c < 4; c++) {
-    const int next = 4 * static_cast<int>(before & 3) + c;
-    const std::int32_t si = saturate((static_cast<std::int64_t>(s.accumulator[2 * next]) * reciprocal) >> (top - 3), 10);
-    const std::int32_t sq = saturate((static_cast<std::int64_t>(s.accumulator[2 * next + 1]) * reciprocal) >> (top - 3), 10);
-    held[c] = saturate((sq * turned_i - si * turned_q) >> 6, 12);
-  }
-  return held;
-}
 
 template <std::size_t N>
 bool all_zero(const std::array<std::uint32_t, N>& values) {
@@ -288,7 +263,9 @@ std::vector<Step> channel_steps(unsigned seed, double bit_rate) {
       // The hand-over clears the differential metrics that decided the pattern
       step.compare_size = step.kind != Kind::kDifferential || step.compare_words;
       step.size = decided_size(before, step.kind, best_of(after.difference_metric));
-      step.held_valid = step.kind == Kind::kMain && after.held_valid;
+      // A differential close holds the pairs that continue the last completed
+      // step's best state
+      step.held_valid = step.kind != Kind::kScaleOnly && after.held_valid;
       step.held_quadrature = after.held_quadrature;
       step.held_phase = after.held_phase;
       if (options.reduced) {
@@ -299,10 +276,6 @@ std::vector<Step> channel_steps(unsigned seed, double bit_rate) {
             (2 * best + (state_class ? 1 : 0) - MultihDemodulator::increment(!after.parity, previous)) & 31);
       }
       step.held_symbol = after.held_symbol;
-      if (step.kind == Kind::kDifferential) {
-        step.rule1_phase = static_cast<unsigned>(best_of(before.difference_metric));
-        step.rule1_held = rule1_held(before, step.rule1_phase);
-      }
       steps.push_back(step);
     }
     std::vector<std::uint64_t> record;
@@ -764,28 +737,18 @@ int run() {
         fail("slot %d step %zu: amplitude %u, model %u", s, next[s], dut->state_amplitude, step.amplitude_after);
       }
       passed++;
-      if (step.kind == Kind::kDifferential && step.compare_words) {
-        for (int code = 0; code < 4; code++) {
-          const std::int32_t got = static_cast<std::int32_t>(dut->state_held >> (12 * code) & 0xFFF) << 20 >> 20;
-          if (got != step.rule1_held[code]) {
-            fail("slot %d step %zu: differential held quadrature %d is %d, rule 1 gives %d", s, next[s], code, got,
-                 step.rule1_held[code]);
-          }
-        }
-        if (!dut->state_held_valid || dut->state_held_phase != step.rule1_phase) {
-          fail("slot %d step %zu: differential held state %u valid %u, rule 1 gives %u", s, next[s],
-               dut->state_held_phase, dut->state_held_valid, step.rule1_phase);
-        }
-        passed++;
-      }
       if (step.held_valid) {
+        const bool differential = step.kind == Kind::kDifferential;
         for (int code = 0; code < 4; code++) {
           const std::int32_t got = static_cast<std::int32_t>(dut->state_held >> (12 * code) & 0xFFF) << 20 >> 20;
           if (got != step.held_quadrature[code]) {
-            fail("slot %d step %zu: held quadrature %d is %d, model %d", s, next[s], code, got, step.held_quadrature[code]);
+            fail("slot %d step %zu: %sheld quadrature %d is %d, model %d", s, next[s], differential ? "differential " : "",
+                 code, got, step.held_quadrature[code]);
           }
         }
-        if (!dut->state_held_valid || dut->state_held_phase != step.held_phase || dut->state_held_symbol != step.held_symbol) {
+        // A differential close leaves the class's held symbol as it was
+        if (!dut->state_held_valid || dut->state_held_phase != step.held_phase ||
+            (!differential && dut->state_held_symbol != step.held_symbol)) {
           fail("slot %d step %zu: held phase %u symbol %u valid %u, model %u %u", s, next[s], dut->state_held_phase,
                dut->state_held_symbol, dut->state_held_valid, step.held_phase, step.held_symbol);
         }
