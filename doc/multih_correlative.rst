@@ -16,8 +16,9 @@ acquisition as it stands since ba52365 and 9aea84b (schedule by noise class,
 search wait, presence, decision quality, timing gain after the search, the
 guarded reciprocal and the quicker amplitude start), and the engine's
 directed and stress cases agree with the class (Block control, below). The
-engine does not yet move its context through the unit's transfers, and its
-differential closes follow the plan's first rule, which the class does not.
+engine does not yet move its context through the unit's transfers. Its
+differential closes take the class's loop errors, but release each
+decision one symbol older than the class does (Model rules).
 
 The trellis unit needs about 13,300 LUT equivalents, more than twice its
 budget of 6,000 and more than the 12,000 that the whole engine may take, and
@@ -74,31 +75,27 @@ next block while its last one is being stored.
 Model rules the engine needs
 ----------------------------
 
-The engine was planned on three rules of the model class. The class follows
-the second and third. The first was built in the class and measured, and it
-costs too much acquisition to keep, so the class still takes a differential
-close's loop errors from that close's own step, and the engine must meet that
-rule or find another that keeps the class's acquisition.
+The engine was planned on three rules of the model class, and the class
+follows all three.
 
-1. **Differential loop errors from the last completed step (not in the
-   class).** The class takes the frequency and timing errors of a
-   differential close from the state that the close's own step decides
-   (``before`` from ``next_metric``), and the timing step acts on the timing
-   NCO in the same sample. The whole differential step (32 scalings, 128
-   branch products, 64 compare-selects and a best-of-16) would then have to
-   finish within about eight clocks of the snapshot, for up to four slots
-   closing in one ring turn, which takes more than 60 multipliers. The plan
-   took ``before`` as the best state of the last completed differential step
-   and ``oldest`` from its survivor. In the class that rule picks the held
-   quadrature by a symbol that has seen only half its pulse, so from about
-   0.17 rad a symbol of frequency error it picks a wrong pair of the opposite
-   sign, and the differential frequency loop runs away. Even with each error
-   deferred one close and applied only when the next best state confirms it,
-   the model test missed 15 of its checks instead of 4, all by late
-   acquisition at 0.5 and 1.0 Mb/s, and 39 of 960 noise-free lock-check bursts
-   failed instead of 23 (``runs/multih-model-rules-01``). The close module and
-   the trellis unit as built follow the plan's rule, so their differential
-   closes differ from the class.
+1. **Differential loop errors from the last completed step, applied when
+   confirmed (in the class).** A differential close takes ``before`` as the
+   best state of the last completed differential step and ``oldest`` from its
+   survivor, so the engine knows every loop error when the close begins. The
+   class used to take them from the state that the close's own step decides,
+   and the whole differential step (32 scalings, 128 branch products, 64
+   compare-selects and a best-of-16) would then have to finish within about
+   eight clocks of the snapshot, for up to four slots closing in one ring
+   turn, which takes more than 60 multipliers. The newest symbol of
+   ``before`` has seen only half its pulse, though, and from about 0.17 rad a
+   symbol of frequency error it picks a held quadrature of the wrong sign. So
+   a close keeps the error it picks (the held quadratures' entry, the slope
+   ``(before & 3) - oldest`` for the timing error, and whether the pick was
+   held), and the slot's next differential close applies it only if its own
+   pick is held as well, which confirms both symbols. The search residual and
+   its sum take the same confirmed error. With this rule the class acquires
+   later at 0.5 and 1.0 Mb/s than with the close's own step, and no attempt
+   brought that back (``runs/multih-model-rules-01``).
 2. **Record time fraction (in the class).** Records leave through the shared
    finalizer with K = 1, the first-bit position of ``emit_symbol``
    ((4 a + 1) x 2^30 + B), so record word 2 carries the fraction of
@@ -106,6 +103,20 @@ rule or find another that keeps the class's acquisition.
 3. **Flush (in the class).** A ``flush`` block releases its pending
    decisions and stores the loop state as a ``gap`` block does, with the gap
    flag clear, as the block rules say.
+
+One difference is left. The class releases a differential decision from
+the survivor that the close's own step leaves at ``before``, bits 17:16 of
+``next_survivor[difference_best]``, while both the class and the engine
+release a main decision from the survivor of the last completed step. The
+engine cannot know the former when the close begins, so the close module
+releases bits 17:16 of the last completed step's survivor at ``before``. A
+block that releases differential decisions then carries each decision one
+symbol older than the class does (in the search case's first block of
+channel 1 the codes 0, 3, 0, 3, 0, 1, 3, 3, 3 where the class has 3, 0, 3,
+0, 1, 3, 3, 3, 2), and every other record and context word agrees. With a copy of the class that releases from the survivor before the
+step, every record word of every engine case agrees too. Either the class
+takes that release as a fourth rule, or the engine takes the decision from
+the step's result and releases it after the step.
 
 Sample ring
 -----------
@@ -157,7 +168,9 @@ held quadratures are valid, and the walk count of the timing search. From
 them and the held quadratures it forms the phase, timing and frequency errors
 in clocks 1 and 2, releases the oldest decision once 11 are pending, and
 posts the step with the index, the phase class, the hand-over and
-lock-loss clears and the close count of the acquisition schedule. The
+lock-loss clears and the close count of the acquisition schedule. A
+differential close also needs the loop error that the slot's last
+differential close picked, which the close module keeps per slot. The
 acquisition schedule, lock count, lock flag, index and phase class stay in
 the ring, because the per-sample frequency loop reads them.
 
@@ -496,11 +509,9 @@ show them, and a load of the model's words, after which the slot's next steps
 must agree with the model again. A close whose sample also zeroes the metrics
 (loss of lock, hand-over) is compared only in what survives.
 
-The model does not follow rule 1 yet, so for the differential held values the
-bench forms the expected quadratures itself from the model's state before the
-close (its best differential state, amplitude, scaled and last-close
-correlations) with the model's own scaling and turning arithmetic. That is the
-one comparison that rule 1 changes. At commit 21551e0:
+The differential held values are compared with the class's own, since the
+class follows the first model rule. The counts at ec4a4ec are those of
+21551e0:
 
 ========================  ==================================  ==========  ===============
 Run                       Closes compared                     Transfers   Checks
@@ -514,7 +525,8 @@ The run script also checks that the bench fails on a flipped bit in one
 correlation chunk of a main and of a differential step and on a transfer load
 whose words it drops. Planted in the RTL by hand, the bench also failed on a
 changed amplitude shift, a held quadrature's sign, the decision's tie rule, a
-swapped product order in the differential held quadratures, a running best
+swapped product order in the differential held quadratures (again at ec4a4ec
+against the class's values), a running best
 or first tree level with its tie the wrong way, a main step granted eleven
 clocks after a differential one, and either fit mask moved by one bit. A
 simulation assertion checks that no step reads its slot's amplitude leading
@@ -818,6 +830,16 @@ unit cannot take, it reaches 91.83 and 76.27 MHz, limited by the close module's 
 (10.89 ns, seed 1) and, mostly by routing, the ring clock through the loss
 slot into an accumulator's write data (13.11 ns, seed 2).
 
+The deferred differential error (cd74373) adds 64 flip-flops and their
+read and write selection to the close module. Synthesis by part gives the
+close module 3,188 LUT equivalents at cd74373 against 3,029 at b4cf4c7
+(2,160 and 2,001 LUT4, the same 402 CCU2C, 56 TRELLIS_DPR16X4, 3 EBR and 2
+multipliers) and block control 3,395 against 3,466, with the ring (4,918) and
+the trellis unit (13,297) unchanged, so the parts add to 24,798 against
+24,710. Block control gained only the 16-bit field on its load and store
+paths, and its 71 fewer LUT4 were not traced. Place and route was not run at
+cd74373.
+
 Reduced-state trellis unit
 --------------------------
 
@@ -1062,7 +1084,22 @@ unit's slot registers, words 110 to 125 in its last-close RAM, words 42 and 43
 and the walk and best search window of word 41 belong to the close module's
 timing search, and words 44 to 107 are the main region of the
 metric RAM, or the differential words 44 to 59 while the context is
-acquiring.
+acquiring. Bits 35:18 of words 110 to 112 carry two fields that do not
+belong to the last-close correlations:
+
+=======  =====  ===========================================  ================
+Word     Bits   Field                                        Kept in
+=======  =====  ===========================================  ================
+110      29:18  offset level, bits 23:12                     ring
+111      29:18  offset level, bits 11:0                      ring
+112      29:18  deferred differential quadrature (signed)    close module
+112      32:30  deferred slope ``(before & 3) - oldest``     close module
+                (signed)
+112      33     deferred error valid (its pick was held)     close module
+=======  =====  ===========================================  ================
+
+The acquisition state has all of them zero. A gap or flush block keeps the
+offset level and clears the deferred error, as the class does.
 
 Block control
 -------------
@@ -1115,11 +1152,16 @@ vote, as the class does. The search's words, the loop settings, the rate, the
 last close's power and the search position sit in LUT RAM, one copy per read
 port.
 
-Differential closes follow model rule 1. The close takes ``before`` as the
-last completed step's best state and ``oldest`` from its survivor, and the
-quadrature from the unit's held values, which the unit formed for the pairs
-continuing the best state one step earlier. The errors therefore trail the
-class's by one close.
+A differential close takes ``before`` as the last completed step's best
+state and ``oldest`` from its survivor, and picks the quadrature from the
+unit's held values, which the unit formed for the pairs continuing the best
+state one step earlier. The deferred error of each slot (quadrature, slope
+and valid, 16 bits) sits in flip-flops next to the pending count. Clock 0
+reads the slot's entry with the close, and clock 1 applies it if the new
+pick is held and writes the new pick in its place. The slot's next
+differential close is at least two samples later, so the read never meets
+the write. A load writes the loaded field, and the block end reads it on the
+close module's state port with the search words.
 
 The ring keeps the per-sample side of the acquisition: the offset level
 every sample, the envelope and spread of every close, the noise class judged
@@ -1157,27 +1199,34 @@ record and store word to a file and runs past every difference, so two builds
 of the engine can be compared word for word. Its two older bench rules (record
 word 2 gets the first-bit fraction, a flush block releases its decisions as a
 gap block does) now repeat what the class does, and leave its records
-unchanged. A block with a
-differential close is compared only with ``--compare-differential``, which
-is a listed miss, because the class does not follow the first model rule.
+unchanged. In a block with a differential close every context word and the
+record's three header words are compared, and its decided bits only with
+``--compare-differential``, which is a listed miss (Model rules). The run
+script checks that the bench fails on a flipped record word, a load held past
+the block time-out and a close module that applies the deferred error
+without the new pick's confirmation, which it builds from a changed copy.
 
 The trellis unit gives the pattern size of each close's decided pattern on
 ``result_size``, takes the amplitude's quarter gain on ``request_fast`` and
 guards the reciprocal below 16, and the engine connects all three. At 21551e0
 the directed case (102,066 checks) and stress seeds 1 to 5 (60,175 to 91,583
-checks each) agree with the class, and so does the search case without the
-differential comparison. At ab47e4b the throughput case agrees with the
+checks each) agree with the class. At ab47e4b the throughput case agrees with the
 class in every word too (134,411 checks), because a slot's close waits for
 its last close's vote (review row 57); without that hold its channel 5
-differs in context word 0 after the first block, as at 21551e0. The
-differential comparison and the throughput margin (0.835) still miss
-(listed).
+differs in context word 0 after the first block, as at 21551e0. At cd74373,
+with differential blocks compared, the directed case (103,992 checks),
+stress seeds 1 to 5 (62,183 to 94,471 checks each) and the search case
+(22,037 checks, four channels crossing two block boundaries in the search)
+agree with the class. The differential decided bits and the throughput
+margin (0.835) still miss (listed).
 
 Known gaps of the plan
 ----------------------
 
-- The first model rule is not in the class, so the engine's differential
-  closes differ from it and a hardware form of the class's own rule is needed.
+- The engine releases a differential decision from the last completed
+  step's survivor, the class from the survivor after the close's own step,
+  so each decided symbol of a differential block is one symbol older than the
+  class's (Model rules).
 - The class itself acquires late on 22 of the lock checks' 320 clean starts
   at 0.5 Mb/s, because its search needs the frequency within about 8 kHz there
   (``runs/multih-correlative-acquisition-02``). Searching three frequencies
@@ -1203,12 +1252,9 @@ Known gaps of the plan
 - The unit takes the pair correlations of a close directly on its chunk port.
   The difference of two snapshots, which the plan puts in the unit, is not
   built.
-- The trellis bench checks the differential held quadratures against rule 1
-  as formed in the bench, since the model does not follow it, and the close
-  module's search on them is compared with no reference.
 - The unit takes its chunks one clock after their read, which leaves the
   engine's worst path in one clock (Size). A unit that takes chunk k in
   G + k + 3 lets the engine be built with ``CHUNK_PIPELINED``.
-- Review rows 40, 42, 47, 48, 52 to 54 and 56 are open, row 41 is built
+- Review rows 40, 42, 47 to 49, 52 to 54 and 56 are open, row 41 is built
   otherwise, and row 45 is answered in the unit but not yet in the engine
   (``doc/design_review.rst``).

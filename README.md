@@ -178,10 +178,13 @@ known-issues list gives every open item with its cause.
    *RTL.* The sample ring, close module, trellis unit and engine under
    `rtl/multih_correlative/` follow the class. Their benches pass from lock
    and from acquisition, and the engine's directed, stress and throughput
-   cases equal the class in every record and context word, except blocks
-   with differential closes (the model rule above). The engine misses its
-   budgets: 24,005 LUT equivalents at ab47e4b against 12,000 per engine
-   (trellis unit 13,215, ring, close module and block control 11,413), 67.8
+   cases equal the class in every record and context word. In blocks with
+   differential closes every context word and record header equals the class
+   at cd74373, but each released differential decision is one symbol older,
+   because the class releases it from the survivor after the close's own
+   step, which the engine cannot know when the close begins (row 49). The
+   engine misses its budgets: 24,005 LUT equivalents at ab47e4b against
+   12,000 per engine (trellis unit 13,215, ring, close module and block control 11,413), 67.8
    MHz alone against 100 MHz, and a throughput margin of 0.835 against 1.3,
    because its loader and store still reach the unit's memories one word a
    clock while the unit could move a slot's words in one grant (rows 45 and
@@ -197,8 +200,8 @@ known-issues list gives every open item with its cause.
    normalization, projections, scaling and the differential kind, about
    9,400 of it, stay (`runs/multih-trellis-reduced-01`, rows 58 to 60). So
    the detector's arithmetic outside the add-compare-select has to become
-   cheaper before the engine can fit. Review rows 40, 42, 43, 47, 48, 50 to
-   54, 56, 58 and 59 are open or answered only by plan changes. The multi-h
+   cheaper before the engine can fit. Review rows 40, 42, 43, 47 to 54, 56,
+   58 and 59 are open or answered only by plan changes. The multi-h
    waveform has no differential code, and no test shows whether a detector
    can settle at a wrong carrier phase.
 5. **SOQPSK-TG acquisition.** No loop word acquires every offset up to
