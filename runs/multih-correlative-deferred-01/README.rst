@@ -57,6 +57,12 @@ close module, LUT eq. (synthesis alone)     3,029                 3,188
 block control, LUT eq.                      3,466                 3,395
 ==========================================  ====================  ====================
 
+Planted by hand in copies of the engine, a load that ignores word 112 fails
+the search case in channel 1's second block (context word 0), and a store
+that drops the field fails at context word 112 of its first block. A swapped
+product order in the unit's differential held quadratures fails the trellis
+bench from acquisition at step 48 of slot 1.
+
 The trellis benches (``make unit-multih-correlative-trellis`` and
 ``-reduced``) now compare the differential held quadratures with the class's
 own instead of the bench's rule-1 formula, and give the same counts as
