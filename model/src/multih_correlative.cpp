@@ -431,6 +431,9 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
                                               : saturate((static_cast<std::int64_t>(z[k]) * reciprocal) >> (top - 3), 10);
   }
   const int difference_best = best_of(s.difference_metric);
+  // The release reads the survivor of the last completed step, as the main
+  // trellis does, so the engine has it when the close begins
+  const std::uint32_t release_survivor = s.difference_survivor[difference_best];
   if (differential) {
     std::array<std::int32_t, 2 * kCorrelativePatterns> turned{};
     for (int q = 0; q < kCorrelativePatterns; q++) {
@@ -573,7 +576,7 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   // Release. Before the differential trellis runs, zeros hold the bit count.
   if (s.pending == kCorrelativeDelay) {
     const unsigned code = tracking       ? (s.survivor[best] >> (2 * kCorrelativeDelay - (reduced ? 2 : 4))) & 3
-                          : differential ? (s.difference_survivor[difference_best] >> (2 * kCorrelativeDelay - 6)) & 3
+                          : differential ? (release_survivor >> (2 * kCorrelativeDelay - 6)) & 3
                                          : 0;
     emit_symbol(code, kCorrelativeDelay);
   } else {

@@ -1,6 +1,6 @@
 #!/bin/sh
-# Correlative multi-h engine bench: directed, stress seeds, throughput count,
-# differential decisions, and the checks that must fail on a bad input
+# Correlative multi-h engine bench: directed, stress seeds, search, acquisition,
+# throughput count, and the checks that must fail on a bad input
 set -e
 cd "$(dirname "$0")/../../.."
 out=${MULTIH_CORRELATIVE_DIR:-build/multih_correlative}/engine
@@ -16,8 +16,7 @@ for seed in $seeds; do
     "$bench" --case stress --seed "$seed" --ready "${READY:-70}" || status=1
 done
 "$bench" --case search || status=1
-${PYTHON:-python3} scripts/run_known.py unit-multih-correlative-engine-differential -- \
-  "$bench" --case search --compare-differential || status=1
+"$bench" --case acquire || status=1
 ${PYTHON:-python3} scripts/run_known.py unit-multih-correlative-engine-throughput -- \
   "$bench" --case throughput --seed 1 --min-margin 1.3 || status=1
 

@@ -40,7 +40,6 @@ struct Options {
   long flip_word = -1;            // planted fault: flip bit 7 of this record word
   long late_load = 0;             // planted fault: hold the third load back this many clocks
   bool keep_going = false;        // report up to 40 differences instead of stopping at the first
-  bool compare_differential = false;   // compare the decided bits of blocks with differential closes as well
   std::string trace;              // every record and store word to this file, and no limit on differences
 };
 
@@ -124,7 +123,6 @@ struct Flight {
   std::vector<long> read_clock;
   std::vector<int> closes;
   int differential_closes = 0;
-  bool compare_bits = true;       // false: the block releases differential decisions, which differ from the model's
   bool tracking = false;          // the block started locked
   bool lost = false;              // the model lost lock in the block
 };
@@ -268,10 +266,9 @@ class Bench {
   int short_blocks = 0;
   long record_words_total = 0;
   long losses = 0;
-  long differential_blocks = 0;   // blocks with differential closes, decided bits compared only with --compare-differential
+  long differential_blocks = 0;   // blocks with differential closes
   long tracking_blocks = 0;
   long compared_blocks = 0;
-  long unchecked_bits_blocks = 0;
   long samples_done = 0;
   long first_dispatch = -1;
   long last_record_word = -1;
@@ -510,9 +507,9 @@ class Bench {
                 "dropped %d), resets %d\n",
                 acquisitions, gaps, flushes, lates, short_blocks, cancels, dropped_loads, dropped_stores, resets);
     std::printf("dropped loads with words sent %d, behind a running block %d\n", dropped_partial, dropped_behind);
-    std::printf("model: %ld blocks compared (%ld started in lock), %ld with differential closes, %ld of them without "
-                "their decided bits, %ld losses of lock; ring turns with four closes %ld\n",
-                compared_blocks, tracking_blocks, differential_blocks, unchecked_bits_blocks, losses,
+    std::printf("model: %ld blocks compared (%ld started in lock), %ld with differential closes, %ld losses of lock; "
+                "ring turns with four closes %ld\n",
+                compared_blocks, tracking_blocks, differential_blocks, losses,
                 four_close_turns());
   }
 
@@ -608,7 +605,6 @@ class Bench {
            static_cast<unsigned long long>(f.record[1]));
     f.record[2] = 0xCull << 32 | ((stamp.time >> 32) & 0xFFFF) << 16 | static_cast<std::uint64_t>(stamp.fraction) << 12;
     if (f.desc.flush && !f.desc.gap) f.record[0] &= ~(1ull << 16);
-    f.compare_bits = f.differential_closes == 0 || options.compare_differential;
   }
 
   void apply_cancel() {
@@ -668,18 +664,12 @@ class Bench {
                    static_cast<unsigned long long>(word));
 
     if (k == 0) f.record_length = 3 + ((((word >> 17) & 1023) + 31) / 32);
-    if (f.compare_bits || k < 3) {
-      expect(k < f.record.size(), "channel %d block %d record longer than the model's %zu words", f.channel, f.block,
-             f.record.size());
-      expect(k < f.record.size() && word == f.record[k],
-             "channel %d block %d (slot %d) record word %zu: engine %09llx, model %09llx", f.channel, f.block, f.slot,
-             k, static_cast<unsigned long long>(word),
-             static_cast<unsigned long long>(k < f.record.size() ? f.record[k] : 0));
-    } else {
-      expect((word >> 32) == (k == 0 ? 0xAu : k == 1 ? 0xBu : k == 2 ? 0xCu : 0xDu),
-             "channel %d block %d record word %zu has tag %llx", f.channel, f.block, k,
-             static_cast<unsigned long long>(word >> 32));
-    }
+    expect(k < f.record.size(), "channel %d block %d record longer than the model's %zu words", f.channel, f.block,
+           f.record.size());
+    expect(k < f.record.size() && word == f.record[k],
+           "channel %d block %d (slot %d) record word %zu: engine %09llx, model %09llx", f.channel, f.block, f.slot,
+           k, static_cast<unsigned long long>(word),
+           static_cast<unsigned long long>(k < f.record.size() ? f.record[k] : 0));
     expect(last == (k + 1 == f.record_length), "channel %d block %d out_last %d on record word %zu of %zu", f.channel,
            f.block, last, k, f.record_length);
     last_record_word = cycle;
@@ -729,7 +719,6 @@ class Bench {
     losses += f.lost;
     tracking_blocks += f.tracking;
     compared_blocks++;
-    unchecked_bits_blocks += !f.compare_bits;
     differential_blocks += f.differential_closes > 0;
     block_starts[static_cast<std::size_t>(f.slot)].push_back(f.read_clock[0]);
     for (int n : f.closes) {
@@ -1071,10 +1060,7 @@ int throughput() {
 
 // Four channels whose contexts stand 20 symbols before the timing search, so
 // their blocks run differential closes, and their deferred loop errors cross
-// two block boundaries. The class releases a differential decision from the
-// survivor after the close's own step, which the engine cannot know when the
-// close begins, so the case compares the decided bits only with
-// --compare-differential.
+// two block boundaries
 int search() {
   Bench bench;
   constexpr int kChannels = 4;
@@ -1112,10 +1098,47 @@ int search() {
   return 0;
 }
 
+// Clean carriers from the acquisition state through the hand-over into
+// lock, so the deferred error and the rest of word 112 cross the change of
+// trellis and go on through blocks in lock
+int acquire() {
+  Bench bench;
+  constexpr int kChannels = 4;
+  constexpr int kBlocks = 20;
+  bench.setup(kChannels);
+  const double rates[kChannels] = {1.5e6, 1.0e6, 1.5e6, 1.0e6};
+  const double offsets[kChannels] = {-4.4e3, 2.3e3, 8.9e3, -10.0e3};
+  for (int c = 0; c < kChannels; c++) {
+    Channel& ch = bench.channels[static_cast<std::size_t>(c)];
+    ch.bit_rate = rates[c];
+    ch.offset = offsets[c];
+    ch.ebn0 = 100.0;
+    ch.amplitude = 3000.0;
+    ch.symbol_phase = 0.27 * c;
+    ch.rate = rate_word(ch.bit_rate);
+    ch.loop = multih_correlative_loop(ch.bit_rate);
+    ch.planned = kBlocks;
+    make_samples(ch, 256 * kBlocks, 500 + static_cast<std::uint64_t>(c));
+  }
+  bench.reset_engine(4);
+  bench.random_ready = true;
+  int next = 0;
+  while (bench.blocks_done < kChannels * kBlocks) {
+    cycle++;
+    if (cycle > 4000000) fail("time-out: %d blocks finished", bench.blocks_done);
+    dispatch_in_turn(bench, kChannels, next, 0x2000000ull, 800ull);
+    bench.step_clock(false);
+  }
+  bench.report();
+  expect(bench.differential_blocks >= kChannels, "blocks with differential closes %ld", bench.differential_blocks);
+  expect(bench.tracking_blocks >= kChannels, "blocks started in lock after the hand-over %ld", bench.tracking_blocks);
+  return 0;
+}
+
 void usage() {
-  std::printf("usage: tb_engine [--case directed|stress|throughput|search] [--seed N] [--ready PERCENT] [--min-margin X]\n"
+  std::printf("usage: tb_engine [--case directed|stress|throughput|search|acquire] [--seed N] [--ready PERCENT] [--min-margin X]\n"
               "                 [--blocks N] [--timeout CLOCKS] [--flip-record-word N] [--late-load CLOCKS]\n"
-              "                 [--keep-going] [--compare-differential] [--trace FILE]\n");
+              "                 [--keep-going] [--trace FILE]\n");
   std::exit(2);
 }
 
@@ -1126,10 +1149,6 @@ int main(int argc, char** argv) {
     const std::string arg = argv[k];
     if (arg == "--keep-going") {
       options.keep_going = true;
-      continue;
-    }
-    if (arg == "--compare-differential") {
-      options.compare_differential = true;
       continue;
     }
     if (k + 1 >= argc) usage();
@@ -1167,6 +1186,7 @@ int main(int argc, char** argv) {
   else if (options.scenario == "stress") stress();
   else if (options.scenario == "throughput") throughput();
   else if (options.scenario == "search") search();
+  else if (options.scenario == "acquire") acquire();
   else usage();
   std::printf("%s seed %u: %ld passed, %ld failed\n", options.scenario.c_str(), options.seed, passed, failed);
   return failed == 0 ? 0 : 1;
