@@ -897,14 +897,15 @@ of clock 2.
        the wrong symbol at every close.
      - low
      - Fixed in the trellis unit: a differential step's results carry survivor
-       bits 17:16 and 1:0. Open in the engine: the class takes bits 17:16
-       from the survivor that the close's own step leaves at the last step's
-       best state, which the close cannot know when it begins, so at cd74373
-       the engine releases each differential decision one symbol older than
-       the class (doc/multih_correlative.rst, Model rules).
+       bits 17:16 and 1:0. The class took bits 17:16 from the survivor that
+       the close's own step leaves at the last step's best state, which the
+       close cannot know when it begins, so at cd74373 the engine released
+       each differential decision one symbol older. Fixed in the class
+       (de358f0): it releases from the last completed step's survivor, as
+       the engine does (doc/multih_correlative.rst, Model rules).
      - tb_trellis --acquire: survivor bits of every differential result against
-       the model; tb_engine --case search --compare-differential, a listed
-       miss (make unit-multih-correlative-engine)
+       the model; tb_engine --case search and --case acquire, every decided
+       bit (make unit-multih-correlative-engine)
    * - 50
      - The ring table forms both halves of the cross times r^2 in clock 5,
        but the multiplier table gives them one multiplier, and the two

@@ -73,3 +73,13 @@ the top-level cases (the top does not instantiate this engine), and the
 model test. The counts before are those of b4cf4c7's RTL and bench, so the
 larger counts after include the context words of differential blocks that
 were not compared before.
+
+Afterwards
+----------
+
+The class took the engine's release as a fourth model rule (de358f0): a
+differential close releases bits 17:16 of the last completed step's
+survivor at its best state. The model test and the lock checks gave the same
+figures line for line, and every case of the engine bench, with every decided
+bit of the differential blocks compared, agrees with the class (search 22,074
+checks, a new acquire case through the hand-over 146,979).

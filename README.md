@@ -176,12 +176,9 @@ known-issues list gives every open item with its cause.
 
    *RTL.* The sample ring, close module, trellis unit and engine under
    `rtl/multih_correlative/` follow the class. Their benches pass from lock
-   and from acquisition, and the engine's directed, stress and throughput
-   cases equal the class in every record and context word. In blocks with
-   differential closes every context word and record header equals the class
-   at cd74373, but each released differential decision is one symbol older,
-   because the class releases it from the survivor after the close's own
-   step, which the engine cannot know when the close begins (row 49). The
+   and from acquisition, and the engine's directed, stress, search, acquire
+   and throughput cases equal the class in every record and context word,
+   differential blocks and the hand-over included (at de358f0). The
    engine misses its budgets: 24,005 LUT equivalents at ab47e4b against
    12,000 per engine (trellis unit 13,215, ring, close module and block control 11,413), 67.8
    MHz alone against 100 MHz, and a throughput margin of 0.835 against 1.3,
