@@ -1141,6 +1141,118 @@ of clock 2.
      - ``make multih-trellis-reduced-timing`` with its figures in
        ``doc/multih_correlative.rst``; synthesis figures in
        ``runs/multih-trellis-reduced-review-01``
+   * - 61
+     - Every top-level case with multi-h carriers writes the present
+       engine's loop words, 0x0062_C110 below 1.0 Mb/s and 0x0074_C950 from
+       1.0 Mb/s, whose bits 31:25 are zero, and ``doc/interface.rst`` gives
+       ``LOOP`` bits 31:25 as kept but not used. The correlative close module
+       takes the differential frequency code from bits 29:25 and the
+       acquisition scale less one from bits 31:30, as the class does. With
+       these words the differential frequency loop is off and every rate
+       runs the 0.5 Mb/s schedule. On the class, noise-free bursts of 482 LSB
+       at -8 to +8 kHz (seeds 1 to 8, 40 bursts a rate, 44 blocks) gave with
+       0x0062_C110 at 0.5 Mb/s 33 bursts that never flag four records in a
+       row and 5 that flag after block 13. With 0x0074_C950 the counts were
+       24 and 15 at 1.0 Mb/s and 17 and 13 at 1.5 Mb/s, and one burst at
+       each rate had wrong bits under the flag (8 and 7). The class's own
+       words gave 3 late bursts at 0.5 Mb/s, none at 1.0 and 1.5 Mb/s, and
+       no wrong flagged bit.
+     - high
+     - Open. ``LOOP`` in ``doc/interface.rst`` and the multi-h loop table of
+       ``doc/engines.rst`` give bits 29:25 (differential frequency code) and
+       31:30 (acquisition scale less one). The cases take the four words of
+       ``multih_correlative_loop``: 0x1C81_3090 below 0.75 Mb/s,
+       0x5E91_3090 from 0.75, 0x5E91_B0D0 from 1.0 and 0xA0A1_B0D0 from
+       1.25 Mb/s. The chain model runs the correlative class with the same
+       default word.
+     - A test in ``make test`` that every case's multi-h loop word equals
+       ``multih_correlative_loop`` at the lowest rate of its band; top-level
+       ``multih_clean`` with the correlative engine. Not built
+   * - 62
+     - In 24 of the 27 top-level cases with multi-h carriers the channels
+       are configured at 206 us, and in ``full_load`` and
+       ``full_load_short`` their carriers start at 1.22 ms, about 1 ms
+       later, with noise from the start. The class judges the
+       noise class once, at its search start 48 s symbols (0.19 ms) after
+       the acquisition began, so it judges the noise alone. It then takes
+       the very noisy schedule, spends most of its twelve search windows
+       before the carrier, and hands over 528 s symbols after the start. On
+       the class with 1.22 ms of noise ahead of the carrier (Eb/N0 20 dB
+       once it is on, -8, 0 and +8 kHz, seeds 1 to 4), none of 12 bursts at
+       1.5 Mb/s flagged four records in a row within 40 blocks of the
+       carrier. The traced one locks in block 25 (the carrier begins in block
+       14), flags blocks 28, 30, 35, 38 and 44 alone and drops the lock in
+       block 48. At 1.0 Mb/s 9 of 12 never flag four in a row and 2 do so
+       after bit 1,500. At 1.5 Mb/s 0.3 ms of noise is already enough to put
+       all 12 beyond bit 1,500. Only 0.5 Mb/s stays inside it (bits 480 to
+       972).
+     - high
+     - Open. The acquisition starts over when a carrier appears while it
+       runs, or judges the noise class on the carrier. The presence flag
+       alone does not mark the carrier's arrival, because the probe saw it
+       set by noise in block 3 of the first acquisition, so it needs a
+       settled power first. The class's lock checks get a burst with noise
+       ahead of the carrier at every rate.
+     - Lock checks (``runs/ber/multih_correlative_checks.sh``) with a noise
+       lead; top-level ``full_load`` with the correlative engine. Not built
+   * - 63
+     - The class hands a clean carrier over 240 s symbols (0.96 ms) after
+       its acquisition starts and flags it only from the first block after
+       259 s symbols. Noise-free 1.5 Mb/s bursts that start with the
+       acquisition (40 on the class, -8 to +8 kHz) all begin their first run
+       of four flagged records at bit 1,452, in block 12, which is 48 bits
+       inside the cases' 1,500-bit allowance, and a carrier that starts
+       inside a block can wait up to 123 bits more. ``full_load`` gives its
+       multi-h carriers about 18 blocks and requires ten packets compared
+       from 256 bits after acquisition, so a clean 1.5 Mb/s channel there
+       has about four. ``full_load_short``, which runs in ``make test``,
+       ends 12 blocks after its carriers start, so none of its 16 multi-h
+       channels acquires. A carrier judged noisy is handed over after 720 s
+       symbols, and at 14 dB and 1.5 Mb/s the class flagged its first four
+       records from bit 4,406 (block 36).
+     - high
+     - Open. The multi-h carriers of the top-level cases run long enough
+       for the class's schedule and ten compared packets after it (about 25
+       blocks for a clean carrier at 1.5 Mb/s and 30 at 0.5 Mb/s, 48 and 53
+       for a noisy one), and
+       ``doc/verification.rst`` derives each case's multi-h acquisition
+       allowance from the schedule instead of the 1,500 bits set for the
+       present engine. A shorter schedule in the class would have to be
+       measured by the lock checks and the acquisition run first.
+     - Top-level ``full_load`` and ``full_load_short`` with the correlative
+       engine (``min-compared 10`` on every multi-h channel). Not built
+   * - 64
+     - The class keeps the last differential close's error, its code
+       difference and its confirmation in bits 33:18 of context word 112,
+       and the engine has no place for them. Its start writes words 110 to
+       125 into the unit's last-close RAM and takes only the offset level
+       from the upper bits of words 110 and 111, and its block end writes
+       word 112 with bits 35:18 zero. The class also leaves the fields set
+       through the hand-over, every tracking block and a loss of lock. A
+       noise-free 1.5 Mb/s burst at +3 kHz (seed 3) stores 0x8008 there in
+       block 2 and 0xFFFC in every locked block from 11 to 29, where the
+       engine stores zero. So every stored context of a channel that has
+       once acquired differs from the class, and a slot that kept the error
+       in a register without loading it would apply the last channel's
+       error at the next channel's first confirmed close. The engine bench
+       passes (directed case 103,075 checks, search case, stress seed 1),
+       because none of its channels runs through a hand-over and its locked
+       contexts carry zeros there. ``doc/multih_correlative.rst`` (Model
+       rules, Context, Known gaps) still says that the class takes the
+       error of the close's own step, and ``doc/waveforms.rst`` still gives
+       words 112 to 125 18 spare bits each.
+     - medium
+     - Open. The class clears the three fields at the hand-over and in
+       ``drop_lock``. That changes no decision, because ``held_valid`` is
+       clear at the first differential close after either, and a copy of
+       the class with the clear gave the model test and the lock checks
+       line for line. The close module keeps the 16 bits per slot with its
+       search words, loads them from word 112 at every start (zero for an
+       acquisition start), and the block end writes them back. Both pages
+       name the fields and their owner.
+     - ``tb_engine`` with a channel run from acquisition through the
+       hand-over and a loss of lock, every context word compared, and a
+       start whose slot last ran another acquiring channel. Not built
 
 Rows 58 to 60 come from a review of the reduced-state trellis unit's plan
 (``doc/multih_correlative.rst``, Reduced-state trellis unit, at 4152714)
@@ -1157,3 +1269,42 @@ they give 1.318 to 1.344 with six of eight acquiring, so results by G + 22
 already meet the limit, a clock later than the plan's G + 21. The reduced unit's bench
 passed from lock on seeds 1 to 4 and from acquisition on seed 9
 (``runs/multih-trellis-reduced-review-01``).
+
+Rows 61 to 64 come from a review of the hardware rule for differential loop
+errors, which the class follows since d3ea757 and b4cf4c7, and of the plan
+to put the correlative engine in the top in place of the present multi-h
+engine. We read the class (``event``, ``end``, ``pack``, ``unpack``), the
+acquisition paragraphs of ``doc/waveforms.rst``,
+``runs/multih-model-rules-01``, the engine page, the engine's load, store
+and close module, and the pages that the plan keeps (formats, engines,
+``LOOP``, block rules, budgets), all at 0fb22df, and worked each case
+against the code. Our figures come from ``test_multih_correlative``, the
+lock checks, the engine bench's directed, search and stress seed 1 cases and
+a probe program on the class, which is not committed, all run at 0fb22df.
+
+We found these sound. The kept error, its code difference and its
+confirmation fit their 16 bits (the held quadrature saturates at 12 bits and
+the code difference lies in -3 to 3), and the round trip through the context
+keeps them. No older error is ever applied after a start, a gap or flush
+block, a loss of lock or a hand-over, because ``held_valid`` is clear at the
+first differential close after each of them. At a settle of 4 s closes the
+search residual still takes no error formed across the sixth-symbol step,
+with one close to spare at scale 1 instead of two. Measured with the loops
+open, the differential frequency error is 8.6 per kHz at 0.5 Mb/s and 2.9
+per kHz at 1.5 Mb/s, and the timing error 44,000 to 46,000 per symbol, so
+the loops' gains at the class's codes are 0.05 to 0.14 a close. The extra
+close of delay takes their phase margins from 74 to 84 degrees to 66 to 81
+degrees and the stable gain from 0.83 to 0.54. Started 6 kHz and 0.08 symbol
+off at 1.5 Mb/s, the traced loops swing once to -3.1 kHz, because the timing
+offset adds to the frequency error, and stay within 800 Hz and 0.006 symbol
+from about the 24th close on. Their largest gain there, about 0.2 a close,
+still leaves about 56 degrees of phase margin.
+
+The context stays at 128 words, so the SRAM traffic of 2.36 Gb/s stands. The
+engine bench's 3,614 clocks a block and slot (at 39adf28, 48 us at 75 MHz
+against the latency table's 29 us) keep the pin-to-wire total near 410 us.
+The engine's throughput margin, 0.835 at ab47e4b, is below 1, so with eight
+multi-h channels at 1.5 Mb/s on its four slots each slot needs 7,228 clocks
+in a block period of 6,144 and falls a whole block period behind within
+about six periods. That is the case of rows 45 and 56 and gets no row here,
+but the engine cannot go into the top before they are closed.
