@@ -1248,17 +1248,14 @@ of clock 2.
        error of the close's own step, and ``doc/waveforms.rst`` still gives
        words 112 to 125 18 spare bits each.
      - medium
-     - Open. The class clears the three fields at the hand-over and in
-       ``drop_lock``. That changes no decision, because ``held_valid`` is
-       clear at the first differential close after either, and a copy of
-       the class with the clear gave the model test and the lock checks
-       line for line. The close module keeps the 16 bits per slot with its
-       search words, loads them from word 112 at every start (zero for an
-       acquisition start), and the block end writes them back. Both pages
-       name the fields and their owner.
-     - ``tb_engine`` with a channel run from acquisition through the
-       hand-over and a loss of lock, every context word compared, and a
-       start whose slot last ran another acquiring channel. Not built
+     - Fixed in the engine (cd74373, merged at bb6deed): the close module
+       keeps the 16 bits per slot, the start loads them from word 112 (zero
+       for an acquisition start) and the block end writes them back, so
+       they follow the class through the hand-over and in lock. The class
+       keeps its fields as they are. Both pages name the fields.
+     - ``tb_engine --case acquire`` (four clean carriers from acquisition
+       through the hand-over, 80 blocks, every context word compared) and
+       the directed case's loss of lock, at de358f0
 
 Rows 58 to 60 come from a review of the reduced-state trellis unit's plan
 (``doc/multih_correlative.rst``, Reduced-state trellis unit, at 4152714)
