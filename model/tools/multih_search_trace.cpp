@@ -64,7 +64,11 @@ struct Start {
 // A noise-free burst of the model test's random starts (set "test") or of the
 // lock checks (set "checks"), 44 blocks. From the search start on, the input
 // can be turned by shift Hz, which is what a search at that frequency offset sees.
-Start trace_start(double bit_rate, double offset, double amplitude, const std::string& set, int index, double shift) {
+// With a set error (Hz) the burst starts 40 symbols times the scale into the
+// acquisition with the frequency that far from the carrier, so the search
+// begins from a known error.
+Start trace_start(double bit_rate, double offset, double amplitude, const std::string& set, int index, double shift,
+                  double set_error = std::nan("")) {
   Start r;
   r.offset = offset;
   r.amplitude = amplitude;
@@ -91,6 +95,16 @@ Start trace_start(double bit_rate, double offset, double amplitude, const std::s
   d.rate = static_cast<std::uint32_t>(std::llround(bit_rate / 2.0 / kSampleRate * 4294967296.0));
   d.loop = multih_correlative_loop(bit_rate);
   d.time = 1000000;
+  const bool preset = !std::isnan(set_error);
+  if (preset) {
+    MultihCorrelativeState start = MultihCorrelativeState::acquisition();
+    start.lock_count = 40 * (1 + ((d.loop >> 30) & 3));
+    start.amplitude = static_cast<std::uint32_t>(amplitude * 2.0 * kSampleRate / bit_rate * 1.2);
+    start.power = static_cast<std::uint32_t>(amplitude * 4.0 / kPi);
+    start.envelope = static_cast<std::uint32_t>(amplitude);
+    start.frequency = static_cast<std::uint32_t>(std::llround((offset + set_error) / kSampleRate * 4294967296.0));
+    context = start.pack();
+  }
   std::vector<bool> flags;
   Window open;
   double timing_sum = 0.0;
@@ -100,7 +114,7 @@ Start trace_start(double bit_rate, double offset, double amplitude, const std::s
   bool was_locked = false;
   long sample = 0;
   for (int block = 0; block < blocks; block++) {
-    d.ctx_valid = block > 0;
+    d.ctx_valid = preset || block > 0;
     d.first = block == 0;
     demodulator.begin(d, context);
     for (int k = 0; k < 256; k++, sample++) {
@@ -239,6 +253,124 @@ void open_loop(double bit_rate, double error, unsigned seed, std::map<std::pair<
   }
 }
 
+// Discriminator loop alone. Open: every loop held, the mean of the scaled
+// discriminator by frequency error, and the rms of its mean over n symbols
+// in kHz. Closed: the frequency error by symbol of the acquisition, as the
+// class runs it, up to the first hand-over.
+struct Track {
+  double windows = 0, sum = 0, squares = 0;
+  void add(double v) {
+    windows++;
+    sum += v;
+    squares += v * v;
+  }
+  double mean() const { return windows ? sum / windows : 0.0; }
+  double rms() const { return windows ? std::sqrt(std::max(0.0, squares / windows - mean() * mean())) : 0.0; }
+};
+
+const std::vector<int> kAverages = {12, 24, 48, 96, 192};
+
+void discriminator_open(double bit_rate, double error, unsigned seed, Track& gain, std::vector<Track>& spread,
+                        std::mutex& guard) {
+  std::mt19937_64 generator(seed);
+  std::uniform_real_distribution<double> unit(0.0, 1.0);
+  const int blocks = 60;
+  std::vector<std::uint8_t> sent(static_cast<std::size_t>(bit_rate / kSampleRate * 256 * blocks) + 64);
+  for (auto& bit : sent) bit = generator() & 1;
+  Impairments imp;
+  imp.amplitude = seed & 1 ? 482 : 200;
+  imp.carrier_phase = 2 * kPi * unit(generator);
+  imp.timing_offset = 4.0 * unit(generator) / bit_rate;
+  Modulator modulator(Waveform::ArtmCpm, bit_rate, sent, imp, kSampleRate);
+
+  // Scale 4 stretches the discriminator's part of the schedule to 768
+  // symbols, and a loop word of zero gains holds every loop
+  MultihCorrelativeDemodulator demodulator;
+  MultihDescriptor d;
+  d.rate = static_cast<std::uint32_t>(std::llround(bit_rate / 2.0 / kSampleRate * 4294967296.0));
+  d.loop = 3u << 30;
+  d.ctx_valid = true;
+  MultihCorrelativeState start = MultihCorrelativeState::acquisition();
+  start.frequency = static_cast<std::uint32_t>(std::llround(-error / kSampleRate * 4294967296.0));
+  MultihContext context = start.pack();
+  std::vector<double> output;
+  for (int block = 0; block < blocks; block++) {
+    demodulator.begin(d, context);
+    for (int k = 0; k < 256; k++) {
+      demodulator.step(word(modulator.step()));
+      if (demodulator.trace().frequency_loop) output.push_back(demodulator.trace().scaled_error);
+    }
+    MultihContext next;
+    std::vector<std::uint64_t> record;
+    demodulator.end(next, record);
+    context = next;
+  }
+
+  // The first 256 samples let the power estimate settle
+  const double per_symbol = 2.0 * kSampleRate / bit_rate;
+  const std::lock_guard<std::mutex> lock(guard);
+  for (std::size_t k = 256; k < output.size(); k++) gain.add(output[k]);
+  for (std::size_t a = 0; a < kAverages.size(); a++) {
+    const std::size_t length = static_cast<std::size_t>(kAverages[a] * per_symbol);
+    for (std::size_t from = 256; from + length <= output.size(); from += length) {
+      double sum = 0.0;
+      for (std::size_t k = from; k < from + length; k++) sum += output[k];
+      spread[a].add(sum / static_cast<double>(length));
+    }
+  }
+}
+
+void discriminator_closed(double bit_rate, double offset, unsigned seed, std::vector<Track>& by_symbol, std::mutex& guard) {
+  std::mt19937_64 generator(seed);
+  std::uniform_real_distribution<double> unit(0.0, 1.0);
+  const int blocks = 16;
+  std::vector<std::uint8_t> sent(static_cast<std::size_t>(bit_rate / kSampleRate * 256 * blocks) + 64);
+  for (auto& bit : sent) bit = generator() & 1;
+  Impairments imp;
+  imp.amplitude = seed & 1 ? 482 : 200;
+  imp.carrier_offset = offset;
+  imp.carrier_phase = 2 * kPi * unit(generator);
+  imp.timing_offset = 4.0 * unit(generator) / bit_rate;
+  Modulator modulator(Waveform::ArtmCpm, bit_rate, sent, imp, kSampleRate);
+
+  MultihCorrelativeDemodulator demodulator;
+  MultihContext context{};
+  MultihDescriptor d;
+  d.rate = static_cast<std::uint32_t>(std::llround(bit_rate / 2.0 / kSampleRate * 4294967296.0));
+  d.loop = multih_correlative_loop(bit_rate);
+  d.time = 1000000;
+  std::vector<double> error(by_symbol.size(), std::nan(""));
+  bool handed_over = false;
+  for (int block = 0; block < blocks && !handed_over; block++) {
+    d.ctx_valid = block > 0;
+    d.first = block == 0;
+    demodulator.begin(d, context);
+    for (int k = 0; k < 256; k++) {
+      demodulator.step(word(modulator.step()));
+      const MultihCorrelativeState& s = demodulator.state();
+      handed_over = handed_over || s.locked;
+      if (demodulator.trace().close && !handed_over && s.lock_count < error.size()) {
+        error[s.lock_count] = hertz(s.frequency) - offset;
+      }
+    }
+    MultihContext next;
+    std::vector<std::uint64_t> record;
+    demodulator.end(next, record);
+    context = next;
+  }
+  const std::lock_guard<std::mutex> lock(guard);
+  for (std::size_t k = 0; k < error.size(); k++) {
+    if (!std::isnan(error[k])) by_symbol[k].add(error[k]);
+  }
+}
+
+// Last block at which four flagged records may begin and still leave the
+// 1,000 bits that follow the first 256 in a burst of 44 blocks (13 at 0.5 Mb/s)
+long last_in_time(double bit_rate) {
+  const double bits = bit_rate / kSampleRate * 256.0;
+  return static_cast<long>(std::floor(44.0 - 1256.0 / bits));
+}
+
 void run_jobs(std::vector<std::function<void()>>& jobs, int threads) {
   std::atomic<std::size_t> next{0};
   std::vector<std::thread> workers;
@@ -259,6 +391,8 @@ int main(int argc, char** argv) {
   int threads = 3;
   bool windows = false;
   bool open = false;
+  bool discriminator = false;
+  std::vector<double> set_errors;
   std::vector<double> shifts = {0.0};
   for (int k = 1; k < argc; k++) {
     const std::string a = argv[k];
@@ -269,6 +403,15 @@ int main(int argc, char** argv) {
     else if (a == "--threads") threads = std::atoi(value().c_str());
     else if (a == "--windows") windows = true;
     else if (a == "--open") open = true;
+    else if (a == "--discriminator") discriminator = true;
+    else if (a == "--set-error") {
+      const std::string list = value();
+      for (std::size_t at = 0; at < list.size();) {
+        const std::size_t comma = std::min(list.find(',', at), list.size());
+        set_errors.push_back(std::atof(list.substr(at, comma - at).c_str()) * 1e3);
+        at = comma + 1;
+      }
+    }
     else if (a == "--parallel") shifts = {0.0, std::atof(value().c_str()) * 1e3, -std::atof(value().c_str()) * 1e3};
     else {
       std::fprintf(stderr, "multih_search_trace: unknown option %s\n", a.c_str());
@@ -278,6 +421,77 @@ int main(int argc, char** argv) {
   if (set != "test" && set != "checks") {
     std::fprintf(stderr, "multih_search_trace: no set named %s\n", set.c_str());
     return 2;
+  }
+
+  if (discriminator) {
+    const std::vector<double> errors = {-50e3, -20e3, -10e3, -5e3, 0.0, 5e3, 10e3, 20e3, 50e3};
+    std::vector<Track> gain(errors.size());
+    std::vector<std::vector<Track>> spread(errors.size(), std::vector<Track>(kAverages.size()));
+    std::mutex guard;
+    std::vector<std::function<void()>> jobs;
+    for (std::size_t e = 0; e < errors.size(); e++) {
+      for (int k = 0; k < seeds; k++) {
+        jobs.push_back([&, e, k] { discriminator_open(bit_rate, errors[e], 2000u + static_cast<unsigned>(k), gain[e], spread[e], guard); });
+      }
+    }
+    run_jobs(jobs, threads);
+    const double per_khz = (gain.back().mean() - gain.front().mean()) / (errors.back() - errors.front()) * 1e3;
+    std::printf("# loops held: mean scaled discriminator, and rms of its mean over n symbols in kHz (%.3f a kHz)\n", per_khz);
+    std::printf("#   kHz     mean");
+    for (int n : kAverages) std::printf("  n=%-4d", n);
+    for (std::size_t e = 0; e < errors.size(); e++) {
+      std::printf("\n%7.1f %8.2f", errors[e] / 1e3, gain[e].mean());
+      for (const Track& t : spread[e]) std::printf(" %7.2f", t.rms() / per_khz);
+    }
+
+    const std::vector<double> offsets = {-10e3, -4.4e3, 0.0, 4.4e3, 10e3};
+    const unsigned scale = 1 + ((multih_correlative_loop(bit_rate) >> 30) & 3);
+    const std::vector<unsigned> symbols = {1, 4, 8, 16, 24, 32, 40, 48, 64, 96, 144, 192};
+    std::vector<std::vector<Track>> by_symbol(offsets.size(), std::vector<Track>(193 * scale));
+    jobs.clear();
+    for (std::size_t o = 0; o < offsets.size(); o++) {
+      for (int k = 0; k < 2 * seeds; k++) {
+        jobs.push_back([&, o, k] { discriminator_closed(bit_rate, offsets[o], 3000u + static_cast<unsigned>(k), by_symbol[o], guard); });
+      }
+    }
+    run_jobs(jobs, threads);
+    std::printf("\n\n# loops as in the class: frequency error in kHz by symbol (times the scale), mean and rms about it\n# symbol");
+    for (double offset : offsets) std::printf("   %+5.1f kHz   ", offset / 1e3);
+    for (unsigned n : symbols) {
+      std::printf("\n%8u", n);
+      for (std::size_t o = 0; o < offsets.size(); o++) {
+        const Track& t = by_symbol[o][n * scale];
+        std::printf("  %+6.2f %6.2f", t.mean() / 1e3, t.rms() / 1e3);
+      }
+    }
+    std::printf("\n");
+    return 0;
+  }
+
+  if (!set_errors.empty()) {
+    std::printf("# search from a set frequency error at symbol 40 times the scale: starts of both signs that acquire after block %ld\n",
+                last_in_time(bit_rate));
+    for (double error : set_errors) {
+      std::vector<std::function<void()>> jobs;
+      std::atomic<int> late{0};
+      std::atomic<int> total{0};
+      for (int k = 0; k < seeds; k++) {
+        for (double offset : {-10e3, -4.4e3, 2.3e3, 8.9e3, 10e3}) {
+          for (double amplitude : {200.0, 482.0}) {
+            for (double sign : {1.0, -1.0}) {
+              jobs.push_back([&, k, offset, amplitude, sign] {
+                const Start r = trace_start(bit_rate, offset, amplitude, set, k, 0.0, sign * error);
+                total++;
+                late += r.acquisition < 0 || r.acquisition > last_in_time(bit_rate);
+              });
+            }
+          }
+        }
+      }
+      run_jobs(jobs, threads);
+      std::printf("%+6.1f kHz: %d of %d late\n", error / 1e3, late.load(), total.load());
+    }
+    return 0;
   }
 
   if (open) {
@@ -345,7 +559,7 @@ int main(int argc, char** argv) {
     }
     const Start& r = results[pick][k];
     const Start& plain = results[0][k];
-    const bool in_time = r.acquisition >= 0 && r.acquisition <= 13;
+    const bool in_time = r.acquisition >= 0 && r.acquisition <= last_in_time(bit_rate);
     late += !in_time;
     auto& bin = by_error[std::min(12, static_cast<int>(std::fabs(plain.start_error) / 1000.0))];
     bin.first++;
@@ -364,6 +578,6 @@ int main(int argc, char** argv) {
   for (const auto& [error, count] : by_error) {
     std::printf("#   %s%2d: %3d %3d\n", error == 12 ? ">=" : "  ", error, count.first, count.second);
   }
-  std::printf("# %d of %zu acquire after block 13 or not at all\n", late, starts.size());
+  std::printf("# %d of %zu acquire after block %ld or not at all\n", late, starts.size(), last_in_time(bit_rate));
   return 0;
 }
