@@ -17,7 +17,8 @@ search wait, presence, decision quality, timing gain after the search, the
 guarded reciprocal and the quicker amplitude start), and the engine's
 directed and stress cases agree with the class (Block control, below). The
 engine does not yet move its context through the unit's transfers, and its
-differential closes follow the plan's first rule, which the class does not.
+differential closes follow the plan's first rule without the class's
+deferral.
 
 The trellis unit needs about 13,300 LUT equivalents, more than twice its
 budget of 6,000 and more than the 12,000 that the whole engine may take, and
@@ -74,31 +75,32 @@ next block while its last one is being stored.
 Model rules the engine needs
 ----------------------------
 
-The engine was planned on three rules of the model class. The class follows
-the second and third. The first was built in the class and measured, and it
-costs too much acquisition to keep, so the class still takes a differential
-close's loop errors from that close's own step, and the engine must meet that
-rule or find another that keeps the class's acquisition.
+The engine was planned on three rules of the model class, and the class
+follows all three. The first changed acquisition, and the class takes it with
+one addition that the engine does not have yet.
 
-1. **Differential loop errors from the last completed step (not in the
-   class).** The class takes the frequency and timing errors of a
-   differential close from the state that the close's own step decides
-   (``before`` from ``next_metric``), and the timing step acts on the timing
-   NCO in the same sample. The whole differential step (32 scalings, 128
-   branch products, 64 compare-selects and a best-of-16) would then have to
-   finish within about eight clocks of the snapshot, for up to four slots
-   closing in one ring turn, which takes more than 60 multipliers. The plan
-   took ``before`` as the best state of the last completed differential step
-   and ``oldest`` from its survivor. In the class that rule picks the held
-   quadrature by a symbol that has seen only half its pulse, so from about
-   0.17 rad a symbol of frequency error it picks a wrong pair of the opposite
-   sign, and the differential frequency loop runs away. Even with each error
-   deferred one close and applied only when the next best state confirms it,
-   the model test missed 15 of its checks instead of 4, all by late
-   acquisition at 0.5 and 1.0 Mb/s, and 39 of 960 noise-free lock-check bursts
-   failed instead of 23 (``runs/multih-model-rules-01``). The close module and
-   the trellis unit as built follow the plan's rule, so their differential
-   closes differ from the class.
+1. **Differential loop errors from the last completed step (in the class,
+   deferred one close).** Errors from the close's own step would need the
+   whole differential step (32 scalings, 128 branch products, 64
+   compare-selects and a best-of-16) within about eight clocks of the
+   snapshot, for up to four slots closing in one ring turn, which takes more
+   than 60 multipliers. So a differential close takes ``before`` as the best
+   state of the last completed differential step and ``oldest`` from its
+   survivor. That state picks the held quadrature by a symbol that has seen
+   only half its pulse, and from about 0.17 rad a symbol of frequency error
+   it picks a pair of the opposite sign. The class therefore keeps the picked
+   error for one close (context word 112, bits 35:18) and applies it only
+   when the next best state confirms both symbols of the pick. Every input is
+   known when the close begins. The rule costs acquisition: the model test
+   misses 15 of its checks instead of 4, all by late noise-free acquisition
+   at 0.5 and 1.0 Mb/s, and 39 of 960 noise-free lock-check bursts fail
+   instead of 23 (``runs/multih-model-rules-01``). At 0.5 Mb/s the search
+   needs the frequency within about 4 kHz, and neither the discriminator loop
+   before it nor the deferred differential loop gets a 10 kHz carrier there
+   in time (``runs/multih-correlative-acquisition-03``). The close module and
+   the trellis unit as built take the undeferred error, so their differential
+   closes differ from the class until the close module keeps the error as the
+   class does.
 2. **Record time fraction (in the class).** Records leave through the shared
    finalizer with K = 1, the first-bit position of ``emit_symbol``
    ((4 a + 1) x 2^30 + B), so record word 2 carries the fraction of
@@ -496,11 +498,11 @@ show them, and a load of the model's words, after which the slot's next steps
 must agree with the model again. A close whose sample also zeroes the metrics
 (loss of lock, hand-over) is compared only in what survives.
 
-The model does not follow rule 1 yet, so for the differential held values the
-bench forms the expected quadratures itself from the model's state before the
-close (its best differential state, amplitude, scaled and last-close
-correlations) with the model's own scaling and turning arithmetic. That is the
-one comparison that rule 1 changes. At commit 21551e0:
+For the differential held values the bench forms the expected quadratures
+itself from the model's state before the close (its best differential state,
+amplitude, scaled and last-close correlations) with the model's own scaling
+and turning arithmetic. That is the one comparison that rule 1 changes. At
+commit 21551e0:
 
 ========================  ==================================  ==========  ===============
 Run                       Closes compared                     Transfers   Checks
@@ -1176,14 +1178,18 @@ differential comparison and the throughput margin (0.835) still miss
 Known gaps of the plan
 ----------------------
 
-- The first model rule is not in the class, so the engine's differential
-  closes differ from it and a hardware form of the class's own rule is needed.
-- The class itself acquires late on 22 of the lock checks' 320 clean starts
-  at 0.5 Mb/s, because its search needs the frequency within about 8 kHz there
-  (``runs/multih-correlative-acquisition-02``). Searching three frequencies
-  at once mends a third to a half of those starts in the model, but it would
-  add two differential steps per close to the trellis unit, with their
-  metric words and held quadratures, and it is not in the class.
+- The class defers the first model rule's differential error one close, and
+  the close module does not, so the engine's differential closes differ from
+  the class.
+- The class itself acquires late on 39 of the lock checks' 320 clean starts
+  at 0.5 Mb/s, because its search needs the frequency within about 4 kHz
+  there (``runs/multih-correlative-acquisition-03``). Two more differential
+  trellises with the turn a pi/16 step larger and smaller, emulated in the
+  model without the differential loop during the search, leave 76 of 1,280
+  such starts late instead of 235, but they would
+  add two differential steps per close to the trellis unit, with their metric
+  words, held quadratures and residuals in the context, and they are not in
+  the class.
 - The step deadline rests on the model's loop codes. A timing gain code above
   12, or a rate word whose closes come two samples apart, holds turns more
   often, and the bench must count them. The clean carrier's timing code of 14
@@ -1204,7 +1210,7 @@ Known gaps of the plan
   The difference of two snapshots, which the plan puts in the unit, is not
   built.
 - The trellis bench checks the differential held quadratures against rule 1
-  as formed in the bench, since the model does not follow it, and the close
+  as formed in the bench, not against the class's values, and the close
   module's search on them is compared with no reference.
 - The unit takes its chunks one clock after their read, which leaves the
   engine's worst path in one clock (Size). A unit that takes chunk k in

@@ -282,14 +282,18 @@ most 4,072, so the spread stays below 2 x 2 x 4,072 = 16,288. Survivors hold
 10 symbols, and decisions leave 11 symbols late as in the main trellis.
 
 The quadrature of the same product is the phase turned in one symbol, which
-is the frequency error without the data's phase walk. It is held for one
-close and confirmed by the next best path, for the reason given above, and
-its product with 32 (a(n) - a(n-2)) is the timing error. Noise-free, the
-trellis decides without error up to about 0.15 rad per symbol (6 kHz at
-0.5 Mb/s, 20 kHz at 1.5 Mb/s), the frequency error is linear to about
-0.2 rad and the timing error to about 0.1 symbol. At a wrong timing or index
-a wrong sequence still fits the phase path, and the frequency error loses
-most of its slope.
+is the frequency error without the data's phase walk. As in the main trellis,
+the quadratures of the four pairs that continue the best state of the last
+completed step are held, and the next close picks the one that its own last
+best state came through. That pick rests on a symbol that has seen only half
+of its pulse, so the picked error waits one more close (context word 112,
+bits 35:18) and is applied only when the best state then confirms both
+symbols. Its product with 32 (a(n) - a(n-2)) is the timing error. Noise-free
+and at the right timing, the applied error at 0.5 Mb/s is +16, +28, +32, +17
+and +3 at 2, 4, 6, 8 and 10 kHz, so it is linear to about 0.15 rad a symbol
+and gone at 0.25 rad, where the trellis decides a sequence whose phase path
+takes up the rotation. At a wrong timing or index a wrong sequence still fits
+the phase path, and the error keeps a tenth of its slope or less.
 
 A search sets the timing and the index first. It tries twelve timings a sixth
 of a symbol apart, which span two symbols and so cover both index sequences.
@@ -353,17 +357,22 @@ after the search, because a residual of a few hundred hertz at the hand-over
 lets the main trellis lock falsely, with its decisions absorbing one phase
 state every few symbols.
 
-The search in turn needs the frequency within about 0.2 rad per symbol
-(8 kHz at 0.5 Mb/s) while the right timing is tried. Beyond that the right
-timing confirms fewer closes than the wrong ones and scores worst, and its
-mean held quadrature no longer points back to the carrier. At 0.5 Mb/s the
-discriminator loop starts the search 6.1 kHz rms off for offsets within
-10 kHz. In its 48 symbols it pulls in only about a third of the offset, which
-is the better guess against the phase walk. A faster pull-in leaves more, and
-a longer one would need more than the 13 blocks of a clean acquisition
-(5.4 kHz rms after 96 symbols). So 22 of the lock checks' 320 clean starts at
-0.5 Mb/s, and 12 of the model test's 80, pick a wrong timing and acquire only
-after a restart (``runs/multih-correlative-acquisition-02``).
+The search in turn needs the frequency close while the right timing is
+tried, because beyond about 0.2 rad a symbol the right timing confirms fewer
+closes than the wrong ones. Started 40 symbols into a clean acquisition with
+a set frequency error, 10, 15, 38, 72 and 100 of 320 starts at 0.5 Mb/s
+acquire late at 0, 4, 6, 8 and 10 kHz. At 1.0 Mb/s, whose windows hold twice
+the closes, 1 of 320 is late up to 20 kHz. The discriminator loop is
+unbiased and linear (2.85 of its scaled output a kilohertz), and in its 48
+symbols it leaves 65% of the offset, as a first-order loop of its gain
+should, with 4.7 kHz rms about that at 0.5 Mb/s from the phase walk. A plain
+mean over the same symbols would be 11 kHz rms off, so the slow pull is the
+better guess, but neither is close enough, and a longer one would need more
+than the 13 blocks of a clean acquisition. So at 0.5 Mb/s 18 of the model
+test's 80 clean starts within 10 kHz and 39 of the lock checks' 320 pick a
+wrong timing and acquire only after a restart. At 1.0 Mb/s 3 of the 80 do,
+all one data sequence whose walk takes the loop 25 to 37 kHz off
+(``runs/multih-correlative-acquisition-03``, which lists what was tried).
 
 The differential timing error steers a clean carrier at four times the
 proportional gain after the search. The main trellis holds the timing for 64
@@ -469,7 +478,7 @@ Loops from lock, 0.5 Mb/s                   +0.84     +0.77     +0.59
 ==========================================  ========  ========  ========
 
 Acquisition was measured with ``runs/ber/multih_detector_acquisition.sh``
-at 95657a5 (60,000-bit bursts, random phase and timing, random offsets within
+at f15156b (60,000-bit bursts, random phase and timing, random offsets within
 100 kHz and ramps within 20 kHz/s). A run fails when its bits never align with
 the sent bits or when they have more than 1e-3 after bit 16,000. Without noise
 no run fails at any rate, and the model test passes 20 of 20 random starts
@@ -478,15 +487,15 @@ per rate.
 ===========  ==========  ==========  ==========
 Eb/N0        1.5 Mb/s    1.0 Mb/s    0.5 Mb/s
 ===========  ==========  ==========  ==========
-14 dB        0 of 48     1 of 48     5 of 51
-12 dB        3 of 48     3 of 48     28 of 72
-10 dB        37 of 78    43 of 84    139 of 150
+14 dB        1 of 48     2 of 48     16 of 60
+12 dB        5 of 51     8 of 54     55 of 96
+10 dB        41 of 78    59 of 96    131 of 138
 ===========  ==========  ==========  ==========
 
 The schedule before 2ce9948, which took about 75 blocks at every rate, failed
 0, 0 and 3 runs at 14 dB, 0, 0 and 10 at 12 dB and 3, 3 and 80 at 10 dB in
 the same bursts. The short schedule meets the lock-flag limits of
-``doc/engines.rst`` without noise and with noise at 10 kHz, but with large
+``doc/engines.rst`` at 10 kHz and 6 dB in the lock checks, but with large
 offsets and noise it locks falsely a few kHz off far more often, and at 12 dB
 and below the quality bar is wide enough to keep such a lock and its flag.
 ``runs/ber/multih_correlative_acquisition.rst`` gives the figures and what

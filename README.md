@@ -158,22 +158,24 @@ known-issues list gives every open item with its cause.
    0.48, 0.57 and 0.62 dB with its loops at 1.5, 1.0 and 0.5 Mb/s
    (`runs/multih-reduced-state-01`), acquires a clean carrier in 11.7 blocks
    on average (at 29209cd), and its flag (lock, presence and decision quality) holds no wrong
-   bit in 960 noise-free bursts within 10 kHz. Its test passes 133 of 137
-   checks; the misses are 12 of 80 noise-free starts at 0.5 Mb/s that
-   acquire only after a restart (two ported carriers check 400 bits, none
-   wrong) and one 6 dB burst flagged in block 31 (limit 30). The late starts
-   were traced: the timing search needs the frequency within about 8 kHz at
-   0.5 Mb/s, and the loop before it leaves 6.1 kHz rms because of the data's
-   phase walk. No schedule or loop change mended it, and three frequencies
-   searched at once would mend a third to a half of them for two more
-   differential steps per close (`runs/multih-correlative-acquisition-02`).
+   bit in 960 noise-free bursts within 10 kHz. It follows the three model
+   rules of the RTL plan, the first with its differential error deferred one
+   close (`runs/multih-model-rules-01`), and its test passes 122 of 137
+   checks. The misses are late noise-free acquisitions (62 of 80 starts
+   within 10 kHz in time at 0.5 Mb/s and 77 of 80 at 1.0 Mb/s, and twelve
+   sent-bits and stamp checks of the same bursts, none with a wrong bit) and
+   one 6 dB burst flagged in block 31 (limit 30). The discriminator loop
+   before the search is unbiased and slow on purpose, because the data's
+   phase walk leaves a mean over its 48 symbols 11 kHz rms off, while the
+   search at 0.5 Mb/s needs the frequency within about 4 kHz. No loop,
+   schedule or search-residual change mended it, and two more differential
+   trellises searching a pi/16 step a symbol either side cut the late starts
+   by two thirds in an emulation (`runs/multih-correlative-acquisition-03`).
    With noise and offsets up to 100 kHz it locks falsely more often than an
    older schedule (`runs/ber/multih_correlative_acquisition.rst`), and with
-   its loops at 1.0 Mb/s it slips at 9 dB (cause not looked for). The class
-   follows two of the three model rules of the RTL plan; the third
-   (differential loop errors from the last completed step) made 15 checks
-   miss instead of 4 and was left out (`runs/multih-model-rules-01`), so the
-   engine's differential closes differ from the class.
+   its loops at 1.0 Mb/s it slips at 9 dB (cause not looked for). The
+   engine's close module does not defer the differential error yet, so its
+   differential closes differ from the class.
 
    *RTL.* The sample ring, close module, trellis unit and engine under
    `rtl/multih_correlative/` follow the class. Their benches pass from lock
