@@ -16,9 +16,7 @@ acquisition as it stands since ba52365 and 9aea84b (schedule by noise class,
 search wait, presence, decision quality, timing gain after the search, the
 guarded reciprocal and the quicker amplitude start), and the engine's
 directed and stress cases agree with the class (Block control, below). The
-engine does not yet move its context through the unit's transfers. Its
-differential closes take the class's loop errors, but release each
-decision one symbol older than the class does (Model rules).
+engine does not yet move its context through the unit's transfers.
 
 The trellis unit needs about 13,300 LUT equivalents, more than twice its
 budget of 6,000 and more than the 12,000 that the whole engine may take, and
@@ -94,9 +92,12 @@ four.
    ``(before & 3) - oldest`` for the timing error, and whether the pick was
    held), and the slot's next differential close applies it only if its own
    pick is held as well, which confirms both symbols. The search residual and
-   its sum take the same confirmed error. With this rule the class acquires
-   later at 0.5 and 1.0 Mb/s than with the close's own step, and no attempt
-   brought that back (``runs/multih-model-rules-01``).
+   its sum take the same confirmed error. The rule costs acquisition: the
+   model test misses 15 of its checks instead of 4, all by late noise-free
+   acquisition at 0.5 and 1.0 Mb/s (``runs/multih-model-rules-01``). At
+   0.5 Mb/s the search needs the frequency within about 4 kHz, and neither
+   the discriminator loop before it nor the deferred differential loop gets
+   a 10 kHz carrier there in time (``runs/multih-correlative-acquisition-03``).
 2. **Record time fraction (in the class).** Records leave through the shared
    finalizer with K = 1, the first-bit position of ``emit_symbol``
    ((4 a + 1) x 2^30 + B), so record word 2 carries the fraction of
@@ -1224,11 +1225,14 @@ Known gaps of the plan
 ----------------------
 
 - The class itself acquires late on 39 of the lock checks' 320 clean starts
-  at 0.5 Mb/s, because its search needs the frequency within about 8 kHz there
-  (``runs/multih-correlative-acquisition-02``). Searching three frequencies
-  at once mends a third to a half of those starts in the model, but it would
-  add two differential steps per close to the trellis unit, with their
-  metric words and held quadratures, and it is not in the class.
+  at 0.5 Mb/s, because its search needs the frequency within about 4 kHz
+  there (``runs/multih-correlative-acquisition-03``). Two more differential
+  trellises with the turn a pi/16 step larger and smaller, emulated in the
+  model without the differential loop during the search, leave 76 of 1,280
+  such starts late instead of 235, but they would
+  add two differential steps per close to the trellis unit, with their metric
+  words, held quadratures and residuals in the context, and they are not in
+  the class.
 - The step deadline rests on the model's loop codes. A timing gain code above
   12, or a rate word whose closes come two samples apart, holds turns more
   often, and the bench must count them. The clean carrier's timing code of 14
