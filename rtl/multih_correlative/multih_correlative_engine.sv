@@ -259,10 +259,6 @@ module multih_correlative_engine
   logic [15:0] unit_result_metric;
   logic [3:0]  unit_result_survivor;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        word_write, word_space;
-  logic [1:0]  word_slot;
-  logic [5:0]  word_state;
-  logic [35:0] word_data, word_q;
   logic        amplitude_write;
   logic [23:0] amplitude_data;
   logic [1:0]  unit_state_slot;
@@ -273,12 +269,6 @@ module multih_correlative_engine
   logic [4:0]  unit_held_phase;
   logic [1:0]  unit_held_symbol;
   logic        unit_held_valid;
-  logic [1:0]  previous_slot;
-  logic [3:0]  previous_pattern;
-  logic [17:0] previous_q;
-  logic        previous_write;
-  logic [2:0]  previous_write_pair;
-  logic [35:0] previous_write_data;
   logic        state_write;
   logic [5:0]  state_write_best;
   logic [3:0]  state_write_survivor;
@@ -287,8 +277,22 @@ module multih_correlative_engine
   logic [1:0]  state_write_held_symbol;
   logic        state_write_held_valid;
 
+  // Transfer ports
+  logic         unit_request_store, unit_request_space;
+  logic         transfer_read, transfer_pair_read;
+  logic [2:0]   transfer_read_index, transfer_pair_read_index;
+  logic [287:0] transfer_data;
+  logic [35:0]  transfer_pair_data;
+  logic         transfer_valid, transfer_pair_valid;
+  logic [1:0]   transfer_slot, transfer_pair_slot;
+  logic [2:0]   transfer_index, transfer_pair_index;
+  logic [287:0] transfer_q;
+  logic [35:0]  transfer_pair_q;
+
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [347:0] transfer_unused;
+  logic [35:0] word_unused;
+  logic [17:0] previous_unused;
+  logic [3:0]  transfer_slot_unused;
   /* verilator lint_on UNUSEDSIGNAL */
 
   multih_correlative_trellis u_trellis (
@@ -300,11 +304,9 @@ module multih_correlative_engine
     .request_parity          (unit_request_parity),
     .request_class           (unit_request_class),
     .request_clear           (unit_request_clear),
-    // The loader and store move words through the one-word port instead of
-    // transfers
     .request_fast            (unit_request_fast),
-    .request_store           (1'b0),
-    .request_space           (1'b0),
+    .request_store           (unit_request_store),
+    .request_space           (unit_request_space),
     .busy                    (unit_busy),
     .chunk_read              (unit_chunk_read),
     .chunk_slot              (unit_chunk_slot),
@@ -317,12 +319,12 @@ module multih_correlative_engine
     .result_metric           (unit_result_metric),
     .result_survivor         (unit_result_survivor),
     .result_size             (unit_result_size),
-    .word_write              (word_write),
-    .word_space              (word_space),
-    .word_slot               (word_slot),
-    .word_state              (word_state),
-    .word_data               (word_data),
-    .word_q                  (word_q),
+    .word_write              (1'b0),
+    .word_space              (1'b0),
+    .word_slot               (2'd0),
+    .word_state              (6'd0),
+    .word_data               (36'd0),
+    .word_q                  (word_unused),
     .amplitude_write         (amplitude_write),
     .amplitude_slot          (start_slot),
     .amplitude_data          (amplitude_data),
@@ -334,13 +336,13 @@ module multih_correlative_engine
     .state_held_phase        (unit_held_phase),
     .state_held_symbol       (unit_held_symbol),
     .state_held_valid        (unit_held_valid),
-    .previous_write          (previous_write),
-    .previous_write_slot     (start_slot),
-    .previous_write_pair     (previous_write_pair),
-    .previous_write_data     (previous_write_data),
-    .previous_slot           (previous_slot),
-    .previous_pattern        (previous_pattern),
-    .previous_q              (previous_q),
+    .previous_write          (1'b0),
+    .previous_write_slot     (2'd0),
+    .previous_write_pair     (3'd0),
+    .previous_write_data     (36'd0),
+    .previous_slot           (2'd0),
+    .previous_pattern        (4'd0),
+    .previous_q              (previous_unused),
     .state_write             (state_write),
     .state_write_slot        (start_slot),
     .state_write_best        (state_write_best),
@@ -349,22 +351,22 @@ module multih_correlative_engine
     .state_write_held_phase  (state_write_held_phase),
     .state_write_held_symbol (state_write_held_symbol),
     .state_write_held_valid  (state_write_held_valid),
-    .transfer_read           (transfer_unused[0]),
-    .transfer_read_slot      (transfer_unused[2:1]),
-    .transfer_read_index     (transfer_unused[5:3]),
-    .transfer_data           ('0),
-    .transfer_pair_read      (transfer_unused[6]),
-    .transfer_pair_read_slot (transfer_unused[8:7]),
-    .transfer_pair_read_index(transfer_unused[11:9]),
-    .transfer_pair_data      ('0),
-    .transfer_valid          (transfer_unused[12]),
-    .transfer_slot           (transfer_unused[14:13]),
-    .transfer_index          (transfer_unused[17:15]),
-    .transfer_q              (transfer_unused[305:18]),
-    .transfer_pair_valid     (transfer_unused[306]),
-    .transfer_pair_slot      (transfer_unused[308:307]),
-    .transfer_pair_index     (transfer_unused[311:309]),
-    .transfer_pair_q         (transfer_unused[347:312])
+    .transfer_read           (transfer_read),
+    .transfer_read_slot      (transfer_slot_unused[1:0]),
+    .transfer_read_index     (transfer_read_index),
+    .transfer_data           (transfer_data),
+    .transfer_pair_read      (transfer_pair_read),
+    .transfer_pair_read_slot (transfer_slot_unused[3:2]),
+    .transfer_pair_read_index(transfer_pair_read_index),
+    .transfer_pair_data      (transfer_pair_data),
+    .transfer_valid          (transfer_valid),
+    .transfer_slot           (transfer_slot),
+    .transfer_index          (transfer_index),
+    .transfer_q              (transfer_q),
+    .transfer_pair_valid     (transfer_pair_valid),
+    .transfer_pair_slot      (transfer_pair_slot),
+    .transfer_pair_index     (transfer_pair_index),
+    .transfer_pair_q         (transfer_pair_q)
   );
 
   // Close logic
@@ -471,24 +473,22 @@ module multih_correlative_engine
   logic [1:0] capture_slot;
   assign unit_state_slot = odd ? capture_slot : ring_close_slot;
 
-  // Steps wait in deferred until the unit's word ports are free
+  // Requests to the unit: a close's step, a start's load and a block end's
+  // store wait in deferred by slot, and one goes a clock
   typedef struct packed {
     logic [1:0] kind;
     logic       parity;
     logic       phase_class;
     logic       clear;
     logic       fast;
+    logic       store;
+    logic       space;
   } step_info_t;
 
   logic       deferred [4];
-  logic       window_want_capture, window_want_start;
-  logic       window_hold;
-  logic       window_open;
-  logic       window_capture, window_start;
   step_info_t deferred_step [4];
-  logic       owner_capture, owner_start;
-
-  assign window_hold = window_want_capture || window_want_start;
+  logic       load_post, store_post;
+  logic       capture_locked;
 
   always_comb begin
     logic [1:0] pick;
@@ -501,42 +501,52 @@ module multih_correlative_engine
         pick = 2'(s);
       end
     end
-    unit_request        = any && !window_hold && !rst;
+    unit_request        = any && !rst;
     unit_request_slot   = pick;
     unit_request_kind   = deferred_step[pick].kind;
     unit_request_parity = deferred_step[pick].parity;
     unit_request_class  = deferred_step[pick].phase_class;
     unit_request_clear  = deferred_step[pick].clear;
     unit_request_fast   = deferred_step[pick].fast;
+    unit_request_store  = deferred_step[pick].store;
+    unit_request_space  = deferred_step[pick].space;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int s = 0; s < 4; s++) deferred[s] <= 1'b0;
-      window_open   <= 1'b0;
-      owner_capture <= 1'b0;
-      owner_start   <= 1'b0;
     end else begin
       if (unit_request) deferred[unit_request_slot] <= 1'b0;
       if (step_request) begin
         deferred[step_slot]      <= 1'b1;
         deferred_step[step_slot] <= '{kind: step_kind, parity: step_parity, phase_class: step_class, clear: step_clear,
-                                      fast: step_fast};
+                                      fast: step_fast, store: 1'b0, space: 1'b0};
       end
-      // Open once every step has left the unit; nothing is posted while held.
-      // The window then belongs to one user until it lets go.
-      window_open <= window_hold && unit_busy == 4'd0 && !unit_request;
-      if (!window_want_capture) owner_capture <= 1'b0;
-      if (!window_want_start)   owner_start   <= 1'b0;
-      if (window_open && !owner_capture && !owner_start) begin
-        if (window_want_capture)    owner_capture <= 1'b1;
-        else if (window_want_start) owner_start   <= 1'b1;
+      if (load_post) begin
+        deferred[start_slot]      <= 1'b1;
+        deferred_step[start_slot] <= '{kind: 2'd3, store: 1'b0, space: !start_locked, default: '0};
+      end
+      if (store_post) begin
+        deferred[capture_slot]      <= 1'b1;
+        deferred_step[capture_slot] <= '{kind: 2'd3, store: 1'b1, space: !capture_locked, default: '0};
       end
     end
   end
 
-  assign window_capture = window_open && owner_capture;
-  assign window_start   = window_open && owner_start;
+`ifndef SYNTHESIS
+  // A slot has at most one request waiting or in the unit
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (step_request) assert (!deferred[step_slot] && !(load_post && start_slot == step_slot) &&
+                                !(store_post && capture_slot == step_slot))
+        else $error("step of slot %0d posted over another request", step_slot);
+      if (load_post) assert (!deferred[start_slot] && !unit_busy[start_slot] && !(store_post && capture_slot == start_slot))
+        else $error("load transfer of slot %0d posted over another request", start_slot);
+      if (store_post) assert (!deferred[capture_slot] && !unit_busy[capture_slot])
+        else $error("store transfer of slot %0d posted over another request", capture_slot);
+    end
+  end
+`endif
 
   // Sample reads: the slot whose turn starts two clocks later, data at its turn start
   logic [1:0] read_slot;
@@ -576,8 +586,9 @@ module multih_correlative_engine
   logic        base_write;
   logic [5:0]  base_write_address;
   logic [95:0] base_data;
+  logic        capture_chunk_want;
   logic        capture_chunk_read;
-  logic [2:0]  capture_chunk_index;
+  logic [3:0]  capture_chunk_index;   // chunks read so far
   logic        capture_half;
   logic [1:0]  unit_chunk_taken_slot;
 
@@ -586,12 +597,16 @@ module multih_correlative_engine
     base_q <= base_memory[base_read_address];
   end
 
+  // The block end reads its chunks in clocks in which the unit reads none,
+  // such as those of its own store transfer
+  assign capture_chunk_read = capture_chunk_want && !unit_chunk_read;
+
   assign ring_chunk_read   = unit_chunk_read || capture_chunk_read;
   assign ring_chunk_slot   = unit_chunk_read ? unit_chunk_slot : capture_slot;
-  assign ring_chunk_index  = unit_chunk_read ? unit_chunk_index : capture_chunk_index;
+  assign ring_chunk_index  = unit_chunk_read ? unit_chunk_index : capture_chunk_index[2:0];
   assign ring_chunk_half   = unit_chunk_read ? close_half[unit_chunk_slot] : capture_half;
   assign base_read_address = unit_chunk_read ? {unit_chunk_slot, area[unit_chunk_slot], unit_chunk_index}
-                                             : {capture_slot, capture_area, capture_chunk_index};
+                                             : {capture_slot, capture_area, capture_chunk_index[2:0]};
 
   logic use_base [4];
   logic use_copy [4];
@@ -603,10 +618,15 @@ module multih_correlative_engine
   logic        chunk_copy, chunk_base;
   logic [95:0] chunk_value;
   logic        chunk_arrived;      // the block end's chunk is in chunk_value
+  logic [2:0]  chunk_arrived_index;
+  logic [2:0]  chunk_arrival [3];  // its index, one to three clocks after the read
 
   always_ff @(posedge clk) begin
     unit_chunk_taken_slot <= unit_chunk_slot;
-    chunk_by_capture      <= capture_chunk_read;
+    chunk_by_capture      <= capture_chunk_read && !rst;
+    chunk_arrival[0]      <= capture_chunk_index[2:0];
+    chunk_arrival[1]      <= chunk_arrival[0];
+    chunk_arrival[2]      <= chunk_arrival[1];
   end
 
   assign chunk_copy = chunk_by_capture || use_copy[unit_chunk_taken_slot];
@@ -630,6 +650,7 @@ module multih_correlative_engine
     end
 
     assign chunk_arrived = arrived;
+    assign chunk_arrived_index = chunk_arrival[2];
   end else begin : g_chunk_direct
     always_comb begin
       for (int v = 0; v < 4; v++) begin
@@ -639,9 +660,18 @@ module multih_correlative_engine
     end
 
     assign chunk_arrived = chunk_by_capture;
+    assign chunk_arrived_index = chunk_arrival[0];
   end
 
   assign unit_chunk_data = chunk_value;
+
+  // The block end's accumulators wait here for the store buffer
+  logic [95:0] chunk_buffer [8];
+  logic [3:0]  chunks_arrived;
+
+  always_ff @(posedge clk) begin
+    if (chunk_arrived) chunk_buffer[chunk_arrived_index] <= chunk_value;
+  end
 
   // Record bits: the ring's releases come in even clocks, the block end's in odd ones
   logic        emit;
@@ -705,60 +735,71 @@ module multih_correlative_engine
     store_q <= store_memory[store_read_address];
   end
 
-  // Loader: one start at a time, words from the bank (or the acquisition
-  // state), two clocks from read to use
-  typedef enum logic [2:0] {L_IDLE, L_READ, L_TREE, L_RING, L_END} loader_t;
+  // Loader: one context at a time, read ahead from the bank (or the
+  // acquisition state) while its slot may still run, two clocks from read to
+  // use. The start then loads the ring and moves the trellis words and
+  // last-close correlations in one load transfer.
+  typedef enum logic [2:0] {L_IDLE, L_READ, L_TREE, L_WAIT, L_RING, L_MOVE, L_END} loader_t;
   loader_t     loader;
   logic [7:0]  read_number;
   logic [6:0]  taken_number;
   logic        taken_valid;
   logic [6:0]  word_number;
   logic        word_valid;
-  logic        word_trellis;      // the word goes to the unit's word port, decided a clock ahead
+  logic        word_trellis;      // a trellis word, decided a clock ahead
   logic [5:0]  word_trellis_state;
   logic [35:0] word_value;
   logic        start_context;
   logic [71:0] base_gather;
+  logic [23:0] start_amplitude;
   logic [47:0] start_held;
   logic [4:0]  start_held_phase;
   logic [1:0]  start_held_symbol;
   logic        start_held_valid;
   logic [3:0]  tree_wait;
+  logic        capture_front;     // the block end has not yet freed capture_slot
 
-  logic       start_ok [4];
-  logic       start_any;
-  logic [1:0] start_pick;
+  // A slot's context is read ahead once its load is in. Idle slots go
+  // first, then slots at their block end, then the running slot nearest its
+  // end, and a context read ahead for a running slot gives way to one for an
+  // idle slot.
+  logic [1:0]  fetch_rank [4];
+  logic [10:0] fetch_key [4];
+  logic        fetch_any;
+  logic [1:0]  fetch_pick;
+  logic [1:0]  fetch_best_rank;
 
   always_comb begin
-    start_any  = 1'b0;
-    start_pick = '0;
-    for (int s = 3; s >= 0; s--) begin
-      start_ok[s] = pend_valid[s] && status[s] == S_IDLE && (load_done_port[s] || !pend_ctx_valid[s]) &&
-                    !area_busy[s][!area[s]] && !(capture_busy && capture_slot == 2'(s)) &&
-                    !(final_ready[s] && final_area[s] == !area[s]);
-      if (start_ok[s]) begin
-        start_any  = 1'b1;
-        start_pick = 2'(s);
+    logic [10:0] best;
+    fetch_any       = 1'b0;
+    fetch_pick      = '0;
+    fetch_best_rank = '0;
+    best            = '0;
+    for (int s = 0; s < 4; s++) begin
+      fetch_rank[s] = status[s] == S_IDLE ? 2'd3 : status[s] == S_RUN ? 2'd1 : 2'd2;
+      fetch_key[s]  = {fetch_rank[s], consumed[s]};
+      if (pend_valid[s] && (load_done_port[s] || !pend_ctx_valid[s]) && !(loader != L_IDLE && start_slot == 2'(s)) &&
+          (!fetch_any || fetch_key[s] > best)) begin
+        fetch_any       = 1'b1;
+        fetch_pick      = 2'(s);
+        fetch_best_rank = fetch_rank[s];
+        best            = fetch_key[s];
       end
     end
   end
 
-  // Trellis words 44 to 107 and the last-close correlations go through the
-  // unit's load ports, which are free only while no step is in flight
+  logic start_ready;
+  assign start_ready = status[start_slot] == S_IDLE && !area_busy[start_slot][!area[start_slot]] &&
+                       !(capture_front && capture_slot == start_slot) &&
+                       !(final_ready[start_slot] && final_area[start_slot] == !area[start_slot]) &&
+                       !deferred[start_slot] && !unit_busy[start_slot];
+
   function automatic logic trellis_word(input logic [6:0] number, input logic locked);
     return number >= 7'd44 && (locked ? number <= 7'd107 : number <= 7'd59);
   endfunction
 
-  function automatic logic needs_port(input logic [6:0] number, input logic locked);
-    return number >= 7'd44 && (locked ? number <= 7'd107 : number <= 7'd59) || number >= 7'd110 && number <= 7'd125;
-  endfunction
-
   logic read_go;
-  assign read_go = loader == L_READ && !read_number[7] &&
-                   (!needs_port(read_number[6:0], start_locked) || window_start);
-  assign window_want_start = loader == L_READ && (!read_number[7] && needs_port(read_number[6:0], start_locked) ||
-                             (word_valid && needs_port(word_number, start_locked)) ||
-                             (taken_valid && needs_port(taken_number, start_locked)));
+  assign read_go           = loader == L_READ && !read_number[7];
   assign bank_read_address = {start_slot, pend_bank[start_slot], read_number[6:0]};
 
   function automatic logic [35:0] acquisition_word(input logic [6:0] number);
@@ -832,9 +873,9 @@ module multih_correlative_engine
       word_trellis_state <= 6'(taken_number - 7'd44);
       word_value   <= start_context ? bank_q : acquisition_word(taken_number);
       case (loader)
-        L_IDLE: if (start_any) begin
-          start_slot    <= start_pick;
-          start_context <= pend_ctx_valid[start_pick];
+        L_IDLE: if (fetch_any) begin
+          start_slot    <= fetch_pick;
+          start_context <= pend_ctx_valid[fetch_pick];
           read_number   <= '0;
           loader        <= L_READ;
         end
@@ -848,9 +889,14 @@ module multih_correlative_engine
         L_TREE: begin
           // the tree's last level is seven clocks behind the last word
           tree_wait <= tree_wait + 4'd1;
-          if (tree_wait == 4'd9) loader <= L_RING;
+          if (tree_wait == 4'd9) loader <= L_WAIT;
         end
-        L_RING: if (ring_load_done) loader <= L_END;
+        L_WAIT: begin
+          if (start_ready)                                             loader <= L_RING;
+          else if (fetch_any && fetch_best_rank > fetch_rank[start_slot]) loader <= L_IDLE;
+        end
+        L_RING: if (ring_load_done) loader <= L_MOVE;
+        L_MOVE: if (!deferred[start_slot] && !unit_busy[start_slot]) loader <= L_END;
         L_END: loader <= L_IDLE;
         default: loader <= L_IDLE;
       endcase
@@ -874,6 +920,7 @@ module multih_correlative_engine
         7'd3:  start_integral  <= word_value[31:0];
         7'd36: start_previous[67:34] <= word_value[33:0];
         7'd37: start_previous[33:0]  <= word_value[33:0];
+        7'd38: start_amplitude  <= word_value[23:0];
         7'd39: start_power      <= word_value[19:0];
         7'd40: start_lock_level <= word_value[23:0];
         7'd41: begin
@@ -932,20 +979,59 @@ module multih_correlative_engine
     base_data          = {word_value[23:0], base_gather[71:0]};
   end
 
-  // Last-close correlations, a pair of patterns at the odd word. The
-  // context keeps Q above I, the unit I above Q.
-  logic [17:0] previous_even;
+  // Load side of the transfer: the trellis words in eight lanes, lane b at
+  // local address t holding main state 8 b + t (differential state
+  // 4 (b / 2) + 2 t + b mod 2 at t = 0 and 1), as the unit's sub-banks do, and
+  // the last-close correlations by pair. The context keeps Q above I, the
+  // unit I above Q.
+  logic [2:0] load_lane, load_address;
+  logic [2:0] load_read_index;
+  logic [3:0] pattern_number;
 
-  always_ff @(posedge clk) begin
-    if (word_valid && !word_number[0]) previous_even <= {word_value[8:0], word_value[17:9]};
+  assign pattern_number = 4'(word_number - 7'd110);
+
+  always_comb begin
+    if (start_locked) begin
+      load_lane    = word_trellis_state[5:3];
+      load_address = word_trellis_state[2:0];
+    end else begin
+      load_lane    = {word_trellis_state[3:2], word_trellis_state[0]};
+      load_address = {2'b00, word_trellis_state[1]};
+    end
   end
 
-  assign previous_write      = word_valid && word_number >= 7'd110 && word_number <= 7'd125 && word_number[0];
-  assign previous_write_pair = 3'((word_number - 7'd110) >> 1);
-  assign previous_write_data = {word_value[8:0], word_value[17:9], previous_even};
+  always_ff @(posedge clk) begin
+    if (transfer_read) load_read_index <= transfer_read_index;
+  end
 
-  assign amplitude_write = word_valid && word_number == 7'd38;
-  assign amplitude_data  = word_value[23:0];
+  for (genvar b = 0; b < 8; b++) begin : g_load_lane
+    logic [35:0] memory [8];
+    always_ff @(posedge clk) begin
+      if (word_trellis && load_lane == 3'(b)) memory[load_address] <= word_value;
+    end
+    assign transfer_data[36 * b +: 36] = memory[load_read_index];
+  end
+
+  logic [17:0] load_pair_even [8], load_pair_odd [8];
+  logic        pattern_write;
+
+  assign pattern_write = word_valid && word_number >= 7'd110 && word_number <= 7'd125;
+
+  always_ff @(posedge clk) begin
+    if (pattern_write && !pattern_number[0]) load_pair_even[pattern_number[3:1]] <= {word_value[8:0], word_value[17:9]};
+    if (pattern_write && pattern_number[0])  load_pair_odd[pattern_number[3:1]]  <= {word_value[8:0], word_value[17:9]};
+    if (transfer_pair_read) transfer_pair_data <= {load_pair_odd[transfer_pair_read_index],
+                                                   load_pair_even[transfer_pair_read_index]};
+  end
+
+  // Start: the load transfer is posted as the slot becomes free, the ring
+  // takes its words as the slot passes stage 4, and the first sample waits
+  // for the transfer's end. The amplitude is written with the post, because
+  // the unit's leading one of it must settle before the transfer's grant.
+  assign load_post = loader == L_WAIT && start_ready && !rst;
+
+  assign amplitude_write = load_post;
+  assign amplitude_data  = start_amplitude;
 
   assign state_write             = loader == L_RING && ring_load_done;
   assign state_write_held        = start_held;
@@ -958,36 +1044,16 @@ module multih_correlative_engine
   assign close_load      = loader == L_RING && ring_load_done;
   assign close_load_loop = pend_desc[start_slot].loop;
 
-  // Word port: the loader writes, the block end reads
-  logic       capture_word_read;
-  logic       capture_word_space;
-  logic [5:0] capture_word_state;
-
-  always_comb begin
-    word_write = word_trellis;
-    word_data  = word_value;
-    if (word_write) begin
-      word_space = !start_locked;
-      word_slot  = start_slot;
-      word_state = word_trellis_state;
-    end else begin
-      word_space = capture_word_space;
-      word_slot  = capture_slot;
-      word_state = capture_word_state;
-    end
-  end
-
-  // Block end: ring words, last step, trellis words and correlations through
-  // the word ports, flush, record tail; then the slot is free, and the
-  // accumulators and scalar words follow into the store buffer
+  // Block end: ring words, last step, then a store transfer of the trellis
+  // words and last-close correlations, with the accumulators read in clocks
+  // in which the unit reads no chunk, flush and record tail. The slot is then
+  // free, and the context follows from the store side into the store buffer.
   typedef enum logic [3:0] {
-    C_IDLE, C_TURN, C_FREQUENCY, C_STEP, C_WINDOW, C_WORDS, C_PREVIOUS, C_FLUSH, C_PAD, C_TAIL, C_CHUNKS, C_SCALARS,
-    C_DONE
+    C_IDLE, C_TURN, C_FREQUENCY, C_STEP, C_MOVE, C_PATH, C_FLUSH, C_PAD, C_TAIL, C_STORE, C_DONE
   } capture_t;
 
   capture_t    capture;
   logic        step_go;
-  logic [7:0]  capture_count;
   logic        capture_gap;       // gap or flush: the context keeps only its loop state
   logic [31:0] cap_phase, cap_frequency, cap_timing, cap_integral;
   logic [67:0] cap_previous;
@@ -1013,9 +1079,7 @@ module multih_correlative_engine
   logic        cap_lost;
   logic [19:0] cap_path;
   logic [3:0]  flush_left;
-  logic [95:0] chunk_held;
-  logic [1:0]  chunk_lane;
-  logic [1:0]  chunk_phase;
+  logic [6:0]  store_count;
 
   // Finalizer entries, one per slot
   // The descriptor's fields by slot and area, written at the start, and the
@@ -1043,7 +1107,8 @@ module multih_correlative_engine
 
   logic cap_event_half;
 
-  assign capture_busy = capture != C_IDLE;
+  assign capture_busy  = capture != C_IDLE;
+  assign capture_front = capture_busy && capture != C_STORE && capture != C_DONE;
   assign capture_half = cap_event_half;
   logic drain_ready [4];
   logic drain_any;
@@ -1061,19 +1126,20 @@ module multih_correlative_engine
     end
   end
 
-  assign window_want_capture = capture == C_WINDOW || capture == C_WORDS || capture == C_PREVIOUS || capture == C_CHUNKS;
-  assign close_state_slot    = capture_slot;
-  assign capture_word_space  = !cap_locked;
-  assign previous_slot       = capture_slot;
-  assign flush_emit          = capture == C_FLUSH && odd && flush_ready && flush_left != 4'd0;
-  assign tail_write          = capture == C_TAIL && !emit;
+  assign close_state_slot   = capture_slot;
+  assign capture_locked     = cap_locked;
+  assign capture_chunk_want = (capture == C_STEP || capture == C_MOVE) && !capture_chunk_index[3];
+  assign store_post         = step_go && !rst;
+  assign flush_emit         = capture == C_FLUSH && odd && flush_ready && flush_left != 4'd0;
+  assign tail_write         = capture == C_TAIL && !emit;
 
   // The record word's last bits move to its top two at a time, in clocks
   // without a release, in place of a barrel shift at the tail
   logic [4:0] pad_count;
   logic       pad_shift;
 
-  assign pad_shift = capture == C_PAD && !emit && record_count[capture_slot][4:0] + pad_count != 5'd0;
+  assign pad_shift = (capture == C_PAD || capture == C_MOVE && !capture_gap) && !emit &&
+                     record_count[capture_slot][4:0] + pad_count != 5'd0;
 
   // Flush codes from the best state, newest in its own index. A flush code
   // and its age are formed in the even clock before their odd emit clock,
@@ -1091,7 +1157,7 @@ module multih_correlative_engine
 
   assign flush_timing = cap_timing;
 
-  // Store buffer writes of the block end
+  // Scalar words of the store
   function automatic logic [35:0] scalar_word(input logic [6:0] number);
     case (number)
       7'd0:   return {4'd0, cap_phase};
@@ -1117,7 +1183,7 @@ module multih_correlative_engine
 
   logic [6:0] scalar_number;
   always_comb begin
-    case (capture_count[3:0])
+    case (store_count[3:0])
       4'd0:  scalar_number = 7'd0;
       4'd1:  scalar_number = 7'd1;
       4'd2:  scalar_number = 7'd2;
@@ -1137,65 +1203,106 @@ module multih_correlative_engine
     endcase
   end
 
-  // Word port reads return two clocks after their address, previous-correlation reads one
-  logic       word_read_pipe [2];
-  logic [5:0] word_state_pipe [2];
+  // Store side of the transfer: the unit's eight words a clock into eight
+  // lanes as on the load side, its correlation pairs, then one word a clock
+  // into the store buffer. The path of a flush is read from the lanes first.
+  logic [2:0]  store_lane, store_local;
+  logic [35:0] store_lane_q [8];
+  logic [35:0] store_pair_q;
+  logic [5:0]  store_state;
 
-  assign capture_word_read  = capture == C_WORDS && window_capture && capture_count < 8'd64;
-  assign capture_word_state = capture_count[5:0];
-  assign previous_pattern   = capture == C_PREVIOUS ? capture_count[4:1] : '0;
+  assign store_state = capture == C_PATH ? cap_best : store_count[5:0];
+
+  always_comb begin
+    if (cap_locked) begin
+      store_lane    = store_state[5:3];
+      store_local   = store_state[2:0];
+    end else begin
+      store_lane    = {store_state[3:2], store_state[0]};
+      store_local   = {2'b00, store_state[1]};
+    end
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_store_lane
+    logic [35:0] memory [8];
+    always_ff @(posedge clk) begin
+      if (transfer_valid) memory[transfer_index] <= transfer_q[36 * b +: 36];
+    end
+    assign store_lane_q[b] = memory[store_local];
+  end
+
+  logic [35:0] store_pair [8];
 
   always_ff @(posedge clk) begin
-    word_read_pipe[0]     <= capture_word_read;
-    word_state_pipe[0]    <= capture_word_state;
-    word_read_pipe[1]     <= word_read_pipe[0];
-    word_state_pipe[1]    <= word_state_pipe[0];
+    if (transfer_pair_valid) store_pair[transfer_pair_index] <= transfer_pair_q;
   end
+
+  assign store_pair_q = store_pair[store_count[3:1]];
+
+`ifndef SYNTHESIS
+  // Only the block end's own store transfer gives words
+  always_ff @(posedge clk) begin
+    if (!rst && (transfer_valid || transfer_pair_valid))
+      assert (capture == C_MOVE && (!transfer_valid || transfer_slot == capture_slot) &&
+              (!transfer_pair_valid || transfer_pair_slot == capture_slot))
+      else $error("store transfer words of slot %0d outside the block end of slot %0d", transfer_slot, capture_slot);
+  end
+`endif
+
+  // Store buffer words in count order: trellis words 44 to 107, accumulators
+  // 4 to 35, last-close correlations 110 to 125, then the scalar words
+  logic [6:0]  store_number;
+  logic [35:0] store_value;
+  logic [95:0] store_chunk;
+
+  assign store_chunk   = chunk_buffer[store_count[4:2]];
 
   always_comb begin
     logic words_live;
-    words_live          = cap_live && !cap_lost && !capture_gap;
-    store_write         = 1'b0;
-    store_write_address = {capture_slot, capture_area, 7'd0};
-    store_write_data    = '0;
-    if (word_read_pipe[1]) begin
-      store_write         = 1'b1;
-      store_write_address = {capture_slot, capture_area, 7'(7'd44 + 7'(word_state_pipe[1]))};
-      store_write_data    = words_live && (cap_locked || word_state_pipe[1] < 6'd16) ? word_q : 36'd0;
-    end else if (capture == C_PREVIOUS && capture_count[0]) begin
-      store_write         = 1'b1;
-      store_write_address = {capture_slot, capture_area, 7'(7'd110 + 7'(capture_count[4:1]))};
-      // The unit keeps I above Q, the context Q above I. Words 110 and 111
-      // also carry the offset level, which a gap keeps.
-      store_write_data    = {6'd0, capture_count[4:1] == 4'd0 ? cap_offset_level[23:12] :
-                                   capture_count[4:1] == 4'd1 ? cap_offset_level[11:0] : 12'd0,
-                             capture_gap ? 18'd0 : {previous_q[8:0], previous_q[17:9]}};
-    end else if (capture == C_CHUNKS && chunk_phase == 2'd3) begin
-      store_write         = 1'b1;
-      store_write_address = {capture_slot, capture_area, 7'(7'd4 + {capture_chunk_index, chunk_lane})};
-      store_write_data    = capture_gap ? 36'd0 : {12'd0, chunk_lane == 2'd0 ? chunk_held[23:0] : chunk_lane == 2'd1 ? chunk_held[47:24] :
-                                                           chunk_lane == 2'd2 ? chunk_held[71:48] : chunk_held[95:72]};
-    end else if (capture == C_SCALARS) begin
-      store_write         = 1'b1;
-      store_write_address = {capture_slot, capture_area, scalar_number};
-      store_write_data    = scalar_word(scalar_number);
+    logic [17:0] pattern;
+    words_live = cap_live && !cap_lost && !capture_gap;
+    pattern    = store_count[0] ? store_pair_q[35:18] : store_pair_q[17:0];
+    if (!store_count[6]) begin
+      store_number = 7'd44 + 7'(store_count[5:0]);
+      store_value  = words_live && (cap_locked || store_count[5:4] == 2'd0) ? store_lane_q[store_lane] : 36'd0;
+    end else if (!store_count[5]) begin
+      store_number = 7'd4 + 7'(store_count[4:0]);
+      store_value  = capture_gap ? 36'd0 : {12'd0, store_chunk[24 * store_count[1:0] +: 24]};
+    end else if (!store_count[4]) begin
+      // Words 110 and 111 also carry the offset level, which a gap keeps
+      store_number = 7'd110 + 7'(store_count[3:0]);
+      store_value  = {6'd0, store_count[3:0] == 4'd0 ? cap_offset_level[23:12] :
+                            store_count[3:0] == 4'd1 ? cap_offset_level[11:0] : 12'd0,
+                      capture_gap ? 18'd0 : {pattern[8:0], pattern[17:9]}};
+    end else begin
+      store_number = scalar_number;
+      store_value  = scalar_word(scalar_number);
     end
   end
 
   always_ff @(posedge clk) begin
+    store_write         <= capture == C_STORE && !rst;
+    store_write_address <= {capture_slot, capture_area, store_number};
+    store_write_data    <= store_value;
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
-      capture            <= C_IDLE;
-      capture_slot       <= '0;
-      capture_chunk_read <= 1'b0;
+      capture             <= C_IDLE;
+      capture_slot        <= '0;
+      capture_chunk_index <= '0;
     end else begin
-      capture_chunk_read <= 1'b0;
+      if (capture_chunk_read) capture_chunk_index <= capture_chunk_index + 4'd1;
+      if (chunk_arrived)      chunks_arrived      <= chunks_arrived + 4'd1;
       case (capture)
         C_IDLE: if (drain_any) begin
-          capture_slot <= drain_pick;
-          capture_area <= area[drain_pick];
-          capture_gap  <= block_gap[drain_pick] || block_flush[drain_pick];
-          cap_no_close <= no_close[drain_pick];
-          capture      <= C_TURN;
+          capture_slot        <= drain_pick;
+          capture_area        <= area[drain_pick];
+          capture_gap         <= block_gap[drain_pick] || block_flush[drain_pick];
+          cap_no_close        <= no_close[drain_pick];
+          capture_chunk_index <= '0;
+          chunks_arrived      <= '0;
+          capture             <= C_TURN;
         end
 
         // The first turn after the last sample's write-back
@@ -1241,71 +1348,29 @@ module multih_correlative_engine
           cap_residual_least <= close_residual_least;
           cap_live           <= cap_locked ? close_main_live : close_difference_live;
           cap_lost           <= close_lost;
-          cap_path           <= '0;
-          capture_count      <= '0;
-          capture            <= C_WINDOW;
+          pad_count          <= '0;
+          capture            <= C_MOVE;
         end
 
-        C_WINDOW: if (window_capture) capture <= C_WORDS;
-
-        C_WORDS: begin
-          if (capture_count < 8'd64) capture_count <= capture_count + 8'd1;
-          if (word_read_pipe[1] && word_state_pipe[1] == cap_best) cap_path <= word_q[19:0];
-          if (capture_count == 8'd64 && !word_read_pipe[0] && !word_read_pipe[1]) begin
-            capture_count <= '0;
-            capture       <= C_PREVIOUS;
-          end
+        // The store transfer has ended, every chunk has come, and the last
+        // close's vote has settled
+        C_MOVE: if (!deferred[capture_slot] && !unit_busy[capture_slot] && chunks_arrived == 4'd8 &&
+                    !close_voting[capture_slot]) begin
+          cap_flag_word <= close_flag_word;
+          cap_flag      <= close_flag;
+          if (!cap_live || cap_lost) cap_best <= '0;
+          flush_left    <= capture_gap ? cap_pending : 4'd0;
+          capture       <= capture_gap ? C_PATH : C_PAD;
         end
 
-        C_PREVIOUS: begin
-          capture_count <= capture_count + 8'd1;
-          if (capture_count == 8'd31) begin
-            // The last close's vote and quality test have long settled here
-            cap_flag_word <= close_flag_word;
-            cap_flag      <= close_flag;
-            if (!cap_live || cap_lost) begin
-              cap_best <= '0;
-              cap_path <= '0;
-            end
-            capture_chunk_index <= '0;
-            chunk_phase         <= '0;
-            capture             <= C_CHUNKS;
-          end
-        end
-
-        // Read a chunk, take it with its base once it has come, then write its four words
-        C_CHUNKS: begin
-          case (chunk_phase)
-            2'd0: begin
-              capture_chunk_read <= 1'b1;
-              chunk_phase        <= 2'd1;
-            end
-            2'd1: chunk_phase <= 2'd2;
-            2'd2: if (chunk_arrived) begin
-              chunk_held  <= chunk_value;
-              chunk_lane  <= '0;
-              chunk_phase <= 2'd3;
-            end
-            default: begin
-              chunk_lane <= chunk_lane + 2'd1;
-              if (chunk_lane == 2'd3) begin
-                chunk_phase         <= 2'd0;
-                capture_chunk_index <= capture_chunk_index + 3'd1;
-                if (capture_chunk_index == 3'd7) begin
-                  flush_left <= capture_gap ? cap_pending : 4'd0;
-                  capture    <= C_FLUSH;
-                end
-              end
-            end
-          endcase
+        C_PATH: begin
+          cap_path <= cap_live && !cap_lost ? store_lane_q[store_lane][19:0] : 20'd0;
+          capture  <= C_FLUSH;
         end
 
         C_FLUSH: begin
           if (flush_emit) flush_left <= flush_left - 4'd1;
-          if (flush_left == 4'd0 || (flush_emit && flush_left == 4'd1)) begin
-            pad_count <= '0;
-            capture   <= C_PAD;
-          end
+          if (flush_left == 4'd0 || (flush_emit && flush_left == 4'd1)) capture <= C_PAD;
         end
 
         C_PAD: begin
@@ -1314,19 +1379,20 @@ module multih_correlative_engine
         end
 
         C_TAIL: if (tail_write) begin
-          capture_count <= '0;
-          capture       <= C_SCALARS;
+          store_count <= '0;
+          capture     <= C_STORE;
         end
 
-        C_SCALARS: begin
-          capture_count <= capture_count + 8'd1;
-          if (capture_count == 8'd15) capture <= C_DONE;
+        C_STORE: begin
+          store_count <= store_count + 7'd1;
+          if (store_count == 7'd127) capture <= C_DONE;
         end
 
         C_DONE: capture <= C_IDLE;
 
         default: capture <= C_IDLE;
       endcase
+      if (capture == C_MOVE && pad_shift) pad_count <= pad_count + 5'd2;
     end
   end
 
@@ -1387,7 +1453,7 @@ module multih_correlative_engine
         end
       end
 
-      if (loader == L_IDLE && start_any) status[start_pick] <= S_START;
+      if (load_post) status[start_slot] <= S_START;
 
       // Block start
       if (loader == L_END) begin
@@ -1544,13 +1610,13 @@ module multih_correlative_engine
   assign store_read_address = {final_slot, final_run_area, 7'(store_address + {6'd0, st_valid && st_ready})};
 
 `ifndef SYNTHESIS
-  // Counts for the bench: the unit stopped for the word ports, a start, a block end
-  logic window_clock /* verilator public_flat_rd */;
+  // Counts for the bench: a block end waiting for another, a start, a block end
+  logic drain_clock /* verilator public_flat_rd */;
   logic start_clock /* verilator public_flat_rd */;
   logic capture_clock /* verilator public_flat_rd */;
-  assign window_clock  = window_hold;
-  assign start_clock   = loader != L_IDLE;
-  assign capture_clock = capture != C_IDLE;
+  assign drain_clock   = drain_any && capture_busy;
+  assign start_clock   = loader == L_RING || loader == L_MOVE || loader == L_END;
+  assign capture_clock = capture_front;
 `endif
 
 endmodule

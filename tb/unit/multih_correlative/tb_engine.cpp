@@ -277,7 +277,7 @@ class Bench {
   long last_store_word = -1;
   long busy_four = 0;
   long held_turns = 0;
-  long window_clocks = 0;         // posts to the trellis unit held for its word ports
+  long drain_clocks = 0;          // a block end waiting while another is served
   long start_clocks = 0;
   long capture_clocks = 0;
   struct Close {
@@ -489,7 +489,7 @@ class Bench {
     }
     if (running == kSlots) busy_four++;
     held_turns += top_->rootp->multih_correlative_engine__DOT__held_turn;
-    window_clocks += top_->rootp->multih_correlative_engine__DOT__window_clock;
+    drain_clocks += top_->rootp->multih_correlative_engine__DOT__drain_clock;
     start_clocks += top_->rootp->multih_correlative_engine__DOT__start_clock;
     capture_clocks += top_->rootp->multih_correlative_engine__DOT__capture_clock;
   }
@@ -1054,8 +1054,8 @@ int throughput() {
     expect(starts.size() >= 2, "every slot ran two blocks");
     period += static_cast<double>(starts.back() - starts.front()) / static_cast<double>(starts.size() - 1) / kSlots;
   }
-  std::printf("word-port windows %ld clocks (%.1f a block), starts %.1f and block ends %.1f clocks a block\n",
-              bench.window_clocks, static_cast<double>(bench.window_clocks) / bench.blocks_done,
+  std::printf("block ends waiting %ld clocks (%.1f a block), starts %.1f and block ends %.1f clocks a block\n",
+              bench.drain_clocks, static_cast<double>(bench.drain_clocks) / bench.blocks_done,
               static_cast<double>(bench.start_clocks) / bench.blocks_done,
               static_cast<double>(bench.capture_clocks) / bench.blocks_done);
   std::printf("held close samples %ld; steady state: %.1f clocks per block and slot, margin %.3f\n", bench.held_turns,
