@@ -473,8 +473,9 @@ module multih_correlative_engine
   logic [1:0] capture_slot;
   assign unit_state_slot = odd ? capture_slot : ring_close_slot;
 
-  // Requests to the unit: a close's step, a start's load and a block end's
-  // store wait in deferred by slot, and one goes a clock
+  // Requests to the unit. A close's step goes to the unit in its own clock,
+  // and a start's load and a block end's store wait in deferred by slot
+  // until a clock without one.
   typedef struct packed {
     logic [1:0] kind;
     logic       parity;
@@ -501,27 +502,22 @@ module multih_correlative_engine
         pick = 2'(s);
       end
     end
-    unit_request        = any && !rst;
-    unit_request_slot   = pick;
-    unit_request_kind   = deferred_step[pick].kind;
-    unit_request_parity = deferred_step[pick].parity;
-    unit_request_class  = deferred_step[pick].phase_class;
-    unit_request_clear  = deferred_step[pick].clear;
-    unit_request_fast   = deferred_step[pick].fast;
-    unit_request_store  = deferred_step[pick].store;
-    unit_request_space  = deferred_step[pick].space;
+    unit_request        = (step_request || any) && !rst;
+    unit_request_slot   = step_request ? step_slot : pick;
+    unit_request_kind   = step_request ? step_kind : deferred_step[pick].kind;
+    unit_request_parity = step_request ? step_parity : deferred_step[pick].parity;
+    unit_request_class  = step_request ? step_class : deferred_step[pick].phase_class;
+    unit_request_clear  = step_request ? step_clear : deferred_step[pick].clear;
+    unit_request_fast   = step_request ? step_fast : deferred_step[pick].fast;
+    unit_request_store  = !step_request && deferred_step[pick].store;
+    unit_request_space  = !step_request && deferred_step[pick].space;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int s = 0; s < 4; s++) deferred[s] <= 1'b0;
     end else begin
-      if (unit_request) deferred[unit_request_slot] <= 1'b0;
-      if (step_request) begin
-        deferred[step_slot]      <= 1'b1;
-        deferred_step[step_slot] <= '{kind: step_kind, parity: step_parity, phase_class: step_class, clear: step_clear,
-                                      fast: step_fast, store: 1'b0, space: 1'b0};
-      end
+      if (unit_request && !step_request) deferred[unit_request_slot] <= 1'b0;
       if (load_post) begin
         deferred[start_slot]      <= 1'b1;
         deferred_step[start_slot] <= '{kind: 2'd3, store: 1'b0, space: !start_locked, default: '0};
@@ -576,7 +572,10 @@ module multih_correlative_engine
 `ifndef SYNTHESIS
   // Held close samples, counted by the bench
   logic held_turn /* verilator public_flat_rd */;
-  assign held_turn = !odd && read_sent[1] && turn_hold && status[turn_slot] == S_RUN;
+  logic held_for_vote /* verilator public_flat_rd */;
+  assign held_turn     = !odd && read_sent[1] && turn_hold && status[turn_slot] == S_RUN;
+  assign held_for_vote = held_turn && !unit_busy[turn_slot] && !deferred[turn_slot] &&
+                         !(step_request && step_slot == turn_slot);
 `endif
 
   // Chunks for the unit, with the loaded accumulators added to the block's first close
