@@ -39,6 +39,7 @@ struct Options {
   long block_timeout = 40000;     // clocks from dispatch to the last record and store word
   long flip_word = -1;            // planted fault: flip bit 7 of this record word
   long late_load = 0;             // planted fault: hold the third load back this many clocks
+  long flip_load_word = -1;       // planted fault: flip bit 20 of this context word in one load that a block keeps
   bool keep_going = false;        // report up to 40 differences instead of stopping at the first
   bool compare_differential = false;   // compare blocks with differential closes as well
   std::string trace;              // every record and store word to this file, and no limit on differences
@@ -127,6 +128,8 @@ struct Flight {
   bool compare = true;            // false: the engine's differential loop errors differ from the model's
   bool tracking = false;          // the block started locked
   bool lost = false;              // the model lost lock in the block
+  bool differs = false;           // trellis words or correlations differ from the slot's last stored context
+  bool deferred_carried = false;  // no differential close, but the context holds the class's deferred error
 };
 
 struct Load {
@@ -277,6 +280,13 @@ class Bench {
   long last_store_word = -1;
   long busy_four = 0;
   long held_turns = 0;
+  long deferred_masked = 0;       // stored words 112 that differ only in the deferred differential error
+  long differing_starts = 0;      // starts whose context differs from the slot's last one in words 44 to 125
+  long carried_main = 0;          // compared blocks without a close that store such a context's main words back
+  long carried_differential = 0;  // the same with differential words
+  bool load_flipped = false;
+  std::array<MultihContext, kSlots> slot_context{};   // the model's context of each slot's last block
+  std::array<bool, kSlots> slot_stored{};
   long held_for_vote = 0;         // held only for the last close's vote
   long drain_clocks = 0;          // a block end waiting while another is served
   long start_clocks = 0;
@@ -389,6 +399,15 @@ class Bench {
     f.waiting_load = d.ctx_valid;
     f.read_clock.assign(d.length, -1);
     run_model(f);
+    // The slot's blocks start in dispatch order, so the slot last stored the
+    // model's context of the block dispatched to it before this one
+    if (d.ctx_valid && slot_stored[static_cast<std::size_t>(slot)]) {
+      const MultihContext& last = slot_context[static_cast<std::size_t>(slot)];
+      for (int k = 44; k <= 125; k++) f.differs |= f.context_in[static_cast<std::size_t>(k)] != last[static_cast<std::size_t>(k)];
+      differing_starts += f.differs;
+    }
+    slot_context[static_cast<std::size_t>(slot)] = f.context_out;
+    slot_stored[static_cast<std::size_t>(slot)] = true;
 
     top_->disp_valid = 1;
     top_->disp_slot = static_cast<unsigned>(slot);
@@ -437,6 +456,13 @@ class Bench {
       top_->ld_slot = static_cast<unsigned>(l.slot);
       top_->ld_addr = static_cast<unsigned>(l.sent);
       top_->ld_data = f.context_in[static_cast<std::size_t>(l.sent)];
+      // A flipped word that the block stores unchanged must show in the store
+      if (l.sent == options.flip_load_word && !load_flipped && f.closes.empty() && f.compare &&
+          f.context_out[static_cast<std::size_t>(l.sent)] == f.context_in[static_cast<std::size_t>(l.sent)] &&
+          f.context_in[static_cast<std::size_t>(l.sent)] != 0) {
+        top_->ld_data ^= 1ull << 20;
+        load_flipped = true;
+      }
       top_->ld_last = l.sent == kMultihContextWords - 1;
       l.sent++;
       if (top_->ld_last) {
@@ -511,6 +537,9 @@ class Bench {
                 "dropped %d), resets %d\n",
                 acquisitions, gaps, flushes, lates, short_blocks, cancels, dropped_loads, dropped_stores, resets);
     std::printf("dropped loads with words sent %d, behind a running block %d\n", dropped_partial, dropped_behind);
+    std::printf("starts whose context differs from the slot's last one %ld, blocks without a close that store such "
+                "main words %ld and differential words %ld, words 112 that differ only in the deferred error %ld\n",
+                differing_starts, carried_main, carried_differential, deferred_masked);
     std::printf("model: %ld blocks compared (%ld started in lock), %ld with differential closes not compared, "
                 "%ld losses of lock; ring turns with four closes %ld\n",
                 compared_blocks, tracking_blocks, differential_blocks, losses, four_close_turns());
@@ -609,6 +638,7 @@ class Bench {
     f.record[2] = 0xCull << 32 | ((stamp.time >> 32) & 0xFFFF) << 16 | static_cast<std::uint64_t>(stamp.fraction) << 12;
     if (f.desc.flush && !f.desc.gap) f.record[0] &= ~(1ull << 16);
     f.compare = f.differential_closes == 0 || options.compare_differential;
+    f.deferred_carried = f.differential_closes == 0 && (f.context_in[112] >> 18) != 0;
   }
 
   void apply_cancel() {
@@ -701,8 +731,13 @@ class Bench {
     if (trace_file)
       std::fprintf(trace_file, "channel %d block %d store %d %09llx\n", c, f.block, addr,
                    static_cast<unsigned long long>(data));
+    // The engine does not keep the class's deferred differential error (word
+    // 112 above bit 17), which belongs to the differential miss
+    const std::uint64_t mask = f.deferred_carried && addr == 112 && !options.compare_differential ? 0x3FFFFull
+                                                                                                   : ~0ull;
+    deferred_masked += ((data ^ f.context_out[static_cast<std::size_t>(addr)]) & ~mask) != 0;
     if (f.compare) {
-      expect(data == f.context_out[static_cast<std::size_t>(addr)],
+      expect(((data ^ f.context_out[static_cast<std::size_t>(addr)]) & mask) == 0,
              "channel %d block %d (slot %d, length %u, %zu closes, context %s) context word %d: engine %09llx, "
              "model %09llx", c, f.block, f.slot, f.desc.length, f.closes.size(), f.desc.ctx_valid ? "loaded" : "new",
              addr, static_cast<unsigned long long>(data),
@@ -715,6 +750,13 @@ class Bench {
     if (last) {
       f.store_done = true;
       store_channel_ = -1;
+      if (f.compare && f.differs && f.closes.empty() && f.desc.ctx_valid) {
+        bool kept = false;
+        for (int k = 44; k <= 107; k++) kept |= f.context_out[static_cast<std::size_t>(k)] != 0;
+        const bool locked = (f.context_in[41] >> 2) & 1;
+        carried_main += kept && locked;
+        carried_differential += kept && !locked;
+      }
       Channel& ch = channels[static_cast<std::size_t>(c)];
       ch.context = f.context_out;
       ch.context_valid = !f.desc.flush;
@@ -1113,9 +1155,89 @@ int search() {
   return 0;
 }
 
+// Eight channels on the four slots in random order, so a start's context
+// almost always differs from the one its slot last stored. Six channels
+// track and two stand in the timing search. After a first full block each,
+// half the blocks are one to three samples long and mostly close no symbol,
+// so their store must give back the loaded trellis words and correlations
+// of the other channel's context.
+int swap() {
+  Bench bench;
+  std::mt19937& random = bench.generator;
+  constexpr int kChannels = 8;
+  constexpr int kBlocks = 8;
+  bench.setup(kChannels);
+  const double rates[kChannels] = {1.5e6, 1.0e6, 0.5e6, 1.5e6, 1.2e6, 1.5e6, 1.5e6, 1.0e6};
+  for (int c = 0; c < kChannels; c++) {
+    Channel& ch = bench.channels[static_cast<std::size_t>(c)];
+    ch.bit_rate = rates[c];
+    ch.offset = (static_cast<double>(random() % 2001) - 1000.0) * 0.3;
+    ch.ebn0 = 14.0;
+    ch.amplitude = 3000.0 + (random() % 6000);
+    ch.symbol_phase = (random() % 1000) / 1000.0;
+    ch.rate = rate_word(ch.bit_rate);
+    ch.loop = multih_correlative_loop(ch.bit_rate);
+    ch.planned = kBlocks;
+    if (c < 6) {
+      ch.context = locked_context(static_cast<std::uint32_t>(random()));
+    } else {
+      MultihCorrelativeState st = MultihCorrelativeState::acquisition();
+      st.lock_count = 512 * (1 + ((ch.loop >> 30) & 3)) - 20;
+      st.amplitude = 5000;
+      ch.context = st.pack();
+    }
+    ch.context_valid = true;
+    make_samples(ch, 256 * kBlocks, 700 + static_cast<std::uint64_t>(c));
+  }
+  bench.reset_engine(4);
+  bench.random_ready = true;
+  bench.load_latency_min = 0;
+  bench.load_latency_max = 100;
+
+  Vmultih_correlative_engine* top = bench.top();
+  while (bench.blocks_done < kChannels * kBlocks) {
+    cycle++;
+    if (cycle > 2000000) fail("time-out: %d blocks finished", bench.blocks_done);
+    const unsigned free = bench.free_slots();
+    if (free && bench.may_dispatch() && random() % 3 == 0) {
+      std::vector<int> ready;
+      for (int c = 0; c < kChannels; c++) {
+        const Channel& ch = bench.channels[static_cast<std::size_t>(c)];
+        if (!ch.busy && ch.dispatched < ch.planned) ready.push_back(c);
+      }
+      if (!ready.empty()) {
+        const int c = ready[random() % ready.size()];
+        std::vector<int> slots;
+        for (int slot = 0; slot < kSlots; slot++) {
+          if ((free >> slot) & 1) slots.push_back(slot);
+        }
+        Channel& ch = bench.channels[static_cast<std::size_t>(c)];
+        MultihDescriptor d;
+        d.ctx_valid = true;
+        d.first = ch.dispatched == 0;
+        d.length = ch.dispatched > 0 && random() % 2 ? 1 + random() % 3 : 256;
+        d.time = 0x3000000ull + 800ull * ch.position + static_cast<std::uint64_t>(c);
+        d.rate = ch.rate;
+        d.loop = ch.loop;
+        bench.dispatch(c, slots[random() % slots.size()], d);
+      }
+    }
+    bench.step_clock(false);
+  }
+  (void)top;
+  bench.report();
+  expect(bench.differing_starts >= 32, "starts whose context differs from the slot's last one: %ld",
+         bench.differing_starts);
+  expect(bench.carried_main >= 8 && bench.carried_differential >= 2,
+         "blocks without a close that store another channel's main words %ld, differential words %ld",
+         bench.carried_main, bench.carried_differential);
+  return 0;
+}
+
 void usage() {
-  std::printf("usage: tb_engine [--case directed|stress|throughput|search] [--seed N] [--ready PERCENT] [--min-margin X]\n"
-              "                 [--blocks N] [--timeout CLOCKS] [--flip-record-word N] [--late-load CLOCKS]\n"
+  std::printf("usage: tb_engine [--case directed|stress|throughput|search|swap] [--seed N] [--ready PERCENT]\n"
+              "                 [--min-margin X] [--blocks N] [--timeout CLOCKS] [--flip-record-word N]\n"
+              "                 [--flip-load-word N] [--late-load CLOCKS]\n"
               "                 [--keep-going] [--compare-differential] [--trace FILE]\n");
   std::exit(2);
 }
@@ -1153,6 +1275,7 @@ int main(int argc, char** argv) {
     else if (arg == "--timeout") options.block_timeout = static_cast<long>(number);
     else if (arg == "--flip-record-word") options.flip_word = static_cast<long>(number);
     else if (arg == "--late-load") options.late_load = static_cast<long>(number);
+    else if (arg == "--flip-load-word") options.flip_load_word = static_cast<long>(number);
     else usage();
   }
   if (options.ready < 1 || options.ready > 100) usage();
@@ -1168,6 +1291,7 @@ int main(int argc, char** argv) {
   else if (options.scenario == "stress") stress();
   else if (options.scenario == "throughput") throughput();
   else if (options.scenario == "search") search();
+  else if (options.scenario == "swap") swap();
   else usage();
   std::printf("%s seed %u: %ld passed, %ld failed\n", options.scenario.c_str(), options.seed, passed, failed);
   return failed == 0 ? 0 : 1;
