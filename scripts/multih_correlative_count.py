@@ -140,8 +140,11 @@ def main():
     # the other rows post in clock 0 and take the results up to clock 2. Mixed
     # rows let six of the eight channels acquire, with the unit's 12 clocks
     # from a differential grant to a main one and its grant passing a main
-    # step that must wait. The rows marked checked must reach the limit.
+    # step that must wait. "vote" rows also hold a close until the last
+    # close's vote has ended, four clocks after its results, as the engine
+    # does. The rows marked checked must reach the limit.
     close = dict(need=0, post=2)
+    vote = dict(need=-4, post=2)
     mixed = dict(acquiring=6, gap=12, passing=True)
     rows = [
         ("unit, tracking", 8, 28, 65, 20, 0.0, True, True, {}),
@@ -158,6 +161,10 @@ def main():
         ("latency 27, close timing, acquisition", 8, 27, 65, 20, 0.19, True, False, close),
         ("latency 25, close timing, acquisition", 8, 25, 65, 20, 0.19, True, False, close),
         ("latency 25, 6 acquiring, close timing", 8, 25, 65, 20, 0.19, True, False, dict(mixed, **close)),
+        ("close timing and vote, tracking", 8, 28, 65, 20, 0.0, True, False, dict(vote, acquiring=0)),
+        ("close timing and vote, acquisition", 8, 28, 65, 20, 0.19, True, False, vote),
+        ("clock 2 results, post 0, vote, tracking", 8, 28, 65, 20, 0.0, True, False,
+         dict(need=-2, post=0, acquiring=0)),
     ]
     print("%-40s %9s %8s %6s %7s %9s %15s %10s" % (
         "Schedule", "interval", "latency", "start", "finish", "transfers", "margin", "held"))
