@@ -761,31 +761,49 @@ module multih_correlative_engine
   // A slot's context is read ahead once its load is in. Idle slots go
   // first, then slots at their block end, then the running slot nearest its
   // end, and a context read ahead for a running slot gives way to one for an
-  // idle slot.
-  logic [1:0]  fetch_rank [4];
-  logic [10:0] fetch_key [4];
-  logic        fetch_any;
-  logic [1:0]  fetch_pick;
-  logic [1:0]  fetch_best_rank;
+  // idle slot. The choice is registered, a clock behind the slots' state,
+  // which is safe because only the loader itself takes a slot's
+  // descriptor away.
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] rank;
+    logic [8:0] consumed;
+    logic [1:0] slot;
+  } fetch_t;
 
-  always_comb begin
-    logic [10:0] best;
-    fetch_any       = 1'b0;
-    fetch_pick      = '0;
-    fetch_best_rank = '0;
-    best            = '0;
+  function automatic fetch_t fetch_better(input fetch_t left, input fetch_t right);
+    return right.valid && (!left.valid || {right.rank, right.consumed} > {left.rank, left.consumed}) ? right : left;
+  endfunction
+
+  fetch_t     fetch_slot [4];
+  fetch_t     fetch_pair [2];
+  /* verilator lint_off UNUSEDSIGNAL */
+  fetch_t     fetch_best;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0] fetch_rank [4];
+  logic       fetch_any;
+  logic [1:0] fetch_pick;
+  logic [1:0] fetch_best_rank;
+
+  always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      fetch_rank[s] = status[s] == S_IDLE ? 2'd3 : status[s] == S_RUN ? 2'd1 : 2'd2;
-      fetch_key[s]  = {fetch_rank[s], consumed[s]};
-      if (pend_valid[s] && (load_done_port[s] || !pend_ctx_valid[s]) && !(loader != L_IDLE && start_slot == 2'(s)) &&
-          (!fetch_any || fetch_key[s] > best)) begin
-        fetch_any       = 1'b1;
-        fetch_pick      = 2'(s);
-        fetch_best_rank = fetch_rank[s];
-        best            = fetch_key[s];
-      end
+      fetch_rank[s]          <= status[s] == S_IDLE ? 2'd3 : status[s] == S_RUN ? 2'd1 : 2'd2;
+      fetch_slot[s].valid    <= pend_valid[s] && (load_done_port[s] || !pend_ctx_valid[s]) &&
+                                !(loader != L_IDLE && start_slot == 2'(s)) && !rst;
+      fetch_slot[s].rank     <= status[s] == S_IDLE ? 2'd3 : status[s] == S_RUN ? 2'd1 : 2'd2;
+      fetch_slot[s].consumed <= consumed[s];
+      fetch_slot[s].slot     <= 2'(s);
+    end
+    for (int k = 0; k < 2; k++) begin
+      fetch_pair[k]       <= fetch_better(fetch_slot[2 * k], fetch_slot[2 * k + 1]);
+      fetch_pair[k].valid <= fetch_better(fetch_slot[2 * k], fetch_slot[2 * k + 1]).valid && !rst;
     end
   end
+
+  assign fetch_best      = fetch_better(fetch_pair[0], fetch_pair[1]);
+  assign fetch_any       = fetch_best.valid && !(loader != L_IDLE && start_slot == fetch_best.slot);
+  assign fetch_pick      = fetch_best.slot;
+  assign fetch_best_rank = fetch_best.rank;
 
   logic start_ready;
   assign start_ready = status[start_slot] == S_IDLE && !area_busy[start_slot][!area[start_slot]] &&

@@ -37,12 +37,13 @@ if "$bench" --case directed --late-load 50000 > "$out/fault_load.log" 2>&1; then
 else
   echo "pass the engine bench fails on a late load: $(grep -m1 FAIL "$out/fault_load.log")"
 fi
-for word in 90 50; do
-  if "$bench" --case swap --flip-load-word $word > "$out/fault_transfer_$word.log" 2>&1; then
-    echo "FAIL the engine bench passes a flipped context word $word in a load"
+for fault in "90" "50 --flip-differential"; do
+  log=$out/fault_transfer_${fault%% *}.log
+  if "$bench" --case swap --flip-load-word $fault > "$log" 2>&1; then
+    echo "FAIL the engine bench passes a flipped context word $fault in a load"
     status=1
   else
-    echo "pass the engine bench fails on a flipped context word $word in a load: $(grep -m1 FAIL "$out/fault_transfer_$word.log")"
+    echo "pass the engine bench fails on a flipped context word $fault in a load: $(grep -m1 FAIL "$log")"
   fi
 done
 exit $status

@@ -40,6 +40,7 @@ struct Options {
   long flip_word = -1;            // planted fault: flip bit 7 of this record word
   long late_load = 0;             // planted fault: hold the third load back this many clocks
   long flip_load_word = -1;       // planted fault: flip bit 20 of this context word in one load that a block keeps
+  bool flip_differential = false; // flip it only in a context that is not locked
   bool keep_going = false;        // report up to 40 differences instead of stopping at the first
   bool compare_differential = false;   // compare blocks with differential closes as well
   std::string trace;              // every record and store word to this file, and no limit on differences
@@ -457,7 +458,9 @@ class Bench {
       top_->ld_addr = static_cast<unsigned>(l.sent);
       top_->ld_data = f.context_in[static_cast<std::size_t>(l.sent)];
       // A flipped word that the block stores unchanged must show in the store
+      const bool unlocked = ((f.context_in[41] >> 2) & 1) == 0;
       if (l.sent == options.flip_load_word && !load_flipped && f.closes.empty() && f.compare &&
+          (!options.flip_differential || unlocked) &&
           f.context_out[static_cast<std::size_t>(l.sent)] == f.context_in[static_cast<std::size_t>(l.sent)] &&
           f.context_in[static_cast<std::size_t>(l.sent)] != 0) {
         top_->ld_data ^= 1ull << 20;
@@ -1237,7 +1240,7 @@ int swap() {
 void usage() {
   std::printf("usage: tb_engine [--case directed|stress|throughput|search|swap] [--seed N] [--ready PERCENT]\n"
               "                 [--min-margin X] [--blocks N] [--timeout CLOCKS] [--flip-record-word N]\n"
-              "                 [--flip-load-word N] [--late-load CLOCKS]\n"
+              "                 [--flip-load-word N] [--flip-differential] [--late-load CLOCKS]\n"
               "                 [--keep-going] [--compare-differential] [--trace FILE]\n");
   std::exit(2);
 }
@@ -1253,6 +1256,10 @@ int main(int argc, char** argv) {
     }
     if (arg == "--compare-differential") {
       options.compare_differential = true;
+      continue;
+    }
+    if (arg == "--flip-differential") {
+      options.flip_differential = true;
       continue;
     }
     if (k + 1 >= argc) usage();
