@@ -2,11 +2,12 @@
 //
 // Four slots share the sample ring, which runs one sample per slot every
 // eight clocks, and the trellis unit, which runs one step per symbol close.
-// A block starts from its context bank (loader), runs its samples through the
-// ring, and at its end is copied into a store buffer and a record area, so
-// the slot can start its next block while the shared finalizer sends the
-// record and the store in the background. The ports and block rules are
-// those of multih_engine.
+// A block's context is read ahead from its bank (loader) and its trellis
+// words go into the unit with one transfer at the start. At the block's end
+// one transfer takes them out, and the context is copied into a store buffer
+// and a record area, so the slot can start its next block while the shared
+// finalizer sends the record and the store in the background. The ports and
+// block rules are those of multih_engine.
 module multih_correlative_engine
   import tlmrx_pkg::*;
 #(
@@ -761,9 +762,9 @@ module multih_correlative_engine
   // A slot's context is read ahead once its load is in. Idle slots go
   // first, then slots at their block end, then the running slot nearest its
   // end, and a context read ahead for a running slot gives way to one for an
-  // idle slot. The choice is registered, a clock behind the slots' state,
-  // which is safe because only the loader itself takes a slot's
-  // descriptor away.
+  // idle slot. The choice runs over two registers behind the slots' state,
+  // which is safe because only the loader itself takes a slot's descriptor
+  // away and a reset clears both.
   typedef struct packed {
     logic       valid;
     logic [1:0] rank;
