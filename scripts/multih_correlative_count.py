@@ -165,6 +165,8 @@ def main():
         ("close timing and vote, acquisition", 8, 28, 65, 20, 0.19, True, False, vote),
         ("clock 2 results, post 0, vote, tracking", 8, 28, 65, 20, 0.0, True, False,
          dict(need=-2, post=0, acquiring=0)),
+        ("post 0, vote, tracking", 8, 28, 65, 20, 0.0, True, False, dict(need=-4, post=0, acquiring=0)),
+        ("entry a clock after results, post 0", 8, 28, 65, 20, 0.0, True, False, dict(need=-1, post=0, acquiring=0)),
     ]
     print("%-40s %9s %8s %6s %7s %9s %15s %10s" % (
         "Schedule", "interval", "latency", "start", "finish", "transfers", "margin", "held"))
