@@ -831,19 +831,21 @@ of clock 2.
        result writes (G + 14 to G + 22), the loader, the store and the
        ring's capture at the block end.
      - medium
-     - Answered in the trellis unit, open in the engine. A transfer request
-       takes a grant like a step and moves a slot's metric words eight a clock
-       in the step's RAM clocks (stores read from G+10, loads write from
-       G+15) and its last-close correlations a pair a clock in the step's
-       last-close clocks, so a start and a block end each take one grant
-       while other slots' steps go on (doc/multih_correlative.rst, Context
-       transfer). In the count the two transfers of a block leave a margin
-       of 1.321 to 1.327 in acquisition (441bdc5). The engine's loader, store
-       and flush still use the one-word port and are not changed.
+     - Fixed. A transfer request takes a grant like a step and moves a slot's
+       metric words eight a clock in the step's RAM clocks (stores read from
+       G+10, loads write from G+15) and its last-close correlations a pair a
+       clock in the step's last-close clocks, so a start and a block end each
+       take one grant while other slots' steps go on (doc/multih_correlative.rst,
+       Context transfer). In the count the two transfers of a block leave a
+       margin of 1.321 to 1.327 in acquisition (441bdc5). The engine's start,
+       store and flush use them (29ee9fb, row 56), so the unit is never
+       stopped.
      - tb_trellis (make unit-multih-correlative-trellis at 9b5ea80): every 13
        steps of a slot a store, a scrambled load, a store and a load back,
        among other slots' steps, all compared (1,692 transfers a lock seed,
-       5,520 from acquisition); a dropped reload fails it. Engine: none yet
+       5,520 from acquisition); a dropped reload fails it. tb_engine (make
+       unit-multih-correlative-engine at f7b253d): every start and block end
+       through transfers, all cases equal to the class (row 56)
    * - 46
      - A main step lasts from G to G + 22, so steps granted at G, G + 8 and
        G + 16 are in flight together from G + 16 to G + 22, and the count
@@ -990,8 +992,8 @@ of clock 2.
        tree levels). The close taking the results in clock 2 and posting in
        clock 0 gives 1.364 to 1.374 and 1.321 to 1.327.
      - ``scripts/multih_correlative_count.py``: the close-timing rows are
-       checked and fail; ``tb_engine --case throughput`` once the engine uses
-       transfers
+       checked and fail; ``tb_engine --case throughput --seed 1`` with the
+       engine on transfers (f7b253d): 1.165 (1.197 in steady state), listed
    * - 55
      - The unit grants no main or scaling-only step for 12 clocks after a
        differential grant (11 in the plan), and its grant in slot order does
@@ -1030,21 +1032,24 @@ of clock 2.
        both sides take 58. The unit's bench drives and takes the transfer
        words itself, so it cannot show this.
      - high
-     - Open, in the engine. The unit's transfer ports stay at eight words a
-       clock, which the count needs, and the engine's side (one context a
-       side in distributed RAM or another form) is not built. Hold one
-       context a side in distributed RAM (eight lanes of
-       16 x 36, with the choice of shadow port that fills them, about 1,150
-       LUT equivalents for both sides), which the derivation's 450 for the
-       transfer does not include. A transfer spread over four grants at two
-       words a clock is no way out, because the count then gives 1.273 to
-       1.288 tracking. The loaded words could also pass through the group
-       bests (sub-bank b at local t is state 8 b + t, in index order), so
-       that the slot's best state after a start needs no tree of its own.
-     - ``tb_engine`` with starts and block ends through transfers, including
-       a start whose context differs from the slot's last one (the unit's
-       bench loads a slot's own words back); engine synthesis for the EBR
-       count
+     - Fixed in the engine (29ee9fb). The unit's transfer ports stay at eight
+       words a clock, which the count needs. The engine holds one context a
+       side in distributed RAM: the loader reads a slot's context ahead from
+       the shadow bank into eight lanes of 8 x 36 in the sub-banks' order,
+       and a block end's store transfer fills eight more, which go into the
+       store buffer one word a clock after the slot is free. Block control
+       grew from 3,466 to 4,363 LUT equivalents (185 TRELLIS_DPR16X4 more),
+       the whole engine from 24,088 to 24,805 (f7b253d), with 40 EBR and 44
+       multipliers as before (doc/multih_correlative.rst, Size). A transfer
+       spread over four grants at two words a clock was no way out, because
+       the count then gives 1.273 to 1.288 tracking. The best state of a
+       start still comes from the loader's own tree.
+     - tb_engine (make unit-multih-correlative-engine at f7b253d): directed,
+       stress 1 to 5, search, throughput and the swap case, in which 58
+       starts load a context other than the slot's last one and 15 blocks
+       without a close store another channel's words back, equal to the
+       class; a flipped main or differential word in such a load fails it.
+       Engine synthesis at f7b253d: 40 EBR
    * - 57
      - A slot's step result comes in clock R and the unit's busy bit clears
        in R + 1. If the slot's next turn starts in R + 1 with a close sample,
@@ -1058,8 +1063,12 @@ of clock 2.
        close module flags a slot from its step's result until the vote is
        written, and the engine holds the slot's close sample until then. The
        vote takes its products in the slot's clock 2 s + 5 and writes in
-       2 s + 7, so the hold rarely costs a turn (throughput margin 0.827
-       against 0.832 at f6c52ce).
+       2 s + 7, so a close needs its last step's results four clocks before
+       it enters. With the start and the block end on transfers the hold is
+       most of what holds closes: 2,284 of the 3,317 held close samples of
+       the throughput case wait only for it (f7b253d), and the count gives
+       1.192 to 1.196 with it against 1.290 to 1.300 without (row 54,
+       doc/multih_correlative.rst, Cycle count).
      - tb_engine --case throughput --seed 1 (make
        unit-multih-correlative-engine): at ab47e4b every record and context
        word equals the class; with the hold taken out, channel 5's first

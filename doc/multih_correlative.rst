@@ -16,7 +16,7 @@ acquisition as it stands since ba52365 and 9aea84b (schedule by noise class,
 search wait, presence, decision quality, timing gain after the search, the
 guarded reciprocal and the quicker amplitude start), and the engine's
 directed and stress cases agree with the class (Block control, below). The
-engine does not yet move its context through the unit's transfers, and its
+engine moves a slot's trellis words through the unit's transfers, and its
 differential closes follow the plan's first rule, which the class does not.
 
 The trellis unit needs about 13,300 LUT equivalents, more than twice its
@@ -314,10 +314,11 @@ Sub-bank b and local address t hold main state 8 b + t. The differential
 words take local addresses 0 and 1 only (state 4 (b / 2) + 2 t + b mod 2),
 which move in the clocks of t = 0 and 4, so a differential transfer moves 16
 words. A start therefore loads a slot in one grant slot, and a block end
-stores it in one, instead of stopping the unit while the word port moves one
-word a clock. A transfer gives no result, and the slot's busy flag falls when
-its clocks are over. The one-word port stays for the engine as built until
-its loader and store use transfers.
+stores it in one, while the other slots' steps go on. A transfer gives no
+result, and the slot's busy flag falls when its clocks are over. The engine
+uses only transfers (Block control). The one-word port and the load and
+read ports of the last-close correlations stay in the unit for its bench,
+which reads whole regions through them, and the engine ties them off.
 
 ===========================  ======  ==========================================
 Port                         Bits    Use
@@ -524,8 +525,8 @@ planted four clocks late.
 Memories
 --------
 
-The plan's memories and the ones built, with their EBR at 781516b
-(``make multih-correlative-engine-timing``):
+The plan's memories and the ones built, with their EBR at f7b253d
+(the synthesis of ``make multih-correlative-engine-timing``):
 
 ==================  ========================  =================================================
 Memory              Size                      Use
@@ -553,8 +554,16 @@ reference table     4 EBR, 256 x 36           EBR i holds k = i and i + 4, cos a
                                               (index, bin, k / 4); built
 square table        3 EBR, 2,048 x 19         the timing search's squared quadrature, in the
                                               close module; built
-shadow banks        2 EBR, 1,024 x 36         slot, bank and word; a start reads one word a
-                                              clock; built
+shadow banks        2 EBR, 1,024 x 36         slot, bank and word; the loader reads a context
+                                              one word a clock; built
+load side           distributed, eight lanes  one context read ahead for its start: the
+                    of 8 x 36, 2 x 8 x 18     trellis words in the unit's sub-bank order and
+                                              the last-close correlations by pair, for one load
+                                              transfer; built
+store side          distributed, eight lanes  one block end's trellis words and correlation
+                    of 8 x 36, 8 x 36, and    pairs from its store transfer, and its eight
+                    8 x 96                    accumulator chunks, until they go into the store
+                                              buffer; built
 base memory         3 EBR, 64 x 96            a start's loaded accumulators by slot, area and
                                               chunk; built
 store buffer        2 EBR, 1,024 x 36         slot, area and word, read by the finalizer;
@@ -572,10 +581,11 @@ while the unit reads the other (an assertion in the ring checks the store's
 addresses), and a start writes only a region that no step and no store reads.
 The unit's transfers load and store a slot's metric words and last-close
 correlations in one grant slot each (review row 45), eight metric words a
-clock (review row 56). The engine as built still uses the one-word port,
-which works only while no step runs, because the shadow banks and the store
-buffer give and take one word a clock. Eight EBR lanes on each side would
-take 12 more EBR, 52 of 46.
+clock (review row 56). The shadow banks and the store buffer give and take
+one word a clock, so the engine puts one context a side between them and
+the unit in distributed RAM (Block control). Eight EBR lanes on each side
+would have taken 12 more EBR, 52 of 46. The two sides take 185
+TRELLIS_DPR16X4 more than the engine had before (Size).
 
 Multipliers
 -----------
@@ -642,10 +652,13 @@ of the engine's block control, which takes the results in clock 0 of the
 close sample and posts the step in clock 2 (review row 54). The other rows
 post in clock 0 and take the results up to clock 2. The mixed rows let six of
 the eight channels acquire beside two tracking ones, with the 12-clock gap
-after a differential grant and the grant's passing (row 55). It is a count of
+after a differential grant and the grant's passing (row 55). The vote rows
+also hold a close until the last close's vote is written, which the engine
+does (row 57) and which needs the results four clocks before the close
+enters. It is a count of
 the schedule, not of the RTL, and it leaves out the finalizer's queue and
 ``st_ready`` and ``out_ready`` back-pressure, which an engine bench must add.
-Seeds 1 to 8 at commit 77ec340:
+Seeds 1 to 8 at commit 77ec340, the vote rows at 92ce361:
 
 =======================================  =======  ===========  ============  =========
 Schedule                                 Latency  Margin       Held turns    Checked
@@ -664,6 +677,9 @@ close timing, tracking                   27       1.322-1.334  1,101-1,244   no
 close timing, acquisition                27       1.295-1.307  1,480-1,570   no
 close timing, acquisition                25       1.322-1.330  1,188-1,253   no
 six acquiring, close timing              25       1.285-1.315  1,359-1,809   no
+close timing and vote, tracking          28       1.192-1.196  3,253-3,288   no
+close timing and vote, acquisition       28       1.188-1.193  3,260-3,325   no
+clock 2 results, post 0, vote, tracking  28       1.291-1.303  1,534-1,737   no
 =======================================  =======  ===========  ============  =========
 
 The limit is 1.3 (8 x 3.125 Msps = 25.0 Msps at 75 MHz), and the ring alone
@@ -678,41 +694,68 @@ misses it narrowly with six of eight acquiring. With the close's timing it
 misses in every row, and even a latency of 25 misses with six acquiring. The
 close taking the results in clock 2 and posting in clock 0, as the count's
 own rows do, is worth more than any clock left in the unit. The background
-store is part of the plan, since storing in the slot's idle time, as the
-present engine does, leaves 1.24.
+store is part of the plan, since storing in the slot's idle time leaves
+1.24.
 
-The engine as built misses the limit by far. Its bench
-(``tb_engine --case throughput --seed 1`` at 39adf28) gives a margin of
-0.832 with every record and context word equal to the model:
+The engine's bench (``tb_engine --case throughput --seed 1``) runs eight
+tracking channels at 1.5 Mb/s, 64 blocks with their loads and stores, and
+compares every record and context word with the model. With the start and
+the block end on the unit's transfers (f7b253d) it gives a margin of 1.165,
+against 0.835 with the one-word port (b4cf4c7):
 
-=========================================  ==========  ==========
-Count, 64 blocks, seed 1                   Engine      Plan
-=========================================  ==========  ==========
-clocks from first descriptor to last       59,078      about 38,500
+=========================================  ==========  ==========  ============
+Count, 64 blocks, seed 1                   b4cf4c7     f7b253d     Plan (count)
+=========================================  ==========  ==========  ============
+margin, first descriptor to last record    0.835       1.165       1.3 limit
+word
+clocks from first descriptor to last       58,898      42,174      about 38,500
 record word
-clocks per block and slot, steady state    3,614       about 2,300
-held close samples                         9,156       7 to 27
-start, clocks a block                      173.9       65
-block end, clocks a block                  229.6       20
-posts held for the word ports, clocks a    290.0       0
+clocks per block and slot, steady state    3,612       2,566       about 2,300
+held close samples                         8,746       3,317       1,579-1,721
+held only for the last close's vote        not         2,284       none
+                                           counted
+start, clocks a block                      200.6       36.0        65
+block end until the slot is free, clocks   235.8       56.3        20 after the
+a block                                                            last step
+unit stopped for the word ports, clocks a  282.2       none        none
 block
-=========================================  ==========  ==========
+=========================================  ==========  ==========  ============
 
-The held samples dominate. A slot's period is 2,048 clocks of samples,
-1,145 clocks of held turns (9,156 x 8 / 64) and 403 of start and block end,
-which gives the 3,614 within the spread of the steady-state estimate. The cause is the trellis unit's word ports. The
-metric and correlation RAMs are reached only one word a clock, and only while
-no step is in flight, because the unit's RAM address and write multiplexers
-follow its own select and write phases. So the engine holds back every step
-post, waits until the unit is empty, and then moves 16 or 64 words for a
-start (and the 16 last-close correlations), or 64 words, 16 correlations
-and 8 chunks for a block end. That stops the unit for 290 clocks a block, while at 1.5 Mb/s it is granted in about
-90% of its slots (review row 45), so every slot's next close is held until
-the queue drains. The same one-word ports make the start and the block end
-three and twelve times longer than planned. The unit now has the fix of row
-45, transfers in whole grant slots (Context transfer), but the engine's
-loader and store still use the one-word port, so the engine's count is
-unchanged until they move to transfers.
+The unit is no longer stopped, and a start and a block end now take less
+than the count allows for them. A slot's period is 2,048 clocks of samples,
+415 of held turns (3,317 x 8 / 64), 92 of start and block end and about 8
+waiting for the block end of another slot. The held turns are what is left,
+and two thirds of them wait only for the vote. The close module takes the
+results in clock 0, posts in clock 2, and writes the vote in clock 2 s + 7
+at the earliest, so the results must come four clocks before the close
+enters, where the count's close timing needs them only at its entry. The
+count with that hold (vote rows) gives 1.192 to 1.196 with 3,253 to 3,288
+held turns, which is the engine's 1.197 in steady state. The overall 1.165
+is lower because the run also includes its first starts and last stores.
+
+The engine cannot take the hold away without changing what it computes,
+because close n + 1 must steer with close n's vote, and the unit has no clock
+left at 100 MHz (row 54). The close module would have to change, and the
+count's tracking rows at 074b438 give:
+
+===============================================  =============
+Close module                                     Margin
+===============================================  =============
+as built (results need 4 clocks before entry,    1.192-1.196
+post in clock 2)
+post in clock 0, vote as built                   1.196-1.199
+results in clock 2, post in clock 0, vote as     1.291-1.303
+built
+close may enter a clock after the results,       1.327-1.333
+post in clock 0
+results in clock 2 without the vote's hold,      1.364-1.374
+post in clock 0
+===============================================  =============
+
+So the close must post in clock 0 and take the results in clock 2, and its
+vote must no longer hold the next close for four clocks after the results
+(for example a vote in the results' own clock instead of the slot's clock
+2 s + 5, read by the close no sooner than its clock 2).
 
 Size
 ----
@@ -790,33 +833,58 @@ unit's normalization in one clock (``runs/multih-correlative-engine-02``).
 ``make multih-correlative-engine-size`` synthesizes the ring, the close
 module and the trellis unit each alone and block control around the three as
 black boxes. The ring, close module and block control were made smaller
-without changing what they compute (``runs/multih-correlative-engine-03``).
-With the rebuilt unit, main at 80c204d and this engine at ab47e4b give:
+without changing what they compute (``runs/multih-correlative-engine-03``),
+and block control then took the unit's transfers
+(``runs/multih-correlative-engine-04``). With the rebuilt unit, main at
+80c204d, this engine at ab47e4b and at f7b253d give (LUT equivalents, EBR,
+multipliers):
 
-==============  ============================  ============================
-Part            80c204d                       ab47e4b
-                (LUT eq., EBR, multipliers)   (LUT eq., EBR, multipliers)
-==============  ============================  ============================
-ring            5,382, 5, 20                  4,918, 17, 20
-close module    3,690, 0, 8                   3,029, 3, 2
-block control   4,310, 7, 1                   3,466, 8, 0
-trellis unit    13,215, 12, 22                13,215, 12, 22
-==============  ============================  ============================
+==============  ================  ================  ================
+Part            80c204d           ab47e4b           f7b253d
+==============  ================  ================  ================
+ring            5,382, 5, 20      4,918, 17, 20     4,918, 17, 20
+close module    3,690, 0, 8       3,029, 3, 2       3,029, 3, 2
+block control   4,310, 7, 1       3,466, 8, 0       4,363, 8, 0
+trellis unit    13,215, 12, 22    13,215, 12, 22    13,297, 12, 22
+==============  ================  ================  ================
 
-The three parts outside the unit take 11,413 LUT equivalents, about twice
-the 6,000 that a unit of 6,000 would leave them of the engine's 12,000. The
-largest single items left are the ring's 16 lane sums and 16 accumulators
-(480 CCU2C), which the correlators need, the close module's quality test
-(about 450), block control's scalar words into the store buffer (about 400)
-and its best-state tree for a load (about 300), each measured on a copy with
-the item tied off. The engine alone at ab47e4b takes 24,005 LUT
-equivalents, 40 EBR and 44 multipliers, and reaches 67.83 and 67.62 MHz on seeds 1
-and 2. Its worst path is still the chunk's: the
+The ring, the close module and the unit are unchanged since b4cf4c7, so the
+last column takes their synthesis there. The three parts outside the unit
+take 12,310 LUT equivalents, about twice the 6,000 that a unit of 6,000 would
+leave them of the engine's 12,000. Block control's 897 more than at b4cf4c7
+are the two transfer sides' distributed RAM (185 TRELLIS_DPR16X4, 740) and
+their choice of lane and word, less the word-port windows. The largest single
+items left are the ring's 16 lane sums and 16 accumulators (480 CCU2C), which
+the correlators need, the close module's quality test (about 450), block
+control's scalar words into the store buffer (about 400) and its best-state
+tree for a load (about 300), each measured on a copy with the item tied off
+at ab47e4b. The word port and the previous-correlation ports are still in
+the unit alone (382 for the word port at 9b5ea80), and the engine ties them
+off, so synthesis of the whole engine removes them.
+
+The engine alone (``make multih-correlative-engine-timing``) gives:
+
+==========================  ====================  ====================
+Figure                      b4cf4c7               f7b253d
+==========================  ====================  ====================
+LUT4, CCU2C,                16,176, 3,240, 358    16,165, 3,234, 543
+TRELLIS_DPR16X4
+LUT equivalents             24,088                24,805
+EBR, multipliers            40, 44                40, 44
+logic cells after packing   26,364                27,433
+Fmax, seeds 1 and 2 (MHz)   67.60, 68.45          64.96, 68.15
+==========================  ====================  ====================
+
+At both commits and on both seeds the worst path is the chunk's: the ring
 store's EBR output, its position multiplexer, the add of the base and the
-unit's normalization in one clock (14.74 ns). Built with ``CHUNK_PIPELINED``, which the
-unit cannot take, it reaches 91.83 and 76.27 MHz, limited by the close module's shared gain shifter
-(10.89 ns, seed 1) and, mostly by routing, the ring clock through the loss
-slot into an accumulator's write data (13.11 ns, seed 2).
+unit's normalization in one clock (15.40 and 14.67 ns at f7b253d). The
+transfer sides are not on it. At 485e08f the loader's choice of the slot to
+read ahead, then a chain of four compares, was the worst path on seed 2
+(17.2 ns), and it is now registered. Built with ``CHUNK_PIPELINED``, which
+the unit cannot take, the engine reached 91.83 and 76.27 MHz at ab47e4b,
+limited by the close module's shared gain shifter and by routing from the
+ring's clock into an accumulator's write data. That build was not timed
+again.
 
 Reduced-state trellis unit
 --------------------------
@@ -1068,16 +1136,35 @@ Block control
 -------------
 
 A descriptor waits in its slot's pending register, and its context load goes
-to the slot's other bank. A start reads the 126 words (or the acquisition
-state) two clocks behind their bank reads. The ring words are loaded as the
-slot passes stage 4, and the trellis words go through the unit's word port,
-with the best state of the loaded metrics found by the model's tree, one level
-a clock. The loaded accumulators are not put into the ring, which clears them
-at a load. They are kept as a base and added to the block's first close and
-to the stored words of a block without a close. A close in the block's first
-sample comes from a loaded event bit (review row 47) and takes the base
-alone. One adder forms the sum for the unit and for the block end, which
-reads chunks only while no step is in flight.
+to the slot's other bank. As soon as a load is in, the loader reads the
+context ahead (or forms the acquisition state), one word a clock, two clocks
+behind the bank reads, even while the slot still runs its last block. It
+holds one context: the ring and close words in registers, the accumulators
+in the base memory, and the trellis words and last-close correlations in the
+load side. The load side has eight lanes of distributed RAM, and lane b at
+address t holds the unit's sub-bank b at local address t (main state 8 b +
+t, or differential state 4 (b / 2) + 2 t + b mod 2 at t = 0 and 1), so the
+unit reads all eight of a clock at one address. The model's tree finds the
+best state of the loaded metrics, one level a clock. The loader takes idle
+slots first, then slots at their block end, then the running slot with the
+most samples done, and gives up a context read ahead for a slot that is not
+yet free when a slot of a higher rank has its load in.
+
+When the slot is free, the start writes the unit's amplitude and posts a load
+transfer, the ring takes its words as the slot passes stage 4, the close
+module and the unit take their slot state, and the slot's first sample waits
+for the transfer's end. In the throughput case that takes 36 clocks a block
+(table in Cycle count). The loaded accumulators are not put into the ring,
+which clears them at a load. They are kept as a base and added to the
+block's first close and to the stored words of a block without a close. A
+close in the block's first sample comes from a loaded event bit (review row
+47) and takes the base alone. One adder forms the sum for the unit and for
+the block end, which reads a chunk only in a clock in which the unit reads
+none.
+
+A close's step goes to the unit in its own clock. A start's load and a block
+end's store wait in a register by slot until a clock without a step, and a
+slot never has two requests in the unit (a simulation assertion checks it).
 
 The unit as built takes chunk k in clock G + k + 1, so the store's EBR
 output, its position multiplexer, the add and the unit's normalization fall
@@ -1135,24 +1222,46 @@ envelope, spread, offset level and noise class in stage 4 of that turn, with
 the frequency word.
 
 The block end waits one empty turn for the ring words and the settled
-frequency word, then for the slot's last step, and copies the context into a
-store buffer (1,024 x 36, slot and block parity). It takes the unit's and the
+frequency word, then for the slot's last step. It takes the unit's and the
 close module's state of its slot in an odd clock, in which no close reads the
-unit's state port, on a test registered in the clock before. It releases a
-gap or flush block's pending decisions from the best state, moves the last
-record word's bits to its top two a clock in clocks without a release, writes
-the record tail, and frees the slot, while the shared finalizer (K = 1) sends
-the record and the store from the buffer. The finalizer reads the
-descriptor's fields from a LUT RAM by slot and area, written at the start,
-and the record's fields from one by slot, written at the tail. A loss of lock
-after the block's last close stores the acquisition layout (review row 48).
+unit's state port, on a test registered in the clock before, and posts a
+store transfer in the same clock. The transfer's eight words a clock go into
+the store side, eight lanes as on the load side, and its correlation pairs
+into a pair memory. The block end reads the eight accumulator chunks with
+their base in clocks in which the unit reads no chunk, at the latest in the
+eight read clocks of its own transfer, into a chunk memory. Once the transfer
+has ended, every chunk has come and the last close's vote is written, it
+takes the flag word, reads a gap or flush block's best survivor from the
+store side and releases the block's pending decisions from it, moves the last
+record word's bits to its top two a clock in clocks without a release (from
+the transfer's start, unless the block is a gap or flush), writes the record
+tail and frees the slot. In the throughput case that takes 56 clocks a block.
+The context then goes from the store side, the chunk memory and the scalar
+registers into the store buffer (1,024 x 36, slot and block parity), one
+word a clock, and the shared finalizer (K = 1) sends the record and the
+store. The slot may start its next block meanwhile, and the next block end
+waits for the store buffer writes. The finalizer reads the descriptor's
+fields from a LUT RAM by slot and area, written at the start, and the
+record's fields from one by slot, written at the tail. A loss of lock after
+the block's last close stores the acquisition layout (review row 48).
 
-The bench (``make unit-multih-correlative-engine``, about 40 s, not in
+The bench (``make unit-multih-correlative-engine``, about 20 s, not in
 ``make test``) runs the directed case (six channels, short, gap, flush and
 late blocks, an acquisition restart, a loss of lock, two cancels and an
 engine reset), five stress seeds with random stalls on the load, store and
-record ports, the search case and the throughput count. It compares every
-record and context word with ``run_block``. With ``--trace`` it writes every
+record ports, the search case, the swap case and the throughput count. It
+compares every record and context word with ``run_block``. The swap case
+sends eight channels (six tracking, two in the timing search) to random free
+slots, so nearly every start loads a context other than the one its slot last
+stored (review row 56), and after a first full block half of the blocks are
+one to three samples long. A block without a close stores the loaded trellis
+words and correlations back, so a transfer that loses or mixes a word fails
+the comparison. The run script checks that the bench fails on a main (word
+90) and a differential (word 50) trellis word flipped in such a load. The
+class now keeps a deferred differential error in word 112 above bit 17,
+which the engine does not, and the swap case compares that word without it
+in blocks that load one and run no differential close (three words at seed
+1); the error belongs to the differential miss below. With ``--trace`` it writes every
 record and store word to a file and runs past every difference, so two builds
 of the engine can be compared word for word. Its two older bench rules (record
 word 2 gets the first-bit fraction, a flush block releases its decisions as a
@@ -1163,15 +1272,15 @@ is a listed miss, because the class does not follow the first model rule.
 
 The trellis unit gives the pattern size of each close's decided pattern on
 ``result_size``, takes the amplitude's quarter gain on ``request_fast`` and
-guards the reciprocal below 16, and the engine connects all three. At 21551e0
-the directed case (102,066 checks) and stress seeds 1 to 5 (60,175 to 91,583
-checks each) agree with the class, and so does the search case without the
-differential comparison. At ab47e4b the throughput case agrees with the
-class in every word too (134,411 checks), because a slot's close waits for
-its last close's vote (review row 57); without that hold its channel 5
-differs in context word 0 after the first block, as at 21551e0. The
-differential comparison and the throughput margin (0.835) still miss
-(listed).
+guards the reciprocal below 16, and the engine connects all three. At
+f7b253d the directed case (94,887 checks), stress seeds 1 to 5 (56,301 to
+82,836 checks each), the search case without the differential comparison
+(19,646) and the swap case (90,816, 58 starts with another context, 11 main
+and 4 differential blocks storing another channel's words back) agree with
+the class. The throughput case agrees with the class in every word
+(118,124 checks), because a slot's close waits for its last close's vote
+(review row 57). The differential comparison and the throughput margin
+(1.165) still miss (listed).
 
 Known gaps of the plan
 ----------------------
@@ -1195,8 +1304,13 @@ Known gaps of the plan
   6,000 (Size), and no organization of the class's arithmetic that we found
   meets it. The reduced-state unit for the class's 16-state option is 12,714,
   so that option does not meet it either.
-- The engine's loader and store still use the unit's one-word port, so the
-  engine's throughput stays at 0.835 until they move to transfers.
+- The engine's throughput case gives 1.165 against 1.3, because the close
+  module takes its results in clock 0, posts in clock 2 and holds a close
+  until the last close's vote is written (Cycle count). The close module
+  must change for the margin.
+- The class keeps a deferred differential error in context word 112 above
+  bit 17, which the engine neither loads nor stores, so a block without a
+  differential close that loads one differs from the class there.
 - Ties in the running best and the first tree level equal the model's tree
   only while a step's metrics lie within 2^15 of each other, which the design
   review showed for both trellises but no bench forces to the edge.
@@ -1209,6 +1323,5 @@ Known gaps of the plan
 - The unit takes its chunks one clock after their read, which leaves the
   engine's worst path in one clock (Size). A unit that takes chunk k in
   G + k + 3 lets the engine be built with ``CHUNK_PIPELINED``.
-- Review rows 40, 42, 47, 48, 52 to 54 and 56 are open, row 41 is built
-  otherwise, and row 45 is answered in the unit but not yet in the engine
-  (``doc/design_review.rst``).
+- Review rows 40, 42, 47, 48 and 52 to 54 are open and row 41 is built
+  otherwise (``doc/design_review.rst``).

@@ -1,0 +1,143 @@
+Correlative engine: context loads and stores through the unit's transfers
+=========================================================================
+
+At b4cf4c7 the engine reached the trellis unit's metric and last-close
+correlation RAMs only through the unit's one-word ports, which it could use
+only while no step was in flight. Every start and every block end held back
+the steps of all four slots, waited for the unit to empty and then moved up
+to 64 words and 16 correlations one a clock. The throughput case stopped the
+unit for 282 clocks a block and held 8,746 close samples, for a margin of
+0.835 against the specification's 1.3. The unit already had transfer
+requests that move a slot's words eight a clock in one grant slot, but nothing
+on the engine's side could give or take eight words a clock (review row 56).
+
+Cause and fix
+-------------
+
+We put one context a side in distributed RAM between the one-word memories
+and the unit, as row 56 suggested (29ee9fb). The loader now reads a slot's
+context ahead from its shadow bank as soon as the load is in, even while the
+slot still runs, into eight lanes of 8 x 36 in the order of the unit's
+sub-banks, a pair memory for the last-close correlations, the base memory and
+the ring and close registers. When the slot is free the start posts one load
+transfer, and the first sample waits for its end. The block end posts one
+store transfer into eight more lanes, reads its eight accumulator chunks in
+clocks in which the unit reads none (at the latest in its own transfer's read
+clocks), takes the flush path from the lanes, writes the record tail and frees
+the slot. The 128 words then go into the store buffer one a clock while the
+slot may already start again. The unit's word port and previous-correlation
+ports are tied off in the engine. The unit keeps them, because its bench reads
+whole regions through them.
+
+Two smaller changes followed. A close's step now goes to the unit in its own
+clock (485e08f), and only the transfers wait in the deferred register. The
+loader's choice of the slot to read ahead was a chain of four 11-bit compares
+into the loader's state, 17.2 ns on seed 2 at 485e08f, and is now registered
+and made by pairs (f7b253d).
+
+The held close samples then fell to 3,317 (f7b253d), and 2,284 of them
+waited only for the last close's vote (review row 57), which the close module
+writes in the slot's clock 2 s + 7, so a close needs its last step's results
+four clocks before it enters. The schedule count with that hold (new
+unchecked rows, 92ce361 and 074b438) gives 1.192 to 1.196 tracking with 3,253
+to 3,288 held turns, which is the engine's steady state of 1.197. The close
+module is not changed here.
+
+Test
+----
+
+A new ``swap`` case sends eight channels to random free slots, so 58 starts
+at seed 1 load a context other than the one their slot last stored, and
+blocks of one to three samples without a close store another channel's main
+(11) or differential (4) trellis words back. It found that the class now
+keeps a deferred differential error in word 112 above bit 17, which the
+engine does not. The case compares that word without those bits in blocks
+that load one and run no differential close (three words differ there), and
+the difference belongs to the listed differential miss.
+
+A copy of the engine with a message at each choice of the loader (not
+committed) showed that the loader gave up a context read ahead for a slot
+that was not yet free 6 times in the directed case, 5 to 9 times in each
+stress seed and 19 times in the swap case, every case still equal to the
+class, and never in the throughput case. The run script checks that the bench
+fails on a main and a differential word flipped in such a load::
+
+   pass the engine bench fails on a flipped context word 90 in a load: FAIL clock 7709:
+     channel 4 block 1 (slot 2, length 1, 0 closes, context loaded) context word 90:
+     engine 729854b1c, model 729954b1c
+   pass the engine bench fails on a flipped context word 50 --flip-differential in a
+     load: FAIL clock 8227: channel 7 block 2 (slot 2, length 1, 0 closes, context
+     loaded) context word 50: engine 1868225db, model 1869225db
+
+Figures
+-------
+
+``make unit-multih-correlative-engine`` at f7b253d: directed 94,887 checks,
+stress seeds 1 to 5 56,301 to 82,836, search 19,646, swap 90,816 and
+throughput 118,124, every record and context word equal to the class. The
+differential comparison fails at its first word as at b4cf4c7 (channel 1
+block 0 record word 0, engine a08282000, model a08242000), and the throughput
+margin misses (both listed). From ``tb_engine --case throughput --seed 1``::
+
+   b4cf4c7: word-port windows 18061 clocks (282.2 a block), starts 200.6 and block ends 235.8 clocks a block
+            held close samples 8746; steady state: 3611.9 clocks per block and slot, margin 0.851
+            THROUGHPUT blocks=64 samples=16384 clocks=58898 ... margin=0.835 min_margin=1.300
+   f7b253d: block ends waiting 535 clocks (8.4 a block), starts 36.0 and block ends 56.3 clocks a block
+            held close samples 3317, 2284 of them only for the last close's vote; steady state:
+            2566.1 clocks per block and slot, margin 1.197
+            THROUGHPUT blocks=64 samples=16384 clocks=42174 ... margin=1.165 min_margin=1.300
+
+Synthesis (``synth_ecp5 -nowidelut``), block control with the commands of
+``make multih-correlative-engine-size`` (the other three parts were not run
+again) and the engine alone with those of
+``make multih-correlative-engine-timing``:
+
+===============================  =================  =================
+Figure                           b4cf4c7            f7b253d
+===============================  =================  =================
+throughput margin, seed 1        0.835              1.165
+held close samples               8,746              3,317
+start, clocks a block            200.6              36.0
+block end to a free slot,        235.8              56.3
+clocks a block
+unit stopped, clocks a block     282.2              none
+block control (LUT eq., EBR,     3,466, 8, 0        4,363, 8, 0
+multipliers)
+engine (LUT eq.)                 24,088             24,805
+engine LUT4, CCU2C, DPR16X4      16,176, 3,240,     16,165, 3,234,
+                                 358                543
+engine EBR, multipliers          40, 44             40, 44
+engine logic cells after         26,364             27,433
+packing
+engine Fmax, seeds 1 and 2       67.60, 68.45       64.96, 68.15
+(MHz)
+===============================  =================  =================
+
+Place and route is ``flow/ooc_pnr.sh`` at 100 MHz as the timing target runs
+it, with the netlist of each commit. Its worst path is the chunk's on both
+seeds at both commits (ring store EBR output, position multiplexer, add of
+the base, the unit's normalization)::
+
+   b4cf4c7 seed 1: 7.33 ns logic, 7.46 ns routing
+   f7b253d seed 1: clk-to-q 5.05 Source u_ring.g_bank[1].bank.0.0.DOB6 ...
+                   setup 0.00 15.40 Source u_trellis.front.normal[1]_TRELLIS_FF_Q_9.DI
+                   7.50 ns logic, 7.89 ns routing
+
+At 485e08f seed 2 reached 58.08 MHz, limited by the loader's choice (17.2
+ns from ``start_slot`` through the chain of key compares), which f7b253d
+registers. Seed 1 there reached 57.58 MHz on the chunk path with 9.04 ns of
+routing.
+
+Not run or not met
+------------------
+
+The throughput case still misses 1.3, by the close module's timing and vote
+hold (listed in ``tests/known_failures.txt``). The count says the close would
+have to post in clock 0, take the results in clock 2 and no longer hold the
+next close for the vote (1.364 to 1.374). The ring, close module and trellis
+unit were not changed, and their sizes by part are those of b4cf4c7 (4,918,
+3,029 and 13,297). The engine's clock target of 100 MHz is missed as before.
+The unit bench still reads regions through the word port, so the port stays
+in the unit. ``CHUNK_PIPELINED`` was linted but not simulated, because the
+unit cannot take its chunks three clocks late. Only seed 1 of the throughput
+case was run, and no acquiring channels run beside tracking ones in it.

@@ -177,18 +177,21 @@ known-issues list gives every open item with its cause.
 
    *RTL.* The sample ring, close module, trellis unit and engine under
    `rtl/multih_correlative/` follow the class. Their benches pass from lock
-   and from acquisition, and the engine's directed, stress and throughput
-   cases equal the class in every record and context word, except blocks
-   with differential closes (the model rule above). The engine misses its
-   budgets: 24,005 LUT equivalents at ab47e4b against 12,000 per engine
-   (trellis unit 13,215, ring, close module and block control 11,413), 67.8
-   MHz alone against 100 MHz, and a throughput margin of 0.835 against 1.3,
-   because its loader and store still reach the unit's memories one word a
-   clock while the unit could move a slot's words in one grant (rows 45 and
-   56, `runs/multih-correlative-engine-03`). Multipliers (44) and EBR (40)
-   are within budget. The trellis unit alone reaches 104.8 to 110.0 MHz,
-   and its count margin meets 1.3 only with the count's own close timing
-   (rows 54 and 55, `runs/multih-trellis-02`). Part-by-part synthesis shows
+   and from acquisition, and the engine's directed, stress, swap and
+   throughput cases equal the class in every record and context word, except
+   blocks with differential closes and the class's deferred differential
+   error in word 112 (the model rule above). Its start and block end
+   move a slot's words through the unit's transfers (rows 45 and 56,
+   `runs/multih-correlative-engine-04`). The engine misses its budgets:
+   24,805 LUT equivalents at f7b253d against 12,000 per engine (trellis unit
+   13,297, ring, close module and block control 12,310), 64.96 to 68.15 MHz
+   alone against 100 MHz, and a throughput margin of 1.165 against 1.3,
+   because the close module takes its results in clock 0, posts in clock 2
+   and holds a close until the last close's vote is written (rows 54 and
+   57). Multipliers (44) and EBR (40) are within budget. The trellis unit
+   alone reaches 104.8 to 110.0 MHz, and its count margin meets 1.3 only
+   with the count's own close timing (rows 54 and 55,
+   `runs/multih-trellis-02`). Part-by-part synthesis shows
    that no organization of the class's 64-state arithmetic meets the unit's
    6,000 (row 52). A 16-state reduced-state option of the class loses only
    0.2 dB more and keeps acquisition and the flag, but its unit,
@@ -198,7 +201,7 @@ known-issues list gives every open item with its cause.
    9,400 of it, stay (`runs/multih-trellis-reduced-01`, rows 58 to 60). So
    the detector's arithmetic outside the add-compare-select has to become
    cheaper before the engine can fit. Review rows 40, 42, 43, 47, 48, 50 to
-   54, 56, 58 and 59 are open or answered only by plan changes. The multi-h
+   54, 58 and 59 are open or answered only by plan changes. The multi-h
    waveform has no differential code, and no test shows whether a detector
    can settle at a wrong carrier phase.
 5. **SOQPSK-TG acquisition.** No loop word acquires every offset up to
