@@ -534,7 +534,7 @@ module multih_correlative_engine
   // A slot has at most one request waiting or in the unit
   always_ff @(posedge clk) begin
     if (!rst) begin
-      if (step_request) assert (!deferred[step_slot] && !(load_post && start_slot == step_slot) &&
+      if (step_request) assert (!deferred[step_slot] && !unit_busy[step_slot] && !(load_post && start_slot == step_slot) &&
                                 !(store_post && capture_slot == step_slot))
         else $error("step of slot %0d posted over another request", step_slot);
       if (load_post) assert (!deferred[start_slot] && !unit_busy[start_slot] && !(store_post && capture_slot == start_slot))
@@ -913,9 +913,9 @@ module multih_correlative_engine
           if (start_ready)                                             loader <= L_RING;
           else if (fetch_any && fetch_best_rank > fetch_rank[start_slot]) loader <= L_IDLE;
         end
-        L_RING: if (ring_load_done) loader <= L_MOVE;
-        L_MOVE: if (!deferred[start_slot] && !unit_busy[start_slot]) loader <= L_END;
-        L_END: loader <= L_IDLE;
+        L_RING: if (ring_load_done) loader <= L_END;
+        L_END: loader <= L_MOVE;
+        L_MOVE: if (!deferred[start_slot] && !unit_busy[start_slot]) loader <= L_IDLE;
         default: loader <= L_IDLE;
       endcase
       if (loader == L_IDLE) begin
@@ -1633,7 +1633,7 @@ module multih_correlative_engine
   logic start_clock /* verilator public_flat_rd */;
   logic capture_clock /* verilator public_flat_rd */;
   assign drain_clock   = drain_any && capture_busy;
-  assign start_clock   = loader == L_RING || loader == L_MOVE || loader == L_END;
+  assign start_clock   = loader == L_RING || loader == L_END;
   assign capture_clock = capture_front;
 `endif
 
