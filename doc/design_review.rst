@@ -844,7 +844,7 @@ of clock 2.
        steps of a slot a store, a scrambled load, a store and a load back,
        among other slots' steps, all compared (1,692 transfers a lock seed,
        5,520 from acquisition); a dropped reload fails it. tb_engine (make
-       unit-multih-correlative-engine at f7b253d): every start and block end
+       unit-multih-correlative-engine at 3094840): every start and block end
        through transfers, all cases equal to the class (row 56)
    * - 46
      - A main step lasts from G to G + 22, so steps granted at G, G + 8 and
@@ -993,7 +993,7 @@ of clock 2.
        clock 0 gives 1.364 to 1.374 and 1.321 to 1.327.
      - ``scripts/multih_correlative_count.py``: the close-timing rows are
        checked and fail; ``tb_engine --case throughput --seed 1`` with the
-       engine on transfers (f7b253d): 1.165 (1.197 in steady state), listed
+       engine on transfers (3094840): 1.180 (1.213 in steady state), listed
    * - 55
      - The unit grants no main or scaling-only step for 12 clocks after a
        differential grant (11 in the plan), and its grant in slot order does
@@ -1038,18 +1038,18 @@ of clock 2.
        the shadow bank into eight lanes of 8 x 36 in the sub-banks' order,
        and a block end's store transfer fills eight more, which go into the
        store buffer one word a clock after the slot is free. Block control
-       grew from 3,466 to 4,363 LUT equivalents (185 TRELLIS_DPR16X4 more),
-       the whole engine from 24,088 to 24,805 (f7b253d), with 40 EBR and 44
+       grew from 3,466 to 4,453 LUT equivalents (185 TRELLIS_DPR16X4 more),
+       the whole engine from 24,088 to 24,778 (3094840), with 40 EBR and 44
        multipliers as before (doc/multih_correlative.rst, Size). A transfer
        spread over four grants at two words a clock was no way out, because
        the count then gives 1.273 to 1.288 tracking. The best state of a
        start still comes from the loader's own tree.
-     - tb_engine (make unit-multih-correlative-engine at f7b253d): directed,
+     - tb_engine (make unit-multih-correlative-engine at 3094840): directed,
        stress 1 to 5, search, throughput and the swap case, in which 58
-       starts load a context other than the slot's last one and 15 blocks
+       starts load a context other than the slot's last one and 18 blocks
        without a close store another channel's words back, equal to the
        class; a flipped main or differential word in such a load fails it.
-       Engine synthesis at f7b253d: 40 EBR
+       Engine synthesis at 3094840: 40 EBR
    * - 57
      - A slot's step result comes in clock R and the unit's busy bit clears
        in R + 1. If the slot's next turn starts in R + 1 with a close sample,
@@ -1065,8 +1065,8 @@ of clock 2.
        vote takes its products in the slot's clock 2 s + 5 and writes in
        2 s + 7, so a close needs its last step's results four clocks before
        it enters. With the start and the block end on transfers the hold is
-       most of what holds closes: 2,284 of the 3,317 held close samples of
-       the throughput case wait only for it (f7b253d), and the count gives
+       most of what holds closes: 1,880 of the 3,319 held close samples of
+       the throughput case wait only for it (3094840), and the count gives
        1.192 to 1.196 with it against 1.290 to 1.300 without (row 54,
        doc/multih_correlative.rst, Cycle count).
      - tb_engine --case throughput --seed 1 (make

@@ -525,7 +525,7 @@ planted four clocks late.
 Memories
 --------
 
-The plan's memories and the ones built, with their EBR at f7b253d
+The plan's memories and the ones built, with their EBR at 3094840
 (the synthesis of ``make multih-correlative-engine-timing``):
 
 ==================  ========================  =================================================
@@ -700,22 +700,23 @@ store is part of the plan, since storing in the slot's idle time leaves
 The engine's bench (``tb_engine --case throughput --seed 1``) runs eight
 tracking channels at 1.5 Mb/s, 64 blocks with their loads and stores, and
 compares every record and context word with the model. With the start and
-the block end on the unit's transfers (f7b253d) it gives a margin of 1.165,
-against 0.835 with the one-word port (b4cf4c7):
+the block end on the unit's transfers (3094840) it gives a margin of 1.180,
+against 0.835 with the one-word port (b4cf4c7), and seeds 2 and 3 give
+1.174:
 
 =========================================  ==========  ==========  ============
-Count, 64 blocks, seed 1                   b4cf4c7     f7b253d     Plan (count)
+Count, 64 blocks, seed 1                   b4cf4c7     3094840     Plan (count)
 =========================================  ==========  ==========  ============
-margin, first descriptor to last record    0.835       1.165       1.3 limit
+margin, first descriptor to last record    0.835       1.180       1.3 limit
 word
-clocks from first descriptor to last       58,898      42,174      about 38,500
+clocks from first descriptor to last       58,898      41,654      about 38,500
 record word
-clocks per block and slot, steady state    3,612       2,566       about 2,300
-held close samples                         8,746       3,317       1,579-1,721
-held only for the last close's vote        not         2,284       none
+clocks per block and slot, steady state    3,612       2,533       about 2,300
+held close samples                         8,746       3,319       1,579-1,721
+held only for the last close's vote        not         1,880       none
                                            counted
-start, clocks a block                      200.6       36.0        65
-block end until the slot is free, clocks   235.8       56.3        20 after the
+start, clocks a block                      200.6       5.8         65
+block end until the slot is free, clocks   235.8       53.9        20 after the
 a block                                                            last step
 unit stopped for the word ports, clocks a  282.2       none        none
 block
@@ -723,15 +724,18 @@ block
 
 The unit is no longer stopped, and a start and a block end now take less
 than the count allows for them. A slot's period is 2,048 clocks of samples,
-415 of held turns (3,317 x 8 / 64), 92 of start and block end and about 8
+415 of held turns (3,319 x 8 / 64), 60 of start and block end and about 6
 waiting for the block end of another slot. The held turns are what is left,
-and two thirds of them wait only for the vote. The close module takes the
+and 1,880 of them wait only for the vote (the share moves with the seed,
+2,796 of 3,385 at seed 2). The close module takes the
 results in clock 0, posts in clock 2, and writes the vote in clock 2 s + 7
 at the earliest, so the results must come four clocks before the close
 enters, where the count's close timing needs them only at its entry. The
 count with that hold (vote rows) gives 1.192 to 1.196 with 3,253 to 3,288
-held turns, which is the engine's 1.197 in steady state. The overall 1.165
-is lower because the run also includes its first starts and last stores.
+held turns, as many as the engine holds. The engine's 1.213 in steady state
+is higher, because its start and block end are shorter than the count's 65
+and 20 clocks, and its overall 1.180 is lower, because the run also includes
+its first starts and last stores.
 
 The engine cannot take the hold away without changing what it computes,
 because close n + 1 must steer with close n's vote, and the unit has no clock
@@ -836,22 +840,22 @@ black boxes. The ring, close module and block control were made smaller
 without changing what they compute (``runs/multih-correlative-engine-03``),
 and block control then took the unit's transfers
 (``runs/multih-correlative-engine-04``). With the rebuilt unit, main at
-80c204d, this engine at ab47e4b and at f7b253d give (LUT equivalents, EBR,
+80c204d, this engine at ab47e4b and at 3094840 give (LUT equivalents, EBR,
 multipliers):
 
 ==============  ================  ================  ================
-Part            80c204d           ab47e4b           f7b253d
+Part            80c204d           ab47e4b           3094840
 ==============  ================  ================  ================
 ring            5,382, 5, 20      4,918, 17, 20     4,918, 17, 20
 close module    3,690, 0, 8       3,029, 3, 2       3,029, 3, 2
-block control   4,310, 7, 1       3,466, 8, 0       4,363, 8, 0
+block control   4,310, 7, 1       3,466, 8, 0       4,453, 8, 0
 trellis unit    13,215, 12, 22    13,215, 12, 22    13,297, 12, 22
 ==============  ================  ================  ================
 
 The ring, the close module and the unit are unchanged since b4cf4c7, so the
 last column takes their synthesis there. The three parts outside the unit
-take 12,310 LUT equivalents, about twice the 6,000 that a unit of 6,000 would
-leave them of the engine's 12,000. Block control's 897 more than at b4cf4c7
+take 12,400 LUT equivalents, about twice the 6,000 that a unit of 6,000 would
+leave them of the engine's 12,000. Block control's 987 more than at b4cf4c7
 are the two transfer sides' distributed RAM (185 TRELLIS_DPR16X4, 740) and
 their choice of lane and word, less the word-port windows. The largest single
 items left are the ring's 16 lane sums and 16 accumulators (480 CCU2C), which
@@ -865,19 +869,19 @@ off, so synthesis of the whole engine removes them.
 The engine alone (``make multih-correlative-engine-timing``) gives:
 
 ==========================  ====================  ====================
-Figure                      b4cf4c7               f7b253d
+Figure                      b4cf4c7               3094840
 ==========================  ====================  ====================
-LUT4, CCU2C,                16,176, 3,240, 358    16,165, 3,234, 543
+LUT4, CCU2C,                16,176, 3,240, 358    16,138, 3,234, 543
 TRELLIS_DPR16X4
-LUT equivalents             24,088                24,805
+LUT equivalents             24,088                24,778
 EBR, multipliers            40, 44                40, 44
-logic cells after packing   26,364                27,433
-Fmax, seeds 1 and 2 (MHz)   67.60, 68.45          64.96, 68.15
+logic cells after packing   26,364                27,406
+Fmax, seeds 1 and 2 (MHz)   67.60, 68.45          66.45, 65.73
 ==========================  ====================  ====================
 
 At both commits and on both seeds the worst path is the chunk's: the ring
 store's EBR output, its position multiplexer, the add of the base and the
-unit's normalization in one clock (15.40 and 14.67 ns at f7b253d). The
+unit's normalization in one clock (15.05 and 15.21 ns at 3094840). The
 transfer sides are not on it. At 485e08f the loader's choice of the slot to
 read ahead, then a chain of four compares, was the worst path on seed 2
 (17.2 ns), and it is now registered. Built with ``CHUNK_PIPELINED``, which
@@ -1151,10 +1155,12 @@ most samples done, and gives up a context read ahead for a slot that is not
 yet free when a slot of a higher rank has its load in.
 
 When the slot is free, the start writes the unit's amplitude and posts a load
-transfer, the ring takes its words as the slot passes stage 4, the close
-module and the unit take their slot state, and the slot's first sample waits
-for the transfer's end. In the throughput case that takes 36 clocks a block
-(table in Cycle count). The loaded accumulators are not put into the ring,
+transfer, the ring takes its words as the slot passes stage 4, and the close
+module and the unit take their slot state. The block's samples then begin
+while the transfer goes on, and its first close waits for the transfer's end
+as any close waits for its slot's last step. The loader keeps the load side
+until the transfer has ended. In the throughput case the start takes 6
+clocks a block (table in Cycle count). The loaded accumulators are not put into the ring,
 which clears them at a load. They are kept as a base and added to the
 block's first close and to the stored words of a block without a close. A
 close in the block's first sample comes from a loaded event bit (review row
@@ -1235,7 +1241,7 @@ takes the flag word, reads a gap or flush block's best survivor from the
 store side and releases the block's pending decisions from it, moves the last
 record word's bits to its top two a clock in clocks without a release (from
 the transfer's start, unless the block is a gap or flush), writes the record
-tail and frees the slot. In the throughput case that takes 56 clocks a block.
+tail and frees the slot. In the throughput case that takes 54 clocks a block.
 The context then goes from the store side, the chunk memory and the scalar
 registers into the store buffer (1,024 x 36, slot and block parity), one
 word a clock, and the shared finalizer (K = 1) sends the record and the
@@ -1273,14 +1279,14 @@ is a listed miss, because the class does not follow the first model rule.
 The trellis unit gives the pattern size of each close's decided pattern on
 ``result_size``, takes the amplitude's quarter gain on ``request_fast`` and
 guards the reciprocal below 16, and the engine connects all three. At
-f7b253d the directed case (94,887 checks), stress seeds 1 to 5 (56,301 to
-82,836 checks each), the search case without the differential comparison
-(19,646) and the swap case (90,816, 58 starts with another context, 11 main
+3094840 the directed case (94,351 checks), stress seeds 1 to 5 (57,417 to
+79,515 checks each), the search case without the differential comparison
+(19,661) and the swap case (86,559, 58 starts with another context, 14 main
 and 4 differential blocks storing another channel's words back) agree with
 the class. The throughput case agrees with the class in every word
-(118,124 checks), because a slot's close waits for its last close's vote
+(118,130 checks), because a slot's close waits for its last close's vote
 (review row 57). The differential comparison and the throughput margin
-(1.165) still miss (listed).
+(1.180) still miss (listed).
 
 Known gaps of the plan
 ----------------------
@@ -1304,7 +1310,7 @@ Known gaps of the plan
   6,000 (Size), and no organization of the class's arithmetic that we found
   meets it. The reduced-state unit for the class's 16-state option is 12,714,
   so that option does not meet it either.
-- The engine's throughput case gives 1.165 against 1.3, because the close
+- The engine's throughput case gives 1.180 against 1.3, because the close
   module takes its results in clock 0, posts in clock 2 and holds a close
   until the last close's vote is written (Cycle count). The close module
   must change for the margin.

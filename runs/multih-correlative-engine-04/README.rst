@@ -29,19 +29,26 @@ slot may already start again. The unit's word port and previous-correlation
 ports are tied off in the engine. The unit keeps them, because its bench reads
 whole regions through them.
 
-Two smaller changes followed. A close's step now goes to the unit in its own
-clock (485e08f), and only the transfers wait in the deferred register. The
-loader's choice of the slot to read ahead was a chain of four 11-bit compares
-into the loader's state, 17.2 ns on seed 2 at 485e08f, and is now registered
-and made by pairs (f7b253d).
+Three smaller changes followed. A close's step now goes to the unit in its
+own clock (485e08f), and only the transfers wait in the deferred register.
+The loader's choice of the slot to read ahead was a chain of four 11-bit
+compares into the loader's state, 17.2 ns on seed 2 at 485e08f, and is now
+registered and made by pairs (f7b253d). A block's samples now begin once the
+ring has its words, while the load transfer goes on, and the first close
+waits for the transfer's end as any close waits for its slot's last step
+(3094840). That took the start from 36.0 to 5.8 clocks a block and the
+margin from 1.165 to 1.180. Posting the store transfer as soon as the last
+step had ended, before the block end took the ring words, was also tried and
+gave 1.178 with 51.5 clocks a block end instead of 53.9, so it was left
+out.
 
-The held close samples then fell to 3,317 (f7b253d), and 2,284 of them
+The held close samples then fell to 3,319 (3094840), and 1,880 of them
 waited only for the last close's vote (review row 57), which the close module
 writes in the slot's clock 2 s + 7, so a close needs its last step's results
 four clocks before it enters. The schedule count with that hold (new
 unchecked rows, 92ce361 and 074b438) gives 1.192 to 1.196 tracking with 3,253
-to 3,288 held turns, which is the engine's steady state of 1.197. The close
-module is not changed here.
+to 3,288 held turns, as many as the engine holds. The close module is not
+changed here.
 
 Test
 ----
@@ -49,32 +56,36 @@ Test
 A new ``swap`` case sends eight channels to random free slots, so 58 starts
 at seed 1 load a context other than the one their slot last stored, and
 blocks of one to three samples without a close store another channel's main
-(11) or differential (4) trellis words back. It found that the class now
-keeps a deferred differential error in word 112 above bit 17, which the
-engine does not. The case compares that word without those bits in blocks
-that load one and run no differential close (three words differ there), and
-the difference belongs to the listed differential miss.
+(14) or differential (4) trellis words back. Some of those blocks reach their
+block end while their own load transfer is still in flight. It found that
+the class now keeps a deferred differential error in word 112 above bit 17,
+which the engine does not. The case compares that word without those bits in
+blocks that load one and run no differential close (three words differ
+there), and the difference belongs to the listed differential miss.
 
-A copy of the engine with a message at each choice of the loader (not
-committed) showed that the loader gave up a context read ahead for a slot
+A copy of the engine at f7b253d with a message at each choice of the loader
+(not committed) showed that the loader gave up a context read ahead for a slot
 that was not yet free 6 times in the directed case, 5 to 9 times in each
 stress seed and 19 times in the swap case, every case still equal to the
-class, and never in the throughput case. The run script checks that the bench
-fails on a main and a differential word flipped in such a load::
+class, and never in the throughput case. Another such copy at 3094840 showed
+block ends waiting for their own load transfer in the swap case only (23
+clocks), not in the directed case or stress seeds 1 and 3. The run script
+checks that the bench fails on a main and a differential word flipped in
+such a load::
 
-   pass the engine bench fails on a flipped context word 90 in a load: FAIL clock 7709:
-     channel 4 block 1 (slot 2, length 1, 0 closes, context loaded) context word 90:
-     engine 729854b1c, model 729954b1c
+   pass the engine bench fails on a flipped context word 90 in a load: FAIL clock 7125:
+     channel 0 block 1 (slot 1, length 1, 0 closes, context loaded) context word 90:
+     engine 74686b55c, model 74696b55c
    pass the engine bench fails on a flipped context word 50 --flip-differential in a
-     load: FAIL clock 8227: channel 7 block 2 (slot 2, length 1, 0 closes, context
+     load: FAIL clock 10802: channel 7 block 2 (slot 1, length 1, 0 closes, context
      loaded) context word 50: engine 1868225db, model 1869225db
 
 Figures
 -------
 
-``make unit-multih-correlative-engine`` at f7b253d: directed 94,887 checks,
-stress seeds 1 to 5 56,301 to 82,836, search 19,646, swap 90,816 and
-throughput 118,124, every record and context word equal to the class. The
+``make unit-multih-correlative-engine`` at 3094840: directed 94,351 checks,
+stress seeds 1 to 5 57,417 to 79,515, search 19,661, swap 86,559 and
+throughput 118,130, every record and context word equal to the class. The
 differential comparison fails at its first word as at b4cf4c7 (channel 1
 block 0 record word 0, engine a08282000, model a08242000), and the throughput
 margin misses (both listed). From ``tb_engine --case throughput --seed 1``::
@@ -82,10 +93,13 @@ margin misses (both listed). From ``tb_engine --case throughput --seed 1``::
    b4cf4c7: word-port windows 18061 clocks (282.2 a block), starts 200.6 and block ends 235.8 clocks a block
             held close samples 8746; steady state: 3611.9 clocks per block and slot, margin 0.851
             THROUGHPUT blocks=64 samples=16384 clocks=58898 ... margin=0.835 min_margin=1.300
-   f7b253d: block ends waiting 535 clocks (8.4 a block), starts 36.0 and block ends 56.3 clocks a block
-            held close samples 3317, 2284 of them only for the last close's vote; steady state:
-            2566.1 clocks per block and slot, margin 1.197
-            THROUGHPUT blocks=64 samples=16384 clocks=42174 ... margin=1.165 min_margin=1.300
+   3094840: block ends waiting 363 clocks (5.7 a block), starts 5.8 and block ends 53.9 clocks a block
+            held close samples 3319, 1880 of them only for the last close's vote; steady state:
+            2532.8 clocks per block and slot, margin 1.213
+            THROUGHPUT blocks=64 samples=16384 clocks=41654 ... margin=1.180 min_margin=1.300
+
+Seeds 2 and 3 of the throughput case give 1.174 each (3,385 and 3,374 held
+close samples).
 
 Synthesis (``synth_ecp5 -nowidelut``), block control with the commands of
 ``make multih-correlative-engine-size`` (the other three parts were not run
@@ -93,25 +107,29 @@ again) and the engine alone with those of
 ``make multih-correlative-engine-timing``:
 
 ===============================  =================  =================
-Figure                           b4cf4c7            f7b253d
+Figure                           b4cf4c7            3094840
 ===============================  =================  =================
-throughput margin, seed 1        0.835              1.165
-held close samples               8,746              3,317
-start, clocks a block            200.6              36.0
-block end to a free slot,        235.8              56.3
+throughput margin, seed 1        0.835              1.180
+held close samples               8,746              3,319
+start, clocks a block            200.6              5.8
+block end to a free slot,        235.8              53.9
 clocks a block
 unit stopped, clocks a block     282.2              none
-block control (LUT eq., EBR,     3,466, 8, 0        4,363, 8, 0
+block control (LUT eq., EBR,     3,466, 8, 0        4,453, 8, 0
 multipliers)
-engine (LUT eq.)                 24,088             24,805
-engine LUT4, CCU2C, DPR16X4      16,176, 3,240,     16,165, 3,234,
+engine (LUT eq.)                 24,088             24,778
+engine LUT4, CCU2C, DPR16X4      16,176, 3,240,     16,138, 3,234,
                                  358                543
 engine EBR, multipliers          40, 44             40, 44
-engine logic cells after         26,364             27,433
+engine logic cells after         26,364             27,406
 packing
-engine Fmax, seeds 1 and 2       67.60, 68.45       64.96, 68.15
+engine Fmax, seeds 1 and 2       67.60, 68.45       66.45, 65.73
 (MHz)
 ===============================  =================  =================
+
+At f7b253d, before the block's samples began during the load, block control
+took 4,363 and the engine 24,805 LUT equivalents, and it reached 64.96 and
+68.15 MHz.
 
 Place and route is ``flow/ooc_pnr.sh`` at 100 MHz as the timing target runs
 it, with the netlist of each commit. Its worst path is the chunk's on both
@@ -119,9 +137,9 @@ seeds at both commits (ring store EBR output, position multiplexer, add of
 the base, the unit's normalization)::
 
    b4cf4c7 seed 1: 7.33 ns logic, 7.46 ns routing
-   f7b253d seed 1: clk-to-q 5.05 Source u_ring.g_bank[1].bank.0.0.DOB6 ...
-                   setup 0.00 15.40 Source u_trellis.front.normal[1]_TRELLIS_FF_Q_9.DI
-                   7.50 ns logic, 7.89 ns routing
+   3094840 seed 1: clk-to-q 4.85 Source u_ring.g_bank[2].bank.0.2.DOA2 ...
+                   setup 0.00 15.05 Source u_trellis.front.normal[3]_TRELLIS_FF_Q_1.DI
+                   7.25 ns logic, 7.80 ns routing
 
 At 485e08f seed 2 reached 58.08 MHz, limited by the loader's choice (17.2
 ns from ``start_slot`` through the chain of key compares), which f7b253d
@@ -139,5 +157,6 @@ unit were not changed, and their sizes by part are those of b4cf4c7 (4,918,
 3,029 and 13,297). The engine's clock target of 100 MHz is missed as before.
 The unit bench still reads regions through the word port, so the port stays
 in the unit. ``CHUNK_PIPELINED`` was linted but not simulated, because the
-unit cannot take its chunks three clocks late. Only seed 1 of the throughput
-case was run, and no acquiring channels run beside tracking ones in it.
+unit cannot take its chunks three clocks late. Seeds 1 to 3 of the
+throughput case were run, and no acquiring channels run beside tracking ones
+in it.
