@@ -1317,6 +1317,12 @@ Known gaps of the plan
 - The class keeps a deferred differential error in context word 112 above
   bit 17, which the engine neither loads nor stores, so a block without a
   differential close that loads one differs from the class there.
+- With ``st_ready`` and ``out_ready`` high in only 15% of clocks, stress seed
+  8 and swap seeds 1, 2, 4 and 5 exceed the bench's block time-out of 40,000
+  clocks from dispatch at 3094840. The slowest block of stress seed 8 takes
+  between 40,001 and 45,000 clocks there, and between 30,001 and 35,000 at
+  b4cf4c7. With a time-out of 200,000 every word of them equals the class.
+  Why the blocks take longer there was not looked into.
 - Ties in the running best and the first tree level equal the model's tree
   only while a step's metrics lie within 2^15 of each other, which the design
   review showed for both trellises but no bench forces to the edge.

@@ -160,3 +160,12 @@ in the unit. ``CHUNK_PIPELINED`` was linted but not simulated, because the
 unit cannot take its chunks three clocks late. Seeds 1 to 3 of the
 throughput case were run, and no acquiring channels run beside tracking ones
 in it.
+
+Beyond the run script, stress seeds 6 to 30, swap seeds 2 to 15 and the
+directed case at 20, 50 and 100% ready pass at 3094840. At 15% ready stress
+seed 8 and swap seeds 1, 2, 4 and 5 exceed the bench's block time-out of
+40,000 clocks. Its slowest block takes between 40,001 and 45,000 clocks, and
+between 30,001 and 35,000 at b4cf4c7 (found by running it with time-outs of
+30,000 to 120,000). With 200,000 they all equal the class, and swap seed 6
+then misses only the case's own count (7 main blocks stored back, 8 asked).
+The cause of the longer block times was not looked into.
