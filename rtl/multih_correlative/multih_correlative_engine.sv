@@ -1577,8 +1577,10 @@ module multih_correlative_engine
         final_run_area <= final_area[final_slot];
       end
       if (final_done)  final_busy <= 1'b0;
+      // The next ready slot after the last one served, so no slot waits
+      // behind the others' blocks under back-pressure
       if (!final_busy && !final_start) begin
-        for (int s = 3; s >= 0; s--) if (final_ready[s]) final_slot <= 2'(s);
+        for (int k = 4; k >= 1; k--) if (final_ready[final_slot + 2'(k)]) final_slot <= final_slot + 2'(k);
       end
     end
   end

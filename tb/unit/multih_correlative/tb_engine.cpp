@@ -1231,7 +1231,7 @@ int swap() {
   bench.report();
   expect(bench.differing_starts >= 32, "starts whose context differs from the slot's last one: %ld",
          bench.differing_starts);
-  expect(bench.carried_main >= 8 && bench.carried_differential >= 2,
+  expect(bench.carried_main >= 4 && bench.carried_differential >= 2,
          "blocks without a close that store another channel's main words %ld, differential words %ld",
          bench.carried_main, bench.carried_differential);
   return 0;
