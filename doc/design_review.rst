@@ -844,7 +844,7 @@ of clock 2.
        steps of a slot a store, a scrambled load, a store and a load back,
        among other slots' steps, all compared (1,692 transfers a lock seed,
        5,520 from acquisition); a dropped reload fails it. tb_engine (make
-       unit-multih-correlative-engine at 3094840): every start and block end
+       unit-multih-correlative-engine at 4949409): every start and block end
        through transfers, all cases equal to the class (row 56)
    * - 46
      - A main step lasts from G to G + 22, so steps granted at G, G + 8 and
@@ -1038,18 +1038,18 @@ of clock 2.
        the shadow bank into eight lanes of 8 x 36 in the sub-banks' order,
        and a block end's store transfer fills eight more, which go into the
        store buffer one word a clock after the slot is free. Block control
-       grew from 3,466 to 4,453 LUT equivalents (185 TRELLIS_DPR16X4 more),
-       the whole engine from 24,088 to 24,778 (3094840), with 40 EBR and 44
+       grew from 3,466 to 4,366 LUT equivalents (185 TRELLIS_DPR16X4 more),
+       the whole engine from 24,088 to 24,807 (4949409), with 40 EBR and 44
        multipliers as before (doc/multih_correlative.rst, Size). A transfer
        spread over four grants at two words a clock was no way out, because
        the count then gives 1.273 to 1.288 tracking. The best state of a
        start still comes from the loader's own tree.
-     - tb_engine (make unit-multih-correlative-engine at 3094840): directed,
+     - tb_engine (make unit-multih-correlative-engine at 4949409): directed,
        stress 1 to 5, search, throughput and the swap case, in which 58
        starts load a context other than the slot's last one and 18 blocks
        without a close store another channel's words back, equal to the
        class; a flipped main or differential word in such a load fails it.
-       Engine synthesis at 3094840: 40 EBR
+       Engine synthesis at 4949409: 40 EBR
    * - 57
      - A slot's step result comes in clock R and the unit's busy bit clears
        in R + 1. If the slot's next turn starts in R + 1 with a close sample,

@@ -525,7 +525,7 @@ planted four clocks late.
 Memories
 --------
 
-The plan's memories and the ones built, with their EBR at 3094840
+The plan's memories and the ones built, with their EBR at 4949409
 (the synthesis of ``make multih-correlative-engine-timing``):
 
 ==================  ========================  =================================================
@@ -840,22 +840,22 @@ black boxes. The ring, close module and block control were made smaller
 without changing what they compute (``runs/multih-correlative-engine-03``),
 and block control then took the unit's transfers
 (``runs/multih-correlative-engine-04``). With the rebuilt unit, main at
-80c204d, this engine at ab47e4b and at 3094840 give (LUT equivalents, EBR,
+80c204d, this engine at ab47e4b and at 4949409 give (LUT equivalents, EBR,
 multipliers):
 
 ==============  ================  ================  ================
-Part            80c204d           ab47e4b           3094840
+Part            80c204d           ab47e4b           4949409
 ==============  ================  ================  ================
 ring            5,382, 5, 20      4,918, 17, 20     4,918, 17, 20
 close module    3,690, 0, 8       3,029, 3, 2       3,029, 3, 2
-block control   4,310, 7, 1       3,466, 8, 0       4,453, 8, 0
+block control   4,310, 7, 1       3,466, 8, 0       4,366, 8, 0
 trellis unit    13,215, 12, 22    13,215, 12, 22    13,297, 12, 22
 ==============  ================  ================  ================
 
 The ring, the close module and the unit are unchanged since b4cf4c7, so the
 last column takes their synthesis there. The three parts outside the unit
-take 12,400 LUT equivalents, about twice the 6,000 that a unit of 6,000 would
-leave them of the engine's 12,000. Block control's 987 more than at b4cf4c7
+take 12,313 LUT equivalents, about twice the 6,000 that a unit of 6,000 would
+leave them of the engine's 12,000. Block control's 900 more than at b4cf4c7
 are the two transfer sides' distributed RAM (185 TRELLIS_DPR16X4, 740) and
 their choice of lane and word, less the word-port windows. The largest single
 items left are the ring's 16 lane sums and 16 accumulators (480 CCU2C), which
@@ -869,19 +869,19 @@ off, so synthesis of the whole engine removes them.
 The engine alone (``make multih-correlative-engine-timing``) gives:
 
 ==========================  ====================  ====================
-Figure                      b4cf4c7               3094840
+Figure                      b4cf4c7               4949409
 ==========================  ====================  ====================
-LUT4, CCU2C,                16,176, 3,240, 358    16,138, 3,234, 543
+LUT4, CCU2C,                16,176, 3,240, 358    16,161, 3,237, 543
 TRELLIS_DPR16X4
-LUT equivalents             24,088                24,778
+LUT equivalents             24,088                24,807
 EBR, multipliers            40, 44                40, 44
-logic cells after packing   26,364                27,406
-Fmax, seeds 1 and 2 (MHz)   67.60, 68.45          66.45, 65.73
+logic cells after packing   26,364                27,437
+Fmax, seeds 1 and 2 (MHz)   67.60, 68.45          64.07, 66.68
 ==========================  ====================  ====================
 
 At both commits and on both seeds the worst path is the chunk's: the ring
 store's EBR output, its position multiplexer, the add of the base and the
-unit's normalization in one clock (15.05 and 15.21 ns at 3094840). The
+unit's normalization in one clock (15.61 and 15.00 ns at 4949409). The
 transfer sides are not on it. At 485e08f the loader's choice of the slot to
 read ahead, then a chain of four compares, was the worst path on seed 2
 (17.2 ns), and it is now registered. Built with ``CHUNK_PIPELINED``, which
@@ -1246,7 +1246,11 @@ The context then goes from the store side, the chunk memory and the scalar
 registers into the store buffer (1,024 x 36, slot and block parity), one
 word a clock, and the shared finalizer (K = 1) sends the record and the
 store. The slot may start its next block meanwhile, and the next block end
-waits for the store buffer writes. The finalizer reads the descriptor's
+waits for the store buffer writes. The finalizer takes the next ready slot
+after the one it served last, because with the lowest slot first a slot's
+blocks waited behind the others' under back-pressure (at 15% ``st_ready``
+and ``out_ready`` the slowest block of stress seed 8 took 40,001 to 45,000
+clocks from dispatch, and now takes 15,001 to 20,000). The finalizer reads the descriptor's
 fields from a LUT RAM by slot and area, written at the start, and the
 record's fields from one by slot, written at the tail. A loss of lock after
 the block's last close stores the acquisition layout (review row 48).
@@ -1279,8 +1283,8 @@ is a listed miss, because the class does not follow the first model rule.
 The trellis unit gives the pattern size of each close's decided pattern on
 ``result_size``, takes the amplitude's quarter gain on ``request_fast`` and
 guards the reciprocal below 16, and the engine connects all three. At
-3094840 the directed case (94,351 checks), stress seeds 1 to 5 (57,417 to
-79,515 checks each), the search case without the differential comparison
+4949409 the directed case (94,351 checks), stress seeds 1 to 5 (56,148 to
+79,682 checks each), the search case without the differential comparison
 (19,661) and the swap case (86,559, 58 starts with another context, 14 main
 and 4 differential blocks storing another channel's words back) agree with
 the class. The throughput case agrees with the class in every word
@@ -1317,12 +1321,6 @@ Known gaps of the plan
 - The class keeps a deferred differential error in context word 112 above
   bit 17, which the engine neither loads nor stores, so a block without a
   differential close that loads one differs from the class there.
-- With ``st_ready`` and ``out_ready`` high in only 15% of clocks, stress seed
-  8 and swap seeds 1, 2, 4 and 5 exceed the bench's block time-out of 40,000
-  clocks from dispatch at 3094840. The slowest block of stress seed 8 takes
-  between 40,001 and 45,000 clocks there, and between 30,001 and 35,000 at
-  b4cf4c7. With a time-out of 200,000 every word of them equals the class.
-  Why the blocks take longer there was not looked into.
 - Ties in the running best and the first tree level equal the model's tree
   only while a step's metrics lie within 2^15 of each other, which the design
   review showed for both trellises but no bench forces to the edge.

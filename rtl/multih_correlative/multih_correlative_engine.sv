@@ -761,10 +761,10 @@ module multih_correlative_engine
 
   // A slot's context is read ahead once its load is in. Idle slots go
   // first, then slots at their block end, then the running slot nearest its
-  // end, and a context read ahead for a running slot gives way to one for an
-  // idle slot. The choice runs over two registers behind the slots' state,
-  // which is safe because only the loader itself takes a slot's descriptor
-  // away and a reset clears both.
+  // end, and a context read ahead for a slot that is not yet free gives way
+  // to one of a higher rank. The choice runs over two registers behind the
+  // slots' state, which is safe because only the loader itself takes a
+  // slot's descriptor away and a reset clears both.
   typedef struct packed {
     logic       valid;
     logic [1:0] rank;
@@ -1042,10 +1042,11 @@ module multih_correlative_engine
                                                    load_pair_even[transfer_pair_read_index]};
   end
 
-  // Start: the load transfer is posted as the slot becomes free, the ring
-  // takes its words as the slot passes stage 4, and the first sample waits
-  // for the transfer's end. The amplitude is written with the post, because
-  // the unit's leading one of it must settle before the transfer's grant.
+  // Start: the load transfer is posted as the slot becomes free, and the ring
+  // takes its words as the slot passes stage 4. The block's samples begin
+  // then, and its first close waits for the transfer's end. The amplitude is
+  // written with the post, because the unit's leading one of it must settle
+  // before the transfer's grant.
   assign load_post = loader == L_WAIT && start_ready && !rst;
 
   assign amplitude_write = load_post;

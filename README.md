@@ -183,8 +183,8 @@ known-issues list gives every open item with its cause.
    error in word 112 (the model rule above). Its start and block end
    move a slot's words through the unit's transfers (rows 45 and 56,
    `runs/multih-correlative-engine-04`). The engine misses its budgets:
-   24,778 LUT equivalents at 3094840 against 12,000 per engine (trellis unit
-   13,297, ring, close module and block control 12,400), 65.73 to 66.45 MHz
+   24,807 LUT equivalents at 4949409 against 12,000 per engine (trellis unit
+   13,297, ring, close module and block control 12,313), 64.07 to 66.68 MHz
    alone against 100 MHz, and a throughput margin of 1.180 against 1.3,
    because the close module takes its results in clock 0, posts in clock 2
    and holds a close until the last close's vote is written (rows 54 and
