@@ -1250,9 +1250,9 @@ waits for the store buffer writes. The finalizer takes the next ready slot
 after the one it served last, because with the lowest slot first a slot's
 blocks waited behind the others' under back-pressure (at 15% ``st_ready``
 and ``out_ready`` the slowest block of stress seed 8 took 40,001 to 45,000
-clocks from dispatch, and now takes 15,001 to 20,000). The finalizer reads the descriptor's
-fields from a LUT RAM by slot and area, written at the start, and the
-record's fields from one by slot, written at the tail. A loss of lock after
+clocks from dispatch, and now takes 15,001 to 20,000). It reads the
+descriptor's fields from a LUT RAM by slot and area, written at the start,
+and the record's fields from one by slot, written at the tail. A loss of lock after
 the block's last close stores the acquisition layout (review row 48).
 
 The bench (``make unit-multih-correlative-engine``, about 20 s, not in
@@ -1271,9 +1271,9 @@ the comparison. The run script checks that the bench fails on a main (word
 class now keeps a deferred differential error in word 112 above bit 17,
 which the engine does not, and the swap case compares that word without it
 in blocks that load one and run no differential close (three words at seed
-1); the error belongs to the differential miss below. With ``--trace`` it writes every
-record and store word to a file and runs past every difference, so two builds
-of the engine can be compared word for word. Its two older bench rules (record
+1). That error belongs to the differential miss below. With ``--trace`` the
+bench writes every record and store word to a file and runs past every
+difference, so two builds of the engine can be compared word for word. Its two older bench rules (record
 word 2 gets the first-bit fraction, a flush block releases its decisions as a
 gap block does) now repeat what the class does, and leave its records
 unchanged. A block with a
