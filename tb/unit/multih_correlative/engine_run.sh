@@ -1,6 +1,6 @@
 #!/bin/sh
 # Correlative multi-h engine bench: directed, stress seeds, search, acquisition,
-# throughput count, and the checks that must fail on a bad input
+# context swaps, throughput count, and the checks that must fail on a bad input
 set -e
 cd "$(dirname "$0")/../../.."
 out=${MULTIH_CORRELATIVE_DIR:-build/multih_correlative}/engine
@@ -17,11 +17,14 @@ for seed in $seeds; do
 done
 "$bench" --case search || status=1
 "$bench" --case acquire || status=1
+"$bench" --case swap || status=1
 ${PYTHON:-python3} scripts/run_known.py unit-multih-correlative-engine-throughput -- \
   "$bench" --case throughput --seed 1 --min-margin 1.3 || status=1
 
 # Each kind of check fails once: a flipped record word, a load held past the
-# block time-out, a deferred error applied unconfirmed
+# block time-out, a deferred error applied unconfirmed, a main and a
+# differential trellis word flipped in a load that a block without a close
+# stores back
 if "$bench" --case directed --flip-record-word 20 > "$out/fault_record.log" 2>&1; then
   echo "FAIL the engine bench passes a flipped record word"
   status=1
@@ -54,4 +57,13 @@ elif "$fault/obj/tb_engine" --case search > "$fault/run.log" 2>&1; then
 else
   echo "pass the engine bench fails on a deferred error applied unconfirmed: $(grep -m1 FAIL "$fault/run.log")"
 fi
+for fault in "90" "50 --flip-differential"; do
+  log=$out/fault_transfer_${fault%% *}.log
+  if "$bench" --case swap --flip-load-word $fault > "$log" 2>&1; then
+    echo "FAIL the engine bench passes a flipped context word $fault in a load"
+    status=1
+  else
+    echo "pass the engine bench fails on a flipped context word $fault in a load: $(grep -m1 FAIL "$log")"
+  fi
+done
 exit $status
