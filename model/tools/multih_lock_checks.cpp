@@ -263,6 +263,54 @@ Outcome six_db(double rate, unsigned seed) {
                  clear_after);
 }
 
+// Noise alone from the channel's start and the carrier after `lead` seconds,
+// clean (30 dB, which the class judges clean) or at 6 dB. The flag limits
+// count from the block in which the carrier arrives, and no record before it
+// may be flagged.
+Outcome arrival(double rate, double lead, double ebn0, double offset, unsigned seed) {
+  std::mt19937_64 generator(800 + seed);
+  std::uniform_real_distribution<double> unit(0.0, 1.0);
+  Burst b;
+  b.bit_rate = rate;
+  b.offset = offset;
+  b.ebn0 = ebn0;
+  b.phase = 2 * kPi * unit(generator);
+  b.timing = 4.0 * unit(generator);
+  b.seed = seed;
+  b.fade = {{lead, -300.0}, {lead + 1e-6, 0.0}};
+  const long start = static_cast<long>(std::floor(lead / kBlock));
+  b.blocks = static_cast<int>(start) + 56;
+  const Run r = run(b);
+
+  long before = 0;
+  long first = -1;
+  long clear_after = 0;
+  for (long k = 0; k < static_cast<long>(r.locked.size()); k++) {
+    const bool set = r.locked[static_cast<std::size_t>(k)];
+    if (k < start) before += set;
+    if (k >= start && set && first < 0) first = k - start;
+    if (k >= start + 40 && !set) clear_after++;
+  }
+
+  // A clean carrier must have no flagged record with a wrong bit
+  long flagged_wrong = 0;
+  if (ebn0 >= 30.0) {
+    long end_offset = 0;
+    align(r, static_cast<long>(r.got.size()) - 300, 200, end_offset);
+    for (std::size_t k = 0; k < r.locked.size(); k++) {
+      if (!r.locked[k]) continue;
+      const long end = record_end(r, k);
+      bool bad = false;
+      for (long j = r.first_index[k]; j < end; j++) bad = bad || wrong_bit(r, j, end_offset);
+      flagged_wrong += bad;
+    }
+  }
+  return outcome(before == 0 && first >= 0 && first <= 30 && clear_after == 0 && flagged_wrong == 0,
+                 "arrival %.1f lead %.1f ms %2.0f dB %+5.1f kHz seed %2u: first flag block %3ld after the carrier, "
+                 "clear blocks after 40: %ld, flagged before it %ld, flagged records with a wrong bit %ld",
+                 rate / 1e6, lead * 1e3, ebn0, offset / 1e3, seed, first, clear_after, before, flagged_wrong);
+}
+
 Outcome noise_alone(double rate, unsigned seed) {
   Burst b = loud(rate, seed, 1000);
   b.ebn0 = 10.0;
@@ -375,7 +423,7 @@ void trace(const Burst& b) {
   const Run r = run(b);
   long offset_bits = 0;
   align(r, static_cast<long>(r.got.size()) - 300, 200, offset_bits);
-  std::printf("block flag locked count frequency residual slip amplitude power level best walk presence miss errors\n");
+  std::printf("block flag locked count frequency residual slip amplitude power level best walk presence miss noise envelope spread errors\n");
   for (std::size_t k = 0; k < r.locked.size(); k++) {
     const auto& s = r.states[k];
     long errors = 0;
@@ -387,9 +435,10 @@ void trace(const Burst& b) {
     double slip = symbols - s.timing / 4294967296.0 + (s.parity ? 1.0 : 0.0);
     slip -= 2.0 * std::floor(slip / 2.0);
     const double residual = hertz - (b.offset + b.doppler * now);
-    std::printf("%3zu %d %d %5u %7.0f %7.0f %5.2f %7u %6u %5d %2u %2u %3u %3u %3ld/%3ld\n", k, static_cast<int>(r.locked[k]),
-                s.locked, s.lock_count, hertz, residual, slip, s.amplitude, s.power, s.offset_level >> 8, s.search_best, s.walk,
-                s.presence, s.miss, errors, end - r.first_index[k]);
+    std::printf("%3zu %d %d %5u %7.0f %7.0f %5.2f %7u %6u %5d %2u %2u %3u %3u %u %6u %6u %3ld/%3ld\n", k,
+                static_cast<int>(r.locked[k]), s.locked, s.lock_count, hertz, residual, slip, s.amplitude, s.power,
+                s.offset_level >> 8, s.search_best, s.walk, s.presence, s.miss, s.noise, s.envelope, s.spread, errors,
+                end - r.first_index[k]);
   }
 }
 
@@ -402,6 +451,7 @@ int main(int argc, char** argv) {
   int blocks = 44;
   Burst traced;
   bool tracing = false;
+  std::vector<double> leads = {0.3e-3, 1.2e-3};
   for (int k = 1; k < argc; k++) {
     const std::string a = argv[k];
     auto value = [&]() { return k + 1 < argc ? std::string(argv[++k]) : std::string(); };
@@ -410,6 +460,16 @@ int main(int argc, char** argv) {
     else if (a == "--threads") threads = std::atoi(value().c_str());
     else if (a == "--blocks") blocks = std::atoi(value().c_str());
     else if (a == "--trace") tracing = true;
+    else if (a == "--leads") {
+      // noise leads of the arrival check in ms, comma-separated
+      leads.clear();
+      const std::string list = value();
+      for (std::size_t at = 0; at < list.size();) {
+        const std::size_t comma = std::min(list.find(',', at), list.size());
+        leads.push_back(std::atof(list.substr(at, comma - at).c_str()) * 1e-3);
+        at = comma + 1;
+      }
+    }
     else if (a == "--rate") traced.bit_rate = std::atof(value().c_str()) * 1e6;
     else if (a == "--offset") traced.offset = std::atof(value().c_str()) * 1e3;
     else if (a == "--doppler") traced.doppler = std::atof(value().c_str()) * 1e3;
@@ -426,10 +486,22 @@ int main(int argc, char** argv) {
       traced.phase = 2 * kPi * unit(generator);
       traced.timing = 4.0 * unit(generator);
     }
+    else if (a == "--arrival") {
+      // phase and timing of the arrival check with this seed
+      traced.seed = static_cast<unsigned>(std::atoi(value().c_str()));
+      std::mt19937_64 generator(800 + traced.seed);
+      std::uniform_real_distribution<double> unit(0.0, 1.0);
+      traced.phase = 2 * kPi * unit(generator);
+      traced.timing = 4.0 * unit(generator);
+    }
     else if (a == "--fade") traced.fade = {{5.0e-3, 0.0}, {5.001e-3, -70.0}, {5.3e-3, -70.0}, {5.301e-3, 0.0}};
     else if (a == "--count") traced.start_count = std::atoi(value().c_str());
     else if (a == "--stop") traced.fade = {{5.0e-3, 0.0}, {5.001e-3, -300.0}};
     else if (a == "--silent") traced.fade = {{0.0, -300.0}};
+    else if (a == "--lead") {
+      const double lead = std::atof(value().c_str()) * 1e-3;
+      traced.fade = {{lead, -300.0}, {lead + 1e-6, 0.0}};
+    }
     else if (a == "--main-states") variant.main_states = std::atoi(value().c_str());
     else if (a == "--power-of-two") variant.power_of_two_scaling = true;
     else if (a == "--correlation-bits") variant.correlation_bits = std::atoi(value().c_str());
@@ -470,6 +542,17 @@ int main(int argc, char** argv) {
     }
     if (wanted("noise")) {
       for (double rate : {1.5e6, 1.0e6, 0.78e6, 0.5e6}) jobs.push_back([=] { return noise_alone(rate, 60 + seed); });
+    }
+    if (wanted("arrival")) {
+      for (double rate : {0.5e6, 1.0e6, 1.5e6}) {
+        for (double lead : leads) {
+          for (double ebn0 : {30.0, 6.0}) {
+            for (double offset : {-10e3, -4.4e3, 2.3e3, 8.9e3, 10e3}) {
+              jobs.push_back([=] { return arrival(rate, lead, ebn0, offset, 50 + seed); });
+            }
+          }
+        }
+      }
     }
     if (wanted("fade")) {
       for (double rate : {1.5e6, 0.5e6}) jobs.push_back([=] { return fade(rate, 70 + seed); });
