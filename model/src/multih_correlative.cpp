@@ -75,6 +75,9 @@ bool waits(const MultihCorrelativeState& s) {
   return magnitude(s.offset_level) >= (noisy ? kOffsetWaitNoisy : kOffsetWait);
 }
 
+// Envelope risen above four times a settled floor
+bool arrived(std::uint32_t envelope, std::uint32_t floor) { return floor != 0 && envelope > 4 * floor; }
+
 int increment(bool parity, int code) { return MultihDemodulator::increment(parity, code); }
 
 double pulse_from_start(double t) { return rc3_phase_pulse(t - 1.5); }
@@ -109,7 +112,7 @@ MultihContext MultihCorrelativeState::pack(int main_states) const {
   c[36] = ((static_cast<std::uint64_t>(previous_i) & m17) << 17) | (static_cast<std::uint64_t>(previous_q) & m17);
   c[37] = ((static_cast<std::uint64_t>(previous2_i) & m17) << 17) | (static_cast<std::uint64_t>(previous2_q) & m17);
   c[38] = amplitude & m24;
-  c[39] = power & ((1u << 20) - 1);
+  c[39] = (power & ((1u << 20) - 1)) | static_cast<std::uint64_t>(floor & 0xFFFF) << 20;
   c[40] = static_cast<std::uint64_t>(lock_level) & m24;
   c[41] = (event ? 1u : 0u) | (parity ? 2u : 0u) | (locked ? 4u : 0u) | ((pending & 15u) << 3) |
           (phase_class ? 128u : 0u) | ((walk & 15u) << 8) | ((search_best & 15u) << 12) |
@@ -165,6 +168,7 @@ MultihCorrelativeState MultihCorrelativeState::unpack(const MultihContext& c, in
   s.previous2_q = static_cast<std::int32_t>(wrap(static_cast<std::int64_t>(c[37]), 17));
   s.amplitude = static_cast<std::uint32_t>(c[38] & ((1u << 24) - 1));
   s.power = static_cast<std::uint32_t>(c[39] & ((1u << 20) - 1));
+  s.floor = static_cast<std::uint32_t>((c[39] >> 20) & 0xFFFF);
   s.lock_level = static_cast<std::int32_t>(wrap(static_cast<std::int64_t>(c[40]), 24));
   s.event = c[41] & 1;
   s.parity = (c[41] >> 1) & 1;
@@ -365,6 +369,7 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
     const std::int64_t scaled = (static_cast<std::int64_t>(s.spread) * kRootScale[(scale_ - 1) & 3]) >> 6;
     s.noise = 16 * s.spread <= s.envelope ? 0 : 256 * scaled > 80 * static_cast<std::int64_t>(s.envelope) ? 2 : 1;
   }
+  if (!s.locked && s.lock_count == Schedule(scale_, 0).fast) s.floor = std::clamp<std::uint32_t>(s.envelope, 1, 0xFFFF);
   const Schedule plan(scale_, s.noise);
   const bool tracking = s.locked;
   const bool differential = !tracking && s.lock_count >= plan.search_start;
@@ -695,6 +700,8 @@ void MultihCorrelativeDemodulator::drop_lock() {
   s.lock_count = 0;
   s.metric = {};
   s.survivor = {};
+  s.difference_metric = {};
+  s.difference_survivor = {};
   s.held_valid = false;
   s.residual = 0;
   s.residual_sum = 0;
@@ -722,6 +729,8 @@ void MultihCorrelativeDemodulator::step(std::uint64_t word) {
   const std::uint32_t frequency = s.frequency;
   const std::uint32_t timing_integral = s.timing_integral;
   const bool symbol = s.event;
+  const std::uint32_t envelope_before = s.envelope;
+  const std::uint32_t floor_before = s.floor;
   // The sample that opens a symbol takes the next index as it stood before
   // the event, also when the index test steps it
   const bool sample_index = symbol ? !s.parity : s.parity;
@@ -737,6 +746,16 @@ void MultihCorrelativeDemodulator::step(std::uint64_t word) {
     const int settle = !s.locked && s.lock_count < 32 * scale_ ? 2 : 4;
     s.envelope = static_cast<std::uint32_t>(static_cast<std::int32_t>(s.envelope) + ((envelope - static_cast<std::int32_t>(s.envelope)) >> settle)) & 0x3FFFF;
     s.spread = static_cast<std::uint32_t>(static_cast<std::int32_t>(s.spread) + ((deviation - static_cast<std::int32_t>(s.spread)) >> settle)) & 0x3FFFF;
+    // Floor: the envelope at the end of the fast settle, then followed by
+    // 1/1024 a symbol, so a 300 us fade or a slow change of level keeps the
+    // lock. It has no fraction bits, so it rises by at least one a symbol,
+    // and it stays at one or more. Zero marks a context that never settled
+    // (a start in lock), which is not tested.
+    if (s.floor != 0 && (s.locked || s.lock_count > 32 * scale_)) {
+      const std::int32_t rise = static_cast<std::int32_t>(s.envelope) - static_cast<std::int32_t>(s.floor);
+      const std::int32_t change = rise > 0 ? std::max(1, rise >> 10) : rise >> 10;
+      s.floor = static_cast<std::uint32_t>(std::max(1, static_cast<std::int32_t>(s.floor) + change));
+    }
     event(phase_step, timing_step);
   }
   trace_ = close_trace_;
@@ -796,6 +815,20 @@ void MultihCorrelativeDemodulator::step(std::uint64_t word) {
   }
   s.lock_level = static_cast<std::int32_t>(
       wrap(s.lock_level + (((static_cast<std::int64_t>(frequency_error) << 8) - s.lock_level) >> 10), 24));
+
+  // Carrier arrival. A channel is often enabled before its carrier comes up,
+  // and an acquisition that started on noise spends its search there or
+  // hands over to a lock on noise. An envelope above four times the floor
+  // therefore starts the acquisition over from the nominal frequency. A 6 dB
+  // carrier lifts the envelope only 1.3 to 1.7 times and keeps its start,
+  // because its schedule leaves no time for a second one. The test takes the
+  // envelope and floor as they stood before this sample, since the engine
+  // settles a close's envelope in the slot's next turn.
+  if ((s.locked || s.lock_count > 32 * scale_ + 1) && arrived(envelope_before, floor_before)) {
+    trace_.lost = true;
+    drop_lock();
+    s.frequency = 0;
+  }
 
   // The loop takes the discriminator scaled by a reciprocal of the power, so
   // its time constant does not step with the amplitude
@@ -876,6 +909,7 @@ void MultihCorrelativeDemodulator::end(MultihContext& context, std::vector<std::
     s.noise = kept.noise;
     s.envelope = kept.envelope;
     s.spread = kept.spread;
+    s.floor = kept.floor;
   }
   context = s.pack(options_.main_states);
 

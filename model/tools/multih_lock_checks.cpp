@@ -292,22 +292,24 @@ Outcome arrival(double rate, double lead, double ebn0, double offset, unsigned s
     if (k >= start + 40 && !set) clear_after++;
   }
 
-  // A clean carrier must have no flagged record with a wrong bit
+  // A clean carrier must have no flagged record with a wrong bit. At 6 dB the
+  // flagged records with more than a third of their bits wrong (a false lock)
+  // are counted but do not fail the run, because the class keeps its flag on
+  // such locks from a plain start too.
   long flagged_wrong = 0;
-  if (ebn0 >= 30.0) {
-    long end_offset = 0;
-    align(r, static_cast<long>(r.got.size()) - 300, 200, end_offset);
-    for (std::size_t k = 0; k < r.locked.size(); k++) {
-      if (!r.locked[k]) continue;
-      const long end = record_end(r, k);
-      bool bad = false;
-      for (long j = r.first_index[k]; j < end; j++) bad = bad || wrong_bit(r, j, end_offset);
-      flagged_wrong += bad;
-    }
+  long end_offset = 0;
+  align(r, static_cast<long>(r.got.size()) - 300, 200, end_offset);
+  for (std::size_t k = 0; k < r.locked.size(); k++) {
+    if (!r.locked[k]) continue;
+    const long end = record_end(r, k);
+    long wrong = 0;
+    for (long j = r.first_index[k]; j < end; j++) wrong += wrong_bit(r, j, end_offset);
+    flagged_wrong += ebn0 >= 30.0 ? wrong > 0 : 3 * wrong > end - r.first_index[k];
   }
-  return outcome(before == 0 && first >= 0 && first <= 30 && clear_after == 0 && flagged_wrong == 0,
+  const bool clean = ebn0 >= 30.0;
+  return outcome(before == 0 && first >= 0 && first <= 30 && clear_after == 0 && (!clean || flagged_wrong == 0),
                  "arrival %.1f lead %.1f ms %2.0f dB %+5.1f kHz seed %2u: first flag block %3ld after the carrier, "
-                 "clear blocks after 40: %ld, flagged before it %ld, flagged records with a wrong bit %ld",
+                 "clear blocks after 40: %ld, flagged before it %ld, flagged records wrong %ld",
                  rate / 1e6, lead * 1e3, ebn0, offset / 1e3, seed, first, clear_after, before, flagged_wrong);
 }
 
@@ -423,7 +425,7 @@ void trace(const Burst& b) {
   const Run r = run(b);
   long offset_bits = 0;
   align(r, static_cast<long>(r.got.size()) - 300, 200, offset_bits);
-  std::printf("block flag locked count frequency residual slip amplitude power level best walk presence miss noise envelope spread errors\n");
+  std::printf("block flag locked count frequency residual slip amplitude power level best walk presence miss noise envelope spread floor errors\n");
   for (std::size_t k = 0; k < r.locked.size(); k++) {
     const auto& s = r.states[k];
     long errors = 0;
@@ -435,9 +437,9 @@ void trace(const Burst& b) {
     double slip = symbols - s.timing / 4294967296.0 + (s.parity ? 1.0 : 0.0);
     slip -= 2.0 * std::floor(slip / 2.0);
     const double residual = hertz - (b.offset + b.doppler * now);
-    std::printf("%3zu %d %d %5u %7.0f %7.0f %5.2f %7u %6u %5d %2u %2u %3u %3u %u %6u %6u %3ld/%3ld\n", k,
+    std::printf("%3zu %d %d %5u %7.0f %7.0f %5.2f %7u %6u %5d %2u %2u %3u %3u %u %6u %6u %6u %3ld/%3ld\n", k,
                 static_cast<int>(r.locked[k]), s.locked, s.lock_count, hertz, residual, slip, s.amplitude, s.power,
-                s.offset_level >> 8, s.search_best, s.walk, s.presence, s.miss, s.noise, s.envelope, s.spread, errors,
+                s.offset_level >> 8, s.search_best, s.walk, s.presence, s.miss, s.noise, s.envelope, s.spread, s.floor, errors,
                 end - r.first_index[k]);
   }
 }

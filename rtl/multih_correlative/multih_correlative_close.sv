@@ -408,12 +408,15 @@ module multih_correlative_close (
     differential = !taken.locked && taken.lock_count >= p.search_start;
     count_next   = taken.lock_count == 14'd16383 ? taken.lock_count : taken.lock_count + 14'd1;
 
-    // Main trellis: the branches held at the last close, once confirmed
+    // Main trellis: the branches held at the last close, once confirmed. The
+    // first main close after the hand-over would read the held values of the
+    // last differential step, which the class drops at the hand-over, so only
+    // a live main trellis confirms.
     previous    = taken.best[5:4];
     older       = taken.survivor[1:0];
     best_phase  = {taken.best[3:0], taken.phase_class};
     entry_phase = best_phase - increment(taken.parity, older);
-    confirmed   = taken.held_valid && taken.pending > 4'd1 && entry_phase == taken.held_phase &&
+    confirmed   = taken.main_live && taken.held_valid && taken.pending > 4'd1 && entry_phase == taken.held_phase &&
                   older == taken.held_symbol;
 
     // Differential trellis: the pair of the last completed step's best state

@@ -142,6 +142,7 @@ module multih_correlative_engine
   logic [17:0] ring_envelope, ring_spread;
   logic [23:0] ring_offset_level;
   logic [1:0]  ring_noise;
+  logic [15:0] ring_floor;
   logic        ring_quality_valid;
   logic [1:0]  ring_quality_slot;
   logic [17:0] ring_quality_envelope, ring_quality_spread;
@@ -164,6 +165,7 @@ module multih_correlative_engine
   logic [17:0] start_envelope, start_spread;
   logic [23:0] start_offset_level;
   logic [1:0]  start_noise;
+  logic [15:0] start_floor;
   logic [29:0] start_flag_word;
   logic [15:0] start_deferred;
 
@@ -219,6 +221,7 @@ module multih_correlative_engine
     .load_spread           (start_spread),
     .load_offset_level     (start_offset_level),
     .load_noise            (start_noise),
+    .load_floor            (start_floor),
     .load_loop             (pend_desc[start_slot].loop),
     .state_phase           (ring_phase),
     .state_timing          (ring_timing),
@@ -237,6 +240,7 @@ module multih_correlative_engine
     .settled_spread        (ring_spread),
     .settled_offset_level  (ring_offset_level),
     .settled_noise         (ring_noise),
+    .settled_floor         (ring_floor),
     .quality_valid         (ring_quality_valid),
     .quality_slot          (ring_quality_slot),
     .quality_envelope      (ring_quality_envelope),
@@ -878,7 +882,10 @@ module multih_correlative_engine
         7'd3:  start_integral  <= word_value[31:0];
         7'd36: start_previous[67:34] <= word_value[33:0];
         7'd37: start_previous[33:0]  <= word_value[33:0];
-        7'd39: start_power      <= word_value[19:0];
+        7'd39: begin
+          start_power <= word_value[19:0];
+          start_floor <= word_value[35:20];
+        end
         7'd40: start_lock_level <= word_value[23:0];
         7'd41: begin
           start_event               <= word_value[0];
@@ -1002,6 +1009,7 @@ module multih_correlative_engine
   logic [17:0] cap_envelope, cap_spread;
   logic [23:0] cap_offset_level;
   logic [1:0]  cap_noise;
+  logic [15:0] cap_floor;
   logic [29:0] cap_flag_word;
   logic [15:0] cap_deferred;
   logic        cap_flag;
@@ -1107,13 +1115,16 @@ module multih_correlative_engine
       7'd36:  return capture_gap ? 36'd0 : {2'd0, cap_previous[67:34]};
       7'd37:  return capture_gap ? 36'd0 : {2'd0, cap_previous[33:0]};
       7'd38:  return {12'd0, cap_amplitude};
-      7'd39:  return {16'd0, cap_power};
+      7'd39:  return {cap_floor, cap_power};
       7'd40:  return {12'd0, cap_lock_level};
       7'd41:  return {5'd0, cap_lock_count, 1'b0, cap_search_best, cap_walk, capture_gap ? 1'b0 : cap_class,
                       capture_gap ? 4'd0 : cap_pending, cap_locked, cap_parity, cap_event};
       7'd42:  return {cap_residual_sum[17:6], cap_residual};
       7'd43:  return {6'd0, cap_residual_sum[5:0], cap_residual_least};
-      7'd108: return capture_gap ? 36'd0 : {4'd0, cap_held_valid && !cap_lost, cap_held_symbol, cap_held_phase, cap_held[23:0]};
+      // The unit's held values of a hand-over in the block's last close are
+      // still those of the differential step, which the class drops
+      7'd108: return capture_gap ? 36'd0 : {4'd0, cap_held_valid && !cap_lost && (!cap_locked || cap_live),
+                                             cap_held_symbol, cap_held_phase, cap_held[23:0]};
       7'd109: return capture_gap ? 36'd0 : {12'd0, cap_held[47:24]};
       7'd126: return {4'd0, cap_noise, cap_flag_word};
       7'd127: return {cap_spread, cap_envelope};
@@ -1231,6 +1242,7 @@ module multih_correlative_engine
           cap_spread       <= ring_spread;
           cap_offset_level <= ring_offset_level;
           cap_noise        <= ring_noise;
+          cap_floor        <= ring_floor;
           capture       <= C_STEP;
         end
 

@@ -68,6 +68,7 @@ module multih_correlative_ring (
   input  logic [17:0] load_spread,
   input  logic [23:0] load_offset_level,
   input  logic [1:0]  load_noise,
+  input  logic [15:0] load_floor,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] load_loop,               // frequency gain 24:20, scale 31:30
   /* verilator lint_on UNUSEDSIGNAL */
@@ -93,6 +94,7 @@ module multih_correlative_ring (
   output logic [17:0] settled_spread,
   output logic [23:0] settled_offset_level,
   output logic [1:0]  settled_noise,
+  output logic [15:0] settled_floor,
 
   // Envelope and spread of a close, once settled: slot in stage 3, clock 4
   output logic        quality_valid,
@@ -125,6 +127,7 @@ module multih_correlative_ring (
     logic [17:0]        spread;
     logic signed [23:0] offset_level;
     logic [1:0]         noise;
+    logic [15:0]        floor;           // slow envelope, for a carrier's arrival
     // sample in flight
     logic               valid;
     logic               restart;         // clear the accumulators at the next pass
@@ -140,6 +143,10 @@ module multih_correlative_ring (
     logic               spill;           // scaled error of the last sample due this turn
     logic               settle_fast;     // close sample: envelope settles by a quarter
     logic               search_point;    // close sample at the search start: noise is judged
+    logic               floor_point;     // close sample at the fast point: floor set
+    logic               floor_track;     // close sample past it: floor follows
+    logic               floor_set_due;
+    logic               floor_follow_due;
     // envelope of the last close, finished in the next turn
     logic               envelope_due;
     logic               spread_due;
@@ -498,7 +505,10 @@ module multih_correlative_ring (
     end
   end
 
-  // Clock 6: loss of lock, carrier NCO, reciprocal
+  // Clock 6: loss of lock or a carrier's arrival, carrier NCO, reciprocal.
+  // An envelope above four times the floor, once the floor has settled,
+  // starts the acquisition over from the nominal frequency, also from a lock
+  // on noise. A loss on the drift takes precedence.
   logic               locked_final;
   logic [13:0]        lock_count_final;
   logic [31:0]        phase_next;
@@ -506,18 +516,24 @@ module multih_correlative_ring (
   logic [3:0]         reciprocal_steps;
   logic [3:0]         error_steps;
   logic               loss_held;
+  logic               arrival_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      loss_held <= 1'b0;
+      loss_held    <= 1'b0;
+      arrival_held <= 1'b0;
     end else if (!odd) begin
-      logic        lost;
+      logic        lost, arrived, testing;
       logic [4:0]  top;
 
-      lost = stage[3].valid && locked_after_close && drift;
-      loss_held        <= lost;
-      locked_final     <= locked_after_close && !lost;
-      lock_count_final <= lost ? 14'd0 : lock_count_after_close;
+      testing = locked_after_close || lock_count_after_close > 14'({3'(stage[3].scale) + 3'd1, 5'd0}) + 14'd1;
+      lost    = stage[3].valid && locked_after_close && drift;
+      arrived = stage[3].valid && !lost && testing && stage[3].floor != '0 &&
+                stage[3].envelope > {stage[3].floor, 2'b00};
+      loss_held        <= lost || arrived;
+      arrival_held     <= arrived;
+      locked_final     <= locked_after_close && !lost && !arrived;
+      lock_count_final <= lost || arrived ? 14'd0 : lock_count_after_close;
 
       phase_next <= stage[3].valid ? stage[3].phase_plus + phase_step : stage[3].phase;
 
@@ -660,6 +676,7 @@ module multih_correlative_ring (
     loaded.spread        = load_spread;
     loaded.offset_level  = $signed(load_offset_level);
     loaded.noise         = load_noise;
+    loaded.floor         = load_floor;
     loaded.restart       = 1'b1;
     loaded.error_steps   = discriminator_steps(msb20(load_power));
   end
@@ -697,6 +714,9 @@ module multih_correlative_ring (
       end
       moved.settle_fast  = !moved.locked && moved.lock_count < 14'({3'(moved.scale) + 3'd1, 5'd0});
       moved.search_point = !moved.locked && moved.lock_count == search_start_of(moved.scale);
+      moved.floor_point  = !moved.locked && moved.lock_count == 14'({3'(moved.scale) + 3'd1, 5'd0});
+      moved.floor_track  = moved.floor != '0 &&
+                           (moved.locked || moved.lock_count > 14'({3'(moved.scale) + 3'd1, 5'd0}));
       stage[1] <= moved;
 
       // Stage 2 to 3: derotated sample, cross product, previous samples,
@@ -742,6 +762,18 @@ module multih_correlative_ring (
         moved.noise = !noisy ? 2'd0 : very > (28'(moved.envelope) << 6) + (28'(moved.envelope) << 4) ? 2'd2 : 2'd1;
       end
       moved.noise_due = 1'b0;
+      if (moved.floor_set_due) begin
+        moved.floor = moved.envelope == '0 ? 16'd1 : moved.envelope > 18'hFFFF ? 16'hFFFF : 16'(moved.envelope);
+      end else if (moved.floor_follow_due) begin
+        // no fraction bits, so a rise is at least one
+        logic signed [18:0] rise, change, followed;
+        rise     = 19'(moved.envelope) - 19'(moved.floor);
+        change   = rise > 0 && (rise >>> 10) == 0 ? 19'sd1 : rise >>> 10;
+        followed = 19'(moved.floor) + change;
+        moved.floor = followed < 19'sd1 ? 16'd1 : 16'(followed);
+      end
+      moved.floor_set_due    = 1'b0;
+      moved.floor_follow_due = 1'b0;
       if (moved.valid) begin
         logic [32:0]        timing_sum;
         logic signed [21:0] power_difference;
@@ -786,10 +818,13 @@ module multih_correlative_ring (
           moved.envelope_change = 19'(octagon) - 19'(moved.envelope);
           moved.envelope_due    = 1'b1;
           moved.noise_due       = moved.search_point;
+          moved.floor_set_due    = moved.floor_point;
+          moved.floor_follow_due = moved.floor_track;
           moved.hold_due        = !locked_final && lock_count_final == search_start_of(moved.scale);
         end
         moved.close = moved.close_next;
         if (moved.close_next || moved.last) moved.half = !moved.half;
+        if (arrival_held) moved.frequency = '0;
       end
       stage[0] <= load && load_slot == slot_at[3] ? loaded : moved;
     end
@@ -813,6 +848,7 @@ module multih_correlative_ring (
   assign settled_spread       = stage[3].spread;
   assign settled_offset_level = stage[3].offset_level;
   assign settled_noise        = stage[3].noise;
+  assign settled_floor        = stage[3].floor;
 
 `ifndef SYNTHESIS
   // The envelope of a close settles in the slot's next turn, so two closes

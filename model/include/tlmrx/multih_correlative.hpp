@@ -54,6 +54,7 @@ struct MultihCorrelativeState {
   unsigned noise = 0;            // at the search start: 0 clean, 1 noisy, 2 very noisy
   std::uint32_t envelope = 0;    // 18 bits, mean magnitude of one sample a symbol
   std::uint32_t spread = 0;      // 18 bits, its mean deviation
+  std::uint32_t floor = 0;       // 16 bits, slow mean of the envelope, for a carrier's arrival
   bool event = false;
   bool parity = false;           // index of the open symbol: 0 is 4/16, 1 is 5/16
   bool locked = false;
@@ -116,7 +117,7 @@ struct MultihCorrelativeTrace {
   bool close_locked = false;
   std::uint32_t close_lock_count = 0;
   std::int32_t frequency_error = 0;   // discriminator, 12 bits
-  bool lost = false;                  // loss of lock in this sample
+  bool lost = false;                  // loss of lock or a carrier's arrival in this sample
   bool frequency_loop = false;        // the power-scaled error was applied
   std::int32_t scaled_error = 0;      // 12 bits, when applied
   // Timing search of a differential close: whether the best path confirmed

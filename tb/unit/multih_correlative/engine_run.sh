@@ -1,6 +1,6 @@
 #!/bin/sh
 # Correlative multi-h engine bench: directed, stress seeds, search, acquisition,
-# throughput count, and the checks that must fail on a bad input
+# carrier arrival, throughput count, and the checks that must fail on a bad input
 set -e
 cd "$(dirname "$0")/../../.."
 out=${MULTIH_CORRELATIVE_DIR:-build/multih_correlative}/engine
@@ -17,6 +17,10 @@ for seed in $seeds; do
 done
 "$bench" --case search || status=1
 "$bench" --case acquire || status=1
+for seed in 1 2 3 4; do
+  ${PYTHON:-python3} scripts/run_known.py unit-multih-correlative-engine-arrival-$seed -- \
+    "$bench" --case arrival --seed "$seed" || status=1
+done
 ${PYTHON:-python3} scripts/run_known.py unit-multih-correlative-engine-throughput -- \
   "$bench" --case throughput --seed 1 --min-margin 1.3 || status=1
 
@@ -53,5 +57,51 @@ elif "$fault/obj/tb_engine" --case search > "$fault/run.log" 2>&1; then
   status=1
 else
   echo "pass the engine bench fails on a deferred error applied unconfirmed: $(grep -m1 FAIL "$fault/run.log")"
+fi
+
+# A close that confirms the differential step's held values at the first main
+# close after the hand-over, and a block end that stores them as valid
+fault=$out/hand_over
+mkdir -p "$fault/rtl"
+cp rtl/multih_correlative/multih_correlative_*.sv "$fault/rtl/"
+sed -i 's/confirmed   = taken.main_live \&\& taken.held_valid/confirmed   = taken.held_valid/' \
+  "$fault/rtl/multih_correlative_close.sv"
+sed -i 's/cap_held_valid \&\& !cap_lost \&\& (!cap_locked || cap_live)/cap_held_valid \&\& !cap_lost/' \
+  "$fault/rtl/multih_correlative_engine.sv"
+if cmp -s rtl/multih_correlative/multih_correlative_close.sv "$fault/rtl/multih_correlative_close.sv" ||
+   cmp -s rtl/multih_correlative/multih_correlative_engine.sv "$fault/rtl/multih_correlative_engine.sv"; then
+  echo "FAIL the hand-over fault found no line to change"
+  status=1
+elif ! sh tb/unit/multih_correlative/engine_build.sh "$fault" "$fault/rtl"; then
+  echo "FAIL the hand-over fault did not build"
+  status=1
+else
+  for seed in 1 2; do
+    if "$fault/obj/tb_engine" --case arrival --seed $seed > "$fault/run$seed.log" 2>&1; then
+      echo "FAIL the engine bench passes held values kept through a hand-over (arrival seed $seed)"
+      status=1
+    else
+      echo "pass the engine bench fails on held values kept through a hand-over (arrival seed $seed): $(grep -m1 FAIL "$fault/run$seed.log")"
+    fi
+  done
+fi
+
+# A ring that keeps its frequency word at a carrier's arrival
+fault=$out/arrival_frequency
+mkdir -p "$fault/rtl"
+cp rtl/multih_correlative/multih_correlative_*.sv "$fault/rtl/"
+sed -i "s/if (arrival_held) moved.frequency = '0;/if (arrival_held) moved.frequency = moved.frequency;/" \
+  "$fault/rtl/multih_correlative_ring.sv"
+if cmp -s rtl/multih_correlative/multih_correlative_ring.sv "$fault/rtl/multih_correlative_ring.sv"; then
+  echo "FAIL the arrival fault found no line to change in the ring"
+  status=1
+elif ! sh tb/unit/multih_correlative/engine_build.sh "$fault" "$fault/rtl"; then
+  echo "FAIL the arrival fault did not build"
+  status=1
+elif "$fault/obj/tb_engine" --case arrival > "$fault/run.log" 2>&1; then
+  echo "FAIL the engine bench passes a ring that keeps its frequency at an arrival"
+  status=1
+else
+  echo "pass the engine bench fails on a ring that keeps its frequency at an arrival: $(grep -m1 FAIL "$fault/run.log")"
 fi
 exit $status

@@ -1,6 +1,6 @@
 #!/bin/sh
-# Sample ring bench against the model: acquisition and locked runs, the
-# generated tables, and a flipped sample that the bench must catch
+# Sample ring bench against the model: acquisition, locked and arrival runs,
+# the generated tables, and a flipped sample that the bench must catch
 set -e
 cd "$(dirname "$0")/../../.."
 out=${MULTIH_CORRELATIVE_DIR:-build/multih_correlative}/ring
@@ -34,6 +34,8 @@ for seed in 5 6; do
   "$bench" --seed "$seed" --locked > "$out/locked$seed.log" || status=1
   tail -1 "$out/locked$seed.log"
 done
+"$bench" --seed 7 --arrival > "$out/arrival7.log" || status=1
+tail -1 "$out/arrival7.log"
 
 # The bench must see a changed sample
 if "$bench" --seed 1 --samples 2000 --flip-sample 100 > "$out/fault.log"; then

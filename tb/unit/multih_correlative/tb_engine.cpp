@@ -125,6 +125,7 @@ struct Flight {
   int differential_closes = 0;
   bool tracking = false;          // the block started locked
   bool lost = false;              // the model lost lock in the block
+  int restarts = 0;               // losses of lock and carrier arrivals in the model
 };
 
 struct Load {
@@ -266,6 +267,7 @@ class Bench {
   int short_blocks = 0;
   long record_words_total = 0;
   long losses = 0;
+  long restarts = 0;
   long differential_blocks = 0;   // blocks with differential closes
   long tracking_blocks = 0;
   long compared_blocks = 0;
@@ -507,9 +509,9 @@ class Bench {
                 "dropped %d), resets %d\n",
                 acquisitions, gaps, flushes, lates, short_blocks, cancels, dropped_loads, dropped_stores, resets);
     std::printf("dropped loads with words sent %d, behind a running block %d\n", dropped_partial, dropped_behind);
-    std::printf("model: %ld blocks compared (%ld started in lock), %ld with differential closes, %ld losses of lock; "
-                "ring turns with four closes %ld\n",
-                compared_blocks, tracking_blocks, differential_blocks, losses,
+    std::printf("model: %ld blocks compared (%ld started in lock), %ld with differential closes, %ld losses of lock, "
+                "%ld restarts; ring turns with four closes %ld\n",
+                compared_blocks, tracking_blocks, differential_blocks, losses, restarts,
                 four_close_turns());
   }
 
@@ -572,6 +574,7 @@ class Bench {
     f.differential_closes = 0;
     f.tracking = model.state().locked;
     f.lost = false;
+    f.restarts = 0;
     bool have_first = false;
     unsigned first_sample = 0;
     std::uint64_t first_position = 0;
@@ -589,6 +592,7 @@ class Bench {
       const bool locked = s.locked;
       model.step(f.words[n]);
       if (locked && !model.state().locked) f.lost = true;
+      if (model.trace().lost) f.restarts++;
     }
     const MultihCorrelativeState& last = model.state();
     if (!have_first && d.gap && last.pending > 0) {
@@ -717,6 +721,7 @@ class Bench {
     blocks_done++;
     samples_done += f.desc.length;
     losses += f.lost;
+    restarts += f.restarts;
     tracking_blocks += f.tracking;
     compared_blocks++;
     differential_blocks += f.differential_closes > 0;
@@ -1135,8 +1140,52 @@ int acquire() {
   return 0;
 }
 
+// Four channels that start on noise alone, with their carriers 30 dB above
+// it arriving 0.3 to 1.2 ms later, so each acquisition starts over at the
+// arrival, with the floor and the frequency reset, and runs on into lock.
+// Odd seeds take the first set of arrival times and even seeds the second,
+// and each pair of seeds its own samples.
+int arrival() {
+  Bench bench;
+  constexpr int kChannels = 4;
+  constexpr int kBlocks = 32;
+  bench.setup(kChannels);
+  const double rates[kChannels] = {1.5e6, 1.0e6, 0.5e6, 1.5e6};
+  const double offsets[kChannels] = {8.9e3, -4.4e3, 2.3e3, -10.0e3};
+  const double lead_sets[2][kChannels] = {{1.2e-3, 0.3e-3, 0.6e-3, 0.9e-3}, {0.5e-3, 0.8e-3, 1.0e-3, 0.4e-3}};
+  const double* leads = lead_sets[(options.seed + 1) % 2];
+  const std::uint64_t sample_seed = 700 + 10 * static_cast<std::uint64_t>((options.seed - 1) / 2);
+  for (int c = 0; c < kChannels; c++) {
+    Channel& ch = bench.channels[static_cast<std::size_t>(c)];
+    ch.bit_rate = rates[c];
+    ch.offset = offsets[c];
+    ch.ebn0 = 30.0;
+    ch.amplitude = 3000.0;
+    ch.symbol_phase = 0.31 * c;
+    ch.fade = {{leads[c], -300.0}, {leads[c] + 1e-6, 0.0}};
+    ch.rate = rate_word(ch.bit_rate);
+    ch.loop = multih_correlative_loop(ch.bit_rate);
+    ch.planned = kBlocks;
+    make_samples(ch, 256 * kBlocks, sample_seed + static_cast<std::uint64_t>(c));
+  }
+  bench.reset_engine(4);
+  bench.random_ready = true;
+  int next = 0;
+  while (bench.blocks_done < kChannels * kBlocks) {
+    cycle++;
+    if (cycle > 6000000) fail("time-out: %d blocks finished", bench.blocks_done);
+    dispatch_in_turn(bench, kChannels, next, 0x2000000ull, 800ull);
+    bench.step_clock(false);
+  }
+  bench.report();
+  expect(bench.restarts >= kChannels, "acquisitions started over at an arrival %ld", bench.restarts);
+  expect(bench.differential_blocks >= kChannels, "blocks with differential closes %ld", bench.differential_blocks);
+  expect(bench.tracking_blocks >= kChannels, "blocks started in lock after the hand-over %ld", bench.tracking_blocks);
+  return 0;
+}
+
 void usage() {
-  std::printf("usage: tb_engine [--case directed|stress|throughput|search|acquire] [--seed N] [--ready PERCENT] [--min-margin X]\n"
+  std::printf("usage: tb_engine [--case directed|stress|throughput|search|acquire|arrival] [--seed N] [--ready PERCENT] [--min-margin X]\n"
               "                 [--blocks N] [--timeout CLOCKS] [--flip-record-word N] [--late-load CLOCKS]\n"
               "                 [--keep-going] [--trace FILE]\n");
   std::exit(2);
@@ -1187,6 +1236,7 @@ int main(int argc, char** argv) {
   else if (options.scenario == "throughput") throughput();
   else if (options.scenario == "search") search();
   else if (options.scenario == "acquire") acquire();
+  else if (options.scenario == "arrival") arrival();
   else usage();
   std::printf("%s seed %u: %ld passed, %ld failed\n", options.scenario.c_str(), options.seed, passed, failed);
   return failed == 0 ? 0 : 1;

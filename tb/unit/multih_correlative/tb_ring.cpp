@@ -32,6 +32,7 @@ struct Options {
   int samples = 40000;        // per slot
   int gaps = 20;              // percent of turns without a sample
   bool locked = false;        // start in lock instead of from acquisition
+  bool arrival = false;       // noise alone before every carrier, which must restart the acquisition
   int flip_sample = -1;       // planted fault: flip the I LSB of this sample of slot 0
 };
 
@@ -127,6 +128,7 @@ MultihCorrelativeState scalars(const MultihCorrelativeState& s) {
   c.spread = s.spread;
   c.offset_level = s.offset_level;
   c.noise = s.noise;
+  c.floor = s.floor;
   return c;
 }
 
@@ -144,8 +146,15 @@ Channel make_channel(unsigned seed, double bit_rate, int slot) {
   impairments.carrier_phase = 6.283 * uniform(generator);
   impairments.timing_offset = 3.0 * uniform(generator) / bit_rate;
   if (options.locked && slot == 3) impairments.carrier_offset = 100000.0;
+  // The carrier comes 0.3 to 1.3 ms after the start, 25 dB above the noise,
+  // so its envelope rises well past four times the floor
+  if (options.arrival) {
+    const double lead = 0.3e-3 + 1.0e-3 * uniform(generator);
+    impairments.fade = {{lead, -300.0}, {lead + 1e-6, 0.0}};
+  }
   Modulator modulator(Waveform::ArtmCpm, bit_rate, bits, impairments, kSampleRate);
-  const double ebn0 = 6.0 + 14.0 * uniform(generator);
+  double ebn0 = 6.0 + 14.0 * uniform(generator);
+  if (options.arrival) ebn0 = 25.0;
   const double sigma = std::sqrt(impairments.amplitude * impairments.amplitude * kSampleRate / bit_rate /
                                  std::pow(10.0, ebn0 / 10.0) / 2.0);
   std::normal_distribution<double> noise(0.0, sigma);
@@ -306,6 +315,7 @@ int run() {
     dut->load_spread = st.spread;
     dut->load_offset_level = static_cast<std::uint32_t>(st.offset_level) & 0xFFFFFF;
     dut->load_noise = st.noise;
+    dut->load_floor = st.floor;
     int waited = 0;
     while (true) {
       dut->eval();
@@ -448,11 +458,12 @@ int run() {
       check(dut->settled_lock_count == want.lock_count && dut->settled_envelope == want.envelope &&
                 dut->settled_spread == want.spread &&
                 dut->settled_offset_level == (static_cast<std::uint32_t>(want.offset_level) & 0xFFFFFF) &&
-                dut->settled_noise == want.noise,
-            "slot %d after sample %ld: count %u envelope %u spread %u offset level %06x noise %u, model %u %u %u %06x %u",
+                dut->settled_noise == want.noise && dut->settled_floor == want.floor,
+            "slot %d after sample %ld: count %u envelope %u spread %u offset level %06x noise %u floor %u, model %u %u "
+            "%u %06x %u %u",
             s, last_done[s], dut->settled_lock_count, dut->settled_envelope, dut->settled_spread,
-            dut->settled_offset_level, dut->settled_noise, want.lock_count, want.envelope, want.spread,
-            static_cast<std::uint32_t>(want.offset_level) & 0xFFFFFF, want.noise);
+            dut->settled_offset_level, dut->settled_noise, dut->settled_floor, want.lock_count, want.envelope,
+            want.spread, static_cast<std::uint32_t>(want.offset_level) & 0xFFFFFF, want.noise, want.floor);
     }
 
     // Power-scaled error of the slot's last sample, registered in clock 3 of the next turn
@@ -537,6 +548,10 @@ int run() {
   }
   std::printf("ring seed %u: %ld turns, %ld empty, %ld correlator snapshots read, %ld clocks\n", options.seed, turns,
               empty_turns, snapshots, cycle);
+  // Every carrier of an arrival run must have restarted its acquisition
+  for (int s = 0; s < kSlots && options.arrival; s++) {
+    if (channels[s].losses == 0) fail("slot %d: the carrier's arrival restarted no acquisition in the model", s);
+  }
   std::printf("ring seed %u: %ld passed, 0 failed\n", options.seed, passed);
   return 0;
 }
@@ -553,8 +568,9 @@ int main(int argc, char** argv) {
     else if (arg == "--gaps") options.gaps = static_cast<int>(number), k++;
     else if (arg == "--flip-sample") options.flip_sample = static_cast<int>(number), k++;
     else if (arg == "--locked") options.locked = true;
+    else if (arg == "--arrival") options.arrival = true;
     else {
-      std::printf("usage: tb_ring [--seed N] [--samples N] [--gaps PERCENT] [--flip-sample N] [--locked]\n");
+      std::printf("usage: tb_ring [--seed N] [--samples N] [--gaps PERCENT] [--flip-sample N] [--locked] [--arrival]\n");
       return 2;
     }
   }
