@@ -266,7 +266,8 @@ Outcome six_db(double rate, unsigned seed) {
 // Noise alone from the channel's start and the carrier after `lead` seconds,
 // clean (30 dB, which the class judges clean) or at 6 dB. The flag limits
 // count from the block in which the carrier arrives, and no record before it
-// may be flagged.
+// may be flagged. Carriers between (14 and 20 dB), for which no time is
+// set, must only show no false lock under the flag.
 Outcome arrival(double rate, double lead, double ebn0, double offset, unsigned seed) {
   std::mt19937_64 generator(800 + seed);
   std::uniform_real_distribution<double> unit(0.0, 1.0);
@@ -307,10 +308,13 @@ Outcome arrival(double rate, double lead, double ebn0, double offset, unsigned s
     flagged_wrong += ebn0 >= 30.0 ? wrong > 0 : 3 * wrong > end - r.first_index[k];
   }
   const bool clean = ebn0 >= 30.0;
-  return outcome(before == 0 && first >= 0 && first <= 30 && clear_after == 0 && (!clean || flagged_wrong == 0),
-                 "arrival %.1f lead %.1f ms %2.0f dB %+5.1f kHz seed %2u: first flag block %3ld after the carrier, "
+  const bool between = ebn0 > 6.0 && !clean;
+  const bool timely = first >= 0 && first <= 30 && clear_after == 0;
+  return outcome(before == 0 && (between ? flagged_wrong == 0 : timely && (!clean || flagged_wrong == 0)),
+                 "%s %.1f lead %.1f ms %2.0f dB %+5.1f kHz seed %2u: first flag block %3ld after the carrier, "
                  "clear blocks after 40: %ld, flagged before it %ld, flagged records wrong %ld",
-                 rate / 1e6, lead * 1e3, ebn0, offset / 1e3, seed, first, clear_after, before, flagged_wrong);
+                 between ? "arrival between" : "arrival", rate / 1e6, lead * 1e3, ebn0, offset / 1e3, seed, first,
+                 clear_after, before, flagged_wrong);
 }
 
 Outcome noise_alone(double rate, unsigned seed) {
@@ -549,6 +553,17 @@ int main(int argc, char** argv) {
       for (double rate : {0.5e6, 1.0e6, 1.5e6}) {
         for (double lead : leads) {
           for (double ebn0 : {30.0, 6.0}) {
+            for (double offset : {-10e3, -4.4e3, 2.3e3, 8.9e3, 10e3}) {
+              jobs.push_back([=] { return arrival(rate, lead, ebn0, offset, 50 + seed); });
+            }
+          }
+        }
+      }
+    }
+    if (wanted("between")) {
+      for (double rate : {0.5e6, 1.0e6, 1.5e6}) {
+        for (double lead : leads) {
+          for (double ebn0 : {20.0, 14.0}) {
             for (double offset : {-10e3, -4.4e3, 2.3e3, 8.9e3, 10e3}) {
               jobs.push_back([=] { return arrival(rate, lead, ebn0, offset, 50 + seed); });
             }
