@@ -731,6 +731,7 @@ void MultihCorrelativeDemodulator::step(std::uint64_t word) {
   const bool symbol = s.event;
   const std::uint32_t envelope_before = s.envelope;
   const std::uint32_t floor_before = s.floor;
+  const std::uint32_t spread_before = s.spread;
   // The sample that opens a symbol takes the next index as it stood before
   // the event, also when the index test steps it
   const bool sample_index = symbol ? !s.parity : s.parity;
@@ -818,13 +819,20 @@ void MultihCorrelativeDemodulator::step(std::uint64_t word) {
 
   // Carrier arrival. A channel is often enabled before its carrier comes up,
   // and an acquisition that started on noise spends its search there or
-  // hands over to a lock on noise. An envelope above four times the floor
-  // therefore starts the acquisition over from the nominal frequency. A 6 dB
-  // carrier lifts the envelope only 1.3 to 1.7 times and keeps its start,
-  // because its schedule leaves no time for a second one. The test takes the
-  // envelope and floor as they stood before this sample, since the engine
-  // settles a close's envelope in the slot's next turn.
-  if ((s.locked || s.lock_count > 32 * scale_ + 1) && arrived(envelope_before, floor_before)) {
+  // hands over to a lock on noise, after which a carrier of 14 to 20 dB
+  // mostly locks falsely and keeps its flag. So the acquisition starts over
+  // from the nominal frequency when the envelope rises above four times the
+  // floor, or, once the noise was judged very noisy, above 1.5 times the
+  // floor with its spread below three quarters of the very noisy bar. A 6 dB
+  // carrier meets neither, which it needs, because its schedule leaves no
+  // time for a second start. The tests take the envelope, spread and floor as
+  // they stood before this sample, since the engine settles a close's
+  // envelope and spread in the slot's next turn.
+  const std::int64_t spread_scaled = (static_cast<std::int64_t>(spread_before) * kRootScale[(scale_ - 1) & 3]) >> 6;
+  const bool cleaner = !s.locked && s.noise == 2 && s.lock_count > 48 * scale_ + 1 &&
+                       2 * envelope_before > 3 * floor_before &&
+                       256 * spread_scaled <= 60 * static_cast<std::int64_t>(envelope_before);
+  if (((s.locked || s.lock_count > 32 * scale_ + 1) && arrived(envelope_before, floor_before)) || cleaner) {
     trace_.lost = true;
     drop_lock();
     s.frequency = 0;

@@ -508,7 +508,10 @@ module multih_correlative_ring (
   // Clock 6: loss of lock or a carrier's arrival, carrier NCO, reciprocal.
   // An envelope above four times the floor, once the floor has settled,
   // starts the acquisition over from the nominal frequency, also from a lock
-  // on noise. A loss on the drift takes precedence.
+  // on noise, and so does one above 1.5 times the floor with its spread
+  // below three quarters of the very noisy bar, once the noise was judged
+  // very noisy. The spread term is the noise judgment's product of clock 4.
+  // A loss on the drift takes precedence.
   logic               locked_final;
   logic [13:0]        lock_count_final;
   logic [31:0]        phase_next;
@@ -517,19 +520,26 @@ module multih_correlative_ring (
   logic [3:0]         error_steps;
   logic               loss_held;
   logic               arrival_held;
+  logic [31:0]        noise_product;   // spread times 64 sqrt(scale), clock 4
 
   always_ff @(posedge clk) begin
     if (rst) begin
       loss_held    <= 1'b0;
       arrival_held <= 1'b0;
     end else if (!odd) begin
-      logic        lost, arrived, testing;
+      logic        lost, arrived, testing, risen, cleaner;
+      logic [27:0] spread_now;
       logic [4:0]  top;
 
-      testing = locked_after_close || lock_count_after_close > 14'({3'(stage[3].scale) + 3'd1, 5'd0}) + 14'd1;
-      lost    = stage[3].valid && locked_after_close && drift;
-      arrived = stage[3].valid && !lost && testing && stage[3].floor != '0 &&
-                stage[3].envelope > {stage[3].floor, 2'b00};
+      testing    = locked_after_close || lock_count_after_close > 14'({3'(stage[3].scale) + 3'd1, 5'd0}) + 14'd1;
+      risen      = testing && stage[3].floor != '0 && stage[3].envelope > {stage[3].floor, 2'b00};
+      spread_now = 28'(noise_product >> 6) << 8;
+      cleaner    = !locked_after_close && stage[3].noise == 2'd2 &&
+                   lock_count_after_close > search_start_of(stage[3].scale) + 14'd1 &&
+                   {stage[3].envelope, 1'b0} > 19'(stage[3].floor) + {2'b00, stage[3].floor, 1'b0} &&
+                   spread_now <= (28'(stage[3].envelope) << 6) - (28'(stage[3].envelope) << 2);
+      lost       = stage[3].valid && locked_after_close && drift;
+      arrived    = stage[3].valid && !lost && (risen || cleaner);
       loss_held        <= lost || arrived;
       arrival_held     <= arrived;
       locked_final     <= locked_after_close && !lost && !arrived;
@@ -583,7 +593,6 @@ module multih_correlative_ring (
   // one, so its term is the normal term shifted by two.
   logic [31:0] term_slow;
   logic        loop_active, loop_below_fast, loop_wait_point, noisy;
-  logic [31:0] noise_product;
 
   always_ff @(posedge clk) begin
     if (!odd) begin

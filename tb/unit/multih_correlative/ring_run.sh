@@ -36,6 +36,27 @@ for seed in 5 6; do
 done
 "$bench" --seed 7 --arrival > "$out/arrival7.log" || status=1
 tail -1 "$out/arrival7.log"
+"$bench" --seed 8 --arrival --arrival-ebn0 14 > "$out/arrival8.log" || status=1
+tail -1 "$out/arrival8.log"
+
+# A 14 dB carrier restarts by its spread, so a ring without that test must fail
+fault=$out/spread_arrival
+mkdir -p "$fault/rtl"
+cp rtl/multih_correlative/multih_correlative_ring*.sv "$fault/rtl/"
+sed -i 's/arrived    = stage\[3\].valid \&\& !lost \&\& (risen || cleaner);/arrived    = stage[3].valid \&\& !lost \&\& risen \&\& (cleaner || !cleaner);/' \
+  "$fault/rtl/multih_correlative_ring.sv"
+if cmp -s rtl/multih_correlative/multih_correlative_ring.sv "$fault/rtl/multih_correlative_ring.sv"; then
+  echo "FAIL the spread-arrival fault found no line to change in the ring"
+  status=1
+elif ! sh tb/unit/multih_correlative/ring_build.sh "$fault" "$fault/rtl"; then
+  echo "FAIL the spread-arrival fault did not build"
+  status=1
+elif "$fault/obj/tb_ring" --seed 8 --arrival --arrival-ebn0 14 > "$fault/run.log"; then
+  echo "FAIL the ring bench passes a ring that ignores a carrier's spread at its arrival"
+  status=1
+else
+  echo "pass the ring bench fails on a ring that ignores a carrier's spread at its arrival: $(grep -m1 FAIL "$fault/run.log" | cut -c1-100)"
+fi
 
 # The bench must see a changed sample
 if "$bench" --seed 1 --samples 2000 --flip-sample 100 > "$out/fault.log"; then

@@ -1140,15 +1140,17 @@ int acquire() {
   return 0;
 }
 
-// Four channels that start on noise alone, with their carriers 30 dB above
-// it arriving 0.3 to 1.2 ms later, so each acquisition starts over at the
-// arrival, with the floor and the frequency reset, and runs on into lock.
-// Odd seeds take the first set of arrival times and even seeds the second,
-// and each pair of seeds its own samples.
+// Four channels that start on noise alone, with their carriers arriving 0.3
+// to 1.2 ms later, so each acquisition starts over at the arrival, with the
+// floor and the frequency reset, and runs on into lock. Odd seeds take the
+// first set of arrival times and even seeds the second, and each pair of
+// seeds its own samples. The carriers of seeds 1 to 4 are 30 dB above the
+// noise and restart by their envelope, those of later seeds 14 dB, which
+// restart by their spread and take the noisy schedule, so they run longer.
 int arrival() {
   Bench bench;
   constexpr int kChannels = 4;
-  constexpr int kBlocks = 32;
+  const int kBlocks = options.seed <= 4 ? 32 : 56;
   bench.setup(kChannels);
   const double rates[kChannels] = {1.5e6, 1.0e6, 0.5e6, 1.5e6};
   const double offsets[kChannels] = {8.9e3, -4.4e3, 2.3e3, -10.0e3};
@@ -1159,7 +1161,7 @@ int arrival() {
     Channel& ch = bench.channels[static_cast<std::size_t>(c)];
     ch.bit_rate = rates[c];
     ch.offset = offsets[c];
-    ch.ebn0 = 30.0;
+    ch.ebn0 = options.seed <= 4 ? 30.0 : 14.0;
     ch.amplitude = 3000.0;
     ch.symbol_phase = 0.31 * c;
     ch.fade = {{leads[c], -300.0}, {leads[c] + 1e-6, 0.0}};

@@ -33,6 +33,7 @@ struct Options {
   int gaps = 20;              // percent of turns without a sample
   bool locked = false;        // start in lock instead of from acquisition
   bool arrival = false;       // noise alone before every carrier, which must restart the acquisition
+  double arrival_ebn0 = 25.0;
   int flip_sample = -1;       // planted fault: flip the I LSB of this sample of slot 0
 };
 
@@ -146,15 +147,15 @@ Channel make_channel(unsigned seed, double bit_rate, int slot) {
   impairments.carrier_phase = 6.283 * uniform(generator);
   impairments.timing_offset = 3.0 * uniform(generator) / bit_rate;
   if (options.locked && slot == 3) impairments.carrier_offset = 100000.0;
-  // The carrier comes 0.3 to 1.3 ms after the start, 25 dB above the noise,
-  // so its envelope rises well past four times the floor
+  // The carrier comes 0.3 to 1.3 ms after the start, by default 25 dB above
+  // the noise, so its envelope rises well past four times the floor
   if (options.arrival) {
     const double lead = 0.3e-3 + 1.0e-3 * uniform(generator);
     impairments.fade = {{lead, -300.0}, {lead + 1e-6, 0.0}};
   }
   Modulator modulator(Waveform::ArtmCpm, bit_rate, bits, impairments, kSampleRate);
   double ebn0 = 6.0 + 14.0 * uniform(generator);
-  if (options.arrival) ebn0 = 25.0;
+  if (options.arrival) ebn0 = options.arrival_ebn0;
   const double sigma = std::sqrt(impairments.amplitude * impairments.amplitude * kSampleRate / bit_rate /
                                  std::pow(10.0, ebn0 / 10.0) / 2.0);
   std::normal_distribution<double> noise(0.0, sigma);
@@ -569,8 +570,10 @@ int main(int argc, char** argv) {
     else if (arg == "--flip-sample") options.flip_sample = static_cast<int>(number), k++;
     else if (arg == "--locked") options.locked = true;
     else if (arg == "--arrival") options.arrival = true;
+    else if (arg == "--arrival-ebn0") options.arrival_ebn0 = static_cast<double>(number), k++;
     else {
-      std::printf("usage: tb_ring [--seed N] [--samples N] [--gaps PERCENT] [--flip-sample N] [--locked] [--arrival]\n");
+      std::printf("usage: tb_ring [--seed N] [--samples N] [--gaps PERCENT] [--flip-sample N] [--locked] [--arrival]\n"
+                  "               [--arrival-ebn0 DB]\n");
       return 2;
     }
   }
