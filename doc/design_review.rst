@@ -1193,14 +1193,23 @@ of clock 2.
        all 12 beyond bit 1,500. Only 0.5 Mb/s stays inside it (bits 480 to
        972).
      - high
-     - Open. The acquisition starts over when a carrier appears while it
-       runs, or judges the noise class on the carrier. The presence flag
-       alone does not mark the carrier's arrival, because the probe saw it
-       set by noise in block 3 of the first acquisition, so it needs a
-       settled power first. The class's lock checks get a burst with noise
-       ahead of the carrier at every rate.
-     - Lock checks (``runs/ber/multih_correlative_checks.sh``) with a noise
-       lead; top-level ``full_load`` with the correlative engine. Not built
+     - Fixed in the class, the ring and the engine (8ac93c3, cc81317). A
+       floor, the envelope at the end of the fast settle that then follows
+       the envelope slowly, is kept in word 39. An envelope above four times it starts the acquisition over
+       from the nominal frequency, in acquisition and in a lock on noise, and
+       so does one above 1.5 times it with a spread below three quarters of
+       the very noisy bar once the noise was judged very noisy. Presence is
+       not used, because noise sets it. Of the lock checks' 960 bursts with
+       0.3 or 1.2 ms of noise ahead of a 30 dB or 6 dB carrier, 24 miss the
+       flag limits counted from the carrier, against 237 before, and of 960
+       such bursts at 14 and 20 dB, 33 keep a false lock under the flag,
+       against 444. A 6 dB carrier meets neither test and keeps the running
+       acquisition (``runs/multih-correlative-arrival-01``).
+     - Lock checks (``runs/ber/multih_correlative_checks.sh``, arrival and
+       between rows of ``runs/ber/multih_correlative_checks.txt``), ring
+       bench arrival runs, engine bench arrival case (seeds 1 to 3, 5 and 6,
+       seed 4 listed for row 53), at cc81317; top-level ``full_load`` with
+       the correlative engine not built
    * - 63
      - The class hands a clean carrier over 240 s symbols (0.96 ms) after
        its acquisition starts and flags it only from the first block after

@@ -14,7 +14,8 @@ bench. The top still instantiates the engine of ``rtl/multih/``.
 The sample ring, the close module and the trellis unit follow the class's
 acquisition as it stands since ba52365 and 9aea84b (schedule by noise class,
 search wait, presence, decision quality, timing gain after the search, the
-guarded reciprocal and the quicker amplitude start), and the engine's
+guarded reciprocal and the quicker amplitude start) and since cc81317 (the
+restart at a carrier's arrival), and the engine's
 directed and stress cases agree with the class (Block control, below). The
 engine does not yet move its context through the unit's transfers. Its
 differential closes take the class's loop errors, but release each
@@ -1071,8 +1072,9 @@ Context
 -------
 
 The context is the 128-word layout of ``MultihCorrelativeState::pack()``.
-Words 0 to 3, 36, 37, 39, 40 and the ring fields of word 41 (close, index,
-lock, pending, phase class, lock count) are ring state. Words 4 to 35 are the
+Words 0 to 3, 36, 37, 39 (the power, and the floor in bits 35:20), 40 and
+the ring fields of word 41 (close, index, lock, pending, phase class, lock
+count) are ring state. Words 4 to 35 are the
 accumulators, stored as the last snapshot less the base. Word 38 (the
 amplitude) and the held quadratures of word 108 to 109 are in the trellis
 unit's slot registers, words 110 to 125 in its last-close RAM, words 42 and 43
@@ -1168,8 +1170,28 @@ term, and it holds the lock count back by one when the search waits, so the
 close module hands the ring its count before the wait. A simulation
 assertion in the ring fails if a slot closes in two consecutive samples,
 which this schedule does not allow. The block end takes the lock count, the
-envelope, spread, offset level and noise class in stage 4 of that turn, with
-the frequency word.
+envelope, spread, offset level, noise class and floor in stage 4 of that
+turn, with the frequency word.
+
+The ring also keeps each slot's floor for a carrier's arrival. A close at
+the fast point marks the floor to be set, and a later close (or any close in
+lock) marks it to follow. In the next turn, right after the envelope
+settles, the floor takes the envelope (at least 1) or moves 1/1024 of the way
+to it (at least one LSB up). In clock 6 of every sample, next to the drift
+test and from the same lock state after the close, an envelope above four
+times a nonzero floor, in lock or from the close after the one at the fast
+point, raises the loss to the close module as a loss of lock does and sets
+the lock count to zero. So does, in acquisition after a very noisy
+judgment, an envelope above 1.5 times the floor whose spread product (the
+noise judgment's ``noise_product`` of clock 4, from the same settled
+spread) is below three quarters of the very noisy bar. The frequency word
+is cleared in the stage 4 write-back of that sample, so the spilled term of
+the sample before and the close's frequency step go with it, as the class
+sets its word to zero before the sample's own discriminator term. A drift
+loss in the same sample comes first, because the class then no longer
+tests. The tests and the floor use the settled values of the slot's last
+close, which is why the class takes the envelope, spread and floor as they
+stood before its sample.
 
 The block end waits one empty turn for the ring words and the settled
 frequency word, then for the slot's last step, and copies the context into a
@@ -1197,10 +1219,24 @@ gap block does) now repeat what the class does, and leave its records
 unchanged. The acquire case runs four clean carriers at 1.0 and 1.5 Mb/s
 from the acquisition state through the hand-over and on in lock for 20
 blocks, so word 112 and the rest of the context cross the change of trellis.
-The run
-script checks that the bench fails on a flipped record word, a load held past
-the block time-out and a close module that applies the deferred error
-without the new pick's confirmation, which it builds from a changed copy.
+The arrival case runs four channels on noise alone, with their carriers
+coming 0.3 to 1.2 ms after the start, so each acquisition starts over at the
+arrival and runs on into lock. Odd and even seeds take two sets of arrival
+times, and each pair of seeds its own samples. Seeds 1 to 4 run 32 blocks
+with carriers 30 dB above the noise, and seeds 5 and 6 run 56 blocks at
+14 dB, which restart by their spread and take the noisy schedule. The run
+script checks that the bench fails on a flipped record word, a load
+held past the block time-out, a close module that applies the deferred error
+without the new pick's confirmation, a ring that keeps its frequency word at
+an arrival and the two hand-over faults below, each built from a changed copy.
+
+The arrival case found two faults at the hand-over, which are mended. The
+first main close after a hand-over took the unit's held values of the last
+differential step as valid, and confirmed them when their phase happened to
+match, where the class has dropped them. The close module now confirms only
+while the main trellis is live. A hand-over in a block's last close was
+stored with the same values as valid, so the block end now stores word 108
+as not valid for a locked slot whose main trellis is not live yet.
 
 The trellis unit gives the pattern size of each close's decided pattern on
 ``result_size``, takes the amplitude's quarter gain on ``request_fast`` and
@@ -1218,7 +1254,11 @@ With the fourth model rule in the class, every record and context word of
 every case agrees: the directed case (104,016 checks), stress seeds 1 to 5
 (62,216 to 94,507), the search case (22,074) and the acquire case (80
 blocks, 40 of them with differential closes and 32 started in lock,
-146,979). The throughput margin (0.835) still misses (listed).
+146,979). At cc81317 these counts are unchanged, and arrival seeds 1 to 3, 5
+and 6 agree with the class too (233,836, 233,686, 233,377, 407,689 and
+408,277 checks). Seed 4 differs from channel 2 block 27 on, where the class
+drops a wrong lock after restart closes of poor quality, which the close
+module does not do (review row 53, listed). The throughput margin (0.835) still misses (listed).
 
 Known gaps of the plan
 ----------------------
@@ -1235,7 +1275,9 @@ Known gaps of the plan
   after the search can step the timing by up to 0.75 symbol at a close, which
   the ring's assertion against closes in consecutive samples would catch.
 - The close module does not restart the acquisition after ``restart`` closes
-  of poor quality (review row 53).
+  of poor quality (review row 53). A carrier that arrives while a slot is
+  locked on noise, or locks wrongly after its arrival, meets that rule, as
+  arrival seed 4 of the engine bench does.
 - The trellis unit alone is 13,215 LUT equivalents against its budget of
   6,000 (Size), and no organization of the class's arithmetic that we found
   meets it. The reduced-state unit for the class's 16-state option is 12,714,

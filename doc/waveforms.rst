@@ -351,6 +351,41 @@ for the discriminator loop instead of failing a first lock and restarting,
 and it locks at block 19 instead of 42. At the hand-over the main trellis
 starts from equal metrics and the bit count goes on without a break.
 
+A ground station usually enables a channel before the aircraft's carrier
+comes up, so the acquisition often starts on noise. It then judges the
+noise class on the noise, spends its search there or hands over to a lock on
+noise, while the discriminator loop lets the frequency word wander (from
+-66 to +32 kHz within 1.2 ms in one burst of the lock checks). A carrier
+that arrives then
+would lock late or falsely, so its arrival starts the acquisition over. The
+class keeps a floor, which is the envelope at the end of the fast settle
+(32 s symbols) and then follows the envelope by 1/1024 a symbol, rising by at
+least one LSB a symbol. From the close after the one that sets it, an
+envelope above four times the floor drops the lock as the drift test does, in
+acquisition and in lock, and sets the frequency word to zero, so the new
+acquisition starts like a fresh one. Once the noise was judged very noisy, an
+envelope above 1.5 times the floor does the same during acquisition if its
+spread has fallen below three quarters of the very noisy bar. The first test
+catches carriers from about 18, 20 and 22 dB Eb/N0 at 1.5, 1.0 and 0.5 Mb/s
+within a few symbols, and the second most of the carriers from 14 dB up that
+the first misses. A 6 dB
+carrier lifts the envelope only 1.3 to 1.7 times, keeps a very noisy spread
+and so keeps the acquisition that is running, which is what it needs,
+because its 25.8-block schedule leaves no room for a second start within
+block 30. A fade of 300 us lowers the floor by less than a fifth, so a lock
+survives it, while a carrier that returns after several milliseconds is
+acquired again. A context whose floor is zero (a start in lock) is not
+tested until it acquires.
+
+The lock checks run noise alone for 0.3 or 1.2 ms ahead of a carrier at
+30 dB or 6 dB, within 10 kHz, and count the flag limits of ``doc/engines.rst``
+from the block in which the carrier arrives. With the restart 936 of their
+960 bursts meet them, against 723 without it. Carriers of 14 and 20 dB after
+1.2 ms of noise used to show a false lock under the flag in most bursts and
+now flag after the noisy schedule, at a median of block 37 to 40 after the
+carrier. Of the lock checks' 960 such bursts, 33 still show a false lock,
+all at 0.5 and 1.0 Mb/s (``runs/multih-correlative-arrival-01``).
+
 The discriminator loop cannot hand over a frequency close enough for the
 main trellis by itself. Over N symbols the data's phase walk leaves it
 1.97 / sqrt(N) rad per symbol off, which is 7.8 kHz rms at 0.5 Mb/s after
@@ -446,8 +481,9 @@ too (``runs/ber/multih_correlative_acquisition.rst``).
 
 The flag is carried in context word 126 (``presence`` 8:0, ``present`` 9,
 ``miss`` 18:10, ``good`` 19, ``poor`` 29:20, ``noise`` 31:30) and word 127
-(``envelope`` 17:0, ``spread`` 35:18), and ``offset_level`` in bits 29:18 of
-words 110 (high half) and 111 (low half).
+(``envelope`` 17:0, ``spread`` 35:18), ``offset_level`` in bits 29:18 of
+words 110 (high half) and 111 (low half), and the floor in bits 35:20 of
+word 39.
 
 Loss
 ~~~~
@@ -475,7 +511,7 @@ Loops from lock, 0.5 Mb/s                   +0.84     +0.77     +0.59
 ==========================================  ========  ========  ========
 
 Acquisition was measured with ``runs/ber/multih_detector_acquisition.sh``
-at b4cf4c7 (60,000-bit bursts, random phase and timing, random offsets within
+at cc81317 (60,000-bit bursts, random phase and timing, random offsets within
 100 kHz and ramps within 20 kHz/s). A run fails when its bits never align with
 the sent bits or when they have more than 1e-3 after bit 16,000. Without noise
 no run fails at any rate. The model test's noise-free random starts within
@@ -486,7 +522,7 @@ the late ones have no flagged wrong bit.
 Eb/N0        1.5 Mb/s    1.0 Mb/s    0.5 Mb/s
 ===========  ==========  ==========  ==========
 14 dB        1 of 48     2 of 48     16 of 60
-12 dB        5 of 51     8 of 54     55 of 96
+12 dB        5 of 51     8 of 54     52 of 93
 10 dB        41 of 78    59 of 96    131 of 138
 ===========  ==========  ==========  ==========
 

@@ -172,7 +172,17 @@ known-issues list gives every open item with its cause.
    `runs/multih-model-rules-01`), two of 32 bursts at 14 dB and 0.5 Mb/s
    lock falsely (bit error ratio 0.32 and 0.37, `ber` rows of
    `runs/ber/multih_correlative_checks.txt`, not traced), and with its loops
-   at 1.0 Mb/s it slips at 9 dB (cause not looked for).
+   at 1.0 Mb/s it slips at 9 dB (cause not looked for). A carrier that
+   arrives after its channel starts (review row 62) restarts the acquisition
+   once its envelope rises well above the floor the channel has seen (since
+   cc81317). With 0.3 or 1.2 ms of noise ahead, 24 of 960 bursts at 30 or
+   6 dB miss the flag limits counted from the carrier, and 33 of 960 at 14 or
+   20 dB keep a false lock under the flag (`arrival` and `between` rows of
+   the checks file, `runs/multih-correlative-arrival-01`). The same runs show
+   two weaknesses that stay: noise alone at a low level (about 16 to 19 LSB
+   rms a rail) sets the flag in more than half the blocks at 1.0 and
+   1.5 Mb/s, and 463 of the 480 bursts at 6 dB show a flagged record with
+   over a third of its bits wrong.
 
    *RTL.* The sample ring, close module, trellis unit and engine under
    `rtl/multih_correlative/` follow the class. Their benches pass from lock
