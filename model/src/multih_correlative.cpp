@@ -67,6 +67,7 @@ constexpr std::int32_t kUnheldResidual = 128;
 constexpr std::int32_t kOffsetWait = 64 << 8;
 constexpr unsigned kSettled = kCorrelativeDelay + 8;   // symbols after the hand-over
 constexpr std::int32_t kOffsetWaitNoisy = 16 << 8;
+constexpr std::int64_t kPowerBias = 16;
 constexpr std::int64_t kRootScale[4] = {64, 91, 111, 128};   // 64 sqrt(scale)
 // The search waits while the mean normalized discriminator output is above
 // 64, about 60 kHz at 0.5 Mb/s, or above 16 with noise
@@ -550,9 +551,11 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   // correlation per sample stands above the sample power by more than
   // 3/8 + 3/2 rate / 2^32 (1/2 at 0.5 Mb/s, 3/4 at 1.5 Mb/s), because noise
   // alone gives a ratio that falls with the square root of the samples per
-  // symbol.
+  // symbol. The power runs about 15.5 below the mean sample magnitude,
+  // because its steps of 1/32 truncate, so the vote adds 16 back. Without it
+  // noise of 16 LSB rms a rail passed the bar in most symbols.
   const std::int64_t carrier = 16 * raw * static_cast<std::int64_t>(descriptor_.rate >> 15);
-  const std::int64_t level = static_cast<std::int64_t>(s.power);
+  const std::int64_t level = static_cast<std::int64_t>(s.power) + kPowerBias;
   const bool vote = carrier > level * (6 * (1ll << 17) + 24 * static_cast<std::int64_t>(descriptor_.rate >> 15));
   s.presence = static_cast<unsigned>(static_cast<int>(s.presence) + (((vote ? 256 : 0) - static_cast<int>(s.presence)) >> 4)) & 511;
   s.present = s.present ? s.presence >= 96 : s.presence >= 160;

@@ -584,12 +584,14 @@ void test_acquisition_statistics(double bit_rate, int starts) {
 
 // Lock flag limits of the engine page, each from an acquisition start. A
 // block lasts 81.92 us.
-void test_noise_alone(double rate, unsigned seed) {
+// Quiet noise is that of a 482 LSB carrier at 30 dB, 16 to 27 LSB rms a rail
+void test_noise_alone(double rate, unsigned seed, bool quiet) {
   char name[96];
   const std::vector<FadePoint> silent = {{0.0, -300.0}};
-  const Run r = run(rate, 10e3, 10.0, 1000, seed, -1, 0.0, silent);
+  const Run r = run(rate, 10e3, quiet ? 30.0 : 10.0, 1000, seed, -1, 0.0, silent, 0.37, quiet ? 482.0 : 5000.0);
   const long set = std::count(r.locked.begin(), r.locked.end(), true);
-  std::snprintf(name, sizeof name, "%.2f Mb/s noise alone: blocks with the lock flag (of 1,000)", rate / 1e6);
+  std::snprintf(name, sizeof name, "%.2f Mb/s %s noise alone: blocks with the lock flag (of 1,000)", rate / 1e6,
+                quiet ? "quiet" : "loud");
   check(set == 0, name, static_cast<double>(set), 0);
   delete r.modulator;
 }
@@ -848,9 +850,12 @@ void test_transmitted_statistics(double bit_rate, int seeds) {
   check(worst_wrong == 0, name, static_cast<double>(worst_wrong), 0);
 }
 
-// Carrier at 6 dB and 10 kHz: flag by block 30 and kept from block 40, over seeds
+// Carrier at 6 dB and 10 kHz: flag by block 30 and kept from block 40, and
+// no flagged record with more than a third of its bits wrong (a false lock),
+// over seeds
 void test_six_db_statistics(double bit_rate, int seeds) {
   int passes = 0;
+  int false_locks = 0;
   for (int k = 0; k < seeds; k++) {
     const Run r = run(bit_rate, 10e3, 6.0, 100, 9300 + static_cast<unsigned>(k));
     long first = -1;
@@ -860,11 +865,24 @@ void test_six_db_statistics(double bit_rate, int seeds) {
       if (b >= 40 && !r.locked[b]) clear_after++;
     }
     passes += first >= 0 && first <= 30 && clear_after == 0;
+
+    long offset = 0;
+    align(r, static_cast<long>(r.got.size()) - 300, 200, offset);
+    bool bad = false;
+    for (std::size_t b = 0; b < r.locked.size(); b++) {
+      if (!r.locked[b]) continue;
+      long wrong = 0;
+      for (long i = r.first_index[b]; i < record_end(r, b); i++) wrong += wrong_bit(r, i, offset);
+      bad = bad || 3 * wrong > record_end(r, b) - r.first_index[b];
+    }
+    false_locks += bad;
     delete r.modulator;
   }
   char name[96];
   std::snprintf(name, sizeof name, "%.1f Mb/s 6 dB: flag by block 30 and kept from 40", bit_rate / 1e6);
   check(passes == seeds, name, passes, seeds);
+  std::snprintf(name, sizeof name, "%.1f Mb/s 6 dB: bursts with a flagged record over a third wrong", bit_rate / 1e6);
+  check(false_locks == 0, name, false_locks, 0);
 }
 
 }  // namespace
@@ -921,9 +939,11 @@ int main(int argc, char** argv) {
   // Lock flag
   const double rates[4] = {1.5e6, 1.0e6, 0.78e6, 0.5e6};
   for (int k = 0; k < 4; k++) {
-    char label[64];
-    std::snprintf(label, sizeof label, "%.2f Mb/s noise alone", rates[k] / 1e6);
-    isolated(label, [&] { test_noise_alone(rates[k], 60 + static_cast<unsigned>(k)); });
+    for (const bool quiet : {false, true}) {
+      char label[64];
+      std::snprintf(label, sizeof label, "%.2f Mb/s %s noise alone", rates[k] / 1e6, quiet ? "quiet" : "loud");
+      isolated(label, [&] { test_noise_alone(rates[k], 60 + static_cast<unsigned>(k), quiet); });
+    }
   }
   isolated("1.5 Mb/s 6 dB", [] { test_low_snr_lock(1.5e6); });
   isolated("0.5 Mb/s 6 dB", [] { test_low_snr_lock(0.5e6); });

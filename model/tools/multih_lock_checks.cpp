@@ -197,6 +197,22 @@ void count_errors(const Run& r, long from, long offset, long& errors, long& coun
   }
 }
 
+// Flagged records with more than a third of their bits wrong (a false lock),
+// aligned on the end of the burst
+long false_records(const Run& r) {
+  long offset = 0;
+  align(r, static_cast<long>(r.got.size()) - 300, 200, offset);
+  long count = 0;
+  for (std::size_t k = 0; k < r.locked.size(); k++) {
+    if (!r.locked[k]) continue;
+    const long end = record_end(r, k);
+    long wrong = 0;
+    for (long j = r.first_index[k]; j < end; j++) wrong += wrong_bit(r, j, offset);
+    count += 3 * wrong > end - r.first_index[k];
+  }
+  return count;
+}
+
 // Noise-free carrier: acquisition at the first of four flagged records, and
 // from 256 bits after it every bit equal to the sent one while the flag stays set
 Outcome transmitted(double rate, double offset, double amplitude, unsigned seed, int blocks) {
@@ -258,9 +274,10 @@ Outcome six_db(double rate, unsigned seed) {
     if (r.locked[k] && first < 0) first = static_cast<long>(k);
     if (k >= 40 && !r.locked[k]) clear_after++;
   }
-  return outcome(first >= 0 && first <= 30 && clear_after == 0,
-                 "6 dB %.1f seed %2u: first flag block %3ld, clear blocks after 40: %ld", rate / 1e6, seed, first,
-                 clear_after);
+  const long false_locks = false_records(r);
+  return outcome(first >= 0 && first <= 30 && clear_after == 0 && false_locks == 0,
+                 "6 dB %.1f seed %2u: first flag block %3ld, clear blocks after 40: %ld, flagged records over a third wrong %ld",
+                 rate / 1e6, seed, first, clear_after, false_locks);
 }
 
 // Noise alone from the channel's start and the carrier after `lead` seconds,
@@ -293,10 +310,8 @@ Outcome arrival(double rate, double lead, double ebn0, double offset, unsigned s
     if (k >= start + 40 && !set) clear_after++;
   }
 
-  // A clean carrier must have no flagged record with a wrong bit. At 6 dB the
-  // flagged records with more than a third of their bits wrong (a false lock)
-  // are counted but do not fail the run, because the class keeps its flag on
-  // such locks from a plain start too.
+  // A clean carrier must have no flagged record with a wrong bit, and a noisy
+  // one none with more than a third of its bits wrong (a false lock)
   long flagged_wrong = 0;
   long end_offset = 0;
   align(r, static_cast<long>(r.got.size()) - 300, 200, end_offset);
@@ -310,20 +325,25 @@ Outcome arrival(double rate, double lead, double ebn0, double offset, unsigned s
   const bool clean = ebn0 >= 30.0;
   const bool between = ebn0 > 6.0 && !clean;
   const bool timely = first >= 0 && first <= 30 && clear_after == 0;
-  return outcome(before == 0 && (between ? flagged_wrong == 0 : timely && (!clean || flagged_wrong == 0)),
+  return outcome(before == 0 && flagged_wrong == 0 && (between || timely),
                  "%s %.1f lead %.1f ms %2.0f dB %+5.1f kHz seed %2u: first flag block %3ld after the carrier, "
                  "clear blocks after 40: %ld, flagged before it %ld, flagged records wrong %ld",
                  between ? "arrival between" : "arrival", rate / 1e6, lead * 1e3, ebn0, offset / 1e3, seed, first,
                  clear_after, before, flagged_wrong);
 }
 
-Outcome noise_alone(double rate, unsigned seed) {
+// Noise alone at the level of a loud carrier at 10 dB and at that of a
+// 482 LSB carrier at 30 dB (16 to 27 LSB rms a rail), where the flag must
+// never set
+Outcome noise_alone(double rate, unsigned seed, bool quiet) {
   Burst b = loud(rate, seed, 1000);
-  b.ebn0 = 10.0;
+  b.ebn0 = quiet ? 30.0 : 10.0;
+  if (quiet) b.amplitude = 482.0;
   b.fade = {{0.0, -300.0}};
   const Run r = run(b);
   const long set = std::count(r.locked.begin(), r.locked.end(), true);
-  return outcome(set == 0, "noise %.2f seed %2u: flagged blocks %ld of 1000", rate / 1e6, seed, set);
+  const double sigma = std::sqrt(b.amplitude * b.amplitude * kSampleRate / rate / std::pow(10.0, b.ebn0 / 10.0) / 2.0);
+  return outcome(set == 0, "noise %.2f %3.0f LSB rms seed %2u: flagged blocks %ld of 1000", rate / 1e6, sigma, seed, set);
 }
 
 Outcome fade(double rate, unsigned seed) {
@@ -547,7 +567,9 @@ int main(int argc, char** argv) {
       for (double rate : {1.5e6, 0.5e6}) jobs.push_back([=] { return six_db(rate, 70 + seed); });
     }
     if (wanted("noise")) {
-      for (double rate : {1.5e6, 1.0e6, 0.78e6, 0.5e6}) jobs.push_back([=] { return noise_alone(rate, 60 + seed); });
+      for (double rate : {1.5e6, 1.0e6, 0.78e6, 0.5e6}) {
+        for (bool quiet : {false, true}) jobs.push_back([=] { return noise_alone(rate, 60 + seed, quiet); });
+      }
     }
     if (wanted("arrival")) {
       for (double rate : {0.5e6, 1.0e6, 1.5e6}) {
