@@ -377,8 +377,13 @@ tested until it acquires.
 
 The lock checks run noise alone for 0.3 or 1.2 ms ahead of a carrier at
 30 dB or 6 dB, within 10 kHz, and count the flag limits of ``doc/engines.rst``
-from the block in which the carrier arrives. With the restart 936 of their
-960 bursts meet them, against 723 without it. Carriers of 14 and 20 dB after
+from the block in which the carrier arrives. A burst also fails on a flagged
+record before the carrier, on a wrong bit under the flag at 30 dB, and on a
+flagged record with more than a third of its bits wrong at 6 dB. At 3ffd417
+the 30 dB bursts fail 9 of 480 (all at 0.5 Mb/s), against 19 before the
+presence vote took the power's bias into account, ten of which had flagged
+the noise ahead of the carrier. The 6 dB bursts fail 465 of 480, 463 of them on a false lock (see
+Lock flag). Carriers of 14 and 20 dB after
 1.2 ms of noise used to show a false lock under the flag in most bursts and
 now flag after the noisy schedule, at a median of block 37 to 40 after the
 carrier. Of the lock checks' 960 such bursts, 33 still show a false lock,
@@ -435,19 +440,26 @@ carrier is present and the decisions pass a quality test, all taken at the end
 of the block, and when the hand-over was at least 19 symbols before the
 block began. The last condition keeps the zeros and first decisions that the
 main trellis releases in the 11 symbols after the hand-over out of every
-flagged record. It never shows a wrong lock on a clean carrier, and it stays set
-through noise down to 6 dB.
+flagged record. It never shows a wrong lock on a clean carrier, never sets on
+noise alone, and stays set through noise down to 6 dB. At 6 dB, though, most
+flagged records come from a false lock (see the end of this section).
 
 Presence is the engine's rule on other units. At every symbol event the
 decided correlation (``|z_I| + |z_Q|`` of the decided pair) votes for a carrier
 when
 
-``16 (|z_I| + |z_Q|) x (rate >> 15) > P x (6 x 2^17 + 24 x (rate >> 15))``,
+``16 (|z_I| + |z_Q|) x (rate >> 15) > (P + 16) x (6 x 2^17 + 24 x (rate >> 15))``,
 
 with P the sample power, which is a ratio of correlation per sample to sample
 power above 3/8 + 3/2 x rate / 2^32 (1/2 at 0.5 Mb/s, 3/4 at 1.5 Mb/s). Noise
 alone gives a median ratio of 0.27 at 0.5 Mb/s and 0.47 at 1.5 Mb/s, and a
-carrier at 6 dB 0.70 and 0.87. ``presence`` (0 to 256) moves 1/16 of the way
+carrier at 6 dB 0.70 and 0.87. The 16 is there because P follows
+``|I| + |Q|`` in steps of 1/32 that truncate, which leaves it about 15.5
+below the mean at every level. At a loud level that is a few percent, but
+with noise of 16 LSB rms a rail P reads 10 against a mean of 25, and without
+the 16 such noise passed the vote in most symbols and set the flag in about
+two thirds of its blocks at 1.0 and 1.5 Mb/s. With it, the mean of
+``presence`` on noise of 2 to 50 LSB rms a rail stays below 40 at every rate. ``presence`` (0 to 256) moves 1/16 of the way
 to 256 on a vote and to 0 otherwise, and ``present`` sets at 160 and clears
 below 96. Without a carrier the phase and timing loops coast, so a fade leaves
 the lock and the loops where they were.
@@ -481,6 +493,20 @@ keeps ``miss`` between 50 and 80, fails the test, has no flag and restarts
 after 64 symbols. The same lock at 12 dB has a spread of about 0.3 and a bar
 near 0.7, so a right lock there keeps its flag, and a wrong one can keep it
 too (``runs/ber/multih_correlative_acquisition.rst``).
+
+At 6 dB the flag meets its time limits but mostly on a false lock. Every
+one of the lock checks' 32 plain 6 dB bursts and 463 of their 480 arrival
+bursts at 6 dB have flagged records with more than a third of their bits
+wrong (``runs/ber/multih_correlative_checks.txt``). The acquisition hands
+over at a wrong timing or frequency (for example 0.64 symbol and 7 kHz off at
+0.5 Mb/s), and at 1.5 Mb/s even a start in lock slips to 17 to 30% wrong
+bits over blocks 45 to 99, where the same start at 0.5 Mb/s keeps about 6%.
+The flag cannot tell these locks from right ones, because at 6 dB a right
+lock and a false one show the same spread (0.33 of the envelope at 1.5 Mb/s,
+0.40 at 0.5 Mb/s), the same presence and nearly the same misses (about 105 of 256 at 1.5 Mb/s, 89
+against 111 at 0.5 Mb/s). A flag that cleared on them would miss block 30
+instead, so the fault is listed (``tests/known_failures.txt``) and left to
+the acquisition and tracking at 6 dB (``runs/multih-correlative-flag-01``).
 
 The flag is carried in context word 126 (``presence`` 8:0, ``present`` 9,
 ``miss`` 18:10, ``good`` 19, ``poor`` 29:20, ``noise`` 31:30) and word 127

@@ -162,10 +162,11 @@ known-issues list gives every open item with its cause.
    a differential close takes its error from the last completed step and
    applies it one close later when confirmed (`runs/multih-model-rules-01`,
    in the class since b4cf4c7). That costs acquisition: the model test passes
-   122 of 137 checks, and every miss is a late noise-free start (62 of 80
-   random starts within 10 kHz in time at 0.5 Mb/s, 77 of 80 at 1.0 Mb/s,
-   twelve sent-bits and stamp checks of the same bursts, none with a wrong
-   bit, and one 6 dB burst at 0.5 Mb/s flagged in block 31, limit 30). The
+   126 of 143 checks at 3ffd417, and 15 of its misses are late noise-free
+   starts (62 of 80 random starts within 10 kHz in time at 0.5 Mb/s, 77 of
+   80 at 1.0 Mb/s, twelve sent-bits and stamp checks of the same bursts, none
+   with a wrong bit, and one 6 dB burst at 0.5 Mb/s flagged in block 31,
+   limit 30). The other two are the 6 dB false locks described below. The
    discriminator loop before the search is unbiased and slow on purpose,
    because the data's phase walk leaves a mean over its 48 symbols 11 kHz rms
    off, while the search at 0.5 Mb/s needs the frequency within about 4 kHz.
@@ -181,14 +182,16 @@ known-issues list gives every open item with its cause.
    at 1.0 Mb/s it slips at 9 dB (cause not looked for). A carrier that
    arrives after its channel starts (review row 62) restarts the acquisition
    once its envelope rises well above the floor the channel has seen (since
-   cc81317). With 0.3 or 1.2 ms of noise ahead, 24 of 960 bursts at 30 or
-   6 dB miss the flag limits counted from the carrier, and 33 of 960 at 14 or
-   20 dB keep a false lock under the flag (`arrival` and `between` rows of
-   the checks file, `runs/multih-correlative-arrival-01`). The same runs show
-   two weaknesses that stay: noise alone at a low level (about 16 to 19 LSB
-   rms a rail) sets the flag in more than half the blocks at 1.0 and
-   1.5 Mb/s, and 463 of the 480 bursts at 6 dB show a flagged record with
-   over a third of its bits wrong.
+   cc81317). With 0.3 or 1.2 ms of noise ahead, 9 of 480 bursts at 30 dB
+   miss the flag limits counted from the carrier at 3ffd417, and 33 of 960 at
+   14 or 20 dB keep a false lock under the flag (`arrival` and `between` rows
+   of the checks file, `runs/multih-correlative-arrival-01`). Noise alone no
+   longer sets the flag at any level from 2 to 50 LSB rms a rail (since
+   3ffd417, `runs/multih-correlative-flag-01`). At 6 dB the flag meets its
+   time limits but mostly on a false lock: every plain 6 dB burst of the lock
+   checks and 463 of their 480 arrival bursts at 6 dB have flagged records
+   with over a third of their bits wrong, and the flag cannot tell these
+   locks from right ones, so the checks that fail on them are listed misses.
 
    *RTL.* The sample ring, close module, trellis unit and engine under
    `rtl/multih_correlative/` follow the class. Their benches pass from lock
