@@ -22,7 +22,32 @@ value and noise passed it in most symbols. Presence stayed between 150 and
 third of the envelope, which widens the bar past every miss share (miss 134
 to 193 of 256 against a hold bar near 224). The envelope and spread are
 biased low by the same kind of truncation. That moves the noise class but not
-the flag, so they were left as they are.
+the flag, so they were left as they are. The floor is no noise reference
+either, because a channel that starts on noise sets it to the noise's own
+envelope.
+
+The means over blocks 40 to 99 of a 1.5 Mb/s burst (lock checks' trace,
+seed 3 for the noise, arrival seed 51 for the carrier) show it. The noise is
+that of a 482 LSB carrier at 30 dB (15.6 LSB rms a rail), and the carrier is
+482 LSB at 6 dB and 10 kHz.
+
+==================  ===============  ===============  ===============
+Mean                Noise, before    Noise, after     6 dB, after
+==================  ===============  ===============  ===============
+Envelope            11.3             11.5             529
+Spread              2.9              3.2              177
+Floor               11.2             11.4             525
+Power P             10.4             10.4             685
+Miss (of 256)       167              170              106
+Presence            190              29               175
+Main trellis on     60 of 60         60 of 60         60 of 60
+==================  ===============  ===============  ===============
+
+On noise the class still hands over to the main trellis, but its flag stays
+clear because ``present`` never sets, and ``poor`` only counts while a
+carrier is present, so that lock is kept until a carrier's arrival or the
+drift test starts the acquisition again. The 6 dB burst in the table is one of
+the false locks described below (23 kHz off).
 
 Fix
 ---
