@@ -137,7 +137,10 @@ Not mended or not run
   own scatter). A flag that cleared on them would fail the 6 dB limit of
   block 30, so both checks are listed as misses. A mend lies in the
   acquisition and tracking at 6 dB.
-- The 16-state, power-of-two and 8-bit variants of the class were not run.
+- The 16-state, power-of-two and 8-bit variants ran only the model test and
+  the noise check with 4 seeds. In each, only the four quiet noise rows of
+  the model test changed (from failing to passing), and the noise check went
+  from 16 of 32 failing to none. Their other lock checks were not run.
 - The RTL was not changed. The engine bench with the close module as it is
   fails against the class (listed in ``tests/known_failures.txt``). The
   changed copy was run only through the engine bench's cases, not through
