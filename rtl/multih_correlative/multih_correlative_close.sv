@@ -1,21 +1,22 @@
 // Symbol close of the correlative multi-h engine: loop errors, gains and acquisition schedule
 //
-// A close posted by the ring in clock 0 of its sample takes the results of
-// the slot's last trellis step and forms the timing steps for clock 4 and
-// the phase, frequency and lock answers for clock 5, releases the oldest
-// decision and posts the slot's next step in clock 2. The timing search,
-// the carrier presence and the decision quality only change slot state, so
-// their products run over the following clocks and finish long before the
-// slot's next close, which comes at least two samples later. A differential
-// close picks its loop error from the slot's last completed step, keeps it,
-// and applies the error kept by the close before only if the new pick
-// confirms it. Two multipliers serve the search, the quality test and the
-// vote, each slot in its own two clocks of the ring turn (2 s + 5 and
+// A close posted by the ring in clock 0 of its sample posts the slot's next
+// trellis step at once and takes the results of the slot's last step, which
+// may still be ending in that clock, then forms the timing steps for clock 4
+// and the phase, frequency and lock answers for clock 5 and releases the
+// oldest decision in clock 2. The timing search and the decision quality only
+// change slot state, so their products run over the following clocks. The
+// carrier vote of a close is a compare in its step's result clock against a
+// threshold divided out while the step runs, so the slot's next close, which
+// may enter a clock before that result, reads the presence in its clock 2.
+// A differential close picks its loop error from the slot's last completed
+// step, keeps it, and applies the error kept by the close before only if the
+// new pick confirms it. Two multipliers serve the search and the quality
+// test, each slot in its own two clocks of the ring turn (2 s + 5 and
 // 2 s + 6), so they never meet.
 module multih_correlative_close (
   input  logic        clk,
   input  logic        rst,
-  input  logic [2:0]  ring_clock,
 
   // Close from the ring, clock 0
   input  logic        close,
@@ -29,13 +30,22 @@ module multih_correlative_close (
   input  logic [8:0]  close_index,
   input  logic [31:0] close_timing,
 
-  // Results of the slot's last step, clock 0
+  // Results of the slot's last step, clock 0, or of the step ending then
   input  logic [5:0]  unit_best,
   input  logic [3:0]  unit_survivor,
   input  logic [47:0] unit_held,
   input  logic [4:0]  unit_held_phase,
   input  logic [1:0]  unit_held_symbol,
   input  logic        unit_held_valid,
+  input  logic        ending_valid,
+  input  logic [1:0]  ending_slot,
+  input  logic [5:0]  ending_best,
+  input  logic [3:0]  ending_survivor,
+  input  logic [47:0] ending_held,
+  input  logic [4:0]  ending_held_phase,
+  input  logic [1:0]  ending_held_symbol,
+  input  logic        ending_held_valid,
+  input  logic        ending_main,
 
   // Size of the decided pattern of a finished step
   input  logic        result_valid,
@@ -56,7 +66,7 @@ module multih_correlative_close (
   output logic        locked_next,          // clock 5
   output logic [13:0] lock_count_next,      // clock 5
 
-  // Step for the trellis unit, clock 2
+  // Step for the trellis unit, clock 0
   output logic        request,
   output logic [1:0]  request_slot,
   output logic [1:0]  request_kind,
@@ -108,10 +118,7 @@ module multih_correlative_close (
   output logic        state_lost,
   output logic [29:0] state_flag_word,      // context word 126 without the noise class
   output logic [15:0] state_deferred,       // context word 112, bits 33:18
-  output logic        state_flag,
-
-  // A step's result has come and its vote is not yet in the slot's presence
-  output logic [3:0]  voting
+  output logic        state_flag
 );
 
   localparam int DELAY = 11;
@@ -180,7 +187,6 @@ module multih_correlative_close (
 
   settings_t   settings_memory [4];
   logic [16:0] rate_memory [4];          // rate >> 15
-  logic [19:0] power_memory [4];         // power of the slot's last close
   residual_t   residual_memory [4];
   least_t      least_memory [4];
   position_t   position_memory [4];      // search position of the slot's next close
@@ -320,13 +326,37 @@ module multih_correlative_close (
     logic        held_valid;
     logic [3:0]  pending;
     logic [3:0]  walk;
-    logic        main_live;
-    logic        difference_live;
-    logic        present;
     deferred_t   deferred;
   } taken_t;
 
   taken_t taken;
+
+  // Clock 0: the step goes to the unit, its kind from the ring's lock count
+  always_comb begin
+    logic [1:0] scale;
+    logic       tracking, differential;
+    scale        = settings_memory[close_slot].scale;
+    tracking     = close_locked;
+    differential = !close_locked && close_lock_count >= plan_of(scale, close_noise).search_start;
+
+    request        = close && !rst;
+    request_slot   = close_slot;
+    request_kind   = tracking ? 2'd0 : differential ? 2'd1 : 2'd2;
+    request_parity = close_parity;
+    request_class  = close_class;
+    request_clear  = tracking ? !main_live[close_slot] : differential ? !difference_live[close_slot] : 1'b1;
+    request_fast   = close_lock_count < plan_of(scale, close_noise).fast;
+  end
+
+  // A step ending in this clock gives its results here, a clock before the
+  // unit's state shows them
+  logic        ending_now;
+  logic [5:0]  result_best;
+  logic [3:0]  result_survivor;
+
+  assign ending_now      = ending_valid && ending_slot == close_slot;
+  assign result_best     = ending_now ? ending_best : unit_best;
+  assign result_survivor = ending_now ? ending_survivor : unit_survivor;
 
   always_ff @(posedge clk) begin
     logic live;
@@ -342,21 +372,18 @@ module multih_correlative_close (
     taken.index           <= close_index;
     taken.timing          <= close_timing;
     // Words that no step has written since the trellis was cleared stand for zero
-    taken.best            <= live ? unit_best : 6'd0;
-    taken.survivor        <= live ? unit_survivor : 4'd0;
-    taken.held            <= unit_held;
-    taken.held_phase      <= unit_held_phase;
-    taken.held_symbol     <= unit_held_symbol;
-    taken.held_valid      <= unit_held_valid;
+    taken.best            <= live ? result_best : 6'd0;
+    taken.survivor        <= live ? result_survivor : 4'd0;
+    taken.held            <= ending_now && ending_held_valid ? ending_held : unit_held;
+    taken.held_phase      <= ending_now && ending_held_valid ? ending_held_phase : unit_held_phase;
+    taken.held_symbol     <= ending_now && ending_main ? ending_held_symbol : unit_held_symbol;
+    taken.held_valid      <= ending_now ? ending_held_valid : unit_held_valid;
     taken.pending         <= pending[close_slot];
     taken.walk            <= walk[close_slot];
-    taken.main_live       <= main_live[close_slot];
-    taken.difference_live <= difference_live[close_slot];
-    taken.present         <= present[close_slot];
     taken.deferred        <= deferred[close_slot];
   end
 
-  // Clock 1: plan, confirmation, search position, step request and release
+  // Clock 1: plan, confirmation, search position and release
   typedef struct packed {
     logic               valid;
     logic [1:0]         slot;
@@ -368,7 +395,6 @@ module multih_correlative_close (
     logic [7:0]         place;
     logic signed [11:0] quadrature;
     logic signed [2:0]  timing_factor;
-    logic               steer;
     logic               confirmed;
     logic               verified;
     logic signed [11:0] imaginary;
@@ -381,7 +407,6 @@ module multih_correlative_close (
     logic [13:0]        lock_count;
     logic               locked;
     logic [1:0]         noise;
-    logic [19:0]        power;
   } first_t;
 
   first_t first;
@@ -447,7 +472,6 @@ module multih_correlative_close (
     first.confirmed             <= confirmed;
     first.quadrature            <= confirmed ? held_part(taken.held, previous) : 12'sd0;
     first.timing_factor         <= 3'(signed'({1'b0, older}) + signed'({1'b0, previous}) - 3'sd3);
-    first.steer                 <= tracking && taken.present;
     first.verified              <= verified;
     first.imaginary             <= verified ? taken.deferred.quadrature : 12'sd0;
     first.difference_factor     <= taken.deferred.slope;
@@ -461,15 +485,6 @@ module multih_correlative_close (
     first.lock_count            <= taken.lock_count;
     first.locked                <= taken.locked;
     first.noise                 <= taken.noise;
-    first.power                 <= taken.power;
-
-    request        <= taken.valid && !rst;
-    request_slot   <= taken.slot;
-    request_kind   <= tracking ? 2'd0 : differential ? 2'd1 : 2'd2;
-    request_parity <= taken.parity;
-    request_class  <= taken.phase_class;
-    request_clear  <= tracking ? !taken.main_live : differential ? !taken.difference_live : 1'b1;
-    request_fast   <= taken.lock_count < p.fast;
 
     release_valid  <= taken.valid && taken.pending == 4'(DELAY) && !rst;
     release_slot   <= taken.slot;
@@ -509,6 +524,7 @@ module multih_correlative_close (
   errors_t errors;
 
   always_ff @(posedge clk) begin
+    logic               steer;
     logic               searching;
     logic [3:0]         hypothesis;
     logic               window_end;
@@ -528,8 +544,12 @@ module multih_correlative_close (
                         first.count_next < plan.gear_down ? first.acquisition + 5'd1 : first.acquisition - 5'd1;
     clean_tail = !first.tracking && first.noise == 2'd0 && first.timing_code != 5'd0;
 
+    // The presence is read here because the vote of the slot's last close
+    // may be written as late as clock 1
+    steer = first.tracking && present[first.slot];
+
     timing_error = '0;
-    if (first.steer && first.lock_count >= plan.timing_start) timing_error = times_small(18'(first.quadrature), first.timing_factor);
+    if (steer && first.lock_count >= plan.timing_start) timing_error = times_small(18'(first.quadrature), first.timing_factor);
     if (first.differential && !searching && first.walk == 4'd0)
       timing_error = times_small({first.imaginary, 6'd0}, first.difference_factor);
 
@@ -545,7 +565,7 @@ module multih_correlative_close (
     errors.hypothesis           <= hypothesis;
     errors.imaginary            <= first.imaginary;
     errors.verified             <= first.verified;
-    errors.phase_error          <= first.steer ? first.quadrature : 12'sd0;
+    errors.phase_error          <= steer ? first.quadrature : 12'sd0;
     errors.timing_error         <= timing_error;
     errors.frequency_error      <= first.differential && (searching || first.walk == 4'd0) ? first.imaginary : 12'sd0;
     errors.phase_code           <= first.phase_code == 6'd0 ? 6'd0 : first.phase_code + 6'(2 * wide);
@@ -641,7 +661,10 @@ module multih_correlative_close (
   logic signed [17:0] summed;
   logic [23:0]        share;
   logic [23:0]        reduced;
-  logic [35:0]        product_x, product_y;
+  logic [35:0]        product_x;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0]        product_y;         // 18 by 14 bits
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Squares of the quadrature's magnitude, a 2,048-word table in EBR; -2048 alone
   // has no entry
@@ -851,7 +874,7 @@ module multih_correlative_close (
   // Carrier presence and decision quality of the slot's last close. Its
   // quality test waits for the envelope and spread that the ring settles in
   // the next turn, and its presence vote for the step's pattern size, which
-  // comes later; both come before the slot's next close.
+  // comes with the result, at the latest in clock 1 of the slot's next close.
   typedef struct packed {
     logic        tracking;
     logic        confirmed;
@@ -893,66 +916,108 @@ module multih_correlative_close (
     quality_held_slot[2] <= quality_held_slot[1];
   end
 
-  // Vote: 16 size (rate >> 15) > power (6 2^17 + 24 (rate >> 15)), taken as
-  // (rate >> 15) (16 size - 24 power) > 786432 power. The products wait for
-  // the slot's clock 2 s + 5, the difference split at bit 17 over both
-  // multipliers, and the compare follows in clock 2 s + 6, so the presence
-  // is written in clock 2 s + 7, the last before the slot's next turn.
-  logic               vote_wait;
-  logic               vote_go;
-  logic               vote_valid [2];
-  logic [1:0]         vote_slot;
-  logic signed [30:0] vote_difference;
-  logic [16:0]        vote_rate;
-  logic [39:0]        vote_level;
-  logic [1:0]         vote_held_slot [2];
-  logic [39:0]        vote_held_level;
-  logic               vote;
+  // Vote: 16 size r > power (786432 + 24 r) with r = rate >> 15. For whole
+  // numbers and r > 0 that is size > threshold = (floor(786432 power / r) +
+  // 24 power) / 16, rounded down, and with r = 0 no close votes. Each slot
+  // divides its close's power from clock 1 on, two quotient bits a clock, and
+  // holds the threshold from clock 18, long before the step's result (clock
+  // 29 at the soonest). The vote is then a compare in the result's own clock.
+  // A quotient of 2^30 or more, or a threshold above 25 bits, never votes.
+  logic [16:0] divide_by [4];
+  logic [16:0] remainder [4];
+  logic [11:0] dividend_left [4];        // bits of 3 power still to come, zeros after them
+  logic [29:0] quotient [4];
+  logic [21:0] triple [4];               // 3 power
+  logic        overflow [4];
+  logic [3:0]  double_steps [4];
+  logic        dividing_power [4];
+  logic        summing [4];
+  logic [24:0] threshold [4];
+  logic        never [4];
 
-  assign vote_go = vote_wait && ring_clock == {vote_slot + 2'd2, 1'b1};
+  // One quotient bit: the remainder with the next dividend bit, less r where it goes
+  function automatic logic [17:0] divide_bit(input logic [16:0] rest, input logic bit_in, input logic [16:0] by);
+    logic [17:0] shifted;
+    shifted = {rest, bit_in};
+    return shifted >= {1'b0, by} ? {shifted[16:0] - by, 1'b1} : {shifted[16:0], 1'b0};
+  endfunction
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      vote_wait <= 1'b0;
-      for (int k = 0; k < 2; k++) vote_valid[k] <= 1'b0;
-      for (int k = 0; k < 4; k++) voting[k] <= 1'b0;
-    end else begin
-      if (vote_go) vote_wait <= 1'b0;
-      if (result_valid) begin
-        vote_wait            <= 1'b1;
-        voting[result_slot]  <= 1'b1;
+  for (genvar k = 0; k < 4; k++) begin : g_threshold
+    always_ff @(posedge clk) begin
+      logic [17:0] high, low;
+      logic [26:0] total;
+      high  = divide_bit(remainder[k], dividend_left[k][11], divide_by[k]);
+      low   = divide_bit(high[17:1], dividend_left[k][10], divide_by[k]);
+      total = 27'((31'(quotient[k]) + (31'(triple[k]) << 3)) >> 4);
+
+      if (rst) begin
+        dividing_power[k] <= 1'b0;
+        summing[k]        <= 1'b0;
+      end else if (taken.valid && taken.slot == 2'(k)) begin
+        logic [21:0] three;
+        three             = 22'(taken.power) + (22'(taken.power) << 1);
+        divide_by[k]      <= rate_memory[k];
+        triple[k]         <= three;
+        remainder[k]      <= 17'(three[21:12]);
+        dividend_left[k]  <= three[11:0];
+        overflow[k]       <= 17'(three[21:12]) >= rate_memory[k];
+        double_steps[k]   <= 4'd15;
+        dividing_power[k] <= 1'b1;
+        summing[k]        <= 1'b0;
+      end else if (dividing_power[k]) begin
+        remainder[k]      <= low[17:1];
+        dividend_left[k]  <= dividend_left[k] << 2;
+        quotient[k]       <= {quotient[k][27:0], high[0], low[0]};
+        double_steps[k]   <= double_steps[k] - 4'd1;
+        if (double_steps[k] == 4'd1) begin
+          dividing_power[k] <= 1'b0;
+          summing[k]        <= 1'b1;
+        end
+      end else if (summing[k]) begin
+        threshold[k] <= total[24:0];
+        never[k]     <= overflow[k] || total[26:25] != 2'd0;
+        summing[k]   <= 1'b0;
       end
-      vote_valid[0] <= vote_go;
-      vote_valid[1] <= vote_valid[0];
-      if (vote_valid[1]) voting[vote_held_slot[1]] <= 1'b0;
     end
-    vote_held_slot[0] <= vote_slot;
-    vote_held_level   <= vote_level;
-    vote_held_slot[1] <= vote_held_slot[0];
-    if (result_valid) begin
-      vote_slot       <= result_slot;
-      vote_difference <= $signed(31'({result_size, 4'd0}) - (31'(power_memory[result_slot]) << 4) -
-                                 (31'(power_memory[result_slot]) << 3));
-      vote_rate       <= rate_memory[result_slot];
-      vote_level      <= (40'(power_memory[result_slot]) << 19) + (40'(power_memory[result_slot]) << 18);
-    end
-    vote <= $signed((49'($signed(product_y)) <<< 17) + 49'(product_x[33:0])) > $signed({9'd0, vote_held_level});
   end
 
+  logic       vote, vote_write;
+  logic [1:0] vote_slot;
+
+  assign vote_write = result_valid && !rst;
+  assign vote_slot  = result_slot;
+  assign vote       = !never[vote_slot] && result_size > threshold[vote_slot];
+
 `ifndef SYNTHESIS
-  // Steps end at least eight clocks apart, so a vote has taken its operands
-  // before the next result replaces them
+  // The order the class keeps: a slot's threshold is ready when its close's
+  // result comes, and a close reads the presence in clock 2 only after the
+  // vote of the slot's last close. owed counts a slot's closes without a vote.
+  logic [1:0] owed [4];
+  logic       ready [4];
+
   always_ff @(posedge clk) begin
-    if (!rst && result_valid) assert (!vote_wait || vote_go) else $error("a step result came while a vote waited");
+    for (int k = 0; k < 4; k++) begin
+      if (rst) begin
+        owed[k]  <= '0;
+        ready[k] <= 1'b0;
+      end else begin
+        owed[k] <= owed[k] + 2'(taken.valid && taken.slot == 2'(k)) - 2'(vote_write && vote_slot == 2'(k));
+        if (taken.valid && taken.slot == 2'(k)) ready[k] <= 1'b0;
+        if (summing[k]) ready[k] <= 1'b1;
+      end
+    end
+    if (vote_write) assert (ready[vote_slot] && owed[vote_slot] != 2'd0)
+      else $error("slot %0d votes before its threshold is ready", vote_slot);
+    if (!rst && first.valid) assert (owed[first.slot] == 2'd1)
+      else $error("slot %0d reads its presence before the vote of its last close", first.slot);
   end
 `endif
 
   // Shared multipliers: the square of the sum (2 s + 5), the mean share
-  // (2 s + 6), the missed envelope (2 s + 5 of the next turn) and the vote
-  // (2 s + 5 of a later turn)
+  // (2 s + 6) and the missed envelope (2 s + 5 of the next turn)
   logic        use_sum, use_share, use_quality;
   logic [17:0] x_a, x_b, y_a, y_b;
-  logic        x_signed, y_signed;
+  logic        x_signed;
 
   assign use_sum     = search[1].valid && search[1].window_end;
   assign use_share   = search[2].valid && search[2].window_end;
@@ -960,11 +1025,10 @@ module multih_correlative_close (
 
   always_comb begin
     x_signed = use_sum;
-    y_signed = vote_go;
-    x_a = {1'b0, vote_rate};
-    x_b = {1'b0, vote_difference[16:0]};
-    y_a = {1'b0, vote_rate};
-    y_b = 18'($signed(vote_difference[30:17]));
+    x_a = '0;
+    x_b = '0;
+    y_a = '0;
+    y_b = '0;
     if (use_sum) begin
       x_a = summed;
       x_b = summed;
@@ -983,7 +1047,7 @@ module multih_correlative_close (
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (!rst) assert ($countones({use_sum, use_share, use_quality, vote_go}) <= 1)
+    if (!rst) assert ($countones({use_sum, use_share, use_quality}) <= 1)
       else $error("two users of the close module's multipliers in one clock");
   end
 `endif
@@ -993,14 +1057,13 @@ module multih_correlative_close (
   );
 
   multih_correlative_ring_mult u_product_y (
-    .clk(clk), .a(y_a), .b(y_b), .a_signed(1'b0), .b_signed(y_signed), .product(product_y)
+    .clk(clk), .a(y_a), .b(y_b), .a_signed(1'b0), .b_signed(1'b0), .product(product_y)
   );
 
   always_ff @(posedge clk) begin
     if (first.valid) begin
       verdict[first.slot].tracking  <= first.tracking;
       verdict[first.slot].confirmed <= first.confirmed;
-      power_memory[first.slot]      <= first.power;
     end
 
     // Outside the main trellis the quality is reset at every close
@@ -1018,17 +1081,17 @@ module multih_correlative_close (
     end
 
     // The vote, then the run of failed quality tests while the carrier is present
-    if (vote_valid[1]) begin
+    if (vote_write) begin
       logic [8:0]         level;
       logic signed [10:0] change;
       logic               now_present;
-      change      = $signed(11'(vote ? 256 : 0) - 11'(presence[vote_held_slot[1]])) >>> 4;
-      level       = 9'(11'(presence[vote_held_slot[1]]) + change);
-      now_present = present[vote_held_slot[1]] ? level >= 9'd96 : level >= 9'd160;
-      presence[vote_held_slot[1]] <= level;
-      present[vote_held_slot[1]]  <= now_present;
-      poor[vote_held_slot[1]]     <= !verdict[vote_held_slot[1]].tracking || !now_present || verdict[vote_held_slot[1]].hold ? 10'd0 :
-                                poor[vote_held_slot[1]] == 10'd1023 ? 10'd1023 : poor[vote_held_slot[1]] + 10'd1;
+      change      = $signed(11'(vote ? 256 : 0) - 11'(presence[vote_slot])) >>> 4;
+      level       = 9'(11'(presence[vote_slot]) + change);
+      now_present = present[vote_slot] ? level >= 9'd96 : level >= 9'd160;
+      presence[vote_slot] <= level;
+      present[vote_slot]  <= now_present;
+      poor[vote_slot]     <= !verdict[vote_slot].tracking || !now_present || verdict[vote_slot].hold ? 10'd0 :
+                             poor[vote_slot] == 10'd1023 ? 10'd1023 : poor[vote_slot] + 10'd1;
     end
 
     if (loss) begin

@@ -261,6 +261,12 @@ module multih_correlative_engine
   logic [15:0] unit_result_metric;
   logic [3:0]  unit_result_survivor;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        unit_ending_valid, unit_ending_held_valid, unit_ending_main;
+  logic [1:0]  unit_ending_slot, unit_ending_held_symbol;
+  logic [5:0]  unit_ending_best;
+  logic [3:0]  unit_ending_survivor;
+  logic [47:0] unit_ending_held;
+  logic [4:0]  unit_ending_held_phase;
   logic        amplitude_write;
   logic [23:0] amplitude_data;
   logic [1:0]  unit_state_slot;
@@ -321,6 +327,15 @@ module multih_correlative_engine
     .result_metric           (unit_result_metric),
     .result_survivor         (unit_result_survivor),
     .result_size             (unit_result_size),
+    .ending_valid            (unit_ending_valid),
+    .ending_slot             (unit_ending_slot),
+    .ending_best             (unit_ending_best),
+    .ending_survivor         (unit_ending_survivor),
+    .ending_held             (unit_ending_held),
+    .ending_held_phase       (unit_ending_held_phase),
+    .ending_held_symbol      (unit_ending_held_symbol),
+    .ending_held_valid       (unit_ending_held_valid),
+    .ending_main             (unit_ending_main),
     .word_write              (1'b0),
     .word_space              (1'b0),
     .word_slot               (2'd0),
@@ -392,13 +407,11 @@ module multih_correlative_engine
   logic [29:0] close_flag_word;
   logic [15:0] close_deferred;
   logic        close_flag;
-  logic [3:0]  close_voting;
   logic        step_fast;
 
   multih_correlative_close u_close (
     .clk                   (clk),
     .rst                   (rst),
-    .ring_clock            (ring_clock),
     .close                 (ring_close),
     .close_slot            (ring_close_slot),
     .close_parity          (ring_close_parity),
@@ -415,6 +428,15 @@ module multih_correlative_engine
     .unit_held_phase       (unit_held_phase),
     .unit_held_symbol      (unit_held_symbol),
     .unit_held_valid       (unit_held_valid),
+    .ending_valid          (unit_ending_valid),
+    .ending_slot           (unit_ending_slot),
+    .ending_best           (unit_ending_best),
+    .ending_survivor       (unit_ending_survivor),
+    .ending_held           (unit_ending_held),
+    .ending_held_phase     (unit_ending_held_phase),
+    .ending_held_symbol    (unit_ending_held_symbol),
+    .ending_held_valid     (unit_ending_held_valid),
+    .ending_main           (unit_ending_main),
     .result_valid          (unit_result_write),
     .result_slot           (unit_result_slot),
     .result_size           (unit_result_size),
@@ -469,8 +491,7 @@ module multih_correlative_engine
     .state_lost            (close_lost),
     .state_flag_word       (close_flag_word),
     .state_deferred        (close_deferred),
-    .state_flag            (close_flag),
-    .voting                (close_voting)
+    .state_flag            (close_flag)
   );
 
   // A close reads the unit's state of its own slot in clock 0 of its turn,
@@ -479,8 +500,9 @@ module multih_correlative_engine
   assign unit_state_slot = odd ? capture_slot : ring_close_slot;
 
   // Requests to the unit. A close's step goes to the unit in its own clock,
-  // and a start's load and a block end's store wait in deferred by slot
-  // until a clock without one.
+  // or, when the slot's last step ends in the next clock, waits in deferred
+  // until the slot is free. A start's load and a block end's store wait there
+  // too, each until a clock without a close's step.
   typedef struct packed {
     logic [1:0] kind;
     logic       parity;
@@ -496,33 +518,41 @@ module multih_correlative_engine
   logic       load_post, store_post;
   logic       capture_locked;
 
+  logic step_direct;
+  assign step_direct = step_request && !unit_busy[step_slot];
+
   always_comb begin
     logic [1:0] pick;
     logic       any;
     any  = 1'b0;
     pick = '0;
     for (int s = 3; s >= 0; s--) begin
-      if (deferred[s]) begin
+      if (deferred[s] && !unit_busy[s]) begin
         any  = 1'b1;
         pick = 2'(s);
       end
     end
-    unit_request        = (step_request || any) && !rst;
-    unit_request_slot   = step_request ? step_slot : pick;
-    unit_request_kind   = step_request ? step_kind : deferred_step[pick].kind;
-    unit_request_parity = step_request ? step_parity : deferred_step[pick].parity;
-    unit_request_class  = step_request ? step_class : deferred_step[pick].phase_class;
-    unit_request_clear  = step_request ? step_clear : deferred_step[pick].clear;
-    unit_request_fast   = step_request ? step_fast : deferred_step[pick].fast;
-    unit_request_store  = !step_request && deferred_step[pick].store;
-    unit_request_space  = !step_request && deferred_step[pick].space;
+    unit_request        = (step_direct || any) && !rst;
+    unit_request_slot   = step_direct ? step_slot : pick;
+    unit_request_kind   = step_direct ? step_kind : deferred_step[pick].kind;
+    unit_request_parity = step_direct ? step_parity : deferred_step[pick].parity;
+    unit_request_class  = step_direct ? step_class : deferred_step[pick].phase_class;
+    unit_request_clear  = step_direct ? step_clear : deferred_step[pick].clear;
+    unit_request_fast   = step_direct ? step_fast : deferred_step[pick].fast;
+    unit_request_store  = !step_direct && deferred_step[pick].store;
+    unit_request_space  = !step_direct && deferred_step[pick].space;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int s = 0; s < 4; s++) deferred[s] <= 1'b0;
     end else begin
-      if (unit_request && !step_request) deferred[unit_request_slot] <= 1'b0;
+      if (unit_request && !step_direct) deferred[unit_request_slot] <= 1'b0;
+      if (step_request && !step_direct) begin
+        deferred[step_slot]      <= 1'b1;
+        deferred_step[step_slot] <= '{kind: step_kind, parity: step_parity, phase_class: step_class, clear: step_clear,
+                                      fast: step_fast, store: 1'b0, space: 1'b0};
+      end
       if (load_post) begin
         deferred[start_slot]      <= 1'b1;
         deferred_step[start_slot] <= '{kind: 2'd3, store: 1'b0, space: !start_locked, default: '0};
@@ -535,10 +565,12 @@ module multih_correlative_engine
   end
 
 `ifndef SYNTHESIS
-  // A slot has at most one request waiting or in the unit
+  // A slot has at most one request waiting, and a close's step waits only
+  // for a step of its slot that ends in the next clock
   always_ff @(posedge clk) begin
     if (!rst) begin
-      if (step_request) assert (!deferred[step_slot] && !unit_busy[step_slot] && !(load_post && start_slot == step_slot) &&
+      if (step_request) assert (!deferred[step_slot] && !(load_post && start_slot == step_slot) &&
+                                (!unit_busy[step_slot] || unit_ending_valid && unit_ending_slot == step_slot) &&
                                 !(store_post && capture_slot == step_slot))
         else $error("step of slot %0d posted over another request", step_slot);
       if (load_post) assert (!deferred[start_slot] && !unit_busy[start_slot] && !(store_post && capture_slot == start_slot))
@@ -565,11 +597,12 @@ module multih_correlative_engine
     read_sent[1] <= read_sent[0];
   end
 
-  // A close sample waits while the slot's last step or its vote is
-  // unfinished, and its data is read again in the next turn
+  // A close sample waits while the slot's last step has not ended by the
+  // next clock, in which the close module takes that step's results from the
+  // unit's last stage, and its data is read again in the next turn
   logic turn_hold;
-  assign turn_hold          = ring_event && (unit_busy[turn_slot] || deferred[turn_slot] || close_voting[turn_slot] ||
-                                             step_request && step_slot == turn_slot);
+  assign turn_hold          = ring_event && (unit_busy[turn_slot] && !(unit_ending_valid && unit_ending_slot == turn_slot) ||
+                                             deferred[turn_slot]);
   assign ring_sample_valid  = !odd && read_sent[1] && !turn_hold && status[turn_slot] == S_RUN;
   assign ring_sample_word   = rd_data;
   assign ring_sample_last   = consumed[turn_slot] + 9'd1 == block_length[turn_slot];
@@ -577,10 +610,7 @@ module multih_correlative_engine
 `ifndef SYNTHESIS
   // Held close samples, counted by the bench
   logic held_turn /* verilator public_flat_rd */;
-  logic held_for_vote /* verilator public_flat_rd */;
-  assign held_turn     = !odd && read_sent[1] && turn_hold && status[turn_slot] == S_RUN;
-  assign held_for_vote = held_turn && !unit_busy[turn_slot] && !deferred[turn_slot] &&
-                         !(step_request && step_slot == turn_slot);
+  assign held_turn = !odd && read_sent[1] && turn_hold && status[turn_slot] == S_RUN;
 `endif
 
   // Chunks for the unit, with the loaded accumulators added to the block's first close
@@ -1380,10 +1410,9 @@ module multih_correlative_engine
           capture            <= C_MOVE;
         end
 
-        // The store transfer has ended, every chunk has come, and the last
-        // close's vote has settled
-        C_MOVE: if (!deferred[capture_slot] && !unit_busy[capture_slot] && chunks_arrived == 4'd8 &&
-                    !close_voting[capture_slot]) begin
+        // The store transfer has ended and every chunk has come. The last
+        // close's vote was written with its step's result.
+        C_MOVE: if (!deferred[capture_slot] && !unit_busy[capture_slot] && chunks_arrived == 4'd8) begin
           cap_flag_word <= close_flag_word;
           cap_flag      <= close_flag;
           if (!cap_live || cap_lost) cap_best <= '0;

@@ -41,6 +41,17 @@ module multih_correlative_trellis (
   output logic [3:0]  result_survivor,
   output logic [24:0] result_size,       // |z_i| + |z_q| of the close's decided pattern
 
+  // Step whose results come in the next clock, as its slot's state will show them
+  output logic        ending_valid,
+  output logic [1:0]  ending_slot,
+  output logic [5:0]  ending_best,
+  output logic [3:0]  ending_survivor,
+  output logic [47:0] ending_held,
+  output logic [4:0]  ending_held_phase,
+  output logic [1:0]  ending_held_symbol,
+  output logic        ending_held_valid,     // held values and phase replaced
+  output logic        ending_main,           // held symbol replaced
+
   input  logic        word_write,
   input  logic        word_space,
   input  logic [1:0]  word_slot,
@@ -744,6 +755,17 @@ module multih_correlative_trellis (
       held_valid[state_write_slot]    <= state_write_held_valid;
     end
   end
+
+  // The results a clock early, for a close of the slot that enters now
+  assign ending_valid       = tree_valid[4] && !tree_transfer[4] && !rst;
+  assign ending_slot        = tree_slot[4];
+  assign ending_best        = winner.state;
+  assign ending_survivor    = winner.survivor;
+  assign ending_held        = update_held;
+  assign ending_held_phase  = update_phase;
+  assign ending_held_symbol = update_symbol;
+  assign ending_held_valid  = !update_scale_only;
+  assign ending_main        = !tree_differential[4] && !update_scale_only;
 
   // Word port read data, two clocks after the address
   logic [2:0] word_bank_delay [2];

@@ -22,9 +22,9 @@ ${PYTHON:-python3} scripts/run_known.py unit-multih-correlative-engine-throughpu
   "$bench" --case throughput --seed 1 --min-margin 1.3 || status=1
 
 # Each kind of check fails once: a flipped record word, a load held past the
-# block time-out, a deferred error applied unconfirmed, a main and a
-# differential trellis word flipped in a load that a block without a close
-# stores back
+# block time-out, a deferred error applied unconfirmed, a vote written late,
+# a main and a differential trellis word flipped in a load that a block
+# without a close stores back
 if "$bench" --case directed --flip-record-word 20 > "$out/fault_record.log" 2>&1; then
   echo "FAIL the engine bench passes a flipped record word"
   status=1
@@ -57,6 +57,29 @@ elif "$fault/obj/tb_engine" --case search > "$fault/run.log" 2>&1; then
 else
   echo "pass the engine bench fails on a deferred error applied unconfirmed: $(grep -m1 FAIL "$fault/run.log")"
 fi
+# A close module that writes the vote a clock after its step's result, so a
+# close entering in the clock before that result reads the presence too soon
+fault=$out/late_vote
+mkdir -p "$fault/rtl"
+cp rtl/multih_correlative/multih_correlative_*.sv "$fault/rtl/"
+sed -i -e 's/^  assign vote_write = \(.*\);/  always_ff @(posedge clk) vote_write <= \1;/' \
+  -e 's/^  assign vote_slot  = \(.*\);/  always_ff @(posedge clk) vote_slot <= \1;/' "$fault/rtl/multih_correlative_close.sv"
+if [ "$(diff rtl/multih_correlative/multih_correlative_close.sv "$fault/rtl/multih_correlative_close.sv" | grep -c '^>')" != 2 ]; then
+  echo "FAIL the late-vote fault found no lines to change in the close module"
+  status=1
+elif ! sh tb/unit/multih_correlative/engine_build.sh "$fault" "$fault/rtl"; then
+  echo "FAIL the late-vote fault did not build"
+  status=1
+elif "$fault/obj/tb_engine" --case throughput --seed 1 --min-margin 0 > "$fault/run.log" 2>&1; then
+  echo "FAIL the engine bench passes a vote written a clock after its result"
+  status=1
+elif ! grep -q "Assertion failed.*vote" "$fault/run.log"; then
+  echo "FAIL the engine bench fails on a late vote, but not on the vote's order assertion"
+  status=1
+else
+  echo "pass the engine bench fails on a vote written a clock after its result: $(grep -m1 'Assertion failed' "$fault/run.log")"
+fi
+
 for fault in "90" "50 --flip-differential"; do
   log=$out/fault_transfer_${fault%% *}.log
   if "$bench" --case swap --flip-load-word $fault > "$log" 2>&1; then

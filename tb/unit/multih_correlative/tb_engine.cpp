@@ -284,7 +284,6 @@ class Bench {
   bool load_flipped = false;
   std::array<MultihContext, kSlots> slot_context{};   // the model's context of each slot's last block
   std::array<bool, kSlots> slot_stored{};
-  long held_for_vote = 0;         // held only for the last close's vote
   long drain_clocks = 0;          // a block end waiting while another is served
   long start_clocks = 0;
   long capture_clocks = 0;
@@ -515,7 +514,6 @@ class Bench {
     }
     if (running == kSlots) busy_four++;
     held_turns += top_->rootp->multih_correlative_engine__DOT__held_turn;
-    held_for_vote += top_->rootp->multih_correlative_engine__DOT__held_for_vote;
     drain_clocks += top_->rootp->multih_correlative_engine__DOT__drain_clock;
     start_clocks += top_->rootp->multih_correlative_engine__DOT__start_clock;
     capture_clocks += top_->rootp->multih_correlative_engine__DOT__capture_clock;
@@ -1087,8 +1085,7 @@ int throughput() {
               bench.drain_clocks, static_cast<double>(bench.drain_clocks) / bench.blocks_done,
               static_cast<double>(bench.start_clocks) / bench.blocks_done,
               static_cast<double>(bench.capture_clocks) / bench.blocks_done);
-  std::printf("held close samples %ld, %ld of them only for the last close's vote; steady state: %.1f clocks per "
-              "block and slot, margin %.3f\n", bench.held_turns, bench.held_for_vote,
+  std::printf("held close samples %ld; steady state: %.1f clocks per block and slot, margin %.3f\n", bench.held_turns,
               period, kSlots * 256.0 / period * kEngineClock / kRequiredRate);
   std::printf("THROUGHPUT blocks=%d samples=%ld clocks=%ld per_clock=%.4f msps=%.2f required=%.1f margin=%.3f "
               "min_margin=%.3f\n",
