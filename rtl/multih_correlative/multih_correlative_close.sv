@@ -30,7 +30,8 @@ module multih_correlative_close (
   input  logic [8:0]  close_index,
   input  logic [31:0] close_timing,
 
-  // Results of the slot's last step, clock 0, or of the step ending then
+  // Results of the slot's last step, clock 0, or of the step ending then,
+  // with its decided pattern's size
   input  logic [5:0]  unit_best,
   input  logic [3:0]  unit_survivor,
   input  logic [47:0] unit_held,
@@ -46,11 +47,11 @@ module multih_correlative_close (
   input  logic [1:0]  ending_held_symbol,
   input  logic        ending_held_valid,
   input  logic        ending_main,
+  input  logic [24:0] ending_size,
 
-  // Size of the decided pattern of a finished step
+  // A finished step
   input  logic        result_valid,
   input  logic [1:0]  result_slot,
-  input  logic [24:0] result_size,
 
   // Envelope and spread of a close once the ring has settled them
   input  logic        quality_valid,
@@ -921,8 +922,10 @@ module multih_correlative_close (
   // 24 power) / 16, rounded down, and with r = 0 no close votes. Each slot
   // divides its close's power from clock 1 on, two quotient bits a clock, and
   // holds the threshold from clock 18, long before the step's result (clock
-  // 29 at the soonest). The vote is then a compare in the result's own clock.
-  // A quotient of 2^30 or more, or a threshold above 25 bits, never votes.
+  // 29 at the soonest). The vote is then a compare in the clock before the
+  // result, on the unit's ending outputs, and is written in the result's
+  // clock. A quotient of 2^30 or more, or a threshold above 25 bits, never
+  // votes.
   logic [16:0] divide_by [4];
   logic [16:0] remainder [4];
   logic [11:0] dividend_left [4];        // bits of 3 power still to come, zeros after them
@@ -984,9 +987,12 @@ module multih_correlative_close (
   logic       vote, vote_write;
   logic [1:0] vote_slot;
 
+  always_ff @(posedge clk) begin
+    if (ending_valid) vote <= !never[ending_slot] && ending_size > threshold[ending_slot];
+  end
+
   assign vote_write = result_valid && !rst;
   assign vote_slot  = result_slot;
-  assign vote       = !never[vote_slot] && result_size > threshold[vote_slot];
 
 `ifndef SYNTHESIS
   // The order the class keeps: a slot's threshold is ready when its close's
@@ -1006,8 +1012,9 @@ module multih_correlative_close (
         if (summing[k]) ready[k] <= 1'b1;
       end
     end
-    if (vote_write) assert (ready[vote_slot] && owed[vote_slot] != 2'd0)
-      else $error("slot %0d votes before its threshold is ready", vote_slot);
+    if (!rst && ending_valid) assert (ready[ending_slot])
+      else $error("slot %0d votes before its threshold is ready", ending_slot);
+    if (vote_write) assert (owed[vote_slot] != 2'd0) else $error("slot %0d votes with no close", vote_slot);
     if (!rst && first.valid) assert (owed[first.slot] == 2'd1)
       else $error("slot %0d reads its presence before the vote of its last close", first.slot);
   end
@@ -1080,18 +1087,21 @@ module multih_correlative_close (
       verdict[quality_held_slot[2]].hold <= hold;
     end
 
-    // The vote, then the run of failed quality tests while the carrier is present
+    // The vote, then the run of failed quality tests while the carrier is
+    // present. Both outcomes are formed beside the vote, which only chooses.
     if (vote_write) begin
-      logic [8:0]         level;
-      logic signed [10:0] change;
-      logic               now_present;
-      change      = $signed(11'(vote ? 256 : 0) - 11'(presence[vote_slot])) >>> 4;
-      level       = 9'(11'(presence[vote_slot]) + change);
-      now_present = present[vote_slot] ? level >= 9'd96 : level >= 9'd160;
-      presence[vote_slot] <= level;
-      present[vote_slot]  <= now_present;
-      poor[vote_slot]     <= !verdict[vote_slot].tracking || !now_present || verdict[vote_slot].hold ? 10'd0 :
-                             poor[vote_slot] == 10'd1023 ? 10'd1023 : poor[vote_slot] + 10'd1;
+      logic [8:0] level [2];
+      logic       now_present [2];
+      logic [9:0] run [2];
+      for (int v = 0; v < 2; v++) begin
+        level[v]       = 9'(11'(presence[vote_slot]) + 11'($signed(11'(v == 1 ? 256 : 0) - 11'(presence[vote_slot])) >>> 4));
+        now_present[v] = present[vote_slot] ? level[v] >= 9'd96 : level[v] >= 9'd160;
+        run[v]         = !verdict[vote_slot].tracking || !now_present[v] || verdict[vote_slot].hold ? 10'd0 :
+                         poor[vote_slot] == 10'd1023 ? 10'd1023 : poor[vote_slot] + 10'd1;
+      end
+      presence[vote_slot] <= level[vote];
+      present[vote_slot]  <= now_present[vote];
+      poor[vote_slot]     <= run[vote];
     end
 
     if (loss) begin

@@ -248,7 +248,6 @@ module multih_correlative_engine
   logic        unit_request;
   logic [1:0]  unit_request_slot, unit_request_kind;
   logic        unit_request_parity, unit_request_class, unit_request_clear, unit_request_fast;
-  logic [24:0] unit_result_size;
   logic [3:0]  unit_busy;
   logic        unit_chunk_read;
   logic [1:0]  unit_chunk_slot;
@@ -260,6 +259,7 @@ module multih_correlative_engine
   logic [5:0]  unit_result_best;
   logic [15:0] unit_result_metric;
   logic [3:0]  unit_result_survivor;
+  logic [24:0] unit_result_size;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        unit_ending_valid, unit_ending_held_valid, unit_ending_main;
   logic [1:0]  unit_ending_slot, unit_ending_held_symbol;
@@ -267,6 +267,7 @@ module multih_correlative_engine
   logic [3:0]  unit_ending_survivor;
   logic [47:0] unit_ending_held;
   logic [4:0]  unit_ending_held_phase;
+  logic [24:0] unit_ending_size;
   logic        amplitude_write;
   logic [23:0] amplitude_data;
   logic [1:0]  unit_state_slot;
@@ -336,6 +337,7 @@ module multih_correlative_engine
     .ending_held_symbol      (unit_ending_held_symbol),
     .ending_held_valid       (unit_ending_held_valid),
     .ending_main             (unit_ending_main),
+    .ending_size             (unit_ending_size),
     .word_write              (1'b0),
     .word_space              (1'b0),
     .word_slot               (2'd0),
@@ -437,9 +439,9 @@ module multih_correlative_engine
     .ending_held_symbol    (unit_ending_held_symbol),
     .ending_held_valid     (unit_ending_held_valid),
     .ending_main           (unit_ending_main),
+    .ending_size           (unit_ending_size),
     .result_valid          (unit_result_write),
     .result_slot           (unit_result_slot),
-    .result_size           (unit_result_size),
     .quality_valid         (ring_quality_valid),
     .quality_slot          (ring_quality_slot),
     .quality_envelope      (ring_quality_envelope),

@@ -51,6 +51,7 @@ module multih_correlative_trellis (
   output logic [1:0]  ending_held_symbol,
   output logic        ending_held_valid,     // held values and phase replaced
   output logic        ending_main,           // held symbol replaced
+  output logic [24:0] ending_size,
 
   input  logic        word_write,
   input  logic        word_space,
@@ -766,6 +767,7 @@ module multih_correlative_trellis (
   assign ending_held_symbol = update_symbol;
   assign ending_held_valid  = !update_scale_only;
   assign ending_main        = !tree_differential[4] && !update_scale_only;
+  assign ending_size        = update_size;
 
   // Word port read data, two clocks after the address
   logic [2:0] word_bank_delay [2];
