@@ -985,21 +985,23 @@ of clock 2.
        acquisition on seeds 1 to 8 (``runs/multih-trellis-count-01``),
        against the limit of 1.3.
      - medium
-     - Open. The unit gives its results a clock sooner (G + 27, 77ec340),
-       which the count shows only with a second clock. A grant in the
-       request's own clock was that clock (latency 27: 1.322 to 1.334
-       tracking, 1.295 to 1.307 in acquisition with the close's timing), but
-       with it the engine bench differs in blocks started from a loaded
-       context, so it was taken out. At latency 28 the count with the close's
-       timing gives 1.290 to 1.300 tracking and 1.276 to 1.285 in
-       acquisition. Even latency 25 leaves 1.285 to 1.315 with six channels
-       acquiring, and the unit's pipeline has no further clock that 100 MHz
-       allows to take out (branch choice, sum, two compare stages and three
-       tree levels). The close taking the results in clock 2 and posting in
-       clock 0 gives 1.364 to 1.374 and 1.321 to 1.327.
-     - ``scripts/multih_correlative_count.py``: the close-timing rows are
-       checked and fail; ``tb_engine --case throughput --seed 1`` with the
-       engine on transfers (3094840): 1.180 (1.213 in steady state), listed
+     - Fixed in the close module and block control (5dc9ba4). The close
+       posts its step in clock 0 from the ring's lock count and the schedule,
+       and takes the last step's results in clock 0, from the unit's new
+       ending outputs when that step ends in clock 1, so a close is held
+       only while its slot's step does not end by clock 1. Steps posted in
+       clock 0 end in odd clocks, so the count gives the same for results up
+       to clock 1 as up to clock 2 (1.364 to 1.374 tracking). The unit keeps
+       its latency. A grant in the request's own clock was tried (latency 27)
+       and taken out, because the engine bench then differed in blocks
+       started from a loaded context, and the unit's pipeline has no further
+       clock that 100 MHz allows to take out.
+     - ``tb_engine --case throughput`` (make unit-multih-correlative-engine
+       at 5dc9ba4): margin 1.345, 1.342 and 1.339 at seeds 1 to 3 with 740,
+       755 and 757 held close samples (1.180 and 3,319 at seed 1 before),
+       every record and context word equal to the class;
+       ``scripts/multih_correlative_count.py``: the rows with the close as
+       first built are checked and fail
    * - 55
      - The unit grants no main or scaling-only step for 12 clocks after a
        differential grant (11 in the plan), and its grant in slot order does
@@ -1065,21 +1067,20 @@ of clock 2.
        steers with close n's vote. Found while moving the vote onto shared
        multipliers, not by the review.
      - medium
-     - Fixed in block control and the close module (fcaf64e, 6335bb9). The
-       close module flags a slot from its step's result until the vote is
-       written, and the engine holds the slot's close sample until then. The
-       vote takes its products in the slot's clock 2 s + 5 and writes in
-       2 s + 7, so a close needs its last step's results four clocks before
-       it enters. With the start and the block end on transfers the hold is
-       most of what holds closes: 1,880 of the 3,319 held close samples of
-       the throughput case wait only for it (3094840), and the count gives
-       1.192 to 1.196 with it against 1.290 to 1.300 without (row 54,
-       doc/multih_correlative.rst, Cycle count).
-     - tb_engine --case throughput --seed 1 (make
-       unit-multih-correlative-engine): at ab47e4b every record and context
-       word equals the class; with the hold taken out, channel 5's first
-       block differs in context word 0, as on main at 80c204d
-       (runs/multih-correlative-engine-03)
+     - Fixed in the close module (5dc9ba4) without a hold. Each slot divides
+       its close's power by the rate into a size threshold while the step
+       runs (ready in clock 18, results from clock 29), so the vote is a
+       compare in the clock before the result, on the unit's ending size,
+       and is written in the result's clock. A close may enter a clock before
+       its slot's last result and reads the presence in its clock 2, so
+       close n + 1 steers with close n's vote. The hold that came first
+       (fcaf64e, 6335bb9) held 1,880 of the 3,319 held close samples of the
+       throughput case (3094840, runs/multih-correlative-engine-05).
+     - make unit-multih-correlative-engine at 5dc9ba4: every case equal to
+       the class; simulation assertions fail if a vote comes before its
+       threshold or a close reaches clock 2 before its last close's vote,
+       and the run script sees the second fail on a close module that
+       writes the vote a clock late
    * - 58
      - A locked slot on the reduced-state unit closes with index parity 0,
        phase class 0 and last best state 3, whose a(n-1) is code 2 and

@@ -160,19 +160,30 @@ Symbol close
 
 At a close the ring needs only the results of the slot's last step: the best
 state, the two newest and two oldest survivor bits of that state, whether the
-held quadratures are valid, and the walk count of the timing search. From
-them and the held quadratures it forms the phase, timing and frequency errors
-in clocks 1 and 2, releases the oldest decision once 11 are pending, and
-posts the step with the index, the phase class, the hand-over and
-lock-loss clears and the close count of the acquisition schedule. A
-differential close also needs the loop error that the slot's last
-differential close picked, which the close module keeps per slot. The
-acquisition schedule, lock count, lock flag, index and phase class stay in
-the ring, because the per-sample frequency loop reads them.
+held quadratures are valid, and the walk count of the timing search. The
+close posts its own step in clock 0 with the index, the phase class, the
+hand-over and lock-loss clears and the close count of the acquisition
+schedule, none of which depends on those results. From the results and the
+held quadratures it forms the phase, timing and frequency errors in clocks 1
+and 2 and releases the oldest decision once 11 are pending. A differential
+close also needs the loop error that the slot's last differential close
+picked, which the close module keeps per slot. The acquisition schedule,
+lock count, lock flag, index and phase class stay in the ring, because the
+per-sample frequency loop reads them.
 
 If the slot's last step has not ended by clock 1 of the close sample, the
 sample is held back and the slot's turn passes empty. The loop then still
 closes in one sample, and the held turns count against the throughput below.
+A step that ends in clock 1 is taken in clock 0 from the unit's last stage,
+which shows the results a clock before the slot's state does. A close's step
+posted in clock 0 is granted in clock 1 at the soonest and has its results
+28 clocks later, so the steps of the closes end in odd clocks unless a
+transfer requested in an odd clock has moved the grants by one.
+
+The carrier vote of a close needs its step's pattern size, which comes with
+the result, so the vote of close n may be written as late as clock 1 of
+close n + 1. Close n + 1 reads the presence in its clock 2 and therefore
+steers with the vote of close n, as the class does (Block control).
 
 Trellis unit
 ------------
@@ -382,9 +393,15 @@ held valid         1       set by a main or differential step, clear after a
 
 The differential held quadratures take two multipliers over four clocks
 after the step's last scaled pair, and the close module runs the timing
-search and walk on them (Block control). A hand-over
-close leaves held valid set, where the model clears it, so the first main close
-after it (posted with a clear) must not use the held values.
+search and walk on them (Block control). In the clock before a step's
+results go into its slot's state, the unit shows them on its ``ending``
+outputs (best state and survivor bits from the last tree level, held values,
+phase, symbol and the decided pattern's size from the update registers, with
+flags for which of them the step replaces), so that a close of that slot can
+enter in that clock and the close module can compare the size for its vote.
+A hand-over close leaves held valid set, where the model clears it, so the
+first main close after it (posted with a clear) must not use the held
+values.
 
 The amplitude, the close state (best state, survivor bits and held values)
 and the last-close correlations of a slot also have load ports of their own.
@@ -618,17 +635,17 @@ The trellis unit as built has 22 multipliers. Its two 10 x 10 products of the
 differential held quadratures can go to LUTs (about 140 LUT equivalents) if a
 multiplier is needed elsewhere.
 
-The engine as built at 781516b has 44:
+The engine as built at 5dc9ba4 has 44, as at 781516b:
 
 =====================================================  ===========  ===========================
 Part                                                   Multipliers  Products
 =====================================================  ===========  ===========================
 ring: correlators, derotation, discriminator cross     20           as the plan
 products, scaled discriminator
-close module: shared by the timing search, the         2            sum squared and the mean
-quality test and the vote                                           share at a window end, the
-                                                                    missed envelope and the
-                                                                    vote at every close
+close module: shared by the timing search and the      2            sum squared and the mean
+quality test                                                        share at a window end, the
+                                                                    missed envelope at every
+                                                                    close
 trellis unit                                           22           as the plan
 Total                                                  44           budget 44
 =====================================================  ===========  ===========================
@@ -636,9 +653,9 @@ Total                                                  44           budget 44
 The loop gain terms are shifts in the close module, not products. The two
 shared multipliers serve slot s only in ring clocks 2 s + 5 and 2 s + 6: the
 sum squared in clock 5 of a close and the mean share in clock 6 (a window end
-only), the missed envelope in clock 5 of the next turn, and the vote in the
-first clock 2 s + 5 after the step's result. The quadrature's square comes
-from a table in EBR.
+only) and the missed envelope in clock 5 of the next turn. The carrier vote
+takes no product (Block control). The quadrature's square comes from a table
+in EBR.
 
 Cycle count
 -----------
@@ -656,14 +673,14 @@ both. The acquisition rows add a random timing step of up to 0.19 symbol at
 every close. Its latency is counted from the grant, which it places in the
 clock after the request, so the unit, whose results come 27 clocks after its
 grant decision, counts as 28. The rows with the close's timing take the close
-of the engine's block control, which takes the results in clock 0 of the
-close sample and posts the step in clock 2 (review row 54). The other rows
-post in clock 0 and take the results up to clock 2. The mixed rows let six of
-the eight channels acquire beside two tracking ones, with the 12-clock gap
-after a differential grant and the grant's passing (row 55). The vote rows
-also hold a close until the last close's vote is written, which the engine
-does (row 57) and which needs the results four clocks before the close
-enters. It is a count of
+module as first built, which took the results in clock 0 of the close sample
+and posted the step in clock 2 (review row 54). The other rows post in clock
+0 and take the results up to clock 2. The mixed rows let six of the eight
+channels acquire beside two tracking ones, with the 12-clock gap after a
+differential grant and the grant's passing (row 55). The vote rows also hold
+a close until the last close's vote is written, which that close module did
+(row 57) and which needs the results four clocks before the close enters.
+It is a count of
 the schedule, not of the RTL, and it leaves out the finalizer's queue and
 ``st_ready`` and ``out_ready`` back-pressure, which an engine bench must add.
 Seeds 1 to 8 at commit 77ec340, the vote rows at 92ce361:
@@ -707,67 +724,65 @@ store is part of the plan, since storing in the slot's idle time leaves
 
 The engine's bench (``tb_engine --case throughput --seed 1``) runs eight
 tracking channels at 1.5 Mb/s, 64 blocks with their loads and stores, and
-compares every record and context word with the model. With the start and
-the block end on the unit's transfers (3094840) it gives a margin of 1.180,
-against 0.835 with the one-word port (b4cf4c7), and seeds 2 and 3 give
-1.174:
+compares every record and context word with the model. With the close
+posting in clock 0, taking a step that ends in clock 1 and voting without a
+hold (5dc9ba4) it gives a margin of 1.345, and seeds 2 and 3 give 1.342 and
+1.339. The columns before it are the one-word port (b4cf4c7) and the
+transfers with the close module as first built (3094840, the same figures at
+7849cc1):
 
-=========================================  ==========  ==========  ============
-Count, 64 blocks, seed 1                   b4cf4c7     3094840     Plan (count)
-=========================================  ==========  ==========  ============
-margin, first descriptor to last record    0.835       1.180       1.3 limit
+=========================================  ==========  ==========  ==========  ============
+Count, 64 blocks, seed 1                   b4cf4c7     3094840     5dc9ba4     Plan (count)
+=========================================  ==========  ==========  ==========  ============
+margin, first descriptor to last record    0.835       1.180       1.345       1.3 limit
 word
-clocks from first descriptor to last       58,898      41,654      about 38,500
+clocks from first descriptor to last       58,898      41,654      36,540      about 38,500
 record word
-clocks per block and slot, steady state    3,612       2,533       about 2,300
-held close samples                         8,746       3,319       1,579-1,721
-held only for the last close's vote        not         1,880       none
+clocks per block and slot, steady state    3,612       2,533       2,212       about 2,300
+held close samples                         8,746       3,319       740         567-699
+held only for the last close's vote        not         1,880       none        none
                                            counted
-start, clocks a block                      200.6       5.8         65
-block end until the slot is free, clocks   235.8       53.9        20 after the
-a block                                                            last step
-unit stopped for the word ports, clocks a  282.2       none        none
+start, clocks a block                      200.6       5.8         6.0         65
+block end until the slot is free, clocks   235.8       53.9        56.4        20 after the
+a block                                                                        last step
+unit stopped for the word ports, clocks a  282.2       none        none        none
 block
-=========================================  ==========  ==========  ============
+=========================================  ==========  ==========  ==========  ============
 
-The unit is no longer stopped, and a start and a block end now take less
-than the count allows for them. A slot's period is 2,048 clocks of samples,
-415 of held turns (3,319 x 8 / 64), 60 of start and block end and about 6
-waiting for the block end of another slot. The held turns are what is left,
-and 1,880 of them wait only for the vote (the share moves with the seed,
-2,796 of 3,385 at seed 2). The close module takes the
-results in clock 0, posts in clock 2, and writes the vote in clock 2 s + 7
-at the earliest, so the results must come four clocks before the close
-enters, where the count's close timing needs them only at its entry. The
-count with that hold (vote rows) gives 1.192 to 1.196 with 3,253 to 3,288
-held turns, as many as the engine holds. The engine's 1.213 in steady state
-is higher, because its start and block end are shorter than the count's 65
-and 20 clocks, and its overall 1.180 is lower, because the run also includes
-its first starts and last stores.
+A slot's period is now 2,048 clocks of samples, 93 of held turns
+(740 x 8 / 64), 62 of start and block end and about 5 waiting for the block
+end of another slot. The count's tracking row with the same close timing
+gives 1.364 to 1.374 with 567 to 699 held turns. The engine holds a few more
+samples, partly because a step posted while the slot's last one ends waits
+two clocks longer for its grant than in the count, and the rest was not
+traced. Its steady state of 1.389 is higher than the count, because its
+start and block end are shorter than the count's 65 and 20 clocks. Seeds 2
+and 3 hold 755 and 757 samples.
 
-The engine cannot take the hold away without changing what it computes,
-because close n + 1 must steer with close n's vote, and the unit has no clock
-left at 100 MHz (row 54). The close module would have to change, and the
-count's tracking rows at 074b438 give:
+Every step of a close in the throughput case ends in an odd clock, because
+the close posts it in an even one. A copy of the engine that printed, for
+each held close, the clocks from its last held entry to its step's result
+(not committed) gave 550 of 698 held closes at three clocks and the rest at
+five to 41. So a close that could take results in clock 2 would hold exactly
+as many, and the next gain would need the results in clock 3, which leaves
+the close no clock for its confirmation before the timing step of clock 4.
+
+The count's tracking rows at 074b438 give what each part of the close's
+schedule is worth:
 
 ===============================================  =============
 Close module                                     Margin
 ===============================================  =============
-as built (results need 4 clocks before entry,    1.192-1.196
+as first built (results 4 clocks before entry,   1.192-1.196
 post in clock 2)
-post in clock 0, vote as built                   1.196-1.199
+post in clock 0, vote as first built             1.196-1.199
 results in clock 2, post in clock 0, vote as     1.291-1.303
-built
+first built
 close may enter a clock after the results,       1.327-1.333
 post in clock 0
-results in clock 2 without the vote's hold,      1.364-1.374
-post in clock 0
+results in clock 1 or 2 without the vote's       1.364-1.374
+hold, post in clock 0 (as built)
 ===============================================  =============
-
-So the close must post in clock 0 and take the results in clock 2, and its
-vote must no longer hold the next close for four clocks after the results
-(for example a vote in the results' own clock instead of the slot's clock
-2 s + 5, read by the close no sooner than its clock 2).
 
 Size
 ----
@@ -847,25 +862,31 @@ module and the trellis unit each alone and block control around the three as
 black boxes. The ring, close module and block control were made smaller
 without changing what they compute (``runs/multih-correlative-engine-03``),
 and block control then took the unit's transfers
-(``runs/multih-correlative-engine-04``). With the rebuilt unit, main at
-80c204d, this engine at ab47e4b and at 4949409 give (LUT equivalents, EBR,
-multipliers):
+(``runs/multih-correlative-engine-04``), and the close module then took its
+present schedule (``runs/multih-correlative-engine-05``). With the rebuilt
+unit, main at 80c204d, this engine at ab47e4b, 7849cc1 and 5dc9ba4 give (LUT
+equivalents, EBR, multipliers):
 
-==============  ================  ================  ================
-Part            80c204d           ab47e4b           4949409
-==============  ================  ================  ================
-ring            5,382, 5, 20      4,918, 17, 20     4,918, 17, 20
-close module    3,690, 0, 8       3,029, 3, 2       3,029, 3, 2
-block control   4,310, 7, 1       3,466, 8, 0       4,366, 8, 0
-trellis unit    13,215, 12, 22    13,215, 12, 22    13,297, 12, 22
-==============  ================  ================  ================
+==============  ================  ================  ================  ================
+Part            80c204d           ab47e4b           7849cc1           5dc9ba4
+==============  ================  ================  ================  ================
+ring            5,382, 5, 20      4,918, 17, 20     4,918, 17, 20     4,918, 17, 20
+close module    3,690, 0, 8       3,029, 3, 2       3,188, 3, 2       3,826, 3, 2
+block control   4,310, 7, 1       3,466, 8, 0       4,392, 8, 0       4,416, 8, 0
+trellis unit    13,215, 12, 22    13,215, 12, 22    13,297, 12, 22    13,307, 12, 22
+==============  ================  ================  ================  ================
 
-The ring, the close module and the unit are unchanged since b4cf4c7, so the
-last column takes their synthesis there. The three parts outside the unit
-take 12,313 LUT equivalents, about twice the 6,000 that a unit of 6,000 would
-leave them of the engine's 12,000. Block control's 900 more than at b4cf4c7
-are the two transfer sides' distributed RAM (185 TRELLIS_DPR16X4, 740) and
-their choice of lane and word, less the word-port windows. The largest single
+The three parts outside the unit take 13,160 LUT equivalents at 5dc9ba4,
+more than twice the 6,000 that a unit of 6,000 would leave them of the
+engine's 12,000. The close module's 638 more than at 7849cc1 (420 LUT4 and
+127 CCU2C) are mostly the four threshold dividers, with the step request in
+clock 0, the choice between the unit's state and its ending outputs and the
+vote's two outcomes, less the vote's products and compare. They were not
+split by item. At 39667af, with the vote's compare in the result's clock,
+the close module took 3,765. Block
+control's 900 more at 4949409 than at b4cf4c7 are the two transfer sides'
+distributed RAM (185 TRELLIS_DPR16X4, 740) and their choice of lane and word,
+less the word-port windows. The largest single
 items left are the ring's 16 lane sums and 16 accumulators (480 CCU2C), which
 the correlators need, the close module's quality test (about 450), block
 control's scalar words into the store buffer (about 400) and its best-state
@@ -876,21 +897,25 @@ off, so synthesis of the whole engine removes them.
 
 The engine alone (``make multih-correlative-engine-timing``) gives:
 
-==========================  ====================  ====================
-Figure                      b4cf4c7               4949409
-==========================  ====================  ====================
-LUT4, CCU2C,                16,176, 3,240, 358    16,161, 3,237, 543
+==========================  ==================  ==================  ==================  ==================
+Figure                      b4cf4c7             4949409             7849cc1             5dc9ba4
+==========================  ==================  ==================  ==================  ==================
+LUT4, CCU2C,                16,176, 3,240, 358  16,161, 3,237, 543  16,359, 3,235, 543  16,815, 3,362, 534
 TRELLIS_DPR16X4
-LUT equivalents             24,088                24,807
-EBR, multipliers            40, 44                40, 44
-logic cells after packing   26,364                27,437
-Fmax, seeds 1 and 2 (MHz)   67.60, 68.45          64.07, 66.68
-==========================  ====================  ====================
+LUT equivalents             24,088              24,807              25,001              25,675
+EBR, multipliers            40, 44              40, 44              40, 44              40, 44
+flip-flops                  not noted           not noted           16,725              17,184
+logic cells after packing   26,364              27,437              27,629              28,345
+Fmax, seeds 1 and 2 (MHz)   67.60, 68.45        64.07, 66.68        66.88, 69.09        68.90, 61.47
+==========================  ==================  ==================  ==================  ==================
 
-At both commits and on both seeds the worst path is the chunk's: the ring
+At every commit and on both seeds the worst path is the chunk's: the ring
 store's EBR output, its position multiplexer, the add of the base and the
-unit's normalization in one clock (15.61 and 15.00 ns at 4949409). The
-transfer sides are not on it. At 485e08f the loader's choice of the slot to
+unit's normalization in one clock (14.51 and 16.27 ns at 5dc9ba4). The
+transfer sides are not on it. At 39667af, with the vote's compare and the
+presence update in the result's clock, seed 1 reached 60.27 MHz on that path
+instead (16.59 ns, 11.66 ns of it routing), and seed 2 62.64 MHz on the chunk
+path (``runs/multih-correlative-engine-05``). At 485e08f the loader's choice of the slot to
 read ahead, then a chain of four compares, was the worst path on seed 2
 (17.2 ns), and it is now registered. Built with ``CHUNK_PIPELINED``, which
 the unit cannot take, the engine reached 91.83 and 76.27 MHz at ab47e4b,
@@ -1201,9 +1226,12 @@ close in the block's first sample comes from a loaded event bit (review row
 the block end, which reads a chunk only in a clock in which the unit reads
 none.
 
-A close's step goes to the unit in its own clock. A start's load and a block
-end's store wait in a register by slot until a clock without a step, and a
-slot never has two requests in the unit (a simulation assertion checks it).
+A close's step goes to the unit in its own clock. When the slot's last step
+ends in the next clock, the new step waits in a register by slot and goes in
+the clock after that, because the unit reads the slot's best state and region
+at the request. A start's load and a block end's store wait in the same
+registers until a clock without a close's step, and a slot never has two
+requests in the unit (a simulation assertion checks it).
 
 The unit as built takes chunk k in clock G + k + 1, so the store's EBR
 output, its position multiplexer, the add and the unit's normalization fall
@@ -1214,15 +1242,17 @@ rebuilt unit must take it there. The block end waits for its chunk in either
 case.
 
 The close logic (``multih_correlative_close.sv``) follows the class's event
-logic and is kept apart so that the acquisition rules can be redone. It takes
-the results of the slot's last step in clock 0, looks up the schedule by
+logic and is kept apart so that the acquisition rules can be redone. It posts
+the step in clock 0, with its kind taken from the ring's lock count and the
+schedule, takes the results of the slot's last step in clock 0 (from the
+unit's last stage when the step ends in clock 1), looks up the schedule by
 scale and noise class in clock 1, forms the errors and gain codes in clock 2,
-the timing step and integrator term for clock 4 and the phase and frequency
-steps, lock flag and count for clock 5, and posts the step in clock 2. Two
-shifters form the five gain terms, the timing terms in clock 3 and the phase
-and frequency terms in clock 4. A close sample whose slot still has a step
-queued or running, or whose last close has not yet voted, is not entered,
-and its sample is read again in the next turn.
+and the timing step and integrator term for clock 4 and the phase and
+frequency steps, lock flag and count for clock 5. Two shifters form the five
+gain terms, the timing terms in clock 3 and the phase and frequency terms in
+clock 4. A close sample whose slot still has a load or store waiting, or a
+step that does not end by clock 1, is not entered, and its sample is read
+again in the next turn.
 
 Everything a close only keeps for later runs behind the answers. The timing
 search adds the squared quadrature in clock 4, and at a window end it takes
@@ -1234,12 +1264,29 @@ zero, and a load divides the loaded offset by the window, one quotient bit a
 clock in the four clocks after the load, so no divider is built. The quality
 test waits for the envelope and spread, which the ring settles in the turn
 after the close (below), and the presence vote for the step's pattern size.
-The vote's products wait for the slot's clock 2 s + 5, and the presence is
-written in 2 s + 7, before the slot's next turn. The engine holds a slot's
-close sample until then (review row 57), so close n + 1 steers with close n's
-vote, as the class does. The search's words, the loop settings, the rate, the
-last close's power and the search position sit in LUT RAM, one copy per read
-port.
+
+The class votes when 16 size r > power (786432 + 24 r), with r the rate
+shifted right by 15. For whole numbers and r above zero that is size above
+the threshold (floor(786432 power / r) + 24 power) / 16, rounded down, and
+with r of zero no close votes. Each slot has a divider that takes its
+close's power in clock 1 and forms the threshold two quotient bits a clock,
+ready from clock 18, while the unit's results come from clock 29 on. The vote
+is then a 25-bit compare in the clock before the result, on the unit's
+``ending`` outputs, and the presence, its flag and the run of poor closes
+are written in the result's clock, which only chooses between the two
+outcomes. Close n + 1 may enter a clock before close n's result and reads
+the presence in its clock 2, so it steers with close n's vote, as the class
+does (review row 57). A quotient of 2^30 or more, or a threshold that does
+not fit in 25 bits, never votes, because no size can exceed it. Two
+simulation assertions check the order. One fails if a slot compares for its
+vote before its threshold is ready, and the other counts each slot's closes
+without a vote and fails if a close reaches clock 2 before its last close's
+vote is written. The dividers are most of the close module's 638 LUT
+equivalents more than with the vote on the shared multipliers, which the
+vote no longer takes (Size).
+
+The search's words, the loop settings, the rate and the search position sit
+in LUT RAM, one copy per read port.
 
 A differential close takes ``before`` as the last completed step's best
 state and ``oldest`` from its survivor, and picks the quadrature from the
@@ -1305,7 +1352,10 @@ stored (review row 56), and after a first full block half of the blocks are
 one to three samples long. A block without a close stores the loaded trellis
 words and correlations back, so a transfer that loses or mixes a word fails
 the comparison. The run script checks that the bench fails on a main (word
-90) and a differential (word 50) trellis word flipped in such a load. The
+90) and a differential (word 50) trellis word flipped in such a load. At
+5dc9ba4 swap seeds 10 and 13, which the script does not run, store only one
+block of differential words back and fail the case's count of two, with
+every word equal to the class. The
 class now keeps a deferred differential error in word 112 above bit 17,
 which the engine does not, and the swap case compares that word without it
 in blocks that load one and run no differential close (three words at seed
@@ -1319,21 +1369,22 @@ from the acquisition state through the hand-over and on in lock for 20
 blocks, so word 112 and the rest of the context cross the change of trellis.
 The run
 script checks that the bench fails on a flipped record word, a load held past
-the block time-out and a close module that applies the deferred error
-without the new pick's confirmation, which it builds from a changed copy.
+the block time-out, a close module that applies the deferred error without
+the new pick's confirmation, and a close module that writes the vote a clock
+after its step's result, both built from changed copies. The late vote fails
+on the vote's order assertion.
 
 The trellis unit gives the pattern size of each close's decided pattern on
 ``result_size``, takes the amplitude's quarter gain on ``request_fast`` and
-guards the reciprocal below 16, and the engine connects all three. With the
-transfers, the deferred differential error and the fourth model rule
-together (the merge of both branches), every record and context word of
-every case agrees with the class: the directed case (95,427 checks), stress
-seeds 1 to 5 (57,887 to 82,570 checks each), the search case (21,303), the
-acquire case (142,122, 80 blocks, 40 of them with differential closes) and
-the swap case (90,746, starts with another channel's context and blocks
-without a close storing its words back). The throughput case agrees in every
-word (118,130 checks), because a slot's close waits for its last close's
-vote (review row 57), and its margin (1.180) still misses (listed).
+guards the reciprocal below 16, and the engine connects all three. At
+5dc9ba4 every record and context word of every case agrees with the class:
+the directed case (91,401 checks), stress seeds 1 to 5 (57,850 to 81,255
+checks each), the search case (20,361), the acquire case (135,624, 80
+blocks, 40 of them with differential closes), the swap case (92,144, starts
+with another channel's context and blocks without a close storing its words
+back) and the throughput case (110,394, margin 1.345). Each held close
+sample reads its sample again, and that read is checked, so the counts fall
+with the held samples.
 
 Known gaps of the plan
 ----------------------
@@ -1358,10 +1409,6 @@ Known gaps of the plan
   6,000 (Size), and no organization of the class's arithmetic that we found
   meets it. The reduced-state unit for the class's 16-state option is 12,714,
   so that option does not meet it either.
-- The engine's throughput case gives 1.180 against 1.3, because the close
-  module takes its results in clock 0, posts in clock 2 and holds a close
-  until the last close's vote is written (Cycle count). The close module
-  must change for the margin.
 - The class keeps a deferred differential error in context word 112 above
   bit 17, which the engine neither loads nor stores, so a block without a
   differential close that loads one differs from the class there.
@@ -1374,5 +1421,5 @@ Known gaps of the plan
 - The unit takes its chunks one clock after their read, which leaves the
   engine's worst path in one clock (Size). A unit that takes chunk k in
   G + k + 3 lets the engine be built with ``CHUNK_PIPELINED``.
-- Review rows 40, 42, 47, 48 and 52 to 54 are open and row 41 is built
+- Review rows 40, 42, 47, 48, 52 and 53 are open and row 41 is built
   otherwise (``doc/design_review.rst``).

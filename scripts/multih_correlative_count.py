@@ -135,14 +135,14 @@ def main():
     # up to 0.19 symbol at a close (differential timing error at code 12).
     # The trellis unit decides a grant the clock after a request and has its
     # results 27 clocks after that (28 in this count's terms, whose grant falls
-    # in the clock after the request). "close timing" takes the close of the engine's
-    # block control, which takes the results in clock 0 and posts in clock 2;
+    # in the clock after the request). "close timing" takes the close module as
+    # first built, which took the results in clock 0 and posted in clock 2;
     # the other rows post in clock 0 and take the results up to clock 2. Mixed
     # rows let six of the eight channels acquire, with the unit's 12 clocks
     # from a differential grant to a main one and its grant passing a main
     # step that must wait. "vote" rows also hold a close until the last
-    # close's vote has ended, four clocks after its results, as the engine
-    # does. The rows marked checked must reach the limit.
+    # close's vote has ended, four clocks after its results, as that close
+    # module did. The rows marked checked must reach the limit.
     close = dict(need=0, post=2)
     vote = dict(need=-4, post=2)
     mixed = dict(acquiring=6, gap=12, passing=True)

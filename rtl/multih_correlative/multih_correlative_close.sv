@@ -6,9 +6,10 @@
 // and the phase, frequency and lock answers for clock 5 and releases the
 // oldest decision in clock 2. The timing search and the decision quality only
 // change slot state, so their products run over the following clocks. The
-// carrier vote of a close is a compare in its step's result clock against a
-// threshold divided out while the step runs, so the slot's next close, which
-// may enter a clock before that result, reads the presence in its clock 2.
+// carrier vote compares the step's pattern size in the clock before its
+// result with a threshold divided out while the step runs and is written
+// with the result, so the slot's next close, which may enter a clock before
+// that result, reads the presence in its clock 2.
 // A differential close picks its loop error from the slot's last completed
 // step, keeps it, and applies the error kept by the close before only if the
 // new pick confirms it. Two multipliers serve the search and the quality

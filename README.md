@@ -186,16 +186,18 @@ known-issues list gives every open item with its cause.
    swap and throughput cases equal the class in every record and context
    word, differential blocks and the hand-over included. Its start and block end
    move a slot's words through the unit's transfers (rows 45 and 56,
-   `runs/multih-correlative-engine-04`). The engine misses its budgets:
-   24,807 LUT equivalents at 4949409 against 12,000 per engine (trellis unit
-   13,297, ring, close module and block control 12,313), 64.07 to 66.68 MHz
-   alone against 100 MHz, and a throughput margin of 1.180 against 1.3,
-   because the close module takes its results in clock 0, posts in clock 2
-   and holds a close until the last close's vote is written (rows 54 and
-   57). Multipliers (44) and EBR (40) are within budget. The trellis unit
-   alone reaches 104.8 to 110.0 MHz, and its count margin meets 1.3 only
-   with the count's own close timing (rows 54 and 55,
-   `runs/multih-trellis-02`). Part-by-part synthesis shows
+   `runs/multih-correlative-engine-04`). Its close posts the step in clock
+   0, takes a step that ends in clock 1 and votes without holding the next
+   close, so the throughput case gives a margin of 1.345, 1.342 and 1.339
+   at seeds 1 to 3 against 1.3 (rows 54 and 57, 5dc9ba4,
+   `runs/multih-correlative-engine-05`). The engine misses its size and
+   clock budgets: 25,675 LUT equivalents at 5dc9ba4 against 12,000 per
+   engine (trellis unit 13,307, ring, close module and block control 13,160
+   by part), and 68.90 and 61.47 MHz alone against 100 MHz. Multipliers (44)
+   and EBR (40) are within budget. The trellis unit
+   alone reaches 104.8 to 110.0 MHz, and with the close's present timing
+   the count meets 1.3 except for one seed of eight with six of eight
+   channels acquiring (row 55, `runs/multih-trellis-02`). Part-by-part synthesis shows
    that no organization of the class's 64-state arithmetic meets the unit's
    6,000 (row 52). A 16-state reduced-state option of the class loses only
    0.2 dB more and keeps acquisition and the flag, but its unit,
