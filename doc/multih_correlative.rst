@@ -865,19 +865,20 @@ without changing what they compute (``runs/multih-correlative-engine-03``),
 and block control then took the unit's transfers
 (``runs/multih-correlative-engine-04``), and the close module then took its
 present schedule (``runs/multih-correlative-engine-05``). With the rebuilt
-unit, main at 80c204d, this engine at ab47e4b, 7849cc1 and 5dc9ba4 give (LUT
-equivalents, EBR, multipliers):
+unit, main at 80c204d, this engine at ab47e4b, 7849cc1 and 5dc9ba4, and
+9757c3d with the arrival restart merged give (LUT equivalents, EBR,
+multipliers):
 
-==============  ================  ================  ================  ================
-Part            80c204d           ab47e4b           7849cc1           5dc9ba4
-==============  ================  ================  ================  ================
-ring            5,382, 5, 20      4,918, 17, 20     4,918, 17, 20     4,918, 17, 20
-close module    3,690, 0, 8       3,029, 3, 2       3,188, 3, 2       3,826, 3, 2
-block control   4,310, 7, 1       3,466, 8, 0       4,392, 8, 0       4,416, 8, 0
-trellis unit    13,215, 12, 22    13,215, 12, 22    13,297, 12, 22    13,307, 12, 22
-==============  ================  ================  ================  ================
+==============  ================  ================  ================  ================  ================
+Part            80c204d           ab47e4b           7849cc1           5dc9ba4           9757c3d
+==============  ================  ================  ================  ================  ================
+ring            5,382, 5, 20      4,918, 17, 20     4,918, 17, 20     4,918, 17, 20     5,266, 17, 20
+close module    3,690, 0, 8       3,029, 3, 2       3,188, 3, 2       3,826, 3, 2       3,836, 3, 2
+block control   4,310, 7, 1       3,466, 8, 0       4,392, 8, 0       4,416, 8, 0       4,519, 8, 0
+trellis unit    13,215, 12, 22    13,215, 12, 22    13,297, 12, 22    13,307, 12, 22    13,307, 12, 22
+==============  ================  ================  ================  ================  ================
 
-The three parts outside the unit take 13,160 LUT equivalents at 5dc9ba4,
+The three parts outside the unit take 13,621 LUT equivalents at 9757c3d,
 more than twice the 6,000 that a unit of 6,000 would leave them of the
 engine's 12,000. The close module's 638 more than at 7849cc1 (420 LUT4 and
 127 CCU2C) are mostly the four threshold dividers, with the step request in
@@ -898,21 +899,21 @@ off, so synthesis of the whole engine removes them.
 
 The engine alone (``make multih-correlative-engine-timing``) gives:
 
-==========================  ==================  ==================  ==================  ==================
-Figure                      b4cf4c7             4949409             7849cc1             5dc9ba4
-==========================  ==================  ==================  ==================  ==================
-LUT4, CCU2C,                16,176, 3,240, 358  16,161, 3,237, 543  16,359, 3,235, 543  16,815, 3,362, 534
+==========================  ==================  ==================  ==================  ==================  ==================
+Figure                      b4cf4c7             4949409             7849cc1             5dc9ba4             9757c3d
+==========================  ==================  ==================  ==================  ==================  ==================
+LUT4, CCU2C,                16,176, 3,240, 358  16,161, 3,237, 543  16,359, 3,235, 543  16,815, 3,362, 534  16,985, 3,458, 534
 TRELLIS_DPR16X4
-LUT equivalents             24,088              24,807              25,001              25,675
-EBR, multipliers            40, 44              40, 44              40, 44              40, 44
-flip-flops                  not noted           not noted           16,725              17,184
-logic cells after packing   26,364              27,437              27,629              28,345
-Fmax, seeds 1 and 2 (MHz)   67.60, 68.45        64.07, 66.68        66.88, 69.09        68.90, 61.47
-==========================  ==================  ==================  ==================  ==================
+LUT equivalents             24,088              24,807              25,001              25,675              26,037
+EBR, multipliers            40, 44              40, 44              40, 44              40, 44              40, 44
+flip-flops                  not noted           not noted           16,725              17,184              17,294
+logic cells after packing   26,364              27,437              27,629              28,345              28,757
+Fmax, seeds 1 and 2 (MHz)   67.60, 68.45        64.07, 66.68        66.88, 69.09        68.90, 61.47        67.01, 64.77
+==========================  ==================  ==================  ==================  ==================  ==================
 
 At every commit and on both seeds the worst path is the chunk's: the ring
 store's EBR output, its position multiplexer, the add of the base and the
-unit's normalization in one clock (14.51 and 16.27 ns at 5dc9ba4). The
+unit's normalization in one clock (14.92 and 15.44 ns at 9757c3d). The
 transfer sides are not on it. At 39667af, with the vote's compare and the
 presence update in the result's clock, seed 1 reached 60.27 MHz on that path
 instead (16.59 ns, 11.66 ns of it routing), and seed 2 62.64 MHz on the chunk

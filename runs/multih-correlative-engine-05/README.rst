@@ -130,6 +130,18 @@ unit's normalization), and at 39667af seed 1 ended on the vote::
 The two seeds at 5dc9ba4 spread by 7.4 MHz on the same path, so the change
 against 7849cc1 is within what placement moves.
 
+Main then brought the restart at a carrier's arrival, whose hand-over mend
+confirms held values only with the close module's clock-0 copy of the main
+trellis's live flag, which 5dc9ba4 had dropped. The merge (9757c3d) keeps the
+flag, and the hand-over fault's copy leaves it in its expression, because
+without another use its -Wall build failed. At 9757c3d every case keeps the
+counts above, arrival seeds 1 to 3, 5 and 6 agree with the class, seed 4 is
+the listed miss, and every planted fault is caught. The engine alone takes
+16,985 LUT4, 3,458 CCU2C and 534 TRELLIS_DPR16X4 (26,037 LUT equivalents,
+28,757 logic cells) and reaches 67.01 and 64.77 MHz, on the chunk path on
+both seeds (14.92 and 15.44 ns). By part the ring is 5,266, the close module
+3,836, block control 4,519 and the unit 13,307.
+
 Not run or not met
 ------------------
 

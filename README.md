@@ -106,8 +106,8 @@ cells after packing, so it can't be placed, and no clock has been met on the
 whole chip. The multi-h engine in the top does not deliver the transmitted
 bits (its acquisition fails). Its replacement, the correlative detector, meets
 most of the engine's limits in the model, and its RTL follows the model in
-the unit and engine benches, but the engine is twice its area budget, below
-its clock and short of its throughput margin, so it is not in the top. The
+the unit and engine benches and meets its throughput margin, but the engine
+is twice its area budget and below its clock, so it is not in the top. The
 known-issues list gives every open item with its cause.
 
 ## Known issues
@@ -201,9 +201,9 @@ known-issues list gives every open item with its cause.
    close, so the throughput case gives a margin of 1.345, 1.342 and 1.339
    at seeds 1 to 3 against 1.3 (rows 54 and 57, 5dc9ba4,
    `runs/multih-correlative-engine-05`). The engine misses its size and
-   clock budgets: 25,675 LUT equivalents at 5dc9ba4 against 12,000 per
-   engine (trellis unit 13,307, ring, close module and block control 13,160
-   by part), and 68.90 and 61.47 MHz alone against 100 MHz. Multipliers (44)
+   clock budgets: 26,037 LUT equivalents at 9757c3d against 12,000 per
+   engine (trellis unit 13,307, ring, close module and block control 13,621
+   by part), and 67.01 and 64.77 MHz alone against 100 MHz. Multipliers (44)
    and EBR (40) are within budget. The trellis unit
    alone reaches 104.8 to 110.0 MHz, and with the close's present timing
    the count meets 1.3 except for one seed of eight with six of eight
