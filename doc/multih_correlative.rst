@@ -761,10 +761,10 @@ start and block end are shorter than the count's 65 and 20 clocks. Seeds 2
 and 3 hold 755 and 757 samples.
 
 Every step of a close in the throughput case ends in an odd clock, because
-the close posts it in an even one. A copy of the engine that printed, for
-each held close, the clocks from its last held entry to its step's result
-(not committed) gave 550 of 698 held closes at three clocks and the rest at
-five to 41. So a close that could take results in clock 2 would hold exactly
+the close posts it in an even one. A copy of the engine at 39667af that
+printed, for each held close, the clocks from its last held entry to its
+step's result (not committed) gave 550 of 698 held closes at three clocks
+and the rest at five to 41. So a close that could take results in clock 2 would hold exactly
 as many, and the next gain would need the results in clock 3, which leaves
 the close no clock for its confirmation before the timing step of clock 4.
 

@@ -101,8 +101,9 @@ The ring is 4,918 LUT equivalents at every commit. Seeds 4 to 8 of the
 throughput case give 1.340 to 1.348 at both commits with 752 to 778 held
 samples.
 
-A copy of the engine that printed, for each held close, the clocks from its
-last held entry to its step's result (not committed) gave at seed 1::
+A copy of the engine at 39667af that printed, for each held close, the
+clocks from its last held entry to its step's result (not committed) gave at
+seed 1::
 
    clocks   3    5    7    9   37   39   41
    closes 550    1   76   32   25    8    6
@@ -113,8 +114,10 @@ many closes as results up to clock 1. The next gain would need the results in
 clock 3, which leaves the close no clock for its confirmation before the ring
 takes the timing step in clock 4.
 
-Place and route is ``flow/ooc_pnr.sh`` at 100 MHz as the timing target runs
-it, seeds 1 and 2 side by side. At 7849cc1 and 5dc9ba4 both seeds end on the
+Synthesis by part ran the commands of ``make multih-correlative-engine-size``
+one after another instead of side by side, to keep to three jobs. Place and
+route is ``flow/ooc_pnr.sh`` at 100 MHz as the timing target runs it, seeds 1
+and 2 side by side. At 7849cc1 and 5dc9ba4 both seeds end on the
 chunk path (ring store EBR output, position multiplexer, add of the base, the
 unit's normalization), and at 39667af seed 1 ended on the vote::
 
