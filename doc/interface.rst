@@ -427,8 +427,11 @@ Address           Name             Access  Reset  Fields and effect
 0x2000 + 32c + 2  LOOP             RW      0      gain codes, [4:0] phase proportional,
                                                   [9:5] phase integral, [14:10] timing
                                                   proportional, [19:15] timing integral,
-                                                  [24:20] frequency (``doc/engines.rst``),
-                                                  [31:25] kept as written, not used
+                                                  [24:20] frequency (``doc/engines.rst``).
+                                                  Multi-h only: [29:25] acquisition
+                                                  (differential) frequency code, [31:30]
+                                                  acquisition scale less one. SOQPSK-TG
+                                                  keeps [31:25] as written, unused
 0x2000 + 32c + 3  CHAN_STATUS      R       0      [0] busy, [1] context valid, [2] waveform
                                                   in use, [3] store begun
 0x2000 + 32c + 4  DISPATCHED       R       0      blocks of channel c dispatched

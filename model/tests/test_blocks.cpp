@@ -279,7 +279,7 @@ int main() {
     change.frame = 424;
     change.value.waveform = 1;
     change.value.rate = 0x3D70A3D7;
-    change.value.loop = 0x0074C950;
+    change.value.loop = 0xA0A1B0D0;
     schedule.add_change(change);
     SettingsChange back = on;
     back.frame = 936;
@@ -296,10 +296,10 @@ int main() {
               d2.settings.loop == 0x00A54D72,
           "flush block keeps the old rate and loop");
     check(!d3.flush && d3.settings.waveform == 1 && d3.settings.rate == 0x3D70A3D7 &&
-              d3.settings.loop == 0x0074C950 && !d3.ctx_valid,
+              d3.settings.loop == 0xA0A1B0D0 && !d3.ctx_valid,
           "first multi-h block takes the new rate and loop");
     check(d4.flush && d4.settings.waveform == 1 && d4.settings.rate == 0x3D70A3D7 &&
-              d4.settings.loop == 0x0074C950,
+              d4.settings.loop == 0xA0A1B0D0,
           "flush block back to SOQPSK-TG keeps the multi-h rate and loop");
     check(!d5.flush && d5.settings.waveform == 0 && d5.settings.rate == 0x7AE147AE, "SOQPSK-TG again");
   }

@@ -96,7 +96,7 @@ SettingsChange parse_channel(const std::string& text) {
   if (fields.size() == 4) {
     change.value.loop = static_cast<uint32_t>(parse_count(fields[3].c_str(), "bad loop word in --channel"));
   } else {
-    change.value.loop = change.value.waveform == 0 ? default_soqpsk_loop(rate) : multih_default_loop(rate);
+    change.value.loop = change.value.waveform == 0 ? default_soqpsk_loop(rate) : multih_correlative_loop(rate);
   }
   return change;
 }

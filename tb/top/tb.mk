@@ -12,6 +12,8 @@ TB_PARALLEL = printf '%s\n' $(1) | xargs -P $(TB_JOBS) -I{} sh -c \
 
 tb-selftest: model-tools
 	$(PYTHON) scripts/check_capture.py --self-test $(BUILD)/tb/selftest
+	$(PYTHON) scripts/case_loop_words.py --tool $(BUILD)/model/bin/multih_loop_words
+	$(PYTHON) scripts/case_loop_words.py --tool $(BUILD)/model/bin/multih_loop_words --self-test
 	$(TB_TOOLS) sh tb/top/bench_selftest.sh
 
 tb-smoke: model-tools

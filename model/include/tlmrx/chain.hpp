@@ -12,6 +12,7 @@
 #include "tlmrx/channelizer.hpp"
 #include "tlmrx/frontend.hpp"
 #include "tlmrx/multih.hpp"
+#include "tlmrx/multih_correlative.hpp"
 #include "tlmrx/soqpsk.hpp"
 
 namespace tlmrx {
@@ -146,7 +147,7 @@ class Chain {
   std::vector<SoqpskContext> contexts_;
   std::vector<MultihContext> multih_contexts_;
   SoqpskDemodulator soqpsk_;
-  MultihDemodulator multih_;
+  MultihCorrelativeDemodulator multih_;
   std::vector<Block> ready_;
 
   std::ofstream hb_file_;
