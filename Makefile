@@ -19,7 +19,7 @@ TOP_PARAMS ?=
 
 .PHONY: test lint model-test unit tb synth pack mutants full pnr timing model ooc explore clean \
         unit-long constraints-check flow-check docs-check unit-frontend unit-channelizer unit-buffers unit-scheduler sched-review \
-        unit-soqpsk unit-multih unit-sram unit-net unit-top unit-common
+        unit-soqpsk unit-sram unit-net unit-top unit-common multih-ber
 
 test: lint model-test unit tb synth pack constraints-check flow-check docs-check mutants
 	@echo "make test: every stage passed"
@@ -38,14 +38,14 @@ include model/model.mk
 # Unit and top-level testbenches
 include tb/unit/net/net.mk
 include tb/unit/soqpsk/soqpsk.mk
-include tb/unit/multih/multih.mk
 include tb/unit/multih_correlative/trellis.mk
 include tb/unit/multih_correlative/ring.mk
 include tb/unit/multih_correlative/engine.mk
 include tb/top/tb.mk
 include tb/netlist/netlist.mk
 
-unit: unit-frontend unit-channelizer unit-buffers unit-scheduler unit-soqpsk unit-multih unit-sram unit-net unit-top
+unit: unit-frontend unit-channelizer unit-buffers unit-scheduler unit-soqpsk unit-multih-correlative-engine unit-sram unit-net \
+      unit-top
 
 unit-frontend:
 	$(PYTHON) scripts/design_halfband.py --check
@@ -83,8 +83,6 @@ sched-review:
 	exit $$status
 
 unit-soqpsk: soqpsk-lint soqpsk-test
-
-unit-multih: multih-lint multih-test
 
 unit-sram:
 	sh tb/unit/sram/run.sh
@@ -154,6 +152,10 @@ pnr: synth
 	$(PYTHON) scripts/timing_check.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)) || status=1; \
 	exit $$status
 
+# Multi-h error-rate curves of the model, outside CI, about 40 minutes; rewrites runs/ber/multih_ber.*
+multih-ber:
+	sh runs/ber/multih_run.sh
+
 # Protocol models (Murphi), outside CI
 model:
 	sh formal/ownership/run.sh
@@ -169,7 +171,7 @@ ooc:
 	sh tb/unit/scheduler/timing.sh $(BUILD)/scheduler/timing 1
 	sh tb/unit/sram/timing.sh
 	sh tb/unit/top/ooc_timing.sh
-	$(MAKE) soqpsk-timing multih-timing net-timing
+	$(MAKE) soqpsk-timing multih-correlative-engine-timing net-timing
 
 # Long unit runs: scheduler stress on 20 seeds and its planted faults, and
 # frames received as the network's resets end

@@ -278,9 +278,9 @@ module multih_correlative_close (
   function automatic plan_t plan_of(input logic [1:0] scale_less_one, input logic [1:0] noise);
     plan_t p;
     p = '0;
-    for (int s = 0; s < 4; s++)
+    for (int code = 0; code < 4; code++)
       for (int n = 0; n < 3; n++)
-        if (scale_less_one == 2'(s) && noise == 2'(n)) p = plan_entry(s + 1, n);
+        if (scale_less_one == 2'(code) && noise == 2'(n)) p = plan_entry(code + 1, n);
     return p;
   endfunction
 

@@ -6,7 +6,7 @@
 // ring, and at its end is copied into a store buffer and a record area, so
 // the slot can start its next block while the shared finalizer sends the
 // record and the store in the background. The ports and block rules are
-// those of multih_engine.
+// those of the SOQPSK engine.
 module multih_correlative_engine
   import tlmrx_pkg::*;
 #(

@@ -360,7 +360,7 @@ module haverhill_top
 
       reset_copy u_rst (.clk(eng_clk), .hold(domain_hold[1]), .rst_in(eng_rst), .rst(engine_rst));
 
-      multih_engine u_engine (
+      multih_correlative_engine u_engine (
         .clk(eng_clk), .rst(engine_rst),
         .slot_free(slot_free[e]), .disp_valid(disp_valid[e]), .disp_slot(disp_slot), .disp_desc(disp_desc),
         .ld_valid(ld_valid[e]), .ld_slot(ld_slot[e]), .ld_addr(ld_addr[e]), .ld_data(ld_data[e]), .ld_last(ld_last[e]),

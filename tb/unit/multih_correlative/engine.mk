@@ -1,4 +1,4 @@
-# Correlative multi-h engine: lint, bench against the model, timing alone; outside make test
+# Correlative multi-h engine: lint, bench against the model (in make test), timing alone, size by part
 
 MULTIH_CORRELATIVE_ENGINE_RTL := rtl/common/tlmrx_pkg.sv rtl/trellis/block_finalizer.sv \
   $(wildcard rtl/multih_correlative/multih_correlative_*.sv)
