@@ -115,55 +115,63 @@ edges idle. Neither run had a late or dropped block: the scheduler's late and
 dropped counts (``LATE_TOTAL`` and ``DROPPED_TOTAL``) read 0 at the end and no packet
 carried the late flag.
 
+Both tables are those of the earlier multi-h engine. The correlative engines
+of 7d222ad fall behind at full load (``doc/engines.rst``, Throughput), so in
+``make tb-cases`` at 7d222ad every multi-h channel of the full-load cases has
+late blocks, and ``full_load`` and ``sram_load`` drop some for age. The
+traffic then falls to 2.048 Gb/s (``full_load``), 2.117 Gb/s
+(``full_load_short``) and 2.046 Gb/s (``sram_load``), and the worst pin to
+wire rises to 493.0 us (``full_load_reset``, channel 26), still within 1 ms.
+
 Resources
 ---------
 
-The figures below are for the whole design with both multi-h engines built.
-They come from ``make synth pack`` on a clean clone of commit ad07a14
+The figures below are for the whole design with both correlative multi-h
+engines built. They come from ``make synth pack`` at commit 7d222ad
 (``flow/synth.sh`` with no parameter override, then ``nextpnr-ecp5
---pack-only``), which took 11.5 minutes. ``scripts/unit_area.py`` gives the
-units. LUT equivalents count a carry cell as two LUTs and a 16x4 RAM as four.
+--pack-only``), in which synthesis took 9.3 minutes. ``scripts/unit_area.py``
+gives the units. LUT equivalents count a carry cell as two LUTs and a 16x4 RAM
+as four.
 
-==================================  ========  ================  ===  ===  ==============
+==================================  ========  ================  ===  ===  ================
 Unit                                Estimate  LUT eq.           EBR  MUL  Flip-flops
-==================================  ========  ================  ===  ===  ==============
+==================================  ========  ================  ===  ===  ================
 Capture, mixer, halfband            2,200     4,925             1    0    5,392
-Channelizer, equalizer, power       7,500     5,835             20   32   5,064
-Buffers and scheduler               3,000     6,193             66   0    3,651
-SOQPSK engine (each of 3)           5,000     5,913 to 5,969    5    12   5,656 to 5,700
-Multi-h engine (each of 2)          7,500     18,001 to 18,004  38   37   9,471 to 9,472
-Context port and SRAM controller    1,800     1,447             2    0    1,613
-Packetizer, network, MAC            4,500     5,930             10   0    4,059
-Register bus, core, resets, RTC     2,500     2,224             1    0    2,130
-Total                               51,500    80,359            191  142  57,869
-==================================  ========  ================  ===  ===  ==============
+Channelizer, equalizer, power       7,500     5,826             20   32   5,064
+Buffers and scheduler               3,000     6,365             68   0    3,722
+SOQPSK engine (each of 3)           5,000     5,996 to 6,054    5    12   5,697 to 5,742
+Multi-h engine (each of 2)          7,500     23,830 to 23,862  40   44   16,248 to 16,249
+Context port and SRAM controller    1,800     1,436             2    0    1,612
+Packetizer, network, MAC            4,500     5,915             10   0    4,023
+Register bus, core, resets, RTC     2,500     2,209             1    0    2,130
+Total                               51,500    92,424            197  156  71,582
+==================================  ========  ================  ===  ===  ================
 
 The channelizer row carries the estimates of the channelizer (5,500) and of
 the power accumulators (2,000), because the accumulators are part of
 ``u_channelizer``. The last row holds ``u_regbus``, ``u_reg_core``,
 ``u_reset``, the RTC crossing and every reset copy of the top.
 
-Synthesis fills 96.1% of the device's LUT equivalents, but placement works on
-the logic cells that nextpnr forms when it packs the netlist.
-``scripts/pack_fit.py`` reads them from the pack log:
+Synthesis counts 110.5% of the device's LUTs in LUT equivalents, and
+placement works on the logic cells that nextpnr forms when it packs the
+netlist. ``scripts/pack_fit.py`` reads them from the pack log:
 
 ==============  =======  =========  ======
 Resource        Used     Available  Share
 ==============  =======  =========  ======
-TRELLIS_COMB    88,233   83,640     105.5%
-TRELLIS_FF      57,737   83,640     69.0%
-TRELLIS_RAMW    870      10,455     8.3%
-DP16KD          191      208        91.8%
-MULT18X18D      142      156        91.0%
+TRELLIS_COMB    101,270  83,640     121.1%
+TRELLIS_FF      71,450   83,640     85.4%
+TRELLIS_RAMW    1,150    10,455     11.0%
+DP16KD          197      208        94.7%
+MULT18X18D      156      156        100.0%
 TRELLIS_IO      99       365        27.1%
 ==============  =======  =========  ======
 
-The design does not fit. Packing turns the 80,359 LUT equivalents into
-88,233 logic cells, 9.8% more, and that is 4,593 cells over the 83,640 of
-the device. Every other resource fits. The two multi-h engines take 36,005
-LUT equivalents against their estimate of 15,000, so they alone are 21,005
-over. Without them the design takes 44,354 LUT equivalents. The EBR (191
-against 108 estimated) and the multipliers (142 against 104) are over their
-estimates but inside the device, with 17 EBR and 14 multipliers to spare.
-The fit is a listed known miss (``pack-fit``), and nothing is cut or padded
-to meet the estimates.
+The design does not fit. Packing turns the 92,424 LUT equivalents into
+101,270 logic cells, 9.6% more, and that is 17,630 cells over the 83,640 of
+the device. The two multi-h engines take 47,692 LUT equivalents against
+their estimate of 15,000 and against the 24,000 that the device leaves them
+(``doc/multih_correlative.rst``, Budget). Without them the design takes
+44,732 LUT equivalents. The multipliers fill the device exactly and the EBR
+leave 11 spare. Both fits are listed known misses (``synth-fit`` and
+``pack-fit``), and nothing is cut or padded to meet the estimates.

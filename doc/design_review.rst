@@ -101,14 +101,16 @@ in ``make test``, the top-level cases other than ``smoke`` and
      - medium
      - Trellis step at most 6 clocks and loop update at most 2, margin restated
        from a cycle count.
-     - Assertion in ``rtl/multih/multih_engine.sv`` that a slot's sample
-       never enters before its loop update, run by ``make multih-test``, and
-       the bench's ``throughput`` case (row 29, margin 1.310 against 1.3),
-       all passing at ad07a14. Top-level ``full_load`` (16 multi-h and 16
-       SOQPSK-TG channels at 1.5 Mb/s) had no late or dropped block, and
-       fails on multi-h bits and one SOQPSK-TG channel with fewer than ten
-       packets after acquisition (known miss). ``full_load_short``, its
-       form in ``make test``, fails at ad07a14 on multi-h bits only.
+     - Assertion in the correlative engine's sample ring that a slot's
+       sample never enters before its loop update, run in every case of
+       ``make unit-multih-correlative-engine``. The bench's ``throughput``
+       case gives 0.835 against 1.3 (known miss
+       ``unit-multih-correlative-engine-throughput``), so at 7d222ad
+       ``full_load`` (16 multi-h and 16 SOQPSK-TG channels at 1.5 Mb/s) has
+       173 late and 16 dropped multi-h blocks and ``full_load_short``, its
+       form in ``make test``, 71 late ones (known misses). The 16-state
+       engine that the top ran before 7d222ad met the margin (1.310) and
+       had no late block at ad07a14.
    * - 7
      - A packet cannot hold a fractional number of 16-bit words, so fill bits
        break the stream or the stamp is off by up to 15 bits.
@@ -206,8 +208,9 @@ Second set of cases
      - medium
      - After a gap flush only the loop state is kept; survivors, pending count
        and metrics restart.
-     - Gap blocks in ``make soqpsk-test`` and ``make multih-test`` against the
-       model, both passing at ad07a14. Two gap-flush alignment checks of the
+     - Gap blocks in ``make soqpsk-test`` (passing at ad07a14) and in the
+       directed and stress cases of ``make unit-multih-correlative-engine``
+       (passing at 7d222ad) against the model. Two gap-flush alignment checks of the
        model's own ``test_multih`` fail (known miss ``model-test_multih``).
    * - 16
      - A ``clk125`` reset alone leaves channels busy for ever, and a
@@ -298,7 +301,11 @@ Multi-h engine rebuild
 
 The rebuilt multi-h engine (one trellis step per symbol in a shared unit,
 metrics and decisions in RAM) was reviewed from its description in
-``doc/engines.rst`` at commit d123dbd against the requirements. The review
+``doc/engines.rst`` at commit d123dbd against the requirements. That engine
+and its bench left the design at 7d222ad, when the correlative engine took
+its place in the top, so the rows below record its review and the tests
+named in them no longer exist. The correlative engine's own rows follow its
+plan's review (rows 40 on). The review
 read that document while the RTL was being written, so the RTL had already
 dealt with some findings and not with others. Each row says which, taking the
 RTL at 11a5f2d as the state when the findings came in, and what was done

@@ -689,7 +689,7 @@ the engine interface. The parameters set the context length (``CTX_WORDS``),
 the address and age widths, and ``TIME_CONSTANT`` (K), which places the first
 bit's reference point at P = (4 a + K) x 2^30 timing NCO units before B. The
 SOQPSK engine uses K = 10, the 2.5 bits of its formula, and the multi-h engine
-K = 3.
+K = 1.
 
 The first division gives the distance back in 1/32 samples,
 q = min(floor(32 P / rate), 32,767), and the second turns s32 = 32 m - q into
@@ -729,506 +729,134 @@ record with ``finish``, and ``first_bit_time`` is the time rule on its own.
 Multi-h engine
 --------------
 
-The multi-h engine (``rtl/multih/multih_engine.sv``) demodulates the ARTM CPM
-of four channels at once, one per slot, with the ports, descriptor and block
-rules of the SOQPSK engine. It has two parts. The sample ring takes one channel
-sample every two clocks and carries only the loop state of each slot: carrier,
-timing and frequency loops, correlators, estimators and counters. The trellis
-unit (``rtl/multih/multih_trellis.sv``) runs the add-compare-select step of a
-closed symbol once, for one slot at a time, in four clocks, while the ring goes
-on with the samples of the next symbol. Path metrics sit in block RAM between
-steps and decisions in a distributed-RAM history per slot, so only the working
-set of the step in progress is held in registers. The model
-(``model/src/multih.cpp``) is the reference the RTL is compared with word for
-word, and the detector itself is described in ``doc/waveforms.rst``.
+The multi-h engine (``rtl/multih_correlative/multih_correlative_engine.sv``)
+demodulates the ARTM CPM of four channels at once, one per slot, with the
+ports, descriptor and block rules of the SOQPSK engine. Its detector is the
+64-state correlative trellis of ``MultihCorrelativeDemodulator``
+(``model/src/multih_correlative.cpp``), with a 16-state differential trellis
+that acquires without the carrier phase. The class is the reference that the
+engine is compared with word for word in its bench, and through the chain
+model in every top-level case. ``doc/waveforms.rst`` describes the detector,
+its acquisition, its lock flag and its loss, and
+``doc/multih_correlative.rst`` the engine's plan, its parts clock by clock,
+their benches and the runs that sized them.
 
-Sample ring
-~~~~~~~~~~~
+=================  ==============================================  ========================================
+Part               Work                                            Files
+=================  ==============================================  ========================================
+sample ring        loop state of the four slots, one sample per    ``multih_correlative_ring*.sv``
+                   slot every eight clocks: derotation, 32
+                   correlator products, discriminator, power,
+                   envelope
+close module       loop errors, gains, timing search and lock      ``multih_correlative_close.sv``
+                   rules at each symbol close, from the slot's
+                   last completed trellis step
+trellis unit       one step per close for one slot at a time: the  ``multih_correlative_trellis.sv``,
+                   64-state main trellis or the 16-state           ``_trellis_front.sv``,
+                   differential trellis of the acquisition         ``_trellis_grant.sv``
+block control      pending descriptors, context banks, loader,     ``multih_correlative_engine.sv``,
+                   store buffer, record memory and the shared      ``rtl/trellis/block_finalizer.sv``
+                   finalizer (K = 1)
+=================  ==============================================  ========================================
 
-Each slot's loop state (about 500 bits) travels round a ring of four registers
-(``p1`` to ``p4``) that moves every second clock, so a slot owns eight clocks
-per sample and its next sample enters only after its loop update is written
-back. The phase and timing loops therefore close in one sample at any load.
-The ring moves on copies of the phase, one for every 64 bits of a stage,
-because a single phase net would reach every ring register. The stage
-registers of clocks 0 to 6 are written every clock and read only in the clock
-after their own, so they need no enable, and no path is timed over more than
-one clock. The products of 32 of the 37 multipliers are held in the
-multipliers' own output registers (``multih_mult``).
-
-=====  =====  ================================================================
-Clock  Ring   Work
-=====  =====  ================================================================
-0      p1     sample in, carrier and reference tables read, correlators
-              shifted by the normalization shift (low 11 bits, sign and fit
-              flag kept), discriminator products (2 multipliers), power msb,
-              step or skip decision, the slot's trellis results copied
-1      p1     tables registered again, correlators saturated to 11 bits, step
-              request and index-test decision posted, traceback started, best
-              state of the last completed step (or the one kept for a skip
-              close) and its direction coefficients, discriminator difference
-2      p2     derotation products (4 multipliers), in-phase and quadrature
-              products of the four codes at the best state (16 multipliers),
-              discriminator difference shifted, lock decision, magnitudes of
-              the normalized correlations, power scaled by the normalization
-              shift
-3      p2     derotated sample, in-phase values (negated in the lower half of
-              the phase circle) and quadrature values, correlation magnitudes,
-              discriminator error saturated, presence terms
-4      p3     matched-filter products (8 multipliers), symbol decision,
-              decided quadrature value, timing error, magnitude and presence
-              vote, released symbol, lock level, frequency-loop term
-              (1 multiplier), loop-gain factors, right side of the presence
-              vote (1 multiplier)
-5      p3     correlator terms, loop-gain products (4 multipliers), left side
-              of the presence vote (1 multiplier), NCO base step, room left to
-              the timing-integrator limit, amplitude and power updates
-6      p4     correlators, carrier and frequency NCOs, timing integrator and
-              its limit, NCO step, amplitude msb, vote and both outcomes of
-              the presence update
-7      p4     timing NCO and symbol event, normalization shift, presence and
-              its flag, counters, state back into ``p1``
-=====  =====  ================================================================
-
-A symbol closes in the sample after the timing NCO has wrapped (the event
-sample). In that sample the ring needs only the branches leaving the best
-state of the last completed step, so it takes no part of the 64 projections of
-a full step. The phase error, timing error and amplitude are those of the
-model's symbol event. A loop-gain code c still means a factor of 2^(c-1) (0 is
-off), but the term is formed on a multiplier as the error times
-2^((c-1) mod 16), moved up 16 bits for codes above 16, instead of on a 32-bit
-shifter.
-
-A simulation-only assertion marks a slot when its sample enters ``p1`` and
-fails if another sample enters before the write-back, or if the write-back
-does not come in the eighth clock after entry.
-
-Symbol close and the trellis step
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A close is a *step close* if at least three samples of the slot have passed
-since its last step close, and a *skip close* otherwise. The ring keeps the
-count in ``spacing`` (0 to 3, saturating, set to 1 in the sample after a step
-close and to 3 at acquisition).
-
-At a step close the ring takes the best state b and its phase class from the
-slot's result registers and the released symbol from its traceback, posts a
-step request with the saturated correlations (8 x 11 bits), the symbol's index
-and the index-test decision, counts the step (``hunt``, ``pending``) and keeps
-b and its class as ``best_used``. At a skip close the loop errors come from
-``best_used``, no request is posted and no symbol is released or counted. A
-skipped symbol is lost to the decoded stream. At the engine's rates skips do
-not happen with the loop gains of this page. At 1.5 Mb/s a symbol spans 4.17
-samples, so a close two samples after the previous one needs one timing NCO
-step above 2.17 x ``rate``, a correction of more than 1.17 x ``rate``, while the
-largest timing error (4,344) with code 18 adds at most 0.55 x ``rate``. Only
-larger timing gains or a ``rate`` word above 2^31 cause skips.
-
-The trellis unit serves one request at a time in the order of the slots after
-the last one served, and takes a new one at most every four clocks. Requests
-are posted in odd clocks, so every grant falls on an even clock. Its timing,
-counted from the clock G in which it takes a request:
-
-=========  =============================================================
-Clock      Work
-=========  =============================================================
-G          request taken, port A read of the slot's metrics
-G+1        scales of code 0 (x and y times the nine cosine magnitudes)
-G+2        working set loaded from the RAM output, projections of code 0
-           and the branch of every from-state for both trellises
-G+3..G+6   one code per clock for both trellises: 16 from-state sums
-           compared with the next-state register and selected
-G+7        next states rotated back into natural order (second register)
-G+8        first level of the best-state trees of both trellises
-G+9        second level, index step and window copy applied, port A write
-           (an odd clock), decision word to the slot's history
-G+10       results: best state, phase classes, best metrics of both
-           trellises
-=========  =============================================================
-
-It works code by code rather than state by state. In clock G+3+c every
-from-state f adds its own branch for code c, and because the branch depends
-only on f, c and the phase class, these 16 sums have fixed wiring. The
-candidate from f belongs to next state f - d(c), where the offset d(c) is 6, 2,
--2, -6 for index 4/16 and 8, 3, -2, -7 (class 0) or 7, 2, -3, -8 (class 1) for
-index 5/16. The next-state register is rotated by d(c+1) - d(c) (4 or 5
-places) between codes, so each from-state always meets its own next state at
-a fixed position. A candidate replaces the register entry only when strictly
-ahead (``metric_greater``), which gives the lowest code among the maxima, the
-same choice as the model. Code 0 loads the register without a comparison. The
-rotation back to natural order goes into a second register, which holds the
-step's new metrics until G+11 while the next step (granted at G+4 at the
-earliest) already uses the next-state register from G+7.
-
-Deadline. A request is written at the end of clock 1 of the close sample
-(R + 1, R being clock 0). At most two other slots are ahead of it, and one
-more may have been taken in that clock, so it is taken by R + 13 and its
-results are written at the end of R + 23. The next step close of the slot
-comes three samples later at the earliest, and the ring copies the slot's
-results in its clock 0 (R + 24) for use in clock 1. There is no clock to
-spare. A simulation-only assertion fails if a step close finds its slot's step
-still running. Step closes only three samples apart need a ``rate`` word of
-2^32 / 3 or more, which the bench's directed case (channel 6) and some stress
-channels have. The ``same-turn`` case makes four slots close in one ring turn
-about 50 times at 1.5 Mb/s.
-
-Memories
-~~~~~~~~
-
-==================  =========================  =============================================
-Memory              Size                       Ports and use
-==================  =========================  =============================================
-trellis RAM         4 x 576 bits, 16 lanes     Lane n (36 bits) holds context word 18 + n
-                    of 36 bits (32 EBR, two    (n < 8) or 35 + n. Port A belongs to the
-                    18-bit true dual-port EBR  steps: read at G, written at G+9. Port B
-                    per lane)                  takes the loader's lane writes and the
-                                               finalizer's row read, whose result the EBR
-                                               output holds for the whole store.
-context banks       1,024 x 36 (2 EBR)         load port writes, loader reads
-decision history    4 x 32 x 34 (distributed)  one per slot, a registered read for the
-                                               traceback or the store
-record memory       64 x 32 (distributed)      released words of the four slots
-pending             4 x 140 (distributed)      descriptors waiting for their start
-descriptors
-carrier table       1,024 x 18 (2 EBR)         two reads in clock 0
-reference table     128 x 72 (2 EBR)           clock 0 read
-==================  =========================  =============================================
-
-No RAM word is read and written in one clock, so the trellis RAM and the banks
-are declared ``no_rw_check`` and synthesize without read-during-write logic. Port A reads
-only in grant clocks (even) and writes only in G+9 (odd). On port B the
-finalizer reads a slot only after its last step, and it waits for a clock
-without a lane write, because a start may be loading another slot. The
-loader writes only a slot that is idle. A bank is read only after its load
-has ended, and the next load of that slot goes to the other bank. Without the
-attribute yosys finds no mapping for the two-port trellis RAM with
-``ram_style = "block"``, and the banks take 84 flip-flops of bypass logic.
-
-Decisions
-~~~~~~~~~
-
-Every step writes a decision word into the slot's history: the code taken by
-each next state (2 bits each), the step's index and the class of its
-from-states. At each step close the slot's traceback releases the code it
-traced at the previous step close, then follows 16 words back from the best
-state of the last completed step and keeps the oldest code, one word per
-clock. A symbol is therefore released 17 steps after its own step close,
-counted from the best state of the step before the close. The history read is
-registered and addressed a clock ahead, both for the traceback and for the
-store, which takes the next store word from the handshake.
-
-Index test
-~~~~~~~~~~
-
-The test trellis runs in the same steps on the same correlations under the
-other index. At the step close that ends a window of 128 steps the ring
-compares the best test metric with the best main metric, both from the last
-completed step, in clock 1 and posts the decision with the request. The unit
-reads it in G+9 and G+10. If the test trellis is ahead, the index of the next
-symbol is not changed (the index steps by one symbol), and the unit takes the
-new test metrics and class as the main ones after the step. At every window
-end the unit then copies the main trellis into the test trellis. The
-decisions always come from the main trellis, so the decisions of one delay
-after an index step are unreliable.
-
-Lock flag
-~~~~~~~~~
-
-The record's lock flag is the frequency lock and carrier presence together,
-taken at the end of the block. Neither looks at the decisions, so a carrier
-whose loops have settled at a wrong frequency or timing keeps the flag set
-while its bits are wrong (``runs/ber/multih_loops.rst``).
-
-The frequency lock (``locked``) works on the mean discriminator output, which
-the modulation leaves at zero. ``lock_level`` follows the discriminator with a
-factor of 1/1,024 per sample and 8 fraction bits, starting at 65,536 at an
-acquisition start. The lock sets when its magnitude is below 16 x 256 and is
-kept while it stays below 96 x 256. It hands the carrier from the frequency
-loop to the timing loop, which stays off until then. Noise alone also has a
-zero mean, so ``locked`` stays set on noise and cannot serve as the flag by
-itself.
-
-Presence asks whether the decided correlation stands out of the noise. At
-every symbol event the ring forms, from the normalized correlations n of the
-decided code and the power P shifted by the same normalization shift,
-
-``vote = (max(16 (|n_I| + |n_Q|) - 25 P, 0) x (rate >> 15)) > (6 P << 17)``,
-
-which is a ratio of correlation per sample to sample power above
-3/8 + 25/16 x rate / 2^32 (1/2 at 0.5 Mb/s, 3/4 at 1.5 Mb/s). A carrier gives a
-ratio near 1. Noise alone gives about 0.5 at 1.5 Mb/s and 0.3 at 0.5 Mb/s,
-falling with the square root of the samples per symbol, so the bar rises with
-the rate. ``presence`` (0 to 256) moves 1/16 of the way to 256 on a vote and to
-0 otherwise, rounding down, and ``present`` sets at 160 and clears below 96.
-The RTL forms the two sides of the vote on two multipliers as
-``16 (|n_I| + |n_Q|) x r`` and ``min(25 P, 65535) x r + 6 P x 2^17``, with
-``r = rate >> 15``. That gives the same vote, because a 25 P above 65,535
-exceeds any ``16 (|n_I| + |n_Q|)``.
-From zero with every vote passing the flag sets after 16 symbols, and from its
-top value (241) with every vote failing it clears after 14. An input that
-stops leaves zero correlations, so every vote fails.
-
-The times below are those of the model tests (``model/tests/test_multih.cpp``)
-and of the bench's ``lock`` case, and are the limits that verification uses.
-A block is 81.92 us.
-
-========================================  ==============================================
-Event                                     Flag
-========================================  ==============================================
-Carrier at 6 dB and 10 kHz from           set by block 30 (17 at 1.5 Mb/s, 12 at
-acquisition                               0.5 Mb/s) and kept from block 40
-Noise alone, 1,000 blocks at 1.5, 1.0,    never set
-0.78 and 0.5 Mb/s
-70 dB fade of 300 us at 12 dB             clear in every block ending 24 symbols or
-                                          more into the fade, set again within 3 blocks
-                                          after it (1 at both rates)
-Input stops (all samples zero)            clear in the block in which it stops
-========================================  ==============================================
-
-Gap and flush
-~~~~~~~~~~~~~
-
-A block with ``gap`` or ``flush`` set releases every pending symbol after its
-last sample, oldest first, traced back from the best state of the last step.
-The finalizer waits until the slot's last step and traceback have ended before
-it reads the trellis RAM. The stored context then keeps only the loop state.
-Words 0 to 3 (NCOs and integrators) and 14 to 16 (amplitude, power, lock
-level) are stored as they are, and so are bits 0 to 2 (event, index, lock)
-and 19 to 28 (presence) of word 17. The rest is cleared: words 4 to 13
-(correlators and discriminator history), words 18 to 52 (metrics, decision
-history, best metrics, best state and ``best_used``), and in word 17 the
-pending count (bits 7:3), both phase classes (bits 8 and 9) and the window
-count (bits 16:10), with ``spacing`` (bits 18:17) set to 3. The record of a
-flush block has the gap flag clear. Its stored context does not matter,
-because the scheduler invalidates it.
-
-First-bit time
-~~~~~~~~~~~~~~
-
-The shared finalizer is used with K = 3 (``doc/formats.rst``): the record
-time is ``time`` plus 16 s / 5 ticks to the nearest tick, with
-
-``s = m - ((4 a + 3) x 2^30 + B) / rate``, at most 1,023 samples back,
-
-where m is the index of the release sample (the block length for a flush), B
-the timing NCO phase of that sample and a the number of symbols closed after
-the released one (17, or in a flush its place from the newest, plus one if a
-symbol event is still due). The engine passes the descriptor's rate, so a
-bit-clock offset shifts its stamps as it did the SOQPSK-TG ones, by about
-14 ns at 0.5 Mb/s and 200 ppm.
-
-Throughput
-~~~~~~~~~~
-
-Symbol closes never stall the ring, because the step runs in the trellis unit.
-A slot carries one sample per eight clocks, and four slots 37.5 Msps at
-75 MHz. Around each block a slot is idle for the finalizer (last step and
-traceback, row read, flush, tail word, two divisions, record words, 128 store
-words) and the next start (53 bank reads, the slot's ring position). The
-margin is taken from the bench's cycle count, never from the clock rate over
-a step length. The ``throughput`` case runs eight channels at 1.5 Mb/s on the
-four slots, 64 blocks back to back with every load and store, and divides the
-samples by the clocks from the first descriptor to the last record word:
-
-=====================  ======  ================  ==============  ==============
-Run                    Blocks  Samples/clock     Msps            Margin
-=====================  ======  ================  ==============  ==============
-seeds 1 to 8           64      0.4348 to 0.4376  32.61 to 32.82  1.304 to 1.313
-seed 1                 32      0.4290            32.18           1.287
-steady state, 8 seeds  64      0.4433 to 0.4435  33.25 to 33.26  1.330
-=====================  ======  ================  ==============  ==============
-
-These are ``tb_multih --case throughput --seed N`` at fab1ff6. The steady-state
-line comes from the spacing of block starts within each slot (2,309 to 2,310
-clocks per 256-sample block, against 2,048 for the samples alone), so it
-leaves out the first load and the last finalizer.
-
-The shared finalizer's longer divisions (044fe0f) cost about six clocks per
-block, so the lowest margin is now 1.304 against the bench's limit of 1.3. At
-7622797, before them, the same seeds gave 1.309 to 1.316.
-
-Eight channels need 8 x 3.125 = 25.0 Msps. The bench fails below a margin of
-1.3. A 32-block count gives less, because the first load and the last
-finalizer weigh twice as much.
-
-Normalization
-~~~~~~~~~~~~~
-
-The correlations are shifted right by a per-slot normalization shift before
-they are projected, and the presence power by the same shift, so the branch
-metrics and the loop errors are on the scale of the level
-L = amplitude >> shift. At each symbol event, after the amplitude update, the
-shift is kept while L lies in [200, 600]. When L leaves that range the shift
-is set again so that L lies in [256, 511]. An estimate that wanders across a
-power of two therefore keeps its shift. For example, an estimate between
-1,000 and 1,040 keeps shift 1 (L of 500 to 520) or 2 (L of 250 to 260),
-whichever it had, where a shift taken from the leading one alone would flip
-between 1 and 2 from symbol to symbol and scale every error and branch by two
-each time. The shift is stored with the
-amplitude in context word 14, so a block boundary does not set it again.
+A slot's next sample enters the ring only after its loop update has been
+written back, so the phase and timing loops close in one sample at any load.
+A close that finds its slot's last step still queued or running holds the
+slot's sample for one ring turn, and those held turns are what the
+throughput count below measures.
 
 Loop register
 ~~~~~~~~~~~~~
 
-The loop word has the field layout of the SOQPSK engine, applied per symbol
-instead of per bit. The phase error is the quadrature part of the decided
-branch (12 bits, on the normalized scale above), the timing error is that
-value times the decided symbol (14 bits), and the frequency error is the
-discriminator output. The timing terms are held at zero while ``locked`` is
-clear, and the timing integrator is held within ``rate / 4096`` at every
-symbol. The values used in the simulations are below.
+The multi-h loop word keeps the five gain codes of the SOQPSK layout and adds
+two acquisition fields. Bits 24:20 set the discriminator loop of the
+acquisition, bits 29:25 the differential frequency loop, and bits 31:30 the
+scale s less one, which stretches the acquisition schedule by s. The words of
+the simulations are those of ``multih_correlative_loop()`` in the model, one
+per rate band, and ``model/tools/multih_loop_words.cpp`` prints them as case
+lines:
 
-=========  =====  =====  =====  =====  =====  ============
-Bit rate   4:0    9:5    14:10  19:15  24:20  loop word
-=========  =====  =====  =====  =====  =====  ============
-1.5 Mb/s   16     10     18     9      7      0x0074_C950
-0.5 Mb/s   16     8      16     5      6      0x0062_C110
-=========  =====  =====  =====  =====  =====  ============
+==============  =====  =====  =====  =====  =====  =====  =====  ============
+Bit rate        4:0    9:5    14:10  19:15  24:20  29:25  31:30  loop word
+==============  =====  =====  =====  =====  =====  =====  =====  ============
+below 0.75      16     4      12     2      8      14     0      0x1C81_3090
+0.75 to 1.0     16     4      12     2      9      15     1      0x5E91_3090
+1.0 to 1.25     16     6      12     3      9      15     1      0x5E91_B0D0
+from 1.25       16     6      12     3      10     16     2      0xA0A1_B0D0
+==============  =====  =====  =====  =====  =====  =====  =====  ============
+
+The rates are in Mb/s, and a band includes its lower edge.
 
 Context
 ~~~~~~~
 
-A context is 128 words, of which 53 are used. The engine stores all 128 (the
-unused ones as zero) with ``st_last`` on word 127, and loads words 0 to 52.
-The shadow bank holds 128 words per slot and bank. The context size is
-unchanged, so the SRAM traffic of the budget (2.36 Gb/s at 16 multi-h and 16
-SOQPSK channels) stands.
+A context is the 128-word layout of ``MultihCorrelativeState::pack()``, and
+every word is used. The engine loads and stores all 128, with ``st_last`` on
+word 127, so the SRAM traffic of the budget stands. Which part of the engine
+holds each word is given in ``doc/multih_correlative.rst`` (Context), and the
+lock flag's words in ``doc/waveforms.rst`` (Lock flag).
 
-======  ========  =====================================================
-Word    Bits      Content
-======  ========  =====================================================
-0       31:0      carrier NCO phase, 2^32 = one turn
-1       31:0      carrier NCO step per sample (frequency), signed
-2       31:0      timing NCO phase, 2^32 = one symbol
-3       31:0      timing integrator, signed, added to ``rate``
-4-11    23:0      correlators I, Q of symbols -3, -1, +1, +3, signed
-12      33:0      previous derotated sample, I in 33:17, Q in 16:0
-13      33:0      sample before the previous, same layout
-14      23:0      amplitude estimate (mean of abs I + abs Q of the decided
-                  correlation)
-14      27:24     normalization shift
-15      19:0      power estimate (mean of abs I + abs Q of the samples)
-16      23:0      lock level: mean discriminator output, signed, 8 fraction
-                  bits
-17      0         symbol event due at the next sample
-17      1         modulation index of the open symbol (0 is 4/16)
-17      2         ``locked``
-17      7:3       pending symbols (0 to 17)
-17      8         phase class: state j is the carrier phase (2 j + class) pi/16
-17      9         phase class of the test trellis
-17      16:10     steps into the index-test window (0 to 127)
-17      18:17     ``spacing``, samples since the last step close (0 to 3)
-17      19        ``present``
-17      28:20     ``presence`` (0 to 256)
-18-25   35:0      path metrics, state 2k+1 in 35:18 and 2k in 17:0, 18 bits
-26-42   33:0      decision words, newest first: code of next state n in
-                  bits 2n+1:2n, index in 32, class of the from-states in 33
-43-50   35:0      path metrics of the test trellis, same layout
-51      35:0      best test metric (35:18) and best main metric (17:0) of the
-                  last step
-52      10:0      best state (3:0), code traced at the last step close
-                  (5:4), ``best_used`` state (9:6) and its class (10)
-53-127            zero
-======  ========  =====================================================
+Lock flag
+~~~~~~~~~
 
-The acquisition state has every word zero except the amplitude (4,096) and
-its shift (4), the power (1,024), the lock level (65,536), which keeps the
-engine unlocked until the discriminator mean has settled, and ``spacing`` (3).
+The record's lock flag is set when the main trellis runs, a carrier is
+present and the decisions pass the quality test, all taken at the end of the
+block, and when the hand-over was at least 19 symbols before the block began.
+``doc/waveforms.rst`` (Lock flag) gives the rules. The limits below are those
+of the model test (``model/tests/test_multih_correlative.cpp``), and the
+engine's bench compares every record flag with the class's. A block is
+81.92 us.
+
+========================================  ==============================================
+Event                                     Flag
+========================================  ==============================================
+Carrier at 6 dB and 10 kHz from           set by block 30 and kept from block 40
+acquisition
+Noise alone, 1,000 blocks at 1.5, 1.0,    never set
+0.78 and 0.5 Mb/s
+70 dB fade of 300 us at 12 dB             clear in every block ending 24 symbols or
+                                          more into the fade, set again within 3 blocks
+                                          after it
+Input stops (all samples zero)            clear in the block in which it stops
+========================================  ==============================================
 
 Block rules
 ~~~~~~~~~~~
 
-The rules of the SOQPSK engine apply (acquisition start, load, ``ctx_cancel``,
-one record per block, engine reset). The loader writes the row lanes of a
-loaded context into the trellis RAM through port B as the words come from the
-shadow bank. An acquisition start writes the slot's whole row as zero in its
-first clearing clock and clears the slot's history, so a channel started from
-acquisition never sees the metrics of the slot's previous user. ``eng_rst``
-clears the trellis unit's requests, its step pipeline and its hold count
-besides the slot states, so no step that was waiting or running at the reset
-writes a row after a start has cleared it.
+The rules of the SOQPSK engine apply (acquisition start, load,
+``ctx_cancel``, one record per block, engine reset). A block with ``gap`` or
+``flush`` set releases its pending decisions from the best state after its
+last sample and stores the loop state, and the record of a flush block has
+the gap flag clear. The record's first-bit time comes from the shared
+finalizer with K = 1. The engine's differential closes follow the plan's first
+model rule without the class's deferral of each loop error, so blocks with
+differential closes still differ from the class (known miss
+``unit-multih-correlative-engine-differential``).
+
+Throughput
+~~~~~~~~~~
+
+The bench's ``throughput`` case runs eight channels at 1.5 Mb/s on the four
+slots, 64 blocks back to back with every load and store, and divides the
+samples by the clocks from the first descriptor to the last record word. At
+ab47e4b it gives a margin of 0.835 against 1.3 (20.9 Msps against 25.0),
+because the loader and the store still reach the trellis unit's memories one
+word a clock while no step is in flight, so every start and block end holds
+the unit and the closes queued behind it (``doc/multih_correlative.rst``,
+Cycle count). At full load the top therefore reads multi-h blocks late. In
+``full_load`` at 7d222ad 173 multi-h blocks were dispatched late and 16
+dropped for age, on every one of the 16 multi-h channels, and none of them
+acquired, while the SOQPSK-TG channels were unaffected (``doc/verification.rst``).
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-``tb/unit/multih/timing.sh`` synthesizes the engine alone with ``synth_ecp5
--nowidelut`` and places and routes it out of context on each seed
-(``nextpnr-ecp5 --85k --package CABGA554 --speed 7 --freq 100 --placer
-static``). A LUT equivalent counts a CCU2C as two LUTs and a TRELLIS_DPR16X4
-as four.
-
-==================  =================  =================  =================  =================  ==========
-Item                73ca32b            d3915f7            fab1ff6            27e2216            Estimate
-==================  =================  =================  =================  =================  ==========
-LUT4                11,913             11,794             11,754             11,773
-CCU2C               2,702              2,712              2,714              2,722
-TRELLIS_DPR16X4     218                218                218                218
-LUT equivalents     18,189             18,090             18,054             18,089             7,500 LUTs
-LUT sites (COMB)    19,953             19,864             19,824             19,855
-Flip-flops          9,677              9,458              9,468              9,501
-DP16KD (EBR)        38                 38                 38                 38                 10
-MULT18X18D          37                 37                 37                 37                 16
-Fmax, seeds 1 to 4  81.9, 89.6, 93.0,  78.0, 77.8, 82.6,  95.7, 98.7, 87.6,  93.0, 93.0, 97.4,  100 MHz
-                    77.9 MHz           81.0 MHz           90.0 MHz           92.5 MHz
-==================  =================  =================  =================  =================  ==========
-
-The fab1ff6 engine is that of ff61d9c. At 73ca32b the trellis unit's controls
-had four registered copies each, which d3915f7 takes out again because area
-comes first and no critical path ran through them. From d3915f7 to ff61d9c
-the trellis grant is registered a clock ahead, which takes the path from the
-grant to the port A address of 32 EBRs (12.8 ns on seed 1) off the list, and
-the symbol decision selects its 64 bits with one winner bit per code instead
-of a two-bit index. No seed reaches 100 MHz, so ``make multih-timing`` fails.
-On every seed the worst path now runs from the in-phase values through the
-symbol decision to the selected values (``c3_in_phase`` to ``c4_raw``,
-``c4_quadrature`` or ``c4_timing_error``, 10.1 to 11.4 ns, of which 6.5 to
-7.8 ns routing). The path cannot take another clock, because the ring uses
-all eight clocks of a sample. It is mostly routing, so it needs fewer decided
-bits in clock 4 or a closer placement. At 3e53a32 the engine reached 63.9 to
-71.6 MHz on the same four seeds.
-
-27e2216 keeps the normalization shift in 4 bits (see Normalization). The same
-commands at 83f31f4, the engine before it, gave 18,100 LUT equivalents, 19,866
-LUT sites and 87.1, 94.2, 93.8 and 85.7 MHz, so the spread between runs of
-one engine is larger than the change. At 27e2216 the worst path of seeds 1
-and 3 is the one above, that of seed 2 runs from the ring phase to the reset
-of the record count, and that of seed 4 from the ring state to the normalized
-correlators of clock 0.
-
-The engine is more than twice its estimate of 7,500 LUTs. Nothing is cut or
-padded to meet the estimate. Synthesized alone at 73ca32b, the trellis unit takes 7,385
-LUT equivalents and 2,982 flip-flops (with its control copies), most of them in the two 16-state
-trellises (sums, compare-select, rotation back, index-step choice and
-best-state trees), and each traceback 250 and 56. In the ring, the four
-copies of the slot state and the capture and unpacking of a slot state for
-the store and the start take most of the remaining flip-flops and a large
-share of the LUTs. Moving the slot state into distributed RAM would trade
-those flip-flops for about one LUT equivalent per bit and read port, which
-the device is shorter of, so it was not done.
-
-The steps below were each measured with a separate synthesis of the engine
-after the change.
-
-=================================================  ======  =====  =======  ======  ======  ===  ====
-Commit and change                                  LUT4    CCU2C  DPR16X4  LUT-eq  FF      EBR  MULT
-=================================================  ======  =====  =======  ======  ======  ===  ====
-3e53a32, engine as rebuilt                         13,066  2,482  184      18,766  11,831  22   30
-e15a271, presence, first pipelining                13,344  2,630  184      19,340  12,631  22   31
-c1687ee, pending descriptors in distributed RAM    12,837  2,629  218      18,967  12,103  22   31
-3769895, two-port trellis RAM, bank no_rw_check    12,238  2,627  218      18,364  10,862  38   31
-e68a928, presence power scaled once                12,128  2,627  218      18,254  10,831  38   31
-1375cc3, loop gains on multipliers                 11,836  2,623  218      17,954  10,928  38   36
-a0372d4, add, compare and select in one clock      11,791  2,623  218      17,909  10,353  38   36
-a8ccebd, ring splits, narrowed normalization       11,775  2,635  218      17,917  10,268  38   36
-9856d8a, products in the multipliers' registers    11,821  2,635  218      17,963  9,466   38   36
-7ceed24, flush codes without path registers        11,779  2,635  218      17,921  9,331   38   36
-bc18803, timing steps, stage registers unenabled   11,724  2,702  218      18,000  9,443   38   37
-73ca32b, trellis control copies                    11,913  2,702  218      18,189  9,677   38   37
-d3915f7, trellis control copies taken out          11,794  2,712  218      18,090  9,458   38   37
-ff61d9c, registered grant, one-hot decision        11,754  2,714  218      18,054  9,468   38   37
-27e2216, normalization shift kept, 4 bits          11,773  2,722  218      18,089  9,501   38   37
-=================================================  ======  =====  =======  ======  ======  ===  ====
-
-The timing steps between 7ceed24 and bc18803 are the lane-write, result,
-discriminator, integrator-limit, presence-vote and normalization changes of
-those commits, measured together.
+In the whole-design synthesis at 7d222ad (``scripts/unit_area.py``) each
+engine takes 23,830 to 23,862 LUT equivalents, 16,248 to 16,249 flip-flops,
+40 EBR and 44 multipliers, against the 12,000 LUT equivalents, 46 EBR and 44
+multipliers that the device leaves each engine and the requirements' estimate
+of 7,500 LUTs. The trellis unit alone is 13,215 of them. Timed alone
+(``make multih-correlative-engine-timing``) the engine reached 67.8 MHz at
+ab47e4b against 100 MHz, with the correlation chunk's path through the store
+output, the base add and the unit's normalization in one clock as its worst.
+``doc/multih_correlative.rst`` (Size) gives the parts and the runs.

@@ -1,15 +1,16 @@
 Correlative multi-h engine
 ==========================
 
-This engine will replace the detector of the multi-h engine with the
-64-state correlative trellis of ``MultihCorrelativeDemodulator``
-(``model/src/multih_correlative.cpp``), which acquires and comes within 0.3
-to 0.6 dB of the 512-state reference (``runs/ber/multih_detector.rst``). It
-keeps the ports, descriptor, context port, record format and block rules of
-``doc/formats.rst`` and ``doc/engines.rst``. The engine
+This engine is the multi-h engine of the top. It replaced the 16-state
+detector of the earlier engine with the 64-state correlative trellis of
+``MultihCorrelativeDemodulator`` (``model/src/multih_correlative.cpp``),
+which acquires and comes within 0.3 to 0.6 dB of the 512-state reference
+(``runs/ber/multih_detector.rst``), and it keeps the ports, descriptor,
+context port, record format and block rules of ``doc/formats.rst`` and
+``doc/engines.rst``. The engine
 (``rtl/multih_correlative/multih_correlative_engine.sv``) is built around
-the sample ring and the trellis unit and runs against the model in its own
-bench. The top still instantiates the engine of ``rtl/multih/``.
+the sample ring and the trellis unit. Its bench compares it with the class,
+and the chain model runs the same class in every top-level case.
 
 The sample ring, the close module and the trellis unit follow the class's
 acquisition as it stands since ba52365 and 9aea84b (schedule by noise class,
@@ -17,7 +18,10 @@ search wait, presence, decision quality, timing gain after the search, the
 guarded reciprocal and the quicker amplitude start), and the engine's
 directed and stress cases agree with the class (Block control, below). The
 engine does not yet move its context through the unit's transfers, and its
-differential closes follow the plan's first rule, which the class does not.
+differential closes take their loop errors under the plan's first rule but
+apply them at once, while the class defers each one a close until it is
+confirmed (b4cf4c7). Blocks with differential closes therefore differ from
+the class, in the bench and in every multi-h channel of the top-level cases.
 
 The trellis unit needs about 13,300 LUT equivalents, more than twice its
 budget of 6,000 and more than the 12,000 that the whole engine may take, and
@@ -25,7 +29,9 @@ alone it reached 104.8 to 110.0 MHz against 100 MHz at 21551e0 (Size below). It 
 what the class computes, and its organization is about as small as that
 arithmetic allows at one step every eight clocks, so the engine needs a
 change of the detector's arithmetic before it fits the device (Trellis unit,
-Sizes).
+Sizes). With both engines the whole design takes 92,424 LUT equivalents in
+synthesis and 101,270 logic cells after packing (121.1% of the device) at
+7d222ad (``doc/budgets.rst``).
 
 Budget
 ------
@@ -42,7 +48,7 @@ per engine and the multipliers (156 - 68) / 2 = 44. We plan each engine for
 Structure
 ---------
 
-The engine has the two parts of the present one, split along a new line.
+The engine has the two parts of the earlier 16-state engine, split along a new line.
 
 The *sample ring* carries the loop state of the four slots round four stage
 registers, one sample every two clocks, so a slot owns eight clocks per
@@ -67,7 +73,7 @@ last best state and held quadratures in registers, and the last close's
 scaled correlations in a RAM of its own.
 
 Block control, shadow banks, loader, store, record memory and the shared
-finalizer follow the present engine, with one change: a slot's store and
+finalizer follow the earlier engine, with one change: a slot's store and
 record leave from RAM copies in the background, so the slot can start its
 next block while its last one is being stored.
 
@@ -679,7 +685,7 @@ misses in every row, and even a latency of 25 misses with six acquiring. The
 close taking the results in clock 2 and posting in clock 0, as the count's
 own rows do, is worth more than any clock left in the unit. The background
 store is part of the plan, since storing in the slot's idle time, as the
-present engine does, leaves 1.24.
+earlier engine did, leaves 1.24.
 
 The engine as built misses the limit by far. Its bench
 (``tb_engine --case throughput --seed 1`` at 39adf28) gives a margin of
@@ -1147,8 +1153,8 @@ descriptor's fields from a LUT RAM by slot and area, written at the start,
 and the record's fields from one by slot, written at the tail. A loss of lock
 after the block's last close stores the acquisition layout (review row 48).
 
-The bench (``make unit-multih-correlative-engine``, about 40 s, not in
-``make test``) runs the directed case (six channels, short, gap, flush and
+The bench (``make unit-multih-correlative-engine``, about 25 s, part of
+``make unit``) runs the directed case (six channels, short, gap, flush and
 late blocks, an acquisition restart, a loss of lock, two cancels and an
 engine reset), five stress seeds with random stalls on the load, store and
 record ports, the search case and the throughput count. It compares every
@@ -1176,8 +1182,10 @@ differential comparison and the throughput margin (0.835) still miss
 Known gaps of the plan
 ----------------------
 
-- The first model rule is not in the class, so the engine's differential
-  closes differ from it and a hardware form of the class's own rule is needed.
+- The class takes the first model rule with each differential loop error
+  deferred one close until it is confirmed (b4cf4c7). The close module
+  applies it at once, so the engine's differential closes differ from the
+  class until the close module defers it too.
 - The class itself acquires late on 22 of the lock checks' 320 clean starts
   at 0.5 Mb/s, because its search needs the frequency within about 8 kHz there
   (``runs/multih-correlative-acquisition-02``). Searching three frequencies

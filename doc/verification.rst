@@ -192,7 +192,11 @@ lines, the one with the highest rate at or below the channel's, and is 0 when
 none fits. Its layout (phase P and I, timing P and I, frequency, five bits
 each from bit 0) and the values the cases use are those of the loop register
 tables in ``doc/engines.rst``. A multi-h channel without a ``loop multih`` line
-gets the word 0, which turns every loop off.
+gets the word 0, which turns every loop off. ``scripts/case_loop_words.py``
+writes the ``loop multih`` lines of every case from
+``model/tools/multih_loop_words.cpp``, one per band of the model's
+``multih_correlative_loop()``, and ``make tb-selftest`` checks them and
+every multi-h LOOP write of the cases against it.
 
 Stimulus
 --------
@@ -893,77 +897,93 @@ These parts of the bench are simpler than the board, or are not checked:
 Results
 -------
 
-Every case was run by ``make tb-cases TB_JOBS=5`` at commit 3880787, in
-Verilator on the receiver top with both multi-h engines built. The run took
-about 10 minutes on 15 cores shared with other runs. In every case every
-packet the receiver sent equals the chain model's record (count, bits and
-flags), the channelizer words equal the model's in every start of the
-``dsp_clk`` stream, no board model reported an error, and no block was late
-or dropped. Seven cases pass. The other 29 and the neighbour comparison fail
-and are listed in ``tests/known_failures.txt``, so the run ends with 30 known
-misses and no unexpected pass.
+Every case was run by ``make tb-cases TB_JOBS=5`` at commit 7d222ad, in
+Verilator on the receiver top with both correlative multi-h engines built.
+The run took 7.5 minutes on 15 cores shared with other runs. In every case the
+channelizer words equal the model's in every start of the ``dsp_clk``
+stream, no board model reported an error, and every SOQPSK-TG packet equals
+the chain model's record (count, bits and flags), those of the two
+``waveform_change`` cases included. Seven cases and the
+neighbour comparison pass. The other 29 fail and are listed in
+``tests/known_failures.txt``, so the run ends with 29 known misses and one
+unexpected pass, the neighbour comparison, which has left the list.
 
-The table gives the checks of each case and what failed. A channel that is
-"never found" has no packet that matches the transmitted bits anywhere, so
-its packets after acquisition are compared where their stamps place them.
+Every case with a multi-h carrier fails on the model comparison. The packets
+of every multi-h channel differ from the chain model from the second or third
+packet of its burst on, where its differential closes begin. The engine's
+close module applies a differential close's loop error from the slot's last
+completed step at once, while ``MultihCorrelativeDemodulator`` defers it one
+close and applies it only when the next best state confirms it (b4cf4c7), so
+the two acquisitions part there. The table gives the checks of each case and
+what else failed. A channel that is "never found" has no packet that matches
+the transmitted bits anywhere, and one that "never acquires" never holds its
+lock flag for four records in a row.
 
 =========================  ======  ======  ===================================================
-Case                       Passed  Failed  What failed
+Case                       Passed  Failed  What failed besides the multi-h model comparison
 =========================  ======  ======  ===================================================
 ``adc_setup``              1,632   0
-``clock_loss``             11,349  93      bits of all eight multi-h channels (4, 8, 20 and
-                                           24 never found), and one stamp of SOQPSK-TG
+``clock_loss``             11,282  173     one compared packet of multi-h channel 4 placed
+                                           only by its stamp, and one stamp of SOQPSK-TG
                                            channel 26 (0.5 Mb/s) 1,047 ns from its first bit
                                            against the case's 1,000 ns
-``clock_loss_long``        3,952   26      bits of multi-h channels 0, 13 (never found) and 31
-``full_load``              15,641  139     bits of the twelve multi-h channels at 13 to 29 kHz
-                                           (all never found), fewer than ten packets compared
-                                           after acquisition on multi-h channels 0, 6 and 14
-                                           (7), 26 (5), 12 (2) and 16 (0), and multi-h
-                                           channel 12 acquiring only 1,782 bits from the start
-``full_load_reset``        20,229  146     bits of 14 of the 16 multi-h channels (all but 10
-                                           and 30), eleven of them never found
-``full_load_short``        11,240  58      bits of the twelve multi-h channels at 13 to 29 kHz,
-                                           all never found
-``image_pairs``            2,035   10      bits of multi-h channel 1 (never found), and 2 bit
-                                           errors in one packet of multi-h channel 30 sent
-                                           with NOLOCK set
-``image_single``           1,079   1       2 bit errors in one packet of multi-h channel 1
-                                           sent with NOLOCK set
-``lock``                   3,490   22      SOQPSK-TG channel 10 reacquires after its fade only
-                                           2,019 bits from the start and has NOLOCK set in its
-                                           packet at 2.150 ms. Multi-h channel 20 has NOLOCK
-                                           set in three packets of its locked window,
-                                           reacquires only 2,399 bits from the start and keeps
-                                           its lock flag in ten packets after its carrier
-                                           ends. Multi-h channel 26 has wrong bits in three
-                                           packets, NOLOCK once before its fade and the flag
-                                           kept in two packets of the fade
-``multih_clean``           2,525   49      bits of both channels after acquisition: all 26
-                                           compared packets of channel 2 (never found) and 22
-                                           of the 39 of channel 26
-``neighbours``             4,376   38      bits of multi-h channels 9 (never found), 11 and 13
-``neighbours_fade``        4,349   39      bits of multi-h channels 9, 11 and 13, and SOQPSK-TG
-                                           channel 12 reacquiring after its fade only 1,652
-                                           bits from the start
-``packet_words``           3,337   13      bits of multi-h channels 19 and 23
-``register_map``           23,143  6       bits of multi-h channel 22
-``register_traffic``       4,807   28      bits of multi-h channels 5 and 13 (both never
-                                           found) and 29
-``resets``                 4,533   31      bits of multi-h channels 12 and 29
-``resets_clk125``          2,734   9       bits of multi-h channels 12 (never found) and 29
-``resets_clk125_pps``      305     0
-``resets_dsp``             3,064   15      bits of multi-h channel 12, never found
-``resets_dsp_gap``         1,799   0
-``resets_dsp_loss``        2,653   10      bits of multi-h channel 29, never found
-``resets_eng``             3,080   7       bits of multi-h channel 12, never found
-``resets_eng_loss``        2,799   2       multi-h channel 12 never found and never acquired
-``resets_lock_loss``       3,201   0
-``resets_reg``             3,060   18      bits of multi-h channel 12, never found
-``resets_rx``              2,869   42      bits of multi-h channels 12 and 29, both never
+``clock_loss_long``        3,884   80      multi-h channels 0 and 13 never acquire and are
+                                           never found
+``full_load``              14,534  729     173 late and 16 dropped multi-h blocks on all 16
+                                           multi-h channels, none of which acquires, seven
+                                           never found, one packet fewer than the model on
+                                           each, ``LATE_TOTAL`` 189 and ``DROPPED_TOTAL``
+                                           16, SRAM traffic 2.048 Gb/s
+``full_load_reset``        17,649  591     97 late multi-h blocks on all 16 multi-h
+                                           channels, no multi-h GAP packet at either
+                                           ``dsp_rst``, holds of 220.3 and 105.1 us,
+                                           thirteen multi-h channels never acquire, five
+                                           never found, and 4 and 5 wrong bits of 16 in the
+                                           first packet of SOQPSK-TG channel 15 after each
+                                           restart
+``full_load_short``        10,852  359     71 late multi-h blocks on all 16 multi-h
+                                           channels, none of which acquires, seven never
+                                           found, ``LATE_TOTAL`` 71, SRAM traffic 2.117 Gb/s
+``image_pairs``            2,008   36      4 bit errors in one packet of multi-h channel 30
+                                           sent with NOLOCK set, and two of its packets with
+                                           NOLOCK set where the model's are not
+``image_single``           1,078   15      none
+``lock``                   3,442   64      multi-h channel 20 acquires 2,399 bits from the
+                                           start, has NOLOCK in three packets of its locked
+                                           window and keeps the flag after its carrier ends.
+                                           Multi-h channel 26 has NOLOCK in four packets of
+                                           its locked window and the flag in two packets of
+                                           its fade. SOQPSK-TG channel 10 reacquires after
+                                           its fade only 2,019 bits from the start and has
+                                           NOLOCK set in its packet at 2.150 ms
+``multih_clean``           2,388   73      channel 2 (0.5 Mb/s) never acquires and is never
                                            found
+``neighbours``             4,383   64      none
+``neighbours_fade``        4,359   65      SOQPSK-TG channel 12 reacquiring after its fade
+                                           only 1,652 bits from the start
+``packet_words``           3,255   55      multi-h channels 19 and 23 never found
+``register_map``           23,121  19      multi-h channel 22 never found
+``register_traffic``       4,765   81      multi-h channel 13 (Doppler -3 MHz/s) never
+                                           found, and 24 of 46 bits wrong in the last packet
+                                           of multi-h channel 29
+``resets``                 4,437   60      multi-h channel 12 never acquires and is never
+                                           found
+``resets_clk125``          2,778   46      multi-h channel 12 never found
+``resets_clk125_pps``      305     0
+``resets_dsp``             2,960   60      multi-h channel 12 never found, channel 29 never
+                                           acquires after the restart
+``resets_dsp_gap``         1,799   0
+``resets_dsp_loss``        2,600   40      multi-h channels 12 and 29 never acquire, 12
+                                           never found
+``resets_eng``             3,002   44      multi-h channel 29 acquires 1,566 bits after its
+                                           restart
+``resets_eng_loss``        2,803   32      multi-h channels 12 and 29 never acquire
+``resets_lock_loss``       3,201   0
+``resets_reg``             3,021   38      none
+``resets_rx``              2,898   40      multi-h channel 12 never found
 ``rx_overflow``            1,385   0
-``smoke``                  1,864   9       bits of multi-h channels 5 and 31, both never found
+``smoke``                  1,870   30      none (both multi-h bursts are shorter than an
+                                           acquisition)
 ``soqpsk32``               20,006  4       SOQPSK-TG channel 2 acquires after 1,623 bits,
                                            has 2 bit errors in one packet sent with NOLOCK
                                            set and 8 packets compared after acquisition, and
@@ -971,41 +991,35 @@ Case                       Passed  Failed  What failed
 ``soqpsk32_rated``         20,019  1       SOQPSK-TG channel 13 has 8 packets compared after
                                            its fade
 ``soqpsk_power_of_two``    728     0
-``sram_load``              16,859  5       bits of multi-h channels 12 and 16
-``stamps``                 3,230   22      bits of multi-h channel 27 (never found), and one
-                                           stamp of SOQPSK-TG channel 11 (0.5 Mb/s) 176 ns
-                                           early against 167 ns
+``sram_load``              15,144  614     202 late and 22 dropped multi-h blocks on all 16
+                                           multi-h channels, none of which acquires, six
+                                           never found, one or two packets fewer than the
+                                           model on each
+``stamps``                 3,035   100     multi-h channels 18 and 27 never found, 18 never
+                                           acquires, and one stamp of SOQPSK-TG channel 11
+                                           (0.5 Mb/s) 176 ns early against 167 ns
 ``stop_boundary``          1,931   0
-``waveform_change``        3,063   3       bits of three packets of channel 9 after its change
-                                           to ARTM CPM
-``waveform_change_burst``  2,866   12      bits of channel 12 after its change to ARTM CPM
-                                           (packets 21 on)
-neighbour comparison       5       3       packets of multi-h channels 9, 11 and 13 differ
+``waveform_change``        3,003   34      none
+``waveform_change_burst``  2,864   24      one stamp of multi-h channel 12 194 ns late
+                                           against 167 ns
+neighbour comparison       8       0
 =========================  ======  ======  ===================================================
 
-The neighbour comparison (``scripts/compare_capture.py`` on ``neighbours``
-and ``neighbours_fade``, channel 12 ignored) finds the packets of multi-h
-channels 9, 11 and 13 different in the two runs. The fade of channel 12
-changes the ADC's rounding of the summed signal, and the marginal multi-h
-decisions follow the changed words. SOQPSK-TG channels 8, 10 and 14, multi-h
-channel 15 and the time packets stay identical.
-
-Every multi-h miss comes from the multi-h engine's acquisition and lock flag,
-which the RTL and the chain model run alike. The engine hands over from
-acquisition to its phase loop with several kHz of frequency error left and
-its timing up to half a symbol off, and its lock flag does not look at the
-decisions, so the flag can be set while the decisions are wrong
-(``runs/ber/multih_loops.rst``). The packets compared after acquisition have
-from about 1% of their bits wrong, in packets that are still found in the
-transmitted bits, to nearly half, in packets that are not. In ``full_load``
-the four multi-h carriers that start within 7 kHz (channels 0, 6, 10 and 30)
-decode every compared packet without error, and no packet of the twelve that
-start at 13 to 29 kHz is found. The 2 bit errors of ``image_pairs`` and
-``image_single`` come in packets sent before the lock flag set, which the
-cases' zero-error rule counts too.
+Where a multi-h channel acquires, its packets compared after acquisition
+equal the transmitted bits, except the last packet of channel 29 in
+``register_traffic`` (24 of 46 bits wrong, cause not looked for). The 4 bit
+errors of ``image_pairs`` come in a packet sent before the flag set, which
+the case's zero-error rule counts too. Of the channels that never acquire,
+the two of ``smoke`` have bursts shorter than an acquisition and those of
+the full-load cases have late blocks. The others run at every rate from 0.5
+to 1.5 Mb/s, and whether they would acquire once the engine's differential
+closes equal the class's was not looked for. The neighbour comparison finds every channel's
+packets identical in ``neighbours`` and ``neighbours_fade`` (channel 12
+ignored), the multi-h channels 9, 11, 13 and 15 included.
 
 Every SOQPSK-TG packet compared after acquisition equals the transmitted bits,
-in every case. Its misses are slow acquisitions, fades and two stamps.
+in every case. Its misses are slow acquisitions, fades, two stamps and the
+first packets after the long restarts of ``full_load_reset``.
 Channel 2 of ``soqpsk32`` ramps at 6 MHz/s, 300 times the 20 kHz/s of the
 waveform page, and acquires after 1,623 bits. Its 2 bit errors also come in a
 packet sent before its lock flag set.
@@ -1014,21 +1028,21 @@ acquires within 1,500 bits. A 40 dB fade leaves channel 13 of both cases two
 packets short of the ten compared packets they require. The acquisition check
 measures a reacquisition after a fade from the burst start as well, so the
 reacquisitions after the 70 dB fades of ``lock`` and ``neighbours_fade`` fail
-it. The two stamps belong to 0.5 Mb/s channels and miss their tolerance by
-47 ns in ``clock_loss`` and by 9 ns in ``stamps``.
+it.
 
-The worst pin-to-wire time over every packet of every case is 317.7 us
-(``multih_clean``, channel 2 at 0.5 Mb/s, timed from its stamps), against the
-limit of 1 ms. The SRAM traffic stays below 3.15 Gb/s in every case. The
-cases at full load give these figures:
+The worst pin-to-wire time over every packet of every case is 493.0 us
+(``full_load_reset``, multi-h channel 26, whose blocks are late), against
+the limit of 1 ms. The SRAM traffic stays below 3.15 Gb/s in every case, and
+at full load it falls short of the 2.36 Gb/s budget figure because multi-h
+blocks are late or dropped. The cases at full load give these figures:
 
 ===================  =========================  ============  ==============
 Case                 Worst pin to wire          SRAM traffic  Bus efficiency
 ===================  =========================  ============  ==============
-``full_load``        255.9 us (channel 2)       2.362 Gb/s    99.7%
-``full_load_short``  249.4 us (channel 0)       2.364 Gb/s    99.7%
-``full_load_reset``  265.0 us (channel 8)       2.467 Gb/s    99.5%
-``sram_load``        261.1 us (channel 10)      2.363 Gb/s    99.7%
+``full_load``        462.9 us (channel 20)      2.048 Gb/s    99.0%
+``full_load_short``  448.5 us (channel 6)       2.117 Gb/s    99.1%
+``full_load_reset``  493.0 us (channel 26)      2.089 Gb/s    99.1%
+``sram_load``        472.6 us (channel 30)      2.046 Gb/s    99.1%
 ``soqpsk32``         242.7 us (channel 23)      1.125 Gb/s    99.3%
 ===================  =========================  ============  ==============
 
@@ -1036,8 +1050,8 @@ Case                 Worst pin to wire          SRAM traffic  Bus efficiency
 channel.
 
 In ``full_load_reset`` the GAP packets of the multi-h channels are judged
-only by their presence and against the model, because the multi-h bits still
-differ from the transmitted bits. Its resets come after SOQPSK-TG channel 9
+only by their presence and against the model. At 7d222ad no multi-h channel
+sends one, because its blocks are late. Its resets come after SOQPSK-TG channel 9
 (-30 kHz) has set its lock flag, because a GAP packet can be placed in the
 transmitted bits only once its channel is locked. In ``rx_overflow`` 51 of
 the 101 reads get no answer and ``RX_OVERFLOW`` grows by 51.
@@ -1198,6 +1212,10 @@ trellis      82 of 82, 100%          85 of 85, 100%
 total        4,499 of 4,584, 98.1%   4,707 of 4,823, 97.6%
 ===========  ======================  ======================
 
+Both runs had the earlier 16-state multi-h engine (``multih``) in the top.
+Coverage has not been measured since the correlative engine took its place
+at 7d222ad, so the lines of ``rtl/multih_correlative`` have no figure here.
+
 No unit lies below 90% in either run. At ``8b398d3`` the smoke case alone
 reaches 93.0% (4,262 lines), with ``top`` at 76.8% and ``buffers`` at 87.8%,
 so the other cases lift those two over the bar. At ``f9c70ce`` two files of
@@ -1236,6 +1254,9 @@ line 242.
 
 Four-state run
 --------------
+
+The runs below had the earlier 16-state multi-h engine in the top, and the
+four-state run has not been repeated with the correlative engine (7d222ad).
 
 ``make tb-icarus`` runs ``stamps`` in Icarus on the flattened RTL, with the
 cell models of ``tb/cells``, and stops it at 1.37 ms. The run has to reach
@@ -1475,7 +1496,8 @@ Results
 ~~~~~~~
 
 The design, bench and model are those of ``8b398d3``, synthesized by
-``flow/synth.sh`` with the multi-h engines built. The rest ran through
+``flow/synth.sh`` with the earlier 16-state multi-h engines built. The
+netlist smoke test has not been run with the correlative engines (7d222ad). The rest ran through
 ``tb/netlist/run_netlist.sh`` and the cell models as this page's commit has
 them, which is what ``make netlist-smoke`` runs after ``make synth``.
 

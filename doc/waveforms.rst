@@ -210,14 +210,15 @@ Multi-h CPM detector
 
 We detect the ARTM CPM on a trellis of 64 states, each a carrier phase and
 the previous symbol. The model is ``MultihCorrelativeDemodulator``
-(``model/src/multih_correlative.cpp``). The RTL engine does not run this
-detector. The engine model ``MultihDemodulator`` and the RTL that matches it
-run the earlier 16-state detector on the centre third of the pulse, which
-loses 2.7 dB and more with its loops (see The engine's detector below).
+(``model/src/multih_correlative.cpp``), and the multi-h engines of the top
+run it (``doc/engines.rst``). The earlier 16-state detector on the centre
+third of the pulse (``MultihDemodulator``) loses 2.7 dB and more with its
+loops, and no unit of the design runs it now (see The earlier detector
+below).
 
 Symbol n is closed at its own pulse centre, so its interval runs from the
 pulse centre of symbol n-1 to that of symbol n, half a symbol earlier than in
-the engine today. Only a(n-1) and a(n) move the phase there: the 3RC pulse of
+the earlier detector. Only a(n-1) and a(n) move the phase there: the 3RC pulse of
 a(n-1) goes from q = 0.25 to 0.486 and that of a(n) from 0.014 to 0.25, while
 symbol n-2 has less than 0.014 left and symbol n+1 has used less than 0.014
 (at most 0.085 rad). We correlate the derotated samples with one reference
@@ -547,11 +548,12 @@ with noise at 1.0 and 0.5 Mb/s fail three to ten times as often, and 8-bit
 correlations, which add 0.1 dB with ideal synchronization and up to 0.44 dB
 with the loops at 1.0 Mb/s.
 
-The engine's detector
-~~~~~~~~~~~~~~~~~~~~~
+The earlier detector
+~~~~~~~~~~~~~~~~~~~~
 
-The RTL in ``rtl/multih`` implements the 16-state detector of
-``MultihDemodulator``, not the correlative detector. Its model loses, at
+The multi-h engine that the top ran before 7d222ad implemented the 16-state
+detector of ``MultihDemodulator``, which stays in the model for its tests and
+the error-rate tools. It loses, at
 commit 09b9258 (``runs/ber/multih.rst``), 2.65 dB at 1e-3 and 3.53 dB at 1e-4
 with ideal synchronization, and 4.46 dB (1.5 Mb/s) and 3.85 dB (0.5 Mb/s) at
 1e-3 with its loops, where 1e-4 is not reached. Almost no run acquires with a
@@ -571,49 +573,3 @@ line at half the symbol rate in the discriminator magnitude still leaves the
 timing 0.17 to 0.24 symbol rms off after 16 blocks at 0.5 Mb/s
 (``runs/ber/multih_acquisition.rst``, f3dd8ba and uncommitted code).
 
-Carrying the correlative detector into the RTL would cost the following,
-counted from the two models per slot and not synthesized. A projection is two
-products by six-bit cosines and a sum.
-
-==========================================  =====================  ==========================
-Work                                        Engine detector        Correlative detector
-==========================================  =====================  ==========================
-Trellis states                              16, and 16 in the      64, and 16 in the
-                                            index test trellis     differential trellis
-Correlator products per sample              8                      32
-Derotation and discriminator products       6                      6, and 2 more in
-                                                                   acquisition
-Projections per symbol                      64                     256
-Sums and four-way choices per symbol        64 and 16 per trellis  256 and 64, and 64 and 16
-                                                                   in acquisition
-Other products per symbol in acquisition    none                   32 scaling, 64 turning by
-                                                                   six-bit cosines, 136
-                                                                   branch and quadrature
-Products per symbol for the lock flag       2 (presence vote)      3 (presence vote 2,
-                                                                   quality test 1), and 1
-                                                                   for the noise class once
-                                                                   an acquisition
-Context words                               53                     128
-==========================================  =====================  ==========================
-
-The context fills the SRAM budget of 128 words per multi-h context exactly,
-because the differential trellis uses the words of the main trellis while it
-runs and the flag and noise fields fill the last two words and the spare
-upper bits of words 110 and 111. Words 112 to 125 still have 18 spare bits
-each. The SRAM traffic already counts 128 words, so it does
-not change. The engine's sample ring now uses 24 multipliers, 8 of them for
-the correlators, against an estimate of 16, and the correlative correlators
-alone need 32, or 16 if each multiplier serves both clocks of its ring stage.
-The trellis unit takes one code per clock for both of its 16-state trellises
-(32 sums and 32 compares per clock). The correlative step in the same four
-clocks needs 64 sums and 64 compares per clock, twice that width, and 64
-projections per clock instead of 16. The 136 branch and quadrature products
-of the differential trellis are products of two data words, so they need
-multipliers of their own, about 17 if they are spread over the eight clocks
-that a slot's symbol leaves the unit at 1.5 Mb/s.
-
-The first RTL of the correlative detector (``doc/multih_correlative.rst``)
-confirms the cost. Its trellis unit alone synthesizes to 13,215 LUT
-equivalents in its smaller organization, and the engine to 27,487 with 50
-multipliers, against the 12,000 LUT equivalents and 44 multipliers that each
-multi-h engine may take.

@@ -25,7 +25,7 @@ packet with it.
 | `doc/channelizer.rst` | polyphase bank, FFT shift schedule, overflow counters, equalizer, power accumulators |
 | `doc/scheduler.rst` | channel buffers, copy ports, block timing, scheduler, ownership model |
 | `doc/engines.rst` | SOQPSK and multi-h engines, context layouts, cycle budgets |
-| `doc/multih_correlative.rst` | correlative multi-h engine: the plan, its trellis unit and the engine as built with their benches, cycle count and measured size (a unit, not yet in the top) |
+| `doc/multih_correlative.rst` | the multi-h engine in detail: its plan, sample ring, close module, trellis unit and block control with their benches, cycle count and measured sizes |
 | `doc/sram.rst` | context SRAM controller, SRAM pipeline model, SRAM interface budget |
 | `doc/packets.rst` | Chapter 10 packets, datagrams, register-access protocol, RGMII budget |
 | `doc/clocks.rst` | clock and reset plan, every clock crossing, ADC clock loss |
@@ -60,10 +60,12 @@ passes, so the list stays true.
 ## Status
 
 Figures come from the commit and run named with each. The runs themselves are
-not kept; `runs/` holds their records. The state below is that of commit
-5f0bd68 (`make test` and `.ci/run` from a clean clone), unless a row names
-another. The top-level cases (`make tb-cases`) ran in full at 3880787 and
-again at 847ca4d, with the same passed and failed counts in every case.
+not kept; `runs/` holds their records. Since 7d222ad both multi-h engines of
+the top are the correlative engine of `rtl/multih_correlative/`, and the
+chain model runs its class. Rows that concern the multi-h engines or the
+whole design come from `make test` and `make tb-cases` at 7d222ad; the
+others name their own commit, and those before 7d222ad had the earlier
+16-state multi-h engine in the top.
 
 ### Met
 
@@ -72,17 +74,16 @@ again at 847ca4d, with the same passed and failed counts in every case.
 | Halfband image rejection, every channel, 1.5 Mb/s carrier band | 47.8 dB worst (bar 40 dB), ripple 0.070 dB | `scripts/design_halfband.py` at 0b5a8e3 |
 | Image rejection measured at the receiver's channelizer output | 50.4 and 51.4 dB | top-level cases `image_pairs`, `image_single`, `doc/verification.rst` |
 | Channelizer prototype alias rejection | 78.9 dB, ripple 0.007 dB | `scripts/design_prototype.py` |
-| RTL against the model at unit boundaries | front end, channelizer, buffers and scheduler, SOQPSK engine, multi-h engine, context port, packetizer: word for word, with stalls, gaps, cancels and resets | unit testbenches in `tb/unit` |
-| Whole receiver against the chain model | every packet of every top-level case equal to the model, clock stops and domain resets included | `make tb-cases` at 3880787 and 847ca4d, `doc/verification.rst` |
+| RTL against the model at unit boundaries | front end, channelizer, buffers and scheduler, SOQPSK engine, context port, packetizer: word for word, with stalls, gaps, cancels and resets; the multi-h engine likewise in every block without a differential close (known issue 4) | unit testbenches in `tb/unit` |
+| Whole receiver against the chain model | every channelizer word and every SOQPSK-TG packet of every top-level case equal to the model, clock stops and domain resets included; the multi-h packets differ from their first differential closes on (known issue 4) | `make tb-cases` at 7d222ad, `doc/verification.rst` |
 | SOQPSK-TG decoded bits | equal to the transmitted bits after acquisition (differential code, `doc/waveforms.rst`); at full load every SOQPSK-TG packet found in the transmitted bits is error-free, and the remaining SOQPSK-TG misses are slow acquisitions (known issue 5) | `doc/verification.rst` |
 | SOQPSK-TG detector loss against the full-state reference | 0.55 dB at 1e-5 with ideal sync, 0.76 dB with loops at 1.5 Mb/s, before the differential decoder, which adds about 0.4 dB; the per-band loop words add at most 0.07 dB | `runs/ber/README.rst` at 1b7a416, `doc/engines.rst` |
-| Full load, 16 multi-h and 16 SOQPSK-TG carriers at 1.5 Mb/s | no late or dropped block, worst pin to wire 255.9 us (limit 1 ms; 317.7 us over every case), SRAM traffic 2.362 Gb/s at 99.7% bus efficiency (limit 3.15 Gb/s) | cases `full_load`, `soqpsk32` at 3880787, `doc/verification.rst`, `doc/budgets.rst` |
-| Multi-h engine throughput | margin 1.304 to 1.313 from a cycle count over 64 blocks with context swaps, eight seeds (limit 1.3) | `tb/unit/multih`, `doc/engines.rst` |
+| Pin to wire | worst 493.0 us over every packet of every case (limit 1 ms), SRAM traffic at most 2.117 Gb/s at full load (limit 3.15 Gb/s) | `make tb-cases` at 7d222ad, `doc/verification.rst`, `doc/budgets.rst` |
 | First-bit stamps | every stamp of the `stamps` case after lock within 110 ns (limit 167 ns); one stamp before lock is at -177 ns (known issue 7) | case `stamps` at e849ca6, `runs/normalization-01` |
 | SOQPSK-TG amplitude at a power of two | normalization shift kept in a band (200 to 600), no decision error after acquisition in 5,200 acquisition bursts or in the noise-free case at 428 LSB | case `soqpsk_power_of_two`, `tb/unit/soqpsk`, `runs/normalization-01` at e849ca6 |
 | Resets of one side and PLL lock loss | no reset, request or 1PPS pulse that nobody sent, none from a 1PPS input already high at a power-up or lock-loss release; `RX_OVERFLOW` counts every frame a full receive FIFO refuses, up to 4,095 waiting in one overload | cases `resets_lock_loss` (3,201 checks), `resets_clk125_pps` (305), `rx_overflow` (1,385), `tb_resets`, `tb_pps_release`, `tb_net`, review cases `overflow-limit` and `overflow-rx-reset` at d719900, `runs/pulse-crossings-01`, `runs/release-and-overflow-01` |
-| Register `dsp_clk` reset | every channel's block that holds the last frame closes as a GAP packet with the transmitted bits, a full block ending exactly at the stop included; at full load `dsp_rst` held 36.1 and 37.9 us, no block late or lost | cases `resets_dsp_gap` (1,799 checks), `stop_boundary` (1,931), `full_load_reset` at 3880787, scheduler review and boundary cases, `runs/restart-hold-01`, `runs/stop-boundary-01` |
-| Waveform change | the flush block runs with the rate and loop of the channel's last block, whatever the order of the writes | case `waveform_change_burst` (its misses are multi-h bits after the change), `sched_flush_settings`, `runs/flush-settings-01` |
+| Register `dsp_clk` reset | every channel's block that holds the last frame closes as a GAP packet with the transmitted bits, a full block ending exactly at the stop included | cases `resets_dsp_gap` (1,799 checks), `stop_boundary` (1,931) at 7d222ad, scheduler review and boundary cases, `runs/restart-hold-01`, `runs/stop-boundary-01` |
+| Waveform change | the flush block runs with the rate and loop of the channel's last block, whatever the order of the writes | case `waveform_change_burst` (its misses are the multi-h model comparison and one multi-h stamp), `sched_flush_settings`, `runs/flush-settings-01` |
 | Release place-and-route check | every seed reported as pass, fail or missing, a seed fails when nextpnr or ecppack fails or leaves no fresh report or bitstream, release rule applied | `scripts/test_pnr_checks.py` (26 cases, in `flow-check`) |
 | Protocol models | ownership 2.19 M states, SRAM pipeline 5.08 M, register protocol with receiver-issued sessions 3.61 M, no error, every planted protocol fault caught | `make model`, `doc/packets.rst` |
 | SRAM interface budget at 125 MHz | write setup/hold 1.11/2.59 ns, read 3.37/0.36 ns (part figures assumed) | `doc/sram.rst` |
@@ -92,39 +93,41 @@ again at 847ca4d, with the same passed and failed counts in every case.
 | Pin plan | 99 port bits on 115 balls, every bank's VCCIO consistent, accepted and routed by nextpnr | `scripts/check_pins.py`, `runs/wholechip-06` |
 | Routing without the multi-h engines | router2 converges in 60 iterations (it grew again before the congestion fixes), all 20 clock-pair crossings within their bounds | `runs/wholechip-05`, `runs/wholechip-06` |
 | Units alone, a third above their clock | front end 156.8 MHz (133), channelizer 146.7 MHz (133), SOQPSK engine 107.5 MHz (100) at e849ca6, scheduler 101.7 MHz (100) at 792d71e, context port eng_clk 136.0 MHz (100), worst of four seeds | unit pages |
-| Four-state run | `stamps` to 1.37 ms in Icarus on the flattened RTL: no unknown control output after its own reset and no unknown SRAM word, 1,216 context words stored, 10 PCM packets of all four channels and a time packet after `dsp_rst`, the run without traffic and the forced `adc_pdwn` caught | `make tb-icarus` at 1f6ab68, `runs/four-state-03` |
+| Four-state run | `stamps` to 1.37 ms in Icarus on the flattened RTL: no unknown control output after its own reset and no unknown SRAM word, 1,216 context words stored, 10 PCM packets of all four channels and a time packet after `dsp_rst`, the run without traffic and the forced `adc_pdwn` caught | `make tb-icarus` at 1f6ab68 (earlier multi-h engine, not rerun), `runs/four-state-03` |
 | Planted faults | 5 of 5 caught | `tests/planted_faults.tsv`, `make mutants` |
-| Smoke case on the synthesized netlist | capture equal to the RTL run's byte for byte, the same 1,824 checks passed and 11 missed | `make netlist-smoke` at 8b398d3, `doc/verification.rst` |
-| RTL line coverage over the top-level cases | 97.6% (bar 90%), every unit above 90% | `make tb-coverage` at f9c70ce, `doc/verification.rst` |
+| Smoke case on the synthesized netlist | capture equal to the RTL run's byte for byte, the same 1,824 checks passed and 11 missed | `make netlist-smoke` at 8b398d3 (earlier multi-h engine, not rerun), `doc/verification.rst` |
+| RTL line coverage over the top-level cases | 97.6% (bar 90%), every unit above 90% | `make tb-coverage` at f9c70ce (earlier multi-h engine, not rerun), `doc/verification.rst` |
 | ADC setup over SPI at the pins | setup frames after power-up and every `reg_rst`, host frames, busy and read data, 1,632 checks | case `adc_setup` at e9da744 |
 | CI time | 7.4 min (7 min 21 s) from a clean checkout with four jobs and an empty HOME | `.ci/run` at 5f0bd68 |
 
 ### Open
 
-The whole design with both multi-h engines needs 106.0% of the device's logic
-cells after packing, so it can't be placed, and no clock has been met on the
-whole chip. The multi-h engine in the top does not deliver the transmitted
-bits (its acquisition fails). Its replacement, the correlative detector, meets
-most of the engine's limits in the model, and its RTL follows the model in
-the unit and engine benches, but the engine is twice its area budget, below
-its clock and short of its throughput margin, so it is not in the top. The
-known-issues list gives every open item with its cause.
+The whole design with both correlative multi-h engines needs 121.1% of the
+device's logic cells after packing, so it can't be placed, and no clock has
+been met on the whole chip. The multi-h engine is twice its area budget,
+below its clock and short of its throughput margin, so its blocks are late
+at full load. Its differential closes do not yet follow the class's deferred
+loop error, so every multi-h channel of the top-level cases differs from the
+chain model once its acquisition begins. Where a multi-h channel acquires, it
+delivers the transmitted bits. The known-issues list gives every open item
+with its cause.
 
 ## Known issues
 
-1. **Device fit.** After packing, the whole design needs 88,707 logic
-   cells, 106.1% of the 83,640 on the LFE5U-85F (`.ci/run` at 5f0bd68,
-   `pack-fit` in `tests/known_failures.txt`). Synthesis counts 80,849 LUT
-   equivalents, and packing adds about 10%. Each multi-h engine is about
-   18,000 LUT equivalents against an estimate of 7,500 LUTs; its trellis unit
-   alone is 7,385, because it computes all 16 lanes of a step in parallel.
-   Three attempts at the fit: the rebuilt engine with metrics and survivors in
-   RAM (155% of the device to 118.8% of logic cells, `runs/wholechip-04`),
-   an area pass over every unit (to 105.5%), and yosys' `-abc9` and wide-LUT
-   mapping, which gave no fewer cells. The correlative engine that is to
-   replace it is larger still (24,005, known issue 4), so the fit now waits
-   on a cheaper detector arithmetic. EBR (191 of 208) and multipliers (142 of 156)
-   are nearly full too.
+1. **Device fit.** After packing, the whole design needs 101,270 logic
+   cells, 121.1% of the 83,640 on the LFE5U-85F, and synthesis counts 92,424
+   LUT equivalents, 110.5% of the device's LUTs, and all 156 multipliers
+   (`make test` at 7d222ad, `synth-fit` and `pack-fit` in
+   `tests/known_failures.txt`). Each correlative multi-h engine takes about
+   23,850 LUT equivalents against the 12,000 that the device leaves it and an
+   estimate of 7,500 LUTs; its trellis unit alone is 13,215, and no
+   organization of the class's 64-state arithmetic that we found meets the
+   unit's 6,000 (known issue 4). The earlier 16-state engine (about 18,000
+   each) already left the design at 106.1% after three attempts at the fit:
+   the rebuilt engine with metrics and survivors in RAM (`runs/wholechip-04`),
+   an area pass over every unit, and yosys' `-abc9` and wide-LUT mapping. The
+   fit now waits on a cheaper detector arithmetic. EBR (197 of 208) are
+   nearly full too.
 2. **Whole-chip timing.** No clock but reg_clk has been met on a routed whole
    chip, and the release flow with all five engines has run on no seed
    (`runs/wholechip-04`). Routed without the multi-h engines
@@ -137,21 +140,30 @@ known-issues list gives every open item with its cause.
    bridge into the network registers (clk125), the receive FIFO's Gray
    decode (rx_clk) and the channelizer's reset copy (dsp_clk). Hold and
    seeds 2 to 4 are not checked, and no bitstream of a release run exists.
-3. **Multi-h engine timing.** Alone the engine reaches 87.6 to 98.7 MHz on
-   four seeds against its 100 MHz target (`make multih-timing` fails); the
-   worst path is the symbol decision in ring clock 4.
-4. **Multi-h detector.** The engine in the top has a 16-state detector
-   that is exact without noise with ideal synchronization and tracks from
-   lock (`runs/ber/multih_loops.rst`), but its acquisition hands over with
-   several kHz left and the timing up to half a symbol off
-   (`runs/ber/multih_acquisition.rst`), so noise-free carriers within
-   10 kHz make decision errors while its lock flag stays set
-   (`model-test_multih`, `unit-multih-sent-bits`, `tb-multih_clean`). This
-   is the cause of most listed top-level misses. It loses 2.65 dB against the
-   512-state reference at 1e-3 and 3.9 to 4.5 dB with its loops
-   (`runs/ber/multih.rst`). Two attempts at mending its acquisition fell
-   short, and the third replaces it by the model's correlative detector,
-   which is not in the top yet.
+3. **Multi-h engine timing.** Alone the correlative engine reaches 67.8 MHz
+   against its 100 MHz target (`make multih-correlative-engine-timing` at
+   ab47e4b); its worst path carries a correlation chunk from the store's EBR
+   output through the base add into the trellis unit's normalization in one
+   clock (`doc/multih_correlative.rst`, Size).
+4. **Multi-h detector.** Both multi-h engines of the top run the 64-state
+   correlative detector since 7d222ad. The 16-state detector before it
+   (`MultihDemodulator`, still in the model for its tests and the error-rate
+   tools) handed over from acquisition with several kHz left and the timing
+   up to half a symbol off, so noise-free carriers made decision errors
+   under its lock flag (`model-test_multih`, `runs/ber/multih_loops.rst`).
+
+   *Top level.* At 7d222ad every case with a multi-h carrier is a listed
+   miss, because the packets of every multi-h channel differ from the chain
+   model from the second or third packet of its burst on, where its
+   differential closes begin: the engine applies a differential close's loop
+   error at once, while the class defers it one close until it is confirmed
+   (see *RTL* below). Where a multi-h channel acquires, its packets after
+   acquisition equal the transmitted bits, except one packet of
+   `register_traffic` (cause not looked for). Many channels never acquire:
+   the short bursts of `smoke`, every multi-h channel of the full-load cases,
+   whose blocks are late (throughput below), and single channels at every
+   rate in other cases, for which the engine's own differential closes and
+   the class's late acquisitions were not told apart (`doc/verification.rst`).
 
    *Model.* The 64-state correlative detector decides on pair correlations
    without the carrier phase. It loses 0.29 dB at 1e-5 with ideal sync and
@@ -178,7 +190,8 @@ known-issues list gives every open item with its cause.
    `rtl/multih_correlative/` follow the class. Their benches pass from lock
    and from acquisition, and the engine's directed, stress and throughput
    cases equal the class in every record and context word, except blocks
-   with differential closes (the model rule above). The engine misses its
+   with differential closes, where the close module applies the error at once
+   (`unit-multih-correlative-engine-differential`). The engine misses its
    budgets: 24,005 LUT equivalents at ab47e4b against 12,000 per engine
    (trellis unit 13,215, ring, close module and block control 11,413), 67.8
    MHz alone against 100 MHz, and a throughput margin of 0.835 against 1.3,
@@ -196,7 +209,10 @@ known-issues list gives every open item with its cause.
    normalization, projections, scaling and the differential kind, about
    9,400 of it, stay (`runs/multih-trellis-reduced-01`, rows 58 to 60). So
    the detector's arithmetic outside the add-compare-select has to become
-   cheaper before the engine can fit. Review rows 40, 42, 43, 47, 48, 50 to
+   cheaper before the engine can fit. At full load the margin of 0.835 makes
+   the top read multi-h blocks late: 173 late and 16 dropped in `full_load`
+   at 7d222ad, on every multi-h channel, none of which then acquires, while
+   the SOQPSK-TG channels are unaffected. Review rows 40, 42, 43, 47, 48, 50 to
    54, 56, 58 and 59 are open or answered only by plan changes. The multi-h
    waveform has no differential code, and no test shows whether a detector
    can settle at a wrong carrier phase.
@@ -218,13 +234,16 @@ known-issues list gives every open item with its cause.
    (up to 95 ns at 20 dB) or while a loop pulls in. In `packet_words`, read
    against 167 ns, SOQPSK-TG channel 7 (0.5 Mb/s) is 138 to 263 ns late before
    lock and multi-h channel 23 (0.5 Mb/s) 36 to 196 ns late after lock, cause
-   not found. The multi-h engine still divides by the descriptor's rate. At e849ca6 two stamps before lock fall outside
+   not found (both with the earlier multi-h engine). At e849ca6 two stamps before lock fall outside
    their case tolerance (`stamps` channel 11 at -177 ns, `clock_loss` channel
-   26 at 1,047 ns).
+   26 at 1,047 ns), and at 7d222ad one multi-h stamp of
+   `waveform_change_burst` (channel 12, packet 23) lies 194 ns late.
 8. **Neighbours of a fade.** The fade changes the ADC's rounding of the summed
    signal, so the words of other channels differ in the last bit in about 7%
-   of the frames and marginal multi-h decisions follow (`tb-neighbours_compare`).
-   The SOQPSK-TG neighbours stay identical.
+   of the frames. With the earlier multi-h engine marginal decisions followed.
+   At 7d222ad every neighbour's packets stay identical (neighbour comparison
+   of `make tb-cases`), but a marginal multi-h decision can still follow such
+   a word.
 9. **Register protocol.** The receiver issues session identifiers, binds a
    session to the address and port of its SYNC and checks the UDP checksum,
    and the four faults that the review of that change found
@@ -254,15 +273,16 @@ known-issues list gives every open item with its cause.
     channel table's EBR clock-to-output, because yosys maps DP16KD without its
     output register.
 13. **Netlist smoke test and coverage.** The netlist smoke case last ran at
-    8b398d3; it takes about 67 minutes after synthesis, so it is in `make full`
-    only. It is two-state, without delays, on the netlist before place and
+    8b398d3, and line coverage and the four-state run before 7d222ad too, so
+    none of them has run with the correlative multi-h engines. The smoke case
+    takes about 67 minutes after synthesis, so it is in `make full` only. It is two-state, without delays, on the netlist before place and
     route, and the other `tb/cells` models are shared with the RTL runs.
     `reg_bridge.sv` (88.0%) and `regbus_master.sv` (87.3%) are below 90% line
     coverage at f9c70ce (`doc/verification.rst` names the missed lines).
 14. **Sizes over the estimates.** Besides the multi-h engines: SOQPSK engines
-    5,913 to 5,969 LUT equivalents (estimate 5,000), buffers and scheduler
-    6,193 (3,000), network 5,930 (4,500), channelizer 5,835 (5,500), at
-    5324cbf (`scripts/unit_area.py`, `doc/budgets.rst`).
+    5,996 to 6,054 LUT equivalents (estimate 5,000), buffers and scheduler
+    6,365 (3,000), network 5,915 (4,500), channelizer 5,826 (5,500), at
+    7d222ad (`scripts/unit_area.py`, `doc/budgets.rst`).
     Nothing is padded or cut to meet the estimates.
 15. **Chapter 10 field layouts** were taken from public decoder sources and
     secondary descriptions, not from the standard's own text; the IRIG 106
