@@ -188,12 +188,11 @@ with its cause.
 
    *RTL.* The sample ring, close module, trellis unit and engine under
    `rtl/multih_correlative/` follow the class. Their benches pass from lock
-   and from acquisition, and the engine's directed, stress and throughput
-   cases equal the class in every record and context word, except blocks
-   with differential closes, where the close module applies the error at once
-   (`unit-multih-correlative-engine-differential`). The engine misses its
-   budgets: 24,005 LUT equivalents at ab47e4b against 12,000 per engine
-   (trellis unit 13,215, ring, close module and block control 11,413), 67.8
+   and from acquisition, and the engine's directed, stress, search, acquire
+   and throughput cases equal the class in every record and context word,
+   differential blocks and the hand-over included (at de358f0). The
+   engine misses its budgets: 24,005 LUT equivalents at ab47e4b against
+   12,000 per engine (trellis unit 13,215, ring, close module and block control 11,413), 67.8
    MHz alone against 100 MHz, and a throughput margin of 0.835 against 1.3,
    because its loader and store still reach the unit's memories one word a
    clock while the unit could move a slot's words in one grant (rows 45 and
@@ -212,8 +211,8 @@ with its cause.
    cheaper before the engine can fit. At full load the margin of 0.835 makes
    the top read multi-h blocks late: 173 late and 16 dropped in `full_load`
    at 7d222ad, on every multi-h channel, none of which then acquires, while
-   the SOQPSK-TG channels are unaffected. Review rows 40, 42, 43, 47, 48, 50 to
-   54, 56, 58 and 59 are open or answered only by plan changes. The multi-h
+   the SOQPSK-TG channels are unaffected. Review rows 40, 42, 43, 47 to 54, 56,
+   58 and 59 are open or answered only by plan changes. The multi-h
    waveform has no differential code, and no test shows whether a detector
    can settle at a wrong carrier phase.
 5. **SOQPSK-TG acquisition.** No loop word acquires every offset up to
