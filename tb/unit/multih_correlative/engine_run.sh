@@ -17,6 +17,8 @@ for seed in $seeds; do
 done
 "$bench" --case search || status=1
 "$bench" --case acquire || status=1
+${PYTHON:-python3} scripts/run_known.py unit-multih-correlative-engine-acquire-slow -- \
+  "$bench" --case acquire-slow || status=1
 ${PYTHON:-python3} scripts/run_known.py unit-multih-correlative-engine-throughput -- \
   "$bench" --case throughput --seed 1 --min-margin 1.3 || status=1
 

@@ -1100,14 +1100,19 @@ int search() {
 
 // Clean carriers from the acquisition state through the hand-over into
 // lock, so the deferred error and the rest of word 112 cross the change of
-// trellis and go on through blocks in lock
-int acquire() {
+// trellis and go on through blocks in lock. The slow form runs 0.5 and
+// 1.0 Mb/s carriers for 40 blocks.
+int acquire(bool slow) {
   Bench bench;
   constexpr int kChannels = 4;
-  constexpr int kBlocks = 20;
+  const int kBlocks = slow ? 40 : 20;
   bench.setup(kChannels);
-  const double rates[kChannels] = {1.5e6, 1.0e6, 1.5e6, 1.0e6};
-  const double offsets[kChannels] = {-4.4e3, 2.3e3, 8.9e3, -10.0e3};
+  const double fast_rates[kChannels] = {1.5e6, 1.0e6, 1.5e6, 1.0e6};
+  const double slow_rates[kChannels] = {0.5e6, 1.0e6, 0.5e6, 1.0e6};
+  const double* rates = slow ? slow_rates : fast_rates;
+  const double fast_offsets[kChannels] = {-4.4e3, 2.3e3, 8.9e3, -10.0e3};
+  const double slow_offsets[kChannels] = {8.9e3, 2.3e3, -4.4e3, -10.0e3};
+  const double* offsets = slow ? slow_offsets : fast_offsets;
   for (int c = 0; c < kChannels; c++) {
     Channel& ch = bench.channels[static_cast<std::size_t>(c)];
     ch.bit_rate = rates[c];
@@ -1136,7 +1141,7 @@ int acquire() {
 }
 
 void usage() {
-  std::printf("usage: tb_engine [--case directed|stress|throughput|search|acquire] [--seed N] [--ready PERCENT] [--min-margin X]\n"
+  std::printf("usage: tb_engine [--case directed|stress|throughput|search|acquire|acquire-slow] [--seed N] [--ready PERCENT] [--min-margin X]\n"
               "                 [--blocks N] [--timeout CLOCKS] [--flip-record-word N] [--late-load CLOCKS]\n"
               "                 [--keep-going] [--trace FILE]\n");
   std::exit(2);
@@ -1186,7 +1191,8 @@ int main(int argc, char** argv) {
   else if (options.scenario == "stress") stress();
   else if (options.scenario == "throughput") throughput();
   else if (options.scenario == "search") search();
-  else if (options.scenario == "acquire") acquire();
+  else if (options.scenario == "acquire") acquire(false);
+  else if (options.scenario == "acquire-slow") acquire(true);
   else usage();
   std::printf("%s seed %u: %ld passed, %ld failed\n", options.scenario.c_str(), options.seed, passed, failed);
   return failed == 0 ? 0 : 1;
