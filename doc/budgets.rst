@@ -116,35 +116,35 @@ dropped counts (``LATE_TOTAL`` and ``DROPPED_TOTAL``) read 0 at the end and no p
 carried the late flag.
 
 Both tables are those of the earlier multi-h engine. The correlative engines
-of 7d222ad fall behind at full load (``doc/engines.rst``, Throughput), so in
-``make tb-cases`` at 7d222ad every multi-h channel of the full-load cases has
+fall behind at full load (``doc/engines.rst``, Throughput), so in
+``make tb-cases`` at df4ee71 every multi-h channel of the full-load cases has
 late blocks, and ``full_load`` and ``sram_load`` drop some for age. The
 traffic then falls to 2.048 Gb/s (``full_load``), 2.117 Gb/s
-(``full_load_short``) and 2.046 Gb/s (``sram_load``), and the worst pin to
-wire rises to 493.0 us (``full_load_reset``, channel 26), still within 1 ms.
+(``full_load_short``) and 2.040 Gb/s (``sram_load``), and the worst pin to
+wire rises to 498.1 us (``sram_load``, channel 20), still within 1 ms.
 
 Resources
 ---------
 
 The figures below are for the whole design with both correlative multi-h
-engines built. They come from ``make synth pack`` at commit 7d222ad
-(``flow/synth.sh`` with no parameter override, then ``nextpnr-ecp5
---pack-only``), in which synthesis took 9.3 minutes. ``scripts/unit_area.py``
+engines built. They come from ``make -j3 test`` on a clean clone of commit
+0afe981 (``flow/synth.sh`` with no parameter override, then ``nextpnr-ecp5
+--pack-only``), in which synthesis took 8.5 minutes. ``scripts/unit_area.py``
 gives the units. LUT equivalents count a carry cell as two LUTs and a 16x4 RAM
 as four.
 
 ==================================  ========  ================  ===  ===  ================
 Unit                                Estimate  LUT eq.           EBR  MUL  Flip-flops
 ==================================  ========  ================  ===  ===  ================
-Capture, mixer, halfband            2,200     4,925             1    0    5,392
-Channelizer, equalizer, power       7,500     5,826             20   32   5,064
-Buffers and scheduler               3,000     6,365             68   0    3,722
-SOQPSK engine (each of 3)           5,000     5,996 to 6,054    5    12   5,697 to 5,742
-Multi-h engine (each of 2)          7,500     23,830 to 23,862  40   44   16,248 to 16,249
-Context port and SRAM controller    1,800     1,436             2    0    1,612
-Packetizer, network, MAC            4,500     5,915             10   0    4,023
-Register bus, core, resets, RTC     2,500     2,209             1    0    2,130
-Total                               51,500    92,424            197  156  71,582
+Capture, mixer, halfband            2,200     4,921             1    0    5,392
+Channelizer, equalizer, power       7,500     5,842             20   32   5,064
+Buffers and scheduler               3,000     6,490             68   0    3,722
+SOQPSK engine (each of 3)           5,000     5,984 to 6,022    5    12   5,694 to 5,749
+Multi-h engine (each of 2)          7,500     23,991 to 24,005  40   44   16,359 to 16,362
+Context port and SRAM controller    1,800     1,448             2    0    1,612
+Packetizer, network, MAC            4,500     5,874             10   0    4,023
+Register bus, core, resets, RTC     2,500     2,223             1    0    2,130
+Total                               51,500    92,815            197  156  71,806
 ==================================  ========  ================  ===  ===  ================
 
 The channelizer row carries the estimates of the channelizer (5,500) and of
@@ -152,26 +152,26 @@ the power accumulators (2,000), because the accumulators are part of
 ``u_channelizer``. The last row holds ``u_regbus``, ``u_reg_core``,
 ``u_reset``, the RTC crossing and every reset copy of the top.
 
-Synthesis counts 110.5% of the device's LUTs in LUT equivalents, and
+Synthesis counts 111.0% of the device's LUTs in LUT equivalents, and
 placement works on the logic cells that nextpnr forms when it packs the
 netlist. ``scripts/pack_fit.py`` reads them from the pack log:
 
 ==============  =======  =========  ======
 Resource        Used     Available  Share
 ==============  =======  =========  ======
-TRELLIS_COMB    101,270  83,640     121.1%
-TRELLIS_FF      71,450   83,640     85.4%
+TRELLIS_COMB    101,675  83,640     121.6%
+TRELLIS_FF      71,674   83,640     85.7%
 TRELLIS_RAMW    1,150    10,455     11.0%
 DP16KD          197      208        94.7%
 MULT18X18D      156      156        100.0%
 TRELLIS_IO      99       365        27.1%
 ==============  =======  =========  ======
 
-The design does not fit. Packing turns the 92,424 LUT equivalents into
-101,270 logic cells, 9.6% more, and that is 17,630 cells over the 83,640 of
-the device. The two multi-h engines take 47,692 LUT equivalents against
+The design does not fit. Packing turns the 92,815 LUT equivalents into
+101,675 logic cells, 9.5% more, and that is 18,035 cells over the 83,640 of
+the device. The two multi-h engines take 47,996 LUT equivalents against
 their estimate of 15,000 and against the 24,000 that the device leaves them
 (``doc/multih_correlative.rst``, Budget). Without them the design takes
-44,732 LUT equivalents. The multipliers fill the device exactly and the EBR
+44,819 LUT equivalents. The multipliers fill the device exactly and the EBR
 leave 11 spare. Both fits are listed known misses (``synth-fit`` and
 ``pack-fit``), and nothing is cut or padded to meet the estimates.

@@ -105,7 +105,7 @@ in ``make test``, the top-level cases other than ``smoke`` and
        sample never enters before its loop update, run in every case of
        ``make unit-multih-correlative-engine``. The bench's ``throughput``
        case gives 0.835 against 1.3 (known miss
-       ``unit-multih-correlative-engine-throughput``), so at 7d222ad
+       ``unit-multih-correlative-engine-throughput``), so at df4ee71
        ``full_load`` (16 multi-h and 16 SOQPSK-TG channels at 1.5 Mb/s) has
        173 late and 16 dropped multi-h blocks and ``full_load_short``, its
        form in ``make test``, 71 late ones (known misses). The 16-state
@@ -210,7 +210,7 @@ Second set of cases
        and metrics restart.
      - Gap blocks in ``make soqpsk-test`` (passing at ad07a14) and in the
        directed and stress cases of ``make unit-multih-correlative-engine``
-       (passing at 7d222ad) against the model. Two gap-flush alignment checks of the
+       (passing at df4ee71) against the model. Two gap-flush alignment checks of the
        model's own ``test_multih`` fail (known miss ``model-test_multih``).
    * - 16
      - A ``clk125`` reset alone leaves channels busy for ever, and a
@@ -1171,16 +1171,21 @@ of clock 2.
        words gave 3 late bursts at 0.5 Mb/s, none at 1.0 and 1.5 Mb/s, and
        no wrong flagged bit.
      - high
-     - Open. ``LOOP`` in ``doc/interface.rst`` and the multi-h loop table of
-       ``doc/engines.rst`` give bits 29:25 (differential frequency code) and
-       31:30 (acquisition scale less one). The cases take the four words of
-       ``multih_correlative_loop``: 0x1C81_3090 below 0.75 Mb/s,
-       0x5E91_3090 from 0.75, 0x5E91_B0D0 from 1.0 and 0xA0A1_B0D0 from
-       1.25 Mb/s. The chain model runs the correlative class with the same
-       default word.
-     - A test in ``make test`` that every case's multi-h loop word equals
-       ``multih_correlative_loop`` at the lowest rate of its band; top-level
-       ``multih_clean`` with the correlative engine. Not built
+     - Fixed at d495ab6. ``LOOP`` in ``doc/interface.rst`` and the multi-h
+       loop table of ``doc/engines.rst`` give bits 29:25 (differential
+       frequency code) and 31:30 (acquisition scale less one). The cases take
+       the four words of ``multih_correlative_loop``: 0x1C81_3090 below
+       0.75 Mb/s, 0x5E91_3090 from 0.75, 0x5E91_B0D0 from 1.0 and 0xA0A1_B0D0
+       from 1.25 Mb/s, written by ``scripts/case_loop_words.py`` from
+       ``model/tools/multih_loop_words.cpp``. The chain model runs the
+       correlative class.
+     - ``scripts/case_loop_words.py`` in ``make tb-selftest`` (part of
+       ``make test``) checks every case's ``loop multih`` lines and its
+       multi-h LOOP writes against the tool, and fails on a changed word and
+       on a multi-h LOOP write of 0. Top-level ``multih_clean`` at df4ee71:
+       channel 26 (1.5 Mb/s) equals the model and decodes its 33 compared
+       packets without error; channel 2 (0.5 Mb/s) leaves the model
+       (``tb-multih_clean``)
    * - 62
      - In 24 of the 27 top-level cases with multi-h carriers the channels
        are configured at 206 us, and in ``full_load`` and
@@ -1207,7 +1212,9 @@ of clock 2.
        settled power first. The class's lock checks get a burst with noise
        ahead of the carrier at every rate.
      - Lock checks (``runs/ber/multih_correlative_checks.sh``) with a noise
-       lead; top-level ``full_load`` with the correlative engine. Not built
+       lead, not built. Top-level ``full_load`` runs with the correlative
+       engine since 7d222ad, but its multi-h blocks are late
+       (``tb-full_load``), so it does not show this row yet
    * - 63
      - The class hands a clean carrier over 240 s symbols (0.96 ms) after
        its acquisition starts and flags it only from the first block after
@@ -1233,7 +1240,10 @@ of clock 2.
        present engine. A shorter schedule in the class would have to be
        measured by the lock checks and the acquisition run first.
      - Top-level ``full_load`` and ``full_load_short`` with the correlative
-       engine (``min-compared 10`` on every multi-h channel). Not built
+       engine (``min-compared 10`` on every multi-h channel). The cases run
+       with it since 7d222ad, unchanged in length, and no multi-h channel of
+       either acquires at df4ee71 (``tb-full_load``,
+       ``tb-full_load_short``)
    * - 64
      - The class keeps the last differential close's error, its code
        difference and its confirmation in bits 33:18 of context word 112,

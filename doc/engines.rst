@@ -828,10 +828,12 @@ The rules of the SOQPSK engine apply (acquisition start, load,
 ``flush`` set releases its pending decisions from the best state after its
 last sample and stores the loop state, and the record of a flush block has
 the gap flag clear. The record's first-bit time comes from the shared
-finalizer with K = 1. The engine's differential closes follow the plan's first
-model rule without the class's deferral of each loop error, so blocks with
-differential closes still differ from the class (known miss
-``unit-multih-correlative-engine-differential``).
+finalizer with K = 1. A differential close takes its loop error from the
+slot's last completed step and applies it at the slot's next differential
+close only when that close confirms it, and releases its decision from the
+last completed step's survivor, as the class does, so the engine knows every
+loop error and decision when a close begins (``doc/multih_correlative.rst``,
+Model rules).
 
 Throughput
 ~~~~~~~~~~
@@ -844,15 +846,15 @@ because the loader and the store still reach the trellis unit's memories one
 word a clock while no step is in flight, so every start and block end holds
 the unit and the closes queued behind it (``doc/multih_correlative.rst``,
 Cycle count). At full load the top therefore reads multi-h blocks late. In
-``full_load`` at 7d222ad 173 multi-h blocks were dispatched late and 16
+``full_load`` at df4ee71 173 multi-h blocks were dispatched late and 16
 dropped for age, on every one of the 16 multi-h channels, and none of them
 acquired, while the SOQPSK-TG channels were unaffected (``doc/verification.rst``).
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-In the whole-design synthesis at 7d222ad (``scripts/unit_area.py``) each
-engine takes 23,830 to 23,862 LUT equivalents, 16,248 to 16,249 flip-flops,
+In the whole-design synthesis at 0afe981 (``scripts/unit_area.py``) each
+engine takes 23,991 to 24,005 LUT equivalents, 16,359 to 16,362 flip-flops,
 40 EBR and 44 multipliers, against the 12,000 LUT equivalents, 46 EBR and 44
 multipliers that the device leaves each engine and the requirements' estimate
 of 7,500 LUTs. The trellis unit alone is 13,215 of them. Timed alone

@@ -897,58 +897,63 @@ These parts of the bench are simpler than the board, or are not checked:
 Results
 -------
 
-Every case was run by ``make tb-cases TB_JOBS=5`` at commit 7d222ad, in
+Every case was run by ``make tb-cases TB_JOBS=5`` at commit df4ee71, in
 Verilator on the receiver top with both correlative multi-h engines built.
-The run took 7.5 minutes on 15 cores shared with other runs. In every case the
+The run took 7.6 minutes on 15 cores shared with other runs. In every case the
 channelizer words equal the model's in every start of the ``dsp_clk``
 stream, no board model reported an error, and every SOQPSK-TG packet equals
-the chain model's record (count, bits and flags), those of the two
-``waveform_change`` cases included. Seven cases and the
-neighbour comparison pass. The other 29 fail and are listed in
-``tests/known_failures.txt``, so the run ends with 29 known misses and one
-unexpected pass, the neighbour comparison, which has left the list.
+the chain model's record (count, bits and flags). Nine cases pass. The other
+27 and the neighbour comparison fail and are listed in
+``tests/known_failures.txt``, so the run ends with 28 known misses and no
+unexpected pass.
 
-Every case with a multi-h carrier fails on the model comparison. The packets
-of every multi-h channel differ from the chain model from the second or third
-packet of its burst on, where its differential closes begin. The engine's
-close module applies a differential close's loop error from the slot's last
-completed step at once, while ``MultihCorrelativeDemodulator`` defers it one
-close and applies it only when the next best state confirms it (b4cf4c7), so
-the two acquisitions part there. The table gives the checks of each case and
-what else failed. A channel that is "never found" has no packet that matches
-the transmitted bits anywhere, and one that "never acquires" never holds its
-lock flag for four records in a row.
+Multi-h channels at 1.5 Mb/s equal the model in every case without clock
+stops, restarts or late blocks. The model comparison fails for every
+multi-h channel of the cases with late blocks, for the 1.5 Mb/s channels
+across the clock stops of ``clock_loss`` and ``clock_loss_long`` and after
+the restarts of ``resets_dsp`` and ``resets_dsp_loss``, and for one or two
+channels at 1.0 or 0.5 Mb/s in eleven cases, while other channels at those
+rates equal it (``smoke``, ``stamps``, ``register_map``, ``resets_eng``).
+Outside the cases with late blocks the first difference comes late in a
+burst (packets 13 to 27). The engine bench's ``acquire-slow`` case shows the engine leaving
+the class in a clean 0.5 Mb/s acquisition, which its other cases do not
+reach, and the cause has not been looked for. The table gives the checks of
+each case and what failed. A channel that is "never found" has no packet that
+matches the transmitted bits anywhere, and one that "never acquires" never
+holds its lock flag for four records in a row.
 
 =========================  ======  ======  ===================================================
-Case                       Passed  Failed  What failed besides the multi-h model comparison
+Case                       Passed  Failed  What failed
 =========================  ======  ======  ===================================================
 ``adc_setup``              1,632   0
-``clock_loss``             11,282  173     one compared packet of multi-h channel 4 placed
-                                           only by its stamp, and one stamp of SOQPSK-TG
-                                           channel 26 (0.5 Mb/s) 1,047 ns from its first bit
-                                           against the case's 1,000 ns
-``clock_loss_long``        3,884   80      multi-h channels 0 and 13 never acquire and are
-                                           never found
-``full_load``              14,534  729     173 late and 16 dropped multi-h blocks on all 16
-                                           multi-h channels, none of which acquires, seven
-                                           never found, one packet fewer than the model on
-                                           each, ``LATE_TOTAL`` 189 and ``DROPPED_TOTAL``
-                                           16, SRAM traffic 2.048 Gb/s
-``full_load_reset``        17,649  591     97 late multi-h blocks on all 16 multi-h
-                                           channels, no multi-h GAP packet at either
-                                           ``dsp_rst``, holds of 220.3 and 105.1 us,
-                                           thirteen multi-h channels never acquire, five
-                                           never found, and 4 and 5 wrong bits of 16 in the
-                                           first packet of SOQPSK-TG channel 15 after each
-                                           restart
-``full_load_short``        10,852  359     71 late multi-h blocks on all 16 multi-h
-                                           channels, none of which acquires, seven never
-                                           found, ``LATE_TOTAL`` 71, SRAM traffic 2.117 Gb/s
-``image_pairs``            2,008   36      4 bit errors in one packet of multi-h channel 30
-                                           sent with NOLOCK set, and two of its packets with
-                                           NOLOCK set where the model's are not
-``image_single``           1,078   15      none
-``lock``                   3,442   64      multi-h channel 20 acquires 2,399 bits from the
+``clock_loss``             11,396  58      model comparison of all eight multi-h channels
+                                           from packets 22 to 27, one compared packet of
+                                           channel 4 placed only by its stamp, and one stamp
+                                           of SOQPSK-TG channel 26 (0.5 Mb/s) 1,047 ns from
+                                           its first bit against the case's 1,000 ns
+``clock_loss_long``        3,970   9       model comparison of multi-h channel 31, which
+                                           never acquires and is never found
+``full_load``              14,652  614     173 late and 16 dropped multi-h blocks on all 16
+                                           multi-h channels, none of which acquires or
+                                           equals the model, five never found, one packet
+                                           fewer than the model on each, ``LATE_TOTAL`` 189
+                                           and ``DROPPED_TOTAL`` 16, SRAM traffic
+                                           2.048 Gb/s
+``full_load_reset``        17,871  391     97 late multi-h blocks on all 16 multi-h
+                                           channels, none of which equals the model, no
+                                           multi-h GAP packet at either ``dsp_rst``, holds
+                                           of 220.4 and 100.9 us, 14 multi-h channels
+                                           without a packet after acquisition, and the
+                                           packet of SOQPSK-TG channel 29 before its second
+                                           GAP packet not found
+``full_load_short``        10,991  229     71 late multi-h blocks on all 16 multi-h
+                                           channels, none of which acquires or equals the
+                                           model, three never found, ``LATE_TOTAL`` 71,
+                                           SRAM traffic 2.117 Gb/s
+``image_pairs``            2,070   1       4 bit errors in one packet of multi-h channel 30
+                                           sent before its flag set
+``image_single``           1,093   0
+``lock``                   3,484   22      multi-h channel 20 acquires 2,399 bits from the
                                            start, has NOLOCK in three packets of its locked
                                            window and keeps the flag after its carrier ends.
                                            Multi-h channel 26 has NOLOCK in four packets of
@@ -956,34 +961,41 @@ Case                       Passed  Failed  What failed besides the multi-h model
                                            its fade. SOQPSK-TG channel 10 reacquires after
                                            its fade only 2,019 bits from the start and has
                                            NOLOCK set in its packet at 2.150 ms
-``multih_clean``           2,388   73      channel 2 (0.5 Mb/s) never acquires and is never
+``multih_clean``           2,415   47      model comparison of channel 2 (0.5 Mb/s) from
+                                           packet 19, which then never acquires and is never
+                                           found, and one stamp of it before lock
+``neighbours``             4,406   12      model comparison of multi-h channel 11 (1.0 Mb/s)
+                                           from packet 15, never found
+``neighbours_fade``        4,382   13      the same, and SOQPSK-TG channel 12 reacquiring
+                                           after its fade only 1,652 bits from the start
+``packet_words``           3,344   13      model comparison of multi-h channel 23 (0.5 Mb/s)
+                                           from packet 15, never found, and 3 bit errors of
+                                           channel 19 before it acquires
+``register_map``           23,139  1       multi-h channel 22 (1.0 Mb/s) never found
+``register_traffic``       4,796   24      model comparison of multi-h channels 13 (1.0
+                                           Mb/s) and 29 (0.5 Mb/s), both never found
+``resets``                 4,475   22      model comparison of multi-h channel 12 (1.0
+                                           Mb/s), which never acquires and is never found
+``resets_clk125``          2,807   17      model comparison of multi-h channel 12, never
                                            found
-``neighbours``             4,383   64      none
-``neighbours_fade``        4,359   65      SOQPSK-TG channel 12 reacquiring after its fade
-                                           only 1,652 bits from the start
-``packet_words``           3,255   55      multi-h channels 19 and 23 never found
-``register_map``           23,121  19      multi-h channel 22 never found
-``register_traffic``       4,765   81      multi-h channel 13 (Doppler -3 MHz/s) never
-                                           found, and 24 of 46 bits wrong in the last packet
-                                           of multi-h channel 29
-``resets``                 4,437   60      multi-h channel 12 never acquires and is never
-                                           found
-``resets_clk125``          2,778   46      multi-h channel 12 never found
 ``resets_clk125_pps``      305     0
-``resets_dsp``             2,960   60      multi-h channel 12 never found, channel 29 never
-                                           acquires after the restart
-``resets_dsp_gap``         1,799   0
-``resets_dsp_loss``        2,600   40      multi-h channels 12 and 29 never acquire, 12
-                                           never found
-``resets_eng``             3,002   44      multi-h channel 29 acquires 1,566 bits after its
+``resets_dsp``             2,986   34      model comparison of multi-h channels 12 and 29,
+                                           12 never found, 29 never acquires after the
                                            restart
-``resets_eng_loss``        2,803   32      multi-h channels 12 and 29 never acquire
+``resets_dsp_gap``         1,799   0
+``resets_dsp_loss``        2,628   13      model comparison of multi-h channels 12 and 29,
+                                           neither acquires
+``resets_eng``             3,047   1       multi-h channel 29 acquires 1,566 bits after its
+                                           restart
+``resets_eng_loss``        2,833   2       multi-h channels 12 and 29 never acquire
 ``resets_lock_loss``       3,201   0
-``resets_reg``             3,021   38      none
-``resets_rx``              2,898   40      multi-h channel 12 never found
+``resets_reg``             3,042   16      model comparison of multi-h channel 12, never
+                                           found
+``resets_rx``              2,921   17      model comparison of multi-h channel 12, never
+                                           found
 ``rx_overflow``            1,385   0
-``smoke``                  1,870   30      none (both multi-h bursts are shorter than an
-                                           acquisition)
+``smoke``                  1,893   1       multi-h channel 5 never found (its burst is
+                                           shorter than an acquisition)
 ``soqpsk32``               20,006  4       SOQPSK-TG channel 2 acquires after 1,623 bits,
                                            has 2 bit errors in one packet sent with NOLOCK
                                            set and 8 packets compared after acquisition, and
@@ -991,31 +1003,35 @@ Case                       Passed  Failed  What failed besides the multi-h model
 ``soqpsk32_rated``         20,019  1       SOQPSK-TG channel 13 has 8 packets compared after
                                            its fade
 ``soqpsk_power_of_two``    728     0
-``sram_load``              15,144  614     202 late and 22 dropped multi-h blocks on all 16
-                                           multi-h channels, none of which acquires, six
-                                           never found, one or two packets fewer than the
-                                           model on each
-``stamps``                 3,035   100     multi-h channels 18 and 27 never found, 18 never
-                                           acquires, and one stamp of SOQPSK-TG channel 11
-                                           (0.5 Mb/s) 176 ns early against 167 ns
+``sram_load``              15,259  497     202 late and 22 dropped multi-h blocks on all 16
+                                           multi-h channels, none of which acquires or
+                                           equals the model, five never found, one or two
+                                           packets fewer than the model on each
+``stamps``                 3,206   13      five stamps of multi-h channel 27 (0.5 Mb/s,
+                                           -200 ppm) 179 to 688 ns early, 11 of 28 bits
+                                           wrong in the last packet of channel 18, and one
+                                           stamp of SOQPSK-TG channel 11 (0.5 Mb/s) 176 ns
+                                           early, all against 167 ns
 ``stop_boundary``          1,931   0
-``waveform_change``        3,003   34      none
-``waveform_change_burst``  2,864   24      one stamp of multi-h channel 12 194 ns late
+``waveform_change``        3,037   0
+``waveform_change_burst``  2,888   1       one stamp of multi-h channel 12 194 ns late
                                            against 167 ns
-neighbour comparison       8       0
+neighbour comparison       7       1       packet 13 of multi-h channel 11 differs
 =========================  ======  ======  ===================================================
 
-Where a multi-h channel acquires, its packets compared after acquisition
-equal the transmitted bits, except the last packet of channel 29 in
-``register_traffic`` (24 of 46 bits wrong, cause not looked for). The 4 bit
-errors of ``image_pairs`` come in a packet sent before the flag set, which
-the case's zero-error rule counts too. Of the channels that never acquire,
-the two of ``smoke`` have bursts shorter than an acquisition and those of
-the full-load cases have late blocks. The others run at every rate from 0.5
-to 1.5 Mb/s, and whether they would acquire once the engine's differential
-closes equal the class's was not looked for. The neighbour comparison finds every channel's
-packets identical in ``neighbours`` and ``neighbours_fade`` (channel 12
-ignored), the multi-h channels 9, 11, 13 and 15 included.
+Where a multi-h channel equals the model and acquires, its packets compared
+after acquisition equal the transmitted bits in every case, and the bit
+errors of ``image_pairs`` and ``packet_words`` come in packets before
+acquisition, which the zero-error rule of those cases counts too. Some
+channels that equal the model still never acquire or acquire late
+(``register_map``, ``resets_eng``, ``resets_eng_loss``, ``smoke``): the class
+itself needs longer than those bursts allow, or judges the noise ahead of a
+carrier that starts 1 ms after its channel is configured
+(``doc/design_review.rst``, rows 62 and 63). The neighbour comparison finds
+packet 13 of multi-h channel 11 different between ``neighbours`` and
+``neighbours_fade`` (channel 12 ignored). The fade changes the ADC's rounding
+of the summed signal, and channel 11 follows the changed words. Every other
+channel and the time packets stay identical.
 
 Every SOQPSK-TG packet compared after acquisition equals the transmitted bits,
 in every case. Its misses are slow acquisitions, fades, two stamps and the
@@ -1030,8 +1046,8 @@ measures a reacquisition after a fade from the burst start as well, so the
 reacquisitions after the 70 dB fades of ``lock`` and ``neighbours_fade`` fail
 it.
 
-The worst pin-to-wire time over every packet of every case is 493.0 us
-(``full_load_reset``, multi-h channel 26, whose blocks are late), against
+The worst pin-to-wire time over every packet of every case is 498.1 us
+(``sram_load``, multi-h channel 20, whose blocks are late), against
 the limit of 1 ms. The SRAM traffic stays below 3.15 Gb/s in every case, and
 at full load it falls short of the 2.36 Gb/s budget figure because multi-h
 blocks are late or dropped. The cases at full load give these figures:
@@ -1039,10 +1055,10 @@ blocks are late or dropped. The cases at full load give these figures:
 ===================  =========================  ============  ==============
 Case                 Worst pin to wire          SRAM traffic  Bus efficiency
 ===================  =========================  ============  ==============
-``full_load``        462.9 us (channel 20)      2.048 Gb/s    99.0%
-``full_load_short``  448.5 us (channel 6)       2.117 Gb/s    99.1%
-``full_load_reset``  493.0 us (channel 26)      2.089 Gb/s    99.1%
-``sram_load``        472.6 us (channel 30)      2.046 Gb/s    99.1%
+``full_load``        467.3 us (channel 22)      2.048 Gb/s    99.0%
+``full_load_short``  449.0 us (channel 6)       2.117 Gb/s    99.1%
+``full_load_reset``  488.8 us (channel 26)      2.095 Gb/s    99.0%
+``sram_load``        498.1 us (channel 20)      2.040 Gb/s    99.1%
 ``soqpsk32``         242.7 us (channel 23)      1.125 Gb/s    99.3%
 ===================  =========================  ============  ==============
 
@@ -1050,7 +1066,7 @@ Case                 Worst pin to wire          SRAM traffic  Bus efficiency
 channel.
 
 In ``full_load_reset`` the GAP packets of the multi-h channels are judged
-only by their presence and against the model. At 7d222ad no multi-h channel
+only by their presence and against the model. At df4ee71 no multi-h channel
 sends one, because its blocks are late. Its resets come after SOQPSK-TG channel 9
 (-30 kHz) has set its lock flag, because a GAP packet can be placed in the
 transmitted bits only once its channel is locked. In ``rx_overflow`` 51 of

@@ -12,18 +12,32 @@ engine and its bench are removed. The cases' ``loop multih`` lines are the
 class's four band words, written by ``scripts/case_loop_words.py`` from
 ``model/tools/multih_loop_words.cpp``.
 
-The engine's differential closes still apply each loop error at once, while
-the class (since b4cf4c7) defers it one close until the next best state
-confirms it. A branch that gives the close module the class's rule was not
-in main when these runs were made, so every multi-h channel of every case
-differs from the chain model from the block in which its differential closes
-begin. Over the 122 multi-h channels of all cases the first difference falls
-in packet 2 for 56 and packet 3 for 64, and in packets 15 and 18 for the two
-channels that change to ARTM CPM in the waveform-change cases.
+At 7d222ad the close module applied each differential loop error at once,
+while the class defers it one close until the next best state confirms it.
+Every multi-h channel of every case then left the chain model where its
+differential closes began (packet 2 for 56 and packet 3 for 64 of the 122
+multi-h channels of all cases). Main then took the close module's deferred
+error and a fourth model rule (differential decisions from the last completed
+step), and df4ee71 merges it. The cases were run again there.
 
-The engine's throughput margin is 0.835 (its bench, ab47e4b), so at full load
-the scheduler reads multi-h blocks late. Lines from ``make tb-cases`` at
-7d222ad:
+At df4ee71 the 1.5 Mb/s multi-h channels equal the model in every case
+without clock stops, restarts or late blocks. One or two channels at 1.0 or
+0.5 Mb/s in eleven cases still leave it, late in the burst (packets 13 to
+27), and so do 1.5 Mb/s channels across clock stops and after ``dsp_rst``
+restarts. The engine bench's acquire case runs only 1.5 and 1.0 Mb/s
+carriers for 20 blocks. The same case at 0.5 and 1.0 Mb/s for 40 blocks
+(``acquire-slow``, 0afe981) makes the engine leave the class in block 11 of
+a clean 0.5 Mb/s carrier:
+
+::
+
+  FAIL clock 55865: channel 0 block 11 (slot 0, length 256, 20 closes, context loaded)
+       context word 0: engine 0404e9100, model 0404ed600
+  acquire-slow seed 1: 76991 passed, 1 failed
+
+The engine's throughput margin is 0.835 (its bench, ab47e4b), so at full
+load the scheduler reads multi-h blocks late. Lines from ``make tb-cases`` at
+df4ee71:
 
 ::
 
@@ -42,36 +56,42 @@ And from ``make synth pack`` at 7d222ad:
   total                               92424   71582  197  156
   FAIL TRELLIS_COMB    101270 of  83640  121.1%
 
-======================================  =======================  =======================
-Figure                                  16-state engine          correlative engine
-                                        (5f0bd68, 3880787)       (7d222ad)
-======================================  =======================  =======================
-synthesis, LUT equivalents              80,849 (96.7%)           92,424 (110.5%)
-multi-h engine, LUT equivalents each    18,001 to 18,004         23,830 to 23,862
-multipliers, EBR                        142, 191                 156, 197
-logic cells after packing               88,707 (106.1%)          101,270 (121.1%)
-top-level cases passing                 7 of 36                  7 of 36
-neighbour comparison                    fails (channels 9,       passes
-                                        11 and 13)
-late or dropped blocks, ``full_load``   0                        173 late, 16 dropped
-SRAM traffic, ``full_load``             2.362 Gb/s               2.048 Gb/s
-worst pin to wire, every case           317.7 us                 493.0 us
-======================================  =======================  =======================
+======================================  =====================  =================  =================
+Figure                                  16-state engine        correlative,       correlative,
+                                        (5f0bd68, 3880787)     7d222ad            df4ee71, 0afe981
+======================================  =====================  =================  =================
+synthesis, LUT equivalents              80,849 (96.7%)         92,424 (110.5%)    92,815 (111.0%)
+multi-h engine, LUT equivalents each    18,001 to 18,004       23,830 to 23,862   23,991 to 24,005
+multipliers, EBR                        142, 191               156, 197           156, 197
+logic cells after packing               88,707 (106.1%)        101,270 (121.1%)   101,675 (121.6%)
+top-level cases passing                 7 of 36                7 of 36            9 of 36
+multi-h channels equal to the model     all                    none               1.5 Mb/s ones
+                                                                                  without stops,
+                                                                                  restarts or
+                                                                                  late blocks
+neighbour comparison                    fails                  passes             fails (channel
+                                                                                  11, packet 13)
+late or dropped blocks, ``full_load``   0                      173 late,          173 late,
+                                                               16 dropped         16 dropped
+SRAM traffic, ``full_load``             2.362 Gb/s             2.048 Gb/s         2.048 Gb/s
+worst pin to wire, every case           317.7 us               493.0 us           498.1 us
+======================================  =====================  =================  =================
 
-The seven passing cases have no multi-h carrier. ``synth-fit`` is a new
-known miss, because the whole design now exceeds the device already in
-synthesis. Where a multi-h channel acquires, its packets compared after
-acquisition equal the transmitted bits, except the last packet of channel 29
-of ``register_traffic`` (24 of 46 bits wrong).
+The last column's synthesis and pack come from ``make -j3 test`` on a clean
+clone of 0afe981 (RTL as at df4ee71), which passed in 11 min 56 s with its
+known misses, and its cases from ``make tb-cases`` at df4ee71. ``synth-fit`` is a new known miss, because the whole design now
+exceeds the device already in synthesis. Where a multi-h channel equals the
+model and acquires, its packets compared after acquisition equal the
+transmitted bits. ``image_single`` and ``waveform_change`` pass at df4ee71
+and left the known-miss list.
 
 Not checked
 -----------
 
-- Whether the channels that never acquire outside the full-load cases would
-  acquire with the class's differential rule was not looked for. The cases
-  must be run again once the close module follows it.
+- The cause of the 0.5 Mb/s divergence in ``acquire-slow`` was not looked
+  for, and whether it is also the cause of the 1.0 Mb/s channels' and the
+  clock-stop and restart divergences of the top-level cases was not shown.
 - The packet-count misses of the full-load cases (one or two packets fewer
-  than the model expects on every multi-h channel) and the wrong packet of
-  ``register_traffic`` were not traced.
+  than the model expects on every multi-h channel) were not traced.
 - Line coverage, the four-state run, the netlist smoke test and the engine's
   out-of-context timing were not run with the engine in the top.

@@ -45,7 +45,7 @@ kept build folder is reused only where nothing changed.
 
 | Command | What it runs | Time |
 |---|---|---|
-| `make test` | the CI test command: lint, model tests, unit testbenches, top-level `smoke` and `full_load_short` cases, whole-design synthesis with both multi-h engines, pack and device fit, pin, constraint, flow and document checks, planted faults | 7.4 min from a clean checkout (`.ci/run` at 5f0bd68 on this machine), most of it synthesis |
+| `make test` | the CI test command: lint, model tests, unit testbenches, top-level `smoke` and `full_load_short` cases, whole-design synthesis with both multi-h engines, pack and device fit, pin, constraint, flow and document checks, planted faults | 11.9 min from a clean clone with three jobs (`make -j3 test` at 0afe981 on this machine), 8.5 min of it synthesis |
 | `make model` | the Murphi protocol models (needs the `rumur` package) | about 10 min |
 | `make full` | whole chip on four seeds with the timing check, every unit out of context, the scheduler's 20-seed stress run and planted faults, the network's receive-after-reset case, every top-level case, line coverage, four-state run, cell model benches and the smoke case on the synthesized netlist | hours |
 | `make pnr SEEDS="1 2 3 4"` | release place and route (static placer, router2, floorplan, no allow-fail option) and `scripts/timing_check.py` | the present design does not fit, see known issue 1 |
@@ -63,9 +63,9 @@ Figures come from the commit and run named with each. The runs themselves are
 not kept; `runs/` holds their records. Since 7d222ad both multi-h engines of
 the top are the correlative engine of `rtl/multih_correlative/`, and the
 chain model runs its class. Rows that concern the multi-h engines or the
-whole design come from `make test` and `make tb-cases` at 7d222ad; the
-others name their own commit, and those before 7d222ad had the earlier
-16-state multi-h engine in the top.
+whole design come from `make -j3 test` at 0afe981 and `make tb-cases` at
+df4ee71, whose RTL is the same; the others name their own commit, and those
+before 7d222ad had the earlier 16-state multi-h engine in the top.
 
 ### Met
 
@@ -74,15 +74,15 @@ others name their own commit, and those before 7d222ad had the earlier
 | Halfband image rejection, every channel, 1.5 Mb/s carrier band | 47.8 dB worst (bar 40 dB), ripple 0.070 dB | `scripts/design_halfband.py` at 0b5a8e3 |
 | Image rejection measured at the receiver's channelizer output | 50.4 and 51.4 dB | top-level cases `image_pairs`, `image_single`, `doc/verification.rst` |
 | Channelizer prototype alias rejection | 78.9 dB, ripple 0.007 dB | `scripts/design_prototype.py` |
-| RTL against the model at unit boundaries | front end, channelizer, buffers and scheduler, SOQPSK engine, context port, packetizer: word for word, with stalls, gaps, cancels and resets; the multi-h engine likewise in every block without a differential close (known issue 4) | unit testbenches in `tb/unit` |
-| Whole receiver against the chain model | every channelizer word and every SOQPSK-TG packet of every top-level case equal to the model, clock stops and domain resets included; the multi-h packets differ from their first differential closes on (known issue 4) | `make tb-cases` at 7d222ad, `doc/verification.rst` |
+| RTL against the model at unit boundaries | front end, channelizer, buffers and scheduler, SOQPSK engine, context port, packetizer: word for word, with stalls, gaps, cancels and resets; the multi-h engine likewise in its directed, stress, search, acquire and throughput cases, but not in a clean 0.5 Mb/s acquisition (known issue 4) | unit testbenches in `tb/unit` |
+| Whole receiver against the chain model | every channelizer word and every SOQPSK-TG packet of every top-level case equal to the model, clock stops and domain resets included, and every 1.5 Mb/s multi-h channel without clock stops, restarts or late blocks; other multi-h channels differ (known issue 4) | `make tb-cases` at df4ee71, `doc/verification.rst` |
 | SOQPSK-TG decoded bits | equal to the transmitted bits after acquisition (differential code, `doc/waveforms.rst`); at full load every SOQPSK-TG packet found in the transmitted bits is error-free, and the remaining SOQPSK-TG misses are slow acquisitions (known issue 5) | `doc/verification.rst` |
 | SOQPSK-TG detector loss against the full-state reference | 0.55 dB at 1e-5 with ideal sync, 0.76 dB with loops at 1.5 Mb/s, before the differential decoder, which adds about 0.4 dB; the per-band loop words add at most 0.07 dB | `runs/ber/README.rst` at 1b7a416, `doc/engines.rst` |
-| Pin to wire | worst 493.0 us over every packet of every case (limit 1 ms), SRAM traffic at most 2.117 Gb/s at full load (limit 3.15 Gb/s) | `make tb-cases` at 7d222ad, `doc/verification.rst`, `doc/budgets.rst` |
+| Pin to wire | worst 498.1 us over every packet of every case (limit 1 ms), SRAM traffic at most 2.117 Gb/s at full load (limit 3.15 Gb/s) | `make tb-cases` at df4ee71, `doc/verification.rst`, `doc/budgets.rst` |
 | First-bit stamps | every stamp of the `stamps` case after lock within 110 ns (limit 167 ns); one stamp before lock is at -177 ns (known issue 7) | case `stamps` at e849ca6, `runs/normalization-01` |
 | SOQPSK-TG amplitude at a power of two | normalization shift kept in a band (200 to 600), no decision error after acquisition in 5,200 acquisition bursts or in the noise-free case at 428 LSB | case `soqpsk_power_of_two`, `tb/unit/soqpsk`, `runs/normalization-01` at e849ca6 |
 | Resets of one side and PLL lock loss | no reset, request or 1PPS pulse that nobody sent, none from a 1PPS input already high at a power-up or lock-loss release; `RX_OVERFLOW` counts every frame a full receive FIFO refuses, up to 4,095 waiting in one overload | cases `resets_lock_loss` (3,201 checks), `resets_clk125_pps` (305), `rx_overflow` (1,385), `tb_resets`, `tb_pps_release`, `tb_net`, review cases `overflow-limit` and `overflow-rx-reset` at d719900, `runs/pulse-crossings-01`, `runs/release-and-overflow-01` |
-| Register `dsp_clk` reset | every channel's block that holds the last frame closes as a GAP packet with the transmitted bits, a full block ending exactly at the stop included | cases `resets_dsp_gap` (1,799 checks), `stop_boundary` (1,931) at 7d222ad, scheduler review and boundary cases, `runs/restart-hold-01`, `runs/stop-boundary-01` |
+| Register `dsp_clk` reset | every channel's block that holds the last frame closes as a GAP packet with the transmitted bits, a full block ending exactly at the stop included | cases `resets_dsp_gap` (1,799 checks), `stop_boundary` (1,931) at df4ee71, scheduler review and boundary cases, `runs/restart-hold-01`, `runs/stop-boundary-01` |
 | Waveform change | the flush block runs with the rate and loop of the channel's last block, whatever the order of the writes | case `waveform_change_burst` (its misses are the multi-h model comparison and one multi-h stamp), `sched_flush_settings`, `runs/flush-settings-01` |
 | Release place-and-route check | every seed reported as pass, fail or missing, a seed fails when nextpnr or ecppack fails or leaves no fresh report or bitstream, release rule applied | `scripts/test_pnr_checks.py` (26 cases, in `flow-check`) |
 | Protocol models | ownership 2.19 M states, SRAM pipeline 5.08 M, register protocol with receiver-issued sessions 3.61 M, no error, every planted protocol fault caught | `make model`, `doc/packets.rst` |
@@ -98,7 +98,7 @@ others name their own commit, and those before 7d222ad had the earlier
 | Smoke case on the synthesized netlist | capture equal to the RTL run's byte for byte, the same 1,824 checks passed and 11 missed | `make netlist-smoke` at 8b398d3 (earlier multi-h engine, not rerun), `doc/verification.rst` |
 | RTL line coverage over the top-level cases | 97.6% (bar 90%), every unit above 90% | `make tb-coverage` at f9c70ce (earlier multi-h engine, not rerun), `doc/verification.rst` |
 | ADC setup over SPI at the pins | setup frames after power-up and every `reg_rst`, host frames, busy and read data, 1,632 checks | case `adc_setup` at e9da744 |
-| CI time | 7.4 min (7 min 21 s) from a clean checkout with four jobs and an empty HOME | `.ci/run` at 5f0bd68 |
+| CI time | 11.9 min (11 min 56 s) from a clean clone with three jobs | `make -j3 test` at 0afe981 (`.ci/run` not run since 5f0bd68) |
 
 ### Open
 
@@ -106,20 +106,21 @@ The whole design with both correlative multi-h engines needs 121.1% of the
 device's logic cells after packing, so it can't be placed, and no clock has
 been met on the whole chip. The multi-h engine is twice its area budget,
 below its clock and short of its throughput margin, so its blocks are late
-at full load. Its differential closes do not yet follow the class's deferred
-loop error, so every multi-h channel of the top-level cases differs from the
-chain model once its acquisition begins. Where a multi-h channel acquires, it
-delivers the transmitted bits. The known-issues list gives every open item
-with its cause.
+at full load. It equals the chain model in every 1.5 Mb/s multi-h channel
+without clock stops, restarts or late blocks, and differs in slower channels
+and after those events, which its bench shows for a clean 0.5 Mb/s carrier.
+Where a multi-h channel equals the model and acquires, it delivers the
+transmitted bits. The known-issues list gives every open item with its
+cause.
 
 ## Known issues
 
-1. **Device fit.** After packing, the whole design needs 101,270 logic
-   cells, 121.1% of the 83,640 on the LFE5U-85F, and synthesis counts 92,424
-   LUT equivalents, 110.5% of the device's LUTs, and all 156 multipliers
-   (`make test` at 7d222ad, `synth-fit` and `pack-fit` in
+1. **Device fit.** After packing, the whole design needs 101,675 logic
+   cells, 121.6% of the 83,640 on the LFE5U-85F, and synthesis counts 92,815
+   LUT equivalents, 111.0% of the device's LUTs, and all 156 multipliers
+   (`make test` at 0afe981, `synth-fit` and `pack-fit` in
    `tests/known_failures.txt`). Each correlative multi-h engine takes about
-   23,850 LUT equivalents against the 12,000 that the device leaves it and an
+   24,000 LUT equivalents against the 12,000 that the device leaves it and an
    estimate of 7,500 LUTs; its trellis unit alone is 13,215, and no
    organization of the class's 64-state arithmetic that we found meets the
    unit's 6,000 (known issue 4). The earlier 16-state engine (about 18,000
@@ -152,18 +153,20 @@ with its cause.
    up to half a symbol off, so noise-free carriers made decision errors
    under its lock flag (`model-test_multih`, `runs/ber/multih_loops.rst`).
 
-   *Top level.* At 7d222ad every case with a multi-h carrier is a listed
-   miss, because the packets of every multi-h channel differ from the chain
-   model from the second or third packet of its burst on, where its
-   differential closes begin: the engine applies a differential close's loop
-   error at once, while the class defers it one close until it is confirmed
-   (see *RTL* below). Where a multi-h channel acquires, its packets after
-   acquisition equal the transmitted bits, except one packet of
-   `register_traffic` (cause not looked for). Many channels never acquire:
-   the short bursts of `smoke`, every multi-h channel of the full-load cases,
-   whose blocks are late (throughput below), and single channels at every
-   rate in other cases, for which the engine's own differential closes and
-   the class's late acquisitions were not told apart (`doc/verification.rst`).
+   *Top level.* At df4ee71 the multi-h channels at 1.5 Mb/s equal the chain
+   model in every case without clock stops, restarts or late blocks, and
+   where they acquire their packets equal the transmitted bits. The model
+   comparison fails for one or two 1.0 or 0.5 Mb/s channels in eleven
+   cases, for 1.5 Mb/s channels across clock stops and after `dsp_rst`
+   restarts, and for every multi-h channel with late blocks, from late in the
+   burst (packets 13 to 27). The engine bench's `acquire-slow` case shows the
+   engine leaving the class in block 11 of a clean 0.5 Mb/s carrier, which its
+   other cases never reach (`unit-multih-correlative-engine-acquire-slow`,
+   cause not looked for). Channels that equal the model still miss where the
+   class needs longer than a case allows, or judges the noise ahead of a
+   carrier configured 1 ms early (review rows 62 and 63), and every
+   multi-h channel of the full-load cases has late blocks (throughput
+   below).
 
    *Model.* The 64-state correlative detector decides on pair correlations
    without the carrier phase. It loses 0.29 dB at 1e-5 with ideal sync and
@@ -190,7 +193,9 @@ with its cause.
    `rtl/multih_correlative/` follow the class. Their benches pass from lock
    and from acquisition, and the engine's directed, stress, search, acquire
    and throughput cases equal the class in every record and context word,
-   differential blocks and the hand-over included (at de358f0). The
+   differential blocks and the hand-over included (at de358f0), but the
+   acquire-slow case, clean 0.5 Mb/s carriers through the hand-over,
+   differs from block 11 on (df4ee71). The
    engine misses its budgets: 24,005 LUT equivalents at ab47e4b against
    12,000 per engine (trellis unit 13,215, ring, close module and block control 11,413), 67.8
    MHz alone against 100 MHz, and a throughput margin of 0.835 against 1.3,
@@ -210,7 +215,7 @@ with its cause.
    the detector's arithmetic outside the add-compare-select has to become
    cheaper before the engine can fit. At full load the margin of 0.835 makes
    the top read multi-h blocks late: 173 late and 16 dropped in `full_load`
-   at 7d222ad, on every multi-h channel, none of which then acquires, while
+   at df4ee71, on every multi-h channel, none of which then acquires, while
    the SOQPSK-TG channels are unaffected. Review rows 40, 42, 43, 47 to 54, 56,
    58 and 59 are open or answered only by plan changes. The multi-h
    waveform has no differential code, and no test shows whether a detector
@@ -235,14 +240,14 @@ with its cause.
    lock and multi-h channel 23 (0.5 Mb/s) 36 to 196 ns late after lock, cause
    not found (both with the earlier multi-h engine). At e849ca6 two stamps before lock fall outside
    their case tolerance (`stamps` channel 11 at -177 ns, `clock_loss` channel
-   26 at 1,047 ns), and at 7d222ad one multi-h stamp of
-   `waveform_change_burst` (channel 12, packet 23) lies 194 ns late.
+   26 at 1,047 ns). At df4ee71 one multi-h stamp of `waveform_change_burst`
+   (channel 12) lies 194 ns late, and five of `stamps` channel 27 (0.5 Mb/s,
+   -200 ppm) 179 to 688 ns early, one of them before lock.
 8. **Neighbours of a fade.** The fade changes the ADC's rounding of the summed
    signal, so the words of other channels differ in the last bit in about 7%
-   of the frames. With the earlier multi-h engine marginal decisions followed.
-   At 7d222ad every neighbour's packets stay identical (neighbour comparison
-   of `make tb-cases`), but a marginal multi-h decision can still follow such
-   a word.
+   of the frames, and marginal multi-h decisions follow. At df4ee71 packet 13
+   of multi-h channel 11 differs (`tb-neighbours_compare`); the SOQPSK-TG
+   neighbours stay identical.
 9. **Register protocol.** The receiver issues session identifiers, binds a
    session to the address and port of its SYNC and checks the UDP checksum,
    and the four faults that the review of that change found
@@ -279,9 +284,9 @@ with its cause.
     `reg_bridge.sv` (88.0%) and `regbus_master.sv` (87.3%) are below 90% line
     coverage at f9c70ce (`doc/verification.rst` names the missed lines).
 14. **Sizes over the estimates.** Besides the multi-h engines: SOQPSK engines
-    5,996 to 6,054 LUT equivalents (estimate 5,000), buffers and scheduler
-    6,365 (3,000), network 5,915 (4,500), channelizer 5,826 (5,500), at
-    7d222ad (`scripts/unit_area.py`, `doc/budgets.rst`).
+    5,984 to 6,022 LUT equivalents (estimate 5,000), buffers and scheduler
+    6,490 (3,000), network 5,874 (4,500), channelizer 5,842 (5,500), at
+    0afe981 (`scripts/unit_area.py`, `doc/budgets.rst`).
     Nothing is padded or cut to meet the estimates.
 15. **Chapter 10 field layouts** were taken from public decoder sources and
     secondary descriptions, not from the standard's own text; the IRIG 106
