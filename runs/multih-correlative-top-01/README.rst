@@ -88,9 +88,13 @@ and left the known-miss list.
 Not checked
 -----------
 
-- The cause of the 0.5 Mb/s divergence in ``acquire-slow`` was not looked
-  for, and whether it is also the cause of the 1.0 Mb/s channels' and the
-  clock-stop and restart divergences of the top-level cases was not shown.
+- A probe that gave the four ``acquire-slow`` channels one loop word (not
+  committed) moved the first difference to each failing carrier's hand-over
+  block at that word's scale, and with 0x1C913090 a 1.0 Mb/s carrier
+  released decided bits in block 7 where the class still released zeros. The
+  cause was not found, and whether it is also the cause of the 1.0 Mb/s
+  channels' and the clock-stop and restart divergences of the top-level
+  cases was not shown.
 - The packet-count misses of the full-load cases (one or two packets fewer
   than the model expects on every multi-h channel) were not traced.
 - Line coverage, the four-state run, the netlist smoke test and the engine's

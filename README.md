@@ -161,8 +161,9 @@ cause.
    restarts, and for every multi-h channel with late blocks, from late in the
    burst (packets 13 to 27). The engine bench's `acquire-slow` case shows the
    engine leaving the class in block 11 of a clean 0.5 Mb/s carrier, which its
-   other cases never reach (`unit-multih-correlative-engine-acquire-slow`,
-   cause not looked for). Channels that equal the model still miss where the
+   other cases never reach, and a probe places the parting at the hand-over
+   to the main trellis (`unit-multih-correlative-engine-acquire-slow`, cause
+   not found). Channels that equal the model still miss where the
    class needs longer than a case allows, or judges the noise ahead of a
    carrier configured 1 ms early (review rows 62 and 63), and every
    multi-h channel of the full-load cases has late blocks (throughput
