@@ -178,13 +178,19 @@ cause.
    a differential close takes its error from the last completed step and
    applies it one close later when confirmed (`runs/multih-model-rules-01`,
    in the class since b4cf4c7). That costs acquisition: the model test passes
-   122 of 137 checks, and every miss is a late noise-free start (18 of 80
-   random starts within 10 kHz at 0.5 Mb/s, 3 of 80 at 1.0 Mb/s, and one 6 dB
-   burst at 0.5 Mb/s flagged after block 30). The discriminator loop leaves 7
-   to 10 kHz at the search start there, where the timing search needs about
-   8 kHz (`runs/multih-correlative-acquisition-02`). With noise and offsets
-   up to 100 kHz it fails more runs than the class with its own step's error
-   did (`runs/ber/multih_correlative_acquisition.rst`,
+   122 of 137 checks, and every miss is a late noise-free start (62 of 80
+   random starts within 10 kHz in time at 0.5 Mb/s, 77 of 80 at 1.0 Mb/s,
+   twelve sent-bits and stamp checks of the same bursts, none with a wrong
+   bit, and one 6 dB burst at 0.5 Mb/s flagged in block 31, limit 30). The
+   discriminator loop before the search is unbiased and slow on purpose,
+   because the data's phase walk leaves a mean over its 48 symbols 11 kHz rms
+   off, while the search at 0.5 Mb/s needs the frequency within about 4 kHz.
+   No loop, schedule or search-residual change mended it, and two more
+   differential trellises searching a pi/16 step a symbol either side cut the
+   late starts by two thirds in an emulation
+   (`runs/multih-correlative-acquisition-03`). With noise and offsets up to
+   100 kHz it fails more runs than the class with its own step's error did
+   (`runs/ber/multih_correlative_acquisition.rst`,
    `runs/multih-model-rules-01`), two of 32 bursts at 14 dB and 0.5 Mb/s
    lock falsely (bit error ratio 0.32 and 0.37, `ber` rows of
    `runs/ber/multih_correlative_checks.txt`, not traced), and with its loops
@@ -279,7 +285,10 @@ cause.
     output register.
 13. **Netlist smoke test and coverage.** The netlist smoke case last ran at
     8b398d3, and line coverage and the four-state run before 7d222ad too, so
-    none of them has run with the correlative multi-h engines. The smoke case
+    none of them has run with the correlative multi-h engines. At 0afe981
+    `make netlist-smoke` stops before its run, because the netlist has six
+    DP16KD with a 9-bit port A and an 18-bit port B, a configuration that no
+    cell-model bench has run. The smoke case
     takes about 67 minutes after synthesis, so it is in `make full` only. It
     is two-state, without delays, on the netlist before place and route, and
     the other `tb/cells` models are shared with the RTL runs.
