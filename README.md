@@ -287,7 +287,8 @@ cause.
     8b398d3, and line coverage and the four-state run before 7d222ad too, so
     none of them has run with the correlative multi-h engines. At 0afe981
     `make netlist-smoke` stops before its run, because the netlist has six
-    DP16KD with a 9-bit port A and an 18-bit port B, a configuration that no
+    DP16KD with a 9-bit port A and an 18-bit port B (the close module's square
+    table, three per engine), a configuration that no
     cell-model bench has run. The smoke case
     takes about 67 minutes after synthesis, so it is in `make full` only. It
     is two-state, without delays, on the netlist before place and route, and
