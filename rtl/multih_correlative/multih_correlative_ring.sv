@@ -590,16 +590,17 @@ module multih_correlative_ring (
   function automatic logic [13:0] search_start_of(input logic [1:0] scale_less_one);
     logic [13:0] value;
     value = '0;
-    for (int s = 0; s < 4; s++) if (scale_less_one == 2'(s)) value = 14'(48 * (s + 1));
+    for (int code = 0; code < 4; code++) if (scale_less_one == 2'(code)) value = 14'(48 * (code + 1));
     return value;
   endfunction
 
   function automatic logic [13:0] search_end_of(input logic [1:0] scale_less_one, input logic [1:0] noise);
     logic [13:0] value;
     value = '0;
-    for (int s = 0; s < 4; s++)
+    for (int code = 0; code < 4; code++)
       for (int n = 0; n < 4; n++)
-        if (scale_less_one == 2'(s) && noise == 2'(n)) value = 14'((48 + 12 * (n == 0 ? 12 : n == 1 ? 48 : 32)) * (s + 1));
+        if (scale_less_one == 2'(code) && noise == 2'(n))
+          value = 14'((48 + 12 * (n == 0 ? 12 : n == 1 ? 48 : 32)) * (code + 1));
     return value;
   endfunction
 
