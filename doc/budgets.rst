@@ -115,13 +115,11 @@ edges idle. Neither run had a late or dropped block: the scheduler's late and
 dropped counts (``LATE_TOTAL`` and ``DROPPED_TOTAL``) read 0 at the end and no packet
 carried the late flag.
 
-Both tables are those of the earlier multi-h engine. The correlative engines
-fall behind at full load (``doc/engines.rst``, Throughput), so in
-``make tb-cases`` at df4ee71 every multi-h channel of the full-load cases has
-late blocks, and ``full_load`` and ``sram_load`` drop some for age. The
-traffic then falls to 2.048 Gb/s (``full_load``), 2.117 Gb/s
-(``full_load_short``) and 2.040 Gb/s (``sram_load``), and the worst pin to
-wire rises to 498.1 us (``sram_load``, channel 20), still within 1 ms.
+Both tables are those of the earlier multi-h engine. With the correlative
+engines, ``make tb-cases`` at 708f3bd gives 2.362 Gb/s for ``full_load``,
+2.354 Gb/s for ``full_load_short`` and 2.360 Gb/s for ``sram_load``, at 99.2
+to 99.3% bus efficiency and with no late or dropped block, and the worst pin
+to wire over every case is 305.6 us (``clock_loss``, channel 26).
 
 Resources
 ---------

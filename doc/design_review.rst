@@ -1336,4 +1336,7 @@ The engine's throughput margin, 0.835 at ab47e4b, is below 1, so with eight
 multi-h channels at 1.5 Mb/s on its four slots each slot needs 7,228 clocks
 in a block period of 6,144 and falls a whole block period behind within
 about six periods. That is the case of rows 45 and 56 and gets no row here,
-but the engine cannot go into the top before they are closed.
+but the engine cannot go into the top before they are closed. The engine went
+into the top at 7d222ad with rows 45 and 56 open, and its late blocks at
+full load are listed misses (``tb-full_load``); rows 45 and 56 were fixed
+afterwards (margin 1.180).

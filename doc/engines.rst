@@ -841,14 +841,14 @@ Throughput
 The bench's ``throughput`` case runs eight channels at 1.5 Mb/s on the four
 slots, 64 blocks back to back with every load and store, and divides the
 samples by the clocks from the first descriptor to the last record word. At
-ab47e4b it gives a margin of 0.835 against 1.3 (20.9 Msps against 25.0),
-because the loader and the store still reach the trellis unit's memories one
-word a clock while no step is in flight, so every start and block end holds
-the unit and the closes queued behind it (``doc/multih_correlative.rst``,
-Cycle count). At full load the top therefore reads multi-h blocks late. In
-``full_load`` at df4ee71 173 multi-h blocks were dispatched late and 16
-dropped for age, on every one of the 16 multi-h channels, and none of them
-acquired, while the SOQPSK-TG channels were unaffected (``doc/verification.rst``).
+3094840 it gives a margin of 1.180 against 1.3. The start and the block end
+move a slot's trellis words through the unit's transfers, so the unit is
+never stopped for them, and the margin is lost to close samples held while
+the slot's last step or its last close's vote is still running
+(``doc/multih_correlative.rst``, Cycle count). A margin above 1 keeps up
+with eight channels, so in the top-level cases at 708f3bd no block is late at
+full load (16 multi-h and 16 SOQPSK-TG channels at 1.5 Mb/s), but the
+requirement of 1.3 is not met (``doc/verification.rst``).
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~

@@ -897,9 +897,9 @@ These parts of the bench are simpler than the board, or are not checked:
 Results
 -------
 
-Every case was run by ``make tb-cases TB_JOBS=5`` at commit df4ee71, in
+Every case was run by ``make tb-cases TB_JOBS=5`` at commit 708f3bd, in
 Verilator on the receiver top with both correlative multi-h engines built.
-The run took 7.6 minutes on 15 cores shared with other runs. In every case the
+The run took about 8 minutes on 15 cores shared with other runs. In every case the
 channelizer words equal the model's in every start of the ``dsp_clk``
 stream, no board model reported an error, and every SOQPSK-TG packet equals
 the chain model's record (count, bits and flags). Nine cases pass. The other
@@ -907,15 +907,15 @@ the chain model's record (count, bits and flags). Nine cases pass. The other
 ``tests/known_failures.txt``, so the run ends with 28 known misses and no
 unexpected pass.
 
+No block is late or dropped in any case, the full-load cases included.
 Multi-h channels at 1.5 Mb/s equal the model in every case without clock
-stops, restarts or late blocks. The model comparison fails for every
-multi-h channel of the cases with late blocks, for the 1.5 Mb/s channels
-across the clock stops of ``clock_loss`` and ``clock_loss_long`` and after
-the restarts of ``resets_dsp`` and ``resets_dsp_loss``, and for one or two
-channels at 1.0 or 0.5 Mb/s in eleven cases, while other channels at those
-rates equal it (``smoke``, ``stamps``, ``register_map``, ``resets_eng``).
-Outside the cases with late blocks the first difference comes late in a
-burst (packets 13 to 27). The engine bench's ``acquire-slow`` case shows the engine leaving
+stops or ``dsp_rst`` restarts. The model comparison fails for the 1.5 Mb/s
+channels across the clock stops of ``clock_loss`` and ``clock_loss_long``
+and around the restarts of ``full_load_reset``, ``resets_dsp`` and
+``resets_dsp_loss``, and for one or two channels at 1.0 or 0.5 Mb/s in
+eleven cases, while other channels at those rates equal it (``smoke``,
+``stamps``, ``register_map``, ``resets_eng``). The first difference comes
+late in a burst (packets 13 to 27). The engine bench's ``acquire-slow`` case shows the engine leaving
 the class in a clean 0.5 Mb/s acquisition, which its other cases do not
 reach, and the cause has not been looked for. The table gives the checks of
 each case and what failed. A channel that is "never found" has no packet that
@@ -926,30 +926,23 @@ holds its lock flag for four records in a row.
 Case                       Passed  Failed  What failed
 =========================  ======  ======  ===================================================
 ``adc_setup``              1,632   0
-``clock_loss``             11,396  58      model comparison of all eight multi-h channels
+``clock_loss``             11,376  58      model comparison of all eight multi-h channels
                                            from packets 22 to 27, one compared packet of
                                            channel 4 placed only by its stamp, and one stamp
                                            of SOQPSK-TG channel 26 (0.5 Mb/s) 1,047 ns from
                                            its first bit against the case's 1,000 ns
 ``clock_loss_long``        3,970   9       model comparison of multi-h channel 31, which
                                            never acquires and is never found
-``full_load``              14,652  614     173 late and 16 dropped multi-h blocks on all 16
-                                           multi-h channels, none of which acquires or
-                                           equals the model, five never found, one packet
-                                           fewer than the model on each, ``LATE_TOTAL`` 189
-                                           and ``DROPPED_TOTAL`` 16, SRAM traffic
-                                           2.048 Gb/s
-``full_load_reset``        17,871  391     97 late multi-h blocks on all 16 multi-h
-                                           channels, none of which equals the model, no
-                                           multi-h GAP packet at either ``dsp_rst``, holds
-                                           of 220.4 and 100.9 us, 14 multi-h channels
-                                           without a packet after acquisition, and the
-                                           packet of SOQPSK-TG channel 29 before its second
-                                           GAP packet not found
-``full_load_short``        10,991  229     71 late multi-h blocks on all 16 multi-h
-                                           channels, none of which acquires or equals the
-                                           model, three never found, ``LATE_TOTAL`` 71,
-                                           SRAM traffic 2.117 Gb/s
+``full_load``              15,898  18      multi-h channels with 6 to 8 packets compared
+                                           after acquisition instead of ten (15 of 16),
+                                           channel 8 never acquires, and 9 and 12 wrong
+                                           bits in the last packets of channels 24 and 26
+``full_load_reset``        19,776  139     model comparison of 15 multi-h channels around
+                                           the restarts, channel 8 never acquires, and 5
+                                           and 3 wrong bits of 16 in the first packets of
+                                           SOQPSK-TG channels 13 and 15 after the first
+                                           restart
+``full_load_short``        11,256  1       multi-h channel 8 never found
 ``image_pairs``            2,070   1       4 bit errors in one packet of multi-h channel 30
                                            sent before its flag set
 ``image_single``           1,093   0
@@ -1003,10 +996,8 @@ Case                       Passed  Failed  What failed
 ``soqpsk32_rated``         20,019  1       SOQPSK-TG channel 13 has 8 packets compared after
                                            its fade
 ``soqpsk_power_of_two``    728     0
-``sram_load``              15,259  497     202 late and 22 dropped multi-h blocks on all 16
-                                           multi-h channels, none of which acquires or
-                                           equals the model, five never found, one or two
-                                           packets fewer than the model on each
+``sram_load``              16,640  1       9 wrong bits in the last packet of multi-h
+                                           channel 8
 ``stamps``                 3,206   13      five stamps of multi-h channel 27 (0.5 Mb/s,
                                            -200 ppm) 179 to 688 ns early, 11 of 28 bits
                                            wrong in the last packet of channel 18, and one
@@ -1020,11 +1011,13 @@ neighbour comparison       7       1       packet 13 of multi-h channel 11 diffe
 =========================  ======  ======  ===================================================
 
 Where a multi-h channel equals the model and acquires, its packets compared
-after acquisition equal the transmitted bits in every case, and the bit
-errors of ``image_pairs`` and ``packet_words`` come in packets before
-acquisition, which the zero-error rule of those cases counts too. Some
-channels that equal the model still never acquire or acquire late
-(``register_map``, ``resets_eng``, ``resets_eng_loss``, ``smoke``): the class
+after acquisition equal the transmitted bits, except the last packet of the
+run on three channels of ``full_load`` and ``sram_load`` (26 to 30 bits,
+placed by their stamps, not traced). The bit errors of ``image_pairs`` and
+``packet_words`` come in packets before acquisition, which the zero-error
+rule of those cases counts too. Some channels that equal the model still
+never acquire or acquire late (``full_load`` channel 8, ``register_map``,
+``resets_eng``, ``resets_eng_loss``, ``smoke``): the class
 itself needs longer than those bursts allow, or judges the noise ahead of a
 carrier that starts 1 ms after its channel is configured
 (``doc/design_review.rst``, rows 62 and 63). The neighbour comparison finds
@@ -1046,19 +1039,18 @@ measures a reacquisition after a fade from the burst start as well, so the
 reacquisitions after the 70 dB fades of ``lock`` and ``neighbours_fade`` fail
 it.
 
-The worst pin-to-wire time over every packet of every case is 498.1 us
-(``sram_load``, multi-h channel 20, whose blocks are late), against
-the limit of 1 ms. The SRAM traffic stays below 3.15 Gb/s in every case, and
-at full load it falls short of the 2.36 Gb/s budget figure because multi-h
-blocks are late or dropped. The cases at full load give these figures:
+The worst pin-to-wire time over every packet of every case is 305.6 us
+(``clock_loss``, multi-h channel 26), against the limit of 1 ms. The SRAM
+traffic stays below 3.15 Gb/s in every case. The cases at full load give
+these figures:
 
 ===================  =========================  ============  ==============
 Case                 Worst pin to wire          SRAM traffic  Bus efficiency
 ===================  =========================  ============  ==============
-``full_load``        467.3 us (channel 22)      2.048 Gb/s    99.0%
-``full_load_short``  449.0 us (channel 6)       2.117 Gb/s    99.1%
-``full_load_reset``  488.8 us (channel 26)      2.095 Gb/s    99.0%
-``sram_load``        498.1 us (channel 20)      2.040 Gb/s    99.1%
+``full_load``        273.6 us (channel 28)      2.362 Gb/s    99.2%
+``full_load_short``  273.6 us (channel 28)      2.354 Gb/s    99.3%
+``full_load_reset``  273.6 us (channel 28)      2.413 Gb/s    99.2%
+``sram_load``        277.7 us (channel 0)       2.360 Gb/s    99.2%
 ``soqpsk32``         242.7 us (channel 23)      1.125 Gb/s    99.3%
 ===================  =========================  ============  ==============
 
@@ -1066,8 +1058,8 @@ Case                 Worst pin to wire          SRAM traffic  Bus efficiency
 channel.
 
 In ``full_load_reset`` the GAP packets of the multi-h channels are judged
-only by their presence and against the model. At df4ee71 no multi-h channel
-sends one, because its blocks are late. Its resets come after SOQPSK-TG channel 9
+only by their presence and against the model, and every channel sends one
+at both resets at 708f3bd. Its resets come after SOQPSK-TG channel 9
 (-30 kHz) has set its lock flag, because a GAP packet can be placed in the
 transmitted bits only once its channel is locked. In ``rx_overflow`` 51 of
 the 101 reads get no answer and ``RX_OVERFLOW`` grows by 51.
