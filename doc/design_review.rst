@@ -104,13 +104,13 @@ in ``make test``, the top-level cases other than ``smoke`` and
      - Assertion in the correlative engine's sample ring that a slot's
        sample never enters before its loop update, run in every case of
        ``make unit-multih-correlative-engine``. The bench's ``throughput``
-       case gives 0.835 against 1.3 (known miss
-       ``unit-multih-correlative-engine-throughput``), so at df4ee71
-       ``full_load`` (16 multi-h and 16 SOQPSK-TG channels at 1.5 Mb/s) has
-       173 late and 16 dropped multi-h blocks and ``full_load_short``, its
-       form in ``make test``, 71 late ones (known misses). The 16-state
-       engine that the top ran before 7d222ad met the margin (1.310) and
-       had no late block at ad07a14.
+       case gives 1.180 against 1.3 since 3094840 (known miss
+       ``unit-multih-correlative-engine-throughput``). At 7d222ad, with
+       0.835, ``full_load`` (16 multi-h and 16 SOQPSK-TG channels at
+       1.5 Mb/s) had 173 late and 16 dropped multi-h blocks; at 708f3bd it
+       and ``full_load_short``, its form in ``make test``, have none. The
+       16-state engine that the top ran before 7d222ad met the margin
+       (1.310) and had no late block at ad07a14.
    * - 7
      - A packet cannot hold a fractional number of 16-bit words, so fill bits
        break the stream or the stamp is off by up to 15 bits.
@@ -210,7 +210,7 @@ Second set of cases
        and metrics restart.
      - Gap blocks in ``make soqpsk-test`` (passing at ad07a14) and in the
        directed and stress cases of ``make unit-multih-correlative-engine``
-       (passing at df4ee71) against the model. Two gap-flush alignment checks of the
+       (passing at 708f3bd) against the model. Two gap-flush alignment checks of the
        model's own ``test_multih`` fail (known miss ``model-test_multih``).
    * - 16
      - A ``clk125`` reset alone leaves channels busy for ever, and a
@@ -1191,7 +1191,7 @@ of clock 2.
      - ``scripts/case_loop_words.py`` in ``make tb-selftest`` (part of
        ``make test``) checks every case's ``loop multih`` lines and its
        multi-h LOOP writes against the tool, and fails on a changed word and
-       on a multi-h LOOP write of 0. Top-level ``multih_clean`` at df4ee71:
+       on a multi-h LOOP write of 0. Top-level ``multih_clean`` at 708f3bd:
        channel 26 (1.5 Mb/s) equals the model and decodes its 33 compared
        packets without error; channel 2 (0.5 Mb/s) leaves the model
        (``tb-multih_clean``)
@@ -1222,8 +1222,8 @@ of clock 2.
        ahead of the carrier at every rate.
      - Lock checks (``runs/ber/multih_correlative_checks.sh``) with a noise
        lead, not built. Top-level ``full_load`` runs with the correlative
-       engine since 7d222ad, but its multi-h blocks are late
-       (``tb-full_load``), so it does not show this row yet
+       engine since 7d222ad; at 708f3bd 15 of its 16 multi-h channels
+       acquire within the burst (``tb-full_load``)
    * - 63
      - The class hands a clean carrier over 240 s symbols (0.96 ms) after
        its acquisition starts and flags it only from the first block after
@@ -1250,9 +1250,10 @@ of clock 2.
        measured by the lock checks and the acquisition run first.
      - Top-level ``full_load`` and ``full_load_short`` with the correlative
        engine (``min-compared 10`` on every multi-h channel). The cases run
-       with it since 7d222ad, unchanged in length, and no multi-h channel of
-       either acquires at df4ee71 (``tb-full_load``,
-       ``tb-full_load_short``)
+       with it since 7d222ad, unchanged in length. At 708f3bd 15 of the 16
+       multi-h channels of ``full_load`` acquire but keep only 6 to 8
+       compared packets, and no channel of ``full_load_short`` has a packet
+       compared after acquisition (``tb-full_load``, ``tb-full_load_short``)
    * - 64
      - The class keeps the last differential close's error, its code
        difference and its confirmation in bits 33:18 of context word 112,
