@@ -853,8 +853,8 @@ requirement of 1.3 is not met (``doc/verification.rst``).
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-In the whole-design synthesis at 0afe981 (``scripts/unit_area.py``) each
-engine takes 23,991 to 24,005 LUT equivalents, 16,359 to 16,362 flip-flops,
+In the whole-design synthesis at 39c8e04 (``scripts/unit_area.py``) each
+engine takes 24,765 to 24,780 LUT equivalents, 16,729 to 16,730 flip-flops,
 40 EBR and 44 multipliers, against the 12,000 LUT equivalents, 46 EBR and 44
 multipliers that the device leaves each engine and the requirements' estimate
 of 7,500 LUTs. The trellis unit alone is 13,215 of them. Timed alone

@@ -54,10 +54,10 @@ Lines from ``make tb-cases`` at 7d222ad and 708f3bd:
 Figure                                  16-state engine        correlative,       correlative,
                                         (5f0bd68, 3880787)     7d222ad            708f3bd
 ======================================  =====================  =================  =================
-synthesis, LUT equivalents              80,849 (96.7%)         92,424 (110.5%)    SYNTH
-multi-h engine, LUT equivalents each    18,001 to 18,004       23,830 to 23,862   ENGINE
-multipliers, EBR                        142, 191               156, 197           MULEBR
-logic cells after packing               88,707 (106.1%)        101,270 (121.1%)   PACK
+synthesis, LUT equivalents              80,849 (96.7%)         92,424 (110.5%)    94,250 (112.7%)
+multi-h engine, LUT equivalents each    18,001 to 18,004       23,830 to 23,862   24,765 to 24,780
+multipliers, EBR                        142, 191               156, 197           156, 197
+logic cells after packing               88,707 (106.1%)        101,270 (121.1%)   103,816 (124.1%)
 top-level cases passing                 7 of 36                7 of 36            9 of 36
 multi-h channels equal to the model     all                    none               1.5 Mb/s ones
                                                                                   without stops or
@@ -71,7 +71,8 @@ worst pin to wire, every case           317.7 us               493.0 us         
 ======================================  =====================  =================  =================
 
 The last column's synthesis and pack come from ``make -j3 test`` on a clean
-clone of 39c8e04 (RTL as at 708f3bd). ``synth-fit`` is a new known miss,
+clone of 39c8e04 (RTL as at 708f3bd), which passed in 13 min 5 s with its
+known misses. ``synth-fit`` is a new known miss,
 because the whole design now exceeds the device already in synthesis.
 ``image_single`` and ``waveform_change`` pass and left the known-miss list,
 and the neighbour comparison, which passed at 7d222ad, fails again.

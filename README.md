@@ -45,7 +45,7 @@ kept build folder is reused only where nothing changed.
 
 | Command | What it runs | Time |
 |---|---|---|
-| `make test` | the CI test command: lint, model tests, unit testbenches, top-level `smoke` and `full_load_short` cases, whole-design synthesis with both multi-h engines, pack and device fit, pin, constraint, flow and document checks, planted faults | 11.9 min from a clean clone with three jobs (`make -j3 test` at 0afe981 on this machine), 8.5 min of it synthesis |
+| `make test` | the CI test command: lint, model tests, unit testbenches, top-level `smoke` and `full_load_short` cases, whole-design synthesis with both multi-h engines, pack and device fit, pin, constraint, flow and document checks, planted faults | 13.1 min from a clean clone with three jobs (`make -j3 test` at 39c8e04 on this machine), 9.5 min of it synthesis |
 | `make model` | the Murphi protocol models (needs the `rumur` package) | about 10 min |
 | `make full` | whole chip on four seeds with the timing check, every unit out of context, the scheduler's 20-seed stress run and planted faults, the network's receive-after-reset case, every top-level case, line coverage, four-state run, cell model benches and the smoke case on the synthesized netlist | hours |
 | `make pnr SEEDS="1 2 3 4"` | release place and route (static placer, router2, floorplan, no allow-fail option) and `scripts/timing_check.py` | the present design does not fit, see known issue 1 |
@@ -63,7 +63,7 @@ Figures come from the commit and run named with each. The runs themselves are
 not kept; `runs/` holds their records. Since 7d222ad both multi-h engines of
 the top are the correlative engine of `rtl/multih_correlative/`, and the
 chain model runs its class. Rows that concern the multi-h engines or the
-whole design come from `make -j3 test` at 708f3bd and `make tb-cases` at
+whole design come from `make -j3 test` at 39c8e04 and `make tb-cases` at
 708f3bd, whose RTL is the same; the others name their own commit, and those
 before 7d222ad had the earlier 16-state multi-h engine in the top.
 
@@ -98,11 +98,11 @@ before 7d222ad had the earlier 16-state multi-h engine in the top.
 | Smoke case on the synthesized netlist | capture equal to the RTL run's byte for byte, the same 1,824 checks passed and 11 missed | `make netlist-smoke` at 8b398d3 (earlier multi-h engine, not rerun), `doc/verification.rst` |
 | RTL line coverage over the top-level cases | 97.6% (bar 90%), every unit above 90% | `make tb-coverage` at f9c70ce (earlier multi-h engine, not rerun), `doc/verification.rst` |
 | ADC setup over SPI at the pins | setup frames after power-up and every `reg_rst`, host frames, busy and read data, 1,632 checks | case `adc_setup` at e9da744 |
-| CI time | 11.9 min (11 min 56 s) from a clean clone with three jobs | `make -j3 test` at 0afe981 (`.ci/run` not run since 5f0bd68) |
+| CI time | 13.1 min (13 min 5 s) from a clean clone with three jobs | `make -j3 test` at 39c8e04 (`.ci/run` not run since 5f0bd68) |
 
 ### Open
 
-The whole design with both correlative multi-h engines needs 121.6% of the
+The whole design with both correlative multi-h engines needs 124.1% of the
 device's logic cells after packing, so it can't be placed, and no clock has
 been met on the whole chip. The multi-h engine is twice its area budget,
 below its clock and short of its throughput margin (1.180 against 1.3),
@@ -116,12 +116,12 @@ cause.
 
 ## Known issues
 
-1. **Device fit.** After packing, the whole design needs 101,675 logic
-   cells, 121.6% of the 83,640 on the LFE5U-85F, and synthesis counts 92,815
-   LUT equivalents, 111.0% of the device's LUTs, and all 156 multipliers
-   (`make test` at 0afe981, `synth-fit` and `pack-fit` in
+1. **Device fit.** After packing, the whole design needs 103,816 logic
+   cells, 124.1% of the 83,640 on the LFE5U-85F, and synthesis counts 94,250
+   LUT equivalents, 112.7% of the device's LUTs, and all 156 multipliers
+   (`make test` at 39c8e04, `synth-fit` and `pack-fit` in
    `tests/known_failures.txt`). Each correlative multi-h engine takes about
-   24,000 LUT equivalents against the 12,000 that the device leaves it and an
+   24,800 LUT equivalents against the 12,000 that the device leaves it and an
    estimate of 7,500 LUTs; its trellis unit alone is 13,215, and no
    organization of the class's 64-state arithmetic that we found meets the
    unit's 6,000 (known issue 4). The earlier 16-state engine (about 18,000
@@ -286,19 +286,19 @@ cause.
 13. **Netlist smoke test and coverage.** The netlist smoke case last ran at
     8b398d3, and line coverage and the four-state run before 7d222ad too, so
     none of them has run with the correlative multi-h engines. At 0afe981
-    `make netlist-smoke` stops before its run, because the netlist has six
-    DP16KD with a 9-bit port A and an 18-bit port B (the close module's square
-    table, three per engine), a configuration that no
-    cell-model bench has run. The smoke case
-    takes about 67 minutes after synthesis, so it is in `make full` only. It
-    is two-state, without delays, on the netlist before place and route, and
-    the other `tb/cells` models are shared with the RTL runs.
-    `reg_bridge.sv` (88.0%) and `regbus_master.sv` (87.3%) are below 90% line
-    coverage at f9c70ce (`doc/verification.rst` names the missed lines).
+    `make netlist-smoke` stops before its run, and the netlist of 39c8e04 has
+    the same cells: six DP16KD with a 9-bit port A and an 18-bit port B (the
+    close module's square table, three per engine), a configuration that no
+    cell-model bench has run. The smoke case takes about 67 minutes after
+    synthesis, so it is in `make full` only. It is two-state, without delays,
+    on the netlist before place and route, and the other `tb/cells` models are
+    shared with the RTL runs. `reg_bridge.sv` (88.0%) and `regbus_master.sv`
+    (87.3%) are below 90% line coverage at f9c70ce (`doc/verification.rst`
+    names the missed lines).
 14. **Sizes over the estimates.** Besides the multi-h engines: SOQPSK engines
-    5,984 to 6,022 LUT equivalents (estimate 5,000), buffers and scheduler
-    6,490 (3,000), network 5,874 (4,500), channelizer 5,842 (5,500), at
-    0afe981 (`scripts/unit_area.py`, `doc/budgets.rst`).
+    5,999 to 6,020 LUT equivalents (estimate 5,000), buffers and scheduler
+    6,359 (3,000), network 5,896 (4,500), channelizer 5,828 (5,500), at
+    39c8e04 (`scripts/unit_area.py`, `doc/budgets.rst`).
     Nothing is padded or cut to meet the estimates.
 15. **Chapter 10 field layouts** were taken from public decoder sources and
     secondary descriptions, not from the standard's own text; the IRIG 106
