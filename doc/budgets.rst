@@ -116,8 +116,8 @@ dropped counts (``LATE_TOTAL`` and ``DROPPED_TOTAL``) read 0 at the end and no p
 carried the late flag.
 
 Both tables are those of the earlier multi-h engine. With the correlative
-engines, ``make tb-cases`` at 708f3bd gives 2.362 Gb/s for ``full_load``,
-2.354 Gb/s for ``full_load_short`` and 2.360 Gb/s for ``sram_load``, at 99.2
+engines, ``make tb-cases`` at 531aca4 gives 2.363 Gb/s for ``full_load``,
+2.353 Gb/s for ``full_load_short`` and 2.363 Gb/s for ``sram_load``, at 99.2
 to 99.3% bus efficiency and with no late or dropped block, and the worst pin
 to wire over every case is 305.6 us (``clock_loss``, channel 26).
 

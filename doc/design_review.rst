@@ -107,7 +107,7 @@ in ``make test``, the top-level cases other than ``smoke`` and
        case gives 1.180 against 1.3 since 3094840 (known miss
        ``unit-multih-correlative-engine-throughput``). At 7d222ad, with
        0.835, ``full_load`` (16 multi-h and 16 SOQPSK-TG channels at
-       1.5 Mb/s) had 173 late and 16 dropped multi-h blocks; at 708f3bd it
+       1.5 Mb/s) had 173 late and 16 dropped multi-h blocks; at 531aca4 it
        and ``full_load_short``, its form in ``make test``, have none. The
        16-state engine that the top ran before 7d222ad met the margin
        (1.310) and had no late block at ad07a14.
@@ -210,7 +210,7 @@ Second set of cases
        and metrics restart.
      - Gap blocks in ``make soqpsk-test`` (passing at ad07a14) and in the
        directed and stress cases of ``make unit-multih-correlative-engine``
-       (passing at 708f3bd) against the model. Two gap-flush alignment checks of the
+       (passing at 531aca4) against the model. Two gap-flush alignment checks of the
        model's own ``test_multih`` fail (known miss ``model-test_multih``).
    * - 16
      - A ``clk125`` reset alone leaves channels busy for ever, and a
@@ -1191,7 +1191,7 @@ of clock 2.
      - ``scripts/case_loop_words.py`` in ``make tb-selftest`` (part of
        ``make test``) checks every case's ``loop multih`` lines and its
        multi-h LOOP writes against the tool, and fails on a changed word and
-       on a multi-h LOOP write of 0. Top-level ``multih_clean`` at 708f3bd:
+       on a multi-h LOOP write of 0. Top-level ``multih_clean`` at 531aca4:
        channel 26 (1.5 Mb/s) equals the model and decodes its 33 compared
        packets without error; channel 2 (0.5 Mb/s) leaves the model
        (``tb-multih_clean``)
@@ -1229,8 +1229,9 @@ of clock 2.
      - Lock checks (``runs/ber/multih_correlative_checks.sh``, arrival and
        between rows of ``runs/ber/multih_correlative_checks.txt``), ring
        bench arrival runs, engine bench arrival case (seeds 1 to 3, 5 and 6,
-       seed 4 listed for row 53), at cc81317; top-level ``full_load`` with
-       the correlative engine not built
+       seed 4 listed for row 53), at cc81317; top-level ``full_load`` at
+       531aca4, where every multi-h channel acquires, nine of them 1,504 to
+       1,568 bits after the start (``tb-full_load``)
    * - 63
      - The class hands a clean carrier over 240 s symbols (0.96 ms) after
        its acquisition starts and flags it only from the first block after
@@ -1257,10 +1258,10 @@ of clock 2.
        measured by the lock checks and the acquisition run first.
      - Top-level ``full_load`` and ``full_load_short`` with the correlative
        engine (``min-compared 10`` on every multi-h channel). The cases run
-       with it since 7d222ad, unchanged in length. At 708f3bd 15 of the 16
-       multi-h channels of ``full_load`` acquire but keep only 6 to 8
-       compared packets, and no channel of ``full_load_short`` has a packet
-       compared after acquisition (``tb-full_load``, ``tb-full_load_short``)
+       with it since 7d222ad, unchanged in length. At 531aca4 every multi-h
+       channel of ``full_load`` acquires but keeps only 4 to 6 compared
+       packets, nine of them after bit 1,500, and no channel of
+       ``full_load_short`` has a packet compared after acquisition (``tb-full_load``, ``tb-full_load_short``)
    * - 64
      - The class keeps the last differential close's error, its code
        difference and its confirmation in bits 33:18 of context word 112,

@@ -846,7 +846,7 @@ move a slot's trellis words through the unit's transfers, so the unit is
 never stopped for them, and the margin is lost to close samples held while
 the slot's last step or its last close's vote is still running
 (``doc/multih_correlative.rst``, Cycle count). A margin above 1 keeps up
-with eight channels, so in the top-level cases at 708f3bd no block is late at
+with eight channels, so in the top-level cases at 531aca4 no block is late at
 full load (16 multi-h and 16 SOQPSK-TG channels at 1.5 Mb/s), but the
 requirement of 1.3 is not met (``doc/verification.rst``).
 

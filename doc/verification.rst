@@ -897,30 +897,30 @@ These parts of the bench are simpler than the board, or are not checked:
 Results
 -------
 
-Every case was run by ``make tb-cases TB_JOBS=5`` at commit 708f3bd, in
+Every case was run by ``make tb-cases TB_JOBS=5`` at commit 531aca4, in
 Verilator on the receiver top with both correlative multi-h engines built.
-The run took about 8 minutes on 15 cores shared with other runs. In every case the
-channelizer words equal the model's in every start of the ``dsp_clk``
-stream, no board model reported an error, and every SOQPSK-TG packet equals
-the chain model's record (count, bits and flags). Nine cases pass. The other
-27 and the neighbour comparison fail and are listed in
-``tests/known_failures.txt``, so the run ends with 28 known misses and no
-unexpected pass.
+The run took 8.3 minutes on 15 cores shared with other runs. In every case
+the channelizer words equal the model's in every start of the ``dsp_clk``
+stream, no board model reported an error, every SOQPSK-TG packet equals the
+chain model's record (count, bits and flags), and no block is late or
+dropped. Twelve cases pass. The other 24 and the neighbour comparison fail
+and are listed in ``tests/known_failures.txt``, so the run ends with 25
+known misses and no unexpected pass.
 
-No block is late or dropped in any case, the full-load cases included.
 Multi-h channels at 1.5 Mb/s equal the model in every case without clock
-stops or ``dsp_rst`` restarts. The model comparison fails for the 1.5 Mb/s
-channels across the clock stops of ``clock_loss`` and ``clock_loss_long``
-and around the restarts of ``full_load_reset``, ``resets_dsp`` and
-``resets_dsp_loss``, and for one or two channels at 1.0 or 0.5 Mb/s in
-eleven cases, while other channels at those rates equal it (``smoke``,
-``stamps``, ``register_map``, ``resets_eng``). The first difference comes
-late in a burst (packets 13 to 27). The engine bench's ``acquire-slow`` case shows the engine leaving
-the class in a clean 0.5 Mb/s acquisition, which its other cases do not
-reach, and the cause has not been looked for. The table gives the checks of
-each case and what failed. A channel that is "never found" has no packet that
-matches the transmitted bits anywhere, and one that "never acquires" never
-holds its lock flag for four records in a row.
+stops or ``dsp_rst`` restarts but one (``sram_load`` channel 28). The model
+comparison fails for the 1.5 Mb/s channels across the clock stops of
+``clock_loss`` and ``clock_loss_long`` and around the restarts of
+``full_load_reset``, ``resets_dsp`` and ``resets_dsp_loss``, and for one
+channel at 1.0 or 0.5 Mb/s in five cases, while the other channels at those
+rates equal it. The first difference comes late in a burst (packets 15 to
+27). The engine bench's ``acquire-slow`` case shows the engine leaving the
+class in a clean 0.5 Mb/s acquisition, which its other cases do not reach,
+and the cause has not been looked for. The table gives the checks of each
+case and what failed. A channel that is "never found" has no packet that
+matches the transmitted bits anywhere, one that "never acquires" never holds
+its lock flag for four records in a row, and "late" acquisitions come more
+than the cases' 1,500 bits after the start.
 
 =========================  ======  ======  ===================================================
 Case                       Passed  Failed  What failed
@@ -933,23 +933,25 @@ Case                       Passed  Failed  What failed
                                            its first bit against the case's 1,000 ns
 ``clock_loss_long``        3,970   9       model comparison of multi-h channel 31, which
                                            never acquires and is never found
-``full_load``              15,898  18      multi-h channels with 6 to 8 packets compared
-                                           after acquisition instead of ten (15 of 16),
-                                           channel 8 never acquires, and 9 and 12 wrong
-                                           bits in the last packets of channels 24 and 26
-``full_load_reset``        19,776  139     model comparison of 15 multi-h channels around
-                                           the restarts, channel 8 never acquires, and 5
-                                           and 3 wrong bits of 16 in the first packets of
-                                           SOQPSK-TG channels 13 and 15 after the first
-                                           restart
-``full_load_short``        11,256  1       multi-h channel 8 never found
-``image_pairs``            2,070   1       4 bit errors in one packet of multi-h channel 30
-                                           sent before its flag set
-``image_single``           1,093   0
-``lock``                   3,484   22      multi-h channel 20 acquires 2,399 bits from the
-                                           start, has NOLOCK in three packets of its locked
+``full_load``              15,796  27      4 to 6 packets compared after acquisition
+                                           instead of ten on every multi-h channel, late
+                                           acquisitions (1,504 to 1,568 bits) on nine, and
+                                           9 and 12 wrong bits in the last packets of
+                                           channels 24 and 26
+``full_load_reset``        19,865  229     model comparison of all 16 multi-h channels
+                                           around the restarts, and 3 wrong bits of 16 in
+                                           the first packet of SOQPSK-TG channel 13 after
+                                           the first restart
+``full_load_short``        11,221  0
+``image_pairs``            2,048   3       multi-h channel 1 acquires late (1,504 bits), and
+                                           2 and 4 bit errors of channels 1 and 30 in
+                                           packets not compared after acquisition
+``image_single``           1,098   1       6 bit errors of multi-h channel 1 in a packet not
+                                           compared after acquisition
+``lock``                   3,468   25      multi-h channel 20 acquires 2,399 bits from the
+                                           start, has NOLOCK in five packets of its locked
                                            window and keeps the flag after its carrier ends.
-                                           Multi-h channel 26 has NOLOCK in four packets of
+                                           Multi-h channel 26 has NOLOCK in five packets of
                                            its locked window and the flag in two packets of
                                            its fade. SOQPSK-TG channel 10 reacquires after
                                            its fade only 2,019 bits from the start and has
@@ -957,38 +959,35 @@ Case                       Passed  Failed  What failed
 ``multih_clean``           2,415   47      model comparison of channel 2 (0.5 Mb/s) from
                                            packet 19, which then never acquires and is never
                                            found, and one stamp of it before lock
-``neighbours``             4,406   12      model comparison of multi-h channel 11 (1.0 Mb/s)
-                                           from packet 15, never found
-``neighbours_fade``        4,382   13      the same, and SOQPSK-TG channel 12 reacquiring
+``neighbours``             4,417   2       multi-h channels 9 and 13 acquire late (1,536 and
+                                           1,552 bits)
+``neighbours_fade``        4,393   3       the same, and SOQPSK-TG channel 12 reacquiring
                                            after its fade only 1,652 bits from the start
-``packet_words``           3,344   13      model comparison of multi-h channel 23 (0.5 Mb/s)
-                                           from packet 15, never found, and 3 bit errors of
-                                           channel 19 before it acquires
+``packet_words``           3,337   8       model comparison of multi-h channel 23 (0.5 Mb/s)
+                                           from packet 18, and 1 and 2 bit errors of
+                                           channels 23 and 19 outside the compared packets
 ``register_map``           23,139  1       multi-h channel 22 (1.0 Mb/s) never found
-``register_traffic``       4,796   24      model comparison of multi-h channels 13 (1.0
-                                           Mb/s) and 29 (0.5 Mb/s), both never found
-``resets``                 4,475   22      model comparison of multi-h channel 12 (1.0
+``register_traffic``       4,845   2       multi-h channel 5 acquires late (1,520 bits), and
+                                           16 of 38 bits wrong in the last packet of
+                                           channel 29
+``resets``                 4,474   22      model comparison of multi-h channel 12 (1.0
                                            Mb/s), which never acquires and is never found
-``resets_clk125``          2,807   17      model comparison of multi-h channel 12, never
-                                           found
+``resets_clk125``          2,863   0
 ``resets_clk125_pps``      305     0
-``resets_dsp``             2,986   34      model comparison of multi-h channels 12 and 29,
-                                           12 never found, 29 never acquires after the
-                                           restart
+``resets_dsp``             2,994   26      model comparison of multi-h channels 12 and 29,
+                                           29 never acquires after the restart
 ``resets_dsp_gap``         1,799   0
-``resets_dsp_loss``        2,628   13      model comparison of multi-h channels 12 and 29,
+``resets_dsp_loss``        2,633   7       model comparison of multi-h channels 12 and 29,
                                            neither acquires
-``resets_eng``             3,047   1       multi-h channel 29 acquires 1,566 bits after its
+``resets_eng``             3,042   1       multi-h channel 29 acquires 1,570 bits after its
                                            restart
-``resets_eng_loss``        2,833   2       multi-h channels 12 and 29 never acquire
+``resets_eng_loss``        2,832   3       multi-h channels 12 and 29 never acquire, 29
+                                           never found
 ``resets_lock_loss``       3,201   0
-``resets_reg``             3,042   16      model comparison of multi-h channel 12, never
-                                           found
-``resets_rx``              2,921   17      model comparison of multi-h channel 12, never
-                                           found
+``resets_reg``             3,089   0
+``resets_rx``              2,969   0
 ``rx_overflow``            1,385   0
-``smoke``                  1,893   1       multi-h channel 5 never found (its burst is
-                                           shorter than an acquisition)
+``smoke``                  1,894   0
 ``soqpsk32``               20,006  4       SOQPSK-TG channel 2 acquires after 1,623 bits,
                                            has 2 bit errors in one packet sent with NOLOCK
                                            set and 8 packets compared after acquisition, and
@@ -996,35 +995,39 @@ Case                       Passed  Failed  What failed
 ``soqpsk32_rated``         20,019  1       SOQPSK-TG channel 13 has 8 packets compared after
                                            its fade
 ``soqpsk_power_of_two``    728     0
-``sram_load``              16,640  1       9 wrong bits in the last packet of multi-h
+``sram_load``              16,474  21      model comparison of multi-h channel 28, which
+                                           never acquires and is never found, late
+                                           acquisitions (1,504 to 1,568 bits) on nine
+                                           channels, and 9 wrong bits in the last packet of
                                            channel 8
-``stamps``                 3,206   13      five stamps of multi-h channel 27 (0.5 Mb/s,
-                                           -200 ppm) 179 to 688 ns early, 11 of 28 bits
-                                           wrong in the last packet of channel 18, and one
-                                           stamp of SOQPSK-TG channel 11 (0.5 Mb/s) 176 ns
-                                           early, all against 167 ns
-``stop_boundary``          1,931   0
-``waveform_change``        3,037   0
-``waveform_change_burst``  2,888   1       one stamp of multi-h channel 12 194 ns late
+``stamps``                 3,187   12      five stamps of multi-h channel 27 (0.5 Mb/s,
+                                           -200 ppm) after lock 178 to 263 ns early, a late
+                                           acquisition (1,540 bits) and 11 of 28 bits wrong
+                                           in the last packet of channel 18, and one stamp
+                                           of SOQPSK-TG channel 11 (0.5 Mb/s) 176 ns early,
                                            against 167 ns
-neighbour comparison       7       1       packet 13 of multi-h channel 11 differs
+``stop_boundary``          1,931   0
+``waveform_change``        3,027   1       multi-h channel 14 acquires late (1,552 bits)
+``waveform_change_burst``  2,874   2       stamps of multi-h channels 12 and 19 194 and
+                                           180 ns late against 167 ns
+neighbour comparison       7       1       packet 24 of multi-h channel 15 differs
 =========================  ======  ======  ===================================================
 
 Where a multi-h channel equals the model and acquires, its packets compared
 after acquisition equal the transmitted bits, except the last packet of the
-run on three channels of ``full_load`` and ``sram_load`` (26 to 30 bits,
-placed by their stamps, not traced). The bit errors of ``image_pairs`` and
-``packet_words`` come in packets before acquisition, which the zero-error
-rule of those cases counts too. Some channels that equal the model still
-never acquire or acquire late (``full_load`` channel 8, ``register_map``,
-``resets_eng``, ``resets_eng_loss``, ``smoke``): the class
-itself needs longer than those bursts allow, or judges the noise ahead of a
-carrier that starts 1 ms after its channel is configured
+run on five channels (``full_load``, ``sram_load``, ``register_traffic``,
+``stamps``, 26 to 38 bits, placed by their stamps, not traced). The other bit
+errors come in packets that are not compared after acquisition, which the
+zero-error rule of some cases counts too. Most multi-h misses of channels
+that equal the model are acquisitions that come late or not at all: the class
+flags a clean 1.5 Mb/s carrier from about bit 1,452, restarts its
+acquisition when the carrier arrives after its channel started, and needs
+longer than the full-load bursts leave for ten compared packets
 (``doc/design_review.rst``, rows 62 and 63). The neighbour comparison finds
-packet 13 of multi-h channel 11 different between ``neighbours`` and
-``neighbours_fade`` (channel 12 ignored). The fade changes the ADC's rounding
-of the summed signal, and channel 11 follows the changed words. Every other
-channel and the time packets stay identical.
+packet 24 of multi-h channel 15 different between ``neighbours`` and
+``neighbours_fade`` (channel 12 ignored). The fade changes the ADC's
+rounding of the summed signal, and the marginal multi-h decision follows the
+changed words. Every other channel and the time packets stay identical.
 
 Every SOQPSK-TG packet compared after acquisition equals the transmitted bits,
 in every case. Its misses are slow acquisitions, fades, two stamps and the
@@ -1047,10 +1050,10 @@ these figures:
 ===================  =========================  ============  ==============
 Case                 Worst pin to wire          SRAM traffic  Bus efficiency
 ===================  =========================  ============  ==============
-``full_load``        273.6 us (channel 28)      2.362 Gb/s    99.2%
-``full_load_short``  273.6 us (channel 28)      2.354 Gb/s    99.3%
-``full_load_reset``  273.6 us (channel 28)      2.413 Gb/s    99.2%
-``sram_load``        277.7 us (channel 0)       2.360 Gb/s    99.2%
+``full_load``        280.1 us (channel 26)      2.363 Gb/s    99.2%
+``full_load_short``  274.5 us (channel 24)      2.353 Gb/s    99.2%
+``full_load_reset``  274.5 us (channel 24)      2.426 Gb/s    99.1%
+``sram_load``        279.2 us (channel 0)       2.363 Gb/s    99.3%
 ``soqpsk32``         242.7 us (channel 23)      1.125 Gb/s    99.3%
 ===================  =========================  ============  ==============
 
@@ -1059,7 +1062,7 @@ channel.
 
 In ``full_load_reset`` the GAP packets of the multi-h channels are judged
 only by their presence and against the model, and every channel sends one
-at both resets at 708f3bd. Its resets come after SOQPSK-TG channel 9
+at both resets at 531aca4. Its resets come after SOQPSK-TG channel 9
 (-30 kHz) has set its lock flag, because a GAP packet can be placed in the
 transmitted bits only once its channel is locked. In ``rx_overflow`` 51 of
 the 101 reads get no answer and ``RX_OVERFLOW`` grows by 51.
