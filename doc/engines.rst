@@ -853,8 +853,8 @@ requirement of 1.3 is not met (``doc/verification.rst``).
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-In the whole-design synthesis at 39c8e04 (``scripts/unit_area.py``) each
-engine takes 24,765 to 24,780 LUT equivalents, 16,729 to 16,730 flip-flops,
+In the whole-design synthesis at 5e12a73 (``scripts/unit_area.py``) each
+engine takes 25,105 to 25,171 LUT equivalents, 16,838 to 16,839 flip-flops,
 40 EBR and 44 multipliers, against the 12,000 LUT equivalents, 46 EBR and 44
 multipliers that the device leaves each engine and the requirements' estimate
 of 7,500 LUTs. The trellis unit alone is 13,215 of them. Timed alone

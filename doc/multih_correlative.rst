@@ -29,9 +29,9 @@ alone it reached 104.8 to 110.0 MHz against 100 MHz at 21551e0 (Size below). It 
 what the class computes, and its organization is about as small as that
 arithmetic allows at one step every eight clocks, so the engine needs a
 change of the detector's arithmetic before it fits the device (Trellis unit,
-Sizes). With both engines the whole design takes 94,250 LUT equivalents in
-synthesis and 103,816 logic cells after packing (124.1% of the device) at
-39c8e04 (``doc/budgets.rst``).
+Sizes). With both engines the whole design takes 95,014 LUT equivalents in
+synthesis and 104,654 logic cells after packing (125.1% of the device) at
+5e12a73 (``doc/budgets.rst``).
 
 Budget
 ------

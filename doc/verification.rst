@@ -1509,7 +1509,7 @@ Results
 The design, bench and model are those of ``8b398d3``, synthesized by
 ``flow/synth.sh`` with the earlier 16-state multi-h engines built. With the
 correlative engines (0afe981) ``make netlist-smoke`` stops before its run, and
-the netlist of 39c8e04 has the same cells: six DP16KD with a 9-bit port A and
+the netlist of 5e12a73 has the same cells: six DP16KD with a 9-bit port A and
 an 18-bit port B (the close module's square table, three per engine), a
 configuration that no cell-model bench has run, and
 ``tb/netlist/netlist_cells.py`` refuses an unchecked model. The rest ran

@@ -60,10 +60,10 @@ Lines from ``make tb-cases`` at 7d222ad and 531aca4:
 Figure                                  16-state engine        correlative,       correlative,
                                         (5f0bd68, 3880787)     7d222ad            531aca4
 ======================================  =====================  =================  =================
-synthesis, LUT equivalents              80,849 (96.7%)         92,424 (110.5%)    SYNTH
-multi-h engine, LUT equivalents each    18,001 to 18,004       23,830 to 23,862   ENGINE
-multipliers, EBR                        142, 191               156, 197           MULEBR
-logic cells after packing               88,707 (106.1%)        101,270 (121.1%)   PACK
+synthesis, LUT equivalents              80,849 (96.7%)         92,424 (110.5%)    95,014 (113.6%)
+multi-h engine, LUT equivalents each    18,001 to 18,004       23,830 to 23,862   25,105 to 25,171
+multipliers, EBR                        142, 191               156, 197           156, 197
+logic cells after packing               88,707 (106.1%)        101,270 (121.1%)   104,654 (125.1%)
 top-level cases passing                 7 of 36                7 of 36            12 of 36
 multi-h channels equal to the model     all                    none               1.5 Mb/s ones
                                                                                   without stops or
@@ -77,7 +77,7 @@ worst pin to wire, every case           317.7 us               493.0 us         
 ======================================  =====================  =================  =================
 
 The last column's synthesis and pack come from ``make -j3 test`` on a clean
-clone of 5e12a73 (RTL as at 531aca4), which passed in TIME with its known
+clone of 5e12a73 (RTL as at 531aca4), which passed in 14 min 24 s with its known
 misses. ``synth-fit`` is a new known miss,
 because the whole design now exceeds the device already in synthesis.
 ``smoke``, ``full_load_short``, ``resets_clk125``, ``resets_reg`` and

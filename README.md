@@ -45,7 +45,7 @@ kept build folder is reused only where nothing changed.
 
 | Command | What it runs | Time |
 |---|---|---|
-| `make test` | the CI test command: lint, model tests, unit testbenches, top-level `smoke` and `full_load_short` cases, whole-design synthesis with both multi-h engines, pack and device fit, pin, constraint, flow and document checks, planted faults | 13.1 min from a clean clone with three jobs (`make -j3 test` at 39c8e04 on this machine), 9.5 min of it synthesis |
+| `make test` | the CI test command: lint, model tests, unit testbenches, top-level `smoke` and `full_load_short` cases, whole-design synthesis with both multi-h engines, pack and device fit, pin, constraint, flow and document checks, planted faults | 14.4 min from a clean clone with three jobs (`make -j3 test` at 5e12a73 on this machine), 9.9 min of it synthesis |
 | `make model` | the Murphi protocol models (needs the `rumur` package) | about 10 min |
 | `make full` | whole chip on four seeds with the timing check, every unit out of context, the scheduler's 20-seed stress run and planted faults, the network's receive-after-reset case, every top-level case, line coverage, four-state run, cell model benches and the smoke case on the synthesized netlist | hours |
 | `make pnr SEEDS="1 2 3 4"` | release place and route (static placer, router2, floorplan, no allow-fail option) and `scripts/timing_check.py` | the present design does not fit, see known issue 1 |
@@ -98,11 +98,11 @@ before 7d222ad had the earlier 16-state multi-h engine in the top.
 | Smoke case on the synthesized netlist | capture equal to the RTL run's byte for byte, the same 1,824 checks passed and 11 missed | `make netlist-smoke` at 8b398d3 (earlier multi-h engine, not rerun), `doc/verification.rst` |
 | RTL line coverage over the top-level cases | 97.6% (bar 90%), every unit above 90% | `make tb-coverage` at f9c70ce (earlier multi-h engine, not rerun), `doc/verification.rst` |
 | ADC setup over SPI at the pins | setup frames after power-up and every `reg_rst`, host frames, busy and read data, 1,632 checks | case `adc_setup` at e9da744 |
-| CI time | 13.1 min (13 min 5 s) from a clean clone with three jobs | `make -j3 test` at 39c8e04 (`.ci/run` not run since 5f0bd68) |
+| CI time | 14.4 min (14 min 24 s) from a clean clone with three jobs | `make -j3 test` at 5e12a73 (`.ci/run` not run since 5f0bd68) |
 
 ### Open
 
-The whole design with both correlative multi-h engines needs 124.1% of the
+The whole design with both correlative multi-h engines needs 125.1% of the
 device's logic cells after packing, so it can't be placed, and no clock has
 been met on the whole chip. The multi-h engine is twice its area budget,
 below its clock and short of its throughput margin (1.180 against 1.3),
@@ -116,12 +116,12 @@ cause.
 
 ## Known issues
 
-1. **Device fit.** After packing, the whole design needs 103,816 logic
-   cells, 124.1% of the 83,640 on the LFE5U-85F, and synthesis counts 94,250
-   LUT equivalents, 112.7% of the device's LUTs, and all 156 multipliers
-   (`make test` at 39c8e04, `synth-fit` and `pack-fit` in
+1. **Device fit.** After packing, the whole design needs 104,654 logic
+   cells, 125.1% of the 83,640 on the LFE5U-85F, and synthesis counts 95,014
+   LUT equivalents, 113.6% of the device's LUTs, and all 156 multipliers
+   (`make test` at 5e12a73, `synth-fit` and `pack-fit` in
    `tests/known_failures.txt`). Each correlative multi-h engine takes about
-   24,800 LUT equivalents against the 12,000 that the device leaves it and an
+   25,100 LUT equivalents against the 12,000 that the device leaves it and an
    estimate of 7,500 LUTs; its trellis unit alone is 13,215, and no
    organization of the class's 64-state arithmetic that we found meets the
    unit's 6,000 (known issue 4). The earlier 16-state engine (about 18,000
@@ -298,7 +298,7 @@ cause.
 13. **Netlist smoke test and coverage.** The netlist smoke case last ran at
     8b398d3, and line coverage and the four-state run before 7d222ad too, so
     none of them has run with the correlative multi-h engines. At 0afe981
-    `make netlist-smoke` stops before its run, and the netlist of 39c8e04 has
+    `make netlist-smoke` stops before its run, and the netlist of 5e12a73 has
     the same cells: six DP16KD with a 9-bit port A and an 18-bit port B (the
     close module's square table, three per engine), a configuration that no
     cell-model bench has run. The smoke case takes about 67 minutes after
@@ -308,9 +308,9 @@ cause.
     (87.3%) are below 90% line coverage at f9c70ce (`doc/verification.rst`
     names the missed lines).
 14. **Sizes over the estimates.** Besides the multi-h engines: SOQPSK engines
-    5,999 to 6,020 LUT equivalents (estimate 5,000), buffers and scheduler
-    6,359 (3,000), network 5,896 (4,500), channelizer 5,828 (5,500), at
-    39c8e04 (`scripts/unit_area.py`, `doc/budgets.rst`).
+    5,981 to 6,042 LUT equivalents (estimate 5,000), buffers and scheduler
+    6,442 (3,000), network 5,841 (4,500), channelizer 5,816 (5,500), at
+    5e12a73 (`scripts/unit_area.py`, `doc/budgets.rst`).
     Nothing is padded or cut to meet the estimates.
 15. **Chapter 10 field layouts** were taken from public decoder sources and
     secondary descriptions, not from the standard's own text; the IRIG 106
