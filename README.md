@@ -106,13 +106,13 @@ The whole design with both correlative multi-h engines needs 125.1% of the
 device's logic cells after packing, so it can't be placed, and no clock has
 been met on the whole chip. The multi-h engine is twice its area budget,
 below its clock and short of its throughput margin (1.180 against 1.3),
-though no block is late at full load. It equals the chain model in every
-1.5 Mb/s multi-h channel without clock stops or `dsp_rst` restarts, and
-differs in slower channels and after those events, which its bench shows for
-a clean 0.5 Mb/s carrier.
-Where a multi-h channel equals the model and acquires, it delivers the
-transmitted bits. The known-issues list gives every open item with its
-cause.
+though no block is late at full load. It equals the chain model in the
+1.5 Mb/s multi-h channels without clock stops or `dsp_rst` restarts but one,
+and differs in five slower channels and after those events, as its bench
+shows for a clean 0.5 Mb/s carrier. Where a multi-h channel equals the model
+and acquires, it delivers the transmitted bits but in the last packet of the
+run on five channels, and many acquire later than the cases allow. The
+known-issues list gives every open item with its cause.
 
 ## Known issues
 
