@@ -101,14 +101,16 @@ in ``make test``, the top-level cases other than ``smoke`` and
      - medium
      - Trellis step at most 6 clocks and loop update at most 2, margin restated
        from a cycle count.
-     - Assertion in ``rtl/multih/multih_engine.sv`` that a slot's sample
-       never enters before its loop update, run by ``make multih-test``, and
-       the bench's ``throughput`` case (row 29, margin 1.310 against 1.3),
-       all passing at ad07a14. Top-level ``full_load`` (16 multi-h and 16
-       SOQPSK-TG channels at 1.5 Mb/s) had no late or dropped block, and
-       fails on multi-h bits and one SOQPSK-TG channel with fewer than ten
-       packets after acquisition (known miss). ``full_load_short``, its
-       form in ``make test``, fails at ad07a14 on multi-h bits only.
+     - Assertion in the correlative engine's sample ring that a slot's
+       sample never enters before its loop update, run in every case of
+       ``make unit-multih-correlative-engine``. The bench's ``throughput``
+       case gives 1.180 against 1.3 since 3094840 (known miss
+       ``unit-multih-correlative-engine-throughput``). At 7d222ad, with
+       0.835, ``full_load`` (16 multi-h and 16 SOQPSK-TG channels at
+       1.5 Mb/s) had 173 late and 16 dropped multi-h blocks; at 531aca4 it
+       and ``full_load_short``, its form in ``make test``, have none. The
+       16-state engine that the top ran before 7d222ad met the margin
+       (1.310) and had no late block at ad07a14.
    * - 7
      - A packet cannot hold a fractional number of 16-bit words, so fill bits
        break the stream or the stamp is off by up to 15 bits.
@@ -206,8 +208,9 @@ Second set of cases
      - medium
      - After a gap flush only the loop state is kept; survivors, pending count
        and metrics restart.
-     - Gap blocks in ``make soqpsk-test`` and ``make multih-test`` against the
-       model, both passing at ad07a14. Two gap-flush alignment checks of the
+     - Gap blocks in ``make soqpsk-test`` (passing at ad07a14) and in the
+       directed and stress cases of ``make unit-multih-correlative-engine``
+       (passing at 531aca4) against the model. Two gap-flush alignment checks of the
        model's own ``test_multih`` fail (known miss ``model-test_multih``).
    * - 16
      - A ``clk125`` reset alone leaves channels busy for ever, and a
@@ -298,7 +301,11 @@ Multi-h engine rebuild
 
 The rebuilt multi-h engine (one trellis step per symbol in a shared unit,
 metrics and decisions in RAM) was reviewed from its description in
-``doc/engines.rst`` at commit d123dbd against the requirements. The review
+``doc/engines.rst`` at commit d123dbd against the requirements. That engine
+and its bench left the design at 7d222ad, when the correlative engine took
+its place in the top, so the rows below record its review and the tests
+named in them no longer exist. The correlative engine's own rows follow its
+plan's review (rows 40 on). The review
 read that document while the RTL was being written, so the RTL had already
 dealt with some findings and not with others. Each row says which, taking the
 RTL at 11a5f2d as the state when the findings came in, and what was done
@@ -1174,16 +1181,21 @@ of clock 2.
        words gave 3 late bursts at 0.5 Mb/s, none at 1.0 and 1.5 Mb/s, and
        no wrong flagged bit.
      - high
-     - Open. ``LOOP`` in ``doc/interface.rst`` and the multi-h loop table of
-       ``doc/engines.rst`` give bits 29:25 (differential frequency code) and
-       31:30 (acquisition scale less one). The cases take the four words of
-       ``multih_correlative_loop``: 0x1C81_3090 below 0.75 Mb/s,
-       0x5E91_3090 from 0.75, 0x5E91_B0D0 from 1.0 and 0xA0A1_B0D0 from
-       1.25 Mb/s. The chain model runs the correlative class with the same
-       default word.
-     - A test in ``make test`` that every case's multi-h loop word equals
-       ``multih_correlative_loop`` at the lowest rate of its band; top-level
-       ``multih_clean`` with the correlative engine. Not built
+     - Fixed at d495ab6. ``LOOP`` in ``doc/interface.rst`` and the multi-h
+       loop table of ``doc/engines.rst`` give bits 29:25 (differential
+       frequency code) and 31:30 (acquisition scale less one). The cases take
+       the four words of ``multih_correlative_loop``: 0x1C81_3090 below
+       0.75 Mb/s, 0x5E91_3090 from 0.75, 0x5E91_B0D0 from 1.0 and 0xA0A1_B0D0
+       from 1.25 Mb/s, written by ``scripts/case_loop_words.py`` from
+       ``model/tools/multih_loop_words.cpp``. The chain model runs the
+       correlative class.
+     - ``scripts/case_loop_words.py`` in ``make tb-selftest`` (part of
+       ``make test``) checks every case's ``loop multih`` lines and its
+       multi-h LOOP writes against the tool, and fails on a changed word and
+       on a multi-h LOOP write of 0. Top-level ``multih_clean`` at 531aca4:
+       channel 26 (1.5 Mb/s) equals the model and decodes its 33 compared
+       packets without error; channel 2 (0.5 Mb/s) leaves the model
+       (``tb-multih_clean``)
    * - 62
      - In 24 of the 27 top-level cases with multi-h carriers the channels
        are configured at 206 us, and in ``full_load`` and
@@ -1218,8 +1230,9 @@ of clock 2.
      - Lock checks (``runs/ber/multih_correlative_checks.sh``, arrival and
        between rows of ``runs/ber/multih_correlative_checks.txt``), ring
        bench arrival runs, engine bench arrival case (seeds 1 to 3, 5 and 6,
-       seed 4 listed for row 53), at cc81317; top-level ``full_load`` with
-       the correlative engine not built
+       seed 4 listed for row 53), at cc81317; top-level ``full_load`` at
+       531aca4, where every multi-h channel acquires, nine of them 1,504 to
+       1,568 bits after the start (``tb-full_load``)
    * - 63
      - The class hands a clean carrier over 240 s symbols (0.96 ms) after
        its acquisition starts and flags it only from the first block after
@@ -1245,7 +1258,11 @@ of clock 2.
        present engine. A shorter schedule in the class would have to be
        measured by the lock checks and the acquisition run first.
      - Top-level ``full_load`` and ``full_load_short`` with the correlative
-       engine (``min-compared 10`` on every multi-h channel). Not built
+       engine (``min-compared 10`` on every multi-h channel). The cases run
+       with it since 7d222ad, unchanged in length. At 531aca4 every multi-h
+       channel of ``full_load`` acquires but keeps only 4 to 6 compared
+       packets, nine of them after bit 1,500, and no channel of
+       ``full_load_short`` has a packet compared after acquisition (``tb-full_load``, ``tb-full_load_short``)
    * - 64
      - The class keeps the last differential close's error, its code
        difference and its confirmation in bits 33:18 of context word 112,
@@ -1329,4 +1346,7 @@ The engine's throughput margin, 0.835 at ab47e4b, is below 1, so with eight
 multi-h channels at 1.5 Mb/s on its four slots each slot needs 7,228 clocks
 in a block period of 6,144 and falls a whole block period behind within
 about six periods. That is the case of rows 45 and 56 and gets no row here,
-but the engine cannot go into the top before they are closed.
+but the engine cannot go into the top before they are closed. The engine went
+into the top at 7d222ad with rows 45 and 56 open, and its late blocks at
+full load are listed misses (``tb-full_load``); rows 45 and 56 were fixed
+afterwards (margin 1.180).

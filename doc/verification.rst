@@ -192,7 +192,11 @@ lines, the one with the highest rate at or below the channel's, and is 0 when
 none fits. Its layout (phase P and I, timing P and I, frequency, five bits
 each from bit 0) and the values the cases use are those of the loop register
 tables in ``doc/engines.rst``. A multi-h channel without a ``loop multih`` line
-gets the word 0, which turns every loop off.
+gets the word 0, which turns every loop off. ``scripts/case_loop_words.py``
+writes the ``loop multih`` lines of every case from
+``model/tools/multih_loop_words.cpp``, one per band of the model's
+``multih_correlative_loop()``, and ``make tb-selftest`` checks them and
+every multi-h LOOP write of the cases against it.
 
 Stimulus
 --------
@@ -893,77 +897,97 @@ These parts of the bench are simpler than the board, or are not checked:
 Results
 -------
 
-Every case was run by ``make tb-cases TB_JOBS=5`` at commit 3880787, in
-Verilator on the receiver top with both multi-h engines built. The run took
-about 10 minutes on 15 cores shared with other runs. In every case every
-packet the receiver sent equals the chain model's record (count, bits and
-flags), the channelizer words equal the model's in every start of the
-``dsp_clk`` stream, no board model reported an error, and no block was late
-or dropped. Seven cases pass. The other 29 and the neighbour comparison fail
-and are listed in ``tests/known_failures.txt``, so the run ends with 30 known
-misses and no unexpected pass.
+Every case was run by ``make tb-cases TB_JOBS=5`` at commit 531aca4, in
+Verilator on the receiver top with both correlative multi-h engines built.
+The run took 8.3 minutes on 15 cores shared with other runs. In every case
+the channelizer words equal the model's in every start of the ``dsp_clk``
+stream, no board model reported an error, every SOQPSK-TG packet equals the
+chain model's record (count, bits and flags), and no block is late or
+dropped. Twelve cases pass. The other 24 and the neighbour comparison fail
+and are listed in ``tests/known_failures.txt``, so the run ends with 25
+known misses and no unexpected pass.
 
-The table gives the checks of each case and what failed. A channel that is
-"never found" has no packet that matches the transmitted bits anywhere, so
-its packets after acquisition are compared where their stamps place them.
+Multi-h channels at 1.5 Mb/s equal the model in every case without clock
+stops or ``dsp_rst`` restarts but one (``sram_load`` channel 28). The model
+comparison fails for the 1.5 Mb/s channels across the clock stops of
+``clock_loss`` and ``clock_loss_long`` and around the restarts of
+``full_load_reset``, ``resets_dsp`` and ``resets_dsp_loss``, and for one
+channel at 1.0 or 0.5 Mb/s in five cases, while the other channels at those
+rates equal it. The first difference comes late in a burst (packets 15 to
+27). The engine bench's ``acquire-slow`` case shows the engine leaving the
+class in a clean 0.5 Mb/s acquisition, which its other cases do not reach,
+and the cause has not been looked for. The table gives the checks of each
+case and what failed. A channel that is "never found" has no packet that
+matches the transmitted bits anywhere, one that "never acquires" never holds
+its lock flag for four records in a row, and "late" acquisitions come more
+than the cases' 1,500 bits after the start.
 
 =========================  ======  ======  ===================================================
 Case                       Passed  Failed  What failed
 =========================  ======  ======  ===================================================
 ``adc_setup``              1,632   0
-``clock_loss``             11,349  93      bits of all eight multi-h channels (4, 8, 20 and
-                                           24 never found), and one stamp of SOQPSK-TG
-                                           channel 26 (0.5 Mb/s) 1,047 ns from its first bit
-                                           against the case's 1,000 ns
-``clock_loss_long``        3,952   26      bits of multi-h channels 0, 13 (never found) and 31
-``full_load``              15,641  139     bits of the twelve multi-h channels at 13 to 29 kHz
-                                           (all never found), fewer than ten packets compared
-                                           after acquisition on multi-h channels 0, 6 and 14
-                                           (7), 26 (5), 12 (2) and 16 (0), and multi-h
-                                           channel 12 acquiring only 1,782 bits from the start
-``full_load_reset``        20,229  146     bits of 14 of the 16 multi-h channels (all but 10
-                                           and 30), eleven of them never found
-``full_load_short``        11,240  58      bits of the twelve multi-h channels at 13 to 29 kHz,
-                                           all never found
-``image_pairs``            2,035   10      bits of multi-h channel 1 (never found), and 2 bit
-                                           errors in one packet of multi-h channel 30 sent
-                                           with NOLOCK set
-``image_single``           1,079   1       2 bit errors in one packet of multi-h channel 1
-                                           sent with NOLOCK set
-``lock``                   3,490   22      SOQPSK-TG channel 10 reacquires after its fade only
-                                           2,019 bits from the start and has NOLOCK set in its
-                                           packet at 2.150 ms. Multi-h channel 20 has NOLOCK
-                                           set in three packets of its locked window,
-                                           reacquires only 2,399 bits from the start and keeps
-                                           its lock flag in ten packets after its carrier
-                                           ends. Multi-h channel 26 has wrong bits in three
-                                           packets, NOLOCK once before its fade and the flag
-                                           kept in two packets of the fade
-``multih_clean``           2,525   49      bits of both channels after acquisition: all 26
-                                           compared packets of channel 2 (never found) and 22
-                                           of the 39 of channel 26
-``neighbours``             4,376   38      bits of multi-h channels 9 (never found), 11 and 13
-``neighbours_fade``        4,349   39      bits of multi-h channels 9, 11 and 13, and SOQPSK-TG
-                                           channel 12 reacquiring after its fade only 1,652
-                                           bits from the start
-``packet_words``           3,337   13      bits of multi-h channels 19 and 23
-``register_map``           23,143  6       bits of multi-h channel 22
-``register_traffic``       4,807   28      bits of multi-h channels 5 and 13 (both never
-                                           found) and 29
-``resets``                 4,533   31      bits of multi-h channels 12 and 29
-``resets_clk125``          2,734   9       bits of multi-h channels 12 (never found) and 29
+``clock_loss``             11,376  58      model comparison of all eight multi-h channels
+                                           from packets 22 to 27, one compared packet of
+                                           channel 4 placed only by its stamp, and one stamp
+                                           of SOQPSK-TG channel 26 (0.5 Mb/s) 1,047 ns from
+                                           its first bit against the case's 1,000 ns
+``clock_loss_long``        3,970   9       model comparison of multi-h channel 31, which
+                                           never acquires and is never found
+``full_load``              15,796  27      4 to 6 packets compared after acquisition
+                                           instead of ten on every multi-h channel, late
+                                           acquisitions (1,504 to 1,568 bits) on nine, and
+                                           9 and 12 wrong bits in the last packets of
+                                           channels 24 and 26
+``full_load_reset``        19,865  229     model comparison of all 16 multi-h channels
+                                           around the restarts, and 3 wrong bits of 16 in
+                                           the first packet of SOQPSK-TG channel 13 after
+                                           the first restart
+``full_load_short``        11,221  0
+``image_pairs``            2,048   3       multi-h channel 1 acquires late (1,504 bits), and
+                                           2 and 4 bit errors of channels 1 and 30 in
+                                           packets not compared after acquisition
+``image_single``           1,098   1       6 bit errors of multi-h channel 1 in a packet not
+                                           compared after acquisition
+``lock``                   3,468   25      multi-h channel 20 acquires 2,399 bits from the
+                                           start, has NOLOCK in five packets of its locked
+                                           window and keeps the flag after its carrier ends.
+                                           Multi-h channel 26 has NOLOCK in five packets of
+                                           its locked window and the flag in two packets of
+                                           its fade. SOQPSK-TG channel 10 reacquires after
+                                           its fade only 2,019 bits from the start and has
+                                           NOLOCK set in its packet at 2.150 ms
+``multih_clean``           2,415   47      model comparison of channel 2 (0.5 Mb/s) from
+                                           packet 19, which then never acquires and is never
+                                           found, and one stamp of it before lock
+``neighbours``             4,417   2       multi-h channels 9 and 13 acquire late (1,536 and
+                                           1,552 bits)
+``neighbours_fade``        4,393   3       the same, and SOQPSK-TG channel 12 reacquiring
+                                           after its fade only 1,652 bits from the start
+``packet_words``           3,337   8       model comparison of multi-h channel 23 (0.5 Mb/s)
+                                           from packet 18, and 1 and 2 bit errors of
+                                           channels 23 and 19 outside the compared packets
+``register_map``           23,139  1       multi-h channel 22 (1.0 Mb/s) never found
+``register_traffic``       4,845   2       multi-h channel 5 acquires late (1,520 bits), and
+                                           16 of 38 bits wrong in the last packet of
+                                           channel 29
+``resets``                 4,474   22      model comparison of multi-h channel 12 (1.0
+                                           Mb/s), which never acquires and is never found
+``resets_clk125``          2,863   0
 ``resets_clk125_pps``      305     0
-``resets_dsp``             3,064   15      bits of multi-h channel 12, never found
+``resets_dsp``             2,994   26      model comparison of multi-h channels 12 and 29,
+                                           29 never acquires after the restart
 ``resets_dsp_gap``         1,799   0
-``resets_dsp_loss``        2,653   10      bits of multi-h channel 29, never found
-``resets_eng``             3,080   7       bits of multi-h channel 12, never found
-``resets_eng_loss``        2,799   2       multi-h channel 12 never found and never acquired
+``resets_dsp_loss``        2,633   7       model comparison of multi-h channels 12 and 29,
+                                           neither acquires
+``resets_eng``             3,042   1       multi-h channel 29 acquires 1,570 bits after its
+                                           restart
+``resets_eng_loss``        2,832   3       multi-h channels 12 and 29 never acquire, 29
+                                           never found
 ``resets_lock_loss``       3,201   0
-``resets_reg``             3,060   18      bits of multi-h channel 12, never found
-``resets_rx``              2,869   42      bits of multi-h channels 12 and 29, both never
-                                           found
+``resets_reg``             3,089   0
+``resets_rx``              2,969   0
 ``rx_overflow``            1,385   0
-``smoke``                  1,864   9       bits of multi-h channels 5 and 31, both never found
+``smoke``                  1,894   0
 ``soqpsk32``               20,006  4       SOQPSK-TG channel 2 acquires after 1,623 bits,
                                            has 2 bit errors in one packet sent with NOLOCK
                                            set and 8 packets compared after acquisition, and
@@ -971,41 +995,43 @@ Case                       Passed  Failed  What failed
 ``soqpsk32_rated``         20,019  1       SOQPSK-TG channel 13 has 8 packets compared after
                                            its fade
 ``soqpsk_power_of_two``    728     0
-``sram_load``              16,859  5       bits of multi-h channels 12 and 16
-``stamps``                 3,230   22      bits of multi-h channel 27 (never found), and one
-                                           stamp of SOQPSK-TG channel 11 (0.5 Mb/s) 176 ns
-                                           early against 167 ns
+``sram_load``              16,474  21      model comparison of multi-h channel 28, which
+                                           never acquires and is never found, late
+                                           acquisitions (1,504 to 1,568 bits) on nine
+                                           channels, and 9 wrong bits in the last packet of
+                                           channel 8
+``stamps``                 3,187   12      five stamps of multi-h channel 27 (0.5 Mb/s,
+                                           -200 ppm) after lock 178 to 263 ns early, a late
+                                           acquisition (1,540 bits) and 11 of 28 bits wrong
+                                           in the last packet of channel 18, and one stamp
+                                           of SOQPSK-TG channel 11 (0.5 Mb/s) 176 ns early,
+                                           against 167 ns
 ``stop_boundary``          1,931   0
-``waveform_change``        3,063   3       bits of three packets of channel 9 after its change
-                                           to ARTM CPM
-``waveform_change_burst``  2,866   12      bits of channel 12 after its change to ARTM CPM
-                                           (packets 21 on)
-neighbour comparison       5       3       packets of multi-h channels 9, 11 and 13 differ
+``waveform_change``        3,027   1       multi-h channel 14 acquires late (1,552 bits)
+``waveform_change_burst``  2,874   2       stamps of multi-h channels 12 and 19 194 and
+                                           180 ns late against 167 ns
+neighbour comparison       7       1       packet 24 of multi-h channel 15 differs
 =========================  ======  ======  ===================================================
 
-The neighbour comparison (``scripts/compare_capture.py`` on ``neighbours``
-and ``neighbours_fade``, channel 12 ignored) finds the packets of multi-h
-channels 9, 11 and 13 different in the two runs. The fade of channel 12
-changes the ADC's rounding of the summed signal, and the marginal multi-h
-decisions follow the changed words. SOQPSK-TG channels 8, 10 and 14, multi-h
-channel 15 and the time packets stay identical.
-
-Every multi-h miss comes from the multi-h engine's acquisition and lock flag,
-which the RTL and the chain model run alike. The engine hands over from
-acquisition to its phase loop with several kHz of frequency error left and
-its timing up to half a symbol off, and its lock flag does not look at the
-decisions, so the flag can be set while the decisions are wrong
-(``runs/ber/multih_loops.rst``). The packets compared after acquisition have
-from about 1% of their bits wrong, in packets that are still found in the
-transmitted bits, to nearly half, in packets that are not. In ``full_load``
-the four multi-h carriers that start within 7 kHz (channels 0, 6, 10 and 30)
-decode every compared packet without error, and no packet of the twelve that
-start at 13 to 29 kHz is found. The 2 bit errors of ``image_pairs`` and
-``image_single`` come in packets sent before the lock flag set, which the
-cases' zero-error rule counts too.
+Where a multi-h channel equals the model and acquires, its packets compared
+after acquisition equal the transmitted bits, except the last packet of the
+run on five channels (``full_load``, ``sram_load``, ``register_traffic``,
+``stamps``, 26 to 38 bits, placed by their stamps, not traced). The other bit
+errors come in packets that are not compared after acquisition, which the
+zero-error rule of some cases counts too. Most multi-h misses of channels
+that equal the model are acquisitions that come late or not at all: the class
+flags a clean 1.5 Mb/s carrier from about bit 1,452, restarts its
+acquisition when the carrier arrives after its channel started, and needs
+longer than the full-load bursts leave for ten compared packets
+(``doc/design_review.rst``, rows 62 and 63). The neighbour comparison finds
+packet 24 of multi-h channel 15 different between ``neighbours`` and
+``neighbours_fade`` (channel 12 ignored). The fade changes the ADC's
+rounding of the summed signal, and the marginal multi-h decision follows the
+changed words. Every other channel and the time packets stay identical.
 
 Every SOQPSK-TG packet compared after acquisition equals the transmitted bits,
-in every case. Its misses are slow acquisitions, fades and two stamps.
+in every case. Its misses are slow acquisitions, fades, two stamps and the
+first packets after the long restarts of ``full_load_reset``.
 Channel 2 of ``soqpsk32`` ramps at 6 MHz/s, 300 times the 20 kHz/s of the
 waveform page, and acquires after 1,623 bits. Its 2 bit errors also come in a
 packet sent before its lock flag set.
@@ -1014,21 +1040,20 @@ acquires within 1,500 bits. A 40 dB fade leaves channel 13 of both cases two
 packets short of the ten compared packets they require. The acquisition check
 measures a reacquisition after a fade from the burst start as well, so the
 reacquisitions after the 70 dB fades of ``lock`` and ``neighbours_fade`` fail
-it. The two stamps belong to 0.5 Mb/s channels and miss their tolerance by
-47 ns in ``clock_loss`` and by 9 ns in ``stamps``.
+it.
 
-The worst pin-to-wire time over every packet of every case is 317.7 us
-(``multih_clean``, channel 2 at 0.5 Mb/s, timed from its stamps), against the
-limit of 1 ms. The SRAM traffic stays below 3.15 Gb/s in every case. The
-cases at full load give these figures:
+The worst pin-to-wire time over every packet of every case is 305.6 us
+(``clock_loss``, multi-h channel 26), against the limit of 1 ms. The SRAM
+traffic stays below 3.15 Gb/s in every case. The cases at full load give
+these figures:
 
 ===================  =========================  ============  ==============
 Case                 Worst pin to wire          SRAM traffic  Bus efficiency
 ===================  =========================  ============  ==============
-``full_load``        255.9 us (channel 2)       2.362 Gb/s    99.7%
-``full_load_short``  249.4 us (channel 0)       2.364 Gb/s    99.7%
-``full_load_reset``  265.0 us (channel 8)       2.467 Gb/s    99.5%
-``sram_load``        261.1 us (channel 10)      2.363 Gb/s    99.7%
+``full_load``        280.1 us (channel 26)      2.363 Gb/s    99.2%
+``full_load_short``  274.5 us (channel 24)      2.353 Gb/s    99.2%
+``full_load_reset``  274.5 us (channel 24)      2.426 Gb/s    99.1%
+``sram_load``        279.2 us (channel 0)       2.363 Gb/s    99.3%
 ``soqpsk32``         242.7 us (channel 23)      1.125 Gb/s    99.3%
 ===================  =========================  ============  ==============
 
@@ -1036,8 +1061,8 @@ Case                 Worst pin to wire          SRAM traffic  Bus efficiency
 channel.
 
 In ``full_load_reset`` the GAP packets of the multi-h channels are judged
-only by their presence and against the model, because the multi-h bits still
-differ from the transmitted bits. Its resets come after SOQPSK-TG channel 9
+only by their presence and against the model, and every channel sends one
+at both resets at 531aca4. Its resets come after SOQPSK-TG channel 9
 (-30 kHz) has set its lock flag, because a GAP packet can be placed in the
 transmitted bits only once its channel is locked. In ``rx_overflow`` 51 of
 the 101 reads get no answer and ``RX_OVERFLOW`` grows by 51.
@@ -1198,6 +1223,10 @@ trellis      82 of 82, 100%          85 of 85, 100%
 total        4,499 of 4,584, 98.1%   4,707 of 4,823, 97.6%
 ===========  ======================  ======================
 
+Both runs had the earlier 16-state multi-h engine (``multih``) in the top.
+Coverage has not been measured since the correlative engine took its place
+at 7d222ad, so the lines of ``rtl/multih_correlative`` have no figure here.
+
 No unit lies below 90% in either run. At ``8b398d3`` the smoke case alone
 reaches 93.0% (4,262 lines), with ``top`` at 76.8% and ``buffers`` at 87.8%,
 so the other cases lift those two over the bar. At ``f9c70ce`` two files of
@@ -1236,6 +1265,9 @@ line 242.
 
 Four-state run
 --------------
+
+The runs below had the earlier 16-state multi-h engine in the top, and the
+four-state run has not been repeated with the correlative engine (7d222ad).
 
 ``make tb-icarus`` runs ``stamps`` in Icarus on the flattened RTL, with the
 cell models of ``tb/cells``, and stops it at 1.37 ms. The run has to reach
@@ -1475,9 +1507,15 @@ Results
 ~~~~~~~
 
 The design, bench and model are those of ``8b398d3``, synthesized by
-``flow/synth.sh`` with the multi-h engines built. The rest ran through
-``tb/netlist/run_netlist.sh`` and the cell models as this page's commit has
-them, which is what ``make netlist-smoke`` runs after ``make synth``.
+``flow/synth.sh`` with the earlier 16-state multi-h engines built. With the
+correlative engines (0afe981) ``make netlist-smoke`` stops before its run, and
+the netlist of 5e12a73 has the same cells: six DP16KD with a 9-bit port A and
+an 18-bit port B (the close module's square table, three per engine), a
+configuration that no cell-model bench has run, and
+``tb/netlist/netlist_cells.py`` refuses an unchecked model. The rest ran
+through ``tb/netlist/run_netlist.sh`` and the cell models as this page's
+commit has them, which is what ``make netlist-smoke`` runs after ``make
+synth``.
 
 ===============================  ==========================================
 Step                             Figure

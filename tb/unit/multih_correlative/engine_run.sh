@@ -19,6 +19,8 @@ done
 "$bench" --case search || status=1
 "$bench" --case acquire || status=1
 "$bench" --case swap || status=1
+${PYTHON:-python3} scripts/run_known.py unit-multih-correlative-engine-acquire-slow -- \
+  "$bench" --case acquire-slow || status=1
 for seed in 1 2 3 4 5 6; do
   ${PYTHON:-python3} scripts/run_known.py unit-multih-correlative-engine-arrival-$seed -- \
     "$bench" --case arrival --seed "$seed" || status=1

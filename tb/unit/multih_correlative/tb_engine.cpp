@@ -1142,14 +1142,19 @@ int search() {
 
 // Clean carriers from the acquisition state through the hand-over into
 // lock, so the deferred error and the rest of word 112 cross the change of
-// trellis and go on through blocks in lock
-int acquire() {
+// trellis and go on through blocks in lock. The slow form runs 0.5 and
+// 1.0 Mb/s carriers for 40 blocks.
+int acquire(bool slow) {
   Bench bench;
   constexpr int kChannels = 4;
-  constexpr int kBlocks = 20;
+  const int kBlocks = slow ? 40 : 20;
   bench.setup(kChannels);
-  const double rates[kChannels] = {1.5e6, 1.0e6, 1.5e6, 1.0e6};
-  const double offsets[kChannels] = {-4.4e3, 2.3e3, 8.9e3, -10.0e3};
+  const double fast_rates[kChannels] = {1.5e6, 1.0e6, 1.5e6, 1.0e6};
+  const double slow_rates[kChannels] = {0.5e6, 1.0e6, 0.5e6, 1.0e6};
+  const double* rates = slow ? slow_rates : fast_rates;
+  const double fast_offsets[kChannels] = {-4.4e3, 2.3e3, 8.9e3, -10.0e3};
+  const double slow_offsets[kChannels] = {8.9e3, 2.3e3, -4.4e3, -10.0e3};
+  const double* offsets = slow ? slow_offsets : fast_offsets;
   for (int c = 0; c < kChannels; c++) {
     Channel& ch = bench.channels[static_cast<std::size_t>(c)];
     ch.bit_rate = rates[c];
@@ -1303,7 +1308,7 @@ int arrival() {
 }
 
 void usage() {
-  std::printf("usage: tb_engine [--case directed|stress|throughput|search|acquire|swap|arrival] [--seed N]\n"
+  std::printf("usage: tb_engine [--case directed|stress|throughput|search|acquire|acquire-slow|swap|arrival] [--seed N]\n"
               "                 [--ready PERCENT] [--min-margin X] [--blocks N] [--timeout CLOCKS] [--flip-record-word N]\n"
               "                 [--flip-load-word N] [--flip-differential] [--late-load CLOCKS]\n"
               "                 [--keep-going] [--trace FILE]\n");
@@ -1359,7 +1364,8 @@ int main(int argc, char** argv) {
   else if (options.scenario == "stress") stress();
   else if (options.scenario == "throughput") throughput();
   else if (options.scenario == "search") search();
-  else if (options.scenario == "acquire") acquire();
+  else if (options.scenario == "acquire") acquire(false);
+  else if (options.scenario == "acquire-slow") acquire(true);
   else if (options.scenario == "swap") swap();
   else if (options.scenario == "arrival") arrival();
   else usage();
