@@ -27,6 +27,14 @@ DATA_PORT = 50000
 RTC_TICK_NS = 100.0
 TIME_CHANNEL = 0x21
 
+# Acquisition allowances. The engines page sets the multi-h lock flag by block
+# 30 of an acquisition, a block being 256 samples at 3.125 MHz. The
+# SOQPSK-TG figure is our own, because that page gives none.
+SOQPSK_ACQUISITION_BITS = 1500
+MULTIH_FLAG_BLOCK = 30
+BLOCK_SAMPLES = 256
+CHANNEL_SAMPLE_RATE = 3.125e6
+
 
 class Checks:
     def __init__(self):
@@ -574,8 +582,10 @@ def build_parser():
     parser.add_argument("--osc-ppm", type=float, default=None, help="oscillator offset (default from tb.args)")
     parser.add_argument("--zero-errors", default="", help="channels that must decode without a bit error")
     parser.add_argument("--min-channels", type=int, default=1, help="channels that must deliver bits")
-    parser.add_argument("--acquisition-bits", type=int, default=1500,
-                        help="bits from a burst start or restart within which four locked records in a row must begin")
+    parser.add_argument("--acquisition-bits", type=int, default=None,
+                        help="bits from a burst start or restart within which four locked records in a row must "
+                             f"begin (default {SOQPSK_ACQUISITION_BITS} for SOQPSK-TG and block "
+                             f"{MULTIH_FLAG_BLOCK} at the burst's rate for ARTM CPM; given, it caps both)")
     parser.add_argument("--exclude", action="append", default=[],
                         help="<chan>:<first s>:<last s> where decoded bits are not compared with the transmitted ones")
     parser.add_argument("--locked", action="append", default=[], help="<chan>:<first s>:<last s> lock must be set")
@@ -953,6 +963,15 @@ def window_option(values, name):
     return windows
 
 
+def acquisition_allowance(burst, options):
+    """Bits after a start within which a burst's channel must acquire."""
+    if burst is not None and burst["waveform"] == "multih":
+        bits = int(MULTIH_FLAG_BLOCK * BLOCK_SAMPLES * burst["rate"] / CHANNEL_SAMPLE_RATE)
+    else:
+        bits = SOQPSK_ACQUISITION_BITS
+    return bits if options.acquisition_bits is None else min(bits, options.acquisition_bits)
+
+
 def check_against_truth(checks, channel, packets, truth, rtc_to_ns, adc_start_ns, options, restarts_ns):
     """Place each packet in the transmitted stream, compare its bits after
     acquisition, and check its stamp, its latency and its lock flag."""
@@ -1059,8 +1078,9 @@ def check_against_truth(checks, channel, packets, truth, rtc_to_ns, adc_start_ns
         if acquisition is None and len(run) == 4 and all(not p["nolock"] for p in run) \
                 and all(segment_of(p) == segment for p in run):
             acquisition = position
-            checks.check(position - segment <= options.acquisition_bits,
-                         f"channel {channel} acquires within {options.acquisition_bits} bits",
+            allowance = acquisition_allowance(burst_of(segment), options)
+            checks.check(position - segment <= allowance,
+                         f"channel {channel} acquires within {allowance} bits",
                          f"four locked records in a row only from bit {position}, {position - segment} bits "
                          "after the start")
             acquisitions.append(position)
@@ -1098,8 +1118,8 @@ def check_against_truth(checks, channel, packets, truth, rtc_to_ns, adc_start_ns
                 checks.check(packet["nolock"], f"channel {channel} out of lock where the carrier is down",
                              f"packet at {packet['first_s'] * 1e3:.4f} ms has NOLOCK clear")
 
-    longest = max((burst["count"] for burst in truth["bursts"]), default=0)
-    if longest > options.acquisition_bits + 1024 and packets:
+    long_burst = any(burst["count"] > acquisition_allowance(burst, options) + 1024 for burst in truth["bursts"])
+    if long_burst and packets:
         checks.check(compared_packets > 0, f"channel {channel} has packets after acquisition",
                      f"no packet lies 256 bits or more after four locked records in a row "
                      f"({len(acquisitions)} acquisitions)")
@@ -1952,6 +1972,12 @@ SYNTHETIC_STOP_NS = 685_000
 SYNTHETIC_RESTART_BIT = 740
 
 
+# Multi-h copies: channel 0 carries ARTM CPM for 3,200 bits and sets its flag
+# from the first block at or after this bit, inside and beyond the 2,457 bits
+# of block 30 at 1.0 Mb/s
+SYNTHETIC_MULTIH_LOCK_BIT = {"multih": 2000, "multih late": 2500}
+
+
 def synthetic_run(folder, corruption=None, stop=False):
     """Write events, truth, records and a capture for a perfect receiver,
     with an ADC clock loss if stop is set."""
@@ -1962,9 +1988,11 @@ def synthetic_run(folder, corruption=None, stop=False):
     truth_lines = ["# synthetic"]
     records = []
     channel_packets = {}
+    lock_bit = SYNTHETIC_MULTIH_LOCK_BIT.get(corruption)
     for channel in (0, 31):
-        bits = [rng.getrandbits(1) for _ in range(1200)]
-        truth_lines.append(f"CHANNEL {channel} soqpsk {rate} {len(bits)}")
+        multih = channel == 0 and lock_bit is not None
+        bits = [rng.getrandbits(1) for _ in range(3200 if multih else 1200)]
+        truth_lines.append(f"CHANNEL {channel} {'multih' if multih else 'soqpsk'} {rate} {len(bits)}")
         for k, bit in enumerate(bits):
             truth_lines.append(f"{channel} {k} {bit} {50000 + k * 1000.0:.3f}")
         # A receiver that agrees with a model of the same fault: every other bit inverted
@@ -2001,6 +2029,8 @@ def synthetic_run(folder, corruption=None, stop=False):
         packets = []
         for block in blocks:
             locked = 0 if corruption == "lock" and channel == 0 and len(packets) == 10 else 1
+            if multih and block["start"] < lock_bit:
+                locked = 0
             records.append(f"RECORD {channel} {len(block['bits'])} {block['gap']} 0 {locked} {block['first']} "
                            f"{''.join(map(str, block['bits']))}")
             if block["first"]:
@@ -2121,7 +2151,9 @@ def synthetic_run(folder, corruption=None, stop=False):
     lines.append("END")
     open(os.path.join(folder, "capture.txt"), "w").write("\n".join(lines) + "\n")
     rtc_shift_ps = 300_000 if corruption == "rtc log" else 0
-    rtc_lines = "".join(f"RTC {value * 100_000 + rtc_shift_ps} {value}\n" for value in range(1024, 25000, 1024))
+    end_ps = max(2_500_000_000, frames[-1][0] + 400_000_000)
+    rtc_lines = "".join(f"RTC {value * 100_000 + rtc_shift_ps} {value}\n"
+                        for value in range(1024, end_ps // 100_000, 1024))
     sent_lines = "".join(f"RX_FRAME {time_ns * 1000} 64\n" for time_ns, _kind, _frame, _expect in host)
     # The ADC setup frames after power-up, one bit flipped in the broken copy
     transfer = SETUP_FRAMES[1] ^ (1 if corruption == "setup bit" else 0)
@@ -2136,31 +2168,34 @@ def synthetic_run(folder, corruption=None, stop=False):
     open(os.path.join(folder, "events.txt"), "w").write(
         f"ADC_START {adc_start_ps}\n{spi_lines}{sent_lines}PPS 300000000\nPPS 1300000000\n{rtc_lines}"
         f"{loss_lines}SRAM_TRAFFIC 300000000 37500 1000 1000 2100\nSRAM_TRAFFIC 1200000000 150000 5000 5000 10500\n"
-        "END 2500000000\n")
+        f"END {end_ps}\n")
 
 
 def self_test(options):
     results = []
     # The copies with a clock loss are checked with --loss-gap, and the
-    # first of them must pass
-    for corruption, stop in ((None, False), (None, True), ("data bit", False), ("header checksum", False),
-                             ("stamp", False), ("sequence", False), ("fcs", False), ("answer status", False),
-                             ("rejection number", False), ("echo data", False), ("alternate bits", False),
-                             ("lock", False), ("late datagram", False), ("rtc log", False), ("setup bit", False),
-                             ("boundary gap", True), ("held bits", True)):
+    # first three copies must pass. The multi-h one acquires after the
+    # SOQPSK-TG allowance but inside its own.
+    for corruption, stop in ((None, False), (None, True), ("multih", False), ("data bit", False),
+                             ("header checksum", False), ("stamp", False), ("sequence", False), ("fcs", False),
+                             ("answer status", False), ("rejection number", False), ("echo data", False),
+                             ("alternate bits", False), ("lock", False), ("late datagram", False),
+                             ("rtc log", False), ("setup bit", False), ("boundary gap", True), ("held bits", True),
+                             ("multih late", False)):
         name = (corruption or "clean") + (" with a clock loss" if stop and not corruption else "")
         folder = os.path.join(options.folder, name.replace(" ", "_"))
         synthetic_run(folder, corruption, stop)
+        locked = "31:0:1" if corruption in SYNTHETIC_MULTIH_LOCK_BIT else "0:0:1"
         arguments = [folder, "--zero-errors", "0,31", "--min-channels", "2",
-                     "--stamp-tolerance-ns", str(options.stamp_tolerance_ns), "--locked", "0:0:1"]
+                     "--stamp-tolerance-ns", str(options.stamp_tolerance_ns), "--locked", locked]
         sub = build_parser().parse_args(arguments + (["--loss-gap", "0,31"] if stop else []))
         print(f"--- synthetic capture, {name}")
         outcome = run(sub)
         results.append((name, outcome))
-    clean = results[0][1] == 0 and results[1][1] == 0
-    good = clean and all(outcome != 0 for _name, outcome in results[2:])
+    clean = all(outcome == 0 for _name, outcome in results[:3])
+    good = clean and all(outcome != 0 for _name, outcome in results[3:])
     print("--- self-test: clean captures " + ("pass" if clean else "FAIL") + ", broken copies " +
-          ", ".join(f"{c}: {'caught' if o else 'MISSED'}" for c, o in results[2:]))
+          ", ".join(f"{c}: {'caught' if o else 'MISSED'}" for c, o in results[3:]))
     print(f"{1 if good else 0} passed, {0 if good else 1} failed")
     return 0 if good else 1
 
