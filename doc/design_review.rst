@@ -13,9 +13,8 @@ Findings on the plan
 
 A row names the run behind its figures. A top-level case result that names
 no run comes from ``make tb-cases`` at d42e511. The latest full run of
-the cases is at 3880787, and ``doc/verification.rst`` gives its results. In
-both runs every case sent packets equal to the chain model's, and every case
-that fails a check against the transmitted bits or a rule is a known miss in
+the cases is at d76e8a5, and ``doc/verification.rst`` gives its results. In
+that run every case that fails a check is a known miss in
 ``tests/known_failures.txt`` (``tb-<case>``). The unit benches named here run
 in ``make test``, the top-level cases other than ``smoke`` and
 ``full_load_short`` in ``make full``, and the protocol models in
@@ -1231,8 +1230,8 @@ of clock 2.
        between rows of ``runs/ber/multih_correlative_checks.txt``), ring
        bench arrival runs, engine bench arrival case (seeds 1 to 3, 5 and 6,
        seed 4 listed for row 53), at cc81317; top-level ``full_load`` at
-       531aca4, where every multi-h channel acquires, nine of them 1,504 to
-       1,568 bits after the start (``tb-full_load``)
+       d76e8a5, where every multi-h channel acquires within block 30 of its
+       carrier's start
    * - 63
      - The class hands a clean carrier over 240 s symbols (0.96 ms) after
        its acquisition starts and flags it only from the first block after
@@ -1249,20 +1248,20 @@ of clock 2.
        symbols, and at 14 dB and 1.5 Mb/s the class flagged its first four
        records from bit 4,406 (block 36).
      - high
-     - Open. The multi-h carriers of the top-level cases run long enough
-       for the class's schedule and ten compared packets after it (about 25
-       blocks for a clean carrier at 1.5 Mb/s and 30 at 0.5 Mb/s, 48 and 53
-       for a noisy one), and
-       ``doc/verification.rst`` derives each case's multi-h acquisition
-       allowance from the schedule instead of the 1,500 bits set for the
-       present engine. A shorter schedule in the class would have to be
-       measured by the lock checks and the acquisition run first.
-     - Top-level ``full_load`` and ``full_load_short`` with the correlative
-       engine (``min-compared 10`` on every multi-h channel). The cases run
-       with it since 7d222ad, unchanged in length. At 531aca4 every multi-h
-       channel of ``full_load`` acquires but keeps only 4 to 6 compared
-       packets, nine of them after bit 1,500, and no channel of
-       ``full_load_short`` has a packet compared after acquisition (``tb-full_load``, ``tb-full_load_short``)
+     - Fixed in the checker and the cases (5d8a75a, d76e8a5). A multi-h
+       burst must acquire by the engines page's flag limit, block 30 of its
+       acquisition, in bits at its own rate (3,686 at 1.5 Mb/s, 1,228 at
+       0.5 Mb/s), and a SOQPSK-TG burst keeps 1,500 bits
+       (``doc/verification.rst``, Capture checker). ``full_load`` runs its
+       carriers 44.9 blocks, so a channel flagged as late as block 30 still
+       has its ten compared packets. ``full_load_short`` keeps 12 blocks to
+       stay within CI time, so its multi-h channels are judged against the
+       model only. The class's schedule is unchanged.
+     - Checker self-test, where a multi-h channel acquiring at bit 2,008
+       passes and one at bit 2,488 fails (2,457 allowed at 1.0 Mb/s).
+       Top-level ``full_load`` at d76e8a5, where every multi-h channel
+       acquires within its allowance and has 29 to 31 compared packets
+       (``tb-full_load`` lists one other miss, the last packet of channel 14)
    * - 64
      - The class keeps the last differential close's error, its code
        difference and its confirmation in bits 33:18 of context word 112,

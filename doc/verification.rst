@@ -421,9 +421,10 @@ Time packet                      data type, lengths 10 and 36, CSDW against ``TI
 Bits against the model           every packet's bits and flags against packets rebuilt
                                  from the model's records with the carry rules, and
                                  packets from every channel that has a carrier
-Bits against the transmitter     every packet that starts ``--acquisition-bits`` or more
-                                 after a burst start or a restart equals the transmitted
-                                 bits, and follows the previous packet without a gap
+Bits against the transmitter     acquisition within the channel's allowance, and every
+                                 packet from 256 bits after acquisition equal to the
+                                 transmitted bits, following the previous packet without
+                                 a gap
 Stamps                           first-bit stamp against the pin time of that bit
 Latency                          from the pin time of a packet's first bit to the last
                                  bit of its frame at most 1 ms, worst figure per channel
@@ -519,9 +520,17 @@ at each burst, at each start of the ``dsp_clk`` stream after the first and at
 the end of an ``eng_clk`` or ``clk125`` reset. A packet belongs to the
 stretch in which its last bit lies, so a packet that spans a restart starts
 the new acquisition rather than being compared as part of the old stream.
-``--exclude`` names spans such as a fade that are not compared. The specification gives no time within
-which a channel must acquire, so the cases allow 1,500 bits
-(``--acquisition-bits``, 1 ms at 1.5 Mb/s), which is our own and generous.
+``--exclude`` names spans such as a fade that are not compared.
+
+A channel must acquire within an allowance counted from the same starts. A
+multi-h burst gets the engines page's lock flag limit, block 30 of its
+acquisition, turned into bits at the burst's rate. That is 30 blocks of 256
+samples at 3.125 MHz (2.458 ms), or 3,686 bits at 1.5 Mb/s, 2,457 at
+1.0 Mb/s and 1,228 at 0.5 Mb/s. The page states the limit for a 6 dB carrier
+10 kHz off, and the cases hold every multi-h carrier to it. A SOQPSK-TG burst
+gets 1,500 bits (1 ms at 1.5 Mb/s), which is our own figure, because the
+engines page gives the SOQPSK engine no time. ``--acquisition-bits`` lowers
+both allowances to the given figure, and no case uses it at present.
 The stamp tolerance is 1 us by default (``--stamp-tolerance-ns``) and
 167 ns, the specification's quarter bit at 1.5 Mb/s, in ``stamps``. The
 checker prints each channel's mean stamp error and spread.
@@ -641,7 +650,7 @@ the middle of the first stretch of ``resets_eng``'s ``expected.txt`` (run at
 e9cfeeb) made that channel's packets fail against the model.
 
 ``check_capture.py --self-test <folder>`` writes a synthetic capture of a
-perfect receiver from the packet format, checks it, and then checks fifteen
+perfect receiver from the packet format, checks it, and then checks sixteen
 broken copies: a flipped data bit, a bad header checksum, a stamp 2.5 us
 late, a skipped sequence number, a bad FCS, a wrong answer status, a
 rejection under the expected number instead of the request's own, a changed
@@ -654,13 +663,21 @@ before the stop without GAP and its last 32 decisions come first in its
 next packet, and the model's records share the fault. In the second,
 channel 31's GAP packet is whole and the same 32 bits are repeated after it.
 The clock loss comes with a ``STATUS`` read that flags it, and the copies
-with a loss are checked with ``--loss-gap 0,31``. The synthetic host traffic is the register
+with a loss are checked with ``--loss-gap 0,31``. Two more copies carry ARTM
+CPM on channel 0 for 3,200 bits at 1.0 Mb/s, whose allowance is 2,457 bits.
+In the first, four flagged records in a row begin at bit 2,008, past the
+SOQPSK-TG allowance but inside the multi-h one, and it must pass. In the
+second (the sixteenth broken copy) they begin at bit 2,488, and the
+acquisition check must fail it. The synthetic host traffic is the register
 example of ``doc/packets.rst`` (a SYNC, a write, its repeat, a changed
 repeat, an out-of-order read and a good read) with an ARP and an echo
 request, and the answers are typed in from that example, not computed by
 the checker. The clean capture must pass (947 checks at d4da54b), the clean
-capture with a clock loss too (886 checks at 3fc6f17), and every broken copy
-must fail.
+capture with a clock loss too (886 checks at 3fc6f17), the multi-h capture
+too (1,515 checks at 5d8a75a), and every broken copy must fail. The late
+multi-h copy fails one check, ``channel 0 acquires within 2457 bits``. The
+multi-h copy that passes fails that check once it is run with
+``--acquisition-bits 1500``, so it is the multi-h allowance that passes it.
 
 Tests
 -----
@@ -677,7 +694,8 @@ Test                       What it checks                                       
                            continuity, precoder pattern, symbol mapping,
                            offset, Doppler, fade, timing drift
 checker self-test          clean synthetic captures, one with an ADC clock       checker
-                           loss, pass, fifteen broken copies fail
+                           loss and one multi-h channel acquiring inside its
+                           allowance, pass, sixteen broken copies fail
 ``bench_selftest.sh``      loopback frames equal the host frames, SRAM write     board models
                            and read-back, ADC words and DCO edge times. An
                            early capture, a setup and a hold violation and an
@@ -687,7 +705,7 @@ checker self-test          clean synthetic captures, one with an ADC clock      
                            ARP and echo, zero bit errors
 ``full_load``              16 multi-h and 16 SOQPSK-TG carriers at 1.5 Mb/s,     rated load, findings 6 and
                            offsets to 30 kHz, ramps to 20 kHz/s, noise,          10, SRAM budget
-                           drifting clocks, about 18 blocks per channel. No
+                           drifting clocks, 45 blocks per channel. No
                            late or dropped block, ten packets per channel
                            compared with the transmitted bits, worst
                            pin-to-wire time per channel, SRAM traffic against
@@ -840,8 +858,12 @@ These parts of the bench are simpler than the board, or are not checked:
   stamp differences at 2\ :sup:`24` ticks (1.68 s) is not reached.
 * A stop so short that the monitor's window stays within 1% (under about
   50 ns) is not covered.
-* The lock windows and the 1,500-bit bound on acquisition are ours, because
-  the engine pages give no acquisition or loss time yet.
+* The lock windows of ``lock`` and the SOQPSK-TG acquisition allowance are
+  ours, because the engines page gives the SOQPSK engine no acquisition or
+  loss time. The multi-h channels of ``lock`` are held to the same windows,
+  which are much tighter than the page's multi-h limits (flag by block 30,
+  kept from block 40). Their burst ends and their fade come before block 40,
+  so the case cannot judge them by those limits without being lengthened.
 * The first-cycle accesses are exact for the receive port only. A register
   request sent at a reset's falling edge reaches the target domain about
   1 us later, after the frame has crossed the MAC, and the SRAM port is seen
@@ -897,14 +919,14 @@ These parts of the bench are simpler than the board, or are not checked:
 Results
 -------
 
-Every case was run by ``make tb-cases TB_JOBS=5`` at commit 531aca4, in
+Every case was run by ``make tb-cases TB_JOBS=6`` at commit d76e8a5, in
 Verilator on the receiver top with both correlative multi-h engines built.
-The run took 8.3 minutes on 15 cores shared with other runs. In every case
+The run took 7.9 minutes on 15 cores shared with other runs. In every case
 the channelizer words equal the model's in every start of the ``dsp_clk``
 stream, no board model reported an error, every SOQPSK-TG packet equals the
 chain model's record (count, bits and flags), and no block is late or
-dropped. Twelve cases pass. The other 24 and the neighbour comparison fail
-and are listed in ``tests/known_failures.txt``, so the run ends with 25
+dropped. Fifteen cases pass. The other 21 and the neighbour comparison fail
+and are listed in ``tests/known_failures.txt``, so the run ends with 22
 known misses and no unexpected pass.
 
 Multi-h channels at 1.5 Mb/s equal the model in every case without clock
@@ -918,76 +940,64 @@ rates equal it. The first difference comes late in a burst (packets 15 to
 class in a clean 0.5 Mb/s acquisition, which its other cases do not reach,
 and the cause has not been looked for. The table gives the checks of each
 case and what failed. A channel that is "never found" has no packet that
-matches the transmitted bits anywhere, one that "never acquires" never holds
-its lock flag for four records in a row, and "late" acquisitions come more
-than the cases' 1,500 bits after the start.
+matches the transmitted bits anywhere, and one that "never acquires" never
+holds its lock flag for four records in a row.
 
 =========================  ======  ======  ===================================================
 Case                       Passed  Failed  What failed
 =========================  ======  ======  ===================================================
 ``adc_setup``              1,632   0
-``clock_loss``             11,376  58      model comparison of all eight multi-h channels
+``clock_loss``             11,356  58      model comparison of all eight multi-h channels
                                            from packets 22 to 27, one compared packet of
                                            channel 4 placed only by its stamp, and one stamp
                                            of SOQPSK-TG channel 26 (0.5 Mb/s) 1,047 ns from
                                            its first bit against the case's 1,000 ns
 ``clock_loss_long``        3,970   9       model comparison of multi-h channel 31, which
                                            never acquires and is never found
-``full_load``              15,796  27      4 to 6 packets compared after acquisition
-                                           instead of ten on every multi-h channel, late
-                                           acquisitions (1,504 to 1,568 bits) on nine, and
-                                           9 and 12 wrong bits in the last packets of
-                                           channels 24 and 26
-``full_load_reset``        19,865  229     model comparison of all 16 multi-h channels
-                                           around the restarts, and 3 wrong bits of 16 in
-                                           the first packet of SOQPSK-TG channel 13 after
-                                           the first restart
+``full_load``              31,968  1       11 of 28 bits wrong in the last packet of
+                                           multi-h channel 14
+``full_load_reset``        19,880  141     model comparison of all 16 multi-h channels
+                                           around the restarts, and 3 and 4 wrong bits of 16
+                                           in the first packets of SOQPSK-TG channels 13 and
+                                           15 after the first restart
 ``full_load_short``        11,221  0
-``image_pairs``            2,048   3       multi-h channel 1 acquires late (1,504 bits), and
-                                           2 and 4 bit errors of channels 1 and 30 in
-                                           packets not compared after acquisition
+``image_pairs``            2,049   2       2 and 4 bit errors of multi-h channels 1 and 30
+                                           in packets not compared after acquisition
 ``image_single``           1,098   1       6 bit errors of multi-h channel 1 in a packet not
                                            compared after acquisition
-``lock``                   3,468   25      multi-h channel 20 acquires 2,399 bits from the
-                                           start, has NOLOCK in five packets of its locked
-                                           window and keeps the flag after its carrier ends.
-                                           Multi-h channel 26 has NOLOCK in five packets of
-                                           its locked window and the flag in two packets of
-                                           its fade. SOQPSK-TG channel 10 reacquires after
-                                           its fade only 2,019 bits from the start and has
-                                           NOLOCK set in its packet at 2.150 ms
-``multih_clean``           2,415   47      model comparison of channel 2 (0.5 Mb/s) from
-                                           packet 19, which then never acquires and is never
-                                           found, and one stamp of it before lock
-``neighbours``             4,417   2       multi-h channels 9 and 13 acquire late (1,536 and
-                                           1,552 bits)
-``neighbours_fade``        4,393   3       the same, and SOQPSK-TG channel 12 reacquiring
-                                           after its fade only 1,652 bits from the start
+``lock``                   3,479   13      multi-h channels 20 and 26 have NOLOCK in five
+                                           packets each of their locked windows, and 26
+                                           keeps the flag in one packet of its fade.
+                                           SOQPSK-TG channel 10 reacquires after its fade
+                                           only 2,019 bits from the start and has NOLOCK set
+                                           in its packet at 2.150 ms
+``multih_clean``           2,535   47      model comparison of channel 2 (0.5 Mb/s) from
+                                           packet 19, which then never acquires and has none
+                                           of its eight compared packets, and one stamp of it
+                                           before lock
+``neighbours``             4,417   0
+``neighbours_fade``        4,393   1       SOQPSK-TG channel 12 reacquiring after its fade
+                                           only 1,652 bits from the start
 ``packet_words``           3,337   8       model comparison of multi-h channel 23 (0.5 Mb/s)
                                            from packet 18, and 1 and 2 bit errors of
                                            channels 23 and 19 outside the compared packets
 ``register_map``           23,139  1       multi-h channel 22 (1.0 Mb/s) never found
-``register_traffic``       4,845   2       multi-h channel 5 acquires late (1,520 bits), and
-                                           16 of 38 bits wrong in the last packet of
-                                           channel 29
-``resets``                 4,474   22      model comparison of multi-h channel 12 (1.0
+``register_traffic``       4,864   1       16 of 38 bits wrong in the last packet of
+                                           multi-h channel 29
+``resets``                 4,505   21      model comparison of multi-h channel 12 (1.0
                                            Mb/s), which never acquires and is never found
-``resets_clk125``          2,863   0
+``resets_clk125``          2,777   0
 ``resets_clk125_pps``      305     0
-``resets_dsp``             2,994   26      model comparison of multi-h channels 12 and 29,
-                                           29 never acquires after the restart
+``resets_dsp``             2,974   25      model comparison of multi-h channels 12 and 29
 ``resets_dsp_gap``         1,799   0
-``resets_dsp_loss``        2,633   7       model comparison of multi-h channels 12 and 29,
-                                           neither acquires
-``resets_eng``             3,042   1       multi-h channel 29 acquires 1,570 bits after its
-                                           restart
-``resets_eng_loss``        2,832   3       multi-h channels 12 and 29 never acquire, 29
-                                           never found
+``resets_dsp_loss``        2,633   5       model comparison of multi-h channels 12 and 29
+``resets_eng``             3,042   0
+``resets_eng_loss``        2,792   1       multi-h channel 29 never found
 ``resets_lock_loss``       3,201   0
-``resets_reg``             3,089   0
-``resets_rx``              2,969   0
+``resets_reg``             3,068   0
+``resets_rx``              2,948   0
 ``rx_overflow``            1,385   0
-``smoke``                  1,894   0
+``smoke``                  1,874   0
 ``soqpsk32``               20,006  4       SOQPSK-TG channel 2 acquires after 1,623 bits,
                                            has 2 bit errors in one packet sent with NOLOCK
                                            set and 8 packets compared after acquisition, and
@@ -995,39 +1005,44 @@ Case                       Passed  Failed  What failed
 ``soqpsk32_rated``         20,019  1       SOQPSK-TG channel 13 has 8 packets compared after
                                            its fade
 ``soqpsk_power_of_two``    728     0
-``sram_load``              16,474  21      model comparison of multi-h channel 28, which
-                                           never acquires and is never found, late
-                                           acquisitions (1,504 to 1,568 bits) on nine
-                                           channels, and 9 wrong bits in the last packet of
-                                           channel 8
-``stamps``                 3,187   12      five stamps of multi-h channel 27 (0.5 Mb/s,
-                                           -200 ppm) after lock 178 to 263 ns early, a late
-                                           acquisition (1,540 bits) and 11 of 28 bits wrong
-                                           in the last packet of channel 18, and one stamp
-                                           of SOQPSK-TG channel 11 (0.5 Mb/s) 176 ns early,
-                                           against 167 ns
+``sram_load``              16,468  11      model comparison of multi-h channel 28, which
+                                           never acquires and is never found, and 9 wrong
+                                           bits in the last packet of channel 8
+``stamps``                 3,227   11      five stamps of multi-h channel 27 (0.5 Mb/s,
+                                           -200 ppm) after lock 178 to 263 ns early, 11 of
+                                           28 bits wrong in the last packet of channel 18,
+                                           and one stamp of SOQPSK-TG channel 11 (0.5 Mb/s)
+                                           176 ns early, against 167 ns
 ``stop_boundary``          1,931   0
-``waveform_change``        3,027   1       multi-h channel 14 acquires late (1,552 bits)
+``waveform_change``        3,027   0
 ``waveform_change_burst``  2,874   2       stamps of multi-h channels 12 and 19 194 and
                                            180 ns late against 167 ns
 neighbour comparison       7       1       packet 24 of multi-h channel 15 differs
 =========================  ======  ======  ===================================================
 
-Where a multi-h channel equals the model and acquires, its packets compared
-after acquisition equal the transmitted bits, except the last packet of the
-run on five channels (``full_load``, ``sram_load``, ``register_traffic``,
-``stamps``, 26 to 38 bits, placed by their stamps, not traced). The other bit
-errors come in packets that are not compared after acquisition, which the
-zero-error rule of some cases counts too. Most multi-h misses of channels
-that equal the model are acquisitions that come late or not at all: the class
-flags a clean 1.5 Mb/s carrier from about bit 1,452, restarts its
-acquisition when the carrier arrives after its channel started, and needs
-longer than the full-load bursts leave for ten compared packets
-(``doc/design_review.rst``, rows 62 and 63). The neighbour comparison finds
-packet 24 of multi-h channel 15 different between ``neighbours`` and
-``neighbours_fade`` (channel 12 ignored). The fade changes the ADC's
-rounding of the summed signal, and the marginal multi-h decision follows the
-changed words. Every other channel and the time packets stay identical.
+Every multi-h channel that acquires does so within its allowance. In
+``full_load`` each of the 16 multi-h channels has 29 to 31 packets compared
+after acquisition, against the ten the case asks for. Where a multi-h channel
+equals the model and acquires, its compared packets equal the transmitted
+bits, except the last packet of the run on four channels (``full_load``,
+``sram_load``, ``register_traffic``, ``stamps``, 26 to 38 bits, placed by
+their stamps, not traced). The other bit errors come in packets that are not
+compared after acquisition, which the zero-error rule of some cases counts
+too. The neighbour comparison finds packet 24 of multi-h channel 15
+different between ``neighbours`` and ``neighbours_fade`` (channel 12
+ignored). The fade changes the ADC's rounding of the summed signal, and the
+marginal multi-h decision follows the changed words. Every other channel and
+the time packets stay identical.
+
+A burst need not acquire at all unless it is longer than its allowance plus
+1,024 bits. Of the multi-h bursts only those of ``clock_loss``,
+``clock_loss_long``, ``full_load``, ``multih_clean`` (channel 26),
+``resets`` (channel 29) and ``waveform_change_burst`` are that long, so a
+multi-h channel elsewhere that never acquires fails only where another check
+sees it. In this run the multi-h channels of ``smoke``, ``full_load_short``
+and ``full_load_reset``, channel 1 of ``image_single`` and channel 12 of
+``resets_eng`` and ``resets_eng_loss`` have no packet compared after
+acquisition, and no check fails for that.
 
 Every SOQPSK-TG packet compared after acquisition equals the transmitted bits,
 in every case. Its misses are slow acquisitions, fades, two stamps and the
@@ -1042,18 +1057,18 @@ measures a reacquisition after a fade from the burst start as well, so the
 reacquisitions after the 70 dB fades of ``lock`` and ``neighbours_fade`` fail
 it.
 
-The worst pin-to-wire time over every packet of every case is 305.6 us
-(``clock_loss``, multi-h channel 26), against the limit of 1 ms. The SRAM
+The worst pin-to-wire time over every packet of every case is 307.0 us
+(``clock_loss``, SOQPSK-TG channel 26), against the limit of 1 ms. The SRAM
 traffic stays below 3.15 Gb/s in every case. The cases at full load give
 these figures:
 
 ===================  =========================  ============  ==============
 Case                 Worst pin to wire          SRAM traffic  Bus efficiency
 ===================  =========================  ============  ==============
-``full_load``        280.1 us (channel 26)      2.363 Gb/s    99.2%
-``full_load_short``  274.5 us (channel 24)      2.353 Gb/s    99.2%
-``full_load_reset``  274.5 us (channel 24)      2.426 Gb/s    99.1%
-``sram_load``        279.2 us (channel 0)       2.363 Gb/s    99.3%
+``full_load``        266.2 us (channel 26)      2.362 Gb/s    99.2%
+``full_load_short``  275.6 us (channel 16)      2.368 Gb/s    99.2%
+``full_load_reset``  273.9 us (channel 2)       2.452 Gb/s    99.1%
+``sram_load``        265.9 us (channel 4)       2.364 Gb/s    99.2%
 ``soqpsk32``         242.7 us (channel 23)      1.125 Gb/s    99.3%
 ===================  =========================  ============  ==============
 
@@ -1062,7 +1077,7 @@ channel.
 
 In ``full_load_reset`` the GAP packets of the multi-h channels are judged
 only by their presence and against the model, and every channel sends one
-at both resets at 531aca4. Its resets come after SOQPSK-TG channel 9
+at both resets at d76e8a5. Its resets come after SOQPSK-TG channel 9
 (-30 kHz) has set its lock flag, because a GAP packet can be placed in the
 transmitted bits only once its channel is locked. In ``rx_overflow`` 51 of
 the 101 reads get no answer and ``RX_OVERFLOW`` grows by 51.
