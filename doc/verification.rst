@@ -529,8 +529,8 @@ samples at 3.125 MHz (2.458 ms), or 3,686 bits at 1.5 Mb/s, 2,457 at
 1.0 Mb/s and 1,228 at 0.5 Mb/s. The page states the limit for a 6 dB carrier
 10 kHz off, and the cases hold every multi-h carrier to it. A SOQPSK-TG burst
 gets 1,500 bits (1 ms at 1.5 Mb/s), which is our own figure, because the
-engines page gives the SOQPSK engine no time. ``--acquisition-bits`` lowers
-both allowances to the given figure, and no case uses it at present.
+engines page gives the SOQPSK engine no time. ``--acquisition-bits`` caps
+both allowances at the given figure, and no case uses it at present.
 The stamp tolerance is 1 us by default (``--stamp-tolerance-ns``) and
 167 ns, the specification's quarter bit at 1.5 Mb/s, in ``stamps``. The
 checker prints each channel's mean stamp error and spread.
