@@ -57,7 +57,9 @@ cases that pass                                         12                   15
 In ``full_load`` every multi-h channel has 29 to 31 compared packets. At the
 old length (531aca4) they had 4 to 6. ``neighbours``, ``resets_eng`` and
 ``waveform_change`` now pass, and ``tests/known_failures.txt`` gives the
-reasons of the others.
+reasons of the others. The cases of ``make test`` keep their lengths, and
+``make -j3 test`` at c2d7720 passed in 14.7 minutes, with ``smoke`` at 1,874
+checks and ``full_load_short`` at 11,221, none failed.
 
 Not checked
 -----------
