@@ -1266,9 +1266,6 @@ line 242.
 Four-state run
 --------------
 
-The runs below had the earlier 16-state multi-h engine in the top, and the
-four-state run has not been repeated with the correlative engine (7d222ad).
-
 ``make tb-icarus`` runs ``stamps`` in Icarus on the flattened RTL, with the
 cell models of ``tb/cells``, and stops it at 1.37 ms. The run has to reach
 traffic after every reset, and ``dsp_rst`` is the last one to fall, at
@@ -1314,12 +1311,16 @@ wherever it enters an add.
 Icarus is slow on the whole receiver. At 1f6ab68 the whole target took 64.4
 minutes, of which the build and the 1.37 ms run took 45.3.
 
-The run passes at 1f6ab68 (``runs/four-state-03``). No control output is
-unknown after its reset and no SRAM word is written with an unknown bit.
-After ``dsp_rst`` the SRAM model counts 1,008 words loaded and 1,216 stored,
-and the PHY model captures 10 PCM packets of all four channels and one time
-packet. The run without traffic fails all four traffic checks, and the forced
-``adc_pdwn`` is caught.
+The run passes at 708f3bd, with the correlative multi-h engines. No control
+output is unknown after its reset and no SRAM word is written with an unknown
+bit. After ``dsp_rst`` the SRAM model counts 1,008 words loaded and 1,089
+stored, and the PHY model captures 10 PCM packets of all four channels,
+the first at 1,153.1 us, and one time packet at 1,263.0 us. The run without
+traffic fails all four traffic checks. The run with the forced ``adc_pdwn``
+had not ended after 45 minutes and was stopped, so that check was not made
+with the correlative engines. The build and the 1.37 ms run
+took about 75 minutes. At 1f6ab68, with the earlier 16-state engine, the same
+run passed with 1,216 words stored (``runs/four-state-03``).
 
 Release place and route
 -----------------------

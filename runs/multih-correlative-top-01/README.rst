@@ -101,4 +101,8 @@ Not checked
 - ``make netlist-smoke`` stops before its run at 0afe981 on six DP16KD (the
   close module's square table) whose 9-bit and 18-bit ports no cell-model
   bench has run. Line coverage and the engine's out-of-context timing were
-  not run with the engine in the top.
+  not run with the engine in the top. The four-state run (``make
+  tb-icarus``) passed at 708f3bd (1,008 words loaded, 1,089 stored, 10 PCM
+  packets of four channels and a time packet after ``dsp_rst``, the run
+  without traffic caught), but its forced ``adc_pdwn`` run had not ended
+  after 45 minutes and was stopped.

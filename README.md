@@ -93,7 +93,7 @@ before 7d222ad had the earlier 16-state multi-h engine in the top.
 | Pin plan | 99 port bits on 115 balls, every bank's VCCIO consistent, accepted and routed by nextpnr | `scripts/check_pins.py`, `runs/wholechip-06` |
 | Routing without the multi-h engines | router2 converges in 60 iterations (it grew again before the congestion fixes), all 20 clock-pair crossings within their bounds | `runs/wholechip-05`, `runs/wholechip-06` |
 | Units alone, a third above their clock | front end 156.8 MHz (133), channelizer 146.7 MHz (133), SOQPSK engine 107.5 MHz (100) at e849ca6, scheduler 101.7 MHz (100) at 792d71e, context port eng_clk 136.0 MHz (100), worst of four seeds | unit pages |
-| Four-state run | `stamps` to 1.37 ms in Icarus on the flattened RTL: no unknown control output after its own reset and no unknown SRAM word, 1,216 context words stored, 10 PCM packets of all four channels and a time packet after `dsp_rst`, the run without traffic and the forced `adc_pdwn` caught | `make tb-icarus` at 1f6ab68 (earlier multi-h engine, not rerun), `runs/four-state-03` |
+| Four-state run | `stamps` to 1.37 ms in Icarus on the flattened RTL: no unknown control output after its own reset and no unknown SRAM word, 1,089 context words stored, 10 PCM packets of all four channels and a time packet after `dsp_rst`, the run without traffic caught; the forced `adc_pdwn` run not finished (known issue 13) | `make tb-icarus` at 708f3bd, `runs/four-state-03` for the method |
 | Planted faults | 5 of 5 caught | `tests/planted_faults.tsv`, `make mutants` |
 | Smoke case on the synthesized netlist | capture equal to the RTL run's byte for byte, the same 1,824 checks passed and 11 missed | `make netlist-smoke` at 8b398d3 (earlier multi-h engine, not rerun), `doc/verification.rst` |
 | RTL line coverage over the top-level cases | 97.6% (bar 90%), every unit above 90% | `make tb-coverage` at f9c70ce (earlier multi-h engine, not rerun), `doc/verification.rst` |
@@ -296,17 +296,18 @@ known-issues list gives every open item with its cause.
     channel table's EBR clock-to-output, because yosys maps DP16KD without its
     output register.
 13. **Netlist smoke test and coverage.** The netlist smoke case last ran at
-    8b398d3, and line coverage and the four-state run before 7d222ad too, so
-    none of them has run with the correlative multi-h engines. At 0afe981
-    `make netlist-smoke` stops before its run, and the netlist of 5e12a73 has
-    the same cells: six DP16KD with a 9-bit port A and an 18-bit port B (the
-    close module's square table, three per engine), a configuration that no
-    cell-model bench has run. The smoke case takes about 67 minutes after
-    synthesis, so it is in `make full` only. It is two-state, without delays,
-    on the netlist before place and route, and the other `tb/cells` models are
-    shared with the RTL runs. `reg_bridge.sv` (88.0%) and `regbus_master.sv`
-    (87.3%) are below 90% line coverage at f9c70ce (`doc/verification.rst`
-    names the missed lines).
+    8b398d3 and line coverage before 7d222ad, so neither has run with the
+    correlative multi-h engines. The four-state run passed at 708f3bd, but its
+    forced `adc_pdwn` run had not ended after 45 minutes and was stopped. At
+    0afe981 `make netlist-smoke` stops before its run, and the netlist of
+    5e12a73 has the same cells: six DP16KD with a 9-bit port A and an 18-bit
+    port B (the close module's square table, three per engine), a
+    configuration that no cell-model bench has run. The smoke case takes about
+    67 minutes after synthesis, so it is in `make full` only. It is two-state,
+    without delays, on the netlist before place and route, and the other
+    `tb/cells` models are shared with the RTL runs. `reg_bridge.sv` (88.0%)
+    and `regbus_master.sv` (87.3%) are below 90% line coverage at f9c70ce
+    (`doc/verification.rst` names the missed lines).
 14. **Sizes over the estimates.** Besides the multi-h engines: SOQPSK engines
     5,981 to 6,042 LUT equivalents (estimate 5,000), buffers and scheduler
     6,442 (3,000), network 5,841 (4,500), channelizer 5,816 (5,500), at
