@@ -359,6 +359,12 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   MultihCorrelativeState& s = state_;
   events_++;
 
+  // A lock whose last restart closes all failed the quality test with the
+  // carrier present starts the acquisition again in this close, which runs
+  // as the acquisition's first. The failing close can't restart itself,
+  // because its test needs its own envelope and its pattern's size.
+  if (s.locked && s.poor >= Schedule(scale_, s.noise).restart) drop_lock();
+
   const int shift = std::max(0, msb(s.amplitude) - 8);
   const bool parity = s.parity;
   // Noise is judged once, at the search start, from the envelope spread.
@@ -649,9 +655,6 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   }
   s.phase_class = next_class;
   s.parity = !parity;
-
-  // A lock that keeps failing the quality test starts the acquisition again
-  if (tracking && s.poor >= plan.restart) drop_lock();
 
   // The search waits while a large offset is left, so the fast frequency
   // loop pulls it in instead of a failed lock and a restart

@@ -10,6 +10,8 @@
 // result with a threshold divided out while the step runs and is written
 // with the result, so the slot's next close, which may enter a clock before
 // that result, reads the presence in its clock 2.
+// A locked close whose slot's run of failed quality tests has reached
+// 64 scale runs as the acquisition's first close instead.
 // A differential close picks its loop error from the slot's last completed
 // step, keeps it, and applies the error kept by the close before only if the
 // new pick confirms it. Two multipliers serve the search and the quality
@@ -139,6 +141,7 @@ module multih_correlative_close (
   logic        good [4];
   logic [9:0]  poor [4];
   logic        settled [4];       // the block began 19 symbols or more after the hand-over
+  logic        restart;           // clock 0: the close starts the acquisition again
 
   // Differential loop error of the slot's last differential close, read in
   // clock 0 of the next one and written in clock 1, laid out as in context
@@ -334,13 +337,16 @@ module multih_correlative_close (
 
   taken_t taken;
 
-  // Clock 0: the step goes to the unit, its kind from the ring's lock count
+  // Clock 0: the step goes to the unit, its kind from the ring's lock count.
+  // A restarting close runs as the acquisition's first close.
   always_comb begin
-    logic [1:0] scale;
-    logic       tracking, differential;
+    logic [1:0]  scale;
+    logic [13:0] count;
+    logic        tracking, differential;
     scale        = settings_memory[close_slot].scale;
-    tracking     = close_locked;
-    differential = !close_locked && close_lock_count >= plan_of(scale, close_noise).search_start;
+    count        = restart ? 14'd0 : close_lock_count;
+    tracking     = close_locked && !restart;
+    differential = !tracking && count >= plan_of(scale, close_noise).search_start;
 
     request        = close && !rst;
     request_slot   = close_slot;
@@ -348,7 +354,7 @@ module multih_correlative_close (
     request_parity = close_parity;
     request_class  = close_class;
     request_clear  = tracking ? !main_live[close_slot] : differential ? !difference_live[close_slot] : 1'b1;
-    request_fast   = close_lock_count < plan_of(scale, close_noise).fast;
+    request_fast   = count < plan_of(scale, close_noise).fast;
   end
 
   // A step ending in this clock gives its results here, a clock before the
@@ -363,13 +369,13 @@ module multih_correlative_close (
 
   always_ff @(posedge clk) begin
     logic live;
-    live = close_locked ? main_live[close_slot] : difference_live[close_slot];
+    live = close_locked && !restart ? main_live[close_slot] : difference_live[close_slot];
     taken.valid           <= close && !rst;
     taken.slot            <= close_slot;
     taken.parity          <= close_parity;
     taken.phase_class     <= close_class;
-    taken.locked          <= close_locked;
-    taken.lock_count      <= close_lock_count;
+    taken.locked          <= close_locked && !restart;
+    taken.lock_count      <= restart ? 14'd0 : close_lock_count;
     // The vote takes the power 16 up, because its truncated 1/32 average sits
     // about 15.5 below the mean and noise alone would vote for a carrier
     taken.power           <= close_power + 20'd16;
@@ -892,6 +898,23 @@ module multih_correlative_close (
 
   verdict_t verdict [4];
 
+  // Presence, its flag and the run of failed quality tests after a vote
+  typedef struct packed {
+    logic [8:0] presence;
+    logic       present;
+    logic [9:0] poor;
+  } flags_t;
+
+  function automatic flags_t voted(input logic [8:0] presence_last, input logic present_last, input logic [9:0] poor_last,
+                                   input logic tracking, input logic hold, input logic vote_for);
+    flags_t f;
+    f.presence = 9'(11'(presence_last) + 11'($signed(11'(vote_for ? 256 : 0) - 11'(presence_last)) >>> 4));
+    f.present  = present_last ? f.presence >= 9'd96 : f.presence >= 9'd160;
+    f.poor     = !tracking || !f.present || hold ? 10'd0 :
+                 poor_last == 10'd1023 ? 10'd1023 : poor_last + 10'd1;
+    return f;
+  endfunction
+
   // Share of unconfirmed closes, a 32nd of the way to 0 or 256
   function automatic logic [8:0] missed_share(input logic [8:0] last, input logic confirmed);
     logic signed [10:0] change;
@@ -1002,6 +1025,23 @@ module multih_correlative_close (
   assign vote_write = result_valid && !rst;
   assign vote_slot  = result_slot;
 
+  // Restart after 64 scale failed quality tests in a row. The last close's
+  // verdict is in by clock 0, but when its step ends in this clock its vote
+  // is not written yet, so the run is taken from the same two outcomes with
+  // the vote compared here.
+  always_comb begin
+    flags_t     outcome [2];
+    logic       vote_now;
+    logic [9:0] run, limit;
+    for (int v = 0; v < 2; v++)
+      outcome[v] = voted(presence[close_slot], present[close_slot], poor[close_slot], verdict[close_slot].tracking,
+                         verdict[close_slot].hold, v == 1);
+    vote_now = !never[close_slot] && ending_size > threshold[close_slot];
+    run      = ending_now ? outcome[vote_now].poor : poor[close_slot];
+    limit    = 10'({3'(settings_memory[close_slot].scale) + 3'd1, 6'd0});
+    restart  = close && close_locked && run >= limit;
+  end
+
 `ifndef SYNTHESIS
   // The order the class keeps: a slot's threshold is ready when its close's
   // result comes, and a close reads the presence in clock 2 only after the
@@ -1025,6 +1065,26 @@ module multih_correlative_close (
     if (vote_write) assert (owed[vote_slot] != 2'd0) else $error("slot %0d votes with no close", vote_slot);
     if (!rst && first.valid) assert (owed[first.slot] == 2'd1)
       else $error("slot %0d reads its presence before the vote of its last close", first.slot);
+  end
+
+  // The restart of clock 0 reads the quality verdict of the slot's last
+  // close, written in clock 15 of that close, and the slot's next close comes
+  // 16 clocks after it at the soonest
+  logic judged [4];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (rst) begin
+        judged[k] <= 1'b1;
+      end else begin
+        if (taken.valid && taken.slot == 2'(k)) judged[k] <= 1'b0;
+        if (quality_valid && quality_slot == 2'(k) && !verdict[k].tracking) judged[k] <= 1'b1;
+        if (quality_step[2] && quality_held_slot[2] == 2'(k)) judged[k] <= 1'b1;
+        if (load && load_slot == 2'(k)) judged[k] <= 1'b1;
+      end
+    end
+    if (!rst && close && close_locked) assert (judged[close_slot])
+      else $error("slot %0d tests for a restart before the quality verdict of its last close", close_slot);
   end
 `endif
 
@@ -1098,18 +1158,13 @@ module multih_correlative_close (
     // The vote, then the run of failed quality tests while the carrier is
     // present. Both outcomes are formed beside the vote, which only chooses.
     if (vote_write) begin
-      logic [8:0] level [2];
-      logic       now_present [2];
-      logic [9:0] run [2];
-      for (int v = 0; v < 2; v++) begin
-        level[v]       = 9'(11'(presence[vote_slot]) + 11'($signed(11'(v == 1 ? 256 : 0) - 11'(presence[vote_slot])) >>> 4));
-        now_present[v] = present[vote_slot] ? level[v] >= 9'd96 : level[v] >= 9'd160;
-        run[v]         = !verdict[vote_slot].tracking || !now_present[v] || verdict[vote_slot].hold ? 10'd0 :
-                         poor[vote_slot] == 10'd1023 ? 10'd1023 : poor[vote_slot] + 10'd1;
-      end
-      presence[vote_slot] <= level[vote];
-      present[vote_slot]  <= now_present[vote];
-      poor[vote_slot]     <= run[vote];
+      flags_t outcome [2];
+      for (int v = 0; v < 2; v++)
+        outcome[v] = voted(presence[vote_slot], present[vote_slot], poor[vote_slot], verdict[vote_slot].tracking,
+                           verdict[vote_slot].hold, v == 1);
+      presence[vote_slot] <= outcome[vote].presence;
+      present[vote_slot]  <= outcome[vote].present;
+      poor[vote_slot]     <= outcome[vote].poor;
     end
 
     if (loss) begin

@@ -18,6 +18,7 @@ for seed in $seeds; do
 done
 "$bench" --case search || status=1
 "$bench" --case acquire || status=1
+"$bench" --case acquire-slow || status=1
 "$bench" --case swap || status=1
 for seed in 1 2 3 4 5 6; do
   ${PYTHON:-python3} scripts/run_known.py unit-multih-correlative-engine-arrival-$seed -- \
@@ -28,9 +29,10 @@ ${PYTHON:-python3} scripts/run_known.py unit-multih-correlative-engine-throughpu
 
 # Each kind of check fails once: a flipped record word, a load held past the
 # block time-out, a deferred error applied unconfirmed, a vote written late,
-# a main and a differential trellis word flipped in a load that a block
-# without a close stores back, held values kept through a hand-over, and a
-# frequency word kept at a carrier's arrival
+# no restart after closes of poor quality, a missing quality verdict, a main
+# and a differential trellis word flipped in a load that a block without a
+# close stores back, held values kept through a hand-over, and a frequency
+# word kept at a carrier's arrival
 if "$bench" --case directed --flip-record-word 20 > "$out/fault_record.log" 2>&1; then
   echo "FAIL the engine bench passes a flipped record word"
   status=1
@@ -84,6 +86,47 @@ elif ! grep -q "Assertion failed.*vote" "$fault/run.log"; then
   status=1
 else
   echo "pass the engine bench fails on a vote written a clock after its result: $(grep -m1 'Assertion failed' "$fault/run.log")"
+fi
+
+# A close module without the restart after closes of poor quality, and one
+# whose locked closes never get their quality verdict, which the restart's
+# order assertion must catch
+fault=$out/no_restart
+mkdir -p "$fault/rtl"
+cp rtl/multih_correlative/multih_correlative_*.sv "$fault/rtl/"
+sed -i "s/restart  = close \&\& close_locked \&\& run >= limit;/restart  = close \&\& close_locked \&\& run >= limit \&\& 1'b0;/" \
+  "$fault/rtl/multih_correlative_close.sv"
+if cmp -s rtl/multih_correlative/multih_correlative_close.sv "$fault/rtl/multih_correlative_close.sv"; then
+  echo "FAIL the no-restart fault found no line to change in the close module"
+  status=1
+elif ! sh tb/unit/multih_correlative/engine_build.sh "$fault" "$fault/rtl"; then
+  echo "FAIL the no-restart fault did not build"
+  status=1
+elif "$fault/obj/tb_engine" --case acquire-slow > "$fault/run.log" 2>&1; then
+  echo "FAIL the engine bench passes a close module without the restart after closes of poor quality"
+  status=1
+else
+  echo "pass the engine bench fails on a close module without the restart: $(grep -m1 FAIL "$fault/run.log")"
+fi
+fault=$out/no_verdict
+mkdir -p "$fault/rtl"
+cp rtl/multih_correlative/multih_correlative_*.sv "$fault/rtl/"
+sed -i "s/quality_step\[0\]      <= quality_valid \&\& verdict\[quality_slot\].tracking \&\& !rst;/quality_step[0]      <= quality_valid \&\& verdict[quality_slot].tracking \&\& !rst \&\& 1'b0;/" \
+  "$fault/rtl/multih_correlative_close.sv"
+if cmp -s rtl/multih_correlative/multih_correlative_close.sv "$fault/rtl/multih_correlative_close.sv"; then
+  echo "FAIL the missing-verdict fault found no line to change in the close module"
+  status=1
+elif ! sh tb/unit/multih_correlative/engine_build.sh "$fault" "$fault/rtl"; then
+  echo "FAIL the missing-verdict fault did not build"
+  status=1
+elif "$fault/obj/tb_engine" --case acquire > "$fault/run.log" 2>&1; then
+  echo "FAIL the engine bench passes locked closes without a quality verdict"
+  status=1
+elif ! grep -q "Assertion failed.*quality verdict" "$fault/run.log"; then
+  echo "FAIL the engine bench fails without a quality verdict, but not on the restart's order assertion"
+  status=1
+else
+  echo "pass the engine bench fails on locked closes without a quality verdict: $(grep -m1 'Assertion failed' "$fault/run.log")"
 fi
 
 for fault in "90" "50 --flip-differential"; do

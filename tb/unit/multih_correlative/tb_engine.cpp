@@ -129,6 +129,7 @@ struct Flight {
   bool lost = false;              // the model lost lock in the block
   bool differs = false;           // trellis words or correlations differ from the slot's last stored context
   int restarts = 0;               // losses of lock and carrier arrivals in the model
+  int poor_restarts = 0;          // locks dropped after closes of poor quality
 };
 
 struct Load {
@@ -271,6 +272,7 @@ class Bench {
   long record_words_total = 0;
   long losses = 0;
   long restarts = 0;
+  long poor_restarts = 0;
   long differential_blocks = 0;   // blocks with differential closes
   long tracking_blocks = 0;
   long compared_blocks = 0;
@@ -540,8 +542,8 @@ class Bench {
                 "main words %ld and differential words %ld\n",
                 differing_starts, carried_main, carried_differential);
     std::printf("model: %ld blocks compared (%ld started in lock), %ld with differential closes, %ld losses of lock, "
-                "%ld restarts; ring turns with four closes %ld\n",
-                compared_blocks, tracking_blocks, differential_blocks, losses, restarts,
+                "%ld restarts, %ld after closes of poor quality; ring turns with four closes %ld\n",
+                compared_blocks, tracking_blocks, differential_blocks, losses, restarts, poor_restarts,
                 four_close_turns());
   }
 
@@ -605,6 +607,7 @@ class Bench {
     f.tracking = model.state().locked;
     f.lost = false;
     f.restarts = 0;
+    f.poor_restarts = 0;
     bool have_first = false;
     unsigned first_sample = 0;
     std::uint64_t first_position = 0;
@@ -623,6 +626,7 @@ class Bench {
       model.step(f.words[n]);
       if (locked && !model.state().locked) f.lost = true;
       if (model.trace().lost) f.restarts++;
+      else if (locked && !model.state().locked && model.trace().close) f.poor_restarts++;
     }
     const MultihCorrelativeState& last = model.state();
     if (!have_first && d.gap && last.pending > 0) {
@@ -759,6 +763,7 @@ class Bench {
     samples_done += f.desc.length;
     losses += f.lost;
     restarts += f.restarts;
+    poor_restarts += f.poor_restarts;
     tracking_blocks += f.tracking;
     compared_blocks++;
     differential_blocks += f.differential_closes > 0;
@@ -1142,14 +1147,19 @@ int search() {
 
 // Clean carriers from the acquisition state through the hand-over into
 // lock, so the deferred error and the rest of word 112 cross the change of
-// trellis and go on through blocks in lock
-int acquire() {
+// trellis and go on through blocks in lock. The slow form runs 0.5 and
+// 1.0 Mb/s carriers for 40 blocks.
+int acquire(bool slow) {
   Bench bench;
   constexpr int kChannels = 4;
-  constexpr int kBlocks = 20;
+  const int kBlocks = slow ? 40 : 20;
   bench.setup(kChannels);
-  const double rates[kChannels] = {1.5e6, 1.0e6, 1.5e6, 1.0e6};
-  const double offsets[kChannels] = {-4.4e3, 2.3e3, 8.9e3, -10.0e3};
+  const double fast_rates[kChannels] = {1.5e6, 1.0e6, 1.5e6, 1.0e6};
+  const double slow_rates[kChannels] = {0.5e6, 1.0e6, 0.5e6, 1.0e6};
+  const double* rates = slow ? slow_rates : fast_rates;
+  const double fast_offsets[kChannels] = {-4.4e3, 2.3e3, 8.9e3, -10.0e3};
+  const double slow_offsets[kChannels] = {8.9e3, 2.3e3, -4.4e3, -10.0e3};
+  const double* offsets = slow ? slow_offsets : fast_offsets;
   for (int c = 0; c < kChannels; c++) {
     Channel& ch = bench.channels[static_cast<std::size_t>(c)];
     ch.bit_rate = rates[c];
@@ -1174,6 +1184,7 @@ int acquire() {
   bench.report();
   expect(bench.differential_blocks >= kChannels, "blocks with differential closes %ld", bench.differential_blocks);
   expect(bench.tracking_blocks >= kChannels, "blocks started in lock after the hand-over %ld", bench.tracking_blocks);
+  if (slow) expect(bench.poor_restarts >= 1, "restarts after closes of poor quality %ld", bench.poor_restarts);
   return 0;
 }
 
@@ -1303,7 +1314,7 @@ int arrival() {
 }
 
 void usage() {
-  std::printf("usage: tb_engine [--case directed|stress|throughput|search|acquire|swap|arrival] [--seed N]\n"
+  std::printf("usage: tb_engine [--case directed|stress|throughput|search|acquire|acquire-slow|swap|arrival] [--seed N]\n"
               "                 [--ready PERCENT] [--min-margin X] [--blocks N] [--timeout CLOCKS] [--flip-record-word N]\n"
               "                 [--flip-load-word N] [--flip-differential] [--late-load CLOCKS]\n"
               "                 [--keep-going] [--trace FILE]\n");
@@ -1359,7 +1370,8 @@ int main(int argc, char** argv) {
   else if (options.scenario == "stress") stress();
   else if (options.scenario == "throughput") throughput();
   else if (options.scenario == "search") search();
-  else if (options.scenario == "acquire") acquire();
+  else if (options.scenario == "acquire") acquire(false);
+  else if (options.scenario == "acquire-slow") acquire(true);
   else if (options.scenario == "swap") swap();
   else if (options.scenario == "arrival") arrival();
   else usage();

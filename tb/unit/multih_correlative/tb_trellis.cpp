@@ -232,11 +232,15 @@ std::vector<Step> channel_steps(unsigned seed, double bit_rate) {
       const MultihCorrelativeState& after = model.state();
       if (!before.event) continue;
       const unsigned scale = 1 + ((descriptor.loop >> 30) & 3);
+      // A lock that failed its last 64 scale quality tests restarts in this
+      // close, which then runs as the acquisition's first
+      const bool restart = before.locked && before.poor >= 64 * scale;
+      const unsigned lock_count = restart ? 0 : before.lock_count;
       Step step;
-      step.kind = before.locked ? Kind::kMain
-                  : before.lock_count >= kSearchStart * scale ? Kind::kDifferential
-                                                              : Kind::kScaleOnly;
-      step.fast = before.lock_count < kFast * scale;
+      step.kind = before.locked && !restart ? Kind::kMain
+                  : lock_count >= kSearchStart * scale ? Kind::kDifferential
+                                                       : Kind::kScaleOnly;
+      step.fast = lock_count < kFast * scale;
       step.correlation = before.accumulator;
       step.shift = static_cast<unsigned>(std::max(0, msb(before.amplitude) - 8));
       step.amplitude = before.amplitude;
