@@ -965,12 +965,21 @@ of clock 2.
        turn. The ring takes the phase step in clock 5 and the lock state in
        clock 6. Found while building the close module, not by the review.
      - medium
-     - Open. The close module keeps presence, quality and the run of failed
-       tests, but does not restart. A close that may restart (locked, run at
-       its limit less one) can hold the slot's next sample until both inputs
-       are in, and the ring then applies the restart's lock state, phase and
-       frequency differences and the fast frequency term in that held turn.
-     - none yet (engine bench)
+     - Fixed in the class and the close module (7bd033a). The class drops
+       the lock at the start of the slot's next close, which runs as the
+       acquisition's first (model rule 5), and by that close's clock 0 the
+       verdict of close n is in and its step has ended or ends in that
+       clock. The close module then tests the run from its register or from
+       the vote's two outcomes with the vote compared on the unit's ending
+       outputs, and posts a scaling-only step. The ring and block control are
+       unchanged, and a simulation assertion checks that the verdict comes
+       first. The model test gives 128 of 143 checks (126 before), the lock
+       checks the same counts but for 11 of 160 clean 0.5 Mb/s arrival bursts
+       late (9 before) (``runs/multih-correlative-restart-01``).
+     - ``tb_engine --case arrival --seed 4`` and ``--case acquire-slow``
+       (make unit-multih-correlative-engine at 7bd033a), every record and
+       context word equal to the class, with the faults of a close module
+       without the restart and of one without quality verdicts seen to fail
    * - 54
      - The schedule count with transfer grants
        (``scripts/multih_correlative_count.py`` at 441bdc5) posts a close's
@@ -1217,8 +1226,8 @@ of clock 2.
        acquisition (``runs/multih-correlative-arrival-01``).
      - Lock checks (``runs/ber/multih_correlative_checks.sh``, arrival and
        between rows of ``runs/ber/multih_correlative_checks.txt``), ring
-       bench arrival runs, engine bench arrival case (seeds 1 to 3, 5 and 6,
-       seed 4 listed for row 53), at cc81317; top-level ``full_load`` with
+       bench arrival runs, engine bench arrival case (seeds 1 to 3, 5 and 6
+       at cc81317, seed 4 since 7bd033a, row 53); top-level ``full_load`` with
        the correlative engine not built
    * - 63
      - The class hands a clean carrier over 240 s symbols (0.96 ms) after

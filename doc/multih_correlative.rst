@@ -14,8 +14,9 @@ bench. The top still instantiates the engine of ``rtl/multih/``.
 The sample ring, the close module and the trellis unit follow the class's
 acquisition as it stands since ba52365 and 9aea84b (schedule by noise class,
 search wait, presence, decision quality, timing gain after the search, the
-guarded reciprocal and the quicker amplitude start) and since cc81317 (the
-restart at a carrier's arrival), and the engine's
+guarded reciprocal and the quicker amplitude start), since cc81317 (the
+restart at a carrier's arrival) and since 7bd033a (the restart after closes
+of poor quality, rule 5 below), and the engine's
 directed and stress cases agree with the class (Block control, below). The
 engine moves a slot's trellis words through the unit's transfers.
 
@@ -74,9 +75,10 @@ next block while its last one is being stored.
 Model rules the engine needs
 ----------------------------
 
-The engine was planned on three rules of the model class, and a fourth came
-up when the engine was first compared with the class. The class follows all
-four.
+The engine was planned on three rules of the model class. A fourth came up
+when the engine was first compared with the class, and a fifth when the close
+module was given the restart after closes of poor quality. The class follows
+all five.
 
 1. **Differential loop errors from the last completed step, applied when
    confirmed (in the class).** A differential close takes ``before`` as the
@@ -114,6 +116,24 @@ four.
    close's own step leaves there, which the engine cannot know when the close
    begins. Only the bits of blocks before the hand-over change, so the
    model test and the lock checks gave the same figures line for line.
+
+5. **Restart after closes of poor quality in the slot's next close (in the
+   class).** When a lock's run of failed quality tests with the carrier
+   present (``poor``) has reached ``restart`` (64 x scale), the class drops
+   the lock at the start of the slot's next close, which then runs as the
+   first close of the acquisition: a scaling-only step at the amplitude's
+   fast gain, no loop steps, and the fast frequency code for its sample. The
+   class used to drop the lock inside the close whose test failed for the
+   64 x scale-th time, so that close's own phase and frequency steps took the
+   wide loop and its sample the fast frequency term. The engine cannot do
+   that, because close n's test needs close n's settled envelope (clock 15)
+   and its decided pattern's size (with its step's result, clock 29 at the
+   soonest), while close n forms its loop steps by clock 5. By clock 0 of the
+   next close both are known (Block control). The model test passes 128 of
+   its 143 checks instead of 126. The lock checks keep their counts except
+   the arrival check, whose clean bursts at 0.5 Mb/s miss the flag limits in
+   11 of 160 instead of 9, because the one-close shift moves 15 of them, some
+   earlier and some later (``runs/multih-correlative-restart-01``).
 
 Sample ring
 -----------
@@ -878,6 +898,14 @@ block control   4,310, 7, 1       3,466, 8, 0       4,392, 8, 0       4,416, 8, 
 trellis unit    13,215, 12, 22    13,215, 12, 22    13,297, 12, 22    13,307, 12, 22    13,307, 12, 22
 ==============  ================  ================  ================  ================  ================
 
+The restart after closes of poor quality (rule 5) adds 209 to the close
+module, 4,063 at 7bd033a against 3,854 at 4f75237 (2,751 and 2,592 LUT4,
+562 and 537 CCU2C, 47 TRELLIS_DPR16X4, 3 EBR and 2 multipliers in both).
+The logic added is a second compare of the vote on the unit's ending
+outputs, the run's two outcomes and the choice of step kind, count and fast
+flag in clock 0, and it was not split by item. The ring (5,266), block control (4,519) and the trellis
+unit (13,307) are unchanged, and the parts add to 27,155.
+
 The three parts outside the unit take 13,621 LUT equivalents at 9757c3d,
 more than twice the 6,000 that a unit of 6,000 would leave them of the
 engine's 12,000. The close module's 638 more than at 7849cc1 (420 LUT4 and
@@ -1257,6 +1285,21 @@ clock 4. A close sample whose slot still has a load or store waiting, or a
 step that does not end by clock 1, is not entered, and its sample is read
 again in the next turn.
 
+A locked close also tests in clock 0 whether its slot's run of failed
+quality tests has reached 64 x scale (rule 5). The run is in its register
+unless the slot's last step ends in that clock. Its vote is then not written
+yet, so the close compares the step's pattern size with the threshold itself
+and takes the run from the vote's two outcomes. A restarting close posts a
+scaling-only step with the clear and fast flags and goes on as an
+acquisition close from lock count 0, so the ring gets lock count 1, unlocked,
+in clock 5 and needs no change. The class's drop also clears the walk, the
+search residual and the quality flag, but in lock the walk and residual are
+already zero and the close's own quality test clears the flag, so the close
+module clears nothing more. The verdict of close n is written in its clock 15
+and the slot's next close comes 16 clocks later at the soonest. A simulation
+assertion fails if a locked close tests for a restart before its slot's last
+verdict is in.
+
 Everything a close only keeps for later runs behind the answers. The timing
 search adds the squared quadrature in clock 4, and at a window end it takes
 the sum's square times the mean share off over clocks 5 to 8 and keeps the
@@ -1390,6 +1433,9 @@ gap block does) now repeat what the class does, and leave its records
 unchanged. The acquire case runs four clean carriers at 1.0 and 1.5 Mb/s
 from the acquisition state through the hand-over and on in lock for 20
 blocks, so word 112 and the rest of the context cross the change of trellis.
+The acquire-slow case runs clean carriers at 0.5 and 1.0 Mb/s for 40
+blocks. One of its 0.5 Mb/s carriers locks wrongly and restarts after closes
+of poor quality, and the case fails if no restart of that kind happens.
 The arrival case runs four channels on noise alone, with their carriers
 coming 0.3 to 1.2 ms after the start, so each acquisition starts over at the
 arrival and runs on into lock. Odd and even seeds take two sets of arrival
@@ -1399,9 +1445,11 @@ with carriers 30 dB above the noise, and seeds 5 and 6 run 56 blocks at
 script checks that the bench fails on a flipped record word, a load
 held past the block time-out, a close module that applies the deferred error
 without the new pick's confirmation, a close module that writes the vote a
-clock after its step's result, a ring that keeps its frequency word at an
-arrival and the two hand-over faults below, each built from a changed copy.
-The late vote fails on the vote's order assertion.
+clock after its step's result, a close module without the restart after
+closes of poor quality, one whose locked closes get no quality verdict, a
+ring that keeps its frequency word at an arrival and the two hand-over faults
+below, each built from a changed copy. The late vote fails on the vote's
+order assertion and the missing verdict on the restart's.
 
 The arrival case found two faults at the hand-over, which are mended. The
 first main close after a hand-over took the unit's held values of the last
@@ -1414,19 +1462,19 @@ as not valid for a locked slot whose main trellis is not live yet.
 The trellis unit gives the pattern size of each close's decided pattern on
 ``result_size``, takes the amplitude's quarter gain on ``request_fast`` and
 guards the reciprocal below 16, and the engine connects all three. At
-5dc9ba4, and with the arrival restart merged, every record and context word
-of every case agrees with the class: the directed case (91,401 checks),
-stress seeds 1 to 5 (57,850 to 81,255 checks each), the search case
-(20,361), the acquire case (135,624, 80 blocks, 40 of them with differential
-closes), the swap case (92,144, starts with another channel's context and
-blocks without a close storing its words back) and the throughput case
-(110,394, margin 1.345). Each held close sample reads its sample again, and
-that read is checked, so the counts fall with the held samples. With the
-arrival restart, arrival seeds 1 to 3 (216,574 to 216,628 checks), 5 and 6
-(378,883 and 379,090) agree with the class too. Seed 4
-differs from channel 2 block 27 on, where the class drops a wrong lock after
-restart closes of poor quality, which the close module does not do (review
-row 53, listed).
+7bd033a every record and context word of every case agrees with the class:
+the directed case (91,401 checks), stress seeds 1 to 5 (57,850 to 81,255
+checks each), the search case (20,361), the acquire case (135,624, 80
+blocks, 40 of them with differential closes), the acquire-slow case
+(269,961, 160 blocks, one restart after closes of poor quality), the swap
+case (92,144, starts with another channel's context and blocks without a
+close storing its words back), arrival seeds 1 to 4 (216,574 to 216,628,
+seed 4 with one restart after closes of poor quality), 5 and 6 (379,090 and
+378,883) and the throughput case (110,394, margin 1.345). Each held close
+sample reads its sample again, and that read is checked, so the counts fall
+with the held samples. At 4f75237, before rule 5, arrival seed 4 differed
+from channel 2 block 27 on and acquire-slow from channel 2 block 14 on, both
+where the class drops a wrong lock after closes of poor quality.
 
 Known gaps of the plan
 ----------------------
@@ -1445,10 +1493,6 @@ Known gaps of the plan
   often, and the bench must count them. The clean carrier's timing code of 14
   after the search can step the timing by up to 0.75 symbol at a close, which
   the ring's assertion against closes in consecutive samples would catch.
-- The close module does not restart the acquisition after ``restart`` closes
-  of poor quality (review row 53). A carrier that arrives while a slot is
-  locked on noise, or locks wrongly after its arrival, meets that rule, as
-  arrival seed 4 of the engine bench does.
 - The trellis unit alone is 13,215 LUT equivalents against its budget of
   6,000 (Size), and no organization of the class's arithmetic that we found
   meets it. The reduced-state unit for the class's 16-state option is 12,714,
@@ -1465,5 +1509,5 @@ Known gaps of the plan
 - The unit takes its chunks one clock after their read, which leaves the
   engine's worst path in one clock (Size). A unit that takes chunk k in
   G + k + 3 lets the engine be built with ``CHUNK_PIPELINED``.
-- Review rows 40, 42, 47, 48, 52 and 53 are open and row 41 is built
+- Review rows 40, 42, 47, 48 and 52 are open and row 41 is built
   otherwise (``doc/design_review.rst``).

@@ -379,10 +379,10 @@ The lock checks run noise alone for 0.3 or 1.2 ms ahead of a carrier at
 30 dB or 6 dB, within 10 kHz, and count the flag limits of ``doc/engines.rst``
 from the block in which the carrier arrives. A burst also fails on a flagged
 record before the carrier, on a wrong bit under the flag at 30 dB, and on a
-flagged record with more than a third of its bits wrong at 6 dB. At 3ffd417
-the 30 dB bursts fail 9 of 480 (all at 0.5 Mb/s), against 19 before the
-presence vote took the power's bias into account, ten of which had flagged
-the noise ahead of the carrier. The 6 dB bursts fail 465 of 480, 463 of them on a false lock (see
+flagged record with more than a third of its bits wrong at 6 dB. At 7bd033a
+the 30 dB bursts fail 11 of 480, all at 0.5 Mb/s. Before the presence vote
+took the power's bias into account (3ffd417) they failed 19, ten of which had
+flagged the noise ahead of the carrier. The 6 dB bursts fail 465 of 480, 463 of them on a false lock (see
 Lock flag). Carriers of 14 and 20 dB after
 1.2 ms of noise used to show a false lock under the flag in most bursts and
 now flag after the noisy schedule, at a median of block 37 to 40 after the
@@ -484,15 +484,18 @@ test passes when
 
 and holds with 32 in place of 12, so the flag sets on the first and clears
 when the second fails. While a carrier is present and the second fails,
-``poor`` counts symbols, and 64 s of them in a row drop the lock and start
-the acquisition again. The flag bits are kept through a gap block. Lock is also dropped, as before, when the mean
+``poor`` counts symbols. Once 64 s of them stand in a row, the next symbol
+drops the lock and runs as the first of a new acquisition, with no loop
+steps of its own, because the test of a symbol needs its own envelope and
+decision, which the engine has only after that symbol's loop steps. The flag
+bits are kept through a gap block. Lock is also dropped, as before, when the mean
 discriminator output exceeds 240.
 
 For example, a clean carrier handed over at a residual of 900 Hz at 0.5 Mb/s
 keeps ``miss`` between 50 and 80, fails the test, has no flag and restarts
-after 64 symbols. The same lock at 12 dB has a spread of about 0.3 and a bar
-near 0.7, so a right lock there keeps its flag, and a wrong one can keep it
-too (``runs/ber/multih_correlative_acquisition.rst``).
+in the symbol after its 64th failed test. The same lock at 12 dB has a
+spread of about 0.3 and a bar near 0.7, so a right lock there keeps its
+flag, and a wrong one can keep it too (``runs/ber/multih_correlative_acquisition.rst``).
 
 At 6 dB the flag meets its time limits but mostly on a false lock. Every
 one of the lock checks' 32 plain 6 dB bursts and 463 of their 480 arrival

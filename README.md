@@ -162,9 +162,9 @@ known-issues list gives every open item with its cause.
    a differential close takes its error from the last completed step and
    applies it one close later when confirmed (`runs/multih-model-rules-01`,
    in the class since b4cf4c7). That costs acquisition: the model test passes
-   126 of 143 checks at 3ffd417, and 15 of its misses are late noise-free
+   128 of 143 checks at 7bd033a, and 13 of its misses are late noise-free
    starts (62 of 80 random starts within 10 kHz in time at 0.5 Mb/s, 77 of
-   80 at 1.0 Mb/s, twelve sent-bits and stamp checks of the same bursts, none
+   80 at 1.0 Mb/s, ten sent-bits and stamp checks of the same bursts, none
    with a wrong bit, and one 6 dB burst at 0.5 Mb/s flagged in block 31,
    limit 30). The other two are the 6 dB false locks described below. The
    discriminator loop before the search is unbiased and slow on purpose,
@@ -182,8 +182,8 @@ known-issues list gives every open item with its cause.
    at 1.0 Mb/s it slips at 9 dB (cause not looked for). A carrier that
    arrives after its channel starts (review row 62) restarts the acquisition
    once its envelope rises well above the floor the channel has seen (since
-   cc81317). With 0.3 or 1.2 ms of noise ahead, 9 of 480 bursts at 30 dB
-   miss the flag limits counted from the carrier at 3ffd417, and 33 of 960 at
+   cc81317). With 0.3 or 1.2 ms of noise ahead, 11 of 480 bursts at 30 dB
+   miss the flag limits counted from the carrier at 7bd033a, and 33 of 960 at
    14 or 20 dB keep a false lock under the flag (`arrival` and `between` rows
    of the checks file, `runs/multih-correlative-arrival-01`). Noise alone no
    longer sets the flag at any level from 2 to 50 LSB rms a rail (since
@@ -196,8 +196,11 @@ known-issues list gives every open item with its cause.
    *RTL.* The sample ring, close module, trellis unit and engine under
    `rtl/multih_correlative/` follow the class. Their benches pass from lock
    and from acquisition, and the engine's directed, stress, search, acquire,
-   swap and throughput cases equal the class in every record and context
-   word, differential blocks and the hand-over included. Its start and block end
+   acquire-slow, swap, arrival and throughput cases equal the class in every
+   record and context word, differential blocks, the hand-over and both
+   restarts included. The restart after closes of poor quality takes effect
+   in the slot's next close, which the close module can know in time (row
+   53, 7bd033a, `runs/multih-correlative-restart-01`). Its start and block end
    move a slot's words through the unit's transfers (rows 45 and 56,
    `runs/multih-correlative-engine-04`). Its close posts the step in clock
    0, takes a step that ends in clock 1 and votes without holding the next
@@ -220,7 +223,7 @@ known-issues list gives every open item with its cause.
    9,400 of it, stay (`runs/multih-trellis-reduced-01`, rows 58 to 60). So
    the detector's arithmetic outside the add-compare-select has to become
    cheaper before the engine can fit. Review rows 40, 42, 43, 47, 48, 50 to
-   54, 58 and 59 are open or answered only by plan changes. The multi-h
+   52, 54, 58 and 59 are open or answered only by plan changes. The multi-h
    waveform has no differential code, and no test shows whether a detector
    can settle at a wrong carrier phase.
 5. **SOQPSK-TG acquisition.** No loop word acquires every offset up to
