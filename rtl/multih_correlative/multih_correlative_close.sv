@@ -56,6 +56,10 @@ module multih_correlative_close (
   input  logic        result_valid,
   input  logic [1:0]  result_slot,
 
+  // Slots whose restart at the next close hinges on the last close's vote,
+  // whose close may not enter while that vote is still owed
+  output logic [3:0]  restart_undecided,
+
   // Envelope and spread of a close once the ring has settled them
   input  logic        quality_valid,
   input  logic [1:0]  quality_slot,
@@ -142,6 +146,9 @@ module multih_correlative_close (
   logic [9:0]  poor [4];
   logic        settled [4];       // the block began 19 symbols or more after the hand-over
   logic        restart;           // clock 0: the close starts the acquisition again
+  logic [1:0]  restart_scale [4];
+  logic        at_limit [4];      // run of failed tests at its limit after the last vote
+  logic [1:0]  due [4];           // the same after the next vote against (0) or for (1) a carrier
 
   // Differential loop error of the slot's last differential close, read in
   // clock 0 of the next one and written in clock 1, laid out as in context
@@ -899,20 +906,17 @@ module multih_correlative_close (
   verdict_t verdict [4];
 
   // Presence, its flag and the run of failed quality tests after a vote
-  typedef struct packed {
-    logic [8:0] presence;
-    logic       present;
-    logic [9:0] poor;
-  } flags_t;
+  function automatic logic [8:0] presence_after(input logic [8:0] last, input logic vote_for);
+    return 9'(11'(last) + 11'($signed(11'(vote_for ? 256 : 0) - 11'(last)) >>> 4));
+  endfunction
 
-  function automatic flags_t voted(input logic [8:0] presence_last, input logic present_last, input logic [9:0] poor_last,
-                                   input logic tracking, input logic hold, input logic vote_for);
-    flags_t f;
-    f.presence = 9'(11'(presence_last) + 11'($signed(11'(vote_for ? 256 : 0) - 11'(presence_last)) >>> 4));
-    f.present  = present_last ? f.presence >= 9'd96 : f.presence >= 9'd160;
-    f.poor     = !tracking || !f.present || hold ? 10'd0 :
-                 poor_last == 10'd1023 ? 10'd1023 : poor_last + 10'd1;
-    return f;
+  function automatic logic present_after(input logic last, input logic [8:0] level);
+    return last ? level >= 9'd96 : level >= 9'd160;
+  endfunction
+
+  function automatic logic [9:0] run_after(input logic [9:0] last, input logic tracking, input logic hold,
+                                           input logic now_present);
+    return !tracking || !now_present || hold ? 10'd0 : last == 10'd1023 ? 10'd1023 : last + 10'd1;
   endfunction
 
   // Share of unconfirmed closes, a 32nd of the way to 0 or 256
@@ -1025,22 +1029,29 @@ module multih_correlative_close (
   assign vote_write = result_valid && !rst;
   assign vote_slot  = result_slot;
 
-  // Restart after 64 scale failed quality tests in a row. The last close's
-  // verdict is in by clock 0, but when its step ends in this clock its vote
-  // is not written yet, so the run is taken from the same two outcomes with
-  // the vote compared here.
-  always_comb begin
-    flags_t     outcome [2];
-    logic       vote_now;
-    logic [9:0] run, limit;
-    for (int v = 0; v < 2; v++)
-      outcome[v] = voted(presence[close_slot], present[close_slot], poor[close_slot], verdict[close_slot].tracking,
-                         verdict[close_slot].hold, v == 1);
-    vote_now = !never[close_slot] && ending_size > threshold[close_slot];
-    run      = ending_now ? outcome[vote_now].poor : poor[close_slot];
-    limit    = 10'({3'(settings_memory[close_slot].scale) + 3'd1, 6'd0});
-    restart  = close && close_locked && run >= limit;
+  // Restart after 64 scale failed quality tests in a row. When the slot's
+  // last step ends in clock 1 its vote is still owed in clock 0, so the close
+  // takes the run from both outcomes of that vote, kept a clock ahead, and
+  // the engine holds the close sample when they differ. That keeps the
+  // vote's compare out of the step request.
+  function automatic logic [9:0] run_limit(input logic [1:0] scale);
+    return 10'({3'(scale) + 3'd1, 6'd0});
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      for (int v = 0; v < 2; v++) begin
+        logic now_present;
+        now_present = present_after(present[k], presence_after(presence[k], v == 1));
+        due[k][v]   <= run_after(poor[k], verdict[k].tracking, verdict[k].hold, now_present) >= run_limit(restart_scale[k]);
+      end
+    end
+    if (load) restart_scale[load_slot] <= load_loop[31:30];
   end
+
+  always_comb for (int k = 0; k < 4; k++) restart_undecided[k] = due[k][0] != due[k][1];
+
+  assign restart = close && close_locked && (ending_now ? due[close_slot][0] : at_limit[close_slot]);
 
 `ifndef SYNTHESIS
   // The order the class keeps: a slot's threshold is ready when its close's
@@ -1085,6 +1096,26 @@ module multih_correlative_close (
     end
     if (!rst && close && close_locked) assert (judged[close_slot])
       else $error("slot %0d tests for a restart before the quality verdict of its last close", close_slot);
+  end
+
+  // Restarts with the last vote owed, counted by the bench
+  logic restart_owed /* verilator public_flat_rd */;
+  assign restart_owed = !rst && restart && ending_now;
+
+  // The outcomes kept a clock ahead against those of the present state, at
+  // every close that takes them
+  always_ff @(posedge clk) begin
+    if (!rst && close && close_locked && ending_now) begin
+      logic [1:0] now;
+      for (int v = 0; v < 2; v++) begin
+        logic now_present;
+        now_present = present_after(present[close_slot], presence_after(presence[close_slot], v == 1));
+        now[v]      = run_after(poor[close_slot], verdict[close_slot].tracking, verdict[close_slot].hold, now_present) >=
+                      run_limit(restart_scale[close_slot]);
+      end
+      assert (due[close_slot] == now && now[0] == now[1])
+        else $error("slot %0d restart outcomes %b kept, %b now, with its vote owed", close_slot, due[close_slot], now);
+    end
   end
 `endif
 
@@ -1158,18 +1189,24 @@ module multih_correlative_close (
     // The vote, then the run of failed quality tests while the carrier is
     // present. Both outcomes are formed beside the vote, which only chooses.
     if (vote_write) begin
-      flags_t outcome [2];
-      for (int v = 0; v < 2; v++)
-        outcome[v] = voted(presence[vote_slot], present[vote_slot], poor[vote_slot], verdict[vote_slot].tracking,
-                           verdict[vote_slot].hold, v == 1);
-      presence[vote_slot] <= outcome[vote].presence;
-      present[vote_slot]  <= outcome[vote].present;
-      poor[vote_slot]     <= outcome[vote].poor;
+      logic [8:0] level [2];
+      logic       now_present [2];
+      logic [9:0] run [2];
+      for (int v = 0; v < 2; v++) begin
+        level[v]       = presence_after(presence[vote_slot], v == 1);
+        now_present[v] = present_after(present[vote_slot], level[v]);
+        run[v]         = run_after(poor[vote_slot], verdict[vote_slot].tracking, verdict[vote_slot].hold, now_present[v]);
+      end
+      presence[vote_slot] <= level[vote];
+      present[vote_slot]  <= now_present[vote];
+      poor[vote_slot]     <= run[vote];
+      at_limit[vote_slot] <= run[vote] >= run_limit(restart_scale[vote_slot]);
     end
 
     if (loss) begin
-      good[loss_slot] <= 1'b0;
-      poor[loss_slot] <= '0;
+      good[loss_slot]     <= 1'b0;
+      poor[loss_slot]     <= '0;
+      at_limit[loss_slot] <= 1'b0;
     end
     if (load) begin
       presence[load_slot] <= load_flag_word[8:0];
@@ -1177,6 +1214,7 @@ module multih_correlative_close (
       miss[load_slot]     <= load_flag_word[18:10];
       good[load_slot]     <= load_flag_word[19];
       poor[load_slot]     <= load_flag_word[29:20];
+      at_limit[load_slot] <= load_flag_word[29:20] >= run_limit(load_loop[31:30]);
       settled[load_slot]  <= load_locked && load_lock_count >= plan_of(load_loop[31:30], load_noise).lock_end + 14'(DELAY + 8);
     end
   end

@@ -410,6 +410,7 @@ module multih_correlative_engine
   logic [23:0] close_residual, close_residual_least;
   logic [17:0] close_residual_sum;
   logic        close_main_live, close_difference_live, close_lost;
+  logic [3:0]  close_restart_undecided;
   logic [29:0] close_flag_word;
   logic [15:0] close_deferred;
   logic        close_flag;
@@ -446,6 +447,7 @@ module multih_correlative_engine
     .ending_size           (unit_ending_size),
     .result_valid          (unit_result_write),
     .result_slot           (unit_result_slot),
+    .restart_undecided     (close_restart_undecided),
     .quality_valid         (ring_quality_valid),
     .quality_slot          (ring_quality_slot),
     .quality_envelope      (ring_quality_envelope),
@@ -605,18 +607,24 @@ module multih_correlative_engine
 
   // A close sample waits while the slot's last step has not ended by the
   // next clock, in which the close module takes that step's results from the
-  // unit's last stage, and its data is read again in the next turn
+  // unit's last stage, or while it ends then with the slot's restart still
+  // hanging on its vote, and its data is read again in the next turn
   logic turn_hold;
-  assign turn_hold          = ring_event && (unit_busy[turn_slot] && !(unit_ending_valid && unit_ending_slot == turn_slot) ||
-                                             deferred[turn_slot]);
+  logic turn_ending;
+  assign turn_ending        = unit_ending_valid && unit_ending_slot == turn_slot;
+  assign turn_hold          = ring_event && (unit_busy[turn_slot] && !turn_ending || deferred[turn_slot] ||
+                                             turn_ending && close_restart_undecided[turn_slot]);
   assign ring_sample_valid  = !odd && read_sent[1] && !turn_hold && status[turn_slot] == S_RUN;
   assign ring_sample_word   = rd_data;
   assign ring_sample_last   = consumed[turn_slot] + 9'd1 == block_length[turn_slot];
 
 `ifndef SYNTHESIS
-  // Held close samples, counted by the bench
+  // Held close samples, counted by the bench, and those held for an
+  // undecided restart
   logic held_turn /* verilator public_flat_rd */;
-  assign held_turn = !odd && read_sent[1] && turn_hold && status[turn_slot] == S_RUN;
+  logic held_restart /* verilator public_flat_rd */;
+  assign held_turn    = !odd && read_sent[1] && turn_hold && status[turn_slot] == S_RUN;
+  assign held_restart = held_turn && turn_ending && close_restart_undecided[turn_slot];
 `endif
 
   // Chunks for the unit, with the loaded accumulators added to the block's first close

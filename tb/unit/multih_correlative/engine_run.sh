@@ -1,7 +1,7 @@
 #!/bin/sh
 # Correlative multi-h engine bench: directed, stress seeds, search, acquisition,
-# context swaps, carrier arrival, throughput count, and the checks that must
-# fail on a bad input
+# restarts, context swaps, carrier arrival, throughput count, and the checks
+# that must fail on a bad input
 set -e
 cd "$(dirname "$0")/../../.."
 out=${MULTIH_CORRELATIVE_DIR:-build/multih_correlative}/engine
@@ -19,6 +19,7 @@ done
 "$bench" --case search || status=1
 "$bench" --case acquire || status=1
 "$bench" --case acquire-slow || status=1
+"$bench" --case restart --seed 3 || status=1
 "$bench" --case swap || status=1
 for seed in 1 2 3 4 5 6; do
   ${PYTHON:-python3} scripts/run_known.py unit-multih-correlative-engine-arrival-$seed -- \
@@ -29,10 +30,10 @@ ${PYTHON:-python3} scripts/run_known.py unit-multih-correlative-engine-throughpu
 
 # Each kind of check fails once: a flipped record word, a load held past the
 # block time-out, a deferred error applied unconfirmed, a vote written late,
-# no restart after closes of poor quality, a missing quality verdict, a main
-# and a differential trellis word flipped in a load that a block without a
-# close stores back, held values kept through a hand-over, and a frequency
-# word kept at a carrier's arrival
+# no restart after closes of poor quality, a restart that ignores an owed
+# vote, a missing quality verdict, a main and a differential trellis word
+# flipped in a load that a block without a close stores back, held values
+# kept through a hand-over, and a frequency word kept at a carrier's arrival
 if "$bench" --case directed --flip-record-word 20 > "$out/fault_record.log" 2>&1; then
   echo "FAIL the engine bench passes a flipped record word"
   status=1
@@ -88,13 +89,13 @@ else
   echo "pass the engine bench fails on a vote written a clock after its result: $(grep -m1 'Assertion failed' "$fault/run.log")"
 fi
 
-# A close module without the restart after closes of poor quality, and one
-# whose locked closes never get their quality verdict, which the restart's
-# order assertion must catch
+# A close module without the restart after closes of poor quality, one that
+# ignores the last close's owed vote, and one whose locked closes never get
+# their quality verdict, which the restart's order assertion must catch
 fault=$out/no_restart
 mkdir -p "$fault/rtl"
 cp rtl/multih_correlative/multih_correlative_*.sv "$fault/rtl/"
-sed -i "s/restart  = close \&\& close_locked \&\& run >= limit;/restart  = close \&\& close_locked \&\& run >= limit \&\& 1'b0;/" \
+sed -i "s/^  assign restart = close \&\& close_locked \&\& \(.*\);/  assign restart = close \&\& close_locked \&\& \1 \&\& 1'b0;/" \
   "$fault/rtl/multih_correlative_close.sv"
 if cmp -s rtl/multih_correlative/multih_correlative_close.sv "$fault/rtl/multih_correlative_close.sv"; then
   echo "FAIL the no-restart fault found no line to change in the close module"
@@ -107,6 +108,25 @@ elif "$fault/obj/tb_engine" --case acquire-slow > "$fault/run.log" 2>&1; then
   status=1
 else
   echo "pass the engine bench fails on a close module without the restart: $(grep -m1 FAIL "$fault/run.log")"
+fi
+# A close module that takes the run from the last vote's register even while
+# that vote is owed
+fault=$out/owed_vote
+mkdir -p "$fault/rtl"
+cp rtl/multih_correlative/multih_correlative_*.sv "$fault/rtl/"
+sed -i "s/(ending_now ? due\[close_slot\]\[0\] : at_limit\[close_slot\])/at_limit[close_slot]/" \
+  "$fault/rtl/multih_correlative_close.sv"
+if cmp -s rtl/multih_correlative/multih_correlative_close.sv "$fault/rtl/multih_correlative_close.sv"; then
+  echo "FAIL the owed-vote fault found no line to change in the close module"
+  status=1
+elif ! sh tb/unit/multih_correlative/engine_build.sh "$fault" "$fault/rtl"; then
+  echo "FAIL the owed-vote fault did not build"
+  status=1
+elif "$fault/obj/tb_engine" --case restart --seed 3 > "$fault/run.log" 2>&1; then
+  echo "FAIL the engine bench passes a restart that ignores an owed vote"
+  status=1
+else
+  echo "pass the engine bench fails on a restart that ignores an owed vote: $(grep -m1 FAIL "$fault/run.log")"
 fi
 fault=$out/no_verdict
 mkdir -p "$fault/rtl"

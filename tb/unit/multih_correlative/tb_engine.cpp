@@ -282,6 +282,8 @@ class Bench {
   long last_store_word = -1;
   long busy_four = 0;
   long held_turns = 0;
+  long held_restarts = 0;         // close samples held for a restart that hangs on a vote
+  long owed_restarts = 0;         // restarts taken with the last close's vote owed
   long differing_starts = 0;      // starts whose context differs from the slot's last one in words 44 to 125
   long carried_main = 0;          // compared blocks without a close that store such a context's main words back
   long carried_differential = 0;  // the same with differential words
@@ -518,6 +520,8 @@ class Bench {
     }
     if (running == kSlots) busy_four++;
     held_turns += top_->rootp->multih_correlative_engine__DOT__held_turn;
+    held_restarts += top_->rootp->multih_correlative_engine__DOT__held_restart;
+    owed_restarts += top_->rootp->multih_correlative_engine__DOT__u_close__DOT__restart_owed;
     drain_clocks += top_->rootp->multih_correlative_engine__DOT__drain_clock;
     start_clocks += top_->rootp->multih_correlative_engine__DOT__start_clock;
     capture_clocks += top_->rootp->multih_correlative_engine__DOT__capture_clock;
@@ -1194,6 +1198,50 @@ int acquire(bool slow) {
 // half the blocks are one to three samples long and mostly close no symbol,
 // so their store must give back the loaded trellis words and correlations
 // of the other channel's context.
+// Clean carriers at 1.5 Mb/s started in lock at random timings, most of
+// which lock wrongly and restart after closes of poor quality, on eight
+// channels back to back, so that some restarting closes enter as the last
+// step of their slot ends
+int restart() {
+  Bench bench;
+  std::mt19937& random = bench.generator;
+  constexpr int kChannels = 8;
+  constexpr int kBlocks = 8;
+  bench.setup(kChannels);
+  for (int c = 0; c < kChannels; c++) {
+    Channel& ch = bench.channels[static_cast<std::size_t>(c)];
+    ch.bit_rate = 1.5e6;
+    ch.offset = (static_cast<double>(random() % 2001) - 1000.0) * 2.0;
+    ch.ebn0 = 100.0;
+    ch.amplitude = 4000.0 + (random() % 4000);
+    ch.symbol_phase = (random() % 1000) / 1000.0;
+    ch.rate = rate_word(ch.bit_rate);
+    ch.loop = multih_correlative_loop(ch.bit_rate);
+    ch.planned = kBlocks;
+    ch.context = locked_context(static_cast<std::uint32_t>(random()));
+    ch.context_valid = true;
+    make_samples(ch, 256 * kBlocks, options.seed * 1000u + 700u + static_cast<std::uint64_t>(c));
+  }
+  bench.reset_engine(4);
+  bench.random_ready = false;
+  bench.load_gaps = false;
+  bench.load_latency_min = 20;
+  bench.load_latency_max = 300;
+  int next = 0;
+  while (bench.blocks_done < kChannels * kBlocks) {
+    cycle++;
+    if (cycle > 4000000) fail("time-out: %d blocks finished", bench.blocks_done);
+    dispatch_in_turn(bench, kChannels, next, 0x5000000ull, 820ull);
+    bench.step_clock(false);
+  }
+  bench.report();
+  std::printf("restarts with the last vote owed %ld, close samples held for an undecided restart %ld\n",
+              bench.owed_restarts, bench.held_restarts);
+  expect(bench.poor_restarts >= 1, "restarts after closes of poor quality %ld", bench.poor_restarts);
+  expect(bench.owed_restarts >= 1, "restarts with the last vote owed %ld", bench.owed_restarts);
+  return 0;
+}
+
 int swap() {
   Bench bench;
   std::mt19937& random = bench.generator;
@@ -1314,7 +1362,7 @@ int arrival() {
 }
 
 void usage() {
-  std::printf("usage: tb_engine [--case directed|stress|throughput|search|acquire|acquire-slow|swap|arrival] [--seed N]\n"
+  std::printf("usage: tb_engine [--case directed|stress|throughput|search|acquire|acquire-slow|restart|swap|arrival] [--seed N]\n"
               "                 [--ready PERCENT] [--min-margin X] [--blocks N] [--timeout CLOCKS] [--flip-record-word N]\n"
               "                 [--flip-load-word N] [--flip-differential] [--late-load CLOCKS]\n"
               "                 [--keep-going] [--trace FILE]\n");
@@ -1372,6 +1420,7 @@ int main(int argc, char** argv) {
   else if (options.scenario == "search") search();
   else if (options.scenario == "acquire") acquire(false);
   else if (options.scenario == "acquire-slow") acquire(true);
+  else if (options.scenario == "restart") restart();
   else if (options.scenario == "swap") swap();
   else if (options.scenario == "arrival") arrival();
   else usage();
