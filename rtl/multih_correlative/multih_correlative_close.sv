@@ -145,7 +145,7 @@ module multih_correlative_close (
   logic        good [4];
   logic [9:0]  poor [4];
   logic        settled [4];       // the block began 19 symbols or more after the hand-over
-  logic        restart;           // clock 0: the close starts the acquisition again
+  logic        restart;           // clock 0: a close now starts the acquisition again
   logic [1:0]  restart_scale [4];
   logic        at_limit [4];      // run of failed tests at its limit after the last vote
   logic [1:0]  due [4];           // the same after the next vote against (0) or for (1) a carrier
@@ -345,15 +345,15 @@ module multih_correlative_close (
   taken_t taken;
 
   // Clock 0: the step goes to the unit, its kind from the ring's lock count.
-  // A restarting close runs as the acquisition's first close.
+  // A restarting close runs as the acquisition's first close. It needs a
+  // lock, so the differential test and the count's compares stay off the
+  // restart's path.
   always_comb begin
-    logic [1:0]  scale;
-    logic [13:0] count;
-    logic        tracking, differential;
+    logic [1:0] scale;
+    logic       tracking, differential;
     scale        = settings_memory[close_slot].scale;
-    count        = restart ? 14'd0 : close_lock_count;
     tracking     = close_locked && !restart;
-    differential = !tracking && count >= plan_of(scale, close_noise).search_start;
+    differential = !close_locked && close_lock_count >= plan_of(scale, close_noise).search_start;
 
     request        = close && !rst;
     request_slot   = close_slot;
@@ -361,7 +361,7 @@ module multih_correlative_close (
     request_parity = close_parity;
     request_class  = close_class;
     request_clear  = tracking ? !main_live[close_slot] : differential ? !difference_live[close_slot] : 1'b1;
-    request_fast   = count < plan_of(scale, close_noise).fast;
+    request_fast   = restart || close_lock_count < plan_of(scale, close_noise).fast;
   end
 
   // A step ending in this clock gives its results here, a clock before the
@@ -1051,7 +1051,7 @@ module multih_correlative_close (
 
   always_comb for (int k = 0; k < 4; k++) restart_undecided[k] = due[k][0] != due[k][1];
 
-  assign restart = close && close_locked && (ending_now ? due[close_slot][0] : at_limit[close_slot]);
+  assign restart = close_locked && (ending_now ? due[close_slot][0] : at_limit[close_slot]);
 
 `ifndef SYNTHESIS
   // The order the class keeps: a slot's threshold is ready when its close's
@@ -1100,7 +1100,7 @@ module multih_correlative_close (
 
   // Restarts with the last vote owed, counted by the bench
   logic restart_owed /* verilator public_flat_rd */;
-  assign restart_owed = !rst && restart && ending_now;
+  assign restart_owed = !rst && close && restart && ending_now;
 
   // The outcomes kept a clock ahead against those of the present state, at
   // every close that takes them

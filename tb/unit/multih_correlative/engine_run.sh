@@ -95,7 +95,7 @@ fi
 fault=$out/no_restart
 mkdir -p "$fault/rtl"
 cp rtl/multih_correlative/multih_correlative_*.sv "$fault/rtl/"
-sed -i "s/^  assign restart = close \&\& close_locked \&\& \(.*\);/  assign restart = close \&\& close_locked \&\& \1 \&\& 1'b0;/" \
+sed -i "s/^  assign restart = close_locked \&\& \(.*\);/  assign restart = close_locked \&\& \1 \&\& 1'b0;/" \
   "$fault/rtl/multih_correlative_close.sv"
 if cmp -s rtl/multih_correlative/multih_correlative_close.sv "$fault/rtl/multih_correlative_close.sv"; then
   echo "FAIL the no-restart fault found no line to change in the close module"
