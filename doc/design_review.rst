@@ -965,21 +965,23 @@ of clock 2.
        turn. The ring takes the phase step in clock 5 and the lock state in
        clock 6. Found while building the close module, not by the review.
      - medium
-     - Fixed in the class and the close module (7bd033a). The class drops
-       the lock at the start of the slot's next close, which runs as the
-       acquisition's first (model rule 5), and by that close's clock 0 the
-       verdict of close n is in and its step has ended or ends in that
-       clock. The close module then tests the run from its register or from
-       the vote's two outcomes with the vote compared on the unit's ending
-       outputs, and posts a scaling-only step. The ring and block control are
-       unchanged, and a simulation assertion checks that the verdict comes
-       first. The model test gives 128 of 143 checks (126 before), the lock
-       checks the same counts but for 11 of 160 clean 0.5 Mb/s arrival bursts
-       late (9 before) (``runs/multih-correlative-restart-01``).
-     - ``tb_engine --case arrival --seed 4`` and ``--case acquire-slow``
-       (make unit-multih-correlative-engine at 7bd033a), every record and
-       context word equal to the class, with the faults of a close module
-       without the restart and of one without quality verdicts seen to fail
+     - Fixed in the class and the close module (7bd033a, 7323b4d). The
+       class drops the lock at the start of the slot's next close, which
+       runs as the acquisition's first (model rule 5). By that close's clock
+       0 the verdict of close n is in and its vote is written or due in
+       clock 1. The close module reads a limit flag written with the vote,
+       or, while the vote is owed, the two flags for a vote against and for
+       a carrier kept a clock ahead, and the engine holds the close sample
+       when those differ. The restart posts a scaling-only step, the ring is
+       unchanged, and two simulation assertions check the order. The model
+       test gives 128 of 143 checks (126 before), the lock checks the same
+       counts but for 11 of 160 clean 0.5 Mb/s arrival bursts late (9
+       before) (``runs/multih-correlative-restart-01``).
+     - ``tb_engine --case arrival --seed 4``, ``--case acquire-slow`` and
+       ``--case restart --seed 3`` (make unit-multih-correlative-engine at
+       7323b4d), every record and context word equal to the class, with a
+       close module without the restart, one that ignores an owed vote and
+       one without quality verdicts seen to fail
    * - 54
      - The schedule count with transfer grants
        (``scripts/multih_correlative_count.py`` at 441bdc5) posts a close's

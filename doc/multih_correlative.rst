@@ -121,19 +121,21 @@ all five.
    class).** When a lock's run of failed quality tests with the carrier
    present (``poor``) has reached ``restart`` (64 x scale), the class drops
    the lock at the start of the slot's next close, which then runs as the
-   first close of the acquisition: a scaling-only step at the amplitude's
-   fast gain, no loop steps, and the fast frequency code for its sample. The
-   class used to drop the lock inside the close whose test failed for the
+   first close of the acquisition: a scaling-only step at the amplitude's fast
+   gain, no loop steps, and the fast frequency code for its sample. The class
+   used to drop the lock inside the close whose test failed for the
    64 x scale-th time, so that close's own phase and frequency steps took the
-   wide loop and its sample the fast frequency term. The engine cannot do
-   that, because close n's test needs close n's settled envelope (clock 15)
-   and its decided pattern's size (with its step's result, clock 29 at the
-   soonest), while close n forms its loop steps by clock 5. By clock 0 of the
-   next close both are known (Block control). The model test passes 128 of
-   its 143 checks instead of 126. The lock checks keep their counts except
-   the arrival check, whose clean bursts at 0.5 Mb/s miss the flag limits in
-   11 of 160 instead of 9, because the one-close shift moves 15 of them, some
-   earlier and some later (``runs/multih-correlative-restart-01``).
+   wide loop and its sample the fast frequency term. The engine cannot do that,
+   because close n's test needs close n's settled envelope (clock 15) and its
+   decided pattern's size (with its step's result, clock 29 at the soonest),
+   while close n forms its loop steps by clock 5. By clock 0 of the next close
+   the verdict is in and the vote is written or due in clock 1, whose two
+   outcomes the close module keeps ready (Block control). The model test
+   passes 128 of its 143 checks instead of 126. The lock checks keep their
+   counts except the arrival check, whose clean bursts at 0.5 Mb/s miss the
+   flag limits in 11 of 160 instead of 9, because the one-close shift moves 15
+   of them, some earlier and some later
+   (``runs/multih-correlative-restart-01``).
 
 Sample ring
 -----------
@@ -898,13 +900,16 @@ block control   4,310, 7, 1       3,466, 8, 0       4,392, 8, 0       4,416, 8, 
 trellis unit    13,215, 12, 22    13,215, 12, 22    13,297, 12, 22    13,307, 12, 22    13,307, 12, 22
 ==============  ================  ================  ================  ================  ================
 
-The restart after closes of poor quality (rule 5) adds 209 to the close
-module, 4,063 at 7bd033a against 3,854 at 4f75237 (2,751 and 2,592 LUT4,
-562 and 537 CCU2C, 47 TRELLIS_DPR16X4, 3 EBR and 2 multipliers in both).
-The logic added is a second compare of the vote on the unit's ending
-outputs, the run's two outcomes and the choice of step kind, count and fast
-flag in clock 0, and it was not split by item. The ring (5,266), block control (4,519) and the trellis
-unit (13,307) are unchanged, and the parts add to 27,155.
+The restart after closes of poor quality (rule 5) adds 216 to the close
+module, 4,070 at 7323b4d against 3,854 at 4f75237 (2,626 and 2,592 LUT4,
+628 and 537 CCU2C, 47 TRELLIS_DPR16X4, 3 EBR and 2 multipliers in both).
+The logic added is the limit flag written with each vote, the two limit
+flags for the next vote of each slot with their compares, and the choice of
+step kind, count and fast flag in clock 0. It was not split by item. Block
+control takes 4,435 against 4,519 (2,735 and 2,813 LUT4) with only the hold
+for an undecided restart added, and its 84 fewer were not traced. The ring
+(5,266) and the trellis unit (13,307) are unchanged, and the parts add to
+27,078 against 26,946.
 
 The three parts outside the unit take 13,621 LUT equivalents at 9757c3d,
 more than twice the 6,000 that a unit of 6,000 would leave them of the
@@ -927,21 +932,25 @@ off, so synthesis of the whole engine removes them.
 
 The engine alone (``make multih-correlative-engine-timing``) gives:
 
-==========================  ==================  ==================  ==================  ==================  ==================
-Figure                      b4cf4c7             4949409             7849cc1             5dc9ba4             9757c3d
-==========================  ==================  ==================  ==================  ==================  ==================
-LUT4, CCU2C,                16,176, 3,240, 358  16,161, 3,237, 543  16,359, 3,235, 543  16,815, 3,362, 534  16,985, 3,458, 534
+==========================  ==================  ==================  ==================  ==================  ==================  ==================  ==================
+Figure                      b4cf4c7             4949409             7849cc1             5dc9ba4             9757c3d             4f75237             7323b4d
+==========================  ==================  ==================  ==================  ==================  ==================  ==================  ==================
+LUT4, CCU2C,                16,176, 3,240, 358  16,161, 3,237, 543  16,359, 3,235, 543  16,815, 3,362, 534  16,985, 3,458, 534  16,940, 3,463, 534  16,894, 3,554, 534
 TRELLIS_DPR16X4
-LUT equivalents             24,088              24,807              25,001              25,675              26,037
-EBR, multipliers            40, 44              40, 44              40, 44              40, 44              40, 44
-flip-flops                  not noted           not noted           16,725              17,184              17,294
-logic cells after packing   26,364              27,437              27,629              28,345              28,757
-Fmax, seeds 1 and 2 (MHz)   67.60, 68.45        64.07, 66.68        66.88, 69.09        68.90, 61.47        67.01, 64.77
-==========================  ==================  ==================  ==================  ==================  ==================
+LUT equivalents             24,088              24,807              25,001              25,675              26,037              26,002              26,138
+EBR, multipliers            40, 44              40, 44              40, 44              40, 44              40, 44              40, 44              40, 44
+flip-flops                  not noted           not noted           16,725              17,184              17,294              17,294              17,314
+logic cells after packing   26,364              27,437              27,629              28,345              28,757              28,720              28,936
+Fmax, seeds 1 and 2 (MHz)   67.60, 68.45        64.07, 66.68        66.88, 69.09        68.90, 61.47        67.01, 64.77        66.17, 64.98        64.15, 65.39
+==========================  ==================  ==================  ==================  ==================  ==================  ==================  ==================
 
 At every commit and on both seeds the worst path is the chunk's: the ring
 store's EBR output, its position multiplexer, the add of the base and the
-unit's normalization in one clock (14.92 and 15.44 ns at 9757c3d). The
+unit's normalization in one clock (14.92 and 15.44 ns at 9757c3d, 15.59 and
+15.29 ns at 7323b4d). The restart's first build (7bd033a), which compared
+the owed vote in clock 0, was the exception at 51.03 and 47.85 MHz, with the
+vote's compare on the step request's path
+(``runs/multih-correlative-restart-01``). The
 transfer sides are not on it. At 39667af, with the vote's compare and the
 presence update in the result's clock, seed 1 reached 60.27 MHz on that path
 instead (16.59 ns, 11.66 ns of it routing), and seed 2 62.64 MHz on the chunk
@@ -1285,20 +1294,24 @@ clock 4. A close sample whose slot still has a load or store waiting, or a
 step that does not end by clock 1, is not entered, and its sample is read
 again in the next turn.
 
-A locked close also tests in clock 0 whether its slot's run of failed
-quality tests has reached 64 x scale (rule 5). The run is in its register
-unless the slot's last step ends in that clock. Its vote is then not written
-yet, so the close compares the step's pattern size with the threshold itself
-and takes the run from the vote's two outcomes. A restarting close posts a
-scaling-only step with the clear and fast flags and goes on as an
-acquisition close from lock count 0, so the ring gets lock count 1, unlocked,
-in clock 5 and needs no change. The class's drop also clears the walk, the
-search residual and the quality flag, but in lock the walk and residual are
-already zero and the close's own quality test clears the flag, so the close
-module clears nothing more. The verdict of close n is written in its clock 15
-and the slot's next close comes 16 clocks later at the soonest. A simulation
-assertion fails if a locked close tests for a restart before its slot's last
-verdict is in.
+A locked close also tests in clock 0 whether its slot's run of failed quality
+tests has reached 64 x scale (rule 5). It reads a flag that is written with
+the vote of the slot's last close. When the slot's last step ends in clock 1
+that vote is still owed, so the close reads instead the outcomes of the run
+for a vote against and for a carrier, which the module forms per slot a clock
+ahead. The engine holds a close sample whose step ends in clock 1 while those
+two outcomes differ, so the vote's compare never reaches the step request. A
+restarting close posts a scaling-only step with the clear and fast flags and
+goes on as an acquisition close from lock count 0, so the ring gets lock count
+1, unlocked, in clock 5 and needs no change. The class's drop also clears the
+walk, the search residual and the quality flag, but in lock the walk and
+residual are already zero and the close's own quality test clears the flag, so
+the close module clears nothing more. The verdict of close n is written in its
+clock 15, and the slot's next close comes once close n's step ends, from clock
+28 on. Two simulation assertions check the order. One fails if a locked close
+tests for a restart before its slot's last verdict is in, and the other if the
+outcomes kept a clock ahead differ from those of the present state, or from
+each other, at a close that reads them.
 
 Everything a close only keeps for later runs behind the answers. The timing
 search adds the squared quadrature in clock 4, and at a window end it takes
@@ -1436,6 +1449,11 @@ blocks, so word 112 and the rest of the context cross the change of trellis.
 The acquire-slow case runs clean carriers at 0.5 and 1.0 Mb/s for 40
 blocks. One of its 0.5 Mb/s carriers locks wrongly and restarts after closes
 of poor quality, and the case fails if no restart of that kind happens.
+The restart case starts eight clean 1.5 Mb/s carriers in lock at random
+timings and runs them back to back for eight blocks each. Every channel
+locks wrongly and restarts, and the case fails unless at least one
+restarting close enters with its slot's last vote owed (two at seed 3, which
+the run script uses).
 The arrival case runs four channels on noise alone, with their carriers
 coming 0.3 to 1.2 ms after the start, so each acquisition starts over at the
 arrival and runs on into lock. Odd and even seeds take two sets of arrival
@@ -1446,10 +1464,11 @@ script checks that the bench fails on a flipped record word, a load
 held past the block time-out, a close module that applies the deferred error
 without the new pick's confirmation, a close module that writes the vote a
 clock after its step's result, a close module without the restart after
-closes of poor quality, one whose locked closes get no quality verdict, a
-ring that keeps its frequency word at an arrival and the two hand-over faults
-below, each built from a changed copy. The late vote fails on the vote's
-order assertion and the missing verdict on the restart's.
+closes of poor quality, one that ignores an owed vote, one whose locked
+closes get no quality verdict, a ring that keeps its frequency word at an
+arrival and the two hand-over faults below, each built from a changed copy.
+The late vote fails on the vote's order assertion and the missing verdict on
+the restart's.
 
 The arrival case found two faults at the hand-over, which are mended. The
 first main close after a hand-over took the unit's held values of the last
@@ -1462,15 +1481,17 @@ as not valid for a locked slot whose main trellis is not live yet.
 The trellis unit gives the pattern size of each close's decided pattern on
 ``result_size``, takes the amplitude's quarter gain on ``request_fast`` and
 guards the reciprocal below 16, and the engine connects all three. At
-7bd033a every record and context word of every case agrees with the class:
+7323b4d every record and context word of every case agrees with the class:
 the directed case (91,401 checks), stress seeds 1 to 5 (57,850 to 81,255
 checks each), the search case (20,361), the acquire case (135,624, 80
 blocks, 40 of them with differential closes), the acquire-slow case
-(269,961, 160 blocks, one restart after closes of poor quality), the swap
-case (92,144, starts with another channel's context and blocks without a
-close storing its words back), arrival seeds 1 to 4 (216,574 to 216,628,
-seed 4 with one restart after closes of poor quality), 5 and 6 (379,090 and
-378,883) and the throughput case (110,394, margin 1.345). Each held close
+(269,961, 160 blocks, one restart after closes of poor quality), the
+restart case (110,774 at seed 3, eight such restarts, two with the vote
+owed and no sample held for an undecided one), the swap case (92,144,
+starts with another channel's context and blocks without a close storing
+its words back), arrival seeds 1 to 4 (216,574 to 216,628, seed 4 with one
+restart after closes of poor quality), 5 and 6 (379,090 and 378,883) and
+the throughput case (110,394, margin 1.345). Each held close
 sample reads its sample again, and that read is checked, so the counts fall
 with the held samples. At 4f75237, before rule 5, arrival seed 4 differed
 from channel 2 block 27 on and acquire-slow from channel 2 block 14 on, both

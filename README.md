@@ -196,20 +196,21 @@ known-issues list gives every open item with its cause.
    *RTL.* The sample ring, close module, trellis unit and engine under
    `rtl/multih_correlative/` follow the class. Their benches pass from lock
    and from acquisition, and the engine's directed, stress, search, acquire,
-   acquire-slow, swap, arrival and throughput cases equal the class in every
-   record and context word, differential blocks, the hand-over and both
-   restarts included. The restart after closes of poor quality takes effect
-   in the slot's next close, which the close module can know in time (row
-   53, 7bd033a, `runs/multih-correlative-restart-01`). Its start and block end
-   move a slot's words through the unit's transfers (rows 45 and 56,
+   acquire-slow, restart, swap, arrival and throughput cases equal the class
+   in every record and context word, differential blocks, the hand-over and
+   both restarts included. The restart after closes of poor quality takes
+   effect in the slot's next close, by whose start the close module knows
+   the last test's outcome or holds that close a turn (row 53, 7323b4d,
+   `runs/multih-correlative-restart-01`). Its start and block end move a
+   slot's words through the unit's transfers (rows 45 and 56,
    `runs/multih-correlative-engine-04`). Its close posts the step in clock
    0, takes a step that ends in clock 1 and votes without holding the next
    close, so the throughput case gives a margin of 1.345, 1.342 and 1.339
    at seeds 1 to 3 against 1.3 (rows 54 and 57, 5dc9ba4,
    `runs/multih-correlative-engine-05`). The engine misses its size and
-   clock budgets: 26,037 LUT equivalents at 9757c3d against 12,000 per
-   engine (trellis unit 13,307, ring, close module and block control 13,621
-   by part), and 67.01 and 64.77 MHz alone against 100 MHz. Multipliers (44)
+   clock budgets: 26,138 LUT equivalents at 7323b4d against 12,000 per
+   engine (trellis unit 13,307, ring, close module and block control 13,771
+   by part), and 64.15 and 65.39 MHz alone against 100 MHz. Multipliers (44)
    and EBR (40) are within budget. The trellis unit
    alone reaches 104.8 to 110.0 MHz, and with the close's present timing
    the count meets 1.3 except for one seed of eight with six of eight
