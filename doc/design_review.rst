@@ -972,12 +972,23 @@ of clock 2.
        turn. The ring takes the phase step in clock 5 and the lock state in
        clock 6. Found while building the close module, not by the review.
      - medium
-     - Open. The close module keeps presence, quality and the run of failed
-       tests, but does not restart. A close that may restart (locked, run at
-       its limit less one) can hold the slot's next sample until both inputs
-       are in, and the ring then applies the restart's lock state, phase and
-       frequency differences and the fast frequency term in that held turn.
-     - none yet (engine bench)
+     - Fixed in the class and the close module (7bd033a, 7323b4d). The
+       class drops the lock at the start of the slot's next close, which
+       runs as the acquisition's first (model rule 5). By that close's clock
+       0 the verdict of close n is in and its vote is written or due in
+       clock 1. The close module reads a limit flag written with the vote,
+       or, while the vote is owed, the two flags for a vote against and for
+       a carrier kept a clock ahead, and the engine holds the close sample
+       when those differ. The restart posts a scaling-only step, the ring is
+       unchanged, and two simulation assertions check the order. The model
+       test gives 128 of 143 checks (126 before), the lock checks the same
+       counts but for 11 of 160 clean 0.5 Mb/s arrival bursts late (9
+       before) (``runs/multih-correlative-restart-01``).
+     - ``tb_engine --case arrival --seed 4``, ``--case acquire-slow`` and
+       ``--case restart --seed 3`` (make unit-multih-correlative-engine at
+       7323b4d), every record and context word equal to the class, with a
+       close module without the restart, one that ignores an owed vote and
+       one without quality verdicts seen to fail
    * - 54
      - The schedule count with transfer grants
        (``scripts/multih_correlative_count.py`` at 441bdc5) posts a close's
@@ -1229,8 +1240,8 @@ of clock 2.
        acquisition (``runs/multih-correlative-arrival-01``).
      - Lock checks (``runs/ber/multih_correlative_checks.sh``, arrival and
        between rows of ``runs/ber/multih_correlative_checks.txt``), ring
-       bench arrival runs, engine bench arrival case (seeds 1 to 3, 5 and 6,
-       seed 4 listed for row 53), at cc81317; top-level ``full_load`` at
+       bench arrival runs, engine bench arrival case (seeds 1 to 3, 5 and 6
+       at cc81317, seed 4 since 7bd033a, row 53); top-level ``full_load`` at
        531aca4, where every multi-h channel acquires, nine of them 1,504 to
        1,568 bits after the start (``tb-full_load``)
    * - 63

@@ -15,8 +15,9 @@ and the chain model runs the same class in every top-level case.
 The sample ring, the close module and the trellis unit follow the class's
 acquisition as it stands since ba52365 and 9aea84b (schedule by noise class,
 search wait, presence, decision quality, timing gain after the search, the
-guarded reciprocal and the quicker amplitude start) and since cc81317 (the
-restart at a carrier's arrival), and the engine's
+guarded reciprocal and the quicker amplitude start), since cc81317 (the
+restart at a carrier's arrival) and since 7bd033a (the restart after closes
+of poor quality, rule 5 below), and the engine's
 directed and stress cases agree with the class (Block control, below). The
 engine moves a slot's trellis words through the unit's transfers. Its
 differential closes follow the class's four model rules (below), so every
@@ -80,9 +81,10 @@ next block while its last one is being stored.
 Model rules the engine needs
 ----------------------------
 
-The engine was planned on three rules of the model class, and a fourth came
-up when the engine was first compared with the class. The class follows all
-four.
+The engine was planned on three rules of the model class. A fourth came up
+when the engine was first compared with the class, and a fifth when the close
+module was given the restart after closes of poor quality. The class follows
+all five.
 
 1. **Differential loop errors from the last completed step, applied when
    confirmed (in the class).** A differential close takes ``before`` as the
@@ -120,6 +122,26 @@ four.
    close's own step leaves there, which the engine cannot know when the close
    begins. Only the bits of blocks before the hand-over change, so the
    model test and the lock checks gave the same figures line for line.
+
+5. **Restart after closes of poor quality in the slot's next close (in the
+   class).** When a lock's run of failed quality tests with the carrier
+   present (``poor``) has reached ``restart`` (64 x scale), the class drops
+   the lock at the start of the slot's next close, which then runs as the
+   first close of the acquisition: a scaling-only step at the amplitude's fast
+   gain, no loop steps, and the fast frequency code for its sample. The class
+   used to drop the lock inside the close whose test failed for the
+   64 x scale-th time, so that close's own phase and frequency steps took the
+   wide loop and its sample the fast frequency term. The engine cannot do that,
+   because close n's test needs close n's settled envelope (clock 15) and its
+   decided pattern's size (with its step's result, clock 29 at the soonest),
+   while close n forms its loop steps by clock 5. By clock 0 of the next close
+   the verdict is in and the vote is written or due in clock 1, whose two
+   outcomes the close module keeps ready (Block control). The model test
+   passes 128 of its 143 checks instead of 126. The lock checks keep their
+   counts except the arrival check, whose clean bursts at 0.5 Mb/s miss the
+   flag limits in 11 of 160 instead of 9, because the one-close shift moves 15
+   of them, some earlier and some later
+   (``runs/multih-correlative-restart-01``).
 
 Sample ring
 -----------
@@ -884,6 +906,17 @@ block control   4,310, 7, 1       3,466, 8, 0       4,392, 8, 0       4,416, 8, 
 trellis unit    13,215, 12, 22    13,215, 12, 22    13,297, 12, 22    13,307, 12, 22    13,307, 12, 22
 ==============  ================  ================  ================  ================  ================
 
+The restart after closes of poor quality (rule 5) adds 216 to the close
+module, 4,070 at 7323b4d against 3,854 at 4f75237 (2,626 and 2,592 LUT4,
+628 and 537 CCU2C, 47 TRELLIS_DPR16X4, 3 EBR and 2 multipliers in both).
+The logic added is the limit flag written with each vote, the two limit
+flags for the next vote of each slot with their compares, and the choice of
+step kind, count and fast flag in clock 0. It was not split by item. Block
+control takes 4,435 against 4,519 (2,735 and 2,813 LUT4) with only the hold
+for an undecided restart added, and its 84 fewer were not traced. The ring
+(5,266) and the trellis unit (13,307) are unchanged, and the parts add to
+27,078 against 26,946.
+
 The three parts outside the unit take 13,621 LUT equivalents at 9757c3d,
 more than twice the 6,000 that a unit of 6,000 would leave them of the
 engine's 12,000. The close module's 638 more than at 7849cc1 (420 LUT4 and
@@ -905,21 +938,25 @@ off, so synthesis of the whole engine removes them.
 
 The engine alone (``make multih-correlative-engine-timing``) gives:
 
-==========================  ==================  ==================  ==================  ==================  ==================
-Figure                      b4cf4c7             4949409             7849cc1             5dc9ba4             9757c3d
-==========================  ==================  ==================  ==================  ==================  ==================
-LUT4, CCU2C,                16,176, 3,240, 358  16,161, 3,237, 543  16,359, 3,235, 543  16,815, 3,362, 534  16,985, 3,458, 534
+==========================  ==================  ==================  ==================  ==================  ==================  ==================  ==================
+Figure                      b4cf4c7             4949409             7849cc1             5dc9ba4             9757c3d             4f75237             7323b4d
+==========================  ==================  ==================  ==================  ==================  ==================  ==================  ==================
+LUT4, CCU2C,                16,176, 3,240, 358  16,161, 3,237, 543  16,359, 3,235, 543  16,815, 3,362, 534  16,985, 3,458, 534  16,940, 3,463, 534  16,894, 3,554, 534
 TRELLIS_DPR16X4
-LUT equivalents             24,088              24,807              25,001              25,675              26,037
-EBR, multipliers            40, 44              40, 44              40, 44              40, 44              40, 44
-flip-flops                  not noted           not noted           16,725              17,184              17,294
-logic cells after packing   26,364              27,437              27,629              28,345              28,757
-Fmax, seeds 1 and 2 (MHz)   67.60, 68.45        64.07, 66.68        66.88, 69.09        68.90, 61.47        67.01, 64.77
-==========================  ==================  ==================  ==================  ==================  ==================
+LUT equivalents             24,088              24,807              25,001              25,675              26,037              26,002              26,138
+EBR, multipliers            40, 44              40, 44              40, 44              40, 44              40, 44              40, 44              40, 44
+flip-flops                  not noted           not noted           16,725              17,184              17,294              17,294              17,314
+logic cells after packing   26,364              27,437              27,629              28,345              28,757              28,720              28,936
+Fmax, seeds 1 and 2 (MHz)   67.60, 68.45        64.07, 66.68        66.88, 69.09        68.90, 61.47        67.01, 64.77        66.17, 64.98        64.15, 65.39
+==========================  ==================  ==================  ==================  ==================  ==================  ==================  ==================
 
 At every commit and on both seeds the worst path is the chunk's: the ring
 store's EBR output, its position multiplexer, the add of the base and the
-unit's normalization in one clock (14.92 and 15.44 ns at 9757c3d). The
+unit's normalization in one clock (14.92 and 15.44 ns at 9757c3d, 15.59 and
+15.29 ns at 7323b4d). The restart's first build (7bd033a), which compared
+the owed vote in clock 0, was the exception at 51.03 and 47.85 MHz, with the
+vote's compare on the step request's path
+(``runs/multih-correlative-restart-01``). The
 transfer sides are not on it. At 39667af, with the vote's compare and the
 presence update in the result's clock, seed 1 reached 60.27 MHz on that path
 instead (16.59 ns, 11.66 ns of it routing), and seed 2 62.64 MHz on the chunk
@@ -1263,6 +1300,25 @@ clock 4. A close sample whose slot still has a load or store waiting, or a
 step that does not end by clock 1, is not entered, and its sample is read
 again in the next turn.
 
+A locked close also tests in clock 0 whether its slot's run of failed quality
+tests has reached 64 x scale (rule 5). It reads a flag that is written with
+the vote of the slot's last close. When the slot's last step ends in clock 1
+that vote is still owed, so the close reads instead the outcomes of the run
+for a vote against and for a carrier, which the module forms per slot a clock
+ahead. The engine holds a close sample whose step ends in clock 1 while those
+two outcomes differ, so the vote's compare never reaches the step request. A
+restarting close posts a scaling-only step with the clear and fast flags and
+goes on as an acquisition close from lock count 0, so the ring gets lock count
+1, unlocked, in clock 5 and needs no change. The class's drop also clears the
+walk, the search residual and the quality flag, but in lock the walk and
+residual are already zero and the close's own quality test clears the flag, so
+the close module clears nothing more. The verdict of close n is written in its
+clock 15, and the slot's next close comes once close n's step ends, from clock
+28 on. Two simulation assertions check the order. One fails if a locked close
+tests for a restart before its slot's last verdict is in, and the other if the
+outcomes kept a clock ahead differ from those of the present state, or from
+each other, at a close that reads them.
+
 Everything a close only keeps for later runs behind the answers. The timing
 search adds the squared quadrature in clock 4, and at a window end it takes
 the sum's square times the mean share off over clocks 5 to 8 and keeps the
@@ -1396,6 +1452,14 @@ gap block does) now repeat what the class does, and leave its records
 unchanged. The acquire case runs four clean carriers at 1.0 and 1.5 Mb/s
 from the acquisition state through the hand-over and on in lock for 20
 blocks, so word 112 and the rest of the context cross the change of trellis.
+The acquire-slow case runs clean carriers at 0.5 and 1.0 Mb/s for 40
+blocks. One of its 0.5 Mb/s carriers locks wrongly and restarts after closes
+of poor quality, and the case fails if no restart of that kind happens.
+The restart case starts eight clean 1.5 Mb/s carriers in lock at random
+timings and runs them back to back for eight blocks each. Every channel
+locks wrongly and restarts, and the case fails unless at least one
+restarting close enters with its slot's last vote owed (two at seed 3, which
+the run script uses).
 The arrival case runs four channels on noise alone, with their carriers
 coming 0.3 to 1.2 ms after the start, so each acquisition starts over at the
 arrival and runs on into lock. Odd and even seeds take two sets of arrival
@@ -1405,9 +1469,12 @@ with carriers 30 dB above the noise, and seeds 5 and 6 run 56 blocks at
 script checks that the bench fails on a flipped record word, a load
 held past the block time-out, a close module that applies the deferred error
 without the new pick's confirmation, a close module that writes the vote a
-clock after its step's result, a ring that keeps its frequency word at an
+clock after its step's result, a close module without the restart after
+closes of poor quality, one that ignores an owed vote, one whose locked
+closes get no quality verdict, a ring that keeps its frequency word at an
 arrival and the two hand-over faults below, each built from a changed copy.
-The late vote fails on the vote's order assertion.
+The late vote fails on the vote's order assertion and the missing verdict on
+the restart's.
 
 The arrival case found two faults at the hand-over, which are mended. The
 first main close after a hand-over took the unit's held values of the last
@@ -1420,19 +1487,21 @@ as not valid for a locked slot whose main trellis is not live yet.
 The trellis unit gives the pattern size of each close's decided pattern on
 ``result_size``, takes the amplitude's quarter gain on ``request_fast`` and
 guards the reciprocal below 16, and the engine connects all three. At
-5dc9ba4, and with the arrival restart merged, every record and context word
-of every case agrees with the class: the directed case (91,401 checks),
-stress seeds 1 to 5 (57,850 to 81,255 checks each), the search case
-(20,361), the acquire case (135,624, 80 blocks, 40 of them with differential
-closes), the swap case (92,144, starts with another channel's context and
-blocks without a close storing its words back) and the throughput case
-(110,394, margin 1.345). Each held close sample reads its sample again, and
-that read is checked, so the counts fall with the held samples. With the
-arrival restart, arrival seeds 1 to 3 (216,574 to 216,628 checks), 5 and 6
-(378,883 and 379,090) agree with the class too. Seed 4
-differs from channel 2 block 27 on, where the class drops a wrong lock after
-restart closes of poor quality, which the close module does not do (review
-row 53, listed).
+7323b4d every record and context word of every case agrees with the class:
+the directed case (91,401 checks), stress seeds 1 to 5 (57,850 to 81,255
+checks each), the search case (20,361), the acquire case (135,624, 80
+blocks, 40 of them with differential closes), the acquire-slow case
+(269,961, 160 blocks, one restart after closes of poor quality), the
+restart case (110,774 at seed 3, eight such restarts, two with the vote
+owed and no sample held for an undecided one), the swap case (92,144,
+starts with another channel's context and blocks without a close storing
+its words back), arrival seeds 1 to 4 (216,574 to 216,628, seed 4 with one
+restart after closes of poor quality), 5 and 6 (379,090 and 378,883) and
+the throughput case (110,394, margin 1.345). Each held close
+sample reads its sample again, and that read is checked, so the counts fall
+with the held samples. At 4f75237, before rule 5, arrival seed 4 differed
+from channel 2 block 27 on and acquire-slow from channel 2 block 14 on, both
+where the class drops a wrong lock after closes of poor quality.
 
 Known gaps of the plan
 ----------------------
@@ -1451,10 +1520,6 @@ Known gaps of the plan
   often, and the bench must count them. The clean carrier's timing code of 14
   after the search can step the timing by up to 0.75 symbol at a close, which
   the ring's assertion against closes in consecutive samples would catch.
-- The close module does not restart the acquisition after ``restart`` closes
-  of poor quality (review row 53). A carrier that arrives while a slot is
-  locked on noise, or locks wrongly after its arrival, meets that rule, as
-  arrival seed 4 of the engine bench does.
 - The trellis unit alone is 13,215 LUT equivalents against its budget of
   6,000 (Size), and no organization of the class's arithmetic that we found
   meets it. The reduced-state unit for the class's 16-state option is 12,714,
@@ -1471,5 +1536,5 @@ Known gaps of the plan
 - The unit takes its chunks one clock after their read, which leaves the
   engine's worst path in one clock (Size). A unit that takes chunk k in
   G + k + 3 lets the engine be built with ``CHUNK_PIPELINED``.
-- Review rows 40, 42, 47, 48, 52 and 53 are open and row 41 is built
+- Review rows 40, 42, 47, 48 and 52 are open and row 41 is built
   otherwise (``doc/design_review.rst``).
