@@ -47,107 +47,50 @@ else
   echo "pass the engine bench fails on a late load: $(grep -m1 FAIL "$out/fault_load.log")"
 fi
 
-# A close that applies the deferred differential error without the next
-# pick's confirmation, built from a changed copy of the close module
-fault=$out/unconfirmed
-mkdir -p "$fault/rtl"
-cp rtl/multih_correlative/multih_correlative_*.sv "$fault/rtl/"
-sed -i 's/verified = held && taken.deferred.valid;/verified = taken.deferred.valid;/' \
-  "$fault/rtl/multih_correlative_close.sv"
-if cmp -s rtl/multih_correlative/multih_correlative_close.sv "$fault/rtl/multih_correlative_close.sv"; then
-  echo "FAIL the unconfirmed-error fault found no line to change in the close module"
-  status=1
-elif ! sh tb/unit/multih_correlative/engine_build.sh "$fault" "$fault/rtl"; then
-  echo "FAIL the unconfirmed-error fault did not build"
-  status=1
-elif "$fault/obj/tb_engine" --case search > "$fault/run.log" 2>&1; then
-  echo "FAIL the engine bench passes a deferred error applied unconfirmed"
-  status=1
-else
-  echo "pass the engine bench fails on a deferred error applied unconfirmed: $(grep -m1 FAIL "$fault/run.log")"
-fi
-# A close module that writes the vote a clock after its step's result, so a
-# close entering in the clock before that result reads the presence too soon
-fault=$out/late_vote
-mkdir -p "$fault/rtl"
-cp rtl/multih_correlative/multih_correlative_*.sv "$fault/rtl/"
-sed -i -e 's/^  assign vote_write = \(.*\);/  always_ff @(posedge clk) vote_write <= \1;/' \
-  -e 's/^  assign vote_slot  = \(.*\);/  always_ff @(posedge clk) vote_slot <= \1;/' "$fault/rtl/multih_correlative_close.sv"
-if [ "$(diff rtl/multih_correlative/multih_correlative_close.sv "$fault/rtl/multih_correlative_close.sv" | grep -c '^>')" != 2 ]; then
-  echo "FAIL the late-vote fault found no lines to change in the close module"
-  status=1
-elif ! sh tb/unit/multih_correlative/engine_build.sh "$fault" "$fault/rtl"; then
-  echo "FAIL the late-vote fault did not build"
-  status=1
-elif "$fault/obj/tb_engine" --case throughput --seed 1 --min-margin 0 > "$fault/run.log" 2>&1; then
-  echo "FAIL the engine bench passes a vote written a clock after its result"
-  status=1
-elif ! grep -q "Assertion failed.*vote" "$fault/run.log"; then
-  echo "FAIL the engine bench fails on a late vote, but not on the vote's order assertion"
-  status=1
-else
-  echo "pass the engine bench fails on a vote written a clock after its result: $(grep -m1 'Assertion failed' "$fault/run.log")"
-fi
+# A planted fault: a copy of the RTL with one module changed by sed, which
+# must build and then fail the named case (and its assertion, if one is given)
+planted() {
+  module=$1 name=$2 run=$3 what=$4 assertion=$5
+  shift 5
+  fault=$out/$name
+  mkdir -p "$fault/rtl"
+  cp rtl/multih_correlative/multih_correlative_*.sv "$fault/rtl/"
+  sed -i "$@" "$fault/rtl/multih_correlative_$module.sv"
+  if cmp -s "rtl/multih_correlative/multih_correlative_$module.sv" "$fault/rtl/multih_correlative_$module.sv"; then
+    echo "FAIL the $name fault found no line to change in the $module module"
+    status=1
+  elif ! sh tb/unit/multih_correlative/engine_build.sh "$fault" "$fault/rtl"; then
+    echo "FAIL the $name fault did not build"
+    status=1
+  elif "$fault/obj/tb_engine" $run > "$fault/run.log" 2>&1; then
+    echo "FAIL the engine bench passes $what"
+    status=1
+  elif [ -n "$assertion" ] && ! grep -q "Assertion failed.*$assertion" "$fault/run.log"; then
+    echo "FAIL the engine bench fails on $what, but not on its assertion"
+    status=1
+  else
+    echo "pass the engine bench fails on $what: $(grep -m1 'FAIL\|Assertion failed' "$fault/run.log")"
+  fi
+}
 
-# A close module without the restart after closes of poor quality, one that
-# ignores the last close's owed vote, and one whose locked closes never get
-# their quality verdict, which the restart's order assertion must catch
-fault=$out/no_restart
-mkdir -p "$fault/rtl"
-cp rtl/multih_correlative/multih_correlative_*.sv "$fault/rtl/"
-sed -i "s/^  assign restart = close_locked \&\& \(.*\);/  assign restart = close_locked \&\& \1 \&\& 1'b0;/" \
-  "$fault/rtl/multih_correlative_close.sv"
-if cmp -s rtl/multih_correlative/multih_correlative_close.sv "$fault/rtl/multih_correlative_close.sv"; then
-  echo "FAIL the no-restart fault found no line to change in the close module"
-  status=1
-elif ! sh tb/unit/multih_correlative/engine_build.sh "$fault" "$fault/rtl"; then
-  echo "FAIL the no-restart fault did not build"
-  status=1
-elif "$fault/obj/tb_engine" --case acquire-slow > "$fault/run.log" 2>&1; then
-  echo "FAIL the engine bench passes a close module without the restart after closes of poor quality"
-  status=1
-else
-  echo "pass the engine bench fails on a close module without the restart: $(grep -m1 FAIL "$fault/run.log")"
-fi
-# A close module that takes the run from the last vote's register even while
-# that vote is owed
-fault=$out/owed_vote
-mkdir -p "$fault/rtl"
-cp rtl/multih_correlative/multih_correlative_*.sv "$fault/rtl/"
-sed -i "s/(ending_now ? due\[close_slot\]\[0\] : at_limit\[close_slot\])/at_limit[close_slot]/" \
-  "$fault/rtl/multih_correlative_close.sv"
-if cmp -s rtl/multih_correlative/multih_correlative_close.sv "$fault/rtl/multih_correlative_close.sv"; then
-  echo "FAIL the owed-vote fault found no line to change in the close module"
-  status=1
-elif ! sh tb/unit/multih_correlative/engine_build.sh "$fault" "$fault/rtl"; then
-  echo "FAIL the owed-vote fault did not build"
-  status=1
-elif "$fault/obj/tb_engine" --case restart --seed 3 > "$fault/run.log" 2>&1; then
-  echo "FAIL the engine bench passes a restart that ignores an owed vote"
-  status=1
-else
-  echo "pass the engine bench fails on a restart that ignores an owed vote: $(grep -m1 FAIL "$fault/run.log")"
-fi
-fault=$out/no_verdict
-mkdir -p "$fault/rtl"
-cp rtl/multih_correlative/multih_correlative_*.sv "$fault/rtl/"
-sed -i "s/quality_step\[0\]      <= quality_valid \&\& verdict\[quality_slot\].tracking \&\& !rst;/quality_step[0]      <= quality_valid \&\& verdict[quality_slot].tracking \&\& !rst \&\& 1'b0;/" \
-  "$fault/rtl/multih_correlative_close.sv"
-if cmp -s rtl/multih_correlative/multih_correlative_close.sv "$fault/rtl/multih_correlative_close.sv"; then
-  echo "FAIL the missing-verdict fault found no line to change in the close module"
-  status=1
-elif ! sh tb/unit/multih_correlative/engine_build.sh "$fault" "$fault/rtl"; then
-  echo "FAIL the missing-verdict fault did not build"
-  status=1
-elif "$fault/obj/tb_engine" --case acquire > "$fault/run.log" 2>&1; then
-  echo "FAIL the engine bench passes locked closes without a quality verdict"
-  status=1
-elif ! grep -q "Assertion failed.*quality verdict" "$fault/run.log"; then
-  echo "FAIL the engine bench fails without a quality verdict, but not on the restart's order assertion"
-  status=1
-else
-  echo "pass the engine bench fails on locked closes without a quality verdict: $(grep -m1 'Assertion failed' "$fault/run.log")"
-fi
+# A deferred differential error applied without the next pick's confirmation
+planted close unconfirmed "--case search" "a deferred error applied unconfirmed" "" \
+  -e 's/verified = held && taken.deferred.valid;/verified = taken.deferred.valid;/'
+
+# A vote written a clock after its step's result, so a close entering in the
+# clock before that result reads the presence too soon
+planted close late_vote "--case throughput --seed 1 --min-margin 0" "a vote written a clock after its result" vote \
+  -e 's/^  assign vote_write = \(.*\);/  always_ff @(posedge clk) vote_write <= \1;/' \
+  -e 's/^  assign vote_slot  = \(.*\);/  always_ff @(posedge clk) vote_slot <= \1;/'
+
+# No restart after closes of poor quality, a restart that ignores the last
+# close's owed vote, and locked closes that never get their quality verdict
+planted close no_restart "--case acquire-slow" "a close module without the restart after closes of poor quality" "" \
+  -e "s/^  assign restart = close_locked \&\& \(.*\);/  assign restart = close_locked \&\& \1 \&\& 1'b0;/"
+planted close owed_vote "--case restart --seed 3" "a restart that ignores an owed vote" "" \
+  -e "s/(ending_now ? due\[close_slot\]\[0\] : at_limit\[close_slot\])/at_limit[close_slot]/"
+planted close no_verdict "--case acquire" "locked closes without a quality verdict" "quality verdict" \
+  -e "s/quality_step\[0\]      <= quality_valid \&\& verdict\[quality_slot\].tracking \&\& !rst;/quality_step[0]      <= quality_valid \&\& verdict[quality_slot].tracking \&\& !rst \&\& 1'b0;/"
 
 for fault in "90" "50 --flip-differential"; do
   log=$out/fault_transfer_${fault%% *}.log
@@ -189,21 +132,6 @@ else
 fi
 
 # A ring that keeps its frequency word at a carrier's arrival
-fault=$out/arrival_frequency
-mkdir -p "$fault/rtl"
-cp rtl/multih_correlative/multih_correlative_*.sv "$fault/rtl/"
-sed -i "s/if (arrival_held) moved.frequency = '0;/if (arrival_held) moved.frequency = moved.frequency;/" \
-  "$fault/rtl/multih_correlative_ring.sv"
-if cmp -s rtl/multih_correlative/multih_correlative_ring.sv "$fault/rtl/multih_correlative_ring.sv"; then
-  echo "FAIL the arrival fault found no line to change in the ring"
-  status=1
-elif ! sh tb/unit/multih_correlative/engine_build.sh "$fault" "$fault/rtl"; then
-  echo "FAIL the arrival fault did not build"
-  status=1
-elif "$fault/obj/tb_engine" --case arrival > "$fault/run.log" 2>&1; then
-  echo "FAIL the engine bench passes a ring that keeps its frequency at an arrival"
-  status=1
-else
-  echo "pass the engine bench fails on a ring that keeps its frequency at an arrival: $(grep -m1 FAIL "$fault/run.log")"
-fi
+planted ring arrival_frequency "--case arrival" "a ring that keeps its frequency at an arrival" "" \
+  -e "s/if (arrival_held) moved.frequency = '0;/if (arrival_held) moved.frequency = moved.frequency;/"
 exit $status
