@@ -10,6 +10,8 @@
 // result with a threshold divided out while the step runs and is written
 // with the result, so the slot's next close, which may enter a clock before
 // that result, reads the presence in its clock 2.
+// A locked close whose slot's run of failed quality tests has reached
+// 64 scale runs as the acquisition's first close instead.
 // A differential close picks its loop error from the slot's last completed
 // step, keeps it, and applies the error kept by the close before only if the
 // new pick confirms it. Two multipliers serve the search and the quality
@@ -53,6 +55,10 @@ module multih_correlative_close (
   // A finished step
   input  logic        result_valid,
   input  logic [1:0]  result_slot,
+
+  // Slots whose restart at the next close hinges on the last close's vote,
+  // whose close may not enter while that vote is still owed
+  output logic [3:0]  restart_undecided,
 
   // Envelope and spread of a close once the ring has settled them
   input  logic        quality_valid,
@@ -139,6 +145,10 @@ module multih_correlative_close (
   logic        good [4];
   logic [9:0]  poor [4];
   logic        settled [4];       // the block began 19 symbols or more after the hand-over
+  logic        restart;           // clock 0: a close now starts the acquisition again
+  logic [1:0]  restart_scale [4];
+  logic        at_limit [4];      // run of failed tests at its limit after the last vote
+  logic [1:0]  due [4];           // the same after the next vote against (0) or for (1) a carrier
 
   // Differential loop error of the slot's last differential close, read in
   // clock 0 of the next one and written in clock 1, laid out as in context
@@ -334,12 +344,15 @@ module multih_correlative_close (
 
   taken_t taken;
 
-  // Clock 0: the step goes to the unit, its kind from the ring's lock count
+  // Clock 0: the step goes to the unit, its kind from the ring's lock count.
+  // A restarting close runs as the acquisition's first close. It needs a
+  // lock, so the differential test and the count's compares stay off the
+  // restart's path.
   always_comb begin
     logic [1:0] scale;
     logic       tracking, differential;
     scale        = settings_memory[close_slot].scale;
-    tracking     = close_locked;
+    tracking     = close_locked && !restart;
     differential = !close_locked && close_lock_count >= plan_of(scale, close_noise).search_start;
 
     request        = close && !rst;
@@ -348,7 +361,7 @@ module multih_correlative_close (
     request_parity = close_parity;
     request_class  = close_class;
     request_clear  = tracking ? !main_live[close_slot] : differential ? !difference_live[close_slot] : 1'b1;
-    request_fast   = close_lock_count < plan_of(scale, close_noise).fast;
+    request_fast   = restart || close_lock_count < plan_of(scale, close_noise).fast;
   end
 
   // A step ending in this clock gives its results here, a clock before the
@@ -363,13 +376,13 @@ module multih_correlative_close (
 
   always_ff @(posedge clk) begin
     logic live;
-    live = close_locked ? main_live[close_slot] : difference_live[close_slot];
+    live = close_locked && !restart ? main_live[close_slot] : difference_live[close_slot];
     taken.valid           <= close && !rst;
     taken.slot            <= close_slot;
     taken.parity          <= close_parity;
     taken.phase_class     <= close_class;
-    taken.locked          <= close_locked;
-    taken.lock_count      <= close_lock_count;
+    taken.locked          <= close_locked && !restart;
+    taken.lock_count      <= restart ? 14'd0 : close_lock_count;
     // The vote takes the power 16 up, because its truncated 1/32 average sits
     // about 15.5 below the mean and noise alone would vote for a carrier
     taken.power           <= close_power + 20'd16;
@@ -892,6 +905,20 @@ module multih_correlative_close (
 
   verdict_t verdict [4];
 
+  // Presence, its flag and the run of failed quality tests after a vote
+  function automatic logic [8:0] presence_after(input logic [8:0] last, input logic vote_for);
+    return 9'(11'(last) + 11'($signed(11'(vote_for ? 256 : 0) - 11'(last)) >>> 4));
+  endfunction
+
+  function automatic logic present_after(input logic last, input logic [8:0] level);
+    return last ? level >= 9'd96 : level >= 9'd160;
+  endfunction
+
+  function automatic logic [9:0] run_after(input logic [9:0] last, input logic tracking, input logic hold,
+                                           input logic now_present);
+    return !tracking || !now_present || hold ? 10'd0 : last == 10'd1023 ? 10'd1023 : last + 10'd1;
+  endfunction
+
   // Share of unconfirmed closes, a 32nd of the way to 0 or 256
   function automatic logic [8:0] missed_share(input logic [8:0] last, input logic confirmed);
     logic signed [10:0] change;
@@ -1002,6 +1029,30 @@ module multih_correlative_close (
   assign vote_write = result_valid && !rst;
   assign vote_slot  = result_slot;
 
+  // Restart after 64 scale failed quality tests in a row. When the slot's
+  // last step ends in clock 1 its vote is still owed in clock 0, so the close
+  // takes the run from both outcomes of that vote, kept a clock ahead, and
+  // the engine holds the close sample when they differ. That keeps the
+  // vote's compare out of the step request.
+  function automatic logic [9:0] run_limit(input logic [1:0] scale);
+    return 10'({3'(scale) + 3'd1, 6'd0});
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      for (int v = 0; v < 2; v++) begin
+        logic now_present;
+        now_present = present_after(present[k], presence_after(presence[k], v == 1));
+        due[k][v]   <= run_after(poor[k], verdict[k].tracking, verdict[k].hold, now_present) >= run_limit(restart_scale[k]);
+      end
+    end
+    if (load) restart_scale[load_slot] <= load_loop[31:30];
+  end
+
+  always_comb for (int k = 0; k < 4; k++) restart_undecided[k] = due[k][0] != due[k][1];
+
+  assign restart = close_locked && (ending_now ? due[close_slot][0] : at_limit[close_slot]);
+
 `ifndef SYNTHESIS
   // The order the class keeps: a slot's threshold is ready when its close's
   // result comes, and a close reads the presence in clock 2 only after the
@@ -1025,6 +1076,46 @@ module multih_correlative_close (
     if (vote_write) assert (owed[vote_slot] != 2'd0) else $error("slot %0d votes with no close", vote_slot);
     if (!rst && first.valid) assert (owed[first.slot] == 2'd1)
       else $error("slot %0d reads its presence before the vote of its last close", first.slot);
+  end
+
+  // The restart of clock 0 reads the quality verdict of the slot's last
+  // close, written in clock 15 of that close, and the slot's next close comes
+  // 16 clocks after it at the soonest
+  logic judged [4];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (rst) begin
+        judged[k] <= 1'b1;
+      end else begin
+        if (taken.valid && taken.slot == 2'(k)) judged[k] <= 1'b0;
+        if (quality_valid && quality_slot == 2'(k) && !verdict[k].tracking) judged[k] <= 1'b1;
+        if (quality_step[2] && quality_held_slot[2] == 2'(k)) judged[k] <= 1'b1;
+        if (load && load_slot == 2'(k)) judged[k] <= 1'b1;
+      end
+    end
+    if (!rst && close && close_locked) assert (judged[close_slot])
+      else $error("slot %0d tests for a restart before the quality verdict of its last close", close_slot);
+  end
+
+  // Restarts with the last vote owed, counted by the bench
+  logic restart_owed /* verilator public_flat_rd */;
+  assign restart_owed = !rst && close && restart && ending_now;
+
+  // The outcomes kept a clock ahead against those of the present state, at
+  // every close that takes them
+  always_ff @(posedge clk) begin
+    if (!rst && close && close_locked && ending_now) begin
+      logic [1:0] now;
+      for (int v = 0; v < 2; v++) begin
+        logic now_present;
+        now_present = present_after(present[close_slot], presence_after(presence[close_slot], v == 1));
+        now[v]      = run_after(poor[close_slot], verdict[close_slot].tracking, verdict[close_slot].hold, now_present) >=
+                      run_limit(restart_scale[close_slot]);
+      end
+      assert (due[close_slot] == now && now[0] == now[1])
+        else $error("slot %0d restart outcomes %b kept, %b now, with its vote owed", close_slot, due[close_slot], now);
+    end
   end
 `endif
 
@@ -1102,19 +1193,20 @@ module multih_correlative_close (
       logic       now_present [2];
       logic [9:0] run [2];
       for (int v = 0; v < 2; v++) begin
-        level[v]       = 9'(11'(presence[vote_slot]) + 11'($signed(11'(v == 1 ? 256 : 0) - 11'(presence[vote_slot])) >>> 4));
-        now_present[v] = present[vote_slot] ? level[v] >= 9'd96 : level[v] >= 9'd160;
-        run[v]         = !verdict[vote_slot].tracking || !now_present[v] || verdict[vote_slot].hold ? 10'd0 :
-                         poor[vote_slot] == 10'd1023 ? 10'd1023 : poor[vote_slot] + 10'd1;
+        level[v]       = presence_after(presence[vote_slot], v == 1);
+        now_present[v] = present_after(present[vote_slot], level[v]);
+        run[v]         = run_after(poor[vote_slot], verdict[vote_slot].tracking, verdict[vote_slot].hold, now_present[v]);
       end
       presence[vote_slot] <= level[vote];
       present[vote_slot]  <= now_present[vote];
       poor[vote_slot]     <= run[vote];
+      at_limit[vote_slot] <= run[vote] >= run_limit(restart_scale[vote_slot]);
     end
 
     if (loss) begin
-      good[loss_slot] <= 1'b0;
-      poor[loss_slot] <= '0;
+      good[loss_slot]     <= 1'b0;
+      poor[loss_slot]     <= '0;
+      at_limit[loss_slot] <= 1'b0;
     end
     if (load) begin
       presence[load_slot] <= load_flag_word[8:0];
@@ -1122,6 +1214,7 @@ module multih_correlative_close (
       miss[load_slot]     <= load_flag_word[18:10];
       good[load_slot]     <= load_flag_word[19];
       poor[load_slot]     <= load_flag_word[29:20];
+      at_limit[load_slot] <= load_flag_word[29:20] >= run_limit(load_loop[31:30]);
       settled[load_slot]  <= load_locked && load_lock_count >= plan_of(load_loop[31:30], load_noise).lock_end + 14'(DELAY + 8);
     end
   end

@@ -1,7 +1,7 @@
 #!/bin/sh
 # Correlative multi-h engine bench: directed, stress seeds, search, acquisition,
-# context swaps, carrier arrival, throughput count, and the checks that must
-# fail on a bad input
+# restarts, context swaps, carrier arrival, throughput count, and the checks
+# that must fail on a bad input
 set -e
 cd "$(dirname "$0")/../../.."
 out=${MULTIH_CORRELATIVE_DIR:-build/multih_correlative}/engine
@@ -18,9 +18,9 @@ for seed in $seeds; do
 done
 "$bench" --case search || status=1
 "$bench" --case acquire || status=1
+"$bench" --case acquire-slow || status=1
+"$bench" --case restart --seed 3 || status=1
 "$bench" --case swap || status=1
-${PYTHON:-python3} scripts/run_known.py unit-multih-correlative-engine-acquire-slow -- \
-  "$bench" --case acquire-slow || status=1
 for seed in 1 2 3 4 5 6; do
   ${PYTHON:-python3} scripts/run_known.py unit-multih-correlative-engine-arrival-$seed -- \
     "$bench" --case arrival --seed "$seed" || status=1
@@ -30,9 +30,10 @@ ${PYTHON:-python3} scripts/run_known.py unit-multih-correlative-engine-throughpu
 
 # Each kind of check fails once: a flipped record word, a load held past the
 # block time-out, a deferred error applied unconfirmed, a vote written late,
-# a main and a differential trellis word flipped in a load that a block
-# without a close stores back, held values kept through a hand-over, and a
-# frequency word kept at a carrier's arrival
+# no restart after closes of poor quality, a restart that ignores an owed
+# vote, a missing quality verdict, a main and a differential trellis word
+# flipped in a load that a block without a close stores back, held values
+# kept through a hand-over, and a frequency word kept at a carrier's arrival
 if "$bench" --case directed --flip-record-word 20 > "$out/fault_record.log" 2>&1; then
   echo "FAIL the engine bench passes a flipped record word"
   status=1
@@ -46,47 +47,50 @@ else
   echo "pass the engine bench fails on a late load: $(grep -m1 FAIL "$out/fault_load.log")"
 fi
 
-# A close that applies the deferred differential error without the next
-# pick's confirmation, built from a changed copy of the close module
-fault=$out/unconfirmed
-mkdir -p "$fault/rtl"
-cp rtl/multih_correlative/multih_correlative_*.sv "$fault/rtl/"
-sed -i 's/verified = held && taken.deferred.valid;/verified = taken.deferred.valid;/' \
-  "$fault/rtl/multih_correlative_close.sv"
-if cmp -s rtl/multih_correlative/multih_correlative_close.sv "$fault/rtl/multih_correlative_close.sv"; then
-  echo "FAIL the unconfirmed-error fault found no line to change in the close module"
-  status=1
-elif ! sh tb/unit/multih_correlative/engine_build.sh "$fault" "$fault/rtl"; then
-  echo "FAIL the unconfirmed-error fault did not build"
-  status=1
-elif "$fault/obj/tb_engine" --case search > "$fault/run.log" 2>&1; then
-  echo "FAIL the engine bench passes a deferred error applied unconfirmed"
-  status=1
-else
-  echo "pass the engine bench fails on a deferred error applied unconfirmed: $(grep -m1 FAIL "$fault/run.log")"
-fi
-# A close module that writes the vote a clock after its step's result, so a
-# close entering in the clock before that result reads the presence too soon
-fault=$out/late_vote
-mkdir -p "$fault/rtl"
-cp rtl/multih_correlative/multih_correlative_*.sv "$fault/rtl/"
-sed -i -e 's/^  assign vote_write = \(.*\);/  always_ff @(posedge clk) vote_write <= \1;/' \
-  -e 's/^  assign vote_slot  = \(.*\);/  always_ff @(posedge clk) vote_slot <= \1;/' "$fault/rtl/multih_correlative_close.sv"
-if [ "$(diff rtl/multih_correlative/multih_correlative_close.sv "$fault/rtl/multih_correlative_close.sv" | grep -c '^>')" != 2 ]; then
-  echo "FAIL the late-vote fault found no lines to change in the close module"
-  status=1
-elif ! sh tb/unit/multih_correlative/engine_build.sh "$fault" "$fault/rtl"; then
-  echo "FAIL the late-vote fault did not build"
-  status=1
-elif "$fault/obj/tb_engine" --case throughput --seed 1 --min-margin 0 > "$fault/run.log" 2>&1; then
-  echo "FAIL the engine bench passes a vote written a clock after its result"
-  status=1
-elif ! grep -q "Assertion failed.*vote" "$fault/run.log"; then
-  echo "FAIL the engine bench fails on a late vote, but not on the vote's order assertion"
-  status=1
-else
-  echo "pass the engine bench fails on a vote written a clock after its result: $(grep -m1 'Assertion failed' "$fault/run.log")"
-fi
+# A planted fault: a copy of the RTL with one module changed by sed, which
+# must build and then fail the named case (and its assertion, if one is given)
+planted() {
+  module=$1 name=$2 run=$3 what=$4 assertion=$5
+  shift 5
+  fault=$out/$name
+  mkdir -p "$fault/rtl"
+  cp rtl/multih_correlative/multih_correlative_*.sv "$fault/rtl/"
+  sed -i "$@" "$fault/rtl/multih_correlative_$module.sv"
+  if cmp -s "rtl/multih_correlative/multih_correlative_$module.sv" "$fault/rtl/multih_correlative_$module.sv"; then
+    echo "FAIL the $name fault found no line to change in the $module module"
+    status=1
+  elif ! sh tb/unit/multih_correlative/engine_build.sh "$fault" "$fault/rtl"; then
+    echo "FAIL the $name fault did not build"
+    status=1
+  elif "$fault/obj/tb_engine" $run > "$fault/run.log" 2>&1; then
+    echo "FAIL the engine bench passes $what"
+    status=1
+  elif [ -n "$assertion" ] && ! grep -q "Assertion failed.*$assertion" "$fault/run.log"; then
+    echo "FAIL the engine bench fails on $what, but not on its assertion"
+    status=1
+  else
+    echo "pass the engine bench fails on $what: $(grep -m1 'FAIL\|Assertion failed' "$fault/run.log")"
+  fi
+}
+
+# A deferred differential error applied without the next pick's confirmation
+planted close unconfirmed "--case search" "a deferred error applied unconfirmed" "" \
+  -e 's/verified = held && taken.deferred.valid;/verified = taken.deferred.valid;/'
+
+# A vote written a clock after its step's result, so a close entering in the
+# clock before that result reads the presence too soon
+planted close late_vote "--case throughput --seed 1 --min-margin 0" "a vote written a clock after its result" vote \
+  -e 's/^  assign vote_write = \(.*\);/  always_ff @(posedge clk) vote_write <= \1;/' \
+  -e 's/^  assign vote_slot  = \(.*\);/  always_ff @(posedge clk) vote_slot <= \1;/'
+
+# No restart after closes of poor quality, a restart that ignores the last
+# close's owed vote, and locked closes that never get their quality verdict
+planted close no_restart "--case acquire-slow" "a close module without the restart after closes of poor quality" "" \
+  -e "s/^  assign restart = close_locked \&\& \(.*\);/  assign restart = close_locked \&\& \1 \&\& 1'b0;/"
+planted close owed_vote "--case restart --seed 3" "a restart that ignores an owed vote" "" \
+  -e "s/(ending_now ? due\[close_slot\]\[0\] : at_limit\[close_slot\])/at_limit[close_slot]/"
+planted close no_verdict "--case acquire" "locked closes without a quality verdict" "quality verdict" \
+  -e "s/quality_step\[0\]      <= quality_valid \&\& verdict\[quality_slot\].tracking \&\& !rst;/quality_step[0]      <= quality_valid \&\& verdict[quality_slot].tracking \&\& !rst \&\& 1'b0;/"
 
 for fault in "90" "50 --flip-differential"; do
   log=$out/fault_transfer_${fault%% *}.log
@@ -128,21 +132,6 @@ else
 fi
 
 # A ring that keeps its frequency word at a carrier's arrival
-fault=$out/arrival_frequency
-mkdir -p "$fault/rtl"
-cp rtl/multih_correlative/multih_correlative_*.sv "$fault/rtl/"
-sed -i "s/if (arrival_held) moved.frequency = '0;/if (arrival_held) moved.frequency = moved.frequency;/" \
-  "$fault/rtl/multih_correlative_ring.sv"
-if cmp -s rtl/multih_correlative/multih_correlative_ring.sv "$fault/rtl/multih_correlative_ring.sv"; then
-  echo "FAIL the arrival fault found no line to change in the ring"
-  status=1
-elif ! sh tb/unit/multih_correlative/engine_build.sh "$fault" "$fault/rtl"; then
-  echo "FAIL the arrival fault did not build"
-  status=1
-elif "$fault/obj/tb_engine" --case arrival > "$fault/run.log" 2>&1; then
-  echo "FAIL the engine bench passes a ring that keeps its frequency at an arrival"
-  status=1
-else
-  echo "pass the engine bench fails on a ring that keeps its frequency at an arrival: $(grep -m1 FAIL "$fault/run.log")"
-fi
+planted ring arrival_frequency "--case arrival" "a ring that keeps its frequency at an arrival" "" \
+  -e "s/if (arrival_held) moved.frequency = '0;/if (arrival_held) moved.frequency = moved.frequency;/"
 exit $status
