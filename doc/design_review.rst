@@ -13,7 +13,7 @@ Findings on the plan
 
 A row names the run behind its figures. A top-level case result that names
 no run comes from ``make tb-cases`` at d42e511. The latest full run of
-the cases is at d76e8a5, and ``doc/verification.rst`` gives its results. In
+the cases is at 5eb5806, and ``doc/verification.rst`` gives its results. In
 that run every case that fails a check is a known miss in
 ``tests/known_failures.txt`` (``tb-<case>``). The unit benches named here run
 in ``make test``, the top-level cases other than ``smoke`` and
@@ -1241,7 +1241,7 @@ of clock 2.
        between rows of ``runs/ber/multih_correlative_checks.txt``), ring
        bench arrival runs, engine bench arrival case (seeds 1 to 3, 5 and 6
        at cc81317, seed 4 since 7bd033a, row 53); top-level ``full_load`` at
-       d76e8a5, where every multi-h channel acquires within block 30 of its
+       5eb5806, where every multi-h channel acquires within block 30 of its
        carrier's start
    * - 63
      - The class hands a clean carrier over 240 s symbols (0.96 ms) after
@@ -1270,7 +1270,7 @@ of clock 2.
        model only. The class's schedule is unchanged.
      - Checker self-test, where a multi-h channel acquiring at bit 2,008
        passes and one at bit 2,488 fails (2,457 allowed at 1.0 Mb/s).
-       Top-level ``full_load`` at d76e8a5, where every multi-h channel
+       Top-level ``full_load`` at 5eb5806, where every multi-h channel
        acquires within its allowance and has 29 to 31 compared packets
        (``tb-full_load`` lists one other miss, the last packet of channel 14)
    * - 64

@@ -919,47 +919,35 @@ These parts of the bench are simpler than the board, or are not checked:
 Results
 -------
 
-Every case was run by ``make tb-cases TB_JOBS=6`` at commit d76e8a5, in
+Every case was run by ``make tb-cases TB_JOBS=6`` at commit 5eb5806, in
 Verilator on the receiver top with both correlative multi-h engines built.
-The run took 7.9 minutes on 15 cores shared with other runs. In every case
-the channelizer words equal the model's in every start of the ``dsp_clk``
-stream, no board model reported an error, every SOQPSK-TG packet equals the
-chain model's record (count, bits and flags), and no block is late or
-dropped. Fifteen cases pass. The other 21 and the neighbour comparison fail
-and are listed in ``tests/known_failures.txt``, so the run ends with 22
-known misses and no unexpected pass.
-
-Multi-h channels at 1.5 Mb/s equal the model in every case without clock
-stops or ``dsp_rst`` restarts but one (``sram_load`` channel 28). The model
-comparison fails for the 1.5 Mb/s channels across the clock stops of
-``clock_loss`` and ``clock_loss_long`` and around the restarts of
-``full_load_reset``, ``resets_dsp`` and ``resets_dsp_loss``, and for one
-channel at 1.0 or 0.5 Mb/s in five cases, while the other channels at those
-rates equal it. The first difference comes late in a burst (packets 15 to
-27). The engine bench's ``acquire-slow`` case shows the engine leaving the
-class in a clean 0.5 Mb/s acquisition, which its other cases do not reach,
-and the cause has not been looked for. The table gives the checks of each
-case and what failed. A channel that is "never found" has no packet that
-matches the transmitted bits anywhere, and one that "never acquires" never
-holds its lock flag for four records in a row.
+The run took 9.3 minutes on 15 cores shared with other runs, the model and
+bench builds included. In every case the channelizer words equal the model's
+in every start of the ``dsp_clk`` stream, no board model reported an error,
+every packet of either waveform equals the chain model's record (count, bits
+and flags), and no block is late or dropped. Eighteen cases pass. The other
+18 and the neighbour comparison fail and are listed in
+``tests/known_failures.txt``, so the run ends with 19 known misses and no
+unexpected pass. The table gives the checks of each case and what failed. A
+channel that is "never found" has no packet that matches the transmitted
+bits anywhere, and one that "never acquires" never holds its lock flag for
+four records in a row.
 
 =========================  ======  ======  ===================================================
 Case                       Passed  Failed  What failed
 =========================  ======  ======  ===================================================
 ``adc_setup``              1,632   0
-``clock_loss``             11,356  58      model comparison of all eight multi-h channels
-                                           from packets 22 to 27, one compared packet of
-                                           channel 4 placed only by its stamp, and one stamp
-                                           of SOQPSK-TG channel 26 (0.5 Mb/s) 1,047 ns from
-                                           its first bit against the case's 1,000 ns
-``clock_loss_long``        3,970   9       model comparison of multi-h channel 31, which
-                                           never acquires and is never found
+``clock_loss``             11,414  2       one compared packet of multi-h channel 4 placed
+                                           only by its stamp, and one stamp of SOQPSK-TG
+                                           channel 26 (0.5 Mb/s) 1,047 ns from its first bit
+                                           against the case's 1,000 ns
+``clock_loss_long``        3,977   2       multi-h channel 31 never acquires and is never
+                                           found
 ``full_load``              31,968  1       11 of 28 bits wrong in the last packet of
                                            multi-h channel 14
-``full_load_reset``        19,880  141     model comparison of all 16 multi-h channels
-                                           around the restarts, and 3 and 4 wrong bits of 16
-                                           in the first packets of SOQPSK-TG channels 13 and
-                                           15 after the first restart
+``full_load_reset``        20,019  2       3 and 4 wrong bits of 16 in the first packets of
+                                           SOQPSK-TG channels 13 and 15 after the first
+                                           restart
 ``full_load_short``        11,221  0
 ``image_pairs``            2,049   2       2 and 4 bit errors of multi-h channels 1 and 30
                                            in packets not compared after acquisition
@@ -971,26 +959,23 @@ Case                       Passed  Failed  What failed
                                            SOQPSK-TG channel 10 reacquires after its fade
                                            only 2,019 bits from the start and has NOLOCK set
                                            in its packet at 2.150 ms
-``multih_clean``           2,535   47      model comparison of channel 2 (0.5 Mb/s) from
-                                           packet 19, which then never acquires and has none
-                                           of its eight compared packets, and one stamp of it
-                                           before lock
+``multih_clean``           2,616   4       channel 2 (0.5 Mb/s) acquires 1,316 bits after
+                                           its start (allowance 1,228), and three of its
+                                           stamps before acquisition
 ``neighbours``             4,417   0
 ``neighbours_fade``        4,393   1       SOQPSK-TG channel 12 reacquiring after its fade
                                            only 1,652 bits from the start
-``packet_words``           3,337   8       model comparison of multi-h channel 23 (0.5 Mb/s)
-                                           from packet 18, and 1 and 2 bit errors of
-                                           channels 23 and 19 outside the compared packets
+``packet_words``           3,343   2       1 and 2 bit errors of multi-h channels 23 and 19
+                                           outside the compared packets
 ``register_map``           23,139  1       multi-h channel 22 (1.0 Mb/s) never found
 ``register_traffic``       4,864   1       16 of 38 bits wrong in the last packet of
                                            multi-h channel 29
-``resets``                 4,505   21      model comparison of multi-h channel 12 (1.0
-                                           Mb/s), which never acquires and is never found
+``resets``                 4,533   0
 ``resets_clk125``          2,777   0
 ``resets_clk125_pps``      305     0
-``resets_dsp``             2,974   25      model comparison of multi-h channels 12 and 29
+``resets_dsp``             3,004   0
 ``resets_dsp_gap``         1,799   0
-``resets_dsp_loss``        2,633   5       model comparison of multi-h channels 12 and 29
+``resets_dsp_loss``        2,638   0
 ``resets_eng``             3,042   0
 ``resets_eng_loss``        2,792   1       multi-h channel 29 never found
 ``resets_lock_loss``       3,201   0
@@ -1005,11 +990,10 @@ Case                       Passed  Failed  What failed
 ``soqpsk32_rated``         20,019  1       SOQPSK-TG channel 13 has 8 packets compared after
                                            its fade
 ``soqpsk_power_of_two``    728     0
-``sram_load``              16,468  11      model comparison of multi-h channel 28, which
-                                           never acquires and is never found, and 9 wrong
-                                           bits in the last packet of channel 8
-``stamps``                 3,227   11      five stamps of multi-h channel 27 (0.5 Mb/s,
-                                           -200 ppm) after lock 178 to 263 ns early, 11 of
+``sram_load``              16,479  1       9 wrong bits in the last packet of multi-h
+                                           channel 8
+``stamps``                 3,227   11      nine stamps of multi-h channel 27 (0.5 Mb/s,
+                                           -200 ppm) after lock 178 to 355 ns early, 11 of
                                            28 bits wrong in the last packet of channel 18,
                                            and one stamp of SOQPSK-TG channel 11 (0.5 Mb/s)
                                            176 ns early, against 167 ns
@@ -1020,19 +1004,24 @@ Case                       Passed  Failed  What failed
 neighbour comparison       7       1       packet 24 of multi-h channel 15 differs
 =========================  ======  ======  ===================================================
 
-Every multi-h channel that acquires does so within its allowance. In
+Every multi-h channel that acquires does so within its allowance but channel
+2 of ``multih_clean``, a noise-free 0.5 Mb/s carrier that flags 88 bits late,
+as some noise-free 0.5 Mb/s starts of the class do in the model test. Its
+burst starts 62 us before the receiver's sample 0, and the checker counts
+those 31 bits too, because it counts from the burst's first bit. In
 ``full_load`` each of the 16 multi-h channels has 29 to 31 packets compared
-after acquisition, against the ten the case asks for. Where a multi-h channel
-equals the model and acquires, its compared packets equal the transmitted
-bits, except the last packet of the run on four channels (``full_load``,
-``sram_load``, ``register_traffic``, ``stamps``, 26 to 38 bits, placed by
-their stamps, not traced). The other bit errors come in packets that are not
-compared after acquisition, which the zero-error rule of some cases counts
-too. The neighbour comparison finds packet 24 of multi-h channel 15
-different between ``neighbours`` and ``neighbours_fade`` (channel 12
-ignored). The fade changes the ADC's rounding of the summed signal, and the
-marginal multi-h decision follows the changed words. Every other channel and
-the time packets stay identical.
+after acquisition, against the ten the case asks for. Every multi-h packet
+compared after acquisition equals the transmitted bits, except the last
+packet of the run on four channels (``full_load``, ``sram_load``,
+``register_traffic``, ``stamps``, 26 to 38 bits, placed by their stamps, not
+traced) and a packet of channel 4 of ``clock_loss`` that has no wrong bit
+but is placed only by its stamp (not traced). The other bit errors come in packets that are not compared after
+acquisition, which the zero-error rule of some cases counts too. The
+neighbour comparison finds packet 24 of multi-h channel 15 different between
+``neighbours`` and ``neighbours_fade`` (channel 12 ignored). The fade
+changes the ADC's rounding of the summed signal, and the marginal multi-h
+decision follows the changed words. Every other channel and the time packets
+stay identical.
 
 A burst need not acquire at all unless it is longer than its allowance plus
 1,024 bits. Of the multi-h bursts only those of ``clock_loss``,
@@ -1040,8 +1029,10 @@ A burst need not acquire at all unless it is longer than its allowance plus
 ``resets`` (channel 29) and ``waveform_change_burst`` are that long, so a
 multi-h channel elsewhere that never acquires fails only where another check
 sees it. In this run the multi-h channels of ``smoke``, ``full_load_short``
-and ``full_load_reset``, channel 1 of ``image_single`` and channel 12 of
-``resets_eng`` and ``resets_eng_loss`` have no packet compared after
+and ``full_load_reset``, channel 1 of ``image_single``, channel 23 of
+``packet_words``, channel 28 of ``sram_load``, channel 12 of ``resets``,
+``resets_eng`` and ``resets_eng_loss`` and both multi-h channels of
+``resets_dsp`` and ``resets_dsp_loss`` have no packet compared after
 acquisition, and no check fails for that.
 
 Every SOQPSK-TG packet compared after acquisition equals the transmitted bits,
@@ -1068,7 +1059,7 @@ Case                 Worst pin to wire          SRAM traffic  Bus efficiency
 ``full_load``        266.2 us (channel 26)      2.362 Gb/s    99.2%
 ``full_load_short``  275.6 us (channel 16)      2.368 Gb/s    99.2%
 ``full_load_reset``  273.9 us (channel 2)       2.452 Gb/s    99.1%
-``sram_load``        265.9 us (channel 4)       2.364 Gb/s    99.2%
+``sram_load``        266.0 us (channel 4)       2.364 Gb/s    99.2%
 ``soqpsk32``         242.7 us (channel 23)      1.125 Gb/s    99.3%
 ===================  =========================  ============  ==============
 
@@ -1077,7 +1068,7 @@ channel.
 
 In ``full_load_reset`` the GAP packets of the multi-h channels are judged
 only by their presence and against the model, and every channel sends one
-at both resets at d76e8a5. Its resets come after SOQPSK-TG channel 9
+at both resets at 5eb5806. Its resets come after SOQPSK-TG channel 9
 (-30 kHz) has set its lock flag, because a GAP packet can be placed in the
 transmitted bits only once its channel is locked. In ``rx_overflow`` 51 of
 the 101 reads get no answer and ``RX_OVERFLOW`` grows by 51.

@@ -61,6 +61,33 @@ reasons of the others. The cases of ``make test`` keep their lengths, and
 ``make -j3 test`` at c2d7720 passed in 14.7 minutes, with ``smoke`` at 1,874
 checks and ``full_load_short`` at 11,221, none failed.
 
+After the restart of the class and the close module
+---------------------------------------------------
+
+The branch took main with the restart after closes of poor quality
+(merged at 5eb5806), and ``make tb-cases TB_JOBS=6`` ran again there in
+9.3 minutes, the model and bench builds included. Every multi-h packet of
+every case now equals the chain model, and the new allowance finds one late
+acquisition, channel 2 of ``multih_clean`` (0.5 Mb/s, noise-free)::
+
+  multih_clean  FAIL  channel 2 acquires within 1228 bits: four locked records in a row only from bit
+                      1316, 1316 bits after the start
+
+=========================================  ===========  ===========
+Run                                        d76e8a5      5eb5806
+=========================================  ===========  ===========
+cases that pass                            15           18
+known misses (with the neighbour check)    22           19
+cases with multi-h packets unequal to      9            0
+the model
+multi-h channels past their allowance      0            1
+``full_load`` compared packets, multi-h    29 to 31     29 to 31
+=========================================  ===========  ===========
+
+``resets``, ``resets_dsp`` and ``resets_dsp_loss`` pass from 5eb5806, but
+their multi-h channels 12 (and 29 in the last two) have no packet compared
+after acquisition, which their bursts are too short to require.
+
 Not checked
 -----------
 

@@ -64,8 +64,8 @@ not kept; `runs/` holds their records. Since 7d222ad both multi-h engines of
 the top are the correlative engine of `rtl/multih_correlative/`, and the
 chain model runs its class. Rows that concern the multi-h engines or the
 whole design come from `make -j3 test` at 5e12a73 and `make tb-cases` at
-d76e8a5, whose RTL has the later close timing and presence vote of the
-multi-h engine; the others name their own commit, and those before 7d222ad
+5eb5806, whose RTL has the later close timing, presence vote and restart of
+the multi-h engine; the others name their own commit, and those before 7d222ad
 had the earlier 16-state multi-h engine in the top.
 
 ### Met
@@ -75,15 +75,15 @@ had the earlier 16-state multi-h engine in the top.
 | Halfband image rejection, every channel, 1.5 Mb/s carrier band | 47.8 dB worst (bar 40 dB), ripple 0.070 dB | `scripts/design_halfband.py` at 0b5a8e3 |
 | Image rejection measured at the receiver's channelizer output | 50.4 and 51.4 dB | top-level cases `image_pairs`, `image_single`, `doc/verification.rst` |
 | Channelizer prototype alias rejection | 78.9 dB, ripple 0.007 dB | `scripts/design_prototype.py` |
-| RTL against the model at unit boundaries | front end, channelizer, buffers and scheduler, SOQPSK engine, context port, packetizer: word for word, with stalls, gaps, cancels and resets; the multi-h engine likewise in its directed, stress, search, acquire and throughput cases, but not in a clean 0.5 Mb/s acquisition (known issue 4) | unit testbenches in `tb/unit` |
-| Whole receiver against the chain model | every channelizer word and every SOQPSK-TG packet of every top-level case equal to the model, clock stops and domain resets included, and every 1.5 Mb/s multi-h channel without clock stops or `dsp_rst` restarts but one; other multi-h channels differ (known issue 4) | `make tb-cases` at d76e8a5, `doc/verification.rst` |
+| RTL against the model at unit boundaries | front end, channelizer, buffers and scheduler, SOQPSK engine, context port, packetizer: word for word, with stalls, gaps, cancels and resets; the multi-h engine likewise in its directed, stress, search, acquire, acquire-slow, restart, swap, arrival and throughput cases (known issue 4) | unit testbenches in `tb/unit` |
+| Whole receiver against the chain model | every channelizer word and every packet of both waveforms in every top-level case equal to the model, clock stops and domain resets included | `make tb-cases` at 5eb5806, `doc/verification.rst` |
 | SOQPSK-TG decoded bits | equal to the transmitted bits after acquisition (differential code, `doc/waveforms.rst`); at full load every SOQPSK-TG packet found in the transmitted bits is error-free, and the remaining SOQPSK-TG misses are slow acquisitions (known issue 5) | `doc/verification.rst` |
 | SOQPSK-TG detector loss against the full-state reference | 0.55 dB at 1e-5 with ideal sync, 0.76 dB with loops at 1.5 Mb/s, before the differential decoder, which adds about 0.4 dB; the per-band loop words add at most 0.07 dB | `runs/ber/README.rst` at 1b7a416, `doc/engines.rst` |
-| Full load, 16 multi-h and 16 SOQPSK-TG carriers at 1.5 Mb/s | no late or dropped block, worst pin to wire 266.2 us (limit 1 ms; 307.0 us over every case), SRAM traffic 2.362 Gb/s at 99.2% bus efficiency (limit 3.15 Gb/s) | cases `full_load`, `sram_load` at d76e8a5, `doc/verification.rst`, `doc/budgets.rst` |
+| Full load, 16 multi-h and 16 SOQPSK-TG carriers at 1.5 Mb/s | no late or dropped block, worst pin to wire 266.2 us (limit 1 ms; 307.0 us over every case), SRAM traffic 2.362 Gb/s at 99.2% bus efficiency (limit 3.15 Gb/s) | cases `full_load`, `sram_load` at 5eb5806, `doc/verification.rst`, `doc/budgets.rst` |
 | First-bit stamps | every stamp of the `stamps` case after lock within 110 ns (limit 167 ns); one stamp before lock is at -177 ns (known issue 7) | case `stamps` at e849ca6, `runs/normalization-01` |
 | SOQPSK-TG amplitude at a power of two | normalization shift kept in a band (200 to 600), no decision error after acquisition in 5,200 acquisition bursts or in the noise-free case at 428 LSB | case `soqpsk_power_of_two`, `tb/unit/soqpsk`, `runs/normalization-01` at e849ca6 |
 | Resets of one side and PLL lock loss | no reset, request or 1PPS pulse that nobody sent, none from a 1PPS input already high at a power-up or lock-loss release; `RX_OVERFLOW` counts every frame a full receive FIFO refuses, up to 4,095 waiting in one overload | cases `resets_lock_loss` (3,201 checks), `resets_clk125_pps` (305), `rx_overflow` (1,385), `tb_resets`, `tb_pps_release`, `tb_net`, review cases `overflow-limit` and `overflow-rx-reset` at d719900, `runs/pulse-crossings-01`, `runs/release-and-overflow-01` |
-| Register `dsp_clk` reset | every channel's block that holds the last frame closes as a GAP packet with the transmitted bits, a full block ending exactly at the stop included | cases `resets_dsp_gap` (1,799 checks), `stop_boundary` (1,931) at d76e8a5, scheduler review and boundary cases, `runs/restart-hold-01`, `runs/stop-boundary-01` |
+| Register `dsp_clk` reset | every channel's block that holds the last frame closes as a GAP packet with the transmitted bits, a full block ending exactly at the stop included | cases `resets_dsp_gap` (1,799 checks), `stop_boundary` (1,931) at 5eb5806, scheduler review and boundary cases, `runs/restart-hold-01`, `runs/stop-boundary-01` |
 | Waveform change | the flush block runs with the rate and loop of the channel's last block, whatever the order of the writes | case `waveform_change_burst` (its one miss is a multi-h stamp), `sched_flush_settings`, `runs/flush-settings-01` |
 | Release place-and-route check | every seed reported as pass, fail or missing, a seed fails when nextpnr or ecppack fails or leaves no fresh report or bitstream, release rule applied | `scripts/test_pnr_checks.py` (26 cases, in `flow-check`) |
 | Protocol models | ownership 2.19 M states, SRAM pipeline 5.08 M, register protocol with receiver-issued sessions 3.61 M, no error, every planted protocol fault caught | `make model`, `doc/packets.rst` |
@@ -106,13 +106,12 @@ had the earlier 16-state multi-h engine in the top.
 The whole design with both correlative multi-h engines needs 125.1% of the
 device's logic cells after packing, so it can't be placed, and no clock has
 been met on the whole chip. The multi-h engine is twice its area budget and
-below its clock, and meets its throughput margin. It equals the chain model in the
-1.5 Mb/s multi-h channels without clock stops or `dsp_rst` restarts but one,
-and differs in five slower channels and after those events, as its bench
-shows for a clean 0.5 Mb/s carrier. Where a multi-h channel equals the model
-and acquires, it does so within the engines page's block 30 and delivers the
-transmitted bits but in the last packet of the run on four channels. The
-known-issues list gives every open item with its cause.
+below its clock, and meets its throughput margin. It equals the chain model in
+every multi-h channel of every top-level case. Where a multi-h channel
+acquires, it does so within the engines page's block 30 but in one noise-free
+0.5 Mb/s channel, and it delivers the transmitted bits but in the last packet
+of the run on four channels. The known-issues list gives every open item with
+its cause.
 
 ## Known issues
 
@@ -154,21 +153,15 @@ known-issues list gives every open item with its cause.
    up to half a symbol off, so noise-free carriers made decision errors
    under its lock flag (`model-test_multih`, `runs/ber/multih_loops.rst`).
 
-   *Top level.* At d76e8a5 no block is late, and the multi-h channels at
-   1.5 Mb/s equal the chain model in every case without clock stops or
-   `dsp_rst` restarts but one. Where they acquire, they do so within the
-   engines page's block 30, and their packets equal the transmitted bits but
-   for the last packet of the run on four channels.
-   The model comparison fails for one 1.0 or 0.5 Mb/s channel in five cases
-   and for 1.5 Mb/s channels across clock stops and around `dsp_rst`
-   restarts, from late in the burst (packets 15 to 27). The engine bench's
-   `acquire-slow` case shows the engine leaving the class in block 14 of a
-   clean 0.5 Mb/s carrier, where the engine's record carries decided bits
-   and the class's still carries zeros, which its other cases never reach
-   (`unit-multih-correlative-engine-acquire-slow`, cause not found). The
-   cases judge a multi-h acquisition by block 30 of its start, as the
-   engines page allows, and `full_load` runs 44.9 blocks, so each of its
-   multi-h channels keeps 29 to 31 compared packets (review row 63). Most
+   *Top level.* At 5eb5806 no block is late, and every multi-h packet of
+   every case equals the chain model. The cases judge a multi-h acquisition
+   by block 30 of its start, as the engines page allows, and `full_load`
+   runs 44.9 blocks, so each of its multi-h channels keeps 29 to 31 compared
+   packets (review row 63). Every multi-h channel that acquires does so in
+   time but channel 2 of `multih_clean`, a noise-free 0.5 Mb/s carrier that
+   flags 88 bits late, as some noise-free 0.5 Mb/s starts do in the model
+   test. The compared packets equal the transmitted bits but for the last
+   packet of the run on four channels (not traced). Most
    multi-h bursts of the other cases are shorter than block 30 and 1,024
    bits, so a channel there that never acquires fails only where another
    check sees it (`doc/verification.rst`, Results). The multi-h lock
@@ -269,12 +262,12 @@ known-issues list gives every open item with its cause.
    lock and multi-h channel 23 (0.5 Mb/s) 36 to 196 ns late after lock, cause
    not found (both with the earlier multi-h engine). At e849ca6 two stamps before lock fall outside
    their case tolerance (`stamps` channel 11 at -177 ns, `clock_loss` channel
-   26 at 1,047 ns). At d76e8a5 two multi-h stamps of `waveform_change_burst`
-   lie 194 and 180 ns late, and five of `stamps` channel 27 (0.5 Mb/s,
-   -200 ppm) after lock 178 to 263 ns early.
+   26 at 1,047 ns). At 5eb5806 two multi-h stamps of `waveform_change_burst`
+   lie 194 and 180 ns late, and nine of `stamps` channel 27 (0.5 Mb/s,
+   -200 ppm) after lock 178 to 355 ns early.
 8. **Neighbours of a fade.** The fade changes the ADC's rounding of the summed
    signal, so the words of other channels differ in the last bit in about 7%
-   of the frames, and marginal multi-h decisions follow. At d76e8a5 packet 24
+   of the frames, and marginal multi-h decisions follow. At 5eb5806 packet 24
    of multi-h channel 15 differs (`tb-neighbours_compare`); the SOQPSK-TG
    neighbours stay identical.
 9. **Register protocol.** The receiver issues session identifiers, binds a
