@@ -1207,33 +1207,37 @@ not Verilator coverage data or without RTL lines, when a case in
 the coverage build (``--newer-than``). Each of these six inputs was given to
 it once, next to a good file, and each failed the run.
 
-The figures below come from two runs of ``make tb-coverage``, 25 cases each,
-and from ``coverage.py`` of ``51847cb`` or later. At ``8b398d3`` the run
-took 13.7 minutes with ``TB_JOBS=2`` and at ``f9c70ce`` 19.4 minutes with
-``TB_JOBS=3``, on a machine shared with other runs.
+The figures below come from three runs of ``make tb-coverage`` and from
+``coverage.py`` of ``51847cb`` or later. At ``8b398d3`` (25 cases) the run
+took 13.7 minutes with ``TB_JOBS=2``, at ``f9c70ce`` (25 cases) 19.4 minutes
+with ``TB_JOBS=3`` and at ``fd1ca9a`` (every case) 14.5 minutes with
+``TB_JOBS=5``, on a machine shared with other runs. The first two had the
+earlier 16-state multi-h engine (``multih``) in the top, the third the
+correlative engine (``multih_correlative``).
 
-===========  ======================  ======================
-Unit         ``8b398d3``             ``f9c70ce``
-===========  ======================  ======================
-buffers      235 of 245, 95.9%       241 of 251, 96.0%
-channelizer  610 of 615, 99.2%       597 of 601, 99.3%
-common       45 of 45, 100%          59 of 59, 100%
-frontend     197 of 198, 99.5%       197 of 198, 99.5%
-multih       713 of 723, 98.6%       722 of 731, 98.8%
-net          938 of 959, 97.8%       1,035 of 1,056, 98.0%
-scheduler    453 of 465, 97.4%       474 of 476, 99.6%
-soqpsk       404 of 411, 98.3%       461 of 499, 92.4%
-sram         284 of 284, 100%        289 of 289, 100%
-top          538 of 557, 96.6%       547 of 578, 94.6%
-trellis      82 of 82, 100%          85 of 85, 100%
-total        4,499 of 4,584, 98.1%   4,707 of 4,823, 97.6%
-===========  ======================  ======================
+==================  =====================  =====================  =====================
+Unit                ``8b398d3``            ``f9c70ce``            ``fd1ca9a``
+==================  =====================  =====================  =====================
+buffers             235 of 245, 95.9%      241 of 251, 96.0%      241 of 251, 96.0%
+channelizer         610 of 615, 99.2%      597 of 601, 99.3%      597 of 601, 99.3%
+common              45 of 45, 100%         59 of 59, 100%         61 of 61, 100%
+frontend            197 of 198, 99.5%      197 of 198, 99.5%      197 of 198, 99.5%
+multih              713 of 723, 98.6%      722 of 731, 98.8%      removed
+multih_correlative  not in the top         not in the top         1,910 of 1,984, 96.3%
+net                 938 of 959, 97.8%      1,035 of 1,056, 98.0%  1,040 of 1,061, 98.0%
+scheduler           453 of 465, 97.4%      474 of 476, 99.6%      511 of 518, 98.6%
+soqpsk              404 of 411, 98.3%      461 of 499, 92.4%      463 of 500, 92.6%
+sram                284 of 284, 100%       289 of 289, 100%       289 of 289, 100%
+top                 538 of 557, 96.6%      547 of 578, 94.6%      553 of 581, 95.2%
+trellis             82 of 82, 100%         85 of 85, 100%         85 of 85, 100%
+total               4,499 of 4,584, 98.1%  4,707 of 4,823, 97.6%  5,947 of 6,129, 97.0%
+==================  =====================  =====================  =====================
 
-Both runs had the earlier 16-state multi-h engine (``multih``) in the top.
-Coverage has not been measured since the correlative engine took its place
-at 7d222ad, so the lines of ``rtl/multih_correlative`` have no figure here.
+At ``fd1ca9a`` the correlative engine's least covered file is
+``multih_correlative_trellis_front.sv`` (90.5%), and the two files of
+``top`` below 90% are those named below, with the same figures.
 
-No unit lies below 90% in either run. At ``8b398d3`` the smoke case alone
+No unit lies below 90% in any run. At ``8b398d3`` the smoke case alone
 reaches 93.0% (4,262 lines), with ``top`` at 76.8% and ``buffers`` at 87.8%,
 so the other cases lift those two over the bar. At ``f9c70ce`` two files of
 ``top`` lie below 90%, ``rtl/top/reg_bridge.sv`` (88.0%) and

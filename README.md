@@ -97,7 +97,7 @@ had the earlier 16-state multi-h engine in the top.
 | Four-state run | `stamps` to 1.37 ms in Icarus on the flattened RTL: no unknown control output after its own reset and no unknown SRAM word, 1,089 context words stored, 10 PCM packets of all four channels and a time packet after `dsp_rst`, the run without traffic caught; the forced `adc_pdwn` run not finished (known issue 13) | `make tb-icarus` at 708f3bd, `runs/four-state-03` for the method |
 | Planted faults | 5 of 5 caught | `tests/planted_faults.tsv`, `make mutants` |
 | Smoke case on the synthesized netlist | capture equal to the RTL run's byte for byte, the same 1,824 checks passed and 11 missed | `make netlist-smoke` at 8b398d3 (earlier multi-h engine, not rerun), `doc/verification.rst` |
-| RTL line coverage over the top-level cases | 97.6% (bar 90%), every unit above 90% | `make tb-coverage` at f9c70ce (earlier multi-h engine, not rerun), `doc/verification.rst` |
+| RTL line coverage over the top-level cases | 97.0% (bar 90%, 5,947 of 6,129 lines), every unit above 90% (correlative multi-h engine 96.3%, SOQPSK engine 92.6%) | `make tb-coverage` at fd1ca9a, `doc/verification.rst` |
 | ADC setup over SPI at the pins | setup frames after power-up and every `reg_rst`, host frames, busy and read data, 1,632 checks | case `adc_setup` at e9da744 |
 | CI time | 14.4 min (14 min 24 s) from a clean clone with three jobs | `make -j3 test` at 5e12a73 (`.ci/run` not run since 5f0bd68) |
 
@@ -141,11 +141,12 @@ its cause.
    bridge into the network registers (clk125), the receive FIFO's Gray
    decode (rx_clk) and the channelizer's reset copy (dsp_clk). Hold and
    seeds 2 to 4 are not checked, and no bitstream of a release run exists.
-3. **Multi-h engine timing.** Alone the correlative engine reaches 67.8 MHz
-   against its 100 MHz target (`make multih-correlative-engine-timing` at
-   ab47e4b); its worst path carries a correlation chunk from the store's EBR
-   output through the base add into the trellis unit's normalization in one
-   clock (`doc/multih_correlative.rst`, Size).
+3. **Multi-h engine timing.** Alone the correlative engine reaches 64.15 and
+   65.39 MHz on seeds 1 and 2 against its 100 MHz target
+   (`make multih-correlative-engine-timing` at 7323b4d); its worst path
+   carries a correlation chunk from the store's EBR output through the base
+   add into the trellis unit's normalization in one clock
+   (`doc/multih_correlative.rst`, Size).
 4. **Multi-h detector.** Both multi-h engines of the top run the 64-state
    correlative detector since 7d222ad. The 16-state detector before it
    (`MultihDemodulator`, still in the model for its tests and the error-rate
@@ -299,8 +300,7 @@ its cause.
     channel table's EBR clock-to-output, because yosys maps DP16KD without its
     output register.
 13. **Netlist smoke test and coverage.** The netlist smoke case last ran at
-    8b398d3 and line coverage before 7d222ad, so neither has run with the
-    correlative multi-h engines. The four-state run passed at 708f3bd, but its
+    8b398d3, so it has not run with the correlative multi-h engines. The four-state run passed at 708f3bd, but its
     forced `adc_pdwn` run had not ended after 45 minutes and was stopped. At
     0afe981 `make netlist-smoke` stops before its run, and the netlist of
     5e12a73 has the same cells: six DP16KD with a 9-bit port A and an 18-bit
@@ -309,8 +309,8 @@ its cause.
     67 minutes after synthesis, so it is in `make full` only. It is two-state,
     without delays, on the netlist before place and route, and the other
     `tb/cells` models are shared with the RTL runs. `reg_bridge.sv` (88.0%)
-    and `regbus_master.sv` (87.3%) are below 90% line coverage at f9c70ce
-    (`doc/verification.rst` names the missed lines).
+    and `regbus_master.sv` (87.3%) are below 90% line coverage at fd1ca9a, as
+    at f9c70ce (`doc/verification.rst` names the missed lines).
 14. **Sizes over the estimates.** Besides the multi-h engines: SOQPSK engines
     5,981 to 6,042 LUT equivalents (estimate 5,000), buffers and scheduler
     6,442 (3,000), network 5,841 (4,500), channelizer 5,816 (5,500), at
