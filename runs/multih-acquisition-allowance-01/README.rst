@@ -84,6 +84,9 @@ multi-h channels past their allowance      0            1
 ``full_load`` compared packets, multi-h    29 to 31     29 to 31
 =========================================  ===========  ===========
 
+``make -j3 test`` at 16a4122, which has these known misses, passed in
+12.3 minutes.
+
 ``resets``, ``resets_dsp`` and ``resets_dsp_loss`` pass from 5eb5806, but
 their multi-h channels 12 (and 29 in the last two) have no packet compared
 after acquisition, which their bursts are too short to require.
