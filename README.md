@@ -45,7 +45,7 @@ kept build folder is reused only where nothing changed.
 
 | Command | What it runs | Time |
 |---|---|---|
-| `make test` | the CI test command: lint, model tests, unit testbenches, top-level `smoke` and `full_load_short` cases, whole-design synthesis with both multi-h engines, pack and device fit, pin, constraint, flow and document checks, planted faults | 14.4 min from a clean clone with three jobs (`make -j3 test` at 5e12a73 on this machine), 9.9 min of it synthesis |
+| `make test` | the CI test command: lint, model tests, unit testbenches, top-level `smoke` and `full_load_short` cases, whole-design synthesis with both multi-h engines, pack and device fit, pin, constraint, flow and document checks, planted faults | 10.6 min from a clean clone with four jobs and an empty HOME (`.ci/run` at 820e2c4 on this machine) |
 | `make model` | the Murphi protocol models (needs the `rumur` package) | about 10 min |
 | `make full` | whole chip on four seeds with the timing check, every unit out of context, the scheduler's 20-seed stress run and planted faults, the network's receive-after-reset case, every top-level case, line coverage, four-state run, cell model benches and the smoke case on the synthesized netlist | hours |
 | `make pnr SEEDS="1 2 3 4"` | release place and route (static placer, router2, floorplan, no allow-fail option) and `scripts/timing_check.py` | the present design does not fit, see known issue 1 |
@@ -63,10 +63,10 @@ Figures come from the commit and run named with each. The runs themselves are
 not kept; `runs/` holds their records. Since 7d222ad both multi-h engines of
 the top are the correlative engine of `rtl/multih_correlative/`, and the
 chain model runs its class. Rows that concern the multi-h engines or the
-whole design come from `make -j3 test` at 5e12a73 and `make tb-cases` at
-5eb5806, whose RTL has the later close timing, presence vote and restart of
-the multi-h engine; the others name their own commit, and those before 7d222ad
-had the earlier 16-state multi-h engine in the top.
+whole design come from `.ci/run` at 820e2c4, `make tb-cases` at 5eb5806 and
+`make tb-coverage` at fd1ca9a, whose RTL equals that of 820e2c4; later
+commits change documents only. The other rows name their own commit, and
+those before 7d222ad had the earlier 16-state multi-h engine in the top.
 
 ### Met
 
@@ -99,11 +99,11 @@ had the earlier 16-state multi-h engine in the top.
 | Smoke case on the synthesized netlist | capture equal to the RTL run's byte for byte, the same 1,824 checks passed and 11 missed | `make netlist-smoke` at 8b398d3 (earlier multi-h engine, not rerun), `doc/verification.rst` |
 | RTL line coverage over the top-level cases | 97.0% (bar 90%, 5,947 of 6,129 lines), every unit above 90% (correlative multi-h engine 96.3%, SOQPSK engine 92.6%) | `make tb-coverage` at fd1ca9a, `doc/verification.rst` |
 | ADC setup over SPI at the pins | setup frames after power-up and every `reg_rst`, host frames, busy and read data, 1,632 checks | case `adc_setup` at e9da744 |
-| CI time | 14.4 min (14 min 24 s) from a clean clone with three jobs | `make -j3 test` at 5e12a73 (`.ci/run` not run since 5f0bd68) |
+| CI time | 10.6 min (10 min 38 s) from a clean clone with four jobs and an empty HOME | `.ci/run` at 820e2c4 |
 
 ### Open
 
-The whole design with both correlative multi-h engines needs 125.1% of the
+The whole design with both correlative multi-h engines needs 127.6% of the
 device's logic cells after packing, so it can't be placed, and no clock has
 been met on the whole chip. The multi-h engine is twice its area budget and
 below its clock, and meets its throughput margin. It equals the chain model in
@@ -115,12 +115,12 @@ its cause.
 
 ## Known issues
 
-1. **Device fit.** After packing, the whole design needs 104,654 logic
-   cells, 125.1% of the 83,640 on the LFE5U-85F, and synthesis counts 95,014
-   LUT equivalents, 113.6% of the device's LUTs, and all 156 multipliers
-   (`make test` at 5e12a73, `synth-fit` and `pack-fit` in
+1. **Device fit.** After packing, the whole design needs 106,737 logic
+   cells, 127.6% of the 83,640 on the LFE5U-85F, and synthesis counts 96,829
+   LUT equivalents, 115.8% of the device's LUTs, and all 156 multipliers
+   (`.ci/run` at 820e2c4, `synth-fit` and `pack-fit` in
    `tests/known_failures.txt`). Each correlative multi-h engine takes about
-   25,100 LUT equivalents against the 12,000 that the device leaves it and an
+   26,000 LUT equivalents against the 12,000 that the device leaves it and an
    estimate of 7,500 LUTs; its trellis unit alone is 13,215, and no
    organization of the class's 64-state arithmetic that we found meets the
    unit's 6,000 (known issue 4). The earlier 16-state engine (about 18,000
@@ -165,7 +165,11 @@ its cause.
    packet of the run on four channels (not traced). Most
    multi-h bursts of the other cases are shorter than block 30 and 1,024
    bits, so a channel there that never acquires fails only where another
-   check sees it (`doc/verification.rst`, Results). The multi-h lock
+   check sees it (`doc/verification.rst`, Results). So the multi-h channels
+   of `smoke` and `full_load_short`, the cases that `make test` runs, are
+   compared with the model but not with the transmitted bits, and eleven
+   cases have no compared multi-h packet; those cases would have to run
+   longer to be judged. The multi-h lock
    windows of `lock` are our own and much tighter than the engines page's
    limits, and its two multi-h channels miss them.
 
@@ -312,9 +316,9 @@ its cause.
     and `regbus_master.sv` (87.3%) are below 90% line coverage at fd1ca9a, as
     at f9c70ce (`doc/verification.rst` names the missed lines).
 14. **Sizes over the estimates.** Besides the multi-h engines: SOQPSK engines
-    5,981 to 6,042 LUT equivalents (estimate 5,000), buffers and scheduler
-    6,442 (3,000), network 5,841 (4,500), channelizer 5,816 (5,500), at
-    5e12a73 (`scripts/unit_area.py`, `doc/budgets.rst`).
+    5,984 to 6,073 LUT equivalents (estimate 5,000), buffers and scheduler
+    6,408 (3,000), network 5,844 (4,500), channelizer 5,820 (5,500), at
+    820e2c4 (`scripts/unit_area.py`, `doc/budgets.rst`).
     Nothing is padded or cut to meet the estimates.
 15. **Chapter 10 field layouts** were taken from public decoder sources and
     secondary descriptions, not from the standard's own text; the IRIG 106
