@@ -926,14 +926,19 @@ module multih_correlative_close (
     return 9'(11'(last) + change);
   endfunction
 
-  // Quality: miss envelope <= (12 or 32) envelope + 768 max(0, spread - envelope / 32)
-  logic        quality_step [3];
-  logic [1:0]  quality_held_slot [3];
-  logic [17:0] quality_mean;
-  logic [8:0]  quality_miss;
-  logic [26:0] quality_missed;
-  logic [28:0] quality_allowed;
-  logic [28:0] quality_pass_limit, quality_hold_limit;
+  // Quality: miss envelope <= (12 or 32) envelope + 768 max(0, spread - envelope / 32).
+  // We take 256 times three times the excess off the product, which leaves its
+  // low byte alone, and compare what is left with 4 times three times the
+  // envelope and with 32 times the envelope, so no limit is summed.
+  logic               quality_step [3];
+  logic [1:0]         quality_held_slot [3];
+  logic [17:0]        quality_mean;
+  logic [8:0]         quality_miss;
+  logic [19:0]        quality_excess;       // 3 max(0, spread - envelope / 32)
+  logic [17:0]        quality_kept_mean;
+  logic [19:0]        quality_triple_mean;
+  logic signed [20:0] quality_over;         // miss envelope / 256 less the excess
+  logic [7:0]         quality_low;
 
   always_ff @(posedge clk) begin
     logic signed [18:0] excess;
@@ -942,12 +947,17 @@ module multih_correlative_close (
     quality_held_slot[0] <= quality_slot;
     quality_mean         <= quality_envelope;
     quality_miss         <= missed_share(miss[quality_slot], verdict[quality_slot].confirmed);
-    quality_allowed      <= excess > 0 ? (29'(excess) << 9) + (29'(excess) << 8) : 29'd0;
+    if (quality_valid) quality_excess <= excess > 0 ? 20'(excess) + 20'({excess, 1'b0}) : 20'd0;
+    if (quality_step[0]) begin
+      quality_kept_mean   <= quality_mean;
+      quality_triple_mean <= 20'(quality_mean) + 20'({quality_mean, 1'b0});
+    end
     quality_step[1]      <= quality_step[0] && !rst;
     quality_held_slot[1] <= quality_held_slot[0];
-    if (quality_step[1]) quality_missed <= product_x[26:0];
-    quality_pass_limit   <= (29'(quality_mean) << 3) + (29'(quality_mean) << 2) + quality_allowed;
-    quality_hold_limit   <= (29'(quality_mean) << 5) + quality_allowed;
+    if (quality_step[1]) begin
+      quality_over <= 21'(product_x[26:8]) - 21'(quality_excess);
+      quality_low  <= product_x[7:0];
+    end
     quality_step[2]      <= quality_step[1] && !rst;
     quality_held_slot[2] <= quality_held_slot[1];
   end
@@ -973,11 +983,15 @@ module multih_correlative_close (
   logic [24:0] threshold [4];
   logic        never [4];
 
-  // One quotient bit: the remainder with the next dividend bit, less r where it goes
+  // One quotient bit: the remainder with the next dividend bit, less r where it
+  // goes. The borrow of one subtraction makes the compare, so each bit takes
+  // one carry chain.
   function automatic logic [17:0] divide_bit(input logic [16:0] rest, input logic bit_in, input logic [16:0] by);
-    logic [17:0] shifted;
-    shifted = {rest, bit_in};
-    return shifted >= {1'b0, by} ? {shifted[16:0] - by, 1'b1} : {shifted[16:0], 1'b0};
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [18:0] less;
+    /* verilator lint_on UNUSEDSIGNAL */
+    less = {1'b0, rest, bit_in} - {2'b00, by};
+    return less[18] ? {rest[15:0], bit_in, 1'b0} : {less[16:0], 1'b1};
   endfunction
 
   for (genvar k = 0; k < 4; k++) begin : g_threshold
@@ -1180,8 +1194,8 @@ module multih_correlative_close (
     if (quality_step[0]) miss[quality_held_slot[0]] <= quality_miss;
     if (quality_step[2]) begin
       logic pass, hold;
-      pass = 29'(quality_missed) <= quality_pass_limit;
-      hold = 29'(quality_missed) <= quality_hold_limit;
+      pass = $signed({quality_over, quality_low}) <= $signed({7'd0, quality_triple_mean, 2'b00});
+      hold = $signed({quality_over, quality_low}) <= $signed({6'd0, quality_kept_mean, 5'd0});
       good[quality_held_slot[2]]         <= good[quality_held_slot[2]] ? hold : pass;
       verdict[quality_held_slot[2]].hold <= hold;
     end

@@ -877,7 +877,9 @@ module multih_correlative_engine
     endcase
   endfunction
 
-  // Best state of the loaded metrics, the model's tree one level a clock
+  // Best state of the loaded metrics. A running best that a word replaces only
+  // when strictly ahead gives the model's tree, because the metrics of one
+  // step lie within 2^15 of each other, as in the trellis unit's groups.
   typedef struct packed {
     logic        valid;
     logic [15:0] metric;
@@ -891,37 +893,21 @@ module multih_correlative_engine
     return d != 16'd0 && !d[15];
   endfunction
 
-  candidate_t tree_in [7];
-  candidate_t tree_left [6];
+  candidate_t candidate;
+  candidate_t leader;
 
   always_ff @(posedge clk) begin
     if (rst || loader == L_IDLE) begin
-      for (int l = 0; l < 7; l++) tree_in[l].valid <= 1'b0;
-      for (int l = 0; l < 6; l++) tree_left[l].valid <= 1'b0;
+      candidate.valid <= 1'b0;
+      leader.valid    <= 1'b0;
     end else begin
-      tree_in[0].valid    <= word_trellis;
-      tree_in[0].metric   <= word_value[35:20];
-      tree_in[0].state    <= word_trellis_state;
-      tree_in[0].survivor <= start_locked ? {word_value[19:18], word_value[1:0]} : {word_value[17:16], word_value[1:0]};
-      for (int l = 0; l < 6; l++) begin
-        tree_in[l + 1].valid <= 1'b0;
-        if (tree_in[l].valid) begin
-          if (!tree_left[l].valid) begin
-            tree_left[l] <= tree_in[l];
-          end else begin
-            tree_in[l + 1]       <= ahead(tree_in[l].metric, tree_left[l].metric) ? tree_in[l] : tree_left[l];
-            tree_in[l + 1].valid <= 1'b1;
-            tree_left[l].valid   <= 1'b0;
-          end
-        end
-      end
+      candidate.valid    <= word_trellis;
+      candidate.metric   <= word_value[35:20];
+      candidate.state    <= word_trellis_state;
+      candidate.survivor <= start_locked ? {word_value[19:18], word_value[1:0]} : {word_value[17:16], word_value[1:0]};
+      if (candidate.valid && (!leader.valid || ahead(candidate.metric, leader.metric))) leader <= candidate;
     end
   end
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  candidate_t tree_result;
-  /* verilator lint_on UNUSEDSIGNAL */
-  assign tree_result = start_locked ? tree_in[6] : tree_in[4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -953,7 +939,8 @@ module multih_correlative_engine
           end
         end
         L_TREE: begin
-          // the tree's last level is seven clocks behind the last word
+          // the running best is written three clocks after the last word, and
+          // the start keeps its ten-clock wait, so its schedule does not move
           tree_wait <= tree_wait + 4'd1;
           if (tree_wait == 4'd9) loader <= L_WAIT;
         end
@@ -969,9 +956,9 @@ module multih_correlative_engine
       if (loader == L_IDLE) begin
         state_write_best     <= '0;
         state_write_survivor <= '0;
-      end else if (tree_result.valid) begin
-        state_write_best     <= tree_result.state;
-        state_write_survivor <= tree_result.survivor;
+      end else if (leader.valid) begin
+        state_write_best     <= leader.state;
+        state_write_survivor <= leader.survivor;
       end
     end
   end

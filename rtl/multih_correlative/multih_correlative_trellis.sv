@@ -415,25 +415,34 @@ module multih_correlative_trellis (
   // Branches that leave the last best state b, from-state symbol p = b / 16
   // and address a = b mod 16: at phase 2 a + class for the decision, and at
   // that phase plus pi / 2 (address a + 4) for the held quadratures
-  logic signed [11:0] decision [4][4];    // [tag][code]
-  logic signed [11:0] quadrature [4][4];
+  // Both are written as whole words by step tag and read by one tag, so
+  // they sit in LUT RAM
+  (* ram_style = "distributed" *) logic [47:0] decision [4];      // [tag], code 12 c + 11:12 c
+  (* ram_style = "distributed" *) logic [47:0] quadrature [4];
+  logic [1:0]  branch_from;
+  logic [3:0]  turned_address;
+  logic [47:0] decision_word, quadrature_word;
+  logic [47:0] decision_read, quadrature_read;
+
+  always_comb begin
+    branch_from    = branch_best[5:4];
+    turned_address = branch_best[3:0] + 4'd4;
+    for (int code = 0; code < 4; code++) begin
+      logic signed [11:0] value;
+      value = branch[branch_from][code];
+      decision_word[12 * code +: 12]   = branch_half[branch_from] == branch_best[3] ? value : -value;
+      quadrature_word[12 * code +: 12] = branch_half[branch_from] == turned_address[3] ? value : -value;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (branch_valid && !branch_differential) begin
-      logic [1:0] from;
-      logic [3:0] address, turned_address;
-      from           = branch_best[5:4];
-      address        = branch_best[3:0];
-      turned_address = branch_best[3:0] + 4'd4;
-      for (int code = 0; code < 4; code++) begin
-        logic signed [11:0] value;
-        value = branch[from][code];
-        if (branch_index[from] == address[2:0])
-          decision[branch_tag][code] <= branch_half[from] == address[3] ? value : -value;
-        if (branch_index[from] == turned_address[2:0])
-          quadrature[branch_tag][code] <= branch_half[from] == turned_address[3] ? value : -value;
-      end
-    end
+    if (branch_valid && !branch_differential && branch_index[branch_from] == branch_best[2:0])
+      decision[branch_tag] <= decision_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (branch_valid && !branch_differential && branch_index[branch_from] == turned_address[2:0])
+      quadrature[branch_tag] <= quadrature_word;
   end
 
   // Stage B: left and right pairs
@@ -680,6 +689,8 @@ module multih_correlative_trellis (
   logic [1:0] decide_left, decide_right;
   logic signed [11:0] decide_left_value, decide_right_value;
 
+  assign decision_read = decision[decide_tag[0]];
+
   // The decision is the model's four-way choice, signed, lower code on ties:
   // read out, then the pairs, then the final compare, a clock each
   always_ff @(posedge clk) begin
@@ -689,7 +700,7 @@ module multih_correlative_trellis (
       decide_valid[k] <= decide_valid[k - 1] && !rst;
       decide_tag[k]   <= decide_tag[k - 1];
     end
-    decide_values      <= decision[decide_tag[0]];
+    for (int code = 0; code < 4; code++) decide_values[code] <= decision_read[12 * code +: 12];
     decide_left        <= decide_values[1] > decide_values[0] ? 2'd1 : 2'd0;
     decide_right       <= decide_values[3] > decide_values[2] ? 2'd3 : 2'd2;
     decide_left_value  <= decide_values[1] > decide_values[0] ? decide_values[1] : decide_values[0];
@@ -702,6 +713,8 @@ module multih_correlative_trellis (
     size_read_address = {tree_tag[3], close_pattern};
   end
   assign close_tag = tree_tag[3];
+
+  assign quadrature_read = quadrature[tree_tag[3]];
 
   // The amplitude update takes the slot's amplitude and the step's fields a
   // clock ahead. Nothing else writes the amplitude of a slot with a step in
@@ -720,7 +733,7 @@ module multih_correlative_trellis (
     update_fast       <= close_step.fast;
     update_scale_only <= close_step.scale_only;
     for (int code = 0; code < 4; code++) begin
-      update_held[12 * code +: 12] <= tree_differential[3] ? close_held[code] : quadrature[tree_tag[3]][code];
+      update_held[12 * code +: 12] <= tree_differential[3] ? close_held[code] : quadrature_read[12 * code +: 12];
     end
     update_phase  <= tree_differential[3] ? {1'b0, close_step.best_from[3:0]} : {close_step.best_from[3:0], close_step.phase_class};
     update_symbol <= close_step.best_from[5:4];

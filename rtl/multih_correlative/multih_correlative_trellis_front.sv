@@ -542,7 +542,6 @@ module multih_correlative_trellis_front #(
   logic [1:0]         held_product_count;
   logic [1:0]         held_product_tag;
   logic signed [19:0] held_product [2];
-  logic signed [11:0] differential_held [4][4];    // [tag][c]
 
   function automatic logic signed [11:0] saturate12(input logic signed [20:0] value);
     if (value > 21'sd2047)       return 12'sd2047;
@@ -584,12 +583,17 @@ module multih_correlative_trellis_front #(
     held_product_tag   <= held_operand_tag;
     held_product[0]    <= held_operand[0] * held_operand[2];
     held_product[1]    <= held_operand[1] * held_operand[3];
-    if (held_product_valid) begin
-      differential_held[held_product_tag][held_product_count] <=
-        saturate12((21'(held_product[0]) - 21'(held_product[1])) >>> 6);
-    end
   end
-  assign close_held = differential_held[close_tag];
+
+  // One LUT RAM per pattern c, by step tag
+  for (genvar c = 0; c < 4; c++) begin : g_differential_held
+    (* ram_style = "distributed" *) logic signed [11:0] differential_held [4];
+    always_ff @(posedge clk) begin
+      if (held_product_valid && held_product_count == 2'(c))
+        differential_held[held_product_tag] <= saturate12((21'(held_product[0]) - 21'(held_product[1])) >>> 6);
+    end
+    assign close_held[c] = differential_held[close_tag];
+  end
 
   // Main projections. A chunk's sixteen go into a delay that shifts every
   // clock, and the last chunk loads all 128 into the one projection set. The
