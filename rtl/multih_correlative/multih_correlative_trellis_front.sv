@@ -379,7 +379,8 @@ module multih_correlative_trellis_front #(
   turn_tag_t   turn_tag [4];
   logic [17:0] turn_input [2];
   logic signed [15:0] turn_product [2][4];    // [lane][y_i a, y_q a, y_i b, y_q b]
-  logic signed [9:0] turned [4][4][2];        // [group][from-state symbol][in phase, quadrature]
+  logic signed [9:0] turned_read [4][2];      // [from-state symbol][in phase, quadrature] of group scaled_index / 2
+  logic signed [15:0] lane_real [2], lane_imaginary [2];
 
   always_comb begin
     for (int parity = 0; parity < 2; parity++) begin
@@ -445,22 +446,36 @@ module multih_correlative_trellis_front #(
         turn_product[lane][3] <= turn_tag[2].parity ? times(yq, 53) : times(yq, 45);
       end
     end
+  end
 
-    if (turn_tag[3].valid) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        logic [1:0] symbol;
-        logic signed [15:0] yi_a, yq_a, yi_b, yq_b, real_part, imaginary_part;
-        symbol = lane == 0 ? (turn_tag[3].read[0] ? 2'd3 : 2'd0) : (turn_tag[3].read[0] ? 2'd2 : 2'd1);
-        yi_a = lane == 0 ? -turn_product[lane][0] : turn_product[lane][0];
-        yq_a = lane == 0 ? -turn_product[lane][1] : turn_product[lane][1];
-        yi_b = turn_tag[3].read[0] ? turn_product[lane][2] : -turn_product[lane][2];
-        yq_b = turn_tag[3].read[0] ? turn_product[lane][3] : -turn_product[lane][3];
-        real_part      = yi_a - yq_b;
-        imaginary_part = yi_b + yq_a;
-        turned[turn_tag[3].read[2:1]][symbol][0] <= 10'(real_part >>> 6);
-        turned[turn_tag[3].read[2:1]][symbol][1] <= 10'(imaginary_part >>> 6);
-      end
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic signed [15:0] yi_a, yq_a, yi_b, yq_b;
+      yi_a = lane == 0 ? -turn_product[lane][0] : turn_product[lane][0];
+      yq_a = lane == 0 ? -turn_product[lane][1] : turn_product[lane][1];
+      yi_b = turn_tag[3].read[0] ? turn_product[lane][2] : -turn_product[lane][2];
+      yq_b = turn_tag[3].read[0] ? turn_product[lane][3] : -turn_product[lane][3];
+      lane_real[lane]      = yi_a - yq_b;
+      lane_imaginary[lane] = yi_b + yq_a;
     end
+  end
+
+  // Turned values by from-state symbol c, one LUT RAM of the four groups
+  // each: lane 0 writes symbols 0 and 3, lane 1 symbols 1 and 2. The held
+  // quadratures are taken while the differential operands read their own
+  // group, so one read port serves both.
+  for (genvar c = 0; c < 4; c++) begin : g_turned
+    localparam int LANE = c == 0 || c == 3 ? 0 : 1;
+    localparam bit SECOND = c == 2 || c == 3;
+    (* ram_style = "distributed" *) logic [19:0] memory [4];    // {quadrature, in phase} by group
+
+    always_ff @(posedge clk) begin
+      if (turn_tag[3].valid && turn_tag[3].read[0] == SECOND)
+        memory[turn_tag[3].read[2:1]] <= {10'(lane_imaginary[LANE] >>> 6), 10'(lane_real[LANE] >>> 6)};
+    end
+
+    assign turned_read[c][0] = memory[scaled_index[2:1]][9:0];
+    assign turned_read[c][1] = memory[scaled_index[2:1]][19:10];
   end
 
   // Shared multipliers: main products (value v times magnitude n) in the
@@ -486,7 +501,7 @@ module multih_correlative_trellis_front #(
     differential_use   <= scaled_valid && scaled_step.differential && !rst;
     differential_index <= scaled_index;
     for (int u = 0; u < 2; u++) for (int part = 0; part < 2; part++) differential_scaled[u][part] <= scaled[2 * u + part];
-    for (int c = 0; c < 4; c++) for (int part = 0; part < 2; part++) differential_turned[c][part] <= turned[scaled_index[2:1]][c][part];
+    for (int c = 0; c < 4; c++) for (int part = 0; part < 2; part++) differential_turned[c][part] <= turned_read[c][part];
   end
 
   always_comb begin
@@ -556,8 +571,8 @@ module multih_correlative_trellis_front #(
         held_scaled[scaled_step.buffer][2 * scaled_index[0] + u][1] <= scaled[2 * u + 1];
       end
       if (!scaled_index[0]) begin
-        held_turned[scaled_step.buffer][0] <= turned[scaled_step.best_from[1:0]][scaled_step.best_from[3:2]][0];
-        held_turned[scaled_step.buffer][1] <= turned[scaled_step.best_from[1:0]][scaled_step.best_from[3:2]][1];
+        held_turned[scaled_step.buffer][0] <= turned_read[scaled_step.best_from[3:2]][0];
+        held_turned[scaled_step.buffer][1] <= turned_read[scaled_step.best_from[3:2]][1];
       end
     end
     if (rst) begin
