@@ -407,17 +407,23 @@ module multih_correlative_trellis_front #(
   assign transfer_pair_index = arrive_index;
   assign transfer_pair_q     = {previous_data_q[1][0], previous_data_q[0][0]};
 
-  function automatic logic signed [15:0] times(input logic signed [8:0] y, input int constant);
-    logic signed [15:0] x;
-    x = 16'(y);
-    case (constant)
-      12:      return (x <<< 3) + (x <<< 2);
-      36:      return (x <<< 5) + (x <<< 2);
-      45:      return (x <<< 5) + (x <<< 3) + (x <<< 2) + x;
-      53:      return (x <<< 5) + (x <<< 4) + (x <<< 2) + x;
-      63:      return (x <<< 6) - x;
-      default: return '0;
-    endcase
+  // The direction sizes of both lanes as two-term sums on shared partial
+  // products: 9 y, 45 y = 9 y + 36 y and 53 y = 45 y + 8 y
+  typedef struct packed {
+    logic signed [15:0] m12, m36, m45, m53, m63;
+  } multiples_t;
+
+  function automatic multiples_t multiples(input logic signed [8:0] y);
+    logic signed [15:0] x, x9;
+    multiples_t m;
+    x     = 16'(y);
+    x9    = x + (x <<< 3);
+    m.m12 = (x <<< 3) + (x <<< 2);
+    m.m36 = x9 <<< 2;
+    m.m45 = x9 + (x9 <<< 2);
+    m.m53 = m.m45 + (x <<< 3);
+    m.m63 = (x <<< 6) - x;
+    return m;
   endfunction
 
   // (y_i D(m) - y_q D(m - 8), y_i D(m - 8) + y_q D(m)) >> 6, m = increment(parity, symbol).
@@ -431,19 +437,19 @@ module multih_correlative_trellis_front #(
     for (int lane = 0; lane < 2; lane++) turn_input[lane] <= previous_data_q[turn_tag[1].read[1]][lane];
 
     for (int lane = 0; lane < 2; lane++) begin
-      logic signed [8:0] yi, yq;
-      yi = turn_input[lane][17:9];
-      yq = turn_input[lane][8:0];
+      multiples_t yi, yq;
+      yi = multiples(turn_input[lane][17:9]);
+      yq = multiples(turn_input[lane][8:0]);
       if (lane == 0) begin
-        turn_product[lane][0] <= turn_tag[2].parity ? times(yi, 63) : times(yi, 45);
-        turn_product[lane][1] <= turn_tag[2].parity ? times(yq, 63) : times(yq, 45);
-        turn_product[lane][2] <= turn_tag[2].parity ? times(yi, 12) : times(yi, 45);
-        turn_product[lane][3] <= turn_tag[2].parity ? times(yq, 12) : times(yq, 45);
+        turn_product[lane][0] <= turn_tag[2].parity ? yi.m63 : yi.m45;
+        turn_product[lane][1] <= turn_tag[2].parity ? yq.m63 : yq.m45;
+        turn_product[lane][2] <= turn_tag[2].parity ? yi.m12 : yi.m45;
+        turn_product[lane][3] <= turn_tag[2].parity ? yq.m12 : yq.m45;
       end else begin
-        turn_product[lane][0] <= turn_tag[2].parity ? times(yi, 36) : times(yi, 45);
-        turn_product[lane][1] <= turn_tag[2].parity ? times(yq, 36) : times(yq, 45);
-        turn_product[lane][2] <= turn_tag[2].parity ? times(yi, 53) : times(yi, 45);
-        turn_product[lane][3] <= turn_tag[2].parity ? times(yq, 53) : times(yq, 45);
+        turn_product[lane][0] <= turn_tag[2].parity ? yi.m36 : yi.m45;
+        turn_product[lane][1] <= turn_tag[2].parity ? yq.m36 : yq.m45;
+        turn_product[lane][2] <= turn_tag[2].parity ? yi.m53 : yi.m45;
+        turn_product[lane][3] <= turn_tag[2].parity ? yq.m53 : yq.m45;
       end
     end
   end
