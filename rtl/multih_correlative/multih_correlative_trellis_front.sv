@@ -549,7 +549,7 @@ module multih_correlative_trellis_front #(
   // The values are captured as group b mod 4 is scaled, in the step's register
   // set, and two multipliers take four clocks after the step's last pair, so
   // consecutive steps use them eight clocks apart.
-  logic signed [9:0]  held_scaled [2][4][2];    // [set][c][in phase, quadrature]
+  logic [19:0]        held_scaled [2];          // {quadrature, in phase} of pattern 2 (count / 2) + u, running set
   logic signed [9:0]  held_turned [2][2];
   logic               held_run;
   logic [1:0]         held_count;
@@ -570,12 +570,19 @@ module multih_correlative_trellis_front #(
     else                         return value[11:0];
   endfunction
 
+  // The scaled pairs of the best state's group in LUT RAM by pattern parity
+  // u, pattern c = 2 (index mod 2) + u at address {set, index mod 2}
+  for (genvar u = 0; u < 2; u++) begin : g_held_scaled
+    (* ram_style = "distributed" *) logic [19:0] memory [4];    // {quadrature, in phase}
+    always_ff @(posedge clk) begin
+      if (scaled_valid && scaled_step.differential && scaled_index[2:1] == scaled_step.best_from[1:0])
+        memory[{scaled_step.buffer, scaled_index[0]}] <= {scaled[2 * u + 1], scaled[2 * u]};
+    end
+    assign held_scaled[u] = memory[{held_run_set, held_count[1]}];
+  end
+
   always_ff @(posedge clk) begin
     if (scaled_valid && scaled_step.differential && scaled_index[2:1] == scaled_step.best_from[1:0]) begin
-      for (int u = 0; u < 2; u++) begin
-        held_scaled[scaled_step.buffer][2 * scaled_index[0] + u][0] <= scaled[2 * u];
-        held_scaled[scaled_step.buffer][2 * scaled_index[0] + u][1] <= scaled[2 * u + 1];
-      end
       if (!scaled_index[0]) begin
         held_turned[scaled_step.buffer][0] <= turned_read[scaled_step.best_from[3:2]][0];
         held_turned[scaled_step.buffer][1] <= turned_read[scaled_step.best_from[3:2]][1];
@@ -595,8 +602,8 @@ module multih_correlative_trellis_front #(
     held_operand_valid <= held_run && !rst;
     held_operand_count <= held_count;
     held_operand_tag   <= held_run_tag;
-    held_operand[0]    <= held_scaled[held_run_set][held_count][1];
-    held_operand[1]    <= held_scaled[held_run_set][held_count][0];
+    held_operand[0]    <= held_scaled[held_count[0]][19:10];
+    held_operand[1]    <= held_scaled[held_count[0]][9:0];
     held_operand[2]    <= held_turned[held_run_set][0];
     held_operand[3]    <= held_turned[held_run_set][1];
     held_product_valid <= held_operand_valid && !rst;
