@@ -742,7 +742,11 @@ module multih_correlative_engine
   assign emit_index  = release_valid ? release_index : block_length[capture_slot];
 
   logic [31:0] record_memory [128];
-  logic [31:0] record_word [4];
+  // A release and the tail read and shift the word of one slot at a time,
+  // so the record words sit in LUT RAM with one read port
+  (* ram_style = "distributed" *) logic [31:0] record_word [4];
+  logic [1:0]  record_slot;
+  logic [31:0] record_held;
   logic [8:0]  record_count [4];
   logic        have_first [4];
   logic [4:0]  first_age [4];
@@ -753,16 +757,19 @@ module multih_correlative_engine
   logic [6:0]  record_address;
   logic [31:0] record_data;
 
+  assign record_slot = emit ? emit_slot : capture_slot;
+  assign record_held = record_word[record_slot];
+
   always_comb begin
     record_write   = 1'b0;
     record_address = {emit_slot, area[emit_slot], record_count[emit_slot][8:5]};
-    record_data    = {record_word[emit_slot][29:0], emit_code};
+    record_data    = {record_held[29:0], emit_code};
     if (emit) begin
       record_write = record_count[emit_slot][4:0] == 5'd30;
     end else if (tail_write) begin
       record_write   = record_count[capture_slot][4:0] != 5'd0;
       record_address = {capture_slot, area[capture_slot], record_count[capture_slot][8:5]};
-      record_data    = record_word[capture_slot];
+      record_data    = record_held;
     end
   end
 
@@ -1588,8 +1595,7 @@ module multih_correlative_engine
       record_count[start_slot] <= '0;
       have_first[start_slot]   <= 1'b0;
     end
-    if (emit || pad_shift) record_word[emit ? emit_slot : capture_slot] <= {record_word[emit ? emit_slot : capture_slot][29:0],
-                                                                           emit ? emit_code : 2'd0};
+    if (emit || pad_shift) record_word[record_slot] <= {record_held[29:0], emit ? emit_code : 2'd0};
     if (emit) begin
       record_count[emit_slot] <= record_count[emit_slot] + 9'd2;
       if (!have_first[emit_slot]) begin
