@@ -56,9 +56,11 @@ module multih_correlative_close (
   input  logic        result_valid,
   input  logic [1:0]  result_slot,
 
-  // Slots whose restart at the next close hinges on the last close's vote,
-  // whose close may not enter while that vote is still owed
-  output logic [3:0]  restart_undecided,
+  // The slot whose turn starts in the next clock (read in odd clocks), and
+  // whether its restart at a close then hinges on its last close's vote, in
+  // which case that close may not enter while the vote is owed
+  input  logic [1:0]  next_slot,
+  output logic        restart_undecided,
 
   // Envelope and spread of a close once the ring has settled them
   input  logic        quality_valid,
@@ -148,7 +150,7 @@ module multih_correlative_close (
   logic        restart;           // clock 0: a close now starts the acquisition again
   logic [1:0]  restart_scale [4];
   logic        at_limit [4];      // run of failed tests at its limit after the last vote
-  logic [1:0]  due [4];           // the same after the next vote against (0) or for (1) a carrier
+  logic [1:0]  due;               // the same for the turn's slot after the next vote against (0) or for (1) a carrier
 
   // Differential loop error of the slot's last differential close, read in
   // clock 0 of the next one and written in clock 1, laid out as in context
@@ -1047,25 +1049,26 @@ module multih_correlative_close (
   // last step ends in clock 1 its vote is still owed in clock 0, so the close
   // takes the run from both outcomes of that vote, kept a clock ahead, and
   // the engine holds the close sample when they differ. That keeps the
-  // vote's compare out of the step request.
+  // vote's compare out of the step request. A close enters only at its
+  // slot's turn, so the outcomes are formed for that slot alone, in the odd
+  // clock before.
   function automatic logic [9:0] run_limit(input logic [1:0] scale);
     return 10'({3'(scale) + 3'd1, 6'd0});
   endfunction
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      for (int v = 0; v < 2; v++) begin
-        logic now_present;
-        now_present = present_after(present[k], presence_after(presence[k], v == 1));
-        due[k][v]   <= run_after(poor[k], verdict[k].tracking, verdict[k].hold, now_present) >= run_limit(restart_scale[k]);
-      end
+    for (int v = 0; v < 2; v++) begin
+      logic now_present;
+      now_present = present_after(present[next_slot], presence_after(presence[next_slot], v == 1));
+      due[v]      <= run_after(poor[next_slot], verdict[next_slot].tracking, verdict[next_slot].hold, now_present) >=
+                     run_limit(restart_scale[next_slot]);
     end
     if (load) restart_scale[load_slot] <= load_loop[31:30];
   end
 
-  always_comb for (int k = 0; k < 4; k++) restart_undecided[k] = due[k][0] != due[k][1];
+  assign restart_undecided = due[0] != due[1];
 
-  assign restart = close_locked && (ending_now ? due[close_slot][0] : at_limit[close_slot]);
+  assign restart = close_locked && (ending_now ? due[0] : at_limit[close_slot]);
 
 `ifndef SYNTHESIS
   // The order the class keeps: a slot's threshold is ready when its close's
@@ -1127,8 +1130,8 @@ module multih_correlative_close (
         now[v]      = run_after(poor[close_slot], verdict[close_slot].tracking, verdict[close_slot].hold, now_present) >=
                       run_limit(restart_scale[close_slot]);
       end
-      assert (due[close_slot] == now && now[0] == now[1])
-        else $error("slot %0d restart outcomes %b kept, %b now, with its vote owed", close_slot, due[close_slot], now);
+      assert (due == now && now[0] == now[1])
+        else $error("slot %0d restart outcomes %b kept, %b now, with its vote owed", close_slot, due, now);
     end
   end
 `endif

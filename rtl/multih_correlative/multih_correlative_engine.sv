@@ -69,6 +69,10 @@ module multih_correlative_engine
   assign odd       = ring_clock[0];
   assign turn_slot = ring_clock[2:1];
 
+  // The slot whose turn starts next after this one
+  logic [1:0] read_slot;
+  assign read_slot = turn_slot + 2'd1;
+
   // Pending descriptors and context banks
   logic        pend_valid [4];
   block_desc_t pend_desc [4];
@@ -410,7 +414,7 @@ module multih_correlative_engine
   logic [23:0] close_residual, close_residual_least;
   logic [17:0] close_residual_sum;
   logic        close_main_live, close_difference_live, close_lost;
-  logic [3:0]  close_restart_undecided;
+  logic        close_restart_undecided;
   logic [29:0] close_flag_word;
   logic [15:0] close_deferred;
   logic        close_flag;
@@ -447,6 +451,7 @@ module multih_correlative_engine
     .ending_size           (unit_ending_size),
     .result_valid          (unit_result_write),
     .result_slot           (unit_result_slot),
+    .next_slot             (read_slot),
     .restart_undecided     (close_restart_undecided),
     .quality_valid         (ring_quality_valid),
     .quality_slot          (ring_quality_slot),
@@ -590,9 +595,7 @@ module multih_correlative_engine
 `endif
 
   // Sample reads: the slot whose turn starts two clocks later, data at its turn start
-  logic [1:0] read_slot;
   logic       read_sent [2];
-  assign read_slot = turn_slot + 2'd1;
 
   always_comb begin
     rd_en   = !odd && !rst && status[read_slot] == S_RUN && consumed[read_slot] < block_length[read_slot];
@@ -613,7 +616,7 @@ module multih_correlative_engine
   logic turn_ending;
   assign turn_ending        = unit_ending_valid && unit_ending_slot == turn_slot;
   assign turn_hold          = ring_event && (unit_busy[turn_slot] && !turn_ending || deferred[turn_slot] ||
-                                             turn_ending && close_restart_undecided[turn_slot]);
+                                             turn_ending && close_restart_undecided);
   assign ring_sample_valid  = !odd && read_sent[1] && !turn_hold && status[turn_slot] == S_RUN;
   assign ring_sample_word   = rd_data;
   assign ring_sample_last   = consumed[turn_slot] + 9'd1 == block_length[turn_slot];
@@ -624,7 +627,7 @@ module multih_correlative_engine
   logic held_turn /* verilator public_flat_rd */;
   logic held_restart /* verilator public_flat_rd */;
   assign held_turn    = !odd && read_sent[1] && turn_hold && status[turn_slot] == S_RUN;
-  assign held_restart = held_turn && turn_ending && close_restart_undecided[turn_slot];
+  assign held_restart = held_turn && turn_ending && close_restart_undecided;
 `endif
 
   // Chunks for the unit, with the loaded accumulators added to the block's first close

@@ -88,7 +88,7 @@ planted close late_vote "--case throughput --seed 1 --min-margin 0" "a vote writ
 planted close no_restart "--case acquire-slow" "a close module without the restart after closes of poor quality" "" \
   -e "s/^  assign restart = close_locked \&\& \(.*\);/  assign restart = close_locked \&\& \1 \&\& 1'b0;/"
 planted close owed_vote "--case restart --seed 3" "a restart that ignores an owed vote" "" \
-  -e "s/(ending_now ? due\[close_slot\]\[0\] : at_limit\[close_slot\])/at_limit[close_slot]/"
+  -e "s/(ending_now ? due\[0\] : at_limit\[close_slot\])/at_limit[close_slot]/"
 planted close no_verdict "--case acquire" "locked closes without a quality verdict" "quality verdict" \
   -e "s/quality_step\[0\]      <= quality_valid \&\& verdict\[quality_slot\].tracking \&\& !rst;/quality_step[0]      <= quality_valid \&\& verdict[quality_slot].tracking \&\& !rst \&\& 1'b0;/"
 
