@@ -103,8 +103,8 @@ in ``make test``, the top-level cases other than ``smoke`` and
      - Assertion in the correlative engine's sample ring that a slot's
        sample never enters before its loop update, run in every case of
        ``make unit-multih-correlative-engine``. The bench's ``throughput``
-       case gives 1.180 against 1.3 since 3094840 (known miss
-       ``unit-multih-correlative-engine-throughput``). At 7d222ad, with
+       case meets 1.3 (``doc/engines.rst``, Throughput, gives the
+       figure). At 7d222ad, with
        0.835, ``full_load`` (16 multi-h and 16 SOQPSK-TG channels at
        1.5 Mb/s) had 173 late and 16 dropped multi-h blocks; at 531aca4 it
        and ``full_load_short``, its form in ``make test``, have none. The
@@ -1359,4 +1359,5 @@ about six periods. That is the case of rows 45 and 56 and gets no row here,
 but the engine cannot go into the top before they are closed. The engine went
 into the top at 7d222ad with rows 45 and 56 open, and its late blocks at
 full load are listed misses (``tb-full_load``); rows 45 and 56 were fixed
-afterwards (margin 1.180).
+afterwards (margin 1.180 at 3094840; the present margin is in
+``doc/engines.rst``, Throughput).

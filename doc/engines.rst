@@ -840,15 +840,16 @@ Throughput
 
 The bench's ``throughput`` case runs eight channels at 1.5 Mb/s on the four
 slots, 64 blocks back to back with every load and store, and divides the
-samples by the clocks from the first descriptor to the last record word. At
-3094840 it gives a margin of 1.180 against 1.3. The start and the block end
-move a slot's trellis words through the unit's transfers, so the unit is
-never stopped for them, and the margin is lost to close samples held while
-the slot's last step or its last close's vote is still running
-(``doc/multih_correlative.rst``, Cycle count). A margin above 1 keeps up
-with eight channels, so in the top-level cases at 531aca4 no block is late at
-full load (16 multi-h and 16 SOQPSK-TG channels at 1.5 Mb/s), but the
-requirement of 1.3 is not met (``doc/verification.rst``).
+samples by the clocks from the first descriptor to the last record word. It
+gives a margin of 1.345, 1.342 and 1.339 on seeds 1 to 3 at 5dc9ba4, against
+the requirement of 1.3, and the case fails below 1.3. The start and the block
+end move a slot's trellis words through the unit's transfers, so the unit is
+never stopped for them, and the close posts its step in clock 0 and takes a
+step that ends in clock 1, so few close samples are held while the slot's
+last step is still running. ``doc/multih_correlative.rst`` (Cycle count)
+gives the count behind the figure and the earlier ones. In the top-level
+cases no block is late at full load (16 multi-h and 16 SOQPSK-TG channels at
+1.5 Mb/s, ``doc/verification.rst``).
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~

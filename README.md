@@ -96,7 +96,6 @@ those before 7d222ad had the earlier 16-state multi-h engine in the top.
 | Units alone, a third above their clock | front end 156.8 MHz (133), channelizer 146.7 MHz (133), SOQPSK engine 107.5 MHz (100) at e849ca6, scheduler 101.7 MHz (100) at 792d71e, context port eng_clk 136.0 MHz (100), worst of four seeds | unit pages |
 | Four-state run | `stamps` to 1.37 ms in Icarus on the flattened RTL: no unknown control output after its own reset and no unknown SRAM word, 1,089 context words stored, 10 PCM packets of all four channels and a time packet after `dsp_rst`, the run without traffic caught; the forced `adc_pdwn` run not finished (known issue 13) | `make tb-icarus` at 708f3bd, `runs/four-state-03` for the method |
 | Planted faults | 5 of 5 caught | `tests/planted_faults.tsv`, `make mutants` |
-| Smoke case on the synthesized netlist | capture equal to the RTL run's byte for byte, the same 1,824 checks passed and 11 missed | `make netlist-smoke` at 8b398d3 (earlier multi-h engine, not rerun), `doc/verification.rst` |
 | RTL line coverage over the top-level cases | 97.0% (bar 90%, 5,947 of 6,129 lines), every unit above 90% (correlative multi-h engine 96.3%, SOQPSK engine 92.6%) | `make tb-coverage` at fd1ca9a, `doc/verification.rst` |
 | ADC setup over SPI at the pins | setup frames after power-up and every `reg_rst`, host frames, busy and read data, 1,632 checks | case `adc_setup` at e9da744 |
 | CI time | 10.6 min (10 min 38 s) from a clean clone with four jobs and an empty HOME | `.ci/run` at 820e2c4 |
