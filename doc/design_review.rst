@@ -1272,7 +1272,8 @@ of clock 2.
        passes and one at bit 2,488 fails (2,457 allowed at 1.0 Mb/s).
        Top-level ``full_load`` at 5eb5806, where every multi-h channel
        acquires within its allowance and has 29 to 31 compared packets
-       (``tb-full_load`` lists one other miss, the last packet of channel 14)
+       (its last packet of channel 14, once a miss, passes with the checker's
+       placement of a burst's last packet at 030eadb)
    * - 64
      - The class keeps the last differential close's error, its code
        difference and its confirmation in bits 33:18 of context word 112,

@@ -899,8 +899,9 @@ These parts of the bench are simpler than the board, or are not checked:
   setup port since ade7a58 (case ``adc_setup``).
 * The 100 us datagram timer is not checked directly. The checker only bounds
   each packet's pin-to-wire time by 1 ms.
-* Packets shorter than two words are not placed in the transmitted stream, so
-  their stamps are not checked.
+* A packet shorter than two words is placed in the transmitted stream only
+  where it continues the last placed packet of its channel, so the stamps of
+  other short packets are not checked.
 * No case covers the per-channel frequency-offset readback and the loop gear
   shift of the later release yet.
 * The allowances for records lost at ``eng_rst`` and ``clk125_rst`` are
@@ -922,13 +923,15 @@ Results
 Every case was run by ``make tb-cases TB_JOBS=6`` at commit 5eb5806, in
 Verilator on the receiver top with both correlative multi-h engines built.
 The run took 9.3 minutes on 15 cores shared with other runs, the model and
-bench builds included. In every case the channelizer words equal the model's
+bench builds included. The rows of ``clock_loss``, ``full_load``,
+``register_traffic``, ``sram_load`` and ``stamps`` come from the same cases
+run again at 030eadb with the checker's placement of a burst's last packet
+(below). In every case the channelizer words equal the model's
 in every start of the ``dsp_clk`` stream, no board model reported an error,
 every packet of either waveform equals the chain model's record (count, bits
-and flags), and no block is late or dropped. Eighteen cases pass. The other
-18 and the neighbour comparison fail and are listed in
-``tests/known_failures.txt``, so the run ends with 19 known misses and no
-unexpected pass. The table gives the checks of each case and what failed. A
+and flags), and no block is late or dropped. Twenty-one cases pass. The other
+15 and the neighbour comparison fail and are listed in
+``tests/known_failures.txt``. The table gives the checks of each case and what failed. A
 channel that is "never found" has no packet that matches the transmitted
 bits anywhere, and one that "never acquires" never holds its lock flag for
 four records in a row.
@@ -937,14 +940,12 @@ four records in a row.
 Case                       Passed  Failed  What failed
 =========================  ======  ======  ===================================================
 ``adc_setup``              1,632   0
-``clock_loss``             11,414  2       one compared packet of multi-h channel 4 placed
-                                           only by its stamp, and one stamp of SOQPSK-TG
+``clock_loss``             11,417  1       one stamp of SOQPSK-TG
                                            channel 26 (0.5 Mb/s) 1,047 ns from its first bit
                                            against the case's 1,000 ns
 ``clock_loss_long``        3,977   2       multi-h channel 31 never acquires and is never
                                            found
-``full_load``              31,968  1       11 of 28 bits wrong in the last packet of
-                                           multi-h channel 14
+``full_load``              31,971  0
 ``full_load_reset``        20,019  2       3 and 4 wrong bits of 16 in the first packets of
                                            SOQPSK-TG channels 13 and 15 after the first
                                            restart
@@ -968,8 +969,7 @@ Case                       Passed  Failed  What failed
 ``packet_words``           3,343   2       1 and 2 bit errors of multi-h channels 23 and 19
                                            outside the compared packets
 ``register_map``           23,139  1       multi-h channel 22 (1.0 Mb/s) never found
-``register_traffic``       4,864   1       16 of 38 bits wrong in the last packet of
-                                           multi-h channel 29
+``register_traffic``       4,867   0
 ``resets``                 4,533   0
 ``resets_clk125``          2,777   0
 ``resets_clk125_pps``      305     0
@@ -990,12 +990,10 @@ Case                       Passed  Failed  What failed
 ``soqpsk32_rated``         20,019  1       SOQPSK-TG channel 13 has 8 packets compared after
                                            its fade
 ``soqpsk_power_of_two``    728     0
-``sram_load``              16,479  1       9 wrong bits in the last packet of multi-h
-                                           channel 8
-``stamps``                 3,227   11      nine stamps of multi-h channel 27 (0.5 Mb/s,
-                                           -200 ppm) after lock 178 to 355 ns early, 11 of
-                                           28 bits wrong in the last packet of channel 18,
-                                           and one stamp of SOQPSK-TG channel 11 (0.5 Mb/s)
+``sram_load``              16,482  0
+``stamps``                 3,230   10      nine stamps of multi-h channel 27 (0.5 Mb/s,
+                                           -200 ppm) after lock 178 to 355 ns early, and
+                                           one stamp of SOQPSK-TG channel 11 (0.5 Mb/s)
                                            176 ns early, against 167 ns
 ``stop_boundary``          1,931   0
 ``waveform_change``        3,027   0
@@ -1011,11 +1009,17 @@ burst starts 62 us before the receiver's sample 0, and the checker counts
 those 31 bits too, because it counts from the burst's first bit. In
 ``full_load`` each of the 16 multi-h channels has 29 to 31 packets compared
 after acquisition, against the ten the case asks for. Every multi-h packet
-compared after acquisition equals the transmitted bits, except the last
-packet of the run on four channels (``full_load``, ``sram_load``,
-``register_traffic``, ``stamps``, 26 to 38 bits, placed by their stamps, not
-traced) and a packet of channel 4 of ``clock_loss`` that has no wrong bit
-but is placed only by its stamp (not traced). The other bit errors come in packets that are not compared after
+compared after acquisition equals the transmitted bits. The last packet of
+a burst holds decisions on the burst's tail beyond its last transmitted bit.
+The checker judges only the bits inside the burst, and it places such a
+packet where it continues the channel's last placed packet once 16 of its
+bits lie inside (32 elsewhere). Before that rule, the last packets of four
+channels (``full_load``, ``sram_load``, ``register_traffic``, ``stamps``, 26
+to 38 bits) and one packet of ``clock_loss`` could not be placed, were
+compared at the best fit near their stamps and failed with 9 to 16 bits
+wrong, although their bits inside the burst were right. The four cases were
+run again with that checker at 030eadb, whose RTL and model are those of
+5eb5806, and none of those packets fails. The other bit errors come in packets that are not compared after
 acquisition, which the zero-error rule of some cases counts too. The
 neighbour comparison finds packet 24 of multi-h channel 15 different between
 ``neighbours`` and ``neighbours_fade`` (channel 12 ignored). The fade

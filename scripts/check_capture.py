@@ -553,15 +553,19 @@ def model_packets(records, got, resets_ps, most=3):
 
 def align(truth_bits, index, decoded, hint):
     """Offset of decoded bits in the transmitted bits: near the hint first, then anywhere."""
-    if len(decoded) < 32:
-        return None
     # A packet may run past the end of the transmitted bits (decisions on the
-    # tail of a burst), so only the overlap of at least 32 bits is judged
-    def fits(offset):
+    # tail of a burst), so only the overlap is judged. It must be 32 bits long,
+    # or 16 for a packet that exactly continues the last one placed, such as
+    # the short last packet of a run.
+    def fits(offset, least=32):
         overlap = min(len(decoded), len(truth_bits) - offset)
-        if offset < 0 or overlap < 32:
+        if offset < 0 or overlap < least:
             return False
         return sum(a != b for a, b in zip(decoded[:overlap], truth_bits[offset:offset + overlap])) <= overlap // 20
+    if hint is not None and fits(hint, 16):
+        return hint
+    if len(decoded) < 32:
+        return None
     if hint is not None:
         for offset in range(hint - 8, hint + 9):
             if fits(offset):

@@ -108,8 +108,8 @@ been met on the whole chip. The multi-h engine is twice its area budget and
 below its clock, and meets its throughput margin. It equals the chain model in
 every multi-h channel of every top-level case. Where a multi-h channel
 acquires, it does so within the engines page's block 30 but in one noise-free
-0.5 Mb/s channel, and it delivers the transmitted bits but in the last packet
-of the run on four channels. The known-issues list gives every open item with
+0.5 Mb/s channel, and it delivers the transmitted bits in every packet
+compared after acquisition. The known-issues list gives every open item with
 its cause.
 
 ## Known issues
@@ -160,8 +160,7 @@ its cause.
    packets (review row 63). Every multi-h channel that acquires does so in
    time but channel 2 of `multih_clean`, a noise-free 0.5 Mb/s carrier that
    flags 88 bits late, as some noise-free 0.5 Mb/s starts do in the model
-   test. The compared packets equal the transmitted bits but for the last
-   packet of the run on four channels (not traced). Most
+   test. The compared packets equal the transmitted bits. Most
    multi-h bursts of the other cases are shorter than block 30 and 1,024
    bits, so a channel there that never acquires fails only where another
    check sees it (`doc/verification.rst`, Results). So the multi-h channels
