@@ -24,15 +24,16 @@ differential closes follow the class's four model rules (below), so every
 record and context word of its bench cases but one agrees with the class
 (Block control).
 
-The trellis unit needs about 13,300 LUT equivalents, more than twice its
-budget of 6,000 and more than the 12,000 that the whole engine may take, and
-alone it reached 104.8 to 110.0 MHz against 100 MHz at 21551e0 (Size below). It computes exactly
+The trellis unit needs about 12,500 LUT equivalents (12,493 at 62b9e35),
+more than twice its budget of 6,000 and more than the 12,000 that the whole
+engine may take, and alone it reached 104.8 to 110.0 MHz against 100 MHz at
+21551e0, before the area changes of 62b9e35 (Size below). It computes exactly
 what the class computes, and its organization is about as small as that
 arithmetic allows at one step every eight clocks, so the engine needs a
 change of the detector's arithmetic before it fits the device (Trellis unit,
-Sizes). With both engines the whole design takes 95,014 LUT equivalents in
-synthesis and 104,654 logic cells after packing (125.1% of the device) at
-5e12a73 (``doc/budgets.rst``).
+Sizes). With both engines the whole design takes 94,369 LUT equivalents in
+synthesis and 104,277 logic cells after packing (124.7% of the device) at
+0f97ef2 (``make pack``).
 
 Budget
 ------
@@ -593,6 +594,14 @@ metric RAM          8 EBR, 256 x 36 used      sub-bank (bank, half): per slot fo
 last-close          4 EBR, 128 x 18           saturate(scaled / 2, 9) by pattern parity, two
 correlations                                  copies for the two turning lanes; built
 pattern sizes       distributed, 2 x 32 x 25  by step tag, for the amplitude; built
+turned              distributed, 4 x 4 x 20   the last close's turned pairs by from-state
+correlations                                  symbol and group, one read a clock for the
+                                              differential operands and the held quadratures;
+                                              built
+held values         distributed, 2 x 4 x 20,  the best state's scaled pairs by parity and set,
+                    4 x 4 x 12, 2 x 4 x 48    the differential held quadratures by pattern and
+                                              tag, the main decision and quadrature words by
+                                              tag; built
 projection set      registers, 16 x 8 x 12,   loaded at once in G+10 from the arrival stage
                     and a 7-stage chunk       and the chunk delay; built
                     delay of 16 x 12
@@ -927,12 +936,9 @@ split by item. At 39667af, with the vote's compare in the result's clock,
 the close module took 3,765. Block
 control's 900 more at 4949409 than at b4cf4c7 are the two transfer sides'
 distributed RAM (185 TRELLIS_DPR16X4, 740) and their choice of lane and word,
-less the word-port windows. The largest single
-items left are the ring's 16 lane sums and 16 accumulators (480 CCU2C), which
-the correlators need, the close module's quality test (about 450), block
-control's scalar words into the store buffer (about 400) and its best-state
-tree for a load (about 300), each measured on a copy with the item tied off
-at ab47e4b. The word port and the previous-correlation ports are still in
+less the word-port windows. The items measured
+on copies with one item tied off are in Area without changing the
+arithmetic, below. The word port and the previous-correlation ports are still in
 the unit alone (382 for the word port at 9b5ea80), and the engine ties them
 off, so synthesis of the whole engine removes them.
 
@@ -977,6 +983,75 @@ the trellis unit (13,297) unchanged, so the parts add to 24,798 against
 24,710. Block control gained only the 16-bit field on its load and store
 paths, and its 71 fewer LUT4 were not traced. Place and route was not run at
 cd74373.
+
+Area without changing the arithmetic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To see where the engine's LUTs go we synthesized copies of each part with
+one item tied off (a constant, a wire or an unshifted value in its place)
+and took the difference from the part as it stood
+(``runs/multih-correlative-area-01``). A tied-off copy computes something
+else, so each saving is an upper bound for a cheaper form of the item:
+
+============================================  =============  ===========  ============
+Item tied off in a copy                       Part           Part before  Saving
+============================================  =============  ===========  ============
+four threshold dividers of the carrier vote   close module   4,070        769
+quality test (no locked close judged)         close module   4,070        713
+two loop gain shifters (terms unshifted)      close module   4,037        424
+timing search (no searching close)            close module   4,037        256
+scalar words into the store buffer            block control  4,435        451
+store side's lane choice                      block control  4,238        360
+best-state tree of a loaded context           block control  4,435        269
+16 lane sums (8 multipliers go with them)     ring           5,266        610
+16 accumulator adds, made XORs                ring           5,266        384 in CCU2C,
+                                                                          382 LUT4 more
+load choice into stage 1                      ring           5,266        none
+frequency loop gain shifter                   ring           5,266        153
+scaling shift and saturation, four lanes      trellis unit   12,629       824
+============================================  =============  ===========  ============
+
+Most of these are arithmetic that the class defines exactly, and we found
+no cheaper exact form of the dividers, the shifters, the lane sums or the
+accumulators. A divider shared between slots, for example, would need five
+quotient bits a clock, because four slots may close in one turn and each
+vote is due about 27 clocks after its close, which puts five carry chains
+in one clock.
+
+What we built keeps every value of the class. Block control finds a loaded
+context's best state with a running best (Block control) and reads the
+record words at one slot, so they take one LUT RAM. The close module forms
+the restart's two kept outcomes for the slot of the next turn only, which
+block control names, compares the quality test's missed envelope without
+summing its limits, and makes each quotient bit one subtraction. In the
+trellis unit the turned last-close correlations, the differential held
+quadratures, the best state's scaled pairs and the decision and quadrature
+words moved from flip-flops behind wide choices into LUT RAMs with one read
+port each, and the turning forms its direction sizes as two-term sums on
+shared partial products (45 y = 9 y + 36 y, 53 y = 45 y + 8 y). Every
+engine, trellis and reduced-state bench case gives the check counts of
+d29d3da.
+
+================================  =====================  =====================
+Figure, synthesis of the engine   d29d3da                62b9e35
+alone
+================================  =====================  =====================
+LUT equivalents                   26,138                 24,963
+LUT4, CCU2C, TRELLIS_DPR16X4      16,894, 3,554, 534     15,779, 3,456, 568
+flip-flops                        17,314                 16,340
+EBR, multipliers                  40, 44                 40, 44
+ring                              5,266                  5,266
+close module                      4,070                  3,956
+block control (black boxes)       4,435                  4,241
+trellis unit                      13,307                 12,493
+================================  =====================  =====================
+
+Block control's figure moves by about 100 LUT4 with small changes in the
+parts around it (4,123 at c028890, the commit before 62b9e35, whose only
+change to it is a three-bit narrower port), so we take the whole engine's
+figure as the measure. Five load-side lanes in EBR, ALU54B adders for eight
+lane sums and the amplitude's leading one formed only at a write were
+measured or estimated and not built (``runs/multih-correlative-area-01``).
 
 Reduced-state trellis unit
 --------------------------
@@ -1252,8 +1327,10 @@ in the base memory, and the trellis words and last-close correlations in the
 load side. The load side has eight lanes of distributed RAM, and lane b at
 address t holds the unit's sub-bank b at local address t (main state 8 b +
 t, or differential state 4 (b / 2) + 2 t + b mod 2 at t = 0 and 1), so the
-unit reads all eight of a clock at one address. The model's tree finds the
-best state of the loaded metrics, one level a clock. The loader takes idle
+unit reads all eight of a clock at one address. A running best finds the
+best state of the loaded metrics, one word a clock, and a word replaces it
+only when strictly ahead, which gives the model's tree while the metrics lie
+within 2^15 of each other (Known gaps). The loader takes idle
 slots first, then slots at their block end, then the running slot with the
 most samples done, and gives up a context read ahead for a slot that is not
 yet free when a slot of a higher rank has its load in.
@@ -1520,16 +1597,18 @@ Known gaps of the plan
   often, and the bench must count them. The clean carrier's timing code of 14
   after the search can step the timing by up to 0.75 symbol at a close, which
   the ring's assertion against closes in consecutive samples would catch.
-- The trellis unit alone is 13,215 LUT equivalents against its budget of
-  6,000 (Size), and no organization of the class's arithmetic that we found
-  meets it. The reduced-state unit for the class's 16-state option is 12,714,
-  so that option does not meet it either.
+- The trellis unit alone is 12,493 LUT equivalents at 62b9e35 against its
+  budget of 6,000 (Size), and no organization of the class's arithmetic that
+  we found meets it. The reduced-state unit for the class's 16-state option,
+  which shares the front end, is 12,052 at 62b9e35 (12,824 at d29d3da), so
+  that option does not meet it either.
 - The class keeps a deferred differential error in context word 112 above
   bit 17, which the engine neither loads nor stores, so a block without a
   differential close that loads one differs from the class there.
-- Ties in the running best and the first tree level equal the model's tree
-  only while a step's metrics lie within 2^15 of each other, which the design
-  review showed for both trellises but no bench forces to the edge.
+- Ties in the running best and the first tree level, and the loader's
+  running best of a loaded context, equal the model's tree only while a
+  step's metrics lie within 2^15 of each other, which the design review
+  showed for both trellises but no bench forces to the edge.
 - The unit takes the pair correlations of a close directly on its chunk port.
   The difference of two snapshots, which the plan puts in the unit, is not
   built.

@@ -949,8 +949,7 @@ module multih_correlative_engine
           end
         end
         L_TREE: begin
-          // the running best is written three clocks after the last word, and
-          // the start keeps its ten-clock wait, so its schedule does not move
+          // ten clocks, of which the running best needs three after the last word
           tree_wait <= tree_wait + 4'd1;
           if (tree_wait == 4'd9) loader <= L_WAIT;
         end

@@ -417,7 +417,7 @@ module multih_correlative_trellis (
   // that phase plus pi / 2 (address a + 4) for the held quadratures
   // Both are written as whole words by step tag and read by one tag, so
   // they sit in LUT RAM
-  (* ram_style = "distributed" *) logic [47:0] decision [4];      // [tag], code 12 c + 11:12 c
+  (* ram_style = "distributed" *) logic [47:0] decision [4];      // by tag, code c in 12 c + 11:12 c
   (* ram_style = "distributed" *) logic [47:0] quadrature [4];
   logic [1:0]  branch_from;
   logic [3:0]  turned_address;
