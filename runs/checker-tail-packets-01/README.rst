@@ -34,11 +34,11 @@ the cases' tolerance.
 =====================  ===============  ================
 Case                   Before (failed)  030eadb (failed)
 =====================  ===============  ================
-``full_load``          1               0
-``sram_load``          1               0
-``register_traffic``   1               0
-``stamps``             11              10
-``clock_loss``         2               1
+``full_load``          1                0
+``sram_load``          1                0
+``register_traffic``   1                0
+``stamps``             11               10
+``clock_loss``         2                1
 =====================  ===============  ================
 
 The remaining misses of ``stamps`` (multi-h channel 27 at -200 ppm, SOQPSK-TG
@@ -51,7 +51,7 @@ Checks of the rule
 ------------------
 
 The checker's self-test passed (every broken copy caught). On the
-``register_traffic`` run, a copy of the checker that flipped one bit of
+``register_traffic``   1                0
 packet 24 before judging it failed the case for bits 3, 20 and 29 (inside
 the burst, "1 of 30 bits differ") and passed it for bit 35 (past the burst's
 end). That flip was made by a throwaway script and is not part of the
