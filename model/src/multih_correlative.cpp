@@ -360,10 +360,16 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   events_++;
 
   // A lock whose last restart closes all failed the quality test with the
-  // carrier present starts the acquisition again in this close, which runs
-  // as the acquisition's first. The failing close can't restart itself,
-  // because its test needs its own envelope and its pattern's size.
-  if (s.locked && s.poor >= Schedule(scale_, s.noise).restart) drop_lock();
+  // carrier present starts the acquisition again in this close. The failing
+  // close can't restart itself, because its test needs its own envelope and
+  // its pattern's size. The restart keeps the frequency word and runs this
+  // close as the one before the timing search. Another pass of the
+  // discriminator loop would only trade the word for the data's phase walk
+  // over 48 symbols, which is what sent most of these locks wrong.
+  if (s.locked && s.poor >= Schedule(scale_, s.noise).restart) {
+    drop_lock();
+    s.lock_count = Schedule(scale_, 0).search_start - 1;
+  }
 
   const int shift = std::max(0, msb(s.amplitude) - 8);
   const bool parity = s.parity;

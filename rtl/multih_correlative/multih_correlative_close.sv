@@ -345,9 +345,9 @@ module multih_correlative_close (
   taken_t taken;
 
   // Clock 0: the step goes to the unit, its kind from the ring's lock count.
-  // A restarting close runs as the acquisition's first close. It needs a
-  // lock, so the differential test and the count's compares stay off the
-  // restart's path.
+  // A restarting close runs as the close before the timing search, with the
+  // frequency word kept. It needs a lock, so the differential test and the
+  // count's compares stay off the restart's path.
   always_comb begin
     logic [1:0] scale;
     logic       tracking, differential;
@@ -361,7 +361,7 @@ module multih_correlative_close (
     request_parity = close_parity;
     request_class  = close_class;
     request_clear  = tracking ? !main_live[close_slot] : differential ? !difference_live[close_slot] : 1'b1;
-    request_fast   = restart || close_lock_count < plan_of(scale, close_noise).fast;
+    request_fast   = !restart && close_lock_count < plan_of(scale, close_noise).fast;
   end
 
   // A step ending in this clock gives its results here, a clock before the
@@ -382,7 +382,8 @@ module multih_correlative_close (
     taken.parity          <= close_parity;
     taken.phase_class     <= close_class;
     taken.locked          <= close_locked && !restart;
-    taken.lock_count      <= restart ? 14'd0 : close_lock_count;
+    taken.lock_count      <= restart ? plan_of(settings_memory[close_slot].scale, 2'd0).search_start - 14'd1 :
+                             close_lock_count;
     // The vote takes the power 16 up, because its truncated 1/32 average sits
     // about 15.5 below the mean and noise alone would vote for a carrier
     taken.power           <= close_power + 20'd16;

@@ -31,9 +31,10 @@ ${PYTHON:-python3} scripts/run_known.py unit-multih-correlative-engine-throughpu
 # Each kind of check fails once: a flipped record word, a load held past the
 # block time-out, a deferred error applied unconfirmed, a vote written late,
 # no restart after closes of poor quality, a restart that ignores an owed
-# vote, a missing quality verdict, a main and a differential trellis word
-# flipped in a load that a block without a close stores back, held values
-# kept through a hand-over, and a frequency word kept at a carrier's arrival
+# vote, a restart from lock count 0, a missing quality verdict, a main and a
+# differential trellis word flipped in a load that a block without a close
+# stores back, held values kept through a hand-over, and a frequency word kept
+# at a carrier's arrival
 if "$bench" --case directed --flip-record-word 20 > "$out/fault_record.log" 2>&1; then
   echo "FAIL the engine bench passes a flipped record word"
   status=1
@@ -91,6 +92,11 @@ planted close owed_vote "--case restart --seed 3" "a restart that ignores an owe
   -e "s/(ending_now ? due\[close_slot\]\[0\] : at_limit\[close_slot\])/at_limit[close_slot]/"
 planted close no_verdict "--case acquire" "locked closes without a quality verdict" "quality verdict" \
   -e "s/quality_step\[0\]      <= quality_valid \&\& verdict\[quality_slot\].tracking \&\& !rst;/quality_step[0]      <= quality_valid \&\& verdict[quality_slot].tracking \&\& !rst \&\& 1'b0;/"
+
+# A restart that starts the acquisition over from lock count 0 instead of
+# going straight back to the timing search
+planted close restart_from_zero "--case acquire-slow" "a restart from lock count 0" "" \
+  -e "s/taken.lock_count      <= restart ? plan_of(settings_memory\[close_slot\].scale, 2'd0).search_start - 14'd1 :/taken.lock_count      <= restart ? 14'd0 :/"
 
 for fault in "90" "50 --flip-differential"; do
   log=$out/fault_transfer_${fault%% *}.log
