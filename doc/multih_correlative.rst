@@ -127,8 +127,9 @@ all five.
    class).** When a lock's run of failed quality tests with the carrier
    present (``poor``) has reached ``restart`` (64 x scale), the class drops
    the lock at the start of the slot's next close, which then runs as the
-   first close of the acquisition: a scaling-only step at the amplitude's fast
-   gain, no loop steps, and the fast frequency code for its sample. The class
+   close before the timing search (lock count 48 x scale - 1): a scaling-only
+   step at the amplitude's normal gain and no loop steps, with the frequency
+   word kept, so the next close starts the search. The class
    used to drop the lock inside the close whose test failed for the
    64 x scale-th time, so that close's own phase and frequency steps took the
    wide loop and its sample the fast frequency term. The engine cannot do that,
@@ -141,7 +142,13 @@ all five.
    counts except the arrival check, whose clean bursts at 0.5 Mb/s miss the
    flag limits in 11 of 160 instead of 9, because the one-close shift moves 15
    of them, some earlier and some later
-   (``runs/multih-correlative-restart-01``).
+   (``runs/multih-correlative-restart-01``). Until d2e821e the restarting
+   close ran as the acquisition's first, from lock count 0, and the fast
+   discriminator loop then replaced the frequency word with one that the
+   data's phase walk over 48 symbols had biased again. Going straight back to
+   the search brings the model test's noise-free 1.0 Mb/s starts to 80 of 80
+   in time, and a second acquisition at 0.5 Mb/s about three blocks sooner
+   (``runs/multih-correlative-acquisition-04``).
 
 Sample ring
 -----------
@@ -1307,9 +1314,11 @@ that vote is still owed, so the close reads instead the outcomes of the run
 for a vote against and for a carrier, which the module forms per slot a clock
 ahead. The engine holds a close sample whose step ends in clock 1 while those
 two outcomes differ, so the vote's compare never reaches the step request. A
-restarting close posts a scaling-only step with the clear and fast flags and
-goes on as an acquisition close from lock count 0, so the ring gets lock count
-1, unlocked, in clock 5 and needs no change. The class's drop also clears the
+restarting close posts a scaling-only step with the clear flag and goes on as
+an acquisition close from lock count 48 x scale - 1, the close before the
+search. The ring gets the search start's count, unlocked, in clock 5, and
+runs its wait test, envelope settle, floor and arrival tests from that count
+as on a first acquisition, so it needs no change. The class's drop also clears the
 walk, the search residual and the quality flag, but in lock the walk and
 residual are already zero and the close's own quality test clears the flag, so
 the close module clears nothing more. The verdict of close n is written in its

@@ -411,9 +411,19 @@ mean over the same symbols would be 11 kHz rms off, so the slow pull is the
 better guess, but neither is close enough, and a longer one would need more
 than the 13 blocks of a clean acquisition. So at 0.5 Mb/s 18 of the model
 test's 80 clean starts within 10 kHz and 39 of the lock checks' 320 pick a
-wrong timing and acquire only after a restart. At 1.0 Mb/s 3 of the 80 do,
+wrong timing and acquire only after a restart. At 1.0 Mb/s 3 of the 80 did,
 all one data sequence whose walk takes the loop 25 to 37 kHz off
 (``runs/multih-correlative-acquisition-03``, which lists what was tried).
+
+The restart therefore goes straight back to the search with the frequency
+word of the failed lock. That word is usually closer than a new pass of the
+discriminator loop would leave it, because the differential loop has steered
+it for 48 symbols after the search. The three 1.0 Mb/s starts then acquire
+in time. At 0.5 Mb/s a restarted burst of the lock checks acquires at block
+25 to 28 instead of 28 to 31, and none of the 39 fails to acquire within 44
+blocks (8 did). A second search can still fail from the kept word, and two
+of the model test's late 0.5 Mb/s bursts (seeds 9024 and 9035) then acquire
+at block 38 instead of 28 (``runs/multih-correlative-acquisition-04``).
 
 The differential timing error steers a clean carrier at four times the
 proportional gain after the search. The main trellis holds the timing for 64
@@ -486,9 +496,11 @@ test passes when
 and holds with 32 in place of 12, so the flag sets on the first and clears
 when the second fails. While a carrier is present and the second fails,
 ``poor`` counts symbols. Once 64 s of them stand in a row, the next symbol
-drops the lock and runs as the first of a new acquisition, with no loop
-steps of its own, because the test of a symbol needs its own envelope and
-decision, which the engine has only after that symbol's loop steps. The flag
+drops the lock, with no loop steps of its own, because the test of a symbol
+needs its own envelope and decision, which the engine has only after that
+symbol's loop steps. It keeps the frequency word and runs as the symbol
+before the timing search (48 s - 1), so the search starts again at once from
+the frequency that the failed lock was steering. The flag
 bits are kept through a gap block. Lock is also dropped, as before, when the mean
 discriminator output exceeds 240.
 
@@ -548,8 +560,8 @@ at cc81317 (60,000-bit bursts, random phase and timing, random offsets within
 100 kHz and ramps within 20 kHz/s). A run fails when its bits never align with
 the sent bits or when they have more than 1e-3 after bit 16,000. Without noise
 no run fails at any rate. The model test's noise-free random starts within
-10 kHz acquire in time in 62, 77 and 80 of 80 at 0.5, 1.0 and 1.5 Mb/s, and
-the late ones have no flagged wrong bit.
+10 kHz acquire in time in 62, 80 and 80 of 80 at 0.5, 1.0 and 1.5 Mb/s
+(d2e821e), and the late ones have no flagged wrong bit.
 
 ===========  ==========  ==========  ==========
 Eb/N0        1.5 Mb/s    1.0 Mb/s    0.5 Mb/s
