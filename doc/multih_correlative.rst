@@ -1479,9 +1479,10 @@ script checks that the bench fails on a flipped record word, a load
 held past the block time-out, a close module that applies the deferred error
 without the new pick's confirmation, a close module that writes the vote a
 clock after its step's result, a close module without the restart after
-closes of poor quality, one that ignores an owed vote, one whose locked
-closes get no quality verdict, a ring that keeps its frequency word at an
-arrival and the two hand-over faults below, each built from a changed copy.
+closes of poor quality, one that ignores an owed vote, one that restarts from
+lock count 0, one whose locked closes get no quality verdict, a ring that
+keeps its frequency word at an arrival and the two hand-over faults below,
+each built from a changed copy.
 The late vote fails on the vote's order assertion and the missing verdict on
 the restart's.
 
@@ -1510,7 +1511,11 @@ the throughput case (110,394, margin 1.345). Each held close
 sample reads its sample again, and that read is checked, so the counts fall
 with the held samples. At 4f75237, before rule 5, arrival seed 4 differed
 from channel 2 block 27 on and acquire-slow from channel 2 block 14 on, both
-where the class drops a wrong lock after closes of poor quality.
+where the class drops a wrong lock after closes of poor quality. At d2e821e,
+where a restart resumes at the close before the search, every case still
+agrees, with 269,955 checks in acquire-slow and 110,897 in the restart case
+(the same eight restarts, two with the vote owed) and the other counts
+unchanged.
 
 Known gaps of the plan
 ----------------------
