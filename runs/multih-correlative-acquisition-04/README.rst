@@ -101,6 +101,13 @@ but its model test passes 126 checks and its ``multih_clean`` channel 2
 acquires a record later, so we kept the plainer rule, which leaves the
 discriminator loop out of the restart altogether.
 
+After merging main (98e81e5, which brought the checker's placement of a
+burst's last packet), ``make tb-cases TB_JOBS=3`` took 11.4 minutes: 21
+cases pass and 15 are listed misses, each failing the checks that its line
+in ``tests/known_failures.txt`` gives, and the neighbour comparison misses as
+listed. ``make model-test`` and ``make unit-multih-correlative-engine`` give
+the figures above.
+
 Tries for the first search
 --------------------------
 
@@ -152,5 +159,7 @@ Not checked
 - The restart's effect on noisy carriers was checked through the lock checks
   and the acquisition runs only, and the BER run with loops was not
   repeated, since it starts in lock and never restarts.
+- No bench case restarts while the search waits on a large offset. The ring
+  takes that path from the count it is handed, as on a first acquisition.
 - The two stamps of ``multih_clean`` that are still 453 ns early come before
   its acquisition, from the wrong lock, and were not traced.
