@@ -419,11 +419,14 @@ The restart therefore goes straight back to the search with the frequency
 word of the failed lock. That word is usually closer than a new pass of the
 discriminator loop would leave it, because the differential loop has steered
 it for 48 symbols after the search. The three 1.0 Mb/s starts then acquire
-in time. At 0.5 Mb/s a restarted burst of the lock checks acquires at block
-25 to 28 instead of 28 to 31, and none of the 39 fails to acquire within 44
-blocks (8 did). A second search can still fail from the kept word, and two
-of the model test's late 0.5 Mb/s bursts (seeds 9024 and 9035) then acquire
-at block 38 instead of 28 (``runs/multih-correlative-acquisition-04``).
+in time. At 0.5 Mb/s a restarted burst whose second search succeeds acquires
+at block 25 to 28 instead of 28 to 31. The second search still fails about
+as often as before, because the word drifts during it, and such a burst
+acquires at block 38 to 40 after a third. Of the 168 noise-free 0.5 Mb/s
+bursts of the transmitted lock check that restart over 96 seeds, 136 acquire
+by block 30 (132 before) and 8 not within 44 blocks (26 before). Two of the
+model test's late 0.5 Mb/s bursts (seeds 9024 and 9035) are among those that
+need a third search (``runs/multih-correlative-acquisition-04``).
 
 The differential timing error steers a clean carrier at four times the
 proportional gain after the search. The main trellis holds the timing for 64
