@@ -137,18 +137,16 @@ all five.
    decided pattern's size (with its step's result, clock 29 at the soonest),
    while close n forms its loop steps by clock 5. By clock 0 of the next close
    the verdict is in and the vote is written or due in clock 1, whose two
-   outcomes the close module keeps ready (Block control). The model test
-   passes 128 of its 143 checks instead of 126. The lock checks keep their
-   counts except the arrival check, whose clean bursts at 0.5 Mb/s miss the
-   flag limits in 11 of 160 instead of 9, because the one-close shift moves 15
-   of them, some earlier and some later
-   (``runs/multih-correlative-restart-01``). Until d2e821e the restarting
-   close ran as the acquisition's first, from lock count 0, and the fast
-   discriminator loop then replaced the frequency word with one that the
-   data's phase walk over 48 symbols had biased again. Going straight back to
-   the search brings the model test's noise-free 1.0 Mb/s starts to 80 of 80
-   in time, and a second acquisition at 0.5 Mb/s about three blocks sooner
-   (``runs/multih-correlative-acquisition-04``).
+   outcomes the close module keeps ready (Block control). Restarting one
+   close later moved 15 of the arrival check's clean 0.5 Mb/s bursts, some
+   earlier and some later (``runs/multih-correlative-restart-01``). Going
+   straight back to the search, rather than starting over from lock count 0,
+   keeps the word that the differential loop steered after the search, where
+   a new pass of the fast discriminator loop would bias it again with the
+   data's phase walk. That brings the model test's noise-free 1.0 Mb/s starts
+   to 80 of 80 in time and a restarted 0.5 Mb/s burst's acquisition about
+   three blocks sooner, and at d2e821e the model test passes 127 of its 143
+   checks (``runs/multih-correlative-acquisition-04``).
 
 Sample ring
 -----------
