@@ -920,13 +920,12 @@ These parts of the bench are simpler than the board, or are not checked:
 Results
 -------
 
-Every case was run by ``make tb-cases TB_JOBS=6`` at commit 5eb5806, in
-Verilator on the receiver top with both correlative multi-h engines built.
-The run took 9.3 minutes on 15 cores shared with other runs, the model and
-bench builds included. The rows of ``clock_loss``, ``full_load``,
-``register_traffic``, ``sram_load`` and ``stamps`` come from the same cases
-run again at 030eadb with the checker's placement of a burst's last packet
-(below). In every case the channelizer words equal the model's
+Every case was run by ``make tb-cases TB_JOBS=3`` at commit 98e81e5, in
+Verilator on the receiver top with both correlative multi-h engines built,
+with the checker's placement of a burst's last packet (below) and the
+multi-h restart that goes straight back to the timing search (d2e821e). The
+run took 11.4 minutes on 15 cores shared with other runs, the model and
+bench builds included. In every case the channelizer words equal the model's
 in every start of the ``dsp_clk`` stream, no board model reported an error,
 every packet of either waveform equals the chain model's record (count, bits
 and flags), and no block is late or dropped. Twenty-one cases pass. The other
@@ -940,13 +939,13 @@ four records in a row.
 Case                       Passed  Failed  What failed
 =========================  ======  ======  ===================================================
 ``adc_setup``              1,632   0
-``clock_loss``             11,417  1       one stamp of SOQPSK-TG
+``clock_loss``             11,420  1       one stamp of SOQPSK-TG
                                            channel 26 (0.5 Mb/s) 1,047 ns from its first bit
                                            against the case's 1,000 ns
 ``clock_loss_long``        3,977   2       multi-h channel 31 never acquires and is never
                                            found
 ``full_load``              31,971  0
-``full_load_reset``        20,019  2       3 and 4 wrong bits of 16 in the first packets of
+``full_load_reset``        20,029  2       3 and 4 wrong bits of 16 in the first packets of
                                            SOQPSK-TG channels 13 and 15 after the first
                                            restart
 ``full_load_short``        11,221  0
@@ -960,9 +959,8 @@ Case                       Passed  Failed  What failed
                                            SOQPSK-TG channel 10 reacquires after its fade
                                            only 2,019 bits from the start and has NOLOCK set
                                            in its packet at 2.150 ms
-``multih_clean``           2,616   4       channel 2 (0.5 Mb/s) acquires 1,316 bits after
-                                           its start (allowance 1,228), and three of its
-                                           stamps before acquisition
+``multih_clean``           2,628   2       two stamps of channel 2 (0.5 Mb/s) before its
+                                           acquisition, 453 ns early
 ``neighbours``             4,417   0
 ``neighbours_fade``        4,393   1       SOQPSK-TG channel 12 reacquiring after its fade
                                            only 1,652 bits from the start
@@ -970,10 +968,10 @@ Case                       Passed  Failed  What failed
                                            outside the compared packets
 ``register_map``           23,139  1       multi-h channel 22 (1.0 Mb/s) never found
 ``register_traffic``       4,867   0
-``resets``                 4,533   0
+``resets``                 4,543   0
 ``resets_clk125``          2,777   0
 ``resets_clk125_pps``      305     0
-``resets_dsp``             3,004   0
+``resets_dsp``             3,006   0
 ``resets_dsp_gap``         1,799   0
 ``resets_dsp_loss``        2,638   0
 ``resets_eng``             3,042   0
@@ -1002,11 +1000,12 @@ Case                       Passed  Failed  What failed
 neighbour comparison       7       1       packet 24 of multi-h channel 15 differs
 =========================  ======  ======  ===================================================
 
-Every multi-h channel that acquires does so within its allowance but channel
-2 of ``multih_clean``, a noise-free 0.5 Mb/s carrier that flags 88 bits late,
-as some noise-free 0.5 Mb/s starts of the class do in the model test. Its
-burst starts 62 us before the receiver's sample 0, and the checker counts
-those 31 bits too, because it counts from the burst's first bit. In
+Every multi-h channel that acquires does so within its allowance. Channel 2
+of ``multih_clean``, a noise-free 0.5 Mb/s carrier, locks wrongly after its
+first search, as some noise-free 0.5 Mb/s starts of the class do in the model
+test, and acquires after its restart 1,188 bits after its burst's first bit
+against the 1,228 allowed. Its burst starts 62 us before the receiver's
+sample 0, and the checker counts those 31 bits too. In
 ``full_load`` each of the 16 multi-h channels has 29 to 31 packets compared
 after acquisition, against the ten the case asks for. Every multi-h packet
 compared after acquisition equals the transmitted bits. The last packet of
