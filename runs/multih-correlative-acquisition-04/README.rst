@@ -83,18 +83,18 @@ bursts at block 38 to 40 are the same kind. Whether a second search succeeds
 depends mostly on how the word drifts during it, and in 9024 it drifted from
 4.4 to 8.4 kHz off. Over 32 seeds the old restart had more bursts within the
 block 30 that the top-level cases allow (30 of 39 against 25), so we ran the
-transmitted check with 96 seeds (2,880 bursts) on a copy of the class whose
-restart point was a setting:
+transmitted check with 96 seeds (2,880 noise-free bursts) on a copy of the
+class whose restart point was a setting:
 
-=============================================  ==========  ==========  ==========
-0.5 Mb/s noise-free bursts, 96 seeds           lock count  48 x scale  40 x scale
-                                               0 (before)  - 1 (taken)
-=============================================  ==========  ==========  ==========
-late (after block 13)                          168         168         168
-acquired by block 30                           132         136         142
-never acquired within 44 blocks                26          8           2
-1.0 Mb/s bursts late (after block 28)          2           0           0
-=============================================  ==========  ==========  ==========
+=====================================  ============  ============  ============
+Restart at lock count                  0 (before)    48 x scale    40 x scale
+                                                     - 1 (taken)
+=====================================  ============  ============  ============
+0.5 Mb/s bursts late (after block 13)  168           168           168
+acquired by block 30                   132           136           142
+never acquired within 44 blocks        26            8             2
+1.0 Mb/s bursts late (after block 28)  2             0             0
+=====================================  ============  ============  ============
 
 So the 32-seed difference was chance. Resuming at 40 x scale looks as good,
 but its model test passes 126 checks and its ``multih_clean`` channel 2
