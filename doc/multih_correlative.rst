@@ -958,7 +958,11 @@ Fmax, seeds 1 and 2 (MHz)   67.60, 68.45        64.07, 66.68        66.88, 69.09
 At every commit and on both seeds the worst path is the chunk's: the ring
 store's EBR output, its position multiplexer, the add of the base and the
 unit's normalization in one clock (14.92 and 15.44 ns at 9757c3d, 15.59 and
-15.29 ns at 7323b4d). The restart's first build (7bd033a), which compared
+15.29 ns at 7323b4d). At d2e821e, where a restart resumes at the close before
+the search, the engine takes 16,910 LUT4, 3,552 CCU2C and 534
+TRELLIS_DPR16X4 (26,150 LUT equivalents, 12 more than at 7323b4d), 17,314
+flip-flops and 28,950 logic cells after packing, and reaches 68.30 and
+64.21 MHz on the same path (14.64 and 15.57 ns). The restart's first build (7bd033a), which compared
 the owed vote in clock 0, was the exception at 51.03 and 47.85 MHz, with the
 vote's compare on the step request's path
 (``runs/multih-correlative-restart-01``). The

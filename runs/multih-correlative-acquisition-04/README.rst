@@ -73,6 +73,9 @@ Acquisition with offsets and noise, every row    as in the file   the same
 ``multih_clean`` channel 2 compared packets,     9, 3             13, 2
 stamps outside 167 ns
 Close module alone, LUT equivalents              4,070            4,075
+Engine alone, LUT equivalents                    26,138           26,150
+Engine alone, MHz on seeds 1 and 2               64.15, 65.39     68.30, 64.21
+                                                 (7323b4d)
 ===============================================  ===============  ===============
 
 The two bursts that got worse (9024 and 9035) pick a wrong timing again from
@@ -153,9 +156,13 @@ module's search would have to carry a rotation index.
 Not checked
 -----------
 
-- The engine was not timed or sized as a whole at d2e821e. Only the close
-  module was synthesized alone (``synth_ecp5 -nowidelut``, 2,627 LUT4 and
-  630 CCU2C against 2,626 and 628).
+- ``make multih-correlative-engine-timing`` (9.1 min) at d2e821e gives the
+  engine alone 26,150 LUT equivalents against 26,138 at d29d3da (16,910 and
+  16,894 LUT4, 3,552 and 3,554 CCU2C, 534 TRELLIS_DPR16X4 and 17,314
+  flip-flops in both) and 68.30 and 64.21 MHz on seeds 1 and 2 against
+  64.15 and 65.39 at 7323b4d, both limited by the chunk path (14.64 and
+  15.57 ns). The close module alone takes 2,627 LUT4 and 630 CCU2C against
+  2,626 and 628. Seeds 3 and 4 were not run.
 - The restart's effect on noisy carriers was checked through the lock checks
   and the acquisition runs only, and the BER run with loops was not
   repeated, since it starts in lock and never restarts.
