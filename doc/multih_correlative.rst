@@ -1055,6 +1055,16 @@ block control (black boxes)       4,435                  4,241
 trellis unit                      13,307                 12,493
 ================================  =====================  =====================
 
+With main's restart change merged (e337b8d) the engine takes 24,958 LUT
+equivalents against 26,150 for main's RTL at 9be63b6, and 27,758 logic
+cells after packing against 28,950. Alone it reaches 64.98, 54.05, 64.97
+and 62.03 MHz on seeds 1 to 4, against 68.30, 64.21, 64.02 and 64.28 for
+9be63b6. On seeds 2 and 4 its worst path is not the chunk path but the step
+request, from the unit's last tree stage through ``ending_valid``, the
+close's restart choice and the engine's request choice into the unit's
+waiting request (18.50 and 16.12 ns, mostly routing), whose logic is that of
+main (``runs/multih-correlative-area-01``).
+
 Block control's figure moves by about 100 LUT4 with small changes in the
 parts around it (4,123 at c028890, the commit before 62b9e35, whose only
 change to it is a three-bit narrower port), so we take the whole engine's

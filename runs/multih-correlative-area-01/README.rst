@@ -136,6 +136,36 @@ no change here touched. Logic cells after packing fell from 28,936 to 27,765.
 At e0e6316 seed 1 had reached 67.29 MHz on the close's step request path
 instead, and seed 2 65.42 MHz on the chunk path.
 
+Main then took the restart that keeps the frequency word (9be63b6), which
+changes the close module and the class. With it merged (e337b8d) every
+engine bench case gives the same check counts as main's own RTL at 9be63b6
+against the same class (restart seed 3 110,897, acquire-slow 269,955, the
+others as at d29d3da, throughput margin 1.345), the new planted fault (a
+restart from lock count 0) is caught, and the trellis and reduced-state
+benches pass. The engine alone and its timing, both on four seeds with
+``flow/ooc_pnr.sh``:
+
+=====================================  ==========================  ==========================
+Figure                                 9be63b6 (main)              e337b8d (merged)
+=====================================  ==========================  ==========================
+LUT equivalents                        26,150                      24,958
+LUT4, CCU2C, TRELLIS_DPR16X4           16,910, 3,552, 534          15,784, 3,451, 568
+flip-flops, EBR, multipliers           17,314, 40, 44              16,340, 40, 44
+logic cells after packing              28,950                      27,758
+MHz, seeds 1 to 4                      68.30, 64.21, 64.02, 64.28  64.98, 54.05, 64.97, 62.03
+worst path                             chunk path on every seed    chunk path on seeds 1 and
+                                                                   3, step request on 2 and 4
+=====================================  ==========================  ==========================
+
+On seeds 2 and 4 of the merged engine the worst path runs from the unit's
+last tree stage through ``ending_valid``, the close's restart choice and the
+engine's request choice into the unit's waiting request (18.50 and 16.12
+ns, 14.51 and 12.12 ns of it routing). Its logic is the same as on main,
+where it is shorter than the chunk path on all four seeds, and the only
+change on it here makes the restart's input a register instead of a 4-way
+choice, so we read it as placement of the smaller engine, but we did not
+show that. The same path was the worst at e0e6316 on seed 1 (14.86 ns).
+
 Measured and not built
 ----------------------
 
@@ -158,7 +188,10 @@ Measured and not built
 What failed or was not run
 --------------------------
 
-Nothing that was built failed a bench. The reduced-state unit, which shares
+Nothing that was built failed a bench. The engine alone no longer stays on
+its chunk path on every seed after the merge with main (Results), so the
+clock is worse on two of four seeds (54.05 and 62.03 MHz against 64.02 to
+68.30 on main). The reduced-state unit, which shares
 the front end, went from 12,824 LUT equivalents at d29d3da to 12,052 at
 62b9e35 alone, and its bench gives the counts of d29d3da. Timing of either
 trellis unit alone (``make multih-trellis-timing``) was not run.
