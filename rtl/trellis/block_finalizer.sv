@@ -54,10 +54,12 @@ module block_finalizer #(
   state_t      bstate;
   logic [43:0] div_rem;
   logic [46:0] divisor;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [47:0] trial;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [14:0] div_quotient;
   logic [16:0] quotient10;
   logic [4:0]  div_bit;
-  logic [31:0] fin_rate;
   logic [8:0]  fin_index;
   logic        fin_have_first;
   logic [47:0] fin_time;
@@ -78,7 +80,7 @@ module block_finalizer #(
     end else begin
       case (bstate)
         B_IDLE:   if (start) bstate <= B_CLAMP;
-        B_CLAMP:  bstate <= (fin_rate == 32'd0 || {3'd0, div_rem} >= ({15'd0, fin_rate} << 15)) ? B_SAMPLE : B_DIV1;
+        B_CLAMP:  bstate <= !trial[47] ? B_SAMPLE : B_DIV1;
         B_DIV1:   if (div_bit == 5'd0) bstate <= B_SAMPLE;
         B_SAMPLE: bstate <= B_DIV2;
         B_DIV2:   if (div_bit == 5'd0) bstate <= B_TIME;
@@ -114,33 +116,30 @@ module block_finalizer #(
       fin_index      <= first_index;
       fin_have_first <= have_first;
     end
-    if (idle[1]) begin
-      fin_rate <= rate;
-      fin_time <= time_stamp;
-    end
+    if (idle[1]) fin_time <= time_stamp;
   end
 
-  // One subtractor serves both divisions, and its borrow decides each step,
-  // so no separate compare drives the remainder's enables
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [47:0] trial;
-  /* verilator lint_on UNUSEDSIGNAL */
-
+  // One subtractor serves the clamp test and both divisions, and its borrow
+  // decides each step, so no separate compare drives the remainder's enables
   assign trial = {4'd0, div_rem} - {1'b0, divisor};
 
   // Datapath
   always_ff @(posedge clk) begin
     case (bstate)
-      B_IDLE: div_rem <= {9'(9'd4 * 9'(first_age) + 9'(TIME_CONSTANT)), 35'd0} + {7'd0, first_timing, 5'd0};
+      // The divisor starts at rate x 2^15, so the clamp test is the first
+      // trial subtraction. A zero rate never borrows and clamps too.
+      B_IDLE: begin
+        div_rem <= {9'(9'd4 * 9'(first_age) + 9'(TIME_CONSTANT)), 35'd0} + {7'd0, first_timing, 5'd0};
+        divisor <= {rate, 15'd0};
+      end
 
       // back = 32 position / rate, in 1/32 samples and at most 32,767. A
       // divisor register shifted one place per step replaces a barrel shift
       // by div_bit, to keep each step to one subtract.
       B_CLAMP: begin
-        div_quotient <= '0;
-        divisor      <= {1'b0, fin_rate, 14'd0};
+        div_quotient <= !trial[47] ? 15'h7FFF : '0;
+        divisor      <= divisor >> 1;
         div_bit      <= 5'd14;
-        if (fin_rate == 32'd0 || {3'd0, div_rem} >= ({15'd0, fin_rate} << 15)) div_quotient <= 15'h7FFF;
       end
 
       B_DIV1: begin
