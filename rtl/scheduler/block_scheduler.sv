@@ -899,16 +899,14 @@ module block_scheduler
         if (store_offered[c] && busy[c]) store_seen[c] <= 1'b1;
 
       // Acknowledgment
-      if (st_ack_valid) begin
-        if (busy[st_ack_chan]) begin
-          busy[st_ack_chan]         <= 1'b0;
-          store_seen[st_ack_chan]   <= 1'b0;
-          ctx_valid[st_ack_chan]    <= !break_on_ack[st_ack_chan];
-          break_on_ack[st_ack_chan] <= 1'b0;
-        end else begin
-          unexpected_acks <= unexpected_acks + 32'd1;
+      for (int c = 0; c < NUM_CHANNELS; c++)
+        if (st_ack_valid && st_ack_chan == 5'(c) && busy[c]) begin
+          busy[c]         <= 1'b0;
+          store_seen[c]   <= 1'b0;
+          ctx_valid[c]    <= !break_on_ack[c];
+          break_on_ack[c] <= 1'b0;
         end
-      end
+      if (st_ack_valid && !busy[st_ack_chan]) unexpected_acks <= unexpected_acks + 32'd1;
 
       // Block handling of the channel in stage B
       if (state_write) state_set[write_chan] <= 1'b1;
@@ -1054,7 +1052,8 @@ module block_scheduler
     end else begin
       // A write while the channel was in the pipeline, up to stage B, is
       // logged again at the channel's next block
-      if (flag_clear_dirty) dirty[flag_chan] <= dirty[flag_chan] & ~flag_dirty;
+      for (int c = 0; c < NUM_CHANNELS; c++)
+        if (flag_clear_dirty && flag_chan == 5'(c)) dirty[c] <= dirty[c] & ~flag_dirty;
       if (rb_write_settings) begin
         settings_set[rb_chan][rb_reg[1:0]] <= 1'b1;
         dirty[rb_chan][rb_reg[1:0]]        <= 1'b1;
