@@ -1069,17 +1069,53 @@ module block_scheduler
   logic [1:0]  rb_control_q;
   logic [31:0] rb_rate_q, rb_loop_q, rb_dispatched_q, rb_late_q;
   logic [3:0]  rb_status_q;
+  logic [5:0]  rb_read_pick;
+
+  // Only the register that a channel read names keeps its word, and the others
+  // read as zero through the RAM output reset, so the read data is an OR and
+  // the table EBR reach rb_rdata through as few LUTs as the OR needs
+  always_comb begin
+    rb_read_pick = '0;
+    if (!rb_read_global) case (rb_read_reg)
+      5'd0:    rb_read_pick[0] = 1'b1;
+      5'd1:    rb_read_pick[1] = 1'b1;
+      5'd2:    rb_read_pick[2] = 1'b1;
+      5'd3:    rb_read_pick[3] = 1'b1;
+      5'd4:    rb_read_pick[4] = 1'b1;
+      default: rb_read_pick[5] = 1'b1;
+    endcase
+  end
 
   always_ff @(posedge eng_clk) begin
-    rb_control_q    <= settings_set[rb_read_chan][0] ? control_table[rb_read_chan] : 2'd0;
-    rb_rate_q       <= settings_set[rb_read_chan][1] ? rate_table[rb_read_chan] : 32'd0;
-    rb_loop_q       <= settings_set[rb_read_chan][2] ? loop_table[rb_read_chan] : 32'd0;
-    rb_dispatched_q <= counters_set[rb_read_chan] ? dispatched_table[rb_read_chan] : 32'd0;
-    rb_late_q       <= counters_set[rb_read_chan] ? late_table[rb_read_chan] : 32'd0;
-    rb_status_q     <= {store_seen[rb_read_chan], wave_active[rb_read_chan],
-                        ctx_valid[rb_read_chan], busy[rb_read_chan]};
+    rb_control_q    <= rb_read_pick[0] && settings_set[rb_read_chan][0] ? control_table[rb_read_chan] : 2'd0;
+    rb_rate_q       <= rb_read_pick[1] && settings_set[rb_read_chan][1] ? rate_table[rb_read_chan] : 32'd0;
+    rb_loop_q       <= rb_read_pick[2] && settings_set[rb_read_chan][2] ? loop_table[rb_read_chan] : 32'd0;
+    rb_dispatched_q <= rb_read_pick[4] && counters_set[rb_read_chan] ? dispatched_table[rb_read_chan] : 32'd0;
+    rb_late_q       <= rb_read_pick[5] && counters_set[rb_read_chan] ? late_table[rb_read_chan] : 32'd0;
+    rb_status_q     <= rb_read_pick[3] ? {store_seen[rb_read_chan], wave_active[rb_read_chan],
+                                          ctx_valid[rb_read_chan], busy[rb_read_chan]} : 4'd0;
     rb_select_global <= rb_read_global;
     rb_select_reg    <= rb_read_reg;
+  end
+
+  // Global registers, zero for a channel read
+  logic [31:0] global_word;
+
+  always_comb begin
+    global_word = '0;
+    if (rb_select_global)
+      case (rb_select_reg[3:0])
+        4'd0:    global_word = late_total;
+        4'd1:    global_word = dispatch_total;
+        4'd2:    global_word = dropped_total;
+        4'd3:    global_word = unexpected_acks;
+        4'd4:    global_word = frame_count_long;
+        4'd5:    global_word = restarts;
+        4'd6:    global_word = index_errors;
+        4'd7:    global_word = last_restart_frame;
+        4'd8:    global_word = reseed_frame;
+        default: global_word = '0;
+      endcase
   end
 
   always_ff @(posedge eng_clk) begin
@@ -1110,29 +1146,9 @@ module block_scheduler
 
       if (rb_select_pending) begin
         rb_ack <= 1'b1;
-        if (rb_select_global) begin
-          case (rb_select_reg[3:0])
-            4'd0: rb_rdata <= late_total;
-            4'd1: rb_rdata <= dispatch_total;
-            4'd2: rb_rdata <= dropped_total;
-            4'd3: rb_rdata <= unexpected_acks;
-            4'd4: rb_rdata <= frame_count_long;
-            4'd5: rb_rdata <= restarts;
-            4'd6: rb_rdata <= index_errors;
-            4'd7: rb_rdata <= last_restart_frame;
-            4'd8: rb_rdata <= reseed_frame;
-            default: rb_err <= 1'b1;
-          endcase
-        end else begin
-          case (rb_select_reg)
-            5'd0: rb_rdata <= {30'd0, rb_control_q};
-            5'd1: rb_rdata <= rb_rate_q;
-            5'd2: rb_rdata <= rb_loop_q;
-            5'd3: rb_rdata <= {28'd0, rb_status_q};
-            5'd4: rb_rdata <= rb_dispatched_q;
-            default: rb_rdata <= rb_late_q;
-          endcase
-        end
+        rb_rdata <= global_word | {30'd0, rb_control_q} | rb_rate_q | rb_loop_q | {28'd0, rb_status_q} |
+                    rb_dispatched_q | rb_late_q;
+        if (rb_select_global && rb_select_reg[3:0] > 4'd8) rb_err <= 1'b1;
       end
     end
   end
