@@ -722,6 +722,19 @@ the quotient bit (e42f44a). ``tb/unit/soqpsk/timing.sh`` at e42f44a reached
 103.6, 108.1 and 106.3 MHz on seeds 1 to 3 (813 CCU2C, 4,099 LUT4, 5,659
 flip-flops), and every worst path lies in the engine's ring and stages.
 
+The clamp test is the first trial of the same subtractor. While the finalizer
+is idle the divisor is loaded with rate x 2^15, so a first trial without a
+borrow (a zero rate included) clamps the quotient, and the trial that
+follows starts from rate x 2^14 as before. The finalizer then needs no 47-bit
+compare and no copy of the rate (d480d21). The SOQPSK engine alone
+(``synth_ecp5 -nowidelut``) went from 4,093 LUT4, 836 CCU2C and 5,771
+flip-flops at 9be63b6 to 4,085, 820 and 5,740 (5,989 to 5,949 LUT
+equivalents), and the five engines of the top each carry the change.
+``tb/unit/soqpsk/timing.sh`` with seeds 1 and 2 gave 108.7 and 102.8 MHz
+(9be63b6: 104.8 and 109.2 MHz). The worst path of seed 2 runs from the store
+buffer's group number through the store count into ``st_data``, the path
+described above, and not through the division.
+
 In the model, ``BlockFinalizer`` is built with the same K. The engine model
 passes every released bit to ``emit(bit, age, sample, timing)`` and builds the
 record with ``finish``, and ``first_bit_time`` is the time rule on its own.

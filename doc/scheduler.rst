@@ -963,25 +963,27 @@ Timing and resources
 
 ``tb/unit/scheduler/timing.sh`` places and routes the unit alone (out of
 context, static placer) with ``dsp_clk`` constrained to 133 MHz and
-``eng_clk`` to 100 MHz, a third above their clocks. At a8c7a2a, one seed per
+``eng_clk`` to 100 MHz, a third above their clocks. At bd4434f, one seed per
 process, it gave:
 
 ====  =========  =========
 Seed  dsp_clk    eng_clk
 ====  =========  =========
-1     141.3 MHz  109.1 MHz
-2     165.6 MHz  106.4 MHz
-3     168.0 MHz  102.6 MHz
-4     164.2 MHz  106.4 MHz
+1     137.2 MHz  106.0 MHz
+2     178.8 MHz  107.5 MHz
+3     169.8 MHz  106.0 MHz
+4     156.1 MHz  108.8 MHz
 ====  =========  =========
 
-Both clocks meet their aim on every seed. The slowest ``eng_clk`` paths start
-at the scheduler's tables, whose EBR take about 5 ns from clock to output,
-and end in the register-bus read selection. On seed 3, for example::
+Both clocks meet their aim on every seed. The slowest ``eng_clk`` paths either
+start at the scheduler's tables, whose EBR take about 5 ns from clock to
+output, and end in the register-bus read data (seed 1), or run from the stop
+span of stage A through the action compare into ``action_b`` (seeds 2 to 4,
+about two thirds of it routing). On seed 1, for example::
 
-  clk-to-q  5.05  5.05 Source u_scheduler.loop_table.1.0.DOB3
+  clk-to-q  5.05  5.05 Source u_scheduler.dispatched_table.1.0.DOB9
   ...
-  logic     0.21  8.81 Source u_scheduler.late_table.1.0_DOA2_LUT4_B_Z_LUT4_D_Z_LUT4_Z_28_D_LUT4_Z.F
+  setup     0.00  9.44 Source u_scheduler.rb_rdata_TRELLIS_FF_Q_26.DI
 
 A register after the tables' outputs would buy margin back for about 130
 flip-flops and a clock of read latency. Several parts of the unit are built
@@ -1005,17 +1007,18 @@ the way they are for timing:
   `Channel buffers`_). This is the slowest ``dsp_clk`` logic, and it still
   leaves 6% or more over the aim.
 
-Yosys counts for the unit at a8c7a2a:
+Yosys counts for the unit alone (``synth_ecp5 -nowidelut`` with
+``buffer_scheduler`` as the top) at bd4434f:
 
 ===================  =====
 Cell                 Count
 ===================  =====
-LUT4                 5,821
-CCU2C                377
+LUT4                 5,713
+CCU2C                387
 TRELLIS_DPR16X4      60
-TRELLIS_FF           3,992
+TRELLIS_FF           4,016
 DP16KD               68
-LUT equivalents      6,815
+LUT equivalents      6,727
 ===================  =====
 
 LUT equivalents count a carry cell as two LUTs and a distributed RAM slice
@@ -1043,6 +1046,22 @@ The unit is kept small in these ways:
   three.
 * A channel's ``store_seen`` is set from the per-channel store offers that
   the cancel logic already decodes.
+* Each channel's dirty bits, and its flags at an acknowledgment, are updated
+  under a compare with the channel's own number. Written through the channel
+  index instead, the update reads the old flag through a 32-way multiplexer,
+  which yosys does not share with the write (about 150 LUT equivalents).
+* A register read keeps only the table word it names, and the RAM output
+  reset clears the others, so the read data is an OR of the words and the
+  global select. That also keeps the table EBR two or three LUTs from
+  ``rb_rdata``.
+
+``runs/unit-area-01`` measures where the rest goes. The largest single part
+is the idle test of the slot choice, a 32-way read of ``busy`` for each of
+the 20 slots (about 500 LUT equivalents). A busy copy kept per slot would
+have to know at a ``ctx_cancel`` whether its channel's store had begun, and
+that costs about as much as the read. The whole design's figure for the unit is
+in ``doc/budgets.rst``, where the unit sees the real engine ports and drops the
+settings change log, which only the testbench reads.
 
 Whole chip
 ~~~~~~~~~~
