@@ -173,6 +173,8 @@ Tried and not built
 Change                                                          LUT eq.   Why not
 ==============================================================  ========  ======================================
 Copy entries in block RAM (``entry_copy``, 36 DPR16X4 fewer)    -179      takes 4 of the 11 spare EBR
+``live`` and ``flush_sent`` as one flag (only read together)    -19       ``eng_clk`` 97.6 and 99.6 MHz on
+                                                                          seeds 1 and 2 (see below)
 Short count, restart frame and epoch as low bits of the long    +37       no saving, 14 flip-flops fewer
 ones (``frame_reader``)
 Late-copy test shared by the three users                        +50       no saving
@@ -184,6 +186,17 @@ Decoded-bit queue rotation by a table instead of ``%``          -17       within
 The copy entries in block RAM would move the copy command registers into the
 EBR output latch too, but 4 EBR for 179 LUT equivalents is a trade that the
 multi-h work may want the other way.
+
+The two flags ``live`` and ``flush_sent`` appear only as ``live &&
+!flush_sent``, so one flag per channel can hold that. On top of bd4434f it
+saved 55 LUT4 and 32 flip-flops (18 CCU2C more, within the spread), passed
+``make unit-scheduler`` and the 20 stress seeds, but ``timing.sh`` gave
+``eng_clk`` 97.6, 99.6, 105.2 and 105.5 MHz on seeds 1 to 4. The failing path
+is unchanged logic, the stop span of stage A through the block end and age
+into ``action_b``, with 6.8 to 7.0 ns of its 10 ns in routing, so the
+placement moved it. We did not keep the change, because the unit must meet
+its aim. That path has two carry chains in series and is the one to shorten
+before more area work in the scheduler.
 
 Checks
 ------
