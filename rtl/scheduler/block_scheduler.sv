@@ -1065,7 +1065,8 @@ module block_scheduler
   logic        rb_read_pending, rb_select_pending;
   logic        rb_read_global, rb_select_global;
   logic [4:0]  rb_read_chan;
-  logic [4:0]  rb_read_reg, rb_select_reg;
+  logic [4:0]  rb_read_reg;
+  logic [3:0]  rb_select_reg;
   logic [1:0]  rb_control_q;
   logic [31:0] rb_rate_q, rb_loop_q, rb_dispatched_q, rb_late_q;
   logic [3:0]  rb_status_q;
@@ -1095,7 +1096,7 @@ module block_scheduler
     rb_status_q     <= rb_read_pick[3] ? {store_seen[rb_read_chan], wave_active[rb_read_chan],
                                           ctx_valid[rb_read_chan], busy[rb_read_chan]} : 4'd0;
     rb_select_global <= rb_read_global;
-    rb_select_reg    <= rb_read_reg;
+    rb_select_reg    <= rb_read_reg[3:0];
   end
 
   // Global registers, zero for a channel read
@@ -1104,7 +1105,7 @@ module block_scheduler
   always_comb begin
     global_word = '0;
     if (rb_select_global)
-      case (rb_select_reg[3:0])
+      case (rb_select_reg)
         4'd0:    global_word = late_total;
         4'd1:    global_word = dispatch_total;
         4'd2:    global_word = dropped_total;
@@ -1148,7 +1149,7 @@ module block_scheduler
         rb_ack <= 1'b1;
         rb_rdata <= global_word | {30'd0, rb_control_q} | rb_rate_q | rb_loop_q | {28'd0, rb_status_q} |
                     rb_dispatched_q | rb_late_q;
-        if (rb_select_global && rb_select_reg[3:0] > 4'd8) rb_err <= 1'b1;
+        if (rb_select_global && rb_select_reg > 4'd8) rb_err <= 1'b1;
       end
     end
   end
