@@ -195,8 +195,13 @@ saved 55 LUT4 and 32 flip-flops (18 CCU2C more, within the spread), passed
 is unchanged logic, the stop span of stage A through the block end and age
 into ``action_b``, with 6.8 to 7.0 ns of its 10 ns in routing, so the
 placement moved it. We did not keep the change, because the unit must meet
-its aim. That path has two carry chains in series and is the one to shorten
-before more area work in the scheduler.
+its aim. That path has two carry chains in series. Forming both ages and
+both lengths beside the stop compare and choosing them by it took one chain
+out (12 LUT equivalents more), but on bd4434f that gave 102.8, 102.3, 103.1
+and 106.5 MHz on seeds 1 to 4, with the worst paths now in the late-count
+write-back after the table EBR and in the reader's ``index_errors`` enable.
+The unit's ``eng_clk`` paths lie within a few percent of each other, and the
+placement decides which one is worst, so neither change was kept.
 
 Checks
 ------
