@@ -683,9 +683,14 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   s.frequency += static_cast<std::uint32_t>(gain_term(frequency_error, differential_code));
   s.frequency += static_cast<std::uint32_t>(gain_term(phase_error, gains_.phase_integral ? gains_.phase_integral + 2 * wide : 0));
   phase_step = gain_term(phase_error, gains_.phase_proportional ? gains_.phase_proportional + 2 * wide : 0);
+  // A very noisy carrier holds the timing integrator. Below about 11 dB the
+  // decisions that pick the timing error's slope are wrong often enough to
+  // bias it (at 6 dB and 1.5 Mb/s the integrator winds up into a slip within
+  // 100 blocks), and the proportional path alone stays on the symbol.
+  const bool integrate = tracking && s.noise != 2;
   const std::int64_t limit = static_cast<std::int64_t>(descriptor_.rate >> 12);
   std::int64_t integral = static_cast<std::int64_t>(static_cast<std::int32_t>(s.timing_integral)) +
-                          (tracking ? gain_term(timing_error, gains_.timing_integral) : 0);
+                          (integrate ? gain_term(timing_error, gains_.timing_integral) : 0);
   if (integral > limit || integral < -limit) timing_limits_++;
   integral = std::max(-limit, std::min(limit, integral));
   s.timing_integral = static_cast<std::uint32_t>(integral);

@@ -594,7 +594,9 @@ module multih_correlative_close (
     errors.integral_code        <= first.integral_code == 6'd0 ? 6'd0 : first.integral_code + 6'(2 * wide);
     errors.frequency_code       <= 6'(differential_code);
     errors.timing_code          <= 6'(first.timing_code) + (clean_tail ? 6'd2 : 6'd0);
-    errors.timing_integral_code <= first.timing_integral_code;
+    // A very noisy carrier holds the timing integrator, whose error carries a
+    // bias from wrong decisions there
+    errors.timing_integral_code <= first.noise == 2'd2 ? 5'd0 : first.timing_integral_code;
     // A window end always leaves a walk of at least one, which steps the timing now
     errors.sixth                <= window_end || first.walk != 4'd0;
     errors.walk_next            <= window_end ? 4'd0 : first.walk == 4'd0 ? 4'd0 : first.walk - 4'd1;
