@@ -592,6 +592,12 @@ def build_parser():
     parser.add_argument("--unlocked", action="append", default=[], help="<chan>:<first s>:<last s> lock must be clear")
     parser.add_argument("--detect-limit-us", type=float, default=20.0, help="ADC clock loss detection limit")
     parser.add_argument("--no-late", type=int, default=0, help="1: every packet must have the late flag clear")
+    parser.add_argument("--record-error-limit", type=float, default=None,
+                        help="share of a compared packet's bits that may be wrong (default none), for carriers "
+                             "whose ordinary bit errors stand well below a false lock's")
+    parser.add_argument("--stamp-search-bits", type=int, default=16,
+                        help="a packet not found in the transmitted bits is placed at the best fit within this "
+                             "many bits of its stamp")
     parser.add_argument("--min-compared", type=int, default=0,
                         help="packets per carrier channel that must be compared with the transmitted bits")
     parser.add_argument("--power-channel", action="append", type=int, default=[],
@@ -1024,7 +1030,8 @@ def check_against_truth(checks, channel, packets, truth, rtc_to_ns, adc_start_ns
                                  stamp_ns - adc_start_ns - times[position - 1] < times[position] - stamp_ns + adc_start_ns):
                 position -= 1
             # The best fit near the stamp gives the error count of the report
-            candidates = [p for p in range(position - 16, position + 17)
+            reach = options.stamp_search_bits
+            candidates = [p for p in range(position - reach, position + reach + 1)
                           if 0 <= p and p + len(decoded) <= len(bits)]
             if candidates and decoded:
                 position = min(candidates, key=lambda p: sum(a != b for a, b in zip(decoded, bits[p:p + len(decoded)])))
@@ -1093,9 +1100,17 @@ def check_against_truth(checks, channel, packets, truth, rtc_to_ns, adc_start_ns
             continue
         compared_packets += 1
         wrong = sum(a != b for a, b in zip(decoded, bits[position:position + len(decoded)]))
-        checks.check(offset is not None and wrong == 0, f"channel {channel} decoded bits equal the transmitted bits",
-                     f"packet {number} (first bit {position}, at {packet['first_s'] * 1e3:.4f} ms): "
-                     f"{wrong} of {len(decoded)} bits differ" + ("" if offset is not None else ", placed by its stamp"))
+        where = (f"packet {number} (first bit {position}, at {packet['first_s'] * 1e3:.4f} ms): "
+                 f"{wrong} of {len(decoded)} bits differ" + ("" if offset is not None else ", placed by its stamp"))
+        if options.record_error_limit is None:
+            checks.check(offset is not None and wrong == 0, f"channel {channel} decoded bits equal the transmitted bits",
+                         where)
+        else:
+            # A noisy packet is rarely found by align(), whose fit allows 5%,
+            # so it is judged where its stamp puts it
+            checks.check(wrong <= options.record_error_limit * len(decoded),
+                         f"channel {channel} decoded bits within {options.record_error_limit:g} of the transmitted bits",
+                         where)
         before = packets[number - 1] if number > 0 else None
         if before is not None and before["offset"] is not None and offset is not None and not before["gap"]:
             checks.check(offset == before["offset"] + len(before["decoded"]),
@@ -2095,6 +2110,9 @@ def synthetic_run(folder, corruption=None, stop=False):
     if corruption == "data bit":
         send, channel_id, data_type, body, rtc = entries[pcm[7]]
         entries[pcm[7]] = (send, channel_id, data_type, body[:9] + bytes([body[9] ^ 0x04]) + body[10:], rtc)
+    elif corruption == "third wrong":
+        send, channel_id, data_type, body, rtc = entries[pcm[13]]
+        entries[pcm[13]] = (send, channel_id, data_type, body[:8] + bytes(b ^ 0x6D for b in body[8:]), rtc)
     elif corruption == "stamp":
         send, channel_id, data_type, body, rtc = entries[pcm[9]]
         entries[pcm[9]] = (send, channel_id, data_type, body, rtc + 25)
@@ -2192,10 +2210,20 @@ def self_test(options):
         print(f"--- synthetic capture, {name}")
         outcome = run(sub)
         results.append((name, outcome))
-    clean = all(outcome == 0 for _name, outcome in results[:3])
-    good = clean and all(outcome != 0 for _name, outcome in results[3:])
+    # The error limit of noisy carriers passes the clean capture and still
+    # catches a packet a third of whose bits are wrong
+    for corruption in (None, "third wrong"):
+        name = (corruption or "clean") + " with an error limit"
+        folder = os.path.join(options.folder, name.replace(" ", "_"))
+        synthetic_run(folder, corruption, False)
+        sub = build_parser().parse_args([folder, "--min-channels", "2", "--locked", "0:0:1",
+                                         "--record-error-limit", "0.25", "--stamp-search-bits", "4"])
+        print(f"--- synthetic capture, {name}")
+        results.insert(3 if corruption is None else len(results), (name, run(sub)))
+    clean = all(outcome == 0 for _name, outcome in results[:4])
+    good = clean and all(outcome != 0 for _name, outcome in results[4:])
     print("--- self-test: clean captures " + ("pass" if clean else "FAIL") + ", broken copies " +
-          ", ".join(f"{c}: {'caught' if o else 'MISSED'}" for c, o in results[3:]))
+          ", ".join(f"{c}: {'caught' if o else 'MISSED'}" for c, o in results[4:]))
     print(f"{1 if good else 0} passed, {0 if good else 1} failed")
     return 0 if good else 1
 
