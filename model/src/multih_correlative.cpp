@@ -68,6 +68,9 @@ constexpr std::int32_t kOffsetWait = 64 << 8;
 constexpr unsigned kSettled = kCorrelativeDelay + 8;   // symbols after the hand-over
 constexpr std::int32_t kOffsetWaitNoisy = 16 << 8;
 constexpr std::int64_t kPowerBias = 16;
+constexpr std::int32_t kSlowMissStart = 116 << 8;
+constexpr std::uint32_t kSlowMissPass = 100 << 8;
+constexpr std::uint32_t kSlowMissHold = 108 << 8;
 constexpr std::int64_t kRootScale[4] = {64, 91, 111, 128};   // 64 sqrt(scale)
 // The search waits while the mean normalized discriminator output is above
 // 64, about 60 kHz at 0.5 Mb/s, or above 16 with noise
@@ -150,6 +153,7 @@ MultihContext MultihCorrelativeState::pack(int main_states) const {
   c[110] |= (static_cast<std::uint64_t>(offset_level) & 0xFFFFFF) >> 12 << 18;
   c[112] |= (static_cast<std::uint64_t>(deferred_quadrature) & m12) << 18 |
             (static_cast<std::uint64_t>(deferred_slope) & 7) << 30 | (deferred_valid ? 1ull : 0) << 33;
+  c[113] |= static_cast<std::uint64_t>(slow_miss & 0xFFFF) << 18;
   c[111] |= (static_cast<std::uint64_t>(offset_level) & 0xFFF) << 18;
   return c;
 }
@@ -219,6 +223,7 @@ MultihCorrelativeState MultihCorrelativeState::unpack(const MultihContext& c, in
   s.deferred_quadrature = static_cast<std::int32_t>(wrap(static_cast<std::int64_t>(c[112] >> 18), 12));
   s.deferred_slope = static_cast<int>(wrap(static_cast<std::int64_t>(c[112] >> 30), 3));
   s.deferred_valid = (c[112] >> 33) & 1;
+  s.slow_miss = (c[113] >> 18) & 0xFFFF;
   return s;
 }
 
@@ -572,6 +577,13 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   // the spread near 1/100 whether its lock is right or wrong, so there a
   // wrong timing, index or phase path (a fifth or more unconfirmed) never
   // shows the flag, while noise raises both the misses and the spread.
+  // That bar passes nearly everything at 6 dB, where a right lock leaves
+  // about 40% of its closes unconfirmed and a false one 45 to 52%. So a very
+  // noisy carrier also needs the miss over about 512 closes (slow_miss, 116
+  // at the hand-over) at 100 or below to set the flag and 108 to keep it.
+  // A right lock meets that from about 7 dB. The restart still follows the
+  // fast test alone, and the slow miss coasts without a carrier, so a fade
+  // does not raise it.
   if (tracking) {
     s.miss = static_cast<unsigned>(static_cast<int>(s.miss) + (((confirmed ? 0 : 256) - static_cast<int>(s.miss)) >> 5)) & 511;
     const std::int64_t mean = s.envelope;
@@ -579,10 +591,19 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
     const std::int64_t missed = static_cast<std::int64_t>(s.miss) * mean;
     const bool pass = missed <= 12 * mean + allowed;
     const bool hold = missed <= 32 * mean + allowed;
-    s.good = s.good ? hold : pass;
+    const std::int32_t target = confirmed ? 0 : 0xFFFF;
+    if (steer) {
+      s.slow_miss = static_cast<std::uint32_t>(static_cast<std::int32_t>(s.slow_miss) +
+                                               ((target - static_cast<std::int32_t>(s.slow_miss)) >> 9));
+    }
+    const bool very_noisy = s.noise == 2;
+    const bool slow_pass = !very_noisy || s.slow_miss <= kSlowMissPass;
+    const bool slow_hold = !very_noisy || s.slow_miss <= kSlowMissHold;
+    s.good = s.good ? hold && slow_hold : pass && slow_pass;
     s.poor = s.present && !hold ? std::min(s.poor + 1, 1023u) : 0;
   } else {
     s.miss = 32;
+    s.slow_miss = kSlowMissStart;
     s.good = false;
     s.poor = 0;
   }
@@ -923,6 +944,7 @@ void MultihCorrelativeDemodulator::end(MultihContext& context, std::vector<std::
     s.presence = kept.presence;
     s.present = kept.present;
     s.miss = kept.miss;
+    s.slow_miss = kept.slow_miss;
     s.good = kept.good;
     s.poor = kept.poor;
     s.noise = kept.noise;

@@ -112,6 +112,7 @@ module multih_correlative_close (
   input  logic [1:0]  load_noise,
   input  logic [29:0] load_flag_word,       // context word 126 without the noise class
   input  logic [15:0] load_deferred,        // context word 112, bits 33:18
+  input  logic [15:0] load_slow_miss,       // context word 113, bits 33:18
 
   // Slot state for the block end
   input  logic [1:0]  state_slot,
@@ -126,6 +127,7 @@ module multih_correlative_close (
   output logic        state_lost,
   output logic [29:0] state_flag_word,      // context word 126 without the noise class
   output logic [15:0] state_deferred,       // context word 112, bits 33:18
+  output logic [15:0] state_slow_miss,      // context word 113, bits 33:18
   output logic        state_flag
 );
 
@@ -142,6 +144,7 @@ module multih_correlative_close (
   logic [8:0]  presence [4];
   logic        present [4];
   logic [8:0]  miss [4];
+  logic [15:0] slow_miss [4];
   logic        good [4];
   logic [9:0]  poor [4];
   logic        settled [4];       // the block began 19 symbols or more after the hand-over
@@ -170,6 +173,7 @@ module multih_correlative_close (
                                   presence[state_slot]};
   assign state_flag            = present[state_slot] && good[state_slot] && settled[state_slot];
   assign state_deferred        = deferred[state_slot];
+  assign state_slow_miss       = slow_miss[state_slot];
 
   // Per-slot words in LUT RAM, one copy per read port. The residual and its
   // sum are written in odd clocks (clock 5 of a close), the least residual
@@ -902,6 +906,8 @@ module multih_correlative_close (
   typedef struct packed {
     logic        tracking;
     logic        confirmed;
+    logic        steer;
+    logic        very_noisy;
     logic        hold;
   } verdict_t;
 
@@ -928,8 +934,18 @@ module multih_correlative_close (
     return 9'(11'(last) + change);
   endfunction
 
-  // Quality: miss envelope <= (12 or 32) envelope + 768 max(0, spread - envelope / 32)
+  // Slow share of unconfirmed closes, 8 fraction bits, a 512th of the way to
+  // 0 or 0xFFFF while the loops steer
+  function automatic logic [15:0] slow_share(input logic [15:0] last, input logic confirmed);
+    logic signed [17:0] change;
+    change = $signed(18'(confirmed ? 0 : 16'hFFFF) - 18'(last)) >>> 9;
+    return 16'(18'(last) + change);
+  endfunction
+
+  // Quality: miss envelope <= (12 or 32) envelope + 768 max(0, spread - envelope / 32),
+  // and for a very noisy carrier slow miss <= 100 (108 to hold)
   logic        quality_step [3];
+  logic        quality_very_noisy [3];
   logic [1:0]  quality_held_slot [3];
   logic [17:0] quality_mean;
   logic [8:0]  quality_miss;
@@ -944,6 +960,9 @@ module multih_correlative_close (
     quality_held_slot[0] <= quality_slot;
     quality_mean         <= quality_envelope;
     quality_miss         <= missed_share(miss[quality_slot], verdict[quality_slot].confirmed);
+    quality_very_noisy[0] <= verdict[quality_slot].very_noisy;
+    quality_very_noisy[1] <= quality_very_noisy[0];
+    quality_very_noisy[2] <= quality_very_noisy[1];
     quality_allowed      <= excess > 0 ? (29'(excess) << 9) + (29'(excess) << 8) : 29'd0;
     quality_step[1]      <= quality_step[0] && !rst;
     quality_held_slot[1] <= quality_held_slot[0];
@@ -1170,21 +1189,28 @@ module multih_correlative_close (
 
   always_ff @(posedge clk) begin
     if (first.valid) begin
-      verdict[first.slot].tracking  <= first.tracking;
-      verdict[first.slot].confirmed <= first.confirmed;
+      verdict[first.slot].tracking   <= first.tracking;
+      verdict[first.slot].confirmed  <= first.confirmed;
+      verdict[first.slot].steer      <= first.tracking && present[first.slot];
+      verdict[first.slot].very_noisy <= first.noise == 2'd2;
     end
 
     // Outside the main trellis the quality is reset at every close
     if (quality_valid && !verdict[quality_slot].tracking) begin
-      miss[quality_slot] <= 9'd32;
-      good[quality_slot] <= 1'b0;
+      miss[quality_slot]      <= 9'd32;
+      slow_miss[quality_slot] <= 16'd116 << 8;
+      good[quality_slot]      <= 1'b0;
     end
+    if (quality_valid && verdict[quality_slot].tracking && verdict[quality_slot].steer && !rst)
+      slow_miss[quality_slot] <= slow_share(slow_miss[quality_slot], verdict[quality_slot].confirmed);
     if (quality_step[0]) miss[quality_held_slot[0]] <= quality_miss;
     if (quality_step[2]) begin
-      logic pass, hold;
-      pass = 29'(quality_missed) <= quality_pass_limit;
-      hold = 29'(quality_missed) <= quality_hold_limit;
-      good[quality_held_slot[2]]         <= good[quality_held_slot[2]] ? hold : pass;
+      logic pass, hold, slow_pass, slow_hold;
+      pass      = 29'(quality_missed) <= quality_pass_limit;
+      hold      = 29'(quality_missed) <= quality_hold_limit;
+      slow_pass = !quality_very_noisy[2] || slow_miss[quality_held_slot[2]] <= 16'd100 << 8;
+      slow_hold = !quality_very_noisy[2] || slow_miss[quality_held_slot[2]] <= 16'd108 << 8;
+      good[quality_held_slot[2]]         <= good[quality_held_slot[2]] ? hold && slow_hold : pass && slow_pass;
       verdict[quality_held_slot[2]].hold <= hold;
     end
 
@@ -1214,6 +1240,7 @@ module multih_correlative_close (
       presence[load_slot] <= load_flag_word[8:0];
       present[load_slot]  <= load_flag_word[9];
       miss[load_slot]     <= load_flag_word[18:10];
+      slow_miss[load_slot] <= load_slow_miss;
       good[load_slot]     <= load_flag_word[19];
       poor[load_slot]     <= load_flag_word[29:20];
       at_limit[load_slot] <= load_flag_word[29:20] >= run_limit(load_loop[31:30]);

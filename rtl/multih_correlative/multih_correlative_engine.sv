@@ -169,6 +169,7 @@ module multih_correlative_engine
   logic [15:0] start_floor;
   logic [29:0] start_flag_word;
   logic [15:0] start_deferred;
+  logic [15:0] start_slow_miss;
 
   logic [1:0]  start_slot;
 
@@ -413,6 +414,7 @@ module multih_correlative_engine
   logic [3:0]  close_restart_undecided;
   logic [29:0] close_flag_word;
   logic [15:0] close_deferred;
+  logic [15:0] close_slow_miss;
   logic        close_flag;
   logic        step_fast;
 
@@ -481,6 +483,7 @@ module multih_correlative_engine
     .load_noise            (start_noise),
     .load_flag_word        (start_flag_word),
     .load_deferred         (start_deferred),
+    .load_slow_miss        (start_slow_miss),
     .load_pending          (close_load_pending),
     .load_walk             (close_load_walk),
     .load_search_best      (close_load_search_best),
@@ -499,6 +502,7 @@ module multih_correlative_engine
     .state_lost            (close_lost),
     .state_flag_word       (close_flag_word),
     .state_deferred        (close_deferred),
+    .state_slow_miss       (close_slow_miss),
     .state_flag            (close_flag)
   );
 
@@ -1020,6 +1024,7 @@ module multih_correlative_engine
         7'd110: start_offset_level[23:12] <= word_value[29:18];
         7'd111: start_offset_level[11:0]  <= word_value[29:18];
         7'd112: start_deferred            <= word_value[33:18];
+        7'd113: start_slow_miss           <= word_value[33:18];
         7'd126: begin
           start_flag_word <= word_value[29:0];
           start_noise     <= word_value[31:30];
@@ -1137,6 +1142,7 @@ module multih_correlative_engine
   logic [15:0] cap_floor;
   logic [29:0] cap_flag_word;
   logic [15:0] cap_deferred;
+  logic [15:0] cap_slow_miss;
   logic        cap_flag;
   logic        cap_locked, cap_parity, cap_class, cap_event;
   logic [5:0]  cap_best;
@@ -1345,12 +1351,14 @@ module multih_correlative_engine
       store_number = 7'd4 + 7'(store_count[4:0]);
       store_value  = capture_gap ? 36'd0 : {12'd0, store_chunk[24 * store_count[1:0] +: 24]};
     end else if (!store_count[4]) begin
-      // Words 110 and 111 also carry the offset level, which a gap keeps,
-      // and word 112 the deferred differential error, which a gap clears
+      // Words 110 and 111 also carry the offset level and word 113 the slow
+      // miss, which a gap keeps, and word 112 the deferred differential
+      // error, which a gap clears
       store_number = 7'd110 + 7'(store_count[3:0]);
       store_value  = {store_count[3:0] == 4'd0 ? {6'd0, cap_offset_level[23:12]} :
                       store_count[3:0] == 4'd1 ? {6'd0, cap_offset_level[11:0]} :
-                      store_count[3:0] == 4'd2 && !capture_gap ? {2'd0, cap_deferred} : 18'd0,
+                      store_count[3:0] == 4'd2 && !capture_gap ? {2'd0, cap_deferred} :
+                      store_count[3:0] == 4'd3 ? {2'd0, cap_slow_miss} : 18'd0,
                       capture_gap ? 18'd0 : {pattern[8:0], pattern[17:9]}};
     end else begin
       store_number = scalar_number;
@@ -1436,6 +1444,7 @@ module multih_correlative_engine
         // close's vote was written with its step's result.
         C_MOVE: if (!deferred[capture_slot] && !unit_busy[capture_slot] && chunks_arrived == 4'd8) begin
           cap_flag_word <= close_flag_word;
+          cap_slow_miss <= close_slow_miss;
           cap_flag      <= close_flag;
           if (!cap_live || cap_lost) cap_best <= '0;
           flush_left    <= capture_gap ? cap_pending : 4'd0;

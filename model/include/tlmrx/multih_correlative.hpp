@@ -52,6 +52,7 @@ struct MultihCorrelativeState {
   bool good = false;
   unsigned poor = 0;             // 10 bits, saturating
   unsigned noise = 0;            // at the search start: 0 clean, 1 noisy, 2 very noisy
+  std::uint32_t slow_miss = 0;   // 16 bits, miss over about 512 closes with 8 fraction bits
   std::uint32_t envelope = 0;    // 18 bits, mean magnitude of one sample a symbol
   std::uint32_t spread = 0;      // 18 bits, its mean deviation
   std::uint32_t floor = 0;       // 16 bits, slow mean of the envelope, for a carrier's arrival
