@@ -805,7 +805,9 @@ block, and when the hand-over was at least 19 symbols before the block began.
 ``doc/waveforms.rst`` (Lock flag) gives the rules. The limits below are those
 of the model test (``model/tests/test_multih_correlative.cpp``), and the
 engine's bench compares every record flag with the class's. A block is
-81.92 us.
+81.92 us. At 6 dB the class misses the first row, because its acquisition
+mostly hands over wrong there and the flag of a very noisy carrier waits
+for a lock that 6 dB does not reach (``doc/waveforms.rst``, Lock flag).
 
 ========================================  ==============================================
 Event                                     Flag

@@ -1223,7 +1223,7 @@ unit's slot registers, words 110 to 125 in its last-close RAM, words 42 and 43
 and the walk and best search window of word 41 belong to the close module's
 timing search, and words 44 to 107 are the main region of the
 metric RAM, or the differential words 44 to 59 while the context is
-acquiring. Bits 35:18 of words 110 to 112 carry two fields that do not
+acquiring. Bits 35:18 of words 110 to 113 carry three fields that do not
 belong to the last-close correlations:
 
 =======  =====  ===========================================  ================
@@ -1235,10 +1235,12 @@ Word     Bits   Field                                        Kept in
 112      32:30  deferred slope ``(before & 3) - oldest``     close module
                 (signed)
 112      33     deferred error valid (its pick was held)     close module
+113      33:18  slow miss (``slow_miss``, 8 fraction bits)   close module
 =======  =====  ===========================================  ================
 
 The acquisition state has all of them zero. A gap or flush block keeps the
-offset level and clears the deferred error, as the class does.
+offset level and the slow miss and clears the deferred error, as the class
+does.
 
 Block control
 -------------
@@ -1296,7 +1298,11 @@ scale and noise class in clock 1, forms the errors and gain codes in clock 2,
 and the timing step and integrator term for clock 4 and the phase and
 frequency steps, lock flag and count for clock 5. Two shifters form the five
 gain terms, the timing terms in clock 3 and the phase and frequency terms in
-clock 4. A close sample whose slot still has a load or store waiting, or a
+clock 4. The timing integrator's code is zero for a slot of noise class 2, as
+in the class (``doc/waveforms.rst``, Acquisition). The quality test keeps a
+slow miss per slot beside the fast one. It is written in the test's first
+clock, and its two compares join the pass and hold results two clocks later
+for a slot of noise class 2 (``doc/waveforms.rst``, Lock flag). A close sample whose slot still has a load or store waiting, or a
 step that does not end by clock 1, is not entered, and its sample is read
 again in the next turn.
 

@@ -383,12 +383,14 @@ record before the carrier, on a wrong bit under the flag at 30 dB, and on a
 flagged record with more than a third of its bits wrong at 6 dB. At 7bd033a
 the 30 dB bursts fail 11 of 480, all at 0.5 Mb/s. Before the presence vote
 took the power's bias into account (3ffd417) they failed 19, ten of which had
-flagged the noise ahead of the carrier. The 6 dB bursts fail 465 of 480, 463 of them on a false lock (see
-Lock flag). Carriers of 14 and 20 dB after
+flagged the noise ahead of the carrier. The 6 dB bursts fail all 480, 465
+of them without a flag and 9 on a false lock under the flag (see Lock flag).
+Carriers of 14 and 20 dB after
 1.2 ms of noise used to show a false lock under the flag in most bursts and
 now flag after the noisy schedule, at a median of block 37 to 40 after the
-carrier. Of the lock checks' 960 such bursts, 33 still show a false lock,
-all at 0.5 and 1.0 Mb/s (``runs/multih-correlative-arrival-01``).
+carrier. Of the lock checks' 960 such bursts, 31 still show a false lock,
+all at 0.5 and 1.0 Mb/s (``runs/multih-correlative-arrival-01``,
+``runs/multih-correlative-flag-02``).
 
 The discriminator loop cannot hand over a frequency close enough for the
 main trellis by itself. Over N symbols the data's phase walk leaves it
@@ -422,6 +424,19 @@ first flagged records carry the hand-over timing error into their first-bit
 stamps. A noisy carrier keeps the loop word's gain, because the higher gain
 let a 14 dB burst lock falsely.
 
+After the hand-over a very noisy carrier (noise class 2) holds its timing
+integrator, and only the proportional path steers the timing. Below about
+11 dB the decisions that set the timing error's slope are often wrong, and a
+wrong decision tends to follow the noise, so the error is biased. At 6 dB and
+1.5 Mb/s with the timing right, the mean held quadrature of a confirmed close
+is +6 at slope 1 and +35 at slope 3 (and the same with the sign of a negative
+slope), so the product keeps a mean of +6 to +10 while the restoring slope
+falls to about a third of its noise-free value. The integrator winds that
+bias up, and a right lock drifts a quarter symbol within 50 blocks and then
+slips. The integrator keeps the value it had at the hand-over, so a very
+noisy carrier does not track a bit-clock offset with it. How large an offset
+the proportional path alone holds at 6 dB has not been measured.
+
 The loop words of the simulations are below. Bits 24:20 set the
 discriminator loop and bits 29:25 the differential frequency loop.
 
@@ -441,9 +456,10 @@ carrier is present and the decisions pass a quality test, all taken at the end
 of the block, and when the hand-over was at least 19 symbols before the
 block began. The last condition keeps the zeros and first decisions that the
 main trellis releases in the 11 symbols after the hand-over out of every
-flagged record. It never shows a wrong lock on a clean carrier, never sets on
-noise alone, and stays set through noise down to 6 dB. At 6 dB, though, most
-flagged records come from a false lock (see the end of this section).
+flagged record. It never shows a wrong lock on a clean carrier and never sets
+on noise alone. A right lock keeps it through noise down to about 7 dB, and
+at 6 dB the flag is not set in the model's bursts, because there a false
+lock cannot be told from a right one (see the end of this section).
 
 Presence is the engine's rule on other units. At every symbol event the
 decided correlation (``|z_I| + |z_Q|`` of the decided pair) votes for a carrier
@@ -492,25 +508,56 @@ decision, which the engine has only after that symbol's loop steps. The flag
 bits are kept through a gap block. Lock is also dropped, as before, when the mean
 discriminator output exceeds 240.
 
+A very noisy carrier (noise class 2) must also pass a slow test. At 6 dB a
+right lock leaves about 40% of its closes unconfirmed and a false one 45 to
+52%, so the bar above passes both. ``slow_miss`` follows the same
+unconfirmed closes with a factor of 1/512 while the loops steer (tracking
+and a carrier present), in units of 1/256 with 8 fraction bits, and is set
+to 116 at every close outside the main trellis, so it starts there at the
+hand-over. The flag then sets only with ``slow_miss`` at 100 or below and
+clears above 108. A right lock meets that from about 7 dB (it confirms 65%
+of its closes at 7 dB and 1.5 Mb/s, 74% at 8 dB), but it gets the flag later
+than the fast test alone would give it. In the trace tool's bursts
+(``model/tools/multih_low_snr_trace.cpp``) a right lock handed over in
+block 25 got the flag in blocks 28 to 29 instead of 27 to 28 at 10 dB and
+1.5 Mb/s, in blocks 32 and 36 at 8 dB, and in blocks 33 to 37 instead of 27
+at 10 and 12 dB and 0.5 Mb/s. False locks at 8 and 10 dB with 22 to 30% wrong
+bits, which kept the flag before, stay without it. The restart still follows
+the fast test alone, because a slow test of a right lock at 6 dB would fail
+for hundreds of closes. The slow miss is kept in bits 33:18 of context word
+113 and through a gap block.
+
 For example, a clean carrier handed over at a residual of 900 Hz at 0.5 Mb/s
 keeps ``miss`` between 50 and 80, fails the test, has no flag and restarts
 in the symbol after its 64th failed test. The same lock at 12 dB has a
 spread of about 0.3 and a bar near 0.7, so a right lock there keeps its
 flag, and a wrong one can keep it too (``runs/ber/multih_correlative_acquisition.rst``).
 
-At 6 dB the flag meets its time limits but mostly on a false lock. Every
-one of the lock checks' 32 plain 6 dB bursts and 463 of their 480 arrival
-bursts at 6 dB have flagged records with more than a third of their bits
-wrong (``runs/ber/multih_correlative_checks.txt``). The acquisition hands
-over at a wrong timing or frequency (for example 0.64 symbol and 7 kHz off at
-0.5 Mb/s), and at 1.5 Mb/s even a start in lock slips to 17 to 30% wrong
-bits over blocks 45 to 99, where the same start at 0.5 Mb/s keeps about 6%.
-The flag cannot tell these locks from right ones, because at 6 dB a right
-lock and a false one show the same spread (0.33 of the envelope at 1.5 Mb/s,
-0.40 at 0.5 Mb/s), the same presence and nearly the same misses (about 105 of 256 at 1.5 Mb/s, 89
-against 111 at 0.5 Mb/s). A flag that cleared on them would miss block 30
-instead, so the fault is listed (``tests/known_failures.txt``) and left to
-the acquisition and tracking at 6 dB (``runs/multih-correlative-flag-01``).
+At 6 dB the acquisition mostly hands over wrong. In the model test's 6 dB
+bursts (seeds 9300 to 9315, 10 kHz) the main trellis takes over within 0.08
+symbol and 2.1 kHz of the carrier in 4 of 16 bursts at 1.5 Mb/s and 1 of 16
+at 0.5 Mb/s. The others hand over 0.18 to 0.47 symbol off, 1.8 to 19 kHz
+off, or both, because during the search the frequency word wanders 10 to
+38 kHz from the carrier and no window's residual stands out, and the loops
+do not pull that in at 6 dB. A right lock keeps 8 to 13% wrong bits at
+1.5 Mb/s and about 11% at 0.5 Mb/s over blocks 45 to 99, and a false one
+22 to 33%.
+
+Without the slow test the flag was set in those locks by block 28, and 28
+of the 32 bursts had flagged records with more than a third of their bits
+wrong. No statistic that we traced tells them apart, over blocks 30 to 99
+of the same bursts. At 1.5 Mb/s a right lock confirms 53 to 62% of its
+closes and a false one 48 to 55%, and at 0.5 Mb/s 54 to 59% against 49 to
+56%. The decided branch's projection over its magnitude is 0.81 to 0.85
+against 0.77 to 0.82, the rms quadrature over the projection 0.53 to 0.61
+against 0.57 to 0.70, and the decided branch leads the next one by 48 to 54
+against 51 to 59 (more in a false lock). A one-symbol differential decision
+agrees with the main trellis in 83 to 87% of the closes in both. The slow
+test therefore keeps the flag off at 6 dB in every burst of the model test
+and in 465 of the lock checks' 480 arrival bursts at 6 dB, and 9 of the
+others still flag a false lock (not traced). The 6 dB limits of
+``doc/engines.rst`` are missed until the acquisition hands over right there
+(``tests/known_failures.txt``, ``runs/multih-correlative-flag-02``).
 
 The flag is carried in context word 126 (``presence`` 8:0, ``present`` 9,
 ``miss`` 18:10, ``good`` 19, ``poor`` 29:20, ``noise`` 31:30) and word 127
