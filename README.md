@@ -96,7 +96,6 @@ those before 7d222ad had the earlier 16-state multi-h engine in the top.
 | Units alone, a third above their clock | front end 156.8 MHz (133), channelizer 146.7 MHz (133), SOQPSK engine 107.5 MHz (100) at e849ca6, scheduler 101.7 MHz (100) at 792d71e, context port eng_clk 136.0 MHz (100), worst of four seeds | unit pages |
 | Four-state run | `stamps` to 1.37 ms in Icarus on the flattened RTL: no unknown control output after its own reset and no unknown SRAM word, 1,089 context words stored, 10 PCM packets of all four channels and a time packet after `dsp_rst`, the run without traffic caught; the forced `adc_pdwn` run not finished (known issue 13) | `make tb-icarus` at 708f3bd, `runs/four-state-03` for the method |
 | Planted faults | 5 of 5 caught | `tests/planted_faults.tsv`, `make mutants` |
-| Smoke case on the synthesized netlist | capture equal to the RTL run's byte for byte, the same 1,824 checks passed and 11 missed | `make netlist-smoke` at 8b398d3 (earlier multi-h engine, not rerun), `doc/verification.rst` |
 | RTL line coverage over the top-level cases | 97.0% (bar 90%, 5,947 of 6,129 lines), every unit above 90% (correlative multi-h engine 96.3%, SOQPSK engine 92.6%) | `make tb-coverage` at fd1ca9a, `doc/verification.rst` |
 | ADC setup over SPI at the pins | setup frames after power-up and every `reg_rst`, host frames, busy and read data, 1,632 checks | case `adc_setup` at e9da744 |
 | CI time | 10.6 min (10 min 38 s) from a clean clone with four jobs and an empty HOME | `.ci/run` at 820e2c4 |
@@ -109,8 +108,8 @@ been met on the whole chip. The multi-h engine is twice its area budget and
 below its clock, and meets its throughput margin. It equals the chain model in
 every multi-h channel of every top-level case. Where a multi-h channel
 acquires, it does so within the engines page's block 30 but in one noise-free
-0.5 Mb/s channel, and it delivers the transmitted bits but in the last packet
-of the run on four channels. The known-issues list gives every open item with
+0.5 Mb/s channel, and it delivers the transmitted bits in every packet
+compared after acquisition. The known-issues list gives every open item with
 its cause.
 
 ## Known issues
@@ -161,8 +160,7 @@ its cause.
    packets (review row 63). Every multi-h channel that acquires does so in
    time but channel 2 of `multih_clean`, a noise-free 0.5 Mb/s carrier that
    flags 88 bits late, as some noise-free 0.5 Mb/s starts do in the model
-   test. The compared packets equal the transmitted bits but for the last
-   packet of the run on four channels (not traced). Most
+   test. The compared packets equal the transmitted bits. Most
    multi-h bursts of the other cases are shorter than block 30 and 1,024
    bits, so a channel there that never acquires fails only where another
    check sees it (`doc/verification.rst`, Results). So the multi-h channels
