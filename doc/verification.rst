@@ -759,6 +759,12 @@ checker self-test          clean synthetic captures, one with an ADC clock      
                            and 1.5 Mb/s (-4.4 kHz) for 48 blocks, every bit      1.5 Mb/s, finding 7
                            from 256 bits after acquisition, every placed stamp
                            within 167 ns
+``multih_6db``             ARTM CPM at 6 dB and 10 kHz, 0.5 and 1.5 Mb/s, 56     multi-h at 6 dB
+                           blocks: the flag from block 40 and every compared
+                           packet within a third of the transmitted bits
+                           (``--record-error-limit``), an unplaced packet at
+                           the best of the nine alignments within four bits
+                           of its stamp
 ``packet_words``           rates with fractional words per block, carried bits,  finding 7
                            first-bit stamps within 700 ns, datagram limit 400
 ``register_map``           every writable register read back after a write,      register interface
@@ -1001,6 +1007,13 @@ Case                       Passed  Failed  What failed
                                            180 ns late against 167 ns
 neighbour comparison       7       1       packet 24 of multi-h channel 15 differs
 =========================  ======  ======  ===================================================
+
+``multih_6db`` came later and ran alone at 0722064 (2,812 passed, 32
+failed). Every packet equals the chain model, but neither channel sets its
+flag, because both hand over at a wrong timing or frequency and a very noisy
+carrier keeps the flag clear on such a lock (``doc/waveforms.rst``, Lock
+flag). At 658abc2, before that rule, both false locks were flagged and their
+packets missed the error limit.
 
 Every multi-h channel that acquires does so within its allowance but channel
 2 of ``multih_clean``, a noise-free 0.5 Mb/s carrier that flags 88 bits late,

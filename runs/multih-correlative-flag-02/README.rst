@@ -151,7 +151,17 @@ Engine bench                                     equal            equal         
 ``multih_6db`` (top level)                       not run          42 failed        32 failed
 Close module, LUT equivalents (alone)            4,070            not run          4,356
 Block control, LUT equivalents                   4,435            not run          4,463
+Engine, LUT equivalents (flip-flops)             26,138 (17,314)  not run          26,279 (17,357)
+Engine alone, seeds 1 and 2 (MHz)                64.15, 65.39     not run          64.82, 63.83
+                                                 (7323b4d)
 ===============================================  ===============  ===============  ===============
+
+The engine's EBR (40) and multipliers (44) do not change, and its worst
+path on both seeds is still the correlation chunk from the ring's EBR output
+(``make multih-correlative-engine-timing``)::
+
+    FAIL engine seed 1: 64.82 MHz (target 100 MHz), TRELLIS_COMB:   29123/  83640    34%
+    FAIL engine seed 2: 63.83 MHz (target 100 MHz), TRELLIS_COMB:   29123/  83640    34%
 
 The started-in-lock row ran the class with the integrator held by hand,
 because such a context has noise class 0. The engine bench built from the
