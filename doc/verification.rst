@@ -1012,8 +1012,9 @@ neighbour comparison       7       1       packet 24 of multi-h channel 15 diffe
 failed). Every packet equals the chain model, but neither channel sets its
 flag, because both hand over at a wrong timing or frequency and a very noisy
 carrier keeps the flag clear on such a lock (``doc/waveforms.rst``, Lock
-flag). At 658abc2, before that rule, both false locks were flagged and their
-packets missed the error limit.
+flag). At 658abc2, before that rule, both false locks were flagged, and 15
+packets of channel 26 and 3 of channel 2 had more than a third of their bits
+wrong (2,875 passed, 20 failed).
 
 Every multi-h channel that acquires does so within its allowance but channel
 2 of ``multih_clean``, a noise-free 0.5 Mb/s carrier that flags 88 bits late,

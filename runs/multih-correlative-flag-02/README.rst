@@ -148,7 +148,7 @@ From-lock BER, 1.5 and 0.5 Mb/s, 8 and 10 dB     1.575e-2,        identical     
                                                  1.328e-1,
                                                  2.722e-4
 Engine bench                                     equal            equal            equal
-``multih_6db`` (top level)                       not run          42 failed        32 failed
+``multih_6db`` (top level), failed checks        not run          20               32
 Close module, LUT equivalents (alone)            4,070            not run          4,356
 Block control, LUT equivalents                   4,435            not run          4,463
 Engine, LUT equivalents (flip-flops)             26,138 (17,314)  not run          26,279 (17,357)
@@ -169,9 +169,14 @@ close module as before 658abc2 and the class of 658abc2 fails arrival seed
 5. In copies of the close module of 0722064, a pass bar of 116 fails
 arrival seeds 5 and 6 (context word 126), and a slow miss that counts
 without a carrier fails directed and stress seeds 1, 3 and 5 (word 113). At
-658abc2 ``multih_6db`` flagged both false locks and failed on packets over
-the error limit. At 0722064 every packet equals the chain model, the flag
-never sets, and the case fails on its flag windows and compared packets.
+658abc2 ``multih_6db`` flagged both false locks, and 15 packets of channel
+26 (1.5 Mb/s) and 3 of channel 2 (0.5 Mb/s) had more than a third of their
+bits wrong, up to 49 of 128. At 0722064 every packet equals the chain model,
+the flag never sets, and the case fails on its flag windows, its eight
+compared packets and the search for its packets in the transmitted bits::
+
+    FAIL  channel 26 decoded bits within 0.3334 of the transmitted bits: packet 29 (first bit 3604, at 3.3529 ms): 49 of 128 bits differ, placed by its stamp   (658abc2)
+    FAIL  channel 26 has 8 packets compared after acquisition: 0 compared (0 acquisitions)   (0722064)
 
 Not mended or not run
 ---------------------
