@@ -159,8 +159,7 @@ Engine alone, seeds 1 and 2 (MHz)                64.15, 65.39     not run       
 ``make tb-cases`` at 827aee3 (the merge with main's checker change, three
 jobs, 12.6 min) gave every case but ``multih_6db`` the same passed and
 failed counts as main's table in ``doc/verification.rst``, and
-``multih_6db`` 2,812 passed and 32 failed. No other case has a very noisy
-multi-h carrier.
+``multih_6db`` 2,812 passed and 32 failed.
 
 The engine's EBR (40) and multipliers (44) do not change, and its worst
 path on both seeds is still the correlation chunk from the ring's EBR output
