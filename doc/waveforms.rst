@@ -434,8 +434,11 @@ slope), so the product keeps a mean of +6 to +10 while the restoring slope
 falls to about a third of its noise-free value. The integrator winds that
 bias up, and a right lock drifts a quarter symbol within 50 blocks and then
 slips. The integrator keeps the value it had at the hand-over, so a very
-noisy carrier does not track a bit-clock offset with it. How large an offset
-the proportional path alone holds at 6 dB has not been measured.
+noisy carrier does not track a bit-clock offset with it. At 6 dB that makes
+little difference, because the integrator did not hold an offset there
+either. Of the three right locks at 1.5 Mb/s in the trace tool's bursts, two
+slip at 10 and 30 ppm with the integrator held or running, and at 100 ppm
+all three slip held and two running.
 
 The loop words of the simulations are below. Bits 24:20 set the
 discriminator loop and bits 29:25 the differential frequency loop.

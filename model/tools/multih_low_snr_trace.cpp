@@ -47,6 +47,7 @@ int main(int argc, char** argv) {
   double rate = 1.5e6;
   double ebn0 = 6.0;
   double offset = 10e3;
+  double ppm = 0.0;
   unsigned first_seed = 9300;
   int seeds = 16;
   bool blocks = false;
@@ -56,11 +57,12 @@ int main(int argc, char** argv) {
     if (a == "--rate") rate = std::atof(value().c_str()) * 1e6;
     else if (a == "--ebn0") ebn0 = std::atof(value().c_str());
     else if (a == "--offset") offset = std::atof(value().c_str());
+    else if (a == "--ppm") ppm = std::atof(value().c_str());
     else if (a == "--seed") first_seed = static_cast<unsigned>(std::atoi(value().c_str()));
     else if (a == "--seeds") seeds = std::atoi(value().c_str());
     else if (a == "--blocks") blocks = true;
     else {
-      std::fprintf(stderr, "usage: %s [--rate Mb/s] [--ebn0 dB] [--offset Hz] [--seed n] [--seeds n] [--blocks]\n", argv[0]);
+      std::fprintf(stderr, "usage: %s [--rate Mb/s] [--ebn0 dB] [--offset Hz] [--ppm bit clock] [--seed n] [--seeds n] [--blocks]\n", argv[0]);
       return 2;
     }
   }
@@ -77,6 +79,7 @@ int main(int argc, char** argv) {
     impairments.carrier_offset = offset;
     impairments.carrier_phase = 1.0;
     impairments.timing_offset = timing / rate;
+    impairments.timing_ppm = ppm;
     Modulator modulator(Waveform::ArtmCpm, rate, sent, impairments, kSampleRate);
     const double sigma = std::sqrt(amplitude * amplitude * kSampleRate / rate / std::pow(10.0, ebn0 / 10.0) / 2.0);
     std::normal_distribution<double> noise(0.0, sigma);

@@ -192,7 +192,17 @@ Not mended or not run
 - Nine 6 dB arrival bursts of the lock checks still flag a false lock (not
   traced).
 - A very noisy carrier no longer tracks a bit-clock offset with the
-  integrator. The offset that the proportional path alone holds at 6 dB was
-  not measured.
+  integrator. With the trace tool's ``--ppm`` (seeds 9300, 9303 and 9309 at
+  1.5 Mb/s and 6 dB, wrong bits from block 45) a right lock keeps its bits
+  only without an offset either way:
+
+  =======  =====================  =====================
+  Offset   d29d3da (integrator)   658abc2 (held)
+  =======  =====================  =====================
+  0 ppm    16.4, 13.1, 18.5%      9.3, 9.4, 8.4%
+  10 ppm   33.1, 14.7, 29.6%      30.3, 8.6, 28.2%
+  30 ppm   30.4, 15.0, 31.5%      26.6, 13.9, 24.5%
+  100 ppm  26.0, 8.1, 28.2%       26.4, 24.8, 32.1%
+  =======  =====================  =====================
 - The acquisition runs with offsets and noise (``multih_detector_acquisition.sh``)
   and the ring bench were not rerun.
