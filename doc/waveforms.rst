@@ -558,7 +558,9 @@ against 51 to 59 (more in a false lock). A one-symbol differential decision
 agrees with the main trellis in 83 to 87% of the closes in both. The slow
 test therefore keeps the flag off at 6 dB in every burst of the model test
 and in 465 of the lock checks' 480 arrival bursts at 6 dB, and 9 of the
-others still flag a false lock (not traced). The 6 dB limits of
+others still flag a false lock. In the one we traced (0.5 Mb/s, 1.2 ms of
+noise ahead, arrival seed 65) the noise class was judged on the noise alone
+as noisy, not very noisy, so the slow test did not apply. The 6 dB limits of
 ``doc/engines.rst`` are missed until the acquisition hands over right there
 (``tests/known_failures.txt``, ``runs/multih-correlative-flag-02``).
 

@@ -189,8 +189,12 @@ Not mended or not run
 - The hand-over at 6 dB is wrong in 12 of 16 bursts at 1.5 Mb/s and 15 of
   16 at 0.5 Mb/s, so the flag limits of the engines page at 6 dB are missed
   in every burst, and a right lock at 6 dB does not get the flag either.
-- Nine 6 dB arrival bursts of the lock checks still flag a false lock (not
-  traced).
+- Nine 6 dB arrival bursts of the lock checks still flag a false lock. The
+  one traced (``--arrival 65 --lead 1.2`` at 0.5 Mb/s and -4.4 kHz) judged
+  its noise class on the noise ahead of the carrier as 1, so the slow test
+  did not apply, and it locked 0.40 symbol off with 30 to 45% wrong bits.
+  The slow test on class 1 as well flags none of them but delays right
+  12 dB locks of class 1 past block 40.
 - A very noisy carrier no longer tracks a bit-clock offset with the
   integrator. With the trace tool's ``--ppm`` (seeds 9300, 9303 and 9309 at
   1.5 Mb/s and 6 dB, wrong bits from block 45) a right lock keeps its bits
