@@ -193,7 +193,7 @@ Not mended or not run
   one traced (``--arrival 65 --lead 1.2`` at 0.5 Mb/s and -4.4 kHz) judged
   its noise class on the noise ahead of the carrier as 1, so the slow test
   did not apply, and it locked 0.40 symbol off with 30 to 45% wrong bits.
-  The slow test on class 1 as well flags none of them but delays right
+  The slow test on class 1 as well leaves one of them but delays right
   12 dB locks of class 1 past block 40.
 - A very noisy carrier no longer tracks a bit-clock offset with the
   integrator. With the trace tool's ``--ppm`` (seeds 9300, 9303 and 9309 at
