@@ -197,8 +197,9 @@ Not mended or not run
   12 dB locks of class 1 past block 40.
 - A very noisy carrier no longer tracks a bit-clock offset with the
   integrator. With the trace tool's ``--ppm`` (seeds 9300, 9303 and 9309 at
-  1.5 Mb/s and 6 dB, wrong bits from block 45) a right lock keeps its bits
-  only without an offset either way:
+  1.5 Mb/s and 6 dB, wrong bits from block 45) only one of the three right
+  locks keeps its bits at 10 and 30 ppm, with the integrator held or
+  running, and at 100 ppm none held and one running:
 
   =======  =====================  =====================
   Offset   d29d3da (integrator)   658abc2 (held)
