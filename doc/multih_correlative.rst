@@ -127,8 +127,9 @@ all five.
    class).** When a lock's run of failed quality tests with the carrier
    present (``poor``) has reached ``restart`` (64 x scale), the class drops
    the lock at the start of the slot's next close, which then runs as the
-   first close of the acquisition: a scaling-only step at the amplitude's fast
-   gain, no loop steps, and the fast frequency code for its sample. The class
+   close before the timing search (lock count 48 x scale - 1): a scaling-only
+   step at the amplitude's normal gain and no loop steps, with the frequency
+   word kept, so the next close starts the search. The class
    used to drop the lock inside the close whose test failed for the
    64 x scale-th time, so that close's own phase and frequency steps took the
    wide loop and its sample the fast frequency term. The engine cannot do that,
@@ -136,12 +137,16 @@ all five.
    decided pattern's size (with its step's result, clock 29 at the soonest),
    while close n forms its loop steps by clock 5. By clock 0 of the next close
    the verdict is in and the vote is written or due in clock 1, whose two
-   outcomes the close module keeps ready (Block control). The model test
-   passes 128 of its 143 checks instead of 126. The lock checks keep their
-   counts except the arrival check, whose clean bursts at 0.5 Mb/s miss the
-   flag limits in 11 of 160 instead of 9, because the one-close shift moves 15
-   of them, some earlier and some later
-   (``runs/multih-correlative-restart-01``).
+   outcomes the close module keeps ready (Block control). Restarting one
+   close later moved 15 of the arrival check's clean 0.5 Mb/s bursts, some
+   earlier and some later (``runs/multih-correlative-restart-01``). Going
+   straight back to the search, rather than starting over from lock count 0,
+   keeps the word that the differential loop steered after the search, where
+   a new pass of the fast discriminator loop would bias it again with the
+   data's phase walk. That brings the model test's noise-free 1.0 Mb/s starts
+   to 80 of 80 in time and a restarted 0.5 Mb/s burst's acquisition about
+   three blocks sooner, and at d2e821e the model test passes 127 of its 143
+   checks (``runs/multih-correlative-acquisition-04``).
 
 Sample ring
 -----------
@@ -953,7 +958,11 @@ Fmax, seeds 1 and 2 (MHz)   67.60, 68.45        64.07, 66.68        66.88, 69.09
 At every commit and on both seeds the worst path is the chunk's: the ring
 store's EBR output, its position multiplexer, the add of the base and the
 unit's normalization in one clock (14.92 and 15.44 ns at 9757c3d, 15.59 and
-15.29 ns at 7323b4d). The restart's first build (7bd033a), which compared
+15.29 ns at 7323b4d). At d2e821e, where a restart resumes at the close before
+the search, the engine takes 16,910 LUT4, 3,552 CCU2C and 534
+TRELLIS_DPR16X4 (26,150 LUT equivalents, 12 more than at 7323b4d), 17,314
+flip-flops and 28,950 logic cells after packing, and reaches 68.30 and
+64.21 MHz on the same path (14.64 and 15.57 ns). The restart's first build (7bd033a), which compared
 the owed vote in clock 0, was the exception at 51.03 and 47.85 MHz, with the
 vote's compare on the step request's path
 (``runs/multih-correlative-restart-01``). The
@@ -1313,9 +1322,11 @@ that vote is still owed, so the close reads instead the outcomes of the run
 for a vote against and for a carrier, which the module forms per slot a clock
 ahead. The engine holds a close sample whose step ends in clock 1 while those
 two outcomes differ, so the vote's compare never reaches the step request. A
-restarting close posts a scaling-only step with the clear and fast flags and
-goes on as an acquisition close from lock count 0, so the ring gets lock count
-1, unlocked, in clock 5 and needs no change. The class's drop also clears the
+restarting close posts a scaling-only step with the clear flag and goes on as
+an acquisition close from lock count 48 x scale - 1, the close before the
+search. The ring gets the search start's count, unlocked, in clock 5, and
+runs its wait test, envelope settle, floor and arrival tests from that count
+as on a first acquisition, so it needs no change. The class's drop also clears the
 walk, the search residual and the quality flag, but in lock the walk and
 residual are already zero and the close's own quality test clears the flag, so
 the close module clears nothing more. The verdict of close n is written in its
@@ -1476,9 +1487,10 @@ script checks that the bench fails on a flipped record word, a load
 held past the block time-out, a close module that applies the deferred error
 without the new pick's confirmation, a close module that writes the vote a
 clock after its step's result, a close module without the restart after
-closes of poor quality, one that ignores an owed vote, one whose locked
-closes get no quality verdict, a ring that keeps its frequency word at an
-arrival and the two hand-over faults below, each built from a changed copy.
+closes of poor quality, one that ignores an owed vote, one that restarts from
+lock count 0, one whose locked closes get no quality verdict, a ring that
+keeps its frequency word at an arrival and the two hand-over faults below,
+each built from a changed copy.
 The late vote fails on the vote's order assertion and the missing verdict on
 the restart's.
 
@@ -1507,7 +1519,11 @@ the throughput case (110,394, margin 1.345). Each held close
 sample reads its sample again, and that read is checked, so the counts fall
 with the held samples. At 4f75237, before rule 5, arrival seed 4 differed
 from channel 2 block 27 on and acquire-slow from channel 2 block 14 on, both
-where the class drops a wrong lock after closes of poor quality.
+where the class drops a wrong lock after closes of poor quality. At d2e821e,
+where a restart resumes at the close before the search, every case still
+agrees, with 269,955 checks in acquire-slow and 110,897 in the restart case
+(the same eight restarts, two with the vote owed) and the other counts
+unchanged.
 
 Known gaps of the plan
 ----------------------
