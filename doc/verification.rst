@@ -1007,7 +1007,9 @@ neighbour comparison       7       1       packet 24 of multi-h channel 15 diffe
 =========================  ======  ======  ===================================================
 
 ``multih_6db`` came later and ran alone at 0722064 (2,812 passed, 32
-failed). Every packet equals the chain model, but neither channel sets its
+failed). ``make tb-cases`` at aa8e186 (three jobs, 11.2 min), with the held
+integrator and the slow miss test in both engines, gave it the same counts
+and every other case the counts of the table. Every packet equals the chain model, but neither channel sets its
 flag, because both hand over at a wrong timing or frequency and a very noisy
 carrier keeps the flag clear on such a lock (``doc/waveforms.rst``, Lock
 flag). At 658abc2, before that rule, both false locks were flagged, and 15

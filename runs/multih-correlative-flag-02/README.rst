@@ -159,7 +159,13 @@ Engine alone, seeds 1 and 2 (MHz)                64.15, 65.39     not run       
 ``make tb-cases`` at 827aee3 (the merge with main's checker change, three
 jobs, 12.6 min) gave every case but ``multih_6db`` the same passed and
 failed counts as main's table in ``doc/verification.rst``, and
-``multih_6db`` 2,812 passed and 32 failed.
+``multih_6db`` 2,812 passed and 32 failed. After the merge of main's
+restart at the search (aa8e186) the model test passes 124 of 143 against
+127 for main alone, the difference being only the six 6 dB lines and the
+two false-lock counts, the engine bench equals the class in every case, the
+lock checks fail fade 2, six 32, arrival 487 (7 at 30 dB) and between 31,
+and ``make tb-cases`` (three jobs, 11.2 min) gives every case the counts of
+main's table at 98e81e5 and ``multih_6db`` 2,812 passed and 32 failed.
 
 The engine's EBR (40) and multipliers (44) do not change, and its worst
 path on both seeds is still the correlation chunk from the ring's EBR output
