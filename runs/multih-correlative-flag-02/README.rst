@@ -165,7 +165,11 @@ restart at the search (aa8e186) the model test passes 124 of 143 against
 two false-lock counts, the engine bench equals the class in every case, the
 lock checks fail fade 2, six 32, arrival 487 (7 at 30 dB) and between 31,
 and ``make tb-cases`` (three jobs, 11.2 min) gives every case the counts of
-main's table at 98e81e5 and ``multih_6db`` 2,812 passed and 32 failed.
+main's table at 98e81e5 and ``multih_6db`` 2,812 passed and 32 failed. The
+merged engine takes 26,332 LUT equivalents (17,357 flip-flops, 40 EBR, 44
+multipliers) against main's 26,150 at d2e821e, and reaches 65.64 and 64.29
+MHz alone on seeds 1 and 2 (main 68.30 and 64.21), its worst path again
+starting at the ring's EBR output.
 
 The engine's EBR (40) and multipliers (44) do not change, and its worst
 path on both seeds is still the correlation chunk from the ring's EBR output
