@@ -216,6 +216,9 @@ the 20 seeds of ``tb/unit/scheduler/stress.sh`` (run with the bench of
 ``make unit-scheduler``, 4,148 to 8,717 descriptors each, all equal to the
 block model), and the top-level
 ``smoke`` (1,874 checks) and ``full_load_short`` (11,221 checks) cases pass
-with 0 model errors. The other top-level cases, the network and front-end
+with 0 model errors. After the merge of main (f8e60cb, with main's multi-h
+changes) ``make lint``, the four benches and both top-level cases passed
+again (29 scheduler cases, 470,613 buffer checks, 47,015 SOQPSK checks, every
+multi-h engine case 0 failed, 1,874 and 11,221 top-level checks). The other top-level cases, the network and front-end
 benches (no RTL of theirs changed) and the whole chip's place and route were
 not run.
