@@ -31,9 +31,9 @@ engine may take, and alone it reached 104.8 to 110.0 MHz against 100 MHz at
 what the class computes, and its organization is about as small as that
 arithmetic allows at one step every eight clocks, so the engine needs a
 change of the detector's arithmetic before it fits the device (Trellis unit,
-Sizes). With both engines the whole design takes 94,369 LUT equivalents in
-synthesis and 104,277 logic cells after packing (124.7% of the device) at
-0f97ef2 (``make pack``).
+Sizes). With both engines the whole design takes 94,490 LUT equivalents in
+synthesis and 104,468 logic cells after packing (124.9% of the device) at
+dedf673 (``make pack``).
 
 Budget
 ------
@@ -1055,15 +1055,17 @@ block control (black boxes)       4,435                  4,241
 trellis unit                      13,307                 12,493
 ================================  =====================  =====================
 
-With main's restart change merged (e337b8d) the engine takes 24,958 LUT
-equivalents against 26,150 for main's RTL at 9be63b6, and 27,758 logic
-cells after packing against 28,950. Alone it reaches 64.98, 54.05, 64.97
-and 62.03 MHz on seeds 1 to 4, against 68.30, 64.21, 64.02 and 64.28 for
-9be63b6. On seeds 2 and 4 its worst path is not the chunk path but the step
-request, from the unit's last tree stage through ``ending_valid``, the
-close's restart choice and the engine's request choice into the unit's
-waiting request (18.50 and 16.12 ns, mostly routing), whose logic is that of
-main (``runs/multih-correlative-area-01``).
+With main merged at dedf673 (main at 3de31a2, with the restart that keeps
+the frequency word and the slow miss test) the engine takes 25,028 LUT
+equivalents against 26,270 for main's RTL, and every engine bench case
+gives the check counts of main's RTL. Alone it reaches 61.09 and 65.12 MHz
+on seeds 1 and 2, against 64.74 and 66.35 MHz for main's RTL, whose worst
+path is the chunk path on both. On seed 1 its worst path is not the chunk
+path but the step request, from the unit's last tree stage through
+``ending_valid``, the close's restart choice and the engine's request choice
+into the unit's waiting request (16.37 ns, 12.37 ns of it routing), whose
+logic is that of main. At e337b8d the same path was the worst on two of
+four seeds (``runs/multih-correlative-area-01``).
 
 Block control's figure moves by about 100 LUT4 with small changes in the
 parts around it (4,123 at c028890, the commit before 62b9e35, whose only

@@ -166,6 +166,33 @@ change on it here makes the restart's input a register instead of a 4-way
 choice, so we read it as placement of the smaller engine, but we did not
 show that. The same path was the worst at e0e6316 on seed 1 (14.86 ns).
 
+Main moved once more, to 3de31a2 (the slow miss test for a very noisy
+carrier in the close module and the class, and a smaller shared
+finalizer). Its quality test met ours in the merge (dedf673), which keeps
+our compare without summed limits and adds main's slow test beside it.
+Every engine bench case there gives the check counts of main's RTL at
+3de31a2 against the same class (built from each, same cases), the 13
+planted faults are caught, and the trellis and reduced-state benches pass.
+
+=====================================  ==========================  ==========================
+Figure                                 3de31a2 (main)              dedf673 (merged)
+=====================================  ==========================  ==========================
+engine, LUT equivalents                26,270                      25,028
+engine, LUT4, CCU2C, TRELLIS_DPR16X4   16,962, 3,562, 546          15,786, 3,461, 580
+engine, flip-flops                     17,326                      16,352
+engine alone, MHz, seeds 1 and 2       64.74, 66.35                61.09, 65.12
+engine alone, logic cells after        29,110                      27,866
+packing
+worst path                             chunk path on both seeds    step request on seed 1
+                                                                   (16.37 ns), chunk path on
+                                                                   seed 2 (15.36 ns)
+=====================================  ==========================  ==========================
+
+``make pack`` at dedf673 (12 min) counts 94,490 LUT equivalents for the
+whole design (113.0%), with the engines at 24,981 and 24,907, and 104,468
+logic cells after packing (124.9%). The known misses ``synth-fit`` and
+``pack-fit`` give these figures.
+
 Measured and not built
 ----------------------
 
@@ -189,9 +216,13 @@ What failed or was not run
 --------------------------
 
 Nothing that was built failed a bench. The engine alone no longer stays on
-its chunk path on every seed after the merge with main (Results), so the
-clock is worse on two of four seeds (54.05 and 62.03 MHz against 64.02 to
-68.30 on main). The reduced-state unit, which shares
+its chunk path on every seed after the merges with main (Results). Its
+clock is worse on the seeds where the step request path is the worst: 54.05
+and 62.03 MHz on seeds 2 and 4 at e337b8d against 64.02 to 68.30 on main at
+9be63b6, and 61.09 MHz on seed 1 at dedf673 against 64.74 on main at
+3de31a2 (main's worst path on both seeds is the chunk path, 15.45 and 15.07
+ns). We did not work on that path, which belongs to the close's schedule,
+and did not show why it lengthens. The reduced-state unit, which shares
 the front end, went from 12,824 LUT equivalents at d29d3da to 12,052 at
 62b9e35 alone, and its bench gives the counts of d29d3da. Timing of either
 trellis unit alone (``make multih-trellis-timing``) was not run.
