@@ -56,9 +56,11 @@ module multih_correlative_close (
   input  logic        result_valid,
   input  logic [1:0]  result_slot,
 
-  // Slots whose restart at the next close hinges on the last close's vote,
-  // whose close may not enter while that vote is still owed
-  output logic [3:0]  restart_undecided,
+  // The slot whose turn starts in the next clock (read in odd clocks), and
+  // whether its restart at a close then hinges on its last close's vote, in
+  // which case that close may not enter while the vote is owed
+  input  logic [1:0]  next_slot,
+  output logic        restart_undecided,
 
   // Envelope and spread of a close once the ring has settled them
   input  logic        quality_valid,
@@ -151,7 +153,7 @@ module multih_correlative_close (
   logic        restart;           // clock 0: a close now starts the acquisition again
   logic [1:0]  restart_scale [4];
   logic        at_limit [4];      // run of failed tests at its limit after the last vote
-  logic [1:0]  due [4];           // the same after the next vote against (0) or for (1) a carrier
+  logic [1:0]  due;               // the same for the turn's slot after the next vote against (0) or for (1) a carrier
 
   // Differential loop error of the slot's last differential close, read in
   // clock 0 of the next one and written in clock 1, laid out as in context
@@ -944,15 +946,20 @@ module multih_correlative_close (
   endfunction
 
   // Quality: miss envelope <= (12 or 32) envelope + 768 max(0, spread - envelope / 32),
-  // and for a very noisy carrier slow miss <= 100 (108 to hold)
-  logic        quality_step [3];
-  logic        quality_very_noisy [3];
-  logic [1:0]  quality_held_slot [3];
-  logic [17:0] quality_mean;
-  logic [8:0]  quality_miss;
-  logic [26:0] quality_missed;
-  logic [28:0] quality_allowed;
-  logic [28:0] quality_pass_limit, quality_hold_limit;
+  // and for a very noisy carrier slow miss <= 100 (108 to hold). We take 256
+  // times three times the excess off the product, which leaves its low byte
+  // alone, and compare what is left with 4 times three times the envelope and
+  // with 32 times the envelope, so no limit is summed.
+  logic               quality_step [3];
+  logic               quality_very_noisy [3];
+  logic [1:0]         quality_held_slot [3];
+  logic [17:0]        quality_mean;
+  logic [8:0]         quality_miss;
+  logic [19:0]        quality_excess;       // 3 max(0, spread - envelope / 32)
+  logic [17:0]        quality_kept_mean;
+  logic [19:0]        quality_triple_mean;
+  logic signed [20:0] quality_over;         // miss envelope / 256 less the excess
+  logic [7:0]         quality_low;
 
   always_ff @(posedge clk) begin
     logic signed [18:0] excess;
@@ -964,12 +971,17 @@ module multih_correlative_close (
     quality_very_noisy[0] <= verdict[quality_slot].very_noisy;
     quality_very_noisy[1] <= quality_very_noisy[0];
     quality_very_noisy[2] <= quality_very_noisy[1];
-    quality_allowed      <= excess > 0 ? (29'(excess) << 9) + (29'(excess) << 8) : 29'd0;
+    if (quality_valid) quality_excess <= excess > 0 ? 20'(excess) + 20'({excess, 1'b0}) : 20'd0;
+    if (quality_step[0]) begin
+      quality_kept_mean   <= quality_mean;
+      quality_triple_mean <= 20'(quality_mean) + 20'({quality_mean, 1'b0});
+    end
     quality_step[1]      <= quality_step[0] && !rst;
     quality_held_slot[1] <= quality_held_slot[0];
-    if (quality_step[1]) quality_missed <= product_x[26:0];
-    quality_pass_limit   <= (29'(quality_mean) << 3) + (29'(quality_mean) << 2) + quality_allowed;
-    quality_hold_limit   <= (29'(quality_mean) << 5) + quality_allowed;
+    if (quality_step[1]) begin
+      quality_over <= 21'(product_x[26:8]) - 21'(quality_excess);
+      quality_low  <= product_x[7:0];
+    end
     quality_step[2]      <= quality_step[1] && !rst;
     quality_held_slot[2] <= quality_held_slot[1];
   end
@@ -995,11 +1007,15 @@ module multih_correlative_close (
   logic [24:0] threshold [4];
   logic        never [4];
 
-  // One quotient bit: the remainder with the next dividend bit, less r where it goes
+  // One quotient bit: the remainder with the next dividend bit, less r where it
+  // goes. The borrow of one subtraction makes the compare, so each bit takes
+  // one carry chain.
   function automatic logic [17:0] divide_bit(input logic [16:0] rest, input logic bit_in, input logic [16:0] by);
-    logic [17:0] shifted;
-    shifted = {rest, bit_in};
-    return shifted >= {1'b0, by} ? {shifted[16:0] - by, 1'b1} : {shifted[16:0], 1'b0};
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [18:0] less;
+    /* verilator lint_on UNUSEDSIGNAL */
+    less = {1'b0, rest, bit_in} - {2'b00, by};
+    return less[18] ? {rest[15:0], bit_in, 1'b0} : {less[16:0], 1'b1};
   endfunction
 
   for (genvar k = 0; k < 4; k++) begin : g_threshold
@@ -1055,25 +1071,26 @@ module multih_correlative_close (
   // last step ends in clock 1 its vote is still owed in clock 0, so the close
   // takes the run from both outcomes of that vote, kept a clock ahead, and
   // the engine holds the close sample when they differ. That keeps the
-  // vote's compare out of the step request.
+  // vote's compare out of the step request. A close enters only at its
+  // slot's turn, so the outcomes are formed for that slot alone, in the odd
+  // clock before.
   function automatic logic [9:0] run_limit(input logic [1:0] scale);
     return 10'({3'(scale) + 3'd1, 6'd0});
   endfunction
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      for (int v = 0; v < 2; v++) begin
-        logic now_present;
-        now_present = present_after(present[k], presence_after(presence[k], v == 1));
-        due[k][v]   <= run_after(poor[k], verdict[k].tracking, verdict[k].hold, now_present) >= run_limit(restart_scale[k]);
-      end
+    for (int v = 0; v < 2; v++) begin
+      logic now_present;
+      now_present = present_after(present[next_slot], presence_after(presence[next_slot], v == 1));
+      due[v]      <= run_after(poor[next_slot], verdict[next_slot].tracking, verdict[next_slot].hold, now_present) >=
+                     run_limit(restart_scale[next_slot]);
     end
     if (load) restart_scale[load_slot] <= load_loop[31:30];
   end
 
-  always_comb for (int k = 0; k < 4; k++) restart_undecided[k] = due[k][0] != due[k][1];
+  assign restart_undecided = due[0] != due[1];
 
-  assign restart = close_locked && (ending_now ? due[close_slot][0] : at_limit[close_slot]);
+  assign restart = close_locked && (ending_now ? due[0] : at_limit[close_slot]);
 
 `ifndef SYNTHESIS
   // The order the class keeps: a slot's threshold is ready when its close's
@@ -1135,8 +1152,8 @@ module multih_correlative_close (
         now[v]      = run_after(poor[close_slot], verdict[close_slot].tracking, verdict[close_slot].hold, now_present) >=
                       run_limit(restart_scale[close_slot]);
       end
-      assert (due[close_slot] == now && now[0] == now[1])
-        else $error("slot %0d restart outcomes %b kept, %b now, with its vote owed", close_slot, due[close_slot], now);
+      assert (due == now && now[0] == now[1])
+        else $error("slot %0d restart outcomes %b kept, %b now, with its vote owed", close_slot, due, now);
     end
   end
 `endif
@@ -1207,8 +1224,8 @@ module multih_correlative_close (
     if (quality_step[0]) miss[quality_held_slot[0]] <= quality_miss;
     if (quality_step[2]) begin
       logic pass, hold, slow_pass, slow_hold;
-      pass      = 29'(quality_missed) <= quality_pass_limit;
-      hold      = 29'(quality_missed) <= quality_hold_limit;
+      pass      = $signed({quality_over, quality_low}) <= $signed({7'd0, quality_triple_mean, 2'b00});
+      hold      = $signed({quality_over, quality_low}) <= $signed({6'd0, quality_kept_mean, 5'd0});
       slow_pass = !quality_very_noisy[2] || slow_miss[quality_held_slot[2]] <= 16'd100 << 8;
       slow_hold = !quality_very_noisy[2] || slow_miss[quality_held_slot[2]] <= 16'd108 << 8;
       good[quality_held_slot[2]]         <= good[quality_held_slot[2]] ? hold && slow_hold : pass && slow_pass;

@@ -69,6 +69,10 @@ module multih_correlative_engine
   assign odd       = ring_clock[0];
   assign turn_slot = ring_clock[2:1];
 
+  // The slot whose turn starts next after this one
+  logic [1:0] read_slot;
+  assign read_slot = turn_slot + 2'd1;
+
   // Pending descriptors and context banks
   logic        pend_valid [4];
   block_desc_t pend_desc [4];
@@ -411,7 +415,7 @@ module multih_correlative_engine
   logic [23:0] close_residual, close_residual_least;
   logic [17:0] close_residual_sum;
   logic        close_main_live, close_difference_live, close_lost;
-  logic [3:0]  close_restart_undecided;
+  logic        close_restart_undecided;
   logic [29:0] close_flag_word;
   logic [15:0] close_deferred;
   logic [15:0] close_slow_miss;
@@ -449,6 +453,7 @@ module multih_correlative_engine
     .ending_size           (unit_ending_size),
     .result_valid          (unit_result_write),
     .result_slot           (unit_result_slot),
+    .next_slot             (read_slot),
     .restart_undecided     (close_restart_undecided),
     .quality_valid         (ring_quality_valid),
     .quality_slot          (ring_quality_slot),
@@ -594,9 +599,7 @@ module multih_correlative_engine
 `endif
 
   // Sample reads: the slot whose turn starts two clocks later, data at its turn start
-  logic [1:0] read_slot;
   logic       read_sent [2];
-  assign read_slot = turn_slot + 2'd1;
 
   always_comb begin
     rd_en   = !odd && !rst && status[read_slot] == S_RUN && consumed[read_slot] < block_length[read_slot];
@@ -617,7 +620,7 @@ module multih_correlative_engine
   logic turn_ending;
   assign turn_ending        = unit_ending_valid && unit_ending_slot == turn_slot;
   assign turn_hold          = ring_event && (unit_busy[turn_slot] && !turn_ending || deferred[turn_slot] ||
-                                             turn_ending && close_restart_undecided[turn_slot]);
+                                             turn_ending && close_restart_undecided);
   assign ring_sample_valid  = !odd && read_sent[1] && !turn_hold && status[turn_slot] == S_RUN;
   assign ring_sample_word   = rd_data;
   assign ring_sample_last   = consumed[turn_slot] + 9'd1 == block_length[turn_slot];
@@ -628,7 +631,7 @@ module multih_correlative_engine
   logic held_turn /* verilator public_flat_rd */;
   logic held_restart /* verilator public_flat_rd */;
   assign held_turn    = !odd && read_sent[1] && turn_hold && status[turn_slot] == S_RUN;
-  assign held_restart = held_turn && turn_ending && close_restart_undecided[turn_slot];
+  assign held_restart = held_turn && turn_ending && close_restart_undecided;
 `endif
 
   // Chunks for the unit, with the loaded accumulators added to the block's first close
@@ -746,7 +749,11 @@ module multih_correlative_engine
   assign emit_index  = release_valid ? release_index : block_length[capture_slot];
 
   logic [31:0] record_memory [128];
-  logic [31:0] record_word [4];
+  // A release and the tail read and shift the word of one slot at a time,
+  // so the record words sit in LUT RAM with one read port
+  (* ram_style = "distributed" *) logic [31:0] record_word [4];
+  logic [1:0]  record_slot;
+  logic [31:0] record_held;
   logic [8:0]  record_count [4];
   logic        have_first [4];
   logic [4:0]  first_age [4];
@@ -757,16 +764,19 @@ module multih_correlative_engine
   logic [6:0]  record_address;
   logic [31:0] record_data;
 
+  assign record_slot = emit ? emit_slot : capture_slot;
+  assign record_held = record_word[record_slot];
+
   always_comb begin
     record_write   = 1'b0;
     record_address = {emit_slot, area[emit_slot], record_count[emit_slot][8:5]};
-    record_data    = {record_word[emit_slot][29:0], emit_code};
+    record_data    = {record_held[29:0], emit_code};
     if (emit) begin
       record_write = record_count[emit_slot][4:0] == 5'd30;
     end else if (tail_write) begin
       record_write   = record_count[capture_slot][4:0] != 5'd0;
       record_address = {capture_slot, area[capture_slot], record_count[capture_slot][8:5]};
-      record_data    = record_word[capture_slot];
+      record_data    = record_held;
     end
   end
 
@@ -881,7 +891,9 @@ module multih_correlative_engine
     endcase
   endfunction
 
-  // Best state of the loaded metrics, the model's tree one level a clock
+  // Best state of the loaded metrics. A running best that a word replaces only
+  // when strictly ahead gives the model's tree, because the metrics of one
+  // step lie within 2^15 of each other, as in the trellis unit's groups.
   typedef struct packed {
     logic        valid;
     logic [15:0] metric;
@@ -895,37 +907,21 @@ module multih_correlative_engine
     return d != 16'd0 && !d[15];
   endfunction
 
-  candidate_t tree_in [7];
-  candidate_t tree_left [6];
+  candidate_t candidate;
+  candidate_t leader;
 
   always_ff @(posedge clk) begin
     if (rst || loader == L_IDLE) begin
-      for (int l = 0; l < 7; l++) tree_in[l].valid <= 1'b0;
-      for (int l = 0; l < 6; l++) tree_left[l].valid <= 1'b0;
+      candidate.valid <= 1'b0;
+      leader.valid    <= 1'b0;
     end else begin
-      tree_in[0].valid    <= word_trellis;
-      tree_in[0].metric   <= word_value[35:20];
-      tree_in[0].state    <= word_trellis_state;
-      tree_in[0].survivor <= start_locked ? {word_value[19:18], word_value[1:0]} : {word_value[17:16], word_value[1:0]};
-      for (int l = 0; l < 6; l++) begin
-        tree_in[l + 1].valid <= 1'b0;
-        if (tree_in[l].valid) begin
-          if (!tree_left[l].valid) begin
-            tree_left[l] <= tree_in[l];
-          end else begin
-            tree_in[l + 1]       <= ahead(tree_in[l].metric, tree_left[l].metric) ? tree_in[l] : tree_left[l];
-            tree_in[l + 1].valid <= 1'b1;
-            tree_left[l].valid   <= 1'b0;
-          end
-        end
-      end
+      candidate.valid    <= word_trellis;
+      candidate.metric   <= word_value[35:20];
+      candidate.state    <= word_trellis_state;
+      candidate.survivor <= start_locked ? {word_value[19:18], word_value[1:0]} : {word_value[17:16], word_value[1:0]};
+      if (candidate.valid && (!leader.valid || ahead(candidate.metric, leader.metric))) leader <= candidate;
     end
   end
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  candidate_t tree_result;
-  /* verilator lint_on UNUSEDSIGNAL */
-  assign tree_result = start_locked ? tree_in[6] : tree_in[4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -957,7 +953,7 @@ module multih_correlative_engine
           end
         end
         L_TREE: begin
-          // the tree's last level is seven clocks behind the last word
+          // ten clocks, of which the running best needs three after the last word
           tree_wait <= tree_wait + 4'd1;
           if (tree_wait == 4'd9) loader <= L_WAIT;
         end
@@ -973,9 +969,9 @@ module multih_correlative_engine
       if (loader == L_IDLE) begin
         state_write_best     <= '0;
         state_write_survivor <= '0;
-      end else if (tree_result.valid) begin
-        state_write_best     <= tree_result.state;
-        state_write_survivor <= tree_result.survivor;
+      end else if (leader.valid) begin
+        state_write_best     <= leader.state;
+        state_write_survivor <= leader.survivor;
       end
     end
   end
@@ -1610,8 +1606,7 @@ module multih_correlative_engine
       record_count[start_slot] <= '0;
       have_first[start_slot]   <= 1'b0;
     end
-    if (emit || pad_shift) record_word[emit ? emit_slot : capture_slot] <= {record_word[emit ? emit_slot : capture_slot][29:0],
-                                                                           emit ? emit_code : 2'd0};
+    if (emit || pad_shift) record_word[record_slot] <= {record_held[29:0], emit ? emit_code : 2'd0};
     if (emit) begin
       record_count[emit_slot] <= record_count[emit_slot] + 9'd2;
       if (!have_first[emit_slot]) begin

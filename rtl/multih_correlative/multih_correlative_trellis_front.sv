@@ -379,7 +379,8 @@ module multih_correlative_trellis_front #(
   turn_tag_t   turn_tag [4];
   logic [17:0] turn_input [2];
   logic signed [15:0] turn_product [2][4];    // [lane][y_i a, y_q a, y_i b, y_q b]
-  logic signed [9:0] turned [4][4][2];        // [group][from-state symbol][in phase, quadrature]
+  logic signed [9:0] turned_read [4][2];      // [from-state symbol][in phase, quadrature] of group scaled_index / 2
+  logic signed [15:0] lane_real [2], lane_imaginary [2];
 
   always_comb begin
     for (int parity = 0; parity < 2; parity++) begin
@@ -406,17 +407,23 @@ module multih_correlative_trellis_front #(
   assign transfer_pair_index = arrive_index;
   assign transfer_pair_q     = {previous_data_q[1][0], previous_data_q[0][0]};
 
-  function automatic logic signed [15:0] times(input logic signed [8:0] y, input int constant);
-    logic signed [15:0] x;
-    x = 16'(y);
-    case (constant)
-      12:      return (x <<< 3) + (x <<< 2);
-      36:      return (x <<< 5) + (x <<< 2);
-      45:      return (x <<< 5) + (x <<< 3) + (x <<< 2) + x;
-      53:      return (x <<< 5) + (x <<< 4) + (x <<< 2) + x;
-      63:      return (x <<< 6) - x;
-      default: return '0;
-    endcase
+  // The direction sizes of both lanes as two-term sums on shared partial
+  // products: 9 y, 45 y = 9 y + 36 y and 53 y = 45 y + 8 y
+  typedef struct packed {
+    logic signed [15:0] m12, m36, m45, m53, m63;
+  } multiples_t;
+
+  function automatic multiples_t multiples(input logic signed [8:0] y);
+    logic signed [15:0] x, x9;
+    multiples_t m;
+    x     = 16'(y);
+    x9    = x + (x <<< 3);
+    m.m12 = (x <<< 3) + (x <<< 2);
+    m.m36 = x9 <<< 2;
+    m.m45 = x9 + (x9 <<< 2);
+    m.m53 = m.m45 + (x <<< 3);
+    m.m63 = (x <<< 6) - x;
+    return m;
   endfunction
 
   // (y_i D(m) - y_q D(m - 8), y_i D(m - 8) + y_q D(m)) >> 6, m = increment(parity, symbol).
@@ -430,37 +437,51 @@ module multih_correlative_trellis_front #(
     for (int lane = 0; lane < 2; lane++) turn_input[lane] <= previous_data_q[turn_tag[1].read[1]][lane];
 
     for (int lane = 0; lane < 2; lane++) begin
-      logic signed [8:0] yi, yq;
-      yi = turn_input[lane][17:9];
-      yq = turn_input[lane][8:0];
+      multiples_t yi, yq;
+      yi = multiples(turn_input[lane][17:9]);
+      yq = multiples(turn_input[lane][8:0]);
       if (lane == 0) begin
-        turn_product[lane][0] <= turn_tag[2].parity ? times(yi, 63) : times(yi, 45);
-        turn_product[lane][1] <= turn_tag[2].parity ? times(yq, 63) : times(yq, 45);
-        turn_product[lane][2] <= turn_tag[2].parity ? times(yi, 12) : times(yi, 45);
-        turn_product[lane][3] <= turn_tag[2].parity ? times(yq, 12) : times(yq, 45);
+        turn_product[lane][0] <= turn_tag[2].parity ? yi.m63 : yi.m45;
+        turn_product[lane][1] <= turn_tag[2].parity ? yq.m63 : yq.m45;
+        turn_product[lane][2] <= turn_tag[2].parity ? yi.m12 : yi.m45;
+        turn_product[lane][3] <= turn_tag[2].parity ? yq.m12 : yq.m45;
       end else begin
-        turn_product[lane][0] <= turn_tag[2].parity ? times(yi, 36) : times(yi, 45);
-        turn_product[lane][1] <= turn_tag[2].parity ? times(yq, 36) : times(yq, 45);
-        turn_product[lane][2] <= turn_tag[2].parity ? times(yi, 53) : times(yi, 45);
-        turn_product[lane][3] <= turn_tag[2].parity ? times(yq, 53) : times(yq, 45);
+        turn_product[lane][0] <= turn_tag[2].parity ? yi.m36 : yi.m45;
+        turn_product[lane][1] <= turn_tag[2].parity ? yq.m36 : yq.m45;
+        turn_product[lane][2] <= turn_tag[2].parity ? yi.m53 : yi.m45;
+        turn_product[lane][3] <= turn_tag[2].parity ? yq.m53 : yq.m45;
       end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic signed [15:0] yi_a, yq_a, yi_b, yq_b;
+      yi_a = lane == 0 ? -turn_product[lane][0] : turn_product[lane][0];
+      yq_a = lane == 0 ? -turn_product[lane][1] : turn_product[lane][1];
+      yi_b = turn_tag[3].read[0] ? turn_product[lane][2] : -turn_product[lane][2];
+      yq_b = turn_tag[3].read[0] ? turn_product[lane][3] : -turn_product[lane][3];
+      lane_real[lane]      = yi_a - yq_b;
+      lane_imaginary[lane] = yi_b + yq_a;
+    end
+  end
+
+  // Turned values by from-state symbol c, one LUT RAM of the four groups
+  // each: lane 0 writes symbols 0 and 3, lane 1 symbols 1 and 2. The held
+  // quadratures are taken while the differential operands read their own
+  // group, so one read port serves both.
+  for (genvar c = 0; c < 4; c++) begin : g_turned
+    localparam int LANE = c == 0 || c == 3 ? 0 : 1;
+    localparam bit SECOND = c == 2 || c == 3;
+    (* ram_style = "distributed" *) logic [19:0] memory [4];    // {quadrature, in phase} by group
+
+    always_ff @(posedge clk) begin
+      if (turn_tag[3].valid && turn_tag[3].read[0] == SECOND)
+        memory[turn_tag[3].read[2:1]] <= {10'(lane_imaginary[LANE] >>> 6), 10'(lane_real[LANE] >>> 6)};
     end
 
-    if (turn_tag[3].valid) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        logic [1:0] symbol;
-        logic signed [15:0] yi_a, yq_a, yi_b, yq_b, real_part, imaginary_part;
-        symbol = lane == 0 ? (turn_tag[3].read[0] ? 2'd3 : 2'd0) : (turn_tag[3].read[0] ? 2'd2 : 2'd1);
-        yi_a = lane == 0 ? -turn_product[lane][0] : turn_product[lane][0];
-        yq_a = lane == 0 ? -turn_product[lane][1] : turn_product[lane][1];
-        yi_b = turn_tag[3].read[0] ? turn_product[lane][2] : -turn_product[lane][2];
-        yq_b = turn_tag[3].read[0] ? turn_product[lane][3] : -turn_product[lane][3];
-        real_part      = yi_a - yq_b;
-        imaginary_part = yi_b + yq_a;
-        turned[turn_tag[3].read[2:1]][symbol][0] <= 10'(real_part >>> 6);
-        turned[turn_tag[3].read[2:1]][symbol][1] <= 10'(imaginary_part >>> 6);
-      end
-    end
+    assign turned_read[c][0] = memory[scaled_index[2:1]][9:0];
+    assign turned_read[c][1] = memory[scaled_index[2:1]][19:10];
   end
 
   // Shared multipliers: main products (value v times magnitude n) in the
@@ -486,7 +507,7 @@ module multih_correlative_trellis_front #(
     differential_use   <= scaled_valid && scaled_step.differential && !rst;
     differential_index <= scaled_index;
     for (int u = 0; u < 2; u++) for (int part = 0; part < 2; part++) differential_scaled[u][part] <= scaled[2 * u + part];
-    for (int c = 0; c < 4; c++) for (int part = 0; part < 2; part++) differential_turned[c][part] <= turned[scaled_index[2:1]][c][part];
+    for (int c = 0; c < 4; c++) for (int part = 0; part < 2; part++) differential_turned[c][part] <= turned_read[c][part];
   end
 
   always_comb begin
@@ -528,7 +549,7 @@ module multih_correlative_trellis_front #(
   // The values are captured as group b mod 4 is scaled, in the step's register
   // set, and two multipliers take four clocks after the step's last pair, so
   // consecutive steps use them eight clocks apart.
-  logic signed [9:0]  held_scaled [2][4][2];    // [set][c][in phase, quadrature]
+  logic [19:0]        held_scaled [2];          // {quadrature, in phase} of pattern 2 (count / 2) + u, running set
   logic signed [9:0]  held_turned [2][2];
   logic               held_run;
   logic [1:0]         held_count;
@@ -542,7 +563,6 @@ module multih_correlative_trellis_front #(
   logic [1:0]         held_product_count;
   logic [1:0]         held_product_tag;
   logic signed [19:0] held_product [2];
-  logic signed [11:0] differential_held [4][4];    // [tag][c]
 
   function automatic logic signed [11:0] saturate12(input logic signed [20:0] value);
     if (value > 21'sd2047)       return 12'sd2047;
@@ -550,15 +570,22 @@ module multih_correlative_trellis_front #(
     else                         return value[11:0];
   endfunction
 
+  // The scaled pairs of the best state's group in LUT RAM by pattern parity
+  // u, pattern c = 2 (index mod 2) + u at address {set, index mod 2}
+  for (genvar u = 0; u < 2; u++) begin : g_held_scaled
+    (* ram_style = "distributed" *) logic [19:0] memory [4];    // {quadrature, in phase}
+    always_ff @(posedge clk) begin
+      if (scaled_valid && scaled_step.differential && scaled_index[2:1] == scaled_step.best_from[1:0])
+        memory[{scaled_step.buffer, scaled_index[0]}] <= {scaled[2 * u + 1], scaled[2 * u]};
+    end
+    assign held_scaled[u] = memory[{held_run_set, held_count[1]}];
+  end
+
   always_ff @(posedge clk) begin
     if (scaled_valid && scaled_step.differential && scaled_index[2:1] == scaled_step.best_from[1:0]) begin
-      for (int u = 0; u < 2; u++) begin
-        held_scaled[scaled_step.buffer][2 * scaled_index[0] + u][0] <= scaled[2 * u];
-        held_scaled[scaled_step.buffer][2 * scaled_index[0] + u][1] <= scaled[2 * u + 1];
-      end
       if (!scaled_index[0]) begin
-        held_turned[scaled_step.buffer][0] <= turned[scaled_step.best_from[1:0]][scaled_step.best_from[3:2]][0];
-        held_turned[scaled_step.buffer][1] <= turned[scaled_step.best_from[1:0]][scaled_step.best_from[3:2]][1];
+        held_turned[scaled_step.buffer][0] <= turned_read[scaled_step.best_from[3:2]][0];
+        held_turned[scaled_step.buffer][1] <= turned_read[scaled_step.best_from[3:2]][1];
       end
     end
     if (rst) begin
@@ -575,8 +602,8 @@ module multih_correlative_trellis_front #(
     held_operand_valid <= held_run && !rst;
     held_operand_count <= held_count;
     held_operand_tag   <= held_run_tag;
-    held_operand[0]    <= held_scaled[held_run_set][held_count][1];
-    held_operand[1]    <= held_scaled[held_run_set][held_count][0];
+    held_operand[0]    <= held_scaled[held_count[0]][19:10];
+    held_operand[1]    <= held_scaled[held_count[0]][9:0];
     held_operand[2]    <= held_turned[held_run_set][0];
     held_operand[3]    <= held_turned[held_run_set][1];
     held_product_valid <= held_operand_valid && !rst;
@@ -584,12 +611,17 @@ module multih_correlative_trellis_front #(
     held_product_tag   <= held_operand_tag;
     held_product[0]    <= held_operand[0] * held_operand[2];
     held_product[1]    <= held_operand[1] * held_operand[3];
-    if (held_product_valid) begin
-      differential_held[held_product_tag][held_product_count] <=
-        saturate12((21'(held_product[0]) - 21'(held_product[1])) >>> 6);
-    end
   end
-  assign close_held = differential_held[close_tag];
+
+  // One LUT RAM per pattern c, by step tag
+  for (genvar c = 0; c < 4; c++) begin : g_differential_held
+    (* ram_style = "distributed" *) logic signed [11:0] differential_held [4];
+    always_ff @(posedge clk) begin
+      if (held_product_valid && held_product_count == 2'(c))
+        differential_held[held_product_tag] <= saturate12((21'(held_product[0]) - 21'(held_product[1])) >>> 6);
+    end
+    assign close_held[c] = differential_held[close_tag];
+  end
 
   // Main projections. A chunk's sixteen go into a delay that shifts every
   // clock, and the last chunk loads all 128 into the one projection set. The
