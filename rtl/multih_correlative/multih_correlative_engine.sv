@@ -10,12 +10,6 @@
 // block rules are those of the SOQPSK engine.
 module multih_correlative_engine
   import tlmrx_pkg::*;
-#(
-  // Set, the ring's and the base memory's outputs are registered and then
-  // their sum, so the trellis unit must take chunk k three clocks after its
-  // read; the unit as built takes it one clock after
-  parameter bit CHUNK_PIPELINED = 1'b0
-)
 (
   input  logic        clk,
   input  logic        rst,
@@ -667,49 +661,36 @@ module multih_correlative_engine
   logic [95:0] chunk_value;
   logic        chunk_arrived;      // the block end's chunk is in chunk_value
   logic [2:0]  chunk_arrived_index;
-  logic [2:0]  chunk_arrival [3];  // its index, one to three clocks after the read
+  logic [2:0]  chunk_arrival [2];  // its index, one and two clocks after the read
 
   always_ff @(posedge clk) begin
     unit_chunk_taken_slot <= unit_chunk_slot;
     chunk_by_capture      <= capture_chunk_read && !rst;
     chunk_arrival[0]      <= capture_chunk_index[2:0];
     chunk_arrival[1]      <= chunk_arrival[0];
-    chunk_arrival[2]      <= chunk_arrival[1];
   end
 
   assign chunk_copy = chunk_by_capture || use_copy[unit_chunk_taken_slot];
   assign chunk_base = chunk_by_capture ? cap_no_close : use_base[unit_chunk_taken_slot];
 
-  if (CHUNK_PIPELINED) begin : g_chunk_pipelined
-    logic [95:0] store_part, base_part;
-    logic        copy_held, base_held, capture_held, arrived;
+  // The read data is registered before the add, because the EBR's output
+  // and the position multiplexer leave no time for it in their own clock. The
+  // unit therefore reads chunk k a clock ahead of its step's read k.
+  logic [95:0] store_part, base_part;
+  logic        capture_held;
 
-    always_ff @(posedge clk) begin
-      store_part   <= ring_chunk_data;
-      base_part    <= base_q;
-      copy_held    <= chunk_copy;
-      base_held    <= chunk_base;
-      capture_held <= chunk_by_capture;
-      arrived      <= capture_held;
-      for (int v = 0; v < 4; v++) begin
-        chunk_value[24 * v +: 24] <= (copy_held ? store_part[24 * v +: 24] : 24'd0) +
-                                     (base_held ? base_part[24 * v +: 24] : 24'd0);
-      end
-    end
-
-    assign chunk_arrived = arrived;
-    assign chunk_arrived_index = chunk_arrival[2];
-  end else begin : g_chunk_direct
-    always_comb begin
-      for (int v = 0; v < 4; v++) begin
-        chunk_value[24 * v +: 24] = (chunk_copy ? ring_chunk_data[24 * v +: 24] : 24'd0) +
-                                    (chunk_base ? base_q[24 * v +: 24] : 24'd0);
-      end
-    end
-
-    assign chunk_arrived = chunk_by_capture;
-    assign chunk_arrived_index = chunk_arrival[0];
+  always_ff @(posedge clk) begin
+    store_part   <= chunk_copy ? ring_chunk_data : '0;
+    base_part    <= chunk_base ? base_q : '0;
+    capture_held <= chunk_by_capture;
   end
+
+  always_comb begin
+    for (int v = 0; v < 4; v++) chunk_value[24 * v +: 24] = store_part[24 * v +: 24] + base_part[24 * v +: 24];
+  end
+
+  assign chunk_arrived       = capture_held;
+  assign chunk_arrived_index = chunk_arrival[1];
 
   assign unit_chunk_data = chunk_value;
 
@@ -1485,10 +1466,12 @@ module multih_correlative_engine
 
   // The block's count of samples and its close fields follow a clock behind
   // the ring, which keeps the wide sample-valid net off their registers. The
-  // slot's next read comes six clocks later and its step's first chunk read
-  // two, so both see the new values.
+  // slot's next read comes six clocks later, and its step's first chunk
+  // takes the base and copy flags two clocks later at the soonest, so both
+  // see the new values. The close's store half is taken with the close
+  // itself, because that chunk is read as early as the next clock.
   logic       sample_taken, sample_taken_last;
-  logic       close_taken, close_taken_half;
+  logic       close_taken;
   logic [1:0] sample_taken_slot;
 
   always_ff @(posedge clk) begin
@@ -1496,7 +1479,6 @@ module multih_correlative_engine
     sample_taken_last <= ring_sample_last;
     sample_taken_slot <= turn_slot;
     close_taken       <= ring_close && !rst;
-    close_taken_half  <= ring_close_half;
   end
 
   // Slot control
@@ -1555,9 +1537,9 @@ module multih_correlative_engine
         consumed[sample_taken_slot] <= consumed[sample_taken_slot] + 9'd1;
         if (sample_taken_last) status[sample_taken_slot] <= S_DRAIN;
       end
+      if (ring_close) close_half[turn_slot] <= ring_close_half;
       if (close_taken) begin
         no_close[sample_taken_slot]   <= 1'b0;
-        close_half[sample_taken_slot] <= close_taken_half;
         use_base[sample_taken_slot]   <= no_close[sample_taken_slot];
         // A close in the block's first sample comes from a loaded event, and
         // the ring has no copy of it

@@ -1,7 +1,9 @@
 // Correlative multi-h trellis: request slots and step grant
 //
 // Each of the four slots holds one waiting request until it is granted, and a
-// granted step is read from the slot's entry for eight clocks. Grants go in
+// granted step is read from the slot's entry for eight clocks. Its chunk k is
+// read a clock before read k, chunk 0 in the grant's own clock, because the
+// engine registers a chunk before it adds the base. Grants go in
 // slot order after the last one, at most one every eight clocks, and a main or
 // scaling-only step waits twelve clocks after a differential grant. A slot is
 // busy from its request until its result or the end of its transfer, and its
@@ -21,6 +23,9 @@ module multih_correlative_trellis_grant #(
   output logic [2:0]  read_count,
   output logic [1:0]  read_slot,
   output step_t       read_step,
+  output logic        chunk_read,
+  output logic [1:0]  chunk_slot,
+  output logic [2:0]  chunk_index,
   input  logic [1:0]  close_tag,
   output step_t       close_step,
   output logic [1:0]  region [4],
@@ -84,6 +89,18 @@ module multih_correlative_trellis_grant #(
       end
     end
     grant_differential = waiting[grant_slot].differential;
+  end
+
+  always_comb begin
+    if (grant) begin
+      chunk_read  = !waiting[grant_slot].transfer;
+      chunk_slot  = grant_slot;
+      chunk_index = 3'd0;
+    end else begin
+      chunk_read  = reading && read_count != 3'd7 && !read_step.transfer;
+      chunk_slot  = read_slot;
+      chunk_index = read_count + 3'd1;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -24,7 +24,7 @@ module multih_correlative_trellis_reduced (
   output logic        chunk_read,
   output logic [1:0]  chunk_slot,
   output logic [2:0]  chunk_index,
-  input  logic [95:0] chunk_data,
+  input  logic [95:0] chunk_data,        // two clocks after its read
 
   output logic        result_write,
   output logic [1:0]  result_slot,
@@ -207,10 +207,6 @@ module multih_correlative_trellis_reduced (
   /* verilator lint_on UNUSEDSIGNAL */
 
   multih_correlative_trellis_grant #(.step_t(step_t)) requests (.*);
-
-  assign chunk_read  = reading && !read_step.transfer;
-  assign chunk_slot  = read_step.slot;
-  assign chunk_index = read_count;
 
   // Normalization, scaling, last-close correlations and branch inputs
   logic        normal_valid;

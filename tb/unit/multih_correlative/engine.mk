@@ -10,7 +10,7 @@ multih-correlative-engine-lint:
 unit-multih-correlative-engine: multih-correlative-engine-lint
 	$(PYTHON) scripts/run_known.py unit-multih-correlative-engine-bench -- sh tb/unit/multih_correlative/engine_run.sh
 
-# Out of context at 100 MHz, two seeds side by side
+# Out of context at 100 MHz, seeds 1 to 4 side by side
 multih-correlative-engine-timing:
 	sh tb/unit/multih_correlative/engine_timing.sh
 

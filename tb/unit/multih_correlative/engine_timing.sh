@@ -1,12 +1,12 @@
 #!/bin/sh
 # Out-of-context synthesis and place-and-route of the correlative multi-h engine;
-# fails below the target (default 100 MHz) on any seed given. PARAMS passes
-# parameters to read_slang, for example PARAMS="-G CHUNK_PIPELINED=1".
+# fails below the target (default 100 MHz) on any seed given (default 1 to 4).
+# PARAMS passes options to read_slang, for example PARAMS="-D NAME=1".
 set -e
 cd "$(dirname "$0")/../../.."
 out=${TIMING_DIR:-build/multih_correlative/timing}/engine
 target=${TARGET_MHZ:-100}
-seeds=${SEEDS:-1 2}
+seeds=${SEEDS:-1 2 3 4}
 mkdir -p "$out"
 
 yosys -q -l "$out/yosys.log" -p "read_slang -DSYNTHESIS ${PARAMS:-} rtl/common/tlmrx_pkg.sv rtl/trellis/block_finalizer.sv \

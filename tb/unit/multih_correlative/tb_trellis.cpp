@@ -413,6 +413,8 @@ int run() {
   std::array<int, kSlots> since_check{};
   int chunk_slot = -1;
   unsigned chunk_index = 0;
+  int read_slot_held = -1;
+  unsigned read_index_held = 0;
   long results = 0;
   long longest = 0;
   long step_count = 0;
@@ -601,7 +603,8 @@ int run() {
     }
     for (int s = 0; s < kSlots; s++) if (hold[s] > 0) hold[s]--;
 
-    // Snapshot chunks a clock after each read
+    // Snapshot chunks two clocks after each read, as the engine's register
+    // before its add gives them
     if (chunk_slot >= 0) {
       const Step& step = steps[chunk_slot][next[chunk_slot]];
       bench.set_chunk(step, chunk_index, flipped_step[chunk_slot] == static_cast<long>(next[chunk_slot]) && chunk_index == 0);
@@ -668,8 +671,10 @@ int run() {
     const unsigned survivor = dut->result_survivor;
     const bool result_differential = dut->result_differential;
     bench.tick();
-    chunk_slot = read ? read_slot : -1;
-    chunk_index = read_index;
+    chunk_slot = read_slot_held;
+    chunk_index = read_index_held;
+    read_slot_held = read ? read_slot : -1;
+    read_index_held = read_index;
 
     for (int s = 0; s < kSlots; s++) {
       if (phase[s] != kNone && waiting[s] && cycle - transfer_posted[s] > 2 && !((dut->busy >> s) & 1)) {
