@@ -224,17 +224,20 @@ phase class, a clear flag for metrics that the model has just zeroed, and a
 fast flag for the closes in which the model moves the amplitude a quarter of
 the way. A fourth kind moves a slot's context words in or out (Context
 transfer below). The unit grants one request every eight clocks in slot order
-and keeps up to four in flight, told apart by a 2-bit tag. Its clocks,
-counted from the first chunk read G (the grant is decided in G - 1, at the
-earliest the clock after the request):
+and keeps up to four in flight, told apart by a 2-bit tag. Its clocks are
+counted from G, the first of the step's eight read clocks. The grant comes in
+G - 1, at the earliest the clock after the request (Grant below):
 
 ================  ============================================================
 Clock             Work
 ================  ============================================================
+G-1               grant, correlation chunk 0 read
 G..G+7            differential step: last-close correlations read, two patterns
                   a clock, group g of from-states in reads 2 g and 2 g + 1
-G+k (k 0..7)      correlation chunk k (patterns 2 k and 2 k + 1) read
-G+k+1             normalization to 11 bits (main), raw values held
+G+k-1 (k 0..7)    correlation chunk k (patterns 2 k and 2 k + 1) read
+G+k               chunk k's store and base words registered in the engine
+G+k+1             base added to chunk k, normalization to 11 bits (main), raw
+                  values held
 G+k+2             main: 16 products (value times the class's four cosine
                   sizes); all: scaling product of the high 18 bits, two sums
                   for the low 6 bits, pattern sizes
@@ -303,6 +306,21 @@ Module                                    Contents
                                           projection set, differential branch
                                           values
 ========================================  ======================================
+
+Grant
+~~~~~
+
+The engine registers a chunk's store and base words before it adds them,
+because the store's EBR output and its position multiplexer take most of a
+clock by themselves (Size). So the unit reads chunk k a clock before its read
+k, chunk 0 in the grant's own clock, and the sum still meets the
+normalization in G+k+1. That read must not wait for the whole grant decision,
+so the grant comes from registers. A request that is already waiting is
+chosen a clock ahead, with the read count, the last granted slot and the
+differential age as they will stand then. The request written in the last
+clock is granted only when no waiting one is, so it now goes after a waiting
+request that slot order would have put behind it. In an idle unit a request
+still has its grant in the next clock.
 
 Projection set
 ~~~~~~~~~~~~~~
@@ -438,10 +456,11 @@ They are taken only outside reset and are meant for a slot with no step in
 flight.
 
 Deadline. A close's step is requested in clock 0 of the close sample (R). When
-the unit is free the grant is decided in R + 1, the first read is in R + 2,
-and the results are visible from R + 29. A grant in the request's own clock
-would take another clock off, but the engine as built then differs from the
-class in blocks started from a loaded context, so the unit does not do it. The slot's next close comes four
+the unit is free the grant comes in R + 1 with the read of chunk 0, the
+step's reads run from R + 2, and the results are visible from R + 29. A grant
+in the request's own clock would take another clock off, but the engine as
+built then differs from the class in blocks started from a loaded context,
+so the unit does not do it. The slot's next close comes four
 samples later (R + 32) in most closes at 1.5 Mb/s and three (R + 24) at the
 soonest with the loop codes of the model: a symbol spans 4.17 samples, the
 largest differential timing step at code 12 is 0.19 symbol, and a step below
@@ -1260,7 +1279,11 @@ yet free when a slot of a higher rank has its load in.
 
 When the slot is free, the start writes the unit's amplitude and posts a load
 transfer, the ring takes its words as the slot passes stage 4, and the close
-module and the unit take their slot state. The block's samples then begin
+module and the unit take their slot state. The test for a free slot is
+registered. Once a slot is idle, each of its terms can only change towards a
+start until the start itself, so a test a clock old never starts a slot too
+soon, and a simulation assertion checks that the present test agrees at every
+start. The block's samples then begin
 while the transfer goes on, and its first close waits for the transfer's end
 as any close waits for its slot's last step. The loader keeps the load side
 until the transfer has ended. In the throughput case the start takes 6
@@ -1279,13 +1302,14 @@ at the request. A start's load and a block end's store wait in the same
 registers until a clock without a close's step, and a slot never has two
 requests in the unit (a simulation assertion checks it).
 
-The unit as built takes chunk k in clock G + k + 1, so the store's EBR
-output, its position multiplexer, the add and the unit's normalization fall
-in one clock, the engine's worst path (Size). Built with ``CHUNK_PIPELINED``
-set, the engine registers the store's and the base memory's outputs and then
-their sum, and a chunk reaches the unit in G + k + 3 from a register. The
-rebuilt unit must take it there. The block end waits for its chunk in either
-case.
+The unit reads chunk k in G + k - 1 (Grant). The engine registers the
+store's word, gated by the copy flag, and the base memory's word, gated by
+the base flag, in the next clock, and their sum goes into the unit's
+normalization in G + k + 1. The block end's chunks take the same two clocks.
+Since chunk 0 can be read in the clock after the close's request, the slot's
+store half is taken with the close itself, while its base and copy flags,
+read a clock after the chunk, follow a clock behind the ring as the sample
+count does.
 
 The close logic (``multih_correlative_close.sv``) follows the class's event
 logic and is kept apart so that the acquisition rules can be redone. It posts
@@ -1533,8 +1557,5 @@ Known gaps of the plan
 - The unit takes the pair correlations of a close directly on its chunk port.
   The difference of two snapshots, which the plan puts in the unit, is not
   built.
-- The unit takes its chunks one clock after their read, which leaves the
-  engine's worst path in one clock (Size). A unit that takes chunk k in
-  G + k + 3 lets the engine be built with ``CHUNK_PIPELINED``.
 - Review rows 40, 42, 47, 48 and 52 are open and row 41 is built
   otherwise (``doc/design_review.rst``).

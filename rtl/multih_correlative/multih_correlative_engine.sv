@@ -577,6 +577,7 @@ module multih_correlative_engine
         else $error("step of slot %0d posted over another request", step_slot);
       if (load_post) assert (!deferred[start_slot] && !unit_busy[start_slot] && !(store_post && capture_slot == start_slot))
         else $error("load transfer of slot %0d posted over another request", start_slot);
+      if (load_post) assert (start_free) else $error("slot %0d started on a stale test", start_slot);
       if (store_post) assert (!deferred[capture_slot] && !unit_busy[capture_slot])
         else $error("store transfer of slot %0d posted over another request", capture_slot);
     end
@@ -835,11 +836,16 @@ module multih_correlative_engine
   assign fetch_pick      = fetch_best.slot;
   assign fetch_best_rank = fetch_best.rank;
 
-  logic start_ready;
-  assign start_ready = status[start_slot] == S_IDLE && !area_busy[start_slot][!area[start_slot]] &&
-                       !(capture_front && capture_slot == start_slot) &&
-                       !(final_ready[start_slot] && final_area[start_slot] == !area[start_slot]) &&
-                       !deferred[start_slot] && !unit_busy[start_slot];
+  // The start's test is registered. Once the slot is idle, each of its terms
+  // can only turn towards a start, except by the start itself, so a test a
+  // clock old is safe (a simulation assertion checks it).
+  logic start_free, start_ready;
+  assign start_free = status[start_slot] == S_IDLE && !area_busy[start_slot][!area[start_slot]] &&
+                      !(capture_front && capture_slot == start_slot) &&
+                      !(final_ready[start_slot] && final_area[start_slot] == !area[start_slot]) &&
+                      !deferred[start_slot] && !unit_busy[start_slot];
+
+  always_ff @(posedge clk) start_ready <= start_free && !load_post && !rst;
 
   function automatic logic trellis_word(input logic [6:0] number, input logic locked);
     return number >= 7'd44 && (locked ? number <= 7'd107 : number <= 7'd59);

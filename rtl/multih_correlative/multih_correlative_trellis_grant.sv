@@ -3,8 +3,8 @@
 // Each of the four slots holds one waiting request until it is granted, and a
 // granted step is read from the slot's entry for eight clocks. Its chunk k is
 // read a clock before read k, chunk 0 in the grant's own clock, because the
-// engine registers a chunk before it adds the base. Grants go in
-// slot order after the last one, at most one every eight clocks, and a main or
+// engine registers a chunk before it adds the base. Grants go in slot order
+// after the last one, at most one every eight clocks, and a main or
 // scaling-only step waits twelve clocks after a differential grant. A slot is
 // busy from its request until its result or the end of its transfer, and its
 // region flips with every result.
@@ -62,38 +62,73 @@ module multih_correlative_trellis_grant #(
   logic       buffer_next;
   logic [1:0] tag_next;
   logic [3:0] differential_age;
-  logic       grant;
+  logic       grant;               // the step of grant_slot starts in this clock
   logic [1:0] grant_slot;
+  logic       grant_differential;
 
   always_comb for (int s = 0; s < 4; s++) busy[s] = pending[s] || inflight[s];
 
-  // The grant takes the first slot after the last granted one that may go,
-  // so a main or scaling-only step in its twelve clocks after a differential
-  // grant lets a differential step or a transfer of another slot pass.
+  // Chunk 0 is read in the grant's clock, so the grant comes from registers.
+  // A request that was already waiting is chosen a clock ahead, as the first
+  // slot after the last granted one that may go then, so a main or
+  // scaling-only step in its twelve clocks after a differential grant lets a
+  // differential step or a transfer of another slot pass. The request written
+  // in the last clock goes only when no waiting one does.
+  logic       ahead;               // a waiting request is granted in this clock
+  logic [1:0] ahead_slot;
+  logic       ahead_read;          // not a transfer
+  logic       fresh;               // the request written in the last clock
+  logic [1:0] fresh_slot;
+  logic       fresh_passes;        // differential or transfer
+  logic       fresh_read;
+  logic       fresh_go;
+
+  assign fresh_go   = fresh && !ahead && (!reading || read_count == 3'd7) &&
+                      (fresh_passes || differential_age >= 4'd12);
+  assign grant      = ahead || fresh_go;
+  assign grant_slot = ahead ? ahead_slot : fresh_slot;
+  assign grant_differential = waiting[grant_slot].differential;
+
   logic [3:0] may_go;
-  logic       grant_differential;
+  logic [3:0] age_next;
+  logic [1:0] last_next;
+  logic       free_next;
+  logic       waiting_go;
+  logic [1:0] waiting_slot;
 
   always_comb begin
+    if (grant && grant_differential)   age_next = 4'd1;
+    else if (differential_age != 4'd15) age_next = differential_age + 4'd1;
+    else                                age_next = differential_age;
+    last_next = grant ? grant_slot : last_granted;
+    free_next = !grant && (!reading || read_count >= 3'd6);
     for (int s = 0; s < 4; s++) begin
-      may_go[s] = pending[s] && (waiting[s].differential || waiting[s].transfer || differential_age >= 4'd12);
+      may_go[s] = pending[s] && !(grant && grant_slot == 2'(s)) &&
+                  (waiting[s].differential || waiting[s].transfer || age_next >= 4'd12);
     end
-    grant              = 1'b0;
-    grant_slot         = '0;
-    grant_differential = 1'b0;
-    if (!reading || read_count == 3'd7) begin
-      for (int k = 4; k >= 1; k--) begin
-        if (may_go[last_granted + 2'(k)]) begin
-          grant      = 1'b1;
-          grant_slot = last_granted + 2'(k);
-        end
+    waiting_go   = 1'b0;
+    waiting_slot = '0;
+    for (int k = 4; k >= 1; k--) begin
+      if (may_go[last_next + 2'(k)]) begin
+        waiting_go   = 1'b1;
+        waiting_slot = last_next + 2'(k);
       end
     end
-    grant_differential = waiting[grant_slot].differential;
+  end
+
+  always_ff @(posedge clk) begin
+    ahead        <= free_next && waiting_go && !rst;
+    ahead_slot   <= waiting_slot;
+    ahead_read   <= !waiting[waiting_slot].transfer;
+    fresh        <= request_write && !rst;
+    fresh_slot   <= request_slot;
+    fresh_passes <= request_step.differential || request_step.transfer;
+    fresh_read   <= !request_step.transfer;
   end
 
   always_comb begin
     if (grant) begin
-      chunk_read  = !waiting[grant_slot].transfer;
+      chunk_read  = ahead ? ahead_read : fresh_read;
       chunk_slot  = grant_slot;
       chunk_index = 3'd0;
     end else begin
@@ -157,5 +192,12 @@ module multih_correlative_trellis_grant #(
   end
 
   assign close_step = step_of_tag[close_tag];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && grant) assert (pending[grant_slot] && (!reading || read_count == 3'd7))
+      else $error("slot %0d granted without a request or while a step is read", grant_slot);
+  end
+`endif
 
 endmodule
