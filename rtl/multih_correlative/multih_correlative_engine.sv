@@ -1244,9 +1244,20 @@ module multih_correlative_engine
     endcase
   endfunction
 
+  // The store buffer word is formed a clock behind the count, from the
+  // store side's lane word registered in between, which keeps the lane
+  // memories' read off the word choice
+  logic [6:0]  store_index;
+  logic        store_copy;
+
+  always_ff @(posedge clk) begin
+    store_index <= store_count;
+    store_copy  <= capture == C_STORE && !rst;
+  end
+
   logic [6:0] scalar_number;
   always_comb begin
-    case (store_count[3:0])
+    case (store_index[3:0])
       4'd0:  scalar_number = 7'd0;
       4'd1:  scalar_number = 7'd1;
       4'd2:  scalar_number = 7'd2;
@@ -1300,7 +1311,10 @@ module multih_correlative_engine
     if (transfer_pair_valid) store_pair[transfer_pair_index] <= transfer_pair_q;
   end
 
-  assign store_pair_q = store_pair[store_count[3:1]];
+  assign store_pair_q = store_pair[store_index[3:1]];
+
+  logic [35:0] store_lane_word;
+  always_ff @(posedge clk) store_lane_word <= store_lane_q[store_lane];
 
 `ifndef SYNTHESIS
   // Only the block end's own store transfer gives words
@@ -1318,26 +1332,26 @@ module multih_correlative_engine
   logic [35:0] store_value;
   logic [95:0] store_chunk;
 
-  assign store_chunk   = chunk_buffer[store_count[4:2]];
+  assign store_chunk   = chunk_buffer[store_index[4:2]];
 
   always_comb begin
     logic words_live;
     logic [17:0] pattern;
     words_live = cap_live && !cap_lost && !capture_gap;
-    pattern    = store_count[0] ? store_pair_q[35:18] : store_pair_q[17:0];
-    if (!store_count[6]) begin
-      store_number = 7'd44 + 7'(store_count[5:0]);
-      store_value  = words_live && (cap_locked || store_count[5:4] == 2'd0) ? store_lane_q[store_lane] : 36'd0;
-    end else if (!store_count[5]) begin
-      store_number = 7'd4 + 7'(store_count[4:0]);
-      store_value  = capture_gap ? 36'd0 : {12'd0, store_chunk[24 * store_count[1:0] +: 24]};
-    end else if (!store_count[4]) begin
+    pattern    = store_index[0] ? store_pair_q[35:18] : store_pair_q[17:0];
+    if (!store_index[6]) begin
+      store_number = 7'd44 + 7'(store_index[5:0]);
+      store_value  = words_live && (cap_locked || store_index[5:4] == 2'd0) ? store_lane_word : 36'd0;
+    end else if (!store_index[5]) begin
+      store_number = 7'd4 + 7'(store_index[4:0]);
+      store_value  = capture_gap ? 36'd0 : {12'd0, store_chunk[24 * store_index[1:0] +: 24]};
+    end else if (!store_index[4]) begin
       // Words 110 and 111 also carry the offset level, which a gap keeps,
       // and word 112 the deferred differential error, which a gap clears
-      store_number = 7'd110 + 7'(store_count[3:0]);
-      store_value  = {store_count[3:0] == 4'd0 ? {6'd0, cap_offset_level[23:12]} :
-                      store_count[3:0] == 4'd1 ? {6'd0, cap_offset_level[11:0]} :
-                      store_count[3:0] == 4'd2 && !capture_gap ? {2'd0, cap_deferred} : 18'd0,
+      store_number = 7'd110 + 7'(store_index[3:0]);
+      store_value  = {store_index[3:0] == 4'd0 ? {6'd0, cap_offset_level[23:12]} :
+                      store_index[3:0] == 4'd1 ? {6'd0, cap_offset_level[11:0]} :
+                      store_index[3:0] == 4'd2 && !capture_gap ? {2'd0, cap_deferred} : 18'd0,
                       capture_gap ? 18'd0 : {pattern[8:0], pattern[17:9]}};
     end else begin
       store_number = scalar_number;
@@ -1346,7 +1360,7 @@ module multih_correlative_engine
   end
 
   always_ff @(posedge clk) begin
-    store_write         <= capture == C_STORE && !rst;
+    store_write         <= store_copy && !rst;
     store_write_address <= {capture_slot, capture_area, store_number};
     store_write_data    <= store_value;
   end

@@ -187,7 +187,7 @@ module multih_correlative_trellis (
     request_step.transfer     = request_kind == 2'd3;
     request_step.store        = request_store;
     request_step.space        = request_space;
-    request_step.best_from    = clear ? 6'd0 : last_best[request_slot];
+    request_step.best_from    = last_best[request_slot];    // zero with the clear, as it is read
     request_step.parity       = request_parity;
     request_step.phase_class  = request_class;
     request_step.clear        = clear;

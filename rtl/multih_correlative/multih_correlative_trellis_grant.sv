@@ -51,13 +51,15 @@ module multih_correlative_trellis_grant #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   // The granted slot's request stays in place until its result, so the step
-  // is read from it after the grant register, off the grant's own path
+  // is read from it after the grant register, off the grant's own path. A
+  // clear's zero best state is applied here, off the request's path.
   always_comb begin
     read_step        = waiting[read_slot];
     read_step.slot   = read_slot;
     read_step.buffer = read_buffer;
     read_step.tag    = read_tag;
     read_step.region = read_region;
+    if (read_step.clear) read_step.best_from = '0;
   end
   logic       buffer_next;
   logic [1:0] tag_next;
