@@ -859,7 +859,7 @@ engine takes 25,105 to 25,171 LUT equivalents, 16,838 to 16,839 flip-flops,
 40 EBR and 44 multipliers, against the 12,000 LUT equivalents, 46 EBR and 44
 multipliers that the device leaves each engine and the requirements' estimate
 of 7,500 LUTs. The trellis unit alone is 13,215 of them. Timed alone
-(``make multih-correlative-engine-timing``) the engine reached 67.8 MHz at
-ab47e4b against 100 MHz, with the correlation chunk's path through the store
-output, the base add and the unit's normalization in one clock as its worst.
-``doc/multih_correlative.rst`` (Size) gives the parts and the runs.
+(``make multih-correlative-engine-timing``, seeds 1 to 4) the engine reaches
+66.56 to 79.93 MHz at 47721d1 against 100 MHz, limited on every seed by the
+close's step request into the trellis unit. ``doc/multih_correlative.rst``
+(Size) gives the parts and the runs.

@@ -890,6 +890,13 @@ now cross a module port (amplitude, regions, projection set) are no longer
 mapped as memories, which is the likely cause of the 82 LUT4 more, but no
 part was measured alone (``runs/multih-trellis-shared-01``).
 
+With the grant from registers and the chunk read a clock ahead (47721d1) the
+unit alone takes 9,924 LUT4, 1,500 CCU2C, 98 TRELLIS_DPR16X4 and 9,500
+flip-flops and reaches 98.35, 100.32 and 99.18 MHz on seeds 1 to 3, against
+106.42, 112.44 and 105.56 MHz for the unit of d29d3da timed the same way. Its
+worst paths are the running best's enable and the grant's choice of a
+waiting slot into its transfer flag (``runs/multih-correlative-engine-06``).
+
 The whole engine alone (``make multih-correlative-engine-timing`` at
 3a7d3c8, seeds 1 and 2) takes 18,576 LUT4, 3,167 CCU2C and 483
 TRELLIS_DPR16X4, so 26,842 LUT equivalents against 12,000, with 24 EBR
@@ -955,7 +962,8 @@ at ab47e4b. The word port and the previous-correlation ports are still in
 the unit alone (382 for the word port at 9b5ea80), and the engine ties them
 off, so synthesis of the whole engine removes them.
 
-The engine alone (``make multih-correlative-engine-timing``) gives:
+Until d29d3da the engine alone (``make multih-correlative-engine-timing``,
+then on seeds 1 and 2) gave:
 
 ==========================  ==================  ==================  ==================  ==================  ==================  ==================  ==================
 Figure                      b4cf4c7             4949409             7849cc1             5dc9ba4             9757c3d             4f75237             7323b4d
@@ -969,23 +977,36 @@ logic cells after packing   26,364              27,437              27,629      
 Fmax, seeds 1 and 2 (MHz)   67.60, 68.45        64.07, 66.68        66.88, 69.09        68.90, 61.47        67.01, 64.77        66.17, 64.98        64.15, 65.39
 ==========================  ==================  ==================  ==================  ==================  ==================  ==================  ==================
 
-At every commit and on both seeds the worst path is the chunk's: the ring
-store's EBR output, its position multiplexer, the add of the base and the
-unit's normalization in one clock (14.92 and 15.44 ns at 9757c3d, 15.59 and
-15.29 ns at 7323b4d). The restart's first build (7bd033a), which compared
-the owed vote in clock 0, was the exception at 51.03 and 47.85 MHz, with the
-vote's compare on the step request's path
-(``runs/multih-correlative-restart-01``). The
-transfer sides are not on it. At 39667af, with the vote's compare and the
-presence update in the result's clock, seed 1 reached 60.27 MHz on that path
-instead (16.59 ns, 11.66 ns of it routing), and seed 2 62.64 MHz on the chunk
-path (``runs/multih-correlative-engine-05``). At 485e08f the loader's choice of the slot to
-read ahead, then a chain of four compares, was the worst path on seed 2
-(17.2 ns), and it is now registered. Built with ``CHUNK_PIPELINED``, which
-the unit cannot take, the engine reached 91.83 and 76.27 MHz at ab47e4b,
-limited by the close module's shared gain shifter and by routing from the
-ring's clock into an accumulator's write data. That build was not timed
-again.
+Up to 7323b4d the worst path on every seed was the chunk's: the ring store's
+EBR output, its position multiplexer, the add of the base and the unit's
+normalization in one clock (15.59 and 15.29 ns at 7323b4d). The chunk is now
+registered before the add (Grant, Block control), and the timing target runs
+seeds 1 to 4 and fails below 100 MHz on any of them:
+
+=============================  ==========================  ==========================
+Figure                         d29d3da (RTL of 7323b4d)    47721d1
+=============================  ==========================  ==========================
+LUT4, CCU2C, TRELLIS_DPR16X4   16,894, 3,554, 534          16,897, 3,554, 534
+LUT equivalents                26,138                      26,141
+flip-flops                     17,314                      17,541
+EBR, multipliers               40, 44                      40, 44
+logic cells after packing      28,936                      28,943
+Fmax, seeds 1 to 4 (MHz)       64.15, 65.39, 63.32, 67.52  74.86, 79.93, 66.56, 69.36
+=============================  ==========================  ==========================
+
+The chunk no longer limits any seed. Every seed now ends on the close's step
+request (12.5 to 15.0 ns, 9 to 11.5 ns of it routing). The ring's turn and
+the unit's ending outputs decide whether the close sample is held, the close
+module forms the request and its kind (from the restart test and the
+schedule's compare of the lock count), and the engine's choice between a
+close's request and a deferred one carries both into the unit's waiting
+request or the engine's deferred register. At 113daf5 one seed ended
+instead on a start's loaded loop word through the close module's division of
+the search position (14.17 ns), and between builds the request path moves a
+seed by up to 10 MHz with placement (``runs/multih-correlative-engine-06``). To reach
+100 MHz the close's request, or the hold that gates it, must be formed a
+clock earlier, and the start's path into the close module must be split as
+well.
 
 The deferred differential error (cd74373) adds 64 flip-flops and their
 read and write selection to the close module. Synthesis by part gives the
@@ -1439,8 +1460,10 @@ tail and frees the slot. In the throughput case that takes 54 clocks a block.
 The context then goes from the store side, the chunk memory and the scalar
 registers into the store buffer (1,024 x 36, slot and block parity), one
 word a clock, and the shared finalizer (K = 1) sends the record and the
-store. The slot may start its next block meanwhile, and the next block end
-waits for the store buffer writes. The finalizer takes the next ready slot
+store. The store side's lane word is registered on the way, so the lane
+memories' read and the choice of the word fall in different clocks. The slot
+may start its next block meanwhile, and the next block end waits for the
+store buffer writes. The finalizer takes the next ready slot
 after the one it served last, because with the lowest slot first a slot's
 blocks waited behind the others' under back-pressure (at 15% ``st_ready``
 and ``out_ready`` the slowest block of stress seed 8 took 40,001 to 45,000
@@ -1523,7 +1546,11 @@ its words back), arrival seeds 1 to 4 (216,574 to 216,628, seed 4 with one
 restart after closes of poor quality), 5 and 6 (379,090 and 378,883) and
 the throughput case (110,394, margin 1.345). Each held close
 sample reads its sample again, and that read is checked, so the counts fall
-with the held samples. At 4f75237, before rule 5, arrival seed 4 differed
+with the held samples. From a03d34a the grant order and the start's clock
+differ, so the counts move (directed 91,518, stress 57,697 to 84,512,
+restart 110,909 with two restarts owing their vote, swap 91,454, throughput
+110,382 with margin 1.348), and at 47721d1 every case still agrees with the
+class in every word. At 4f75237, before rule 5, arrival seed 4 differed
 from channel 2 block 27 on and acquire-slow from channel 2 block 14 on, both
 where the class drops a wrong lock after closes of poor quality.
 
