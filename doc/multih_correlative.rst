@@ -127,8 +127,9 @@ all five.
    class).** When a lock's run of failed quality tests with the carrier
    present (``poor``) has reached ``restart`` (64 x scale), the class drops
    the lock at the start of the slot's next close, which then runs as the
-   first close of the acquisition: a scaling-only step at the amplitude's fast
-   gain, no loop steps, and the fast frequency code for its sample. The class
+   close before the timing search (lock count 48 x scale - 1): a scaling-only
+   step at the amplitude's normal gain and no loop steps, with the frequency
+   word kept, so the next close starts the search. The class
    used to drop the lock inside the close whose test failed for the
    64 x scale-th time, so that close's own phase and frequency steps took the
    wide loop and its sample the fast frequency term. The engine cannot do that,
@@ -136,12 +137,16 @@ all five.
    decided pattern's size (with its step's result, clock 29 at the soonest),
    while close n forms its loop steps by clock 5. By clock 0 of the next close
    the verdict is in and the vote is written or due in clock 1, whose two
-   outcomes the close module keeps ready (Block control). The model test
-   passes 128 of its 143 checks instead of 126. The lock checks keep their
-   counts except the arrival check, whose clean bursts at 0.5 Mb/s miss the
-   flag limits in 11 of 160 instead of 9, because the one-close shift moves 15
-   of them, some earlier and some later
-   (``runs/multih-correlative-restart-01``).
+   outcomes the close module keeps ready (Block control). Restarting one
+   close later moved 15 of the arrival check's clean 0.5 Mb/s bursts, some
+   earlier and some later (``runs/multih-correlative-restart-01``). Going
+   straight back to the search, rather than starting over from lock count 0,
+   keeps the word that the differential loop steered after the search, where
+   a new pass of the fast discriminator loop would bias it again with the
+   data's phase walk. That brings the model test's noise-free 1.0 Mb/s starts
+   to 80 of 80 in time and a restarted 0.5 Mb/s burst's acquisition about
+   three blocks sooner, and at d2e821e the model test passes 127 of its 143
+   checks (``runs/multih-correlative-acquisition-04``).
 
 Sample ring
 -----------
@@ -979,35 +984,15 @@ Fmax, seeds 1 and 2 (MHz)   67.60, 68.45        64.07, 66.68        66.88, 69.09
 
 Up to 7323b4d the worst path on every seed was the chunk's: the ring store's
 EBR output, its position multiplexer, the add of the base and the unit's
-normalization in one clock (15.59 and 15.29 ns at 7323b4d). The chunk is now
+normalization in one clock (15.59 and 15.29 ns at 7323b4d). At d2e821e, where
+a restart resumes at the close before the search, the engine took 16,910
+LUT4, 3,552 CCU2C and 534 TRELLIS_DPR16X4 (26,150 LUT equivalents), 17,314
+flip-flops and 28,950 logic cells after packing, and reached 68.30 and
+64.21 MHz on the same path (14.64 and 15.57 ns). The chunk is now
 registered before the add (Grant, Block control), and the timing target runs
 seeds 1 to 4 and fails below 100 MHz on any of them:
 
-=============================  ==========================  ==========================
-Figure                         d29d3da (RTL of 7323b4d)    47721d1
-=============================  ==========================  ==========================
-LUT4, CCU2C, TRELLIS_DPR16X4   16,894, 3,554, 534          16,897, 3,554, 534
-LUT equivalents                26,138                      26,141
-flip-flops                     17,314                      17,541
-EBR, multipliers               40, 44                      40, 44
-logic cells after packing      28,936                      28,943
-Fmax, seeds 1 to 4 (MHz)       64.15, 65.39, 63.32, 67.52  74.86, 79.93, 66.56, 69.36
-=============================  ==========================  ==========================
-
-The chunk no longer limits any seed. Every seed now ends on the close's step
-request (12.5 to 15.0 ns, 9 to 11.5 ns of it routing). The ring's turn and
-the unit's ending outputs decide whether the close sample is held, the close
-module forms the request and its kind (from the restart test and the
-schedule's compare of the lock count), and the engine's choice between a
-close's request and a deferred one carries both into the unit's waiting
-request or the engine's deferred register. At 113daf5 one seed ended
-instead on a start's loaded loop word through the close module's division of
-the search position (14.17 ns), and between builds the request path moves a
-seed by up to 10 MHz with placement (``runs/multih-correlative-engine-06``). To reach
-100 MHz the close's request, or the hold that gates it, must be formed a
-clock earlier, and the start's path into the close module must be split as
-well.
-
+=============================  ==========================  ===================
 The deferred differential error (cd74373) adds 64 flip-flops and their
 read and write selection to the close module. Synthesis by part gives the
 close module 3,188 LUT equivalents at cd74373 against 3,029 at b4cf4c7
@@ -1263,7 +1248,7 @@ unit's slot registers, words 110 to 125 in its last-close RAM, words 42 and 43
 and the walk and best search window of word 41 belong to the close module's
 timing search, and words 44 to 107 are the main region of the
 metric RAM, or the differential words 44 to 59 while the context is
-acquiring. Bits 35:18 of words 110 to 112 carry two fields that do not
+acquiring. Bits 35:18 of words 110 to 113 carry three fields that do not
 belong to the last-close correlations:
 
 =======  =====  ===========================================  ================
@@ -1275,10 +1260,12 @@ Word     Bits   Field                                        Kept in
 112      32:30  deferred slope ``(before & 3) - oldest``     close module
                 (signed)
 112      33     deferred error valid (its pick was held)     close module
+113      33:18  slow miss (``slow_miss``, 8 fraction bits)   close module
 =======  =====  ===========================================  ================
 
 The acquisition state has all of them zero. A gap or flush block keeps the
-offset level and clears the deferred error, as the class does.
+offset level and the slow miss and clears the deferred error, as the class
+does.
 
 Block control
 -------------
@@ -1341,7 +1328,11 @@ scale and noise class in clock 1, forms the errors and gain codes in clock 2,
 and the timing step and integrator term for clock 4 and the phase and
 frequency steps, lock flag and count for clock 5. Two shifters form the five
 gain terms, the timing terms in clock 3 and the phase and frequency terms in
-clock 4. A close sample whose slot still has a load or store waiting, or a
+clock 4. The timing integrator's code is zero for a slot of noise class 2, as
+in the class (``doc/waveforms.rst``, Acquisition). The quality test keeps a
+slow miss per slot beside the fast one. It is written in the test's first
+clock, and its two compares join the pass and hold results two clocks later
+for a slot of noise class 2 (``doc/waveforms.rst``, Lock flag). A close sample whose slot still has a load or store waiting, or a
 step that does not end by clock 1, is not entered, and its sample is read
 again in the next turn.
 
@@ -1352,9 +1343,11 @@ that vote is still owed, so the close reads instead the outcomes of the run
 for a vote against and for a carrier, which the module forms per slot a clock
 ahead. The engine holds a close sample whose step ends in clock 1 while those
 two outcomes differ, so the vote's compare never reaches the step request. A
-restarting close posts a scaling-only step with the clear and fast flags and
-goes on as an acquisition close from lock count 0, so the ring gets lock count
-1, unlocked, in clock 5 and needs no change. The class's drop also clears the
+restarting close posts a scaling-only step with the clear flag and goes on as
+an acquisition close from lock count 48 x scale - 1, the close before the
+search. The ring gets the search start's count, unlocked, in clock 5, and
+runs its wait test, envelope settle, floor and arrival tests from that count
+as on a first acquisition, so it needs no change. The class's drop also clears the
 walk, the search residual and the quality flag, but in lock the walk and
 residual are already zero and the close's own quality test clears the flag, so
 the close module clears nothing more. The verdict of close n is written in its
@@ -1517,9 +1510,10 @@ script checks that the bench fails on a flipped record word, a load
 held past the block time-out, a close module that applies the deferred error
 without the new pick's confirmation, a close module that writes the vote a
 clock after its step's result, a close module without the restart after
-closes of poor quality, one that ignores an owed vote, one whose locked
-closes get no quality verdict, a ring that keeps its frequency word at an
-arrival and the two hand-over faults below, each built from a changed copy.
+closes of poor quality, one that ignores an owed vote, one that restarts from
+lock count 0, one whose locked closes get no quality verdict, a ring that
+keeps its frequency word at an arrival and the two hand-over faults below,
+each built from a changed copy.
 The late vote fails on the vote's order assertion and the missing verdict on
 the restart's.
 
@@ -1552,7 +1546,11 @@ restart 110,909 with two restarts owing their vote, swap 91,454, throughput
 110,382 with margin 1.348), and at 47721d1 every case still agrees with the
 class in every word. At 4f75237, before rule 5, arrival seed 4 differed
 from channel 2 block 27 on and acquire-slow from channel 2 block 14 on, both
-where the class drops a wrong lock after closes of poor quality.
+where the class drops a wrong lock after closes of poor quality. At d2e821e,
+where a restart resumes at the close before the search, every case still
+agrees, with 269,955 checks in acquire-slow and 110,897 in the restart case
+(the same eight restarts, two with the vote owed) and the other counts
+unchanged.
 
 Known gaps of the plan
 ----------------------

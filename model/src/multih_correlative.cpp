@@ -68,6 +68,9 @@ constexpr std::int32_t kOffsetWait = 64 << 8;
 constexpr unsigned kSettled = kCorrelativeDelay + 8;   // symbols after the hand-over
 constexpr std::int32_t kOffsetWaitNoisy = 16 << 8;
 constexpr std::int64_t kPowerBias = 16;
+constexpr std::int32_t kSlowMissStart = 116 << 8;
+constexpr std::uint32_t kSlowMissPass = 100 << 8;
+constexpr std::uint32_t kSlowMissHold = 108 << 8;
 constexpr std::int64_t kRootScale[4] = {64, 91, 111, 128};   // 64 sqrt(scale)
 // The search waits while the mean normalized discriminator output is above
 // 64, about 60 kHz at 0.5 Mb/s, or above 16 with noise
@@ -150,6 +153,7 @@ MultihContext MultihCorrelativeState::pack(int main_states) const {
   c[110] |= (static_cast<std::uint64_t>(offset_level) & 0xFFFFFF) >> 12 << 18;
   c[112] |= (static_cast<std::uint64_t>(deferred_quadrature) & m12) << 18 |
             (static_cast<std::uint64_t>(deferred_slope) & 7) << 30 | (deferred_valid ? 1ull : 0) << 33;
+  c[113] |= static_cast<std::uint64_t>(slow_miss & 0xFFFF) << 18;
   c[111] |= (static_cast<std::uint64_t>(offset_level) & 0xFFF) << 18;
   return c;
 }
@@ -219,6 +223,7 @@ MultihCorrelativeState MultihCorrelativeState::unpack(const MultihContext& c, in
   s.deferred_quadrature = static_cast<std::int32_t>(wrap(static_cast<std::int64_t>(c[112] >> 18), 12));
   s.deferred_slope = static_cast<int>(wrap(static_cast<std::int64_t>(c[112] >> 30), 3));
   s.deferred_valid = (c[112] >> 33) & 1;
+  s.slow_miss = (c[113] >> 18) & 0xFFFF;
   return s;
 }
 
@@ -360,10 +365,16 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   events_++;
 
   // A lock whose last restart closes all failed the quality test with the
-  // carrier present starts the acquisition again in this close, which runs
-  // as the acquisition's first. The failing close can't restart itself,
-  // because its test needs its own envelope and its pattern's size.
-  if (s.locked && s.poor >= Schedule(scale_, s.noise).restart) drop_lock();
+  // carrier present starts the acquisition again in this close. The failing
+  // close can't restart itself, because its test needs its own envelope and
+  // its pattern's size. The restart keeps the frequency word and runs this
+  // close as the one before the timing search. Another pass of the
+  // discriminator loop would only trade the word for the data's phase walk
+  // over 48 symbols, which is what sent most of these locks wrong.
+  if (s.locked && s.poor >= Schedule(scale_, s.noise).restart) {
+    drop_lock();
+    s.lock_count = Schedule(scale_, 0).search_start - 1;
+  }
 
   const int shift = std::max(0, msb(s.amplitude) - 8);
   const bool parity = s.parity;
@@ -572,6 +583,13 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   // the spread near 1/100 whether its lock is right or wrong, so there a
   // wrong timing, index or phase path (a fifth or more unconfirmed) never
   // shows the flag, while noise raises both the misses and the spread.
+  // That bar passes nearly everything at 6 dB, where a right lock leaves
+  // about 40% of its closes unconfirmed and a false one 45 to 52%. So a very
+  // noisy carrier also needs the miss over about 512 closes (slow_miss, 116
+  // at the hand-over) at 100 or below to set the flag and 108 to keep it.
+  // A right lock meets that from about 7 dB. The restart still follows the
+  // fast test alone, and the slow miss coasts without a carrier, so a fade
+  // does not raise it.
   if (tracking) {
     s.miss = static_cast<unsigned>(static_cast<int>(s.miss) + (((confirmed ? 0 : 256) - static_cast<int>(s.miss)) >> 5)) & 511;
     const std::int64_t mean = s.envelope;
@@ -579,10 +597,19 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
     const std::int64_t missed = static_cast<std::int64_t>(s.miss) * mean;
     const bool pass = missed <= 12 * mean + allowed;
     const bool hold = missed <= 32 * mean + allowed;
-    s.good = s.good ? hold : pass;
+    const std::int32_t target = confirmed ? 0 : 0xFFFF;
+    if (steer) {
+      s.slow_miss = static_cast<std::uint32_t>(static_cast<std::int32_t>(s.slow_miss) +
+                                               ((target - static_cast<std::int32_t>(s.slow_miss)) >> 9));
+    }
+    const bool very_noisy = s.noise == 2;
+    const bool slow_pass = !very_noisy || s.slow_miss <= kSlowMissPass;
+    const bool slow_hold = !very_noisy || s.slow_miss <= kSlowMissHold;
+    s.good = s.good ? hold && slow_hold : pass && slow_pass;
     s.poor = s.present && !hold ? std::min(s.poor + 1, 1023u) : 0;
   } else {
     s.miss = 32;
+    s.slow_miss = kSlowMissStart;
     s.good = false;
     s.poor = 0;
   }
@@ -683,9 +710,14 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   s.frequency += static_cast<std::uint32_t>(gain_term(frequency_error, differential_code));
   s.frequency += static_cast<std::uint32_t>(gain_term(phase_error, gains_.phase_integral ? gains_.phase_integral + 2 * wide : 0));
   phase_step = gain_term(phase_error, gains_.phase_proportional ? gains_.phase_proportional + 2 * wide : 0);
+  // A very noisy carrier holds the timing integrator. Below about 11 dB the
+  // decisions that pick the timing error's slope are wrong often enough to
+  // bias it (at 6 dB and 1.5 Mb/s the integrator winds up into a slip within
+  // 100 blocks), and the proportional path alone stays on the symbol.
+  const bool integrate = tracking && s.noise != 2;
   const std::int64_t limit = static_cast<std::int64_t>(descriptor_.rate >> 12);
   std::int64_t integral = static_cast<std::int64_t>(static_cast<std::int32_t>(s.timing_integral)) +
-                          (tracking ? gain_term(timing_error, gains_.timing_integral) : 0);
+                          (integrate ? gain_term(timing_error, gains_.timing_integral) : 0);
   if (integral > limit || integral < -limit) timing_limits_++;
   integral = std::max(-limit, std::min(limit, integral));
   s.timing_integral = static_cast<std::uint32_t>(integral);
@@ -918,6 +950,7 @@ void MultihCorrelativeDemodulator::end(MultihContext& context, std::vector<std::
     s.presence = kept.presence;
     s.present = kept.present;
     s.miss = kept.miss;
+    s.slow_miss = kept.slow_miss;
     s.good = kept.good;
     s.poor = kept.poor;
     s.noise = kept.noise;
