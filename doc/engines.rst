@@ -875,6 +875,6 @@ engine takes 25,105 to 25,171 LUT equivalents, 16,838 to 16,839 flip-flops,
 multipliers that the device leaves each engine and the requirements' estimate
 of 7,500 LUTs. The trellis unit alone is 13,215 of them. Timed alone
 (``make multih-correlative-engine-timing``, seeds 1 to 4) the engine reaches
-66.56 to 79.93 MHz at 47721d1 against 100 MHz, limited on every seed by the
+66.57 to 73.58 MHz at 48d4abb against 100 MHz, limited on every seed by the
 close's step request into the trellis unit. ``doc/multih_correlative.rst``
 (Size) gives the parts and the runs.

@@ -895,8 +895,8 @@ now cross a module port (amplitude, regions, projection set) are no longer
 mapped as memories, which is the likely cause of the 82 LUT4 more, but no
 part was measured alone (``runs/multih-trellis-shared-01``).
 
-With the grant from registers and the chunk read a clock ahead (47721d1) the
-unit alone takes 9,924 LUT4, 1,500 CCU2C, 98 TRELLIS_DPR16X4 and 9,500
+With the grant from registers and the chunk read a clock ahead (47721d1,
+the unit of 48d4abb) the unit alone takes 9,924 LUT4, 1,500 CCU2C, 98 TRELLIS_DPR16X4 and 9,500
 flip-flops and reaches 98.35, 100.32 and 99.18 MHz on seeds 1 to 3, against
 106.42, 112.44 and 105.56 MHz for the unit of d29d3da timed the same way. Its
 worst paths are the running best's enable and the grant's choice of a
@@ -992,7 +992,34 @@ flip-flops and 28,950 logic cells after packing, and reached 68.30 and
 registered before the add (Grant, Block control), and the timing target runs
 seeds 1 to 4 and fails below 100 MHz on any of them:
 
-=============================  ==========================  ===================
+=============================  ==========================  ==========================
+Figure                         d29d3da (RTL of 7323b4d)    48d4abb
+=============================  ==========================  ==========================
+LUT4, CCU2C, TRELLIS_DPR16X4   16,894, 3,554, 534          16,985, 3,553, 546
+LUT equivalents                26,138                      26,275
+flip-flops                     17,314                      17,553
+EBR, multipliers               40, 44                      40, 44
+logic cells after packing      28,936                      29,107
+Fmax, seeds 1 to 4 (MHz)       64.15, 65.39, 63.32, 67.52  73.58, 71.37, 66.57, 67.84
+=============================  ==========================  ==========================
+
+48d4abb also carries main's changes of the close module and block control up
+to 3de31a2, whose engine synthesizes to 16,962 LUT4, 3,562 CCU2C and 546
+TRELLIS_DPR16X4 (26,270 LUT equivalents) and 17,326 flip-flops, so the
+registered chunk and the changes around it cost 5 LUT equivalents and 227
+flip-flops. The chunk no longer limits any seed. Every seed now ends on the
+close's step request (13.59 to 15.02 ns, 10.0 to 11.7 ns of it routing). The
+ring's turn and the unit's ending outputs decide whether the close sample is
+held, the close module forms the request and its kind (from the restart test
+and the schedule's compare of the lock count), and the engine's choice
+between a close's request and a deferred one carries both into the unit's
+waiting request. At 113daf5 one seed ended instead on a start's loaded loop
+word through the close module's division of the search position
+(14.17 ns), and between builds the request path moves a seed by up to 10 MHz
+with placement (``runs/multih-correlative-engine-06``). To reach 100 MHz the
+close's request, or the hold that gates it, must be formed a clock earlier,
+and the start's path into the close module must be split as well.
+
 The deferred differential error (cd74373) adds 64 flip-flops and their
 read and write selection to the close module. Synthesis by part gives the
 close module 3,188 LUT equivalents at cd74373 against 3,029 at b4cf4c7
@@ -1543,7 +1570,7 @@ sample reads its sample again, and that read is checked, so the counts fall
 with the held samples. From a03d34a the grant order and the start's clock
 differ, so the counts move (directed 91,518, stress 57,697 to 84,512,
 restart 110,909 with two restarts owing their vote, swap 91,454, throughput
-110,382 with margin 1.348), and at 47721d1 every case still agrees with the
+110,382 with margin 1.348), and at 48d4abb every case still agrees with the
 class in every word. At 4f75237, before rule 5, arrival seed 4 differed
 from channel 2 block 27 on and acquire-slow from channel 2 block 14 on, both
 where the class drops a wrong lock after closes of poor quality. At d2e821e,

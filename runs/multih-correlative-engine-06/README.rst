@@ -56,20 +56,26 @@ Figures
 ``make multih-correlative-engine-timing`` (``flow/ooc_pnr.sh``, 100 MHz,
 static placer, seeds side by side), sizes from its ``stat.txt``:
 
-=========================  ========  ========  ========  ========  ========
-Figure                     d29d3da   53c9063   a03d34a   113daf5   47721d1
-=========================  ========  ========  ========  ========  ========
-Fmax seed 1 (MHz)          64.15     70.84     66.46     70.57     74.86
-Fmax seed 2 (MHz)          65.39     68.16     71.33     64.81     79.93
-Fmax seed 3 (MHz)          63.32     not run   74.88     67.10     66.56
-Fmax seed 4 (MHz)          67.52     not run   70.94     68.36     69.36
-LUT4                       16,894    16,939    16,972    16,931    16,897
-CCU2C                      3,554     3,557     3,551     3,551     3,554
-TRELLIS_DPR16X4            534       534       534       534       534
-flip-flops                 17,314    17,511    17,521    17,560    17,541
-EBR, MULT18X18D            40, 44    40, 44    40, 44    40, 44    40, 44
-logic cells after packing  28,936    28,991    29,008    28,965    28,943
-=========================  ========  ========  ========  ========  ========
+=========================  ========  ========  ========  ========  ========  ========
+Figure                     d29d3da   53c9063   a03d34a   113daf5   47721d1   48d4abb
+=========================  ========  ========  ========  ========  ========  ========
+Fmax seed 1 (MHz)          64.15     70.84     66.46     70.57     74.86     73.58
+Fmax seed 2 (MHz)          65.39     68.16     71.33     64.81     79.93     71.37
+Fmax seed 3 (MHz)          63.32     not run   74.88     67.10     66.56     66.57
+Fmax seed 4 (MHz)          67.52     not run   70.94     68.36     69.36     67.84
+LUT4                       16,894    16,939    16,972    16,931    16,897    16,985
+CCU2C                      3,554     3,557     3,551     3,551     3,554     3,553
+TRELLIS_DPR16X4            534       534       534       534       534       546
+flip-flops                 17,314    17,511    17,521    17,560    17,541    17,553
+EBR, MULT18X18D            40, 44    40, 44    40, 44    40, 44    40, 44    40, 44
+logic cells after packing  28,936    28,991    29,008    28,965    28,943    29,107
+=========================  ========  ========  ========  ========  ========  ========
+
+48d4abb is the merge of main at 3de31a2, which brought the close module's
+false-lock hold and block control's slow-miss word. Main's own engine there
+synthesizes to 16,962 LUT4, 3,562 CCU2C, 546 TRELLIS_DPR16X4 and 17,326
+flip-flops (synthesis only, not placed), so against it the branch costs 5 LUT
+equivalents and 227 flip-flops.
 
 Worst path per seed (the ends of nextpnr's critical path)::
 
@@ -96,9 +102,13 @@ Worst path per seed (the ends of nextpnr's critical path)::
                    3.52 ns logic, 11.50 ns routing
    47721d1 seed 4: clk-to-q 0.46 Source u_trellis.tree_valid_TRELLIS_FF_Q_2.Q ...
                    setup 0.00 14.42 Source u_trellis.requests.waiting[1]_TRELLIS_FF_Q_1.M
+   48d4abb seed 3: clk-to-q 0.46 Source ring_clock_TRELLIS_FF_Q.Q ...
+                   routing 1.58 9.74 Net step_request (54,18) -> (52,39) ...
+                   setup 0.00 15.02 Source u_trellis.requests.pending[3]_TRELLIS_FF_Q.CE
+                   3.37 ns logic, 11.65 ns routing
 
-At 47721d1 the close's step request limits every seed, as it did three of
-four at 113daf5. The unit's ending outputs and the ring's turn decide the
+At 47721d1 and 48d4abb the close's step request limits every seed, as it
+did three of four at 113daf5. The unit's ending outputs and the ring's turn decide the
 hold, the close module forms the request and its kind, and the engine's
 request choice carries them into the unit's waiting request or its own
 deferred register. About 8 to 10 ns of it lie before the close module's
@@ -109,18 +119,19 @@ the seeds' moves between those commits are mostly placement.
 every seed at 47721d1 (``scripts/run_record.py``).
 
 ``make unit-multih-correlative-engine`` at 113daf5, at the merge of main
-(4c98b5a, the same RTL) and at 47721d1 gives every case equal to the class
-and every planted fault caught, with the same counts at all three::
+(4c98b5a, the same RTL), at 47721d1 and at 48d4abb gives every case equal to
+the class and every planted fault caught (13 at 48d4abb, whose main added
+one), with the same counts but for the restart case at 48d4abb (111,002)::
 
    directed seed 1: 91518 passed, 0 failed
    stress seed 3: 84512 passed, 0 failed
-   restart seed 3: 110909 passed, 0 failed
+   restart seed 3: 111002 passed, 0 failed (110909 before the merge)
    arrival seed 5: 379057 passed, 0 failed
    held close samples 736; steady state: 2210.3 clocks per block and slot, margin 1.390
    THROUGHPUT blocks=64 samples=16384 clocks=36468 ... margin=1.348 min_margin=1.300
 
 ==============================================  ===============  ===============
-Throughput case                                 d29d3da          47721d1
+Throughput case                                 d29d3da          48d4abb
 ==============================================  ===============  ===============
 margin, seeds 1 to 3                            1.345, 1.342,    1.348, 1.343,
                                                 1.339            1.338
