@@ -230,17 +230,20 @@ phase class, a clear flag for metrics that the model has just zeroed, and a
 fast flag for the closes in which the model moves the amplitude a quarter of
 the way. A fourth kind moves a slot's context words in or out (Context
 transfer below). The unit grants one request every eight clocks in slot order
-and keeps up to four in flight, told apart by a 2-bit tag. Its clocks,
-counted from the first chunk read G (the grant is decided in G - 1, at the
-earliest the clock after the request):
+and keeps up to four in flight, told apart by a 2-bit tag. Its clocks are
+counted from G, the first of the step's eight read clocks. The grant comes in
+G - 1, at the earliest the clock after the request (Grant below):
 
 ================  ============================================================
 Clock             Work
 ================  ============================================================
+G-1               grant, correlation chunk 0 read
 G..G+7            differential step: last-close correlations read, two patterns
                   a clock, group g of from-states in reads 2 g and 2 g + 1
-G+k (k 0..7)      correlation chunk k (patterns 2 k and 2 k + 1) read
-G+k+1             normalization to 11 bits (main), raw values held
+G+k-1 (k 0..7)    correlation chunk k (patterns 2 k and 2 k + 1) read
+G+k               chunk k's store and base words registered in the engine
+G+k+1             base added to chunk k, normalization to 11 bits (main), raw
+                  values held
 G+k+2             main: 16 products (value times the class's four cosine
                   sizes); all: scaling product of the high 18 bits, two sums
                   for the low 6 bits, pattern sizes
@@ -309,6 +312,21 @@ Module                                    Contents
                                           projection set, differential branch
                                           values
 ========================================  ======================================
+
+Grant
+~~~~~
+
+The engine registers a chunk's store and base words before it adds them,
+because the store's EBR output and its position multiplexer take most of a
+clock by themselves (Size). So the unit reads chunk k a clock before its read
+k, chunk 0 in the grant's own clock, and the sum still meets the
+normalization in G+k+1. That read must not wait for the whole grant decision,
+so the grant comes from registers. A request that is already waiting is
+chosen a clock ahead, with the read count, the last granted slot and the
+differential age as they will stand then. The request written in the last
+clock is granted only when no waiting one is, so it now goes after a waiting
+request that slot order would have put behind it. In an idle unit a request
+still has its grant in the next clock.
 
 Projection set
 ~~~~~~~~~~~~~~
@@ -444,10 +462,11 @@ They are taken only outside reset and are meant for a slot with no step in
 flight.
 
 Deadline. A close's step is requested in clock 0 of the close sample (R). When
-the unit is free the grant is decided in R + 1, the first read is in R + 2,
-and the results are visible from R + 29. A grant in the request's own clock
-would take another clock off, but the engine as built then differs from the
-class in blocks started from a loaded context, so the unit does not do it. The slot's next close comes four
+the unit is free the grant comes in R + 1 with the read of chunk 0, the
+step's reads run from R + 2, and the results are visible from R + 29. A grant
+in the request's own clock would take another clock off, but the engine as
+built then differs from the class in blocks started from a loaded context,
+so the unit does not do it. The slot's next close comes four
 samples later (R + 32) in most closes at 1.5 Mb/s and three (R + 24) at the
 soonest with the loop codes of the model: a symbol spans 4.17 samples, the
 largest differential timing step at code 12 is 0.19 symbol, and a step below
@@ -885,6 +904,13 @@ now cross a module port (amplitude, regions, projection set) are no longer
 mapped as memories, which is the likely cause of the 82 LUT4 more, but no
 part was measured alone (``runs/multih-trellis-shared-01``).
 
+With the grant from registers and the chunk read a clock ahead (47721d1,
+the unit of 48d4abb) the unit alone takes 9,924 LUT4, 1,500 CCU2C, 98 TRELLIS_DPR16X4 and 9,500
+flip-flops and reaches 98.35, 100.32 and 99.18 MHz on seeds 1 to 3, against
+106.42, 112.44 and 105.56 MHz for the unit of d29d3da timed the same way. Its
+worst paths are the running best's enable and the grant's choice of a
+waiting slot into its transfer flag (``runs/multih-correlative-engine-06``).
+
 The whole engine alone (``make multih-correlative-engine-timing`` at
 3a7d3c8, seeds 1 and 2) takes 18,576 LUT4, 3,167 CCU2C and 483
 TRELLIS_DPR16X4, so 26,842 LUT equivalents against 12,000, with 24 EBR
@@ -947,7 +973,8 @@ arithmetic, below. The word port and the previous-correlation ports are still in
 the unit alone (382 for the word port at 9b5ea80), and the engine ties them
 off, so synthesis of the whole engine removes them.
 
-The engine alone (``make multih-correlative-engine-timing``) gives:
+Until d29d3da the engine alone (``make multih-correlative-engine-timing``,
+then on seeds 1 and 2) gave:
 
 ==========================  ==================  ==================  ==================  ==================  ==================  ==================  ==================
 Figure                      b4cf4c7             4949409             7849cc1             5dc9ba4             9757c3d             4f75237             7323b4d
@@ -961,27 +988,43 @@ logic cells after packing   26,364              27,437              27,629      
 Fmax, seeds 1 and 2 (MHz)   67.60, 68.45        64.07, 66.68        66.88, 69.09        68.90, 61.47        67.01, 64.77        66.17, 64.98        64.15, 65.39
 ==========================  ==================  ==================  ==================  ==================  ==================  ==================  ==================
 
-At every commit and on both seeds the worst path is the chunk's: the ring
-store's EBR output, its position multiplexer, the add of the base and the
-unit's normalization in one clock (14.92 and 15.44 ns at 9757c3d, 15.59 and
-15.29 ns at 7323b4d). At d2e821e, where a restart resumes at the close before
-the search, the engine takes 16,910 LUT4, 3,552 CCU2C and 534
-TRELLIS_DPR16X4 (26,150 LUT equivalents, 12 more than at 7323b4d), 17,314
-flip-flops and 28,950 logic cells after packing, and reaches 68.30 and
-64.21 MHz on the same path (14.64 and 15.57 ns). The restart's first build (7bd033a), which compared
-the owed vote in clock 0, was the exception at 51.03 and 47.85 MHz, with the
-vote's compare on the step request's path
-(``runs/multih-correlative-restart-01``). The
-transfer sides are not on it. At 39667af, with the vote's compare and the
-presence update in the result's clock, seed 1 reached 60.27 MHz on that path
-instead (16.59 ns, 11.66 ns of it routing), and seed 2 62.64 MHz on the chunk
-path (``runs/multih-correlative-engine-05``). At 485e08f the loader's choice of the slot to
-read ahead, then a chain of four compares, was the worst path on seed 2
-(17.2 ns), and it is now registered. Built with ``CHUNK_PIPELINED``, which
-the unit cannot take, the engine reached 91.83 and 76.27 MHz at ab47e4b,
-limited by the close module's shared gain shifter and by routing from the
-ring's clock into an accumulator's write data. That build was not timed
-again.
+Up to 7323b4d the worst path on every seed was the chunk's: the ring store's
+EBR output, its position multiplexer, the add of the base and the unit's
+normalization in one clock (15.59 and 15.29 ns at 7323b4d). At d2e821e, where
+a restart resumes at the close before the search, the engine took 16,910
+LUT4, 3,552 CCU2C and 534 TRELLIS_DPR16X4 (26,150 LUT equivalents), 17,314
+flip-flops and 28,950 logic cells after packing, and reached 68.30 and
+64.21 MHz on the same path (14.64 and 15.57 ns). The chunk is now
+registered before the add (Grant, Block control), and the timing target runs
+seeds 1 to 4 and fails below 100 MHz on any of them:
+
+=============================  ==========================  ==========================
+Figure                         d29d3da (RTL of 7323b4d)    48d4abb
+=============================  ==========================  ==========================
+LUT4, CCU2C, TRELLIS_DPR16X4   16,894, 3,554, 534          16,985, 3,553, 546
+LUT equivalents                26,138                      26,275
+flip-flops                     17,314                      17,553
+EBR, multipliers               40, 44                      40, 44
+logic cells after packing      28,936                      29,107
+Fmax, seeds 1 to 4 (MHz)       64.15, 65.39, 63.32, 67.52  73.58, 71.37, 66.57, 67.84
+=============================  ==========================  ==========================
+
+48d4abb also carries main's changes of the close module and block control up
+to 3de31a2, whose engine synthesizes to 16,962 LUT4, 3,562 CCU2C and 546
+TRELLIS_DPR16X4 (26,270 LUT equivalents) and 17,326 flip-flops, so the
+registered chunk and the changes around it cost 5 LUT equivalents and 227
+flip-flops. The chunk no longer limits any seed. Every seed now ends on the
+close's step request (13.59 to 15.02 ns, 10.0 to 11.7 ns of it routing). The
+ring's turn and the unit's ending outputs decide whether the close sample is
+held, the close module forms the request and its kind (from the restart test
+and the schedule's compare of the lock count), and the engine's choice
+between a close's request and a deferred one carries both into the unit's
+waiting request. At 113daf5 one seed ended instead on a start's loaded loop
+word through the close module's division of the search position
+(14.17 ns), and between builds the request path moves a seed by up to 10 MHz
+with placement (``runs/multih-correlative-engine-06``). To reach 100 MHz the
+close's request, or the hold that gates it, must be formed a clock earlier,
+and the start's path into the close module must be split as well.
 
 The deferred differential error (cd74373) adds 64 flip-flops and their
 read and write selection to the close module. Synthesis by part gives the
@@ -1360,7 +1403,11 @@ yet free when a slot of a higher rank has its load in.
 
 When the slot is free, the start writes the unit's amplitude and posts a load
 transfer, the ring takes its words as the slot passes stage 4, and the close
-module and the unit take their slot state. The block's samples then begin
+module and the unit take their slot state. The test for a free slot is
+registered. Once a slot is idle, each of its terms can only change towards a
+start until the start itself, so a test a clock old never starts a slot too
+soon, and a simulation assertion checks that the present test agrees at every
+start. The block's samples then begin
 while the transfer goes on, and its first close waits for the transfer's end
 as any close waits for its slot's last step. The loader keeps the load side
 until the transfer has ended. In the throughput case the start takes 6
@@ -1379,13 +1426,14 @@ at the request. A start's load and a block end's store wait in the same
 registers until a clock without a close's step, and a slot never has two
 requests in the unit (a simulation assertion checks it).
 
-The unit as built takes chunk k in clock G + k + 1, so the store's EBR
-output, its position multiplexer, the add and the unit's normalization fall
-in one clock, the engine's worst path (Size). Built with ``CHUNK_PIPELINED``
-set, the engine registers the store's and the base memory's outputs and then
-their sum, and a chunk reaches the unit in G + k + 3 from a register. The
-rebuilt unit must take it there. The block end waits for its chunk in either
-case.
+The unit reads chunk k in G + k - 1 (Grant). The engine registers the
+store's word, gated by the copy flag, and the base memory's word, gated by
+the base flag, in the next clock, and their sum goes into the unit's
+normalization in G + k + 1. The block end's chunks take the same two clocks.
+Since chunk 0 can be read in the clock after the close's request, the slot's
+store half is taken with the close itself, while its base and copy flags,
+read a clock after the chunk, follow a clock behind the ring as the sample
+count does.
 
 The close logic (``multih_correlative_close.sv``) follows the class's event
 logic and is kept apart so that the acquisition rules can be redone. It posts
@@ -1521,8 +1569,10 @@ tail and frees the slot. In the throughput case that takes 54 clocks a block.
 The context then goes from the store side, the chunk memory and the scalar
 registers into the store buffer (1,024 x 36, slot and block parity), one
 word a clock, and the shared finalizer (K = 1) sends the record and the
-store. The slot may start its next block meanwhile, and the next block end
-waits for the store buffer writes. The finalizer takes the next ready slot
+store. The store side's lane word is registered on the way, so the lane
+memories' read and the choice of the word fall in different clocks. The slot
+may start its next block meanwhile, and the next block end waits for the
+store buffer writes. The finalizer takes the next ready slot
 after the one it served last, because with the lowest slot first a slot's
 blocks waited behind the others' under back-pressure (at 15% ``st_ready``
 and ``out_ready`` the slowest block of stress seed 8 took 40,001 to 45,000
@@ -1606,7 +1656,11 @@ its words back), arrival seeds 1 to 4 (216,574 to 216,628, seed 4 with one
 restart after closes of poor quality), 5 and 6 (379,090 and 378,883) and
 the throughput case (110,394, margin 1.345). Each held close
 sample reads its sample again, and that read is checked, so the counts fall
-with the held samples. At 4f75237, before rule 5, arrival seed 4 differed
+with the held samples. From a03d34a the grant order and the start's clock
+differ, so the counts move (directed 91,518, stress 57,697 to 84,512,
+restart 110,909 with two restarts owing their vote, swap 91,454, throughput
+110,382 with margin 1.348), and at 48d4abb every case still agrees with the
+class in every word. At 4f75237, before rule 5, arrival seed 4 differed
 from channel 2 block 27 on and acquire-slow from channel 2 block 14 on, both
 where the class drops a wrong lock after closes of poor quality. At d2e821e,
 where a restart resumes at the close before the search, every case still
@@ -1646,8 +1700,5 @@ Known gaps of the plan
 - The unit takes the pair correlations of a close directly on its chunk port.
   The difference of two snapshots, which the plan puts in the unit, is not
   built.
-- The unit takes its chunks one clock after their read, which leaves the
-  engine's worst path in one clock (Size). A unit that takes chunk k in
-  G + k + 3 lets the engine be built with ``CHUNK_PIPELINED``.
 - Review rows 40, 42, 47, 48 and 52 are open and row 41 is built
   otherwise (``doc/design_review.rst``).

@@ -10,12 +10,6 @@
 // block rules are those of the SOQPSK engine.
 module multih_correlative_engine
   import tlmrx_pkg::*;
-#(
-  // Set, the ring's and the base memory's outputs are registered and then
-  // their sum, so the trellis unit must take chunk k three clocks after its
-  // read; the unit as built takes it one clock after
-  parameter bit CHUNK_PIPELINED = 1'b0
-)
 (
   input  logic        clk,
   input  logic        rst,
@@ -592,6 +586,7 @@ module multih_correlative_engine
         else $error("step of slot %0d posted over another request", step_slot);
       if (load_post) assert (!deferred[start_slot] && !unit_busy[start_slot] && !(store_post && capture_slot == start_slot))
         else $error("load transfer of slot %0d posted over another request", start_slot);
+      if (load_post) assert (start_free) else $error("slot %0d started on a stale test", start_slot);
       if (store_post) assert (!deferred[capture_slot] && !unit_busy[capture_slot])
         else $error("store transfer of slot %0d posted over another request", capture_slot);
     end
@@ -674,49 +669,36 @@ module multih_correlative_engine
   logic [95:0] chunk_value;
   logic        chunk_arrived;      // the block end's chunk is in chunk_value
   logic [2:0]  chunk_arrived_index;
-  logic [2:0]  chunk_arrival [3];  // its index, one to three clocks after the read
+  logic [2:0]  chunk_arrival [2];  // its index, one and two clocks after the read
 
   always_ff @(posedge clk) begin
     unit_chunk_taken_slot <= unit_chunk_slot;
     chunk_by_capture      <= capture_chunk_read && !rst;
     chunk_arrival[0]      <= capture_chunk_index[2:0];
     chunk_arrival[1]      <= chunk_arrival[0];
-    chunk_arrival[2]      <= chunk_arrival[1];
   end
 
   assign chunk_copy = chunk_by_capture || use_copy[unit_chunk_taken_slot];
   assign chunk_base = chunk_by_capture ? cap_no_close : use_base[unit_chunk_taken_slot];
 
-  if (CHUNK_PIPELINED) begin : g_chunk_pipelined
-    logic [95:0] store_part, base_part;
-    logic        copy_held, base_held, capture_held, arrived;
+  // The read data is registered before the add, because the EBR's output
+  // and the position multiplexer leave no time for it in their own clock. The
+  // unit therefore reads chunk k a clock ahead of its step's read k.
+  logic [95:0] store_part, base_part;
+  logic        capture_held;
 
-    always_ff @(posedge clk) begin
-      store_part   <= ring_chunk_data;
-      base_part    <= base_q;
-      copy_held    <= chunk_copy;
-      base_held    <= chunk_base;
-      capture_held <= chunk_by_capture;
-      arrived      <= capture_held;
-      for (int v = 0; v < 4; v++) begin
-        chunk_value[24 * v +: 24] <= (copy_held ? store_part[24 * v +: 24] : 24'd0) +
-                                     (base_held ? base_part[24 * v +: 24] : 24'd0);
-      end
-    end
-
-    assign chunk_arrived = arrived;
-    assign chunk_arrived_index = chunk_arrival[2];
-  end else begin : g_chunk_direct
-    always_comb begin
-      for (int v = 0; v < 4; v++) begin
-        chunk_value[24 * v +: 24] = (chunk_copy ? ring_chunk_data[24 * v +: 24] : 24'd0) +
-                                    (chunk_base ? base_q[24 * v +: 24] : 24'd0);
-      end
-    end
-
-    assign chunk_arrived = chunk_by_capture;
-    assign chunk_arrived_index = chunk_arrival[0];
+  always_ff @(posedge clk) begin
+    store_part   <= chunk_copy ? ring_chunk_data : '0;
+    base_part    <= chunk_base ? base_q : '0;
+    capture_held <= chunk_by_capture;
   end
+
+  always_comb begin
+    for (int v = 0; v < 4; v++) chunk_value[24 * v +: 24] = store_part[24 * v +: 24] + base_part[24 * v +: 24];
+  end
+
+  assign chunk_arrived       = capture_held;
+  assign chunk_arrived_index = chunk_arrival[1];
 
   assign unit_chunk_data = chunk_value;
 
@@ -868,11 +850,16 @@ module multih_correlative_engine
   assign fetch_pick      = fetch_best.slot;
   assign fetch_best_rank = fetch_best.rank;
 
-  logic start_ready;
-  assign start_ready = status[start_slot] == S_IDLE && !area_busy[start_slot][!area[start_slot]] &&
-                       !(capture_front && capture_slot == start_slot) &&
-                       !(final_ready[start_slot] && final_area[start_slot] == !area[start_slot]) &&
-                       !deferred[start_slot] && !unit_busy[start_slot];
+  // The start's test is registered. Once the slot is idle, each of its terms
+  // can only turn towards a start, except by the start itself, so a test a
+  // clock old is safe (a simulation assertion checks it).
+  logic start_free, start_ready;
+  assign start_free = status[start_slot] == S_IDLE && !area_busy[start_slot][!area[start_slot]] &&
+                      !(capture_front && capture_slot == start_slot) &&
+                      !(final_ready[start_slot] && final_area[start_slot] == !area[start_slot]) &&
+                      !deferred[start_slot] && !unit_busy[start_slot];
+
+  always_ff @(posedge clk) start_ready <= start_free && !load_post && !rst;
 
   function automatic logic trellis_word(input logic [6:0] number, input logic locked);
     return number >= 7'd44 && (locked ? number <= 7'd107 : number <= 7'd59);
@@ -1259,9 +1246,20 @@ module multih_correlative_engine
     endcase
   endfunction
 
+  // The store buffer word is formed a clock behind the count, from the
+  // store side's lane word registered in between, which keeps the lane
+  // memories' read off the word choice
+  logic [6:0]  store_index;
+  logic        store_copy;
+
+  always_ff @(posedge clk) begin
+    store_index <= store_count;
+    store_copy  <= capture == C_STORE && !rst;
+  end
+
   logic [6:0] scalar_number;
   always_comb begin
-    case (store_count[3:0])
+    case (store_index[3:0])
       4'd0:  scalar_number = 7'd0;
       4'd1:  scalar_number = 7'd1;
       4'd2:  scalar_number = 7'd2;
@@ -1315,7 +1313,10 @@ module multih_correlative_engine
     if (transfer_pair_valid) store_pair[transfer_pair_index] <= transfer_pair_q;
   end
 
-  assign store_pair_q = store_pair[store_count[3:1]];
+  assign store_pair_q = store_pair[store_index[3:1]];
+
+  logic [35:0] store_lane_word;
+  always_ff @(posedge clk) store_lane_word <= store_lane_q[store_lane];
 
 `ifndef SYNTHESIS
   // Only the block end's own store transfer gives words
@@ -1333,28 +1334,28 @@ module multih_correlative_engine
   logic [35:0] store_value;
   logic [95:0] store_chunk;
 
-  assign store_chunk   = chunk_buffer[store_count[4:2]];
+  assign store_chunk   = chunk_buffer[store_index[4:2]];
 
   always_comb begin
     logic words_live;
     logic [17:0] pattern;
     words_live = cap_live && !cap_lost && !capture_gap;
-    pattern    = store_count[0] ? store_pair_q[35:18] : store_pair_q[17:0];
-    if (!store_count[6]) begin
-      store_number = 7'd44 + 7'(store_count[5:0]);
-      store_value  = words_live && (cap_locked || store_count[5:4] == 2'd0) ? store_lane_q[store_lane] : 36'd0;
-    end else if (!store_count[5]) begin
-      store_number = 7'd4 + 7'(store_count[4:0]);
-      store_value  = capture_gap ? 36'd0 : {12'd0, store_chunk[24 * store_count[1:0] +: 24]};
-    end else if (!store_count[4]) begin
+    pattern    = store_index[0] ? store_pair_q[35:18] : store_pair_q[17:0];
+    if (!store_index[6]) begin
+      store_number = 7'd44 + 7'(store_index[5:0]);
+      store_value  = words_live && (cap_locked || store_index[5:4] == 2'd0) ? store_lane_word : 36'd0;
+    end else if (!store_index[5]) begin
+      store_number = 7'd4 + 7'(store_index[4:0]);
+      store_value  = capture_gap ? 36'd0 : {12'd0, store_chunk[24 * store_index[1:0] +: 24]};
+    end else if (!store_index[4]) begin
       // Words 110 and 111 also carry the offset level and word 113 the slow
       // miss, which a gap keeps, and word 112 the deferred differential
       // error, which a gap clears
-      store_number = 7'd110 + 7'(store_count[3:0]);
-      store_value  = {store_count[3:0] == 4'd0 ? {6'd0, cap_offset_level[23:12]} :
-                      store_count[3:0] == 4'd1 ? {6'd0, cap_offset_level[11:0]} :
-                      store_count[3:0] == 4'd2 && !capture_gap ? {2'd0, cap_deferred} :
-                      store_count[3:0] == 4'd3 ? {2'd0, cap_slow_miss} : 18'd0,
+      store_number = 7'd110 + 7'(store_index[3:0]);
+      store_value  = {store_index[3:0] == 4'd0 ? {6'd0, cap_offset_level[23:12]} :
+                      store_index[3:0] == 4'd1 ? {6'd0, cap_offset_level[11:0]} :
+                      store_index[3:0] == 4'd2 && !capture_gap ? {2'd0, cap_deferred} :
+                      store_index[3:0] == 4'd3 ? {2'd0, cap_slow_miss} : 18'd0,
                       capture_gap ? 18'd0 : {pattern[8:0], pattern[17:9]}};
     end else begin
       store_number = scalar_number;
@@ -1363,7 +1364,7 @@ module multih_correlative_engine
   end
 
   always_ff @(posedge clk) begin
-    store_write         <= capture == C_STORE && !rst;
+    store_write         <= store_copy && !rst;
     store_write_address <= {capture_slot, capture_area, store_number};
     store_write_data    <= store_value;
   end
@@ -1490,10 +1491,12 @@ module multih_correlative_engine
 
   // The block's count of samples and its close fields follow a clock behind
   // the ring, which keeps the wide sample-valid net off their registers. The
-  // slot's next read comes six clocks later and its step's first chunk read
-  // two, so both see the new values.
+  // slot's next read comes six clocks later, and its step's first chunk
+  // takes the base and copy flags two clocks later at the soonest, so both
+  // see the new values. The close's store half is taken with the close
+  // itself, because that chunk is read as early as the next clock.
   logic       sample_taken, sample_taken_last;
-  logic       close_taken, close_taken_half;
+  logic       close_taken;
   logic [1:0] sample_taken_slot;
 
   always_ff @(posedge clk) begin
@@ -1501,7 +1504,6 @@ module multih_correlative_engine
     sample_taken_last <= ring_sample_last;
     sample_taken_slot <= turn_slot;
     close_taken       <= ring_close && !rst;
-    close_taken_half  <= ring_close_half;
   end
 
   // Slot control
@@ -1560,9 +1562,9 @@ module multih_correlative_engine
         consumed[sample_taken_slot] <= consumed[sample_taken_slot] + 9'd1;
         if (sample_taken_last) status[sample_taken_slot] <= S_DRAIN;
       end
+      if (ring_close) close_half[turn_slot] <= ring_close_half;
       if (close_taken) begin
         no_close[sample_taken_slot]   <= 1'b0;
-        close_half[sample_taken_slot] <= close_taken_half;
         use_base[sample_taken_slot]   <= no_close[sample_taken_slot];
         // A close in the block's first sample comes from a loaded event, and
         // the ring has no copy of it
