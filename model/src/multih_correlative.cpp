@@ -36,9 +36,10 @@ constexpr std::uint32_t kReducedSurvivorMask = 0x3FFFFF;
 // symbol apart, which spans two symbols and so both index sequences. From
 // search_end it steers frequency and timing alone, and at lock_end the main
 // trellis takes over with the phase loop four times wider until wide_end and
-// twice until medium_end, and its timing loop from timing_start. A noisy
-// carrier gets longer windows and a last stretch at a lower differential
-// gain (gear_down to lock_end).
+// twice until medium_end. Its timing loop starts at timing_start and, with a
+// clean carrier, runs wider over the same two stretches. A noisy carrier gets
+// longer windows and a last stretch at a lower differential gain (gear_down
+// to lock_end).
 constexpr unsigned kHypotheses = 12;
 
 struct Schedule {
@@ -672,6 +673,12 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   // Loop filters. Right after the hand-over the phase loop runs wider to
   // pull in what the frequency loops left.
   const unsigned wide = !tracking ? 0 : s.lock_count < plan.wide_end ? 2 : s.lock_count < plan.medium_end ? 1 : 0;
+  // A clean carrier's timing codes both rise by 3 a stretch, so the loop
+  // that starts from a zero integrator at the hand-over reaches a bit-rate
+  // error of 1,000 ppm within the wide stretch, damped at about 0.5 instead
+  // of 0.06. A noisy carrier keeps its codes, because at 6 dB the wider loop
+  // left one more of the model test's 1.5 Mb/s bursts on a false lock.
+  const unsigned timing_wide = s.noise == 0 ? 3 * wide : 0;
   // The differential frequency loop runs at its own gain during the search
   // and at twice that after it. The hand-over residual matters more than the
   // jitter of the higher gain, because the main trellis locks falsely a few
@@ -683,17 +690,20 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   s.frequency += static_cast<std::uint32_t>(gain_term(frequency_error, differential_code));
   s.frequency += static_cast<std::uint32_t>(gain_term(phase_error, gains_.phase_integral ? gains_.phase_integral + 2 * wide : 0));
   phase_step = gain_term(phase_error, gains_.phase_proportional ? gains_.phase_proportional + 2 * wide : 0);
-  const std::int64_t limit = static_cast<std::int64_t>(descriptor_.rate >> 12);
+  // Timing integrator held within rate / 512 (about 2,000 ppm)
+  const std::int64_t limit = static_cast<std::int64_t>(descriptor_.rate >> 9);
+  const unsigned integral_code = gains_.timing_integral ? gains_.timing_integral + timing_wide : 0;
   std::int64_t integral = static_cast<std::int64_t>(static_cast<std::int32_t>(s.timing_integral)) +
-                          (tracking ? gain_term(timing_error, gains_.timing_integral) : 0);
+                          (tracking ? gain_term(timing_error, integral_code) : 0);
   if (integral > limit || integral < -limit) timing_limits_++;
   integral = std::max(-limit, std::min(limit, integral));
   s.timing_integral = static_cast<std::uint32_t>(integral);
   // A clean carrier steers its timing at four times the gain after the
-  // search. The main trellis holds the hand-over timing for 64 symbols and
-  // pulls in over tens of blocks, so the first flagged stamps carry it.
+  // search. The main trellis holds the hand-over timing for 64 symbols, so
+  // the first flagged stamps carry it.
   const bool clean_tail = !tracking && s.noise == 0 && gains_.timing_proportional != 0;
-  timing_step = gain_term(timing_error, gains_.timing_proportional + (clean_tail ? 2 : 0));
+  const unsigned proportional_code = gains_.timing_proportional ? gains_.timing_proportional + timing_wide : 0;
+  timing_step = gain_term(timing_error, proportional_code + (clean_tail ? 2 : 0));
   if (s.walk > 0) {
     timing_step += kSixth;
     s.walk--;
@@ -843,6 +853,11 @@ void MultihCorrelativeDemodulator::step(std::uint64_t word) {
     drop_lock();
     s.frequency = 0;
   }
+
+  // The timing integrator holds zero outside the lock. A lock that was
+  // dropped had steered it from wrong decisions, and kept, it drifts the
+  // next search by up to its limit, 2,000 ppm.
+  if (!s.locked) s.timing_integral = 0;
 
   // The loop takes the discriminator scaled by a reciprocal of the power, so
   // its time constant does not step with the amplitude

@@ -112,6 +112,9 @@ bool from_lock = false;
 // The block that run() marks with gap_block is a flush block instead
 bool flush_instead = false;
 
+// Bit-clock error of the transmitter in run(), ppm
+double bit_clock_ppm = 0.0;
+
 // Noisy burst through the model in blocks of 256 samples
 Run run(double bit_rate, double offset, double ebn0_db, int blocks, unsigned seed, int gap_block = -1,
         double doppler = 0.0, const std::vector<FadePoint>& fade = {}, double timing = 0.37,
@@ -127,6 +130,7 @@ Run run(double bit_rate, double offset, double ebn0_db, int blocks, unsigned see
   imp.carrier_offset = offset;
   imp.carrier_phase = from_lock ? 0.0 : carrier_phase;
   imp.timing_offset = (from_lock ? 14.0 : timing) / bit_rate;
+  imp.timing_ppm = bit_clock_ppm;
   imp.doppler_rate = doppler;
   imp.fade = fade;
   r.modulator = new Modulator(Waveform::ArtmCpm, bit_rate, r.sent, imp, kSampleRate);
@@ -885,6 +889,69 @@ void test_six_db_statistics(double bit_rate, int seeds) {
   check(false_locks == 0, name, false_locks, 0);
 }
 
+// Noise-free carriers within 10 kHz whose bit clock is off by low to high
+// ppm either way, from random starts (phase, timing over two symbols, 200
+// and 482 LSB), 44 blocks. Every burst must set its flag by block 30 and keep
+// it from block 40, have no wrong bit under the flag from 256 bits after
+// acquisition, and stamp every record from acquisition within 167 ns.
+void test_bit_clock_error(double bit_rate, double low, double high, int bursts) {
+  int within = 0;
+  int placed = 0;
+  long wrong = 0;
+  double worst = 0.0;
+  long misses = 0;
+  for (int k = 0; k < bursts; k++) {
+    const unsigned seed = 9500 + 100 * static_cast<unsigned>(bit_rate / 0.5e6) + static_cast<unsigned>(low / 10) + static_cast<unsigned>(k);
+    std::mt19937_64 generator(seed);
+    std::uniform_real_distribution<double> unit(0.0, 1.0);
+    const double sign = unit(generator) < 0.5 ? -1.0 : 1.0;
+    bit_clock_ppm = sign * (low + (high - low) * unit(generator));
+    const double offset = 20e3 * unit(generator) - 10e3;
+    const double phase = 2.0 * M_PI * unit(generator);
+    const double timing = 4.0 * unit(generator);
+    const double amplitude = unit(generator) < 0.5 ? 200.0 : 482.0;
+    const Run r = run(bit_rate, offset, 100.0, 44, seed, -1, 0.0, {}, timing, amplitude, phase);
+    bit_clock_ppm = 0.0;
+
+    long first = -1;
+    long clear_after = 0;
+    for (std::size_t b = 0; b < r.locked.size(); b++) {
+      if (r.locked[b] && first < 0) first = static_cast<long>(b);
+      if (b >= 40 && !r.locked[b]) clear_after++;
+    }
+    within += first >= 0 && first <= 30 && clear_after == 0;
+
+    const Placement p = place(r);
+    placed += p.aligned;
+    misses += !p.aligned;
+    for (std::size_t b = static_cast<std::size_t>(std::max(0L, p.acquisition)); p.aligned && b < r.locked.size(); b++) {
+      if (r.locked[b]) {
+        for (long i = std::max(p.from, r.first_index[b]); i < record_end(r, b); i++) wrong += wrong_bit(r, i, p.offset);
+      }
+      const long j = r.first_index[b] + p.offset;
+      if (record_end(r, b) == r.first_index[b] || j < 0 || j >= static_cast<long>(r.sent.size())) {
+        misses++;
+        continue;
+      }
+      const double pin = r.modulator->bit_time(static_cast<std::size_t>(j));
+      const double stamp = (static_cast<double>(r.first_time[b]) - 1000000.0) * 1e-7;
+      worst = std::max(worst, std::fabs(stamp - pin) * 1e9);
+    }
+    delete r.modulator;
+  }
+
+  char name[160];
+  std::snprintf(name, sizeof name, "%.1f Mb/s %.0f to %.0f ppm no noise: bursts within the flag limits", bit_rate / 1e6,
+                low, high);
+  check(within == bursts, name, within, bursts);
+  std::snprintf(name, sizeof name, "%.1f Mb/s %.0f to %.0f ppm no noise: wrong bits under the flag (%d of %d placed)",
+                bit_rate / 1e6, low, high, placed, bursts);
+  check(placed == bursts && wrong == 0, name, static_cast<double>(wrong), 0);
+  std::snprintf(name, sizeof name, "%.1f Mb/s %.0f to %.0f ppm no noise: worst first-bit stamp, ns (%ld misses)",
+                bit_rate / 1e6, low, high, misses);
+  check(misses == 0 && worst <= 167.0, name, worst, 167.0);
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -935,6 +1002,10 @@ int main(int argc, char** argv) {
   test_transmitted_statistics(1.5e6, 8);
   test_six_db_statistics(1.5e6, 16);
   test_six_db_statistics(0.5e6, 16);
+  for (const double rate : {0.5e6, 1.0e6, 1.5e6}) {
+    test_bit_clock_error(rate, 200.0, 500.0, 16);
+    test_bit_clock_error(rate, 500.0, 1000.0, 16);
+  }
 
   // Lock flag
   const double rates[4] = {1.5e6, 1.0e6, 0.78e6, 0.5e6};
