@@ -536,7 +536,7 @@ module multih_correlative_close (
     logic [5:0]         integral_code;
     logic [5:0]         frequency_code;
     logic [5:0]         timing_code;
-    logic [4:0]         timing_integral_code;
+    logic [5:0]         timing_integral_code;
     logic               sixth;
     logic [3:0]         walk_next;
     logic               locked_next;
@@ -551,6 +551,7 @@ module multih_correlative_close (
     logic [3:0]         hypothesis;
     logic               window_end;
     logic [1:0]         wide;
+    logic [2:0]         timing_wide;
     logic [4:0]         differential_code;
     logic signed [20:0] timing_error;
     logic               clean_tail;
@@ -565,6 +566,8 @@ module multih_correlative_close (
     differential_code = first.acquisition == 5'd0 ? 5'd0 : searching ? first.acquisition :
                         first.count_next < plan.gear_down ? first.acquisition + 5'd1 : first.acquisition - 5'd1;
     clean_tail = !first.tracking && first.noise == 2'd0 && first.timing_code != 5'd0;
+    // a clean carrier's timing codes rise by 3 a stretch after the hand-over
+    timing_wide = first.noise == 2'd0 ? 3'(wide) + {wide, 1'b0} : 3'd0;
 
     // The presence is read here because the vote of the slot's last close
     // may be written as late as clock 1
@@ -593,8 +596,10 @@ module multih_correlative_close (
     errors.phase_code           <= first.phase_code == 6'd0 ? 6'd0 : first.phase_code + 6'(2 * wide);
     errors.integral_code        <= first.integral_code == 6'd0 ? 6'd0 : first.integral_code + 6'(2 * wide);
     errors.frequency_code       <= 6'(differential_code);
-    errors.timing_code          <= 6'(first.timing_code) + (clean_tail ? 6'd2 : 6'd0);
-    errors.timing_integral_code <= first.timing_integral_code;
+    errors.timing_code          <= (first.timing_code == 5'd0 ? 6'd0 : 6'(first.timing_code) + 6'(timing_wide)) +
+                                   (clean_tail ? 6'd2 : 6'd0);
+    errors.timing_integral_code <= first.timing_integral_code == 5'd0 ? 6'd0 :
+                                   6'(first.timing_integral_code) + 6'(timing_wide);
     // A window end always leaves a walk of at least one, which steps the timing now
     errors.sixth                <= window_end || first.walk != 4'd0;
     errors.walk_next            <= window_end ? 4'd0 : first.walk == 4'd0 ? 4'd0 : first.walk - 4'd1;
@@ -633,7 +638,7 @@ module multih_correlative_close (
       first_error  = 32'(errors.timing_error);
       first_code   = errors.timing_code;
       second_error = errors.tracking ? 32'(errors.timing_error) : 32'd0;
-      second_code  = 6'(errors.timing_integral_code);
+      second_code  = errors.timing_integral_code;
     end
     timing_term   = gain_term(first_error, first_code);
     integral_term = gain_term(second_error, second_code);

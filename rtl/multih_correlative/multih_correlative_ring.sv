@@ -802,7 +802,7 @@ module multih_correlative_ring (
         if (moved.close) begin
           logic signed [32:0] integral, limit;
           integral = 33'(moved.integral) + 33'(integral_step);
-          limit    = 33'(moved.rate >> 12);
+          limit    = 33'(moved.rate >> 9);
           if (integral > limit)       integral = limit;
           else if (integral < -limit) integral = -limit;
           moved.integral    = integral[31:0];
@@ -822,6 +822,8 @@ module multih_correlative_ring (
       moved.scaled_steps = reciprocal_steps;
       moved.error_steps  = error_steps;
       moved.restart      = 1'b0;
+      // the timing integrator holds zero outside the lock
+      if (!locked_final) moved.integral = '0;
       if (moved.valid) begin
         if (moved.close) begin
           moved.frequency       = moved.frequency + frequency_step;

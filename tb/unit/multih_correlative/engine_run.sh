@@ -21,6 +21,7 @@ done
 "$bench" --case acquire-slow || status=1
 "$bench" --case restart --seed 3 || status=1
 "$bench" --case swap || status=1
+"$bench" --case ppm || status=1
 for seed in 1 2 3 4 5 6; do
   ${PYTHON:-python3} scripts/run_known.py unit-multih-correlative-engine-arrival-$seed -- \
     "$bench" --case arrival --seed "$seed" || status=1
@@ -134,4 +135,13 @@ fi
 # A ring that keeps its frequency word at a carrier's arrival
 planted ring arrival_frequency "--case arrival" "a ring that keeps its frequency at an arrival" "" \
   -e "s/if (arrival_held) moved.frequency = '0;/if (arrival_held) moved.frequency = moved.frequency;/"
+
+# The timing integrator's old limit (rate / 4096), an integrator kept through
+# a dropped lock, and a clean carrier's timing codes without the wide stretch
+planted ring integral_limit "--case ppm" "the old timing integrator limit" "" \
+  -e "s/limit    = 33'(moved.rate >> 9);/limit    = 33'(moved.rate >> 12);/"
+planted ring integral_kept "--case ppm" "a timing integrator kept through a dropped lock" "" \
+  -e "s/if (!locked_final) moved.integral = '0;/if (!locked_final) moved.integral = moved.integral;/"
+planted close timing_narrow "--case ppm" "timing codes without the wide stretch" "" \
+  -e "s/timing_wide = first.noise == 2'd0 ? 3'(wide) + {wide, 1'b0} : 3'd0;/timing_wide = 3'd0;/"
 exit $status

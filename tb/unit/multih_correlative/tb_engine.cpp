@@ -87,6 +87,7 @@ struct Channel {
   double ebn0 = 12.0;
   double amplitude = 4000.0;
   double symbol_phase = 0.0;      // symbols
+  double bit_clock_ppm = 0.0;
   std::vector<FadePoint> fade;
   std::size_t silent_from = SIZE_MAX;   // samples from here on are zero
   std::uint32_t rate = 0;
@@ -130,6 +131,7 @@ struct Flight {
   bool differs = false;           // trellis words or correlations differ from the slot's last stored context
   int restarts = 0;               // losses of lock and carrier arrivals in the model
   int poor_restarts = 0;          // locks dropped after closes of poor quality
+  bool limited = false;           // the model's timing integrator reached its limit
 };
 
 struct Load {
@@ -159,6 +161,7 @@ void make_samples(Channel& channel, std::size_t count, std::uint64_t seed) {
   impairments.doppler_rate = channel.doppler;
   impairments.carrier_phase = static_cast<double>(generator() % 1000) * 0.00628;
   impairments.timing_offset = (-2.0 - channel.symbol_phase) * 2.0 / channel.bit_rate;
+  impairments.timing_ppm = channel.bit_clock_ppm;
   impairments.fade = channel.fade;
   Modulator modulator(Waveform::ArtmCpm, channel.bit_rate, bits, impairments, kSampleRate);
   channel.sent = bits;
@@ -273,6 +276,7 @@ class Bench {
   long losses = 0;
   long restarts = 0;
   long poor_restarts = 0;
+  long limited_blocks = 0;
   long differential_blocks = 0;   // blocks with differential closes
   long tracking_blocks = 0;
   long compared_blocks = 0;
@@ -639,6 +643,7 @@ class Bench {
       first_position = (static_cast<std::uint64_t>(4 * (last.pending - 1 + (last.event ? 1 : 0)) + 1) << 30) + last.timing;
     }
     model.end(f.context_out, f.record);
+    f.limited = model.timing_limits() > 0;
     FirstBitTime stamp{f.desc.time, 8};
     if (have_first) stamp = first_bit_stamp(f.desc.time, first_sample, first_position, f.desc.rate);
     expect(f.record[1] == (0xBull << 32 | (stamp.time & 0xFFFFFFFFull)),
@@ -768,6 +773,7 @@ class Bench {
     losses += f.lost;
     restarts += f.restarts;
     poor_restarts += f.poor_restarts;
+    limited_blocks += f.limited;
     tracking_blocks += f.tracking;
     compared_blocks++;
     differential_blocks += f.differential_closes > 0;
@@ -1242,6 +1248,56 @@ int restart() {
   return 0;
 }
 
+// Clean carriers whose bit clock is off, three from the acquisition state
+// into lock, so the timing integrator charges in the main trellis on the
+// codes of the wide stretch. The fourth starts in lock with its integrator at
+// the limit (rate / 512, about 1,950 ppm) and its carrier 2,000 ppm off, so
+// the integrator is held at the limit until the lock is dropped and clears
+// it.
+int ppm() {
+  Bench bench;
+  constexpr int kChannels = 4;
+  constexpr int kBlocks = 30;
+  bench.setup(kChannels);
+  const double rates[kChannels] = {1.5e6, 0.5e6, 1.0e6, 1.5e6};
+  const double errors[kChannels] = {1000.0, -800.0, 600.0, 2000.0};
+  const double offsets[kChannels] = {-4.4e3, 8.9e3, 2.3e3, -10.0e3};
+  for (int c = 0; c < kChannels; c++) {
+    Channel& ch = bench.channels[static_cast<std::size_t>(c)];
+    ch.bit_rate = rates[c];
+    ch.bit_clock_ppm = errors[c];
+    ch.offset = offsets[c];
+    ch.ebn0 = 100.0;
+    ch.amplitude = 3000.0;
+    ch.symbol_phase = 0.31 * c;
+    ch.rate = rate_word(ch.bit_rate);
+    ch.loop = multih_correlative_loop(ch.bit_rate);
+    ch.planned = kBlocks;
+    if (c == kChannels - 1) {
+      MultihCorrelativeState start = MultihCorrelativeState::unpack(locked_context(0x40000000u));
+      start.timing_integral = ch.rate >> 9;
+      ch.context = start.pack();
+      ch.context_valid = true;
+    }
+    make_samples(ch, 256 * kBlocks, 800 + static_cast<std::uint64_t>(c));
+  }
+  bench.reset_engine(4);
+  bench.random_ready = true;
+  int next = 0;
+  while (bench.blocks_done < kChannels * kBlocks) {
+    cycle++;
+    if (cycle > 6000000) fail("time-out: %d blocks finished", bench.blocks_done);
+    dispatch_in_turn(bench, kChannels, next, 0x2000000ull, 800ull);
+    bench.step_clock(false);
+  }
+  bench.report();
+  std::printf("blocks with the timing integrator at its limit %ld\n", bench.limited_blocks);
+  expect(bench.tracking_blocks >= 30, "blocks started in lock %ld", bench.tracking_blocks);
+  expect(bench.limited_blocks >= 1, "blocks with the timing integrator at its limit %ld", bench.limited_blocks);
+  expect(bench.losses >= 1, "losses of lock %ld", bench.losses);
+  return 0;
+}
+
 int swap() {
   Bench bench;
   std::mt19937& random = bench.generator;
@@ -1362,7 +1418,7 @@ int arrival() {
 }
 
 void usage() {
-  std::printf("usage: tb_engine [--case directed|stress|throughput|search|acquire|acquire-slow|restart|swap|arrival] [--seed N]\n"
+  std::printf("usage: tb_engine [--case directed|stress|throughput|search|acquire|acquire-slow|restart|swap|arrival|ppm] [--seed N]\n"
               "                 [--ready PERCENT] [--min-margin X] [--blocks N] [--timeout CLOCKS] [--flip-record-word N]\n"
               "                 [--flip-load-word N] [--flip-differential] [--late-load CLOCKS]\n"
               "                 [--keep-going] [--trace FILE]\n");
@@ -1423,6 +1479,7 @@ int main(int argc, char** argv) {
   else if (options.scenario == "restart") restart();
   else if (options.scenario == "swap") swap();
   else if (options.scenario == "arrival") arrival();
+  else if (options.scenario == "ppm") ppm();
   else usage();
   std::printf("%s seed %u: %ld passed, %ld failed\n", options.scenario.c_str(), options.seed, passed, failed);
   return failed == 0 ? 0 : 1;
