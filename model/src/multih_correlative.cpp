@@ -690,8 +690,12 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   s.frequency += static_cast<std::uint32_t>(gain_term(frequency_error, differential_code));
   s.frequency += static_cast<std::uint32_t>(gain_term(phase_error, gains_.phase_integral ? gains_.phase_integral + 2 * wide : 0));
   phase_step = gain_term(phase_error, gains_.phase_proportional ? gains_.phase_proportional + 2 * wide : 0);
-  // Timing integrator held within rate / 512 (about 2,000 ppm)
-  const std::int64_t limit = static_cast<std::int64_t>(descriptor_.rate >> 9);
+  // Timing integrator held within rate / 512 (about 2,000 ppm) with a clean
+  // carrier and rate / 4,096 (244 ppm) with a noisy one. A noisy carrier's
+  // narrow loop cannot hold a large rate error anyway, and with the wider
+  // limit noise walked its integrator far enough that the 0.5 Mb/s
+  // acquisition runs at 14 dB made 21,758 bit errors instead of none.
+  const std::int64_t limit = static_cast<std::int64_t>(descriptor_.rate >> (s.noise == 0 ? 9 : 12));
   const unsigned integral_code = gains_.timing_integral ? gains_.timing_integral + timing_wide : 0;
   std::int64_t integral = static_cast<std::int64_t>(static_cast<std::int32_t>(s.timing_integral)) +
                           (tracking ? gain_term(timing_error, integral_code) : 0);

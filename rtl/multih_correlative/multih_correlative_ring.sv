@@ -802,7 +802,7 @@ module multih_correlative_ring (
         if (moved.close) begin
           logic signed [32:0] integral, limit;
           integral = 33'(moved.integral) + 33'(integral_step);
-          limit    = 33'(moved.rate >> 9);
+          limit    = moved.noise == 2'd0 ? 33'(moved.rate >> 9) : 33'(moved.rate >> 12);
           if (integral > limit)       integral = limit;
           else if (integral < -limit) integral = -limit;
           moved.integral    = integral[31:0];

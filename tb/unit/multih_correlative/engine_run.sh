@@ -1,7 +1,7 @@
 #!/bin/sh
 # Correlative multi-h engine bench: directed, stress seeds, search, acquisition,
-# restarts, context swaps, carrier arrival, throughput count, and the checks
-# that must fail on a bad input
+# restarts, context swaps, bit-clock errors, carrier arrival, throughput count,
+# and the checks that must fail on a bad input
 set -e
 cd "$(dirname "$0")/../../.."
 out=${MULTIH_CORRELATIVE_DIR:-build/multih_correlative}/engine
@@ -136,10 +136,13 @@ fi
 planted ring arrival_frequency "--case arrival" "a ring that keeps its frequency at an arrival" "" \
   -e "s/if (arrival_held) moved.frequency = '0;/if (arrival_held) moved.frequency = moved.frequency;/"
 
-# The timing integrator's old limit (rate / 4096), an integrator kept through
-# a dropped lock, and a clean carrier's timing codes without the wide stretch
+# The timing integrator's old limit (rate / 4096) for every carrier, the
+# clean carrier's limit for every carrier, an integrator kept through a
+# dropped lock, and a clean carrier's timing codes without the wide stretch
 planted ring integral_limit "--case ppm" "the old timing integrator limit" "" \
-  -e "s/limit    = 33'(moved.rate >> 9);/limit    = 33'(moved.rate >> 12);/"
+  -e "s/limit    = moved.noise == 2'd0 ? 33'(moved.rate >> 9) : 33'(moved.rate >> 12);/limit    = 33'(moved.rate >> 12);/"
+planted ring integral_noisy "--case ppm" "the clean carrier's integrator limit for a noisy one" "" \
+  -e "s/limit    = moved.noise == 2'd0 ? 33'(moved.rate >> 9) : 33'(moved.rate >> 12);/limit    = 33'(moved.rate >> 9);/"
 planted ring integral_kept "--case ppm" "a timing integrator kept through a dropped lock" "" \
   -e "s/if (!locked_final) moved.integral = '0;/if (!locked_final) moved.integral = moved.integral;/"
 planted close timing_narrow "--case ppm" "timing codes without the wide stretch" "" \

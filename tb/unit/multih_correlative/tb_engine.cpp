@@ -1251,17 +1251,18 @@ int restart() {
 // Clean carriers whose bit clock is off, three from the acquisition state
 // into lock, so the timing integrator charges in the main trellis on the
 // codes of the wide stretch. The fourth starts in lock with its integrator at
-// the limit (rate / 512, about 1,950 ppm) and its carrier 2,000 ppm off, so
-// the integrator is held at the limit until the lock is dropped and clears
-// it.
+// the clean limit (rate / 512, about 1,950 ppm) and its carrier 2,000 ppm
+// off, so the integrator is held at the limit until the lock is dropped and
+// clears it. The fifth starts in lock judged noisy with its integrator at the
+// clean limit, which the noisy limit (rate / 4,096) cuts at its first close.
 int ppm() {
   Bench bench;
-  constexpr int kChannels = 4;
+  constexpr int kChannels = 5;
   constexpr int kBlocks = 30;
   bench.setup(kChannels);
-  const double rates[kChannels] = {1.5e6, 0.5e6, 1.0e6, 1.5e6};
-  const double errors[kChannels] = {1000.0, -800.0, 600.0, 2000.0};
-  const double offsets[kChannels] = {-4.4e3, 8.9e3, 2.3e3, -10.0e3};
+  const double rates[kChannels] = {1.5e6, 0.5e6, 1.0e6, 1.5e6, 1.0e6};
+  const double errors[kChannels] = {1000.0, -800.0, 600.0, 2000.0, 300.0};
+  const double offsets[kChannels] = {-4.4e3, 8.9e3, 2.3e3, -10.0e3, 4.0e3};
   for (int c = 0; c < kChannels; c++) {
     Channel& ch = bench.channels[static_cast<std::size_t>(c)];
     ch.bit_rate = rates[c];
@@ -1273,9 +1274,10 @@ int ppm() {
     ch.rate = rate_word(ch.bit_rate);
     ch.loop = multih_correlative_loop(ch.bit_rate);
     ch.planned = kBlocks;
-    if (c == kChannels - 1) {
+    if (c >= 3) {
       MultihCorrelativeState start = MultihCorrelativeState::unpack(locked_context(0x40000000u));
       start.timing_integral = ch.rate >> 9;
+      start.noise = c == 4 ? 1 : 0;
       ch.context = start.pack();
       ch.context_valid = true;
     }
@@ -1293,7 +1295,7 @@ int ppm() {
   bench.report();
   std::printf("blocks with the timing integrator at its limit %ld\n", bench.limited_blocks);
   expect(bench.tracking_blocks >= 30, "blocks started in lock %ld", bench.tracking_blocks);
-  expect(bench.limited_blocks >= 1, "blocks with the timing integrator at its limit %ld", bench.limited_blocks);
+  expect(bench.limited_blocks >= 2, "blocks with the timing integrator at its limit %ld", bench.limited_blocks);
   expect(bench.losses >= 1, "losses of lock %ld", bench.losses);
   return 0;
 }
