@@ -16,8 +16,9 @@ The sample ring, the close module and the trellis unit follow the class's
 acquisition as it stands since ba52365 and 9aea84b (schedule by noise class,
 search wait, presence, decision quality, timing gain after the search, the
 guarded reciprocal and the quicker amplitude start), since cc81317 (the
-restart at a carrier's arrival) and since 7bd033a (the restart after closes
-of poor quality, rule 5 below), and the engine's
+restart at a carrier's arrival), since 7bd033a (the restart after closes
+of poor quality, rule 5 below) and since 679840f (the timing integrator's
+limit and clear and a clean carrier's wider timing loop), and the engine's
 directed and stress cases agree with the class (Block control, below). The
 engine moves a slot's trellis words through the unit's transfers. Its
 differential closes follow the class's four model rules (below), so every
@@ -1397,6 +1398,16 @@ tests. The tests and the floor use the settled values of the slot's last
 close, which is why the class takes the envelope, spread and floor as they
 stood before its sample.
 
+The same write-back clears the timing integrator of every slot that is not
+locked after the sample, whether a drift loss, an arrival or a restart dropped
+the lock. The class clears it at the end of such a sample, after the timing
+NCO has taken the old value, and the ring's NCO sum of clock 1 has taken it
+too. A close adds the integrator term in stage 3 and holds the sum within
+rate / 512, or rate / 4,096 when the slot's noise class is not clean. In clock
+2 the close module adds three times the phase loop's stretch (6 for 768
+symbols after the hand-over, 3 for the next 768) to a clean carrier's two
+timing codes, unless a code is 0 (``doc/waveforms.rst``, Bit-clock error).
+
 The block end waits one empty turn for the ring words and the settled
 frequency word, then for the slot's last step. It takes the unit's and the
 close module's state of its slot in an odd clock, in which no close reads the
@@ -1460,21 +1471,29 @@ timings and runs them back to back for eight blocks each. Every channel
 locks wrongly and restarts, and the case fails unless at least one
 restarting close enters with its slot's last vote owed (two at seed 3, which
 the run script uses).
-The arrival case runs four channels on noise alone, with their carriers
-coming 0.3 to 1.2 ms after the start, so each acquisition starts over at the
-arrival and runs on into lock. Odd and even seeds take two sets of arrival
-times, and each pair of seeds its own samples. Seeds 1 to 4 run 32 blocks
-with carriers 30 dB above the noise, and seeds 5 and 6 run 56 blocks at
-14 dB, which restart by their spread and take the noisy schedule. The run
-script checks that the bench fails on a flipped record word, a load
-held past the block time-out, a close module that applies the deferred error
+The arrival case runs four channels on noise alone, with their carriers coming
+0.3 to 1.2 ms after the start, so each acquisition starts over at the arrival
+and runs on into lock. Odd and even seeds take two sets of arrival times, and
+each pair of seeds its own samples. Seeds 1 to 4 run 32 blocks with carriers
+30 dB above the noise, and seeds 5 and 6 run 56 blocks at 14 dB, which restart
+by their spread and take the noisy schedule. The ppm case runs four clean
+carriers for 30 blocks each, with their bit clocks off. Three start from the
+acquisition state (1.5 Mb/s at +1,000 ppm, 0.5 Mb/s at -800 ppm and 1.0 Mb/s
+at +600 ppm), so their timing integrators charge on the wide stretch's codes.
+The fourth, at 1.5 Mb/s and +2,000 ppm, starts in lock with its integrator at
+the limit, which holds it there until the lock is dropped. The case fails
+unless a block ends with the integrator at its limit and a lock is lost. The
+run script checks that the bench fails on a flipped record word, a load held
+past the block time-out, a close module that applies the deferred error
 without the new pick's confirmation, a close module that writes the vote a
-clock after its step's result, a close module without the restart after
-closes of poor quality, one that ignores an owed vote, one whose locked
-closes get no quality verdict, a ring that keeps its frequency word at an
-arrival and the two hand-over faults below, each built from a changed copy.
-The late vote fails on the vote's order assertion and the missing verdict on
-the restart's.
+clock after its step's result, a close module without the restart after closes
+of poor quality, one that ignores an owed vote, one whose locked closes get no
+quality verdict, a ring that keeps its frequency word at an arrival, a ring
+with the old integrator limit of rate / 4,096, a ring that keeps the
+integrator through a dropped lock, a close module without the wide stretch's
+timing codes and the two hand-over faults below, each built from a changed
+copy. The ppm case catches the three timing faults. The late vote fails on the
+vote's order assertion and the missing verdict on the restart's.
 
 The arrival case found two faults at the hand-over, which are mended. The
 first main close after a hand-over took the unit's held values of the last
@@ -1486,22 +1505,22 @@ as not valid for a locked slot whose main trellis is not live yet.
 
 The trellis unit gives the pattern size of each close's decided pattern on
 ``result_size``, takes the amplitude's quarter gain on ``request_fast`` and
-guards the reciprocal below 16, and the engine connects all three. At
-7323b4d every record and context word of every case agrees with the class:
-the directed case (91,401 checks), stress seeds 1 to 5 (57,850 to 81,255
-checks each), the search case (20,361), the acquire case (135,624, 80
-blocks, 40 of them with differential closes), the acquire-slow case
-(269,961, 160 blocks, one restart after closes of poor quality), the
-restart case (110,774 at seed 3, eight such restarts, two with the vote
-owed and no sample held for an undecided one), the swap case (92,144,
-starts with another channel's context and blocks without a close storing
-its words back), arrival seeds 1 to 4 (216,574 to 216,628, seed 4 with one
-restart after closes of poor quality), 5 and 6 (379,090 and 378,883) and
-the throughput case (110,394, margin 1.345). Each held close
-sample reads its sample again, and that read is checked, so the counts fall
-with the held samples. At 4f75237, before rule 5, arrival seed 4 differed
-from channel 2 block 27 on and acquire-slow from channel 2 block 14 on, both
-where the class drops a wrong lock after closes of poor quality.
+guards the reciprocal below 16, and the engine connects all three. At b7909a1
+every record and context word of every case agrees with the class: the
+directed case (91,401 checks), stress seeds 1 to 5 (57,850 to 81,255 checks
+each), the search case (20,361), the acquire case (135,624, 80 blocks, 40 of
+them with differential closes), the acquire-slow case (269,955, 160 blocks,
+one restart after closes of poor quality), the restart case (110,786 at seed
+3, eight such restarts, two with the vote owed and no sample held for an
+undecided one), the swap case (92,144, starts with another channel's context
+and blocks without a close storing its words back), arrival seeds 1 to 4
+(216,571 to 216,625, seed 4 with one restart after closes of poor quality), 5
+and 6 (379,090 and 378,883), the ppm case (203,150) and the throughput case
+(110,394, margin 1.345). Each held close sample reads its sample again, and
+that read is checked, so the counts fall with the held samples. At 4f75237,
+before rule 5, arrival seed 4 differed from channel 2 block 27 on and
+acquire-slow from channel 2 block 14 on, both where the class drops a wrong
+lock after closes of poor quality.
 
 Known gaps of the plan
 ----------------------
@@ -1519,7 +1538,11 @@ Known gaps of the plan
   12, or a rate word whose closes come two samples apart, holds turns more
   often, and the bench must count them. The clean carrier's timing code of 14
   after the search can step the timing by up to 0.75 symbol at a close, which
-  the ring's assertion against closes in consecutive samples would catch.
+  the ring's assertion against closes in consecutive samples would catch. In
+  the main trellis a clean carrier's code reaches 18 for 768 symbols after
+  the hand-over, whose
+  largest step is 0.19 symbol. The throughput case runs tracking channels
+  past that stretch, so its count does not include it.
 - The trellis unit alone is 13,215 LUT equivalents against its budget of
   6,000 (Size), and no organization of the class's arithmetic that we found
   meets it. The reduced-state unit for the class's 16-state option is 12,714,

@@ -334,8 +334,10 @@ Clean                    Noisy                Very noisy           Frequency    
                          672 s to 720 s       480 s to 528 s       differential loop,          differential (proportional)
                                                                    code - 1
 hand-over H = 240 s      H = 720 s            H = 528 s            phase loop, codes + 4       main trellis, its timing loop
-to H + 768                                                                                     from H + 64
-H + 768 to H + 1,536                                                phase loop, codes + 2       main trellis and timing loop
+to H + 768                                                                                     from H + 64 (codes + 6 when
+                                                                                               clean)
+H + 768 to H + 1,536                                               phase loop, codes + 2       main trellis and timing loop
+                                                                                               (codes + 3 when clean)
 after H + 1,536                                                    phase loop                  main trellis and timing loop
 =======================  ===================  ===================  ==========================  ===============================
 
@@ -411,16 +413,15 @@ mean over the same symbols would be 11 kHz rms off, so the slow pull is the
 better guess, but neither is close enough, and a longer one would need more
 than the 13 blocks of a clean acquisition. So at 0.5 Mb/s 18 of the model
 test's 80 clean starts within 10 kHz and 39 of the lock checks' 320 pick a
-wrong timing and acquire only after a restart. At 1.0 Mb/s 3 of the 80 do,
-all one data sequence whose walk takes the loop 25 to 37 kHz off
+wrong timing and acquire only after a restart. At 1.0 Mb/s 2 of the 80 do,
+both of one data sequence whose walk takes the loop 25 to 37 kHz off
 (``runs/multih-correlative-acquisition-03``, which lists what was tried).
 
 The differential timing error steers a clean carrier at four times the
 proportional gain after the search. The main trellis holds the timing for 64
-symbols after the hand-over and then pulls in over tens of blocks, so the
-first flagged records carry the hand-over timing error into their first-bit
-stamps. A noisy carrier keeps the loop word's gain, because the higher gain
-let a 14 dB burst lock falsely.
+symbols after the hand-over, so the first flagged records carry the hand-over
+timing error into their first-bit stamps. A noisy carrier keeps the loop
+word's gain, because the higher gain let a 14 dB burst lock falsely.
 
 The loop words of the simulations are below. Bits 24:20 set the
 discriminator loop and bits 29:25 the differential frequency loop.
@@ -432,6 +433,73 @@ Bit rate   4:0    9:5    14:10  19:15  24:20  29:25  31:30  loop word
 1.0 Mb/s   16     6      12     3      9      15     1      0x5E91_B0D0
 0.5 Mb/s   16     4      12     2      8      14     0      0x1C81_3090
 =========  =====  =====  =====  =====  =====  =====  =====  ============
+
+Bit-clock error
+~~~~~~~~~~~~~~~
+
+A transmitter's bit clock may be off by up to 1,000 ppm, and only the main
+trellis's timing integrator can hold that. With a clean carrier it is held
+within rate / 512 (about 2,000 ppm), as in the SOQPSK engine, and with a
+noisy one within rate / 4,096 (244 ppm). A noisy carrier keeps the narrow
+loop below, which cannot hold a large error anyway, and with the wider limit
+noise walked its integrator so far that the 0.5 Mb/s acquisition runs of
+``runs/ber/multih_detector_acquisition.txt`` made 21,758 bit errors at 14 dB
+instead of none. The integrator is held at zero outside the lock, so every
+acquisition starts from the nominal rate. A dropped lock has steered the
+integrator from wrong decisions, and when it was kept, the next search
+started up to 2,000 ppm off. Nothing charges the integrator before the
+hand-over, because the differential timing error is too noisy for it. In a
+trial that charged it from that error, the model test's 14 dB bursts ended
+with a bit error ratio near 0.5.
+
+The main trellis's timing error has little gain. In a noise-free run at
+1.5 Mb/s and 1,000 ppm it averaged about 400 per symbol of timing offset up to
+0.15 symbol, so at the loop word's code of 12 the loop takes out about
+2 x 10^-4 of the offset a symbol, and with its integral code the loop is
+damped at only about 0.06. With those codes a 200 ppm carrier charged its
+integrator in about 2,000 symbols, and its timing was 0.13 symbol off
+meanwhile. So after the hand-over a clean carrier's two timing codes rise by 6
+until H + 768 and by 3 until H + 1,536, as its phase codes rise by 4 and 2.
+Raising both codes by d multiplies the loop's bandwidth by 2^d and its
+damping by 2^(d / 2), which gives about 0.5 in the wide stretch. There the
+integrator of a 1,000 ppm carrier reaches the error 50 to 160 symbols after
+the timing loop starts and overshoots it by about a fifth. At code 18 the
+largest timing step is 3 x 2,047 x 2^17, 0.19 symbol, which keeps two closes
+of a slot apart (``doc/multih_correlative.rst``, Known gaps of the plan). A
+noisy carrier keeps its codes, because at 6 dB the wider loop left one more
+of the model test's 16 bursts at 1.5 Mb/s on a false lock. So a noisy
+carrier holds no more than 244 ppm.
+
+The model test runs 16 noise-free bursts per row within 10 kHz, from random
+starts, each with an error drawn from the band with a random sign, for 44
+blocks. It requires the flag by block 30 and kept from block 40, no wrong bit
+under the flag from 256 bits after acquisition, and every first-bit stamp from
+acquisition within 167 ns. The figures are those of 679840f:
+
+==========  ==============  ============  ===========  ==============
+Bit rate    Error, ppm      Flag limits   Wrong bits   Worst stamp
+==========  ==============  ============  ===========  ==============
+0.5 Mb/s    200 to 500      15 of 16      0            210 ns
+0.5 Mb/s    500 to 1,000    16 of 16      0            258 ns
+1.0 Mb/s    200 to 500      16 of 16      0            139 ns
+1.0 Mb/s    500 to 1,000    16 of 16      0            157 ns
+1.5 Mb/s    200 to 500      16 of 16      0            93 ns
+1.5 Mb/s    500 to 1,000    13 of 16      0            150 ns, 3 not
+                                                       placed
+==========  ==============  ============  ===========  ==============
+
+Two limits are left. At 0.5 Mb/s the first flagged records come 19 symbols
+after the hand-over and the timing loop starts 64 symbols after it, with the
+integrator at zero, so the timing moves by 64 times the rate error before the
+loop acts (0.064 symbol, 256 ns, at 1,000 ppm). The stamps of those records
+miss 167 ns from about 500 ppm on, as in the top-level case ``multih_ppm``.
+A timing loop that started 16 symbols after the hand-over met these stamps in
+an emulation, but four of the model test's noise-free checks without a
+bit-clock error then failed, two of them on false locks at 0.5 Mb/s, so the
+hold stays. At 1.5 Mb/s the search spans 432 symbols without a timing loop,
+so at 1,000 ppm its walk lands up to 0.43 symbol off. The differential loop
+pulls in about 0.3 symbol one way and 0.2 the other, and three bursts between
+-630 and -960 ppm never acquire (``runs/multih-timing-ppm-01``).
 
 Lock flag
 ~~~~~~~~~

@@ -1,0 +1,141 @@
+Multi-h timing loop with a 200 to 1,000 ppm bit clock
+=====================================================
+
+A noise-free ARTM CPM carrier whose bit clock was 200 ppm off already failed
+the stamp limit, and at 500 ppm and more it lost its lock, although the
+waveform page allows 1,000 ppm. We traced the class's timing loop close by
+close with a throw-away harness (not committed) that printed the timing
+error against the modulator's own symbol clock, the integrator in ppm and
+the lock count.
+
+Cause
+-----
+
+Three things stood in the way. The integrator was held within rate / 4,096,
+244 ppm. It charged only in lock, from the main trellis's timing error, and
+that error has little gain: about 400 per symbol of offset up to 0.15 symbol
+(1.5 Mb/s, 1,000 ppm), so at code 12 the proportional path takes out
+2 x 10^-4 of the offset a symbol and the loop with its integral code is
+damped at about 0.06. A 200 ppm carrier at 1.5 Mb/s charged its integrator
+in about 2,000 symbols and reached the limit, and meanwhile its timing was
+0.13 symbol off (173 ns). At 1,000 ppm the timing ran off at the full rate
+after the hand-over and the lock was dropped at about 0.37 symbol. The
+integrator was also kept through that restart, and one such restart left
++1,861 ppm on a -1,000 ppm carrier, which then spoiled every later search.
+At 1.5 Mb/s the timing search itself spans 432 symbols without a timing
+loop, so its walk lands up to 0.43 symbol off at 1,000 ppm.
+
+::
+
+    T blk 19 cnt 1216 lk 1 err +0.086 int +42ppm     (1.5 Mb/s, +200 ppm, before)
+    T blk 29 cnt 1792 lk 1 err +0.130 int +162ppm
+    T blk 35 cnt 2176 lk 1 err +0.119 int +244ppm
+    3452 cnt 832 lk 1 err +0.124 int +4ppm            (1.5 Mb/s, +1,000 ppm, before)
+    4519 cnt 1088 lk 1 err +0.374 int +22ppm
+    4711 cnt 16 lk 0 err +0.419 int +23ppm
+
+Fix
+---
+
+The class (679840f) and the engine (b7909a1) now hold the integrator within
+rate / 512, as the SOQPSK engine does, and at zero whenever the slot is not
+locked. After the hand-over a clean carrier's two timing codes rise by 6
+until 768 symbols and by 3 until 1,536, next to the phase loop's +4 and +2.
+Raising both codes by d multiplies the bandwidth by 2^d and the damping by
+2^(d / 2), to about 0.5. The main timing step at code 18 stays within 0.19
+symbol, so two closes of a slot stay apart. A noisy carrier keeps its codes.
+The RTL change is the ring's limit shift and a clear in its stage 4
+write-back, and a 3-bit add on the two timing codes in the close module's
+clock 2. Each module synthesized alone (``synth_ecp5 -nowidelut``), the
+close module went from 4,070 to 4,086 LUT equivalents and the ring from
+5,266 to 5,240.
+
+What we tried and dropped, each on the model test and the same harness:
+
+- Charging the integrator from the differential timing error after the
+  search, at the integral code plus 2 to 5, with and without a wait of 16
+  closes after the walk. The walk's leftover offset (0.11 symbol at 0.5 Mb/s
+  in one burst) drove it to its limit before the proportional path had
+  pulled the offset in, false differential locks ran it away, and the
+  model test's 14 dB bursts ended with a bit error ratio near 0.5. With the
+  clear and the wider main loop (steps of 4) it still cost two noise-free
+  checks.
+- The wider timing codes for noisy carriers too. One more 6 dB burst of 16 at
+  1.5 Mb/s ended on a false lock (16 instead of 15).
+- The wider codes (steps of 4) without the clear. The model test fell from
+  128 to 121 of its 143 old checks, because a wrong lock's integrator
+  carried into the restart.
+- Steps of 4 a stretch (+8 and +4) instead of 3. The bit-clock figures were
+  about the same, and at code 20 a large timing error times 2^19 can wrap
+  the 32-bit step, so we kept 3.
+- The timing loop 16 symbols after the hand-over instead of 64 for a clean
+  carrier (with the steps of 3). It met the 0.5 Mb/s stamps at 1,000 ppm,
+  but four noise-free checks without a bit-clock error failed, two of them
+  on false locks at 0.5 Mb/s. At 32 symbols six failed.
+
+Results
+-------
+
+``make model-test`` at 679840f, ``make unit-multih-correlative-engine`` at
+b7909a1, ``tb/top/run_case.sh multih_ppm verilator`` on an export of main's
+head (030eadb, model and RTL before the change) and at b7909a1, ``make
+tb-cases TB_JOBS=3`` at b7909a1 (11.6 min), and
+``runs/ber/multih_correlative_checks.sh`` at b7909a1. Some lines::
+
+    pass  1.5 Mb/s 200 to 500 ppm no noise: worst first-bit stamp, ns (0 misses)      92.6625          167
+    FAIL  0.5 Mb/s 500 to 1000 ppm no noise: worst first-bit stamp, ns (0 misses)      257.905          167
+    139 passed, 22 failed
+    ppm seed 1: 203150 passed, 0 failed
+    pass the engine bench fails on the old timing integrator limit: FAIL clock 3510: channel 3 block 0 (slot 3) record word 0: engine a18c86000, model a18c82000
+    FAIL  channel 2 stamp within tolerance: packet 16: stamp 2201947 ns, first bit at the pins 2202232 ns
+    FAIL multih_ppm: 6340 passed, 8 failed
+    known stamps: 3236 passed, 2 failed
+
+==============================================  ============================  ============================
+Check                                           before                        after
+==============================================  ============================  ============================
+model test, bit-clock checks (18)               0 pass                        11 pass
+model test, 0.5 Mb/s bursts in flag limits      8 of 32                       31 of 32
+model test, 1.0 Mb/s bursts in flag limits      7 of 32                       32 of 32
+model test, 1.5 Mb/s bursts in flag limits      4 of 32                       29 of 32
+model test, wrong bits under the flag           up to 2,852 a row             none
+model test, worst stamp                         2.7 to 16.5 us                93 to 258 ns
+model test, the 143 older checks                128 pass                      128 pass (1.0 Mb/s random
+                                                                              starts 78 of 80, was 77)
+engine bench, every case                        equal to the class            equal, new ppm case
+                                                                              203,150 checks
+case ``multih_ppm``                             85 of 6,007 checks fail,      8 of 6,348 fail, stamps of
+                                                every channel                 the 0.5 Mb/s channels at
+                                                                              -1,000 and +600 ppm
+case ``stamps``                                 11 fail (9 stamps of channel  2 fail (channel 27 meets
+                                                27 at -200 ppm)               every stamp)
+case ``multih_clean``                           4 fail                        3 fail
+case ``neighbours_compare``                     1 multi-h packet differs      3 multi-h packets differ
+lock checks, every check                        as committed at 7bd033a       the same failure counts
+==============================================  ============================  ============================
+
+The before column of the other cases is ``make tb-cases`` at 5eb5806
+(``doc/verification.rst``), whose multi-h RTL and class equal main's head.
+The other cases fail and pass as there, with every packet equal to the chain
+model. ``tests/known_failures.txt`` gives the new
+figures of ``multih_clean``, ``stamps``, ``neighbours_compare`` and the
+model test and lists ``multih_ppm``.
+
+Left open
+---------
+
+At 0.5 Mb/s the first flagged records come 19 symbols after the hand-over
+and the timing loop starts at 64, so from about 500 ppm the stamps of those
+records miss 167 ns (258 ns in the model test, 285 ns in ``multih_ppm``). At
+1.5 Mb/s three of the model test's 16 bursts between 500 and 1,000 ppm, all
+negative (-630, -841, -960 ppm), never acquire, because the walk lands 0.21
+to 0.44 symbol off and the differential loop pulls in about 0.2 symbol that
+way. A noisy carrier keeps the narrow main loop, so with noise a large
+bit-clock error is not covered. The wider loop also lets the last-bit
+rounding that a neighbour's fade causes reach two more multi-h packets of
+``neighbours`` (not traced).
+
+Not run: the engine alone through place and route
+(``make multih-correlative-engine-timing``), the whole-chip synthesis and fit
+of ``make test``, ``make tb-coverage``, the four-state run and the error-rate
+curves of ``runs/ber`` other than the lock checks.
