@@ -34,11 +34,11 @@ the cases' tolerance.
 =====================  ===============  ================
 Case                   Before (failed)  030eadb (failed)
 =====================  ===============  ================
-``full_load``          1               0
-``sram_load``          1               0
-``register_traffic``   1               0
-``stamps``             11              10
-``clock_loss``         2               1
+``full_load``          1                0
+``sram_load``          1                0
+``register_traffic``   1                0
+``stamps``             11               10
+``clock_loss``         2                1
 =====================  ===============  ================
 
 The remaining misses of ``stamps`` (multi-h channel 27 at -200 ppm, SOQPSK-TG
