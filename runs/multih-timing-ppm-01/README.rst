@@ -11,7 +11,7 @@ the lock count.
 Cause
 -----
 
-Three things stood in the way. The integrator was held within rate / 4,096,
+Four things stood in the way. The integrator was held within rate / 4,096,
 244 ppm. It charged only in lock, from the main trellis's timing error, and
 that error has little gain: about 400 per symbol of offset up to 0.15 symbol
 (1.5 Mb/s, 1,000 ppm), so at code 12 the proportional path takes out
@@ -30,25 +30,26 @@ loop, so its walk lands up to 0.43 symbol off at 1,000 ppm.
     T blk 19 cnt 1216 lk 1 err +0.086 int +42ppm     (1.5 Mb/s, +200 ppm, before)
     T blk 29 cnt 1792 lk 1 err +0.130 int +162ppm
     T blk 35 cnt 2176 lk 1 err +0.119 int +244ppm
-    3452 cnt 832 lk 1 err +0.124 int +4ppm            (1.5 Mb/s, +1,000 ppm, before)
-    4519 cnt 1088 lk 1 err +0.374 int +22ppm
-    4711 cnt 16 lk 0 err +0.419 int +23ppm
+    T n 3452 cnt 832 lk 1 err +0.124 int +4ppm       (1.5 Mb/s, +1,000 ppm, before)
+    T n 4519 cnt 1088 lk 1 err +0.374 int +22ppm
+    T n 4711 cnt 16 lk 0 err +0.419 int +23ppm
 
 Fix
 ---
 
-The class (679840f) and the engine (b7909a1) now hold the integrator within
-rate / 512, as the SOQPSK engine does, and at zero whenever the slot is not
-locked. After the hand-over a clean carrier's two timing codes rise by 6
-until 768 symbols and by 3 until 1,536, next to the phase loop's +4 and +2.
-Raising both codes by d multiplies the bandwidth by 2^d and the damping by
-2^(d / 2), to about 0.5. The main timing step at code 18 stays within 0.19
-symbol, so two closes of a slot stay apart. A noisy carrier keeps its codes.
-The RTL change is the ring's limit shift and a clear in its stage 4
-write-back, and a 3-bit add on the two timing codes in the close module's
-clock 2. Each module synthesized alone (``synth_ecp5 -nowidelut``), the
-close module went from 4,070 to 4,086 LUT equivalents and the ring from
-5,266 to 5,240.
+The class (679840f) and the engine (b7909a1) now hold the integrator of a
+clean carrier within rate / 512, as the SOQPSK engine does, and at zero
+whenever the slot is not locked. A noisy carrier's integrator stays within
+rate / 4,096 (fb60f56). After the hand-over a clean carrier's two timing codes
+rise by 6 until 768 symbols and by 3 until 1,536, next to the phase loop's +4
+and +2. Raising both codes by d multiplies the bandwidth by 2^d and the
+damping by 2^(d / 2), to about 0.5. The main timing step at code 18 stays
+within 0.19 symbol, so two closes of a slot stay apart. A noisy carrier keeps
+its codes. The RTL change is the ring's limit choice and a clear in its stage
+4 write-back, and a 3-bit add on the two timing codes in the close module's
+clock 2. Each module synthesized alone (``synth_ecp5 -nowidelut``), the close
+module went from 4,070 to 4,086 LUT equivalents and the ring from 5,266 to
+5,285.
 
 What we tried and dropped, each on the model test and the same harness:
 
@@ -62,6 +63,12 @@ What we tried and dropped, each on the model test and the same harness:
   checks.
 - The wider timing codes for noisy carriers too. One more 6 dB burst of 16 at
   1.5 Mb/s ended on a false lock (16 instead of 15).
+- The limit of rate / 512 for noisy carriers too (b7909a1). The model test
+  did not see it, but ``runs/ber/multih_detector_acquisition.sh`` did: at
+  0.5 Mb/s its acquiring runs went from 5.2e-2 to 1.5e-1 at 10 dB and from no
+  error to 21,758 errors at 14 dB, and its offset runs at 12 dB from 2.1e-2
+  to 1.3e-1. Only the limit made the difference, and with rate / 4,096 for a
+  noisy carrier the script gives the figures of 7bd033a row for row.
 - The wider codes (steps of 4) without the clear. The model test fell from
   128 to 121 of its 143 old checks, because a wrong lock's integrator
   carried into the restart.
@@ -76,23 +83,25 @@ What we tried and dropped, each on the model test and the same harness:
 Results
 -------
 
-``make model-test`` at 679840f, ``make unit-multih-correlative-engine`` at
-b7909a1, ``tb/top/run_case.sh multih_ppm verilator`` on an export of main's
-head (030eadb, model and RTL before the change) and at b7909a1, ``make
-tb-cases TB_JOBS=3`` at b7909a1 (11.6 min), and
-``runs/ber/multih_correlative_checks.sh`` at b7909a1. Some lines::
+``make model-test`` at 679840f and fb60f56, ``make
+unit-multih-correlative-engine`` at b7909a1 and fb60f56, ``tb/top/run_case.sh
+multih_ppm verilator`` on an export of main's head (030eadb, model and RTL
+before the change) and at b7909a1, ``make tb-cases TB_JOBS=3`` at b7909a1
+(11.6 min) and at 7533ed7 after the merge of main (13.7 min, the RTL of
+fb60f56 and main's checker for tail packets), and the two scripts of
+``runs/ber`` at fb60f56. Some lines::
 
     pass  1.5 Mb/s 200 to 500 ppm no noise: worst first-bit stamp, ns (0 misses)      92.6625          167
     FAIL  0.5 Mb/s 500 to 1000 ppm no noise: worst first-bit stamp, ns (0 misses)      257.905          167
     139 passed, 22 failed
-    ppm seed 1: 203150 passed, 0 failed
-    pass the engine bench fails on the old timing integrator limit: FAIL clock 3510: channel 3 block 0 (slot 3) record word 0: engine a18c86000, model a18c82000
+    ppm seed 1: 253970 passed, 0 failed
+    pass the engine bench fails on the clean carrier's integrator limit for a noisy one: FAIL clock 4950: channel 4 block 0 (slot 0) record word 2: engine c00001000, model c00007000
     FAIL  channel 2 stamp within tolerance: packet 16: stamp 2201947 ns, first bit at the pins 2202232 ns
-    FAIL multih_ppm: 6340 passed, 8 failed
-    known stamps: 3236 passed, 2 failed
+    known multih_ppm: 6340 passed, 8 failed
+    known stamps: 3239 passed, 1 failed
 
 ==============================================  ============================  ============================
-Check                                           before                        after
+Check                                           before                        after (fb60f56, 7533ed7)
 ==============================================  ============================  ============================
 model test, bit-clock checks (18)               0 pass                        11 pass
 model test, 0.5 Mb/s bursts in flag limits      8 of 32                       31 of 32
@@ -103,39 +112,46 @@ model test, worst stamp                         2.7 to 16.5 us                93
 model test, the 143 older checks                128 pass                      128 pass (1.0 Mb/s random
                                                                               starts 78 of 80, was 77)
 engine bench, every case                        equal to the class            equal, new ppm case
-                                                                              203,150 checks
+                                                                              253,970 checks
 case ``multih_ppm``                             85 of 6,007 checks fail,      8 of 6,348 fail, stamps of
                                                 every channel                 the 0.5 Mb/s channels at
                                                                               -1,000 and +600 ppm
-case ``stamps``                                 11 fail (9 stamps of channel  2 fail (channel 27 meets
-                                                27 at -200 ppm)               every stamp)
+case ``stamps``                                 10 fail (9 stamps of channel  1 fails (a SOQPSK-TG stamp)
+                                                27 at -200 ppm)
 case ``multih_clean``                           4 fail                        3 fail
 case ``neighbours_compare``                     1 multi-h packet differs      3 multi-h packets differ
 lock checks, every check                        as committed at 7bd033a       the same failure counts
+detector acquisition with noise                 as committed at 7bd033a       the same figures
 ==============================================  ============================  ============================
 
-The before column of the other cases is ``make tb-cases`` at 5eb5806
-(``doc/verification.rst``), whose multi-h RTL and class equal main's head.
-The other cases fail and pass as there, with every packet equal to the chain
-model. ``tests/known_failures.txt`` gives the new
-figures of ``multih_clean``, ``stamps``, ``neighbours_compare`` and the
-model test and lists ``multih_ppm``.
+The before column of ``stamps`` is main's own run with its new checker
+(``runs/checker-tail-packets-01``), and that of the other cases ``make
+tb-cases`` at 5eb5806 (``doc/verification.rst``), whose multi-h RTL and class
+equal main's head. The other cases fail and pass as there, with every packet
+equal to the chain model. ``tests/known_failures.txt`` gives the new figures
+of ``multih_clean``, ``stamps``, ``neighbours_compare`` and the model test
+and lists ``multih_ppm``.
+
+``make -j3 test`` passed at 7533ed7 in 15.0 min, with its known misses. The
+whole design synthesized to 96,980 LUT equivalents (96,829 at 820e2c4), the
+two multi-h engines to 26,196 and 26,117 (25,961 and 26,090), and packing to
+106,914 logic cells (106,737). Those figures take in yosys' choices across
+the whole design, so the per-part figures of the fix, the two changed
+modules synthesized alone, are the ones we compare.
 
 Left open
 ---------
 
-At 0.5 Mb/s the first flagged records come 19 symbols after the hand-over
-and the timing loop starts at 64, so from about 500 ppm the stamps of those
+At 0.5 Mb/s the first flagged records come 19 symbols after the hand-over and
+the timing loop starts at 64, so from about 500 ppm the stamps of those
 records miss 167 ns (258 ns in the model test, 285 ns in ``multih_ppm``). At
 1.5 Mb/s three of the model test's 16 bursts between 500 and 1,000 ppm, all
-negative (-630, -841, -960 ppm), never acquire, because the walk lands 0.21
-to 0.44 symbol off and the differential loop pulls in about 0.2 symbol that
-way. A noisy carrier keeps the narrow main loop, so with noise a large
-bit-clock error is not covered. The wider loop also lets the last-bit
-rounding that a neighbour's fade causes reach two more multi-h packets of
-``neighbours`` (not traced).
+negative (-630, -841, -960 ppm), never acquire, because the walk lands 0.21 to
+0.44 symbol off and the differential loop pulls in about 0.2 symbol that way.
+A noisy carrier keeps the narrow main loop and the integrator limit of 244
+ppm, so with noise a larger bit-clock error is not covered. The wider loop
+also lets the last-bit rounding that a neighbour's fade causes reach two more
+multi-h packets of ``neighbours`` (not traced).
 
-Not run: the engine alone through place and route
-(``make multih-correlative-engine-timing``), the whole-chip synthesis and fit
-of ``make test``, ``make tb-coverage``, the four-state run and the error-rate
-curves of ``runs/ber`` other than the lock checks.
+Not run: ``make tb-coverage``, the four-state run, the netlist smoke case
+and the error-rate curves of ``runs/ber`` other than the two scripts above.
