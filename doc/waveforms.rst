@@ -520,7 +520,10 @@ lock wrongly first (0.5 Mb/s at +356 and -482 ppm, 1.0 Mb/s at -954 ppm and
 1.5 Mb/s at +777 ppm) flag only in blocks 37 to 39 since the restart resumes
 at the search. Before that restart three of them flagged in blocks 27 to 29
 and the fourth in block 42. Why the second search takes longer with a
-bit-clock error was not traced.
+bit-clock error was not traced. At the top level the same merge leaves the
+0.5 Mb/s channel of ``multih_clean`` 8 bits late and one channel each of
+``multih_ppm`` (0.5 Mb/s, -250 ppm) and ``sram_load`` (1.5 Mb/s, noisy)
+without a flag (``tests/known_failures.txt``).
 
 Lock flag
 ~~~~~~~~~

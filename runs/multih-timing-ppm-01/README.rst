@@ -83,54 +83,71 @@ What we tried and dropped, each on the model test and the same harness:
 Results
 -------
 
-``make model-test`` at 679840f and fb60f56, ``make
-unit-multih-correlative-engine`` at b7909a1 and fb60f56, ``tb/top/run_case.sh
-multih_ppm verilator`` on an export of main's head (030eadb, model and RTL
-before the change) and at b7909a1, ``make tb-cases TB_JOBS=3`` at b7909a1
-(11.6 min) and at 7533ed7 after the merge of main (13.7 min, the RTL of
-fb60f56 and main's checker for tail packets), and the two scripts of
-``runs/ber`` at fb60f56. Some lines::
+``make model-test`` at 679840f, fb60f56 and the merge with main 43761f3,
+``make unit-multih-correlative-engine`` at b7909a1, fb60f56 and 43761f3,
+``tb/top/run_case.sh multih_ppm verilator`` on an export of main's head
+(030eadb, model and RTL before the change) and at b7909a1, ``make tb-cases
+TB_JOBS=3`` at b7909a1 (11.6 min), at 7533ed7 (13.7 min, the RTL of fb60f56
+with main's checker for tail packets) and at 43761f3 (11.9 min), ``make
+multih-correlative-engine-timing`` at 6fd539e (7.8 min), ``make -j3 test`` at
+7533ed7, and the two scripts of ``runs/ber`` at fb60f56 and 43761f3. Some
+lines::
 
     pass  1.5 Mb/s 200 to 500 ppm no noise: worst first-bit stamp, ns (0 misses)      92.6625          167
     FAIL  0.5 Mb/s 500 to 1000 ppm no noise: worst first-bit stamp, ns (0 misses)      257.905          167
     139 passed, 22 failed
-    ppm seed 1: 253970 passed, 0 failed
+    135 passed, 26 failed
+    ppm seed 1: 253961 passed, 0 failed
     pass the engine bench fails on the clean carrier's integrator limit for a noisy one: FAIL clock 4950: channel 4 block 0 (slot 0) record word 2: engine c00001000, model c00007000
-    FAIL  channel 2 stamp within tolerance: packet 16: stamp 2201947 ns, first bit at the pins 2202232 ns
+    FAIL engine seed 1: 59.79 MHz (target 100 MHz),         TRELLIS_COMB:   28962/  83640    34%
     known multih_ppm: 6340 passed, 8 failed
-    known stamps: 3239 passed, 1 failed
+    known multih_ppm: 6302 passed, 14 failed
+    FAIL sram_load: 16480 passed, 1 failed
 
-==============================================  ============================  ============================
-Check                                           before                        after (fb60f56, 7533ed7)
-==============================================  ============================  ============================
-model test, bit-clock checks (18)               0 pass                        11 pass
-model test, 0.5 Mb/s bursts in flag limits      8 of 32                       31 of 32
-model test, 1.0 Mb/s bursts in flag limits      7 of 32                       32 of 32
-model test, 1.5 Mb/s bursts in flag limits      4 of 32                       29 of 32
-model test, wrong bits under the flag           up to 2,852 a row             none
-model test, worst stamp                         2.7 to 16.5 us                93 to 258 ns
-model test, the 143 older checks                128 pass                      128 pass (1.0 Mb/s random
-                                                                              starts 78 of 80, was 77)
-engine bench, every case                        equal to the class            equal, new ppm case
-                                                                              253,970 checks
-case ``multih_ppm``                             85 of 6,007 checks fail,      8 of 6,348 fail, stamps of
-                                                every channel                 the 0.5 Mb/s channels at
-                                                                              -1,000 and +600 ppm
-case ``stamps``                                 10 fail (9 stamps of channel  1 fails (a SOQPSK-TG stamp)
-                                                27 at -200 ppm)
-case ``multih_clean``                           4 fail                        3 fail
-case ``neighbours_compare``                     1 multi-h packet differs      3 multi-h packets differ
-lock checks, every check                        as committed at 7bd033a       the same failure counts
-detector acquisition with noise                 as committed at 7bd033a       the same figures
-==============================================  ============================  ============================
+The merge brought main's restart of d2e821e, which keeps the frequency word
+and goes back to the search, into the class and the close module beside this
+loop. The middle column is the branch before it, the right one the merge.
 
-The before column of ``stamps`` is main's own run with its new checker
-(``runs/checker-tail-packets-01``), and that of the other cases ``make
-tb-cases`` at 5eb5806 (``doc/verification.rst``), whose multi-h RTL and class
-equal main's head. The other cases fail and pass as there, with every packet
-equal to the chain model. ``tests/known_failures.txt`` gives the new figures
-of ``multih_clean``, ``stamps``, ``neighbours_compare`` and the model test
-and lists ``multih_ppm``.
+==========================================  =======================  ======================  ======================
+Check                                       before (d29d3da)         fb60f56, 7533ed7        merge 43761f3
+==========================================  =======================  ======================  ======================
+model test, bit-clock checks (18)           0 pass                   11 pass                 8 pass
+model test, 0.5 Mb/s bursts in flag limits  8 of 32                  31 of 32                30 of 32
+model test, 1.0 Mb/s bursts in flag limits  7 of 32                  32 of 32                31 of 32
+model test, 1.5 Mb/s bursts in flag limits  4 of 32                  29 of 32                29 of 32
+model test, wrong bits under the flag       up to 2,852 a row        none                    none
+model test, worst stamp                     2.7 to 16.5 us           93 to 258 ns            93 to 270 ns
+model test, the 143 older checks            128 pass                 128 pass (1.0 Mb/s      127 pass, line for line
+                                                                     starts 78 of 80)        as main at 9be63b6
+engine bench, every case                    equal to the class       equal, ppm case         equal, ppm case
+                                                                     253,970 checks          253,961 checks
+case ``multih_ppm``                         85 of 6,007 fail,        8 of 6,348 fail,        14 of 6,316 fail,
+                                            every channel            stamps of two 0.5 Mb/s  those stamps and
+                                                                     channels                channel 14 unflagged
+case ``stamps``                             10 fail (9 stamps of     1 fails (SOQPSK-TG)     1 fails (SOQPSK-TG)
+                                            channel 27, -200 ppm)
+case ``multih_clean``                       4 fail                   3 fail                  2 fail (8 bits late)
+case ``sram_load``                          passes (main's checker)  passes                  channel 28 never found
+case ``neighbours_compare``                 1 packet differs         3 packets differ        3 packets differ
+lock checks, every check                    as committed             the same failure        the same failure
+                                                                     counts                  counts as main
+detector acquisition with noise             as committed             the same figures        the same figures as
+                                                                                             main
+engine alone, LUT eq. and MHz (seeds 1, 2)  26,138, 64.15 and 65.39  26,158, 59.79 and       not run
+                                            (7323b4d)                60.99 (6fd539e)
+==========================================  =======================  ======================  ======================
+
+Main at 9be63b6, with the restart but without this loop, passes none of the
+18 bit-clock checks either (up to 3,555 wrong bits, stamps up to 16.4 us off).
+The before column of ``stamps`` and ``sram_load`` is main's own run with its
+checker for tail packets (``runs/checker-tail-packets-01``), and that of the
+other cases ``make tb-cases`` at 5eb5806 (``doc/verification.rst``), whose
+multi-h RTL and class equal 030eadb. The other cases fail and pass as there,
+with every packet equal to the chain model. The engine's worst path at
+6fd539e is the chunk path, as at 7323b4d, so the 4 to 5 MHz it lost there
+come from placement around that path rather than from the timing loop's
+logic (main gives 68.30 and 64.21 MHz at d2e821e on the same path, not
+traced further).
 
 ``make -j3 test`` passed at 7533ed7 in 15.0 min, with its known misses. The
 whole design synthesized to 96,980 LUT equivalents (96,829 at 820e2c4), the
@@ -144,14 +161,19 @@ Left open
 
 At 0.5 Mb/s the first flagged records come 19 symbols after the hand-over and
 the timing loop starts at 64, so from about 500 ppm the stamps of those
-records miss 167 ns (258 ns in the model test, 285 ns in ``multih_ppm``). At
-1.5 Mb/s three of the model test's 16 bursts between 500 and 1,000 ppm, all
-negative (-630, -841, -960 ppm), never acquire, because the walk lands 0.21 to
-0.44 symbol off and the differential loop pulls in about 0.2 symbol that way.
-A noisy carrier keeps the narrow main loop and the integrator limit of 244
-ppm, so with noise a larger bit-clock error is not covered. The wider loop
-also lets the last-bit rounding that a neighbour's fade causes reach two more
-multi-h packets of ``neighbours`` (not traced).
+records miss 167 ns (270 ns in the model test, 285 ns in ``multih_ppm``). At
+1.5 Mb/s two or three of the model test's 16 bursts between 500 and
+1,000 ppm, all negative, never acquire, because the walk lands 0.21 to 0.44
+symbol off and the differential loop pulls in about 0.2 symbol that way. With
+the restart of d2e821e, bursts that lock wrongly first acquire only in blocks
+37 to 39. At the top level ``multih_ppm`` channel 14 and ``sram_load``
+channel 28 never set their flag, although each half of the merge alone met
+them, and ``multih_clean`` acquires 8 bits late (at 1,188 bits with the
+restart alone, 1,364 with this loop alone). That interaction was not traced. A noisy carrier keeps the narrow main loop and the integrator limit of
+244 ppm, so with noise a larger bit-clock error is not covered. The wider
+loop also lets the last-bit rounding that a neighbour's fade causes reach two
+more multi-h packets of ``neighbours`` (not traced).
 
-Not run: ``make tb-coverage``, the four-state run, the netlist smoke case
-and the error-rate curves of ``runs/ber`` other than the two scripts above.
+Not run: ``make tb-coverage``, the four-state run, the netlist smoke case,
+the engine alone after the merge, and the error-rate curves of ``runs/ber``
+other than the two scripts above.
