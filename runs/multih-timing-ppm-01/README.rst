@@ -149,10 +149,11 @@ come from placement around that path rather than from the timing loop's
 logic (main gives 68.30 and 64.21 MHz at d2e821e on the same path, not
 traced further).
 
-``make -j3 test`` passed at 7533ed7 in 15.0 min, with its known misses. The
-whole design synthesized to 96,980 LUT equivalents (96,829 at 820e2c4), the
-two multi-h engines to 26,196 and 26,117 (25,961 and 26,090), and packing to
-106,914 logic cells (106,737). Those figures take in yosys' choices across
+``make -j3 test`` passed at 7533ed7 in 15.0 min and at 671f7f0, after the
+merge, in 10.9 min, with its known misses. The whole design synthesized to
+96,980 and 96,999 LUT equivalents (96,829 at 820e2c4), the two multi-h
+engines to 26,196 and 26,117, then 26,238 and 26,092 (25,961 and 26,090),
+and packing to 106,914 and 106,939 logic cells (106,737). Those figures take in yosys' choices across
 the whole design, so the per-part figures of the fix, the two changed
 modules synthesized alone, are the ones we compare.
 
