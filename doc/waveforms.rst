@@ -470,18 +470,19 @@ Bit-clock error
 
 A transmitter's bit clock may be off by up to 1,000 ppm, and only the main
 trellis's timing integrator can hold that. With a clean carrier it is held
-within rate / 512 (about 2,000 ppm), as in the SOQPSK engine, and with a
-noisy one within rate / 4,096 (244 ppm). A noisy carrier keeps the narrow
-loop below, which cannot hold a large error anyway, and with the wider limit
-noise walked its integrator so far that the 0.5 Mb/s acquisition runs of
+within rate / 512 (about 2,000 ppm), as in the SOQPSK engine, with a noisy
+one within rate / 4,096 (244 ppm), and a very noisy one holds it at the zero
+it has at the hand-over (above). A noisy carrier keeps the narrow loop below,
+which cannot hold a large error anyway, and with the wider limit noise walked
+its integrator so far that the 0.5 Mb/s acquisition runs of
 ``runs/ber/multih_detector_acquisition.txt`` made 21,758 bit errors at 14 dB
 instead of none. The integrator is held at zero outside the lock, so every
 acquisition starts from the nominal rate. A dropped lock has steered the
-integrator from wrong decisions, and when it was kept, the next search
-started up to 2,000 ppm off. Nothing charges the integrator before the
-hand-over, because the differential timing error is too noisy for it. In a
-trial that charged it from that error, the model test's 14 dB bursts ended
-with a bit error ratio near 0.5.
+integrator from wrong decisions, and when it was kept, the next search started
+up to 2,000 ppm off. Nothing charges the integrator before the hand-over,
+because the differential timing error is too noisy for it. In a trial that
+charged it from that error, the model test's 14 dB bursts ended with a bit
+error ratio near 0.5.
 
 The main trellis's timing error has little gain. In a noise-free run at
 1.5 Mb/s and 1,000 ppm it averaged about 400 per symbol of timing offset up to
@@ -505,8 +506,9 @@ The model test runs 16 noise-free bursts per row within 10 kHz, from random
 starts, each with an error drawn from the band with a random sign, for 44
 blocks. It requires the flag by block 30 and kept from block 40, no wrong bit
 under the flag from 256 bits after acquisition, and every first-bit stamp from
-acquisition within 167 ns. The figures are those of the merge after 6fd539e,
-which joins this loop to the restart of d2e821e:
+acquisition within 167 ns. The figures are those of b8e2c7f, which joins
+this loop to the restart of d2e821e and the held integrator of a very noisy
+carrier:
 
 ==========  ==============  ============  ===========  ==============
 Bit rate    Error, ppm      Flag limits   Wrong bits   Worst stamp
@@ -526,20 +528,20 @@ Three limits are left. At 0.5 Mb/s the first flagged records come 19 symbols
 after the hand-over and the timing loop starts 64 symbols after it, with the
 integrator at zero, so the timing moves by 64 times the rate error before the
 loop acts (0.064 symbol, 256 ns, at 1,000 ppm). The stamps of those records
-miss 167 ns from about 500 ppm on, as in the top-level case ``multih_ppm``.
-A timing loop that started 16 symbols after the hand-over met these stamps in
-an emulation, but four of the model test's noise-free checks without a
-bit-clock error then failed, two of them on false locks at 0.5 Mb/s, so the
-hold stays. At 1.5 Mb/s the search spans 432 symbols without a timing loop,
-so at 1,000 ppm its walk lands up to 0.43 symbol off. The differential loop
-pulls in about 0.3 symbol one way and 0.2 the other, and two bursts at -748
-and -960 ppm never acquire (``runs/multih-timing-ppm-01``). Four bursts that
-lock wrongly first (0.5 Mb/s at +356 and -482 ppm, 1.0 Mb/s at -954 ppm and
-1.5 Mb/s at +777 ppm) flag only in blocks 37 to 39 since the restart resumes
-at the search. Before that restart three of them flagged in blocks 27 to 29
-and the fourth in block 42. Why the second search takes longer with a
-bit-clock error was not traced. At the top level the same merge leaves the
-0.5 Mb/s channel of ``multih_clean`` 8 bits late and one channel each of
+miss 167 ns from about 500 ppm on, as in the top-level case ``multih_ppm``. A
+timing loop that started 16 symbols after the hand-over met these stamps in an
+emulation, but four of the model test's noise-free checks without a bit-clock
+error then failed, two of them on false locks at 0.5 Mb/s, so the hold stays.
+At 1.5 Mb/s the search spans 432 symbols without a timing loop, so at 1,000
+ppm its walk lands up to 0.43 symbol off. The differential loop pulls in about
+0.3 symbol one way and 0.2 the other, and two bursts at -748 and -960 ppm
+never acquire (``runs/multih-timing-ppm-01``). Four bursts that lock wrongly
+first (0.5 Mb/s at +356 and -482 ppm, 1.0 Mb/s at -954 ppm and 1.5 Mb/s at
++777 ppm) flag only in blocks 37 to 39 since the restart resumes at the
+search. Before that restart three of them flagged in blocks 27 to 29 and the
+fourth in block 42. Why the second search takes longer with a bit-clock error
+was not traced. At the top level the merge with that restart leaves the 0.5
+Mb/s channel of ``multih_clean`` 8 bits late and one channel each of
 ``multih_ppm`` (0.5 Mb/s, -250 ppm) and ``sram_load`` (1.5 Mb/s, noisy)
 without a flag (``tests/known_failures.txt``).
 
