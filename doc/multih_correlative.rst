@@ -16,8 +16,9 @@ The sample ring, the close module and the trellis unit follow the class's
 acquisition as it stands since ba52365 and 9aea84b (schedule by noise class,
 search wait, presence, decision quality, timing gain after the search, the
 guarded reciprocal and the quicker amplitude start), since cc81317 (the
-restart at a carrier's arrival) and since 7bd033a (the restart after closes
-of poor quality, rule 5 below), and the engine's
+restart at a carrier's arrival), since 7bd033a (the restart after closes
+of poor quality, rule 5 below) and since 679840f (the timing integrator's
+limit and clear and a clean carrier's wider timing loop), and the engine's
 directed and stress cases agree with the class (Block control, below). The
 engine moves a slot's trellis words through the unit's transfers. Its
 differential closes follow the class's four model rules (below), so every
@@ -1551,6 +1552,16 @@ tests. The tests and the floor use the settled values of the slot's last
 close, which is why the class takes the envelope, spread and floor as they
 stood before its sample.
 
+The same write-back clears the timing integrator of every slot that is not
+locked after the sample, whether a drift loss, an arrival or a restart dropped
+the lock. The class clears it at the end of such a sample, after the timing
+NCO has taken the old value, and the ring's NCO sum of clock 1 has taken it
+too. A close adds the integrator term in stage 3 and holds the sum within
+rate / 512, or rate / 4,096 when the slot's noise class is not clean. In clock
+2 the close module adds three times the phase loop's stretch (6 for 768
+symbols after the hand-over, 3 for the next 768) to a clean carrier's two
+timing codes, unless a code is 0 (``doc/waveforms.rst``, Bit-clock error).
+
 The block end waits one empty turn for the ring words and the settled
 frequency word, then for the slot's last step. It takes the unit's and the
 close module's state of its slot in an odd clock, in which no close reads the
@@ -1616,22 +1627,31 @@ timings and runs them back to back for eight blocks each. Every channel
 locks wrongly and restarts, and the case fails unless at least one
 restarting close enters with its slot's last vote owed (two at seed 3, which
 the run script uses).
-The arrival case runs four channels on noise alone, with their carriers
-coming 0.3 to 1.2 ms after the start, so each acquisition starts over at the
-arrival and runs on into lock. Odd and even seeds take two sets of arrival
-times, and each pair of seeds its own samples. Seeds 1 to 4 run 32 blocks
-with carriers 30 dB above the noise, and seeds 5 and 6 run 56 blocks at
-14 dB, which restart by their spread and take the noisy schedule. The run
-script checks that the bench fails on a flipped record word, a load
-held past the block time-out, a close module that applies the deferred error
+The arrival case runs four channels on noise alone, with their carriers coming
+0.3 to 1.2 ms after the start, so each acquisition starts over at the arrival
+and runs on into lock. Odd and even seeds take two sets of arrival times, and
+each pair of seeds its own samples. Seeds 1 to 4 run 32 blocks with carriers
+30 dB above the noise, and seeds 5 and 6 run 56 blocks at 14 dB, which restart
+by their spread and take the noisy schedule. The ppm case runs four clean
+carriers for 30 blocks each, with their bit clocks off. Three start from the
+acquisition state (1.5 Mb/s at +1,000 ppm, 0.5 Mb/s at -800 ppm and 1.0 Mb/s
+at +600 ppm), so their timing integrators charge on the wide stretch's codes.
+The fourth, at 1.5 Mb/s and +2,000 ppm, starts in lock with its integrator at
+the limit, which holds it there until the lock is dropped. The case fails
+unless a block ends with the integrator at its limit and a lock is lost. The
+run script checks that the bench fails on a flipped record word, a load held
+past the block time-out, a close module that applies the deferred error
 without the new pick's confirmation, a close module that writes the vote a
 clock after its step's result, a close module without the restart after
 closes of poor quality, one that ignores an owed vote, one that restarts from
 lock count 0, one whose locked closes get no quality verdict, a ring that
-keeps its frequency word at an arrival and the two hand-over faults below,
-each built from a changed copy.
-The late vote fails on the vote's order assertion and the missing verdict on
-the restart's.
+keeps its frequency word at an arrival, a ring with the old integrator limit
+of rate / 4,096 for every carrier or with the clean carrier's limit for a
+noisy one, a ring that keeps the integrator through a dropped lock, a close
+module without the wide stretch's timing codes and the two hand-over faults
+below, each built from a changed copy. The ppm case catches the four timing
+faults. The late vote fails on the vote's order assertion and the missing
+verdict on the restart's.
 
 The arrival case found two faults at the hand-over, which are mended. The
 first main close after a hand-over took the unit's held values of the last
@@ -1666,7 +1686,7 @@ where the class drops a wrong lock after closes of poor quality. At d2e821e,
 where a restart resumes at the close before the search, every case still
 agrees, with 269,955 checks in acquire-slow and 110,897 in the restart case
 (the same eight restarts, two with the vote owed) and the other counts
-unchanged.
+unchanged. With the timing loop of fb60f56 merged with that restart (the merge after 6fd539e), every case still agrees: acquire-slow 269,961 checks, the restart case 110,840 (eight restarts, three with the vote owed), the ppm case 253,961 (five channels, 95 blocks started in lock, 23 with an integrator at its limit, two losses), arrival seeds 1 to 4 216,571 to 216,625, and the other counts as above.
 
 Known gaps of the plan
 ----------------------
@@ -1685,6 +1705,9 @@ Known gaps of the plan
   often, and the bench must count them. The clean carrier's timing code of 14
   after the search can step the timing by up to 0.75 symbol at a close, which
   the ring's assertion against closes in consecutive samples would catch.
+  In the main trellis a clean carrier's code reaches 18 for 768 symbols after
+  the hand-over, whose largest step is 0.19 symbol. The throughput case runs
+  tracking channels past that stretch, so its count does not include it.
 - The trellis unit alone is 12,493 LUT equivalents at 62b9e35 against its
   budget of 6,000 (Size), and no organization of the class's arithmetic that
   we found meets it. The reduced-state unit for the class's 16-state option,
