@@ -107,6 +107,12 @@ lines::
 The merge brought main's restart of d2e821e, which keeps the frequency word
 and goes back to the search, into the class and the close module beside this
 loop. The middle column is the branch before it, the right one the merge.
+A second merge, b8e2c7f, added main's held integrator for a very noisy
+carrier (9065f44). At b8e2c7f the model test (132 of 161, main's 143 checks
+line for line as on main, the same 8 bit-clock checks), the engine bench and
+``make tb-cases`` (12.1 min, ``multih_6db`` at main's 2,812 passed and 32
+failed) give the figures of the right column, and the acquisition runs with
+noise give main's own figures at 9065f44 row for row.
 
 ==========================================  =======================  ======================  ======================
 Check                                       before (d29d3da)         fb60f56, 7533ed7        merge 43761f3
