@@ -931,47 +931,48 @@ These parts of the bench are simpler than the board, or are not checked:
 Results
 -------
 
-Every case was run by ``make tb-cases TB_JOBS=3`` at commit 98e81e5, in
-Verilator on the receiver top with both correlative multi-h engines built,
-with the checker's placement of a burst's last packet (below) and the
-multi-h restart that goes straight back to the timing search (d2e821e). The
-run took 11.4 minutes on 15 cores shared with other runs, the model and
-bench builds included. In every case the channelizer words equal the model's
-in every start of the ``dsp_clk`` stream, no board model reported an error,
-every packet of either waveform equals the chain model's record (count, bits
-and flags), and no block is late or dropped. Twenty-one cases pass. The other
-15 and the neighbour comparison fail and are listed in
-``tests/known_failures.txt``. The table gives the checks of each case and what failed. A
-channel that is "never found" has no packet that matches the transmitted
-bits anywhere, and one that "never acquires" never holds its lock flag for
-four records in a row.
+Every case was run by ``make tb-cases TB_JOBS=6`` at commit 29ea16c, in
+Verilator on the receiver top with both correlative multi-h engines built.
+The run took 6.7 minutes on 15 cores shared with other runs. In every case
+the channelizer words equal the model's in every start of the ``dsp_clk``
+stream, no board model reported an error, every packet of either waveform
+equals the chain model's record (count, bits and flags), and no block is late
+or dropped. Twenty cases pass. The other 18 and the neighbour comparison fail
+as ``tests/known_failures.txt`` lists them, so the run ends with no failure
+outside the list and no unexpected pass. The table gives the checks of each
+case and what failed. A channel that is "never found" has no packet that
+matches the transmitted bits anywhere, and one that "never acquires" never
+holds its lock flag for four records in a row.
 
 =========================  ======  ======  ===================================================
 Case                       Passed  Failed  What failed
 =========================  ======  ======  ===================================================
 ``adc_setup``              1,632   0
-``clock_loss``             11,420  1       one stamp of SOQPSK-TG
-                                           channel 26 (0.5 Mb/s) 1,047 ns from its first bit
-                                           against the case's 1,000 ns
+``clock_loss``             11,547  1       one stamp of SOQPSK-TG channel 26 (0.5 Mb/s) 1,047
+                                           ns from its first bit against the case's 1,000 ns
 ``clock_loss_long``        3,977   2       multi-h channel 31 never acquires and is never
                                            found
 ``full_load``              31,971  0
-``full_load_reset``        20,029  2       3 and 4 wrong bits of 16 in the first packets of
-                                           SOQPSK-TG channels 13 and 15 after the first
-                                           restart
+``full_load_reset``        20,083  1       3 wrong bits of 16 in the first packet of SOQPSK-TG
+                                           channel 13 after the first restart
 ``full_load_short``        11,221  0
-``image_pairs``            2,049   2       2 and 4 bit errors of multi-h channels 1 and 30
-                                           in packets not compared after acquisition
+``image_pairs``            2,049   2       2 and 4 bit errors of multi-h channels 1 and 30 in
+                                           packets not compared after acquisition
 ``image_single``           1,098   1       6 bit errors of multi-h channel 1 in a packet not
                                            compared after acquisition
 ``lock``                   3,479   13      multi-h channels 20 and 26 have NOLOCK in five
-                                           packets each of their locked windows, and 26
-                                           keeps the flag in one packet of its fade.
-                                           SOQPSK-TG channel 10 reacquires after its fade
-                                           only 2,019 bits from the start and has NOLOCK set
-                                           in its packet at 2.150 ms
-``multih_clean``           2,628   2       two stamps of channel 2 (0.5 Mb/s) before its
-                                           acquisition, 453 ns early
+                                           packets each of their locked windows, and 26 keeps
+                                           the flag in one packet of its fade. SOQPSK-TG
+                                           channel 10 reacquires after its fade only 2,019
+                                           bits from the start and has NOLOCK set in its
+                                           packet at 2.150 ms
+``multih_6db``             2,812   32      neither channel sets its lock flag (6 dB)
+``multih_clean``           2,623   2       channel 2 (0.5 Mb/s) acquires 1,236 bits after its
+                                           start (allowance 1,228), and one stamp before its
+                                           acquisition 453 ns early
+``multih_ppm``             6,302   14      stamps of the 0.5 Mb/s channels at -1,000 and +600
+                                           ppm, and channel 14 (0.5 Mb/s, -250 ppm) never sets
+                                           its flag
 ``neighbours``             4,417   0
 ``neighbours_fade``        4,393   1       SOQPSK-TG channel 12 reacquiring after its fade
                                            only 1,652 bits from the start
@@ -982,7 +983,7 @@ Case                       Passed  Failed  What failed
 ``resets``                 4,543   0
 ``resets_clk125``          2,777   0
 ``resets_clk125_pps``      305     0
-``resets_dsp``             3,006   0
+``resets_dsp``             3,005   0
 ``resets_dsp_gap``         1,799   0
 ``resets_dsp_loss``        2,638   0
 ``resets_eng``             3,042   0
@@ -992,40 +993,42 @@ Case                       Passed  Failed  What failed
 ``resets_rx``              2,948   0
 ``rx_overflow``            1,385   0
 ``smoke``                  1,874   0
-``soqpsk32``               20,006  4       SOQPSK-TG channel 2 acquires after 1,623 bits,
-                                           has 2 bit errors in one packet sent with NOLOCK
-                                           set and 8 packets compared after acquisition, and
-                                           channel 13 has 8 packets compared after its fade
+``soqpsk32``               20,006  4       SOQPSK-TG channel 2 acquires after 1,623 bits, has
+                                           2 bit errors in one packet sent with NOLOCK set and
+                                           8 packets compared after acquisition, and channel
+                                           13 has 8 packets compared after its fade
 ``soqpsk32_rated``         20,019  1       SOQPSK-TG channel 13 has 8 packets compared after
                                            its fade
 ``soqpsk_power_of_two``    728     0
-``sram_load``              16,482  0
-``stamps``                 3,230   10      nine stamps of multi-h channel 27 (0.5 Mb/s,
-                                           -200 ppm) after lock 178 to 355 ns early, and
-                                           one stamp of SOQPSK-TG channel 11 (0.5 Mb/s)
-                                           176 ns early, against 167 ns
+``sram_load``              16,480  1       multi-h channel 28 (1.5 Mb/s, noisy) never found
+``stamps``                 3,239   1       one stamp of SOQPSK-TG channel 11 (0.5 Mb/s) 176 ns
+                                           early, against 167 ns
 ``stop_boundary``          1,931   0
 ``waveform_change``        3,027   0
-``waveform_change_burst``  2,874   2       stamps of multi-h channels 12 and 19 194 and
-                                           180 ns late against 167 ns
-neighbour comparison       7       1       packet 24 of multi-h channel 15 differs
+``waveform_change_burst``  2,874   2       stamps of multi-h channels 12 and 19 194 and 180 ns
+                                           late against 167 ns
+neighbour comparison       5       3       packets 24 of multi-h channels 15 and 13 and the
+                                           stamp of packet 19 of channel 11 differ
 =========================  ======  ======  ===================================================
 
-``multih_6db`` came later and ran alone at 0722064 (2,812 passed, 32
-failed). ``make tb-cases`` at aa8e186 (three jobs, 11.2 min), with the held
-integrator and the slow miss test in both engines, gave it the same counts
-and every other case the counts of the table. Every packet equals the chain model, but neither channel sets its
-flag, because both hand over at a wrong timing or frequency and a very noisy
-carrier keeps the flag clear on such a lock (``doc/waveforms.rst``, Lock
-flag). At 658abc2, before that rule, both false locks were flagged, and 15
-packets of channel 26 and 3 of channel 2 had more than a third of their bits
-wrong (2,875 passed, 20 failed).
+In ``multih_6db`` every packet equals the chain model, but neither channel
+sets its flag, because both hand over at a wrong timing or frequency and a
+very noisy carrier keeps the flag clear on such a lock (``doc/waveforms.rst``,
+Lock flag). At 658abc2, before that rule, both false locks were flagged, and
+15 packets of channel 26 and 3 of channel 2 had more than a third of their
+bits wrong (2,875 passed, 20 failed). In ``multih_ppm`` (six noise-free
+carriers, bit clocks 250 to 1,000 ppm off) the 1.5 Mb/s channels at +1,000
+and -1,000 ppm and three of the 0.5 Mb/s channels acquire and decode every
+compared packet. It failed 85 checks before the timing loop of 679840f
+(``runs/multih-timing-ppm-01``).
 
-Every multi-h channel that acquires does so within its allowance. Channel 2
-of ``multih_clean``, a noise-free 0.5 Mb/s carrier, locks wrongly after its
-first search, as some noise-free 0.5 Mb/s starts of the class do in the model
-test, and acquires after its restart 1,188 bits after its burst's first bit
-against the 1,228 allowed. Its burst starts 62 us before the receiver's
+Every multi-h channel that acquires does so within its allowance but one.
+Channel 2 of ``multih_clean``, a noise-free 0.5 Mb/s carrier, locks wrongly
+after its first search, as some noise-free 0.5 Mb/s starts of the class do in
+the model test, and acquires after its restart 1,236 bits after its burst's
+first bit against the 1,228 allowed. With the restart of d2e821e alone it
+acquired at 1,188 bits, and with the timing loop of 679840f alone at 1,364;
+why the two together leave it 8 bits late was not traced. Its burst starts 62 us before the receiver's
 sample 0, and the checker counts those 31 bits too. In
 ``full_load`` each of the 16 multi-h channels has 29 to 31 packets compared
 after acquisition, against the ten the case asks for. Every multi-h packet
@@ -1041,10 +1044,12 @@ wrong, although their bits inside the burst were right. The four cases were
 run again with that checker at 030eadb, whose RTL and model are those of
 5eb5806, and none of those packets fails. The other bit errors come in packets that are not compared after
 acquisition, which the zero-error rule of some cases counts too. The
-neighbour comparison finds packet 24 of multi-h channel 15 different between
-``neighbours`` and ``neighbours_fade`` (channel 12 ignored). The fade
-changes the ADC's rounding of the summed signal, and the marginal multi-h
-decision follows the changed words. Every other channel and the time packets
+neighbour comparison finds packet 24 of multi-h channels 15 and 13 and the
+stamp of packet 19 of channel 11 different between ``neighbours`` and
+``neighbours_fade`` (channel 12 ignored). The fade changes the ADC's rounding
+of the summed signal, and marginal multi-h decisions and the timing loop
+follow the changed words. Before the clean carrier's wider timing loop only
+channel 15's packet differed. Every other channel and the time packets
 stay identical.
 
 A burst need not acquire at all unless it is longer than its allowance plus
