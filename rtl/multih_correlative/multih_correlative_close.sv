@@ -32,6 +32,7 @@ module multih_correlative_close (
   input  logic [1:0]  close_noise,
   input  logic [8:0]  close_index,
   input  logic [31:0] close_timing,
+  input  logic        close_ending,         // the slot's last step ends in this clock
 
   // Results of the slot's last step, clock 0, or of the step ending then,
   // with its decided pattern's size
@@ -371,12 +372,13 @@ module multih_correlative_close (
   end
 
   // A step ending in this clock gives its results here, a clock before the
-  // unit's state shows them
+  // unit's state shows them. The engine tells us so from a register, because
+  // the test on the unit's ending outputs sat at the head of the step request.
   logic        ending_now;
   logic [5:0]  result_best;
   logic [3:0]  result_survivor;
 
-  assign ending_now      = ending_valid && ending_slot == close_slot;
+  assign ending_now      = close_ending;
   assign result_best     = ending_now ? ending_best : unit_best;
   assign result_survivor = ending_now ? ending_survivor : unit_survivor;
 

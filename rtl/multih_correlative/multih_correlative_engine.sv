@@ -67,6 +67,9 @@ module multih_correlative_engine
   logic [1:0] read_slot;
   assign read_slot = turn_slot + 2'd1;
 
+  // State of the turn's slot in the unit, formed in the clock before the turn
+  logic turn_busy, turn_ending, turn_deferred;
+
   // Pending descriptors and context banks
   logic        pend_valid [4];
   block_desc_t pend_desc [4];
@@ -251,7 +254,7 @@ module multih_correlative_engine
   logic        unit_request;
   logic [1:0]  unit_request_slot, unit_request_kind;
   logic        unit_request_parity, unit_request_class, unit_request_clear, unit_request_fast;
-  logic [3:0]  unit_busy;
+  logic [3:0]  unit_busy, unit_busy_kept;
   logic        unit_chunk_read;
   logic [1:0]  unit_chunk_slot;
   logic [2:0]  unit_chunk_index;
@@ -266,6 +269,8 @@ module multih_correlative_engine
   /* verilator lint_on UNUSEDSIGNAL */
   logic        unit_ending_valid, unit_ending_held_valid, unit_ending_main;
   logic [1:0]  unit_ending_slot, unit_ending_held_symbol;
+  logic        unit_ending_next;
+  logic [1:0]  unit_ending_next_slot;
   logic [5:0]  unit_ending_best;
   logic [3:0]  unit_ending_survivor;
   logic [47:0] unit_ending_held;
@@ -320,6 +325,7 @@ module multih_correlative_engine
     .request_store           (unit_request_store),
     .request_space           (unit_request_space),
     .busy                    (unit_busy),
+    .busy_kept               (unit_busy_kept),
     .chunk_read              (unit_chunk_read),
     .chunk_slot              (unit_chunk_slot),
     .chunk_index             (unit_chunk_index),
@@ -333,6 +339,8 @@ module multih_correlative_engine
     .result_size             (unit_result_size),
     .ending_valid            (unit_ending_valid),
     .ending_slot             (unit_ending_slot),
+    .ending_next             (unit_ending_next),
+    .ending_next_slot        (unit_ending_next_slot),
     .ending_best             (unit_ending_best),
     .ending_survivor         (unit_ending_survivor),
     .ending_held             (unit_ending_held),
@@ -428,6 +436,7 @@ module multih_correlative_engine
     .close_power           (ring_close_power),
     .close_noise           (ring_close_noise),
     .close_index           (consumed[ring_close_slot]),
+    .close_ending          (turn_ending),
     .close_timing          (ring_timing),
     .unit_best             (unit_best),
     .unit_survivor         (unit_survivor),
@@ -529,12 +538,12 @@ module multih_correlative_engine
   logic       load_post, store_post;
   logic       capture_locked;
 
-  logic step_direct;
-  assign step_direct = step_request && !unit_busy[step_slot];
+  logic       step_direct;
+  logic [1:0] pick;
+  logic       any;
+  assign step_direct = step_request && !turn_busy;
 
   always_comb begin
-    logic [1:0] pick;
-    logic       any;
     any  = 1'b0;
     pick = '0;
     for (int s = 3; s >= 0; s--) begin
@@ -575,7 +584,29 @@ module multih_correlative_engine
     end
   end
 
+  // The hold and the step's way into the unit read the turn's slot from
+  // registers, written in the odd clock before the turn. Only a deferred
+  // request can enter the unit then, because a close posts its step in an
+  // even clock. The values written in even clocks are never read.
+  always_ff @(posedge clk) begin
+    turn_busy     <= unit_busy_kept[read_slot] || any && pick == read_slot;
+    turn_ending   <= unit_ending_next && unit_ending_next_slot == read_slot;
+    turn_deferred <= !rst && (load_post && start_slot == read_slot || store_post && capture_slot == read_slot ||
+                              deferred[read_slot] && !(any && pick == read_slot));
+  end
+
 `ifndef SYNTHESIS
+  // The turn's registers against the state they stand for
+  always_ff @(posedge clk) begin
+    if (!rst && !odd) begin
+      assert (turn_busy == unit_busy[turn_slot] && turn_deferred == deferred[turn_slot] &&
+              turn_ending == (unit_ending_valid && unit_ending_slot == turn_slot))
+        else $error("slot %0d turn registers %b%b%b, unit %b%b%b", turn_slot, turn_busy, turn_deferred, turn_ending,
+                    unit_busy[turn_slot], deferred[turn_slot], unit_ending_valid && unit_ending_slot == turn_slot);
+      if (ring_close) assert (ring_close_slot == turn_slot) else $error("close of slot %0d out of its turn", ring_close_slot);
+    end
+  end
+
   // A slot has at most one request waiting, and a close's step waits only
   // for a step of its slot that ends in the next clock
   always_ff @(posedge clk) begin
@@ -612,9 +643,7 @@ module multih_correlative_engine
   // unit's last stage, or while it ends then with the slot's restart still
   // hanging on its vote, and its data is read again in the next turn
   logic turn_hold;
-  logic turn_ending;
-  assign turn_ending        = unit_ending_valid && unit_ending_slot == turn_slot;
-  assign turn_hold          = ring_event && (unit_busy[turn_slot] && !turn_ending || deferred[turn_slot] ||
+  assign turn_hold          = ring_event && (turn_busy && !turn_ending || turn_deferred ||
                                              turn_ending && close_restart_undecided);
   assign ring_sample_valid  = !odd && read_sent[1] && !turn_hold && status[turn_slot] == S_RUN;
   assign ring_sample_word   = rd_data;

@@ -27,6 +27,7 @@ module multih_correlative_trellis (
   input  logic        request_store,     // transfer: words out of the unit
   input  logic        request_space,     // transfer: differential words
   output logic [3:0]  busy,
+  output logic [3:0]  busy_kept,         // busy in the next clock unless a request comes now
 
   output logic        chunk_read,
   output logic [1:0]  chunk_slot,
@@ -44,6 +45,8 @@ module multih_correlative_trellis (
   // Step whose results come in the next clock, as its slot's state will show them
   output logic        ending_valid,
   output logic [1:0]  ending_slot,
+  output logic        ending_next,           // ending_valid of the next clock
+  output logic [1:0]  ending_next_slot,
   output logic [5:0]  ending_best,
   output logic [3:0]  ending_survivor,
   output logic [47:0] ending_held,
@@ -769,6 +772,8 @@ module multih_correlative_trellis (
   // The results a clock early, for a close of the slot that enters now
   assign ending_valid       = tree_valid[4] && !tree_transfer[4] && !rst;
   assign ending_slot        = tree_slot[4];
+  assign ending_next        = tree_valid[3] && !tree_transfer[3] && !rst;
+  assign ending_next_slot   = tree_slot[3];
   assign ending_best        = winner.state;
   assign ending_survivor    = winner.survivor;
   assign ending_held        = update_held;

@@ -18,6 +18,7 @@ module multih_correlative_trellis_grant #(
   input  logic [1:0]  request_slot,
   input  step_t       request_step,
   output logic [3:0]  busy,
+  output logic [3:0]  busy_kept,         // busy in the next clock without a request now
 
   output logic        reading,
   output logic [2:0]  read_count,
@@ -69,6 +70,16 @@ module multih_correlative_trellis_grant #(
   logic       grant_differential;
 
   always_comb for (int s = 0; s < 4; s++) busy[s] = pending[s] || inflight[s];
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      logic granted;
+      granted      = grant && grant_slot == 2'(s);
+      busy_kept[s] = !rst && (pending[s] && !granted ||
+                              (granted || inflight[s]) && !(transfer_end && transfer_end_slot == 2'(s)) &&
+                              !(result_write && result_slot == 2'(s)));
+    end
+  end
 
   // Chunk 0 is read in the grant's clock, so the grant comes from registers.
   // A request that was already waiting is chosen a clock ahead, as the first

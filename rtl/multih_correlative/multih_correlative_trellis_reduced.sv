@@ -204,6 +204,7 @@ module multih_correlative_trellis_reduced (
   logic [1:0] close_tag;
   /* verilator lint_off UNUSEDSIGNAL */
   step_t      close_step;
+  logic [3:0] busy_kept;
   /* verilator lint_on UNUSEDSIGNAL */
 
   multih_correlative_trellis_grant #(.step_t(step_t)) requests (.*);
