@@ -30,6 +30,8 @@ module multih_correlative_close (
   input  logic [13:0] close_lock_count,
   input  logic [19:0] close_power,
   input  logic [1:0]  close_noise,
+  input  logic [13:0] next_lock_count,      // the next clock's close_lock_count, odd clocks
+  input  logic [1:0]  next_noise,           // the next clock's close_noise, odd clocks
   input  logic [8:0]  close_index,
   input  logic [31:0] close_timing,
   input  logic        close_ending,         // the slot's last step ends in this clock
@@ -351,16 +353,26 @@ module multih_correlative_close (
 
   taken_t taken;
 
+  // Lock count against the plan, compared in the odd clock before the close
+  // from what the ring's stage 0 takes then, because the plan's choice and
+  // the compare ran in series with the step request
+  logic past_search, quick;
+
+  always_ff @(posedge clk) begin
+    logic [1:0] scale;
+    scale     = load && load_slot == next_slot ? load_loop[31:30] : settings_memory[next_slot].scale;
+    past_search <= next_lock_count >= plan_of(scale, next_noise).search_start;
+    quick     <= next_lock_count < plan_of(scale, next_noise).fast;
+  end
+
   // Clock 0: the step goes to the unit, its kind from the ring's lock count.
   // A restarting close runs as the close before the timing search, with the
   // frequency word kept. It needs a lock, so the differential test and the
   // count's compares stay off the restart's path.
   always_comb begin
-    logic [1:0] scale;
-    logic       tracking, differential;
-    scale        = settings_memory[close_slot].scale;
+    logic tracking, differential;
     tracking     = close_locked && !restart;
-    differential = !close_locked && close_lock_count >= plan_of(scale, close_noise).search_start;
+    differential = !close_locked && past_search;
 
     request        = close && !rst;
     request_slot   = close_slot;
@@ -368,8 +380,20 @@ module multih_correlative_close (
     request_parity = close_parity;
     request_class  = close_class;
     request_clear  = tracking ? !main_live[close_slot] : differential ? !difference_live[close_slot] : 1'b1;
-    request_fast   = !restart && close_lock_count < plan_of(scale, close_noise).fast;
+    request_fast   = !restart && quick;
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && close) begin
+      logic [1:0] scale;
+      scale = settings_memory[close_slot].scale;
+      assert (past_search == (close_lock_count >= plan_of(scale, close_noise).search_start) &&
+              quick == (close_lock_count < plan_of(scale, close_noise).fast))
+        else $error("slot %0d plan compares %b%b formed ahead differ", close_slot, past_search, quick);
+    end
+  end
+`endif
 
   // A step ending in this clock gives its results here, a clock before the
   // unit's state shows them. The engine tells us so from a register, because

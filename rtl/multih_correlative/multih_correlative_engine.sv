@@ -140,6 +140,8 @@ module multih_correlative_engine
   logic [31:0] ring_phase, ring_timing, ring_integral, ring_frequency;
   logic [19:0] ring_close_power;
   logic [1:0]  ring_close_noise;
+  logic [13:0] ring_next_lock_count;
+  logic [1:0]  ring_next_noise;
   logic [13:0] ring_settled_lock_count;
   logic [17:0] ring_envelope, ring_spread;
   logic [23:0] ring_offset_level;
@@ -191,6 +193,8 @@ module multih_correlative_engine
     .close_lock_count      (ring_close_lock_count),
     .close_power           (ring_close_power),
     .close_noise           (ring_close_noise),
+    .next_lock_count       (ring_next_lock_count),
+    .next_noise            (ring_next_noise),
     .close_timing_step     (close_timing_step),
     .close_integral_step   (close_integral_step),
     .close_phase_step      (close_phase_step),
@@ -435,6 +439,8 @@ module multih_correlative_engine
     .close_lock_count      (ring_close_lock_count),
     .close_power           (ring_close_power),
     .close_noise           (ring_close_noise),
+    .next_lock_count       (ring_next_lock_count),
+    .next_noise            (ring_next_noise),
     .close_index           (consumed[ring_close_slot]),
     .close_ending          (turn_ending),
     .close_timing          (ring_timing),

@@ -33,8 +33,9 @@ ${PYTHON:-python3} scripts/run_known.py unit-multih-correlative-engine-throughpu
 # no restart after closes of poor quality, a restart that ignores an owed
 # vote, a restart from lock count 0, a missing quality verdict, a main and a
 # differential trellis word flipped in a load that a block without a close
-# stores back, held values kept through a hand-over, and a frequency word kept
-# at a carrier's arrival
+# stores back, held values kept through a hand-over, a frequency word kept
+# at a carrier's arrival, and the hold's and the step's registers formed ahead
+# with a term left out
 if "$bench" --case directed --flip-record-word 20 > "$out/fault_record.log" 2>&1; then
   echo "FAIL the engine bench passes a flipped record word"
   status=1
@@ -97,6 +98,13 @@ planted close no_verdict "--case acquire" "locked closes without a quality verdi
 # going straight back to the timing search
 planted close restart_from_zero "--case acquire-slow" "a restart from lock count 0" "" \
   -e "s/taken.lock_count      <= restart ? plan_of(settings_memory\[close_slot\].scale, 2'd0).search_start - 14'd1 :/taken.lock_count      <= restart ? 14'd0 :/"
+
+# The turn's registers and the plan's compares formed a clock ahead, each
+# with a term left out, must trip their assertions
+planted engine turn_busy "--case directed" "a turn's busy register without the deferred request" "turn registers" \
+  -e 's/    turn_busy     <= unit_busy_kept\[read_slot\] || any \&\& pick == read_slot;/    turn_busy     <= unit_busy_kept[read_slot];/'
+planted close plan_ahead "--case acquire" "a fast compare formed on the present lock count" "plan compares" \
+  -e 's/    quick     <= next_lock_count < plan_of(scale, next_noise).fast;/    quick     <= close_lock_count < plan_of(scale, next_noise).fast;/'
 
 for fault in "90" "50 --flip-differential"; do
   log=$out/fault_transfer_${fault%% *}.log
