@@ -190,7 +190,6 @@ module multih_correlative_trellis (
     request_step.transfer     = request_kind == 2'd3;
     request_step.store        = request_store;
     request_step.space        = request_space;
-    request_step.best_from    = last_best[request_slot];    // zero with the clear, as it is read
     request_step.parity       = request_parity;
     request_step.phase_class  = request_class;
     request_step.clear        = clear;
@@ -210,7 +209,7 @@ module multih_correlative_trellis (
   step_t      close_step;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  multih_correlative_trellis_grant #(.step_t(step_t)) requests (.*);
+  multih_correlative_trellis_grant #(.step_t(step_t), .BEST_AT_READ(1'b1)) requests (.*);
 
   // Normalization, scaling, last-close correlations and branch inputs
   logic        normal_valid;

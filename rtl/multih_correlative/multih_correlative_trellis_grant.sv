@@ -9,7 +9,8 @@
 // busy from its request until its result or the end of its transfer, and its
 // region flips with every result.
 module multih_correlative_trellis_grant #(
-  parameter type step_t = logic
+  parameter type step_t = logic,
+  parameter bit  BEST_AT_READ = 1'b0    // best_from taken from last_best as the step is read
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -17,6 +18,9 @@ module multih_correlative_trellis_grant #(
   input  logic        request_write,
   input  logic [1:0]  request_slot,
   input  step_t       request_step,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [5:0]  last_best [4],
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]  busy,
   output logic [3:0]  busy_kept,         // busy in the next clock without a request now
 
@@ -53,13 +57,16 @@ module multih_correlative_trellis_grant #(
 
   // The granted slot's request stays in place until its result, so the step
   // is read from it after the grant register, off the grant's own path. A
-  // clear's zero best state is applied here, off the request's path.
+  // clear's zero best state is applied here, off the request's path, and so
+  // is the slot's best state where the unit asks for it. That state can't
+  // change while the slot waits, because no step of the slot is in flight.
   always_comb begin
     read_step        = waiting[read_slot];
     read_step.slot   = read_slot;
     read_step.buffer = read_buffer;
     read_step.tag    = read_tag;
     read_step.region = read_region;
+    if (BEST_AT_READ)    read_step.best_from = last_best[read_slot];
     if (read_step.clear) read_step.best_from = '0;
   end
   logic       buffer_next;
@@ -207,6 +214,22 @@ module multih_correlative_trellis_grant #(
   assign close_step = step_of_tag[close_tag];
 
 `ifndef SYNTHESIS
+  // A slot's best state holds from its request until its step is read,
+  // except under a transfer, which does not use it
+  logic [5:0] best_before [4];
+  logic       best_kept [4];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      logic keep;
+      keep           = pending[s] && !waiting[s].transfer || reading && read_slot == 2'(s) && !read_step.transfer;
+      best_before[s] <= last_best[s];
+      best_kept[s]   <= keep && !rst;
+      if (BEST_AT_READ && !rst && keep && best_kept[s]) assert (last_best[s] == best_before[s])
+        else $error("slot %0d best state changed while its step waits", s);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst && grant) assert (pending[grant_slot] && (!reading || read_count == 3'd7))
       else $error("slot %0d granted without a request or while a step is read", grant_slot);
