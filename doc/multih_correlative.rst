@@ -215,6 +215,17 @@ posted in clock 0 is granted in clock 1 at the soonest and has its results
 28 clocks later, so the steps of the closes end in odd clocks unless a
 transfer requested in an odd clock has moved the grants by one.
 
+The hold and the step's kind are decided from registers, because they sit in
+series with the step request into the unit. In the odd clock before a turn
+the engine writes whether the turn's slot will be busy in the unit, will
+have a deferred request waiting and will have its step ending (from the
+unit's ``busy_kept`` and ``ending_next``), and the close module compares the
+lock count that the ring's stage 0 takes then with the slot's plan (search
+start and fast point). A close posts its step only in an even clock, so in
+the odd clock only a deferred request can enter the unit, and the engine
+adds that one. The bench asserts at every turn and every close that the
+registers equal what they stand for.
+
 The carrier vote of a close needs its step's pattern size, which comes with
 the result, so the vote of close n may be written as late as clock 1 of
 close n + 1. Close n + 1 reads the presence in its clock 2 and therefore
@@ -327,6 +338,12 @@ differential age as they will stand then. The request written in the last
 clock is granted only when no waiting one is, so it now goes after a waiting
 request that slot order would have put behind it. In an idle unit a request
 still has its grant in the next clock.
+
+A step's best state (``best_from``) is taken from the slot as the step is
+read, not with the request. No step of a waiting slot is in flight, so the
+state can't change in between, and the choice by the request's slot no
+longer ends the close's step path. The reduced-state unit keeps the choice
+at the request, because it forms more fields from the best state there.
 
 Projection set
 ~~~~~~~~~~~~~~
@@ -1022,9 +1039,30 @@ between a close's request and a deferred one carries both into the unit's
 waiting request. At 113daf5 one seed ended instead on a start's loaded loop
 word through the close module's division of the search position
 (14.17 ns), and between builds the request path moves a seed by up to 10 MHz
-with placement (``runs/multih-correlative-engine-06``). To reach 100 MHz the
-close's request, or the hold that gates it, must be formed a clock earlier,
-and the start's path into the close module must be split as well.
+with placement (``runs/multih-correlative-engine-06``).
+
+The hold's terms and the step kind's compares are now formed a clock earlier
+(Symbol close), and the grant takes the best state as the step is read
+(Grant). Nothing the engine computes moved, and its bench gives the counts
+of 5d0c8c4 in every case (``runs/multih-correlative-engine-07``):
+
+=============================  ==========================  ==========================
+Figure                         5d0c8c4                     a76db50
+=============================  ==========================  ==========================
+LUT4, CCU2C, TRELLIS_DPR16X4   15,819, 3,461, 580          15,885, 3,458, 581
+LUT equivalents                25,061                      25,125
+flip-flops                     16,579                      16,560
+logic cells after packing      27,899                      27,959
+Fmax, seeds 1 to 4 (MHz)       77.84, 75.45, 79.30, 73.15  81.99, 80.35, 80.03, 81.66
+=============================  ==========================  ==========================
+
+The registers and the moved best state cost 64 LUT equivalents. No seed ends
+on the close's request any more. Seeds 1 and 2 end on a start's loop word,
+read from the descriptor RAM by the start's slot, through the plan's choice
+into the close module's settled flag (12.20 and 12.45 ns), seed 3 on the
+block end's copy into the store lanes (12.49 ns) and seed 4 on the grant's
+chunk read into the ring store's EBR address (12.25 ns), each with 9 to
+10.6 ns of routing.
 
 The deferred differential error (cd74373) adds 64 flip-flops and their
 read and write selection to the close module. Synthesis by part gives the
@@ -1628,8 +1666,11 @@ without the new pick's confirmation, a close module that writes the vote a
 clock after its step's result, a close module without the restart after
 closes of poor quality, one that ignores an owed vote, one that restarts from
 lock count 0, one whose locked closes get no quality verdict, a ring that
-keeps its frequency word at an arrival and the two hand-over faults below,
-each built from a changed copy.
+keeps its frequency word at an arrival, an engine whose turn register
+leaves out the deferred request of the odd clock, a close module that
+compares the present lock count with the fast point a clock early and the
+two hand-over faults below, each built from a changed copy. The turn and
+plan faults fail on their assertions.
 The late vote fails on the vote's order assertion and the missing verdict on
 the restart's.
 
