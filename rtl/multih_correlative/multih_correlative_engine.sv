@@ -1136,7 +1136,18 @@ module multih_correlative_engine
   assign ring_load       = loader == L_RING;
   assign ring_load_slot  = start_slot;
   assign close_load      = loader == L_RING && ring_load_done;
-  assign close_load_loop = pend_desc[start_slot].loop;
+
+  // The close module takes the start's loop word a clock after the
+  // descriptor RAM's read, because that RAM lies far from it. The
+  // descriptor stays in place from the loader's pick to the start.
+  always_ff @(posedge clk) close_load_loop <= pend_desc[start_slot].loop;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && close_load) assert (close_load_loop == pend_desc[start_slot].loop)
+      else $error("slot %0d loop word changed under its start", start_slot);
+  end
+`endif
 
   // Block end: ring words, last step, then a store transfer of the trellis
   // words and last-close correlations, with the accumulators read in clocks

@@ -123,5 +123,5 @@ unit-multih-correlative-trellis`` and ``-reduced``) ran at bd1c354 and
 a76db50. The engine's part sizes (``make multih-correlative-engine-size``),
 the unit alone (``make multih-trellis-timing``), hold timing and the whole
 chip were not run. A grant a clock later (the request registered on its way
-into the unit) was built but not run, because the same latency cost the
+into the unit) was written and linted but not run, because that latency cost the
 throughput case its margin in ``runs/multih-correlative-engine-06``.
