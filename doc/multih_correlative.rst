@@ -1030,39 +1030,42 @@ Fmax, seeds 1 to 4 (MHz)       64.15, 65.39, 63.32, 67.52  73.58, 71.37, 66.57, 
 to 3de31a2, whose engine synthesizes to 16,962 LUT4, 3,562 CCU2C and 546
 TRELLIS_DPR16X4 (26,270 LUT equivalents) and 17,326 flip-flops, so the
 registered chunk and the changes around it cost 5 LUT equivalents and 227
-flip-flops. The chunk no longer limits any seed. Every seed now ends on the
+flip-flops. The chunk no longer limited any seed. Every seed ended on the
 close's step request (13.59 to 15.02 ns, 10.0 to 11.7 ns of it routing). The
 ring's turn and the unit's ending outputs decide whether the close sample is
-held, the close module forms the request and its kind (from the restart test
-and the schedule's compare of the lock count), and the engine's choice
-between a close's request and a deferred one carries both into the unit's
+held, the close module formed the request and its kind (from the restart
+test and the schedule's compare of the lock count), and the engine's choice
+between a close's request and a deferred one carried both into the unit's
 waiting request. At 113daf5 one seed ended instead on a start's loaded loop
 word through the close module's division of the search position
 (14.17 ns), and between builds the request path moves a seed by up to 10 MHz
 with placement (``runs/multih-correlative-engine-06``).
 
 The hold's terms and the step kind's compares are now formed a clock earlier
-(Symbol close), and the grant takes the best state as the step is read
-(Grant). Nothing the engine computes moved, and its bench gives the counts
-of 5d0c8c4 in every case (``runs/multih-correlative-engine-07``):
+(Symbol close), the grant takes the best state as the step is read (Grant),
+and the close module takes a start's loop word from a register. Nothing the
+engine computes moved, and its bench gives the counts of 5d0c8c4 in every
+case (``runs/multih-correlative-engine-07``):
 
-=============================  ==========================  ==========================
-Figure                         5d0c8c4                     a76db50
-=============================  ==========================  ==========================
-LUT4, CCU2C, TRELLIS_DPR16X4   15,819, 3,461, 580          15,885, 3,458, 581
-LUT equivalents                25,061                      25,125
-flip-flops                     16,579                      16,560
-logic cells after packing      27,899                      27,959
-Fmax, seeds 1 to 4 (MHz)       77.84, 75.45, 79.30, 73.15  81.99, 80.35, 80.03, 81.66
-=============================  ==========================  ==========================
+============================  ==========================  ==========================  ===============================
+Figure                        5d0c8c4                     a76db50                     3195096
+============================  ==========================  ==========================  ===============================
+LUT4, CCU2C, TRELLIS_DPR16X4  15,819, 3,461, 580          15,885, 3,458, 581          15,839, 3,459, 581
+LUT equivalents               25,061                      25,125                      25,081
+flip-flops                    16,579                      16,560                      16,587
+logic cells after packing     27,899                      27,959                      27,917
+Fmax, seeds 1 to 4 (MHz)      77.84, 75.45, 79.30, 73.15  81.99, 80.35, 80.03, 81.66  82.30, 84.15, 82.93, not routed
+============================  ==========================  ==========================  ===============================
 
-The registers and the moved best state cost 64 LUT equivalents. No seed ends
-on the close's request any more. Seeds 1 and 2 end on a start's loop word,
-read from the descriptor RAM by the start's slot, through the plan's choice
-into the close module's settled flag (12.20 and 12.45 ns), seed 3 on the
-block end's copy into the store lanes (12.49 ns) and seed 4 on the grant's
-chunk read into the ring store's EBR address (12.25 ns), each with 9 to
-10.6 ns of routing.
+No seed ends on the close's request any more. At a76db50 seeds 1 and 2
+ended on a start's loop word, read from the descriptor RAM by the start's
+slot, through the plan's choice into the close module's settled flag (12.20
+and 12.45 ns), which 3195096 registers. At 3195096 seeds 1 and 2 end on the
+ring's arrival test, the envelope against the floor into the lock count's
+clear (12.15 and 11.88 ns), and seed 3 on the vote's restart run into
+``at_limit`` (12.06 ns), each with about 8 ns of routing. Seed 4 did not
+finish routing at 3195096. The whole engine takes 20 LUT equivalents more
+than at 5d0c8c4.
 
 The deferred differential error (cd74373) adds 64 flip-flops and their
 read and write selection to the close module. Synthesis by part gives the

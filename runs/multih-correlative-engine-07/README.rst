@@ -1,5 +1,5 @@
 Correlative engine alone: the close's hold and step kind from registers
-=====================================================================
+=======================================================================
 
 At 5d0c8c4 every seed of the engine alone ended on the close's step request.
 The path started at the unit's ending outputs (``tree_valid``,
@@ -28,11 +28,16 @@ the lock count that the ring's stage 0 takes at the end of the odd clock
 (bd1c354). With both, seed 2 still ended on the request (13.84 ns), now
 through the request entry's choice of ``last_best`` by the request's slot.
 The grant now takes the best state from the slot as the step is read,
-because no step of a waiting slot is in flight (a76db50).
+because no step of a waiting slot is in flight (a76db50). Seeds 1 and 2 then
+ended on a start's loop word, read from the descriptor RAM by the start's
+slot into the close module's settled flag, and the close module now takes
+that word from a register (3195096).
 
 Assertions check every register against the state it stands for at every
 turn and every close, and the best state of a waiting slot at every clock.
-Two planted faults in ``engine_run.sh`` (the turn register without the odd
+An assertion also checks the registered loop word against the descriptor
+at every close load, and a copy that reads the next slot's descriptor trips
+it. Two planted faults in ``engine_run.sh`` (the turn register without the odd
 clock's deferred request, and the fast compare on the present lock count)
 fail on their assertions. The best-state assertion fired under transfers at
 first, which do not use the best state, and is limited to steps. The grant
@@ -46,22 +51,22 @@ Figures
 by side), sizes from its ``stat.txt``, logic cells after packing from the
 seed 1 log:
 
-=========================  ========  ========  ========  ========
-Figure                     5d0c8c4   405c606   bd1c354   a76db50
-=========================  ========  ========  ========  ========
-Fmax seed 1 (MHz)          77.84     69.23     83.17     81.99
-Fmax seed 2 (MHz)          75.45     74.47     72.24     80.35
-Fmax seed 3 (MHz)          79.30     82.75     83.37     80.03
-Fmax seed 4 (MHz)          73.15     82.12     84.15     81.66
-LUT4                       15,819    15,825    15,831    15,885
-CCU2C                      3,461     3,459     3,461     3,458
-TRELLIS_DPR16X4            580       580       581       581
-LUT equivalents            25,061    25,063    25,077    25,125
-flip-flops                 16,579    16,582    16,584    16,560
-logic cells after packing  27,899    27,897    27,917    27,959
-=========================  ========  ========  ========  ========
+=========================  ========  ========  ========  ========  ==========
+Figure                     5d0c8c4   405c606   bd1c354   a76db50   3195096
+=========================  ========  ========  ========  ========  ==========
+Fmax seed 1 (MHz)          77.84     69.23     83.17     81.99     82.30
+Fmax seed 2 (MHz)          75.45     74.47     72.24     80.35     84.15
+Fmax seed 3 (MHz)          79.30     82.75     83.37     80.03     82.93
+Fmax seed 4 (MHz)          73.15     82.12     84.15     81.66     not routed
+LUT4                       15,819    15,825    15,831    15,885    15,839
+CCU2C                      3,461     3,459     3,461     3,458     3,459
+TRELLIS_DPR16X4            580       580       581       581       581
+LUT equivalents            25,061    25,063    25,077    25,125    25,081
+flip-flops                 16,579    16,582    16,584    16,560    16,587
+logic cells after packing  27,899    27,897    27,917    27,959    27,917
+=========================  ========  ========  ========  ========  ==========
 
-The engine bench gives the same counts at all four commits: every case
+The engine bench gives the same counts at all five commits: every case
 passes (directed, stress 1 to 5, search, acquire, acquire-slow, restart 3,
 swap, arrival 1 to 6), and throughput seeds 1 to 3 give margins of 1.348,
 1.343 and 1.338 with 736, 774 and 811 held close samples.
@@ -111,17 +116,35 @@ through the plan's choice into the close module's settled flag, seed 3 on
 the block end's copy into the store lanes, and seed 4 on the grant's chunk
 read into the ring store's EBR address. The registers and the moved best
 state cost 64 LUT equivalents (0.3%), and the best state's 24 flip-flops
-left the waiting requests.
+left the waiting requests. At 3195096::
+
+   3195096 seed 1: clk-to-q 0.46 Source u_ring.stage[3]_TRELLIS_FF_Q_386.Q ... Net ring_envelope[3] ...
+                   setup 0.36 12.15 Source u_ring.lock_count_final_TRELLIS_FF_Q_9.LSR
+                   4.01 ns logic, 8.15 ns routing
+   3195096 seed 2: (the same path) setup 0.36 11.88 Source u_ring.lock_count_final_TRELLIS_FF_Q_7.LSR
+   3195096 seed 3: clk-to-q 0.46 Source u_close.present[0]_..._TRELLIS_FF_Q_DI_TRELLIS_FF_DI.Q ...
+                   setup 0.00 12.06 Source u_close.at_limit[1]_TRELLIS_FF_Q.DI
+                   3.91 ns logic, 8.15 ns routing
+
+At 3195096 seeds 1 and 2 end on the ring's arrival test (the envelope
+against the floor, then the lock count's clear), and seed 3 on the vote's
+restart run into ``at_limit``. The registered loop word took 20 LUT
+equivalents back from a76db50 and cost 27 flip-flops.Seed 4 at 3195096 was stopped
+after 20 minutes in the router with 53 wires still overused. The script then
+printed 63.50 MHz for it, which is the placer's estimate, because
+``flow/ooc_pnr.sh`` takes the last frequency line of the log whether or not
+routing finished.
 
 Not run or not checked
 ----------------------
 
 ``make unit-multih-correlative-engine`` with its planted faults ran in full
-at a76db50 and passed. The commits before it ran the bench's cases without
-the planted faults, and the trellis benches (``make
+at a76db50 and at 3195096 and passed. The commits before them ran the
+bench's cases without the planted faults, and the trellis benches (``make
 unit-multih-correlative-trellis`` and ``-reduced``) ran at bd1c354 and
-a76db50. The engine's part sizes (``make multih-correlative-engine-size``),
-the unit alone (``make multih-trellis-timing``), hold timing and the whole
-chip were not run. A grant a clock later (the request registered on its way
-into the unit) was written and linted but not run, because that latency cost the
-throughput case its margin in ``runs/multih-correlative-engine-06``.
+a76db50. Seed 4 at 3195096 was not routed (above). The engine's part sizes
+(``make multih-correlative-engine-size``), the unit alone (``make
+multih-trellis-timing``), hold timing and the whole chip were not run. A
+grant a clock later (the request registered on its way into the unit) was
+written and linted but not run, because that latency cost the throughput
+case its margin in ``runs/multih-correlative-engine-06``.
