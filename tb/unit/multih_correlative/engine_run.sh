@@ -1,7 +1,7 @@
 #!/bin/sh
 # Correlative multi-h engine bench: directed, stress seeds, search, acquisition,
-# restarts, context swaps, carrier arrival, throughput count, and the checks
-# that must fail on a bad input
+# restarts, context swaps, bit-clock errors, carrier arrival, throughput count,
+# and the checks that must fail on a bad input
 set -e
 cd "$(dirname "$0")/../../.."
 out=${MULTIH_CORRELATIVE_DIR:-build/multih_correlative}/engine
@@ -21,6 +21,7 @@ done
 "$bench" --case acquire-slow || status=1
 "$bench" --case restart --seed 3 || status=1
 "$bench" --case swap || status=1
+"$bench" --case ppm || status=1
 for seed in 1 2 3 4 5 6; do
   ${PYTHON:-python3} scripts/run_known.py unit-multih-correlative-engine-arrival-$seed -- \
     "$bench" --case arrival --seed "$seed" || status=1
@@ -148,4 +149,16 @@ fi
 # A ring that keeps its frequency word at a carrier's arrival
 planted ring arrival_frequency "--case arrival" "a ring that keeps its frequency at an arrival" "" \
   -e "s/if (arrival_held) moved.frequency = '0;/if (arrival_held) moved.frequency = moved.frequency;/"
+
+# The timing integrator's old limit (rate / 4096) for every carrier, the
+# clean carrier's limit for every carrier, an integrator kept through a
+# dropped lock, and a clean carrier's timing codes without the wide stretch
+planted ring integral_limit "--case ppm" "the old timing integrator limit" "" \
+  -e "s/limit    = moved.noise == 2'd0 ? 33'(moved.rate >> 9) : 33'(moved.rate >> 12);/limit    = 33'(moved.rate >> 12);/"
+planted ring integral_noisy "--case ppm" "the clean carrier's integrator limit for a noisy one" "" \
+  -e "s/limit    = moved.noise == 2'd0 ? 33'(moved.rate >> 9) : 33'(moved.rate >> 12);/limit    = 33'(moved.rate >> 9);/"
+planted ring integral_kept "--case ppm" "a timing integrator kept through a dropped lock" "" \
+  -e "s/if (!locked_final) moved.integral = '0;/if (!locked_final) moved.integral = moved.integral;/"
+planted close timing_narrow "--case ppm" "timing codes without the wide stretch" "" \
+  -e "s/timing_wide = first.noise == 2'd0 ? 3'(wide) + {wide, 1'b0} : 3'd0;/timing_wide = 3'd0;/"
 exit $status
