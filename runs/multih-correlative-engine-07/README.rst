@@ -135,6 +135,16 @@ printed 63.50 MHz for it, which is the placer's estimate, because
 ``flow/ooc_pnr.sh`` takes the last frequency line of the log whether or not
 routing finished.
 
+After the merge of main at 29ea16c (9d1e08d, with the timing integrator's
+ppm limits in the close module and the ring) the engine synthesizes to
+15,935 LUT4, 3,460 CCU2C and 581 TRELLIS_DPR16X4 (25,179 LUT equivalents)
+and 16,588 flip-flops. Seed 3 reaches 75.00 MHz, ending on a result's slot
+through the vote's restart run into ``at_limit`` (13.33 ns), and seed 4
+77.85 MHz, ending on the close's step request again, from the ring clock
+through the hold and ``step_request`` into the unit's ``pending`` (12.85 ns,
+9.68 ns routing). Seeds 1 and 2 were still routing when this record was
+written, and main's own engine was not synthesized.
+
 Not run or not checked
 ----------------------
 
