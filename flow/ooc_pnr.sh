@@ -14,17 +14,25 @@ out=$(dirname "$netlist")
 
 # Seeds run side by side, one core each
 for seed in $seeds; do
-  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$netlist" --out-of-context \
-    --freq "$target" --placer static --timing-allow-fail --seed "$seed" \
-    --report "$out/report$seed.json" -l "$out/pnr$seed.log" > /dev/null 2>&1 &
+  rm -f "$out/exit$seed"
+  { nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$netlist" --out-of-context \
+      --freq "$target" --placer static --timing-allow-fail --seed "$seed" \
+      --report "$out/report$seed.json" -l "$out/pnr$seed.log" > /dev/null 2>&1
+    echo $? > "$out/exit$seed"; } &
 done
 wait
 
 status=0
 for seed in $seeds; do
-  fmax=$(grep "Max frequency for clock" "$out/pnr$seed.log" | tail -1 | sed 's/.*: \([0-9.]*\) MHz.*/\1/')
+  # Only the frequency after routing counts, so a run stopped in the router
+  # leaves no figure instead of the placer's estimate
+  fmax=$(sed -n '/Routing complete/,$p' "$out/pnr$seed.log" 2>/dev/null | grep "Max frequency for clock" | tail -1 |
+         sed 's/.*: \([0-9.]*\) MHz.*/\1/')
   sites=$(grep -E "TRELLIS_COMB:" "$out/pnr$seed.log" | tail -1 | sed 's/^Info: *//')
-  if [ -z "$fmax" ]; then
+  if [ "$(cat "$out/exit$seed" 2>/dev/null)" != 0 ] || ! grep -q "Program finished normally" "$out/pnr$seed.log"; then
+    echo "FAIL ${name}seed $seed: nextpnr did not finish (exit $(cat "$out/exit$seed" 2>/dev/null || echo none))"
+    status=1
+  elif [ -z "$fmax" ]; then
     echo "FAIL ${name}seed $seed: no frequency in $out/pnr$seed.log"
     status=1
   elif awk "BEGIN { exit !($fmax >= $target) }"; then
