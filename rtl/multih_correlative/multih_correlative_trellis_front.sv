@@ -631,7 +631,7 @@ module multih_correlative_trellis_front #(
   logic signed [11:0] formed [2][8];
   logic signed [11:0] chunk_delay [1:7][2][8];
 
-  function automatic logic signed [18:0] pick(input logic signed [23:0] candidates [4], input logic [3:0] code);
+  function automatic logic signed [18:0] signed_term(input logic signed [23:0] candidates [4], input logic [3:0] code);
     logic signed [18:0] value;
     value = 19'(candidates[code[1:0]]);
     if (code[3])      return '0;
@@ -651,7 +651,7 @@ module multih_correlative_trellis_front #(
           x_terms[n] = shared[8 * u + n];
           y_terms[n] = shared[8 * u + 4 + n];
         end
-        formed[u][i] = 12'((pick(x_terms, on_x) + pick(y_terms, on_y)) >>> 6);
+        formed[u][i] = 12'((signed_term(x_terms, on_x) + signed_term(y_terms, on_y)) >>> 6);
       end
     end
   end
