@@ -1262,6 +1262,14 @@ trellis             82 of 82, 100%         85 of 85, 100%         85 of 85, 100%
 total               4,499 of 4,584, 98.1%  4,707 of 4,823, 97.6%  5,947 of 6,129, 97.0%
 ==================  =====================  =====================  =====================
 
+``make tb-coverage TB_JOBS=6`` at ``dd73b33`` (RTL of ``29ea16c``, with the
+area pass, the registered chunk and the bit-clock timing loop of the
+correlative engine, every case) took 11.4 minutes and covers 6,006 of 6,180
+lines, 97.2%: buffers 96.0%, channelizer 99.3%, common 100%, frontend 99.5%,
+multih_correlative 1,962 of 2,030 (96.7%), net 98.0%, scheduler 519 of 524
+(99.0%), soqpsk 92.6%, sram 100%, top 95.2% and trellis 84 of 84. The same
+two files of ``top`` lie below 90% with the same figures.
+
 At ``fd1ca9a`` the correlative engine's least covered file is
 ``multih_correlative_trellis_front.sv`` (90.5%), and the two files of
 ``top`` below 90% are those named below, with the same figures.
