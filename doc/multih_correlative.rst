@@ -1068,6 +1068,14 @@ clear (12.15 and 11.88 ns), and seed 3 on the vote's restart run into
 finish routing at 3195096. The whole engine takes 20 LUT equivalents more
 than at 5d0c8c4.
 
+With the bit-clock timing loop merged (e0444b2) the engine takes 15,935
+LUT4, 3,460 CCU2C and 581 TRELLIS_DPR16X4 (25,179 LUT equivalents), 16,588
+flip-flops and 28,023 logic cells after packing, and reaches 75.66, 76.69,
+75.00 and 77.85 MHz on seeds 1 to 4. Seeds 2 and 3 end on the close's
+presence vote into its restart limit compare, seed 4 on the ring's clock
+through the hold into the step request (12.85 ns) and seed 1 on the block
+end's capture into its flush test, each with most of its delay in routing.
+
 The deferred differential error (cd74373) adds 64 flip-flops and their
 read and write selection to the close module. Synthesis by part gives the
 close module 3,188 LUT equivalents at cd74373 against 3,029 at b4cf4c7

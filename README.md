@@ -45,7 +45,7 @@ kept build folder is reused only where nothing changed.
 
 | Command | What it runs | Time |
 |---|---|---|
-| `make test` | the CI test command: lint, model tests, unit testbenches, top-level `smoke` and `full_load_short` cases, whole-design synthesis with both multi-h engines, pack and device fit, pin, constraint, flow and document checks, planted faults | 10.6 min from a clean clone with four jobs and an empty HOME (`.ci/run` at 820e2c4 on this machine) |
+| `make test` | the CI test command: lint, model tests, unit testbenches, top-level `smoke` and `full_load_short` cases, whole-design synthesis with both multi-h engines, pack and device fit, pin, constraint, flow and document checks, planted faults | 12.0 min from a clean clone with four jobs and an empty HOME (`.ci/run` at 2ce7a27 on this machine) |
 | `make model` | the Murphi protocol models (needs the `rumur` package) | about 10 min |
 | `make full` | whole chip on four seeds with the timing check, every unit out of context, the scheduler's 20-seed stress run and planted faults, the network's receive-after-reset case, every top-level case, line coverage, four-state run, cell model benches and the smoke case on the synthesized netlist | hours |
 | `make pnr SEEDS="1 2 3 4"` | release place and route (static placer, router2, floorplan, no allow-fail option) and `scripts/timing_check.py` | the present design does not fit, see known issue 1 |
@@ -63,10 +63,11 @@ Figures come from the commit and run named with each. The runs themselves are
 not kept; `runs/` holds their records. Since 7d222ad both multi-h engines of
 the top are the correlative engine of `rtl/multih_correlative/`, and the
 chain model runs its class. Rows that concern the multi-h engines or the
-whole design come from `.ci/run` at 820e2c4, `make tb-cases` at 5eb5806 and
-`make tb-coverage` at fd1ca9a, whose RTL equals that of 820e2c4; later
-commits change documents only. The other rows name their own commit, and
-those before 7d222ad had the earlier 16-state multi-h engine in the top.
+whole design come from `.ci/run` at 2ce7a27, `make tb-cases` at 29ea16c and
+`make multih-correlative-engine-timing` at e0444b2; commits after 2ce7a27
+change documents only. The other rows name their own commit, and those
+before 7d222ad had the earlier 16-state multi-h engine in the top, those
+before 29ea16c an earlier form of the correlative engine.
 
 ### Met
 
@@ -75,11 +76,11 @@ those before 7d222ad had the earlier 16-state multi-h engine in the top.
 | Halfband image rejection, every channel, 1.5 Mb/s carrier band | 47.8 dB worst (bar 40 dB), ripple 0.070 dB | `scripts/design_halfband.py` at 0b5a8e3 |
 | Image rejection measured at the receiver's channelizer output | 50.4 and 51.4 dB | top-level cases `image_pairs`, `image_single`, `doc/verification.rst` |
 | Channelizer prototype alias rejection | 78.9 dB, ripple 0.007 dB | `scripts/design_prototype.py` |
-| RTL against the model at unit boundaries | front end, channelizer, buffers and scheduler, SOQPSK engine, context port, packetizer: word for word, with stalls, gaps, cancels and resets; the multi-h engine likewise in its directed, stress, search, acquire, acquire-slow, restart, swap, arrival and throughput cases (known issue 4) | unit testbenches in `tb/unit` |
-| Whole receiver against the chain model | every channelizer word and every packet of both waveforms in every top-level case equal to the model, clock stops and domain resets included | `make tb-cases` at 5eb5806, `doc/verification.rst` |
+| RTL against the model at unit boundaries | front end, channelizer, buffers and scheduler, SOQPSK engine, context port, packetizer: word for word, with stalls, gaps, cancels and resets; the multi-h engine likewise in its directed, stress, search, acquire, acquire-slow, restart, swap, arrival, ppm and throughput cases (known issue 4) | unit testbenches in `tb/unit` |
+| Whole receiver against the chain model | every channelizer word and every packet of both waveforms in every top-level case equal to the model, clock stops and domain resets included | `make tb-cases` at 29ea16c, `doc/verification.rst` |
 | SOQPSK-TG decoded bits | equal to the transmitted bits after acquisition (differential code, `doc/waveforms.rst`); at full load every SOQPSK-TG packet found in the transmitted bits is error-free, and the remaining SOQPSK-TG misses are slow acquisitions (known issue 5) | `doc/verification.rst` |
 | SOQPSK-TG detector loss against the full-state reference | 0.55 dB at 1e-5 with ideal sync, 0.76 dB with loops at 1.5 Mb/s, before the differential decoder, which adds about 0.4 dB; the per-band loop words add at most 0.07 dB | `runs/ber/README.rst` at 1b7a416, `doc/engines.rst` |
-| Full load, 16 multi-h and 16 SOQPSK-TG carriers at 1.5 Mb/s | no late or dropped block, worst pin to wire 266.2 us (limit 1 ms; 307.0 us over every case), SRAM traffic 2.362 Gb/s at 99.2% bus efficiency (limit 3.15 Gb/s) | cases `full_load`, `sram_load` at 5eb5806, `doc/verification.rst`, `doc/budgets.rst` |
+| Full load, 16 multi-h and 16 SOQPSK-TG carriers at 1.5 Mb/s | no late or dropped block, worst pin to wire 256.5 us (limit 1 ms; 304.7 us over every case), SRAM traffic 2.364 Gb/s at 99.2 to 99.3% bus efficiency (limit 3.15 Gb/s) | cases `full_load`, `sram_load` at 29ea16c, `doc/verification.rst`, `doc/budgets.rst` |
 | First-bit stamps | every stamp of the `stamps` case after lock within 110 ns (limit 167 ns); one stamp before lock is at -177 ns (known issue 7) | case `stamps` at e849ca6, `runs/normalization-01` |
 | SOQPSK-TG amplitude at a power of two | normalization shift kept in a band (200 to 600), no decision error after acquisition in 5,200 acquisition bursts or in the noise-free case at 428 LSB | case `soqpsk_power_of_two`, `tb/unit/soqpsk`, `runs/normalization-01` at e849ca6 |
 | Resets of one side and PLL lock loss | no reset, request or 1PPS pulse that nobody sent, none from a 1PPS input already high at a power-up or lock-loss release; `RX_OVERFLOW` counts every frame a full receive FIFO refuses, up to 4,095 waiting in one overload | cases `resets_lock_loss` (3,201 checks), `resets_clk125_pps` (305), `rx_overflow` (1,385), `tb_resets`, `tb_pps_release`, `tb_net`, review cases `overflow-limit` and `overflow-rx-reset` at d719900, `runs/pulse-crossings-01`, `runs/release-and-overflow-01` |
@@ -96,38 +97,44 @@ those before 7d222ad had the earlier 16-state multi-h engine in the top.
 | Units alone, a third above their clock | front end 156.8 MHz (133), channelizer 146.7 MHz (133), SOQPSK engine 107.5 MHz (100) at e849ca6, scheduler 101.7 MHz (100) at 792d71e, context port eng_clk 136.0 MHz (100), worst of four seeds | unit pages |
 | Four-state run | `stamps` to 1.37 ms in Icarus on the flattened RTL: no unknown control output after its own reset and no unknown SRAM word, 1,089 context words stored, 10 PCM packets of all four channels and a time packet after `dsp_rst`, the run without traffic caught; the forced `adc_pdwn` run not finished (known issue 13) | `make tb-icarus` at 708f3bd, `runs/four-state-03` for the method |
 | Planted faults | 5 of 5 caught | `tests/planted_faults.tsv`, `make mutants` |
-| RTL line coverage over the top-level cases | 97.0% (bar 90%, 5,947 of 6,129 lines), every unit above 90% (correlative multi-h engine 96.3%, SOQPSK engine 92.6%) | `make tb-coverage` at fd1ca9a, `doc/verification.rst` |
+| RTL line coverage over the top-level cases | 97.2% (bar 90%, 6,006 of 6,180 lines), every unit above 90% (correlative multi-h engine 96.7%, SOQPSK engine 92.6%) | `make tb-coverage` at dd73b33 (RTL of 29ea16c), `doc/verification.rst` |
 | ADC setup over SPI at the pins | setup frames after power-up and every `reg_rst`, host frames, busy and read data, 1,632 checks | case `adc_setup` at e9da744 |
-| CI time | 10.6 min (10 min 38 s) from a clean clone with four jobs and an empty HOME | `.ci/run` at 820e2c4 |
+| CI time | 12.0 min (11 min 59 s) from a clean clone with four jobs and an empty HOME | `.ci/run` at 2ce7a27 |
 
 ### Open
 
-The whole design with both correlative multi-h engines needs 127.6% of the
-device's logic cells after packing, so it can't be placed, and no clock has
-been met on the whole chip. The multi-h engine is twice its area budget and
-below its clock, and meets its throughput margin. It equals the chain model in
-every multi-h channel of every top-level case. Where a multi-h channel
-acquires, it does so within the engines page's block 30 but in one noise-free
-0.5 Mb/s channel, and it delivers the transmitted bits in every packet
-compared after acquisition. The known-issues list gives every open item with
-its cause.
+The whole design with both correlative multi-h engines needs 125.3% of
+the device's logic cells after packing, so it can't be placed, and no clock
+has been met on the whole chip. The multi-h engine is twice its area budget
+and below its 100 MHz target alone (at or above the engines' 75 MHz on every
+seed), and meets its throughput margin. It equals the chain model in every
+multi-h channel of every top-level case, and every compared multi-h packet
+equals the transmitted bits. A noise-free 0.5 Mb/s carrier can still
+acquire late, a 0.5 Mb/s carrier with a large bit-clock error stamps its
+first flagged records up to 285 ns off, and at 6 dB the flag is no longer
+set on false locks but is not set on right ones either. The known-issues
+list gives every open item with its cause.
 
 ## Known issues
 
-1. **Device fit.** After packing, the whole design needs 106,737 logic
-   cells, 127.6% of the 83,640 on the LFE5U-85F, and synthesis counts 96,829
-   LUT equivalents, 115.8% of the device's LUTs, and all 156 multipliers
-   (`.ci/run` at 820e2c4, `synth-fit` and `pack-fit` in
+1. **Device fit.** After packing, the whole design needs 104,787 logic
+   cells, 125.3% of the 83,640 on the LFE5U-85F, and synthesis counts
+   94,779 LUT equivalents, 113.3% of the device's LUTs, and all 156
+   multipliers (`.ci/run` at 2ce7a27, `synth-fit` and `pack-fit` in
    `tests/known_failures.txt`). Each correlative multi-h engine takes about
-   26,000 LUT equivalents against the 12,000 that the device leaves it and an
-   estimate of 7,500 LUTs; its trellis unit alone is 13,215, and no
-   organization of the class's 64-state arithmetic that we found meets the
-   unit's 6,000 (known issue 4). The earlier 16-state engine (about 18,000
-   each) already left the design at 106.1% after three attempts at the fit:
-   the rebuilt engine with metrics and survivors in RAM (`runs/wholechip-04`),
-   an area pass over every unit, and yosys' `-abc9` and wide-LUT mapping. The
-   fit now waits on a cheaper detector arithmetic. EBR (197 of 208) are
-   nearly full too.
+   25,100 LUT equivalents against the 12,000 that the device leaves it and an
+   estimate of 7,500 LUTs; its trellis unit alone is 12,493 at 62b9e35, and
+   no organization of the class's 64-state arithmetic that we found meets the
+   unit's 6,000 (known issue 4). An area pass over the engine that keeps its
+   arithmetic saved about 1,240 LUT equivalents an engine (LUT RAM for the
+   turned and held correlations and the record words, shared partial
+   products, running bests, one carry chain per quotient bit), and one over
+   the scheduler and the shared finalizer about 370
+   (`runs/multih-correlative-area-01`, `runs/unit-area-01`); both list the
+   largest items left, all exact arithmetic of the class or logic the units
+   need. The earlier 16-state engine (about 18,000 each) already left the
+   design at 106.1% after three attempts at the fit. The fit now waits on a
+   cheaper detector arithmetic. EBR (197 of 208) are nearly full too.
 2. **Whole-chip timing.** No clock but reg_clk has been met on a routed whole
    chip, and the release flow with all five engines has run on no seed
    (`runs/wholechip-04`). Routed without the multi-h engines
@@ -140,12 +147,24 @@ its cause.
    bridge into the network registers (clk125), the receive FIFO's Gray
    decode (rx_clk) and the channelizer's reset copy (dsp_clk). Hold and
    seeds 2 to 4 are not checked, and no bitstream of a release run exists.
-3. **Multi-h engine timing.** Alone the correlative engine reaches 64.15 and
-   65.39 MHz on seeds 1 and 2 against its 100 MHz target
-   (`make multih-correlative-engine-timing` at 7323b4d); its worst path
-   carries a correlation chunk from the store's EBR output through the base
-   add into the trellis unit's normalization in one clock
-   (`doc/multih_correlative.rst`, Size).
+3. **Multi-h engine timing.** Alone the correlative engine reaches
+   75.66, 76.69, 75.00 and 77.85 MHz on seeds 1 to 4 against its 100 MHz target
+   (`make multih-correlative-engine-timing` at e0444b2, which runs the four
+   seeds and fails when any is below the target), at or above the engines' 75 MHz
+   but below 87.6 to 98.7 MHz of the earlier 16-state engine. The
+   correlation chunk is registered before the base add and read a clock
+   ahead (`runs/multih-correlative-engine-06`), and the close's step request
+   is formed from registers written a clock before the turn
+   (`runs/multih-correlative-engine-07`); before the bit-clock timing loop
+   was merged that gave 82.30 to 84.15 MHz on seeds 1 to 3. The worst paths
+   now run through the close module's presence vote into its restart limit
+   compare (seeds 2 and 3), from the ring's clock through the hold into the
+   step request (seed 4) and from the block end's capture into its flush
+   test (seed 1), all with most of their delay in routing. The engine takes
+   25,179 LUT equivalents alone (15,935 LUT4, 3,460 CCU2C, 581
+   TRELLIS_DPR16X4), 16,588 flip-flops, 40 EBR and 44 multipliers. Since
+   e0444b2 a seed whose nextpnr stops before routing ends fails instead of
+   reporting the placer's estimate.
 4. **Multi-h detector.** Both multi-h engines of the top run the 64-state
    correlative detector since 7d222ad. The 16-state detector before it
    (`MultihDemodulator`, still in the model for its tests and the error-rate
@@ -153,21 +172,31 @@ its cause.
    up to half a symbol off, so noise-free carriers made decision errors
    under its lock flag (`model-test_multih`, `runs/ber/multih_loops.rst`).
 
-   *Top level.* At 5eb5806 no block is late, and every multi-h packet of
-   every case equals the chain model. The cases judge a multi-h acquisition
-   by block 30 of its start, as the engines page allows, and `full_load`
-   runs 44.9 blocks, so each of its multi-h channels keeps 29 to 31 compared
-   packets (review row 63). Every multi-h channel that acquires does so in
-   time but channel 2 of `multih_clean`, a noise-free 0.5 Mb/s carrier that
-   flags 88 bits late, as some noise-free 0.5 Mb/s starts do in the model
-   test. The compared packets equal the transmitted bits. Most
+   *Top level.* At 29ea16c no block is late, and every multi-h packet of
+   every case equals the chain model (`make tb-cases`, `doc/verification.rst`).
+   The cases judge a multi-h acquisition by block 30 of its start, as the
+   engines page allows, and `full_load` runs 44.9 blocks, so each of its
+   multi-h channels keeps 29 to 31 compared packets (review row 63). Every
+   compared multi-h packet equals the transmitted bits. Every multi-h channel
+   that acquires does so in time but channel 2 of `multih_clean`, a
+   noise-free 0.5 Mb/s carrier that locks wrongly after its first search and
+   acquires after its restart at bit 1,236 against 1,228; with the restart
+   of d2e821e alone it acquired at 1,188 and with the bit-clock timing loop
+   alone at 1,364, and why the two together leave it 8 bits late was not
+   traced. One of its stamps before that acquisition lies 453 ns early.
+   `multih_ppm` (six noise-free carriers, bit clocks 250 to 1,000 ppm off)
+   fails 14 checks (85 before the timing loop): stamps of the 0.5 Mb/s
+   channels at -1,000 and +600 ppm, and channel 14 (0.5 Mb/s, -250 ppm),
+   which never sets its flag. `sram_load` channel 28 (1.5 Mb/s, noisy, 25
+   blocks) is never found since the same merge (not traced). `multih_6db`
+   (6 dB, 10 kHz, 0.5 and 1.5 Mb/s) fails 32 checks: every packet equals the
+   model, but neither channel sets its flag (Model, 6 dB, below). Most
    multi-h bursts of the other cases are shorter than block 30 and 1,024
    bits, so a channel there that never acquires fails only where another
-   check sees it (`doc/verification.rst`, Results). So the multi-h channels
-   of `smoke` and `full_load_short`, the cases that `make test` runs, are
-   compared with the model but not with the transmitted bits, and eleven
-   cases have no compared multi-h packet; those cases would have to run
-   longer to be judged. The multi-h lock
+   check sees it. So the multi-h channels of `smoke` and `full_load_short`,
+   the cases that `make test` runs, are compared with the model but not with
+   the transmitted bits, and eleven cases have no compared multi-h packet;
+   those cases would have to run longer to be judged. The multi-h lock
    windows of `lock` are our own and much tighter than the engines page's
    limits, and its two multi-h channels miss them.
 
@@ -176,75 +205,86 @@ its cause.
    0.48, 0.57 and 0.62 dB with its loops at 1.5, 1.0 and 0.5 Mb/s
    (`runs/multih-reduced-state-01`), and its flag (lock, presence and
    decision quality) holds no wrong bit in 960 noise-free bursts within
-   10 kHz. Because the engine must know every loop error when a close begins,
-   a differential close takes its error from the last completed step and
-   applies it one close later when confirmed (`runs/multih-model-rules-01`,
-   in the class since b4cf4c7). That costs acquisition: the model test passes
-   128 of 143 checks at 7bd033a, and 13 of its misses are late noise-free
-   starts (62 of 80 random starts within 10 kHz in time at 0.5 Mb/s, 77 of
-   80 at 1.0 Mb/s, ten sent-bits and stamp checks of the same bursts, none
-   with a wrong bit, and one 6 dB burst at 0.5 Mb/s flagged in block 31,
-   limit 30). The other two are the 6 dB false locks described below. The
-   discriminator loop before the search is unbiased and slow on purpose,
-   because the data's phase walk leaves a mean over its 48 symbols 11 kHz rms
-   off, while the search at 0.5 Mb/s needs the frequency within about 4 kHz.
-   No loop, schedule or search-residual change mended it, and two more
-   differential trellises searching a pi/16 step a symbol either side cut the
-   late starts by two thirds in an emulation
-   (`runs/multih-correlative-acquisition-03`). With noise and offsets up to
-   100 kHz it fails more runs than the class with its own step's error did
-   (`runs/ber/multih_correlative_acquisition.rst`,
-   `runs/multih-model-rules-01`), two of 32 bursts at 14 dB and 0.5 Mb/s
-   lock falsely (bit error ratio 0.32 and 0.37, `ber` rows of
-   `runs/ber/multih_correlative_checks.txt`, not traced), and with its loops
-   at 1.0 Mb/s it slips at 9 dB (cause not looked for). A carrier that
-   arrives after its channel starts (review row 62) restarts the acquisition
-   once its envelope rises well above the floor the channel has seen (since
-   cc81317). With 0.3 or 1.2 ms of noise ahead, 11 of 480 bursts at 30 dB
-   miss the flag limits counted from the carrier at 7bd033a, and 33 of 960 at
-   14 or 20 dB keep a false lock under the flag (`arrival` and `between` rows
-   of the checks file, `runs/multih-correlative-arrival-01`). Noise alone no
-   longer sets the flag at any level from 2 to 50 LSB rms a rail (since
-   3ffd417, `runs/multih-correlative-flag-01`). At 6 dB the flag meets its
-   time limits but mostly on a false lock: every plain 6 dB burst of the lock
-   checks and 463 of their 480 arrival bursts at 6 dB have flagged records
-   with over a third of their bits wrong, and the flag cannot tell these
-   locks from right ones, so the checks that fail on them are listed misses.
+   10 kHz. The model test passes 132 of its 161 checks at 29ea16c
+   (`model-test_multih_correlative` gives each miss).
+
+   - *Noise-free acquisition.* Because the engine must know every loop error
+     when a close begins, a differential close takes its error from the
+     last completed step and applies it one close later when confirmed
+     (`runs/multih-model-rules-01`). At 0.5 Mb/s 62 of 80 noise-free random
+     starts within 10 kHz acquire in time, and their late bursts make 13
+     checks miss with no wrong bit; at 1.0 and 1.5 Mb/s all 80 do. The
+     search at 0.5 Mb/s needs the frequency within about 4 kHz, while the
+     discriminator loop before it is left 11 kHz rms off by the data's phase
+     walk over its 48 symbols. No loop, schedule, window or search-statistic
+     change mended the first search (`runs/multih-correlative-acquisition-03`,
+     `-04`); two more differential trellises searching a pi/16 step a symbol
+     either side cut the late starts by two thirds in an emulation, but need
+     state the engine does not have. Since d2e821e a restart after closes of
+     poor quality keeps the frequency word and resumes at the close before
+     the search, so over 96 seeds of the lock checks 136 of 168 restarted
+     0.5 Mb/s bursts acquire by block 30 (132 before) and 8 do not acquire
+     within 44 blocks (26 before).
+   - *Bit-clock error.* Since 679840f and b7909a1 the timing integrator is
+     held within rate / 512 for a clean carrier (rate / 4,096 for a noisy
+     one), at zero outside the lock, and a clean carrier's timing codes rise
+     after the hand-over, so the model test's noise-free bursts at 200 to
+     1,000 ppm decode every flagged bit (none held the flag before). Ten of
+     its 18 bit-clock checks still miss: stamps of 210 to 270 ns at
+     0.5 Mb/s while the main trellis holds the timing for 64 symbols after
+     the hand-over, two 1.5 Mb/s bursts at -748 and -960 ppm whose search
+     walk lands up to 0.43 symbol off and never hold the flag, and four
+     bursts that lock wrongly first and flag only in blocks 37 to 39
+     (`runs/multih-timing-ppm-01`, `doc/waveforms.rst`, Bit-clock error).
+   - *6 dB.* The acquisition hands over within 0.08 symbol and 2.1 kHz of the
+     carrier in only 4 of the model test's 16 bursts at 1.5 Mb/s and 1 of 16
+     at 0.5 Mb/s, and no statistic we traced tells those false locks from
+     right ones. Since 0722064 a very noisy carrier sets the flag only while
+     its slow share of unconfirmed closes is at 100/256 or below, which a
+     right lock meets from about 7 dB, and since 658abc2 it holds its timing
+     integrator, which wrong decisions wound up into a slip within 100
+     blocks. So no 6 dB burst of the model test flags a false lock (15 and 16
+     of 16 did), and 9 of the lock checks' 480 arrival bursts at 6 dB do
+     (463 did), but the engines page's 6 dB flag limits are missed in every
+     burst, right locks from 7 to 12 dB get the flag up to 10 blocks later at
+     0.5 Mb/s (blocks 33 to 37 instead of 27), and a very noisy carrier does
+     not follow a bit-clock error (`runs/multih-correlative-flag-02`).
+   - *Other noise.* With noise and offsets up to 100 kHz acquisition fails
+     more runs than the class with its own step's error did
+     (`runs/ber/multih_correlative_acquisition.rst`), two of 32 bursts at
+     14 dB and 0.5 Mb/s lock falsely (not traced), and with its loops at
+     1.0 Mb/s it slips at 9 dB (not looked for). A carrier that arrives after
+     its channel starts restarts the acquisition once its envelope rises well
+     above the floor (review row 62); with 0.3 or 1.2 ms of noise ahead, 7 of
+     480 bursts at 30 dB miss the flag limits counted from the carrier, and
+     31 of 960 at 14 or 20 dB keep a false lock under the flag (`arrival` and
+     `between` rows of `runs/ber/multih_correlative_checks.txt`). Noise alone
+     never sets the flag at any level from 2 to 50 LSB rms a rail
+     (`runs/multih-correlative-flag-01`).
 
    *RTL.* The sample ring, close module, trellis unit and engine under
    `rtl/multih_correlative/` follow the class. Their benches pass from lock
    and from acquisition, and the engine's directed, stress, search, acquire,
-   acquire-slow, restart, swap, arrival and throughput cases equal the class
-   in every record and context word, differential blocks, the hand-over and
-   both restarts included. The restart after closes of poor quality takes
-   effect in the slot's next close, by whose start the close module knows
-   the last test's outcome or holds that close a turn (row 53, 7323b4d,
-   `runs/multih-correlative-restart-01`). Its start and block end move a
-   slot's words through the unit's transfers (rows 45 and 56,
-   `runs/multih-correlative-engine-04`). Its close posts the step in clock
-   0, takes a step that ends in clock 1 and votes without holding the next
-   close, so the throughput case gives a margin of 1.345, 1.342 and 1.339
-   at seeds 1 to 3 against 1.3 (rows 54 and 57, 5dc9ba4,
-   `runs/multih-correlative-engine-05`). The engine misses its size and
-   clock budgets: 26,138 LUT equivalents at 7323b4d against 12,000 per
-   engine (trellis unit 13,307, ring, close module and block control 13,771
-   by part), and 64.15 and 65.39 MHz alone against 100 MHz. Multipliers (44)
-   and EBR (40) are within budget. The trellis unit
-   alone reaches 104.8 to 110.0 MHz, and with the close's present timing
-   the count meets 1.3 except for one seed of eight with six of eight
-   channels acquiring (row 55, `runs/multih-trellis-02`). Part-by-part synthesis shows
-   that no organization of the class's 64-state arithmetic meets the unit's
-   6,000 (row 52). A 16-state reduced-state option of the class loses only
-   0.2 dB more and keeps acquisition and the flag, but its unit,
-   `multih_correlative_trellis_reduced.sv`, equal to that option in its
-   bench, takes 12,746 LUT equivalents (111.5 to 116.6 MHz), because the
-   normalization, projections, scaling and the differential kind, about
-   9,400 of it, stay (`runs/multih-trellis-reduced-01`, rows 58 to 60). So
-   the detector's arithmetic outside the add-compare-select has to become
-   cheaper before the engine can fit. Review rows 40, 42, 43, 47, 48, 50 to
-   52, 54, 58 and 59 are open or answered only by plan changes. The multi-h
-   waveform has no differential code, and no test shows whether a detector
-   can settle at a wrong carrier phase.
+   acquire-slow, restart, swap, arrival, ppm and throughput cases equal the
+   class in every record and context word at e0444b2, differential blocks,
+   the hand-over and both restarts included. The restart after closes of
+   poor quality takes effect in the slot's next close (row 53,
+   `runs/multih-correlative-restart-01`). The start and block end move a
+   slot's words through the unit's transfers (rows 45 and 56), and the
+   close posts its step in clock 0, so the throughput case gives a margin
+   of 1.348, 1.343 and 1.338 at seeds 1 to 3 against 1.3 (rows 54 and 57). Size and clock are known issues
+   1 and 3. Part-by-part synthesis shows that no organization of the
+   class's 64-state arithmetic meets the trellis unit's 6,000 (row 52;
+   12,493 LUT equivalents at 62b9e35), and a 16-state reduced-state option
+   of the class, which loses 0.2 dB more, gives a unit of 12,052, because
+   the normalization, projections, scaling and the differential kind stay
+   (`runs/multih-trellis-reduced-01`, `runs/multih-correlative-area-01`,
+   rows 58 to 60). So the detector's arithmetic outside the
+   add-compare-select has to become cheaper before the engine can fit.
+   Review rows 40, 42, 43, 47, 48, 50 to 52, 54, 58 and 59 are open or
+   answered only by plan changes. The multi-h waveform has no differential
+   code, and no test shows whether a detector can settle at a wrong carrier
+   phase.
 5. **SOQPSK-TG acquisition.** No loop word acquires every offset up to
    100 kHz within the 1,500 bits that the top-level cases allow (longest
    about 6,000 bits at 0.5 Mb/s, `doc/engines.rst`); the cases use the
@@ -266,13 +306,18 @@ its cause.
    not found (both with the earlier multi-h engine). At e849ca6 two stamps before lock fall outside
    their case tolerance (`stamps` channel 11 at -177 ns, `clock_loss` channel
    26 at 1,047 ns). At 5eb5806 two multi-h stamps of `waveform_change_burst`
-   lie 194 and 180 ns late, and nine of `stamps` channel 27 (0.5 Mb/s,
-   -200 ppm) after lock 178 to 355 ns early.
+   lie 194 and 180 ns late. Since the bit-clock timing loop (29ea16c) every
+   multi-h stamp of `stamps` after lock is within 167 ns, channel 27
+   (0.5 Mb/s, -200 ppm) included, and the stamps of 0.5 Mb/s multi-h
+   carriers 500 to 1,000 ppm off miss by up to 285 ns in their first flagged
+   records (known issue 4).
 8. **Neighbours of a fade.** The fade changes the ADC's rounding of the summed
    signal, so the words of other channels differ in the last bit in about 7%
-   of the frames, and marginal multi-h decisions follow. At 5eb5806 packet 24
-   of multi-h channel 15 differs (`tb-neighbours_compare`); the SOQPSK-TG
-   neighbours stay identical.
+   of the frames, and marginal multi-h decisions and timing loops follow. At
+   29ea16c packets 24 of multi-h channels 15 and 13 and the stamp of packet
+   19 of channel 11 differ (`tb-neighbours_compare`; only channel 15's before
+   the clean carrier's wider timing loop); the SOQPSK-TG neighbours stay
+   identical.
 9. **Register protocol.** The receiver issues session identifiers, binds a
    session to the address and port of its SYNC and checks the UDP checksum,
    and the four faults that the review of that change found
@@ -311,13 +356,19 @@ its cause.
     67 minutes after synthesis, so it is in `make full` only. It is two-state,
     without delays, on the netlist before place and route, and the other
     `tb/cells` models are shared with the RTL runs. `reg_bridge.sv` (88.0%)
-    and `regbus_master.sv` (87.3%) are below 90% line coverage at fd1ca9a, as
+    and `regbus_master.sv` (87.3%) are below 90% line coverage at dd73b33, as
     at f9c70ce (`doc/verification.rst` names the missed lines).
-14. **Sizes over the estimates.** Besides the multi-h engines: SOQPSK engines
-    5,984 to 6,073 LUT equivalents (estimate 5,000), buffers and scheduler
-    6,408 (3,000), network 5,844 (4,500), channelizer 5,820 (5,500), at
-    820e2c4 (`scripts/unit_area.py`, `doc/budgets.rst`).
-    Nothing is padded or cut to meet the estimates.
+14. **Sizes over the estimates.** Besides the multi-h engines, the SOQPSK
+    engines take 5,962 to 6,023 LUT equivalents (estimate 5,000), the
+    buffers and scheduler 6,288 (3,000), the network 5,900 (4,500) and the
+    channelizer 5,829 (5,500) in the whole design at bd4434f
+    (`scripts/unit_area.py`). `runs/unit-area-01` measures where they spend
+    their LUTs. The scheduler's per-channel flag updates and register reads
+    and the shared finalizer's clamp test (67f86ab, bd4434f, d480d21) saved
+    about 370 without changing any port or register, and the rest is logic
+    the units need; the scheduler's eng_clk paths lie within a few percent of
+    their target, which stopped two further changes. Nothing is padded or cut
+    to meet the estimates.
 15. **Chapter 10 field layouts** were taken from public decoder sources and
     secondary descriptions, not from the standard's own text; the IRIG 106
     Chapter 2 text was not available either, so the precoder sign, the
