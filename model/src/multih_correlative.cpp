@@ -365,8 +365,9 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   MultihCorrelativeState& s = state_;
   events_++;
 
-  // A lock whose last restart closes all failed the quality test with the
-  // carrier present starts the acquisition again in this close. The failing
+  // A lock whose closes with the carrier present failed the quality test
+  // restart times more often than they passed it, counted from the last
+  // close without the carrier, starts the acquisition again in this close. The failing
   // close can't restart itself, because its test needs its own envelope and
   // its pattern's size. The restart keeps the frequency word and runs this
   // close as the one before the timing search. Another pass of the
@@ -607,7 +608,13 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
     const bool slow_pass = !very_noisy || s.slow_miss <= kSlowMissPass;
     const bool slow_hold = !very_noisy || s.slow_miss <= kSlowMissHold;
     s.good = s.good ? hold && slow_hold : pass && slow_pass;
-    s.poor = s.present && !hold ? std::min(s.poor + 1, 1023u) : 0;
+    // A close that passes takes one off the count of failed closes rather
+    // than clearing it. A wrong lock 1.2 kHz off at 0.5 Mb/s kept its miss
+    // between 28 and 70 and dipped below the bar for two to four closes
+    // twice, and each dip cleared a run of about 60, which put its restart
+    // 100 symbols later. The count never passes restart in lock, because
+    // the close after the one that reaches it restarts.
+    s.poor = !s.present ? 0 : !hold ? std::min(s.poor + 1, 1023u) : s.poor - (s.poor > 0 ? 1 : 0);
   } else {
     s.miss = 32;
     s.slow_miss = kSlowMissStart;

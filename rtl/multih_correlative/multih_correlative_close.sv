@@ -961,6 +961,15 @@ module multih_correlative_close (
     return !tracking || !now_present || hold ? 10'd0 : last == 10'd1023 ? 10'd1023 : last + 10'd1;
   endfunction
 
+  // The kept count takes one off for a test passed instead of clearing it.
+  // It stays within the restart limit in lock, so whether it reaches the
+  // limit is the same as for the run above, which the restart compares.
+  function automatic logic [9:0] count_after(input logic [9:0] last, input logic tracking, input logic hold,
+                                             input logic now_present);
+    return !tracking || !now_present ? 10'd0 : !hold ? (last == 10'd1023 ? 10'd1023 : last + 10'd1) :
+           last == 10'd0 ? 10'd0 : last - 10'd1;
+  endfunction
+
   // Share of unconfirmed closes, a 32nd of the way to 0 or 256
   function automatic logic [8:0] missed_share(input logic [8:0] last, input logic confirmed);
     logic signed [10:0] change;
@@ -1098,7 +1107,7 @@ module multih_correlative_close (
   assign vote_write = result_valid && !rst;
   assign vote_slot  = result_slot;
 
-  // Restart after 64 scale failed quality tests in a row. When the slot's
+  // Restart once the count of failed quality tests reaches 64 scale. When the slot's
   // last step ends in clock 1 its vote is still owed in clock 0, so the close
   // takes the run from both outcomes of that vote, kept a clock ahead, and
   // the engine holds the close sample when they differ. That keeps the
@@ -1166,6 +1175,14 @@ module multih_correlative_close (
     end
     if (!rst && close && close_locked) assert (judged[close_slot])
       else $error("slot %0d tests for a restart before the quality verdict of its last close", close_slot);
+  end
+
+  // The kept count within the restart limit in lock, on which the limit
+  // test of the run relies
+  always_ff @(posedge clk) begin
+    if (!rst && vote_write && verdict[vote_slot].tracking)
+      assert (poor[vote_slot] <= run_limit(restart_scale[vote_slot]))
+        else $error("slot %0d count of failed tests %0d past its restart limit", vote_slot, poor[vote_slot]);
   end
 
   // Restarts with the last vote owed, counted by the bench
@@ -1263,8 +1280,9 @@ module multih_correlative_close (
       verdict[quality_held_slot[2]].hold <= hold;
     end
 
-    // The vote, then the run of failed quality tests while the carrier is
-    // present. Both outcomes are formed beside the vote, which only chooses.
+    // The vote, then the count of failed quality tests while the carrier is
+    // present. Both outcomes of the limit test are formed beside the vote,
+    // which only chooses.
     if (vote_write) begin
       logic [8:0] level [2];
       logic       now_present [2];
@@ -1276,7 +1294,8 @@ module multih_correlative_close (
       end
       presence[vote_slot] <= level[vote];
       present[vote_slot]  <= now_present[vote];
-      poor[vote_slot]     <= run[vote];
+      poor[vote_slot]     <= count_after(poor[vote_slot], verdict[vote_slot].tracking, verdict[vote_slot].hold,
+                                         now_present[vote]);
       at_limit[vote_slot] <= run[vote] >= run_limit(restart_scale[vote_slot]);
     end
 

@@ -44,8 +44,9 @@ struct MultihCorrelativeState {
   std::int32_t lock_level = 0;   // 24 bits, 8 fraction bits
   std::uint32_t lock_count = 0;  // symbols since acquisition started, 14 bits, saturating
   // Record flag: carrier presence (0 to 256, set at 160, cleared below 96),
-  // the share of unconfirmed closes (0 to 256), decision quality and the
-  // symbols in a row that failed it while the carrier was present
+  // the share of unconfirmed closes (0 to 256), decision quality, and the
+  // symbols that failed it less those that passed while the carrier was
+  // present
   unsigned presence = 0;
   bool present = false;
   unsigned miss = 0;
