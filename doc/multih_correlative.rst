@@ -126,8 +126,9 @@ all five.
    model test and the lock checks gave the same figures line for line.
 
 5. **Restart after closes of poor quality in the slot's next close (in the
-   class).** When a lock's run of failed quality tests with the carrier
-   present (``poor``) has reached ``restart`` (64 x scale), the class drops
+   class).** When a lock's count of failed quality tests with the carrier
+   present, less the passed ones (``poor``), has reached ``restart``
+   (64 x scale), the class drops
    the lock at the start of the slot's next close, which then runs as the
    close before the timing search (lock count 48 x scale - 1): a scaling-only
    step at the amplitude's normal gain and no loop steps, with the frequency
@@ -1502,13 +1503,18 @@ for a slot of noise class 2 (``doc/waveforms.rst``, Lock flag). A close sample w
 step that does not end by clock 1, is not entered, and its sample is read
 again in the next turn.
 
-A locked close also tests in clock 0 whether its slot's run of failed quality
+A locked close also tests in clock 0 whether its slot's count of failed quality
 tests has reached 64 x scale (rule 5). It reads a flag that is written with
 the vote of the slot's last close. When the slot's last step ends in clock 1
 that vote is still owed, so the close reads instead the outcomes of the run
 for a vote against and for a carrier, which the module forms per slot a clock
 ahead. The engine holds a close sample whose step ends in clock 1 while those
-two outcomes differ, so the vote's compare never reaches the step request. A
+two outcomes differ, so the vote's compare never reaches the step request.
+The count takes one off for a passed test, but the outcomes and the flag
+compare a run that a pass clears, which reaches the limit exactly when the
+count does, because in lock the count never passes the limit (the close after
+it restarts). That keeps the decrement out of the compare, and an assertion
+checks the bound at every vote. A
 restarting close posts a scaling-only step with the clear flag and goes on as
 an acquisition close from lock count 48 x scale - 1, the close before the
 search. The ring gets the search start's count, unlocked, in clock 5, and
@@ -1541,7 +1547,7 @@ with r of zero no close votes. Each slot has a divider that takes its
 close's power in clock 1 and forms the threshold two quotient bits a clock,
 ready from clock 18, while the unit's results come from clock 29 on. The vote
 is then a 25-bit compare in the clock before the result, on the unit's
-``ending`` outputs, and the presence, its flag and the run of poor closes
+``ending`` outputs, and the presence, its flag and the count of poor closes
 are written in the result's clock, which only chooses between the two
 outcomes. Close n + 1 may enter a clock before close n's result and reads
 the presence in its clock 2, so it steers with close n's vote, as the class

@@ -506,9 +506,8 @@ The model test runs 16 noise-free bursts per row within 10 kHz, from random
 starts, each with an error drawn from the band with a random sign, for 44
 blocks. It requires the flag by block 30 and kept from block 40, no wrong bit
 under the flag from 256 bits after acquisition, and every first-bit stamp from
-acquisition within 167 ns. The figures are those of b8e2c7f, which joins
-this loop to the restart of d2e821e and the held integrator of a very noisy
-carrier:
+acquisition within 167 ns. The figures are those of 1c2fb25, whose restart
+counts a passed quality test down (Lock flag below):
 
 ==========  ==============  ============  ===========  ==============
 Bit rate    Error, ppm      Flag limits   Wrong bits   Worst stamp
@@ -517,8 +516,7 @@ Bit rate    Error, ppm      Flag limits   Wrong bits   Worst stamp
                                                        placed
 0.5 Mb/s    500 to 1,000    16 of 16      0            270 ns
 1.0 Mb/s    200 to 500      16 of 16      0            112 ns
-1.0 Mb/s    500 to 1,000    15 of 16      0            149 ns, 1 not
-                                                       placed
+1.0 Mb/s    500 to 1,000    16 of 16      0            149 ns
 1.5 Mb/s    200 to 500      16 of 16      0            93 ns
 1.5 Mb/s    500 to 1,000    13 of 16      0            133 ns, 2 not
                                                        placed
@@ -532,18 +530,42 @@ miss 167 ns from about 500 ppm on, as in the top-level case ``multih_ppm``. A
 timing loop that started 16 symbols after the hand-over met these stamps in an
 emulation, but four of the model test's noise-free checks without a bit-clock
 error then failed, two of them on false locks at 0.5 Mb/s, so the hold stays.
+The differential loop's steps after the walk cannot seed the integrator
+either. They are sparse and carry the walk's leftover offset, and over the
+last 40 symbols before the hand-over their sum came to 0.6 to 7 times the
+drift in noise-free bursts at 0.5 Mb/s.
+
 At 1.5 Mb/s the search spans 432 symbols without a timing loop, so at 1,000
-ppm its walk lands up to 0.43 symbol off. The differential loop pulls in about
-0.3 symbol one way and 0.2 the other, and two bursts at -748 and -960 ppm
-never acquire (``runs/multih-timing-ppm-01``). Four bursts that lock wrongly
-first (0.5 Mb/s at +356 and -482 ppm, 1.0 Mb/s at -954 ppm and 1.5 Mb/s at
-+777 ppm) flag only in blocks 37 to 39 since the restart resumes at the
-search. Before that restart three of them flagged in blocks 27 to 29 and the
-fourth in block 42. Why the second search takes longer with a bit-clock error
-was not traced. At the top level the merge with that restart leaves the 0.5
-Mb/s channel of ``multih_clean`` 8 bits late and one channel each of
-``multih_ppm`` (0.5 Mb/s, -250 ppm) and ``sram_load`` (1.5 Mb/s, noisy)
-without a flag (``tests/known_failures.txt``).
+ppm its walk lands up to 0.43 symbol off. From about a quarter symbol the
+differential loop walks away from the timing instead of pulling it in. At
+-748 ppm the walk lands 0.23 symbol off and the timing is 0.52 off at the
+hand-over, and the bursts at -748 and -960 ppm never acquire. Windows of 12
+symbols with only the last of three sweeps picking the timing bound that
+drift, and every 1.5 Mb/s burst of the model test then acquired, but nine
+20 dB carriers of the lock checks' between check locked falsely under the
+flag and four noise-free ones at 9 to 10 kHz acquired late, so the search
+keeps its windows (``runs/multih-acquisition-ppm-02``).
+
+Three bursts that lock wrongly first (0.5 Mb/s at +356 and -482 ppm, 1.5 Mb/s
+at +777 ppm) flag only in blocks 37 and 38, because the restart resumes at the
+search and the second search takes longer with a bit-clock error (not traced).
+The 1.0 Mb/s burst at -954 ppm flags from block 25, as its wrong lock now
+restarts sooner (Lock flag below).
+
+At the top level each of the two multi-h channels that never set their flag
+locks wrongly after its first search. In ``multih_ppm`` the 0.5 Mb/s channel
+at -250 ppm and +5.5 kHz starts its search at -4.1 kHz, and each restart
+keeps the word of a wrong lock (-4.9, -8.0 and +1.0 kHz). Its searches start
+9.6, 10.5, 13.5 and 4.5 kHz off, the first three lock wrongly and the fourth
+does not end within the 49 blocks. Before the
+restart kept the word, each restart drew the frequency anew from the
+discriminator loop. In ``sram_load`` the noisy 1.5 Mb/s channel 28 restarts
+at its carrier's arrival and locks wrongly at -9.2 kHz in block 15, while the
+right locks of the case's other 1.5 Mb/s channels settle between -0.4 and
+-2.1 kHz. Its search started 6 kHz from those words, closer than several of
+theirs, so why it failed was not traced. The restart comes in block 17, and
+a second search at 1.5 Mb/s needs 9.4 blocks, more than the 25-block burst
+has left (``tests/known_failures.txt``).
 
 Lock flag
 ~~~~~~~~~
@@ -597,8 +619,9 @@ test passes when
 ``miss x envelope <= 12 x envelope + 768 x max(spread - envelope / 32, 0)``,
 
 and holds with 32 in place of 12, so the flag sets on the first and clears
-when the second fails. While a carrier is present and the second fails,
-``poor`` counts symbols. Once 64 s of them stand in a row, the next symbol
+when the second fails. While a carrier is present, ``poor`` counts a symbol
+that fails the second test up and one that passes it down, and it is cleared
+without a carrier. Once it reaches 64 s, the next symbol
 drops the lock, with no loop steps of its own, because the test of a symbol
 needs its own envelope and decision, which the engine has only after that
 symbol's loop steps. It keeps the frequency word and runs as the symbol
@@ -606,6 +629,22 @@ before the timing search (48 s - 1), so the search starts again at once from
 the frequency that the failed lock was steering. The flag
 bits are kept through a gap block. Lock is also dropped, as before, when the mean
 discriminator output exceeds 240.
+
+The count goes down rather than to zero because a wrong lock's miss share
+wanders about the bar. In the chain model of ``multih_clean`` the 0.5 Mb/s
+channel locks 1.2 kHz off after its first search, with its miss between 28
+and 70, and two dips below 32 of two to four symbols each used to clear a
+run of about 60. It restarted at lock count 405 and acquired 8 bits past
+block 30. Counted down, it restarts at 313 and sets its flag in block 26. A
+right lock of a clean carrier has its miss near zero within about 100
+symbols, so its count stays at zero. Over the lock checks at 1c2fb25
+(``runs/ber/multih_correlative_checks.txt``) the transmitted check fails the
+same 39 of 960 bursts, all at 0.5 Mb/s and all by a late first search, 13 of
+them acquiring at block 38 or later instead of 15. The arrival check's 30 dB
+bursts fail 12 of 480 instead of 7, all at 0.5 Mb/s, because the earlier
+restart moves the second search against the data. In one of them (seed 56,
+-10 kHz, 1.2 ms of noise ahead) the restart comes 5 symbols sooner, and the
+second search then picks a wrong timing where it had picked the right one.
 
 A very noisy carrier (noise class 2) must also pass a slow test. At 6 dB a
 right lock leaves about 40% of its closes unconfirmed and a false one 45 to
