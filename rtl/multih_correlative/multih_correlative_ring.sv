@@ -394,7 +394,6 @@ module multih_correlative_ring (
   localparam logic [2:0] CHUNK_PLACE [8] = '{3'b1_11, 3'b0_00, 3'b1_01, 3'b0_10, 3'b0_11, 3'b1_00, 3'b0_01, 3'b1_10};
 
   logic [2:0] place;
-  logic [1:0] place_held;
   assign place        = CHUNK_PLACE[chunk_index];
   assign read_address = {chunk_slot, chunk_half, place[2]};
 
@@ -402,6 +401,8 @@ module multih_correlative_ring (
   // through the EBR's own register. A snapshot goes to the half that no step
   // reads, so no word is read in the clock it is written; no_rw_check keeps
   // yosys from adding collision logic, and the assertion below checks it.
+  // The banks other than the chunk's own clear their output register in a
+  // read, so an OR of the four takes the place of a position multiplexer.
   logic [3:0][95:0] bank_q;
 
   for (genvar position = 0; position < 4; position++) begin : g_bank
@@ -411,15 +412,13 @@ module multih_correlative_ring (
     always_ff @(posedge clk) begin
       if (store_write) bank[store_address] <= {accumulator_new[4 * position + 3], accumulator_new[4 * position + 2],
                                                accumulator_new[4 * position + 1], accumulator_new[4 * position]};
-      if (chunk_read) q <= bank[read_address];
+      if (chunk_read) q <= place[1:0] == 2'(position) ? bank[read_address] : '0;
     end
 
     assign bank_q[position] = q;
   end
 
-  always_ff @(posedge clk) if (chunk_read) place_held <= place[1:0];
-
-  assign chunk_data = bank_q[place_held];
+  assign chunk_data = bank_q[0] | bank_q[1] | bank_q[2] | bank_q[3];
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin

@@ -223,8 +223,6 @@ module multih_correlative_trellis (
   logic [24:0] largest_value;
   logic [24:0] size_read [2];
   logic [5:0]  size_read_address;
-  logic [24:0] state_size [2];
-  logic [4:0]  state_size_address;
 
   multih_correlative_trellis_front #(.step_t(step_t)) front (
     .*, .size_read_address(size_read_address[5:1]), .largest(largest_value)
@@ -500,7 +498,6 @@ module multih_correlative_trellis (
   logic [1:0]  new_slot;
   logic [1:0]  new_tag;
   logic [35:0] chosen [2][4];
-  logic [24:0] new_size [2];       // differential: sizes of patterns 2 t and 2 t + 1
   best_t       new_state [8];     // main: group 2 code + half, element new_count; differential: [u]
 
   // The chosen words are registered in their lanes and written a clock after
@@ -595,9 +592,7 @@ module multih_correlative_trellis (
         new_state[2 * code + h].survivor <= {final_high[h][code], chosen[h][code][1:0]};
       end
     end
-    for (int u = 0; u < 2; u++) new_size[u] <= state_size[u];
   end
-  assign state_size_address = {pair_tag, pair_count};
 
   // Best state. Main next phase t lands state 8 g + t in group g, so every
   // group arrives in index order and keeps a running best that a new state
@@ -607,12 +602,7 @@ module multih_correlative_trellis (
   // groups 0 and 1, whose level-1 compare therefore sends ties to the lower
   // state index.
   best_t       group_best [8];
-  logic [24:0] group_size [2];     // differential: size of each running best's pattern
-  logic        size_take [2];
-  logic [24:0] size_later [2];
   best_t       level1 [4];
-  logic        level1_right;
-  logic [24:0] level1_size;
   best_t       level2 [2];
   best_t       winner;
   logic [4:1]  tree_valid;
@@ -626,14 +616,6 @@ module multih_correlative_trellis (
       for (int g = 0; g < 8; g++) begin
         if (new_count == 3'd0 || greater(new_state[g].metric, group_best[g].metric)) group_best[g] <= new_state[g];
       end
-    end
-
-    // The sizes follow the differential running bests a clock later, off the
-    // compare's path
-    for (int g = 0; g < 2; g++) begin
-      size_take[g]  <= new_valid && (new_count == 3'd0 || greater(new_state[g].metric, group_best[g].metric));
-      size_later[g] <= new_size[g];
-      if (size_take[g]) group_size[g] <= size_later[g];
     end
 
     tree_valid[1]        <= new_valid && new_count == 3'd7 && !rst;
@@ -653,13 +635,11 @@ module multih_correlative_trellis (
       logic right;
       right = greater(group_best[1].metric, group_best[0].metric)
               || group_best[1].metric == group_best[0].metric && group_best[1].state < group_best[0].state;
-      level1[0]    <= right ? group_best[1] : group_best[0];
-      level1_right <= right;
+      level1[0] <= right ? group_best[1] : group_best[0];
       for (int k = 1; k < 4; k++) level1[k] <= better(group_best[2 * k], group_best[2 * k + 1]);
     end
     if (tree_valid[2]) begin
       for (int k = 0; k < 2; k++) level2[k] <= better(level1[2 * k], level1[2 * k + 1]);
-      level1_size <= level1_right ? group_size[1] : group_size[0];
     end
     if (tree_valid[3]) winner <= tree_differential[3] ? level1[0] : better(level2[0], level2[1]);
 
@@ -707,7 +687,7 @@ module multih_correlative_trellis (
   end
 
   always_comb begin
-    close_pattern     = {close_step.best_from[5:4], main_decided[tree_tag[3]]};
+    close_pattern     = tree_differential[3] ? level1[0].state[3:0] : {close_step.best_from[5:4], main_decided[tree_tag[3]]};
     size_read_address = {tree_tag[3], close_pattern};
   end
   assign close_tag = tree_tag[3];
@@ -726,8 +706,7 @@ module multih_correlative_trellis (
   logic [1:0]  update_symbol;
   always_ff @(posedge clk) begin
     update_amplitude  <= amplitude[tree_slot[3]];
-    update_size       <= tree_differential[3] ? level1_size
-                       : close_step.scale_only ? largest_value : size_read[size_read_address[0]];
+    update_size       <= close_step.scale_only ? largest_value : size_read[size_read_address[0]];
     update_fast       <= close_step.fast;
     update_scale_only <= close_step.scale_only;
     for (int code = 0; code < 4; code++) begin

@@ -31,8 +31,6 @@ module multih_correlative_trellis_front #(
   input  logic [1:0]  close_tag,
   output logic [24:0] largest,
   output logic signed [11:0] close_held [4],
-  input  logic [4:0]  state_size_address,
-  output logic [24:0] state_size [2],
 
   input  logic        previous_write,
   input  logic [1:0]  previous_write_slot,
@@ -104,15 +102,19 @@ module multih_correlative_trellis_front #(
   logic signed [10:0] normal [4];
   logic signed [23:0] raw [4];
 
-  // As in the scaling, the fit test takes a mask of the bits above the result
+  // As in the scaling, the fit test takes a mask of the bits above the result.
+  // Both shifts take their largest step first, so every later step is only as
+  // wide as the bits that reach the result. Yosys builds a variable shift
+  // smallest step first and at full width, which costs about 50 LUTs more a lane.
   function automatic logic signed [10:0] saturate11(input logic signed [23:0] value, input logic [3:0] shift,
                                                     input logic [22:10] above);
-    logic signed [10:0] shifted;
+    logic signed [23:0] shifted;
     logic               fits;
-    shifted = 11'(value >>> shift);
+    shifted = value;
+    for (int b = 3; b >= 0; b--) if (shift[b]) shifted = shifted >>> (1 << b);
     fits = 1'b1;
     for (int j = 10; j < 23; j++) if (above[j] && value[j] != value[23]) fits = 1'b0;
-    if (fits)           return shifted;
+    if (fits)           return shifted[10:0];
     else if (value[23]) return -11'sd1024;
     else                return 11'sd1023;
   endfunction
@@ -212,17 +214,6 @@ module multih_correlative_trellis_front #(
     assign size_read[u] = memory[size_read_address];
   end
 
-  // A copy gives the differential states their patterns' sizes as they are
-  // chosen, so the decided one is known with the best state
-
-  for (genvar u = 0; u < 2; u++) begin : g_state_size
-    logic [24:0] memory [32];
-    always_ff @(posedge clk) begin
-      if (normal_valid) memory[{normal_step.tag, normal_index}] <= size(raw[2 * u], raw[2 * u + 1]);
-    end
-    assign state_size[u] = memory[state_size_address];
-  end
-
   // The first largest is taken a clock after the sizes, one pair a clock
   logic        sized_valid;
   logic [2:0]  sized_index;
@@ -277,12 +268,13 @@ module multih_correlative_trellis_front #(
   // comes with the step from its arrival.
   function automatic logic signed [9:0] shift_saturate10(input logic signed [29:0] value, input logic [4:0] shift,
                                                          input logic [28:9] above);
-    logic signed [9:0] shifted;
+    logic signed [29:0] shifted;
     logic              fits;
-    shifted = 10'(value >>> shift);
+    shifted = value;
+    for (int b = 4; b >= 0; b--) if (shift[b]) shifted = shifted >>> (1 << b);
     fits = 1'b1;
     for (int j = 9; j < 29; j++) if (above[j] && value[j] != value[29]) fits = 1'b0;
-    if (fits)           return shifted;
+    if (fits)           return shifted[9:0];
     else if (value[29]) return -10'sd512;
     else                return 10'sd511;
   endfunction

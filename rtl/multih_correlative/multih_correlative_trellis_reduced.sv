@@ -221,8 +221,6 @@ module multih_correlative_trellis_reduced (
   logic [24:0] largest_value;
   logic [24:0] size_read [2];
   logic [5:0]  size_read_address;
-  logic [24:0] state_size [2];
-  logic [4:0]  state_size_address;
 
   multih_correlative_trellis_front #(.step_t(step_t)) front (
     .*, .size_read_address(size_read_address[5:1]), .largest(largest_value)
@@ -566,7 +564,6 @@ module multih_correlative_trellis_reduced (
   logic [1:0]  new_slot;
   logic [1:0]  new_tag;
   logic [35:0] chosen [2];
-  logic [24:0] new_size [2];       // differential: sizes of patterns 2 t and 2 t + 1
   best_t       new_state [2];      // main: next phases t and t + 8; differential: 2 t and 2 t + 1
 
   // The chosen words are registered in their lanes and written a clock after
@@ -714,9 +711,7 @@ module multih_correlative_trellis_reduced (
       new_state[h].state    <= pair_differential ? {2'b00, pair_count, h[0]} : {chosen[h][1:0], h[0], pair_count};
       new_state[h].survivor <= pair_differential ? {final_high[h], chosen[h][1:0]} : {final_high[h], chosen[h][3:2]};
     end
-    for (int u = 0; u < 2; u++) new_size[u] <= state_size[u];
   end
-  assign state_size_address = {pair_tag, pair_count};
 
   // Best state. Main next phases t and t + 8 land in groups 0 (states 0 to 7)
   // and 1 (8 to 15), the differential states 2 t and 2 t + 1 in groups 0 and
@@ -726,11 +721,7 @@ module multih_correlative_trellis_reduced (
   // last compare sends ties to the lower state index, which for a main step
   // is always group 0.
   best_t       group_best [2];
-  logic [24:0] group_size [2];     // differential: size of each running best's pattern
-  logic        size_take [2];
-  logic [24:0] size_later [2];
   best_t       winner;
-  logic        winner_right;
   logic [3:1]  tree_valid;
   logic        tree_differential [1:3];
   logic        tree_transfer [1:3];
@@ -742,14 +733,6 @@ module multih_correlative_trellis_reduced (
       for (int g = 0; g < 2; g++) begin
         if (new_count == 3'd0 || greater(new_state[g].metric, group_best[g].metric)) group_best[g] <= new_state[g];
       end
-    end
-
-    // The sizes follow the differential running bests a clock later, off the
-    // compare's path
-    for (int g = 0; g < 2; g++) begin
-      size_take[g]  <= new_valid && (new_count == 3'd0 || greater(new_state[g].metric, group_best[g].metric));
-      size_later[g] <= new_size[g];
-      if (size_take[g]) group_size[g] <= size_later[g];
     end
 
     tree_valid[1]        <= new_valid && new_count == 3'd7 && !rst;
@@ -770,8 +753,7 @@ module multih_correlative_trellis_reduced (
       right = greater(group_best[1].metric, group_best[0].metric)
               || tree_differential[1] && group_best[1].metric == group_best[0].metric
                  && group_best[1].state < group_best[0].state;
-      winner       <= right ? group_best[1] : group_best[0];
-      winner_right <= right;
+      winner <= right ? group_best[1] : group_best[0];
     end
 
     if (tree_valid[3]) begin
@@ -816,7 +798,7 @@ module multih_correlative_trellis_reduced (
   end
 
   always_comb begin
-    close_pattern     = {close_step.best_from[5:4], main_decided[tree_tag[2]]};
+    close_pattern     = tree_differential[2] ? winner.state[3:0] : {close_step.best_from[5:4], main_decided[tree_tag[2]]};
     size_read_address = {tree_tag[2], close_pattern};
   end
   assign close_tag = tree_tag[2];
@@ -834,8 +816,7 @@ module multih_correlative_trellis_reduced (
   logic [4:0]  update_best_phase;
   always_ff @(posedge clk) begin
     update_amplitude  <= amplitude[tree_slot[2]];
-    update_size       <= tree_differential[2] ? (winner_right ? group_size[1] : group_size[0])
-                       : close_step.scale_only ? largest_value : size_read[size_read_address[0]];
+    update_size       <= close_step.scale_only ? largest_value : size_read[size_read_address[0]];
     update_fast       <= close_step.fast;
     update_scale_only <= close_step.scale_only;
     for (int code = 0; code < 4; code++) begin
