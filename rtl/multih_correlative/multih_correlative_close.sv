@@ -272,9 +272,9 @@ module multih_correlative_close (
   endfunction
 
   // Error times a factor of -3 to 3, as shifts
-  function automatic logic signed [20:0] times_small(input logic signed [17:0] value, input logic signed [2:0] factor);
-    logic signed [20:0] wide;
-    wide = 21'(value);
+  function automatic logic signed [13:0] times_small(input logic signed [11:0] value, input logic signed [2:0] factor);
+    logic signed [13:0] wide;
+    wide = 14'(value);
     case (factor)
       3'sd1:   return wide;
       3'sd2:   return wide <<< 1;
@@ -607,9 +607,9 @@ module multih_correlative_close (
     steer = first.tracking && present[first.slot];
 
     timing_error = '0;
-    if (steer && first.lock_count >= plan.timing_start) timing_error = times_small(18'(first.quadrature), first.timing_factor);
+    if (steer && first.lock_count >= plan.timing_start) timing_error = 21'(times_small(first.quadrature, first.timing_factor));
     if (first.differential && !searching && first.walk == 4'd0)
-      timing_error = times_small({first.imaginary, 6'd0}, first.difference_factor);
+      timing_error = 21'($signed({times_small(first.imaginary, first.difference_factor), 6'd0}));
 
     errors.valid                <= first.valid && !rst;
     errors.slot                 <= first.slot;

@@ -193,9 +193,21 @@ module multih_correlative_ring (
     return msb > 5'd6 ? 4'(msb - 5'd6) : 4'd0;
   endfunction
 
-  function automatic logic signed [11:0] saturate12(input logic signed [52:0] value);
-    if (&value[52:11] || ~|value[52:11]) return value[11:0];
-    else                                 return value[52] ? -12'sd2048 : 12'sd2047;
+  // saturate(value >> (first + 2 steps), 12). The shift takes its largest
+  // step first and the fit test looks at the unshifted value, so no step is
+  // wider than the bits that reach the result; yosys would build the shift
+  // smallest step first and at full width.
+  function automatic logic signed [11:0] shift_saturate12(input logic signed [52:0] value, input int first,
+                                                         input logic [3:0] steps);
+    logic signed [52:0] shifted;
+    logic               fits;
+    shifted = value >>> first;
+    for (int b = 3; b >= 0; b--) if (steps[b]) shifted = shifted >>> (2 << b);
+    fits = 1'b1;
+    for (int n = 0; n < 16; n++)
+      if (steps == 4'(n)) for (int j = 11 + first + 2 * n; j < 52; j++) if (value[j] != value[52]) fits = 1'b0;
+    if (fits) return shifted[11:0];
+    else      return value[52] ? -12'sd2048 : 12'sd2047;
   endfunction
 
   // ((1024 / max(16, v) + 1) >> 1)^2 for the five leading bits v of the
@@ -438,14 +450,12 @@ module multih_correlative_ring (
 
   always_ff @(posedge clk) begin
     if (!odd) begin
-      logic signed [34:0] shifted;
       logic signed [34:0] step;
 
       magnitude <= 18'(stage[2].u_i < 0 ? -stage[2].u_i : stage[2].u_i)
                  + 18'(stage[2].u_q < 0 ? -stage[2].u_q : stage[2].u_q);
 
-      shifted         = (stage[2].cross_difference >>> 2) >>> {stage[2].error_steps, 1'b0};
-      frequency_error <= saturate12(53'(shifted));
+      frequency_error <= shift_saturate12(53'(stage[2].cross_difference), 2, stage[2].error_steps);
 
       step = 35'(stage[2].rate_integral) + (close_p3 ? 35'($signed(close_timing_step)) : 35'sd0);
       if (step < 0)                      timing_increment <= '0;
@@ -531,6 +541,8 @@ module multih_correlative_ring (
       logic        lost, arrived, testing, risen, cleaner;
       logic [27:0] spread_now;
       logic [4:0]  top;
+      logic [3:0]  amount;
+      logic [19:0] lead;
 
       testing    = locked_after_close || lock_count_after_close > 14'({3'(stage[3].scale) + 3'd1, 5'd0}) + 14'd1;
       risen      = testing && stage[3].floor != '0 && stage[3].envelope > {stage[3].floor, 2'b00};
@@ -549,7 +561,10 @@ module multih_correlative_ring (
       phase_next <= stage[3].valid ? stage[3].phase_plus + phase_step : stage[3].phase;
 
       top              = msb20(stage[3].power) > 5'd4 ? msb20(stage[3].power) : 5'd4;
-      leading          <= 5'(stage[3].power >> (top - 5'd4));
+      amount           = 4'(top - 5'd4);
+      lead             = stage[3].power;
+      for (int b = 3; b >= 0; b--) if (amount[b]) lead = lead >> (1 << b);
+      leading          <= lead[4:0];
       reciprocal_steps <= 4'(top - 5'd4);
       error_steps      <= discriminator_steps(top);
     end
@@ -584,7 +599,7 @@ module multih_correlative_ring (
   always_ff @(posedge clk) begin
     if (odd)  scaled_high  <= $signed(scaled_product);
     if (!odd) scaled_total <= (53'(scaled_high) <<< 17) + 53'(scaled_product[34:0]);
-    if (odd)  scaled_error <= saturate12((scaled_total >>> 7) >>> {stage[1].scaled_steps, 1'b0});
+    if (odd)  scaled_error <= shift_saturate12(scaled_total, 7, stage[1].scaled_steps);
   end
 
   // Frequency loop gear of the slot's last sample, clock 4 of the next turn.
@@ -630,16 +645,20 @@ module multih_correlative_ring (
     return value;
   endfunction
 
-  // Spread times 64 sqrt(scale) (64, 91, 111, 128), as shifts
+  // Spread times 64 sqrt(scale) (64, 91, 111, 128) in one sum on shared
+  // partial products: 91 = 64 + 27 and 111 = 108 + 3, with 27 = 3 x 9
   function automatic logic [31:0] root_scale(input logic [17:0] spread, input logic [1:0] scale_less_one);
-    logic [31:0] value;
-    value = 32'(spread);
+    logic [31:0] value, three, twenty_seven, base, extra;
+    value        = 32'(spread);
+    three        = (value << 1) + value;
+    twenty_seven = (three << 3) + three;
     case (scale_less_one)
-      2'd0:    return value << 6;
-      2'd1:    return (value << 6) + (value << 4) + (value << 3) + (value << 1) + value;
-      2'd2:    return (value << 7) - (value << 4) - value;
-      default: return value << 7;
+      2'd0:    begin base = value << 6;        extra = '0;           end
+      2'd1:    begin base = value << 6;        extra = twenty_seven; end
+      2'd2:    begin base = twenty_seven << 2; extra = three;        end
+      default: begin base = value << 7;        extra = '0;           end
     endcase
+    return base + extra;
   endfunction
 
   // Clock 5: the search waits while the mean normalized discriminator output

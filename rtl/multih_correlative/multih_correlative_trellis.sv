@@ -275,13 +275,14 @@ module multih_correlative_trellis (
   logic [35:0] bank_data [8];
   logic [7:0][35:0] bank_q;
   logic [7:0][35:0] bank_held;
+  logic             bank_clear;
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
     (* ram_style = "block", no_rw_check *) logic [35:0] memory [256];
     always_ff @(posedge clk) begin
       if (bank_write[b]) memory[write_address[b]] <= bank_data[b];
       bank_q[b]    <= memory[read_address[b]];
-      bank_held[b] <= bank_q[b];
+      bank_held[b] <= bank_clear ? 36'd0 : bank_q[b];
     end
   end
 
@@ -334,24 +335,33 @@ module multih_correlative_trellis (
     for (int c = 0; c < 4; c++) address_held[c] <= select_count + offset[c];
   end
 
+  // A cleared step reads zero words, which the held copy of the RAM's output
+  // takes as a synchronous reset. A transfer keeps its words.
+  assign bank_clear = address_valid && address_clear && !address_transfer[2];
+
   logic        branch_valid;
   logic [2:0]  branch_count;
   logic [1:0]  branch_slot;
-  logic        branch_clear;
   logic        branch_differential;
   logic [2:0]  branch_transfer;    // transfer, store, differential words
   logic [1:0]  branch_region;
   logic        branch_half [4];
+  logic        branch_pick [2][4];    // sub-bank of from-state symbol c for next half h
   logic [2:0]  branch_index [4];
   logic [5:0]  branch_best;
   logic [1:0]  branch_tag;
-  logic signed [11:0] branch [4][4];
+  logic signed [11:0] branch [4][4];    // ones' complement in the upper half, see the candidate sums
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [15:0] sum_high(input logic [16:0] sum);
+    return sum[16:1];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     branch_valid        <= address_valid && !rst;
     branch_count        <= address_count;
     branch_slot         <= address_slot;
-    branch_clear        <= address_clear;
     branch_differential <= address_differential;
     branch_transfer <= address_transfer;
     branch_region       <= address_region;
@@ -359,17 +369,21 @@ module multih_correlative_trellis (
     branch_tag          <= address_tag;
     for (int c = 0; c < 4; c++) begin
       branch_half[c]  <= address_held[c][3];
+      for (int h = 0; h < 2; h++) branch_pick[h][c] <= address_differential ? address_count[1] : 1'(h) ^ address_held[c][3];
       branch_index[c] <= address_held[c][2:0];
       for (int code = 0; code < 4; code++) begin
         logic signed [11:0] value;
         value = projection[4 * c + code][address_held[c][2:0]];
-        branch[c][code] <= address_held[c][3] ? -value : value;
+        branch[c][code] <= value ^ {12{address_held[c][3]}};
       end
     end
   end
 
   // Stage A: candidate sums. Main next phase t adds the branch, t + 8
-  // subtracts it; differential next state 2 t + u adds its real part.
+  // subtracts it; differential next state 2 t + u adds its real part. A
+  // branch of the upper half is held in ones' complement, and its missing
+  // one enters each sum as the carry of an extra low bit, so no negation is
+  // built. Projections stay within 1440 in size, so the negation never wraps.
   logic        sum_valid;
   logic        sum_differential;
   logic [2:0]  sum_transfer;    // transfer, store, differential words
@@ -394,15 +408,15 @@ module multih_correlative_trellis (
         /* verilator lint_off UNUSEDSIGNAL */
         logic [35:0] word;
         /* verilator lint_on UNUSEDSIGNAL */
-        if (branch_differential) word = branch_clear ? 36'd0 : bank_held[2 * c + (branch_count[1] ? 1 : 0)];
-        else                     word = branch_clear ? 36'd0 : bank_held[2 * c + (h ^ (branch_half[c] ? 1 : 0))];
+        word = bank_held[2 * c + (branch_pick[h][c] ? 1 : 0)];
         from_survivor[h][c] <= word[17:0];
         // a differential next state 2 t + h uses code 0's adders only
         for (int code = 0; code < 4; code++) begin
           if (code == 0 && branch_differential)
             candidate[h][code][c] <= word[35:20] + 16'(real_delay[3][h][c]);
           else
-            candidate[h][code][c] <= h == 0 ? word[35:20] + 16'(branch[c][code]) : word[35:20] - 16'(branch[c][code]);
+            candidate[h][code][c] <= h == 0 ? sum_high({word[35:20], 1'b1} + {16'(branch[c][code]), branch_half[c]})
+                                            : sum_high({word[35:20], 1'b0} - {16'(branch[c][code]), branch_half[c]});
         end
       end
     end
@@ -425,9 +439,9 @@ module multih_correlative_trellis (
     turned_address = branch_best[3:0] + 4'd4;
     for (int code = 0; code < 4; code++) begin
       logic signed [11:0] value;
-      value = branch[branch_from][code];
-      decision_word[12 * code +: 12]   = branch_half[branch_from] == branch_best[3] ? value : -value;
-      quadrature_word[12 * code +: 12] = branch_half[branch_from] == turned_address[3] ? value : -value;
+      value = branch[branch_from][code] ^ {12{branch_half[branch_from]}};
+      decision_word[12 * code +: 12]   = branch_best[3] ? -value : value;
+      quadrature_word[12 * code +: 12] = turned_address[3] ? -value : value;
     end
   end
 

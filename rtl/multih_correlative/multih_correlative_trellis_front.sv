@@ -144,6 +144,16 @@ module multih_correlative_trellis_front #(
     return above;
   endfunction
 
+  // The five bits from the leading one down, largest shift step first
+  function automatic logic [4:0] index_of(input logic [23:0] value, input logic [4:0] top);
+    logic [23:0] shifted;
+    logic [4:0]  amount;
+    amount  = top - 5'd4;
+    shifted = value;
+    for (int b = 4; b >= 0; b--) if (amount[b]) shifted = shifted >> (1 << b);
+    return shifted[4:0];
+  endfunction
+
   function automatic logic [4:0] top_of(input logic [23:0] value);
     logic [4:0] top;
     top = 5'd4;
@@ -159,7 +169,7 @@ module multih_correlative_trellis_front #(
       for (int j = 10; j < 23; j++) amplitude_above[s][j] <= (amplitude[s] >> (j - 1)) == 24'd0;
     end
     if (reading && read_count == 3'd0) begin
-      step_index     <= 5'(amplitude[read_slot] >> (amplitude_top[read_slot] - 5'd4));
+      step_index     <= index_of(amplitude[read_slot], amplitude_top[read_slot]);
       step_top       <= amplitude_top[read_slot];
       step_shift     <= shift_of(amplitude_top[read_slot]);
       step_above     <= amplitude_above[read_slot];
