@@ -273,17 +273,15 @@ module multih_correlative_close (
 
   // Error times a factor of -3 to 3, as shifts
   function automatic logic signed [13:0] times_small(input logic signed [11:0] value, input logic signed [2:0] factor);
-    logic signed [13:0] wide;
+    logic signed [13:0] wide, size;
     wide = 14'(value);
     case (factor)
-      3'sd1:   return wide;
-      3'sd2:   return wide <<< 1;
-      3'sd3:   return (wide <<< 1) + wide;
-      -3'sd1:  return -wide;
-      -3'sd2:  return -(wide <<< 1);
-      -3'sd3:  return -((wide <<< 1) + wide);
-      default: return '0;
+      3'sd1, -3'sd1: size = wide;
+      3'sd2, -3'sd2: size = wide <<< 1;
+      3'sd3, -3'sd3: size = (wide <<< 1) + wide;
+      default:       size = '0;
     endcase
+    return factor[2] ? -size : size;
   endfunction
 
   function automatic logic [31:0] gain_term(input logic signed [31:0] error, input logic [5:0] code);
@@ -587,6 +585,8 @@ module multih_correlative_close (
     logic [2:0]         timing_wide;
     logic [4:0]         differential_code;
     logic signed [20:0] timing_error;
+    logic               timing_differential;
+    logic signed [13:0] timing_product;
     logic               clean_tail;
 
     // The hypothesis and the place in its window come from the slot's
@@ -606,10 +606,14 @@ module multih_correlative_close (
     // may be written as late as clock 1
     steer = first.tracking && present[first.slot];
 
+    // The timing error comes from the main trellis or from the differential
+    // one, never both in one close, so one small product serves
+    timing_differential = first.differential && !searching && first.walk == 4'd0;
+    timing_product      = times_small(timing_differential ? first.imaginary : first.quadrature,
+                                      timing_differential ? first.difference_factor : first.timing_factor);
     timing_error = '0;
-    if (steer && first.lock_count >= plan.timing_start) timing_error = 21'(times_small(first.quadrature, first.timing_factor));
-    if (first.differential && !searching && first.walk == 4'd0)
-      timing_error = 21'($signed({times_small(first.imaginary, first.difference_factor), 6'd0}));
+    if (steer && first.lock_count >= plan.timing_start) timing_error = 21'(timing_product);
+    if (timing_differential) timing_error = 21'($signed({timing_product, 6'd0}));
 
     errors.valid                <= first.valid && !rst;
     errors.slot                 <= first.slot;

@@ -185,12 +185,22 @@ module multih_correlative_trellis_front #(
   end
 `endif
 
+  // Bits that the scaling shift top - 3 leaves above bit 9, as a table of
+  // the leading one, because a compare in int arithmetic builds 32-bit logic
+  function automatic logic [28:9] scale_above_of(input logic [4:0] top);
+    logic [28:9] above;
+    above = '0;
+    for (int t = 0; t < 32; t++)
+      if (top == 5'(t)) for (int j = 9; j < 29; j++) above[j] = j >= 6 + t;
+    return above;
+  endfunction
+
   step_t arrive_scaled;
   always_comb begin
     arrive_scaled             = arrive_step;
     arrive_scaled.shift       = step_shift;
     arrive_scaled.scale_shift = step_top - 5'd3;
-    for (int j = 9; j < 29; j++) arrive_scaled.scale_above[j] = j >= 6 + int'(step_top);
+    arrive_scaled.scale_above = scale_above_of(step_top);
     arrive_scaled.reciprocal  = reciprocal_table(step_index);
   end
 
