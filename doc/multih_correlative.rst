@@ -25,11 +25,11 @@ differential closes follow the class's four model rules (below), so every
 record and context word of its bench cases but one agrees with the class
 (Block control).
 
-The trellis unit needs about 12,500 LUT equivalents (12,493 at 62b9e35),
-more than twice its budget of 6,000 and more than the 12,000 that the whole
+The trellis unit needs about 11,500 LUT equivalents (11,493 at ee23365),
+almost twice its budget of 6,000 and nearly all of the 12,000 that the whole
 engine may take, and alone it reached 104.8 to 110.0 MHz against 100 MHz at
-21551e0, before the area changes of 62b9e35 (Size below). It computes exactly
-what the class computes, and its organization is about as small as that
+21551e0, before the area changes of 62b9e35 and ee23365 (Size below). It
+computes exactly what the class computes, and its organization is about as small as that
 arithmetic allows at one step every eight clocks, so the engine needs a
 change of the detector's arithmetic before it fits the device (Trellis unit,
 Sizes). With both engines the whole design takes 94,490 LUT equivalents in
@@ -526,23 +526,30 @@ add about 450). As built at 9b5ea80 it is 12,991, because the single set also
 dropped the per-set write enables. Each part below was removed alone from
 the synthesis of its commit:
 
-===========================================  =========  =======  ==========
-Part                                         13150cd    Derived  9b5ea80
-===========================================  =========  =======  ==========
-branch choice, with the sums of seven of     4,532      about    1,710
+===========================================  =========  =======  ==========  ==========
+Part                                         13150cd    Derived  9b5ea80     ee23365
+===========================================  =========  =======  ==========  ==========
+branch choice, with the sums of seven of     4,532      about    1,710       1,734
 the eight directions                                    3,000
-best state, both kinds                       2,234      about    547
-                                                        700
-differential kind                            3,317      about    3,115
+best state, both kinds                       2,234      about    547         not
+                                                        700                  measured
+differential kind                            3,317      about    3,115       1,912
                                                         2,700
-scaling and last-close correlations          1,693      same     1,558
-context transfer                             none       about    392
-                                                        450
-one-word port                                not        same     382
-                                             measured
-unit                                         17,386     about    12,991
+scaling and last-close correlations          1,693      same     1,558       not
+                                                                             measured
+context transfer                             none       about    392         not
+                                                        450                  measured
+one-word port                                not        same     382         not
+                                             measured                        measured
+unit                                         17,386     about    12,991      11,493
                                                         14,770
-===========================================  =========  =======  ==========
+===========================================  =========  =======  ==========  ==========
+
+At ee23365 the differential kind was removed by a request kind that is never
+differential, which also drops two EBR and two multipliers, and the branch
+choice by reading every branch at direction 0. The removals at 9b5ea80 were
+made another way, so the two columns compare only roughly. The changes
+between them are listed in Size (Logic by fan-out).
 
 So the unit misses its budget of 6,000 by more than twice. No organization
 that computes the class's arithmetic at one step in eight clocks can meet
@@ -1166,6 +1173,68 @@ change to it is a three-bit narrower port), so we take the whole engine's
 figure as the measure. Five load-side lanes in EBR, ALU54B adders for eight
 lane sums and the amplitude's leading one formed only at a write were
 measured or estimated and not built (``runs/multih-correlative-area-01``).
+
+Logic by fan-out
+~~~~~~~~~~~~~~~~
+
+For the second pass we gave every LUT4 (one) and CCU2C (two) of the
+engine's netlist to the flip-flops, RAM and multiplier inputs that its
+output reaches through other logic, split evenly where it reaches several,
+and added the costs up by register name (``runs/multih-correlative-area-02``).
+Logic that several registers share is spread over them, so a figure is a
+guide rather than a bound. The largest items, in LUT equivalents of the
+engine:
+
+==========================================================  ========  ========
+Logic in front of                                           376a293   ee23365
+==========================================================  ========  ========
+branch choice (16 x 12 bits, 8-way, signed)                 1,520     1,344
+candidate sums and from-state words                         1,450     1,104
+pair and final compares, survivors, running bests, tree     1,597     1,634
+ring stage registers                                        1,016     1,002
+metric RAM write choice and lane registers                  772       772
+projection terms (chunk delay and set)                      649       649
+store buffer word choice (block control)                    611       616
+ring lane sums                                              577       577
+normalization and scaling shifts with saturation            1,033     826
+close module's errors and codes                             411       240
+correlation chunk choice and gate                           291       99
+==========================================================  ========  ========
+
+The changes keep every value of the class:
+
+- Variable shifts take their largest step first, so each later step is only
+  as wide as the bits that reach the result (yosys builds them smallest step
+  first at full width). The ring's discriminator and scaled error test their
+  fit on the unshifted value against a mask of the shift.
+- The candidate sums pick each from-state word by a sub-bank bit that the
+  address stage registers, and a cleared step's words are zeroed as they
+  enter their register. The scaling's fit mask is a table of the leading
+  one instead of a compare in int arithmetic.
+- A branch of the upper half is held in ones' complement, and its sums take
+  one more low bit whose carry gives the missing one. Projections stay
+  within 1,440 in size, so the negation never wraps.
+- A differential close reads its pattern's size from the unit's one size
+  RAM, the close module forms its timing error from one small product, and
+  the spread's root scale shares 3 x and 27 x.
+- The ring's store banks other than the chunk's own clear their output
+  register in a read, so an OR of four replaces the position multiplexer.
+
+=====================================  ======================  ======================
+Synthesis alone                        376a293                 ee23365
+=====================================  ======================  ======================
+engine, LUT equivalents                25,179                  23,474
+engine, LUT4, CCU2C, TRELLIS_DPR16X4   15,935, 3,460, 581      14,638, 3,312, 553
+engine, flip-flops                     16,588                  16,414
+engine, EBR, multipliers               40, 44                  40, 44
+ring                                   5,284                   4,827
+close module                           4,258                   4,080
+block control (black boxes)            4,014                   4,014
+trellis unit                           12,537                  11,493
+=====================================  ======================  ======================
+
+Every engine, trellis, reduced-state and ring bench case gives the check
+counts of 376a293.
 
 Reduced-state trellis unit
 --------------------------

@@ -1,0 +1,163 @@
+Correlative engine area, second pass without changing the arithmetic
+====================================================================
+
+At 376a293 the engine alone took 25,179 LUT equivalents against the 12,000
+that the device leaves each engine. The first pass (``runs/multih-correlative-area-01``)
+tied items off one at a time. This time we first measured where every LUT
+goes, then built only changes that leave every value of the class
+(``model/src/multih_correlative.cpp``) the same. The class did not change,
+and no arithmetic change was studied in the model.
+
+Method
+------
+
+We synthesized the engine as ``make multih-correlative-engine-timing`` does
+(``synth_ecp5 -nowidelut``) and wrote the netlist out. A short script in the
+build folder then gave each LUT4 (one) and CCU2C (two) to the flip-flops,
+RAM and multiplier inputs that its output reaches through other logic,
+split evenly when it reaches several, and added the costs up by register
+name. The sum equals the netlist's LUT equivalents. It shows which
+register's input logic is large, but logic shared between registers is
+spread over them, so a figure is a guide and not a bound. Two items were
+also tied off in a copy of the unit at ee23365 to check the largest ones.
+Parts were synthesized alone as ``make multih-correlative-engine-size``
+does it. The copies, netlists and logs stayed in the build folder.
+
+Where the area goes
+-------------------
+
+By fan-out, in LUT equivalents of the whole engine:
+
+==========================================================  ========  ========
+Logic in front of                                           376a293   ee23365
+==========================================================  ========  ========
+branch choice (16 x 12 bits, 8-way, signed)                 1,520     1,344
+candidate sums and from-state words                         1,450     1,104
+pair and final compares, survivors, running bests, tree     1,597     1,634
+metric RAM write choice and lane registers                  772       772
+projection terms (chunk delay and set)                      649       649
+normalization shift and saturation                          450       378
+scaling shift and saturation                                583       448
+scaling low products and sum                                392       393
+differential branch sums                                    176       176
+step fields at arrival                                      337       166
+amplitude and held values by slot                           532       532
+store buffer word choice (block control)                    611       616
+correlation chunk choice and gate (block control, ring)     291       99
+ring stage registers                                        1,016     1,002
+ring lane sums                                              577       577
+ring discriminator and scaled error                         395       288
+close module's errors and codes                             411       240
+==========================================================  ========  ========
+
+Tied off in the unit at ee23365 (11,493 alone): a unit whose requests are
+never differential takes 9,581 (1,912 less, and 2 EBR and 2 multipliers),
+and one that reads every branch at direction 0, which also drops seven of
+the eight projections of each pattern, takes 9,759 (1,734 less). Both are
+close to the first measurements of the rebuilt unit (3,115 and 1,710 at
+9b5ea80), less what this pass took out of the differential sizes.
+
+Most of what is left is arithmetic that the class fixes or a choice the
+data flow needs. The store buffer word chooses one of about 24 register
+bits per output bit, 19 LUT4 a bit, and its scalar words are captured in
+four different clocks, so they can't be written to a RAM one at a time.
+
+Changes built
+-------------
+
+*Variable shifts.* Yosys builds a variable shift smallest step first, each
+step as wide as the value. Written with the largest step first, every
+later step is only as wide as the bits that still reach the result. That
+took 200 out of the unit's normalization and scaling (75a9af0). In the
+ring the discriminator and the scaled error were shifted in full and then
+tested for fit on the shifted value, so every step stayed wide; they now
+shift largest step first and test the unshifted value against a mask of
+the shift (ae3a1b3). The amplitude's and the power's five leading bits are
+taken the same way.
+
+*Choices with a composite select.* The candidate sums took each from-state
+word through a choice of step kind, count, half and clear flag. The address
+stage now registers the sub-bank bit, and a cleared step's words are zeroed
+as they enter their register (a transfer keeps its own), which took 389
+out of the unit. The scaling's fit mask was a compare in int arithmetic,
+20 carry chains, and is now a table of the leading one (ee23365).
+
+*Negations.* A branch of the upper half is held in ones' complement, and
+its sums take one more low bit whose carry supplies the missing one, so the
+16 negations go. Projections stay within 1,440 in size, so the negation
+never wraps. The decision and quadrature words undo the complement.
+
+*Duplicates.* A differential close read its pattern's size from a second
+copy of the size RAMs carried through the running bests; it now reads the
+one copy at the winner's pattern (75a9af0). The close module's two small
+products of the timing error became one, because a close takes it from one
+trellis only (ee23365). The spread's root scale shares 3 x and 27 x.
+
+*Ring store.* The banks other than the chunk's own clear their output
+register in a read, so an OR of four replaces the position multiplexer
+(75a9af0).
+
+Results
+-------
+
+Some lines::
+
+    engine LUT4 14638 CCU2C 3312 DPR 553 FF 16414 EBR 40 MULT 44 LUTeq 23474
+    THROUGHPUT blocks=64 samples=16384 clocks=36468 per_clock=0.4493 msps=33.70 required=25.0 margin=1.348 min_margin=1.300
+    arrival seed 5: 379057 passed, 0 failed
+    pass the engine bench fails on a restart from lock count 0: FAIL clock 58798: channel 2 block 14 (slot 0, length 256, 20 closes, context loaded) context word 0: engine 0e3220d80, model 0df5e0080
+
+===============================  ==================  ==================  ==================  ==================
+Engine alone, synthesis          376a293             75a9af0             ae3a1b3             ee23365
+===============================  ==================  ==================  ==================  ==================
+LUT equivalents                  25,179              24,525              23,698              23,474
+LUT4, CCU2C, TRELLIS_DPR16X4     15,935, 3,460, 581  15,395, 3,459, 553  14,680, 3,403, 553  14,638, 3,312, 553
+flip-flops                       16,588              16,408              16,414              16,414
+EBR, multipliers                 40, 44              40, 44              40, 44              40, 44
+===============================  ==================  ==================  ==================  ==================
+
+=============  ==================================  ==================================
+Part alone     376a293                             ee23365
+               (LUT4, CCU2C, DPR, LUT eq.)         (LUT4, CCU2C, DPR, LUT eq.)
+=============  ==================================  ==================================
+ring           2,572, 1,164, 96, 5,284             2,101, 1,171, 96, 4,827
+close module   2,884, 591, 48, 4,258               2,772, 558, 48, 4,080
+trellis unit   8,967, 1,505, 140, 12,537           8,299, 1,373, 112, 11,493
+block control  2,458, 208, 285, 4,014              2,458, 208, 285, 4,014
+=============  ==================================  ==================================
+
+EBR and multipliers by part did not change (ring 17 and 20, close module 3
+and 2, unit 12 and 22, block control 8 and 0). Every change was checked
+with ``make unit-multih-correlative-engine``, and the trellis, reduced-state
+and ring benches where it touched them. Each gave every check count of
+376a293 (engine throughput margin 1.348; unit 52,748, 52,748, 52,748,
+53,076 and 162,140; reduced-state 46,732, 46,732, 46,732, 46,932, 146,620
+and 15,620; ring 2,139,977 to 2,154,684 on its eight seeds) and caught every
+planted fault.
+
+Measured and not built
+----------------------
+
+Each of these was synthesized and came out larger on the part alone, so it
+was dropped: the close module's and the ring's gain shifters largest step
+first (4,309 against 4,258, 5,005 against 4,979; a left shift needs every
+output bit), the restart run's limit compared before its increment (close
+module 63 more), one size of each derotated sample shared by the power and
+the envelope (ring 20 more), and upper-half branches in ones' complement
+with a 1-bit addend in place of the low carry bit (unit 294 more, because
+yosys built the addend as a separate incrementer).
+
+Not tried: the timing integrator's clamp in 24 bits (about 30), the
+threshold and never flags of the vote in LUT RAM with one shared sum (about
+20 after the write choice), and the compares of the add-compare-select
+without their zero test, which is exact only while no two metrics lie
+exactly 2^15 apart.
+
+What failed or was not run
+--------------------------
+
+The first build of the close's 12-bit error products lost the sign of the
+differential error in the concatenation with its six zero bits. The engine
+bench failed arrival seeds 5 and 6 with one wrong record word each (clock
+147,021: engine a19040000, model a18fc0000), and the sign is now extended
+before the cast. Nothing committed failed a bench.
