@@ -184,6 +184,19 @@ void make_samples(Channel& channel, std::size_t count, std::uint64_t seed) {
   }
 }
 
+// One carrier of a channel, with the nominal rate and the band's loop word
+void set_carrier(Channel& ch, double bit_rate, double offset, double ebn0, double amplitude, double symbol_phase,
+                 int blocks) {
+  ch.bit_rate = bit_rate;
+  ch.offset = offset;
+  ch.ebn0 = ebn0;
+  ch.amplitude = amplitude;
+  ch.symbol_phase = symbol_phase;
+  ch.rate = rate_word(bit_rate);
+  ch.loop = multih_correlative_loop(bit_rate);
+  ch.planned = blocks;
+}
+
 void set_desc(Vmultih_correlative_engine* top, const MultihDescriptor& d) {
   std::array<std::uint32_t, 5> w{};
   auto put = [&](int lsb, int width, std::uint64_t value) {
@@ -803,14 +816,7 @@ int directed() {
                                  {1.5e6, 8e3, 12.0, false},  {1.5e6, 300e3, 14.0, true},  {1.2e6, -150.0, 16.0, true}};
   for (int c = 0; c < kChannels; c++) {
     Channel& ch = bench.channels[static_cast<std::size_t>(c)];
-    ch.bit_rate = plans[c].bit_rate;
-    ch.offset = plans[c].offset;
-    ch.ebn0 = plans[c].ebn0;
-    ch.amplitude = 3000.0 + 1000.0 * c;
-    ch.symbol_phase = 0.17 * c;
-    ch.rate = rate_word(ch.bit_rate);
-    ch.loop = multih_correlative_loop(ch.bit_rate);
-    ch.planned = kBlocks;
+    set_carrier(ch, plans[c].bit_rate, plans[c].offset, plans[c].ebn0, 3000.0 + 1000.0 * c, 0.17 * c, kBlocks);
     if (plans[c].locked) {
       ch.context = locked_context(static_cast<std::uint32_t>(0x30000000u * c));
       ch.context_valid = true;
@@ -1042,6 +1048,20 @@ void dispatch_in_turn(Bench& bench, int channels, int& next, std::uint64_t time_
   }
 }
 
+// Every channel's blocks dispatched in turn until all have finished
+void run_in_turn(Bench& bench, int channels, long timeout, std::uint64_t time_base, std::uint64_t time_step) {
+  int next = 0;
+  int planned = 0;
+  for (int c = 0; c < channels; c++) planned += bench.channels[static_cast<std::size_t>(c)].planned;
+  while (bench.blocks_done < planned) {
+    cycle++;
+    if (cycle > timeout) fail("time-out: %d blocks finished", bench.blocks_done);
+    dispatch_in_turn(bench, channels, next, time_base, time_step);
+    bench.step_clock(false);
+  }
+  bench.report();
+}
+
 // Eight channels at 1.5 Mb/s in lock with random symbol phases on the four
 // slots, every block with its load and store, loads at one word per clock
 // after a random latency, stores and records never held
@@ -1053,14 +1073,9 @@ int throughput() {
   const int blocks_each = (options.throughput_blocks + kChannels - 1) / kChannels;
   for (int c = 0; c < kChannels; c++) {
     Channel& ch = bench.channels[static_cast<std::size_t>(c)];
-    ch.bit_rate = 1.5e6;
-    ch.offset = (static_cast<double>(random() % 2001) - 1000.0) * 0.2;
-    ch.ebn0 = 14.0;
-    ch.amplitude = 4000.0 + (random() % 4000);
-    ch.symbol_phase = (random() % 1000) / 1000.0;
-    ch.rate = rate_word(ch.bit_rate);
-    ch.loop = multih_correlative_loop(ch.bit_rate);
-    ch.planned = blocks_each;
+    const double offset = (static_cast<double>(random() % 2001) - 1000.0) * 0.2;
+    const double amplitude = 4000.0 + (random() % 4000);
+    set_carrier(ch, 1.5e6, offset, 14.0, amplitude, (random() % 1000) / 1000.0, blocks_each);
     ch.context = locked_context(static_cast<std::uint32_t>(random()));
     ch.context_valid = true;
     make_samples(ch, 256 * static_cast<std::size_t>(blocks_each), options.seed * 1000u + 500u + static_cast<std::uint64_t>(c));
@@ -1126,14 +1141,7 @@ int search() {
   const double rates[kChannels] = {1.5e6, 0.5e6, 1.0e6, 1.5e6};
   for (int c = 0; c < kChannels; c++) {
     Channel& ch = bench.channels[static_cast<std::size_t>(c)];
-    ch.bit_rate = rates[c];
-    ch.offset = 500.0 * c;
-    ch.ebn0 = 14.0;
-    ch.amplitude = 5000.0;
-    ch.symbol_phase = 0.3 * c;
-    ch.rate = rate_word(ch.bit_rate);
-    ch.loop = multih_correlative_loop(ch.bit_rate);
-    ch.planned = kBlocks;
+    set_carrier(ch, rates[c], 500.0 * c, 14.0, 5000.0, 0.3 * c, kBlocks);
     MultihCorrelativeState st = MultihCorrelativeState::acquisition();
     st.lock_count = 512 * (1 + ((ch.loop >> 30) & 3)) - 20;
     st.amplitude = 5000;
@@ -1143,14 +1151,7 @@ int search() {
   }
   bench.reset_engine(4);
   bench.random_ready = true;
-  int next = 0;
-  while (bench.blocks_done < kChannels * kBlocks) {
-    cycle++;
-    if (cycle > 1000000) fail("time-out: %d blocks finished", bench.blocks_done);
-    dispatch_in_turn(bench, kChannels, next, 0x2000000ull, 800ull);
-    bench.step_clock(false);
-  }
-  bench.report();
+  run_in_turn(bench, kChannels, 1000000, 0x2000000ull, 800ull);
   expect(bench.differential_blocks >= kChannels, "blocks with differential closes %ld", bench.differential_blocks);
   return 0;
 }
@@ -1172,26 +1173,12 @@ int acquire(bool slow) {
   const double* offsets = slow ? slow_offsets : fast_offsets;
   for (int c = 0; c < kChannels; c++) {
     Channel& ch = bench.channels[static_cast<std::size_t>(c)];
-    ch.bit_rate = rates[c];
-    ch.offset = offsets[c];
-    ch.ebn0 = 100.0;
-    ch.amplitude = 3000.0;
-    ch.symbol_phase = 0.27 * c;
-    ch.rate = rate_word(ch.bit_rate);
-    ch.loop = multih_correlative_loop(ch.bit_rate);
-    ch.planned = kBlocks;
+    set_carrier(ch, rates[c], offsets[c], 100.0, 3000.0, 0.27 * c, kBlocks);
     make_samples(ch, 256 * kBlocks, 500 + static_cast<std::uint64_t>(c));
   }
   bench.reset_engine(4);
   bench.random_ready = true;
-  int next = 0;
-  while (bench.blocks_done < kChannels * kBlocks) {
-    cycle++;
-    if (cycle > 4000000) fail("time-out: %d blocks finished", bench.blocks_done);
-    dispatch_in_turn(bench, kChannels, next, 0x2000000ull, 800ull);
-    bench.step_clock(false);
-  }
-  bench.report();
+  run_in_turn(bench, kChannels, 4000000, 0x2000000ull, 800ull);
   expect(bench.differential_blocks >= kChannels, "blocks with differential closes %ld", bench.differential_blocks);
   expect(bench.tracking_blocks >= kChannels, "blocks started in lock after the hand-over %ld", bench.tracking_blocks);
   if (slow) expect(bench.poor_restarts >= 1, "restarts after closes of poor quality %ld", bench.poor_restarts);
@@ -1216,14 +1203,9 @@ int restart() {
   bench.setup(kChannels);
   for (int c = 0; c < kChannels; c++) {
     Channel& ch = bench.channels[static_cast<std::size_t>(c)];
-    ch.bit_rate = 1.5e6;
-    ch.offset = (static_cast<double>(random() % 2001) - 1000.0) * 2.0;
-    ch.ebn0 = 100.0;
-    ch.amplitude = 4000.0 + (random() % 4000);
-    ch.symbol_phase = (random() % 1000) / 1000.0;
-    ch.rate = rate_word(ch.bit_rate);
-    ch.loop = multih_correlative_loop(ch.bit_rate);
-    ch.planned = kBlocks;
+    const double offset = (static_cast<double>(random() % 2001) - 1000.0) * 2.0;
+    const double amplitude = 4000.0 + (random() % 4000);
+    set_carrier(ch, 1.5e6, offset, 100.0, amplitude, (random() % 1000) / 1000.0, kBlocks);
     ch.context = locked_context(static_cast<std::uint32_t>(random()));
     ch.context_valid = true;
     make_samples(ch, 256 * kBlocks, options.seed * 1000u + 700u + static_cast<std::uint64_t>(c));
@@ -1233,14 +1215,7 @@ int restart() {
   bench.load_gaps = false;
   bench.load_latency_min = 20;
   bench.load_latency_max = 300;
-  int next = 0;
-  while (bench.blocks_done < kChannels * kBlocks) {
-    cycle++;
-    if (cycle > 4000000) fail("time-out: %d blocks finished", bench.blocks_done);
-    dispatch_in_turn(bench, kChannels, next, 0x5000000ull, 820ull);
-    bench.step_clock(false);
-  }
-  bench.report();
+  run_in_turn(bench, kChannels, 4000000, 0x5000000ull, 820ull);
   std::printf("restarts with the last vote owed %ld, close samples held for an undecided restart %ld\n",
               bench.owed_restarts, bench.held_restarts);
   expect(bench.poor_restarts >= 1, "restarts after closes of poor quality %ld", bench.poor_restarts);
@@ -1265,15 +1240,8 @@ int ppm() {
   const double offsets[kChannels] = {-4.4e3, 8.9e3, 2.3e3, -10.0e3, 4.0e3};
   for (int c = 0; c < kChannels; c++) {
     Channel& ch = bench.channels[static_cast<std::size_t>(c)];
-    ch.bit_rate = rates[c];
+    set_carrier(ch, rates[c], offsets[c], 100.0, 3000.0, 0.31 * c, kBlocks);
     ch.bit_clock_ppm = errors[c];
-    ch.offset = offsets[c];
-    ch.ebn0 = 100.0;
-    ch.amplitude = 3000.0;
-    ch.symbol_phase = 0.31 * c;
-    ch.rate = rate_word(ch.bit_rate);
-    ch.loop = multih_correlative_loop(ch.bit_rate);
-    ch.planned = kBlocks;
     if (c >= 3) {
       MultihCorrelativeState start = MultihCorrelativeState::unpack(locked_context(0x40000000u));
       start.timing_integral = ch.rate >> 9;
@@ -1285,14 +1253,7 @@ int ppm() {
   }
   bench.reset_engine(4);
   bench.random_ready = true;
-  int next = 0;
-  while (bench.blocks_done < kChannels * kBlocks) {
-    cycle++;
-    if (cycle > 6000000) fail("time-out: %d blocks finished", bench.blocks_done);
-    dispatch_in_turn(bench, kChannels, next, 0x2000000ull, 800ull);
-    bench.step_clock(false);
-  }
-  bench.report();
+  run_in_turn(bench, kChannels, 6000000, 0x2000000ull, 800ull);
   std::printf("blocks with the timing integrator at its limit %ld\n", bench.limited_blocks);
   expect(bench.tracking_blocks >= 30, "blocks started in lock %ld", bench.tracking_blocks);
   expect(bench.limited_blocks >= 2, "blocks with the timing integrator at its limit %ld", bench.limited_blocks);
@@ -1309,14 +1270,9 @@ int swap() {
   const double rates[kChannels] = {1.5e6, 1.0e6, 0.5e6, 1.5e6, 1.2e6, 1.5e6, 1.5e6, 1.0e6};
   for (int c = 0; c < kChannels; c++) {
     Channel& ch = bench.channels[static_cast<std::size_t>(c)];
-    ch.bit_rate = rates[c];
-    ch.offset = (static_cast<double>(random() % 2001) - 1000.0) * 0.3;
-    ch.ebn0 = 14.0;
-    ch.amplitude = 3000.0 + (random() % 6000);
-    ch.symbol_phase = (random() % 1000) / 1000.0;
-    ch.rate = rate_word(ch.bit_rate);
-    ch.loop = multih_correlative_loop(ch.bit_rate);
-    ch.planned = kBlocks;
+    const double offset = (static_cast<double>(random() % 2001) - 1000.0) * 0.3;
+    const double amplitude = 3000.0 + (random() % 6000);
+    set_carrier(ch, rates[c], offset, 14.0, amplitude, (random() % 1000) / 1000.0, kBlocks);
     if (c < 6) {
       ch.context = locked_context(static_cast<std::uint32_t>(random()));
     } else {
@@ -1392,27 +1348,13 @@ int arrival() {
   const std::uint64_t sample_seed = 700 + 10 * static_cast<std::uint64_t>((options.seed - 1) / 2);
   for (int c = 0; c < kChannels; c++) {
     Channel& ch = bench.channels[static_cast<std::size_t>(c)];
-    ch.bit_rate = rates[c];
-    ch.offset = offsets[c];
-    ch.ebn0 = options.seed <= 4 ? 30.0 : 14.0;
-    ch.amplitude = 3000.0;
-    ch.symbol_phase = 0.31 * c;
+    set_carrier(ch, rates[c], offsets[c], options.seed <= 4 ? 30.0 : 14.0, 3000.0, 0.31 * c, kBlocks);
     ch.fade = {{leads[c], -300.0}, {leads[c] + 1e-6, 0.0}};
-    ch.rate = rate_word(ch.bit_rate);
-    ch.loop = multih_correlative_loop(ch.bit_rate);
-    ch.planned = kBlocks;
     make_samples(ch, 256 * kBlocks, sample_seed + static_cast<std::uint64_t>(c));
   }
   bench.reset_engine(4);
   bench.random_ready = true;
-  int next = 0;
-  while (bench.blocks_done < kChannels * kBlocks) {
-    cycle++;
-    if (cycle > 6000000) fail("time-out: %d blocks finished", bench.blocks_done);
-    dispatch_in_turn(bench, kChannels, next, 0x2000000ull, 800ull);
-    bench.step_clock(false);
-  }
-  bench.report();
+  run_in_turn(bench, kChannels, 6000000, 0x2000000ull, 800ull);
   expect(bench.restarts >= kChannels, "acquisitions started over at an arrival %ld", bench.restarts);
   expect(bench.differential_blocks >= kChannels, "blocks with differential closes %ld", bench.differential_blocks);
   expect(bench.tracking_blocks >= kChannels, "blocks started in lock after the hand-over %ld", bench.tracking_blocks);
