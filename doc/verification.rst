@@ -1022,14 +1022,23 @@ and -1,000 ppm and three of the 0.5 Mb/s channels acquire and decode every
 compared packet. It failed 85 checks before the timing loop of 679840f
 (``runs/multih-timing-ppm-01``).
 
-Every multi-h channel that acquires does so within its allowance but one.
-Channel 2 of ``multih_clean``, a noise-free 0.5 Mb/s carrier, locks wrongly
-after its first search, as some noise-free 0.5 Mb/s starts of the class do in
-the model test, and acquires after its restart 1,236 bits after its burst's
-first bit against the 1,228 allowed. With the restart of d2e821e alone it
-acquired at 1,188 bits, and with the timing loop of 679840f alone at 1,364;
-why the two together leave it 8 bits late was not traced. Its burst starts 62 us before the receiver's
-sample 0, and the checker counts those 31 bits too. In
+At 29ea16c every multi-h channel that acquires does so within its allowance
+but one. Channel 2 of ``multih_clean``, a noise-free 0.5 Mb/s carrier, locks
+wrongly after its first search, as some noise-free 0.5 Mb/s starts of the
+class do in the model test, and acquired after its restart 1,236 bits after
+its burst's first bit against the 1,228 allowed. The wrong lock's miss share
+dipped below the hold bar for a few closes, and each dip cleared the run of
+failed closes, so the restart came 92 symbols late
+(``runs/multih-acquisition-ppm-02``). Since the restart counts a passed test
+down (1c2fb25) the channel acquires in time. ``make tb-cases TB_JOBS=2`` at
+e43f248 (18.1 min) then fails and passes as listed, with every packet equal
+to the chain model. ``multih_clean`` passes 2,635 checks and fails 3, all
+stamps of channel 2's packets before its acquisition, ``multih_ppm`` passes
+6,303 and fails 15 (a stamp among channel 9's first flagged records, and
+channel 14 is never found), ``resets`` and ``resets_dsp`` pass one check
+more, and every other case gives the counts of the table. Channel 2's burst
+starts 62 us before the receiver's sample 0, and the checker counts those
+31 bits too. In
 ``full_load`` each of the 16 multi-h channels has 29 to 31 packets compared
 after acquisition, against the ten the case asks for. Every multi-h packet
 compared after acquisition equals the transmitted bits. The last packet of

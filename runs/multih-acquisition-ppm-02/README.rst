@@ -94,7 +94,8 @@ Results
 ``make model-test``, ``make unit-multih-correlative-engine``, the four cases
 with ``tb/top/run_case.sh ... verilator`` on the chain model,
 ``runs/ber/multih_correlative_checks.sh`` and
-``runs/ber/multih_detector_acquisition.sh`` at 376a293 (before) and 1c2fb25.
+``runs/ber/multih_detector_acquisition.sh`` at 376a293 (before) and 1c2fb25,
+and the engine alone on two seeds at 1c2fb25.
 Some lines::
 
     135 passed, 26 failed
@@ -126,7 +127,14 @@ lock checks, every other check              as committed              the same c
 detector acquisition with noise             as committed              one bit count moved, no
                                                                       error count
 close module, LUT equivalents               4,258                     4,314
+engine alone, MHz (seeds 1 and 2)           75.66, 76.69 (e0444b2)    74.88, 75.10
 ==========================================  ========================  ==========================
+
+The engine alone (``SEEDS="1 2" sh tb/unit/multih_correlative/engine_timing.sh``)
+has its worst path from the ring's stage 2 to stage 3 on both seeds, as
+before, and none through the close module. After the merge with main's area
+reductions (84628d2) the close module takes 4,139 LUT equivalents against
+main's 4,080.
 
 What failed or was not run
 --------------------------
