@@ -153,7 +153,12 @@ no packet in the transmitted bits either. The 0.5 Mb/s first search, the
 0.5 Mb/s stamps after the hand-over and the 1.5 Mb/s walk at high bit-clock
 errors stay as they were.
 
-Not run: ``make tb-cases`` (only the four cases above), ``make tb-coverage``,
-the four-state run, the netlist smoke case, the error-rate curves of
-``runs/ber`` other than the two scripts above, and the ring and trellis
-benches, whose modules did not change.
+After the merge with main (e43f248) the model test, the engine, ring and
+trellis benches and ``make tb-cases TB_JOBS=2`` (18.1 min) were run. Every
+case fails and passes as listed, and every packet equals the chain model
+(``doc/verification.rst``).
+
+Not run: ``make tb-coverage``, the four-state run, the netlist smoke case,
+the engine alone on seeds 3 and 4 and after the merge, whole-design
+synthesis, and the error-rate curves of ``runs/ber`` other than the two
+scripts above.
