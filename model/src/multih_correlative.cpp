@@ -367,12 +367,12 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
 
   // A lock whose closes with the carrier present failed the quality test
   // restart times more often than they passed it, counted from the last
-  // close without the carrier, starts the acquisition again in this close. The failing
-  // close can't restart itself, because its test needs its own envelope and
-  // its pattern's size. The restart keeps the frequency word and runs this
-  // close as the one before the timing search. Another pass of the
-  // discriminator loop would only trade the word for the data's phase walk
-  // over 48 symbols, which is what sent most of these locks wrong.
+  // close without the carrier, starts the acquisition again in this close.
+  // The failing close can't restart itself, because its test needs its own
+  // envelope and its pattern's size. The restart keeps the frequency word
+  // and runs this close as the one before the timing search. Another pass of
+  // the discriminator loop would only trade the word for the data's phase
+  // walk over 48 symbols, which is what sent most of these locks wrong.
   if (s.locked && s.poor >= Schedule(scale_, s.noise).restart) {
     drop_lock();
     s.lock_count = Schedule(scale_, 0).search_start - 1;

@@ -1111,13 +1111,13 @@ module multih_correlative_close (
   assign vote_write = result_valid && !rst;
   assign vote_slot  = result_slot;
 
-  // Restart once the count of failed quality tests reaches 64 scale. When the slot's
-  // last step ends in clock 1 its vote is still owed in clock 0, so the close
-  // takes the run from both outcomes of that vote, kept a clock ahead, and
-  // the engine holds the close sample when they differ. That keeps the
-  // vote's compare out of the step request. A close enters only at its
-  // slot's turn, so the outcomes are formed for that slot alone, in the odd
-  // clock before.
+  // Restart once the count of failed quality tests reaches 64 scale. When
+  // the slot's last step ends in clock 1 its vote is still owed in clock 0,
+  // so the close takes the run from both outcomes of that vote, kept a clock
+  // ahead, and the engine holds the close sample when they differ. That
+  // keeps the vote's compare out of the step request. A close enters only at
+  // its slot's turn, so the outcomes are formed for that slot alone, in the
+  // odd clock before.
   function automatic logic [9:0] run_limit(input logic [1:0] scale);
     return 10'({3'(scale) + 3'd1, 6'd0});
   endfunction
