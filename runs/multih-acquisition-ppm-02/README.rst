@@ -95,7 +95,11 @@ Results
 with ``tb/top/run_case.sh ... verilator`` on the chain model,
 ``runs/ber/multih_correlative_checks.sh`` and
 ``runs/ber/multih_detector_acquisition.sh`` at 376a293 (before) and 1c2fb25,
-and the engine alone on two seeds at 1c2fb25.
+and the engine alone on two seeds at 1c2fb25. The error rate with the loops
+is the tracking rows of ``runs/ber/multih_detector_run.sh`` (10^7 bits a
+point, 3 threads), run for both classes into the build folder, because the
+committed ``runs/ber/multih_detector.txt`` comes from an older class
+(3e59881).
 Some lines::
 
     135 passed, 26 failed
@@ -126,6 +130,8 @@ lock checks, arrival at 30 dB               7 of 480                  12 of 480
 lock checks, every other check              as committed              the same counts
 detector acquisition with noise             as committed              one bit count moved, no
                                                                       error count
+error rate with the loops from lock,        376a293's class           the same bits and errors at
+8 to 12 dB, 1.5 and 0.5 Mb/s                                          every point
 close module, LUT equivalents               4,258                     4,314
 engine alone, MHz (seeds 1 and 2)           75.66, 76.69 (e0444b2)    74.88, 75.10
 ==========================================  ========================  ==========================
