@@ -4,6 +4,7 @@
 #include "tlmrx/multih_correlative.hpp"
 
 #include <algorithm>
+#include <array>
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
@@ -39,6 +40,125 @@ long record_errors(const std::vector<std::uint8_t>& got, const std::vector<std::
   return best;
 }
 
+// Timing error in symbols, -1 to 1, where +-1 is the right sampling with the
+// other index sequence
+double slip(const MultihCorrelativeState& s, double now, double bit_rate, double timing_bits) {
+  const double value = (now - timing_bits / bit_rate) * bit_rate / 2.0 - s.timing / 4294967296.0 + (s.parity ? 1.0 : 0.0) - 1.0;
+  return value - 2.0 * std::floor((value + 1.0) / 2.0);
+}
+
+struct Statistic {
+  double count = 0, sum = 0, squares = 0;
+  void add(double v) { count++; sum += v; squares += v * v; }
+  double mean() const { return count ? sum / count : 0.0; }
+  double deviation() const { return count ? std::sqrt(std::max(0.0, squares / count - mean() * mean())) : 0.0; }
+};
+
+// Search with both frequency loops open and the carrier exactly on the
+// nominal frequency plus error Hz, from a random timing and phase. Each
+// window is filed by its timing error in sixths of a symbol: the class's
+// residual, the unconfirmed closes and the summed |I| + |Q| of the largest
+// pair correlation, over the closes that the residual counts. A burst picks
+// right when the least residual, fewest misses or largest sum is the window
+// nearest the carrier's timing.
+void open_search(double rate, double ebn0, double error, unsigned first_seed, int seeds) {
+  std::array<Statistic, 13> residual, unconfirmed, energy;
+  int picked[3] = {0, 0, 0};
+  int searched = 0;
+  for (unsigned seed = first_seed; seed < first_seed + static_cast<unsigned>(seeds); seed++) {
+    std::mt19937_64 generator(seed);
+    std::uniform_real_distribution<double> unit(0.0, 1.0);
+    const double timing = 4.0 * unit(generator);
+    const int count = 24;
+    std::vector<std::uint8_t> sent(static_cast<std::size_t>(rate / kSampleRate * 256 * count) + 64);
+    for (auto& bit : sent) bit = generator() & 1;
+    Impairments impairments;
+    impairments.amplitude = 5000.0;
+    impairments.carrier_offset = error;
+    impairments.carrier_phase = 2.0 * 3.14159265358979323846 * unit(generator);
+    impairments.timing_offset = timing / rate;
+    Modulator modulator(Waveform::ArtmCpm, rate, sent, impairments, kSampleRate);
+    const double sigma = std::sqrt(5000.0 * 5000.0 * kSampleRate / rate / std::pow(10.0, ebn0 / 10.0) / 2.0);
+    std::normal_distribution<double> noise(0.0, sigma);
+
+    MultihCorrelativeDemodulator demodulator;
+    MultihContext context{};
+    MultihDescriptor d;
+    d.rate = static_cast<std::uint32_t>(std::llround(rate / 2.0 / kSampleRate * 4294967296.0));
+    d.loop = multih_correlative_loop(rate) & ~(1023u << 20);
+    d.time = 1000000;
+    const unsigned scale = 1 + ((d.loop >> 30) & 3);
+    std::vector<double> window_residual, window_misses, window_energy, window_slip;
+    double misses = 0, largest = 0, last_slip = 0;
+    unsigned place = 0;
+    long sample = 0;
+    for (int block = 0; block < count && window_residual.size() < 12; block++) {
+      d.ctx_valid = block > 0;
+      d.first = block == 0;
+      demodulator.begin(d, context);
+      for (int k = 0; k < 256; k++, sample++) {
+        // The close of the next sample reads the correlations that this state holds
+        double size = 0;
+        for (int p = 0; p < 16; p++) {
+          const auto& a = demodulator.state().accumulator;
+          size = std::max(size, std::fabs(static_cast<double>(a[2 * p])) + std::fabs(static_cast<double>(a[2 * p + 1])));
+        }
+        const auto x = modulator.step();
+        const long i = std::max(-32768L, std::min(32767L, std::lround(x.real() + noise(generator))));
+        const long q = std::max(-32768L, std::min(32767L, std::lround(x.imag() + noise(generator))));
+        demodulator.step((static_cast<std::uint64_t>(i) & 0xFFFF) << 20 | (static_cast<std::uint64_t>(q) & 0xFFFF) << 4);
+        const MultihCorrelativeState& s = demodulator.state();
+        const MultihCorrelativeTrace& t = demodulator.trace();
+        if (!t.close || s.locked || s.lock_count <= 48 * scale) continue;
+
+        // Settle of each window as in the class's schedule
+        const unsigned settle = (s.noise == 0 ? 4 : s.noise == 1 ? 16 : 11) * scale;
+        if (place >= settle) {
+          misses += !t.close_held;
+          largest += size;
+        }
+        place++;
+        if (t.window < 0) {
+          last_slip = slip(s, (sample + 1) / kSampleRate, rate, timing);
+          continue;
+        }
+        window_residual.push_back(t.window_residual);
+        window_misses.push_back(misses);
+        window_energy.push_back(largest);
+        window_slip.push_back(last_slip);
+        misses = largest = 0;
+        place = 0;
+      }
+      std::vector<std::uint64_t> record;
+      demodulator.end(context, record);
+      d.time += 819;
+    }
+    if (window_residual.size() < 12) continue;
+    searched++;
+    int nearest = 0;
+    int least[3] = {0, 0, 0};
+    for (int w = 0; w < 12; w++) {
+      if (std::fabs(window_slip[w]) < std::fabs(window_slip[nearest])) nearest = w;
+      if (window_residual[w] < window_residual[least[0]]) least[0] = w;
+      if (window_misses[w] < window_misses[least[1]]) least[1] = w;
+      if (window_energy[w] > window_energy[least[2]]) least[2] = w;
+      const int bin = std::max(0, std::min(12, static_cast<int>(std::lround(window_slip[w] * 6.0)) + 6));
+      residual[bin].add(window_residual[w]);
+      unconfirmed[bin].add(window_misses[w]);
+      energy[bin].add(window_energy[w]);
+    }
+    for (int k = 0; k < 3; k++) picked[k] += least[k] == nearest;
+  }
+  std::printf("%.1f Mb/s %.1f dB, %+.0f Hz, loops open: nearest window picked by residual %d, misses %d, correlation %d of %d\n",
+              rate / 1e6, ebn0, error, picked[0], picked[1], picked[2], searched);
+  std::printf("  sixths  windows  residual (sd)        unconfirmed (sd)   largest correlation (sd)\n");
+  for (int b = 0; b < 13; b++) {
+    if (residual[b].count == 0) continue;
+    std::printf("  %+3d  %6.0f  %8.0f (%6.0f)  %8.1f (%5.1f)  %11.0f (%8.0f)\n", b - 6, residual[b].count, residual[b].mean(),
+                residual[b].deviation(), unconfirmed[b].mean(), unconfirmed[b].deviation(), energy[b].mean(), energy[b].deviation());
+  }
+}
+
 }  // namespace
 
 // The burst of the model test's run(): 5,000 LSB, phase 1 rad, first bit
@@ -51,6 +171,8 @@ int main(int argc, char** argv) {
   unsigned first_seed = 9300;
   int seeds = 16;
   bool blocks = false;
+  bool windows = false;
+  bool open = false;
   for (int k = 1; k < argc; k++) {
     const std::string a = argv[k];
     auto value = [&]() { return k + 1 < argc ? std::string(argv[++k]) : std::string("0"); };
@@ -61,10 +183,17 @@ int main(int argc, char** argv) {
     else if (a == "--seed") first_seed = static_cast<unsigned>(std::atoi(value().c_str()));
     else if (a == "--seeds") seeds = std::atoi(value().c_str());
     else if (a == "--blocks") blocks = true;
+    else if (a == "--windows") windows = true;
+    else if (a == "--open") open = true;
     else {
-      std::fprintf(stderr, "usage: %s [--rate Mb/s] [--ebn0 dB] [--offset Hz] [--ppm bit clock] [--seed n] [--seeds n] [--blocks]\n", argv[0]);
+      std::fprintf(stderr, "usage: %s [--rate Mb/s] [--ebn0 dB] [--offset Hz] [--ppm bit clock] [--seed n] [--seeds n] [--blocks] [--windows] [--open]\n", argv[0]);
       return 2;
     }
+  }
+
+  if (open) {
+    open_search(rate, ebn0, offset, first_seed, seeds);
+    return 0;
   }
 
   for (unsigned seed = first_seed; seed < first_seed + static_cast<unsigned>(seeds); seed++) {
@@ -93,6 +222,8 @@ int main(int argc, char** argv) {
     std::vector<std::uint8_t> got;
     long sample = 0;
     bool locked = false;
+    double window_frequency = 0.0;
+    long window_samples = 0;
     int flagged = 0;
     int first_flag = -1;
     int false_records = 0;
@@ -109,6 +240,18 @@ int main(int argc, char** argv) {
         const long q = std::max(-32768L, std::min(32767L, std::lround(x.imag() + noise(generator))));
         demodulator.step((static_cast<std::uint64_t>(i) & 0xFFFF) << 20 | (static_cast<std::uint64_t>(q) & 0xFFFF) << 4);
         const MultihCorrelativeState& s = demodulator.state();
+        window_frequency += hertz(s.frequency) - offset;
+        window_samples++;
+        const MultihCorrelativeTrace& t = demodulator.trace();
+        if (windows && t.window >= 0) {
+          std::printf("  window %2d residual %7d sum %+6d timing %+.3f frequency %+6.0f (mean %+6.0f) block %d\n", t.window,
+                      t.window_residual, t.window_sum, timing_error(s, (sample + 1) / kSampleRate, rate, timing),
+                      hertz(s.frequency) - offset, window_frequency / window_samples, block);
+        }
+        if (t.window >= 0 || (!s.locked && s.lock_count == 0)) {
+          window_frequency = 0.0;
+          window_samples = 0;
+        }
         if (s.locked != locked) {
           std::printf("  %s in block %d: timing %+.3f symbol, frequency %+.0f Hz, noise class %u\n",
                       s.locked ? "hand-over" : "lock lost", block, timing_error(s, (sample + 1) / kSampleRate, rate, timing),
