@@ -554,9 +554,10 @@ of the block, and when the hand-over was at least 19 symbols before the
 block began. The last condition keeps the zeros and first decisions that the
 main trellis releases in the 11 symbols after the hand-over out of every
 flagged record. It never shows a wrong lock on a clean carrier and never sets
-on noise alone. A right lock keeps it through noise down to about 7 dB, and
-at 6 dB the flag is not set in the model's bursts, because there a false
-lock cannot be told from a right one (see the end of this section).
+on noise alone. A right lock keeps it through noise down to about 7 dB. At
+6 dB a false lock cannot be told from a right one, and the flag is set only
+late, in three right locks of the model test's 32 bursts (blocks 38 to 44,
+see the end of this section).
 
 Presence is the engine's rule on other units. At every symbol event the
 decided correlation (``|z_I| + |z_Q|`` of the decided pair) votes for a carrier
@@ -634,13 +635,23 @@ flag, and a wrong one can keep it too (``runs/ber/multih_correlative_acquisition
 
 At 6 dB the acquisition mostly hands over wrong. In the model test's 6 dB
 bursts (seeds 9300 to 9315, 10 kHz) the main trellis takes over within 0.08
-symbol and 2.1 kHz of the carrier in 4 of 16 bursts at 1.5 Mb/s and 1 of 16
-at 0.5 Mb/s. The others hand over 0.18 to 0.47 symbol off, 1.8 to 19 kHz
-off, or both, because during the search the frequency word wanders 10 to
-38 kHz from the carrier and no window's residual stands out, and the loops
-do not pull that in at 6 dB. A right lock keeps 8 to 13% wrong bits at
-1.5 Mb/s and about 11% at 0.5 Mb/s over blocks 45 to 99, and a false one
-22 to 33%.
+symbol and 2.1 kHz of the carrier in 4 of 16 bursts at 1.5 Mb/s and 2 of 16
+at 0.5 Mb/s. The others hand over up to 0.47 symbol off, up to 19 kHz off,
+or both. During the search the frequency word wanders up to 38 kHz from the
+carrier, but that is not the main cause. With both frequency loops open and
+the carrier exactly on frequency, the least residual picks the window
+nearest the carrier's timing in only 37 of 184 searches at 1.5 Mb/s and 28
+of 185 at 0.5 Mb/s (119 of 173 and 70 of 159 at 10 dB), where chance gives
+1 in 12. At 6 dB the differential trellis confirms about 57% of its closes
+at the right timing and 53 to 55% at a wrong one, so a window's residual is
+mostly noise. Windows of 128 s, 5.6 times the closes and 75 blocks of
+search, still pick the nearest window in under half the searches, and the
+block 30 limit leaves room for windows of 37 to 39 s at most
+(``runs/multih-correlative-flag-03``). A right lock keeps 8 to 13% wrong
+bits at 1.5 Mb/s over blocks 45 to 99, and a false one 20 to 33%. At
+0.5 Mb/s a hand-over 1 to 2 kHz off keeps that offset under the main
+trellis to block 99, its decisions taking up the rotation, with 11 to 22%
+wrong bits.
 
 Without the slow test the flag was set in those locks by block 28, and 28
 of the 32 bursts had flagged records with more than a third of their bits
@@ -652,13 +663,14 @@ against 0.77 to 0.82, the rms quadrature over the projection 0.53 to 0.61
 against 0.57 to 0.70, and the decided branch leads the next one by 48 to 54
 against 51 to 59 (more in a false lock). A one-symbol differential decision
 agrees with the main trellis in 83 to 87% of the closes in both. The slow
-test therefore keeps the flag off at 6 dB in every burst of the model test
-and in 465 of the lock checks' 480 arrival bursts at 6 dB, and 9 of the
+test therefore keeps the flag off every false lock of the model test's 6 dB
+bursts and off 465 of the lock checks' 480 arrival bursts at 6 dB, and 9 of the
 others still flag a false lock. In the one we traced (0.5 Mb/s, 1.2 ms of
 noise ahead, arrival seed 65) the noise class was judged on the noise alone
 as noisy, not very noisy, so the slow test did not apply. The 6 dB limits of
 ``doc/engines.rst`` are missed until the acquisition hands over right there
-(``tests/known_failures.txt``, ``runs/multih-correlative-flag-02``).
+(``tests/known_failures.txt``, ``runs/multih-correlative-flag-02``,
+``runs/multih-correlative-flag-03``).
 
 The flag is carried in context word 126 (``presence`` 8:0, ``present`` 9,
 ``miss`` 18:10, ``good`` 19, ``poor`` 29:20, ``noise`` 31:30) and word 127
