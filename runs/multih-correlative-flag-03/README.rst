@@ -1,8 +1,8 @@
 Hand-over at 6 dB: the search has no timing to find
 ===================================================
 
-At 6 dB the flag of a very noisy carrier stays clear in every burst of the
-model test, because most hand-overs are wrong and the slow miss test keeps
+At 6 dB the flag of a very noisy carrier stays clear up to block 30 in every
+burst of the model test, because most hand-overs are wrong and the slow miss test keeps
 the flag off them. We set out to make the hand-over right. We traced the
 model test's 6 dB bursts window by window and then ran the search with its
 frequency loops open and the carrier exactly on frequency. The traces show
@@ -22,8 +22,8 @@ schedule hands over at 528 s (25.8 blocks). Its search runs 12 windows of
 32 s, and each counts the 21 s closes after its 11 s settle, which is 21
 closes at 0.5 Mb/s and 63 at 1.5 Mb/s. The slack to block 30 is 67 symbols
 at 0.5 Mb/s and 240 at 1.5 Mb/s (3.3 and 3.9 blocks), and the search's wait
-for the offset level already takes up to three blocks of it (hand-overs in
-blocks 26 to 29 below). Spent entirely on the windows, it would give each
+for the offset level can take all of it (the traced bursts hand over in
+blocks 25 to 29). Spent entirely on the windows, it would give each
 window 26 to 28 s of counted closes instead of 21 s.
 
 Hand-overs as they stand
