@@ -198,13 +198,13 @@ void count_errors(const Run& r, long from, long offset, long& errors, long& coun
 }
 
 // Flagged records with more than a third of their bits wrong (a false lock),
-// aligned on the end of the burst
-long false_records(const Run& r) {
+// aligned on the end of the burst, records skip_from to skip_to - 1 left out
+long false_records(const Run& r, std::size_t skip_from = 0, std::size_t skip_to = 0) {
   long offset = 0;
   align(r, static_cast<long>(r.got.size()) - 300, 200, offset);
   long count = 0;
   for (std::size_t k = 0; k < r.locked.size(); k++) {
-    if (!r.locked[k]) continue;
+    if (!r.locked[k] || (k >= skip_from && k < skip_to)) continue;
     const long end = record_end(r, k);
     long wrong = 0;
     for (long j = r.first_index[k]; j < end; j++) wrong += wrong_bit(r, j, offset);
@@ -346,6 +346,9 @@ Outcome noise_alone(double rate, unsigned seed, bool quiet) {
   return outcome(set == 0, "noise %.2f %3.0f LSB rms seed %2u: flagged blocks %ld of 1000", rate / 1e6, sigma, seed, set);
 }
 
+// 70 dB fade of 300 us at 12 dB: flag in blocks 40 to 60, cleared in the
+// fade, back within 3 blocks and kept, and no false lock under it outside
+// blocks 61 to 64, which end in the fade or hold its end
 Outcome fade(double rate, unsigned seed) {
   Burst b = loud(rate, seed, 90);
   b.ebn0 = 12.0;
@@ -362,9 +365,11 @@ Outcome fade(double rate, unsigned seed) {
     if (r.locked[k]) back = static_cast<long>(k) - 64;
   }
   const bool stays = back >= 0 && all_set(r.locked.begin() + 64 + back, r.locked.end());
-  return outcome(before && cleared && back >= 1 && back <= 3 && stays,
-                 "fade %.1f seed %2u: set 40-60 %d, cleared %d, back after %ld blocks, stays %d", rate / 1e6, seed,
-                 before, cleared, back, stays);
+  // The records that hold the fade lose their bits there
+  const long false_locks = false_records(r, 61, 65);
+  return outcome(before && cleared && back >= 1 && back <= 3 && stays && false_locks == 0,
+                 "fade %.1f seed %2u: set 40-60 %d, cleared %d, back after %ld blocks, stays %d, flagged records over a third wrong %ld",
+                 rate / 1e6, seed, before, cleared, back, stays, false_locks);
 }
 
 Outcome stop(double rate, unsigned seed) {
