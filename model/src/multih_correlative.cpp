@@ -588,9 +588,11 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   // about 40% of its closes unconfirmed and a false one 45 to 52%. So a very
   // noisy carrier also needs the miss over about 512 closes (slow_miss, 116
   // at the hand-over) at 100 or below to set the flag and 108 to keep it.
-  // A right lock meets that from about 7 dB. The restart still follows the
-  // fast test alone, and the slow miss coasts without a carrier, so a fade
-  // does not raise it.
+  // A right lock meets that from about 7 dB. The slow test also applies
+  // whenever the spread reads very noisy now, because a class judged on the
+  // noise ahead of a late 6 dB carrier stays noisy and let its false lock
+  // through. The restart still follows the fast test alone, and the slow
+  // miss coasts without a carrier, so a fade does not raise it.
   if (tracking) {
     s.miss = static_cast<unsigned>(static_cast<int>(s.miss) + (((confirmed ? 0 : 256) - static_cast<int>(s.miss)) >> 5)) & 511;
     const std::int64_t mean = s.envelope;
@@ -603,7 +605,8 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
       s.slow_miss = static_cast<std::uint32_t>(static_cast<std::int32_t>(s.slow_miss) +
                                                ((target - static_cast<std::int32_t>(s.slow_miss)) >> 9));
     }
-    const bool very_noisy = s.noise == 2;
+    const std::int64_t spread_now = (static_cast<std::int64_t>(s.spread) * kRootScale[(scale_ - 1) & 3]) >> 6;
+    const bool very_noisy = s.noise == 2 || 256 * spread_now > 80 * mean;
     const bool slow_pass = !very_noisy || s.slow_miss <= kSlowMissPass;
     const bool slow_hold = !very_noisy || s.slow_miss <= kSlowMissHold;
     s.good = s.good ? hold && slow_hold : pass && slow_pass;

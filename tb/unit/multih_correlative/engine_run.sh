@@ -32,11 +32,11 @@ ${PYTHON:-python3} scripts/run_known.py unit-multih-correlative-engine-throughpu
 # Each kind of check fails once: a flipped record word, a load held past the
 # block time-out, a deferred error applied unconfirmed, a vote written late,
 # no restart after closes of poor quality, a restart that ignores an owed
-# vote, a restart from lock count 0, a missing quality verdict, a main and a
-# differential trellis word flipped in a load that a block without a close
-# stores back, held values kept through a hand-over, a frequency word kept
-# at a carrier's arrival, and the hold's and the step's registers formed ahead
-# with a term left out
+# vote, a restart from lock count 0, a missing quality verdict, a slow test
+# blind to the spread read now, a main and a differential trellis word
+# flipped in a load that a block without a close stores back, held values
+# kept through a hand-over, a frequency word kept at a carrier's arrival, and
+# the hold's and the step's registers formed ahead with a term left out
 if "$bench" --case directed --flip-record-word 20 > "$out/fault_record.log" 2>&1; then
   echo "FAIL the engine bench passes a flipped record word"
   status=1
@@ -94,6 +94,10 @@ planted close owed_vote "--case restart --seed 3" "a restart that ignores an owe
   -e "s/(ending_now ? due\[0\] : at_limit\[close_slot\])/at_limit[close_slot]/"
 planted close no_verdict "--case acquire" "locked closes without a quality verdict" "quality verdict" \
   -e "s/quality_step\[0\]      <= quality_valid \&\& verdict\[quality_slot\].tracking \&\& !rst;/quality_step[0]      <= quality_valid \&\& verdict[quality_slot].tracking \&\& !rst \&\& 1'b0;/"
+
+# A slow test that applies to noise class 2 alone, whatever the spread reads now
+planted close spread_now "--case arrival --seed 5" "a slow test blind to the spread read now" "" \
+  -e "s/quality_very_noisy\[1\] <= quality_very_noisy\[0\] || {quality_root, 8'd0} > 27'(quality_bar);/quality_very_noisy[1] <= quality_very_noisy[0] || ({quality_root, 8'd0} > 27'(quality_bar) \&\& 1'b0);/"
 
 # A restart that starts the acquisition over from lock count 0 instead of
 # going straight back to the timing search
