@@ -1498,7 +1498,10 @@ clock 4. The timing integrator's code is zero for a slot of noise class 2, as
 in the class (``doc/waveforms.rst``, Acquisition). The quality test keeps a
 slow miss per slot beside the fast one. It is written in the test's first
 clock, and its two compares join the pass and hold results two clocks later
-for a slot of noise class 2 (``doc/waveforms.rst``, Lock flag). A close sample whose slot still has a load or store waiting, or a
+for a slot of noise class 2 or one whose settled spread reads very noisy
+(``doc/waveforms.rst``, Lock flag). That spread test takes the spread times
+64 sqrt(scale) as shifts and 80 times the envelope in the test's first clock
+and compares them in the second. A close sample whose slot still has a load or store waiting, or a
 step that does not end by clock 1, is not entered, and its sample is read
 again in the next turn.
 

@@ -70,6 +70,7 @@ module multih_correlative_close (
   input  logic [1:0]  quality_slot,
   input  logic [17:0] quality_envelope,
   input  logic [17:0] quality_spread,
+  input  logic [18:0] quality_root,         // a clock after the spread
 
   // Answers to the ring
   output logic [31:0] timing_step,          // clock 4
@@ -968,18 +969,6 @@ module multih_correlative_close (
     return 9'(11'(last) + change);
   endfunction
 
-  // Spread times 64 sqrt(scale) (64, 91, 111, 128), as shifts
-  function automatic logic [24:0] root_scale(input logic [17:0] spread, input logic [1:0] scale_less_one);
-    logic [24:0] value;
-    value = 25'(spread);
-    case (scale_less_one)
-      2'd0:    return value << 6;
-      2'd1:    return (value << 6) + (value << 4) + (value << 3) + (value << 1) + value;
-      2'd2:    return (value << 7) - (value << 4) - value;
-      default: return value << 7;
-    endcase
-  endfunction
-
   // Slow share of unconfirmed closes, 8 fraction bits, a 512th of the way to
   // 0 or 0xFFFF while the loops steer
   function automatic logic [15:0] slow_share(input logic [15:0] last, input logic confirmed);
@@ -990,13 +979,13 @@ module multih_correlative_close (
 
   // Quality: miss envelope <= (12 or 32) envelope + 768 max(0, spread - envelope / 32),
   // and slow miss <= 100 (108 to hold) for a very noisy carrier or one whose
-  // spread reads very noisy now. We take 256 times three times the excess off
-  // the product, which leaves its low byte alone, and compare what is left
-  // with 4 times three times the envelope and with 32 times the envelope, so
-  // no limit is summed.
+  // spread reads very noisy now, which is the ring's spread times sqrt(scale)
+  // against 80 / 256 of the envelope. We take 256 times three times the
+  // excess off the product, which leaves its low byte alone, and compare what
+  // is left with 4 times three times the envelope and with 32 times the
+  // envelope, so no limit is summed.
   logic               quality_step [3];
   logic               quality_very_noisy [3];
-  logic [18:0]        quality_root;         // spread times sqrt(scale), rounded down
   logic [24:0]        quality_bar;          // 80 envelope
   logic [1:0]         quality_held_slot [3];
   logic [17:0]        quality_mean;
@@ -1015,7 +1004,6 @@ module multih_correlative_close (
     quality_mean         <= quality_envelope;
     quality_miss         <= missed_share(miss[quality_slot], verdict[quality_slot].confirmed);
     quality_very_noisy[0] <= verdict[quality_slot].very_noisy;
-    quality_root          <= 19'(root_scale(quality_spread, settings_memory[quality_slot].scale) >> 6);
     quality_bar           <= 25'({quality_envelope, 6'd0}) + 25'({quality_envelope, 4'd0});
     quality_very_noisy[1] <= quality_very_noisy[0] || {quality_root, 8'd0} > 27'(quality_bar);
     quality_very_noisy[2] <= quality_very_noisy[1];

@@ -150,6 +150,7 @@ module multih_correlative_engine
   logic        ring_quality_valid;
   logic [1:0]  ring_quality_slot;
   logic [17:0] ring_quality_envelope, ring_quality_spread;
+  logic [18:0] ring_quality_root;
   logic [67:0] ring_previous;
   logic [19:0] ring_power;
   logic [23:0] ring_lock_level;
@@ -251,7 +252,8 @@ module multih_correlative_engine
     .quality_valid         (ring_quality_valid),
     .quality_slot          (ring_quality_slot),
     .quality_envelope      (ring_quality_envelope),
-    .quality_spread        (ring_quality_spread)
+    .quality_spread        (ring_quality_spread),
+    .quality_root          (ring_quality_root)
   );
 
   // Trellis unit
@@ -468,6 +470,7 @@ module multih_correlative_engine
     .quality_slot          (ring_quality_slot),
     .quality_envelope      (ring_quality_envelope),
     .quality_spread        (ring_quality_spread),
+    .quality_root          (ring_quality_root),
     .timing_step           (close_timing_step),
     .integral_step         (close_integral_step),
     .phase_step            (close_phase_step),

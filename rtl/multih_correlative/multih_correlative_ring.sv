@@ -98,11 +98,13 @@ module multih_correlative_ring (
   output logic [1:0]  settled_noise,
   output logic [15:0] settled_floor,
 
-  // Envelope and spread of a close, once settled: slot in stage 3, clock 4
+  // Envelope and spread of a close, once settled: slot in stage 3, clock 4,
+  // and the spread times sqrt(scale) a clock later
   output logic        quality_valid,
   output logic [1:0]  quality_slot,
   output logic [17:0] quality_envelope,
-  output logic [17:0] quality_spread
+  output logic [17:0] quality_spread,
+  output logic [18:0] quality_root
 );
 
   typedef struct packed {
@@ -487,6 +489,7 @@ module multih_correlative_ring (
   assign quality_slot     = slot_at[2];
   assign quality_envelope = stage[2].envelope;
   assign quality_spread   = stage[2].spread;
+  assign quality_root     = noise_product[24:6];
 
   // Clock 5 answers of the close logic, and the drift test on the old lock level
   logic [31:0] scaled_term;
