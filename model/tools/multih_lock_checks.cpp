@@ -332,6 +332,34 @@ Outcome arrival(double rate, double lead, double ebn0, double offset, unsigned s
                  clear_after, before, flagged_wrong);
 }
 
+// Carrier from the channel's start at 8 to 12 dB within 10 kHz, random phase
+// and timing, 70 blocks. No time is set for the flag there, but no flagged
+// record may have more than a third of its bits wrong (a false lock).
+Outcome noisy(double rate, double ebn0, double offset, unsigned seed) {
+  std::mt19937_64 generator(700 + seed);
+  std::uniform_real_distribution<double> unit(0.0, 1.0);
+  Burst b = loud(rate, seed, 70);
+  b.offset = offset;
+  b.ebn0 = ebn0;
+  b.phase = 2 * kPi * unit(generator);
+  b.timing = 4.0 * unit(generator);
+  const Run r = run(b);
+  const long first = static_cast<long>(std::find(r.locked.begin(), r.locked.end(), true) - r.locked.begin());
+  const long false_locks = false_records(r);
+
+  // Share of wrong bits from block 45, flag or not, and the slow miss at the end
+  long offset_bits = 0;
+  align(r, static_cast<long>(r.got.size()) - 300, 200, offset_bits);
+  long wrong = 0;
+  for (long j = r.first_index[45]; j < static_cast<long>(r.got.size()); j++) wrong += wrong_bit(r, j, offset_bits);
+  const double share = static_cast<double>(wrong) / std::max(1L, static_cast<long>(r.got.size()) - r.first_index[45]);
+  return outcome(false_locks == 0,
+                 "noisy %.1f %2.0f dB %+5.1f kHz seed %2u: first flag block %3ld, flagged records over a third wrong %ld, "
+                 "wrong bits from block 45 %.3f, slow miss %u",
+                 rate / 1e6, ebn0, offset / 1e3, seed, first < static_cast<long>(r.locked.size()) ? first : -1L, false_locks,
+                 share, r.states.back().slow_miss >> 8);
+}
+
 // Noise alone at the level of a loud carrier at 10 dB and at that of a
 // 482 LSB carrier at 30 dB (16 to 27 LSB rms a rail), where the flag must
 // never set
@@ -594,6 +622,15 @@ int main(int argc, char** argv) {
             for (double offset : {-10e3, -4.4e3, 2.3e3, 8.9e3, 10e3}) {
               jobs.push_back([=] { return arrival(rate, lead, ebn0, offset, 50 + seed); });
             }
+          }
+        }
+      }
+    }
+    if (wanted("noisy")) {
+      for (double rate : {0.5e6, 1.0e6, 1.5e6}) {
+        for (double ebn0 : {8.0, 10.0, 12.0}) {
+          for (double offset : {-10e3, -4.4e3, 2.3e3, 8.9e3, 10e3}) {
+            jobs.push_back([=] { return noisy(rate, ebn0, offset, 40 + seed); });
           }
         }
       }
