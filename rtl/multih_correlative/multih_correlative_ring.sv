@@ -489,7 +489,6 @@ module multih_correlative_ring (
   assign quality_slot     = slot_at[2];
   assign quality_envelope = stage[2].envelope;
   assign quality_spread   = stage[2].spread;
-  assign quality_root     = noise_product[24:6];
 
   // Clock 5 answers of the close logic, and the drift test on the old lock level
   logic [31:0] scaled_term;
@@ -526,6 +525,8 @@ module multih_correlative_ring (
   logic               loss_held;
   logic               arrival_held;
   logic [31:0]        noise_product;   // spread times 64 sqrt(scale), clock 4
+
+  assign quality_root = noise_product[24:6];
 
   always_ff @(posedge clk) begin
     if (rst) begin
