@@ -608,9 +608,11 @@ the frequency that the failed lock was steering. The flag
 bits are kept through a gap block. Lock is also dropped, as before, when the mean
 discriminator output exceeds 240.
 
-A very noisy carrier (noise class 2) must also pass a slow test. At 6 dB a
-right lock leaves about 40% of its closes unconfirmed and a false one 45 to
-52%, so the bar above passes both. ``slow_miss`` follows the same
+A very noisy carrier (noise class 2) must also pass a slow test, and so must
+any carrier whose spread reads very noisy at the close (the noise judgment's
+bar of 0.31 on the spread times the square root of s). At 6 dB a right lock
+leaves about 40% of its closes unconfirmed and a false one 45 to 52%, so the
+bar above passes both. ``slow_miss`` follows the same
 unconfirmed closes with a factor of 1/512 while the loops steer (tracking
 and a carrier present), in units of 1/256 with 8 fraction bits, and is set
 to 116 at every close outside the main trellis, so it starts there at the
@@ -621,10 +623,12 @@ than the fast test alone would give it. In the trace tool's bursts
 (``model/tools/multih_low_snr_trace.cpp``) a right lock handed over in
 block 25 got the flag in blocks 28 to 29 instead of 27 to 28 at 10 dB and
 1.5 Mb/s, in blocks 32 and 36 at 8 dB, and in blocks 33 to 37 instead of 27
-at 10 and 12 dB and 0.5 Mb/s. False locks at 8 and 10 dB with 22 to 30% wrong
-bits, which kept the flag before, stay without it. The restart still follows
-the fast test alone, because a slow test of a right lock at 6 dB would fail
-for hundreds of closes. The slow miss is kept in bits 33:18 of context word
+at 10 and 12 dB and 0.5 Mb/s. The restart still follows the fast test
+alone, because a slow test of a right lock at 6 dB would fail for hundreds
+of closes. The present spread matters where the class was judged on noise
+alone. A channel enabled 1.2 ms before a 6 dB carrier judged that noise as
+noisy, not very noisy, and the carrier's false lock kept the flag, which the
+spread of the carrier itself now refuses. The slow miss is kept in bits 33:18 of context word
 113 and through a gap block.
 
 For example, a clean carrier handed over at a residual of 900 Hz at 0.5 Mb/s
@@ -664,13 +668,27 @@ against 0.57 to 0.70, and the decided branch leads the next one by 48 to 54
 against 51 to 59 (more in a false lock). A one-symbol differential decision
 agrees with the main trellis in 83 to 87% of the closes in both. The slow
 test therefore keeps the flag off every false lock of the model test's 6 dB
-bursts and off 465 of the lock checks' 480 arrival bursts at 6 dB, and 9 of the
-others still flag a false lock. In the one we traced (0.5 Mb/s, 1.2 ms of
-noise ahead, arrival seed 65) the noise class was judged on the noise alone
-as noisy, not very noisy, so the slow test did not apply. The 6 dB limits of
+bursts, and 4 of the lock checks' 480 arrival bursts at 6 dB flag a false
+lock (5 records over a third wrong, against 9 bursts and 89 records while
+the slow test followed the noise class alone). The 6 dB limits of
 ``doc/engines.rst`` are missed until the acquisition hands over right there
 (``tests/known_failures.txt``, ``runs/multih-correlative-flag-02``,
 ``runs/multih-correlative-flag-03``).
+
+Between 8 and 12 dB the acquisition also locks falsely in many bursts, and
+the slow test lets part of those locks keep the flag. The lock checks'
+``noisy`` rows start carriers of 8, 10 and 12 dB with a random phase and
+timing at five offsets within 10 kHz (16 seeds, 70 blocks). Of the 80
+bursts of each rate and level, 62 to 69 lock falsely at 8 dB, 26 to 54 at
+10 dB and 6 to 32 at 12 dB (over 15% wrong bits from block 45), and 125 of
+the 720 keep a false lock under the flag, from 3 at 1.5 Mb/s and 8 dB to 27
+at 0.5 Mb/s and 12 dB. At the end of the burst the slow miss of a false lock
+lies at 84 to 124 and that of a right one at 14 to 86, so the bar of 100
+lies inside the false locks' range. A bar of 90 (98 to hold) leaves 40 such
+bursts, but right locks at 0.5 and 1.0 Mb/s then get the flag later, because
+the slow miss starts at 116 and settles over 512 closes (25 blocks at
+0.5 Mb/s), and five more runs of the 12 dB fade check miss their flag in
+blocks 40 to 60 (``runs/multih-correlative-flag-03``).
 
 The flag is carried in context word 126 (``presence`` 8:0, ``present`` 9,
 ``miss`` 18:10, ``good`` 19, ``poor`` 29:20, ``noise`` 31:30) and word 127

@@ -1,15 +1,19 @@
-Hand-over at 6 dB: the search has no timing to find
-===================================================
+Hand-over at 6 dB and the slow test on the present spread
+==========================================================
 
 At 6 dB the flag of a very noisy carrier stays clear up to block 30 in every
-burst of the model test, because most hand-overs are wrong and the slow miss test keeps
-the flag off them. We set out to make the hand-over right. We traced the
-model test's 6 dB bursts window by window and then ran the search with its
-frequency loops open and the carrier exactly on frequency. The traces show
-that the search's statistics carry almost no timing information at 6 dB, so
-no window length that the block 30 limit leaves can pick the right timing.
-Neither the class nor the engine was changed, and the 6 dB flag limits are
-still missed.
+burst of the model test, because most hand-overs are wrong and the slow miss
+test keeps the flag off them. We set out to make the hand-over right. We
+traced the model test's 6 dB bursts window by window and then ran the search
+with its frequency loops open and the carrier exactly on frequency. The
+traces show that the search's statistics carry almost no timing information
+at 6 dB, so no window length that the block 30 limit leaves can pick the
+right timing, and the hand-over is not changed. What we did change is
+narrower. The slow test now also applies while a carrier's spread reads very
+noisy, which takes the flag off most 6 dB false locks of carriers that arrive
+after noise judged only noisy. The checks we added on the way show that
+between 8 and 12 dB the acquisition locks falsely in many bursts and the flag
+stays on part of them, which is open.
 
 Time budget
 -----------
@@ -118,10 +122,122 @@ With the discriminator loop alone during the search the frequency sat 7 to
 normalization to be the reason, because it takes the noise into the
 reciprocal, so at 6 dB and 0.5 Mb/s the loop runs at about S / (S + N) = 0.39
 of its gain.
-A slow test that also applies while the present spread lies above the very
-noisy bar, instead of only on noise class 2, cut the lock checks' 6 dB
-arrival bursts with a false lock under the flag from 9 to 4 but failed two
-more 12 dB fade runs (``fade`` 4 failed against 2), so it was dropped.
+Slow test on the present spread
+-------------------------------
+
+The 6 dB arrival bursts of the lock checks that kept a false lock under the
+flag had judged their noise class on the noise ahead of the carrier, as
+noisy rather than very noisy, so the slow test did not apply (arrival seed 65
+at 0.5 Mb/s, 1.2 ms of noise ahead, locked 0.40 symbol off). The carrier's
+own spread is very noisy. The class and the close module now apply the slow
+test whenever the spread at the close passes the noise judgment's bar
+(256 x spread x 64 sqrt(s) / 64 > 80 x envelope), besides noise class 2. In
+the engine the ring already forms the spread times 64 sqrt(s) for its noise
+judgment in the clock of the quality result, so the close module takes that
+product and adds 80 times the envelope and one compare. A first version with
+its own product and a fourth read of the settings memory came to 3,205 LUT4,
+39 TRELLIS_DPR16X4.
+
+Lock checks (16 seeds, 32 for ``transmitted``), before and after:
+
+==================================================  ==============  ==============
+Check                                               376a293         3668d4d
+==================================================  ==============  ==============
+6 dB arrival bursts with a flagged record over a    9 (89 records)  4 (5 records)
+third wrong
+``arrival`` failed                                  487 of 960      487
+``between`` failed (false lock under the flag)      31 of 960       31 (ten 14 dB
+                                                                    bursts flag a
+                                                                    block later)
+``fade`` failed (with its false-lock test)          4 of 32         4 (46 and 5
+                                                                    records over a
+                                                                    third wrong in
+                                                                    seeds 73 and
+                                                                    74, now 39 and
+                                                                    4)
+``noisy`` failed (added here)                       128 of 720      125
+``transmitted``, ``six``, ``noise``, ``stop``,      39, 32, 0, 0,   the same lines
+``ramp``, ``ber``, ``stamps`` failed                0, 2, 0
+``test_multih_correlative``                         132 of 161      the same lines
+==================================================  ==============  ==============
+
+The remaining four arrival bursts are false locks of noise class 2 whose slow
+miss dips to the bar. The fade check now also fails on a flagged record over
+a third wrong outside the records that hold the fade, and at 376a293 it
+failed 4 runs instead of 2 with it. Seeds 73 (1.5 Mb/s, 13.8 kHz off) and
+74 (0.5 Mb/s, 2.8 kHz off) are 12 dB false locks that kept the flag with 35
+to 45% and 15 to 38% wrong bits, and seeds 81 and 84 show false records after
+the fade.
+
+The engine bench equals the class in every case (19 cases, 20 planted faults
+caught). Arrival seeds 5 and 6 reach the change: against the close module
+before it they fail on context word 126 (the ``good`` bit), and a planted
+close module without the spread compare fails arrival seed 5::
+
+    pass the engine bench fails on a slow test blind to the spread read now: FAIL clock 217515: channel 0 block 51 (slot 0, length 256, 61 closes, context loaded) context word 126: engine 040089ef1, model 040009ef1
+
+The close module alone (``synth_ecp5 -nowidelut``) has 2,906 LUT4, 613
+CCU2C, 48 TRELLIS_DPR16X4 and 2,153 flip-flops against 2,884, 591, 48 and
+2,134 at 376a293.
+
+False locks from 8 to 12 dB
+---------------------------
+
+The lock checks' new ``noisy`` rows start a carrier of 8, 10 or 12 dB with a
+random phase and timing at five offsets within 10 kHz and fail on a flagged
+record over a third wrong. Each line also gives the wrong bits from block 45,
+flag or not, and the slow miss at the end. At 3668d4d (80 bursts a row):
+
+=========  ==================  ===============  ==================  ==================
+Rate, dB   Failed (376a293)    False locks      Slow miss, right    Slow miss, false
+=========  ==================  ===============  ==================  ==================
+0.5, 8     7 (9)               69               75 to 85            97 to 120
+0.5, 10    26 (26)             54               49 to 85            95 to 115
+0.5, 12    27 (27)             32               32 to 85            89 to 108
+1.0, 8     7 (7)               62               63 to 86            94 to 124
+1.0, 10    25 (25)             36               31 to 74            84 to 113
+1.0, 12    9 (9)               10               15 to 83            84 to 106
+1.5, 8     3 (3)               63               62 to 81            97 to 120
+1.5, 10    15 (16)             26               31 to 84            90 to 112
+1.5, 12    6 (6)               6                14 to 54            95 to 113
+=========  ==================  ===============  ==================  ==================
+
+A burst counts as a false lock above 15% wrong bits from block 45 and as a
+right one below 5%. The acquisition is the larger fault, which matches the
+open-loop search above (the nearest window in 70 of 159 searches at 0.5 Mb/s
+and 10 dB). The flag's bar of 100 lies inside the false locks' range. A copy
+of the class with the bars at 90 and 98 leaves 40 failed ``noisy`` bursts
+(none at 1.5 Mb/s and 8 or 10 dB) and ``between`` 29, but ``fade`` fails 9
+(five more 12 dB runs, without a false record, lose the flag somewhere in
+blocks 40 to 60). The right locks' median first flag moves from block 36 to
+37 at 0.5 Mb/s and 12 dB and from 30 to 35 at 1.0 Mb/s and 10 dB, and right
+locks without the flag by block 40 rise from 2 to 10 of 43 at 0.5 Mb/s and
+12 dB and from 3 to 8 of 41 at 1.0 Mb/s and 10 dB. The slow miss starts at 116 at
+the hand-over and settles over 512 closes, which is 25 blocks at 0.5 Mb/s, so
+a lower bar costs the slow rates time. We did not keep it.
+
+Top-level cases
+---------------
+
+``tb/top/run_case.sh`` with Verilator, before (376a293, main's model tools)
+and after:
+
+=================  ==================  ==================
+Case               376a293             9a7fdc5
+=================  ==================  ==================
+``multih_6db``     2,812 passed, 32    2,812 passed, 32
+                   failed              failed
+``multih_clean``   2,623 passed, 2     2,623 passed, 2
+                   failed (page)       failed
+``lock``           3,479 passed, 13    3,480 passed, 12
+                   failed              failed
+=================  ==================  ==================
+
+In ``lock`` multi-h channel 26 keeps the flag no longer in its packet of the
+fade at 2.532 ms, where the case wants NOLOCK, because the fade's spread
+brings in the slow test. No packet of the three cases differs from the
+chain model, and the failed checks are flag windows, stamps and acquisition
+allowances.
 
 Not mended or not run
 ---------------------
@@ -130,11 +246,10 @@ Not mended or not run
   16 at 0.5 Mb/s, and the flag limits of the engines page at 6 dB are missed
   in every burst. Making it right needs an acquisition statistic that works
   below the differential trellis's threshold, for example a coherent test of
-  each timing, which the engine does not have.
+  each timing, which the engine does not have. The same weakness leaves most
+  8 dB and many 10 dB acquisitions false.
+- From 8 to 12 dB 125 of the ``noisy`` check's 720 bursts keep a false lock
+  under the flag.
 - The right 0.5 Mb/s locks at 6 dB hold 11.5 and 22% wrong bits, and the
   tracking's loss there was not looked into further.
-- ``test_multih_correlative`` (132 of 161), the lock checks (``arrival`` 487,
-  ``between`` 31, ``fade`` 2, ``six`` 32 failed) and ``multih_6db`` (2,812
-  passed, 32 failed) were run at 376a293 and give main's figures. The engine
-  bench and the other top-level cases were not rerun for this record,
-  because neither the class nor the RTL changed.
+- The whole-design synthesis and the ring bench were not run.
