@@ -385,8 +385,9 @@ record before the carrier, on a wrong bit under the flag at 30 dB, and on a
 flagged record with more than a third of its bits wrong at 6 dB. At 7bd033a
 the 30 dB bursts fail 11 of 480, all at 0.5 Mb/s. Before the presence vote
 took the power's bias into account (3ffd417) they failed 19, ten of which had
-flagged the noise ahead of the carrier. The 6 dB bursts fail all 480, 465
-of them without a flag and 9 on a false lock under the flag (see Lock flag).
+flagged the noise ahead of the carrier. At 5ea8804 the 6 dB bursts fail
+all 480, 467 of them without a flag and 4 on a false lock under the flag
+(see Lock flag).
 Carriers of 14 and 20 dB after
 1.2 ms of noise used to show a false lock under the flag in most bursts and
 now flag after the noisy schedule, at a median of block 37 to 40 after the
