@@ -176,9 +176,28 @@ close module without the spread compare fails arrival seed 5::
 
     pass the engine bench fails on a slow test blind to the spread read now: FAIL clock 217515: channel 0 block 51 (slot 0, length 256, 61 closes, context loaded) context word 126: engine 040089ef1, model 040009ef1
 
-The close module alone (``synth_ecp5 -nowidelut``) has 2,906 LUT4, 613
-CCU2C, 48 TRELLIS_DPR16X4 and 2,153 flip-flops against 2,884, 591, 48 and
-2,134 at 376a293.
+The close module alone (``make multih-correlative-engine-size``) is 4,324
+LUT equivalents (2,906 LUT4, 613 CCU2C, 48 TRELLIS_DPR16X4, 2,153
+flip-flops) against 4,258 (2,884, 591, 48, 2,134) at 376a293. The engine
+alone (``make multih-correlative-engine-timing``, run for both on this
+machine) synthesizes to 25,195 LUT equivalents and 16,607 flip-flops against
+25,179 and 16,588, with the same 40 EBR and 44 multipliers:
+
+=====  ===============  ===============
+Seed   376a293 (MHz)    a493e1a (MHz)
+=====  ===============  ===============
+1      75.66            72.36
+2      76.69            76.69
+3      75.00            75.78
+4      77.85            77.87
+=====  ===============  ===============
+
+No critical path of the four seeds passes through the new compare. Seed 1's
+runs from the ring's search-wait flag (``noisy``) to the lock count of stage
+3, seeds 2 and 3 end in the close module's restart limit (``at_limit``), as
+at main, and seed 4 in the ring's lock count. The loss on seed 1 is a change
+of placement on a path that the change does not touch, which we did not try
+to win back.
 
 False locks from 8 to 12 dB
 ---------------------------
