@@ -1568,9 +1568,10 @@ in the class (``doc/waveforms.rst``, Acquisition). The quality test keeps a
 slow miss per slot beside the fast one. It is written in the test's first
 clock, and its two compares join the pass and hold results two clocks later
 for a slot of noise class 2 or one whose settled spread reads very noisy
-(``doc/waveforms.rst``, Lock flag). That spread test takes the spread times
-64 sqrt(scale) as shifts and 80 times the envelope in the test's first clock
-and compares them in the second. A close sample whose slot still has a load or store waiting, or a
+(``doc/waveforms.rst``, Lock flag). For that spread test the ring hands
+over the spread times 64 sqrt(scale), which it forms for its noise judgment
+in the clock of the quality result, and the close module compares it in the
+next clock with 80 times the envelope. A close sample whose slot still has a load or store waiting, or a
 step that does not end by clock 1, is not entered, and its sample is read
 again in the next turn.
 
