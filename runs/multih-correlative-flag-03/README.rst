@@ -176,28 +176,31 @@ close module without the spread compare fails arrival seed 5::
 
     pass the engine bench fails on a slow test blind to the spread read now: FAIL clock 217515: channel 0 block 51 (slot 0, length 256, 61 closes, context loaded) context word 126: engine 040089ef1, model 040009ef1
 
-The close module alone (``make multih-correlative-engine-size``) is 4,324
-LUT equivalents (2,906 LUT4, 613 CCU2C, 48 TRELLIS_DPR16X4, 2,153
-flip-flops) against 4,258 (2,884, 591, 48, 2,134) at 376a293. The engine
-alone (``make multih-correlative-engine-timing``, run for both on this
-machine) synthesizes to 25,195 LUT equivalents and 16,607 flip-flops against
-25,179 and 16,588, with the same 40 EBR and 44 multipliers:
+Size and clock were measured with ``make multih-correlative-engine-size``
+and ``make multih-correlative-engine-timing`` after the merge with main's
+area round (eedf23c), and the same targets were run on main (84628d2) on this
+machine:
 
-=====  ===============  ===============
-Seed   376a293 (MHz)    a493e1a (MHz)
-=====  ===============  ===============
-1      75.66            72.36
-2      76.69            76.69
-3      75.00            75.78
-4      77.85            77.87
-=====  ===============  ===============
+===========================================  ==============  ==============
+Engine alone                                 84628d2         eedf23c
+===========================================  ==============  ==============
+LUT equivalents (synthesis)                  23,474          23,509
+flip-flops                                   16,414          16,433
+close module alone, LUT equivalents          4,080           4,145
+ring alone, LUT equivalents                  4,827           4,844
+block control around black boxes             4,014           3,994
+EBR, multipliers                             40, 44          40, 44
+seeds 1 to 4 (MHz)                           73.63, 76.90,   73.02, 74.05,
+                                             74.24, 77.35    76.78, 77.56
+===========================================  ==============  ==============
 
-No critical path of the four seeds passes through the new compare. Seed 1's
-runs from the ring's search-wait flag (``noisy``) to the lock count of stage
-3, seeds 2 and 3 end in the close module's restart limit (``at_limit``), as
-at main, and seed 4 in the ring's lock count. The loss on seed 1 is a change
-of placement on a path that the change does not touch, which we did not try
-to win back.
+No critical path of the eight runs passes through the new compare. At
+eedf23c seeds 1 and 4 end in the close module's error registers from its
+plan, seed 2 in the ring's stage registers and seed 3 in the unit's request
+waits, paths that the change does not touch, and the seeds move by up to
+2.5 MHz either way. Before the merge (a493e1a against 376a293) the engine
+took 25,195 LUT equivalents against 25,179 and reached 72.36, 76.69, 75.78
+and 77.87 MHz against 75.66, 76.69, 75.00 and 77.85.
 
 False locks from 8 to 12 dB
 ---------------------------
@@ -242,7 +245,7 @@ Top-level cases
 and after:
 
 =================  ==================  ==================
-Case               376a293             9a7fdc5
+Case               376a293             eedf23c
 =================  ==================  ==================
 ``multih_6db``     2,812 passed, 32    2,812 passed, 32
                    failed              failed
@@ -271,4 +274,6 @@ Not mended or not run
   under the flag.
 - The right 0.5 Mb/s locks at 6 dB hold 11.5 and 22% wrong bits, and the
   tracking's loss there was not looked into further.
-- The whole-design synthesis and the ring bench were not run.
+- The whole-design synthesis, the ring bench and ``make tb-cases`` were not
+  run. The whole design elaborates with ``read_slang`` and passes
+  ``make lint`` at eedf23c.
