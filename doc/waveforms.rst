@@ -385,8 +385,9 @@ record before the carrier, on a wrong bit under the flag at 30 dB, and on a
 flagged record with more than a third of its bits wrong at 6 dB. At 7bd033a
 the 30 dB bursts fail 11 of 480, all at 0.5 Mb/s. Before the presence vote
 took the power's bias into account (3ffd417) they failed 19, ten of which had
-flagged the noise ahead of the carrier. The 6 dB bursts fail all 480, 465
-of them without a flag and 9 on a false lock under the flag (see Lock flag).
+flagged the noise ahead of the carrier. At 5ea8804 the 6 dB bursts fail
+all 480, 467 of them without a flag and 4 on a false lock under the flag
+(see Lock flag).
 Carriers of 14 and 20 dB after
 1.2 ms of noise used to show a false lock under the flag in most bursts and
 now flag after the noisy schedule, at a median of block 37 to 40 after the
@@ -576,9 +577,10 @@ of the block, and when the hand-over was at least 19 symbols before the
 block began. The last condition keeps the zeros and first decisions that the
 main trellis releases in the 11 symbols after the hand-over out of every
 flagged record. It never shows a wrong lock on a clean carrier and never sets
-on noise alone. A right lock keeps it through noise down to about 7 dB, and
-at 6 dB the flag is not set in the model's bursts, because there a false
-lock cannot be told from a right one (see the end of this section).
+on noise alone. A right lock keeps it through noise down to about 7 dB. At
+6 dB a false lock cannot be told from a right one, and the flag is set only
+late, in three right locks of the model test's 32 bursts (blocks 38 to 44,
+see the end of this section).
 
 Presence is the engine's rule on other units. At every symbol event the
 decided correlation (``|z_I| + |z_Q|`` of the decided pair) votes for a carrier
@@ -646,9 +648,11 @@ restart moves the second search against the data. In one of them (seed 56,
 -10 kHz, 1.2 ms of noise ahead) the restart comes 5 symbols sooner, and the
 second search then picks a wrong timing where it had picked the right one.
 
-A very noisy carrier (noise class 2) must also pass a slow test. At 6 dB a
-right lock leaves about 40% of its closes unconfirmed and a false one 45 to
-52%, so the bar above passes both. ``slow_miss`` follows the same
+A very noisy carrier (noise class 2) must also pass a slow test, and so must
+any carrier whose spread reads very noisy at the close (the noise judgment's
+bar of 0.31 on the spread times the square root of s). At 6 dB a right lock
+leaves about 40% of its closes unconfirmed and a false one 45 to 52%, so the
+bar above passes both. ``slow_miss`` follows the same
 unconfirmed closes with a factor of 1/512 while the loops steer (tracking
 and a carrier present), in units of 1/256 with 8 fraction bits, and is set
 to 116 at every close outside the main trellis, so it starts there at the
@@ -659,10 +663,12 @@ than the fast test alone would give it. In the trace tool's bursts
 (``model/tools/multih_low_snr_trace.cpp``) a right lock handed over in
 block 25 got the flag in blocks 28 to 29 instead of 27 to 28 at 10 dB and
 1.5 Mb/s, in blocks 32 and 36 at 8 dB, and in blocks 33 to 37 instead of 27
-at 10 and 12 dB and 0.5 Mb/s. False locks at 8 and 10 dB with 22 to 30% wrong
-bits, which kept the flag before, stay without it. The restart still follows
-the fast test alone, because a slow test of a right lock at 6 dB would fail
-for hundreds of closes. The slow miss is kept in bits 33:18 of context word
+at 10 and 12 dB and 0.5 Mb/s. The restart still follows the fast test
+alone, because a slow test of a right lock at 6 dB would fail for hundreds
+of closes. The present spread matters where the class was judged on noise
+alone. A channel enabled 1.2 ms before a 6 dB carrier judged that noise as
+noisy, not very noisy, and the carrier's false lock kept the flag, which the
+spread of the carrier itself now refuses. The slow miss is kept in bits 33:18 of context word
 113 and through a gap block.
 
 For example, a clean carrier handed over at a residual of 900 Hz at 0.5 Mb/s
@@ -673,13 +679,23 @@ flag, and a wrong one can keep it too (``runs/ber/multih_correlative_acquisition
 
 At 6 dB the acquisition mostly hands over wrong. In the model test's 6 dB
 bursts (seeds 9300 to 9315, 10 kHz) the main trellis takes over within 0.08
-symbol and 2.1 kHz of the carrier in 4 of 16 bursts at 1.5 Mb/s and 1 of 16
-at 0.5 Mb/s. The others hand over 0.18 to 0.47 symbol off, 1.8 to 19 kHz
-off, or both, because during the search the frequency word wanders 10 to
-38 kHz from the carrier and no window's residual stands out, and the loops
-do not pull that in at 6 dB. A right lock keeps 8 to 13% wrong bits at
-1.5 Mb/s and about 11% at 0.5 Mb/s over blocks 45 to 99, and a false one
-22 to 33%.
+symbol and 2.1 kHz of the carrier in 4 of 16 bursts at 1.5 Mb/s and 2 of 16
+at 0.5 Mb/s. The others hand over up to 0.47 symbol off, up to 19 kHz off,
+or both. During the search the frequency word wanders up to 38 kHz from the
+carrier, but that is not the main cause. With both frequency loops open and
+the carrier exactly on frequency, the least residual picks the window
+nearest the carrier's timing in only 37 of 184 searches at 1.5 Mb/s and 28
+of 185 at 0.5 Mb/s (119 of 173 and 70 of 159 at 10 dB), where chance gives
+1 in 12. At 6 dB the differential trellis confirms about 57% of its closes
+at the right timing and 53 to 55% at a wrong one, so a window's residual is
+mostly noise. Windows of 128 s, 5.6 times the closes and 75 blocks of
+search, still pick the nearest window in under half the searches, and the
+block 30 limit leaves room for windows of 37 to 39 s at most
+(``runs/multih-correlative-flag-03``). A right lock keeps 8 to 13% wrong
+bits at 1.5 Mb/s over blocks 45 to 99, and a false one 20 to 33%. At
+0.5 Mb/s a hand-over 1 to 2 kHz off keeps that offset under the main
+trellis to block 99, its decisions taking up the rotation, with 11 to 22%
+wrong bits.
 
 Without the slow test the flag was set in those locks by block 28, and 28
 of the 32 bursts had flagged records with more than a third of their bits
@@ -691,13 +707,28 @@ against 0.77 to 0.82, the rms quadrature over the projection 0.53 to 0.61
 against 0.57 to 0.70, and the decided branch leads the next one by 48 to 54
 against 51 to 59 (more in a false lock). A one-symbol differential decision
 agrees with the main trellis in 83 to 87% of the closes in both. The slow
-test therefore keeps the flag off at 6 dB in every burst of the model test
-and in 465 of the lock checks' 480 arrival bursts at 6 dB, and 9 of the
-others still flag a false lock. In the one we traced (0.5 Mb/s, 1.2 ms of
-noise ahead, arrival seed 65) the noise class was judged on the noise alone
-as noisy, not very noisy, so the slow test did not apply. The 6 dB limits of
+test therefore keeps the flag off every false lock of the model test's 6 dB
+bursts, and 4 of the lock checks' 480 arrival bursts at 6 dB flag a false
+lock (5 records over a third wrong, against 9 bursts and 89 records while
+the slow test followed the noise class alone). The 6 dB limits of
 ``doc/engines.rst`` are missed until the acquisition hands over right there
-(``tests/known_failures.txt``, ``runs/multih-correlative-flag-02``).
+(``tests/known_failures.txt``, ``runs/multih-correlative-flag-02``,
+``runs/multih-correlative-flag-03``).
+
+Between 8 and 12 dB the acquisition also locks falsely in many bursts, and
+the slow test lets part of those locks keep the flag. The lock checks'
+``noisy`` rows start carriers of 8, 10 and 12 dB with a random phase and
+timing at five offsets within 10 kHz (16 seeds, 70 blocks). Of the 80
+bursts of each rate and level, 62 to 69 lock falsely at 8 dB, 26 to 54 at
+10 dB and 6 to 32 at 12 dB (over 15% wrong bits from block 45), and 125 of
+the 720 keep a false lock under the flag, from 3 at 1.5 Mb/s and 8 dB to 27
+at 0.5 Mb/s and 12 dB. At the end of the burst the slow miss of a false lock
+lies at 84 to 124 and that of a right one at 14 to 86, so the bar of 100
+lies inside the false locks' range. A bar of 90 (98 to hold) leaves 40 such
+bursts, but right locks at 0.5 and 1.0 Mb/s then get the flag later, because
+the slow miss starts at 116 and settles over 512 closes (25 blocks at
+0.5 Mb/s), and five more runs of the 12 dB fade check miss their flag in
+blocks 40 to 60 (``runs/multih-correlative-flag-03``).
 
 The flag is carried in context word 126 (``presence`` 8:0, ``present`` 9,
 ``miss`` 18:10, ``good`` 19, ``poor`` 29:20, ``noise`` 31:30) and word 127

@@ -70,6 +70,7 @@ module multih_correlative_close (
   input  logic [1:0]  quality_slot,
   input  logic [17:0] quality_envelope,
   input  logic [17:0] quality_spread,
+  input  logic [18:0] quality_root,         // a clock after the spread
 
   // Answers to the ring
   output logic [31:0] timing_step,          // clock 4
@@ -990,12 +991,15 @@ module multih_correlative_close (
   endfunction
 
   // Quality: miss envelope <= (12 or 32) envelope + 768 max(0, spread - envelope / 32),
-  // and for a very noisy carrier slow miss <= 100 (108 to hold). We take 256
-  // times three times the excess off the product, which leaves its low byte
-  // alone, and compare what is left with 4 times three times the envelope and
-  // with 32 times the envelope, so no limit is summed.
+  // and slow miss <= 100 (108 to hold) for a very noisy carrier or one whose
+  // spread reads very noisy now, which is the ring's spread times sqrt(scale)
+  // against 80 / 256 of the envelope. We take 256 times three times the
+  // excess off the product, which leaves its low byte alone, and compare what
+  // is left with 4 times three times the envelope and with 32 times the
+  // envelope, so no limit is summed.
   logic               quality_step [3];
   logic               quality_very_noisy [3];
+  logic [24:0]        quality_bar;          // 80 envelope
   logic [1:0]         quality_held_slot [3];
   logic [17:0]        quality_mean;
   logic [8:0]         quality_miss;
@@ -1013,7 +1017,8 @@ module multih_correlative_close (
     quality_mean         <= quality_envelope;
     quality_miss         <= missed_share(miss[quality_slot], verdict[quality_slot].confirmed);
     quality_very_noisy[0] <= verdict[quality_slot].very_noisy;
-    quality_very_noisy[1] <= quality_very_noisy[0];
+    quality_bar           <= 25'({quality_envelope, 6'd0}) + 25'({quality_envelope, 4'd0});
+    quality_very_noisy[1] <= quality_very_noisy[0] || {quality_root, 8'd0} > 27'(quality_bar);
     quality_very_noisy[2] <= quality_very_noisy[1];
     if (quality_valid) quality_excess <= excess > 0 ? 20'(excess) + 20'({excess, 1'b0}) : 20'd0;
     if (quality_step[0]) begin
