@@ -309,7 +309,7 @@ module multih_correlative_close (
     p.search_end   = 14'(48 * s + 12 * w * s);
     p.gear_down    = 14'(48 * s + 12 * w * s + 48 * s);
     p.lock_end     = 14'(48 * s + 12 * w * s + 48 * s + tail * s);
-    p.timing_start = 14'(48 * s + 12 * w * s + 48 * s + tail * s + 64);
+    p.timing_start = 14'(48 * s + 12 * w * s + 48 * s + tail * s + (noise == 0 ? DELAY + 8 : 64));
     p.wide_end     = 14'(48 * s + 12 * w * s + 48 * s + tail * s + 768);
     p.medium_end   = 14'(48 * s + 12 * w * s + 48 * s + tail * s + 1536);
     p.mean_share   = 14'((1 << 20) / (16 * (w - t) * s));
