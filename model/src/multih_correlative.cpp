@@ -36,19 +36,12 @@ constexpr std::uint32_t kReducedSurvivorMask = 0x3FFFFF;
 // symbol apart, which spans two symbols and so both index sequences. From
 // search_end it steers frequency and timing alone, and at lock_end the main
 // trellis takes over with the phase loop four times wider until wide_end and
-// twice until medium_end. Its timing loop starts at timing_start and, with a
-// clean carrier, runs wider over the same two stretches. A noisy carrier gets
+// twice until medium_end. Its timing loop starts at timing_start, or sooner
+// with a clean carrier once the lock passes the quality test, and with a
+// clean carrier runs wider over the same two stretches. A noisy carrier gets
 // longer windows and a last stretch at a lower differential gain (gear_down
 // to lock_end).
 constexpr unsigned kHypotheses = 12;
-constexpr unsigned kSettled = kCorrelativeDelay + 8;   // symbols after the hand-over
-
-// A clean carrier's timing loop starts with the first settled decisions, so
-// a bit-clock error of 1,000 ppm moves the timing by only 0.019 symbol before
-// the loop acts. Earlier decisions still come from unmerged survivors, and
-// starting at 12 symbols left bursts unplaced. A noisy carrier keeps 64
-// symbols, because an early start let a 6 dB burst at 1.5 Mb/s lock falsely
-// under the flag.
 
 struct Schedule {
   unsigned fast, search_start, window, settle, search_end, gear_down, lock_end, timing_start, wide_end, medium_end, restart;
@@ -63,7 +56,7 @@ struct Schedule {
         search_end(search_start + kHypotheses * window),
         gear_down(search_end + 48 * scale),
         lock_end(gear_down + (noise == 0 ? 0 : 48) * scale),
-        timing_start(lock_end + (noise == 0 ? kSettled : 64)),
+        timing_start(lock_end + 64),
         wide_end(lock_end + 768),
         medium_end(lock_end + 1536),
         restart(64 * scale),
@@ -74,6 +67,7 @@ constexpr unsigned kLockCountMax = kCorrelativeLockCountMax;
 constexpr std::int32_t kSixth = 715827883;   // 2^32 / 6
 constexpr std::int32_t kUnheldResidual = 128;
 constexpr std::int32_t kOffsetWait = 64 << 8;
+constexpr unsigned kSettled = kCorrelativeDelay + 8;   // symbols after the hand-over
 constexpr std::int32_t kOffsetWaitNoisy = 16 << 8;
 constexpr std::int64_t kPowerBias = 16;
 constexpr std::int32_t kSlowMissStart = 116 << 8;
@@ -430,7 +424,16 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   // Without a carrier the loops coast, so a fade leaves the lock in place
   const bool steer = tracking && s.present;
   std::int32_t phase_error = steer ? quadrature : 0;
-  std::int32_t timing_error = steer && s.lock_count >= plan.timing_start ? (older + previous - 3) * quadrature : 0;
+  // A clean carrier's timing loop starts as soon as its lock passes the
+  // quality test, mostly 24 to 40 closes after the hand-over, because a
+  // bit-clock error of 1,000 ppm moved the timing by 0.064 symbol over the
+  // 64-symbol hold. A lock that has not passed is held still, as a wrong one
+  // steered from there ran its timing and integrator away and kept the flag
+  // with wrong bits. The start also waits, as the flag does, for the first
+  // decisions that a flagged record may hold.
+  const bool timing_on =
+      s.lock_count >= plan.timing_start || (s.noise == 0 && s.good && s.lock_count >= plan.lock_end + kSettled);
+  std::int32_t timing_error = steer && timing_on ? (older + previous - 3) * quadrature : 0;
   std::int32_t frequency_error = 0;
 
   // Branches leaving the best state
@@ -752,8 +755,8 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   integral = std::max(-limit, std::min(limit, integral));
   s.timing_integral = static_cast<std::uint32_t>(integral);
   // A clean carrier steers its timing at four times the gain after the
-  // search. The main trellis holds the hand-over timing until timing_start,
-  // so the first flagged stamps carry it.
+  // search. The main trellis holds the hand-over timing until its own loop
+  // starts, so the first flagged stamps carry it.
   const bool clean_tail = !tracking && s.noise == 0 && gains_.timing_proportional != 0;
   const unsigned proportional_code = gains_.timing_proportional ? gains_.timing_proportional + timing_wide : 0;
   timing_step = gain_term(timing_error, proportional_code + (clean_tail ? 2 : 0));

@@ -291,7 +291,7 @@ module multih_correlative_close (
 
   // Schedule points in symbols for a scale and noise class
   typedef struct packed {
-    logic [13:0] fast, search_start, search_end, gear_down, lock_end, timing_start, wide_end, medium_end;
+    logic [13:0] fast, search_start, search_end, gear_down, lock_end, settled_start, timing_start, wide_end, medium_end;
     logic [7:0]  window, settle;
     logic [13:0] mean_share;     // 2^20 / (16 (window - settle))
   } plan_t;
@@ -309,7 +309,8 @@ module multih_correlative_close (
     p.search_end   = 14'(48 * s + 12 * w * s);
     p.gear_down    = 14'(48 * s + 12 * w * s + 48 * s);
     p.lock_end     = 14'(48 * s + 12 * w * s + 48 * s + tail * s);
-    p.timing_start = 14'(48 * s + 12 * w * s + 48 * s + tail * s + (noise == 0 ? DELAY + 8 : 64));
+    p.settled_start = 14'(48 * s + 12 * w * s + 48 * s + tail * s + DELAY + 8);
+    p.timing_start = 14'(48 * s + 12 * w * s + 48 * s + tail * s + 64);
     p.wide_end     = 14'(48 * s + 12 * w * s + 48 * s + tail * s + 768);
     p.medium_end   = 14'(48 * s + 12 * w * s + 48 * s + tail * s + 1536);
     p.mean_share   = 14'((1 << 20) / (16 * (w - t) * s));
@@ -612,8 +613,13 @@ module multih_correlative_close (
     timing_differential = first.differential && !searching && first.walk == 4'd0;
     timing_product      = times_small(timing_differential ? first.imaginary : first.quadrature,
                                       timing_differential ? first.difference_factor : first.timing_factor);
+    // A clean carrier's timing loop starts once its lock passes the quality
+    // test, whose verdict of the slot's last close was written in clock 15
+    // of that close
     timing_error = '0;
-    if (steer && first.lock_count >= plan.timing_start) timing_error = 21'(timing_product);
+    if (steer && (first.lock_count >= plan.timing_start ||
+                  (first.noise == 2'd0 && good[first.slot] && first.lock_count >= plan.settled_start)))
+      timing_error = 21'(timing_product);
     if (timing_differential) timing_error = 21'($signed({timing_product, 6'd0}));
 
     errors.valid                <= first.valid && !rst;

@@ -156,8 +156,9 @@ planted ring arrival_frequency "--case arrival" "a ring that keeps its frequency
 
 # The timing integrator's old limit (rate / 4096) for every carrier, the
 # clean carrier's limit for every carrier, an integrator kept through a
-# dropped lock, a clean carrier's timing codes without the wide stretch, and
-# a clean carrier's timing loop held for 64 symbols after the hand-over
+# dropped lock, a clean carrier's timing codes without the wide stretch, a
+# clean carrier's timing loop held for 64 symbols after the hand-over, and one
+# that starts 19 symbols after it without waiting for the quality test
 planted ring integral_limit "--case ppm" "the old timing integrator limit" "" \
   -e "s/limit    = moved.noise == 2'd0 ? 33'(moved.rate >> 9) : 33'(moved.rate >> 12);/limit    = 33'(moved.rate >> 12);/"
 planted ring integral_noisy "--case ppm" "the clean carrier's integrator limit for a noisy one" "" \
@@ -167,5 +168,7 @@ planted ring integral_kept "--case ppm" "a timing integrator kept through a drop
 planted close timing_narrow "--case ppm" "timing codes without the wide stretch" "" \
   -e "s/timing_wide = first.noise == 2'd0 ? 3'(wide) + {wide, 1'b0} : 3'd0;/timing_wide = 3'd0;/"
 planted close timing_held "--case ppm" "a clean carrier's timing loop held 64 symbols" "" \
-  -e "s/tail \* s + (noise == 0 ? DELAY + 8 : 64));/tail * s + 64);/"
+  -e "s/good\[first.slot\] \&\& first.lock_count >= plan.settled_start/good[first.slot] \&\& 1'b0/"
+planted close timing_ungated "--case ppm" "a clean carrier's timing loop started without the quality test" "" \
+  -e "s/good\[first.slot\] \&\& first.lock_count >= plan.settled_start/first.lock_count >= plan.settled_start/"
 exit $status
