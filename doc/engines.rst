@@ -803,10 +803,12 @@ The rates are in Mb/s, and a band includes its lower edge.
 The timing integrator is held within +/- ``rate`` / 512 with a clean carrier,
 as in the SOQPSK engine, within +/- ``rate`` / 4,096 with a noisy one (noise
 class of ``doc/waveforms.rst``), and at zero while the slot is not locked. A
-very noisy carrier holds it at that zero in lock. After the hand-over a clean
-carrier's timing codes (bits 14:10 and 19:15) rise by 6 for 768 symbols and by
-3 for the next 768, as its phase codes rise by 4 and 2, so that the loop holds
-a bit-clock error of 1,000 ppm. ``doc/waveforms.rst`` (Bit-clock error)
+very noisy carrier holds it at that zero in lock. The timing loop starts 64
+symbols after the hand-over, or a clean carrier's as soon as its lock passes
+the quality test of the lock flag. After the hand-over a clean carrier's
+timing codes (bits 14:10 and 19:15) rise by 6 for 768 symbols and by 3 for the
+next 768, as its phase codes rise by 4 and 2, so that the loop holds a
+bit-clock error of 1,000 ppm. ``doc/waveforms.rst`` (Bit-clock error)
 derives the steps and gives what the model meets.
 
 Context

@@ -1689,6 +1689,11 @@ rate / 512, or rate / 4,096 when the slot's noise class is not clean. In clock
 2 the close module adds three times the phase loop's stretch (6 for 768
 symbols after the hand-over, 3 for the next 768) to a clean carrier's two
 timing codes, unless a code is 0 (``doc/waveforms.rst``, Bit-clock error).
+The timing error counts from the plan's ``timing_start``, 64 symbols after
+the hand-over, or for a clean carrier from the first close after its lock
+passed the quality test. That close reads the slot's ``good`` in clock 2,
+after the verdict of the slot's last close was written in clock 15 of that
+close, as the restart test reads its verdict.
 
 The block end waits one empty turn for the ring words and the settled
 frequency word, then for the slot's last step. It takes the unit's and the
@@ -1776,11 +1781,13 @@ lock count 0, one whose locked closes get no quality verdict, a ring that
 keeps its frequency word at an arrival, a ring with the old integrator limit
 of rate / 4,096 for every carrier or with the clean carrier's limit for a
 noisy one, a ring that keeps the integrator through a dropped lock, a close
-module without the wide stretch's timing codes, an engine whose turn register
+module without the wide stretch's timing codes, a close module that holds a
+clean carrier's timing loop for 64 symbols after the hand-over or starts it
+there without the quality test, an engine whose turn register
 leaves out the deferred request of the odd clock, a close module that
 compares the present lock count with the fast point a clock early and the
 two hand-over faults below, each built from a changed copy. The ppm case
-catches the four timing faults, and the turn and plan faults fail on their
+catches the six timing faults, and the turn and plan faults fail on their
 assertions. The late vote fails on the vote's order assertion and the
 missing verdict on the restart's.
 

@@ -1038,7 +1038,12 @@ stamps of channel 2's packets before its acquisition, ``multih_ppm`` passes
 channel 14 is never found), ``resets`` and ``resets_dsp`` pass one check
 more, and every other case gives the counts of the table. Channel 2's burst
 starts 62 us before the receiver's sample 0, and the checker counts those
-31 bits too. In
+31 bits too. At ef26b72, where a clean carrier's timing loop starts once its
+lock passes the quality test, ``multih_ppm`` passes 6,305 checks and fails
+13 (two stamps of channel 2 after its acquisition, two of channel 9 before
+it, and channel 14 as before), and ``multih_clean`` passes 2,635 and fails
+the same 3. The other cases were not run again there
+(``runs/multih-timing-ppm-03``). In
 ``full_load`` each of the 16 multi-h channels has 29 to 31 packets compared
 after acquisition, against the ten the case asks for. Every multi-h packet
 compared after acquisition equals the transmitted bits. The last packet of

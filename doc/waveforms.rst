@@ -334,8 +334,9 @@ Clean                    Noisy                Very noisy           Frequency    
                          672 s to 720 s       480 s to 528 s       differential loop,          differential (proportional)
                                                                    code - 1
 hand-over H = 240 s      H = 720 s            H = 528 s            phase loop, codes + 4       main trellis, its timing loop
-to H + 768                                                                                     from H + 64 (codes + 6 when
-                                                                                               clean)
+to H + 768                                                                                     from H + 64, or when clean
+                                                                                               from the first passed quality
+                                                                                               test (codes + 6)
 H + 768 to H + 1,536                                               phase loop, codes + 2       main trellis and timing loop
                                                                                                (codes + 3 when clean)
 after H + 1,536                                                    phase loop                  main trellis and timing loop
@@ -434,8 +435,8 @@ model test's late 0.5 Mb/s bursts (seeds 9024 and 9035) are among those that
 need a third search (``runs/multih-correlative-acquisition-04``).
 
 The differential timing error steers a clean carrier at four times the
-proportional gain after the search. The main trellis holds the timing for 64
-symbols after the hand-over, so the first flagged records carry the hand-over
+proportional gain after the search. The main trellis holds the timing until
+its own timing loop starts, so the first flagged records carry the hand-over
 timing error into their first-bit stamps. A noisy carrier keeps the loop
 word's gain, because the higher gain let a 14 dB burst lock falsely.
 
@@ -507,31 +508,45 @@ The model test runs 16 noise-free bursts per row within 10 kHz, from random
 starts, each with an error drawn from the band with a random sign, for 44
 blocks. It requires the flag by block 30 and kept from block 40, no wrong bit
 under the flag from 256 bits after acquisition, and every first-bit stamp from
-acquisition within 167 ns. The figures are those of 1c2fb25, whose restart
-counts a passed quality test down (Lock flag below):
+acquisition within 167 ns. The figures are those of ef26b72:
 
 ==========  ==============  ============  ===========  ==============
 Bit rate    Error, ppm      Flag limits   Wrong bits   Worst stamp
 ==========  ==============  ============  ===========  ==============
-0.5 Mb/s    200 to 500      14 of 16      0            210 ns, 2 not
+0.5 Mb/s    200 to 500      14 of 16      0            119 ns, 2 not
                                                        placed
-0.5 Mb/s    500 to 1,000    16 of 16      0            270 ns
-1.0 Mb/s    200 to 500      16 of 16      0            112 ns
-1.0 Mb/s    500 to 1,000    16 of 16      0            149 ns
+0.5 Mb/s    500 to 1,000    16 of 16      0            213 ns
+1.0 Mb/s    200 to 500      16 of 16      0            108 ns
+1.0 Mb/s    500 to 1,000    16 of 16      0            148 ns
 1.5 Mb/s    200 to 500      16 of 16      0            93 ns
 1.5 Mb/s    500 to 1,000    13 of 16      0            133 ns, 2 not
                                                        placed
 ==========  ==============  ============  ===========  ==============
 
-Three limits are left. At 0.5 Mb/s the first flagged records come 19 symbols
-after the hand-over and the timing loop starts 64 symbols after it, with the
-integrator at zero, so the timing moves by 64 times the rate error before the
-loop acts (0.064 symbol, 256 ns, at 1,000 ppm). The stamps of those records
-miss 167 ns from about 500 ppm on, as in the top-level case ``multih_ppm``. A
-timing loop that started 16 symbols after the hand-over met these stamps in an
-emulation, but four of the model test's noise-free checks without a bit-clock
-error then failed, two of them on false locks at 0.5 Mb/s, so the hold stays.
-The differential loop's steps after the walk cannot seed the integrator
+A clean carrier's timing loop starts when its lock first passes the quality
+test (Lock flag below), about 30 closes after the hand-over and so past the
+survivor delay of 11. The timing therefore moves by about 30 times the rate
+error before the loop acts (0.03 symbol, 120 ns at 0.5 Mb/s and 1,000 ppm)
+instead of 64 times. The integrator starts at zero, and with the wide codes
+the timing comes within 0.01 symbol by about 180 symbols after the hand-over.
+A lock that has not passed the test is held still until H + 64, so a wrong
+lock fails the test and restarts as it did with the fixed hold. Starting every
+clean lock 19 symbols after the hand-over met more stamps, but it also steered
+wrong locks. In one of 1,000 noise-free bursts at 0.5 Mb/s without a
+bit-clock error the loop ran a lock that was 0.11 symbol off to 1,336 ppm, and
+the lock kept its flag over 156 wrong bits, where the held lock had restarted.
+A noisy carrier keeps the start at H + 64.
+
+At 0.5 Mb/s some stamps of the first flagged records still miss 167 ns from
+about 500 ppm. The flag is decided at the block end, so the first flagged
+record can begin up to a block (20 symbols) before the test passed, and the
+stamps there scatter by up to about 105 ns without a bit-clock error. In the
+model test one burst at +765 ppm stamps its first flagged record 213 ns off.
+Over 300 more bursts from 500 to 1,000 ppm 48 have a stamp past 167 ns,
+against 222 with the fixed hold (``runs/multih-timing-ppm-03``). Two of them
+hand over 0.06 and 0.14 symbol off, pass the test only 36 and 76 symbols after
+the hand-over and stamp their first records 368 and 677 ns off, as they did
+with the hold. The differential loop's steps cannot seed the integrator
 either. They are sparse and carry the walk's leftover offset, and over the
 last 40 symbols before the hand-over their sum came to 0.6 to 7 times the
 drift in noise-free bursts at 0.5 Mb/s.
