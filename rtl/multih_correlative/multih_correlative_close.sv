@@ -961,6 +961,24 @@ module multih_correlative_close (
     return !tracking || !now_present || hold ? 10'd0 : last == 10'd1023 ? 10'd1023 : last + 10'd1;
   endfunction
 
+  // The flag after a vote, compared on the presence before it. The level
+  // after a vote never falls as the level before it rises, so each flag and
+  // vote has a least presence that gives the flag, and the vote's add stays
+  // off the flag and the restart test.
+  function automatic logic present_next(input logic last, input logic [8:0] level, input logic vote_for);
+    if (last) return vote_for ? at_least(level, 9'd86) : at_least(level, 9'd103);
+    else      return vote_for ? at_least(level, 9'd154) : at_least(level, 9'd171);
+  endfunction
+
+  // Compare with a constant bit by bit, which maps to a few LUTs where a
+  // compare operator would take a carry chain
+  function automatic logic at_least(input logic [8:0] value, input logic [8:0] bound);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 9; i++) result = value[i] != bound[i] ? value[i] : result;
+    return result;
+  endfunction
+
   // Share of unconfirmed closes, a 32nd of the way to 0 or 256
   function automatic logic [8:0] missed_share(input logic [8:0] last, input logic confirmed);
     logic signed [10:0] change;
@@ -1109,12 +1127,16 @@ module multih_correlative_close (
     return 10'({3'(scale) + 3'd1, 6'd0});
   endfunction
 
+  // The run after a vote at its limit, from the run before it
+  function automatic logic limit_next(input logic [9:0] last, input logic tracking, input logic hold,
+                                      input logic now_present, input logic [1:0] scale);
+    return tracking && now_present && !hold && last >= 10'({scale, 6'd63});
+  endfunction
+
   always_ff @(posedge clk) begin
     for (int v = 0; v < 2; v++) begin
-      logic now_present;
-      now_present = present_after(present[next_slot], presence_after(presence[next_slot], v == 1));
-      due[v]      <= run_after(poor[next_slot], verdict[next_slot].tracking, verdict[next_slot].hold, now_present) >=
-                     run_limit(restart_scale[next_slot]);
+      due[v] <= limit_next(poor[next_slot], verdict[next_slot].tracking, verdict[next_slot].hold,
+                           present_next(present[next_slot], presence[next_slot], v == 1), restart_scale[next_slot]);
     end
     if (load) restart_scale[load_slot] <= load_loop[31:30];
   end
@@ -1185,6 +1207,24 @@ module multih_correlative_close (
       end
       assert (due == now && now[0] == now[1])
         else $error("slot %0d restart outcomes %b kept, %b now, with its vote owed", close_slot, due, now);
+    end
+  end
+
+  // The flag and limit compares against the vote's add and the run's
+  // increment, at every value
+  initial begin
+    for (int level = 0; level < 512; level++) begin
+      for (int v = 0; v < 4; v++) begin
+        assert (present_next(v[1], 9'(level), v[0]) == present_after(v[1], presence_after(9'(level), v[0])))
+          else $error("presence %0d with flag %0d and vote %0d: compare and add differ", level, v[1], v[0]);
+      end
+    end
+    for (int run = 0; run < 1024; run++) begin
+      for (int v = 0; v < 32; v++) begin
+        assert (limit_next(10'(run), v[0], v[1], v[2], v[4:3]) ==
+                (run_after(10'(run), v[0], v[1], v[2]) >= run_limit(v[4:3])))
+          else $error("run %0d with terms %b: limit compare and increment differ", run, v[4:0]);
+      end
     end
   end
 `endif
@@ -1269,15 +1309,18 @@ module multih_correlative_close (
       logic [8:0] level [2];
       logic       now_present [2];
       logic [9:0] run [2];
+      logic       limit [2];
       for (int v = 0; v < 2; v++) begin
         level[v]       = presence_after(presence[vote_slot], v == 1);
-        now_present[v] = present_after(present[vote_slot], level[v]);
+        now_present[v] = present_next(present[vote_slot], presence[vote_slot], v == 1);
         run[v]         = run_after(poor[vote_slot], verdict[vote_slot].tracking, verdict[vote_slot].hold, now_present[v]);
+        limit[v]       = limit_next(poor[vote_slot], verdict[vote_slot].tracking, verdict[vote_slot].hold, now_present[v],
+                                    restart_scale[vote_slot]);
       end
       presence[vote_slot] <= level[vote];
       present[vote_slot]  <= now_present[vote];
       poor[vote_slot]     <= run[vote];
-      at_limit[vote_slot] <= run[vote] >= run_limit(restart_scale[vote_slot]);
+      at_limit[vote_slot] <= limit[vote];
     end
 
     if (loss) begin

@@ -68,7 +68,7 @@ module multih_correlative_engine
   assign read_slot = turn_slot + 2'd1;
 
   // State of the turn's slot in the unit, formed in the clock before the turn
-  logic turn_busy, turn_ending, turn_deferred;
+  logic turn_run, turn_busy, turn_ending, turn_deferred;
 
   // Pending descriptors and context banks
   logic        pend_valid [4];
@@ -136,6 +136,7 @@ module multih_correlative_engine
   logic        ring_load, ring_load_done;
   logic [1:0]  ring_load_slot;
   logic [1:0]  ring_turn_slot;
+  logic        ring_odd;
   logic        ring_turn_start;
   logic [31:0] ring_phase, ring_timing, ring_integral, ring_frequency;
   logic [19:0] ring_close_power;
@@ -180,6 +181,7 @@ module multih_correlative_engine
     .clk                   (clk),
     .rst                   (rst),
     .turn_slot             (ring_turn_slot),
+    .turn_odd              (ring_odd),
     .turn_start            (ring_turn_start),
     .sample_valid          (ring_sample_valid),
     .sample_word           (ring_sample_word),
@@ -605,6 +607,7 @@ module multih_correlative_engine
   // The turn's registers against the state they stand for
   always_ff @(posedge clk) begin
     if (!rst && !odd) begin
+      assert (turn_run == (status[turn_slot] == S_RUN)) else $error("slot %0d turn run register %b", turn_slot, turn_run);
       assert (turn_busy == unit_busy[turn_slot] && turn_deferred == deferred[turn_slot] &&
               turn_ending == (unit_ending_valid && unit_ending_slot == turn_slot))
         else $error("slot %0d turn registers %b%b%b, unit %b%b%b", turn_slot, turn_busy, turn_deferred, turn_ending,
@@ -651,7 +654,7 @@ module multih_correlative_engine
   logic turn_hold;
   assign turn_hold          = ring_event && (turn_busy && !turn_ending || turn_deferred ||
                                              turn_ending && close_restart_undecided);
-  assign ring_sample_valid  = !odd && read_sent[1] && !turn_hold && status[turn_slot] == S_RUN;
+  assign ring_sample_valid  = !odd && read_sent[1] && !turn_hold && turn_run;
   assign ring_sample_word   = rd_data;
   assign ring_sample_last   = consumed[turn_slot] + 9'd1 == block_length[turn_slot];
 
@@ -1127,7 +1130,33 @@ module multih_correlative_engine
   assign amplitude_write = load_post;
   assign amplitude_data  = start_amplitude;
 
-  assign state_write             = loader == L_RING && ring_load_done;
+  // The ring takes a load in the odd clock of the start's slot, so the test
+  // is registered in the even clock before it, which keeps the loader's
+  // decode off the close module's load paths
+  logic load_now;
+
+  always_ff @(posedge clk) begin
+    load_now <= !rst && !odd && start_slot == read_slot && (loader == L_RING || loader == L_WAIT && start_ready);
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst) assert ((load_now && !rst) == (loader == L_RING && ring_load_done))
+      else $error("slot %0d load registered %b, ring %b", start_slot, load_now, loader == L_RING && ring_load_done);
+  end
+`endif
+
+  // The ring's odd term is redundant, but it lets synthesis see that a load
+  // never meets the close module's other writes of its slot state, which
+  // keeps those arrays in LUT RAM
+  assign state_write             = load_now && ring_odd && !rst;
+
+  // The turn's run status, also formed in the odd clock before the turn.
+  // Only a start puts a slot in S_RUN at the end of that clock, and a drain
+  // comes a clock after its sample, so never to the next turn's slot.
+  always_ff @(posedge clk) begin
+    turn_run <= !rst && (status[read_slot] == S_RUN || loader == L_END && start_slot == read_slot);
+  end
   assign state_write_held        = start_held;
   assign state_write_held_phase  = start_held_phase;
   assign state_write_held_symbol = start_held_symbol;
@@ -1135,7 +1164,7 @@ module multih_correlative_engine
 
   assign ring_load       = loader == L_RING;
   assign ring_load_slot  = start_slot;
-  assign close_load      = loader == L_RING && ring_load_done;
+  assign close_load      = load_now && ring_odd && !rst;
 
   // The close module takes the start's loop word a clock after the
   // descriptor RAM's read, because that RAM lies far from it. The
@@ -1333,7 +1362,15 @@ module multih_correlative_engine
   logic [35:0] store_pair_q;
   logic [5:0]  store_state;
 
-  assign store_state = capture == C_PATH ? cap_best : store_count[5:0];
+  // The lanes' read address takes the count only while storing, from a
+  // register of its own, which keeps the state decode off the path's read
+  logic storing;
+
+  always_ff @(posedge clk) begin
+    storing <= !rst && (capture == C_TAIL && tail_write || capture == C_STORE && store_count != 7'd127);
+  end
+
+  assign store_state = storing ? store_count[5:0] : cap_best;
 
   always_comb begin
     if (cap_locked) begin
@@ -1365,6 +1402,10 @@ module multih_correlative_engine
   always_ff @(posedge clk) store_lane_word <= store_lane_q[store_lane];
 
 `ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    assert (storing == (capture == C_STORE)) else $error("storing flag %b in block end state %0d", storing, capture);
+  end
+
   // Only the block end's own store transfer gives words
   always_ff @(posedge clk) begin
     if (!rst && (transfer_valid || transfer_pair_valid))

@@ -13,6 +13,7 @@ module multih_correlative_ring (
 
   // Sample of the slot whose turn starts
   output logic [1:0]  turn_slot,
+  output logic        turn_odd,
   output logic        turn_start,
   input  logic        sample_valid,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -174,6 +175,7 @@ module multih_correlative_ring (
   end
 
   assign turn_slot  = slot_at[0];
+  assign turn_odd   = odd;
   assign turn_start = !odd;
 
   slot_t stage [4];
