@@ -884,7 +884,9 @@ module multih_correlative_engine
   end
 
   assign fetch_best      = fetch_better(fetch_pair[0], fetch_pair[1]);
-  assign fetch_any       = fetch_best.valid && !(loader != L_IDLE && start_slot == fetch_best.slot);
+  // An idle loader takes any valid pair, so its test stays off the compare
+  assign fetch_any       = loader == L_IDLE ? fetch_pair[0].valid || fetch_pair[1].valid :
+                                              fetch_best.valid && start_slot != fetch_best.slot;
   assign fetch_pick      = fetch_best.slot;
   assign fetch_best_rank = fetch_best.rank;
 
@@ -1151,12 +1153,11 @@ module multih_correlative_engine
   // keeps those arrays in LUT RAM
   assign state_write             = load_now && ring_odd && !rst;
 
-  // The turn's run status, also formed in the odd clock before the turn.
-  // Only a start puts a slot in S_RUN at the end of that clock, and a drain
-  // comes a clock after its sample, so never to the next turn's slot.
-  always_ff @(posedge clk) begin
-    turn_run <= !rst && (status[read_slot] == S_RUN || loader == L_END && start_slot == read_slot);
-  end
+  // The turn's run status, also formed in the odd clock before the turn. A
+  // start puts its slot in S_RUN at the end of an even clock (L_END follows
+  // the ring's load in an odd one), and a drain comes a clock after its
+  // sample, so the status never changes under the register.
+  always_ff @(posedge clk) turn_run <= !rst && status[read_slot] == S_RUN;
   assign state_write_held        = start_held;
   assign state_write_held_phase  = start_held_phase;
   assign state_write_held_symbol = start_held_symbol;
@@ -1332,27 +1333,42 @@ module multih_correlative_engine
     store_copy  <= capture == C_STORE && !rst;
   end
 
-  logic [6:0] scalar_number;
-  always_comb begin
-    case (store_index[3:0])
-      4'd0:  scalar_number = 7'd0;
-      4'd1:  scalar_number = 7'd1;
-      4'd2:  scalar_number = 7'd2;
-      4'd3:  scalar_number = 7'd3;
-      4'd4:  scalar_number = 7'd36;
-      4'd5:  scalar_number = 7'd37;
-      4'd6:  scalar_number = 7'd38;
-      4'd7:  scalar_number = 7'd39;
-      4'd8:  scalar_number = 7'd40;
-      4'd9:  scalar_number = 7'd41;
-      4'd10: scalar_number = 7'd42;
-      4'd11: scalar_number = 7'd43;
-      4'd12: scalar_number = 7'd108;
-      4'd13: scalar_number = 7'd109;
-      4'd14: scalar_number = 7'd126;
-      default: scalar_number = 7'd127;
+  function automatic logic [6:0] scalar_of(input logic [3:0] index);
+    case (index)
+      4'd0:  return 7'd0;
+      4'd1:  return 7'd1;
+      4'd2:  return 7'd2;
+      4'd3:  return 7'd3;
+      4'd4:  return 7'd36;
+      4'd5:  return 7'd37;
+      4'd6:  return 7'd38;
+      4'd7:  return 7'd39;
+      4'd8:  return 7'd40;
+      4'd9:  return 7'd41;
+      4'd10: return 7'd42;
+      4'd11: return 7'd43;
+      4'd12: return 7'd108;
+      4'd13: return 7'd109;
+      4'd14: return 7'd126;
+      default: return 7'd127;
     endcase
+  endfunction
+
+  // The scalar word is chosen a clock ahead, from the count. The captured
+  // fields it reads hold still from C_PATH on.
+  logic [6:0]  scalar_number;
+  logic [35:0] scalar_value;
+
+  assign scalar_number = scalar_of(store_index[3:0]);
+
+  always_ff @(posedge clk) scalar_value <= scalar_word(scalar_of(store_count[3:0]));
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (store_copy && store_index[6:4] == 3'b111) assert (scalar_value == scalar_word(scalar_number))
+      else $error("scalar store word %0d formed ahead differs", scalar_number);
   end
+`endif
 
   // Store side of the transfer: the unit's eight words a clock into eight
   // lanes as on the load side, its correlation pairs, then one word a clock
@@ -1446,7 +1462,7 @@ module multih_correlative_engine
                       capture_gap ? 18'd0 : {pattern[8:0], pattern[17:9]}};
     end else begin
       store_number = scalar_number;
-      store_value  = scalar_word(scalar_number);
+      store_value  = scalar_value;
     end
   end
 

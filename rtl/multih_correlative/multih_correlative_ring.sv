@@ -663,6 +663,27 @@ module multih_correlative_ring (
     return code == 6'd0 ? 32'd0 : wide << (code - 6'd1);
   endfunction
 
+  // Timing integrator bounds of the slot in stage 2, formed in the even
+  // clock before its move, while stage 2 holds still
+  logic signed [32:0] integral_limit, integral_floor;
+
+  always_ff @(posedge clk) begin
+    if (!odd) begin
+      logic signed [32:0] limit;
+      limit          = stage[2].noise == 2'd0 ? 33'(stage[2].rate >> 9) : 33'(stage[2].rate >> 12);
+      integral_limit <= limit;
+      integral_floor <= -limit;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && odd) assert (integral_limit == (stage[2].noise == 2'd0 ? 33'(stage[2].rate >> 9) : 33'(stage[2].rate >> 12)) &&
+                             integral_floor == -integral_limit)
+      else $error("slot %0d integrator bounds formed ahead differ", slot_at[2]);
+  end
+`endif
+
   // Stage moves, every odd clock
   slot_t loaded;
 
@@ -808,11 +829,10 @@ module multih_correlative_ring (
         moved.lock_level = moved.lock_level + 24'(level_difference >>> 10);
 
         if (moved.close) begin
-          logic signed [32:0] integral, limit;
+          logic signed [32:0] integral;
           integral = 33'(moved.integral) + 33'(integral_step);
-          limit    = moved.noise == 2'd0 ? 33'(moved.rate >> 9) : 33'(moved.rate >> 12);
-          if (integral > limit)       integral = limit;
-          else if (integral < -limit) integral = -limit;
+          if (integral > integral_limit)      integral = integral_limit;
+          else if (integral < integral_floor) integral = integral_floor;
           moved.integral    = integral[31:0];
           moved.phase_class = moved.phase_class ^ !moved.parity;
           moved.parity      = !moved.parity;
