@@ -1229,6 +1229,20 @@ module multih_correlative_close (
   end
 `endif
 
+  // The slow miss share of the next even clock's quality slot is read in the
+  // odd clock before. Only a load writes in an odd clock, and that goes to
+  // the slot two turns away.
+  logic [15:0] slow_miss_ahead;
+
+  always_ff @(posedge clk) slow_miss_ahead <= slow_miss[quality_slot + 2'd1];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && quality_valid) assert (slow_miss_ahead == slow_miss[quality_slot])
+      else $error("slot %0d slow miss read ahead differs", quality_slot);
+  end
+`endif
+
   // Shared multipliers: the square of the sum (2 s + 5), the mean share
   // (2 s + 6) and the missed envelope (2 s + 5 of the next turn)
   logic        use_sum, use_share, use_quality;
@@ -1291,7 +1305,7 @@ module multih_correlative_close (
       good[quality_slot]      <= 1'b0;
     end
     if (quality_valid && verdict[quality_slot].tracking && verdict[quality_slot].steer && !rst)
-      slow_miss[quality_slot] <= slow_share(slow_miss[quality_slot], verdict[quality_slot].confirmed);
+      slow_miss[quality_slot] <= slow_share(slow_miss_ahead, verdict[quality_slot].confirmed);
     if (quality_step[0]) miss[quality_held_slot[0]] <= quality_miss;
     if (quality_step[2]) begin
       logic pass, hold, slow_pass, slow_hold;

@@ -181,11 +181,22 @@ module multih_correlative_ring (
   slot_t stage [4];
 
   // Helpers
+  // The leading one, from a test of each bit against the bits above it,
+  // which maps to a shallow tree where a search from the bottom makes a chain
   function automatic logic [4:0] msb20(input logic [19:0] value);
     logic [4:0] position;
     position = '0;
-    for (int b = 0; b < 20; b++) if (value[b]) position = 5'(b);
+    for (int b = 1; b < 20; b++) if (value[b] && (value >> (b + 1)) == 20'd0) position |= 5'(b);
     return position;
+  endfunction
+
+  // The five bits from the leading one down, or the low five bits when the
+  // leading one is below bit 4
+  function automatic logic [4:0] leading_bits(input logic [19:0] value);
+    logic [4:0] bits;
+    bits = (value >> 5) == 20'd0 ? value[4:0] : 5'd0;
+    for (int b = 5; b < 20; b++) if (value[b] && (value >> (b + 1)) == 20'd0) bits |= value[b -: 5];
+    return bits;
   endfunction
 
   // Both shifts below take every second amount only, so we keep half the
@@ -552,7 +563,7 @@ module multih_correlative_ring (
       phase_next <= stage[3].valid ? stage[3].phase_plus + phase_step : stage[3].phase;
 
       top              = msb20(stage[3].power) > 5'd4 ? msb20(stage[3].power) : 5'd4;
-      leading          <= 5'(stage[3].power >> (top - 5'd4));
+      leading          <= leading_bits(stage[3].power);
       reciprocal_steps <= 4'(top - 5'd4);
       error_steps      <= discriminator_steps(top);
     end
@@ -667,18 +678,32 @@ module multih_correlative_ring (
   // clock before its move, while stage 2 holds still
   logic signed [32:0] integral_limit, integral_floor;
 
+  function automatic logic signed [32:0] integral_bound(input logic [1:0] noise, input logic [31:0] rate);
+    return noise == 2'd0 ? 33'(rate >> 9) : 33'(rate >> 12);
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!odd) begin
-      logic signed [32:0] limit;
-      limit          = stage[2].noise == 2'd0 ? 33'(stage[2].rate >> 9) : 33'(stage[2].rate >> 12);
-      integral_limit <= limit;
-      integral_floor <= -limit;
+      integral_limit <= integral_bound(stage[2].noise, stage[2].rate);
+      integral_floor <= -integral_bound(stage[2].noise, stage[2].rate);
     end
   end
 
 `ifndef SYNTHESIS
+  // The leading-one tests against a search from the bottom, at every power
+  initial begin
+    for (int value = 0; value < 1 << 20; value++) begin
+      logic [4:0] position, top;
+      position = '0;
+      for (int b = 0; b < 20; b++) if (value[b]) position = 5'(b);
+      top = position > 5'd4 ? position : 5'd4;
+      assert (msb20(20'(value)) == position && leading_bits(20'(value)) == 5'(20'(value) >> (top - 5'd4)))
+        else $error("power %0d: leading one %0d and bits %b differ", value, msb20(20'(value)), leading_bits(20'(value)));
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst && odd) assert (integral_limit == (stage[2].noise == 2'd0 ? 33'(stage[2].rate >> 9) : 33'(stage[2].rate >> 12)) &&
+    if (!rst && odd) assert (integral_limit == integral_bound(stage[2].noise, stage[2].rate) &&
                              integral_floor == -integral_limit)
       else $error("slot %0d integrator bounds formed ahead differ", slot_at[2]);
   end

@@ -110,8 +110,7 @@ module multih_correlative_trellis_front #(
     logic signed [10:0] shifted;
     logic               fits;
     shifted = 11'(value >>> shift);
-    fits = 1'b1;
-    for (int j = 10; j < 23; j++) if (above[j] && value[j] != value[23]) fits = 1'b0;
+    fits    = ((value[22:10] ^ {13{value[23]}}) & above) == 13'd0;
     if (fits)           return shifted;
     else if (value[23]) return -11'sd1024;
     else                return 11'sd1023;

@@ -109,29 +109,27 @@ module multih_correlative_trellis_grant #(
   assign grant_slot = ahead ? ahead_slot : fresh_slot;
   assign grant_differential = waiting[grant_slot].differential;
 
+  // A waiting request is chosen ahead only for a clock that follows one
+  // without a grant, so the choice is formed as if there were none, which
+  // keeps the grant off its path. After a grant the choice is not used.
   logic [3:0] may_go;
   logic [3:0] age_next;
-  logic [1:0] last_next;
   logic       free_next;
   logic       waiting_go;
   logic [1:0] waiting_slot;
 
   always_comb begin
-    if (grant && grant_differential)   age_next = 4'd1;
-    else if (differential_age != 4'd15) age_next = differential_age + 4'd1;
-    else                                age_next = differential_age;
-    last_next = grant ? grant_slot : last_granted;
+    age_next  = differential_age != 4'd15 ? differential_age + 4'd1 : differential_age;
     free_next = !grant && (!reading || read_count >= 3'd6);
     for (int s = 0; s < 4; s++) begin
-      may_go[s] = pending[s] && !(grant && grant_slot == 2'(s)) &&
-                  (waiting[s].differential || waiting[s].transfer || age_next >= 4'd12);
+      may_go[s] = pending[s] && (waiting[s].differential || waiting[s].transfer || age_next >= 4'd12);
     end
     waiting_go   = 1'b0;
     waiting_slot = '0;
     for (int k = 4; k >= 1; k--) begin
-      if (may_go[last_next + 2'(k)]) begin
+      if (may_go[last_granted + 2'(k)]) begin
         waiting_go   = 1'b1;
-        waiting_slot = last_next + 2'(k);
+        waiting_slot = last_granted + 2'(k);
       end
     end
   end

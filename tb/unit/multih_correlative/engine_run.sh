@@ -154,9 +154,9 @@ planted ring arrival_frequency "--case arrival" "a ring that keeps its frequency
 # clean carrier's limit for every carrier, an integrator kept through a
 # dropped lock, and a clean carrier's timing codes without the wide stretch
 planted ring integral_limit "--case ppm" "the old timing integrator limit" "" \
-  -e "s/limit    = moved.noise == 2'd0 ? 33'(moved.rate >> 9) : 33'(moved.rate >> 12);/limit    = 33'(moved.rate >> 12);/"
+  -e "s/return noise == 2'd0 ? 33'(rate >> 9) : 33'(rate >> 12);/return noise == 2'd0 ? 33'(rate >> 12) : 33'(rate >> 12);/"
 planted ring integral_noisy "--case ppm" "the clean carrier's integrator limit for a noisy one" "" \
-  -e "s/limit    = moved.noise == 2'd0 ? 33'(moved.rate >> 9) : 33'(moved.rate >> 12);/limit    = 33'(moved.rate >> 9);/"
+  -e "s/return noise == 2'd0 ? 33'(rate >> 9) : 33'(rate >> 12);/return noise == 2'd0 ? 33'(rate >> 9) : 33'(rate >> 9);/"
 planted ring integral_kept "--case ppm" "a timing integrator kept through a dropped lock" "" \
   -e "s/if (!locked_final) moved.integral = '0;/if (!locked_final) moved.integral = moved.integral;/"
 planted close timing_narrow "--case ppm" "timing codes without the wide stretch" "" \
