@@ -30,8 +30,8 @@ module multih_correlative_close (
   input  logic [13:0] close_lock_count,
   input  logic [19:0] close_power,
   input  logic [1:0]  close_noise,
-  input  logic [13:0] next_lock_count,      // the next clock's close_lock_count, odd clocks
-  input  logic [1:0]  next_noise,           // the next clock's close_noise, odd clocks
+  input  logic [13:0] next_lock_count,      // the next clock's close_lock_count without a load, odd clocks
+  input  logic [1:0]  next_noise,           // the next clock's close_noise without a load, odd clocks
   input  logic [8:0]  close_index,
   input  logic [31:0] close_timing,
   input  logic        close_ending,         // the slot's last step ends in this clock
@@ -355,15 +355,32 @@ module multih_correlative_close (
 
   // Lock count against the plan, compared in the odd clock before the close
   // from what the ring's stage 0 takes then, because the plan's choice and
-  // the compare ran in series with the step request
+  // the compare ran in series with the step request. A load in that clock
+  // gives stage 0 the loaded count instead. The loaded words hold from the
+  // loader's reads to the load, so their compares are kept in registers and
+  // the load only chooses.
   logic past_search, quick;
+  logic load_past_search, load_quick;
 
   always_ff @(posedge clk) begin
-    logic [1:0] scale;
-    scale     = load && load_slot == next_slot ? load_loop[31:30] : settings_memory[next_slot].scale;
-    past_search <= next_lock_count >= plan_of(scale, next_noise).search_start;
-    quick     <= next_lock_count < plan_of(scale, next_noise).fast;
+    load_past_search <= load_lock_count >= plan_of(load_loop[31:30], load_noise).search_start;
+    load_quick       <= load_lock_count < plan_of(load_loop[31:30], load_noise).fast;
+    if (load && load_slot == next_slot) begin
+      past_search <= load_past_search;
+      quick       <= load_quick;
+    end else begin
+      past_search <= next_lock_count >= plan_of(settings_memory[next_slot].scale, next_noise).search_start;
+      quick       <= next_lock_count < plan_of(settings_memory[next_slot].scale, next_noise).fast;
+    end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && load) assert (load_past_search == (load_lock_count >= plan_of(load_loop[31:30], load_noise).search_start) &&
+                              load_quick == (load_lock_count < plan_of(load_loop[31:30], load_noise).fast))
+      else $error("slot %0d loaded plan compares %b%b formed ahead differ", load_slot, load_past_search, load_quick);
+  end
+`endif
 
   // Clock 0: the step goes to the unit, its kind from the ring's lock count.
   // A restarting close runs as the close before the timing search, with the

@@ -864,7 +864,7 @@ module multih_correlative_engine
   fetch_t     fetch_best;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0] fetch_rank [4];
-  logic       fetch_any;
+  logic       fetch_any, fetch_other;
   logic [1:0] fetch_pick;
   logic [1:0] fetch_best_rank;
 
@@ -884,9 +884,10 @@ module multih_correlative_engine
   end
 
   assign fetch_best      = fetch_better(fetch_pair[0], fetch_pair[1]);
-  // An idle loader takes any valid pair, so its test stays off the compare
-  assign fetch_any       = loader == L_IDLE ? fetch_pair[0].valid || fetch_pair[1].valid :
-                                              fetch_best.valid && start_slot != fetch_best.slot;
+  // An idle loader takes any valid pair, so its test stays off the compare.
+  // A waiting one gives way only to another slot.
+  assign fetch_any       = fetch_pair[0].valid || fetch_pair[1].valid;
+  assign fetch_other     = fetch_best.valid && start_slot != fetch_best.slot;
   assign fetch_pick      = fetch_best.slot;
   assign fetch_best_rank = fetch_best.rank;
 
@@ -986,7 +987,7 @@ module multih_correlative_engine
         end
         L_WAIT: begin
           if (start_ready)                                             loader <= L_RING;
-          else if (fetch_any && fetch_best_rank > fetch_rank[start_slot]) loader <= L_IDLE;
+          else if (fetch_other && fetch_best_rank > fetch_rank[start_slot]) loader <= L_IDLE;
         end
         L_RING: if (ring_load_done) loader <= L_END;
         L_END: loader <= L_MOVE;
@@ -1143,8 +1144,8 @@ module multih_correlative_engine
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (!rst) assert ((load_now && !rst) == (loader == L_RING && ring_load_done))
-      else $error("slot %0d load registered %b, ring %b", start_slot, load_now, loader == L_RING && ring_load_done);
+    if (!rst) assert (load_now == (loader == L_RING && odd && start_slot == read_slot))
+      else $error("slot %0d load registered %b, loader %0d", start_slot, load_now, loader);
   end
 `endif
 
@@ -1163,7 +1164,8 @@ module multih_correlative_engine
   assign state_write_held_symbol = start_held_symbol;
   assign state_write_held_valid  = start_held_valid;
 
-  assign ring_load       = loader == L_RING;
+  // The ring reads its load only in the odd clock of the start's slot
+  assign ring_load       = load_now;
   assign ring_load_slot  = start_slot;
   assign close_load      = load_now && ring_odd && !rst;
 

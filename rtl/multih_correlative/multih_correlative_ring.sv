@@ -31,8 +31,8 @@ module multih_correlative_ring (
   output logic [13:0] close_lock_count,
   output logic [19:0] close_power,
   output logic [1:0]  close_noise,
-  output logic [13:0] next_lock_count,         // close_lock_count of the next clock, odd clocks
-  output logic [1:0]  next_noise,              // close_noise of the next clock, odd clocks
+  output logic [13:0] next_lock_count,         // close_lock_count of the next clock without a load, odd clocks
+  output logic [1:0]  next_noise,              // close_noise of the next clock without a load, odd clocks
   input  logic [31:0] close_timing_step,       // clock 4 of the close sample
   input  logic [31:0] close_integral_step,     // clock 4
   input  logic [31:0] close_phase_step,        // clock 5
@@ -743,9 +743,10 @@ module multih_correlative_ring (
 
   assign load_done = odd && load && load_slot == slot_at[3] && !rst;
 
-  // What stage 0 takes at the end of an odd clock, for the close module's compares
-  assign next_lock_count = load && load_slot == slot_at[3] ? load_lock_count : lock_count_final;
-  assign next_noise      = load && load_slot == slot_at[3] ? load_noise : stage[3].noise;
+  // What stage 0 takes at the end of an odd clock without a load, for the
+  // close module's compares, which choose the loaded words themselves
+  assign next_lock_count = lock_count_final;
+  assign next_noise      = stage[3].noise;
 
   slot_t acquisition;
 

@@ -103,8 +103,11 @@ module multih_correlative_trellis_grant #(
   logic       fresh_read;
   logic       fresh_go;
 
-  assign fresh_go   = fresh && !ahead && (!reading || read_count == 3'd7) &&
-                      (fresh_passes || differential_age >= 4'd12);
+  // The read and age tests of the fresh request, from registers
+  logic read_free;                 // !reading || read_count == 7
+  logic aged;                      // differential_age >= 12
+
+  assign fresh_go   = fresh && !ahead && read_free && (fresh_passes || aged);
   assign grant      = ahead || fresh_go;
   assign grant_slot = ahead ? ahead_slot : fresh_slot;
   assign grant_differential = waiting[grant_slot].differential;
@@ -135,6 +138,8 @@ module multih_correlative_trellis_grant #(
   end
 
   always_ff @(posedge clk) begin
+    read_free    <= rst || free_next;
+    aged         <= rst || !(grant && grant_differential) && age_next >= 4'd12;
     ahead        <= free_next && waiting_go && !rst;
     ahead_slot   <= waiting_slot;
     ahead_read   <= !waiting[waiting_slot].transfer;
@@ -229,6 +234,8 @@ module multih_correlative_trellis_grant #(
   end
 
   always_ff @(posedge clk) begin
+    if (!rst) assert (read_free == (!reading || read_count == 3'd7) && aged == (differential_age >= 4'd12))
+      else $error("fresh request's read and age registers %b%b", read_free, aged);
     if (!rst && grant) assert (pending[grant_slot] && (!reading || read_count == 3'd7))
       else $error("slot %0d granted without a request or while a step is read", grant_slot);
   end

@@ -105,7 +105,7 @@ planted close restart_from_zero "--case acquire-slow" "a restart from lock count
 planted engine turn_busy "--case directed" "a turn's busy register without the deferred request" "turn registers" \
   -e 's/    turn_busy     <= unit_busy_kept\[read_slot\] || any \&\& pick == read_slot;/    turn_busy     <= unit_busy_kept[read_slot];/'
 planted close plan_ahead "--case acquire" "a fast compare formed on the present lock count" "plan compares" \
-  -e 's/    quick     <= next_lock_count < plan_of(scale, next_noise).fast;/    quick     <= close_lock_count < plan_of(scale, next_noise).fast;/'
+  -e 's/      quick       <= next_lock_count < plan_of(settings_memory\[next_slot\].scale, next_noise).fast;/      quick       <= close_lock_count < plan_of(settings_memory[next_slot].scale, next_noise).fast;/'
 
 for fault in "90" "50 --flip-differential"; do
   log=$out/fault_transfer_${fault%% *}.log
