@@ -386,7 +386,21 @@ module multih_correlative_ring (
 
   // A cleared pass reads entry 8, which is never written and holds zero, so
   // no gate sits between the RAM and the adders
-  assign accumulator_address = {1'b0, slot_at[3], odd};
+  // The address comes from a copy of the clock's slot and parity, written
+  // with the clock, because the clock's wide fan-out put long routes in
+  // front of the accumulator reads
+  logic [2:0] clock_next;
+  assign clock_next = rst ? 3'd0 : clock + 3'd1;
+
+  always_ff @(posedge clk) accumulator_address <= {1'b0, clock_next[2:1] - 2'd3, clock_next[0]};
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst) assert (accumulator_address == {1'b0, slot_at[3], odd})
+      else $error("accumulator address %0d at ring clock %0d", accumulator_address, clock);
+  end
+`endif
+
   assign accumulator_read    = stage[3].close || stage[3].restart ? 4'd8 : accumulator_address;
   assign accumulator_write   = stage[3].valid || stage[3].restart;
   assign store_address       = {slot_at[3], !stage[3].half, odd};
