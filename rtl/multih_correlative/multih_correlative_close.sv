@@ -284,9 +284,25 @@ module multih_correlative_close (
     return factor[2] ? -size : size;
   endfunction
 
+  // The error shifted left by code - 1, as a shift by the code with the low
+  // bit dropped, which keeps the decrement off the shifter
   function automatic logic [31:0] gain_term(input logic signed [31:0] error, input logic [5:0] code);
-    return code == 6'd0 ? 32'd0 : 32'(error) << (code - 6'd1);
+    return code == 6'd0 ? 32'd0 : 32'((33'(unsigned'(error)) << code) >> 1);
   endfunction
+
+`ifndef SYNTHESIS
+  // A shift routes each bit alone, so one bit at a time covers every error
+  initial begin
+    for (int code = 0; code < 64; code++) begin
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        logic [31:0] error;
+        error = 32'd1 << bit_index;
+        assert (gain_term(error, 6'(code)) == (code == 0 ? 32'd0 : error << (code - 1)))
+          else $error("gain term of bit %0d at code %0d differs", bit_index, code);
+      end
+    end
+  end
+`endif
 
   // Schedule points in symbols for a scale and noise class
   typedef struct packed {
@@ -472,6 +488,9 @@ module multih_correlative_close (
     logic [4:0]         acquisition;
     logic [4:0]         timing_code, timing_integral_code;
     logic [13:0]        lock_count;
+    logic               searching;         // lock count before the search end
+    logic               timing_due;        // lock count at or past the timing start
+    logic               timing_differential;
     logic               locked;
     logic [1:0]         noise;
   } first_t;
@@ -530,6 +549,10 @@ module multih_correlative_close (
     if (load) deferred[load_slot] <= load_deferred;
 
     plan                        <= p;
+    // The plan's two compares of clock 2 are made here, off the timing error's path
+    first.searching             <= differential && taken.lock_count < p.search_end;
+    first.timing_due            <= taken.lock_count >= p.timing_start;
+    first.timing_differential   <= differential && !(taken.lock_count < p.search_end) && taken.walk == 4'd0;
     first.valid                 <= taken.valid && !rst;
     first.slot                  <= taken.slot;
     first.tracking              <= tracking;
@@ -608,7 +631,7 @@ module multih_correlative_close (
 
     // The hypothesis and the place in its window come from the slot's
     // position, which every differential close moves on by one
-    searching  = first.differential && first.lock_count < plan.search_end;
+    searching  = first.searching;
     hypothesis = first.hypothesis;
     window_end = searching && first.place == plan.window - 8'd1;
 
@@ -625,11 +648,11 @@ module multih_correlative_close (
 
     // The timing error comes from the main trellis or from the differential
     // one, never both in one close, so one small product serves
-    timing_differential = first.differential && !searching && first.walk == 4'd0;
+    timing_differential = first.timing_differential;
     timing_product      = times_small(timing_differential ? first.imaginary : first.quadrature,
                                       timing_differential ? first.difference_factor : first.timing_factor);
     timing_error = '0;
-    if (steer && first.lock_count >= plan.timing_start) timing_error = 21'(timing_product);
+    if (steer && first.timing_due) timing_error = 21'(timing_product);
     if (timing_differential) timing_error = 21'($signed({timing_product, 6'd0}));
 
     errors.valid                <= first.valid && !rst;
@@ -889,6 +912,15 @@ module multih_correlative_close (
       if (divide_step == 2'd3) dividing <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && first.valid) assert (first.searching == (first.differential && first.lock_count < plan.search_end) &&
+                                     first.timing_due == (first.lock_count >= plan.timing_start) &&
+                                     first.timing_differential == (first.differential && !first.searching && first.walk == 4'd0))
+      else $error("slot %0d plan compares of clock 2 made in clock 1 differ", first.slot);
+  end
+`endif
 
 `ifndef SYNTHESIS
   // The position against the window's multiples at every searching close,

@@ -105,6 +105,7 @@ module multih_correlative_trellis_grant #(
 
   // The read and age tests of the fresh request, from registers
   logic read_free;                 // !reading || read_count == 7
+  logic read_transfer;             // the step being read is a transfer
   logic aged;                      // differential_age >= 12
 
   assign fresh_go   = fresh && !ahead && read_free && (fresh_passes || aged);
@@ -155,7 +156,7 @@ module multih_correlative_trellis_grant #(
       chunk_slot  = grant_slot;
       chunk_index = 3'd0;
     end else begin
-      chunk_read  = reading && read_count != 3'd7 && !read_step.transfer;
+      chunk_read  = reading && read_count != 3'd7 && !read_transfer;
       chunk_slot  = read_slot;
       chunk_index = read_count + 3'd1;
     end
@@ -191,6 +192,7 @@ module multih_correlative_trellis_grant #(
         reading              <= 1'b1;
         read_count           <= '0;
         read_slot            <= grant_slot;
+        read_transfer        <= waiting[grant_slot].transfer;
         read_buffer          <= buffer_next;
         read_tag             <= tag_next;
         tag_next             <= tag_next + 2'd1;
@@ -236,6 +238,8 @@ module multih_correlative_trellis_grant #(
   always_ff @(posedge clk) begin
     if (!rst) assert (read_free == (!reading || read_count == 3'd7) && aged == (differential_age >= 4'd12))
       else $error("fresh request's read and age registers %b%b", read_free, aged);
+    if (!rst && reading) assert (read_transfer == read_step.transfer)
+      else $error("slot %0d read as a transfer %b", read_slot, read_transfer);
     if (!rst && grant) assert (pending[grant_slot] && (!reading || read_count == 3'd7))
       else $error("slot %0d granted without a request or while a step is read", grant_slot);
   end
