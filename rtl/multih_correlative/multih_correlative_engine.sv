@@ -1271,14 +1271,16 @@ module multih_correlative_engine
   assign capture_chunk_want = (capture == C_STEP || capture == C_MOVE) && !capture_chunk_index[3];
   assign store_post         = step_go && !rst;
   assign flush_emit         = capture == C_FLUSH && odd && flush_ready && flush_left != 4'd0;
-  assign tail_write         = capture == C_TAIL && !emit;
+  // A flush releases only in C_FLUSH, so the tail and the pad wait on the
+  // close's releases alone, which keeps the flush count off their tests
+  assign tail_write         = capture == C_TAIL && !release_valid;
 
   // The record word's last bits move to its top two at a time, in clocks
   // without a release, in place of a barrel shift at the tail
   logic [4:0] pad_count;
   logic       pad_shift;
 
-  assign pad_shift = (capture == C_PAD || capture == C_MOVE && !capture_gap) && !emit &&
+  assign pad_shift = (capture == C_PAD || capture == C_MOVE && !capture_gap) && !release_valid &&
                      record_count[capture_slot][4:0] + pad_count != 5'd0;
 
   // Flush codes from the best state, newest in its own index. A flush code
@@ -1565,7 +1567,7 @@ module multih_correlative_engine
 
         C_PAD: begin
           if (pad_shift) pad_count <= pad_count + 5'd2;
-          if (!emit && record_count[capture_slot][4:0] + pad_count == 5'd0) capture <= C_TAIL;
+          if (!release_valid && record_count[capture_slot][4:0] + pad_count == 5'd0) capture <= C_TAIL;
         end
 
         C_TAIL: if (tail_write) begin
