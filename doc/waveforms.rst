@@ -385,8 +385,9 @@ record before the carrier, on a wrong bit under the flag at 30 dB, and on a
 flagged record with more than a third of its bits wrong at 6 dB. At 7bd033a
 the 30 dB bursts fail 11 of 480, all at 0.5 Mb/s. Before the presence vote
 took the power's bias into account (3ffd417) they failed 19, ten of which had
-flagged the noise ahead of the carrier. The 6 dB bursts fail all 480, 465
-of them without a flag and 9 on a false lock under the flag (see Lock flag).
+flagged the noise ahead of the carrier. At 5ea8804 the 6 dB bursts fail
+all 480, 467 of them without a flag and 4 on a false lock under the flag
+(see Lock flag).
 Carriers of 14 and 20 dB after
 1.2 ms of noise used to show a false lock under the flag in most bursts and
 now flag after the noisy schedule, at a median of block 37 to 40 after the
@@ -506,9 +507,8 @@ The model test runs 16 noise-free bursts per row within 10 kHz, from random
 starts, each with an error drawn from the band with a random sign, for 44
 blocks. It requires the flag by block 30 and kept from block 40, no wrong bit
 under the flag from 256 bits after acquisition, and every first-bit stamp from
-acquisition within 167 ns. The figures are those of b8e2c7f, which joins
-this loop to the restart of d2e821e and the held integrator of a very noisy
-carrier:
+acquisition within 167 ns. The figures are those of 1c2fb25, whose restart
+counts a passed quality test down (Lock flag below):
 
 ==========  ==============  ============  ===========  ==============
 Bit rate    Error, ppm      Flag limits   Wrong bits   Worst stamp
@@ -517,8 +517,7 @@ Bit rate    Error, ppm      Flag limits   Wrong bits   Worst stamp
                                                        placed
 0.5 Mb/s    500 to 1,000    16 of 16      0            270 ns
 1.0 Mb/s    200 to 500      16 of 16      0            112 ns
-1.0 Mb/s    500 to 1,000    15 of 16      0            149 ns, 1 not
-                                                       placed
+1.0 Mb/s    500 to 1,000    16 of 16      0            149 ns
 1.5 Mb/s    200 to 500      16 of 16      0            93 ns
 1.5 Mb/s    500 to 1,000    13 of 16      0            133 ns, 2 not
                                                        placed
@@ -532,18 +531,42 @@ miss 167 ns from about 500 ppm on, as in the top-level case ``multih_ppm``. A
 timing loop that started 16 symbols after the hand-over met these stamps in an
 emulation, but four of the model test's noise-free checks without a bit-clock
 error then failed, two of them on false locks at 0.5 Mb/s, so the hold stays.
+The differential loop's steps after the walk cannot seed the integrator
+either. They are sparse and carry the walk's leftover offset, and over the
+last 40 symbols before the hand-over their sum came to 0.6 to 7 times the
+drift in noise-free bursts at 0.5 Mb/s.
+
 At 1.5 Mb/s the search spans 432 symbols without a timing loop, so at 1,000
-ppm its walk lands up to 0.43 symbol off. The differential loop pulls in about
-0.3 symbol one way and 0.2 the other, and two bursts at -748 and -960 ppm
-never acquire (``runs/multih-timing-ppm-01``). Four bursts that lock wrongly
-first (0.5 Mb/s at +356 and -482 ppm, 1.0 Mb/s at -954 ppm and 1.5 Mb/s at
-+777 ppm) flag only in blocks 37 to 39 since the restart resumes at the
-search. Before that restart three of them flagged in blocks 27 to 29 and the
-fourth in block 42. Why the second search takes longer with a bit-clock error
-was not traced. At the top level the merge with that restart leaves the 0.5
-Mb/s channel of ``multih_clean`` 8 bits late and one channel each of
-``multih_ppm`` (0.5 Mb/s, -250 ppm) and ``sram_load`` (1.5 Mb/s, noisy)
-without a flag (``tests/known_failures.txt``).
+ppm its walk lands up to 0.43 symbol off. From about a quarter symbol the
+differential loop walks away from the timing instead of pulling it in. At
+-748 ppm the walk lands 0.23 symbol off and the timing is 0.52 off at the
+hand-over, and the bursts at -748 and -960 ppm never acquire. Windows of 12
+symbols with only the last of three sweeps picking the timing bound that
+drift, and every 1.5 Mb/s burst of the model test then acquired, but nine
+20 dB carriers of the lock checks' between check locked falsely under the
+flag and four noise-free ones at 9 to 10 kHz acquired late, so the search
+keeps its windows (``runs/multih-acquisition-ppm-02``).
+
+Three bursts that lock wrongly first (0.5 Mb/s at +356 and -482 ppm, 1.5 Mb/s
+at +777 ppm) flag only in blocks 37 and 38, because the restart resumes at the
+search and the second search takes longer with a bit-clock error (not traced).
+The 1.0 Mb/s burst at -954 ppm flags from block 25, as its wrong lock now
+restarts sooner (Lock flag below).
+
+At the top level each of the two multi-h channels that never set their flag
+locks wrongly after its first search. In ``multih_ppm`` the 0.5 Mb/s channel
+at -250 ppm and +5.5 kHz starts its search at -4.1 kHz, and each restart
+keeps the word of a wrong lock (-4.9, -8.0 and +1.0 kHz). Its searches start
+9.6, 10.5, 13.5 and 4.5 kHz off, the first three lock wrongly and the fourth
+does not end within the 49 blocks. Before the
+restart kept the word, each restart drew the frequency anew from the
+discriminator loop. In ``sram_load`` the noisy 1.5 Mb/s channel 28 restarts
+at its carrier's arrival and locks wrongly at -9.2 kHz in block 15, while the
+right locks of the case's other 1.5 Mb/s channels settle between -0.4 and
+-2.1 kHz. Its search started 6 kHz from those words, closer than several of
+theirs, so why it failed was not traced. The restart comes in block 17, and
+a second search at 1.5 Mb/s needs 9.4 blocks, more than the 25-block burst
+has left (``tests/known_failures.txt``).
 
 Lock flag
 ~~~~~~~~~
@@ -554,9 +577,10 @@ of the block, and when the hand-over was at least 19 symbols before the
 block began. The last condition keeps the zeros and first decisions that the
 main trellis releases in the 11 symbols after the hand-over out of every
 flagged record. It never shows a wrong lock on a clean carrier and never sets
-on noise alone. A right lock keeps it through noise down to about 7 dB, and
-at 6 dB the flag is not set in the model's bursts, because there a false
-lock cannot be told from a right one (see the end of this section).
+on noise alone. A right lock keeps it through noise down to about 7 dB. At
+6 dB a false lock cannot be told from a right one, and the flag is set only
+late, in three right locks of the model test's 32 bursts (blocks 38 to 44,
+see the end of this section).
 
 Presence is the engine's rule on other units. At every symbol event the
 decided correlation (``|z_I| + |z_Q|`` of the decided pair) votes for a carrier
@@ -597,8 +621,9 @@ test passes when
 ``miss x envelope <= 12 x envelope + 768 x max(spread - envelope / 32, 0)``,
 
 and holds with 32 in place of 12, so the flag sets on the first and clears
-when the second fails. While a carrier is present and the second fails,
-``poor`` counts symbols. Once 64 s of them stand in a row, the next symbol
+when the second fails. While a carrier is present, ``poor`` counts a symbol
+that fails the second test up and one that passes it down, and it is cleared
+without a carrier. Once it reaches 64 s, the next symbol
 drops the lock, with no loop steps of its own, because the test of a symbol
 needs its own envelope and decision, which the engine has only after that
 symbol's loop steps. It keeps the frequency word and runs as the symbol
@@ -607,9 +632,27 @@ the frequency that the failed lock was steering. The flag
 bits are kept through a gap block. Lock is also dropped, as before, when the mean
 discriminator output exceeds 240.
 
-A very noisy carrier (noise class 2) must also pass a slow test. At 6 dB a
-right lock leaves about 40% of its closes unconfirmed and a false one 45 to
-52%, so the bar above passes both. ``slow_miss`` follows the same
+The count goes down rather than to zero because a wrong lock's miss share
+wanders about the bar. In the chain model of ``multih_clean`` the 0.5 Mb/s
+channel locks 1.2 kHz off after its first search, with its miss between 28
+and 70, and two dips below 32 of two to four symbols each used to clear a
+run of about 60. It restarted at lock count 405 and acquired 8 bits past
+block 30. Counted down, it restarts at 313 and sets its flag in block 26. A
+right lock of a clean carrier has its miss near zero within about 100
+symbols, so its count stays at zero. Over the lock checks at 1c2fb25
+(``runs/ber/multih_correlative_checks.txt``) the transmitted check fails the
+same 39 of 960 bursts, all at 0.5 Mb/s and all by a late first search, 13 of
+them acquiring at block 38 or later instead of 15. The arrival check's 30 dB
+bursts fail 12 of 480 instead of 7, all at 0.5 Mb/s, because the earlier
+restart moves the second search against the data. In one of them (seed 56,
+-10 kHz, 1.2 ms of noise ahead) the restart comes 5 symbols sooner, and the
+second search then picks a wrong timing where it had picked the right one.
+
+A very noisy carrier (noise class 2) must also pass a slow test, and so must
+any carrier whose spread reads very noisy at the close (the noise judgment's
+bar of 0.31 on the spread times the square root of s). At 6 dB a right lock
+leaves about 40% of its closes unconfirmed and a false one 45 to 52%, so the
+bar above passes both. ``slow_miss`` follows the same
 unconfirmed closes with a factor of 1/512 while the loops steer (tracking
 and a carrier present), in units of 1/256 with 8 fraction bits, and is set
 to 116 at every close outside the main trellis, so it starts there at the
@@ -620,10 +663,12 @@ than the fast test alone would give it. In the trace tool's bursts
 (``model/tools/multih_low_snr_trace.cpp``) a right lock handed over in
 block 25 got the flag in blocks 28 to 29 instead of 27 to 28 at 10 dB and
 1.5 Mb/s, in blocks 32 and 36 at 8 dB, and in blocks 33 to 37 instead of 27
-at 10 and 12 dB and 0.5 Mb/s. False locks at 8 and 10 dB with 22 to 30% wrong
-bits, which kept the flag before, stay without it. The restart still follows
-the fast test alone, because a slow test of a right lock at 6 dB would fail
-for hundreds of closes. The slow miss is kept in bits 33:18 of context word
+at 10 and 12 dB and 0.5 Mb/s. The restart still follows the fast test
+alone, because a slow test of a right lock at 6 dB would fail for hundreds
+of closes. The present spread matters where the class was judged on noise
+alone. A channel enabled 1.2 ms before a 6 dB carrier judged that noise as
+noisy, not very noisy, and the carrier's false lock kept the flag, which the
+spread of the carrier itself now refuses. The slow miss is kept in bits 33:18 of context word
 113 and through a gap block.
 
 For example, a clean carrier handed over at a residual of 900 Hz at 0.5 Mb/s
@@ -634,13 +679,23 @@ flag, and a wrong one can keep it too (``runs/ber/multih_correlative_acquisition
 
 At 6 dB the acquisition mostly hands over wrong. In the model test's 6 dB
 bursts (seeds 9300 to 9315, 10 kHz) the main trellis takes over within 0.08
-symbol and 2.1 kHz of the carrier in 4 of 16 bursts at 1.5 Mb/s and 1 of 16
-at 0.5 Mb/s. The others hand over 0.18 to 0.47 symbol off, 1.8 to 19 kHz
-off, or both, because during the search the frequency word wanders 10 to
-38 kHz from the carrier and no window's residual stands out, and the loops
-do not pull that in at 6 dB. A right lock keeps 8 to 13% wrong bits at
-1.5 Mb/s and about 11% at 0.5 Mb/s over blocks 45 to 99, and a false one
-22 to 33%.
+symbol and 2.1 kHz of the carrier in 4 of 16 bursts at 1.5 Mb/s and 2 of 16
+at 0.5 Mb/s. The others hand over up to 0.47 symbol off, up to 19 kHz off,
+or both. During the search the frequency word wanders up to 38 kHz from the
+carrier, but that is not the main cause. With both frequency loops open and
+the carrier exactly on frequency, the least residual picks the window
+nearest the carrier's timing in only 37 of 184 searches at 1.5 Mb/s and 28
+of 185 at 0.5 Mb/s (119 of 173 and 70 of 159 at 10 dB), where chance gives
+1 in 12. At 6 dB the differential trellis confirms about 57% of its closes
+at the right timing and 53 to 55% at a wrong one, so a window's residual is
+mostly noise. Windows of 128 s, 5.6 times the closes and 75 blocks of
+search, still pick the nearest window in under half the searches, and the
+block 30 limit leaves room for windows of 37 to 39 s at most
+(``runs/multih-correlative-flag-03``). A right lock keeps 8 to 13% wrong
+bits at 1.5 Mb/s over blocks 45 to 99, and a false one 20 to 33%. At
+0.5 Mb/s a hand-over 1 to 2 kHz off keeps that offset under the main
+trellis to block 99, its decisions taking up the rotation, with 11 to 22%
+wrong bits.
 
 Without the slow test the flag was set in those locks by block 28, and 28
 of the 32 bursts had flagged records with more than a third of their bits
@@ -652,13 +707,28 @@ against 0.77 to 0.82, the rms quadrature over the projection 0.53 to 0.61
 against 0.57 to 0.70, and the decided branch leads the next one by 48 to 54
 against 51 to 59 (more in a false lock). A one-symbol differential decision
 agrees with the main trellis in 83 to 87% of the closes in both. The slow
-test therefore keeps the flag off at 6 dB in every burst of the model test
-and in 465 of the lock checks' 480 arrival bursts at 6 dB, and 9 of the
-others still flag a false lock. In the one we traced (0.5 Mb/s, 1.2 ms of
-noise ahead, arrival seed 65) the noise class was judged on the noise alone
-as noisy, not very noisy, so the slow test did not apply. The 6 dB limits of
+test therefore keeps the flag off every false lock of the model test's 6 dB
+bursts, and 4 of the lock checks' 480 arrival bursts at 6 dB flag a false
+lock (5 records over a third wrong, against 9 bursts and 89 records while
+the slow test followed the noise class alone). The 6 dB limits of
 ``doc/engines.rst`` are missed until the acquisition hands over right there
-(``tests/known_failures.txt``, ``runs/multih-correlative-flag-02``).
+(``tests/known_failures.txt``, ``runs/multih-correlative-flag-02``,
+``runs/multih-correlative-flag-03``).
+
+Between 8 and 12 dB the acquisition also locks falsely in many bursts, and
+the slow test lets part of those locks keep the flag. The lock checks'
+``noisy`` rows start carriers of 8, 10 and 12 dB with a random phase and
+timing at five offsets within 10 kHz (16 seeds, 70 blocks). Of the 80
+bursts of each rate and level, 62 to 69 lock falsely at 8 dB, 26 to 54 at
+10 dB and 6 to 32 at 12 dB (over 15% wrong bits from block 45), and 125 of
+the 720 keep a false lock under the flag, from 3 at 1.5 Mb/s and 8 dB to 27
+at 0.5 Mb/s and 12 dB. At the end of the burst the slow miss of a false lock
+lies at 84 to 124 and that of a right one at 14 to 86, so the bar of 100
+lies inside the false locks' range. A bar of 90 (98 to hold) leaves 40 such
+bursts, but right locks at 0.5 and 1.0 Mb/s then get the flag later, because
+the slow miss starts at 116 and settles over 512 closes (25 blocks at
+0.5 Mb/s), and five more runs of the 12 dB fade check miss their flag in
+blocks 40 to 60 (``runs/multih-correlative-flag-03``).
 
 The flag is carried in context word 126 (``presence`` 8:0, ``present`` 9,
 ``miss`` 18:10, ``good`` 19, ``poor`` 29:20, ``noise`` 31:30) and word 127

@@ -198,13 +198,13 @@ void count_errors(const Run& r, long from, long offset, long& errors, long& coun
 }
 
 // Flagged records with more than a third of their bits wrong (a false lock),
-// aligned on the end of the burst
-long false_records(const Run& r) {
+// aligned on the end of the burst, records skip_from to skip_to - 1 left out
+long false_records(const Run& r, std::size_t skip_from = 0, std::size_t skip_to = 0) {
   long offset = 0;
   align(r, static_cast<long>(r.got.size()) - 300, 200, offset);
   long count = 0;
   for (std::size_t k = 0; k < r.locked.size(); k++) {
-    if (!r.locked[k]) continue;
+    if (!r.locked[k] || (k >= skip_from && k < skip_to)) continue;
     const long end = record_end(r, k);
     long wrong = 0;
     for (long j = r.first_index[k]; j < end; j++) wrong += wrong_bit(r, j, offset);
@@ -332,6 +332,34 @@ Outcome arrival(double rate, double lead, double ebn0, double offset, unsigned s
                  clear_after, before, flagged_wrong);
 }
 
+// Carrier from the channel's start at 8 to 12 dB within 10 kHz, random phase
+// and timing, 70 blocks. No time is set for the flag there, but no flagged
+// record may have more than a third of its bits wrong (a false lock).
+Outcome noisy(double rate, double ebn0, double offset, unsigned seed) {
+  std::mt19937_64 generator(700 + seed);
+  std::uniform_real_distribution<double> unit(0.0, 1.0);
+  Burst b = loud(rate, seed, 70);
+  b.offset = offset;
+  b.ebn0 = ebn0;
+  b.phase = 2 * kPi * unit(generator);
+  b.timing = 4.0 * unit(generator);
+  const Run r = run(b);
+  const long first = static_cast<long>(std::find(r.locked.begin(), r.locked.end(), true) - r.locked.begin());
+  const long false_locks = false_records(r);
+
+  // Share of wrong bits from block 45, flag or not, and the slow miss at the end
+  long offset_bits = 0;
+  align(r, static_cast<long>(r.got.size()) - 300, 200, offset_bits);
+  long wrong = 0;
+  for (long j = r.first_index[45]; j < static_cast<long>(r.got.size()); j++) wrong += wrong_bit(r, j, offset_bits);
+  const double share = static_cast<double>(wrong) / std::max(1L, static_cast<long>(r.got.size()) - r.first_index[45]);
+  return outcome(false_locks == 0,
+                 "noisy %.1f %2.0f dB %+5.1f kHz seed %2u: first flag block %3ld, flagged records over a third wrong %ld, "
+                 "wrong bits from block 45 %.3f, slow miss %u",
+                 rate / 1e6, ebn0, offset / 1e3, seed, first < static_cast<long>(r.locked.size()) ? first : -1L, false_locks,
+                 share, r.states.back().slow_miss >> 8);
+}
+
 // Noise alone at the level of a loud carrier at 10 dB and at that of a
 // 482 LSB carrier at 30 dB (16 to 27 LSB rms a rail), where the flag must
 // never set
@@ -346,6 +374,9 @@ Outcome noise_alone(double rate, unsigned seed, bool quiet) {
   return outcome(set == 0, "noise %.2f %3.0f LSB rms seed %2u: flagged blocks %ld of 1000", rate / 1e6, sigma, seed, set);
 }
 
+// 70 dB fade of 300 us at 12 dB: flag in blocks 40 to 60, cleared in the
+// fade, back within 3 blocks and kept, and no false lock under it outside
+// blocks 61 to 64, which end in the fade or hold its end
 Outcome fade(double rate, unsigned seed) {
   Burst b = loud(rate, seed, 90);
   b.ebn0 = 12.0;
@@ -362,9 +393,11 @@ Outcome fade(double rate, unsigned seed) {
     if (r.locked[k]) back = static_cast<long>(k) - 64;
   }
   const bool stays = back >= 0 && all_set(r.locked.begin() + 64 + back, r.locked.end());
-  return outcome(before && cleared && back >= 1 && back <= 3 && stays,
-                 "fade %.1f seed %2u: set 40-60 %d, cleared %d, back after %ld blocks, stays %d", rate / 1e6, seed,
-                 before, cleared, back, stays);
+  // The records that hold the fade lose their bits there
+  const long false_locks = false_records(r, 61, 65);
+  return outcome(before && cleared && back >= 1 && back <= 3 && stays && false_locks == 0,
+                 "fade %.1f seed %2u: set 40-60 %d, cleared %d, back after %ld blocks, stays %d, flagged records over a third wrong %ld",
+                 rate / 1e6, seed, before, cleared, back, stays, false_locks);
 }
 
 Outcome stop(double rate, unsigned seed) {
@@ -589,6 +622,15 @@ int main(int argc, char** argv) {
             for (double offset : {-10e3, -4.4e3, 2.3e3, 8.9e3, 10e3}) {
               jobs.push_back([=] { return arrival(rate, lead, ebn0, offset, 50 + seed); });
             }
+          }
+        }
+      }
+    }
+    if (wanted("noisy")) {
+      for (double rate : {0.5e6, 1.0e6, 1.5e6}) {
+        for (double ebn0 : {8.0, 10.0, 12.0}) {
+          for (double offset : {-10e3, -4.4e3, 2.3e3, 8.9e3, 10e3}) {
+            jobs.push_back([=] { return noisy(rate, ebn0, offset, 40 + seed); });
           }
         }
       }
