@@ -884,6 +884,6 @@ engine takes 25,084 to 25,091 LUT equivalents, 16,592 to 16,595 flip-flops,
 multipliers that the device leaves each engine and the requirements' estimate
 of 7,500 LUTs. The trellis unit alone is 12,493 of them at 62b9e35. Timed
 alone (``make multih-correlative-engine-timing``, seeds 1 to 4) the engine
-reaches 75.66, 76.69, 75.00 and 77.85 MHz at e0444b2 against 100 MHz.
+reaches 92.30, 94.12, 89.86 and 92.04 MHz at 863a6fd against 100 MHz.
 ``doc/multih_correlative.rst``
 (Size) gives the parts and the runs.

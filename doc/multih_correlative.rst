@@ -219,9 +219,9 @@ transfer requested in an odd clock has moved the grants by one.
 
 The hold and the step's kind are decided from registers, because they sit in
 series with the step request into the unit. In the odd clock before a turn
-the engine writes whether the turn's slot will be busy in the unit, will
-have a deferred request waiting and will have its step ending (from the
-unit's ``busy_kept`` and ``ending_next``), and the close module compares the
+the engine writes whether the turn's slot will be running, will be busy in
+the unit, will have a deferred request waiting and will have its step
+ending (from the unit's ``busy_kept`` and ``ending_next``), and the close module compares the
 lock count that the ring's stage 0 takes then with the slot's plan (search
 start and fast point). A close posts its step only in an even clock, so in
 the odd clock only a deferred request can enter the unit, and the engine
@@ -335,8 +335,12 @@ clock by themselves (Size). So the unit reads chunk k a clock before its read
 k, chunk 0 in the grant's own clock, and the sum still meets the
 normalization in G+k+1. That read must not wait for the whole grant decision,
 so the grant comes from registers. A request that is already waiting is
-chosen a clock ahead, with the read count, the last granted slot and the
-differential age as they will stand then. The request written in the last
+chosen a clock ahead. Only a clock without a grant can be followed by such
+a grant, so the choice is formed as if the present clock had none, from the
+last granted slot and the differential age as they stand, and the grant
+leaves its path. The fresh request's tests of the read and the differential
+age come from registers too, and so does whether the step being read is a
+transfer. The request written in the last
 clock is granted only when no waiting one is, so it now goes after a waiting
 request that slot order would have put behind it. In an idle unit a request
 still has its grant in the next clock.
@@ -1084,6 +1088,25 @@ presence vote into its restart limit compare, seed 4 on the ring's clock
 through the hold into the step request (12.85 ns) and seed 1 on the block
 end's capture into its flush test, each with most of its delay in routing.
 
+The decisions behind those paths are now formed a clock ahead or held in
+registers of their own (Symbol close, Grant, Block control), and three
+searches that synthesis had mapped to chains of ten LUTs or more (the
+ring's leading one, the front end's fit test and the close module's gain
+decrement) are written as shallow logic. Nothing the engine computes moved.
+Every register formed ahead has an assertion against what it stands for,
+and the engine bench gives the check counts and throughput clocks of the
+same RTL without these changes (``runs/multih-correlative-engine-08``). Merged with the area round and the
+close module's acquisition changes (863a6fd), the engine takes 14,717 LUT4,
+3,315 CCU2C and 553 TRELLIS_DPR16X4 (23,559 LUT equivalents, 13 more than
+main's engine at dfa611b), 16,541 flip-flops and 26,185 logic cells after
+packing, and reaches 92.30, 94.12, 89.86 and 92.04 MHz on seeds 1 to 4. Its
+worst paths are the close module's timing error from clock 1's registers
+(seed 2, 10.62 ns), the unit's first read into the step's amplitude index
+(seed 3, 11.13 ns), the ring's timing increment (seed 4, 10.86 ns) and the
+close module's square table through the search residual's growth (seed 1,
+10.83 ns, 4.85 ns of it the EBR's clock to output). Every seed is above the
+87.6 MHz of the earlier 16-state engine and below the 100 MHz target.
+
 The deferred differential error (cd74373) adds 64 flip-flops and their
 read and write selection to the close module. Synthesis by part gives the
 close module 3,188 LUT equivalents at cd74373 against 3,029 at b4cf4c7
@@ -1523,7 +1546,10 @@ yet free when a slot of a higher rank has its load in.
 
 When the slot is free, the start writes the unit's amplitude and posts a load
 transfer, the ring takes its words as the slot passes stage 4, and the close
-module and the unit take their slot state. The test for a free slot is
+module and the unit take their slot state. The ring takes the load in the
+odd clock of the start's slot, and that test is registered in the even clock
+before, so the ring, the close module and the unit see the load from a
+register. The test for a free slot is
 registered. Once a slot is idle, each of its terms can only change towards a
 start until the start itself, so a test a clock old never starts a slot too
 soon, and a simulation assertion checks that the present test agrees at every
@@ -1560,19 +1586,22 @@ logic and is kept apart so that the acquisition rules can be redone. It posts
 the step in clock 0, with its kind taken from the ring's lock count and the
 schedule, takes the results of the slot's last step in clock 0 (from the
 unit's last stage when the step ends in clock 1), looks up the schedule by
-scale and noise class in clock 1, forms the errors and gain codes in clock 2,
+scale and noise class in clock 1 (with its compares of the lock count
+against the search end and the timing start), forms the errors and gain
+codes in clock 2,
 and the timing step and integrator term for clock 4 and the phase and
 frequency steps, lock flag and count for clock 5. Two shifters form the five
 gain terms, the timing terms in clock 3 and the phase and frequency terms in
 clock 4. The timing integrator's code is zero for a slot of noise class 2, as
 in the class (``doc/waveforms.rst``, Acquisition). The quality test keeps a
-slow miss per slot beside the fast one. It is written in the test's first
-clock, and its two compares join the pass and hold results two clocks later
-for a slot of noise class 2 or one whose settled spread reads very noisy
-(``doc/waveforms.rst``, Lock flag). For that spread test the ring hands
-over the spread times 64 sqrt(scale), which it forms for its noise judgment
-in the clock of the quality result, and the close module compares it in the
-next clock with 80 times the envelope. A close sample whose slot still has a load or store waiting, or a
+slow miss per slot beside the fast one. It is read in the odd clock before
+the test, in which only a load writes, to another slot, and written in the
+test's first clock, and its two compares join the pass and hold results two
+clocks later for a slot of noise class 2 or one whose settled spread reads
+very noisy (``doc/waveforms.rst``, Lock flag). For that spread test the ring
+hands over the spread times 64 sqrt(scale), which it forms for its noise
+judgment in the clock of the quality result, and the close module compares
+it in the next clock with 80 times the envelope. A close sample whose slot still has a load or store waiting, or a
 step that does not end by clock 1, is not entered, and its sample is read
 again in the next turn.
 
@@ -1622,7 +1651,13 @@ ready from clock 18, while the unit's results come from clock 29 on. The vote
 is then a 25-bit compare in the clock before the result, on the unit's
 ``ending`` outputs, and the presence, its flag and the count of poor closes
 are written in the result's clock, which only chooses between the two
-outcomes. Close n + 1 may enter a clock before close n's result and reads
+outcomes. The new flag is compared on the presence before the vote. The
+level after a vote never falls as the level before it rises, so each flag
+and vote has a least presence that gives the flag (86 and 103 for a vote
+for and against a present carrier, 154 and 171 for an absent one), and the
+limit flag compares the run before the vote with the limit less one. An
+initial block checks both against the vote's add and the run's increment
+at every value. Close n + 1 may enter a clock before close n's result and reads
 the presence in its clock 2, so it steers with close n's vote, as the class
 does (review row 57). A quotient of 2^30 or more, or a threshold that does
 not fit in 25 bits, never votes, because no size can exceed it. Two
@@ -1685,7 +1720,9 @@ locked after the sample, whether a drift loss, an arrival or a restart dropped
 the lock. The class clears it at the end of such a sample, after the timing
 NCO has taken the old value, and the ring's NCO sum of clock 1 has taken it
 too. A close adds the integrator term in stage 3 and holds the sum within
-rate / 512, or rate / 4,096 when the slot's noise class is not clean. In clock
+rate / 512, or rate / 4,096 when the slot's noise class is not clean. The
+ring forms both bounds in the even clock before the move, while stage 2
+holds still, so the clamp does not wait on the noise class. In clock
 2 the close module adds three times the phase loop's stretch (6 for 768
 symbols after the hand-over, 3 for the next 768) to a clean carrier's two
 timing codes, unless a code is 0 (``doc/waveforms.rst``, Bit-clock error).
@@ -1709,7 +1746,10 @@ The context then goes from the store side, the chunk memory and the scalar
 registers into the store buffer (1,024 x 36, slot and block parity), one
 word a clock, and the shared finalizer (K = 1) sends the record and the
 store. The store side's lane word is registered on the way, so the lane
-memories' read and the choice of the word fall in different clocks. The slot
+memories' read and the choice of the word fall in different clocks, and the
+scalar word is chosen a clock ahead from the count. The lanes' read address
+takes the count only while a register says the block end is storing, and the
+best survivor's state otherwise. The slot
 may start its next block meanwhile, and the next block end waits for the
 store buffer writes. The finalizer takes the next ready slot
 after the one it served last, because with the lowest slot first a slot's
