@@ -114,8 +114,8 @@ schedule did not move by a clock. At 863a6fd the restart case gives
 three throughput margins are unchanged, and all 20 planted faults of the
 merged bench are caught. The trellis, reduced-state and ring benches gave
 the counts of 376a293 (52,748 to 162,140, 15,620 to 146,620 and 2,112,043
-to 2,154,684 a seed) after each change to their modules, but were not run
-at 863a6fd.
+to 2,154,684 a seed) after each change to their modules and at e2da04e
+(the RTL of 863a6fd), and ``make lint`` passes there.
 
 Not run or not checked
 ----------------------
