@@ -178,17 +178,19 @@ list gives every open item with its cause.
    engines page allows, and `full_load` runs 44.9 blocks, so each of its
    multi-h channels keeps 29 to 31 compared packets (review row 63). Every
    compared multi-h packet equals the transmitted bits. Every multi-h channel
-   that acquires does so in time but channel 2 of `multih_clean`, a
-   noise-free 0.5 Mb/s carrier that locks wrongly after its first search and
-   acquires after its restart at bit 1,236 against 1,228; with the restart
-   of d2e821e alone it acquired at 1,188 and with the bit-clock timing loop
-   alone at 1,364, and why the two together leave it 8 bits late was not
-   traced. One of its stamps before that acquisition lies 453 ns early.
-   `multih_ppm` (six noise-free carriers, bit clocks 250 to 1,000 ppm off)
-   fails 14 checks (85 before the timing loop): stamps of the 0.5 Mb/s
-   channels at -1,000 and +600 ppm, and channel 14 (0.5 Mb/s, -250 ppm),
-   which never sets its flag. `sram_load` channel 28 (1.5 Mb/s, noisy, 25
-   blocks) is never found since the same merge (not traced). `multih_6db`
+   that acquires does so in time. Channel 2 of `multih_clean`, a noise-free
+   0.5 Mb/s carrier that locks wrongly after its first search, acquires in
+   time since the restart counts a passed quality test down instead of
+   clearing the run of failed ones (1c2fb25, `runs/multih-acquisition-ppm-02`),
+   but three of its packets sent before that acquisition with NOLOCK set
+   are stamped 353 to 847 ns off. `multih_ppm` (six noise-free carriers,
+   bit clocks 250 to 1,000 ppm off) fails 15 checks (85 before the timing
+   loop): stamps of the 0.5 Mb/s channels at -1,000 and +600 ppm, and
+   channel 14 (0.5 Mb/s, -250 ppm), whose restarts each keep a wrong lock's
+   frequency word, so its searches start 4.5 to 13.5 kHz off and it never
+   sets its flag. `sram_load` channel 28 (1.5 Mb/s, noisy, 25 blocks) locks
+   wrongly after the search that follows its carrier's arrival (why was not
+   found), and its restart needs 9.4 blocks, more than the burst has left. `multih_6db`
    (6 dB, 10 kHz, 0.5 and 1.5 Mb/s) fails 32 checks: every packet equals the
    model, but neither channel sets its flag (Model, 6 dB, below). Most
    multi-h bursts of the other cases are shorter than block 30 and 1,024
@@ -205,7 +207,7 @@ list gives every open item with its cause.
    0.48, 0.57 and 0.62 dB with its loops at 1.5, 1.0 and 0.5 Mb/s
    (`runs/multih-reduced-state-01`), and its flag (lock, presence and
    decision quality) holds no wrong bit in 960 noise-free bursts within
-   10 kHz. The model test passes 132 of its 161 checks at 29ea16c
+   10 kHz. The model test passes 135 of its 161 checks at dfa611b
    (`model-test_multih_correlative` gives each miss).
 
    - *Noise-free acquisition.* Because the engine must know every loop error
@@ -224,38 +226,64 @@ list gives every open item with its cause.
      poor quality keeps the frequency word and resumes at the close before
      the search, so over 96 seeds of the lock checks 136 of 168 restarted
      0.5 Mb/s bursts acquire by block 30 (132 before) and 8 do not acquire
-     within 44 blocks (26 before).
+     within 44 blocks (26 before). Since 1c2fb25 a passed quality test
+     counts the failed ones down rather than clearing them, so a wrong lock
+     whose miss share dips under the bar restarts about 90 symbols sooner;
+     the lock checks' transmitted bursts fail as before (39 of 960, 13 at
+     block 38 or later instead of 15), and the arrival check's clean
+     0.5 Mb/s bursts at 30 dB fail 12 of 480 instead of 7, because the
+     earlier restart moves the second search against the data
+     (`runs/ber/multih_correlative_checks.txt` at dfa611b).
    - *Bit-clock error.* Since 679840f and b7909a1 the timing integrator is
      held within rate / 512 for a clean carrier (rate / 4,096 for a noisy
      one), at zero outside the lock, and a clean carrier's timing codes rise
      after the hand-over, so the model test's noise-free bursts at 200 to
-     1,000 ppm decode every flagged bit (none held the flag before). Ten of
-     its 18 bit-clock checks still miss: stamps of 210 to 270 ns at
+     1,000 ppm decode every flagged bit (none held the flag before). Seven
+     of its 18 bit-clock checks still miss: stamps of 210 to 270 ns at
      0.5 Mb/s while the main trellis holds the timing for 64 symbols after
-     the hand-over, two 1.5 Mb/s bursts at -748 and -960 ppm whose search
-     walk lands up to 0.43 symbol off and never hold the flag, and four
-     bursts that lock wrongly first and flag only in blocks 37 to 39
-     (`runs/multih-timing-ppm-01`, `doc/waveforms.rst`, Bit-clock error).
+     the hand-over, two 1.5 Mb/s bursts at -748 and -960 ppm whose walk
+     lands 0.23 symbol or more off, from where the differential loop walks
+     away, so they never hold the flag, and three bursts that lock wrongly
+     first and flag only in blocks 37 and 38. Shorter 1.5 Mb/s search
+     windows mended the two bursts but let 20 dB carriers lock falsely
+     under the flag (`runs/multih-timing-ppm-01`,
+     `runs/multih-acquisition-ppm-02`, `doc/waveforms.rst`, Bit-clock error).
    - *6 dB.* The acquisition hands over within 0.08 symbol and 2.1 kHz of the
-     carrier in only 4 of the model test's 16 bursts at 1.5 Mb/s and 1 of 16
-     at 0.5 Mb/s, and no statistic we traced tells those false locks from
-     right ones. Since 0722064 a very noisy carrier sets the flag only while
-     its slow share of unconfirmed closes is at 100/256 or below, which a
-     right lock meets from about 7 dB, and since 658abc2 it holds its timing
-     integrator, which wrong decisions wound up into a slip within 100
-     blocks. So no 6 dB burst of the model test flags a false lock (15 and 16
-     of 16 did), and 9 of the lock checks' 480 arrival bursts at 6 dB do
-     (463 did), but the engines page's 6 dB flag limits are missed in every
-     burst, right locks from 7 to 12 dB get the flag up to 10 blocks later at
-     0.5 Mb/s (blocks 33 to 37 instead of 27), and a very noisy carrier does
-     not follow a bit-clock error (`runs/multih-correlative-flag-02`).
+     carrier in only 4 of the model test's 16 bursts at 1.5 Mb/s and 2 of
+     16 at 0.5 Mb/s. The search is the cause. With its frequency loops open
+     and the carrier exactly on frequency, its least window residual picks
+     the timing nearest the carrier in 37 of 184 searches at 1.5 Mb/s and
+     28 of 185 at 0.5 Mb/s, because at 6 dB the differential trellis
+     confirms about 57% of its closes at the right timing and 53 to 55% at
+     a wrong one. Windows of 128 symbols at 0.5 Mb/s (384 at 1.5 Mb/s), far
+     past block 30, still pick right in under half, so a right 6 dB hand-over needs another
+     acquisition statistic (`runs/multih-correlative-flag-03`). At 0.5 Mb/s
+     a hand-over 1 to 2 kHz off keeps that offset under the main trellis,
+     with 11 to 22% wrong bits. A very noisy carrier sets the flag only
+     while its slow share of unconfirmed closes is at 100/256 or below
+     (0722064), and since 3668d4d that test also applies to any carrier
+     whose spread reads very noisy at the close. So no 6 dB burst of the
+     model test flags a false lock, and 4 of the lock checks' 480 arrival
+     bursts at 6 dB do (9 before, 463 before 0722064). The engines page's
+     6 dB flag limits are missed in every burst, three right 1.5 Mb/s locks
+     get the flag only in blocks 38 to 44, right locks from 7 to 12 dB get
+     it up to 10 blocks later at 0.5 Mb/s, and a very noisy carrier does
+     not follow a bit-clock error (`runs/multih-correlative-flag-02`, `-03`).
+   - *8 to 12 dB.* From a random phase and timing within 10 kHz the
+     acquisition locks falsely in 62 to 69 of 80 bursts at 8 dB, 26 to 54
+     at 10 dB and 6 to 32 at 12 dB, and 125 of the lock checks' 720 `noisy`
+     bursts keep a false lock under the flag, because the slow miss share
+     of those locks (84 to 124) straddles the bar of 100. A bar of 90 leaves
+     40 such bursts but delays right locks at 0.5 and 1.0 Mb/s, so it was not
+     built. The fade check, which now also fails on false records, finds two
+     12 dB false locks under the flag (`runs/multih-correlative-flag-03`).
    - *Other noise.* With noise and offsets up to 100 kHz acquisition fails
      more runs than the class with its own step's error did
      (`runs/ber/multih_correlative_acquisition.rst`), two of 32 bursts at
      14 dB and 0.5 Mb/s lock falsely (not traced), and with its loops at
      1.0 Mb/s it slips at 9 dB (not looked for). A carrier that arrives after
      its channel starts restarts the acquisition once its envelope rises well
-     above the floor (review row 62); with 0.3 or 1.2 ms of noise ahead, 7 of
+     above the floor (review row 62); with 0.3 or 1.2 ms of noise ahead, 12 of
      480 bursts at 30 dB miss the flag limits counted from the carrier, and
      31 of 960 at 14 or 20 dB keep a false lock under the flag (`arrival` and
      `between` rows of `runs/ber/multih_correlative_checks.txt`). Noise alone
