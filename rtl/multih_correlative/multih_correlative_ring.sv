@@ -13,6 +13,7 @@ module multih_correlative_ring (
 
   // Sample of the slot whose turn starts
   output logic [1:0]  turn_slot,
+  output logic        turn_odd,
   output logic        turn_start,
   input  logic        sample_valid,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -30,8 +31,8 @@ module multih_correlative_ring (
   output logic [13:0] close_lock_count,
   output logic [19:0] close_power,
   output logic [1:0]  close_noise,
-  output logic [13:0] next_lock_count,         // close_lock_count of the next clock, odd clocks
-  output logic [1:0]  next_noise,              // close_noise of the next clock, odd clocks
+  output logic [13:0] next_lock_count,         // close_lock_count of the next clock without a load, odd clocks
+  output logic [1:0]  next_noise,              // close_noise of the next clock without a load, odd clocks
   input  logic [31:0] close_timing_step,       // clock 4 of the close sample
   input  logic [31:0] close_integral_step,     // clock 4
   input  logic [31:0] close_phase_step,        // clock 5
@@ -176,15 +177,18 @@ module multih_correlative_ring (
   end
 
   assign turn_slot  = slot_at[0];
+  assign turn_odd   = odd;
   assign turn_start = !odd;
 
   slot_t stage [4];
 
   // Helpers
+  // The leading one, from a test of each bit against the bits above it,
+  // which maps to a shallow tree where a search from the bottom makes a chain
   function automatic logic [4:0] msb20(input logic [19:0] value);
     logic [4:0] position;
     position = '0;
-    for (int b = 0; b < 20; b++) if (value[b]) position = 5'(b);
+    for (int b = 1; b < 20; b++) if (value[b] && (value >> (b + 1)) == 20'd0) position |= 5'(b);
     return position;
   endfunction
 
@@ -384,7 +388,21 @@ module multih_correlative_ring (
 
   // A cleared pass reads entry 8, which is never written and holds zero, so
   // no gate sits between the RAM and the adders
-  assign accumulator_address = {1'b0, slot_at[3], odd};
+  // The address comes from a copy of the clock's slot and parity, written
+  // with the clock, because the clock's wide fan-out put long routes in
+  // front of the accumulator reads
+  logic [2:0] clock_next;
+  assign clock_next = rst ? 3'd0 : clock + 3'd1;
+
+  always_ff @(posedge clk) accumulator_address <= {1'b0, clock_next[2:1] - 2'd3, clock_next[0]};
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst) assert (accumulator_address == {1'b0, slot_at[3], odd})
+      else $error("accumulator address %0d at ring clock %0d", accumulator_address, clock);
+  end
+`endif
+
   assign accumulator_read    = stage[3].close || stage[3].restart ? 4'd8 : accumulator_address;
   assign accumulator_write   = stage[3].valid || stage[3].restart;
   assign store_address       = {slot_at[3], !stage[3].half, odd};
@@ -683,6 +701,39 @@ module multih_correlative_ring (
     return code == 6'd0 ? 32'd0 : wide << (code - 6'd1);
   endfunction
 
+  // Timing integrator bounds of the slot in stage 2, formed in the even
+  // clock before its move, while stage 2 holds still
+  logic signed [32:0] integral_limit, integral_floor;
+
+  function automatic logic signed [32:0] integral_bound(input logic [1:0] noise, input logic [31:0] rate);
+    return noise == 2'd0 ? 33'(rate >> 9) : 33'(rate >> 12);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!odd) begin
+      integral_limit <= integral_bound(stage[2].noise, stage[2].rate);
+      integral_floor <= -integral_bound(stage[2].noise, stage[2].rate);
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The leading-one test against a search from the bottom, at every power
+  initial begin
+    for (int value = 0; value < 1 << 20; value++) begin
+      logic [4:0] position;
+      position = '0;
+      for (int b = 0; b < 20; b++) if (value[b]) position = 5'(b);
+      assert (msb20(20'(value)) == position) else $error("power %0d: leading one %0d", value, msb20(20'(value)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && odd) assert (integral_limit == integral_bound(stage[2].noise, stage[2].rate) &&
+                             integral_floor == -integral_limit)
+      else $error("slot %0d integrator bounds formed ahead differ", slot_at[2]);
+  end
+`endif
+
   // Stage moves, every odd clock
   slot_t loaded;
 
@@ -717,9 +768,10 @@ module multih_correlative_ring (
 
   assign load_done = odd && load && load_slot == slot_at[3] && !rst;
 
-  // What stage 0 takes at the end of an odd clock, for the close module's compares
-  assign next_lock_count = load && load_slot == slot_at[3] ? load_lock_count : lock_count_final;
-  assign next_noise      = load && load_slot == slot_at[3] ? load_noise : stage[3].noise;
+  // What stage 0 takes at the end of an odd clock without a load, for the
+  // close module's compares, which choose the loaded words themselves
+  assign next_lock_count = lock_count_final;
+  assign next_noise      = stage[3].noise;
 
   slot_t acquisition;
 
@@ -828,11 +880,10 @@ module multih_correlative_ring (
         moved.lock_level = moved.lock_level + 24'(level_difference >>> 10);
 
         if (moved.close) begin
-          logic signed [32:0] integral, limit;
+          logic signed [32:0] integral;
           integral = 33'(moved.integral) + 33'(integral_step);
-          limit    = moved.noise == 2'd0 ? 33'(moved.rate >> 9) : 33'(moved.rate >> 12);
-          if (integral > limit)       integral = limit;
-          else if (integral < -limit) integral = -limit;
+          if (integral > integral_limit)      integral = integral_limit;
+          else if (integral < integral_floor) integral = integral_floor;
           moved.integral    = integral[31:0];
           moved.phase_class = moved.phase_class ^ !moved.parity;
           moved.parity      = !moved.parity;
