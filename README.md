@@ -147,24 +147,24 @@ list gives every open item with its cause.
    bridge into the network registers (clk125), the receive FIFO's Gray
    decode (rx_clk) and the channelizer's reset copy (dsp_clk). Hold and
    seeds 2 to 4 are not checked, and no bitstream of a release run exists.
-3. **Multi-h engine timing.** Alone the correlative engine reaches
-   75.66, 76.69, 75.00 and 77.85 MHz on seeds 1 to 4 against its 100 MHz target
-   (`make multih-correlative-engine-timing` at e0444b2, which runs the four
-   seeds and fails when any is below the target), at or above the engines' 75 MHz
-   but below 87.6 to 98.7 MHz of the earlier 16-state engine. The
-   correlation chunk is registered before the base add and read a clock
-   ahead (`runs/multih-correlative-engine-06`), and the close's step request
-   is formed from registers written a clock before the turn
-   (`runs/multih-correlative-engine-07`); before the bit-clock timing loop
-   was merged that gave 82.30 to 84.15 MHz on seeds 1 to 3. The worst paths
-   now run through the close module's presence vote into its restart limit
-   compare (seeds 2 and 3), from the ring's clock through the hold into the
-   step request (seed 4) and from the block end's capture into its flush
-   test (seed 1), all with most of their delay in routing. The engine takes
-   25,179 LUT equivalents alone (15,935 LUT4, 3,460 CCU2C, 581
-   TRELLIS_DPR16X4), 16,588 flip-flops, 40 EBR and 44 multipliers. Since
-   e0444b2 a seed whose nextpnr stops before routing ends fails instead of
-   reporting the placer's estimate.
+3. **Multi-h engine timing.** Alone the correlative engine reaches 92.30,
+   94.12, 89.86 and 92.04 MHz on seeds 1 to 4 against its 100 MHz target
+   (`make multih-correlative-engine-timing` at 863a6fd, the RTL of ba4fe41,
+   which runs the four seeds and fails when any is below the target), above
+   the engines' 75 MHz and above the 87.6 MHz of the earlier 16-state
+   engine's worst seed. Decisions of the close module, block control, the
+   ring and the grant are formed a clock ahead or held in registers, each
+   with an assertion against what it stands for, and three searches that
+   synthesis mapped to long chains are written as shallow logic, with
+   nothing the engine computes changed (`runs/multih-correlative-engine-08`).
+   The worst paths are the unit's first read into the step's amplitude
+   index (seed 3, 11.13 ns), the close module's square-table EBR into the
+   search residual (seed 1, 10.83 ns, 4.85 ns of it clock to output), the
+   ring's timing increment (seed 4) and the close module's timing error
+   (seed 2). The engine takes 23,559 LUT equivalents alone (14,717 LUT4,
+   3,315 CCU2C, 553 TRELLIS_DPR16X4), 16,541 flip-flops, 40 EBR and 44
+   multipliers. A seed whose nextpnr stops before routing ends fails
+   instead of reporting the placer's estimate.
 4. **Multi-h detector.** Both multi-h engines of the top run the 64-state
    correlative detector since 7d222ad. The 16-state detector before it
    (`MultihDemodulator`, still in the model for its tests and the error-rate
