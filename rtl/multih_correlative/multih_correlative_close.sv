@@ -30,8 +30,8 @@ module multih_correlative_close (
   input  logic [13:0] close_lock_count,
   input  logic [19:0] close_power,
   input  logic [1:0]  close_noise,
-  input  logic [13:0] next_lock_count,      // the next clock's close_lock_count, odd clocks
-  input  logic [1:0]  next_noise,           // the next clock's close_noise, odd clocks
+  input  logic [13:0] next_lock_count,      // the next clock's close_lock_count without a load, odd clocks
+  input  logic [1:0]  next_noise,           // the next clock's close_noise without a load, odd clocks
   input  logic [8:0]  close_index,
   input  logic [31:0] close_timing,
   input  logic        close_ending,         // the slot's last step ends in this clock
@@ -285,9 +285,25 @@ module multih_correlative_close (
     return factor[2] ? -size : size;
   endfunction
 
+  // The error shifted left by code - 1, as a shift by the code with the low
+  // bit dropped, which keeps the decrement off the shifter
   function automatic logic [31:0] gain_term(input logic signed [31:0] error, input logic [5:0] code);
-    return code == 6'd0 ? 32'd0 : 32'(error) << (code - 6'd1);
+    return code == 6'd0 ? 32'd0 : 32'((33'(unsigned'(error)) << code) >> 1);
   endfunction
+
+`ifndef SYNTHESIS
+  // A shift routes each bit alone, so one bit at a time covers every error
+  initial begin
+    for (int code = 0; code < 64; code++) begin
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        logic [31:0] error;
+        error = 32'd1 << bit_index;
+        assert (gain_term(error, 6'(code)) == (code == 0 ? 32'd0 : error << (code - 1)))
+          else $error("gain term of bit %0d at code %0d differs", bit_index, code);
+      end
+    end
+  end
+`endif
 
   // Schedule points in symbols for a scale and noise class
   typedef struct packed {
@@ -355,15 +371,32 @@ module multih_correlative_close (
 
   // Lock count against the plan, compared in the odd clock before the close
   // from what the ring's stage 0 takes then, because the plan's choice and
-  // the compare ran in series with the step request
+  // the compare ran in series with the step request. A load in that clock
+  // gives stage 0 the loaded count instead. The loaded words hold from the
+  // loader's reads to the load, so their compares are kept in registers and
+  // the load only chooses.
   logic past_search, quick;
+  logic load_past_search, load_quick;
 
   always_ff @(posedge clk) begin
-    logic [1:0] scale;
-    scale     = load && load_slot == next_slot ? load_loop[31:30] : settings_memory[next_slot].scale;
-    past_search <= next_lock_count >= plan_of(scale, next_noise).search_start;
-    quick     <= next_lock_count < plan_of(scale, next_noise).fast;
+    load_past_search <= load_lock_count >= plan_of(load_loop[31:30], load_noise).search_start;
+    load_quick       <= load_lock_count < plan_of(load_loop[31:30], load_noise).fast;
+    if (load && load_slot == next_slot) begin
+      past_search <= load_past_search;
+      quick       <= load_quick;
+    end else begin
+      past_search <= next_lock_count >= plan_of(settings_memory[next_slot].scale, next_noise).search_start;
+      quick       <= next_lock_count < plan_of(settings_memory[next_slot].scale, next_noise).fast;
+    end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && load) assert (load_past_search == (load_lock_count >= plan_of(load_loop[31:30], load_noise).search_start) &&
+                              load_quick == (load_lock_count < plan_of(load_loop[31:30], load_noise).fast))
+      else $error("slot %0d loaded plan compares %b%b formed ahead differ", load_slot, load_past_search, load_quick);
+  end
+`endif
 
   // Clock 0: the step goes to the unit, its kind from the ring's lock count.
   // A restarting close runs as the close before the timing search, with the
@@ -457,6 +490,9 @@ module multih_correlative_close (
     logic [4:0]         acquisition;
     logic [4:0]         timing_code, timing_integral_code;
     logic [13:0]        lock_count;
+    logic               searching;         // lock count before the search end
+    logic               timing_due;        // timing start reached, or the clean carrier's early start
+    logic               timing_differential;
     logic               locked;
     logic [1:0]         noise;
   } first_t;
@@ -515,6 +551,14 @@ module multih_correlative_close (
     if (load) deferred[load_slot] <= load_deferred;
 
     plan                        <= p;
+    // The plan's compares of clock 2 are made here, off the timing error's
+    // path. A clean carrier's timing loop also starts once its lock passes
+    // the quality test, whose verdict of the slot's last close was written in
+    // clock 15 of that close.
+    first.searching             <= differential && taken.lock_count < p.search_end;
+    first.timing_due            <= taken.lock_count >= p.timing_start ||
+                                   (taken.noise == 2'd0 && taken.lock_count >= p.settled_start && good[taken.slot]);
+    first.timing_differential   <= differential && !(taken.lock_count < p.search_end) && taken.walk == 4'd0;
     first.valid                 <= taken.valid && !rst;
     first.slot                  <= taken.slot;
     first.tracking              <= tracking;
@@ -593,7 +637,7 @@ module multih_correlative_close (
 
     // The hypothesis and the place in its window come from the slot's
     // position, which every differential close moves on by one
-    searching  = first.differential && first.lock_count < plan.search_end;
+    searching  = first.searching;
     hypothesis = first.hypothesis;
     window_end = searching && first.place == plan.window - 8'd1;
 
@@ -610,16 +654,11 @@ module multih_correlative_close (
 
     // The timing error comes from the main trellis or from the differential
     // one, never both in one close, so one small product serves
-    timing_differential = first.differential && !searching && first.walk == 4'd0;
+    timing_differential = first.timing_differential;
     timing_product      = times_small(timing_differential ? first.imaginary : first.quadrature,
                                       timing_differential ? first.difference_factor : first.timing_factor);
-    // A clean carrier's timing loop starts once its lock passes the quality
-    // test, whose verdict of the slot's last close was written in clock 15
-    // of that close
     timing_error = '0;
-    if (steer && (first.lock_count >= plan.timing_start ||
-                  (first.noise == 2'd0 && good[first.slot] && first.lock_count >= plan.settled_start)))
-      timing_error = 21'(timing_product);
+    if (steer && first.timing_due) timing_error = 21'(timing_product);
     if (timing_differential) timing_error = 21'($signed({timing_product, 6'd0}));
 
     errors.valid                <= first.valid && !rst;
@@ -881,6 +920,22 @@ module multih_correlative_close (
   end
 
 `ifndef SYNTHESIS
+  // The verdict that clock 1 read for the early timing start
+  logic good_taken;
+
+  always_ff @(posedge clk) good_taken <= good[taken.slot];
+
+  always_ff @(posedge clk) begin
+    if (!rst && first.valid) assert (first.searching == (first.differential && first.lock_count < plan.search_end) &&
+                                     first.timing_due == (first.lock_count >= plan.timing_start ||
+                                                          (first.noise == 2'd0 && first.lock_count >= plan.settled_start &&
+                                                           good_taken)) &&
+                                     first.timing_differential == (first.differential && !first.searching && first.walk == 4'd0))
+      else $error("slot %0d plan compares of clock 2 made in clock 1 differ", first.slot);
+  end
+`endif
+
+`ifndef SYNTHESIS
   // The position against the window's multiples at every searching close,
   // and no close of a slot while its load is divided
   always_ff @(posedge clk) begin
@@ -970,6 +1025,24 @@ module multih_correlative_close (
   function automatic logic [9:0] run_after(input logic [9:0] last, input logic tracking, input logic hold,
                                            input logic now_present);
     return !tracking || !now_present || hold ? 10'd0 : last == 10'd1023 ? 10'd1023 : last + 10'd1;
+  endfunction
+
+  // The flag after a vote, compared on the presence before it. The level
+  // after a vote never falls as the level before it rises, so each flag and
+  // vote has a least presence that gives the flag, and the vote's add stays
+  // off the flag and the restart test.
+  function automatic logic present_next(input logic last, input logic [8:0] level, input logic vote_for);
+    if (last) return vote_for ? at_least(level, 9'd86) : at_least(level, 9'd103);
+    else      return vote_for ? at_least(level, 9'd154) : at_least(level, 9'd171);
+  endfunction
+
+  // Compare with a constant bit by bit, which maps to a few LUTs where a
+  // compare operator would take a carry chain
+  function automatic logic at_least(input logic [8:0] value, input logic [8:0] bound);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 9; i++) result = value[i] != bound[i] ? value[i] : result;
+    return result;
   endfunction
 
   // The kept count takes one off for a test passed instead of clearing it.
@@ -1133,12 +1206,16 @@ module multih_correlative_close (
     return 10'({3'(scale) + 3'd1, 6'd0});
   endfunction
 
+  // The run after a vote at its limit, from the run before it
+  function automatic logic limit_next(input logic [9:0] last, input logic tracking, input logic hold,
+                                      input logic now_present, input logic [1:0] scale);
+    return tracking && now_present && !hold && last >= 10'({scale, 6'd63});
+  endfunction
+
   always_ff @(posedge clk) begin
     for (int v = 0; v < 2; v++) begin
-      logic now_present;
-      now_present = present_after(present[next_slot], presence_after(presence[next_slot], v == 1));
-      due[v]      <= run_after(poor[next_slot], verdict[next_slot].tracking, verdict[next_slot].hold, now_present) >=
-                     run_limit(restart_scale[next_slot]);
+      due[v] <= limit_next(poor[next_slot], verdict[next_slot].tracking, verdict[next_slot].hold,
+                           present_next(present[next_slot], presence[next_slot], v == 1), restart_scale[next_slot]);
     end
     if (load) restart_scale[load_slot] <= load_loop[31:30];
   end
@@ -1219,6 +1296,38 @@ module multih_correlative_close (
         else $error("slot %0d restart outcomes %b kept, %b now, with its vote owed", close_slot, due, now);
     end
   end
+
+  // The flag and limit compares against the vote's add and the run's
+  // increment, at every value
+  initial begin
+    for (int level = 0; level < 512; level++) begin
+      for (int v = 0; v < 4; v++) begin
+        assert (present_next(v[1], 9'(level), v[0]) == present_after(v[1], presence_after(9'(level), v[0])))
+          else $error("presence %0d with flag %0d and vote %0d: compare and add differ", level, v[1], v[0]);
+      end
+    end
+    for (int run = 0; run < 1024; run++) begin
+      for (int v = 0; v < 32; v++) begin
+        assert (limit_next(10'(run), v[0], v[1], v[2], v[4:3]) ==
+                (run_after(10'(run), v[0], v[1], v[2]) >= run_limit(v[4:3])))
+          else $error("run %0d with terms %b: limit compare and increment differ", run, v[4:0]);
+      end
+    end
+  end
+`endif
+
+  // The slow miss share of the next even clock's quality slot is read in the
+  // odd clock before. Only a load writes in an odd clock, and that goes to
+  // the slot two turns away.
+  logic [15:0] slow_miss_ahead;
+
+  always_ff @(posedge clk) slow_miss_ahead <= slow_miss[quality_slot + 2'd1];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && quality_valid) assert (slow_miss_ahead == slow_miss[quality_slot])
+      else $error("slot %0d slow miss read ahead differs", quality_slot);
+  end
 `endif
 
   // Shared multipliers: the square of the sum (2 s + 5), the mean share
@@ -1283,7 +1392,7 @@ module multih_correlative_close (
       good[quality_slot]      <= 1'b0;
     end
     if (quality_valid && verdict[quality_slot].tracking && verdict[quality_slot].steer && !rst)
-      slow_miss[quality_slot] <= slow_share(slow_miss[quality_slot], verdict[quality_slot].confirmed);
+      slow_miss[quality_slot] <= slow_share(slow_miss_ahead, verdict[quality_slot].confirmed);
     if (quality_step[0]) miss[quality_held_slot[0]] <= quality_miss;
     if (quality_step[2]) begin
       logic pass, hold, slow_pass, slow_hold;
@@ -1301,17 +1410,18 @@ module multih_correlative_close (
     if (vote_write) begin
       logic [8:0] level [2];
       logic       now_present [2];
-      logic [9:0] run [2];
+      logic       limit [2];
       for (int v = 0; v < 2; v++) begin
         level[v]       = presence_after(presence[vote_slot], v == 1);
-        now_present[v] = present_after(present[vote_slot], level[v]);
-        run[v]         = run_after(poor[vote_slot], verdict[vote_slot].tracking, verdict[vote_slot].hold, now_present[v]);
+        now_present[v] = present_next(present[vote_slot], presence[vote_slot], v == 1);
+        limit[v]       = limit_next(poor[vote_slot], verdict[vote_slot].tracking, verdict[vote_slot].hold, now_present[v],
+                                    restart_scale[vote_slot]);
       end
       presence[vote_slot] <= level[vote];
       present[vote_slot]  <= now_present[vote];
       poor[vote_slot]     <= count_after(poor[vote_slot], verdict[vote_slot].tracking, verdict[vote_slot].hold,
                                          now_present[vote]);
-      at_limit[vote_slot] <= run[vote] >= run_limit(restart_scale[vote_slot]);
+      at_limit[vote_slot] <= limit[vote];
     end
 
     if (loss) begin

@@ -103,40 +103,44 @@ module multih_correlative_trellis_grant #(
   logic       fresh_read;
   logic       fresh_go;
 
-  assign fresh_go   = fresh && !ahead && (!reading || read_count == 3'd7) &&
-                      (fresh_passes || differential_age >= 4'd12);
+  // The read and age tests of the fresh request, from registers
+  logic read_free;                 // !reading || read_count == 7
+  logic read_transfer;             // the step being read is a transfer
+  logic aged;                      // differential_age >= 12
+
+  assign fresh_go   = fresh && !ahead && read_free && (fresh_passes || aged);
   assign grant      = ahead || fresh_go;
   assign grant_slot = ahead ? ahead_slot : fresh_slot;
   assign grant_differential = waiting[grant_slot].differential;
 
+  // A waiting request is chosen ahead only for a clock that follows one
+  // without a grant, so the choice is formed as if there were none, which
+  // keeps the grant off its path. After a grant the choice is not used.
   logic [3:0] may_go;
   logic [3:0] age_next;
-  logic [1:0] last_next;
   logic       free_next;
   logic       waiting_go;
   logic [1:0] waiting_slot;
 
   always_comb begin
-    if (grant && grant_differential)   age_next = 4'd1;
-    else if (differential_age != 4'd15) age_next = differential_age + 4'd1;
-    else                                age_next = differential_age;
-    last_next = grant ? grant_slot : last_granted;
+    age_next  = differential_age != 4'd15 ? differential_age + 4'd1 : differential_age;
     free_next = !grant && (!reading || read_count >= 3'd6);
     for (int s = 0; s < 4; s++) begin
-      may_go[s] = pending[s] && !(grant && grant_slot == 2'(s)) &&
-                  (waiting[s].differential || waiting[s].transfer || age_next >= 4'd12);
+      may_go[s] = pending[s] && (waiting[s].differential || waiting[s].transfer || age_next >= 4'd12);
     end
     waiting_go   = 1'b0;
     waiting_slot = '0;
     for (int k = 4; k >= 1; k--) begin
-      if (may_go[last_next + 2'(k)]) begin
+      if (may_go[last_granted + 2'(k)]) begin
         waiting_go   = 1'b1;
-        waiting_slot = last_next + 2'(k);
+        waiting_slot = last_granted + 2'(k);
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    read_free    <= rst || free_next;
+    aged         <= rst || !(grant && grant_differential) && age_next >= 4'd12;
     ahead        <= free_next && waiting_go && !rst;
     ahead_slot   <= waiting_slot;
     ahead_read   <= !waiting[waiting_slot].transfer;
@@ -152,7 +156,7 @@ module multih_correlative_trellis_grant #(
       chunk_slot  = grant_slot;
       chunk_index = 3'd0;
     end else begin
-      chunk_read  = reading && read_count != 3'd7 && !read_step.transfer;
+      chunk_read  = reading && read_count != 3'd7 && !read_transfer;
       chunk_slot  = read_slot;
       chunk_index = read_count + 3'd1;
     end
@@ -188,6 +192,7 @@ module multih_correlative_trellis_grant #(
         reading              <= 1'b1;
         read_count           <= '0;
         read_slot            <= grant_slot;
+        read_transfer        <= waiting[grant_slot].transfer;
         read_buffer          <= buffer_next;
         read_tag             <= tag_next;
         tag_next             <= tag_next + 2'd1;
@@ -231,6 +236,10 @@ module multih_correlative_trellis_grant #(
   end
 
   always_ff @(posedge clk) begin
+    if (!rst) assert (read_free == (!reading || read_count == 3'd7) && aged == (differential_age >= 4'd12))
+      else $error("fresh request's read and age registers %b%b", read_free, aged);
+    if (!rst && reading) assert (read_transfer == read_step.transfer)
+      else $error("slot %0d read as a transfer %b", read_slot, read_transfer);
     if (!rst && grant) assert (pending[grant_slot] && (!reading || read_count == 3'd7))
       else $error("slot %0d granted without a request or while a step is read", grant_slot);
   end

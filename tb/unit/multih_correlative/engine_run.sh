@@ -109,7 +109,7 @@ planted close restart_from_zero "--case acquire-slow" "a restart from lock count
 planted engine turn_busy "--case directed" "a turn's busy register without the deferred request" "turn registers" \
   -e 's/    turn_busy     <= unit_busy_kept\[read_slot\] || any \&\& pick == read_slot;/    turn_busy     <= unit_busy_kept[read_slot];/'
 planted close plan_ahead "--case acquire" "a fast compare formed on the present lock count" "plan compares" \
-  -e 's/    quick     <= next_lock_count < plan_of(scale, next_noise).fast;/    quick     <= close_lock_count < plan_of(scale, next_noise).fast;/'
+  -e 's/      quick       <= next_lock_count < plan_of(settings_memory\[next_slot\].scale, next_noise).fast;/      quick       <= close_lock_count < plan_of(settings_memory[next_slot].scale, next_noise).fast;/'
 
 for fault in "90" "50 --flip-differential"; do
   log=$out/fault_transfer_${fault%% *}.log
@@ -160,15 +160,17 @@ planted ring arrival_frequency "--case arrival" "a ring that keeps its frequency
 # clean carrier's timing loop held for 64 symbols after the hand-over, and one
 # that starts 19 symbols after it without waiting for the quality test
 planted ring integral_limit "--case ppm" "the old timing integrator limit" "" \
-  -e "s/limit    = moved.noise == 2'd0 ? 33'(moved.rate >> 9) : 33'(moved.rate >> 12);/limit    = 33'(moved.rate >> 12);/"
+  -e "s/return noise == 2'd0 ? 33'(rate >> 9) : 33'(rate >> 12);/return noise == 2'd0 ? 33'(rate >> 12) : 33'(rate >> 12);/"
 planted ring integral_noisy "--case ppm" "the clean carrier's integrator limit for a noisy one" "" \
-  -e "s/limit    = moved.noise == 2'd0 ? 33'(moved.rate >> 9) : 33'(moved.rate >> 12);/limit    = 33'(moved.rate >> 9);/"
+  -e "s/return noise == 2'd0 ? 33'(rate >> 9) : 33'(rate >> 12);/return noise == 2'd0 ? 33'(rate >> 9) : 33'(rate >> 9);/"
 planted ring integral_kept "--case ppm" "a timing integrator kept through a dropped lock" "" \
   -e "s/if (!locked_final) moved.integral = '0;/if (!locked_final) moved.integral = moved.integral;/"
 planted close timing_narrow "--case ppm" "timing codes without the wide stretch" "" \
   -e "s/timing_wide = first.noise == 2'd0 ? 3'(wide) + {wide, 1'b0} : 3'd0;/timing_wide = 3'd0;/"
 planted close timing_held "--case ppm" "a clean carrier's timing loop held 64 symbols" "" \
-  -e "s/good\[first.slot\] \&\& first.lock_count >= plan.settled_start/good[first.slot] \&\& 1'b0/"
+  -e "s/p.settled_start \&\& good\[taken.slot\])/p.settled_start \&\& good[taken.slot] \&\& 1'b0)/" \
+  -e "s/^\( *\)good_taken)) \&\&/\1good_taken \&\& 1'b0)) \&\&/"
 planted close timing_ungated "--case ppm" "a clean carrier's timing loop started without the quality test" "" \
-  -e "s/good\[first.slot\] \&\& first.lock_count >= plan.settled_start/first.lock_count >= plan.settled_start/"
+  -e "s/p.settled_start \&\& good\[taken.slot\])/p.settled_start)/" \
+  -e "s/^\( *\)good_taken)) \&\&/\1(good_taken || 1'b1))) \&\&/"
 exit $status
