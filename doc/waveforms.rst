@@ -524,10 +524,11 @@ Bit rate    Error, ppm      Flag limits   Wrong bits   Worst stamp
 ==========  ==============  ============  ===========  ==============
 
 A clean carrier's timing loop starts when its lock first passes the quality
-test (Lock flag below), about 30 closes after the hand-over and so past the
-survivor delay of 11. The timing therefore moves by about 30 times the rate
-error before the loop acts (0.03 symbol, 120 ns at 0.5 Mb/s and 1,000 ppm)
-instead of 64 times. The integrator starts at zero, and with the wide codes
+test (Lock flag below), mostly 24 to 40 closes after the hand-over, but not
+before the first decisions that a flagged record may hold (19 symbols after
+it). The timing therefore moves by about 30 times the rate error before the
+loop acts (0.03 symbol, 120 ns at 0.5 Mb/s and 1,000 ppm) instead of 64
+times. The integrator starts at zero, and with the wide codes
 the timing comes within 0.01 symbol by about 180 symbols after the hand-over.
 A lock that has not passed the test is held still until H + 64, so a wrong
 lock fails the test and restarts as it did with the fixed hold. Starting every
@@ -538,7 +539,7 @@ the lock kept its flag over 156 wrong bits, where the held lock had restarted.
 A noisy carrier keeps the start at H + 64.
 
 At 0.5 Mb/s some stamps of the first flagged records still miss 167 ns from
-about 500 ppm. The flag is decided at the block end, so the first flagged
+about 300 ppm. The flag is decided at the block end, so the first flagged
 record can begin up to a block (20 symbols) before the test passed, and the
 stamps there scatter by up to about 105 ns without a bit-clock error. In the
 model test one burst at +765 ppm stamps its first flagged record 213 ns off.

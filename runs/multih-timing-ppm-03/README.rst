@@ -129,6 +129,20 @@ frequency word, and its second and third searches locked wrongly too, so
 the channel never set its flag. Every packet of both cases equals the chain
 model.
 
+After the merge with main (f299f1a), whose close module makes the plan's
+compares of clock 2 in clock 1, the early start is folded into that clock-1
+register (``first.timing_due``), so the clock-2 condition of the timing error
+is main's. On the merged head (77c1fae) the model test, the engine bench and
+both cases give the figures above. The whole engine synthesizes to 14,748
+LUT4, 3,322 CCU2C and 553 TRELLIS_DPR16X4 (23,604 LUT equivalents, main's
+engine page gives 23,559 for its RTL) and reaches 93.08 and 91.72 MHz on
+seeds 1 and 2 (``engine_timing.sh``, main's page 92.30 and 94.12). The worst
+paths are the close module's search residual into its memory (seed 1,
+10.74 ns) and the ring's stage 3 into its lock compare's carry chain
+(seed 2, 10.90 ns), neither through the changed compare. Main's seed 2 had
+its worst path on the close module's timing error from the clock-1
+registers, which this change leaves as it was.
+
 What failed or was not run
 --------------------------
 
@@ -146,6 +160,4 @@ had 12 wrong flagged records instead of 13.
 Not run: the tracking rows of ``runs/ber/multih_detector_run.sh`` (a context
 started in lock is past H + 64, so the change cannot reach them), ``make
 tb-cases`` beyond the two cases, ``make tb-coverage``, the four-state run,
-whole-design synthesis and the engine alone on any seed, so the worst path
-was not measured. The new compare sits beside the existing ``timing_start``
-compare on registered inputs.
+whole-design synthesis, and the engine alone on seeds 3 and 4.
