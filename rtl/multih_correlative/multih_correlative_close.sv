@@ -449,6 +449,7 @@ module multih_correlative_close (
     logic               verified;
     logic signed [11:0] imaginary;
     logic signed [2:0]  difference_factor;
+    logic               difference_timing;    // the timing error comes from the differential trellis
     logic [3:0]         walk;
     logic               hand_over;
     logic [5:0]         phase_code, integral_code;
@@ -536,6 +537,7 @@ module multih_correlative_close (
     first.timing_code           <= setting.gains[14:10];
     first.timing_integral_code  <= setting.gains[19:15];
     first.lock_count            <= taken.lock_count;
+    first.difference_timing     <= differential && taken.lock_count >= p.search_end && taken.walk == 4'd0;
     first.locked                <= taken.locked;
     first.noise                 <= taken.noise;
 
@@ -585,7 +587,6 @@ module multih_correlative_close (
     logic [2:0]         timing_wide;
     logic [4:0]         differential_code;
     logic signed [20:0] timing_error;
-    logic               timing_differential;
     logic signed [13:0] timing_product;
     logic               clean_tail;
 
@@ -607,13 +608,13 @@ module multih_correlative_close (
     steer = first.tracking && present[first.slot];
 
     // The timing error comes from the main trellis or from the differential
-    // one, never both in one close, so one small product serves
-    timing_differential = first.differential && !searching && first.walk == 4'd0;
-    timing_product      = times_small(timing_differential ? first.imaginary : first.quadrature,
-                                      timing_differential ? first.difference_factor : first.timing_factor);
+    // one, never both in one close, so one small product serves. Its choice
+    // is made a clock ahead, which keeps the plan's compares off the product.
+    timing_product = times_small(first.difference_timing ? first.imaginary : first.quadrature,
+                                 first.difference_timing ? first.difference_factor : first.timing_factor);
     timing_error = '0;
     if (steer && first.lock_count >= plan.timing_start) timing_error = 21'(timing_product);
-    if (timing_differential) timing_error = 21'($signed({timing_product, 6'd0}));
+    if (first.difference_timing) timing_error = 21'($signed({timing_product, 6'd0}));
 
     errors.valid                <= first.valid && !rst;
     errors.slot                 <= first.slot;
@@ -645,6 +646,14 @@ module multih_correlative_close (
     errors.locked_next          <= first.locked || first.hand_over;
     errors.lock_count_next      <= first.count_next;
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && first.valid)
+      assert (first.difference_timing == (first.differential && first.lock_count >= plan.search_end && first.walk == 4'd0))
+        else $error("slot %0d timing error source formed ahead differs", first.slot);
+  end
+`endif
 
   // Clocks 3 and 4: gain terms on two shifters, the timing steps in clock 3
   // (read from here in clock 4) and the phase and frequency steps in clock 4.

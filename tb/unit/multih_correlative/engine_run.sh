@@ -35,8 +35,8 @@ ${PYTHON:-python3} scripts/run_known.py unit-multih-correlative-engine-throughpu
 # vote, a restart from lock count 0, a missing quality verdict, a main and a
 # differential trellis word flipped in a load that a block without a close
 # stores back, held values kept through a hand-over, a frequency word kept
-# at a carrier's arrival, and the hold's and the step's registers formed ahead
-# with a term left out
+# at a carrier's arrival, and the hold's, the step's and the timing error's
+# registers formed ahead with a term left out
 if "$bench" --case directed --flip-record-word 20 > "$out/fault_record.log" 2>&1; then
   echo "FAIL the engine bench passes a flipped record word"
   status=1
@@ -106,6 +106,8 @@ planted engine turn_busy "--case directed" "a turn's busy register without the d
   -e 's/    turn_busy     <= unit_busy_kept\[read_slot\] || any \&\& pick == read_slot;/    turn_busy     <= unit_busy_kept[read_slot];/'
 planted close plan_ahead "--case acquire" "a fast compare formed on the present lock count" "plan compares" \
   -e 's/    quick     <= next_lock_count < plan_of(scale, next_noise).fast;/    quick     <= close_lock_count < plan_of(scale, next_noise).fast;/'
+planted close timing_ahead "--case acquire" "a timing error source formed ahead without the walk test" "timing error source" \
+  -e "s/    first.difference_timing     <= differential \&\& taken.lock_count >= p.search_end \&\& taken.walk == 4'd0;/    first.difference_timing     <= differential \&\& taken.lock_count >= p.search_end;/"
 
 for fault in "90" "50 --flip-differential"; do
   log=$out/fault_transfer_${fault%% *}.log
