@@ -125,8 +125,8 @@ Resources
 ---------
 
 The figures below are for the whole design with both correlative multi-h
-engines built. They come from ``.ci/run`` on a clean clone of commit
-2ce7a27 (``flow/synth.sh`` with no parameter override, then ``nextpnr-ecp5
+engines built. They come from ``make synth pack`` at commit 0008f76
+(``flow/synth.sh`` with no parameter override, then ``nextpnr-ecp5
 --pack-only``). ``scripts/unit_area.py``
 gives the units. LUT equivalents count a carry cell as two LUTs and a 16x4 RAM
 as four.
@@ -134,15 +134,15 @@ as four.
 ==================================  ========  ================  ===  ===  ================
 Unit                                Estimate  LUT eq.           EBR  MUL  Flip-flops
 ==================================  ========  ================  ===  ===  ================
-Capture, mixer, halfband            2,200     4,926             1    0    5,392
-Channelizer, equalizer, power       7,500     5,824             20   32   5,064
-Buffers and scheduler               3,000     6,392             68   0    3,722
-SOQPSK engine (each of 3)           5,000     5,964 to 6,000    5    12   5,666 to 5,710
-Multi-h engine (each of 2)          7,500     25,084 to 25,091  40   44   16,592 to 16,595
-Context port and SRAM controller    1,800     1,435             2    0    1,612
-Packetizer, network, MAC            4,500     5,828             10   0    4,023
-Register bus, core, resets, RTC     2,500     2,267             1    0    2,124
-Total                               51,500    94,779            197  156  72,179
+Capture, mixer, halfband            2,200     4,923             1    0    5,392
+Channelizer, equalizer, power       7,500     5,790             20   32   5,064
+Buffers and scheduler               3,000     6,415             68   0    3,722
+SOQPSK engine (each of 3)           5,000     5,970 to 5,981    5    12   5,668 to 5,714
+Multi-h engine (each of 2)          7,500     23,405 to 23,462  40   44   16,421 to 16,422
+Context port and SRAM controller    1,800     1,447             2    0    1,611
+Packetizer, network, MAC            4,500     5,901             10   0    4,023
+Register bus, core, resets, RTC     2,500     2,222             1    0    2,130
+Total                               51,500    91,487            197  156  71,837
 ==================================  ========  ================  ===  ===  ================
 
 The channelizer row carries the estimates of the channelizer (5,500) and of
@@ -150,26 +150,26 @@ the power accumulators (2,000), because the accumulators are part of
 ``u_channelizer``. The last row holds ``u_regbus``, ``u_reg_core``,
 ``u_reset``, the RTC crossing and every reset copy of the top.
 
-Synthesis counts 113.3% of the device's LUTs in LUT equivalents, and
+Synthesis counts 109.4% of the device's LUTs in LUT equivalents, and
 placement works on the logic cells that nextpnr forms when it packs the
 netlist. ``scripts/pack_fit.py`` reads them from the pack log:
 
 ==============  =======  =========  ======
 Resource        Used     Available  Share
 ==============  =======  =========  ======
-TRELLIS_COMB    104,787  83,640     125.3%
-TRELLIS_FF      72,047   83,640     86.1%
-TRELLIS_RAMW    1,596    10,455     15.3%
+TRELLIS_COMB    101,125  83,640     120.9%
+TRELLIS_FF      71,705   83,640     85.7%
+TRELLIS_RAMW    1,540    10,455     14.7%
 DP16KD          197      208        94.7%
 MULT18X18D      156      156        100.0%
 TRELLIS_IO      99       365        27.1%
 ==============  =======  =========  ======
 
-The design does not fit. Packing turns the 94,779 LUT equivalents into
-104,787 logic cells, 10.6% more, and that is 21,147 cells over the 83,640 of
-the device. The two multi-h engines take 50,175 LUT equivalents against
+The design does not fit. Packing turns the 91,487 LUT equivalents into
+101,125 logic cells, 10.5% more, and that is 17,485 cells over the 83,640 of
+the device. The two multi-h engines take 46,867 LUT equivalents against
 their estimate of 15,000 and against the 24,000 that the device leaves them
 (``doc/multih_correlative.rst``, Budget). Without them the design takes
-44,604 LUT equivalents. The multipliers fill the device exactly and the EBR
+44,620 LUT equivalents. The multipliers fill the device exactly and the EBR
 leave 11 spare. Both fits are listed known misses (``synth-fit`` and
 ``pack-fit``), and nothing is cut or padded to meet the estimates.

@@ -32,9 +32,9 @@ engine may take, and alone it reached 104.8 to 110.0 MHz against 100 MHz at
 computes exactly what the class computes, and its organization is about as small as that
 arithmetic allows at one step every eight clocks, so the engine needs a
 change of the detector's arithmetic before it fits the device (Trellis unit,
-Sizes). With both engines the whole design takes 94,490 LUT equivalents in
-synthesis and 104,468 logic cells after packing (124.9% of the device) at
-dedf673 (``make pack``).
+Sizes). With both engines the whole design takes 91,487 LUT equivalents in
+synthesis and 101,125 logic cells after packing (120.9% of the device) at
+0008f76 (``make pack``).
 
 Budget
 ------
@@ -1215,26 +1215,38 @@ The changes keep every value of the class:
   one more low bit whose carry gives the missing one. Projections stay
   within 1,440 in size, so the negation never wraps.
 - A differential close reads its pattern's size from the unit's one size
-  RAM, the close module forms its timing error from one small product, and
-  the spread's root scale shares 3 x and 27 x.
+  RAM, the close module forms its timing error from one small product whose
+  source it registers a clock ahead, and the spread's root scale shares 3 x
+  and 27 x.
 - The ring's store banks other than the chunk's own clear their output
   register in a read, so an OR of four replaces the position multiplexer.
 
 =====================================  ======================  ======================
-Synthesis alone                        376a293                 ee23365
+Synthesis alone                        376a293                 0008f76
 =====================================  ======================  ======================
-engine, LUT equivalents                25,179                  23,474
-engine, LUT4, CCU2C, TRELLIS_DPR16X4   15,935, 3,460, 581      14,638, 3,312, 553
-engine, flip-flops                     16,588                  16,414
+engine, LUT equivalents                25,179                  23,477
+engine, LUT4, CCU2C, TRELLIS_DPR16X4   15,935, 3,460, 581      14,627, 3,319, 553
+engine, flip-flops                     16,588                  16,417
 engine, EBR, multipliers               40, 44                  40, 44
 ring                                   5,284                   4,827
-close module                           4,258                   4,080
+close module                           4,258                   4,088
 block control (black boxes)            4,014                   4,014
 trellis unit                           12,537                  11,493
 =====================================  ======================  ======================
 
 Every engine, trellis, reduced-state and ring bench case gives the check
-counts of 376a293.
+counts of 376a293. The reduced-state unit, which shares the front end, takes
+11,504 LUT equivalents alone at ee23365 against 12,082 at 376a293.
+
+At 0008f76 the engine alone (``make multih-correlative-engine-timing`` on
+seeds 1 and 2, its netlist through ``flow/ooc_pnr.sh`` on seeds 3 and 4)
+takes 26,119 logic cells after packing against 28,023 at e0444b2 and reaches
+76.15, 77.12, 70.65 and 74.24 MHz (75.66, 76.69, 75.00 and 77.85 MHz at
+e0444b2). Seeds 1 and 3 end on the step's result slot through the close
+module's presence vote into its restart limit compare (``at_limit``, 13.13
+and 14.15 ns, of which 9.14 and 10.13 ns routing), seeds 2 and 4 on the
+ring's stage 3 (12.97 and 13.47 ns), all with logic that this pass did not
+change (``runs/multih-correlative-area-02``).
 
 Reduced-state trellis unit
 --------------------------
@@ -1829,10 +1841,10 @@ Known gaps of the plan
   In the main trellis a clean carrier's code reaches 18 for 768 symbols after
   the hand-over, whose largest step is 0.19 symbol. The throughput case runs
   tracking channels past that stretch, so its count does not include it.
-- The trellis unit alone is 12,493 LUT equivalents at 62b9e35 against its
+- The trellis unit alone is 11,493 LUT equivalents at ee23365 against its
   budget of 6,000 (Size), and no organization of the class's arithmetic that
   we found meets it. The reduced-state unit for the class's 16-state option,
-  which shares the front end, is 12,052 at 62b9e35 (12,824 at d29d3da), so
+  which shares the front end, is 11,504 at ee23365 (12,082 at 376a293), so
   that option does not meet it either.
 - The class keeps a deferred differential error in context word 112 above
   bit 17, which the engine neither loads nor stores, so a block without a

@@ -91,7 +91,8 @@ never wraps. The decision and quadrature words undo the complement.
 copy of the size RAMs carried through the running bests; it now reads the
 one copy at the winner's pattern (75a9af0). The close module's two small
 products of the timing error became one, because a close takes it from one
-trellis only (ee23365). The spread's root scale shares 3 x and 27 x.
+trellis only (ee23365), and the choice of that trellis is registered a
+clock ahead (0008f76, below). The spread's root scale shares 3 x and 27 x.
 
 *Ring store.* The banks other than the chunk's own clear their output
 register in a read, so an OR of four replaces the position multiplexer
@@ -102,38 +103,87 @@ Results
 
 Some lines::
 
-    engine LUT4 14638 CCU2C 3312 DPR 553 FF 16414 EBR 40 MULT 44 LUTeq 23474
+    part         LUT4  CCU2C   DPR  EBR  MULT  LUT eq.
+    ring         2101   1171    96   17    20     4827
+    close        2770    563    48    3     2     4088
+    trellis      8299   1373   112   12    22    11493
+    control      2458    208   285    8     0     4014
     THROUGHPUT blocks=64 samples=16384 clocks=36468 per_clock=0.4493 msps=33.70 required=25.0 margin=1.348 min_margin=1.300
-    arrival seed 5: 379057 passed, 0 failed
-    pass the engine bench fails on a restart from lock count 0: FAIL clock 58798: channel 2 block 14 (slot 0, length 256, 20 closes, context loaded) context word 0: engine 0e3220d80, model 0df5e0080
+    pass the engine bench fails on a timing error source formed ahead without the walk test: [65649] %Error: multih_correlative_close.sv:654: Assertion failed in TOP.multih_correlative_engine.u_close: slot 1 timing error source formed ahead differs
+    FAIL engine seed 1: 76.15 MHz (target 100 MHz),         TRELLIS_COMB:   26119/  83640    31%
+    FAIL engine seed 2: 77.12 MHz (target 100 MHz),         TRELLIS_COMB:   26119/  83640    31%
+      FAIL TRELLIS_COMB    101125 of  83640  120.9%
 
-===============================  ==================  ==================  ==================  ==================
-Engine alone, synthesis          376a293             75a9af0             ae3a1b3             ee23365
-===============================  ==================  ==================  ==================  ==================
-LUT equivalents                  25,179              24,525              23,698              23,474
-LUT4, CCU2C, TRELLIS_DPR16X4     15,935, 3,460, 581  15,395, 3,459, 553  14,680, 3,403, 553  14,638, 3,312, 553
-flip-flops                       16,588              16,408              16,414              16,414
-EBR, multipliers                 40, 44              40, 44              40, 44              40, 44
-===============================  ==================  ==================  ==================  ==================
+===============================  ==================  ==================  ==================  ==================  ==================
+Engine alone, synthesis          376a293             75a9af0             ae3a1b3             ee23365             0008f76
+===============================  ==================  ==================  ==================  ==================  ==================
+LUT equivalents                  25,179              24,525              23,698              23,474              23,477
+LUT4, CCU2C, TRELLIS_DPR16X4     15,935, 3,460, 581  15,395, 3,459, 553  14,680, 3,403, 553  14,638, 3,312, 553  14,627, 3,319, 553
+flip-flops                       16,588              16,408              16,414              16,414              16,417
+EBR, multipliers                 40, 44              40, 44              40, 44              40, 44              40, 44
+===============================  ==================  ==================  ==================  ==================  ==================
 
 =============  ==================================  ==================================
-Part alone     376a293                             ee23365
+Part alone     376a293                             0008f76
                (LUT4, CCU2C, DPR, LUT eq.)         (LUT4, CCU2C, DPR, LUT eq.)
 =============  ==================================  ==================================
 ring           2,572, 1,164, 96, 5,284             2,101, 1,171, 96, 4,827
-close module   2,884, 591, 48, 4,258               2,772, 558, 48, 4,080
+close module   2,884, 591, 48, 4,258               2,770, 563, 48, 4,088
 trellis unit   8,967, 1,505, 140, 12,537           8,299, 1,373, 112, 11,493
 block control  2,458, 208, 285, 4,014              2,458, 208, 285, 4,014
 =============  ==================================  ==================================
 
 EBR and multipliers by part did not change (ring 17 and 20, close module 3
-and 2, unit 12 and 22, block control 8 and 0). Every change was checked
-with ``make unit-multih-correlative-engine``, and the trellis, reduced-state
-and ring benches where it touched them. Each gave every check count of
-376a293 (engine throughput margin 1.348; unit 52,748, 52,748, 52,748,
-53,076 and 162,140; reduced-state 46,732, 46,732, 46,732, 46,932, 146,620
-and 15,620; ring 2,139,977 to 2,154,684 on its eight seeds) and caught every
-planted fault.
+and 2, unit 12 and 22, block control 8 and 0). The figures at 0008f76 are
+those of ``make multih-correlative-engine-size``. The reduced-state unit,
+which shares the front end, went from 12,082 to 11,504 alone.
+
+Every change was checked with ``make unit-multih-correlative-engine``, and
+the trellis, reduced-state and ring benches where it touched them. Each gave
+every check count of 376a293 (engine throughput margin 1.348; unit 52,748,
+52,748, 52,748, 53,076 and 162,140; reduced-state 46,732, 46,732, 46,732,
+46,932, 146,620 and 15,620; ring 2,139,977 to 2,154,684 on its eight seeds)
+and caught every planted fault. After the merge with main (071086e, whose
+bench shares one carrier setup between cases) the engine bench gave the
+same counts again.
+
+``make synth pack`` with both engines (0008f76):
+
+================================  ==================  ==================
+Whole design                      2ce7a27             0008f76
+================================  ==================  ==================
+LUT equivalents, synthesis        94,779 (113.3%)     91,487 (109.4%)
+multi-h engines                   25,084, 25,091      23,462, 23,405
+logic cells after packing         104,787 (125.3%)    101,125 (120.9%)
+cells over the device             21,147              17,485
+================================  ==================  ==================
+
+The engine alone (``SEEDS="1 2" make multih-correlative-engine-timing``,
+seeds 3 and 4 from the same netlist through ``flow/ooc_pnr.sh``):
+
+===========================  ==========================  ==========================  ==========================
+Figure                       e0444b2                     ee23365                     0008f76
+===========================  ==========================  ==========================  ==========================
+logic cells after packing    28,023                      26,108                      26,119
+MHz, seeds 1 to 4            75.66, 76.69, 75.00, 77.85  73.63, 76.90, 74.24, 77.35  76.15, 77.12, 70.65, 74.24
+===========================  ==========================  ==========================  ==========================
+
+At ee23365 seeds 1 to 3 ended on the close module's presence vote into its
+restart limit compare (``at_limit``, 13.00 to 13.58 ns, about 9 ns of it
+routing), whose logic this pass did not change and which ended seeds 2 and
+3 at e0444b2 too. Seed 4 ended on a path this pass had made: the plan's
+search-end compare chose the operands of the shared timing product in the
+same clock (``u_close.plan`` to ``u_close.errors``, 12.92 ns, 4.43 ns of it
+logic). 0008f76 registers that choice in the clock before. There seed 1
+ends on the step's result slot into ``at_limit`` (13.13 ns, 3.99 ns logic)
+and seed 2 on the ring's stage 3 (12.97 ns, 4.43 ns logic), seed 3 again on
+the result slot into ``at_limit`` through the presence and the vote (14.15
+ns, 4.02 ns logic and 10.13 ns routing) and seed 4 on the ring's noise test
+into stage 3 (13.47 ns, 4.16 ns logic). The logic of the ``at_limit`` and
+stage 3 paths is that of e0444b2, so their spread between 12.97 and 14.15
+ns is placement, which a smaller engine moves; we did not show more than
+that. Seed 3 at 70.65 MHz is below the 75.00 MHz worst seed of e0444b2 and
+below the engines' 75 MHz.
 
 Measured and not built
 ----------------------
@@ -160,4 +210,11 @@ The first build of the close's 12-bit error products lost the sign of the
 differential error in the concatenation with its six zero bits. The engine
 bench failed arrival seeds 5 and 6 with one wrong record word each (clock
 147,021: engine a19040000, model a18fc0000), and the sign is now extended
-before the cast. Nothing committed failed a bench.
+before the cast. The shared timing product of ee23365 lengthened the path
+that ended seed 4, as above. Nothing committed failed a bench.
+
+Every seed of the engine alone stays below its 100 MHz target, and the
+whole design still needs 120.9% of the device's logic cells. No arithmetic
+change of the class was studied in the model in this pass. The trellis
+unit's own timing (``make multih-trellis-timing``) and the top-level cases
+were not run.
