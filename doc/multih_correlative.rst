@@ -329,7 +329,7 @@ Grant
 ~~~~~
 
 The engine registers a chunk's store and base words before it adds them,
-because the store's EBR output and its position multiplexer take most of a
+because the store's EBR output and the OR of its four banks take most of a
 clock by themselves (Size). So the unit reads chunk k a clock before its read
 k, chunk 0 in the grant's own clock, and the sum still meets the
 normalization in G+k+1. That read must not wait for the whole grant decision,

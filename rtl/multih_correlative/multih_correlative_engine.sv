@@ -717,7 +717,7 @@ module multih_correlative_engine
   assign chunk_base = chunk_by_capture ? cap_no_close : use_base[unit_chunk_taken_slot];
 
   // The read data is registered before the add, because the EBR's output
-  // and the position multiplexer leave no time for it in their own clock. The
+  // and the OR of the ring's banks leave no time for it in their own clock. The
   // unit therefore reads chunk k a clock ahead of its step's read k.
   logic [95:0] store_part, base_part;
   logic        capture_held;

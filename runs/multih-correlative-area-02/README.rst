@@ -145,7 +145,11 @@ every check count of 376a293 (engine throughput margin 1.348; unit 52,748,
 46,932, 146,620 and 15,620; ring 2,139,977 to 2,154,684 on its eight seeds)
 and caught every planted fault. After the merge with main (071086e, whose
 bench shares one carrier setup between cases) the engine bench gave the
-same counts again.
+same counts again, and at 6f510d0, the head after the last merge, so did
+every bench named here. ``make tb`` there (the top level's self-test,
+``smoke`` and ``full_load_short`` against the chain model) passed 1,874 and
+11,221 checks with none failed, and ``make lint`` of the whole design gave no
+warning.
 
 ``make synth pack`` with both engines (0008f76):
 
@@ -217,4 +221,4 @@ Every seed of the engine alone stays below its 100 MHz target, and the
 whole design still needs 120.9% of the device's logic cells. No arithmetic
 change of the class was studied in the model in this pass. The trellis
 unit's own timing (``make multih-trellis-timing``) and the top-level cases
-were not run.
+other than ``smoke`` and ``full_load_short`` were not run.
