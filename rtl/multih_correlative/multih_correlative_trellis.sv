@@ -321,6 +321,7 @@ module multih_correlative_trellis (
   logic [5:0]  address_best;
   logic [1:0]  address_tag;
   logic [3:0]  address_held [4];
+  logic [7:0]  address_place [4];    // address_held[c][2:0] as one bit per place
 
   always_ff @(posedge clk) begin
     address_valid        <= select_active && !rst;
@@ -332,7 +333,10 @@ module multih_correlative_trellis (
     address_region       <= select_step.region;
     address_best         <= select_step.best_from;
     address_tag          <= select_step.tag;
-    for (int c = 0; c < 4; c++) address_held[c] <= select_count + offset[c];
+    for (int c = 0; c < 4; c++) begin
+      address_held[c] <= select_count + offset[c];
+      for (int i = 0; i < 8; i++) address_place[c][i] <= 3'(select_count + offset[c][2:0]) == 3'(i);
+    end
   end
 
   // A cleared step reads zero words, which the held copy of the RAM's output
@@ -373,7 +377,10 @@ module multih_correlative_trellis (
       branch_index[c] <= address_held[c][2:0];
       for (int code = 0; code < 4; code++) begin
         logic signed [11:0] value;
-        value = projection[4 * c + code][address_held[c][2:0]];
+        // An AND-OR over one select bit per place takes five LUT4 a bit,
+        // where an 8-way multiplexer without wide LUTs takes seven
+        value = '0;
+        for (int i = 0; i < 8; i++) value = value | (projection[4 * c + code][i] & {12{address_place[c][i]}});
         branch[c][code] <= value ^ {12{address_held[c][3]}};
       end
     end
