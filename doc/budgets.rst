@@ -125,7 +125,7 @@ Resources
 ---------
 
 The figures below are for the whole design with both correlative multi-h
-engines built. They come from ``make synth pack`` at commit 0008f76
+engines built. They come from ``make synth pack`` at commit f4763ce
 (``flow/synth.sh`` with no parameter override, then ``nextpnr-ecp5
 --pack-only``). ``scripts/unit_area.py``
 gives the units. LUT equivalents count a carry cell as two LUTs and a 16x4 RAM
@@ -134,15 +134,15 @@ as four.
 ==================================  ========  ================  ===  ===  ================
 Unit                                Estimate  LUT eq.           EBR  MUL  Flip-flops
 ==================================  ========  ================  ===  ===  ================
-Capture, mixer, halfband            2,200     4,923             1    0    5,392
-Channelizer, equalizer, power       7,500     5,790             20   32   5,064
-Buffers and scheduler               3,000     6,415             68   0    3,722
-SOQPSK engine (each of 3)           5,000     5,970 to 5,981    5    12   5,668 to 5,714
-Multi-h engine (each of 2)          7,500     23,405 to 23,462  40   44   16,421 to 16,422
-Context port and SRAM controller    1,800     1,447             2    0    1,611
-Packetizer, network, MAC            4,500     5,901             10   0    4,023
-Register bus, core, resets, RTC     2,500     2,222             1    0    2,130
-Total                               51,500    91,487            197  156  71,837
+Capture, mixer, halfband            2,200     4,921             1    0    5,392
+Channelizer, equalizer, power       7,500     5,831             20   32   5,064
+Buffers and scheduler               3,000     5,650             68   0    3,722
+SOQPSK engine (each of 3)           5,000     5,927 to 6,798    5    12   5,669 to 5,713
+Multi-h engine (each of 2)          7,500     23,180 to 23,271  40   44   16,453 to 16,454
+Context port and SRAM controller    1,800     1,460             2    0    1,612
+Packetizer, network, MAC            4,500     5,907             10   0    4,023
+Register bus, core, resets, RTC     2,500     2,282             1    0    2,130
+Total                               51,500    91,216            197  156  71,901
 ==================================  ========  ================  ===  ===  ================
 
 The channelizer row carries the estimates of the channelizer (5,500) and of
@@ -150,26 +150,26 @@ the power accumulators (2,000), because the accumulators are part of
 ``u_channelizer``. The last row holds ``u_regbus``, ``u_reg_core``,
 ``u_reset``, the RTC crossing and every reset copy of the top.
 
-Synthesis counts 109.4% of the device's LUTs in LUT equivalents, and
+Synthesis counts 109.1% of the device's LUTs in LUT equivalents, and
 placement works on the logic cells that nextpnr forms when it packs the
 netlist. ``scripts/pack_fit.py`` reads them from the pack log:
 
 ==============  =======  =========  ======
 Resource        Used     Available  Share
 ==============  =======  =========  ======
-TRELLIS_COMB    101,125  83,640     120.9%
-TRELLIS_FF      71,705   83,640     85.7%
+TRELLIS_COMB    100,838  83,640     120.6%
+TRELLIS_FF      71,769   83,640     85.8%
 TRELLIS_RAMW    1,540    10,455     14.7%
 DP16KD          197      208        94.7%
 MULT18X18D      156      156        100.0%
 TRELLIS_IO      99       365        27.1%
 ==============  =======  =========  ======
 
-The design does not fit. Packing turns the 91,487 LUT equivalents into
-101,125 logic cells, 10.5% more, and that is 17,485 cells over the 83,640 of
-the device. The two multi-h engines take 46,867 LUT equivalents against
+The design does not fit. Packing turns the 91,216 LUT equivalents into
+100,838 logic cells, 10.5% more, and that is 17,198 cells over the 83,640 of
+the device. The two multi-h engines take 46,451 LUT equivalents against
 their estimate of 15,000 and against the 24,000 that the device leaves them
 (``doc/multih_correlative.rst``, Budget). Without them the design takes
-44,620 LUT equivalents. The multipliers fill the device exactly and the EBR
+44,765 LUT equivalents. The multipliers fill the device exactly and the EBR
 leave 11 spare. Both fits are listed known misses (``synth-fit`` and
 ``pack-fit``), and nothing is cut or padded to meet the estimates.

@@ -878,13 +878,13 @@ cases no block is late at full load (16 multi-h and 16 SOQPSK-TG channels at
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-In the whole-design synthesis at 0008f76 (``scripts/unit_area.py``) each
-engine takes 23,405 to 23,462 LUT equivalents, 16,421 to 16,422 flip-flops,
+In the whole-design synthesis at f4763ce (``scripts/unit_area.py``) each
+engine takes 23,180 to 23,271 LUT equivalents, 16,453 to 16,454 flip-flops,
 40 EBR and 44 multipliers, against the 12,000 LUT equivalents, 46 EBR and 44
 multipliers that the device leaves each engine and the requirements' estimate
-of 7,500 LUTs. The trellis unit alone is 11,493 of them at 0008f76. Timed
+of 7,500 LUTs. The trellis unit alone is 11,317 of them at f4763ce. Timed
 alone (``make multih-correlative-engine-timing`` on seeds 1 and 2, and its
 netlist through ``flow/ooc_pnr.sh`` on seeds 3 and 4) the engine reaches
-76.15, 77.12, 70.65 and 74.24 MHz at 0008f76 against 100 MHz.
+70.67, 74.58, 78.93 and 78.41 MHz at f4763ce against 100 MHz.
 ``doc/multih_correlative.rst``
 (Size) gives the parts and the runs.

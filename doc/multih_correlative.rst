@@ -25,16 +25,16 @@ differential closes follow the class's four model rules (below), so every
 record and context word of its bench cases but one agrees with the class
 (Block control).
 
-The trellis unit needs about 11,500 LUT equivalents (11,493 at ee23365),
+The trellis unit needs about 11,300 LUT equivalents (11,317 at f4763ce),
 almost twice its budget of 6,000 and nearly all of the 12,000 that the whole
 engine may take, and alone it reached 104.8 to 110.0 MHz against 100 MHz at
-21551e0, before the area changes of 62b9e35 and ee23365 (Size below). It
+21551e0, before the area changes of 62b9e35 and f4763ce (Size below). It
 computes exactly what the class computes, and its organization is about as small as that
 arithmetic allows at one step every eight clocks, so the engine needs a
 change of the detector's arithmetic before it fits the device (Trellis unit,
-Sizes). With both engines the whole design takes 91,487 LUT equivalents in
-synthesis and 101,125 logic cells after packing (120.9% of the device) at
-0008f76 (``make pack``).
+Sizes). With both engines the whole design takes 91,216 LUT equivalents in
+synthesis and 100,838 logic cells after packing (120.6% of the device) at
+f4763ce (``make pack``).
 
 Budget
 ------
@@ -551,13 +551,14 @@ choice by reading every branch at direction 0. The removals at 9b5ea80 were
 made another way, so the two columns compare only roughly. The changes
 between them are listed in Size (Logic by fan-out).
 
-So the unit misses its budget of 6,000 by more than twice. No organization
+So the unit misses its budget of 6,000 by almost twice. No organization
 that computes the class's arithmetic at one step in eight clocks can meet
-it, because the core alone is 7,800, the branches need at least the 1,344 of
-an 8-way choice (a DPR store would read them without a choice, but it takes
-one write a clock and the eight projections of a pattern are formed
-together), and the differential kind is about 3,100. That is about 12,200
-before any port, which the built unit is close to.
+it, because the core alone was 7,800 at 13150cd, the branches need an 8-way
+choice of 192 bits (960 LUT4 as an AND-OR over one-hot places, the least
+found; a DPR store would read them without a choice, but it takes one write
+a clock and the eight projections of a pattern are formed together), and the
+differential kind is about 1,900. That is about 10,700 before any port,
+which the built unit is close to.
 
 The detector's arithmetic would have to change. The candidates below were
 rough estimates of what they save, and their loss can only be measured in the
@@ -1186,18 +1187,18 @@ guide rather than a bound. The largest items, in LUT equivalents of the
 engine:
 
 ==========================================================  ========  ========
-Logic in front of                                           376a293   ee23365
+Logic in front of                                           376a293   f4763ce
 ==========================================================  ========  ========
-branch choice (16 x 12 bits, 8-way, signed)                 1,520     1,344
+branch choice (16 x 12 bits, 8-way, signed)                 1,520     1,152
 candidate sums and from-state words                         1,450     1,104
 pair and final compares, survivors, running bests, tree     1,597     1,634
-ring stage registers                                        1,016     1,002
-metric RAM write choice and lane registers                  772       772
-projection terms (chunk delay and set)                      649       649
-store buffer word choice (block control)                    611       616
+ring stage registers                                        1,016     998
+metric RAM write choice and lane registers                  772       770
+projection terms (chunk delay and set)                      649       479
+store buffer word choice (block control)                    611       607
 ring lane sums                                              577       577
-normalization and scaling shifts with saturation            1,033     826
-close module's errors and codes                             411       240
+normalization and scaling shifts with saturation            1,033     822
+close module's errors and codes                             411       237
 correlation chunk choice and gate                           291       99
 ==========================================================  ========  ========
 
@@ -1207,6 +1208,9 @@ The changes keep every value of the class:
   as wide as the bits that reach the result (yosys builds them smallest step
   first at full width). The ring's discriminator and scaled error test their
   fit on the unshifted value against a mask of the shift.
+- The branch choice ORs the eight places' values, each ANDed with a select
+  bit that the address stage registers one-hot, five LUT4 a bit where an
+  8-way multiplexer without wide LUTs takes seven.
 - The candidate sums pick each from-state word by a sub-bank bit that the
   address stage registers, and a cleared step's words are zeroed as they
   enter their register. The scaling's fit mask is a table of the leading
@@ -1222,31 +1226,34 @@ The changes keep every value of the class:
   register in a read, so an OR of four replaces the position multiplexer.
 
 =====================================  ======================  ======================
-Synthesis alone                        376a293                 0008f76
+Synthesis alone                        376a293                 f4763ce
 =====================================  ======================  ======================
-engine, LUT equivalents                25,179                  23,477
-engine, LUT4, CCU2C, TRELLIS_DPR16X4   15,935, 3,460, 581      14,627, 3,319, 553
-engine, flip-flops                     16,588                  16,417
+engine, LUT equivalents                25,179                  23,324
+engine, LUT4, CCU2C, TRELLIS_DPR16X4   15,935, 3,460, 581      14,478, 3,317, 553
+engine, flip-flops                     16,588                  16,449
 engine, EBR, multipliers               40, 44                  40, 44
 ring                                   5,284                   4,827
 close module                           4,258                   4,088
 block control (black boxes)            4,014                   4,014
-trellis unit                           12,537                  11,493
+trellis unit                           12,537                  11,317
 =====================================  ======================  ======================
 
 Every engine, trellis, reduced-state and ring bench case gives the check
 counts of 376a293. The reduced-state unit, which shares the front end, takes
 11,504 LUT equivalents alone at ee23365 against 12,082 at 376a293.
 
-At 0008f76 the engine alone (``make multih-correlative-engine-timing`` on
+At f4763ce the engine alone (``make multih-correlative-engine-timing`` on
 seeds 1 and 2, its netlist through ``flow/ooc_pnr.sh`` on seeds 3 and 4)
-takes 26,119 logic cells after packing against 28,023 at e0444b2 and reaches
-76.15, 77.12, 70.65 and 74.24 MHz (75.66, 76.69, 75.00 and 77.85 MHz at
-e0444b2). Seeds 1 and 3 end on the step's result slot through the close
-module's presence vote into its restart limit compare (``at_limit``, 13.13
-and 14.15 ns, of which 9.14 and 10.13 ns routing), seeds 2 and 4 on the
-ring's stage 3 (12.97 and 13.47 ns), all with logic that this pass did not
-change (``runs/multih-correlative-area-02``).
+takes 25,962 logic cells after packing against 28,023 at e0444b2 and reaches
+70.67, 74.58, 78.93 and 78.41 MHz (75.66, 76.69, 75.00 and 77.85 MHz at
+e0444b2). Seed 1 ends on the ring's clock through the hold into the step
+request (14.15 ns, 10.99 ns of it routing), seeds 2 and 3 on the ring's
+stage 3 and seed 4 on the grant's read tag into the step's amplitude index,
+each with most of its delay in routing. One commit earlier (0008f76) the
+same flow gave 76.15, 77.12, 70.65 and 74.24 MHz with the worst seed on the
+close module's presence vote into its restart limit compare, so a seed moves
+by up to 8 MHz between builds of about the same engine
+(``runs/multih-correlative-area-02``).
 
 Reduced-state trellis unit
 --------------------------
@@ -1841,7 +1848,7 @@ Known gaps of the plan
   In the main trellis a clean carrier's code reaches 18 for 768 symbols after
   the hand-over, whose largest step is 0.19 symbol. The throughput case runs
   tracking channels past that stretch, so its count does not include it.
-- The trellis unit alone is 11,493 LUT equivalents at ee23365 against its
+- The trellis unit alone is 11,317 LUT equivalents at f4763ce against its
   budget of 6,000 (Size), and no organization of the class's arithmetic that
   we found meets it. The reduced-state unit for the class's 16-state option,
   which shares the front end, is 11,504 at ee23365 (12,082 at 376a293), so

@@ -29,25 +29,25 @@ Where the area goes
 By fan-out, in LUT equivalents of the whole engine:
 
 ==========================================================  ========  ========
-Logic in front of                                           376a293   ee23365
+Logic in front of                                           376a293   f4763ce
 ==========================================================  ========  ========
-branch choice (16 x 12 bits, 8-way, signed)                 1,520     1,344
+branch choice (16 x 12 bits, 8-way, signed)                 1,520     1,152
 candidate sums and from-state words                         1,450     1,104
 pair and final compares, survivors, running bests, tree     1,597     1,634
-metric RAM write choice and lane registers                  772       772
-projection terms (chunk delay and set)                      649       649
-normalization shift and saturation                          450       378
-scaling shift and saturation                                583       448
+metric RAM write choice and lane registers                  772       770
+projection terms (chunk delay and set)                      649       479
+normalization shift and saturation                          450       380
+scaling shift and saturation                                583       442
 scaling low products and sum                                392       393
 differential branch sums                                    176       176
-step fields at arrival                                      337       166
+step fields at arrival                                      337       171
 amplitude and held values by slot                           532       532
-store buffer word choice (block control)                    611       616
+store buffer word choice (block control)                    611       607
 correlation chunk choice and gate (block control, ring)     291       99
-ring stage registers                                        1,016     1,002
+ring stage registers                                        1,016     998
 ring lane sums                                              577       577
-ring discriminator and scaled error                         395       288
-close module's errors and codes                             411       240
+ring discriminator and scaled error                         395       286
+close module's errors and codes                             411       237
 ==========================================================  ========  ========
 
 Tied off in the unit at ee23365 (11,493 alone): a unit whose requests are
@@ -74,6 +74,13 @@ tested for fit on the shifted value, so every step stayed wide; they now
 shift largest step first and test the unshifted value against a mask of
 the shift (ae3a1b3). The amplitude's and the power's five leading bits are
 taken the same way.
+
+*One-hot selects.* The branch choice was an 8-way multiplexer on each
+symbol's 3-bit place, seven LUT4 a bit without wide LUTs. The address stage
+now registers the place as eight one-hot bits, and each branch bit ORs the
+eight values ANDed with their bits, five LUT4 a bit, which took 176 out of
+the unit (f4763ce). The same for the store buffer's 16 scalar words saved
+only 26 in block control and was not kept.
 
 *Choices with a composite select.* The candidate sums took each from-state
 word through a choice of step kind, count, half and clear flag. The address
@@ -106,37 +113,43 @@ Some lines::
     part         LUT4  CCU2C   DPR  EBR  MULT  LUT eq.
     ring         2101   1171    96   17    20     4827
     close        2770    563    48    3     2     4088
-    trellis      8299   1373   112   12    22    11493
+    trellis      8123   1373   112   12    22    11317
     control      2458    208   285    8     0     4014
     THROUGHPUT blocks=64 samples=16384 clocks=36468 per_clock=0.4493 msps=33.70 required=25.0 margin=1.348 min_margin=1.300
     pass the engine bench fails on a timing error source formed ahead without the walk test: [65649] %Error: multih_correlative_close.sv:654: Assertion failed in TOP.multih_correlative_engine.u_close: slot 1 timing error source formed ahead differs
-    FAIL engine seed 1: 76.15 MHz (target 100 MHz),         TRELLIS_COMB:   26119/  83640    31%
-    FAIL engine seed 2: 77.12 MHz (target 100 MHz),         TRELLIS_COMB:   26119/  83640    31%
-      FAIL TRELLIS_COMB    101125 of  83640  120.9%
+    FAIL engine seed 1: 70.67 MHz (target 100 MHz),         TRELLIS_COMB:   25962/  83640    31%
+    FAIL engine seed 2: 74.58 MHz (target 100 MHz),         TRELLIS_COMB:   25962/  83640    31%
+      FAIL TRELLIS_COMB    100838 of  83640  120.6%
 
 ===============================  ==================  ==================  ==================  ==================  ==================
-Engine alone, synthesis          376a293             75a9af0             ae3a1b3             ee23365             0008f76
+Engine alone, synthesis          376a293             75a9af0             ae3a1b3             0008f76             f4763ce
 ===============================  ==================  ==================  ==================  ==================  ==================
-LUT equivalents                  25,179              24,525              23,698              23,474              23,477
-LUT4, CCU2C, TRELLIS_DPR16X4     15,935, 3,460, 581  15,395, 3,459, 553  14,680, 3,403, 553  14,638, 3,312, 553  14,627, 3,319, 553
-flip-flops                       16,588              16,408              16,414              16,414              16,417
+LUT equivalents                  25,179              24,525              23,698              23,477              23,324
+LUT4, CCU2C, TRELLIS_DPR16X4     15,935, 3,460, 581  15,395, 3,459, 553  14,680, 3,403, 553  14,627, 3,319, 553  14,478, 3,317, 553
+flip-flops                       16,588              16,408              16,414              16,417              16,449
 EBR, multipliers                 40, 44              40, 44              40, 44              40, 44              40, 44
 ===============================  ==================  ==================  ==================  ==================  ==================
 
+ee23365, between ae3a1b3 and 0008f76, gave 23,474 LUT equivalents (14,638
+LUT4, 3,312 CCU2C, 553 TRELLIS_DPR16X4) and 16,414 flip-flops.
+
 =============  ==================================  ==================================
-Part alone     376a293                             0008f76
+Part alone     376a293                             f4763ce
                (LUT4, CCU2C, DPR, LUT eq.)         (LUT4, CCU2C, DPR, LUT eq.)
 =============  ==================================  ==================================
 ring           2,572, 1,164, 96, 5,284             2,101, 1,171, 96, 4,827
 close module   2,884, 591, 48, 4,258               2,770, 563, 48, 4,088
-trellis unit   8,967, 1,505, 140, 12,537           8,299, 1,373, 112, 11,493
+trellis unit   8,967, 1,505, 140, 12,537           8,123, 1,373, 112, 11,317
 block control  2,458, 208, 285, 4,014              2,458, 208, 285, 4,014
 =============  ==================================  ==================================
 
 EBR and multipliers by part did not change (ring 17 and 20, close module 3
-and 2, unit 12 and 22, block control 8 and 0). The figures at 0008f76 are
+and 2, unit 12 and 22, block control 8 and 0). The figures at f4763ce are
 those of ``make multih-correlative-engine-size``. The reduced-state unit,
-which shares the front end, went from 12,082 to 11,504 alone.
+which shares the front end, went from 12,082 to 11,504 alone (ee23365; its
+files have not changed since). In the fan-out split the projection terms
+fell by 170 at f4763ce although their logic did not change, which shows how
+far the split moves with the mapping.
 
 Every change was checked with ``make unit-multih-correlative-engine``, and
 the trellis, reduced-state and ring benches where it touched them. Each gave
@@ -149,28 +162,34 @@ same counts again, and at 6f510d0, the head after the last merge, so did
 every bench named here. ``make tb`` there (the top level's self-test,
 ``smoke`` and ``full_load_short`` against the chain model) passed 1,874 and
 11,221 checks with none failed, and ``make lint`` of the whole design gave no
-warning.
+warning. f4763ce changed only the unit's branch choice, and the engine and
+unit benches gave the same counts again, and ``make tb`` the same 1,874 and
+11,221 passed checks.
 
-``make synth pack`` with both engines (0008f76):
+``make synth pack`` with both engines:
 
-================================  ==================  ==================
-Whole design                      2ce7a27             0008f76
-================================  ==================  ==================
-LUT equivalents, synthesis        94,779 (113.3%)     91,487 (109.4%)
-multi-h engines                   25,084, 25,091      23,462, 23,405
-logic cells after packing         104,787 (125.3%)    101,125 (120.9%)
-cells over the device             21,147              17,485
-================================  ==================  ==================
+================================  ==================  ==================  ==================
+Whole design                      2ce7a27             0008f76             f4763ce
+================================  ==================  ==================  ==================
+LUT equivalents, synthesis        94,779 (113.3%)     91,487 (109.4%)     91,216 (109.1%)
+multi-h engines                   25,084, 25,091      23,462, 23,405      23,271, 23,180
+logic cells after packing         104,787 (125.3%)    101,125 (120.9%)    100,838 (120.6%)
+cells over the device             21,147              17,485              17,198
+================================  ==================  ==================  ==================
+
+The split by unit moves between runs by several hundred at the boundaries
+(one SOQPSK engine 6,798 at f4763ce against 5,970 to 5,981 at 0008f76, the
+buffers 5,650 against 6,415), so only the totals and the engines compare.
 
 The engine alone (``SEEDS="1 2" make multih-correlative-engine-timing``,
 seeds 3 and 4 from the same netlist through ``flow/ooc_pnr.sh``):
 
-===========================  ==========================  ==========================  ==========================
-Figure                       e0444b2                     ee23365                     0008f76
-===========================  ==========================  ==========================  ==========================
-logic cells after packing    28,023                      26,108                      26,119
-MHz, seeds 1 to 4            75.66, 76.69, 75.00, 77.85  73.63, 76.90, 74.24, 77.35  76.15, 77.12, 70.65, 74.24
-===========================  ==========================  ==========================  ==========================
+===========================  ==========================  ==========================  ==========================  ==========================
+Figure                       e0444b2                     ee23365                     0008f76                     f4763ce
+===========================  ==========================  ==========================  ==========================  ==========================
+logic cells after packing    28,023                      26,108                      26,119                      25,962
+MHz, seeds 1 to 4            75.66, 76.69, 75.00, 77.85  73.63, 76.90, 74.24, 77.35  76.15, 77.12, 70.65, 74.24  70.67, 74.58, 78.93, 78.41
+===========================  ==========================  ==========================  ==========================  ==========================
 
 At ee23365 seeds 1 to 3 ended on the close module's presence vote into its
 restart limit compare (``at_limit``, 13.00 to 13.58 ns, about 9 ns of it
@@ -178,16 +197,18 @@ routing), whose logic this pass did not change and which ended seeds 2 and
 3 at e0444b2 too. Seed 4 ended on a path this pass had made: the plan's
 search-end compare chose the operands of the shared timing product in the
 same clock (``u_close.plan`` to ``u_close.errors``, 12.92 ns, 4.43 ns of it
-logic). 0008f76 registers that choice in the clock before. There seed 1
-ends on the step's result slot into ``at_limit`` (13.13 ns, 3.99 ns logic)
-and seed 2 on the ring's stage 3 (12.97 ns, 4.43 ns logic), seed 3 again on
-the result slot into ``at_limit`` through the presence and the vote (14.15
-ns, 4.02 ns logic and 10.13 ns routing) and seed 4 on the ring's noise test
-into stage 3 (13.47 ns, 4.16 ns logic). The logic of the ``at_limit`` and
-stage 3 paths is that of e0444b2, so their spread between 12.97 and 14.15
-ns is placement, which a smaller engine moves; we did not show more than
-that. Seed 3 at 70.65 MHz is below the 75.00 MHz worst seed of e0444b2 and
-below the engines' 75 MHz.
+logic). 0008f76 registers that choice in the clock before. There seeds 1
+and 3 end on the result slot into ``at_limit`` (13.13 and 14.15 ns, 9.14 and
+10.13 ns routing) and seeds 2 and 4 on the ring's stage 3. At f4763ce seed
+1 ends on the ring's clock through the hold into the step request (14.15
+ns, 3.16 ns logic and 10.99 ns routing), seeds 2 and 3 on the ring's stage 3
+(13.41 and 12.67 ns) and seed 4 on the grant's read tag into the front's
+amplitude index (12.76 ns, 2.75 ns logic). None of these paths has more
+logic than at e0444b2 except the one that 0008f76 took back, and the same
+seed moves by up to 8 MHz between 0008f76 and f4763ce, which differ only
+in the branch choice, so we read the spread as placement. We did not show
+more than that. The worst seed, 70.67 MHz at f4763ce (70.65 at 0008f76), is
+below the 75.00 MHz worst seed of e0444b2 and below the engines' 75 MHz.
 
 Measured and not built
 ----------------------
@@ -217,8 +238,11 @@ bench failed arrival seeds 5 and 6 with one wrong record word each (clock
 before the cast. The shared timing product of ee23365 lengthened the path
 that ended seed 4, as above. Nothing committed failed a bench.
 
-Every seed of the engine alone stays below its 100 MHz target, and the
-whole design still needs 120.9% of the device's logic cells. No arithmetic
-change of the class was studied in the model in this pass. The trellis
-unit's own timing (``make multih-trellis-timing``) and the top-level cases
-other than ``smoke`` and ``full_load_short`` were not run.
+Every seed of the engine alone stays below its 100 MHz target, its worst
+seed fell from 75.00 MHz at e0444b2 to 70.67 MHz, and seeds 1 and 2 at
+f4763ce (70.67 and 74.58 MHz) are below those of e0444b2 (75.66 and 76.69),
+while at 0008f76 they were above them. The whole design still needs 120.6%
+of the device's logic cells. No arithmetic change of the class was studied
+in the model in this pass. The trellis unit's own timing (``make
+multih-trellis-timing``) was not run, nor were the top-level cases other
+than ``smoke`` and ``full_load_short``.
