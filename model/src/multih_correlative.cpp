@@ -365,13 +365,14 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   MultihCorrelativeState& s = state_;
   events_++;
 
-  // A lock whose last restart closes all failed the quality test with the
-  // carrier present starts the acquisition again in this close. The failing
-  // close can't restart itself, because its test needs its own envelope and
-  // its pattern's size. The restart keeps the frequency word and runs this
-  // close as the one before the timing search. Another pass of the
-  // discriminator loop would only trade the word for the data's phase walk
-  // over 48 symbols, which is what sent most of these locks wrong.
+  // A lock whose closes with the carrier present failed the quality test
+  // restart times more often than they passed it, counted from the last
+  // close without the carrier, starts the acquisition again in this close.
+  // The failing close can't restart itself, because its test needs its own
+  // envelope and its pattern's size. The restart keeps the frequency word
+  // and runs this close as the one before the timing search. Another pass of
+  // the discriminator loop would only trade the word for the data's phase
+  // walk over 48 symbols, which is what sent most of these locks wrong.
   if (s.locked && s.poor >= Schedule(scale_, s.noise).restart) {
     drop_lock();
     s.lock_count = Schedule(scale_, 0).search_start - 1;
@@ -588,9 +589,11 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   // about 40% of its closes unconfirmed and a false one 45 to 52%. So a very
   // noisy carrier also needs the miss over about 512 closes (slow_miss, 116
   // at the hand-over) at 100 or below to set the flag and 108 to keep it.
-  // A right lock meets that from about 7 dB. The restart still follows the
-  // fast test alone, and the slow miss coasts without a carrier, so a fade
-  // does not raise it.
+  // A right lock meets that from about 7 dB. The slow test also applies
+  // whenever the spread reads very noisy now, because a class judged on the
+  // noise ahead of a late 6 dB carrier stays noisy and let its false lock
+  // through. The restart still follows the fast test alone, and the slow
+  // miss coasts without a carrier, so a fade does not raise it.
   if (tracking) {
     s.miss = static_cast<unsigned>(static_cast<int>(s.miss) + (((confirmed ? 0 : 256) - static_cast<int>(s.miss)) >> 5)) & 511;
     const std::int64_t mean = s.envelope;
@@ -603,11 +606,18 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
       s.slow_miss = static_cast<std::uint32_t>(static_cast<std::int32_t>(s.slow_miss) +
                                                ((target - static_cast<std::int32_t>(s.slow_miss)) >> 9));
     }
-    const bool very_noisy = s.noise == 2;
+    const std::int64_t spread_now = (static_cast<std::int64_t>(s.spread) * kRootScale[(scale_ - 1) & 3]) >> 6;
+    const bool very_noisy = s.noise == 2 || 256 * spread_now > 80 * mean;
     const bool slow_pass = !very_noisy || s.slow_miss <= kSlowMissPass;
     const bool slow_hold = !very_noisy || s.slow_miss <= kSlowMissHold;
     s.good = s.good ? hold && slow_hold : pass && slow_pass;
-    s.poor = s.present && !hold ? std::min(s.poor + 1, 1023u) : 0;
+    // A close that passes takes one off the count of failed closes rather
+    // than clearing it. A wrong lock 1.2 kHz off at 0.5 Mb/s kept its miss
+    // between 28 and 70 and dipped below the bar for two to four closes
+    // twice, and each dip cleared a run of about 60, which put its restart
+    // 100 symbols later. The count never passes restart in lock, because
+    // the close after the one that reaches it restarts.
+    s.poor = !s.present ? 0 : !hold ? std::min(s.poor + 1, 1023u) : s.poor - (s.poor > 0 ? 1 : 0);
   } else {
     s.miss = 32;
     s.slow_miss = kSlowMissStart;

@@ -70,6 +70,7 @@ module multih_correlative_close (
   input  logic [1:0]  quality_slot,
   input  logic [17:0] quality_envelope,
   input  logic [17:0] quality_spread,
+  input  logic [18:0] quality_root,         // a clock after the spread
 
   // Answers to the ring
   output logic [31:0] timing_step,          // clock 4
@@ -974,6 +975,15 @@ module multih_correlative_close (
     return !tracking || !now_present || hold ? 10'd0 : last == 10'd1023 ? 10'd1023 : last + 10'd1;
   endfunction
 
+  // The kept count takes one off for a test passed instead of clearing it.
+  // It stays within the restart limit in lock, so whether it reaches the
+  // limit is the same as for the run above, which the restart compares.
+  function automatic logic [9:0] count_after(input logic [9:0] last, input logic tracking, input logic hold,
+                                             input logic now_present);
+    return !tracking || !now_present ? 10'd0 : !hold ? (last == 10'd1023 ? 10'd1023 : last + 10'd1) :
+           last == 10'd0 ? 10'd0 : last - 10'd1;
+  endfunction
+
   // Share of unconfirmed closes, a 32nd of the way to 0 or 256
   function automatic logic [8:0] missed_share(input logic [8:0] last, input logic confirmed);
     logic signed [10:0] change;
@@ -990,12 +1000,15 @@ module multih_correlative_close (
   endfunction
 
   // Quality: miss envelope <= (12 or 32) envelope + 768 max(0, spread - envelope / 32),
-  // and for a very noisy carrier slow miss <= 100 (108 to hold). We take 256
-  // times three times the excess off the product, which leaves its low byte
-  // alone, and compare what is left with 4 times three times the envelope and
-  // with 32 times the envelope, so no limit is summed.
+  // and slow miss <= 100 (108 to hold) for a very noisy carrier or one whose
+  // spread reads very noisy now, which is the ring's spread times sqrt(scale)
+  // against 80 / 256 of the envelope. We take 256 times three times the
+  // excess off the product, which leaves its low byte alone, and compare what
+  // is left with 4 times three times the envelope and with 32 times the
+  // envelope, so no limit is summed.
   logic               quality_step [3];
   logic               quality_very_noisy [3];
+  logic [24:0]        quality_bar;          // 80 envelope
   logic [1:0]         quality_held_slot [3];
   logic [17:0]        quality_mean;
   logic [8:0]         quality_miss;
@@ -1013,7 +1026,8 @@ module multih_correlative_close (
     quality_mean         <= quality_envelope;
     quality_miss         <= missed_share(miss[quality_slot], verdict[quality_slot].confirmed);
     quality_very_noisy[0] <= verdict[quality_slot].very_noisy;
-    quality_very_noisy[1] <= quality_very_noisy[0];
+    quality_bar           <= 25'({quality_envelope, 6'd0}) + 25'({quality_envelope, 4'd0});
+    quality_very_noisy[1] <= quality_very_noisy[0] || {quality_root, 8'd0} > 27'(quality_bar);
     quality_very_noisy[2] <= quality_very_noisy[1];
     if (quality_valid) quality_excess <= excess > 0 ? 20'(excess) + 20'({excess, 1'b0}) : 20'd0;
     if (quality_step[0]) begin
@@ -1111,13 +1125,13 @@ module multih_correlative_close (
   assign vote_write = result_valid && !rst;
   assign vote_slot  = result_slot;
 
-  // Restart after 64 scale failed quality tests in a row. When the slot's
-  // last step ends in clock 1 its vote is still owed in clock 0, so the close
-  // takes the run from both outcomes of that vote, kept a clock ahead, and
-  // the engine holds the close sample when they differ. That keeps the
-  // vote's compare out of the step request. A close enters only at its
-  // slot's turn, so the outcomes are formed for that slot alone, in the odd
-  // clock before.
+  // Restart once the count of failed quality tests reaches 64 scale. When
+  // the slot's last step ends in clock 1 its vote is still owed in clock 0,
+  // so the close takes the run from both outcomes of that vote, kept a clock
+  // ahead, and the engine holds the close sample when they differ. That
+  // keeps the vote's compare out of the step request. A close enters only at
+  // its slot's turn, so the outcomes are formed for that slot alone, in the
+  // odd clock before.
   function automatic logic [9:0] run_limit(input logic [1:0] scale);
     return 10'({3'(scale) + 3'd1, 6'd0});
   endfunction
@@ -1179,6 +1193,14 @@ module multih_correlative_close (
     end
     if (!rst && close && close_locked) assert (judged[close_slot])
       else $error("slot %0d tests for a restart before the quality verdict of its last close", close_slot);
+  end
+
+  // The kept count within the restart limit in lock, on which the limit
+  // test of the run relies
+  always_ff @(posedge clk) begin
+    if (!rst && vote_write && verdict[vote_slot].tracking)
+      assert (poor[vote_slot] <= run_limit(restart_scale[vote_slot]))
+        else $error("slot %0d count of failed tests %0d past its restart limit", vote_slot, poor[vote_slot]);
   end
 
   // Restarts with the last vote owed, counted by the bench
@@ -1276,8 +1298,9 @@ module multih_correlative_close (
       verdict[quality_held_slot[2]].hold <= hold;
     end
 
-    // The vote, then the run of failed quality tests while the carrier is
-    // present. Both outcomes are formed beside the vote, which only chooses.
+    // The vote, then the count of failed quality tests while the carrier is
+    // present. Both outcomes of the limit test are formed beside the vote,
+    // which only chooses.
     if (vote_write) begin
       logic [8:0] level [2];
       logic       now_present [2];
@@ -1289,7 +1312,8 @@ module multih_correlative_close (
       end
       presence[vote_slot] <= level[vote];
       present[vote_slot]  <= now_present[vote];
-      poor[vote_slot]     <= run[vote];
+      poor[vote_slot]     <= count_after(poor[vote_slot], verdict[vote_slot].tracking, verdict[vote_slot].hold,
+                                         now_present[vote]);
       at_limit[vote_slot] <= run[vote] >= run_limit(restart_scale[vote_slot]);
     end
 

@@ -98,11 +98,13 @@ module multih_correlative_ring (
   output logic [1:0]  settled_noise,
   output logic [15:0] settled_floor,
 
-  // Envelope and spread of a close, once settled: slot in stage 3, clock 4
+  // Envelope and spread of a close, once settled: slot in stage 3, clock 4,
+  // and the spread times sqrt(scale) a clock later
   output logic        quality_valid,
   output logic [1:0]  quality_slot,
   output logic [17:0] quality_envelope,
-  output logic [17:0] quality_spread
+  output logic [17:0] quality_spread,
+  output logic [18:0] quality_root
 );
 
   typedef struct packed {
@@ -532,6 +534,8 @@ module multih_correlative_ring (
   logic               loss_held;
   logic               arrival_held;
   logic [31:0]        noise_product;   // spread times 64 sqrt(scale), clock 4
+
+  assign quality_root = noise_product[24:6];
 
   always_ff @(posedge clk) begin
     if (rst) begin
