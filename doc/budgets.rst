@@ -125,7 +125,7 @@ Resources
 ---------
 
 The figures below are for the whole design with both correlative multi-h
-engines built. They come from ``make synth pack`` at commit f4763ce
+engines built. They come from ``make synth pack`` at commit a0ca499
 (``flow/synth.sh`` with no parameter override, then ``nextpnr-ecp5
 --pack-only``). ``scripts/unit_area.py``
 gives the units. LUT equivalents count a carry cell as two LUTs and a 16x4 RAM
@@ -134,15 +134,15 @@ as four.
 ==================================  ========  ================  ===  ===  ================
 Unit                                Estimate  LUT eq.           EBR  MUL  Flip-flops
 ==================================  ========  ================  ===  ===  ================
-Capture, mixer, halfband            2,200     4,921             1    0    5,392
-Channelizer, equalizer, power       7,500     5,831             20   32   5,064
-Buffers and scheduler               3,000     5,650             68   0    3,722
-SOQPSK engine (each of 3)           5,000     5,927 to 6,798    5    12   5,669 to 5,713
-Multi-h engine (each of 2)          7,500     23,180 to 23,271  40   44   16,453 to 16,454
-Context port and SRAM controller    1,800     1,460             2    0    1,612
-Packetizer, network, MAC            4,500     5,907             10   0    4,023
-Register bus, core, resets, RTC     2,500     2,282             1    0    2,130
-Total                               51,500    91,216            197  156  71,901
+Capture, mixer, halfband            2,200     4,925             1    0    5,392
+Channelizer, equalizer, power       7,500     5,807             20   32   5,064
+Buffers and scheduler               3,000     5,678             68   0    3,722
+SOQPSK engine (each of 3)           5,000     5,968 to 6,769    5    12   5,668 to 5,710
+Multi-h engine (each of 2)          7,500     23,272 to 23,330  40   44   16,472 to 16,473
+Context port and SRAM controller    1,800     1,451             2    0    1,612
+Packetizer, network, MAC            4,500     5,859             10   0    4,023
+Register bus, core, resets, RTC     2,500     2,242             1    0    2,130
+Total                               51,500    91,272            197  156  71,939
 ==================================  ========  ================  ===  ===  ================
 
 The channelizer row carries the estimates of the channelizer (5,500) and of
@@ -157,19 +157,19 @@ netlist. ``scripts/pack_fit.py`` reads them from the pack log:
 ==============  =======  =========  ======
 Resource        Used     Available  Share
 ==============  =======  =========  ======
-TRELLIS_COMB    100,838  83,640     120.6%
-TRELLIS_FF      71,769   83,640     85.8%
+TRELLIS_COMB    100,906  83,640     120.6%
+TRELLIS_FF      71,807   83,640     85.9%
 TRELLIS_RAMW    1,540    10,455     14.7%
 DP16KD          197      208        94.7%
 MULT18X18D      156      156        100.0%
 TRELLIS_IO      99       365        27.1%
 ==============  =======  =========  ======
 
-The design does not fit. Packing turns the 91,216 LUT equivalents into
-100,838 logic cells, 10.5% more, and that is 17,198 cells over the 83,640 of
-the device. The two multi-h engines take 46,451 LUT equivalents against
+The design does not fit. Packing turns the 91,272 LUT equivalents into
+100,906 logic cells, 10.6% more, and that is 17,266 cells over the 83,640 of
+the device. The two multi-h engines take 46,602 LUT equivalents against
 their estimate of 15,000 and against the 24,000 that the device leaves them
 (``doc/multih_correlative.rst``, Budget). Without them the design takes
-44,765 LUT equivalents. The multipliers fill the device exactly and the EBR
+44,670 LUT equivalents. The multipliers fill the device exactly and the EBR
 leave 11 spare. Both fits are listed known misses (``synth-fit`` and
 ``pack-fit``), and nothing is cut or padded to meet the estimates.

@@ -878,8 +878,8 @@ cases no block is late at full load (16 multi-h and 16 SOQPSK-TG channels at
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-In the whole-design synthesis at f4763ce (``scripts/unit_area.py``) each
-engine takes 23,180 to 23,271 LUT equivalents, 16,453 to 16,454 flip-flops,
+In the whole-design synthesis at a0ca499 (``scripts/unit_area.py``) each
+engine takes 23,272 to 23,330 LUT equivalents, 16,472 to 16,473 flip-flops,
 40 EBR and 44 multipliers, against the 12,000 LUT equivalents, 46 EBR and 44
 multipliers that the device leaves each engine and the requirements' estimate
 of 7,500 LUTs. The trellis unit alone is 11,317 of them at f4763ce. Timed

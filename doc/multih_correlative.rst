@@ -32,9 +32,9 @@ engine may take, and alone it reached 104.8 to 110.0 MHz against 100 MHz at
 computes exactly what the class computes, and its organization is about as small as that
 arithmetic allows at one step every eight clocks, so the engine needs a
 change of the detector's arithmetic before it fits the device (Trellis unit,
-Sizes). With both engines the whole design takes 91,216 LUT equivalents in
-synthesis and 100,838 logic cells after packing (120.6% of the device) at
-f4763ce (``make pack``).
+Sizes). With both engines the whole design takes 91,272 LUT equivalents in
+synthesis and 100,906 logic cells after packing (120.6% of the device) at
+a0ca499 (``make pack``).
 
 Budget
 ------
@@ -1241,7 +1241,12 @@ trellis unit                           12,537                  11,317
 
 Every engine, trellis, reduced-state and ring bench case gives the check
 counts of 376a293. The reduced-state unit, which shares the front end, takes
-11,504 LUT equivalents alone at ee23365 against 12,082 at 376a293.
+11,504 LUT equivalents alone at ee23365 against 12,082 at 376a293. With
+main's quality test changes merged (a0ca499) the engine takes 23,372 LUT
+equivalents (14,514 LUT4, 3,323 CCU2C, 553 TRELLIS_DPR16X4) and 16,468
+flip-flops against 23,546 for main's RTL at dfa611b, with the ring at 4,844,
+the close module at 4,207 and block control at 3,994, and every engine bench
+case gives the check counts of main's RTL.
 
 At f4763ce the engine alone (``make multih-correlative-engine-timing`` on
 seeds 1 and 2, its netlist through ``flow/ooc_pnr.sh`` on seeds 3 and 4)

@@ -228,6 +228,31 @@ threshold and never flags of the vote in LUT RAM with one shared sum (about
 without their zero test, which is exact only while no two metrics lie
 exactly 2^15 apart.
 
+After the merge with main
+-------------------------
+
+Main then took two changes of the quality test into the class and the close
+module (dfa611b). With them merged (a0ca499) every engine bench case gives
+the check counts of main's RTL at dfa611b against the same class (restart
+seed 3 110,945, the others as before), the ring bench those of dfa611b, the
+unit and reduced-state benches those of 376a293, and every planted fault is
+caught, the timing error source's among them.
+
+====================================  ==================  ==================
+Figure                                dfa611b (main)      a0ca499 (merged)
+====================================  ==================  ==================
+engine alone, LUT equivalents         23,546              23,372
+engine, LUT4, CCU2C, TRELLIS_DPR16X4  14,668, 3,333, 553  14,514, 3,323, 553
+engine, flip-flops                    16,433              16,468
+ring, close module, block control     not measured        4,844, 4,207, 3,994
+whole design, synthesis               not run             91,272 (109.1%)
+multi-h engines                       not run             23,330, 23,272
+logic cells after packing             not run             100,906 (120.6%)
+====================================  ==================  ==================
+
+Main at dfa611b already held this pass up to ee23365. Timing of the merged
+engine was not run.
+
 What failed or was not run
 --------------------------
 
