@@ -883,8 +883,8 @@ engine takes 23,272 to 23,330 LUT equivalents, 16,472 to 16,473 flip-flops,
 40 EBR and 44 multipliers, against the 12,000 LUT equivalents, 46 EBR and 44
 multipliers that the device leaves each engine and the requirements' estimate
 of 7,500 LUTs. The trellis unit alone is 11,317 of them at f4763ce. Timed
-alone (``make multih-correlative-engine-timing`` on seeds 1 and 2, and its
-netlist through ``flow/ooc_pnr.sh`` on seeds 3 and 4) the engine reaches
-70.67, 74.58, 78.93 and 78.41 MHz at f4763ce against 100 MHz.
+alone (``make multih-correlative-engine-timing``, seeds 1 to 4) the engine
+reaches 92.30, 94.12, 89.86 and 92.04 MHz at 863a6fd against 100 MHz, before
+the area changes of f4763ce were merged with it.
 ``doc/multih_correlative.rst``
 (Size) gives the parts and the runs.

@@ -68,7 +68,7 @@ module multih_correlative_engine
   assign read_slot = turn_slot + 2'd1;
 
   // State of the turn's slot in the unit, formed in the clock before the turn
-  logic turn_busy, turn_ending, turn_deferred;
+  logic turn_run, turn_busy, turn_ending, turn_deferred;
 
   // Pending descriptors and context banks
   logic        pend_valid [4];
@@ -136,6 +136,7 @@ module multih_correlative_engine
   logic        ring_load, ring_load_done;
   logic [1:0]  ring_load_slot;
   logic [1:0]  ring_turn_slot;
+  logic        ring_odd;
   logic        ring_turn_start;
   logic [31:0] ring_phase, ring_timing, ring_integral, ring_frequency;
   logic [19:0] ring_close_power;
@@ -181,6 +182,7 @@ module multih_correlative_engine
     .clk                   (clk),
     .rst                   (rst),
     .turn_slot             (ring_turn_slot),
+    .turn_odd              (ring_odd),
     .turn_start            (ring_turn_start),
     .sample_valid          (ring_sample_valid),
     .sample_word           (ring_sample_word),
@@ -608,6 +610,7 @@ module multih_correlative_engine
   // The turn's registers against the state they stand for
   always_ff @(posedge clk) begin
     if (!rst && !odd) begin
+      assert (turn_run == (status[turn_slot] == S_RUN)) else $error("slot %0d turn run register %b", turn_slot, turn_run);
       assert (turn_busy == unit_busy[turn_slot] && turn_deferred == deferred[turn_slot] &&
               turn_ending == (unit_ending_valid && unit_ending_slot == turn_slot))
         else $error("slot %0d turn registers %b%b%b, unit %b%b%b", turn_slot, turn_busy, turn_deferred, turn_ending,
@@ -654,7 +657,7 @@ module multih_correlative_engine
   logic turn_hold;
   assign turn_hold          = ring_event && (turn_busy && !turn_ending || turn_deferred ||
                                              turn_ending && close_restart_undecided);
-  assign ring_sample_valid  = !odd && read_sent[1] && !turn_hold && status[turn_slot] == S_RUN;
+  assign ring_sample_valid  = !odd && read_sent[1] && !turn_hold && turn_run;
   assign ring_sample_word   = rd_data;
   assign ring_sample_last   = consumed[turn_slot] + 9'd1 == block_length[turn_slot];
 
@@ -864,7 +867,7 @@ module multih_correlative_engine
   fetch_t     fetch_best;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0] fetch_rank [4];
-  logic       fetch_any;
+  logic       fetch_any, fetch_other;
   logic [1:0] fetch_pick;
   logic [1:0] fetch_best_rank;
 
@@ -884,7 +887,10 @@ module multih_correlative_engine
   end
 
   assign fetch_best      = fetch_better(fetch_pair[0], fetch_pair[1]);
-  assign fetch_any       = fetch_best.valid && !(loader != L_IDLE && start_slot == fetch_best.slot);
+  // An idle loader takes any valid pair, so its test stays off the compare.
+  // A waiting one gives way only to another slot.
+  assign fetch_any       = fetch_pair[0].valid || fetch_pair[1].valid;
+  assign fetch_other     = fetch_best.valid && start_slot != fetch_best.slot;
   assign fetch_pick      = fetch_best.slot;
   assign fetch_best_rank = fetch_best.rank;
 
@@ -984,7 +990,7 @@ module multih_correlative_engine
         end
         L_WAIT: begin
           if (start_ready)                                             loader <= L_RING;
-          else if (fetch_any && fetch_best_rank > fetch_rank[start_slot]) loader <= L_IDLE;
+          else if (fetch_other && fetch_best_rank > fetch_rank[start_slot]) loader <= L_IDLE;
         end
         L_RING: if (ring_load_done) loader <= L_END;
         L_END: loader <= L_MOVE;
@@ -1130,15 +1136,41 @@ module multih_correlative_engine
   assign amplitude_write = load_post;
   assign amplitude_data  = start_amplitude;
 
-  assign state_write             = loader == L_RING && ring_load_done;
+  // The ring takes a load in the odd clock of the start's slot, so the test
+  // is registered in the even clock before it, which keeps the loader's
+  // decode off the close module's load paths
+  logic load_now;
+
+  always_ff @(posedge clk) begin
+    load_now <= !rst && !odd && start_slot == read_slot && (loader == L_RING || loader == L_WAIT && start_ready);
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst) assert (load_now == (loader == L_RING && odd && start_slot == read_slot))
+      else $error("slot %0d load registered %b, loader %0d", start_slot, load_now, loader);
+  end
+`endif
+
+  // The ring's odd term is redundant, but it lets synthesis see that a load
+  // never meets the close module's other writes of its slot state, which
+  // keeps those arrays in LUT RAM
+  assign state_write             = load_now && ring_odd && !rst;
+
+  // The turn's run status, also formed in the odd clock before the turn. A
+  // start puts its slot in S_RUN at the end of an even clock (L_END follows
+  // the ring's load in an odd one), and a drain comes a clock after its
+  // sample, so the status never changes under the register.
+  always_ff @(posedge clk) turn_run <= !rst && status[read_slot] == S_RUN;
   assign state_write_held        = start_held;
   assign state_write_held_phase  = start_held_phase;
   assign state_write_held_symbol = start_held_symbol;
   assign state_write_held_valid  = start_held_valid;
 
-  assign ring_load       = loader == L_RING;
+  // The ring reads its load only in the odd clock of the start's slot
+  assign ring_load       = load_now;
   assign ring_load_slot  = start_slot;
-  assign close_load      = loader == L_RING && ring_load_done;
+  assign close_load      = load_now && ring_odd && !rst;
 
   // The close module takes the start's loop word a clock after the
   // descriptor RAM's read, because that RAM lies far from it. The
@@ -1242,14 +1274,16 @@ module multih_correlative_engine
   assign capture_chunk_want = (capture == C_STEP || capture == C_MOVE) && !capture_chunk_index[3];
   assign store_post         = step_go && !rst;
   assign flush_emit         = capture == C_FLUSH && odd && flush_ready && flush_left != 4'd0;
-  assign tail_write         = capture == C_TAIL && !emit;
+  // A flush releases only in C_FLUSH, so the tail and the pad wait on the
+  // close's releases alone, which keeps the flush count off their tests
+  assign tail_write         = capture == C_TAIL && !release_valid;
 
   // The record word's last bits move to its top two at a time, in clocks
   // without a release, in place of a barrel shift at the tail
   logic [4:0] pad_count;
   logic       pad_shift;
 
-  assign pad_shift = (capture == C_PAD || capture == C_MOVE && !capture_gap) && !emit &&
+  assign pad_shift = (capture == C_PAD || capture == C_MOVE && !capture_gap) && !release_valid &&
                      record_count[capture_slot][4:0] + pad_count != 5'd0;
 
   // Flush codes from the best state, newest in its own index. A flush code
@@ -1306,27 +1340,42 @@ module multih_correlative_engine
     store_copy  <= capture == C_STORE && !rst;
   end
 
-  logic [6:0] scalar_number;
-  always_comb begin
-    case (store_index[3:0])
-      4'd0:  scalar_number = 7'd0;
-      4'd1:  scalar_number = 7'd1;
-      4'd2:  scalar_number = 7'd2;
-      4'd3:  scalar_number = 7'd3;
-      4'd4:  scalar_number = 7'd36;
-      4'd5:  scalar_number = 7'd37;
-      4'd6:  scalar_number = 7'd38;
-      4'd7:  scalar_number = 7'd39;
-      4'd8:  scalar_number = 7'd40;
-      4'd9:  scalar_number = 7'd41;
-      4'd10: scalar_number = 7'd42;
-      4'd11: scalar_number = 7'd43;
-      4'd12: scalar_number = 7'd108;
-      4'd13: scalar_number = 7'd109;
-      4'd14: scalar_number = 7'd126;
-      default: scalar_number = 7'd127;
+  function automatic logic [6:0] scalar_of(input logic [3:0] index);
+    case (index)
+      4'd0:  return 7'd0;
+      4'd1:  return 7'd1;
+      4'd2:  return 7'd2;
+      4'd3:  return 7'd3;
+      4'd4:  return 7'd36;
+      4'd5:  return 7'd37;
+      4'd6:  return 7'd38;
+      4'd7:  return 7'd39;
+      4'd8:  return 7'd40;
+      4'd9:  return 7'd41;
+      4'd10: return 7'd42;
+      4'd11: return 7'd43;
+      4'd12: return 7'd108;
+      4'd13: return 7'd109;
+      4'd14: return 7'd126;
+      default: return 7'd127;
     endcase
+  endfunction
+
+  // The scalar word is chosen a clock ahead, from the count. The captured
+  // fields it reads hold still from C_PATH on.
+  logic [6:0]  scalar_number;
+  logic [35:0] scalar_value;
+
+  assign scalar_number = scalar_of(store_index[3:0]);
+
+  always_ff @(posedge clk) scalar_value <= scalar_word(scalar_of(store_count[3:0]));
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (store_copy && store_index[6:4] == 3'b111) assert (scalar_value == scalar_word(scalar_number))
+      else $error("scalar store word %0d formed ahead differs", scalar_number);
   end
+`endif
 
   // Store side of the transfer: the unit's eight words a clock into eight
   // lanes as on the load side, its correlation pairs, then one word a clock
@@ -1336,7 +1385,15 @@ module multih_correlative_engine
   logic [35:0] store_pair_q;
   logic [5:0]  store_state;
 
-  assign store_state = capture == C_PATH ? cap_best : store_count[5:0];
+  // The lanes' read address takes the count only while storing, from a
+  // register of its own, which keeps the state decode off the path's read
+  logic storing;
+
+  always_ff @(posedge clk) begin
+    storing <= !rst && (capture == C_TAIL && tail_write || capture == C_STORE && store_count != 7'd127);
+  end
+
+  assign store_state = storing ? store_count[5:0] : cap_best;
 
   always_comb begin
     if (cap_locked) begin
@@ -1368,6 +1425,10 @@ module multih_correlative_engine
   always_ff @(posedge clk) store_lane_word <= store_lane_q[store_lane];
 
 `ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    assert (storing == (capture == C_STORE)) else $error("storing flag %b in block end state %0d", storing, capture);
+  end
+
   // Only the block end's own store transfer gives words
   always_ff @(posedge clk) begin
     if (!rst && (transfer_valid || transfer_pair_valid))
@@ -1408,7 +1469,7 @@ module multih_correlative_engine
                       capture_gap ? 18'd0 : {pattern[8:0], pattern[17:9]}};
     end else begin
       store_number = scalar_number;
-      store_value  = scalar_word(scalar_number);
+      store_value  = scalar_value;
     end
   end
 
@@ -1509,7 +1570,7 @@ module multih_correlative_engine
 
         C_PAD: begin
           if (pad_shift) pad_count <= pad_count + 5'd2;
-          if (!emit && record_count[capture_slot][4:0] + pad_count == 5'd0) capture <= C_TAIL;
+          if (!release_valid && record_count[capture_slot][4:0] + pad_count == 5'd0) capture <= C_TAIL;
         end
 
         C_TAIL: if (tail_write) begin

@@ -110,9 +110,9 @@ planted close restart_from_zero "--case acquire-slow" "a restart from lock count
 planted engine turn_busy "--case directed" "a turn's busy register without the deferred request" "turn registers" \
   -e 's/    turn_busy     <= unit_busy_kept\[read_slot\] || any \&\& pick == read_slot;/    turn_busy     <= unit_busy_kept[read_slot];/'
 planted close plan_ahead "--case acquire" "a fast compare formed on the present lock count" "plan compares" \
-  -e 's/    quick     <= next_lock_count < plan_of(scale, next_noise).fast;/    quick     <= close_lock_count < plan_of(scale, next_noise).fast;/'
-planted close timing_ahead "--case acquire" "a timing error source formed ahead without the walk test" "timing error source" \
-  -e "s/    first.difference_timing     <= differential \&\& taken.lock_count >= p.search_end \&\& taken.walk == 4'd0;/    first.difference_timing     <= differential \&\& taken.lock_count >= p.search_end;/"
+  -e 's/      quick       <= next_lock_count < plan_of(settings_memory\[next_slot\].scale, next_noise).fast;/      quick       <= close_lock_count < plan_of(settings_memory[next_slot].scale, next_noise).fast;/'
+planted close timing_ahead "--case acquire" "a timing error source formed ahead without the walk test" "plan compares of clock 2" \
+  -e "s/    first.timing_differential   <= differential \&\& !(taken.lock_count < p.search_end) \&\& taken.walk == 4'd0;/    first.timing_differential   <= differential \&\& !(taken.lock_count < p.search_end);/"
 
 for fault in "90" "50 --flip-differential"; do
   log=$out/fault_transfer_${fault%% *}.log
@@ -161,9 +161,9 @@ planted ring arrival_frequency "--case arrival" "a ring that keeps its frequency
 # clean carrier's limit for every carrier, an integrator kept through a
 # dropped lock, and a clean carrier's timing codes without the wide stretch
 planted ring integral_limit "--case ppm" "the old timing integrator limit" "" \
-  -e "s/limit    = moved.noise == 2'd0 ? 33'(moved.rate >> 9) : 33'(moved.rate >> 12);/limit    = 33'(moved.rate >> 12);/"
+  -e "s/return noise == 2'd0 ? 33'(rate >> 9) : 33'(rate >> 12);/return noise == 2'd0 ? 33'(rate >> 12) : 33'(rate >> 12);/"
 planted ring integral_noisy "--case ppm" "the clean carrier's integrator limit for a noisy one" "" \
-  -e "s/limit    = moved.noise == 2'd0 ? 33'(moved.rate >> 9) : 33'(moved.rate >> 12);/limit    = 33'(moved.rate >> 9);/"
+  -e "s/return noise == 2'd0 ? 33'(rate >> 9) : 33'(rate >> 12);/return noise == 2'd0 ? 33'(rate >> 9) : 33'(rate >> 9);/"
 planted ring integral_kept "--case ppm" "a timing integrator kept through a dropped lock" "" \
   -e "s/if (!locked_final) moved.integral = '0;/if (!locked_final) moved.integral = moved.integral;/"
 planted close timing_narrow "--case ppm" "timing codes without the wide stretch" "" \
