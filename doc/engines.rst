@@ -884,7 +884,8 @@ engine takes 23,272 to 23,330 LUT equivalents, 16,472 to 16,473 flip-flops,
 multipliers that the device leaves each engine and the requirements' estimate
 of 7,500 LUTs. The trellis unit alone is 11,317 of them at f4763ce. Timed
 alone (``make multih-correlative-engine-timing``, seeds 1 to 4) the engine
-reaches 92.30, 94.12, 89.86 and 92.04 MHz at 863a6fd against 100 MHz, before
-the area changes of f4763ce were merged with it.
+reaches 92.30, 94.12, 89.86 and 92.04 MHz at 863a6fd against 100 MHz, and
+87.41, 91.83, 94.84 and 82.71 MHz with the area changes merged (1837ec3,
+seeds 3 and 4 from the same netlist through ``flow/ooc_pnr.sh``).
 ``doc/multih_correlative.rst``
 (Size) gives the parts and the runs.

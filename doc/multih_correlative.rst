@@ -25,7 +25,7 @@ differential closes follow the class's four model rules (below), so every
 record and context word of its bench cases but one agrees with the class
 (Block control).
 
-The trellis unit needs about 11,300 LUT equivalents (11,317 at f4763ce),
+The trellis unit needs about 11,300 LUT equivalents (11,319 at 1837ec3),
 almost twice its budget of 6,000 and nearly all of the 12,000 that the whole
 engine may take, and alone it reached 104.8 to 110.0 MHz against 100 MHz at
 21551e0, before the area changes of 62b9e35 and f4763ce (Size below). It
@@ -1269,19 +1269,26 @@ main's quality test changes merged (a0ca499) the engine takes 23,372 LUT
 equivalents (14,514 LUT4, 3,323 CCU2C, 553 TRELLIS_DPR16X4) and 16,468
 flip-flops against 23,546 for main's RTL at dfa611b, with the ring at 4,844,
 the close module at 4,207 and block control at 3,994, and every engine bench
+case gives the check counts of main's RTL. With the timing changes above
+merged as well (1837ec3) the engine takes 23,417 LUT equivalents (14,567
+LUT4, 3,319 CCU2C, 553 TRELLIS_DPR16X4) and 16,573 flip-flops against 23,559
+for main's RTL at f299f1a, with the ring at 4,844, the close module at 4,213,
+block control at 4,002 and the unit at 11,319, and again every engine bench
 case gives the check counts of main's RTL.
 
-At f4763ce the engine alone (``make multih-correlative-engine-timing`` on
-seeds 1 and 2, its netlist through ``flow/ooc_pnr.sh`` on seeds 3 and 4)
-takes 25,962 logic cells after packing against 28,023 at e0444b2 and reaches
-70.67, 74.58, 78.93 and 78.41 MHz (75.66, 76.69, 75.00 and 77.85 MHz at
-e0444b2). Seed 1 ends on the ring's clock through the hold into the step
-request (14.15 ns, 10.99 ns of it routing), seeds 2 and 3 on the ring's
-stage 3 and seed 4 on the grant's read tag into the step's amplitude index,
-each with most of its delay in routing. One commit earlier (0008f76) the
-same flow gave 76.15, 77.12, 70.65 and 74.24 MHz with the worst seed on the
-close module's presence vote into its restart limit compare, so a seed moves
-by up to 8 MHz between builds of about the same engine
+With the area changes and the timing changes together (1837ec3) the engine
+alone (``make multih-correlative-engine-timing`` on seeds 1 and 2, its
+netlist through ``flow/ooc_pnr.sh`` on seeds 3 and 4) takes 26,047 logic
+cells after packing and reaches 87.41, 91.83, 94.84 and 82.71 MHz, against
+92.30, 94.12, 89.86 and 92.04 MHz for the timing changes alone at 863a6fd.
+Seeds 1 and 3 end on the grant's fresh read through the chunk's half into
+the address of a ring store bank's EBR (11.44 and 10.54 ns, 9.34 and 8.65 ns
+of it routing), seed 2 on the ring's timing increment and seed 4 on the
+ring's stage 3 (12.09 ns, 4.22 ns of it logic). Before the timing changes,
+at f4763ce, the same flow gave 70.67, 74.58, 78.93 and 78.41 MHz. The
+store banks' output clear of 75a9af0 puts a reset pin on each of the 12
+store EBR beside the address the chunk read drives, and whether that or
+placement alone lowers seeds 1 and 4 was not shown
 (``runs/multih-correlative-area-02``).
 
 Reduced-state trellis unit

@@ -250,8 +250,40 @@ multi-h engines                       not run             23,330, 23,272
 logic cells after packing             not run             100,906 (120.6%)
 ====================================  ==================  ==================
 
-Main at dfa611b already held this pass up to ee23365. Timing of the merged
-engine was not run.
+Main at dfa611b already held this pass up to ee23365. Timing of that merge
+was not run.
+
+Main then took the engine's clock work (f299f1a: decisions formed a clock
+ahead or held in registers, 92.30, 94.12, 89.86 and 92.04 MHz alone at
+863a6fd). It registers the close's timing error source itself, so the merge
+(1837ec3) keeps main's register in place of the one of 0008f76, and the
+bench's planted fault for it now leaves the walk test out of main's register
+and trips main's assertion. Every engine bench case there gives the check
+counts of main's RTL at f299f1a, and the ring, unit and reduced-state benches
+give their counts as before.
+
+====================================  ==================  ==================
+Figure                                f299f1a (main)      1837ec3 (merged)
+====================================  ==================  ==================
+engine alone, LUT equivalents         23,559              23,417
+engine, LUT4, CCU2C, TRELLIS_DPR16X4  14,717, 3,315, 553  14,567, 3,319, 553
+engine, flip-flops                    16,541              16,573
+ring, close, block control, unit      not measured        4,844, 4,213, 4,002, 11,319
+MHz, seeds 1 to 4                     92.30, 94.12,       87.41, 91.83,
+                                      89.86, 92.04        94.84, 82.71
+                                      (863a6fd)
+====================================  ==================  ==================
+
+Seeds 1 and 3 of the merge end on the grant's fresh read through the
+chunk's half into the address of a ring store bank's EBR (11.44 and 10.54
+ns, 9.34 and 8.65 ns of it routing), seed 2 on the ring's timing increment
+(10.89 ns) and seed 4 on the ring's stage 3 (12.09 ns, 4.22 ns logic and
+7.87 ns routing). Seeds 1, 2 and 4 are below main's, and seed 4 below the
+87.6 MHz of the earlier 16-state engine that main's seeds all exceed. The
+store banks' output clear (75a9af0) adds a reset pin on each of the 12
+store EBR, driven from the same chunk read as their addresses, so it is the
+first change to take back in a check; we ran no build without it, and the
+spread may be placement alone.
 
 What failed or was not run
 --------------------------
@@ -266,7 +298,9 @@ that ended seed 4, as above. Nothing committed failed a bench.
 Every seed of the engine alone stays below its 100 MHz target, its worst
 seed fell from 75.00 MHz at e0444b2 to 70.67 MHz, and seeds 1 and 2 at
 f4763ce (70.67 and 74.58 MHz) are below those of e0444b2 (75.66 and 76.69),
-while at 0008f76 they were above them. The whole design still needs 120.6%
+while at 0008f76 they were above them. Merged with main's timing changes
+(1837ec3) the worst seed is 82.71 MHz against 89.86 for those changes
+alone. The whole design still needs 120.6%
 of the device's logic cells. No arithmetic change of the class was studied
 in the model in this pass. The trellis unit's own timing (``make
 multih-trellis-timing``) was not run, nor were the top-level cases other
