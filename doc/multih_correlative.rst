@@ -1287,8 +1287,9 @@ of it routing), seed 2 on the ring's timing increment and seed 4 on the
 ring's stage 3 (12.09 ns, 4.22 ns of it logic). Before the timing changes,
 at f4763ce, the same flow gave 70.67, 74.58, 78.93 and 78.41 MHz. The
 store banks' output clear of 75a9af0 puts a reset pin on each of the 12
-store EBR beside the address the chunk read drives, and whether that or
-placement alone lowers seeds 1 and 4 was not shown
+store EBR beside the address the chunk read drives. A copy with the old
+position multiplexer gave 86.93 and 88.68 MHz on seeds 1 and 4, so whether
+the clear or placement alone lowers seed 4 was not shown
 (``runs/multih-correlative-area-02``).
 
 Reduced-state trellis unit

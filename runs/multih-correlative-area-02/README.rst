@@ -282,8 +282,13 @@ ns, 9.34 and 8.65 ns of it routing), seed 2 on the ring's timing increment
 87.6 MHz of the earlier 16-state engine that main's seeds all exceed. The
 store banks' output clear (75a9af0) adds a reset pin on each of the 12
 store EBR, driven from the same chunk read as their addresses, so it is the
-first change to take back in a check; we ran no build without it, and the
-spread may be placement alone.
+first change to take back in a check. A copy of 1837ec3 with the old
+position multiplexer in the ring (23,627 LUT equivalents, 210 more), placed
+and routed from its own netlist on seeds 1 and 4 only, gave 86.93 and 88.68
+MHz (87.41 and 82.71 with the OR), ending on the ring's stage 3 into a store
+EBR's data input and on the close's taken step into its deferred error's
+enable, both mostly routing. Two seeds do not decide it, and the copy was
+not committed.
 
 What failed or was not run
 --------------------------
