@@ -25,16 +25,16 @@ differential closes follow the class's four model rules (below), so every
 record and context word of its bench cases but one agrees with the class
 (Block control).
 
-The trellis unit needs about 11,500 LUT equivalents (11,493 at ee23365),
+The trellis unit needs about 11,300 LUT equivalents (11,319 at 1837ec3),
 almost twice its budget of 6,000 and nearly all of the 12,000 that the whole
 engine may take, and alone it reached 104.8 to 110.0 MHz against 100 MHz at
-21551e0, before the area changes of 62b9e35 and ee23365 (Size below). It
+21551e0, before the area changes of 62b9e35 and f4763ce (Size below). It
 computes exactly what the class computes, and its organization is about as small as that
 arithmetic allows at one step every eight clocks, so the engine needs a
 change of the detector's arithmetic before it fits the device (Trellis unit,
-Sizes). With both engines the whole design takes 94,490 LUT equivalents in
-synthesis and 104,468 logic cells after packing (124.9% of the device) at
-dedf673 (``make pack``).
+Sizes). With both engines the whole design takes 91,272 LUT equivalents in
+synthesis and 100,906 logic cells after packing (120.6% of the device) at
+a0ca499 (``make pack``).
 
 Budget
 ------
@@ -330,7 +330,7 @@ Grant
 ~~~~~
 
 The engine registers a chunk's store and base words before it adds them,
-because the store's EBR output and its position multiplexer take most of a
+because the store's EBR output and the OR of its four banks take most of a
 clock by themselves (Size). So the unit reads chunk k a clock before its read
 k, chunk 0 in the grant's own clock, and the sum still meets the
 normalization in G+k+1. That read must not wait for the whole grant decision,
@@ -556,13 +556,14 @@ choice by reading every branch at direction 0. The removals at 9b5ea80 were
 made another way, so the two columns compare only roughly. The changes
 between them are listed in Size (Logic by fan-out).
 
-So the unit misses its budget of 6,000 by more than twice. No organization
+So the unit misses its budget of 6,000 by almost twice. No organization
 that computes the class's arithmetic at one step in eight clocks can meet
-it, because the core alone is 7,800, the branches need at least the 1,344 of
-an 8-way choice (a DPR store would read them without a choice, but it takes
-one write a clock and the eight projections of a pattern are formed
-together), and the differential kind is about 3,100. That is about 12,200
-before any port, which the built unit is close to.
+it, because the core alone was 7,800 at 13150cd, the branches need an 8-way
+choice of 192 bits (960 LUT4 as an AND-OR over one-hot places, the least
+found; a DPR store would read them without a choice, but it takes one write
+a clock and the eight projections of a pattern are formed together), and the
+differential kind is about 1,900. That is about 10,700 before any port,
+which the built unit is close to.
 
 The detector's arithmetic would have to change. The candidates below were
 rough estimates of what they save, and their loss can only be measured in the
@@ -1210,18 +1211,18 @@ guide rather than a bound. The largest items, in LUT equivalents of the
 engine:
 
 ==========================================================  ========  ========
-Logic in front of                                           376a293   ee23365
+Logic in front of                                           376a293   f4763ce
 ==========================================================  ========  ========
-branch choice (16 x 12 bits, 8-way, signed)                 1,520     1,344
+branch choice (16 x 12 bits, 8-way, signed)                 1,520     1,152
 candidate sums and from-state words                         1,450     1,104
 pair and final compares, survivors, running bests, tree     1,597     1,634
-ring stage registers                                        1,016     1,002
-metric RAM write choice and lane registers                  772       772
-projection terms (chunk delay and set)                      649       649
-store buffer word choice (block control)                    611       616
+ring stage registers                                        1,016     998
+metric RAM write choice and lane registers                  772       770
+projection terms (chunk delay and set)                      649       479
+store buffer word choice (block control)                    611       607
 ring lane sums                                              577       577
-normalization and scaling shifts with saturation            1,033     826
-close module's errors and codes                             411       240
+normalization and scaling shifts with saturation            1,033     822
+close module's errors and codes                             411       237
 correlation chunk choice and gate                           291       99
 ==========================================================  ========  ========
 
@@ -1231,6 +1232,9 @@ The changes keep every value of the class:
   as wide as the bits that reach the result (yosys builds them smallest step
   first at full width). The ring's discriminator and scaled error test their
   fit on the unshifted value against a mask of the shift.
+- The branch choice ORs the eight places' values, each ANDed with a select
+  bit that the address stage registers one-hot, five LUT4 a bit where an
+  8-way multiplexer without wide LUTs takes seven.
 - The candidate sums pick each from-state word by a sub-bank bit that the
   address stage registers, and a cleared step's words are zeroed as they
   enter their register. The scaling's fit mask is a table of the leading
@@ -1239,26 +1243,53 @@ The changes keep every value of the class:
   one more low bit whose carry gives the missing one. Projections stay
   within 1,440 in size, so the negation never wraps.
 - A differential close reads its pattern's size from the unit's one size
-  RAM, the close module forms its timing error from one small product, and
-  the spread's root scale shares 3 x and 27 x.
+  RAM, the close module forms its timing error from one small product whose
+  source it registers a clock ahead, and the spread's root scale shares 3 x
+  and 27 x.
 - The ring's store banks other than the chunk's own clear their output
   register in a read, so an OR of four replaces the position multiplexer.
 
 =====================================  ======================  ======================
-Synthesis alone                        376a293                 ee23365
+Synthesis alone                        376a293                 f4763ce
 =====================================  ======================  ======================
-engine, LUT equivalents                25,179                  23,474
-engine, LUT4, CCU2C, TRELLIS_DPR16X4   15,935, 3,460, 581      14,638, 3,312, 553
-engine, flip-flops                     16,588                  16,414
+engine, LUT equivalents                25,179                  23,324
+engine, LUT4, CCU2C, TRELLIS_DPR16X4   15,935, 3,460, 581      14,478, 3,317, 553
+engine, flip-flops                     16,588                  16,449
 engine, EBR, multipliers               40, 44                  40, 44
 ring                                   5,284                   4,827
-close module                           4,258                   4,080
+close module                           4,258                   4,088
 block control (black boxes)            4,014                   4,014
-trellis unit                           12,537                  11,493
+trellis unit                           12,537                  11,317
 =====================================  ======================  ======================
 
 Every engine, trellis, reduced-state and ring bench case gives the check
-counts of 376a293.
+counts of 376a293. The reduced-state unit, which shares the front end, takes
+11,504 LUT equivalents alone at ee23365 against 12,082 at 376a293. With
+main's quality test changes merged (a0ca499) the engine takes 23,372 LUT
+equivalents (14,514 LUT4, 3,323 CCU2C, 553 TRELLIS_DPR16X4) and 16,468
+flip-flops against 23,546 for main's RTL at dfa611b, with the ring at 4,844,
+the close module at 4,207 and block control at 3,994, and every engine bench
+case gives the check counts of main's RTL. With the timing changes above
+merged as well (1837ec3) the engine takes 23,417 LUT equivalents (14,567
+LUT4, 3,319 CCU2C, 553 TRELLIS_DPR16X4) and 16,573 flip-flops against 23,559
+for main's RTL at f299f1a, with the ring at 4,844, the close module at 4,213,
+block control at 4,002 and the unit at 11,319, and again every engine bench
+case gives the check counts of main's RTL.
+
+With the area changes and the timing changes together (1837ec3) the engine
+alone (``make multih-correlative-engine-timing`` on seeds 1 and 2, its
+netlist through ``flow/ooc_pnr.sh`` on seeds 3 and 4) takes 26,047 logic
+cells after packing and reaches 87.41, 91.83, 94.84 and 82.71 MHz, against
+92.30, 94.12, 89.86 and 92.04 MHz for the timing changes alone at 863a6fd.
+Seeds 1 and 3 end on the grant's fresh read through the chunk's half into
+the address of a ring store bank's EBR (11.44 and 10.54 ns, 9.34 and 8.65 ns
+of it routing), seed 2 on the ring's timing increment and seed 4 on the
+ring's stage 3 (12.09 ns, 4.22 ns of it logic). Before the timing changes,
+at f4763ce, the same flow gave 70.67, 74.58, 78.93 and 78.41 MHz. The
+store banks' output clear of 75a9af0 puts a reset pin on each of the 12
+store EBR beside the address the chunk read drives, and whether that or
+placement alone lowers seeds 1 and 4 was not shown
+(``runs/multih-correlative-area-02``).
 
 Reduced-state trellis unit
 --------------------------
@@ -1879,10 +1910,10 @@ Known gaps of the plan
   In the main trellis a clean carrier's code reaches 18 for 768 symbols after
   the hand-over, whose largest step is 0.19 symbol. The throughput case runs
   tracking channels past that stretch, so its count does not include it.
-- The trellis unit alone is 12,493 LUT equivalents at 62b9e35 against its
+- The trellis unit alone is 11,317 LUT equivalents at f4763ce against its
   budget of 6,000 (Size), and no organization of the class's arithmetic that
   we found meets it. The reduced-state unit for the class's 16-state option,
-  which shares the front end, is 12,052 at 62b9e35 (12,824 at d29d3da), so
+  which shares the front end, is 11,504 at ee23365 (12,082 at 376a293), so
   that option does not meet it either.
 - The class keeps a deferred differential error in context word 112 above
   bit 17, which the engine neither loads nor stores, so a block without a
