@@ -186,7 +186,10 @@ The correlator snapshot of a close is written in eight chunks of two patterns
 (96 bits) while the accumulators stand still: in clocks 6 and 7 of the sample
 before the close (p4) and in clocks 0 to 5 of the close sample (p1 to p3).
 Chunks 0 and 1 are written at every sample into the slot's open half, so the
-snapshot never waits for the close flag of clock 7.
+snapshot never waits for the close flag of clock 7. A pass that clears its
+accumulators reads entry 8, which is never written. That read address is
+formed with the stage move, so the close and restart flags are not decoded
+in front of the 16 lanes' reads.
 
 A simulation-only assertion marks a slot's sample at p1 and fails if another
 sample of the slot enters before the write-back, or if a close's loop errors
@@ -223,7 +226,8 @@ the engine writes whether the turn's slot will be running, will be busy in
 the unit, will have a deferred request waiting and will have its step
 ending (from the unit's ``busy_kept`` and ``ending_next``), and the close module compares the
 lock count that the ring's stage 0 takes then with the slot's plan (search
-start and fast point). A close posts its step only in an even clock, so in
+start and fast point). Clock 1 of the close takes its differential test from
+that search start compare as well. A close posts its step only in an even clock, so in
 the odd clock only a deferred request can enter the unit, and the engine
 adds that one. The bench asserts at every turn and every close that the
 registers equal what they stand for.
@@ -443,7 +447,10 @@ state (a four-way compare of the branches that leave it, signed, ties to the
 lower code), the decided differential state, or before the search the first
 largest pattern. The unit derives the normalization shift and the reciprocal
 (a 32-entry table, which takes the value of 16 for an amplitude below 16, as
-the model does) from it.
+the model does) from it. A step takes its slot's amplitude and leading one
+in its first read clock and forms the five bits below the leading one and
+the reciprocal at each arrival, because the shift behind the slot's choice
+did not fit in the read clock.
 
 Results per slot, which the ring reads at the next close:
 
@@ -670,7 +677,8 @@ carrier table       1 EBR, 1,024 x 18         cos and sin, one port each; built
 reference table     4 EBR, 256 x 36           EBR i holds k = i and i + 4, cos and sin, at
                                               (index, bin, k / 4); built
 square table        3 EBR, 2,048 x 19         the timing search's squared quadrature, in the
-                                              close module; built
+                                              close module, read in clock 2 and held a clock
+                                              in flip-flops; built
 shadow banks        2 EBR, 1,024 x 36         slot, bank and word; the loader reads a context
                                               one word a clock; built
 load side           distributed, eight lanes  one context read ahead for its start: the
@@ -1634,7 +1642,10 @@ each other, at a close that reads them.
 Everything a close only keeps for later runs behind the answers. The timing
 search adds the squared quadrature in clock 4, and at a window end it takes
 the sum's square times the mean share off over clocks 5 to 8 and keeps the
-least residual and the walk in clock 9. Each slot keeps its position in the
+least residual and the walk in clock 9. The square table is read in clock 2
+from the quadrature that clock 3 takes, and its word waits a clock in
+flip-flops, because the EBR's clock to output (about 4.9 ns) left too little
+of clock 4 for the add. Each slot keeps its position in the
 search (hypothesis and place in the window) for its next close. A
 differential close moves it on by one, the search's first close starts it at
 zero, and a load divides the loaded offset by the window, one quotient bit a
@@ -1689,7 +1700,9 @@ needs the derotated close sample, so its octagon is formed in clocks 4 to 6
 and the envelope and spread settle in clocks 1 and 3 of the slot's next turn.
 The same turn picks the fast or normal code for the last sample's frequency
 term, and it holds the lock count back by one when the search waits, so the
-close module hands the ring its count before the wait. A simulation
+close module hands the ring its count before the wait. The wait test and the
+gear for either noise judgment are formed in clock 4 from stage 2, which
+holds still until the move, so clock 5 only chooses. A simulation
 assertion in the ring fails if a slot closes in two consecutive samples,
 which this schedule does not allow. The block end takes the lock count, the
 envelope, spread, offset level, noise class and floor in stage 4 of that
@@ -1699,7 +1712,9 @@ The ring also keeps each slot's floor for a carrier's arrival. A close at
 the fast point marks the floor to be set, and a later close (or any close in
 lock) marks it to follow. In the next turn, right after the envelope
 settles, the floor takes the envelope (at least 1) or moves 1/1024 of the way
-to it (at least one LSB up). In clock 6 of every sample, next to the drift
+to it (at least one LSB up). The follow step is formed in clock 4 from stage
+2, and three times the new floor with the move and 60 times the envelope in
+clock 4, so the arrival compares below start from registers. In clock 6 of every sample, next to the drift
 test and from the same lock state after the close, an envelope above four
 times a nonzero floor, in lock or from the close after the one at the fast
 point, raises the loss to the close module as a loss of lock does and sets

@@ -364,6 +364,7 @@ module multih_correlative_close (
     logic [3:0]  walk;
     logic        main_live;
     deferred_t   deferred;
+    logic        past_search;
   } taken_t;
 
   taken_t taken;
@@ -465,6 +466,8 @@ module multih_correlative_close (
     taken.walk            <= walk[close_slot];
     taken.main_live       <= main_live[close_slot];
     taken.deferred        <= deferred[close_slot];
+    // A restart's count is one below the search start
+    taken.past_search     <= past_search && !restart;
   end
 
   // Clock 1: plan, confirmation, search position and release
@@ -517,7 +520,7 @@ module multih_correlative_close (
     setting      = settings_memory[taken.slot];
     p            = plan_of(setting.scale, taken.noise);
     tracking     = taken.locked;
-    differential = !taken.locked && taken.lock_count >= p.search_start;
+    differential = !taken.locked && taken.past_search;
     count_next   = taken.lock_count == 14'd16383 ? taken.lock_count : taken.lock_count + 14'd1;
 
     // Main trellis: the branches held at the last close, once confirmed. The
@@ -548,6 +551,11 @@ module multih_correlative_close (
       deferred[taken.slot] <= '{valid: held, slope: 3'(signed'({1'b0, origin[1:0]}) - signed'({1'b0, oldest})),
                                 quadrature: held ? held_part(taken.held, origin[1:0]) : 12'sd0};
     if (load) deferred[load_slot] <= load_deferred;
+
+`ifndef SYNTHESIS
+    if (!rst && taken.valid) assert (taken.past_search == (taken.lock_count >= p.search_start))
+      else $error("slot %0d search start compare taken ahead differs", taken.slot);
+`endif
 
     plan                        <= p;
     // The plan's two compares of clock 2 are made here, off the timing error's path
@@ -624,6 +632,8 @@ module multih_correlative_close (
     logic               window_end;
     logic [1:0]         wide;
     logic [2:0]         timing_wide;
+    logic [5:0]         timing_codes [3];
+    logic [5:0]         timing_integral_codes [3];
     logic [4:0]         differential_code;
     logic signed [20:0] timing_error;
     logic               timing_differential;
@@ -640,8 +650,18 @@ module multih_correlative_close (
     differential_code = first.acquisition == 5'd0 ? 5'd0 : searching ? first.acquisition :
                         first.count_next < plan.gear_down ? first.acquisition + 5'd1 : first.acquisition - 5'd1;
     clean_tail = !first.tracking && first.noise == 2'd0 && first.timing_code != 5'd0;
-    // a clean carrier's timing codes rise by 3 a stretch after the hand-over
-    timing_wide = first.noise == 2'd0 ? 3'(wide) + {wide, 1'b0} : 3'd0;
+    // A clean carrier's timing codes rise by 3 a stretch after the hand-over.
+    // Both codes are summed for every stretch and then chosen, which keeps
+    // the stretch compares off the adds.
+    for (int w = 0; w < 3; w++) begin
+      timing_wide = first.noise == 2'd0 ? 3'(3 * w) : 3'd0;
+      timing_codes[w] = (first.timing_code == 5'd0 ? 6'd0 : 6'(first.timing_code) + 6'(timing_wide)) +
+                        (clean_tail ? 6'd2 : 6'd0);
+      // A very noisy carrier holds the timing integrator, whose error carries a
+      // bias from wrong decisions there
+      timing_integral_codes[w] = first.noise == 2'd2 || first.timing_integral_code == 5'd0 ? 6'd0 :
+                                 6'(first.timing_integral_code) + 6'(timing_wide);
+    end
 
     // The presence is read here because the vote of the slot's last close
     // may be written as late as clock 1
@@ -674,12 +694,9 @@ module multih_correlative_close (
     errors.phase_code           <= first.phase_code == 6'd0 ? 6'd0 : first.phase_code + 6'(2 * wide);
     errors.integral_code        <= first.integral_code == 6'd0 ? 6'd0 : first.integral_code + 6'(2 * wide);
     errors.frequency_code       <= 6'(differential_code);
-    errors.timing_code          <= (first.timing_code == 5'd0 ? 6'd0 : 6'(first.timing_code) + 6'(timing_wide)) +
-                                   (clean_tail ? 6'd2 : 6'd0);
-    // A very noisy carrier holds the timing integrator, whose error carries a
-    // bias from wrong decisions there
-    errors.timing_integral_code <= first.noise == 2'd2 || first.timing_integral_code == 5'd0 ? 6'd0 :
-                                   6'(first.timing_integral_code) + 6'(timing_wide);
+    errors.timing_code          <= wide == 2'd2 ? timing_codes[2] : wide == 2'd1 ? timing_codes[1] : timing_codes[0];
+    errors.timing_integral_code <= wide == 2'd2 ? timing_integral_codes[2] :
+                                   wide == 2'd1 ? timing_integral_codes[1] : timing_integral_codes[0];
     // A window end always leaves a walk of at least one, which steps the timing now
     errors.sixth                <= window_end || first.walk != 4'd0;
     errors.walk_next            <= window_end ? 4'd0 : first.walk == 4'd0 ? 4'd0 : first.walk - 4'd1;
@@ -760,7 +777,7 @@ module multih_correlative_close (
 
   search_t            search [6];
   logic [10:0]        square_index;
-  logic [18:0]        square_entry;
+  logic [18:0]        square_read, square_entry;
   logic               square_held, square_edge;
   logic [23:0]        square;
   logic signed [11:0] search_imaginary;
@@ -785,10 +802,23 @@ module multih_correlative_close (
 
   localparam square_table_t SQUARES = square_table();
 
-  assign square_index = 11'(errors.imaginary < 0 ? -errors.imaginary : errors.imaginary);
+  // The table is read in clock 2 from the quadrature that the errors take
+  // next, and its word is registered in fabric, because the EBR's own clock to
+  // output (about 4.9 ns) left too little of clock 4 for the residual's add
+  assign square_index = 11'(first.imaginary < 0 ? -first.imaginary : first.imaginary);
   assign square       = !square_held ? UNHELD_SQUARE : square_edge ? 24'd262144 : 24'(square_entry);
 
-  always_ff @(posedge clk) square_entry <= SQUARES[square_index];
+  always_ff @(posedge clk) begin
+    square_read  <= SQUARES[square_index];
+    square_entry <= square_read;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst) assert (square_entry == SQUARES[11'(search_imaginary < 0 ? -search_imaginary : search_imaginary)])
+      else $error("squared quadrature read ahead differs from the table at %0d", search_imaginary);
+  end
+`endif
 
   always_ff @(posedge clk) begin
     logic [49:0] total;

@@ -394,16 +394,31 @@ module multih_correlative_ring (
   logic [2:0] clock_next;
   assign clock_next = rst ? 3'd0 : clock + 3'd1;
 
-  always_ff @(posedge clk) accumulator_address <= {1'b0, clock_next[2:1] - 2'd3, clock_next[0]};
+  // The read address is formed with the stage move as well, from the close
+  // and restart flags that stage 3 takes next, so the flags' decode does not
+  // sit in front of the reads
+  logic clear_next;
+
+  always_comb begin
+    if (rst)       clear_next = 1'b1;   // the reset state restarts
+    else if (odd)  clear_next = stage[2].close || stage[2].restart;
+    else           clear_next = stage[3].close || stage[3].restart;
+  end
+
+  always_ff @(posedge clk) begin
+    accumulator_address <= {1'b0, clock_next[2:1] - 2'd3, clock_next[0]};
+    accumulator_read    <= clear_next ? 4'd8 : {1'b0, clock_next[2:1] - 2'd3, clock_next[0]};
+  end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (!rst) assert (accumulator_address == {1'b0, slot_at[3], odd})
       else $error("accumulator address %0d at ring clock %0d", accumulator_address, clock);
+    if (!rst) assert (accumulator_read == (stage[3].close || stage[3].restart ? 4'd8 : accumulator_address))
+      else $error("accumulator read %0d formed ahead at ring clock %0d", accumulator_read, clock);
   end
 `endif
 
-  assign accumulator_read    = stage[3].close || stage[3].restart ? 4'd8 : accumulator_address;
   assign accumulator_write   = stage[3].valid || stage[3].restart;
   assign store_address       = {slot_at[3], !stage[3].half, odd};
   assign store_write         = stage[3].valid && (stage[3].close_next || stage[3].last);
@@ -459,6 +474,30 @@ module multih_correlative_ring (
   end
 `endif
 
+  // The timing increment's bounds 0 and 2^32 - 1 are tests of the sum's top
+  // bits, because compares after the add made a second carry chain
+  function automatic logic [31:0] increment_bound(input logic signed [34:0] step);
+    if (step[34])                 return '0;
+    else if (step[33:32] != 2'd0) return '1;
+    else                          return step[31:0];
+  endfunction
+
+`ifndef SYNTHESIS
+  // The top three bits decide, so each of them with the edges of the low bits covers it
+  initial begin
+    automatic logic [31:0] edges [5] = '{32'd0, 32'd1, 32'h7FFFFFFF, 32'h80000000, 32'hFFFFFFFF};
+    for (int top = 0; top < 8; top++) begin
+      for (int k = 0; k < 5; k++) begin
+        logic signed [34:0] step;
+        logic [31:0]        expected;
+        step     = {3'(top), edges[k]};
+        expected = step < 0 ? 32'd0 : step > 35'sd4294967295 ? 32'hFFFFFFFF : step[31:0];
+        assert (increment_bound(step) == expected) else $error("timing increment bound wrong at %0d", step);
+      end
+    end
+  end
+`endif
+
   // Clock 4: magnitude, discriminator error, timing NCO step
   logic [17:0]        magnitude;
   logic signed [11:0] frequency_error /* verilator public_flat_rd */;
@@ -478,9 +517,7 @@ module multih_correlative_ring (
       frequency_error <= shift_saturate12(53'(stage[2].cross_difference), 2, stage[2].error_steps);
 
       step = 35'(stage[2].rate_integral) + (close_p3 ? 35'($signed(close_timing_step)) : 35'sd0);
-      if (step < 0)                      timing_increment <= '0;
-      else if (step > 35'sd4294967295)   timing_increment <= '1;
-      else                               timing_increment <= step[31:0];
+      timing_increment <= increment_bound(step);
 
       integral_step <= close_p3 ? $signed(close_integral_step) : 32'sd0;
     end
@@ -553,6 +590,36 @@ module multih_correlative_ring (
   logic               arrival_held;
   logic [31:0]        noise_product;   // spread times 64 sqrt(scale), clock 4
 
+  // The arrival test's multiples of the envelope and the floor are formed
+  // ahead, because each added a carry chain before its compare. The floor's
+  // comes with the move and the envelope's in clock 4, since the move leaves
+  // the envelope as it is.
+  logic [18:0]        floor_triple;
+  logic [27:0]        envelope_sixty;
+
+  // A reset holds the ring in an even clock and leaves stage 3 with the
+  // reset state's envelope of zero
+  always_ff @(posedge clk) begin
+    if (rst)       envelope_sixty <= '0;
+    else if (!odd) envelope_sixty <= (28'(stage[2].envelope) << 6) - (28'(stage[2].envelope) << 2);
+  end
+
+  // Fast point plus one, 32 s + 1, as a table
+  function automatic logic [13:0] fast_end_of(input logic [1:0] scale_less_one);
+    logic [13:0] value;
+    value = '0;
+    for (int code = 0; code < 4; code++) if (scale_less_one == 2'(code)) value = 14'(32 * (code + 1) + 1);
+    return value;
+  endfunction
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && !odd) assert (floor_triple == 19'(stage[3].floor) + {2'b00, stage[3].floor, 1'b0} &&
+                              envelope_sixty == (28'(stage[3].envelope) << 6) - (28'(stage[3].envelope) << 2))
+      else $error("slot %0d arrival multiples formed ahead differ", slot_at[3]);
+  end
+`endif
+
   assign quality_root = noise_product[24:6];
 
   always_ff @(posedge clk) begin
@@ -566,13 +633,12 @@ module multih_correlative_ring (
       logic [3:0]  amount;
       logic [19:0] lead;
 
-      testing    = locked_after_close || lock_count_after_close > 14'({3'(stage[3].scale) + 3'd1, 5'd0}) + 14'd1;
+      testing    = locked_after_close || lock_count_after_close > fast_end_of(stage[3].scale);
       risen      = testing && stage[3].floor != '0 && stage[3].envelope > {stage[3].floor, 2'b00};
       spread_now = 28'(noise_product >> 6) << 8;
       cleaner    = !locked_after_close && stage[3].noise == 2'd2 &&
                    lock_count_after_close > search_start_of(stage[3].scale) + 14'd1 &&
-                   {stage[3].envelope, 1'b0} > 19'(stage[3].floor) + {2'b00, stage[3].floor, 1'b0} &&
-                   spread_now <= (28'(stage[3].envelope) << 6) - (28'(stage[3].envelope) << 2);
+                   {stage[3].envelope, 1'b0} > floor_triple && spread_now <= envelope_sixty;
       lost       = stage[3].valid && locked_after_close && drift;
       arrived    = stage[3].valid && !lost && (risen || cleaner);
       loss_held        <= lost || arrived;
@@ -630,20 +696,37 @@ module multih_correlative_ring (
   // wait test picks one in clock 5. The fast code is two above the normal
   // one, so its term is the normal term shifted by two.
   logic [31:0] term_slow;
-  logic        loop_active, loop_below_fast, loop_wait_point, noisy;
+  logic        loop_active, loop_fast_clean, loop_fast_noisy, noisy;
 
+  // The search waits while the mean normalized discriminator output is at
+  // least 64 (16 when noisy), taken before this turn's update
+  function automatic logic offset_waits(input logic signed [23:0] level, input logic noisy_now);
+    logic above_clean, above_noisy;
+    above_clean = level >= 24'sd16384 || level <= -24'sd16384;
+    above_noisy = level >= 24'sd4096 || level <= -24'sd4096;
+    return noisy_now ? above_noisy : above_clean;
+  endfunction
+
+  // The wait test is formed here for clock 5, because stage 2 holds still
+  // until the move. The gear is formed for both noise judgments, which keeps
+  // the judgment's compare off the offset's.
   always_ff @(posedge clk) begin
     if (!odd) begin
       logic [13:0] fast_end, search_start, search_end, count;
+      logic        noisy_now, fast_now, wait_point;
       count        = stage[2].lock_count;
       fast_end     = 14'({3'(stage[2].scale) + 3'd1, 5'd0});
       search_start = search_start_of(stage[2].scale);
       search_end   = search_end_of(stage[2].scale, stage[2].noise);
+      noisy_now    = {stage[2].spread, 4'd0} > 22'(stage[2].envelope);
+      fast_now     = count < fast_end;
+      wait_point   = stage[2].hold_due || count + 14'd1 == search_start;
       term_slow       <= stage[2].gain == 5'd0 ? 32'd0 : gain_term(scaled_error, 6'(stage[2].gain));
       loop_active     <= stage[2].spill && !stage[2].locked && count < search_end;
-      loop_below_fast <= count < fast_end;
-      loop_wait_point <= stage[2].hold_due || count + 14'd1 == search_start;
-      noisy           <= {stage[2].spread, 4'd0} > 22'(stage[2].envelope);
+      loop_fast_clean <= fast_now || wait_point && offset_waits(stage[2].offset_level, 1'b0);
+      loop_fast_noisy <= fast_now || wait_point && offset_waits(stage[2].offset_level, 1'b1);
+      noisy           <= noisy_now;
+      waits           <= offset_waits(stage[2].offset_level, noisy_now);
       noise_product   <= root_scale(stage[2].spread, stage[2].scale);
     end
   end
@@ -683,17 +766,57 @@ module multih_correlative_ring (
     return base + extra;
   endfunction
 
-  // Clock 5: the search waits while the mean normalized discriminator output
-  // is at least 64 (16 when noisy), taken before this turn's update
-  always_comb begin
-    logic signed [23:0] level;
-    logic               above_clean, above_noisy;
-    level       = stage[2].offset_level;
-    above_clean = level >= 24'sd16384 || level <= -24'sd16384;
-    above_noisy = level >= 24'sd4096 || level <= -24'sd4096;
-    waits       = noisy ? above_noisy : above_clean;
-    scaled_term = !loop_active ? 32'd0 : loop_below_fast || (loop_wait_point && waits) ? term_slow << 2 : term_slow;
+  // The floor follows the envelope by 1/1,024 of the difference. It is
+  // formed in the even clock before the move, while stage 2 holds still.
+  function automatic logic [15:0] floor_follow(input logic [17:0] envelope, input logic [15:0] floor);
+    // No fraction bits, so a rise is at least one. The tests are on bits,
+    // because yosys gave each compare a carry chain of its own.
+    logic signed [18:0] rise, change, followed;
+    rise     = 19'(envelope) - 19'(floor);
+    change   = rise[18:10] == 9'd0 && rise[9:0] != 10'd0 ? 19'sd1 : rise >>> 10;
+    followed = 19'(floor) + change;
+    return followed[18] || followed == 19'd0 ? 16'd1 : 16'(followed);
+  endfunction
+
+`ifndef SYNTHESIS
+  // Against the compares at every envelope for a few floors
+  initial begin
+    automatic int floors [6] = '{0, 1, 2, 1023, 1024, 65535};
+    for (int f = 0; f < 6; f++) begin
+      for (int envelope = 0; envelope < 1 << 18; envelope++) begin
+        logic signed [18:0] rise, change, followed;
+        logic [15:0]        expected;
+        rise     = 19'(envelope) - 19'(floors[f]);
+        change   = rise > 0 && (rise >>> 10) == 0 ? 19'sd1 : rise >>> 10;
+        followed = 19'(floors[f]) + change;
+        expected = followed < 19'sd1 ? 16'd1 : 16'(followed);
+        assert (floor_follow(18'(envelope), 16'(floors[f])) == expected)
+          else $error("floor %0d, envelope %0d: followed to %0d", floors[f], envelope, floor_follow(18'(envelope), 16'(floors[f])));
+      end
+    end
   end
+`endif
+
+  logic [15:0] floor_followed;
+
+  always_ff @(posedge clk) if (!odd) floor_followed <= floor_follow(stage[2].envelope, stage[2].floor);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && odd) assert (floor_followed == floor_follow(stage[2].envelope, stage[2].floor))
+      else $error("slot %0d floor formed ahead differs", slot_at[2]);
+  end
+`endif
+
+  // Clock 5: the frequency term
+  assign scaled_term = !loop_active ? 32'd0 : (noisy ? loop_fast_noisy : loop_fast_clean) ? term_slow << 2 : term_slow;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && odd) assert (waits == offset_waits(stage[2].offset_level, noisy))
+      else $error("slot %0d search wait formed ahead differs", slot_at[2]);
+  end
+`endif
 
   function automatic logic [31:0] gain_term(input logic signed [11:0] error, input logic [5:0] code);
     logic [31:0] wide;
@@ -786,6 +909,7 @@ module multih_correlative_ring (
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int k = 0; k < 4; k++) stage[k] <= acquisition;
+      floor_triple <= 19'(acquisition.floor) + {2'b00, acquisition.floor, 1'b0};
     end else if (odd) begin
       slot_t moved;
 
@@ -855,13 +979,9 @@ module multih_correlative_ring (
       if (moved.floor_set_due) begin
         moved.floor = moved.envelope == '0 ? 16'd1 : moved.envelope > 18'hFFFF ? 16'hFFFF : 16'(moved.envelope);
       end else if (moved.floor_follow_due) begin
-        // no fraction bits, so a rise is at least one
-        logic signed [18:0] rise, change, followed;
-        rise     = 19'(moved.envelope) - 19'(moved.floor);
-        change   = rise > 0 && (rise >>> 10) == 0 ? 19'sd1 : rise >>> 10;
-        followed = 19'(moved.floor) + change;
-        moved.floor = followed < 19'sd1 ? 16'd1 : 16'(followed);
+        moved.floor = floor_followed;
       end
+      floor_triple           <= 19'(moved.floor) + {2'b00, moved.floor, 1'b0};
       moved.floor_set_due    = 1'b0;
       moved.floor_follow_due = 1'b0;
       if (moved.valid) begin

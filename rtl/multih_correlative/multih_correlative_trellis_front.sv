@@ -118,11 +118,12 @@ module multih_correlative_trellis_front #(
     else                return 11'sd1023;
   endfunction
 
-  // The step's leading one of the amplitude (at least 4) and the five
-  // amplitude bits from it down are taken in the first read clock and hold
-  // for the step's eight arrivals; the shift and reciprocal follow from them
-  // at arrival
-  logic [4:0]  step_index;
+  // The step's amplitude and its leading one (at least 4) are taken in the
+  // first read clock and hold for the step's eight arrivals. The five bits
+  // from the leading one down, the shift and the reciprocal follow from them
+  // at arrival, because the shift behind the slot's choice was too deep for
+  // the read clock.
+  logic [23:0] step_amplitude;
   logic [4:0]  step_top;
   logic [3:0]  step_shift;
   logic [22:10] step_above;
@@ -168,7 +169,7 @@ module multih_correlative_trellis_front #(
       for (int j = 10; j < 23; j++) amplitude_above[s][j] <= (amplitude[s] >> (j - 1)) == 24'd0;
     end
     if (reading && read_count == 3'd0) begin
-      step_index     <= index_of(amplitude[read_slot], amplitude_top[read_slot]);
+      step_amplitude <= amplitude[read_slot];
       step_top       <= amplitude_top[read_slot];
       step_shift     <= shift_of(amplitude_top[read_slot]);
       step_above     <= amplitude_above[read_slot];
@@ -200,7 +201,7 @@ module multih_correlative_trellis_front #(
     arrive_scaled.shift       = step_shift;
     arrive_scaled.scale_shift = step_top - 5'd3;
     arrive_scaled.scale_above = scale_above_of(step_top);
-    arrive_scaled.reciprocal  = reciprocal_table(step_index);
+    arrive_scaled.reciprocal  = reciprocal_table(index_of(step_amplitude, step_top));
   end
 
   always_ff @(posedge clk) begin

@@ -164,5 +164,5 @@ planted ring integral_noisy "--case ppm" "the clean carrier's integrator limit f
 planted ring integral_kept "--case ppm" "a timing integrator kept through a dropped lock" "" \
   -e "s/if (!locked_final) moved.integral = '0;/if (!locked_final) moved.integral = moved.integral;/"
 planted close timing_narrow "--case ppm" "timing codes without the wide stretch" "" \
-  -e "s/timing_wide = first.noise == 2'd0 ? 3'(wide) + {wide, 1'b0} : 3'd0;/timing_wide = 3'd0;/"
+  -e "s/timing_wide = first.noise == 2'd0 ? 3'(3 \* w) : 3'd0;/timing_wide = 3'd0;/"
 exit $status
