@@ -596,6 +596,16 @@ module multih_correlative_ring (
   // the envelope as it is.
   logic [18:0]        floor_triple;
   logic [27:0]        envelope_sixty;
+  logic               spread_below;
+
+  function automatic logic spread_test(input logic [31:0] spread_product, input logic [27:0] envelope_times_sixty);
+    return (28'(spread_product >> 6) << 8) <= envelope_times_sixty;
+  endfunction
+
+  // Both sides of the spread's compare hold from clock 4 to clock 6, so the
+  // compare is made in clock 5. A reset leaves it stale for one clock, in
+  // which stage 3 holds no sample.
+  always_ff @(posedge clk) if (odd) spread_below <= spread_test(noise_product, envelope_sixty);
 
   // A reset holds the ring in an even clock and leaves stage 3 with the
   // reset state's envelope of zero
@@ -617,6 +627,8 @@ module multih_correlative_ring (
     if (!rst && !odd) assert (floor_triple == 19'(stage[3].floor) + {2'b00, stage[3].floor, 1'b0} &&
                               envelope_sixty == (28'(stage[3].envelope) << 6) - (28'(stage[3].envelope) << 2))
       else $error("slot %0d arrival multiples formed ahead differ", slot_at[3]);
+    if (!rst && !odd && stage[3].valid) assert (spread_below == spread_test(noise_product, envelope_sixty))
+      else $error("slot %0d spread compare formed ahead differs", slot_at[3]);
   end
 `endif
 
@@ -628,17 +640,15 @@ module multih_correlative_ring (
       arrival_held <= 1'b0;
     end else if (!odd) begin
       logic        lost, arrived, testing, risen, cleaner;
-      logic [27:0] spread_now;
       logic [4:0]  top;
       logic [3:0]  amount;
       logic [19:0] lead;
 
       testing    = locked_after_close || lock_count_after_close > fast_end_of(stage[3].scale);
       risen      = testing && stage[3].floor != '0 && stage[3].envelope > {stage[3].floor, 2'b00};
-      spread_now = 28'(noise_product >> 6) << 8;
       cleaner    = !locked_after_close && stage[3].noise == 2'd2 &&
                    lock_count_after_close > search_start_of(stage[3].scale) + 14'd1 &&
-                   {stage[3].envelope, 1'b0} > floor_triple && spread_now <= envelope_sixty;
+                   {stage[3].envelope, 1'b0} > floor_triple && spread_below;
       lost       = stage[3].valid && locked_after_close && drift;
       arrived    = stage[3].valid && !lost && (risen || cleaner);
       loss_held        <= lost || arrived;
