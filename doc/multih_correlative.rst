@@ -1103,17 +1103,22 @@ ring's leading one, the front end's fit test and the close module's gain
 decrement) are written as shallow logic. Nothing the engine computes moved.
 Every register formed ahead has an assertion against what it stands for,
 and the engine bench gives the check counts and throughput clocks of the
-same RTL without these changes (``runs/multih-correlative-engine-08``). Merged with the area round and the
-close module's acquisition changes (863a6fd), the engine takes 14,717 LUT4,
-3,315 CCU2C and 553 TRELLIS_DPR16X4 (23,559 LUT equivalents, 13 more than
-main's engine at dfa611b), 16,541 flip-flops and 26,185 logic cells after
-packing, and reaches 92.30, 94.12, 89.86 and 92.04 MHz on seeds 1 to 4. Its
-worst paths are the close module's timing error from clock 1's registers
-(seed 2, 10.62 ns), the unit's first read into the step's amplitude index
-(seed 3, 11.13 ns), the ring's timing increment (seed 4, 10.86 ns) and the
-close module's square table through the search residual's growth (seed 1,
-10.83 ns, 4.85 ns of it the EBR's clock to output). Every seed is above the
-87.6 MHz of the earlier 16-state engine and below the 100 MHz target.
+same RTL without these changes (``runs/multih-correlative-engine-08``).
+A second round forms the ring's timing bounds, search wait, frequency gear,
+floor follow, arrival multiples and accumulator read address ahead, reads
+the close module's square table a clock early, takes clock 1's search start
+compare from clock 0 and forms the front end's amplitude index at arrival
+(``runs/multih-correlative-engine-09``). At e41bab8 the engine takes 14,764
+LUT4, 3,288 CCU2C and 553 TRELLIS_DPR16X4 (23,552 LUT equivalents), 16,643
+flip-flops and 26,178 logic cells after packing, and reaches 98.74, 91.52,
+92.28 and 91.31 MHz on seeds 1 to 4. Its worst paths are the close module's
+timing error from clock 1's registers through the small product (seeds 2
+and 3, up to 10.93 ns) and its timing step through the gain shift (seed 1,
+10.13 ns), the restart outcome ``due`` through the step request into the
+unit's waiting requests (seed 4, 10.95 ns), block control's record word
+from the drain's choice (seed 3, 10.84 ns) and the unit's running best of
+each group (seeds 2 and 4, up to 10.82 ns). Every seed is above the 87.6 MHz
+of the earlier 16-state engine and below the 100 MHz target.
 
 The deferred differential error (cd74373) adds 64 flip-flops and their
 read and write selection to the close module. Synthesis by part gives the
@@ -1712,9 +1717,10 @@ The ring also keeps each slot's floor for a carrier's arrival. A close at
 the fast point marks the floor to be set, and a later close (or any close in
 lock) marks it to follow. In the next turn, right after the envelope
 settles, the floor takes the envelope (at least 1) or moves 1/1024 of the way
-to it (at least one LSB up). The follow step is formed in clock 4 from stage
-2, and three times the new floor with the move and 60 times the envelope in
-clock 4, so the arrival compares below start from registers. In clock 6 of every sample, next to the drift
+to it (at least one LSB up). The follow step and 60 times the envelope are
+formed in clock 4 from stage 2, three times the new floor with the move and
+the spread's compare in clock 5, so the arrival test below starts from
+registers. In clock 6 of every sample, next to the drift
 test and from the same lock state after the close, an envelope above four
 times a nonzero floor, in lock or from the close after the one at the fast
 point, raises the loss to the close module as a loss of lock does and sets
