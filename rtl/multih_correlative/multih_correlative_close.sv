@@ -486,8 +486,6 @@ module multih_correlative_close (
     logic               verified;
     logic signed [11:0] imaginary;
     logic signed [2:0]  difference_factor;
-    logic signed [11:0] timing_value;
-    logic signed [2:0]  timing_multiplier;
     logic [3:0]         walk;
     logic               hand_over;
     logic [5:0]         phase_code, integral_code;
@@ -579,14 +577,6 @@ module multih_correlative_close (
     first.verified              <= verified;
     first.imaginary             <= verified ? taken.deferred.quadrature : 12'sd0;
     first.difference_factor     <= taken.deferred.slope;
-    // The timing product's operands, chosen here by the lock. A locked close
-    // never takes the differential error and an unlocked one never steers, so
-    // the lock picks what clock 2's choice would have picked wherever the
-    // product is used.
-    first.timing_value          <= tracking ? (confirmed ? held_part(taken.held, previous) : 12'sd0) :
-                                              (verified ? taken.deferred.quadrature : 12'sd0);
-    first.timing_multiplier     <= tracking ? 3'(signed'({1'b0, older}) + signed'({1'b0, previous}) - 3'sd3) :
-                                              taken.deferred.slope;
     first.walk                  <= taken.walk;
     first.hand_over             <= !taken.locked && count_next == p.lock_end;
     first.phase_code            <= setting.gains[4:0] == 5'd0 ? 6'd0 : 6'(setting.gains[4:0]);
@@ -680,13 +670,8 @@ module multih_correlative_close (
     // The timing error comes from the main trellis or from the differential
     // one, never both in one close, so one small product serves
     timing_differential = first.timing_differential;
-    timing_product      = times_small(first.timing_value, first.timing_multiplier);
-`ifndef SYNTHESIS
-    if (!rst && first.valid && (timing_differential || steer && first.timing_due))
-      assert (timing_product == times_small(timing_differential ? first.imaginary : first.quadrature,
-                                            timing_differential ? first.difference_factor : first.timing_factor))
-        else $error("slot %0d timing product operands chosen ahead differ", first.slot);
-`endif
+    timing_product      = times_small(timing_differential ? first.imaginary : first.quadrature,
+                                      timing_differential ? first.difference_factor : first.timing_factor);
     timing_error = '0;
     if (steer && first.timing_due) timing_error = 21'(timing_product);
     if (timing_differential) timing_error = 21'($signed({timing_product, 6'd0}));
