@@ -96,7 +96,17 @@ Worst paths at e41bab8 (summed SDF delays)::
 Both small timing products formed side by side and chosen afterwards cut
 the choice's fan-out from the head of seed 2's path, but synthesis gave
 14,837 LUT4 and 3,302 CCU2C (23,653 LUT equivalents, 101 more than
-e41bab8), so the change was dropped before place and route.
+e41bab8), so the change was dropped before place and route. Operands chosen in
+clock 1 by the lock instead (2512a07, 23,572 LUT equivalents) computed the
+same product, and the bench's cases gave the counts of e41bab8 line for
+line, but its placement put seed 1 at 83.93 MHz on the grant's chunk read
+address into the ring's banks and into logic that synthesis built beside
+the base memory's read port (the read address through LUTs into a register
+of the output word, 11.92 ns),
+with seeds 3 and 4 at 95.12 and 92.57 MHz. That is below the 89.86 MHz
+stated for ba4fe41, so c153b5b reverts it and the branch keeps e41bab8's
+RTL. The same grant group reached 10.95 ns on 574154c's seed 4 and 10.66 ns
+on e41bab8's seed 2.
 
 Benches
 -------
@@ -123,7 +133,8 @@ were not run. No seed reaches 100 MHz. The groups left are the close
 module's timing error and step (clocks 2 and 3 each carry a product or a
 shift and an add), the close's request into the unit's waiting requests
 through block control, the grant's chunk read into the ring's banks and
-the base memory, block control's record word and first-word flags, the
+the base memory (the logic beside its read port was not traced), block
+control's record word and first-word flags, the
 front end's normalization after the base add and its operand sharing, and
 the unit's running best. The request and grant paths cross three modules,
 and each of the others needs either a clock of latency, which would move
