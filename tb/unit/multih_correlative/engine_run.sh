@@ -36,7 +36,8 @@ ${PYTHON:-python3} scripts/run_known.py unit-multih-correlative-engine-throughpu
 # blind to the spread read now, a main and a differential trellis word
 # flipped in a load that a block without a close stores back, held values
 # kept through a hand-over, a frequency word kept at a carrier's arrival, and
-# the hold's and the step's registers formed ahead with a term left out
+# the hold's, the step's and the timing error's registers formed ahead with a
+# term left out
 if "$bench" --case directed --flip-record-word 20 > "$out/fault_record.log" 2>&1; then
   echo "FAIL the engine bench passes a flipped record word"
   status=1
@@ -110,6 +111,8 @@ planted engine turn_busy "--case directed" "a turn's busy register without the d
   -e 's/    turn_busy     <= unit_busy_kept\[read_slot\] || any \&\& pick == read_slot;/    turn_busy     <= unit_busy_kept[read_slot];/'
 planted close plan_ahead "--case acquire" "a fast compare formed on the present lock count" "plan compares" \
   -e 's/      quick       <= next_lock_count < plan_of(settings_memory\[next_slot\].scale, next_noise).fast;/      quick       <= close_lock_count < plan_of(settings_memory[next_slot].scale, next_noise).fast;/'
+planted close timing_ahead "--case acquire" "a timing error source formed ahead without the walk test" "plan compares of clock 2" \
+  -e "s/    first.timing_differential   <= differential \&\& !(taken.lock_count < p.search_end) \&\& taken.walk == 4'd0;/    first.timing_differential   <= differential \&\& !(taken.lock_count < p.search_end);/"
 
 for fault in "90" "50 --flip-differential"; do
   log=$out/fault_transfer_${fault%% *}.log
