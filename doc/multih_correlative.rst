@@ -1109,17 +1109,17 @@ A second round forms the ring's timing bounds, search wait, frequency gear,
 floor follow, arrival multiples and accumulator read address ahead, reads
 the close module's square table a clock early, takes clock 1's search start
 compare from clock 0 and forms the front end's amplitude index at arrival
-(``runs/multih-correlative-engine-09``). At e41bab8 the engine takes 14,764
-LUT4, 3,288 CCU2C and 553 TRELLIS_DPR16X4 (23,552 LUT equivalents), 16,643
-flip-flops and 26,178 logic cells after packing, and reaches 98.74, 91.52,
-92.28 and 91.31 MHz on seeds 1 to 4. Its worst paths are the close module's
-timing error from clock 1's registers through the small product (seeds 2
-and 3, up to 10.93 ns) and its timing step through the gain shift (seed 1,
-10.13 ns), the restart outcome ``due`` through the step request into the
-unit's waiting requests (seed 4, 10.95 ns), block control's record word
-from the drain's choice (seed 3, 10.84 ns) and the unit's running best of
-each group (seeds 2 and 4, up to 10.82 ns). Every seed is above the 87.6 MHz
-of the earlier 16-state engine and below the 100 MHz target.
+(``runs/multih-correlative-engine-09``). With the area round merged
+(984f737) the engine takes 14,652 LUT4, 3,291 CCU2C and 553 TRELLIS_DPR16X4
+(23,446 LUT equivalents), 16,675 flip-flops and 26,078 logic cells after
+packing, and reaches 94.75, 97.05, 90.79 and 95.08 MHz on seeds 1 to 4. Its
+worst paths are the ring's floor follow in clock 4 and the close module's
+quality flag (seed 3, 11.02 ns), the ring's clock through the step request
+into the unit's waiting requests (seed 1, 10.55 ns), block control's record
+word from the drain's choice (seed 4, 10.52 ns) and the close module's
+timing error through its small product (seed 2, 10.30 ns). Every seed is
+above the 87.6 MHz of the earlier 16-state engine and below the 100 MHz
+target.
 
 The deferred differential error (cd74373) adds 64 flip-flops and their
 read and write selection to the close module. Synthesis by part gives the

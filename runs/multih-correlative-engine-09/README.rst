@@ -73,6 +73,7 @@ first five  87.32, 83.74, 93.61, not    14,714, 3,303, 553    23,532    16,595  
 574154c     not routed, 93.50, 93.47,   14,791, 3,291, 553    23,585    16,642      26,215
             85.45
 e41bab8     98.74, 91.52, 92.28, 91.31  14,764, 3,288, 553    23,552    16,643      26,178
+984f737     94.75, 97.05, 90.79, 95.08  14,652, 3,291, 553    23,446    16,675      26,078
 ==========  ==========================  ====================  ========  ==========  ===========
 
 "First five" is the square table, timing bound, wait test, floor follow and
@@ -108,6 +109,18 @@ stated for ba4fe41, so c153b5b reverts it and the branch keeps e41bab8's
 RTL. The same grant group reached 10.95 ns on 574154c's seed 4 and 10.66 ns
 on e41bab8's seed 2.
 
+984f737 merges main at 304b7f1, whose area round changed the unit's branch
+choice and gave 87.41, 91.83, 94.84 and 82.71 MHz with main's timing RTL
+(1837ec3, ``runs/multih-correlative-area-02``). With this round on top the
+endpoints above 10 ns are 34, 5, 202 and 71 on seeds 1 to 4, and the engine
+takes 29 LUT equivalents and 102 flip-flops more than at 1837ec3. Worst
+paths at 984f737::
+
+   seed 1  10.554  u_trellis.requests.waiting <- u_ring.clock         hold, step request, grant
+   seed 2  10.304  u_close.errors (timing)    <- u_close.first        choice, small product, negation
+   seed 3  11.015  u_ring.floor_followed      <- u_ring.stage[2]      follow step in clock 4
+   seed 4  10.517  record_word                <- drain_pick           block control's record memory
+
 Benches
 -------
 
@@ -119,10 +132,13 @@ throughput 110,382, 110,496 and 110,607), and throughput seeds 1 to 3 take
 36,468, 36,598 and 36,726 clocks (margins 1.348, 1.343 and 1.338), so the
 schedule did not move by a clock. ``make unit-multih-correlative-engine``
 at the merge 2a5d7a7 gives the same counts and catches all 20 planted and
-fault checks. The trellis and reduced-state
+fault checks. At 984f737 it gives the same counts again, throughput seeds
+2 and 3 the same clocks, and all 21 fault checks of the merged bench are
+caught. The trellis and reduced-state
 benches give 52,748 to 162,140 and 15,620 to 146,620 checks a seed at
 574154c, and the ring bench 2,112,043 to 2,154,684 at e41bab8, the counts
-of 376a293.
+of 376a293. At 984f737 the trellis and reduced-state benches give the same
+ranges and catch their three faults each, and the ring is as at e41bab8.
 
 Not run or not checked
 ----------------------
