@@ -117,24 +117,28 @@ list gives every open item with its cause.
 
 ## Known issues
 
-1. **Device fit.** After packing, the whole design needs 104,787 logic
-   cells, 125.3% of the 83,640 on the LFE5U-85F, and synthesis counts
-   94,779 LUT equivalents, 113.3% of the device's LUTs, and all 156
-   multipliers (`.ci/run` at 2ce7a27, `synth-fit` and `pack-fit` in
+1. **Device fit.** After packing, the whole design needs 100,906 logic
+   cells, 120.6% of the 83,640 on the LFE5U-85F, and synthesis counts
+   91,272 LUT equivalents, 109.1% of the device's LUTs, and all 156
+   multipliers (`make synth pack` at a0ca499, `synth-fit` and `pack-fit` in
    `tests/known_failures.txt`). Each correlative multi-h engine takes about
-   25,100 LUT equivalents against the 12,000 that the device leaves it and an
-   estimate of 7,500 LUTs; its trellis unit alone is 12,493 at 62b9e35, and
-   no organization of the class's 64-state arithmetic that we found meets the
-   unit's 6,000 (known issue 4). An area pass over the engine that keeps its
-   arithmetic saved about 1,240 LUT equivalents an engine (LUT RAM for the
-   turned and held correlations and the record words, shared partial
-   products, running bests, one carry chain per quotient bit), and one over
-   the scheduler and the shared finalizer about 370
-   (`runs/multih-correlative-area-01`, `runs/unit-area-01`); both list the
-   largest items left, all exact arithmetic of the class or logic the units
-   need. The earlier 16-state engine (about 18,000 each) already left the
-   design at 106.1% after three attempts at the fit. The fit now waits on a
-   cheaper detector arithmetic. EBR (197 of 208) are nearly full too.
+   23,300 LUT equivalents against the 12,000 that the device leaves it and
+   an estimate of 7,500 LUTs; its trellis unit alone is 11,319 at 1837ec3,
+   and no organization of the class's 64-state arithmetic that we found
+   meets the unit's 6,000 (known issue 4). Two area passes over the engine
+   that keep its arithmetic saved about 1,240 and 1,850 LUT equivalents an
+   engine. The second took variable shifts largest step first, registered
+   one-hot and sub-bank selects in the unit, upper-half branches in ones'
+   complement with a carry bit, one pattern-size RAM, one shared timing
+   product and an OR in place of the ring store's position multiplexer. A
+   pass over the scheduler and the shared finalizer saved about 370
+   (`runs/multih-correlative-area-01`, `runs/multih-correlative-area-02`,
+   `runs/unit-area-01`). The runs list the largest items left, all exact
+   arithmetic of the class or choices the data flow needs. The earlier
+   16-state engine (about 18,000 each) left the design at 106.0% after
+   three attempts at the fit, and the correlative engine's three passes
+   leave it at 120.6%. The fit waits on a cheaper detector arithmetic. EBR
+   (197 of 208) are nearly full too.
 2. **Whole-chip timing.** No clock but reg_clk has been met on a routed whole
    chip, and the release flow with all five engines has run on no seed
    (`runs/wholechip-04`). Routed without the multi-h engines
@@ -147,24 +151,25 @@ list gives every open item with its cause.
    bridge into the network registers (clk125), the receive FIFO's Gray
    decode (rx_clk) and the channelizer's reset copy (dsp_clk). Hold and
    seeds 2 to 4 are not checked, and no bitstream of a release run exists.
-3. **Multi-h engine timing.** Alone the correlative engine reaches 92.30,
-   94.12, 89.86 and 92.04 MHz on seeds 1 to 4 against its 100 MHz target
-   (`make multih-correlative-engine-timing` at 863a6fd, the RTL of ba4fe41,
-   which runs the four seeds and fails when any is below the target), above
-   the engines' 75 MHz and above the 87.6 MHz of the earlier 16-state
+3. **Multi-h engine timing.** Alone the correlative engine reaches 94.75,
+   97.05, 90.79 and 95.08 MHz on seeds 1 to 4 against its 100 MHz target
+   (the commands of `make multih-correlative-engine-timing` at 984f737, the
+   RTL of f76947f, which fails when any seed is below the target). That is
+   above the engines' 75 MHz and above the 87.6 MHz of the earlier 16-state
    engine's worst seed. Decisions of the close module, block control, the
    ring and the grant are formed a clock ahead or held in registers, each
-   with an assertion against what it stands for, and three searches that
-   synthesis mapped to long chains are written as shallow logic, with
-   nothing the engine computes changed (`runs/multih-correlative-engine-08`).
-   The worst paths are the unit's first read into the step's amplitude
-   index (seed 3, 11.13 ns), the close module's square-table EBR into the
-   search residual (seed 1, 10.83 ns, 4.85 ns of it clock to output), the
-   ring's timing increment (seed 4) and the close module's timing error
-   (seed 2). The engine takes 23,559 LUT equivalents alone (14,717 LUT4,
-   3,315 CCU2C, 553 TRELLIS_DPR16X4), 16,541 flip-flops, 40 EBR and 44
-   multipliers. A seed whose nextpnr stops before routing ends fails
-   instead of reporting the placer's estimate.
+   with an assertion against what it stands for, and searches and compares
+   that synthesis mapped to long chains are written as shallow logic, with
+   nothing the engine computes changed (`runs/multih-correlative-engine-08`,
+   `-09`). The worst paths are the ring's floor follow and the close
+   module's quality flag (seed 3, 11.02 ns), the ring's clock through the
+   step request into the unit's waiting requests (seed 1, 10.55 ns), block
+   control's record word (seed 4, 10.52 ns) and the close module's timing
+   error (seed 2, 10.30 ns). Placement alone moves a seed by up to about
+   15 MHz between commits. The engine takes 23,446 LUT equivalents alone
+   (14,652 LUT4, 3,291 CCU2C, 553 TRELLIS_DPR16X4), 16,675 flip-flops, 40
+   EBR and 44 multipliers. A seed whose nextpnr stops before routing ends
+   fails instead of reporting the placer's estimate.
 4. **Multi-h detector.** Both multi-h engines of the top run the 64-state
    correlative detector since 7d222ad. The 16-state detector before it
    (`MultihDemodulator`, still in the model for its tests and the error-rate
