@@ -1876,7 +1876,7 @@ of rate / 4,096 for every carrier or with the clean carrier's limit for a
 noisy one, a ring that keeps the integrator through a dropped lock, a close
 module without the wide stretch's timing codes, a close module that holds a
 clean carrier's timing loop for 64 symbols after the hand-over or starts it
-there without the quality test, an engine whose turn register
+19 symbols after it without the quality test, an engine whose turn register
 leaves out the deferred request of the odd clock, a close module that
 compares the present lock count with the fast point a clock early and the
 two hand-over faults below, each built from a changed copy. The ppm case

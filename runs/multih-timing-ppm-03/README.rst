@@ -141,10 +141,11 @@ paths are the close module's search residual into its memory (seed 1,
 10.74 ns) and the ring's stage 3 into its lock compare's carry chain
 (seed 2, 10.90 ns), neither through the changed compare. Main's seed 2 had
 its worst path on the close module's timing error from the clock-1
-registers, which this change leaves as it was. After a second merge with
-main (a676ced, the area round's last RTL and documents) the model test, the
-engine bench (every case equal, all 23 planted faults caught) and both cases
-give the same figures at 6a920b7. The engine alone was not run again there.
+registers, which this change leaves as it was. After two more merges with
+main (a676ced, the area round's last RTL, and 4579c11, more registers formed
+ahead) the model test, the engine bench (every case equal, all 23 planted
+faults caught) and both cases give the same figures. The engine alone was
+not run again after those merges.
 
 What failed or was not run
 --------------------------
