@@ -307,7 +307,7 @@ module multih_correlative_close (
 
   // Schedule points in symbols for a scale and noise class
   typedef struct packed {
-    logic [13:0] fast, search_start, search_end, gear_down, lock_end, timing_start, wide_end, medium_end;
+    logic [13:0] fast, search_start, search_end, gear_down, lock_end, settled_start, timing_start, wide_end, medium_end;
     logic [7:0]  window, settle;
     logic [13:0] mean_share;     // 2^20 / (16 (window - settle))
   } plan_t;
@@ -325,6 +325,7 @@ module multih_correlative_close (
     p.search_end   = 14'(48 * s + 12 * w * s);
     p.gear_down    = 14'(48 * s + 12 * w * s + 48 * s);
     p.lock_end     = 14'(48 * s + 12 * w * s + 48 * s + tail * s);
+    p.settled_start = 14'(48 * s + 12 * w * s + 48 * s + tail * s + DELAY + 8);
     p.timing_start = 14'(48 * s + 12 * w * s + 48 * s + tail * s + 64);
     p.wide_end     = 14'(48 * s + 12 * w * s + 48 * s + tail * s + 768);
     p.medium_end   = 14'(48 * s + 12 * w * s + 48 * s + tail * s + 1536);
@@ -493,7 +494,7 @@ module multih_correlative_close (
     logic [4:0]         timing_code, timing_integral_code;
     logic [13:0]        lock_count;
     logic               searching;         // lock count before the search end
-    logic               timing_due;        // lock count at or past the timing start
+    logic               timing_due;        // timing start reached, or the clean carrier's early start
     logic               timing_differential;
     logic               locked;
     logic [1:0]         noise;
@@ -558,9 +559,13 @@ module multih_correlative_close (
 `endif
 
     plan                        <= p;
-    // The plan's two compares of clock 2 are made here, off the timing error's path
+    // The plan's compares of clock 2 are made here, off the timing error's
+    // path. A clean carrier's timing loop also starts once its lock passes
+    // the quality test, whose verdict of the slot's last close was written in
+    // clock 15 of that close.
     first.searching             <= differential && taken.lock_count < p.search_end;
-    first.timing_due            <= taken.lock_count >= p.timing_start;
+    first.timing_due            <= taken.lock_count >= p.timing_start ||
+                                   (taken.noise == 2'd0 && taken.lock_count >= p.settled_start && good[taken.slot]);
     first.timing_differential   <= differential && !(taken.lock_count < p.search_end) && taken.walk == 4'd0;
     first.valid                 <= taken.valid && !rst;
     first.slot                  <= taken.slot;
@@ -945,9 +950,16 @@ module multih_correlative_close (
   end
 
 `ifndef SYNTHESIS
+  // The verdict that clock 1 read for the early timing start
+  logic good_taken;
+
+  always_ff @(posedge clk) good_taken <= good[taken.slot];
+
   always_ff @(posedge clk) begin
     if (!rst && first.valid) assert (first.searching == (first.differential && first.lock_count < plan.search_end) &&
-                                     first.timing_due == (first.lock_count >= plan.timing_start) &&
+                                     first.timing_due == (first.lock_count >= plan.timing_start ||
+                                                          (first.noise == 2'd0 && first.lock_count >= plan.settled_start &&
+                                                           good_taken)) &&
                                      first.timing_differential == (first.differential && !first.searching && first.walk == 4'd0))
       else $error("slot %0d plan compares of clock 2 made in clock 1 differ", first.slot);
   end

@@ -159,7 +159,9 @@ planted ring arrival_frequency "--case arrival" "a ring that keeps its frequency
 
 # The timing integrator's old limit (rate / 4096) for every carrier, the
 # clean carrier's limit for every carrier, an integrator kept through a
-# dropped lock, and a clean carrier's timing codes without the wide stretch
+# dropped lock, a clean carrier's timing codes without the wide stretch, a
+# clean carrier's timing loop held for 64 symbols after the hand-over, and one
+# that starts 19 symbols after it without waiting for the quality test
 planted ring integral_limit "--case ppm" "the old timing integrator limit" "" \
   -e "s/return noise == 2'd0 ? 33'(rate >> 9) : 33'(rate >> 12);/return noise == 2'd0 ? 33'(rate >> 12) : 33'(rate >> 12);/"
 planted ring integral_noisy "--case ppm" "the clean carrier's integrator limit for a noisy one" "" \
@@ -168,4 +170,10 @@ planted ring integral_kept "--case ppm" "a timing integrator kept through a drop
   -e "s/if (!locked_final) moved.integral = '0;/if (!locked_final) moved.integral = moved.integral;/"
 planted close timing_narrow "--case ppm" "timing codes without the wide stretch" "" \
   -e "s/timing_wide = first.noise == 2'd0 ? 3'(3 \* w) : 3'd0;/timing_wide = 3'd0;/"
+planted close timing_held "--case ppm" "a clean carrier's timing loop held 64 symbols" "" \
+  -e "s/p.settled_start \&\& good\[taken.slot\])/p.settled_start \&\& good[taken.slot] \&\& 1'b0)/" \
+  -e "s/^\( *\)good_taken)) \&\&/\1good_taken \&\& 1'b0)) \&\&/"
+planted close timing_ungated "--case ppm" "a clean carrier's timing loop started without the quality test" "" \
+  -e "s/p.settled_start \&\& good\[taken.slot\])/p.settled_start)/" \
+  -e "s/^\( *\)good_taken)) \&\&/\1(good_taken || 1'b1))) \&\&/"
 exit $status
