@@ -144,14 +144,14 @@ module multih_correlative_trellis_front #(
     return above;
   endfunction
 
-  // The five bits from the leading one down, largest shift step first
+  // The five bits from the leading one down, as an AND-OR over the leading
+  // one's place. A shift by top - 4 put a subtraction and five shift levels
+  // in front of the reciprocal table in the arrival clock.
   function automatic logic [4:0] index_of(input logic [23:0] value, input logic [4:0] top);
-    logic [23:0] shifted;
-    logic [4:0]  amount;
-    amount  = top - 5'd4;
-    shifted = value;
-    for (int b = 4; b >= 0; b--) if (amount[b]) shifted = shifted >> (1 << b);
-    return shifted[4:0];
+    logic [4:0] index;
+    index = '0;
+    for (int t = 4; t < 24; t++) if (top == 5'(t)) index = index | value[t -: 5];
+    return index;
   endfunction
 
   function automatic logic [4:0] top_of(input logic [23:0] value);
