@@ -880,14 +880,11 @@ cases no block is late at full load (16 multi-h and 16 SOQPSK-TG channels at
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-In the whole-design synthesis at a0ca499 (``scripts/unit_area.py``) each
-engine takes 23,272 to 23,330 LUT equivalents, 16,472 to 16,473 flip-flops,
+In the whole-design synthesis at 262f4bb (``scripts/unit_area.py``) each
+engine takes 23,289 to 23,350 LUT equivalents, 16,679 to 16,680 flip-flops,
 40 EBR and 44 multipliers, against the 12,000 LUT equivalents, 46 EBR and 44
 multipliers that the device leaves each engine and the requirements' estimate
-of 7,500 LUTs. The trellis unit alone is 11,317 of them at f4763ce. Timed
+of 7,500 LUTs. The trellis unit alone is 11,319 of them at 1837ec3. Timed
 alone (``make multih-correlative-engine-timing``, seeds 1 to 4) the engine
-reaches 92.30, 94.12, 89.86 and 92.04 MHz at 863a6fd against 100 MHz, and
-87.41, 91.83, 94.84 and 82.71 MHz with the area changes merged (1837ec3,
-seeds 3 and 4 from the same netlist through ``flow/ooc_pnr.sh``).
-``doc/multih_correlative.rst``
-(Size) gives the parts and the runs.
+reaches 85.59, 94.09, 89.99 and 94.96 MHz at 262f4bb against 100 MHz.
+``doc/multih_correlative.rst`` (Size) gives the parts and the runs.

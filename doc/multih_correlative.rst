@@ -32,9 +32,9 @@ engine may take, and alone it reached 104.8 to 110.0 MHz against 100 MHz at
 computes exactly what the class computes, and its organization is about as small as that
 arithmetic allows at one step every eight clocks, so the engine needs a
 change of the detector's arithmetic before it fits the device (Trellis unit,
-Sizes). With both engines the whole design takes 91,272 LUT equivalents in
-synthesis and 100,906 logic cells after packing (120.6% of the device) at
-a0ca499 (``make pack``).
+Sizes). With both engines the whole design takes 91,354 LUT equivalents in
+synthesis and 100,924 logic cells after packing (120.7% of the device) at
+262f4bb (``.ci/run``).
 
 Budget
 ------
@@ -1120,6 +1120,16 @@ word from the drain's choice (seed 4, 10.52 ns) and the close module's
 timing error through its small product (seed 2, 10.30 ns). Every seed is
 above the 87.6 MHz of the earlier 16-state engine and below the 100 MHz
 target.
+
+The clean carrier's earlier timing start (4de3564) moved the seeds by up to
+15 MHz on paths it does not touch, and seed 4 then ended on the front end's
+amplitude index (12.46 ns). The index is now an AND-OR over the leading
+one's place instead of a shift by the leading one less four (262f4bb). At
+262f4bb the engine takes 14,684 LUT4, 3,297 CCU2C and 553 TRELLIS_DPR16X4
+(23,490 LUT equivalents) and reaches 85.59, 94.09, 89.99 and 94.96 MHz on
+seeds 1 to 4. Seed 1 ends on the ring's floor follow (11.68 ns, 7.93 ns of
+it routing), 2 MHz below the earlier engine's 87.6 MHz
+(``runs/multih-correlative-engine-10``).
 
 The deferred differential error (cd74373) adds 64 flip-flops and their
 read and write selection to the close module. Synthesis by part gives the

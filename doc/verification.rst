@@ -931,9 +931,10 @@ These parts of the bench are simpler than the board, or are not checked:
 Results
 -------
 
-Every case was run by ``make tb-cases TB_JOBS=6`` at commit 29ea16c, in
+Every case was run by ``make tb-cases TB_JOBS=5`` at commit 262f4bb, in
 Verilator on the receiver top with both correlative multi-h engines built.
-The run took 6.7 minutes on 15 cores shared with other runs. In every case
+The run at 4de3564, before the trellis front's index change, gave the same
+counts. In every case
 the channelizer words equal the model's in every start of the ``dsp_clk``
 stream, no board model reported an error, every packet of either waveform
 equals the chain model's record (count, bits and flags), and no block is late
@@ -948,7 +949,7 @@ holds its lock flag for four records in a row.
 Case                       Passed  Failed  What failed
 =========================  ======  ======  ===================================================
 ``adc_setup``              1,632   0
-``clock_loss``             11,547  1       one stamp of SOQPSK-TG channel 26 (0.5 Mb/s) 1,047
+``clock_loss``             11,531  1       one stamp of SOQPSK-TG channel 26 (0.5 Mb/s) 1,047
                                            ns from its first bit against the case's 1,000 ns
 ``clock_loss_long``        3,977   2       multi-h channel 31 never acquires and is never
                                            found
@@ -960,19 +961,18 @@ Case                       Passed  Failed  What failed
                                            packets not compared after acquisition
 ``image_single``           1,098   1       6 bit errors of multi-h channel 1 in a packet not
                                            compared after acquisition
-``lock``                   3,479   13      multi-h channels 20 and 26 have NOLOCK in five
-                                           packets each of their locked windows, and 26 keeps
-                                           the flag in one packet of its fade. SOQPSK-TG
+``lock``                   3,480   12      multi-h channels 20 and 26 have NOLOCK in five
+                                           packets each of their locked windows. SOQPSK-TG
                                            channel 10 reacquires after its fade only 2,019
                                            bits from the start and has NOLOCK set in its
                                            packet at 2.150 ms
 ``multih_6db``             2,812   32      neither channel sets its lock flag (6 dB)
-``multih_clean``           2,623   2       channel 2 (0.5 Mb/s) acquires 1,236 bits after its
-                                           start (allowance 1,228), and one stamp before its
-                                           acquisition 453 ns early
-``multih_ppm``             6,302   14      stamps of the 0.5 Mb/s channels at -1,000 and +600
-                                           ppm, and channel 14 (0.5 Mb/s, -250 ppm) never sets
-                                           its flag
+``multih_clean``           2,635   3       three stamps of channel 2 (0.5 Mb/s) before its
+                                           acquisition, 453 and 353 ns early and 847 ns late
+``multih_ppm``             6,305   13      two stamps of the 0.5 Mb/s channel at -1,000 ppm
+                                           after its acquisition and two of the +600 ppm
+                                           channel before it, and channel 14 (0.5 Mb/s, -250
+                                           ppm) never sets its flag and is never found
 ``neighbours``             4,417   0
 ``neighbours_fade``        4,393   1       SOQPSK-TG channel 12 reacquiring after its fade
                                            only 1,652 bits from the start
@@ -980,10 +980,10 @@ Case                       Passed  Failed  What failed
                                            outside the compared packets
 ``register_map``           23,139  1       multi-h channel 22 (1.0 Mb/s) never found
 ``register_traffic``       4,867   0
-``resets``                 4,543   0
+``resets``                 4,544   0
 ``resets_clk125``          2,777   0
 ``resets_clk125_pps``      305     0
-``resets_dsp``             3,005   0
+``resets_dsp``             3,006   0
 ``resets_dsp_gap``         1,799   0
 ``resets_dsp_loss``        2,638   0
 ``resets_eng``             3,042   0
@@ -1007,8 +1007,8 @@ Case                       Passed  Failed  What failed
 ``waveform_change``        3,027   0
 ``waveform_change_burst``  2,874   2       stamps of multi-h channels 12 and 19 194 and 180 ns
                                            late against 167 ns
-neighbour comparison       5       3       packets 24 of multi-h channels 15 and 13 and the
-                                           stamp of packet 19 of channel 11 differ
+neighbour comparison       7       1       the stamp of packet 17 of multi-h channel 15
+                                           differs
 =========================  ======  ======  ===================================================
 
 In ``multih_6db`` every packet equals the chain model, but neither channel
@@ -1022,28 +1022,19 @@ and -1,000 ppm and three of the 0.5 Mb/s channels acquire and decode every
 compared packet. It failed 85 checks before the timing loop of 679840f
 (``runs/multih-timing-ppm-01``).
 
-At 29ea16c every multi-h channel that acquires does so within its allowance
-but one. Channel 2 of ``multih_clean``, a noise-free 0.5 Mb/s carrier, locks
-wrongly after its first search, as some noise-free 0.5 Mb/s starts of the
-class do in the model test, and acquired after its restart 1,236 bits after
-its burst's first bit against the 1,228 allowed. The wrong lock's miss share
-dipped below the hold bar for a few closes, and each dip cleared the run of
-failed closes, so the restart came 92 symbols late
-(``runs/multih-acquisition-ppm-02``). Since the restart counts a passed test
-down (1c2fb25) the channel acquires in time. ``make tb-cases TB_JOBS=2`` at
-e43f248 (18.1 min) then fails and passes as listed, with every packet equal
-to the chain model. ``multih_clean`` passes 2,635 checks and fails 3, all
-stamps of channel 2's packets before its acquisition, ``multih_ppm`` passes
-6,303 and fails 15 (a stamp among channel 9's first flagged records, and
-channel 14 is never found), ``resets`` and ``resets_dsp`` pass one check
-more, and every other case gives the counts of the table. Channel 2's burst
-starts 62 us before the receiver's sample 0, and the checker counts those
-31 bits too. At ef26b72, where a clean carrier's timing loop starts once its
-lock passes the quality test, ``multih_ppm`` passes 6,305 checks and fails
-13 (two stamps of channel 2 after its acquisition, two of channel 9 before
-it, and channel 14 as before), and ``multih_clean`` passes 2,635 and fails
-the same 3. The other cases were not run again there
-(``runs/multih-timing-ppm-03``). In
+At 262f4bb every multi-h channel that acquires does so within its
+allowance. Channel 2 of ``multih_clean``, a noise-free 0.5 Mb/s carrier,
+locks wrongly after its first search, as some noise-free 0.5 Mb/s starts of
+the class do in the model test, restarts and acquires in time, because the
+restart counts a passed quality test down instead of clearing the run of
+failed ones (``runs/multih-acquisition-ppm-02``). Its three stamp misses are
+packets sent with NOLOCK set from the wrong lock and the second search.
+Channel 2's burst starts 62 us before the receiver's sample 0, and the
+checker counts those 31 bits too. In ``multih_ppm`` the two stamps of
+channel 2 after its acquisition are first flagged records that start before
+the clean carrier's timing loop does (``runs/multih-timing-ppm-03``), and
+channel 14's restarts each keep a wrong lock's frequency word, so its
+searches start 4.5 to 13.5 kHz off. In
 ``full_load`` each of the 16 multi-h channels has 29 to 31 packets compared
 after acquisition, against the ten the case asks for. Every multi-h packet
 compared after acquisition equals the transmitted bits. The last packet of

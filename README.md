@@ -45,7 +45,7 @@ kept build folder is reused only where nothing changed.
 
 | Command | What it runs | Time |
 |---|---|---|
-| `make test` | the CI test command: lint, model tests, unit testbenches, top-level `smoke` and `full_load_short` cases, whole-design synthesis with both multi-h engines, pack and device fit, pin, constraint, flow and document checks, planted faults | 12.0 min from a clean clone with four jobs and an empty HOME (`.ci/run` at 2ce7a27 on this machine) |
+| `make test` | the CI test command: lint, model tests, unit testbenches, top-level `smoke` and `full_load_short` cases, whole-design synthesis with both multi-h engines, pack and device fit, pin, constraint, flow and document checks, planted faults | 9.8 min from a clean clone with four jobs and an empty HOME (`.ci/run` at 262f4bb on this machine) |
 | `make model` | the Murphi protocol models (needs the `rumur` package) | about 10 min |
 | `make full` | whole chip on four seeds with the timing check, every unit out of context, the scheduler's 20-seed stress run and planted faults, the network's receive-after-reset case, every top-level case, line coverage, four-state run, cell model benches and the smoke case on the synthesized netlist | hours |
 | `make pnr SEEDS="1 2 3 4"` | release place and route (static placer, router2, floorplan, no allow-fail option) and `scripts/timing_check.py` | the present design does not fit, see known issue 1 |
@@ -63,11 +63,11 @@ Figures come from the commit and run named with each. The runs themselves are
 not kept; `runs/` holds their records. Since 7d222ad both multi-h engines of
 the top are the correlative engine of `rtl/multih_correlative/`, and the
 chain model runs its class. Rows that concern the multi-h engines or the
-whole design come from `.ci/run` at 2ce7a27, `make tb-cases` at 29ea16c and
-`make multih-correlative-engine-timing` at e0444b2; commits after 2ce7a27
+whole design come from `.ci/run`, `make tb-cases` and
+`make multih-correlative-engine-timing` at 262f4bb; commits after 262f4bb
 change documents only. The other rows name their own commit, and those
 before 7d222ad had the earlier 16-state multi-h engine in the top, those
-before 29ea16c an earlier form of the correlative engine.
+before 262f4bb an earlier form of the correlative engine.
 
 ### Met
 
@@ -77,10 +77,10 @@ before 29ea16c an earlier form of the correlative engine.
 | Image rejection measured at the receiver's channelizer output | 50.4 and 51.4 dB | top-level cases `image_pairs`, `image_single`, `doc/verification.rst` |
 | Channelizer prototype alias rejection | 78.9 dB, ripple 0.007 dB | `scripts/design_prototype.py` |
 | RTL against the model at unit boundaries | front end, channelizer, buffers and scheduler, SOQPSK engine, context port, packetizer: word for word, with stalls, gaps, cancels and resets; the multi-h engine likewise in its directed, stress, search, acquire, acquire-slow, restart, swap, arrival, ppm and throughput cases (known issue 4) | unit testbenches in `tb/unit` |
-| Whole receiver against the chain model | every channelizer word and every packet of both waveforms in every top-level case equal to the model, clock stops and domain resets included | `make tb-cases` at 29ea16c, `doc/verification.rst` |
+| Whole receiver against the chain model | every channelizer word and every packet of both waveforms in every top-level case equal to the model, clock stops and domain resets included | `make tb-cases` at 262f4bb, `doc/verification.rst` |
 | SOQPSK-TG decoded bits | equal to the transmitted bits after acquisition (differential code, `doc/waveforms.rst`); at full load every SOQPSK-TG packet found in the transmitted bits is error-free, and the remaining SOQPSK-TG misses are slow acquisitions (known issue 5) | `doc/verification.rst` |
 | SOQPSK-TG detector loss against the full-state reference | 0.55 dB at 1e-5 with ideal sync, 0.76 dB with loops at 1.5 Mb/s, before the differential decoder, which adds about 0.4 dB; the per-band loop words add at most 0.07 dB | `runs/ber/README.rst` at 1b7a416, `doc/engines.rst` |
-| Full load, 16 multi-h and 16 SOQPSK-TG carriers at 1.5 Mb/s | no late or dropped block, worst pin to wire 256.5 us (limit 1 ms; 304.7 us over every case), SRAM traffic 2.364 Gb/s at 99.2 to 99.3% bus efficiency (limit 3.15 Gb/s) | cases `full_load`, `sram_load` at 29ea16c, `doc/verification.rst`, `doc/budgets.rst` |
+| Full load, 16 multi-h and 16 SOQPSK-TG carriers at 1.5 Mb/s | no late or dropped block, worst pin to wire 256.5 us (limit 1 ms; 304.7 us over every case), SRAM traffic 2.364 Gb/s at 99.2 to 99.3% bus efficiency (limit 3.15 Gb/s) | cases `full_load`, `sram_load` at 262f4bb, `doc/verification.rst`, `doc/budgets.rst` |
 | First-bit stamps | every stamp of the `stamps` case after lock within 110 ns (limit 167 ns); one stamp before lock is at -177 ns (known issue 7) | case `stamps` at e849ca6, `runs/normalization-01` |
 | SOQPSK-TG amplitude at a power of two | normalization shift kept in a band (200 to 600), no decision error after acquisition in 5,200 acquisition bursts or in the noise-free case at 428 LSB | case `soqpsk_power_of_two`, `tb/unit/soqpsk`, `runs/normalization-01` at e849ca6 |
 | Resets of one side and PLL lock loss | no reset, request or 1PPS pulse that nobody sent, none from a 1PPS input already high at a power-up or lock-loss release; `RX_OVERFLOW` counts every frame a full receive FIFO refuses, up to 4,095 waiting in one overload | cases `resets_lock_loss` (3,201 checks), `resets_clk125_pps` (305), `rx_overflow` (1,385), `tb_resets`, `tb_pps_release`, `tb_net`, review cases `overflow-limit` and `overflow-rx-reset` at d719900, `runs/pulse-crossings-01`, `runs/release-and-overflow-01` |
@@ -99,46 +99,48 @@ before 29ea16c an earlier form of the correlative engine.
 | Planted faults | 5 of 5 caught | `tests/planted_faults.tsv`, `make mutants` |
 | RTL line coverage over the top-level cases | 97.2% (bar 90%, 6,006 of 6,180 lines), every unit above 90% (correlative multi-h engine 96.7%, SOQPSK engine 92.6%) | `make tb-coverage` at dd73b33 (RTL of 29ea16c), `doc/verification.rst` |
 | ADC setup over SPI at the pins | setup frames after power-up and every `reg_rst`, host frames, busy and read data, 1,632 checks | case `adc_setup` at e9da744 |
-| CI time | 12.0 min (11 min 59 s) from a clean clone with four jobs and an empty HOME | `.ci/run` at 2ce7a27 |
+| CI time | 9.8 min (9 min 48 s) from a clean clone with four jobs and an empty HOME | `.ci/run` at 262f4bb |
 
 ### Open
 
-The whole design with both correlative multi-h engines needs 125.3% of
+The whole design with both correlative multi-h engines needs 120.7% of
 the device's logic cells after packing, so it can't be placed, and no clock
-has been met on the whole chip. The multi-h engine is twice its area budget
-and below its 100 MHz target alone (at or above the engines' 75 MHz on every
-seed), and meets its throughput margin. It equals the chain model in every
-multi-h channel of every top-level case, and every compared multi-h packet
-equals the transmitted bits. A noise-free 0.5 Mb/s carrier can still
-acquire late, a 0.5 Mb/s carrier with a large bit-clock error stamps its
-first flagged records up to 285 ns off, and at 6 dB the flag is no longer
-set on false locks but is not set on right ones either. The known-issues
+has been met on the whole chip. The multi-h engine is about twice its area
+budget and below its 100 MHz target alone (85.59 to 94.96 MHz on four
+seeds, one of them below the earlier engine's 87.6 MHz), and meets its
+throughput margin. It equals the chain model in every multi-h channel of
+every top-level case, and every compared multi-h packet equals the
+transmitted bits. A noise-free 0.5 Mb/s carrier can still acquire late, a
+0.5 Mb/s carrier with a large bit-clock error stamps its first flagged
+records up to about 220 ns off, and at 6 dB the acquisition hands over
+wrongly in most bursts and the flag is set on neither false nor right
+locks, while from 8 to 12 dB some false locks keep it. The known-issues
 list gives every open item with its cause.
 
 ## Known issues
 
-1. **Device fit.** After packing, the whole design needs 100,906 logic
-   cells, 120.6% of the 83,640 on the LFE5U-85F, and synthesis counts
-   91,272 LUT equivalents, 109.1% of the device's LUTs, and all 156
-   multipliers (`make synth pack` at a0ca499, `synth-fit` and `pack-fit` in
+1. **Device fit.** After packing, the whole design needs 100,924 logic
+   cells, 120.7% of the 83,640 on the LFE5U-85F, and synthesis counts
+   91,354 LUT equivalents, 109.2% of the device's LUTs, and all 156
+   multipliers (`.ci/run` at 262f4bb, `synth-fit` and `pack-fit` in
    `tests/known_failures.txt`). Each correlative multi-h engine takes about
    23,300 LUT equivalents against the 12,000 that the device leaves it and
-   an estimate of 7,500 LUTs; its trellis unit alone is 11,319 at 1837ec3,
-   and no organization of the class's 64-state arithmetic that we found
-   meets the unit's 6,000 (known issue 4). Two area passes over the engine
-   that keep its arithmetic saved about 1,240 and 1,850 LUT equivalents an
-   engine. The second took variable shifts largest step first, registered
-   one-hot and sub-bank selects in the unit, upper-half branches in ones'
-   complement with a carry bit, one pattern-size RAM, one shared timing
-   product and an OR in place of the ring store's position multiplexer. A
-   pass over the scheduler and the shared finalizer saved about 370
-   (`runs/multih-correlative-area-01`, `runs/multih-correlative-area-02`,
-   `runs/unit-area-01`). The runs list the largest items left, all exact
-   arithmetic of the class or choices the data flow needs. The earlier
-   16-state engine (about 18,000 each) left the design at 106.0% after
-   three attempts at the fit, and the correlative engine's three passes
-   leave it at 120.6%. The fit waits on a cheaper detector arithmetic. EBR
-   (197 of 208) are nearly full too.
+   an estimate of 7,500 LUTs (23,350 and 23,289); its trellis unit alone is
+   11,319 at 1837ec3, and no organization of the class's 64-state
+   arithmetic that we found meets the unit's 6,000 (known issue 4). Two
+   area passes over the engine that keep its arithmetic saved about 1,240
+   and 1,850 LUT equivalents an engine. The second took variable shifts
+   largest step first, registered one-hot and sub-bank selects in the unit,
+   upper-half branches in ones' complement with a carry bit, one
+   pattern-size RAM, one shared timing product and an OR in place of the
+   ring store's position multiplexer. A pass over the scheduler and the
+   shared finalizer saved about 370 (`runs/multih-correlative-area-01`,
+   `runs/multih-correlative-area-02`, `runs/unit-area-01`). The runs list
+   the largest items left, all exact arithmetic of the class or choices the
+   data flow needs. The earlier 16-state engine (about 18,000 each) left the
+   design at 106.0% after three attempts at the fit, and the correlative
+   engine's three passes leave it at 120.7%. The fit waits on a cheaper
+   detector arithmetic. EBR (197 of 208) are nearly full too.
 2. **Whole-chip timing.** No clock but reg_clk has been met on a routed whole
    chip, and the release flow with all five engines has run on no seed
    (`runs/wholechip-04`). Routed without the multi-h engines
@@ -151,25 +153,25 @@ list gives every open item with its cause.
    bridge into the network registers (clk125), the receive FIFO's Gray
    decode (rx_clk) and the channelizer's reset copy (dsp_clk). Hold and
    seeds 2 to 4 are not checked, and no bitstream of a release run exists.
-3. **Multi-h engine timing.** Alone the correlative engine reaches 94.75,
-   97.05, 90.79 and 95.08 MHz on seeds 1 to 4 against its 100 MHz target
-   (the commands of `make multih-correlative-engine-timing` at 984f737, the
-   RTL of f76947f, which fails when any seed is below the target). That is
-   above the engines' 75 MHz and above the 87.6 MHz of the earlier 16-state
-   engine's worst seed. Decisions of the close module, block control, the
-   ring and the grant are formed a clock ahead or held in registers, each
-   with an assertion against what it stands for, and searches and compares
-   that synthesis mapped to long chains are written as shallow logic, with
-   nothing the engine computes changed (`runs/multih-correlative-engine-08`,
-   `-09`). The worst paths are the ring's floor follow and the close
-   module's quality flag (seed 3, 11.02 ns), the ring's clock through the
-   step request into the unit's waiting requests (seed 1, 10.55 ns), block
-   control's record word (seed 4, 10.52 ns) and the close module's timing
-   error (seed 2, 10.30 ns). Placement alone moves a seed by up to about
-   15 MHz between commits. The engine takes 23,446 LUT equivalents alone
-   (14,652 LUT4, 3,291 CCU2C, 553 TRELLIS_DPR16X4), 16,675 flip-flops, 40
-   EBR and 44 multipliers. A seed whose nextpnr stops before routing ends
-   fails instead of reporting the placer's estimate.
+3. **Multi-h engine timing.** Alone the correlative engine reaches 85.59,
+   94.09, 89.99 and 94.96 MHz on seeds 1 to 4 against its 100 MHz target
+   (`make multih-correlative-engine-timing` at 262f4bb, which fails when any
+   seed is below the target), above the engines' 75 MHz. Seed 1 is 2 MHz
+   below the 87.6 MHz of the earlier 16-state engine's worst seed, on the
+   ring's floor follow (11.68 ns, 7.93 ns of it routing), which was also the
+   worst path of seed 3 at 984f737. Decisions of the close module, block
+   control, the ring and the grant are formed a clock ahead or held in
+   registers, each with an assertion against what it stands for, and
+   searches and compares that synthesis mapped to long chains are written
+   as shallow logic, with nothing the engine computes changed
+   (`runs/multih-correlative-engine-08`, `-09`, `-10`). Placement alone moves
+   a seed by up to 15 MHz between commits: the same clock work gave 94.75,
+   97.05, 90.79 and 95.08 MHz at f76947f, before the clean carrier's earlier
+   timing start changed a few compares of the close module. The engine
+   takes 23,490 LUT equivalents alone (14,684 LUT4, 3,297 CCU2C, 553
+   TRELLIS_DPR16X4), 16,675 flip-flops, 40 EBR and 44 multipliers. A seed
+   whose nextpnr stops before routing ends fails instead of reporting the
+   placer's estimate.
 4. **Multi-h detector.** Both multi-h engines of the top run the 64-state
    correlative detector since 7d222ad. The 16-state detector before it
    (`MultihDemodulator`, still in the model for its tests and the error-rate
@@ -177,7 +179,7 @@ list gives every open item with its cause.
    up to half a symbol off, so noise-free carriers made decision errors
    under its lock flag (`model-test_multih`, `runs/ber/multih_loops.rst`).
 
-   *Top level.* At 29ea16c no block is late, and every multi-h packet of
+   *Top level.* At 262f4bb no block is late, and every multi-h packet of
    every case equals the chain model (`make tb-cases`, `doc/verification.rst`).
    The cases judge a multi-h acquisition by block 30 of its start, as the
    engines page allows, and `full_load` runs 44.9 blocks, so each of its
@@ -189,9 +191,10 @@ list gives every open item with its cause.
    clearing the run of failed ones (1c2fb25, `runs/multih-acquisition-ppm-02`),
    but three of its packets sent before that acquisition with NOLOCK set
    are stamped 353 to 847 ns off. `multih_ppm` (six noise-free carriers,
-   bit clocks 250 to 1,000 ppm off) fails 15 checks (85 before the timing
-   loop): stamps of the 0.5 Mb/s channels at -1,000 and +600 ppm, and
-   channel 14 (0.5 Mb/s, -250 ppm), whose restarts each keep a wrong lock's
+   bit clocks 250 to 1,000 ppm off) fails 13 checks (85 before the timing
+   loop): two stamps of the 0.5 Mb/s channel at -1,000 ppm after its
+   acquisition (221 and 185 ns), two of the +600 ppm channel before its
+   acquisition, and channel 14 (0.5 Mb/s, -250 ppm), whose restarts each keep a wrong lock's
    frequency word, so its searches start 4.5 to 13.5 kHz off and it never
    sets its flag. `sram_load` channel 28 (1.5 Mb/s, noisy, 25 blocks) locks
    wrongly after the search that follows its carrier's arrival (why was not
@@ -243,15 +246,23 @@ list gives every open item with its cause.
      held within rate / 512 for a clean carrier (rate / 4,096 for a noisy
      one), at zero outside the lock, and a clean carrier's timing codes rise
      after the hand-over, so the model test's noise-free bursts at 200 to
-     1,000 ppm decode every flagged bit (none held the flag before). Seven
-     of its 18 bit-clock checks still miss: stamps of 210 to 270 ns at
-     0.5 Mb/s while the main trellis holds the timing for 64 symbols after
-     the hand-over, two 1.5 Mb/s bursts at -748 and -960 ppm whose walk
-     lands 0.23 symbol or more off, from where the differential loop walks
-     away, so they never hold the flag, and three bursts that lock wrongly
-     first and flag only in blocks 37 and 38. Shorter 1.5 Mb/s search
-     windows mended the two bursts but let 20 dB carriers lock falsely
-     under the flag (`runs/multih-timing-ppm-01`,
+     1,000 ppm decode every flagged bit (none held the flag before). Since
+     ef26b72 a clean carrier's timing loop starts when its lock first passes
+     the quality test (mostly 24 to 40 symbols after the hand-over, never
+     before 19) instead of 64 symbols after it, and a lock that has not
+     passed is held still, so wrong locks restart as before. At 0.5 Mb/s
+     and 500 to 1,000 ppm the model test's worst stamp fell from 270 to
+     213 ns, and over 300 more bursts 48 have a stamp past 167 ns instead of
+     222, with the flag outcomes unchanged. Seven of the 18 bit-clock checks
+     still miss. Some first flagged 0.5 Mb/s records still miss their
+     stamps, because a record flagged at its block end can start before the
+     loop does and its stamp carries the hand-over error plus about 30
+     symbols of drift (`runs/multih-timing-ppm-03`). Two 1.5 Mb/s bursts at
+     -748 and -960 ppm, whose walk lands 0.23 symbol or more off, from where
+     the differential loop walks away, never hold the flag, and three bursts
+     that lock wrongly first flag only in blocks 37 and 38. Shorter
+     1.5 Mb/s search windows mended the two bursts but let 20 dB carriers
+     lock falsely under the flag (`runs/multih-timing-ppm-01`,
      `runs/multih-acquisition-ppm-02`, `doc/waveforms.rst`, Bit-clock error).
    - *6 dB.* The acquisition hands over within 0.08 symbol and 2.1 kHz of the
      carrier in only 4 of the model test's 16 bursts at 1.5 Mb/s and 2 of
@@ -299,7 +310,7 @@ list gives every open item with its cause.
    `rtl/multih_correlative/` follow the class. Their benches pass from lock
    and from acquisition, and the engine's directed, stress, search, acquire,
    acquire-slow, restart, swap, arrival, ppm and throughput cases equal the
-   class in every record and context word at e0444b2, differential blocks,
+   class in every record and context word at 262f4bb, differential blocks,
    the hand-over and both restarts included. The restart after closes of
    poor quality takes effect in the slot's next close (row 53,
    `runs/multih-correlative-restart-01`). The start and block end move a
@@ -308,10 +319,10 @@ list gives every open item with its cause.
    of 1.348, 1.343 and 1.338 at seeds 1 to 3 against 1.3 (rows 54 and 57). Size and clock are known issues
    1 and 3. Part-by-part synthesis shows that no organization of the
    class's 64-state arithmetic meets the trellis unit's 6,000 (row 52;
-   12,493 LUT equivalents at 62b9e35), and a 16-state reduced-state option
-   of the class, which loses 0.2 dB more, gives a unit of 12,052, because
+   11,319 LUT equivalents at 1837ec3), and a 16-state reduced-state option
+   of the class, which loses 0.2 dB more, gives a unit of 11,504 (f4763ce), because
    the normalization, projections, scaling and the differential kind stay
-   (`runs/multih-trellis-reduced-01`, `runs/multih-correlative-area-01`,
+   (`runs/multih-trellis-reduced-01`, `runs/multih-correlative-area-01`, `-02`,
    rows 58 to 60). So the detector's arithmetic outside the
    add-compare-select has to become cheaper before the engine can fit.
    Review rows 40, 42, 43, 47, 48, 50 to 52, 54, 58 and 59 are open or
@@ -342,15 +353,15 @@ list gives every open item with its cause.
    lie 194 and 180 ns late. Since the bit-clock timing loop (29ea16c) every
    multi-h stamp of `stamps` after lock is within 167 ns, channel 27
    (0.5 Mb/s, -200 ppm) included, and the stamps of 0.5 Mb/s multi-h
-   carriers 500 to 1,000 ppm off miss by up to 285 ns in their first flagged
-   records (known issue 4).
+   carriers 500 to 1,000 ppm off miss by up to about 220 ns in their first
+   flagged records (known issue 4). Multi-h packets sent with NOLOCK set
+   before an acquisition are stamped up to 847 ns off (`multih_clean`).
 8. **Neighbours of a fade.** The fade changes the ADC's rounding of the summed
    signal, so the words of other channels differ in the last bit in about 7%
    of the frames, and marginal multi-h decisions and timing loops follow. At
-   29ea16c packets 24 of multi-h channels 15 and 13 and the stamp of packet
-   19 of channel 11 differ (`tb-neighbours_compare`; only channel 15's before
-   the clean carrier's wider timing loop); the SOQPSK-TG neighbours stay
-   identical.
+   262f4bb the stamp of packet 17 of multi-h channel 15 differs
+   (`tb-neighbours_compare`; three packets at 29ea16c); the SOQPSK-TG
+   neighbours stay identical.
 9. **Register protocol.** The receiver issues session identifiers, binds a
    session to the address and port of its SYNC and checks the UDP checksum,
    and the four faults that the review of that change found
