@@ -215,7 +215,7 @@ list gives every open item with its cause.
    0.48, 0.57 and 0.62 dB with its loops at 1.5, 1.0 and 0.5 Mb/s
    (`runs/multih-reduced-state-01`), and its flag (lock, presence and
    decision quality) holds no wrong bit in 960 noise-free bursts within
-   10 kHz. The model test passes 135 of its 161 checks at dfa611b
+   10 kHz. The model test passes 135 of its 161 checks at 4de3564
    (`model-test_multih_correlative` gives each miss).
 
    - *Noise-free acquisition.* Because the engine must know every loop error
@@ -241,7 +241,8 @@ list gives every open item with its cause.
      block 38 or later instead of 15), and the arrival check's clean
      0.5 Mb/s bursts at 30 dB fail 12 of 480 instead of 7, because the
      earlier restart moves the second search against the data
-     (`runs/ber/multih_correlative_checks.txt` at dfa611b).
+     (`runs/ber/multih_correlative_checks.txt` at ef26b72, whose class is
+     that of 262f4bb).
    - *Bit-clock error.* Since 679840f and b7909a1 the timing integrator is
      held within rate / 512 for a clean carrier (rate / 4,096 for a noisy
      one), at zero outside the lock, and a clean carrier's timing codes rise
