@@ -259,15 +259,15 @@ G..G+7            differential step: last-close correlations read, two patterns
                   a clock, group g of from-states in reads 2 g and 2 g + 1
 G+k-1 (k 0..7)    correlation chunk k (patterns 2 k and 2 k + 1) read
 G+k               chunk k's store and base words registered in the engine
-G+k+1             base added to chunk k, normalization to 11 bits (main), raw
-                  values held
+G+k+1             base added to chunk k, normalization to 11 bits, raw values
+                  held
 G+k+2             main: 16 products (value times the class's four cosine
-                  sizes); all: scaling product of the high 18 bits, two sums
-                  for the low 6 bits, pattern sizes
+                  sizes); all: scaling products (normalized value times the
+                  reciprocal), pattern sizes
 G+k+3             main: eight projections per pattern into the chunk delay;
-                  all: scaling sum
+                  all: scaled value saturated to 10 bits
 G+10              main: all 128 projections into the projection set at once
-G+k+4             scaled correlations, saturated to 10 bits, and written to the
+G+k+4             scaled correlations registered, and written to the
                   last-close RAM a clock later
 G+k+5             differential: branch operands registered
 G+k+6             differential: 16 branch products on the same 16 multipliers
@@ -584,10 +584,12 @@ model:
   and the survivor's branch and the first step's rule take what the smaller
   add-compare-select saves.
 - The differential correlations scaled by the normalization's power of two
-  instead of the reciprocal. It removes the scaling products, the shift and
-  saturation of a 30-bit product and four multipliers (about 1,400), but the
-  loop gain then steps by up to four with the amplitude, which the model
-  avoided.
+  instead of the reciprocal, estimated at about 1,400 and four multipliers.
+  The loop gain then steps by up to four with the amplitude, and noisy
+  acquisition failed three to ten times as often, so it was not built. The
+  reciprocal now multiplies the 11-bit normalization instead of the raw
+  correlation (Size, Scaling on the normalized correlations), which took
+  about 830 out of the unit and leaves little for this form to save.
 - Normalized correlations of 8 bits instead of 11, with 9-bit projections
   (about 800 in the branches, products and sums).
 
@@ -727,7 +729,7 @@ scaled discriminator (high and low half of the       1            2 per sample
 cross times r^2)
 loop gain terms (error times 2^((c - 1) mod 16))     2            at most 4 per close
 main products or differential branches (built)       16           128 per step
-scaling of the high 18 bits (built)                  4            32 per step
+scaling (normalized value times reciprocal, built)   4            32 per step
 differential held quadratures (built)                2            8 per step
 Total                                                44           budget 44
 ===================================================  ===========  ====================

@@ -276,8 +276,10 @@ Re(z(n) y(n-1)* exp(-j pi h(n-2) a(n-2))),
 where z(n) is the correlation of the pair (a(n-1), a(n)) and y(n-1) that of
 (a(n-2), a(n-1)) at the last close. The carrier phase cancels in the product.
 Both are scaled to a level of 256 by a reciprocal of the amplitude (a 16-entry
-table on its four bits below the leading one), z to 10 bits and y to 9, so
-the loop gains do not step with the amplitude. Metrics are 16-bit and wrap.
+table on its four bits below the leading one), so the loop gains do not step
+with the amplitude. The reciprocal multiplies z as the main trellis
+normalizes it to 11 bits, and the product is shifted down by five and
+saturated to 10 bits. y keeps 9 bits of the last close's scaled values. Metrics are 16-bit and wrap.
 Every state is reached from every other in two symbols and a branch is at
 most 4,072, so the spread stays below 2 x 2 x 4,072 = 16,288. Survivors hold
 10 symbols, and decisions leave 11 symbols late as in the main trellis.

@@ -454,7 +454,9 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   // carrier phase, so its branches decide the symbols while the phase loop
   // is still open. The correlations are scaled to a level of 256 by a
   // reciprocal of the amplitude, because a power-of-two scale would step the
-  // loop gain by four.
+  // loop gain by four. The reciprocal multiplies the main trellis's 11-bit
+  // normalization, which already holds the amplitude's power of two, so the
+  // engine needs neither a 30-bit product nor a second variable shift.
   const int top = std::max(4, msb(s.amplitude));
   const std::int32_t reciprocal = (1024 / std::max<std::int32_t>(16, static_cast<std::int32_t>(s.amplitude >> (top - 4))) + 1) >> 1;
   // The power-of-two option takes the main normalization's shift instead,
@@ -463,7 +465,7 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   std::array<std::int32_t, 2 * kCorrelativePatterns> scaled{};
   for (int k = 0; k < 2 * kCorrelativePatterns; k++) {
     scaled[k] = options_.power_of_two_scaling ? saturate(z[k] >> (shift + 1), 10)
-                                              : saturate((static_cast<std::int64_t>(z[k]) * reciprocal) >> (top - 3), 10);
+                                              : saturate((saturate(z[k] >> shift, 11) * reciprocal) >> 5, 10);
   }
   const int difference_best = best_of(s.difference_metric);
   // The release reads the survivor of the last completed step, as the main

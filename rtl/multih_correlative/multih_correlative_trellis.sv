@@ -127,8 +127,6 @@ module multih_correlative_trellis (
     logic       parity;
     logic       phase_class;
     logic [3:0] shift;
-    logic [4:0] scale_shift;
-    logic [28:9] scale_above;   // bits that the scaling shift leaves above bit 9
     logic [5:0] reciprocal;
     logic       clear;
     logic       fast;

@@ -185,23 +185,11 @@ module multih_correlative_trellis_front #(
   end
 `endif
 
-  // Bits that the scaling shift top - 3 leaves above bit 9, as a table of
-  // the leading one, because a compare in int arithmetic builds 32-bit logic
-  function automatic logic [28:9] scale_above_of(input logic [4:0] top);
-    logic [28:9] above;
-    above = '0;
-    for (int t = 0; t < 32; t++)
-      if (top == 5'(t)) for (int j = 9; j < 29; j++) above[j] = j >= 6 + t;
-    return above;
-  endfunction
-
   step_t arrive_scaled;
   always_comb begin
     arrive_scaled             = arrive_step;
-    arrive_scaled.shift       = step_shift;
-    arrive_scaled.scale_shift = step_top - 5'd3;
-    arrive_scaled.scale_above = scale_above_of(step_top);
-    arrive_scaled.reciprocal  = reciprocal_table(index_of(step_amplitude, step_top));
+    arrive_scaled.shift      = step_shift;
+    arrive_scaled.reciprocal = reciprocal_table(index_of(step_amplitude, step_top));
   end
 
   always_ff @(posedge clk) begin
@@ -261,21 +249,20 @@ module multih_correlative_trellis_front #(
   end
   assign largest = largest_value[close_tag];
 
-  // Scaling: saturate(z x reciprocal >> (top - 3), 10) in three stages. z is
-  // split at bit 6, so the high part fits a multiplier and the low part takes
-  // two three-term sums in LUTs. The reciprocal is 17 to 32, so the product
-  // fits 30 bits.
+  // Scaling: saturate(normal x reciprocal >> 5, 10) on the normalized value,
+  // which already carries the amplitude's power of two. The reciprocal is 17
+  // to 32, so the product fits 17 bits. Three stages, as the step's schedule
+  // expects the scaled pair four clocks after arrival.
   logic        scale_valid;
   logic [2:0]  scale_index;
   /* verilator lint_off UNUSEDSIGNAL */
   step_t       scale_step;
   step_t       sum_scale_step;
+  logic signed [16:0] scale_product [4];
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [24:0] scale_high [4];
-  logic [10:0] scale_low [4][2];
   logic        sum_scale_valid;
   logic [2:0]  sum_scale_index;
-  logic signed [29:0] scale_sum [4];
+  logic signed [9:0] scale_fit [4];
   logic        scaled_valid;
   logic [2:0]  scaled_index;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -283,48 +270,27 @@ module multih_correlative_trellis_front #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [9:0] scaled [4];
 
-  // The fit test looks at the unshifted value with a mask of the bits that the
-  // shift leaves above bit 9, beside the shifter instead of after it. The mask
-  // comes with the step from its arrival.
-  function automatic logic signed [9:0] shift_saturate10(input logic signed [29:0] value, input logic [4:0] shift,
-                                                         input logic [28:9] above);
-    logic signed [29:0] shifted;
-    logic              fits;
-    shifted = value;
-    for (int b = 4; b >= 0; b--) if (shift[b]) shifted = shifted >>> (1 << b);
-    fits = 1'b1;
-    for (int j = 9; j < 29; j++) if (above[j] && value[j] != value[29]) fits = 1'b0;
-    if (fits)           return shifted[9:0];
-    else if (value[29]) return -10'sd512;
-    else                return 10'sd511;
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic signed [9:0] saturate10(input logic signed [16:0] product);
+    if (product[16:14] == 3'b000 || product[16:14] == 3'b111) return product[14:5];
+    else if (product[16])                                     return -10'sd512;
+    else                                                      return 10'sd511;
   endfunction
-
-  function automatic logic [10:0] low_product(input logic [2:0] low, input int first, input logic [5:0] reciprocal);
-    logic [10:0] sum;
-    sum = '0;
-    for (int b = 0; b < 3; b++) if (low[b]) sum = sum + (11'(reciprocal) << (first + b));
-    return sum;
-  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     scale_valid <= normal_valid && !rst;
     scale_index <= normal_index;
     scale_step  <= normal_step;
-    for (int v = 0; v < 4; v++) begin
-      scale_high[v]   <= 25'($signed(raw[v][23:6]) * $signed({1'b0, normal_step.reciprocal}));
-      scale_low[v][0] <= low_product(raw[v][2:0], 0, normal_step.reciprocal);
-      scale_low[v][1] <= low_product(raw[v][5:3], 3, normal_step.reciprocal);
-    end
+    for (int v = 0; v < 4; v++) scale_product[v] <= 17'($signed(normal[v]) * $signed({1'b0, normal_step.reciprocal}));
     sum_scale_valid <= scale_valid && !rst;
     sum_scale_index <= scale_index;
     sum_scale_step  <= scale_step;
-    for (int v = 0; v < 4; v++) begin
-      scale_sum[v] <= (30'(scale_high[v]) <<< 6) + 30'($signed({1'b0, scale_low[v][0] + scale_low[v][1]}));
-    end
+    for (int v = 0; v < 4; v++) scale_fit[v] <= saturate10(scale_product[v]);
     scaled_valid <= sum_scale_valid && !rst;
     scaled_index <= sum_scale_index;
     scaled_step  <= sum_scale_step;
-    for (int v = 0; v < 4; v++) scaled[v] <= shift_saturate10(scale_sum[v], sum_scale_step.scale_shift, sum_scale_step.scale_above);
+    for (int v = 0; v < 4; v++) scaled[v] <= scale_fit[v];
   end
 
   // Last-close correlations saturate(scaled >> 1, 9), by pattern parity, two

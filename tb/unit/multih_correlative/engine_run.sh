@@ -97,7 +97,7 @@ planted close no_verdict "--case acquire" "locked closes without a quality verdi
   -e "s/quality_step\[0\]      <= quality_valid \&\& verdict\[quality_slot\].tracking \&\& !rst;/quality_step[0]      <= quality_valid \&\& verdict[quality_slot].tracking \&\& !rst \&\& 1'b0;/"
 
 # A slow test that applies to noise class 2 alone, whatever the spread reads now
-planted close spread_now "--case arrival --seed 5" "a slow test blind to the spread read now" "" \
+planted close spread_now "--case arrival --seed 6" "a slow test blind to the spread read now" "" \
   -e "s/quality_very_noisy\[1\] <= quality_very_noisy\[0\] || {quality_root, 8'd0} > 27'(quality_bar);/quality_very_noisy[1] <= quality_very_noisy[0] || ({quality_root, 8'd0} > 27'(quality_bar) \&\& 1'b0);/"
 
 # A restart that starts the acquisition over from lock count 0 instead of

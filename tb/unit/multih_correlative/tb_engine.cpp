@@ -1159,7 +1159,8 @@ int search() {
 // Clean carriers from the acquisition state through the hand-over into
 // lock, so the deferred error and the rest of word 112 cross the change of
 // trellis and go on through blocks in lock. The slow form runs 0.5 and
-// 1.0 Mb/s carriers for 40 blocks.
+// 1.0 Mb/s carriers for 40 blocks on samples of their own, on which some
+// lock wrongly first and restart after closes of poor quality.
 int acquire(bool slow) {
   Bench bench;
   constexpr int kChannels = 4;
@@ -1174,7 +1175,7 @@ int acquire(bool slow) {
   for (int c = 0; c < kChannels; c++) {
     Channel& ch = bench.channels[static_cast<std::size_t>(c)];
     set_carrier(ch, rates[c], offsets[c], 100.0, 3000.0, 0.27 * c, kBlocks);
-    make_samples(ch, 256 * kBlocks, 500 + static_cast<std::uint64_t>(c));
+    make_samples(ch, 256 * kBlocks, (slow ? 516 : 500) + static_cast<std::uint64_t>(c));
   }
   bench.reset_engine(4);
   bench.random_ready = true;
