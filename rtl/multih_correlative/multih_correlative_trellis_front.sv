@@ -210,8 +210,13 @@ module multih_correlative_trellis_front #(
   logic [24:0] largest_value [4];
   logic [24:0] running_value;
 
+  // A negative value enters in ones' complement and its sign as a one added
+  // to the sum, so no negation is built
   function automatic logic [24:0] size(input logic signed [23:0] i, input logic signed [23:0] q);
-    return 25'(i < 0 ? -25'(i) : 25'(i)) + 25'(q < 0 ? -25'(q) : 25'(q));
+    logic [23:0] i_ones, q_ones;
+    i_ones = i ^ {24{i[23]}};
+    q_ones = q ^ {24{q[23]}};
+    return 25'(i_ones) + 25'(q_ones) + 25'(i[23]) + 25'(q[23]);
   endfunction
 
   for (genvar u = 0; u < 2; u++) begin : g_size
