@@ -150,6 +150,10 @@ void parallel(double rate, double ebn0, double offset, int hypotheses, unsigned 
   const int longest = lengths.back();
   std::vector<int> right(lengths.size(), 0), right_growth(lengths.size(), 0), right_differential(lengths.size(), 0);
   std::vector<double> winner_error;
+  // Tournament of two correlator sets: the best timing so far against the
+  // next hypothesis on the same samples, a round of `round` closes each
+  const std::vector<int> rounds = {16, 32, 64};
+  std::vector<int> tournament(rounds.size(), 0), tournament_differential(rounds.size(), 0);
   const double amplitude = 5000.0;
   const double symbol_rate = rate / 2.0;
   // References [h][pattern][bin]
@@ -195,6 +199,7 @@ void parallel(double rate, double ebn0, double offset, int hypotheses, unsigned 
     std::vector<std::vector<double>> growth_at(lengths.size(), std::vector<double>(static_cast<std::size_t>(hypotheses)));
     for (auto& t : trellis) t.restart();
     const int warm = 8;
+    std::vector<std::vector<double>> stream(static_cast<std::size_t>(hypotheses)), stream_differential(static_cast<std::size_t>(hypotheses));
     for (long n = 0; n < samples; n++) {
       auto x = modulator.step();
       if (sigma > 0) x += std::complex<double>(noise(generator), noise(generator));
@@ -211,6 +216,8 @@ void parallel(double rate, double ebn0, double offset, int hypotheses, unsigned 
             int& count = closes[static_cast<std::size_t>(h)];
             if (count >= warm) {
               differential_growth[static_cast<std::size_t>(h)] += step;
+              stream[static_cast<std::size_t>(h)].push_back(result.second);
+              stream_differential[static_cast<std::size_t>(h)].push_back(step);
               confirms[static_cast<std::size_t>(h)] += result.first;
               growth[static_cast<std::size_t>(h)] += result.second;
             }
@@ -237,6 +244,21 @@ void parallel(double rate, double ebn0, double offset, int hypotheses, unsigned 
     };
     int nearest = 0;
     for (int h = 1; h < hypotheses; h++) if (std::fabs(error_of(h)) < std::fabs(error_of(nearest))) nearest = h;
+    for (std::size_t r = 0; r < rounds.size(); r++) {
+      for (int kind = 0; kind < 2; kind++) {
+        const auto& values = kind == 0 ? stream : stream_differential;
+        int champion = 0;
+        for (int h = 1; h < hypotheses; h++) {
+          double a = 0.0, b = 0.0;
+          for (int k = (h - 1) * rounds[r]; k < h * rounds[r]; k++) {
+            a += values[static_cast<std::size_t>(champion)][static_cast<std::size_t>(k)];
+            b += values[static_cast<std::size_t>(h)][static_cast<std::size_t>(k)];
+          }
+          if (b > a) champion = h;
+        }
+        (kind == 0 ? tournament : tournament_differential)[r] += champion == nearest;
+      }
+    }
     for (std::size_t l = 0; l < lengths.size(); l++) {
       int best = 0, best_growth = 0, best_differential = 0;
       for (int h = 1; h < hypotheses; h++) {
@@ -254,6 +276,9 @@ void parallel(double rate, double ebn0, double offset, int hypotheses, unsigned 
   std::printf("%.1f Mb/s %s, %+.0f Hz, %d parallel hypotheses, %d searches: nearest picked by coherent confirmations, coherent growth, differential growth after\n",
               rate / 1e6, ebn0 > 90 ? "no noise" : (std::to_string(ebn0).substr(0, 4) + " dB").c_str(), offset, hypotheses, seeds);
   for (std::size_t l = 0; l < lengths.size(); l++) std::printf("  %5d closes  %4d %4d %4d\n", lengths[l], right[l], right_growth[l], right_differential[l]);
+  std::printf("  two sets, rounds of %d, %d and %d closes: coherent growth %d, %d, %d, differential growth %d, %d, %d\n", rounds[0],
+              rounds[1], rounds[2], tournament[0], tournament[1], tournament[2], tournament_differential[0],
+              tournament_differential[1], tournament_differential[2]);
   if (ebn0 > 90) {
     std::printf("  winner's timing error:");
     for (double e : winner_error) std::printf(" %+.3f", e);
