@@ -713,7 +713,22 @@ bits at 1.5 Mb/s over blocks 45 to 99, and a false one 20 to 33%. At
 trellis to block 99, its decisions taking up the rotation, with 11 to 22%
 wrong bits.
 
-Without the slow test the flag was set in those locks by block 28, and 28
+No other statistic of a window picks the right timing at 6 dB either. We
+measured eleven in the same open-loop search, among them the growth and
+margin of the differential metrics, the agreement of its survivors, the pair
+products and energies, the timing error and a coherent trellis fed with the
+class's correlations. The best is the coherent trellis's count of
+confirmations, which picks the nearest window in 44 of 200 searches at
+0.5 Mb/s and 59 at 1.5 Mb/s, where nine in ten would take about eight to 26
+times the closes. Each window sees its own noise, and that is what a right
+search at 6 dB has to avoid. With all twelve timings on the same samples the
+coherent metric growth picks the nearest one in 86 to 91 of 100 bursts after
+128 closes (2 to 6 blocks) with the frequency exact and in 71 to 88 at 1 kHz
+off. That takes about twelve times the ring's correlator products and 672 to
+1,150 context words a channel during the search, which the engine does not
+have (``runs/multih-correlative-flag-04``).
+
+Without the slow test the flag was set in the 6 dB locks by block 28, and 28
 of the 32 bursts had flagged records with more than a third of their bits
 wrong. No statistic that we traced tells them apart, over blocks 30 to 99
 of the same bursts. At 1.5 Mb/s a right lock confirms 53 to 62% of its

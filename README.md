@@ -273,8 +273,16 @@ list gives every open item with its cause.
      28 of 185 at 0.5 Mb/s, because at 6 dB the differential trellis
      confirms about 57% of its closes at the right timing and 53 to 55% at
      a wrong one. Windows of 128 symbols at 0.5 Mb/s (384 at 1.5 Mb/s), far
-     past block 30, still pick right in under half, so a right 6 dB hand-over needs another
-     acquisition statistic (`runs/multih-correlative-flag-03`). At 0.5 Mb/s
+     past block 30, still pick right in under half
+     (`runs/multih-correlative-flag-03`). No other statistic of a window is
+     good enough. Of eleven measured at 6 dB (cd2fbd8) the best, the
+     confirmations of a coherent trellis that the engine can't run during
+     the search, picks right in 44 to 60 of 200 searches. Twelve timings on
+     the same samples would pick right in 86 to 91 of 100 bursts after 128
+     closes with the frequency exact (71 to 88 at 1 kHz off), but need about twelve
+     times the ring's correlator products (about 190 multipliers) and 672 to
+     1,150 context words a channel during the search, so nothing was built
+     (`runs/multih-correlative-flag-04`). At 0.5 Mb/s
      a hand-over 1 to 2 kHz off keeps that offset under the main trellis,
      with 11 to 22% wrong bits. A very noisy carrier sets the flag only
      while its slow share of unconfirmed closes is at 100/256 or below
