@@ -54,11 +54,12 @@ enum Statistic {
   kLargest,       // largest pair correlation, |I| + |Q|
   kCoherentGrowth,   // growth of the best metric of a coherent 128-state trellis
   kCoherentConfirm,  // coherent best state continuing the last one
+  kPlainGrowth,      // growth of a differential trellis on correlations not normalized
   kStatistics
 };
 
 const char* const kNames[kStatistics] = {"residual",  "misses", "growth",       "margin",  "agreement",
-                                         "coherence", "product", "energy", "timing error", "largest", "coh. growth", "coh. confirm"};
+                                         "coherence", "product", "energy", "timing error", "largest", "coh. growth", "coh. confirm", "plain growth"};
 
 struct Moments {
   double count = 0, sum = 0, squares = 0;
@@ -302,6 +303,7 @@ int main(int argc, char** argv) {
   int seeds = 200;
   double amplitude = 5000.0;
   int hypotheses = 0;
+  FILE* dump = nullptr;
   // The bins' origin lies one symbol from the modulator's, as the
   // noise-free winners show (within 0.08 symbol of it with 12 hypotheses)
   double alignment = 1.0;
@@ -313,6 +315,7 @@ int main(int argc, char** argv) {
     else if (a == "--offset") error = std::atof(value().c_str());
     else if (a == "--seed") first_seed = static_cast<unsigned>(std::atoi(value().c_str()));
     else if (a == "--seeds") seeds = std::atoi(value().c_str());
+    else if (a == "--dump") dump = std::fopen(value().c_str(), "w");
     else if (a == "--parallel") hypotheses = std::atoi(value().c_str());
     else if (a == "--alignment") alignment = std::atof(value().c_str());
     else {
@@ -358,6 +361,7 @@ int main(int argc, char** argv) {
     std::array<std::complex<double>, kCorrelativePatterns> before{};
     unsigned place = 0;
     Coherent coherent;
+    Differential plain;
     double last_slip = 0.0;
     long sample = 0;
     for (int block = 0; block < count && static_cast<int>(windows.size()) < kWindows; block++) {
@@ -384,7 +388,9 @@ int main(int argc, char** argv) {
           const unsigned settle = (s.noise == 0 ? 4 : s.noise == 1 ? 16 : 11) * scale;
           if (place == 0) coherent.restart();
           const auto coherent_close = coherent.close(z, prior.parity);
+          const double plain_growth = plain.close(z, prior.parity);
           if (place >= settle) {
+            open.value[kPlainGrowth] += plain_growth;
             open.value[kCoherentGrowth] += coherent_close.second;
             open.value[kCoherentConfirm] += coherent_close.first;
             const bool verified = t.close_held && prior.deferred_valid;
@@ -444,6 +450,13 @@ int main(int argc, char** argv) {
     }
     if (static_cast<int>(windows.size()) < kWindows) continue;
     searched++;
+    if (dump) {
+      for (int w = 0; w < kWindows; w++) {
+        std::fprintf(dump, "%u %d %.4f", seed, w, windows[w].slip);
+        for (int k = 0; k < kStatistics; k++) std::fprintf(dump, " %.6g", windows[w].value[k]);
+        std::fprintf(dump, "\n");
+      }
+    }
 
     int nearest = 0;
     for (int w = 0; w < kWindows; w++) {
