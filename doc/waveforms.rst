@@ -714,7 +714,7 @@ trellis to block 99, its decisions taking up the rotation, with 11 to 22%
 wrong bits.
 
 No other statistic of a window picks the right timing at 6 dB either. We
-measured eleven in the same open-loop search, among them the growth and
+measured a dozen in the same open-loop search, among them the growth and
 margin of the differential metrics, the agreement of its survivors, the pair
 products and energies, the timing error and a coherent trellis fed with the
 class's correlations. The best is the coherent trellis's count of

@@ -6,7 +6,7 @@ timing and frequency in 4 of the model test's 16 bursts at 1.5 Mb/s and 2
 of 16 at 0.5 Mb/s, and its lock flag stays clear in every 6 dB burst
 (``runs/multih-correlative-flag-03``). The search picks the timing window
 with the least residual, which at 6 dB is mostly noise. We looked for
-another statistic of a window that picks the right timing, measured eleven
+another statistic of a window that picks the right timing, measured a dozen
 candidates at 6, 8 and 12 dB and without noise, and found none whose
 separation holds at 6 dB. The statistics that do separate need every timing
 on the same samples, which takes about twelve times the engine's correlators
@@ -39,7 +39,9 @@ standard deviation. The candidates are:
   and the first harmonic over the twelve windows of it and of the residual,
 - a coherent trellis in floating point (32 phases times the previous
   symbol) fed with the class's own correlations, its best metric's growth and
-  the closes where its best state continues the last one.
+  the closes where its best state continues the last one,
+- at 6 dB only, the growth of a floating-point differential trellis on the
+  correlations without the class's normalization (43f49b5).
 
 The coherent trellis can't run in the engine during the search, because the
 differential trellis holds the main trellis's words then. It is there to
@@ -97,6 +99,33 @@ Rate, level   Least residual    Unconfirmed       Coherent confirm
 1.5, none     194 (+3.50)       147 (+2.51)       147 (+2.48)
 ============  ================  ================  ================
 
+Common noise taken out
+----------------------
+
+Much of a window's metric growth is the noise's own energy, which the
+timing-blind statistics of the same window (the largest pair correlation and
+product and the summed squares) carry too. ``covariates.py`` in this folder
+takes a least-squares share of them off the growth, fitted over the windows
+that are not the nearest, from the tool's ``--dump`` lines (43f49b5, seeds 1
+to 400 at 6 dB). Searches that pick the nearest window, of 400:
+
+==========================================  ========  ========  ========
+Statistic                                   0.5 Mb/s  1.0 Mb/s  1.5 Mb/s
+==========================================  ========  ========  ========
+Least residual (the class)                  64        74        81
+Coherent confirmations                      90        129       148
+Coherent growth                             49        68        60
+Coherent growth less the fitted share       134       188       215
+Differential growth, not normalized         38        49        40
+The same less the fitted share              82        101       125
+The class's normalized growth less it       49        39        43
+==========================================  ========  ========  ========
+
+The fit helps the coherent trellis most, to about half the searches at
+1.5 Mb/s, and the differential trellis that the engine runs to a quarter or
+less. The weights are fitted on the same searches they are scored on, so
+these figures are if anything high. None of it comes near nine in ten.
+
 Every timing on the same samples
 --------------------------------
 
@@ -148,8 +177,9 @@ Runs
 ----
 
 ``multih_search_statistics`` at 4f8261e (window statistics and parallel
-timings) and cd2fbd8 (the tournament), built with the class of 262f4bb,
-which these commits do not change. Some lines::
+timings), cd2fbd8 (the tournament) and 43f49b5 (the dump for
+``covariates.py``), built with the class of 262f4bb, which these commits do
+not change. Some lines::
 
     1.5 Mb/s 6.00 dB, +0 Hz, loops open, 200 searches: nearest window picked by
       residual        39  separation +0.54  by windows from the nearest:  ...

@@ -275,7 +275,7 @@ list gives every open item with its cause.
      a wrong one. Windows of 128 symbols at 0.5 Mb/s (384 at 1.5 Mb/s), far
      past block 30, still pick right in under half
      (`runs/multih-correlative-flag-03`). No other statistic of a window is
-     good enough. Of eleven measured at 6 dB (cd2fbd8) the best, the
+     good enough. Of a dozen measured at 6 dB (43f49b5) the best, the
      confirmations of a coherent trellis that the engine can't run during
      the search, picks right in 44 to 60 of 200 searches. Twelve timings on
      the same samples would pick right in 86 to 91 of 100 bursts after 128
