@@ -45,7 +45,11 @@ standard deviation. The candidates are:
 
 The coherent trellis can't run in the engine during the search, because the
 differential trellis holds the main trellis's words then. It is there to
-show what a coherent test of each window could give.
+show what a coherent test of each window could give, for example a search
+that runs the main trellis in place of the differential one. That would need
+no more state, but it would also need the carrier frequency within about
+1 kHz (below), and its figures with the frequency exact are those of the
+coherent rows.
 
 Window statistics at 6 dB
 -------------------------
