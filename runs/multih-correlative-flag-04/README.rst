@@ -16,7 +16,7 @@ the top-level case ``multih_6db`` are unchanged.
 Method
 ------
 
-``model/tools/multih_search_statistics.cpp`` (cd2fbd8) runs the class's
+``model/tools/multih_search_statistics.cpp`` (4f8261e) runs the class's
 search as ``multih_low_snr_trace --open`` does: both frequency loops open,
 the carrier on its nominal frequency, a random phase and a random timing
 over two symbols, 5,000 LSB, seeds 1 to 200. Each statistic is summed over
@@ -79,8 +79,7 @@ The best is the coherent trellis's count of confirmations, which at
 others (standard deviation 4.1 to 5.4). A right pick among twelve in nine
 searches of ten needs a separation of about 3, so even that statistic would
 need 8 times the closes at 1.5 Mb/s and 26 times at 0.5 Mb/s, far past
-block 30. The differential
-timing error has no zero crossing at 6 dB. Its window mean at 1.5 Mb/s runs
+block 30. The differential timing error has no zero crossing at 6 dB. Its window mean at 1.5 Mb/s runs
 from +509 to +1,039 in every bin, where without noise it goes from -364 one
 sixth early through +8 to +1,172 one sixth late, so a loop or a fit on it
 has nothing to follow.
@@ -122,7 +121,7 @@ Coherent growth                             49        68        60
 Coherent growth less the fitted share       134       188       215
 Differential growth, not normalized         38        49        40
 The same less the fitted share              82        101       125
-The class's normalized growth less it       49        39        43
+The class's growth less the fitted share    49        39        43
 ==========================================  ========  ========  ========
 
 The fit helps the coherent trellis most, to about half the searches at
@@ -217,8 +216,7 @@ Not mended or not run
   through the whole burst, so they bound what a search of the engine could
   reach rather than predict it. Their alignment of the bins to the
   modulator's timing comes from the noise-free winners, which lie within
-  0.08 symbol of the nearest timing.
+  0.08 symbol of the carrier's timing.
 - The lock checks (``runs/ber/multih_correlative_checks.sh``), the engine
   bench and the other top-level cases were not run, because no model or RTL
-  file changed. The stimulus of two carriers in channels 13 and 27 at
-  327 LSB with ADC noise was not set up as a case.
+  file changed.
