@@ -287,6 +287,46 @@ void parallel(double rate, double ebn0, double offset, int hypotheses, unsigned 
   }
 }
 
+// Frequency from the discriminator product averaged over the first symbols
+// of a burst, arg of the summed u(n) u*(n-1), against a carrier offset drawn
+// within 10 kHz. Without noise what is left is the data's phase walk.
+void discriminator(double rate, double ebn0, unsigned first_seed, int seeds) {
+  const std::vector<int> lengths = {48, 96, 192, 384, 768};
+  std::vector<double> squares(lengths.size(), 0.0);
+  const double amplitude = 5000.0;
+  for (unsigned seed = first_seed; seed < first_seed + static_cast<unsigned>(seeds); seed++) {
+    std::mt19937_64 generator(seed);
+    std::uniform_real_distribution<double> unit(0.0, 1.0);
+    const double offset = 20e3 * (unit(generator) - 0.5);
+    const long samples = static_cast<long>((lengths.back() + 4) / (rate / 2.0) * kSampleRate);
+    std::vector<std::uint8_t> sent(static_cast<std::size_t>(samples * rate / kSampleRate) + 64);
+    for (auto& bit : sent) bit = generator() & 1;
+    Impairments impairments;
+    impairments.amplitude = amplitude;
+    impairments.carrier_offset = offset;
+    impairments.carrier_phase = 2.0 * kPi * unit(generator);
+    impairments.timing_offset = 4.0 * unit(generator) / rate;
+    Modulator modulator(Waveform::ArtmCpm, rate, sent, impairments, kSampleRate);
+    const double sigma = ebn0 > 90 ? 0.0 : std::sqrt(amplitude * amplitude * kSampleRate / rate / std::pow(10.0, ebn0 / 10.0) / 2.0);
+    std::normal_distribution<double> noise(0.0, sigma > 0 ? sigma : 1.0);
+    std::complex<double> last = 0.0, sum = 0.0;
+    std::size_t next = 0;
+    for (long n = 0; n < samples && next < lengths.size(); n++) {
+      auto x = modulator.step();
+      if (sigma > 0) x += std::complex<double>(noise(generator), noise(generator));
+      if (n > 0) sum += x * std::conj(last);
+      last = x;
+      if ((n + 1) * rate / 2.0 / kSampleRate >= lengths[next]) {
+        const double error = std::arg(sum) * kSampleRate / (2.0 * kPi) - offset;
+        squares[next++] += error * error;
+      }
+    }
+  }
+  std::printf("%.1f Mb/s %s, %d bursts within 10 kHz: discriminator average off by (rms Hz) after\n", rate / 1e6,
+              ebn0 > 90 ? "no noise" : (std::to_string(ebn0).substr(0, 4) + " dB").c_str(), seeds);
+  for (std::size_t k = 0; k < lengths.size(); k++) std::printf("  %5d symbols  %6.0f\n", lengths[k], std::sqrt(squares[k] / seeds));
+}
+
 }  // namespace
 
 // Search with both frequency loops open and the carrier on the nominal
@@ -304,6 +344,7 @@ int main(int argc, char** argv) {
   double amplitude = 5000.0;
   int hypotheses = 0;
   FILE* dump = nullptr;
+  bool frequency = false;
   // The bins' origin lies one symbol from the modulator's, as the
   // noise-free winners show (within 0.08 symbol of it with 12 hypotheses)
   double alignment = 1.0;
@@ -315,15 +356,20 @@ int main(int argc, char** argv) {
     else if (a == "--offset") error = std::atof(value().c_str());
     else if (a == "--seed") first_seed = static_cast<unsigned>(std::atoi(value().c_str()));
     else if (a == "--seeds") seeds = std::atoi(value().c_str());
+    else if (a == "--discriminator") frequency = true;
     else if (a == "--dump") dump = std::fopen(value().c_str(), "w");
     else if (a == "--parallel") hypotheses = std::atoi(value().c_str());
     else if (a == "--alignment") alignment = std::atof(value().c_str());
     else {
-      std::fprintf(stderr, "usage: %s [--rate Mb/s] [--ebn0 dB, above 90 no noise] [--offset Hz] [--seed n] [--seeds n]\n", argv[0]);
+      std::fprintf(stderr, "usage: %s [--rate Mb/s] [--ebn0 dB, above 90 no noise] [--offset Hz] [--seed n] [--seeds n] [--parallel hypotheses] [--alignment symbols] [--dump file] [--discriminator]\n", argv[0]);
       return 2;
     }
   }
 
+  if (frequency) {
+    discriminator(rate, ebn0, first_seed, seeds);
+    return 0;
+  }
   if (hypotheses > 0) {
     parallel(rate, ebn0, error, hypotheses, first_seed, seeds, alignment);
     return 0;
