@@ -172,9 +172,27 @@ Each slot would also keep twelve sets of pair accumulators and trellises
 across block boundaries. With the differential trellis that is about 12 x
 (32 + 16 + 8) = 672 context words during the search, with the coherent one
 about 1,150, against the 128 words that the context has and the SRAM traffic
-budget is set by (2.36 of 3.15 Gb/s at full load with 128). A search that
-holds the frequency within about 1 kHz at 6 dB is a second open item. The
-engine is already twice its area estimate, so we did not build any of it.
+budget is set by (2.36 of 3.15 Gb/s at full load with 128). The engine is
+already twice its area estimate, so we did not build any of it.
+
+The frequency is the second half of the problem. The tool's
+``--discriminator`` mode (9d73bf9) averages the discriminator product
+u(n) u*(n-1) over the first symbols of a burst within 10 kHz and takes its
+angle, which is as far as any filter on the discriminator can get:
+
+=============  ==============  ==============  ==============
+Symbols        0.5 Mb/s        1.0 Mb/s        1.5 Mb/s
+=============  ==============  ==============  ==============
+96, 6 dB       18.5 kHz        21.0 kHz        27.3 kHz
+384, 6 dB      9.4 kHz         11.0 kHz        14.1 kHz
+768, 6 dB      6.5 kHz         7.3 kHz         9.3 kHz
+384, no noise  4.3 kHz         8.6 kHz         13.0 kHz
+=============  ==============  ==============  ==============
+
+(rms of 200 bursts). The data's phase walk alone leaves several kHz after
+the whole search, so a coherent search within 1 kHz would also have to try
+frequencies, about twenty steps of 1 kHz over 10 kHz either way, each with
+its twelve timings.
 
 Runs
 ----
