@@ -727,8 +727,8 @@ coherent metric growth picks the nearest one in 86 to 91 of 100 bursts after
 off. That takes about twelve times the ring's correlator products and 672 to
 1,150 context words a channel during the search, which the engine does not
 have. The frequency would have to be searched as well, because the
-discriminator averaged over the 384 symbols of a search is still 9 to
-14 kHz rms off at 6 dB and 4 to 13 kHz without noise, from the data's phase
+discriminator averaged over 384 symbols (the whole search at 0.5 Mb/s) is
+still 9 to 14 kHz rms off at 6 dB and 4 to 13 kHz without noise, from the data's phase
 walk (``runs/multih-correlative-flag-04``).
 
 Without the slow test the flag was set in the 6 dB locks by block 28, and 28

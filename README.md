@@ -282,7 +282,7 @@ list gives every open item with its cause.
      closes with the frequency exact (71 to 88 at 1 kHz off), but need about twelve
      times the ring's correlator products (about 190 multipliers) and 672 to
      1,150 context words a channel during the search, so nothing was built.
-     The discriminator averaged over the whole search is still 9 to 14 kHz
+     The discriminator averaged over 384 symbols is still 9 to 14 kHz
      rms off at 6 dB, mostly from the data's phase walk, so such a search
      would have to try frequencies as well (`runs/multih-correlative-flag-04`). At 0.5 Mb/s
      a hand-over 1 to 2 kHz off keeps that offset under the main trellis,
