@@ -718,8 +718,8 @@ measured a dozen in the same open-loop search, among them the growth and
 margin of the differential metrics, the agreement of its survivors, the pair
 products and energies, the timing error and a coherent trellis fed with the
 class's correlations. The best is the coherent trellis's count of
-confirmations, which picks the nearest window in 44 of 200 searches at
-0.5 Mb/s and 59 at 1.5 Mb/s, where nine in ten would take about eight to 26
+confirmations, which picks the nearest window in 44 of 200 searches at 0.5
+Mb/s and 59 at 1.5 Mb/s, where nine in ten would take about eight to 26
 times the closes. Each window sees its own noise, and that is what a right
 search at 6 dB has to avoid. With all twelve timings on the same samples the
 coherent metric growth picks the nearest one in 86 to 91 of 100 bursts after
@@ -728,8 +728,8 @@ off. That takes about twelve times the ring's correlator products and 672 to
 1,150 context words a channel during the search, which the engine does not
 have. The frequency would have to be searched as well, because the
 discriminator averaged over 384 symbols (the whole search at 0.5 Mb/s) is
-still 9 to 14 kHz rms off at 6 dB and 4 to 13 kHz without noise, from the data's phase
-walk (``runs/multih-correlative-flag-04``).
+still 9 to 14 kHz rms off at 6 dB and 4 to 13 kHz without noise, from the
+data's phase walk (``runs/multih-correlative-flag-04``).
 
 Without the slow test the flag was set in the 6 dB locks by block 28, and 28
 of the 32 bursts had flagged records with more than a third of their bits

@@ -266,36 +266,36 @@ list gives every open item with its cause.
      lock falsely under the flag (`runs/multih-timing-ppm-01`,
      `runs/multih-acquisition-ppm-02`, `doc/waveforms.rst`, Bit-clock error).
    - *6 dB.* The acquisition hands over within 0.08 symbol and 2.1 kHz of the
-     carrier in only 4 of the model test's 16 bursts at 1.5 Mb/s and 2 of
-     16 at 0.5 Mb/s. The search is the cause. With its frequency loops open
-     and the carrier exactly on frequency, its least window residual picks
-     the timing nearest the carrier in 37 of 184 searches at 1.5 Mb/s and
-     28 of 185 at 0.5 Mb/s, because at 6 dB the differential trellis
-     confirms about 57% of its closes at the right timing and 53 to 55% at
-     a wrong one. Windows of 128 symbols at 0.5 Mb/s (384 at 1.5 Mb/s), far
-     past block 30, still pick right in under half
-     (`runs/multih-correlative-flag-03`). No other statistic of a window is
-     good enough. Of a dozen measured at 6 dB (43f49b5) the best, the
-     confirmations of a coherent trellis that the engine can't run during
-     the search, picks right in 44 to 60 of 200 searches. Twelve timings on
-     the same samples would pick right in 86 to 91 of 100 bursts after 128
-     closes with the frequency exact (71 to 88 at 1 kHz off), but need about twelve
-     times the ring's correlator products (about 190 multipliers) and 672 to
-     1,150 context words a channel during the search, so nothing was built.
-     The discriminator averaged over 384 symbols is still 9 to 14 kHz
-     rms off at 6 dB, mostly from the data's phase walk, so such a search
-     would have to try frequencies as well (`runs/multih-correlative-flag-04`). At 0.5 Mb/s
-     a hand-over 1 to 2 kHz off keeps that offset under the main trellis,
-     with 11 to 22% wrong bits. A very noisy carrier sets the flag only
-     while its slow share of unconfirmed closes is at 100/256 or below
-     (0722064), and since 3668d4d that test also applies to any carrier
-     whose spread reads very noisy at the close. So no 6 dB burst of the
-     model test flags a false lock, and 4 of the lock checks' 480 arrival
-     bursts at 6 dB do (9 before, 463 before 0722064). The engines page's
-     6 dB flag limits are missed in every burst, three right 1.5 Mb/s locks
-     get the flag only in blocks 38 to 44, right locks from 7 to 12 dB get
-     it up to 10 blocks later at 0.5 Mb/s, and a very noisy carrier does
-     not follow a bit-clock error (`runs/multih-correlative-flag-02`, `-03`).
+     carrier in only 4 of the model test's 16 bursts at 1.5 Mb/s and 2 of 16
+     at 0.5 Mb/s. The search is the cause. With its frequency loops open and
+     the carrier exactly on frequency, its least window residual picks the
+     timing nearest the carrier in 37 of 184 searches at 1.5 Mb/s and 28 of
+     185 at 0.5 Mb/s, because at 6 dB the differential trellis confirms about
+     57% of its closes at the right timing and 53 to 55% at a wrong one.
+     Windows of 128 symbols at 0.5 Mb/s (384 at 1.5 Mb/s), far past block 30,
+     still pick right in under half (`runs/multih-correlative-flag-03`). No
+     other statistic of a window is good enough. Of a dozen measured at 6 dB
+     (43f49b5) the best, the confirmations of a coherent trellis that the
+     engine can't run during the search, picks right in 44 to 60 of 200
+     searches. Twelve timings on the same samples would pick right in 86 to
+     91 of 100 bursts after 128 closes with the frequency exact (71 to 88 at
+     1 kHz off), but need about twelve times the ring's correlator products
+     (about 190 multipliers) and 672 to 1,150 context words a channel during
+     the search, so nothing was built. The discriminator averaged over 384
+     symbols is still 9 to 14 kHz rms off at 6 dB, mostly from the data's
+     phase walk, so such a search would have to try frequencies as well
+     (`runs/multih-correlative-flag-04`). At 0.5 Mb/s a hand-over 1 to 2 kHz
+     off keeps that offset under the main trellis, with 11 to 22% wrong bits.
+     A very noisy carrier sets the flag only while its slow share of
+     unconfirmed closes is at 100/256 or below (0722064), and since 3668d4d
+     that test also applies to any carrier whose spread reads very noisy at
+     the close. So no 6 dB burst of the model test flags a false lock, and 4
+     of the lock checks' 480 arrival bursts at 6 dB do (9 before, 463 before
+     0722064). The engines page's 6 dB flag limits are missed in every burst,
+     three right 1.5 Mb/s locks get the flag only in blocks 38 to 44, right
+     locks from 7 to 12 dB get it up to 10 blocks later at 0.5 Mb/s, and a
+     very noisy carrier does not follow a bit-clock error
+     (`runs/multih-correlative-flag-02`, `-03`).
    - *8 to 12 dB.* From a random phase and timing within 10 kHz the
      acquisition locks falsely in 62 to 69 of 80 bursts at 8 dB, 26 to 54
      at 10 dB and 6 to 32 at 12 dB, and 125 of the lock checks' 720 `noisy`
