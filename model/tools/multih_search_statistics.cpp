@@ -357,7 +357,14 @@ int main(int argc, char** argv) {
     else if (a == "--seed") first_seed = static_cast<unsigned>(std::atoi(value().c_str()));
     else if (a == "--seeds") seeds = std::atoi(value().c_str());
     else if (a == "--discriminator") frequency = true;
-    else if (a == "--dump") dump = std::fopen(value().c_str(), "w");
+    else if (a == "--dump") {
+      const std::string name = value();
+      dump = std::fopen(name.c_str(), "w");
+      if (!dump) {
+        std::fprintf(stderr, "%s: can't write %s\n", argv[0], name.c_str());
+        return 1;
+      }
+    }
     else if (a == "--parallel") hypotheses = std::atoi(value().c_str());
     else if (a == "--alignment") alignment = std::atof(value().c_str());
     else {
@@ -566,6 +573,10 @@ int main(int argc, char** argv) {
     std::printf("  %+4d  ", b - 6);
     for (int k = 0; k < kStatistics; k++) std::printf(" %10.4g (%6.3g)", by_bin[k][b].mean(), by_bin[k][b].deviation());
     std::printf("\n");
+  }
+  if (dump && std::fclose(dump) != 0) {
+    std::fprintf(stderr, "%s: the dump was not written in full\n", argv[0]);
+    return 1;
   }
   return 0;
 }
