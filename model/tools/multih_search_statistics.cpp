@@ -58,8 +58,9 @@ enum Statistic {
   kStatistics
 };
 
-const char* const kNames[kStatistics] = {"residual",  "misses", "growth",       "margin",  "agreement",
-                                         "coherence", "product", "energy", "timing error", "largest", "coh. growth", "coh. confirm", "plain growth"};
+const char* const kNames[kStatistics] = {"residual", "misses",       "growth",  "margin",      "agreement",
+                                         "coherence", "product",     "energy",  "timing error", "largest",
+                                         "coh. growth", "coh. confirm", "plain growth"};
 
 struct Moments {
   double count = 0, sum = 0, squares = 0;
@@ -95,7 +96,7 @@ struct Coherent {
     }
     int top = 0;
     for (int k = 1; k < 128; k++) if (next[k] > next[top]) top = k;
-    double old = best >= 0 ? metric[best] : 0.0;
+    const double old = best >= 0 ? metric[best] : 0.0;
     const bool confirmed = best >= 0 && from[top] == best;
     const double growth = next[top] - old;
     metric = next;
@@ -142,10 +143,11 @@ struct Window {
 
 // Every timing hypothesis on the same samples: floating-point pair
 // correlators with the class's bins and references, each feeding its own
-// coherent trellis. The carrier is on frequency with a random phase and
-// timing. Prints how often the hypothesis nearest the carrier has the most
-// coherent confirmations after a number of closes, and the timing error of
-// the winner in noise-free runs, which fixes the alignment.
+// coherent and differential trellises. The carrier has a random phase and
+// timing and a fixed frequency error. Prints how often the hypothesis nearest
+// the carrier ranks best after a number of closes, the same for a tournament
+// of two correlator sets, and the timing error of the winner in noise-free
+// runs, which fixes the alignment.
 void parallel(double rate, double ebn0, double offset, int hypotheses, unsigned first_seed, int seeds, double alignment) {
   const std::vector<int> lengths = {21, 42, 63, 128, 256, 512, 1024};
   const int longest = lengths.back();
