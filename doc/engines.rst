@@ -880,11 +880,11 @@ cases no block is late at full load (16 multi-h and 16 SOQPSK-TG channels at
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-In the whole-design synthesis at 262f4bb (``scripts/unit_area.py``) each
-engine takes 23,289 to 23,350 LUT equivalents, 16,679 to 16,680 flip-flops,
+In the whole-design synthesis at 6303cfc (``scripts/unit_area.py``) each
+engine takes 22,287 to 22,299 LUT equivalents, 16,408 to 16,409 flip-flops,
 40 EBR and 44 multipliers, against the 12,000 LUT equivalents, 46 EBR and 44
 multipliers that the device leaves each engine and the requirements' estimate
-of 7,500 LUTs. The trellis unit alone is 11,319 of them at 1837ec3. Timed
-alone (``make multih-correlative-engine-timing``, seeds 1 to 4) the engine
-reaches 85.59, 94.09, 89.99 and 94.96 MHz at 262f4bb against 100 MHz.
+of 7,500 LUTs. The trellis unit alone is 10,387 of them. Timed alone
+(``make multih-correlative-engine-timing``, seeds 1 to 4) the engine reaches
+90.05, 90.36, 82.80 and 94.68 MHz at 6303cfc against 100 MHz.
 ``doc/multih_correlative.rst`` (Size) gives the parts and the runs.

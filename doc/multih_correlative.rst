@@ -25,16 +25,16 @@ differential closes follow the class's four model rules (below), so every
 record and context word of its bench cases but one agrees with the class
 (Block control).
 
-The trellis unit needs about 11,300 LUT equivalents (11,319 at 1837ec3),
-almost twice its budget of 6,000 and nearly all of the 12,000 that the whole
+The trellis unit needs about 10,400 LUT equivalents (10,387 at 6303cfc),
+almost twice its budget of 6,000 and most of the 12,000 that the whole
 engine may take, and alone it reached 104.8 to 110.0 MHz against 100 MHz at
 21551e0, before the area changes of 62b9e35 and f4763ce (Size below). It
-computes exactly what the class computes, and its organization is about as small as that
-arithmetic allows at one step every eight clocks, so the engine needs a
-change of the detector's arithmetic before it fits the device (Trellis unit,
-Sizes). With both engines the whole design takes 91,354 LUT equivalents in
-synthesis and 100,924 logic cells after packing (120.7% of the device) at
-262f4bb (``.ci/run``).
+computes exactly what the class computes, and its organization is about as
+small as that arithmetic allows at one step every eight clocks, so the
+engine needs a cheaper detector arithmetic before it fits the device
+(Trellis unit, Sizes). With both engines the whole design takes 89,234 LUT
+equivalents in synthesis and 98,562 logic cells after packing (117.8% of the
+device) at 6303cfc (``make synth pack``).
 
 Budget
 ------
@@ -1316,6 +1316,30 @@ store EBR beside the address the chunk read drives. A copy with the old
 position multiplexer gave 86.93 and 88.68 MHz on seeds 1 and 4, so whether
 the clear or placement alone lowers seed 4 was not shown
 (``runs/multih-correlative-area-02``).
+
+Scaling on the normalized correlations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The differential correlations used to be the raw 24-bit correlations times
+the reciprocal, shifted down by ``top - 3`` (a 30-bit product, built as an
+18-bit multiply, two low sums and a 30-bit variable shift with a fit mask in
+each of four lanes). The class now multiplies the main trellis's 11-bit
+normalization, which already holds the amplitude's power of two, and
+shifts the 17-bit product down by five (8e6e745). Only the differential
+trellis and the kept last-close correlations read the scaled values, so
+the decisions from lock and the loss rows are unchanged, while acquisition
+outcomes move both ways within the spread of the checks' seeds (model test
+141 of 161 checks against 135, ``doc/verification.rst`` for the top-level
+cases). The pattern sizes take a negative value's ones' complement and add
+its sign as a one (6303cfc, exact). ``make multih-correlative-engine-size``
+gives the unit 10,387 LUT equivalents (7,539 LUT4, 1,198 CCU2C, 113
+TRELLIS_DPR16X4) against 11,393 at 1a1d7f2, with the ring, close module and
+block control unchanged, and the engine alone takes 22,438 against 23,490.
+Alone it reaches 90.05, 90.36, 82.80 and 94.68 MHz on seeds 1 to 4 (85.59,
+94.09, 89.99 and 94.96 at 262f4bb). Seeds 2 and 3 end on block control's
+record word, from the capture slot's register to its LUT RAM's write enable,
+mostly routing, and seed 1 on the normalized value into a shared multiplier,
+which now also feeds the scaling product (``runs/multih-correlative-area-03``).
 
 Reduced-state trellis unit
 --------------------------

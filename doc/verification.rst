@@ -931,15 +931,15 @@ These parts of the bench are simpler than the board, or are not checked:
 Results
 -------
 
-Every case was run by ``make tb-cases TB_JOBS=5`` at commit 262f4bb, in
-Verilator on the receiver top with both correlative multi-h engines built.
-The run at 4de3564, before the trellis front's index change, gave the same
-counts. In every case
+Every case was run by ``make tb-cases TB_JOBS=3`` at commit 8e6e745, in
+Verilator on the receiver top with both correlative multi-h engines built,
+whose differential trellis scales the 11-bit normalization since that commit
+(``runs/multih-correlative-area-03``). In every case
 the channelizer words equal the model's in every start of the ``dsp_clk``
 stream, no board model reported an error, every packet of either waveform
 equals the chain model's record (count, bits and flags), and no block is late
-or dropped. Twenty cases pass. The other 18 and the neighbour comparison fail
-as ``tests/known_failures.txt`` lists them, so the run ends with no failure
+or dropped. Twenty-two cases pass. The other 16 and the neighbour comparison
+fail as ``tests/known_failures.txt`` lists them, so the run ends with no failure
 outside the list and no unexpected pass. The table gives the checks of each
 case and what failed. A channel that is "never found" has no packet that
 matches the transmitted bits anywhere, and one that "never acquires" never
@@ -949,12 +949,13 @@ holds its lock flag for four records in a row.
 Case                       Passed  Failed  What failed
 =========================  ======  ======  ===================================================
 ``adc_setup``              1,632   0
-``clock_loss``             11,531  1       one stamp of SOQPSK-TG channel 26 (0.5 Mb/s) 1,047
+``clock_loss``             11,515  1       one stamp of SOQPSK-TG channel 26 (0.5 Mb/s) 1,047
                                            ns from its first bit against the case's 1,000 ns
-``clock_loss_long``        3,977   2       multi-h channel 31 never acquires and is never
-                                           found
+``clock_loss_long``        3,958   3       multi-h channel 31 never acquires and is never
+                                           found, and multi-h channel 0 has no packet after
+                                           acquisition
 ``full_load``              31,971  0
-``full_load_reset``        20,083  1       3 wrong bits of 16 in the first packet of SOQPSK-TG
+``full_load_reset``        19,848  1       1 wrong bit of 16 in the first packet of SOQPSK-TG
                                            channel 13 after the first restart
 ``full_load_short``        11,221  0
 ``image_pairs``            2,049   2       2 and 4 bit errors of multi-h channels 1 and 30 in
@@ -967,23 +968,26 @@ Case                       Passed  Failed  What failed
                                            bits from the start and has NOLOCK set in its
                                            packet at 2.150 ms
 ``multih_6db``             2,812   32      neither channel sets its lock flag (6 dB)
-``multih_clean``           2,635   3       three stamps of channel 2 (0.5 Mb/s) before its
-                                           acquisition, 453 and 353 ns early and 847 ns late
-``multih_ppm``             6,305   13      two stamps of the 0.5 Mb/s channel at -1,000 ppm
-                                           after its acquisition and two of the +600 ppm
-                                           channel before it, and channel 14 (0.5 Mb/s, -250
-                                           ppm) never sets its flag and is never found
-``neighbours``             4,417   0
-``neighbours_fade``        4,393   1       SOQPSK-TG channel 12 reacquiring after its fade
-                                           only 1,652 bits from the start
-``packet_words``           3,343   2       1 and 2 bit errors of multi-h channels 23 and 19
-                                           outside the compared packets
-``register_map``           23,139  1       multi-h channel 22 (1.0 Mb/s) never found
+``multih_clean``           2,598   5       channel 2 (0.5 Mb/s) acquires at bit 1,568 against
+                                           1,228, so 3 packets are compared after acquisition
+                                           against 8, and three of its stamps lie off, two
+                                           453 ns early and one 247 ns late
+``multih_ppm``             6,402   5       two stamps of the 0.5 Mb/s channel at -1,000 ppm
+                                           after its acquisition, one of the +600 ppm channel
+                                           before it, and two of channel 14 (0.5 Mb/s, -250
+                                           ppm)
+``neighbours``             4,394   0
+``neighbours_fade``        4,368   2       SOQPSK-TG channel 12 reacquiring after its fade
+                                           only 1,652 bits from the start, and multi-h
+                                           channel 11 (1.0 Mb/s) never found
+``packet_words``           3,344   1       1 bit error of multi-h channel 23 outside the
+                                           compared packets
+``register_map``           23,141  0
 ``register_traffic``       4,867   0
-``resets``                 4,544   0
+``resets``                 4,543   0
 ``resets_clk125``          2,777   0
 ``resets_clk125_pps``      305     0
-``resets_dsp``             3,006   0
+``resets_dsp``             3,007   0
 ``resets_dsp_gap``         1,799   0
 ``resets_dsp_loss``        2,638   0
 ``resets_eng``             3,042   0
@@ -1000,14 +1004,14 @@ Case                       Passed  Failed  What failed
 ``soqpsk32_rated``         20,019  1       SOQPSK-TG channel 13 has 8 packets compared after
                                            its fade
 ``soqpsk_power_of_two``    728     0
-``sram_load``              16,480  1       multi-h channel 28 (1.5 Mb/s, noisy) never found
+``sram_load``              16,508  0
 ``stamps``                 3,239   1       one stamp of SOQPSK-TG channel 11 (0.5 Mb/s) 176 ns
                                            early, against 167 ns
 ``stop_boundary``          1,931   0
 ``waveform_change``        3,027   0
 ``waveform_change_burst``  2,874   2       stamps of multi-h channels 12 and 19 194 and 180 ns
                                            late against 167 ns
-neighbour comparison       7       1       the stamp of packet 17 of multi-h channel 15
+neighbour comparison       7       1       the body of packet 14 of multi-h channel 11
                                            differs
 =========================  ======  ======  ===================================================
 
@@ -1022,19 +1026,23 @@ and -1,000 ppm and three of the 0.5 Mb/s channels acquire and decode every
 compared packet. It failed 85 checks before the timing loop of 679840f
 (``runs/multih-timing-ppm-01``).
 
-At 262f4bb every multi-h channel that acquires does so within its
-allowance. Channel 2 of ``multih_clean``, a noise-free 0.5 Mb/s carrier,
-locks wrongly after its first search, as some noise-free 0.5 Mb/s starts of
-the class do in the model test, restarts and acquires in time, because the
-restart counts a passed quality test down instead of clearing the run of
-failed ones (``runs/multih-acquisition-ppm-02``). Its three stamp misses are
-packets sent with NOLOCK set from the wrong lock and the second search.
-Channel 2's burst starts 62 us before the receiver's sample 0, and the
-checker counts those 31 bits too. In ``multih_ppm`` the two stamps of
-channel 2 after its acquisition are first flagged records that start before
-the clean carrier's timing loop does (``runs/multih-timing-ppm-03``), and
-channel 14's restarts each keep a wrong lock's frequency word, so its
-searches start 4.5 to 13.5 kHz off. In
+At 8e6e745 three multi-h channels acquire late or not at all where they
+did at 262f4bb, before the differential trellis scaled the 11-bit
+normalization, and two acquire that did not. Channel 2 of ``multih_clean``, a
+noise-free 0.5 Mb/s carrier, holds its flag only from bit 1,568 against the
+1,228 allowed (1,236 at 262f4bb, after a wrong first lock and its restart),
+channel 0 of ``clock_loss_long`` has no packet after acquisition, and channel
+11 of ``neighbours_fade`` is never found. Channel 22 of ``register_map`` and
+channel 28 of ``sram_load``, never found at 262f4bb, are now found, and
+channel 14 of ``multih_ppm``, whose restarts each kept a wrong lock's
+frequency word at 262f4bb, has 25 of its 49 packets placed without error.
+None of these was traced, and over the 960 noise-free bursts of the model's
+lock checks the change fails 34 instead of 39 (``runs/multih-correlative-area-03``).
+Channel 2's burst in ``multih_clean`` starts 62 us before the receiver's
+sample 0, and the checker counts those 31 bits too. In ``multih_ppm`` the
+two stamps of channel 2 after its acquisition are first flagged records that
+start before the clean carrier's timing loop does
+(``runs/multih-timing-ppm-03``). In
 ``full_load`` each of the 16 multi-h channels has 29 to 31 packets compared
 after acquisition, against the ten the case asks for. Every multi-h packet
 compared after acquisition equals the transmitted bits. The last packet of
@@ -1049,13 +1057,12 @@ wrong, although their bits inside the burst were right. The four cases were
 run again with that checker at 030eadb, whose RTL and model are those of
 5eb5806, and none of those packets fails. The other bit errors come in packets that are not compared after
 acquisition, which the zero-error rule of some cases counts too. The
-neighbour comparison finds packet 24 of multi-h channels 15 and 13 and the
-stamp of packet 19 of channel 11 different between ``neighbours`` and
+neighbour comparison finds the body of packet 14 of multi-h channel 11, which
+acquires in neither run, different between ``neighbours`` and
 ``neighbours_fade`` (channel 12 ignored). The fade changes the ADC's rounding
 of the summed signal, and marginal multi-h decisions and the timing loop
-follow the changed words. Before the clean carrier's wider timing loop only
-channel 15's packet differed. Every other channel and the time packets
-stay identical.
+follow the changed words. Every other channel and the time packets stay
+identical.
 
 A burst need not acquire at all unless it is longer than its allowance plus
 1,024 bits. Of the multi-h bursts only those of ``clock_loss``,
@@ -1064,10 +1071,10 @@ A burst need not acquire at all unless it is longer than its allowance plus
 multi-h channel elsewhere that never acquires fails only where another check
 sees it. In this run the multi-h channels of ``smoke``, ``full_load_short``
 and ``full_load_reset``, channel 1 of ``image_single``, channel 23 of
-``packet_words``, channel 28 of ``sram_load``, channel 12 of ``resets``,
-``resets_eng`` and ``resets_eng_loss`` and both multi-h channels of
-``resets_dsp`` and ``resets_dsp_loss`` have no packet compared after
-acquisition, and no check fails for that.
+``packet_words``, channel 22 of ``register_map``, channel 11 of
+``neighbours``, channel 12 of ``resets_eng`` and ``resets_eng_loss`` and both
+multi-h channels of ``resets_dsp`` and ``resets_dsp_loss`` have no packet
+compared after acquisition, and no check fails for that.
 
 Every SOQPSK-TG packet compared after acquisition equals the transmitted bits,
 in every case. Its misses are slow acquisitions, fades, two stamps and the
@@ -1090,10 +1097,10 @@ these figures:
 ===================  =========================  ============  ==============
 Case                 Worst pin to wire          SRAM traffic  Bus efficiency
 ===================  =========================  ============  ==============
-``full_load``        266.2 us (channel 26)      2.362 Gb/s    99.2%
-``full_load_short``  275.6 us (channel 16)      2.368 Gb/s    99.2%
-``full_load_reset``  273.9 us (channel 2)       2.452 Gb/s    99.1%
-``sram_load``        266.0 us (channel 4)       2.364 Gb/s    99.2%
+``full_load``        260.9 us (channel 4)       2.364 Gb/s    99.2%
+``full_load_short``  275.7 us (channel 16)      2.368 Gb/s    99.2%
+``full_load_reset``  257.7 us (channel 24)      2.418 Gb/s    99.1%
+``sram_load``        266.2 us (channel 26)      2.364 Gb/s    99.2%
 ``soqpsk32``         242.7 us (channel 23)      1.125 Gb/s    99.3%
 ===================  =========================  ============  ==============
 

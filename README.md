@@ -63,11 +63,12 @@ Figures come from the commit and run named with each. The runs themselves are
 not kept; `runs/` holds their records. Since 7d222ad both multi-h engines of
 the top are the correlative engine of `rtl/multih_correlative/`, and the
 chain model runs its class. Rows that concern the multi-h engines or the
-whole design come from `.ci/run`, `make tb-cases` and
-`make multih-correlative-engine-timing` at 262f4bb; commits after 262f4bb
-change documents only. The other rows name their own commit, and those
-before 7d222ad had the earlier 16-state multi-h engine in the top, those
-before 262f4bb an earlier form of the correlative engine.
+whole design come from `make tb-cases` at 8e6e745 and from `make synth
+pack` and `make multih-correlative-engine-timing` at 6303cfc, whose engine
+computes exactly what that of 8e6e745 does; commits after 6303cfc change
+documents only. The other rows name their own commit, and those before
+7d222ad had the earlier 16-state multi-h engine in the top, those before
+8e6e745 a class whose differential trellis scaled the raw correlations.
 
 ### Met
 
@@ -77,10 +78,10 @@ before 262f4bb an earlier form of the correlative engine.
 | Image rejection measured at the receiver's channelizer output | 50.4 and 51.4 dB | top-level cases `image_pairs`, `image_single`, `doc/verification.rst` |
 | Channelizer prototype alias rejection | 78.9 dB, ripple 0.007 dB | `scripts/design_prototype.py` |
 | RTL against the model at unit boundaries | front end, channelizer, buffers and scheduler, SOQPSK engine, context port, packetizer: word for word, with stalls, gaps, cancels and resets; the multi-h engine likewise in its directed, stress, search, acquire, acquire-slow, restart, swap, arrival, ppm and throughput cases (known issue 4) | unit testbenches in `tb/unit` |
-| Whole receiver against the chain model | every channelizer word and every packet of both waveforms in every top-level case equal to the model, clock stops and domain resets included | `make tb-cases` at 262f4bb, `doc/verification.rst` |
+| Whole receiver against the chain model | every channelizer word and every packet of both waveforms in every top-level case equal to the model, clock stops and domain resets included | `make tb-cases` at 8e6e745, `doc/verification.rst` |
 | SOQPSK-TG decoded bits | equal to the transmitted bits after acquisition (differential code, `doc/waveforms.rst`); at full load every SOQPSK-TG packet found in the transmitted bits is error-free, and the remaining SOQPSK-TG misses are slow acquisitions (known issue 5) | `doc/verification.rst` |
 | SOQPSK-TG detector loss against the full-state reference | 0.55 dB at 1e-5 with ideal sync, 0.76 dB with loops at 1.5 Mb/s, before the differential decoder, which adds about 0.4 dB; the per-band loop words add at most 0.07 dB | `runs/ber/README.rst` at 1b7a416, `doc/engines.rst` |
-| Full load, 16 multi-h and 16 SOQPSK-TG carriers at 1.5 Mb/s | no late or dropped block, worst pin to wire 256.5 us (limit 1 ms; 304.7 us over every case), SRAM traffic 2.364 Gb/s at 99.2 to 99.3% bus efficiency (limit 3.15 Gb/s) | cases `full_load`, `sram_load` at 262f4bb, `doc/verification.rst`, `doc/budgets.rst` |
+| Full load, 16 multi-h and 16 SOQPSK-TG carriers at 1.5 Mb/s | no late or dropped block, worst pin to wire 260.9 us (limit 1 ms; 307.0 us over every case), SRAM traffic 2.364 Gb/s at 99.2% bus efficiency (limit 3.15 Gb/s) | cases `full_load`, `sram_load` at 8e6e745, `doc/verification.rst`, `doc/budgets.rst` |
 | First-bit stamps | every stamp of the `stamps` case after lock within 110 ns (limit 167 ns); one stamp before lock is at -177 ns (known issue 7) | case `stamps` at e849ca6, `runs/normalization-01` |
 | SOQPSK-TG amplitude at a power of two | normalization shift kept in a band (200 to 600), no decision error after acquisition in 5,200 acquisition bursts or in the noise-free case at 428 LSB | case `soqpsk_power_of_two`, `tb/unit/soqpsk`, `runs/normalization-01` at e849ca6 |
 | Resets of one side and PLL lock loss | no reset, request or 1PPS pulse that nobody sent, none from a 1PPS input already high at a power-up or lock-loss release; `RX_OVERFLOW` counts every frame a full receive FIFO refuses, up to 4,095 waiting in one overload | cases `resets_lock_loss` (3,201 checks), `resets_clk125_pps` (305), `rx_overflow` (1,385), `tb_resets`, `tb_pps_release`, `tb_net`, review cases `overflow-limit` and `overflow-rx-reset` at d719900, `runs/pulse-crossings-01`, `runs/release-and-overflow-01` |
@@ -103,14 +104,15 @@ before 262f4bb an earlier form of the correlative engine.
 
 ### Open
 
-The whole design with both correlative multi-h engines needs 120.7% of
+The whole design with both correlative multi-h engines needs 117.8% of
 the device's logic cells after packing, so it can't be placed, and no clock
-has been met on the whole chip. The multi-h engine is about twice its area
-budget and below its 100 MHz target alone (85.59 to 94.96 MHz on four
-seeds, one of them below the earlier engine's 87.6 MHz), and meets its
-throughput margin. It equals the chain model in every multi-h channel of
-every top-level case, and every compared multi-h packet equals the
-transmitted bits. A noise-free 0.5 Mb/s carrier can still acquire late, a
+has been met on the whole chip. The multi-h engine is nearly twice its area
+budget and below its 100 MHz target alone (82.80 to 94.68 MHz on four seeds, one of them below
+the earlier engine's 87.6 MHz), and meets its throughput margin. It equals
+the chain model in every multi-h channel of every top-level case, and every
+compared multi-h packet equals the transmitted bits. A noise-free 0.5 Mb/s
+carrier can still acquire late (`multih_clean` misses its allowance since
+8e6e745), a
 0.5 Mb/s carrier with a large bit-clock error stamps its first flagged
 records up to about 220 ns off, and at 6 dB the acquisition hands over
 wrongly in most bursts and the flag is set on neither false nor right
@@ -119,28 +121,33 @@ list gives every open item with its cause.
 
 ## Known issues
 
-1. **Device fit.** After packing, the whole design needs 100,924 logic
-   cells, 120.7% of the 83,640 on the LFE5U-85F, and synthesis counts
-   91,354 LUT equivalents, 109.2% of the device's LUTs, and all 156
-   multipliers (`.ci/run` at 262f4bb, `synth-fit` and `pack-fit` in
+1. **Device fit.** After packing, the whole design needs 98,562 logic
+   cells, 117.8% of the 83,640 on the LFE5U-85F, and synthesis counts
+   89,234 LUT equivalents, 106.7% of the device's LUTs, and all 156
+   multipliers (`make synth pack` at 6303cfc, `synth-fit` and `pack-fit` in
    `tests/known_failures.txt`). Each correlative multi-h engine takes about
-   23,300 LUT equivalents against the 12,000 that the device leaves it and
-   an estimate of 7,500 LUTs (23,350 and 23,289); its trellis unit alone is
-   11,319 at 1837ec3, and no organization of the class's 64-state
-   arithmetic that we found meets the unit's 6,000 (known issue 4). Two
-   area passes over the engine that keep its arithmetic saved about 1,240
-   and 1,850 LUT equivalents an engine. The second took variable shifts
-   largest step first, registered one-hot and sub-bank selects in the unit,
-   upper-half branches in ones' complement with a carry bit, one
-   pattern-size RAM, one shared timing product and an OR in place of the
-   ring store's position multiplexer. A pass over the scheduler and the
-   shared finalizer saved about 370 (`runs/multih-correlative-area-01`,
-   `runs/multih-correlative-area-02`, `runs/unit-area-01`). The runs list
-   the largest items left, all exact arithmetic of the class or choices the
-   data flow needs. The earlier 16-state engine (about 18,000 each) left the
-   design at 106.0% after three attempts at the fit, and the correlative
-   engine's three passes leave it at 120.7%. The fit waits on a cheaper
-   detector arithmetic. EBR (197 of 208) are nearly full too.
+   22,300 LUT equivalents against the 12,000 that the device leaves it and
+   an estimate of 7,500 LUTs (22,299 and 22,287); its trellis unit alone is
+   10,387, and no organization of the class's 64-state arithmetic that we
+   found meets the unit's 6,000 (known issue 4). Two area passes over the
+   engine that keep its arithmetic saved about 1,240 and 1,850 LUT
+   equivalents an engine, and a pass over the scheduler and the shared
+   finalizer about 370 (`runs/multih-correlative-area-01`, `-02`,
+   `runs/unit-area-01`). The third pass changed the class: the differential
+   trellis scales the 11-bit normalization by the amplitude's reciprocal
+   instead of the raw correlation (8e6e745), which took 829 out of each
+   engine, and the pattern sizes take the signs as added ones (223 more,
+   exact), so an engine alone fell from 23,490 to 22,438 and the design from
+   120.7% (262f4bb) to 117.8% of the logic cells
+   (`runs/multih-correlative-area-03`). That run lists what was measured
+   and not built, and the largest items left are the 64-state
+   add-compare-select, branch choice and best-state search, the ring's stage
+   registers and lane sums, the close module's vote dividers and block
+   control's store choice, all exact arithmetic of the class or choices the
+   data flow needs. Neither the fit nor the 106.0% that the earlier 16-state
+   engine (about 18,000 each) left after three attempts is reached, and the
+   fit waits on a cheaper detector arithmetic. EBR (197 of 208) are nearly
+   full too.
 2. **Whole-chip timing.** No clock but reg_clk has been met on a routed whole
    chip, and the release flow with all five engines has run on no seed
    (`runs/wholechip-04`). Routed without the multi-h engines
@@ -153,13 +160,18 @@ list gives every open item with its cause.
    bridge into the network registers (clk125), the receive FIFO's Gray
    decode (rx_clk) and the channelizer's reset copy (dsp_clk). Hold and
    seeds 2 to 4 are not checked, and no bitstream of a release run exists.
-3. **Multi-h engine timing.** Alone the correlative engine reaches 85.59,
-   94.09, 89.99 and 94.96 MHz on seeds 1 to 4 against its 100 MHz target
-   (`make multih-correlative-engine-timing` at 262f4bb, which fails when any
-   seed is below the target), above the engines' 75 MHz. Seed 1 is 2 MHz
-   below the 87.6 MHz of the earlier 16-state engine's worst seed, on the
-   ring's floor follow (11.68 ns, 7.93 ns of it routing), which was also the
-   worst path of seed 3 at 984f737. Decisions of the close module, block
+3. **Multi-h engine timing.** Alone the correlative engine reaches 90.05,
+   90.36, 82.80 and 94.68 MHz on seeds 1 to 4 against its 100 MHz target
+   (`make multih-correlative-engine-timing` at 6303cfc, which fails when any
+   seed is below the target), above the engines' 75 MHz. Seed 3 is 2.8 MHz
+   below the worst seed at 262f4bb (85.59 MHz) and 4.8 MHz below the
+   87.6 MHz of the earlier 16-state engine's worst seed, on block control's
+   record word, from the capture slot's register to its LUT RAM's write
+   enable (12.08 ns, 9.08 ns of it routing), a path that the area changes
+   did not touch; seed 2 ends there too, seed 1 on the trellis front's
+   normalized value into a shared multiplier (11.10 ns) and seed 4 on the
+   ring's floor follow (10.56 ns), which ended seed 1 at 262f4bb
+   (`runs/multih-correlative-area-03`). Decisions of the close module, block
    control, the ring and the grant are formed a clock ahead or held in
    registers, each with an assertion against what it stands for, and
    searches and compares that synthesis mapped to long chains are written
@@ -168,10 +180,10 @@ list gives every open item with its cause.
    a seed by up to 15 MHz between commits: the same clock work gave 94.75,
    97.05, 90.79 and 95.08 MHz at f76947f, before the clean carrier's earlier
    timing start changed a few compares of the close module. The engine
-   takes 23,490 LUT equivalents alone (14,684 LUT4, 3,297 CCU2C, 553
-   TRELLIS_DPR16X4), 16,675 flip-flops, 40 EBR and 44 multipliers. A seed
-   whose nextpnr stops before routing ends fails instead of reporting the
-   placer's estimate.
+   takes 22,438 LUT equivalents alone (13,970 LUT4, 3,126 CCU2C, 554
+   TRELLIS_DPR16X4), 16,404 flip-flops, 40 EBR and 44 multipliers, and
+   24,966 logic cells after packing. A seed whose nextpnr stops before
+   routing ends fails instead of reporting the placer's estimate.
 4. **Multi-h detector.** Both multi-h engines of the top run the 64-state
    correlative detector since 7d222ad. The 16-state detector before it
    (`MultihDemodulator`, still in the model for its tests and the error-rate
@@ -179,51 +191,61 @@ list gives every open item with its cause.
    up to half a symbol off, so noise-free carriers made decision errors
    under its lock flag (`model-test_multih`, `runs/ber/multih_loops.rst`).
 
-   *Top level.* At 262f4bb no block is late, and every multi-h packet of
+   *Top level.* At 8e6e745 no block is late, and every multi-h packet of
    every case equals the chain model (`make tb-cases`, `doc/verification.rst`).
    The cases judge a multi-h acquisition by block 30 of its start, as the
    engines page allows, and `full_load` runs 44.9 blocks, so each of its
    multi-h channels keeps 29 to 31 compared packets (review row 63). Every
-   compared multi-h packet equals the transmitted bits. Every multi-h channel
-   that acquires does so in time. Channel 2 of `multih_clean`, a noise-free
-   0.5 Mb/s carrier that locks wrongly after its first search, acquires in
-   time since the restart counts a passed quality test down instead of
-   clearing the run of failed ones (1c2fb25, `runs/multih-acquisition-ppm-02`),
-   but three of its packets sent before that acquisition with NOLOCK set
-   are stamped 353 to 847 ns off. `multih_ppm` (six noise-free carriers,
-   bit clocks 250 to 1,000 ppm off) fails 13 checks (85 before the timing
-   loop): two stamps of the 0.5 Mb/s channel at -1,000 ppm after its
-   acquisition (221 and 185 ns), two of the +600 ppm channel before its
-   acquisition, and channel 14 (0.5 Mb/s, -250 ppm), whose restarts each keep a wrong lock's
-   frequency word, so its searches start 4.5 to 13.5 kHz off and it never
-   sets its flag. `sram_load` channel 28 (1.5 Mb/s, noisy, 25 blocks) locks
-   wrongly after the search that follows its carrier's arrival (why was not
-   found), and its restart needs 9.4 blocks, more than the burst has left. `multih_6db`
-   (6 dB, 10 kHz, 0.5 and 1.5 Mb/s) fails 32 checks: every packet equals the
-   model, but neither channel sets its flag (Model, 6 dB, below). Most
-   multi-h bursts of the other cases are shorter than block 30 and 1,024
-   bits, so a channel there that never acquires fails only where another
-   check sees it. So the multi-h channels of `smoke` and `full_load_short`,
-   the cases that `make test` runs, are compared with the model but not with
-   the transmitted bits, and eleven cases have no compared multi-h packet;
-   those cases would have to run longer to be judged. The multi-h lock
-   windows of `lock` are our own and much tighter than the engines page's
-   limits, and its two multi-h channels miss them.
+   compared multi-h packet equals the transmitted bits. Since the
+   differential trellis scales the 11-bit normalization (8e6e745) three
+   channels acquire late or not at all where they did at 262f4bb, and two
+   that were never found are found (`runs/multih-correlative-area-03`, none
+   traced). Channel 2 of `multih_clean`, a noise-free 0.5 Mb/s carrier that
+   locked wrongly after its first search and acquired in time after the
+   restart at 262f4bb (1,236 bits), now holds its flag only from bit 1,568
+   against the 1,228 allowed, so the case fails 5 checks instead of 3, and
+   three of its packets are stamped 247 to 453 ns off. `clock_loss_long`
+   loses the compared packets of multi-h channel 0, and channel 11 of
+   `neighbours_fade` is never found. `register_map` channel 22 and
+   `sram_load` channel 28 are found now, so both cases pass. `multih_ppm`
+   (six noise-free carriers, bit clocks 250 to 1,000 ppm off) fails 5
+   checks (13 at 262f4bb, 85 before the timing loop): two stamps of the
+   0.5 Mb/s channel at -1,000 ppm after its acquisition (221 and 185 ns),
+   one of the +600 ppm channel before its acquisition, and two of channel 14
+   (0.5 Mb/s, -250 ppm), which never set its flag at 262f4bb and now has 25
+   of its 49 packets placed without error. `multih_6db` (6 dB, 10 kHz, 0.5
+   and 1.5 Mb/s) fails 32 checks: every packet equals the model, but neither
+   channel sets its flag (Model, 6 dB, below). Most multi-h bursts of the
+   other cases are shorter than block 30 and 1,024 bits, so a channel there
+   that never acquires fails only where another check sees it. So the
+   multi-h channels of `smoke` and `full_load_short`, the cases that `make
+   test` runs, are compared with the model but not with the transmitted
+   bits, and nine cases have no compared multi-h packet; those cases would
+   have to run longer to be judged. The multi-h lock windows of `lock` are
+   our own and much tighter than the engines page's limits, and its two
+   multi-h channels miss them.
 
    *Model.* The 64-state correlative detector decides on pair correlations
    without the carrier phase. It loses 0.29 dB at 1e-5 with ideal sync and
    0.48, 0.57 and 0.62 dB with its loops at 1.5, 1.0 and 0.5 Mb/s
    (`runs/multih-reduced-state-01`), and its flag (lock, presence and
    decision quality) holds no wrong bit in 960 noise-free bursts within
-   10 kHz. The model test passes 135 of its 161 checks at 4de3564
-   (`model-test_multih_correlative` gives each miss).
+   10 kHz. Since 8e6e745 the differential trellis scales the 11-bit
+   normalization by the reciprocal, which leaves every decision from lock
+   as it was and moves acquisition both ways within the spread of the
+   checks' seeds (`runs/multih-correlative-area-03`). The model test passes
+   141 of its 161 checks at 8e6e745 (135 at 4de3564;
+   `model-test_multih_correlative` gives each miss), and the lock checks'
+   transmitted bursts fail 34 of 960 (39 with the class of 262f4bb). The
+   figures below name the class they were measured with.
 
    - *Noise-free acquisition.* Because the engine must know every loop error
      when a close begins, a differential close takes its error from the
      last completed step and applies it one close later when confirmed
-     (`runs/multih-model-rules-01`). At 0.5 Mb/s 62 of 80 noise-free random
-     starts within 10 kHz acquire in time, and their late bursts make 13
-     checks miss with no wrong bit; at 1.0 and 1.5 Mb/s all 80 do. The
+     (`runs/multih-model-rules-01`). At 0.5 Mb/s 64 of 80 noise-free random
+     starts within 10 kHz acquire in time at 8e6e745 (62 at 4de3564), and
+     late bursts make 8 checks miss with no wrong bit; at 1.0 and 1.5 Mb/s
+     all 80 do. The
      search at 0.5 Mb/s needs the frequency within about 4 kHz, while the
      discriminator loop before it is left 11 kHz rms off by the data's phase
      walk over its 48 symbols. No loop, schedule, window or search-statistic
@@ -255,13 +277,17 @@ list gives every open item with its cause.
      and 500 to 1,000 ppm the model test's worst stamp fell from 270 to
      213 ns, and over 300 more bursts 48 have a stamp past 167 ns instead of
      222, with the flag outcomes unchanged. Seven of the 18 bit-clock checks
-     still miss. Some first flagged 0.5 Mb/s records still miss their
+     still missed then, and six miss at 8e6e745, all in the 500 to
+     1,000 ppm bands, none with a wrong bit. Some first flagged 0.5 Mb/s records still miss their
      stamps, because a record flagged at its block end can start before the
      loop does and its stamp carries the hand-over error plus about 30
-     symbols of drift (`runs/multih-timing-ppm-03`). Two 1.5 Mb/s bursts at
-     -748 and -960 ppm, whose walk lands 0.23 symbol or more off, from where
-     the differential loop walks away, never hold the flag, and three bursts
-     that lock wrongly first flag only in blocks 37 and 38. Shorter
+     symbols of drift (`runs/multih-timing-ppm-03`). With the class of
+     262f4bb two 1.5 Mb/s bursts at -748 and -960 ppm, whose walk lands
+     0.23 symbol or more off, from where the differential loop walks away,
+     never held the flag, and three bursts that lock wrongly first flagged
+     only in blocks 37 and 38. At 8e6e745 the -748 and -841 ppm bursts never
+     hold it, the -960 ppm one first flags in block 37, and at 0.5 Mb/s a
+     -877 ppm burst first flags in block 38 (`tests/known_failures.txt`). Shorter
      1.5 Mb/s search windows mended the two bursts but let 20 dB carriers
      lock falsely under the flag (`runs/multih-timing-ppm-01`,
      `runs/multih-acquisition-ppm-02`, `doc/waveforms.rst`, Bit-clock error).
@@ -321,7 +347,7 @@ list gives every open item with its cause.
    `rtl/multih_correlative/` follow the class. Their benches pass from lock
    and from acquisition, and the engine's directed, stress, search, acquire,
    acquire-slow, restart, swap, arrival, ppm and throughput cases equal the
-   class in every record and context word at 262f4bb, differential blocks,
+   class in every record and context word at 6303cfc, differential blocks,
    the hand-over and both restarts included. The restart after closes of
    poor quality takes effect in the slot's next close (row 53,
    `runs/multih-correlative-restart-01`). The start and block end move a
@@ -330,7 +356,7 @@ list gives every open item with its cause.
    of 1.348, 1.343 and 1.338 at seeds 1 to 3 against 1.3 (rows 54 and 57). Size and clock are known issues
    1 and 3. Part-by-part synthesis shows that no organization of the
    class's 64-state arithmetic meets the trellis unit's 6,000 (row 52;
-   11,319 LUT equivalents at 1837ec3), and a 16-state reduced-state option
+   10,387 LUT equivalents at 6303cfc, 11,319 at 1837ec3), and a 16-state reduced-state option
    of the class, which loses 0.2 dB more, gives a unit of 11,504 (f4763ce), because
    the normalization, projections, scaling and the differential kind stay
    (`runs/multih-trellis-reduced-01`, `runs/multih-correlative-area-01`, `-02`,
@@ -366,13 +392,15 @@ list gives every open item with its cause.
    (0.5 Mb/s, -200 ppm) included, and the stamps of 0.5 Mb/s multi-h
    carriers 500 to 1,000 ppm off miss by up to about 220 ns in their first
    flagged records (known issue 4). Multi-h packets sent with NOLOCK set
-   before an acquisition are stamped up to 847 ns off (`multih_clean`).
+   before an acquisition are stamped up to 847 ns off at 262f4bb
+   (`multih_clean`), and in `multih_ppm` at 8e6e745 two packets of
+   channel 14 are stamped 1,407 ns late and 291 ns early (not traced).
 8. **Neighbours of a fade.** The fade changes the ADC's rounding of the summed
    signal, so the words of other channels differ in the last bit in about 7%
    of the frames, and marginal multi-h decisions and timing loops follow. At
-   262f4bb the stamp of packet 17 of multi-h channel 15 differs
-   (`tb-neighbours_compare`; three packets at 29ea16c); the SOQPSK-TG
-   neighbours stay identical.
+   8e6e745 the body of packet 14 of multi-h channel 11, which acquires in
+   neither run, differs (`tb-neighbours_compare`; the stamp of packet 17 of
+   channel 15 at 262f4bb); the SOQPSK-TG neighbours stay identical.
 9. **Register protocol.** The receiver issues session identifiers, binds a
    session to the address and port of its SYNC and checks the UDP checksum,
    and the four faults that the review of that change found
