@@ -500,10 +500,11 @@ as
 
 where m is the index of the sample at which the bit was released (the block
 length for a gap flush), B the timing NCO phase of that sample and a the number
-of symbol events since the bit's own event (32, or the pending count less one
-in a flush). The 2.5 bits in the constant are the filter's 1.5-bit output
-delay plus the one bit between a bit's pulse centre and its rail peak. s is
-negative when the bit's pulse lay in the previous block. ``rate`` is the NCO
+of symbol events since the bit's own event (32, or in a flush the pending count
+less one, plus one when the block's last sample wrapped the NCO). The 2.5 bits
+in the constant are the filter's 1.5-bit output delay plus the one bit between
+a bit's pulse centre and its rail peak. s is negative when the bit's pulse lay
+in the previous block. ``rate`` is the NCO
 step the loop actually runs at, the descriptor's rate plus the timing
 integrator at the end of the block, once the record's lock flag is set. With
 the descriptor's rate alone a 200 ppm bit-clock offset put every stamp 14 ns
@@ -513,7 +514,11 @@ loop pulls in. Without noise the
 model finds every stamp within 47 ns of the transmitted pulse centre at
 1.5 Mb/s and within 40 ns at 0.5 Mb/s, with means of -1.1 and -0.7 ns
 (``model/tests/test_block_finalizer.cpp``), so the constant of 2.5 bits holds.
-With a 200 ppm offset at 0.5 Mb/s the mean is -2.1 ns.
+With a 200 ppm offset at 0.5 Mb/s the mean is -3.8 ns and the worst 53 ns.
+The same test cuts a gap block of one sample after each of 59 blocks of a
+1.5 Mb/s burst. In 29 of them the NCO wraps in that sample without a symbol
+event, so the flush releases the record's first bit, and every stamp of the
+59, flushed or released, lies within 47 ns.
 
 Reset
 ~~~~~

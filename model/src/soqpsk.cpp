@@ -343,13 +343,16 @@ void SoqpskDemodulator::step(std::uint64_t word) {
 void SoqpskDemodulator::end(SoqpskContext& context, std::vector<std::uint64_t>& record) {
   SoqpskState& s = state_;
 
-  // Gap or flush: every pending decision from the best state
+  // Gap or flush: every pending decision from the best state. The ages
+  // count from the timing phase of the last sample, so a wrap in that sample,
+  // whose decision would come only with the next sample, adds one.
   if (descriptor_.gap || descriptor_.flush) {
     const int low = metric_greater(s.metric[1], s.metric[0]) ? 1 : 0;
     const int high = metric_greater(s.metric[3], s.metric[2]) ? 3 : 2;
     const int best = metric_greater(s.metric[high], s.metric[low]) ? high : low;
+    const unsigned wrapped = s.event ? 1 : 0;
     for (int k = static_cast<int>(s.pending) - 1; k >= 0; k--) {
-      emit((s.survivor[best] >> k) & 1, static_cast<unsigned>(k));
+      emit((s.survivor[best] >> k) & 1, static_cast<unsigned>(k) + wrapped);
     }
     s.pending = 0;
     s.metric = {};

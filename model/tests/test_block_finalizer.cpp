@@ -194,11 +194,110 @@ void test_engines() {
   check(std::fabs(s.mean) <= 15.0, "ARTM CPM 1.5 Mb/s stamps: mean error (ns)", s.mean, 15.0);
 }
 
+// Gap blocks of one sample, cut after each block of a noise-free burst and
+// run from that block's context. In about half of them the timing NCO wraps
+// in the sample without a symbol event, so the flush releases the record's
+// first bit, and its stamp must be as good as a released one's.
+void test_soqpsk_gap_stamps() {
+  const double bit_rate = 1.5e6;
+  const int blocks = 120;
+  const int from = 60;
+  std::mt19937_64 generator(31);
+  std::vector<std::uint8_t> sent(static_cast<std::size_t>(bit_rate / kSampleRate * 256 * blocks) + 64);
+  for (auto& bit : sent) bit = generator() & 1;
+  Impairments impairments;
+  impairments.amplitude = 5000.0;
+  impairments.carrier_offset = 3e3;
+  impairments.carrier_phase = 1.0;
+  impairments.timing_offset = 0.37 / bit_rate;
+  Modulator modulator(Waveform::SoqpskTg, bit_rate, sent, impairments, kSampleRate);
+
+  SoqpskDemodulator demodulator;
+  SoqpskDescriptor descriptor;
+  descriptor.rate = static_cast<std::uint32_t>(std::llround(bit_rate / kSampleRate * 4294967296.0));
+  descriptor.loop = soqpsk_loop(bit_rate);
+  std::vector<SoqpskContext> contexts(1);
+  std::vector<std::uint64_t> first_words;
+  std::vector<std::uint8_t> got;
+  std::vector<long> first_index;
+  for (int block = 0; block < blocks; block++) {
+    std::vector<std::uint64_t> words;
+    for (int k = 0; k < 256; k++) {
+      const auto x = modulator.step();
+      const long i = std::lround(x.real());
+      const long q = std::lround(x.imag());
+      words.push_back((static_cast<std::uint64_t>(i) & 0xFFFF) << 20 | (static_cast<std::uint64_t>(q) & 0xFFFF) << 4);
+    }
+    first_words.push_back(words[0]);
+    descriptor.ctx_valid = block > 0;
+    descriptor.first = block == 0;
+    descriptor.time = 1000000 + static_cast<std::uint64_t>(block) * 1000;
+    SoqpskContext next;
+    std::vector<std::uint64_t> record;
+    demodulator.run_block(descriptor, words, contexts.back(), next, record);
+    contexts.push_back(next);
+    first_index.push_back(static_cast<long>(got.size()));
+    const unsigned count = (record[0] >> 17) & 1023;
+    for (unsigned b = 0; b < count; b++) got.push_back((record[3 + b / 32] >> (31 - b % 32)) & 1);
+  }
+
+  long best = -1, offset = 0;
+  for (long o = -400; o <= 400; o++) {
+    long errors = 0, bits = 0;
+    for (long k = first_index[static_cast<std::size_t>(from)]; k < static_cast<long>(got.size()); k++) {
+      const long j = k + o;
+      if (j < 0 || j + 40 >= static_cast<long>(sent.size())) continue;
+      errors += got[static_cast<std::size_t>(k)] != sent[static_cast<std::size_t>(j)];
+      bits++;
+    }
+    if (bits > 500 && (best < 0 || errors < best)) {
+      best = errors;
+      offset = o;
+    }
+  }
+  check(best == 0, "SOQPSK-TG gap stamps: burst decoded without error", static_cast<double>(best), 0.0);
+
+  int wrapped = 0, released = 0;
+  double worst_wrapped = 0.0, worst_released = 0.0;
+  for (int block = from; block + 1 < blocks; block++) {
+    SoqpskDescriptor gap = descriptor;
+    gap.ctx_valid = true;
+    gap.first = false;
+    gap.gap = true;
+    gap.length = 1;
+    gap.time = 1000000 + static_cast<std::uint64_t>(block + 1) * 1000;
+    const SoqpskContext& before = contexts[static_cast<std::size_t>(block + 1)];
+    SoqpskDemodulator cut;
+    SoqpskContext after;
+    std::vector<std::uint64_t> record;
+    cut.run_block(gap, {first_words[static_cast<std::size_t>(block + 1)]}, before, after, record);
+    if (((record[0] >> 17) & 1023) == 0) continue;
+    const std::uint64_t stamp = (record[1] & 0xFFFFFFFFull) | ((record[2] >> 16) & 0xFFFF) << 32;
+    const long j = first_index[static_cast<std::size_t>(block + 1)] + offset;
+    const double error = (static_cast<double>(stamp) - static_cast<double>(gap.time) + (block + 1) * 256 * kTicksPerSample -
+                          modulator.bit_time(static_cast<std::size_t>(j)) * 1e7) * 100.0;
+    // Event flag (word 14, bit 0) clear before the sample and set after it
+    if (!(before[14] & 1) && (after[14] & 1)) {
+      wrapped++;
+      worst_wrapped = std::max(worst_wrapped, std::fabs(error));
+    } else {
+      released++;
+      worst_released = std::max(worst_released, std::fabs(error));
+    }
+  }
+  check(wrapped >= 10 && worst_wrapped <= 60.0, "SOQPSK-TG gap of one sample that wraps the NCO: worst stamp (ns)",
+        worst_wrapped, 60.0);
+  check(released >= 10 && worst_released <= 60.0, "SOQPSK-TG gap of one sample with an event: worst stamp (ns)",
+        worst_released, 60.0);
+  std::printf("info  gap blocks of one sample: %d wrap the NCO, %d release at an event\n", wrapped, released);
+}
+
 }  // namespace
 
 int main() {
   test_rule();
   test_engines();
+  test_soqpsk_gap_stamps();
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
 }

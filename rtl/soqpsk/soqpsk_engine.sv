@@ -841,6 +841,7 @@ module soqpsk_engine
   logic [1:0]  tail_slot;
   logic [1:0][1:0] start_slot;
   logic [5:0]  flush_pending;
+  logic        flush_wrap;
   logic [31:0] cap_timing;
   logic [8:0]  cap_length;
   logic [8:0]  flush_count;
@@ -887,7 +888,9 @@ module soqpsk_engine
 
   // Released bits leave through the differential decoder, u(k) = b(k) xor b(k-2).
   // The record count and first-bit flag come with the bit, from the ring or
-  // from the flush.
+  // from the flush. A flushed bit's age counts from the timing phase of the
+  // block's last sample, so a wrap in that sample, whose decision never
+  // comes, adds one.
   logic [8:0] emit_count;
   logic       emit_first;
 
@@ -896,7 +899,7 @@ module soqpsk_engine
     emit_count  <= emit_ring ? p4.count : flush_count;
     emit_first  <= emit_ring ? !p4.have_first : !flush_have_first;
     emit_bit    <= emit_ring ? s4_release ^ p4.st.decision2 : flush_bit ^ flush_decision2;
-    emit_age    <= emit_ring ? 6'(DECISION_DELAY) : flush_pending - 6'd1;
+    emit_age    <= emit_ring ? 6'(DECISION_DELAY) : flush_pending - 6'(!flush_wrap);
     emit_timing <= emit_ring ? p4.st.timing : cap_timing;
     emit_index  <= emit_ring ? p4.index : cap_length;
   end
@@ -1155,6 +1158,7 @@ module soqpsk_engine
   always_ff @(posedge clk) begin
     if (capture[0]) begin
       flush_pending   <= p1.st.pending;
+      flush_wrap      <= p1.st.event_flag;
       flush_decision1 <= p1.st.decision1;
       flush_decision2 <= p1.st.decision2;
       flush_count     <= p1.count;

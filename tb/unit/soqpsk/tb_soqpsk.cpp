@@ -65,6 +65,7 @@ struct Flight {
   bool record_done = false;
   bool store_done = false;
   bool store_dropped = false;
+  bool wrap_gap = false;
   int block = 0;
 };
 
@@ -169,6 +170,7 @@ int main(int argc, char** argv) {
   int flush_records = 0;
   int locked_records = 0, unlocked_records = 0;
   int restarts = 0, gaps = 0, flushes = 0, cancels = 0, dropped_stores = 0, dropped_loads = 0;
+  int single_gaps = 0, wrap_gaps = 0;
   std::vector<std::uint64_t> out_words;
   std::vector<uint8_t> exact_bits;
   std::vector<long> exact_first;
@@ -275,6 +277,12 @@ int main(int argc, char** argv) {
       d.time = 0x123456789ull + 800ull * static_cast<std::uint64_t>(sample_position[c]) + static_cast<std::uint64_t>(c);
       d.ctx_valid = store_valid[c];
       d.gap = (c == 2 && f.block == 4);
+      // Gap blocks of a single sample, in some of which the timing NCO wraps
+      // without a symbol event, so the flush releases every bit
+      if (c == 0 && (f.block == 8 || f.block == 10 || f.block == 12)) {
+        d.length = 1;
+        d.gap = true;
+      }
       d.late = (c == 5 && f.block == 3);
       // Last block before a waveform change, then a fresh start as the scheduler gives it
       d.flush = (c == 1 && f.block == 3);
@@ -284,7 +292,7 @@ int main(int argc, char** argv) {
       d.loop = plans[c].loop;
       // Restart from acquisition on one block
       if (c == 3 && f.block == 6) { d.ctx_valid = false; restarts++; }
-      if (d.gap) gaps++;
+      if (d.gap && d.length > 1) gaps++;
       if (d.flush) flushes++;
       for (std::uint32_t n = 0; n < d.length; n++) {
         const std::uint64_t w = samples[c][static_cast<std::size_t>(sample_position[c]) + n];
@@ -296,6 +304,10 @@ int main(int argc, char** argv) {
       f.context_in = store[c];
       f.waiting_load = d.ctx_valid;
       run_model(f);
+      if (d.gap && d.length == 1) {
+        single_gaps++;
+        f.wrap_gap = d.ctx_valid && !(f.context_in[14] & 1) && (f.context_out[14] & 1);
+      }
 
       top->disp_valid = 1;
       top->disp_slot = static_cast<unsigned>(slot);
@@ -414,6 +426,7 @@ int main(int argc, char** argv) {
             }
           }
           if (f.desc.flush) flush_records++;
+          if (f.wrap_gap) wrap_gaps++;
           if ((out_words[0] >> 14) & 1) locked_records++;
           else                          unlocked_records++;
         }
@@ -454,6 +467,8 @@ int main(int argc, char** argv) {
   check(blocks_done == total_blocks, "all blocks finished", blocks_done, total_blocks);
   check(restarts == 1 && gaps == 1 && cancels == 2, "restart, gap and cancel cases ran", restarts * 100 + gaps * 10 + cancels, 112);
   check(flushes == 1 && flush_records == 1, "flush block ran and its record was compared", flush_records, 1);
+  check(single_gaps == 3 && wrap_gaps >= 1, "single-sample gap blocks ran, a record of one wrapping the timing NCO compared",
+        single_gaps, wrap_gaps);
   check(locked_records > 0 && unlocked_records > 0, "records with the lock flag set and clear", locked_records,
         unlocked_records);
   check(dropped_loads >= 1, "a waiting load was cancelled", dropped_loads, 1);
@@ -497,6 +512,8 @@ int main(int argc, char** argv) {
   std::printf("cycles %ld samples %ld blocks %d dispatches %d dropped loads %d dropped stores %d lost to reset %d\n",
               cycle, reads, blocks_done, dispatches, dropped_loads, dropped_stores, lost_blocks);
   std::printf("records with the lock flag set %d, clear %d\n", locked_records, unlocked_records);
+  std::printf("single-sample gap blocks %d, records compared of %d wrapping the timing NCO without an event\n",
+              single_gaps, wrap_gaps);
   std::printf("exact channel: acquisition at record %d, %ld bits checked, %ld errors, first %ld bits after acquisition\n",
               acquisition, exact_checked, exact_errors, first_error);
   std::printf("%d passed, %d failed\n", passed, failed);
