@@ -514,9 +514,9 @@ loop pulls in. Without noise the
 model finds every stamp within 47 ns of the transmitted pulse centre at
 1.5 Mb/s and within 40 ns at 0.5 Mb/s, with means of -1.1 and -0.7 ns
 (``model/tests/test_block_finalizer.cpp``), so the constant of 2.5 bits holds.
-With a 200 ppm offset at 0.5 Mb/s the mean is -3.8 ns and the worst 53 ns.
-The same test cuts a gap block of one sample after each of 59 blocks of a
-1.5 Mb/s burst. In 29 of them the NCO wraps in that sample without a symbol
+With a 200 ppm offset at 0.5 Mb/s the mean is -3.8 ns and the worst 53 ns
+at e6f2f94. The same test cuts a gap block of one sample after each of 59
+blocks of a 1.5 Mb/s burst. In 29 of them the NCO wraps in that sample without a symbol
 event, so the flush releases the record's first bit, and every stamp of the
 59, flushed or released, lies within 47 ns.
 
@@ -557,7 +557,16 @@ Fmax, seeds 1 to 4  107.9, 107.6,  106.2, 113.8,  108.6, 110.4,  107.5, 113.1,  
                     101.8, 106.7   104.1, 110.2   110.0, 104.9   112.2, 111.7
 ==================  =============  =============  =============  =============  ===================
 
-The engine takes 5,999 LUT equivalents, 20% over the estimate. The band of
+Later changes were timed at 1a1d7f2 and at e6f2f94, which adds the flush age
+of a wrap in the block's last sample. Synthesis gives 5,949 and 5,980 LUT
+equivalents (4,085 and 4,112 LUT4, 820 and 822 CCU2C) and 5,740 and 5,741
+flip-flops. Seeds 1 to 4 reach 108.74, 102.77, 111.46 and 116.17 MHz at
+1a1d7f2 and 100.24, 104.21, 102.86 and 106.27 MHz at e6f2f94. At e6f2f94 the
+worst path of seeds 1 to 4 is the stage-3 frequency step, from the valid copy
+through the gain code, the lock gate and the frequency adder, which none of
+the changes since e849ca6 touched (``runs/soqpsk-flush-age-01``).
+
+The engine takes 5,999 LUT equivalents at e849ca6, 20% over the estimate. The band of
 the normalization shift added 96 of them and 36 flip-flops to 0f0434e.
 Counting each LUT toward the first flip-flop it feeds in the netlist of
 0f0434e, the ring

@@ -810,6 +810,12 @@ checker self-test          clean synthetic captures, one with an ADC clock      
                            both channels close their block with one GAP packet
                            of the transmitted bits and restart without held
                            decisions
+``gap_wrap``               one SOQPSK-TG carrier in channel 30, with the ADC     stamps, gap flush
+                           clock stopping at the end of the stimulus one frame
+                           after the channel's block boundary, so its GAP
+                           block holds one sample, in which the timing NCO
+                           wraps without a symbol event. Every placed stamp,
+                           the GAP packet's included, within 167 ns
 ``full_load_reset``        ``full_load_short``'s 32 carriers with ``dsp_rst``    resets in the
                            written twice in mid-traffic. The ``dsp_clk``         requirements, restart
                            windows answer status 2 at 5 and 15 us after the      hold
@@ -940,7 +946,9 @@ stream, no board model reported an error, every packet of either waveform
 equals the chain model's record (count, bits and flags), and no block is late
 or dropped. Twenty cases pass. The other 18 and the neighbour comparison fail
 as ``tests/known_failures.txt`` lists them, so the run ends with no failure
-outside the list and no unexpected pass. The table gives the checks of each
+outside the list and no unexpected pass. ``gap_wrap`` came later and was run
+alone at e6f2f94, with ``smoke``, ``full_load_short`` and the cases with
+stops, resets and flushes, which gave the counts below there too. The table gives the checks of each
 case and what failed. A channel that is "never found" has no packet that
 matches the transmitted bits anywhere, and one that "never acquires" never
 holds its lock flag for four records in a row.
@@ -957,6 +965,7 @@ Case                       Passed  Failed  What failed
 ``full_load_reset``        20,083  1       3 wrong bits of 16 in the first packet of SOQPSK-TG
                                            channel 13 after the first restart
 ``full_load_short``        11,221  0
+``gap_wrap``               543     0
 ``image_pairs``            2,049   2       2 and 4 bit errors of multi-h channels 1 and 30 in
                                            packets not compared after acquisition
 ``image_single``           1,098   1       6 bit errors of multi-h channel 1 in a packet not

@@ -1,0 +1,95 @@
+A flushed SOQPSK-TG bit's age after a wrap in the block's last sample
+=====================================================================
+
+The SOQPSK engine takes a symbol event's decision in the sample after the one
+whose update wraps the timing NCO. A gap or flush block then releases its
+pending decisions after its last sample, with B the timing phase of that
+sample and ages counted down from the pending count less one. When the last
+sample wrapped the NCO, B counts from a wrap whose decision was never taken,
+while the ages count from the event before it, so the record's first bit was
+placed one bit (667 ns at 1.5 Mb/s) late. Only a record whose first bit comes
+from the flush is hit, that is a gap or flush block that releases no decision
+before it, such as a stop one frame after a channel's boundary. The model
+(``end()``) and the engine did the same, so every packet still equalled the
+model.
+
+The fix adds one to every flushed age when the last sample wrapped. The model
+adds ``s.event``, and the engine captures the event flag with the flush fields
+(``flush_wrap``) and sends ``flush_pending - !flush_wrap`` as the age. The
+multi-h engine already counts such a wrap (``extra`` in the class's ``end()``,
+``cap_event`` in ``flush_age`` of the engine), as the 16-state model did, so
+it was left alone.
+
+Tests
+-----
+
+``gap_wrap`` stops the ADC clock one frame after a boundary of SOQPSK-TG
+channel 30 (2,801 frames done), where a traced copy of the chain model showed
+no event in the gap block's only sample and a wrap in its update. Its first
+run, on the RTL and model of 1a1d7f2::
+
+  FAIL  channel 30 stamp within tolerance: packet 11: stamp 1893947 ns, first bit at the pins 1893333 ns
+  542 passed, 1 failed
+
+After the fix the GAP packet is stamped 14 ns late, and the channel's other
+ten placed packets lie between -53 and +80 ns.
+
+The engine bench gained three gap blocks of one sample on channel 0, two of
+which wrap the NCO without an event. The mended model against the engine of
+1a1d7f2 fails four record words there (``chan 0 block 10 word 2: rtl c0001f000
+model c00016000``), 600 ns of stamp each. The model test of the block
+finalizer cuts a gap block of one sample after each of 59 blocks of a noise-free
+1.5 Mb/s burst. With the model of 1a1d7f2 the 29 that wrap are stamped up to
+713 ns off, and after the fix every one of the 59 is within 47 ns.
+
+========================  ========================  ========================
+Test                      1a1d7f2 (9dfff36 case)    e6f2f94
+========================  ========================  ========================
+``gap_wrap``              542 passed, 1 failed      543 passed, 0 failed
+GAP packet stamp          +614 ns                   +14 ns
+engine bench              47,015 passed             46,498 passed, 0 failed
+model tests               7 pass, 2 known misses    7 pass, 2 known misses
+``test_block_finalizer``  16 passed                 19 passed
+========================  ========================  ========================
+
+``smoke`` (1,874), ``full_load_short`` (11,221), ``resets_dsp_gap`` (1,799),
+``stop_boundary`` (1,931) and ``resets_dsp`` (3,006) pass before and after,
+and ``waveform_change_burst`` (2,874 and 2), ``full_load_reset`` (20,083 and
+1), ``clock_loss`` (11,531 and 1) and ``clock_loss_long`` (3,977 and 2) fail
+their listed checks. Their outputs are the same line for line, so none of
+their gap or flush blocks had the fault.
+
+Engine alone
+------------
+
+``make soqpsk-timing`` and seeds 5 to 8 of the same script, on 1a1d7f2 and on
+e6f2f94:
+
+==========  ==========  ==========  ==========  ======================  ======================
+Commit      LUT4        CCU2C       Flip-flops  Seeds 1-4 (MHz)         Seeds 5-8 (MHz)
+==========  ==========  ==========  ==========  ======================  ======================
+1a1d7f2     4,085       820         5,740       108.74, 102.77,         112.42, 105.98,
+                                                111.46, 116.17          112.36, 109.75
+e6f2f94     4,112       822         5,741       100.24, 104.21,         107.94, 110.74,
+                                                102.86, 106.27          108.94, 102.91
+==========  ==========  ==========  ==========  ======================  ======================
+
+Every seed meets the 100 MHz target, but the worst seed is below the 107.5 MHz
+of e849ca6 on both commits, so the engine changes since e849ca6 already lost
+that margin before the fix. On e6f2f94 the worst path of seeds 1 to 5 and 8
+is the stage-3 frequency step, from ``s3_valid_copy[1]`` through the gain
+code, the lock gate and the 32-bit frequency adder into ``s4_frequency_step``
+(seed 1: 9.98 ns, 3.79 ns of it logic). The same path is the worst of seed 4
+on 1a1d7f2 (8.61 ns, 3.71 ns logic). The fix does not touch it, and the
+longer routing is placement. The other worst paths are the branch metrics
+into the ring (seed 6) and the stage-2 middle sample (seed 7), as on
+1a1d7f2. The flush age itself is on no worst path. Synthesis gives 31 LUT
+equivalents and one flip-flop more than 1a1d7f2.
+
+Not checked
+-----------
+
+``make tb-cases`` was not run in full. The multi-h engine's flush was read,
+not run with a wrapping gap block. Whether a gap block's NCO wraps at the top
+level cannot be seen by the testbench, so ``gap_wrap`` depends on the
+carrier's timing at its boundary.

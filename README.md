@@ -81,7 +81,7 @@ before 262f4bb an earlier form of the correlative engine.
 | SOQPSK-TG decoded bits | equal to the transmitted bits after acquisition (differential code, `doc/waveforms.rst`); at full load every SOQPSK-TG packet found in the transmitted bits is error-free, and the remaining SOQPSK-TG misses are slow acquisitions (known issue 5) | `doc/verification.rst` |
 | SOQPSK-TG detector loss against the full-state reference | 0.55 dB at 1e-5 with ideal sync, 0.76 dB with loops at 1.5 Mb/s, before the differential decoder, which adds about 0.4 dB; the per-band loop words add at most 0.07 dB | `runs/ber/README.rst` at 1b7a416, `doc/engines.rst` |
 | Full load, 16 multi-h and 16 SOQPSK-TG carriers at 1.5 Mb/s | no late or dropped block, worst pin to wire 256.5 us (limit 1 ms; 304.7 us over every case), SRAM traffic 2.364 Gb/s at 99.2 to 99.3% bus efficiency (limit 3.15 Gb/s) | cases `full_load`, `sram_load` at 262f4bb, `doc/verification.rst`, `doc/budgets.rst` |
-| First-bit stamps | every stamp of the `stamps` case after lock within 110 ns (limit 167 ns); one stamp before lock is at -177 ns (known issue 7) | case `stamps` at e849ca6, `runs/normalization-01` |
+| First-bit stamps | every stamp of the `stamps` case after lock within 110 ns (limit 167 ns); one stamp before lock is at -177 ns (known issue 7); a GAP packet whose first bit comes from the flush after a wrap of the timing NCO in the block's last sample within 14 ns | case `stamps` at e849ca6, `runs/normalization-01`; case `gap_wrap` at e6f2f94, `runs/soqpsk-flush-age-01` |
 | SOQPSK-TG amplitude at a power of two | normalization shift kept in a band (200 to 600), no decision error after acquisition in 5,200 acquisition bursts or in the noise-free case at 428 LSB | case `soqpsk_power_of_two`, `tb/unit/soqpsk`, `runs/normalization-01` at e849ca6 |
 | Resets of one side and PLL lock loss | no reset, request or 1PPS pulse that nobody sent, none from a 1PPS input already high at a power-up or lock-loss release; `RX_OVERFLOW` counts every frame a full receive FIFO refuses, up to 4,095 waiting in one overload | cases `resets_lock_loss` (3,201 checks), `resets_clk125_pps` (305), `rx_overflow` (1,385), `tb_resets`, `tb_pps_release`, `tb_net`, review cases `overflow-limit` and `overflow-rx-reset` at d719900, `runs/pulse-crossings-01`, `runs/release-and-overflow-01` |
 | Register `dsp_clk` reset | every channel's block that holds the last frame closes as a GAP packet with the transmitted bits, a full block ending exactly at the stop included | cases `resets_dsp_gap` (1,799 checks), `stop_boundary` (1,931) at 5eb5806, scheduler review and boundary cases, `runs/restart-hold-01`, `runs/stop-boundary-01` |
@@ -94,7 +94,7 @@ before 262f4bb an earlier form of the correlative engine.
 | Receive after `clk125_rst` and `rx_rst` | every frame from 8 ns before the release on is received | `make net-rx-reset`, `doc/clocks.rst` |
 | Pin plan | 99 port bits on 115 balls, every bank's VCCIO consistent, accepted and routed by nextpnr | `scripts/check_pins.py`, `runs/wholechip-06` |
 | Routing without the multi-h engines | router2 converges in 60 iterations (it grew again before the congestion fixes), all 20 clock-pair crossings within their bounds | `runs/wholechip-05`, `runs/wholechip-06` |
-| Units alone, a third above their clock | front end 156.8 MHz (133), channelizer 146.7 MHz (133), SOQPSK engine 107.5 MHz (100) at e849ca6, scheduler 101.7 MHz (100) at 792d71e, context port eng_clk 136.0 MHz (100), worst of four seeds | unit pages |
+| Units alone, a third above their clock | front end 156.8 MHz (133), channelizer 146.7 MHz (133), SOQPSK engine 100.2 MHz (100) at e6f2f94 (known issue 12), scheduler 101.7 MHz (100) at 792d71e, context port eng_clk 136.0 MHz (100), worst of four seeds | unit pages |
 | Four-state run | `stamps` to 1.37 ms in Icarus on the flattened RTL: no unknown control output after its own reset and no unknown SRAM word, 1,089 context words stored, 10 PCM packets of all four channels and a time packet after `dsp_rst`, the run without traffic caught; the forced `adc_pdwn` run not finished (known issue 13) | `make tb-icarus` at 708f3bd, `runs/four-state-03` for the method |
 | Planted faults | 5 of 5 caught | `tests/planted_faults.tsv`, `make mutants` |
 | RTL line coverage over the top-level cases | 97.2% (bar 90%, 6,006 of 6,180 lines), every unit above 90% (correlative multi-h engine 96.7%, SOQPSK engine 92.6%) | `make tb-coverage` at dd73b33 (RTL of 29ea16c), `doc/verification.rst` |
@@ -357,6 +357,11 @@ list gives every open item with its cause.
    carriers 500 to 1,000 ppm off miss by up to about 220 ns in their first
    flagged records (known issue 4). Multi-h packets sent with NOLOCK set
    before an acquisition are stamped up to 847 ns off (`multih_clean`).
+   After a `dsp_clk` restart the lock flag is kept while the timing loop
+   meets a new sample phase. In `resets_dsp_gap`, read against 167 ns, the
+   first packet of channel 21 after its second restart is stamped 186 ns
+   early with the flag set (1a1d7f2 and e6f2f94). The loop's pull-in is the
+   likely cause, which was not traced.
 8. **Neighbours of a fade.** The fade changes the ADC's rounding of the summed
    signal, so the words of other channels differ in the last bit in about 7%
    of the frames, and marginal multi-h decisions and timing loops follow. At
@@ -390,7 +395,11 @@ list gives every open item with its cause.
     164 MHz against its 167 MHz target, the network core 131.6 MHz and the
     packetizer 159.3 MHz against 165 MHz; the packetizer's limit is the
     channel table's EBR clock-to-output, because yosys maps DP16KD without its
-    output register.
+    output register. The SOQPSK engine meets its 100 MHz alone on eight
+    seeds, but its worst seed of four fell from 107.5 MHz at e849ca6 to
+    102.77 MHz at 1a1d7f2 and 100.24 MHz at e6f2f94, on the stage-3
+    frequency step in six of the eight seeds at e6f2f94, a path that the
+    changes since e849ca6 did not touch (`runs/soqpsk-flush-age-01`).
 13. **Netlist smoke test and coverage.** The netlist smoke case last ran at
     8b398d3, so it has not run with the correlative multi-h engines. The four-state run passed at 708f3bd, but its
     forced `adc_pdwn` run had not ended after 45 minutes and was stopped. At
