@@ -1,7 +1,8 @@
-// First-bit time of the shared block finalizer: the rule alone and through both engine models
+// First-bit time of the shared block finalizer: the rule alone and through the engine models
 #include "tlmrx/block_finalizer.hpp"
 #include "tlmrx/modulators.hpp"
 #include "tlmrx/multih.hpp"
+#include "tlmrx/multih_correlative.hpp"
 #include "tlmrx/soqpsk.hpp"
 
 #include <algorithm>
@@ -195,11 +196,13 @@ void test_engines() {
 }
 
 // Gap blocks of one sample, cut after each block of a noise-free burst and
-// run from that block's context. In about half of them the timing NCO wraps
-// in the sample without a symbol event, so the flush releases the record's
-// first bit, and its stamp must be as good as a released one's.
-void test_soqpsk_gap_stamps() {
-  const double bit_rate = 1.5e6;
+// run from that block's context. In some of them the timing NCO wraps in the
+// sample without a symbol event, so the flush releases the record's first
+// bit, and its stamp must be as good as a released one's. The event flag is
+// bit 0 of the given context word.
+template <class Demodulator, class Descriptor, class Context>
+void test_gap_stamps(Waveform waveform, double bit_rate, std::uint32_t loop, std::size_t event_word, int wraps,
+                     double limit) {
   const int blocks = 120;
   const int from = 60;
   std::mt19937_64 generator(31);
@@ -210,13 +213,14 @@ void test_soqpsk_gap_stamps() {
   impairments.carrier_offset = 3e3;
   impairments.carrier_phase = 1.0;
   impairments.timing_offset = 0.37 / bit_rate;
-  Modulator modulator(Waveform::SoqpskTg, bit_rate, sent, impairments, kSampleRate);
+  Modulator modulator(waveform, bit_rate, sent, impairments, kSampleRate);
 
-  SoqpskDemodulator demodulator;
-  SoqpskDescriptor descriptor;
-  descriptor.rate = static_cast<std::uint32_t>(std::llround(bit_rate / kSampleRate * 4294967296.0));
-  descriptor.loop = soqpsk_loop(bit_rate);
-  std::vector<SoqpskContext> contexts(1);
+  const double symbol_rate = waveform == Waveform::ArtmCpm ? bit_rate / 2 : bit_rate;
+  Demodulator demodulator;
+  Descriptor descriptor;
+  descriptor.rate = static_cast<std::uint32_t>(std::llround(symbol_rate / kSampleRate * 4294967296.0));
+  descriptor.loop = loop;
+  std::vector<Context> contexts(1);
   std::vector<std::uint64_t> first_words;
   std::vector<std::uint8_t> got;
   std::vector<long> first_index;
@@ -232,7 +236,7 @@ void test_soqpsk_gap_stamps() {
     descriptor.ctx_valid = block > 0;
     descriptor.first = block == 0;
     descriptor.time = 1000000 + static_cast<std::uint64_t>(block) * 1000;
-    SoqpskContext next;
+    Context next;
     std::vector<std::uint64_t> record;
     demodulator.run_block(descriptor, words, contexts.back(), next, record);
     contexts.push_back(next);
@@ -255,20 +259,23 @@ void test_soqpsk_gap_stamps() {
       offset = o;
     }
   }
-  check(best == 0, "SOQPSK-TG gap stamps: burst decoded without error", static_cast<double>(best), 0.0);
+  const char* name = waveform == Waveform::ArtmCpm ? "ARTM CPM" : "SOQPSK-TG";
+  char what[96];
+  std::snprintf(what, sizeof what, "%s %.1f Mb/s gap stamps: burst decoded without error", name, bit_rate / 1e6);
+  check(best == 0, what, static_cast<double>(best), 0.0);
 
   int wrapped = 0, released = 0;
   double worst_wrapped = 0.0, worst_released = 0.0;
   for (int block = from; block + 1 < blocks; block++) {
-    SoqpskDescriptor gap = descriptor;
+    Descriptor gap = descriptor;
     gap.ctx_valid = true;
     gap.first = false;
     gap.gap = true;
     gap.length = 1;
     gap.time = 1000000 + static_cast<std::uint64_t>(block + 1) * 1000;
-    const SoqpskContext& before = contexts[static_cast<std::size_t>(block + 1)];
-    SoqpskDemodulator cut;
-    SoqpskContext after;
+    const Context& before = contexts[static_cast<std::size_t>(block + 1)];
+    Demodulator cut;
+    Context after;
     std::vector<std::uint64_t> record;
     cut.run_block(gap, {first_words[static_cast<std::size_t>(block + 1)]}, before, after, record);
     if (((record[0] >> 17) & 1023) == 0) continue;
@@ -276,8 +283,7 @@ void test_soqpsk_gap_stamps() {
     const long j = first_index[static_cast<std::size_t>(block + 1)] + offset;
     const double error = (static_cast<double>(stamp) - static_cast<double>(gap.time) + (block + 1) * 256 * kTicksPerSample -
                           modulator.bit_time(static_cast<std::size_t>(j)) * 1e7) * 100.0;
-    // Event flag (word 14, bit 0) clear before the sample and set after it
-    if (!(before[14] & 1) && (after[14] & 1)) {
+    if (!(before[event_word] & 1) && (after[event_word] & 1)) {
       wrapped++;
       worst_wrapped = std::max(worst_wrapped, std::fabs(error));
     } else {
@@ -285,11 +291,13 @@ void test_soqpsk_gap_stamps() {
       worst_released = std::max(worst_released, std::fabs(error));
     }
   }
-  check(wrapped >= 10 && worst_wrapped <= 60.0, "SOQPSK-TG gap of one sample that wraps the NCO: worst stamp (ns)",
-        worst_wrapped, 60.0);
-  check(released >= 10 && worst_released <= 60.0, "SOQPSK-TG gap of one sample with an event: worst stamp (ns)",
-        worst_released, 60.0);
-  std::printf("info  gap blocks of one sample: %d wrap the NCO, %d release at an event\n", wrapped, released);
+  std::snprintf(what, sizeof what, "%s %.1f Mb/s gap of one sample that wraps the NCO: worst stamp (ns)", name,
+                bit_rate / 1e6);
+  check(wrapped >= wraps && worst_wrapped <= limit, what, worst_wrapped, limit);
+  std::snprintf(what, sizeof what, "%s %.1f Mb/s gap of one sample, other: worst stamp (ns)", name, bit_rate / 1e6);
+  check(released >= wraps && worst_released <= limit, what, worst_released, limit);
+  std::printf("info  %s %.1f Mb/s gap blocks of one sample: %d wrap the NCO without an event, %d others\n", name,
+              bit_rate / 1e6, wrapped, released);
 }
 
 }  // namespace
@@ -297,7 +305,10 @@ void test_soqpsk_gap_stamps() {
 int main() {
   test_rule();
   test_engines();
-  test_soqpsk_gap_stamps();
+  test_gap_stamps<SoqpskDemodulator, SoqpskDescriptor, SoqpskContext>(Waveform::SoqpskTg, 1.5e6, soqpsk_loop(1.5e6),
+                                                                      14, 10, 60.0);
+  test_gap_stamps<MultihCorrelativeDemodulator, MultihDescriptor, MultihContext>(
+      Waveform::ArtmCpm, 1.5e6, multih_correlative_loop(1.5e6), 41, 5, 100.0);
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
 }

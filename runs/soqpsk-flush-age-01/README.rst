@@ -40,7 +40,10 @@ which wrap the NCO without an event. The mended model against the engine of
 model c00016000``), 600 ns of stamp each. The model test of the block
 finalizer cuts a gap block of one sample after each of 59 blocks of a noise-free
 1.5 Mb/s burst. With the model of 1a1d7f2 the 29 that wrap are stamped up to
-713 ns off, and after the fix every one of the 59 is within 47 ns.
+713 ns off, and after the fix every one of the 59 is within 47 ns. The test
+makes the same cuts of an ARTM CPM burst through the correlative multi-h
+class: 14 wrap, and every stamp is within 47 ns. A copy of the class without
+its ``extra`` places those 14 up to 1,367 ns off and fails the test.
 
 ========================  ========================  ========================
 Test                      1a1d7f2 (9dfff36 case)    e6f2f94
@@ -49,7 +52,7 @@ Test                      1a1d7f2 (9dfff36 case)    e6f2f94
 GAP packet stamp          +614 ns                   +14 ns
 engine bench              47,015 passed             46,498 passed, 0 failed
 model tests               7 pass, 2 known misses    7 pass, 2 known misses
-``test_block_finalizer``  16 passed                 19 passed
+``test_block_finalizer``  16 passed                 22 passed
 ========================  ========================  ========================
 
 ``smoke`` (1,874), ``full_load_short`` (11,221), ``resets_dsp_gap`` (1,799),
@@ -89,7 +92,8 @@ equivalents and one flip-flop more than 1a1d7f2.
 Not checked
 -----------
 
-``make tb-cases`` was not run in full. The multi-h engine's flush was read,
-not run with a wrapping gap block. Whether a gap block's NCO wraps at the top
-level cannot be seen by the testbench, so ``gap_wrap`` depends on the
-carrier's timing at its boundary.
+The multi-h engine's RTL flush was read, not run here with a wrapping gap
+block. Its bench computes the first-bit time of a gap block that released
+nothing with the wrap counted in the same way. Whether a gap block's NCO
+wraps cannot be seen by the top-level testbench, so ``gap_wrap`` depends on
+the carrier's timing at its boundary.
