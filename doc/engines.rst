@@ -516,11 +516,12 @@ model finds every stamp within 47 ns of the transmitted pulse centre at
 (``model/tests/test_block_finalizer.cpp``), so the constant of 2.5 bits holds.
 With a 200 ppm offset at 0.5 Mb/s the mean is -3.8 ns and the worst 53 ns
 at e6f2f94. The same test cuts a gap block of one sample after each of 59
-blocks of a 1.5 Mb/s burst. In 29 of them the NCO wraps in that sample without a symbol
-event, so the flush releases the record's first bit, and every stamp of the
-59, flushed or released, lies within 47 ns. The same cuts of an ARTM CPM burst
-through the correlative multi-h class, whose flush already counted such a
-wrap, give 14 that wrap and every stamp within 47 ns too.
+blocks of a 1.5 Mb/s burst. In 29 of them the NCO wraps in that sample
+without a symbol event, so the flush releases the record's first bit, and
+every stamp of the 59, flushed or released, lies within 47 ns. The same cuts
+of an ARTM CPM burst through the correlative multi-h class, whose flush
+already counted such a wrap, give 14 that wrap and every stamp within 47 ns
+too (d263f9c).
 
 Reset
 ~~~~~
