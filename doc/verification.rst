@@ -946,9 +946,10 @@ stream, no board model reported an error, every packet of either waveform
 equals the chain model's record (count, bits and flags), and no block is late
 or dropped. Twenty cases pass. The other 18 and the neighbour comparison fail
 as ``tests/known_failures.txt`` lists them, so the run ends with no failure
-outside the list and no unexpected pass. ``gap_wrap`` came later and was run
-alone at e6f2f94, with ``smoke``, ``full_load_short`` and the cases with
-stops, resets and flushes, which gave the counts below there too. The table gives the checks of each
+outside the list and no unexpected pass. At 0c29b60, whose SOQPSK engine
+counts a wrap in the block's last sample in a flushed record's first-bit age
+(e6f2f94), ``make tb-cases TB_JOBS=3`` gave the same counts, and
+``gap_wrap``, which came with that change, passes as the 21st case. The table gives the checks of each
 case and what failed. A channel that is "never found" has no packet that
 matches the transmitted bits anywhere, and one that "never acquires" never
 holds its lock flag for four records in a row.

@@ -60,7 +60,16 @@ model tests               7 pass, 2 known misses    7 pass, 2 known misses
 and ``waveform_change_burst`` (2,874 and 2), ``full_load_reset`` (20,083 and
 1), ``clock_loss`` (11,531 and 1) and ``clock_loss_long`` (3,977 and 2) fail
 their listed checks. Their outputs are the same line for line, so none of
-their gap or flush blocks had the fault.
+their gap or flush blocks had the fault. ``make tb-cases TB_JOBS=3`` at
+0c29b60 (12.5 minutes) then gave every case the counts of 262f4bb in
+``doc/verification.rst``, ``gap_wrap`` passing as the 21st case, with the
+18 listed misses and the neighbour comparison failing as listed. ``make
+lint`` and ``make docs-check`` pass, and ``make mutants`` catches 5 of 5
+planted faults, the one in the SOQPSK engine with ``make unit-soqpsk``.
+``make synth pack`` at 0c29b60 gives the whole design 91,472 LUT equivalents
+(91,354 at 262f4bb) and 101,098 logic cells after packing (100,924), with
+the three SOQPSK engines at 5,967 to 6,002 LUT equivalents. Both stay known
+misses.
 
 Engine alone
 ------------

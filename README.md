@@ -64,8 +64,10 @@ not kept; `runs/` holds their records. Since 7d222ad both multi-h engines of
 the top are the correlative engine of `rtl/multih_correlative/`, and the
 chain model runs its class. Rows that concern the multi-h engines or the
 whole design come from `.ci/run`, `make tb-cases` and
-`make multih-correlative-engine-timing` at 262f4bb; commits after 262f4bb
-change documents only. The other rows name their own commit, and those
+`make multih-correlative-engine-timing` at 262f4bb. Of the commits after
+262f4bb only e6f2f94 changes the design, the SOQPSK engine's first-bit age of
+a flushed record, and `make tb-cases` at 0c29b60 gave every case's counts of
+262f4bb, with the new case `gap_wrap` passing. The other rows name their own commit, and those
 before 7d222ad had the earlier 16-state multi-h engine in the top, those
 before 262f4bb an earlier form of the correlative engine.
 
@@ -77,7 +79,7 @@ before 262f4bb an earlier form of the correlative engine.
 | Image rejection measured at the receiver's channelizer output | 50.4 and 51.4 dB | top-level cases `image_pairs`, `image_single`, `doc/verification.rst` |
 | Channelizer prototype alias rejection | 78.9 dB, ripple 0.007 dB | `scripts/design_prototype.py` |
 | RTL against the model at unit boundaries | front end, channelizer, buffers and scheduler, SOQPSK engine, context port, packetizer: word for word, with stalls, gaps, cancels and resets; the multi-h engine likewise in its directed, stress, search, acquire, acquire-slow, restart, swap, arrival, ppm and throughput cases (known issue 4) | unit testbenches in `tb/unit` |
-| Whole receiver against the chain model | every channelizer word and every packet of both waveforms in every top-level case equal to the model, clock stops and domain resets included | `make tb-cases` at 262f4bb, `doc/verification.rst` |
+| Whole receiver against the chain model | every channelizer word and every packet of both waveforms in every top-level case equal to the model, clock stops and domain resets included | `make tb-cases` at 262f4bb and 0c29b60, `doc/verification.rst` |
 | SOQPSK-TG decoded bits | equal to the transmitted bits after acquisition (differential code, `doc/waveforms.rst`); at full load every SOQPSK-TG packet found in the transmitted bits is error-free, and the remaining SOQPSK-TG misses are slow acquisitions (known issue 5) | `doc/verification.rst` |
 | SOQPSK-TG detector loss against the full-state reference | 0.55 dB at 1e-5 with ideal sync, 0.76 dB with loops at 1.5 Mb/s, before the differential decoder, which adds about 0.4 dB; the per-band loop words add at most 0.07 dB | `runs/ber/README.rst` at 1b7a416, `doc/engines.rst` |
 | Full load, 16 multi-h and 16 SOQPSK-TG carriers at 1.5 Mb/s | no late or dropped block, worst pin to wire 256.5 us (limit 1 ms; 304.7 us over every case), SRAM traffic 2.364 Gb/s at 99.2 to 99.3% bus efficiency (limit 3.15 Gb/s) | cases `full_load`, `sram_load` at 262f4bb, `doc/verification.rst`, `doc/budgets.rst` |
@@ -123,7 +125,9 @@ list gives every open item with its cause.
    cells, 120.7% of the 83,640 on the LFE5U-85F, and synthesis counts
    91,354 LUT equivalents, 109.2% of the device's LUTs, and all 156
    multipliers (`.ci/run` at 262f4bb, `synth-fit` and `pack-fit` in
-   `tests/known_failures.txt`). Each correlative multi-h engine takes about
+   `tests/known_failures.txt`). At 0c29b60, after the SOQPSK engine's flush
+   age change, `make synth pack` gives 91,472 LUT equivalents (109.4%) and
+   101,098 logic cells (120.9%). Each correlative multi-h engine takes about
    23,300 LUT equivalents against the 12,000 that the device leaves it and
    an estimate of 7,500 LUTs (23,350 and 23,289); its trellis unit alone is
    11,319 at 1837ec3, and no organization of the class's 64-state
