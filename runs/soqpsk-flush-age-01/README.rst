@@ -37,7 +37,9 @@ ten placed packets lie between -53 and +80 ns.
 The engine bench gained three gap blocks of one sample on channel 0, two of
 which wrap the NCO without an event. The mended model against the engine of
 1a1d7f2 fails four record words there (``chan 0 block 10 word 2: rtl c0001f000
-model c00016000``), 600 ns of stamp each. The model test of the block
+model c00016000``), 600 ns of stamp each. Blocks 10 and 12 are the ones that
+wrap. A copy of the bench with its gap blocks at 8, 9 and 11, none of which
+wraps, fails the bench's count of wrapping gap blocks. The model test of the block
 finalizer cuts a gap block of one sample after each of 59 blocks of a noise-free
 1.5 Mb/s burst. With the model of 1a1d7f2 the 29 that wrap are stamped up to
 713 ns off, and after the fix every one of the 59 is within 47 ns. The test
