@@ -34,14 +34,15 @@ run, on the RTL and model of 1a1d7f2::
 After the fix the GAP packet is stamped 14 ns late, and the channel's other
 ten placed packets lie between -53 and +80 ns.
 
-The engine bench gained three gap blocks of one sample on channel 0, two of
-which wrap the NCO without an event. The mended model against the engine of
-1a1d7f2 fails four record words there (``chan 0 block 10 word 2: rtl c0001f000
-model c00016000``), 600 ns of stamp each. Blocks 10 and 12 are the ones that
-wrap. A copy of the bench with its gap blocks at 8, 9 and 11, none of which
-wraps, fails the bench's count of wrapping gap blocks. The model test of the block
-finalizer cuts a gap block of one sample after each of 59 blocks of a noise-free
-1.5 Mb/s burst. With the model of 1a1d7f2 the 29 that wrap are stamped up to
+The engine bench gained gap blocks of one sample as blocks 8, 10 and 12 of
+channel 0, and the last two wrap the NCO without an event. The mended model
+against the engine of 1a1d7f2 fails four record words there (``chan 0 block
+10 word 2: rtl c0001f000 model c00016000``), 600 ns of stamp each. A copy of
+the bench with its gap blocks at 8, 9 and 11, none of which wraps, fails the
+bench's count of wrapping gap blocks.
+
+The model test of the block finalizer cuts a gap block of one sample after
+each of 59 blocks of a noise-free 1.5 Mb/s burst. With the model of 1a1d7f2 the 29 that wrap are stamped up to
 713 ns off, and after the fix every one of the 59 is within 47 ns. The test
 makes the same cuts of an ARTM CPM burst through the correlative multi-h
 class: 14 wrap, and every stamp is within 47 ns. A copy of the class without
@@ -89,13 +90,15 @@ e6f2f94     4,112       822         5,741       100.24, 104.21,         107.94, 
 ==========  ==========  ==========  ==========  ======================  ======================
 
 Every seed meets the 100 MHz target, but the worst seed is below the 107.5 MHz
-of e849ca6 on both commits, so the engine changes since e849ca6 already lost
-that margin before the fix. On e6f2f94 the worst path of seeds 1 to 5 and 8
+of e849ca6 on both commits. How much of that comes from the engine changes
+since e849ca6 and how much from placement was not separated. Over the eight
+seeds the mean falls from 110.0 MHz at 1a1d7f2 to 105.5 MHz at e6f2f94. On
+e6f2f94 the worst path of seeds 1 to 5 and 8
 is the stage-3 frequency step, from ``s3_valid_copy[1]`` through the gain
 code, the lock gate and the 32-bit frequency adder into ``s4_frequency_step``
 (seed 1: 9.98 ns, 3.79 ns of it logic). The same path is the worst of seed 4
-on 1a1d7f2 (8.61 ns, 3.71 ns logic). The fix does not touch it, and the
-longer routing is placement. The other worst paths are the branch metrics
+on 1a1d7f2 (8.61 ns, 3.71 ns logic). The fix does not touch it, and its
+logic delay is the same, so the longer routing comes from placement. The other worst paths are the branch metrics
 into the ring (seed 6) and the stage-2 middle sample (seed 7), as on
 1a1d7f2. The flush age itself is on no worst path. Synthesis gives 31 LUT
 equivalents and one flip-flop more than 1a1d7f2.

@@ -411,9 +411,11 @@ list gives every open item with its cause.
     channel table's EBR clock-to-output, because yosys maps DP16KD without its
     output register. The SOQPSK engine meets its 100 MHz alone on eight
     seeds, but its worst seed of four fell from 107.5 MHz at e849ca6 to
-    102.77 MHz at 1a1d7f2 and 100.24 MHz at e6f2f94, on the stage-3
-    frequency step in six of the eight seeds at e6f2f94, a path that the
-    changes since e849ca6 did not touch (`runs/soqpsk-flush-age-01`).
+    102.77 MHz at 1a1d7f2 and 100.24 MHz at e6f2f94, and the mean of eight
+    seeds from 110.0 to 105.5 MHz with the flush change of e6f2f94. Its
+    worst path in six of those seeds is the stage-3 frequency step, which
+    no change since e849ca6 touched, with the same logic delay and longer
+    routing (`runs/soqpsk-flush-age-01`).
 13. **Netlist smoke test and coverage.** The netlist smoke case last ran at
     8b398d3, so it has not run with the correlative multi-h engines. The four-state run passed at 708f3bd, but its
     forced `adc_pdwn` run had not ended after 45 minutes and was stopped. At
