@@ -899,7 +899,7 @@ module soqpsk_engine
     emit_count  <= emit_ring ? p4.count : flush_count;
     emit_first  <= emit_ring ? !p4.have_first : !flush_have_first;
     emit_bit    <= emit_ring ? s4_release ^ p4.st.decision2 : flush_bit ^ flush_decision2;
-    emit_age    <= emit_ring ? 6'(DECISION_DELAY) : flush_pending - 6'(!flush_wrap);
+    emit_age    <= emit_ring ? 6'(DECISION_DELAY) : flush_pending - 6'd1 + 6'(flush_wrap);
     emit_timing <= emit_ring ? p4.st.timing : cap_timing;
     emit_index  <= emit_ring ? p4.index : cap_length;
   end
