@@ -560,14 +560,15 @@ Fmax, seeds 1 to 4  107.9, 107.6,  106.2, 113.8,  108.6, 110.4,  107.5, 113.1,  
                     101.8, 106.7   104.1, 110.2   110.0, 104.9   112.2, 111.7
 ==================  =============  =============  =============  =============  ===================
 
-Later changes were timed at 1a1d7f2 and at e6f2f94, which adds the flush age
-of a wrap in the block's last sample. Synthesis gives 5,949 and 5,980 LUT
-equivalents (4,085 and 4,112 LUT4, 820 and 822 CCU2C) and 5,740 and 5,741
+Later changes were timed at 1a1d7f2 and at e5071cb, which counts a wrap in
+the block's last sample in a flushed age. Synthesis gives 5,949 and 5,989
+LUT equivalents (4,085 and 4,121 LUT4, 820 and 822 CCU2C) and 5,740 and 5,741
 flip-flops. Seeds 1 to 4 reach 108.74, 102.77, 111.46 and 116.17 MHz at
-1a1d7f2 and 100.24, 104.21, 102.86 and 106.27 MHz at e6f2f94. At e6f2f94 the
-worst path of seeds 1 to 4 is the stage-3 frequency step, from the valid copy
+1a1d7f2 and 108.47, 112.85, 103.54 and 108.80 MHz at e5071cb. The worst path
+of most seeds at e5071cb is the stage-3 frequency step, from the valid copy
 through the gain code, the lock gate and the frequency adder, which none of
-the changes since e849ca6 touched (``runs/soqpsk-flush-age-01``).
+the changes since e849ca6 touched. Two other forms of the same age moved the
+mean of eight seeds down by up to 4.5 MHz (``runs/soqpsk-flush-age-01``).
 
 The engine takes 5,999 LUT equivalents at e849ca6, 20% over the estimate. The band of
 the normalization shift added 96 of them and 36 flip-flops to 0f0434e.

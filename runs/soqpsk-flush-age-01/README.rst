@@ -15,7 +15,8 @@ model.
 
 The fix adds one to every flushed age when the last sample wrapped. The model
 adds ``s.event``, and the engine captures the event flag with the flush fields
-(``flush_wrap``) and sends ``flush_pending - !flush_wrap`` as the age. The
+(``flush_wrap``) and sends ``flush_pending - 1 + flush_wrap`` as the age
+(e5071cb, first written as ``flush_pending - !flush_wrap`` in e6f2f94). The
 multi-h engine already counts such a wrap (``extra`` in the class's ``end()``,
 ``cap_event`` in ``flush_age`` of the engine), as the 16-state model did, so
 it was left alone.
@@ -66,7 +67,9 @@ their listed checks. Their outputs are the same line for line, so none of
 their gap or flush blocks had the fault. ``make tb-cases TB_JOBS=3`` at
 0c29b60 (12.5 minutes) then gave every case the counts of 262f4bb in
 ``doc/verification.rst``, ``gap_wrap`` passing as the 21st case, with the
-18 listed misses and the neighbour comparison failing as listed. ``make
+18 listed misses and the neighbour comparison failing as listed. At
+e5071cb the engine bench and the ten cases named above give the same output
+as at e6f2f94. ``make
 lint`` and ``make docs-check`` pass, and ``make mutants`` catches 5 of 5
 planted faults, the one in the SOQPSK engine with ``make unit-soqpsk``.
 ``make synth pack`` at 0c29b60 gives the whole design 91,472 LUT equivalents
@@ -77,31 +80,44 @@ misses.
 Engine alone
 ------------
 
-``make soqpsk-timing`` and seeds 5 to 8 of the same script, on 1a1d7f2 and on
-e6f2f94:
+``make soqpsk-timing`` and seeds 5 to 8 of the same script, on 1a1d7f2, on
+e6f2f94 and on e5071cb, which writes the same age as ``flush_pending - 1 +
+flush_wrap``. A third form, a copy of e6f2f94 whose age sits in its own
+register, captured as the pending count less one plus the flag and counted
+down with each flushed bit (4,116 LUT4, 824 CCU2C, 5,746 flip-flops), was
+timed too and not kept:
 
 ==========  ==========  ==========  ==========  ======================  ======================
-Commit      LUT4        CCU2C       Flip-flops  Seeds 1-4 (MHz)         Seeds 5-8 (MHz)
+Form        LUT4        CCU2C       Flip-flops  Seeds 1-4 (MHz)         Seeds 5-8 (MHz)
 ==========  ==========  ==========  ==========  ======================  ======================
 1a1d7f2     4,085       820         5,740       108.74, 102.77,         112.42, 105.98,
                                                 111.46, 116.17          112.36, 109.75
 e6f2f94     4,112       822         5,741       100.24, 104.21,         107.94, 110.74,
                                                 102.86, 106.27          108.94, 102.91
+own         4,116       824         5,746       95.65, 108.70,          109.16, 108.23,
+register                                        109.53, 107.60          98.68, 111.54
+e5071cb     4,121       822         5,741       108.47, 112.85,         113.88, 113.44,
+                                                103.54, 108.80          108.89, 108.90
 ==========  ==========  ==========  ==========  ======================  ======================
 
-Every seed meets the 100 MHz target, but the worst seed is below the 107.5 MHz
-of e849ca6 on both commits. How much of that comes from the engine changes
-since e849ca6 and how much from placement was not separated. Over the eight
-seeds the mean falls from 110.0 MHz at 1a1d7f2 to 105.5 MHz at e6f2f94. On
-e6f2f94 the worst path of seeds 1 to 5 and 8
-is the stage-3 frequency step, from ``s3_valid_copy[1]`` through the gain
-code, the lock gate and the 32-bit frequency adder into ``s4_frequency_step``
-(seed 1: 9.98 ns, 3.79 ns of it logic). The same path is the worst of seed 4
-on 1a1d7f2 (8.61 ns, 3.71 ns logic). The fix does not touch it, and its
-logic delay is the same, so the longer routing comes from placement. The other worst paths are the branch metrics
-into the ring (seed 6) and the stage-2 middle sample (seed 7), as on
-1a1d7f2. The flush age itself is on no worst path. Synthesis gives 31 LUT
-equivalents and one flip-flop more than 1a1d7f2.
+The three forms compute the same age, and none of them puts the age on a
+worst path. They move the rest of the netlist, and with it the placement,
+so the mean of eight seeds goes from 110.0 MHz at 1a1d7f2 to 105.5 MHz with
+the form of e6f2f94, 106.1 MHz with its own register (two seeds below the
+100 MHz target) and 109.9 MHz at e5071cb, which was kept. At e5071cb the
+worst seed of four is 103.54 MHz, above the 102.77 MHz of 1a1d7f2 but below
+the 107.5 MHz of e849ca6. How much of that loss comes from the engine
+changes since e849ca6 and how much from placement was not separated.
+
+The stage-3 frequency step is the worst path of five of the eight seeds at
+e5071cb (seeds 1, 2, 4, 6 and 7) and of six at e6f2f94. It runs from
+``s3_valid_copy[1]`` (or the ring's gain word) through the gain code, the
+lock gate and the 32-bit frequency adder into ``s4_frequency_step``, 3.1 to
+3.8 ns of logic and 5.5 to 6.8 ns of routing, and no change since e849ca6
+touched it. It is the worst path of seed 4 on 1a1d7f2 as well (8.61 ns,
+3.71 ns of logic). The other worst paths are the stage-2 middle sample from
+the ring (seeds 3 and 8) and the branch metrics into the ring (seed 5), as
+on 1a1d7f2.
 
 Not checked
 -----------
