@@ -810,6 +810,12 @@ checker self-test          clean synthetic captures, one with an ADC clock      
                            both channels close their block with one GAP packet
                            of the transmitted bits and restart without held
                            decisions
+``gap_wrap``               one SOQPSK-TG carrier in channel 30, with the ADC     stamps, gap flush
+                           clock stopping at the end of the stimulus one frame
+                           after the channel's block boundary, so its GAP
+                           block holds one sample, in which the timing NCO
+                           wraps without a symbol event. Every placed stamp,
+                           the GAP packet's included, within 167 ns
 ``full_load_reset``        ``full_load_short``'s 32 carriers with ``dsp_rst``    resets in the
                            written twice in mid-traffic. The ``dsp_clk``         requirements, restart
                            windows answer status 2 at 5 and 15 us after the      hold
@@ -958,6 +964,7 @@ Case                       Passed  Failed  What failed
 ``full_load_reset``        19,848  1       1 wrong bit of 16 in the first packet of SOQPSK-TG
                                            channel 13 after the first restart
 ``full_load_short``        11,221  0
+``gap_wrap``               543     0
 ``image_pairs``            2,049   2       2 and 4 bit errors of multi-h channels 1 and 30 in
                                            packets not compared after acquisition
 ``image_single``           1,098   1       6 bit errors of multi-h channel 1 in a packet not
