@@ -52,20 +52,21 @@ tried in the model, the one built, the same with the product's rounding
 centred (``(2 n + 1) r >> 6``) and one with two more normalized bits
 (13 bits, ``>> 7``), which is the closest to the old values:
 
-=====================================  ========  ========  ========  ========
-Lock checks, failed of run             1a1d7f2   built     centred   13 bits
-=====================================  ========  ========  ========  ========
-model test, checks passed of 161       135       141       136       132
-transmitted, of 960 (noise-free)       39        34        34        41
-fade, of 32                            4         7         7         8
-ber14, of 32                           2         3         4         3
-arrival, of 960                        492       491       494       493
-between, of 960                        31        27        25        31
-noisy, of 720                          125       117       125       115
-lines with a flagged wrong bit         35        32        29        34
-fade, of 512 (256 seeds)               114       116       108       not run
-ber14, of 512 (256 seeds)              39        43        41        not run
-=====================================  ========  ========  ========  ========
+=========================================  ========  ========  ========  ========
+Check                                      1a1d7f2   built     centred   13 bits
+=========================================  ========  ========  ========  ========
+model test, checks passed of 161           135       141       136       132
+lock checks, failed runs: transmitted,     39        34        34        41
+of 960 (noise-free)
+fade, of 32                                4         7         7         8
+ber14, of 32                               2         3         4         3
+arrival, of 960                            492       491       494       493
+between, of 960                            31        27        25        31
+noisy, of 720                              125       117       125       115
+failed runs with a flagged wrong bit       35        32        29        34
+fade, of 512 (256 seeds)                   114       116       108       not run
+ber14, of 512 (256 seeds)                  39        43        41        not run
+=========================================  ========  ========  ========  ========
 
 Even the 13-bit form, whose scaled values differ from the old ones by one
 step at most, moves as many outcomes as the others, so the
@@ -105,27 +106,27 @@ Some lines::
     part         LUT4  CCU2C   DPR  EBR  MULT  LUT eq.
     trellis      7539   1198   113   12    22    10387
     acquire-slow seed 1: 270048 passed, 0 failed
-    pass the engine bench fails on a slow test blind to the spread read now: FAIL clock 205922: channel 1 block 49
+    pass the engine bench fails on a slow test blind to the spread read now: FAIL clock 205922: channel 1 block 49 (slot 1, ...
     SAT proof finished - no model found: SUCCESS!
       FAIL TRELLIS_COMB     98562 of  83640  117.8%
-    FAIL multih_clean: ... channel 2 acquires within 1228 bits: four locked records in a row only from bit 1568
+    FAIL  channel 2 acquires within 1228 bits: four locked records in a row only from bit 1568, 1568 bits after the start
 
 Results
 -------
 
-================================  ==================  ==================  ==================
-Engine alone, synthesis           1a1d7f2             8e6e745             6303cfc
-================================  ==================  ==================  ==================
-LUT equivalents                   23,490              22,661              22,438
-LUT4, CCU2C, TRELLIS_DPR16X4      14,684, 3,297, 553  14,107, 3,169, 554  13,970, 3,126, 554
-flip-flops                        16,675              16,404              16,404
-EBR, multipliers                  40, 44              40, 44              40, 44
-trellis unit alone                11,393              not run             10,387
-ring, close module, control       4,788, 4,277, 4,002 not run             4,788, 4,277, 4,002
-MHz alone, seeds 1 to 4           85.59, 94.09,       not run             90.05, 90.36,
-                                  89.99, 94.96                            82.80, 94.68
-logic cells after packing         not recorded        not run             24,966
-================================  ==================  ==================  ==================
+================================  ====================  ====================  ====================
+Engine alone, synthesis           1a1d7f2               8e6e745               6303cfc
+================================  ====================  ====================  ====================
+LUT equivalents                   23,490                22,661                22,438
+LUT4, CCU2C, TRELLIS_DPR16X4      14,684, 3,297, 553    14,107, 3,169, 554    13,970, 3,126, 554
+flip-flops                        16,675                16,404                16,404
+EBR, multipliers                  40, 44                40, 44                40, 44
+trellis unit alone                11,393                not run               10,387
+ring, close module, control       4,788, 4,277, 4,002   not run               4,788, 4,277, 4,002
+MHz alone, seeds 1 to 4           85.59, 94.09,         not run               90.05, 90.36,
+                                  89.99, 94.96                                82.80, 94.68
+logic cells after packing         not recorded          not run               24,966
+================================  ====================  ====================  ====================
 
 ===============================  ==================  ==================
 Whole design (make synth pack)   262f4bb (.ci/run)   6303cfc
