@@ -898,8 +898,8 @@ cases no block is late at full load (16 multi-h and 16 SOQPSK-TG channels at
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-In the whole-design synthesis at 6303cfc (``scripts/unit_area.py``) each
-engine takes 22,287 to 22,299 LUT equivalents, 16,408 to 16,409 flip-flops,
+In the whole-design synthesis at 64311de (``scripts/unit_area.py``) each
+engine takes 22,240 to 22,306 LUT equivalents, 16,408 to 16,409 flip-flops,
 40 EBR and 44 multipliers, against the 12,000 LUT equivalents, 46 EBR and 44
 multipliers that the device leaves each engine and the requirements' estimate
 of 7,500 LUTs. The trellis unit alone is 10,387 of them. Timed alone

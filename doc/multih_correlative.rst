@@ -32,9 +32,9 @@ engine may take, and alone it reached 104.8 to 110.0 MHz against 100 MHz at
 computes exactly what the class computes, and its organization is about as
 small as that arithmetic allows at one step every eight clocks, so the
 engine needs a cheaper detector arithmetic before it fits the device
-(Trellis unit, Sizes). With both engines the whole design takes 89,234 LUT
-equivalents in synthesis and 98,562 logic cells after packing (117.8% of the
-device) at 6303cfc (``make synth pack``).
+(Trellis unit, Sizes). With both engines the whole design takes 89,227 LUT
+equivalents in synthesis and 98,613 logic cells after packing (117.9% of the
+device) at 64311de (``make test``).
 
 Budget
 ------

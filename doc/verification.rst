@@ -940,11 +940,13 @@ Results
 Every case was run by ``make tb-cases TB_JOBS=3`` at commit 8e6e745, in
 Verilator on the receiver top with both correlative multi-h engines built,
 whose differential trellis scales the 11-bit normalization since that commit
-(``runs/multih-correlative-area-03``). In every case
+(``runs/multih-correlative-area-03``), and again at 64311de, which adds the
+SOQPSK-TG flush age of e6f2f94 and the case ``gap_wrap``. Both runs give
+every case the same counts, and ``gap_wrap`` passes. In every case
 the channelizer words equal the model's in every start of the ``dsp_clk``
 stream, no board model reported an error, every packet of either waveform
 equals the chain model's record (count, bits and flags), and no block is late
-or dropped. Twenty-two cases pass. The other 16 and the neighbour comparison
+or dropped. Twenty-three cases pass. The other 16 and the neighbour comparison
 fail as ``tests/known_failures.txt`` lists them, so the run ends with no failure
 outside the list and no unexpected pass. The table gives the checks of each
 case and what failed. A channel that is "never found" has no packet that

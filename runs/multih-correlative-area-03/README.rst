@@ -128,14 +128,22 @@ MHz alone, seeds 1 to 4           85.59, 94.09,         not run               90
 logic cells after packing         not recorded          not run               24,966
 ================================  ====================  ====================  ====================
 
-===============================  ==================  ==================
-Whole design (make synth pack)   262f4bb (.ci/run)   6303cfc
-===============================  ==================  ==================
-LUT equivalents, synthesis       91,354 (109.2%)     89,234 (106.7%)
-multi-h engines                  23,350, 23,289      22,299, 22,287
-logic cells after packing        100,924 (120.7%)    98,562 (117.8%)
-cells over the device            17,284              14,922
-===============================  ==================  ==================
+============================  ==================  ==================  ==================  ==================
+Whole design                  262f4bb             0c29b60 (main)      6303cfc             64311de
+============================  ==================  ==================  ==================  ==================
+run                           .ci/run             make synth pack     make synth pack     make test
+LUT equivalents, synthesis    91,354 (109.2%)     91,472 (109.4%)     89,234 (106.7%)     89,227 (106.7%)
+multi-h engines               23,350, 23,289      not recorded        22,299, 22,287      22,306, 22,240
+logic cells after packing     100,924 (120.7%)    101,098 (120.9%)    98,562 (117.8%)     98,613 (117.9%)
+cells over the device         17,284              17,458              14,922              14,973
+============================  ==================  ==================  ==================  ==================
+
+64311de is 6303cfc with main's SOQPSK-TG flush age (e6f2f94, e5071cb)
+merged. Its multi-h engine RTL and class are those of 6303cfc. ``make test``
+there (three jobs, 13.3 min) passed every stage: lint, model tests (7 pass,
+the two multi-h detectors' known misses), unit benches, ``smoke`` and
+``full_load_short``, synthesis, pack and fit with their known misses,
+constraint, flow and document checks, and 5 of 5 planted faults.
 
 ``make multih-correlative-engine-timing`` at 6303cfc gives 90.05, 90.36,
 82.80 and 94.68 MHz on seeds 1 to 4 against 100 MHz. Seed 1 ends on the
@@ -177,9 +185,22 @@ Measured and not built
 What failed or was not run
 --------------------------
 
-Neither target is met: the design needs 117.8% of the logic cells against
-100%, and the 106.0% of the earlier engine is not reached either. The whole
-design was not placed or routed, because it does not fit, so the release
-place and route did not run. ``multih_clean`` got worse, as above. The
-top-level cases ran at 8e6e745, not at 6303cfc, whose RTL the engine bench
-shows equal to 8e6e745's in every case.
+Neither target is met. The design needs 117.9% of the logic cells against
+100%, and the 106.0% of the earlier engine is not reached either, so the
+``synth-fit`` and ``pack-fit`` misses stay listed and the release place and
+route was not run. The engine alone stays below 100 MHz on every seed, and
+its worst seed (82.80 MHz) is below both the 85.59 MHz of 262f4bb and the
+87.6 MHz of the earlier engine. ``multih_clean``, ``clock_loss_long`` and
+``neighbours_fade`` got worse in the top-level cases, as above, and stay
+listed; ``make tb-cases`` at 64311de gives every case the counts of
+8e6e745, with ``gap_wrap`` passing.
+
+The class's other figures were not all run again. The loss rows of
+``runs/multih-reduced-state-01`` and ``runs/ber/multih_detector.txt`` were
+not rerun, only the three tracking points above, and
+``runs/ber/multih_correlative_checks.txt`` and
+``runs/ber/multih_detector_acquisition.txt`` keep the figures of the class
+before 8e6e745 (the runs here went to the build folder). The centred and
+13-bit forms were measured in the model only, the 6 dB statistics of
+``runs/multih-correlative-flag-04`` were not repeated, and why single
+top-level channels moved was not traced.

@@ -63,12 +63,12 @@ Figures come from the commit and run named with each. The runs themselves are
 not kept; `runs/` holds their records. Since 7d222ad both multi-h engines of
 the top are the correlative engine of `rtl/multih_correlative/`, and the
 chain model runs its class. Rows that concern the multi-h engines or the
-whole design come from `make tb-cases` at 8e6e745 and from `make synth
-pack` and `make multih-correlative-engine-timing` at 6303cfc, whose engine
-computes exactly what that of 8e6e745 does; commits after 6303cfc change
-documents only. The other rows name their own commit, and those before
-7d222ad had the earlier 16-state multi-h engine in the top, those before
-8e6e745 a class whose differential trellis scaled the raw correlations.
+whole design come from `make test` and `make tb-cases` at 64311de and from
+`make multih-correlative-engine-timing` at 6303cfc, whose multi-h engine is
+that of 64311de; commits after 64311de change documents only. The other rows
+name their own commit, and those before 7d222ad had the earlier 16-state
+multi-h engine in the top, those before 8e6e745 a class whose differential
+trellis scaled the raw correlations.
 
 ### Met
 
@@ -78,7 +78,7 @@ documents only. The other rows name their own commit, and those before
 | Image rejection measured at the receiver's channelizer output | 50.4 and 51.4 dB | top-level cases `image_pairs`, `image_single`, `doc/verification.rst` |
 | Channelizer prototype alias rejection | 78.9 dB, ripple 0.007 dB | `scripts/design_prototype.py` |
 | RTL against the model at unit boundaries | front end, channelizer, buffers and scheduler, SOQPSK engine, context port, packetizer: word for word, with stalls, gaps, cancels and resets; the multi-h engine likewise in its directed, stress, search, acquire, acquire-slow, restart, swap, arrival, ppm and throughput cases (known issue 4) | unit testbenches in `tb/unit` |
-| Whole receiver against the chain model | every channelizer word and every packet of both waveforms in every top-level case equal to the model, clock stops and domain resets included | `make tb-cases` at 8e6e745, `doc/verification.rst` |
+| Whole receiver against the chain model | every channelizer word and every packet of both waveforms in every top-level case equal to the model, clock stops and domain resets included | `make tb-cases` at 8e6e745 and 64311de, `doc/verification.rst` |
 | SOQPSK-TG decoded bits | equal to the transmitted bits after acquisition (differential code, `doc/waveforms.rst`); at full load every SOQPSK-TG packet found in the transmitted bits is error-free, and the remaining SOQPSK-TG misses are slow acquisitions (known issue 5) | `doc/verification.rst` |
 | SOQPSK-TG detector loss against the full-state reference | 0.55 dB at 1e-5 with ideal sync, 0.76 dB with loops at 1.5 Mb/s, before the differential decoder, which adds about 0.4 dB; the per-band loop words add at most 0.07 dB | `runs/ber/README.rst` at 1b7a416, `doc/engines.rst` |
 | Full load, 16 multi-h and 16 SOQPSK-TG carriers at 1.5 Mb/s | no late or dropped block, worst pin to wire 260.9 us (limit 1 ms; 307.0 us over every case), SRAM traffic 2.364 Gb/s at 99.2% bus efficiency (limit 3.15 Gb/s) | cases `full_load`, `sram_load` at 8e6e745, `doc/verification.rst`, `doc/budgets.rst` |
@@ -104,7 +104,7 @@ documents only. The other rows name their own commit, and those before
 
 ### Open
 
-The whole design with both correlative multi-h engines needs 117.8% of
+The whole design with both correlative multi-h engines needs 117.9% of
 the device's logic cells after packing, so it can't be placed, and no clock
 has been met on the whole chip. The multi-h engine is nearly twice its area
 budget and below its 100 MHz target alone (82.80 to 94.68 MHz on four seeds, one of them below
@@ -121,13 +121,13 @@ list gives every open item with its cause.
 
 ## Known issues
 
-1. **Device fit.** After packing, the whole design needs 98,562 logic
-   cells, 117.8% of the 83,640 on the LFE5U-85F, and synthesis counts
-   89,234 LUT equivalents, 106.7% of the device's LUTs, and all 156
-   multipliers (`make synth pack` at 6303cfc, `synth-fit` and `pack-fit` in
+1. **Device fit.** After packing, the whole design needs 98,613 logic
+   cells, 117.9% of the 83,640 on the LFE5U-85F, and synthesis counts
+   89,227 LUT equivalents, 106.7% of the device's LUTs, and all 156
+   multipliers (`make test` at 64311de, `synth-fit` and `pack-fit` in
    `tests/known_failures.txt`). Each correlative multi-h engine takes about
    22,300 LUT equivalents against the 12,000 that the device leaves it and
-   an estimate of 7,500 LUTs (22,299 and 22,287); its trellis unit alone is
+   an estimate of 7,500 LUTs (22,306 and 22,240); its trellis unit alone is
    10,387, and no organization of the class's 64-state arithmetic that we
    found meets the unit's 6,000 (known issue 4). Two area passes over the
    engine that keep its arithmetic saved about 1,240 and 1,850 LUT
@@ -138,7 +138,7 @@ list gives every open item with its cause.
    instead of the raw correlation (8e6e745), which took 829 out of each
    engine, and the pattern sizes take the signs as added ones (223 more,
    exact), so an engine alone fell from 23,490 to 22,438 and the design from
-   120.7% (262f4bb) to 117.8% of the logic cells
+   120.9% (0c29b60 on main) to 117.9% of the logic cells
    (`runs/multih-correlative-area-03`). That run lists what was measured
    and not built, and the largest items left are the 64-state
    add-compare-select, branch choice and best-state search, the ring's stage
