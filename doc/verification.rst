@@ -764,6 +764,11 @@ checker self-test          clean synthetic captures, one with an ADC clock      
                            either way, for 48 blocks. Flag by block 30 and kept
                            from block 40, every bit from 256 bits after
                            acquisition, every placed stamp within 167 ns
+``multih_offset``          four noise-free ARTM CPM carriers at 0.5 Mb/s,        multi-h acquisition at
+                           8.5 to 9.3 kHz off on either side, and two at         0.5 Mb/s
+                           1.5 Mb/s within 10 kHz, 48.8 blocks. Flag by block
+                           30 and kept from block 40, every bit from 256 bits
+                           after acquisition, every placed stamp within 167 ns
 ``multih_6db``             ARTM CPM at 6 dB and 10 kHz, 0.5 and 1.5 Mb/s, 56     multi-h at 6 dB
                            blocks: the flag from block 40 and every compared
                            packet within a third of the transmitted bits
@@ -934,11 +939,13 @@ Results
 Every case was run by ``make tb-cases TB_JOBS=5`` at commit 262f4bb, in
 Verilator on the receiver top with both correlative multi-h engines built.
 The run at 4de3564, before the trellis front's index change, gave the same
-counts. In every case
+counts. ``multih_offset`` came later and was run with every other case by
+``make tb-cases TB_JOBS=3`` at 30f456c, whose class and RTL are those of
+262f4bb, and the other cases gave the same counts there. In every case
 the channelizer words equal the model's in every start of the ``dsp_clk``
 stream, no board model reported an error, every packet of either waveform
 equals the chain model's record (count, bits and flags), and no block is late
-or dropped. Twenty cases pass. The other 18 and the neighbour comparison fail
+or dropped. Twenty cases pass. The other 19 and the neighbour comparison fail
 as ``tests/known_failures.txt`` lists them, so the run ends with no failure
 outside the list and no unexpected pass. The table gives the checks of each
 case and what failed. A channel that is "never found" has no packet that
@@ -967,6 +974,10 @@ Case                       Passed  Failed  What failed
                                            bits from the start and has NOLOCK set in its
                                            packet at 2.150 ms
 ``multih_6db``             2,812   32      neither channel sets its lock flag (6 dB)
+``multih_offset``          6,172   11      multi-h channels 29, 9 and 22 (0.5 Mb/s) acquire
+                                           only in blocks 38 and 39 and have 3 or 4 packets
+                                           compared; five stamps of NOLOCK packets before
+                                           their acquisition (at 30f456c)
 ``multih_clean``           2,635   3       three stamps of channel 2 (0.5 Mb/s) before its
                                            acquisition, 453 and 353 ns early and 847 ns late
 ``multih_ppm``             6,305   13      two stamps of the 0.5 Mb/s channel at -1,000 ppm

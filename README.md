@@ -185,7 +185,8 @@ list gives every open item with its cause.
    engines page allows, and `full_load` runs 44.9 blocks, so each of its
    multi-h channels keeps 29 to 31 compared packets (review row 63). Every
    compared multi-h packet equals the transmitted bits. Every multi-h channel
-   that acquires does so in time. Channel 2 of `multih_clean`, a noise-free
+   that acquires does so in time, except three of `multih_offset` (below).
+   Channel 2 of `multih_clean`, a noise-free
    0.5 Mb/s carrier that locks wrongly after its first search, acquires in
    time since the restart counts a passed quality test down instead of
    clearing the run of failed ones (1c2fb25, `runs/multih-acquisition-ppm-02`),
@@ -242,7 +243,25 @@ list gives every open item with its cause.
      0.5 Mb/s bursts at 30 dB fail 12 of 480 instead of 7, because the
      earlier restart moves the second search against the data
      (`runs/ber/multih_correlative_checks.txt` at ef26b72, whose class is
-     that of 262f4bb).
+     that of 262f4bb). Carriers 8 to 10 kHz off at 0.5 Mb/s fail both
+     searches most often. `multih_offset` (four noise-free 0.5 Mb/s carriers
+     8.5 to 9.3 kHz off on either side, two at 1.5 Mb/s) fails 11 checks in
+     `make tb-cases` at 30f456c (class and RTL of 262f4bb): channels 29, 9
+     and 22 search wrongly twice and first set the flag in blocks 38 and 39
+     (1,532 to 1,596 bits after their start against the 1,228 of block 30),
+     and five NOLOCK packets of the wrong locks are stamped 453 to 647 ns
+     off. Over 138 data seeds of its layout in the chain model, 22 of 552
+     bursts at 0.5 Mb/s and 1 of 276 at 1.5 Mb/s acquire in block 30 or
+     later. More sweeps at frequencies 7.8 kHz apart, a restart stepped
+     toward the discriminator's mean, the least window's frequency put back
+     at the search end, a statistic that charges the steady error and other
+     discriminator gains each left more starts late or made others late. The
+     best of them, a restart stepped 3.9 kHz toward the discriminator's mean
+     over 1,024 samples when it reads over about 4 kHz, leaves 17 of the
+     lock checks' 960 starts at 0.5 Mb/s late instead of 30 but makes 2
+     late that were in time, among them channel 17 of `multih_offset`
+     (block 26 to 39), so it was not built
+     (`runs/multih-correlative-acquisition-05`).
    - *Bit-clock error.* Since 679840f and b7909a1 the timing integrator is
      held within rate / 512 for a clean carrier (rate / 4,096 for a noisy
      one), at zero outside the lock, and a clean carrier's timing codes rise
