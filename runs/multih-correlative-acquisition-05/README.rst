@@ -6,7 +6,7 @@ centre sometimes first sets its lock flag only in block 38 to 40, ten blocks
 after the engines page's limit. Its first timing search picks a wrong timing,
 the wrong lock fails the quality test and restarts, and the second search
 picks a wrong timing too. We added the top-level case ``multih_offset`` for
-it and tried five kinds of change in the class. None acquires every such
+it and tried six kinds of change in the class. None acquires every such
 carrier by block 30 without making other carriers late, so the class, the
 RTL and the engine are unchanged and the case is a listed miss.
 
@@ -102,6 +102,8 @@ Restart stepped 3.9 kHz, level over 12          792         151         17      
 The same, level over 8 or 10                    792         151         17         16, 3
 The same, level over 16 or 20                   792         146, 144    22, 24     10, 2; 8, 2
 Restart stepped 1.95 kHz, level over 4 to 12    792         139 to 141  27 to 29   5 to 6, 2 to 5
+Restart resumed 4, 8, 16 or 32 symbols before   792         130 to 144  24 to 38   7 to 18, 7 to 20
+the search instead of 1
 Least window's word put back at the search end  790         124         46
 The same, word at the start of that window      766         134         60
 The same, word 1 to 4 windows after the least   789 to 793  123 to 128  42 to 44   6 to 10, 20 to 23
@@ -144,6 +146,10 @@ its gain while searching
   above. That costs carriers flags they now get, so it was not built. The
   7.8 kHz step at a level over 14 also mends channel 14 of ``multih_ppm``
   but breaks 6 bursts and a model-test check.
+- The restart resumed earlier, so that the discriminator loop runs again
+  before the second search for 3 to 31 symbols, moves as many bursts late as
+  it mends, which shows how much the second search hangs on the data it
+  happens to see.
 - The least window's word put back. This mends channel 22, whose right
   window came first, but most searches gain from the drift, which the
   windows next to the right one pull towards the carrier.

@@ -254,12 +254,13 @@ list gives every open item with its cause.
      bursts at 0.5 Mb/s and 1 of 276 at 1.5 Mb/s acquire in block 30 or
      later. More sweeps at frequencies 7.8 kHz apart, a restart stepped
      toward the discriminator's mean, the least window's frequency put back
-     at the search end, a statistic that charges the steady error and other
-     discriminator gains each left more starts late or made others late. The
+     at the search end, a restart resumed earlier, a statistic that charges
+     the steady error and other discriminator gains each left more starts
+     late or made others late. The
      best of them, a restart stepped 3.9 kHz toward the discriminator's mean
      over 1,024 samples when it reads over about 4 kHz, leaves 17 of the
      lock checks' 960 starts at 0.5 Mb/s late instead of 30 but makes 2
-     late that were in time, among them channel 17 of `multih_offset`
+     of them late that were in time, and channel 17 of `multih_offset` too
      (block 26 to 39), so it was not built
      (`runs/multih-correlative-acquisition-05`).
    - *Bit-clock error.* Since 679840f and b7909a1 the timing integrator is
