@@ -66,7 +66,6 @@ struct Schedule {
 constexpr unsigned kLockCountMax = kCorrelativeLockCountMax;
 constexpr std::int32_t kSixth = 715827883;   // 2^32 / 6
 constexpr std::int32_t kUnheldResidual = 128;
-constexpr std::int32_t kPutBackLeast = 300;
 constexpr std::int32_t kOffsetWait = 64 << 8;
 constexpr unsigned kSettled = kCorrelativeDelay + 8;   // symbols after the hand-over
 constexpr std::int32_t kOffsetWaitNoisy = 16 << 8;
@@ -123,7 +122,7 @@ MultihContext MultihCorrelativeState::pack(int main_states) const {
   c[40] = static_cast<std::uint64_t>(lock_level) & m24;
   c[41] = (event ? 1u : 0u) | (parity ? 2u : 0u) | (locked ? 4u : 0u) | ((pending & 15u) << 3) |
           (phase_class ? 128u : 0u) | ((walk & 15u) << 8) | ((search_best & 15u) << 12) |
-          (static_cast<std::uint64_t>(lock_count & 16383u) << 17) | (put_back ? 1ull << 31 : 0);
+          (static_cast<std::uint64_t>(lock_count & 16383u) << 17);
   c[42] = (static_cast<std::uint64_t>(residual) & 0xFFFFFF) | (static_cast<std::uint64_t>(residual_sum) & 0x3FFFF) >> 6 << 24;
   c[43] = (static_cast<std::uint64_t>(residual_least) & 0xFFFFFF) | (static_cast<std::uint64_t>(residual_sum) & 0x3F) << 24;
   if (acquiring()) {
@@ -157,7 +156,6 @@ MultihContext MultihCorrelativeState::pack(int main_states) const {
   c[112] |= (static_cast<std::uint64_t>(deferred_quadrature) & m12) << 18 |
             (static_cast<std::uint64_t>(deferred_slope) & 7) << 30 | (deferred_valid ? 1ull : 0) << 33;
   c[113] |= static_cast<std::uint64_t>(slow_miss & 0xFFFF) << 18;
-  c[114] |= static_cast<std::uint64_t>(search_word & 0xFFFF) << 18;
   c[111] |= (static_cast<std::uint64_t>(offset_level) & 0xFFF) << 18;
   return c;
 }
@@ -187,7 +185,6 @@ MultihCorrelativeState MultihCorrelativeState::unpack(const MultihContext& c, in
   s.walk = (c[41] >> 8) & 15;
   s.search_best = (c[41] >> 12) & 15;
   s.lock_count = (c[41] >> 17) & 16383;
-  s.put_back = (c[41] >> 31) & 1;
   s.presence = c[126] & 511;
   s.present = (c[126] >> 9) & 1;
   s.miss = (c[126] >> 10) & 511;
@@ -229,7 +226,6 @@ MultihCorrelativeState MultihCorrelativeState::unpack(const MultihContext& c, in
   s.deferred_slope = static_cast<int>(wrap(static_cast<std::int64_t>(c[112] >> 30), 3));
   s.deferred_valid = (c[112] >> 33) & 1;
   s.slow_miss = (c[113] >> 18) & 0xFFFF;
-  s.search_word = (c[114] >> 18) & 0xFFFF;
   return s;
 }
 
@@ -383,9 +379,6 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
     s.lock_count = Schedule(scale_, 0).search_start - 1;
   }
 
-  const bool putting_back = s.put_back;
-  const std::int32_t put_back_term = static_cast<std::int16_t>(static_cast<std::uint16_t>(s.search_word - (s.frequency >> 16)));
-  s.put_back = false;
   const int shift = std::max(0, msb(s.amplitude) - 8);
   const bool parity = s.parity;
   // Noise is judged once, at the search start, from the envelope spread.
@@ -560,21 +553,10 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
       if (hypothesis == 0 || s.residual < s.residual_least) {
         s.residual_least = s.residual;
         s.search_best = hypothesis;
-        s.search_word = s.frequency >> 16;
       }
       s.residual = 0;
       s.residual_sum = 0;
       s.walk = hypothesis + 1 == kHypotheses ? s.search_best + 1 : 1;
-
-      // A right window early in the search can be followed by wrong ones
-      // that walk the word off by more than pi/16 a symbol, which the
-      // differential loop does not pull back after the search. So the word
-      // of a clean least window is put back by the next close, which only
-      // walks the timing.
-      if (hypothesis + 1 == kHypotheses) {
-        const std::int32_t drift = static_cast<std::int16_t>(static_cast<std::uint16_t>((s.frequency >> 16) - s.search_word));
-        s.put_back = s.residual_least < kPutBackLeast && std::abs(drift) > static_cast<std::int32_t>(descriptor_.rate >> 21);
-      }
     }
   } else if (!tracking) {
     std::int32_t largest = -1;
@@ -752,7 +734,7 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
                                    : searching                     ? acquisition_frequency_
                                    : s.lock_count < plan.gear_down ? acquisition_frequency_ + 1
                                                                    : acquisition_frequency_ - 1;
-  s.frequency += static_cast<std::uint32_t>(putting_back ? gain_term(put_back_term, 17) : gain_term(frequency_error, differential_code));
+  s.frequency += static_cast<std::uint32_t>(gain_term(frequency_error, differential_code));
   s.frequency += static_cast<std::uint32_t>(gain_term(phase_error, gains_.phase_integral ? gains_.phase_integral + 2 * wide : 0));
   phase_step = gain_term(phase_error, gains_.phase_proportional ? gains_.phase_proportional + 2 * wide : 0);
   // A very noisy carrier holds the timing integrator. Below about 11 dB the
@@ -796,7 +778,6 @@ void MultihCorrelativeDemodulator::drop_lock() {
   s.residual = 0;
   s.residual_sum = 0;
   s.walk = 0;
-  s.put_back = false;
   s.good = false;
   s.poor = 0;
 }
@@ -1004,8 +985,6 @@ void MultihCorrelativeDemodulator::end(MultihContext& context, std::vector<std::
     s.residual_least = kept.residual_least;
     s.search_best = kept.search_best;
     s.walk = kept.walk;
-    s.search_word = kept.search_word;
-    s.put_back = kept.put_back;
     s.offset_level = kept.offset_level;
     s.presence = kept.presence;
     s.present = kept.present;

@@ -235,8 +235,7 @@ bool same(const MultihCorrelativeState& a, const MultihCorrelativeState& b) {
          a.miss == b.miss && a.good == b.good && a.poor == b.poor && a.noise == b.noise &&
          a.envelope == b.envelope && a.spread == b.spread && a.offset_level == b.offset_level &&
          a.deferred_quadrature == b.deferred_quadrature && a.deferred_slope == b.deferred_slope &&
-         a.deferred_valid == b.deferred_valid && a.slow_miss == b.slow_miss && a.search_word == b.search_word &&
-         a.put_back == b.put_back;
+         a.deferred_valid == b.deferred_valid && a.slow_miss == b.slow_miss;
 }
 
 void test_context() {
@@ -287,8 +286,6 @@ void test_context() {
     s.deferred_slope = static_cast<int>(any(32) % 7) - 3;
     s.deferred_valid = any(1);
     s.slow_miss = any(16);
-    s.search_word = any(16);
-    s.put_back = any(1);
 
     // The differential trellis takes the words of the main one while it runs
     if (s.acquiring()) {

@@ -14,8 +14,7 @@
 // 64 scale runs as the acquisition's first close instead.
 // A differential close picks its loop error from the slot's last completed
 // step, keeps it, and applies the error kept by the close before only if the
-// new pick confirms it. The close after the search puts back the frequency
-// word of a clean least window that the search walked far away from. Two multipliers serve the search and the quality
+// new pick confirms it. Two multipliers serve the search and the quality
 // test, each slot in its own two clocks of the ring turn (2 s + 5 and
 // 2 s + 6), so they never meet.
 module multih_correlative_close (
@@ -36,8 +35,6 @@ module multih_correlative_close (
   input  logic [8:0]  close_index,
   input  logic [31:0] close_timing,
   input  logic        close_ending,         // the slot's last step ends in this clock
-  input  logic [15:0] close_frequency_high, // frequency word 31:16 in stage 0, clock 0
-  input  logic [15:0] settled_frequency_high, // the same in stage 3, clock 6 of a close
 
   // Results of the slot's last step, clock 0, or of the step ending then,
   // with its decided pattern's size
@@ -114,8 +111,6 @@ module multih_correlative_close (
   input  logic [3:0]  load_pending,
   input  logic [3:0]  load_walk,
   input  logic [3:0]  load_search_best,
-  input  logic [15:0] load_search_word,
-  input  logic        load_put_back,
   input  logic [23:0] load_residual,
   input  logic [17:0] load_residual_sum,
   input  logic [23:0] load_residual_least,
@@ -130,8 +125,6 @@ module multih_correlative_close (
   output logic [3:0]  state_pending,
   output logic [3:0]  state_walk,
   output logic [3:0]  state_search_best,
-  output logic [15:0] state_search_word,
-  output logic        state_put_back,
   output logic [23:0] state_residual,
   output logic [17:0] state_residual_sum,
   output logic [23:0] state_residual_least,
@@ -151,8 +144,6 @@ module multih_correlative_close (
   // Per-slot close state
   logic [3:0]  pending [4];
   logic [3:0]  walk [4];
-  logic        put_back [4];
-  logic [15:0] window_word [4];   // frequency word 31:16 at the slot's last window end
   logic        main_live [4];
   logic        difference_live [4];
   logic        lost [4];
@@ -181,7 +172,6 @@ module multih_correlative_close (
 
   assign state_pending         = pending[state_slot];
   assign state_walk            = walk[state_slot];
-  assign state_put_back        = put_back[state_slot];
   assign state_main_live       = main_live[state_slot];
   assign state_difference_live = difference_live[state_slot];
   assign state_lost            = lost[state_slot];
@@ -210,7 +200,6 @@ module multih_correlative_close (
   typedef struct packed {
     logic [3:0]  best;
     logic [23:0] least;
-    logic [15:0] word;
   } least_t;
 
   typedef struct packed {
@@ -250,7 +239,7 @@ module multih_correlative_close (
     loaded          <= load && !rst;
     loaded_slot     <= load_slot;
     loaded_residual <= '{residual: load_residual, sum: load_residual_sum};
-    loaded_least    <= '{best: load_search_best, least: load_residual_least, word: load_search_word};
+    loaded_least    <= '{best: load_search_best, least: load_residual_least};
   end
 
   residual_t state_residual_word;
@@ -262,7 +251,6 @@ module multih_correlative_close (
   assign state_residual_sum   = state_residual_word.sum;
   assign state_search_best    = state_least_word.best;
   assign state_residual_least = state_least_word.least;
-  assign state_search_word    = state_least_word.word;
 
   // (4 or 5) (2 code - 3) and the held quadrature of a symbol, as tables, so
   // no product is built
@@ -375,8 +363,6 @@ module multih_correlative_close (
     logic        held_valid;
     logic [3:0]  pending;
     logic [3:0]  walk;
-    logic        put_back;
-    logic [15:0] word;
     logic        main_live;
     deferred_t   deferred;
     logic        past_search;
@@ -479,8 +465,6 @@ module multih_correlative_close (
     taken.held_valid      <= ending_now ? ending_held_valid : unit_held_valid;
     taken.pending         <= pending[close_slot];
     taken.walk            <= walk[close_slot];
-    taken.put_back        <= put_back[close_slot];
-    taken.word            <= close_frequency_high;
     taken.main_live       <= main_live[close_slot];
     taken.deferred        <= deferred[close_slot];
     // A restart's count is one below the search start
@@ -504,8 +488,6 @@ module multih_correlative_close (
     logic signed [11:0] imaginary;
     logic signed [2:0]  difference_factor;
     logic [3:0]         walk;
-    logic               put_back;
-    logic signed [15:0] put_back_step;
     logic               hand_over;
     logic [5:0]         phase_code, integral_code;
     logic [4:0]         acquisition;
@@ -601,10 +583,6 @@ module multih_correlative_close (
     first.imaginary             <= verified ? taken.deferred.quadrature : 12'sd0;
     first.difference_factor     <= taken.deferred.slope;
     first.walk                  <= taken.walk;
-    // The put-back replaces the close's frequency step, which is zero while
-    // the timing walks
-    first.put_back              <= taken.put_back;
-    first.put_back_step         <= least_memory[taken.slot].word - taken.word;
     first.hand_over             <= !taken.locked && count_next == p.lock_end;
     first.phase_code            <= setting.gains[4:0] == 5'd0 ? 6'd0 : 6'(setting.gains[4:0]);
     first.integral_code         <= setting.gains[9:5] == 5'd0 ? 6'd0 : 6'(setting.gains[9:5]);
@@ -638,7 +616,7 @@ module multih_correlative_close (
     logic               verified;
     logic signed [11:0] phase_error;
     logic signed [20:0] timing_error;
-    logic signed [15:0] frequency_error;
+    logic signed [11:0] frequency_error;
     logic [5:0]         phase_code;
     logic [5:0]         integral_code;
     logic [5:0]         frequency_code;
@@ -717,11 +695,10 @@ module multih_correlative_close (
     errors.verified             <= first.verified;
     errors.phase_error          <= steer ? first.quadrature : 12'sd0;
     errors.timing_error         <= timing_error;
-    errors.frequency_error      <= first.put_back ? first.put_back_step :
-                                   first.differential && (searching || first.walk == 4'd0) ? 16'(first.imaginary) : 16'sd0;
+    errors.frequency_error      <= first.differential && (searching || first.walk == 4'd0) ? first.imaginary : 12'sd0;
     errors.phase_code           <= first.phase_code == 6'd0 ? 6'd0 : first.phase_code + 6'(2 * wide);
     errors.integral_code        <= first.integral_code == 6'd0 ? 6'd0 : first.integral_code + 6'(2 * wide);
-    errors.frequency_code       <= first.put_back ? 6'd17 : 6'(differential_code);
+    errors.frequency_code       <= 6'(differential_code);
     errors.timing_code          <= wide == 2'd2 ? timing_codes[2] : wide == 2'd1 ? timing_codes[1] : timing_codes[0];
     errors.timing_integral_code <= wide == 2'd2 ? timing_integral_codes[2] :
                                    wide == 2'd1 ? timing_integral_codes[1] : timing_integral_codes[0];
@@ -740,7 +717,7 @@ module multih_correlative_close (
     logic               valid;
     logic               tracking;
     logic signed [11:0] phase_error;
-    logic signed [15:0] frequency_error;
+    logic signed [11:0] frequency_error;
     logic [5:0]         phase_code;
     logic [5:0]         integral_code;
     logic [5:0]         frequency_code;
@@ -848,20 +825,6 @@ module multih_correlative_close (
   end
 `endif
 
-  // Put-back test of the last window end: the word then against the least
-  // window's, read in clock 7 and compared with rate / 32 in clock 8
-  logic signed [15:0] drift;
-  logic [10:0]        drift_bar;
-  logic               drift_clean, drift_far;
-
-  always_ff @(posedge clk) begin
-    if (search[2].valid && search[2].window_end) window_word[search[2].slot] <= settled_frequency_high;
-    drift       <= window_word[search[3].slot] - least_memory[search[3].slot].word;
-    drift_clean <= least_memory[search[3].slot].least < 24'd300;
-    drift_bar   <= rate_memory[search[3].slot][16:6];
-    drift_far   <= drift_clean && (drift < 16'sd0 ? -17'(drift) : 17'(drift)) > 17'(drift_bar);
-  end
-
   always_ff @(posedge clk) begin
     logic [49:0] total;
     residual_t   searched;
@@ -914,8 +877,7 @@ module multih_correlative_close (
     least_write      = search[5].valid && search[5].window_end || loaded;
     least_write_slot = loaded ? loaded_slot : search[5].slot;
     least_write_data = stored;
-    if (search[5].hypothesis == 4'd0 || reduced < stored.least)
-      least_write_data = '{best: search[5].hypothesis, least: reduced, word: window_word[search[5].slot]};
+    if (search[5].hypothesis == 4'd0 || reduced < stored.least) least_write_data = '{best: search[5].hypothesis, least: reduced};
     if (loaded) least_write_data = loaded_least;
   end
 
@@ -1044,31 +1006,23 @@ module multih_correlative_close (
     if (errors.valid) begin
       pending[errors.slot] <= pending[errors.slot] == 4'(DELAY) ? pending[errors.slot] : pending[errors.slot] + 4'd1;
       walk[errors.slot]    <= errors.walk_next;
-      put_back[errors.slot] <= 1'b0;
       lost[errors.slot]    <= 1'b0;
     end
 
-    // Clock 9: the walk to the least residual's window at the last window
-    // end, and the put-back unless that window is the last one or a loss
-    // came in clock 7
-    if (search[5].valid && search[5].window_end && search[5].last_window) begin
-      walk[search[5].slot]     <= least_write_data.best;
-      put_back[search[5].slot] <= drift_far && !(reduced < least_memory[search[5].slot].least) && !lost[search[5].slot];
-    end
+    // Clock 9: the walk to the least residual's window at the last window end
+    if (search[5].valid && search[5].window_end && search[5].last_window) walk[search[5].slot] <= least_write_data.best;
 
     // A loss of lock clears the main trellis and the search; it comes in
     // clock 7, after the close of the same sample has written its state
     if (loss) begin
       main_live[loss_slot]    <= 1'b0;
       walk[loss_slot]         <= 4'd0;
-      put_back[loss_slot]     <= 1'b0;
       lost[loss_slot]         <= 1'b1;
     end
 
     if (load) begin
       pending[load_slot]          <= load_pending;
       walk[load_slot]             <= load_walk;
-      put_back[load_slot]         <= load_put_back;
       main_live[load_slot]        <= load_locked;
       difference_live[load_slot]  <= !load_locked;
       lost[load_slot]             <= 1'b0;

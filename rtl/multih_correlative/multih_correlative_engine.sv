@@ -126,7 +126,6 @@ module multih_correlative_engine
   logic        ring_close, ring_close_parity, ring_close_class, ring_close_half, ring_close_locked;
   logic [1:0]  ring_close_slot;
   logic [13:0] ring_close_lock_count;
-  logic [15:0] ring_close_frequency_high;
   logic        ring_loss;
   logic [1:0]  ring_loss_slot;
   logic        ring_chunk_read;
@@ -197,7 +196,6 @@ module multih_correlative_engine
     .close_lock_count      (ring_close_lock_count),
     .close_power           (ring_close_power),
     .close_noise           (ring_close_noise),
-    .close_frequency_high  (ring_close_frequency_high),
     .next_lock_count       (ring_next_lock_count),
     .next_noise            (ring_next_noise),
     .close_timing_step     (close_timing_step),
@@ -420,8 +418,6 @@ module multih_correlative_engine
   logic        close_load;
   logic [31:0] close_load_loop;
   logic [3:0]  close_load_pending, close_load_walk, close_load_search_best;
-  logic [15:0] close_load_search_word, close_search_word;
-  logic        close_load_put_back, close_put_back;
   logic [23:0] close_load_residual, close_load_residual_least;
   logic [17:0] close_load_residual_sum;
   logic [1:0]  close_state_slot;
@@ -451,8 +447,6 @@ module multih_correlative_engine
     .next_noise            (ring_next_noise),
     .close_index           (consumed[ring_close_slot]),
     .close_ending          (turn_ending),
-    .close_frequency_high  (ring_close_frequency_high),
-    .settled_frequency_high (ring_frequency[31:16]),
     .close_timing          (ring_timing),
     .unit_best             (unit_best),
     .unit_survivor         (unit_survivor),
@@ -512,8 +506,6 @@ module multih_correlative_engine
     .load_pending          (close_load_pending),
     .load_walk             (close_load_walk),
     .load_search_best      (close_load_search_best),
-    .load_search_word      (close_load_search_word),
-    .load_put_back         (close_load_put_back),
     .load_residual         (close_load_residual),
     .load_residual_sum     (close_load_residual_sum),
     .load_residual_least   (close_load_residual_least),
@@ -521,8 +513,6 @@ module multih_correlative_engine
     .state_pending         (close_pending),
     .state_walk            (close_walk),
     .state_search_best     (close_search_best),
-    .state_search_word     (close_search_word),
-    .state_put_back        (close_put_back),
     .state_residual        (close_residual),
     .state_residual_sum    (close_residual_sum),
     .state_residual_least  (close_residual_least),
@@ -1042,7 +1032,6 @@ module multih_correlative_engine
           close_load_walk           <= word_value[11:8];
           close_load_search_best    <= word_value[15:12];
           start_lock_count          <= word_value[30:17];
-          close_load_put_back       <= word_value[31];
         end
         7'd42: begin
           close_load_residual          <= word_value[23:0];
@@ -1063,7 +1052,6 @@ module multih_correlative_engine
         7'd111: start_offset_level[11:0]  <= word_value[29:18];
         7'd112: start_deferred            <= word_value[33:18];
         7'd113: start_slow_miss           <= word_value[33:18];
-        7'd114: close_load_search_word    <= word_value[33:18];
         7'd126: begin
           start_flag_word <= word_value[29:0];
           start_noise     <= word_value[31:30];
@@ -1228,8 +1216,6 @@ module multih_correlative_engine
   logic [1:0]  cap_held_symbol;
   logic        cap_held_valid;
   logic [3:0]  cap_pending, cap_walk, cap_search_best;
-  logic [15:0] cap_search_word;
-  logic        cap_put_back;
   logic [23:0] cap_residual, cap_residual_least;
   logic [17:0] cap_residual_sum;
   logic        cap_live;
@@ -1328,7 +1314,7 @@ module multih_correlative_engine
       7'd38:  return {12'd0, cap_amplitude};
       7'd39:  return {cap_floor, cap_power};
       7'd40:  return {12'd0, cap_lock_level};
-      7'd41:  return {4'd0, cap_put_back, cap_lock_count, 1'b0, cap_search_best, cap_walk, capture_gap ? 1'b0 : cap_class,
+      7'd41:  return {5'd0, cap_lock_count, 1'b0, cap_search_best, cap_walk, capture_gap ? 1'b0 : cap_class,
                       capture_gap ? 4'd0 : cap_pending, cap_locked, cap_parity, cap_event};
       7'd42:  return {cap_residual_sum[17:6], cap_residual};
       7'd43:  return {6'd0, cap_residual_sum[5:0], cap_residual_least};
@@ -1472,16 +1458,14 @@ module multih_correlative_engine
       store_number = 7'd4 + 7'(store_index[4:0]);
       store_value  = capture_gap ? 36'd0 : {12'd0, store_chunk[24 * store_index[1:0] +: 24]};
     end else if (!store_index[4]) begin
-      // Words 110 and 111 also carry the offset level, word 113 the slow
-      // miss and word 114 the least window's frequency word, which a gap
-      // keeps, and word 112 the deferred differential error, which a gap
-      // clears
+      // Words 110 and 111 also carry the offset level and word 113 the slow
+      // miss, which a gap keeps, and word 112 the deferred differential
+      // error, which a gap clears
       store_number = 7'd110 + 7'(store_index[3:0]);
       store_value  = {store_index[3:0] == 4'd0 ? {6'd0, cap_offset_level[23:12]} :
                       store_index[3:0] == 4'd1 ? {6'd0, cap_offset_level[11:0]} :
                       store_index[3:0] == 4'd2 && !capture_gap ? {2'd0, cap_deferred} :
-                      store_index[3:0] == 4'd3 ? {2'd0, cap_slow_miss} :
-                      store_index[3:0] == 4'd4 ? {2'd0, cap_search_word} : 18'd0,
+                      store_index[3:0] == 4'd3 ? {2'd0, cap_slow_miss} : 18'd0,
                       capture_gap ? 18'd0 : {pattern[8:0], pattern[17:9]}};
     end else begin
       store_number = scalar_number;
@@ -1553,8 +1537,6 @@ module multih_correlative_engine
           cap_pending        <= close_pending;
           cap_walk           <= close_walk;
           cap_search_best    <= close_search_best;
-          cap_search_word    <= close_search_word;
-          cap_put_back       <= close_put_back;
           cap_residual       <= close_residual;
           cap_residual_sum   <= close_residual_sum;
           cap_residual_least <= close_residual_least;

@@ -31,7 +31,6 @@ module multih_correlative_ring (
   output logic [13:0] close_lock_count,
   output logic [19:0] close_power,
   output logic [1:0]  close_noise,
-  output logic [15:0] close_frequency_high,    // frequency word 31:16
   output logic [13:0] next_lock_count,         // close_lock_count of the next clock without a load, odd clocks
   output logic [1:0]  next_noise,              // close_noise of the next clock without a load, odd clocks
   input  logic [31:0] close_timing_step,       // clock 4 of the close sample
@@ -270,7 +269,6 @@ module multih_correlative_ring (
   assign close_lock_count = stage[0].lock_count;
   assign close_power      = stage[0].power;
   assign close_noise      = stage[0].noise;
-  assign close_frequency_high = stage[0].frequency[31:16];
 
   // Derotation and discriminator products, clocks 1 and 2: in_i cos and
   // in_q cos, then in_q sin and in_i sin

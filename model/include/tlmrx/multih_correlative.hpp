@@ -75,8 +75,6 @@ struct MultihCorrelativeState {
   std::int32_t residual_least = 0; // 24 bits
   unsigned search_best = 0;        // 0 to 11
   unsigned walk = 0;               // 0 to 12
-  unsigned search_word = 0;        // frequency word bits 31:16 at the close that ended the least window
-  bool put_back = false;           // the next close puts that word back
   std::int32_t offset_level = 0;   // 24 bits, 8 fraction bits, mean normalized discriminator output
   // Quadrature of the branches leaving the best state at the last close,
   // with that state's phase (0 to 31) and symbol; in the differential

@@ -1,6 +1,6 @@
 #!/bin/sh
 # Correlative multi-h engine bench: directed, stress seeds, search, acquisition,
-# put-backs, restarts, context swaps, bit-clock errors, carrier arrival, throughput count,
+# restarts, context swaps, bit-clock errors, carrier arrival, throughput count,
 # and the checks that must fail on a bad input
 set -e
 cd "$(dirname "$0")/../../.."
@@ -17,7 +17,6 @@ for seed in $seeds; do
     "$bench" --case stress --seed "$seed" --ready "${READY:-70}" || status=1
 done
 "$bench" --case search || status=1
-"$bench" --case put-back || status=1
 "$bench" --case acquire || status=1
 "$bench" --case acquire-slow || status=1
 "$bench" --case restart --seed 3 || status=1
@@ -153,13 +152,6 @@ else
     fi
   done
 fi
-
-# A put-back at any drift, and a window word read in clock 8, when stage 3
-# holds the next slot
-planted close put_back_near "--case put-back" "a put-back at any drift" "" \
-  -e "s/> 17'(drift_bar);/> 17'(drift_bar \& 11'd0);/"
-planted close put_back_late "--case acquire" "a window word read in clock 8" "" \
-  -e "s/if (search\[2\].valid \&\& search\[2\].window_end) window_word\[search\[2\].slot\]/if (search[4].valid \&\& search[4].window_end) window_word[search[4].slot]/"
 
 # A ring that keeps its frequency word at a carrier's arrival
 planted ring arrival_frequency "--case arrival" "a ring that keeps its frequency at an arrival" "" \

@@ -131,8 +131,6 @@ struct Flight {
   bool differs = false;           // trellis words or correlations differ from the slot's last stored context
   int restarts = 0;               // losses of lock and carrier arrivals in the model
   int poor_restarts = 0;          // locks dropped after closes of poor quality
-  int put_backs = 0;              // closes that put a least window's word back
-  bool put_back_owed = false;     // the block ended with a put-back owed
   bool limited = false;           // the model's timing integrator reached its limit
 };
 
@@ -291,8 +289,6 @@ class Bench {
   long losses = 0;
   long restarts = 0;
   long poor_restarts = 0;
-  long put_backs = 0;
-  long put_back_owed_blocks = 0;
   long limited_blocks = 0;
   long differential_blocks = 0;   // blocks with differential closes
   long tracking_blocks = 0;
@@ -633,7 +629,6 @@ class Bench {
     f.lost = false;
     f.restarts = 0;
     f.poor_restarts = 0;
-    f.put_backs = 0;
     bool have_first = false;
     unsigned first_sample = 0;
     std::uint64_t first_position = 0;
@@ -649,15 +644,12 @@ class Bench {
         }
       }
       const bool locked = s.locked;
-      const bool owed = s.put_back;
       model.step(f.words[n]);
-      if (owed && model.trace().close && !model.state().put_back) f.put_backs++;
       if (locked && !model.state().locked) f.lost = true;
       if (model.trace().lost) f.restarts++;
       else if (locked && !model.state().locked && model.trace().close) f.poor_restarts++;
     }
     const MultihCorrelativeState& last = model.state();
-    f.put_back_owed = last.put_back;
     if (!have_first && d.gap && last.pending > 0) {
       have_first = true;
       first_sample = f.desc.length;
@@ -794,8 +786,6 @@ class Bench {
     losses += f.lost;
     restarts += f.restarts;
     poor_restarts += f.poor_restarts;
-    put_backs += f.put_backs;
-    put_back_owed_blocks += f.put_back_owed;
     limited_blocks += f.limited;
     tracking_blocks += f.tracking;
     compared_blocks++;
@@ -1166,44 +1156,6 @@ int search() {
   return 0;
 }
 
-// Contexts in the last window of the timing search whose least window is
-// clean and whose word the search has since walked away from, so the close
-// after the search puts that word back. The last window ends at different
-// closes, so some put-backs are owed across a block end. One least residual
-// is too large for a put-back and one word has not walked far enough.
-int put_back() {
-  Bench bench;
-  constexpr int kChannels = 8;
-  constexpr int kBlocks = 3;
-  bench.setup(kChannels);
-  const double rates[kChannels] = {0.5e6, 1.0e6, 1.5e6, 0.5e6, 0.5e6, 0.5e6, 0.5e6, 0.5e6};
-  const int steps[kChannels] = {300, -500, 700, -250, -400, 350, 280, -100};   // least window's word less the word's top bits
-  const unsigned closes_left[kChannels] = {21, 2, 62, 19, 17, 18, 20, 22};
-  const std::int32_t leasts[kChannels] = {50, 120, 200, 400, 80, 90, 100, 60};
-  for (int c = 0; c < kChannels; c++) {
-    Channel& ch = bench.channels[static_cast<std::size_t>(c)];
-    set_carrier(ch, rates[c], 3000.0 * c - 4500.0, 100.0, 3000.0, 0.23 * c, kBlocks);
-    const unsigned scale = 1 + ((ch.loop >> 30) & 3);
-    MultihCorrelativeState st = MultihCorrelativeState::acquisition();
-    st.lock_count = 48 * scale + 12 * 12 * scale - closes_left[c];
-    st.amplitude = 5000;
-    st.frequency = static_cast<std::uint32_t>(std::llround((3000.0 * c - 4500.0) / 3.125e6 * 4294967296.0));
-    st.residual_least = leasts[c];
-    st.search_best = 3;
-    st.search_word = ((st.frequency >> 16) + static_cast<std::uint32_t>(steps[c])) & 0xFFFF;
-    ch.context = st.pack();
-    ch.context_valid = true;
-    make_samples(ch, 256 * kBlocks, 900 + static_cast<std::uint64_t>(c));
-  }
-  bench.reset_engine(4);
-  bench.random_ready = true;
-  run_in_turn(bench, kChannels, 2000000, 0x2000000ull, 800ull);
-  std::printf("put-backs %ld, blocks ending with one owed %ld\n", bench.put_backs, bench.put_back_owed_blocks);
-  expect(bench.put_backs >= 3, "closes that put a least window's word back %ld", bench.put_backs);
-  expect(bench.put_back_owed_blocks >= 1, "blocks ending with a put-back owed %ld", bench.put_back_owed_blocks);
-  return 0;
-}
-
 // Clean carriers from the acquisition state through the hand-over into
 // lock, so the deferred error and the rest of word 112 cross the change of
 // trellis and go on through blocks in lock. The slow form runs 0.5 and
@@ -1410,7 +1362,7 @@ int arrival() {
 }
 
 void usage() {
-  std::printf("usage: tb_engine [--case directed|stress|throughput|search|put-back|acquire|acquire-slow|restart|swap|arrival|ppm] [--seed N]\n"
+  std::printf("usage: tb_engine [--case directed|stress|throughput|search|acquire|acquire-slow|restart|swap|arrival|ppm] [--seed N]\n"
               "                 [--ready PERCENT] [--min-margin X] [--blocks N] [--timeout CLOCKS] [--flip-record-word N]\n"
               "                 [--flip-load-word N] [--flip-differential] [--late-load CLOCKS]\n"
               "                 [--keep-going] [--trace FILE]\n");
@@ -1466,7 +1418,6 @@ int main(int argc, char** argv) {
   else if (options.scenario == "stress") stress();
   else if (options.scenario == "throughput") throughput();
   else if (options.scenario == "search") search();
-  else if (options.scenario == "put-back") put_back();
   else if (options.scenario == "acquire") acquire(false);
   else if (options.scenario == "acquire-slow") acquire(true);
   else if (options.scenario == "restart") restart();
