@@ -7,8 +7,12 @@ after the engines page's limit. Its first timing search picks a wrong timing,
 the wrong lock fails the quality test and restarts, and the second search
 picks a wrong timing too. We added the top-level case ``multih_offset`` for
 it and tried six kinds of change in the class. None acquires every such
-carrier by block 30 without making other carriers late, so the class, the
-RTL and the engine are unchanged and the case is a listed miss.
+carrier by block 30 without making other carriers late. One narrow rule, a
+put-back of the least window's frequency word, made nothing worse anywhere
+we looked and was built in the class and the RTL, but it mends one channel
+of the case and costs the engine far more than a few dozen LUTs, so it was
+reverted. The class, the RTL and the engine are as on main, and the case is
+a listed miss.
 
 The case
 --------
@@ -109,6 +113,8 @@ The same, word at the start of that window      766         134         60
 The same, word 1 to 4 windows after the least   789 to 793  123 to 128  42 to 44   6 to 10, 20 to 23
 The same, only when the word drifted 4 to 10    788 to 791  129 to 137  32 to 43   0 to 3, 2 to 16
 kHz since
+The same, least under 300 and drift over        792         138         30         0, 0
+rate / 32 (built, then reverted)
 Window residual keeping half, three quarters    773 to 785  141 to 151  34 to 36
 or all of the mean error
 Discriminator loop at half, a quarter or twice  746 to 775  140 to 165  40 to 53
@@ -136,10 +142,11 @@ its gain while searching
   the mid-block +2.3 kHz burst and the mid-block stamps within 10 kHz
   pass). Over every lock check no run fails that passed, 8 of the 32-seed
   transmitted bursts acquire in block 25 or 26 instead of 38 or 39, and the
-  arrival check fails 486 runs instead of 492. Noisy runs are unchanged. But the level is a mean over about 80
-  symbols of the data's walk, and with a small error its sign is wrong about
-  one time in eight past a bar of 14, so 2 of the 960 bursts that acquired
-  in time after a restart are late with it. In the chain model of
+  arrival check fails 486 runs instead of 492. Noisy runs are unchanged.
+  But the level is a mean over about 80 symbols of the data's walk, and
+  with a small error its sign is wrong about one time in eight past a bar
+  of 14, so 2 of the 960 bursts that acquired in time after a restart are
+  late with it. In the chain model of
   ``multih_offset`` channels 9 and 29 acquire in blocks 26 and 27, and
   channel 17 moves from block 26 to 39, its level reading -19 with the word
   3.0 kHz below the carrier, as channel 9's reads -19 with the word 8.2 kHz
@@ -150,9 +157,12 @@ its gain while searching
   before the second search for 3 to 31 symbols, moves as many bursts late as
   it mends, which shows how much the second search hangs on the data it
   happens to see.
-- The least window's word put back. This mends channel 22, whose right
-  window came first, but most searches gain from the drift, which the
-  windows next to the right one pull towards the carrier.
+- The least window's word put back. Put back always, it mends channel 22,
+  whose right window came first, but most searches gain from the drift,
+  which the windows next to the right one pull towards the carrier, and
+  with a drift bar in kHz it broke 1.5 Mb/s channels of the top-level
+  cases (channel 18 of ``multih_ppm`` never acquired). See below for the
+  form that was built.
 - The search statistic and the loop gains. Charging part or all of a
   window's steady error, or running the discriminator loop slower or faster
   while searching, each leaves more bursts late, as the statistic and gain
@@ -161,6 +171,46 @@ its gain while searching
 At a failed search end nothing we read gave the error's sign well: the
 word's own sign gives it in 173 of the 253 searches whose least residual is
 over 1,200, the level in 108 and the mean confirmed error in 109.
+
+The put-back that was built
+---------------------------
+
+At a window end with the least residual the search keeps bits 31:16 of the
+frequency word as the close began. If at the last window end the least
+residual is under 300 and the word has since moved more than rate / 32
+(pi/16 a symbol) from the kept one, the next close, which only walks the
+timing, replaces its frequency step with the one that puts those bits back.
+It waits a close because the last window's least residual is known in clock
+9 of its close, after the close's steps. In the class (ab5f720) it changed
+nothing but channel 22 of ``multih_offset``, which acquires in block 13
+instead of 38. The model test gave the same 135 of 161 line for line, the
+960 starts and every lock check but one arrival run were unchanged (that
+run, 30 dB and +10 kHz after 1.2 ms of noise, flags in time, so the check
+fails 491 of 960 instead of 492), the chain model of every top-level case
+gave the same records except in that channel, and over 159 seeds of the
+case's layout it moved 2 of 954 bursts, 38 and 26 to block 13, and none
+the other way.
+
+The close module kept the word with the least residual, took the word at a
+window end from the ring's stage 3 in clock 6 (it includes the
+discriminator term of the slot's last sample, which stage 0 in clock 0 does
+not), formed the drift in clocks 7 and 8, and the put-back close read the
+ring's stage-0 word in clock 0. Context word 114 carried the word and bit
+31 of word 41 the owed put-back. The engine bench agreed with the class in
+every case, and a new put-back case (eight channels started in the last
+search window, 40,534 checks, six put-backs, one owed across a block end)
+and two planted faults (a put-back at any drift, a window word read in
+clock 8) failed as they should. But synthesis alone gave the engine 15,225
+LUT4, 3,339 CCU2C, 547 TRELLIS_DPR16X4 and 16,976 flip-flops against
+14,684, 3,297, 553 and 16,675 at 679bb3c, 601 LUT equivalents more, mostly
+because the least window's memory with its new read ports left LUT RAM.
+A leaner form (bits 31:20, the drift tested at the put-back close against
+rate / 2^25 as a ones' complement, no extra read of the least residual)
+still gave the close module alone 2,993 LUT4, 595 CCU2C and 54
+TRELLIS_DPR16X4 against 2,917, 584 and 48, 122 LUT equivalents more, and
+it was not run on the bench. Either is far beyond the few dozen LUTs the
+engine may grow for a rule that brings one burst in 954 inside block 30,
+so d3ad035 reverts it. Place and route was not run with it.
 
 What it would take
 ------------------
@@ -197,9 +247,9 @@ one of channel 12 of ``resets_dsp``.
 Not checked
 -----------
 
-- No attempt reached the RTL, the engine bench or a top-level run, because
-  none was kept, so what the changed records of those eight cases do to
-  their checks is not known.
+- Only the put-back reached the RTL and the engine bench, and no attempt
+  reached a top-level run, so what the stepped restart's changed records of
+  those eight cases do to their checks is not known.
 - The probe, the knobs of the variants and the scan script were throwaway
   and are not committed.
 - Noisy carriers were run only with the stepped restarts, through the lock

@@ -261,7 +261,11 @@ list gives every open item with its cause.
      over 1,024 samples when it reads over about 4 kHz, leaves 17 of the
      lock checks' 960 starts at 0.5 Mb/s late instead of 30 but makes 2
      of them late that were in time, and channel 17 of `multih_offset` too
-     (block 26 to 39), so it was not built
+     (block 26 to 39), so it was not built. A put-back of the least
+     window's frequency word, for a search that found its right window
+     early and then walked the word away (channel 22 of `multih_offset`),
+     made nothing else worse and matched in the engine bench, but added 122
+     to 601 LUT equivalents to the engine, so it was reverted
      (`runs/multih-correlative-acquisition-05`).
    - *Bit-clock error.* Since 679840f and b7909a1 the timing integrator is
      held within rate / 512 for a clean carrier (rate / 4,096 for a noisy
