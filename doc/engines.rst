@@ -500,10 +500,11 @@ as
 
 where m is the index of the sample at which the bit was released (the block
 length for a gap flush), B the timing NCO phase of that sample and a the number
-of symbol events since the bit's own event (32, or the pending count less one
-in a flush). The 2.5 bits in the constant are the filter's 1.5-bit output
-delay plus the one bit between a bit's pulse centre and its rail peak. s is
-negative when the bit's pulse lay in the previous block. ``rate`` is the NCO
+of symbol events since the bit's own event (32, or in a flush the pending count
+less one, plus one when the block's last sample wrapped the NCO). The 2.5 bits
+in the constant are the filter's 1.5-bit output delay plus the one bit between
+a bit's pulse centre and its rail peak. s is negative when the bit's pulse lay
+in the previous block. ``rate`` is the NCO
 step the loop actually runs at, the descriptor's rate plus the timing
 integrator at the end of the block, once the record's lock flag is set. With
 the descriptor's rate alone a 200 ppm bit-clock offset put every stamp 14 ns
@@ -513,7 +514,14 @@ loop pulls in. Without noise the
 model finds every stamp within 47 ns of the transmitted pulse centre at
 1.5 Mb/s and within 40 ns at 0.5 Mb/s, with means of -1.1 and -0.7 ns
 (``model/tests/test_block_finalizer.cpp``), so the constant of 2.5 bits holds.
-With a 200 ppm offset at 0.5 Mb/s the mean is -2.1 ns.
+With a 200 ppm offset at 0.5 Mb/s the mean is -3.8 ns and the worst 53 ns
+at e6f2f94. The same test cuts a gap block of one sample after each of 59
+blocks of a 1.5 Mb/s burst. In 29 of them the NCO wraps in that sample
+without a symbol event, so the flush releases the record's first bit, and
+every stamp of the 59, flushed or released, lies within 47 ns. The same cuts
+of an ARTM CPM burst through the correlative multi-h class, whose flush
+already counted such a wrap, give 14 that wrap and every stamp within 47 ns
+too (d263f9c).
 
 Reset
 ~~~~~
@@ -552,7 +560,17 @@ Fmax, seeds 1 to 4  107.9, 107.6,  106.2, 113.8,  108.6, 110.4,  107.5, 113.1,  
                     101.8, 106.7   104.1, 110.2   110.0, 104.9   112.2, 111.7
 ==================  =============  =============  =============  =============  ===================
 
-The engine takes 5,999 LUT equivalents, 20% over the estimate. The band of
+Later changes were timed at 1a1d7f2 and at e5071cb, which counts a wrap in
+the block's last sample in a flushed age. Synthesis gives 5,949 and 5,989
+LUT equivalents (4,085 and 4,121 LUT4, 820 and 822 CCU2C) and 5,740 and 5,741
+flip-flops. Seeds 1 to 4 reach 108.74, 102.77, 111.46 and 116.17 MHz at
+1a1d7f2 and 108.47, 112.85, 103.54 and 108.80 MHz at e5071cb. The worst path
+of most seeds at e5071cb is the stage-3 frequency step, from the valid copy
+through the gain code, the lock gate and the frequency adder, which none of
+the changes since e849ca6 touched. Two other forms of the same age moved the
+mean of eight seeds down by up to 4.5 MHz (``runs/soqpsk-flush-age-01``).
+
+The engine takes 5,999 LUT equivalents at e849ca6, 20% over the estimate. The band of
 the normalization shift added 96 of them and 36 flip-flops to 0f0434e.
 Counting each LUT toward the first flip-flop it feeds in the netlist of
 0f0434e, the ring
