@@ -945,9 +945,9 @@ Results
 Every case was run by ``make tb-cases TB_JOBS=5`` at commit 262f4bb, in
 Verilator on the receiver top with both correlative multi-h engines built.
 The run at 4de3564, before the trellis front's index change, gave the same
-counts. ``multih_offset`` came later and was run with every other case by
-``make tb-cases TB_JOBS=3`` at 30f456c, whose class and RTL are those of
-262f4bb, and the other cases gave the same counts there. In every case
+counts. ``multih_offset`` came later, and ``make tb-cases TB_JOBS=3`` at
+1027819, whose multi-h class and RTL are those of 262f4bb and whose SOQPSK-TG
+engine is that of e5071cb, gave every case the counts of the table. In every case
 the channelizer words equal the model's in every start of the ``dsp_clk``
 stream, no board model reported an error, every packet of either waveform
 equals the chain model's record (count, bits and flags), and no block is late
@@ -987,7 +987,7 @@ Case                       Passed  Failed  What failed
 ``multih_offset``          6,172   11      multi-h channels 29, 9 and 22 (0.5 Mb/s) acquire
                                            only in blocks 38 and 39 and have 3 or 4 packets
                                            compared; five stamps of NOLOCK packets before
-                                           their acquisition (at 30f456c)
+                                           their acquisition
 ``multih_clean``           2,635   3       three stamps of channel 2 (0.5 Mb/s) before its
                                            acquisition, 453 and 353 ns early and 847 ns late
 ``multih_ppm``             6,305   13      two stamps of the 0.5 Mb/s channel at -1,000 ppm

@@ -29,7 +29,9 @@ scan of the same layout over 138 seeds, among data on which the first two
 searches pick a wrong timing.
 
 In ``make tb-cases TB_JOBS=3`` at 30f456c (class and RTL of 262f4bb, 13.9
-min) every packet of the case equals the chain model and 11 checks fail::
+min), and again at 1027819 after the merge with main (12.6 min), every
+packet of the case equals the chain model and 11 checks fail (6,172 pass
+with the locked windows from 4.23 ms)::
 
     FAIL  channel 9 acquires within 1228 bits: four locked records in a row only from bit 1532, 1532 bits after the start
     FAIL  channel 22 acquires within 1228 bits: four locked records in a row only from bit 1552, 1552 bits after the start
@@ -225,8 +227,8 @@ more than the few dozen LUTs this change could take, so it was not built.
 Runs
 ----
 
-``make tb-cases TB_JOBS=3`` at 30f456c gave the case's figures and those of
-the class for every other case. The attempts ran in a throwaway probe
+``make tb-cases TB_JOBS=3`` at 30f456c and at 1027819 gave the case's
+figures and those of the class for every other case. The attempts ran in a throwaway probe
 linked to the model library, which drives the modulator and the class as
 ``multih_search_trace`` does (about 3 s for 960 starts on three threads).
 The stepped restarts also ran through ``test_multih_correlative``, every

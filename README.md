@@ -251,7 +251,7 @@ list gives every open item with its cause.
      that of 262f4bb). Carriers 8 to 10 kHz off at 0.5 Mb/s fail both
      searches most often. `multih_offset` (four noise-free 0.5 Mb/s carriers
      8.5 to 9.3 kHz off on either side, two at 1.5 Mb/s) fails 11 checks in
-     `make tb-cases` at 30f456c (class and RTL of 262f4bb): channels 29, 9
+     `make tb-cases` at 1027819 (multi-h class and RTL of 262f4bb): channels 29, 9
      and 22 search wrongly twice and first set the flag in blocks 38 and 39
      (1,532 to 1,596 bits after their start against the 1,228 of block 30),
      and five NOLOCK packets of the wrong locks are stamped 453 to 647 ns
