@@ -256,4 +256,8 @@ Not checked
   and are not committed.
 - Noisy carriers were run only with the stepped restarts, through the lock
   checks.
-- The late 1.5 Mb/s burst of the scan (channel 3, block 39) was not traced.
+- The late 1.5 Mb/s burst of the scan (channel 3, block 39) was traced in
+  the class only: its first search begins 5.7 kHz off, finds no clean
+  window (least residual 11,173) and hands over 39.7 kHz off, the second
+  begins there and hands over 10.2 kHz off, and the third acquires. Why
+  the word walks that far during a 1.5 Mb/s search was not looked for.
