@@ -820,7 +820,8 @@ checker self-test          clean synthetic captures, one with an ADC clock      
                            after the channel's block boundary, so its GAP
                            block holds one sample, in which the timing NCO
                            wraps without a symbol event. Every placed stamp,
-                           the GAP packet's included, within 167 ns
+                           the GAP packet's included, within 167 ns, and the
+                           testbench must see that flush after a wrap
 ``full_load_reset``        ``full_load_short``'s 32 carriers with ``dsp_rst``    resets in the
                            written twice in mid-traffic. The ``dsp_clk``         requirements, restart
                            windows answer status 2 at 5 and 15 us after the      hold

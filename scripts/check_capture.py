@@ -108,7 +108,7 @@ def read_events(path):
               "CFG_POWER": [], "CFG_CHANNEL": [], "RESET": [],
               "PHY_RESET": [], "FRAMES_DONE": [], "RTC": [], "SRAM_TRAFFIC": [],
               "ENG_RESET": [], "SRAM_WAKE": [], "BLOCK_DROP": [], "BLOCK_LOST": [], "BLOCK_LATE": [],
-              "BLOCK_FRESH": [], "SPI_FRAME": [], "SPI_CUT": []}
+              "BLOCK_FRESH": [], "SPI_FRAME": [], "SPI_CUT": [], "FLUSH_WRAP": []}
     events.update({"OSC_STOP": [], "OSC_RESUME": []})
     try:
         lines = open(path).read().splitlines()
@@ -602,6 +602,9 @@ def build_parser():
     parser.add_argument("--stamp-search-bits", type=int, default=16,
                         help="a packet not found in the transmitted bits is placed at the best fit within this "
                              "many bits of its stamp")
+    parser.add_argument("--flush-wrap", action="append", type=int, default=[],
+                        help="SOQPSK-TG channel that must send a record whose first bit is flushed after a wrap "
+                             "of the timing NCO in its block's last sample")
     parser.add_argument("--min-compared", type=int, default=0,
                         help="packets per carrier channel that must be compared with the transmitted bits")
     parser.add_argument("--power-channel", action="append", type=int, default=[],
@@ -670,6 +673,10 @@ def run(options):
         checks.check(False, "no model error in the testbench", line)
     if not checks.check(len(events["ADC_START"]) == 1, "ADC start logged", "missing ADC_START"):
         return checks.summary()
+    wrapped = {event[1] for event in events["FLUSH_WRAP"]}
+    for channel in options.flush_wrap:
+        checks.check(channel in wrapped, f"channel {channel} sends a record whose first bit is flushed after a wrap",
+                     f"no such record of channel {channel} (flushes after a wrap: {sorted(wrapped) or 'none'})")
     adc_start_ns = events["ADC_START"][0][0] / 1000.0
     options.adc_start_ns = adc_start_ns
 

@@ -125,5 +125,9 @@ Not checked
 The multi-h engine's RTL flush was read, not run here with a wrapping gap
 block. Its bench computes the first-bit time of a gap block that released
 nothing with the wrap counted in the same way. Whether a gap block's NCO
-wraps cannot be seen by the top-level testbench, so ``gap_wrap`` depends on
-the carrier's timing at its boundary.
+wraps could not be seen by the top-level testbench at first, so ``gap_wrap``
+depended on the carrier's timing at its boundary. The testbench now logs
+every SOQPSK-TG record whose first bit is flushed after a wrap, and the
+case requires one on channel 30: it passes 544 checks, and a copy whose
+stimulus ends one frame later (two samples in the GAP block) fails that
+check alone.

@@ -235,6 +235,17 @@ module tb_top;
   // RTC against simulation time every 1024 ticks, so the checker can place
   // the time packets' stamps on the 1PPS edges without trusting the receiver
   always @(`TB_RTC) if (`TB_RTC[9:0] == 10'd0) event_line($sformatf("RTC %0d %0d", ps(now()), `TB_RTC));
+
+  // SOQPSK-TG records whose first bit is flushed after the timing NCO wrapped
+  // in the block's last sample, so that a case can show it reached that flush
+  for (genvar e = 0; e < tlmrx_pkg::SOQPSK_ENGINES; e++) begin : g_flush_wrap
+    always @(posedge `TB_ENG_CLK)
+      if (!dut.g_soqpsk[e].u_engine.rst && dut.g_soqpsk[e].u_engine.emit_flush &&
+          !dut.g_soqpsk[e].u_engine.flush_have_first && dut.g_soqpsk[e].u_engine.flush_wrap)
+        event_line($sformatf("FLUSH_WRAP %0d %0d", ps(now()),
+                             dut.g_soqpsk[e].u_engine.record_desc[{dut.g_soqpsk[e].u_engine.run_bank[
+                               dut.g_soqpsk[e].u_engine.fslot], dut.g_soqpsk[e].u_engine.fslot}].chan));
+  end
 `endif
 
 `ifdef __ICARUS__
