@@ -764,6 +764,11 @@ checker self-test          clean synthetic captures, one with an ADC clock      
                            either way, for 48 blocks. Flag by block 30 and kept
                            from block 40, every bit from 256 bits after
                            acquisition, every placed stamp within 167 ns
+``multih_offset``          four noise-free ARTM CPM carriers at 0.5 Mb/s,        multi-h acquisition at
+                           8.5 to 9.3 kHz off on either side, and two at         0.5 Mb/s
+                           1.5 Mb/s within 10 kHz, 48.8 blocks. Flag by block
+                           30 and kept from block 40, every bit from 256 bits
+                           after acquisition, every placed stamp within 167 ns
 ``multih_6db``             ARTM CPM at 6 dB and 10 kHz, 0.5 and 1.5 Mb/s, 56     multi-h at 6 dB
                            blocks: the flag from block 40 and every compared
                            packet within a third of the transmitted bits
@@ -815,7 +820,8 @@ checker self-test          clean synthetic captures, one with an ADC clock      
                            after the channel's block boundary, so its GAP
                            block holds one sample, in which the timing NCO
                            wraps without a symbol event. Every placed stamp,
-                           the GAP packet's included, within 167 ns
+                           the GAP packet's included, within 167 ns, and the
+                           testbench must see that flush after a wrap
 ``full_load_reset``        ``full_load_short``'s 32 carriers with ``dsp_rst``    resets in the
                            written twice in mid-traffic. The ``dsp_clk``         requirements, restart
                            windows answer status 2 at 5 and 15 us after the      hold
@@ -977,6 +983,10 @@ Case                       Passed  Failed  What failed
                                            bits from the start and has NOLOCK set in its
                                            packet at 2.150 ms
 ``multih_6db``             2,812   32      neither channel sets its lock flag (6 dB)
+``multih_offset``          6,172   11      multi-h channels 29, 9 and 22 (0.5 Mb/s) acquire
+                                           only in blocks 38 and 39 and have 3 or 4 packets
+                                           compared; five stamps of NOLOCK packets before
+                                           their acquisition
 ``multih_clean``           2,598   5       channel 2 (0.5 Mb/s) acquires at bit 1,568 against
                                            1,228, so 3 packets are compared after acquisition
                                            against 8, and three of its stamps lie off, two
