@@ -1882,8 +1882,10 @@ unchanged. The acquire case runs four clean carriers at 1.0 and 1.5 Mb/s
 from the acquisition state through the hand-over and on in lock for 20
 blocks, so word 112 and the rest of the context cross the change of trellis.
 The acquire-slow case runs clean carriers at 0.5 and 1.0 Mb/s for 40
-blocks. One of its 0.5 Mb/s carriers locks wrongly and restarts after closes
-of poor quality, and the case fails if no restart of that kind happens.
+blocks on samples of their own (seed 516 since 8e6e745, because with the
+class of that commit no burst of the earlier samples locked wrongly). Some of its
+carriers lock wrongly and restart after closes of poor quality, three times
+at 8e6e745, and the case fails if no restart of that kind happens.
 The restart case starts eight clean 1.5 Mb/s carriers in lock at random
 timings and runs them back to back for eight blocks each. Every channel
 locks wrongly and restarts, and the case fails unless at least one

@@ -946,13 +946,14 @@ Results
 Every case was run by ``make tb-cases TB_JOBS=3`` at commit 8e6e745, in
 Verilator on the receiver top with both correlative multi-h engines built,
 whose differential trellis scales the 11-bit normalization since that commit
-(``runs/multih-correlative-area-03``), and again at 64311de, which adds the
-SOQPSK-TG flush age of e6f2f94 and the case ``gap_wrap``. Both runs give
-every case the same counts, and ``gap_wrap`` passes. In every case
+(``runs/multih-correlative-area-03``), and again at eeae803, which adds the
+SOQPSK-TG flush age of e6f2f94, the cases ``gap_wrap`` and ``multih_offset``
+and the checker's FLUSH_WRAP test of ``gap_wrap``. Every case of the first run
+gives its counts again there, but ``gap_wrap`` with one check more. In every case
 the channelizer words equal the model's in every start of the ``dsp_clk``
 stream, no board model reported an error, every packet of either waveform
 equals the chain model's record (count, bits and flags), and no block is late
-or dropped. Twenty-three cases pass. The other 16 and the neighbour comparison
+or dropped. Twenty-three cases pass. The other 17 and the neighbour comparison
 fail as ``tests/known_failures.txt`` lists them, so the run ends with no failure
 outside the list and no unexpected pass. The table gives the checks of each
 case and what failed. A channel that is "never found" has no packet that
@@ -972,7 +973,7 @@ Case                       Passed  Failed  What failed
 ``full_load_reset``        19,848  1       1 wrong bit of 16 in the first packet of SOQPSK-TG
                                            channel 13 after the first restart
 ``full_load_short``        11,221  0
-``gap_wrap``               543     0
+``gap_wrap``               544     0
 ``image_pairs``            2,049   2       2 and 4 bit errors of multi-h channels 1 and 30 in
                                            packets not compared after acquisition
 ``image_single``           1,098   1       6 bit errors of multi-h channel 1 in a packet not
@@ -983,10 +984,10 @@ Case                       Passed  Failed  What failed
                                            bits from the start and has NOLOCK set in its
                                            packet at 2.150 ms
 ``multih_6db``             2,812   32      neither channel sets its lock flag (6 dB)
-``multih_offset``          6,172   11      multi-h channels 29, 9 and 22 (0.5 Mb/s) acquire
-                                           only in blocks 38 and 39 and have 3 or 4 packets
-                                           compared; five stamps of NOLOCK packets before
-                                           their acquisition
+``multih_offset``          6,175   8       multi-h channels 29, 9 and 22 (0.5 Mb/s) acquire
+                                           only near block 38 and have 4 or 5 packets
+                                           compared; two stamps of NOLOCK packets of channel
+                                           22 before its acquisition
 ``multih_clean``           2,598   5       channel 2 (0.5 Mb/s) acquires at bit 1,568 against
                                            1,228, so 3 packets are compared after acquisition
                                            against 8, and three of its stamps lie off, two

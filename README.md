@@ -63,9 +63,9 @@ Figures come from the commit and run named with each. The runs themselves are
 not kept; `runs/` holds their records. Since 7d222ad both multi-h engines of
 the top are the correlative engine of `rtl/multih_correlative/`, and the
 chain model runs its class. Rows that concern the multi-h engines or the
-whole design come from `make test` and `make tb-cases` at 64311de and from
-`make multih-correlative-engine-timing` at 6303cfc, whose multi-h engine is
-that of 64311de; commits after 64311de change documents only. The other rows
+whole design come from `make test` at 64311de, `make tb-cases` at eeae803
+and `make multih-correlative-engine-timing` at 6303cfc, whose multi-h engine
+is that of both; the later commits change documents only. The other rows
 name their own commit, and those before 7d222ad had the earlier 16-state
 multi-h engine in the top, those before 8e6e745 a class whose differential
 trellis scaled the raw correlations.
@@ -78,7 +78,7 @@ trellis scaled the raw correlations.
 | Image rejection measured at the receiver's channelizer output | 50.4 and 51.4 dB | top-level cases `image_pairs`, `image_single`, `doc/verification.rst` |
 | Channelizer prototype alias rejection | 78.9 dB, ripple 0.007 dB | `scripts/design_prototype.py` |
 | RTL against the model at unit boundaries | front end, channelizer, buffers and scheduler, SOQPSK engine, context port, packetizer: word for word, with stalls, gaps, cancels and resets; the multi-h engine likewise in its directed, stress, search, acquire, acquire-slow, restart, swap, arrival, ppm and throughput cases (known issue 4) | unit testbenches in `tb/unit` |
-| Whole receiver against the chain model | every channelizer word and every packet of both waveforms in every top-level case equal to the model, clock stops and domain resets included | `make tb-cases` at 8e6e745 and 64311de, `doc/verification.rst` |
+| Whole receiver against the chain model | every channelizer word and every packet of both waveforms in every top-level case equal to the model, clock stops and domain resets included | `make tb-cases` at 8e6e745 and eeae803, `doc/verification.rst` |
 | SOQPSK-TG decoded bits | equal to the transmitted bits after acquisition (differential code, `doc/waveforms.rst`); at full load every SOQPSK-TG packet found in the transmitted bits is error-free, and the remaining SOQPSK-TG misses are slow acquisitions (known issue 5) | `doc/verification.rst` |
 | SOQPSK-TG detector loss against the full-state reference | 0.55 dB at 1e-5 with ideal sync, 0.76 dB with loops at 1.5 Mb/s, before the differential decoder, which adds about 0.4 dB; the per-band loop words add at most 0.07 dB | `runs/ber/README.rst` at 1b7a416, `doc/engines.rst` |
 | Full load, 16 multi-h and 16 SOQPSK-TG carriers at 1.5 Mb/s | no late or dropped block, worst pin to wire 260.9 us (limit 1 ms; 307.0 us over every case), SRAM traffic 2.364 Gb/s at 99.2% bus efficiency (limit 3.15 Gb/s) | cases `full_load`, `sram_load` at 8e6e745, `doc/verification.rst`, `doc/budgets.rst` |
@@ -207,7 +207,9 @@ list gives every open item with its cause.
    three of its packets are stamped 247 to 453 ns off. `clock_loss_long`
    loses the compared packets of multi-h channel 0, and channel 11 of
    `neighbours_fade` is never found. `register_map` channel 22 and
-   `sram_load` channel 28 are found now, so both cases pass. `multih_ppm`
+   `sram_load` channel 28 are found now, so both cases pass, and
+   `multih_offset`, added since, fails 8 checks (11 with the class of
+   262f4bb, Noise-free acquisition below). `multih_ppm`
    (six noise-free carriers, bit clocks 250 to 1,000 ppm off) fails 5
    checks (13 at 262f4bb, 85 before the timing loop): two stamps of the
    0.5 Mb/s channel at -1,000 ppm after its acquisition (221 and 185 ns),
@@ -271,7 +273,10 @@ list gives every open item with its cause.
      and 22 search wrongly twice and first set the flag in blocks 38 and 39
      (1,532 to 1,596 bits after their start against the 1,228 of block 30),
      and five NOLOCK packets of the wrong locks are stamped 453 to 647 ns
-     off. Over 138 data seeds of its layout in the chain model, 22 of 552
+     off. At eeae803, with the differential trellis on the 11-bit
+     normalization, it fails 8 checks: the same three channels acquire 1,532
+     to 1,552 bits after their start, and two NOLOCK packets of channel 22
+     are stamped 353 and 453 ns early. Over 138 data seeds of its layout in the chain model, 22 of 552
      bursts at 0.5 Mb/s and 1 of 276 at 1.5 Mb/s acquire in block 30 or
      later. More sweeps at frequencies 7.8 kHz apart, a restart stepped
      toward the discriminator's mean, the least window's frequency put back
