@@ -85,6 +85,9 @@ case, fails 5 instead of 3: its 0.5 Mb/s channel 2 holds the flag from bit
 ``clock_loss_long`` and channel 11 of ``neighbours_fade`` lose their
 acquisitions. None of these was traced. This is a figure that was stated
 before and is now worse, and it stays listed in ``tests/known_failures.txt``.
+``multih_offset``, which main added later, fails 8 checks at eeae803 against
+11 with the class of 262f4bb (main's 1027819), its three late 0.5 Mb/s
+channels still late.
 
 The second change is exact. The pattern sizes ``|z_i| + |z_q|`` took two
 24-bit negations and their choices, and now take the ones' complement of a
@@ -192,8 +195,8 @@ route was not run. The engine alone stays below 100 MHz on every seed, and
 its worst seed (82.80 MHz) is below both the 85.59 MHz of 262f4bb and the
 87.6 MHz of the earlier engine. ``multih_clean``, ``clock_loss_long`` and
 ``neighbours_fade`` got worse in the top-level cases, as above, and stay
-listed; ``make tb-cases`` at 64311de gives every case the counts of
-8e6e745, with ``gap_wrap`` passing.
+listed; ``make tb-cases`` at 64311de and at eeae803 gives every case the
+counts of 8e6e745, with ``gap_wrap`` passing (544 checks at eeae803).
 
 The class's other figures were not all run again. The loss rows of
 ``runs/multih-reduced-state-01`` and ``runs/ber/multih_detector.txt`` were
