@@ -41,11 +41,21 @@ constexpr std::uint32_t kReducedSurvivorMask = 0x3FFFFF;
 // clean carrier runs wider over the same two stretches. A noisy carrier gets
 // longer windows and a last stretch at a lower differential gain (gear_down
 // to lock_end).
+//
+// At scale 3 and above the search spans 432 symbols or more, and a bit-clock
+// error of 1,000 ppm moves the timing by up to 0.43 symbol between the best
+// window and the search end, while the differential loop pulls in only about
+// 0.2. So a clean carrier there tries the five timings from two sixths before
+// to two sixths after the one picked, in shorter windows from refine_start,
+// which the walk to the first of them reaches.
 constexpr unsigned kHypotheses = 12;
+constexpr unsigned kRefinements = 5;
 
 struct Schedule {
-  unsigned fast, search_start, window, settle, search_end, gear_down, lock_end, timing_start, wide_end, medium_end, restart;
-  std::int64_t mean_share;   // 2^20 / (16 (window - settle))
+  unsigned fast, search_start, window, settle, search_end, refine_start, refine_window, refine_settle, refine_end,
+      gear_down, lock_end, timing_start, wide_end, medium_end, restart;
+  std::int64_t mean_share;     // 2^20 / (16 (window - settle))
+  std::int64_t refine_share;   // 2^20 / (16 (refine_window - refine_settle))
 
   // noise 0 is a clean carrier, 1 a noisy and 2 a very noisy one
   Schedule(unsigned scale, unsigned noise)
@@ -54,13 +64,20 @@ struct Schedule {
         window((noise == 0 ? 12 : noise == 1 ? 48 : 32) * scale),
         settle((noise == 0 ? 4 : noise == 1 ? 16 : 11) * scale),
         search_end(search_start + kHypotheses * window),
-        gear_down(search_end + 48 * scale),
+        refine_start(search_end + (refines(scale, noise) ? 12 : 0)),
+        refine_window(8 * scale),
+        refine_settle(2 * scale),
+        refine_end(refine_start + (refines(scale, noise) ? kRefinements * refine_window : 0)),
+        gear_down(refine_end + (refines(scale, noise) ? 32 : 48) * scale),
         lock_end(gear_down + (noise == 0 ? 0 : 48) * scale),
         timing_start(lock_end + 64),
         wide_end(lock_end + 768),
         medium_end(lock_end + 1536),
         restart(64 * scale),
-        mean_share((1 << 20) / (16 * (window - settle))) {}
+        mean_share((1 << 20) / (16 * (window - settle))),
+        refine_share((1 << 20) / (16 * (refine_window - refine_settle))) {}
+
+  static bool refines(unsigned scale, unsigned noise) { return noise == 0 && scale >= 3; }
 };
 
 constexpr unsigned kLockCountMax = kCorrelativeLockCountMax;
@@ -394,7 +411,8 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   const Schedule plan(scale_, s.noise);
   const bool tracking = s.locked;
   const bool differential = !tracking && s.lock_count >= plan.search_start;
-  const bool searching = differential && s.lock_count < plan.search_end;
+  const bool refining = differential && s.lock_count >= plan.refine_start && s.lock_count < plan.refine_end;
+  const bool searching = (differential && s.lock_count < plan.search_end) || refining;
   // First main step after the hand-over or a gap, before any held value
   const bool fresh = tracking && !s.held_valid;
   const Projection projection = project(s.accumulator, shift, options_.correlation_bits);
@@ -522,8 +540,10 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
     // Search residual: the spread of the confirmed error over the window, so
     // a steady frequency offset does not count, and a fixed charge for a
     // close without one
-    const unsigned place = (s.lock_count - plan.search_start) % plan.window;
-    if (searching && place >= plan.settle) {
+    const unsigned base = refining ? plan.refine_start : plan.search_start;
+    const unsigned window = refining ? plan.refine_window : plan.window;
+    const unsigned place = (s.lock_count - base) % window;
+    if (searching && place >= (refining ? plan.refine_settle : plan.settle)) {
       const std::int32_t square = verified ? (error * error) >> 4 : (kUnheldResidual * kUnheldResidual) >> 4;
       s.residual = std::min<std::int32_t>(s.residual + square, (1 << 24) - 1);
       s.residual_sum = saturate(static_cast<std::int64_t>(s.residual_sum) + error, 18);
@@ -542,11 +562,14 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
 
     // Window end: keep the least residual, then step the timing a sixth on.
     // After the last window the timing is back where the search began and
-    // walks on to the best timing.
-    if (searching && place == plan.window - 1) {
-      const unsigned hypothesis = (s.lock_count - plan.search_start) / plan.window;
+    // walks on to the best timing, or to two sixths before it when five
+    // timings around it are tried next. After the last of those it walks on
+    // to the best of them. Every walk takes 1 to 12 sixths.
+    if (searching && place == window - 1) {
+      const unsigned hypothesis = (s.lock_count - base) / window;
+      const std::int64_t share = refining ? plan.refine_share : plan.mean_share;
       const std::int64_t sum = s.residual_sum;
-      s.residual = std::max<std::int32_t>(0, s.residual - static_cast<std::int32_t>((sum * sum * plan.mean_share) >> 20));
+      s.residual = std::max<std::int32_t>(0, s.residual - static_cast<std::int32_t>((sum * sum * share) >> 20));
       close_trace_.window = static_cast<int>(hypothesis);
       close_trace_.window_residual = s.residual;
       close_trace_.window_sum = s.residual_sum;
@@ -556,7 +579,12 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
       }
       s.residual = 0;
       s.residual_sum = 0;
-      s.walk = hypothesis + 1 == kHypotheses ? s.search_best + 1 : 1;
+      const bool last = hypothesis + 1 == (refining ? kRefinements : kHypotheses);
+      const bool refine_next = !refining && plan.refine_end != plan.search_end;
+      s.walk = !last       ? 1
+               : refining    ? s.search_best + 8
+               : refine_next ? (s.search_best >= 2 ? s.search_best - 1 : s.search_best + 11)
+                             : s.search_best + 1;
     }
   } else if (!tracking) {
     std::int32_t largest = -1;

@@ -305,31 +305,48 @@ module multih_correlative_close (
   end
 `endif
 
-  // Schedule points in symbols for a scale and noise class
+  // Schedule points in symbols for a scale and noise class. A clean carrier
+  // at scale 3 or 4 tries five timings around the search's pick in shorter
+  // windows from refine_start, 12 closes after the search end.
   typedef struct packed {
-    logic [13:0] fast, search_start, search_end, gear_down, lock_end, settled_start, timing_start, wide_end, medium_end;
-    logic [7:0]  window, settle;
+    logic [13:0] fast, search_start, search_end, refine_start, refine_end, gear_down, lock_end, settled_start,
+                 timing_start, wide_end, medium_end;
+    logic [7:0]  window, settle, refine_window, refine_settle;
     logic [13:0] mean_share;     // 2^20 / (16 (window - settle))
+    logic [13:0] refine_share;   // 2^20 / (16 (refine_window - refine_settle))
+    logic        refines;
   } plan_t;
 
   function automatic plan_t plan_entry(input int s, input int noise);
     plan_t p;
-    int w, t, tail;
-    w    = noise == 0 ? 12 : noise == 1 ? 48 : 32;
-    t    = noise == 0 ? 4 : noise == 1 ? 16 : 11;
-    tail = noise == 0 ? 0 : 48;
-    p.fast         = 14'(32 * s);
-    p.search_start = 14'(48 * s);
-    p.window       = 8'(w * s);
-    p.settle       = 8'(t * s);
-    p.search_end   = 14'(48 * s + 12 * w * s);
-    p.gear_down    = 14'(48 * s + 12 * w * s + 48 * s);
-    p.lock_end     = 14'(48 * s + 12 * w * s + 48 * s + tail * s);
-    p.settled_start = 14'(48 * s + 12 * w * s + 48 * s + tail * s + DELAY + 8);
-    p.timing_start = 14'(48 * s + 12 * w * s + 48 * s + tail * s + 64);
-    p.wide_end     = 14'(48 * s + 12 * w * s + 48 * s + tail * s + 768);
-    p.medium_end   = 14'(48 * s + 12 * w * s + 48 * s + tail * s + 1536);
-    p.mean_share   = 14'((1 << 20) / (16 * (w - t) * s));
+    int w, t, tail, search_end, refine_start, refine_end, lock_end;
+    logic refines;
+    w            = noise == 0 ? 12 : noise == 1 ? 48 : 32;
+    t            = noise == 0 ? 4 : noise == 1 ? 16 : 11;
+    tail         = noise == 0 ? 0 : 48;
+    refines      = noise == 0 && s >= 3;
+    search_end   = 48 * s + 12 * w * s;
+    refine_start = search_end + (refines ? 12 : 0);
+    refine_end   = refine_start + (refines ? 5 * 8 * s : 0);
+    lock_end     = refine_end + (refines ? 32 : 48) * s + tail * s;
+    p.fast          = 14'(32 * s);
+    p.search_start  = 14'(48 * s);
+    p.window        = 8'(w * s);
+    p.settle        = 8'(t * s);
+    p.search_end    = 14'(search_end);
+    p.refine_start  = 14'(refine_start);
+    p.refine_end    = 14'(refine_end);
+    p.refine_window = 8'(8 * s);
+    p.refine_settle = 8'(2 * s);
+    p.refines       = refines;
+    p.gear_down     = 14'(lock_end - tail * s);
+    p.lock_end      = 14'(lock_end);
+    p.settled_start = 14'(lock_end + DELAY + 8);
+    p.timing_start  = 14'(lock_end + 64);
+    p.wide_end      = 14'(lock_end + 768);
+    p.medium_end    = 14'(lock_end + 1536);
+    p.mean_share    = 14'((1 << 20) / (16 * (w - t) * s));
+    p.refine_share  = 14'((1 << 20) / (16 * 6 * s));
     return p;
   endfunction
 
@@ -481,6 +498,8 @@ module multih_correlative_close (
     logic [13:0]        offset;
     logic [3:0]         hypothesis;
     logic [7:0]         place;
+    logic [7:0]         last_place;        // of the window the close is in
+    logic               refining;
     logic signed [11:0] quadrature;
     logic signed [2:0]  timing_factor;
     logic               confirmed;
@@ -493,7 +512,7 @@ module multih_correlative_close (
     logic [4:0]         acquisition;
     logic [4:0]         timing_code, timing_integral_code;
     logic [13:0]        lock_count;
-    logic               searching;         // lock count before the search end
+    logic               searching;         // lock count before the search end or in the refinement
     logic               timing_due;        // timing start reached, or the clean carrier's early start
     logic               timing_differential;
     logic               locked;
@@ -517,12 +536,14 @@ module multih_correlative_close (
     logic        held;
     logic        verified;
     logic [13:0] count_next;
+    logic        refining;
 
     setting      = settings_memory[taken.slot];
     p            = plan_of(setting.scale, taken.noise);
     tracking     = taken.locked;
     differential = !taken.locked && taken.past_search;
     count_next   = taken.lock_count == 14'd16383 ? taken.lock_count : taken.lock_count + 14'd1;
+    refining     = differential && taken.lock_count >= p.refine_start && taken.lock_count < p.refine_end;
 
     // Main trellis: the branches held at the last close, once confirmed. The
     // first main close after the hand-over would read the held values of the
@@ -563,19 +584,24 @@ module multih_correlative_close (
     // path. A clean carrier's timing loop also starts once its lock passes
     // the quality test, whose verdict of the slot's last close was written in
     // clock 15 of that close.
-    first.searching             <= differential && taken.lock_count < p.search_end;
+    first.searching             <= differential && taken.lock_count < p.search_end || refining;
+    first.refining              <= refining;
     first.timing_due            <= taken.lock_count >= p.timing_start ||
                                    (taken.noise == 2'd0 && taken.lock_count >= p.settled_start && good[taken.slot]);
-    first.timing_differential   <= differential && !(taken.lock_count < p.search_end) && taken.walk == 4'd0;
+    first.timing_differential   <= differential && !(taken.lock_count < p.search_end) && !refining && taken.walk == 4'd0;
     first.valid                 <= taken.valid && !rst;
     first.slot                  <= taken.slot;
     first.tracking              <= tracking;
     first.differential          <= differential;
     first.count_next            <= count_next;
-    first.offset                <= taken.lock_count - p.search_start;
-    // The search starts over at its first close, which may repeat while the search waits
-    first.hypothesis            <= taken.lock_count == p.search_start ? 4'd0 : position_memory[taken.slot].hypothesis;
-    first.place                 <= taken.lock_count == p.search_start ? 8'd0 : position_memory[taken.slot].place;
+    first.offset                <= taken.lock_count - (refining ? p.refine_start : p.search_start);
+    // The search starts over at its first close, which may repeat while the
+    // search waits, and the refinement at its own
+    first.hypothesis            <= taken.lock_count == p.search_start || taken.lock_count == p.refine_start ? 4'd0 :
+                                   position_memory[taken.slot].hypothesis;
+    first.place                 <= taken.lock_count == p.search_start || taken.lock_count == p.refine_start ? 8'd0 :
+                                   position_memory[taken.slot].place;
+    first.last_place            <= refining ? p.refine_window - 8'd1 : p.window - 8'd1;
     first.confirmed             <= confirmed;
     first.quadrature            <= confirmed ? held_part(taken.held, previous) : 12'sd0;
     first.timing_factor         <= 3'(signed'({1'b0, older}) + signed'({1'b0, previous}) - 3'sd3);
@@ -611,6 +637,8 @@ module multih_correlative_close (
     logic [13:0]        mean_share;
     logic               window_end;
     logic               last_window;
+    logic               refining;
+    logic               refine_next;
     logic [3:0]         hypothesis;
     logic signed [11:0] imaginary;
     logic               verified;
@@ -649,7 +677,7 @@ module multih_correlative_close (
     // position, which every differential close moves on by one
     searching  = first.searching;
     hypothesis = first.hypothesis;
-    window_end = searching && first.place == plan.window - 8'd1;
+    window_end = searching && first.place == first.last_place;
 
     wide = !first.tracking ? 2'd0 : first.count_next < plan.wide_end ? 2'd2 : first.count_next < plan.medium_end ? 2'd1 : 2'd0;
     differential_code = first.acquisition == 5'd0 ? 5'd0 : searching ? first.acquisition :
@@ -686,10 +714,12 @@ module multih_correlative_close (
     errors.tracking             <= first.tracking;
     errors.searching            <= searching;
     errors.place                <= 14'(first.place);
-    errors.settle               <= plan.settle;
-    errors.mean_share           <= plan.mean_share;
+    errors.settle               <= first.refining ? plan.refine_settle : plan.settle;
+    errors.mean_share           <= first.refining ? plan.refine_share : plan.mean_share;
     errors.window_end           <= window_end;
-    errors.last_window          <= hypothesis == 4'd11;
+    errors.last_window          <= hypothesis == (first.refining ? 4'd4 : 4'd11);
+    errors.refining             <= first.refining;
+    errors.refine_next          <= plan.refines && !first.refining;
     errors.hypothesis           <= hypothesis;
     errors.imaginary            <= first.imaginary;
     errors.verified             <= first.verified;
@@ -776,6 +806,8 @@ module multih_correlative_close (
     logic               accumulate;
     logic               window_end;
     logic               last_window;
+    logic               refining;
+    logic               refine_next;
     logic [3:0]         hypothesis;
     logic [13:0]        mean_share;
   } search_t;
@@ -835,6 +867,8 @@ module multih_correlative_close (
     search[0].accumulate  <= errors.place >= 14'(errors.settle);
     search[0].window_end  <= errors.window_end;
     search[0].last_window <= errors.last_window;
+    search[0].refining    <= errors.refining;
+    search[0].refine_next <= errors.refine_next;
     search[0].hypothesis  <= errors.hypothesis;
     search[0].mean_share  <= errors.mean_share;
     search_imaginary      <= errors.imaginary;
@@ -921,8 +955,8 @@ module multih_correlative_close (
     position_write      = first.valid && first.differential || dividing && divide_step == 2'd3;
     position_write_slot = first.valid && first.differential ? first.slot : divide_slot;
     if (first.valid && first.differential)
-      position_write_data = first.place == plan.window - 8'd1 ? '{hypothesis: first.hypothesis + 4'd1, place: 8'd0} :
-                                                                '{hypothesis: first.hypothesis, place: first.place + 8'd1};
+      position_write_data = first.place == first.last_place ? '{hypothesis: first.hypothesis + 4'd1, place: 8'd0} :
+                                                              '{hypothesis: first.hypothesis, place: first.place + 8'd1};
     else
       position_write_data = '{hypothesis: divide_quotient_next, place: divide_rest_next[7:0]};
   end
@@ -935,11 +969,17 @@ module multih_correlative_close (
     if (rst) begin
       dividing <= 1'b0;
     end else if (load) begin
+      /* verilator lint_off UNUSEDSIGNAL */
+      plan_t loaded_plan;
+      /* verilator lint_on UNUSEDSIGNAL */
+      logic  refinement;
+      loaded_plan     = plan_of(load_loop[31:30], load_noise);
+      refinement      = load_lock_count >= loaded_plan.refine_start;
       dividing        <= 1'b1;
       divide_step     <= '0;
       divide_slot     <= load_slot;
-      divide_rest     <= load_lock_count - plan_of(load_loop[31:30], load_noise).search_start;
-      divide_window   <= plan_of(load_loop[31:30], load_noise).window;
+      divide_rest     <= load_lock_count - (refinement ? loaded_plan.refine_start : loaded_plan.search_start);
+      divide_window   <= refinement ? loaded_plan.refine_window : loaded_plan.window;
       divide_quotient <= '0;
     end else if (dividing) begin
       divide_step     <= divide_step + 2'd1;
@@ -956,10 +996,14 @@ module multih_correlative_close (
   always_ff @(posedge clk) good_taken <= good[taken.slot];
 
   always_ff @(posedge clk) begin
-    if (!rst && first.valid) assert (first.searching == (first.differential && first.lock_count < plan.search_end) &&
+    if (!rst && first.valid) assert (first.searching == (first.differential && (first.lock_count < plan.search_end ||
+                                                                                  first.lock_count >= plan.refine_start &&
+                                                                                  first.lock_count < plan.refine_end)) &&
                                      first.timing_due == (first.lock_count >= plan.timing_start ||
                                                           (first.noise == 2'd0 && first.lock_count >= plan.settled_start &&
                                                            good_taken)) &&
+                                     first.refining == (first.differential && first.lock_count >= plan.refine_start &&
+                                                        first.lock_count < plan.refine_end) &&
                                      first.timing_differential == (first.differential && !first.searching && first.walk == 4'd0))
       else $error("slot %0d plan compares of clock 2 made in clock 1 differ", first.slot);
   end
@@ -969,15 +1013,16 @@ module multih_correlative_close (
   // The position against the window's multiples at every searching close,
   // and no close of a slot while its load is divided
   always_ff @(posedge clk) begin
-    if (!rst && first.valid && first.differential && first.lock_count < plan.search_end) begin
+    if (!rst && first.valid && first.searching) begin
       logic [3:0]  expected;
-      logic [13:0] start;
+      logic [13:0] start, window;
+      window   = first.refining ? 14'(plan.refine_window) : 14'(plan.window);
       expected = '0;
-      for (int k = 1; k < 12; k++) if (first.offset >= 14'(k) * 14'(plan.window)) expected = 4'(k);
-      start = 14'(expected) * 14'(plan.window);
+      for (int k = 1; k < 12; k++) if (first.offset >= 14'(k) * window) expected = 4'(k);
+      start = 14'(expected) * window;
       assert (first.hypothesis == expected && 14'(first.place) == first.offset - start)
         else $error("slot %0d search position %0d:%0d, offset %0d in windows of %0d", first.slot, first.hypothesis,
-                    first.place, first.offset, plan.window);
+                    first.place, first.offset, window);
     end
     if (!rst && dividing && first.valid) assert (!(position_write && first.differential && first.slot == divide_slot))
       else $error("slot %0d closes while its search position is divided", divide_slot);
@@ -1009,8 +1054,14 @@ module multih_correlative_close (
       lost[errors.slot]    <= 1'b0;
     end
 
-    // Clock 9: the walk to the least residual's window at the last window end
-    if (search[5].valid && search[5].window_end && search[5].last_window) walk[search[5].slot] <= least_write_data.best;
+    // Clock 9: the walk to the least residual's window at the last window end,
+    // or to two sixths before it when the refinement follows, less the sixth
+    // taken at the window end
+    if (search[5].valid && search[5].window_end && search[5].last_window)
+      walk[search[5].slot] <= search[5].refining                 ? least_write_data.best + 4'd7 :
+                              !search[5].refine_next             ? least_write_data.best :
+                              least_write_data.best >= 4'd2      ? least_write_data.best - 4'd2 :
+                                                                   least_write_data.best + 4'd10;
 
     // A loss of lock clears the main trellis and the search; it comes in
     // clock 7, after the close of the same sample has written its state

@@ -112,7 +112,14 @@ planted engine turn_busy "--case directed" "a turn's busy register without the d
 planted close plan_ahead "--case acquire" "a fast compare formed on the present lock count" "plan compares" \
   -e 's/      quick       <= next_lock_count < plan_of(settings_memory\[next_slot\].scale, next_noise).fast;/      quick       <= close_lock_count < plan_of(settings_memory[next_slot].scale, next_noise).fast;/'
 planted close timing_ahead "--case acquire" "a timing error source formed ahead without the walk test" "plan compares of clock 2" \
-  -e "s/    first.timing_differential   <= differential \&\& !(taken.lock_count < p.search_end) \&\& taken.walk == 4'd0;/    first.timing_differential   <= differential \&\& !(taken.lock_count < p.search_end);/"
+  -e "s/    first.timing_differential   <= differential \&\& !(taken.lock_count < p.search_end) \&\& !refining \&\& taken.walk == 4'd0;/    first.timing_differential   <= differential \&\& !(taken.lock_count < p.search_end) \&\& !refining;/"
+
+# A refinement whose last walk ends a sixth short of its best timing, and a
+# load within the refinement whose position is divided from the search start
+planted close refine_walk "--case acquire" "a refinement walk a sixth short" "" \
+  -e "s/walk\[search\[5\].slot\] <= search\[5\].refining                 ? least_write_data.best + 4'd7 :/walk[search[5].slot] <= search[5].refining ? least_write_data.best + 4'd6 :/"
+planted close refine_load "--case acquire" "a load within the refinement placed from the search start" "search position" \
+  -e "s/refinement      = load_lock_count >= loaded_plan.refine_start;/refinement      = 1'b0 \&\& load_lock_count >= loaded_plan.refine_start;/"
 
 for fault in "90" "50 --flip-differential"; do
   log=$out/fault_transfer_${fault%% *}.log
