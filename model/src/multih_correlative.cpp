@@ -46,16 +46,17 @@ constexpr std::uint32_t kReducedSurvivorMask = 0x3FFFFF;
 // error of 1,000 ppm moves the timing by up to 0.43 symbol between the best
 // window and the search end, while the differential loop pulls in only about
 // 0.2. So a clean carrier there tries the five timings from two sixths before
-// to two sixths after the one picked, in shorter windows from refine_start,
-// which the walk to the first of them reaches.
+// to two sixths after the one picked, in windows of half the search's length
+// from refine_start, one such window after the search end, in which the walk
+// to the first of them ends. These windows count every close and take the
+// search's mean share, which takes off three quarters of the mean's square.
 constexpr unsigned kHypotheses = 12;
 constexpr unsigned kRefinements = 5;
 
 struct Schedule {
-  unsigned fast, search_start, window, settle, search_end, refine_start, refine_window, refine_settle, refine_end,
-      gear_down, lock_end, timing_start, wide_end, medium_end, restart;
-  std::int64_t mean_share;     // 2^20 / (16 (window - settle))
-  std::int64_t refine_share;   // 2^20 / (16 (refine_window - refine_settle))
+  unsigned fast, search_start, window, settle, search_end, refine_window, refine_start, refine_end, gear_down,
+      lock_end, timing_start, wide_end, medium_end, restart;
+  std::int64_t mean_share;   // 2^20 / (16 (window - settle))
 
   // noise 0 is a clean carrier, 1 a noisy and 2 a very noisy one
   Schedule(unsigned scale, unsigned noise)
@@ -64,9 +65,8 @@ struct Schedule {
         window((noise == 0 ? 12 : noise == 1 ? 48 : 32) * scale),
         settle((noise == 0 ? 4 : noise == 1 ? 16 : 11) * scale),
         search_end(search_start + kHypotheses * window),
-        refine_start(search_end + (refines(scale, noise) ? 12 : 0)),
-        refine_window(8 * scale),
-        refine_settle(2 * scale),
+        refine_window(window / 2),
+        refine_start(search_end + (refines(scale, noise) ? refine_window : 0)),
         refine_end(refine_start + (refines(scale, noise) ? kRefinements * refine_window : 0)),
         gear_down(refine_end + (refines(scale, noise) ? 32 : 48) * scale),
         lock_end(gear_down + (noise == 0 ? 0 : 48) * scale),
@@ -74,8 +74,7 @@ struct Schedule {
         wide_end(lock_end + 768),
         medium_end(lock_end + 1536),
         restart(64 * scale),
-        mean_share((1 << 20) / (16 * (window - settle))),
-        refine_share((1 << 20) / (16 * (refine_window - refine_settle))) {}
+        mean_share((1 << 20) / (16 * (window - settle))) {}
 
   static bool refines(unsigned scale, unsigned noise) { return noise == 0 && scale >= 3; }
 };
@@ -543,7 +542,7 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
     const unsigned base = refining ? plan.refine_start : plan.search_start;
     const unsigned window = refining ? plan.refine_window : plan.window;
     const unsigned place = (s.lock_count - base) % window;
-    if (searching && place >= (refining ? plan.refine_settle : plan.settle)) {
+    if (searching && (refining || place >= plan.settle)) {
       const std::int32_t square = verified ? (error * error) >> 4 : (kUnheldResidual * kUnheldResidual) >> 4;
       s.residual = std::min<std::int32_t>(s.residual + square, (1 << 24) - 1);
       s.residual_sum = saturate(static_cast<std::int64_t>(s.residual_sum) + error, 18);
@@ -567,9 +566,8 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
     // to the best of them. Every walk takes 1 to 12 sixths.
     if (searching && place == window - 1) {
       const unsigned hypothesis = (s.lock_count - base) / window;
-      const std::int64_t share = refining ? plan.refine_share : plan.mean_share;
       const std::int64_t sum = s.residual_sum;
-      s.residual = std::max<std::int32_t>(0, s.residual - static_cast<std::int32_t>((sum * sum * share) >> 20));
+      s.residual = std::max<std::int32_t>(0, s.residual - static_cast<std::int32_t>((sum * sum * plan.mean_share) >> 20));
       close_trace_.window = static_cast<int>(hypothesis);
       close_trace_.window_residual = s.residual;
       close_trace_.window_sum = s.residual_sum;

@@ -306,14 +306,15 @@ module multih_correlative_close (
 `endif
 
   // Schedule points in symbols for a scale and noise class. A clean carrier
-  // at scale 3 or 4 tries five timings around the search's pick in shorter
-  // windows from refine_start, 12 closes after the search end.
+  // at scale 3 or 4 tries five timings around the search's pick in windows
+  // of half the search's from refine_start, one such window after the search
+  // end. From the search end the position counts in those windows, the first
+  // of them as hypothesis 15.
   typedef struct packed {
     logic [13:0] fast, search_start, search_end, refine_start, refine_end, gear_down, lock_end, settled_start,
                  timing_start, wide_end, medium_end;
-    logic [7:0]  window, settle, refine_window, refine_settle;
+    logic [7:0]  window, settle, refine_window;
     logic [13:0] mean_share;     // 2^20 / (16 (window - settle))
-    logic [13:0] refine_share;   // 2^20 / (16 (refine_window - refine_settle))
     logic        refines;
   } plan_t;
 
@@ -326,8 +327,8 @@ module multih_correlative_close (
     tail         = noise == 0 ? 0 : 48;
     refines      = noise == 0 && s >= 3;
     search_end   = 48 * s + 12 * w * s;
-    refine_start = search_end + (refines ? 12 : 0);
-    refine_end   = refine_start + (refines ? 5 * 8 * s : 0);
+    refine_start = search_end + (refines ? w * s / 2 : 0);
+    refine_end   = refine_start + (refines ? 5 * w * s / 2 : 0);
     lock_end     = refine_end + (refines ? 32 : 48) * s + tail * s;
     p.fast          = 14'(32 * s);
     p.search_start  = 14'(48 * s);
@@ -336,8 +337,7 @@ module multih_correlative_close (
     p.search_end    = 14'(search_end);
     p.refine_start  = 14'(refine_start);
     p.refine_end    = 14'(refine_end);
-    p.refine_window = 8'(8 * s);
-    p.refine_settle = 8'(2 * s);
+    p.refine_window = 8'(w * s / 2);
     p.refines       = refines;
     p.gear_down     = 14'(lock_end - tail * s);
     p.lock_end      = 14'(lock_end);
@@ -346,7 +346,6 @@ module multih_correlative_close (
     p.wide_end      = 14'(lock_end + 768);
     p.medium_end    = 14'(lock_end + 1536);
     p.mean_share    = 14'((1 << 20) / (16 * (w - t) * s));
-    p.refine_share  = 14'((1 << 20) / (16 * 6 * s));
     return p;
   endfunction
 
@@ -543,7 +542,12 @@ module multih_correlative_close (
     tracking     = taken.locked;
     differential = !taken.locked && taken.past_search;
     count_next   = taken.lock_count == 14'd16383 ? taken.lock_count : taken.lock_count + 14'd1;
-    refining     = differential && taken.lock_count >= p.refine_start && taken.lock_count < p.refine_end;
+    // Past the search end the position counts in the refinement's windows.
+    // Hypothesis 15 is the walk to its first timing, and the count stops at
+    // 14, so a context loaded far past its plan's hand-over (after a change of
+    // loop word) never comes back to the refinement.
+    refining     = differential && !(taken.lock_count < p.search_end) && p.refines &&
+                   position_memory[taken.slot].hypothesis < 4'd5;
 
     // Main trellis: the branches held at the last close, once confirmed. The
     // first main close after the hand-over would read the held values of the
@@ -595,13 +599,10 @@ module multih_correlative_close (
     first.differential          <= differential;
     first.count_next            <= count_next;
     first.offset                <= taken.lock_count - (refining ? p.refine_start : p.search_start);
-    // The search starts over at its first close, which may repeat while the
-    // search waits, and the refinement at its own
-    first.hypothesis            <= taken.lock_count == p.search_start || taken.lock_count == p.refine_start ? 4'd0 :
-                                   position_memory[taken.slot].hypothesis;
-    first.place                 <= taken.lock_count == p.search_start || taken.lock_count == p.refine_start ? 8'd0 :
-                                   position_memory[taken.slot].place;
-    first.last_place            <= refining ? p.refine_window - 8'd1 : p.window - 8'd1;
+    // The search starts over at its first close, which may repeat while the search waits
+    first.hypothesis            <= taken.lock_count == p.search_start ? 4'd0 : position_memory[taken.slot].hypothesis;
+    first.place                 <= taken.lock_count == p.search_start ? 8'd0 : position_memory[taken.slot].place;
+    first.last_place            <= taken.lock_count < p.search_end ? p.window - 8'd1 : p.refine_window - 8'd1;
     first.confirmed             <= confirmed;
     first.quadrature            <= confirmed ? held_part(taken.held, previous) : 12'sd0;
     first.timing_factor         <= 3'(signed'({1'b0, older}) + signed'({1'b0, previous}) - 3'sd3);
@@ -714,8 +715,8 @@ module multih_correlative_close (
     errors.tracking             <= first.tracking;
     errors.searching            <= searching;
     errors.place                <= 14'(first.place);
-    errors.settle               <= first.refining ? plan.refine_settle : plan.settle;
-    errors.mean_share           <= first.refining ? plan.refine_share : plan.mean_share;
+    errors.settle               <= plan.settle;
+    errors.mean_share           <= plan.mean_share;
     errors.window_end           <= window_end;
     errors.last_window          <= hypothesis == (first.refining ? 4'd4 : 4'd11);
     errors.refining             <= first.refining;
@@ -864,7 +865,7 @@ module multih_correlative_close (
     // Clock 3: position in the window and the squared quadrature
     search[0].valid       <= errors.valid && errors.searching && !rst;
     search[0].slot        <= errors.slot;
-    search[0].accumulate  <= errors.place >= 14'(errors.settle);
+    search[0].accumulate  <= errors.place >= 14'(errors.settle) || errors.refining;
     search[0].window_end  <= errors.window_end;
     search[0].last_window <= errors.last_window;
     search[0].refining    <= errors.refining;
@@ -939,6 +940,7 @@ module multih_correlative_close (
   logic [1:0]  divide_slot;
   logic [13:0] divide_rest;
   logic [7:0]  divide_window;
+  logic        divide_refines;
   logic [3:0]  divide_quotient;
   logic [13:0] divide_rest_next;
   logic [3:0]  divide_quotient_next;
@@ -948,6 +950,7 @@ module multih_correlative_close (
 
   always_comb begin
     logic [13:0] part;
+    logic        upper;
     part                 = 14'(divide_window) << (2'd3 - divide_step);
     divide_rest_next     = divide_rest >= part ? divide_rest - part : divide_rest;
     divide_quotient_next = divide_quotient | (divide_rest >= part ? 4'b1000 >> divide_step : 4'd0);
@@ -955,10 +958,20 @@ module multih_correlative_close (
     position_write      = first.valid && first.differential || dividing && divide_step == 2'd3;
     position_write_slot = first.valid && first.differential ? first.slot : divide_slot;
     if (first.valid && first.differential)
-      position_write_data = first.place == first.last_place ? '{hypothesis: first.hypothesis + 4'd1, place: 8'd0} :
-                                                              '{hypothesis: first.hypothesis, place: first.place + 8'd1};
+      position_write_data = first.place != first.last_place ? '{hypothesis: first.hypothesis, place: first.place + 8'd1} :
+                            first.searching && !first.refining && first.hypothesis == 4'd11 && plan.refines ?
+                                                                    '{hypothesis: 4'd15, place: 8'd0} :
+                            first.hypothesis == 4'd14             ? '{hypothesis: 4'd14, place: 8'd0} :
+                                                                    '{hypothesis: first.hypothesis + 4'd1, place: 8'd0};
     else
       position_write_data = '{hypothesis: divide_quotient_next, place: divide_rest_next[7:0]};
+    // Past the search end (quotient 12 or more) each search window holds two
+    // of the refinement's, the first of them hypothesis 15. A quotient of 15
+    // also stands for every count beyond, which maps to 5 or 6.
+    upper = divide_rest_next[7:0] >= divide_window >> 1;
+    if (!(first.valid && first.differential) && divide_refines && divide_quotient_next[3:2] == 2'b11)
+      position_write_data = '{hypothesis: {1'b0, divide_quotient_next[1:0], upper} - 4'd1,
+                              place: upper ? divide_rest_next[7:0] - (divide_window >> 1) : divide_rest_next[7:0]};
   end
 
   always_ff @(posedge clk) begin
@@ -969,17 +982,12 @@ module multih_correlative_close (
     if (rst) begin
       dividing <= 1'b0;
     end else if (load) begin
-      /* verilator lint_off UNUSEDSIGNAL */
-      plan_t loaded_plan;
-      /* verilator lint_on UNUSEDSIGNAL */
-      logic  refinement;
-      loaded_plan     = plan_of(load_loop[31:30], load_noise);
-      refinement      = load_lock_count >= loaded_plan.refine_start;
       dividing        <= 1'b1;
       divide_step     <= '0;
       divide_slot     <= load_slot;
-      divide_rest     <= load_lock_count - (refinement ? loaded_plan.refine_start : loaded_plan.search_start);
-      divide_window   <= refinement ? loaded_plan.refine_window : loaded_plan.window;
+      divide_refines  <= plan_of(load_loop[31:30], load_noise).refines;
+      divide_rest     <= load_lock_count - plan_of(load_loop[31:30], load_noise).search_start;
+      divide_window   <= plan_of(load_loop[31:30], load_noise).window;
       divide_quotient <= '0;
     end else if (dividing) begin
       divide_step     <= divide_step + 2'd1;

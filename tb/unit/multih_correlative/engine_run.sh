@@ -115,11 +115,11 @@ planted close timing_ahead "--case acquire" "a timing error source formed ahead 
   -e "s/    first.timing_differential   <= differential \&\& !(taken.lock_count < p.search_end) \&\& !refining \&\& taken.walk == 4'd0;/    first.timing_differential   <= differential \&\& !(taken.lock_count < p.search_end) \&\& !refining;/"
 
 # A refinement whose last walk ends a sixth short of its best timing, and a
-# load within the refinement whose position is divided from the search start
+# load within the refinement whose position is left in the search's windows
 planted close refine_walk "--case acquire" "a refinement walk a sixth short" "" \
   -e "s/walk\[search\[5\].slot\] <= search\[5\].refining                 ? least_write_data.best + 4'd7 :/walk[search[5].slot] <= search[5].refining ? least_write_data.best + 4'd6 :/"
-planted close refine_load "--case acquire" "a load within the refinement placed from the search start" "search position" \
-  -e "s/refinement      = load_lock_count >= loaded_plan.refine_start;/refinement      = 1'b0 \&\& load_lock_count >= loaded_plan.refine_start;/"
+planted close refine_load "--case acquire" "a load within the refinement placed in the search's windows" "plan compares of clock 2" \
+  -e "s/divide_refines  <= plan_of(load_loop\[31:30\], load_noise).refines;/divide_refines  <= 1'b0;/"
 
 for fault in "90" "50 --flip-differential"; do
   log=$out/fault_transfer_${fault%% *}.log
@@ -150,7 +150,7 @@ elif ! sh tb/unit/multih_correlative/engine_build.sh "$fault" "$fault/rtl"; then
   echo "FAIL the hand-over fault did not build"
   status=1
 else
-  for seed in 1 2; do
+  for seed in 2 8; do
     if "$fault/obj/tb_engine" --case arrival --seed $seed > "$fault/run$seed.log" 2>&1; then
       echo "FAIL the engine bench passes held values kept through a hand-over (arrival seed $seed)"
       status=1
