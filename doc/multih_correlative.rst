@@ -1696,7 +1696,18 @@ of clock 4 for the add. Each slot keeps its position in the
 search (hypothesis and place in the window) for its next close. A
 differential close moves it on by one, the search's first close starts it at
 zero, and a load divides the loaded offset by the window, one quotient bit a
-clock in the four clocks after the load, so no divider is built. The quality
+clock in the four clocks after the load, so no divider is built. Past the
+search end a plan that refines counts the position in the refinement's half
+windows. The last search window moves it to hypothesis 6, the walk's window,
+the refinement's windows are hypotheses 7 to 11, and the count stops at 14.
+Numbered so, the walk after the refinement's last window is its best
+hypothesis, as after the search. A load past the search end takes the search
+divider's quotient q of 12 to 15 and the rest r as hypothesis
+2 (q - 12) + (r >= w / 2) + 6, so a quotient of 15, which also stands for
+every count beyond, gives 12 or 13. Whether a close refines is then a
+hypothesis of 7 to 11 past the search end, with no compare of the lock count
+against the refinement's bounds, and an assertion checks it against those
+bounds at every close. The quality
 test waits for the envelope and spread, which the ring settles in the turn
 after the close (below), and the presence vote for the step's pattern size.
 

@@ -562,27 +562,27 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
     // Window end: keep the least residual, then step the timing a sixth on.
     // After the last window the timing is back where the search began and
     // walks on to the best timing, or to two sixths before it when five
-    // timings around it are tried next. After the last of those it walks on
-    // to the best of them. Every walk takes 1 to 12 sixths.
+    // timings around it are tried next. Those are numbered 7 to 11, so after
+    // the last of them the walk to the best is found as after the search.
+    // Every walk takes 1 to 12 sixths.
     if (searching && place == window - 1) {
-      const unsigned hypothesis = (s.lock_count - base) / window;
+      const unsigned first = refining ? kHypotheses - kRefinements : 0;
+      const unsigned hypothesis = first + (s.lock_count - base) / window;
       const std::int64_t sum = s.residual_sum;
       s.residual = std::max<std::int32_t>(0, s.residual - static_cast<std::int32_t>((sum * sum * plan.mean_share) >> 20));
       close_trace_.window = static_cast<int>(hypothesis);
       close_trace_.window_residual = s.residual;
       close_trace_.window_sum = s.residual_sum;
-      if (hypothesis == 0 || s.residual < s.residual_least) {
+      if (hypothesis == first || s.residual < s.residual_least) {
         s.residual_least = s.residual;
         s.search_best = hypothesis;
       }
       s.residual = 0;
       s.residual_sum = 0;
-      const bool last = hypothesis + 1 == (refining ? kRefinements : kHypotheses);
       const bool refine_next = !refining && plan.refine_end != plan.search_end;
-      s.walk = !last       ? 1
-               : refining    ? s.search_best + 8
-               : refine_next ? (s.search_best >= 2 ? s.search_best - 1 : s.search_best + 11)
-                             : s.search_best + 1;
+      s.walk = hypothesis + 1 != kHypotheses ? 1
+               : refine_next                 ? (s.search_best >= 2 ? s.search_best - 1 : s.search_best + 11)
+                                             : s.search_best + 1;
     }
   } else if (!tracking) {
     std::int32_t largest = -1;

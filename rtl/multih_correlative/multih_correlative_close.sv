@@ -308,8 +308,8 @@ module multih_correlative_close (
   // Schedule points in symbols for a scale and noise class. A clean carrier
   // at scale 3 or 4 tries five timings around the search's pick in windows
   // of half the search's from refine_start, one such window after the search
-  // end. From the search end the position counts in those windows, the first
-  // of them as hypothesis 15.
+  // end. From the search end the position counts in those windows from
+  // hypothesis 6, so the refinement's windows are 7 to 11.
   typedef struct packed {
     logic [13:0] fast, search_start, search_end, refine_start, refine_end, gear_down, lock_end, settled_start,
                  timing_start, wide_end, medium_end;
@@ -543,11 +543,11 @@ module multih_correlative_close (
     differential = !taken.locked && taken.past_search;
     count_next   = taken.lock_count == 14'd16383 ? taken.lock_count : taken.lock_count + 14'd1;
     // Past the search end the position counts in the refinement's windows.
-    // Hypothesis 15 is the walk to its first timing, and the count stops at
+    // Hypothesis 6 is the walk to its first timing, and the count stops at
     // 14, so a context loaded far past its plan's hand-over (after a change of
     // loop word) never comes back to the refinement.
     refining     = differential && !(taken.lock_count < p.search_end) && p.refines &&
-                   position_memory[taken.slot].hypothesis < 4'd5;
+                   position_memory[taken.slot].hypothesis >= 4'd7 && position_memory[taken.slot].hypothesis <= 4'd11;
 
     // Main trellis: the branches held at the last close, once confirmed. The
     // first main close after the hand-over would read the held values of the
@@ -718,7 +718,7 @@ module multih_correlative_close (
     errors.settle               <= plan.settle;
     errors.mean_share           <= plan.mean_share;
     errors.window_end           <= window_end;
-    errors.last_window          <= hypothesis == (first.refining ? 4'd4 : 4'd11);
+    errors.last_window          <= hypothesis == 4'd11;
     errors.refining             <= first.refining;
     errors.refine_next          <= plan.refines && !first.refining;
     errors.hypothesis           <= hypothesis;
@@ -912,7 +912,8 @@ module multih_correlative_close (
     least_write      = search[5].valid && search[5].window_end || loaded;
     least_write_slot = loaded ? loaded_slot : search[5].slot;
     least_write_data = stored;
-    if (search[5].hypothesis == 4'd0 || reduced < stored.least) least_write_data = '{best: search[5].hypothesis, least: reduced};
+    if (search[5].hypothesis == (search[5].refining ? 4'd7 : 4'd0) || reduced < stored.least)
+      least_write_data = '{best: search[5].hypothesis, least: reduced};
     if (loaded) least_write_data = loaded_least;
   end
 
@@ -960,17 +961,17 @@ module multih_correlative_close (
     if (first.valid && first.differential)
       position_write_data = first.place != first.last_place ? '{hypothesis: first.hypothesis, place: first.place + 8'd1} :
                             first.searching && !first.refining && first.hypothesis == 4'd11 && plan.refines ?
-                                                                    '{hypothesis: 4'd15, place: 8'd0} :
+                                                                    '{hypothesis: 4'd6, place: 8'd0} :
                             first.hypothesis == 4'd14             ? '{hypothesis: 4'd14, place: 8'd0} :
                                                                     '{hypothesis: first.hypothesis + 4'd1, place: 8'd0};
     else
       position_write_data = '{hypothesis: divide_quotient_next, place: divide_rest_next[7:0]};
     // Past the search end (quotient 12 or more) each search window holds two
-    // of the refinement's, the first of them hypothesis 15. A quotient of 15
-    // also stands for every count beyond, which maps to 5 or 6.
+    // of the refinement's, the first of them hypothesis 6. A quotient of 15
+    // also stands for every count beyond, which maps to 12 or 13.
     upper = divide_rest_next[7:0] >= divide_window >> 1;
     if (!(first.valid && first.differential) && divide_refines && divide_quotient_next[3:2] == 2'b11)
-      position_write_data = '{hypothesis: {1'b0, divide_quotient_next[1:0], upper} - 4'd1,
+      position_write_data = '{hypothesis: {1'b0, divide_quotient_next[1:0], upper} + 4'd6,
                               place: upper ? divide_rest_next[7:0] - (divide_window >> 1) : divide_rest_next[7:0]};
   end
 
@@ -1028,7 +1029,7 @@ module multih_correlative_close (
       expected = '0;
       for (int k = 1; k < 12; k++) if (first.offset >= 14'(k) * window) expected = 4'(k);
       start = 14'(expected) * window;
-      assert (first.hypothesis == expected && 14'(first.place) == first.offset - start)
+      assert (first.hypothesis == expected + (first.refining ? 4'd7 : 4'd0) && 14'(first.place) == first.offset - start)
         else $error("slot %0d search position %0d:%0d, offset %0d in windows of %0d", first.slot, first.hypothesis,
                     first.place, first.offset, window);
     end
@@ -1064,12 +1065,11 @@ module multih_correlative_close (
 
     // Clock 9: the walk to the least residual's window at the last window end,
     // or to two sixths before it when the refinement follows, less the sixth
-    // taken at the window end
+    // taken at the window end. After the refinement window 7 + j wins, and the
+    // walk of j + 8 sixths less that one is the window's own number.
     if (search[5].valid && search[5].window_end && search[5].last_window)
-      walk[search[5].slot] <= search[5].refining                 ? least_write_data.best + 4'd7 :
-                              !search[5].refine_next             ? least_write_data.best :
-                              least_write_data.best >= 4'd2      ? least_write_data.best - 4'd2 :
-                                                                   least_write_data.best + 4'd10;
+      walk[search[5].slot] <= !search[5].refine_next        ? least_write_data.best :
+                              least_write_data.best >= 4'd2 ? least_write_data.best - 4'd2 : least_write_data.best + 4'd10;
 
     // A loss of lock clears the main trellis and the search; it comes in
     // clock 7, after the close of the same sample has written its state

@@ -114,10 +114,10 @@ planted close plan_ahead "--case acquire" "a fast compare formed on the present 
 planted close timing_ahead "--case acquire" "a timing error source formed ahead without the walk test" "plan compares of clock 2" \
   -e "s/    first.timing_differential   <= differential \&\& !(taken.lock_count < p.search_end) \&\& !refining \&\& taken.walk == 4'd0;/    first.timing_differential   <= differential \&\& !(taken.lock_count < p.search_end) \&\& !refining;/"
 
-# A refinement whose last walk ends a sixth short of its best timing, and a
-# load within the refinement whose position is left in the search's windows
-planted close refine_walk "--case acquire" "a refinement walk a sixth short" "" \
-  -e "s/walk\[search\[5\].slot\] <= search\[5\].refining                 ? least_write_data.best + 4'd7 :/walk[search[5].slot] <= search[5].refining ? least_write_data.best + 4'd6 :/"
+# A walk to the refinement's first timing a sixth short, and a load within
+# the refinement whose position is left in the search's windows
+planted close refine_walk "--case acquire" "a walk to the refinement a sixth short" "" \
+  -e "s/least_write_data.best >= 4'd2 ? least_write_data.best - 4'd2 : least_write_data.best + 4'd10;/least_write_data.best >= 4'd2 ? least_write_data.best - 4'd3 : least_write_data.best + 4'd9;/"
 planted close refine_load "--case acquire" "a load within the refinement placed in the search's windows" "plan compares of clock 2" \
   -e "s/divide_refines  <= plan_of(load_loop\[31:30\], load_noise).refines;/divide_refines  <= 1'b0;/"
 
