@@ -759,10 +759,10 @@ checker self-test          clean synthetic captures, one with an ADC clock      
                            and 1.5 Mb/s (-4.4 kHz) for 48 blocks, every bit      1.5 Mb/s, finding 7
                            from 256 bits after acquisition, every placed stamp
                            within 167 ns
-``multih_ppm``             six noise-free ARTM CPM carriers at 0.5 and 1.5 Mb/s  bit-clock error of the
-                           within 10 kHz, bit clocks 250 to 1,000 ppm off        waveform page, finding 7
-                           either way, for 48 blocks. Flag by block 30 and kept
-                           from block 40, every bit from 256 bits after
+``multih_ppm``             seven noise-free ARTM CPM carriers at 0.5 and         bit-clock error of the
+                           1.5 Mb/s within 10 kHz, bit clocks 250 to 1,000 ppm   waveform page, finding 7
+                           off either way, for 48 blocks. Flag by block 30 and
+                           kept from block 40, every bit from 256 bits after
                            acquisition, every placed stamp within 167 ns
 ``multih_6db``             ARTM CPM at 6 dB and 10 kHz, 0.5 and 1.5 Mb/s, 56     multi-h at 6 dB
                            blocks: the flag from block 40 and every compared

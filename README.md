@@ -190,11 +190,14 @@ list gives every open item with its cause.
    time since the restart counts a passed quality test down instead of
    clearing the run of failed ones (1c2fb25, `runs/multih-acquisition-ppm-02`),
    but three of its packets sent before that acquisition with NOLOCK set
-   are stamped 353 to 847 ns off. `multih_ppm` (six noise-free carriers,
-   bit clocks 250 to 1,000 ppm off) fails 13 checks (85 before the timing
-   loop): two stamps of the 0.5 Mb/s channel at -1,000 ppm after its
-   acquisition (221 and 185 ns), two of the +600 ppm channel before its
-   acquisition, and channel 14 (0.5 Mb/s, -250 ppm), whose restarts each keep a wrong lock's
+   are stamped 353 to 847 ns off. `multih_ppm` (seven noise-free carriers,
+   bit clocks 250 to 1,000 ppm off) fails 16 of 7,212 checks at 272353f (17
+   before the search refinement, when its 1.5 Mb/s channels 15 and 18 at
+   -840 and +1,000 ppm flagged only from bits 4,660 and 4,688): two stamps of
+   the 0.5 Mb/s channel at -1,000 ppm after its acquisition (221 and 185 ns),
+   two of the +600 ppm channel and one each of channels 18 and 26 (1.5 Mb/s)
+   before their acquisitions, channel 26 locking wrongly first, and channel
+   14 (0.5 Mb/s, -250 ppm), whose restarts each keep a wrong lock's
    frequency word, so its searches start 4.5 to 13.5 kHz off and it never
    sets its flag. `sram_load` channel 28 (1.5 Mb/s, noisy, 25 blocks) locks
    wrongly after the search that follows its carrier's arrival (why was not
@@ -215,7 +218,7 @@ list gives every open item with its cause.
    0.48, 0.57 and 0.62 dB with its loops at 1.5, 1.0 and 0.5 Mb/s
    (`runs/multih-reduced-state-01`), and its flag (lock, presence and
    decision quality) holds no wrong bit in 960 noise-free bursts within
-   10 kHz. The model test passes 135 of its 161 checks at 4de3564
+   10 kHz. The model test passes 138 of its 161 checks at 272353f
    (`model-test_multih_correlative` gives each miss).
 
    - *Noise-free acquisition.* Because the engine must know every loop error
@@ -254,17 +257,23 @@ list gives every open item with its cause.
      passed is held still, so wrong locks restart as before. At 0.5 Mb/s
      and 500 to 1,000 ppm the model test's worst stamp fell from 270 to
      213 ns, and over 300 more bursts 48 have a stamp past 167 ns instead of
-     222, with the flag outcomes unchanged. Seven of the 18 bit-clock checks
-     still miss. Some first flagged 0.5 Mb/s records still miss their
-     stamps, because a record flagged at its block end can start before the
-     loop does and its stamp carries the hand-over error plus about 30
-     symbols of drift (`runs/multih-timing-ppm-03`). Two 1.5 Mb/s bursts at
-     -748 and -960 ppm, whose walk lands 0.23 symbol or more off, from where
-     the differential loop walks away, never hold the flag, and three bursts
-     that lock wrongly first flag only in blocks 37 and 38. Shorter
-     1.5 Mb/s search windows mended the two bursts but let 20 dB carriers
-     lock falsely under the flag (`runs/multih-timing-ppm-01`,
-     `runs/multih-acquisition-ppm-02`, `doc/waveforms.rst`, Bit-clock error).
+     222, with the flag outcomes unchanged. Since 272353f a clean carrier at
+     1.5 Mb/s tries five timings within two sixths of the search's pick in
+     windows of 18 symbols before it hands over, because over the search's
+     432 symbols the bit-clock error moved the timing up to 0.43 symbol from
+     the pick, while the differential loop reaches about 0.2. All 32 of the
+     model test's 1.5 Mb/s bit-clock bursts now meet every check, and of
+     3,000 more within 1,000 ppm 22 miss the flag limits instead of 267
+     (`runs/multih-timing-ppm-04`). The refinement hands a clean 1.5 Mb/s
+     carrier over 60 symbols later, and of 3,000 bursts without a bit-clock
+     error 118 instead of 82 lock wrongly first and 7 instead of 3 miss the
+     flag limits. Four of the 18 bit-clock checks still miss, all at
+     0.5 Mb/s. Some first flagged 0.5 Mb/s records still miss their stamps,
+     because a record flagged at its block end can start before the loop
+     does and its stamp carries the hand-over error plus about 30 symbols of
+     drift (`runs/multih-timing-ppm-03`), and two 0.5 Mb/s bursts that lock
+     wrongly first flag only in block 38 (`doc/waveforms.rst`, Bit-clock
+     error).
    - *6 dB.* The acquisition hands over within 0.08 symbol and 2.1 kHz of the
      carrier in only 4 of the model test's 16 bursts at 1.5 Mb/s and 2 of 16
      at 0.5 Mb/s. The search is the cause. With its frequency loops open and
