@@ -90,6 +90,14 @@ What we tried and dropped, each on the model test and the lock checks:
   at the block's start. The model test's 0.5 Mb/s carriers then flagged a
   block later, and the lock checks' transmitted check failed 141 of 960 runs
   for fewer than 1,000 checked bits.
+- Also for those stamps, a clean carrier's share of unconfirmed closes
+  started at 16 or 8 of 256 at the hand-over instead of 32, so that a right
+  lock passes the quality test and starts its timing loop sooner. The model
+  test's worst 0.5 Mb/s stamp at 500 to 1,000 ppm fell from 213 to 170 ns,
+  still past 167. With 16 one 1.0 Mb/s burst at 500 to 1,000 ppm left the
+  flag limits and a 0.5 Mb/s burst at +10 kHz of the sent-bits checks no
+  longer aligned, and with 24 the stamp did not move. The lock checks were
+  not run on it.
 
 Results
 -------
