@@ -310,8 +310,9 @@ after its start, which is one symbol (the other index sequence) and a sixth.
 The search spans 144 s symbols without a timing loop, so a bit-clock error
 moves the carrier's timing away from the winner's between its window and the
 search end, by up to 0.43 symbol at 1.5 Mb/s and 1,000 ppm. The differential
-loop pulls in only about 0.2 symbol. Beyond that its timing error has the
-wrong sign as often as the right one, and it walks further off. So at scale 3
+loop pulls in only about 0.2 symbol. Beyond that fewer than half of its
+closes are confirmed and their mean timing error no longer points back, so
+it walks further off. So at scale 3
 and above a clean carrier refines the winner. The walk goes on to two sixths
 before the winner, and five windows of 6 s symbols then try the timings from
 two sixths before it to two sixths after it, each stepped a sixth on from the

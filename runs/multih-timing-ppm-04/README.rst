@@ -107,15 +107,17 @@ Results
 detector acquisition runs with noise
 (``runs/ber/multih_detector_acquisition.sh``), ``make
 unit-multih-correlative-engine``, the close module alone (``synth_ecp5
--nowidelut``), ``multih_ppm`` with ``tb/top/run_case.sh ... verilator``, and a
-throw-away harness of 3,000 noise-free 1.5 Mb/s bursts within 10 kHz from
-random starts. Some lines::
+-nowidelut``), ``make multih-correlative-engine-timing`` (seeds 1 to 3
+side by side, then seed 4 on the same netlist), ``multih_ppm`` with
+``tb/top/run_case.sh ... verilator``, and a throw-away harness of 3,000
+noise-free 1.5 Mb/s bursts within 10 kHz from random starts. Some lines::
 
     138 passed, 23 failed
     pass  1.5 Mb/s 500 to 1000 ppm no noise: bursts within the flag limits           16           16
     pass  1.5 Mb/s 500 to 1000 ppm no noise: worst first-bit stamp, ns (0 misses)      108.765          167
     pass the engine bench fails on a refinement walk a sixth short: FAIL clock 45747: channel 2 block 11 (slot 0) record word 4
     close LUT4   2935 CCU2C   590 DPR   48 FF  2194 LUTeq   4307
+    FAIL engine seed 3: 87.21 MHz (target 100 MHz),          TRELLIS_COMB:   26199/  83640    31%
 
 =============================================  =====================  =====================
 Check                                          before (1a1d7f2 RTL    272353f
@@ -136,6 +138,9 @@ detector acquisition with noise                1c2fb25's file         the same e
 engine bench                                   every case equal       every case equal, 25
                                                                       planted faults caught
 close module alone, LUT equivalents            4,277                  4,307
+engine alone, LUT equivalents                  23,490                 23,557 (fe12602)
+engine alone, MHz on seeds 1 to 4              85.59, 94.09, 89.99,   88.61, 97.18, 87.21,
+                                               94.96 (262f4bb)        92.99 (fe12602)
 ``multih_ppm``                                 17 of 7,109 fail       16 of 7,212 fail
 =============================================  =====================  =====================
 
@@ -148,6 +153,12 @@ stamped 284 and 363 ns off. Every packet equals the chain model.
 
 What failed or was not run
 --------------------------
+
+The engine alone is 67 LUT equivalents larger, 30 of them in the close
+module. Its worst seed moved from 85.59 to 87.21 MHz and its seeds by up to
+3 MHz either way, on paths that do not pass through the refinement's logic
+(seed 3 ends on the close module's timing product from its clock-1
+registers, 11.47 ns with 8.15 ns of routing).
 
 ``multih_ppm`` still fails. The 0.5 Mb/s channel at -1,000 ppm stamps its
 first two flagged records 221 and 185 ns early, because a record flagged at

@@ -109,9 +109,9 @@ before 262f4bb an earlier form of the correlative engine.
 The whole design with both correlative multi-h engines needs 120.7% of
 the device's logic cells after packing, so it can't be placed, and no clock
 has been met on the whole chip. The multi-h engine is about twice its area
-budget and below its 100 MHz target alone (85.59 to 94.96 MHz on four
-seeds, one of them below the earlier engine's 87.6 MHz), and meets its
-throughput margin. It equals the chain model in every multi-h channel of
+budget and below its 100 MHz target alone (87.21 to 97.18 MHz on four
+seeds at fe12602, one of them below the earlier engine's 87.6 MHz), and
+meets its throughput margin. It equals the chain model in every multi-h channel of
 every top-level case, and every compared multi-h packet equals the
 transmitted bits. A noise-free 0.5 Mb/s carrier can still acquire late, a
 0.5 Mb/s carrier with a large bit-clock error stamps its first flagged
@@ -158,13 +158,16 @@ list gives every open item with its cause.
    bridge into the network registers (clk125), the receive FIFO's Gray
    decode (rx_clk) and the channelizer's reset copy (dsp_clk). Hold and
    seeds 2 to 4 are not checked, and no bitstream of a release run exists.
-3. **Multi-h engine timing.** Alone the correlative engine reaches 85.59,
-   94.09, 89.99 and 94.96 MHz on seeds 1 to 4 against its 100 MHz target
-   (`make multih-correlative-engine-timing` at 262f4bb, which fails when any
-   seed is below the target), above the engines' 75 MHz. Seed 1 is 2 MHz
-   below the 87.6 MHz of the earlier 16-state engine's worst seed, on the
-   ring's floor follow (11.68 ns, 7.93 ns of it routing), which was also the
-   worst path of seed 3 at 984f737. Decisions of the close module, block
+3. **Multi-h engine timing.** Alone the correlative engine reaches 88.61,
+   97.18, 87.21 and 92.99 MHz on seeds 1 to 4 against its 100 MHz target
+   (`make multih-correlative-engine-timing` at fe12602, which fails when any
+   seed is below the target), above the engines' 75 MHz. At 262f4bb, before
+   the search refinement, it reached 85.59, 94.09, 89.99 and 94.96 MHz, and
+   seed 1, 2 MHz below the 87.6 MHz of the earlier 16-state engine's worst
+   seed, ended on the ring's floor follow (11.68 ns, 7.93 ns of it routing),
+   which was also the worst path of seed 3 at 984f737. At fe12602 the worst
+   seed ends on the close module's timing product (11.47 ns, 8.15 ns of it
+   routing). Decisions of the close module, block
    control, the ring and the grant are formed a clock ahead or held in
    registers, each with an assertion against what it stands for, and
    searches and compares that synthesis mapped to long chains are written
@@ -173,8 +176,10 @@ list gives every open item with its cause.
    a seed by up to 15 MHz between commits: the same clock work gave 94.75,
    97.05, 90.79 and 95.08 MHz at f76947f, before the clean carrier's earlier
    timing start changed a few compares of the close module. The engine
-   takes 23,490 LUT equivalents alone (14,684 LUT4, 3,297 CCU2C, 553
-   TRELLIS_DPR16X4), 16,675 flip-flops, 40 EBR and 44 multipliers. A seed
+   takes 23,557 LUT equivalents alone (14,733 LUT4, 3,306 CCU2C, 553
+   TRELLIS_DPR16X4), 16,696 flip-flops, 40 EBR and 44 multipliers at
+   fe12602, 67 LUT equivalents more than at 262f4bb for the search
+   refinement (`runs/multih-timing-ppm-04`). A seed
    whose nextpnr stops before routing ends fails instead of reporting the
    placer's estimate.
 4. **Multi-h detector.** Both multi-h engines of the top run the 64-state
