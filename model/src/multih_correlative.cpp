@@ -41,21 +41,10 @@ constexpr std::uint32_t kReducedSurvivorMask = 0x3FFFFF;
 // clean carrier runs wider over the same two stretches. A noisy carrier gets
 // longer windows and a last stretch at a lower differential gain (gear_down
 // to lock_end).
-//
-// At scale 3 and above the search spans 432 symbols or more, and a bit-clock
-// error of 1,000 ppm moves the timing by up to 0.43 symbol between the best
-// window and the search end, while the differential loop pulls in only about
-// 0.2. So a clean carrier there tries the five timings from two sixths before
-// to two sixths after the one picked, in windows of half the search's length
-// from refine_start, one such window after the search end, in which the walk
-// to the first of them ends. These windows count every close and take the
-// search's mean share, which takes off three quarters of the mean's square.
 constexpr unsigned kHypotheses = 12;
-constexpr unsigned kRefinements = 5;
 
 struct Schedule {
-  unsigned fast, search_start, window, settle, search_end, refine_window, refine_start, refine_end, gear_down,
-      lock_end, timing_start, wide_end, medium_end, restart;
+  unsigned fast, search_start, window, settle, search_end, gear_down, lock_end, timing_start, wide_end, medium_end, restart;
   std::int64_t mean_share;   // 2^20 / (16 (window - settle))
 
   // noise 0 is a clean carrier, 1 a noisy and 2 a very noisy one
@@ -65,18 +54,13 @@ struct Schedule {
         window((noise == 0 ? 12 : noise == 1 ? 48 : 32) * scale),
         settle((noise == 0 ? 4 : noise == 1 ? 16 : 11) * scale),
         search_end(search_start + kHypotheses * window),
-        refine_window(window / 2),
-        refine_start(search_end + (refines(scale, noise) ? refine_window : 0)),
-        refine_end(refine_start + (refines(scale, noise) ? kRefinements * refine_window : 0)),
-        gear_down(refine_end + (refines(scale, noise) ? 32 : 48) * scale),
+        gear_down(search_end + 48 * scale),
         lock_end(gear_down + (noise == 0 ? 0 : 48) * scale),
         timing_start(lock_end + 64),
         wide_end(lock_end + 768),
         medium_end(lock_end + 1536),
         restart(64 * scale),
         mean_share((1 << 20) / (16 * (window - settle))) {}
-
-  static bool refines(unsigned scale, unsigned noise) { return noise == 0 && scale >= 3; }
 };
 
 constexpr unsigned kLockCountMax = kCorrelativeLockCountMax;
@@ -410,8 +394,7 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   const Schedule plan(scale_, s.noise);
   const bool tracking = s.locked;
   const bool differential = !tracking && s.lock_count >= plan.search_start;
-  const bool refining = differential && s.lock_count >= plan.refine_start && s.lock_count < plan.refine_end;
-  const bool searching = (differential && s.lock_count < plan.search_end) || refining;
+  const bool searching = differential && s.lock_count < plan.search_end;
   // First main step after the hand-over or a gap, before any held value
   const bool fresh = tracking && !s.held_valid;
   const Projection projection = project(s.accumulator, shift, options_.correlation_bits);
@@ -539,10 +522,8 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
     // Search residual: the spread of the confirmed error over the window, so
     // a steady frequency offset does not count, and a fixed charge for a
     // close without one
-    const unsigned base = refining ? plan.refine_start : plan.search_start;
-    const unsigned window = refining ? plan.refine_window : plan.window;
-    const unsigned place = (s.lock_count - base) % window;
-    if (searching && (refining || place >= plan.settle)) {
+    const unsigned place = (s.lock_count - plan.search_start) % plan.window;
+    if (searching && place >= plan.settle) {
       const std::int32_t square = verified ? (error * error) >> 4 : (kUnheldResidual * kUnheldResidual) >> 4;
       s.residual = std::min<std::int32_t>(s.residual + square, (1 << 24) - 1);
       s.residual_sum = saturate(static_cast<std::int64_t>(s.residual_sum) + error, 18);
@@ -561,28 +542,21 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
 
     // Window end: keep the least residual, then step the timing a sixth on.
     // After the last window the timing is back where the search began and
-    // walks on to the best timing, or to two sixths before it when five
-    // timings around it are tried next. Those are numbered 7 to 11, so after
-    // the last of them the walk to the best is found as after the search.
-    // Every walk takes 1 to 12 sixths.
-    if (searching && place == window - 1) {
-      const unsigned first = refining ? kHypotheses - kRefinements : 0;
-      const unsigned hypothesis = first + (s.lock_count - base) / window;
+    // walks on to the best timing.
+    if (searching && place == plan.window - 1) {
+      const unsigned hypothesis = (s.lock_count - plan.search_start) / plan.window;
       const std::int64_t sum = s.residual_sum;
       s.residual = std::max<std::int32_t>(0, s.residual - static_cast<std::int32_t>((sum * sum * plan.mean_share) >> 20));
       close_trace_.window = static_cast<int>(hypothesis);
       close_trace_.window_residual = s.residual;
       close_trace_.window_sum = s.residual_sum;
-      if (hypothesis == first || s.residual < s.residual_least) {
+      if (hypothesis == 0 || s.residual < s.residual_least) {
         s.residual_least = s.residual;
         s.search_best = hypothesis;
       }
       s.residual = 0;
       s.residual_sum = 0;
-      const bool refine_next = !refining && plan.refine_end != plan.search_end;
-      s.walk = hypothesis + 1 != kHypotheses ? 1
-               : refine_next                 ? (s.search_best >= 2 ? s.search_best - 1 : s.search_best + 11)
-                                             : s.search_best + 1;
+      s.walk = hypothesis + 1 == kHypotheses ? s.search_best + 1 : 1;
     }
   } else if (!tracking) {
     std::int32_t largest = -1;

@@ -305,47 +305,31 @@ module multih_correlative_close (
   end
 `endif
 
-  // Schedule points in symbols for a scale and noise class. A clean carrier
-  // at scale 3 or 4 tries five timings around the search's pick in windows
-  // of half the search's from refine_start, one such window after the search
-  // end. From the search end the position counts in those windows from
-  // hypothesis 6, so the refinement's windows are 7 to 11.
+  // Schedule points in symbols for a scale and noise class
   typedef struct packed {
-    logic [13:0] fast, search_start, search_end, refine_start, refine_end, gear_down, lock_end, settled_start,
-                 timing_start, wide_end, medium_end;
-    logic [7:0]  window, settle, refine_window;
+    logic [13:0] fast, search_start, search_end, gear_down, lock_end, settled_start, timing_start, wide_end, medium_end;
+    logic [7:0]  window, settle;
     logic [13:0] mean_share;     // 2^20 / (16 (window - settle))
-    logic        refines;
   } plan_t;
 
   function automatic plan_t plan_entry(input int s, input int noise);
     plan_t p;
-    int w, t, tail, search_end, refine_start, refine_end, lock_end;
-    logic refines;
-    w            = noise == 0 ? 12 : noise == 1 ? 48 : 32;
-    t            = noise == 0 ? 4 : noise == 1 ? 16 : 11;
-    tail         = noise == 0 ? 0 : 48;
-    refines      = noise == 0 && s >= 3;
-    search_end   = 48 * s + 12 * w * s;
-    refine_start = search_end + (refines ? w * s / 2 : 0);
-    refine_end   = refine_start + (refines ? 5 * w * s / 2 : 0);
-    lock_end     = refine_end + (refines ? 32 : 48) * s + tail * s;
-    p.fast          = 14'(32 * s);
-    p.search_start  = 14'(48 * s);
-    p.window        = 8'(w * s);
-    p.settle        = 8'(t * s);
-    p.search_end    = 14'(search_end);
-    p.refine_start  = 14'(refine_start);
-    p.refine_end    = 14'(refine_end);
-    p.refine_window = 8'(w * s / 2);
-    p.refines       = refines;
-    p.gear_down     = 14'(lock_end - tail * s);
-    p.lock_end      = 14'(lock_end);
-    p.settled_start = 14'(lock_end + DELAY + 8);
-    p.timing_start  = 14'(lock_end + 64);
-    p.wide_end      = 14'(lock_end + 768);
-    p.medium_end    = 14'(lock_end + 1536);
-    p.mean_share    = 14'((1 << 20) / (16 * (w - t) * s));
+    int w, t, tail;
+    w    = noise == 0 ? 12 : noise == 1 ? 48 : 32;
+    t    = noise == 0 ? 4 : noise == 1 ? 16 : 11;
+    tail = noise == 0 ? 0 : 48;
+    p.fast         = 14'(32 * s);
+    p.search_start = 14'(48 * s);
+    p.window       = 8'(w * s);
+    p.settle       = 8'(t * s);
+    p.search_end   = 14'(48 * s + 12 * w * s);
+    p.gear_down    = 14'(48 * s + 12 * w * s + 48 * s);
+    p.lock_end     = 14'(48 * s + 12 * w * s + 48 * s + tail * s);
+    p.settled_start = 14'(48 * s + 12 * w * s + 48 * s + tail * s + DELAY + 8);
+    p.timing_start = 14'(48 * s + 12 * w * s + 48 * s + tail * s + 64);
+    p.wide_end     = 14'(48 * s + 12 * w * s + 48 * s + tail * s + 768);
+    p.medium_end   = 14'(48 * s + 12 * w * s + 48 * s + tail * s + 1536);
+    p.mean_share   = 14'((1 << 20) / (16 * (w - t) * s));
     return p;
   endfunction
 
@@ -497,8 +481,6 @@ module multih_correlative_close (
     logic [13:0]        offset;
     logic [3:0]         hypothesis;
     logic [7:0]         place;
-    logic [7:0]         last_place;        // of the window the close is in
-    logic               refining;
     logic signed [11:0] quadrature;
     logic signed [2:0]  timing_factor;
     logic               confirmed;
@@ -511,7 +493,7 @@ module multih_correlative_close (
     logic [4:0]         acquisition;
     logic [4:0]         timing_code, timing_integral_code;
     logic [13:0]        lock_count;
-    logic               searching;         // lock count before the search end or in the refinement
+    logic               searching;         // lock count before the search end
     logic               timing_due;        // timing start reached, or the clean carrier's early start
     logic               timing_differential;
     logic               locked;
@@ -535,19 +517,12 @@ module multih_correlative_close (
     logic        held;
     logic        verified;
     logic [13:0] count_next;
-    logic        refining;
 
     setting      = settings_memory[taken.slot];
     p            = plan_of(setting.scale, taken.noise);
     tracking     = taken.locked;
     differential = !taken.locked && taken.past_search;
     count_next   = taken.lock_count == 14'd16383 ? taken.lock_count : taken.lock_count + 14'd1;
-    // Past the search end the position counts in the refinement's windows.
-    // Hypothesis 6 is the walk to its first timing, and the count stops at
-    // 14, so a context loaded far past its plan's hand-over (after a change of
-    // loop word) never comes back to the refinement.
-    refining     = differential && !(taken.lock_count < p.search_end) && p.refines &&
-                   position_memory[taken.slot].hypothesis >= 4'd7 && position_memory[taken.slot].hypothesis <= 4'd11;
 
     // Main trellis: the branches held at the last close, once confirmed. The
     // first main close after the hand-over would read the held values of the
@@ -588,21 +563,19 @@ module multih_correlative_close (
     // path. A clean carrier's timing loop also starts once its lock passes
     // the quality test, whose verdict of the slot's last close was written in
     // clock 15 of that close.
-    first.searching             <= differential && taken.lock_count < p.search_end || refining;
-    first.refining              <= refining;
+    first.searching             <= differential && taken.lock_count < p.search_end;
     first.timing_due            <= taken.lock_count >= p.timing_start ||
                                    (taken.noise == 2'd0 && taken.lock_count >= p.settled_start && good[taken.slot]);
-    first.timing_differential   <= differential && !(taken.lock_count < p.search_end) && !refining && taken.walk == 4'd0;
+    first.timing_differential   <= differential && !(taken.lock_count < p.search_end) && taken.walk == 4'd0;
     first.valid                 <= taken.valid && !rst;
     first.slot                  <= taken.slot;
     first.tracking              <= tracking;
     first.differential          <= differential;
     first.count_next            <= count_next;
-    first.offset                <= taken.lock_count - (refining ? p.refine_start : p.search_start);
+    first.offset                <= taken.lock_count - p.search_start;
     // The search starts over at its first close, which may repeat while the search waits
     first.hypothesis            <= taken.lock_count == p.search_start ? 4'd0 : position_memory[taken.slot].hypothesis;
     first.place                 <= taken.lock_count == p.search_start ? 8'd0 : position_memory[taken.slot].place;
-    first.last_place            <= taken.lock_count < p.search_end ? p.window - 8'd1 : p.refine_window - 8'd1;
     first.confirmed             <= confirmed;
     first.quadrature            <= confirmed ? held_part(taken.held, previous) : 12'sd0;
     first.timing_factor         <= 3'(signed'({1'b0, older}) + signed'({1'b0, previous}) - 3'sd3);
@@ -638,8 +611,6 @@ module multih_correlative_close (
     logic [13:0]        mean_share;
     logic               window_end;
     logic               last_window;
-    logic               refining;
-    logic               refine_next;
     logic [3:0]         hypothesis;
     logic signed [11:0] imaginary;
     logic               verified;
@@ -678,7 +649,7 @@ module multih_correlative_close (
     // position, which every differential close moves on by one
     searching  = first.searching;
     hypothesis = first.hypothesis;
-    window_end = searching && first.place == first.last_place;
+    window_end = searching && first.place == plan.window - 8'd1;
 
     wide = !first.tracking ? 2'd0 : first.count_next < plan.wide_end ? 2'd2 : first.count_next < plan.medium_end ? 2'd1 : 2'd0;
     differential_code = first.acquisition == 5'd0 ? 5'd0 : searching ? first.acquisition :
@@ -719,8 +690,6 @@ module multih_correlative_close (
     errors.mean_share           <= plan.mean_share;
     errors.window_end           <= window_end;
     errors.last_window          <= hypothesis == 4'd11;
-    errors.refining             <= first.refining;
-    errors.refine_next          <= plan.refines && !first.refining;
     errors.hypothesis           <= hypothesis;
     errors.imaginary            <= first.imaginary;
     errors.verified             <= first.verified;
@@ -807,8 +776,6 @@ module multih_correlative_close (
     logic               accumulate;
     logic               window_end;
     logic               last_window;
-    logic               refining;
-    logic               refine_next;
     logic [3:0]         hypothesis;
     logic [13:0]        mean_share;
   } search_t;
@@ -865,11 +832,9 @@ module multih_correlative_close (
     // Clock 3: position in the window and the squared quadrature
     search[0].valid       <= errors.valid && errors.searching && !rst;
     search[0].slot        <= errors.slot;
-    search[0].accumulate  <= errors.place >= 14'(errors.settle) || errors.refining;
+    search[0].accumulate  <= errors.place >= 14'(errors.settle);
     search[0].window_end  <= errors.window_end;
     search[0].last_window <= errors.last_window;
-    search[0].refining    <= errors.refining;
-    search[0].refine_next <= errors.refine_next;
     search[0].hypothesis  <= errors.hypothesis;
     search[0].mean_share  <= errors.mean_share;
     search_imaginary      <= errors.imaginary;
@@ -912,8 +877,7 @@ module multih_correlative_close (
     least_write      = search[5].valid && search[5].window_end || loaded;
     least_write_slot = loaded ? loaded_slot : search[5].slot;
     least_write_data = stored;
-    if (search[5].hypothesis == (search[5].refining ? 4'd7 : 4'd0) || reduced < stored.least)
-      least_write_data = '{best: search[5].hypothesis, least: reduced};
+    if (search[5].hypothesis == 4'd0 || reduced < stored.least) least_write_data = '{best: search[5].hypothesis, least: reduced};
     if (loaded) least_write_data = loaded_least;
   end
 
@@ -941,7 +905,6 @@ module multih_correlative_close (
   logic [1:0]  divide_slot;
   logic [13:0] divide_rest;
   logic [7:0]  divide_window;
-  logic        divide_refines;
   logic [3:0]  divide_quotient;
   logic [13:0] divide_rest_next;
   logic [3:0]  divide_quotient_next;
@@ -951,7 +914,6 @@ module multih_correlative_close (
 
   always_comb begin
     logic [13:0] part;
-    logic        upper;
     part                 = 14'(divide_window) << (2'd3 - divide_step);
     divide_rest_next     = divide_rest >= part ? divide_rest - part : divide_rest;
     divide_quotient_next = divide_quotient | (divide_rest >= part ? 4'b1000 >> divide_step : 4'd0);
@@ -959,20 +921,10 @@ module multih_correlative_close (
     position_write      = first.valid && first.differential || dividing && divide_step == 2'd3;
     position_write_slot = first.valid && first.differential ? first.slot : divide_slot;
     if (first.valid && first.differential)
-      position_write_data = first.place != first.last_place ? '{hypothesis: first.hypothesis, place: first.place + 8'd1} :
-                            first.searching && !first.refining && first.hypothesis == 4'd11 && plan.refines ?
-                                                                    '{hypothesis: 4'd6, place: 8'd0} :
-                            first.hypothesis == 4'd14             ? '{hypothesis: 4'd14, place: 8'd0} :
-                                                                    '{hypothesis: first.hypothesis + 4'd1, place: 8'd0};
+      position_write_data = first.place == plan.window - 8'd1 ? '{hypothesis: first.hypothesis + 4'd1, place: 8'd0} :
+                                                                '{hypothesis: first.hypothesis, place: first.place + 8'd1};
     else
       position_write_data = '{hypothesis: divide_quotient_next, place: divide_rest_next[7:0]};
-    // Past the search end (quotient 12 or more) each search window holds two
-    // of the refinement's, the first of them hypothesis 6. A quotient of 15
-    // also stands for every count beyond, which maps to 12 or 13.
-    upper = divide_rest_next[7:0] >= divide_window >> 1;
-    if (!(first.valid && first.differential) && divide_refines && divide_quotient_next[3:2] == 2'b11)
-      position_write_data = '{hypothesis: {1'b0, divide_quotient_next[1:0], upper} + 4'd6,
-                              place: upper ? divide_rest_next[7:0] - (divide_window >> 1) : divide_rest_next[7:0]};
   end
 
   always_ff @(posedge clk) begin
@@ -986,7 +938,6 @@ module multih_correlative_close (
       dividing        <= 1'b1;
       divide_step     <= '0;
       divide_slot     <= load_slot;
-      divide_refines  <= plan_of(load_loop[31:30], load_noise).refines;
       divide_rest     <= load_lock_count - plan_of(load_loop[31:30], load_noise).search_start;
       divide_window   <= plan_of(load_loop[31:30], load_noise).window;
       divide_quotient <= '0;
@@ -1005,14 +956,10 @@ module multih_correlative_close (
   always_ff @(posedge clk) good_taken <= good[taken.slot];
 
   always_ff @(posedge clk) begin
-    if (!rst && first.valid) assert (first.searching == (first.differential && (first.lock_count < plan.search_end ||
-                                                                                  first.lock_count >= plan.refine_start &&
-                                                                                  first.lock_count < plan.refine_end)) &&
+    if (!rst && first.valid) assert (first.searching == (first.differential && first.lock_count < plan.search_end) &&
                                      first.timing_due == (first.lock_count >= plan.timing_start ||
                                                           (first.noise == 2'd0 && first.lock_count >= plan.settled_start &&
                                                            good_taken)) &&
-                                     first.refining == (first.differential && first.lock_count >= plan.refine_start &&
-                                                        first.lock_count < plan.refine_end) &&
                                      first.timing_differential == (first.differential && !first.searching && first.walk == 4'd0))
       else $error("slot %0d plan compares of clock 2 made in clock 1 differ", first.slot);
   end
@@ -1022,16 +969,15 @@ module multih_correlative_close (
   // The position against the window's multiples at every searching close,
   // and no close of a slot while its load is divided
   always_ff @(posedge clk) begin
-    if (!rst && first.valid && first.searching) begin
+    if (!rst && first.valid && first.differential && first.lock_count < plan.search_end) begin
       logic [3:0]  expected;
-      logic [13:0] start, window;
-      window   = first.refining ? 14'(plan.refine_window) : 14'(plan.window);
+      logic [13:0] start;
       expected = '0;
-      for (int k = 1; k < 12; k++) if (first.offset >= 14'(k) * window) expected = 4'(k);
-      start = 14'(expected) * window;
-      assert (first.hypothesis == expected + (first.refining ? 4'd7 : 4'd0) && 14'(first.place) == first.offset - start)
+      for (int k = 1; k < 12; k++) if (first.offset >= 14'(k) * 14'(plan.window)) expected = 4'(k);
+      start = 14'(expected) * 14'(plan.window);
+      assert (first.hypothesis == expected && 14'(first.place) == first.offset - start)
         else $error("slot %0d search position %0d:%0d, offset %0d in windows of %0d", first.slot, first.hypothesis,
-                    first.place, first.offset, window);
+                    first.place, first.offset, plan.window);
     end
     if (!rst && dividing && first.valid) assert (!(position_write && first.differential && first.slot == divide_slot))
       else $error("slot %0d closes while its search position is divided", divide_slot);
@@ -1063,13 +1009,8 @@ module multih_correlative_close (
       lost[errors.slot]    <= 1'b0;
     end
 
-    // Clock 9: the walk to the least residual's window at the last window end,
-    // or to two sixths before it when the refinement follows, less the sixth
-    // taken at the window end. After the refinement window 7 + j wins, and the
-    // walk of j + 8 sixths less that one is the window's own number.
-    if (search[5].valid && search[5].window_end && search[5].last_window)
-      walk[search[5].slot] <= !search[5].refine_next        ? least_write_data.best :
-                              least_write_data.best >= 4'd2 ? least_write_data.best - 4'd2 : least_write_data.best + 4'd10;
+    // Clock 9: the walk to the least residual's window at the last window end
+    if (search[5].valid && search[5].window_end && search[5].last_window) walk[search[5].slot] <= least_write_data.best;
 
     // A loss of lock clears the main trellis and the search; it comes in
     // clock 7, after the close of the same sample has written its state

@@ -112,14 +112,7 @@ planted engine turn_busy "--case directed" "a turn's busy register without the d
 planted close plan_ahead "--case acquire" "a fast compare formed on the present lock count" "plan compares" \
   -e 's/      quick       <= next_lock_count < plan_of(settings_memory\[next_slot\].scale, next_noise).fast;/      quick       <= close_lock_count < plan_of(settings_memory[next_slot].scale, next_noise).fast;/'
 planted close timing_ahead "--case acquire" "a timing error source formed ahead without the walk test" "plan compares of clock 2" \
-  -e "s/    first.timing_differential   <= differential \&\& !(taken.lock_count < p.search_end) \&\& !refining \&\& taken.walk == 4'd0;/    first.timing_differential   <= differential \&\& !(taken.lock_count < p.search_end) \&\& !refining;/"
-
-# A walk to the refinement's first timing a sixth short, and a load within
-# the refinement whose position is left in the search's windows
-planted close refine_walk "--case acquire" "a walk to the refinement a sixth short" "" \
-  -e "s/least_write_data.best >= 4'd2 ? least_write_data.best - 4'd2 : least_write_data.best + 4'd10;/least_write_data.best >= 4'd2 ? least_write_data.best - 4'd3 : least_write_data.best + 4'd9;/"
-planted close refine_load "--case acquire" "a load within the refinement placed in the search's windows" "plan compares of clock 2" \
-  -e "s/divide_refines  <= plan_of(load_loop\[31:30\], load_noise).refines;/divide_refines  <= 1'b0;/"
+  -e "s/    first.timing_differential   <= differential \&\& !(taken.lock_count < p.search_end) \&\& taken.walk == 4'd0;/    first.timing_differential   <= differential \&\& !(taken.lock_count < p.search_end);/"
 
 for fault in "90" "50 --flip-differential"; do
   log=$out/fault_transfer_${fault%% *}.log
@@ -150,7 +143,7 @@ elif ! sh tb/unit/multih_correlative/engine_build.sh "$fault" "$fault/rtl"; then
   echo "FAIL the hand-over fault did not build"
   status=1
 else
-  for seed in 2 8; do
+  for seed in 1 2; do
     if "$fault/obj/tb_engine" --case arrival --seed $seed > "$fault/run$seed.log" 2>&1; then
       echo "FAIL the engine bench passes held values kept through a hand-over (arrival seed $seed)"
       status=1
