@@ -1131,18 +1131,6 @@ seeds 1 to 4. Seed 1 ends on the ring's floor follow (11.68 ns, 7.93 ns of
 it routing), 2 MHz below the earlier engine's 87.6 MHz
 (``runs/multih-correlative-engine-10``).
 
-The search refinement of a clean 1.5 Mb/s carrier (272353f, its windows
-numbered as now at fe12602) adds the position past the search end, its load
-mapping and the walk to the refinement's first timing to the close module,
-which takes 4,307 LUT equivalents alone against 4,277. The engine takes
-14,733 LUT4, 3,306 CCU2C and 553 TRELLIS_DPR16X4 (23,557 LUT equivalents)
-and 16,696 flip-flops against 23,490 and 16,675 for 262f4bb's RTL on the same
-tools, and reaches 88.61, 97.18, 87.21 and 92.99 MHz on seeds 1 to 4. The
-worst paths are the trellis unit's request into a ring bank's read reset (seed 1), the front end's
-amplitude index (seeds 2 and 4) and the close module's timing product from
-its clock-1 registers (seed 3, 11.47 ns, 8.15 ns of it routing), none of
-them through the refinement's logic (``runs/multih-timing-ppm-04``).
-
 The deferred differential error (cd74373) adds 64 flip-flops and their
 read and write selection to the close module. Synthesis by part gives the
 close module 3,188 LUT equivalents at cd74373 against 3,029 at b4cf4c7
@@ -1708,18 +1696,7 @@ of clock 4 for the add. Each slot keeps its position in the
 search (hypothesis and place in the window) for its next close. A
 differential close moves it on by one, the search's first close starts it at
 zero, and a load divides the loaded offset by the window, one quotient bit a
-clock in the four clocks after the load, so no divider is built. Past the
-search end a plan that refines counts the position in the refinement's half
-windows. The last search window moves it to hypothesis 6, the walk's window,
-the refinement's windows are hypotheses 7 to 11, and the count stops at 14.
-Numbered so, the walk after the refinement's last window is its best
-hypothesis, as after the search. A load past the search end takes the search
-divider's quotient q of 12 to 15 and the rest r as hypothesis
-2 (q - 12) + (r >= w / 2) + 6, so a quotient of 15, which also stands for
-every count beyond, gives 12 or 13. Whether a close refines is then a
-hypothesis of 7 to 11 past the search end, with no compare of the lock count
-against the refinement's bounds, and an assertion checks it against those
-bounds at every close. The quality
+clock in the four clocks after the load, so no divider is built. The quality
 test waits for the envelope and spread, which the ring settles in the turn
 after the close (below), and the presence vote for the step's pattern size.
 

@@ -957,7 +957,9 @@ as ``tests/known_failures.txt`` lists them, so the run ends with no failure
 outside the list and no unexpected pass. At 0c29b60, whose SOQPSK engine
 counts a wrap in the block's last sample in a flushed record's first-bit age
 (e6f2f94), ``make tb-cases TB_JOBS=3`` gave the same counts, and
-``gap_wrap``, which came with that change, passes as the 21st case. The table gives the checks of each
+``gap_wrap``, which came with that change, passes as the 21st case.
+``multih_ppm`` has had a seventh carrier since 5d9eeb4, and its row is that
+of ``tb/top/run_case.sh multih_ppm verilator`` at 2302377. The table gives the checks of each
 case and what failed. A channel that is "never found" has no packet that
 matches the transmitted bits anywhere, and one that "never acquires" never
 holds its lock flag for four records in a row.
@@ -991,8 +993,10 @@ Case                       Passed  Failed  What failed
                                            their acquisition
 ``multih_clean``           2,635   3       three stamps of channel 2 (0.5 Mb/s) before its
                                            acquisition, 453 and 353 ns early and 847 ns late
-``multih_ppm``             6,305   13      two stamps of the 0.5 Mb/s channel at -1,000 ppm
-                                           after its acquisition and two of the +600 ppm
+``multih_ppm``             7,092   17      channels 15 and 18 (1.5 Mb/s, -840 and +1,000 ppm)
+                                           flag late and channel 18 stamps one packet 215 ns
+                                           late, two stamps of the 0.5 Mb/s channel at -1,000
+                                           ppm after its acquisition and two of the +600 ppm
                                            channel before it, and channel 14 (0.5 Mb/s, -250
                                            ppm) never sets its flag and is never found
 ``neighbours``             4,417   0
@@ -1038,14 +1042,19 @@ sets its flag, because both hand over at a wrong timing or frequency and a
 very noisy carrier keeps the flag clear on such a lock (``doc/waveforms.rst``,
 Lock flag). At 658abc2, before that rule, both false locks were flagged, and
 15 packets of channel 26 and 3 of channel 2 had more than a third of their
-bits wrong (2,875 passed, 20 failed). In ``multih_ppm`` (six noise-free
-carriers, bit clocks 250 to 1,000 ppm off) the 1.5 Mb/s channels at +1,000
-and -1,000 ppm and three of the 0.5 Mb/s channels acquire and decode every
-compared packet. It failed 85 checks before the timing loop of 679840f
+bits wrong (2,875 passed, 20 failed). In ``multih_ppm`` (seven noise-free
+carriers, bit clocks 250 to 1,000 ppm off) the 1.5 Mb/s channel at
+-1,000 ppm and three of the 0.5 Mb/s channels acquire and decode every
+compared packet. The 1.5 Mb/s channel at -840 ppm (channel 15) flags only
+from bit 4,660, because over the 432 symbols of the search its bit-clock
+error moves the timing away from the search's pick, and since it was added
+channel 18 (+1,000 ppm) flags only from bit 4,688 (``runs/multih-timing-ppm-04``).
+The case failed 85 checks before the timing loop of 679840f
 (``runs/multih-timing-ppm-01``).
 
 At 262f4bb every multi-h channel that acquires does so within its
-allowance. Channel 2 of ``multih_clean``, a noise-free 0.5 Mb/s carrier,
+allowance, and so it does at 2302377 but for ``multih_ppm`` channels 15 and
+18 and the three late channels of ``multih_offset``. Channel 2 of ``multih_clean``, a noise-free 0.5 Mb/s carrier,
 locks wrongly after its first search, as some noise-free 0.5 Mb/s starts of
 the class do in the model test, restarts and acquires in time, because the
 restart counts a passed quality test down instead of clearing the run of

@@ -307,34 +307,10 @@ back where it began and walks on to the winner one sixth per symbol. For
 example, if window 7 wins, the timing walks 8 sixths and ends 7/6 symbol
 after its start, which is one symbol (the other index sequence) and a sixth.
 
-The search spans 144 s symbols without a timing loop, so a bit-clock error
-moves the carrier's timing away from the winner's between its window and the
-search end, by up to 0.43 symbol at 1.5 Mb/s and 1,000 ppm. The differential
-loop pulls in only about 0.2 symbol. Beyond that fewer than half of its
-closes are confirmed and their mean timing error no longer points back, so
-it walks further off. So at scale 3
-and above a clean carrier refines the winner. The walk goes on to two sixths
-before the winner, and five windows of 6 s symbols then try the timings from
-two sixths before it to two sixths after it, each stepped a sixth on from the
-last. These windows count every close and take the search's mean share, so
-(sum q)^2 / (16 x 8 s) comes off, three quarters of their own mean's square.
-After the fifth window the timing walks on to the least of them (8 to 12
-sixths). The five windows span 30 s symbols, so the refined timing is at most
-0.09 symbol plus a twelfth from the carrier's at 1.5 Mb/s and 1,000 ppm. For
-example, if window 3 of the search wins, the walk after it takes 2 sixths and
-ends at window 1's timing, and if then the fourth refinement window wins, the
-walk after the refinement takes 11 sixths and ends one sixth after window 3's
-timing. Windows as short as these pick the timing less surely. In trials at
-1.0 Mb/s, windows of 8 and 16 symbols left 72 to 79 of the model test's 80
-noise-free random starts within the flag limits instead of 80, so noisy
-carriers and scales 1 and 2 do not refine. At those scales the search spans
-288 symbols or less.
-
 The schedule counts symbols from the start of the acquisition, every
 acquisition length times the scale s of loop word bits 31:30, so a clean
 carrier is handed to the main trellis after 240 s symbols, 11.7 blocks
-(0.96 ms), at scales 1 and 2, and after 260 s symbols, 12.7 blocks (1.04 ms),
-with the refinement at scale 3. Noise is judged once, at the search start, from the
+(0.96 ms) at every rate. Noise is judged once, at the search start, from the
 envelope spread (see Lock flag below). Above 1/16 of the mean the carrier is
 noisy, and above 0.31 of the mean, once the spread is multiplied by the
 square root of s, it is very noisy (below about 11 dB). A noisy carrier gets
@@ -365,12 +341,6 @@ H + 768 to H + 1,536                                               phase loop, c
                                                                                                (codes + 3 when clean)
 after H + 1,536                                                    phase loop                  main trellis and timing loop
 =======================  ===================  ===================  ==========================  ===============================
-
-At scale 3 and above a clean carrier's stretch after the search runs
-differently. The walk to two sixths before the winner ends by 198 s, the
-refinement runs from 198 s to 228 s with the frequency loop at the search's
-code, and the walk to its winner and the differential loop (code + 1) run
-from 228 s to the hand-over at H = 260 s.
 
 The discriminator loop is that of the engine, with its output scaled by the
 square of a reciprocal of the power, so its gain does not step with the
@@ -538,7 +508,7 @@ The model test runs 16 noise-free bursts per row within 10 kHz, from random
 starts, each with an error drawn from the band with a random sign, for 44
 blocks. It requires the flag by block 30 and kept from block 40, no wrong bit
 under the flag from 256 bits after acquisition, and every first-bit stamp from
-acquisition within 167 ns. The figures are those of 272353f:
+acquisition within 167 ns. The figures are those of ef26b72:
 
 ==========  ==============  ============  ===========  ==============
 Bit rate    Error, ppm      Flag limits   Wrong bits   Worst stamp
@@ -548,8 +518,9 @@ Bit rate    Error, ppm      Flag limits   Wrong bits   Worst stamp
 0.5 Mb/s    500 to 1,000    16 of 16      0            213 ns
 1.0 Mb/s    200 to 500      16 of 16      0            108 ns
 1.0 Mb/s    500 to 1,000    16 of 16      0            148 ns
-1.5 Mb/s    200 to 500      16 of 16      0            92 ns
-1.5 Mb/s    500 to 1,000    16 of 16      0            109 ns
+1.5 Mb/s    200 to 500      16 of 16      0            93 ns
+1.5 Mb/s    500 to 1,000    13 of 16      0            133 ns, 2 not
+                                                       placed
 ==========  ==============  ============  ===========  ==============
 
 A clean carrier's timing loop starts when its lock first passes the quality
@@ -581,26 +552,30 @@ either. They are sparse and carry the walk's leftover offset, and over the
 last 40 symbols before the hand-over their sum came to 0.6 to 7 times the
 drift in noise-free bursts at 0.5 Mb/s.
 
-At 1.5 Mb/s the refinement after the search (Acquisition above) keeps the
-walk's error within the differential loop's reach. Without it the bursts at
--748 and -960 ppm never acquired (at -748 ppm the walk landed 0.23 symbol off
-and the timing was 0.52 off at the hand-over), and the one at +777 ppm locked
-wrongly first and flagged only in block 37. Of 3,000 noise-free bursts at
-1.5 Mb/s within 10 kHz from random starts, 22 miss the flag limits with an
-error drawn from +-1,000 ppm (267 without the refinement) and 7 without a
-bit-clock error (3 without it). The refinement's short windows let about 1%
-more of the bursts without an error lock wrongly first and restart, and its
-30 s symbols and walk put every clean 1.5 Mb/s acquisition 60 symbols later
-(``runs/multih-timing-ppm-04``). Windows of 12 symbols with only the last of
-three sweeps picking the timing also bounded the drift, but nine 20 dB
-carriers of the lock checks' between check locked falsely under the flag
-(``runs/multih-acquisition-ppm-02``).
+At 1.5 Mb/s the search spans 432 symbols without a timing loop, so at 1,000
+ppm its walk lands up to 0.43 symbol off. From about a quarter symbol the
+differential loop walks away from the timing instead of pulling it in. At
+-748 ppm the walk lands 0.23 symbol off and the timing is 0.52 off at the
+hand-over, and the bursts at -748 and -960 ppm never acquire. Windows of 12
+symbols with only the last of three sweeps picking the timing bound that
+drift, and every 1.5 Mb/s burst of the model test then acquired, but nine
+20 dB carriers of the lock checks' between check locked falsely under the
+flag and four noise-free ones at 9 to 10 kHz acquired late, so the search
+keeps its windows (``runs/multih-acquisition-ppm-02``). A refinement that
+tried the five timings from two sixths before to two sixths after the pick,
+in windows of 18 symbols after the search, mended every 1.5 Mb/s bit-clock
+burst of the model test and left 22 of 3,000 bursts within 1,000 ppm outside
+the flag limits instead of 267. But it handed every clean 1.5 Mb/s carrier
+over 60 symbols later and broke the differential decisions before the
+hand-over, so four top-level cases failed more checks on their first blocks,
+one of them in ``make test``, and it was not kept
+(``runs/multih-timing-ppm-04``).
 
-Two 0.5 Mb/s bursts that lock wrongly first (+356 and -482 ppm) flag only in
-block 38, because the restart resumes at the search and the second search
-takes longer with a bit-clock error (not traced). The 1.0 Mb/s burst at
--954 ppm flags from block 25, as its wrong lock now restarts sooner (Lock
-flag below).
+Three bursts that lock wrongly first (0.5 Mb/s at +356 and -482 ppm, 1.5 Mb/s
+at +777 ppm) flag only in blocks 37 and 38, because the restart resumes at the
+search and the second search takes longer with a bit-clock error (not traced).
+The 1.0 Mb/s burst at -954 ppm flags from block 25, as its wrong lock now
+restarts sooner (Lock flag below).
 
 At the top level each of the two multi-h channels that never set their flag
 locks wrongly after its first search. In ``multih_ppm`` the 0.5 Mb/s channel

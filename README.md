@@ -109,11 +109,12 @@ before 262f4bb an earlier form of the correlative engine.
 The whole design with both correlative multi-h engines needs 120.7% of
 the device's logic cells after packing, so it can't be placed, and no clock
 has been met on the whole chip. The multi-h engine is about twice its area
-budget and below its 100 MHz target alone (87.21 to 97.18 MHz on four
-seeds at fe12602, one of them below the earlier engine's 87.6 MHz), and
-meets its throughput margin. It equals the chain model in every multi-h channel of
+budget and below its 100 MHz target alone (85.59 to 94.96 MHz on four
+seeds, one of them below the earlier engine's 87.6 MHz), and meets its
+throughput margin. It equals the chain model in every multi-h channel of
 every top-level case, and every compared multi-h packet equals the
-transmitted bits. A noise-free 0.5 Mb/s carrier can still acquire late, a
+transmitted bits. A noise-free 0.5 Mb/s carrier can still acquire late, so
+can a 1.5 Mb/s carrier with a bit-clock error of 500 to 1,000 ppm, a
 0.5 Mb/s carrier with a large bit-clock error stamps its first flagged
 records up to about 220 ns off, and at 6 dB the acquisition hands over
 wrongly in most bursts and the flag is set on neither false nor right
@@ -158,16 +159,13 @@ list gives every open item with its cause.
    bridge into the network registers (clk125), the receive FIFO's Gray
    decode (rx_clk) and the channelizer's reset copy (dsp_clk). Hold and
    seeds 2 to 4 are not checked, and no bitstream of a release run exists.
-3. **Multi-h engine timing.** Alone the correlative engine reaches 88.61,
-   97.18, 87.21 and 92.99 MHz on seeds 1 to 4 against its 100 MHz target
-   (`make multih-correlative-engine-timing` at fe12602, which fails when any
-   seed is below the target), above the engines' 75 MHz. At 262f4bb, before
-   the search refinement, it reached 85.59, 94.09, 89.99 and 94.96 MHz, and
-   seed 1, 2 MHz below the 87.6 MHz of the earlier 16-state engine's worst
-   seed, ended on the ring's floor follow (11.68 ns, 7.93 ns of it routing),
-   which was also the worst path of seed 3 at 984f737. At fe12602 the worst
-   seed ends on the close module's timing product (11.47 ns, 8.15 ns of it
-   routing). Decisions of the close module, block
+3. **Multi-h engine timing.** Alone the correlative engine reaches 85.59,
+   94.09, 89.99 and 94.96 MHz on seeds 1 to 4 against its 100 MHz target
+   (`make multih-correlative-engine-timing` at 262f4bb, which fails when any
+   seed is below the target), above the engines' 75 MHz. Seed 1 is 2 MHz
+   below the 87.6 MHz of the earlier 16-state engine's worst seed, on the
+   ring's floor follow (11.68 ns, 7.93 ns of it routing), which was also the
+   worst path of seed 3 at 984f737. Decisions of the close module, block
    control, the ring and the grant are formed a clock ahead or held in
    registers, each with an assertion against what it stands for, and
    searches and compares that synthesis mapped to long chains are written
@@ -176,10 +174,8 @@ list gives every open item with its cause.
    a seed by up to 15 MHz between commits: the same clock work gave 94.75,
    97.05, 90.79 and 95.08 MHz at f76947f, before the clean carrier's earlier
    timing start changed a few compares of the close module. The engine
-   takes 23,557 LUT equivalents alone (14,733 LUT4, 3,306 CCU2C, 553
-   TRELLIS_DPR16X4), 16,696 flip-flops, 40 EBR and 44 multipliers at
-   fe12602, 67 LUT equivalents more than at 262f4bb for the search
-   refinement (`runs/multih-timing-ppm-04`). A seed
+   takes 23,490 LUT equivalents alone (14,684 LUT4, 3,297 CCU2C, 553
+   TRELLIS_DPR16X4), 16,675 flip-flops, 40 EBR and 44 multipliers. A seed
    whose nextpnr stops before routing ends fails instead of reporting the
    placer's estimate.
 4. **Multi-h detector.** Both multi-h engines of the top run the 64-state
@@ -195,23 +191,24 @@ list gives every open item with its cause.
    engines page allows, and `full_load` runs 44.9 blocks, so each of its
    multi-h channels keeps 29 to 31 compared packets (review row 63). Every
    compared multi-h packet equals the transmitted bits. Every multi-h channel
-   that acquires does so in time, except three of `multih_offset` (below).
+   that acquires does so in time, except three of `multih_offset` and
+   channels 15 and 18 of `multih_ppm` (below).
    Channel 2 of `multih_clean`, a noise-free
    0.5 Mb/s carrier that locks wrongly after its first search, acquires in
    time since the restart counts a passed quality test down instead of
    clearing the run of failed ones (1c2fb25, `runs/multih-acquisition-ppm-02`),
    but three of its packets sent before that acquisition with NOLOCK set
    are stamped 353 to 847 ns off. `multih_ppm` (seven noise-free carriers,
-   bit clocks 250 to 1,000 ppm off) fails 16 of 7,212 checks at 272353f (17
-   before the search refinement, when its 1.5 Mb/s channels 15 and 18 at
-   -840 and +1,000 ppm flagged only from bits 4,660 and 4,688): two stamps of
-   the 0.5 Mb/s channel at -1,000 ppm after its acquisition (221 and 185 ns),
-   two of the +600 ppm channel and one each of channels 18 and 26 (1.5 Mb/s)
-   before their acquisitions, channel 26 locking wrongly first, and channel
-   14 (0.5 Mb/s, -250 ppm), whose restarts each keep a wrong lock's
-   frequency word, so its searches start 4.5 to 13.5 kHz off and it never
-   sets its flag. `sram_load` channel 28 (1.5 Mb/s, noisy, 25 blocks) locks
-   wrongly after the search that follows its carrier's arrival (why was not
+   bit clocks 250 to 1,000 ppm off) fails 17 of 7,109 checks at 2302377:
+   channel 15 (1.5 Mb/s, -840 ppm) flags only from bit 4,660 (allowance
+   3,686) and channel 18 (1.5 Mb/s, +1,000 ppm) from bit 4,688 with one stamp
+   215 ns late (Model, Bit-clock error, below), two stamps of the 0.5 Mb/s
+   channel at -1,000 ppm after its acquisition (221 and 185 ns), two of the
+   +600 ppm channel before its acquisition, and channel 14 (0.5 Mb/s,
+   -250 ppm), whose restarts each keep a wrong lock's frequency word, so its
+   searches start 4.5 to 13.5 kHz off and it never sets its flag.
+   `sram_load` channel 28 (1.5 Mb/s, noisy, 25 blocks) locks wrongly after
+   the search that follows its carrier's arrival (why was not
    found), and its restart needs 9.4 blocks, more than the burst has left. `multih_6db`
    (6 dB, 10 kHz, 0.5 and 1.5 Mb/s) fails 32 checks: every packet equals the
    model, but neither channel sets its flag (Model, 6 dB, below). Most
@@ -229,7 +226,7 @@ list gives every open item with its cause.
    0.48, 0.57 and 0.62 dB with its loops at 1.5, 1.0 and 0.5 Mb/s
    (`runs/multih-reduced-state-01`), and its flag (lock, presence and
    decision quality) holds no wrong bit in 960 noise-free bursts within
-   10 kHz. The model test passes 138 of its 161 checks at 272353f
+   10 kHz. The model test passes 135 of its 161 checks at 4de3564
    (`model-test_multih_correlative` gives each miss).
 
    - *Noise-free acquisition.* Because the engine must know every loop error
@@ -291,23 +288,24 @@ list gives every open item with its cause.
      passed is held still, so wrong locks restart as before. At 0.5 Mb/s
      and 500 to 1,000 ppm the model test's worst stamp fell from 270 to
      213 ns, and over 300 more bursts 48 have a stamp past 167 ns instead of
-     222, with the flag outcomes unchanged. Since 272353f a clean carrier at
-     1.5 Mb/s tries five timings within two sixths of the search's pick in
-     windows of 18 symbols before it hands over, because over the search's
-     432 symbols the bit-clock error moved the timing up to 0.43 symbol from
-     the pick, while the differential loop reaches about 0.2. All 32 of the
-     model test's 1.5 Mb/s bit-clock bursts now meet every check, and of
-     3,000 more within 1,000 ppm 22 miss the flag limits instead of 267
-     (`runs/multih-timing-ppm-04`). The refinement hands a clean 1.5 Mb/s
-     carrier over 60 symbols later, and of 3,000 bursts without a bit-clock
-     error 118 instead of 82 lock wrongly first and 7 instead of 3 miss the
-     flag limits. Four of the 18 bit-clock checks still miss, all at
-     0.5 Mb/s. Some first flagged 0.5 Mb/s records still miss their stamps,
-     because a record flagged at its block end can start before the loop
-     does and its stamp carries the hand-over error plus about 30 symbols of
-     drift (`runs/multih-timing-ppm-03`), and two 0.5 Mb/s bursts that lock
-     wrongly first flag only in block 38 (`doc/waveforms.rst`, Bit-clock
-     error).
+     222, with the flag outcomes unchanged. Seven of the 18 bit-clock checks
+     still miss. Some first flagged 0.5 Mb/s records still miss their
+     stamps, because a record flagged at its block end can start before the
+     loop does and its stamp carries the hand-over error plus about 30
+     symbols of drift (`runs/multih-timing-ppm-03`). Two 1.5 Mb/s bursts at
+     -748 and -960 ppm, whose walk lands 0.23 symbol or more off, from where
+     the differential loop walks away, never hold the flag, and three bursts
+     that lock wrongly first flag only in blocks 37 and 38. Shorter
+     1.5 Mb/s search windows mended the two bursts but let 20 dB carriers
+     lock falsely under the flag (`runs/multih-timing-ppm-01`,
+     `runs/multih-acquisition-ppm-02`, `doc/waveforms.rst`, Bit-clock error).
+     A refinement that tried five timings around a clean 1.5 Mb/s carrier's
+     pick in windows of 18 symbols mended every 1.5 Mb/s bit-clock burst of
+     the model test and `multih_ppm` channels 15 and 18, and left 22 instead
+     of 267 of 3,000 bursts within 1,000 ppm outside the flag limits, but it
+     handed clean 1.5 Mb/s carriers over a block later, and `full_load_short`,
+     `lock`, `image_single` and `stamps` failed more checks on their first
+     blocks, so it was not kept (`runs/multih-timing-ppm-04`).
    - *6 dB.* The acquisition hands over within 0.08 symbol and 2.1 kHz of the
      carrier in only 4 of the model test's 16 bursts at 1.5 Mb/s and 2 of 16
      at 0.5 Mb/s. The search is the cause. With its frequency loops open and
