@@ -187,6 +187,12 @@ The 1.5 Mb/s bursts at -748 and -960 ppm and ``multih_ppm`` channel 15 still
 miss their flag limits, and the 0.5 Mb/s stamps of first flagged records
 still miss 167 ns from about 500 ppm. A refinement that runs only when a
 check of the landing after the walk fails, so that a carrier whose walk lands
-well keeps its schedule and decisions, was not tried. The whole design was
+well keeps its schedule and decisions, was not built. As a first measure of
+such a check, over 1,000 noise-free 1.5 Mb/s bursts within 1,000 ppm (class
+of 2302377, throw-away harness) the first 18 differential closes after the
+walk confirmed 15 or more in 458 of the 492 landings within 0.1 symbol, and
+14 or fewer in 222 of the 243 landings 0.2 symbol or more off (the other
+index sequence included), so a check on that count alone would send about
+one right landing in fourteen to the refinement. The whole design was
 not synthesized or packed with the refinement, and ``make tb-coverage``, the
 four-state run and the netlist smoke case were not run.
