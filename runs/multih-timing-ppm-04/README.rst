@@ -83,9 +83,8 @@ bits), ``lock`` 23 (12 before, more packets of multi-h channels 20 and 26
 with NOLOCK set in their windows), ``image_single`` 3 (1 before, bit errors
 of multi-h channel 1 in two more packets not compared after acquisition) and
 ``stamps`` 2 (1 before, a stamp of multi-h channel 18 before its lock 306 ns
-late). All four
-are 1.5 Mb/s channels without a large bit-clock error that the checks judge
-in their first blocks. The refinement hands them over a block later, and its
+late). All four are 1.5 Mb/s channels without a large bit-clock error that
+the checks judge in their first blocks. The refinement hands them over a block later, and its
 windows and walks leave fewer right differential decisions before the
 hand-over. With the hand-over kept at 240 s (a 12 s stretch after the
 refinement) ``full_load_short`` failed 4 checks. ``sram_load`` and
