@@ -192,6 +192,25 @@ of 2302377, throw-away harness) the first 18 differential closes after the
 walk confirmed 15 or more in 458 of the 492 landings within 0.1 symbol, and
 14 or fewer in 222 of the 243 landings 0.2 symbol or more off (the other
 index sequence included), so a check on that count alone would send about
-one right landing in fourteen to the refinement. The whole design was
+one right landing in fourteen to the refinement.
+
+We then tried such a check in a throw-away copy of the class with fe12602's
+refinement (not committed, not built in RTL). The differential loop ran as
+before, and 24 closes from 12 after the search end counted the confirmed
+ones. With 18 or fewer the slot went to a separate range of the lock count,
+walked two sixths back, ran the five refinement windows and came back to
+the check's end, so only those slots were handed over later (108 symbols at
+1.5 Mb/s). Over the same 3,000 bursts 148 took the refinement without a
+bit-clock error, where 1 missed the flag limits (3 without any refinement),
+and 959 within 1,000 ppm, where 41 missed them (267 without, 22 with the
+refinement always). The chain model on the stimulus of every top-level case
+refined only in ``clock_loss_long`` (2 slots), ``multih_ppm`` (3),
+``resets`` (1), ``resets_dsp`` (2), ``resets_dsp_loss`` (1) and
+``sram_load`` (1), so the records of every other case stay as they are. But
+``multih_ppm`` channel 15 still flags only from record 29, with bars of 18 to
+21, while channel 18 flags from record 15. The loop moves the timing during
+the check, so the refinement around the timing it leaves may miss the
+carrier's. Holding the timing during the check would change every slot's
+decisions again. The whole design was
 not synthesized or packed with the refinement, and ``make tb-coverage``, the
 four-state run and the netlist smoke case were not run.
