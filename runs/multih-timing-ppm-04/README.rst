@@ -210,7 +210,9 @@ refined only in ``clock_loss_long`` (2 slots), ``multih_ppm`` (3),
 ``multih_ppm`` channel 15 still flags only from record 29, with bars of 18 to
 21, while channel 18 flags from record 15. The loop moves the timing during
 the check, so the refinement around the timing it leaves may miss the
-carrier's. Holding the timing during the check would change every slot's
-decisions again. The whole design was
+carrier's. With the timing held during the check, which changes every clean
+1.5 Mb/s slot's loop, channel 15 flags from record 15 but channel 18 only
+from record 29, and 42 and 25 of the 3,000 bursts within 1,000 ppm miss the
+flag limits with bars of 18 and 20 (2 without a bit-clock error). The whole design was
 not synthesized or packed with the refinement, and ``make tb-coverage``, the
 four-state run and the netlist smoke case were not run.
