@@ -561,7 +561,15 @@ symbols with only the last of three sweeps picking the timing bound that
 drift, and every 1.5 Mb/s burst of the model test then acquired, but nine
 20 dB carriers of the lock checks' between check locked falsely under the
 flag and four noise-free ones at 9 to 10 kHz acquired late, so the search
-keeps its windows (``runs/multih-acquisition-ppm-02``).
+keeps its windows (``runs/multih-acquisition-ppm-02``). A refinement that
+tried the five timings from two sixths before to two sixths after the pick,
+in windows of 18 symbols after the search, mended every 1.5 Mb/s bit-clock
+burst of the model test and left 22 of 3,000 bursts within 1,000 ppm outside
+the flag limits instead of 267. But it handed every clean 1.5 Mb/s carrier
+over 60 symbols later and broke the differential decisions before the
+hand-over, so four top-level cases failed more checks on their first blocks,
+one of them in ``make test``, and it was not kept
+(``runs/multih-timing-ppm-04``).
 
 Three bursts that lock wrongly first (0.5 Mb/s at +356 and -482 ppm, 1.5 Mb/s
 at +777 ppm) flag only in blocks 37 and 38, because the restart resumes at the

@@ -113,7 +113,8 @@ budget and below its 100 MHz target alone (85.59 to 94.96 MHz on four
 seeds, one of them below the earlier engine's 87.6 MHz), and meets its
 throughput margin. It equals the chain model in every multi-h channel of
 every top-level case, and every compared multi-h packet equals the
-transmitted bits. A noise-free 0.5 Mb/s carrier can still acquire late, a
+transmitted bits. A noise-free 0.5 Mb/s carrier can still acquire late, so
+can a 1.5 Mb/s carrier with a bit-clock error of 500 to 1,000 ppm, a
 0.5 Mb/s carrier with a large bit-clock error stamps its first flagged
 records up to about 220 ns off, and at 6 dB the acquisition hands over
 wrongly in most bursts and the flag is set on neither false nor right
@@ -190,20 +191,24 @@ list gives every open item with its cause.
    engines page allows, and `full_load` runs 44.9 blocks, so each of its
    multi-h channels keeps 29 to 31 compared packets (review row 63). Every
    compared multi-h packet equals the transmitted bits. Every multi-h channel
-   that acquires does so in time, except three of `multih_offset` (below).
+   that acquires does so in time, except three of `multih_offset` and
+   channels 15 and 18 of `multih_ppm` (below).
    Channel 2 of `multih_clean`, a noise-free
    0.5 Mb/s carrier that locks wrongly after its first search, acquires in
    time since the restart counts a passed quality test down instead of
    clearing the run of failed ones (1c2fb25, `runs/multih-acquisition-ppm-02`),
    but three of its packets sent before that acquisition with NOLOCK set
-   are stamped 353 to 847 ns off. `multih_ppm` (six noise-free carriers,
-   bit clocks 250 to 1,000 ppm off) fails 13 checks (85 before the timing
-   loop): two stamps of the 0.5 Mb/s channel at -1,000 ppm after its
-   acquisition (221 and 185 ns), two of the +600 ppm channel before its
-   acquisition, and channel 14 (0.5 Mb/s, -250 ppm), whose restarts each keep a wrong lock's
-   frequency word, so its searches start 4.5 to 13.5 kHz off and it never
-   sets its flag. `sram_load` channel 28 (1.5 Mb/s, noisy, 25 blocks) locks
-   wrongly after the search that follows its carrier's arrival (why was not
+   are stamped 353 to 847 ns off. `multih_ppm` (seven noise-free carriers,
+   bit clocks 250 to 1,000 ppm off) fails 17 of 7,109 checks at 2302377:
+   channel 15 (1.5 Mb/s, -840 ppm) flags only from bit 4,660 (allowance
+   3,686) and channel 18 (1.5 Mb/s, +1,000 ppm) from bit 4,688 with one stamp
+   215 ns late (Model, Bit-clock error, below), two stamps of the 0.5 Mb/s
+   channel at -1,000 ppm after its acquisition (221 and 185 ns), two of the
+   +600 ppm channel before its acquisition, and channel 14 (0.5 Mb/s,
+   -250 ppm), whose restarts each keep a wrong lock's frequency word, so its
+   searches start 4.5 to 13.5 kHz off and it never sets its flag.
+   `sram_load` channel 28 (1.5 Mb/s, noisy, 25 blocks) locks wrongly after
+   the search that follows its carrier's arrival (why was not
    found), and its restart needs 9.4 blocks, more than the burst has left. `multih_6db`
    (6 dB, 10 kHz, 0.5 and 1.5 Mb/s) fails 32 checks: every packet equals the
    model, but neither channel sets its flag (Model, 6 dB, below). Most
@@ -294,6 +299,13 @@ list gives every open item with its cause.
      1.5 Mb/s search windows mended the two bursts but let 20 dB carriers
      lock falsely under the flag (`runs/multih-timing-ppm-01`,
      `runs/multih-acquisition-ppm-02`, `doc/waveforms.rst`, Bit-clock error).
+     A refinement that tried five timings around a clean 1.5 Mb/s carrier's
+     pick in windows of 18 symbols mended every 1.5 Mb/s bit-clock burst of
+     the model test and `multih_ppm` channels 15 and 18, and left 22 instead
+     of 267 of 3,000 bursts within 1,000 ppm outside the flag limits, but it
+     handed clean 1.5 Mb/s carriers over a block later, and `full_load_short`,
+     `lock`, `image_single` and `stamps` failed more checks on their first
+     blocks, so it was not kept (`runs/multih-timing-ppm-04`).
    - *6 dB.* The acquisition hands over within 0.08 symbol and 2.1 kHz of the
      carrier in only 4 of the model test's 16 bursts at 1.5 Mb/s and 2 of 16
      at 0.5 Mb/s. The search is the cause. With its frequency loops open and
