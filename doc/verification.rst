@@ -759,10 +759,10 @@ checker self-test          clean synthetic captures, one with an ADC clock      
                            and 1.5 Mb/s (-4.4 kHz) for 48 blocks, every bit      1.5 Mb/s, finding 7
                            from 256 bits after acquisition, every placed stamp
                            within 167 ns
-``multih_ppm``             six noise-free ARTM CPM carriers at 0.5 and 1.5 Mb/s  bit-clock error of the
-                           within 10 kHz, bit clocks 250 to 1,000 ppm off        waveform page, finding 7
-                           either way, for 48 blocks. Flag by block 30 and kept
-                           from block 40, every bit from 256 bits after
+``multih_ppm``             seven noise-free ARTM CPM carriers at 0.5 and         bit-clock error of the
+                           1.5 Mb/s within 10 kHz, bit clocks 250 to 1,000 ppm   waveform page, finding 7
+                           off either way, for 48 blocks. Flag by block 30 and
+                           kept from block 40, every bit from 256 bits after
                            acquisition, every placed stamp within 167 ns
 ``multih_offset``          four noise-free ARTM CPM carriers at 0.5 Mb/s,        multi-h acquisition at
                            8.5 to 9.3 kHz off on either side, and two at         0.5 Mb/s
@@ -1040,10 +1040,14 @@ sets its flag, because both hand over at a wrong timing or frequency and a
 very noisy carrier keeps the flag clear on such a lock (``doc/waveforms.rst``,
 Lock flag). At 658abc2, before that rule, both false locks were flagged, and
 15 packets of channel 26 and 3 of channel 2 had more than a third of their
-bits wrong (2,875 passed, 20 failed). In ``multih_ppm`` (six noise-free
-carriers, bit clocks 250 to 1,000 ppm off) the 1.5 Mb/s channels at +1,000
-and -1,000 ppm and three of the 0.5 Mb/s channels acquire and decode every
-compared packet. It failed 85 checks before the timing loop of 679840f
+bits wrong (2,875 passed, 20 failed). In ``multih_ppm`` (seven noise-free
+carriers, bit clocks 250 to 1,000 ppm off) the 1.5 Mb/s channel at
+-1,000 ppm and three of the 0.5 Mb/s channels acquire and decode every
+compared packet. The 1.5 Mb/s channel at -840 ppm (channel 15) flags only
+from bit 4,660, because over the 432 symbols of the search its bit-clock
+error moves the timing away from the search's pick, and since it was added
+channel 18 (+1,000 ppm) flags only from bit 4,688 (``runs/multih-timing-ppm-04``).
+The case failed 85 checks before the timing loop of 679840f
 (``runs/multih-timing-ppm-01``).
 
 At 8e6e745 three multi-h channels acquire late or not at all where they

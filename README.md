@@ -319,6 +319,13 @@ list gives every open item with its cause.
      1.5 Mb/s search windows mended the two bursts but let 20 dB carriers
      lock falsely under the flag (`runs/multih-timing-ppm-01`,
      `runs/multih-acquisition-ppm-02`, `doc/waveforms.rst`, Bit-clock error).
+     A refinement that tried five timings around a clean 1.5 Mb/s carrier's
+     pick in windows of 18 symbols mended every 1.5 Mb/s bit-clock burst of
+     the model test and `multih_ppm` channels 15 and 18, and left 22 instead
+     of 267 of 3,000 bursts within 1,000 ppm outside the flag limits, but it
+     handed clean 1.5 Mb/s carriers over a block later, and `full_load_short`,
+     `lock`, `image_single` and `stamps` failed more checks on their first
+     blocks, so it was not kept (`runs/multih-timing-ppm-04`).
    - *6 dB.* The acquisition hands over within 0.08 symbol and 2.1 kHz of the
      carrier in only 4 of the model test's 16 bursts at 1.5 Mb/s and 2 of 16
      at 0.5 Mb/s. The search is the cause. With its frequency loops open and
