@@ -949,7 +949,10 @@ whose differential trellis scales the 11-bit normalization since that commit
 (``runs/multih-correlative-area-03``), and again at eeae803, which adds the
 SOQPSK-TG flush age of e6f2f94, the cases ``gap_wrap`` and ``multih_offset``
 and the checker's FLUSH_WRAP test of ``gap_wrap``. Every case of the first run
-gives its counts again there, but ``gap_wrap`` with one check more. In every case
+gives its counts again there, but ``gap_wrap`` with one check more.
+``multih_ppm`` has had a seventh carrier since 5d9eeb4, and its row is that
+of ``tb/top/run_case.sh multih_ppm verilator`` at b0727b2 (17 failed of 7,109
+at main's 2302377 with the class of 262f4bb). In every case
 the channelizer words equal the model's in every start of the ``dsp_clk``
 stream, no board model reported an error, every packet of either waveform
 equals the chain model's record (count, bits and flags), and no block is late
@@ -992,10 +995,10 @@ Case                       Passed  Failed  What failed
                                            1,228, so 3 packets are compared after acquisition
                                            against 8, and three of its stamps lie off, two
                                            453 ns early and one 247 ns late
-``multih_ppm``             6,402   5       two stamps of the 0.5 Mb/s channel at -1,000 ppm
-                                           after its acquisition, one of the +600 ppm channel
-                                           before it, and two of channel 14 (0.5 Mb/s, -250
-                                           ppm)
+``multih_ppm``             7,151   13      channel 15 (1.5 Mb/s, -840 ppm) never acquires,
+                                           two stamps of the 0.5 Mb/s channel at -1,000 ppm
+                                           after its acquisition and two of the +600 ppm
+                                           channel before it
 ``neighbours``             4,394   0
 ``neighbours_fade``        4,368   2       SOQPSK-TG channel 12 reacquiring after its fade
                                            only 1,652 bits from the start, and multi-h
@@ -1041,14 +1044,15 @@ very noisy carrier keeps the flag clear on such a lock (``doc/waveforms.rst``,
 Lock flag). At 658abc2, before that rule, both false locks were flagged, and
 15 packets of channel 26 and 3 of channel 2 had more than a third of their
 bits wrong (2,875 passed, 20 failed). In ``multih_ppm`` (seven noise-free
-carriers, bit clocks 250 to 1,000 ppm off) the 1.5 Mb/s channel at
--1,000 ppm and three of the 0.5 Mb/s channels acquire and decode every
-compared packet. The 1.5 Mb/s channel at -840 ppm (channel 15) flags only
-from bit 4,660, because over the 432 symbols of the search its bit-clock
-error moves the timing away from the search's pick, and since it was added
-channel 18 (+1,000 ppm) flags only from bit 4,688 (``runs/multih-timing-ppm-04``).
-The case failed 85 checks before the timing loop of 679840f
-(``runs/multih-timing-ppm-01``).
+carriers, bit clocks 250 to 1,000 ppm off) at b0727b2 both 1.5 Mb/s
+channels at +1,000 and -1,000 ppm and four of the 0.5 Mb/s channels acquire
+and decode every compared packet, and the 1.5 Mb/s channel at -840 ppm
+(channel 15) never acquires. With the class of 262f4bb (main's 2302377)
+channel 15 flagged only from bit 4,660, because over the 432 symbols of the
+search its bit-clock error moves the timing away from the search's pick,
+and channel 18 (+1,000 ppm) only from bit 4,688
+(``runs/multih-timing-ppm-04``). The case failed 85 checks with six
+carriers before the timing loop of 679840f (``runs/multih-timing-ppm-01``).
 
 At 8e6e745 three multi-h channels acquire late or not at all where they
 did at 262f4bb, before the differential trellis scaled the 11-bit
@@ -1059,7 +1063,9 @@ channel 0 of ``clock_loss_long`` has no packet after acquisition, and channel
 11 of ``neighbours_fade`` is never found. Channel 22 of ``register_map`` and
 channel 28 of ``sram_load``, never found at 262f4bb, are now found, and
 channel 14 of ``multih_ppm``, whose restarts each kept a wrong lock's
-frequency word at 262f4bb, has 25 of its 49 packets placed without error.
+frequency word at 262f4bb, has 23 of its 49 packets placed without error at
+b0727b2, where channel 18, which flagged late at main's 2302377, acquires in
+time and channel 15, which flagged there from its record 38, never does.
 None of these was traced, and over the 960 noise-free bursts of the model's
 lock checks the change fails 34 instead of 39 (``runs/multih-correlative-area-03``).
 Channel 2's burst in ``multih_clean`` starts 62 us before the receiver's

@@ -112,7 +112,8 @@ the earlier engine's 87.6 MHz), and meets its throughput margin. It equals
 the chain model in every multi-h channel of every top-level case, and every
 compared multi-h packet equals the transmitted bits. A noise-free 0.5 Mb/s
 carrier can still acquire late (`multih_clean` misses its allowance since
-8e6e745), a
+8e6e745), a 1.5 Mb/s carrier with a bit-clock error of 500 to 1,000 ppm
+can acquire late or not at all, a
 0.5 Mb/s carrier with a large bit-clock error stamps its first flagged
 records up to about 220 ns off, and at 6 dB the acquisition hands over
 wrongly in most bursts and the flag is set on neither false nor right
@@ -210,12 +211,16 @@ list gives every open item with its cause.
    `sram_load` channel 28 are found now, so both cases pass, and
    `multih_offset`, added since, fails 8 checks (11 with the class of
    262f4bb, Noise-free acquisition below). `multih_ppm`
-   (six noise-free carriers, bit clocks 250 to 1,000 ppm off) fails 5
-   checks (13 at 262f4bb, 85 before the timing loop): two stamps of the
-   0.5 Mb/s channel at -1,000 ppm after its acquisition (221 and 185 ns),
-   one of the +600 ppm channel before its acquisition, and two of channel 14
-   (0.5 Mb/s, -250 ppm), which never set its flag at 262f4bb and now has 25
-   of its 49 packets placed without error. `multih_6db` (6 dB, 10 kHz, 0.5
+   (seven noise-free carriers since 5d9eeb4, bit clocks 250 to 1,000 ppm
+   off) fails 13 of 7,164 checks at b0727b2 (17 of 7,109 at main's 2302377
+   with the class of 262f4bb, 85 before the timing loop with six carriers):
+   channel 15 (1.5 Mb/s, -840 ppm), which flagged from bit 4,660 with the
+   older class, never acquires, two stamps of the 0.5 Mb/s channel at
+   -1,000 ppm after its acquisition are 221 and 185 ns off, and two of the
+   +600 ppm channel before its acquisition; channel 18 (1.5 Mb/s,
+   +1,000 ppm), late there, acquires in time, and channel 14 (0.5 Mb/s,
+   -250 ppm), which never set its flag at 262f4bb, has 23 of its 49 packets
+   placed without error. `multih_6db` (6 dB, 10 kHz, 0.5
    and 1.5 Mb/s) fails 32 checks: every packet equals the model, but neither
    channel sets its flag (Model, 6 dB, below). Most multi-h bursts of the
    other cases are shorter than block 30 and 1,024 bits, so a channel there
@@ -325,7 +330,8 @@ list gives every open item with its cause.
      of 267 of 3,000 bursts within 1,000 ppm outside the flag limits, but it
      handed clean 1.5 Mb/s carriers over a block later, and `full_load_short`,
      `lock`, `image_single` and `stamps` failed more checks on their first
-     blocks, so it was not kept (`runs/multih-timing-ppm-04`).
+     blocks, so it was not kept (`runs/multih-timing-ppm-04`). At b0727b2
+     `multih_ppm` channel 15 never acquires and channel 18 acquires in time.
    - *6 dB.* The acquisition hands over within 0.08 symbol and 2.1 kHz of the
      carrier in only 4 of the model test's 16 bursts at 1.5 Mb/s and 2 of 16
      at 0.5 Mb/s. The search is the cause. With its frequency loops open and
