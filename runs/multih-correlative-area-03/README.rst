@@ -87,7 +87,10 @@ acquisitions. None of these was traced. This is a figure that was stated
 before and is now worse, and it stays listed in ``tests/known_failures.txt``.
 ``multih_offset``, which main added later, fails 8 checks at eeae803 against
 11 with the class of 262f4bb (main's 1027819), its three late 0.5 Mb/s
-channels still late.
+channels still late. ``multih_ppm`` with the seventh carrier that main gave
+it fails 13 checks at b0727b2 against 17 at main's 2302377: its channel 18
+(1.5 Mb/s, +1,000 ppm) acquires in time now, but channel 15 (1.5 Mb/s,
+-840 ppm), which flagged from its record 38 before, never acquires.
 
 The second change is exact. The pattern sizes ``|z_i| + |z_q|`` took two
 24-bit negations and their choices, and now take the ones' complement of a
@@ -194,8 +197,8 @@ Neither target is met. The design needs 117.9% of the logic cells against
 route was not run. The engine alone stays below 100 MHz on every seed, and
 its worst seed (82.80 MHz) is below both the 85.59 MHz of 262f4bb and the
 87.6 MHz of the earlier engine. ``multih_clean``, ``clock_loss_long`` and
-``neighbours_fade`` got worse in the top-level cases, as above, and stay
-listed; ``make tb-cases`` at 64311de and at eeae803 gives every case the
+``neighbours_fade`` got worse in the top-level cases, as above, and so did
+channel 15 of ``multih_ppm``, and all stay listed; ``make tb-cases`` at 64311de and at eeae803 gives every case the
 counts of 8e6e745, with ``gap_wrap`` passing (544 checks at eeae803).
 
 The class's other figures were not all run again. The loss rows of
