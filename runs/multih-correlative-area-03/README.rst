@@ -160,7 +160,8 @@ from the capture slot's register to the write enable of its LUT RAM (11.07
 and 12.08 ns, 8.00 and 9.08 ns routing), which neither change touched, and
 seed 4 on the ring's floor follow (10.56 ns), as seed 1 did at 262f4bb.
 Seed 3 is 2.8 MHz below the worst seed of 262f4bb and 4.8 MHz below the
-87.6 MHz of the earlier engine, on three levels of logic.
+87.6 MHz of the earlier engine, on 2.99 ns of logic and 9.08 ns of
+routing.
 
 Every engine bench case equals the class at 8e6e745 and 6303cfc with the 23
 planted faults caught, and the trellis and reduced-state benches pass with
@@ -179,14 +180,17 @@ Measured and not built
 - A 14- or 15-bit metric: the main trellis spreads at most 1,282 in the
   model test, but the differential branch reaches 4,072 and its bound is
   16,288, so the 16-bit modulo compare stays.
-- Projections of 10 or 11 bits: about 150 to 300 in the branch choice and
-  the projection sums, with a loss that would need the 10 M-bit rows again.
+- Projections of 10 or 11 bits: about 150 to 300 by estimate in the branch
+  choice and the projection sums, with a loss that would need the 10 M-bit
+  rows again.
 - The ring's ``|u_i| + |u_q|`` in the same form as the pattern sizes (about
-  70), left to the ring's owner because the ring's timing is being worked
+  70 by estimate from the 17-bit width, not synthesized), left to the ring's owner because the ring's timing is being worked
   on.
-- Saturations written as compares with constants in the front (about 9
-  each) and the amplitude's leading one formed at its writes (no saving,
-  because two writers need a choice per slot).
+- Saturations in the front written as a test of the bits above the result
+  instead of compares with constants (9 LUT equivalents less for a 21-bit
+  value, synthesized alone), and the amplitude's leading one formed at its
+  writes (no saving by estimate, because two writers need a choice per
+  slot).
 
 What failed or was not run
 --------------------------
