@@ -184,8 +184,8 @@ Measured and not built
   choice and the projection sums, with a loss that would need the 10 M-bit
   rows again.
 - The ring's ``|u_i| + |u_q|`` in the same form as the pattern sizes (about
-  70 by estimate from the 17-bit width, not synthesized), left to the ring's owner because the ring's timing is being worked
-  on.
+  70 by estimate from the 17-bit width, not synthesized), not built here,
+  so that the ring's stage logic stays as its clock work leaves it.
 - Saturations in the front written as a test of the bits above the result
   instead of compares with constants (9 LUT equivalents less for a 21-bit
   value, synthesized alone), and the amplitude's leading one formed at its
