@@ -1148,18 +1148,23 @@ module multih_correlative_close (
   // numbers and r > 0 that is size > threshold = (floor(786432 power / r) +
   // 24 power) / 16, rounded down, and with r = 0 no close votes. Each slot
   // divides its close's power from clock 1 on, two quotient bits a clock, and
-  // holds the threshold from clock 18, long before the step's result (clock
+  // holds the threshold from clock 23, long before the step's result (clock
   // 29 at the soonest). The vote is then a compare in the clock before the
   // result, on the unit's ending outputs, and is written in the result's
-  // clock. A quotient of 2^30 or more, or a threshold above 25 bits, never
-  // votes.
+  // clock. A threshold above 25 bits never votes.
+  //
+  // The division starts from a cleared remainder and runs over all 22 bits
+  // of 3 power, so the 11 quotient bits above 2^28 leave the top of the
+  // quotient and are kept as one flag. A quotient of 2^29 or more always
+  // puts the threshold above 25 bits, and r = 0 sets every quotient bit, so
+  // the flag alone stands for both, and no compare with r is needed.
   logic [16:0] divide_by [4];
   logic [16:0] remainder [4];
-  logic [11:0] dividend_left [4];        // bits of 3 power still to come, zeros after them
-  logic [29:0] quotient [4];
+  logic [21:0] dividend_left [4];        // bits of 3 power still to come, zeros after them
+  logic [28:0] quotient [4];
   logic [21:0] triple [4];               // 3 power
-  logic        overflow [4];
-  logic [3:0]  double_steps [4];
+  logic        overflow [4];             // a quotient bit of 2^29 or more
+  logic [4:0]  double_steps [4];
   logic        dividing_power [4];
   logic        summing [4];
   logic [24:0] threshold [4];
@@ -1179,10 +1184,10 @@ module multih_correlative_close (
   for (genvar k = 0; k < 4; k++) begin : g_threshold
     always_ff @(posedge clk) begin
       logic [17:0] high, low;
-      logic [26:0] total;
-      high  = divide_bit(remainder[k], dividend_left[k][11], divide_by[k]);
-      low   = divide_bit(high[17:1], dividend_left[k][10], divide_by[k]);
-      total = 27'((31'(quotient[k]) + (31'(triple[k]) << 3)) >> 4);
+      logic [25:0] total;
+      high  = divide_bit(remainder[k], dividend_left[k][21], divide_by[k]);
+      low   = divide_bit(high[17:1], dividend_left[k][20], divide_by[k]);
+      total = 26'((30'(quotient[k]) + (30'(triple[k]) << 3)) >> 4);
 
       if (rst) begin
         dividing_power[k] <= 1'b0;
@@ -1192,24 +1197,26 @@ module multih_correlative_close (
         three             = 22'(taken.power) + (22'(taken.power) << 1);
         divide_by[k]      <= rate_memory[k];
         triple[k]         <= three;
-        remainder[k]      <= 17'(three[21:12]);
-        dividend_left[k]  <= three[11:0];
-        overflow[k]       <= 17'(three[21:12]) >= rate_memory[k];
-        double_steps[k]   <= 4'd15;
+        remainder[k]      <= '0;
+        dividend_left[k]  <= three;
+        quotient[k]       <= '0;
+        overflow[k]       <= 1'b0;
+        double_steps[k]   <= 5'd20;
         dividing_power[k] <= 1'b1;
         summing[k]        <= 1'b0;
       end else if (dividing_power[k]) begin
         remainder[k]      <= low[17:1];
         dividend_left[k]  <= dividend_left[k] << 2;
-        quotient[k]       <= {quotient[k][27:0], high[0], low[0]};
-        double_steps[k]   <= double_steps[k] - 4'd1;
-        if (double_steps[k] == 4'd1) begin
+        quotient[k]       <= {quotient[k][26:0], high[0], low[0]};
+        overflow[k]       <= overflow[k] || quotient[k][28:27] != 2'd0;
+        double_steps[k]   <= double_steps[k] - 5'd1;
+        if (double_steps[k] == 5'd1) begin
           dividing_power[k] <= 1'b0;
           summing[k]        <= 1'b1;
         end
       end else if (summing[k]) begin
         threshold[k] <= total[24:0];
-        never[k]     <= overflow[k] || total[26:25] != 2'd0;
+        never[k]     <= overflow[k] || total[25];
         summing[k]   <= 1'b0;
       end
     end
@@ -1258,8 +1265,20 @@ module multih_correlative_close (
   // The order the class keeps: a slot's threshold is ready when its close's
   // result comes, and a close reads the presence in clock 2 only after the
   // vote of the slot's last close. owed counts a slot's closes without a vote.
-  logic [1:0] owed [4];
-  logic       ready [4];
+  logic [1:0]  owed [4];
+  logic        ready [4];
+  logic [19:0] voted_power [4];
+
+  // The class's compare, 16 size r > power (786432 + 24 r), in wide numbers
+  function automatic logic product_vote(input logic [1:0] slot);
+    longint unsigned r;
+    r = 64'(divide_by[slot]);
+    return 64'(ending_size) * r * 64'd16 > 64'(voted_power[slot]) * (64'd786432 + 64'd24 * r);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (taken.valid) voted_power[taken.slot] <= taken.power;
+  end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
@@ -1274,6 +1293,9 @@ module multih_correlative_close (
     end
     if (!rst && ending_valid) assert (ready[ending_slot])
       else $error("slot %0d votes before its threshold is ready", ending_slot);
+    if (!rst && ending_valid && ready[ending_slot])
+      assert ((!never[ending_slot] && ending_size > threshold[ending_slot]) == product_vote(ending_slot))
+        else $error("slot %0d vote on size %0d differs from the product compare", ending_slot, ending_size);
     if (vote_write) assert (owed[vote_slot] != 2'd0) else $error("slot %0d votes with no close", vote_slot);
     if (!rst && first.valid) assert (owed[first.slot] == 2'd1)
       else $error("slot %0d reads its presence before the vote of its last close", first.slot);
