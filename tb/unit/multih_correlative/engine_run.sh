@@ -30,14 +30,14 @@ ${PYTHON:-python3} scripts/run_known.py unit-multih-correlative-engine-throughpu
   "$bench" --case throughput --seed 1 --min-margin 1.3 || status=1
 
 # Each kind of check fails once: a flipped record word, a load held past the
-# block time-out, a deferred error applied unconfirmed, a vote written late,
-# no restart after closes of poor quality, a restart that ignores an owed
-# vote, a restart from lock count 0, a missing quality verdict, a slow test
-# blind to the spread read now, a main and a differential trellis word
-# flipped in a load that a block without a close stores back, held values
-# kept through a hand-over, a frequency word kept at a carrier's arrival, and
-# the hold's, the step's and the timing error's registers formed ahead with a
-# term left out
+# block time-out, a deferred error applied unconfirmed, a vote written late, a
+# vote divider one double step short, no restart after closes of poor
+# quality, a restart that ignores an owed vote, a restart from lock count 0,
+# a missing quality verdict, a slow test blind to the spread read now, a main
+# and a differential trellis word flipped in a load that a block without a
+# close stores back, held values kept through a hand-over, a frequency word
+# kept at a carrier's arrival, and the hold's, the step's and the timing
+# error's registers formed ahead with a term left out
 if "$bench" --case directed --flip-record-word 20 > "$out/fault_record.log" 2>&1; then
   echo "FAIL the engine bench passes a flipped record word"
   status=1
@@ -86,6 +86,10 @@ planted close unconfirmed "--case search" "a deferred error applied unconfirmed"
 planted close late_vote "--case throughput --seed 1 --min-margin 0" "a vote written a clock after its result" vote \
   -e 's/^  assign vote_write = \(.*\);/  always_ff @(posedge clk) vote_write <= \1;/' \
   -e 's/^  assign vote_slot  = \(.*\);/  always_ff @(posedge clk) vote_slot <= \1;/'
+
+# A vote divider one double step short, which the product compare catches
+planted close short_divide "--case directed" "a vote divider one double step short" "product compare" \
+  -e "s/double_steps\[k\]   <= 5'd20;/double_steps[k]   <= 5'd19;/"
 
 # No restart after closes of poor quality, a restart that ignores the last
 # close's owed vote, and locked closes that never get their quality verdict
