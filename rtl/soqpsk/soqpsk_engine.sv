@@ -366,6 +366,8 @@ module soqpsk_engine
   logic signed [34:0] s3_rate_sum;
   logic               s3_event;
   logic [2:0]         s3_valid_copy;
+  logic [4:0]         s3_frequency_shift;
+  logic               s3_frequency_on;
 
   // Stage 3 select copies
   for (genvar k = 0; k < 3; k++) begin : g_valid3
@@ -377,7 +379,7 @@ module soqpsk_engine
     logic signed [34:0] sum_i, sum_q;
     /* verilator lint_on UNUSEDSIGNAL */
     logic signed [12:0] cleared;
-    logic               event2, negative;
+    logic               event2, negative, lock_compare, lock_next;
     logic [23:0]        lock_bar, flag_bar;
     sum_i = 35'(s2_m_ic) + 35'(s2_m_qs);
     sum_q = 35'(s2_m_qc) - 35'(s2_m_is);
@@ -390,7 +392,8 @@ module soqpsk_engine
     // Strict compares and an amplitude of at least 256 keep a silent channel unlocked
     lock_bar = p2.st.locked    ? {10'd0, s2_level, 4'd0} : {9'd0, s2_level, 5'd0};
     flag_bar = p2.st.lock_flag ? {10'd0, s2_level, 4'd0} : {9'd0, s2_lock_on};
-    s3_locked <= s2_present && $signed(p2.st.lock_level) > $signed(lock_bar);
+    lock_compare = s2_present && $signed(p2.st.lock_level) > $signed(lock_bar);
+    s3_locked <= lock_compare;
     s3_flag   <= s2_present && $signed(p2.st.lock_mean) > $signed(flag_bar);
     s3_abs_wi <= s2_abs_wi;
     s3_frequency_error <= saturate12(($signed(p2.st.discriminator) >>> 2) >>> {s2_power_shift, 1'b0});
@@ -402,6 +405,14 @@ module soqpsk_engine
     event2   = s2_event && !rst;
     negative = s2_negative && !rst;
     s3_event <= event2;
+
+    // Shift and gate of the stage 3 frequency term. The gate takes the lock
+    // decision that stage 4 writes back, so the term sees this sample's lock
+    // as before and the loop's feedback stays one sample.
+    lock_next = event2 ? lock_compare : p2.st.locked;
+    s3_frequency_shift <= p2.gains.frequency - 5'd1;
+    s3_frequency_on    <= p2.valid && !rst && p2.gains.frequency != 5'd0 && !lock_next;
+
     s3_tp    <= gain_term(s2_timing_error, event2 ? p2.gains.timing_proportional : 5'd0);
     s3_ti    <= gain_term(s2_timing_error, p2.gains.timing_integral);
     if (p2.st.sign2 != s2_sign0) cleared = $signed(p2.st.middle);
@@ -498,9 +509,7 @@ module soqpsk_engine
 
     // Phase and frequency loops
     s4_phase <= phase_next;
-    // locked arrives late, so it gates the term and not the code
-    frequency_term = gain_term(13'(s3_frequency_error), s3_valid_copy[1] ? p3.gains.frequency : 5'd0);
-    if (locked) frequency_term = '0;
+    frequency_term = s3_frequency_on ? 32'(s3_frequency_error) << s3_frequency_shift : 32'd0;
     frequency_sum  = {frequency_term, s3_negative} + {s3_integral_term, s3_negative};
     s4_frequency_step <= frequency_sum[32:1];
     s4_middle <= 13'(s3_x);
@@ -1294,6 +1303,20 @@ module soqpsk_engine
       assert (store_ready) else $error("store of slot %0d began without its first word", fslot);
     if (!rst && fstate == F_BEST && slot3 == fslot)
       assert (!p3.valid) else $error("slot %0d carries a sample in F_BEST", fslot);
+  end
+
+  // The frequency term's shift and gate from stage 2 against the gain code
+  // and lock decision of the sample in stage 3
+  logic frequency_gate;
+  assign frequency_gate = s3_valid_copy[1] && p3.gains.frequency != 5'd0 && !(s3_event ? s3_locked : p3.st.locked);
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (s3_frequency_on == frequency_gate)
+        else $error("frequency gate %0d, expected %0d", s3_frequency_on, frequency_gate);
+      assert (!frequency_gate || s3_frequency_shift == p3.gains.frequency - 5'd1)
+        else $error("frequency shift %0d for gain code %0d", s3_frequency_shift, p3.gains.frequency);
+    end
   end
 `endif
 
