@@ -282,7 +282,7 @@ module soqpsk_engine
   assign s2_m_is = product_is[33:0];
   logic [3:0]         s2_power_shift;
   logic [1:0]         s2_low, s2_high;
-  logic signed [11:0] s2_y, s2_x;
+  logic signed [23:0] s2_y, s2_x;
   logic [9:0]         s2_level;
   logic               s2_present;
   logic [14:0]        s2_lock_on;
@@ -291,11 +291,27 @@ module soqpsk_engine
   logic               s2_sign0;
   logic               s2_event, s2_negative;
   logic signed [12:0] s2_timing_error;
+  logic [15:0]        s2_error_fits;
+  logic [4:0]         s2_tp_shift, s2_ti_shift, s2_pp_shift, s2_pi_shift;
+  logic               s2_tp_on, s2_ti_on, s2_pp_on, s2_pi_on;
 
   function automatic logic signed [11:0] saturate12(input logic signed [34:0] v);
     if ((&v[34:11]) || !(|v[34:11])) return v[11:0];
     else if (v[34])                  return -12'sd2048;
     else                             return 12'sd2047;
+  endfunction
+
+  // The discriminator shifted right by 2 + 2 k fits in 12 bits
+  function automatic logic error_fits(input logic [34:0] d, input int k);
+    logic fits;
+    fits = 1'b1;
+    for (int b = 13 + 2 * k; b < 34; b++) fits &= (d[b] == d[34]);
+    return fits;
+  endfunction
+
+  // Loop term of a gain code already split into its shift and gate
+  function automatic logic [31:0] shifted_term(input logic signed [12:0] error, input logic on, input logic [4:0] shift);
+    return on ? 32'(error) << shift : 32'd0;
   endfunction
 
   // The outer taps share one EBR on its two ports, which leaves an EBR for the
@@ -322,8 +338,8 @@ module soqpsk_engine
     // Rail rotation and normalization
     wi = p1.st.parity ? p1.st.acc[1] : p1.st.acc[0];
     wq = p1.st.parity ? p1.st.acc[0] : p1.st.acc[1];
-    s2_y <= saturate12(35'(wi >>> p1.st.shift));
-    s2_x <= saturate12(35'(wq >>> p1.st.shift));
+    s2_y <= wi >>> p1.st.shift;
+    s2_x <= wq >>> p1.st.shift;
     level = 10'(p1.st.amplitude >> p1.st.shift);
     s2_level <= level;
     s2_present <= |p1.st.amplitude[23:8];
@@ -336,6 +352,18 @@ module soqpsk_engine
     // Event and phase-error sign for the stage 2 loop terms
     s2_event    <= p1.st.event_flag && p1.valid;
     s2_negative <= p1.st.event_flag && p1.valid && (p1.st.sign1 != p1.st.parity);
+
+    // Shifts and gates of the stage 2 loop terms, and the frequency error's
+    // saturation for every power shift, so stage 2 selects without decoding
+    s2_tp_shift <= p1.gains.timing_proportional - 5'd1;
+    s2_ti_shift <= p1.gains.timing_integral - 5'd1;
+    s2_pp_shift <= p1.gains.phase_proportional - 5'd1;
+    s2_pi_shift <= p1.gains.phase_integral - 5'd1;
+    s2_tp_on <= p1.st.event_flag && p1.valid && p1.gains.timing_proportional != 5'd0;
+    s2_ti_on <= p1.gains.timing_integral != 5'd0;
+    s2_pp_on <= p1.st.event_flag && p1.valid && p1.gains.phase_proportional != 5'd0;
+    s2_pi_on <= p1.st.event_flag && p1.valid && p1.gains.phase_integral != 5'd0;
+    for (int k = 0; k < 16; k++) s2_error_fits[k] <= error_fits(p1.st.discriminator, k);
 
     // Previous bit's off-rail value less either sign of its neighbours'
     // expected part; stage 2 picks one once the rail sign is registered
@@ -368,6 +396,7 @@ module soqpsk_engine
   logic [2:0]         s3_valid_copy;
   logic [4:0]         s3_frequency_shift;
   logic               s3_frequency_on;
+  logic [1:0][15:0]   s3_metric_step;
 
   // Stage 3 select copies
   for (genvar k = 0; k < 3; k++) begin : g_valid3
@@ -379,6 +408,7 @@ module soqpsk_engine
     logic signed [34:0] sum_i, sum_q;
     /* verilator lint_on UNUSEDSIGNAL */
     logic signed [12:0] cleared;
+    logic signed [11:0] error;
     logic               event2, negative, lock_compare, lock_next;
     logic [23:0]        lock_bar, flag_bar;
     sum_i = 35'(s2_m_ic) + 35'(s2_m_qs);
@@ -386,8 +416,8 @@ module soqpsk_engine
     s3_ui <= sum_i[33:16];
     s3_uq <= sum_q[33:16];
     s3_tap <= s2_tap;
-    s3_y <= s2_y;
-    s3_x <= s2_x;
+    s3_y <= saturate12(35'(s2_y));
+    s3_x <= saturate12(35'(s2_x));
     s3_isi <= 6'(({2'd0, s2_level} + {1'b0, s2_level, 1'b0}) >> 5);
     // Strict compares and an amplitude of at least 256 keep a silent channel unlocked
     lock_bar = p2.st.locked    ? {10'd0, s2_level, 4'd0} : {9'd0, s2_level, 5'd0};
@@ -396,7 +426,10 @@ module soqpsk_engine
     s3_locked <= lock_compare;
     s3_flag   <= s2_present && $signed(p2.st.lock_mean) > $signed(flag_bar);
     s3_abs_wi <= s2_abs_wi;
-    s3_frequency_error <= saturate12(($signed(p2.st.discriminator) >>> 2) >>> {s2_power_shift, 1'b0});
+    error = 12'(($signed(p2.st.discriminator) >>> 2) >>> {s2_power_shift, 1'b0});
+    if (s2_error_fits[s2_power_shift]) s3_frequency_error <= error;
+    else if (p2.st.discriminator[34])  s3_frequency_error <= -12'sd2048;
+    else                               s3_frequency_error <= 12'sd2047;
     s3_sign0 <= s2_sign0;
 
     // Loop terms of an event. Without one the gain code is zero, so the term
@@ -413,14 +446,16 @@ module soqpsk_engine
     s3_frequency_shift <= p2.gains.frequency - 5'd1;
     s3_frequency_on    <= p2.valid && !rst && p2.gains.frequency != 5'd0 && !lock_next;
 
-    s3_tp    <= gain_term(s2_timing_error, event2 ? p2.gains.timing_proportional : 5'd0);
-    s3_ti    <= gain_term(s2_timing_error, p2.gains.timing_integral);
+    s3_tp    <= shifted_term(s2_timing_error, s2_tp_on && !rst, s2_tp_shift);
+    s3_ti    <= shifted_term(s2_timing_error, s2_ti_on, s2_ti_shift);
     if (p2.st.sign2 != s2_sign0) cleared = $signed(p2.st.middle);
     else if (s2_sign0)           cleared = s2_middle_down;
     else                         cleared = s2_middle_up;
-    s3_phase_term    <= gain_term(cleared, event2 ? p2.gains.phase_proportional : 5'd0) ^ {32{negative}};
-    s3_integral_term <= gain_term(cleared, event2 ? p2.gains.phase_integral : 5'd0) ^ {32{negative}};
+    s3_phase_term    <= shifted_term(cleared, s2_pp_on && !rst, s2_pp_shift) ^ {32{negative}};
+    s3_integral_term <= shifted_term(cleared, s2_pi_on && !rst, s2_pi_shift) ^ {32{negative}};
     s3_negative      <= negative;
+    s3_metric_step[0] <= p2.st.metric[1] - p2.st.metric[0];
+    s3_metric_step[1] <= p2.st.metric[3] - p2.st.metric[2];
     s3_best <= metric_greater(p2.st.metric[s2_high], p2.st.metric[s2_low]) ? s2_high : s2_low;
     s3_base_phase <= p2.st.phase + p2.st.frequency;
     s3_rate_sum   <= $signed({3'b0, p2.rate}) + $signed(35'($signed(p2.st.timing_integral)));
@@ -466,6 +501,7 @@ module soqpsk_engine
   logic [12:0]        s4_middle;
   logic               s4_sign0, s4_release;
   logic [3:0][15:0]   s4_m0, s4_m1;
+  logic [3:0]         s4_take;
   logic [31:0]        s4_step;
 
   // Next carrier phase, early enough to address the carrier table
@@ -523,6 +559,14 @@ module soqpsk_engine
     for (int n = 0; n < 4; n++) begin
       s4_m0[n] <= n[1] ? p3.st.metric[2*n[0]] + ypi     : p3.st.metric[2*n[0]] - ypi;
       s4_m1[n] <= n[1] ? p3.st.metric[2*n[0] + 1] + ymi : p3.st.metric[2*n[0] + 1] - ymi;
+    end
+
+    // Compare-select decisions. The two candidates differ by the metric step
+    // and twice the ISI term, so stage 4 only selects.
+    for (int n = 0; n < 4; n++) begin
+      logic [15:0] difference;
+      difference = n[1] ? s3_metric_step[n[0]] - {9'd0, s3_isi, 1'b0} : s3_metric_step[n[0]] + {9'd0, s3_isi, 1'b0};
+      s4_take[n] <= !difference[15] && difference != 16'd0;
     end
 
     // NCO input
@@ -618,7 +662,7 @@ module soqpsk_engine
     end
 
     for (int n = 0; n < 4; n++) begin
-      take1 = metric_greater(s4_m1[n], s4_m0[n]);
+      take1 = s4_take[n];
       if (s4_event_copy[3 + n / 2]) s.metric[n] = take1 ? s4_m1[n] : s4_m0[n];
       if (s4_event_copy[5 + n]) s.survivor[n] = {p4.st.survivor[2*n[0] + (take1 ? 1 : 0)][30:0], n[1]};
     end
@@ -850,6 +894,7 @@ module soqpsk_engine
   logic [1:0]  tail_slot;
   logic [1:0][1:0] start_slot;
   logic [5:0]  flush_pending;
+  logic [4:0]  flush_index;
   logic        flush_wrap;
   logic [31:0] cap_timing;
   logic [8:0]  cap_length;
@@ -871,7 +916,7 @@ module soqpsk_engine
     if (fstate == F_BEST && slot3 == fslot) best_survivor <= p3.st.survivor[s3_best];
   end
 
-  assign flush_bit  = best_survivor[5'(flush_pending - 6'd1)];
+  assign flush_bit  = best_survivor[flush_index];
   assign emit_flush = (fstate == F_FLUSH) && cur_release[fslot] && (flush_pending != 6'd0) && !emit_ring;
   // The last partial word is moved up to its top bits one place per clock
   // (up to 31 clocks) instead of through a 32-bit shifter
@@ -1167,6 +1212,7 @@ module soqpsk_engine
   always_ff @(posedge clk) begin
     if (capture[0]) begin
       flush_pending   <= p1.st.pending;
+      flush_index     <= 5'(p1.st.pending - 6'd1);
       flush_wrap      <= p1.st.event_flag;
       flush_decision1 <= p1.st.decision1;
       flush_decision2 <= p1.st.decision2;
@@ -1174,6 +1220,7 @@ module soqpsk_engine
       flush_have_first <= p1.have_first;
     end else if (emit_flush) begin
       flush_pending   <= flush_pending - 6'd1;
+      flush_index     <= flush_index - 5'd1;
       flush_decision2 <= flush_decision1;
       flush_decision1 <= flush_bit;
       flush_count     <= flush_count + 9'd1;
@@ -1305,17 +1352,40 @@ module soqpsk_engine
       assert (!p3.valid) else $error("slot %0d carries a sample in F_BEST", fslot);
   end
 
-  // The frequency term's shift and gate from stage 2 against the gain code
-  // and lock decision of the sample in stage 3
+  // Shifts, gates and decisions formed a stage early, each against the
+  // value it stands for in the stage that uses it
+  function automatic logic term_matches(input logic on, input logic [4:0] shift, input logic [4:0] code,
+                                        input logic gate);
+    return (on == (gate && code != 5'd0)) && (!on || shift == code - 5'd1);
+  endfunction
+
   logic frequency_gate;
-  assign frequency_gate = s3_valid_copy[1] && p3.gains.frequency != 5'd0 && !(s3_event ? s3_locked : p3.st.locked);
+  assign frequency_gate = s3_valid_copy[1] && !(s3_event ? s3_locked : p3.st.locked);
 
   always_ff @(posedge clk) begin
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [34:0] shifted;
+    /* verilator lint_on UNUSEDSIGNAL */
     if (!rst) begin
-      assert (s3_frequency_on == frequency_gate)
-        else $error("frequency gate %0d, expected %0d", s3_frequency_on, frequency_gate);
-      assert (!frequency_gate || s3_frequency_shift == p3.gains.frequency - 5'd1)
-        else $error("frequency shift %0d for gain code %0d", s3_frequency_shift, p3.gains.frequency);
+      assert (term_matches(s3_frequency_on, s3_frequency_shift, p3.gains.frequency, frequency_gate))
+        else $error("frequency term gate %0d shift %0d, gain code %0d", s3_frequency_on, s3_frequency_shift,
+                    p3.gains.frequency);
+      assert (term_matches(s2_tp_on, s2_tp_shift, p2.gains.timing_proportional, s2_event) &&
+              term_matches(s2_ti_on, s2_ti_shift, p2.gains.timing_integral, 1'b1) &&
+              term_matches(s2_pp_on, s2_pp_shift, p2.gains.phase_proportional, s2_event) &&
+              term_matches(s2_pi_on, s2_pi_shift, p2.gains.phase_integral, s2_event))
+        else $error("stage 2 loop term shift or gate differs from the gain codes of slot %0d", p2.slot);
+      for (int k = 0; k < 16; k++) begin
+        shifted = ($signed(p2.st.discriminator) >>> 2) >>> (2 * k);
+        assert (s2_error_fits[k] == ((&shifted[34:11]) || !(|shifted[34:11])))
+          else $error("frequency error saturation flag %0d is %0d", k, s2_error_fits[k]);
+      end
+      for (int n = 0; n < 4; n++)
+        assert (s4_take[n] == metric_greater(s4_m1[n], s4_m0[n]))
+          else $error("compare-select decision %0d is %0d", n, s4_take[n]);
+      if (fstate == F_FLUSH)
+        assert (flush_index == 5'(flush_pending - 6'd1))
+          else $error("flush index %0d with %0d pending", flush_index, flush_pending);
     end
   end
 `endif
