@@ -286,7 +286,8 @@ module soqpsk_engine
   logic [9:0]         s2_level;
   logic               s2_present;
   logic [14:0]        s2_lock_on;
-  logic signed [12:0] s2_middle_up, s2_middle_down;
+  logic [12:0]        s2_middle_offset;
+  logic               s2_middle_carry;
   logic [23:0]        s2_abs_wi;
   logic               s2_sign0;
   logic               s2_event, s2_negative;
@@ -365,11 +366,14 @@ module soqpsk_engine
     s2_pi_on <= p1.st.event_flag && p1.valid && p1.gains.phase_integral != 5'd0;
     for (int k = 0; k < 16; k++) s2_error_fits[k] <= error_fits(p1.st.discriminator, k);
 
-    // Previous bit's off-rail value less either sign of its neighbours'
-    // expected part; stage 2 picks one once the rail sign is registered
+    // Previous bit's off-rail value less its neighbours' expected part. The
+    // part goes to stage 2 as an addend and carry, zero when the rail sign
+    // changed and negated for a positive rail, so one adder there finishes it.
     neighbour = 9'(({3'd0, level} + {1'b0, level, 2'b0}) >> 3);
-    s2_middle_up   <= $signed(p1.st.middle) + $signed({3'd0, neighbour, 1'b0});
-    s2_middle_down <= $signed(p1.st.middle) - $signed({3'd0, neighbour, 1'b0});
+    if (p1.st.sign2 != sign0) s2_middle_offset <= '0;
+    else if (sign0)           s2_middle_offset <= ~{3'd0, neighbour, 1'b0};
+    else                      s2_middle_offset <= {3'd0, neighbour, 1'b0};
+    s2_middle_carry <= p1.st.sign2 == sign0 && sign0;
     s2_timing_error <= '0;
     if (p1.st.sign2 != sign0) s2_timing_error <= p1.st.sign2 ? -$signed(p1.st.middle) : $signed(p1.st.middle);
     s2_low  <= metric_greater(p1.st.metric[1], p1.st.metric[0]) ? 2'd1 : 2'd0;
@@ -379,6 +383,14 @@ module soqpsk_engine
   end
 
   // Stage 2: derotated sample, loop-gain shifts, discriminator error
+  logic signed [12:0] s2_cleared;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [13:0]        middle_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign middle_sum = {p2.st.middle, s2_middle_carry} + {s2_middle_offset, s2_middle_carry};
+  assign s2_cleared = middle_sum[13:1];
+
   logic signed [17:0] s3_ui, s3_uq;
   logic [2:0][16:0]   s3_tap;
   logic signed [11:0] s3_y, s3_x;
@@ -407,7 +419,6 @@ module soqpsk_engine
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [34:0] sum_i, sum_q;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic signed [12:0] cleared;
     logic signed [11:0] error;
     logic               event2, negative, lock_compare, lock_next;
     logic [23:0]        lock_bar, flag_bar;
@@ -448,11 +459,8 @@ module soqpsk_engine
 
     s3_tp    <= shifted_term(s2_timing_error, s2_tp_on && !rst, s2_tp_shift);
     s3_ti    <= shifted_term(s2_timing_error, s2_ti_on, s2_ti_shift);
-    if (p2.st.sign2 != s2_sign0) cleared = $signed(p2.st.middle);
-    else if (s2_sign0)           cleared = s2_middle_down;
-    else                         cleared = s2_middle_up;
-    s3_phase_term    <= shifted_term(cleared, s2_pp_on && !rst, s2_pp_shift) ^ {32{negative}};
-    s3_integral_term <= shifted_term(cleared, s2_pi_on && !rst, s2_pi_shift) ^ {32{negative}};
+    s3_phase_term    <= shifted_term(s2_cleared, s2_pp_on && !rst, s2_pp_shift) ^ {32{negative}};
+    s3_integral_term <= shifted_term(s2_cleared, s2_pi_on && !rst, s2_pi_shift) ^ {32{negative}};
     s3_negative      <= negative;
     s3_metric_step[0] <= p2.st.metric[1] - p2.st.metric[0];
     s3_metric_step[1] <= p2.st.metric[3] - p2.st.metric[2];
@@ -1366,6 +1374,8 @@ module soqpsk_engine
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [34:0] shifted;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic [8:0]         neighbour;
+    logic signed [12:0] cleared;
     if (!rst) begin
       assert (term_matches(s3_frequency_on, s3_frequency_shift, p3.gains.frequency, frequency_gate))
         else $error("frequency term gate %0d shift %0d, gain code %0d", s3_frequency_on, s3_frequency_shift,
@@ -1383,6 +1393,12 @@ module soqpsk_engine
       for (int n = 0; n < 4; n++)
         assert (s4_take[n] == metric_greater(s4_m1[n], s4_m0[n]))
           else $error("compare-select decision %0d is %0d", n, s4_take[n]);
+      neighbour = 9'(({3'd0, s2_level} + {1'b0, s2_level, 2'b0}) >> 3);
+      if (p2.st.sign2 != s2_sign0) cleared = $signed(p2.st.middle);
+      else if (s2_sign0)           cleared = $signed(p2.st.middle) - $signed({3'd0, neighbour, 1'b0});
+      else                         cleared = $signed(p2.st.middle) + $signed({3'd0, neighbour, 1'b0});
+      assert (s2_cleared == cleared)
+        else $error("stage 2 middle sample %0d, expected %0d", s2_cleared, cleared);
       if (fstate == F_FLUSH)
         assert (flush_index == 5'(flush_pending - 6'd1))
           else $error("flush index %0d with %0d pending", flush_index, flush_pending);
