@@ -171,13 +171,6 @@ package soqpsk_context_pkg;
     return m;
   endfunction
 
-  // error << (code - 1), modulo 2^32; code 0 gives zero
-  function automatic logic [31:0] gain_term(input logic signed [12:0] error, input logic [4:0] code);
-    logic [31:0] e;
-    e = 32'(error);
-    return (code == 5'd0) ? 32'd0 : (e << (code - 5'd1));
-  endfunction
-
   // Modulo comparison of path metrics: a ahead of b
   function automatic logic metric_greater(input logic [15:0] a, input logic [15:0] b);
     logic [15:0] d;

@@ -310,7 +310,8 @@ module soqpsk_engine
     return fits;
   endfunction
 
-  // Loop term of a gain code already split into its shift and gate
+  // Gain term error << (code - 1), zero for code 0, with the code already
+  // split into its shift and gate
   function automatic logic [31:0] shifted_term(input logic signed [12:0] error, input logic on, input logic [4:0] shift);
     return on ? 32'(error) << shift : 32'd0;
   endfunction
@@ -443,8 +444,8 @@ module soqpsk_engine
     else                               s3_frequency_error <= 12'sd2047;
     s3_sign0 <= s2_sign0;
 
-    // Loop terms of an event. Without one the gain code is zero, so the term
-    // is too. A negative phase term leaves here complemented and takes its +1
+    // Loop terms of an event. Without one the gate is off, so the term is
+    // zero. A negative phase term leaves here complemented and takes its +1
     // as the carry into the stage 3 sums.
     event2   = s2_event && !rst;
     negative = s2_negative && !rst;
