@@ -31,19 +31,22 @@ Stage         Work
 1             Sample times carrier table (4 multipliers, products registered
               in the cells), rail selection and
               normalization of the oldest filter output, amplitude level,
-              the previous bit's off-rail value with the neighbour term
-              added and subtracted, Gardner timing error, tap lookup, first
-              compares of the best-state search
-2             Derotated sample, loop-gain shifts of the phase and timing
+              the neighbour term to add to the previous bit's off-rail
+              value, Gardner timing error, tap lookup, first compares of the
+              best-state search, shift and gate of each stage-2 gain term,
+              saturation flags of the frequency error
+2             Derotated sample, rail saturation, off-rail value with its
+              neighbour term, loop-gain shifts of the phase and timing
               errors (zero without an event, a negative phase term
-              complemented), frequency error, both lock decisions, best
-              state, bit rate plus timing integrator
+              complemented), frequency error, both lock decisions, shift and
+              gate of the frequency term, metric steps, best state, bit rate
+              plus timing integrator
 3             Filter products (6 multipliers), discriminator product for the
               next sample (2 multipliers), both registered in the cells,
-              amplitude update, branch metrics, next carrier phase, timing
-              NCO step
-4             Accumulators, power, both lock means, compare-select and
-              survivors, frequency and timing integrators, NCO updates
+              amplitude update, branch metrics and compare-select decisions,
+              next carrier phase, frequency and timing NCO steps
+4             Accumulators, power, both lock means, metric and survivor
+              selects, frequency and timing integrators, NCO updates
 ============  =================================================================
 
 The carrier table (1,024 x 18 bits) is addressed at the end of stage 3 with the next carrier phase and
@@ -57,9 +60,11 @@ Path metrics are 16-bit and wrap, and every comparison is
 ``metric_greater`` (the sign of the 16-bit difference), so no normalization sits
 in the recursion. The spread of four metrics stays below 2 x 2 x (2,047 + 56),
 about 8,400 (56 is the ISI term at a level of 600), well inside the 32,767
-that modulo comparison allows. The compare-select is in stage 4 and the
-branch sums in stage 3, and the best-state search for the release takes two
-compares in stage 1 and one in stage 2.
+that modulo comparison allows. The branch sums are formed in stage 3, and
+so are the compare-select decisions, from the metric step of each state pair
+(stage 2) and twice the ISI term, because the two candidates of a state
+differ by exactly that. Stage 4 then only selects. The best-state search for
+the release takes two compares in stage 1 and one in stage 2.
 
 Slot interleave and cycle budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -104,6 +109,31 @@ stage 4 writes the count back with the read before it included.
 A simulation-only assertion in the engine checks the one-sample feedback: it
 marks a slot when its sample enters stage 1 and clears the mark when stage 4
 writes the slot back, and fails if a sample enters a marked slot.
+
+Several values are formed a stage before the one that uses them, to keep
+decoding off the loop paths. They come from state that the slot's ring
+position carries unchanged from stage to stage, or from decisions of the same
+sample, so none of them lengthens the one-sample feedback:
+
+=============================  ========  ================================================
+Value                          Formed    Stands for
+=============================  ========  ================================================
+shift and gate of a gain term  stage 1   gain code less one, and nonzero code with an
+                                         event (timing integral: nonzero code alone)
+frequency error saturation     stage 1   the discriminator, shifted by 2 + 2 k, fits in
+flags (16)                               12 bits, for every power shift k
+frequency term shift and gate  stage 2   gain code less one, and a valid sample with a
+                                         nonzero code whose lock decision (new at an
+                                         event, held otherwise) is clear
+neighbour addend and carry     stage 1   zero, or plus or minus twice the neighbour
+                                         term, by the rail signs of the two bits
+compare-select decisions       stage 3   ``metric_greater`` of the two candidates
+flush survivor index           capture   pending count less one
+=============================  ========  ================================================
+
+Each has a simulation-only assertion against what it stands for in the stage
+that uses it, so the unit testbench (Verilator with ``--assert``) stops at the
+first clock where one differs.
 
 Write-back and select copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -566,9 +596,19 @@ LUT equivalents (4,085 and 4,121 LUT4, 820 and 822 CCU2C) and 5,740 and 5,741
 flip-flops. Seeds 1 to 4 reach 108.74, 102.77, 111.46 and 116.17 MHz at
 1a1d7f2 and 108.47, 112.85, 103.54 and 108.80 MHz at e5071cb. The worst path
 of most seeds at e5071cb is the stage-3 frequency step, from the valid copy
-through the gain code, the lock gate and the frequency adder, which none of
-the changes since e849ca6 touched. Two other forms of the same age moved the
-mean of eight seeds down by up to 4.5 MHz (``runs/soqpsk-flush-age-01``).
+through the gain code, the lock gate and the frequency adder. Two other forms
+of the same age moved the mean of eight seeds down by up to 4.5 MHz
+(``runs/soqpsk-flush-age-01``).
+
+The values formed a stage early (table above) took the decoding off that
+path and off the four that limited the seeds after it: the flush bit's
+index, the frequency error's saturation, the compare-select into the ring and
+the stage-1 middle sample. At 55445d2 seeds 1 to 4 reach 116.05, 118.41,
+121.48 and 125.14 MHz and seeds 5 to 8 119.30, 124.32, 124.86 and
+118.47 MHz, with 6,004 LUT equivalents (4,102 LUT4, 839 CCU2C) and 5,834
+flip-flops. The worst path of every seed is now the stage-2 phase term, from
+the neighbour addend through the middle-sample adder and the gain shift
+(``runs/soqpsk-timing-01``).
 
 The engine takes 5,999 LUT equivalents at e849ca6, 20% over the estimate. The band of
 the normalization shift added 96 of them and 36 flip-flops to 0f0434e.

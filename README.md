@@ -68,7 +68,9 @@ whole design come from `.ci/run`, `make tb-cases` and
 262f4bb only e6f2f94 and e5071cb change the design, the SOQPSK engine's
 first-bit age of a flushed record (the same function in two forms), and
 `make tb-cases` at 0c29b60 gave every case's counts of 262f4bb, with the new
-case `gap_wrap` passing. The other rows name their own commit, and those
+case `gap_wrap` passing. The SOQPSK engine commits 1a67130 to 55445d2 form
+loop values a stage early, and the engine bench sees the same ports clock
+for clock (`runs/soqpsk-timing-01`). The other rows name their own commit, and those
 before 7d222ad had the earlier 16-state multi-h engine in the top, those
 before 262f4bb an earlier form of the correlative engine.
 
@@ -97,7 +99,7 @@ before 262f4bb an earlier form of the correlative engine.
 | Receive after `clk125_rst` and `rx_rst` | every frame from 8 ns before the release on is received | `make net-rx-reset`, `doc/clocks.rst` |
 | Pin plan | 99 port bits on 115 balls, every bank's VCCIO consistent, accepted and routed by nextpnr | `scripts/check_pins.py`, `runs/wholechip-06` |
 | Routing without the multi-h engines | router2 converges in 60 iterations (it grew again before the congestion fixes), all 20 clock-pair crossings within their bounds | `runs/wholechip-05`, `runs/wholechip-06` |
-| Units alone, a third above their clock | front end 156.8 MHz (133), channelizer 146.7 MHz (133), SOQPSK engine 103.5 MHz (100) at e5071cb (known issue 12), scheduler 101.7 MHz (100) at 792d71e, context port eng_clk 136.0 MHz (100), worst of four seeds | unit pages |
+| Units alone, a third above their clock | front end 156.8 MHz (133), channelizer 146.7 MHz (133), SOQPSK engine 116.1 MHz (100) at 55445d2 (`runs/soqpsk-timing-01`), scheduler 101.7 MHz (100) at 792d71e, context port eng_clk 136.0 MHz (100), worst of four seeds | unit pages |
 | Four-state run | `stamps` to 1.37 ms in Icarus on the flattened RTL: no unknown control output after its own reset and no unknown SRAM word, 1,089 context words stored, 10 PCM packets of all four channels and a time packet after `dsp_rst`, the run without traffic caught; the forced `adc_pdwn` run not finished (known issue 13) | `make tb-icarus` at 708f3bd, `runs/four-state-03` for the method |
 | Planted faults | 5 of 5 caught | `tests/planted_faults.tsv`, `make mutants` |
 | RTL line coverage over the top-level cases | 97.2% (bar 90%, 6,006 of 6,180 lines), every unit above 90% (correlative multi-h engine 96.7%, SOQPSK engine 92.6%) | `make tb-coverage` at dd73b33 (RTL of 29ea16c), `doc/verification.rst` |
@@ -434,14 +436,11 @@ list gives every open item with its cause.
     164 MHz against its 167 MHz target, the network core 131.6 MHz and the
     packetizer 159.3 MHz against 165 MHz; the packetizer's limit is the
     channel table's EBR clock-to-output, because yosys maps DP16KD without its
-    output register. The SOQPSK engine meets its 100 MHz alone on eight
-    seeds, but its worst seed of four fell from 107.5 MHz at e849ca6 to
-    102.77 MHz at 1a1d7f2 and is 103.54 MHz at e5071cb. Its worst path in
-    most seeds is the stage-3 frequency step, which no change since e849ca6
-    touched. Equivalent forms of the flush age of e6f2f94 moved the mean of
-    eight seeds between 105.5 and 109.9 MHz (110.0 at 1a1d7f2) through
-    placement alone, and one of them left two seeds below 100 MHz
-    (`runs/soqpsk-flush-age-01`).
+    output register. The SOQPSK engine's worst seed of four, which had
+    fallen from 107.5 MHz at e849ca6 to 103.54 MHz at e5071cb, reaches
+    116.05 MHz at 55445d2 (mean of eight seeds 121.0 MHz), since the values
+    its loop paths decoded are formed a stage early
+    (`runs/soqpsk-timing-01`).
 13. **Netlist smoke test and coverage.** The netlist smoke case last ran at
     8b398d3, so it has not run with the correlative multi-h engines. The four-state run passed at 708f3bd, but its
     forced `adc_pdwn` run had not ended after 45 minutes and was stopped. At
