@@ -138,8 +138,9 @@ int main(int argc, char** argv) {
     for (int n = 0; n < 256 * p.blocks; n++) {
       const auto x = modulator.step();
       const auto clamp = [](double v) { return std::max(-32768L, std::min(32767L, std::lround(v))); };
-      // Channel 5 starts with three blocks of zero input and three of noise alone
-      const double keep = (c == 5 && n < 1536) ? 0.0 : 1.0;
+      // Channel 5 starts with three blocks of zero input and three of noise
+      // alone, and channel 3 ends with four blocks of noise alone
+      const double keep = ((c == 5 && n < 1536) || (c == 3 && n >= 3072)) ? 0.0 : 1.0;
       const double spread = ((c == 5 && n < 768) || p.ebn0 > 90.0) ? 0.0 : 1.0;
       const long i = clamp(keep * x.real() + spread * noise(generator));
       const long q = clamp(keep * x.imag() + spread * noise(generator));
@@ -171,6 +172,7 @@ int main(int argc, char** argv) {
   int locked_records = 0, unlocked_records = 0;
   int restarts = 0, gaps = 0, flushes = 0, cancels = 0, dropped_stores = 0, dropped_loads = 0;
   int single_gaps = 0, wrap_gaps = 0;
+  bool fade_locked = false, fade_unlocked = false;
   std::vector<std::uint64_t> out_words;
   std::vector<uint8_t> exact_bits;
   std::vector<long> exact_first;
@@ -304,6 +306,9 @@ int main(int argc, char** argv) {
       f.context_in = store[c];
       f.waiting_load = d.ctx_valid;
       run_model(f);
+      // Channel 3 is locked before its carrier goes and unlocked at the end
+      if (c == 3 && f.block == 11) fade_locked = (f.context_out[14] >> 4) & 1;
+      if (c == 3 && f.block == 15) fade_unlocked = !((f.context_out[14] >> 4) & 1);
       if (d.gap && d.length == 1) {
         single_gaps++;
         f.wrap_gap = d.ctx_valid && !(f.context_in[14] & 1) && (f.context_out[14] & 1);
@@ -471,6 +476,8 @@ int main(int argc, char** argv) {
         single_gaps, wrap_gaps);
   check(locked_records > 0 && unlocked_records > 0, "records with the lock flag set and clear", locked_records,
         unlocked_records);
+  check(fade_locked && fade_unlocked, "a locked channel loses its lock once its carrier goes", fade_locked,
+        fade_unlocked);
   check(dropped_loads >= 1, "a waiting load was cancelled", dropped_loads, 1);
   check(dropped_stores == 1, "a store in progress was dropped", dropped_stores, 1);
   check(reset_done && lost_blocks >= 3 && !dispatch_after_reset, "reset in mid-traffic", lost_blocks, 3);
