@@ -132,8 +132,11 @@ flush survivor index           capture   pending count less one
 =============================  ========  ================================================
 
 Each has a simulation-only assertion against what it stands for in the stage
-that uses it, so the unit testbench (Verilator with ``--assert``) stops at the
-first clock where one differs.
+that uses it, so the unit testbench and the top-level Verilator build stop at
+the first clock where one differs. The unit testbench's channel 3 ends with
+four blocks of noise alone and must lose its lock there, because only a slot
+that unlocks tells the held lock decision of the frequency gate from the new
+compare.
 
 Write-back and select copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -113,14 +113,28 @@ model tests gave 7 passed and the two known misses, and ``make tb`` passed
 its self-tests, ``smoke`` (1,874 passed) and ``full_load_short`` (11,221
 passed), none failed. ``make lint`` is clean at 8f93c58 and 55445d2.
 
+No slot of the engine bench lost its lock, so the bench could not tell the
+frequency gate's held lock decision from the new compare between events. A
+copy that gated with both (``lock_next && lock_compare``) passed it with
+46,498 checks and no assertion. Since a4a6e17 channel 3 ends with four blocks
+of noise alone, and a check requires it locked after block 11 and unlocked
+after block 15. The same copy now stops at the gate assertion, and built
+without the assertions it fails 20 store words of channel 3. A bench copy
+without the noise blocks fails the new check alone. The bench gives 46,499
+passed at a4a6e17.
+
+The top-level Verilator build keeps the engine's assertions too. The ``lock``
+case at 55445d2 gave 3,480 passed and 12 failed, the counts of its listed
+miss, and the copy above stops there at the gate assertion at 2.302 ms, in
+the fade of SOQPSK-TG channel 10. ``make mutants`` at a4a6e17 caught the 5
+planted faults. ``make synth pack`` at a4a6e17 gives 91,521 LUT equivalents
+(109.4%) and 101,169 logic cells after packing (121.0%), against 91,472 and
+101,098 at 0c29b60, with the three SOQPSK engines; both stay listed misses.
+
 Not checked
 -----------
 
-No slot of the engine bench loses its lock, so the bench cannot tell the
-frequency gate's held lock decision from the new compare between events. A
-copy that gated with both (``lock_next && lock_compare``) passed the bench
-with 46,498 checks and no assertion. The other top-level cases were not run,
-nor the whole design's synthesis or the planted faults. The next paths were
-read from the dump, which is not kept, and nextpnr's detailed timing report
-was not used for them, because it changed seed 3's placement at e5071cb
-(108.89 MHz against 103.54 MHz without it).
+No top-level case but ``smoke``, ``full_load_short`` and ``lock`` was run.
+The next paths were read from the dump, which is not kept, and nextpnr's
+detailed timing report was not used for them, because it changed seed 3's
+placement at e5071cb (108.89 MHz against 103.54 MHz without it).
