@@ -276,8 +276,10 @@ Re(z(n) y(n-1)* exp(-j pi h(n-2) a(n-2))),
 where z(n) is the correlation of the pair (a(n-1), a(n)) and y(n-1) that of
 (a(n-2), a(n-1)) at the last close. The carrier phase cancels in the product.
 Both are scaled to a level of 256 by a reciprocal of the amplitude (a 16-entry
-table on its four bits below the leading one), z to 10 bits and y to 9, so
-the loop gains do not step with the amplitude. Metrics are 16-bit and wrap.
+table on its four bits below the leading one), so the loop gains do not step
+with the amplitude. The reciprocal multiplies z as the main trellis
+normalizes it to 11 bits, and the product is shifted down by five and
+saturated to 10 bits. y keeps 9 bits of the last close's scaled values. Metrics are 16-bit and wrap.
 Every state is reached from every other in two symbols and a branch is at
 most 4,072, so the spread stays below 2 x 2 x 4,072 = 16,288. Survivors hold
 10 symbols, and decisions leave 11 symbols late as in the main trellis.
@@ -561,7 +563,15 @@ symbols with only the last of three sweeps picking the timing bound that
 drift, and every 1.5 Mb/s burst of the model test then acquired, but nine
 20 dB carriers of the lock checks' between check locked falsely under the
 flag and four noise-free ones at 9 to 10 kHz acquired late, so the search
-keeps its windows (``runs/multih-acquisition-ppm-02``).
+keeps its windows (``runs/multih-acquisition-ppm-02``). A refinement that
+tried the five timings from two sixths before to two sixths after the pick,
+in windows of 18 symbols after the search, mended every 1.5 Mb/s bit-clock
+burst of the model test and left 22 of 3,000 bursts within 1,000 ppm outside
+the flag limits instead of 267. But it handed every clean 1.5 Mb/s carrier
+over 60 symbols later and broke the differential decisions before the
+hand-over, so four top-level cases failed more checks on their first blocks,
+one of them in ``make test``, and it was not kept
+(``runs/multih-timing-ppm-04``).
 
 Three bursts that lock wrongly first (0.5 Mb/s at +356 and -482 ppm, 1.5 Mb/s
 at +777 ppm) flag only in blocks 37 and 38, because the restart resumes at the
