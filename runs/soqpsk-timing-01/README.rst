@@ -130,6 +130,11 @@ the fade of SOQPSK-TG channel 10. ``make mutants`` at a4a6e17 caught the 5
 planted faults. ``make synth pack`` at a4a6e17 gives 91,521 LUT equivalents
 (109.4%) and 101,169 logic cells after packing (121.0%), against 91,472 and
 101,098 at 0c29b60, with the three SOQPSK engines; both stay listed misses.
+At d1feb20, which merges main's smaller multi-h trellis and leaves every
+input of the engine alone unchanged, ``make unit-soqpsk`` gave 46,499
+passed, the model tests 7 passed and the two known misses, ``make tb``
+``smoke`` 1,874 and ``full_load_short`` 11,221 passed, none failed, and
+``make lint`` is clean.
 
 Not checked
 -----------
