@@ -69,8 +69,9 @@ The worst of seeds 1 to 4 goes from 103.54 to 116.05 MHz and the mean of
 eight from 109.9 to 121.0 MHz. The engine takes 6,004 LUT equivalents
 against 5,989 at e5071cb and 93 more flip-flops.
 
-The worst paths by step, from the dump (the same cell delays that nextpnr
-prints, so the worst of each seed agreed with nextpnr's to 0.02 ns):
+The worst paths by step, from nextpnr's path report at e5071cb and from the
+dump after it (with the cell delays that nextpnr prints, so the worst of each
+seed agreed with nextpnr's to 0.02 ns):
 
 =======  =============================================================
 Commit   Worst paths of seeds 1 to 4
