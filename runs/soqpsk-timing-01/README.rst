@@ -135,12 +135,14 @@ At d1feb20, which merges main's smaller multi-h trellis and leaves every
 input of the engine alone unchanged, ``make unit-soqpsk`` gave 46,499
 passed, the model tests 7 passed and the two known misses, ``make tb``
 ``smoke`` 1,874 and ``full_load_short`` 11,221 passed, none failed, and
-``make lint`` is clean.
+``make lint`` is clean. ``make tb-cases TB_JOBS=3`` at 6c336c6 gave every one
+of the 40 cases the counts that the verification page lists for eeae803, the
+listed misses with their listed failures and the neighbour comparison with
+its one difference, in 13.4 minutes.
 
 Not checked
 -----------
 
-No top-level case but ``smoke``, ``full_load_short`` and ``lock`` was run.
 The next paths were read from the dump, which is not kept, and nextpnr's
 detailed timing report was not used for them, because it changed seed 3's
 placement at e5071cb (108.89 MHz against 103.54 MHz without it).

@@ -67,8 +67,9 @@ whole design come from `make test` at 64311de, `make tb-cases` at eeae803
 and `make multih-correlative-engine-timing` at 6303cfc, whose multi-h engine
 is that of both; the later commits change documents only, apart from the
 SOQPSK engine commits 1a67130 to 55445d2, which form loop values a stage
-early and leave the engine's ports unchanged clock for clock in its bench
-(`runs/soqpsk-timing-01`). The other rows
+early and leave the engine's ports unchanged clock for clock in its bench,
+and after which `make tb-cases` at 6c336c6 gave every case the counts of
+eeae803 (`runs/soqpsk-timing-01`). The other rows
 name their own commit, and those before 7d222ad had the earlier 16-state
 multi-h engine in the top, those before 8e6e745 a class whose differential
 trellis scaled the raw correlations.
