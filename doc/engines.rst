@@ -941,11 +941,12 @@ cases no block is late at full load (16 multi-h and 16 SOQPSK-TG channels at
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-In the whole-design synthesis at 64311de (``scripts/unit_area.py``) each
-engine takes 22,240 to 22,306 LUT equivalents, 16,408 to 16,409 flip-flops,
+In the whole-design synthesis at 2f67ce8 (``scripts/unit_area.py``) each
+engine takes 22,186 to 22,278 LUT equivalents, 16,449 to 16,450 flip-flops,
 40 EBR and 44 multipliers, against the 12,000 LUT equivalents, 46 EBR and 44
 multipliers that the device leaves each engine and the requirements' estimate
 of 7,500 LUTs. The trellis unit alone is 10,387 of them. Timed alone
 (``make multih-correlative-engine-timing``, seeds 1 to 4) the engine reaches
-90.05, 90.36, 82.80 and 94.68 MHz at 6303cfc against 100 MHz.
+93.54, 92.11, 93.14 and 92.48 MHz at 2f67ce8 against 100 MHz (90.05,
+90.36, 82.80 and 94.68 at 6303cfc).
 ``doc/multih_correlative.rst`` (Size) gives the parts and the runs.

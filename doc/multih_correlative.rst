@@ -32,9 +32,9 @@ engine may take, and alone it reached 104.8 to 110.0 MHz against 100 MHz at
 computes exactly what the class computes, and its organization is about as
 small as that arithmetic allows at one step every eight clocks, so the
 engine needs a cheaper detector arithmetic before it fits the device
-(Trellis unit, Sizes). With both engines the whole design takes 89,227 LUT
-equivalents in synthesis and 98,613 logic cells after packing (117.9% of the
-device) at 64311de (``make test``).
+(Trellis unit, Sizes). With both engines the whole design takes 89,205 LUT
+equivalents in synthesis and 98,579 logic cells after packing (117.9% of the
+device) at 2f67ce8 (``make synth pack``).
 
 Budget
 ------
@@ -1341,6 +1341,21 @@ record word, from the capture slot's register to its LUT RAM's write enable,
 mostly routing, and seed 1 on the normalized value into a shared multiplier,
 which now also feeds the scaling product (``runs/multih-correlative-area-03``).
 
+The vote's dividers then took a form that gives the same threshold and never
+flag for every power and rate (04fc8de, three SAT proofs and a bench
+assertion against the class's product compare). Each divider starts from a
+cleared remainder and keeps the quotient bits above 2^28 as one flag, which
+drops the remainder's load choice and the compare of the leading part with
+r. The close module alone takes 4,217 LUT equivalents against 4,277 and the
+engine alone 22,335 (13,919 LUT4, 3,100 CCU2C, 554 TRELLIS_DPR16X4) and
+16,444 flip-flops at 2f67ce8, with the ring, unit and block control
+unchanged. Alone it reaches 93.54, 92.11, 93.14 and 92.48 MHz on seeds 1 to
+4 with 24,855 logic cells after packing, and no seed's worst path runs
+through the vote.
+The ring's magnitudes in ones' complement, a shared vote sum in LUT RAM and a
+regrouped store word were measured and came out no smaller
+(``runs/multih-correlative-area-04``).
+
 Reduced-state trellis unit
 --------------------------
 
@@ -1731,7 +1746,10 @@ shifted right by 15. For whole numbers and r above zero that is size above
 the threshold (floor(786432 power / r) + 24 power) / 16, rounded down, and
 with r of zero no close votes. Each slot has a divider that takes its
 close's power in clock 1 and forms the threshold two quotient bits a clock,
-ready from clock 18, while the unit's results come from clock 29 on. The vote
+ready from clock 23, while the unit's results come from clock 29 on. The
+divider starts from a cleared remainder and runs over all 22 bits of 3 power
+(40 quotient bits in 20 clocks), so the 11 quotient bits above 2^28 leave
+its register into one flag, and r of zero sets them all. The vote
 is then a 25-bit compare in the clock before the result, on the unit's
 ``ending`` outputs, and the presence, its flag and the count of poor closes
 are written in the result's clock, which only chooses between the two
@@ -1743,12 +1761,13 @@ limit flag compares the run before the vote with the limit less one. An
 initial block checks both against the vote's add and the run's increment
 at every value. Close n + 1 may enter a clock before close n's result and reads
 the presence in its clock 2, so it steers with close n's vote, as the class
-does (review row 57). A quotient of 2^30 or more, or a threshold that does
+does (review row 57). A quotient of 2^29 or more, or a threshold that does
 not fit in 25 bits, never votes, because no size can exceed it. Two
 simulation assertions check the order. One fails if a slot compares for its
 vote before its threshold is ready, and the other counts each slot's closes
 without a vote and fails if a close reaches clock 2 before its last close's
-vote is written. The dividers are most of the close module's 638 LUT
+vote is written. A third compares every vote with the class's product
+compare in 64-bit numbers. The dividers are most of the close module's 638 LUT
 equivalents more than with the vote on the shared multipliers, which the
 vote no longer takes (Size).
 

@@ -1,0 +1,179 @@
+Correlative engine area, fourth pass: exact forms only
+======================================================
+
+At abd9048 the engine alone took 22,438 LUT equivalents against the 12,000
+that the device leaves each engine, and the whole design 98,613 logic cells
+after packing (117.9%). This pass built only changes that leave every value
+of the class (``model/src/multih_correlative.cpp``) the same, so the class
+did not change and every engine bench case gives the check counts of
+abd9048.
+
+Where the area goes
+-------------------
+
+``make multih-correlative-engine-size`` at abd9048 gives the ring 4,788,
+the close module 4,277, the trellis unit 10,387 and block control 4,002. We
+split the engine's netlist by register as area-02 did (each LUT4 one, each
+CCU2C two, shared evenly among the registers its output reaches). The items
+named as not built in the earlier records came out as follows:
+
+=============================================  ==========  ===========
+Logic in front of                              Part        LUT eq.
+=============================================  ==========  ===========
+four vote dividers, sums and the vote compare  close       776
+store buffer scalar word choice                control     378
+store buffer write word                        control     227
+store side's lane word                         control     159
+ring's frequency gain term                     ring        91
+ring's magnitude sum and larger magnitude      ring        120
+=============================================  ==========  ===========
+
+Of the vote's 776, the two quotient steps of each divider took 354
+(remainder and quotient registers), the compare of the leading part of 3
+power with r 77, the final sums 120, the threshold choice and compare 126
+and the dividend shift 45.
+
+Change built
+------------
+
+*Vote dividers (04fc8de).* Each slot's divider loaded the top ten bits of 3
+power into its remainder and compared them with r to find a quotient of
+2^30 or more. It now clears the remainder and runs over all 22 bits of 3
+power, 40 quotient bits in 20 clocks instead of 30 in 15, and keeps the
+eleven bits above 2^28 as one flag as they leave the 29-bit quotient. The
+remainder's load choice and the 17-bit compare go, and the dividend shift
+grows by ten bits. The threshold is ready from clock 23 after the close
+instead of 18; the step's result comes at clock 29 at the soonest, and the
+existing assertion that a vote reads a ready threshold holds in every bench
+case.
+
+The proof is in three yosys SAT runs on the RTL's own step, each over all
+inputs: (1) the first five double steps from a cleared remainder set no
+quotient bit exactly when the ten leading bits of 3 power are below r, and
+then leave those bits as the remainder; (2) from there the next fifteen steps
+give the quotient of abd9048, with its bit 29 as the flag; (3) the 26-bit
+sum with the flag gives the threshold and never flag of the 27-bit sum
+wherever the vote reads the threshold. Each proof fails on a wrong copy
+(four double steps, fourteen, and a never flag without the quotient's flag).
+A single miter of both close modules over 30 clocks, cut to the threshold's
+cone, did not finish in 20 minutes and was stopped. A new simulation
+assertion also compares every vote with the class's product compare
+(16 size r > power (786432 + 24 r)) in 64-bit numbers, and a planted fault
+(a divider one double step short) trips it in the directed case::
+
+    SAT proof finished - no model found: SUCCESS!
+    SAT proof finished - model found: FAIL!
+    pass the engine bench fails on a vote divider one double step short: [2053] %Error:
+      multih_correlative_close.sv:1298: Assertion failed in TOP.multih_correlative_engine.u_close:
+      slot 3 vote on size 11487 differs from the product compare
+
+By register the vote fell from 776 to 724 (remainder 230 to 184, the
+compare 77 to 6, dividend shift 45 to 90, counter 18 to 30).
+
+Results
+-------
+
+Some lines::
+
+    part         LUT4  CCU2C   DPR  EBR  MULT  LUT eq.
+    close        2899    563    48    3     2     4217
+    arrival seed 6: 379030 passed, 0 failed
+    throughput seed 1: 110382 passed, 0 failed
+      FAIL TRELLIS_COMB     98579 of  83640  117.9%
+
+=====================================  ======================  ======================
+Engine alone, synthesis                abd9048                 2f67ce8
+=====================================  ======================  ======================
+LUT equivalents                        22,438                  22,335
+LUT4, CCU2C, TRELLIS_DPR16X4           13,970, 3,126, 554      13,919, 3,100, 554
+flip-flops, EBR, multipliers           16,404, 40, 44          16,444, 40, 44
+ring, close module, trellis unit,      4,788, 4,277, 10,387,   4,788, 4,217, 10,387,
+block control (alone)                  4,002                   4,002
+=====================================  ======================  ======================
+
+2f67ce8 is 04fc8de with main's SOQPSK-TG engine timing (0ded1ca) merged; its
+multi-h RTL is that of 04fc8de, whose parts alone are in the last row. The
+engine fell by 103 although the close module alone fell by 60, which is
+abc's mapping moving by the usual few tens.
+
+========================================  ==================  ==================
+Whole design, ``make synth pack``         64311de             2f67ce8
+========================================  ==================  ==================
+LUT equivalents, synthesis                89,227 (106.7%)     89,205 (106.7%)
+multi-h engines                           22,306, 22,240      22,278, 22,186
+logic cells after packing                 98,613 (117.9%)     98,579 (117.9%)
+cells over the device                     14,973              14,939
+========================================  ==================  ==================
+
+The whole-design figure at 2f67ce8 also holds main's SOQPSK-TG change
+(three engines at 6,025 to 6,056 against 5,952 to 6,607 at 64311de), and
+main alone at 0ded1ca was not synthesized, so only the engines' rows
+compare.
+
+The engine bench (``tb/unit/multih_correlative/engine_run.sh``, which
+``make unit-multih-correlative-engine`` runs after its lint) at 2f67ce8 gives every case the
+check counts of abd9048 on this machine (directed 91,518, stress 57,697 to
+84,512, acquire-slow 270,048, restart 110,945, arrival 216,547 to 379,030,
+throughput 110,382 with margin 1.348) and catches all 24 planted faults,
+the new one included. The ring bench was run only on the attempt below, and
+gave the counts of abd9048 on all eight seeds.
+
+``make multih-correlative-engine-timing`` at 2f67ce8 gives 93.54, 92.11,
+93.14 and 92.48 MHz on seeds 1 to 4 against 100 MHz, with 24,855 logic
+cells after packing (90.05, 90.36, 82.80 and 94.68 MHz and 24,966 cells at
+6303cfc, whose multi-h RTL is that of abd9048). Seeds 1 and 4 end on the
+ring's floor follow from stage 2 (10.69 and 10.82 ns, 6.90 and 7.09 ns of
+it routing), seed 2 on the trellis front's normalized step (10.86 ns, 7.96
+ns routing) and seed 3 on the unit's group best (10.73 ns, 8.03 ns
+routing). No worst path runs through the vote, whose dividers keep two
+carry chains a clock. We read the rise of seed 3 as placement and did not
+show more::
+
+    FAIL engine seed 2: 92.11 MHz (target 100 MHz),  TRELLIS_COMB:   24855/  83640    29%
+    Info: 2.90 ns logic, 7.96 ns routing
+
+Measured and not built
+----------------------
+
+- The ring's magnitude sum and larger magnitude in the ones' complement form
+  of 6303cfc (a negative value's complement with its sign added as a one,
+  and the larger of the two complements with the sign below them). A SAT
+  miter finds both equal to the old forms and fails on copies without the
+  second sign or with the signs left out of the compare, and the ring bench
+  gave the counts of abd9048. It was larger: 135 LUT equivalents alone
+  against 120 (81 LUT4 and 27 CCU2C against 50 and 35), the ring 4,807
+  against 4,788, because yosys folds the old negations into carry chains,
+  and the larger magnitude needs an increment after its choice.
+- The quality test's bar as 5 times the envelope against 16 times the root
+  instead of 80 times the envelope against 256 times the root (proved equal,
+  fails with the root one place off): two LUT4 less in the close module
+  alone, not worth a change.
+- The close module's gain term for a 21-bit error in two other forms (steps
+  largest first with a clamp, and the amount less one): 182 and 133 LUT
+  equivalents alone against 132 for the present form.
+- Block control's words 110 to 125 chosen into the scalar word's register a
+  clock ahead, so the write word chooses among three sources: block control
+  4,015 against 4,002.
+- The threshold and never flag in LUT RAM with one shared sum (not
+  synthesized): the shared adder needs a 4-way choice of 51 bits (about 150
+  LUT4) against the three adders and the read choice it saves (about 165),
+  so about 15 less by estimate.
+- The vote as products compared with the dividend: 16 size r against
+  power (786432 + 24 r) needs a 25 by 17 bit and a 20 by 22 bit product for
+  each vote, and all 156 multipliers are in use, so in LUTs it would be far
+  larger than the dividers. The serial form of area-03 still needs a factor
+  from the descriptor.
+- The timing integrator's clamp in 24 bits: exact only while every loaded
+  integrator word lies within 2^23, which the class does not require of a
+  loaded context, and it sits in the ring's stage 3 move, so it was left.
+
+What failed or was not run
+--------------------------
+
+Neither target is met: the design needs 117.9% of the logic cells, and one
+exact change gives about a hundred LUT equivalents an engine against the
+roughly 7,500 each engine must lose. The miter of both whole close modules
+was stopped after 20 minutes without an answer, so the proof stands on the
+three partial SAT runs and the bench assertion. The trellis and
+reduced-state benches were not run, because neither unit changed, and
+neither were the top-level cases.

@@ -65,7 +65,11 @@ the top are the correlative engine of `rtl/multih_correlative/`, and the
 chain model runs its class. Rows that concern the multi-h engines or the
 whole design come from `make test` at 64311de, `make tb-cases` at eeae803
 and `make multih-correlative-engine-timing` at 6303cfc, whose multi-h engine
-is that of both; the later commits change documents only, apart from the
+is that of both, except the device fit and the engine's size and clock,
+which come from `make synth pack` and that timing run at 2f67ce8; its vote
+dividers (04fc8de) are the only multi-h change since and give every engine
+bench case the counts of 64311de (`runs/multih-correlative-area-04`). The
+later commits change documents only, apart from the
 SOQPSK engine commits 1a67130 to 55445d2, which form loop values a stage
 early and leave the engine's ports unchanged clock for clock in its bench,
 and after which `make tb-cases` at 6c336c6 gave every case the counts of
@@ -111,8 +115,8 @@ trellis scaled the raw correlations.
 The whole design with both correlative multi-h engines needs 117.9% of
 the device's logic cells after packing, so it can't be placed, and no clock
 has been met on the whole chip. The multi-h engine is nearly twice its area
-budget and below its 100 MHz target alone (82.80 to 94.68 MHz on four seeds, one of them below
-the earlier engine's 87.6 MHz), and meets its throughput margin. It equals
+budget and below its 100 MHz target alone (92.11 to 93.54 MHz on four
+seeds), and meets its throughput margin. It equals
 the chain model in every multi-h channel of every top-level case, and every
 compared multi-h packet equals the transmitted bits. A noise-free 0.5 Mb/s
 carrier can still acquire late (`multih_clean` misses its allowance since
@@ -126,13 +130,13 @@ list gives every open item with its cause.
 
 ## Known issues
 
-1. **Device fit.** After packing, the whole design needs 98,613 logic
+1. **Device fit.** After packing, the whole design needs 98,579 logic
    cells, 117.9% of the 83,640 on the LFE5U-85F, and synthesis counts
-   89,227 LUT equivalents, 106.7% of the device's LUTs, and all 156
-   multipliers (`make test` at 64311de, `synth-fit` and `pack-fit` in
+   89,205 LUT equivalents, 106.7% of the device's LUTs, and all 156
+   multipliers (`make synth pack` at 2f67ce8, `synth-fit` and `pack-fit` in
    `tests/known_failures.txt`). Each correlative multi-h engine takes about
-   22,300 LUT equivalents against the 12,000 that the device leaves it and
-   an estimate of 7,500 LUTs (22,306 and 22,240); its trellis unit alone is
+   22,200 LUT equivalents against the 12,000 that the device leaves it and
+   an estimate of 7,500 LUTs (22,278 and 22,186); its trellis unit alone is
    10,387, and no organization of the class's 64-state arithmetic that we
    found meets the unit's 6,000 (known issue 4). Two area passes over the
    engine that keep its arithmetic saved about 1,240 and 1,850 LUT
@@ -144,15 +148,19 @@ list gives every open item with its cause.
    engine, and the pattern sizes take the signs as added ones (223 more,
    exact), so an engine alone fell from 23,490 to 22,438 and the design from
    120.9% (0c29b60 on main) to 117.9% of the logic cells
-   (`runs/multih-correlative-area-03`). That run lists what was measured
-   and not built, and the largest items left are the 64-state
-   add-compare-select, branch choice and best-state search, the ring's stage
-   registers and lane sums, the close module's vote dividers and block
-   control's store choice, all exact arithmetic of the class or choices the
-   data flow needs. Neither the fit nor the 106.0% that the earlier 16-state
-   engine (about 18,000 each) left after three attempts is reached, and the
-   fit waits on a cheaper detector arithmetic. EBR (197 of 208) are nearly
-   full too.
+   (`runs/multih-correlative-area-03`). The fourth pass built only exact
+   forms: the vote's dividers start from a cleared remainder and keep the
+   quotient's high bits as one flag (04fc8de, proved equal), and the engine
+   alone takes 22,335 (`runs/multih-correlative-area-04`). The ring's
+   magnitudes in ones' complement, a shared vote sum and a regrouped store
+   word were measured there and came out no smaller. The largest items left
+   are the 64-state add-compare-select, branch choice and best-state search,
+   the ring's stage registers and lane sums, the close module's vote dividers
+   and block control's store choice, all exact arithmetic of the class or
+   choices the data flow needs. Neither the fit nor the 106.0% that the
+   earlier 16-state engine (about 18,000 each) left after three attempts is
+   reached, and the fit waits on a cheaper detector arithmetic. EBR (197 of
+   208) are nearly full too.
 2. **Whole-chip timing.** No clock but reg_clk has been met on a routed whole
    chip, and the release flow with all five engines has run on no seed
    (`runs/wholechip-04`). Routed without the multi-h engines
@@ -165,18 +173,17 @@ list gives every open item with its cause.
    bridge into the network registers (clk125), the receive FIFO's Gray
    decode (rx_clk) and the channelizer's reset copy (dsp_clk). Hold and
    seeds 2 to 4 are not checked, and no bitstream of a release run exists.
-3. **Multi-h engine timing.** Alone the correlative engine reaches 90.05,
-   90.36, 82.80 and 94.68 MHz on seeds 1 to 4 against its 100 MHz target
-   (`make multih-correlative-engine-timing` at 6303cfc, which fails when any
-   seed is below the target), above the engines' 75 MHz. Seed 3 is 2.8 MHz
-   below the worst seed at 262f4bb (85.59 MHz) and 4.8 MHz below the
-   87.6 MHz of the earlier 16-state engine's worst seed, on block control's
-   record word, from the capture slot's register to its LUT RAM's write
-   enable (12.08 ns, 9.08 ns of it routing), a path that the area changes
-   did not touch; seed 2 ends there too, seed 1 on the trellis front's
-   normalized value into a shared multiplier (11.10 ns) and seed 4 on the
-   ring's floor follow (10.56 ns), which ended seed 1 at 262f4bb
-   (`runs/multih-correlative-area-03`). Decisions of the close module, block
+3. **Multi-h engine timing.** Alone the correlative engine reaches 93.54,
+   92.11, 93.14 and 92.48 MHz on seeds 1 to 4 against its 100 MHz target
+   (`make multih-correlative-engine-timing` at 2f67ce8, which fails when any
+   seed is below the target), above the engines' 75 MHz and the 87.6 MHz of
+   the earlier 16-state engine's worst seed. Seeds 1 and 4 end on the ring's
+   floor follow (10.69 and 10.82 ns, 6.90 and 7.09 ns of it routing), seed 2
+   on the trellis front's normalized step (10.86 ns) and seed 3 on the
+   unit's group best (10.73 ns); none runs through the vote's dividers, the
+   only multi-h logic changed since 6303cfc, where the same flow gave 90.05,
+   90.36, 82.80 and 94.68 MHz with seed 3 on block control's record word
+   (`runs/multih-correlative-area-03`, `-04`). Decisions of the close module, block
    control, the ring and the grant are formed a clock ahead or held in
    registers, each with an assertion against what it stands for, and
    searches and compares that synthesis mapped to long chains are written
@@ -185,9 +192,9 @@ list gives every open item with its cause.
    a seed by up to 15 MHz between commits: the same clock work gave 94.75,
    97.05, 90.79 and 95.08 MHz at f76947f, before the clean carrier's earlier
    timing start changed a few compares of the close module. The engine
-   takes 22,438 LUT equivalents alone (13,970 LUT4, 3,126 CCU2C, 554
-   TRELLIS_DPR16X4), 16,404 flip-flops, 40 EBR and 44 multipliers, and
-   24,966 logic cells after packing. A seed whose nextpnr stops before
+   takes 22,335 LUT equivalents alone (13,919 LUT4, 3,100 CCU2C, 554
+   TRELLIS_DPR16X4), 16,444 flip-flops, 40 EBR and 44 multipliers, and
+   24,855 logic cells after packing. A seed whose nextpnr stops before
    routing ends fails instead of reporting the placer's estimate.
 4. **Multi-h detector.** Both multi-h engines of the top run the 64-state
    correlative detector since 7d222ad. The 16-state detector before it
