@@ -175,5 +175,8 @@ exact change gives about a hundred LUT equivalents an engine against the
 roughly 7,500 each engine must lose. The miter of both whole close modules
 was stopped after 20 minutes without an answer, so the proof stands on the
 three partial SAT runs and the bench assertion. The trellis and
-reduced-state benches were not run, because neither unit changed, and
-neither were the top-level cases.
+reduced-state benches were not run, because neither unit changed. Of the
+top-level cases only ``make tb`` was run (at eb53f9d, the RTL of 2f67ce8):
+its self-tests pass, ``smoke`` passes 1,874 checks and ``full_load_short``
+11,221, none failed, with the close module's assertions in the build, and
+``make tb-cases`` was not run.
