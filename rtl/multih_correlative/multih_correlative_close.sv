@@ -272,18 +272,42 @@ module multih_correlative_close (
     endcase
   endfunction
 
-  // Error times a factor of -3 to 3, as shifts
+  // Error times a factor of -3 to 3 as one sum x + y + carry, with -v as
+  // ~v + 1, -2 v as ~(2 v) + 1 and -3 v as ~(4 v) + v + 1. A negation after
+  // the sum put a second carry chain behind the first.
   function automatic logic signed [13:0] times_small(input logic signed [11:0] value, input logic signed [2:0] factor);
-    logic signed [13:0] wide, size;
-    wide = 14'(value);
+    logic [13:0] v, x, y;
+    logic        carry;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [14:0] sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+    v     = 14'(value);
+    x     = '0;
+    y     = '0;
+    carry = 1'b0;
     case (factor)
-      3'sd1, -3'sd1: size = wide;
-      3'sd2, -3'sd2: size = wide <<< 1;
-      3'sd3, -3'sd3: size = (wide <<< 1) + wide;
-      default:       size = '0;
+      3'sd1:   x = v;
+      3'sd2:   x = v << 1;
+      3'sd3:   begin x = v << 1; y = v; end
+      -3'sd1:  begin x = ~v; carry = 1'b1; end
+      -3'sd2:  begin x = ~(v << 1); carry = 1'b1; end
+      -3'sd3:  begin x = ~(v << 2); y = v; carry = 1'b1; end
+      default: ;
     endcase
-    return factor[2] ? -size : size;
+    sum = {x, 1'b1} + {y, carry};
+    return $signed(sum[14:1]);
   endfunction
+
+`ifndef SYNTHESIS
+  initial begin
+    for (int value = -2048; value < 2048; value++) begin
+      for (int factor = -4; factor < 4; factor++) begin
+        assert (times_small(12'(value), 3'(factor)) == 14'(factor == -4 ? 0 : value * factor))
+          else $error("%0d times %0d gives %0d", value, factor, times_small(12'(value), 3'(factor)));
+      end
+    end
+  end
+`endif
 
   // The error shifted left by code - 1, as a shift by the code with the low
   // bit dropped, which keeps the decrement off the shifter
@@ -487,6 +511,8 @@ module multih_correlative_close (
     logic               verified;
     logic signed [11:0] imaginary;
     logic signed [2:0]  difference_factor;
+    logic signed [11:0] timing_value;
+    logic signed [2:0]  timing_multiplier;
     logic [3:0]         walk;
     logic               hand_over;
     logic [5:0]         phase_code, integral_code;
@@ -582,6 +608,13 @@ module multih_correlative_close (
     first.verified              <= verified;
     first.imaginary             <= verified ? taken.deferred.quadrature : 12'sd0;
     first.difference_factor     <= taken.deferred.slope;
+    // The timing product's operands, chosen here by the lock. A locked close
+    // never takes the differential error and an unlocked one never steers,
+    // so the lock picks what clock 2's choice would wherever the product is used.
+    first.timing_value          <= tracking ? (confirmed ? held_part(taken.held, previous) : 12'sd0) :
+                                              (verified ? taken.deferred.quadrature : 12'sd0);
+    first.timing_multiplier     <= tracking ? 3'(signed'({1'b0, older}) + signed'({1'b0, previous}) - 3'sd3) :
+                                              taken.deferred.slope;
     first.walk                  <= taken.walk;
     first.hand_over             <= !taken.locked && count_next == p.lock_end;
     first.phase_code            <= setting.gains[4:0] == 5'd0 ? 6'd0 : 6'(setting.gains[4:0]);
@@ -675,8 +708,13 @@ module multih_correlative_close (
     // The timing error comes from the main trellis or from the differential
     // one, never both in one close, so one small product serves
     timing_differential = first.timing_differential;
-    timing_product      = times_small(timing_differential ? first.imaginary : first.quadrature,
-                                      timing_differential ? first.difference_factor : first.timing_factor);
+    timing_product      = times_small(first.timing_value, first.timing_multiplier);
+`ifndef SYNTHESIS
+    if (!rst && first.valid && (timing_differential || steer && first.timing_due))
+      assert (timing_product == times_small(timing_differential ? first.imaginary : first.quadrature,
+                                            timing_differential ? first.difference_factor : first.timing_factor))
+        else $error("slot %0d timing product operands chosen ahead differ", first.slot);
+`endif
     timing_error = '0;
     if (steer && first.timing_due) timing_error = 21'(timing_product);
     if (timing_differential) timing_error = 21'($signed({timing_product, 6'd0}));

@@ -776,43 +776,83 @@ module multih_correlative_ring (
     return base + extra;
   endfunction
 
-  // The floor follows the envelope by 1/1,024 of the difference. It is
-  // formed in the even clock before the move, while stage 2 holds still.
-  function automatic logic [15:0] floor_follow(input logic [17:0] envelope, input logic [15:0] floor);
+  // The floor follows the envelope by 1/1,024 of the difference, in two
+  // halves while the slot moves into stage 2: the change in the odd clock
+  // from stage 1, whose envelope and floor the move leaves as they are, and
+  // the sum in the even clock after.
+  typedef struct packed {
+    logic signed [9:0] change;
+    logic              clamp;
+  } floor_step_t;
+
+  function automatic floor_step_t floor_step_of(input logic [17:0] envelope, input logic [15:0] floor);
     // No fraction bits, so a rise is at least one. The tests are on bits,
-    // because yosys gave each compare a carry chain of its own.
-    logic signed [18:0] rise, change, followed;
-    rise     = 19'(envelope) - 19'(floor);
-    change   = rise[18:10] == 9'd0 && rise[9:0] != 10'd0 ? 19'sd1 : rise >>> 10;
-    followed = 19'(floor) + change;
-    return followed[18] || followed == 19'd0 ? 16'd1 : 16'(followed);
+    // because yosys gave each compare a carry chain of its own. The sum falls
+    // to zero or below only for an envelope of zero on a floor of 0 or 1,
+    // and the initial block below checks that at every floor.
+    logic signed [18:0] rise;
+    floor_step_t        step;
+    rise        = 19'(envelope) - 19'(floor);
+    step.change = rise[18:10] == 9'd0 && rise[9:0] != 10'd0 ? 10'sd1 : 10'(rise >>> 10);
+    step.clamp  = envelope == '0 && floor[15:1] == '0;
+    return step;
+  endfunction
+
+  function automatic logic [15:0] floor_sum(input logic [15:0] floor, input floor_step_t step);
+    return step.clamp ? 16'd1 : floor + 16'(step.change);
+  endfunction
+
+  function automatic logic [15:0] floor_follow(input logic [17:0] envelope, input logic [15:0] floor);
+    return floor_sum(floor, floor_step_of(envelope, floor));
   endfunction
 
 `ifndef SYNTHESIS
-  // Against the compares at every envelope for a few floors
+  // Against the compares at every envelope for a few floors, and at every
+  // floor for the envelopes at the edges of its change
+  function automatic logic [15:0] floor_expected(input logic [17:0] envelope, input logic [15:0] floor);
+    logic signed [18:0] rise, change, followed;
+    rise     = 19'(envelope) - 19'(floor);
+    change   = rise > 0 && (rise >>> 10) == 0 ? 19'sd1 : rise >>> 10;
+    followed = 19'(floor) + change;
+    return followed < 19'sd1 ? 16'd1 : 16'(followed);
+  endfunction
+
   initial begin
     automatic int floors [6] = '{0, 1, 2, 1023, 1024, 65535};
+    automatic int offsets [9] = '{-1025, -1024, -1, 0, 1, 1023, 1024, 1025, 1 << 17};
     for (int f = 0; f < 6; f++) begin
       for (int envelope = 0; envelope < 1 << 18; envelope++) begin
-        logic signed [18:0] rise, change, followed;
-        logic [15:0]        expected;
-        rise     = 19'(envelope) - 19'(floors[f]);
-        change   = rise > 0 && (rise >>> 10) == 0 ? 19'sd1 : rise >>> 10;
-        followed = 19'(floors[f]) + change;
-        expected = followed < 19'sd1 ? 16'd1 : 16'(followed);
-        assert (floor_follow(18'(envelope), 16'(floors[f])) == expected)
+        assert (floor_follow(18'(envelope), 16'(floors[f])) == floor_expected(18'(envelope), 16'(floors[f])))
           else $error("floor %0d, envelope %0d: followed to %0d", floors[f], envelope, floor_follow(18'(envelope), 16'(floors[f])));
+      end
+    end
+    for (int floor = 0; floor < 1 << 16; floor++) begin
+      for (int k = -2; k < 9; k++) begin
+        int envelope;
+        envelope = k == -2 ? 0 : k == -1 ? (1 << 18) - 1 : floor + offsets[k];
+        if (envelope >= 0 && envelope < 1 << 18)
+          assert (floor_follow(18'(envelope), 16'(floor)) == floor_expected(18'(envelope), 16'(floor)))
+            else $error("floor %0d, envelope %0d: followed to %0d", floor, envelope, floor_follow(18'(envelope), 16'(floor)));
       end
     end
   end
 `endif
 
+  floor_step_t floor_step;
   logic [15:0] floor_followed;
 
-  always_ff @(posedge clk) if (!odd) floor_followed <= floor_follow(stage[2].envelope, stage[2].floor);
+  // The reset state's envelope and floor are zero
+  always_ff @(posedge clk) begin
+    if (rst)      floor_step <= floor_step_of('0, '0);
+    else if (odd) floor_step <= floor_step_of(stage[1].envelope, stage[1].floor);
+  end
+
+  always_ff @(posedge clk) if (!odd) floor_followed <= floor_sum(stage[2].floor, floor_step);
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
+    if (!rst && !odd) assert (floor_step == floor_step_of(stage[2].envelope, stage[2].floor))
+      else $error("slot %0d floor change formed ahead differs", slot_at[2]);
     if (!rst && odd) assert (floor_followed == floor_follow(stage[2].envelope, stage[2].floor))
       else $error("slot %0d floor formed ahead differs", slot_at[2]);
   end

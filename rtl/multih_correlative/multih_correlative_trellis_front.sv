@@ -118,12 +118,12 @@ module multih_correlative_trellis_front #(
     else                return 11'sd1023;
   endfunction
 
-  // The step's amplitude and its leading one (at least 4) are taken in the
-  // first read clock and hold for the step's eight arrivals. The five bits
-  // from the leading one down, the shift and the reciprocal follow from them
-  // at arrival, because the shift behind the slot's choice was too deep for
-  // the read clock.
-  logic [23:0] step_amplitude;
+  // The step's leading one (at least 4) is taken in the first read clock and
+  // holds for the step's eight arrivals, with the twelve amplitude bits from
+  // four below the leading one's byte (the window). The five bits from the
+  // leading one down are then an 8:1 choice at arrival, and the reciprocal a
+  // table of them. The whole index in either clock was too deep.
+  logic [11:0] step_window;
   logic [4:0]  step_top;
   logic [3:0]  step_shift;
   logic [22:10] step_above;
@@ -144,15 +144,41 @@ module multih_correlative_trellis_front #(
     return above;
   endfunction
 
-  // The five bits from the leading one down, as an AND-OR over the leading
-  // one's place. A shift by top - 4 put a subtraction and five shift levels
-  // in front of the reciprocal table in the arrival clock.
+  // The five bits from the leading one down, value[top -: 5]
   function automatic logic [4:0] index_of(input logic [23:0] value, input logic [4:0] top);
     logic [4:0] index;
     index = '0;
     for (int t = 4; t < 24; t++) if (top == 5'(t)) index = index | value[t -: 5];
     return index;
   endfunction
+
+  // Bit j of the window is bit 8 high + j - 4 of the amplitude, where high is
+  // the leading one's byte (top / 8), so index_of is window[top mod 8 +: 5]
+  function automatic logic [11:0] window_of(input logic [23:0] value, input logic [1:0] high);
+    case (high)
+      2'd0:    return {value[7:0], 4'd0};
+      2'd1:    return value[15:4];
+      default: return value[23:12];
+    endcase
+  endfunction
+
+  function automatic logic [4:0] window_index(input logic [11:0] window, input logic [2:0] low);
+    return window[{1'b0, low} +: 5];
+  endfunction
+
+`ifndef SYNTHESIS
+  // Both are choices of bits, so the amplitudes with one bit set cover them
+  initial begin
+    for (int t = 4; t < 24; t++) begin
+      for (int b = 0; b < 25; b++) begin
+        logic [23:0] value;
+        value = b == 24 ? '1 : 24'd1 << b;
+        assert (window_index(window_of(value, 2'(t >> 3)), 3'(t)) == index_of(value, 5'(t)))
+          else $error("leading one %0d, amplitude %h: window index differs", t, value);
+      end
+    end
+  end
+`endif
 
   function automatic logic [4:0] top_of(input logic [23:0] value);
     logic [4:0] top;
@@ -169,7 +195,7 @@ module multih_correlative_trellis_front #(
       for (int j = 10; j < 23; j++) amplitude_above[s][j] <= (amplitude[s] >> (j - 1)) == 24'd0;
     end
     if (reading && read_count == 3'd0) begin
-      step_amplitude <= amplitude[read_slot];
+      step_window    <= window_of(amplitude[read_slot], amplitude_top[read_slot][4:3]);
       step_top       <= amplitude_top[read_slot];
       step_shift     <= shift_of(amplitude_top[read_slot]);
       step_above     <= amplitude_above[read_slot];
@@ -182,6 +208,15 @@ module multih_correlative_trellis_front #(
       assert (amplitude_top[read_slot] == top_of(amplitude[read_slot])
               && amplitude_above[read_slot] == above_of(shift_of(top_of(amplitude[read_slot]))))
         else $error("slot %0d read with a stale amplitude leading one or fit mask", read_slot);
+  end
+
+  // The step's whole amplitude, for the window's assertion at every arrival
+  logic [23:0] step_amplitude;
+
+  always_ff @(posedge clk) begin
+    if (reading && read_count == 3'd0) step_amplitude <= amplitude[read_slot];
+    if (!rst && arrive_valid) assert (window_index(step_window, step_top[2:0]) == index_of(step_amplitude, step_top))
+      else $error("arrival %0d: amplitude window differs from the step's amplitude", arrive_index);
   end
 `endif
 
@@ -201,7 +236,7 @@ module multih_correlative_trellis_front #(
     arrive_scaled.shift       = step_shift;
     arrive_scaled.scale_shift = step_top - 5'd3;
     arrive_scaled.scale_above = scale_above_of(step_top);
-    arrive_scaled.reciprocal  = reciprocal_table(index_of(step_amplitude, step_top));
+    arrive_scaled.reciprocal  = reciprocal_table(window_index(step_window, step_top[2:0]));
   end
 
   always_ff @(posedge clk) begin
@@ -547,8 +582,21 @@ module multih_correlative_trellis_front #(
     end
   end
 
+  // The products are taken in the multipliers' own output registers, because
+  // the route from a multiplier to a register in the fabric was about 2 ns
+  for (genvar m = 0; m < 16; m++) begin : g_shared
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [35:0] product;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    multih_correlative_ring_mult u_mult (
+      .clk(clk), .a_signed(1'b1), .b_signed(1'b1), .a(18'(operand_a[m])), .b(18'(operand_b[m])), .product(product)
+    );
+
+    assign shared[m] = $signed(product[23:0]);
+  end
+
   always_ff @(posedge clk) begin
-    for (int m = 0; m < 16; m++) shared[m] <= operand_a[m] * operand_b[m];
     product_valid        <= main_use && !rst;
     product_index        <= normal_index;
     product_step         <= normal_step;

@@ -1,7 +1,8 @@
 # Trellis units of the correlative multi-h engine: lint, Verilator bench against the model and
 # out-of-context timing, outside make test
 
-MULTIH_TRELLIS_RTL := $(wildcard rtl/multih_correlative/multih_correlative_trellis*.sv)
+MULTIH_TRELLIS_RTL := $(wildcard rtl/multih_correlative/multih_correlative_trellis*.sv) \
+  rtl/multih_correlative/multih_correlative_ring_mult.sv flow/ecp5_blackboxes.sv
 
 multih-trellis-lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM $(MULTIH_TRELLIS_RTL) --top-module multih_correlative_trellis
