@@ -573,7 +573,7 @@ module multih_correlative_ring (
     end
   end
 
-  // Clock 6: loss of lock or a carrier's arrival, carrier NCO, reciprocal.
+  // Clock 6: loss of lock or a carrier's arrival, carrier NCO, leading one.
   // An envelope above four times the floor, once the floor has settled,
   // starts the acquisition over from the nominal frequency, also from a lock
   // on noise, and so does one above 1.5 times the floor with its spread
@@ -583,7 +583,10 @@ module multih_correlative_ring (
   logic               locked_final;
   logic [13:0]        lock_count_final;
   logic [31:0]        phase_next;
-  logic [4:0]         leading;
+  // The leading one is only compared with constants, so synthesis would
+  // extract it as a state machine over the power's twenty bits, which
+  // stalled the run for more than a quarter of an hour
+  (* fsm_encoding = "none" *) logic [4:0] power_top;
   logic [3:0]         reciprocal_steps;
   logic [3:0]         error_steps;
   logic               loss_held;
@@ -641,8 +644,6 @@ module multih_correlative_ring (
     end else if (!odd) begin
       logic        lost, arrived, testing, risen, cleaner;
       logic [4:0]  top;
-      logic [3:0]  amount;
-      logic [19:0] lead;
 
       testing    = locked_after_close || lock_count_after_close > fast_end_of(stage[3].scale);
       risen      = testing && stage[3].floor != '0 && stage[3].envelope > {stage[3].floor, 2'b00};
@@ -659,10 +660,7 @@ module multih_correlative_ring (
       phase_next <= stage[3].valid ? stage[3].phase_plus + phase_step : stage[3].phase;
 
       top              = msb20(stage[3].power) > 5'd4 ? msb20(stage[3].power) : 5'd4;
-      amount           = 4'(top - 5'd4);
-      lead             = stage[3].power;
-      for (int b = 3; b >= 0; b--) if (amount[b]) lead = lead >> (1 << b);
-      leading          <= lead[4:0];
+      power_top        <= top;
       reciprocal_steps <= 4'(top - 5'd4);
       error_steps      <= discriminator_steps(top);
     end
@@ -686,7 +684,36 @@ module multih_correlative_ring (
   logic signed [52:0] scaled_total;
   logic signed [11:0] scaled_error /* verilator public_flat_rd */;
 
-  always_ff @(posedge clk) if (odd) reciprocal <= reciprocal_table[leading];
+  // The five bits from the leading one down, power[top -: 5], are taken in
+  // clock 7 from the leading one of clock 6, while stage 4 holds still. The
+  // search, the shift and the table in one clock were too deep.
+  function automatic logic [4:0] power_lead(input logic [19:0] power, input logic [4:0] top);
+    logic [4:0] lead;
+    lead = '0;
+    for (int t = 4; t < 20; t++) if (top == 5'(t)) lead = lead | power[t -: 5];
+    return lead;
+  endfunction
+
+`ifndef SYNTHESIS
+  // A choice of bits, so the powers with one bit set cover it
+  initial begin
+    for (int t = 4; t < 20; t++) begin
+      for (int b = 0; b < 21; b++) begin
+        logic [19:0] power;
+        power = b == 20 ? '1 : 20'd1 << b;
+        assert (power_lead(power, 5'(t)) == 5'(power >> (t - 4)))
+          else $error("leading one %0d, power %h: lead %0d", t, power, power_lead(power, 5'(t)));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && odd) assert (power_top == (msb20(stage[3].power) > 5'd4 ? msb20(stage[3].power) : 5'd4))
+      else $error("slot %0d power leading one formed ahead differs", slot_at[3]);
+  end
+`endif
+
+  always_ff @(posedge clk) if (odd) reciprocal <= reciprocal_table[power_lead(stage[3].power, power_top)];
 
   multih_correlative_ring_mult u_scaled (
     .clk(clk), .b_signed(1'b0), .b(reciprocal),
@@ -719,7 +746,10 @@ module multih_correlative_ring (
 
   // The wait test is formed here for clock 5, because stage 2 holds still
   // until the move. The gear is formed for both noise judgments, which keeps
-  // the judgment's compare off the offset's.
+  // the judgment's compare off the offset's. The very noisy bar (80 times
+  // the envelope) is formed here as well, so the move holds only its compare.
+  logic [24:0] envelope_eighty;
+
   always_ff @(posedge clk) begin
     if (!odd) begin
       logic [13:0] fast_end, search_start, search_end, count;
@@ -738,8 +768,16 @@ module multih_correlative_ring (
       noisy           <= noisy_now;
       waits           <= offset_waits(stage[2].offset_level, noisy_now);
       noise_product   <= root_scale(stage[2].spread, stage[2].scale);
+      envelope_eighty <= (25'(stage[2].envelope) << 6) + (25'(stage[2].envelope) << 4);
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && odd) assert (envelope_eighty == (25'(stage[2].envelope) << 6) + (25'(stage[2].envelope) << 4))
+      else $error("slot %0d very noisy bar formed ahead differs", slot_at[2]);
+  end
+`endif
 
   // Schedule points as constant tables: search start 48 s, search end
   // (48 + 12 window) s with a window of 12, 48 or 32 by noise class
@@ -1023,7 +1061,7 @@ module multih_correlative_ring (
       if (moved.noise_due) begin
         logic [27:0] very;
         very        = 28'(noise_product >> 6) << 8;
-        moved.noise = !noisy ? 2'd0 : very > (28'(moved.envelope) << 6) + (28'(moved.envelope) << 4) ? 2'd2 : 2'd1;
+        moved.noise = !noisy ? 2'd0 : very > 28'(envelope_eighty) ? 2'd2 : 2'd1;
       end
       moved.noise_due = 1'b0;
       if (moved.floor_set_due) begin

@@ -108,7 +108,6 @@ module multih_correlative_trellis_grant #(
   logic read_transfer;             // the step being read is a transfer
   logic aged;                      // differential_age >= 12
 
-  assign fresh_go   = fresh && !ahead && read_free && (fresh_passes || aged);
   assign grant      = ahead || fresh_go;
   assign grant_slot = ahead ? ahead_slot : fresh_slot;
   assign grant_differential = waiting[grant_slot].differential;
@@ -138,10 +137,22 @@ module multih_correlative_trellis_grant #(
     end
   end
 
+  // The fresh request's grant is formed with its tests, so the chunk read
+  // address behind the grant starts from registers alone
+  logic read_free_next, aged_next, ahead_next;
+
+  always_comb begin
+    read_free_next = rst || free_next;
+    aged_next      = rst || !(grant && grant_differential) && age_next >= 4'd12;
+    ahead_next     = free_next && waiting_go && !rst;
+  end
+
   always_ff @(posedge clk) begin
-    read_free    <= rst || free_next;
-    aged         <= rst || !(grant && grant_differential) && age_next >= 4'd12;
-    ahead        <= free_next && waiting_go && !rst;
+    read_free    <= read_free_next;
+    aged         <= aged_next;
+    ahead        <= ahead_next;
+    fresh_go     <= request_write && !rst && !ahead_next && read_free_next &&
+                    (request_step.differential || request_step.transfer || aged_next);
     ahead_slot   <= waiting_slot;
     ahead_read   <= !waiting[waiting_slot].transfer;
     fresh        <= request_write && !rst;
@@ -238,6 +249,8 @@ module multih_correlative_trellis_grant #(
   always_ff @(posedge clk) begin
     if (!rst) assert (read_free == (!reading || read_count == 3'd7) && aged == (differential_age >= 4'd12))
       else $error("fresh request's read and age registers %b%b", read_free, aged);
+    if (!rst) assert (fresh_go == (fresh && !ahead && read_free && (fresh_passes || aged)))
+      else $error("fresh request's grant register %b", fresh_go);
     if (!rst && reading) assert (read_transfer == read_step.transfer)
       else $error("slot %0d read as a transfer %b", read_slot, read_transfer);
     if (!rst && grant) assert (pending[grant_slot] && (!reading || read_count == 3'd7))
