@@ -610,10 +610,12 @@ module multih_correlative_close (
     first.difference_factor     <= taken.deferred.slope;
     // The timing product's operands, chosen here by the lock. A locked close
     // never takes the differential error and an unlocked one never steers,
-    // so the lock picks what clock 2's choice would wherever the product is used.
-    first.timing_value          <= tracking ? (confirmed ? held_part(taken.held, previous) : 12'sd0) :
-                                              (verified ? taken.deferred.quadrature : 12'sd0);
-    first.timing_multiplier     <= tracking ? 3'(signed'({1'b0, older}) + signed'({1'b0, previous}) - 3'sd3) :
+    // so the lock picks what clock 2's choice would wherever the product is
+    // used. An unconfirmed pick zeroes the factor rather than the value,
+    // which keeps the confirmation's compare off the value's bits.
+    first.timing_value          <= tracking ? held_part(taken.held, previous) : taken.deferred.quadrature;
+    first.timing_multiplier     <= !(tracking ? confirmed : verified) ? 3'sd0 :
+                                   tracking ? 3'(signed'({1'b0, older}) + signed'({1'b0, previous}) - 3'sd3) :
                                               taken.deferred.slope;
     first.walk                  <= taken.walk;
     first.hand_over             <= !taken.locked && count_next == p.lock_end;

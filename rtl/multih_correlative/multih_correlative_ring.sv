@@ -573,6 +573,35 @@ module multih_correlative_ring (
     end
   end
 
+  // The arrival test's lock count compares, formed with the count itself:
+  // those of a close on the close logic's count in clock 5, the others on
+  // the slot's own count in clock 4. The hold takes one off only at the
+  // search start, where neither compare moves, so it needs no term here.
+  logic count_past_fast, count_past_search;
+  logic past_fast, past_search;
+
+  always_ff @(posedge clk) begin
+    if (!odd) begin
+      count_past_fast   <= stage[2].lock_count > fast_end_of(stage[2].scale);
+      count_past_search <= stage[2].lock_count > search_start_of(stage[2].scale) + 14'd1;
+    end else begin
+      past_fast   <= close_p3 ? close_lock_count_next > fast_end_of(stage[2].scale) : count_past_fast;
+      past_search <= close_p3 ? close_lock_count_next > search_start_of(stage[2].scale) + 14'd1 : count_past_search;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && odd && !close_p3 && stage[2].hold_due && waits)
+      assert (stage[2].lock_count == search_start_of(stage[2].scale))
+        else $error("slot %0d held at lock count %0d", slot_at[2], stage[2].lock_count);
+    if (!rst && !odd && stage[3].valid)
+      assert (past_fast == (lock_count_after_close > fast_end_of(stage[3].scale)) &&
+              past_search == (lock_count_after_close > search_start_of(stage[3].scale) + 14'd1))
+        else $error("slot %0d arrival lock count compares formed ahead differ", slot_at[3]);
+  end
+`endif
+
   // Clock 6: loss of lock or a carrier's arrival, carrier NCO, leading one.
   // An envelope above four times the floor, once the floor has settled,
   // starts the acquisition over from the nominal frequency, also from a lock
@@ -645,10 +674,10 @@ module multih_correlative_ring (
       logic        lost, arrived, testing, risen, cleaner;
       logic [4:0]  top;
 
-      testing    = locked_after_close || lock_count_after_close > fast_end_of(stage[3].scale);
+      testing    = locked_after_close || past_fast;
       risen      = testing && stage[3].floor != '0 && stage[3].envelope > {stage[3].floor, 2'b00};
       cleaner    = !locked_after_close && stage[3].noise == 2'd2 &&
-                   lock_count_after_close > search_start_of(stage[3].scale) + 14'd1 &&
+                   past_search &&
                    {stage[3].envelope, 1'b0} > floor_triple && spread_below;
       lost       = stage[3].valid && locked_after_close && drift;
       arrived    = stage[3].valid && !lost && (risen || cleaner);
