@@ -149,6 +149,16 @@ module multih_correlative_trellis (
     return d != 16'd0 && !d[15];
   endfunction
 
+  // The same test as the sign of b - a, which holds while the metrics lie
+  // within 2^15 of each other and leaves no zero test behind the subtraction
+  function automatic logic leads(input logic [15:0] a, input logic [15:0] b);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [15:0] d;
+    /* verilator lint_on UNUSEDSIGNAL */
+    d = b - a;
+    return d[15];
+  endfunction
+
   function automatic best_t better(input best_t left, input best_t right);
     return greater(right.metric, left.metric) ? right : left;
   endfunction
@@ -635,7 +645,13 @@ module multih_correlative_trellis (
   always_ff @(posedge clk) begin
     if (new_valid) begin
       for (int g = 0; g < 8; g++) begin
-        if (new_count == 3'd0 || greater(new_state[g].metric, group_best[g].metric)) group_best[g] <= new_state[g];
+        if (new_count == 3'd0 || leads(new_state[g].metric, group_best[g].metric)) group_best[g] <= new_state[g];
+`ifndef SYNTHESIS
+        if (!rst && new_count != 3'd0) assert (leads(new_state[g].metric, group_best[g].metric) ==
+                                               greater(new_state[g].metric, group_best[g].metric))
+          else $error("slot %0d group %0d metrics %h and %h are 2^15 apart", new_slot, g, new_state[g].metric,
+                      group_best[g].metric);
+`endif
       end
     end
 
