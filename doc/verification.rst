@@ -759,11 +759,16 @@ checker self-test          clean synthetic captures, one with an ADC clock      
                            and 1.5 Mb/s (-4.4 kHz) for 48 blocks, every bit      1.5 Mb/s, finding 7
                            from 256 bits after acquisition, every placed stamp
                            within 167 ns
-``multih_ppm``             six noise-free ARTM CPM carriers at 0.5 and 1.5 Mb/s  bit-clock error of the
-                           within 10 kHz, bit clocks 250 to 1,000 ppm off        waveform page, finding 7
-                           either way, for 48 blocks. Flag by block 30 and kept
-                           from block 40, every bit from 256 bits after
+``multih_ppm``             seven noise-free ARTM CPM carriers at 0.5 and         bit-clock error of the
+                           1.5 Mb/s within 10 kHz, bit clocks 250 to 1,000 ppm   waveform page, finding 7
+                           off either way, for 48 blocks. Flag by block 30 and
+                           kept from block 40, every bit from 256 bits after
                            acquisition, every placed stamp within 167 ns
+``multih_offset``          four noise-free ARTM CPM carriers at 0.5 Mb/s,        multi-h acquisition at
+                           8.5 to 9.3 kHz off on either side, and two at         0.5 Mb/s
+                           1.5 Mb/s within 10 kHz, 48.8 blocks. Flag by block
+                           30 and kept from block 40, every bit from 256 bits
+                           after acquisition, every placed stamp within 167 ns
 ``multih_6db``             ARTM CPM at 6 dB and 10 kHz, 0.5 and 1.5 Mb/s, 56     multi-h at 6 dB
                            blocks: the flag from block 40 and every compared
                            packet within a third of the transmitted bits
@@ -810,6 +815,13 @@ checker self-test          clean synthetic captures, one with an ADC clock      
                            both channels close their block with one GAP packet
                            of the transmitted bits and restart without held
                            decisions
+``gap_wrap``               one SOQPSK-TG carrier in channel 30, with the ADC     stamps, gap flush
+                           clock stopping at the end of the stimulus one frame
+                           after the channel's block boundary, so its GAP
+                           block holds one sample, in which the timing NCO
+                           wraps without a symbol event. Every placed stamp,
+                           the GAP packet's included, within 167 ns, and the
+                           testbench must see that flush after a wrap
 ``full_load_reset``        ``full_load_short``'s 32 carriers with ``dsp_rst``    resets in the
                            written twice in mid-traffic. The ``dsp_clk``         requirements, restart
                            windows answer status 2 at 5 and 15 us after the      hold
@@ -934,13 +946,20 @@ Results
 Every case was run by ``make tb-cases TB_JOBS=5`` at commit 262f4bb, in
 Verilator on the receiver top with both correlative multi-h engines built.
 The run at 4de3564, before the trellis front's index change, gave the same
-counts. In every case
+counts. ``multih_offset`` came later, and ``make tb-cases TB_JOBS=3`` at
+1027819, whose multi-h class and RTL are those of 262f4bb and whose SOQPSK-TG
+engine is that of e5071cb, gave every case the counts of the table. In every case
 the channelizer words equal the model's in every start of the ``dsp_clk``
 stream, no board model reported an error, every packet of either waveform
 equals the chain model's record (count, bits and flags), and no block is late
-or dropped. Twenty cases pass. The other 18 and the neighbour comparison fail
+or dropped. Twenty cases pass. The other 19 and the neighbour comparison fail
 as ``tests/known_failures.txt`` lists them, so the run ends with no failure
-outside the list and no unexpected pass. The table gives the checks of each
+outside the list and no unexpected pass. At 0c29b60, whose SOQPSK engine
+counts a wrap in the block's last sample in a flushed record's first-bit age
+(e6f2f94), ``make tb-cases TB_JOBS=3`` gave the same counts, and
+``gap_wrap``, which came with that change, passes as the 21st case.
+``multih_ppm`` has had a seventh carrier since 5d9eeb4, and its row is that
+of ``tb/top/run_case.sh multih_ppm verilator`` at 2302377. The table gives the checks of each
 case and what failed. A channel that is "never found" has no packet that
 matches the transmitted bits anywhere, and one that "never acquires" never
 holds its lock flag for four records in a row.
@@ -957,6 +976,7 @@ Case                       Passed  Failed  What failed
 ``full_load_reset``        20,083  1       3 wrong bits of 16 in the first packet of SOQPSK-TG
                                            channel 13 after the first restart
 ``full_load_short``        11,221  0
+``gap_wrap``               543     0
 ``image_pairs``            2,049   2       2 and 4 bit errors of multi-h channels 1 and 30 in
                                            packets not compared after acquisition
 ``image_single``           1,098   1       6 bit errors of multi-h channel 1 in a packet not
@@ -967,10 +987,16 @@ Case                       Passed  Failed  What failed
                                            bits from the start and has NOLOCK set in its
                                            packet at 2.150 ms
 ``multih_6db``             2,812   32      neither channel sets its lock flag (6 dB)
+``multih_offset``          6,172   11      multi-h channels 29, 9 and 22 (0.5 Mb/s) acquire
+                                           only in blocks 38 and 39 and have 3 or 4 packets
+                                           compared; five stamps of NOLOCK packets before
+                                           their acquisition
 ``multih_clean``           2,635   3       three stamps of channel 2 (0.5 Mb/s) before its
                                            acquisition, 453 and 353 ns early and 847 ns late
-``multih_ppm``             6,305   13      two stamps of the 0.5 Mb/s channel at -1,000 ppm
-                                           after its acquisition and two of the +600 ppm
+``multih_ppm``             7,092   17      channels 15 and 18 (1.5 Mb/s, -840 and +1,000 ppm)
+                                           flag late and channel 18 stamps one packet 215 ns
+                                           late, two stamps of the 0.5 Mb/s channel at -1,000
+                                           ppm after its acquisition and two of the +600 ppm
                                            channel before it, and channel 14 (0.5 Mb/s, -250
                                            ppm) never sets its flag and is never found
 ``neighbours``             4,417   0
@@ -1016,14 +1042,19 @@ sets its flag, because both hand over at a wrong timing or frequency and a
 very noisy carrier keeps the flag clear on such a lock (``doc/waveforms.rst``,
 Lock flag). At 658abc2, before that rule, both false locks were flagged, and
 15 packets of channel 26 and 3 of channel 2 had more than a third of their
-bits wrong (2,875 passed, 20 failed). In ``multih_ppm`` (six noise-free
-carriers, bit clocks 250 to 1,000 ppm off) the 1.5 Mb/s channels at +1,000
-and -1,000 ppm and three of the 0.5 Mb/s channels acquire and decode every
-compared packet. It failed 85 checks before the timing loop of 679840f
+bits wrong (2,875 passed, 20 failed). In ``multih_ppm`` (seven noise-free
+carriers, bit clocks 250 to 1,000 ppm off) the 1.5 Mb/s channel at
+-1,000 ppm and three of the 0.5 Mb/s channels acquire and decode every
+compared packet. The 1.5 Mb/s channel at -840 ppm (channel 15) flags only
+from bit 4,660, because over the 432 symbols of the search its bit-clock
+error moves the timing away from the search's pick, and since it was added
+channel 18 (+1,000 ppm) flags only from bit 4,688 (``runs/multih-timing-ppm-04``).
+The case failed 85 checks before the timing loop of 679840f
 (``runs/multih-timing-ppm-01``).
 
 At 262f4bb every multi-h channel that acquires does so within its
-allowance. Channel 2 of ``multih_clean``, a noise-free 0.5 Mb/s carrier,
+allowance, and so it does at 2302377 but for ``multih_ppm`` channels 15 and
+18 and the three late channels of ``multih_offset``. Channel 2 of ``multih_clean``, a noise-free 0.5 Mb/s carrier,
 locks wrongly after its first search, as some noise-free 0.5 Mb/s starts of
 the class do in the model test, restarts and acquires in time, because the
 restart counts a passed quality test down instead of clearing the run of
