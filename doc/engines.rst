@@ -904,5 +904,5 @@ engine takes 23,289 to 23,350 LUT equivalents, 16,679 to 16,680 flip-flops,
 multipliers that the device leaves each engine and the requirements' estimate
 of 7,500 LUTs. The trellis unit alone is 11,319 of them at 1837ec3. Timed
 alone (``make multih-correlative-engine-timing``, seeds 1 to 4) the engine
-reaches 85.59, 94.09, 89.99 and 94.96 MHz at 262f4bb against 100 MHz.
+reaches 98.74, 95.08, 98.62 and 96.15 MHz at 90ee90b against 100 MHz.
 ``doc/multih_correlative.rst`` (Size) gives the parts and the runs.

@@ -342,9 +342,9 @@ so the grant comes from registers. A request that is already waiting is
 chosen a clock ahead. Only a clock without a grant can be followed by such
 a grant, so the choice is formed as if the present clock had none, from the
 last granted slot and the differential age as they stand, and the grant
-leaves its path. The fresh request's tests of the read and the differential
-age come from registers too, and so does whether the step being read is a
-transfer. The request written in the last
+leaves its path. The fresh request's grant is a register as well, formed in
+the clock before with its tests of the read and the differential age, and
+so is whether the step being read is a transfer. The request written in the last
 clock is granted only when no waiting one is, so it now goes after a waiting
 request that slot order would have put behind it. In an idle unit a request
 still has its grant in the next clock.
@@ -379,6 +379,8 @@ group keeps a running best that the new state replaces only when strictly
 ahead, which is the model's ``best_of`` restricted to the group, because the
 metrics of one step lie within 2^15 of each other (design review) and the
 modulo compare is then an order in which the first of equal metrics wins.
+The unit tests strictly ahead as the sign of the old metric less the new
+one, which equals the modulo compare there and needs no zero test.
 Three levels over the eight group winners follow in G+23 to G+25. The
 differential next states 2 t and 2 t + 1 use the running bests of groups 0 and
 1, and the first level compares them with ties to the lower state index,
@@ -447,10 +449,11 @@ state (a four-way compare of the branches that leave it, signed, ties to the
 lower code), the decided differential state, or before the search the first
 largest pattern. The unit derives the normalization shift and the reciprocal
 (a 32-entry table, which takes the value of 16 for an amplitude below 16, as
-the model does) from it. A step takes its slot's amplitude and leading one
-in its first read clock and forms the five bits below the leading one and
-the reciprocal at each arrival, because the shift behind the slot's choice
-did not fit in the read clock.
+the model does) from it. A step takes its slot's leading one and the twelve
+amplitude bits from four below the leading one's byte in its first read
+clock. Each arrival chooses the five bits from the leading one down among
+those twelve and reads the reciprocal, because the whole index fits in
+neither clock.
 
 Results per slot, which the ring reads at the next close:
 
@@ -1122,14 +1125,26 @@ above the 87.6 MHz of the earlier 16-state engine and below the 100 MHz
 target.
 
 The clean carrier's earlier timing start (4de3564) moved the seeds by up to
-15 MHz on paths it does not touch, and seed 4 then ended on the front end's
-amplitude index (12.46 ns). The index is now an AND-OR over the leading
-one's place instead of a shift by the leading one less four (262f4bb). At
-262f4bb the engine takes 14,684 LUT4, 3,297 CCU2C and 553 TRELLIS_DPR16X4
-(23,490 LUT equivalents) and reaches 85.59, 94.09, 89.99 and 94.96 MHz on
-seeds 1 to 4. Seed 1 ends on the ring's floor follow (11.68 ns, 7.93 ns of
-it routing), 2 MHz below the earlier engine's 87.6 MHz
-(``runs/multih-correlative-engine-10``).
+15 MHz on paths it does not touch, and at 262f4bb seed 1 ended on the
+ring's floor follow at 85.59 MHz (``runs/multih-correlative-engine-10``). A
+third round splits the floor follow over the two clocks before the move,
+takes the front end's shared products in the multipliers' output
+registers, forms the front end's amplitude index from twelve bits kept at
+the step's read, chooses the close module's timing product operands in
+clock 1 and forms the product as one sum, forms the ring's leading one of
+the power, 80 times the envelope and the arrival test's lock count compares
+and the grant's fresh request a clock ahead, and lets the trellis unit's
+groups take a new state on the sign of the difference
+(``runs/multih-correlative-engine-11``). At 90ee90b (the RTL of 89d0256)
+the engine takes 14,654 LUT4, 3,305 CCU2C and 553 TRELLIS_DPR16X4 (23,476
+LUT equivalents) and 16,366 flip-flops, and reaches 98.74, 95.08, 98.62 and
+96.15 MHz on seeds 1 to 4. Seed 2 ends on the trellis unit's add-compare-select
+into its decision memory (10.52 ns, 8.35 ns of it routing), seed 4 on the
+close's step request through block control into the unit's waiting
+requests (10.40 ns), seed 3 on the front end's normalization behind the
+chunk's base add (10.14 ns) and seed 1 on block control's scalar store word
+(10.13 ns). Every seed is above the 87.6 MHz of the earlier 16-state engine
+and below the 100 MHz target.
 
 The deferred differential error (cd74373) adds 64 flip-flops and their
 read and write selection to the close module. Synthesis by part gives the
@@ -1759,10 +1774,11 @@ The ring also keeps each slot's floor for a carrier's arrival. A close at
 the fast point marks the floor to be set, and a later close (or any close in
 lock) marks it to follow. In the next turn, right after the envelope
 settles, the floor takes the envelope (at least 1) or moves 1/1024 of the way
-to it (at least one LSB up). The follow step and 60 times the envelope are
-formed in clock 4 from stage 2, three times the new floor with the move and
-the spread's compare in clock 5, so the arrival test below starts from
-registers. In clock 6 of every sample, next to the drift
+to it (at least one LSB up). The follow step's change is formed in clock 3
+from stage 1 and its sum in clock 4, 60 times the envelope in clock 4 from
+stage 2, three times the new floor with the move, and the lock count's
+compares and the spread's in clocks 4 and 5, so the arrival test below
+starts from registers. In clock 6 of every sample, next to the drift
 test and from the same lock state after the close, an envelope above four
 times a nonzero floor, in lock or from the close after the one at the fast
 point, raises the loss to the close module as a loss of lock does and sets
@@ -1957,10 +1973,12 @@ Known gaps of the plan
 - The class keeps a deferred differential error in context word 112 above
   bit 17, which the engine neither loads nor stores, so a block without a
   differential close that loads one differs from the class there.
-- Ties in the running best and the first tree level, and the loader's
-  running best of a loaded context, equal the model's tree only while a
-  step's metrics lie within 2^15 of each other, which the design review
-  showed for both trellises but no bench forces to the edge.
+- Ties in the running best and the first tree level, the running best's
+  sign test, and the loader's running best of a loaded context, equal the
+  model's tree only while a step's metrics lie within 2^15 of each other,
+  which the design review showed for both trellises but no bench forces to
+  the edge. An assertion compares the sign test with the modulo compare at
+  every state the benches run.
 - The unit takes the pair correlations of a close directly on its chunk port.
   The difference of two snapshots, which the plan puts in the unit, is not
   built.

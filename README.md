@@ -109,11 +109,10 @@ before 262f4bb an earlier form of the correlative engine.
 The whole design with both correlative multi-h engines needs 120.7% of
 the device's logic cells after packing, so it can't be placed, and no clock
 has been met on the whole chip. The multi-h engine is about twice its area
-budget and below its 100 MHz target alone (85.59 to 94.96 MHz on four
-seeds, one of them below the earlier engine's 87.6 MHz), and meets its
-throughput margin. It equals the chain model in every multi-h channel of
-every top-level case, and every compared multi-h packet equals the
-transmitted bits. A noise-free 0.5 Mb/s carrier can still acquire late, so
+budget and below its 100 MHz target alone (95.08 to 98.74 MHz on four
+seeds), and meets its throughput margin. It equals the chain model in every
+multi-h channel of every top-level case, and every compared multi-h packet
+equals the transmitted bits. A noise-free 0.5 Mb/s carrier can still acquire late, so
 can a 1.5 Mb/s carrier with a bit-clock error of 500 to 1,000 ppm, a
 0.5 Mb/s carrier with a large bit-clock error stamps its first flagged
 records up to about 220 ns off, and at 6 dB the acquisition hands over
@@ -159,23 +158,25 @@ list gives every open item with its cause.
    bridge into the network registers (clk125), the receive FIFO's Gray
    decode (rx_clk) and the channelizer's reset copy (dsp_clk). Hold and
    seeds 2 to 4 are not checked, and no bitstream of a release run exists.
-3. **Multi-h engine timing.** Alone the correlative engine reaches 85.59,
-   94.09, 89.99 and 94.96 MHz on seeds 1 to 4 against its 100 MHz target
-   (`make multih-correlative-engine-timing` at 262f4bb, which fails when any
-   seed is below the target), above the engines' 75 MHz. Seed 1 is 2 MHz
-   below the 87.6 MHz of the earlier 16-state engine's worst seed, on the
-   ring's floor follow (11.68 ns, 7.93 ns of it routing), which was also the
-   worst path of seed 3 at 984f737. Decisions of the close module, block
-   control, the ring and the grant are formed a clock ahead or held in
-   registers, each with an assertion against what it stands for, and
-   searches and compares that synthesis mapped to long chains are written
-   as shallow logic, with nothing the engine computes changed
-   (`runs/multih-correlative-engine-08`, `-09`, `-10`). Placement alone moves
-   a seed by up to 15 MHz between commits: the same clock work gave 94.75,
-   97.05, 90.79 and 95.08 MHz at f76947f, before the clean carrier's earlier
-   timing start changed a few compares of the close module. The engine
-   takes 23,490 LUT equivalents alone (14,684 LUT4, 3,297 CCU2C, 553
-   TRELLIS_DPR16X4), 16,675 flip-flops, 40 EBR and 44 multipliers. A seed
+3. **Multi-h engine timing.** Alone the correlative engine reaches 98.74,
+   95.08, 98.62 and 96.15 MHz on seeds 1 to 4 against its 100 MHz target
+   (`make multih-correlative-engine-timing` at 90ee90b, which fails when any
+   seed is below the target), above the engines' 75 MHz and the 87.6 MHz of
+   the earlier 16-state engine's worst seed. The worst paths are the trellis
+   unit's add-compare-select into its decision memory (seed 2, 10.52 ns,
+   8.35 ns of it routing), the close's step request through block control
+   into the unit's waiting requests (seed 4, 10.40 ns), the front end's
+   normalization behind the chunk's base add (seed 3, 10.14 ns) and block
+   control's scalar store word (seed 1, 10.13 ns). Decisions of the close
+   module, block control, the ring, the grant and the trellis unit are
+   formed a clock ahead or held in registers, each with an assertion against
+   what it stands for, searches and compares that synthesis mapped to long
+   chains are written as shallow logic, and the front end's shared products
+   sit in the multipliers' output registers, with nothing the engine
+   computes changed (`runs/multih-correlative-engine-08` to `-11`).
+   Placement alone moves a seed by up to 15 MHz between commits. The engine
+   takes 23,476 LUT equivalents alone (14,654 LUT4, 3,305 CCU2C, 553
+   TRELLIS_DPR16X4), 16,366 flip-flops, 40 EBR and 44 multipliers. A seed
    whose nextpnr stops before routing ends fails instead of reporting the
    placer's estimate.
 4. **Multi-h detector.** Both multi-h engines of the top run the 64-state
