@@ -25,16 +25,16 @@ differential closes follow the class's four model rules (below), so every
 record and context word of its bench cases but one agrees with the class
 (Block control).
 
-The trellis unit needs about 11,300 LUT equivalents (11,319 at 1837ec3),
-almost twice its budget of 6,000 and nearly all of the 12,000 that the whole
+The trellis unit needs about 10,400 LUT equivalents (10,387 at 6303cfc),
+almost twice its budget of 6,000 and most of the 12,000 that the whole
 engine may take, and alone it reached 104.8 to 110.0 MHz against 100 MHz at
 21551e0, before the area changes of 62b9e35 and f4763ce (Size below). It
-computes exactly what the class computes, and its organization is about as small as that
-arithmetic allows at one step every eight clocks, so the engine needs a
-change of the detector's arithmetic before it fits the device (Trellis unit,
-Sizes). With both engines the whole design takes 91,354 LUT equivalents in
-synthesis and 100,924 logic cells after packing (120.7% of the device) at
-262f4bb (``.ci/run``).
+computes exactly what the class computes, and its organization is about as
+small as that arithmetic allows at one step every eight clocks, so the
+engine needs a cheaper detector arithmetic before it fits the device
+(Trellis unit, Sizes). With both engines the whole design takes 89,227 LUT
+equivalents in synthesis and 98,613 logic cells after packing (117.9% of the
+device) at 64311de (``make test``).
 
 Budget
 ------
@@ -259,15 +259,15 @@ G..G+7            differential step: last-close correlations read, two patterns
                   a clock, group g of from-states in reads 2 g and 2 g + 1
 G+k-1 (k 0..7)    correlation chunk k (patterns 2 k and 2 k + 1) read
 G+k               chunk k's store and base words registered in the engine
-G+k+1             base added to chunk k, normalization to 11 bits (main), raw
-                  values held
+G+k+1             base added to chunk k, normalization to 11 bits, raw values
+                  held
 G+k+2             main: 16 products (value times the class's four cosine
-                  sizes); all: scaling product of the high 18 bits, two sums
-                  for the low 6 bits, pattern sizes
+                  sizes); all: scaling products (normalized value times the
+                  reciprocal), pattern sizes
 G+k+3             main: eight projections per pattern into the chunk delay;
-                  all: scaling sum
+                  all: scaled value saturated to 10 bits
 G+10              main: all 128 projections into the projection set at once
-G+k+4             scaled correlations, saturated to 10 bits, and written to the
+G+k+4             scaled correlations registered, and written to the
                   last-close RAM a clock later
 G+k+5             differential: branch operands registered
 G+k+6             differential: 16 branch products on the same 16 multipliers
@@ -587,10 +587,12 @@ model:
   and the survivor's branch and the first step's rule take what the smaller
   add-compare-select saves.
 - The differential correlations scaled by the normalization's power of two
-  instead of the reciprocal. It removes the scaling products, the shift and
-  saturation of a 30-bit product and four multipliers (about 1,400), but the
-  loop gain then steps by up to four with the amplitude, which the model
-  avoided.
+  instead of the reciprocal, estimated at about 1,400 and four multipliers.
+  The loop gain then steps by up to four with the amplitude, and noisy
+  acquisition failed three to ten times as often, so it was not built. The
+  reciprocal now multiplies the 11-bit normalization instead of the raw
+  correlation (Size, Scaling on the normalized correlations), which took
+  about 830 out of the unit and leaves little for this form to save.
 - Normalized correlations of 8 bits instead of 11, with 9-bit projections
   (about 800 in the branches, products and sums).
 
@@ -730,7 +732,7 @@ scaled discriminator (high and low half of the       1            2 per sample
 cross times r^2)
 loop gain terms (error times 2^((c - 1) mod 16))     2            at most 4 per close
 main products or differential branches (built)       16           128 per step
-scaling of the high 18 bits (built)                  4            32 per step
+scaling (normalized value times reciprocal, built)   4            32 per step
 differential held quadratures (built)                2            8 per step
 Total                                                44           budget 44
 ===================================================  ===========  ====================
@@ -1330,6 +1332,30 @@ position multiplexer gave 86.93 and 88.68 MHz on seeds 1 and 4, so whether
 the clear or placement alone lowers seed 4 was not shown
 (``runs/multih-correlative-area-02``).
 
+Scaling on the normalized correlations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The differential correlations used to be the raw 24-bit correlations times
+the reciprocal, shifted down by ``top - 3`` (a 30-bit product, built as an
+18-bit multiply, two low sums and a 30-bit variable shift with a fit mask in
+each of four lanes). The class now multiplies the main trellis's 11-bit
+normalization, which already holds the amplitude's power of two, and
+shifts the 17-bit product down by five (8e6e745). Only the differential
+trellis and the kept last-close correlations read the scaled values, so
+the decisions from lock and the loss rows are unchanged, while acquisition
+outcomes move both ways within the spread of the checks' seeds (model test
+141 of 161 checks against 135, ``doc/verification.rst`` for the top-level
+cases). The pattern sizes take a negative value's ones' complement and add
+its sign as a one (6303cfc, exact). ``make multih-correlative-engine-size``
+gives the unit 10,387 LUT equivalents (7,539 LUT4, 1,198 CCU2C, 113
+TRELLIS_DPR16X4) against 11,393 at 1a1d7f2, with the ring, close module and
+block control unchanged, and the engine alone takes 22,438 against 23,490.
+Alone it reaches 90.05, 90.36, 82.80 and 94.68 MHz on seeds 1 to 4 (85.59,
+94.09, 89.99 and 94.96 at 262f4bb). Seeds 2 and 3 end on block control's
+record word, from the capture slot's register to its LUT RAM's write enable,
+mostly routing, and seed 1 on the normalized value into a shared multiplier,
+which now also feeds the scaling product (``runs/multih-correlative-area-03``).
+
 Reduced-state trellis unit
 --------------------------
 
@@ -1872,8 +1898,10 @@ unchanged. The acquire case runs four clean carriers at 1.0 and 1.5 Mb/s
 from the acquisition state through the hand-over and on in lock for 20
 blocks, so word 112 and the rest of the context cross the change of trellis.
 The acquire-slow case runs clean carriers at 0.5 and 1.0 Mb/s for 40
-blocks. One of its 0.5 Mb/s carriers locks wrongly and restarts after closes
-of poor quality, and the case fails if no restart of that kind happens.
+blocks on samples of their own (seed 516 since 8e6e745, because with the
+class of that commit no burst of the earlier samples locked wrongly). Some of its
+carriers lock wrongly and restart after closes of poor quality, three times
+at 8e6e745, and the case fails if no restart of that kind happens.
 The restart case starts eight clean 1.5 Mb/s carriers in lock at random
 timings and runs them back to back for eight blocks each. Every channel
 locks wrongly and restarts, and the case fails unless at least one
