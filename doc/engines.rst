@@ -904,5 +904,5 @@ engine takes 22,240 to 22,306 LUT equivalents, 16,408 to 16,409 flip-flops,
 multipliers that the device leaves each engine and the requirements' estimate
 of 7,500 LUTs. The trellis unit alone is 10,387 of them. Timed alone
 (``make multih-correlative-engine-timing``, seeds 1 to 4) the engine reaches
-90.05, 90.36, 82.80 and 94.68 MHz at 6303cfc against 100 MHz.
+88.67, 98.63, 98.23 and 95.18 MHz at f02f909 against 100 MHz.
 ``doc/multih_correlative.rst`` (Size) gives the parts and the runs.

@@ -1137,16 +1137,17 @@ clock 1 and forms the product as one sum, forms the ring's leading one of
 the power, 80 times the envelope and the arrival test's lock count compares
 and the grant's fresh request a clock ahead, and lets the trellis unit's
 groups take a new state on the sign of the difference
-(``runs/multih-correlative-engine-11``). At 90ee90b (the RTL of 89d0256)
-the engine takes 14,654 LUT4, 3,305 CCU2C and 553 TRELLIS_DPR16X4 (23,476
-LUT equivalents) and 16,366 flip-flops, and reaches 98.74, 95.08, 98.62 and
-96.15 MHz on seeds 1 to 4. Seed 2 ends on the trellis unit's add-compare-select
-into its decision memory (10.52 ns, 8.35 ns of it routing), seed 4 on the
-close's step request through block control into the unit's waiting
-requests (10.40 ns), seed 3 on the front end's normalization behind the
-chunk's base add (10.14 ns) and seed 1 on block control's scalar store word
-(10.13 ns). Every seed is above the 87.6 MHz of the earlier 16-state engine
-and below the 100 MHz target.
+(``runs/multih-correlative-engine-11``). At 89d0256 the engine took 23,476
+LUT equivalents and reached 98.74, 95.08, 98.62 and 96.15 MHz on seeds 1 to
+4. With the scaling on the normalized correlations merged (f02f909, below)
+it takes 13,983 LUT4, 3,134 CCU2C and 554 TRELLIS_DPR16X4 (22,467 LUT
+equivalents) and 16,093 flip-flops, and reaches 88.67, 98.63, 98.23 and
+95.18 MHz. Seed 1 ends on block control's loader, from the fetch choice
+into the loader state's enable (11.28 ns, 8.95 ns of it routing), seeds 2
+and 3 on block control's capture of the best state and path (10.14 and
+10.18 ns) and seed 4 on the close module's slow-miss memory from the ring's
+clock (10.51 ns). Every seed is above the 87.6 MHz of the earlier 16-state
+engine and below the 100 MHz target.
 
 The deferred differential error (cd74373) adds 64 flip-flops and their
 read and write selection to the close module. Synthesis by part gives the

@@ -108,6 +108,40 @@ Some lines::
    90ee90b seed 3: clk-to-q base_part ... setup 10.14 u_trellis.front.normal[1].DI (3.14 ns logic, 7.00 ns routing)
    90ee90b seed 4: clk-to-q odd ... setup 10.40 u_trellis.requests.fresh_read.DI (2.33 ns logic, 8.07 ns routing)
 
+Merge with the area round
+-------------------------
+
+f02f909 merges main at abd9048, whose area round scales the normalized
+correlations instead of the raw ones and takes the pattern sizes in ones'
+complement (``runs/multih-correlative-area-03``). The front end keeps main's
+step fields with this round's amplitude window. ``make
+multih-correlative-engine-timing`` there gives the following, beside main's
+own engine at 6303cfc (the RTL of abd9048) as that record gives it:
+
+=========  ===========  ===========
+Seed       6303cfc      f02f909
+=========  ===========  ===========
+1          90.05        88.67
+2          90.36        98.63
+3          82.80        98.23
+4          94.68        95.18
+LUT4       13,970       13,983
+CCU2C      3,126        3,134
+LUT eq.    22,438       22,467
+FFs        16,404       16,093
+=========  ===========  ===========
+
+At f02f909 the engine takes 29 LUT equivalents more than main's and 311
+flip-flops fewer. Seed 1 ends on block control's loader, from the fetch
+choice into the loader state's enable, and seeds 2 and 3 on block control's
+capture of the best state and path, none of which this round changed::
+
+   f02f909: FAIL engine seed 1: 88.67 MHz (target 100 MHz), TRELLIS_COMB: 24993/ 83640 29%
+   f02f909 seed 1: clk-to-q fetch_pair[1] ... setup 11.28 loader.CE (2.33 ns logic, 8.95 ns routing)
+   f02f909 seed 2: clk-to-q capture_slot ... setup 10.14 cap_best.LSR (2.27 ns logic, 7.87 ns routing)
+   f02f909 seed 3: clk-to-q cap_best ... setup 10.18 cap_path.M (1.71 ns logic, 8.47 ns routing)
+   f02f909 seed 4: clk-to-q u_ring.clock ... setup 10.51 u_close.slow_miss.WD (3.25 ns logic, 7.26 ns routing)
+
 Benches
 -------
 
@@ -123,6 +157,14 @@ a clock. ``make unit-multih-correlative-engine`` passes at d085c89 and at
 162,140 at b1c920c and 89d0256, and the reduced-state bench 15,620 to
 146,620 at b1c920c, the counts of 1a1d7f2, each with its faults caught.
 The lint targets of the engine, the ring and both trellis units pass.
+
+At f02f909 the engine bench's cases give the counts of main's RTL at
+abd9048 line for line (search 20,373, acquire-slow 270,048, swap 90,062,
+ppm 253,991, arrival 216,547, 216,607, 216,688, 216,658, 379,009 and
+379,030, the other cases as above, throughput 36,468 clocks), and ``make
+unit-multih-correlative-engine`` passes with all 23 fault checks caught.
+The trellis and reduced-state benches give 52,748 to 162,136 and 15,620 to
+146,616 checks a seed, main's counts, with their faults caught.
 
 Not run or not checked
 ----------------------
@@ -141,5 +183,8 @@ clock of latency: the trellis unit's add-compare-select into its decision
 memory, the close's step request through block control into the unit's
 waiting requests, the close module's quality and slow-miss flags, the
 front end's normalization behind the chunk's base add and block control's
-capture and scalar word. Hold timing, the whole chip, the units alone and
-the part sizes (``make multih-correlative-engine-size``) were not run.
+capture and scalar word, and after the merge block control's loader and
+capture. Hold timing, the whole chip, the units alone, the part sizes
+(``make multih-correlative-engine-size``) and the whole design's synthesis
+and pack with this round's RTL were not run (a ``make synth pack`` at
+243f159 was stopped when main's area round came in).

@@ -107,8 +107,8 @@ trellis scaled the raw correlations.
 The whole design with both correlative multi-h engines needs 117.9% of
 the device's logic cells after packing, so it can't be placed, and no clock
 has been met on the whole chip. The multi-h engine is nearly twice its area
-budget and below its 100 MHz target alone (82.80 to 94.68 MHz on four seeds, one of them below
-the earlier engine's 87.6 MHz), and meets its throughput margin. It equals
+budget and below its 100 MHz target alone (88.67 to 98.63 MHz on four
+seeds), and meets its throughput margin. It equals
 the chain model in every multi-h channel of every top-level case, and every
 compared multi-h packet equals the transmitted bits. A noise-free 0.5 Mb/s
 carrier can still acquire late (`multih_clean` misses its allowance since
@@ -161,29 +161,27 @@ list gives every open item with its cause.
    bridge into the network registers (clk125), the receive FIFO's Gray
    decode (rx_clk) and the channelizer's reset copy (dsp_clk). Hold and
    seeds 2 to 4 are not checked, and no bitstream of a release run exists.
-3. **Multi-h engine timing.** Alone the correlative engine reaches 90.05,
-   90.36, 82.80 and 94.68 MHz on seeds 1 to 4 against its 100 MHz target
-   (`make multih-correlative-engine-timing` at 6303cfc, which fails when any
-   seed is below the target), above the engines' 75 MHz. Seed 3 is 2.8 MHz
-   below the worst seed at 262f4bb (85.59 MHz) and 4.8 MHz below the
-   87.6 MHz of the earlier 16-state engine's worst seed, on block control's
-   record word, from the capture slot's register to its LUT RAM's write
-   enable (12.08 ns, 9.08 ns of it routing), a path that the area changes
-   did not touch; seed 2 ends there too, seed 1 on the trellis front's
-   normalized value into a shared multiplier (11.10 ns) and seed 4 on the
-   ring's floor follow (10.56 ns), which ended seed 1 at 262f4bb
-   (`runs/multih-correlative-area-03`). Decisions of the close module, block
-   control, the ring and the grant are formed a clock ahead or held in
-   registers, each with an assertion against what it stands for, and
-   searches and compares that synthesis mapped to long chains are written
-   as shallow logic, with nothing the engine computes changed
-   (`runs/multih-correlative-engine-08`, `-09`, `-10`). Placement alone moves
-   a seed by up to 15 MHz between commits: the same clock work gave 94.75,
-   97.05, 90.79 and 95.08 MHz at f76947f, before the clean carrier's earlier
-   timing start changed a few compares of the close module. The engine
-   takes 22,438 LUT equivalents alone (13,970 LUT4, 3,126 CCU2C, 554
-   TRELLIS_DPR16X4), 16,404 flip-flops, 40 EBR and 44 multipliers, and
-   24,966 logic cells after packing. A seed whose nextpnr stops before
+3. **Multi-h engine timing.** Alone the correlative engine reaches 88.67,
+   98.63, 98.23 and 95.18 MHz on seeds 1 to 4 against its 100 MHz target
+   (`make multih-correlative-engine-timing` at f02f909, which fails when any
+   seed is below the target), above the engines' 75 MHz and the 87.6 MHz of
+   the earlier 16-state engine's worst seed. Seed 1 ends on block control's
+   loader, from the fetch choice into the loader state's enable (11.28 ns,
+   8.95 ns of it routing), seeds 2 and 3 on block control's capture of the
+   best state and path (10.14 and 10.18 ns) and seed 4 on the close
+   module's slow-miss memory from the ring's clock (10.51 ns). Decisions of
+   the close module, block control, the ring, the grant and the trellis
+   unit are formed a clock ahead or held in registers, each with an
+   assertion against what it stands for, searches and compares that
+   synthesis mapped to long chains are written as shallow logic, and the
+   front end's shared products sit in the multipliers' output registers,
+   with nothing the engine computes changed
+   (`runs/multih-correlative-engine-08` to `-11`). Placement alone moves a
+   seed by up to 15 MHz between commits: the same clock work gave 98.74,
+   95.08, 98.62 and 96.15 MHz at 89d0256, before the area round's merge. The
+   engine takes 22,467 LUT equivalents alone (13,983 LUT4, 3,134 CCU2C, 554
+   TRELLIS_DPR16X4), 16,093 flip-flops, 40 EBR and 44 multipliers, and
+   24,993 logic cells after packing. A seed whose nextpnr stops before
    routing ends fails instead of reporting the placer's estimate.
 4. **Multi-h detector.** Both multi-h engines of the top run the 64-state
    correlative detector since 7d222ad. The 16-state detector before it
