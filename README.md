@@ -65,7 +65,11 @@ the top are the correlative engine of `rtl/multih_correlative/`, and the
 chain model runs its class. Rows that concern the multi-h engines or the
 whole design come from `make test` at 64311de, `make tb-cases` at eeae803
 and `make multih-correlative-engine-timing` at 6303cfc, whose multi-h engine
-is that of both; the later commits change documents only. The other rows
+is that of both; the later commits change documents only, apart from the
+SOQPSK engine commits 1a67130 to 55445d2, which form loop values a stage
+early and leave the engine's ports unchanged clock for clock in its bench,
+and after which `make tb-cases` at 6c336c6 gave every case the counts of
+eeae803 (`runs/soqpsk-timing-01`). The other rows
 name their own commit, and those before 7d222ad had the earlier 16-state
 multi-h engine in the top, those before 8e6e745 a class whose differential
 trellis scaled the raw correlations.
@@ -95,7 +99,7 @@ trellis scaled the raw correlations.
 | Receive after `clk125_rst` and `rx_rst` | every frame from 8 ns before the release on is received | `make net-rx-reset`, `doc/clocks.rst` |
 | Pin plan | 99 port bits on 115 balls, every bank's VCCIO consistent, accepted and routed by nextpnr | `scripts/check_pins.py`, `runs/wholechip-06` |
 | Routing without the multi-h engines | router2 converges in 60 iterations (it grew again before the congestion fixes), all 20 clock-pair crossings within their bounds | `runs/wholechip-05`, `runs/wholechip-06` |
-| Units alone, a third above their clock | front end 156.8 MHz (133), channelizer 146.7 MHz (133), SOQPSK engine 103.5 MHz (100) at e5071cb (known issue 12), scheduler 101.7 MHz (100) at 792d71e, context port eng_clk 136.0 MHz (100), worst of four seeds | unit pages |
+| Units alone, a third above their clock | front end 156.8 MHz (133), channelizer 146.7 MHz (133), SOQPSK engine 116.1 MHz (100) at 55445d2 (`runs/soqpsk-timing-01`), scheduler 101.7 MHz (100) at 792d71e, context port eng_clk 136.0 MHz (100), worst of four seeds | unit pages |
 | Four-state run | `stamps` to 1.37 ms in Icarus on the flattened RTL: no unknown control output after its own reset and no unknown SRAM word, 1,089 context words stored, 10 PCM packets of all four channels and a time packet after `dsp_rst`, the run without traffic caught; the forced `adc_pdwn` run not finished (known issue 13) | `make tb-icarus` at 708f3bd, `runs/four-state-03` for the method |
 | Planted faults | 5 of 5 caught | `tests/planted_faults.tsv`, `make mutants` |
 | RTL line coverage over the top-level cases | 97.2% (bar 90%, 6,006 of 6,180 lines), every unit above 90% (correlative multi-h engine 96.7%, SOQPSK engine 92.6%) | `make tb-coverage` at dd73b33 (RTL of 29ea16c), `doc/verification.rst` |
@@ -472,14 +476,11 @@ list gives every open item with its cause.
     164 MHz against its 167 MHz target, the network core 131.6 MHz and the
     packetizer 159.3 MHz against 165 MHz; the packetizer's limit is the
     channel table's EBR clock-to-output, because yosys maps DP16KD without its
-    output register. The SOQPSK engine meets its 100 MHz alone on eight
-    seeds, but its worst seed of four fell from 107.5 MHz at e849ca6 to
-    102.77 MHz at 1a1d7f2 and is 103.54 MHz at e5071cb. Its worst path in
-    most seeds is the stage-3 frequency step, which no change since e849ca6
-    touched. Equivalent forms of the flush age of e6f2f94 moved the mean of
-    eight seeds between 105.5 and 109.9 MHz (110.0 at 1a1d7f2) through
-    placement alone, and one of them left two seeds below 100 MHz
-    (`runs/soqpsk-flush-age-01`).
+    output register. The SOQPSK engine's worst seed of four, which had
+    fallen from 107.5 MHz at e849ca6 to 103.54 MHz at e5071cb, reaches
+    116.05 MHz at 55445d2 (mean of eight seeds 121.0 MHz), since the values
+    its loop paths decoded are formed a stage early
+    (`runs/soqpsk-timing-01`).
 13. **Netlist smoke test and coverage.** The netlist smoke case last ran at
     8b398d3, so it has not run with the correlative multi-h engines. The four-state run passed at 708f3bd, but its
     forced `adc_pdwn` run had not ended after 45 minutes and was stopped. At
