@@ -184,7 +184,16 @@ memory, the close's step request through block control into the unit's
 waiting requests, the close module's quality and slow-miss flags, the
 front end's normalization behind the chunk's base add and block control's
 capture and scalar word, and after the merge block control's loader and
-capture. Hold timing, the whole chip, the units alone, the part sizes
-(``make multih-correlative-engine-size``) and the whole design's synthesis
-and pack with this round's RTL were not run (a ``make synth pack`` at
-243f159 was stopped when main's area round came in).
+capture. Hold timing, the whole chip's place and route, the units alone
+and the part sizes (``make multih-correlative-engine-size``) were not run.
+
+Whole design
+------------
+
+``make synth pack`` at 9cf1e98 (f02f909 with main's SOQPSK-TG timing work,
+which leaves the multi-h engine as it is) counts 89,438 LUT equivalents
+(106.9%) in synthesis, with the engines at 22,356 and 22,288, and needs
+98,846 logic cells (118.2%) after packing, against 89,227, 22,306, 22,240
+and 98,613 (117.9%) at main's 64311de. The round costs each engine about 50
+LUT equivalents in the whole design (29 alone) and the design 233 logic
+cells; ``synth-fit`` and ``pack-fit`` stay known misses.

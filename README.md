@@ -108,7 +108,7 @@ trellis scaled the raw correlations.
 
 ### Open
 
-The whole design with both correlative multi-h engines needs 117.9% of
+The whole design with both correlative multi-h engines needs 118.2% of
 the device's logic cells after packing, so it can't be placed, and no clock
 has been met on the whole chip. The multi-h engine is nearly twice its area
 budget and below its 100 MHz target alone (88.67 to 98.63 MHz on four
@@ -151,8 +151,12 @@ list gives every open item with its cause.
    control's store choice, all exact arithmetic of the class or choices the
    data flow needs. Neither the fit nor the 106.0% that the earlier 16-state
    engine (about 18,000 each) left after three attempts is reached, and the
-   fit waits on a cheaper detector arithmetic. EBR (197 of 208) are nearly
-   full too.
+   fit waits on a cheaper detector arithmetic. With the engine's clock work
+   merged (`make synth pack` at 9cf1e98) the design needs 98,846 logic
+   cells (118.2%) and synthesis counts 89,438 LUT equivalents (106.9%), the
+   engines 22,356 and 22,288, about 50 each above 64311de for the registers
+   and compares formed ahead (`runs/multih-correlative-engine-11`). EBR (197
+   of 208) are nearly full too.
 2. **Whole-chip timing.** No clock but reg_clk has been met on a routed whole
    chip, and the release flow with all five engines has run on no seed
    (`runs/wholechip-04`). Routed without the multi-h engines
