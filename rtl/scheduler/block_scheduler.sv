@@ -333,9 +333,9 @@ module block_scheduler
   // waits in a shadow bank behind a running one only when every slot is busy.
   // The choice for each waveform is made two clocks ahead.
   logic       wave_b, enable_b;
-  logic [READ_PORTS-1:0][SLOTS-1:0] slot_idle, recent_set;
+  logic [READ_PORTS-1:0][SLOTS-1:0] slot_idle;
   logic [READ_PORTS-1:0][SLOTS-1:0] slot_open, reserved;
-  logic [READ_PORTS-1:0][SLOTS-1:0][4:0] recent_chan;
+  logic [READ_PORTS-1:0][SLOTS-1:0][NUM_CHANNELS-1:0] recent_chan;
   logic [READ_PORTS-1:0][SLOTS-1:0] idle_q;
   logic [5:0] weight [READ_PORTS];
   logic [1:0][2:0] choice_engine;
@@ -351,7 +351,7 @@ module block_scheduler
   always_ff @(posedge eng_clk) begin
     for (int e = 0; e < READ_PORTS; e++)
       for (int s = 0; s < SLOTS; s++)
-        idle_q[e][s] <= !recent_set[e][s] || !busy[recent_chan[e][s]];
+        idle_q[e][s] <= (recent_chan[e][s] & busy) == '0;
   end
 
   // Weights and slot snapshot in one clock, the choice in the next
@@ -514,13 +514,14 @@ module block_scheduler
     if (flag_dispatch) last_settings_table[flag_chan] <= {flag_desc.rate, flag_desc.loop};
   end
 
-  // Last channel sent to each slot
+  // Last channel sent to each slot, one-hot and zero before the first. The
+  // idle test is then an AND-OR with busy instead of a 32-way multiplexer
+  // for every slot.
   always_ff @(posedge eng_clk) begin
     if (eng_rst) begin
-      recent_set <= '0;
+      recent_chan <= '0;
     end else if (flag_dispatch) begin
-      recent_set[flag_engine][flag_slot]  <= 1'b1;
-      recent_chan[flag_engine][flag_slot] <= flag_chan;
+      recent_chan[flag_engine][flag_slot] <= NUM_CHANNELS'(1) << flag_chan;
     end
   end
 
