@@ -228,7 +228,7 @@ module block_scheduler
 
   // Stage A to B: cut by a stop, age and action
   logic [11:0]  end_a;
-  logic [11:0]  age_a;
+  logic [11:0]  age_a, age_full_a, age_stop_a;
   logic         truncated_a, empty_a;
   action_t      action_a;
 
@@ -244,12 +244,16 @@ module block_scheduler
     empty_a     = stopped_view_a && (span_to_stop_a == 12'd0 || span_to_stop_a[11]);
     truncated_a = stopped_view_a && !empty_a && span_to_stop_a <= {3'd0, length_full_a};
     end_a       = truncated_a ? stop_count : end_full_a;
-    age_a       = frame_count - end_a;
+    // Both ages are formed beside the stop compare, which then only chooses,
+    // so the compare and a subtraction are not in series
+    age_full_a  = frame_count - end_full_a;
+    age_stop_a  = frame_count - stop_count;
+    age_a       = truncated_a ? age_stop_a : age_full_a;
 
     if (live_a || previous_a) begin
       if (empty_a)                              action_a = previous_a ? REINIT : WAIT;
       else if (age_a[11])                       action_a = WAIT;
-      else if (!truncated_a && age_a == 12'd0)  action_a = WAIT;
+      else if (!truncated_a && age_full_a == 12'd0) action_a = WAIT;
       else                                      action_a = READY;
     end else begin
       // Also at a stop, so that a channel the first scan pass had not yet
@@ -288,7 +292,7 @@ module block_scheduler
     chan_b       <= chan_a;
     state_b      <= state_a;
     end_b        <= end_a;
-    length_b     <= 9'(end_a - state_a.start);
+    length_b     <= truncated_a ? 9'(stop_count - state_a.start) : length_full_a;
     gap_b        <= truncated_a;
     late_b       <= !age_a[11] && age_a[10:8] != 3'd0;
     drop_b       <= !age_a[11] && age_a[10:9] != 2'd0;
