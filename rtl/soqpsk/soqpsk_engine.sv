@@ -292,11 +292,56 @@ module soqpsk_engine
   logic               s2_event, s2_negative;
   logic signed [12:0] s2_timing_error;
 
-  function automatic logic signed [11:0] saturate12(input logic signed [34:0] v);
+  // Shifts saturated to 12 bits. Each shift goes largest step first, so a
+  // step is only as wide as the bits that still reach the result, and the
+  // fit is tested on the unshifted value against a mask of the shift.
+  function automatic logic signed [11:0] rail_saturate(input logic signed [23:0] v, input logic [3:0] shift);
+    logic signed [23:0] w;
+    logic [11:0]        over;
+    w = v;
+    for (int k = 3; k >= 0; k--) if (shift[k]) w = w >>> (1 << k);
+    for (int j = 0; j < 12; j++) over[j] = (v[11 + j] != v[23]) && (j >= int'(shift));
+    if (over == '0) return w[11:0];
+    else if (v[23]) return -12'sd2048;
+    else            return 12'sd2047;
+  endfunction
+
+  function automatic logic signed [11:0] error_saturate(input logic signed [34:0] v, input logic [3:0] power_shift);
+    logic signed [34:0] w;
+    logic [20:0]        over;
+    w = v >>> 2;
+    for (int k = 3; k >= 0; k--) if (power_shift[k]) w = w >>> (2 << k);
+    for (int j = 0; j < 21; j++) over[j] = (v[13 + j] != v[34]) && (j >= 2 * int'(power_shift));
+    if (over == '0) return w[11:0];
+    else if (v[34]) return -12'sd2048;
+    else            return 12'sd2047;
+  endfunction
+
+`ifndef SYNTHESIS
+  // Both against the plain shift and saturation, for every shift and a value
+  // with its highest bit unlike the sign at each place
+  function automatic logic signed [11:0] plain_saturate(input logic signed [34:0] v);
     if ((&v[34:11]) || !(|v[34:11])) return v[11:0];
     else if (v[34])                  return -12'sd2048;
     else                             return 12'sd2047;
   endfunction
+
+  initial begin
+    for (int shift = 0; shift < 16; shift++)
+      for (int top = 0; top < 35; top++)
+        for (int trial = 0; trial < 8; trial++) begin
+          logic signed [34:0] v;
+          v = 35'({$urandom, $urandom});
+          for (int b = top + 1; b < 35; b++) v[b] = trial[0];
+          v[top] = !trial[0];
+          if (top < 24)
+            assert (rail_saturate(v[23:0], 4'(shift)) == plain_saturate(35'($signed(v[23:0]) >>> shift)))
+              else $error("rail saturation of %h by %0d differs", v[23:0], shift);
+          assert (error_saturate(v, 4'(shift)) == plain_saturate((v >>> 2) >>> (2 * shift)))
+            else $error("error saturation of %h by %0d differs", v, shift);
+        end
+  end
+`endif
 
   // The outer taps share one EBR on its two ports, which leaves an EBR for the
   // record memory. Both take ram_style, or yosys maps them to logic.
@@ -322,8 +367,8 @@ module soqpsk_engine
     // Rail rotation and normalization
     wi = p1.st.parity ? p1.st.acc[1] : p1.st.acc[0];
     wq = p1.st.parity ? p1.st.acc[0] : p1.st.acc[1];
-    s2_y <= saturate12(35'(wi >>> p1.st.shift));
-    s2_x <= saturate12(35'(wq >>> p1.st.shift));
+    s2_y <= rail_saturate(wi, p1.st.shift);
+    s2_x <= rail_saturate(wq, p1.st.shift);
     level = 10'(p1.st.amplitude >> p1.st.shift);
     s2_level <= level;
     s2_present <= |p1.st.amplitude[23:8];
@@ -393,7 +438,7 @@ module soqpsk_engine
     s3_locked <= s2_present && $signed(p2.st.lock_level) > $signed(lock_bar);
     s3_flag   <= s2_present && $signed(p2.st.lock_mean) > $signed(flag_bar);
     s3_abs_wi <= s2_abs_wi;
-    s3_frequency_error <= saturate12(($signed(p2.st.discriminator) >>> 2) >>> {s2_power_shift, 1'b0});
+    s3_frequency_error <= error_saturate(p2.st.discriminator, s2_power_shift);
     s3_sign0 <= s2_sign0;
 
     // Loop terms of an event. Without one the gain code is zero, so the term
