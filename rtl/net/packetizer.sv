@@ -307,11 +307,17 @@ module packetizer
   end
 
   // Next record word, read and counted in one clock and masked in the next
+  // The mask keeps the top fetch_count bits, a shift of ones instead of 32
+  // compares with constants, which yosys would build as carry chains
+  logic [31:0] fetch_mask;
+
+  assign fetch_mask = ~(32'hFFFF_FFFF >> fetch_count);
+
   always_ff @(posedge clk125) begin
-    fetch_count   <= bits_left >= 11'd32 ? 6'd32 : 6'(bits_left);
+    fetch_count   <= |bits_left[10:5] ? 6'd32 : 6'(bits_left);
     fetch_raw     <= bit_words[read_pointer[4:0]];
     fetched_valid <= fetch_count;
-    for (int b = 0; b < 32; b++) fetched_word[b] <= fetch_raw[b] && 6'(31 - b) < fetch_count;
+    fetched_word  <= fetch_raw & fetch_mask;
   end
 
   // The word is also shifted into place a clock ahead, so it may be used when
