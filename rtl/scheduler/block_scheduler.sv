@@ -321,13 +321,19 @@ module block_scheduler
     wave_use_b <= live[chan_a] && !flush_sent[chan_a] ? wave_active[chan_a] : control_a[1];
   end
 
-  // Per-channel counts, read from stage A into stage B. The channel's last
-  // write-back was 32 clocks ago, so the tables already hold it.
+  // Per-channel counts, read from stage R and registered again into stage B,
+  // so the table EBR do not drive the count increments. The channel's last
+  // write-back was 29 clocks before the read, so the tables already hold it.
+  // The set bit is sampled in stage A as before. A channel can pass the scan
+  // twice in a row only after eng_rst, while its set bit is still clear.
   logic [31:0] last_rate_b, last_loop_b;
+  logic [31:0] dispatched_a, late_count_a;
 
   always_ff @(posedge eng_clk) begin
-    dispatched_b <= counters_set[chan_a] ? dispatched_table[chan_a] : 32'd0;
-    late_count_b <= counters_set[chan_a] ? late_table[chan_a] : 32'd0;
+    dispatched_a <= dispatched_table[chan_r];
+    late_count_a <= late_table[chan_r];
+    dispatched_b <= counters_set[chan_a] ? dispatched_a : 32'd0;
+    late_count_b <= counters_set[chan_a] ? late_count_a : 32'd0;
     {last_rate_b, last_loop_b} <= last_settings_table[chan_a];
   end
 
@@ -611,13 +617,23 @@ module block_scheduler
     end
   end
 
+  // Bit k set for k > last. A shift of ones, because yosys builds each
+  // compare with a constant as its own carry chain.
+  function automatic logic [ENTRIES-1:0] above_mask(input logic [4:0] last);
+    logic [31:0] ones;
+    ones = 32'hFFFF_FFFE << last;
+    return ones[ENTRIES-1:0];
+  endfunction
+
   function automatic logic [5:0] pick_after(input logic [ENTRIES-1:0] mask, input logic [4:0] last);
-    logic [5:0] upper, lowest;
+    logic [5:0]         upper, lowest;
+    logic [ENTRIES-1:0] above;
     upper  = '0;
     lowest = '0;
+    above  = above_mask(last);
     for (int k = ENTRIES - 1; k >= 0; k--) begin
       if (mask[k]) lowest = {1'b1, 5'(k)};
-      if (mask[k] && 5'(k) > last) upper = {1'b1, 5'(k)};
+      if (mask[k] && above[k]) upper = {1'b1, 5'(k)};
     end
     return upper[5] ? upper : lowest;
   endfunction
@@ -709,7 +725,7 @@ module block_scheduler
       if (grant_now[p]) begin
         grant_entry[p] <= pick_entry[p];
         port_target[p] <= pick_entry[p][4:2];
-        for (int k = 0; k < ENTRIES; k++) above_q[p][k] <= 5'(k) > pick_entry[p];
+        above_q[p] <= above_mask(pick_entry[p]);
       end
     end
   end
