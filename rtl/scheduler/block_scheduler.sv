@@ -147,12 +147,36 @@ module block_scheduler
   logic        rb_write_settings;
 
   // Scanner
-  logic [4:0] scan_chan;
+  // The scanned channel also travels one-hot (scan_hot and its stage copies),
+  // so the per-channel flags are read by an AND-OR and written without a
+  // decoder. eng_rst lasts far longer than the four stages, so every copy
+  // equals 1 << its channel number once the reset has passed through.
+  logic [4:0]              scan_chan;
+  logic [NUM_CHANNELS-1:0] scan_hot, hot_r, hot_a, hot_b, flag_hot;
 
   always_ff @(posedge eng_clk) begin
-    if (eng_rst) scan_chan <= '0;
-    else         scan_chan <= scan_chan + 5'd1;
+    if (eng_rst) begin
+      scan_chan <= '0;
+      scan_hot  <= NUM_CHANNELS'(1);
+    end else begin
+      scan_chan <= scan_chan + 5'd1;
+      scan_hot  <= {scan_hot[NUM_CHANNELS-2:0], scan_hot[NUM_CHANNELS-1]};
+    end
+    hot_r    <= scan_hot;
+    hot_a    <= hot_r;
+    hot_b    <= hot_a;
+    flag_hot <= hot_b;
   end
+
+  function automatic logic pick(input logic [NUM_CHANNELS-1:0] flags, input logic [NUM_CHANNELS-1:0] hot);
+    return (flags & hot) != '0;
+  endfunction
+
+  function automatic logic [NUM_CHANNELS-1:0] column(input logic [NUM_CHANNELS-1:0][2:0] flags, input int k);
+    logic [NUM_CHANNELS-1:0] c;
+    for (int n = 0; n < NUM_CHANNELS; n++) c[n] = flags[n][k];
+    return c;
+  endfunction
 
   // Stage R: table reads of the scanned channel
   logic [4:0]   chan_r;
@@ -165,13 +189,13 @@ module block_scheduler
 
   always_ff @(posedge eng_clk) begin
     chan_r       <= scan_chan;
-    copy_late_r  <= copy_late_pending[scan_chan];
+    copy_late_r  <= pick(copy_late_pending, scan_hot);
     state_r      <= block_state[scan_chan];
-    set_r        <= state_set[scan_chan];
-    control_r    <= settings_set[scan_chan][0] ? control_table[scan_chan] : 2'd0;
-    rate_r       <= settings_set[scan_chan][1] ? rate_table[scan_chan] : 32'd0;
-    loop_r       <= settings_set[scan_chan][2] ? loop_table[scan_chan] : 32'd0;
-    dirty_r      <= dirty[scan_chan];
+    set_r        <= pick(state_set, scan_hot);
+    control_r    <= pick(column(settings_set, 0), scan_hot) ? control_table[scan_chan] : 2'd0;
+    rate_r       <= pick(column(settings_set, 1), scan_hot) ? rate_table[scan_chan] : 32'd0;
+    loop_r       <= pick(column(settings_set, 2), scan_hot) ? loop_table[scan_chan] : 32'd0;
+    for (int k = 0; k < 3; k++) dirty_r[k] <= pick(column(dirty, k), scan_hot);
     raced_r      <= rb_write_settings && rb_chan == scan_chan;
   end
 
@@ -311,14 +335,14 @@ module block_scheduler
     owed_b       <= stopped_view_a && !empty_a;
     // A flag can change between here and stage B only by an acknowledgment,
     // which finds the channel busy, or by ctx_cancel, which holds dispatch
-    busy_b        <= busy[chan_a];
-    ctx_valid_b   <= ctx_valid[chan_a];
-    wave_active_b <= wave_active[chan_a];
+    busy_b        <= pick(busy, hot_a);
+    ctx_valid_b   <= pick(ctx_valid, hot_a);
+    wave_active_b <= pick(wave_active, hot_a);
 
     // Waveform change of a channel whose last block ran: the next block still
     // goes to the old waveform and carries flush, the one after it switches
-    flush_b    <= live[chan_a] && control_a[1] != wave_active[chan_a] && !flush_sent[chan_a];
-    wave_use_b <= live[chan_a] && !flush_sent[chan_a] ? wave_active[chan_a] : control_a[1];
+    flush_b    <= pick(live, hot_a) && control_a[1] != pick(wave_active, hot_a) && !pick(flush_sent, hot_a);
+    wave_use_b <= pick(live, hot_a) && !pick(flush_sent, hot_a) ? pick(wave_active, hot_a) : control_a[1];
   end
 
   // Per-channel counts, read from stage R and registered again into stage B,
@@ -332,8 +356,8 @@ module block_scheduler
   always_ff @(posedge eng_clk) begin
     dispatched_a <= dispatched_table[chan_r];
     late_count_a <= late_table[chan_r];
-    dispatched_b <= counters_set[chan_a] ? dispatched_a : 32'd0;
-    late_count_b <= counters_set[chan_a] ? late_count_a : 32'd0;
+    dispatched_b <= pick(counters_set, hot_a) ? dispatched_a : 32'd0;
+    late_count_b <= pick(counters_set, hot_a) ? late_count_a : 32'd0;
     {last_rate_b, last_loop_b} <= last_settings_table[chan_a];
   end
 
@@ -531,7 +555,7 @@ module block_scheduler
     if (eng_rst) begin
       recent_chan <= '0;
     end else if (flag_dispatch) begin
-      recent_chan[flag_engine][flag_slot] <= NUM_CHANNELS'(1) << flag_chan;
+      recent_chan[flag_engine][flag_slot] <= flag_hot;
     end
   end
 
@@ -866,7 +890,7 @@ module block_scheduler
       for (int p = 0; p < COPY_PORTS; p++)
         if (grant_valid[p]) entry_wait[grant_entry[p]] <= 1'b0;
 
-      if (copy_late_clear) copy_late_pending[write_chan] <= 1'b0;
+      if (copy_late_clear) copy_late_pending <= copy_late_pending & ~flag_hot;
       for (int p = 0; p < COPY_PORTS; p++)
         if (done_q[p]) begin
           entry_ready[done_entry_q[p]] <= 1'b1;
@@ -930,22 +954,26 @@ module block_scheduler
       if (st_ack_valid && !busy[st_ack_chan]) unexpected_acks <= unexpected_acks + 32'd1;
 
       // Block handling of the channel in stage B
-      if (state_write) state_set[write_chan] <= 1'b1;
-      if (count_write) counters_set[write_chan] <= 1'b1;
-      if (flag_break) begin
-        ctx_valid[flag_chan]  <= 1'b0;
-        live[flag_chan]       <= 1'b0;
-        flush_sent[flag_chan] <= 1'b0;
-        if (flag_busy) break_on_ack[flag_chan] <= 1'b1;
-      end
-      if (flag_dispatch) begin
-        busy[flag_chan]         <= 1'b1;
-        store_seen[flag_chan]   <= 1'b0;
-        break_on_ack[flag_chan] <= 1'b0;
-        wave_active[flag_chan]  <= flag_wave;
-        live[flag_chan]         <= 1'b1;
-        flush_sent[flag_chan]   <= flag_flush;
-        if (flag_wave_change) ctx_valid[flag_chan] <= 1'b0;
+      // write_chan and flag_chan are both chan_b a clock later, so flag_hot
+      // serves both
+      for (int c = 0; c < NUM_CHANNELS; c++) if (flag_hot[c]) begin
+        if (state_write) state_set[c] <= 1'b1;
+        if (count_write) counters_set[c] <= 1'b1;
+        if (flag_break) begin
+          ctx_valid[c]  <= 1'b0;
+          live[c]       <= 1'b0;
+          flush_sent[c] <= 1'b0;
+          if (flag_busy) break_on_ack[c] <= 1'b1;
+        end
+        if (flag_dispatch) begin
+          busy[c]         <= 1'b1;
+          store_seen[c]   <= 1'b0;
+          break_on_ack[c] <= 1'b0;
+          wave_active[c]  <= flag_wave;
+          live[c]         <= 1'b1;
+          flush_sent[c]   <= flag_flush;
+          if (flag_wave_change) ctx_valid[c] <= 1'b0;
+        end
       end
 
       // The context path was reset: a store already begun (offered in this
@@ -1074,7 +1102,7 @@ module block_scheduler
       // A write while the channel was in the pipeline, up to stage B, is
       // logged again at the channel's next block
       for (int c = 0; c < NUM_CHANNELS; c++)
-        if (flag_clear_dirty && flag_chan == 5'(c)) dirty[c] <= dirty[c] & ~flag_dirty;
+        if (flag_clear_dirty && flag_hot[c]) dirty[c] <= dirty[c] & ~flag_dirty;
       if (rb_write_settings) begin
         settings_set[rb_chan][rb_reg[1:0]] <= 1'b1;
         dirty[rb_chan][rb_reg[1:0]]        <= 1'b1;
