@@ -65,7 +65,7 @@ plant ports_share_a_cache tests/cases/sched_copy_load.txt \
   's/if (q != p \&\& port_taken\[q\]/if (1'"'"'b0 \&\& port_taken[q]/' \
   || failures=$((failures+1))
 plant waveform_switch_without_flush tests/cases/sched_waveform_change.txt \
-  's/flush_b    <= live\[chan_a\] \&\& control_a\[1\] != wave_active\[chan_a\] \&\& !flush_sent\[chan_a\];/flush_b <= 1'"'"'b0;/; s/wave_use_b <= live\[chan_a\] \&\& !flush_sent\[chan_a\] ? wave_active\[chan_a\] : control_a\[1\];/wave_use_b <= control_a[1];/' \
+  's/flush_b    <= pick(live, hot_a) \&\& control_a\[1\] != pick(wave_active, hot_a) \&\& !pick(flush_sent, hot_a);/flush_b <= 1'"'"'b0;/; s/wave_use_b <= pick(live, hot_a) \&\& !pick(flush_sent, hot_a) ? pick(wave_active, hot_a) : control_a\[1\];/wave_use_b <= control_a[1];/' \
   || failures=$((failures+1))
 plant reader_ignores_dsp_rst tests/cases/sched_dsp_reset_wrap.txt \
   's/if (dsp_rst_sync || (index != frame_count/if ((index != frame_count/' rtl/buffers/frame_reader.sv \
