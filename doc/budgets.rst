@@ -125,24 +125,24 @@ Resources
 ---------
 
 The figures below are for the whole design with both correlative multi-h
-engines built. They come from ``make synth pack`` in ``.ci/run`` at commit
-262f4bb (``flow/synth.sh`` with no parameter override, then ``nextpnr-ecp5
---pack-only``). ``scripts/unit_area.py``
-gives the units. LUT equivalents count a carry cell as two LUTs and a 16x4 RAM
-as four.
+engines built. They come from ``make synth pack`` at commit f763c72, after the
+second area pass over the scheduler, the SOQPSK engines and the packetizer
+(``runs/unit-area-02``), with ``flow/synth.sh`` and no parameter override,
+then ``nextpnr-ecp5 --pack-only``. ``scripts/unit_area.py`` gives the units.
+LUT equivalents count a carry cell as two LUTs and a 16x4 RAM as four.
 
 ==================================  ========  ================  ===  ===  ================
 Unit                                Estimate  LUT eq.           EBR  MUL  Flip-flops
 ==================================  ========  ================  ===  ===  ================
-Capture, mixer, halfband            2,200     4,923             1    0    5,392
-Channelizer, equalizer, power       7,500     5,838             20   32   5,064
-Buffers and scheduler               3,000     6,426             68   0    3,722
-SOQPSK engine (each of 3)           5,000     5,977 to 6,005    5    12   5,666 to 5,714
-Multi-h engine (each of 2)          7,500     23,289 to 23,350  40   44   16,679 to 16,680
-Context port and SRAM controller    1,800     1,434             2    0    1,611
-Packetizer, network, MAC            4,500     5,864             10   0    4,023
-Register bus, core, resets, RTC     2,500     2,245             1    0    2,130
-Total                               51,500    91,354            197  156  72,353
+Capture, mixer, halfband            2,200     4,925             1    0    5,392
+Channelizer, equalizer, power       7,500     5,823             20   32   5,064
+Buffers and scheduler               3,000     6,105             68   0    4,466
+SOQPSK engine (each of 3)           5,000     5,896 to 5,941    5    12   5,666 to 5,714
+Multi-h engine (each of 2)          7,500     23,287 to 23,364  40   44   16,679 to 16,682
+Context port and SRAM controller    1,800     1,438             2    0    1,612
+Packetizer, network, MAC            4,500     5,769             10   0    4,023
+Register bus, core, resets, RTC     2,500     2,223             1    0    2,124
+Total                               51,500    90,712            197  156  73,100
 ==================================  ========  ================  ===  ===  ================
 
 The channelizer row carries the estimates of the channelizer (5,500) and of
@@ -150,29 +150,31 @@ the power accumulators (2,000), because the accumulators are part of
 ``u_channelizer``. The last row holds ``u_regbus``, ``u_reg_core``,
 ``u_reset``, the RTC crossing and every reset copy of the top.
 
-Synthesis counts 109.2% of the device's LUTs in LUT equivalents, and
+Synthesis counts 108.5% of the device's LUTs in LUT equivalents, and
 placement works on the logic cells that nextpnr forms when it packs the
 netlist. ``scripts/pack_fit.py`` reads them from the pack log:
 
 ==============  =======  =========  ======
 Resource        Used     Available  Share
 ==============  =======  =========  ======
-TRELLIS_COMB    100,924  83,640     120.7%
-TRELLIS_FF      72,221   83,640     86.3%
+TRELLIS_COMB    100,158  83,640     119.7%
+TRELLIS_FF      72,968   83,640     87.2%
 TRELLIS_RAMW    1,540    10,455     14.7%
 DP16KD          197      208        94.7%
 MULT18X18D      156      156        100.0%
 TRELLIS_IO      99       365        27.1%
 ==============  =======  =========  ======
 
-The design does not fit. Packing turns the 91,354 LUT equivalents into
-100,924 logic cells, 10.5% more, and that is 17,284 cells over the 83,640 of
-the device. The two multi-h engines take 46,639 LUT equivalents against
+The design does not fit. Packing turns the 90,712 LUT equivalents into
+100,158 logic cells, 10.4% more, and that is 16,518 cells over the 83,640 of
+the device. The two multi-h engines take 46,651 LUT equivalents against
 their estimate of 15,000 and against the 24,000 that the device leaves them
 (``doc/multih_correlative.rst``, Budget). Without them the design takes
-44,715 LUT equivalents. The buffers and scheduler count 6,426 here against
-5,678 at a0ca499 with the same RTL of that unit. The whole design is
-flattened before mapping, and why the unit's share moved was not looked
-into. The multipliers fill the device exactly and the EBR
-leave 11 spare. Both fits are listed known misses (``synth-fit`` and
+44,061 LUT equivalents. Before the second area pass the same run gave
+91,354 LUT equivalents and 100,924 logic cells at 262f4bb, and 91,472 and
+101,098 at 0c29b60 with the SOQPSK flush age. A unit's share moves by
+several hundred between runs with the same RTL (the buffers and scheduler
+6,426 at 262f4bb against 5,678 at a0ca499), because the whole design is
+flattened before mapping, so only the totals compare closely. The
+multipliers fill the device exactly and the EBR leave 11 spare. Both fits are listed known misses (``synth-fit`` and
 ``pack-fit``), and nothing is cut or padded to meet the estimates.

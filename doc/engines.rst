@@ -570,6 +570,13 @@ through the gain code, the lock gate and the frequency adder, which none of
 the changes since e849ca6 touched. Two other forms of the same age moved the
 mean of eight seeds down by up to 4.5 MHz (``runs/soqpsk-flush-age-01``).
 
+Since 2ce9dfd the rail samples and the frequency error test their fit to 12
+bits on the unshifted value under a mask of the shift, so their shifters
+form only the 12 result bits (``runs/unit-area-02``). With e5071cb merged
+(cf69b52) synthesis gives 5,936 LUT equivalents (4,068 LUT4, 822 CCU2C) and
+5,741 flip-flops, and seeds 1 to 4 reach 110.78, 112.71, 109.99 and 109.51
+MHz.
+
 The engine takes 5,999 LUT equivalents at e849ca6, 20% over the estimate. The band of
 the normalization shift added 96 of them and 36 flip-flops to 0f0434e.
 Counting each LUT toward the first flip-flop it feeds in the netlist of

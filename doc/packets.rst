@@ -868,6 +868,13 @@ equivalents), and the session's source address and port bring
 ``reg_protocol`` to 511 flip-flops, 409 LUT4 and 24 carry cells (457 LUT
 equivalents), from ``synth_ecp5 -nowidelut`` of each unit alone.
 
+The packetizer's record word mask is a shift of ones by the word's bit
+count since 1f3cb31, in place of 32 compares with constants that yosys built
+as carry chains. ``net_top`` alone went from 5,895 to 5,739 LUT equivalents
+(717 to 634 carry cells, ``runs/unit-area-02``), and the packetizer alone
+reaches 162.58, 160.69, 164.07 and 160.75 MHz on seeds 1 to 4 against 165 MHz,
+still limited by the channel table's EBR clock-to-output.
+
 Over four seeds the testbench reaches 98% of Verilator's line points in
 ``rtl/net`` and the common cells it uses (1,107 of 1,124 at 004907f, ``make
 net-coverage``). The lines missed are the unreachable default branches of six

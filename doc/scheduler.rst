@@ -1036,9 +1036,18 @@ The unit is kept small in these ways:
 * The scheduler's rate, loop, dispatched, late and last-settings tables and
   the descriptor table are block RAM. A 32-bit table that both the scanner
   and the register bus read takes two EBR, and the descriptor table four.
-* The dispatched and late counters are read a stage later, so they do not
-  ride through stages R and A, and their +1 sums sit in the write-back
+* The dispatched and late counters are read from stage R into registers of
+  their own and gated into stage B, so they do not ride through stage A and
+  the table EBR do not drive their +1 sums, which sit in the write-back
   register.
+* The scanned channel travels one-hot beside its number through stages R, A
+  and B and the flag stage. The per-channel flags are read by an AND-OR with
+  it and written without a decoder.
+* Each slot's last channel is held one-hot, so the idle test of the slot
+  choice is an AND-OR with ``busy`` instead of a 32-way multiplexer per slot.
+* The round robins take their masks of entries above the last one from a
+  shift of ones. Yosys builds every compare with a constant as a carry chain
+  of its own.
 * The caches, the pin-time table, the descriptor table and the last-settings
   table carry ``no_rw_check``, because a read and a write of one address
   never meet there (see `Copy ports and sample caches`_). Without it yosys
@@ -1055,13 +1064,32 @@ The unit is kept small in these ways:
   global select. That also keeps the table EBR two or three LUTs from
   ``rb_rdata``.
 
-``runs/unit-area-01`` measures where the rest goes. The largest single part
-is the idle test of the slot choice, a 32-way read of ``busy`` for each of
-the 20 slots (about 500 LUT equivalents). A busy copy kept per slot would
-have to know at a ``ctx_cancel`` whether its channel's store had begun, and
-that costs about as much as the read. The whole design's figure for the unit is
-in ``doc/budgets.rst``, where the unit sees the real engine ports and drops the
-settings change log, which only the testbench reads.
+``runs/unit-area-01`` and ``runs/unit-area-02`` measure where the rest goes.
+The largest single part is still the idle test of the slot choice (about
+440 LUT equivalents with the one-hot channels, 567 with a multiplexer per
+slot). A busy copy kept per slot would have to know at a ``ctx_cancel``
+whether its channel's store had begun, and that costs about as much as the
+read. The whole design's figure for the unit is in ``doc/budgets.rst``, where
+the unit sees the real engine ports and drops the settings change log,
+which only the testbench reads.
+
+After the second area pass, at 7ba96fc, the unit alone takes 6,409 LUT
+equivalents (5,423 LUT4, 373 CCU2C, 60 TRELLIS_DPR16X4) and 4,760
+flip-flops, and ``timing.sh`` gives:
+
+====  =========  =========
+Seed  dsp_clk    eng_clk
+====  =========  =========
+1     156.6 MHz  106.3 MHz
+2     162.1 MHz  106.6 MHz
+3     171.1 MHz  106.5 MHz
+4     167.2 MHz  103.3 MHz
+====  =========  =========
+
+The slowest ``eng_clk`` path of seed 4 runs from the settings tables' EBR
+into ``rb_rdata``. Stage A forms the block's age against its full end and
+against the stop side by side, so the stop compare no longer sits in series
+with the age subtraction (1918ee9).
 
 Whole chip
 ~~~~~~~~~~
