@@ -172,11 +172,13 @@ module block_scheduler
     return (flags & hot) != '0;
   endfunction
 
-  function automatic logic [NUM_CHANNELS-1:0] column(input logic [NUM_CHANNELS-1:0][2:0] flags, input logic [1:0] k);
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [NUM_CHANNELS-1:0] column(input logic [NUM_CHANNELS-1:0][2:0] flags, input int k);
     logic [NUM_CHANNELS-1:0] c;
     for (int n = 0; n < NUM_CHANNELS; n++) c[n] = flags[n][k];
     return c;
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Stage R: table reads of the scanned channel
   logic [4:0]   chan_r;
@@ -192,10 +194,10 @@ module block_scheduler
     copy_late_r  <= pick(copy_late_pending, scan_hot);
     state_r      <= block_state[scan_chan];
     set_r        <= pick(state_set, scan_hot);
-    control_r    <= pick(column(settings_set, 2'd0), scan_hot) ? control_table[scan_chan] : 2'd0;
-    rate_r       <= pick(column(settings_set, 2'd1), scan_hot) ? rate_table[scan_chan] : 32'd0;
-    loop_r       <= pick(column(settings_set, 2'd2), scan_hot) ? loop_table[scan_chan] : 32'd0;
-    for (int k = 0; k < 3; k++) dirty_r[k] <= pick(column(dirty, 2'(k)), scan_hot);
+    control_r    <= pick(column(settings_set, 0), scan_hot) ? control_table[scan_chan] : 2'd0;
+    rate_r       <= pick(column(settings_set, 1), scan_hot) ? rate_table[scan_chan] : 32'd0;
+    loop_r       <= pick(column(settings_set, 2), scan_hot) ? loop_table[scan_chan] : 32'd0;
+    for (int k = 0; k < 3; k++) dirty_r[k] <= pick(column(dirty, k), scan_hot);
     raced_r      <= rb_write_settings && rb_chan == scan_chan;
   end
 
@@ -252,11 +254,9 @@ module block_scheduler
 
   // Stage A to B: cut by a stop, age and action
   logic [11:0]  end_a;
-  logic [11:0]  age_full_a;
-  logic [11:8]  age_a;
-  // Only the top bits of the stop age are read
+  // Only the top bits of the chosen age are read
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [11:0]  age_stop_a;
+  logic [11:0]  age_a, age_full_a, age_stop_a;
   /* verilator lint_on UNUSEDSIGNAL */
   logic         truncated_a, empty_a;
   action_t      action_a;
@@ -277,7 +277,7 @@ module block_scheduler
     // so the compare and a subtraction are not in series
     age_full_a  = frame_count - end_full_a;
     age_stop_a  = frame_count - stop_count;
-    age_a       = truncated_a ? age_stop_a[11:8] : age_full_a[11:8];
+    age_a       = truncated_a ? age_stop_a : age_full_a;
 
     if (live_a || previous_a) begin
       if (empty_a)                              action_a = previous_a ? REINIT : WAIT;
@@ -648,9 +648,13 @@ module block_scheduler
 
   // Bit k set for k > last. A shift of ones, because yosys builds each
   // compare with a constant as its own carry chain.
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [ENTRIES-1:0] above_mask(input logic [4:0] last);
-    return ENTRIES'(32'hFFFF_FFFE << last);
+    logic [31:0] ones;
+    ones = 32'hFFFF_FFFE << last;
+    return ones[ENTRIES-1:0];
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   function automatic logic [5:0] pick_after(input logic [ENTRIES-1:0] mask, input logic [4:0] last);
     logic [5:0]         upper, lowest;
