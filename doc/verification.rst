@@ -759,10 +759,10 @@ checker self-test          clean synthetic captures, one with an ADC clock      
                            and 1.5 Mb/s (-4.4 kHz) for 48 blocks, every bit      1.5 Mb/s, finding 7
                            from 256 bits after acquisition, every placed stamp
                            within 167 ns
-``multih_ppm``             six noise-free ARTM CPM carriers at 0.5 and 1.5 Mb/s  bit-clock error of the
-                           within 10 kHz, bit clocks 250 to 1,000 ppm off        waveform page, finding 7
-                           either way, for 48 blocks. Flag by block 30 and kept
-                           from block 40, every bit from 256 bits after
+``multih_ppm``             seven noise-free ARTM CPM carriers at 0.5 and         bit-clock error of the
+                           1.5 Mb/s within 10 kHz, bit clocks 250 to 1,000 ppm   waveform page, finding 7
+                           off either way, for 48 blocks. Flag by block 30 and
+                           kept from block 40, every bit from 256 bits after
                            acquisition, every placed stamp within 167 ns
 ``multih_offset``          four noise-free ARTM CPM carriers at 0.5 Mb/s,        multi-h acquisition at
                            8.5 to 9.3 kHz off on either side, and two at         0.5 Mb/s
@@ -943,21 +943,22 @@ These parts of the bench are simpler than the board, or are not checked:
 Results
 -------
 
-Every case was run by ``make tb-cases TB_JOBS=5`` at commit 262f4bb, in
-Verilator on the receiver top with both correlative multi-h engines built.
-The run at 4de3564, before the trellis front's index change, gave the same
-counts. ``multih_offset`` came later, and ``make tb-cases TB_JOBS=3`` at
-1027819, whose multi-h class and RTL are those of 262f4bb and whose SOQPSK-TG
-engine is that of e5071cb, gave every case the counts of the table. In every case
+Every case was run by ``make tb-cases TB_JOBS=3`` at commit 8e6e745, in
+Verilator on the receiver top with both correlative multi-h engines built,
+whose differential trellis scales the 11-bit normalization since that commit
+(``runs/multih-correlative-area-03``), and again at eeae803, which adds the
+SOQPSK-TG flush age of e6f2f94, the cases ``gap_wrap`` and ``multih_offset``
+and the checker's FLUSH_WRAP test of ``gap_wrap``. Every case of the first run
+gives its counts again there, but ``gap_wrap`` with one check more.
+``multih_ppm`` has had a seventh carrier since 5d9eeb4, and its row is that
+of ``tb/top/run_case.sh multih_ppm verilator`` at b0727b2 (17 failed of 7,109
+at main's 2302377 with the class of 262f4bb). In every case
 the channelizer words equal the model's in every start of the ``dsp_clk``
 stream, no board model reported an error, every packet of either waveform
 equals the chain model's record (count, bits and flags), and no block is late
-or dropped. Twenty cases pass. The other 19 and the neighbour comparison fail
-as ``tests/known_failures.txt`` lists them, so the run ends with no failure
-outside the list and no unexpected pass. At 0c29b60, whose SOQPSK engine
-counts a wrap in the block's last sample in a flushed record's first-bit age
-(e6f2f94), ``make tb-cases TB_JOBS=3`` gave the same counts, and
-``gap_wrap``, which came with that change, passes as the 21st case. The table gives the checks of each
+or dropped. Twenty-three cases pass. The other 17 and the neighbour comparison
+fail as ``tests/known_failures.txt`` lists them, so the run ends with no failure
+outside the list and no unexpected pass. The table gives the checks of each
 case and what failed. A channel that is "never found" has no packet that
 matches the transmitted bits anywhere, and one that "never acquires" never
 holds its lock flag for four records in a row.
@@ -966,15 +967,16 @@ holds its lock flag for four records in a row.
 Case                       Passed  Failed  What failed
 =========================  ======  ======  ===================================================
 ``adc_setup``              1,632   0
-``clock_loss``             11,531  1       one stamp of SOQPSK-TG channel 26 (0.5 Mb/s) 1,047
+``clock_loss``             11,515  1       one stamp of SOQPSK-TG channel 26 (0.5 Mb/s) 1,047
                                            ns from its first bit against the case's 1,000 ns
-``clock_loss_long``        3,977   2       multi-h channel 31 never acquires and is never
-                                           found
+``clock_loss_long``        3,958   3       multi-h channel 31 never acquires and is never
+                                           found, and multi-h channel 0 has no packet after
+                                           acquisition
 ``full_load``              31,971  0
-``full_load_reset``        20,083  1       3 wrong bits of 16 in the first packet of SOQPSK-TG
+``full_load_reset``        19,848  1       1 wrong bit of 16 in the first packet of SOQPSK-TG
                                            channel 13 after the first restart
 ``full_load_short``        11,221  0
-``gap_wrap``               543     0
+``gap_wrap``               544     0
 ``image_pairs``            2,049   2       2 and 4 bit errors of multi-h channels 1 and 30 in
                                            packets not compared after acquisition
 ``image_single``           1,098   1       6 bit errors of multi-h channel 1 in a packet not
@@ -985,27 +987,30 @@ Case                       Passed  Failed  What failed
                                            bits from the start and has NOLOCK set in its
                                            packet at 2.150 ms
 ``multih_6db``             2,812   32      neither channel sets its lock flag (6 dB)
-``multih_offset``          6,172   11      multi-h channels 29, 9 and 22 (0.5 Mb/s) acquire
-                                           only in blocks 38 and 39 and have 3 or 4 packets
-                                           compared; five stamps of NOLOCK packets before
-                                           their acquisition
-``multih_clean``           2,635   3       three stamps of channel 2 (0.5 Mb/s) before its
-                                           acquisition, 453 and 353 ns early and 847 ns late
-``multih_ppm``             6,305   13      two stamps of the 0.5 Mb/s channel at -1,000 ppm
+``multih_offset``          6,175   8       multi-h channels 29, 9 and 22 (0.5 Mb/s) acquire
+                                           only near block 38 and have 4 or 5 packets
+                                           compared; two stamps of NOLOCK packets of channel
+                                           22 before its acquisition
+``multih_clean``           2,598   5       channel 2 (0.5 Mb/s) acquires at bit 1,568 against
+                                           1,228, so 3 packets are compared after acquisition
+                                           against 8, and three of its stamps lie off, two
+                                           453 ns early and one 247 ns late
+``multih_ppm``             7,151   13      channel 15 (1.5 Mb/s, -840 ppm) never acquires,
+                                           two stamps of the 0.5 Mb/s channel at -1,000 ppm
                                            after its acquisition and two of the +600 ppm
-                                           channel before it, and channel 14 (0.5 Mb/s, -250
-                                           ppm) never sets its flag and is never found
-``neighbours``             4,417   0
-``neighbours_fade``        4,393   1       SOQPSK-TG channel 12 reacquiring after its fade
-                                           only 1,652 bits from the start
-``packet_words``           3,343   2       1 and 2 bit errors of multi-h channels 23 and 19
-                                           outside the compared packets
-``register_map``           23,139  1       multi-h channel 22 (1.0 Mb/s) never found
+                                           channel before it
+``neighbours``             4,394   0
+``neighbours_fade``        4,368   2       SOQPSK-TG channel 12 reacquiring after its fade
+                                           only 1,652 bits from the start, and multi-h
+                                           channel 11 (1.0 Mb/s) never found
+``packet_words``           3,344   1       1 bit error of multi-h channel 23 outside the
+                                           compared packets
+``register_map``           23,141  0
 ``register_traffic``       4,867   0
-``resets``                 4,544   0
+``resets``                 4,543   0
 ``resets_clk125``          2,777   0
 ``resets_clk125_pps``      305     0
-``resets_dsp``             3,006   0
+``resets_dsp``             3,007   0
 ``resets_dsp_gap``         1,799   0
 ``resets_dsp_loss``        2,638   0
 ``resets_eng``             3,042   0
@@ -1022,14 +1027,14 @@ Case                       Passed  Failed  What failed
 ``soqpsk32_rated``         20,019  1       SOQPSK-TG channel 13 has 8 packets compared after
                                            its fade
 ``soqpsk_power_of_two``    728     0
-``sram_load``              16,480  1       multi-h channel 28 (1.5 Mb/s, noisy) never found
+``sram_load``              16,508  0
 ``stamps``                 3,239   1       one stamp of SOQPSK-TG channel 11 (0.5 Mb/s) 176 ns
                                            early, against 167 ns
 ``stop_boundary``          1,931   0
 ``waveform_change``        3,027   0
 ``waveform_change_burst``  2,874   2       stamps of multi-h channels 12 and 19 194 and 180 ns
                                            late against 167 ns
-neighbour comparison       7       1       the stamp of packet 17 of multi-h channel 15
+neighbour comparison       7       1       the body of packet 14 of multi-h channel 11
                                            differs
 =========================  ======  ======  ===================================================
 
@@ -1038,25 +1043,36 @@ sets its flag, because both hand over at a wrong timing or frequency and a
 very noisy carrier keeps the flag clear on such a lock (``doc/waveforms.rst``,
 Lock flag). At 658abc2, before that rule, both false locks were flagged, and
 15 packets of channel 26 and 3 of channel 2 had more than a third of their
-bits wrong (2,875 passed, 20 failed). In ``multih_ppm`` (six noise-free
-carriers, bit clocks 250 to 1,000 ppm off) the 1.5 Mb/s channels at +1,000
-and -1,000 ppm and three of the 0.5 Mb/s channels acquire and decode every
-compared packet. It failed 85 checks before the timing loop of 679840f
-(``runs/multih-timing-ppm-01``).
+bits wrong (2,875 passed, 20 failed). In ``multih_ppm`` (seven noise-free
+carriers, bit clocks 250 to 1,000 ppm off) at b0727b2 both 1.5 Mb/s
+channels at +1,000 and -1,000 ppm and four of the 0.5 Mb/s channels acquire
+and decode every compared packet, and the 1.5 Mb/s channel at -840 ppm
+(channel 15) never acquires. With the class of 262f4bb (main's 2302377)
+channel 15 flagged only from bit 4,660, because over the 432 symbols of the
+search its bit-clock error moves the timing away from the search's pick,
+and channel 18 (+1,000 ppm) only from bit 4,688
+(``runs/multih-timing-ppm-04``). The case failed 85 checks with six
+carriers before the timing loop of 679840f (``runs/multih-timing-ppm-01``).
 
-At 262f4bb every multi-h channel that acquires does so within its
-allowance. Channel 2 of ``multih_clean``, a noise-free 0.5 Mb/s carrier,
-locks wrongly after its first search, as some noise-free 0.5 Mb/s starts of
-the class do in the model test, restarts and acquires in time, because the
-restart counts a passed quality test down instead of clearing the run of
-failed ones (``runs/multih-acquisition-ppm-02``). Its three stamp misses are
-packets sent with NOLOCK set from the wrong lock and the second search.
-Channel 2's burst starts 62 us before the receiver's sample 0, and the
-checker counts those 31 bits too. In ``multih_ppm`` the two stamps of
-channel 2 after its acquisition are first flagged records that start before
-the clean carrier's timing loop does (``runs/multih-timing-ppm-03``), and
-channel 14's restarts each keep a wrong lock's frequency word, so its
-searches start 4.5 to 13.5 kHz off. In
+At 8e6e745 three multi-h channels acquire late or not at all where they
+did at 262f4bb, before the differential trellis scaled the 11-bit
+normalization, and two acquire that did not. Channel 2 of ``multih_clean``, a
+noise-free 0.5 Mb/s carrier, holds its flag only from bit 1,568 against the
+1,228 allowed (1,236 at 262f4bb, after a wrong first lock and its restart),
+channel 0 of ``clock_loss_long`` has no packet after acquisition, and channel
+11 of ``neighbours_fade`` is never found. Channel 22 of ``register_map`` and
+channel 28 of ``sram_load``, never found at 262f4bb, are now found, and
+channel 14 of ``multih_ppm``, whose restarts each kept a wrong lock's
+frequency word at 262f4bb, has 23 of its 49 packets placed without error at
+b0727b2, where channel 18, which flagged late at main's 2302377, acquires in
+time and channel 15, which flagged there from its record 38, never does.
+None of these was traced, and over the 960 noise-free bursts of the model's
+lock checks the change fails 34 instead of 39 (``runs/multih-correlative-area-03``).
+Channel 2's burst in ``multih_clean`` starts 62 us before the receiver's
+sample 0, and the checker counts those 31 bits too. In ``multih_ppm`` the
+two stamps of channel 2 after its acquisition are first flagged records that
+start before the clean carrier's timing loop does
+(``runs/multih-timing-ppm-03``). In
 ``full_load`` each of the 16 multi-h channels has 29 to 31 packets compared
 after acquisition, against the ten the case asks for. Every multi-h packet
 compared after acquisition equals the transmitted bits. The last packet of
@@ -1071,13 +1087,12 @@ wrong, although their bits inside the burst were right. The four cases were
 run again with that checker at 030eadb, whose RTL and model are those of
 5eb5806, and none of those packets fails. The other bit errors come in packets that are not compared after
 acquisition, which the zero-error rule of some cases counts too. The
-neighbour comparison finds packet 24 of multi-h channels 15 and 13 and the
-stamp of packet 19 of channel 11 different between ``neighbours`` and
+neighbour comparison finds the body of packet 14 of multi-h channel 11, which
+acquires in neither run, different between ``neighbours`` and
 ``neighbours_fade`` (channel 12 ignored). The fade changes the ADC's rounding
 of the summed signal, and marginal multi-h decisions and the timing loop
-follow the changed words. Before the clean carrier's wider timing loop only
-channel 15's packet differed. Every other channel and the time packets
-stay identical.
+follow the changed words. Every other channel and the time packets stay
+identical.
 
 A burst need not acquire at all unless it is longer than its allowance plus
 1,024 bits. Of the multi-h bursts only those of ``clock_loss``,
@@ -1086,10 +1101,10 @@ A burst need not acquire at all unless it is longer than its allowance plus
 multi-h channel elsewhere that never acquires fails only where another check
 sees it. In this run the multi-h channels of ``smoke``, ``full_load_short``
 and ``full_load_reset``, channel 1 of ``image_single``, channel 23 of
-``packet_words``, channel 28 of ``sram_load``, channel 12 of ``resets``,
-``resets_eng`` and ``resets_eng_loss`` and both multi-h channels of
-``resets_dsp`` and ``resets_dsp_loss`` have no packet compared after
-acquisition, and no check fails for that.
+``packet_words``, channel 22 of ``register_map``, channel 11 of
+``neighbours``, channel 12 of ``resets_eng`` and ``resets_eng_loss`` and both
+multi-h channels of ``resets_dsp`` and ``resets_dsp_loss`` have no packet
+compared after acquisition, and no check fails for that.
 
 Every SOQPSK-TG packet compared after acquisition equals the transmitted bits,
 in every case. Its misses are slow acquisitions, fades, two stamps and the
@@ -1112,10 +1127,10 @@ these figures:
 ===================  =========================  ============  ==============
 Case                 Worst pin to wire          SRAM traffic  Bus efficiency
 ===================  =========================  ============  ==============
-``full_load``        266.2 us (channel 26)      2.362 Gb/s    99.2%
-``full_load_short``  275.6 us (channel 16)      2.368 Gb/s    99.2%
-``full_load_reset``  273.9 us (channel 2)       2.452 Gb/s    99.1%
-``sram_load``        266.0 us (channel 4)       2.364 Gb/s    99.2%
+``full_load``        260.9 us (channel 4)       2.364 Gb/s    99.2%
+``full_load_short``  275.7 us (channel 16)      2.368 Gb/s    99.2%
+``full_load_reset``  257.7 us (channel 24)      2.418 Gb/s    99.1%
+``sram_load``        266.2 us (channel 26)      2.364 Gb/s    99.2%
 ``soqpsk32``         242.7 us (channel 23)      1.125 Gb/s    99.3%
 ===================  =========================  ============  ==============
 
