@@ -125,9 +125,10 @@ Resources
 ---------
 
 The figures below are for the whole design with both correlative multi-h
-engines built. They come from ``make synth pack`` in ``make test`` at
-commit 64311de (``flow/synth.sh`` with no parameter override, then
-``nextpnr-ecp5 --pack-only``). ``scripts/unit_area.py``
+engines built. They come from ``make synth pack`` at commit 06a91d5, after
+the second area pass over the scheduler, the SOQPSK engines and the
+packetizer (``runs/unit-area-02``), with ``flow/synth.sh`` and no parameter
+override, then ``nextpnr-ecp5 --pack-only``. ``scripts/unit_area.py``
 gives the units. LUT equivalents count a carry cell as two LUTs and a 16x4 RAM
 as four.
 
@@ -135,14 +136,14 @@ as four.
 Unit                                Estimate  LUT eq.           EBR  MUL  Flip-flops
 ==================================  ========  ================  ===  ===  ================
 Capture, mixer, halfband            2,200     4,921             1    0    5,392
-Channelizer, equalizer, power       7,500     5,797             20   32   5,064
-Buffers and scheduler               3,000     5,896             68   0    3,722
-SOQPSK engine (each of 3)           5,000     5,952 to 6,607    5    12   5,672 to 5,710
-Multi-h engine (each of 2)          7,500     22,240 to 22,306  40   44   16,408 to 16,409
-Context port and SRAM controller    1,800     1,451             2    0    1,612
-Packetizer, network, MAC            4,500     5,846             10   0    4,023
-Register bus, core, resets, RTC     2,500     2,238             1    0    2,130
-Total                               51,500    89,227            197  156  71,814
+Channelizer, equalizer, power       7,500     5,806             20   32   5,064
+Buffers and scheduler               3,000     6,030             68   0    4,466
+SOQPSK engine (each of 3)           5,000     5,900 to 5,963    5    12   5,667 to 5,714
+Multi-h engine (each of 2)          7,500     22,282 to 22,356  40   44   16,408 to 16,411
+Context port and SRAM controller    1,800     1,445             2    0    1,612
+Packetizer, network, MAC            4,500     5,722             10   0    4,023
+Register bus, core, resets, RTC     2,500     2,301             1    0    2,124
+Total                               51,500    88,638            197  156  72,558
 ==================================  ========  ================  ===  ===  ================
 
 The channelizer row carries the estimates of the channelizer (5,500) and of
@@ -150,33 +151,34 @@ the power accumulators (2,000), because the accumulators are part of
 ``u_channelizer``. The last row holds ``u_regbus``, ``u_reg_core``,
 ``u_reset``, the RTC crossing and every reset copy of the top.
 
-Synthesis counts 106.7% of the device's LUTs in LUT equivalents, and
+Synthesis counts 106.0% of the device's LUTs in LUT equivalents, and
 placement works on the logic cells that nextpnr forms when it packs the
 netlist. ``scripts/pack_fit.py`` reads them from the pack log:
 
 ==============  =======  =========  ======
 Resource        Used     Available  Share
 ==============  =======  =========  ======
-TRELLIS_COMB    98,613   83,640     117.9%
-TRELLIS_FF      71,682   83,640     85.7%
+TRELLIS_COMB    97,844   83,640     117.0%
+TRELLIS_FF      72,426   83,640     86.6%
 TRELLIS_RAMW    1,542    10,455     14.7%
 DP16KD          197      208        94.7%
 MULT18X18D      156      156        100.0%
 TRELLIS_IO      99       365        27.1%
 ==============  =======  =========  ======
 
-The design does not fit. Packing turns the 89,227 LUT equivalents into
-98,613 logic cells, 10.5% more, and that is 14,973 cells over the 83,640 of
-the device (101,098 cells, 120.9%, at 0c29b60 on main, before the
-differential scaling moved onto the normalized correlations,
-``runs/multih-correlative-area-03``). The two multi-h engines take 44,546
-LUT equivalents against their estimate of 15,000 and against the 24,000
-that the device leaves them (``doc/multih_correlative.rst``, Budget).
-Without them the design takes 44,681 LUT equivalents. The buffers and
-scheduler count 5,896 here against 6,426 at 262f4bb and 5,678 at a0ca499
-with the same RTL of that unit, and one SOQPSK engine 6,607 against about
-5,960 for the other two. The whole design is
-flattened before mapping, and why the unit's share moved was not looked
-into. The multipliers fill the device exactly and the EBR
+The design does not fit. Packing turns the 88,638 LUT equivalents into
+97,844 logic cells, 10.4% more, and that is 14,204 cells over the 83,640 of
+the device. Before the second area pass over the other units the same run
+gave 89,227 LUT equivalents and 98,613 cells (117.9%) at 64311de, and
+101,098 cells (120.9%) at 0c29b60, before the differential scaling moved
+onto the normalized correlations (``runs/multih-correlative-area-03``). The
+two multi-h engines take 44,638 LUT equivalents against their estimate of
+15,000 and against the 24,000 that the device leaves them
+(``doc/multih_correlative.rst``, Budget). Without them the design takes
+44,000 LUT equivalents. A unit's share moves by several hundred between runs
+with the same RTL (the buffers and scheduler 6,426 at 262f4bb, 5,678 at
+a0ca499 and 5,896 at 64311de, one SOQPSK engine 6,607 at 64311de against
+about 5,960 for the other two), because the whole design is flattened
+before mapping, so only the totals compare closely. The multipliers fill the device exactly and the EBR
 leave 11 spare. Both fits are listed known misses (``synth-fit`` and
 ``pack-fit``), and nothing is cut or padded to meet the estimates.

@@ -77,7 +77,7 @@ Channelizer (``channelizer``, RTL of a3b5a3d), 5,911 LUT equivalents alone
 (3,285 LUT4, 1,045 CCU2C, 134 DPR16X4): power accumulators 917, registers
 902, polyphase filter 866, equalizer 390, the two twiddle stages 295 and
 237, the rotator 239 and the five FFT stages 160 to 275 each. It is
-arithmetic and tables, and no change was tried.
+mostly arithmetic and tables, and only one flag update was tried (below).
 
 Changes built
 -------------
@@ -92,6 +92,7 @@ c25cef2      round-robin masks as shifts of ones, counts registered   scheduler 
 7ba96fc      scanned channel carried one-hot                          scheduler  6,409       4,760
 a3b5a3d      start                                                    SOQPSK     5,949       5,740
 2ce9dfd      shifts saturated to 12 bits by a mask test               SOQPSK     5,890       5,740
+cf69b52      main's flush age merged (e5071cb alone 5,989)            SOQPSK     5,936       5,741
 a3b5a3d      start                                                    network    5,895       4,020
 1f3cb31      record word mask as a shift of ones                      network    5,739       4,020
 ===========  =======================================================  =========  ==========  =====
@@ -163,7 +164,7 @@ tried on the whole design, and its effect on timing is not known.
 Not tried: an idle flag kept per slot (it needs the store state of the
 slot's channel at a ``ctx_cancel``), the per-channel flags of the scanner in
 LUT RAM, the network's header and register multiplexers, and the
-channelizer.
+channelizer's arithmetic.
 
 Timing
 ------
@@ -206,34 +207,38 @@ which ``runs/unit-area-01`` saw fail once at 131.1 MHz.
 Whole design
 ------------
 
-``make synth pack`` at a3b5a3d (the RTL of 262f4bb) and at f763c72, this
-pass merged with main, whose SOQPSK flush age (e5071cb) gave 91,472 LUT
-equivalents and 101,098 logic cells at 0c29b60. The units are those of
-``scripts/unit_area.py``::
+``make synth pack`` at a3b5a3d (the RTL of 262f4bb), at f763c72 (this pass
+merged with main's SOQPSK flush age, which gave 91,472 LUT equivalents and
+101,098 logic cells at 0c29b60) and at 06a91d5 (merged again with main's
+third multi-h area pass, which gave 89,227 and 98,613 at 64311de). The
+units are those of ``scripts/unit_area.py``::
 
   a3b5a3d  FAIL TRELLIS_COMB    100924 of  83640  120.7%
   f763c72  FAIL TRELLIS_COMB    100158 of  83640  119.7%
+  06a91d5  FAIL TRELLIS_COMB     97844 of  83640  117.0%
 
-============================  ======================  ======================
-Unit                          a3b5a3d                 f763c72
-============================  ======================  ======================
-Buffers and scheduler         6,426                   6,105
-SOQPSK engines                5,977, 6,005, 6,003     5,941, 5,941, 5,896
-Packetizer, network, MAC      5,864                   5,769
-Channelizer                   5,838                   5,823
-Multi-h engines               23,350, 23,289          23,287, 23,364
-LUT equivalents, synthesis    91,354 (109.2%)         90,712 (108.5%)
-Flip-flops, synthesis         72,353                  73,100
-Logic cells after packing     100,924 (120.7%)        100,158 (119.7%)
-Flip-flops after packing      72,221 (86.3%)          72,968 (87.2%)
-============================  ======================  ======================
+==========================  ====================  ====================  ====================
+Unit                        a3b5a3d               f763c72               06a91d5
+==========================  ====================  ====================  ====================
+Buffers and scheduler       6,426                 6,105                 6,030
+SOQPSK engines              5,977, 6,005, 6,003   5,941, 5,941, 5,896   5,900, 5,963, 5,912
+Packetizer, network, MAC    5,864                 5,769                 5,722
+Channelizer                 5,838                 5,823                 5,806
+Multi-h engines             23,350, 23,289        23,287, 23,364        22,282, 22,356
+LUT equivalents, synthesis  91,354 (109.2%)       90,712 (108.5%)       88,638 (106.0%)
+Flip-flops, synthesis       72,353                73,100                72,558
+Logic cells after packing   100,924 (120.7%)      100,158 (119.7%)      97,844 (117.0%)
+Flip-flops after packing    72,221 (86.3%)        72,968 (87.2%)        72,426 (86.6%)
+==========================  ====================  ====================  ====================
 
-The whole design takes 760 LUT equivalents and 940 logic cells fewer than
-at 0c29b60, and 747 more flip-flops. The channelizer's RTL did not change,
-so its 15 fewer are the spread of the flattened synthesis; the three SOQPSK
-engines carry the flush age's few LUTs as well. The 16,518 cells that the
-device still lacks are more than the four units' whole excess over their
-estimates.
+Against main's own runs with the same multi-h engines the pass takes 760
+LUT equivalents and 940 logic cells off at f763c72 (against 0c29b60) and
+589 and 769 at 06a91d5 (against 64311de), for about 750 more flip-flops.
+The channelizer's RTL did not change, and main's run at 64311de gave the
+buffers and scheduler 5,896 and one SOQPSK engine 6,607 with the old RTL,
+so a unit's share in the whole design moves by a few hundred and only the
+totals compare. The 14,204 cells that the device still lacks are more than
+the four units' whole excess over their estimates.
 
 Checks
 ------
@@ -247,13 +252,21 @@ failed once on a check written with an unsigned part-select, and it caught
 a copy of the engine whose mask test was off by one place. ``make
 unit-net`` gave the datagram builder's 9 and 102 checks on each of seeds 1
 to 4, all passed as at a3b5a3d, and its four-state run saw no unknown
-output. At f763c72 (the last change merged with main) ``make lint`` is
+output. At f763c72 (the changes merged with main) ``make lint`` is
 clean, ``make unit-buffers`` gives 470,613 passed with the early reads
-caught, and ``make tb`` passes its self-test, ``smoke`` (1,874 checks) and
-``full_load_short`` (11,221 checks) with none failed, the same counts as in
-``runs/unit-area-01``.
+caught, ``tb/unit/scheduler/planted.sh`` catches all 18 planted faults (its
+waveform-switch fault follows the lines that 7ba96fc rewrote), and ``make
+tb`` passes its self-test, ``smoke`` (1,874 checks) and ``full_load_short``
+(11,221 checks) with none failed, the same counts as in
+``runs/unit-area-01``. f2befd3 rewrote three declarations for lint, and
+yosys then mapped the scheduler otherwise: seed 4 reached only 100.72 MHz
+on the settings tables' EBR into ``rb_rdata`` (102.23, 110.33, 107.17 on
+seeds 1 to 3). 2ce974b went back to 7ba96fc's code with the warnings
+waived, whose netlist is cell for cell that of 7ba96fc and gives its four
+seeds again. At 06a91d5, with main's multi-h engine, ``make tb`` gave its
+self-test, ``smoke`` (1,874) and ``full_load_short`` (11,221) again with none
+failed.
 
-Not run: the scheduler's 18 planted faults (``tb/unit/scheduler/planted.sh``),
-the other top-level cases, ``make net-timing`` for the units other than the
+Not run: the other top-level cases, ``make net-timing`` for the units other than the
 packetizer, the front-end, channelizer and context-port timing (their RTL did
 not change) and the whole chip's place and route.

@@ -65,8 +65,13 @@ the top are the correlative engine of `rtl/multih_correlative/`, and the
 chain model runs its class. Rows that concern the multi-h engines or the
 whole design come from `make test` at 64311de, `make tb-cases` at eeae803
 and `make multih-correlative-engine-timing` at 6303cfc, whose multi-h engine
-is that of both; the later commits change documents only. The other rows
-name their own commit, and those before 7d222ad had the earlier 16-state
+is that of both. The second area pass over the scheduler, the SOQPSK engines
+and the packetizer (`runs/unit-area-02`), merged after them at 06a91d5,
+changes no output of those units in any clock, by the argument in each
+commit and, for the scheduler, a lockstep run against its earlier form. The
+device fit comes from `make synth pack` at 06a91d5, where `make tb` passed
+`smoke` and `full_load_short`; `make tb-cases` was not run after the pass.
+The other rows name their own commit, and those before 7d222ad had the earlier 16-state
 multi-h engine in the top, those before 8e6e745 a class whose differential
 trellis scaled the raw correlations.
 
@@ -95,7 +100,7 @@ trellis scaled the raw correlations.
 | Receive after `clk125_rst` and `rx_rst` | every frame from 8 ns before the release on is received | `make net-rx-reset`, `doc/clocks.rst` |
 | Pin plan | 99 port bits on 115 balls, every bank's VCCIO consistent, accepted and routed by nextpnr | `scripts/check_pins.py`, `runs/wholechip-06` |
 | Routing without the multi-h engines | router2 converges in 60 iterations (it grew again before the congestion fixes), all 20 clock-pair crossings within their bounds | `runs/wholechip-05`, `runs/wholechip-06` |
-| Units alone, a third above their clock | front end 156.8 MHz (133), channelizer 146.7 MHz (133), SOQPSK engine 103.5 MHz (100) at e5071cb (known issue 12), scheduler 101.7 MHz (100) at 792d71e, context port eng_clk 136.0 MHz (100), worst of four seeds | unit pages |
+| Units alone, a third above their clock | front end 156.8 MHz (133), channelizer 146.7 MHz (133), SOQPSK engine 109.5 MHz (100) at cf69b52, scheduler 103.3 MHz (100) at 7ba96fc, context port eng_clk 136.0 MHz (100), worst of four seeds | unit pages |
 | Four-state run | `stamps` to 1.37 ms in Icarus on the flattened RTL: no unknown control output after its own reset and no unknown SRAM word, 1,089 context words stored, 10 PCM packets of all four channels and a time packet after `dsp_rst`, the run without traffic caught; the forced `adc_pdwn` run not finished (known issue 13) | `make tb-icarus` at 708f3bd, `runs/four-state-03` for the method |
 | Planted faults | 5 of 5 caught | `tests/planted_faults.tsv`, `make mutants` |
 | RTL line coverage over the top-level cases | 97.2% (bar 90%, 6,006 of 6,180 lines), every unit above 90% (correlative multi-h engine 96.7%, SOQPSK engine 92.6%) | `make tb-coverage` at dd73b33 (RTL of 29ea16c), `doc/verification.rst` |
@@ -104,8 +109,8 @@ trellis scaled the raw correlations.
 
 ### Open
 
-The whole design with both correlative multi-h engines needs 117.9% of
-the device's logic cells after packing, so it can't be placed, and no clock
+The whole design with both correlative multi-h engines needs 117.0% of
+the device's logic cells after packing (06a91d5), so it can't be placed, and no clock
 has been met on the whole chip. The multi-h engine is nearly twice its area
 budget and below its 100 MHz target alone (82.80 to 94.68 MHz on four seeds, one of them below
 the earlier engine's 87.6 MHz), and meets its throughput margin. It equals
@@ -122,19 +127,23 @@ list gives every open item with its cause.
 
 ## Known issues
 
-1. **Device fit.** After packing, the whole design needs 98,613 logic
-   cells, 117.9% of the 83,640 on the LFE5U-85F, and synthesis counts
-   89,227 LUT equivalents, 106.7% of the device's LUTs, and all 156
-   multipliers (`make test` at 64311de, `synth-fit` and `pack-fit` in
-   `tests/known_failures.txt`). Each correlative multi-h engine takes about
+1. **Device fit.** After packing, the whole design needs 97,844 logic
+   cells, 117.0% of the 83,640 on the LFE5U-85F, and synthesis counts
+   88,638 LUT equivalents, 106.0% of the device's LUTs, and all 156
+   multipliers (`make synth pack` at 06a91d5, `synth-fit` and `pack-fit` in
+   `tests/known_failures.txt`). At 64311de, before the second area pass over
+   the other units, it was 98,613 cells (117.9%) and 89,227 LUT
+   equivalents. Each correlative multi-h engine takes about
    22,300 LUT equivalents against the 12,000 that the device leaves it and
-   an estimate of 7,500 LUTs (22,306 and 22,240); its trellis unit alone is
+   an estimate of 7,500 LUTs (22,282 and 22,356); its trellis unit alone is
    10,387, and no organization of the class's 64-state arithmetic that we
    found meets the unit's 6,000 (known issue 4). Two area passes over the
    engine that keep its arithmetic saved about 1,240 and 1,850 LUT
-   equivalents an engine, and a pass over the scheduler and the shared
-   finalizer about 370 (`runs/multih-correlative-area-01`, `-02`,
-   `runs/unit-area-01`). The third pass changed the class: the differential
+   equivalents an engine, a pass over the scheduler and the shared
+   finalizer about 370, and a second pass over the scheduler, the SOQPSK
+   engines and the packetizer 589 in the whole design
+   (`runs/multih-correlative-area-01`, `-02`, `runs/unit-area-01`, `-02`).
+   The third pass over the engine changed the class: the differential
    trellis scales the 11-bit normalization by the amplitude's reciprocal
    instead of the raw correlation (8e6e745), which took 829 out of each
    engine, and the pattern sizes take the signs as added ones (223 more,
@@ -472,16 +481,18 @@ list gives every open item with its cause.
     equivalent has not been proved.
 12. **Out-of-context misses.** The SRAM controller reaches clk125 153 to
     164 MHz against its 167 MHz target, the network core 131.6 MHz and the
-    packetizer 159.3 MHz against 165 MHz; the packetizer's limit is the
-    channel table's EBR clock-to-output, because yosys maps DP16KD without its
-    output register. The SOQPSK engine meets its 100 MHz alone on eight
-    seeds, but its worst seed of four fell from 107.5 MHz at e849ca6 to
-    102.77 MHz at 1a1d7f2 and is 103.54 MHz at e5071cb. Its worst path in
-    most seeds is the stage-3 frequency step, which no change since e849ca6
-    touched. Equivalent forms of the flush age of e6f2f94 moved the mean of
-    eight seeds between 105.5 and 109.9 MHz (110.0 at 1a1d7f2) through
-    placement alone, and one of them left two seeds below 100 MHz
-    (`runs/soqpsk-flush-age-01`).
+    packetizer 160.7 MHz (worst of four seeds at 1f3cb31) against 165 MHz;
+    the packetizer's limit is the channel table's EBR clock-to-output,
+    because yosys maps DP16KD without its output register. The SOQPSK engine
+    meets its 100 MHz alone on eight seeds, but its worst seed of four fell
+    from 107.5 MHz at e849ca6 to 102.77 MHz at 1a1d7f2 and was 103.54 MHz at
+    e5071cb. Its worst path in most seeds is the stage-3 frequency step,
+    which no change since e849ca6 touched. Equivalent forms of the flush age
+    of e6f2f94 moved the mean of eight seeds between 105.5 and 109.9 MHz
+    (110.0 at 1a1d7f2) through placement alone, and one of them left two
+    seeds below 100 MHz (`runs/soqpsk-flush-age-01`). With the saturating
+    shifts of 2ce9dfd merged (cf69b52) seeds 1 to 4 give 110.78, 112.71,
+    109.99 and 109.51 MHz (`runs/unit-area-02`).
 13. **Netlist smoke test and coverage.** The netlist smoke case last ran at
     8b398d3, so it has not run with the correlative multi-h engines. The four-state run passed at 708f3bd, but its
     forced `adc_pdwn` run had not ended after 45 minutes and was stopped. At
@@ -495,16 +506,22 @@ list gives every open item with its cause.
     and `regbus_master.sv` (87.3%) are below 90% line coverage at dd73b33, as
     at f9c70ce (`doc/verification.rst` names the missed lines).
 14. **Sizes over the estimates.** Besides the multi-h engines, the SOQPSK
-    engines take 5,962 to 6,023 LUT equivalents (estimate 5,000), the
-    buffers and scheduler 6,288 (3,000), the network 5,900 (4,500) and the
-    channelizer 5,829 (5,500) in the whole design at bd4434f
-    (`scripts/unit_area.py`). `runs/unit-area-01` measures where they spend
-    their LUTs. The scheduler's per-channel flag updates and register reads
-    and the shared finalizer's clamp test (67f86ab, bd4434f, d480d21) saved
-    about 370 without changing any port or register, and the rest is logic
-    the units need; the scheduler's eng_clk paths lie within a few percent of
-    their target, which stopped two further changes. Nothing is padded or cut
-    to meet the estimates.
+    engines take 5,900 to 5,963 LUT equivalents (estimate 5,000), the
+    buffers and scheduler 6,030 (3,000), the network 5,722 (4,500) and the
+    channelizer 5,806 (5,500) in the whole design at 06a91d5
+    (`scripts/unit_area.py`; a unit's share there moves by a few hundred
+    between runs of the same RTL). `runs/unit-area-01` and `runs/unit-area-02`
+    measure where they spend their LUTs (`scripts/lut_by_register.py`). Two
+    passes saved about 370 and 589 in the whole design without changing any
+    port or register: the scheduler's per-channel flag updates, register
+    reads, one-hot slot and scan channels and round-robin masks, the shared
+    finalizer's clamp test, the SOQPSK engines' saturating shifts and the
+    packetizer's word mask. The rest is logic the units need. Yosys builds
+    every compare with a constant as a carry chain, and the flow option
+    `-cmp2softlogic`, measured on the units alone, would take about 50 more
+    out of the network; it was not tried on the whole design. The
+    scheduler's eng_clk paths lie within a few percent of their target.
+    Nothing is padded or cut to meet the estimates.
 15. **Chapter 10 field layouts** were taken from public decoder sources and
     secondary descriptions, not from the standard's own text; the IRIG 106
     Chapter 2 text was not available either, so the precoder sign, the
