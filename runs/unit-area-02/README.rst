@@ -139,6 +139,12 @@ test. The fit is now tested on the unshifted value against a mask of the
 shift, and the shift, largest step first, forms only the 12 result bits (59
 fewer an engine, about 180 over the three).
 
+Main's timing work on the same engine (0ded1ca) rebuilt these saturations
+in its own way, with the fit of every shift tested a stage ahead, and the
+merge at 2ca3c0c takes main's engine whole. 2ce9dfd's saving is therefore
+not in the final design, and the SOQPSK rows below describe the engine only
+up to that merge.
+
 Measured and not built
 ----------------------
 
@@ -209,36 +215,42 @@ Whole design
 
 ``make synth pack`` at a3b5a3d (the RTL of 262f4bb), at f763c72 (this pass
 merged with main's SOQPSK flush age, which gave 91,472 LUT equivalents and
-101,098 logic cells at 0c29b60) and at 06a91d5 (merged again with main's
-third multi-h area pass, which gave 89,227 and 98,613 at 64311de). The
-units are those of ``scripts/unit_area.py``::
+101,098 logic cells at 0c29b60), at 06a91d5 (merged again with main's
+third multi-h area pass, which gave 89,227 and 98,613 at 64311de) and at
+2ca3c0c (merged with main's stage-ahead SOQPSK engine, which main measured
+at 49 LUT equivalents and 71 cells more than 0c29b60). The units are those
+of ``scripts/unit_area.py``::
 
   a3b5a3d  FAIL TRELLIS_COMB    100924 of  83640  120.7%
   f763c72  FAIL TRELLIS_COMB    100158 of  83640  119.7%
   06a91d5  FAIL TRELLIS_COMB     97844 of  83640  117.0%
+  2ca3c0c  FAIL TRELLIS_COMB     98242 of  83640  117.5%
 
-==========================  ====================  ====================  ====================
-Unit                        a3b5a3d               f763c72               06a91d5
-==========================  ====================  ====================  ====================
-Buffers and scheduler       6,426                 6,105                 6,030
-SOQPSK engines              5,977, 6,005, 6,003   5,941, 5,941, 5,896   5,900, 5,963, 5,912
-Packetizer, network, MAC    5,864                 5,769                 5,722
-Channelizer                 5,838                 5,823                 5,806
-Multi-h engines             23,350, 23,289        23,287, 23,364        22,282, 22,356
-LUT equivalents, synthesis  91,354 (109.2%)       90,712 (108.5%)       88,638 (106.0%)
-Flip-flops, synthesis       72,353                73,100                72,558
-Logic cells after packing   100,924 (120.7%)      100,158 (119.7%)      97,844 (117.0%)
-Flip-flops after packing    72,221 (86.3%)        72,968 (87.2%)        72,426 (86.6%)
-==========================  ====================  ====================  ====================
+==========================  ==================  ==================  ==================  ==================
+Unit                        a3b5a3d             f763c72             06a91d5             2ca3c0c
+==========================  ==================  ==================  ==================  ==================
+Buffers and scheduler       6,426               6,105               6,030               6,039
+SOQPSK engines              5,977 to 6,005      5,896 to 5,941      5,900 to 5,963      6,004 to 6,068
+Packetizer, network, MAC    5,864               5,769               5,722               5,814
+Channelizer                 5,838               5,823               5,806               5,794
+Multi-h engines             23,350, 23,289      23,287, 23,364      22,282, 22,356      22,299, 22,295
+LUT equivalents             91,354 (109.2%)     90,712 (108.5%)     88,638 (106.0%)     88,988 (106.4%)
+Flip-flops, synthesis       72,353              73,100              72,558              72,837
+Logic cells after packing   100,924 (120.7%)    100,158 (119.7%)    97,844 (117.0%)     98,242 (117.5%)
+Flip-flops after packing    72,221 (86.3%)      72,968 (87.2%)      72,426 (86.6%)      72,705 (86.9%)
+==========================  ==================  ==================  ==================  ==================
 
 Against main's own runs with the same multi-h engines the pass takes 760
 LUT equivalents and 940 logic cells off at f763c72 (against 0c29b60) and
 589 and 769 at 06a91d5 (against 64311de), for about 750 more flip-flops.
-The channelizer's RTL did not change, and main's run at 64311de gave the
-buffers and scheduler 5,896 and one SOQPSK engine 6,607 with the old RTL,
-so a unit's share in the whole design moves by a few hundred and only the
-totals compare. The 14,204 cells that the device still lacks are more than
-the four units' whole excess over their estimates.
+At 2ca3c0c the SOQPSK engines are main's, so only the scheduler's and the
+packetizer's changes remain; main gave no whole-design figure with both its
+multi-h pass and its stage-ahead engine to compare with. The channelizer's
+RTL did not change, and main's run at 64311de gave the buffers and
+scheduler 5,896 and one SOQPSK engine 6,607 with the old RTL, so a unit's
+share in the whole design moves by a few hundred and only the totals
+compare. The 14,602 cells that the device still lacks are more than the
+four units' whole excess over their estimates.
 
 Checks
 ------
@@ -263,9 +275,10 @@ yosys then mapped the scheduler otherwise: seed 4 reached only 100.72 MHz
 on the settings tables' EBR into ``rb_rdata`` (102.23, 110.33, 107.17 on
 seeds 1 to 3). 2ce974b went back to 7ba96fc's code with the warnings
 waived, whose netlist is cell for cell that of 7ba96fc and gives its four
-seeds again. At 06a91d5, with main's multi-h engine, ``make tb`` gave its
-self-test, ``smoke`` (1,874) and ``full_load_short`` (11,221) again with none
-failed.
+seeds again. At 06a91d5 and again at 2ca3c0c, with main's later engines,
+``make tb`` gave its self-test, ``smoke`` (1,874) and ``full_load_short``
+(11,221) with none failed. At 2ca3c0c the SOQPSK engine alone (main's)
+takes 6,004 LUT equivalents (4,102 LUT4, 839 CCU2C) and 5,834 flip-flops.
 
 Not run: the other top-level cases, ``make net-timing`` for the units other than the
 packetizer, the front-end, channelizer and context-port timing (their RTL did

@@ -73,7 +73,7 @@ eeae803 (`runs/soqpsk-timing-01`). The second area pass over the scheduler and t
 packetizer (`runs/unit-area-02`), merged after them, changes no output of
 those units in any clock, by the argument in each commit and, for the
 scheduler, a lockstep run against its earlier form. The device fit comes
-from `make synth pack` at 06a91d5, where `make tb` passed `smoke` and
+from `make synth pack` at 2ca3c0c, where `make tb` passed `smoke` and
 `full_load_short`; `make tb-cases` was not run after the pass. The other rows
 name their own commit, and those before 7d222ad had the earlier 16-state
 multi-h engine in the top, those before 8e6e745 a class whose differential
@@ -114,7 +114,7 @@ trellis scaled the raw correlations.
 ### Open
 
 The whole design with both correlative multi-h engines needs 117.0% of
-the device's logic cells after packing (06a91d5), so it can't be placed, and no clock
+the device's logic cells after packing (2ca3c0c), so it can't be placed, and no clock
 has been met on the whole chip. The multi-h engine is nearly twice its area
 budget and below its 100 MHz target alone (82.80 to 94.68 MHz on four seeds, one of them below
 the earlier engine's 87.6 MHz), and meets its throughput margin. It equals
@@ -131,22 +131,24 @@ list gives every open item with its cause.
 
 ## Known issues
 
-1. **Device fit.** After packing, the whole design needs 97,844 logic
-   cells, 117.0% of the 83,640 on the LFE5U-85F, and synthesis counts
-   88,638 LUT equivalents, 106.0% of the device's LUTs, and all 156
-   multipliers (`make synth pack` at 06a91d5, `synth-fit` and `pack-fit` in
+1. **Device fit.** After packing, the whole design needs 98,242 logic
+   cells, 117.5% of the 83,640 on the LFE5U-85F, and synthesis counts
+   88,988 LUT equivalents, 106.4% of the device's LUTs, and all 156
+   multipliers (`make synth pack` at 2ca3c0c, `synth-fit` and `pack-fit` in
    `tests/known_failures.txt`). At 64311de, before the second area pass over
-   the other units, it was 98,613 cells (117.9%) and 89,227 LUT
-   equivalents. Each correlative multi-h engine takes about
+   the other units and the SOQPSK engine's stage-ahead values, it was 98,613
+   cells (117.9%) and 89,227 LUT equivalents. Each correlative multi-h engine takes about
    22,300 LUT equivalents against the 12,000 that the device leaves it and
-   an estimate of 7,500 LUTs (22,282 and 22,356); its trellis unit alone is
+   an estimate of 7,500 LUTs (22,299 and 22,295); its trellis unit alone is
    10,387, and no organization of the class's 64-state arithmetic that we
    found meets the unit's 6,000 (known issue 4). Two area passes over the
    engine that keep its arithmetic saved about 1,240 and 1,850 LUT
    equivalents an engine, a pass over the scheduler and the shared
    finalizer about 370, and a second pass over the scheduler, the SOQPSK
-   engines and the packetizer 589 in the whole design
-   (`runs/multih-correlative-area-01`, `-02`, `runs/unit-area-01`, `-02`).
+   engines and the packetizer 589 in the whole design (06a91d5 against
+   64311de), of which the SOQPSK part (about 180 by the engines alone) later
+   gave way to main's stage-ahead engine (`runs/multih-correlative-area-01`,
+   `-02`, `runs/unit-area-01`, `-02`).
    The third pass over the engine changed the class: the differential
    trellis scales the 11-bit normalization by the amplitude's reciprocal
    instead of the raw correlation (8e6e745), which took 829 out of each
@@ -505,17 +507,20 @@ list gives every open item with its cause.
     and `regbus_master.sv` (87.3%) are below 90% line coverage at dd73b33, as
     at f9c70ce (`doc/verification.rst` names the missed lines).
 14. **Sizes over the estimates.** Besides the multi-h engines, the SOQPSK
-    engines take 5,900 to 5,963 LUT equivalents (estimate 5,000), the
-    buffers and scheduler 6,030 (3,000), the network 5,722 (4,500) and the
-    channelizer 5,806 (5,500) in the whole design at 06a91d5
+    engines take 6,004 to 6,068 LUT equivalents (estimate 5,000), the
+    buffers and scheduler 6,039 (3,000), the network 5,814 (4,500) and the
+    channelizer 5,794 (5,500) in the whole design at 2ca3c0c
     (`scripts/unit_area.py`; a unit's share there moves by a few hundred
     between runs of the same RTL). `runs/unit-area-01` and `runs/unit-area-02`
     measure where they spend their LUTs (`scripts/lut_by_register.py`). Two
-    passes saved about 370 and 589 in the whole design without changing any
-    port or register: the scheduler's per-channel flag updates, register
-    reads, one-hot slot and scan channels and round-robin masks, the shared
-    finalizer's clamp test, the SOQPSK engines' saturating shifts and the
-    packetizer's word mask. The rest is logic the units need. Yosys builds
+    passes saved about 370 and 589 in the whole design (the second at
+    06a91d5 against 64311de) without changing any port or register: the
+    scheduler's per-channel flag updates, register reads, one-hot slot and
+    scan channels and round-robin masks, the shared finalizer's clamp test,
+    the SOQPSK engines' saturating shifts and the packetizer's word mask. The
+    saturating shifts (2ce9dfd, 59 an engine alone) later gave way to main's
+    stage-ahead form of the same logic (0ded1ca), which is in the design
+    instead. The rest is logic the units need. Yosys builds
     every compare with a constant as a carry chain, and the flow option
     `-cmp2softlogic`, measured on the units alone, would take about 50 more
     out of the network; it was not tried on the whole design. The
