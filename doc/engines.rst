@@ -613,6 +613,7 @@ flip-flops. The worst path of every seed is now the stage-2 phase term, from
 the neighbour addend through the middle-sample adder and the gain shift
 (``runs/soqpsk-timing-01``).
 
+
 The engine takes 5,999 LUT equivalents at e849ca6, 20% over the estimate. The band of
 the normalization shift added 96 of them and 36 flip-flops to 0f0434e.
 Counting each LUT toward the first flip-flop it feeds in the netlist of
