@@ -573,7 +573,36 @@ module multih_correlative_ring (
     end
   end
 
-  // Clock 6: loss of lock or a carrier's arrival, carrier NCO, reciprocal.
+  // The arrival test's lock count compares, formed with the count itself:
+  // those of a close on the close logic's count in clock 5, the others on
+  // the slot's own count in clock 4. The hold takes one off only at the
+  // search start, where neither compare moves, so it needs no term here.
+  logic count_past_fast, count_past_search;
+  logic past_fast, past_search;
+
+  always_ff @(posedge clk) begin
+    if (!odd) begin
+      count_past_fast   <= stage[2].lock_count > fast_end_of(stage[2].scale);
+      count_past_search <= stage[2].lock_count > search_start_of(stage[2].scale) + 14'd1;
+    end else begin
+      past_fast   <= close_p3 ? close_lock_count_next > fast_end_of(stage[2].scale) : count_past_fast;
+      past_search <= close_p3 ? close_lock_count_next > search_start_of(stage[2].scale) + 14'd1 : count_past_search;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && odd && !close_p3 && stage[2].hold_due && waits)
+      assert (stage[2].lock_count == search_start_of(stage[2].scale))
+        else $error("slot %0d held at lock count %0d", slot_at[2], stage[2].lock_count);
+    if (!rst && !odd && stage[3].valid)
+      assert (past_fast == (lock_count_after_close > fast_end_of(stage[3].scale)) &&
+              past_search == (lock_count_after_close > search_start_of(stage[3].scale) + 14'd1))
+        else $error("slot %0d arrival lock count compares formed ahead differ", slot_at[3]);
+  end
+`endif
+
+  // Clock 6: loss of lock or a carrier's arrival, carrier NCO, leading one.
   // An envelope above four times the floor, once the floor has settled,
   // starts the acquisition over from the nominal frequency, also from a lock
   // on noise, and so does one above 1.5 times the floor with its spread
@@ -583,7 +612,10 @@ module multih_correlative_ring (
   logic               locked_final;
   logic [13:0]        lock_count_final;
   logic [31:0]        phase_next;
-  logic [4:0]         leading;
+  // The leading one is only compared with constants, so synthesis would
+  // extract it as a state machine over the power's twenty bits, which
+  // stalled the run for more than a quarter of an hour
+  (* fsm_encoding = "none" *) logic [4:0] power_top;
   logic [3:0]         reciprocal_steps;
   logic [3:0]         error_steps;
   logic               loss_held;
@@ -641,13 +673,11 @@ module multih_correlative_ring (
     end else if (!odd) begin
       logic        lost, arrived, testing, risen, cleaner;
       logic [4:0]  top;
-      logic [3:0]  amount;
-      logic [19:0] lead;
 
-      testing    = locked_after_close || lock_count_after_close > fast_end_of(stage[3].scale);
+      testing    = locked_after_close || past_fast;
       risen      = testing && stage[3].floor != '0 && stage[3].envelope > {stage[3].floor, 2'b00};
       cleaner    = !locked_after_close && stage[3].noise == 2'd2 &&
-                   lock_count_after_close > search_start_of(stage[3].scale) + 14'd1 &&
+                   past_search &&
                    {stage[3].envelope, 1'b0} > floor_triple && spread_below;
       lost       = stage[3].valid && locked_after_close && drift;
       arrived    = stage[3].valid && !lost && (risen || cleaner);
@@ -659,10 +689,7 @@ module multih_correlative_ring (
       phase_next <= stage[3].valid ? stage[3].phase_plus + phase_step : stage[3].phase;
 
       top              = msb20(stage[3].power) > 5'd4 ? msb20(stage[3].power) : 5'd4;
-      amount           = 4'(top - 5'd4);
-      lead             = stage[3].power;
-      for (int b = 3; b >= 0; b--) if (amount[b]) lead = lead >> (1 << b);
-      leading          <= lead[4:0];
+      power_top        <= top;
       reciprocal_steps <= 4'(top - 5'd4);
       error_steps      <= discriminator_steps(top);
     end
@@ -686,7 +713,36 @@ module multih_correlative_ring (
   logic signed [52:0] scaled_total;
   logic signed [11:0] scaled_error /* verilator public_flat_rd */;
 
-  always_ff @(posedge clk) if (odd) reciprocal <= reciprocal_table[leading];
+  // The five bits from the leading one down, power[top -: 5], are taken in
+  // clock 7 from the leading one of clock 6, while stage 4 holds still. The
+  // search, the shift and the table in one clock were too deep.
+  function automatic logic [4:0] power_lead(input logic [19:0] power, input logic [4:0] top);
+    logic [4:0] lead;
+    lead = '0;
+    for (int t = 4; t < 20; t++) if (top == 5'(t)) lead = lead | power[t -: 5];
+    return lead;
+  endfunction
+
+`ifndef SYNTHESIS
+  // A choice of bits, so the powers with one bit set cover it
+  initial begin
+    for (int t = 4; t < 20; t++) begin
+      for (int b = 0; b < 21; b++) begin
+        logic [19:0] power;
+        power = b == 20 ? '1 : 20'd1 << b;
+        assert (power_lead(power, 5'(t)) == 5'(power >> (t - 4)))
+          else $error("leading one %0d, power %h: lead %0d", t, power, power_lead(power, 5'(t)));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && odd) assert (power_top == (msb20(stage[3].power) > 5'd4 ? msb20(stage[3].power) : 5'd4))
+      else $error("slot %0d power leading one formed ahead differs", slot_at[3]);
+  end
+`endif
+
+  always_ff @(posedge clk) if (odd) reciprocal <= reciprocal_table[power_lead(stage[3].power, power_top)];
 
   multih_correlative_ring_mult u_scaled (
     .clk(clk), .b_signed(1'b0), .b(reciprocal),
@@ -719,7 +775,10 @@ module multih_correlative_ring (
 
   // The wait test is formed here for clock 5, because stage 2 holds still
   // until the move. The gear is formed for both noise judgments, which keeps
-  // the judgment's compare off the offset's.
+  // the judgment's compare off the offset's. The very noisy bar (80 times
+  // the envelope) is formed here as well, so the move holds only its compare.
+  logic [24:0] envelope_eighty;
+
   always_ff @(posedge clk) begin
     if (!odd) begin
       logic [13:0] fast_end, search_start, search_end, count;
@@ -738,8 +797,16 @@ module multih_correlative_ring (
       noisy           <= noisy_now;
       waits           <= offset_waits(stage[2].offset_level, noisy_now);
       noise_product   <= root_scale(stage[2].spread, stage[2].scale);
+      envelope_eighty <= (25'(stage[2].envelope) << 6) + (25'(stage[2].envelope) << 4);
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && odd) assert (envelope_eighty == (25'(stage[2].envelope) << 6) + (25'(stage[2].envelope) << 4))
+      else $error("slot %0d very noisy bar formed ahead differs", slot_at[2]);
+  end
+`endif
 
   // Schedule points as constant tables: search start 48 s, search end
   // (48 + 12 window) s with a window of 12, 48 or 32 by noise class
@@ -776,43 +843,83 @@ module multih_correlative_ring (
     return base + extra;
   endfunction
 
-  // The floor follows the envelope by 1/1,024 of the difference. It is
-  // formed in the even clock before the move, while stage 2 holds still.
-  function automatic logic [15:0] floor_follow(input logic [17:0] envelope, input logic [15:0] floor);
+  // The floor follows the envelope by 1/1,024 of the difference, in two
+  // halves while the slot moves into stage 2: the change in the odd clock
+  // from stage 1, whose envelope and floor the move leaves as they are, and
+  // the sum in the even clock after.
+  typedef struct packed {
+    logic signed [9:0] change;
+    logic              clamp;
+  } floor_step_t;
+
+  function automatic floor_step_t floor_step_of(input logic [17:0] envelope, input logic [15:0] floor);
     // No fraction bits, so a rise is at least one. The tests are on bits,
-    // because yosys gave each compare a carry chain of its own.
-    logic signed [18:0] rise, change, followed;
-    rise     = 19'(envelope) - 19'(floor);
-    change   = rise[18:10] == 9'd0 && rise[9:0] != 10'd0 ? 19'sd1 : rise >>> 10;
-    followed = 19'(floor) + change;
-    return followed[18] || followed == 19'd0 ? 16'd1 : 16'(followed);
+    // because yosys gave each compare a carry chain of its own. The sum falls
+    // to zero or below only for an envelope of zero on a floor of 0 or 1,
+    // and the initial block below checks that at every floor.
+    logic signed [18:0] rise;
+    floor_step_t        step;
+    rise        = 19'(envelope) - 19'(floor);
+    step.change = rise[18:10] == 9'd0 && rise[9:0] != 10'd0 ? 10'sd1 : 10'(rise >>> 10);
+    step.clamp  = envelope == '0 && floor[15:1] == '0;
+    return step;
+  endfunction
+
+  function automatic logic [15:0] floor_sum(input logic [15:0] floor, input floor_step_t step);
+    return step.clamp ? 16'd1 : floor + 16'(step.change);
+  endfunction
+
+  function automatic logic [15:0] floor_follow(input logic [17:0] envelope, input logic [15:0] floor);
+    return floor_sum(floor, floor_step_of(envelope, floor));
   endfunction
 
 `ifndef SYNTHESIS
-  // Against the compares at every envelope for a few floors
+  // Against the compares at every envelope for a few floors, and at every
+  // floor for the envelopes at the edges of its change
+  function automatic logic [15:0] floor_expected(input logic [17:0] envelope, input logic [15:0] floor);
+    logic signed [18:0] rise, change, followed;
+    rise     = 19'(envelope) - 19'(floor);
+    change   = rise > 0 && (rise >>> 10) == 0 ? 19'sd1 : rise >>> 10;
+    followed = 19'(floor) + change;
+    return followed < 19'sd1 ? 16'd1 : 16'(followed);
+  endfunction
+
   initial begin
     automatic int floors [6] = '{0, 1, 2, 1023, 1024, 65535};
+    automatic int offsets [9] = '{-1025, -1024, -1, 0, 1, 1023, 1024, 1025, 1 << 17};
     for (int f = 0; f < 6; f++) begin
       for (int envelope = 0; envelope < 1 << 18; envelope++) begin
-        logic signed [18:0] rise, change, followed;
-        logic [15:0]        expected;
-        rise     = 19'(envelope) - 19'(floors[f]);
-        change   = rise > 0 && (rise >>> 10) == 0 ? 19'sd1 : rise >>> 10;
-        followed = 19'(floors[f]) + change;
-        expected = followed < 19'sd1 ? 16'd1 : 16'(followed);
-        assert (floor_follow(18'(envelope), 16'(floors[f])) == expected)
+        assert (floor_follow(18'(envelope), 16'(floors[f])) == floor_expected(18'(envelope), 16'(floors[f])))
           else $error("floor %0d, envelope %0d: followed to %0d", floors[f], envelope, floor_follow(18'(envelope), 16'(floors[f])));
+      end
+    end
+    for (int floor = 0; floor < 1 << 16; floor++) begin
+      for (int k = -2; k < 9; k++) begin
+        int envelope;
+        envelope = k == -2 ? 0 : k == -1 ? (1 << 18) - 1 : floor + offsets[k];
+        if (envelope >= 0 && envelope < 1 << 18)
+          assert (floor_follow(18'(envelope), 16'(floor)) == floor_expected(18'(envelope), 16'(floor)))
+            else $error("floor %0d, envelope %0d: followed to %0d", floor, envelope, floor_follow(18'(envelope), 16'(floor)));
       end
     end
   end
 `endif
 
+  floor_step_t floor_step;
   logic [15:0] floor_followed;
 
-  always_ff @(posedge clk) if (!odd) floor_followed <= floor_follow(stage[2].envelope, stage[2].floor);
+  // The reset state's envelope and floor are zero
+  always_ff @(posedge clk) begin
+    if (rst)      floor_step <= floor_step_of('0, '0);
+    else if (odd) floor_step <= floor_step_of(stage[1].envelope, stage[1].floor);
+  end
+
+  always_ff @(posedge clk) if (!odd) floor_followed <= floor_sum(stage[2].floor, floor_step);
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
+    if (!rst && !odd) assert (floor_step == floor_step_of(stage[2].envelope, stage[2].floor))
+      else $error("slot %0d floor change formed ahead differs", slot_at[2]);
     if (!rst && odd) assert (floor_followed == floor_follow(stage[2].envelope, stage[2].floor))
       else $error("slot %0d floor formed ahead differs", slot_at[2]);
   end
@@ -983,7 +1090,7 @@ module multih_correlative_ring (
       if (moved.noise_due) begin
         logic [27:0] very;
         very        = 28'(noise_product >> 6) << 8;
-        moved.noise = !noisy ? 2'd0 : very > (28'(moved.envelope) << 6) + (28'(moved.envelope) << 4) ? 2'd2 : 2'd1;
+        moved.noise = !noisy ? 2'd0 : very > 28'(envelope_eighty) ? 2'd2 : 2'd1;
       end
       moved.noise_due = 1'b0;
       if (moved.floor_set_due) begin
