@@ -613,6 +613,7 @@ flip-flops. The worst path of every seed is now the stage-2 phase term, from
 the neighbour addend through the middle-sample adder and the gain shift
 (``runs/soqpsk-timing-01``).
 
+
 The engine takes 5,999 LUT equivalents at e849ca6, 20% over the estimate. The band of
 the normalization shift added 96 of them and 36 flip-flops to 0f0434e.
 Counting each LUT toward the first flip-flop it feeds in the netlist of
@@ -947,6 +948,5 @@ engine takes 22,186 to 22,278 LUT equivalents, 16,449 to 16,450 flip-flops,
 multipliers that the device leaves each engine and the requirements' estimate
 of 7,500 LUTs. The trellis unit alone is 10,387 of them. Timed alone
 (``make multih-correlative-engine-timing``, seeds 1 to 4) the engine reaches
-93.54, 92.11, 93.14 and 92.48 MHz at 2f67ce8 against 100 MHz (90.05,
-90.36, 82.80 and 94.68 at 6303cfc).
+88.67, 98.63, 98.23 and 95.18 MHz at f02f909 against 100 MHz.
 ``doc/multih_correlative.rst`` (Size) gives the parts and the runs.

@@ -73,7 +73,12 @@ later commits change documents only, apart from the
 SOQPSK engine commits 1a67130 to 55445d2, which form loop values a stage
 early and leave the engine's ports unchanged clock for clock in its bench,
 and after which `make tb-cases` at 6c336c6 gave every case the counts of
-eeae803 (`runs/soqpsk-timing-01`). The other rows
+eeae803 (`runs/soqpsk-timing-01`). The second area pass over the scheduler and the
+packetizer (`runs/unit-area-02`), merged after them, changes no output of
+those units in any clock, by the argument in each commit and, for the
+scheduler, a lockstep run against its earlier form. The device fit comes
+from `make synth pack` at 2ca3c0c, where `make tb` passed `smoke` and
+`full_load_short`; `make tb-cases` was not run after the pass. The other rows
 name their own commit, and those before 7d222ad had the earlier 16-state
 multi-h engine in the top, those before 8e6e745 a class whose differential
 trellis scaled the raw correlations.
@@ -103,7 +108,7 @@ trellis scaled the raw correlations.
 | Receive after `clk125_rst` and `rx_rst` | every frame from 8 ns before the release on is received | `make net-rx-reset`, `doc/clocks.rst` |
 | Pin plan | 99 port bits on 115 balls, every bank's VCCIO consistent, accepted and routed by nextpnr | `scripts/check_pins.py`, `runs/wholechip-06` |
 | Routing without the multi-h engines | router2 converges in 60 iterations (it grew again before the congestion fixes), all 20 clock-pair crossings within their bounds | `runs/wholechip-05`, `runs/wholechip-06` |
-| Units alone, a third above their clock | front end 156.8 MHz (133), channelizer 146.7 MHz (133), SOQPSK engine 116.1 MHz (100) at 55445d2 (`runs/soqpsk-timing-01`), scheduler 101.7 MHz (100) at 792d71e, context port eng_clk 136.0 MHz (100), worst of four seeds | unit pages |
+| Units alone, a third above their clock | front end 156.8 MHz (133), channelizer 146.7 MHz (133), SOQPSK engine 116.1 MHz (100) at 55445d2 (`runs/soqpsk-timing-01`), scheduler 103.3 MHz (100) at 7ba96fc, context port eng_clk 136.0 MHz (100), worst of four seeds | unit pages |
 | Four-state run | `stamps` to 1.37 ms in Icarus on the flattened RTL: no unknown control output after its own reset and no unknown SRAM word, 1,089 context words stored, 10 PCM packets of all four channels and a time packet after `dsp_rst`, the run without traffic caught; the forced `adc_pdwn` run not finished (known issue 13) | `make tb-icarus` at 708f3bd, `runs/four-state-03` for the method |
 | Planted faults | 5 of 5 caught | `tests/planted_faults.tsv`, `make mutants` |
 | RTL line coverage over the top-level cases | 97.2% (bar 90%, 6,006 of 6,180 lines), every unit above 90% (correlative multi-h engine 96.7%, SOQPSK engine 92.6%) | `make tb-coverage` at dd73b33 (RTL of 29ea16c), `doc/verification.rst` |
@@ -112,10 +117,11 @@ trellis scaled the raw correlations.
 
 ### Open
 
-The whole design with both correlative multi-h engines needs 117.9% of
-the device's logic cells after packing, so it can't be placed, and no clock
+The whole design with both correlative multi-h engines needs 117.5% of
+the device's logic cells after packing (2ca3c0c, 118.2% with the engine's
+clock work at 9cf1e98), so it can't be placed, and no clock
 has been met on the whole chip. The multi-h engine is nearly twice its area
-budget and below its 100 MHz target alone (92.11 to 93.54 MHz on four
+budget and below its 100 MHz target alone (88.67 to 98.63 MHz on four
 seeds), and meets its throughput margin. It equals
 the chain model in every multi-h channel of every top-level case, and every
 compared multi-h packet equals the transmitted bits. A noise-free 0.5 Mb/s
@@ -130,37 +136,43 @@ list gives every open item with its cause.
 
 ## Known issues
 
-1. **Device fit.** After packing, the whole design needs 98,579 logic
-   cells, 117.9% of the 83,640 on the LFE5U-85F, and synthesis counts
-   89,205 LUT equivalents, 106.7% of the device's LUTs, and all 156
-   multipliers (`make synth pack` at 2f67ce8, `synth-fit` and `pack-fit` in
-   `tests/known_failures.txt`). Each correlative multi-h engine takes about
-   22,200 LUT equivalents against the 12,000 that the device leaves it and
-   an estimate of 7,500 LUTs (22,278 and 22,186); its trellis unit alone is
+1. **Device fit.** After packing, the whole design needs 98,242 logic
+   cells, 117.5% of the 83,640 on the LFE5U-85F, and synthesis counts
+   88,988 LUT equivalents, 106.4% of the device's LUTs, and all 156
+   multipliers (`make synth pack` at 2ca3c0c, `synth-fit` and `pack-fit` in
+   `tests/known_failures.txt`). At 64311de, before the second area pass over
+   the other units and the SOQPSK engine's stage-ahead values, it was 98,613
+   cells (117.9%) and 89,227 LUT equivalents. Each correlative multi-h engine takes about
+   22,300 LUT equivalents against the 12,000 that the device leaves it and
+   an estimate of 7,500 LUTs (22,299 and 22,295); its trellis unit alone is
    10,387, and no organization of the class's 64-state arithmetic that we
    found meets the unit's 6,000 (known issue 4). Two area passes over the
    engine that keep its arithmetic saved about 1,240 and 1,850 LUT
-   equivalents an engine, and a pass over the scheduler and the shared
-   finalizer about 370 (`runs/multih-correlative-area-01`, `-02`,
-   `runs/unit-area-01`). The third pass changed the class: the differential
+   equivalents an engine, a pass over the scheduler and the shared
+   finalizer about 370, and a second pass over the scheduler, the SOQPSK
+   engines and the packetizer 589 in the whole design (06a91d5 against
+   64311de), of which the SOQPSK part (about 180 by the engines alone) later
+   gave way to main's stage-ahead engine (`runs/multih-correlative-area-01`,
+   `-02`, `runs/unit-area-01`, `-02`).
+   The third pass over the engine changed the class: the differential
    trellis scales the 11-bit normalization by the amplitude's reciprocal
    instead of the raw correlation (8e6e745), which took 829 out of each
    engine, and the pattern sizes take the signs as added ones (223 more,
    exact), so an engine alone fell from 23,490 to 22,438 and the design from
    120.9% (0c29b60 on main) to 117.9% of the logic cells
-   (`runs/multih-correlative-area-03`). The fourth pass built only exact
-   forms: the vote's dividers start from a cleared remainder and keep the
-   quotient's high bits as one flag (04fc8de, proved equal), and the engine
-   alone takes 22,335 (`runs/multih-correlative-area-04`). The ring's
-   magnitudes in ones' complement, a shared vote sum and a regrouped store
-   word were measured there and came out no smaller. The largest items left
-   are the 64-state add-compare-select, branch choice and best-state search,
-   the ring's stage registers and lane sums, the close module's vote dividers
-   and block control's store choice, all exact arithmetic of the class or
-   choices the data flow needs. Neither the fit nor the 106.0% that the
-   earlier 16-state engine (about 18,000 each) left after three attempts is
-   reached, and the fit waits on a cheaper detector arithmetic. EBR (197 of
-   208) are nearly full too.
+   (`runs/multih-correlative-area-03`). That run lists what was measured
+   and not built, and the largest items left are the 64-state
+   add-compare-select, branch choice and best-state search, the ring's stage
+   registers and lane sums, the close module's vote dividers and block
+   control's store choice, all exact arithmetic of the class or choices the
+   data flow needs. Neither the fit nor the 106.0% that the earlier 16-state
+   engine (about 18,000 each) left after three attempts is reached, and the
+   fit waits on a cheaper detector arithmetic. With the engine's clock work
+   merged (`make synth pack` at 9cf1e98) the design needs 98,846 logic
+   cells (118.2%) and synthesis counts 89,438 LUT equivalents (106.9%), the
+   engines 22,356 and 22,288, about 50 each above 64311de for the registers
+   and compares formed ahead (`runs/multih-correlative-engine-11`). EBR (197
+   of 208) are nearly full too.
 2. **Whole-chip timing.** No clock but reg_clk has been met on a routed whole
    chip, and the release flow with all five engines has run on no seed
    (`runs/wholechip-04`). Routed without the multi-h engines
@@ -173,28 +185,27 @@ list gives every open item with its cause.
    bridge into the network registers (clk125), the receive FIFO's Gray
    decode (rx_clk) and the channelizer's reset copy (dsp_clk). Hold and
    seeds 2 to 4 are not checked, and no bitstream of a release run exists.
-3. **Multi-h engine timing.** Alone the correlative engine reaches 93.54,
-   92.11, 93.14 and 92.48 MHz on seeds 1 to 4 against its 100 MHz target
-   (`make multih-correlative-engine-timing` at 2f67ce8, which fails when any
+3. **Multi-h engine timing.** Alone the correlative engine reaches 88.67,
+   98.63, 98.23 and 95.18 MHz on seeds 1 to 4 against its 100 MHz target
+   (`make multih-correlative-engine-timing` at f02f909, which fails when any
    seed is below the target), above the engines' 75 MHz and the 87.6 MHz of
-   the earlier 16-state engine's worst seed. Seeds 1 and 4 end on the ring's
-   floor follow (10.69 and 10.82 ns, 6.90 and 7.09 ns of it routing), seed 2
-   on the trellis front's normalized step (10.86 ns) and seed 3 on the
-   unit's group best (10.73 ns); none runs through the vote's dividers, the
-   only multi-h logic changed since 6303cfc, where the same flow gave 90.05,
-   90.36, 82.80 and 94.68 MHz with seed 3 on block control's record word
-   (`runs/multih-correlative-area-03`, `-04`). Decisions of the close module, block
-   control, the ring and the grant are formed a clock ahead or held in
-   registers, each with an assertion against what it stands for, and
-   searches and compares that synthesis mapped to long chains are written
-   as shallow logic, with nothing the engine computes changed
-   (`runs/multih-correlative-engine-08`, `-09`, `-10`). Placement alone moves
-   a seed by up to 15 MHz between commits: the same clock work gave 94.75,
-   97.05, 90.79 and 95.08 MHz at f76947f, before the clean carrier's earlier
-   timing start changed a few compares of the close module. The engine
-   takes 22,335 LUT equivalents alone (13,919 LUT4, 3,100 CCU2C, 554
-   TRELLIS_DPR16X4), 16,444 flip-flops, 40 EBR and 44 multipliers, and
-   24,855 logic cells after packing. A seed whose nextpnr stops before
+   the earlier 16-state engine's worst seed. Seed 1 ends on block control's
+   loader, from the fetch choice into the loader state's enable (11.28 ns,
+   8.95 ns of it routing), seeds 2 and 3 on block control's capture of the
+   best state and path (10.14 and 10.18 ns) and seed 4 on the close
+   module's slow-miss memory from the ring's clock (10.51 ns). Decisions of
+   the close module, block control, the ring, the grant and the trellis
+   unit are formed a clock ahead or held in registers, each with an
+   assertion against what it stands for, searches and compares that
+   synthesis mapped to long chains are written as shallow logic, and the
+   front end's shared products sit in the multipliers' output registers,
+   with nothing the engine computes changed
+   (`runs/multih-correlative-engine-08` to `-11`). Placement alone moves a
+   seed by up to 15 MHz between commits: the same clock work gave 98.74,
+   95.08, 98.62 and 96.15 MHz at 89d0256, before the area round's merge. The
+   engine takes 22,467 LUT equivalents alone (13,983 LUT4, 3,134 CCU2C, 554
+   TRELLIS_DPR16X4), 16,093 flip-flops, 40 EBR and 44 multipliers, and
+   24,993 logic cells after packing. A seed whose nextpnr stops before
    routing ends fails instead of reporting the placer's estimate.
 4. **Multi-h detector.** Both multi-h engines of the top run the 64-state
    correlative detector since 7d222ad. The 16-state detector before it
@@ -483,8 +494,8 @@ list gives every open item with its cause.
     equivalent has not been proved.
 12. **Out-of-context misses.** The SRAM controller reaches clk125 153 to
     164 MHz against its 167 MHz target, the network core 131.6 MHz and the
-    packetizer 159.3 MHz against 165 MHz; the packetizer's limit is the
-    channel table's EBR clock-to-output, because yosys maps DP16KD without its
+    packetizer 160.7 MHz (worst of four seeds at 1f3cb31) against 165 MHz;
+    the packetizer's limit is the channel table's EBR clock-to-output, because yosys maps DP16KD without its
     output register. The SOQPSK engine's worst seed of four, which had
     fallen from 107.5 MHz at e849ca6 to 103.54 MHz at e5071cb, reaches
     116.05 MHz at 55445d2 (mean of eight seeds 121.0 MHz), since the values
@@ -503,16 +514,25 @@ list gives every open item with its cause.
     and `regbus_master.sv` (87.3%) are below 90% line coverage at dd73b33, as
     at f9c70ce (`doc/verification.rst` names the missed lines).
 14. **Sizes over the estimates.** Besides the multi-h engines, the SOQPSK
-    engines take 5,962 to 6,023 LUT equivalents (estimate 5,000), the
-    buffers and scheduler 6,288 (3,000), the network 5,900 (4,500) and the
-    channelizer 5,829 (5,500) in the whole design at bd4434f
-    (`scripts/unit_area.py`). `runs/unit-area-01` measures where they spend
-    their LUTs. The scheduler's per-channel flag updates and register reads
-    and the shared finalizer's clamp test (67f86ab, bd4434f, d480d21) saved
-    about 370 without changing any port or register, and the rest is logic
-    the units need; the scheduler's eng_clk paths lie within a few percent of
-    their target, which stopped two further changes. Nothing is padded or cut
-    to meet the estimates.
+    engines take 6,004 to 6,068 LUT equivalents (estimate 5,000), the
+    buffers and scheduler 6,039 (3,000), the network 5,814 (4,500) and the
+    channelizer 5,794 (5,500) in the whole design at 2ca3c0c
+    (`scripts/unit_area.py`; a unit's share there moves by a few hundred
+    between runs of the same RTL). `runs/unit-area-01` and `runs/unit-area-02`
+    measure where they spend their LUTs (`scripts/lut_by_register.py`). Two
+    passes saved about 370 and 589 in the whole design (the second at
+    06a91d5 against 64311de) without changing any port or register: the
+    scheduler's per-channel flag updates, register reads, one-hot slot and
+    scan channels and round-robin masks, the shared finalizer's clamp test,
+    the SOQPSK engines' saturating shifts and the packetizer's word mask. The
+    saturating shifts (2ce9dfd, 59 an engine alone) later gave way to main's
+    stage-ahead form of the same logic (0ded1ca), which is in the design
+    instead. The rest is logic the units need. Yosys builds
+    every compare with a constant as a carry chain, and the flow option
+    `-cmp2softlogic`, measured on the units alone, would take about 50 more
+    out of the network; it was not tried on the whole design. The
+    scheduler's eng_clk paths lie within a few percent of their target.
+    Nothing is padded or cut to meet the estimates.
 15. **Chapter 10 field layouts** were taken from public decoder sources and
     secondary descriptions, not from the standard's own text; the IRIG 106
     Chapter 2 text was not available either, so the precoder sign, the
