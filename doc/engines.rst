@@ -942,11 +942,12 @@ cases no block is late at full load (16 multi-h and 16 SOQPSK-TG channels at
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-In the whole-design synthesis at 2f67ce8 (``scripts/unit_area.py``) each
-engine takes 22,186 to 22,278 LUT equivalents, 16,449 to 16,450 flip-flops,
+In the whole-design synthesis at 5a4b3dd (``scripts/unit_area.py``) each
+engine takes 22,208 to 22,233 LUT equivalents, 16,137 to 16,138 flip-flops,
 40 EBR and 44 multipliers, against the 12,000 LUT equivalents, 46 EBR and 44
 multipliers that the device leaves each engine and the requirements' estimate
 of 7,500 LUTs. The trellis unit alone is 10,387 of them. Timed alone
 (``make multih-correlative-engine-timing``, seeds 1 to 4) the engine reaches
-88.67, 98.63, 98.23 and 95.18 MHz at f02f909 against 100 MHz.
+95.68, 98.73, 90.03 and 94.57 MHz at 5a4b3dd against 100 MHz (88.67,
+98.63, 98.23 and 95.18 at f02f909, before the vote dividers' exact form).
 ``doc/multih_correlative.rst`` (Size) gives the parts and the runs.

@@ -32,9 +32,9 @@ engine may take, and alone it reached 104.8 to 110.0 MHz against 100 MHz at
 computes exactly what the class computes, and its organization is about as
 small as that arithmetic allows at one step every eight clocks, so the
 engine needs a cheaper detector arithmetic before it fits the device
-(Trellis unit, Sizes). With both engines the whole design takes 89,205 LUT
-equivalents in synthesis and 98,579 logic cells after packing (117.9% of the
-device) at 2f67ce8 (``make synth pack``).
+(Trellis unit, Sizes). With both engines the whole design takes 88,864 LUT
+equivalents in synthesis and 98,122 logic cells after packing (117.3% of the
+device) at 5a4b3dd (``make synth pack``).
 
 Budget
 ------
@@ -1367,7 +1367,14 @@ engine alone 22,335 (13,919 LUT4, 3,100 CCU2C, 554 TRELLIS_DPR16X4) and
 16,444 flip-flops at 2f67ce8, with the ring, unit and block control
 unchanged. Alone it reaches 93.54, 92.11, 93.14 and 92.48 MHz on seeds 1 to
 4 with 24,855 logic cells after packing, and no seed's worst path runs
-through the vote.
+through the vote. With the engine's clock work merged (5a4b3dd) the engine
+alone takes 22,381 LUT equivalents (13,941 LUT4, 3,112 CCU2C, 554
+TRELLIS_DPR16X4) and 16,133 flip-flops against 22,467 and 16,093 for main's
+RTL (f02f909), and every engine bench case gives the counts of abd9048.
+Alone it then reaches 95.68, 98.73, 90.03 and 94.57 MHz on seeds 1 to 4
+with 24,905 logic cells after packing, against 88.67, 98.63, 98.23 and
+95.18 MHz and 24,993 cells at f02f909; seed 3 ends on the ring's stage 3 and
+no seed on the vote.
 The ring's magnitudes in ones' complement, a shared vote sum in LUT RAM and a
 regrouped store word were measured and came out no smaller
 (``runs/multih-correlative-area-04``).

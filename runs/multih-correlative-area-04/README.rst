@@ -132,6 +132,48 @@ show more::
     FAIL engine seed 2: 92.11 MHz (target 100 MHz),  TRELLIS_COMB:   24855/  83640    29%
     Info: 2.90 ns logic, 7.96 ns routing
 
+After the merge with main
+-------------------------
+
+Main then took the engine's clock work (``runs/multih-correlative-engine-11``)
+and a second area pass over the scheduler and the packetizer
+(``runs/unit-area-02``). The merge (5a4b3dd) met no conflict in the RTL. Its
+engine bench gives every case the check counts of abd9048 again, with all 24
+planted faults caught, the divider one double step short among them.
+
+=====================================  ======================  ======================
+Figure                                 86d3410 (main)          5a4b3dd (merged)
+=====================================  ======================  ======================
+engine alone, LUT equivalents          22,467 (f02f909)        22,381
+engine alone, LUT4, CCU2C, DPR         13,983, 3,134, 554      13,941, 3,112, 554
+engine alone, flip-flops               16,093                  16,133
+engine alone, MHz, seeds 1 to 4        88.67, 98.63, 98.23,    95.68, 98.73, 90.03,
+                                       95.18 (f02f909)         94.57
+engine alone, logic cells after pack   24,993 (f02f909)        24,905
+whole design, LUT equivalents          88,921 (106.3%)         88,864 (106.2%)
+multi-h engines in the whole design    22,263, 22,396          22,208, 22,233
+logic cells after packing              98,163 (117.4%)         98,122 (117.3%)
+=====================================  ======================  ======================
+
+Main's engine RTL at 86d3410 is that of f02f909, whose figures alone come
+from its own record (``runs/multih-correlative-engine-11``); both
+whole-design columns are ``make synth pack`` runs of this pass on the same
+machine. The two engines in the whole design fell
+by 218 together, while the buffers and scheduler rose by 159 with the same
+RTL, which is how far flattening moves a unit's share, so the design fell
+by 57 LUT equivalents and 41 logic cells.
+
+Timed alone at 5a4b3dd, seed 3 ends on the ring's stage 3 into the final
+lock count's reset (11.11 ns, 8.21 ns of it routing), seed 1 on the close
+module's timing search sum (10.45 ns), seed 2 on the front's normalization
+(10.13 ns) and seed 4 on the close module's kept restart outcomes into the
+unit's fresh read (10.57 ns). None runs through the dividers. Seed 3 is
+8.2 MHz below main's and seed 1 7.0 MHz above it, which we read as
+placement of the smaller netlist and did not show::
+
+    FAIL engine seed 3: 90.03 MHz (target 100 MHz),  TRELLIS_COMB:   24905/  83640    29%
+    Info: 2.90 ns logic, 8.21 ns routing
+
 Measured and not built
 ----------------------
 
@@ -170,13 +212,16 @@ Measured and not built
 What failed or was not run
 --------------------------
 
-Neither target is met: the design needs 117.9% of the logic cells, and one
-exact change gives about a hundred LUT equivalents an engine against the
-roughly 7,500 each engine must lose. The miter of both whole close modules
+Neither target is met: the design needs 117.3% of the logic cells at
+5a4b3dd (117.9% at 2f67ce8), and one exact change gives about a hundred LUT
+equivalents an engine against the roughly 7,500 each engine must lose, and
+the engine alone stays below 100 MHz on every seed (90.03 MHz at worst). The miter of both whole close modules
 was stopped after 20 minutes without an answer, so the proof stands on the
 three partial SAT runs and the bench assertion. The trellis and
 reduced-state benches were not run, because neither unit changed. Of the
 top-level cases only ``make tb`` was run (at eb53f9d, the RTL of 2f67ce8):
 its self-tests pass, ``smoke`` passes 1,874 checks and ``full_load_short``
-11,221, none failed, with the close module's assertions in the build, and
-``make tb-cases`` was not run.
+11,221, none failed, with the close module's assertions in the build.
+``make tb`` was not run again after the merge with main, and ``make
+tb-cases`` was not run. Two of this pass's runs overlapped, so for a few
+minutes five cores were busy instead of four.

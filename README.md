@@ -66,10 +66,11 @@ chain model runs its class. Rows that concern the multi-h engines or the
 whole design come from `make test` at 64311de, `make tb-cases` at eeae803
 and `make multih-correlative-engine-timing` at 6303cfc, whose multi-h engine
 is that of both, except the device fit and the engine's size and clock,
-which come from `make synth pack` and that timing run at 2f67ce8; its vote
-dividers (04fc8de) are the only multi-h change since and give every engine
-bench case the counts of 64311de (`runs/multih-correlative-area-04`). The
-later commits change documents only, apart from the
+which come from `make synth pack` and that timing run at 5a4b3dd; the
+engine's clock work (`runs/multih-correlative-engine-11`) and its vote
+dividers (04fc8de) are the multi-h changes since, and every engine bench
+case gives the counts of 64311de there (`runs/multih-correlative-area-04`).
+The later commits change documents only, apart from the
 SOQPSK engine commits 1a67130 to 55445d2, which form loop values a stage
 early and leave the engine's ports unchanged clock for clock in its bench,
 and after which `make tb-cases` at 6c336c6 gave every case the counts of
@@ -117,11 +118,10 @@ trellis scaled the raw correlations.
 
 ### Open
 
-The whole design with both correlative multi-h engines needs 117.5% of
-the device's logic cells after packing (2ca3c0c, 118.2% with the engine's
-clock work at 9cf1e98), so it can't be placed, and no clock
+The whole design with both correlative multi-h engines needs 117.3% of
+the device's logic cells after packing (5a4b3dd), so it can't be placed, and no clock
 has been met on the whole chip. The multi-h engine is nearly twice its area
-budget and below its 100 MHz target alone (88.67 to 98.63 MHz on four
+budget and below its 100 MHz target alone (90.03 to 98.73 MHz on four
 seeds), and meets its throughput margin. It equals
 the chain model in every multi-h channel of every top-level case, and every
 compared multi-h packet equals the transmitted bits. A noise-free 0.5 Mb/s
@@ -136,15 +136,17 @@ list gives every open item with its cause.
 
 ## Known issues
 
-1. **Device fit.** After packing, the whole design needs 98,242 logic
-   cells, 117.5% of the 83,640 on the LFE5U-85F, and synthesis counts
-   88,988 LUT equivalents, 106.4% of the device's LUTs, and all 156
-   multipliers (`make synth pack` at 2ca3c0c, `synth-fit` and `pack-fit` in
-   `tests/known_failures.txt`). At 64311de, before the second area pass over
-   the other units and the SOQPSK engine's stage-ahead values, it was 98,613
-   cells (117.9%) and 89,227 LUT equivalents. Each correlative multi-h engine takes about
-   22,300 LUT equivalents against the 12,000 that the device leaves it and
-   an estimate of 7,500 LUTs (22,299 and 22,295); its trellis unit alone is
+1. **Device fit.** After packing, the whole design needs 98,122 logic
+   cells, 117.3% of the 83,640 on the LFE5U-85F, and synthesis counts
+   88,864 LUT equivalents, 106.2% of the device's LUTs, and all 156
+   multipliers (`make synth pack` at 5a4b3dd, `synth-fit` and `pack-fit` in
+   `tests/known_failures.txt`), against 98,163 cells and 88,921 LUT
+   equivalents for main's 86d3410 on the same run. At 64311de, before the
+   second area pass over the other units, the SOQPSK engine's stage-ahead
+   values and the engine's clock work, it was 98,613 cells (117.9%) and
+   89,227 LUT equivalents. Each correlative multi-h engine takes about
+   22,200 LUT equivalents against the 12,000 that the device leaves it and
+   an estimate of 7,500 LUTs (22,208 and 22,233); its trellis unit alone is
    10,387, and no organization of the class's 64-state arithmetic that we
    found meets the unit's 6,000 (known issue 4). Two area passes over the
    engine that keep its arithmetic saved about 1,240 and 1,850 LUT
@@ -160,19 +162,21 @@ list gives every open item with its cause.
    engine, and the pattern sizes take the signs as added ones (223 more,
    exact), so an engine alone fell from 23,490 to 22,438 and the design from
    120.9% (0c29b60 on main) to 117.9% of the logic cells
-   (`runs/multih-correlative-area-03`). That run lists what was measured
-   and not built, and the largest items left are the 64-state
+   (`runs/multih-correlative-area-03`). The fourth pass built only exact
+   forms: the vote's dividers start from a cleared remainder and keep the
+   quotient's high bits as one flag (04fc8de, proved equal), about 60 to 100
+   LUT equivalents an engine, and the ring's magnitudes in ones' complement,
+   a shared vote sum and a regrouped store word came out no smaller
+   (`runs/multih-correlative-area-04`). The largest items left are the 64-state
    add-compare-select, branch choice and best-state search, the ring's stage
    registers and lane sums, the close module's vote dividers and block
    control's store choice, all exact arithmetic of the class or choices the
    data flow needs. Neither the fit nor the 106.0% that the earlier 16-state
    engine (about 18,000 each) left after three attempts is reached, and the
-   fit waits on a cheaper detector arithmetic. With the engine's clock work
-   merged (`make synth pack` at 9cf1e98) the design needs 98,846 logic
-   cells (118.2%) and synthesis counts 89,438 LUT equivalents (106.9%), the
-   engines 22,356 and 22,288, about 50 each above 64311de for the registers
-   and compares formed ahead (`runs/multih-correlative-engine-11`). EBR (197
-   of 208) are nearly full too.
+   fit waits on a cheaper detector arithmetic. The engine's clock work cost
+   about 50 LUT equivalents an engine for the registers and compares formed
+   ahead (`runs/multih-correlative-engine-11`). EBR (197 of 208) are nearly
+   full too.
 2. **Whole-chip timing.** No clock but reg_clk has been met on a routed whole
    chip, and the release flow with all five engines has run on no seed
    (`runs/wholechip-04`). Routed without the multi-h engines
@@ -185,15 +189,18 @@ list gives every open item with its cause.
    bridge into the network registers (clk125), the receive FIFO's Gray
    decode (rx_clk) and the channelizer's reset copy (dsp_clk). Hold and
    seeds 2 to 4 are not checked, and no bitstream of a release run exists.
-3. **Multi-h engine timing.** Alone the correlative engine reaches 88.67,
-   98.63, 98.23 and 95.18 MHz on seeds 1 to 4 against its 100 MHz target
-   (`make multih-correlative-engine-timing` at f02f909, which fails when any
+3. **Multi-h engine timing.** Alone the correlative engine reaches 95.68,
+   98.73, 90.03 and 94.57 MHz on seeds 1 to 4 against its 100 MHz target
+   (`make multih-correlative-engine-timing` at 5a4b3dd, which fails when any
    seed is below the target), above the engines' 75 MHz and the 87.6 MHz of
-   the earlier 16-state engine's worst seed. Seed 1 ends on block control's
-   loader, from the fetch choice into the loader state's enable (11.28 ns,
-   8.95 ns of it routing), seeds 2 and 3 on block control's capture of the
-   best state and path (10.14 and 10.18 ns) and seed 4 on the close
-   module's slow-miss memory from the ring's clock (10.51 ns). Decisions of
+   the earlier 16-state engine's worst seed. Seed 3 ends on the ring's stage
+   3 into the final lock count's reset (11.11 ns, 8.21 ns of it routing),
+   seed 1 on the close module's timing search sum (10.45 ns), seed 2 on the
+   front's normalization (10.13 ns) and seed 4 on the close module's kept
+   restart outcomes into the unit's fresh read (10.57 ns); none runs through
+   the vote's dividers, the one change since main's f02f909, which gave
+   88.67, 98.63, 98.23 and 95.18 MHz with seed 1 on block control's loader
+   (`runs/multih-correlative-area-04`). Decisions of
    the close module, block control, the ring, the grant and the trellis
    unit are formed a clock ahead or held in registers, each with an
    assertion against what it stands for, searches and compares that
@@ -203,9 +210,9 @@ list gives every open item with its cause.
    (`runs/multih-correlative-engine-08` to `-11`). Placement alone moves a
    seed by up to 15 MHz between commits: the same clock work gave 98.74,
    95.08, 98.62 and 96.15 MHz at 89d0256, before the area round's merge. The
-   engine takes 22,467 LUT equivalents alone (13,983 LUT4, 3,134 CCU2C, 554
-   TRELLIS_DPR16X4), 16,093 flip-flops, 40 EBR and 44 multipliers, and
-   24,993 logic cells after packing. A seed whose nextpnr stops before
+   engine takes 22,381 LUT equivalents alone (13,941 LUT4, 3,112 CCU2C, 554
+   TRELLIS_DPR16X4), 16,133 flip-flops, 40 EBR and 44 multipliers, and
+   24,905 logic cells after packing. A seed whose nextpnr stops before
    routing ends fails instead of reporting the placer's estimate.
 4. **Multi-h detector.** Both multi-h engines of the top run the 64-state
    correlative detector since 7d222ad. The 16-state detector before it
