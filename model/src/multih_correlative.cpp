@@ -41,10 +41,31 @@ constexpr std::uint32_t kReducedSurvivorMask = 0x3FFFFF;
 // clean carrier runs wider over the same two stretches. A noisy carrier gets
 // longer windows and a last stretch at a lower differential gain (gear_down
 // to lock_end).
+//
+// At scale 3 and above the search spans 432 symbols or more without a timing
+// loop, so a bit-clock error of 1,000 ppm moves the carrier's timing by up to
+// 0.43 symbol from the winner's, and the differential loop pulls in only
+// about 0.2. A clean carrier there counts the unconfirmed closes from
+// check_start to check_end, the rest of the window after the search's last,
+// and with six or more it walks two sixths back,
+// tries the five timings from two sixths before to two sixths after the one
+// the loop left, in windows of half the search's, and walks to the best of
+// them. The refinement runs in its own range of the lock count from
+// kRefineBase, one such window for the walk and then the five, and comes
+// back to check_end + 1, so a carrier that passes the check keeps its
+// schedule. The frequency is held over the refinement, because the
+// differential loop at a wrong timing pushed it 10 to 15 kHz away within a
+// few windows, and the later windows were then judged at a worse frequency
+// than the earlier ones.
 constexpr unsigned kHypotheses = 12;
+constexpr unsigned kRefineBase = 0x3F00;
+constexpr unsigned kRefineWalk = 10;                      // two sixths back
+constexpr std::int32_t kCheckFail = 6 * 1024;             // six unconfirmed closes at the unheld charge
 
 struct Schedule {
-  unsigned fast, search_start, window, settle, search_end, gear_down, lock_end, timing_start, wide_end, medium_end, restart;
+  unsigned fast, search_start, window, settle, search_end, check_start, check_end, gear_down, lock_end, timing_start,
+      wide_end, medium_end, restart, refine_end;
+  bool refines;
   std::int64_t mean_share;   // 2^20 / (16 (window - settle))
 
   // noise 0 is a clean carrier, 1 a noisy and 2 a very noisy one
@@ -54,12 +75,16 @@ struct Schedule {
         window((noise == 0 ? 12 : noise == 1 ? 48 : 32) * scale),
         settle((noise == 0 ? 4 : noise == 1 ? 16 : 11) * scale),
         search_end(search_start + kHypotheses * window),
+        check_start(search_end + 12),
+        check_end(search_end + window),
         gear_down(search_end + 48 * scale),
         lock_end(gear_down + (noise == 0 ? 0 : 48) * scale),
         timing_start(lock_end + 64),
         wide_end(lock_end + 768),
         medium_end(lock_end + 1536),
         restart(64 * scale),
+        refine_end(kRefineBase + 3 * window),
+        refines(noise == 0 && scale >= 3),
         mean_share((1 << 20) / (16 * (window - settle))) {}
 };
 
@@ -394,7 +419,10 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   const Schedule plan(scale_, s.noise);
   const bool tracking = s.locked;
   const bool differential = !tracking && s.lock_count >= plan.search_start;
-  const bool searching = differential && s.lock_count < plan.search_end;
+  const bool refining = differential && s.lock_count >= kRefineBase;
+  const bool searching = (differential && s.lock_count < plan.search_end) || refining;
+  const bool checking = differential && plan.refines && s.lock_count >= plan.check_start && s.lock_count < plan.check_end;
+  bool check_failed = false;
   // First main step after the hand-over or a gap, before any held value
   const bool fresh = tracking && !s.held_valid;
   const Projection projection = project(s.accumulator, shift, options_.correlation_bits);
@@ -513,7 +541,7 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
     // next best state confirms both symbols that picked it.
     const bool verified = held && s.deferred_valid;
     const std::int32_t error = verified ? s.deferred_quadrature : 0;
-    if (searching || s.walk == 0) frequency_error = error;
+    if (!refining && (searching || s.walk == 0)) frequency_error = error;
     if (!searching && s.walk == 0) timing_error = error * 64 * s.deferred_slope;
     s.deferred_quadrature = imaginary;
     s.deferred_slope = (before & 3) - oldest;
@@ -521,12 +549,28 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
 
     // Search residual: the spread of the confirmed error over the window, so
     // a steady frequency offset does not count, and a fixed charge for a
-    // close without one
-    const unsigned place = (s.lock_count - plan.search_start) % plan.window;
-    if (searching && place >= plan.settle) {
+    // close without one. The refinement's windows count every close. Its
+    // first window, hypothesis 6, holds the walk and counts none.
+    const unsigned window = refining ? plan.window / 2 : plan.window;
+    const unsigned offset = refining ? s.lock_count - kRefineBase : s.lock_count - plan.search_start;
+    const unsigned place = offset % window;
+    const unsigned hypothesis = (refining ? 6 : 0) + offset / window;
+    const bool counted = refining ? hypothesis > 6 : place >= plan.settle;
+    if (searching && counted) {
       const std::int32_t square = verified ? (error * error) >> 4 : (kUnheldResidual * kUnheldResidual) >> 4;
       s.residual = std::min<std::int32_t>(s.residual + square, (1 << 24) - 1);
       s.residual_sum = saturate(static_cast<std::int64_t>(s.residual_sum) + error, 18);
+    }
+
+    // Check of the landing: the unheld charge for every unconfirmed close.
+    // With six or more the walk to the refinement's first timing starts at
+    // the next close.
+    if (checking) {
+      if (!verified) s.residual = std::min<std::int32_t>(s.residual + (kUnheldResidual * kUnheldResidual >> 4), (1 << 24) - 1);
+      if (s.lock_count + 1 == plan.check_end) {
+        check_failed = s.residual >= kCheckFail;
+        s.residual = 0;
+      }
     }
 
     for (int c = 0; c < 4; c++) {
@@ -542,15 +586,15 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
 
     // Window end: keep the least residual, then step the timing a sixth on.
     // After the last window the timing is back where the search began and
-    // walks on to the best timing.
-    if (searching && place == plan.window - 1) {
-      const unsigned hypothesis = (s.lock_count - plan.search_start) / plan.window;
+    // walks on to the best timing. The refinement's windows are numbered 7
+    // to 11, so the walk after them is found the same way.
+    if (searching && counted && place == window - 1) {
       const std::int64_t sum = s.residual_sum;
       s.residual = std::max<std::int32_t>(0, s.residual - static_cast<std::int32_t>((sum * sum * plan.mean_share) >> 20));
       close_trace_.window = static_cast<int>(hypothesis);
       close_trace_.window_residual = s.residual;
       close_trace_.window_sum = s.residual_sum;
-      if (hypothesis == 0 || s.residual < s.residual_least) {
+      if (hypothesis == (refining ? 7u : 0u) || s.residual < s.residual_least) {
         s.residual_least = s.residual;
         s.search_best = hypothesis;
       }
@@ -709,6 +753,11 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   const bool waiting = !s.locked && s.lock_count + 1 == plan.search_start && waits(s);
   if (s.lock_count < kLockCountMax && !waiting) s.lock_count++;
 
+  // Into the refinement after a failed check, whose walk is still running,
+  // and back after it
+  if (plan.refines && !s.locked && s.lock_count == plan.check_end + 1 && s.walk != 0) s.lock_count = kRefineBase;
+  if (plan.refines && !s.locked && s.lock_count == plan.refine_end) s.lock_count = plan.check_end + 1;
+
   // Hand-over to the main trellis, which starts from equal metrics
   if (!s.locked && s.lock_count == plan.lock_end) {
     s.locked = true;
@@ -764,6 +813,7 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
     timing_step += kSixth;
     s.walk--;
   }
+  if (check_failed) s.walk = kRefineWalk;
 }
 
 void MultihCorrelativeDemodulator::drop_lock() {

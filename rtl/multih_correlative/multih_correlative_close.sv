@@ -140,6 +140,8 @@ module multih_correlative_close (
   localparam int DELAY = 11;
   localparam logic [31:0] SIXTH = 32'd715827883;
   localparam logic [23:0] UNHELD_SQUARE = 24'd1024;   // 128^2 / 16
+  localparam logic [23:0] CHECK_FAIL    = 24'd6144;   // six unconfirmed closes
+  localparam logic [3:0]  REFINE_WALK   = 4'd10;      // two sixths back
 
   // Per-slot close state
   logic [3:0]  pending [4];
@@ -305,9 +307,16 @@ module multih_correlative_close (
   end
 `endif
 
-  // Schedule points in symbols for a scale and noise class
+  // Schedule points in symbols for a scale and noise class. A clean carrier
+  // at scale 3 or 4 checks the landing from check_start to check_end, the
+  // rest of the window after the search's last, and after a failed check
+  // runs the refinement in lock counts from 0x3F00 up to refine_last, then
+  // goes back to check_end + 1.
   typedef struct packed {
     logic [13:0] fast, search_start, search_end, gear_down, lock_end, settled_start, timing_start, wide_end, medium_end;
+    logic [13:0] check_start, check_end, check_back;
+    logic [7:0]  refine_last;    // low byte of the refinement's last lock count
+    logic        refines;
     logic [7:0]  window, settle;
     logic [13:0] mean_share;     // 2^20 / (16 (window - settle))
   } plan_t;
@@ -329,6 +338,11 @@ module multih_correlative_close (
     p.timing_start = 14'(48 * s + 12 * w * s + 48 * s + tail * s + 64);
     p.wide_end     = 14'(48 * s + 12 * w * s + 48 * s + tail * s + 768);
     p.medium_end   = 14'(48 * s + 12 * w * s + 48 * s + tail * s + 1536);
+    p.check_start  = 14'(48 * s + 12 * w * s + 12);
+    p.check_end    = 14'(48 * s + 13 * w * s);
+    p.check_back   = 14'(48 * s + 13 * w * s + 1);
+    p.refine_last  = 8'(3 * w * s - 1);
+    p.refines      = noise == 0 && s >= 3;
     p.mean_share   = 14'((1 << 20) / (16 * (w - t) * s));
     return p;
   endfunction
@@ -481,6 +495,14 @@ module multih_correlative_close (
     logic [13:0]        offset;
     logic [3:0]         hypothesis;
     logic [7:0]         place;
+    logic [7:0]         last_place;        // of the window the close is in
+    logic               refining;          // in the refinement's lock counts
+    logic               lead;              // its first window, which counts nothing
+    logic               checking;
+    logic               check_last;
+    logic               jump;              // into the refinement after a failed check
+    logic               back;              // out of it after its last window
+    logic [13:0]        check_back;
     logic signed [11:0] quadrature;
     logic signed [2:0]  timing_factor;
     logic               confirmed;
@@ -493,7 +515,7 @@ module multih_correlative_close (
     logic [4:0]         acquisition;
     logic [4:0]         timing_code, timing_integral_code;
     logic [13:0]        lock_count;
-    logic               searching;         // lock count before the search end
+    logic               searching;         // lock count before the search end or in the refinement
     logic               timing_due;        // timing start reached, or the clean carrier's early start
     logic               timing_differential;
     logic               locked;
@@ -517,12 +539,16 @@ module multih_correlative_close (
     logic        held;
     logic        verified;
     logic [13:0] count_next;
+    logic        refining;
+    position_t   position;
 
     setting      = settings_memory[taken.slot];
     p            = plan_of(setting.scale, taken.noise);
     tracking     = taken.locked;
     differential = !taken.locked && taken.past_search;
     count_next   = taken.lock_count == 14'd16383 ? taken.lock_count : taken.lock_count + 14'd1;
+    refining     = differential && taken.lock_count[13:8] == 6'h3F;
+    position     = position_memory[taken.slot];
 
     // Main trellis: the branches held at the last close, once confirmed. The
     // first main close after the hand-over would read the held values of the
@@ -563,19 +589,33 @@ module multih_correlative_close (
     // path. A clean carrier's timing loop also starts once its lock passes
     // the quality test, whose verdict of the slot's last close was written in
     // clock 15 of that close.
-    first.searching             <= differential && taken.lock_count < p.search_end;
+    first.searching             <= differential && taken.lock_count < p.search_end || refining;
     first.timing_due            <= taken.lock_count >= p.timing_start ||
                                    (taken.noise == 2'd0 && taken.lock_count >= p.settled_start && good[taken.slot]);
-    first.timing_differential   <= differential && !(taken.lock_count < p.search_end) && taken.walk == 4'd0;
+    first.timing_differential   <= differential && !(taken.lock_count < p.search_end) && !refining && taken.walk == 4'd0;
+    first.refining              <= refining;
+    first.lead                  <= refining && position.hypothesis == 4'd6;
+    first.last_place            <= refining ? p.window / 8'd2 - 8'd1 : p.window - 8'd1;
+    // The check and the jump into the refinement follow the position, which
+    // counts on past the search end: the check is window 12 from place 12,
+    // and the jump comes at the first close of window 13
+    first.checking              <= differential && p.refines && !refining && position.hypothesis == 4'd12 &&
+                                   position.place >= 8'd12;
+    first.check_last            <= differential && p.refines && !refining && position.hypothesis == 4'd12 &&
+                                   position.place == p.window - 8'd1;
+    first.jump                  <= differential && p.refines && !refining && position.hypothesis == 4'd13 &&
+                                   position.place == 8'd0 && taken.walk != 4'd0;
+    first.back                  <= refining && p.refines && taken.lock_count[7:0] == p.refine_last;
+    first.check_back            <= p.check_back;
     first.valid                 <= taken.valid && !rst;
     first.slot                  <= taken.slot;
     first.tracking              <= tracking;
     first.differential          <= differential;
     first.count_next            <= count_next;
-    first.offset                <= taken.lock_count - p.search_start;
+    first.offset                <= refining ? {6'd0, taken.lock_count[7:0]} : taken.lock_count - p.search_start;
     // The search starts over at its first close, which may repeat while the search waits
-    first.hypothesis            <= taken.lock_count == p.search_start ? 4'd0 : position_memory[taken.slot].hypothesis;
-    first.place                 <= taken.lock_count == p.search_start ? 8'd0 : position_memory[taken.slot].place;
+    first.hypothesis            <= taken.lock_count == p.search_start ? 4'd0 : position.hypothesis;
+    first.place                 <= taken.lock_count == p.search_start ? 8'd0 : position.place;
     first.confirmed             <= confirmed;
     first.quadrature            <= confirmed ? held_part(taken.held, previous) : 12'sd0;
     first.timing_factor         <= 3'(signed'({1'b0, older}) + signed'({1'b0, previous}) - 3'sd3);
@@ -611,6 +651,10 @@ module multih_correlative_close (
     logic [13:0]        mean_share;
     logic               window_end;
     logic               last_window;
+    logic               refining;
+    logic               lead;
+    logic               checking;
+    logic               check_last;
     logic [3:0]         hypothesis;
     logic signed [11:0] imaginary;
     logic               verified;
@@ -649,7 +693,7 @@ module multih_correlative_close (
     // position, which every differential close moves on by one
     searching  = first.searching;
     hypothesis = first.hypothesis;
-    window_end = searching && first.place == plan.window - 8'd1;
+    window_end = searching && !first.lead && first.place == first.last_place;
 
     wide = !first.tracking ? 2'd0 : first.count_next < plan.wide_end ? 2'd2 : first.count_next < plan.medium_end ? 2'd1 : 2'd0;
     differential_code = first.acquisition == 5'd0 ? 5'd0 : searching ? first.acquisition :
@@ -685,17 +729,24 @@ module multih_correlative_close (
     errors.slot                 <= first.slot;
     errors.tracking             <= first.tracking;
     errors.searching            <= searching;
+    errors.refining             <= first.refining;
+    errors.lead                 <= first.lead;
+    errors.checking             <= first.checking;
+    errors.check_last           <= first.check_last;
     errors.place                <= 14'(first.place);
     errors.settle               <= plan.settle;
     errors.mean_share           <= plan.mean_share;
     errors.window_end           <= window_end;
     errors.last_window          <= hypothesis == 4'd11;
     errors.hypothesis           <= hypothesis;
-    errors.imaginary            <= first.imaginary;
+    // The check counts unconfirmed closes alone, so its quadrature is zero
+    errors.imaginary            <= first.checking ? 12'sd0 : first.imaginary;
     errors.verified             <= first.verified;
     errors.phase_error          <= steer ? first.quadrature : 12'sd0;
     errors.timing_error         <= timing_error;
-    errors.frequency_error      <= first.differential && (searching || first.walk == 4'd0) ? first.imaginary : 12'sd0;
+    // The refinement holds the frequency, so its five windows see one
+    errors.frequency_error      <= first.differential && !first.refining && (searching || first.walk == 4'd0) ?
+                                   first.imaginary : 12'sd0;
     errors.phase_code           <= first.phase_code == 6'd0 ? 6'd0 : first.phase_code + 6'(2 * wide);
     errors.integral_code        <= first.integral_code == 6'd0 ? 6'd0 : first.integral_code + 6'(2 * wide);
     errors.frequency_code       <= 6'(differential_code);
@@ -706,7 +757,7 @@ module multih_correlative_close (
     errors.sixth                <= window_end || first.walk != 4'd0;
     errors.walk_next            <= window_end ? 4'd0 : first.walk == 4'd0 ? 4'd0 : first.walk - 4'd1;
     errors.locked_next          <= first.locked || first.hand_over;
-    errors.lock_count_next      <= first.count_next;
+    errors.lock_count_next      <= first.jump ? 14'h3F00 : first.back ? first.check_back : first.count_next;
   end
 
   // Clocks 3 and 4: gain terms on two shifters, the timing steps in clock 3
@@ -776,6 +827,8 @@ module multih_correlative_close (
     logic               accumulate;
     logic               window_end;
     logic               last_window;
+    logic               refining;
+    logic               check_last;
     logic [3:0]         hypothesis;
     logic [13:0]        mean_share;
   } search_t;
@@ -815,7 +868,7 @@ module multih_correlative_close (
 
   always_ff @(posedge clk) begin
     square_read  <= SQUARES[square_index];
-    square_entry <= square_read;
+    square_entry <= errors.checking ? 19'd0 : square_read;
   end
 
 `ifndef SYNTHESIS
@@ -830,11 +883,13 @@ module multih_correlative_close (
     residual_t   searched;
 
     // Clock 3: position in the window and the squared quadrature
-    search[0].valid       <= errors.valid && errors.searching && !rst;
+    search[0].valid       <= errors.valid && (errors.searching || errors.checking) && !rst;
     search[0].slot        <= errors.slot;
-    search[0].accumulate  <= errors.place >= 14'(errors.settle);
+    search[0].accumulate  <= errors.refining ? !errors.lead : errors.checking || errors.place >= 14'(errors.settle);
     search[0].window_end  <= errors.window_end;
     search[0].last_window <= errors.last_window;
+    search[0].refining    <= errors.refining;
+    search[0].check_last  <= errors.check_last;
     search[0].hypothesis  <= errors.hypothesis;
     search[0].mean_share  <= errors.mean_share;
     search_imaginary      <= errors.imaginary;
@@ -871,13 +926,15 @@ module multih_correlative_close (
     least_t stored;
     residual_write      = search[1].valid || loaded;
     residual_write_slot = search[1].valid ? search[1].slot : loaded_slot;
-    residual_write_data = !search[1].valid ? loaded_residual : search[1].window_end ? '0 : '{residual: grown[0], sum: summed};
+    residual_write_data = !search[1].valid ? loaded_residual :
+                          search[1].window_end || search[1].check_last ? '0 : '{residual: grown[0], sum: summed};
 
     stored           = least_memory[search[5].slot];
     least_write      = search[5].valid && search[5].window_end || loaded;
     least_write_slot = loaded ? loaded_slot : search[5].slot;
     least_write_data = stored;
-    if (search[5].hypothesis == 4'd0 || reduced < stored.least) least_write_data = '{best: search[5].hypothesis, least: reduced};
+    if (search[5].hypothesis == (search[5].refining ? 4'd7 : 4'd0) || reduced < stored.least)
+      least_write_data = '{best: search[5].hypothesis, least: reduced};
     if (loaded) least_write_data = loaded_least;
   end
 
@@ -905,6 +962,7 @@ module multih_correlative_close (
   logic [1:0]  divide_slot;
   logic [13:0] divide_rest;
   logic [7:0]  divide_window;
+  logic        divide_refining;
   logic [3:0]  divide_quotient;
   logic [13:0] divide_rest_next;
   logic [3:0]  divide_quotient_next;
@@ -914,17 +972,28 @@ module multih_correlative_close (
 
   always_comb begin
     logic [13:0] part;
+    logic        upper;
     part                 = 14'(divide_window) << (2'd3 - divide_step);
     divide_rest_next     = divide_rest >= part ? divide_rest - part : divide_rest;
     divide_quotient_next = divide_quotient | (divide_rest >= part ? 4'b1000 >> divide_step : 4'd0);
 
     position_write      = first.valid && first.differential || dividing && divide_step == 2'd3;
     position_write_slot = first.valid && first.differential ? first.slot : divide_slot;
+    // The jump starts the refinement's position, and the way back takes the
+    // position of the check's end, one past window 13's first close
     if (first.valid && first.differential)
-      position_write_data = first.place == plan.window - 8'd1 ? '{hypothesis: first.hypothesis + 4'd1, place: 8'd0} :
-                                                                '{hypothesis: first.hypothesis, place: first.place + 8'd1};
+      position_write_data = first.jump                     ? '{hypothesis: 4'd6, place: 8'd0} :
+                            first.back                     ? '{hypothesis: 4'd13, place: 8'd1} :
+                            first.place == first.last_place ? '{hypothesis: first.hypothesis + 4'd1, place: 8'd0} :
+                                                              '{hypothesis: first.hypothesis, place: first.place + 8'd1};
     else
       position_write_data = '{hypothesis: divide_quotient_next, place: divide_rest_next[7:0]};
+    // A load in the refinement divides by the search's window, each of which
+    // holds two of the refinement's, the first of them hypothesis 6
+    upper = divide_rest_next[7:0] >= divide_window >> 1;
+    if (!(first.valid && first.differential) && divide_refining)
+      position_write_data = '{hypothesis: {1'b0, divide_quotient_next[1:0], upper} + 4'd6,
+                              place: upper ? divide_rest_next[7:0] - (divide_window >> 1) : divide_rest_next[7:0]};
   end
 
   always_ff @(posedge clk) begin
@@ -938,7 +1007,9 @@ module multih_correlative_close (
       dividing        <= 1'b1;
       divide_step     <= '0;
       divide_slot     <= load_slot;
-      divide_rest     <= load_lock_count - plan_of(load_loop[31:30], load_noise).search_start;
+      divide_refining <= !load_locked && load_lock_count[13:8] == 6'h3F;
+      divide_rest     <= !load_locked && load_lock_count[13:8] == 6'h3F ? {6'd0, load_lock_count[7:0]} :
+                         load_lock_count - plan_of(load_loop[31:30], load_noise).search_start;
       divide_window   <= plan_of(load_loop[31:30], load_noise).window;
       divide_quotient <= '0;
     end else if (dividing) begin
@@ -956,7 +1027,15 @@ module multih_correlative_close (
   always_ff @(posedge clk) good_taken <= good[taken.slot];
 
   always_ff @(posedge clk) begin
-    if (!rst && first.valid) assert (first.searching == (first.differential && first.lock_count < plan.search_end) &&
+    if (!rst && first.valid) assert (first.searching == (first.differential && (first.lock_count < plan.search_end ||
+                                                                                  first.lock_count >= 14'h3F00)) &&
+                                     first.refining == (first.differential && first.lock_count >= 14'h3F00) &&
+                                     first.checking == (first.differential && plan.refines &&
+                                                        first.lock_count >= plan.check_start &&
+                                                        first.lock_count < plan.check_end) &&
+                                     first.check_last == (first.checking && first.lock_count + 14'd1 == plan.check_end) &&
+                                     first.jump == (first.differential && plan.refines && first.lock_count == plan.check_end &&
+                                                    first.walk != 4'd0) &&
                                      first.timing_due == (first.lock_count >= plan.timing_start ||
                                                           (first.noise == 2'd0 && first.lock_count >= plan.settled_start &&
                                                            good_taken)) &&
@@ -969,15 +1048,16 @@ module multih_correlative_close (
   // The position against the window's multiples at every searching close,
   // and no close of a slot while its load is divided
   always_ff @(posedge clk) begin
-    if (!rst && first.valid && first.differential && first.lock_count < plan.search_end) begin
+    if (!rst && first.valid && first.searching) begin
       logic [3:0]  expected;
-      logic [13:0] start;
+      logic [13:0] start, window;
+      window   = first.refining ? 14'(plan.window / 8'd2) : 14'(plan.window);
       expected = '0;
-      for (int k = 1; k < 12; k++) if (first.offset >= 14'(k) * 14'(plan.window)) expected = 4'(k);
-      start = 14'(expected) * 14'(plan.window);
-      assert (first.hypothesis == expected && 14'(first.place) == first.offset - start)
+      for (int k = 1; k < 12; k++) if (first.offset >= 14'(k) * window) expected = 4'(k);
+      start = 14'(expected) * window;
+      assert (first.hypothesis == expected + (first.refining ? 4'd6 : 4'd0) && 14'(first.place) == first.offset - start)
         else $error("slot %0d search position %0d:%0d, offset %0d in windows of %0d", first.slot, first.hypothesis,
-                    first.place, first.offset, plan.window);
+                    first.place, first.offset, window);
     end
     if (!rst && dividing && first.valid) assert (!(position_write && first.differential && first.slot == divide_slot))
       else $error("slot %0d closes while its search position is divided", divide_slot);
@@ -1008,6 +1088,9 @@ module multih_correlative_close (
       walk[errors.slot]    <= errors.walk_next;
       lost[errors.slot]    <= 1'b0;
     end
+
+    // Clock 5: the walk to the refinement's first timing after a failed check
+    if (search[1].valid && search[1].check_last && grown[0] >= CHECK_FAIL) walk[search[1].slot] <= REFINE_WALK;
 
     // Clock 9: the walk to the least residual's window at the last window end
     if (search[5].valid && search[5].window_end && search[5].last_window) walk[search[5].slot] <= least_write_data.best;

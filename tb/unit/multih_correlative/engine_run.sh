@@ -22,6 +22,7 @@ done
 "$bench" --case restart --seed 3 || status=1
 "$bench" --case swap || status=1
 "$bench" --case ppm || status=1
+"$bench" --case refine || status=1
 for seed in 1 2 3 4 5 6; do
   ${PYTHON:-python3} scripts/run_known.py unit-multih-correlative-engine-arrival-$seed -- \
     "$bench" --case arrival --seed "$seed" || status=1
@@ -112,7 +113,17 @@ planted engine turn_busy "--case directed" "a turn's busy register without the d
 planted close plan_ahead "--case acquire" "a fast compare formed on the present lock count" "plan compares" \
   -e 's/      quick       <= next_lock_count < plan_of(settings_memory\[next_slot\].scale, next_noise).fast;/      quick       <= close_lock_count < plan_of(settings_memory[next_slot].scale, next_noise).fast;/'
 planted close timing_ahead "--case acquire" "a timing error source formed ahead without the walk test" "plan compares of clock 2" \
-  -e "s/    first.timing_differential   <= differential \&\& !(taken.lock_count < p.search_end) \&\& taken.walk == 4'd0;/    first.timing_differential   <= differential \&\& !(taken.lock_count < p.search_end);/"
+  -e "s/    first.timing_differential   <= differential \&\& !(taken.lock_count < p.search_end) \&\& !refining \&\& taken.walk == 4'd0;/    first.timing_differential   <= differential \&\& !(taken.lock_count < p.search_end) \&\& !refining;/"
+
+# A walk to the refinement's first timing a sixth short, a load within the
+# refinement whose position is left in the search's windows, and a frequency
+# loop left running over the refinement
+planted close refine_walk "--case refine" "a walk to the refinement a sixth short" "" \
+  -e "s/localparam logic \[3:0\]  REFINE_WALK   = 4'd10;/localparam logic [3:0]  REFINE_WALK   = 4'd9; /"
+planted close refine_load "--case refine" "a load within the refinement placed in the search's windows" "search position" \
+  -e "s/      divide_refining <= !load_locked \&\& load_lock_count\[13:8\] == 6'h3F;/      divide_refining <= 1'b0;/"
+planted close refine_frequency "--case refine" "a frequency loop left running over the refinement" "" \
+  -e "s/    errors.frequency_error      <= first.differential \&\& !first.refining \&\& (searching || first.walk == 4'd0) ?/    errors.frequency_error      <= first.differential \&\& (searching || first.walk == 4'd0) ?/"
 
 for fault in "90" "50 --flip-differential"; do
   log=$out/fault_transfer_${fault%% *}.log

@@ -290,6 +290,8 @@ class Bench {
   long restarts = 0;
   long poor_restarts = 0;
   long limited_blocks = 0;
+  long refine_ends = 0;           // blocks that end in the refinement
+  long refine_starts = 0;         // blocks loaded in it
   long differential_blocks = 0;   // blocks with differential closes
   long tracking_blocks = 0;
   long compared_blocks = 0;
@@ -787,6 +789,10 @@ class Bench {
     restarts += f.restarts;
     poor_restarts += f.poor_restarts;
     limited_blocks += f.limited;
+    const MultihCorrelativeState in = MultihCorrelativeState::unpack(f.context_in);
+    const MultihCorrelativeState out = MultihCorrelativeState::unpack(f.context_out);
+    refine_starts += f.desc.ctx_valid && !in.locked && in.lock_count >= 0x3F00;
+    refine_ends += !out.locked && out.lock_count >= 0x3F00;
     tracking_blocks += f.tracking;
     compared_blocks++;
     differential_blocks += f.differential_closes > 0;
@@ -1261,6 +1267,33 @@ int ppm() {
   return 0;
 }
 
+// Clean 1.5 Mb/s carriers from the acquisition state with bit-clock errors
+// of 700 to 1,000 ppm, six channels on the four slots, so that some fail the
+// check of the landing and run the refinement, and some of those are stored
+// and loaded within it
+int refine() {
+  Bench bench;
+  constexpr int kChannels = 6;
+  constexpr int kBlocks = 20;
+  bench.setup(kChannels);
+  const double errors[kChannels] = {-840.0, 1000.0, -960.0, 748.0, -748.0, 900.0};
+  const double offsets[kChannels] = {1089.0, 2.3e3, -4.4e3, 8.9e3, -1.0e3, 5.0e3};
+  for (int c = 0; c < kChannels; c++) {
+    Channel& ch = bench.channels[static_cast<std::size_t>(c)];
+    set_carrier(ch, 1.5e6, offsets[c], 100.0, 3000.0, 0.17 * c, kBlocks);
+    ch.bit_clock_ppm = errors[c];
+    make_samples(ch, 256 * kBlocks, 900 + static_cast<std::uint64_t>(c));
+  }
+  bench.reset_engine(4);
+  bench.random_ready = true;
+  run_in_turn(bench, kChannels, 8000000, 0x2000000ull, 800ull);
+  std::printf("blocks ending in the refinement %ld, loaded in it %ld\n", bench.refine_ends, bench.refine_starts);
+  expect(bench.refine_ends >= 2, "blocks ending in the refinement %ld", bench.refine_ends);
+  expect(bench.refine_starts >= 2, "blocks loaded in the refinement %ld", bench.refine_starts);
+  expect(bench.tracking_blocks >= kChannels, "blocks started in lock after the hand-over %ld", bench.tracking_blocks);
+  return 0;
+}
+
 int swap() {
   Bench bench;
   std::mt19937& random = bench.generator;
@@ -1362,7 +1395,7 @@ int arrival() {
 }
 
 void usage() {
-  std::printf("usage: tb_engine [--case directed|stress|throughput|search|acquire|acquire-slow|restart|swap|arrival|ppm] [--seed N]\n"
+  std::printf("usage: tb_engine [--case directed|stress|throughput|search|acquire|acquire-slow|restart|swap|arrival|ppm|refine] [--seed N]\n"
               "                 [--ready PERCENT] [--min-margin X] [--blocks N] [--timeout CLOCKS] [--flip-record-word N]\n"
               "                 [--flip-load-word N] [--flip-differential] [--late-load CLOCKS]\n"
               "                 [--keep-going] [--trace FILE]\n");
@@ -1424,6 +1457,7 @@ int main(int argc, char** argv) {
   else if (options.scenario == "swap") swap();
   else if (options.scenario == "arrival") arrival();
   else if (options.scenario == "ppm") ppm();
+  else if (options.scenario == "refine") refine();
   else usage();
   std::printf("%s seed %u: %ld passed, %ld failed\n", options.scenario.c_str(), options.seed, passed, failed);
   return failed == 0 ? 0 : 1;
