@@ -53,10 +53,11 @@ constexpr std::uint32_t kReducedSurvivorMask = 0x3FFFFF;
 // them. The refinement runs in its own range of the lock count from
 // kRefineBase, one such window for the walk and then the five, and comes
 // back to check_end + 1, so a carrier that passes the check keeps its
-// schedule. The frequency is held over the refinement, because the
-// differential loop at a wrong timing pushed it 10 to 15 kHz away within a
-// few windows, and the later windows were then judged at a worse frequency
-// than the earlier ones.
+// schedule. The frequency loop runs at half the search's gain over the
+// refinement, because at the search's gain the windows at wrong timings
+// pushed the frequency 10 to 15 kHz away, and the later windows were then
+// judged at a worse frequency than the earlier ones. Held still, it kept a
+// frequency that the check's loops had already taken far off.
 constexpr unsigned kHypotheses = 12;
 constexpr unsigned kRefineBase = 0x3F00;
 constexpr unsigned kRefineWalk = 10;                      // two sixths back
@@ -541,7 +542,7 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
     // next best state confirms both symbols that picked it.
     const bool verified = held && s.deferred_valid;
     const std::int32_t error = verified ? s.deferred_quadrature : 0;
-    if (!refining && (searching || s.walk == 0)) frequency_error = error;
+    if (searching || s.walk == 0) frequency_error = error;
     if (!searching && s.walk == 0) timing_error = error * 64 * s.deferred_slope;
     s.deferred_quadrature = imaginary;
     s.deferred_slope = (before & 3) - oldest;
@@ -775,11 +776,13 @@ void MultihCorrelativeDemodulator::event(std::int32_t& phase_step, std::int32_t&
   // of 0.06. A noisy carrier keeps its codes, because at 6 dB the wider loop
   // left one more of the model test's 1.5 Mb/s bursts on a false lock.
   const unsigned timing_wide = s.noise == 0 ? 3 * wide : 0;
-  // The differential frequency loop runs at its own gain during the search
-  // and at twice that after it. The hand-over residual matters more than the
-  // jitter of the higher gain, because the main trellis locks falsely a few
-  // hundred hertz off. With noise the last stretch runs at half the gain.
+  // The differential frequency loop runs at its own gain during the search,
+  // at half of it in the refinement and at twice it after them. The
+  // hand-over residual matters more than the jitter of the higher gain,
+  // because the main trellis locks falsely a few hundred hertz off. With
+  // noise the last stretch runs at half the gain.
   const unsigned differential_code = acquisition_frequency_ == 0 ? 0
+                                   : refining                      ? acquisition_frequency_ - 1
                                    : searching                     ? acquisition_frequency_
                                    : s.lock_count < plan.gear_down ? acquisition_frequency_ + 1
                                                                    : acquisition_frequency_ - 1;

@@ -696,7 +696,8 @@ module multih_correlative_close (
     window_end = searching && !first.lead && first.place == first.last_place;
 
     wide = !first.tracking ? 2'd0 : first.count_next < plan.wide_end ? 2'd2 : first.count_next < plan.medium_end ? 2'd1 : 2'd0;
-    differential_code = first.acquisition == 5'd0 ? 5'd0 : searching ? first.acquisition :
+    // The refinement's counts lie past the gear-down point, so it takes half the search's gain
+    differential_code = first.acquisition == 5'd0 ? 5'd0 : searching && !first.refining ? first.acquisition :
                         first.count_next < plan.gear_down ? first.acquisition + 5'd1 : first.acquisition - 5'd1;
     clean_tail = !first.tracking && first.noise == 2'd0 && first.timing_code != 5'd0;
     // A clean carrier's timing codes rise by 3 a stretch after the hand-over.
@@ -744,9 +745,7 @@ module multih_correlative_close (
     errors.verified             <= first.verified;
     errors.phase_error          <= steer ? first.quadrature : 12'sd0;
     errors.timing_error         <= timing_error;
-    // The refinement holds the frequency, so its five windows see one
-    errors.frequency_error      <= first.differential && !first.refining && (searching || first.walk == 4'd0) ?
-                                   first.imaginary : 12'sd0;
+    errors.frequency_error      <= first.differential && (searching || first.walk == 4'd0) ? first.imaginary : 12'sd0;
     errors.phase_code           <= first.phase_code == 6'd0 ? 6'd0 : first.phase_code + 6'(2 * wide);
     errors.integral_code        <= first.integral_code == 6'd0 ? 6'd0 : first.integral_code + 6'(2 * wide);
     errors.frequency_code       <= 6'(differential_code);

@@ -116,14 +116,14 @@ planted close timing_ahead "--case acquire" "a timing error source formed ahead 
   -e "s/    first.timing_differential   <= differential \&\& !(taken.lock_count < p.search_end) \&\& !refining \&\& taken.walk == 4'd0;/    first.timing_differential   <= differential \&\& !(taken.lock_count < p.search_end) \&\& !refining;/"
 
 # A walk to the refinement's first timing a sixth short, a load within the
-# refinement whose position is left in the search's windows, and a frequency
-# loop left running over the refinement
+# refinement whose position is left in the search's windows, and the
+# refinement's frequency loop at the search's gain
 planted close refine_walk "--case refine" "a walk to the refinement a sixth short" "" \
   -e "s/localparam logic \[3:0\]  REFINE_WALK   = 4'd10;/localparam logic [3:0]  REFINE_WALK   = 4'd9; /"
 planted close refine_load "--case refine" "a load within the refinement placed in the search's windows" "search position" \
   -e "s/      divide_refining <= !load_locked \&\& load_lock_count\[13:8\] == 6'h3F;/      divide_refining <= 1'b0;/"
-planted close refine_frequency "--case refine" "a frequency loop left running over the refinement" "" \
-  -e "s/    errors.frequency_error      <= first.differential \&\& !first.refining \&\& (searching || first.walk == 4'd0) ?/    errors.frequency_error      <= first.differential \&\& (searching || first.walk == 4'd0) ?/"
+planted close refine_frequency "--case refine" "the refinement's frequency loop at the search's gain" "" \
+  -e "s/    differential_code = first.acquisition == 5'd0 ? 5'd0 : searching \&\& !first.refining ? first.acquisition :/    differential_code = first.acquisition == 5'd0 ? 5'd0 : searching ? first.acquisition :/"
 
 for fault in "90" "50 --flip-differential"; do
   log=$out/fault_transfer_${fault%% *}.log
