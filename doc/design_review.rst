@@ -141,7 +141,7 @@ in ``make test``, the top-level cases other than ``smoke`` and
        rising edge that row 20 gives.
      - SRAM budget in ``doc/sram.rst``. The setup and hold checks of
        ``tb/models/sram_model.sv`` run in every top-level case and report no
-       error in ``sram_load``, which fails on multi-h bits (known miss).
+       error in ``sram_load``.
    * - 10
      - The latency table counted one block period twice.
      - low

@@ -1696,7 +1696,31 @@ of clock 4 for the add. Each slot keeps its position in the
 search (hypothesis and place in the window) for its next close. A
 differential close moves it on by one, the search's first close starts it at
 zero, and a load divides the loaded offset by the window, one quotient bit a
-clock in the four clocks after the load, so no divider is built. The quality
+clock in the four clocks after the load, so no divider is built.
+
+The position also carries the check of the landing and the refinement of a
+clean carrier at scale 3 or 4 (``doc/waveforms.rst``, Bit-clock error). After
+the search end it counts on, so the check is window 12 from place 12, whose
+closes add the unheld charge for every unconfirmed close to the residual with
+their quadrature taken as zero, and clear it at the window's last close. With
+six or more (a residual of 6,144 or more in clock 5) that close sets the walk
+to 10, and the first close of window 13 with a walk left jumps. It hands the
+ring lock count 0x3F00 and starts the position at window 6, the refinement's
+walk, whose five windows 7 to 11 take half the search's window and count
+every close. Their window ends keep the least residual and the walk as the
+search's do, with window 7 taking the first, so the walk after window 11 is
+the best window's own number. The refinement's last close hands the ring
+the check's end plus one and the position there (window 13, place 1). The
+lock counts from 0x3F00 are told by their top six bits, so the refinement
+needs no compare with the plan besides its last count's low byte, and a
+load there divides the count's low byte by the search's window and maps
+each quotient to two of the refinement's windows. The refinement's closes
+take no differential timing error, and their frequency code is that of the
+gear-down stretch, half the search's gain, because their counts lie past the
+gear-down point.
+Two simulation assertions check the check's and the jump's position tests
+against the lock count and the plan, and the position of every searching
+close, the refinement's included, against the window's multiples. The quality
 test waits for the envelope and spread, which the ring settles in the turn
 after the close (below), and the presence vote for the step's pattern size.
 
@@ -1875,6 +1899,15 @@ at +600 ppm), so their timing integrators charge on the wide stretch's codes.
 The fourth, at 1.5 Mb/s and +2,000 ppm, starts in lock with its integrator at
 the limit, which holds it there until the lock is dropped. The case fails
 unless a block ends with the integrator at its limit and a lock is lost. The
+refine case runs six clean 1.5 Mb/s carriers from the acquisition state
+with bit clocks 748 to 1,000 ppm off on the four slots for 20 blocks. Some
+fail the check of the landing, and the case fails unless at least two
+blocks end in the refinement and two are loaded in it (six and six, 204,755
+checks at 1994a10, every word equal to the class). Three planted faults of
+the close module fail it: a walk to the refinement a sixth short, a load in
+the refinement whose position is left in the search's windows (on the
+position assertion) and the refinement's frequency loop at the search's
+gain. The
 run script checks that the bench fails on a flipped record word, a load held
 past the block time-out, a close module that applies the deferred error
 without the new pick's confirmation, a close module that writes the vote a

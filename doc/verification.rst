@@ -958,8 +958,14 @@ outside the list and no unexpected pass. At 0c29b60, whose SOQPSK engine
 counts a wrap in the block's last sample in a flushed record's first-bit age
 (e6f2f94), ``make tb-cases TB_JOBS=3`` gave the same counts, and
 ``gap_wrap``, which came with that change, passes as the 21st case.
-``multih_ppm`` has had a seventh carrier since 5d9eeb4, and its row is that
-of ``tb/top/run_case.sh multih_ppm verilator`` at 2302377. The table gives the checks of each
+``multih_ppm`` has had a seventh carrier since 5d9eeb4. The checked
+refinement of the multi-h search (1c153a0, 1994a10) changes the records of
+six cases in the chain model, and ``make tb-cases TB_JOBS=3`` at 1994a10
+gave every other case the counts of the table. Of the six, ``multih_ppm``,
+``sram_load``, ``clock_loss_long``, ``resets`` and ``resets_dsp`` have their
+rows from that run and ``resets_dsp_loss`` keeps its counts. ``sram_load``
+now passes as the 22nd case, and the other 18 cases and the neighbour
+comparison fail as listed. The table gives the checks of each
 case and what failed. A channel that is "never found" has no packet that
 matches the transmitted bits anywhere, and one that "never acquires" never
 holds its lock flag for four records in a row.
@@ -970,7 +976,7 @@ Case                       Passed  Failed  What failed
 ``adc_setup``              1,632   0
 ``clock_loss``             11,531  1       one stamp of SOQPSK-TG channel 26 (0.5 Mb/s) 1,047
                                            ns from its first bit against the case's 1,000 ns
-``clock_loss_long``        3,977   2       multi-h channel 31 never acquires and is never
+``clock_loss_long``        3,973   2       multi-h channel 31 never acquires and is never
                                            found
 ``full_load``              31,971  0
 ``full_load_reset``        20,083  1       3 wrong bits of 16 in the first packet of SOQPSK-TG
@@ -993,10 +999,8 @@ Case                       Passed  Failed  What failed
                                            their acquisition
 ``multih_clean``           2,635   3       three stamps of channel 2 (0.5 Mb/s) before its
                                            acquisition, 453 and 353 ns early and 847 ns late
-``multih_ppm``             7,092   17      channels 15 and 18 (1.5 Mb/s, -840 and +1,000 ppm)
-                                           flag late and channel 18 stamps one packet 215 ns
-                                           late, two stamps of the 0.5 Mb/s channel at -1,000
-                                           ppm after its acquisition and two of the +600 ppm
+``multih_ppm``             7,195   14      two stamps of the 0.5 Mb/s channel at -1,000 ppm
+                                           after its acquisition and two of the +600 ppm
                                            channel before it, and channel 14 (0.5 Mb/s, -250
                                            ppm) never sets its flag and is never found
 ``neighbours``             4,417   0
@@ -1006,10 +1010,10 @@ Case                       Passed  Failed  What failed
                                            outside the compared packets
 ``register_map``           23,139  1       multi-h channel 22 (1.0 Mb/s) never found
 ``register_traffic``       4,867   0
-``resets``                 4,544   0
+``resets``                 4,539   0
 ``resets_clk125``          2,777   0
 ``resets_clk125_pps``      305     0
-``resets_dsp``             3,006   0
+``resets_dsp``             3,003   0
 ``resets_dsp_gap``         1,799   0
 ``resets_dsp_loss``        2,638   0
 ``resets_eng``             3,042   0
@@ -1026,7 +1030,7 @@ Case                       Passed  Failed  What failed
 ``soqpsk32_rated``         20,019  1       SOQPSK-TG channel 13 has 8 packets compared after
                                            its fade
 ``soqpsk_power_of_two``    728     0
-``sram_load``              16,480  1       multi-h channel 28 (1.5 Mb/s, noisy) never found
+``sram_load``              16,492  0
 ``stamps``                 3,239   1       one stamp of SOQPSK-TG channel 11 (0.5 Mb/s) 176 ns
                                            early, against 167 ns
 ``stop_boundary``          1,931   0

@@ -508,7 +508,8 @@ The model test runs 16 noise-free bursts per row within 10 kHz, from random
 starts, each with an error drawn from the band with a random sign, for 44
 blocks. It requires the flag by block 30 and kept from block 40, no wrong bit
 under the flag from 256 bits after acquisition, and every first-bit stamp from
-acquisition within 167 ns. The figures are those of ef26b72:
+acquisition within 167 ns. The figures are those of ef26b72, and the
+1.5 Mb/s rows those of 1994a10:
 
 ==========  ==============  ============  ===========  ==============
 Bit rate    Error, ppm      Flag limits   Wrong bits   Worst stamp
@@ -518,9 +519,8 @@ Bit rate    Error, ppm      Flag limits   Wrong bits   Worst stamp
 0.5 Mb/s    500 to 1,000    16 of 16      0            213 ns
 1.0 Mb/s    200 to 500      16 of 16      0            108 ns
 1.0 Mb/s    500 to 1,000    16 of 16      0            148 ns
-1.5 Mb/s    200 to 500      16 of 16      0            93 ns
-1.5 Mb/s    500 to 1,000    13 of 16      0            133 ns, 2 not
-                                                       placed
+1.5 Mb/s    200 to 500      16 of 16      0            95 ns
+1.5 Mb/s    500 to 1,000    16 of 16      0            133 ns
 ==========  ==============  ============  ===========  ==============
 
 A clean carrier's timing loop starts when its lock first passes the quality
@@ -562,18 +562,47 @@ drift, and every 1.5 Mb/s burst of the model test then acquired, but nine
 20 dB carriers of the lock checks' between check locked falsely under the
 flag and four noise-free ones at 9 to 10 kHz acquired late, so the search
 keeps its windows (``runs/multih-acquisition-ppm-02``). A refinement that
-tried the five timings from two sixths before to two sixths after the pick,
-in windows of 18 symbols after the search, mended every 1.5 Mb/s bit-clock
-burst of the model test and left 22 of 3,000 bursts within 1,000 ppm outside
-the flag limits instead of 267. But it handed every clean 1.5 Mb/s carrier
-over 60 symbols later and broke the differential decisions before the
-hand-over, so four top-level cases failed more checks on their first blocks,
-one of them in ``make test``, and it was not kept
-(``runs/multih-timing-ppm-04``).
+tried the five timings around the pick after every search handed every clean
+1.5 Mb/s carrier over 60 symbols later, and four top-level cases failed more
+checks on their first blocks (``runs/multih-timing-ppm-04``).
 
-Three bursts that lock wrongly first (0.5 Mb/s at +356 and -482 ppm, 1.5 Mb/s
-at +777 ppm) flag only in blocks 37 and 38, because the restart resumes at the
-search and the second search takes longer with a bit-clock error (not traced).
+So since 1994a10 a clean carrier at scale 3 or 4 first checks its landing.
+From 12 closes after the search end, when the walk is done, to the end of
+that window (24 closes at 1.5 Mb/s) it counts the differential closes that
+the next pick does not confirm. Over 1,000 noise-free bursts the first 18
+closes after the walk left three or fewer unconfirmed in 458 of 492 landings
+within 0.1 symbol and four or more in 222 of 243 landings 0.2 symbol or more
+off (``runs/multih-timing-ppm-04``). With six or more the carrier
+walks two sixths back and tries the five timings from two sixths before to
+two sixths after the one the loop left, in windows of half the search's (18
+closes at 1.5 Mb/s) that count every close, then walks to the best of them
+and goes on from the check's end. Such a carrier hands over 108 symbols
+later. A carrier that passes keeps its schedule and decisions, so of the
+top-level cases only six refine any slot in the chain model. The refinement
+spans 90 symbols, so the
+drift left at its end is at most 0.09 symbol at 1,000 ppm. Over the
+refinement the differential frequency loop runs at half the search's gain.
+At the search's gain the windows at wrong timings pushed the frequency away.
+In ``clock_loss_long`` channel 0, without a bit-clock error, it was 8 kHz
+off at the check's end and 17 to 29 kHz off over the five windows, and from
+there the differential loop walked the timing 0.4 symbol off again, so the
+lock was wrong and the channel never set its flag in its burst. Held still,
+the frequency stayed where the check's loops had taken it. In one burst of
+the lock checks (1.5 Mb/s, +2.3 kHz, 200 LSB) that was 29 kHz off, no
+window decided, and the lock flagged a record with 4 wrong bits. With half
+the gain both flag in time without a wrong bit. The model test's 1.5 Mb/s bursts at 500 to
+1,000 ppm then all meet the flag limits, with their worst stamp at 133 ns.
+In ``multih_ppm`` channel 18 (+1,000 ppm) flags from record 15 and channel
+15 (-840 ppm) from record 27. Channel 15's first search picks a timing 0.27
+symbol off with the frequency 4 to 7 kHz off, the check's 24 closes of
+differential loop take the frequency 23 kHz off, where no window of the
+refinement decides, and the wrong lock restarts. Its second search lands
+0.07 symbol off and passes the check (``runs/multih-timing-ppm-05``).
+
+Two bursts that lock wrongly first (0.5 Mb/s at +356 and -482 ppm) flag only
+in blocks 37 and 38, because the restart resumes at the search and the second
+search takes longer with a bit-clock error (not traced). A third, at 1.5 Mb/s
+and +777 ppm, meets the flag limits since 1994a10 (not traced).
 The 1.0 Mb/s burst at -954 ppm flags from block 25, as its wrong lock now
 restarts sooner (Lock flag below).
 
@@ -585,12 +614,12 @@ keeps the word of a wrong lock (-4.9, -8.0 and +1.0 kHz). Its searches start
 does not end within the 49 blocks. Before the
 restart kept the word, each restart drew the frequency anew from the
 discriminator loop. In ``sram_load`` the noisy 1.5 Mb/s channel 28 restarts
-at its carrier's arrival and locks wrongly at -9.2 kHz in block 15, while the
-right locks of the case's other 1.5 Mb/s channels settle between -0.4 and
--2.1 kHz. Its search started 6 kHz from those words, closer than several of
-theirs, so why it failed was not traced. The restart comes in block 17, and
-a second search at 1.5 Mb/s needs 9.4 blocks, more than the 25-block burst
-has left (``tests/known_failures.txt``).
+at its carrier's arrival and locked wrongly at -9.2 kHz in block 15, while
+the right locks of the case's other 1.5 Mb/s channels settle between -0.4 and
+-2.1 kHz, and its restart left too little of the 25-block burst for a second
+search. Since 1994a10 its check of the landing fails, the refinement moves
+its timing, and it flags from record 17 (``runs/multih-timing-ppm-05``).
+Why the first search picked wrongly was not traced.
 
 Lock flag
 ~~~~~~~~~

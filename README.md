@@ -68,7 +68,11 @@ whole design come from `.ci/run`, `make tb-cases` and
 262f4bb only e6f2f94 and e5071cb change the design, the SOQPSK engine's
 first-bit age of a flushed record (the same function in two forms), and
 `make tb-cases` at 0c29b60 gave every case's counts of 262f4bb, with the new
-case `gap_wrap` passing. The other rows name their own commit, and those
+case `gap_wrap` passing. 1c153a0 and 1994a10 add a checked refinement of the
+multi-h search to the class and the close module, and `make tb-cases` at
+1994a10 changed only the counts of `multih_ppm` (14 failed instead of 17),
+`sram_load` (now passing), `clock_loss_long`, `resets` and `resets_dsp`
+(fewer checks, the same verdicts). The other rows name their own commit, and those
 before 7d222ad had the earlier 16-state multi-h engine in the top, those
 before 262f4bb an earlier form of the correlative engine.
 
@@ -114,7 +118,8 @@ seeds, one of them below the earlier engine's 87.6 MHz), and meets its
 throughput margin. It equals the chain model in every multi-h channel of
 every top-level case, and every compared multi-h packet equals the
 transmitted bits. A noise-free 0.5 Mb/s carrier can still acquire late, so
-can a 1.5 Mb/s carrier with a bit-clock error of 500 to 1,000 ppm, a
+can about one 1.5 Mb/s carrier in a hundred with a bit-clock error of up to
+1,000 ppm, a
 0.5 Mb/s carrier with a large bit-clock error stamps its first flagged
 records up to about 220 ns off, and at 6 dB the acquisition hands over
 wrongly in most bursts and the flag is set on neither false nor right
@@ -177,7 +182,12 @@ list gives every open item with its cause.
    takes 23,490 LUT equivalents alone (14,684 LUT4, 3,297 CCU2C, 553
    TRELLIS_DPR16X4), 16,675 flip-flops, 40 EBR and 44 multipliers. A seed
    whose nextpnr stops before routing ends fails instead of reporting the
-   placer's estimate.
+   placer's estimate. The checked refinement of the multi-h search
+   (1994a10) adds 122 LUT equivalents to the close module alone (4,399), and
+   the engine alone then takes 23,625 (14,791 LUT4, 3,311 CCU2C, 553
+   TRELLIS_DPR16X4). Only seed 1 was placed and routed on it, 96.80 MHz with
+   its worst path the close module's timing product of clock 2, which the
+   refinement does not touch (`runs/multih-timing-ppm-05`).
 4. **Multi-h detector.** Both multi-h engines of the top run the 64-state
    correlative detector since 7d222ad. The 16-state detector before it
    (`MultihDemodulator`, still in the model for its tests and the error-rate
@@ -191,25 +201,25 @@ list gives every open item with its cause.
    engines page allows, and `full_load` runs 44.9 blocks, so each of its
    multi-h channels keeps 29 to 31 compared packets (review row 63). Every
    compared multi-h packet equals the transmitted bits. Every multi-h channel
-   that acquires does so in time, except three of `multih_offset` and
-   channels 15 and 18 of `multih_ppm` (below).
+   that acquires does so in time, except three of `multih_offset` (below).
    Channel 2 of `multih_clean`, a noise-free
    0.5 Mb/s carrier that locks wrongly after its first search, acquires in
    time since the restart counts a passed quality test down instead of
    clearing the run of failed ones (1c2fb25, `runs/multih-acquisition-ppm-02`),
    but three of its packets sent before that acquisition with NOLOCK set
    are stamped 353 to 847 ns off. `multih_ppm` (seven noise-free carriers,
-   bit clocks 250 to 1,000 ppm off) fails 17 of 7,109 checks at 2302377:
-   channel 15 (1.5 Mb/s, -840 ppm) flags only from bit 4,660 (allowance
-   3,686) and channel 18 (1.5 Mb/s, +1,000 ppm) from bit 4,688 with one stamp
-   215 ns late (Model, Bit-clock error, below), two stamps of the 0.5 Mb/s
+   bit clocks 250 to 1,000 ppm off) fails 14 of 7,209 checks at 1994a10 (17
+   of 7,109 before the checked refinement, Model, Bit-clock error, below).
+   Its 1.5 Mb/s channels meet every check, channel 15 (-840 ppm) acquiring
+   from record 27 after a restart. The misses are two stamps of the 0.5 Mb/s
    channel at -1,000 ppm after its acquisition (221 and 185 ns), two of the
    +600 ppm channel before its acquisition, and channel 14 (0.5 Mb/s,
    -250 ppm), whose restarts each keep a wrong lock's frequency word, so its
    searches start 4.5 to 13.5 kHz off and it never sets its flag.
-   `sram_load` channel 28 (1.5 Mb/s, noisy, 25 blocks) locks wrongly after
-   the search that follows its carrier's arrival (why was not
-   found), and its restart needs 9.4 blocks, more than the burst has left. `multih_6db`
+   `sram_load` channel 28 (1.5 Mb/s, noisy, 25 blocks) locked wrongly after
+   the search that follows its carrier's arrival (why was not found) and had
+   no time left for a second search. Since 1994a10 its check of the landing
+   sends it to the refinement, it flags from record 17 and the case passes. `multih_6db`
    (6 dB, 10 kHz, 0.5 and 1.5 Mb/s) fails 32 checks: every packet equals the
    model, but neither channel sets its flag (Model, 6 dB, below). Most
    multi-h bursts of the other cases are shorter than block 30 and 1,024
@@ -226,7 +236,7 @@ list gives every open item with its cause.
    0.48, 0.57 and 0.62 dB with its loops at 1.5, 1.0 and 0.5 Mb/s
    (`runs/multih-reduced-state-01`), and its flag (lock, presence and
    decision quality) holds no wrong bit in 960 noise-free bursts within
-   10 kHz. The model test passes 135 of its 161 checks at 4de3564
+   10 kHz. The model test passes 138 of its 161 checks at 1994a10
    (`model-test_multih_correlative` gives each miss).
 
    - *Noise-free acquisition.* Because the engine must know every loop error
@@ -288,24 +298,29 @@ list gives every open item with its cause.
      passed is held still, so wrong locks restart as before. At 0.5 Mb/s
      and 500 to 1,000 ppm the model test's worst stamp fell from 270 to
      213 ns, and over 300 more bursts 48 have a stamp past 167 ns instead of
-     222, with the flag outcomes unchanged. Seven of the 18 bit-clock checks
-     still miss. Some first flagged 0.5 Mb/s records still miss their
+     222, with the flag outcomes unchanged. Four of the 18 bit-clock checks
+     still miss, all at 0.5 Mb/s. Some first flagged 0.5 Mb/s records still miss their
      stamps, because a record flagged at its block end can start before the
      loop does and its stamp carries the hand-over error plus about 30
-     symbols of drift (`runs/multih-timing-ppm-03`). Two 1.5 Mb/s bursts at
-     -748 and -960 ppm, whose walk lands 0.23 symbol or more off, from where
-     the differential loop walks away, never hold the flag, and three bursts
-     that lock wrongly first flag only in blocks 37 and 38. Shorter
-     1.5 Mb/s search windows mended the two bursts but let 20 dB carriers
-     lock falsely under the flag (`runs/multih-timing-ppm-01`,
-     `runs/multih-acquisition-ppm-02`, `doc/waveforms.rst`, Bit-clock error).
-     A refinement that tried five timings around a clean 1.5 Mb/s carrier's
-     pick in windows of 18 symbols mended every 1.5 Mb/s bit-clock burst of
-     the model test and `multih_ppm` channels 15 and 18, and left 22 instead
-     of 267 of 3,000 bursts within 1,000 ppm outside the flag limits, but it
-     handed clean 1.5 Mb/s carriers over a block later, and `full_load_short`,
-     `lock`, `image_single` and `stamps` failed more checks on their first
-     blocks, so it was not kept (`runs/multih-timing-ppm-04`).
+     symbols of drift (`runs/multih-timing-ppm-03`). Two 0.5 Mb/s bursts
+     that lock wrongly first flag only in blocks 37 and 38
+     (`runs/multih-timing-ppm-01`). At 1.5 Mb/s the search spans 432 symbols
+     without a timing loop, so the walk can land 0.23 symbol or more off,
+     from where the differential loop walks away. Since 1994a10 a clean
+     carrier at scale 3 or 4 checks its landing on the 24 closes after the
+     walk and, with six or more unconfirmed, tries five timings around the
+     one the loop left in windows of 18 symbols with the frequency loop at
+     half its gain, then goes on from the check's end, 108 symbols later. Every 1.5 Mb/s
+     bit-clock burst of the model test now meets the flag limits (13 of 16 at
+     500 to 1,000 ppm before). A carrier whose walk lands well keeps its
+     schedule, so in the chain model only six top-level cases refine a slot.
+     A refinement after every search mended as much but handed every clean
+     1.5 Mb/s carrier over a block later and made four cases worse
+     (`runs/multih-timing-ppm-04`, `-05`, `doc/waveforms.rst`, Bit-clock
+     error). Over 3,000 noise-free 1.5 Mb/s bursts from random starts
+     within 10 kHz (throw-away harness, `runs/multih-timing-ppm-05`) 35 with
+     an error of up to 1,000 ppm miss the flag limits instead of 299, and 6
+     without a bit-clock error instead of 2.
    - *6 dB.* The acquisition hands over within 0.08 symbol and 2.1 kHz of the
      carrier in only 4 of the model test's 16 bursts at 1.5 Mb/s and 2 of 16
      at 0.5 Mb/s. The search is the cause. With its frequency loops open and
@@ -363,7 +378,8 @@ list gives every open item with its cause.
    and from acquisition, and the engine's directed, stress, search, acquire,
    acquire-slow, restart, swap, arrival, ppm and throughput cases equal the
    class in every record and context word at 262f4bb, differential blocks,
-   the hand-over and both restarts included. The restart after closes of
+   the hand-over and both restarts included, and with the refine case at
+   1994a10. The restart after closes of
    poor quality takes effect in the slot's next close (row 53,
    `runs/multih-correlative-restart-01`). The start and block end move a
    slot's words through the unit's transfers (rows 45 and 56), and the
