@@ -25,16 +25,16 @@ differential closes follow the class's four model rules (below), so every
 record and context word of its bench cases but one agrees with the class
 (Block control).
 
-The trellis unit needs about 11,300 LUT equivalents (11,319 at 1837ec3),
-almost twice its budget of 6,000 and nearly all of the 12,000 that the whole
+The trellis unit needs about 10,400 LUT equivalents (10,387 at 6303cfc),
+almost twice its budget of 6,000 and most of the 12,000 that the whole
 engine may take, and alone it reached 104.8 to 110.0 MHz against 100 MHz at
 21551e0, before the area changes of 62b9e35 and f4763ce (Size below). It
-computes exactly what the class computes, and its organization is about as small as that
-arithmetic allows at one step every eight clocks, so the engine needs a
-change of the detector's arithmetic before it fits the device (Trellis unit,
-Sizes). With both engines the whole design takes 91,354 LUT equivalents in
-synthesis and 100,924 logic cells after packing (120.7% of the device) at
-262f4bb (``.ci/run``).
+computes exactly what the class computes, and its organization is about as
+small as that arithmetic allows at one step every eight clocks, so the
+engine needs a cheaper detector arithmetic before it fits the device
+(Trellis unit, Sizes). With both engines the whole design takes 89,227 LUT
+equivalents in synthesis and 98,613 logic cells after packing (117.9% of the
+device) at 64311de (``make test``).
 
 Budget
 ------
@@ -259,15 +259,15 @@ G..G+7            differential step: last-close correlations read, two patterns
                   a clock, group g of from-states in reads 2 g and 2 g + 1
 G+k-1 (k 0..7)    correlation chunk k (patterns 2 k and 2 k + 1) read
 G+k               chunk k's store and base words registered in the engine
-G+k+1             base added to chunk k, normalization to 11 bits (main), raw
-                  values held
+G+k+1             base added to chunk k, normalization to 11 bits, raw values
+                  held
 G+k+2             main: 16 products (value times the class's four cosine
-                  sizes); all: scaling product of the high 18 bits, two sums
-                  for the low 6 bits, pattern sizes
+                  sizes); all: scaling products (normalized value times the
+                  reciprocal), pattern sizes
 G+k+3             main: eight projections per pattern into the chunk delay;
-                  all: scaling sum
+                  all: scaled value saturated to 10 bits
 G+10              main: all 128 projections into the projection set at once
-G+k+4             scaled correlations, saturated to 10 bits, and written to the
+G+k+4             scaled correlations registered, and written to the
                   last-close RAM a clock later
 G+k+5             differential: branch operands registered
 G+k+6             differential: 16 branch products on the same 16 multipliers
@@ -342,9 +342,9 @@ so the grant comes from registers. A request that is already waiting is
 chosen a clock ahead. Only a clock without a grant can be followed by such
 a grant, so the choice is formed as if the present clock had none, from the
 last granted slot and the differential age as they stand, and the grant
-leaves its path. The fresh request's tests of the read and the differential
-age come from registers too, and so does whether the step being read is a
-transfer. The request written in the last
+leaves its path. The fresh request's grant is a register as well, formed in
+the clock before with its tests of the read and the differential age, and
+so is whether the step being read is a transfer. The request written in the last
 clock is granted only when no waiting one is, so it now goes after a waiting
 request that slot order would have put behind it. In an idle unit a request
 still has its grant in the next clock.
@@ -379,6 +379,8 @@ group keeps a running best that the new state replaces only when strictly
 ahead, which is the model's ``best_of`` restricted to the group, because the
 metrics of one step lie within 2^15 of each other (design review) and the
 modulo compare is then an order in which the first of equal metrics wins.
+The unit tests strictly ahead as the sign of the old metric less the new
+one, which equals the modulo compare there and needs no zero test.
 Three levels over the eight group winners follow in G+23 to G+25. The
 differential next states 2 t and 2 t + 1 use the running bests of groups 0 and
 1, and the first level compares them with ties to the lower state index,
@@ -447,10 +449,11 @@ state (a four-way compare of the branches that leave it, signed, ties to the
 lower code), the decided differential state, or before the search the first
 largest pattern. The unit derives the normalization shift and the reciprocal
 (a 32-entry table, which takes the value of 16 for an amplitude below 16, as
-the model does) from it. A step takes its slot's amplitude and leading one
-in its first read clock and forms the five bits below the leading one and
-the reciprocal at each arrival, because the shift behind the slot's choice
-did not fit in the read clock.
+the model does) from it. A step takes its slot's leading one and the twelve
+amplitude bits from four below the leading one's byte in its first read
+clock. Each arrival chooses the five bits from the leading one down among
+those twelve and reads the reciprocal, because the whole index fits in
+neither clock.
 
 Results per slot, which the ring reads at the next close:
 
@@ -584,10 +587,12 @@ model:
   and the survivor's branch and the first step's rule take what the smaller
   add-compare-select saves.
 - The differential correlations scaled by the normalization's power of two
-  instead of the reciprocal. It removes the scaling products, the shift and
-  saturation of a 30-bit product and four multipliers (about 1,400), but the
-  loop gain then steps by up to four with the amplitude, which the model
-  avoided.
+  instead of the reciprocal, estimated at about 1,400 and four multipliers.
+  The loop gain then steps by up to four with the amplitude, and noisy
+  acquisition failed three to ten times as often, so it was not built. The
+  reciprocal now multiplies the 11-bit normalization instead of the raw
+  correlation (Size, Scaling on the normalized correlations), which took
+  about 830 out of the unit and leaves little for this form to save.
 - Normalized correlations of 8 bits instead of 11, with 9-bit projections
   (about 800 in the branches, products and sums).
 
@@ -727,7 +732,7 @@ scaled discriminator (high and low half of the       1            2 per sample
 cross times r^2)
 loop gain terms (error times 2^((c - 1) mod 16))     2            at most 4 per close
 main products or differential branches (built)       16           128 per step
-scaling of the high 18 bits (built)                  4            32 per step
+scaling (normalized value times reciprocal, built)   4            32 per step
 differential held quadratures (built)                2            8 per step
 Total                                                44           budget 44
 ===================================================  ===========  ====================
@@ -1122,14 +1127,27 @@ above the 87.6 MHz of the earlier 16-state engine and below the 100 MHz
 target.
 
 The clean carrier's earlier timing start (4de3564) moved the seeds by up to
-15 MHz on paths it does not touch, and seed 4 then ended on the front end's
-amplitude index (12.46 ns). The index is now an AND-OR over the leading
-one's place instead of a shift by the leading one less four (262f4bb). At
-262f4bb the engine takes 14,684 LUT4, 3,297 CCU2C and 553 TRELLIS_DPR16X4
-(23,490 LUT equivalents) and reaches 85.59, 94.09, 89.99 and 94.96 MHz on
-seeds 1 to 4. Seed 1 ends on the ring's floor follow (11.68 ns, 7.93 ns of
-it routing), 2 MHz below the earlier engine's 87.6 MHz
-(``runs/multih-correlative-engine-10``).
+15 MHz on paths it does not touch, and at 262f4bb seed 1 ended on the
+ring's floor follow at 85.59 MHz (``runs/multih-correlative-engine-10``). A
+third round splits the floor follow over the two clocks before the move,
+takes the front end's shared products in the multipliers' output
+registers, forms the front end's amplitude index from twelve bits kept at
+the step's read, chooses the close module's timing product operands in
+clock 1 and forms the product as one sum, forms the ring's leading one of
+the power, 80 times the envelope and the arrival test's lock count compares
+and the grant's fresh request a clock ahead, and lets the trellis unit's
+groups take a new state on the sign of the difference
+(``runs/multih-correlative-engine-11``). At 89d0256 the engine took 23,476
+LUT equivalents and reached 98.74, 95.08, 98.62 and 96.15 MHz on seeds 1 to
+4. With the scaling on the normalized correlations merged (f02f909, below)
+it takes 13,983 LUT4, 3,134 CCU2C and 554 TRELLIS_DPR16X4 (22,467 LUT
+equivalents) and 16,093 flip-flops, and reaches 88.67, 98.63, 98.23 and
+95.18 MHz. Seed 1 ends on block control's loader, from the fetch choice
+into the loader state's enable (11.28 ns, 8.95 ns of it routing), seeds 2
+and 3 on block control's capture of the best state and path (10.14 and
+10.18 ns) and seed 4 on the close module's slow-miss memory from the ring's
+clock (10.51 ns). Every seed is above the 87.6 MHz of the earlier 16-state
+engine and below the 100 MHz target.
 
 The deferred differential error (cd74373) adds 64 flip-flops and their
 read and write selection to the close module. Synthesis by part gives the
@@ -1314,6 +1332,30 @@ store EBR beside the address the chunk read drives. A copy with the old
 position multiplexer gave 86.93 and 88.68 MHz on seeds 1 and 4, so whether
 the clear or placement alone lowers seed 4 was not shown
 (``runs/multih-correlative-area-02``).
+
+Scaling on the normalized correlations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The differential correlations used to be the raw 24-bit correlations times
+the reciprocal, shifted down by ``top - 3`` (a 30-bit product, built as an
+18-bit multiply, two low sums and a 30-bit variable shift with a fit mask in
+each of four lanes). The class now multiplies the main trellis's 11-bit
+normalization, which already holds the amplitude's power of two, and
+shifts the 17-bit product down by five (8e6e745). Only the differential
+trellis and the kept last-close correlations read the scaled values, so
+the decisions from lock and the loss rows are unchanged, while acquisition
+outcomes move both ways within the spread of the checks' seeds (model test
+141 of 161 checks against 135, ``doc/verification.rst`` for the top-level
+cases). The pattern sizes take a negative value's ones' complement and add
+its sign as a one (6303cfc, exact). ``make multih-correlative-engine-size``
+gives the unit 10,387 LUT equivalents (7,539 LUT4, 1,198 CCU2C, 113
+TRELLIS_DPR16X4) against 11,393 at 1a1d7f2, with the ring, close module and
+block control unchanged, and the engine alone takes 22,438 against 23,490.
+Alone it reaches 90.05, 90.36, 82.80 and 94.68 MHz on seeds 1 to 4 (85.59,
+94.09, 89.99 and 94.96 at 262f4bb). Seeds 2 and 3 end on block control's
+record word, from the capture slot's register to its LUT RAM's write enable,
+mostly routing, and seed 1 on the normalized value into a shared multiplier,
+which now also feeds the scaling product (``runs/multih-correlative-area-03``).
 
 Reduced-state trellis unit
 --------------------------
@@ -1783,10 +1825,11 @@ The ring also keeps each slot's floor for a carrier's arrival. A close at
 the fast point marks the floor to be set, and a later close (or any close in
 lock) marks it to follow. In the next turn, right after the envelope
 settles, the floor takes the envelope (at least 1) or moves 1/1024 of the way
-to it (at least one LSB up). The follow step and 60 times the envelope are
-formed in clock 4 from stage 2, three times the new floor with the move and
-the spread's compare in clock 5, so the arrival test below starts from
-registers. In clock 6 of every sample, next to the drift
+to it (at least one LSB up). The follow step's change is formed in clock 3
+from stage 1 and its sum in clock 4, 60 times the envelope in clock 4 from
+stage 2, three times the new floor with the move, and the lock count's
+compares and the spread's in clocks 4 and 5, so the arrival test below
+starts from registers. In clock 6 of every sample, next to the drift
 test and from the same lock state after the close, an envelope above four
 times a nonzero floor, in lock or from the close after the one at the fast
 point, raises the loss to the close module as a loss of lock does and sets
@@ -1880,8 +1923,10 @@ unchanged. The acquire case runs four clean carriers at 1.0 and 1.5 Mb/s
 from the acquisition state through the hand-over and on in lock for 20
 blocks, so word 112 and the rest of the context cross the change of trellis.
 The acquire-slow case runs clean carriers at 0.5 and 1.0 Mb/s for 40
-blocks. One of its 0.5 Mb/s carriers locks wrongly and restarts after closes
-of poor quality, and the case fails if no restart of that kind happens.
+blocks on samples of their own (seed 516 since 8e6e745, because with the
+class of that commit no burst of the earlier samples locked wrongly). Some of its
+carriers lock wrongly and restart after closes of poor quality, three times
+at 8e6e745, and the case fails if no restart of that kind happens.
 The restart case starts eight clean 1.5 Mb/s carriers in lock at random
 timings and runs them back to back for eight blocks each. Every channel
 locks wrongly and restarts, and the case fails unless at least one
@@ -1990,10 +2035,12 @@ Known gaps of the plan
 - The class keeps a deferred differential error in context word 112 above
   bit 17, which the engine neither loads nor stores, so a block without a
   differential close that loads one differs from the class there.
-- Ties in the running best and the first tree level, and the loader's
-  running best of a loaded context, equal the model's tree only while a
-  step's metrics lie within 2^15 of each other, which the design review
-  showed for both trellises but no bench forces to the edge.
+- Ties in the running best and the first tree level, the running best's
+  sign test, and the loader's running best of a loaded context, equal the
+  model's tree only while a step's metrics lie within 2^15 of each other,
+  which the design review showed for both trellises but no bench forces to
+  the edge. An assertion compares the sign test with the modulo compare at
+  every state the benches run.
 - The unit takes the pair correlations of a close directly on its chunk port.
   The difference of two snapshots, which the plan puts in the unit, is not
   built.

@@ -118,12 +118,12 @@ module multih_correlative_trellis_front #(
     else                return 11'sd1023;
   endfunction
 
-  // The step's amplitude and its leading one (at least 4) are taken in the
-  // first read clock and hold for the step's eight arrivals. The five bits
-  // from the leading one down, the shift and the reciprocal follow from them
-  // at arrival, because the shift behind the slot's choice was too deep for
-  // the read clock.
-  logic [23:0] step_amplitude;
+  // The step's leading one (at least 4) is taken in the first read clock and
+  // holds for the step's eight arrivals, with the twelve amplitude bits from
+  // four below the leading one's byte (the window). The five bits from the
+  // leading one down are then an 8:1 choice at arrival, and the reciprocal a
+  // table of them. The whole index in either clock was too deep.
+  logic [11:0] step_window;
   logic [4:0]  step_top;
   logic [3:0]  step_shift;
   logic [22:10] step_above;
@@ -144,15 +144,41 @@ module multih_correlative_trellis_front #(
     return above;
   endfunction
 
-  // The five bits from the leading one down, as an AND-OR over the leading
-  // one's place. A shift by top - 4 put a subtraction and five shift levels
-  // in front of the reciprocal table in the arrival clock.
+  // The five bits from the leading one down, value[top -: 5]
   function automatic logic [4:0] index_of(input logic [23:0] value, input logic [4:0] top);
     logic [4:0] index;
     index = '0;
     for (int t = 4; t < 24; t++) if (top == 5'(t)) index = index | value[t -: 5];
     return index;
   endfunction
+
+  // Bit j of the window is bit 8 high + j - 4 of the amplitude, where high is
+  // the leading one's byte (top / 8), so index_of is window[top mod 8 +: 5]
+  function automatic logic [11:0] window_of(input logic [23:0] value, input logic [1:0] high);
+    case (high)
+      2'd0:    return {value[7:0], 4'd0};
+      2'd1:    return value[15:4];
+      default: return value[23:12];
+    endcase
+  endfunction
+
+  function automatic logic [4:0] window_index(input logic [11:0] window, input logic [2:0] low);
+    return window[{1'b0, low} +: 5];
+  endfunction
+
+`ifndef SYNTHESIS
+  // Both are choices of bits, so the amplitudes with one bit set cover them
+  initial begin
+    for (int t = 4; t < 24; t++) begin
+      for (int b = 0; b < 25; b++) begin
+        logic [23:0] value;
+        value = b == 24 ? '1 : 24'd1 << b;
+        assert (window_index(window_of(value, 2'(t >> 3)), 3'(t)) == index_of(value, 5'(t)))
+          else $error("leading one %0d, amplitude %h: window index differs", t, value);
+      end
+    end
+  end
+`endif
 
   function automatic logic [4:0] top_of(input logic [23:0] value);
     logic [4:0] top;
@@ -169,7 +195,7 @@ module multih_correlative_trellis_front #(
       for (int j = 10; j < 23; j++) amplitude_above[s][j] <= (amplitude[s] >> (j - 1)) == 24'd0;
     end
     if (reading && read_count == 3'd0) begin
-      step_amplitude <= amplitude[read_slot];
+      step_window    <= window_of(amplitude[read_slot], amplitude_top[read_slot][4:3]);
       step_top       <= amplitude_top[read_slot];
       step_shift     <= shift_of(amplitude_top[read_slot]);
       step_above     <= amplitude_above[read_slot];
@@ -183,25 +209,22 @@ module multih_correlative_trellis_front #(
               && amplitude_above[read_slot] == above_of(shift_of(top_of(amplitude[read_slot]))))
         else $error("slot %0d read with a stale amplitude leading one or fit mask", read_slot);
   end
-`endif
 
-  // Bits that the scaling shift top - 3 leaves above bit 9, as a table of
-  // the leading one, because a compare in int arithmetic builds 32-bit logic
-  function automatic logic [28:9] scale_above_of(input logic [4:0] top);
-    logic [28:9] above;
-    above = '0;
-    for (int t = 0; t < 32; t++)
-      if (top == 5'(t)) for (int j = 9; j < 29; j++) above[j] = j >= 6 + t;
-    return above;
-  endfunction
+  // The step's whole amplitude, for the window's assertion at every arrival
+  logic [23:0] step_amplitude;
+
+  always_ff @(posedge clk) begin
+    if (reading && read_count == 3'd0) step_amplitude <= amplitude[read_slot];
+    if (!rst && arrive_valid) assert (window_index(step_window, step_top[2:0]) == index_of(step_amplitude, step_top))
+      else $error("arrival %0d: amplitude window differs from the step's amplitude", arrive_index);
+  end
+`endif
 
   step_t arrive_scaled;
   always_comb begin
     arrive_scaled             = arrive_step;
-    arrive_scaled.shift       = step_shift;
-    arrive_scaled.scale_shift = step_top - 5'd3;
-    arrive_scaled.scale_above = scale_above_of(step_top);
-    arrive_scaled.reciprocal  = reciprocal_table(index_of(step_amplitude, step_top));
+    arrive_scaled.shift      = step_shift;
+    arrive_scaled.reciprocal = reciprocal_table(window_index(step_window, step_top[2:0]));
   end
 
   always_ff @(posedge clk) begin
@@ -222,8 +245,13 @@ module multih_correlative_trellis_front #(
   logic [24:0] largest_value [4];
   logic [24:0] running_value;
 
+  // A negative value enters in ones' complement and its sign as a one added
+  // to the sum, so no negation is built
   function automatic logic [24:0] size(input logic signed [23:0] i, input logic signed [23:0] q);
-    return 25'(i < 0 ? -25'(i) : 25'(i)) + 25'(q < 0 ? -25'(q) : 25'(q));
+    logic [23:0] i_ones, q_ones;
+    i_ones = i ^ {24{i[23]}};
+    q_ones = q ^ {24{q[23]}};
+    return 25'(i_ones) + 25'(q_ones) + 25'(i[23]) + 25'(q[23]);
   endfunction
 
   for (genvar u = 0; u < 2; u++) begin : g_size
@@ -261,21 +289,20 @@ module multih_correlative_trellis_front #(
   end
   assign largest = largest_value[close_tag];
 
-  // Scaling: saturate(z x reciprocal >> (top - 3), 10) in three stages. z is
-  // split at bit 6, so the high part fits a multiplier and the low part takes
-  // two three-term sums in LUTs. The reciprocal is 17 to 32, so the product
-  // fits 30 bits.
+  // Scaling: saturate(normal x reciprocal >> 5, 10) on the normalized value,
+  // which already carries the amplitude's power of two. The reciprocal is 17
+  // to 32, so the product fits 17 bits. Three stages, as the step's schedule
+  // expects the scaled pair four clocks after arrival.
   logic        scale_valid;
   logic [2:0]  scale_index;
   /* verilator lint_off UNUSEDSIGNAL */
   step_t       scale_step;
   step_t       sum_scale_step;
+  logic signed [16:0] scale_product [4];
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [24:0] scale_high [4];
-  logic [10:0] scale_low [4][2];
   logic        sum_scale_valid;
   logic [2:0]  sum_scale_index;
-  logic signed [29:0] scale_sum [4];
+  logic signed [9:0] scale_fit [4];
   logic        scaled_valid;
   logic [2:0]  scaled_index;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -283,48 +310,27 @@ module multih_correlative_trellis_front #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [9:0] scaled [4];
 
-  // The fit test looks at the unshifted value with a mask of the bits that the
-  // shift leaves above bit 9, beside the shifter instead of after it. The mask
-  // comes with the step from its arrival.
-  function automatic logic signed [9:0] shift_saturate10(input logic signed [29:0] value, input logic [4:0] shift,
-                                                         input logic [28:9] above);
-    logic signed [29:0] shifted;
-    logic              fits;
-    shifted = value;
-    for (int b = 4; b >= 0; b--) if (shift[b]) shifted = shifted >>> (1 << b);
-    fits = 1'b1;
-    for (int j = 9; j < 29; j++) if (above[j] && value[j] != value[29]) fits = 1'b0;
-    if (fits)           return shifted[9:0];
-    else if (value[29]) return -10'sd512;
-    else                return 10'sd511;
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic signed [9:0] saturate10(input logic signed [16:0] product);
+    if (product[16:14] == 3'b000 || product[16:14] == 3'b111) return product[14:5];
+    else if (product[16])                                     return -10'sd512;
+    else                                                      return 10'sd511;
   endfunction
-
-  function automatic logic [10:0] low_product(input logic [2:0] low, input int first, input logic [5:0] reciprocal);
-    logic [10:0] sum;
-    sum = '0;
-    for (int b = 0; b < 3; b++) if (low[b]) sum = sum + (11'(reciprocal) << (first + b));
-    return sum;
-  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     scale_valid <= normal_valid && !rst;
     scale_index <= normal_index;
     scale_step  <= normal_step;
-    for (int v = 0; v < 4; v++) begin
-      scale_high[v]   <= 25'($signed(raw[v][23:6]) * $signed({1'b0, normal_step.reciprocal}));
-      scale_low[v][0] <= low_product(raw[v][2:0], 0, normal_step.reciprocal);
-      scale_low[v][1] <= low_product(raw[v][5:3], 3, normal_step.reciprocal);
-    end
+    for (int v = 0; v < 4; v++) scale_product[v] <= 17'($signed(normal[v]) * $signed({1'b0, normal_step.reciprocal}));
     sum_scale_valid <= scale_valid && !rst;
     sum_scale_index <= scale_index;
     sum_scale_step  <= scale_step;
-    for (int v = 0; v < 4; v++) begin
-      scale_sum[v] <= (30'(scale_high[v]) <<< 6) + 30'($signed({1'b0, scale_low[v][0] + scale_low[v][1]}));
-    end
+    for (int v = 0; v < 4; v++) scale_fit[v] <= saturate10(scale_product[v]);
     scaled_valid <= sum_scale_valid && !rst;
     scaled_index <= sum_scale_index;
     scaled_step  <= sum_scale_step;
-    for (int v = 0; v < 4; v++) scaled[v] <= shift_saturate10(scale_sum[v], sum_scale_step.scale_shift, sum_scale_step.scale_above);
+    for (int v = 0; v < 4; v++) scaled[v] <= scale_fit[v];
   end
 
   // Last-close correlations saturate(scaled >> 1, 9), by pattern parity, two
@@ -547,8 +553,21 @@ module multih_correlative_trellis_front #(
     end
   end
 
+  // The products are taken in the multipliers' own output registers, because
+  // the route from a multiplier to a register in the fabric was about 2 ns
+  for (genvar m = 0; m < 16; m++) begin : g_shared
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [35:0] product;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    multih_correlative_ring_mult u_mult (
+      .clk(clk), .a_signed(1'b1), .b_signed(1'b1), .a(18'(operand_a[m])), .b(18'(operand_b[m])), .product(product)
+    );
+
+    assign shared[m] = $signed(product[23:0]);
+  end
+
   always_ff @(posedge clk) begin
-    for (int m = 0; m < 16; m++) shared[m] <= operand_a[m] * operand_b[m];
     product_valid        <= main_use && !rst;
     product_index        <= normal_index;
     product_step         <= normal_step;

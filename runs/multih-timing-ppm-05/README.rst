@@ -133,14 +133,56 @@ channel 28 flags from record 17 after a refinement and is found, so the case
 passes and leaves the known misses. The cases' before column is the
 verification page's, at 0c29b60 and 2302377.
 
+After the merge with main
+-------------------------
+
+Main then brought the class of 8e6e745, whose differential trellis scales
+the 11-bit normalization, and its own close module changes. The merge
+(class and close module of both) was checked against main's class alone:
+
+=============================================  =====================  =====================
+Check                                          main (8e6e745 class)   merge
+=============================================  =====================  =====================
+model test                                     141 of 161             144 of 161
+3,000 bursts, +-1,000 ppm, outside the limits  289                    38
+3,000 bursts, no bit-clock error, outside      4                      8
+lock checks, failed runs                       main's class           the same, but one
+                                                                      30 dB arrival burst
+engine bench                                   every case equal       every case equal,
+                                                                      refine case, 26 caught
+=============================================  =====================  =====================
+
+The lock checks' counts are equal, but in the arrival check the 1.5 Mb/s
+burst at +2.3 kHz, 0.3 ms lead, 30 dB, seed 54 now first flags in block 43
+after its carrier, while the -10 kHz burst of the same seed that main's
+class flags in block 40 passes. That burst was not traced. The chain model
+on the stimulus of every top-level case changes records in seven cases
+against main's class (first record of four flagged in a row):
+``multih_ppm`` channel 15 from never to 15 and channel 18 from 28 to 15,
+``clock_loss_long`` channel 0 from never to 15, ``clock_loss`` channel 16
+from 15 to 24, ``multih_offset`` channel 3 from 13 to 15, ``resets``
+channel 29 from 24 to 26, and the short bursts of ``resets_dsp`` and
+``resets_dsp_loss`` channel 29. ``make tb-cases TB_JOBS=3`` on the merge
+ran every case as listed: ``multih_ppm`` 7,292 passed and 4 failed (7,151
+and 13 on main, channels 15 and 18 now meeting every check),
+``clock_loss_long`` 3,973 and 2 (3,958 and 3, channel 0 has its compared
+packets again), ``clock_loss`` 11,522 and 1 (11,515 and 1),
+``multih_offset`` 6,166 and 8 (6,175 and 8), ``resets`` 4,538 and
+``resets_dsp`` 3,004 passing (4,543 and 3,007), and every other case with
+main's counts, ``full_load_short``, ``lock``, ``image_single`` and
+``stamps`` among them. The committed lock-check file is still
+ef26b72's, whose class main has since changed, so it is regenerated here
+on the merge.
+
 What is open
 ------------
 
 Without a bit-clock error 6 of the 3,000 bursts miss the flag limits
 against 2, and the checked refinement hands 232 of them over 108 symbols
-later. Channel 15 of ``multih_ppm`` acquires only after a restart, because
-the check's loops take a bad landing's frequency far off before the
-refinement. The engine grew by 135 LUT equivalents, 122 of them in the close module.
+later. With 1994a10's own class channel 15 of ``multih_ppm`` acquired only
+after a restart, because the check's loops take a bad landing's frequency
+far off before the refinement; the check does not guard against that. The
+30 dB arrival burst above was not traced. The engine grew by 135 LUT equivalents, 122 of them in the close module.
 Seeds 2 to 4 of the engine alone were not run, and neither the whole
 design's synthesis and pack, ``make tb-coverage``, the four-state run nor
 the netlist smoke case was run.

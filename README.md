@@ -63,18 +63,21 @@ Figures come from the commit and run named with each. The runs themselves are
 not kept; `runs/` holds their records. Since 7d222ad both multi-h engines of
 the top are the correlative engine of `rtl/multih_correlative/`, and the
 chain model runs its class. Rows that concern the multi-h engines or the
-whole design come from `.ci/run`, `make tb-cases` and
-`make multih-correlative-engine-timing` at 262f4bb. Of the commits after
-262f4bb only e6f2f94 and e5071cb change the design, the SOQPSK engine's
-first-bit age of a flushed record (the same function in two forms), and
-`make tb-cases` at 0c29b60 gave every case's counts of 262f4bb, with the new
-case `gap_wrap` passing. 1c153a0 and 1994a10 add a checked refinement of the
-multi-h search to the class and the close module, and `make tb-cases` at
-1994a10 changed only the counts of `multih_ppm` (14 failed instead of 17),
-`sram_load` (now passing), `clock_loss_long`, `resets` and `resets_dsp`
-(fewer checks, the same verdicts). The other rows name their own commit, and those
-before 7d222ad had the earlier 16-state multi-h engine in the top, those
-before 262f4bb an earlier form of the correlative engine.
+whole design come from `make test` at 64311de, `make tb-cases` at eeae803
+and `make multih-correlative-engine-timing` at 6303cfc, whose multi-h engine
+is that of both; the later commits change documents only, apart from the
+SOQPSK engine commits 1a67130 to 55445d2, which form loop values a stage
+early and leave the engine's ports unchanged clock for clock in its bench,
+and after which `make tb-cases` at 6c336c6 gave every case the counts of
+eeae803 (`runs/soqpsk-timing-01`). The second area pass over the scheduler and the
+packetizer (`runs/unit-area-02`), merged after them, changes no output of
+those units in any clock, by the argument in each commit and, for the
+scheduler, a lockstep run against its earlier form. The device fit comes
+from `make synth pack` at 2ca3c0c, where `make tb` passed `smoke` and
+`full_load_short`; `make tb-cases` was not run after the pass. The other rows
+name their own commit, and those before 7d222ad had the earlier 16-state
+multi-h engine in the top, those before 8e6e745 a class whose differential
+trellis scaled the raw correlations.
 
 ### Met
 
@@ -84,10 +87,10 @@ before 262f4bb an earlier form of the correlative engine.
 | Image rejection measured at the receiver's channelizer output | 50.4 and 51.4 dB | top-level cases `image_pairs`, `image_single`, `doc/verification.rst` |
 | Channelizer prototype alias rejection | 78.9 dB, ripple 0.007 dB | `scripts/design_prototype.py` |
 | RTL against the model at unit boundaries | front end, channelizer, buffers and scheduler, SOQPSK engine, context port, packetizer: word for word, with stalls, gaps, cancels and resets; the multi-h engine likewise in its directed, stress, search, acquire, acquire-slow, restart, swap, arrival, ppm and throughput cases (known issue 4) | unit testbenches in `tb/unit` |
-| Whole receiver against the chain model | every channelizer word and every packet of both waveforms in every top-level case equal to the model, clock stops and domain resets included | `make tb-cases` at 262f4bb and 0c29b60, `doc/verification.rst` |
+| Whole receiver against the chain model | every channelizer word and every packet of both waveforms in every top-level case equal to the model, clock stops and domain resets included | `make tb-cases` at 8e6e745 and eeae803, `doc/verification.rst` |
 | SOQPSK-TG decoded bits | equal to the transmitted bits after acquisition (differential code, `doc/waveforms.rst`); at full load every SOQPSK-TG packet found in the transmitted bits is error-free, and the remaining SOQPSK-TG misses are slow acquisitions (known issue 5) | `doc/verification.rst` |
 | SOQPSK-TG detector loss against the full-state reference | 0.55 dB at 1e-5 with ideal sync, 0.76 dB with loops at 1.5 Mb/s, before the differential decoder, which adds about 0.4 dB; the per-band loop words add at most 0.07 dB | `runs/ber/README.rst` at 1b7a416, `doc/engines.rst` |
-| Full load, 16 multi-h and 16 SOQPSK-TG carriers at 1.5 Mb/s | no late or dropped block, worst pin to wire 256.5 us (limit 1 ms; 304.7 us over every case), SRAM traffic 2.364 Gb/s at 99.2 to 99.3% bus efficiency (limit 3.15 Gb/s) | cases `full_load`, `sram_load` at 262f4bb, `doc/verification.rst`, `doc/budgets.rst` |
+| Full load, 16 multi-h and 16 SOQPSK-TG carriers at 1.5 Mb/s | no late or dropped block, worst pin to wire 260.9 us (limit 1 ms; 307.0 us over every case), SRAM traffic 2.364 Gb/s at 99.2% bus efficiency (limit 3.15 Gb/s) | cases `full_load`, `sram_load` at 8e6e745, `doc/verification.rst`, `doc/budgets.rst` |
 | First-bit stamps | every stamp of the `stamps` case after lock within 110 ns (limit 167 ns); one stamp before lock is at -177 ns (known issue 7); a GAP packet whose first bit comes from the flush after a wrap of the timing NCO in the block's last sample within 14 ns | case `stamps` at e849ca6, `runs/normalization-01`; case `gap_wrap` at e6f2f94, `runs/soqpsk-flush-age-01` |
 | SOQPSK-TG amplitude at a power of two | normalization shift kept in a band (200 to 600), no decision error after acquisition in 5,200 acquisition bursts or in the noise-free case at 428 LSB | case `soqpsk_power_of_two`, `tb/unit/soqpsk`, `runs/normalization-01` at e849ca6 |
 | Resets of one side and PLL lock loss | no reset, request or 1PPS pulse that nobody sent, none from a 1PPS input already high at a power-up or lock-loss release; `RX_OVERFLOW` counts every frame a full receive FIFO refuses, up to 4,095 waiting in one overload | cases `resets_lock_loss` (3,201 checks), `resets_clk125_pps` (305), `rx_overflow` (1,385), `tb_resets`, `tb_pps_release`, `tb_net`, review cases `overflow-limit` and `overflow-rx-reset` at d719900, `runs/pulse-crossings-01`, `runs/release-and-overflow-01` |
@@ -101,7 +104,7 @@ before 262f4bb an earlier form of the correlative engine.
 | Receive after `clk125_rst` and `rx_rst` | every frame from 8 ns before the release on is received | `make net-rx-reset`, `doc/clocks.rst` |
 | Pin plan | 99 port bits on 115 balls, every bank's VCCIO consistent, accepted and routed by nextpnr | `scripts/check_pins.py`, `runs/wholechip-06` |
 | Routing without the multi-h engines | router2 converges in 60 iterations (it grew again before the congestion fixes), all 20 clock-pair crossings within their bounds | `runs/wholechip-05`, `runs/wholechip-06` |
-| Units alone, a third above their clock | front end 156.8 MHz (133), channelizer 146.7 MHz (133), SOQPSK engine 103.5 MHz (100) at e5071cb (known issue 12), scheduler 101.7 MHz (100) at 792d71e, context port eng_clk 136.0 MHz (100), worst of four seeds | unit pages |
+| Units alone, a third above their clock | front end 156.8 MHz (133), channelizer 146.7 MHz (133), SOQPSK engine 116.1 MHz (100) at 55445d2 (`runs/soqpsk-timing-01`), scheduler 103.3 MHz (100) at 7ba96fc, context port eng_clk 136.0 MHz (100), worst of four seeds | unit pages |
 | Four-state run | `stamps` to 1.37 ms in Icarus on the flattened RTL: no unknown control output after its own reset and no unknown SRAM word, 1,089 context words stored, 10 PCM packets of all four channels and a time packet after `dsp_rst`, the run without traffic caught; the forced `adc_pdwn` run not finished (known issue 13) | `make tb-icarus` at 708f3bd, `runs/four-state-03` for the method |
 | Planted faults | 5 of 5 caught | `tests/planted_faults.tsv`, `make mutants` |
 | RTL line coverage over the top-level cases | 97.2% (bar 90%, 6,006 of 6,180 lines), every unit above 90% (correlative multi-h engine 96.7%, SOQPSK engine 92.6%) | `make tb-coverage` at dd73b33 (RTL of 29ea16c), `doc/verification.rst` |
@@ -110,16 +113,17 @@ before 262f4bb an earlier form of the correlative engine.
 
 ### Open
 
-The whole design with both correlative multi-h engines needs 120.7% of
-the device's logic cells after packing, so it can't be placed, and no clock
-has been met on the whole chip. The multi-h engine is about twice its area
-budget and below its 100 MHz target alone (85.59 to 94.96 MHz on four
-seeds, one of them below the earlier engine's 87.6 MHz), and meets its
-throughput margin. It equals the chain model in every multi-h channel of
-every top-level case, and every compared multi-h packet equals the
-transmitted bits. A noise-free 0.5 Mb/s carrier can still acquire late, so
-can about one 1.5 Mb/s carrier in a hundred with a bit-clock error of up to
-1,000 ppm, a
+The whole design with both correlative multi-h engines needs 117.5% of
+the device's logic cells after packing (2ca3c0c, 118.2% with the engine's
+clock work at 9cf1e98), so it can't be placed, and no clock
+has been met on the whole chip. The multi-h engine is nearly twice its area
+budget and below its 100 MHz target alone (88.67 to 98.63 MHz on four
+seeds), and meets its throughput margin. It equals
+the chain model in every multi-h channel of every top-level case, and every
+compared multi-h packet equals the transmitted bits. A noise-free 0.5 Mb/s
+carrier can still acquire late (`multih_clean` misses its allowance since
+8e6e745), a 1.5 Mb/s carrier with a bit-clock error of 500 to 1,000 ppm
+can acquire late or not at all, a
 0.5 Mb/s carrier with a large bit-clock error stamps its first flagged
 records up to about 220 ns off, and at 6 dB the acquisition hands over
 wrongly in most bursts and the flag is set on neither false nor right
@@ -128,30 +132,43 @@ list gives every open item with its cause.
 
 ## Known issues
 
-1. **Device fit.** After packing, the whole design needs 100,924 logic
-   cells, 120.7% of the 83,640 on the LFE5U-85F, and synthesis counts
-   91,354 LUT equivalents, 109.2% of the device's LUTs, and all 156
-   multipliers (`.ci/run` at 262f4bb, `synth-fit` and `pack-fit` in
-   `tests/known_failures.txt`). At 0c29b60, after the SOQPSK engine's flush
-   age change, `make synth pack` gives 91,472 LUT equivalents (109.4%) and
-   101,098 logic cells (120.9%). Each correlative multi-h engine takes about
-   23,300 LUT equivalents against the 12,000 that the device leaves it and
-   an estimate of 7,500 LUTs (23,350 and 23,289); its trellis unit alone is
-   11,319 at 1837ec3, and no organization of the class's 64-state
-   arithmetic that we found meets the unit's 6,000 (known issue 4). Two
-   area passes over the engine that keep its arithmetic saved about 1,240
-   and 1,850 LUT equivalents an engine. The second took variable shifts
-   largest step first, registered one-hot and sub-bank selects in the unit,
-   upper-half branches in ones' complement with a carry bit, one
-   pattern-size RAM, one shared timing product and an OR in place of the
-   ring store's position multiplexer. A pass over the scheduler and the
-   shared finalizer saved about 370 (`runs/multih-correlative-area-01`,
-   `runs/multih-correlative-area-02`, `runs/unit-area-01`). The runs list
-   the largest items left, all exact arithmetic of the class or choices the
-   data flow needs. The earlier 16-state engine (about 18,000 each) left the
-   design at 106.0% after three attempts at the fit, and the correlative
-   engine's three passes leave it at 120.7%. The fit waits on a cheaper
-   detector arithmetic. EBR (197 of 208) are nearly full too.
+1. **Device fit.** After packing, the whole design needs 98,242 logic
+   cells, 117.5% of the 83,640 on the LFE5U-85F, and synthesis counts
+   88,988 LUT equivalents, 106.4% of the device's LUTs, and all 156
+   multipliers (`make synth pack` at 2ca3c0c, `synth-fit` and `pack-fit` in
+   `tests/known_failures.txt`). At 64311de, before the second area pass over
+   the other units and the SOQPSK engine's stage-ahead values, it was 98,613
+   cells (117.9%) and 89,227 LUT equivalents. Each correlative multi-h engine takes about
+   22,300 LUT equivalents against the 12,000 that the device leaves it and
+   an estimate of 7,500 LUTs (22,299 and 22,295); its trellis unit alone is
+   10,387, and no organization of the class's 64-state arithmetic that we
+   found meets the unit's 6,000 (known issue 4). Two area passes over the
+   engine that keep its arithmetic saved about 1,240 and 1,850 LUT
+   equivalents an engine, a pass over the scheduler and the shared
+   finalizer about 370, and a second pass over the scheduler, the SOQPSK
+   engines and the packetizer 589 in the whole design (06a91d5 against
+   64311de), of which the SOQPSK part (about 180 by the engines alone) later
+   gave way to main's stage-ahead engine (`runs/multih-correlative-area-01`,
+   `-02`, `runs/unit-area-01`, `-02`).
+   The third pass over the engine changed the class: the differential
+   trellis scales the 11-bit normalization by the amplitude's reciprocal
+   instead of the raw correlation (8e6e745), which took 829 out of each
+   engine, and the pattern sizes take the signs as added ones (223 more,
+   exact), so an engine alone fell from 23,490 to 22,438 and the design from
+   120.9% (0c29b60 on main) to 117.9% of the logic cells
+   (`runs/multih-correlative-area-03`). That run lists what was measured
+   and not built, and the largest items left are the 64-state
+   add-compare-select, branch choice and best-state search, the ring's stage
+   registers and lane sums, the close module's vote dividers and block
+   control's store choice, all exact arithmetic of the class or choices the
+   data flow needs. Neither the fit nor the 106.0% that the earlier 16-state
+   engine (about 18,000 each) left after three attempts is reached, and the
+   fit waits on a cheaper detector arithmetic. With the engine's clock work
+   merged (`make synth pack` at 9cf1e98) the design needs 98,846 logic
+   cells (118.2%) and synthesis counts 89,438 LUT equivalents (106.9%), the
+   engines 22,356 and 22,288, about 50 each above 64311de for the registers
+   and compares formed ahead (`runs/multih-correlative-engine-11`). EBR (197
+   of 208) are nearly full too.
 2. **Whole-chip timing.** No clock but reg_clk has been met on a routed whole
    chip, and the release flow with all five engines has run on no seed
    (`runs/wholechip-04`). Routed without the multi-h engines
@@ -164,30 +181,28 @@ list gives every open item with its cause.
    bridge into the network registers (clk125), the receive FIFO's Gray
    decode (rx_clk) and the channelizer's reset copy (dsp_clk). Hold and
    seeds 2 to 4 are not checked, and no bitstream of a release run exists.
-3. **Multi-h engine timing.** Alone the correlative engine reaches 85.59,
-   94.09, 89.99 and 94.96 MHz on seeds 1 to 4 against its 100 MHz target
-   (`make multih-correlative-engine-timing` at 262f4bb, which fails when any
-   seed is below the target), above the engines' 75 MHz. Seed 1 is 2 MHz
-   below the 87.6 MHz of the earlier 16-state engine's worst seed, on the
-   ring's floor follow (11.68 ns, 7.93 ns of it routing), which was also the
-   worst path of seed 3 at 984f737. Decisions of the close module, block
-   control, the ring and the grant are formed a clock ahead or held in
-   registers, each with an assertion against what it stands for, and
-   searches and compares that synthesis mapped to long chains are written
-   as shallow logic, with nothing the engine computes changed
-   (`runs/multih-correlative-engine-08`, `-09`, `-10`). Placement alone moves
-   a seed by up to 15 MHz between commits: the same clock work gave 94.75,
-   97.05, 90.79 and 95.08 MHz at f76947f, before the clean carrier's earlier
-   timing start changed a few compares of the close module. The engine
-   takes 23,490 LUT equivalents alone (14,684 LUT4, 3,297 CCU2C, 553
-   TRELLIS_DPR16X4), 16,675 flip-flops, 40 EBR and 44 multipliers. A seed
-   whose nextpnr stops before routing ends fails instead of reporting the
-   placer's estimate. The checked refinement of the multi-h search
-   (1994a10) adds 122 LUT equivalents to the close module alone (4,399), and
-   the engine alone then takes 23,625 (14,791 LUT4, 3,311 CCU2C, 553
-   TRELLIS_DPR16X4). Only seed 1 was placed and routed on it, 96.80 MHz with
-   its worst path the close module's timing product of clock 2, which the
-   refinement does not touch (`runs/multih-timing-ppm-05`).
+3. **Multi-h engine timing.** Alone the correlative engine reaches 88.67,
+   98.63, 98.23 and 95.18 MHz on seeds 1 to 4 against its 100 MHz target
+   (`make multih-correlative-engine-timing` at f02f909, which fails when any
+   seed is below the target), above the engines' 75 MHz and the 87.6 MHz of
+   the earlier 16-state engine's worst seed. Seed 1 ends on block control's
+   loader, from the fetch choice into the loader state's enable (11.28 ns,
+   8.95 ns of it routing), seeds 2 and 3 on block control's capture of the
+   best state and path (10.14 and 10.18 ns) and seed 4 on the close
+   module's slow-miss memory from the ring's clock (10.51 ns). Decisions of
+   the close module, block control, the ring, the grant and the trellis
+   unit are formed a clock ahead or held in registers, each with an
+   assertion against what it stands for, searches and compares that
+   synthesis mapped to long chains are written as shallow logic, and the
+   front end's shared products sit in the multipliers' output registers,
+   with nothing the engine computes changed
+   (`runs/multih-correlative-engine-08` to `-11`). Placement alone moves a
+   seed by up to 15 MHz between commits: the same clock work gave 98.74,
+   95.08, 98.62 and 96.15 MHz at 89d0256, before the area round's merge. The
+   engine takes 22,467 LUT equivalents alone (13,983 LUT4, 3,134 CCU2C, 554
+   TRELLIS_DPR16X4), 16,093 flip-flops, 40 EBR and 44 multipliers, and
+   24,993 logic cells after packing. A seed whose nextpnr stops before
+   routing ends fails instead of reporting the placer's estimate.
 4. **Multi-h detector.** Both multi-h engines of the top run the 64-state
    correlative detector since 7d222ad. The 16-state detector before it
    (`MultihDemodulator`, still in the model for its tests and the error-rate
@@ -195,56 +210,72 @@ list gives every open item with its cause.
    up to half a symbol off, so noise-free carriers made decision errors
    under its lock flag (`model-test_multih`, `runs/ber/multih_loops.rst`).
 
-   *Top level.* At 262f4bb no block is late, and every multi-h packet of
+   *Top level.* At 8e6e745 no block is late, and every multi-h packet of
    every case equals the chain model (`make tb-cases`, `doc/verification.rst`).
    The cases judge a multi-h acquisition by block 30 of its start, as the
    engines page allows, and `full_load` runs 44.9 blocks, so each of its
    multi-h channels keeps 29 to 31 compared packets (review row 63). Every
-   compared multi-h packet equals the transmitted bits. Every multi-h channel
-   that acquires does so in time, except three of `multih_offset` (below).
-   Channel 2 of `multih_clean`, a noise-free
-   0.5 Mb/s carrier that locks wrongly after its first search, acquires in
-   time since the restart counts a passed quality test down instead of
-   clearing the run of failed ones (1c2fb25, `runs/multih-acquisition-ppm-02`),
-   but three of its packets sent before that acquisition with NOLOCK set
-   are stamped 353 to 847 ns off. `multih_ppm` (seven noise-free carriers,
-   bit clocks 250 to 1,000 ppm off) fails 14 of 7,209 checks at 1994a10 (17
-   of 7,109 before the checked refinement, Model, Bit-clock error, below).
-   Its 1.5 Mb/s channels meet every check, channel 15 (-840 ppm) acquiring
-   from record 27 after a restart. The misses are two stamps of the 0.5 Mb/s
-   channel at -1,000 ppm after its acquisition (221 and 185 ns), two of the
-   +600 ppm channel before its acquisition, and channel 14 (0.5 Mb/s,
-   -250 ppm), whose restarts each keep a wrong lock's frequency word, so its
-   searches start 4.5 to 13.5 kHz off and it never sets its flag.
-   `sram_load` channel 28 (1.5 Mb/s, noisy, 25 blocks) locked wrongly after
-   the search that follows its carrier's arrival (why was not found) and had
-   no time left for a second search. Since 1994a10 its check of the landing
-   sends it to the refinement, it flags from record 17 and the case passes. `multih_6db`
-   (6 dB, 10 kHz, 0.5 and 1.5 Mb/s) fails 32 checks: every packet equals the
-   model, but neither channel sets its flag (Model, 6 dB, below). Most
-   multi-h bursts of the other cases are shorter than block 30 and 1,024
-   bits, so a channel there that never acquires fails only where another
-   check sees it. So the multi-h channels of `smoke` and `full_load_short`,
-   the cases that `make test` runs, are compared with the model but not with
-   the transmitted bits, and eleven cases have no compared multi-h packet;
-   those cases would have to run longer to be judged. The multi-h lock
-   windows of `lock` are our own and much tighter than the engines page's
-   limits, and its two multi-h channels miss them.
+   compared multi-h packet equals the transmitted bits. Since the
+   differential trellis scales the 11-bit normalization (8e6e745) three
+   channels acquire late or not at all where they did at 262f4bb, and two
+   that were never found are found (`runs/multih-correlative-area-03`, none
+   traced). Channel 2 of `multih_clean`, a noise-free 0.5 Mb/s carrier that
+   locked wrongly after its first search and acquired in time after the
+   restart at 262f4bb (1,236 bits), now holds its flag only from bit 1,568
+   against the 1,228 allowed, so the case fails 5 checks instead of 3, and
+   three of its packets are stamped 247 to 453 ns off. `clock_loss_long`
+   loses the compared packets of multi-h channel 0, and channel 11 of
+   `neighbours_fade` is never found. `register_map` channel 22 and
+   `sram_load` channel 28 are found now, so both cases pass, and
+   `multih_offset`, added since, fails 8 checks (11 with the class of
+   262f4bb, Noise-free acquisition below). With the checked refinement of the multi-h search merged
+   (1c153a0, 1994a10, `runs/multih-timing-ppm-05`) `multih_ppm` fails only
+   the four stamps of its 0.5 Mb/s channels below (7,292 passed), with
+   channels 15 and 18 flagging from record 15, and `clock_loss_long`
+   channel 0 has its compared packets again, so that case fails 2 checks.
+   Without it `multih_ppm`
+   (seven noise-free carriers since 5d9eeb4, bit clocks 250 to 1,000 ppm
+   off) fails 13 of 7,164 checks at b0727b2 (17 of 7,109 at main's 2302377
+   with the class of 262f4bb, 85 before the timing loop with six carriers):
+   channel 15 (1.5 Mb/s, -840 ppm), which flagged from bit 4,660 with the
+   older class, never acquires, two stamps of the 0.5 Mb/s channel at
+   -1,000 ppm after its acquisition are 221 and 185 ns off, and two of the
+   +600 ppm channel before its acquisition; channel 18 (1.5 Mb/s,
+   +1,000 ppm), late there, acquires in time, and channel 14 (0.5 Mb/s,
+   -250 ppm), which never set its flag at 262f4bb, has 23 of its 49 packets
+   placed without error. `multih_6db` (6 dB, 10 kHz, 0.5
+   and 1.5 Mb/s) fails 32 checks: every packet equals the model, but neither
+   channel sets its flag (Model, 6 dB, below). Most multi-h bursts of the
+   other cases are shorter than block 30 and 1,024 bits, so a channel there
+   that never acquires fails only where another check sees it. So the
+   multi-h channels of `smoke` and `full_load_short`, the cases that `make
+   test` runs, are compared with the model but not with the transmitted
+   bits, and nine cases have no compared multi-h packet; those cases would
+   have to run longer to be judged. The multi-h lock windows of `lock` are
+   our own and much tighter than the engines page's limits, and its two
+   multi-h channels miss them.
 
    *Model.* The 64-state correlative detector decides on pair correlations
    without the carrier phase. It loses 0.29 dB at 1e-5 with ideal sync and
    0.48, 0.57 and 0.62 dB with its loops at 1.5, 1.0 and 0.5 Mb/s
    (`runs/multih-reduced-state-01`), and its flag (lock, presence and
    decision quality) holds no wrong bit in 960 noise-free bursts within
-   10 kHz. The model test passes 138 of its 161 checks at 1994a10
-   (`model-test_multih_correlative` gives each miss).
+   10 kHz. Since 8e6e745 the differential trellis scales the 11-bit
+   normalization by the reciprocal, which leaves every decision from lock
+   as it was and moves acquisition both ways within the spread of the
+   checks' seeds (`runs/multih-correlative-area-03`). The model test passes
+   141 of its 161 checks at 8e6e745 (135 at 4de3564;
+   `model-test_multih_correlative` gives each miss), and the lock checks'
+   transmitted bursts fail 34 of 960 (39 with the class of 262f4bb). The
+   figures below name the class they were measured with.
 
    - *Noise-free acquisition.* Because the engine must know every loop error
      when a close begins, a differential close takes its error from the
      last completed step and applies it one close later when confirmed
-     (`runs/multih-model-rules-01`). At 0.5 Mb/s 62 of 80 noise-free random
-     starts within 10 kHz acquire in time, and their late bursts make 13
-     checks miss with no wrong bit; at 1.0 and 1.5 Mb/s all 80 do. The
+     (`runs/multih-model-rules-01`). At 0.5 Mb/s 64 of 80 noise-free random
+     starts within 10 kHz acquire in time at 8e6e745 (62 at 4de3564), and
+     late bursts make 8 checks miss with no wrong bit; at 1.0 and 1.5 Mb/s
+     all 80 do. The
      search at 0.5 Mb/s needs the frequency within about 4 kHz, while the
      discriminator loop before it is left 11 kHz rms off by the data's phase
      walk over its 48 symbols. No loop, schedule, window or search-statistic
@@ -270,7 +301,10 @@ list gives every open item with its cause.
      and 22 search wrongly twice and first set the flag in blocks 38 and 39
      (1,532 to 1,596 bits after their start against the 1,228 of block 30),
      and five NOLOCK packets of the wrong locks are stamped 453 to 647 ns
-     off. Over 138 data seeds of its layout in the chain model, 22 of 552
+     off. At eeae803, with the differential trellis on the 11-bit
+     normalization, it fails 8 checks: the same three channels acquire 1,532
+     to 1,552 bits after their start, and two NOLOCK packets of channel 22
+     are stamped 353 and 453 ns early. Over 138 data seeds of its layout in the chain model, 22 of 552
      bursts at 0.5 Mb/s and 1 of 276 at 1.5 Mb/s acquire in block 30 or
      later. More sweeps at frequencies 7.8 kHz apart, a restart stepped
      toward the discriminator's mean, the least window's frequency put back
@@ -298,29 +332,40 @@ list gives every open item with its cause.
      passed is held still, so wrong locks restart as before. At 0.5 Mb/s
      and 500 to 1,000 ppm the model test's worst stamp fell from 270 to
      213 ns, and over 300 more bursts 48 have a stamp past 167 ns instead of
-     222, with the flag outcomes unchanged. Four of the 18 bit-clock checks
-     still miss, all at 0.5 Mb/s. Some first flagged 0.5 Mb/s records still miss their
+     222, with the flag outcomes unchanged. Seven of the 18 bit-clock checks
+     still missed then, and six miss at 8e6e745, all in the 500 to
+     1,000 ppm bands, none with a wrong bit. Some first flagged 0.5 Mb/s records still miss their
      stamps, because a record flagged at its block end can start before the
      loop does and its stamp carries the hand-over error plus about 30
-     symbols of drift (`runs/multih-timing-ppm-03`). Two 0.5 Mb/s bursts
-     that lock wrongly first flag only in blocks 37 and 38
-     (`runs/multih-timing-ppm-01`). At 1.5 Mb/s the search spans 432 symbols
-     without a timing loop, so the walk can land 0.23 symbol or more off,
-     from where the differential loop walks away. Since 1994a10 a clean
-     carrier at scale 3 or 4 checks its landing on the 24 closes after the
-     walk and, with six or more unconfirmed, tries five timings around the
-     one the loop left in windows of 18 symbols with the frequency loop at
-     half its gain, then goes on from the check's end, 108 symbols later. Every 1.5 Mb/s
-     bit-clock burst of the model test now meets the flag limits (13 of 16 at
-     500 to 1,000 ppm before). A carrier whose walk lands well keeps its
-     schedule, so in the chain model only six top-level cases refine a slot.
-     A refinement after every search mended as much but handed every clean
-     1.5 Mb/s carrier over a block later and made four cases worse
-     (`runs/multih-timing-ppm-04`, `-05`, `doc/waveforms.rst`, Bit-clock
-     error). Over 3,000 noise-free 1.5 Mb/s bursts from random starts
-     within 10 kHz (throw-away harness, `runs/multih-timing-ppm-05`) 35 with
-     an error of up to 1,000 ppm miss the flag limits instead of 299, and 6
-     without a bit-clock error instead of 2.
+     symbols of drift (`runs/multih-timing-ppm-03`). With the class of
+     262f4bb two 1.5 Mb/s bursts at -748 and -960 ppm, whose walk lands
+     0.23 symbol or more off, from where the differential loop walks away,
+     never held the flag, and three bursts that lock wrongly first flagged
+     only in blocks 37 and 38. At 8e6e745 the -748 and -841 ppm bursts never
+     hold it, the -960 ppm one first flags in block 37, and at 0.5 Mb/s a
+     -877 ppm burst first flags in block 38 (`tests/known_failures.txt`). Shorter
+     1.5 Mb/s search windows mended the two bursts but let 20 dB carriers
+     lock falsely under the flag (`runs/multih-timing-ppm-01`,
+     `runs/multih-acquisition-ppm-02`, `doc/waveforms.rst`, Bit-clock error).
+     A refinement that tried five timings around a clean 1.5 Mb/s carrier's
+     pick in windows of 18 symbols mended every 1.5 Mb/s bit-clock burst of
+     the model test and `multih_ppm` channels 15 and 18, and left 22 instead
+     of 267 of 3,000 bursts within 1,000 ppm outside the flag limits, but it
+     handed clean 1.5 Mb/s carriers over a block later, and `full_load_short`,
+     `lock`, `image_single` and `stamps` failed more checks on their first
+     blocks, so it was not kept (`runs/multih-timing-ppm-04`). At b0727b2
+     `multih_ppm` channel 15 never acquires and channel 18 acquires in time.
+     Since 1994a10 a clean carrier at scale 3 or 4 checks its landing on
+     the 24 closes after the walk and, with six or more unconfirmed, tries
+     five timings around the one the loop left in windows of 18 symbols with
+     its frequency loop at half the search's gain, then goes on from the
+     check's end, 108 symbols later. A carrier whose walk lands well keeps
+     its schedule. With the class of 8e6e745 the model test then passes 144
+     of 161 checks (141 without), every 1.5 Mb/s bit-clock check among them,
+     and of 3,000 noise-free 1.5 Mb/s bursts from random starts within
+     10 kHz (throw-away harness) 38 with an error of up to 1,000 ppm miss the
+     flag limits instead of 289, and 8 without a bit-clock error instead of
+     4 (`runs/multih-timing-ppm-05`, `doc/waveforms.rst`, Bit-clock error).
    - *6 dB.* The acquisition hands over within 0.08 symbol and 2.1 kHz of the
      carrier in only 4 of the model test's 16 bursts at 1.5 Mb/s and 2 of 16
      at 0.5 Mb/s. The search is the cause. With its frequency loops open and
@@ -377,9 +422,8 @@ list gives every open item with its cause.
    `rtl/multih_correlative/` follow the class. Their benches pass from lock
    and from acquisition, and the engine's directed, stress, search, acquire,
    acquire-slow, restart, swap, arrival, ppm and throughput cases equal the
-   class in every record and context word at 262f4bb, differential blocks,
-   the hand-over and both restarts included, and with the refine case at
-   1994a10. The restart after closes of
+   class in every record and context word at 6303cfc, differential blocks,
+   the hand-over and both restarts included. The restart after closes of
    poor quality takes effect in the slot's next close (row 53,
    `runs/multih-correlative-restart-01`). The start and block end move a
    slot's words through the unit's transfers (rows 45 and 56), and the
@@ -387,7 +431,7 @@ list gives every open item with its cause.
    of 1.348, 1.343 and 1.338 at seeds 1 to 3 against 1.3 (rows 54 and 57). Size and clock are known issues
    1 and 3. Part-by-part synthesis shows that no organization of the
    class's 64-state arithmetic meets the trellis unit's 6,000 (row 52;
-   11,319 LUT equivalents at 1837ec3), and a 16-state reduced-state option
+   10,387 LUT equivalents at 6303cfc, 11,319 at 1837ec3), and a 16-state reduced-state option
    of the class, which loses 0.2 dB more, gives a unit of 11,504 (f4763ce), because
    the normalization, projections, scaling and the differential kind stay
    (`runs/multih-trellis-reduced-01`, `runs/multih-correlative-area-01`, `-02`,
@@ -423,7 +467,9 @@ list gives every open item with its cause.
    (0.5 Mb/s, -200 ppm) included, and the stamps of 0.5 Mb/s multi-h
    carriers 500 to 1,000 ppm off miss by up to about 220 ns in their first
    flagged records (known issue 4). Multi-h packets sent with NOLOCK set
-   before an acquisition are stamped up to 847 ns off (`multih_clean`).
+   before an acquisition are stamped up to 847 ns off at 262f4bb
+   (`multih_clean`), and in `multih_ppm` at 8e6e745 two packets of
+   channel 14 are stamped 1,407 ns late and 291 ns early (not traced).
    After a `dsp_clk` restart the lock flag is kept while the timing loop
    meets a new sample phase. In `resets_dsp_gap`, read against 167 ns, the
    first packet of channel 21 after its second restart is stamped 186 ns
@@ -432,9 +478,9 @@ list gives every open item with its cause.
 8. **Neighbours of a fade.** The fade changes the ADC's rounding of the summed
    signal, so the words of other channels differ in the last bit in about 7%
    of the frames, and marginal multi-h decisions and timing loops follow. At
-   262f4bb the stamp of packet 17 of multi-h channel 15 differs
-   (`tb-neighbours_compare`; three packets at 29ea16c); the SOQPSK-TG
-   neighbours stay identical.
+   8e6e745 the body of packet 14 of multi-h channel 11, which acquires in
+   neither run, differs (`tb-neighbours_compare`; the stamp of packet 17 of
+   channel 15 at 262f4bb); the SOQPSK-TG neighbours stay identical.
 9. **Register protocol.** The receiver issues session identifiers, binds a
    session to the address and port of its SYNC and checks the UDP checksum,
    and the four faults that the review of that change found
@@ -460,16 +506,13 @@ list gives every open item with its cause.
     equivalent has not been proved.
 12. **Out-of-context misses.** The SRAM controller reaches clk125 153 to
     164 MHz against its 167 MHz target, the network core 131.6 MHz and the
-    packetizer 159.3 MHz against 165 MHz; the packetizer's limit is the
-    channel table's EBR clock-to-output, because yosys maps DP16KD without its
-    output register. The SOQPSK engine meets its 100 MHz alone on eight
-    seeds, but its worst seed of four fell from 107.5 MHz at e849ca6 to
-    102.77 MHz at 1a1d7f2 and is 103.54 MHz at e5071cb. Its worst path in
-    most seeds is the stage-3 frequency step, which no change since e849ca6
-    touched. Equivalent forms of the flush age of e6f2f94 moved the mean of
-    eight seeds between 105.5 and 109.9 MHz (110.0 at 1a1d7f2) through
-    placement alone, and one of them left two seeds below 100 MHz
-    (`runs/soqpsk-flush-age-01`).
+    packetizer 160.7 MHz (worst of four seeds at 1f3cb31) against 165 MHz;
+    the packetizer's limit is the channel table's EBR clock-to-output, because yosys maps DP16KD without its
+    output register. The SOQPSK engine's worst seed of four, which had
+    fallen from 107.5 MHz at e849ca6 to 103.54 MHz at e5071cb, reaches
+    116.05 MHz at 55445d2 (mean of eight seeds 121.0 MHz), since the values
+    its loop paths decoded are formed a stage early
+    (`runs/soqpsk-timing-01`).
 13. **Netlist smoke test and coverage.** The netlist smoke case last ran at
     8b398d3, so it has not run with the correlative multi-h engines. The four-state run passed at 708f3bd, but its
     forced `adc_pdwn` run had not ended after 45 minutes and was stopped. At
@@ -483,16 +526,25 @@ list gives every open item with its cause.
     and `regbus_master.sv` (87.3%) are below 90% line coverage at dd73b33, as
     at f9c70ce (`doc/verification.rst` names the missed lines).
 14. **Sizes over the estimates.** Besides the multi-h engines, the SOQPSK
-    engines take 5,962 to 6,023 LUT equivalents (estimate 5,000), the
-    buffers and scheduler 6,288 (3,000), the network 5,900 (4,500) and the
-    channelizer 5,829 (5,500) in the whole design at bd4434f
-    (`scripts/unit_area.py`). `runs/unit-area-01` measures where they spend
-    their LUTs. The scheduler's per-channel flag updates and register reads
-    and the shared finalizer's clamp test (67f86ab, bd4434f, d480d21) saved
-    about 370 without changing any port or register, and the rest is logic
-    the units need; the scheduler's eng_clk paths lie within a few percent of
-    their target, which stopped two further changes. Nothing is padded or cut
-    to meet the estimates.
+    engines take 6,004 to 6,068 LUT equivalents (estimate 5,000), the
+    buffers and scheduler 6,039 (3,000), the network 5,814 (4,500) and the
+    channelizer 5,794 (5,500) in the whole design at 2ca3c0c
+    (`scripts/unit_area.py`; a unit's share there moves by a few hundred
+    between runs of the same RTL). `runs/unit-area-01` and `runs/unit-area-02`
+    measure where they spend their LUTs (`scripts/lut_by_register.py`). Two
+    passes saved about 370 and 589 in the whole design (the second at
+    06a91d5 against 64311de) without changing any port or register: the
+    scheduler's per-channel flag updates, register reads, one-hot slot and
+    scan channels and round-robin masks, the shared finalizer's clamp test,
+    the SOQPSK engines' saturating shifts and the packetizer's word mask. The
+    saturating shifts (2ce9dfd, 59 an engine alone) later gave way to main's
+    stage-ahead form of the same logic (0ded1ca), which is in the design
+    instead. The rest is logic the units need. Yosys builds
+    every compare with a constant as a carry chain, and the flow option
+    `-cmp2softlogic`, measured on the units alone, would take about 50 more
+    out of the network; it was not tried on the whole design. The
+    scheduler's eng_clk paths lie within a few percent of their target.
+    Nothing is padded or cut to meet the estimates.
 15. **Chapter 10 field layouts** were taken from public decoder sources and
     secondary descriptions, not from the standard's own text; the IRIG 106
     Chapter 2 text was not available either, so the precoder sign, the
