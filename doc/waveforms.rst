@@ -595,7 +595,8 @@ window decided, and the lock flagged a record with 4 wrong bits. With half
 the gain both flag in time without a wrong bit. The model test's 1.5 Mb/s bursts at 500 to
 1,000 ppm then all meet the flag limits, with their worst stamp at 133 ns.
 In ``multih_ppm`` channel 18 (+1,000 ppm) flags from record 15 and channel
-15 (-840 ppm) from record 27. Channel 15's first search picks a timing 0.27
+15 (-840 ppm) from record 27 with the class of 1994a10, and both from record
+15 with the class of 8e6e745 merged in. Channel 15's first search picks a timing 0.27
 symbol off with the frequency 4 to 7 kHz off, the check's 24 closes of
 differential loop take the frequency 23 kHz off, where no window of the
 refinement decides, and the wrong lock restarts. Its second search lands

@@ -170,7 +170,9 @@ packets again), ``clock_loss`` 11,522 and 1 (11,515 and 1),
 ``multih_offset`` 6,166 and 8 (6,175 and 8), ``resets`` 4,538 and
 ``resets_dsp`` 3,004 passing (4,543 and 3,007), and every other case with
 main's counts, ``full_load_short``, ``lock``, ``image_single`` and
-``stamps`` among them. The committed lock-check file is still
+``stamps`` among them. The close module alone takes 4,387 LUT equivalents on
+the merge against 4,251 for main's (3,015 LUT4 and 590 CCU2C against 2,903
+and 578). The engine alone was not placed and routed on the merge. The committed lock-check file is still
 ef26b72's, whose class main has since changed, so it is regenerated here
 on the merge.
 
