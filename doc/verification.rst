@@ -958,7 +958,13 @@ stream, no board model reported an error, every packet of either waveform
 equals the chain model's record (count, bits and flags), and no block is late
 or dropped. Twenty-three cases pass. The other 17 and the neighbour comparison
 fail as ``tests/known_failures.txt`` lists them, so the run ends with no failure
-outside the list and no unexpected pass. The table gives the checks of each
+outside the list and no unexpected pass. The checked refinement of the
+multi-h search (1c153a0, 1994a10) merged with that class changes the records
+of seven cases in the chain model, and ``make tb-cases TB_JOBS=3`` on the
+merge gave every other case the counts of the table, every case as listed.
+The rows of ``clock_loss``, ``clock_loss_long``, ``multih_offset``,
+``multih_ppm``, ``resets`` and ``resets_dsp`` are from that run, and
+``resets_dsp_loss`` keeps its counts. The table gives the checks of each
 case and what failed. A channel that is "never found" has no packet that
 matches the transmitted bits anywhere, and one that "never acquires" never
 holds its lock flag for four records in a row.
@@ -967,11 +973,10 @@ holds its lock flag for four records in a row.
 Case                       Passed  Failed  What failed
 =========================  ======  ======  ===================================================
 ``adc_setup``              1,632   0
-``clock_loss``             11,515  1       one stamp of SOQPSK-TG channel 26 (0.5 Mb/s) 1,047
+``clock_loss``             11,522  1       one stamp of SOQPSK-TG channel 26 (0.5 Mb/s) 1,047
                                            ns from its first bit against the case's 1,000 ns
-``clock_loss_long``        3,958   3       multi-h channel 31 never acquires and is never
-                                           found, and multi-h channel 0 has no packet after
-                                           acquisition
+``clock_loss_long``        3,973   2       multi-h channel 31 never acquires and is never
+                                           found
 ``full_load``              31,971  0
 ``full_load_reset``        19,848  1       1 wrong bit of 16 in the first packet of SOQPSK-TG
                                            channel 13 after the first restart
@@ -987,7 +992,7 @@ Case                       Passed  Failed  What failed
                                            bits from the start and has NOLOCK set in its
                                            packet at 2.150 ms
 ``multih_6db``             2,812   32      neither channel sets its lock flag (6 dB)
-``multih_offset``          6,175   8       multi-h channels 29, 9 and 22 (0.5 Mb/s) acquire
+``multih_offset``          6,166   8       multi-h channels 29, 9 and 22 (0.5 Mb/s) acquire
                                            only near block 38 and have 4 or 5 packets
                                            compared; two stamps of NOLOCK packets of channel
                                            22 before its acquisition
@@ -995,8 +1000,7 @@ Case                       Passed  Failed  What failed
                                            1,228, so 3 packets are compared after acquisition
                                            against 8, and three of its stamps lie off, two
                                            453 ns early and one 247 ns late
-``multih_ppm``             7,151   13      channel 15 (1.5 Mb/s, -840 ppm) never acquires,
-                                           two stamps of the 0.5 Mb/s channel at -1,000 ppm
+``multih_ppm``             7,292   4       two stamps of the 0.5 Mb/s channel at -1,000 ppm
                                            after its acquisition and two of the +600 ppm
                                            channel before it
 ``neighbours``             4,394   0
@@ -1007,10 +1011,10 @@ Case                       Passed  Failed  What failed
                                            compared packets
 ``register_map``           23,141  0
 ``register_traffic``       4,867   0
-``resets``                 4,543   0
+``resets``                 4,538   0
 ``resets_clk125``          2,777   0
 ``resets_clk125_pps``      305     0
-``resets_dsp``             3,007   0
+``resets_dsp``             3,004   0
 ``resets_dsp_gap``         1,799   0
 ``resets_dsp_loss``        2,638   0
 ``resets_eng``             3,042   0
