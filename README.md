@@ -239,7 +239,12 @@ list gives every open item with its cause.
    `neighbours_fade` is never found. `register_map` channel 22 and
    `sram_load` channel 28 are found now, so both cases pass, and
    `multih_offset`, added since, fails 8 checks (11 with the class of
-   262f4bb, Noise-free acquisition below). `multih_ppm`
+   262f4bb, Noise-free acquisition below). With the checked refinement of the multi-h search merged
+   (1c153a0, 1994a10, `runs/multih-timing-ppm-05`) `multih_ppm` fails only
+   the four stamps of its 0.5 Mb/s channels below (7,292 passed), with
+   channels 15 and 18 flagging from record 15, and `clock_loss_long`
+   channel 0 has its compared packets again, so that case fails 2 checks.
+   Without it `multih_ppm`
    (seven noise-free carriers since 5d9eeb4, bit clocks 250 to 1,000 ppm
    off) fails 13 of 7,164 checks at b0727b2 (17 of 7,109 at main's 2302377
    with the class of 262f4bb, 85 before the timing loop with six carriers):
@@ -361,6 +366,17 @@ list gives every open item with its cause.
      `lock`, `image_single` and `stamps` failed more checks on their first
      blocks, so it was not kept (`runs/multih-timing-ppm-04`). At b0727b2
      `multih_ppm` channel 15 never acquires and channel 18 acquires in time.
+     Since 1994a10 a clean carrier at scale 3 or 4 checks its landing on
+     the 24 closes after the walk and, with six or more unconfirmed, tries
+     five timings around the one the loop left in windows of 18 symbols with
+     its frequency loop at half the search's gain, then goes on from the
+     check's end, 108 symbols later. A carrier whose walk lands well keeps
+     its schedule. With the class of 8e6e745 the model test then passes 144
+     of 161 checks (141 without), every 1.5 Mb/s bit-clock check among them,
+     and of 3,000 noise-free 1.5 Mb/s bursts from random starts within
+     10 kHz (throw-away harness) 38 with an error of up to 1,000 ppm miss the
+     flag limits instead of 289, and 8 without a bit-clock error instead of
+     4 (`runs/multih-timing-ppm-05`, `doc/waveforms.rst`, Bit-clock error).
    - *6 dB.* The acquisition hands over within 0.08 symbol and 2.1 kHz of the
      carrier in only 4 of the model test's 16 bursts at 1.5 Mb/s and 2 of 16
      at 0.5 Mb/s. The search is the cause. With its frequency loops open and
