@@ -36,6 +36,24 @@ std::int64_t offset_of(std::uint64_t time, std::uint64_t stamp) {
 }
 
 // The rule against exact arithmetic, over the rates of both waveforms
+// Offset of the decided bits against the sent ones from bit start, with its
+// error count (best stays -1 without 500 compared bits)
+void align(const std::vector<std::uint8_t>& got, const std::vector<std::uint8_t>& sent, long start, long& best, long& offset) {
+  for (long o = -400; o <= 400; o++) {
+    long errors = 0, bits = 0;
+    for (long k = start; k < static_cast<long>(got.size()); k++) {
+      const long j = k + o;
+      if (j < 0 || j + 40 >= static_cast<long>(sent.size())) continue;
+      errors += got[static_cast<std::size_t>(k)] != sent[static_cast<std::size_t>(j)];
+      bits++;
+    }
+    if (bits > 500 && (best < 0 || errors < best)) {
+      best = errors;
+      offset = o;
+    }
+  }
+}
+
 void test_rule() {
   std::mt19937_64 generator(17);
   double worst = 0.0, worst_fine = 0.0;
@@ -140,19 +158,7 @@ Stamps measure(Waveform waveform, double bit_rate, std::uint32_t loop, int block
 
   // Offset between decided and sent bits after acquisition
   long best = -1, offset = 0;
-  for (long o = -400; o <= 400; o++) {
-    long errors = 0, bits = 0;
-    for (long k = first_index[static_cast<std::size_t>(from)]; k < static_cast<long>(got.size()); k++) {
-      const long j = k + o;
-      if (j < 0 || j + 40 >= static_cast<long>(sent.size())) continue;
-      errors += got[static_cast<std::size_t>(k)] != sent[static_cast<std::size_t>(j)];
-      bits++;
-    }
-    if (bits > 500 && (best < 0 || errors < best)) {
-      best = errors;
-      offset = o;
-    }
-  }
+  align(got, sent, first_index[static_cast<std::size_t>(from)], best, offset);
 
   Stamps result;
   for (int block = from; block + 1 < blocks; block++) {
@@ -246,19 +252,7 @@ void test_gap_stamps(Waveform waveform, double bit_rate, std::uint32_t loop, std
   }
 
   long best = -1, offset = 0;
-  for (long o = -400; o <= 400; o++) {
-    long errors = 0, bits = 0;
-    for (long k = first_index[static_cast<std::size_t>(from)]; k < static_cast<long>(got.size()); k++) {
-      const long j = k + o;
-      if (j < 0 || j + 40 >= static_cast<long>(sent.size())) continue;
-      errors += got[static_cast<std::size_t>(k)] != sent[static_cast<std::size_t>(j)];
-      bits++;
-    }
-    if (bits > 500 && (best < 0 || errors < best)) {
-      best = errors;
-      offset = o;
-    }
-  }
+  align(got, sent, first_index[static_cast<std::size_t>(from)], best, offset);
   const char* name = waveform == Waveform::ArtmCpm ? "ARTM CPM" : "SOQPSK-TG";
   char what[96];
   std::snprintf(what, sizeof what, "%s %.1f Mb/s gap stamps: burst decoded without error", name, bit_rate / 1e6);
