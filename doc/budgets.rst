@@ -171,7 +171,10 @@ TRELLIS_IO      99       365        27.1%
 
 The design does not fit. Packing turns the 88,864 LUT equivalents into
 98,122 logic cells, 10.4% more, and that is 14,482 cells over the 83,640 of
-the device. Main's 86d3410, without the vote dividers' exact form, gave
+the device. With main's landing check merged (1dd7e12,
+``runs/multih-timing-ppm-05``) the same run gives 89,088 LUT equivalents,
+the engines 22,364 and 22,378, and 98,362 cells (117.6%). Main's 86d3410,
+without the vote dividers' exact form, gave
 88,921 LUT equivalents and 98,163 cells (117.4%) on the same run, and
 2ca3c0c, before the engine's clock work, 88,988 and 98,242 (117.5%). At
 06a91d5, before the SOQPSK engine's stage-ahead values, the

@@ -949,5 +949,6 @@ multipliers that the device leaves each engine and the requirements' estimate
 of 7,500 LUTs. The trellis unit alone is 10,387 of them. Timed alone
 (``make multih-correlative-engine-timing``, seeds 1 to 4) the engine reaches
 95.68, 98.73, 90.03 and 94.57 MHz at 5a4b3dd against 100 MHz (88.67,
-98.63, 98.23 and 95.18 at f02f909, before the vote dividers' exact form).
+98.63, 98.23 and 95.18 at f02f909, before the vote dividers' exact form),
+and 96.45, 94.16, 96.13 and 98.65 MHz at 1dd7e12 with main's landing check.
 ``doc/multih_correlative.rst`` (Size) gives the parts and the runs.

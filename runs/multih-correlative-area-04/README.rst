@@ -174,6 +174,20 @@ placement of the smaller netlist and did not show::
     FAIL engine seed 3: 90.03 MHz (target 100 MHz),  TRELLIS_COMB:   24905/  83640    29%
     Info: 2.90 ns logic, 8.21 ns routing
 
+Main then took a landing check for a clean 1.5 Mb/s carrier into the class
+and the close module (``runs/multih-timing-ppm-05``), which merged without a
+conflict (1dd7e12). There the engine bench gives every case the counts of
+main's RTL at 3b06a41 line for line (refine seed 1 204,677, the others as
+above), built from each, and catches all 27 planted faults, main's 26 and
+the divider's. The engine alone takes 22,533 LUT equivalents (14,061 LUT4,
+3,128 CCU2C, 554 TRELLIS_DPR16X4) and 16,160 flip-flops, and ``make synth
+pack`` counts 89,088 LUT equivalents (106.5%), the engines 22,364 and
+22,378, and 98,362 logic cells (117.6%). Main alone at 3b06a41 was not
+synthesized. Alone it reaches 96.45, 94.16, 96.13 and 98.65 MHz on seeds 1
+to 4 with 25,075 logic cells after packing. Seed 2 ends on the unit's fresh
+step into block control's base word (10.62 ns, 8.29 ns of it routing), and
+no seed on the dividers.
+
 Measured and not built
 ----------------------
 

@@ -121,8 +121,8 @@ trellis scaled the raw correlations.
 The whole design with both correlative multi-h engines needs 117.3% of
 the device's logic cells after packing (5a4b3dd), so it can't be placed, and no clock
 has been met on the whole chip. The multi-h engine is nearly twice its area
-budget and below its 100 MHz target alone (90.03 to 98.73 MHz on four
-seeds), and meets its throughput margin. It equals
+budget and below its 100 MHz target alone (94.16 to 98.65 MHz on four
+seeds at 1dd7e12), and meets its throughput margin. It equals
 the chain model in every multi-h channel of every top-level case, and every
 compared multi-h packet equals the transmitted bits. A noise-free 0.5 Mb/s
 carrier can still acquire late (`multih_clean` misses its allowance since
@@ -136,17 +136,19 @@ list gives every open item with its cause.
 
 ## Known issues
 
-1. **Device fit.** After packing, the whole design needs 98,122 logic
-   cells, 117.3% of the 83,640 on the LFE5U-85F, and synthesis counts
-   88,864 LUT equivalents, 106.2% of the device's LUTs, and all 156
-   multipliers (`make synth pack` at 5a4b3dd, `synth-fit` and `pack-fit` in
-   `tests/known_failures.txt`), against 98,163 cells and 88,921 LUT
-   equivalents for main's 86d3410 on the same run. At 64311de, before the
+1. **Device fit.** After packing, the whole design needs 98,362 logic
+   cells, 117.6% of the 83,640 on the LFE5U-85F, and synthesis counts
+   89,088 LUT equivalents, 106.5% of the device's LUTs, and all 156
+   multipliers (`make synth pack` at 1dd7e12, with the landing check of
+   `runs/multih-timing-ppm-05`, `synth-fit` and `pack-fit` in
+   `tests/known_failures.txt`). Before that check, at 5a4b3dd, it was 98,122
+   cells (117.3%) and 88,864 LUT equivalents, against 98,163 cells and 88,921
+   LUT equivalents for main's 86d3410 on the same run. At 64311de, before the
    second area pass over the other units, the SOQPSK engine's stage-ahead
    values and the engine's clock work, it was 98,613 cells (117.9%) and
    89,227 LUT equivalents. Each correlative multi-h engine takes about
    22,200 LUT equivalents against the 12,000 that the device leaves it and
-   an estimate of 7,500 LUTs (22,208 and 22,233); its trellis unit alone is
+   an estimate of 7,500 LUTs (22,364 and 22,378); its trellis unit alone is
    10,387, and no organization of the class's 64-state arithmetic that we
    found meets the unit's 6,000 (known issue 4). Two area passes over the
    engine that keep its arithmetic saved about 1,240 and 1,850 LUT
@@ -212,8 +214,11 @@ list gives every open item with its cause.
    95.08, 98.62 and 96.15 MHz at 89d0256, before the area round's merge. The
    engine takes 22,381 LUT equivalents alone (13,941 LUT4, 3,112 CCU2C, 554
    TRELLIS_DPR16X4), 16,133 flip-flops, 40 EBR and 44 multipliers, and
-   24,905 logic cells after packing. A seed whose nextpnr stops before
-   routing ends fails instead of reporting the placer's estimate.
+   24,905 logic cells after packing. With main's landing check merged
+   (1dd7e12, `runs/multih-timing-ppm-05`) it reaches 96.45, 94.16, 96.13 and
+   98.65 MHz and takes 22,533 LUT equivalents and 25,075 logic cells. A seed
+   whose nextpnr stops before routing ends fails instead of reporting the
+   placer's estimate.
 4. **Multi-h detector.** Both multi-h engines of the top run the 64-state
    correlative detector since 7d222ad. The 16-state detector before it
    (`MultihDemodulator`, still in the model for its tests and the error-rate
