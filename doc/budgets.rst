@@ -125,28 +125,23 @@ Resources
 ---------
 
 The figures below are for the whole design with both correlative multi-h
-engines built. They come from ``make synth pack`` at commit 5a4b3dd, after
-the second area pass over the scheduler and the packetizer
-(``runs/unit-area-02``), the SOQPSK engine's stage-ahead values
-(``runs/soqpsk-timing-01``), the multi-h engine's clock work
-(``runs/multih-correlative-engine-11``) and its exact vote dividers
-(``runs/multih-correlative-area-04``), with ``flow/synth.sh`` and no
-parameter override, then ``nextpnr-ecp5 --pack-only``. ``scripts/unit_area.py``
-gives the units. LUT equivalents count a carry cell as two LUTs and a 16x4 RAM
-as four.
+engines built. They come from ``.ci/run`` at commit e33a3cf, whose synthesis
+is ``flow/synth.sh`` with no parameter override, then ``nextpnr-ecp5
+--pack-only``. ``scripts/unit_area.py`` gives the units. LUT equivalents count
+a carry cell as two LUTs and a 16x4 RAM as four.
 
 ==================================  ========  ================  ===  ===  ================
 Unit                                Estimate  LUT eq.           EBR  MUL  Flip-flops
 ==================================  ========  ================  ===  ===  ================
-Capture, mixer, halfband            2,200     4,921             1    0    5,392
-Channelizer, equalizer, power       7,500     5,851             20   32   5,064
-Buffers and scheduler               3,000     6,103             68   0    4,466
-SOQPSK engine (each of 3)           5,000     6,010 to 6,087    5    12   5,760 to 5,807
-Multi-h engine (each of 2)          7,500     22,208 to 22,233  40   44   16,137 to 16,138
-Context port and SRAM controller    1,800     1,430             2    0    1,612
-Packetizer, network, MAC            4,500     5,735             10   0    4,023
-Register bus, core, resets, RTC     2,500     2,253             1    0    2,130
-Total                               51,500    88,864            197  156  72,295
+Capture, mixer, halfband            2,200     4,923             1    0    5,392
+Channelizer, equalizer, power       7,500     5,843             20   32   5,064
+Buffers and scheduler               3,000     6,088             68   0    4,466
+SOQPSK engine (each of 3)           5,000     5,994 to 6,056    5    12   5,763 to 5,803
+Multi-h engine (each of 2)          7,500     22,364 to 22,378  40   44   16,165 to 16,166
+Context port and SRAM controller    1,800     1,423             2    0    1,611
+Packetizer, network, MAC            4,500     5,742             10   0    4,023
+Register bus, core, resets, RTC     2,500     2,230             1    0    2,130
+Total                               51,500    89,088            197  156  72,349
 ==================================  ========  ================  ===  ===  ================
 
 The channelizer row carries the estimates of the channelizer (5,500) and of
@@ -154,39 +149,30 @@ the power accumulators (2,000), because the accumulators are part of
 ``u_channelizer``. The last row holds ``u_regbus``, ``u_reg_core``,
 ``u_reset``, the RTC crossing and every reset copy of the top.
 
-Synthesis counts 106.2% of the device's LUTs in LUT equivalents, and
+Synthesis counts 106.5% of the device's LUTs in LUT equivalents, and
 placement works on the logic cells that nextpnr forms when it packs the
 netlist. ``scripts/pack_fit.py`` reads them from the pack log:
 
 ==============  =======  =========  ======
 Resource        Used     Available  Share
 ==============  =======  =========  ======
-TRELLIS_COMB    98,122   83,640     117.3%
-TRELLIS_FF      72,163   83,640     86.3%
+TRELLIS_COMB    98,362   83,640     117.6%
+TRELLIS_FF      72,217   83,640     86.3%
 TRELLIS_RAMW    1,542    10,455     14.7%
 DP16KD          197      208        94.7%
 MULT18X18D      156      156        100.0%
 TRELLIS_IO      99       365        27.1%
 ==============  =======  =========  ======
 
-The design does not fit. Packing turns the 88,864 LUT equivalents into
-98,122 logic cells, 10.4% more, and that is 14,482 cells over the 83,640 of
-the device. With main's landing check merged (1dd7e12,
-``runs/multih-timing-ppm-05``) the same run gives 89,088 LUT equivalents,
-the engines 22,364 and 22,378, and 98,362 cells (117.6%). Main's 86d3410,
-without the vote dividers' exact form, gave
-88,921 LUT equivalents and 98,163 cells (117.4%) on the same run, and
-2ca3c0c, before the engine's clock work, 88,988 and 98,242 (117.5%). At
-06a91d5, before the SOQPSK engine's stage-ahead values, the
-same run gave 88,638 LUT equivalents and 97,844 cells (117.0%); before the
-second area pass over the other units it gave 89,227 and 98,613 (117.9%) at
-64311de, and
-101,098 cells (120.9%) at 0c29b60, before the differential scaling moved
-onto the normalized correlations (``runs/multih-correlative-area-03``). The
-two multi-h engines take 44,441 LUT equivalents against their estimate of
+The design does not fit. Packing turns the 89,088 LUT equivalents into
+98,362 logic cells, 10.4% more, and that is 14,722 cells over the 83,640 of
+the device (120.7% at 262f4bb, before the third and fourth area passes over
+the multi-h engine and the second over the other units,
+``runs/multih-correlative-area-03``, ``-04``, ``runs/unit-area-02``). The
+two multi-h engines take 44,742 LUT equivalents against their estimate of
 15,000 and against the 24,000 that the device leaves them
 (``doc/multih_correlative.rst``, Budget). Without them the design takes
-44,423 LUT equivalents. A unit's share moves by several hundred between runs
+44,346 LUT equivalents. A unit's share moves by several hundred between runs
 with the same RTL (the buffers and scheduler 6,426 at 262f4bb, 5,678 at
 a0ca499 and 5,896 at 64311de, one SOQPSK engine 6,607 at 64311de against
 about 5,960 for the other two), because the whole design is flattened

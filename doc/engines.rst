@@ -942,13 +942,12 @@ cases no block is late at full load (16 multi-h and 16 SOQPSK-TG channels at
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-In the whole-design synthesis at 5a4b3dd (``scripts/unit_area.py``) each
-engine takes 22,208 to 22,233 LUT equivalents, 16,137 to 16,138 flip-flops,
-40 EBR and 44 multipliers, against the 12,000 LUT equivalents, 46 EBR and 44
-multipliers that the device leaves each engine and the requirements' estimate
-of 7,500 LUTs. The trellis unit alone is 10,387 of them. Timed alone
-(``make multih-correlative-engine-timing``, seeds 1 to 4) the engine reaches
-95.68, 98.73, 90.03 and 94.57 MHz at 5a4b3dd against 100 MHz (88.67,
-98.63, 98.23 and 95.18 at f02f909, before the vote dividers' exact form),
-and 96.45, 94.16, 96.13 and 98.65 MHz at 1dd7e12 with main's landing check.
+In the whole-design synthesis at e33a3cf (``.ci/run``, ``scripts/unit_area.py``)
+each engine takes 22,364 to 22,378 LUT equivalents, 16,165 to 16,166
+flip-flops, 40 EBR and 44 multipliers, against the 12,000 LUT equivalents, 46
+EBR and 44 multipliers that the device leaves each engine and the
+requirements' estimate of 7,500 LUTs. The trellis unit alone is 10,387 of
+them (6303cfc). Timed alone (``make multih-correlative-engine-timing``, seeds
+1 to 4) the engine reaches 96.45, 94.16, 96.13 and 98.65 MHz at e33a3cf
+against 100 MHz.
 ``doc/multih_correlative.rst`` (Size) gives the parts and the runs.

@@ -32,9 +32,9 @@ engine may take, and alone it reached 104.8 to 110.0 MHz against 100 MHz at
 computes exactly what the class computes, and its organization is about as
 small as that arithmetic allows at one step every eight clocks, so the
 engine needs a cheaper detector arithmetic before it fits the device
-(Trellis unit, Sizes). With both engines the whole design takes 88,864 LUT
-equivalents in synthesis and 98,122 logic cells after packing (117.3% of the
-device) at 5a4b3dd (``make synth pack``).
+(Trellis unit, Sizes). With both engines the whole design takes 89,088 LUT
+equivalents in synthesis and 98,362 logic cells after packing (117.6% of the
+device) at e33a3cf (``.ci/run``).
 
 Budget
 ------

@@ -943,28 +943,15 @@ These parts of the bench are simpler than the board, or are not checked:
 Results
 -------
 
-Every case was run by ``make tb-cases TB_JOBS=3`` at commit 8e6e745, in
-Verilator on the receiver top with both correlative multi-h engines built,
-whose differential trellis scales the 11-bit normalization since that commit
-(``runs/multih-correlative-area-03``), and again at eeae803, which adds the
-SOQPSK-TG flush age of e6f2f94, the cases ``gap_wrap`` and ``multih_offset``
-and the checker's FLUSH_WRAP test of ``gap_wrap``. Every case of the first run
-gives its counts again there, but ``gap_wrap`` with one check more.
-``multih_ppm`` has had a seventh carrier since 5d9eeb4, and its row is that
-of ``tb/top/run_case.sh multih_ppm verilator`` at b0727b2 (17 failed of 7,109
-at main's 2302377 with the class of 262f4bb). In every case
-the channelizer words equal the model's in every start of the ``dsp_clk``
-stream, no board model reported an error, every packet of either waveform
-equals the chain model's record (count, bits and flags), and no block is late
-or dropped. Twenty-three cases pass. The other 17 and the neighbour comparison
-fail as ``tests/known_failures.txt`` lists them, so the run ends with no failure
-outside the list and no unexpected pass. The checked refinement of the
-multi-h search (1c153a0, 1994a10) merged with that class changes the records
-of seven cases in the chain model, and ``make tb-cases TB_JOBS=3`` on the
-merge gave every other case the counts of the table, every case as listed.
-The rows of ``clock_loss``, ``clock_loss_long``, ``multih_offset``,
-``multih_ppm``, ``resets`` and ``resets_dsp`` are from that run, and
-``resets_dsp_loss`` keeps its counts. The table gives the checks of each
+Every case was run by ``make tb-cases TB_JOBS=5`` at commit e33a3cf, in
+Verilator on the receiver top with both correlative multi-h engines built
+(11.2 min on this machine). In every case the channelizer words equal the
+model's in every start of the ``dsp_clk`` stream, no board model reported an
+error, every packet of either waveform equals the chain model's record
+(count, bits and flags), and no block is late or dropped. Twenty-three cases
+pass. The other 17 and the neighbour comparison fail as
+``tests/known_failures.txt`` lists them, so the run ends with no failure
+outside the list and no unexpected pass. The table gives the checks of each
 case and what failed. A channel that is "never found" has no packet that
 matches the transmitted bits anywhere, and one that "never acquires" never
 holds its lock flag for four records in a row.
@@ -1048,13 +1035,14 @@ very noisy carrier keeps the flag clear on such a lock (``doc/waveforms.rst``,
 Lock flag). At 658abc2, before that rule, both false locks were flagged, and
 15 packets of channel 26 and 3 of channel 2 had more than a third of their
 bits wrong (2,875 passed, 20 failed). In ``multih_ppm`` (seven noise-free
-carriers, bit clocks 250 to 1,000 ppm off) at b0727b2 both 1.5 Mb/s
-channels at +1,000 and -1,000 ppm and four of the 0.5 Mb/s channels acquire
-and decode every compared packet, and the 1.5 Mb/s channel at -840 ppm
-(channel 15) never acquires. With the class of 262f4bb (main's 2302377)
-channel 15 flagged only from bit 4,660, because over the 432 symbols of the
-search its bit-clock error moves the timing away from the search's pick,
-and channel 18 (+1,000 ppm) only from bit 4,688
+carriers, bit clocks 250 to 1,000 ppm off) every channel acquires in time
+and decodes every compared packet since a clean 1.5 Mb/s carrier checks its
+landing after the search's walk and refines a bad one (1c153a0, 1994a10,
+``runs/multih-timing-ppm-05``). The four misses are stamps of the 0.5 Mb/s
+channels at -1,000 and +600 ppm. Before that, channel 15 (1.5 Mb/s,
+-840 ppm) flagged only from bit 4,660 with the class of 262f4bb and never
+acquired with the class of 8e6e745, because over the 432 symbols of the
+search its bit-clock error moves the timing away from the search's pick
 (``runs/multih-timing-ppm-04``). The case failed 85 checks with six
 carriers before the timing loop of 679840f (``runs/multih-timing-ppm-01``).
 

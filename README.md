@@ -63,26 +63,11 @@ Figures come from the commit and run named with each. The runs themselves are
 not kept; `runs/` holds their records. Since 7d222ad both multi-h engines of
 the top are the correlative engine of `rtl/multih_correlative/`, and the
 chain model runs its class. Rows that concern the multi-h engines or the
-whole design come from `make test` at 64311de, `make tb-cases` at eeae803
-and `make multih-correlative-engine-timing` at 6303cfc, whose multi-h engine
-is that of both, except the device fit and the engine's size and clock,
-which come from `make synth pack` and that timing run at 5a4b3dd; the
-engine's clock work (`runs/multih-correlative-engine-11`) and its vote
-dividers (04fc8de) are the multi-h changes since, and every engine bench
-case gives the counts of 64311de there (`runs/multih-correlative-area-04`).
-The later commits change documents only, apart from the
-SOQPSK engine commits 1a67130 to 55445d2, which form loop values a stage
-early and leave the engine's ports unchanged clock for clock in its bench,
-and after which `make tb-cases` at 6c336c6 gave every case the counts of
-eeae803 (`runs/soqpsk-timing-01`). The second area pass over the scheduler and the
-packetizer (`runs/unit-area-02`), merged after them, changes no output of
-those units in any clock, by the argument in each commit and, for the
-scheduler, a lockstep run against its earlier form. The device fit comes
-from `make synth pack` at 2ca3c0c, where `make tb` passed `smoke` and
-`full_load_short`; `make tb-cases` was not run after the pass. The other rows
+whole design come from `.ci/run`, `make tb-cases` and
+`make multih-correlative-engine-timing` at e33a3cf; the commits after it
+change documents and the block finalizer's model test only. The other rows
 name their own commit, and those before 7d222ad had the earlier 16-state
-multi-h engine in the top, those before 8e6e745 a class whose differential
-trellis scaled the raw correlations.
+multi-h engine in the top.
 
 ### Met
 
@@ -92,10 +77,10 @@ trellis scaled the raw correlations.
 | Image rejection measured at the receiver's channelizer output | 50.4 and 51.4 dB | top-level cases `image_pairs`, `image_single`, `doc/verification.rst` |
 | Channelizer prototype alias rejection | 78.9 dB, ripple 0.007 dB | `scripts/design_prototype.py` |
 | RTL against the model at unit boundaries | front end, channelizer, buffers and scheduler, SOQPSK engine, context port, packetizer: word for word, with stalls, gaps, cancels and resets; the multi-h engine likewise in its directed, stress, search, acquire, acquire-slow, restart, swap, arrival, ppm and throughput cases (known issue 4) | unit testbenches in `tb/unit` |
-| Whole receiver against the chain model | every channelizer word and every packet of both waveforms in every top-level case equal to the model, clock stops and domain resets included | `make tb-cases` at 8e6e745 and eeae803, `doc/verification.rst` |
+| Whole receiver against the chain model | every channelizer word and every packet of both waveforms in every top-level case equal to the model, clock stops and domain resets included | `make tb-cases` at e33a3cf, `doc/verification.rst` |
 | SOQPSK-TG decoded bits | equal to the transmitted bits after acquisition (differential code, `doc/waveforms.rst`); at full load every SOQPSK-TG packet found in the transmitted bits is error-free, and the remaining SOQPSK-TG misses are slow acquisitions (known issue 5) | `doc/verification.rst` |
 | SOQPSK-TG detector loss against the full-state reference | 0.55 dB at 1e-5 with ideal sync, 0.76 dB with loops at 1.5 Mb/s, before the differential decoder, which adds about 0.4 dB; the per-band loop words add at most 0.07 dB | `runs/ber/README.rst` at 1b7a416, `doc/engines.rst` |
-| Full load, 16 multi-h and 16 SOQPSK-TG carriers at 1.5 Mb/s | no late or dropped block, worst pin to wire 260.9 us (limit 1 ms; 307.0 us over every case), SRAM traffic 2.364 Gb/s at 99.2% bus efficiency (limit 3.15 Gb/s) | cases `full_load`, `sram_load` at 8e6e745, `doc/verification.rst`, `doc/budgets.rst` |
+| Full load, 16 multi-h and 16 SOQPSK-TG carriers at 1.5 Mb/s | no late or dropped block, worst pin to wire 260.9 us (limit 1 ms; 307.0 us over every case), SRAM traffic 2.364 Gb/s at 99.2% bus efficiency (limit 3.15 Gb/s) | cases `full_load`, `sram_load` at e33a3cf, `doc/verification.rst`, `doc/budgets.rst` |
 | First-bit stamps | every stamp of the `stamps` case after lock within 110 ns (limit 167 ns); one stamp before lock is at -177 ns (known issue 7); a GAP packet whose first bit comes from the flush after a wrap of the timing NCO in the block's last sample within 14 ns | case `stamps` at e849ca6, `runs/normalization-01`; case `gap_wrap` at e6f2f94, `runs/soqpsk-flush-age-01` |
 | SOQPSK-TG amplitude at a power of two | normalization shift kept in a band (200 to 600), no decision error after acquisition in 5,200 acquisition bursts or in the noise-free case at 428 LSB | case `soqpsk_power_of_two`, `tb/unit/soqpsk`, `runs/normalization-01` at e849ca6 |
 | Resets of one side and PLL lock loss | no reset, request or 1PPS pulse that nobody sent, none from a 1PPS input already high at a power-up or lock-loss release; `RX_OVERFLOW` counts every frame a full receive FIFO refuses, up to 4,095 waiting in one overload | cases `resets_lock_loss` (3,201 checks), `resets_clk125_pps` (305), `rx_overflow` (1,385), `tb_resets`, `tb_pps_release`, `tb_net`, review cases `overflow-limit` and `overflow-rx-reset` at d719900, `runs/pulse-crossings-01`, `runs/release-and-overflow-01` |
@@ -118,67 +103,49 @@ trellis scaled the raw correlations.
 
 ### Open
 
-The whole design with both correlative multi-h engines needs 117.3% of
-the device's logic cells after packing (5a4b3dd), so it can't be placed, and no clock
-has been met on the whole chip. The multi-h engine is nearly twice its area
-budget and below its 100 MHz target alone (94.16 to 98.65 MHz on four
-seeds at 1dd7e12), and meets its throughput margin. It equals
-the chain model in every multi-h channel of every top-level case, and every
+The whole design with both correlative multi-h engines needs 117.6% of
+the device's logic cells after packing (120.7% at 262f4bb), so it can't be
+placed, and no clock has been met on the whole chip. The multi-h engine is
+nearly twice its area budget and below its 100 MHz target alone (94.16 to
+98.65 MHz on four seeds), and meets its throughput margin. It equals the
+chain model in every multi-h channel of every top-level case, and every
 compared multi-h packet equals the transmitted bits. A noise-free 0.5 Mb/s
-carrier can still acquire late (`multih_clean` misses its allowance since
-8e6e745), a 1.5 Mb/s carrier with a bit-clock error of 500 to 1,000 ppm
-can acquire late or not at all, a
-0.5 Mb/s carrier with a large bit-clock error stamps its first flagged
-records up to about 220 ns off, and at 6 dB the acquisition hands over
-wrongly in most bursts and the flag is set on neither false nor right
-locks, while from 8 to 12 dB some false locks keep it. The known-issues
-list gives every open item with its cause.
+carrier 8 to 10 kHz off can still acquire late (`multih_clean`,
+`multih_offset`), a 0.5 Mb/s carrier with a large bit-clock error stamps its
+first flagged records up to about 220 ns off, and at 6 dB the acquisition
+hands over wrongly in most bursts and the flag is set on neither false nor
+right locks, while from 8 to 12 dB some false locks keep it. The
+known-issues list gives every open item with its cause.
 
 ## Known issues
 
 1. **Device fit.** After packing, the whole design needs 98,362 logic
    cells, 117.6% of the 83,640 on the LFE5U-85F, and synthesis counts
-   89,088 LUT equivalents, 106.5% of the device's LUTs, and all 156
-   multipliers (`make synth pack` at 1dd7e12, with the landing check of
-   `runs/multih-timing-ppm-05`, `synth-fit` and `pack-fit` in
-   `tests/known_failures.txt`). Before that check, at 5a4b3dd, it was 98,122
-   cells (117.3%) and 88,864 LUT equivalents, against 98,163 cells and 88,921
-   LUT equivalents for main's 86d3410 on the same run. At 64311de, before the
-   second area pass over the other units, the SOQPSK engine's stage-ahead
-   values and the engine's clock work, it was 98,613 cells (117.9%) and
-   89,227 LUT equivalents. Each correlative multi-h engine takes about
-   22,200 LUT equivalents against the 12,000 that the device leaves it and
-   an estimate of 7,500 LUTs (22,364 and 22,378); its trellis unit alone is
-   10,387, and no organization of the class's 64-state arithmetic that we
-   found meets the unit's 6,000 (known issue 4). Two area passes over the
-   engine that keep its arithmetic saved about 1,240 and 1,850 LUT
-   equivalents an engine, a pass over the scheduler and the shared
-   finalizer about 370, and a second pass over the scheduler, the SOQPSK
-   engines and the packetizer 589 in the whole design (06a91d5 against
-   64311de), of which the SOQPSK part (about 180 by the engines alone) later
-   gave way to main's stage-ahead engine (`runs/multih-correlative-area-01`,
-   `-02`, `runs/unit-area-01`, `-02`).
-   The third pass over the engine changed the class: the differential
-   trellis scales the 11-bit normalization by the amplitude's reciprocal
-   instead of the raw correlation (8e6e745), which took 829 out of each
-   engine, and the pattern sizes take the signs as added ones (223 more,
-   exact), so an engine alone fell from 23,490 to 22,438 and the design from
-   120.9% (0c29b60 on main) to 117.9% of the logic cells
-   (`runs/multih-correlative-area-03`). The fourth pass built only exact
-   forms: the vote's dividers start from a cleared remainder and keep the
-   quotient's high bits as one flag (04fc8de, proved equal), about 60 to 100
-   LUT equivalents an engine, and the ring's magnitudes in ones' complement,
-   a shared vote sum and a regrouped store word came out no smaller
-   (`runs/multih-correlative-area-04`). The largest items left are the 64-state
-   add-compare-select, branch choice and best-state search, the ring's stage
-   registers and lane sums, the close module's vote dividers and block
-   control's store choice, all exact arithmetic of the class or choices the
-   data flow needs. Neither the fit nor the 106.0% that the earlier 16-state
-   engine (about 18,000 each) left after three attempts is reached, and the
-   fit waits on a cheaper detector arithmetic. The engine's clock work cost
-   about 50 LUT equivalents an engine for the registers and compares formed
-   ahead (`runs/multih-correlative-engine-11`). EBR (197 of 208) are nearly
-   full too.
+   89,088 LUT equivalents (106.5%) and all 156 multipliers (`.ci/run` at
+   e33a3cf, `synth-fit` and `pack-fit` in `tests/known_failures.txt`; 120.7%
+   at 262f4bb). Each correlative multi-h engine takes about 22,400 LUT
+   equivalents against the 12,000 that the device leaves it and an estimate
+   of 7,500 LUTs; its trellis unit alone is 10,387 (6303cfc), and no
+   organization of the class's 64-state arithmetic that we found meets the
+   unit's 6,000 (known issue 4). Four area passes over the engine took about
+   1,240, 1,850, 1,050 and 100 LUT equivalents out of each engine. The third
+   changed the class (the differential trellis scales the 11-bit
+   normalization, 8e6e745, 829 of its 1,050) and the others keep its
+   arithmetic. Two passes over the scheduler, the shared finalizer and the
+   packetizer took about 370 and 590 out of the whole design
+   (`runs/multih-correlative-area-01` to `-04`, `runs/unit-area-01`,
+   `-02`). The engine's clock work and the landing check of known issue 4
+   added about 50 and 150 an engine. The runs list what was measured and not
+   built. The largest items left are the 64-state add-compare-select, branch
+   choice and best-state search, the ring's stage registers and lane sums and
+   block control's store choice, all exact arithmetic of the class or choices
+   the data flow needs. Neither the fit nor the 106.0% that the earlier
+   16-state engine (about 18,000 each) left after three attempts is reached,
+   and the fit waits on a cheaper detector arithmetic. Synthesis with
+   `-cmp2softlogic`, which builds compares with constants in LUTs instead of
+   carry chains, gave 480 fewer logic cells at fee951f (97,762 against
+   98,242); it is not in the flow, because no unit has been timed with it.
+   EBR (197 of 208) are nearly full too, and flip-flops are at 86%.
 2. **Whole-chip timing.** No clock but reg_clk has been met on a routed whole
    chip, and the release flow with all five engines has run on no seed
    (`runs/wholechip-04`). Routed without the multi-h engines
@@ -191,34 +158,28 @@ list gives every open item with its cause.
    bridge into the network registers (clk125), the receive FIFO's Gray
    decode (rx_clk) and the channelizer's reset copy (dsp_clk). Hold and
    seeds 2 to 4 are not checked, and no bitstream of a release run exists.
-3. **Multi-h engine timing.** Alone the correlative engine reaches 95.68,
-   98.73, 90.03 and 94.57 MHz on seeds 1 to 4 against its 100 MHz target
-   (`make multih-correlative-engine-timing` at 5a4b3dd, which fails when any
+3. **Multi-h engine timing.** Alone the correlative engine reaches 96.45,
+   94.16, 96.13 and 98.65 MHz on seeds 1 to 4 against its 100 MHz target
+   (`make multih-correlative-engine-timing` at e33a3cf, which fails when any
    seed is below the target), above the engines' 75 MHz and the 87.6 MHz of
-   the earlier 16-state engine's worst seed. Seed 3 ends on the ring's stage
-   3 into the final lock count's reset (11.11 ns, 8.21 ns of it routing),
-   seed 1 on the close module's timing search sum (10.45 ns), seed 2 on the
-   front's normalization (10.13 ns) and seed 4 on the close module's kept
-   restart outcomes into the unit's fresh read (10.57 ns); none runs through
-   the vote's dividers, the one change since main's f02f909, which gave
-   88.67, 98.63, 98.23 and 95.18 MHz with seed 1 on block control's loader
-   (`runs/multih-correlative-area-04`). Decisions of
-   the close module, block control, the ring, the grant and the trellis
-   unit are formed a clock ahead or held in registers, each with an
-   assertion against what it stands for, searches and compares that
-   synthesis mapped to long chains are written as shallow logic, and the
-   front end's shared products sit in the multipliers' output registers,
-   with nothing the engine computes changed
+   the earlier 16-state engine's worst seed (85.59 MHz worst at 262f4bb).
+   The worst paths are mostly routing: seed 1 from block control's stored
+   chunk part through the chunk sum into the front's normalization
+   (10.37 ns, 7.47 ns routing), seed 2 from the grant's fresh request into
+   block control's base memory read (10.62 ns, 8.29 ns), seed 3 from a
+   shared product through the projection sum (10.41 ns, 7.61 ns) and seed 4
+   from the ring's clock through the close's verdict into its slow-miss
+   memory (10.13 ns, 6.82 ns). Decisions of the close module, block control,
+   the ring, the grant and the trellis unit are formed a clock ahead or held
+   in registers, each with an assertion against what it stands for,
+   searches and compares that synthesis mapped to long chains are written
+   as shallow logic, and the front end's shared products sit in the
+   multipliers' output registers, with nothing the engine computes changed
    (`runs/multih-correlative-engine-08` to `-11`). Placement alone moves a
-   seed by up to 15 MHz between commits: the same clock work gave 98.74,
-   95.08, 98.62 and 96.15 MHz at 89d0256, before the area round's merge. The
-   engine takes 22,381 LUT equivalents alone (13,941 LUT4, 3,112 CCU2C, 554
-   TRELLIS_DPR16X4), 16,133 flip-flops, 40 EBR and 44 multipliers, and
-   24,905 logic cells after packing. With main's landing check merged
-   (1dd7e12, `runs/multih-timing-ppm-05`) it reaches 96.45, 94.16, 96.13 and
-   98.65 MHz and takes 22,533 LUT equivalents and 25,075 logic cells. A seed
-   whose nextpnr stops before routing ends fails instead of reporting the
-   placer's estimate.
+   seed by up to 15 MHz between commits. The engine takes 22,533 LUT
+   equivalents alone and 25,075 logic cells after packing, 40 EBR and 44
+   multipliers. A seed whose nextpnr stops before routing ends fails
+   instead of reporting the placer's estimate.
 4. **Multi-h detector.** Both multi-h engines of the top run the 64-state
    correlative detector since 7d222ad. The 16-state detector before it
    (`MultihDemodulator`, still in the model for its tests and the error-rate
@@ -226,40 +187,31 @@ list gives every open item with its cause.
    up to half a symbol off, so noise-free carriers made decision errors
    under its lock flag (`model-test_multih`, `runs/ber/multih_loops.rst`).
 
-   *Top level.* At 8e6e745 no block is late, and every multi-h packet of
+   *Top level.* At e33a3cf no block is late, and every multi-h packet of
    every case equals the chain model (`make tb-cases`, `doc/verification.rst`).
    The cases judge a multi-h acquisition by block 30 of its start, as the
    engines page allows, and `full_load` runs 44.9 blocks, so each of its
    multi-h channels keeps 29 to 31 compared packets (review row 63). Every
-   compared multi-h packet equals the transmitted bits. Since the
-   differential trellis scales the 11-bit normalization (8e6e745) three
-   channels acquire late or not at all where they did at 262f4bb, and two
-   that were never found are found (`runs/multih-correlative-area-03`, none
-   traced). Channel 2 of `multih_clean`, a noise-free 0.5 Mb/s carrier that
-   locked wrongly after its first search and acquired in time after the
-   restart at 262f4bb (1,236 bits), now holds its flag only from bit 1,568
-   against the 1,228 allowed, so the case fails 5 checks instead of 3, and
-   three of its packets are stamped 247 to 453 ns off. `clock_loss_long`
-   loses the compared packets of multi-h channel 0, and channel 11 of
-   `neighbours_fade` is never found. `register_map` channel 22 and
-   `sram_load` channel 28 are found now, so both cases pass, and
-   `multih_offset`, added since, fails 8 checks (11 with the class of
-   262f4bb, Noise-free acquisition below). With the checked refinement of the multi-h search merged
-   (1c153a0, 1994a10, `runs/multih-timing-ppm-05`) `multih_ppm` fails only
-   the four stamps of its 0.5 Mb/s channels below (7,292 passed), with
-   channels 15 and 18 flagging from record 15, and `clock_loss_long`
-   channel 0 has its compared packets again, so that case fails 2 checks.
-   Without it `multih_ppm`
-   (seven noise-free carriers since 5d9eeb4, bit clocks 250 to 1,000 ppm
-   off) fails 13 of 7,164 checks at b0727b2 (17 of 7,109 at main's 2302377
-   with the class of 262f4bb, 85 before the timing loop with six carriers):
-   channel 15 (1.5 Mb/s, -840 ppm), which flagged from bit 4,660 with the
-   older class, never acquires, two stamps of the 0.5 Mb/s channel at
-   -1,000 ppm after its acquisition are 221 and 185 ns off, and two of the
-   +600 ppm channel before its acquisition; channel 18 (1.5 Mb/s,
-   +1,000 ppm), late there, acquires in time, and channel 14 (0.5 Mb/s,
-   -250 ppm), which never set its flag at 262f4bb, has 23 of its 49 packets
-   placed without error. `multih_6db` (6 dB, 10 kHz, 0.5
+   compared multi-h packet equals the transmitted bits. Changes of the class
+   move marginal acquisitions both ways. Since the differential trellis
+   scales the 11-bit normalization (8e6e745), channel 2 of `multih_clean`, a
+   noise-free 0.5 Mb/s carrier that locks wrongly after its first search,
+   holds its flag only from bit 1,568 against the 1,228 allowed (1,236 at
+   262f4bb), so the case fails 5 checks instead of 3, and three of its
+   packets are stamped 247 to 453 ns off. Channel 11 of `neighbours_fade` is
+   never found, while `register_map` channel 22 and `sram_load` channel 28
+   are found now, so both cases pass (`runs/multih-correlative-area-03`,
+   none traced). `multih_offset` (noise-free 0.5 Mb/s carriers 8 to 10 kHz
+   off) fails 8 checks: channels 29, 9 and 22 acquire only near block 38.
+   Since a clean 1.5 Mb/s carrier checks its landing after the search's walk
+   and refines a bad one (1c153a0, 1994a10, `runs/multih-timing-ppm-05`),
+   `multih_ppm` (seven noise-free carriers, bit clocks 250 to 1,000 ppm off)
+   fails only four stamps of its 0.5 Mb/s channels (Bit-clock error below),
+   with channel 15 (1.5 Mb/s, -840 ppm) and channel 18 (+1,000 ppm) flagging
+   from record 15, and `clock_loss_long` channel 0 keeps its compared
+   packets. Before it, channel 15 never acquired with the class of 8e6e745
+   and flagged only from bit 4,660 with that of 262f4bb, where the case
+   failed 17 checks. `multih_6db` (6 dB, 10 kHz, 0.5
    and 1.5 Mb/s) fails 32 checks: every packet equals the model, but neither
    channel sets its flag (Model, 6 dB, below). Most multi-h bursts of the
    other cases are shorter than block 30 and 1,024 bits, so a channel there
@@ -524,11 +476,7 @@ list gives every open item with its cause.
     164 MHz against its 167 MHz target, the network core 131.6 MHz and the
     packetizer 160.7 MHz (worst of four seeds at 1f3cb31) against 165 MHz;
     the packetizer's limit is the channel table's EBR clock-to-output, because yosys maps DP16KD without its
-    output register. The SOQPSK engine's worst seed of four, which had
-    fallen from 107.5 MHz at e849ca6 to 103.54 MHz at e5071cb, reaches
-    116.05 MHz at 55445d2 (mean of eight seeds 121.0 MHz), since the values
-    its loop paths decoded are formed a stage early
-    (`runs/soqpsk-timing-01`).
+    output register.
 13. **Netlist smoke test and coverage.** The netlist smoke case last ran at
     8b398d3, so it has not run with the correlative multi-h engines. The four-state run passed at 708f3bd, but its
     forced `adc_pdwn` run had not ended after 45 minutes and was stopped. At
