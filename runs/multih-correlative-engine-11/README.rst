@@ -197,3 +197,23 @@ which leaves the multi-h engine as it is) counts 89,438 LUT equivalents
 and 98,613 (117.9%) at main's 64311de. The round costs each engine about 50
 LUT equivalents in the whole design (29 alone) and the design 233 logic
 cells; ``synth-fit`` and ``pack-fit`` stay known misses.
+
+At e33a3cf
+----------
+
+With the fourth area pass and the landing check of
+``runs/multih-timing-ppm-05`` merged, ``make multih-correlative-engine-timing``
+at e33a3cf gives 96.45, 94.16, 96.13 and 98.65 MHz on seeds 1 to 4 (25,075
+logic cells after packing). ``placement-e33a3cf-seed2.png`` is seed 2 (the
+worst), routed again from the same netlist with ``--write``, one colour per
+part (``placement-legend.txt``: trellis unit red, block control green, ring
+yellow, close module blue, finalizer orange). Some lines::
+
+    seed 1: store_part -> chunk_value -> u_trellis.front.normal[3]   2.90 ns logic, 7.47 ns routing
+    seed 2: u_trellis.requests.fresh_go -> grant -> base_memory.0.1_DOB6   2.33 ns logic, 8.29 ns routing
+    seed 3: u_trellis.front.g_shared[8].u_mult.P8 -> formed -> projection   2.80 ns logic, 7.61 ns routing
+    seed 4: u_ring.clock -> u_close.verdict[3] -> u_close.slow_miss   3.31 ns logic, 6.82 ns routing
+    Max frequency for clock 'clk': 94.16 MHz (FAIL at 100.00 MHz)
+
+Every worst path is mostly routing. No seed reaches 100 MHz, and hold was
+not checked.
